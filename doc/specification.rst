@@ -1,0 +1,692 @@
+Triplet seeder specification
+============================
+
+The board receives one time-multiplexed event of drift-chamber hits every
+600 ns, finds track seeds from hit triplets in three seeding layers of one
+45 degree chamber sector, and sends up to 32 seeds per event to the fitter a
+fixed time after the event's last hit. Two images are built from one
+SystemVerilog source for an LFE5U-85F-7 in CABGA554. Variant A requires the
+circle in the bend plane to pass through the beam line. Variant B drops that
+constraint for displaced tracks. Both share one shell (link receivers and
+transmitters, spy buffer, register port, clocking) and differ only inside the
+four seeding engines.
+
+This document fixes the formats and the exact integer algorithms. The Python
+model in ``model/`` implements them and is the reference that the RTL must
+match bit for bit. Every number that verification needs is given once, here
+or in the interface document. Where a value is chosen from the model's
+statistics, the run that chose it is named.
+
+Detector model
+--------------
+
+Each seeding layer is a superlayer with an axial and a stereo sense layer, so
+the event has six sense layers. The layer field of a hit names one of them.
+
+=====  ========  ==========  ============================
+Layer  Kind      Radius (m)  Stereo angle
+=====  ========  ==========  ============================
+0      axial     0.40
+1      stereo    0.42        tan = +0.03
+2      axial     0.60
+3      stereo    0.62        tan = -0.03
+4      axial     0.80
+5      stereo    0.82        tan = +0.03
+=====  ========  ==========  ============================
+
+Every sense layer has 1024 cells around the full circle, so a cell spans
+6.136 mrad. Cell ``c`` covers azimuth ``[c, c+1) * 2*pi/1024`` at ``z = 0``
+and its wire sits at the cell centre. A stereo wire is rotated, so a track
+crossing stereo layer ``s`` at height ``z`` is measured at azimuth
+``phi - z * tan_s / r_s``. The wire length is 2.4 m.
+
+Positions inside the seeding logic are integers in units ``u`` of 1/64 cell
+(2*pi/65536 rad). A hit in cell ``c`` with drift distance ``d`` (in u, 0 to
+31) on side ``s`` (+1 towards larger azimuth, -1 towards smaller) sits at
+
+::
+
+    x = 64*c + 32 + s*d
+
+Board ``b`` (slot address 0 to 7) owns cells ``128*b`` to ``128*b + 127`` of
+every sense layer. The link delivers overlap bands as well, 8 cells on each
+side of the axial layers and 16 on each side of the stereo layers, so the
+board receives 144 axial and 160 stereo cells per sense layer. A track
+belongs to the board, and inside it to the engine, that owns the cell of its
+middle axial hit.
+
+Why the bands are this wide: in variant B the inner axial hit can lie 6.9
+cells from the middle one (curvature 4.9 cells plus impact parameter 2.0
+cells), and the drift adds half a cell, so 8 cells cover it. A stereo hit can
+lie up to 7.0 cells from the circle's azimuth because of its ``z`` (at most
+0.043 rad for ``|z0| <= 0.1 m`` and ``|cot theta| <= 1.2``), and the circle's
+azimuth at a stereo radius can lie 6.2 cells from the middle hit's cell, so
+16 cells cover both with a margin of 2.3 cells.
+
+Event generator
+~~~~~~~~~~~~~~~
+
+The model's generator makes the events for the efficiency runs and the
+testbench cases. All of its numbers are in the table below and are assumed,
+not measured.
+
+=========================  ==================================================
+Quantity                   Value
+=========================  ==================================================
+Field, curvature limit     1.5 T, pT >= 1.5 GeV/c, so ``|kappa| <= 0.30 /m``
+Signal tracks              Poisson, mean 6 per event, azimuth at r = 0.6 m
+                           uniform over the board's axial band plus 1 cell
+Curvature                  uniform in [-0.30, +0.30] /m
+Impact parameter d0        A: Gaussian, sigma 0.05 mm. B: uniform in
+                           [-15, +15] mm
+z0, cot(theta)             Gaussian z0 with sigma 40 mm cut at 100 mm,
+                           cot(theta) uniform in [-1.2, +1.2]
+Hit efficiency             0.998 per sense layer crossed
+Resolution                 0.15 mm Gaussian on the drift distance
+Drift velocity, TDC        20 um/ns, 0.25 ns per count (5 um per count)
+Noise                      uniform over the delivered cells of each layer,
+                           Poisson with a mean that tops the layer up to
+                           27.5 hits per event
+=========================  ==================================================
+
+A signal track's hit in a layer is the cell it crosses, with drift time
+``round(|D + e| / 0.005 mm)`` saturated at 2047, where ``D`` is the
+distance to the wire along the azimuth and ``e`` the resolution error. A
+noise hit has a uniform drift time over the layer's half cell. Two hits in
+one cell are kept as two hits.
+
+The generator spreads the event's hits over the 24 lanes the way the
+upstream transmitter does. The hits are put in a random order and dealt round
+robin, hit ``i`` to lane ``i mod 24`` and slot ``i div 24``. An event with
+more than 192 hits keeps the first 192 and sets the truncation flag on every
+lane.
+
+Efficiency and fake rate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The denominator is every generated signal track whose middle axial crossing
+lies in a cell owned by the board (with ``|d0| <= 15 mm`` in variant B, which
+holds for every generated track). A track is found when an output seed
+carries exactly its three axial hit IDs. Lost hits, link truncation and every
+overflow count as losses. The fake rate is the fraction of output seeds whose
+three axial hits are not all from one signal track. The targets are 98% in
+variant A and 95% in variant B.
+
+Link frames
+-----------
+
+Every lane runs at 480 Mb/s with 8b/10b coding, so a symbol takes 20.833 ns
+and an event slot of 600 ns holds 28.8 symbols. The upstream transmitters run
+from the machine clock, so the lanes are mesochronous with the board.
+
+Hit word
+~~~~~~~~
+
+=======  ======  ==============================================
+Bits     Field   Meaning
+=======  ======  ==============================================
+23:14    wire    cell number on the sense layer, 0 to 1023
+13:11    layer   sense layer, 0 to 5 (6 and 7 are never sent)
+10:0     drift   drift time, 0.25 ns per count
+=======  ======  ==============================================
+
+Input frame
+~~~~~~~~~~~
+
+Frame ``n`` starts on the first symbol boundary at or after the start of
+slot ``n``, that is at symbol ``ceil(28.8 * n)`` counted from slot 0. The
+frame start therefore sits 0, 2, 4, 6 or 8 bits after the slot boundary for
+``n mod 5`` equal to 0 to 4, and frames are 29, 29, 29, 29 and 28 symbols
+apart. The ``n mod 5`` count is the slot phase.
+
+======  ==========  ===========================================================
+Symbol  Content     Notes
+======  ==========  ===========================================================
+0       K27.7       start of frame
+1       header      bit 7 truncation flag, bits 6:4 event number mod 8, bits
+                    3:0 hit count (0 to 8)
+2-25    8 hit slots hit ``j`` in symbols ``2 + 3j`` to ``4 + 3j``, most
+                    significant byte first; unused slots are zero
+26      CRC-8       over symbols 1 to 25
+27-     K28.5       idles up to the next frame (one or two)
+======  ==========  ===========================================================
+
+The CRC-8 has polynomial ``x^8 + x^2 + x + 1`` (0x07), initial value 0, no
+reflection and no final inversion. The 8b/10b code is the standard
+Widmer-Franaszek code, sent bit ``a`` first, with running disparity negative
+after reset.
+
+Hit ``j`` of lane ``l`` has the event-local hit ID ``8*l + j`` (0 to 191).
+The order in which the board processes the hits is a different number, the
+order key ``24*j + l``, because the slots of all lanes arrive side by side.
+
+Link capacity: 24 lanes carry at most 192 hits. The mean is 165, so with a
+Poisson count 1.8% of events exceed 192. For a Poisson count of mean 165 the expected
+number of hits lost to truncation is 0.10 per event, 0.06% of all hits. The
+model run measures both figures with tracks included. The link protocol, with this truncation, is
+an assumption about the upstream transmitter and is marked as such in the
+interface document.
+
+Output frame
+~~~~~~~~~~~~
+
+Eight lanes carry the seeds in frames of the same shape, so exactly 32 seeds
+fit.
+
+======  ==========  ===========================================================
+Symbol  Content     Notes
+======  ==========  ===========================================================
+0       K27.7       start of frame
+1       header      lane ``i``: bits 7:5 are the flags of input lanes
+                    ``3i+2``, ``3i+1``, ``3i``; bits 4:0 are bits
+                    ``5i+4 : 5i`` of the event word
+2-25    4 seeds     seed ``k`` of the event goes to lane ``k mod 8``, position
+                    ``k div 8``, in symbols ``2 + 6p`` to ``7 + 6p``, most
+                    significant byte first; unused positions are zero
+26      CRC-8       over symbols 1 to 25
+27-     K28.5       idles
+======  ==========  ===========================================================
+
+An input lane's flag is set when its frame for the event was missing, had a
+CRC error, a code error, a wrong event number or a bad hit count, or the lane
+is disabled by register.
+
+Event word (40 bits):
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+15:0     event number
+21:16    seed count, 0 to 32
+22       seed overflow: seeds were left out by the merger's limit
+23       work overflow: a pair, candidate, line or rank budget ran out
+24       hit overflow: a hit was dropped by a router queue, a full bin
+         cell, the middle list, or a line unit's solution limit
+25       input truncated: some lane's truncation flag was set
+26       reload: the event was in flight when the event counter was
+         reloaded or the machine domain was reset
+27       flushed: the event's data was flushed by a reset
+35:28    seeds left out by the merger's limit, saturating at 255
+39:36    zero
+=======  ==============================================================
+
+Seed word
+~~~~~~~~~
+
+=======  ===========  ====================================================
+Bits     Field        Meaning
+=======  ===========  ====================================================
+47:40    inner        hit ID of the layer 0 hit
+39:32    middle       hit ID of the layer 2 hit
+31:24    outer        hit ID of the layer 4 hit
+23:21    signs        drift sides of inner, middle, outer, 1 for minus
+20:13    slope bin    ``w2 >>> 2`` as 8-bit two's complement
+12:7     z0 bin       ``E23 >>> 1`` as 6-bit two's complement
+6:5      engine       engine number
+4:0      quality      ``min(31, cost >> 2)``
+=======  ===========  ====================================================
+
+``>>>`` is an arithmetic shift (floor division by a power of two). The seed
+inside the board also carries its three stereo hit IDs, and the
+one-seed-per-hit rule applies to all six.
+
+Receivers
+---------
+
+Each lane's receiver centres its sampling point with the input delay, finds
+the 10-bit symbol boundary on the K28.5 comma, decodes, checks the frame and
+writes the frame's hits into a deskew buffer that the core reads at fixed
+times.
+
+A 10-bit code is valid when it appears in the 8b/10b table for either
+running disparity, and it is decoded by table lookup without checking the
+running disparity. A K character in a header, hit or CRC position, or an
+invalid code there, is a code error. The frame's status is then decided as
+below. Every status except good and truncated sets the lane's flag in the
+event's output frame.
+
+==============  ========================================  ====================
+Status          Cause                                     Hits used
+==============  ========================================  ====================
+good            frame correct                             all
+truncated       header bit 7 set, frame correct           all
+crc error       CRC mismatch                              all (they were
+                                                          already forwarded)
+code error      a code error in symbols 1 to 26           those hits without a
+                                                          code error
+event mismatch  header event bits differ from the         none
+                board's event number mod 8
+count error     header hit count above 8                  none
+missing         no start of frame in the lane's window    none
+disabled        lane disabled by register                 none
+==============  ========================================  ====================
+
+A header with a code error counts as an event mismatch. When several causes
+apply, the first row that applies, read from the bottom of the table, wins.
+
+A lane that has four missing, code error or event mismatch frames in a row
+is declared unaligned and searches for the comma again. It is aligned again
+after four commas at the same bit offset and then takes the next frame that
+starts in its window. After a reset of its receiver, a lane first scans the
+input delay in 32 steps of 4 taps, counting code errors over 40 symbols per
+step, and sets the delay to the middle of the longest error-free run. A lane
+must be back within 100 events of its data becoming good again, and the
+other lanes are not stalled meanwhile.
+
+The model does not predict the events a lane spends realigning. The
+testbench reads each event's lane flags from the output frame, checks them
+against the faults it injected and the 100-event limit, and gives the flags
+to the model, which then predicts the seeds exactly.
+
+Hit router
+----------
+
+The router gives every hit to each engine whose slice contains its cell.
+Engine ``e`` of board ``b`` has the origin cell ``E0 = 128*b + 32*e``, and a
+hit's relative cell is ``rho = ((c - E0 + 512) mod 1024) - 512``.
+
+===========  ================  =====================================
+Layers       Slice (rho)       Use
+===========  ================  =====================================
+2 (middle)   0 to 31           middle hit list of the owning engine
+0 and 4      -8 to 39          inner and outer bins
+1, 3 and 5   -16 to 47         stereo bins
+===========  ================  =====================================
+
+A hit outside every slice is counted as unused and dropped. An axial hit can
+go to two engines and a stereo hit to three.
+
+Hit ``(l, j)`` reaches the router in cycle ``5*j + (l div 5)`` of the event's
+routing window, so five lanes are read per core cycle. In each cycle the
+router pushes the arriving hits, in increasing lane order, into one queue per
+engine and sense layer, eight entries deep. Every queue writes one hit per
+cycle, the oldest, into its bins or list, starting the cycle after the push.
+A hit that meets a full queue is dropped and counted. A hit still queued 52
+cycles after the window opens is dropped and counted. The test phase starts
+after that cycle.
+
+Every hit is therefore written in increasing order key within its engine and
+layer, and that order decides slots and list positions below.
+
+Drift tables
+~~~~~~~~~~~~
+
+When a hit is written, its drift time is converted by the table of its sense
+layer into ``d``, 0 to 31 u. The tables are generated by the model with
+
+::
+
+    d = min(31, floor(t * 0.005 mm / (r_layer * 2*pi/65536 * 1000 mm) + 0.5))
+
+and are held in block RAM, 2048 entries of 5 bits per sense layer. They are
+committed as generated files with their generator and can be rewritten over
+SPI.
+
+Seeding engine
+--------------
+
+Each engine works on one event while later events are binned. Bin spaces and
+lists are indexed by the core sequence count modulo 4, a count that
+increments at every slot marker and is never loaded.
+
+Bins
+~~~~
+
+Inner (layer 0) and outer (layer 4) bins have 48 cells (``rho`` from -8 to
+39), the stereo bins 64 cells (-16 to 47). Every cell holds ``K = 2`` slots.
+A hit takes the lowest free slot of its cell, and a hit that finds both slots
+full is dropped and counted as a hit overflow. A slot keeps the hit ID, the
+drift distance ``d`` and a valid bit. The valid bits are cleared in one cycle
+when the bin space is taken for a new event.
+
+Two slots per cell are needed because a cell holds 0.19 hits on average. With
+one slot, a track loses a hit whenever an earlier hit shares its cell, about
+9% per layer. With two, the loss is ``P(2 others) / 3``, about 0.45% per
+layer over five binned layers, and the model run gives the effect on the
+efficiency.
+
+Middle hits (layer 2 with ``rho`` from 0 to 31) go to a list in increasing
+order key, at most 16 per event. Further ones are dropped and counted.
+
+Pair enumeration
+~~~~~~~~~~~~~~~~
+
+The test phase of an event has ``T_TEST = 40`` core cycles, numbered 0 to
+39. Middle hits are taken in list order. For middle hit ``m`` in cell
+``rho_m``, an inner slot in cell ``rho_m + a`` and an outer slot in cell
+``rho_m + b`` form a pair when both slots are valid and
+
+::
+
+    |a| <= W,  |b| <= W,  |a + b| <= F
+
+The prefilter ``|a + b| <= F`` only drops pairs that can never pass the
+circle test. The circle residual below satisfies ``R = 64*(a+b) + e`` with
+``|e| <= 124``, so ``|R| <= T_R`` needs ``|a + b| <= floor((T_R + 124) /
+64)``. That is 2 for variant A and 3 for variant B.
+
+A pair is tested in circle lane ``(a + W) mod P``. The pairs of each lane are
+taken in increasing ``a``, then inner slot, then ``b``, then outer slot.
+Middle hit ``m`` takes ``n_m = max(1, largest number of pairs in one lane)``
+cycles, and in its ``k``-th cycle every lane tests its ``k``-th pair. Middle
+hits follow each other without gaps from cycle 0. No pair is tested in cycle
+``C_P = 36`` or later. Pairs not tested are counted as work overflow.
+
+Circle test
+~~~~~~~~~~~
+
+All eight drift-side combinations of a pair are tested at once. With inner
+drift ``d1``, middle ``d2``, outer ``d3`` and sides ``s1, s2, s3``:
+
+::
+
+    R = 64*(a + b) + s1*d1 + s3*d3 - 2*s2*d2      (phi1 + phi3 - 2*phi2)
+    K = 64*(b - a) + s3*d3 - s1*d1                (phi3 - phi1)
+
+Variant A passes a combination when ``|R| <= T_R`` and ``|K| <= T_K``. In
+variant A ``R`` is a residual, because three points on a circle through the
+beam line at equal radial spacing have ``phi1 + phi3 - 2*phi2`` within 0.8 u
+of zero. Variant B passes it when ``|R| <= T_R`` and ``|K + 3*R| <= T_C``.
+There, ``R`` measures the impact parameter (``R = 0.4167 * d0`` rad with
+``d0`` in m) and ``K + 3*R`` the curvature (``0.2 * kappa`` rad).
+
+Of the passing combinations the one with the smallest ``|R|`` is kept, and of
+equal ones the lowest index ``4*[s1 < 0] + 2*[s2 < 0] + [s3 < 0]``. The pair
+is then a candidate. A pair tested in cycle ``t`` gives its candidate to the
+queue in cycle ``t + 3``, lanes in increasing order, and at most 32
+candidates enter the queue per event. Later ones are dropped and counted as
+work overflow. The candidate's queue index is its entry number, 0 to 31.
+
+Line test
+~~~~~~~~~
+
+The candidate's three axial positions relative to the engine origin are
+``p_i = 64*rho_i + 32 + s_i*d_i``. Its azimuth at each stereo radius is
+predicted as
+
+::
+
+    Q_s = p2 + ((G_s * K + H_s * R) >>> 8)
+
+with ``G = (-115, 13, 141)`` for stereo layers 1, 3 and 5 in both variants,
+``H = (85, 85, 85)`` in variant A and ``H = (93, 5, 148)`` in variant B. The
+A coefficients fit a straight line ``phi(r)`` to the three axial points, and
+the B coefficients pass ``phi(r) = alpha + beta*r + gamma/r`` through them
+exactly.
+
+A stereo hit of layer ``s`` has the positions ``x = 64*rho + 32 +/- d``. For
+a track, ``x1 = Q1 - w1``, ``x2 = Q2 + w2`` and ``x3 = Q3 - w3``, where ``w_s
+= z_s * 0.03 / r_s``. The middle layer has the opposite sign because its
+stereo angle is reversed. With ``z = z0 + r *
+cot(theta)``, ``w_s = 0.03 * (cot(theta) + z0 / r_s)``, so the ``w`` values
+of a straight track from the beam line differ only through ``z0``. The
+engine forms
+
+::
+
+    E12 = x1 + x2 - (Q1 + Q2)      (= w2 - w1 = -0.0230 * z0)
+    E23 = x2 + x3 - (Q2 + Q3)      (= w2 - w3 = +0.0118 * z0)
+    M   = 21*E12 + 41*E23          (line residual, zero for a straight line)
+
+``M`` is 50 times ``(r1*w1 + r3*w3 - 2*r2*w2)`` with the sign reversed, which
+is proportional to ``z1 + z3 - 2*z2`` and vanishes for any straight line
+because the stereo radii are equally spaced. The bounds on ``E12`` and
+``E23`` bound ``z0``.
+
+The layer 2 window of a candidate is the set of stereo cells ``rho`` from
+``floor((Q2 - W2) / 64)`` to ``floor((Q2 + W2) / 64)``, clipped to the
+slice. Its valid slots are examined in increasing cell, then slot. For each
+such slot and side (plus first, then minus) with ``|x2 - Q2| <= W2``:
+
+1. The layer 1 solutions with ``|E12| <= T12`` are listed in increasing
+   cell, slot, side (plus first). The first four are kept, and further ones
+   are counted as hit overflow.
+2. The layer 3 solutions with ``|E23| <= T23`` are listed and cut the same
+   way.
+3. Every kept pair, layer 1 entry outer and layer 3 entry inner in the loop,
+   with ``|M| <= T_L`` is a match.
+
+The best match has the smallest ``|M|``, the earliest in the order above on
+a tie. A candidate with a match becomes a seed with that match's stereo hits,
+``w2 = x2 - Q2`` and ``E23``. ``T12`` and ``T23`` are at most 40, so a
+solution range never touches more than three cells.
+
+Line units and their schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine has ``L`` line units. A candidate busies a unit for ``n_c = max(1,
+number of valid slots in its layer 2 window)`` cycles. In each cycle ``t``
+from 0 to 39 the units are taken in increasing number. A free unit takes the
+oldest candidate not yet started whose queue cycle is at most ``t - 1``. If
+``t + n_c - 1 > 39`` the candidate cannot finish, so it and every later
+candidate are dropped and counted as work overflow, and no unit starts
+another candidate in this event. Candidates still waiting after cycle 39 are
+dropped and counted the same way.
+
+Seed cost
+~~~~~~~~~
+
+::
+
+    cost   = ((C_R * |R|) >> 2) + (|M| >> 4)
+    bucket = min(15, cost >> 3)
+
+``C_R`` is 8 in variant A, so the circle residual weighs twice per unit, and
+1 in variant B, where ``R`` is the impact parameter and only breaks near
+ties in favour of prompt tracks. A lower cost is better.
+
+Duplicate resolver and ranker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's seeds are taken in increasing bucket, then queue index, and at
+most 16 are examined. A seed is accepted when none of its six hit IDs is
+already used by an accepted seed of the engine, and its IDs are then marked
+used. Seeds beyond the 16th are counted as work overflow.
+
+Seed merger
+~~~~~~~~~~~
+
+The accepted seeds of all four engines are merged in increasing bucket, then
+engine, then acceptance order. At most 32 are examined, two per core cycle. A
+seed is accepted when none of its six hit IDs is used by an already accepted
+seed of any engine. A stereo hit can sit in three engines and an axial hit in
+two, so this check is needed at engine edges. The accepted seeds, in order,
+are the event's output seeds. Seeds beyond the 32nd examined are counted in
+the event word as left out, and the seed overflow flag is set.
+
+Overflows
+---------
+
+Nothing is dropped without a count and a flag.
+
+=======================  ==========================  ======================
+Overflow                 Counted in                  Event word flag
+=======================  ==========================  ======================
+more than 192 hits       upstream truncation flag    input truncated
+router queue full or     router drop counter         hit overflow
+late
+bin cell full            bin overflow counter        hit overflow
+middle list full         middle overflow counter     hit overflow
+line solution limit      line solution counter       hit overflow
+pairs past ``C_P``       pair overflow counter       work overflow
+candidate queue full     queue overflow counter      work overflow
+line work past cycle 39  line overflow counter       work overflow
+more than 16 seeds in    rank overflow counter       work overflow
+an engine
+more than 32 seeds       seed overflow counter and   seed overflow
+examined by the merger   event word bits 35:28
+=======================  ==========================  ======================
+
+Parameters
+----------
+
+=============  =========  =========  ================================================
+Name           A          B          Notes
+=============  =========  =========  ================================================
+W              6          8          inner and outer window, cells
+F              2          3          prefilter, ``floor((T_R + 124) / 64)``
+P              4          8          circle lanes per engine
+L              2          4          line units per engine
+K              2          2          slots per cell
+T_R            28         96         A: 4 sigma of R; B: 15 mm impact parameter plus
+                                     4 sigma
+T_K or T_C     720        720        0.06 rad curvature limit plus margin
+W2             480        480        7.5 cells of stereo shift
+T12            40         40         0.1 m of z0 plus 3 sigma
+T23            28         28         0.1 m of z0 plus 3 sigma
+T_L            640        640        3 sigma of M
+C_R            8          1          cost weight of ``|R|``
+=============  =========  =========  ================================================
+
+The values are the starting set. The model run that confirms or changes them
+is recorded in ``runs/model-efficiency.rst``, and this table is updated with
+it.
+
+Event schedule and fixed latency
+--------------------------------
+
+Latency is measured at the pins from the end of the last hit symbol of input
+frame ``n`` (symbol 25) to the end of the last seed symbol of output frame
+``n`` (also symbol 25). Output frame ``n`` starts exactly ``D = 94`` symbols
+after the nominal start of input frame ``n``, so the latency is 94 symbols,
+1958.3 ns, in every event and both variants. The limit is 2 us, so 41.7 ns
+remain.
+
+Both frames follow the same 29, 29, 29, 29, 28 symbol pattern, and the
+transmitter starts output frame ``n`` at bit ``10 * (ceil(28.8 * n) + 94)``
+after the start of slot 0. It takes ``n mod 5`` from the slot phase that the
+machine domain sends with every slot marker, never from its own count, so a
+reset of the transmit domain cannot shift the pattern.
+
+Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
+Input lanes may arrive up to 2 symbols after their nominal time.
+
+=================================  ============  ===============================
+Stage                              Core cycles   Ends at core cycle
+=================================  ============  ===============================
+Last hit symbol (symbol 25 + 0.8)                44
+Lane skew, decode, deskew read     up to 16      routing window opens at 20
+Routing window to test start       52            72
+Test phase                         40            112
+Rank, 16 seeds and pipeline        18            130
+Merge, 32 seeds at two per cycle   18            148
+Crossing to the transmitter and    9             157
+header
+Output header needed (symbol 95)                 158.3 (symbol 95 at 94.8 + 0.8)
+=================================  ============  ===============================
+
+Slack at the header is 1.3 core cycles at the latest slot phase. The last
+hit symbol of slot phase 4 ends at symbol 26.8, 44.7 core cycles.
+
+Clocks, crossings and resets
+----------------------------
+
+=======  =========  =================================  ===================
+Clock    Frequency  Source                             Domain
+=======  =========  =================================  ===================
+machine  40 MHz     PLL 1 from the machine clock pins  slot timing, sync
+core     80 MHz     PLL 1                              router, engines,
+                                                       merger, pre-buffer
+link RX  120 MHz    CLKDIVF of each side's 240 MHz     receivers (left and
+                    edge clock                         right banks)
+link TX  120 MHz    CLKDIVF of the transmit bank       transmitters
+SRAM     100 MHz    PLL 2 from the local oscillator    SRAM controller
+control  50 MHz     PLL 2                              SPI, registers
+=======  =========  =================================  ===================
+
+The machine domain keeps the slot count (0 to 23 machine cycles), the slot
+phase (0 to 4) and the 16-bit event number. A sync pulse marks the start of
+slot 0. It sets the slot count, slot phase and event number to zero. Every
+slot start sends a slot marker with the event number, slot phase and a reload
+bit to the core and link domains. These crossings stay inside PLL 1 and are
+timed by the routed-delay check against their edge-pair windows, 12.5 ns from
+machine to core and 8.33 ns from machine to link.
+
+Each CLKDIVF halves a 240 MHz edge clock and can start on either of two edges
+relative to the machine clock, 4.17 ns apart. After lock, the start sequence
+stops the edge clock with ECLKSYNCB, releases the divider's reset, and starts
+the edge clock again at a fixed machine-clock edge. A phase detector then
+samples the divided clock and restarts the sequence until the divided clock's
+rising edge coincides with the machine clock's. A link domain is held in
+reset until its divider has the right phase.
+
+Data crossings between the link and core domains use dual-clock buffers with
+Gray-coded pointers. A dual-clock buffer takes the resets of both its
+domains, each synchronised to the other side, clears both pointers, and
+accepts nothing on either side until both sides are out of reset.
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. A reset of one domain alone does the following.
+
+=========  ====================================================================
+Domain     Effect
+=========  ====================================================================
+machine    Slot timing restarts at slot phase 0 and event number 0. Events in
+           flight get the reload flag. The board stays out of step with the
+           upstream transmitters until the next sync, so lanes show event
+           mismatches until then.
+core       Router, engines, merger and pre-buffer writes are cleared. The
+           deskew and transmit buffers are flushed on both sides. Output
+           frames of the events in flight go out on schedule with zero seeds
+           and the flushed flag. Core registers read as refused over SPI.
+link RX    The bank's receivers scan the delay and realign. Their deskew
+           buffers are flushed, and their lanes are flagged missing until
+           frames arrive again.
+link TX    The transmit buffer is flushed. The transmitters restart on the
+           next slot marker's phase. Events whose seeds were flushed go out
+           with zero seeds and the flushed flag.
+SRAM       The spy copy in progress is abandoned and counted. The pre-buffer
+           keeps filling.
+control    The SPI port and register bridge restart. Registers in other
+           domains keep their values.
+=========  ====================================================================
+
+A flushed or missing transfer is always visible in the output as a flag.
+The sequence count that indexes internal buffers is cleared only by a core
+reset, which also clears every buffer it indexes, so no event can be tested
+on another event's hits.
+
+Spy buffer
+----------
+
+The core writes a record of every event into a 16-event pre-buffer in eight
+block RAMs, each record striped in 288-bit rows. An accept names an event a
+fixed number of slots back (``accept_delay``, at most 12). Accepts go into a
+queue of depth 8, and the SRAM side copies queued records in order into the
+1M x 36 SRAM, 4096 records of 256 words. A copy takes at most 178 SRAM
+cycles, so at most 3 slots. An accept is refused and counted only when its
+copy cannot finish before the pre-buffer slot is reused, 16 slots after the
+event. There is no spacing rule between accepts.
+
+A record is a sequence of 36-bit words.
+
+========  ====================================================================
+Word      Content
+========  ====================================================================
+0         ``0xA``, event number, number of hits (8 bits), seed count (6 bits),
+          reload and flushed bits
+1         input lane flags (24 bits)
+2 to 4    hit count of every lane, 4 bits each
+5 on      hits present, in hit ID order, three hits in two words
+then      seeds, 48 bits each, three seeds in four words
+last      ``0xE``, event number, record length
+========  ====================================================================
+
+A record has at most 6 + 128 + 43 + 1 = 178 words. The copier checks the
+event number at the start and the end of a copy and counts a mismatch. A
+freeze register stops copying so that the crate controller can read a stable
+buffer, and accepts during a freeze are counted as refused. The write pointer
+and wrap count are readable.
+
+The spy buffer, SRAM controller and SPI port are specified here and in the
+interface document but are not built yet.
+
+Variant B
+---------
+
+Variant B keeps the shell and changes only the engines. Its windows are 8
+cells instead of 6 and its prefilter 3 instead of 2, which gives 107 cell
+pairs per middle hit against 59 in variant A, a ratio of 1.81. The model
+run's measured ratio of tested pairs is in ``runs/model-efficiency.rst``. To
+spend the same region, B has 8 circle lanes and 4 line units per engine
+against 4 and 2 in A.

@@ -1,0 +1,97 @@
+// Formats and variant parameters shared by every unit
+package seeder_pkg;
+
+  // link and event sizes
+  localparam int LANES_IN        = 24;
+  localparam int LANES_OUT       = 8;
+  localparam int HITS_PER_LANE   = 8;
+  localparam int HITS_MAX        = LANES_IN * HITS_PER_LANE;
+  localparam int SEEDS_MAX       = 32;
+  localparam int ENGINES         = 4;
+  localparam int SLOT_CORE_CYCLES = 48;
+
+  // 8b/10b specials
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K27_7 = 8'hFB;
+
+  // fixed latency in symbols from input frame start to output frame start
+  localparam int LATENCY_SYMBOLS = 94;
+
+  typedef logic [23:0] hit_word_t;
+  typedef logic [7:0]  hit_id_t;
+  typedef logic [47:0] seed_word_t;
+  typedef logic [39:0] event_word_t;
+
+  function automatic logic [9:0]  hit_wire (hit_word_t h); return h[23:14]; endfunction
+  function automatic logic [2:0]  hit_layer(hit_word_t h); return h[13:11]; endfunction
+  function automatic logic [10:0] hit_drift(hit_word_t h); return h[10:0];  endfunction
+
+  // lane status codes
+  typedef enum logic [2:0] {
+    LANE_GOOD      = 3'd0,
+    LANE_TRUNCATED = 3'd1,
+    LANE_CRC       = 3'd2,
+    LANE_CODE      = 3'd3,
+    LANE_MISMATCH  = 3'd4,
+    LANE_COUNT     = 3'd5,
+    LANE_MISSING   = 3'd6,
+    LANE_DISABLED  = 3'd7
+  } lane_status_t;
+
+  function automatic logic lane_flagged(lane_status_t s);
+    return !(s == LANE_GOOD || s == LANE_TRUNCATED);
+  endfunction
+
+  // event word fields
+  localparam int EW_SEED_COUNT_LO = 16;
+  localparam int EW_SEED_OVF      = 22;
+  localparam int EW_WORK_OVF      = 23;
+  localparam int EW_HIT_OVF       = 24;
+  localparam int EW_TRUNCATED     = 25;
+  localparam int EW_RELOAD        = 26;
+  localparam int EW_FLUSHED       = 27;
+  localparam int EW_LEFT_OUT_LO   = 28;
+
+  // engine slices, relative cells
+  localparam int AXIAL_RHO_MIN   = -8;
+  localparam int AXIAL_CELLS     = 48;
+  localparam int STEREO_RHO_MIN  = -16;
+  localparam int STEREO_CELLS    = 64;
+  localparam int MIDDLE_CELLS    = 32;
+  localparam int MIDDLE_MAX      = 16;
+  localparam int SLOTS_PER_CELL  = 2;
+
+  // engine schedule
+  localparam int ROUTE_WINDOW    = 52;
+  localparam int ROUTE_QUEUE     = 8;
+  localparam int T_TEST          = 40;
+  localparam int C_P             = 36;
+  localparam int CIRCLE_DELAY    = 3;
+  localparam int QUEUE_MAX       = 32;
+  localparam int RANK_MAX        = 16;
+  localparam int MERGE_MAX       = 32;
+  localparam int LINE_KEEP       = 4;
+
+  // variant parameters, 0 = A (beam-constrained), 1 = B (displaced)
+  function automatic int window_cells (int variant); return variant ? 8 : 6;     endfunction
+  function automatic int prefilter    (int variant); return variant ? 3 : 2;     endfunction
+  function automatic int circle_lanes (int variant); return variant ? 8 : 4;     endfunction
+  function automatic int line_units   (int variant); return variant ? 4 : 2;     endfunction
+  function automatic int tol_r        (int variant); return variant ? 96 : 28;   endfunction
+  function automatic int tol_k        (int variant); return 720;                 endfunction
+  function automatic int cost_r       (int variant); return variant ? 1 : 8;     endfunction
+  localparam int TOL_W2 = 480;
+  localparam int TOL_12 = 40;
+  localparam int TOL_23 = 28;
+  localparam int TOL_L  = 640;
+
+  // stereo prediction, Q_s = p2 + ((G_s * K + H_s * R) >>> 8)
+  function automatic int pred_g(int layer); // layer index 0, 1, 2 for sense layers 1, 3, 5
+    case (layer) 0: return -115; 1: return 13; default: return 141; endcase
+  endfunction
+  function automatic int pred_h(int variant, int layer);
+    if (!variant) return 85;
+    case (layer) 0: return 93; 1: return 5; default: return 148; endcase
+  endfunction
+
+endpackage
