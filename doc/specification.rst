@@ -517,6 +517,11 @@ more than 32 seeds       seed overflow counter and   seed overflow
 examined by the merger   event word bits 35:28
 =======================  ==========================  ======================
 
+Each counter counts one unit: hits for the router, bin, middle list and line
+solution counters, pairs for the pair counter, candidates for the queue and
+line counters, seeds for the rank and seed counters. The engine reports its
+counts per event together with its seeds.
+
 Parameters
 ----------
 
@@ -547,13 +552,13 @@ Event schedule and fixed latency
 
 Latency is measured at the pins from the end of the last hit symbol of input
 frame ``n`` (symbol 25) to the end of the last seed symbol of output frame
-``n`` (also symbol 25). Output frame ``n`` starts exactly ``D = 94`` symbols
-after the nominal start of input frame ``n``, so the latency is 94 symbols,
-1958.3 ns, in every event and both variants. The limit is 2 us, so 41.7 ns
+``n`` (also symbol 25). Output frame ``n`` starts exactly ``D = 95`` symbols
+after the nominal start of input frame ``n``, so the latency is 95 symbols,
+1979.2 ns, in every event and both variants. The limit is 2 us, so 20.8 ns
 remain.
 
 Both frames follow the same 29, 29, 29, 29, 28 symbol pattern, and the
-transmitter starts output frame ``n`` at bit ``10 * (ceil(28.8 * n) + 94)``
+transmitter starts output frame ``n`` at bit ``10 * (ceil(28.8 * n) + 95)``
 after the start of slot 0. It takes ``n mod 5`` from the slot phase that the
 machine domain sends with every slot marker, never from its own count, so a
 reset of the transmit domain cannot shift the pattern.
@@ -561,22 +566,58 @@ reset of the transmit domain cannot shift the pattern.
 Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
 Input lanes may arrive up to 2 symbols after their nominal time.
 
-=================================  ============  ===============================
-Stage                              Core cycles   Ends at core cycle
-=================================  ============  ===============================
-Last hit symbol (symbol 25 + 0.8)                44
-Lane skew, decode, deskew read     up to 16      routing window opens at 20
-Routing window to test start       52            72
-Test phase                         40            112
-Rank, 16 seeds and pipeline        18            130
-Merge, 32 seeds at two per cycle   18            148
-Crossing to the transmitter and    9             157
-header
-Output header needed (symbol 95)                 158.3 (symbol 95 at 94.8 + 0.8)
-=================================  ============  ===============================
+==================================  ===========  ==============================
+Stage                               Core cycles  Ends at core cycle
+==================================  ===========  ==============================
+Hit 0 of the latest lane decoded                 about 19 (symbol 5 + 0.8 + 2,
+and its pointer synchronised                     then 6 cycles)
+Routing window (hits and queues)    52           22 to 74
+Test phase                          40           74 to 114
+Rank, 16 seeds and pipeline         18           132
+Merge, 32 seeds at two per cycle    18           150
+Crossing to the transmitter         9            159
+Output header needed                             161.3 (symbol 96 + 0.8)
+==================================  ===========  ==============================
 
-Slack at the header is 1.3 core cycles at the latest slot phase. The last
-hit symbol of slot phase 4 ends at symbol 26.8, 44.7 core cycles.
+The slack at the header is 2.3 core cycles at slot phase 4, the latest.
+The RTL may move work between stages but must keep every window's length
+where the model depends on it (the routing window, the router's hit times
+and the test phase).
+
+Unit interfaces
+---------------
+
+The units meet at the interfaces below. All of them run on the core clock
+except where a crossing is named.
+
+Slot marker. The machine domain sends, at every slot start, ``slot_event``
+(16 bits), ``slot_phase`` (0 to 4), ``slot_tag`` (a slot count modulo 16
+that sync never reloads) and ``slot_reload``. The core and link domains
+sample them as synchronous crossings inside PLL 1.
+
+Receivers to router. The core sequencer pulses ``rx_read_start`` with
+``rx_read_seq`` four cycles before window cycle 0. The receivers then present
+hit ``(l, j)`` in window cycle ``5*j + (l div 5)`` as ``rx_hit_valid[l]`` with
+``rx_hit_word[l]``. In window cycle 48 they present ``rx_status[l]`` (the
+lane status code) with ``rx_status_valid``.
+
+Router to engine. One write per sense layer and cycle: ``wr_valid``,
+``wr_id`` (hit ID), ``wr_cell`` (the cell's index in the layer's slice,
+``rho`` minus the slice's lowest ``rho``) and ``wr_drift`` (drift time). A
+pulse ``bin_open`` with ``bin_space`` (sequence count modulo 4) at window
+cycle 0 clears that bin space. ``test_start`` with ``test_space`` at window
+cycle 51 makes the next cycle test cycle 0.
+
+Engine to merger. ``result_valid`` pulses at most 18 cycles after test cycle
+39 with ``result_count`` (0 to 16), the accepted seeds in acceptance order
+(bucket, six hit IDs, seed word) and the event's counters. They stay stable
+until the next ``result_valid``.
+
+Merger to transmitters. One record per slot: ``slot_tag``, event word, lane
+flags, seed count and 32 seed words, held stable for 40 cycles after
+``tx_record_valid``. The transmit side copies it into its dual-clock buffer
+and sends it in the frame of the same slot tag. A frame whose record is
+missing or was flushed goes out with zero seeds and the flushed flag.
 
 Clocks, crossings and resets
 ----------------------------

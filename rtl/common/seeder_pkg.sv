@@ -15,7 +15,7 @@ package seeder_pkg;
   localparam logic [7:0] K27_7 = 8'hFB;
 
   // fixed latency in symbols from input frame start to output frame start
-  localparam int LATENCY_SYMBOLS = 94;
+  localparam int LATENCY_SYMBOLS = 95;
 
   typedef logic [23:0] hit_word_t;
   typedef logic [7:0]  hit_id_t;
