@@ -94,4 +94,21 @@ package seeder_pkg;
     case (layer) 0: return 93; 1: return 5; default: return 148; endcase
   endfunction
 
+  // engine results, ids: inner, middle, outer, stereo 1, stereo 3, stereo 5
+  typedef struct packed {
+    logic [3:0]        bucket;
+    hit_id_t [5:0]     ids;
+    seed_word_t        word;
+  } engine_seed_t;
+
+  typedef struct packed {
+    logic [7:0]  bin_overflow;
+    logic [7:0]  middle_overflow;
+    logic [11:0] pair_overflow;
+    logic [7:0]  queue_overflow;
+    logic [7:0]  line_overflow;
+    logic [7:0]  linesol_overflow;
+    logic [7:0]  rank_overflow;
+  } engine_counts_t;
+
 endpackage
