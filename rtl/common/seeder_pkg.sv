@@ -73,13 +73,13 @@ package seeder_pkg;
   localparam int LINE_KEEP       = 4;
 
   // variant parameters, 0 = A (beam-constrained), 1 = B (displaced)
-  function automatic int window_cells (int variant); return variant ? 8 : 6;     endfunction
-  function automatic int prefilter    (int variant); return variant ? 3 : 2;     endfunction
-  function automatic int circle_lanes (int variant); return variant ? 8 : 4;     endfunction
-  function automatic int line_units   (int variant); return variant ? 4 : 2;     endfunction
-  function automatic int tol_r        (int variant); return variant ? 96 : 28;   endfunction
+  function automatic int window_cells (int variant); return (variant != 0) ? 8 : 6;     endfunction
+  function automatic int prefilter    (int variant); return (variant != 0) ? 3 : 2;     endfunction
+  function automatic int circle_lanes (int variant); return (variant != 0) ? 8 : 4;     endfunction
+  function automatic int line_units   (int variant); return (variant != 0) ? 4 : 2;     endfunction
+  function automatic int tol_r        (int variant); return (variant != 0) ? 96 : 28;   endfunction
   function automatic int tol_k        (int variant); return 720;                 endfunction
-  function automatic int cost_r       (int variant); return variant ? 1 : 8;     endfunction
+  function automatic int cost_r       (int variant); return (variant != 0) ? 1 : 8;     endfunction
   localparam int TOL_W2 = 480;
   localparam int TOL_12 = 40;
   localparam int TOL_23 = 28;
@@ -90,7 +90,7 @@ package seeder_pkg;
     case (layer) 0: return -115; 1: return 13; default: return 141; endcase
   endfunction
   function automatic int pred_h(int variant, int layer);
-    if (!variant) return 85;
+    if (variant == 0) return 85;
     case (layer) 0: return 93; 1: return 5; default: return 148; endcase
   endfunction
 
