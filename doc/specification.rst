@@ -139,17 +139,17 @@ frame start therefore sits 0, 2, 4, 6 or 8 bits after the slot boundary for
 ``n mod 5`` equal to 0 to 4, and frames are 29, 29, 29, 29 and 28 symbols
 apart. The ``n mod 5`` count is the slot phase.
 
-======  ==========  ===========================================================
-Symbol  Content     Notes
-======  ==========  ===========================================================
-0       K27.7       start of frame
-1       header      bit 7 truncation flag, bits 6:4 event number mod 8, bits
-                    3:0 hit count (0 to 8)
-2-25    8 hit slots hit ``j`` in symbols ``2 + 3j`` to ``4 + 3j``, most
-                    significant byte first; unused slots are zero
-26      CRC-8       over symbols 1 to 25
-27-     K28.5       idles up to the next frame (one or two)
-======  ==========  ===========================================================
+======  ===========  ==========================================================
+Symbol  Content      Notes
+======  ===========  ==========================================================
+0       K27.7        start of frame
+1       header       bit 7 truncation flag, bits 6:4 event number mod 8, bits
+                     3:0 hit count (0 to 8)
+2-25    8 hit slots  hit ``j`` in symbols ``2 + 3j`` to ``4 + 3j``, most
+                     significant byte first; unused slots are zero
+26      CRC-8        over symbols 1 to 25
+27-     K28.5        idles up to the next frame (one or two)
+======  ===========  ==========================================================
 
 The CRC-8 has polynomial ``x^8 + x^2 + x + 1`` (0x07), initial value 0, no
 reflection and no final inversion. The 8b/10b code is the standard
@@ -161,11 +161,11 @@ The order in which the board processes the hits is a different number, the
 order key ``24*j + l``, because the slots of all lanes arrive side by side.
 
 Link capacity: 24 lanes carry at most 192 hits. The mean is 165, so with a
-Poisson count 1.8% of events exceed 192. For a Poisson count of mean 165 the expected
-number of hits lost to truncation is 0.10 per event, 0.06% of all hits. The
-model run measures both figures with tracks included. The link protocol, with this truncation, is
-an assumption about the upstream transmitter and is marked as such in the
-interface document.
+Poisson count 1.8% of events exceed 192, and the expected number of hits
+lost to truncation is 0.10 per event, 0.06% of all hits. The model run
+measures both figures with tracks included. The link protocol, with this
+truncation, is an assumption about the upstream transmitter and is marked as
+such in the interface document.
 
 Output frame
 ~~~~~~~~~~~~
@@ -544,7 +544,7 @@ C_R            8          1          cost weight of ``|R|``
 =============  =========  =========  ================================================
 
 The values are the starting set. The model run that confirms or changes them
-is recorded in ``runs/model-efficiency.rst``, and this table is updated with
+is recorded in the run record "Model efficiency run", and this table is updated with
 it.
 
 Event schedule and fixed latency
@@ -728,6 +728,6 @@ Variant B
 Variant B keeps the shell and changes only the engines. Its windows are 8
 cells instead of 6 and its prefilter 3 instead of 2, which gives 107 cell
 pairs per middle hit against 59 in variant A, a ratio of 1.81. The model
-run's measured ratio of tested pairs is in ``runs/model-efficiency.rst``. To
+run's measured ratio of tested pairs is in the run record "Model efficiency run". To
 spend the same region, B has 8 circle lanes and 4 line units per engine
 against 4 and 2 in A.
