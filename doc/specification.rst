@@ -699,22 +699,8 @@ cycles, so at most 3 slots. An accept is refused and counted only when its
 copy cannot finish before the pre-buffer slot is reused, 16 slots after the
 event. There is no spacing rule between accepts.
 
-A record is a sequence of 36-bit words.
-
-========  ====================================================================
-Word      Content
-========  ====================================================================
-0         ``0xA``, event number, number of hits (8 bits), seed count (6 bits),
-          reload and flushed bits
-1         input lane flags (24 bits)
-2 to 4    hit count of every lane, 4 bits each
-5 on      hits present, in hit ID order, three hits in two words
-then      seeds, 48 bits each, three seeds in four words
-last      ``0xE``, event number, record length
-========  ====================================================================
-
-A record has at most 6 + 128 + 43 + 1 = 178 words. The copier checks the
-event number at the start and the end of a copy and counts a mismatch. A
+The record format is in the interface document (section Spy record), and
+a record has at most 178 words. The copier checks the event number at the start and the end of a copy and counts a mismatch. A
 freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.

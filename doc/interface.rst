@@ -1,0 +1,248 @@
+Triplet seeder interface
+========================
+
+This document describes what the crate, the upstream link transmitters, the
+fitter and the crate controller see of the board: pins, link protocols,
+registers and the spy record. The internal algorithm is in the
+"Triplet seeder specification". Figures marked *assumed* are not fixed by
+the board and must be confirmed by the group that owns the other side.
+
+Ports and pins
+--------------
+
+Every port and its pin, bank, pair and I/O standard is listed in the pin and
+bank table in the "Pin and bank plan" document, which is checked against the
+Trellis database for the LFE5U-85F in CABGA554 by the pin check of the
+build. The summary by bank:
+
+=====  ===========  =====  =====================================================
+Bank   Side         VCCIO  Use
+=====  ===========  =====  =====================================================
+7      left upper   2.5 V  input lanes 0 to 11, machine clock on the PLL input
+                           pair, sync and accept (all LVDS)
+2      right upper  2.5 V  input lanes 12 to 23 (LVDS)
+3      right lower  2.5 V  output lanes 0 to 7 (true LVDS), SRAM
+6      left lower   2.5 V  SRAM, local oscillator
+4      bottom       2.5 V  SRAM
+0, 1   top          3.3 V  SPI, slot address, reset, LEDs
+8      bottom       3.3 V  configuration only
+=====  ===========  =====  =====================================================
+
+============  ======  =============================================================
+Port          Dir     Function
+============  ======  =============================================================
+mclk          in      40 MHz machine clock, LVDS
+sync_in       in      LVDS, high for one machine cycle at the start of slot 0
+accept_in     in      LVDS, high for one machine cycle per accepted event
+rx[23:0]      in      input lanes, 480 Mb/s LVDS
+tx[7:0]       out     output lanes, 480 Mb/s LVDS
+osc_clk       in      local oscillator, 25 MHz (*assumed*), LVCMOS25
+reset_n       in      board reset, LVCMOS33, low active
+slot_addr     in      board number 0 to 7 (the sector), LVCMOS33
+spi_*         in/out  register port (sck, cs_n, mosi in, miso out), LVCMOS33
+sram_*        out/io  1M x 36 synchronous pipelined SRAM, LVCMOS25 (*assumed*
+                      2.5 V SRAM I/O)
+led[3:0]      out     PLL lock, lanes aligned, seeding, error
+============  ======  =============================================================
+
+Input link protocol
+-------------------
+
+The upstream transmitters must follow the input frame format and timing of
+the specification's "Link frames" section. The requirements on them are:
+
+* Every lane runs at 480 Mb/s with 8b/10b, mesochronous with the machine
+  clock (*assumed*: the transmitters are clocked from the same machine
+  clock).
+* Frame ``n`` starts at symbol ``ceil(28.8 * n)`` counted from the slot after
+  sync, and the gaps are filled with K28.5.
+* At the board's pins a lane may lag its nominal position by at most 2
+  symbols, including cable skew and drift (*assumed* budget).
+* An event's hits are spread over the lanes so that no lane carries more than
+  8. An event with more than 192 hits is truncated by the transmitter and
+  every lane's truncation flag is set (*assumed*: at a mean of 165 hits
+  1.8% of events are truncated).
+* Bits 6:4 of every header carry the event number modulo 8, counted from 0 at
+  sync.
+* The eye at the board's receiver is open for at least 0.5 UI (1042 ps)
+  (*assumed*). The receiver centres its sampling point in steps of 4 delay
+  taps.
+
+After reset or loss of alignment a lane needs idles or frames to realign. A
+lane is back within 100 events of its data becoming good again, and the
+other lanes are not affected meanwhile.
+
+Output link protocol
+--------------------
+
+The output frames follow the specification's "Output frame" section. Output
+frame ``n`` starts exactly 95 symbols after the nominal start of input frame
+``n``, so the fitter sees the seeds of every event a fixed 1979.2 ns after
+the end of its last hit symbol. The eight output lanes start their frames in
+the same symbol. An event whose data was lost to a reset still gets its
+frame, with zero seeds and the flushed flag.
+
+Sync and accept
+---------------
+
+``sync_in`` and ``accept_in`` are sampled on the rising machine clock edge.
+*Assumed* input timing at the pins: setup 3 ns and hold 1 ns against
+``mclk``.
+
+A sync sets the event number, slot phase and slot count to zero at the start
+of the next machine cycle, which becomes the start of slot 0. Events already
+in flight get the reload flag. A sync that arrives exactly at a slot start
+that already had phase 0 and the expected event number changes nothing.
+
+An accept in slot ``s`` names the event of slot ``s - accept_delay``. Accepts
+are queued, eight deep, and the spy copier takes them in order. An accept
+is refused and counted when its copy cannot finish before the event's
+pre-buffer slot is reused 16 slots after the event, when the queue is full,
+or while the buffer is frozen.
+
+Register port
+-------------
+
+The crate controller reaches the registers over SPI (mode 0, at most 10 MHz
+*assumed*) on the control clock, which comes from the local oscillator, so
+the port works without the machine clock. A transaction is framed by
+``spi_cs_n`` low and has 72 bits, most significant bit first.
+
+=========  ======  ============================================================
+Bits       Dir     Content
+=========  ======  ============================================================
+71:64      in      command: 0x01 write, 0x02 read
+63:48      in      register address
+47:40      --      turnaround, 8 bit times for the access to complete
+39:8       in/out  write data (in) or read data (out)
+7:0        out     status: 0x00 done, 0x01 timed out, 0x02 domain without clock
+                   or in reset, 0x03 no such register
+=========  ======  ============================================================
+
+Every access to a register in another clock domain goes through a
+request-acknowledge bridge with a tag that the acknowledge echoes. A late
+acknowledge with a stale tag is discarded. An access to a domain whose clock
+is absent, whose PLL is unlocked or which is in reset is refused at once with
+status 0x02 and has no effect. An access that gets no acknowledge within 64
+control cycles ends with status 0x01. A write that ends with 0x01 may or may
+not have taken effect, and the register must be read back.
+
+Register map
+~~~~~~~~~~~~
+
+=========  ====  =======  ===============================================================
+Address    Dom.  Access   Content
+=========  ====  =======  ===============================================================
+0x0000     ctl   RO       identifier, 0x5EED000A (variant A) or 0x5EED000B (variant B)
+0x0001     ctl   RO       status: PLL locks, machine clock present, domain resets
+0x0002     ctl   RW       soft reset requests, bit 0 machine, 1 core, 2 link RX left,
+                          3 link RX right, 4 link TX, 5 SRAM; self-clearing
+0x0003     ctl   RW       spy control: bit 0 freeze
+0x0004     core  RW       input lane enable, 24 bits, default all ones
+0x0005     core  RO       input lanes aligned, 24 bits
+0x0006     core  RO       board number from the slot address pins
+0x0010     core  RO       events processed
+0x0011     core  RO       router drops
+0x0012     core  RO       bin overflow hits
+0x0013     core  RO       middle list overflow hits
+0x0014     core  RO       pair overflow pairs
+0x0015     core  RO       candidate queue overflow
+0x0016     core  RO       line work overflow
+0x0017     core  RO       line solution overflow
+0x0018     core  RO       rank overflow
+0x0019     core  RO       seeds left out by the merger
+0x001A     core  RO       truncated events
+0x001B     core  RO       reloaded events
+0x001C     core  RO       flushed events
+0x0100+4l  rx    RO       lane ``l``: CRC errors, code errors, event mismatches and
+                          missing frames at offsets 0 to 3
+0x0180+l   rx    RO       lane ``l``: realignments
+0x0200     core  RO       tolerances T_R, T_K or T_C, W2, T12, T23, T_L (fixed at
+                          build time in this version)
+0x1000     core  RW       drift table address: layer in bits 13:11, entry in 10:0
+0x1001     core  RW       drift table data, 5 bits; a write stores to all four engines
+0x2000     sram  RW       accept delay, 0 to 12 slots
+0x2001     sram  RO       spy write pointer (record number)
+0x2002     sram  RO       spy wrap count
+0x2003     sram  RO       refused accepts
+0x2004     sram  RO       copy mismatches (event number changed during a copy)
+0x2010     sram  RW       SRAM read address (auto-incremented by reads of 0x2011)
+0x2011     sram  RO       SRAM read data, 36 bits in two reads: bits 31:0, then 35:32
+=========  ====  =======  ===============================================================
+
+Counters are 32 bits and wrap. They are cleared by a write of any value to
+their address.
+
+Spy record
+----------
+
+A record is a sequence of 36-bit words in a 256-word slot of the SRAM.
+
+========  =======================================================================
+Word      Content
+========  =======================================================================
+0         bits 35:32 0xA, 31:16 event number, 15:8 number of hits, 7:2 seed
+          count, 1 reload, 0 flushed
+1         bits 23:0 input lane flags
+2 to 4    hit count of every lane, 4 bits each, lane 0 in bits 3:0 of word 2,
+          eight lanes per word
+5 on      the hits present, in hit ID order, three hits in two words (the
+          first hit in bits 35:12 of the first word)
+then      the seeds, 48 bits each, three seeds in four words
+last      bits 35:32 0xE, 31:16 event number, 15:0 record length in words
+========  =======================================================================
+
+A record has at most 6 + 128 + 43 + 1 = 178 words.
+
+Where requests meet
+-------------------
+
+========================================  ===================================================
+Requests                                  Outcome
+========================================  ===================================================
+A counter is read while it counts         The bridge samples all 32 bits in one cycle of the
+                                          counter's domain, so the value read existed at that
+                                          cycle.
+A counter is cleared in the cycle it      The clear wins and the increment is counted after it,
+counts                                    so the counter reads 1.
+Two soft reset requests for one domain    The second has no further effect while the first is
+                                          in progress.
+A lane enable write during an event       It takes effect at the next slot start in the link
+                                          domain. The event in progress uses the old value.
+A drift table write while hits are        The order is free. Hits written before the table
+binned                                    write use the old entry, later ones the new. Tables
+                                          should be written with the lanes disabled.
+A spy record read while copies run        The copy wins. A record can be read torn, which its
+                                          trailer's event number shows. Freeze stops copies.
+An accept during freeze                   Refused and counted.
+Two accepts for the same event            Both are queued and copied, into two records.
+A sync in the middle of a slot            The new slot starts with the sync. Events in flight
+                                          get the reload flag.
+Two seeds share a hit                     The seed with the lower bucket wins, then the lower
+                                          engine number, then the earlier one in the engine's
+                                          own order. The other is dropped without a count,
+                                          because this is the intended resolution.
+A register access to a domain in reset    Refused at once with status 0x02.
+========================================  ===================================================
+
+External interface budgets
+--------------------------
+
+SRAM at 100 MHz, 10 ns per cycle, with the address, control and data
+outputs registered in the I/O cells and the SRAM clock forwarded through an
+output register on the same edge.
+
+=============================================  ==========  ===================
+Item                                           Value       Source
+=============================================  ==========  ===================
+FPGA output clock to pad, registered I/O        4.5 ns      *assumed*
+Board trace, each direction                     1.0 ns      *assumed*
+SRAM setup / hold                               1.5 / 0.5   *assumed*
+SRAM clock to output                            3.0 ns      *assumed*
+FPGA input setup, registered I/O                1.0 ns      *assumed*
+Write path: 4.5 + 1.0 - 0 + 1.5                 7.0 ns      slack 3.0 ns
+Read path: 1.0 (clock) + 3.0 + 1.0 + 1.0        6.0 ns      slack 4.0 ns
+=============================================  ==========  ===================
+
+The SRAM controller is not built yet, so these figures are not yet checked
+against the routed design.
