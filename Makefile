@@ -12,6 +12,10 @@ FULL_TARGETS :=
 
 include $(sort $(wildcard mk/*.mk))
 
+JOBS ?= 6
+
 .PHONY: test full
-test: $(CI_TARGETS)
-full: $(FULL_TARGETS)
+test:
+	scripts/run_targets.sh $(JOBS) $(CI_TARGETS)
+full:
+	scripts/run_targets.sh $(JOBS) $(FULL_TARGETS)
