@@ -1,0 +1,328 @@
+"""Seeding engine: bins, pair enumeration, circle test, line units and ranker.
+
+Hits are binned in write order, then the middle hits are paired with inner
+and outer bin slots and tested in circle lanes over the first C_P cycles of
+the test phase. Passing pairs queue up for the line units, which look for a
+stereo hit in each stereo layer that lies on a straight line in z. The
+engine's seeds are ranked by cost and accepted when they share no hit.
+"""
+
+from dataclasses import dataclass, field
+
+from .params import SLICE_CELLS, SLICE_LOW
+from .tables import TABLES
+
+BINNED_LAYERS = (0, 1, 3, 4, 5)
+MIDDLE = 2
+COUNT_NAMES = ('bin_overflow', 'middle_overflow', 'pair_overflow', 'queue_overflow',
+               'line_overflow', 'linesol_overflow', 'rank_overflow')
+
+# pair status codes kept for the loss breakdown
+PAIR_UNTESTED = 'untested'
+PAIR_FAILED = 'circle'
+PAIR_QUEUE_FULL = 'queue'
+
+
+@dataclass
+class Candidate:
+    index: int
+    queue_cycle: int
+    middle: int
+    inner: int
+    outer: int
+    signs: int
+    r: int
+    k: int
+    rho: tuple
+    d: tuple
+    started: int = None
+    cycles: int = 0
+    solutions_cut: int = 0
+    seed: object = None
+
+
+@dataclass
+class Seed:
+    bucket: int
+    cost: int
+    ids: tuple  # inner, middle, outer, stereo layers 1, 3, 5
+    word: int
+    queue_index: int
+    m: int
+    w2: int
+    e23: int
+    r: int
+    engine: int
+
+
+@dataclass
+class EngineResult:
+    engine: int
+    candidates: list
+    seeds: list
+    accepted: list
+    counts: tuple
+    cycles: tuple
+    stats: dict = field(default_factory=dict)
+    pairs: dict = field(default_factory=dict)
+    dropped: set = field(default_factory=set)
+    rejected: list = field(default_factory=list)
+    rank_cut: list = field(default_factory=list)
+
+    def count(self, name):
+        return self.counts[COUNT_NAMES.index(name)]
+
+
+def position(rho, d, side):
+    return 64 * rho + 32 + side * d
+
+
+def seed_word(inner, middle, outer, signs, w2, e23, engine, cost):
+    quality = min(31, cost >> 2)
+    return ((inner << 40) | (middle << 32) | (outer << 24) | (signs << 21)
+            | (((w2 >> 2) & 0xFF) << 13) | (((e23 >> 1) & 0x3F) << 7) | (engine << 5) | quality)
+
+
+def sides(index):
+    return (-1 if index & 4 else 1, -1 if index & 2 else 1, -1 if index & 1 else 1)
+
+
+def circle_test(variant_b, params, a, b, d1, d2, d3):
+    """Best passing drift-side combination as (signs, R, K), or None."""
+    best = None
+    for index in range(8):
+        s1, s2, s3 = sides(index)
+        r = 64 * (a + b) + s1 * d1 + s3 * d3 - 2 * s2 * d2
+        if abs(r) > params.t_r:
+            continue
+        k = 64 * (b - a) + s3 * d3 - s1 * d1
+        if abs(k + 3 * r if variant_b else k) > params.t_k:
+            continue
+        if best is None or abs(r) < abs(best[1]):
+            best = (index, r, k)
+    return best
+
+
+class Bins:
+    """Bin space of one event: K slots per cell for the five binned layers, and the middle list."""
+
+    def __init__(self, params, writes):
+        self.k = params.k
+        self.slots = {layer: [[] for _ in range(SLICE_CELLS[layer])] for layer in BINNED_LAYERS}
+        self.middle = []
+        self.bin_overflow = 0
+        self.middle_overflow = 0
+        self.dropped = set()
+
+        for layer in range(6):
+            for hit_id, rho, drift in writes[layer]:
+                d = TABLES[layer][drift]
+                if layer == MIDDLE:
+                    if len(self.middle) < params.middle_max:
+                        self.middle.append((hit_id, rho, d))
+                    else:
+                        self.middle_overflow += 1
+                        self.dropped.add(hit_id)
+                    continue
+                cell = self.slots[layer][rho - SLICE_LOW[layer]]
+                if len(cell) < self.k:
+                    cell.append((hit_id, d))
+                else:
+                    self.bin_overflow += 1
+                    self.dropped.add(hit_id)
+
+    def cell(self, layer, rho):
+        index = rho - SLICE_LOW[layer]
+        if 0 <= index < SLICE_CELLS[layer]:
+            return self.slots[layer][index]
+        return ()
+
+
+def enumerate_pairs(params, bins, variant_b):
+    """Walk the middle list through the circle lanes; returns candidates in queue order."""
+    p, w = params.p, params.w
+    arrivals = []
+    pairs = {}
+    untested = 0
+    cycle = 0
+    n_pairs = 0
+
+    for middle_id, rho_m, d2 in bins.middle:
+        lanes = [[] for _ in range(p)]
+        for a in range(-w, w + 1):
+            inner_cell = bins.cell(0, rho_m + a)
+            for inner_id, d1 in inner_cell:
+                for b in range(-w, w + 1):
+                    if abs(a + b) > params.f:
+                        continue
+                    for outer_id, d3 in bins.cell(4, rho_m + b):
+                        lanes[(a + w) % p].append((a, b, inner_id, d1, outer_id, d3))
+        n_m = max(1, max(len(lane) for lane in lanes))
+
+        for step in range(n_m):
+            t = cycle + step
+            for lane in lanes:
+                if step >= len(lane):
+                    continue
+                a, b, inner_id, d1, outer_id, d3 = lane[step]
+                key = (middle_id, inner_id, outer_id)
+                n_pairs += 1
+                if t >= params.c_p:
+                    untested += 1
+                    pairs[key] = PAIR_UNTESTED
+                    continue
+                result = circle_test(variant_b, params, a, b, d1, d2, d3)
+                if result is None:
+                    pairs[key] = PAIR_FAILED
+                    continue
+                signs, r, k = result
+                arrivals.append(Candidate(
+                    index=None, queue_cycle=t + params.circle_delay, middle=middle_id,
+                    inner=inner_id, outer=outer_id, signs=signs, r=r, k=k,
+                    rho=(rho_m + a, rho_m, rho_m + b), d=(d1, d2, d3)))
+                pairs[key] = arrivals[-1]
+        cycle += n_m
+
+    return arrivals, pairs, untested, cycle, n_pairs
+
+
+def stereo_solutions(bins, layer, target, tolerance):
+    """(x, hit_id) of a stereo layer with |x - target| <= tolerance, in cell, slot, side order."""
+    found = []
+    for rho in range((target - tolerance) // 64 - 1, (target + tolerance) // 64 + 2):
+        for hit_id, d in bins.cell(layer, rho):
+            for side in (1, -1):
+                x = position(rho, d, side)
+                if abs(x - target) <= tolerance:
+                    found.append((x, hit_id))
+    return found
+
+
+def line_window(params, bins, q2):
+    low = max((q2 - params.w2) // 64, SLICE_LOW[3])
+    high = min((q2 + params.w2) // 64, SLICE_LOW[3] + SLICE_CELLS[3] - 1)
+    return [(rho, hit_id, d) for rho in range(low, high + 1) for hit_id, d in bins.cell(3, rho)]
+
+
+def predictions(params, candidate):
+    (rho1, rho2, rho3), (d1, d2, d3) = candidate.rho, candidate.d
+    p2 = position(rho2, d2, sides(candidate.signs)[1])
+    return [p2 + ((g * candidate.k + h * candidate.r) >> 8) for g, h in zip(params.g, params.h)]
+
+
+def line_test(params, bins, candidate, engine):
+    """Best stereo match of a candidate as a Seed, or None."""
+    q1, q2, q3 = predictions(params, candidate)
+    best = None
+    for rho, hit_id2, d in line_window(params, bins, q2):
+        for side in (1, -1):
+            x2 = position(rho, d, side)
+            if abs(x2 - q2) > params.w2:
+                continue
+
+            inner = stereo_solutions(bins, 1, q1 + q2 - x2, params.t12)
+            outer = stereo_solutions(bins, 5, q2 + q3 - x2, params.t23)
+            candidate.solutions_cut += max(0, len(inner) - params.line_keep)
+            candidate.solutions_cut += max(0, len(outer) - params.line_keep)
+
+            for x1, hit_id1 in inner[:params.line_keep]:
+                e12 = x1 + x2 - (q1 + q2)
+                for x3, hit_id3 in outer[:params.line_keep]:
+                    e23 = x2 + x3 - (q2 + q3)
+                    m = 21 * e12 + 41 * e23
+                    if abs(m) <= params.t_l and (best is None or abs(m) < abs(best[0])):
+                        best = (m, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
+
+    if best is None:
+        return None
+    m, hit_id1, hit_id2, hit_id3, w2, e23 = best
+    cost = ((params.c_r * abs(candidate.r)) >> 2) + (abs(m) >> 4)
+    word = seed_word(candidate.inner, candidate.middle, candidate.outer, candidate.signs,
+                     w2, e23, engine, cost)
+    return Seed(bucket=min(15, cost >> 3), cost=cost,
+                ids=(candidate.inner, candidate.middle, candidate.outer, hit_id1, hit_id2, hit_id3),
+                word=word, queue_index=candidate.index, m=m, w2=w2, e23=e23, r=candidate.r,
+                engine=engine)
+
+
+def schedule_line_units(params, bins, queue):
+    """Start candidates on the line units; returns the number started and the last busy cycle + 1."""
+    for candidate in queue:
+        q2 = predictions(params, candidate)[1]
+        candidate.cycles = max(1, len(line_window(params, bins, q2)))
+
+    free_at = [0] * params.l
+    started = 0
+    stopped = False
+    span = 0
+    for t in range(params.t_test):
+        for unit in range(params.l):
+            if stopped or started == len(queue):
+                break
+            if free_at[unit] > t:
+                continue
+            candidate = queue[started]
+            if candidate.queue_cycle > t - 1:
+                break
+            if t + candidate.cycles - 1 > params.t_test - 1:
+                stopped = True
+                break
+            candidate.started = t
+            free_at[unit] = t + candidate.cycles
+            span = max(span, free_at[unit])
+            started += 1
+    return started, span
+
+
+def rank(params, seeds):
+    ordered = sorted(seeds, key=lambda seed: (seed.bucket, seed.queue_index))
+    used = set()
+    accepted, rejected = [], []
+    for seed in ordered[:params.rank_max]:
+        if used.isdisjoint(seed.ids):
+            accepted.append(seed)
+            used.update(seed.ids)
+        else:
+            rejected.append(seed)
+    return accepted, rejected, ordered[params.rank_max:]
+
+
+def run_engine(variant, params, engine, writes):
+    """Run one engine on one event's writes (writes[layer] = [(hit_id, rho, drift_time)])."""
+    variant_b = variant == 'B'
+    bins = Bins(params, writes)
+
+    arrivals, pairs, untested, pair_cycles, n_pairs = enumerate_pairs(params, bins, variant_b)
+    queue = arrivals[:params.queue_max]
+    for index, candidate in enumerate(queue):
+        candidate.index = index
+    for candidate in arrivals[params.queue_max:]:
+        pairs[(candidate.middle, candidate.inner, candidate.outer)] = PAIR_QUEUE_FULL
+
+    started, line_span = schedule_line_units(params, bins, queue)
+    seeds = []
+    linesol_overflow = 0
+    for candidate in queue[:started]:
+        candidate.seed = line_test(params, bins, candidate, engine)
+        linesol_overflow += candidate.solutions_cut
+        if candidate.seed is not None:
+            seeds.append(candidate.seed)
+
+    accepted, rejected, rank_cut = rank(params, seeds)
+
+    counts = (bins.bin_overflow, bins.middle_overflow, untested,
+              len(arrivals) - len(queue), len(queue) - started, linesol_overflow, len(rank_cut))
+    stats = {
+        'middle': len(bins.middle),
+        'pairs': n_pairs,
+        'pairs_tested': n_pairs - untested,
+        'pair_cycles': pair_cycles,
+        'candidates': len(arrivals),
+        'line_work': sum(candidate.cycles for candidate in queue),
+        'line_cycles': line_span,
+        'seeds': len(seeds),
+    }
+    return EngineResult(engine=engine, candidates=queue, seeds=seeds, accepted=accepted,
+                        counts=counts, cycles=(min(pair_cycles, params.c_p), line_span),
+                        stats=stats, pairs=pairs, dropped=bins.dropped, rejected=rejected,
+                        rank_cut=rank_cut)

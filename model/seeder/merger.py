@@ -1,0 +1,31 @@
+"""Seed merger over the four engines."""
+
+from dataclasses import dataclass, field
+
+
+@dataclass
+class MergeResult:
+    seeds: list
+    left_out: int
+    rejected: list = field(default_factory=list)
+    cut: list = field(default_factory=list)
+
+
+def merge(engine_results, merge_max=32):
+    """Merge the engines' accepted seeds by bucket, engine and acceptance order."""
+    ordered = []
+    for result in sorted(engine_results, key=lambda result: result.engine):
+        ordered += [(seed.bucket, result.engine, order, seed) for order, seed in enumerate(result.accepted)]
+    ordered.sort(key=lambda entry: entry[:3])
+    ordered = [entry[3] for entry in ordered]
+
+    used = set()
+    seeds, rejected = [], []
+    for seed in ordered[:merge_max]:
+        if used.isdisjoint(seed.ids):
+            seeds.append(seed)
+            used.update(seed.ids)
+        else:
+            rejected.append(seed)
+    cut = ordered[merge_max:]
+    return MergeResult(seeds, len(cut), rejected, cut)
