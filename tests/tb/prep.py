@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Turn a case folder into the flat stimulus files that tb_top reads."""
+import argparse
+import json
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import caseio  # noqa: E402
+
+SLOT_PS = 600_000
+MCLK_PS = 25_000
+DOMAIN_BITS = {'machine': 0, 'core': 1, 'rx_left': 2, 'rx_right': 3, 'tx': 4,
+               'sram': 5, 'control': 6}
+
+
+def bit_time(k):
+    return (k * 25000 + 6) // 12
+
+
+def bits_to_ps(bits):
+    return round(bits * 25000 / 12)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('case')
+    parser.add_argument('out')
+    parser.add_argument('--no-event-check', action='store_true',
+                        help='check frame positions only (loopback)')
+    args = parser.parse_args()
+
+    case = pathlib.Path(args.case)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    meta = caseio.read_meta(case)
+    lanes = caseio.read_lanes(case / 'lanes.txt')
+    symbols = len(lanes[0])
+
+    # lane codes, lane-major, for $readmemh
+    with open(out / 'lanes.mem', 'w') as handle:
+        for lane in range(caseio.LANES_IN):
+            handle.write('\n'.join('%03x' % code for code in lanes[lane]))
+            handle.write('\n')
+
+    if (case / 'expected.txt').exists():
+        expected = caseio.read_expected(case / 'expected.txt')
+        events = {n: record.event_word & 0xFFFF for n, record in expected.items()}
+    elif args.no_event_check:
+        first = meta['warmup_slots']
+        events = {n: 0 for n in range(first, first + meta['n_events'])}
+    else:
+        sys.exit('%s: expected.txt is missing' % case)
+
+    tb = meta.get('tb', {})
+    lines = ['symbols %d' % symbols, 'board %d' % meta['board']]
+    lines.append('reset_ps %d' % int(tb.get('reset_us', 2.0) * 1_000_000))
+    lines.append('osc_half_ps %d' % tb.get('osc_half_ps', 20001))
+    lines.append('event_check %d' % (0 if args.no_event_check else 1))
+
+    for lane, bits in caseio.lane_delays(meta).items():
+        lines.append('delay %d %d' % (lane, bits_to_ps(bits)))
+    for lane, (amplitude, period) in caseio.lane_drifts(meta).items():
+        lines.append('drift %d %d %d' % (lane, bits_to_ps(amplitude), max(1, round(period))))
+    for step in tb.get('delay_steps', []):
+        lines.append('step %d %d %d' % (step['lane'], step['bit'], bits_to_ps(step['delay_bits'])))
+
+    syncs = caseio.sync_slots(meta)
+    for slot in syncs:
+        lines.append('sync %d' % slot)
+
+    for reset in tb.get('resets', []):
+        bit = DOMAIN_BITS[reset['domain']]
+        on_ps = round(reset['assert_slot'] * SLOT_PS + reset.get('assert_offset_ps', 0))
+        off_ps = round(reset['release_slot'] * SLOT_PS + reset.get('release_offset_ps', 0))
+        lines.append('reset %d %d %d' % (bit, on_ps, off_ps))
+
+    for first, last in tb.get('exempt_slots', []):
+        lines.append('exempt %d %d' % (first, last))
+
+    for n in sorted(events):
+        lines.append('event %d %d' % (n, events[n]))
+
+    # stop once the last event's frame and a few idles are out
+    last = max(events)
+    stop_bit = 10 * ((288 * last + 9) // 10 + 95 + 40)
+    stop_ps = bit_time(stop_bit)
+    if symbols < (288 * last + 9) // 10 + 28:
+        sys.exit('%s: lanes.txt ends before the frame of event %d' % (case, last))
+    lines.append('stop_ps %d' % stop_ps)
+
+    (out / 'stim.txt').write_text('\n'.join(lines) + '\n')
+
+
+if __name__ == '__main__':
+    main()
