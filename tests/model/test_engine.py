@@ -1,0 +1,326 @@
+import pytest
+
+from seeder import tables
+from seeder.engine import circle_test, run_engine, seed_word
+from seeder.params import params_for
+
+from handmade import drift_time, engine_writes
+
+A = params_for("A")
+B = params_for("B")
+PARAMS = {"A": A, "B": B}
+
+
+# Drift tables
+
+@pytest.mark.parametrize("layer, time, distance", [
+    (0, 0, 0), (0, 3, 0), (0, 4, 1), (0, 11, 1), (0, 12, 2),
+    (0, 233, 30), (0, 234, 31), (0, 2047, 31),
+    (2, 7, 1), (2, 2047, 31),
+    (5, 7, 0), (5, 8, 1), (5, 479, 30), (5, 480, 31),
+])
+def test_drift_table_points(layer, time, distance):
+    assert tables.drift_distance(layer, time) == distance
+
+
+def test_drift_helper_matches_tables():
+    for layer in range(6):
+        for distance in range(32):
+            assert tables.drift_distance(layer, drift_time(layer, distance)) == distance
+
+
+# Circle test: R and K of every sign combination
+#
+# R = 64(a+b) + s1 d1 + s3 d3 - 2 s2 d2, K = 64(b-a) + s3 d3 - s1 d1, index 4[s1<0] + 2[s2<0] + [s3<0].
+# The comment after each case lists R for indices 0 to 7.
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
+    (0, 1, 1, 31, 3, (1, 0, 60)),       # 6 0 130 124 4 -2 128 122
+    (0, -1, 3, 31, 1, (3, 0, -68)),     # -122 -124 2 0 -128 -130 -4 -6
+    (0, 1, 3, 31, 1, (4, 0, 68)),       # 6 4 130 128 0 -2 124 122
+    (0, -1, 1, 31, 3, (6, 0, -60)),     # -122 -128 2 -4 -124 -130 0 -6
+    (0, 0, 5, 3, 1, (0, 0, -4)),        # 0 -2 12 10 -10 -12 2 0, tie of 0 and 7
+    (-1, 1, 5, 3, 8, (3, 3, 115)),      # 7 -9 19 3 -3 -19 9 -7, tie of 3 and 4
+])
+def test_circle_both_variants(variant, a, b, d1, d2, d3, expected):
+    assert tuple(circle_test(variant == "B", PARAMS[variant], a, b, d1, d2, d3)) == expected
+
+
+@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
+    (0, -1, 1, 19, 1, (2, -24, -64)),   # -100 -102 -24 -26 -102 -104 -26 -28
+    (0, 1, 1, 19, 1, (5, 24, 64)),      # 28 26 104 102 26 24 102 100
+    (6, -6, 30, 5, 20, (6, 0, -718)),   # 40 0 60 20 -20 -60 0 -40, index 1 has K = -818
+    (-5, 5, 0, 7, 31, (0, 17, 671)),    # 17 -45 45 -17 ..., ties of s1 as d1 = 0
+    (0, 2, 0, 0, 0, None),              # R = 128 everywhere
+])
+def test_circle_variant_a(a, b, d1, d2, d3, expected):
+    result = circle_test(False, A, a, b, d1, d2, d3)
+    assert (None if result is None else tuple(result)) == expected
+
+
+@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
+    (0, -1, 1, 1, 1, (2, -60, -64)),    # -64 -66 -60 -62 -66 -68 -62 -64
+    (0, 1, 1, 1, 1, (5, 60, 64)),       # 64 62 68 66 62 60 66 64
+    (6, -6, 1, 9, 1, (7, 16, -768)),    # -16 -18 20 18 -18 -20 18 16, K + 3R = -720 at index 7
+    (-6, 6, 1, 9, 1, (0, -16, 768)),    # K + 3R = 720 at index 0, index 7 gives 816
+    (6, -6, 30, 5, 20, (6, 0, -718)),   # index 0 passes with R = 40, index 1 fails K + 3R = -818
+    (-5, 5, 0, 7, 31, (3, -17, 609)),   # index 0 has K + 3R = 722, index 3 has 558
+    (0, 2, 0, 0, 0, None),              # R = 128 > 96
+])
+def test_circle_variant_b(a, b, d1, d2, d3, expected):
+    result = circle_test(True, B, a, b, d1, d2, d3)
+    assert (None if result is None else tuple(result)) == expected
+
+
+# Seed word
+
+@pytest.mark.parametrize("fields, word", [
+    # inner, middle, outer, signs, w2, E23, engine, cost
+    ((17, 42, 99, 3, -37, -20, 1, 7), 0x112A637EDB21),
+    ((255, 0, 128, 7, 480, 28, 3, 200), (255 << 40) | (128 << 24) | (7 << 21) | (120 << 13) | (14 << 7) | (3 << 5) | 31),
+    ((1, 2, 3, 0, -480, -28, 0, 0), (1 << 40) | (2 << 32) | (3 << 24) | (0x88 << 13) | (0x32 << 7)),
+    ((0, 0, 0, 0, -1, -1, 2, 4), (0xFF << 13) | (0x3F << 7) | (2 << 5) | 1),
+    ((0, 0, 0, 0, 3, 1, 0, 3), 0),
+])
+def test_seed_word(fields, word):
+    assert seed_word(*fields) == word
+
+
+# One track with its stereo hits, engine 1
+#
+# a = -1, b = +1, d = (5, 3, 8) gives index 3 (+ - -), R = 3, K = 115 by the tie rule.
+# p2 = 640 + 32 - 3 = 669. In variant A, Q1 = 669 + (-12970 >>> 8) = 618,
+# Q2 = 669 + (1750 >>> 8) = 675, Q3 = 669 + (16470 >>> 8) = 733.
+# Stereo hits: layer 3 cell 9 d 30 (x2 = 638 or 578), layer 1 cell 10 d 23 (695 or 649),
+# layer 5 cell 11 d 14 (750 or 722). With x2 = 638, E12 = 40 and E23 = -20, so M = 20.
+# The minus side x2 = 578 has no layer 5 solution.
+
+def track_writes():
+    return engine_writes(
+        (0, 17, 9, 5), (2, 42, 10, 3), (4, 99, 11, 8),
+        (1, 120, 10, 23), (3, 130, 9, 30), (5, 140, 11, 14))
+
+
+def test_track_variant_a():
+    result = run_engine("A", A, 1, track_writes())
+    assert len(result.candidates) == 1
+    candidate = result.candidates[0]
+    assert (candidate.inner, candidate.middle, candidate.outer) == (17, 42, 99)
+    assert (candidate.signs, candidate.r, candidate.k) == (3, 3, 115)
+    assert candidate.queue_cycle == 3
+    assert candidate.started == 4
+    assert candidate.cycles == 1
+
+    assert len(result.seeds) == 1
+    seed = result.seeds[0]
+    assert tuple(seed.ids) == (17, 42, 99, 120, 130, 140)
+    assert (seed.w2, seed.e23, abs(seed.m)) == (-37, -20, 20)
+    # cost = (8 * 3 >> 2) + (20 >> 4)
+    assert (seed.cost, seed.bucket) == (7, 0)
+    assert seed.word == 0x112A637EDB21
+    assert [accepted.word for accepted in result.accepted] == [0x112A637EDB21]
+    assert tuple(result.counts) == (0,) * 7
+
+
+def test_track_variant_b_misses_with_its_own_prediction():
+    # B has H = (93, 5, 148), so Q = (618, 674, 734). E12 becomes 41 for the plus side of
+    # layer 1, and the minus side gives M = 21 * -5 + 41 * -20 = -925.
+    result = run_engine("B", B, 1, track_writes())
+    assert [(c.signs, c.r, c.k) for c in result.candidates] == [(3, 3, 115)]
+    assert result.seeds == []
+
+
+# Pair enumeration, circle lanes and cycles
+#
+# Every drift distance is 31, so each pair with |a + b| <= 2 (A) or 3 (B) passes the circle
+# test. The middle hit (id 1) is in cell 10. Inner hits: ids 2 and 3 in cell 10, 4 in cell 7,
+# 5 in cell 6. Outer hits: ids 6, 7 and 8 in cells 9, 10 and 11.
+
+def lanes_writes():
+    return engine_writes(
+        (2, 1, 10, 31),
+        (0, 2, 10, 31), (0, 3, 10, 31), (0, 4, 7, 31), (0, 5, 6, 31),
+        (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31))
+
+
+@pytest.mark.parametrize("variant, pairs, queue_cycles", [
+    # A: lane (a + 6) mod 4. Lane 2 has a = 0 with six pairs, lane 3 has a = -3 with b = 1 only,
+    # a = -4 (lane 2) has none.
+    ("A", [(2, 6), (4, 8), (2, 7), (2, 8), (3, 6), (3, 7), (3, 8)], [3, 3, 4, 5, 6, 7, 8]),
+    # B: lane (a + 8) mod 8. Lane 0 has the six a = 0 pairs, lane 4 has a = -4 with b = 1,
+    # lane 5 has a = -3 with b = 0 and 1.
+    ("B", [(2, 6), (5, 8), (4, 7), (2, 7), (4, 8), (2, 8), (3, 6), (3, 7), (3, 8)],
+     [3, 3, 3, 4, 4, 5, 6, 7, 8]),
+])
+def test_pair_order_and_lanes(variant, pairs, queue_cycles):
+    result = run_engine(variant, PARAMS[variant], 0, lanes_writes())
+    assert [(c.inner, c.outer) for c in result.candidates] == pairs
+    assert [c.queue_cycle for c in result.candidates] == queue_cycles
+    assert [c.index for c in result.candidates] == list(range(len(pairs)))
+    assert result.stats["pairs_tested"] == len(pairs)
+    assert result.stats["pair_cycles"] == 6
+    assert result.count("pair_overflow") == 0
+
+
+def overflow_writes(lead_without_pairs):
+    # inner d = 31 and the rest 0, so |R| = |64(a + b) +/- 31| > 28 and no pair passes in A
+    hits = []
+    if lead_without_pairs:
+        hits.append((2, 90, 25, 0))
+    hits += [(2, 1 + n, 10, 0) for n in range(7 if not lead_without_pairs else 6)]
+    hits += [(0, 20, 10, 31), (0, 21, 10, 31), (4, 30, 9, 0), (4, 31, 10, 0), (4, 32, 11, 0)]
+    return engine_writes(*hits)
+
+
+def test_pair_budget_of_36_cycles():
+    # seven middle hits of six cycles each, the seventh falls in cycles 36 to 41
+    result = run_engine("A", A, 0, overflow_writes(False))
+    assert result.candidates == []
+    assert result.stats["pairs_tested"] == 36
+    assert result.count("pair_overflow") == 6
+
+
+def test_middle_without_pairs_takes_one_cycle():
+    # 1 + 6 * 6 = 37 cycles, so one pair falls in cycle 36
+    result = run_engine("A", A, 0, overflow_writes(True))
+    assert result.stats["pairs_tested"] == 35
+    assert result.count("pair_overflow") == 1
+
+
+def test_prefilter_edge():
+    # a = -3: b = 1 gives |a + b| = 2 (A passes), b = 0 gives 3 (B only), b = -1 gives 4 (never)
+    writes = engine_writes((2, 1, 10, 31), (0, 4, 7, 31),
+                           (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31))
+    assert [(c.inner, c.outer) for c in run_engine("A", A, 0, writes).candidates] == [(4, 8)]
+    assert [(c.inner, c.outer) for c in run_engine("B", B, 0, writes).candidates] == [(4, 7), (4, 8)]
+
+
+def test_window_edge():
+    # inner cells at a = -6 and -7, outer cells at b = 6 to 9, whatever the circle test says
+    writes = engine_writes((2, 1, 10, 31), (0, 2, 4, 31), (0, 3, 3, 31),
+                           (4, 6, 16, 31), (4, 7, 17, 31), (4, 8, 18, 31), (4, 9, 19, 31))
+    formed = {variant: {(inner, outer) for _, inner, outer in run_engine(variant, PARAMS[variant], 0, writes).pairs}
+              for variant in "AB"}
+    assert formed["A"] == {(2, 6)}
+    assert formed["B"] == {(2, 6), (2, 7), (2, 8), (3, 6), (3, 7), (3, 8)}
+
+
+# Bins and the middle list
+
+def test_third_hit_in_a_cell_overflows():
+    writes = engine_writes((2, 1, 10, 31), (0, 20, 10, 31), (0, 21, 10, 31), (0, 22, 10, 31),
+                           (4, 30, 10, 31))
+    result = run_engine("A", A, 0, writes)
+    assert [(c.inner, c.outer) for c in result.candidates] == [(20, 30), (21, 30)]
+    assert result.count("bin_overflow") == 1
+
+
+def test_middle_list_keeps_write_order():
+    writes = engine_writes((2, 1, 20, 31), (2, 2, 5, 31),
+                           (0, 10, 20, 31), (4, 11, 20, 31), (0, 12, 5, 31), (4, 13, 5, 31))
+    result = run_engine("A", A, 0, writes)
+    assert [(c.middle, c.inner, c.outer, c.queue_cycle) for c in result.candidates] == \
+        [(1, 10, 11, 3), (2, 12, 13, 4)]
+
+
+def test_middle_list_cap():
+    writes = engine_writes(*[(2, 1 + n, n, 0) for n in range(17)], (0, 40, 16, 31), (4, 41, 16, 31))
+    result = run_engine("A", A, 0, writes)
+    # the seventeenth middle hit (id 17, cell 16) is dropped, so its pair never forms
+    assert result.count("middle_overflow") == 1
+    assert all(c.middle != 17 for c in result.candidates)
+
+
+# Line units
+#
+# Six candidates from one middle hit in lane 2 (A) or lane 0 (B), queue cycles 3 to 8.
+# Every candidate window holds the same stereo slots of layer 3, so n_c is their number.
+
+def busy_writes(stereo_cells):
+    hits = [(2, 1, 10, 31), (0, 2, 10, 31), (0, 3, 10, 31),
+            (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31)]
+    for cell in stereo_cells:
+        hits += [(3, 100 + 2 * cell, cell, 16), (3, 101 + 2 * cell, cell, 16)]
+    return engine_writes(*hits)
+
+
+@pytest.mark.parametrize("variant, cells, started, overflow", [
+    # n_c = 20: units start at 4 and 5, the next start at 24 would end at 43
+    ("A", range(5, 15), [4, 5], 4),
+    # n_c = 18: the third candidate starts at 22 and ends exactly at 39
+    ("A", range(5, 14), [4, 5, 22], 3),
+    # four units: starts at 4 to 7, then 24 would end at 43
+    ("B", range(5, 15), [4, 5, 6, 7], 2),
+])
+def test_line_unit_schedule(variant, cells, started, overflow):
+    result = run_engine(variant, PARAMS[variant], 0, busy_writes(cells))
+    assert len(result.candidates) == 6
+    assert [c.started for c in result.candidates[:len(started)]] == started
+    assert all(c.cycles == 2 * len(cells) for c in result.candidates[:len(started)])
+    assert result.count("line_overflow") == overflow
+
+
+# Line match: keep-four rule and best-match tie
+#
+# All axial d = 0 in cells 10, so R = K = 0, index 0 and Q1 = Q2 = Q3 = 672.
+# Layer 3 hit id 50, cell 10 d 1: x2 = 673, then 671.
+# Layer 1: id 60 cell 10 d 5 (677, 667), id 61 cell 10 d 10 (682, 662), id 62 cell 11 d 30 (766, 706).
+# Layer 5: id 70 cell 10 d 19 (691, 653).
+# For x2 = 673 the layer 1 solutions are E12 = 6, -4, 11, -9 and a fifth, 35, that is cut.
+# Kept, the best is E12 = 11 with E23 = -18, M = -507. The cut one would give M = -3.
+# For x2 = 671 the best is E12 = -11 with E23 = 18, M = +507, which loses the tie.
+
+def keep_writes():
+    return engine_writes((2, 1, 10, 0), (0, 2, 10, 0), (4, 3, 10, 0), (3, 50, 10, 1),
+                         (1, 60, 10, 5), (1, 61, 10, 10), (1, 62, 11, 30), (5, 70, 10, 19))
+
+
+@pytest.mark.parametrize("variant, engine", [("A", 0), ("B", 2)])
+def test_keep_four_and_match_tie(variant, engine):
+    result = run_engine(variant, PARAMS[variant], engine, keep_writes())
+    assert len(result.seeds) == 1
+    seed = result.seeds[0]
+    assert tuple(seed.ids) == (2, 1, 3, 61, 50, 70)
+    assert (seed.w2, seed.e23, abs(seed.m)) == (1, -18, 507)
+    # cost = 507 >> 4 = 31, bucket 3, quality 7, z0 bin -9
+    assert (seed.cost, seed.bucket) == (31, 3)
+    assert seed.word == (2 << 40) | (1 << 32) | (3 << 24) | (0x37 << 7) | (engine << 5) | 7
+    assert result.count("linesol_overflow") == 2
+
+
+# Ranker
+#
+# Same axial layout with R = K = 0 and stereo hits id 40 (layer 1, cell 10 d 3: 675, 669),
+# id 41 (layer 3, cell 10 d 1: 673, 671), id 42 (layer 5, cell 10 d 2: 674, 670).
+# With x2 = 673: E12 = 4 or -2, E23 = 3 or -1, best M = 21 * 4 - 41 = 43.
+# With x2 = 671 the best is M = -43, which loses the tie. So w2 = 1, E23 = -1, cost 2.
+
+def rank_writes(middles, inner_distances=(0, 0)):
+    hits = [(2, 1 + n, 10, 0) for n in range(middles)]
+    hits += [(0, 20, 10, inner_distances[0]), (0, 21, 10, inner_distances[1]),
+             (4, 30, 10, 0), (4, 31, 10, 0), (1, 40, 10, 3), (3, 41, 10, 1), (5, 42, 10, 2)]
+    return engine_writes(*hits)
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_ranker_six_ids_and_limit(variant):
+    # five middle hits with four pairs each give 20 seeds that all share the stereo hits.
+    # Seed 7 (middle 2, inner 21, outer 31) shares only stereo hits with seed 0.
+    result = run_engine(variant, PARAMS[variant], 3, rank_writes(5))
+    assert len(result.seeds) == 20
+    assert all(seed.bucket == 0 and seed.cost == 2 for seed in result.seeds)
+    assert [tuple(seed.ids) for seed in result.accepted] == [(20, 1, 30, 40, 41, 42)]
+    assert result.accepted[0].word == (20 << 40) | (1 << 32) | (30 << 24) | (0x3F << 7) | (3 << 5)
+    assert result.count("rank_overflow") == 4
+
+
+def test_ranker_takes_lower_bucket_first():
+    # Inner id 20 has d = 5: R = 5, K = -5, Q = (675, 673, 670), exact match with M = 0,
+    # cost = 8 * 5 >> 2 = 10, bucket 1. Inner id 21 (queue index 2) has cost 2, bucket 0.
+    # All four seeds share the stereo hits, so only the first of bucket 0 is accepted.
+    result = run_engine("A", A, 0, rank_writes(1, inner_distances=(5, 0)))
+    costs = {(seed.ids[0], seed.ids[2]): (seed.cost, seed.bucket) for seed in result.seeds}
+    assert costs[(20, 30)] == (10, 1)
+    assert costs[(21, 30)] == (2, 0)
+    assert [(seed.ids[0], seed.ids[2]) for seed in result.accepted] == [(21, 30)]
