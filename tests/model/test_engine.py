@@ -1,7 +1,7 @@
 import pytest
 
 from seeder import tables
-from seeder.engine import circle_test, run_engine, seed_word
+from seeder.engine import circle_test, predictions, run_engine, seed_word
 from seeder.params import params_for
 
 from handmade import drift_time, engine_writes
@@ -129,6 +129,26 @@ def test_track_variant_b_misses_with_its_own_prediction():
     result = run_engine("B", B, 1, track_writes())
     assert [(c.signs, c.r, c.k) for c in result.candidates] == [(3, 3, 115)]
     assert result.seeds == []
+
+
+# Stereo prediction, Q_s = p2 + ((G_s K + H_s R) >>> 8)
+
+@pytest.mark.parametrize("variant, inner_distances, expected", [
+    # p2 = 669, R = 3, K = 115. A: -12970 >>> 8 = -51 where truncation would give -50
+    ("A", None, [618, 675, 733]),
+    # B: (-13225 + 279) >>> 8 = -51, (1495 + 15) >>> 8 = 5, (16215 + 444) >>> 8 = 65
+    ("B", None, [618, 674, 734]),
+    # p2 = 672, R = 5, K = -5. A: 1000 >>> 8 = 3, 360 >>> 8 = 1, -280 >>> 8 = -2
+    ("A", (5, 0), [675, 673, 670]),
+    # B: 1040 >>> 8 = 4, -40 >>> 8 = -1, 35 >>> 8 = 0
+    ("B", (5, 0), [676, 671, 672]),
+])
+def test_stereo_prediction(variant, inner_distances, expected):
+    if inner_distances is None:
+        candidate = run_engine(variant, PARAMS[variant], 1, track_writes()).candidates[0]
+    else:
+        candidate = run_engine(variant, PARAMS[variant], 0, rank_writes(1, inner_distances)).candidates[0]
+    assert list(predictions(PARAMS[variant], candidate)) == expected
 
 
 # Pair enumeration, circle lanes and cycles
