@@ -1,0 +1,234 @@
+"""Efficiency, fake rate, loss breakdown and engine load from generated events."""
+
+import argparse
+import dataclasses
+import json
+import math
+import random
+import sys
+from collections import Counter
+from multiprocessing import Pool
+
+from .board import process_event
+from .engine import PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, Candidate
+from .events import deal_hits, generate_event, hit_ids, hit_word
+from .params import AXIAL_LAYERS, BOARDS, HITS_MAX, params_for
+from .receiver import good_frame
+
+TARGETS = {'A': 0.98, 'B': 0.95}
+CHUNK = 250
+LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds')
+CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
+          'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
+          'line solution limit', 'line test', 'rank overflow', 'lost in ranking', 'merge overflow',
+          'lost in merging')
+
+
+def loss_cause(track, ids, out):
+    """Why a track that has no output seed was lost, the first cause along the chain."""
+    axial = [track.hit(layer) for layer in AXIAL_LAYERS]
+    if any(hit is None for hit in axial):
+        return 'hit inefficiency'
+    if any(id(hit) not in ids for hit in axial):
+        return 'truncation'
+    inner, middle, outer = (ids[id(hit)] for hit in axial)
+    engine = next((e for e in out.engines if middle in {w[0] for w in out.route.writes[e.engine][2]}), None)
+    if engine is None or any(hit_id in {d[2] for d in out.route.dropped if d[0] == engine.engine}
+                             for hit_id in (inner, middle, outer)):
+        return 'router drop'
+    if middle in engine.dropped:
+        return 'middle overflow'
+    if inner in engine.dropped or outer in engine.dropped:
+        return 'bin overflow'
+
+    status = engine.pairs.get((middle, inner, outer))
+    if status is None:
+        return 'outside windows'
+    if status == PAIR_UNTESTED:
+        return 'pair overflow'
+    if status == PAIR_FAILED:
+        return 'circle test'
+    if status == PAIR_QUEUE_FULL:
+        return 'queue overflow'
+    candidate = status
+    if candidate.started is None:
+        return 'line overflow'
+    seed = candidate.seed
+    if seed is None:
+        stereo = [track.hit(layer) for layer in (1, 3, 5)]
+        if any(hit is None for hit in stereo):
+            return 'hit inefficiency'
+        if any(id(hit) not in ids for hit in stereo):
+            return 'truncation'
+        if candidate.solutions_cut:
+            return 'line solution limit'
+        return 'line test'
+    if any(seed is cut for cut in engine.rank_cut):
+        return 'rank overflow'
+    if any(seed is rejected for rejected in engine.rejected):
+        return 'lost in ranking'
+    if any(seed is cut for cut in out.merged.cut):
+        return 'merge overflow'
+    return 'lost in merging'
+
+
+def run_chunk(job):
+    variant, seed, chunk, n_events, overrides = job
+    params = dataclasses.replace(params_for(variant), **overrides)
+    rng = random.Random(seed * 1000003 + chunk)
+    tally = Counter()
+    causes = Counter()
+    load = {key: [] for key in LOAD_KEYS}
+
+    for _ in range(n_events):
+        board = rng.randrange(BOARDS)
+        event = generate_event(rng, board, variant, params)
+        lanes, truncated = deal_hits(event, rng)
+        ids = hit_ids(lanes)
+        frames = [good_frame([hit_word(hit) for hit in lane], truncated) for lane in lanes]
+        out = process_event(board, variant, frames, 0, params=params)
+
+        tally['events'] += 1
+        tally['hits'] += len(event.hits)
+        tally['hits_lost'] += max(0, len(event.hits) - HITS_MAX)
+        tally['truncated_events'] += truncated
+        for engine in out.engines:
+            for key in LOAD_KEYS:
+                load[key].append(engine.stats[key])
+
+        # seeds by axial hit IDs
+        owner = {hit_id: hit.track for hit_id, hit in
+                 ((ids[id(hit)], hit) for hit in event.hits if id(hit) in ids)}
+        seeds = {seed.ids[:3]: seed for seed in out.merged.seeds}
+        tally['seeds'] += len(seeds)
+        for axial in seeds:
+            tracks = {owner[hit_id] for hit_id in axial}
+            if len(tracks) != 1 or None in tracks:
+                tally['fakes'] += 1
+
+        for track in event.tracks:
+            if not track.owned_by(board):
+                continue
+            tally['tracks'] += 1
+            axial = [track.hit(layer) for layer in AXIAL_LAYERS]
+            key = tuple(ids.get(id(hit)) for hit in axial) if None not in axial else None
+            seed = seeds.get(key)
+            if seed is not None:
+                tally['found'] += 1
+                stereo = tuple(ids.get(id(track.hit(layer))) if track.hit(layer) else None
+                               for layer in (1, 3, 5))
+                if seed.ids[3:] != stereo:
+                    tally['found_wrong_stereo'] += 1
+            else:
+                causes[loss_cause(track, ids, out)] += 1
+
+        for engine in out.engines:
+            for index, name in enumerate(('bin_overflow', 'middle_overflow', 'pair_overflow',
+                                          'queue_overflow', 'line_overflow', 'linesol_overflow',
+                                          'rank_overflow')):
+                tally['count_' + name] += engine.counts[index]
+                tally['events_' + name] += engine.counts[index] > 0
+        tally['count_router_drop'] += out.route.counts[0]
+        tally['events_left_out'] += out.merged.left_out > 0
+
+    return tally, causes, load
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, math.ceil(fraction * len(ordered)) - 1)]
+
+
+def run(variant, n_events, jobs, seed, overrides):
+    chunks = [(variant, seed, chunk, min(CHUNK, n_events - CHUNK * chunk), overrides)
+              for chunk in range(-(-n_events // CHUNK))]
+    tally, causes = Counter(), Counter()
+    load = {key: [] for key in LOAD_KEYS}
+    with Pool(jobs) as pool:
+        for part_tally, part_causes, part_load in pool.map(run_chunk, chunks):
+            tally.update(part_tally)
+            causes.update(part_causes)
+            for key in LOAD_KEYS:
+                load[key] += part_load[key]
+
+    efficiency = tally['found'] / tally['tracks']
+    result = {
+        'variant': variant,
+        'events': tally['events'],
+        'seed': seed,
+        'overrides': overrides,
+        'params': dataclasses.asdict(dataclasses.replace(params_for(variant), **overrides)),
+        'tracks': tally['tracks'],
+        'found': tally['found'],
+        'efficiency': efficiency,
+        'efficiency_error': math.sqrt(efficiency * (1 - efficiency) / tally['tracks']),
+        'target': TARGETS[variant],
+        'seeds': tally['seeds'],
+        'fake_rate': tally['fakes'] / max(1, tally['seeds']),
+        'found_wrong_stereo': tally['found_wrong_stereo'],
+        'hits_mean': tally['hits'] / tally['events'],
+        'truncated_events': tally['truncated_events'] / tally['events'],
+        'hits_lost_per_event': tally['hits_lost'] / tally['events'],
+        'hits_lost_fraction': tally['hits_lost'] / tally['hits'],
+        'losses': {cause: causes[cause] for cause in CAUSES},
+        'overflow_counts': {key[6:]: value for key, value in tally.items() if key.startswith('count_')},
+        'overflow_events': {key[7:]: value for key, value in tally.items() if key.startswith('events_')},
+        'load': {key: {'mean': sum(values) / len(values), 'p999': percentile(values, 0.999),
+                       'max': max(values)} for key, values in load.items()},
+    }
+    unknown = set(causes) - set(CAUSES)
+    if unknown:
+        raise RuntimeError('unclassified losses: %s' % sorted(unknown))
+    return result
+
+
+def summary(result):
+    lines = ['variant %s, %d events, seed %d, overrides %s' % (
+        result['variant'], result['events'], result['seed'], result['overrides'] or 'none')]
+    lines.append('efficiency %.4f +- %.4f (%d of %d tracks), target %.2f' % (
+        result['efficiency'], result['efficiency_error'], result['found'], result['tracks'],
+        result['target']))
+    lines.append('fake rate %.4f of %d seeds, found with other stereo hits %d' % (
+        result['fake_rate'], result['seeds'], result['found_wrong_stereo']))
+    lines.append('hits per event %.1f, truncated events %.4f, hits lost %.3f per event (%.5f)' % (
+        result['hits_mean'], result['truncated_events'], result['hits_lost_per_event'],
+        result['hits_lost_fraction']))
+    lines.append('losses: ' + ', '.join('%s %d' % item for item in result['losses'].items() if item[1]))
+    lines.append('overflow counts: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_counts'].items())))
+    lines.append('overflow events: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_events'].items())))
+    for key, value in result['load'].items():
+        lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (key, value['mean'], value['p999'], value['max']))
+    return '\n'.join(lines)
+
+
+def parse_override(text):
+    name, value = text.split('=')
+    if name not in {f.name for f in dataclasses.fields(params_for('A'))}:
+        raise argparse.ArgumentTypeError('unknown parameter %s' % name)
+    return name, int(value)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='efficiency run of one variant')
+    parser.add_argument('--variant', choices='AB', required=True)
+    parser.add_argument('--events', type=int, default=20000)
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--set', type=parse_override, action='append', default=[],
+                        help='parameter override, name=value')
+    parser.add_argument('--json', help='write the full result here')
+    parser.add_argument('--check', action='store_true', help='exit 1 when the target is missed')
+    args = parser.parse_args()
+
+    result = run(args.variant, args.events, args.jobs, args.seed, dict(args.set))
+    print(summary(result))
+    if args.json:
+        with open(args.json, 'w') as f:
+            json.dump(result, f, indent=1)
+    if args.check and result['efficiency'] < result['target']:
+        print('efficiency below target', file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,123 @@
+import dataclasses
+
+import pytest
+
+from seeder import link
+from seeder.board import event_word, lane_flag_word, process_event
+from seeder.outframe import output_frames
+from seeder.params import CODE_ERROR, CRC_ERROR, DISABLED, GOOD, MISSING, TRUNCATED
+from seeder.receiver import LaneFrame
+
+from handmade import drift_time
+
+
+def quiet_frames():
+    return [LaneFrame(GOOD, [None] * 8) for _ in range(24)]
+
+
+def seed_words(out):
+    return list(out.seeds)
+
+
+# Event word
+
+@pytest.mark.parametrize("arguments, word", [
+    (dict(event_number=0x1234), 0x1234),
+    (dict(event_number=0xFFFF, seed_count=32), 0x20FFFF),
+    (dict(event_number=0, seed_overflow=True), 1 << 22),
+    (dict(event_number=0, work_overflow=True), 1 << 23),
+    (dict(event_number=0, hit_overflow=True), 1 << 24),
+    (dict(event_number=0, truncated=True), 1 << 25),
+    (dict(event_number=0, reload=True), 1 << 26),
+    (dict(event_number=0, flushed=True), 1 << 27),
+    (dict(event_number=0, left_out=3), 0x30000000),
+    (dict(event_number=0, left_out=300), 0xFF0000000),
+    (dict(event_number=0xABCD, seed_count=5, seed_overflow=True, hit_overflow=True, reload=True, left_out=7),
+     0x7545_ABCD),
+])
+def test_event_word_packing(arguments, word):
+    assert event_word(**arguments) == word
+
+
+def test_lane_flags():
+    frames = quiet_frames()
+    frames[0] = LaneFrame(CRC_ERROR, [None] * 8)
+    frames[5] = LaneFrame(TRUNCATED, [None] * 8)
+    frames[9] = LaneFrame(CODE_ERROR, [None] * 8)
+    frames[17] = LaneFrame(MISSING, [None] * 8)
+    frames[23] = LaneFrame(DISABLED, [None] * 8)
+    assert lane_flag_word(frames) == (1 << 0) | (1 << 9) | (1 << 17) | (1 << 23)
+
+
+# Whole events
+
+def test_quiet_event():
+    out = process_event(0, "A", quiet_frames(), 0x1234)
+    assert (out.event_word, out.lane_flags, seed_words(out)) == (0x1234, 0, [])
+
+
+def test_reload_and_flushed_bits():
+    assert process_event(0, "A", quiet_frames(), 7, reload=True).event_word == 7 | (1 << 26)
+    out = process_event(0, "B", quiet_frames(), 7, flushed=True)
+    assert out.event_word == 7 | (1 << 27)
+    assert seed_words(out) == []
+
+
+def test_truncated_lane_sets_event_bit_but_no_flag():
+    frames = quiet_frames()
+    frames[11] = LaneFrame(TRUNCATED, [None] * 8)
+    out = process_event(0, "A", frames, 0x0101)
+    assert out.event_word == 0x0101 | (1 << 25)
+    assert out.lane_flags == 0
+
+
+def track_frames(board):
+    # the engine test track moved into engine 1 of the board: cells 128b + 32 + rho
+    base = 128 * board + 32
+    placed = {2: (0, 9, 5), 5: (2, 10, 3), 12: (4, 11, 8), 15: (1, 10, 23), 16: (3, 9, 30), 17: (5, 11, 14)}
+    frames = quiet_frames()
+    for lane, (layer, rho, distance) in placed.items():
+        word = (((base + rho) % 1024) << 14) | (layer << 11) | drift_time(layer, distance)
+        frames[lane] = LaneFrame(GOOD, [word] + [None] * 7)
+    return frames
+
+
+# hit IDs 8l: inner 16, middle 40, outer 96, stereo 120, 128, 136
+TRACK_WORD = (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (1 << 5) | 1
+
+
+@pytest.mark.parametrize("board", [0, 5])
+def test_track_event_variant_a(board):
+    out = process_event(board, "A", track_frames(board), 0x2222)
+    assert seed_words(out) == [TRACK_WORD]
+    assert out.event_word == 0x2222 | (1 << 16)
+
+
+def test_track_event_variant_b():
+    out = process_event(0, "B", track_frames(0), 0x2222)
+    assert seed_words(out) == []
+    assert out.event_word == 0x2222
+
+
+# Output frames
+
+def test_output_frames():
+    out = process_event(0, "A", quiet_frames(), 0)
+    seeds = [0x0A0B0C0D0E00 + k for k in range(10)]
+    out = dataclasses.replace(out, event_word=0x0876543210,
+                              lane_flags=(1 << 0) | (1 << 2) | (1 << 10) | (1 << 23), seeds=seeds)
+    frames = [[tuple(symbol) for symbol in lane] for lane in output_frames(out)]
+    assert len(frames) == 8 and all(len(lane) == 27 for lane in frames)
+
+    # 5-bit groups of the event word from the top: 1 1 27 5 8 12 16 16
+    headers = [0xB0, 0x10, 0x0C, 0x48, 0x05, 0x1B, 0x01, 0x81]
+    assert [lane[1] for lane in frames] == [(header, False) for header in headers]
+    assert all(lane[0] == (0xFB, True) for lane in frames)
+
+    seed1 = [0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x01]
+    seed9 = [0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x09]
+    assert [byte for byte, _ in frames[1][2:26]] == seed1 + seed9 + [0] * 12
+    assert [byte for byte, _ in frames[7][2:26]] == seed1[:5] + [0x07] + [0] * 18
+    for lane in frames:
+        assert lane[26] == (link.crc8(bytes(byte for byte, _ in lane[1:26])), False)
+        assert not any(is_k for _, is_k in lane[1:])
