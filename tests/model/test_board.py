@@ -8,7 +8,7 @@ from seeder.outframe import output_frames
 from seeder.params import CODE_ERROR, CRC_ERROR, DISABLED, GOOD, MISSING, TRUNCATED
 from seeder.receiver import LaneFrame
 
-from handmade import drift_time
+from handmade import drift_time, engine_writes
 
 
 def quiet_frames():
@@ -97,6 +97,35 @@ def test_track_event_variant_b():
     out = process_event(0, "B", track_frames(0), 0x2222)
     assert seed_words(out) == []
     assert out.event_word == 0x2222
+
+
+def frames_from_writes(writes):
+    # engine 0 of board 0, hit n of the list on lane n mod 24, slot n div 24
+    frames = quiet_frames()
+    flat = [(layer, rho, time) for layer in range(6) for _, rho, time in writes[layer]]
+    for number, (layer, rho, time) in enumerate(flat):
+        frames[number % 24].hits[number // 24] = ((rho % 1024) << 14) | (layer << 11) | time
+    return frames
+
+
+def test_bin_overflow_sets_hit_overflow():
+    writes = engine_writes((0, 0, 10, 4), (0, 0, 10, 5), (0, 0, 10, 6))
+    assert process_event(0, "A", frames_from_writes(writes), 3).event_word == 3 | (1 << 24)
+
+
+def test_router_drop_sets_hit_overflow():
+    writes = engine_writes(*[(0, 0, cell, 1) for cell in range(24)])
+    assert process_event(0, "A", frames_from_writes(writes), 4).event_word == 4 | (1 << 24)
+
+
+def test_engine_work_overflow():
+    # nine middle hits, two inner, two outer and one stereo hit per layer, all in cell 10:
+    # 36 candidates, 32 queued, 32 seeds of which 16 are examined and one accepted
+    hits = [(2, 0, 10, 0)] * 9 + [(0, 0, 10, 0)] * 2 + [(4, 0, 10, 0)] * 2
+    hits += [(1, 0, 10, 3), (3, 0, 10, 1), (5, 0, 10, 2)]
+    out = process_event(0, "B", frames_from_writes(engine_writes(*hits)), 5)
+    assert out.event_word == 5 | (1 << 16) | (1 << 23)
+    assert len(out.seeds) == 1
 
 
 # Output frames

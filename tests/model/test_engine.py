@@ -344,3 +344,16 @@ def test_ranker_takes_lower_bucket_first():
     assert costs[(20, 30)] == (10, 1)
     assert costs[(21, 30)] == (2, 0)
     assert [(seed.ids[0], seed.ids[2]) for seed in result.accepted] == [(21, 30)]
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_candidate_queue_of_32(variant):
+    # nine middle hits with four pairs each fill the 36 pair cycles exactly, and all 36 pass
+    result = run_engine(variant, PARAMS[variant], 0, rank_writes(9))
+    assert result.count("pair_overflow") == 0
+    assert len(result.candidates) == 32
+    assert result.candidates[-1].queue_cycle == 34
+    assert result.count("queue_overflow") == 4
+    assert len(result.seeds) == 32
+    assert result.count("rank_overflow") == 16
+    assert len(result.accepted) == 1
