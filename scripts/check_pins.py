@@ -70,6 +70,7 @@ def read_ports(path, module, report):
         report.error(f"{path}: module {module} not found")
         return {}
     body = text[start.end():]
+    body = re.sub(r"^\s*(import\s+[\w:*,\s]+;\s*)+", "", body)
 
     # skip the parameter list, then take the port list up to its closing parenthesis
     if body.lstrip().startswith("#"):
