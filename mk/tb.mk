@@ -1,0 +1,69 @@
+# Top-level testbench: one Verilator build per variant, one run per case
+
+TB_BUILD := $(BUILD)/tb
+TB_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
+  -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tb_top
+
+# packages first, then the units, the top and the primitive models
+TB_PACKAGES = rtl/common/seeder_pkg.sv $(filter-out rtl/common/seeder_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*/*.sv))) \
+  $(sort $(wildcard sim/primitives/*.v sim/primitives/*.sv))
+
+TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits top_A_truncated \
+  top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
+  top_A_reset_machine top_A_reset_core top_A_reset_rx top_A_reset_tx top_A_sync_shift
+TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits top_B_truncated \
+  top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
+TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
+
+.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest
+
+$(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) --binary -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_top \
+	  tests/tb/tb_top.sv $(TB_RTL) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+# prep, simulate, compare with the model
+define TB_CASE
+.PHONY: tb-case-$(1)
+tb-case-$(1): $(TB_BUILD)/obj_$(word 2,$(subst _, ,$(1)))/tb_top
+	rm -rf $(TB_BUILD)/$(1) && mkdir -p $(TB_BUILD)/$(1)
+	$(PYTHON) tests/tb/prep.py tests/cases/$(1) $(TB_BUILD)/$(1)
+	$$< +case=tests/cases/$(1) +out=$(TB_BUILD)/$(1) > $(TB_BUILD)/$(1)/sim.log 2>&1 \
+	  || { tail -n 30 $(TB_BUILD)/$(1)/sim.log; exit 1; }
+	$(PYTHON) tests/tb/check.py tests/cases/$(1) $(TB_BUILD)/$(1)/observed.txt
+endef
+$(foreach case,$(TB_CASES_A) $(TB_CASES_B),$(eval $(call TB_CASE,$(case))))
+
+tb-A: $(addprefix tb-case-,$(TB_CASES_A))
+tb-B: $(addprefix tb-case-,$(TB_CASES_B))
+tb-ci: $(addprefix tb-case-,$(TB_CI_CASES))
+
+# the harness on a loopback stand-in: the right delay passes, a wrong one fails
+TB_LOOP := $(TB_BUILD)/obj_loopback/tb_top
+$(TB_LOOP): tests/tb/tb_top.sv tests/tb/tb_loopback.sv
+	mkdir -p $(@D)
+	$(TB_VERILATOR) --binary -DDUT_MODULE=tb_loopback -Mdir $(@D) -o tb_top \
+	  tests/tb/tb_top.sv tests/tb/tb_loopback.sv > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+tb-loopback: $(TB_LOOP)
+	rm -rf $(TB_BUILD)/loopback && mkdir -p $(TB_BUILD)/loopback
+	$(PYTHON) tests/tb/prep.py tests/cases/tb_loopback $(TB_BUILD)/loopback --no-event-check
+	$(TB_LOOP) +case=tests/cases/tb_loopback +out=$(TB_BUILD)/loopback > $(TB_BUILD)/loopback/good.log 2>&1 \
+	  || { tail -n 20 $(TB_BUILD)/loopback/good.log; exit 1; }
+	@for delay in 1981250 1977084; do \
+	  if $(TB_LOOP) +case=tests/cases/tb_loopback +out=$(TB_BUILD)/loopback +loop_delay_ps=$$delay \
+	      > $(TB_BUILD)/loopback/bad_$$delay.log 2>&1; then \
+	    echo "tb-loopback: a loop delay of $$delay ps was not caught"; exit 1; fi; \
+	  grep -q 'ERROR: event .*: latency' $(TB_BUILD)/loopback/bad_$$delay.log \
+	    || { echo "tb-loopback: delay $$delay ps failed without a latency error"; exit 1; }; \
+	done
+	@echo "tb-loopback: 950 bits pass, 951 and 949 bits are caught"
+
+tb-check-selftest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_check.py
+
+tb-selftest: tb-loopback tb-check-selftest
+
+CI_TARGETS += tb-selftest tb-ci
+FULL_TARGETS += tb-selftest tb-A tb-B

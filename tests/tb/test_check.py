@@ -1,0 +1,172 @@
+"""check.py against observed files written from the model: good ones pass, each fault fails."""
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / 'model'))
+sys.path.insert(0, str(ROOT / 'tests' / 'tb'))
+
+import caseio  # noqa: E402
+from seeder import link  # noqa: E402
+from seeder.outframe import output_frames  # noqa: E402
+from types import SimpleNamespace  # noqa: E402
+
+CHECK = ROOT / 'tests' / 'tb' / 'check.py'
+NOMINAL = ROOT / 'tests' / 'cases' / 'top_A_nominal'
+DEAD = ROOT / 'tests' / 'cases' / 'top_A_dead_lane'
+CORE_RESET = ROOT / 'tests' / 'cases' / 'top_A_reset_core'
+
+
+def observed_lines(events, drop=None):
+    """F lines for every event, each lane encoded with its own running disparity."""
+    encoders = [link.Encoder() for _ in range(8)]
+    lines = ['# written by test_check.py']
+    for n in sorted(events):
+        word, flags, seeds = events[n]
+        frames = output_frames(SimpleNamespace(event_word=word, lane_flags=flags, seeds=seeds))
+        for lane, frame in enumerate(frames):
+            codes = [encoders[lane].symbol(byte, is_k) for byte, is_k in frame]
+            encoders[lane].idle()
+            if (n, lane) == drop:
+                continue
+            start = 10 * (link.frame_start_symbol(n) + 95)
+            lines.append('F %d %d %d %s' % (n, lane, start, ' '.join('%03x' % c for c in codes)))
+    return lines
+
+
+def run_check(case, lines, tmp_path, close=True):
+    frames = sum(1 for line in lines if line.startswith('F '))
+    path = tmp_path / 'observed.txt'
+    path.write_text('\n'.join(lines + (['END %d' % frames] if close else [])) + '\n')
+    result = subprocess.run([sys.executable, str(CHECK), str(case), str(path)],
+                            capture_output=True, text=True, env={'PYTHONPATH': str(ROOT / 'model')})
+    return result.returncode, result.stdout
+
+
+def expected_events(case):
+    return {n: (e.event_word, e.lane_flags, list(e.seeds))
+            for n, e in caseio.read_expected(case / 'expected.txt').items()}
+
+
+def test_exact_copy_passes(tmp_path):
+    code, output = run_check(NOMINAL, observed_lines(expected_events(NOMINAL)), tmp_path)
+    assert code == 0, output
+
+
+@pytest.mark.parametrize('fault', ['seed_bit', 'seed_count', 'event_number', 'lane_flag', 'flushed'])
+def test_changed_content_fails(tmp_path, fault):
+    events = expected_events(NOMINAL)
+    n = sorted(n for n in events if events[n][2])[3]
+    word, flags, seeds = events[n]
+    if fault == 'seed_bit':
+        seeds[-1] ^= 1 << 20
+    elif fault == 'seed_count':
+        seeds = seeds[:-1]
+        word -= 1 << 16
+    elif fault == 'event_number':
+        word ^= 1
+    elif fault == 'lane_flag':
+        flags ^= 1 << 13
+    else:
+        word |= 1 << 27
+    events[n] = (word, flags, seeds)
+    code, output = run_check(NOMINAL, observed_lines(events), tmp_path)
+    assert code == 1 and 'event %d' % n in output, output
+
+
+def test_missing_lane_frame_fails(tmp_path):
+    events = expected_events(NOMINAL)
+    code, output = run_check(NOMINAL, observed_lines(events, drop=(sorted(events)[5], 6)), tmp_path)
+    assert code == 1 and 'missing' in output, output
+
+
+def test_missing_event_fails(tmp_path):
+    events = expected_events(NOMINAL)
+    del events[sorted(events)[-1]]
+    code, output = run_check(NOMINAL, observed_lines(events), tmp_path)
+    assert code == 1, output
+
+
+def test_bad_crc_and_code_fail(tmp_path):
+    lines = observed_lines(expected_events(NOMINAL))
+    fields = lines[10].split()
+    fields[-1] = '%03x' % link.encode_symbol((link.decode_symbol(int(fields[-1], 16))[0] + 1) & 0xFF, False, -1)[0]
+    code, output = run_check(NOMINAL, lines[:10] + [' '.join(fields)] + lines[11:], tmp_path)
+    assert code == 1 and ('CRC' in output or 'disparity' in output), output
+
+    fields = lines[20].split()
+    fields[8] = '3f0'
+    code, output = run_check(NOMINAL, lines[:20] + [' '.join(fields)] + lines[21:], tmp_path)
+    assert code == 1 and 'not a data code' in output, output
+
+
+def test_truncated_file_fails(tmp_path):
+    code, output = run_check(NOMINAL, observed_lines(expected_events(NOMINAL)), tmp_path, close=False)
+    assert code == 1 and 'END' in output, output
+    code, output = run_check(NOMINAL, observed_lines(expected_events(NOMINAL)) + ['F 1 2'], tmp_path)
+    assert code == 1 and 'cannot parse' in output, output
+
+
+def test_dead_lane_window(tmp_path):
+    events = expected_events(DEAD)
+    dead_lane = 9
+    flagged = [n for n in sorted(events) if events[n][1] >> dead_lane & 1]
+    assert flagged, 'the dead lane case flags no event'
+
+    # the lane takes ten more events to come back: accepted, seeds come from the model
+    from seeder.board import process_event
+    from seeder.params import MISSING
+    from seeder.receiver import empty_frame, lane_frames_from_symbols
+    meta = caseio.read_meta(DEAD)
+    lanes = caseio.read_lanes(DEAD / 'lanes.txt')
+    late = {}
+    for n in range(flagged[-1] + 1, flagged[-1] + 11):
+        number = events[n][0] & 0xFFFF
+        frames = [lane_frames_from_symbols(lanes[lane], 1, n, [number])[0] for lane in range(24)]
+        frames[dead_lane] = empty_frame(MISSING)
+        out = process_event(meta['board'], meta['variant'], frames, number)
+        late[n] = (out.event_word, out.lane_flags, out.seeds)
+    code, output = run_check(DEAD, observed_lines({**events, **late}), tmp_path)
+    assert code == 0, output
+
+    # another lane flagged meanwhile is caught
+    n = flagged[-1] + 3
+    word, flags, seeds = late[n]
+    code, output = run_check(DEAD, observed_lines({**events, **late, n: (word, flags | 1 << 2, seeds)}), tmp_path)
+    assert code == 1 and 'lane 2' in output, output
+
+    # a lane flag kept without the model's seeds for it is caught
+    n = flagged[-1] + 4
+    code, output = run_check(DEAD, observed_lines({**events, **late, n: (events[n][0], late[n][1], events[n][2])}),
+                             tmp_path)
+    assert code == 1 or late[n][2] == events[n][2], output
+
+
+def test_dead_lane_too_late_fails(tmp_path):
+    events = expected_events(DEAD)
+    last = max(events)
+    flagged = [n for n in sorted(events) if events[n][1] >> 9 & 1]
+    changed = {n: (word, flags | 1 << 9, seeds) for n, (word, flags, seeds) in events.items()
+               if n > flagged[-1]}
+    code, output = run_check(DEAD, observed_lines({**events, **changed}), tmp_path)
+    assert code == 1 and ('undecided' in output or 'back at event' in output or 'event %d' % last in output), output
+
+
+def test_flushed_events_in_reset_window(tmp_path):
+    events = expected_events(CORE_RESET)
+    meta = caseio.read_meta(CORE_RESET)
+    reset = meta['sync_slot'] + meta['faults'][0]['events'][0]
+    flushed = dict(events)
+    for n in (reset, reset + 1):
+        flushed[n] = ((events[n][0] & 0xFFFF) | 1 << 27, 0, [])
+    code, output = run_check(CORE_RESET, observed_lines(flushed), tmp_path)
+    assert code == 0, output
+
+    # a flushed event far from the reset is caught
+    n = max(events) - 1
+    flushed[n] = ((events[n][0] & 0xFFFF) | 1 << 27, 0, [])
+    code, output = run_check(CORE_RESET, observed_lines(flushed), tmp_path)
+    assert code == 1 and 'event %d' % n in output, output
