@@ -1,0 +1,166 @@
+// Core sequencer: slot marker, sequence count and the per-event schedule.
+// Every accepted slot marker opens a context slot (sequence count mod 4) that
+// keeps the event's tag, number and reload bit, and an age counter that
+// fires each stage at a fixed core cycle of the event's slot. Markers less
+// than one slot after the last accepted one are not scheduled, because their
+// routing window would overlap the previous event's.
+module core_sequencer import seeder_pkg::*; (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        m_slot_start,
+  input  logic [15:0] m_slot_event,
+  input  logic [3:0]  m_slot_tag,
+  input  logic        m_slot_reload,
+
+  output logic        rx_read_start,
+  output logic [3:0]  rx_read_tag,
+  output logic        route_start,
+  output logic        bin_open,
+  output logic [1:0]  bin_space,
+  output logic        status_strobe,
+  output logic [1:0]  status_slot,
+  output logic        report_strobe,
+  output logic [1:0]  report_slot,
+  output logic        test_start,
+  output logic [1:0]  test_space,
+  output logic        merge_start,
+  output logic        record_strobe,
+  output logic [1:0]  record_slot,
+
+  output logic [3:0]  event_tag    [4],
+  output logic [15:0] event_number [4],
+  output logic        event_reload [4],
+  output logic [15:0] sequence_count
+);
+
+  // core cycles of the slot, counted from the machine edge that starts it
+  localparam int AGE_DETECT = 1;
+  localparam int AGE_READ   = 17;
+  localparam int AGE_ROUTE  = 21;
+  localparam int AGE_BINS   = 22;
+  localparam int AGE_STATUS = 69;
+  localparam int AGE_REPORT = 71;
+  localparam int AGE_TEST   = 73;
+  localparam int AGE_MERGE  = 131;
+  localparam int AGE_RECORD = 149;
+  localparam int AGE_LAST   = 150;
+
+  // a marker is scheduled only if every event in flight is at least this old
+  localparam int AGE_SPACING = AGE_DETECT + SLOT_CORE_CYCLES;
+
+  // marker capture
+  logic        marker, marker_last;
+  logic [15:0] marker_event;
+  logic [3:0]  marker_tag;
+  logic        marker_reload;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker      <= 1'b0;
+      marker_last <= 1'b0;
+    end else begin
+      marker      <= m_slot_start;
+      marker_last <= marker;
+    end
+    marker_event  <= m_slot_event;
+    marker_tag    <= m_slot_tag;
+    marker_reload <= m_slot_reload;
+  end
+
+  logic detect, accept;
+  assign detect = marker && !marker_last;
+
+  // context slots
+  logic       active [4];
+  logic [7:0] age    [4];
+  logic [1:0] next_slot;
+
+  assign next_slot = sequence_count[1:0];
+
+  always_comb begin
+    accept = detect;
+    for (int i = 0; i < 4; i++)
+      if (active[i] && age[i] < 8'(AGE_SPACING)) accept = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sequence_count <= '0;
+      for (int i = 0; i < 4; i++) begin
+        active[i]       <= 1'b0;
+        age[i]          <= '0;
+        event_reload[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (active[i]) begin
+          age[i] <= age[i] + 8'd1;
+          if (age[i] == 8'(AGE_LAST)) active[i] <= 1'b0;
+        end
+        // a reloading marker flags every event still in flight
+        if (detect && marker_reload && active[i] && age[i] < 8'(AGE_LAST))
+          event_reload[i] <= 1'b1;
+      end
+
+      if (accept) begin
+        active[next_slot]       <= 1'b1;
+        age[next_slot]          <= 8'(AGE_DETECT + 1);
+        event_reload[next_slot] <= 1'b0;
+        sequence_count          <= sequence_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      event_tag[next_slot]    <= marker_tag;
+      event_number[next_slot] <= marker_event;
+    end
+
+  // stage strobes
+  function automatic logic at_age(input logic is_active, input logic [7:0] value, input logic [7:0] stage);
+    return is_active && value == stage;
+  endfunction
+
+  always_comb begin
+    rx_read_start = 1'b0;  rx_read_tag = '0;
+    route_start   = 1'b0;
+    bin_open      = 1'b0;  bin_space   = '0;
+    status_strobe = 1'b0;  status_slot = '0;
+    report_strobe = 1'b0;  report_slot = '0;
+    test_start    = 1'b0;  test_space  = '0;
+    merge_start   = 1'b0;
+    record_strobe = 1'b0;  record_slot = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (at_age(active[i], age[i], 8'(AGE_READ))) begin
+        rx_read_start = 1'b1;
+        rx_read_tag   = event_tag[i];
+      end
+      if (at_age(active[i], age[i], 8'(AGE_ROUTE)))
+        route_start = 1'b1;
+      if (at_age(active[i], age[i], 8'(AGE_BINS))) begin
+        bin_open  = 1'b1;
+        bin_space = 2'(i);
+      end
+      if (at_age(active[i], age[i], 8'(AGE_STATUS))) begin
+        status_strobe = 1'b1;
+        status_slot   = 2'(i);
+      end
+      if (at_age(active[i], age[i], 8'(AGE_REPORT))) begin
+        report_strobe = 1'b1;
+        report_slot   = 2'(i);
+      end
+      if (at_age(active[i], age[i], 8'(AGE_TEST))) begin
+        test_start = 1'b1;
+        test_space = 2'(i);
+      end
+      if (at_age(active[i], age[i], 8'(AGE_MERGE)))
+        merge_start = 1'b1;
+      if (at_age(active[i], age[i], 8'(AGE_RECORD))) begin
+        record_strobe = 1'b1;
+        record_slot   = 2'(i);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,121 @@
+// Core domain: sequencer, hit router, four seeding engines, merger and transmit record
+module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
+  input  logic          clk_core,
+  input  logic          rst_core,
+  input  logic [2:0]    board,
+
+  input  logic          m_slot_start,
+  input  logic [15:0]   m_slot_event,
+  input  logic [2:0]    m_slot_phase,
+  input  logic [3:0]    m_slot_tag,
+  input  logic          m_slot_reload,
+
+  output logic          rx_read_start,
+  output logic [3:0]    rx_read_tag,
+  input  logic [23:0]   rx_hit_valid,
+  input  hit_word_t     rx_hit_word [24],
+  input  logic          rx_status_valid,
+  input  lane_status_t  rx_status [24],
+
+  output logic          tx_record_valid,
+  output logic [3:0]    tx_record_tag,
+  output event_word_t   tx_event_word,
+  output logic [23:0]   tx_lane_flags,
+  output seed_word_t    tx_seeds [32]
+);
+
+  // the slot phase is used only by the transmitters
+  logic unused_phase;
+  assign unused_phase = ^m_slot_phase;
+
+  // schedule
+  logic        route_start, bin_open, test_start, merge_start;
+  logic [1:0]  bin_space, test_space;
+  logic        status_strobe, report_strobe, record_strobe;
+  logic [1:0]  status_slot, report_slot, record_slot;
+  logic [3:0]  event_tag    [4];
+  logic [15:0] event_number [4];
+  logic        event_reload [4];
+  logic [15:0] sequence_count;
+
+  core_sequencer sequencer (
+    .clk(clk_core), .rst(rst_core),
+    .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload,
+    .rx_read_start, .rx_read_tag,
+    .route_start, .bin_open, .bin_space,
+    .status_strobe, .status_slot,
+    .report_strobe, .report_slot,
+    .test_start, .test_space,
+    .merge_start,
+    .record_strobe, .record_slot,
+    .event_tag, .event_number, .event_reload, .sequence_count);
+
+  // routing
+  logic [5:0]  wr_valid [ENGINES];
+  hit_id_t     wr_id    [ENGINES][6];
+  logic [5:0]  wr_cell  [ENGINES][6];
+  logic [10:0] wr_drift [ENGINES][6];
+  logic        route_report;
+  logic [9:0]  router_drops;
+  logic [7:0]  router_unused;
+
+  hit_router router (
+    .clk(clk_core), .rst(rst_core), .board, .start(route_start),
+    .rx_hit_valid, .rx_hit_word,
+    .wr_valid, .wr_id, .wr_cell, .wr_drift,
+    .report_valid(route_report), .drop_count(router_drops), .unused_count(router_unused));
+
+  // engines
+  logic           result_valid  [ENGINES];
+  logic [4:0]     result_count  [ENGINES];
+  engine_seed_t   result_seed   [ENGINES][RANK_MAX];
+  engine_counts_t result_counts [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine
+    seeding_engine #(.VARIANT(VARIANT), .ENGINE(e)) seeding (
+      .clk(clk_core), .rst(rst_core),
+      .bin_open, .bin_space,
+      .wr_valid(wr_valid[e]), .wr_id(wr_id[e]), .wr_cell(wr_cell[e]), .wr_drift(wr_drift[e]),
+      .test_start, .test_space,
+      .result_valid(result_valid[e]), .result_count(result_count[e]),
+      .result_seed(result_seed[e]), .result_counts(result_counts[e]),
+      .table_we(1'b0), .table_layer(3'd0), .table_addr(11'd0), .table_data(5'd0));
+  end
+
+  // merge
+  logic [5:0]  merged_count;
+  logic [7:0]  merged_left_out;
+  seed_word_t  merged [SEEDS_MAX];
+
+  seed_merger merger (
+    .clk(clk_core), .rst(rst_core), .start(merge_start),
+    .count(result_count), .seeds(result_seed),
+    .accepted(merged_count), .left_out(merged_left_out), .merged);
+
+  tx_record record (
+    .clk(clk_core), .rst(rst_core),
+    .status_strobe, .status_slot, .rx_status_valid, .rx_status,
+    .report_strobe, .report_slot, .router_drops,
+    .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
+    .engine_counts(result_counts),
+    .merged_count, .merged_left_out, .merged,
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+
+`ifndef SYNTHESIS
+  // every engine must have delivered its result when the merge starts
+  logic [ENGINES-1:0] result_seen;
+  always_ff @(posedge clk_core)
+    if (rst_core) result_seen <= '0;
+    else begin
+      for (int e = 0; e < ENGINES; e++)
+        if (result_valid[e]) result_seen[e] <= 1'b1;
+      if (merge_start) begin
+        for (int e = 0; e < ENGINES; e++)
+          if (!result_seen[e] && !result_valid[e])
+            $error("core_top: engine %0d has no result at the merge start", e);
+        result_seen <= '0;
+      end
+    end
+`endif
+
+endmodule

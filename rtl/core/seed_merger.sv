@@ -1,0 +1,239 @@
+// Seed merger: takes the engines' accepted seeds in bucket, engine and
+// acceptance order, two per cycle, and keeps each seed that shares none of
+// its six hit IDs with a seed already kept. The engines hand their seeds over
+// sorted by bucket, so the order stage only compares the heads of the four
+// lists. Three stages per pair: order (with the heads fetched), select and
+// decode the hit IDs into masks, check against the used-hit map.
+module seed_merger import seeder_pkg::*; (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic [4:0]   count [ENGINES],
+  input  engine_seed_t seeds [ENGINES][RANK_MAX],
+
+  output logic [5:0]   accepted,
+  output logic [7:0]   left_out,
+  output seed_word_t   merged [SEEDS_MAX]
+);
+
+  localparam int PAIRS    = MERGE_MAX / 2;
+  localparam int ID_SPACE = HITS_MAX;
+
+  // bucket key of list position, invalid past the list's end
+  function automatic logic [4:0] key_at(input int e, input logic [4:0] index);
+    return {index >= count[e], seeds[e][index[3:0]].bucket};
+  endfunction
+
+  // head data carried into the select stage: six hit IDs and the seed word below them
+  typedef struct packed {
+    hit_id_t [5:0] ids;
+    logic [23:0]   tail;
+  } head_t;
+
+  function automatic head_t head_of(input engine_seed_t seed);
+    return {seed.ids, seed.word[23:0]};
+  endfunction
+
+  // order stage
+  logic             ordering, first;
+  logic [4:0]       pair;
+  logic [4:0]       head [ENGINES];
+  logic [4:0]       key0_held [ENGINES], key1_held [ENGINES];
+  logic [4:0]       key0 [ENGINES], key1 [ENGINES];
+  logic [3:0]       take_first, take_second, take_next;
+  logic             first_valid, second_valid;
+
+  assign first    = start;
+  assign ordering = start || pair != 5'd0;
+
+  always_comb begin
+    logic ahead [ENGINES][ENGINES];
+    logic next_ahead [ENGINES][ENGINES];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      key0[e] = first ? key_at(e, 5'd0) : key0_held[e];
+      key1[e] = first ? key_at(e, 5'd1) : key1_held[e];
+    end
+
+    // (key, engine) order between list heads, and from each list's second entry to the other heads
+    for (int e = 0; e < ENGINES; e++)
+      for (int f = 0; f < ENGINES; f++) begin
+        ahead[e][f]      = (e < f) ? key0[e] <= key0[f] : key0[e] < key0[f];
+        next_ahead[e][f] = (e < f) ? key1[e] <= key0[f] : key1[e] < key0[f];
+      end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      take_first[e] = 1'b1;
+      for (int f = 0; f < ENGINES; f++)
+        if (f != e) take_first[e] &= ahead[e][f];
+    end
+
+    // second pick for each possible first pick w
+    take_second = '0;
+    take_next   = '0;
+    for (int w = 0; w < ENGINES; w++) begin
+      logic [3:0] other;
+      logic       self;
+      self = 1'b1;
+      for (int f = 0; f < ENGINES; f++)
+        if (f != w) self &= next_ahead[w][f];
+      for (int f = 0; f < ENGINES; f++) begin
+        other[f] = f != w && !next_ahead[w][f];
+        for (int g = 0; g < ENGINES; g++)
+          if (g != w && g != f) other[f] &= ahead[f][g];
+      end
+      if (take_first[w]) begin
+        take_second = other;
+        take_next[w] = self;
+      end
+    end
+
+    first_valid  = 1'b0;
+    second_valid = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (take_first[e]  && !key0[e][4]) first_valid  = 1'b1;
+      if (take_second[e] && !key0[e][4]) second_valid = 1'b1;
+      if (take_next[e]   && !key1[e][4]) second_valid = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair <= '0;
+      for (int e = 0; e < ENGINES; e++) head[e] <= '0;
+    end else if (ordering) begin
+      pair <= (pair == 5'(PAIRS - 1)) ? 5'd0 : pair + 5'd1;
+      for (int e = 0; e < ENGINES; e++) begin
+        logic [1:0] step;
+        step = 2'(take_first[e] && first_valid)
+             + 2'(take_second[e] && second_valid)
+             + 2'(take_next[e] && second_valid);
+        if (pair == 5'(PAIRS - 1)) head[e] <= '0;
+        else                       head[e] <= head[e] + 5'(step);
+        unique case (step)
+          2'd0: begin key0_held[e] <= key0[e];                   key1_held[e] <= key1[e];                   end
+          2'd1: begin key0_held[e] <= key1[e];                   key1_held[e] <= key_at(e, head[e] + 5'd2); end
+          default: begin key0_held[e] <= key_at(e, head[e] + 5'd2); key1_held[e] <= key_at(e, head[e] + 5'd3); end
+        endcase
+      end
+    end
+  end
+
+  // heads fetched alongside the order decision
+  logic   select_valid;
+  logic   select_first_valid, select_second_valid;
+  logic [3:0] select_first, select_second, select_next;
+  head_t  head0 [ENGINES], head1 [ENGINES];
+
+  always_ff @(posedge clk) begin
+    if (rst) select_valid <= 1'b0;
+    else     select_valid <= ordering;
+    select_first        <= take_first;
+    select_second       <= take_second;
+    select_next         <= take_next;
+    select_first_valid  <= first_valid;
+    select_second_valid <= second_valid;
+    for (int e = 0; e < ENGINES; e++) begin
+      head0[e] <= head_of(seeds[e][head[e][3:0]]);
+      head1[e] <= head_of(seeds[e][4'(head[e] + 5'd1)]);
+    end
+  end
+
+  // select stage: pick the pair, decode its hit IDs
+  head_t first_head, second_head;
+  logic [ID_SPACE-1:0] first_mask_now, second_mask_now;
+  logic                overlap_now;
+
+  function automatic logic [ID_SPACE-1:0] id_mask(input hit_id_t [5:0] ids);
+    logic [15:0] high [6];
+    logic [15:0] low  [6];
+    logic [ID_SPACE-1:0] mask;
+    for (int i = 0; i < 6; i++) begin
+      high[i] = 16'(1) << ids[i][7:4];
+      low[i]  = 16'(1) << ids[i][3:0];
+    end
+    for (int k = 0; k < ID_SPACE; k++) begin
+      mask[k] = 1'b0;
+      for (int i = 0; i < 6; i++) mask[k] |= high[i][k / 16] && low[i][k % 16];
+    end
+    return mask;
+  endfunction
+
+  always_comb begin
+    first_head  = '0;
+    second_head = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (select_first[e])  first_head  |= head0[e];
+      if (select_second[e]) second_head |= head0[e];
+      if (select_next[e])   second_head |= head1[e];
+    end
+    first_mask_now  = id_mask(first_head.ids);
+    second_mask_now = id_mask(second_head.ids);
+    overlap_now = 1'b0;
+    for (int i = 0; i < 6; i++)
+      for (int j = 0; j < 6; j++)
+        if (first_head.ids[i] == second_head.ids[j]) overlap_now = 1'b1;
+  end
+
+  logic                check_valid, check_first_valid, check_second_valid, check_overlap;
+  logic [ID_SPACE-1:0] first_mask, second_mask;
+  seed_word_t          first_word, second_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) check_valid <= 1'b0;
+    else     check_valid <= select_valid;
+    check_first_valid  <= select_valid && select_first_valid;
+    check_second_valid <= select_valid && select_second_valid;
+    check_overlap      <= overlap_now;
+    first_mask         <= first_mask_now;
+    second_mask        <= second_mask_now;
+    first_word         <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
+    second_word        <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
+  end
+
+  // check stage
+  logic [ID_SPACE-1:0] used;
+  logic                keep_first, keep_second;
+
+  assign keep_first  = check_first_valid && (used & first_mask) == '0;
+  assign keep_second = check_second_valid && (used & second_mask) == '0
+                       && !(keep_first && check_overlap);
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      used     <= '0;
+      accepted <= '0;
+      for (int k = 0; k < SEEDS_MAX; k++) merged[k] <= '0;
+    end else if (check_valid) begin
+      used     <= used | (keep_first ? first_mask : '0) | (keep_second ? second_mask : '0);
+      accepted <= accepted + 6'(keep_first) + 6'(keep_second);
+      for (int k = 0; k < SEEDS_MAX; k++) begin
+        if (keep_first && accepted == 6'(k))
+          merged[k] <= first_word;
+        if (keep_second && accepted + 6'(keep_first) == 6'(k))
+          merged[k] <= second_word;
+      end
+    end
+  end
+
+  // seeds past the merge limit
+  always_ff @(posedge clk)
+    if (rst) left_out <= '0;
+    else if (start) begin
+      logic [6:0] total;
+      total = '0;
+      for (int e = 0; e < ENGINES; e++) total = total + 7'(count[e]);
+      left_out <= (total > 7'(MERGE_MAX)) ? 8'(total - 7'(MERGE_MAX)) : 8'd0;
+    end
+
+`ifndef SYNTHESIS
+  // the order stage relies on every engine list being sorted by bucket
+  always_ff @(posedge clk)
+    if (start)
+      for (int e = 0; e < ENGINES; e++)
+        for (int i = 1; i < RANK_MAX; i++)
+          if (i < int'(count[e]) && seeds[e][i].bucket < seeds[e][i-1].bucket)
+            $error("seed_merger: engine %0d seeds are not sorted by bucket", e);
+`endif
+
+endmodule

@@ -1,0 +1,98 @@
+// Transmit record: per-event lane flags and overflow bits, event word assembly
+module tx_record import seeder_pkg::*; (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           status_strobe,
+  input  logic [1:0]     status_slot,
+  input  logic           rx_status_valid,
+  input  lane_status_t   rx_status [LANES_IN],
+
+  input  logic           report_strobe,
+  input  logic [1:0]     report_slot,
+  input  logic [9:0]     router_drops,
+
+  input  logic           record_strobe,
+  input  logic [1:0]     record_slot,
+  input  logic [3:0]     event_tag    [4],
+  input  logic [15:0]    event_number [4],
+  input  logic           event_reload [4],
+  input  engine_counts_t engine_counts [ENGINES],
+  input  logic [5:0]     merged_count,
+  input  logic [7:0]     merged_left_out,
+  input  seed_word_t     merged [SEEDS_MAX],
+
+  output logic           tx_record_valid,
+  output logic [3:0]     tx_record_tag,
+  output event_word_t    tx_event_word,
+  output logic [23:0]    tx_lane_flags,
+  output seed_word_t     tx_seeds [SEEDS_MAX]
+);
+
+  // per-event flags, indexed by context slot
+  logic [23:0] lane_flags [4];
+  logic        truncated  [4];
+  logic        route_loss [4];
+
+  always_ff @(posedge clk) begin
+    if (status_strobe) begin
+      logic [23:0] flags;
+      logic        any_truncated;
+      any_truncated = 1'b0;
+      for (int l = 0; l < LANES_IN; l++) begin
+        flags[l] = lane_flagged(rx_status[l]);
+        if (rx_status[l] == LANE_TRUNCATED) any_truncated = 1'b1;
+      end
+      // no status from the receivers: every lane counts as missing
+      if (!rx_status_valid) begin
+        flags         = '1;
+        any_truncated = 1'b0;
+      end
+      lane_flags[status_slot] <= flags;
+      truncated[status_slot]  <= any_truncated;
+    end
+    if (report_strobe)
+      route_loss[report_slot] <= router_drops != '0;
+  end
+
+  // overflow flags from the engine counters
+  logic work_overflow, hit_overflow;
+
+  always_comb begin
+    work_overflow = 1'b0;
+    hit_overflow  = route_loss[record_slot];
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_counts[e].pair_overflow != '0 || engine_counts[e].queue_overflow != '0
+          || engine_counts[e].line_overflow != '0 || engine_counts[e].rank_overflow != '0)
+        work_overflow = 1'b1;
+      if (engine_counts[e].bin_overflow != '0 || engine_counts[e].middle_overflow != '0
+          || engine_counts[e].linesol_overflow != '0)
+        hit_overflow = 1'b1;
+    end
+  end
+
+  // output record, held until the next event's record
+  always_ff @(posedge clk) begin
+    if (rst) tx_record_valid <= 1'b0;
+    else     tx_record_valid <= record_strobe;
+
+    if (record_strobe) begin
+      event_word_t word;
+      word = '0;
+      word[15:0]                     = event_number[record_slot];
+      word[EW_SEED_COUNT_LO +: 6]    = merged_count;
+      word[EW_SEED_OVF]              = merged_left_out != '0;
+      word[EW_WORK_OVF]              = work_overflow;
+      word[EW_HIT_OVF]               = hit_overflow;
+      word[EW_TRUNCATED]             = truncated[record_slot];
+      word[EW_RELOAD]                = event_reload[record_slot];
+      word[EW_FLUSHED]               = 1'b0;
+      word[EW_LEFT_OUT_LO +: 8]      = merged_left_out;
+      tx_event_word <= word;
+      tx_record_tag <= event_tag[record_slot];
+      tx_lane_flags <= lane_flags[record_slot];
+      tx_seeds      <= merged;
+    end
+  end
+
+endmodule
