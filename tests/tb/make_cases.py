@@ -18,7 +18,6 @@ from seeder.receiver import lane_frames_from_symbols
 
 GENERATOR = 'tests/tb/make_cases.py'
 SEED = 5113
-MCLK_PS = 25_000
 
 
 class TbCase(CaseBuilder):
@@ -73,13 +72,21 @@ class TbCase(CaseBuilder):
         return folder
 
 
+# The reset synchroniser lets go on the third clock edge after the request
+# drops. Dropping it 4 ns after the edge three cycles before the slot start
+# ends the reset on the slot's first edge, so the slot marker is the first
+# transfer the domain sees.
+RELEASE_OFFSET_PS = {'machine': 4_000 - 3 * 25_000, 'core': 4_000 - 3 * 12_500,
+                     'rx_left': 4_000 - 25_000, 'tx': 4_000 - 25_000}
+
+
 def reset_case(rng, domain, assert_index, release_index, count, description, lanes='none'):
-    """One domain reset, released a machine cycle before the slot start of release_index."""
+    """One domain reset that ends at the slot start of event release_index."""
     case = TbCase('A', 'reset_%s' % domain.split('_')[0], 3, description, count, rng)
     case.tb['resets'] = [{'domain': domain,
                           'assert_slot': SYNC_SLOT + assert_index,
                           'release_slot': SYNC_SLOT + release_index,
-                          'release_offset_ps': -MCLK_PS}]
+                          'release_offset_ps': RELEASE_OFFSET_PS[domain]}]
     events = list(range(int(assert_index), int(release_index) + 1))
     case.faults.append({'kind': 'reset', 'domain': domain, 'lane': lanes, 'events': events})
     return case
@@ -89,9 +96,9 @@ def build_cases(rng):
     cases = []
 
     cases.append(reset_case(rng, 'core', 5.3, 6, 20,
-                            '20 nominal events, core domain reset released just before the marker of event 6'))
+                            '20 nominal events, core domain reset ending on the first edge of event 6'))
     cases.append(reset_case(rng, 'tx', 5.3, 6, 20,
-                            '20 nominal events, transmit domain reset released just before the marker of event 6'))
+                            '20 nominal events, transmit domain reset ending on the first edge of event 6'))
     cases.append(reset_case(rng, 'rx_left', 3.3, 4, 70,
                             '70 nominal events, left receive bank reset before event 4, lanes 0 to 11 rescan',
                             lanes='left'))
