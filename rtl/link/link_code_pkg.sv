@@ -1,0 +1,129 @@
+// 8b/10b code, CRC-8 and Gray helpers for the link lanes
+`timescale 1ns/1ps
+package link_code_pkg;
+
+  // Codes are written abcdei fghj with a in bit 9, the bit sent first.
+
+  function automatic logic [5:0] six_minus(input logic [4:0] x);
+    case (x)
+      5'd0:  return 6'b100111;  5'd1:  return 6'b011101;  5'd2:  return 6'b101101;
+      5'd3:  return 6'b110001;  5'd4:  return 6'b110101;  5'd5:  return 6'b101001;
+      5'd6:  return 6'b011001;  5'd7:  return 6'b111000;  5'd8:  return 6'b111001;
+      5'd9:  return 6'b100101;  5'd10: return 6'b010101;  5'd11: return 6'b110100;
+      5'd12: return 6'b001101;  5'd13: return 6'b101100;  5'd14: return 6'b011100;
+      5'd15: return 6'b010111;  5'd16: return 6'b011011;  5'd17: return 6'b100011;
+      5'd18: return 6'b010011;  5'd19: return 6'b110010;  5'd20: return 6'b001011;
+      5'd21: return 6'b101010;  5'd22: return 6'b011010;  5'd23: return 6'b111010;
+      5'd24: return 6'b110011;  5'd25: return 6'b100110;  5'd26: return 6'b010110;
+      5'd27: return 6'b110110;  5'd28: return 6'b001110;  5'd29: return 6'b101110;
+      5'd30: return 6'b011110;  default: return 6'b101011;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] four_minus(input logic [2:0] y);
+    case (y)
+      3'd0: return 4'b1011;  3'd1: return 4'b1001;  3'd2: return 4'b0101;  3'd3: return 4'b1100;
+      3'd4: return 4'b1101;  3'd5: return 4'b1010;  3'd6: return 4'b0110;  default: return 4'b1110;
+    endcase
+  endfunction
+
+  // K28.y blocks for negative disparity after the 6b block
+  function automatic logic [3:0] four_k28_minus(input logic [2:0] y);
+    case (y)
+      3'd0: return 4'b1011;  3'd1: return 4'b0110;  3'd2: return 4'b1010;  3'd3: return 4'b1100;
+      3'd4: return 4'b1101;  3'd5: return 4'b0101;  3'd6: return 4'b1001;  default: return 4'b0111;
+    endcase
+  endfunction
+
+  function automatic int ones(input logic [5:0] v);
+    int n = 0;
+    for (int i = 0; i < 6; i++) n += int'(v[i]);
+    return n;
+  endfunction
+
+  // returns {running disparity after, code}, disparity 0 negative, 1 positive
+  function automatic logic [10:0] encode(input logic k, input logic [7:0] d, input logic rd);
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       k28, alternate, rd_mid, rd_out;
+    logic [5:0] six;
+    logic [3:0] four;
+    x   = d[4:0];
+    y   = d[7:5];
+    k28 = k && x == 5'd28;
+
+    six    = k28 ? 6'b001111 : six_minus(x);
+    rd_mid = rd;
+    if (ones(six) != 3) rd_mid = !rd;
+    if (rd && (ones(six) != 3 || x == 5'd7)) six = ~six;
+
+    alternate = (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
+                ( rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
+    if (k28)                             four = four_k28_minus(y);
+    else if (y == 3'd7 && (k || alternate)) four = 4'b0111;
+    else                                 four = four_minus(y);
+    rd_out = rd_mid;
+    if (ones({2'b00, four}) != 2) rd_out = !rd_mid;
+    if (rd_mid && (ones({2'b00, four}) != 2 || y == 3'd3 || k28)) four = ~four;
+    return {rd_out, six, four};
+  endfunction
+
+  // returns {invalid, k, byte}; a code is valid when the encoder produces
+  // it for some byte and either running disparity
+  function automatic logic [9:0] decode(input logic [9:0] code);
+    logic [5:0] six;
+    logic [3:0] four, four_k;
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       k28, k;
+    logic [10:0] minus, plus;
+    six  = code[9:4];
+    four = code[3:0];
+
+    x = 5'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (six == six_minus(5'(i))) x = 5'(i);
+      if ((ones(six_minus(5'(i))) != 3 || i == 7) && six == ~six_minus(5'(i))) x = 5'(i);
+    end
+    k28 = six == 6'b001111 || six == 6'b110000;
+    if (k28) x = 5'd28;
+
+    y = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (four == four_minus(3'(i))) y = 3'(i);
+      if ((ones({2'b00, four_minus(3'(i))}) != 2 || i == 3) && four == ~four_minus(3'(i))) y = 3'(i);
+    end
+    if (four == 4'b0111 || four == 4'b1000) y = 3'd7;
+    four_k = (six == 6'b001111) ? ~four : four;
+    if (k28) begin
+      for (int i = 0; i < 8; i++)
+        if (four_k == four_k28_minus(3'(i))) y = 3'(i);
+    end
+
+    k = k28 || ((four == 4'b0111 || four == 4'b1000) &&
+                (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
+    minus = encode(k, {y, x}, 1'b0);
+    plus  = encode(k, {y, x}, 1'b1);
+    return {minus[9:0] != code && plus[9:0] != code, k, y, x};
+  endfunction
+
+  // CRC-8, polynomial 0x07, initial value 0, no reflection
+  function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] d);
+    logic [7:0] c;
+    c = crc ^ d;
+    for (int i = 0; i < 8; i++) c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
+    return c;
+  endfunction
+
+  function automatic logic [7:0] to_gray(input logic [7:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [7:0] from_gray(input logic [7:0] g);
+    logic [7:0] b;
+    b[7] = g[7];
+    for (int i = 6; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+endpackage
