@@ -284,16 +284,66 @@ def check(ports, locations, iobufs, pins, by_site, report):
     return per_bank
 
 
+def read_doc_table(path, report):
+    """Return {port: (pin, bank, pair, standard, vccio)} from the pin table of the document."""
+    lines = Path(path).read_text().splitlines()
+    for index in range(len(lines) - 2):
+        if lines[index + 1].split()[:3] == ["Port", "Pin", "Bank"] and lines[index].startswith("="):
+            spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[index])]
+            break
+    else:
+        report.error(f"{path}: no pin table with the header Port, Pin, Bank")
+        return {}
+
+    rows = {}
+    for number in range(index + 3, len(lines)):
+        line = lines[number]
+        if line.startswith("="):
+            return rows
+        cells = []
+        for position, (start, end) in enumerate(spans):
+            stop = spans[position + 1][0] if position + 1 < len(spans) else len(line)
+            cells.append(line[start:stop].strip())
+        if len(cells) < 6 or not cells[0]:
+            report.error(f"{path}:{number + 1}: cannot parse pin table row '{line}'")
+            continue
+        if cells[0] in rows:
+            report.error(f"{path}:{number + 1}: {cells[0]} listed twice")
+        rows[cells[0]] = tuple(cells[1:6])
+    report.error(f"{path}: pin table not closed")
+    return rows
+
+
+def check_doc(rows, locations, iobufs, pins, by_site, path, report):
+    for port in sorted(set(locations) - set(rows)):
+        report.error(f"{path}: {port} missing from the pin table")
+    for port in sorted(set(rows) - set(locations)):
+        report.error(f"{path}: {port} in the pin table but not in the LPF")
+    for port in sorted(set(rows) & set(locations)):
+        site = locations[port][0]
+        io_type = iobufs.get(port, ({}, ""))[0].get("IO_TYPE", "")
+        pin = pins.get(site)
+        if pin is None:
+            continue
+        pair = ""
+        if io_type == "LVDS" and pin["pio"] in ("A", "C"):
+            pair = by_site.get((pin["col"], pin["row"], {"A": "B", "C": "D"}[pin["pio"]]), "")
+        expected = (site, str(pin["bank"]), pair, io_type, BANK_VCCIO.get(pin["bank"], ""))
+        if rows[port] != expected:
+            report.error(f"{path}: {port} listed as {rows[port]}, LPF and database give {expected}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lpf", nargs="+")
     parser.add_argument("--top", default="rtl/top/seeder_top.sv")
     parser.add_argument("--module", default="seeder_top")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
+    parser.add_argument("--doc", help="document whose pin table must match the LPF")
     args = parser.parse_args()
 
     report = Report()
-    for path in [args.top, args.iodb] + args.lpf:
+    for path in [args.top, args.iodb] + args.lpf + ([args.doc] if args.doc else []):
         if not Path(path).is_file():
             print(f"FAIL: {path} not found")
             return 2
@@ -304,6 +354,9 @@ def main():
     locations, iobufs = read_lpf(args.lpf, report)
     pins, by_site = read_device(args.iodb)
     per_bank = check(ports, locations, iobufs, pins, by_site, report)
+    if args.doc:
+        rows = read_doc_table(args.doc, report)
+        check_doc(rows, locations, iobufs, pins, by_site, args.doc, report)
 
     for bank in sorted(per_bank):
         print(f"bank {bank}: {per_bank[bank]} ports")

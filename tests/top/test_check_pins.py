@@ -41,3 +41,19 @@ def test_missing_database_fails():
     result = run_check(ROOT / "constraints" / "pins.lpf", extra=("--iodb", "/nonexistent/iodb.json"))
     assert result.returncode != 0
     assert "not found" in result.stdout
+
+
+def test_document_table_matches():
+    result = run_check(ROOT / "constraints" / "pins.lpf", extra=("--doc", str(ROOT / "doc" / "pins.rst")))
+    assert result.returncode == 0, result.stdout
+
+
+def test_document_table_mismatch_fails(tmp_path):
+    text = (ROOT / "doc" / "pins.rst").read_text()
+    row = re.search(r"^rx\[5\]( +)F2 ", text, flags=re.M)
+    assert row, "row of rx[5] not found in the pin table"
+    bad = tmp_path / "pins.rst"
+    bad.write_text(text[:row.start()] + f"rx[5]{row.group(1)}F3 " + text[row.end():])
+    result = run_check(ROOT / "constraints" / "pins.lpf", extra=("--doc", str(bad)))
+    assert result.returncode == 1
+    assert "rx[5] listed as" in result.stdout
