@@ -20,8 +20,13 @@ CHUNK = 250
 LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
           'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
-          'line solution limit', 'line test', 'rank overflow', 'lost in ranking', 'merge overflow',
+          'line solution limit', 'line test, wrong sides', 'line test', 'rank overflow', 'lost in ranking', 'merge overflow',
           'lost in merging')
+
+
+def true_signs(track):
+    inner, middle, outer = (track.hit(layer).side < 0 for layer in AXIAL_LAYERS)
+    return 4 * inner + 2 * middle + outer
 
 
 def loss_cause(track, ids, out):
@@ -62,6 +67,8 @@ def loss_cause(track, ids, out):
             return 'truncation'
         if candidate.solutions_cut:
             return 'line solution limit'
+        if candidate.signs != true_signs(track):
+            return 'line test, wrong sides'
         return 'line test'
     if any(seed is cut for cut in engine.rank_cut):
         return 'rank overflow'
@@ -73,7 +80,7 @@ def loss_cause(track, ids, out):
 
 
 def run_chunk(job):
-    variant, seed, chunk, n_events, overrides = job
+    variant, seed, chunk, n_events, overrides, noise_scale = job
     params = dataclasses.replace(params_for(variant), **overrides)
     rng = random.Random(seed * 1000003 + chunk)
     tally = Counter()
@@ -82,7 +89,7 @@ def run_chunk(job):
 
     for _ in range(n_events):
         board = rng.randrange(BOARDS)
-        event = generate_event(rng, board, variant, params)
+        event = generate_event(rng, board, variant, params, noise_scale=noise_scale)
         lanes, truncated = deal_hits(event, rng)
         ids = hit_ids(lanes)
         frames = [good_frame([hit_word(hit) for hit in lane], truncated) for lane in lanes]
@@ -119,6 +126,8 @@ def run_chunk(job):
                                for layer in (1, 3, 5))
                 if seed.ids[3:] != stereo:
                     tally['found_wrong_stereo'] += 1
+                if (seed.word >> 21) & 7 != true_signs(track):
+                    tally['found_wrong_sides'] += 1
             else:
                 causes[loss_cause(track, ids, out)] += 1
 
@@ -139,8 +148,8 @@ def percentile(values, fraction):
     return ordered[min(len(ordered) - 1, math.ceil(fraction * len(ordered)) - 1)]
 
 
-def run(variant, n_events, jobs, seed, overrides):
-    chunks = [(variant, seed, chunk, min(CHUNK, n_events - CHUNK * chunk), overrides)
+def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
+    chunks = [(variant, seed, chunk, min(CHUNK, n_events - CHUNK * chunk), overrides, noise_scale)
               for chunk in range(-(-n_events // CHUNK))]
     tally, causes = Counter(), Counter()
     load = {key: [] for key in LOAD_KEYS}
@@ -157,6 +166,7 @@ def run(variant, n_events, jobs, seed, overrides):
         'events': tally['events'],
         'seed': seed,
         'overrides': overrides,
+        'noise_scale': noise_scale,
         'params': dataclasses.asdict(dataclasses.replace(params_for(variant), **overrides)),
         'tracks': tally['tracks'],
         'found': tally['found'],
@@ -166,6 +176,7 @@ def run(variant, n_events, jobs, seed, overrides):
         'seeds': tally['seeds'],
         'fake_rate': tally['fakes'] / max(1, tally['seeds']),
         'found_wrong_stereo': tally['found_wrong_stereo'],
+        'found_wrong_sides': tally['found_wrong_sides'],
         'hits_mean': tally['hits'] / tally['events'],
         'truncated_events': tally['truncated_events'] / tally['events'],
         'hits_lost_per_event': tally['hits_lost'] / tally['events'],
@@ -185,11 +196,13 @@ def run(variant, n_events, jobs, seed, overrides):
 def summary(result):
     lines = ['variant %s, %d events, seed %d, overrides %s' % (
         result['variant'], result['events'], result['seed'], result['overrides'] or 'none')]
+    if result['noise_scale'] != 1.0:
+        lines[0] += ', noise scaled by %g (diagnostic only)' % result['noise_scale']
     lines.append('efficiency %.4f +- %.4f (%d of %d tracks), target %.2f' % (
         result['efficiency'], result['efficiency_error'], result['found'], result['tracks'],
         result['target']))
-    lines.append('fake rate %.4f of %d seeds, found with other stereo hits %d' % (
-        result['fake_rate'], result['seeds'], result['found_wrong_stereo']))
+    lines.append('fake rate %.4f of %d seeds, found with other stereo hits %d, with other drift sides %d' % (
+        result['fake_rate'], result['seeds'], result['found_wrong_stereo'], result['found_wrong_sides']))
     lines.append('hits per event %.1f, truncated events %.4f, hits lost %.3f per event (%.5f)' % (
         result['hits_mean'], result['truncated_events'], result['hits_lost_per_event'],
         result['hits_lost_fraction']))
@@ -216,15 +229,19 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--set', type=parse_override, action='append', default=[],
                         help='parameter override, name=value')
+    parser.add_argument('--noise-scale', type=float, default=1.0,
+                        help='scale the noise for a diagnostic run, never for a target')
     parser.add_argument('--json', help='write the full result here')
     parser.add_argument('--check', action='store_true', help='exit 1 when the target is missed')
     args = parser.parse_args()
 
-    result = run(args.variant, args.events, args.jobs, args.seed, dict(args.set))
+    result = run(args.variant, args.events, args.jobs, args.seed, dict(args.set), args.noise_scale)
     print(summary(result))
     if args.json:
         with open(args.json, 'w') as f:
             json.dump(result, f, indent=1)
+    if args.check and args.noise_scale != 1.0:
+        parser.error('--check needs the nominal noise')
     if args.check and result['efficiency'] < result['target']:
         print('efficiency below target', file=sys.stderr)
         sys.exit(1)

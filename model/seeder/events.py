@@ -28,6 +28,7 @@ class Hit:
     layer: int
     drift: int
     track: object = None
+    side: int = 0
 
 
 @dataclass(eq=False)
@@ -122,7 +123,7 @@ def add_track_hits(rng, board, track, delivered=None, efficiency=HIT_EFFICIENCY)
         distance_mm = (u - math.floor(u) - 0.5) * CELL_ANGLE * LAYER_RADIUS[layer] * 1000
         drift = min(DRIFT_MAX, math.floor(abs(distance_mm + error) / DRIFT_COUNT_MM + 0.5))
         if cell in delivered[layer]:
-            track.hits.append(Hit(cell, layer, drift, track))
+            track.hits.append(Hit(cell, layer, drift, track, 1 if distance_mm > 0 else -1))
     return track.hits
 
 
