@@ -16,7 +16,7 @@ def test_crc8_check_value():
     (b"\x00" * 25, 0x00),
     (b"\x01", 0x07),   # 0x01 shifted out eight times leaves the polynomial
     (b"\x80", 0x89),   # 0x07 after one step, then 0x0E ... 0xE0, 0xC7, 0x89
-])
+], ids=["empty", "zeros", "one", "top-bit"])
 def test_crc8_small_inputs(data, crc):
     assert link.crc8(data) == crc
 
