@@ -16,7 +16,7 @@ TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits t
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
 
-.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest
+.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-xcheck
 
 $(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL)
 	mkdir -p $(@D)
@@ -65,5 +65,13 @@ tb-check-selftest:
 
 tb-selftest: tb-loopback tb-check-selftest
 
+# four-state run of variant A for 20 us; X or Z on outputs or control fails
+tb-xcheck:
+	mkdir -p $(TB_BUILD)/xcheck
+	iverilog -g2012 -DXCHECK_INTERNAL -o $(TB_BUILD)/xcheck/tb_xcheck.vvp -s tb_xcheck \
+	  tests/tb/tb_xcheck.sv $(TB_RTL) > $(TB_BUILD)/xcheck/build.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/build.log; exit 1; }
+	vvp -n $(TB_BUILD)/xcheck/tb_xcheck.vvp > $(TB_BUILD)/xcheck/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/run.log; exit 1; }
+	tail -n 1 $(TB_BUILD)/xcheck/run.log
+
 CI_TARGETS += tb-selftest tb-ci
-FULL_TARGETS += tb-selftest tb-A tb-B
+FULL_TARGETS += tb-selftest tb-A tb-B tb-xcheck

@@ -34,16 +34,16 @@ module tb_loopback #(
   initial void'($value$plusargs("loop_delay_ps=%d", delay_ps));
 
   for (genvar i = 0; i < 8; i++) begin : lane
+    task automatic send(input logic value);
+      #(delay_ps);
+      if (!soft_reset[4]) tx[i] = value;
+    endtask
+
     initial tx[i] = 1'b0;
-    always @(posedge rx[i] or negedge rx[i]) begin
-      automatic logic value = rx[i];
+    always @(posedge rx[i] or negedge rx[i])
       fork
-        begin
-          #(delay_ps);
-          if (!soft_reset[4]) tx[i] = value;
-        end
+        send(rx[i]);
       join_none
-    end
   end
 
   assign spi_miso   = 1'b0;
