@@ -1,0 +1,208 @@
+// Triplet seeder board top level
+module seeder_top
+  import seeder_pkg::*;
+#(
+  parameter int VARIANT = 0
+) (
+  input  logic        mclk,
+  input  logic        sync_in,
+  input  logic        accept_in,
+  input  logic [23:0] rx,
+  output logic [7:0]  tx,
+  input  logic        osc_clk,
+  input  logic        reset_n,
+  input  logic [2:0]  slot_addr,
+  input  logic        spi_sck, spi_cs_n, spi_mosi,
+  output logic        spi_miso,
+  output logic        sram_clk,
+  output logic [19:0] sram_addr,
+  inout  wire  [35:0] sram_dq,
+  output logic [3:0]  sram_bw_n,
+  output logic        sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n,
+  output logic [3:0]  led
+);
+
+  // Soft reset requests, one bit per domain: machine, core, link RX left,
+  // link RX right, link TX, SRAM, control. Tied off until the register port
+  // drives them. The top-level testbench forces this vector by name.
+  logic [6:0] soft_reset;
+  assign soft_reset = '0;
+
+  // machine clock PLL
+  logic clk_edge, clk_core, clk_machine, machine_lock;
+
+  (* LOC = "EHXPLL_UL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"),   .CLKOP_DIV(2),   .CLKOP_CPHASE(1),  .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("DISABLED"),  .CLKOS_DIV(4),   .CLKOS_CPHASE(1),  .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),  .CLKOS2_DIV(6),  .CLKOS2_CPHASE(1), .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("ENABLED"),  .CLKOS3_DIV(12), .CLKOS3_CPHASE(1), .CLKOS3_FPHASE(0)
+  ) machine_pll (
+    .CLKI(mclk), .CLKFB(clk_edge), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_edge), .CLKOS(), .CLKOS2(clk_core), .CLKOS3(clk_machine),
+    .LOCK(machine_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // local oscillator PLL
+  logic clk_sram, clk_control, osc_lock;
+
+  (* LOC = "EHXPLL_LL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6),  .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(12), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0)
+  ) osc_pll (
+    .CLKI(osc_clk), .CLKFB(clk_sram), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_sram), .CLKOS(clk_control), .CLKOS2(), .CLKOS3(),
+    .LOCK(osc_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // start of the link clocks
+  logic rst_start;
+
+  reset_sync start_reset (.clk(clk_machine), .async_reset(!reset_n || !machine_lock), .reset(rst_start));
+
+  // The machine PLL sits in the upper left corner and reaches the right-hand
+  // edge clocks only through the edge clock bridge. The bridge drives one
+  // edge clock for banks 2 and 3, so the right receivers and the transmitters
+  // share one edge clock and one divider.
+  logic clk_edge_right;
+
+  ECLKBRIDGECS edge_bridge (.CLK0(clk_edge), .CLK1(clk_edge), .SEL(1'b0), .ECSOUT(clk_edge_right));
+
+  logic eclk_left, clk_rx_left, left_ready;
+  logic eclk_right, clk_right, right_ready;
+  logic [3:0] left_attempts, right_attempts;
+
+  link_clock left_clock (
+    .clk_edge(clk_edge), .clk_machine, .clk_core, .rst_start,
+    .eclk(eclk_left), .sclk(clk_rx_left), .ready(left_ready), .attempts(left_attempts));
+
+  link_clock right_clock (
+    .clk_edge(clk_edge_right), .clk_machine, .clk_core, .rst_start,
+    .eclk(eclk_right), .sclk(clk_right), .ready(right_ready), .attempts(right_attempts));
+
+  // domain resets
+  logic rst_machine, rst_core, rst_rx_left, rst_rx_right, rst_tx, rst_sram, rst_control;
+  logic machine_down, osc_down;
+
+  assign machine_down = !reset_n || !machine_lock;
+  assign osc_down     = !reset_n || !osc_lock;
+
+  reset_sync machine_reset (.clk(clk_machine), .async_reset(machine_down || soft_reset[0]), .reset(rst_machine));
+  reset_sync core_reset    (.clk(clk_core),    .async_reset(machine_down || soft_reset[1]), .reset(rst_core));
+  reset_sync rx_left_reset (.clk(clk_rx_left),
+                            .async_reset(machine_down || !left_ready || soft_reset[2]), .reset(rst_rx_left));
+  reset_sync rx_right_reset (.clk(clk_right),
+                             .async_reset(machine_down || !right_ready || soft_reset[3]), .reset(rst_rx_right));
+  reset_sync tx_reset      (.clk(clk_right),
+                            .async_reset(machine_down || !right_ready || soft_reset[4]), .reset(rst_tx));
+  reset_sync sram_reset    (.clk(clk_sram),    .async_reset(osc_down || soft_reset[5]), .reset(rst_sram));
+  reset_sync control_reset (.clk(clk_control), .async_reset(osc_down || soft_reset[6]), .reset(rst_control));
+
+  // slot timing
+  logic        m_slot_start, m_slot_reload;
+  logic [15:0] m_slot_event;
+  logic [2:0]  m_slot_phase;
+  logic [3:0]  m_slot_tag;
+
+  slot_timer timer (
+    .clk_machine, .rst_machine, .rst_tag(rst_start), .sync_in,
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
+
+  // board number, static after power-up
+  logic [2:0] board_meta, board;
+
+  always_ff @(posedge clk_core) begin
+    board_meta <= slot_addr;
+    board      <= board_meta;
+  end
+
+  // receivers
+  logic            rx_read_start;
+  logic [3:0]      rx_read_tag;
+  logic [23:0]     rx_hit_valid, rx_aligned;
+  hit_word_t       rx_hit_word [24];
+  lane_status_t    rx_status [24];
+  logic [1:0]      rx_status_valid;
+  logic [11:0]     lane_enable;
+
+  assign lane_enable = '1;
+
+  link_rx_bank #(.FIRST_LANE(0)) rx_left (
+    .rx_pad(rx[11:0]), .eclk(eclk_left), .sclk(clk_rx_left), .rx_rst(rst_rx_left),
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
+    .rx_hit_valid(rx_hit_valid[11:0]), .rx_hit_word(rx_hit_word[0:11]),
+    .rx_status_valid(rx_status_valid[0]), .rx_status(rx_status[0:11]),
+    .rx_aligned(rx_aligned[11:0]));
+
+  link_rx_bank #(.FIRST_LANE(12)) rx_right (
+    .rx_pad(rx[23:12]), .eclk(eclk_right), .sclk(clk_right), .rx_rst(rst_rx_right),
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
+    .rx_hit_valid(rx_hit_valid[23:12]), .rx_hit_word(rx_hit_word[12:23]),
+    .rx_status_valid(rx_status_valid[1]), .rx_status(rx_status[12:23]),
+    .rx_aligned(rx_aligned[23:12]));
+
+  // seeding core
+  logic          tx_record_valid;
+  logic [3:0]    tx_record_tag;
+  event_word_t   tx_event_word;
+  logic [23:0]   tx_lane_flags;
+  seed_word_t    tx_seeds [32];
+
+  core_top #(.VARIANT(VARIANT)) core (
+    .clk_core, .rst_core, .board,
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
+    .rx_read_start, .rx_read_tag,
+    .rx_hit_valid, .rx_hit_word, .rx_status_valid(|rx_status_valid), .rx_status,
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+
+  // transmitters
+  link_tx transmit (
+    .tx_pad(tx), .eclk(eclk_right), .sclk(clk_right), .tx_rst(rst_tx),
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
+    .clk_core, .rst_core,
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+
+  // The register port, spy buffer and SRAM controller are not built yet.
+  // Their pins idle: the SRAM is deselected with its data bus released, and
+  // miso stays low. The accept input and the SPI inputs are not used. The
+  // data bus goes through an enable that stays low, because a constant Z on
+  // the port is synthesised as an undefined output.
+  logic sram_drive;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) sram_drive <= 1'b0;
+    else          sram_drive <= 1'b0;
+
+  assign spi_miso   = 1'b0;
+  assign sram_clk   = 1'b0;
+  assign sram_addr  = '0;
+  assign sram_dq    = sram_drive ? '0 : 'z;
+  assign sram_bw_n  = '1;
+  assign sram_ce_n  = 1'b1;
+  assign sram_we_n  = 1'b1;
+  assign sram_oe_n  = 1'b1;
+  assign sram_adv_n = 1'b1;
+
+  // LEDs: PLL lock, lanes aligned, seeding, link clock start not finished
+  logic [22:0] seeding_hold;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)             seeding_hold <= '0;
+    else if (tx_record_valid) seeding_hold <= '1;
+    else if (seeding_hold != '0) seeding_hold <= seeding_hold - 23'd1;
+
+  assign led[0] = machine_lock && osc_lock;
+  assign led[1] = &rx_aligned;
+  assign led[2] = seeding_hold != '0;
+  assign led[3] = machine_lock && !(left_ready && right_ready);
+
+endmodule

@@ -1,0 +1,67 @@
+// Machine-domain slot timer. It counts 24 machine cycles per slot and sends a
+// slot marker (event number, slot phase n mod 5, slot tag, reload bit) that
+// holds for the whole slot, with m_slot_start high in the slot's first cycle.
+// A sync sampled on an edge makes that edge the start of slot 0.
+module slot_timer (
+  input  logic        clk_machine,
+  input  logic        rst_machine,
+  input  logic        rst_tag,
+  input  logic        sync_in,
+
+  output logic        m_slot_start,
+  output logic [15:0] m_slot_event,
+  output logic [2:0]  m_slot_phase,
+  output logic [3:0]  m_slot_tag,
+  output logic        m_slot_reload
+);
+
+  localparam int SLOT_CYCLES = 24;
+  localparam int PHASES = 5;
+
+  logic [4:0] slot_count;
+  logic       restart;
+
+  logic        slot_end, begin_slot, sync_agrees;
+  logic [15:0] event_next;
+  logic [2:0]  phase_next;
+
+  assign slot_end    = slot_count == 5'(SLOT_CYCLES - 1);
+  assign begin_slot  = sync_in || slot_end || restart;
+  assign event_next  = m_slot_event + 16'd1;
+  assign phase_next  = (m_slot_phase == 3'(PHASES - 1)) ? 3'd0 : m_slot_phase + 3'd1;
+  assign sync_agrees = slot_end && phase_next == 3'd0 && event_next == 16'd0;
+
+  // counters and marker
+  always_ff @(posedge clk_machine or posedge rst_machine)
+    if (rst_machine) begin
+      slot_count    <= '0;
+      restart       <= 1'b1;
+      m_slot_start  <= 1'b0;
+      m_slot_event  <= '0;
+      m_slot_phase  <= '0;
+      m_slot_reload <= 1'b0;
+    end else if (begin_slot) begin
+      slot_count   <= '0;
+      restart      <= 1'b0;
+      m_slot_start <= 1'b1;
+      if (sync_in || restart) begin
+        m_slot_event  <= '0;
+        m_slot_phase  <= '0;
+        m_slot_reload <= restart || !sync_agrees;
+      end else begin
+        m_slot_event  <= event_next;
+        m_slot_phase  <= phase_next;
+        m_slot_reload <= 1'b0;
+      end
+    end else begin
+      slot_count   <= slot_count + 5'd1;
+      m_slot_start <= 1'b0;
+    end
+
+  // The tag keeps counting through a machine-domain reset so that records in
+  // flight never share a tag with the slots that follow the reset.
+  always_ff @(posedge clk_machine or posedge rst_tag)
+    if (rst_tag) m_slot_tag <= '0;
+    else if (begin_slot && !rst_machine) m_slot_tag <= m_slot_tag + 4'd1;
+
+endmodule

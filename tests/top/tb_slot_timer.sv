@@ -1,0 +1,156 @@
+// Slot timer against a cycle reference: slot length, phase, event number, tag, sync and reload
+`timescale 1ps/1ps
+
+module tb_slot_timer;
+
+  localparam longint MCLK_PS = 25000;
+
+  logic clk = 1'b0;
+  logic rst_machine = 1'b1, rst_tag = 1'b1, sync_in = 1'b0;
+
+  always #(MCLK_PS / 2) clk = ~clk;
+
+  logic        m_slot_start, m_slot_reload;
+  logic [15:0] m_slot_event;
+  logic [2:0]  m_slot_phase;
+  logic [3:0]  m_slot_tag;
+
+  slot_timer dut (
+    .clk_machine(clk), .rst_machine, .rst_tag, .sync_in,
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
+
+  // Reference: cycle index inside the slot, and the marker the slot must carry.
+  // A sync seen on an edge makes the cycle after that edge cycle 0 of slot 0.
+  int          ref_cycle;
+  int          ref_event, ref_phase, ref_tag;
+  bit          ref_reload, ref_valid, ref_after_reset;
+  int          errors, slots_seen, reloads_seen;
+
+  task automatic expect_marker();
+    if (m_slot_start !== (ref_cycle == 0) ||
+        (ref_valid && (m_slot_event !== 16'(ref_event) || m_slot_phase !== 3'(ref_phase) ||
+                       m_slot_tag !== 4'(ref_tag) || m_slot_reload !== ref_reload))) begin
+      errors++;
+      if (errors < 10)
+        $display("ERROR: %0t: start %b event %0d phase %0d tag %0d reload %b, expected start %b event %0d phase %0d tag %0d reload %b",
+                 $time, m_slot_start, m_slot_event, m_slot_phase, m_slot_tag, m_slot_reload,
+                 ref_cycle == 0, ref_event, ref_phase, ref_tag, ref_reload);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit sync_seen;
+    sync_seen = sync_in;
+    #1;
+    if (rst_machine) begin
+      ref_cycle = -1;
+      ref_valid = 1'b0;
+      ref_after_reset = 1'b1;
+      if (rst_tag) ref_tag = 0;
+    end else begin
+      if (sync_seen || ref_cycle == 23 || ref_after_reset) begin
+        if (sync_seen || ref_after_reset) begin
+          ref_reload = ref_after_reset || !(ref_cycle == 23 && (ref_phase + 1) % 5 == 0 &&
+                                            (ref_event + 1) % 65536 == 0);
+          ref_event = 0;
+          ref_phase = 0;
+        end else begin
+          ref_reload = 1'b0;
+          ref_event = (ref_event + 1) % 65536;
+          ref_phase = (ref_phase + 1) % 5;
+        end
+        ref_tag = (ref_tag + 1) % 16;
+        ref_cycle = 0;
+        ref_valid = 1'b1;
+        ref_after_reset = 1'b0;
+        slots_seen++;
+        if (ref_reload) reloads_seen++;
+      end else begin
+        ref_cycle++;
+      end
+      expect_marker();
+    end
+  end
+
+  // sync held around one rising edge, as the testbench of the board drives it
+  task automatic sync_on_edge(int cycles_from_now);
+    repeat (cycles_from_now - 1) @(posedge clk);
+    #(MCLK_PS - 3000);
+    sync_in = 1'b1;
+    @(posedge clk);
+    #1000;
+    sync_in = 1'b0;
+  endtask
+
+  // returns in the middle of a slot's first cycle
+  task automatic wait_slot_start();
+    do @(negedge clk); while (m_slot_start !== 1'b1);
+  endtask
+
+  int tag_before;
+
+  initial begin
+    errors = 0;
+    slots_seen = 0;
+    reloads_seen = 0;
+    repeat (3) @(posedge clk);
+    #2000;
+    rst_tag = 1'b0;
+    rst_machine = 1'b0;
+
+    // free running across two phase cycles and a tag wrap
+    repeat (24 * 18) @(posedge clk);
+
+    // sync in the middle of a slot
+    sync_on_edge(7);
+    repeat (24 * 7) @(posedge clk);
+
+    // sync on a natural slot start that is not event 0 still reloads
+    wait_slot_start();
+    sync_on_edge(24);
+    repeat (24 * 3) @(posedge clk);
+
+    // sync exactly where the count wraps to event 0 at phase 0 changes nothing
+    wait_slot_start();
+    @(negedge clk);
+    force dut.m_slot_event = 16'hFFFF;
+    force dut.m_slot_phase = 3'd4;
+    ref_event = 65535;
+    ref_phase = 4;
+    @(negedge clk);
+    release dut.m_slot_event;
+    release dut.m_slot_phase;
+    sync_on_edge(22);
+    @(negedge clk);
+    if (m_slot_reload !== 1'b0 || m_slot_event !== 16'd0) begin
+      $display("ERROR: %0t: a sync in step with the count set reload %b, event %0d",
+               $time, m_slot_reload, m_slot_event);
+      errors++;
+    end
+    repeat (24 * 2) @(posedge clk);
+
+    // machine-domain reset alone: slot timing restarts, the tag does not
+    @(negedge clk);
+    tag_before = m_slot_tag;
+    rst_machine = 1'b1;
+    repeat (5) @(negedge clk);
+    rst_machine = 1'b0;
+    wait_slot_start();
+    if (m_slot_event !== 16'd0 || m_slot_phase !== 3'd0 || m_slot_reload !== 1'b1 ||
+        m_slot_tag !== 4'(tag_before + 1)) begin
+      $display("ERROR: %0t: after a machine reset event %0d phase %0d reload %b tag %0d (tag before %0d)",
+               $time, m_slot_event, m_slot_phase, m_slot_reload, m_slot_tag, tag_before);
+      errors++;
+    end
+    repeat (24 * 6) @(posedge clk);
+
+    if (slots_seen < 40 || reloads_seen < 4) begin
+      $display("ERROR: only %0d slots and %0d reloads were checked", slots_seen, reloads_seen);
+      errors++;
+    end
+    if (errors != 0) $fatal(1, "FAIL: slot timer, %0d errors", errors);
+    $display("PASS: slot timer, %0d slots and %0d reloads checked", slots_seen, reloads_seen);
+    $finish;
+  end
+
+endmodule
