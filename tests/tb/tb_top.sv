@@ -246,10 +246,14 @@ module tb_top;
     .sram_oe_n, .sram_adv_n, .led
   );
 
+  // rising edges on the slot grid, the first one at time 0
   initial begin
-    mclk = 1'b0;
+    mclk = 1'b1;
     forever #(MCLK_PS / 2) mclk = ~mclk;
   end
+
+  always @(posedge mclk)
+    if ($time % MCLK_PS != 0) fail($sformatf("machine clock edge at %0d ps is off the slot grid", $time));
 
   // oscillator slightly off nominal, with a slow wander of the half period
   initial begin

@@ -11,7 +11,7 @@ module tb_xcheck;
   parameter longint RUN_PS = 20_000_000;
   parameter longint CHECK_FROM_PS = 12_000_000;
 
-  logic mclk = 1'b0;
+  logic mclk = 1'b1;
   logic osc_clk = 1'b0;
   logic reset_n = 1'b0;
   logic sync_in = 1'b0;
