@@ -131,6 +131,25 @@ def test_track_variant_b_misses_with_its_own_prediction():
     assert result.seeds == []
 
 
+# Cost weight per variant
+#
+# The track above with layer 1 moved to d = 22 (694 or 650). A predicts (618, 675, 733):
+# x2 = 638 gives E12 = 39, E23 = -20, M = -1, cost = (8 * 3 >> 2) + 0 = 6.
+# B predicts (618, 674, 734): x2 = 638 gives E12 = 40, E23 = -20, M = 20, cost = (3 >> 2) + 1 = 1.
+
+@pytest.mark.parametrize("variant, m, w2, cost, word", [
+    ("A", -1, -37, 6, (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (2 << 5) | 1),
+    ("B", 20, -36, 1, (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (2 << 5) | 0),
+])
+def test_cost_weight_per_variant(variant, m, w2, cost, word):
+    writes = engine_writes(
+        (0, 17, 9, 5), (2, 42, 10, 3), (4, 99, 11, 8),
+        (1, 120, 10, 22), (3, 130, 9, 30), (5, 140, 11, 14))
+    result = run_engine(variant, PARAMS[variant], 2, writes)
+    assert [(seed.m, seed.w2, seed.e23, seed.cost, seed.bucket) for seed in result.seeds] == [(m, w2, -20, cost, 0)]
+    assert result.seeds[0].word == word
+
+
 # Stereo prediction, Q_s = p2 + ((G_s K + H_s R) >>> 8)
 
 @pytest.mark.parametrize("variant, inner_distances, expected", [
