@@ -143,3 +143,14 @@ def test_input_frame_last_slot():
 def test_empty_input_frame_crc_is_zero():
     frame = [tuple(symbol) for symbol in link.input_frame(0x00, [])]
     assert frame[1:27] == [(0x00, False)] * 26
+
+
+def test_output_frame_layout():
+    seeds = bytes(range(1, 13))
+    frame = [tuple(symbol) for symbol in link.output_frame(0xB0, seeds)]
+    assert len(frame) == 27
+    assert frame[0] == (0xFB, True)
+    assert frame[1] == (0xB0, False)
+    assert frame[2:14] == [(byte, False) for byte in range(1, 13)]
+    assert frame[14:26] == [(0, False)] * 12
+    assert frame[26] == (link.crc8(bytes([0xB0]) + seeds + bytes(12)), False)

@@ -127,3 +127,11 @@ def test_queue_frees_entry_before_push():
     assert written == [0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 15, 20]
     assert drop_count(result) == 12
     assert list(result.write_cycles[0][0]) == list(range(1, 13))
+
+
+@pytest.mark.parametrize("lane, slot, cycle", [(0, 0, 1), (7, 2, 12), (23, 7, 40), (20, 3, 20)])
+def test_single_hit_write_cycle(lane, slot, cycle):
+    # arrival in cycle 5j + l div 5, written one cycle later
+    result = route(0, frames_from({(lane, slot): word(5, 0)}), PARAMS)
+    assert [entry[0] for entry in result.writes[0][0]] == [8 * lane + slot]
+    assert list(result.write_cycles[0][0]) == [cycle]
