@@ -4,10 +4,12 @@ TB_BUILD := $(BUILD)/tb
 TB_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
   -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tb_top
 
-# packages first, then the units, the top and the primitive models
-TB_PACKAGES = rtl/common/seeder_pkg.sv $(filter-out rtl/common/seeder_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
-TB_RTL = $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*/*.sv))) \
-  $(sort $(wildcard sim/primitives/*.v sim/primitives/*.sv))
+# the synthesis file list finds the units by module name; the prerequisites
+# only decide when to rebuild
+TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv) $(wildcard sim/primitives/*.v)
+TB_RTL = -f flow/files.f $(sort $(wildcard sim/primitives/*.v))
+TB_IVERILOG_RTL = $(shell grep -v '^-y' flow/files.f) $(shell grep '^-y' flow/files.f) -Y .sv \
+  $(sort $(wildcard sim/primitives/*.v))
 
 TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits top_A_truncated \
   top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
@@ -16,9 +18,9 @@ TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits t
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
 
-.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-xcheck
+.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-xcheck tb-netlist
 
-$(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL)
+$(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL_DEPS)
 	mkdir -p $(@D)
 	$(TB_VERILATOR) --binary -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_top \
 	  tests/tb/tb_top.sv $(TB_RTL) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
@@ -69,9 +71,30 @@ tb-selftest: tb-loopback tb-check-selftest
 tb-xcheck:
 	mkdir -p $(TB_BUILD)/xcheck
 	iverilog -g2012 -DXCHECK_INTERNAL -o $(TB_BUILD)/xcheck/tb_xcheck.vvp -s tb_xcheck \
-	  tests/tb/tb_xcheck.sv $(TB_RTL) > $(TB_BUILD)/xcheck/build.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/build.log; exit 1; }
+	  tests/tb/tb_xcheck.sv $(TB_IVERILOG_RTL) > $(TB_BUILD)/xcheck/build.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/build.log; exit 1; }
 	vvp -n $(TB_BUILD)/xcheck/tb_xcheck.vvp > $(TB_BUILD)/xcheck/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/run.log; exit 1; }
 	tail -n 1 $(TB_BUILD)/xcheck/run.log
 
+# nominal case on the synthesised netlist of variant A with the ECP5 cell models
+TB_CELLS = $(shell yosys-config --datdir)/ecp5
+TB_NETLIST := $(TB_BUILD)/netlist_A
+
+$(TB_NETLIST)/seeder_top.v: $(TB_RTL_DEPS)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang -f flow/files.f -v $(TB_CELLS)/cells_bb.v --top seeder_top \
+	  -G VARIANT=0; synth_ecp5 -nowidelut -top seeder_top; write_verilog -noattr $@" > /dev/null
+
+$(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
+	$(TB_VERILATOR) --binary -DNETLIST -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
+	  tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v $(TB_CELLS)/cells_sim.v \
+	  $(sort $(wildcard sim/primitives/*.v)) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+tb-netlist: $(TB_NETLIST)/tb_top
+	rm -rf $(TB_NETLIST)/run && mkdir -p $(TB_NETLIST)/run
+	$(PYTHON) tests/tb/prep.py tests/cases/top_A_nominal $(TB_NETLIST)/run
+	$< +case=tests/cases/top_A_nominal +out=$(TB_NETLIST)/run > $(TB_NETLIST)/run/sim.log 2>&1 \
+	  || { tail -n 30 $(TB_NETLIST)/run/sim.log; exit 1; }
+	$(PYTHON) tests/tb/check.py tests/cases/top_A_nominal $(TB_NETLIST)/run/observed.txt
+
 CI_TARGETS += tb-selftest tb-ci
-FULL_TARGETS += tb-selftest tb-A tb-B tb-xcheck
+FULL_TARGETS += tb-selftest tb-A tb-B tb-xcheck tb-netlist

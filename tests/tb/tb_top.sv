@@ -291,7 +291,9 @@ module tb_top;
     end
   end
 
-  // soft resets of one domain, forced on the internal request vector
+  // soft resets of one domain, forced on the internal request vector, which
+  // the synthesised netlist no longer has
+`ifndef NETLIST
   logic [6:0] soft_reset_force;
   initial begin
     wait (stim_ready);
@@ -308,6 +310,12 @@ module tb_top;
       $display("%0t: soft reset bit %0d released", $time, reset_bit[i]);
     end
   end
+`else
+  initial begin
+    wait (stim_ready);
+    if (n_resets != 0) $fatal(1, "the netlist run cannot force domain resets");
+  end
+`endif
 
   // ---------------------------------------------------------------------
   // input lanes
