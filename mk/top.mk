@@ -1,21 +1,21 @@
-# Top level: pin check, lint, synthesis, place and route, bitstreams
+# Top level: pin check, unit tests, lint, synthesis, place and route, bitstreams
 
 TOP_BUILD := $(BUILD)/top
+FLOW_BUILD := $(BUILD)/flow
+PNR_SEED ?= 1
 
-.PHONY: pins-check
+.PHONY: pins-check top-unit top-lint io-skeleton FORCE
+.PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B
 
+# pin plan against the device database and the pin table
 pins-check:
 	mkdir -p $(TOP_BUILD)
 	$(PYTHON) scripts/check_pins.py constraints/pins.lpf constraints/timing.lpf --doc doc/pins.rst
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_pins.py
 
-CI_TARGETS += pins-check
-
 # unit tests of the slot timer and the link clock start-up
 TOP_SIM := $(TOP_BUILD)/sim
 TOP_PRIMITIVES := sim/primitives/EHXPLLL.v sim/primitives/ECLKSYNCB.v sim/primitives/CLKDIVF.v
-
-.PHONY: top-unit
 
 top-unit:
 	mkdir -p $(TOP_SIM)
@@ -31,4 +31,81 @@ top-unit:
 	grep -q 'link clock not ready' $(TOP_SIM)/link_clock_stuck.log
 	@echo "top-unit: slot timer and link clock pass, a stuck restart is caught"
 
-CI_TARGETS += top-unit
+# Lint of the whole top level with the committed units. Warnings in the
+# primitive models and unused signals of the unbuilt units are not counted.
+top-lint:
+	mkdir -p $(TOP_BUILD)
+	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top \
+	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
+	  > $(TOP_BUILD)/lint.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint.log; exit 1; }
+	@if grep -E '^%(Warning|Error)[^:]*: rtl/' $(TOP_BUILD)/lint.log; then exit 1; fi
+	@echo "top-lint: no warnings in rtl/"
+
+# routed I/O skeleton on the real pins
+io-skeleton:
+	mkdir -p $(TOP_BUILD)/skeleton
+	yosys -q -l $(TOP_BUILD)/skeleton/synth.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	  tests/top/io_skeleton.sv; synth_ecp5 -nowidelut -top io_skeleton -json $(TOP_BUILD)/skeleton/skeleton.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(TOP_BUILD)/skeleton/skeleton.json \
+	  --lpf constraints/pins.lpf --lpf constraints/timing.lpf --placer static --seed 1 \
+	  --report $(TOP_BUILD)/skeleton/report.json > $(TOP_BUILD)/skeleton/pnr.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/skeleton/pnr.log; exit 1; }
+	$(PYTHON) tests/top/check_skeleton.py $(TOP_BUILD)/skeleton/report.json
+
+CI_TARGETS += pins-check top-unit top-lint io-skeleton
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs
+# changes, so a long stage reruns only when an input's content changed.
+define write_stamp
+	mkdir -p $(@D)
+	{ $(2); sha256sum $(1); } > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+SYNTH_INPUTS = flow/synth.tcl flow/files.f $(sort $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/tables/*))
+PNR_INPUTS = flow/pnr.sh $(sort $(wildcard constraints/*.lpf))
+
+$(FLOW_BUILD)/%/synth.stamp: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),echo variant $*; yosys -V)
+
+# Synthesis writes into a folder of its own and moves the netlist in place,
+# because a CI run can start synth-A and pack-check-A side by side.
+$(FLOW_BUILD)/%/seeder_top.json: $(FLOW_BUILD)/%/synth.stamp
+	rm -rf $(@D)/synth.$$$$ && mkdir -p $(@D)/synth.$$$$ && \
+	VARIANT=$* OUT=$(@D)/synth.$$$$ yosys -q -l $(@D)/synth.$$$$/synth.log -c flow/synth.tcl \
+	  || { tail -n 30 $(@D)/synth.$$$$/synth.log; exit 1; }; \
+	mv $(@D)/synth.$$$$/synth.log $(@D)/synth.log; \
+	mv $(@D)/synth.$$$$/utilisation.txt $(@D)/utilisation.txt; \
+	mv $(@D)/synth.$$$$/seeder_top.json $@; rm -rf $(@D)/synth.$$$$
+
+$(FLOW_BUILD)/%/pack.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
+	$(call write_stamp,$< $(PNR_INPUTS),nextpnr-ecp5 --version 2>&1)
+
+$(FLOW_BUILD)/%/pack.done: $(FLOW_BUILD)/%/pack.stamp
+	flow/pnr.sh pack $(@D)/seeder_top.json $(@D) $(PNR_SEED)
+	touch $@
+
+$(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
+	$(call write_stamp,$< $(PNR_INPUTS),echo seed $(PNR_SEED); nextpnr-ecp5 --version 2>&1)
+
+$(FLOW_BUILD)/%/seeder_top.config: $(FLOW_BUILD)/%/route.stamp
+	flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/%/seeder_top.bit: $(FLOW_BUILD)/%/seeder_top.config flow/pack.sh
+	flow/pack.sh $< $@
+
+synth-A: $(FLOW_BUILD)/A/seeder_top.json
+synth-B: $(FLOW_BUILD)/B/seeder_top.json
+pack-check-A: $(FLOW_BUILD)/A/pack.done
+pack-check-B: $(FLOW_BUILD)/B/pack.done
+pnr-A: $(FLOW_BUILD)/A/seeder_top.config
+pnr-B: $(FLOW_BUILD)/B/seeder_top.config
+bit-A: $(FLOW_BUILD)/A/seeder_top.bit
+bit-B: $(FLOW_BUILD)/B/seeder_top.bit
+
+.PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \
+  $(FLOW_BUILD)/%/seeder_top.json $(FLOW_BUILD)/%/seeder_top.config
+
+CI_TARGETS += synth-A synth-B pack-check-A pack-check-B
+FULL_TARGETS += pnr-A pnr-B bit-A bit-B

@@ -1,0 +1,7 @@
+rtl/common/seeder_pkg.sv
+rtl/link/link_code_pkg.sv
+rtl/top/seeder_top.sv
+-y rtl/top
+-y rtl/link
+-y rtl/core
+-y rtl/engine

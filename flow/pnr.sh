@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Place and route: flow/pnr.sh <pack|route> <netlist json> <output folder> <seed> [extra nextpnr options]
+set -euo pipefail
+
+mode=$1
+json=$2
+out=$3
+seed=$4
+shift 4
+
+lpf=()
+for file in constraints/*.lpf; do
+  lpf+=(--lpf "$file")
+done
+
+mkdir -p "$out"
+
+if [ "$mode" = pack ]; then
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
+    --pack-only "$@" > "$out/pack.log" 2>&1 || { tail -n 30 "$out/pack.log"; exit 1; }
+else
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
+    --placer static --seed "$seed" \
+    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --textcfg "$out/seeder_top.config" "$@" > "$out/pnr.log" 2>&1 || { tail -n 30 "$out/pnr.log"; exit 1; }
+fi

@@ -1,0 +1,13 @@
+# Synthesis of seeder_top: yosys -c flow/synth.tcl, with VARIANT (A or B) and OUT in the environment
+yosys -import
+
+set variant $::env(VARIANT)
+set out $::env(OUT)
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+
+# Modules are found in the -y folders of files.f by file name, so every
+# module must sit in a file of its own name.
+read_slang -f flow/files.f -v $cells --top seeder_top -G VARIANT=[expr {$variant eq "B" ? 1 : 0}]
+
+synth_ecp5 -nowidelut -top seeder_top -json $out/seeder_top.json
+tee -q -o $out/utilisation.txt stat
