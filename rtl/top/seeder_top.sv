@@ -127,8 +127,8 @@ module seeder_top
   logic            rx_read_start;
   logic [3:0]      rx_read_tag;
   logic [23:0]     rx_hit_valid, rx_aligned;
-  hit_word_t       rx_hit_word [24];
-  lane_status_t    rx_status [24];
+  hit_word_t       rx_hit_word [24], left_hit_word [12], right_hit_word [12];
+  lane_status_t    rx_status [24], left_status [12], right_status [12];
   logic [1:0]      rx_status_valid;
   logic [11:0]     lane_enable;
 
@@ -138,17 +138,24 @@ module seeder_top
     .rx_pad(rx[11:0]), .eclk(eclk_left), .sclk(clk_rx_left), .rx_rst(rst_rx_left),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
-    .rx_hit_valid(rx_hit_valid[11:0]), .rx_hit_word(rx_hit_word[0:11]),
-    .rx_status_valid(rx_status_valid[0]), .rx_status(rx_status[0:11]),
+    .rx_hit_valid(rx_hit_valid[11:0]), .rx_hit_word(left_hit_word),
+    .rx_status_valid(rx_status_valid[0]), .rx_status(left_status),
     .rx_aligned(rx_aligned[11:0]));
 
   link_rx_bank #(.FIRST_LANE(12)) rx_right (
     .rx_pad(rx[23:12]), .eclk(eclk_right), .sclk(clk_right), .rx_rst(rst_rx_right),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
-    .rx_hit_valid(rx_hit_valid[23:12]), .rx_hit_word(rx_hit_word[12:23]),
-    .rx_status_valid(rx_status_valid[1]), .rx_status(rx_status[12:23]),
+    .rx_hit_valid(rx_hit_valid[23:12]), .rx_hit_word(right_hit_word),
+    .rx_status_valid(rx_status_valid[1]), .rx_status(right_status),
     .rx_aligned(rx_aligned[23:12]));
+
+  for (genvar lane = 0; lane < 12; lane++) begin : lane_join
+    assign rx_hit_word[lane]      = left_hit_word[lane];
+    assign rx_hit_word[lane + 12] = right_hit_word[lane];
+    assign rx_status[lane]        = left_status[lane];
+    assign rx_status[lane + 12]   = right_status[lane];
+  end
 
   // seeding core
   logic          tx_record_valid;
