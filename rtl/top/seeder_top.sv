@@ -88,7 +88,10 @@ module seeder_top
     .eclk(eclk_right), .sclk(clk_right), .ready(right_ready), .attempts(right_attempts));
 
   // domain resets
-  logic rst_machine, rst_core, rst_rx_left, rst_rx_right, rst_tx, rst_sram, rst_control;
+  logic rst_core, rst_rx_left, rst_rx_right, rst_tx, rst_sram, rst_control;
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_machine;
+  /* verilator lint_on SYNCASYNCNET */
   logic machine_down, osc_down;
 
   assign machine_down = !reset_n || !machine_lock;

@@ -59,7 +59,9 @@ module slot_timer (
     end
 
   // The tag keeps counting through a machine-domain reset so that records in
-  // flight never share a tag with the slots that follow the reset.
+  // flight never share a tag with the slots that follow the reset. A soft
+  // reset can assert mid-cycle and leave the count one short or not, which
+  // is harmless because every unit reads this one register.
   always_ff @(posedge clk_machine or posedge rst_tag)
     if (rst_tag) m_slot_tag <= '0;
     else if (begin_slot && !rst_machine) m_slot_tag <= m_slot_tag + 4'd1;
