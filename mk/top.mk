@@ -6,6 +6,7 @@ PNR_SEED ?= 1
 
 .PHONY: pins-check top-unit top-lint io-skeleton FORCE
 .PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B
+.PHONY: crossings-selftest crossings-A crossings-B
 
 # pin plan against the device database and the pin table
 pins-check:
@@ -53,7 +54,11 @@ io-skeleton:
 	  || { tail -n 30 $(TOP_BUILD)/skeleton/pnr.log; exit 1; }
 	$(PYTHON) tests/top/check_skeleton.py $(TOP_BUILD)/skeleton/report.json
 
-CI_TARGETS += pins-check top-unit top-lint io-skeleton
+# crossing check on made-up reports, including a missing section
+crossings-selftest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_crossings.py
+
+CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs
 # changes, so a long stage reruns only when an input's content changed.
@@ -104,8 +109,12 @@ pnr-B: $(FLOW_BUILD)/B/seeder_top.config
 bit-A: $(FLOW_BUILD)/A/seeder_top.bit
 bit-B: $(FLOW_BUILD)/B/seeder_top.bit
 
+# clock crossings of the routed design against their windows
+crossings-A crossings-B: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
+	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json | tee $(FLOW_BUILD)/$*/crossings.txt
+
 .PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \
   $(FLOW_BUILD)/%/seeder_top.json $(FLOW_BUILD)/%/seeder_top.config
 
 CI_TARGETS += synth-A synth-B pack-check-A pack-check-B
-FULL_TARGETS += pnr-A pnr-B bit-A bit-B
+FULL_TARGETS += pnr-A pnr-B bit-A bit-B crossings-A crossings-B
