@@ -1,0 +1,38 @@
+# Seeding engine: Verilator test on the engine vector cases, out-of-context place and route
+
+ENGINE_BUILD  := $(BUILD)/engine
+ENGINE_CASES  ?= tests/cases
+ENGINE_TABLES ?= rtl/tables/drift_layer
+ENGINE_RTL    := rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_drift_table.sv \
+  rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv \
+  rtl/engine/engine_rank.sv rtl/engine/seeding_engine.sv
+ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
+  --top-module tb_engine
+
+.PHONY: engine-test engine-ooc engine-ooc-A engine-ooc-B
+
+# one model per variant and engine number, because the engine number is in the seed word
+$(ENGINE_BUILD)/tb_%/Vtb_engine: tests/engine/tb_engine.sv tests/engine/tb_engine.cpp $(ENGINE_RTL)
+	mkdir -p $(@D)
+	$(ENGINE_VERILATOR) -Mdir $(@D) \
+	  -GVARIANT=$(if $(findstring B,$*),1,0) -GENGINE=$(subst A,,$(subst B,,$*)) \
+	  -GTABLE_PATH='"$(ENGINE_TABLES)"' \
+	  -CFLAGS "-DTB_VARIANT=$(if $(findstring B,$*),1,0) -DTB_ENGINE=$(subst A,,$(subst B,,$*))" \
+	  $(ENGINE_RTL) tests/engine/tb_engine.sv tests/engine/tb_engine.cpp \
+	  > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+ENGINE_MODELS := $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_BUILD)/tb_$(v)$(e)/Vtb_engine))
+
+engine-test: $(ENGINE_MODELS)
+	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_BUILD)
+
+# out of context, both variants side by side
+engine-ooc:
+	$(MAKE) -j 2 engine-ooc-A engine-ooc-B
+	$(PYTHON) tests/engine/ooc_summary.py $(ENGINE_BUILD)/ooc_A $(ENGINE_BUILD)/ooc_B
+
+engine-ooc-%:
+	tests/engine/ooc.sh $* $(ENGINE_BUILD)/ooc_$* $(ENGINE_TABLES)
+
+CI_TARGETS   += engine-test
+FULL_TARGETS += engine-ooc

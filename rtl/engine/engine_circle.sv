@@ -1,0 +1,259 @@
+// Circle lane: tests one pair per cycle and prepares its candidate for the queue.
+// The eight drift-side combinations are tested in parallel and the one with the
+// smallest |R| (lowest index on a tie) is kept. The stereo predictions and the
+// layer 3 slot window follow, and the candidate is written to the queue in the sixth cycle.
+module engine_circle import seeder_pkg::*; #(
+  parameter int VARIANT = 0
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic [1:0]         space,
+
+  // pair, first cycle
+  input  logic               pair_valid,
+  input  logic [5:0]         pair_inner_cell,
+  input  logic               pair_inner_slot,
+  input  logic [5:0]         pair_outer_cell,
+  input  logic               pair_outer_slot,
+  input  logic signed [5:0]  pair_a,
+  input  logic signed [5:0]  pair_b,
+  input  logic [4:0]         pair_rho,
+  input  logic [5:0]         pair_cycle,
+
+  // bin data, read one cycle after the address
+  output logic [8:0]         inner_addr,
+  output logic [8:0]         outer_addr,
+  input  hit_id_t            inner_id,
+  input  logic [4:0]         inner_d,
+  input  hit_id_t            outer_id,
+  input  logic [4:0]         outer_d,
+  input  logic [4:0]         middle_d,
+  input  hit_id_t            middle_id,
+
+  input  logic [1:0]         stereo_valid [4][64],
+
+  // circle result, visible from the fourth cycle
+  output logic               found,
+
+  // candidate, sixth cycle
+  output logic               cand_valid,
+  output logic [2:0]         cand_signs,
+  output logic signed [9:0]  cand_r,
+  output logic signed [11:0] cand_k,
+  output hit_id_t            cand_inner_id,
+  output hit_id_t            cand_outer_id,
+  output hit_id_t            cand_middle_id,
+  output logic signed [6:0]  cand_low,
+  output logic [5:0]         cand_low_frac,
+  output logic signed [7:0]  cand_base1,
+  output logic [5:0]         cand_frac1,
+  output logic signed [7:0]  cand_base3,
+  output logic [5:0]         cand_frac3,
+  output logic [31:0]        cand_mask,
+  output logic [5:0]         cand_cycles,
+  output logic [5:0]         cand_cycle
+);
+
+  localparam logic signed [11:0] TR = 12'(tol_r(VARIANT));
+  localparam logic signed [11:0] TK = 12'(tol_k(VARIANT));
+
+  // addresses
+  assign inner_addr = {space, pair_inner_cell, pair_inner_slot};
+  assign outer_addr = {space, pair_outer_cell, pair_outer_slot};
+
+  logic               c2_valid;
+  logic signed [5:0]  c2_a, c2_b;
+  logic [4:0]         c2_rho;
+  logic [5:0]         c2_cycle;
+
+  always_ff @(posedge clk) begin
+    c2_valid <= pair_valid && !rst;
+    c2_a     <= pair_a;
+    c2_b     <= pair_b;
+    c2_rho   <= pair_rho;
+    c2_cycle <= pair_cycle;
+  end
+
+  // all eight combinations
+  logic               c3_valid;
+  logic [7:0]         c3_pass;
+  logic signed [9:0]  c3_r [8];
+  logic signed [11:0] c3_k [8];
+  logic [8:0]         c3_abs_r [8];
+  hit_id_t            c3_inner_id, c3_outer_id, c3_middle_id;
+  logic [4:0]         c3_d1, c3_d2, c3_d3, c3_rho;
+  logic [5:0]         c3_cycle;
+
+  always_ff @(posedge clk) begin
+    c3_valid    <= c2_valid && !rst;
+    c3_inner_id <= inner_id;
+    c3_outer_id <= outer_id;
+    c3_middle_id <= middle_id;
+    c3_d1       <= inner_d;
+    c3_d2       <= middle_d;
+    c3_d3       <= outer_d;
+    c3_rho      <= c2_rho;
+    c3_cycle    <= c2_cycle;
+    for (int index = 0; index < 8; index++) begin
+      logic signed [11:0] t1, t2, t3, r, k, kc;
+      t1 = index[2] ? -12'(inner_d) : 12'(inner_d);
+      t2 = index[1] ? -12'(middle_d) : 12'(middle_d);
+      t3 = index[0] ? -12'(outer_d) : 12'(outer_d);
+      r  = 12'(64 * (c2_a + c2_b)) + t1 + t3 - 2 * t2;
+      k  = 12'(64 * (c2_b - c2_a)) + t3 - t1;
+      kc = (VARIANT != 0) ? k + 3 * r : k;
+      c3_r[index]     <= r[9:0];
+      c3_k[index]     <= k;
+      c3_abs_r[index] <= r[11] ? 9'(-r) : 9'(r);
+      c3_pass[index]  <= (r >= -TR) && (r <= TR) && (kc >= -TK) && (kc <= TK);
+    end
+  end
+
+  // smallest |R|, tree of pairs
+  logic       level1_pass [4];
+  logic [2:0] level1_index [4];
+  logic [8:0] level1_abs [4];
+  logic       level2_pass [2];
+  logic [2:0] level2_index [2];
+  logic [8:0] level2_abs [2];
+  logic       best_pass;
+  logic [2:0] best_index;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic take_high;
+      take_high = c3_pass[2*n+1] && (!c3_pass[2*n] || c3_abs_r[2*n+1] < c3_abs_r[2*n]);
+      level1_pass[n]  = c3_pass[2*n] || c3_pass[2*n+1];
+      level1_index[n] = take_high ? 3'(2*n+1) : 3'(2*n);
+      level1_abs[n]   = take_high ? c3_abs_r[2*n+1] : c3_abs_r[2*n];
+    end
+    for (int n = 0; n < 2; n++) begin
+      logic take_high;
+      take_high = level1_pass[2*n+1] && (!level1_pass[2*n] || level1_abs[2*n+1] < level1_abs[2*n]);
+      level2_pass[n]  = level1_pass[2*n] || level1_pass[2*n+1];
+      level2_index[n] = take_high ? level1_index[2*n+1] : level1_index[2*n];
+      level2_abs[n]   = take_high ? level1_abs[2*n+1] : level1_abs[2*n];
+    end
+    begin
+      logic take_high;
+      take_high  = level2_pass[1] && (!level2_pass[0] || level2_abs[1] < level2_abs[0]);
+      best_pass  = level2_pass[0] || level2_pass[1];
+      best_index = take_high ? level2_index[1] : level2_index[0];
+    end
+  end
+
+  logic               c4_valid;
+  logic [2:0]         c4_signs;
+  logic signed [9:0]  c4_r;
+  logic signed [11:0] c4_k;
+  hit_id_t            c4_inner_id, c4_outer_id, c4_middle_id;
+  logic [4:0]         c4_d2, c4_rho;
+  logic [5:0]         c4_cycle;
+
+  always_ff @(posedge clk) begin
+    c4_valid    <= c3_valid && best_pass && !rst;
+    c4_signs    <= best_index;
+    c4_r        <= c3_r[best_index];
+    c4_k        <= c3_k[best_index];
+    c4_inner_id <= c3_inner_id;
+    c4_outer_id <= c3_outer_id;
+    c4_middle_id <= c3_middle_id;
+    c4_d2       <= c3_d2;
+    c4_rho      <= c3_rho;
+    c4_cycle    <= c3_cycle;
+  end
+
+  assign found = c4_valid;
+
+  // stereo predictions
+  logic               c5_valid;
+  logic [2:0]         c5_signs;
+  logic signed [9:0]  c5_r;
+  logic signed [11:0] c5_k;
+  hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
+  logic signed [13:0] c5_q [3];
+  logic [5:0]         c5_cycle;
+
+  always_ff @(posedge clk) begin
+    logic signed [13:0] p2;
+    logic signed [21:0] bend;
+    p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
+    for (int s = 0; s < 3; s++) begin
+      bend = 22'(pred_g(s)) * 22'(c4_k) + 22'(pred_h(VARIANT, s)) * 22'(c4_r);
+      c5_q[s] <= p2 + 14'(bend >>> 8);
+    end
+    c5_valid    <= c4_valid && !rst;
+    c5_signs    <= c4_signs;
+    c5_r        <= c4_r;
+    c5_k        <= c4_k;
+    c5_inner_id <= c4_inner_id;
+    c5_outer_id <= c4_outer_id;
+    c5_middle_id <= c4_middle_id;
+    c5_cycle    <= c4_cycle;
+  end
+
+  // layer 3 window, cells low .. low + 15
+  logic signed [6:0]  c6_low;
+  logic [5:0]         c6_low_frac;
+  logic [31:0]        c6_mask;
+  logic               c6_valid;
+  logic [2:0]         c6_signs;
+  logic signed [9:0]  c6_r;
+  logic signed [11:0] c6_k;
+  hit_id_t            c6_inner_id, c6_outer_id, c6_middle_id;
+  logic signed [13:0] c6_q [3];
+  logic [5:0]         c6_cycle;
+
+  always_ff @(posedge clk) begin
+    logic signed [13:0] low, shifted;
+    shifted = c5_q[1] - 14'(TOL_W2);
+    low     = shifted >>> 6;
+    for (int j = 0; j < 16; j++) begin
+      logic signed [13:0] cell_at;
+      cell_at = low + 14'(j);
+      for (int s = 0; s < 2; s++)
+        c6_mask[2*j + s] <= (cell_at >= -14'sd16) && (cell_at <= 14'sd47) && stereo_valid[space][6'(cell_at + 14'sd16)][s];
+    end
+    c6_low      <= 7'(low);
+    c6_low_frac <= shifted[5:0];
+    c6_valid    <= c5_valid && !rst;
+    c6_signs    <= c5_signs;
+    c6_r        <= c5_r;
+    c6_k        <= c5_k;
+    c6_inner_id <= c5_inner_id;
+    c6_outer_id <= c5_outer_id;
+    c6_middle_id <= c5_middle_id;
+    c6_q        <= c5_q;
+    c6_cycle    <= c5_cycle;
+  end
+
+  // line unit cycles and the layer 1 and 5 cell_at bases
+  logic signed [14:0] sum12, sum23;
+
+  always_comb begin
+    logic [5:0] n;
+    n = '0;
+    for (int j = 0; j < 32; j++)
+      n = n + 6'(c6_mask[j]);
+    cand_cycles = (n == 6'd0) ? 6'd1 : n;
+    sum12 = 15'(c6_q[0]) + 15'(c6_q[1]) - 15'(TOL_12 + 63);
+    sum23 = 15'(c6_q[1]) + 15'(c6_q[2]) - 15'(TOL_23 + 63);
+  end
+
+  assign cand_base1     = 8'(sum12 >>> 6);
+  assign cand_frac1     = sum12[5:0];
+  assign cand_base3     = 8'(sum23 >>> 6);
+  assign cand_frac3     = sum23[5:0];
+  assign cand_valid     = c6_valid;
+  assign cand_signs     = c6_signs;
+  assign cand_r         = c6_r;
+  assign cand_k         = c6_k;
+  assign cand_inner_id  = c6_inner_id;
+  assign cand_outer_id  = c6_outer_id;
+  assign cand_middle_id = c6_middle_id;
+  assign cand_low       = c6_low;
+  assign cand_low_frac  = c6_low_frac;
+  assign cand_mask      = c6_mask;
+  assign cand_cycle     = c6_cycle;
+
+endmodule

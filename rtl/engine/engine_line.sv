@@ -1,0 +1,513 @@
+// Line unit: looks for the stereo hits of one candidate, one layer 3 slot per cycle.
+// For each slot and side we read four layer 1 cells and three layer 5 cells around the
+// predicted positions, keep the first four solutions of each layer, form the 32 line
+// residuals M and keep the smallest. The best match over all slots becomes the seed.
+module engine_line import seeder_pkg::*; #(
+  parameter int VARIANT = 0
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // candidate start
+  input  logic               start,
+  input  logic [1:0]         start_space,
+  input  logic [4:0]         start_index,
+  input  logic signed [6:0]  start_low,
+  input  logic [5:0]         start_low_frac,
+  input  logic signed [7:0]  start_base1,
+  input  logic [5:0]         start_frac1,
+  input  logic signed [7:0]  start_base3,
+  input  logic [5:0]         start_frac3,
+  input  logic [31:0]        start_mask,
+  input  logic signed [9:0]  start_r,
+  input  logic [2:0]         start_signs,
+  input  hit_id_t            start_ids [3],
+
+  // layer 3 slot data, one cycle after the address
+  output logic [8:0]         layer3_addr,
+  input  hit_id_t            layer3_id,
+  input  logic [4:0]         layer3_d,
+
+  // layer 1 and 5 drift distances, banked by cell_at mod 4, read in the same cycle
+  output logic [5:0]         layer1_row [4],
+  input  logic [4:0]         layer1_d [4][2],
+  output logic [5:0]         layer5_row [4],
+  input  logic [4:0]         layer5_d [4][2],
+  input  logic [1:0]         layer1_valid [4][64],
+  input  logic [1:0]         layer5_valid [4][64],
+
+  // stereo hit IDs of the seed, one cycle after the address
+  output logic [8:0]         id1_addr,
+  input  hit_id_t            id1_data,
+  output logic [8:0]         id5_addr,
+  input  hit_id_t            id5_data,
+
+  // seed
+  output logic               seed_valid,
+  output logic [4:0]         seed_index,
+  output logic [3:0]         seed_bucket,
+  output hit_id_t            seed_ids [6],
+  output logic [21:0]        seed_fields,
+  output logic [7:0]         solution_overflow
+);
+
+  localparam int CR = cost_r(VARIANT);
+  localparam logic signed [10:0] LIMIT_W2 = 11'(TOL_W2);
+  localparam logic signed [10:0] LIMIT_12 = 11'(TOL_12);
+  localparam logic signed [10:0] LIMIT_23 = 11'(TOL_23);
+  localparam logic signed [12:0] LIMIT_L  = 13'(TOL_L);
+
+  typedef struct packed {
+    logic [1:0]        space;
+    logic [4:0]        index;
+    logic [5:0]        low_frac;
+    logic [5:0]        frac1;
+    logic [5:0]        frac3;
+    logic signed [9:0] r;
+    logic [2:0]        signs;
+    hit_id_t           inner, middle, outer;
+  } info_t;
+
+  // candidate registers
+  info_t             info;
+  logic signed [6:0] low;
+  logic signed [7:0] base1, base3;
+  logic [31:0]       mask;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mask <= '0;
+    else if (start) begin
+      mask  <= start_mask;
+      low   <= start_low;
+      base1 <= start_base1;
+      base3 <= start_base3;
+      info  <= '{space: start_space, index: start_index, low_frac: start_low_frac, frac1: start_frac1,
+                 frac3: start_frac3, r: start_r, signs: start_signs,
+                 inner: start_ids[0], middle: start_ids[1], outer: start_ids[2]};
+    end else
+      mask <= mask & ~(mask & (~mask + 32'd1));
+  end
+
+  // slot select
+  logic [31:0]       lowest;
+  logic [4:0]        slot_number;
+  logic signed [6:0] cell2;
+
+  always_comb begin
+    lowest = mask & (~mask + 32'd1);
+    slot_number = '0;
+    for (int j = 0; j < 32; j++)
+      if (lowest[j])
+        slot_number = slot_number | 5'(j);
+    cell2 = low + 7'(slot_number[4:1]);
+  end
+
+  assign layer3_addr = {info.space, 6'(cell2 + 7'sd16), slot_number[0]};
+
+  logic              s1_valid, s1_last;
+  info_t             s1_info;
+  logic [3:0]        s1_offset;
+  logic signed [7:0] s1_c1, s1_c5;
+
+  always_ff @(posedge clk) begin
+    s1_valid  <= !rst && (mask != 32'd0);
+    s1_last   <= (mask & ~lowest) == 32'd0;
+    s1_info   <= info;
+    s1_offset <= slot_number[4:1];
+    s1_c1     <= base1 - 8'(cell2);
+    s1_c5     <= base3 - 8'(cell2);
+  end
+
+  // layer 1 and 5 cells c .. c + 3, rotated out of the banks
+  logic [4:0] cells1_d [4][2];
+  logic [1:0] cells1_v [4];
+  logic [4:0] cells5_d [4][2];
+  logic [1:0] cells5_v [4];
+
+  always_comb begin
+    logic signed [8:0] first1, first5, cell_at;
+    first1 = 9'(s1_c1) + 9'sd16;
+    first5 = 9'(s1_c5) + 9'sd16;
+    for (int k = 0; k < 4; k++) begin
+      cell_at = first1 + 9'(((k - int'(first1[1:0])) & 3));
+      layer1_row[k] = {s1_info.space, cell_at[5:2]};
+      cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
+      layer5_row[k] = {s1_info.space, cell_at[5:2]};
+    end
+    for (int j = 0; j < 4; j++) begin
+      cell_at = first1 + 9'(j);
+      cells1_d[j] = layer1_d[cell_at[1:0]];
+      cells1_v[j] = (cell_at >= 0 && cell_at <= 63) ? layer1_valid[s1_info.space][cell_at[5:0]] : 2'b00;
+      cell_at = first5 + 9'(j);
+      cells5_d[j] = layer5_d[cell_at[1:0]];
+      cells5_v[j] = (cell_at >= 0 && cell_at <= 63) ? layer5_valid[s1_info.space][cell_at[5:0]] : 2'b00;
+    end
+  end
+
+  logic              s2_valid, s2_last;
+  info_t             s2_info;
+  logic [3:0]        s2_offset;
+  logic signed [7:0] s2_c1, s2_c5;
+  logic [4:0]        s2_d1 [4][2];
+  logic [1:0]        s2_v1 [4];
+  logic [4:0]        s2_d5 [3][2];
+  logic [1:0]        s2_v5 [3];
+  logic [4:0]        s2_d2;
+  hit_id_t           s2_id2;
+
+  always_ff @(posedge clk) begin
+    s2_valid  <= s1_valid && !rst;
+    s2_last   <= s1_last;
+    s2_info   <= s1_info;
+    s2_offset <= s1_offset;
+    s2_c1     <= s1_c1;
+    s2_c5     <= s1_c5;
+    s2_d1     <= cells1_d;
+    s2_d2     <= layer3_d;
+    s2_id2    <= layer3_id;
+    s2_v1     <= cells1_v;
+    for (int j = 0; j < 3; j++) begin
+      s2_d5[j] <= cells5_d[j];
+      s2_v5[j] <= cells5_v[j];
+    end
+  end
+
+  // E12, E23 and the layer 3 side window
+  logic              s3_valid, s3_last;
+  info_t             s3_info;
+  logic signed [7:0] s3_c1, s3_c5;
+  hit_id_t           s3_id2;
+  logic [15:0]       s3_pass1 [2];
+  logic [11:0]       s3_pass5 [2];
+  logic signed [6:0] s3_e12 [2][16];
+  logic signed [5:0] s3_e23 [2][12];
+  logic signed [9:0] s3_w2 [2];
+
+  always_ff @(posedge clk) begin
+    logic signed [10:0] w2, e;
+    logic signed [10:0] d2;
+    logic               side_ok;
+    s3_valid <= s2_valid && !rst;
+    s3_last  <= s2_last;
+    s3_info  <= s2_info;
+    s3_c1    <= s2_c1;
+    s3_c5    <= s2_c5;
+    s3_id2   <= s2_id2;
+    for (int side = 0; side < 2; side++) begin
+      d2 = (side != 0) ? -11'(s2_d2) : 11'(s2_d2);
+      w2 = -11'sd448 - 11'(s2_info.low_frac) + 11'(64 * s2_offset) + d2;
+      side_ok = (w2 >= -LIMIT_W2) && (w2 <= LIMIT_W2);
+      s3_w2[side] <= w2[9:0];
+      for (int k = 0; k < 4; k++)
+        for (int slot = 0; slot < 2; slot++)
+          for (int s1 = 0; s1 < 2; s1++) begin
+            e = -11'sd39 - 11'(s2_info.frac1) + 11'(64 * k) + d2
+                + ((s1 != 0) ? -11'(s2_d1[k][slot]) : 11'(s2_d1[k][slot]));
+            s3_e12[side][4*k + 2*slot + s1]   <= e[6:0];
+            s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot]
+                                                 && (e >= -LIMIT_12) && (e <= LIMIT_12);
+          end
+      for (int k = 0; k < 3; k++)
+        for (int slot = 0; slot < 2; slot++)
+          for (int s3 = 0; s3 < 2; s3++) begin
+            e = -11'sd27 - 11'(s2_info.frac3) + 11'(64 * k) + d2
+                + ((s3 != 0) ? -11'(s2_d5[k][slot]) : 11'(s2_d5[k][slot]));
+            s3_e23[side][4*k + 2*slot + s3]   <= e[5:0];
+            s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot]
+                                                 && (e >= -LIMIT_23) && (e <= LIMIT_23);
+          end
+    end
+  end
+
+  // keep the first four solutions per layer and side
+  logic              s4_valid, s4_last;
+  info_t             s4_info;
+  logic signed [7:0] s4_c1, s4_c5;
+  hit_id_t           s4_id2;
+  logic signed [9:0] s4_w2 [2];
+  logic [3:0]        s4_keep1 [2];
+  logic [3:0]        s4_keep5 [2];
+  logic signed [6:0] s4_e12 [2][4];
+  logic signed [5:0] s4_e23 [2][4];
+  logic [3:0]        s4_source1 [2][4];
+  logic [3:0]        s4_source5 [2][4];
+  logic [5:0]        s4_cut;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] count;
+    logic [5:0] cut;
+    s4_valid <= s3_valid && !rst;
+    s4_last  <= s3_last;
+    s4_info  <= s3_info;
+    s4_c1    <= s3_c1;
+    s4_c5    <= s3_c5;
+    s4_id2   <= s3_id2;
+    s4_w2    <= s3_w2;
+    cut = '0;
+    for (int side = 0; side < 2; side++) begin
+      logic [3:0]        keep1, keep5;
+      logic signed [6:0] e12 [4];
+      logic signed [5:0] e23 [4];
+      logic [3:0]        source1 [4], source5 [4];
+      keep1 = '0;
+      keep5 = '0;
+      for (int i = 0; i < 4; i++) begin
+        e12[i] = '0;
+        e23[i] = '0;
+        source1[i] = '0;
+        source5[i] = '0;
+      end
+      count = '0;
+      for (int n = 0; n < 16; n++) begin
+        for (int i = 0; i < 4; i++)
+          if (s3_pass1[side][n] && count == 5'(i)) begin
+            keep1[i]   = 1'b1;
+            e12[i]     = s3_e12[side][n];
+            source1[i] = 4'(n);
+          end
+        count = count + 5'(s3_pass1[side][n]);
+      end
+      if (count > 5'd4)
+        cut = cut + 6'(count) - 6'd4;
+      count = '0;
+      for (int n = 0; n < 12; n++) begin
+        for (int i = 0; i < 4; i++)
+          if (s3_pass5[side][n] && count == 5'(i)) begin
+            keep5[i]   = 1'b1;
+            e23[i]     = s3_e23[side][n];
+            source5[i] = 4'(n);
+          end
+        count = count + 5'(s3_pass5[side][n]);
+      end
+      if (count > 5'd4)
+        cut = cut + 6'(count) - 6'd4;
+      s4_keep1[side]   <= keep1;
+      s4_keep5[side]   <= keep5;
+      s4_e12[side]     <= e12;
+      s4_e23[side]     <= e23;
+      s4_source1[side] <= source1;
+      s4_source5[side] <= source5;
+    end
+    s4_cut <= s3_valid ? cut : 6'd0;
+  end
+
+  // line residual terms
+  logic              s5_valid, s5_last;
+  info_t             s5_info;
+  logic signed [7:0] s5_c1, s5_c5;
+  hit_id_t           s5_id2;
+  logic signed [9:0] s5_w2 [2];
+  logic [3:0]        s5_keep1 [2];
+  logic [3:0]        s5_keep5 [2];
+  logic signed [5:0] s5_e23 [2][4];
+  logic [3:0]        s5_source1 [2][4];
+  logic [3:0]        s5_source5 [2][4];
+  logic signed [11:0] s5_term1 [2][4];
+  logic signed [11:0] s5_term5 [2][4];
+
+  always_ff @(posedge clk) begin
+    s5_valid   <= s4_valid && !rst;
+    s5_last    <= s4_last;
+    s5_info    <= s4_info;
+    s5_c1      <= s4_c1;
+    s5_c5      <= s4_c5;
+    s5_id2     <= s4_id2;
+    s5_w2      <= s4_w2;
+    s5_keep1   <= s4_keep1;
+    s5_keep5   <= s4_keep5;
+    s5_e23     <= s4_e23;
+    s5_source1 <= s4_source1;
+    s5_source5 <= s4_source5;
+    for (int side = 0; side < 2; side++)
+      for (int i = 0; i < 4; i++) begin
+        s5_term1[side][i] <= 12'(s4_e12[side][i]) * 12'sd21;
+        s5_term5[side][i] <= 12'(s4_e23[side][i]) * 12'sd41;
+      end
+  end
+
+  // matches, index side * 16 + layer 1 entry * 4 + layer 5 entry
+  logic              s6_valid, s6_last;
+  info_t             s6_info;
+  logic signed [7:0] s6_c1, s6_c5;
+  hit_id_t           s6_id2;
+  logic signed [9:0] s6_w2 [2];
+  logic signed [5:0] s6_e23 [2][4];
+  logic [3:0]        s6_source1 [2][4];
+  logic [3:0]        s6_source5 [2][4];
+  logic [31:0]       s6_match;
+  logic [10:0]       s6_abs [32];
+
+  always_ff @(posedge clk) begin
+    logic signed [12:0] m;
+    s6_valid   <= s5_valid && !rst;
+    s6_last    <= s5_last;
+    s6_info    <= s5_info;
+    s6_c1      <= s5_c1;
+    s6_c5      <= s5_c5;
+    s6_id2     <= s5_id2;
+    s6_w2      <= s5_w2;
+    s6_e23     <= s5_e23;
+    s6_source1 <= s5_source1;
+    s6_source5 <= s5_source5;
+    for (int side = 0; side < 2; side++)
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++) begin
+          m = 13'(s5_term1[side][i]) + 13'(s5_term5[side][j]);
+          s6_abs[16*side + 4*i + j]   <= m[12] ? 11'(-m) : 11'(m);
+          s6_match[16*side + 4*i + j] <= s5_keep1[side][i] && s5_keep5[side][j]
+                                         && (m >= -LIMIT_L) && (m <= LIMIT_L);
+        end
+  end
+
+  // smallest |M|, earliest on a tie, first in groups of eight
+  function automatic logic later_wins(logic early_ok, logic [10:0] early_abs, logic late_ok, logic [10:0] late_abs);
+    return late_ok && (!early_ok || late_abs < early_abs);
+  endfunction
+
+  logic              s7_valid, s7_last;
+  info_t             s7_info;
+  logic signed [7:0] s7_c1, s7_c5;
+  hit_id_t           s7_id2;
+  logic signed [9:0] s7_w2 [2];
+  logic signed [5:0] s7_e23 [2][4];
+  logic [3:0]        s7_source1 [2][4];
+  logic [3:0]        s7_source5 [2][4];
+  logic [3:0]        s7_ok;
+  logic [10:0]       s7_abs [4];
+  logic [4:0]        s7_pick [4];
+
+  always_ff @(posedge clk) begin
+    s7_valid   <= s6_valid && !rst;
+    s7_last    <= s6_last;
+    s7_info    <= s6_info;
+    s7_c1      <= s6_c1;
+    s7_c5      <= s6_c5;
+    s7_id2     <= s6_id2;
+    s7_w2      <= s6_w2;
+    s7_e23     <= s6_e23;
+    s7_source1 <= s6_source1;
+    s7_source5 <= s6_source5;
+    for (int g = 0; g < 4; g++) begin
+      logic        ok [8];
+      logic [10:0] abs_m [8];
+      logic [4:0]  pick [8];
+      for (int n = 0; n < 8; n++) begin
+        ok[n]    = s6_match[8*g + n];
+        abs_m[n] = s6_abs[8*g + n];
+        pick[n]  = 5'(8*g + n);
+      end
+      for (int width = 1; width < 8; width = width * 2)
+        for (int n = 0; n < 8; n = n + 2 * width)
+          if (later_wins(ok[n], abs_m[n], ok[n + width], abs_m[n + width])) begin
+            ok[n]    = 1'b1;
+            abs_m[n] = abs_m[n + width];
+            pick[n]  = pick[n + width];
+          end
+      s7_ok[g]   <= ok[0];
+      s7_abs[g]  <= abs_m[0];
+      s7_pick[g] <= pick[0];
+    end
+  end
+
+  // best of the slot, then best of the candidate
+  logic              slot_ok;
+  logic [10:0]       slot_abs;
+  logic [4:0]        slot_pick;
+
+  always_comb begin
+    logic        ok [4];
+    logic [10:0] abs_m [4];
+    logic [4:0]  pick [4];
+    for (int n = 0; n < 4; n++) begin
+      ok[n]    = s7_ok[n];
+      abs_m[n] = s7_abs[n];
+      pick[n]  = s7_pick[n];
+    end
+    for (int width = 1; width < 4; width = width * 2)
+      for (int n = 0; n < 4; n = n + 2 * width)
+        if (later_wins(ok[n], abs_m[n], ok[n + width], abs_m[n + width])) begin
+          ok[n]    = 1'b1;
+          abs_m[n] = abs_m[n + width];
+          pick[n]  = pick[n + width];
+        end
+    slot_ok   = ok[0];
+    slot_abs  = abs_m[0];
+    slot_pick = pick[0];
+  end
+
+  logic              first_slot;
+  logic              best_ok;
+  logic [10:0]       best_abs;
+  logic signed [9:0] best_w2;
+  logic signed [5:0] best_e23;
+  hit_id_t           best_id2;
+  logic signed [7:0] best_cell1, best_cell5;
+  logic              best_slot1, best_slot5;
+  logic              s8_done;
+  info_t             s8_info;
+
+  always_ff @(posedge clk) begin
+    logic       side;
+    logic [1:0] entry1, entry5;
+    logic [3:0] source1, source5;
+    side    = slot_pick[4];
+    entry1  = slot_pick[3:2];
+    entry5  = slot_pick[1:0];
+    source1 = s7_source1[side][entry1];
+    source5 = s7_source5[side][entry5];
+    if (rst)
+      first_slot <= 1'b1;
+    else if (s7_valid)
+      first_slot <= s7_last;
+    if (s7_valid && (first_slot || later_wins(best_ok, best_abs, slot_ok, slot_abs))) begin
+      best_ok    <= slot_ok;
+      best_abs   <= slot_abs;
+      best_w2    <= s7_w2[side];
+      best_e23   <= s7_e23[side][entry5];
+      best_id2   <= s7_id2;
+      best_cell1 <= s7_c1 + 8'(source1[3:2]);
+      best_slot1 <= source1[1];
+      best_cell5 <= s7_c5 + 8'(source5[3:2]);
+      best_slot5 <= source5[1];
+    end
+    s8_done <= s7_valid && s7_last && !rst;
+    s8_info <= s7_info;
+  end
+
+  // seed word fields and stereo IDs
+  hit_id_t seed_axial [3];
+  hit_id_t seed_layer3;
+
+  assign id1_addr = {s8_info.space, 6'(best_cell1 + 8'sd16), best_slot1};
+  assign id5_addr = {s8_info.space, 6'(best_cell5 + 8'sd16), best_slot5};
+
+  always_ff @(posedge clk) begin
+    logic [9:0] abs_r;
+    logic [7:0] cost;
+    abs_r = s8_info.r[9] ? 10'(-s8_info.r) : 10'(s8_info.r);
+    cost  = 8'((CR * abs_r) >> 2) + 8'(best_abs >> 4);
+    seed_valid     <= s8_done && best_ok && !rst;
+    seed_index     <= s8_info.index;
+    seed_bucket    <= (cost >> 3) > 8'd15 ? 4'd15 : 4'(cost >> 3);
+    seed_axial[0]  <= s8_info.inner;
+    seed_axial[1]  <= s8_info.middle;
+    seed_axial[2]  <= s8_info.outer;
+    seed_layer3    <= best_id2;
+    seed_fields    <= {s8_info.signs, 8'(best_w2 >>> 2), 6'(best_e23 >>> 1),
+                       (cost >> 2) > 8'd31 ? 5'd31 : 5'(cost >> 2)};
+  end
+
+  // stereo IDs of layers 1 and 5 arrive from the ID memories together with seed_valid
+  assign seed_ids[0] = seed_axial[0];
+  assign seed_ids[1] = seed_axial[1];
+  assign seed_ids[2] = seed_axial[2];
+  assign seed_ids[3] = id1_data;
+  assign seed_ids[4] = seed_layer3;
+  assign seed_ids[5] = id5_data;
+
+  always_ff @(posedge clk) begin
+    solution_overflow <= rst ? 8'd0 : 8'(s4_cut);
+  end
+
+endmodule

@@ -1,0 +1,304 @@
+// Pair enumeration: walks the middle list and hands every lane its next inner/outer pair.
+// A loader windows one middle hit per cycle into a small buffer and counts its pairs per lane.
+// The enumerator takes one buffered middle hit at a time and clears the lowest pair bit of
+// every lane each cycle, so middle hit m occupies exactly max(1, largest lane count) cycles.
+// Logical test cycle t is enumerated in physical cycle t + 3 after start.
+module engine_pairs import seeder_pkg::*; #(
+  parameter int VARIANT = 0,
+  parameter int W = window_cells(VARIANT),
+  parameter int F = prefilter(VARIANT),
+  parameter int P = circle_lanes(VARIANT)
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              start,
+  input  logic [1:0]        space,
+  input  logic [4:0]        middle_count,
+  output logic [5:0]        middle_addr,
+  input  logic [4:0]        middle_rho,
+  input  logic [1:0]        inner_valid [4][48],
+  input  logic [1:0]        outer_valid [4][48],
+
+  output logic [P-1:0]      pair_valid,
+  output logic [5:0]        pair_inner_cell [P],
+  output logic              pair_inner_slot [P],
+  output logic [5:0]        pair_outer_cell [P],
+  output logic              pair_outer_slot [P],
+  output logic signed [5:0] pair_a [P],
+  output logic signed [5:0] pair_b [P],
+  output logic [3:0]        pair_middle,
+  output logic [4:0]        pair_rho,
+  output logic [5:0]        pair_cycle,
+  output logic [11:0]       pair_overflow
+);
+
+  localparam int NW = 2 * W + 1;
+  localparam logic signed [5:0] WS = 6'(W);
+
+  // pair lists of the lanes
+  function automatic int lane_bits(int lane);
+    int n;
+    n = 0;
+    for (int a = -W; a <= W; a++)
+      if ((a + W) % P == lane)
+        for (int b = -W; b <= W; b++)
+          if (a + b <= F && a + b >= -F)
+            n += 4;
+    return n;
+  endfunction
+
+  function automatic int max_lane_bits();
+    int m;
+    m = 0;
+    for (int lane = 0; lane < P; lane++)
+      if (lane_bits(lane) > m)
+        m = lane_bits(lane);
+    return m;
+  endfunction
+
+  localparam int NB = max_lane_bits();
+
+  // pair code {a + W, inner slot, b + W, outer slot}, in lane order a, inner slot, b, outer slot
+  function automatic logic [P*NB*12-1:0] make_codes();
+    logic [P*NB*12-1:0] codes;
+    int k;
+    codes = '0;
+    for (int lane = 0; lane < P; lane++) begin
+      k = 0;
+      for (int a = -W; a <= W; a++)
+        if ((a + W) % P == lane)
+          for (int i = 0; i < 2; i++)
+            for (int b = -W; b <= W; b++)
+              if (a + b <= F && a + b >= -F)
+                for (int o = 0; o < 2; o++) begin
+                  codes[(lane * NB + k) * 12 +: 12] = {5'(a + W), 1'(i), 5'(b + W), 1'(o)};
+                  k++;
+                end
+    end
+    return codes;
+  endfunction
+
+  localparam logic [P*NB*12-1:0] CODES = make_codes();
+
+  function automatic logic [P*NB-1:0] make_used();
+    logic [P*NB-1:0] used;
+    used = '0;
+    for (int lane = 0; lane < P; lane++)
+      for (int k = 0; k < NB; k++)
+        if (k < lane_bits(lane))
+          used[lane * NB + k] = 1'b1;
+    return used;
+  endfunction
+
+  localparam logic [P*NB-1:0] USED = make_used();
+
+  function automatic logic [11:0] code_of(int lane, int k);
+    return CODES[(lane * NB + k) * 12 +: 12];
+  endfunction
+
+  // loader, stage A: window of list entry load_index
+  logic       loading;
+  logic [4:0] load_index;
+  logic [4:0] a_index;
+  logic       a_go;
+
+  assign a_go        = start | loading;
+  assign a_index     = start ? 5'd0 : load_index;
+  assign middle_addr = {space, a_index[3:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading    <= 1'b0;
+      load_index <= '0;
+    end else if (start) begin
+      loading    <= 1'b1;
+      load_index <= 5'd1;
+    end else if (loading) begin
+      load_index <= load_index + 5'd1;
+      if (load_index == 5'd15)
+        loading <= 1'b0;
+    end
+  end
+
+  logic              win_valid;
+  logic [3:0]        win_index;
+  logic [4:0]        win_rho;
+  logic [2*NW-1:0]   win_in, win_out;
+
+  always_ff @(posedge clk) begin
+    win_valid <= a_go && (a_index < middle_count);
+    win_index <= a_index[3:0];
+    win_rho   <= middle_rho;
+    for (int j = 0; j < NW; j++)
+      for (int s = 0; s < 2; s++) begin
+        win_in[2*j + s]  <= inner_valid[space][6'(middle_rho) + 6'(j + 8 - W)][s];
+        win_out[2*j + s] <= outer_valid[space][6'(middle_rho) + 6'(j + 8 - W)][s];
+      end
+  end
+
+  // lane vectors of a window
+  function automatic logic [NB-1:0] lane_vector(int lane, logic [2*NW-1:0] in_bits, logic [2*NW-1:0] out_bits);
+    logic [NB-1:0] v;
+    logic [11:0] c;
+    v = '0;
+    for (int k = 0; k < NB; k++)
+      if (USED[lane * NB + k]) begin
+        c = code_of(lane, k);
+        v[k] = in_bits[2 * c[11:7] + c[6]] & out_bits[2 * c[5:1] + c[0]];
+      end
+    return v;
+  endfunction
+
+  // loader, stage B: lane counts into the buffer
+  localparam int FW = 5 + 4 * NW + 7 * P;
+
+  logic [FW-1:0]  buffer [16];
+  logic [7*P-1:0] win_counts;
+  logic [9:0]     win_total;
+
+  always_comb begin
+    logic [NB-1:0] v;
+    win_total = '0;
+    for (int lane = 0; lane < P; lane++) begin
+      logic [6:0] n;
+      v = lane_vector(lane, win_in, win_out);
+      n = '0;
+      for (int k = 0; k < NB; k++)
+        n = n + 7'(v[k]);
+      win_counts[7*lane +: 7] = n;
+      win_total = win_total + 10'(n);
+    end
+  end
+
+  logic [13:0] total_pairs;
+
+  always_ff @(posedge clk) begin
+    if (win_valid)
+      buffer[win_index] <= {win_rho, win_in, win_out, win_counts};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      total_pairs <= '0;
+    else if (win_valid)
+      total_pairs <= total_pairs + 14'(win_total);
+  end
+
+  // enumerator
+  logic [2:0]      start_pipe;
+  logic            running;
+  logic [5:0]      cycle;
+  logic            current_valid;
+  logic [3:0]      current_index;
+  logic [4:0]      current_rho;
+  logic [4:0]      next_entry;
+  logic [NB-1:0]   lane_pairs [P];
+  logic [6:0]      lane_count [P];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_pipe <= '0;
+    else
+      start_pipe <= {start_pipe[1:0], start};
+  end
+
+  logic [4:0]      load_entry;
+  logic            last_step;
+  logic            load_now;
+  logic [FW-1:0]   load_word;
+  logic [NB-1:0]   lowest [P];
+
+  always_comb begin
+    last_step = 1'b1;
+    for (int lane = 0; lane < P; lane++)
+      if (lane_count[lane] > 7'd1)
+        last_step = 1'b0;
+    load_entry = start_pipe[1] ? 5'd0 : next_entry;
+    load_now   = (start_pipe[1] || (running && current_valid && last_step)) && (load_entry < middle_count);
+    load_word  = buffer[load_entry[3:0]];
+    for (int lane = 0; lane < P; lane++)
+      lowest[lane] = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running       <= 1'b0;
+      current_valid <= 1'b0;
+      cycle         <= '0;
+      next_entry    <= '0;
+    end else begin
+      if (start_pipe[1]) begin
+        running <= 1'b1;
+        cycle   <= '0;
+      end else if (running) begin
+        cycle <= cycle + 6'd1;
+        if (cycle == 6'(C_P - 1))
+          running <= 1'b0;
+      end
+
+      if (load_now) begin
+        current_valid <= 1'b1;
+        current_index <= load_entry[3:0];
+        current_rho   <= load_word[FW-1 -: 5];
+        next_entry    <= load_entry + 5'd1;
+        for (int lane = 0; lane < P; lane++) begin
+          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[7*P + 2*NW - 1 -: 2*NW]);
+          lane_count[lane] <= load_word[7*lane +: 7];
+        end
+      end else if (start_pipe[1] || (running && current_valid && last_step)) begin
+        current_valid <= 1'b0;
+        for (int lane = 0; lane < P; lane++)
+          lane_count[lane] <= '0;
+      end else if (running && current_valid) begin
+        for (int lane = 0; lane < P; lane++) begin
+          lane_pairs[lane] <= lane_pairs[lane] & ~lowest[lane];
+          if (lane_count[lane] != 7'd0)
+            lane_count[lane] <= lane_count[lane] - 7'd1;
+        end
+      end
+    end
+  end
+
+  // tested pair, registered per lane
+  always_ff @(posedge clk) begin
+    pair_middle <= current_index;
+    pair_rho    <= current_rho;
+    pair_cycle  <= cycle;
+    for (int lane = 0; lane < P; lane++) begin
+      logic [11:0] c;
+      c = '0;
+      for (int k = 0; k < NB; k++)
+        if (lowest[lane][k])
+          c = c | code_of(lane, k);
+      pair_valid[lane]      <= !rst && running && current_valid && (lane_count[lane] != 7'd0);
+      pair_inner_cell[lane] <= 6'(current_rho) + 6'(c[11:7]) + 6'(8 - W);
+      pair_inner_slot[lane] <= c[6];
+      pair_outer_cell[lane] <= 6'(current_rho) + 6'(c[5:1]) + 6'(8 - W);
+      pair_outer_slot[lane] <= c[0];
+      pair_a[lane]          <= $signed({1'b0, c[11:7]}) - WS;
+      pair_b[lane]          <= $signed({1'b0, c[5:1]}) - WS;
+    end
+  end
+
+  // untested pairs
+  logic [13:0] tested_pairs;
+  logic [3:0]  tested_now;
+
+  always_comb begin
+    tested_now = '0;
+    for (int lane = 0; lane < P; lane++)
+      tested_now = tested_now + 4'(pair_valid[lane]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      tested_pairs <= '0;
+    else
+      tested_pairs <= tested_pairs + 14'(tested_now);
+  end
+
+  logic [13:0] untested;
+  assign untested      = total_pairs - tested_pairs;
+  assign pair_overflow = (untested > 14'd4095) ? 12'd4095 : untested[11:0];
+
+endmodule

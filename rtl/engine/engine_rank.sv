@@ -1,0 +1,219 @@
+// Duplicate resolver and ranker of one engine.
+// Seeds are stored by queue index as they arrive, and every arrival updates the rank of
+// each stored seed in (bucket, queue index) order. After the last arrival the first 16
+// ranks are examined STEP at a time and a seed is accepted when it shares no hit ID with
+// an accepted seed.
+module engine_rank import seeder_pkg::*; #(
+  parameter int VARIANT = 0,
+  parameter int ENGINE  = 0,
+  parameter int L       = line_units(VARIANT),
+  parameter int STEP    = 2
+) (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic [L-1:0]   seed_valid,
+  input  logic [4:0]     seed_index [L],
+  input  logic [3:0]     seed_bucket [L],
+  input  hit_id_t        seed_ids [L][6],
+  input  logic [21:0]    seed_fields [L],
+
+  input  logic           go,
+  output logic           load,
+  output logic           done,
+  output logic [4:0]     accepted_count,
+  output engine_seed_t   accepted_seed [RANK_MAX],
+  output logic [7:0]     rank_overflow
+);
+
+  // seed table
+  logic [31:0]  stored;
+  logic [3:0]   bucket [32];
+  logic [4:0]   seed_rank [32];
+  hit_id_t      ids [32][6];
+  logic [21:0]  fields [32];
+  logic [5:0]   seed_count;
+
+  function automatic logic precedes(logic [3:0] bucket_a, logic [4:0] index_a, logic [3:0] bucket_b, logic [4:0] index_b);
+    return {bucket_a, index_a} < {bucket_b, index_b};
+  endfunction
+
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      stored     <= '0;
+      seed_count <= '0;
+    end else begin
+      logic [5:0] arrivals;
+      arrivals = '0;
+      for (int n = 0; n < L; n++)
+        arrivals = arrivals + 6'(seed_valid[n]);
+      seed_count <= seed_count + arrivals;
+
+      for (int q = 0; q < 32; q++) begin
+        logic       arriving;
+        logic [4:0] new_rank, raise;
+        arriving = 1'b0;
+        new_rank = '0;
+        raise    = '0;
+        for (int n = 0; n < L; n++) begin
+          if (seed_valid[n] && seed_index[n] == 5'(q)) begin
+            arriving = 1'b1;
+            for (int other = 0; other < 32; other++)
+              if (stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]))
+                new_rank = new_rank + 5'd1;
+            for (int m = 0; m < L; m++)
+              if (m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]))
+                new_rank = new_rank + 5'd1;
+            bucket[q] <= seed_bucket[n];
+            ids[q]    <= seed_ids[n];
+            fields[q] <= seed_fields[n];
+          end
+          if (seed_valid[n] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q)))
+            raise = raise + 5'd1;
+        end
+        if (arriving) begin
+          stored[q] <= 1'b1;
+          seed_rank[q]   <= new_rank;
+        end else if (stored[q])
+          seed_rank[q] <= seed_rank[q] + raise;
+      end
+    end
+  end
+
+  // examine ranks position .. position + STEP - 1
+
+  logic        selecting;
+  logic [4:0]  position;
+  logic        checking;
+
+  logic        exam_valid [STEP];
+  logic [3:0]  exam_bucket [STEP];
+  hit_id_t     exam_ids [STEP][6];
+  logic [21:0] exam_fields [STEP];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      selecting <= 1'b0;
+      checking  <= 1'b0;
+      position  <= '0;
+    end else begin
+      if (go) begin
+        selecting <= 1'b1;
+        position  <= 5'(STEP);
+      end else if (selecting) begin
+        position <= position + 5'(STEP);
+        if (position == 5'(RANK_MAX - STEP))
+          selecting <= 1'b0;
+      end
+      checking <= go || selecting;
+    end
+
+    for (int r = 0; r < STEP; r++) begin
+      logic [4:0] target;
+      logic       hit;
+      target = (go ? 5'd0 : position) + 5'(r);
+      hit    = 1'b0;
+      exam_bucket[r] <= '0;
+      exam_fields[r] <= '0;
+      for (int k = 0; k < 6; k++)
+        exam_ids[r][k] <= '0;
+      for (int q = 0; q < 32; q++)
+        if (stored[q] && seed_rank[q] == target) begin
+          hit = 1'b1;
+          exam_bucket[r] <= bucket[q];
+          exam_ids[r]    <= ids[q];
+          exam_fields[r] <= fields[q];
+        end
+      exam_valid[r] <= hit && (go || selecting);
+    end
+  end
+
+  // accepted list
+  logic         taken [RANK_MAX];
+  logic [3:0]   taken_bucket [RANK_MAX];
+  hit_id_t      taken_ids [RANK_MAX][6];
+  logic [21:0]  taken_fields [RANK_MAX];
+  logic [4:0]   taken_count;
+
+  function automatic logic shares(hit_id_t a [6], hit_id_t b [6]);
+    logic s;
+    s = 1'b0;
+    for (int k = 0; k < 6; k++)
+      if (a[k] == b[k])
+        s = 1'b1;
+    return s;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      taken_count <= '0;
+      for (int n = 0; n < RANK_MAX; n++)
+        taken[n] <= 1'b0;
+    end else if (checking) begin
+      logic       accept [STEP];
+      logic [4:0] slot;
+      slot = taken_count;
+      for (int r = 0; r < STEP; r++) begin
+        accept[r] = exam_valid[r];
+        for (int n = 0; n < RANK_MAX; n++)
+          if (taken[n] && shares(taken_ids[n], exam_ids[r]))
+            accept[r] = 1'b0;
+        for (int e = 0; e < r; e++)
+          if (accept[e] && shares(exam_ids[e], exam_ids[r]))
+            accept[r] = 1'b0;
+        if (accept[r]) begin
+          taken[slot[3:0]]        <= 1'b1;
+          taken_bucket[slot[3:0]] <= exam_bucket[r];
+          taken_ids[slot[3:0]]    <= exam_ids[r];
+          taken_fields[slot[3:0]] <= exam_fields[r];
+          slot = slot + 5'd1;
+        end
+      end
+      taken_count <= slot;
+    end
+  end
+
+  // results, held until the next event's
+  logic finishing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finishing <= 1'b0;
+      done      <= 1'b0;
+    end else begin
+      finishing <= checking && !selecting && !go;
+      done      <= finishing;
+    end
+  end
+
+  // valid with load
+  assign rank_overflow = (seed_count > 6'(RANK_MAX)) ? 8'(seed_count - 6'(RANK_MAX)) : 8'd0;
+
+  assign clear = finishing;
+  assign load  = finishing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_count <= '0;
+      for (int n = 0; n < RANK_MAX; n++)
+        accepted_seed[n] <= '0;
+    end else if (finishing) begin
+      accepted_count <= taken_count;
+      for (int n = 0; n < RANK_MAX; n++) begin
+        engine_seed_t s;
+        s = '0;
+        if (taken[n]) begin
+          s.bucket = taken_bucket[n];
+          for (int k = 0; k < 6; k++)
+            s.ids[k] = taken_ids[n][k];
+          s.word = {taken_ids[n][0], taken_ids[n][1], taken_ids[n][2], taken_fields[n][21:5],
+                    2'(ENGINE), taken_fields[n][4:0]};
+        end
+        accepted_seed[n] <= s;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,642 @@
+// Seeding engine: bins the router's hits of four events and finds the seeds of one event
+// at a time. The test phase runs as a fixed pipeline behind the logical test cycles:
+// pairs are enumerated 3 cycles late, the line unit schedule runs 6 cycles late, and the
+// ranker starts when the last possible seed has arrived. Event n + 1 may start its test
+// phase 48 cycles after event n while n is still in the line units and the ranker.
+module seeding_engine import seeder_pkg::*; #(
+  parameter int    VARIANT    = 0,
+  parameter int    ENGINE     = 0,
+  parameter string TABLE_PATH = "rtl/tables/drift_layer",
+  parameter int    RANK_STEP  = 2
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               bin_open,
+  input  logic [1:0]         bin_space,
+  input  logic [5:0]         wr_valid,
+  input  hit_id_t            wr_id    [6],
+  input  logic [5:0]         wr_cell  [6],
+  input  logic [10:0]        wr_drift [6],
+  input  logic               test_start,
+  input  logic [1:0]         test_space,
+  output logic               result_valid,
+  output logic [4:0]         result_count,
+  output engine_seed_t       result_seed [16],
+  output engine_counts_t     result_counts,
+  input  logic               table_we,
+  input  logic [2:0]         table_layer,
+  input  logic [10:0]        table_addr,
+  input  logic [4:0]         table_data
+);
+
+  localparam int P = circle_lanes(VARIANT);
+  localparam int L = line_units(VARIANT);
+
+  // physical cycles after test_start of the fixed steps
+  localparam int LINE_DELAY   = 6;                    // line schedule behind the logical cycle
+  localparam int SCHED_FIRST  = LINE_DELAY;
+  localparam int SCHED_LAST   = T_TEST - 1 + LINE_DELAY;
+  localparam int COUNT_LATCH  = SCHED_LAST + 1;
+  localparam int PAIR_LATCH   = C_P + 8;
+  localparam int SOLVE_LATCH  = SCHED_LAST + 8;
+  localparam int RANK_GO      = SCHED_LAST + 11;
+  localparam int PIPE         = RANK_GO + 1;
+
+  // ---------------------------------------------------------------------------
+  // drift tables
+
+  function automatic string table_file(int layer);
+    case (layer)
+      0: return {TABLE_PATH, "0.mem"};
+      1: return {TABLE_PATH, "1.mem"};
+      2: return {TABLE_PATH, "2.mem"};
+      3: return {TABLE_PATH, "3.mem"};
+      4: return {TABLE_PATH, "4.mem"};
+      default: return {TABLE_PATH, "5.mem"};
+    endcase
+  endfunction
+
+  logic [4:0] drift_d [6];
+
+  for (genvar layer = 0; layer < 6; layer++) begin : tables
+    engine_drift_table #(.FILE(table_file(layer))) drift_table (
+      .clk,
+      .read_addr    (wr_drift[layer]),
+      .read_data    (drift_d[layer]),
+      .write_enable (table_we && table_layer == 3'(layer)),
+      .write_addr   (table_addr),
+      .write_data   (table_data)
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // binning, slot allocation in the write cycle
+
+  logic [1:0] inner_valid   [4][48];
+  logic [1:0] outer_valid   [4][48];
+  logic [1:0] stereo1_valid [4][64];
+  logic [1:0] stereo3_valid [4][64];
+  logic [1:0] stereo5_valid [4][64];
+  logic [4:0] middle_count  [4];
+  logic [7:0] bin_overflow  [4];
+  logic [7:0] middle_overflow [4];
+
+  function automatic logic [1:0] cell_bits(int layer, logic [1:0] space, logic [5:0] cell_at,
+                                           logic [1:0] v0 [4][48], logic [1:0] v4 [4][48],
+                                           logic [1:0] v1 [4][64], logic [1:0] v3 [4][64],
+                                           logic [1:0] v5 [4][64]);
+    case (layer)
+      0: return v0[space][cell_at];
+      4: return v4[space][cell_at];
+      1: return v1[space][cell_at];
+      3: return v3[space][cell_at];
+      default: return v5[space][cell_at];
+    endcase
+  endfunction
+
+  logic [5:0] take;          // write accepted
+  logic [5:0] take_slot;
+  logic [5:0] full;
+
+  always_comb begin
+    for (int layer = 0; layer < 6; layer++) begin
+      logic [1:0] bits;
+      bits = bin_open ? 2'b00 : cell_bits(layer, bin_space, wr_cell[layer], inner_valid, outer_valid,
+                                          stereo1_valid, stereo3_valid, stereo5_valid);
+      if (layer == 2) begin
+        full[layer]      = !bin_open && middle_count[bin_space] >= 5'(MIDDLE_MAX);
+        take_slot[layer] = 1'b0;
+      end else begin
+        full[layer]      = bits[0] && bits[1];
+        take_slot[layer] = bits[0];
+      end
+      take[layer] = wr_valid[layer] && !full[layer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int c = 0; c < 48; c++) begin
+          inner_valid[s][c] <= '0;
+          outer_valid[s][c] <= '0;
+        end
+        for (int c = 0; c < 64; c++) begin
+          stereo1_valid[s][c] <= '0;
+          stereo3_valid[s][c] <= '0;
+          stereo5_valid[s][c] <= '0;
+        end
+        middle_count[s]    <= '0;
+        bin_overflow[s]    <= '0;
+        middle_overflow[s] <= '0;
+      end
+    end else begin
+      logic [3:0] dropped;
+      logic [7:0] bins_before, middle_before;
+      if (bin_open) begin
+        for (int c = 0; c < 48; c++) begin
+          inner_valid[bin_space][c] <= '0;
+          outer_valid[bin_space][c] <= '0;
+        end
+        for (int c = 0; c < 64; c++) begin
+          stereo1_valid[bin_space][c] <= '0;
+          stereo3_valid[bin_space][c] <= '0;
+          stereo5_valid[bin_space][c] <= '0;
+        end
+      end
+
+      if (take[0]) inner_valid[bin_space][wr_cell[0]][take_slot[0]]   <= 1'b1;
+      if (take[4]) outer_valid[bin_space][wr_cell[4]][take_slot[4]]   <= 1'b1;
+      if (take[1]) stereo1_valid[bin_space][wr_cell[1]][take_slot[1]] <= 1'b1;
+      if (take[3]) stereo3_valid[bin_space][wr_cell[3]][take_slot[3]] <= 1'b1;
+      if (take[5]) stereo5_valid[bin_space][wr_cell[5]][take_slot[5]] <= 1'b1;
+
+      dropped = 4'(wr_valid[0] && full[0]) + 4'(wr_valid[1] && full[1]) + 4'(wr_valid[3] && full[3])
+              + 4'(wr_valid[4] && full[4]) + 4'(wr_valid[5] && full[5]);
+      bins_before   = bin_open ? 8'd0 : bin_overflow[bin_space];
+      middle_before = bin_open ? 8'd0 : middle_overflow[bin_space];
+      bin_overflow[bin_space] <= (9'(bins_before) + 9'(dropped) > 9'd255) ? 8'd255 : bins_before + 8'(dropped);
+      if (wr_valid[2] && full[2])
+        middle_overflow[bin_space] <= (middle_before == 8'd255) ? 8'd255 : middle_before + 8'd1;
+      else
+        middle_overflow[bin_space] <= middle_before;
+      if (bin_open)
+        middle_count[bin_space] <= 5'(take[2]);
+      else if (take[2])
+        middle_count[bin_space] <= middle_count[bin_space] + 5'd1;
+    end
+  end
+
+  // data write one cycle later, with the drift distance
+  logic       store_valid [6];
+  logic [8:0] store_addr  [6];
+  hit_id_t    store_id    [6];
+  logic [3:0] store_entry;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < 6; layer++) begin
+      store_valid[layer] <= !rst && take[layer];
+      store_addr[layer]  <= {bin_space, wr_cell[layer], take_slot[layer]};
+      store_id[layer]    <= wr_id[layer];
+    end
+    store_entry <= bin_open ? 4'd0 : middle_count[bin_space][3:0];
+  end
+
+  // middle list: position and ID at allocation, drift distance one cycle later
+  logic [5:0] middle_load_addr;
+  logic [4:0] middle_load_rho;
+  logic [5:0] middle_info_addr;
+  logic [12:0] middle_info;
+  logic [4:0] middle_info_d;
+
+  engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) middle_rho_ram (
+    .clk, .write_enable(take[2]), .write_addr({bin_space, bin_open ? 4'd0 : middle_count[bin_space][3:0]}),
+    .write_data(wr_cell[2][4:0]), .read_addr(middle_load_addr), .read_data(middle_load_rho));
+
+  engine_ram #(.WIDTH(13), .DEPTH(64), .SYNC(0)) middle_info_ram (
+    .clk, .write_enable(take[2]), .write_addr({bin_space, bin_open ? 4'd0 : middle_count[bin_space][3:0]}),
+    .write_data({wr_id[2], wr_cell[2][4:0]}), .read_addr(middle_info_addr), .read_data(middle_info));
+
+  engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) middle_d_ram (
+    .clk, .write_enable(store_valid[2]), .write_addr({store_addr[2][8:7], store_entry}),
+    .write_data(drift_d[2]), .read_addr(middle_info_addr), .read_data(middle_info_d));
+
+  // ---------------------------------------------------------------------------
+  // test sequencing
+
+  logic [PIPE:0] phase;       // phase[k]: physical cycle k of the newest test phase
+  logic [1:0]    test_bins;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      phase <= '0;
+    else
+      phase <= {phase[PIPE-1:0], test_start};
+    if (test_start)
+      test_bins <= test_space;
+  end
+
+  // ---------------------------------------------------------------------------
+  // pairs
+
+  logic [P-1:0]      pair_valid;
+  logic [5:0]        pair_inner_cell [P];
+  logic              pair_inner_slot [P];
+  logic [5:0]        pair_outer_cell [P];
+  logic              pair_outer_slot [P];
+  logic signed [5:0] pair_a [P];
+  logic signed [5:0] pair_b [P];
+  logic [3:0]        pair_middle;
+  logic [4:0]        pair_rho;
+  logic [5:0]        pair_cycle;
+  logic [11:0]       pair_overflow;
+
+  engine_pairs #(.VARIANT(VARIANT)) pairs (
+    .clk, .rst,
+    .start          (phase[0]),
+    .space          (test_bins),
+    .middle_count   (middle_count[test_bins]),
+    .middle_addr    (middle_load_addr),
+    .middle_rho     (middle_load_rho),
+    .inner_valid,
+    .outer_valid,
+    .pair_valid, .pair_inner_cell, .pair_inner_slot, .pair_outer_cell, .pair_outer_slot,
+    .pair_a, .pair_b, .pair_middle, .pair_rho, .pair_cycle, .pair_overflow
+  );
+
+  // middle hit of the tested pairs, shared by the lanes
+  hit_id_t    lane_middle_id;
+  logic [4:0] lane_middle_d;
+
+  assign middle_info_addr = {test_bins, pair_middle};
+
+  always_ff @(posedge clk) begin
+    lane_middle_id <= middle_info[12:5];
+    lane_middle_d  <= middle_info_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // circle lanes
+
+  logic               found [P];
+  logic               pre_valid [P];
+  logic [2:0]         pre_signs [P];
+  logic signed [9:0]  pre_r [P];
+  logic signed [11:0] pre_k [P];
+  hit_id_t            pre_inner_id [P], pre_outer_id [P], pre_middle_id [P];
+  logic signed [6:0]  pre_low [P];
+  logic [5:0]         pre_low_frac [P];
+  logic signed [7:0]  pre_base1 [P], pre_base3 [P];
+  logic [5:0]         pre_frac1 [P], pre_frac3 [P];
+  logic [31:0]        pre_mask [P];
+  logic [5:0]         pre_cycles [P];
+  logic [5:0]         pre_cycle [P];
+
+  for (genvar lane = 0; lane < P; lane++) begin : lanes
+    logic [8:0]  inner_addr, outer_addr;
+    logic [12:0] inner_word, outer_word;
+
+    engine_ram #(.WIDTH(13), .DEPTH(512), .SYNC(1)) inner_ram (
+      .clk, .write_enable(store_valid[0]), .write_addr(store_addr[0]),
+      .write_data({store_id[0], drift_d[0]}), .read_addr(inner_addr), .read_data(inner_word));
+
+    engine_ram #(.WIDTH(13), .DEPTH(512), .SYNC(1)) outer_ram (
+      .clk, .write_enable(store_valid[4]), .write_addr(store_addr[4]),
+      .write_data({store_id[4], drift_d[4]}), .read_addr(outer_addr), .read_data(outer_word));
+
+    engine_circle #(.VARIANT(VARIANT)) circle (
+      .clk, .rst,
+      .space           (test_bins),
+      .pair_valid      (pair_valid[lane]),
+      .pair_inner_cell (pair_inner_cell[lane]),
+      .pair_inner_slot (pair_inner_slot[lane]),
+      .pair_outer_cell (pair_outer_cell[lane]),
+      .pair_outer_slot (pair_outer_slot[lane]),
+      .pair_a          (pair_a[lane]),
+      .pair_b          (pair_b[lane]),
+      .pair_rho        (pair_rho),
+      .pair_cycle      (pair_cycle),
+      .inner_addr, .outer_addr,
+      .inner_id        (inner_word[12:5]),
+      .inner_d         (inner_word[4:0]),
+      .outer_id        (outer_word[12:5]),
+      .outer_d         (outer_word[4:0]),
+      .middle_d        (lane_middle_d),
+      .middle_id       (lane_middle_id),
+      .stereo_valid    (stereo3_valid),
+      .found           (found[lane]),
+      .cand_valid      (pre_valid[lane]),
+      .cand_signs      (pre_signs[lane]),
+      .cand_r          (pre_r[lane]),
+      .cand_k          (pre_k[lane]),
+      .cand_inner_id   (pre_inner_id[lane]),
+      .cand_outer_id   (pre_outer_id[lane]),
+      .cand_middle_id  (pre_middle_id[lane]),
+      .cand_low        (pre_low[lane]),
+      .cand_low_frac   (pre_low_frac[lane]),
+      .cand_base1      (pre_base1[lane]),
+      .cand_frac1      (pre_frac1[lane]),
+      .cand_base3      (pre_base3[lane]),
+      .cand_frac3      (pre_frac3[lane]),
+      .cand_mask       (pre_mask[lane]),
+      .cand_cycles     (pre_cycles[lane]),
+      .cand_cycle      (pre_cycle[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // candidate queue, entries in lane order, at most QUEUE_MAX per event
+
+  logic [5:0] queue_entered;      // candidates offered, saturating at 63 above the limit
+  logic [7:0] queue_overflow;
+  logic [5:0] entry_next [P];
+  logic [5:0] entered_next;
+  logic [7:0] overflow_next;
+  logic [5:0] entry_d1 [P], entry_d2 [P];
+
+  always_comb begin
+    entered_next  = queue_entered;
+    overflow_next = queue_overflow;
+    for (int lane = 0; lane < P; lane++) begin
+      entry_next[lane] = entered_next;
+      if (found[lane]) begin
+        if (entered_next < 6'(QUEUE_MAX))
+          entered_next = entered_next + 6'd1;
+        else if (overflow_next != 8'd255)
+          overflow_next = overflow_next + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase[0]) begin
+      queue_entered  <= '0;
+      queue_overflow <= '0;
+    end else begin
+      queue_entered  <= entered_next;
+      queue_overflow <= overflow_next;
+    end
+    entry_d1 <= entry_next;
+    entry_d2 <= entry_d1;
+  end
+
+  typedef struct packed {
+    logic signed [6:0] low;
+    logic [5:0]        low_frac;
+    logic signed [7:0] base1;
+    logic [5:0]        frac1;
+    logic signed [7:0] base3;
+    logic [5:0]        frac3;
+    logic [31:0]       mask;
+    logic [5:0]        cycles;
+    logic signed [9:0] r;
+    logic [2:0]        signs;
+    hit_id_t           inner, middle, outer;
+  } queue_entry_t;
+
+  queue_entry_t queue [QUEUE_MAX];
+  logic [5:0]   queue_written;
+  logic [1:0]   queue_bins;
+
+  // testbench probe of the queue writes
+  logic               probe_write [P];
+  logic [4:0]         probe_index [P];
+  logic [5:0]         probe_cycle [P];
+  hit_id_t            probe_ids [P][3];
+  logic [2:0]         probe_signs [P];
+  logic signed [9:0]  probe_r [P];
+  logic signed [11:0] probe_k [P];
+
+  always_ff @(posedge clk) begin
+    logic [5:0] written;
+    if (phase[0])
+      queue_bins <= test_bins;
+    written = (rst || phase[0]) ? 6'd0 : queue_written;
+    for (int lane = 0; lane < P; lane++) begin
+      probe_write[lane] <= 1'b0;
+      if (pre_valid[lane] && entry_d2[lane] < 6'(QUEUE_MAX)) begin
+        queue[entry_d2[lane][4:0]] <= '{low: pre_low[lane], low_frac: pre_low_frac[lane],
+                                        base1: pre_base1[lane], frac1: pre_frac1[lane],
+                                        base3: pre_base3[lane], frac3: pre_frac3[lane],
+                                        mask: pre_mask[lane], cycles: pre_cycles[lane],
+                                        r: pre_r[lane], signs: pre_signs[lane],
+                                        inner: pre_inner_id[lane], middle: pre_middle_id[lane],
+                                        outer: pre_outer_id[lane]};
+        written = entry_d2[lane] + 6'd1;
+        probe_write[lane] <= 1'b1;
+        probe_index[lane] <= entry_d2[lane][4:0];
+        probe_cycle[lane] <= pre_cycle[lane] + 6'(CIRCLE_DELAY);
+        probe_ids[lane]   <= '{pre_middle_id[lane], pre_inner_id[lane], pre_outer_id[lane]};
+        probe_signs[lane] <= pre_signs[lane];
+        probe_r[lane]     <= pre_r[lane];
+        probe_k[lane]     <= pre_k[lane];
+      end
+    end
+    queue_written <= written;
+  end
+
+  // ---------------------------------------------------------------------------
+  // line unit schedule, logical cycle T in physical cycle T + LINE_DELAY
+
+  logic        scheduling;
+  logic [5:0]  sched_cycle;
+  logic [5:0]  head;
+  logic        stopped;
+  logic [5:0]  busy [L];
+  logic        unit_start [L];
+  logic [5:0]  unit_entry [L];
+  logic [5:0]  head_next;
+  logic        stop_now;
+
+  always_comb begin
+    logic [2:0] taken;
+    logic       blocked;
+    taken    = '0;
+    blocked  = stopped || !scheduling;
+    stop_now = 1'b0;
+    for (int u = 0; u < L; u++) begin
+      logic [5:0] entry;
+      entry = head + 6'(taken);
+      unit_start[u] = 1'b0;
+      unit_entry[u] = entry;
+      if (busy[u] == 6'd0 && !blocked) begin
+        if (entry < queue_written) begin
+          if (7'(sched_cycle) + 7'(queue[entry[4:0]].cycles) > 7'(T_TEST)) begin
+            stop_now = 1'b1;
+            blocked  = 1'b1;
+          end else begin
+            unit_start[u] = 1'b1;
+            taken = taken + 3'd1;
+          end
+        end else
+          blocked = 1'b1;
+      end
+    end
+    head_next = head + 6'(taken);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scheduling <= 1'b0;
+      stopped    <= 1'b0;
+      head       <= '0;
+      for (int u = 0; u < L; u++)
+        busy[u] <= '0;
+    end else if (phase[SCHED_FIRST - 1]) begin
+      scheduling  <= 1'b1;
+      sched_cycle <= '0;
+      stopped     <= 1'b0;
+      head        <= '0;
+      for (int u = 0; u < L; u++)
+        busy[u] <= '0;
+    end else if (scheduling) begin
+      sched_cycle <= sched_cycle + 6'd1;
+      if (sched_cycle == 6'(T_TEST - 1))
+        scheduling <= 1'b0;
+      head <= head_next;
+      if (stop_now)
+        stopped <= 1'b1;
+      for (int u = 0; u < L; u++)
+        if (unit_start[u])
+          busy[u] <= queue[unit_entry[u][4:0]].cycles - 6'd1;
+        else if (busy[u] != 6'd0)
+          busy[u] <= busy[u] - 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // line units
+
+  logic [L-1:0] seed_valid;
+  logic [4:0]   seed_index [L];
+  logic [3:0]   seed_bucket [L];
+  hit_id_t      seed_ids [L][6];
+  logic [21:0]  seed_fields [L];
+  logic [7:0]   unit_cut [L];
+
+  for (genvar u = 0; u < L; u++) begin : units
+    queue_entry_t entry;
+    logic [8:0]   layer3_addr, id1_addr, id5_addr;
+    logic [12:0]  layer3_word;
+    hit_id_t      id1_data, id5_data;
+    logic [5:0]   layer1_row [4], layer5_row [4];
+    logic [4:0]   layer1_d [4][2], layer5_d [4][2];
+    hit_id_t      start_ids [3];
+
+    assign entry = queue[unit_entry[u][4:0]];
+    assign start_ids[0] = entry.inner;
+    assign start_ids[1] = entry.middle;
+    assign start_ids[2] = entry.outer;
+
+    engine_ram #(.WIDTH(13), .DEPTH(512), .SYNC(1)) layer3_ram (
+      .clk, .write_enable(store_valid[3]), .write_addr(store_addr[3]),
+      .write_data({store_id[3], drift_d[3]}), .read_addr(layer3_addr), .read_data(layer3_word));
+
+    engine_ram #(.WIDTH(8), .DEPTH(512), .SYNC(1)) id1_ram (
+      .clk, .write_enable(store_valid[1]), .write_addr(store_addr[1]),
+      .write_data(store_id[1]), .read_addr(id1_addr), .read_data(id1_data));
+
+    engine_ram #(.WIDTH(8), .DEPTH(512), .SYNC(1)) id5_ram (
+      .clk, .write_enable(store_valid[5]), .write_addr(store_addr[5]),
+      .write_data(store_id[5]), .read_addr(id5_addr), .read_data(id5_data));
+
+    // layer 1 and 5 drift distances by cell_at mod 4 and slot
+    for (genvar bank = 0; bank < 4; bank++) begin : banks
+      for (genvar slot = 0; slot < 2; slot++) begin : slots
+        engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer1_bank (
+          .clk,
+          .write_enable (store_valid[1] && store_addr[1][2:1] == 2'(bank) && store_addr[1][0] == 1'(slot)),
+          .write_addr   ({store_addr[1][8:7], store_addr[1][6:3]}),
+          .write_data   (drift_d[1]),
+          .read_addr    (layer1_row[bank]),
+          .read_data    (layer1_d[bank][slot]));
+        engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer5_bank (
+          .clk,
+          .write_enable (store_valid[5] && store_addr[5][2:1] == 2'(bank) && store_addr[5][0] == 1'(slot)),
+          .write_addr   ({store_addr[5][8:7], store_addr[5][6:3]}),
+          .write_data   (drift_d[5]),
+          .read_addr    (layer5_row[bank]),
+          .read_data    (layer5_d[bank][slot]));
+      end
+    end
+
+    engine_line #(.VARIANT(VARIANT)) line (
+      .clk, .rst,
+      .start          (unit_start[u]),
+      .start_space    (queue_bins),
+      .start_index    (unit_entry[u][4:0]),
+      .start_low      (entry.low),
+      .start_low_frac (entry.low_frac),
+      .start_base1    (entry.base1),
+      .start_frac1    (entry.frac1),
+      .start_base3    (entry.base3),
+      .start_frac3    (entry.frac3),
+      .start_mask     (entry.mask),
+      .start_r        (entry.r),
+      .start_signs    (entry.signs),
+      .start_ids,
+      .layer3_addr,
+      .layer3_id      (layer3_word[12:5]),
+      .layer3_d       (layer3_word[4:0]),
+      .layer1_row, .layer1_d, .layer5_row, .layer5_d,
+      .layer1_valid   (stereo1_valid),
+      .layer5_valid   (stereo5_valid),
+      .id1_addr, .id1_data, .id5_addr, .id5_data,
+      .seed_valid     (seed_valid[u]),
+      .seed_index     (seed_index[u]),
+      .seed_bucket    (seed_bucket[u]),
+      .seed_ids       (seed_ids[u]),
+      .seed_fields    (seed_fields[u]),
+      .solution_overflow (unit_cut[u])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // ranker
+
+  logic                rank_done;
+  logic                rank_load;
+  logic [4:0]          rank_count;
+  engine_seed_t        rank_seed [RANK_MAX];
+  logic [7:0]          rank_overflow;
+
+  engine_rank #(.VARIANT(VARIANT), .ENGINE(ENGINE), .STEP(RANK_STEP)) rank (
+    .clk, .rst,
+    .seed_valid, .seed_index, .seed_bucket, .seed_ids, .seed_fields,
+    .go             (phase[RANK_GO]),
+    .load           (rank_load),
+    .done           (rank_done),
+    .accepted_count (rank_count),
+    .accepted_seed  (rank_seed),
+    .rank_overflow
+  );
+
+  // ---------------------------------------------------------------------------
+  // event counts
+
+  logic [8:0]  solution_sum;
+  engine_counts_t event_counts;
+
+  always_ff @(posedge clk) begin
+    logic [8:0] add;
+    add = '0;
+    for (int u = 0; u < L; u++)
+      add = add + 9'(unit_cut[u]);
+    if (rst || phase[SOLVE_LATCH])
+      solution_sum <= '0;
+    else
+      solution_sum <= (solution_sum + add > 9'd255) ? 9'd255 : solution_sum + add;
+
+    if (phase[SOLVE_LATCH])
+      event_counts.linesol_overflow <= solution_sum[7:0];
+    if (phase[PAIR_LATCH])
+      event_counts.pair_overflow <= pair_overflow;
+    if (phase[COUNT_LATCH]) begin
+      event_counts.bin_overflow    <= bin_overflow[test_bins];
+      event_counts.middle_overflow <= middle_overflow[test_bins];
+      event_counts.queue_overflow  <= queue_overflow;
+      event_counts.line_overflow   <= 8'((queue_written > head) ? queue_written - head : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_counts <= '0;
+    else begin
+      if (rank_load) begin
+        result_counts <= '{bin_overflow: event_counts.bin_overflow,
+                           middle_overflow: event_counts.middle_overflow,
+                           pair_overflow: event_counts.pair_overflow,
+                           queue_overflow: event_counts.queue_overflow,
+                           line_overflow: event_counts.line_overflow,
+                           linesol_overflow: event_counts.linesol_overflow,
+                           rank_overflow: rank_overflow};
+      end
+    end
+  end
+
+  assign result_valid = rank_done;
+  assign result_count = rank_count;
+  assign result_seed  = rank_seed;
+
+endmodule
