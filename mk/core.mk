@@ -1,0 +1,78 @@
+# Core domain: router, merger and core_top testbenches against the model, out-of-context timing
+
+CORE_BUILD := $(BUILD)/core
+CORE_VERILATOR := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style
+CORE_PKG := rtl/common/seeder_pkg.sv
+CORE_RTL := $(sort $(wildcard rtl/core/*.sv))
+CORE_VECTORS := $(CORE_BUILD)/router_vectors.txt $(CORE_BUILD)/merger_vectors.txt \
+  $(CORE_BUILD)/core_vectors_A.txt $(CORE_BUILD)/core_vectors_B.txt
+ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) \
+  $(filter-out $(wildcard rtl/engine/*_pkg.sv),$(sort $(wildcard rtl/engine/*.sv)))
+
+.PHONY: core-test core-router core-merger core-standin core-engine core-planted core-mutants core-ooc
+
+$(CORE_VECTORS) &: tests/core/make_vectors.py $(wildcard model/seeder/*.py)
+	mkdir -p $(CORE_BUILD)
+	$(PYTHON) tests/core/make_vectors.py --out $(CORE_BUILD)
+
+# testbench builds
+$(CORE_BUILD)/obj_router/tb_router: tests/core/tb_router.sv rtl/core/hit_router.sv $(CORE_PKG)
+	mkdir -p $(@D)
+	$(CORE_VERILATOR) --top-module tb_router -Mdir $(@D) -o tb_router $(CORE_PKG) rtl/core/hit_router.sv \
+	  tests/core/tb_router.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+$(CORE_BUILD)/obj_merger/tb_merger: tests/core/tb_merger.sv rtl/core/seed_merger.sv $(CORE_PKG)
+	mkdir -p $(@D)
+	$(CORE_VERILATOR) --top-module tb_merger -Mdir $(@D) -o tb_merger $(CORE_PKG) rtl/core/seed_merger.sv \
+	  tests/core/tb_merger.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# core_top with a stand-in engine that checks the router writes and plays the model's results
+$(CORE_BUILD)/obj_standin/tb_core: tests/core/tb_core.sv tests/core/seeding_engine_standin.sv $(CORE_RTL) $(CORE_PKG)
+	mkdir -p $(@D)
+	$(CORE_VERILATOR) --top-module tb_core -Mdir $(@D) -o tb_core $(CORE_PKG) $(CORE_RTL) \
+	  tests/core/seeding_engine_standin.sv tests/core/tb_core.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# core_top with the seeding engines, one build per variant
+$(CORE_BUILD)/obj_engine_%/tb_core: tests/core/tb_core.sv $(CORE_RTL) $(CORE_PKG) $(ENGINE_RTL)
+	mkdir -p $(@D)
+	$(CORE_VERILATOR) --top-module tb_core -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_core \
+	  $(CORE_PKG) $(ENGINE_RTL) $(CORE_RTL) tests/core/tb_core.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# runs
+core-router: $(CORE_BUILD)/obj_router/tb_router $(CORE_VECTORS)
+	$< +vectors=$(CORE_BUILD)/router_vectors.txt > $(CORE_BUILD)/router.log 2>&1 || { tail -n 30 $(CORE_BUILD)/router.log; exit 1; }
+	grep -q "tb_router: PASS" $(CORE_BUILD)/router.log
+	grep "tb_router:" $(CORE_BUILD)/router.log
+
+core-merger: $(CORE_BUILD)/obj_merger/tb_merger $(CORE_VECTORS)
+	$< +vectors=$(CORE_BUILD)/merger_vectors.txt > $(CORE_BUILD)/merger.log 2>&1 || { tail -n 30 $(CORE_BUILD)/merger.log; exit 1; }
+	grep -q "tb_merger: PASS" $(CORE_BUILD)/merger.log
+	grep "tb_merger:" $(CORE_BUILD)/merger.log
+
+core-standin: $(CORE_BUILD)/obj_standin/tb_core $(CORE_VECTORS)
+	for variant in A B; do \
+	  $< +vectors=$(CORE_BUILD)/core_vectors_$$variant.txt > $(CORE_BUILD)/standin_$$variant.log 2>&1 \
+	    || { tail -n 30 $(CORE_BUILD)/standin_$$variant.log; exit 1; }; \
+	  grep -q "tb_core: PASS" $(CORE_BUILD)/standin_$$variant.log; \
+	  echo "stand-in engine, vectors $$variant: $$(grep 'tb_core:' $(CORE_BUILD)/standin_$$variant.log)"; \
+	done
+
+core-engine: $(CORE_BUILD)/obj_engine_A/tb_core $(CORE_BUILD)/obj_engine_B/tb_core $(CORE_VECTORS)
+	for variant in A B; do \
+	  $(CORE_BUILD)/obj_engine_$$variant/tb_core +vectors=$(CORE_BUILD)/core_vectors_$$variant.txt \
+	    > $(CORE_BUILD)/engine_$$variant.log 2>&1 || { tail -n 30 $(CORE_BUILD)/engine_$$variant.log; exit 1; }; \
+	  grep -q "tb_core: PASS" $(CORE_BUILD)/engine_$$variant.log; \
+	  grep "tb_core:" $(CORE_BUILD)/engine_$$variant.log; \
+	done
+
+core-planted: $(CORE_BUILD)/obj_router/tb_router $(CORE_BUILD)/obj_merger/tb_merger \
+  $(CORE_BUILD)/obj_standin/tb_core $(CORE_VECTORS)
+	$(PYTHON) tests/core/check_planted.py --vectors $(CORE_BUILD) --scratch $(CORE_BUILD)/planted \
+	  --router $(CORE_BUILD)/obj_router/tb_router --merger $(CORE_BUILD)/obj_merger/tb_merger \
+	  --core $(CORE_BUILD)/obj_standin/tb_core
+
+core-test: core-router core-merger core-standin core-planted
+
+CI_TARGETS += core-test
