@@ -31,7 +31,7 @@ engine-ooc:
 	$(MAKE) -j 2 engine-ooc-A engine-ooc-B
 	$(PYTHON) tests/engine/ooc_summary.py $(ENGINE_BUILD)/ooc_A $(ENGINE_BUILD)/ooc_B
 
-engine-ooc-%:
+engine-ooc-A engine-ooc-B: engine-ooc-%:
 	tests/engine/ooc.sh $* $(ENGINE_BUILD)/ooc_$* $(ENGINE_TABLES)
 
 CI_TARGETS   += engine-test

@@ -63,7 +63,7 @@ module engine_line import seeder_pkg::*; #(
     logic [5:0]        low_frac;
     logic [5:0]        frac1;
     logic [5:0]        frac3;
-    logic signed [9:0] r;
+    logic [6:0]        r_cost;
     logic [2:0]        signs;
     hit_id_t           inner, middle, outer;
   } info_t;
@@ -83,7 +83,8 @@ module engine_line import seeder_pkg::*; #(
       base1 <= start_base1;
       base3 <= start_base3;
       info  <= '{space: start_space, index: start_index, low_frac: start_low_frac, frac1: start_frac1,
-                 frac3: start_frac3, r: start_r, signs: start_signs,
+                 frac3: start_frac3, r_cost: 7'((CR * (start_r[9] ? 10'(-start_r) : 10'(start_r))) >> 2),
+                 signs: start_signs,
                  inner: start_ids[0], middle: start_ids[1], outer: start_ids[2]};
     end else
       mask <= mask & ~(mask & (~mask + 32'd1));
@@ -230,8 +231,8 @@ module engine_line import seeder_pkg::*; #(
   logic [3:0]        s4_keep5 [2];
   logic signed [6:0] s4_e12 [2][4];
   logic signed [5:0] s4_e23 [2][4];
-  logic [3:0]        s4_source1 [2][4];
-  logic [3:0]        s4_source5 [2][4];
+  logic [8:0]        s4_addr1 [2][4];
+  logic [8:0]        s4_addr5 [2][4];
   logic [5:0]        s4_cut;
 
   always_ff @(posedge clk) begin
@@ -286,8 +287,10 @@ module engine_line import seeder_pkg::*; #(
       s4_keep5[side]   <= keep5;
       s4_e12[side]     <= e12;
       s4_e23[side]     <= e23;
-      s4_source1[side] <= source1;
-      s4_source5[side] <= source5;
+      for (int i = 0; i < 4; i++) begin
+        s4_addr1[side][i] <= {s3_info.space, 6'(s3_c1 + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
+        s4_addr5[side][i] <= {s3_info.space, 6'(s3_c5 + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
+      end
     end
     s4_cut <= s3_valid ? cut : 6'd0;
   end
@@ -301,8 +304,8 @@ module engine_line import seeder_pkg::*; #(
   logic [3:0]        s5_keep1 [2];
   logic [3:0]        s5_keep5 [2];
   logic signed [5:0] s5_e23 [2][4];
-  logic [3:0]        s5_source1 [2][4];
-  logic [3:0]        s5_source5 [2][4];
+  logic [8:0]        s5_addr1 [2][4];
+  logic [8:0]        s5_addr5 [2][4];
   logic signed [11:0] s5_term1 [2][4];
   logic signed [11:0] s5_term5 [2][4];
 
@@ -317,8 +320,8 @@ module engine_line import seeder_pkg::*; #(
     s5_keep1   <= s4_keep1;
     s5_keep5   <= s4_keep5;
     s5_e23     <= s4_e23;
-    s5_source1 <= s4_source1;
-    s5_source5 <= s4_source5;
+    s5_addr1   <= s4_addr1;
+    s5_addr5   <= s4_addr5;
     for (int side = 0; side < 2; side++)
       for (int i = 0; i < 4; i++) begin
         s5_term1[side][i] <= 12'(s4_e12[side][i]) * 12'sd21;
@@ -333,8 +336,8 @@ module engine_line import seeder_pkg::*; #(
   hit_id_t           s6_id2;
   logic signed [9:0] s6_w2 [2];
   logic signed [5:0] s6_e23 [2][4];
-  logic [3:0]        s6_source1 [2][4];
-  logic [3:0]        s6_source5 [2][4];
+  logic [8:0]        s6_addr1 [2][4];
+  logic [8:0]        s6_addr5 [2][4];
   logic [31:0]       s6_match;
   logic [10:0]       s6_abs [32];
 
@@ -348,8 +351,8 @@ module engine_line import seeder_pkg::*; #(
     s6_id2     <= s5_id2;
     s6_w2      <= s5_w2;
     s6_e23     <= s5_e23;
-    s6_source1 <= s5_source1;
-    s6_source5 <= s5_source5;
+    s6_addr1   <= s5_addr1;
+    s6_addr5   <= s5_addr5;
     for (int side = 0; side < 2; side++)
       for (int i = 0; i < 4; i++)
         for (int j = 0; j < 4; j++) begin
@@ -371,8 +374,8 @@ module engine_line import seeder_pkg::*; #(
   hit_id_t           s7_id2;
   logic signed [9:0] s7_w2 [2];
   logic signed [5:0] s7_e23 [2][4];
-  logic [3:0]        s7_source1 [2][4];
-  logic [3:0]        s7_source5 [2][4];
+  logic [8:0]        s7_addr1 [2][4];
+  logic [8:0]        s7_addr5 [2][4];
   logic [3:0]        s7_ok;
   logic [10:0]       s7_abs [4];
   logic [4:0]        s7_pick [4];
@@ -386,8 +389,8 @@ module engine_line import seeder_pkg::*; #(
     s7_id2     <= s6_id2;
     s7_w2      <= s6_w2;
     s7_e23     <= s6_e23;
-    s7_source1 <= s6_source1;
-    s7_source5 <= s6_source5;
+    s7_addr1   <= s6_addr1;
+    s7_addr5   <= s6_addr5;
     for (int g = 0; g < 4; g++) begin
       logic        ok [8];
       logic [10:0] abs_m [8];
@@ -437,73 +440,61 @@ module engine_line import seeder_pkg::*; #(
   end
 
   logic              first_slot;
+  logic              update;
+  logic              side;
+  logic [1:0]        entry1, entry5;
+  logic [6:0]        slot_cost;
   logic              best_ok;
   logic [10:0]       best_abs;
   logic signed [9:0] best_w2;
   logic signed [5:0] best_e23;
   hit_id_t           best_id2;
-  logic signed [7:0] best_cell1, best_cell5;
-  logic              best_slot1, best_slot5;
+  logic [8:0]        best_addr1, best_addr5;
+  logic [3:0]        best_bucket;
+  logic [4:0]        best_quality;
   logic              s8_done;
   info_t             s8_info;
 
+  always_comb begin
+    side      = slot_pick[4];
+    entry1    = slot_pick[3:2];
+    entry5    = slot_pick[1:0];
+    update    = s7_valid && (first_slot || later_wins(best_ok, best_abs, slot_ok, slot_abs));
+    slot_cost = s7_info.r_cost + 7'(slot_abs >> 4);
+    id1_addr  = update ? s7_addr1[side][entry1] : best_addr1;
+    id5_addr  = update ? s7_addr5[side][entry5] : best_addr5;
+  end
+
   always_ff @(posedge clk) begin
-    logic       side;
-    logic [1:0] entry1, entry5;
-    logic [3:0] source1, source5;
-    side    = slot_pick[4];
-    entry1  = slot_pick[3:2];
-    entry5  = slot_pick[1:0];
-    source1 = s7_source1[side][entry1];
-    source5 = s7_source5[side][entry5];
     if (rst)
       first_slot <= 1'b1;
     else if (s7_valid)
       first_slot <= s7_last;
-    if (s7_valid && (first_slot || later_wins(best_ok, best_abs, slot_ok, slot_abs))) begin
-      best_ok    <= slot_ok;
-      best_abs   <= slot_abs;
-      best_w2    <= s7_w2[side];
-      best_e23   <= s7_e23[side][entry5];
-      best_id2   <= s7_id2;
-      best_cell1 <= s7_c1 + 8'(source1[3:2]);
-      best_slot1 <= source1[1];
-      best_cell5 <= s7_c5 + 8'(source5[3:2]);
-      best_slot5 <= source5[1];
+    if (update) begin
+      best_ok      <= slot_ok;
+      best_abs     <= slot_abs;
+      best_w2      <= s7_w2[side];
+      best_e23     <= s7_e23[side][entry5];
+      best_id2     <= s7_id2;
+      best_addr1   <= id1_addr;
+      best_addr5   <= id5_addr;
+      best_bucket  <= (slot_cost >> 3) > 7'd15 ? 4'd15 : 4'(slot_cost >> 3);
+      best_quality <= (slot_cost >> 2) > 7'd31 ? 5'd31 : 5'(slot_cost >> 2);
     end
     s8_done <= s7_valid && s7_last && !rst;
     s8_info <= s7_info;
   end
 
-  // seed word fields and stereo IDs
-  hit_id_t seed_axial [3];
-  hit_id_t seed_layer3;
-
-  assign id1_addr = {s8_info.space, 6'(best_cell1 + 8'sd16), best_slot1};
-  assign id5_addr = {s8_info.space, 6'(best_cell5 + 8'sd16), best_slot5};
-
-  always_ff @(posedge clk) begin
-    logic [9:0] abs_r;
-    logic [7:0] cost;
-    abs_r = s8_info.r[9] ? 10'(-s8_info.r) : 10'(s8_info.r);
-    cost  = 8'((CR * abs_r) >> 2) + 8'(best_abs >> 4);
-    seed_valid     <= s8_done && best_ok && !rst;
-    seed_index     <= s8_info.index;
-    seed_bucket    <= (cost >> 3) > 8'd15 ? 4'd15 : 4'(cost >> 3);
-    seed_axial[0]  <= s8_info.inner;
-    seed_axial[1]  <= s8_info.middle;
-    seed_axial[2]  <= s8_info.outer;
-    seed_layer3    <= best_id2;
-    seed_fields    <= {s8_info.signs, 8'(best_w2 >>> 2), 6'(best_e23 >>> 1),
-                       (cost >> 2) > 8'd31 ? 5'd31 : 5'(cost >> 2)};
-  end
-
-  // stereo IDs of layers 1 and 5 arrive from the ID memories together with seed_valid
-  assign seed_ids[0] = seed_axial[0];
-  assign seed_ids[1] = seed_axial[1];
-  assign seed_ids[2] = seed_axial[2];
+  // seed, with the stereo IDs of layers 1 and 5 straight from the ID memories
+  assign seed_valid  = s8_done && best_ok;
+  assign seed_index  = s8_info.index;
+  assign seed_bucket = best_bucket;
+  assign seed_fields = {s8_info.signs, 8'(best_w2 >>> 2), 6'(best_e23 >>> 1), best_quality};
+  assign seed_ids[0] = s8_info.inner;
+  assign seed_ids[1] = s8_info.middle;
+  assign seed_ids[2] = s8_info.outer;
   assign seed_ids[3] = id1_data;
-  assign seed_ids[4] = seed_layer3;
+  assign seed_ids[4] = best_id2;
   assign seed_ids[5] = id5_data;
 
   always_ff @(posedge clk) begin

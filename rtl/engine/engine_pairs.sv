@@ -2,7 +2,7 @@
 // A loader windows one middle hit per cycle into a small buffer and counts its pairs per lane.
 // The enumerator takes one buffered middle hit at a time and clears the lowest pair bit of
 // every lane each cycle, so middle hit m occupies exactly max(1, largest lane count) cycles.
-// Logical test cycle t is enumerated in physical cycle t + 3 after start.
+// Logical test cycle t is enumerated in physical cycle t + 2 after start.
 module engine_pairs import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   parameter int W = window_cells(VARIANT),
@@ -29,7 +29,8 @@ module engine_pairs import seeder_pkg::*; #(
   output logic [3:0]        pair_middle,
   output logic [4:0]        pair_rho,
   output logic [5:0]        pair_cycle,
-  output logic [11:0]       pair_overflow
+  output logic [11:0]       pair_overflow,
+  output logic              pairs_done
 );
 
   localparam int NW = 2 * W + 1;
@@ -185,7 +186,7 @@ module engine_pairs import seeder_pkg::*; #(
   end
 
   // enumerator
-  logic [2:0]      start_pipe;
+  logic [1:0]      start_pipe;
   logic            running;
   logic [5:0]      cycle;
   logic            current_valid;
@@ -199,7 +200,7 @@ module engine_pairs import seeder_pkg::*; #(
     if (rst)
       start_pipe <= '0;
     else
-      start_pipe <= {start_pipe[1:0], start};
+      start_pipe <= {start_pipe[0], start};
   end
 
   logic [4:0]      load_entry;
@@ -213,9 +214,12 @@ module engine_pairs import seeder_pkg::*; #(
     for (int lane = 0; lane < P; lane++)
       if (lane_count[lane] > 7'd1)
         last_step = 1'b0;
-    load_entry = start_pipe[1] ? 5'd0 : next_entry;
-    load_now   = (start_pipe[1] || (running && current_valid && last_step)) && (load_entry < middle_count);
-    load_word  = buffer[load_entry[3:0]];
+    load_entry = start_pipe[0] ? 5'd0 : next_entry;
+    load_now   = (start_pipe[0] || (running && current_valid && last_step)) && (load_entry < middle_count);
+    if (win_valid && win_index == load_entry[3:0])
+      load_word = {win_rho, win_in, win_out, win_counts};
+    else
+      load_word = buffer[load_entry[3:0]];
     for (int lane = 0; lane < P; lane++)
       lowest[lane] = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
   end
@@ -227,7 +231,7 @@ module engine_pairs import seeder_pkg::*; #(
       cycle         <= '0;
       next_entry    <= '0;
     end else begin
-      if (start_pipe[1]) begin
+      if (start_pipe[0]) begin
         running <= 1'b1;
         cycle   <= '0;
       end else if (running) begin
@@ -245,7 +249,7 @@ module engine_pairs import seeder_pkg::*; #(
           lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[7*P + 2*NW - 1 -: 2*NW]);
           lane_count[lane] <= load_word[7*lane +: 7];
         end
-      end else if (start_pipe[1] || (running && current_valid && last_step)) begin
+      end else if (start_pipe[0] || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
         for (int lane = 0; lane < P; lane++)
           lane_count[lane] <= '0;
@@ -257,6 +261,16 @@ module engine_pairs import seeder_pkg::*; #(
         end
       end
     end
+  end
+
+  // no more pairs in this event
+  always_ff @(posedge clk) begin
+    if (rst)
+      pairs_done <= 1'b1;
+    else if (start)
+      pairs_done <= 1'b0;
+    else if (running && (cycle == 6'(C_P - 1) || (!current_valid && !load_now)))
+      pairs_done <= 1'b1;
   end
 
   // tested pair, registered per lane

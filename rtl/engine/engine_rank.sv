@@ -40,6 +40,21 @@ module engine_rank import seeder_pkg::*; #(
 
   logic clear;
 
+  // rank of each arriving seed among the stored ones and the other arrivals
+  logic [4:0] arrival_rank [L];
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      arrival_rank[n] = '0;
+      for (int other = 0; other < 32; other++)
+        if (stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]))
+          arrival_rank[n] = arrival_rank[n] + 5'd1;
+      for (int m = 0; m < L; m++)
+        if (m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]))
+          arrival_rank[n] = arrival_rank[n] + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stored     <= '0;
@@ -53,30 +68,22 @@ module engine_rank import seeder_pkg::*; #(
 
       for (int q = 0; q < 32; q++) begin
         logic       arriving;
-        logic [4:0] new_rank, raise;
+        logic [4:0] raise;
         arriving = 1'b0;
-        new_rank = '0;
         raise    = '0;
         for (int n = 0; n < L; n++) begin
           if (seed_valid[n] && seed_index[n] == 5'(q)) begin
-            arriving = 1'b1;
-            for (int other = 0; other < 32; other++)
-              if (stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]))
-                new_rank = new_rank + 5'd1;
-            for (int m = 0; m < L; m++)
-              if (m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]))
-                new_rank = new_rank + 5'd1;
-            bucket[q] <= seed_bucket[n];
-            ids[q]    <= seed_ids[n];
-            fields[q] <= seed_fields[n];
+            arriving     = 1'b1;
+            stored[q]    <= 1'b1;
+            seed_rank[q] <= arrival_rank[n];
+            bucket[q]    <= seed_bucket[n];
+            ids[q]       <= seed_ids[n];
+            fields[q]    <= seed_fields[n];
           end
           if (seed_valid[n] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q)))
             raise = raise + 5'd1;
         end
-        if (arriving) begin
-          stored[q] <= 1'b1;
-          seed_rank[q]   <= new_rank;
-        end else if (stored[q])
+        if (!arriving && stored[q])
           seed_rank[q] <= seed_rank[q] + raise;
       end
     end

@@ -1,13 +1,14 @@
 // Seeding engine: bins the router's hits of four events and finds the seeds of one event
 // at a time. The test phase runs as a fixed pipeline behind the logical test cycles:
-// pairs are enumerated 3 cycles late, the line unit schedule runs 6 cycles late, and the
-// ranker starts when the last possible seed has arrived. Event n + 1 may start its test
-// phase 48 cycles after event n while n is still in the line units and the ranker.
+// pairs are enumerated 2 cycles late and the line unit schedule runs 5 cycles late. The
+// ranker starts once the schedule has no work left and the last seed is through the line
+// units, so a quiet event finishes early. Event n + 1 may start its test phase 48 cycles
+// after event n while n is still in the line units and the ranker.
 module seeding_engine import seeder_pkg::*; #(
   parameter int    VARIANT    = 0,
   parameter int    ENGINE     = 0,
   parameter string TABLE_PATH = "rtl/tables/drift_layer",
-  parameter int    RANK_STEP  = 2
+  parameter int    RANK_STEP  = 4
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -33,14 +34,11 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int L = line_units(VARIANT);
 
   // physical cycles after test_start of the fixed steps
-  localparam int LINE_DELAY   = 6;                    // line schedule behind the logical cycle
-  localparam int SCHED_FIRST  = LINE_DELAY;
-  localparam int SCHED_LAST   = T_TEST - 1 + LINE_DELAY;
-  localparam int COUNT_LATCH  = SCHED_LAST + 1;
-  localparam int PAIR_LATCH   = C_P + 8;
-  localparam int SOLVE_LATCH  = SCHED_LAST + 8;
-  localparam int RANK_GO      = SCHED_LAST + 11;
-  localparam int PIPE         = RANK_GO + 1;
+  localparam int LINE_DELAY   = 5;    // line schedule behind the logical cycle
+  localparam int PIPE         = LINE_DELAY;
+  localparam int QUEUE_DRAIN  = 8;    // last pair to its queue entry being visible
+  localparam int SOLVE_DRAIN  = 7;    // last slot select to its solution count
+  localparam int SEED_DRAIN   = 9;    // last slot select to the ranker's go
 
   // ---------------------------------------------------------------------------
   // drift tables
@@ -230,6 +228,7 @@ module seeding_engine import seeder_pkg::*; #(
   logic [4:0]        pair_rho;
   logic [5:0]        pair_cycle;
   logic [11:0]       pair_overflow;
+  logic              pairs_done;
 
   engine_pairs #(.VARIANT(VARIANT)) pairs (
     .clk, .rst,
@@ -241,7 +240,7 @@ module seeding_engine import seeder_pkg::*; #(
     .inner_valid,
     .outer_valid,
     .pair_valid, .pair_inner_cell, .pair_inner_slot, .pair_outer_cell, .pair_outer_slot,
-    .pair_a, .pair_b, .pair_middle, .pair_rho, .pair_cycle, .pair_overflow
+    .pair_a, .pair_b, .pair_middle, .pair_rho, .pair_cycle, .pair_overflow, .pairs_done
   );
 
   // middle hit of the tested pairs, shared by the lanes
@@ -462,7 +461,7 @@ module seeding_engine import seeder_pkg::*; #(
       head       <= '0;
       for (int u = 0; u < L; u++)
         busy[u] <= '0;
-    end else if (phase[SCHED_FIRST - 1]) begin
+    end else if (phase[LINE_DELAY - 1]) begin
       scheduling  <= 1'b1;
       sched_cycle <= '0;
       stopped     <= 1'b0;
@@ -481,6 +480,39 @@ module seeding_engine import seeder_pkg::*; #(
           busy[u] <= queue[unit_entry[u][4:0]].cycles - 6'd1;
         else if (busy[u] != 6'd0)
           busy[u] <= busy[u] - 6'd1;
+    end
+  end
+
+  // end of line work: no candidate can arrive or start, and no unit is busy after this cycle
+  logic [QUEUE_DRAIN-1:0] arrivals_pipe;
+  logic                   line_open;
+  logic                   line_done;
+  logic                   idle_next;
+
+  always_comb begin
+    idle_next = 1'b1;
+    for (int u = 0; u < L; u++)
+      if (unit_start[u] ? queue[unit_entry[u][4:0]].cycles > 6'd1 : busy[u] > 6'd1)
+        idle_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase[0])
+      arrivals_pipe <= '0;
+    else
+      arrivals_pipe <= {arrivals_pipe[QUEUE_DRAIN-2:0], pairs_done};
+    if (rst) begin
+      line_open <= 1'b0;
+      line_done <= 1'b0;
+    end else begin
+      line_done <= 1'b0;
+      if (phase[LINE_DELAY - 1])
+        line_open <= 1'b1;
+      else if (line_open && ((scheduling && arrivals_pipe[QUEUE_DRAIN-1] && idle_next
+                              && (stopped || stop_now || head_next == queue_written)) || !scheduling)) begin
+        line_open <= 1'b0;
+        line_done <= 1'b1;
+      end
     end
   end
 
@@ -583,7 +615,7 @@ module seeding_engine import seeder_pkg::*; #(
   engine_rank #(.VARIANT(VARIANT), .ENGINE(ENGINE), .STEP(RANK_STEP)) rank (
     .clk, .rst,
     .seed_valid, .seed_index, .seed_bucket, .seed_ids, .seed_fields,
-    .go             (phase[RANK_GO]),
+    .go             (done_pipe[SEED_DRAIN-1]),
     .load           (rank_load),
     .done           (rank_done),
     .accepted_count (rank_count),
@@ -592,26 +624,31 @@ module seeding_engine import seeder_pkg::*; #(
   );
 
   // ---------------------------------------------------------------------------
-  // event counts
+  // event counts, taken when the line work is done
 
-  logic [8:0]  solution_sum;
-  engine_counts_t event_counts;
+  logic [SEED_DRAIN-1:0] done_pipe;
+  logic [8:0]            solution_sum;
+  engine_counts_t        event_counts;
 
   always_ff @(posedge clk) begin
     logic [8:0] add;
+    if (rst)
+      done_pipe <= '0;
+    else
+      done_pipe <= {done_pipe[SEED_DRAIN-2:0], line_done};
+
     add = '0;
     for (int u = 0; u < L; u++)
       add = add + 9'(unit_cut[u]);
-    if (rst || phase[SOLVE_LATCH])
+    if (rst || done_pipe[SOLVE_DRAIN-1])
       solution_sum <= '0;
     else
       solution_sum <= (solution_sum + add > 9'd255) ? 9'd255 : solution_sum + add;
 
-    if (phase[SOLVE_LATCH])
+    if (done_pipe[SOLVE_DRAIN-1])
       event_counts.linesol_overflow <= solution_sum[7:0];
-    if (phase[PAIR_LATCH])
-      event_counts.pair_overflow <= pair_overflow;
-    if (phase[COUNT_LATCH]) begin
+    if (line_done) begin
+      event_counts.pair_overflow   <= pair_overflow;
       event_counts.bin_overflow    <= bin_overflow[test_bins];
       event_counts.middle_overflow <= middle_overflow[test_bins];
       event_counts.queue_overflow  <= queue_overflow;
@@ -619,19 +656,17 @@ module seeding_engine import seeder_pkg::*; #(
     end
   end
 
+  // counts wait with the seeds in the ranker, because the next event may take its own first
+  engine_counts_t ranked_counts;
+
   always_ff @(posedge clk) begin
+    if (done_pipe[SEED_DRAIN-1])
+      ranked_counts <= event_counts;
     if (rst)
       result_counts <= '0;
-    else begin
-      if (rank_load) begin
-        result_counts <= '{bin_overflow: event_counts.bin_overflow,
-                           middle_overflow: event_counts.middle_overflow,
-                           pair_overflow: event_counts.pair_overflow,
-                           queue_overflow: event_counts.queue_overflow,
-                           line_overflow: event_counts.line_overflow,
-                           linesol_overflow: event_counts.linesol_overflow,
-                           rank_overflow: rank_overflow};
-      end
+    else if (rank_load) begin
+      result_counts <= ranked_counts;
+      result_counts.rank_overflow <= rank_overflow;
     end
   end
 

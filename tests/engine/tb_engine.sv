@@ -3,7 +3,7 @@ module tb_engine import seeder_pkg::*; #(
   parameter int    VARIANT    = 0,
   parameter int    ENGINE     = 0,
   parameter string TABLE_PATH = "rtl/tables/drift_layer",
-  parameter int    RANK_STEP  = 2
+  parameter int    RANK_STEP  = 4
 ) (
   input  logic         clk,
   input  logic         rst,

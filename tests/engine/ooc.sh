@@ -1,0 +1,23 @@
+#!/bin/bash
+# Out-of-context synthesis and place and route of one engine
+set -eu -o pipefail
+variant=$1
+out=$2
+tables=$3
+mkdir -p "$out"
+value=$([ "$variant" = B ] && echo 1 || echo 0)
+
+for layer in 0 1 2 3 4 5; do
+  [ -f "${tables}${layer}.mem" ] || { echo "FAIL drift table ${tables}${layer}.mem missing"; exit 1; }
+done
+
+cat > "$out/synth.ys" <<YS
+read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_drift_table.sv rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv rtl/engine/engine_rank.sv rtl/engine/seeding_engine.sv --top seeding_engine -G VARIANT=$value -G TABLE_PATH="$tables"
+synth_ecp5 -nowidelut -top seeding_engine -json $out/engine.json
+tee -o $out/synth_stat.txt stat
+YS
+
+yosys -q -l "$out/yosys.log" "$out/synth.ys"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
+  --json "$out/engine.json" --report "$out/report.json" --log "$out/nextpnr.log" -q
