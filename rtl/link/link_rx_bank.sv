@@ -1,0 +1,324 @@
+// Twelve input lanes of one side with their deskew buffers and the core-side reader.
+// Lanes write hit positions into block RAM by slot tag, two lanes per EBR (m and
+// m+6) on alternate link cycles, and publish their write progress as Gray
+// counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
+// the lane's progress shows it written, and the lane status in window cycle 48.
+// The buffer clears on either domain's reset and only restarts, at a slot
+// marker, once both sides are out of reset.
+module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
+  input  logic [11:0]   rx_pad,
+  input  logic          eclk,
+  input  logic          sclk,
+  input  logic          rx_rst,
+  input  logic          m_slot_start,
+  input  logic [15:0]   m_slot_event,
+  input  logic [2:0]    m_slot_phase,
+  input  logic [3:0]    m_slot_tag,
+  input  logic          clk_core, rst_core,
+  input  logic          rx_read_start,
+  input  logic [3:0]    rx_read_tag,
+  input  logic [11:0]   lane_enable,
+  output logic [11:0]   rx_hit_valid,
+  output hit_word_t     rx_hit_word [12],
+  output logic          rx_status_valid,
+  output lane_status_t  rx_status [12],
+  output logic [11:0]   rx_aligned
+);
+
+  localparam int LANES = 12;
+  localparam int PAIRS = 6;
+
+  // ---------------------------------------------------------------- link side
+
+  // slot marker, sampled one link cycle after the machine edge that launches it
+  logic       start_sample, start_previous;
+  logic [3:0] tag_sample;
+  logic [2:0] event_sample;
+  logic       marker;
+  logic [3:0] marker_tag;
+  logic [2:0] marker_event;
+
+  always_ff @(posedge sclk) begin
+    start_sample <= m_slot_start;
+    start_previous <= start_sample;
+    tag_sample <= m_slot_tag;
+    event_sample <= m_slot_event[2:0];
+    marker <= start_sample && !start_previous;
+    if (start_sample && !start_previous) begin
+      marker_tag <= tag_sample;
+      marker_event <= event_sample;
+    end
+  end
+
+  // buffer resets, each side's own plus the other's synchronised
+  logic [1:0] core_reset_sync;
+  logic       link_buffer_reset;
+  logic [1:0] core_ready_sync;
+  logic       core_ready;
+
+  always_ff @(posedge sclk or posedge rst_core)
+    if (rst_core) core_reset_sync <= 2'b11;
+    else          core_reset_sync <= {core_reset_sync[0], 1'b0};
+
+  assign link_buffer_reset = rx_rst || core_reset_sync[1];
+
+  always_ff @(posedge sclk or posedge link_buffer_reset)
+    if (link_buffer_reset) core_ready_sync <= 2'b00;
+    else                   core_ready_sync <= {core_ready_sync[0], core_ready};
+
+  // lanes
+  logic        hit_write [LANES];
+  logic [3:0]  hit_tag [LANES];
+  logic [2:0]  hit_index [LANES];
+  logic        hit_used [LANES];
+  hit_word_t   hit_word [LANES];
+  logic        status_write [LANES];
+  logic [3:0]  status_tag [LANES];
+  lane_status_t status_code [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    link_rx_lane u_lane (
+      .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
+      .slot_marker(marker), .slot_tag(marker_tag), .slot_event(marker_event),
+      .hit_write(hit_write[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
+      .hit_used(hit_used[l]), .hit_word(hit_word[l]),
+      .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),
+      .aligned(rx_aligned[l]));
+  end
+
+  // write progress: accept_position is the next position a lane may hand over,
+  // write_position the next one to reach the RAM
+  logic       running;
+  logic       turn;
+  logic [6:0] accept_position [LANES];
+  logic [6:0] write_position [LANES];
+  logic [3:0] status_position [LANES];
+  logic [6:0] write_gray [LANES];
+  logic [3:0] status_gray [LANES];
+  logic       pending [LANES];
+  logic [6:0] pending_address [LANES];
+  logic [24:0] pending_data [LANES];
+  lane_status_t status_memory [LANES][16];
+
+  always_ff @(posedge sclk) begin
+    turn <= !turn;
+    if (marker && !running && core_ready_sync[1]) running <= 1'b1;
+    if (link_buffer_reset) running <= 1'b0;
+    if (rx_rst) turn <= 1'b0;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_progress
+    logic lane_turn;
+    assign lane_turn = (l < PAIRS) ? !turn : turn;
+
+    always_ff @(posedge sclk) begin
+      if (marker && !running && core_ready_sync[1]) begin
+        accept_position[l] <= {marker_tag, 3'd0};
+        write_position[l] <= {marker_tag, 3'd0};
+        status_position[l] <= marker_tag;
+        pending[l] <= 1'b0;
+      end else if (running) begin
+        if (lane_turn && pending[l]) begin
+          pending[l] <= 1'b0;
+          write_position[l] <= write_position[l] + 1'b1;
+        end
+        if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
+          pending[l] <= 1'b1;
+          pending_address[l] <= accept_position[l];
+          pending_data[l] <= {hit_used[l], hit_word[l]};
+          accept_position[l] <= accept_position[l] + 1'b1;
+        end
+        if (status_write[l] && status_tag[l] == status_position[l])
+          status_position[l] <= status_position[l] + 1'b1;
+      end
+      if (link_buffer_reset) begin
+        accept_position[l] <= '0;
+        write_position[l] <= '0;
+        status_position[l] <= '0;
+        pending[l] <= 1'b0;
+      end
+      write_gray[l] <= 7'(to_gray({1'b0, write_position[l]}));
+      status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
+    end
+
+    always_ff @(posedge sclk)
+      if (running && status_write[l] && status_tag[l] == status_position[l])
+        status_memory[l][status_tag[l]] <= status_code[l];
+  end
+
+  // ---------------------------------------------------------------- core side
+
+  logic [1:0] link_reset_sync;
+  logic       core_buffer_reset;
+  logic [2:0] running_sync;
+  logic [6:0] write_sync [LANES][2];
+  logic [3:0] status_sync [LANES][2];
+  logic [6:0] write_core [LANES];
+  logic [3:0] status_core [LANES];
+
+  always_ff @(posedge clk_core or posedge rx_rst)
+    if (rx_rst) link_reset_sync <= 2'b11;
+    else        link_reset_sync <= {link_reset_sync[0], 1'b0};
+
+  assign core_buffer_reset = rst_core || link_reset_sync[1];
+
+  always_ff @(posedge clk_core or posedge core_buffer_reset)
+    if (core_buffer_reset) begin
+      core_ready <= 1'b0;
+      running_sync <= '0;
+    end else begin
+      core_ready <= 1'b1;
+      running_sync <= {running_sync[1:0], running};
+    end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sync
+    always_ff @(posedge clk_core or posedge core_buffer_reset)
+      if (core_buffer_reset) begin
+        write_sync[l][0] <= '0;
+        write_sync[l][1] <= '0;
+        status_sync[l][0] <= '0;
+        status_sync[l][1] <= '0;
+      end else begin
+        write_sync[l][0] <= write_gray[l];
+        write_sync[l][1] <= write_sync[l][0];
+        status_sync[l][0] <= status_gray[l];
+        status_sync[l][1] <= status_sync[l][0];
+      end
+    assign write_core[l] = 7'(from_gray({1'b0, write_sync[l][1]}));
+    assign status_core[l] = 4'(from_gray({4'd0, status_sync[l][1]}));
+  end
+
+  // read sequence: read_cycle is the window cycle plus 4, and the RAM address
+  // for window cycle c goes out in window cycle c - 2
+  logic [5:0] read_cycle;
+  logic       read_active;
+  logic [3:0] read_tag;
+  logic       read_trusted;
+  logic [2:0] issue_phase;          // window cycle mod 5
+  logic [3:0] issue_hit;            // window cycle div 5
+  logic       issue_active;
+  logic [LANES-1:0] lane_late;
+
+  assign issue_active = read_active && read_cycle >= 6'd2 && issue_hit <= 4'd7;
+
+  always_ff @(posedge clk_core) begin
+    if (read_active && read_cycle != 6'd63) read_cycle <= read_cycle + 1'b1;
+    if (issue_active || (read_active && read_cycle >= 6'd2)) begin
+      if (issue_phase == 3'd4) begin
+        issue_phase <= '0;
+        if (issue_hit != 4'd15) issue_hit <= issue_hit + 1'b1;
+      end else begin
+        issue_phase <= issue_phase + 1'b1;
+      end
+    end
+    if (rx_read_start) begin
+      read_active <= 1'b1;
+      read_cycle <= 6'd1;
+      read_tag <= rx_read_tag;
+      read_trusted <= running_sync[2];
+      issue_phase <= '0;
+      issue_hit <= '0;
+    end
+    if (core_buffer_reset) begin
+      read_active <= 1'b0;
+      read_cycle <= '0;
+      read_trusted <= 1'b0;
+    end
+  end
+
+  // deskew RAMs, lanes m and m+6 share one
+  logic [PAIRS-1:0] issue_second;
+  logic [LANES-1:0] issue_lane, issue_lane_q;
+  logic [LANES-1:0] issue_written, issue_written_q;
+  logic [24:0]      read_data [PAIRS];
+
+  function automatic logic [2:0] lane_group(input int local_lane);
+    return 3'((FIRST_LANE + local_lane) / 5);
+  endfunction
+
+  always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      logic [6:0] distance;
+      issue_lane[m] = issue_active && lane_group(m) == issue_phase;
+      distance = write_core[m] - {read_tag, issue_hit[2:0]};
+      issue_written[m] = distance != 0 && !distance[6];
+    end
+    for (int e = 0; e < PAIRS; e++) issue_second[e] = issue_lane[e + PAIRS];
+  end
+
+  for (genvar e = 0; e < PAIRS; e++) begin : g_ram
+    logic [24:0] memory [256];
+    logic        write_enable;
+    logic [7:0]  write_address;
+    logic [24:0] write_data;
+
+    always_comb begin
+      if (!turn) begin
+        write_enable = running && pending[e];
+        write_address = {1'b0, pending_address[e]};
+        write_data = pending_data[e];
+      end else begin
+        write_enable = running && pending[e + PAIRS];
+        write_address = {1'b1, pending_address[e + PAIRS]};
+        write_data = pending_data[e + PAIRS];
+      end
+    end
+
+    always_ff @(posedge sclk)
+      if (write_enable) memory[write_address] <= write_data;
+
+    always_ff @(posedge clk_core)
+      read_data[e] <= memory[{issue_second[e], read_tag, issue_hit[2:0]}];
+  end
+
+  always_ff @(posedge clk_core) begin
+    issue_lane_q <= issue_lane;
+    issue_written_q <= issue_written;
+    rx_hit_valid <= '0;
+    for (int m = 0; m < LANES; m++) begin
+      if (issue_lane_q[m]) begin
+        rx_hit_valid[m] <= read_trusted && lane_enable[m] && issue_written_q[m] && !lane_late[m] &&
+                           read_data[m % PAIRS][24];
+        rx_hit_word[m] <= read_data[m % PAIRS][23:0];
+        if (!issue_written_q[m]) lane_late[m] <= 1'b1;
+      end
+    end
+    if (rx_read_start) lane_late <= '0;
+    if (core_buffer_reset) begin
+      rx_hit_valid <= '0;
+      issue_lane_q <= '0;
+    end
+  end
+
+  // status, copied when the hit reads end and presented in window cycle 48
+  logic [2:0]       status_timer;
+  logic [3:0]       status_read_tag;
+  logic             status_trusted;
+  logic [LANES-1:0] status_late;
+
+  always_ff @(posedge clk_core) begin
+    rx_status_valid <= 1'b0;
+    if (status_timer != 0) status_timer <= status_timer - 1'b1;
+    if (read_active && read_cycle == 6'd47) begin
+      status_timer <= 3'd4;
+      status_read_tag <= read_tag;
+      status_trusted <= read_trusted;
+      status_late <= lane_late;
+    end
+    if (status_timer == 3'd1) begin
+      rx_status_valid <= 1'b1;
+      for (int m = 0; m < LANES; m++) begin
+        logic [3:0] ahead;
+        ahead = status_core[m] - status_read_tag - 1'b1;
+        if (!lane_enable[m])                                        rx_status[m] <= LANE_DISABLED;
+        else if (!status_trusted || status_late[m] || ahead[3])     rx_status[m] <= LANE_MISSING;
+        else                                                        rx_status[m] <= status_memory[m][status_read_tag];
+      end
+    end
+    if (core_buffer_reset) begin
+      status_timer <= '0;
+      rx_status_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,389 @@
+// Eight output lanes: record buffer from the core, framing, 8b/10b and 4:1 output.
+// The core writes each record by slot tag, two seeds per core cycle, and
+// publishes its write progress as a Gray count. The transmit side follows the
+// symbol grid of the slot markers: the marker of slot n+3 fixes where output
+// frame n starts, so the pattern depends only on the marker's slot phase. A
+// frame whose record is not in the buffer in time goes out flushed, and one
+// whose seeds go missing after its header has left gets an inverted CRC.
+module link_tx import seeder_pkg::*; import link_code_pkg::*; (
+  output logic [7:0]    tx_pad,
+  input  logic          eclk, sclk, tx_rst,
+  input  logic          m_slot_start,
+  input  logic [15:0]   m_slot_event,
+  input  logic [2:0]    m_slot_phase,
+  input  logic [3:0]    m_slot_tag,
+  input  logic          clk_core, rst_core,
+  input  logic          tx_record_valid,
+  input  logic [3:0]    tx_record_tag,
+  input  event_word_t   tx_event_word,
+  input  logic [23:0]   tx_lane_flags,
+  input  seed_word_t    tx_seeds [32]
+);
+
+  localparam int LANES = 8;
+
+  // ---------------------------------------------------------------- core side
+
+  logic [1:0] link_reset_sync;
+  logic       core_buffer_reset;
+  logic [1:0] link_ready_sync;
+  logic       link_ready;
+
+  always_ff @(posedge clk_core or posedge tx_rst)
+    if (tx_rst) link_reset_sync <= 2'b11;
+    else        link_reset_sync <= {link_reset_sync[0], 1'b0};
+
+  assign core_buffer_reset = rst_core || link_reset_sync[1];
+
+  always_ff @(posedge clk_core or posedge core_buffer_reset)
+    if (core_buffer_reset) link_ready_sync <= 2'b00;
+    else                   link_ready_sync <= {link_ready_sync[0], link_ready};
+
+  // record writer: header at word 0, seeds 2w and 2w+1 at word w
+  typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
+
+  writer_state_t writer_state;
+  logic          core_running;
+  logic [7:0]    write_position;       // {tag, word}
+  logic [7:0]    write_gray;
+  logic [7:0]    skip_end;
+  logic [5:0]    record_age;
+  logic [5:0]    seed_count;
+  logic          header_write;
+  logic          header_valid;
+  logic [95:0]   seed_data;
+  logic          seed_write;
+
+  logic [3:0]    record_ahead;
+
+  assign seed_count = tx_event_word[21:16];
+  assign record_ahead = tx_record_tag - write_position[7:4];
+
+  always_comb begin
+    logic [4:0] first;
+    first = {write_position[3:0], 1'b0};
+    seed_data = {(6'(first) < seed_count) ? tx_seeds[first] : 48'd0,
+                 (6'(first) + 6'd1 < seed_count) ? tx_seeds[first + 5'd1] : 48'd0};
+    seed_write = writer_state == WRITER_RECORD;
+    header_write = (writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
+                   write_position[3:0] == 4'd0;
+    header_valid = writer_state == WRITER_RECORD;
+  end
+
+  // A slot whose record has not come 56 cycles after the previous one is
+  // stepped through at once, so that the next record finds the progress ready.
+  always_ff @(posedge clk_core) begin
+    if (record_age != 6'd63) record_age <= record_age + 1'b1;
+    if (tx_record_valid) record_age <= '0;
+    case (writer_state)
+      WRITER_IDLE:
+        if (tx_record_valid) begin
+          if (!core_running) begin
+            if (link_ready_sync[1]) begin
+              core_running <= 1'b1;
+              write_position <= {tx_record_tag, 4'd0};
+              writer_state <= WRITER_RECORD;
+            end
+          end else if (tx_record_tag == write_position[7:4]) begin
+            writer_state <= WRITER_RECORD;
+          end else if (!record_ahead[3]) begin
+            skip_end <= {tx_record_tag, 4'd0};
+            writer_state <= WRITER_SKIP;
+          end
+        end else if (core_running && record_age == 6'd56) begin
+          skip_end <= write_position + 8'd16;
+          record_age <= 6'd8;
+          writer_state <= WRITER_SKIP;
+        end
+
+      // tags without a record are stepped through with an empty header
+      WRITER_SKIP: begin
+        write_position <= write_position + 1'b1;
+        if (write_position + 1'b1 == skip_end) writer_state <= WRITER_IDLE;
+      end
+
+      WRITER_RECORD: begin
+        write_position <= write_position + 1'b1;
+        if (write_position[3:0] == 4'd15) writer_state <= WRITER_IDLE;
+      end
+
+      default: writer_state <= WRITER_IDLE;
+    endcase
+    write_gray <= to_gray(write_position);
+    if (core_buffer_reset) begin
+      writer_state <= WRITER_IDLE;
+      core_running <= 1'b0;
+      write_position <= '0;
+      write_gray <= '0;
+    end
+  end
+
+  // record memories
+  logic [95:0] seed_memory [256];
+  logic [64:0] header_memory [16];
+
+  always_ff @(posedge clk_core) begin
+    if (seed_write) seed_memory[write_position] <= seed_data;
+    if (header_write) header_memory[write_position[7:4]] <= {header_valid, tx_lane_flags, tx_event_word};
+  end
+
+  // ---------------------------------------------------------------- link side
+
+  // slot marker, sampled one link cycle after the machine edge that launches it
+  logic       start_sample, start_previous;
+  logic [3:0] tag_sample;
+  logic [2:0] phase_sample;
+  logic [15:0] event_sample;
+  logic       marker;
+  logic [3:0] marker_tag;
+  logic [2:0] marker_phase;
+  logic [15:0] event_memory [16];
+
+  always_ff @(posedge sclk) begin
+    start_sample <= m_slot_start;
+    start_previous <= start_sample;
+    tag_sample <= m_slot_tag;
+    phase_sample <= m_slot_phase;
+    event_sample <= m_slot_event;
+    marker <= start_sample && !start_previous;
+    if (start_sample && !start_previous) begin
+      marker_tag <= tag_sample;
+      marker_phase <= phase_sample;
+      event_memory[tag_sample] <= event_sample;
+    end
+  end
+
+  // buffer reset and progress from the core side
+  logic [1:0] core_reset_sync;
+  logic       link_buffer_reset;
+  logic [2:0] running_sync;
+  logic [7:0] write_sync [2];
+  logic [7:0] write_link;
+
+  always_ff @(posedge sclk or posedge rst_core)
+    if (rst_core) core_reset_sync <= 2'b11;
+    else          core_reset_sync <= {core_reset_sync[0], 1'b0};
+
+  assign link_buffer_reset = tx_rst || core_reset_sync[1];
+
+  always_ff @(posedge sclk or posedge link_buffer_reset)
+    if (link_buffer_reset) begin
+      link_ready <= 1'b0;
+      running_sync <= '0;
+      write_sync[0] <= '0;
+      write_sync[1] <= '0;
+    end else begin
+      link_ready <= 1'b1;
+      running_sync <= {running_sync[1:0], core_running};
+      write_sync[0] <= write_gray;
+      write_sync[1] <= write_sync[0];
+    end
+
+  assign write_link = from_gray(write_sync[1]);
+
+  function automatic logic word_written(input logic [7:0] progress, input logic [7:0] position);
+    logic [7:0] distance;
+    distance = progress - position;
+    return distance != 0 && !distance[7];
+  endfunction
+
+  // Symbol grid. In the marker cycle the gearbox works on slot word 5 (bits
+  // 20 to 23), which reaches the pins three cycles later, so the remainder of
+  // the current symbol must be 2 * phase bits, and the next symbol appended is
+  // symbol 2 of the slot's grid. Frame n starts at grid symbol 9 of slot n+3
+  // for phases 0 to 2 and at symbol 8 for phases 3 and 4.
+  logic        anchored;
+  logic [3:0]  remainder;
+  logic        append;
+  logic        frame_scheduled;
+  logic [3:0]  symbols_to_frame;
+  logic [3:0]  frame_tag;
+  logic        in_frame;
+  logic [4:0]  frame_symbol;       // symbol index of the next append within the frame
+  logic        frame_valid;
+  logic [15:0] frame_event;
+  logic [64:0] header_read;
+  logic        record_present;
+
+  assign append = anchored && remainder < 4'd4;
+  assign header_read = header_memory[frame_tag];
+  assign record_present = running_sync[2] && header_read[64] &&
+                          word_written(write_link, {frame_tag, 4'd0});
+
+  // seed reads: four RAM words per position, lanes 2q and 2q+1 in word q
+  logic        read_busy;
+  logic [1:0]  read_position;
+  logic [1:0]  read_quad;
+  logic        read_issued;
+  logic [1:0]  read_issued_quad;
+  logic [95:0] read_data;
+  logic        read_start;
+  logic [1:0]  read_start_position;
+  logic        seed_late;
+
+  always_ff @(posedge sclk)
+    read_data <= seed_memory[{frame_tag, read_position, read_quad}];
+
+  // per-lane symbol state
+  logic [13:0] lane_bits [LANES];
+  logic        lane_rd [LANES];
+  logic [7:0]  lane_crc [LANES];
+  seed_word_t  next_seed [LANES];
+  seed_word_t  current_seed [LANES];
+  logic [3:0]  lane_word [LANES];
+
+  // symbol to append
+  logic       symbol_k;
+  logic [7:0] symbol_byte [LANES];
+  logic       symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
+  logic       marker_append;
+  logic [3:0] marker_remainder;
+
+  assign marker_remainder = {marker_phase, 1'b0};
+  assign marker_append = marker_remainder < 4'd4;
+
+  always_comb begin
+    symbol_is_header = in_frame && frame_symbol == 5'd1;
+    symbol_is_seed = in_frame && frame_symbol >= 5'd2 && frame_symbol <= 5'd25;
+    symbol_starts_seed = symbol_is_seed && (frame_symbol == 5'd2 || frame_symbol == 5'd8 ||
+                                            frame_symbol == 5'd14 || frame_symbol == 5'd20);
+    symbol_is_crc = in_frame && frame_symbol == 5'd26;
+    symbol_k = !in_frame;
+    for (int i = 0; i < LANES; i++) begin
+      logic [39:0] event_word;
+      logic [23:0] flags;
+      event_word = record_present ? header_read[39:0] : {12'd0, 1'b1, 11'd0, frame_event};
+      flags = record_present ? header_read[63:40] : 24'd0;
+      if (!in_frame)
+        symbol_byte[i] = (frame_scheduled && symbols_to_frame == 0) ? K27_7 : K28_5;
+      else if (symbol_is_header)
+        symbol_byte[i] = {flags[3*i + 2 -: 3], event_word[5*i + 4 -: 5]};
+      else if (symbol_starts_seed)
+        symbol_byte[i] = frame_valid ? next_seed[i][47:40] : 8'h00;
+      else if (symbol_is_seed)
+        symbol_byte[i] = frame_valid ? current_seed[i][47:40] : 8'h00;
+      else
+        symbol_byte[i] = lane_crc[i] ^ {8{frame_valid && seed_late}};
+    end
+
+    read_start = append && ((frame_scheduled && symbols_to_frame == 4'd1) ||
+                            (symbol_starts_seed && frame_symbol != 5'd20));
+    if (frame_scheduled && symbols_to_frame == 4'd1) read_start_position = 2'd0;
+    else if (frame_symbol == 5'd2)  read_start_position = 2'd1;
+    else if (frame_symbol == 5'd8)  read_start_position = 2'd2;
+    else                            read_start_position = 2'd3;
+  end
+
+  always_ff @(posedge sclk) begin
+    read_issued <= 1'b0;
+
+    // the countdown runs on every symbol, also while the previous frame ends
+    if (append) begin
+      if (in_frame) begin
+        frame_symbol <= frame_symbol + 1'b1;
+        if (symbol_is_header) frame_valid <= record_present;
+        if (symbol_is_crc) in_frame <= 1'b0;
+      end
+      if (frame_scheduled) begin
+        if (symbols_to_frame == 0 && !in_frame) begin
+          frame_scheduled <= 1'b0;
+          in_frame <= 1'b1;
+          frame_symbol <= 5'd1;
+        end else if (symbols_to_frame != 0) begin
+          symbols_to_frame <= symbols_to_frame - 1'b1;
+        end
+      end
+    end
+
+    // a marker fixes the grid and schedules frame n from slot n+3
+    if (marker) begin
+      frame_scheduled <= 1'b1;
+      frame_tag <= marker_tag - 4'd3;
+      frame_event <= event_memory[4'(marker_tag - 4'd3)];
+      symbols_to_frame <= ((marker_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, marker_append};
+      if (!anchored || remainder != marker_remainder) begin
+        in_frame <= 1'b0;
+        frame_valid <= 1'b0;
+      end
+    end
+
+    // seed reads for one position; a word not yet written spoils the frame
+    if (read_start) begin
+      read_busy <= 1'b1;
+      read_quad <= '0;
+      read_position <= read_start_position;
+      if (read_start_position == 0) seed_late <= 1'b0;
+    end else if (read_busy) begin
+      read_quad <= read_quad + 1'b1;
+      if (read_quad == 2'd3) read_busy <= 1'b0;
+    end
+    if (read_busy) begin
+      read_issued <= 1'b1;
+      read_issued_quad <= read_quad;
+      if (!word_written(write_link, {frame_tag, read_position, read_quad})) seed_late <= 1'b1;
+    end
+    if (read_issued) begin
+      next_seed[2 * read_issued_quad] <= read_data[95:48];
+      next_seed[2 * read_issued_quad + 1] <= read_data[47:0];
+    end
+
+    if (tx_rst) begin
+      frame_scheduled <= 1'b0;
+      in_frame <= 1'b0;
+      frame_valid <= 1'b0;
+      seed_late <= 1'b0;
+      read_busy <= 1'b0;
+      read_issued <= 1'b0;
+    end
+  end
+
+  // gearbox
+  always_ff @(posedge sclk) begin
+    if (anchored) remainder <= (append ? remainder + 4'd10 : remainder) - 4'd4;
+    if (marker) begin
+      anchored <= 1'b1;
+      if (!anchored || remainder != marker_remainder)
+        remainder <= (marker_append ? marker_remainder + 4'd10 : marker_remainder) - 4'd4;
+    end
+    if (tx_rst) begin
+      anchored <= 1'b0;
+      remainder <= '0;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [10:0] encoded;
+    logic [13:0] filled;
+
+    assign encoded = encode(symbol_k, symbol_byte[i], lane_rd[i]);
+
+    always_comb begin
+      filled = lane_bits[i];
+      if (append) filled = lane_bits[i] | ({encoded[9:0], 4'd0} >> remainder);
+    end
+
+    always_ff @(posedge sclk) begin
+      if (anchored) begin
+        lane_bits[i] <= {filled[9:0], 4'd0};
+        lane_word[i] <= filled[13:10];
+      end else begin
+        lane_bits[i] <= '0;
+        lane_word[i] <= '0;
+      end
+      if (append) begin
+        lane_rd[i] <= encoded[10];
+        if (in_frame && frame_symbol == 5'd1) lane_crc[i] <= crc8_byte(8'h00, symbol_byte[i]);
+        else if (symbol_is_seed)               lane_crc[i] <= crc8_byte(lane_crc[i], symbol_byte[i]);
+        if (symbol_starts_seed)  current_seed[i] <= {next_seed[i][39:0], 8'h00};
+        else if (symbol_is_seed) current_seed[i] <= {current_seed[i][39:0], 8'h00};
+      end
+      if (tx_rst) lane_rd[i] <= 1'b0;
+    end
+
+    ODDRX2F u_output (
+      .SCLK(sclk), .ECLK(eclk), .RST(tx_rst),
+      .D0(lane_word[i][3]), .D1(lane_word[i][2]), .D2(lane_word[i][1]), .D3(lane_word[i][0]),
+      .Q(tx_pad[i]));
+  end
+
+endmodule
