@@ -1,7 +1,7 @@
 # Top-level testbench: one Verilator build per variant, one run per case
 
 TB_BUILD := $(BUILD)/tb
-TB_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
+TB_VERILATOR := verilator -j 0 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
   -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tb_top
 
 # the synthesis file list finds the units by module name; the prerequisites
