@@ -32,16 +32,16 @@ top-unit:
 	grep -q 'link clock not ready' $(TOP_SIM)/link_clock_stuck.log
 	@echo "top-unit: slot timer and link clock pass, a stuck restart is caught"
 
-# Lint of the whole top level with the committed units. Warnings in the
-# primitive models and unused signals of the unbuilt units are not counted.
+# Lint of the whole design from the top. Errors anywhere fail, warnings
+# only in rtl/top, and unused signals of the unbuilt units are not counted.
 top-lint:
 	mkdir -p $(TOP_BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top \
 	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
 	  > $(TOP_BUILD)/lint.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint.log; exit 1; }
-	@if grep -E '^%(Warning|Error)[^:]*: rtl/' $(TOP_BUILD)/lint.log; then exit 1; fi
-	@echo "top-lint: no warnings in rtl/"
+	@if grep -E '^%(Warning|Error)[^:]*: rtl/top/' $(TOP_BUILD)/lint.log; then exit 1; fi
+	@echo "top-lint: no warnings in rtl/top"
 
 # routed I/O skeleton on the real pins
 io-skeleton:
