@@ -168,6 +168,21 @@ def fault_windows(meta):
     return windows
 
 
+def cut_events(meta, events):
+    """Events whose output frame is on the wire while a transmit reset is asserted."""
+    cut = set()
+    for reset in meta.get('tb', {}).get('resets', []):
+        if reset['domain'] != 'tx':
+            continue
+        on_bit = (reset['assert_slot'] * 600_000 + reset.get('assert_offset_ps', 0)) * 12 / 25_000
+        off_bit = (reset['release_slot'] * 600_000 + reset.get('release_offset_ps', 0)) * 12 / 25_000
+        for n in events:
+            start = 10 * (link.frame_start_symbol(n) + 95)
+            if start <= off_bit and start + 270 > on_bit:
+                cut.add(n)
+    return cut
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('case')
@@ -188,6 +203,7 @@ def main():
     skipped = set()
     for first, last in meta.get('tb', {}).get('exempt_slots', []):
         skipped.update(range(first, last + 1))
+    cut = cut_events(meta, expected)
 
     problems = []
     last_flagged = {}
@@ -199,13 +215,16 @@ def main():
         got = observed.get(n, {})
         missing = [lane for lane in range(LANES_OUT) if lane not in got]
         repeated = [lane for lane in got if len(got[lane]) > 1]
+        if n in cut and (missing or repeated):
+            continue
         if missing or repeated:
             problems.append('event %d: output lanes %s missing, %s repeated' % (n, missing, repeated))
             continue
         try:
             word, flags, seeds, bodies = decode_event({lane: got[lane][0][1] for lane in got})
         except Mismatch as error:
-            problems.append('event %d: %s' % (n, error))
+            if n not in cut:
+                problems.append('event %d: %s' % (n, error))
             continue
 
         active = [w for w in windows if w['first'] <= n <= w['last']]
@@ -226,11 +245,13 @@ def main():
         allowed_bits = 0
         for w in active:
             allowed_bits |= w['bits']
+        wrong = [lane for lane in range(LANES_IN)
+                 if lane not in allowed_lanes and (flags ^ want.lane_flags) >> lane & 1]
+        if wrong:
+            problems.append('event %d: flags %06x, expected %06x on lanes %s outside the fault'
+                            % (n, flags, want.lane_flags, wrong))
         for lane in range(LANES_IN):
-            flagged = bool(flags >> lane & 1)
-            if lane not in allowed_lanes and flagged != bool(want.lane_flags >> lane & 1):
-                problems.append('event %d: lane %d flag %d outside the fault' % (n, lane, flagged))
-            if flagged:
+            if flags >> lane & 1:
                 last_flagged[lane] = n
         if (word ^ want.event_word) & (RELOAD | FLUSHED) & ~allowed_bits:
             problems.append('event %d: reload or flushed set outside the fault' % n)
@@ -272,7 +293,8 @@ def main():
     if len(problems) > 40:
         print('check: %d more problems' % (len(problems) - 40))
     print('check: %d events compared with expected.txt, %d recomputed with observed flags, '
-          '%d skipped, %d problems' % (compared, recomputed, len(skipped & set(expected)), len(problems)))
+          '%d skipped, %d cut by a transmit reset, %d problems'
+          % (compared, recomputed, len(skipped & set(expected)), len(cut), len(problems)))
     return 1 if problems else 0
 
 

@@ -444,7 +444,7 @@ module tb_top;
     // output edges must stay clear of the mid-bit sample point
     always @(posedge tx[i] or negedge tx[i]) begin
       automatic longint k, offset;
-      if (stim_ready && reset_n && $time > reset_release_ps + 1_000_000) begin
+      if (stim_ready && reset_n && $time > reset_release_ps + 1_000_000 && !in_reset($time)) begin
         k = ($time * 12 + 12500) / 25000;
         offset = $time - bit_time(k);
         if (offset < 0) offset = -offset;
@@ -456,9 +456,24 @@ module tb_top;
   // ---------------------------------------------------------------------
   // latency and event checks
 
+  // a transmit reset cuts the frames that are on the wire while it is asserted
+  function automatic bit cut_by_reset(int n);
+    longint first = bit_time(out_frame_bit(longint'(n)));
+    longint last = bit_time(out_frame_bit(longint'(n)) + 270);
+    for (int i = 0; i < n_resets; i++)
+      if (reset_bit[i] == 4 && first < reset_off_ps[i] + 1 && last > reset_on_ps[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit exempt(int n);
     for (int i = 0; i < n_exempt; i++)
       if (longint'(n) >= exempt_from[i] && longint'(n) <= exempt_to[i]) return 1'b1;
+    return cut_by_reset(n);
+  endfunction
+
+  function automatic bit in_reset(longint t);
+    for (int i = 0; i < n_resets; i++)
+      if (t >= reset_on_ps[i] && t <= reset_off_ps[i] + 1) return 1'b1;
     return 1'b0;
   endfunction
 

@@ -136,7 +136,7 @@ def test_dead_lane_window(tmp_path):
     n = flagged[-1] + 3
     word, flags, seeds = late[n]
     code, output = run_check(DEAD, observed_lines({**events, **late, n: (word, flags | 1 << 2, seeds)}), tmp_path)
-    assert code == 1 and 'lane 2' in output, output
+    assert code == 1 and 'lanes [2]' in output, output
 
     # a lane flag kept without the model's seeds for it is caught
     n = flagged[-1] + 4
