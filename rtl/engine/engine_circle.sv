@@ -30,7 +30,7 @@ module engine_circle import seeder_pkg::*; #(
   input  logic [4:0]         middle_d,
   input  hit_id_t            middle_id,
 
-  input  logic [1:0]         stereo_valid [4][64],
+  input  logic [1:0]         stereo_valid [64],
 
   // circle result, visible from the fourth cycle
   output logic               found,
@@ -56,6 +56,17 @@ module engine_circle import seeder_pkg::*; #(
 
   localparam logic signed [11:0] TR = 12'(tol_r(VARIANT));
   localparam logic signed [11:0] TK = 12'(tol_k(VARIANT));
+
+  function automatic logic signed [21:0] scale(int factor, logic signed [21:0] x);
+    logic signed [21:0] sum;
+    int magnitude;
+    sum = '0;
+    magnitude = (factor < 0) ? -factor : factor;
+    for (int b = 0; b < 9; b++)
+      if (magnitude[b])
+        sum = sum + (x <<< b);
+    return (factor < 0) ? -sum : sum;
+  endfunction
 
   // addresses
   assign inner_addr = {space, pair_inner_cell, pair_inner_slot};
@@ -101,7 +112,7 @@ module engine_circle import seeder_pkg::*; #(
       t3 = index[0] ? -12'(outer_d) : 12'(outer_d);
       r  = 12'(64 * (c2_a + c2_b)) + t1 + t3 - 2 * t2;
       k  = 12'(64 * (c2_b - c2_a)) + t3 - t1;
-      kc = (VARIANT != 0) ? k + 3 * r : k;
+      kc = (VARIANT != 0) ? k + (r <<< 1) + r : k;
       c3_r[index]     <= r[9:0];
       c3_k[index]     <= k;
       c3_abs_r[index] <= r[11] ? 9'(-r) : 9'(r);
@@ -179,7 +190,7 @@ module engine_circle import seeder_pkg::*; #(
     logic signed [21:0] bend;
     p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
     for (int s = 0; s < 3; s++) begin
-      bend = 22'(pred_g(s)) * 22'(c4_k) + 22'(pred_h(VARIANT, s)) * 22'(c4_r);
+      bend = scale(pred_g(s), 22'(c4_k)) + scale(pred_h(VARIANT, s), 22'(c4_r));
       c5_q[s] <= p2 + 14'(bend >>> 8);
     end
     c5_valid    <= c4_valid && !rst;
@@ -193,6 +204,14 @@ module engine_circle import seeder_pkg::*; #(
   end
 
   // layer 3 window, cells low .. low + 15
+  logic [191:0] padded_valid;
+
+  always_comb begin
+    padded_valid = '0;
+    for (int c = 0; c < 64; c++)
+      padded_valid[2*(c + 16) +: 2] = stereo_valid[c];
+  end
+
   logic signed [6:0]  c6_low;
   logic [5:0]         c6_low_frac;
   logic [31:0]        c6_mask;
@@ -208,12 +227,11 @@ module engine_circle import seeder_pkg::*; #(
     logic signed [13:0] low, shifted;
     shifted = c5_q[1] - 14'(TOL_W2);
     low     = shifted >>> 6;
-    for (int j = 0; j < 16; j++) begin
-      logic signed [13:0] cell_at;
-      cell_at = low + 14'(j);
-      for (int s = 0; s < 2; s++)
-        c6_mask[2*j + s] <= (cell_at >= -14'sd16) && (cell_at <= 14'sd47) && stereo_valid[space][6'(cell_at + 14'sd16)][s];
-    end
+    // slots of cells -32 .. 63 with zeros outside the slice, shifted down to the window
+    if (low < -14'sd32 || low > 14'sd47)
+      c6_mask <= '0;
+    else
+      c6_mask <= 32'(padded_valid >> (8'(low + 14'sd32) * 2));
     c6_low      <= 7'(low);
     c6_low_frac <= shifted[5:0];
     c6_valid    <= c5_valid && !rst;

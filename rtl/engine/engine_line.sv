@@ -33,8 +33,8 @@ module engine_line import seeder_pkg::*; #(
   input  logic [4:0]         layer1_d [4][2],
   output logic [5:0]         layer5_row [4],
   input  logic [4:0]         layer5_d [4][2],
-  input  logic [1:0]         layer1_valid [4][64],
-  input  logic [1:0]         layer5_valid [4][64],
+  input  logic [1:0]         layer1_valid [64],
+  input  logic [1:0]         layer5_valid [64],
 
   // stereo hit IDs of the seed, one cycle after the address
   output logic [8:0]         id1_addr,
@@ -83,7 +83,7 @@ module engine_line import seeder_pkg::*; #(
       base1 <= start_base1;
       base3 <= start_base3;
       info  <= '{space: start_space, index: start_index, low_frac: start_low_frac, frac1: start_frac1,
-                 frac3: start_frac3, r_cost: 7'((CR * (start_r[9] ? 10'(-start_r) : 10'(start_r))) >> 2),
+                 frac3: start_frac3, r_cost: 7'(((start_r[9] ? 10'(-start_r) : 10'(start_r)) << $clog2(CR)) >> 2),
                  signs: start_signs,
                  inner: start_ids[0], middle: start_ids[1], outer: start_ids[2]};
     end else
@@ -126,6 +126,19 @@ module engine_line import seeder_pkg::*; #(
   logic [4:0] cells5_d [4][2];
   logic [1:0] cells5_v [4];
 
+  // slots of cells -4 .. 67, zeros outside the slice
+  logic [143:0] padded1, padded5;
+  logic [7:0]   window1, window5;
+
+  always_comb begin
+    padded1 = '0;
+    padded5 = '0;
+    for (int c = 0; c < 64; c++) begin
+      padded1[2*(c + 4) +: 2] = layer1_valid[c];
+      padded5[2*(c + 4) +: 2] = layer5_valid[c];
+    end
+  end
+
   always_comb begin
     logic signed [8:0] first1, first5, cell_at;
     first1 = 9'(s1_c1) + 9'sd16;
@@ -136,13 +149,15 @@ module engine_line import seeder_pkg::*; #(
       cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
       layer5_row[k] = {s1_info.space, cell_at[5:2]};
     end
+    window1 = (first1 < -9'sd4 || first1 > 9'sd64) ? 8'd0 : 8'(padded1 >> (8'(first1 + 9'sd4) * 2));
+    window5 = (first5 < -9'sd4 || first5 > 9'sd64) ? 8'd0 : 8'(padded5 >> (8'(first5 + 9'sd4) * 2));
     for (int j = 0; j < 4; j++) begin
       cell_at = first1 + 9'(j);
       cells1_d[j] = layer1_d[cell_at[1:0]];
-      cells1_v[j] = (cell_at >= 0 && cell_at <= 63) ? layer1_valid[s1_info.space][cell_at[5:0]] : 2'b00;
+      cells1_v[j] = window1[2*j +: 2];
       cell_at = first5 + 9'(j);
       cells5_d[j] = layer5_d[cell_at[1:0]];
-      cells5_v[j] = (cell_at >= 0 && cell_at <= 63) ? layer5_valid[s1_info.space][cell_at[5:0]] : 2'b00;
+      cells5_v[j] = window5[2*j +: 2];
     end
   end
 
@@ -251,8 +266,7 @@ module engine_line import seeder_pkg::*; #(
       logic signed [6:0] e12 [4];
       logic signed [5:0] e23 [4];
       logic [3:0]        source1 [4], source5 [4];
-      keep1 = '0;
-      keep5 = '0;
+      logic [2:0]        before1 [16], before5 [12];
       for (int i = 0; i < 4; i++) begin
         e12[i] = '0;
         e23[i] = '0;
@@ -261,28 +275,34 @@ module engine_line import seeder_pkg::*; #(
       end
       count = '0;
       for (int n = 0; n < 16; n++) begin
-        for (int i = 0; i < 4; i++)
-          if (s3_pass1[side][n] && count == 5'(i)) begin
-            keep1[i]   = 1'b1;
-            e12[i]     = s3_e12[side][n];
-            source1[i] = 4'(n);
-          end
+        before1[n] = (count > 5'd4) ? 3'd4 : 3'(count);
         count = count + 5'(s3_pass1[side][n]);
       end
       if (count > 5'd4)
         cut = cut + 6'(count) - 6'd4;
       count = '0;
       for (int n = 0; n < 12; n++) begin
-        for (int i = 0; i < 4; i++)
-          if (s3_pass5[side][n] && count == 5'(i)) begin
-            keep5[i]   = 1'b1;
-            e23[i]     = s3_e23[side][n];
-            source5[i] = 4'(n);
-          end
+        before5[n] = (count > 5'd4) ? 3'd4 : 3'(count);
         count = count + 5'(s3_pass5[side][n]);
       end
       if (count > 5'd4)
         cut = cut + 6'(count) - 6'd4;
+      for (int i = 0; i < 4; i++) begin
+        keep1[i] = 1'b0;
+        keep5[i] = 1'b0;
+        for (int n = 0; n < 16; n++)
+          if (s3_pass1[side][n] && before1[n] == 3'(i)) begin
+            keep1[i]   = 1'b1;
+            e12[i]     = e12[i] | s3_e12[side][n];
+            source1[i] = source1[i] | 4'(n);
+          end
+        for (int n = 0; n < 12; n++)
+          if (s3_pass5[side][n] && before5[n] == 3'(i)) begin
+            keep5[i]   = 1'b1;
+            e23[i]     = e23[i] | s3_e23[side][n];
+            source5[i] = source5[i] | 4'(n);
+          end
+      end
       s4_keep1[side]   <= keep1;
       s4_keep5[side]   <= keep5;
       s4_e12[side]     <= e12;
@@ -324,8 +344,8 @@ module engine_line import seeder_pkg::*; #(
     s5_addr5   <= s4_addr5;
     for (int side = 0; side < 2; side++)
       for (int i = 0; i < 4; i++) begin
-        s5_term1[side][i] <= 12'(s4_e12[side][i]) * 12'sd21;
-        s5_term5[side][i] <= 12'(s4_e23[side][i]) * 12'sd41;
+        s5_term1[side][i] <= (12'(s4_e12[side][i]) <<< 4) + (12'(s4_e12[side][i]) <<< 2) + 12'(s4_e12[side][i]);
+        s5_term5[side][i] <= (12'(s4_e23[side][i]) <<< 5) + (12'(s4_e23[side][i]) <<< 3) + 12'(s4_e23[side][i]);
       end
   end
 

@@ -16,8 +16,8 @@ module engine_pairs import seeder_pkg::*; #(
   input  logic [4:0]        middle_count,
   output logic [5:0]        middle_addr,
   input  logic [4:0]        middle_rho,
-  input  logic [1:0]        inner_valid [4][48],
-  input  logic [1:0]        outer_valid [4][48],
+  input  logic [1:0]        inner_valid [48],
+  input  logic [1:0]        outer_valid [48],
 
   output logic [P-1:0]      pair_valid,
   output logic [5:0]        pair_inner_cell [P],
@@ -126,15 +126,22 @@ module engine_pairs import seeder_pkg::*; #(
   logic [4:0]        win_rho;
   logic [2*NW-1:0]   win_in, win_out;
 
+  // the window is a shift of the layer's slot bits, cheaper than a mux per bit
+  logic [95:0] inner_bits, outer_bits;
+
+  always_comb begin
+    for (int c = 0; c < 48; c++) begin
+      inner_bits[2*c +: 2] = inner_valid[c];
+      outer_bits[2*c +: 2] = outer_valid[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     win_valid <= a_go && (a_index < middle_count);
     win_index <= a_index[3:0];
     win_rho   <= middle_rho;
-    for (int j = 0; j < NW; j++)
-      for (int s = 0; s < 2; s++) begin
-        win_in[2*j + s]  <= inner_valid[space][6'(middle_rho) + 6'(j + 8 - W)][s];
-        win_out[2*j + s] <= outer_valid[space][6'(middle_rho) + 6'(j + 8 - W)][s];
-      end
+    win_in    <= (2*NW)'(inner_bits >> (7'(middle_rho) + 7'(8 - W)) * 2);
+    win_out   <= (2*NW)'(outer_bits >> (7'(middle_rho) + 7'(8 - W)) * 2);
   end
 
   // lane vectors of a window

@@ -26,13 +26,14 @@ module engine_rank import seeder_pkg::*; #(
   output logic [7:0]     rank_overflow
 );
 
-  // seed table
-  logic [31:0]  stored;
-  logic [3:0]   bucket [32];
-  logic [4:0]   seed_rank [32];
-  hit_id_t      ids [32][6];
-  logic [21:0]  fields [32];
-  logic [5:0]   seed_count;
+  // order keys of the stored seeds; the seeds themselves sit in one memory per line unit
+  localparam int UW = (L > 1) ? $clog2(L) : 1;
+
+  logic [31:0]   stored;
+  logic [3:0]    bucket [32];
+  logic [4:0]    seed_rank [32];
+  logic [UW-1:0] owner [32];
+  logic [5:0]    seed_count;
 
   function automatic logic precedes(logic [3:0] bucket_a, logic [4:0] index_a, logic [3:0] bucket_b, logic [4:0] index_b);
     return {bucket_a, index_a} < {bucket_b, index_b};
@@ -77,8 +78,7 @@ module engine_rank import seeder_pkg::*; #(
             stored[q]    <= 1'b1;
             seed_rank[q] <= arrival_rank[n];
             bucket[q]    <= seed_bucket[n];
-            ids[q]       <= seed_ids[n];
-            fields[q]    <= seed_fields[n];
+            owner[q]     <= UW'(n);
           end
           if (seed_valid[n] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q)))
             raise = raise + 5'd1;
@@ -90,10 +90,43 @@ module engine_rank import seeder_pkg::*; #(
   end
 
   // examine ranks position .. position + STEP - 1
-
   logic        selecting;
   logic [4:0]  position;
   logic        checking;
+
+  logic          pick_hit [STEP];
+  logic [4:0]    pick_index [STEP];
+  logic [UW-1:0] pick_owner [STEP];
+  logic [73:0]   pick_data [STEP][L];
+
+  always_comb begin
+    for (int r = 0; r < STEP; r++) begin
+      logic [4:0] target;
+      target = (go ? 5'd0 : position) + 5'(r);
+      pick_hit[r]   = 1'b0;
+      pick_index[r] = '0;
+      pick_owner[r] = '0;
+      for (int q = 0; q < 32; q++)
+        if (stored[q] && seed_rank[q] == target) begin
+          pick_hit[r]   = 1'b1;
+          pick_index[r] = pick_index[r] | 5'(q);
+          pick_owner[r] = pick_owner[r] | owner[q];
+        end
+    end
+  end
+
+  for (genvar u = 0; u < L; u++) begin : stores
+    for (genvar r = 0; r < STEP; r++) begin : ports
+      engine_ram #(.WIDTH(74), .DEPTH(32), .SYNC(0)) seed_store (
+        .clk,
+        .write_enable (seed_valid[u]),
+        .write_addr   (seed_index[u]),
+        .write_data   ({seed_bucket[u], seed_ids[u][0], seed_ids[u][1], seed_ids[u][2], seed_ids[u][3],
+                        seed_ids[u][4], seed_ids[u][5], seed_fields[u]}),
+        .read_addr    (pick_index[r]),
+        .read_data    (pick_data[r][u]));
+    end
+  end
 
   logic        exam_valid [STEP];
   logic [3:0]  exam_bucket [STEP];
@@ -118,22 +151,13 @@ module engine_rank import seeder_pkg::*; #(
     end
 
     for (int r = 0; r < STEP; r++) begin
-      logic [4:0] target;
-      logic       hit;
-      target = (go ? 5'd0 : position) + 5'(r);
-      hit    = 1'b0;
-      exam_bucket[r] <= '0;
-      exam_fields[r] <= '0;
+      logic [73:0] data;
+      data = pick_data[r][pick_owner[r]];
+      exam_valid[r]  <= pick_hit[r] && (go || selecting);
+      exam_bucket[r] <= data[73:70];
       for (int k = 0; k < 6; k++)
-        exam_ids[r][k] <= '0;
-      for (int q = 0; q < 32; q++)
-        if (stored[q] && seed_rank[q] == target) begin
-          hit = 1'b1;
-          exam_bucket[r] <= bucket[q];
-          exam_ids[r]    <= ids[q];
-          exam_fields[r] <= fields[q];
-        end
-      exam_valid[r] <= hit && (go || selecting);
+        exam_ids[r][k] <= data[69 - 8*k -: 8];
+      exam_fields[r] <= data[21:0];
     end
   end
 

@@ -214,6 +214,19 @@ module seeding_engine import seeder_pkg::*; #(
       test_bins <= test_space;
   end
 
+  // bins of the event under test, shared by all readers; no writes reach them during the test
+  logic [1:0] test_inner [48];
+  logic [1:0] test_outer [48];
+  logic [1:0] test_stereo1 [64];
+  logic [1:0] test_stereo3 [64];
+  logic [1:0] test_stereo5 [64];
+
+  assign test_inner   = inner_valid[test_bins];
+  assign test_outer   = outer_valid[test_bins];
+  assign test_stereo1 = stereo1_valid[test_bins];
+  assign test_stereo3 = stereo3_valid[test_bins];
+  assign test_stereo5 = stereo5_valid[test_bins];
+
   // ---------------------------------------------------------------------------
   // pairs
 
@@ -237,8 +250,8 @@ module seeding_engine import seeder_pkg::*; #(
     .middle_count   (middle_count[test_bins]),
     .middle_addr    (middle_load_addr),
     .middle_rho     (middle_load_rho),
-    .inner_valid,
-    .outer_valid,
+    .inner_valid    (test_inner),
+    .outer_valid    (test_outer),
     .pair_valid, .pair_inner_cell, .pair_inner_slot, .pair_outer_cell, .pair_outer_slot,
     .pair_a, .pair_b, .pair_middle, .pair_rho, .pair_cycle, .pair_overflow, .pairs_done
   );
@@ -302,7 +315,7 @@ module seeding_engine import seeder_pkg::*; #(
       .outer_d         (outer_word[4:0]),
       .middle_d        (lane_middle_d),
       .middle_id       (lane_middle_id),
-      .stereo_valid    (stereo3_valid),
+      .stereo_valid    (test_stereo3),
       .found           (found[lane]),
       .cand_valid      (pre_valid[lane]),
       .cand_signs      (pre_signs[lane]),
@@ -591,8 +604,8 @@ module seeding_engine import seeder_pkg::*; #(
       .layer3_id      (layer3_word[12:5]),
       .layer3_d       (layer3_word[4:0]),
       .layer1_row, .layer1_d, .layer5_row, .layer5_d,
-      .layer1_valid   (stereo1_valid),
-      .layer5_valid   (stereo5_valid),
+      .layer1_valid   (test_stereo1),
+      .layer5_valid   (test_stereo5),
       .id1_addr, .id1_data, .id5_addr, .id5_data,
       .seed_valid     (seed_valid[u]),
       .seed_index     (seed_index[u]),
@@ -606,8 +619,9 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // ranker
 
-  logic                rank_done;
-  logic                rank_load;
+  logic                  rank_done;
+  logic                  rank_load;
+  logic [SEED_DRAIN-1:0] done_pipe;
   logic [4:0]          rank_count;
   engine_seed_t        rank_seed [RANK_MAX];
   logic [7:0]          rank_overflow;
@@ -626,7 +640,6 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // event counts, taken when the line work is done
 
-  logic [SEED_DRAIN-1:0] done_pipe;
   logic [8:0]            solution_sum;
   engine_counts_t        event_counts;
 
