@@ -386,7 +386,59 @@ module seeding_engine import seeder_pkg::*; #(
     hit_id_t           inner, middle, outer;
   } queue_entry_t;
 
-  queue_entry_t queue [QUEUE_MAX];
+  // banked by entry mod P: a cycle's candidates fill distinct banks, and the L entries from
+  // head on sit in distinct banks, so every bank needs one write and one read port
+  localparam int BANK_BITS = $clog2(P);
+  localparam int ROWS      = QUEUE_MAX / P;
+
+  queue_entry_t lane_entry [P];
+  logic [P-1:0] lane_write;
+  queue_entry_t bank_in [P];
+  logic [P-1:0] bank_write;
+  logic [$clog2(ROWS)-1:0] bank_write_row [P];
+  logic [$clog2(ROWS)-1:0] bank_read_row [P];
+  queue_entry_t bank_out [P];
+  queue_entry_t window [L];
+  logic [5:0]   head;
+
+  always_comb begin
+    for (int lane = 0; lane < P; lane++) begin
+      lane_write[lane] = pre_valid[lane] && entry_d2[lane] < 6'(QUEUE_MAX);
+      lane_entry[lane] = '{low: pre_low[lane], low_frac: pre_low_frac[lane],
+                           base1: pre_base1[lane], frac1: pre_frac1[lane],
+                           base3: pre_base3[lane], frac3: pre_frac3[lane],
+                           mask: pre_mask[lane], cycles: pre_cycles[lane],
+                           r: pre_r[lane], signs: pre_signs[lane],
+                           inner: pre_inner_id[lane], middle: pre_middle_id[lane],
+                           outer: pre_outer_id[lane]};
+    end
+    for (int b = 0; b < P; b++) begin
+      logic [5:0] entry;
+      bank_write[b]     = 1'b0;
+      bank_in[b]        = '0;
+      bank_write_row[b] = '0;
+      for (int lane = 0; lane < P; lane++)
+        if (lane_write[lane] && entry_d2[lane][BANK_BITS-1:0] == BANK_BITS'(b)) begin
+          bank_write[b]     = 1'b1;
+          bank_in[b]        = bank_in[b] | lane_entry[lane];
+          bank_write_row[b] = bank_write_row[b] | entry_d2[lane][4:BANK_BITS];
+        end
+      entry = head + 6'(BANK_BITS'(BANK_BITS'(b) - head[BANK_BITS-1:0]));
+      bank_read_row[b] = entry[4:BANK_BITS];
+    end
+    for (int k = 0; k < L; k++) begin
+      logic [5:0] entry;
+      entry = head + 6'(k);
+      window[k] = bank_out[entry[BANK_BITS-1:0]];
+    end
+  end
+
+  for (genvar b = 0; b < P; b++) begin : banks
+    engine_ram #(.WIDTH($bits(queue_entry_t)), .DEPTH(ROWS), .SYNC(0)) queue_bank (
+      .clk, .write_enable(bank_write[b]), .write_addr(bank_write_row[b]), .write_data(bank_in[b]),
+      .read_addr(bank_read_row[b]), .read_data(bank_out[b]));
+  end
+
   logic [5:0]   queue_written;
   logic [1:0]   queue_bins;
 
@@ -406,14 +458,7 @@ module seeding_engine import seeder_pkg::*; #(
     written = (rst || phase[0]) ? 6'd0 : queue_written;
     for (int lane = 0; lane < P; lane++) begin
       probe_write[lane] <= 1'b0;
-      if (pre_valid[lane] && entry_d2[lane] < 6'(QUEUE_MAX)) begin
-        queue[entry_d2[lane][4:0]] <= '{low: pre_low[lane], low_frac: pre_low_frac[lane],
-                                        base1: pre_base1[lane], frac1: pre_frac1[lane],
-                                        base3: pre_base3[lane], frac3: pre_frac3[lane],
-                                        mask: pre_mask[lane], cycles: pre_cycles[lane],
-                                        r: pre_r[lane], signs: pre_signs[lane],
-                                        inner: pre_inner_id[lane], middle: pre_middle_id[lane],
-                                        outer: pre_outer_id[lane]};
+      if (lane_write[lane]) begin
         written = entry_d2[lane] + 6'd1;
         probe_write[lane] <= 1'b1;
         probe_index[lane] <= entry_d2[lane][4:0];
@@ -432,11 +477,11 @@ module seeding_engine import seeder_pkg::*; #(
 
   logic        scheduling;
   logic [5:0]  sched_cycle;
-  logic [5:0]  head;
   logic        stopped;
   logic [5:0]  busy [L];
   logic        unit_start [L];
   logic [5:0]  unit_entry [L];
+  logic [2:0]  unit_pick [L];
   logic [5:0]  head_next;
   logic        stop_now;
 
@@ -451,9 +496,10 @@ module seeding_engine import seeder_pkg::*; #(
       entry = head + 6'(taken);
       unit_start[u] = 1'b0;
       unit_entry[u] = entry;
+      unit_pick[u]  = taken;
       if (busy[u] == 6'd0 && !blocked) begin
         if (entry < queue_written) begin
-          if (7'(sched_cycle) + 7'(queue[entry[4:0]].cycles) > 7'(T_TEST)) begin
+          if (7'(sched_cycle) + 7'(window[taken].cycles) > 7'(T_TEST)) begin
             stop_now = 1'b1;
             blocked  = 1'b1;
           end else begin
@@ -490,7 +536,7 @@ module seeding_engine import seeder_pkg::*; #(
         stopped <= 1'b1;
       for (int u = 0; u < L; u++)
         if (unit_start[u])
-          busy[u] <= queue[unit_entry[u][4:0]].cycles - 6'd1;
+          busy[u] <= window[unit_pick[u]].cycles - 6'd1;
         else if (busy[u] != 6'd0)
           busy[u] <= busy[u] - 6'd1;
     end
@@ -505,7 +551,7 @@ module seeding_engine import seeder_pkg::*; #(
   always_comb begin
     idle_next = 1'b1;
     for (int u = 0; u < L; u++)
-      if (unit_start[u] ? queue[unit_entry[u][4:0]].cycles > 6'd1 : busy[u] > 6'd1)
+      if (unit_start[u] ? window[unit_pick[u]].cycles > 6'd1 : busy[u] > 6'd1)
         idle_next = 1'b0;
   end
 
@@ -548,7 +594,7 @@ module seeding_engine import seeder_pkg::*; #(
     logic [4:0]   layer1_d [4][2], layer5_d [4][2];
     hit_id_t      start_ids [3];
 
-    assign entry = queue[unit_entry[u][4:0]];
+    assign entry = window[unit_pick[u]];
     assign start_ids[0] = entry.inner;
     assign start_ids[1] = entry.middle;
     assign start_ids[2] = entry.outer;
