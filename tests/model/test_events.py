@@ -92,3 +92,23 @@ def test_variant_b_tests_more_pairs():
     # cell pairs per middle hit are 107 against 59, a ratio of 1.81
     assert tested["A"] > 0
     assert tested["B"] > 1.4 * tested["A"], tested
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_output_seeds_share_no_hit(variant):
+    rng = random.Random(4321)
+    params = params_for(variant)
+    seeds_seen = 0
+    for number in range(30):
+        event = generate_event(rng, number % 8, variant, params)
+        lanes, truncated = deal_to_lanes(event, rng)
+        status = TRUNCATED if truncated else GOOD
+        frames = [LaneFrame(status, list(lane) + [None] * (8 - len(lane))) for lane in lanes]
+        out = process_event(event.board, variant, frames, number, params=params)
+        ids = [hit for seed in out.merged.seeds for hit in seed.ids]
+        assert len(ids) == len(set(ids))
+        assert [seed.word for seed in out.merged.seeds] == list(out.seeds)
+        assert (out.event_word >> 16) & 0x3F == len(out.seeds) <= 32
+        assert out.event_word >> 36 == 0
+        seeds_seen += len(out.seeds)
+    assert seeds_seen > 30
