@@ -35,36 +35,39 @@ package link_code_pkg;
     endcase
   endfunction
 
-  function automatic int ones(input logic [5:0] v);
-    int n = 0;
-    for (int i = 0; i < 6; i++) n += int'(v[i]);
-    return n;
+  // 6b blocks with four ones, which toggle the running disparity
+  function automatic logic six_unbalanced(input logic [4:0] x);
+    case (x)
+      5'd0, 5'd1, 5'd2, 5'd4, 5'd8, 5'd15, 5'd16, 5'd23,
+      5'd24, 5'd27, 5'd29, 5'd30, 5'd31: return 1'b1;
+      default:                           return 1'b0;
+    endcase
   endfunction
 
   // returns {running disparity after, code}, disparity 0 negative, 1 positive
   function automatic logic [10:0] encode(input logic k, input logic [7:0] d, input logic rd);
     logic [4:0] x;
     logic [2:0] y;
-    logic       k28, alternate, rd_mid, rd_out;
+    logic       k28, alternate, rd_mid, rd_out, six_toggle, four_toggle;
     logic [5:0] six;
     logic [3:0] four;
     x   = d[4:0];
     y   = d[7:5];
     k28 = k && x == 5'd28;
 
-    six    = k28 ? 6'b001111 : six_minus(x);
-    rd_mid = rd;
-    if (ones(six) != 3) rd_mid = !rd;
-    if (rd && (ones(six) != 3 || x == 5'd7)) six = ~six;
+    six        = k28 ? 6'b001111 : six_minus(x);
+    six_toggle = k28 || six_unbalanced(x);
+    rd_mid     = rd ^ six_toggle;
+    if (rd && (six_toggle || x == 5'd7)) six = ~six;
 
     alternate = (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
                 ( rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-    if (k28)                             four = four_k28_minus(y);
+    if (k28)                                four = four_k28_minus(y);
     else if (y == 3'd7 && (k || alternate)) four = 4'b0111;
-    else                                 four = four_minus(y);
-    rd_out = rd_mid;
-    if (ones({2'b00, four}) != 2) rd_out = !rd_mid;
-    if (rd_mid && (ones({2'b00, four}) != 2 || y == 3'd3 || k28)) four = ~four;
+    else                                    four = four_minus(y);
+    four_toggle = y == 3'd0 || y == 3'd4 || y == 3'd7;
+    rd_out = rd_mid ^ four_toggle;
+    if (rd_mid && (four_toggle || y == 3'd3 || k28)) four = ~four;
     return {rd_out, six, four};
   endfunction
 
@@ -83,7 +86,7 @@ package link_code_pkg;
     x = 5'd0;
     for (int i = 0; i < 32; i++) begin
       if (six == six_minus(5'(i))) x = 5'(i);
-      if ((ones(six_minus(5'(i))) != 3 || i == 7) && six == ~six_minus(5'(i))) x = 5'(i);
+      if ((six_unbalanced(5'(i)) || i == 7) && six == ~six_minus(5'(i))) x = 5'(i);
     end
     k28 = six == 6'b001111 || six == 6'b110000;
     if (k28) x = 5'd28;
@@ -91,7 +94,7 @@ package link_code_pkg;
     y = 3'd0;
     for (int i = 0; i < 8; i++) begin
       if (four == four_minus(3'(i))) y = 3'(i);
-      if ((ones({2'b00, four_minus(3'(i))}) != 2 || i == 3) && four == ~four_minus(3'(i))) y = 3'(i);
+      if ((i == 0 || i == 3 || i == 4 || i == 7) && four == ~four_minus(3'(i))) y = 3'(i);
     end
     if (four == 4'b0111 || four == 4'b1000) y = 3'd7;
     four_k = (six == 6'b001111) ? ~four : four;

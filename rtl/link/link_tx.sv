@@ -1,10 +1,11 @@
 // Eight output lanes: record buffer from the core, framing, 8b/10b and 4:1 output.
-// The core writes each record by slot tag, two seeds per core cycle, and
-// publishes its write progress as a Gray count. The transmit side follows the
-// symbol grid of the slot markers: the marker of slot n+3 fixes where output
-// frame n starts, so the pattern depends only on the marker's slot phase. A
-// frame whose record is not in the buffer in time goes out flushed, and one
-// whose seeds go missing after its header has left gets an inverted CRC.
+// The core writes each record by slot tag, one seed position of all eight
+// lanes per core cycle, and publishes its write progress as a Gray count. The
+// transmit side follows the symbol grid of the slot markers: the marker of
+// slot n+3 fixes where output frame n starts, so the pattern depends only on
+// the marker's slot phase. A frame whose record is not in the buffer in time
+// goes out flushed, and one whose seeds are still missing after its header
+// has left gets an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
   input  logic          eclk, sclk, tx_rst,
@@ -39,35 +40,38 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_buffer_reset) link_ready_sync <= 2'b00;
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
-  // record writer: header at word 0, seeds 2w and 2w+1 at word w
+  // Record writer. The header goes with the first seed group in the cycle of
+  // tx_record_valid, the other three groups follow. Four slots are held,
+  // which is enough because a record is sent within one slot of its arrival.
   typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
 
   writer_state_t writer_state;
   logic          core_running;
-  logic [7:0]    write_position;       // {tag, word}
-  logic [7:0]    write_gray;
-  logic [7:0]    skip_end;
+  logic [5:0]    write_position;       // {tag, seed position}
+  logic [5:0]    write_address;
+  logic [5:0]    write_gray;
+  logic [5:0]    skip_end;
   logic [5:0]    record_age;
   logic [5:0]    seed_count;
-  logic          header_write;
-  logic          header_valid;
-  logic [95:0]   seed_data;
-  logic          seed_write;
-
   logic [3:0]    record_ahead;
+  logic          starting, in_order, record_now, header_now;
+  logic [383:0]  seed_group;
 
   assign seed_count = tx_event_word[21:16];
-  assign record_ahead = tx_record_tag - write_position[7:4];
+  assign record_ahead = tx_record_tag - write_position[5:2];
 
   always_comb begin
-    logic [4:0] first;
-    first = {write_position[3:0], 1'b0};
-    seed_data = {(6'(first) < seed_count) ? tx_seeds[first] : 48'd0,
-                 (6'(first) + 6'd1 < seed_count) ? tx_seeds[first + 5'd1] : 48'd0};
-    seed_write = writer_state == WRITER_RECORD;
-    header_write = (writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
-                   write_position[3:0] == 4'd0;
-    header_valid = writer_state == WRITER_RECORD;
+    starting = writer_state == WRITER_IDLE && tx_record_valid && !core_running && link_ready_sync[1];
+    in_order = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
+               tx_record_tag == write_position[5:2];
+    write_address = starting ? {tx_record_tag, 2'd0} : write_position;
+    record_now = starting || in_order || writer_state == WRITER_RECORD;
+    header_now = (record_now || writer_state == WRITER_SKIP) && write_address[1:0] == 2'd0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [4:0] k;
+      k = {write_address[1:0], 3'(i)};
+      seed_group[48 * i +: 48] = ({1'b0, k} < seed_count) ? tx_seeds[k] : 48'd0;
+    end
   end
 
   // A slot whose record has not come 56 cycles after the previous one is
@@ -75,23 +79,19 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   always_ff @(posedge clk_core) begin
     if (record_age != 6'd63) record_age <= record_age + 1'b1;
     if (tx_record_valid) record_age <= '0;
+    if (record_now) write_position <= write_address + 1'b1;
     case (writer_state)
       WRITER_IDLE:
-        if (tx_record_valid) begin
-          if (!core_running) begin
-            if (link_ready_sync[1]) begin
-              core_running <= 1'b1;
-              write_position <= {tx_record_tag, 4'd0};
-              writer_state <= WRITER_RECORD;
-            end
-          end else if (tx_record_tag == write_position[7:4]) begin
-            writer_state <= WRITER_RECORD;
-          end else if (!record_ahead[3]) begin
-            skip_end <= {tx_record_tag, 4'd0};
-            writer_state <= WRITER_SKIP;
-          end
+        if (starting) begin
+          core_running <= 1'b1;
+          writer_state <= WRITER_RECORD;
+        end else if (in_order) begin
+          writer_state <= WRITER_RECORD;
+        end else if (tx_record_valid && core_running && !record_ahead[3]) begin
+          skip_end <= {tx_record_tag, 2'd0};
+          writer_state <= WRITER_SKIP;
         end else if (core_running && record_age == 6'd56) begin
-          skip_end <= write_position + 8'd16;
+          skip_end <= write_position + 6'd4;
           record_age <= 6'd8;
           writer_state <= WRITER_SKIP;
         end
@@ -102,14 +102,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         if (write_position + 1'b1 == skip_end) writer_state <= WRITER_IDLE;
       end
 
-      WRITER_RECORD: begin
-        write_position <= write_position + 1'b1;
-        if (write_position[3:0] == 4'd15) writer_state <= WRITER_IDLE;
-      end
+      WRITER_RECORD:
+        if (write_address[1:0] == 2'd3) writer_state <= WRITER_IDLE;
 
       default: writer_state <= WRITER_IDLE;
     endcase
-    write_gray <= to_gray(write_position);
+    write_gray <= 6'(to_gray({2'b00, write_position}));
     if (core_buffer_reset) begin
       writer_state <= WRITER_IDLE;
       core_running <= 1'b0;
@@ -119,24 +117,24 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   end
 
   // record memories
-  logic [95:0] seed_memory [256];
-  logic [64:0] header_memory [16];
+  logic [383:0] seed_memory [16];
+  logic [64:0]  header_memory [4];
 
   always_ff @(posedge clk_core) begin
-    if (seed_write) seed_memory[write_position] <= seed_data;
-    if (header_write) header_memory[write_position[7:4]] <= {header_valid, tx_lane_flags, tx_event_word};
+    if (record_now) seed_memory[write_address[3:0]] <= seed_group;
+    if (header_now) header_memory[write_address[3:2]] <= {record_now, tx_lane_flags, tx_event_word};
   end
 
   // ---------------------------------------------------------------- link side
 
   // slot marker, sampled one link cycle after the machine edge that launches it
-  logic       start_sample, start_previous;
-  logic [3:0] tag_sample;
-  logic [2:0] phase_sample;
+  logic        start_sample, start_previous;
+  logic [3:0]  tag_sample;
+  logic [2:0]  phase_sample;
   logic [15:0] event_sample;
-  logic       marker;
-  logic [3:0] marker_tag;
-  logic [2:0] marker_phase;
+  logic        marker;
+  logic [3:0]  marker_tag;
+  logic [2:0]  marker_phase;
   logic [15:0] event_memory [16];
 
   always_ff @(posedge sclk) begin
@@ -157,8 +155,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [1:0] core_reset_sync;
   logic       link_buffer_reset;
   logic [2:0] running_sync;
-  logic [7:0] write_sync [2];
-  logic [7:0] write_link;
+  logic [5:0] write_sync [2];
+  logic [5:0] write_link;
 
   always_ff @(posedge sclk or posedge rst_core)
     if (rst_core) core_reset_sync <= 2'b11;
@@ -172,19 +170,20 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       running_sync <= '0;
       write_sync[0] <= '0;
       write_sync[1] <= '0;
+      write_link <= '0;
     end else begin
       link_ready <= 1'b1;
       running_sync <= {running_sync[1:0], core_running};
       write_sync[0] <= write_gray;
       write_sync[1] <= write_sync[0];
+      write_link <= 6'(from_gray({2'b00, write_sync[1]}));
     end
 
-  assign write_link = from_gray(write_sync[1]);
-
-  function automatic logic word_written(input logic [7:0] progress, input logic [7:0] position);
-    logic [7:0] distance;
+  // a group counts as written when the writer is at most two slots past it
+  function automatic logic group_written(input logic [5:0] progress, input logic [5:0] position);
+    logic [5:0] distance;
     distance = progress - position;
-    return distance != 0 && !distance[7];
+    return distance != 0 && distance <= 6'd8;
   endfunction
 
   // Symbol grid. In the marker cycle the gearbox works on slot word 5 (bits
@@ -199,48 +198,50 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]  symbols_to_frame;
   logic [3:0]  frame_tag;
   logic        in_frame;
-  logic [4:0]  frame_symbol;       // symbol index of the next append within the frame
+  logic [4:0]  frame_symbol;       // frame symbol of the next append
   logic        frame_valid;
+  logic        seed_late;
   logic [15:0] frame_event;
   logic [64:0] header_read;
   logic        record_present;
+  logic [1:0]  seed_position;
+  logic [383:0] group_read;
+  logic        group_ready;
+  logic        marker_append;
+  logic [3:0]  marker_remainder;
 
   assign append = anchored && remainder < 4'd4;
-  assign header_read = header_memory[frame_tag];
-  assign record_present = running_sync[2] && header_read[64] &&
-                          word_written(write_link, {frame_tag, 4'd0});
+  assign marker_remainder = {marker_phase, 1'b0};
+  assign marker_append = marker_remainder < 4'd4;
 
-  // seed reads: four RAM words per position, lanes 2q and 2q+1 in word q
-  logic        read_busy;
-  logic [1:0]  read_position;
-  logic [1:0]  read_quad;
-  logic        read_issued;
-  logic [1:0]  read_issued_quad;
-  logic [95:0] read_data;
-  logic        read_start;
-  logic [1:0]  read_start_position;
-  logic        seed_late;
+  always_comb begin
+    if (frame_symbol < 5'd8)       seed_position = 2'd0;
+    else if (frame_symbol < 5'd14) seed_position = 2'd1;
+    else if (frame_symbol < 5'd20) seed_position = 2'd2;
+    else                           seed_position = 2'd3;
+  end
 
-  always_ff @(posedge sclk)
-    read_data <= seed_memory[{frame_tag, read_position, read_quad}];
+  assign group_read = seed_memory[{frame_tag[1:0], seed_position}];
+
+  // the record checks are registered and so decided a cycle ahead of their use
+  always_ff @(posedge sclk) begin
+    header_read <= header_memory[frame_tag[1:0]];
+    record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
+                      group_written(write_link, {frame_tag, 2'd0});
+    group_ready <= group_written(write_link, {frame_tag, seed_position});
+  end
 
   // per-lane symbol state
   logic [13:0] lane_bits [LANES];
   logic        lane_rd [LANES];
   logic [7:0]  lane_crc [LANES];
-  seed_word_t  next_seed [LANES];
   seed_word_t  current_seed [LANES];
   logic [3:0]  lane_word [LANES];
 
-  // symbol to append
+  // symbol to append next
   logic       symbol_k;
   logic [7:0] symbol_byte [LANES];
   logic       symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
-  logic       marker_append;
-  logic [3:0] marker_remainder;
-
-  assign marker_remainder = {marker_phase, 1'b0};
-  assign marker_append = marker_remainder < 4'd4;
 
   always_comb begin
     symbol_is_header = in_frame && frame_symbol == 5'd1;
@@ -259,29 +260,25 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       else if (symbol_is_header)
         symbol_byte[i] = {flags[3*i + 2 -: 3], event_word[5*i + 4 -: 5]};
       else if (symbol_starts_seed)
-        symbol_byte[i] = frame_valid ? next_seed[i][47:40] : 8'h00;
+        symbol_byte[i] = frame_valid ? group_read[48 * i + 40 +: 8] : 8'h00;
       else if (symbol_is_seed)
         symbol_byte[i] = frame_valid ? current_seed[i][47:40] : 8'h00;
       else
         symbol_byte[i] = lane_crc[i] ^ {8{frame_valid && seed_late}};
     end
-
-    read_start = append && ((frame_scheduled && symbols_to_frame == 4'd1) ||
-                            (symbol_starts_seed && frame_symbol != 5'd20));
-    if (frame_scheduled && symbols_to_frame == 4'd1) read_start_position = 2'd0;
-    else if (frame_symbol == 5'd2)  read_start_position = 2'd1;
-    else if (frame_symbol == 5'd8)  read_start_position = 2'd2;
-    else                            read_start_position = 2'd3;
   end
 
+  // framing
   always_ff @(posedge sclk) begin
-    read_issued <= 1'b0;
-
     // the countdown runs on every symbol, also while the previous frame ends
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
-        if (symbol_is_header) frame_valid <= record_present;
+        if (symbol_is_header) begin
+          frame_valid <= record_present;
+          seed_late <= 1'b0;
+        end
+        if (symbol_starts_seed && !group_ready) seed_late <= 1'b1;
         if (symbol_is_crc) in_frame <= 1'b0;
       end
       if (frame_scheduled) begin
@@ -307,33 +304,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
-    // seed reads for one position; a word not yet written spoils the frame
-    if (read_start) begin
-      read_busy <= 1'b1;
-      read_quad <= '0;
-      read_position <= read_start_position;
-      if (read_start_position == 0) seed_late <= 1'b0;
-    end else if (read_busy) begin
-      read_quad <= read_quad + 1'b1;
-      if (read_quad == 2'd3) read_busy <= 1'b0;
-    end
-    if (read_busy) begin
-      read_issued <= 1'b1;
-      read_issued_quad <= read_quad;
-      if (!word_written(write_link, {frame_tag, read_position, read_quad})) seed_late <= 1'b1;
-    end
-    if (read_issued) begin
-      next_seed[2 * read_issued_quad] <= read_data[95:48];
-      next_seed[2 * read_issued_quad + 1] <= read_data[47:0];
-    end
-
     if (tx_rst) begin
       frame_scheduled <= 1'b0;
       in_frame <= 1'b0;
       frame_valid <= 1'b0;
       seed_late <= 1'b0;
-      read_busy <= 1'b0;
-      read_issued <= 1'b0;
     end
   end
 
@@ -351,11 +326,18 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
+  // Each symbol is encoded into a register in the cycle before it is
+  // appended. Appends are at least two cycles apart, so the register always
+  // holds the symbol that follows the last append, with its disparity.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [10:0] encoded;
+    logic [7:0]  encoded_byte;
     logic [13:0] filled;
 
-    assign encoded = encode(symbol_k, symbol_byte[i], lane_rd[i]);
+    always_ff @(posedge sclk) begin
+      encoded <= encode(symbol_k, symbol_byte[i], lane_rd[i]);
+      encoded_byte <= symbol_byte[i];
+    end
 
     always_comb begin
       filled = lane_bits[i];
@@ -372,9 +354,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       end
       if (append) begin
         lane_rd[i] <= encoded[10];
-        if (in_frame && frame_symbol == 5'd1) lane_crc[i] <= crc8_byte(8'h00, symbol_byte[i]);
-        else if (symbol_is_seed)               lane_crc[i] <= crc8_byte(lane_crc[i], symbol_byte[i]);
-        if (symbol_starts_seed)  current_seed[i] <= {next_seed[i][39:0], 8'h00};
+        if (symbol_is_header)    lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
+        else if (symbol_is_seed) lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
+        if (symbol_starts_seed)  current_seed[i] <= {group_read[48 * i +: 40], 8'h00};
         else if (symbol_is_seed) current_seed[i] <= {current_seed[i][39:0], 8'h00};
       end
       if (tx_rst) lane_rd[i] <= 1'b0;

@@ -596,7 +596,10 @@ module tb_link_loop;
         logic [7:0] crc;
         crc = 8'h00;
         for (int s = 1; s < 26; s++) crc = crc8_byte(crc, data[i][s]);
-        if (crc != data[i][26]) timing_ok = 0;
+        if (crc != data[i][26]) begin
+          timing_ok = 0;
+          if (trace_lane >= 0) $display("frame %0d lane %0d crc %02x sent %02x header %02x", n, i, crc, data[i][26], data[i][1]);
+        end
       end
     end
 
