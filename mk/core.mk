@@ -1,15 +1,15 @@
 # Core domain: router, merger and core_top testbenches against the model, out-of-context timing
 
 CORE_BUILD := $(BUILD)/core
-CORE_VERILATOR := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style
+CORE_VERILATOR := verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style
 CORE_PKG := rtl/common/seeder_pkg.sv
 CORE_RTL := $(sort $(wildcard rtl/core/*.sv))
 CORE_VECTORS := $(CORE_BUILD)/router_vectors.txt $(CORE_BUILD)/merger_vectors.txt \
   $(CORE_BUILD)/core_vectors_A.txt $(CORE_BUILD)/core_vectors_B.txt
-ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) \
+CORE_ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) \
   $(filter-out $(wildcard rtl/engine/*_pkg.sv),$(sort $(wildcard rtl/engine/*.sv)))
 
-.PHONY: core-test core-router core-merger core-standin core-engine core-planted core-mutants core-ooc
+.PHONY: core-test core-sequencer core-router core-merger core-standin core-engine core-planted core-mutants core-ooc
 
 $(CORE_VECTORS) &: tests/core/make_vectors.py $(wildcard model/seeder/*.py)
 	mkdir -p $(CORE_BUILD)
@@ -26,6 +26,11 @@ $(CORE_BUILD)/obj_merger/tb_merger: tests/core/tb_merger.sv rtl/core/seed_merger
 	$(CORE_VERILATOR) --top-module tb_merger -Mdir $(@D) -o tb_merger $(CORE_PKG) rtl/core/seed_merger.sv \
 	  tests/core/tb_merger.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
+$(CORE_BUILD)/obj_sequencer/tb_sequencer: tests/core/tb_sequencer.sv rtl/core/core_sequencer.sv $(CORE_PKG)
+	mkdir -p $(@D)
+	$(CORE_VERILATOR) --top-module tb_sequencer -Mdir $(@D) -o tb_sequencer $(CORE_PKG) rtl/core/core_sequencer.sv \
+	  tests/core/tb_sequencer.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
 # core_top with a stand-in engine that checks the router writes and plays the model's results
 $(CORE_BUILD)/obj_standin/tb_core: tests/core/tb_core.sv tests/core/seeding_engine_standin.sv $(CORE_RTL) $(CORE_PKG)
 	mkdir -p $(@D)
@@ -34,10 +39,10 @@ $(CORE_BUILD)/obj_standin/tb_core: tests/core/tb_core.sv tests/core/seeding_engi
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # core_top with the seeding engines, one build per variant
-$(CORE_BUILD)/obj_engine_%/tb_core: tests/core/tb_core.sv $(CORE_RTL) $(CORE_PKG) $(ENGINE_RTL)
+$(CORE_BUILD)/obj_engine_%/tb_core: tests/core/tb_core.sv $(CORE_RTL) $(CORE_PKG) $(CORE_ENGINE_RTL)
 	mkdir -p $(@D)
 	$(CORE_VERILATOR) --top-module tb_core -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_core \
-	  $(CORE_PKG) $(ENGINE_RTL) $(CORE_RTL) tests/core/tb_core.sv > $(@D)/build.log 2>&1 \
+	  $(CORE_PKG) $(CORE_ENGINE_RTL) $(CORE_RTL) tests/core/tb_core.sv > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # runs
@@ -45,6 +50,11 @@ core-router: $(CORE_BUILD)/obj_router/tb_router $(CORE_VECTORS)
 	$< +vectors=$(CORE_BUILD)/router_vectors.txt > $(CORE_BUILD)/router.log 2>&1 || { tail -n 30 $(CORE_BUILD)/router.log; exit 1; }
 	grep -q "tb_router: PASS" $(CORE_BUILD)/router.log
 	grep "tb_router:" $(CORE_BUILD)/router.log
+
+core-sequencer: $(CORE_BUILD)/obj_sequencer/tb_sequencer
+	$< > $(CORE_BUILD)/sequencer.log 2>&1 || { tail -n 30 $(CORE_BUILD)/sequencer.log; exit 1; }
+	grep -q "tb_sequencer: PASS" $(CORE_BUILD)/sequencer.log
+	grep "tb_sequencer:" $(CORE_BUILD)/sequencer.log
 
 core-merger: $(CORE_BUILD)/obj_merger/tb_merger $(CORE_VECTORS)
 	$< +vectors=$(CORE_BUILD)/merger_vectors.txt > $(CORE_BUILD)/merger.log 2>&1 || { tail -n 30 $(CORE_BUILD)/merger.log; exit 1; }
@@ -73,6 +83,30 @@ core-planted: $(CORE_BUILD)/obj_router/tb_router $(CORE_BUILD)/obj_merger/tb_mer
 	  --router $(CORE_BUILD)/obj_router/tb_router --merger $(CORE_BUILD)/obj_merger/tb_merger \
 	  --core $(CORE_BUILD)/obj_standin/tb_core
 
-core-test: core-router core-merger core-standin core-planted
+core-test: core-sequencer core-router core-merger core-standin core-planted
 
 CI_TARGETS += core-test
+
+# out-of-context synthesis and place and route of the router and the merger at 107 MHz
+CORE_OOC_UNITS := hit_router seed_merger
+
+$(CORE_BUILD)/ooc/%.json: rtl/core/%.sv $(CORE_PKG)
+	mkdir -p $(@D)
+	yosys -q -l $(CORE_BUILD)/ooc/$*_synth.log \
+	  -p "read_slang $(CORE_PKG) rtl/core/$*.sv --top $*" \
+	  -p "synth_ecp5 -nowidelut -top $* -json $@" \
+	  -p "tee -o $(CORE_BUILD)/ooc/$*_stat.txt stat"
+
+$(CORE_BUILD)/ooc/%_pnr.log: $(CORE_BUILD)/ooc/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
+	  --json $< --report $(CORE_BUILD)/ooc/$*_report.json --log $@ > /dev/null 2>&1 \
+	  || { tail -n 30 $@; exit 1; }
+
+core-ooc: $(foreach unit,$(CORE_OOC_UNITS),$(CORE_BUILD)/ooc/$(unit)_pnr.log)
+	for unit in $(CORE_OOC_UNITS); do \
+	  grep -q "Max frequency for clock" $(CORE_BUILD)/ooc/$${unit}_pnr.log \
+	    || { echo "$$unit: no clock report"; exit 1; }; \
+	  echo "$$unit: $$(grep 'Max frequency for clock' $(CORE_BUILD)/ooc/$${unit}_pnr.log | tail -n 1)"; \
+	done
+
+FULL_TARGETS += core-ooc

@@ -1,9 +1,9 @@
 // Core sequencer: slot marker, sequence count and the per-event schedule.
-// Every accepted slot marker opens a context slot (sequence count mod 4) that
-// keeps the event's tag, number and reload bit, and an age counter that
-// fires each stage at a fixed core cycle of the event's slot. Markers less
-// than one slot after the last accepted one are not scheduled, because their
-// routing window would overlap the previous event's.
+// Every scheduled marker takes one of four context slots, which keeps the
+// event's tag, number, bin space and reload bit, and an age counter that
+// fires each stage at a fixed core cycle of the event's slot. A marker less
+// than one slot after the last scheduled one is counted but not scheduled,
+// because its routing window would overlap the previous event's.
 module core_sequencer import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -35,10 +35,10 @@ module core_sequencer import seeder_pkg::*; (
 
   // core cycles of the slot, counted from the machine edge that starts it
   localparam int AGE_DETECT = 1;
-  localparam int AGE_READ   = 17;
-  localparam int AGE_ROUTE  = 21;
+  localparam int AGE_READ   = 16;
+  localparam int AGE_ROUTE  = 20;
   localparam int AGE_BINS   = 22;
-  localparam int AGE_STATUS = 69;
+  localparam int AGE_STATUS = 68;
   localparam int AGE_REPORT = 71;
   localparam int AGE_TEST   = 73;
   localparam int AGE_MERGE  = 131;
@@ -70,12 +70,11 @@ module core_sequencer import seeder_pkg::*; (
   logic detect, accept;
   assign detect = marker && !marker_last;
 
-  // context slots
+  // context slots, taken in turn by the scheduled events
   logic       active [4];
   logic [7:0] age    [4];
+  logic [1:0] space  [4];
   logic [1:0] next_slot;
-
-  assign next_slot = sequence_count[1:0];
 
   always_comb begin
     accept = detect;
@@ -86,6 +85,7 @@ module core_sequencer import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       sequence_count <= '0;
+      next_slot      <= '0;
       for (int i = 0; i < 4; i++) begin
         active[i]       <= 1'b0;
         age[i]          <= '0;
@@ -102,11 +102,13 @@ module core_sequencer import seeder_pkg::*; (
           event_reload[i] <= 1'b1;
       end
 
+      // the sequence count steps at every marker, scheduled or not
+      if (detect) sequence_count <= sequence_count + 16'd1;
       if (accept) begin
         active[next_slot]       <= 1'b1;
         age[next_slot]          <= 8'(AGE_DETECT + 1);
         event_reload[next_slot] <= 1'b0;
-        sequence_count          <= sequence_count + 16'd1;
+        next_slot               <= next_slot + 2'd1;
       end
     end
   end
@@ -115,6 +117,7 @@ module core_sequencer import seeder_pkg::*; (
     if (accept) begin
       event_tag[next_slot]    <= marker_tag;
       event_number[next_slot] <= marker_event;
+      space[next_slot]        <= sequence_count[1:0];
     end
 
   // stage strobes
@@ -122,13 +125,26 @@ module core_sequencer import seeder_pkg::*; (
     return is_active && value == stage;
   endfunction
 
+  // The spaces stay on their event between strobes, because the engine takes
+  // bin_space with every write of the routing window.
+  logic [1:0] routing_space, testing_space;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      routing_space <= '0;
+      testing_space <= '0;
+    end else begin
+      routing_space <= bin_space;
+      testing_space <= test_space;
+    end
+
   always_comb begin
     rx_read_start = 1'b0;  rx_read_tag = '0;
     route_start   = 1'b0;
-    bin_open      = 1'b0;  bin_space   = '0;
+    bin_open      = 1'b0;  bin_space   = routing_space;
     status_strobe = 1'b0;  status_slot = '0;
     report_strobe = 1'b0;  report_slot = '0;
-    test_start    = 1'b0;  test_space  = '0;
+    test_start    = 1'b0;  test_space  = testing_space;
     merge_start   = 1'b0;
     record_strobe = 1'b0;  record_slot = '0;
     for (int i = 0; i < 4; i++) begin
@@ -140,7 +156,7 @@ module core_sequencer import seeder_pkg::*; (
         route_start = 1'b1;
       if (at_age(active[i], age[i], 8'(AGE_BINS))) begin
         bin_open  = 1'b1;
-        bin_space = 2'(i);
+        bin_space = space[i];
       end
       if (at_age(active[i], age[i], 8'(AGE_STATUS))) begin
         status_strobe = 1'b1;
@@ -152,7 +168,7 @@ module core_sequencer import seeder_pkg::*; (
       end
       if (at_age(active[i], age[i], 8'(AGE_TEST))) begin
         test_start = 1'b1;
-        test_space = 2'(i);
+        test_space = space[i];
       end
       if (at_age(active[i], age[i], 8'(AGE_MERGE)))
         merge_start = 1'b1;

@@ -96,7 +96,7 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
     .clk(clk_core), .rst(rst_core),
     .status_strobe, .status_slot, .rx_status_valid, .rx_status,
     .report_strobe, .report_slot, .router_drops,
-    .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
+    .merge_start, .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
     .engine_counts(result_counts),
     .merged_count, .merged_left_out, .merged,
     .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);

@@ -1,10 +1,10 @@
 // Hit router: slices the five hits of each routing cycle into one queue per
 // engine and sense layer and writes the oldest entry of every queue into the
-// engine each cycle. The hits are registered on arrival, so router window
-// cycle c pushes the hits that the receivers presented in their window cycle
-// c, one cycle after start. A queue keeps its entries in five single-write
-// banks, one per arrival position, and a small table records which bank
-// holds each entry, so no storage word needs a five-way write multiplexer.
+// engine each cycle. Two register stages sit in front of the queues (capture,
+// then slices and queue ranks), so router window cycle c pushes the hits that
+// the receivers presented in their window cycle c, two cycles after start. A
+// queue keeps its entries in five single-write banks, one per arrival
+// position, and a small table records which bank holds each entry.
 module hit_router import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -31,10 +31,13 @@ module hit_router import seeder_pkg::*; (
 
   typedef struct packed {
     logic             valid;
-    logic [2:0]       layer;
+    hit_id_t          id;
+    hit_word_t        word;
+  } capture_t;
+
+  typedef struct packed {
     hit_id_t          id;
     logic [10:0]      drift;
-    logic [3:0]       in_slice;
     logic [3:0][5:0]  bin_cell;
   } arrival_t;
 
@@ -66,60 +69,6 @@ module hit_router import seeder_pkg::*; (
     end
   end
 
-  // slices of the arriving hits
-  arrival_t arriving [POSITIONS];
-  arrival_t arrival  [POSITIONS];
-
-  always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      logic [4:0]  lane;
-      hit_word_t   word;
-      logic [9:0]  wire_cell;
-      logic [4:0]  high, low;
-
-      lane = {group, 2'b00} + 5'(group) + 5'(p);
-      arriving[p] = '0;
-      word = '0;
-      if (capture && lane < 5'(LANES_IN)) begin
-        arriving[p].valid = rx_hit_valid[lane];
-        word = rx_hit_word[lane];
-      end
-      wire_cell            = hit_wire(word);
-      arriving[p].layer    = hit_layer(word);
-      arriving[p].drift    = hit_drift(word);
-      arriving[p].id       = {lane, slot};
-      low = wire_cell[4:0];
-
-      for (int e = 0; e < ENGINES; e++) begin
-        high = wire_cell[9:5] - {board, 2'(e)};
-        unique case (arriving[p].layer)
-          3'd2: begin
-            arriving[p].in_slice[e] = high == 5'd0;
-            arriving[p].bin_cell[e]     = {1'b0, low};
-          end
-          3'd0, 3'd4: begin
-            arriving[p].in_slice[e] = high == 5'd0 || (high == 5'h1f && low >= 5'd24)
-                                      || (high == 5'd1 && low <= 5'd7);
-            arriving[p].bin_cell[e]     = {high[0], low} + 6'd8;
-          end
-          3'd1, 3'd3, 3'd5: begin
-            arriving[p].in_slice[e] = high == 5'd0 || (high == 5'h1f && low >= 5'd16)
-                                      || (high == 5'd1 && low <= 5'd15);
-            arriving[p].bin_cell[e]     = {high[0], low} + 6'd16;
-          end
-          default: begin
-            arriving[p].in_slice[e] = 1'b0;
-            arriving[p].bin_cell[e]     = '0;
-          end
-        endcase
-      end
-    end
-  end
-
-  always_ff @(posedge clk)
-    if (rst) for (int p = 0; p < POSITIONS; p++) arrival[p] <= '0;
-    else     for (int p = 0; p < POSITIONS; p++) arrival[p] <= arriving[p];
-
 `ifndef SYNTHESIS
   // the receivers must present a hit only in its lane's routing cycle
   always_ff @(posedge clk)
@@ -129,19 +78,108 @@ module hit_router import seeder_pkg::*; (
           $error("hit_router: lane %0d presented a hit outside its routing cycle", l);
 `endif
 
-  // router window
+  // capture stage: the five lanes of this routing cycle
+  capture_t captured [POSITIONS];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic [4:0] lane;
+      lane = {group, 2'b00} + 5'(group) + 5'(p);
+      captured[p].valid <= !rst && capture && lane < 5'(LANES_IN) && rx_hit_valid[lane];
+      captured[p].word  <= rx_hit_word[lane];
+      captured[p].id    <= {lane, slot};
+    end
+
+  // slice stage: engine slices, queue pushes and each hit's rank in its queue
+  logic [4:0] engine_high [ENGINES][3];
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_high[e][0] <= {board, 2'(e)} - 5'd1;
+      engine_high[e][1] <= {board, 2'(e)};
+      engine_high[e][2] <= {board, 2'(e)} + 5'd1;
+    end
+
+  arrival_t             arrival      [POSITIONS];
+  logic [POSITIONS-1:0] queue_push   [ENGINES][LAYERS];
+  logic [2:0]           queue_rank   [ENGINES][LAYERS][POSITIONS];
+  logic [2:0]           queue_pushes [ENGINES][LAYERS];
+  logic [2:0]           cycle_unused_next;
+
+  always_ff @(posedge clk) begin
+    logic [3:0]  in_slice [POSITIONS];
+    logic [2:0]  layer    [POSITIONS];
+    logic [2:0]  unused;
+    unused = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic [9:0] wire_cell;
+      logic [4:0] high, low;
+      logic       below, same, above;
+      wire_cell = hit_wire(captured[p].word);
+      layer[p]  = hit_layer(captured[p].word);
+      high = wire_cell[9:5];
+      low  = wire_cell[4:0];
+      arrival[p].id    <= captured[p].id;
+      arrival[p].drift <= hit_drift(captured[p].word);
+      for (int e = 0; e < ENGINES; e++) begin
+        below = high == engine_high[e][0];
+        same  = high == engine_high[e][1];
+        above = high == engine_high[e][2];
+        unique case (layer[p])
+          3'd2: begin
+            in_slice[p][e] = same;
+            arrival[p].bin_cell[e] <= {1'b0, low};
+          end
+          3'd0, 3'd4: begin
+            in_slice[p][e] = same || (below && low >= 5'd24) || (above && low <= 5'd7);
+            arrival[p].bin_cell[e] <= {high[0] ^ 1'(e), low} + 6'd8;
+          end
+          3'd1, 3'd3, 3'd5: begin
+            in_slice[p][e] = same || (below && low >= 5'd16) || (above && low <= 5'd15);
+            arrival[p].bin_cell[e] <= {high[0] ^ 1'(e), low} + 6'd16;
+          end
+          default: begin
+            in_slice[p][e] = 1'b0;
+            arrival[p].bin_cell[e] <= '0;
+          end
+        endcase
+        in_slice[p][e] = in_slice[p][e] && captured[p].valid;
+      end
+      unused = unused + 3'(captured[p].valid && in_slice[p] == 4'd0);
+    end
+
+    for (int e = 0; e < ENGINES; e++)
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++) begin
+        logic [2:0] ahead;
+        ahead = '0;
+        for (int p = 0; p < POSITIONS; p++) begin
+          logic push;
+          push = in_slice[p][e] && layer[p] == 3'(queue_layer);
+          queue_push[e][queue_layer][p] <= push;
+          queue_rank[e][queue_layer][p] <= ahead;
+          ahead = ahead + 3'(push);
+        end
+        queue_pushes[e][queue_layer] <= ahead;
+      end
+    cycle_unused_next <= unused;
+  end
+
+  // router window, two cycles behind the receivers' window
+  logic       start_late;
   logic       window_running;
   logic [5:0] window_cycle;
   logic       closing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      start_late     <= 1'b0;
       window_running <= 1'b0;
       window_cycle   <= '0;
       closing        <= 1'b0;
     end else begin
-      closing <= window_running && window_cycle == 6'(CLOSE_CYCLE - 1);
-      if (start) begin
+      start_late  <= start;
+      closing     <= window_running && window_cycle == 6'(CLOSE_CYCLE - 1);
+      if (start_late) begin
         window_running <= 1'b1;
         window_cycle   <= '0;
       end else if (window_running) begin
@@ -162,32 +200,22 @@ module hit_router import seeder_pkg::*; (
       logic [2:0] owner [8];
       logic [POSITIONS-1:0] push, accept;
       logic [2:0] place [POSITIONS];
-      logic [3:0] base;
+      logic [3:0] base, filled;
       logic [2:0] tail;
       logic       pop;
       logic [ENTRY_BITS-1:0] bank_out [POSITIONS];
 
-      assign pop  = !closing && occupied != 4'd0;
-      assign base = closing ? 4'd0 : occupied - 4'(pop);
-      assign tail = closing ? head : head + occupied[2:0];
+      assign push   = queue_push[e][layer];
+      assign pop    = !closing && occupied != 4'd0;
+      assign base   = closing ? 4'd0 : occupied - 4'(pop);
+      assign tail   = closing ? head : head + occupied[2:0];
+      assign filled = base + 4'(queue_pushes[e][layer]);
 
-      always_comb begin
-        logic [2:0] ahead;
-        ahead = '0;
+      always_comb
         for (int p = 0; p < POSITIONS; p++) begin
-          push[p]   = arrival[p].valid && arrival[p].layer == 3'(layer) && arrival[p].in_slice[e];
-          place[p]  = tail + ahead;
-          accept[p] = push[p] && base + 4'(ahead) < 4'(ROUTE_QUEUE);
-          ahead     = ahead + 3'(push[p]);
+          place[p]  = tail + queue_rank[e][layer][p];
+          accept[p] = push[p] && base + 4'(queue_rank[e][layer][p]) < 4'(ROUTE_QUEUE);
         end
-      end
-
-      always_comb begin
-        logic [2:0] drops;
-        drops = '0;
-        for (int p = 0; p < POSITIONS; p++) drops = drops + 3'(push[p] && !accept[p]);
-        dropped[e][layer] = drops;
-      end
 
       // one bank per arrival position
       for (genvar p = 0; p < POSITIONS; p++) begin : bank
@@ -202,9 +230,11 @@ module hit_router import seeder_pkg::*; (
         if (rst) begin
           occupied <= '0;
           head     <= '0;
+          dropped[e][layer] <= '0;
         end else begin
-          occupied <= base + 4'($countones(accept));
+          occupied <= (filled > 4'(ROUTE_QUEUE)) ? 4'(ROUTE_QUEUE) : filled;
           head     <= head + 3'(pop);
+          dropped[e][layer] <= (filled > 4'(ROUTE_QUEUE)) ? 3'(filled - 4'(ROUTE_QUEUE)) : 3'd0;
         end
         for (int p = 0; p < POSITIONS; p++)
           if (accept[p]) owner[place[p]] <= 3'(p);
@@ -222,45 +252,38 @@ module hit_router import seeder_pkg::*; (
   end
 
   // drop and unused counts per event
-  logic [4:0] cycle_drops, cycle_unused;
   logic [9:0] drops_total;
   logic [7:0] unused_total;
 
   always_ff @(posedge clk) begin
-    logic [4:0] drops_now, unused_now;
+    logic [5:0] drops_now;
     logic [7:0] late;
-    drops_now  = '0;
-    unused_now = '0;
-    late       = '0;
+    drops_now = '0;
+    late      = '0;
     for (int e = 0; e < ENGINES; e++)
       for (int layer = 0; layer < LAYERS; layer++) begin
-        drops_now = drops_now + 5'(dropped[e][layer]);
+        drops_now = drops_now + 6'(dropped[e][layer]);
         late      = late + 8'(occupancy[e][layer]);
       end
-    for (int p = 0; p < POSITIONS; p++)
-      unused_now = unused_now + 5'(arrival[p].valid && arrival[p].in_slice == 4'd0);
 
     if (rst) begin
-      cycle_drops  <= '0;
-      cycle_unused <= '0;
       drops_total  <= '0;
       unused_total <= '0;
       report_valid <= 1'b0;
       drop_count   <= '0;
       unused_count <= '0;
     end else begin
-      cycle_drops  <= drops_now;
-      cycle_unused <= unused_now;
       report_valid <= closing;
       if (closing) begin
-        // entries still queued when the window closes are late
-        drop_count   <= drops_total + 10'(cycle_drops) + 10'(late);
-        unused_count <= unused_total + 8'(cycle_unused);
+        // entries still queued when the window closes are late; the arrivals
+        // of this cycle already belong to the next event
+        drop_count   <= drops_total + 10'(drops_now) + 10'(late);
+        unused_count <= unused_total;
         drops_total  <= '0;
-        unused_total <= '0;
+        unused_total <= 8'(cycle_unused_next);
       end else begin
-        drops_total  <= drops_total + 10'(cycle_drops);
-        unused_total <= unused_total + 8'(cycle_unused);
+        drops_total  <= drops_total + 10'(drops_now);
+        unused_total <= unused_total + 8'(cycle_unused_next);
       end
     end
   end

@@ -12,6 +12,7 @@ module tx_record import seeder_pkg::*; (
   input  logic [1:0]     report_slot,
   input  logic [9:0]     router_drops,
 
+  input  logic           merge_start,
   input  logic           record_strobe,
   input  logic [1:0]     record_slot,
   input  logic [3:0]     event_tag    [4],
@@ -55,12 +56,14 @@ module tx_record import seeder_pkg::*; (
       route_loss[report_slot] <= router_drops != '0;
   end
 
-  // overflow flags from the engine counters
+  // Engine counters are sampled with the results at the merge start. Some
+  // engines already show the next event's counts by the record cycle.
   logic work_overflow, hit_overflow;
+  logic engine_work_overflow, engine_hit_overflow;
 
   always_comb begin
     work_overflow = 1'b0;
-    hit_overflow  = route_loss[record_slot];
+    hit_overflow  = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (engine_counts[e].pair_overflow != '0 || engine_counts[e].queue_overflow != '0
           || engine_counts[e].line_overflow != '0 || engine_counts[e].rank_overflow != '0)
@@ -70,6 +73,12 @@ module tx_record import seeder_pkg::*; (
         hit_overflow = 1'b1;
     end
   end
+
+  always_ff @(posedge clk)
+    if (merge_start) begin
+      engine_work_overflow <= work_overflow;
+      engine_hit_overflow  <= hit_overflow;
+    end
 
   // output record, held until the next event's record
   always_ff @(posedge clk) begin
@@ -82,8 +91,8 @@ module tx_record import seeder_pkg::*; (
       word[15:0]                     = event_number[record_slot];
       word[EW_SEED_COUNT_LO +: 6]    = merged_count;
       word[EW_SEED_OVF]              = merged_left_out != '0;
-      word[EW_WORK_OVF]              = work_overflow;
-      word[EW_HIT_OVF]               = hit_overflow;
+      word[EW_WORK_OVF]              = engine_work_overflow;
+      word[EW_HIT_OVF]               = engine_hit_overflow || route_loss[record_slot];
       word[EW_TRUNCATED]             = truncated[record_slot];
       word[EW_RELOAD]                = event_reload[record_slot];
       word[EW_FLUSHED]               = 1'b0;

@@ -8,6 +8,8 @@ module tb_router;
   localparam int MAX_WRITES  = 65536;
   localparam int FIRST_START = 20;
   localparam int SPACING     = SLOT_CORE_CYCLES;
+  // router window cycle 0 comes this many cycles after the start pulse
+  localparam int ROUTER_DELAY = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -164,9 +166,9 @@ module tb_router;
       for (int e = 0; e < 4; e++)
         for (int layer = 0; layer < 6; layer++)
           if (wr_valid[e][layer]) begin
-            index  = (cycle - FIRST_START - 1) / SPACING;
-            window = cycle - FIRST_START - 1 - index * SPACING;
-            if (cycle < FIRST_START + 1 || index >= events) begin
+            index  = (cycle - FIRST_START - ROUTER_DELAY) / SPACING;
+            window = cycle - FIRST_START - ROUTER_DELAY - index * SPACING;
+            if (cycle < FIRST_START + ROUTER_DELAY || index >= events) begin
               fail($sformatf("write outside every window, cycle %0d engine %0d layer %0d", cycle, e, layer));
             end else if (seen_count[index][e][layer] >= write_count[index][e][layer]) begin
               fail($sformatf("event %0d engine %0d layer %0d: extra write id %0d in window cycle %0d",

@@ -1,0 +1,131 @@
+// Sequencer testbench: irregular slot markers, reload bits and the stage cycles of every event
+`timescale 1ns/1ps
+
+module tb_sequencer;
+  import seeder_pkg::*;
+
+  localparam int MARKERS = 14;
+  // core cycle of each marker's first edge; 140 and 352 come early and must not be scheduled
+  localparam int MARKER_AT [MARKERS] = '{20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
+  localparam bit RELOAD_AT [MARKERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0};
+  localparam int STAGES = 9;
+  localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 71, 73, 131, 149, 150};
+  localparam int END_CYCLE = 800;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic        m_slot_start = 1'b0;
+  logic [15:0] m_slot_event = '0;
+  logic [3:0]  m_slot_tag = '0;
+  logic        m_slot_reload = 1'b0;
+  logic        rx_read_start, route_start, bin_open, status_strobe, report_strobe;
+  logic        test_start, merge_start, record_strobe;
+  logic [3:0]  rx_read_tag;
+  logic [1:0]  bin_space, status_slot, report_slot, test_space, record_slot;
+  logic [3:0]  event_tag    [4];
+  logic [15:0] event_number [4];
+  logic        event_reload [4];
+  logic [15:0] sequence_count;
+
+  core_sequencer dut (.*);
+
+  // reference schedule: a marker is scheduled when it comes a slot or more after the last one
+  bit scheduled [MARKERS];
+  bit reloaded  [MARKERS];
+  int space     [MARKERS];
+
+  initial begin
+    int last;
+    last = -1000;
+    for (int m = 0; m < MARKERS; m++) begin
+      scheduled[m] = MARKER_AT[m] - last >= SLOT_CORE_CYCLES;
+      if (scheduled[m]) last = MARKER_AT[m];
+      space[m] = m % 4;
+      reloaded[m] = 1'b0;
+    end
+    // a reloading marker flags every scheduled event whose record is still to come
+    for (int r = 0; r < MARKERS; r++)
+      if (RELOAD_AT[r])
+        for (int m = 0; m < r; m++)
+          if (scheduled[m] && MARKER_AT[r] + 1 < MARKER_AT[m] + 149) reloaded[m] = 1'b1;
+  end
+
+  int cycle = 0;
+  int errors = 0;
+  int strobes = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("MISMATCH cycle %0d: %s", cycle, message);
+  endtask
+
+  // markers: start high for two core cycles, fields held for the slot
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    m_slot_start <= 1'b0;
+    for (int m = 0; m < MARKERS; m++) begin
+      if (cycle + 1 == MARKER_AT[m] || cycle + 1 == MARKER_AT[m] + 1) m_slot_start <= 1'b1;
+      if (cycle + 1 == MARKER_AT[m]) begin
+        m_slot_event  <= 16'(1000 + m);
+        m_slot_tag    <= 4'(m);
+        m_slot_reload <= RELOAD_AT[m];
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    logic expect_strobe [STAGES];
+    int   owner [STAGES];
+    logic got [STAGES];
+    if (!rst) begin
+      for (int s = 0; s < STAGES; s++) begin
+        expect_strobe[s] = 1'b0;
+        owner[s] = -1;
+        for (int m = 0; m < MARKERS; m++)
+          if (scheduled[m] && cycle == MARKER_AT[m] + STAGE_AGE[s]) begin
+            expect_strobe[s] = 1'b1;
+            owner[s] = m;
+          end
+      end
+      got = '{rx_read_start, route_start, bin_open, status_strobe, report_strobe, test_start,
+              merge_start, record_strobe, 1'b0};
+      for (int s = 0; s < STAGES - 1; s++)
+        if (got[s] !== expect_strobe[s])
+          fail($sformatf("stage at age %0d: strobe %0b, expected %0b", STAGE_AGE[s], got[s], expect_strobe[s]));
+        else if (got[s]) strobes++;
+
+      if (rx_read_start && owner[0] >= 0 && rx_read_tag != 4'(owner[0]))
+        fail($sformatf("read tag %0d for marker %0d", rx_read_tag, owner[0]));
+      if (bin_open && owner[2] >= 0 && int'(bin_space) != space[owner[2]])
+        fail($sformatf("bin space %0d for marker %0d, expected %0d", bin_space, owner[2], space[owner[2]]));
+      if (test_start && owner[5] >= 0 && int'(test_space) != space[owner[5]])
+        fail($sformatf("test space %0d for marker %0d, expected %0d", test_space, owner[5], space[owner[5]]));
+      if (record_strobe && owner[7] >= 0) begin
+        if (event_tag[record_slot] != 4'(owner[7]) || event_number[record_slot] != 16'(1000 + owner[7]))
+          fail($sformatf("record of marker %0d: tag %0d number %0d", owner[7], event_tag[record_slot],
+                         event_number[record_slot]));
+        if (event_reload[record_slot] !== reloaded[owner[7]])
+          fail($sformatf("record of marker %0d: reload %0b, expected %0b", owner[7],
+                         event_reload[record_slot], reloaded[owner[7]]));
+      end
+      if ((status_strobe && report_strobe && status_slot == report_slot)
+          || (status_strobe && record_strobe && status_slot == record_slot))
+        fail("two stages of one cycle share a context slot");
+    end
+  end
+
+  initial begin
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    wait (cycle == END_CYCLE);
+    if (sequence_count != 16'(MARKERS))
+      fail($sformatf("sequence count %0d after %0d markers", sequence_count, MARKERS));
+    if (strobes != 8 * 12) fail($sformatf("%0d strobes seen, expected %0d", strobes, 8 * 12));
+    if (errors != 0) $fatal(1, "tb_sequencer: FAIL, %0d mismatches", errors);
+    $display("tb_sequencer: PASS, %0d markers, %0d stage strobes at their cycles", MARKERS, strobes);
+    $finish;
+  end
+
+endmodule
