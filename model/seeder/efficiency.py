@@ -5,18 +5,22 @@ import dataclasses
 import json
 import math
 import random
+import statistics
 import sys
 from collections import Counter
 from multiprocessing import Pool
 
 from .board import process_event
 from .engine import PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, Candidate
+from .engine import position
 from .events import deal_hits, generate_event, hit_ids, hit_word
-from .params import AXIAL_LAYERS, BOARDS, HITS_MAX, params_for
+from .params import AXIAL_LAYERS, BOARDS, CELLS, CELLS_PER_ENGINE, HITS_MAX, params_for
+from .tables import TABLES
 from .receiver import good_frame
 
 TARGETS = {'A': 0.98, 'B': 0.95}
 CHUNK = 250
+SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m')
 LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
           'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
@@ -79,6 +83,33 @@ def loss_cause(track, ids, out):
     return 'lost in merging'
 
 
+def true_residuals(track, params):
+    """R and M of a track with all six hits, taking the sides it really passed."""
+    origin = track.middle_cell - track.middle_cell % CELLS_PER_ENGINE
+    x = []
+    for layer in range(6):
+        hit = track.hit(layer)
+        rho = ((hit.wire - origin + 512) % CELLS) - 512
+        x.append(position(rho, TABLES[layer][hit.drift], hit.side))
+    r = x[0] + x[4] - 2 * x[2]
+    k = x[4] - x[0]
+    q = [x[2] + ((g * k + h * r) >> 8) for g, h in zip(params.g, params.h)]
+    e12 = x[1] + x[3] - (q[0] + q[1])
+    e23 = x[3] + x[5] - (q[1] + q[2])
+    return r, 21 * e12 + 41 * e23
+
+
+def ranking_pair(track, ids, out):
+    """(lost seed, accepted seed that took one of its hits) of a track lost in ranking."""
+    key = tuple(ids[id(track.hit(layer))] for layer in AXIAL_LAYERS)
+    for engine in out.engines:
+        for seed in engine.rejected:
+            if seed.ids[:3] == key:
+                winner = next(a for a in engine.accepted if not set(a.ids).isdisjoint(seed.ids))
+                return seed, winner
+    return None
+
+
 def run_chunk(job):
     variant, seed, chunk, n_events, overrides, noise_scale = job
     params = dataclasses.replace(params_for(variant), **overrides)
@@ -86,6 +117,7 @@ def run_chunk(job):
     tally = Counter()
     causes = Counter()
     load = {key: [] for key in LOAD_KEYS}
+    samples = {key: [] for key in SAMPLE_KEYS}
 
     for _ in range(n_events):
         board = rng.randrange(BOARDS)
@@ -117,6 +149,10 @@ def run_chunk(job):
             if not track.owned_by(board):
                 continue
             tally['tracks'] += 1
+            if len(track.hits) == 6:
+                r, m = true_residuals(track, params)
+                samples['true_r'].append(r)
+                samples['true_m'].append(m)
             axial = [track.hit(layer) for layer in AXIAL_LAYERS]
             key = tuple(ids.get(id(hit)) for hit in axial) if None not in axial else None
             seed = seeds.get(key)
@@ -129,7 +165,24 @@ def run_chunk(job):
                 if (seed.word >> 21) & 7 != true_signs(track):
                     tally['found_wrong_sides'] += 1
             else:
-                causes[loss_cause(track, ids, out)] += 1
+                cause = loss_cause(track, ids, out)
+                causes[cause] += 1
+                pair = ranking_pair(track, ids, out) if cause == 'lost in ranking' else None
+                if pair:
+                    samples['lost_r'].append(abs(pair[0].r))
+                    samples['lost_m'].append(abs(pair[0].m))
+                    samples['winner_r'].append(abs(pair[1].r))
+                    samples['winner_m'].append(abs(pair[1].m))
+
+        # candidates whose axial hits are not all from one signal track
+        for engine in out.engines:
+            for candidate in engine.candidates:
+                tracks = {owner[hit_id] for hit_id in (candidate.inner, candidate.middle, candidate.outer)}
+                kind = 'fake' if len(tracks) != 1 or None in tracks else 'real'
+                tally['candidates_' + kind] += 1
+                if candidate.started is not None:
+                    tally['tested_' + kind] += 1
+                    tally['seeded_' + kind] += candidate.seed is not None
 
         for engine in out.engines:
             for index, name in enumerate(('bin_overflow', 'middle_overflow', 'pair_overflow',
@@ -139,8 +192,9 @@ def run_chunk(job):
                 tally['events_' + name] += engine.counts[index] > 0
         tally['count_router_drop'] += out.route.counts[0]
         tally['events_left_out'] += out.merged.left_out > 0
+        tally['events_any_line_overflow'] += any(e.count('line_overflow') for e in out.engines)
 
-    return tally, causes, load
+    return tally, causes, load, samples
 
 
 def percentile(values, fraction):
@@ -153,14 +207,18 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
               for chunk in range(-(-n_events // CHUNK))]
     tally, causes = Counter(), Counter()
     load = {key: [] for key in LOAD_KEYS}
+    samples = {key: [] for key in SAMPLE_KEYS}
     with Pool(jobs) as pool:
-        for part_tally, part_causes, part_load in pool.map(run_chunk, chunks):
+        for part_tally, part_causes, part_load, part_samples in pool.map(run_chunk, chunks):
             tally.update(part_tally)
             causes.update(part_causes)
             for key in LOAD_KEYS:
                 load[key] += part_load[key]
+            for key in SAMPLE_KEYS:
+                samples[key] += part_samples[key]
 
     efficiency = tally['found'] / tally['tracks']
+    params = dataclasses.replace(params_for(variant), **overrides)
     result = {
         'variant': variant,
         'events': tally['events'],
@@ -184,6 +242,13 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'losses': {cause: causes[cause] for cause in CAUSES},
         'overflow_counts': {key[6:]: value for key, value in tally.items() if key.startswith('count_')},
         'overflow_events': {key[7:]: value for key, value in tally.items() if key.startswith('events_')},
+        'candidates': {key: tally[key] for key in ('candidates_real', 'candidates_fake', 'tested_real',
+                                                   'tested_fake', 'seeded_real', 'seeded_fake')},
+        'true_sigma_r': statistics.pstdev(samples['true_r']),
+        'true_sigma_m': statistics.pstdev(samples['true_m']),
+        'true_m_outside': sum(abs(m) > params.t_l for m in samples['true_m']) / len(samples['true_m']),
+        'ranking_medians': {key: statistics.median(samples[key]) if samples[key] else None
+                            for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')},
         'load': {key: {'mean': sum(values) / len(values), 'p999': percentile(values, 0.999),
                        'max': max(values)} for key, values in load.items()},
     }
@@ -209,6 +274,14 @@ def summary(result):
     lines.append('losses: ' + ', '.join('%s %d' % item for item in result['losses'].items() if item[1]))
     lines.append('overflow counts: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_counts'].items())))
     lines.append('overflow events: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_events'].items())))
+    c = result['candidates']
+    lines.append('candidates real %d, fake %d; line-tested real %d, fake %d; seeded real %d, fake %d' % (
+        c['candidates_real'], c['candidates_fake'], c['tested_real'], c['tested_fake'],
+        c['seeded_real'], c['seeded_fake']))
+    lines.append('tracks with six hits and their own sides: sigma R %.2f, sigma M %.1f, |M| > T_L %.4f' % (
+        result['true_sigma_r'], result['true_sigma_m'], result['true_m_outside']))
+    lines.append('lost in ranking, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
+        result['ranking_medians'][key] for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')))
     for key, value in result['load'].items():
         lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (key, value['mean'], value['p999'], value['max']))
     return '\n'.join(lines)
