@@ -8,8 +8,6 @@ TB_VERILATOR := verilator -j 0 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERO
 # only decide when to rebuild
 TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv) $(wildcard sim/primitives/*.v)
 TB_RTL = -f flow/files.f $(sort $(wildcard sim/primitives/*.v))
-TB_IVERILOG_RTL = $(shell grep -v '^-y' flow/files.f) $(shell grep '^-y' flow/files.f) -Y .sv \
-  $(sort $(wildcard sim/primitives/*.v))
 
 TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits top_A_truncated \
   top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
@@ -22,7 +20,7 @@ TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
 
 $(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL_DEPS)
 	mkdir -p $(@D)
-	$(TB_VERILATOR) --binary -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_top \
+	$(TB_VERILATOR) --binary -DTB_PROBES -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_top \
 	  tests/tb/tb_top.sv $(TB_RTL) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # prep, simulate, compare with the model
@@ -67,14 +65,6 @@ tb-check-selftest:
 
 tb-selftest: tb-loopback tb-check-selftest
 
-# four-state run of variant A for 20 us; X or Z on outputs or control fails
-tb-xcheck:
-	mkdir -p $(TB_BUILD)/xcheck
-	iverilog -g2012 -DXCHECK_INTERNAL -o $(TB_BUILD)/xcheck/tb_xcheck.vvp -s tb_xcheck \
-	  tests/tb/tb_xcheck.sv $(TB_IVERILOG_RTL) > $(TB_BUILD)/xcheck/build.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/build.log; exit 1; }
-	vvp -n $(TB_BUILD)/xcheck/tb_xcheck.vvp > $(TB_BUILD)/xcheck/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/xcheck/run.log; exit 1; }
-	tail -n 1 $(TB_BUILD)/xcheck/run.log
-
 # nominal case on the synthesised netlist of variant A with the ECP5 cell models
 TB_CELLS = $(shell yosys-config --datdir)/ecp5
 TB_NETLIST := $(TB_BUILD)/netlist_A
@@ -82,7 +72,8 @@ TB_NETLIST := $(TB_BUILD)/netlist_A
 $(TB_NETLIST)/seeder_top.v: $(TB_RTL_DEPS)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang -f flow/files.f -v $(TB_CELLS)/cells_bb.v --top seeder_top \
-	  -G VARIANT=0; synth_ecp5 -nowidelut -top seeder_top; write_verilog -noattr $@" > /dev/null
+	  -G VARIANT=0; synth_ecp5 -nowidelut -top seeder_top; write_verilog -noattr $@" > /dev/null \
+	  || { grep -i error $(@D)/synth.log | head -n 20; exit 1; }
 
 $(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
 	$(TB_VERILATOR) --binary -DNETLIST -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
@@ -95,6 +86,16 @@ tb-netlist: $(TB_NETLIST)/tb_top
 	$< +case=tests/cases/top_A_nominal +out=$(TB_NETLIST)/run > $(TB_NETLIST)/run/sim.log 2>&1 \
 	  || { tail -n 30 $(TB_NETLIST)/run/sim.log; exit 1; }
 	$(PYTHON) tests/tb/check.py tests/cases/top_A_nominal $(TB_NETLIST)/run/observed.txt
+
+# Four-state run of the variant A netlist for 20 us, failing on any X or Z at
+# the outputs. Icarus cannot read the RTL (named-member assignment patterns),
+# so the netlist stands in for it.
+tb-xcheck: $(TB_NETLIST)/seeder_top.v
+	iverilog -g2012 -I$(TB_CELLS) -o $(TB_NETLIST)/tb_xcheck.vvp -s tb_xcheck tests/tb/tb_xcheck.sv $< \
+	  $(TB_CELLS)/cells_sim.v $(sort $(wildcard sim/primitives/*.v)) > $(TB_NETLIST)/xcheck_build.log 2>&1 \
+	  || { tail -n 30 $(TB_NETLIST)/xcheck_build.log; exit 1; }
+	vvp -n $(TB_NETLIST)/tb_xcheck.vvp > $(TB_NETLIST)/xcheck.log 2>&1 || { tail -n 30 $(TB_NETLIST)/xcheck.log; exit 1; }
+	tail -n 1 $(TB_NETLIST)/xcheck.log
 
 CI_TARGETS += tb-selftest tb-ci
 FULL_TARGETS += tb-selftest tb-A tb-B tb-xcheck tb-netlist

@@ -317,6 +317,19 @@ module tb_top;
   end
 `endif
 
+`ifdef TB_PROBES
+  // where each domain's own reset ends on the slot grid
+  task automatic report_release(string name);
+    $display("%0t: %s ends %0d ps after the start of slot %0d", $time, name, $time % 600_000, $time / 600_000);
+  endtask
+
+  always @(negedge dut.rst_machine)  report_release("machine reset");
+  always @(negedge dut.rst_core)     report_release("core reset");
+  always @(negedge dut.rst_rx_left)  report_release("left receive reset");
+  always @(negedge dut.rst_rx_right) report_release("right receive reset");
+  always @(negedge dut.rst_tx)       report_release("transmit reset");
+`endif
+
   // ---------------------------------------------------------------------
   // input lanes
 

@@ -1,4 +1,4 @@
-// Four-state run of the top level after reset: reports any X or Z on outputs and control
+// Four-state run of the top level after reset: reports any X or Z on its outputs
 `timescale 1ps/1ps
 
 `ifndef DUT_MODULE
@@ -74,14 +74,6 @@ module tb_xcheck;
       report("spi_miso", $isunknown(spi_miso));
       report("sram controls", $isunknown({sram_clk, sram_addr, sram_bw_n, sram_ce_n, sram_we_n,
                                           sram_oe_n, sram_adv_n}));
-`ifdef XCHECK_INTERNAL
-      report("domain resets", $isunknown({dut.rst_machine, dut.rst_core, dut.rst_rx_left,
-                                          dut.rst_rx_right, dut.rst_tx}));
-      report("slot marker", $isunknown({dut.m_slot_start, dut.m_slot_event, dut.m_slot_phase,
-                                        dut.m_slot_tag, dut.m_slot_reload}));
-      report("transmit record", $isunknown({dut.tx_record_valid, dut.tx_record_tag}));
-      report("receiver read", $isunknown({dut.rx_read_start, dut.rx_hit_valid, dut.rx_aligned}));
-`endif
     end
     if (unknowns != 0) begin
       $display("tb_xcheck: %0d unknown samples after %0d ps", unknowns, CHECK_FROM_PS);
