@@ -170,3 +170,25 @@ def test_flushed_events_in_reset_window(tmp_path):
     flushed[n] = ((events[n][0] & 0xFFFF) | 1 << 27, 0, [])
     code, output = run_check(CORE_RESET, observed_lines(flushed), tmp_path)
     assert code == 1 and 'event %d' % n in output, output
+
+
+def test_prep_rejects_bad_cases(tmp_path):
+    prep = ROOT / 'tests' / 'tb' / 'prep.py'
+    case = tmp_path / 'case'
+    case.mkdir()
+    for name in ('meta.json', 'lanes.txt', 'expected.txt'):
+        (case / name).write_text((NOMINAL / name).read_text())
+
+    def run():
+        return subprocess.run([sys.executable, str(prep), str(case), str(tmp_path / 'out')],
+                              capture_output=True, text=True, env={'PYTHONPATH': str(ROOT / 'model')})
+
+    assert run().returncode == 0
+    lines = (NOMINAL / 'lanes.txt').read_text().splitlines()
+    (case / 'lanes.txt').write_text('\n'.join(lines[:-1]) + '\n')
+    assert run().returncode != 0
+    (case / 'lanes.txt').write_text('\n'.join(lines[:-1] + [lines[-1] + ' 4x7']) + '\n')
+    assert run().returncode != 0
+    (case / 'lanes.txt').write_text((NOMINAL / 'lanes.txt').read_text())
+    (case / 'expected.txt').unlink()
+    assert run().returncode != 0
