@@ -40,37 +40,34 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_buffer_reset) link_ready_sync <= 2'b00;
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
-  // Record writer. The header goes with the first seed group in the cycle of
-  // tx_record_valid, the other three groups follow. Four slots are held,
-  // which is enough because a record is sent within one slot of its arrival.
+  // Record writer. A record is written one cycle after tx_record_valid as
+  // four groups of eight seeds, one seed position of all lanes per core
+  // cycle, with the header in the first. Four slots are held, which is enough
+  // because a record is sent within one slot of its arrival.
   typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
 
   writer_state_t writer_state;
   logic          core_running;
   logic [5:0]    write_position;       // {tag, seed position}
-  logic [5:0]    write_address;
   logic [5:0]    write_gray;
   logic [5:0]    skip_end;
   logic [5:0]    record_age;
-  logic [5:0]    seed_count;
   logic [3:0]    record_ahead;
-  logic          starting, in_order, record_now, header_now;
+  logic [31:0]   seed_used;
   logic [383:0]  seed_group;
+  logic          record_now, header_now;
 
-  assign seed_count = tx_event_word[21:16];
   assign record_ahead = tx_record_tag - write_position[5:2];
+  assign record_now = writer_state == WRITER_RECORD;
+  assign header_now = (writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
+                      write_position[1:0] == 2'd0;
 
   always_comb begin
-    starting = writer_state == WRITER_IDLE && tx_record_valid && !core_running && link_ready_sync[1];
-    in_order = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
-               tx_record_tag == write_position[5:2];
-    write_address = starting ? {tx_record_tag, 2'd0} : write_position;
-    record_now = starting || in_order || writer_state == WRITER_RECORD;
-    header_now = (record_now || writer_state == WRITER_SKIP) && write_address[1:0] == 2'd0;
+    for (int k = 0; k < 32; k++) seed_used[k] = 6'(k) < tx_event_word[21:16];
     for (int i = 0; i < LANES; i++) begin
       logic [4:0] k;
-      k = {write_address[1:0], 3'(i)};
-      seed_group[48 * i +: 48] = ({1'b0, k} < seed_count) ? tx_seeds[k] : 48'd0;
+      k = {write_position[1:0], 3'(i)};
+      seed_group[48 * i +: 48] = seed_used[k] ? tx_seeds[k] : 48'd0;
     end
   end
 
@@ -79,15 +76,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   always_ff @(posedge clk_core) begin
     if (record_age != 6'd63) record_age <= record_age + 1'b1;
     if (tx_record_valid) record_age <= '0;
-    if (record_now) write_position <= write_address + 1'b1;
     case (writer_state)
       WRITER_IDLE:
-        if (starting) begin
-          core_running <= 1'b1;
+        if (tx_record_valid && !core_running) begin
+          if (link_ready_sync[1]) begin
+            core_running <= 1'b1;
+            write_position <= {tx_record_tag, 2'd0};
+            writer_state <= WRITER_RECORD;
+          end
+        end else if (tx_record_valid && tx_record_tag == write_position[5:2]) begin
           writer_state <= WRITER_RECORD;
-        end else if (in_order) begin
-          writer_state <= WRITER_RECORD;
-        end else if (tx_record_valid && core_running && !record_ahead[3]) begin
+        end else if (tx_record_valid && !record_ahead[3]) begin
           skip_end <= {tx_record_tag, 2'd0};
           writer_state <= WRITER_SKIP;
         end else if (core_running && record_age == 6'd56) begin
@@ -102,8 +101,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         if (write_position + 1'b1 == skip_end) writer_state <= WRITER_IDLE;
       end
 
-      WRITER_RECORD:
-        if (write_address[1:0] == 2'd3) writer_state <= WRITER_IDLE;
+      WRITER_RECORD: begin
+        write_position <= write_position + 1'b1;
+        if (write_position[1:0] == 2'd3) writer_state <= WRITER_IDLE;
+      end
 
       default: writer_state <= WRITER_IDLE;
     endcase
@@ -121,8 +122,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [64:0]  header_memory [4];
 
   always_ff @(posedge clk_core) begin
-    if (record_now) seed_memory[write_address[3:0]] <= seed_group;
-    if (header_now) header_memory[write_address[3:2]] <= {record_now, tx_lane_flags, tx_event_word};
+    if (record_now) seed_memory[write_position[3:0]] <= seed_group;
+    if (header_now) header_memory[write_position[3:2]] <= {record_now, tx_lane_flags, tx_event_word};
   end
 
   // ---------------------------------------------------------------- link side
@@ -205,7 +206,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [64:0] header_read;
   logic        record_present;
   logic [1:0]  seed_position;
-  logic [383:0] group_read;
+  logic [383:0] group_read, group_data;
   logic        group_ready;
   logic        marker_append;
   logic [3:0]  marker_remainder;
@@ -213,13 +214,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign append = anchored && remainder < 4'd4;
   assign marker_remainder = {marker_phase, 1'b0};
   assign marker_append = marker_remainder < 4'd4;
-
-  always_comb begin
-    if (frame_symbol < 5'd8)       seed_position = 2'd0;
-    else if (frame_symbol < 5'd14) seed_position = 2'd1;
-    else if (frame_symbol < 5'd20) seed_position = 2'd2;
-    else                           seed_position = 2'd3;
-  end
 
   assign group_read = seed_memory[{frame_tag[1:0], seed_position}];
 
@@ -229,6 +223,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
                       group_written(write_link, {frame_tag, 2'd0});
     group_ready <= group_written(write_link, {frame_tag, seed_position});
+    group_data <= group_read;
   end
 
   // per-lane symbol state
@@ -243,12 +238,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [7:0] symbol_byte [LANES];
   logic       symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
 
+  // The kind of the next symbol is kept in registers, updated at each append.
+  // The seed position moves on as soon as its group has started, so the group
+  // is read from the memory well before it is needed.
+  logic kind_header, kind_seed, kind_seed_start, kind_crc;
+
+  function automatic logic [3:0] symbol_kind(input logic [4:0] n);
+    return {n == 5'd1, n >= 5'd2 && n <= 5'd25,
+            n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20, n == 5'd26};
+  endfunction
+
   always_comb begin
-    symbol_is_header = in_frame && frame_symbol == 5'd1;
-    symbol_is_seed = in_frame && frame_symbol >= 5'd2 && frame_symbol <= 5'd25;
-    symbol_starts_seed = symbol_is_seed && (frame_symbol == 5'd2 || frame_symbol == 5'd8 ||
-                                            frame_symbol == 5'd14 || frame_symbol == 5'd20);
-    symbol_is_crc = in_frame && frame_symbol == 5'd26;
+    symbol_is_header = in_frame && kind_header;
+    symbol_is_seed = in_frame && kind_seed;
+    symbol_starts_seed = in_frame && kind_seed_start;
+    symbol_is_crc = in_frame && kind_crc;
     symbol_k = !in_frame;
     for (int i = 0; i < LANES; i++) begin
       logic [39:0] event_word;
@@ -260,7 +264,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       else if (symbol_is_header)
         symbol_byte[i] = {flags[3*i + 2 -: 3], event_word[5*i + 4 -: 5]};
       else if (symbol_starts_seed)
-        symbol_byte[i] = frame_valid ? group_read[48 * i + 40 +: 8] : 8'h00;
+        symbol_byte[i] = frame_valid ? group_data[48 * i + 40 +: 8] : 8'h00;
       else if (symbol_is_seed)
         symbol_byte[i] = frame_valid ? current_seed[i][47:40] : 8'h00;
       else
@@ -274,6 +278,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
+        {kind_header, kind_seed, kind_seed_start, kind_crc} <= symbol_kind(frame_symbol + 1'b1);
+        if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
           frame_valid <= record_present;
           seed_late <= 1'b0;
@@ -286,6 +292,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
           frame_scheduled <= 1'b0;
           in_frame <= 1'b1;
           frame_symbol <= 5'd1;
+          {kind_header, kind_seed, kind_seed_start, kind_crc} <= 4'b1000;
+          seed_position <= 2'd0;
         end else if (symbols_to_frame != 0) begin
           symbols_to_frame <= symbols_to_frame - 1'b1;
         end
@@ -356,7 +364,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         lane_rd[i] <= encoded[10];
         if (symbol_is_header)    lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
         else if (symbol_is_seed) lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
-        if (symbol_starts_seed)  current_seed[i] <= {group_read[48 * i +: 40], 8'h00};
+        if (symbol_starts_seed)  current_seed[i] <= {group_data[48 * i +: 40], 8'h00};
         else if (symbol_is_seed) current_seed[i] <= {current_seed[i][39:0], 8'h00};
       end
       if (tx_rst) lane_rd[i] <= 1'b0;
