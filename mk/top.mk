@@ -63,8 +63,8 @@ CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest
 # Content stamps: a stamp is rewritten only when the hash of its inputs
 # changes, so a long stage reruns only when an input's content changed.
 define write_stamp
-	mkdir -p $(@D)
-	{ $(2); sha256sum $(1); } > $@.$$$$ && \
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.$$$$ && \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
