@@ -201,7 +201,7 @@ module engine_line import seeder_pkg::*; #(
   logic signed [9:0] s3_w2 [2];
 
   always_ff @(posedge clk) begin
-    logic signed [10:0] w2, e;
+    logic signed [10:0] w2, e, cell_base;
     logic signed [10:0] d2;
     logic               side_ok;
     s3_valid <= s2_valid && !rst;
@@ -215,24 +215,26 @@ module engine_line import seeder_pkg::*; #(
       w2 = -11'sd448 - 11'(s2_info.low_frac) + 11'(64 * s2_offset) + d2;
       side_ok = (w2 >= -LIMIT_W2) && (w2 <= LIMIT_W2);
       s3_w2[side] <= w2[9:0];
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
+        cell_base = -11'sd39 - 11'(s2_info.frac1) + 11'(64 * k) + d2;
         for (int slot = 0; slot < 2; slot++)
           for (int s1 = 0; s1 < 2; s1++) begin
-            e = -11'sd39 - 11'(s2_info.frac1) + 11'(64 * k) + d2
-                + ((s1 != 0) ? -11'(s2_d1[k][slot]) : 11'(s2_d1[k][slot]));
+            e = (s1 != 0) ? cell_base - 11'(s2_d1[k][slot]) : cell_base + 11'(s2_d1[k][slot]);
             s3_e12[side][4*k + 2*slot + s1]   <= e[6:0];
             s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot]
                                                  && (e >= -LIMIT_12) && (e <= LIMIT_12);
           end
-      for (int k = 0; k < 3; k++)
+      end
+      for (int k = 0; k < 3; k++) begin
+        cell_base = -11'sd27 - 11'(s2_info.frac3) + 11'(64 * k) + d2;
         for (int slot = 0; slot < 2; slot++)
           for (int s3 = 0; s3 < 2; s3++) begin
-            e = -11'sd27 - 11'(s2_info.frac3) + 11'(64 * k) + d2
-                + ((s3 != 0) ? -11'(s2_d5[k][slot]) : 11'(s2_d5[k][slot]));
+            e = (s3 != 0) ? cell_base - 11'(s2_d5[k][slot]) : cell_base + 11'(s2_d5[k][slot]);
             s3_e23[side][4*k + 2*slot + s3]   <= e[5:0];
             s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot]
                                                  && (e >= -LIMIT_23) && (e <= LIMIT_23);
           end
+      end
     end
   end
 
