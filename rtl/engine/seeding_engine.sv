@@ -567,8 +567,8 @@ module seeding_engine import seeder_pkg::*; #(
       line_done <= 1'b0;
       if (phase[LINE_DELAY - 1])
         line_open <= 1'b1;
-      else if (line_open && ((scheduling && arrivals_pipe[QUEUE_DRAIN-1] && idle_next
-                              && (stopped || stop_now || head_next == queue_written)) || !scheduling)) begin
+      else if (line_open && scheduling && (sched_cycle == 6'(T_TEST - 1) || (arrivals_pipe[QUEUE_DRAIN-1] && idle_next
+                              && (stopped || stop_now || head_next == queue_written)))) begin
         line_open <= 1'b0;
         line_done <= 1'b1;
       end
