@@ -83,7 +83,7 @@ core-planted: $(CORE_BUILD)/obj_router/tb_router $(CORE_BUILD)/obj_merger/tb_mer
 	  --router $(CORE_BUILD)/obj_router/tb_router --merger $(CORE_BUILD)/obj_merger/tb_merger \
 	  --core $(CORE_BUILD)/obj_standin/tb_core
 
-core-test: core-sequencer core-router core-merger core-standin core-planted
+core-test: core-sequencer core-router core-merger core-standin core-planted core-engine
 
 CI_TARGETS += core-test
 

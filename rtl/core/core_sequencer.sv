@@ -39,7 +39,7 @@ module core_sequencer import seeder_pkg::*; (
   localparam int AGE_ROUTE  = 20;
   localparam int AGE_BINS   = 22;
   localparam int AGE_STATUS = 68;
-  localparam int AGE_REPORT = 71;
+  localparam int AGE_REPORT = 75;
   localparam int AGE_TEST   = 73;
   localparam int AGE_MERGE  = 131;
   localparam int AGE_RECORD = 149;

@@ -190,8 +190,7 @@ module hit_router import seeder_pkg::*; (
   end
 
   // queues
-  logic [3:0] occupancy [ENGINES][LAYERS];
-  logic [2:0] dropped   [ENGINES][LAYERS];
+  logic [3:0] dropped   [ENGINES][LAYERS];
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     for (genvar layer = 0; layer < LAYERS; layer++) begin : sense_layer
@@ -234,13 +233,15 @@ module hit_router import seeder_pkg::*; (
         end else begin
           occupied <= (filled > 4'(ROUTE_QUEUE)) ? 4'(ROUTE_QUEUE) : filled;
           head     <= head + 3'(pop);
-          dropped[e][layer] <= (filled > 4'(ROUTE_QUEUE)) ? 3'(filled - 4'(ROUTE_QUEUE)) : 3'd0;
+          // a closing queue reports its flushed entries, the new event cannot drop yet
+          if (closing)
+            dropped[e][layer] <= occupied;
+          else
+            dropped[e][layer] <= (filled > 4'(ROUTE_QUEUE)) ? 4'(filled - 4'(ROUTE_QUEUE)) : 4'd0;
         end
         for (int p = 0; p < POSITIONS; p++)
           if (accept[p]) owner[place[p]] <= 3'(p);
       end
-
-      assign occupancy[e][layer] = occupied;
 
       logic [ENTRY_BITS-1:0] oldest;
       assign oldest = bank_out[owner[head]];
@@ -251,39 +252,50 @@ module hit_router import seeder_pkg::*; (
     end
   end
 
-  // drop and unused counts per event
+  // drop and unused counts per event; the drops pass two adder stages, so the
+  // report follows the window's close by four cycles
+  localparam int GROUPS = 4;
+  logic [5:0] group_drops [GROUPS];
+  logic [7:0] cycle_drops;
+  logic [2:0] close_delay;
   logic [9:0] drops_total;
   logic [7:0] unused_total;
 
   always_ff @(posedge clk) begin
-    logic [5:0] drops_now;
-    logic [7:0] late;
-    drops_now = '0;
-    late      = '0;
-    for (int e = 0; e < ENGINES; e++)
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        drops_now = drops_now + 6'(dropped[e][layer]);
-        late      = late + 8'(occupancy[e][layer]);
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [5:0] sum;
+      sum = '0;
+      for (int layer = 0; layer < LAYERS; layer++) sum = sum + 6'(dropped[g][layer]);
+      group_drops[g] <= sum;
+    end
+    cycle_drops <= 8'(group_drops[0]) + 8'(group_drops[1]) + 8'(group_drops[2]) + 8'(group_drops[3]);
+  end
 
+  always_ff @(posedge clk) begin
     if (rst) begin
+      close_delay  <= '0;
       drops_total  <= '0;
       unused_total <= '0;
       report_valid <= 1'b0;
       drop_count   <= '0;
       unused_count <= '0;
     end else begin
-      report_valid <= closing;
+      close_delay  <= {close_delay[1:0], closing};
+      report_valid <= close_delay[2];
+
+      // the arrivals of the closing cycle already belong to the next event
       if (closing) begin
-        // entries still queued when the window closes are late; the arrivals
-        // of this cycle already belong to the next event
-        drop_count   <= drops_total + 10'(drops_now) + 10'(late);
         unused_count <= unused_total;
-        drops_total  <= '0;
         unused_total <= 8'(cycle_unused_next);
       end else begin
-        drops_total  <= drops_total + 10'(drops_now);
         unused_total <= unused_total + 8'(cycle_unused_next);
+      end
+
+      if (close_delay[2]) begin
+        drop_count  <= drops_total + 10'(cycle_drops);
+        drops_total <= '0;
+      end else begin
+        drops_total <= drops_total + 10'(cycle_drops);
       end
     end
   end

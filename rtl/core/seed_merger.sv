@@ -2,8 +2,10 @@
 // acceptance order, two per cycle, and keeps each seed that shares none of
 // its six hit IDs with a seed already kept. The engines hand their seeds over
 // sorted by bucket, so the order stage only compares the heads of the four
-// lists. Three stages per pair: order (with the heads fetched), select and
-// decode the hit IDs into masks, check against the used-hit map.
+// lists. A pair takes four stages: order (with the heads fetched), select and
+// decode the hit IDs, probe the used-hit map, and keep or drop. The result is
+// written into one of two banks, so the last record stays readable while the
+// next event merges.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -120,7 +122,7 @@ module seed_merger import seeder_pkg::*; (
   end
 
   // heads fetched alongside the order decision
-  logic   select_valid;
+  logic   select_valid, select_last;
   logic   select_first_valid, select_second_valid;
   logic [3:0] select_first, select_second, select_next;
   head_t  head0 [ENGINES], head1 [ENGINES];
@@ -128,6 +130,7 @@ module seed_merger import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) select_valid <= 1'b0;
     else     select_valid <= ordering;
+    select_last         <= pair == 5'(PAIRS - 1);
     select_first        <= take_first;
     select_second       <= take_second;
     select_next         <= take_next;
@@ -141,8 +144,6 @@ module seed_merger import seeder_pkg::*; (
 
   // select stage: pick the pair, decode its hit IDs
   head_t first_head, second_head;
-  logic [ID_SPACE-1:0] first_mask_now, second_mask_now;
-  logic                overlap_now;
 
   function automatic logic [ID_SPACE-1:0] id_mask(input hit_id_t [5:0] ids);
     logic [15:0] high [6];
@@ -167,63 +168,126 @@ module seed_merger import seeder_pkg::*; (
       if (select_second[e]) second_head |= head0[e];
       if (select_next[e])   second_head |= head1[e];
     end
-    first_mask_now  = id_mask(first_head.ids);
-    second_mask_now = id_mask(second_head.ids);
-    overlap_now = 1'b0;
-    for (int i = 0; i < 6; i++)
-      for (int j = 0; j < 6; j++)
-        if (first_head.ids[i] == second_head.ids[j]) overlap_now = 1'b1;
   end
 
-  logic                check_valid, check_first_valid, check_second_valid, check_overlap;
-  logic [ID_SPACE-1:0] first_mask, second_mask;
-  seed_word_t          first_word, second_word;
+  logic                probe_valid, probe_first_valid, probe_second_valid, probe_last;
+  logic [ID_SPACE-1:0] probe_first_mask, probe_second_mask;
+  seed_word_t          probe_first_word, probe_second_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) probe_valid <= 1'b0;
+    else     probe_valid <= select_valid;
+    probe_first_valid  <= select_valid && select_first_valid;
+    probe_second_valid <= select_valid && select_second_valid;
+    probe_last         <= select_last;
+    probe_first_mask   <= id_mask(first_head.ids);
+    probe_second_mask  <= id_mask(second_head.ids);
+    probe_first_word   <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
+    probe_second_word  <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
+  end
+
+  // probe stage: test the pair against the used-hit map, which still lacks the
+  // pair in the check stage, and against that pair and each other
+  logic                check_valid, check_first_valid, check_second_valid, check_last;
+  logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
+  seed_word_t          check_first_word, check_second_word;
+  logic                first_used, second_used, pair_overlap;
+  logic [1:0]          first_meets, second_meets;
+  logic [ID_SPACE-1:0] used;
+  logic                kept_first, kept_second;
 
   always_ff @(posedge clk) begin
     if (rst) check_valid <= 1'b0;
-    else     check_valid <= select_valid;
-    check_first_valid  <= select_valid && select_first_valid;
-    check_second_valid <= select_valid && select_second_valid;
-    check_overlap      <= overlap_now;
-    first_mask         <= first_mask_now;
-    second_mask        <= second_mask_now;
-    first_word         <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
-    second_word        <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
+    else     check_valid <= probe_valid;
+    check_first_valid  <= probe_first_valid;
+    check_second_valid <= probe_second_valid;
+    check_last         <= probe_valid && probe_last;
+    check_first_mask   <= probe_first_mask;
+    check_second_mask  <= probe_second_mask;
+    check_first_word   <= probe_first_word;
+    check_second_word  <= probe_second_word;
+    first_used         <= (used & probe_first_mask) != '0;
+    second_used        <= (used & probe_second_mask) != '0;
+    pair_overlap       <= (probe_first_mask & probe_second_mask) != '0;
+    first_meets        <= {(check_second_mask & probe_first_mask) != '0,
+                           (check_first_mask & probe_first_mask) != '0};
+    second_meets       <= {(check_second_mask & probe_second_mask) != '0,
+                           (check_first_mask & probe_second_mask) != '0};
   end
 
   // check stage
-  logic [ID_SPACE-1:0] used;
-  logic                keep_first, keep_second;
+  logic        keep_first, keep_second;
+  logic        bank_work, bank_out;
+  logic [32:0] position;
+  logic [5:0]  count_work;
+  logic [7:0]  left_work;
+  seed_word_t  bank [2][SEEDS_MAX];
 
-  assign keep_first  = check_first_valid && (used & first_mask) == '0;
-  assign keep_second = check_second_valid && (used & second_mask) == '0
-                       && !(keep_first && check_overlap);
+  always_comb begin
+    logic first_hit, second_hit;
+    first_hit  = first_used  || (kept_first && first_meets[0])  || (kept_second && first_meets[1]);
+    second_hit = second_used || (kept_first && second_meets[0]) || (kept_second && second_meets[1]);
+    keep_first  = check_valid && check_first_valid && !first_hit;
+    keep_second = check_valid && check_second_valid && !second_hit && !(keep_first && pair_overlap);
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      used     <= '0;
-      accepted <= '0;
-      for (int k = 0; k < SEEDS_MAX; k++) merged[k] <= '0;
+    if (rst) begin
+      used        <= '0;
+      kept_first  <= 1'b0;
+      kept_second <= 1'b0;
+      position    <= 33'd1;
+      count_work  <= '0;
+      bank_work   <= 1'b0;
+      bank_out    <= 1'b1;
+    end else if (start) begin
+      used        <= '0;
+      kept_first  <= 1'b0;
+      kept_second <= 1'b0;
+      position    <= 33'd1;
+      count_work  <= '0;
+      bank_work   <= !bank_out;
     end else if (check_valid) begin
-      used     <= used | (keep_first ? first_mask : '0) | (keep_second ? second_mask : '0);
-      accepted <= accepted + 6'(keep_first) + 6'(keep_second);
-      for (int k = 0; k < SEEDS_MAX; k++) begin
-        if (keep_first && accepted == 6'(k))
-          merged[k] <= first_word;
-        if (keep_second && accepted + 6'(keep_first) == 6'(k))
-          merged[k] <= second_word;
-      end
+      used        <= used | (keep_first ? check_first_mask : '0) | (keep_second ? check_second_mask : '0);
+      kept_first  <= keep_first;
+      kept_second <= keep_second;
+      count_work  <= count_work + 6'(keep_first) + 6'(keep_second);
+      unique case ({keep_first, keep_second})
+        2'b11:          position <= position << 2;
+        2'b10, 2'b01:   position <= position << 1;
+        default:        position <= position;
+      endcase
+      if (check_last) bank_out <= bank_work;
     end
   end
 
+  // seeds go straight into the work bank, the other bank holds the last record
+  always_ff @(posedge clk)
+    for (int k = 0; k < SEEDS_MAX; k++) begin
+      if (start)
+        bank[!bank_out][k] <= '0;
+      else if (check_valid && keep_second && (keep_first ? k > 0 && position[k-1] : position[k]))
+        bank[bank_work][k] <= check_second_word;
+      else if (check_valid && keep_first && position[k])
+        bank[bank_work][k] <= check_first_word;
+    end
+
+  always_ff @(posedge clk)
+    if (check_valid && check_last) begin
+      accepted <= count_work + 6'(keep_first) + 6'(keep_second);
+      left_out <= left_work;
+    end
+
+  always_comb
+    for (int k = 0; k < SEEDS_MAX; k++) merged[k] = bank[bank_out][k];
+
   // seeds past the merge limit
   always_ff @(posedge clk)
-    if (rst) left_out <= '0;
-    else if (start) begin
+    if (start) begin
       logic [6:0] total;
       total = '0;
       for (int e = 0; e < ENGINES; e++) total = total + 7'(count[e]);
-      left_out <= (total > 7'(MERGE_MAX)) ? 8'(total - 7'(MERGE_MAX)) : 8'd0;
+      left_work <= (total > 7'(MERGE_MAX)) ? 8'(total - 7'(MERGE_MAX)) : 8'd0;
     end
 
 `ifndef SYNTHESIS

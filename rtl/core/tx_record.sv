@@ -80,28 +80,38 @@ module tx_record import seeder_pkg::*; (
       engine_hit_overflow  <= hit_overflow;
     end
 
-  // output record, held until the next event's record
+  // output record: the merger holds the seeds and their count until its next
+  // result, everything else is taken at the record strobe
+  logic [15:0] record_number;
+  logic        record_work, record_hit, record_truncated, record_reload;
+
   always_ff @(posedge clk) begin
     if (rst) tx_record_valid <= 1'b0;
     else     tx_record_valid <= record_strobe;
 
     if (record_strobe) begin
-      event_word_t word;
-      word = '0;
-      word[15:0]                     = event_number[record_slot];
-      word[EW_SEED_COUNT_LO +: 6]    = merged_count;
-      word[EW_SEED_OVF]              = merged_left_out != '0;
-      word[EW_WORK_OVF]              = engine_work_overflow;
-      word[EW_HIT_OVF]               = engine_hit_overflow || route_loss[record_slot];
-      word[EW_TRUNCATED]             = truncated[record_slot];
-      word[EW_RELOAD]                = event_reload[record_slot];
-      word[EW_FLUSHED]               = 1'b0;
-      word[EW_LEFT_OUT_LO +: 8]      = merged_left_out;
-      tx_event_word <= word;
-      tx_record_tag <= event_tag[record_slot];
-      tx_lane_flags <= lane_flags[record_slot];
-      tx_seeds      <= merged;
+      tx_record_tag    <= event_tag[record_slot];
+      tx_lane_flags    <= lane_flags[record_slot];
+      record_number    <= event_number[record_slot];
+      record_work      <= engine_work_overflow;
+      record_hit       <= engine_hit_overflow || route_loss[record_slot];
+      record_truncated <= truncated[record_slot];
+      record_reload    <= event_reload[record_slot];
     end
+  end
+
+  always_comb begin
+    tx_event_word                          = '0;
+    tx_event_word[15:0]                    = record_number;
+    tx_event_word[EW_SEED_COUNT_LO +: 6]   = merged_count;
+    tx_event_word[EW_SEED_OVF]             = merged_left_out != '0;
+    tx_event_word[EW_WORK_OVF]             = record_work;
+    tx_event_word[EW_HIT_OVF]              = record_hit;
+    tx_event_word[EW_TRUNCATED]            = record_truncated;
+    tx_event_word[EW_RELOAD]               = record_reload;
+    tx_event_word[EW_FLUSHED]              = 1'b0;
+    tx_event_word[EW_LEFT_OUT_LO +: 8]     = merged_left_out;
+    tx_seeds = merged;
   end
 
 endmodule

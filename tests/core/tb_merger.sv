@@ -7,9 +7,11 @@ module tb_merger;
   localparam int MAX_CASES   = 512;
   localparam int FIRST_START = 20;
   localparam int SPACING     = SLOT_CORE_CYCLES;
-  // engine lists are read up to start + 15, the result is taken at start + 18 (core cycles 131 and 149)
+  // engine lists are read up to start + 15, the result is out from start + 19 (core cycles 131 and 150)
+  // and must hold for 40 cycles
   localparam int LAST_READ   = 15;
-  localparam int RESULT_AT   = 18;
+  localparam int RESULT_AT   = 19;
+  localparam int HOLD        = 40;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -141,21 +143,27 @@ module tb_merger;
 
   int checked = 0;
 
+  task automatic compare(input int index, input string when);
+    if (int'(accepted) != expect_kept[index] || int'(left_out) != expect_left[index])
+      fail($sformatf("case %0d %s: %0d seeds, %0d left out; model %0d, %0d", index, when, accepted,
+                     left_out, expect_kept[index], expect_left[index]));
+    for (int k = 0; k < SEEDS_MAX; k++)
+      if (merged[k] !== expect_word[index][k])
+        fail($sformatf("case %0d %s seed %0d: %012h, model %012h", index, when, k, merged[k],
+                       expect_word[index][k]));
+  endtask
+
   always @(negedge clk) begin
     int index, offset;
     if (!rst && cycle >= FIRST_START) begin
       index  = (cycle - FIRST_START) / SPACING;
       offset = (cycle - FIRST_START) % SPACING;
       if (index < cases && offset == RESULT_AT) begin
-        if (int'(accepted) != expect_kept[index] || int'(left_out) != expect_left[index])
-          fail($sformatf("case %0d: %0d seeds, %0d left out; model %0d, %0d", index, accepted,
-                         left_out, expect_kept[index], expect_left[index]));
-        for (int k = 0; k < SEEDS_MAX; k++)
-          if (merged[k] !== expect_word[index][k])
-            fail($sformatf("case %0d seed %0d: %012h, model %012h", index, k, merged[k],
-                           expect_word[index][k]));
+        compare(index, "at the record");
         checked++;
       end
+      if (index >= 1 && index <= cases && offset == RESULT_AT + HOLD - SPACING)
+        compare(index - 1, "40 cycles on");
     end
   end
 
@@ -166,7 +174,7 @@ module tb_merger;
     start = 1'b0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
-    wait (cycle == FIRST_START + cases * SPACING + 10);
+    wait (cycle == FIRST_START + cases * SPACING + 20);
     if (checked != cases) fail($sformatf("%0d cases checked of %0d", checked, cases));
     if (errors != 0) $fatal(1, "tb_merger: FAIL, %0d mismatches over %0d cases", errors, cases);
     $display("tb_merger: PASS, %0d cases match the model", cases);

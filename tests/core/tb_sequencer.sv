@@ -9,7 +9,7 @@ module tb_sequencer;
   localparam int MARKER_AT [MARKERS] = '{20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
   localparam bit RELOAD_AT [MARKERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0};
   localparam int STAGES = 9;
-  localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 71, 73, 131, 149, 150};
+  localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 75, 73, 131, 149, 150};
   localparam int END_CYCLE = 800;
 
   logic clk = 1'b0;
