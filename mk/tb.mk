@@ -6,8 +6,8 @@ TB_VERILATOR := verilator -j 0 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERO
 
 # the synthesis file list finds the units by module name; the prerequisites
 # only decide when to rebuild
-TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv) $(wildcard sim/primitives/*.v)
-TB_RTL = -f flow/files.f $(sort $(wildcard sim/primitives/*.v))
+TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv sim/primitives/*.v tests/top/primitives/*.v)
+TB_RTL = -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv
 
 TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits top_A_truncated \
   top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
@@ -78,7 +78,7 @@ $(TB_NETLIST)/seeder_top.v: $(TB_RTL_DEPS)
 $(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
 	$(TB_VERILATOR) --binary -DNETLIST -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
 	  tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v $(TB_CELLS)/cells_sim.v \
-	  $(sort $(wildcard sim/primitives/*.v)) > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+	  -y sim/primitives -y tests/top/primitives +libext+.v > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 tb-netlist: $(TB_NETLIST)/tb_top
 	rm -rf $(TB_NETLIST)/run && mkdir -p $(TB_NETLIST)/run
@@ -92,7 +92,7 @@ tb-netlist: $(TB_NETLIST)/tb_top
 # so the netlist stands in for it.
 tb-xcheck: $(TB_NETLIST)/seeder_top.v
 	iverilog -g2012 -I$(TB_CELLS) -o $(TB_NETLIST)/tb_xcheck.vvp -s tb_xcheck tests/tb/tb_xcheck.sv $< \
-	  $(TB_CELLS)/cells_sim.v $(sort $(wildcard sim/primitives/*.v)) > $(TB_NETLIST)/xcheck_build.log 2>&1 \
+	  $(TB_CELLS)/cells_sim.v -y sim/primitives -y tests/top/primitives > $(TB_NETLIST)/xcheck_build.log 2>&1 \
 	  || { tail -n 30 $(TB_NETLIST)/xcheck_build.log; exit 1; }
 	vvp -n $(TB_NETLIST)/tb_xcheck.vvp > $(TB_NETLIST)/xcheck.log 2>&1 || { tail -n 30 $(TB_NETLIST)/xcheck.log; exit 1; }
 	tail -n 1 $(TB_NETLIST)/xcheck.log
