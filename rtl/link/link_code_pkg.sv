@@ -44,31 +44,46 @@ package link_code_pkg;
     endcase
   endfunction
 
-  // returns {running disparity after, code}, disparity 0 negative, 1 positive
-  function automatic logic [10:0] encode(input logic k, input logic [7:0] d, input logic rd);
+  // The encoder is split at the running disparity, so that the part that
+  // depends only on the byte can sit in a register stage of its own. The
+  // split form is {6b block for negative disparity, 6b inverted for positive,
+  // 6b toggles, 4b block after a negative 6b, 4b block after a positive 6b,
+  // 4b toggles}.
+  function automatic logic [16:0] encode_split(input logic k, input logic [7:0] d);
     logic [4:0] x;
     logic [2:0] y;
-    logic       k28, alternate, rd_mid, rd_out, six_toggle, four_toggle;
+    logic       k28, six_toggle, four_toggle;
     logic [5:0] six;
-    logic [3:0] four;
+    logic [3:0] four_minus_rd, four_plus_rd;
     x   = d[4:0];
     y   = d[7:5];
     k28 = k && x == 5'd28;
 
     six        = k28 ? 6'b001111 : six_minus(x);
     six_toggle = k28 || six_unbalanced(x);
-    rd_mid     = rd ^ six_toggle;
-    if (rd && (six_toggle || x == 5'd7)) six = ~six;
 
-    alternate = (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
-                ( rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-    if (k28)                                four = four_k28_minus(y);
-    else if (y == 3'd7 && (k || alternate)) four = 4'b0111;
-    else                                    four = four_minus(y);
+    if (k28)                                                      four_minus_rd = four_k28_minus(y);
+    else if (y == 3'd7 && (k || x == 5'd17 || x == 5'd18 || x == 5'd20)) four_minus_rd = 4'b0111;
+    else                                                          four_minus_rd = four_minus(y);
+    if (k28)                                                      four_plus_rd = four_k28_minus(y);
+    else if (y == 3'd7 && (k || x == 5'd11 || x == 5'd13 || x == 5'd14)) four_plus_rd = 4'b0111;
+    else                                                          four_plus_rd = four_minus(y);
     four_toggle = y == 3'd0 || y == 3'd4 || y == 3'd7;
-    rd_out = rd_mid ^ four_toggle;
-    if (rd_mid && (four_toggle || y == 3'd3 || k28)) four = ~four;
-    return {rd_out, six, four};
+    if (four_toggle || y == 3'd3 || k28) four_plus_rd = ~four_plus_rd;
+    return {six, six_toggle || x == 5'd7, six_toggle, four_minus_rd, four_plus_rd, four_toggle};
+  endfunction
+
+  // returns {running disparity after, code}, disparity 0 negative, 1 positive
+  function automatic logic [10:0] encode_finish(input logic [16:0] split, input logic rd);
+    logic [5:0] six;
+    logic       rd_mid;
+    six    = (rd && split[10]) ? ~split[16:11] : split[16:11];
+    rd_mid = rd ^ split[9];
+    return {rd_mid ^ split[0], six, rd_mid ? split[4:1] : split[8:5]};
+  endfunction
+
+  function automatic logic [10:0] encode(input logic k, input logic [7:0] d, input logic rd);
+    return encode_finish(encode_split(k, d), rd);
   endfunction
 
   // returns {invalid, k, byte}; a code is valid when the encoder produces

@@ -267,8 +267,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk)
       if (write_enable) memory[write_address] <= write_data;
 
+    logic [24:0] read_register;
+
     always_ff @(posedge clk_core)
-      read_data[e] <= memory[{issue_second[e], read_tag, issue_hit[2:0]}];
+      read_register <= memory[{issue_second[e], read_tag, issue_hit[2:0]}];
+
+    assign read_data[e] = read_register;
   end
 
   always_ff @(posedge clk_core) begin

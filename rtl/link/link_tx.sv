@@ -203,8 +203,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        frame_valid;
   logic        seed_late;
   logic [15:0] frame_event;
-  logic [64:0] header_read;
   logic        record_present;
+  logic [7:0]  header_byte [LANES];
+  logic [39:0] flushed_word;
+
+  assign flushed_word = {12'd0, 1'b1, 11'd0, frame_event};
   logic [1:0]  seed_position;
   logic [383:0] group_read, group_data;
   logic        group_ready;
@@ -219,9 +222,16 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   // the record checks are registered and so decided a cycle ahead of their use
   always_ff @(posedge sclk) begin
-    header_read <= header_memory[frame_tag[1:0]];
     record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
                       group_written(write_link, {frame_tag, 2'd0});
+    for (int i = 0; i < LANES; i++) begin
+      logic [64:0] header;
+      header = header_memory[frame_tag[1:0]];
+      if (running_sync[2] && header[64] && group_written(write_link, {frame_tag, 2'd0}))
+        header_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
+      else
+        header_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
+    end
     group_ready <= group_written(write_link, {frame_tag, seed_position});
     group_data <= group_read;
   end
@@ -255,14 +265,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     symbol_is_crc = in_frame && kind_crc;
     symbol_k = !in_frame;
     for (int i = 0; i < LANES; i++) begin
-      logic [39:0] event_word;
-      logic [23:0] flags;
-      event_word = record_present ? header_read[39:0] : {12'd0, 1'b1, 11'd0, frame_event};
-      flags = record_present ? header_read[63:40] : 24'd0;
       if (!in_frame)
         symbol_byte[i] = (frame_scheduled && symbols_to_frame == 0) ? K27_7 : K28_5;
       else if (symbol_is_header)
-        symbol_byte[i] = {flags[3*i + 2 -: 3], event_word[5*i + 4 -: 5]};
+        symbol_byte[i] = header_byte[i];
       else if (symbol_starts_seed)
         symbol_byte[i] = frame_valid ? group_data[48 * i + 40 +: 8] : 8'h00;
       else if (symbol_is_seed)
@@ -334,18 +340,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
-  // Each symbol is encoded into a register in the cycle before it is
-  // appended. Appends are at least two cycles apart, so the register always
-  // holds the symbol that follows the last append, with its disparity.
+  // Each symbol is encoded up to its running disparity in the cycle before
+  // it is appended. Appends are at least two cycles apart, so the register
+  // always holds the symbol that follows the last append.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [16:0] encoded_split;
     logic [10:0] encoded;
     logic [7:0]  encoded_byte;
     logic [13:0] filled;
 
     always_ff @(posedge sclk) begin
-      encoded <= encode(symbol_k, symbol_byte[i], lane_rd[i]);
+      encoded_split <= encode_split(symbol_k, symbol_byte[i]);
       encoded_byte <= symbol_byte[i];
     end
+
+    assign encoded = encode_finish(encoded_split, lane_rd[i]);
 
     always_comb begin
       filled = lane_bits[i];
