@@ -110,3 +110,9 @@ core-ooc: $(foreach unit,$(CORE_OOC_UNITS),$(CORE_BUILD)/ooc/$(unit)_pnr.log)
 	done
 
 FULL_TARGETS += core-ooc
+
+# altered copies of the core RTL that the testbenches must reject
+core-mutants: $(CORE_VECTORS)
+	$(PYTHON) tests/core/check_mutants.py --vectors $(CORE_BUILD) --scratch $(CORE_BUILD)/mutants
+
+FULL_TARGETS += core-mutants

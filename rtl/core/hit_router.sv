@@ -192,29 +192,33 @@ module hit_router import seeder_pkg::*; (
   // queues
   logic [3:0] dropped   [ENGINES][LAYERS];
 
+  // The fill level is kept as a thermometer code (bit i set while more than i
+  // entries wait), which keeps the pop, room and refill logic to a few LUTs.
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     for (genvar layer = 0; layer < LAYERS; layer++) begin : sense_layer
-      logic [3:0] occupied;
-      logic [2:0] head;
+      logic [7:0] level, after_pop, level_next;
+      logic [2:0] head, tail, taken;
       logic [2:0] owner [8];
       logic [POSITIONS-1:0] push, accept;
       logic [2:0] place [POSITIONS];
-      logic [3:0] base, filled;
-      logic [2:0] tail;
+      logic [2:0] pushes;
       logic       pop;
       logic [ENTRY_BITS-1:0] bank_out [POSITIONS];
 
-      assign push   = queue_push[e][layer];
-      assign pop    = !closing && occupied != 4'd0;
-      assign base   = closing ? 4'd0 : occupied - 4'(pop);
-      assign tail   = closing ? head : head + occupied[2:0];
-      assign filled = base + 4'(queue_pushes[e][layer]);
+      assign push      = queue_push[e][layer];
+      assign pushes    = queue_pushes[e][layer];
+      assign pop       = !closing && level[0];
+      assign after_pop = closing ? 8'd0 : {1'b0, level[7:1]};
 
-      always_comb
+      always_comb begin
         for (int p = 0; p < POSITIONS; p++) begin
           place[p]  = tail + queue_rank[e][layer][p];
-          accept[p] = push[p] && base + 4'(queue_rank[e][layer][p]) < 4'(ROUTE_QUEUE);
+          accept[p] = push[p] && !after_pop[7 - queue_rank[e][layer][p]];
         end
+        for (int i = 0; i < 8; i++)
+          level_next[i] = 32'(pushes) > i || (i >= 32'(pushes) && after_pop[i - 32'(pushes)]);
+        taken = 3'($countones(accept));
+      end
 
       // one bank per arrival position
       for (genvar p = 0; p < POSITIONS; p++) begin : bank
@@ -227,17 +231,19 @@ module hit_router import seeder_pkg::*; (
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          occupied <= '0;
-          head     <= '0;
+          level <= '0;
+          head  <= '0;
+          tail  <= '0;
           dropped[e][layer] <= '0;
         end else begin
-          occupied <= (filled > 4'(ROUTE_QUEUE)) ? 4'(ROUTE_QUEUE) : filled;
-          head     <= head + 3'(pop);
+          level <= level_next;
+          head  <= closing ? tail : head + 3'(pop);
+          tail  <= tail + taken;
           // a closing queue reports its flushed entries, the new event cannot drop yet
           if (closing)
-            dropped[e][layer] <= occupied;
+            dropped[e][layer] <= level[7] ? 4'd8 : 4'(tail - head);
           else
-            dropped[e][layer] <= (filled > 4'(ROUTE_QUEUE)) ? 4'(filled - 4'(ROUTE_QUEUE)) : 4'd0;
+            dropped[e][layer] <= 4'(pushes - taken);
         end
         for (int p = 0; p < POSITIONS; p++)
           if (accept[p]) owner[place[p]] <= 3'(p);

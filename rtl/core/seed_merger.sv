@@ -199,8 +199,8 @@ module seed_merger import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) check_valid <= 1'b0;
     else     check_valid <= probe_valid;
-    check_first_valid  <= probe_first_valid;
-    check_second_valid <= probe_second_valid;
+    check_first_valid  <= probe_valid && probe_first_valid;
+    check_second_valid <= probe_valid && probe_second_valid;
     check_last         <= probe_valid && probe_last;
     check_first_mask   <= probe_first_mask;
     check_second_mask  <= probe_second_mask;
@@ -221,14 +221,15 @@ module seed_merger import seeder_pkg::*; (
   logic [32:0] position;
   logic [5:0]  count_work;
   logic [7:0]  left_work;
-  seed_word_t  bank [2][SEEDS_MAX];
+  // registers, not LUT RAM: every word has its own write enable
+  (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
   always_comb begin
     logic first_hit, second_hit;
     first_hit  = first_used  || (kept_first && first_meets[0])  || (kept_second && first_meets[1]);
     second_hit = second_used || (kept_first && second_meets[0]) || (kept_second && second_meets[1]);
-    keep_first  = check_valid && check_first_valid && !first_hit;
-    keep_second = check_valid && check_second_valid && !second_hit && !(keep_first && pair_overlap);
+    keep_first  = check_first_valid && !first_hit;
+    keep_second = check_second_valid && !second_hit && !(keep_first && pair_overlap);
   end
 
   always_ff @(posedge clk) begin
@@ -266,10 +267,10 @@ module seed_merger import seeder_pkg::*; (
     for (int k = 0; k < SEEDS_MAX; k++) begin
       if (start)
         bank[!bank_out][k] <= '0;
-      else if (check_valid && keep_second && (keep_first ? k > 0 && position[k-1] : position[k]))
-        bank[bank_work][k] <= check_second_word;
-      else if (check_valid && keep_first && position[k])
+      else if (keep_first && position[k])
         bank[bank_work][k] <= check_first_word;
+      else if (keep_second && (keep_first ? k > 0 && position[k-1] : position[k]))
+        bank[bank_work][k] <= check_second_word;
     end
 
   always_ff @(posedge clk)

@@ -5,9 +5,10 @@ module tb_sequencer;
   import seeder_pkg::*;
 
   localparam int MARKERS = 14;
-  // core cycle of each marker's first edge; 140 and 352 come early and must not be scheduled
+  // core cycle of each marker's first edge; 140 and 352 come early and must not be scheduled, and
+  // the reload at 496 reaches the event of 348 in the cycle of its record, too late for it
   localparam int MARKER_AT [MARKERS] = '{20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
-  localparam bit RELOAD_AT [MARKERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0};
+  localparam bit RELOAD_AT [MARKERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
   localparam int STAGES = 9;
   localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 75, 73, 131, 149, 150};
   localparam int END_CYCLE = 800;
