@@ -11,12 +11,11 @@ from collections import Counter
 from multiprocessing import Pool
 
 from .board import process_event
-from .engine import PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, Candidate
-from .engine import position
+from .engine import PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
 from .events import deal_hits, generate_event, hit_ids, hit_word
 from .params import AXIAL_LAYERS, BOARDS, CELLS, CELLS_PER_ENGINE, HITS_MAX, params_for
-from .tables import TABLES
 from .receiver import good_frame
+from .tables import TABLES
 
 TARGETS = {'A': 0.98, 'B': 0.95}
 CHUNK = 250
@@ -24,8 +23,8 @@ SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m')
 LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
           'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
-          'line solution limit', 'line test, wrong sides', 'line test', 'rank overflow', 'lost in ranking', 'merge overflow',
-          'lost in merging')
+          'line solution limit', 'line test, wrong sides', 'line test', 'rank overflow',
+          'lost in ranking', 'merge overflow', 'lost in merging')
 
 
 def true_signs(track):
@@ -272,8 +271,9 @@ def summary(result):
         result['hits_mean'], result['truncated_events'], result['hits_lost_per_event'],
         result['hits_lost_fraction']))
     lines.append('losses: ' + ', '.join('%s %d' % item for item in result['losses'].items() if item[1]))
-    lines.append('overflow counts: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_counts'].items())))
-    lines.append('overflow events: ' + ', '.join('%s %d' % item for item in sorted(result['overflow_events'].items())))
+    for name in ('overflow_counts', 'overflow_events'):
+        items = sorted(result[name].items())
+        lines.append(name.replace('_', ' ') + ': ' + ', '.join('%s %d' % item for item in items))
     c = result['candidates']
     lines.append('candidates real %d, fake %d; line-tested real %d, fake %d; seeded real %d, fake %d' % (
         c['candidates_real'], c['candidates_fake'], c['tested_real'], c['tested_fake'],
@@ -283,7 +283,8 @@ def summary(result):
     lines.append('lost in ranking, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
         result['ranking_medians'][key] for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')))
     for key, value in result['load'].items():
-        lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (key, value['mean'], value['p999'], value['max']))
+        lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (
+            key, value['mean'], value['p999'], value['max']))
     return '\n'.join(lines)
 
 

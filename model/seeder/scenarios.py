@@ -4,11 +4,11 @@ import math
 from dataclasses import dataclass
 
 from .board import process_event
-from .events import (CELL_ANGLE, Event, Hit, add_track_hits, deal_hits, generate_event, hit_ids,
-                     hit_word, noise_hits, random_track, signal_hits_per_layer, HITS_PER_LAYER,
-                     azimuth)
-from .params import (AXIAL_LAYERS, CELLS, CELLS_PER_BOARD, CELLS_PER_ENGINE, HITS_MAX, LAYERS,
-                     LAYER_RADIUS, params_for)
+from .events import (HITS_PER_LAYER, Event, Hit, add_track_hits, azimuth, deal_hits,
+                     generate_event, hit_ids, hit_word, noise_hits, random_track,
+                     signal_hits_per_layer)
+from .params import (AXIAL_LAYERS, CELL_ANGLE, CELLS, CELLS_PER_BOARD, CELLS_PER_ENGINE, HITS_MAX,
+                     LAYERS, params_for)
 from .receiver import good_frame
 from .tables import TABLES
 

@@ -30,7 +30,8 @@ def checks():
     for variant in 'AB':
         params = params_for(variant)
         if params.f != (params.t_r + 124) // 64:
-            failures.append('variant %s prefilter %d does not follow T_R %d' % (variant, params.f, params.t_r))
+            failures.append('variant %s prefilter %d does not follow T_R %d'
+                            % (variant, params.f, params.t_r))
     if any(len(table) != 2048 or max(table) > 31 for table in TABLES):
         failures.append('drift tables are not 2048 entries of 0 to 31')
     return failures

@@ -56,7 +56,8 @@ def engine_lines(out, engine, index):
 
     writes = []
     for layer in range(LAYERS):
-        for (hit_id, rho, drift), cycle in zip(route.writes[engine][layer], route.write_cycles[engine][layer]):
+        cycles = route.write_cycles[engine][layer]
+        for (hit_id, rho, drift), cycle in zip(route.writes[engine][layer], cycles):
             writes.append((cycle, layer, hit_id, rho - SLICE_LOW[layer], drift))
     lines += ['W %d %d %d %d' % write[1:] for write in sorted(writes)]
 
