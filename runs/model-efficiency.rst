@@ -42,6 +42,10 @@ Truncation is four times more frequent than the specification's Poisson
 estimate of 1.8%, and seven times more hits are lost (0.70 per event against
 0.10). The hits of a track arrive together, six at a time, so the hit count
 per event spreads much more widely than a Poisson count of the same mean.
+The truncated events are also the ones with many tracks, so truncation
+costs 2.3% of the tracks although it drops only 0.42% of the hits. Together
+with the hit inefficiency that is 3.3% in variant A, more than its whole
+loss budget of 2%, whatever the engines do.
 
 Lost tracks
 -----------
