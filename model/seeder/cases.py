@@ -182,6 +182,23 @@ def build_cases(variant, rng):
     return cases
 
 
+def router_drop_case(variant, rng):
+    """Every second event crowds one layer of one engine until its router queue overflows."""
+    events = []
+    for index in range(24):
+        if index % 2:
+            crowd = index // 2
+            events.append(scenarios.crowded_layer_event(rng, 1, variant, crowd % 4, crowd % 6,
+                                                        40 + 5 * crowd))
+        else:
+            events.append(scenarios.nominal(rng, 1, variant))
+    case = CaseBuilder(variant, 'router_drop', 1, '24 events, every second one with 40 to 95 extra '
+                       'hits in one layer of one engine', events, rng)
+    crowded = list(range(1, 24, 2))
+    case.faults.append({'kind': 'crowded_layer', 'lane': 'none', 'events': crowded})
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description='write the board testbench cases')
     parser.add_argument('--out', default='tests/cases')
@@ -190,6 +207,7 @@ def main():
         rng = random.Random(SEED * 10 + number)
         for case in build_cases(variant, rng):
             print(case.write(args.out))
+        print(router_drop_case(variant, random.Random(SEED * 10 + 2 + number)).write(args.out))
 
 
 if __name__ == '__main__':

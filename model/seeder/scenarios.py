@@ -158,3 +158,17 @@ def twins_event(rng, board, variant, engine, n_tracks=3, twins=4):
     event = with_noise(rng, board, variant, tracks, noise_scale=0.2)
     event.hits += fakes
     return dealt(event, rng)
+
+
+def crowded_layer_event(rng, board, variant, engine, layer, count=80):
+    """A nominal event with many extra hits in one layer of one engine, enough to fill its
+    router queue. Noise hits are removed so that the event still fits the link."""
+    event = generate_event(rng, board, variant, params_for(variant))
+    first = CELLS_PER_BOARD * board + CELLS_PER_ENGINE * engine
+    crowd = [Hit((first + rng.randrange(CELLS_PER_ENGINE)) % CELLS, layer, rng.randrange(250))
+             for _ in range(count)]
+    signal = [hit for hit in event.hits if hit.track is not None]
+    noise = [hit for hit in event.hits if hit.track is None]
+    rng.shuffle(noise)
+    event.hits = signal + noise[:max(0, HITS_MAX - count - len(signal))] + crowd
+    return dealt(event, rng)
