@@ -120,37 +120,38 @@ module engine_circle import seeder_pkg::*; #(
     end
   end
 
-  // smallest |R|, tree of pairs
-  logic       level1_pass [4];
-  logic [2:0] level1_index [4];
-  logic [8:0] level1_abs [4];
-  logic       level2_pass [2];
-  logic [2:0] level2_index [2];
-  logic [8:0] level2_abs [2];
+  // smallest |R|, lowest index on a tie: every pair is compared at once, so the winner is
+  // found in one compare level instead of three
   logic       best_pass;
   logic [2:0] best_index;
+  logic [7:0] winner;
+  logic signed [9:0]  best_r;
+  logic signed [11:0] best_k;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      logic take_high;
-      take_high = c3_pass[2*n+1] && (!c3_pass[2*n] || c3_abs_r[2*n+1] < c3_abs_r[2*n]);
-      level1_pass[n]  = c3_pass[2*n] || c3_pass[2*n+1];
-      level1_index[n] = take_high ? 3'(2*n+1) : 3'(2*n);
-      level1_abs[n]   = take_high ? c3_abs_r[2*n+1] : c3_abs_r[2*n];
+    logic no_greater [8][8];
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++)
+        no_greater[i][j] = c3_abs_r[i] <= c3_abs_r[j];
+    for (int i = 0; i < 8; i++) begin
+      winner[i] = c3_pass[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j < i && c3_pass[j] && no_greater[j][i])
+          winner[i] = 1'b0;
+        if (j > i && c3_pass[j] && !no_greater[i][j])
+          winner[i] = 1'b0;
+      end
     end
-    for (int n = 0; n < 2; n++) begin
-      logic take_high;
-      take_high = level1_pass[2*n+1] && (!level1_pass[2*n] || level1_abs[2*n+1] < level1_abs[2*n]);
-      level2_pass[n]  = level1_pass[2*n] || level1_pass[2*n+1];
-      level2_index[n] = take_high ? level1_index[2*n+1] : level1_index[2*n];
-      level2_abs[n]   = take_high ? level1_abs[2*n+1] : level1_abs[2*n];
-    end
-    begin
-      logic take_high;
-      take_high  = level2_pass[1] && (!level2_pass[0] || level2_abs[1] < level2_abs[0]);
-      best_pass  = level2_pass[0] || level2_pass[1];
-      best_index = take_high ? level2_index[1] : level2_index[0];
-    end
+    best_pass  = |c3_pass;
+    best_index = '0;
+    best_r     = '0;
+    best_k     = '0;
+    for (int i = 0; i < 8; i++)
+      if (winner[i]) begin
+        best_index = best_index | 3'(i);
+        best_r     = best_r | c3_r[i];
+        best_k     = best_k | c3_k[i];
+      end
   end
 
   logic               c4_valid;
@@ -164,8 +165,8 @@ module engine_circle import seeder_pkg::*; #(
   always_ff @(posedge clk) begin
     c4_valid    <= c3_valid && best_pass && !rst;
     c4_signs    <= best_index;
-    c4_r        <= c3_r[best_index];
-    c4_k        <= c3_k[best_index];
+    c4_r        <= best_r;
+    c4_k        <= best_k;
     c4_inner_id <= c3_inner_id;
     c4_outer_id <= c3_outer_id;
     c4_middle_id <= c3_middle_id;

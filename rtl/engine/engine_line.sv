@@ -171,6 +171,9 @@ module engine_line import seeder_pkg::*; #(
   logic [1:0]        s2_v5 [3];
   logic [4:0]        s2_d2;
   hit_id_t           s2_id2;
+  logic signed [10:0] s2_base12 [4];
+  logic signed [10:0] s2_base23 [3];
+  logic signed [10:0] s2_wbase;
 
   always_ff @(posedge clk) begin
     s2_valid  <= s1_valid && !rst;
@@ -182,6 +185,11 @@ module engine_line import seeder_pkg::*; #(
     s2_d1     <= cells1_d;
     s2_d2     <= layer3_d;
     s2_id2    <= layer3_id;
+    for (int k = 0; k < 4; k++)
+      s2_base12[k] <= -11'sd39 - 11'(s1_info.frac1) + 11'(64 * k);
+    for (int k = 0; k < 3; k++)
+      s2_base23[k] <= -11'sd27 - 11'(s1_info.frac3) + 11'(64 * k);
+    s2_wbase  <= -11'sd448 - 11'(s1_info.low_frac) + 11'(64 * s1_offset);
     s2_v1     <= cells1_v;
     for (int j = 0; j < 3; j++) begin
       s2_d5[j] <= cells5_d[j];
@@ -212,11 +220,11 @@ module engine_line import seeder_pkg::*; #(
     s3_id2   <= s2_id2;
     for (int side = 0; side < 2; side++) begin
       d2 = (side != 0) ? -11'(s2_d2) : 11'(s2_d2);
-      w2 = -11'sd448 - 11'(s2_info.low_frac) + 11'(64 * s2_offset) + d2;
+      w2 = s2_wbase + d2;
       side_ok = (w2 >= -LIMIT_W2) && (w2 <= LIMIT_W2);
       s3_w2[side] <= w2[9:0];
       for (int k = 0; k < 4; k++) begin
-        cell_base = -11'sd39 - 11'(s2_info.frac1) + 11'(64 * k) + d2;
+        cell_base = s2_base12[k] + d2;
         for (int slot = 0; slot < 2; slot++)
           for (int s1 = 0; s1 < 2; s1++) begin
             e = (s1 != 0) ? cell_base - 11'(s2_d1[k][slot]) : cell_base + 11'(s2_d1[k][slot]);
@@ -226,7 +234,7 @@ module engine_line import seeder_pkg::*; #(
           end
       end
       for (int k = 0; k < 3; k++) begin
-        cell_base = -11'sd27 - 11'(s2_info.frac3) + 11'(64 * k) + d2;
+        cell_base = s2_base23[k] + d2;
         for (int slot = 0; slot < 2; slot++)
           for (int s3 = 0; s3 < 2; s3++) begin
             e = (s3 != 0) ? cell_base - 11'(s2_d5[k][slot]) : cell_base + 11'(s2_d5[k][slot]);
@@ -235,6 +243,52 @@ module engine_line import seeder_pkg::*; #(
                                                  && (e >= -LIMIT_23) && (e <= LIMIT_23);
           end
       end
+    end
+  end
+
+  // solutions ahead of each one, counted per cell and then across cells to keep the
+  // prefix shallow
+  function automatic logic [4:0] ahead_count(logic [15:0] pass, int n);
+    logic [4:0] cells, in_cell;
+    cells  = '0;
+    in_cell = '0;
+    for (int c = 0; c < 4; c++)
+      if (c < n / 4)
+        cells = cells + 5'(pass[4*c]) + 5'(pass[4*c+1]) + 5'(pass[4*c+2]) + 5'(pass[4*c+3]);
+    for (int m = 4 * (n / 4); m < n; m++)
+      in_cell = in_cell + 5'(pass[m]);
+    return cells + in_cell;
+  endfunction
+
+  logic              s3b_valid, s3b_last;
+  info_t             s3b_info;
+  logic signed [7:0] s3b_c1, s3b_c5;
+  hit_id_t           s3b_id2;
+  logic signed [9:0] s3b_w2 [2];
+  logic [15:0]       s3b_pass1 [2];
+  logic [11:0]       s3b_pass5 [2];
+  logic signed [6:0] s3b_e12 [2][16];
+  logic signed [5:0] s3b_e23 [2][12];
+  logic [4:0]        s3b_ahead1 [2][17];
+  logic [4:0]        s3b_ahead5 [2][13];
+
+  always_ff @(posedge clk) begin
+    s3b_valid <= s3_valid && !rst;
+    s3b_last  <= s3_last;
+    s3b_info  <= s3_info;
+    s3b_c1    <= s3_c1;
+    s3b_c5    <= s3_c5;
+    s3b_id2   <= s3_id2;
+    s3b_w2    <= s3_w2;
+    s3b_pass1 <= s3_pass1;
+    s3b_pass5 <= s3_pass5;
+    s3b_e12   <= s3_e12;
+    s3b_e23   <= s3_e23;
+    for (int side = 0; side < 2; side++) begin
+      for (int n = 0; n <= 16; n++)
+        s3b_ahead1[side][n] <= ahead_count(s3_pass1[side], n);
+      for (int n = 0; n <= 12; n++)
+        s3b_ahead5[side][n] <= ahead_count({4'b0, s3_pass5[side]}, n);
     end
   end
 
@@ -253,68 +307,54 @@ module engine_line import seeder_pkg::*; #(
   logic [5:0]        s4_cut;
 
   always_ff @(posedge clk) begin
-    logic [4:0] count;
     logic [5:0] cut;
-    s4_valid <= s3_valid && !rst;
-    s4_last  <= s3_last;
-    s4_info  <= s3_info;
-    s4_c1    <= s3_c1;
-    s4_c5    <= s3_c5;
-    s4_id2   <= s3_id2;
-    s4_w2    <= s3_w2;
+    s4_valid <= s3b_valid && !rst;
+    s4_last  <= s3b_last;
+    s4_info  <= s3b_info;
+    s4_c1    <= s3b_c1;
+    s4_c5    <= s3b_c5;
+    s4_id2   <= s3b_id2;
+    s4_w2    <= s3b_w2;
     cut = '0;
     for (int side = 0; side < 2; side++) begin
       logic [3:0]        keep1, keep5;
       logic signed [6:0] e12 [4];
       logic signed [5:0] e23 [4];
       logic [3:0]        source1 [4], source5 [4];
-      logic [2:0]        before1 [16], before5 [12];
+      if (s3b_ahead1[side][16] > 5'd4)
+        cut = cut + 6'(s3b_ahead1[side][16]) - 6'd4;
+      if (s3b_ahead5[side][12] > 5'd4)
+        cut = cut + 6'(s3b_ahead5[side][12]) - 6'd4;
       for (int i = 0; i < 4; i++) begin
-        e12[i] = '0;
-        e23[i] = '0;
+        keep1[i]   = 1'b0;
+        keep5[i]   = 1'b0;
+        e12[i]     = '0;
+        e23[i]     = '0;
         source1[i] = '0;
         source5[i] = '0;
-      end
-      count = '0;
-      for (int n = 0; n < 16; n++) begin
-        before1[n] = (count > 5'd4) ? 3'd4 : 3'(count);
-        count = count + 5'(s3_pass1[side][n]);
-      end
-      if (count > 5'd4)
-        cut = cut + 6'(count) - 6'd4;
-      count = '0;
-      for (int n = 0; n < 12; n++) begin
-        before5[n] = (count > 5'd4) ? 3'd4 : 3'(count);
-        count = count + 5'(s3_pass5[side][n]);
-      end
-      if (count > 5'd4)
-        cut = cut + 6'(count) - 6'd4;
-      for (int i = 0; i < 4; i++) begin
-        keep1[i] = 1'b0;
-        keep5[i] = 1'b0;
         for (int n = 0; n < 16; n++)
-          if (s3_pass1[side][n] && before1[n] == 3'(i)) begin
+          if (s3b_pass1[side][n] && s3b_ahead1[side][n] == 5'(i)) begin
             keep1[i]   = 1'b1;
-            e12[i]     = e12[i] | s3_e12[side][n];
+            e12[i]     = e12[i] | s3b_e12[side][n];
             source1[i] = source1[i] | 4'(n);
           end
         for (int n = 0; n < 12; n++)
-          if (s3_pass5[side][n] && before5[n] == 3'(i)) begin
+          if (s3b_pass5[side][n] && s3b_ahead5[side][n] == 5'(i)) begin
             keep5[i]   = 1'b1;
-            e23[i]     = e23[i] | s3_e23[side][n];
+            e23[i]     = e23[i] | s3b_e23[side][n];
             source5[i] = source5[i] | 4'(n);
           end
       end
-      s4_keep1[side]   <= keep1;
-      s4_keep5[side]   <= keep5;
-      s4_e12[side]     <= e12;
-      s4_e23[side]     <= e23;
+      s4_keep1[side] <= keep1;
+      s4_keep5[side] <= keep5;
+      s4_e12[side]   <= e12;
+      s4_e23[side]   <= e23;
       for (int i = 0; i < 4; i++) begin
-        s4_addr1[side][i] <= {s3_info.space, 6'(s3_c1 + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
-        s4_addr5[side][i] <= {s3_info.space, 6'(s3_c5 + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
+        s4_addr1[side][i] <= {s3b_info.space, 6'(s3b_c1 + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
+        s4_addr5[side][i] <= {s3b_info.space, 6'(s3b_c5 + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
       end
     end
-    s4_cut <= s3_valid ? cut : 6'd0;
+    s4_cut <= s3b_valid ? cut : 6'd0;
   end
 
   // line residual terms
@@ -385,80 +425,90 @@ module engine_line import seeder_pkg::*; #(
         end
   end
 
-  // smallest |M|, earliest on a tie, first in groups of eight
+  // smallest |M|, earliest on a tie, in three steps of two compare levels
   function automatic logic later_wins(logic early_ok, logic [10:0] early_abs, logic late_ok, logic [10:0] late_abs);
     return late_ok && (!early_ok || late_abs < early_abs);
   endfunction
 
-  logic              s7_valid, s7_last;
-  info_t             s7_info;
-  logic signed [7:0] s7_c1, s7_c5;
-  hit_id_t           s7_id2;
-  logic signed [9:0] s7_w2 [2];
-  logic signed [5:0] s7_e23 [2][4];
-  logic [8:0]        s7_addr1 [2][4];
-  logic [8:0]        s7_addr5 [2][4];
-  logic [3:0]        s7_ok;
-  logic [10:0]       s7_abs [4];
-  logic [4:0]        s7_pick [4];
+  typedef struct packed {
+    logic        ok;
+    logic [10:0] abs_m;
+    logic [4:0]  pick;
+  } match_t;
+
+  function automatic match_t best_of_four(match_t m0, match_t m1, match_t m2, match_t m3);
+    match_t first_pair, second_pair;
+    first_pair  = later_wins(m0.ok, m0.abs_m, m1.ok, m1.abs_m) ? m1 : m0;
+    second_pair = later_wins(m2.ok, m2.abs_m, m3.ok, m3.abs_m) ? m3 : m2;
+    return later_wins(first_pair.ok, first_pair.abs_m, second_pair.ok, second_pair.abs_m) ? second_pair : first_pair;
+  endfunction
+
+  logic              s7c_valid, s7c_last, s8c_valid, s8c_last;
+  info_t             s7c_info, s8c_info;
+  hit_id_t           s7c_id2, s8c_id2;
+  logic signed [9:0] s7c_w2 [2], s8c_w2 [2];
+  logic signed [5:0] s7c_e23 [2][4], s8c_e23 [2][4];
+  logic [8:0]        s7c_addr1 [2][4], s8c_addr1 [2][4];
+  logic [8:0]        s7c_addr5 [2][4], s8c_addr5 [2][4];
+  match_t            s7_match [8];
+  match_t            s8_match [2];
 
   always_ff @(posedge clk) begin
-    s7_valid   <= s6_valid && !rst;
-    s7_last    <= s6_last;
-    s7_info    <= s6_info;
-    s7_c1      <= s6_c1;
-    s7_c5      <= s6_c5;
-    s7_id2     <= s6_id2;
-    s7_w2      <= s6_w2;
-    s7_e23     <= s6_e23;
-    s7_addr1   <= s6_addr1;
-    s7_addr5   <= s6_addr5;
-    for (int g = 0; g < 4; g++) begin
-      logic        ok [8];
-      logic [10:0] abs_m [8];
-      logic [4:0]  pick [8];
-      for (int n = 0; n < 8; n++) begin
-        ok[n]    = s6_match[8*g + n];
-        abs_m[n] = s6_abs[8*g + n];
-        pick[n]  = 5'(8*g + n);
-      end
-      for (int width = 1; width < 8; width = width * 2)
-        for (int n = 0; n < 8; n = n + 2 * width)
-          if (later_wins(ok[n], abs_m[n], ok[n + width], abs_m[n + width])) begin
-            ok[n]    = 1'b1;
-            abs_m[n] = abs_m[n + width];
-            pick[n]  = pick[n + width];
-          end
-      s7_ok[g]   <= ok[0];
-      s7_abs[g]  <= abs_m[0];
-      s7_pick[g] <= pick[0];
-    end
+    match_t m [32];
+    for (int n = 0; n < 32; n++)
+      m[n] = '{ok: s6_match[n], abs_m: s6_abs[n], pick: 5'(n)};
+    for (int g = 0; g < 8; g++)
+      s7_match[g] <= best_of_four(m[4*g], m[4*g+1], m[4*g+2], m[4*g+3]);
+    s7c_valid <= s6_valid && !rst;
+    s7c_last  <= s6_last;
+    s7c_info  <= s6_info;
+    s7c_id2   <= s6_id2;
+    s7c_w2    <= s6_w2;
+    s7c_e23   <= s6_e23;
+    s7c_addr1 <= s6_addr1;
+    s7c_addr5 <= s6_addr5;
+  end
+
+  always_ff @(posedge clk) begin
+    s8_match[0] <= best_of_four(s7_match[0], s7_match[1], s7_match[2], s7_match[3]);
+    s8_match[1] <= best_of_four(s7_match[4], s7_match[5], s7_match[6], s7_match[7]);
+    s8c_valid   <= s7c_valid && !rst;
+    s8c_last    <= s7c_last;
+    s8c_info    <= s7c_info;
+    s8c_id2     <= s7c_id2;
+    s8c_w2      <= s7c_w2;
+    s8c_e23     <= s7c_e23;
+    s8c_addr1   <= s7c_addr1;
+    s8c_addr5   <= s7c_addr5;
   end
 
   // best of the slot, then best of the candidate
   logic              slot_ok;
   logic [10:0]       slot_abs;
   logic [4:0]        slot_pick;
+  logic              s7_valid, s7_last;
+  info_t             s7_info;
+  hit_id_t           s7_id2;
+  logic signed [9:0] s7_w2 [2];
+  logic signed [5:0] s7_e23 [2][4];
+  logic [8:0]        s7_addr1 [2][4];
+  logic [8:0]        s7_addr5 [2][4];
 
   always_comb begin
-    logic        ok [4];
-    logic [10:0] abs_m [4];
-    logic [4:0]  pick [4];
-    for (int n = 0; n < 4; n++) begin
-      ok[n]    = s7_ok[n];
-      abs_m[n] = s7_abs[n];
-      pick[n]  = s7_pick[n];
-    end
-    for (int width = 1; width < 4; width = width * 2)
-      for (int n = 0; n < 4; n = n + 2 * width)
-        if (later_wins(ok[n], abs_m[n], ok[n + width], abs_m[n + width])) begin
-          ok[n]    = 1'b1;
-          abs_m[n] = abs_m[n + width];
-          pick[n]  = pick[n + width];
-        end
-    slot_ok   = ok[0];
-    slot_abs  = abs_m[0];
-    slot_pick = pick[0];
+    match_t slot_best;
+    slot_best = later_wins(s8_match[0].ok, s8_match[0].abs_m, s8_match[1].ok, s8_match[1].abs_m)
+              ? s8_match[1] : s8_match[0];
+    slot_ok   = slot_best.ok;
+    slot_abs  = slot_best.abs_m;
+    slot_pick = slot_best.pick;
+    s7_valid  = s8c_valid;
+    s7_last   = s8c_last;
+    s7_info   = s8c_info;
+    s7_id2    = s8c_id2;
+    s7_w2     = s8c_w2;
+    s7_e23    = s8c_e23;
+    s7_addr1  = s8c_addr1;
+    s7_addr5  = s8c_addr5;
   end
 
   logic              first_slot;
