@@ -68,34 +68,30 @@ define write_stamp
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
-SYNTH_INPUTS = flow/synth.tcl flow/files.f $(sort $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/tables/*))
+SYNTH_INPUTS = flow/synth.sh flow/synth.tcl flow/files.f $(sort $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/tables/*))
 PNR_INPUTS = flow/pnr.sh $(sort $(wildcard constraints/*.lpf))
 
 $(FLOW_BUILD)/%/synth.stamp: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),echo variant $*; yosys -V)
 
-# Synthesis writes into a folder of its own and moves the netlist in place,
-# because a CI run can start synth-A and pack-check-A side by side.
+# CI and release runs start the targets of one variant side by side, so a
+# long stage takes a lock and skips the work when another run finished it.
 $(FLOW_BUILD)/%/seeder_top.json: $(FLOW_BUILD)/%/synth.stamp
-	rm -rf $(@D)/synth.$$$$ && mkdir -p $(@D)/synth.$$$$ && \
-	VARIANT=$* OUT=$(@D)/synth.$$$$ yosys -q -l $(@D)/synth.$$$$/synth.log -c flow/synth.tcl \
-	  || { tail -n 30 $(@D)/synth.$$$$/synth.log; exit 1; }; \
-	mv $(@D)/synth.$$$$/synth.log $(@D)/synth.log; \
-	mv $(@D)/synth.$$$$/utilisation.txt $(@D)/utilisation.txt; \
-	mv $(@D)/synth.$$$$/seeder_top.json $@; rm -rf $(@D)/synth.$$$$
+	flock $(@D)/synth.lock $(SHELL) -c '[ $@ -nt $< ] || flow/synth.sh $* $(@D)'
 
 $(FLOW_BUILD)/%/pack.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
 	$(call write_stamp,$< $(PNR_INPUTS),nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_BUILD)/%/pack.done: $(FLOW_BUILD)/%/pack.stamp
-	flow/pnr.sh pack $(@D)/seeder_top.json $(@D) $(PNR_SEED)
-	touch $@
+	flock $(@D)/pack.lock $(SHELL) -c '[ $@ -nt $< ] || \
+	  { flow/pnr.sh pack $(@D)/seeder_top.json $(@D) $(PNR_SEED) && touch $@; }'
 
 $(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
 	$(call write_stamp,$< $(PNR_INPUTS),echo seed $(PNR_SEED); nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_BUILD)/%/seeder_top.config: $(FLOW_BUILD)/%/route.stamp
-	flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }
+	flock $(@D)/route.lock $(SHELL) -c '[ $@ -nt $< ] || \
+	  flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }'
 
 $(FLOW_BUILD)/%/seeder_top.bit: $(FLOW_BUILD)/%/seeder_top.config flow/pack.sh
 	flow/pack.sh $< $@
