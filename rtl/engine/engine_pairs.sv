@@ -157,16 +157,22 @@ module engine_pairs import seeder_pkg::*; #(
     return v;
   endfunction
 
-  // loader, stage B: lane counts into the buffer
-  localparam int FW = 5 + 4 * NW + 7 * P;
+  // loader, stage B: window into the buffer; pair counts for the overflow one cycle later
+  localparam int FW = 5 + 4 * NW;
 
   logic [FW-1:0]  buffer [16];
   logic [7*P-1:0] win_counts;
-  logic [9:0]     win_total;
+  logic           count_valid;
+  logic [9:0]     count_total;
+  logic [13:0]    total_pairs;
+
+  always_ff @(posedge clk) begin
+    if (win_valid)
+      buffer[win_index] <= {win_rho, win_in, win_out};
+  end
 
   always_comb begin
     logic [NB-1:0] v;
-    win_total = '0;
     for (int lane = 0; lane < P; lane++) begin
       logic [6:0] n;
       v = lane_vector(lane, win_in, win_out);
@@ -174,22 +180,22 @@ module engine_pairs import seeder_pkg::*; #(
       for (int k = 0; k < NB; k++)
         n = n + 7'(v[k]);
       win_counts[7*lane +: 7] = n;
-      win_total = win_total + 10'(n);
     end
   end
 
-  logic [13:0] total_pairs;
-
   always_ff @(posedge clk) begin
-    if (win_valid)
-      buffer[win_index] <= {win_rho, win_in, win_out, win_counts};
-  end
-
-  always_ff @(posedge clk) begin
+    count_valid <= win_valid && !rst;
+    begin
+      logic [9:0] sum;
+      sum = '0;
+      for (int lane = 0; lane < P; lane++)
+        sum = sum + 10'(win_counts[7*lane +: 7]);
+      count_total <= sum;
+    end
     if (rst || start)
       total_pairs <= '0;
-    else if (win_valid)
-      total_pairs <= total_pairs + 14'(win_total);
+    else if (count_valid)
+      total_pairs <= total_pairs + 14'(count_total);
   end
 
   // enumerator
@@ -201,7 +207,6 @@ module engine_pairs import seeder_pkg::*; #(
   logic [4:0]      current_rho;
   logic [4:0]      next_entry;
   logic [NB-1:0]   lane_pairs [P];
-  logic [6:0]      lane_count [P];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -215,20 +220,25 @@ module engine_pairs import seeder_pkg::*; #(
   logic            load_now;
   logic [FW-1:0]   load_word;
   logic [NB-1:0]   lowest [P];
+  logic [NB-1:0]   remaining [P];
+  logic [P-1:0]    lane_busy;
 
+  // a middle hit ends when no lane has more than one pair left
   always_comb begin
     last_step = 1'b1;
-    for (int lane = 0; lane < P; lane++)
-      if (lane_count[lane] > 7'd1)
+    for (int lane = 0; lane < P; lane++) begin
+      lowest[lane]    = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
+      remaining[lane] = lane_pairs[lane] & ~lowest[lane];
+      lane_busy[lane] = |lane_pairs[lane];
+      if (|remaining[lane])
         last_step = 1'b0;
+    end
     load_entry = start_pipe[0] ? 5'd0 : next_entry;
     load_now   = (start_pipe[0] || (running && current_valid && last_step)) && (load_entry < middle_count);
     if (win_valid && win_index == load_entry[3:0])
-      load_word = {win_rho, win_in, win_out, win_counts};
+      load_word = {win_rho, win_in, win_out};
     else
       load_word = buffer[load_entry[3:0]];
-    for (int lane = 0; lane < P; lane++)
-      lowest[lane] = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
   end
 
   always_ff @(posedge clk) begin
@@ -252,20 +262,15 @@ module engine_pairs import seeder_pkg::*; #(
         current_index <= load_entry[3:0];
         current_rho   <= load_word[FW-1 -: 5];
         next_entry    <= load_entry + 5'd1;
-        for (int lane = 0; lane < P; lane++) begin
-          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[7*P + 2*NW - 1 -: 2*NW]);
-          lane_count[lane] <= load_word[7*lane +: 7];
-        end
+        for (int lane = 0; lane < P; lane++)
+          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[2*NW-1:0]);
       end else if (start_pipe[0] || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
         for (int lane = 0; lane < P; lane++)
-          lane_count[lane] <= '0;
+          lane_pairs[lane] <= '0;
       end else if (running && current_valid) begin
-        for (int lane = 0; lane < P; lane++) begin
-          lane_pairs[lane] <= lane_pairs[lane] & ~lowest[lane];
-          if (lane_count[lane] != 7'd0)
-            lane_count[lane] <= lane_count[lane] - 7'd1;
-        end
+        for (int lane = 0; lane < P; lane++)
+          lane_pairs[lane] <= remaining[lane];
       end
     end
   end
@@ -291,7 +296,7 @@ module engine_pairs import seeder_pkg::*; #(
       for (int k = 0; k < NB; k++)
         if (lowest[lane][k])
           c = c | code_of(lane, k);
-      pair_valid[lane]      <= !rst && running && current_valid && (lane_count[lane] != 7'd0);
+      pair_valid[lane]      <= !rst && running && current_valid && lane_busy[lane];
       pair_inner_cell[lane] <= 6'(current_rho) + 6'(c[11:7]) + 6'(8 - W);
       pair_inner_slot[lane] <= c[6];
       pair_outer_cell[lane] <= 6'(current_rho) + 6'(c[5:1]) + 6'(8 - W);
