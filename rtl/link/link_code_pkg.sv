@@ -86,15 +86,15 @@ package link_code_pkg;
     return encode_finish(encode_split(k, d), rd);
   endfunction
 
-  // returns {invalid, k, byte}; a code is valid when the encoder produces
-  // it for some byte and either running disparity
-  function automatic logic [9:0] decode(input logic [9:0] code);
+  // Decoding is split in the same way: a table lookup gives {k, byte}, and
+  // the code is valid when the encoder produces it for that byte and either
+  // running disparity.
+  function automatic logic [8:0] decode_lookup(input logic [9:0] code);
     logic [5:0] six;
     logic [3:0] four, four_k;
     logic [4:0] x;
     logic [2:0] y;
     logic       k28, k;
-    logic [10:0] minus, plus;
     six  = code[9:4];
     four = code[3:0];
 
@@ -120,9 +120,21 @@ package link_code_pkg;
 
     k = k28 || ((four == 4'b0111 || four == 4'b1000) &&
                 (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
-    minus = encode(k, {y, x}, 1'b0);
-    plus  = encode(k, {y, x}, 1'b1);
-    return {minus[9:0] != code && plus[9:0] != code, k, y, x};
+    return {k, y, x};
+  endfunction
+
+  function automatic logic decode_invalid(input logic [9:0] code, input logic [16:0] split);
+    logic [10:0] minus, plus;
+    minus = encode_finish(split, 1'b0);
+    plus  = encode_finish(split, 1'b1);
+    return minus[9:0] != code && plus[9:0] != code;
+  endfunction
+
+  // returns {invalid, k, byte}
+  function automatic logic [9:0] decode(input logic [9:0] code);
+    logic [8:0] looked_up;
+    looked_up = decode_lookup(code);
+    return {decode_invalid(code, encode_split(looked_up[8], looked_up[7:0])), looked_up};
   endfunction
 
   // CRC-8, polynomial 0x07, initial value 0, no reflection

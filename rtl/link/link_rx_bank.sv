@@ -87,7 +87,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   end
 
   // write progress: accept_position is the next position a lane may hand over,
-  // write_position the next one to reach the RAM
+  // write_position the next one to reach the RAM, and write_gray its Gray
+  // code, kept in step with it rather than converted after it
   logic       running;
   logic       turn;
   logic [6:0] accept_position [LANES];
@@ -115,12 +116,14 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (marker && !running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
         write_position[l] <= {marker_tag, 3'd0};
+        write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
       end else if (running) begin
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
           write_position[l] <= write_position[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
         end
         if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
           pending[l] <= 1'b1;
@@ -134,10 +137,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
         write_position[l] <= '0;
+        write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
       end
-      write_gray[l] <= 7'(to_gray({1'b0, write_position[l]}));
       status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
     end
 

@@ -6,8 +6,8 @@
 // eight hit positions and one status, in order, so the deskew buffer can step
 // its write progress one position at a time even for missing frames.
 module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
-  parameter int WINDOW_FIRST = 1,      // slot cycles after the marker pulse
-  parameter int WINDOW_LAST  = 15
+  parameter int WINDOW_FIRST = 2,      // slot cycles after the marker pulse
+  parameter int WINDOW_LAST  = 16
 ) (
   input  logic         clk,            // link RX clock (SCLK)
   input  logic         eclk,
@@ -84,19 +84,25 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     if (rst) bit_phase <= '0;
   end
 
-  // decode
-  logic       code_valid;
-  logic [9:0] code_register;
-  logic       sym_valid, sym_k, sym_bad;
-  logic [7:0] sym_byte;
+  // decode in two register stages: table lookup, then the validity check
+  logic        code_valid, lookup_valid;
+  logic [9:0]  code_register, lookup_code;
+  logic [8:0]  lookup;
+  logic        sym_valid, sym_k, sym_bad;
+  logic [7:0]  sym_byte;
 
   always_ff @(posedge clk) begin
     code_valid <= symbol_ready;
     code_register <= symbol_code;
-    sym_valid <= code_valid;
-    {sym_bad, sym_k, sym_byte} <= decode(code_register);
+    lookup_valid <= code_valid;
+    lookup_code <= code_register;
+    lookup <= decode_lookup(code_register);
+    sym_valid <= lookup_valid;
+    {sym_k, sym_byte} <= lookup;
+    sym_bad <= decode_invalid(lookup_code, encode_split(lookup[8], lookup[7:0]));
     if (rst) begin
       code_valid <= 1'b0;
+      lookup_valid <= 1'b0;
       sym_valid <= 1'b0;
     end
   end
@@ -169,8 +175,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
 
       // the first symbols after a new lock phase are still in the decoder
       SCAN_COUNT: begin
-        if (timer != 9'd4) timer <= timer + 1'b1;
-        if (sym_valid && timer == 9'd4 && symbols_counted != 6'd40) begin
+        if (timer != 9'd5) timer <= timer + 1'b1;
+        if (sym_valid && timer == 9'd5 && symbols_counted != 6'd40) begin
           symbols_counted <= symbols_counted + 1'b1;
           if (sym_bad) step_errors <= 1'b1;
         end
