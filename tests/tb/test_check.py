@@ -192,3 +192,9 @@ def test_prep_rejects_bad_cases(tmp_path):
     (case / 'lanes.txt').write_text((NOMINAL / 'lanes.txt').read_text())
     (case / 'expected.txt').unlink()
     assert run().returncode != 0
+
+
+def test_shifted_lane_is_decoded_at_its_new_offset(tmp_path):
+    case = ROOT / 'tests' / 'cases' / 'top_A_misaligned_lane'
+    code, output = run_check(case, observed_lines(expected_events(case)), tmp_path)
+    assert code == 0 and ' 0 problems' in output, output
