@@ -59,9 +59,10 @@ the specification's "Link frames" section. The requirements on them are:
 * At the board's pins a lane may lag its nominal position by at most 2
   symbols, including cable skew and drift (*assumed* budget).
 * An event's hits are spread over the lanes so that no lane carries more than
-  8. An event with more than 192 hits is truncated by the transmitter and
-  every lane's truncation flag is set (*assumed*: at a mean of 165 hits
-  1.8% of events are truncated).
+  8. An event with more than 192 hits is truncated by the transmitter, which
+  drops hits of the overlap bands before hits of owned cells, and every
+  lane's truncation flag is set (*assumed*: at a mean of 165 hits 7.3% of
+  events are truncated).
 * Bits 6:4 of every header carry the event number modulo 8, counted from 0 at
   sync.
 * The eye at the board's receiver is open for at least 0.5 UI (1042 ps)
@@ -192,7 +193,7 @@ then      the seeds, 48 bits each, three seeds in four words
 last      bits 35:32 0xE, 31:16 event number, 15:0 record length in words
 ========  =======================================================================
 
-A record has at most 6 + 128 + 43 + 1 = 178 words.
+A record has at most 5 + 128 + 43 + 1 = 177 words.
 
 Where requests meet
 -------------------

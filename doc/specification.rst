@@ -98,8 +98,9 @@ one cell are kept as two hits.
 The generator spreads the event's hits over the 24 lanes the way the
 upstream transmitter does. The hits are put in a random order and dealt round
 robin, hit ``i`` to lane ``i mod 24`` and slot ``i div 24``. An event with
-more than 192 hits keeps the first 192 and sets the truncation flag on every
-lane.
+more than 192 hits first loses hits of the overlap bands, the last ones in
+the random order first, then hits of owned cells, until 192 remain. The
+truncation flag is then set on every lane.
 
 Efficiency and fake rate
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,6 +112,14 @@ carries exactly its three axial hit IDs. Lost hits, link truncation and every
 overflow count as losses. The fake rate is the fraction of output seeds whose
 three axial hits are not all from one signal track. The targets are 98% in
 variant A and 95% in variant B.
+
+The run also reports a looser figure, in which a track is found when a seed
+holds at least two of its axial and two of its stereo hits. It is given for
+information only. The targets apply to the strict definition above.
+
+With a hit efficiency of 0.998 per layer and six hits required, at most
+98.8% of the tracks can be found, so the target of variant A leaves 0.8% for
+every other loss.
 
 Link frames
 -----------
@@ -160,12 +169,15 @@ Hit ``j`` of lane ``l`` has the event-local hit ID ``8*l + j`` (0 to 191).
 The order in which the board processes the hits is a different number, the
 order key ``24*j + l``, because the slots of all lanes arrive side by side.
 
-Link capacity: 24 lanes carry at most 192 hits. The mean is 165, so with a
-Poisson count 1.8% of events exceed 192, and the expected number of hits
-lost to truncation is 0.10 per event, 0.06% of all hits. The model run
-measures both figures with tracks included. The link protocol, with this
-truncation, is an assumption about the upstream transmitter and is marked as
-such in the interface document.
+Link capacity: 24 lanes carry at most 192 hits against a mean of 165. A
+track brings its six hits together, so the count per event has a standard
+deviation of about 18.6 rather than the 12.8 of a Poisson count, and 7.3% of
+events exceed 192 (0.70 hits lost per event, measured by the model). The
+upstream transmitter therefore drops hits of the overlap bands before hits
+of owned cells when it truncates, because an owned track needs overlap hits
+only near the sector edge. The link protocol, with this truncation rule, is
+an assumption about the upstream transmitter and is marked as such in the
+interface document.
 
 Output frame
 ~~~~~~~~~~~~
@@ -263,6 +275,10 @@ disabled        lane disabled by register                 none
 
 A header with a code error counts as an event mismatch. When several causes
 apply, the first row that applies, read from the bottom of the table, wins.
+A lane's frame for slot ``n`` is the first K27.7 that starts between its
+nominal symbol and 2 symbols later. Without one the lane is missing. The
+input truncated bit of the event word is set only by lanes whose status is
+truncated, so header bit 7 of a frame with a CRC or code error is ignored.
 
 A lane that has four missing, code error or event mismatch frames in a row
 is declared unaligned and searches for the comma again. It is aligned again
@@ -301,6 +317,8 @@ routing window, so five lanes are read per core cycle. In each cycle the
 router pushes the arriving hits, in increasing lane order, into one queue per
 engine and sense layer, eight entries deep. Every queue writes one hit per
 cycle, the oldest, into its bins or list, starting the cycle after the push.
+A queue writes before it takes the cycle's pushes, so it holds at most eight
+hits at the end of a cycle. A hit dropped for two engines is counted twice.
 A hit that meets a full queue is dropped and counted. A hit still queued 52
 cycles after the window opens is dropped and counted. The test phase starts
 after that cycle.
@@ -390,19 +408,26 @@ of zero. Variant B passes it when ``|R| <= T_R`` and ``|K + 3*R| <= T_C``.
 There, ``R`` measures the impact parameter (``R = 0.4167 * d0`` rad with
 ``d0`` in m) and ``K + 3*R`` the curvature (``0.2 * kappa`` rad).
 
-Of the passing combinations the one with the smallest ``|R|`` is kept, and of
-equal ones the lowest index ``4*[s1 < 0] + 2*[s2 < 0] + [s3 < 0]``. The pair
-is then a candidate. A pair tested in cycle ``t`` gives its candidate to the
-queue in cycle ``t + 3``, lanes in increasing order, and at most 32
-candidates enter the queue per event. Later ones are dropped and counted as
-work overflow. The candidate's queue index is its entry number, 0 to 31.
+The passing combinations are ordered by ``|R|``, and equal ones by the index
+``4*[s1 < 0] + 2*[s2 < 0] + [s3 < 0]``. The first two (or the only one) are
+kept as the candidate's combinations 0 and 1, and a pair with at least one
+passing combination is a candidate. Two are kept because the mirror of a
+track (all three sides flipped) often has an ``R`` within its resolution,
+while it moves the stereo prediction by up to a cell. Keeping only the best
+``|R|`` picked the wrong sides for about a third of the tracks in variant A
+in the first efficiency run.
+
+A pair tested in cycle ``t`` gives its candidate to the queue in cycle ``t +
+3``, lanes in increasing order, and at most ``QUEUE`` candidates enter the
+queue per event. Later ones are dropped and counted as work overflow. The
+candidate's queue index is its entry number.
 
 Line test
 ~~~~~~~~~
 
-The candidate's three axial positions relative to the engine origin are
-``p_i = 64*rho_i + 32 + s_i*d_i``. Its azimuth at each stereo radius is
-predicted as
+For each of its combinations, the candidate's three axial positions relative
+to the engine origin are ``p_i = 64*rho_i + 32 + s_i*d_i``, and its azimuth at
+each stereo radius is predicted as
 
 ::
 
@@ -434,9 +459,11 @@ because the stereo radii are equally spaced. The bounds on ``E12`` and
 ``E23`` bound ``z0``.
 
 The layer 2 window of a candidate is the set of stereo cells ``rho`` from
-``floor((Q2 - W2) / 64)`` to ``floor((Q2 + W2) / 64)``, clipped to the
-slice. Its valid slots are examined in increasing cell, then slot. For each
-such slot and side (plus first, then minus) with ``|x2 - Q2| <= W2``:
+``floor((min Q2 - W2) / 64)`` to ``floor((max Q2 + W2) / 64)``, where the
+minimum and maximum are taken over its combinations, clipped to the slice.
+Its valid slots are examined in increasing cell, then slot. For each such
+slot, side (plus first, then minus) and combination (0 first) with ``|x2 -
+Q2| <= W2``:
 
 1. The layer 1 solutions with ``|E12| <= T12`` are listed in increasing
    cell, slot, side (plus first). The first four are kept, and further ones
@@ -444,31 +471,40 @@ such slot and side (plus first, then minus) with ``|x2 - Q2| <= W2``:
 2. The layer 3 solutions with ``|E23| <= T23`` are listed and cut the same
    way.
 3. Every kept pair, layer 1 entry outer and layer 3 entry inner in the loop,
-   with ``|M| <= T_L`` is a match.
+   with ``|M| <= T_L`` is a match with the score ``S = |M| + 32*|E23|``.
 
-The best match has the smallest ``|M|``, the earliest in the order above on
-a tie. A candidate with a match becomes a seed with that match's stereo hits,
-``w2 = x2 - Q2`` and ``E23``. ``T12`` and ``T23`` are at most 40, so a
-solution range never touches more than three cells.
+The best match has the smallest ``S``, the earliest in the order above on a
+tie. A candidate with a match becomes a seed with that match's combination
+(sides, ``R`` and ``K``), its stereo hits, ``w2 = x2 - Q2`` and ``E23``.
+``T12`` and ``T23`` are at most 40, so a solution range never touches more
+than three cells. A stereo hit with ``d = 0`` has two equal solutions, and
+both count against the limit of four.
+
+The ``|E23|`` term prefers a ``z0`` near the beam spot. ``E23`` is 1.2 u per
+10 mm of ``z0``, so the term weighs one sigma of the ``z0`` spread (40 mm,
+4.9 u, plus 4 u of measurement) about as much as one sigma of ``M`` (259 u,
+measured). Choosing by ``|M|`` alone picked an accidental stereo match over
+the track's own in about one candidate in ten.
 
 Line units and their schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An engine has ``L`` line units. A candidate busies a unit for ``n_c = max(1,
-number of valid slots in its layer 2 window)`` cycles. In each cycle ``t``
-from 0 to 39 the units are taken in increasing number. A free unit takes the
-oldest candidate not yet started whose queue cycle is at most ``t - 1``. If
-``t + n_c - 1 > 39`` the candidate cannot finish, so it and every later
-candidate are dropped and counted as work overflow, and no unit starts
-another candidate in this event. Candidates still waiting after cycle 39 are
-dropped and counted the same way.
+number of valid slots in its layer 2 window)`` cycles, and both of its
+combinations are tested in those cycles. In each cycle ``t`` from 0 to 39 the
+units are taken in increasing number. A free unit takes the oldest candidate
+not yet started whose queue cycle is at most ``t - 1``. If ``t + n_c - 1 >
+39`` the candidate cannot finish, so it is dropped and counted as work
+overflow, and the unit looks at the next candidate in the same cycle.
+Candidates still waiting after cycle 39 are dropped and counted the same
+way.
 
 Seed cost
 ~~~~~~~~~
 
 ::
 
-    cost   = ((C_R * |R|) >> 2) + (|M| >> 4)
+    cost   = ((C_R * |R|) >> 2) + (S >> 4)
     bucket = min(15, cost >> 3)
 
 ``C_R`` is 8 in variant A, so the circle residual weighs twice per unit, and
@@ -479,18 +515,25 @@ Duplicate resolver and ranker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's seeds are taken in increasing bucket, then queue index, and at
-most 16 are examined. A seed is accepted when none of its six hit IDs is
-already used by an accepted seed of the engine, and its IDs are then marked
-used. Seeds beyond the 16th are counted as work overflow.
+most 16 are examined. A seed is accepted when none of its three axial hit IDs
+and at most one of its stereo hit IDs is already used by an accepted seed of
+the engine. A used stereo hit is then removed from the seed (its ID is
+marked absent), and the seed's remaining IDs are marked used. Seeds beyond
+the 16th are counted as work overflow.
+
+A stereo conflict costs the seed only that hit, because a seed that had
+borrowed one stereo hit from a neighbouring track used to take the whole
+neighbouring track with it. Every hit still ends up in at most one seed.
 
 Seed merger
 ~~~~~~~~~~~
 
 The accepted seeds of all four engines are merged in increasing bucket, then
 engine, then acceptance order. At most 32 are examined, two per core cycle. A
-seed is accepted when none of its six hit IDs is used by an already accepted
-seed of any engine. A stereo hit can sit in three engines and an axial hit in
-two, so this check is needed at engine edges. The accepted seeds, in order,
+seed is accepted by the same rule as in the ranker, against the hits used by
+the seeds already accepted from any engine, and a used stereo hit is removed
+from it in the same way. A stereo hit can sit in three engines and an axial
+hit in two, so this check is needed at engine edges. The accepted seeds, in order,
 are the event's output seeds. Seeds beyond the 32nd examined are counted in
 the event word as left out, and the seed overflow flag is set.
 
@@ -520,7 +563,11 @@ examined by the merger   event word bits 35:28
 Each counter counts one unit: hits for the router, bin, middle list and line
 solution counters, pairs for the pair counter, candidates for the queue and
 line counters, seeds for the rank and seed counters. The engine reports its
-counts per event together with its seeds.
+counts per event together with its seeds, and each count saturates at the
+largest value of its field.
+
+An event whose data was flushed has no seeds and no lane flags. Its event
+word carries only the event number and the reload and flushed bits.
 
 Parameters
 ----------
@@ -531,7 +578,8 @@ Name           A          B          Notes
 W              6          8          inner and outer window, cells
 F              2          3          prefilter, ``floor((T_R + 124) / 64)``
 P              4          8          circle lanes per engine
-L              2          4          line units per engine
+L              4          6          line units per engine
+QUEUE          48         64         candidates per engine and event
 K              2          2          slots per cell
 T_R            28         96         A: 4 sigma of R; B: 15 mm impact parameter plus
                                      4 sigma
@@ -539,13 +587,15 @@ T_K or T_C     720        720        0.06 rad curvature limit plus margin
 W2             480        480        7.5 cells of stereo shift
 T12            40         40         0.1 m of z0 plus 3 sigma
 T23            28         28         0.1 m of z0 plus 3 sigma
-T_L            640        640        3 sigma of M
+T_L            1000       1000       3.9 sigma of M (259 u measured)
 C_R            8          1          cost weight of ``|R|``
 =============  =========  =========  ================================================
 
-The values are the starting set. The model run that confirms or changes them
-is recorded in the run record "Model efficiency run", and this table is updated with
-it.
+The first efficiency run used one side combination per pair, the choice by
+``|M|`` alone, a ranker that rejected any shared hit, ``L`` of 2 and 4,
+``QUEUE`` of 32 and ``T_L`` of 640. Its loss analysis led to the present
+rules and sizes, and both runs are recorded in the run record "Model
+efficiency run".
 
 Event schedule and fixed latency
 --------------------------------
@@ -630,7 +680,7 @@ core     80 MHz     PLL 1                              router, engines,
                                                        merger, pre-buffer
 link RX  120 MHz    CLKDIVF of each side's 240 MHz     receivers (left and
                     edge clock                         right banks)
-link TX  120 MHz    CLKDIVF of the transmit bank       transmitters
+link TX  120 MHz    the right side's divider, shared   transmitters
 SRAM     100 MHz    PLL 2 from the local oscillator    SRAM controller
 control  50 MHz     PLL 2                              SPI, registers
 =======  =========  =================================  ===================
@@ -642,6 +692,12 @@ slot start sends a slot marker with the event number, slot phase and a reload
 bit to the core and link domains. These crossings stay inside PLL 1 and are
 timed by the routed-delay check against their edge-pair windows, 12.5 ns from
 machine to core and 8.33 ns from machine to link.
+
+The right receivers and the transmitters share one edge clock and one
+divider, because the packer gives both right banks the same divider index
+and the upper-left PLL reaches the right edge only through an edge clock
+bridge (run record "I/O skeleton place and route"). The link TX domain keeps
+its own reset.
 
 Each CLKDIVF halves a 240 MHz edge clock and can start on either of two edges
 relative to the machine clock, 4.17 ns apart. After lock, the start sequence
@@ -694,13 +750,14 @@ The core writes a record of every event into a 16-event pre-buffer in eight
 block RAMs, each record striped in 288-bit rows. An accept names an event a
 fixed number of slots back (``accept_delay``, at most 12). Accepts go into a
 queue of depth 8, and the SRAM side copies queued records in order into the
-1M x 36 SRAM, 4096 records of 256 words. A copy takes at most 178 SRAM
+1M x 36 SRAM, 4096 records of 256 words. A copy takes at most 177 SRAM
 cycles, so at most 3 slots. An accept is refused and counted only when its
 copy cannot finish before the pre-buffer slot is reused, 16 slots after the
 event. There is no spacing rule between accepts.
 
 The record format is in the interface document (section Spy record), and
-a record has at most 178 words. The copier checks the event number at the start and the end of a copy and counts a mismatch. A
+a record has at most 177 words. The copier checks the event number at the
+start and the end of a copy and counts a mismatch. A
 freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
@@ -714,6 +771,6 @@ Variant B
 Variant B keeps the shell and changes only the engines. Its windows are 8
 cells instead of 6 and its prefilter 3 instead of 2, which gives 107 cell
 pairs per middle hit against 59 in variant A, a ratio of 1.81. The model
-run's measured ratio of tested pairs is in the run record "Model efficiency run". To
-spend the same region, B has 8 circle lanes and 4 line units per engine
-against 4 and 2 in A.
+measures a ratio of 1.65 for the tested pairs, because pairs near the window
+edges fall outside the bins more often in B. B has 8 circle lanes, 6 line
+units and a queue of 64 per engine against 4, 4 and 48 in A.
