@@ -246,14 +246,23 @@ module engine_circle import seeder_pkg::*; #(
     c6_cycle    <= c5_cycle;
   end
 
-  // line unit cycles and the layer 1 and 5 cell_at bases
+  // population count as a balanced tree; a running sum would build a carry chain per bit
+  function automatic logic [7:0] ones(logic [127:0] bits);
+    logic [7:0] level [128];
+    for (int i = 0; i < 128; i++)
+      level[i] = 8'(bits[i]);
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width)
+        level[i] = level[i] + level[i + width];
+    return level[0];
+  endfunction
+
+  // line unit cycles and the layer 1 and 5 cell bases
   logic signed [14:0] sum12, sum23;
 
   always_comb begin
     logic [5:0] n;
-    n = '0;
-    for (int j = 0; j < 32; j++)
-      n = n + 6'(c6_mask[j]);
+    n = 6'(ones(128'(c6_mask)));
     cand_cycles = (n == 6'd0) ? 6'd1 : n;
     sum12 = 15'(c6_q[0]) + 15'(c6_q[1]) - 15'(TOL_12 + 63);
     sum23 = 15'(c6_q[1]) + 15'(c6_q[2]) - 15'(TOL_23 + 63);

@@ -28,7 +28,7 @@ module engine_line import seeder_pkg::*; #(
   input  hit_id_t            layer3_id,
   input  logic [4:0]         layer3_d,
 
-  // layer 1 and 5 drift distances, banked by cell_at mod 4, read in the same cycle
+  // layer 1 and 5 drift distances, banked by cell mod 4, read in the same cycle
   output logic [5:0]         layer1_row [4],
   input  logic [4:0]         layer1_d [4][2],
   output logic [5:0]         layer5_row [4],

@@ -39,6 +39,17 @@ module engine_rank import seeder_pkg::*; #(
     return {bucket_a, index_a} < {bucket_b, index_b};
   endfunction
 
+  // population count as a balanced tree; a running sum would build a carry chain per bit
+  function automatic logic [7:0] ones(logic [127:0] bits);
+    logic [7:0] level [128];
+    for (int i = 0; i < 128; i++)
+      level[i] = 8'(bits[i]);
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width)
+        level[i] = level[i] + level[i + width];
+    return level[0];
+  endfunction
+
   logic clear;
 
   // rank of each arriving seed among the stored ones and the other arrivals
@@ -46,13 +57,13 @@ module engine_rank import seeder_pkg::*; #(
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      arrival_rank[n] = '0;
+      logic [127:0] ahead;
+      ahead = '0;
       for (int other = 0; other < 32; other++)
-        if (stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]))
-          arrival_rank[n] = arrival_rank[n] + 5'd1;
+        ahead[other] = stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]);
       for (int m = 0; m < L; m++)
-        if (m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]))
-          arrival_rank[n] = arrival_rank[n] + 5'd1;
+        ahead[32 + m] = m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]);
+      arrival_rank[n] = 5'(ones(ahead));
     end
   end
 

@@ -347,17 +347,23 @@ module seeding_engine import seeder_pkg::*; #(
   logic [5:0] entry_d1 [P], entry_d2 [P];
 
   always_comb begin
-    entered_next  = queue_entered;
-    overflow_next = queue_overflow;
+    logic [3:0] ahead, total;
+    logic [6:0] offered;
+    total = '0;
+    for (int lane = 0; lane < P; lane++)
+      total = total + 4'(found[lane]);
     for (int lane = 0; lane < P; lane++) begin
-      entry_next[lane] = entered_next;
-      if (found[lane]) begin
-        if (entered_next < 6'(QUEUE_MAX))
-          entered_next = entered_next + 6'd1;
-        else if (overflow_next != 8'd255)
-          overflow_next = overflow_next + 8'd1;
-      end
+      ahead = '0;
+      for (int other = 0; other < lane; other++)
+        ahead = ahead + 4'(found[other]);
+      entry_next[lane] = queue_entered + 6'(ahead);
     end
+    offered       = 7'(queue_entered) + 7'(total);
+    entered_next  = (offered > 7'(QUEUE_MAX)) ? 6'(QUEUE_MAX) : 6'(offered);
+    overflow_next = (offered > 7'(QUEUE_MAX))
+                  ? ((9'(queue_overflow) + 9'(offered) - 9'(entered_next) > 9'd255) ? 8'd255
+                     : queue_overflow + 8'(offered - 7'(entered_next)))
+                  : queue_overflow;
   end
 
   always_ff @(posedge clk) begin
@@ -456,10 +462,11 @@ module seeding_engine import seeder_pkg::*; #(
     if (phase[0])
       queue_bins <= test_bins;
     written = (rst || phase[0]) ? 6'd0 : queue_written;
+    for (int lane = 0; lane < P; lane++)
+      written = written + 6'(lane_write[lane]);
     for (int lane = 0; lane < P; lane++) begin
       probe_write[lane] <= 1'b0;
       if (lane_write[lane]) begin
-        written = entry_d2[lane] + 6'd1;
         probe_write[lane] <= 1'b1;
         probe_index[lane] <= entry_d2[lane][4:0];
         probe_cycle[lane] <= pre_cycle[lane] + 6'(CIRCLE_DELAY);
@@ -611,7 +618,7 @@ module seeding_engine import seeder_pkg::*; #(
       .clk, .write_enable(store_valid[5]), .write_addr(store_addr[5]),
       .write_data(store_id[5]), .read_addr(id5_addr), .read_data(id5_data));
 
-    // layer 1 and 5 drift distances by cell_at mod 4 and slot
+    // layer 1 and 5 drift distances by cell mod 4 and slot
     for (genvar bank = 0; bank < 4; bank++) begin : banks
       for (genvar slot = 0; slot < 2; slot++) begin : slots
         engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer1_bank (
