@@ -11,7 +11,7 @@ from collections import Counter
 from multiprocessing import Pool
 
 from .board import process_event
-from .engine import PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
+from .engine import COUNT_NAMES, PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
 from .events import deal_hits, generate_event, hit_ids, hit_word
 from .params import AXIAL_LAYERS, BOARDS, CELLS, CELLS_PER_ENGINE, HITS_MAX, params_for
 from .receiver import good_frame
@@ -70,16 +70,27 @@ def loss_cause(track, ids, out):
             return 'truncation'
         if candidate.solutions_cut:
             return 'line solution limit'
-        if candidate.signs != true_signs(track):
+        if true_signs(track) not in [signs for signs, _, _ in candidate.combinations]:
             return 'line test, wrong sides'
         return 'line test'
     if any(seed is cut for cut in engine.rank_cut):
         return 'rank overflow'
     if any(seed is rejected for rejected in engine.rejected):
         return 'lost in ranking'
-    if any(seed is cut for cut in out.merged.cut):
+    if any(seed is cut.made for cut in out.merged.cut):
         return 'merge overflow'
     return 'lost in merging'
+
+
+def loosely_found(track, ids, seeds):
+    """At least two axial and two stereo hits of the track in one output seed."""
+    own = [ids.get(id(hit)) for hit in track.hits]
+    axial = {hit_id for hit, hit_id in zip(track.hits, own) if hit.layer in AXIAL_LAYERS} - {None}
+    stereo = {hit_id for hit, hit_id in zip(track.hits, own) if hit.layer not in AXIAL_LAYERS} - {None}
+    for seed in seeds:
+        if len(axial & set(seed.ids[:3])) >= 2 and len(stereo & set(seed.ids[3:])) >= 2:
+            return True
+    return False
 
 
 def true_residuals(track, params):
@@ -104,7 +115,8 @@ def ranking_pair(track, ids, out):
     for engine in out.engines:
         for seed in engine.rejected:
             if seed.ids[:3] == key:
-                winner = next(a for a in engine.accepted if not set(a.ids).isdisjoint(seed.ids))
+                hits = set(seed.ids)
+                winner = next(a for a in engine.accepted if hits & (set(a.ids) - {None}))
                 return seed, winner
     return None
 
@@ -155,8 +167,12 @@ def run_chunk(job):
             axial = [track.hit(layer) for layer in AXIAL_LAYERS]
             key = tuple(ids.get(id(hit)) for hit in axial) if None not in axial else None
             seed = seeds.get(key)
+            if loosely_found(track, ids, out.merged.seeds):
+                tally['found_loose'] += 1
             if seed is not None:
                 tally['found'] += 1
+                tally['found_second_combination'] += seed.combination == 1
+                tally['found_stereo_removed'] += None in seed.ids
                 stereo = tuple(ids.get(id(track.hit(layer))) if track.hit(layer) else None
                                for layer in (1, 3, 5))
                 if seed.ids[3:] != stereo:
@@ -184,11 +200,10 @@ def run_chunk(job):
                     tally['seeded_' + kind] += candidate.seed is not None
 
         for engine in out.engines:
-            for index, name in enumerate(('bin_overflow', 'middle_overflow', 'pair_overflow',
-                                          'queue_overflow', 'line_overflow', 'linesol_overflow',
-                                          'rank_overflow')):
-                tally['count_' + name] += engine.counts[index]
-                tally['events_' + name] += engine.counts[index] > 0
+            for name, count in zip(COUNT_NAMES, engine.stats['counts']):
+                tally['count_' + name] += count
+                tally['events_' + name] += count > 0
+            tally['count_line_dropped'] += sum(c.dropped is not None for c in engine.candidates)
         tally['count_router_drop'] += out.route.counts[0]
         tally['events_left_out'] += out.merged.left_out > 0
         tally['events_any_line_overflow'] += any(e.count('line_overflow') for e in out.engines)
@@ -229,6 +244,10 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'found': tally['found'],
         'efficiency': efficiency,
         'efficiency_error': math.sqrt(efficiency * (1 - efficiency) / tally['tracks']),
+        'found_loose': tally['found_loose'],
+        'efficiency_loose': tally['found_loose'] / tally['tracks'],
+        'found_second_combination': tally['found_second_combination'],
+        'found_stereo_removed': tally['found_stereo_removed'],
         'target': TARGETS[variant],
         'seeds': tally['seeds'],
         'fake_rate': tally['fakes'] / max(1, tally['seeds']),
@@ -265,6 +284,10 @@ def summary(result):
     lines.append('efficiency %.4f +- %.4f (%d of %d tracks), target %.2f' % (
         result['efficiency'], result['efficiency_error'], result['found'], result['tracks'],
         result['target']))
+    lines.append('loose efficiency %.4f (%d tracks with two axial and two stereo hits in one seed), '
+                 'for information' % (result['efficiency_loose'], result['found_loose']))
+    lines.append('found with combination 1 %d, found with a stereo hit removed %d' % (
+        result['found_second_combination'], result['found_stereo_removed']))
     lines.append('fake rate %.4f of %d seeds, found with other stereo hits %d, with other drift sides %d' % (
         result['fake_rate'], result['seeds'], result['found_wrong_stereo'], result['found_wrong_sides']))
     lines.append('hits per event %.1f, truncated events %.4f, hits lost %.3f per event (%.5f)' % (

@@ -2,12 +2,13 @@
 
 Hits are binned in write order, then the middle hits are paired with inner
 and outer bin slots and tested in circle lanes over the first C_P cycles of
-the test phase. Passing pairs queue up for the line units, which look for a
-stereo hit in each stereo layer that lies on a straight line in z. The
-engine's seeds are ranked by cost and accepted when they share no hit.
+the test phase. A passing pair keeps its two best drift-side combinations and
+queues up for the line units, which look for a stereo hit in each stereo
+layer on a straight line in z for either combination. The engine's seeds are
+ranked by cost, and a seed may lose one stereo hit to an earlier one.
 """
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from .params import SLICE_CELLS, SLICE_LOW
 from .tables import TABLES
@@ -16,6 +17,7 @@ BINNED_LAYERS = (0, 1, 3, 4, 5)
 MIDDLE = 2
 COUNT_NAMES = ('bin_overflow', 'middle_overflow', 'pair_overflow', 'queue_overflow',
                'line_overflow', 'linesol_overflow', 'rank_overflow')
+COUNT_WIDTHS = (8, 8, 12, 8, 8, 8, 8)
 
 # pair status codes kept for the loss breakdown
 PAIR_UNTESTED = 'untested'
@@ -30,22 +32,34 @@ class Candidate:
     middle: int
     inner: int
     outer: int
-    signs: int
-    r: int
-    k: int
+    combinations: tuple  # one or two (signs, R, K), best |R| first
     rho: tuple
     d: tuple
     started: int = None
+    dropped: int = None
     cycles: int = 0
     solutions_cut: int = 0
     seed: object = None
+
+    # combination 0
+    @property
+    def signs(self):
+        return self.combinations[0][0]
+
+    @property
+    def r(self):
+        return self.combinations[0][1]
+
+    @property
+    def k(self):
+        return self.combinations[0][2]
 
 
 @dataclass
 class Seed:
     bucket: int
     cost: int
-    ids: tuple  # inner, middle, outer, stereo layers 1, 3, 5
+    ids: tuple  # inner, middle, outer, stereo layers 1, 3, 5 (None when removed)
     word: int
     queue_index: int
     m: int
@@ -53,6 +67,15 @@ class Seed:
     e23: int
     r: int
     engine: int
+    signs: int = 0
+    k: int = 0
+    combination: int = 0
+    score: int = 0
+    origin: object = None  # the seed as the line unit made it, before a stereo hit was removed
+
+    @property
+    def made(self):
+        return self.origin or self
 
 
 @dataclass
@@ -88,8 +111,9 @@ def sides(index):
 
 
 def circle_test(variant_b, params, a, b, d1, d2, d3):
-    """Best passing drift-side combination as (signs, R, K), or None."""
-    best = None
+    """The first two passing drift-side combinations by |R|, then index, as a tuple of
+    (signs, R, K); None when none passes."""
+    passing = []
     for index in range(8):
         s1, s2, s3 = sides(index)
         r = 64 * (a + b) + s1 * d1 + s3 * d3 - 2 * s2 * d2
@@ -98,9 +122,11 @@ def circle_test(variant_b, params, a, b, d1, d2, d3):
         k = 64 * (b - a) + s3 * d3 - s1 * d1
         if abs(k + 3 * r if variant_b else k) > params.t_k:
             continue
-        if best is None or abs(r) < abs(best[1]):
-            best = (index, r, k)
-    return best
+        passing.append((index, r, k))
+    if not passing:
+        return None
+    passing.sort(key=lambda combination: (abs(combination[1]), combination[0]))
+    return tuple(passing[:2])
 
 
 class Bins:
@@ -175,10 +201,9 @@ def enumerate_pairs(params, bins, variant_b):
                 if result is None:
                     pairs[key] = PAIR_FAILED
                     continue
-                signs, r, k = result
                 arrivals.append(Candidate(
                     index=None, queue_cycle=t + params.circle_delay, middle=middle_id,
-                    inner=inner_id, outer=outer_id, signs=signs, r=r, k=k,
+                    inner=inner_id, outer=outer_id, combinations=result,
                     rho=(rho_m + a, rho_m, rho_m + b), d=(d1, d2, d3)))
                 pairs[key] = arrivals[-1]
         cycle += n_m
@@ -198,80 +223,106 @@ def stereo_solutions(bins, layer, target, tolerance):
     return found
 
 
-def line_window(params, bins, q2):
-    low = max((q2 - params.w2) // 64, SLICE_LOW[3])
-    high = min((q2 + params.w2) // 64, SLICE_LOW[3] + SLICE_CELLS[3] - 1)
+def line_window(params, bins, q2_values):
+    """Valid layer 3 slots over the union of the combinations' windows, as (rho, hit_id, d)."""
+    low = max((min(q2_values) - params.w2) // 64, SLICE_LOW[3])
+    high = min((max(q2_values) + params.w2) // 64, SLICE_LOW[3] + SLICE_CELLS[3] - 1)
     return [(rho, hit_id, d) for rho in range(low, high + 1) for hit_id, d in bins.cell(3, rho)]
 
 
-def predictions(params, candidate):
+def predictions(params, candidate, combination=0):
+    """Q1, Q2, Q3 of one of the candidate's combinations."""
+    signs, r, k = candidate.combinations[combination]
     (rho1, rho2, rho3), (d1, d2, d3) = candidate.rho, candidate.d
-    p2 = position(rho2, d2, sides(candidate.signs)[1])
-    return [p2 + ((g * candidate.k + h * candidate.r) >> 8) for g, h in zip(params.g, params.h)]
+    p2 = position(rho2, d2, sides(signs)[1])
+    return [p2 + ((g * k + h * r) >> 8) for g, h in zip(params.g, params.h)]
 
 
 def line_test(params, bins, candidate, engine):
-    """Best stereo match of a candidate as a Seed, or None."""
-    q1, q2, q3 = predictions(params, candidate)
+    """Best stereo match over both combinations of a candidate as a Seed, or None."""
+    q = [predictions(params, candidate, c) for c in range(len(candidate.combinations))]
     best = None
-    for rho, hit_id2, d in line_window(params, bins, q2):
+    for rho, hit_id2, d in line_window(params, bins, [q2 for _, q2, _ in q]):
         for side in (1, -1):
             x2 = position(rho, d, side)
-            if abs(x2 - q2) > params.w2:
-                continue
+            for combination, (q1, q2, q3) in enumerate(q):
+                if abs(x2 - q2) > params.w2:
+                    continue
 
-            inner = stereo_solutions(bins, 1, q1 + q2 - x2, params.t12)
-            outer = stereo_solutions(bins, 5, q2 + q3 - x2, params.t23)
-            candidate.solutions_cut += max(0, len(inner) - params.line_keep)
-            candidate.solutions_cut += max(0, len(outer) - params.line_keep)
+                inner = stereo_solutions(bins, 1, q1 + q2 - x2, params.t12)
+                outer = stereo_solutions(bins, 5, q2 + q3 - x2, params.t23)
+                candidate.solutions_cut += max(0, len(inner) - params.line_keep)
+                candidate.solutions_cut += max(0, len(outer) - params.line_keep)
 
-            for x1, hit_id1 in inner[:params.line_keep]:
-                e12 = x1 + x2 - (q1 + q2)
-                for x3, hit_id3 in outer[:params.line_keep]:
-                    e23 = x2 + x3 - (q2 + q3)
-                    m = 21 * e12 + 41 * e23
-                    if abs(m) <= params.t_l and (best is None or abs(m) < abs(best[0])):
-                        best = (m, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
+                for x1, hit_id1 in inner[:params.line_keep]:
+                    e12 = x1 + x2 - (q1 + q2)
+                    for x3, hit_id3 in outer[:params.line_keep]:
+                        e23 = x2 + x3 - (q2 + q3)
+                        m = 21 * e12 + 41 * e23
+                        if abs(m) > params.t_l:
+                            continue
+                        score = abs(m) + 32 * abs(e23)
+                        if best is None or score < best[0]:
+                            best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
 
     if best is None:
         return None
-    m, hit_id1, hit_id2, hit_id3, w2, e23 = best
-    cost = ((params.c_r * abs(candidate.r)) >> 2) + (abs(m) >> 4)
-    word = seed_word(candidate.inner, candidate.middle, candidate.outer, candidate.signs,
-                     w2, e23, engine, cost)
+    score, m, combination, hit_id1, hit_id2, hit_id3, w2, e23 = best
+    signs, r, k = candidate.combinations[combination]
+    cost = ((params.c_r * abs(r)) >> 2) + (score >> 4)
+    word = seed_word(candidate.inner, candidate.middle, candidate.outer, signs, w2, e23, engine, cost)
     return Seed(bucket=min(15, cost >> 3), cost=cost,
                 ids=(candidate.inner, candidate.middle, candidate.outer, hit_id1, hit_id2, hit_id3),
-                word=word, queue_index=candidate.index, m=m, w2=w2, e23=e23, r=candidate.r,
-                engine=engine)
+                word=word, queue_index=candidate.index, m=m, w2=w2, e23=e23, r=r, engine=engine,
+                signs=signs, k=k, combination=combination, score=score)
 
 
 def schedule_line_units(params, bins, queue):
-    """Start candidates on the line units; returns the number started and the last busy cycle + 1."""
-    for candidate in queue:
-        q2 = predictions(params, candidate)[1]
-        candidate.cycles = max(1, len(line_window(params, bins, q2)))
+    """Start candidates on the line units; returns the number started and the last busy cycle + 1.
 
+    A candidate that a free unit cannot finish by the last test cycle is dropped, and the
+    same unit goes on to the next candidate in the same cycle."""
+    for candidate in queue:
+        q2_values = [predictions(params, candidate, c)[1] for c in range(len(candidate.combinations))]
+        candidate.cycles = max(1, len(line_window(params, bins, q2_values)))
+
+    last = params.t_test - 1
     free_at = [0] * params.l
+    following = 0
     started = 0
-    stopped = False
     span = 0
     for t in range(params.t_test):
         for unit in range(params.l):
-            if stopped or started == len(queue):
-                break
             if free_at[unit] > t:
                 continue
-            candidate = queue[started]
-            if candidate.queue_cycle > t - 1:
+            while following < len(queue) and queue[following].queue_cycle <= t - 1:
+                candidate = queue[following]
+                following += 1
+                if t + candidate.cycles - 1 > last:
+                    candidate.dropped = t
+                    continue
+                candidate.started = t
+                free_at[unit] = t + candidate.cycles
+                span = max(span, free_at[unit])
+                started += 1
                 break
-            if t + candidate.cycles - 1 > params.t_test - 1:
-                stopped = True
-                break
-            candidate.started = t
-            free_at[unit] = t + candidate.cycles
-            span = max(span, free_at[unit])
-            started += 1
     return started, span
+
+
+def accept(seed, used):
+    """The ranker and merger rule: the seed as accepted (a used stereo hit removed), or None.
+    Marks the accepted seed's hits in used."""
+    if not used.isdisjoint(seed.ids[:3]):
+        return None
+    clashes = [index for index in range(3, 6) if seed.ids[index] is not None and seed.ids[index] in used]
+    if len(clashes) > 1:
+        return None
+    if clashes:
+        ids = list(seed.ids)
+        ids[clashes[0]] = None
+        seed = replace(seed, ids=tuple(ids), origin=seed.made)
+    used.update(hit_id for hit_id in seed.ids if hit_id is not None)
+    return seed
 
 
 def rank(params, seeds):
@@ -279,11 +330,11 @@ def rank(params, seeds):
     used = set()
     accepted, rejected = [], []
     for seed in ordered[:params.rank_max]:
-        if used.isdisjoint(seed.ids):
-            accepted.append(seed)
-            used.update(seed.ids)
-        else:
+        taken = accept(seed, used)
+        if taken is None:
             rejected.append(seed)
+        else:
+            accepted.append(taken)
     return accepted, rejected, ordered[params.rank_max:]
 
 
@@ -302,7 +353,9 @@ def run_engine(variant, params, engine, writes):
     started, line_span = schedule_line_units(params, bins, queue)
     seeds = []
     linesol_overflow = 0
-    for candidate in queue[:started]:
+    for candidate in queue:
+        if candidate.started is None:
+            continue
         candidate.seed = line_test(params, bins, candidate, engine)
         linesol_overflow += candidate.solutions_cut
         if candidate.seed is not None:
@@ -310,9 +363,11 @@ def run_engine(variant, params, engine, writes):
 
     accepted, rejected, rank_cut = rank(params, seeds)
 
-    counts = (bins.bin_overflow, bins.middle_overflow, untested,
-              len(arrivals) - len(queue), len(queue) - started, linesol_overflow, len(rank_cut))
+    raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
+                  len(arrivals) - len(queue), len(queue) - started, linesol_overflow, len(rank_cut))
+    counts = tuple(min(count, (1 << width) - 1) for count, width in zip(raw_counts, COUNT_WIDTHS))
     stats = {
+        'counts': raw_counts,
         'middle': len(bins.middle),
         'pairs': n_pairs,
         'pairs_tested': n_pairs - untested,

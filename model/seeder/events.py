@@ -6,7 +6,8 @@ from dataclasses import dataclass, field
 from functools import lru_cache
 
 from .params import (AXIAL_BAND, CELL_ANGLE, CELLS, CELLS_PER_BOARD, DRIFT_MAX, HITS_MAX,
-                     HITS_PER_LANE, LANES_IN, LAYER_RADIUS, LAYERS, STEREO_TAN, delivered_cells)
+                     HITS_PER_LANE, LANES_IN, LAYER_RADIUS, LAYERS, STEREO_TAN, delivered_cells,
+                     owned_cells)
 
 TRACKS_MEAN = 6.0
 CURVATURE_MAX = 0.30
@@ -175,13 +176,30 @@ def generate_event(rng, board, variant, params=None, tracks_mean=TRACKS_MEAN, no
     return Event(board, hits, tracks)
 
 
+def truncate(order, board):
+    """Cut a shuffled hit list to HITS_MAX, overlap-band hits first, each kind from the end."""
+    excess = len(order) - HITS_MAX
+    if excess <= 0:
+        return order
+    owned = set(owned_cells(board))
+    drop = set()
+    for band in (True, False):
+        for position in range(len(order) - 1, -1, -1):
+            if len(drop) == excess:
+                break
+            if (order[position].wire not in owned) == band:
+                drop.add(position)
+    return [hit for position, hit in enumerate(order) if position not in drop]
+
+
 def deal_hits(event, rng):
-    """Shuffle the hits and deal them round robin; returns 24 lists of Hit and the truncation flag."""
+    """Shuffle the hits, truncate and deal them round robin; returns 24 lists of Hit and the
+    truncation flag."""
     order = list(event.hits)
     rng.shuffle(order)
     truncated = len(order) > HITS_MAX
     lanes = [[] for _ in range(LANES_IN)]
-    for i, hit in enumerate(order[:HITS_MAX]):
+    for i, hit in enumerate(truncate(order, event.board)):
         lanes[i % LANES_IN].append(hit)
     return lanes, truncated
 

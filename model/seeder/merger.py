@@ -2,6 +2,8 @@
 
 from dataclasses import dataclass, field
 
+from .engine import accept
+
 
 @dataclass
 class MergeResult:
@@ -22,10 +24,10 @@ def merge(engine_results, merge_max=32):
     used = set()
     seeds, rejected = [], []
     for seed in ordered[:merge_max]:
-        if used.isdisjoint(seed.ids):
-            seeds.append(seed)
-            used.update(seed.ids)
-        else:
+        taken = accept(seed, used)
+        if taken is None:
             rejected.append(seed)
+        else:
+            seeds.append(taken)
     cut = ordered[merge_max:]
     return MergeResult(seeds, len(cut), rejected, cut)

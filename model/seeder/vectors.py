@@ -10,6 +10,8 @@ from .params import ENGINES, LAYERS, SLICE_LOW, params_for
 from . import scenarios
 
 SEED = 2026
+# hit IDs run to 191, so 255 marks a stereo hit removed by the ranker
+ABSENT_ID = 255
 
 
 def engine_cases():
@@ -49,6 +51,10 @@ def dense_events(rng, board, variant, minimum=12, maximum=60):
     return events
 
 
+def id_text(ids):
+    return ' '.join(str(ABSENT_ID if hit_id is None else hit_id) for hit_id in ids)
+
+
 def engine_lines(out, engine, index):
     result = out.engines[engine]
     route = out.route
@@ -61,11 +67,13 @@ def engine_lines(out, engine, index):
             writes.append((cycle, layer, hit_id, rho - SLICE_LOW[layer], drift))
     lines += ['W %d %d %d %d' % write[1:] for write in sorted(writes)]
 
-    lines += ['CAND %d %d %d %d %d %d %d %d' % (c.index, c.queue_cycle, c.middle, c.inner, c.outer,
-                                                c.signs, c.r, c.k) for c in result.candidates]
-    lines += ['SEED %d %d %s %012x' % (s.bucket, s.cost, ' '.join(map(str, s.ids)), s.word)
-              for s in result.seeds]
-    lines += ['ACC %d %s %012x' % (s.bucket, ' '.join(map(str, s.ids)), s.word) for s in result.accepted]
+    for c in result.candidates:
+        combinations = list(c.combinations) + [(0, 0, 0)] * (2 - len(c.combinations))
+        fields = [c.index, c.queue_cycle, c.middle, c.inner, c.outer, len(c.combinations)]
+        fields += [value for combination in combinations for value in combination]
+        lines.append('CAND ' + ' '.join(map(str, fields)))
+    lines += ['SEED %d %d %s %012x' % (s.bucket, s.cost, id_text(s.ids), s.word) for s in result.seeds]
+    lines += ['ACC %d %s %012x' % (s.bucket, id_text(s.ids), s.word) for s in result.accepted]
     lines.append('COUNT ' + ' '.join(map(str, result.counts)))
     lines.append('END')
     return lines
