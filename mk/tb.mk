@@ -16,7 +16,7 @@ TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits t
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
 
-.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-xcheck tb-netlist
+.PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-cases-fresh tb-xcheck tb-netlist
 
 $(TB_BUILD)/obj_%/tb_top: tests/tb/tb_top.sv $(TB_RTL_DEPS)
 	mkdir -p $(@D)
@@ -63,7 +63,14 @@ tb-loopback: $(TB_LOOP)
 tb-check-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_check.py
 
-tb-selftest: tb-loopback tb-check-selftest
+# the committed reset, sync and drift cases must match what the model makes now
+tb-cases-fresh:
+	rm -rf $(TB_BUILD)/cases && mkdir -p $(TB_BUILD)/cases
+	$(PYTHON) tests/tb/make_cases.py --out $(TB_BUILD)/cases > /dev/null
+	for case in $$(ls $(TB_BUILD)/cases); do diff -rq $(TB_BUILD)/cases/$$case tests/cases/$$case; done
+	@echo "tb-cases-fresh: $$(ls $(TB_BUILD)/cases | wc -l) cases match the model"
+
+tb-selftest: tb-loopback tb-check-selftest tb-cases-fresh
 
 # nominal case on the synthesised netlist of variant A with the ECP5 cell models
 TB_CELLS = $(shell yosys-config --datdir)/ecp5
