@@ -89,6 +89,7 @@ CI_TARGETS += core-test
 
 # out-of-context synthesis and place and route of the router and the merger at 107 MHz
 CORE_OOC_UNITS := hit_router seed_merger
+.PRECIOUS: $(CORE_BUILD)/ooc/%.json
 
 $(CORE_BUILD)/ooc/%.json: rtl/core/%.sv $(CORE_PKG)
 	mkdir -p $(@D)

@@ -1,11 +1,11 @@
 // Seed merger: takes the engines' accepted seeds in bucket, engine and
-// acceptance order, two per cycle, and keeps each seed that shares none of
-// its six hit IDs with a seed already kept. The engines hand their seeds over
-// sorted by bucket, so the order stage only compares the heads of the four
-// lists. A pair takes four stages: order (with the heads fetched), select and
-// decode the hit IDs, probe the used-hit map, and keep or drop. The result is
-// written into one of two banks, so the last record stays readable while the
-// next event merges.
+// acceptance order, two per cycle, and keeps each seed whose axial hits are
+// all free and at most one of whose stereo hits is taken by a seed already
+// kept. The engines hand their seeds over sorted by bucket, so the order stage
+// only compares the heads of the four lists. A pair takes four stages: order
+// (with the heads fetched), select and decode the hit IDs, look them up, and
+// keep or drop. The result is written into one of two register banks, so the
+// last record stays readable while the next event merges.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -171,6 +171,7 @@ module seed_merger import seeder_pkg::*; (
   end
 
   logic                probe_valid, probe_first_valid, probe_second_valid, probe_last;
+  hit_id_t [5:0]       probe_first_ids, probe_second_ids;
   logic [ID_SPACE-1:0] probe_first_mask, probe_second_mask;
   seed_word_t          probe_first_word, probe_second_word;
 
@@ -180,20 +181,42 @@ module seed_merger import seeder_pkg::*; (
     probe_first_valid  <= select_valid && select_first_valid;
     probe_second_valid <= select_valid && select_second_valid;
     probe_last         <= select_last;
+    probe_first_ids    <= first_head.ids;
+    probe_second_ids   <= second_head.ids;
     probe_first_mask   <= id_mask(first_head.ids);
     probe_second_mask  <= id_mask(second_head.ids);
     probe_first_word   <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
     probe_second_word  <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
   end
 
-  // probe stage: test the pair against the used-hit map, which still lacks the
-  // pair in the check stage, and against that pair and each other
+  // probe stage: look up each hit ID of the pair in the used-hit map, which
+  // still lacks the pair in the check stage, in that pair, and the second
+  // seed's IDs in the first seed. An absent stereo ID (255) is never found.
+  function automatic logic [5:0] found_in(input hit_id_t [5:0] ids, input hit_id_t [5:0] set);
+    logic [5:0] found;
+    for (int i = 0; i < 6; i++) begin
+      found[i] = 1'b0;
+      for (int j = 0; j < 6; j++)
+        if (ids[i] < hit_id_t'(ID_SPACE) && ids[i] == set[j]) found[i] = 1'b1;
+    end
+    return found;
+  endfunction
+
+  logic [ID_SPACE-1:0] used;
+
+  function automatic logic [5:0] found_used(input hit_id_t [5:0] ids);
+    logic [5:0] found;
+    for (int i = 0; i < 6; i++)
+      found[i] = ids[i] < hit_id_t'(ID_SPACE) && used[ids[i]];
+    return found;
+  endfunction
+
   logic                check_valid, check_first_valid, check_second_valid, check_last;
+  hit_id_t [5:0]       check_first_ids, check_second_ids;
   logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
   seed_word_t          check_first_word, check_second_word;
-  logic                first_used, second_used, pair_overlap;
-  logic [1:0]          first_meets, second_meets;
-  logic [ID_SPACE-1:0] used;
+  logic [5:0]          first_used, first_in_first, first_in_second;
+  logic [5:0]          second_used, second_in_first, second_in_second, second_in_pair;
   logic                kept_first, kept_second;
 
   always_ff @(posedge clk) begin
@@ -202,34 +225,41 @@ module seed_merger import seeder_pkg::*; (
     check_first_valid  <= probe_valid && probe_first_valid;
     check_second_valid <= probe_valid && probe_second_valid;
     check_last         <= probe_valid && probe_last;
+    check_first_ids    <= probe_first_ids;
+    check_second_ids   <= probe_second_ids;
     check_first_mask   <= probe_first_mask;
     check_second_mask  <= probe_second_mask;
     check_first_word   <= probe_first_word;
     check_second_word  <= probe_second_word;
-    first_used         <= (used & probe_first_mask) != '0;
-    second_used        <= (used & probe_second_mask) != '0;
-    pair_overlap       <= (probe_first_mask & probe_second_mask) != '0;
-    first_meets        <= {(check_second_mask & probe_first_mask) != '0,
-                           (check_first_mask & probe_first_mask) != '0};
-    second_meets       <= {(check_second_mask & probe_second_mask) != '0,
-                           (check_first_mask & probe_second_mask) != '0};
+    first_used         <= found_used(probe_first_ids);
+    second_used        <= found_used(probe_second_ids);
+    first_in_first     <= found_in(probe_first_ids, check_first_ids);
+    first_in_second    <= found_in(probe_first_ids, check_second_ids);
+    second_in_first    <= found_in(probe_second_ids, check_first_ids);
+    second_in_second   <= found_in(probe_second_ids, check_second_ids);
+    second_in_pair     <= found_in(probe_second_ids, probe_first_ids);
   end
 
-  // check stage
+  // check stage: a seed is kept when none of its axial hits and at most one
+  // of its stereo hits is taken
   logic        keep_first, keep_second;
   logic        bank_work, bank_out;
   logic [32:0] position;
   logic [5:0]  count_work;
   logic [7:0]  left_work;
-  // registers, not LUT RAM: every word has its own write enable
   (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
+  function automatic logic allowed(input logic [5:0] taken);
+    return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
+  endfunction
+
   always_comb begin
-    logic first_hit, second_hit;
-    first_hit  = first_used  || (kept_first && first_meets[0])  || (kept_second && first_meets[1]);
-    second_hit = second_used || (kept_first && second_meets[0]) || (kept_second && second_meets[1]);
-    keep_first  = check_first_valid && !first_hit;
-    keep_second = check_second_valid && !second_hit && !(keep_first && pair_overlap);
+    logic [5:0] first_taken, second_taken;
+    first_taken  = first_used | (kept_first ? first_in_first : '0) | (kept_second ? first_in_second : '0);
+    keep_first   = check_first_valid && allowed(first_taken);
+    second_taken = second_used | (kept_first ? second_in_first : '0) | (kept_second ? second_in_second : '0)
+                   | (keep_first ? second_in_pair : '0);
+    keep_second  = check_second_valid && allowed(second_taken);
   end
 
   always_ff @(posedge clk) begin
@@ -262,16 +292,21 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // seeds go straight into the work bank, the other bank holds the last record
-  always_ff @(posedge clk)
-    for (int k = 0; k < SEEDS_MAX; k++) begin
-      if (start)
-        bank[!bank_out][k] <= '0;
-      else if (keep_first && position[k])
-        bank[bank_work][k] <= check_first_word;
-      else if (keep_second && (keep_first ? k > 0 && position[k-1] : position[k]))
-        bank[bank_work][k] <= check_second_word;
-    end
+  // Both words of a pair are written before the keeps are known: the next
+  // free slot takes the first word if it is kept, else the second, and the
+  // slot after it takes the second word. A dropped word is overwritten by the
+  // next pair or lies past the count, and the output hides slots past it.
+  logic [SEEDS_MAX-1:0] first_slot;
+
+  always_comb
+    for (int k = 0; k < SEEDS_MAX; k++) first_slot[k] = keep_first && position[k];
+
+  for (genvar b = 0; b < 2; b++) begin : bank_write
+    always_ff @(posedge clk)
+      for (int k = 0; k < SEEDS_MAX; k++)
+        if (check_valid && bank_work == 1'(b) && (position[k] || (k > 0 && position[k-1])))
+          bank[b][k] <= first_slot[k] ? check_first_word : check_second_word;
+  end
 
   always_ff @(posedge clk)
     if (check_valid && check_last) begin
@@ -280,7 +315,8 @@ module seed_merger import seeder_pkg::*; (
     end
 
   always_comb
-    for (int k = 0; k < SEEDS_MAX; k++) merged[k] = bank[bank_out][k];
+    for (int k = 0; k < SEEDS_MAX; k++)
+      merged[k] = (6'(k) < accepted) ? bank[bank_out][k] : '0;
 
   // seeds past the merge limit
   always_ff @(posedge clk)

@@ -13,9 +13,11 @@ VERILATOR = ['verilator', '--binary', '--timing', '--assert', '-O1', '-j', '4',
 # name, file, text, replacement, testbench
 MUTANTS = [
     ('merger ignores a clash inside the pair', 'seed_merger.sv',
-     ' && !(keep_first && pair_overlap)', '', 'merger'),
+     "\n                   | (keep_first ? second_in_pair : '0)", '', 'merger'),
     ('merger ignores a clash with the previous pair', 'seed_merger.sv',
-     ' || (kept_first && first_meets[0])', '', 'merger'),
+     " | (kept_first ? first_in_first : '0)", '', 'merger'),
+    ('merger drops a seed for one taken stereo hit', 'seed_merger.sv',
+     "2'(taken[5]) <= 2'd1", "2'(taken[5]) == 2'd0", 'merger'),
     ('merger puts the higher engine first on a tie', 'seed_merger.sv',
      '(e < f) ? key0[e] <= key0[f]', '(e < f) ? key0[e] < key0[f]', 'merger'),
     ('router queue one entry short', 'hit_router.sv',

@@ -8,6 +8,7 @@ from types import SimpleNamespace
 
 from seeder import scenarios
 from seeder.board import process_event
+from seeder.engine import Seed
 from seeder.merger import merge
 from seeder.params import (CELLS, CELLS_PER_BOARD, ENGINES, HITS_PER_LANE, LANES_IN, LAYERS,
                            SLICE_LOW, TRUNCATED, GOOD, params_for)
@@ -119,14 +120,23 @@ def router_lines(events, params):
 
 # merger cases
 
-def fake_seed(rng, bucket, ids):
+ABSENT_ID = 255
+
+
+def id_text(ids):
+    return ' '.join(str(ABSENT_ID if hit_id is None else hit_id) for hit_id in ids)
+
+
+def fake_seed(rng, engine, bucket, ids):
     low = rng.randrange(1 << 24)
-    return SimpleNamespace(bucket=bucket, ids=tuple(ids),
-                           word=(ids[0] << 40) | (ids[1] << 32) | (ids[2] << 24) | low)
+    word = (ids[0] << 40) | (ids[1] << 32) | (ids[2] << 24) | low
+    return Seed(bucket=bucket, cost=8 * bucket, ids=tuple(ids), word=word, queue_index=0, m=0,
+                w2=0, e23=0, r=0, engine=engine)
 
 
-def synthetic_engines(rng, counts, pool, bucket_span=16):
-    """Engine results with sorted buckets and no hit shared inside one engine."""
+def synthetic_engines(rng, counts, pool, bucket_span=16, absent=0.1):
+    """Engine results with sorted buckets and no hit shared inside one engine; a stereo ID is
+    absent now and then, as after the engine's own ranker."""
     engines = []
     for engine, count in enumerate(counts):
         used = set()
@@ -136,17 +146,23 @@ def synthetic_engines(rng, counts, pool, bucket_span=16):
             free = [i for i in pool if i not in used]
             ids = rng.sample(free, 6)
             used.update(ids)
-            accepted.append(fake_seed(rng, bucket, ids))
+            for index in range(3, 6):
+                if rng.random() < absent:
+                    ids[index] = None
+            accepted.append(fake_seed(rng, engine, bucket, ids))
         engines.append(SimpleNamespace(engine=engine, accepted=accepted))
     return engines
 
 
 def pair_conflict_engines(rng):
-    """Engines 0 and 1 lead with one bucket 0 seed each sharing a hit, so the pair checks itself."""
-    engines = synthetic_engines(rng, [3, 3, 2, 2], list(range(100, 192)), bucket_span=4)
-    shared = 7
-    engines[0].accepted[0] = fake_seed(rng, 0, [shared, 20, 21, 22, 23, 24])
-    engines[1].accepted[0] = fake_seed(rng, 0, [30, 31, 32, 33, 34, shared])
+    """Clashes inside the first pairs: an axial hit, two stereo hits, one stereo hit."""
+    engines = synthetic_engines(rng, [3, 3, 3, 2], list(range(100, 192)), bucket_span=4, absent=0)
+    engines[0].accepted[0] = fake_seed(rng, 0, 0, [7, 20, 21, 22, 23, 24])
+    engines[1].accepted[0] = fake_seed(rng, 1, 0, [30, 31, 32, 33, 34, 7])
+    engines[2].accepted[0] = fake_seed(rng, 2, 0, [40, 41, 42, 22, 24, 45])
+    engines[3].accepted[0] = fake_seed(rng, 3, 0, [50, 51, 52, 23, 54, 55])
+    engines[0].accepted[1] = fake_seed(rng, 0, 1, [60, 61, 62, 63, 64, 65])
+    engines[1].accepted[1] = fake_seed(rng, 1, 1, [70, 71, 72, None, 64, 75])
     for engine in engines:
         engine.accepted.sort(key=lambda seed: seed.bucket)
     return engines
@@ -169,7 +185,7 @@ def merger_cases(rng, model_count):
     cases.append(synthetic_engines(rng, [16, 16, 16, 16], list(range(192))))
     cases.append(synthetic_engines(rng, [0, 0, 0, 0], []))
     cases.append(synthetic_engines(rng, [16, 0, 0, 16], list(range(192))))
-    cases.append(synthetic_engines(rng, [1, 0, 0, 0], [0, 1, 2, 189, 190, 191]))
+    cases.append(synthetic_engines(rng, [1, 0, 0, 0], [0, 1, 2, 189, 190, 191], absent=0))
     cases.append(pair_conflict_engines(rng))
     for _ in range(60):
         counts = [rng.randrange(17) for _ in range(ENGINES)]
@@ -189,8 +205,8 @@ def merger_lines(cases):
         for engine in engines:
             lines.append('engine %d %d' % (engine.engine, len(engine.accepted)))
             for seed in engine.accepted:
-                lines.append('seed %d %d %s %012x' % (engine.engine, seed.bucket,
-                                                      ' '.join(map(str, seed.ids)), seed.word))
+                lines.append('seed %d %d %s %012x' % (engine.engine, seed.bucket, id_text(seed.ids),
+                                                      seed.word))
         lines.append('expect %d %d' % (len(result.seeds), result.left_out))
         for k, seed in enumerate(result.seeds):
             lines.append('out %d %012x' % (k, seed.word))
@@ -243,8 +259,8 @@ def core_lines(variant, board, count, rng):
                     lines.append('ewrite %d %d %d %d %d %d' % (result.engine, layer, cycle, hit_id,
                                                                rho - SLICE_LOW[layer], drift))
             for seed in result.accepted:
-                lines.append('eseed %d %d %s %012x' % (result.engine, seed.bucket,
-                                                       ' '.join(map(str, seed.ids)), seed.word))
+                lines.append('eseed %d %d %s %012x' % (result.engine, seed.bucket, id_text(seed.ids),
+                                                       seed.word))
         lines.append('expect %010x %06x %d' % (out.event_word, out.lane_flags, len(out.seeds)))
         for k, seed in enumerate(out.seeds):
             lines.append('out %d %012x' % (k, seed))
