@@ -57,9 +57,20 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
 
   assign bits = {previous_bits, q0, q1, q2, q3};
 
+  // Commas are registered before the aligner acts on them. The phase is
+  // counted in bits modulo 10, so it stays valid a cycle later.
+  logic       comma_now;
+  logic [3:0] comma_now_phase;
+
+  always_ff @(posedge clk) begin
+    comma_seen <= comma_now;
+    comma_phase <= comma_now_phase;
+    if (rst) comma_seen <= 1'b0;
+  end
+
   always_comb begin
-    comma_seen = 1'b0;
-    comma_phase = '0;
+    comma_now = 1'b0;
+    comma_now_phase = '0;
     symbol_ready = 1'b0;
     symbol_code = '0;
     for (int p = 3; p >= 0; p--) begin
@@ -68,8 +79,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       window_phase[p] = 4'((int'(bit_phase) + p + 1) % 10);
       comma_hit[p] = code[9:3] == 7'b0011111 || code[9:3] == 7'b1100000;
       if (comma_hit[p]) begin
-        comma_seen = 1'b1;
-        comma_phase = window_phase[p];
+        comma_now = 1'b1;
+        comma_now_phase = window_phase[p];
       end
       if (window_phase[p] == lock_phase) begin
         symbol_ready = 1'b1;

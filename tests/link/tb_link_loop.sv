@@ -37,6 +37,8 @@ module tb_link_loop;
 
   int record_cycle;
   int trace_lane;                         // print every result of this lane
+  int extra_delay_ps;                     // added to every lane, to find the timing margin
+  initial if (!$value$plusargs("extra_delay_ps=%d", extra_delay_ps)) extra_delay_ps = 0;
   initial if (!$value$plusargs("trace_lane=%d", trace_lane)) trace_lane = -1;                       // core cycle of tx_record_valid after the slot start
   int errors = 0;
 
@@ -327,7 +329,7 @@ module tb_link_loop;
 
   function automatic longint lane_delay(input int l, input longint b);
     longint delay;
-    delay = bit_time(LOOP_BITS + (l * 5) % 21) + (l * 337) % 2083;
+    delay = bit_time(LOOP_BITS + (l * 5) % 21) + (l * 337) % 2083 + extra_delay_ps;
     if (l == DRIFT_LANE) delay += (b * DRIFT_PS) / BIT_SLOTS;
     if (l == STOP_LANE && b >= frame_start_bit(STOP_RESUME - LOOP_SLOTS) - 40) delay += bit_time(SHIFT_BITS);
     return delay;
