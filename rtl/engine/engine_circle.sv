@@ -77,7 +77,12 @@ module engine_circle import seeder_pkg::*; #(
   logic [4:0]         c2_rho;
   logic [5:0]         c2_cycle;
 
+  logic signed [11:0] c2_sum, c2_diff, c2_curve;
+
   always_ff @(posedge clk) begin
+    c2_sum   <= 12'(64 * (pair_a + pair_b));
+    c2_diff  <= 12'(64 * (pair_b - pair_a));
+    c2_curve <= 12'(64 * (2 * pair_a + 4 * pair_b));
     c2_valid <= pair_valid && !rst;
     c2_a     <= pair_a;
     c2_b     <= pair_b;
@@ -110,9 +115,10 @@ module engine_circle import seeder_pkg::*; #(
       t1 = index[2] ? -12'(inner_d) : 12'(inner_d);
       t2 = index[1] ? -12'(middle_d) : 12'(middle_d);
       t3 = index[0] ? -12'(outer_d) : 12'(outer_d);
-      r  = 12'(64 * (c2_a + c2_b)) + t1 + t3 - 2 * t2;
-      k  = 12'(64 * (c2_b - c2_a)) + t3 - t1;
-      kc = (VARIANT != 0) ? k + (r <<< 1) + r : k;
+      // K + 3R is formed from the drift terms directly, so no sum waits for another
+      r  = (c2_sum + t1) + (t3 - (t2 <<< 1));
+      k  = (c2_diff - t1) + t3;
+      kc = (VARIANT != 0) ? (c2_curve + (t1 <<< 1)) + ((t3 <<< 2) - ((t2 <<< 2) + (t2 <<< 1))) : k;
       c3_r[index]     <= r[9:0];
       c3_k[index]     <= k;
       c3_abs_r[index] <= r[11] ? 9'(-r) : 9'(r);

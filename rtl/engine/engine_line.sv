@@ -249,15 +249,22 @@ module engine_line import seeder_pkg::*; #(
   // solutions ahead of each one, counted per cell and then across cells to keep the
   // prefix shallow
   function automatic logic [4:0] ahead_count(logic [15:0] pass, int n);
-    logic [4:0] cells, in_cell;
-    cells  = '0;
-    in_cell = '0;
+    logic [2:0] per_cell [4];
+    logic [4:0] cells;
+    logic [2:0] in_cell;
     for (int c = 0; c < 4; c++)
-      if (c < n / 4)
-        cells = cells + 5'(pass[4*c]) + 5'(pass[4*c+1]) + 5'(pass[4*c+2]) + 5'(pass[4*c+3]);
+      per_cell[c] = 3'(pass[4*c]) + 3'(pass[4*c+1]) + 3'(pass[4*c+2]) + 3'(pass[4*c+3]);
+    case (n / 4)
+      0: cells = '0;
+      1: cells = 5'(per_cell[0]);
+      2: cells = 5'(per_cell[0]) + 5'(per_cell[1]);
+      3: cells = (5'(per_cell[0]) + 5'(per_cell[1])) + 5'(per_cell[2]);
+      default: cells = (5'(per_cell[0]) + 5'(per_cell[1])) + (5'(per_cell[2]) + 5'(per_cell[3]));
+    endcase
+    in_cell = '0;
     for (int m = 4 * (n / 4); m < n; m++)
-      in_cell = in_cell + 5'(pass[m]);
-    return cells + in_cell;
+      in_cell = in_cell + 3'(pass[m]);
+    return cells + 5'(in_cell);
   endfunction
 
   logic              s3b_valid, s3b_last;

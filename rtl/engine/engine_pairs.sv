@@ -230,6 +230,23 @@ module engine_pairs import seeder_pkg::*; #(
   logic [NB-1:0]   remaining [P];
   logic [P-1:0]    lane_busy;
 
+  // two or more bits set, as a tree of (any, several) pairs; a subtraction would put a
+  // carry chain into the enumerator loop
+  function automatic logic several(logic [NB-1:0] bits);
+    logic any [128];
+    logic more [128];
+    for (int i = 0; i < 128; i++) begin
+      any[i]  = (i < NB) ? bits[i] : 1'b0;
+      more[i] = 1'b0;
+    end
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width) begin
+        more[i] = more[i] || more[i + width] || (any[i] && any[i + width]);
+        any[i]  = any[i] || any[i + width];
+      end
+    return more[0];
+  endfunction
+
   // a middle hit ends when no lane has more than one pair left
   always_comb begin
     last_step = 1'b1;
@@ -237,7 +254,7 @@ module engine_pairs import seeder_pkg::*; #(
       lowest[lane]    = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
       remaining[lane] = lane_pairs[lane] & ~lowest[lane];
       lane_busy[lane] = |lane_pairs[lane];
-      if (|remaining[lane])
+      if (several(lane_pairs[lane]))
         last_step = 1'b0;
     end
     load_entry = start_pipe[0] ? 5'd0 : next_entry;

@@ -100,31 +100,48 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
-  // examine ranks position .. position + STEP - 1
-  logic        selecting;
+  // examine ranks position .. position + STEP - 1: pick the seeds, read them, compare them
+  // with the accepted list and with the group ahead, then accept
+  logic        picking;
   logic [4:0]  position;
-  logic        checking;
 
   logic          pick_hit [STEP];
   logic [4:0]    pick_index [STEP];
   logic [UW-1:0] pick_owner [STEP];
-  logic [73:0]   pick_data [STEP][L];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picking  <= 1'b0;
+      position <= '0;
+    end else if (go) begin
+      picking  <= 1'b1;
+      position <= 5'(STEP);
+    end else if (picking) begin
+      position <= position + 5'(STEP);
+      if (position == 5'(RANK_MAX - STEP))
+        picking <= 1'b0;
+    end
+
     for (int r = 0; r < STEP; r++) begin
       logic [4:0] target;
       target = (go ? 5'd0 : position) + 5'(r);
-      pick_hit[r]   = 1'b0;
-      pick_index[r] = '0;
-      pick_owner[r] = '0;
+      pick_hit[r]   <= 1'b0;
+      pick_index[r] <= '0;
+      pick_owner[r] <= '0;
       for (int q = 0; q < 32; q++)
         if (stored[q] && seed_rank[q] == target) begin
-          pick_hit[r]   = 1'b1;
-          pick_index[r] = pick_index[r] | 5'(q);
-          pick_owner[r] = pick_owner[r] | owner[q];
+          pick_hit[r]   <= go || picking;
+          pick_index[r] <= 5'(q);
+          pick_owner[r] <= owner[q];
         end
     end
   end
+
+  logic          read_valid;
+  logic [73:0]   pick_data [STEP][L];
+
+  always_ff @(posedge clk)
+    read_valid <= !rst && (go || picking);
 
   for (genvar u = 0; u < L; u++) begin : stores
     for (genvar r = 0; r < STEP; r++) begin : ports
@@ -139,32 +156,18 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
+  logic        exam_group;
   logic        exam_valid [STEP];
   logic [3:0]  exam_bucket [STEP];
   hit_id_t     exam_ids [STEP][6];
   logic [21:0] exam_fields [STEP];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      selecting <= 1'b0;
-      checking  <= 1'b0;
-      position  <= '0;
-    end else begin
-      if (go) begin
-        selecting <= 1'b1;
-        position  <= 5'(STEP);
-      end else if (selecting) begin
-        position <= position + 5'(STEP);
-        if (position == 5'(RANK_MAX - STEP))
-          selecting <= 1'b0;
-      end
-      checking <= go || selecting;
-    end
-
+    exam_group <= !rst && read_valid;
     for (int r = 0; r < STEP; r++) begin
       logic [73:0] data;
       data = pick_data[r][pick_owner[r]];
-      exam_valid[r]  <= pick_hit[r] && (go || selecting);
+      exam_valid[r]  <= read_valid && pick_hit[r];
       exam_bucket[r] <= data[73:70];
       for (int k = 0; k < 6; k++)
         exam_ids[r][k] <= data[69 - 8*k -: 8];
@@ -188,33 +191,69 @@ module engine_rank import seeder_pkg::*; #(
     return s;
   endfunction
 
+  // conflicts, with the accepted list as it stands and with the group one step ahead
+  logic        check_group;
+  logic        check_valid [STEP];
+  logic [3:0]  check_bucket [STEP];
+  hit_id_t     check_ids [STEP][6];
+  logic [21:0] check_fields [STEP];
+  logic        conflict_taken [STEP];
+  logic        conflict_ahead [STEP][STEP];
+  logic        conflict_within [STEP][STEP];
+  logic        accepted_ahead [STEP];
+
+  always_ff @(posedge clk) begin
+    check_group  <= !rst && exam_group;
+    check_valid  <= exam_valid;
+    check_bucket <= exam_bucket;
+    check_ids    <= exam_ids;
+    check_fields <= exam_fields;
+    for (int r = 0; r < STEP; r++) begin
+      logic hit;
+      hit = 1'b0;
+      for (int n = 0; n < RANK_MAX; n++)
+        if (taken[n] && shares(taken_ids[n], exam_ids[r]))
+          hit = 1'b1;
+      conflict_taken[r] <= hit;
+      for (int e = 0; e < STEP; e++) begin
+        conflict_ahead[r][e]  <= shares(check_ids[e], exam_ids[r]);
+        conflict_within[r][e] <= (e < r) && shares(exam_ids[e], exam_ids[r]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || go) begin
       taken_count <= '0;
       for (int n = 0; n < RANK_MAX; n++)
         taken[n] <= 1'b0;
-    end else if (checking) begin
+      for (int r = 0; r < STEP; r++)
+        accepted_ahead[r] <= 1'b0;
+    end else if (check_group) begin
       logic       accept [STEP];
       logic [4:0] slot;
       slot = taken_count;
       for (int r = 0; r < STEP; r++) begin
-        accept[r] = exam_valid[r];
-        for (int n = 0; n < RANK_MAX; n++)
-          if (taken[n] && shares(taken_ids[n], exam_ids[r]))
+        accept[r] = check_valid[r] && !conflict_taken[r];
+        for (int e = 0; e < STEP; e++) begin
+          if (accepted_ahead[e] && conflict_ahead[r][e])
             accept[r] = 1'b0;
-        for (int e = 0; e < r; e++)
-          if (accept[e] && shares(exam_ids[e], exam_ids[r]))
+          if (e < r && accept[e] && conflict_within[r][e])
             accept[r] = 1'b0;
+        end
+        accepted_ahead[r] <= accept[r];
         if (accept[r]) begin
           taken[slot[3:0]]        <= 1'b1;
-          taken_bucket[slot[3:0]] <= exam_bucket[r];
-          taken_ids[slot[3:0]]    <= exam_ids[r];
-          taken_fields[slot[3:0]] <= exam_fields[r];
+          taken_bucket[slot[3:0]] <= check_bucket[r];
+          taken_ids[slot[3:0]]    <= check_ids[r];
+          taken_fields[slot[3:0]] <= check_fields[r];
           slot = slot + 5'd1;
         end
       end
       taken_count <= slot;
-    end
+    end else
+      for (int r = 0; r < STEP; r++)
+        accepted_ahead[r] <= 1'b0;
   end
 
   // results, held until the next event's
@@ -225,7 +264,7 @@ module engine_rank import seeder_pkg::*; #(
       finishing <= 1'b0;
       done      <= 1'b0;
     end else begin
-      finishing <= checking && !selecting && !go;
+      finishing <= check_group && !exam_group;
       done      <= finishing;
     end
   end
