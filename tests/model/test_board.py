@@ -58,9 +58,12 @@ def test_quiet_event():
 
 def test_reload_and_flushed_bits():
     assert process_event(0, "A", quiet_frames(), 7, reload=True).event_word == 7 | (1 << 26)
-    out = process_event(0, "B", quiet_frames(), 7, flushed=True)
+    frames = track_frames(0)
+    frames[20] = LaneFrame(CRC_ERROR, [None] * 8)
+    frames[21] = LaneFrame(TRUNCATED, [None] * 8)
+    out = process_event(0, "B", frames, 7, flushed=True)
     assert out.event_word == 7 | (1 << 27)
-    assert seed_words(out) == []
+    assert (seed_words(out), out.lane_flags) == ([], 0)
 
 
 def test_truncated_lane_sets_event_bit_but_no_flag():
@@ -82,21 +85,19 @@ def track_frames(board):
     return frames
 
 
-# hit IDs 8l: inner 16, middle 40, outer 96, stereo 120, 128, 136
-TRACK_WORD = (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (1 << 5) | 1
+# hit IDs 8l: inner 16, middle 40, outer 96, stereo 120, 128, 136. Quality 11 (A) and 24 (B).
+TRACK_WORD = {
+    "A": (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (1 << 5) | 11,
+    "B": (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (1 << 5) | 24,
+}
 
 
+@pytest.mark.parametrize("variant", ["A", "B"])
 @pytest.mark.parametrize("board", [0, 5])
-def test_track_event_variant_a(board):
-    out = process_event(board, "A", track_frames(board), 0x2222)
-    assert seed_words(out) == [TRACK_WORD]
+def test_track_event(board, variant):
+    out = process_event(board, variant, track_frames(board), 0x2222)
+    assert seed_words(out) == [TRACK_WORD[variant]]
     assert out.event_word == 0x2222 | (1 << 16)
-
-
-def test_track_event_variant_b():
-    out = process_event(0, "B", track_frames(0), 0x2222)
-    assert seed_words(out) == []
-    assert out.event_word == 0x2222
 
 
 def frames_from_writes(writes):
@@ -120,7 +121,7 @@ def test_router_drop_sets_hit_overflow():
 
 def test_engine_work_overflow():
     # nine middle hits, two inner, two outer and one stereo hit per layer, all in cell 10:
-    # 36 candidates, 32 queued, 32 seeds of which 16 are examined and one accepted
+    # 36 candidates and 36 seeds, of which 16 are examined and one accepted
     hits = [(2, 0, 10, 0)] * 9 + [(0, 0, 10, 0)] * 2 + [(4, 0, 10, 0)] * 2
     hits += [(1, 0, 10, 3), (3, 0, 10, 1), (5, 0, 10, 2)]
     out = process_event(0, "B", frames_from_writes(engine_writes(*hits)), 5)

@@ -1,7 +1,7 @@
 import pytest
 
 from seeder import tables
-from seeder.engine import circle_test, predictions, run_engine, seed_word
+from seeder.engine import Seed, circle_test, predictions, rank, run_engine, seed_word
 from seeder.params import params_for
 
 from handmade import drift_time, engine_writes
@@ -32,45 +32,50 @@ def test_drift_helper_matches_tables():
 # Circle test: R and K of every sign combination
 #
 # R = 64(a+b) + s1 d1 + s3 d3 - 2 s2 d2, K = 64(b-a) + s3 d3 - s1 d1, index 4[s1<0] + 2[s2<0] + [s3<0].
+# The passing combinations are ordered by |R|, then index, and the first two are kept.
 # The comment after each case lists R for indices 0 to 7.
 
 @pytest.mark.parametrize("variant", ["A", "B"])
 @pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, 1, 1, 31, 3, (1, 0, 60)),       # 6 0 130 124 4 -2 128 122
-    (0, -1, 3, 31, 1, (3, 0, -68)),     # -122 -124 2 0 -128 -130 -4 -6
-    (0, 1, 3, 31, 1, (4, 0, 68)),       # 6 4 130 128 0 -2 124 122
-    (0, -1, 1, 31, 3, (6, 0, -60)),     # -122 -128 2 -4 -124 -130 0 -6
-    (0, 0, 5, 3, 1, (0, 0, -4)),        # 0 -2 12 10 -10 -12 2 0, tie of 0 and 7
-    (-1, 1, 5, 3, 8, (3, 3, 115)),      # 7 -9 19 3 -3 -19 9 -7, tie of 3 and 4
+    (0, 1, 1, 31, 3, ((1, 0, 60), (5, -2, 62))),       # 6 0 130 124 4 -2 128 122
+    (0, -1, 3, 31, 1, ((3, 0, -68), (2, 2, -66))),     # -122 -124 2 0 -128 -130 -4 -6
+    (0, 1, 3, 31, 1, ((4, 0, 68), (5, -2, 66))),       # 6 4 130 128 0 -2 124 122
+    (0, -1, 1, 31, 3, ((6, 0, -60), (2, 2, -62))),     # -122 -128 2 -4 -124 -130 0 -6
+    (0, 0, 5, 3, 1, ((0, 0, -4), (7, 0, 4))),          # 0 -2 12 10 -10 -12 2 0, tie of 0 and 7
+    (-1, 1, 5, 3, 8, ((3, 3, 115), (4, -3, 141))),     # 7 -9 19 3 -3 -19 9 -7, tie of |3|
 ])
 def test_circle_both_variants(variant, a, b, d1, d2, d3, expected):
-    assert tuple(circle_test(variant == "B", PARAMS[variant], a, b, d1, d2, d3)) == expected
+    assert combinations(circle_test(variant == "B", PARAMS[variant], a, b, d1, d2, d3)) == expected
 
 
 @pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, -1, 1, 19, 1, (2, -24, -64)),   # -100 -102 -24 -26 -102 -104 -26 -28
-    (0, 1, 1, 19, 1, (5, 24, 64)),      # 28 26 104 102 26 24 102 100
-    (6, -6, 30, 5, 20, (6, 0, -718)),   # 40 0 60 20 -20 -60 0 -40, index 1 has K = -818
-    (-5, 5, 0, 7, 31, (0, 17, 671)),    # 17 -45 45 -17 ..., ties of s1 as d1 = 0
-    (0, 2, 0, 0, 0, None),              # R = 128 everywhere
+    (0, -1, 1, 19, 1, ((2, -24, -64), (3, -26, -66))),  # -100 -102 -24 -26 -102 -104 -26 -28
+    (0, 1, 1, 19, 1, ((5, 24, 64), (1, 26, 62))),       # 28 26 104 102 26 24 102 100
+    (6, -6, 30, 5, 20, ((6, 0, -718), (4, -20, -718))),  # 40 0 60 20 -20 -60 0 -40, index 1 has K = -818
+    (-5, 5, 0, 7, 31, ((0, 17, 671), (3, -17, 609))),   # 17 -45 45 -17 and the same for s1 < 0
+    (-1, 0, 1, 16, 4, ((2, -27, 67),)),                 # -91 -99 -27 -35 -93 -101 -29 -37
+    (0, 2, 0, 0, 0, None),                              # R = 128 everywhere
 ])
 def test_circle_variant_a(a, b, d1, d2, d3, expected):
-    result = circle_test(False, A, a, b, d1, d2, d3)
-    assert (None if result is None else tuple(result)) == expected
+    assert combinations(circle_test(False, A, a, b, d1, d2, d3)) == expected
 
 
 @pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, -1, 1, 1, 1, (2, -60, -64)),    # -64 -66 -60 -62 -66 -68 -62 -64
-    (0, 1, 1, 1, 1, (5, 60, 64)),       # 64 62 68 66 62 60 66 64
-    (6, -6, 1, 9, 1, (7, 16, -768)),    # -16 -18 20 18 -18 -20 18 16, K + 3R = -720 at index 7
-    (-6, 6, 1, 9, 1, (0, -16, 768)),    # K + 3R = 720 at index 0, index 7 gives 816
-    (6, -6, 30, 5, 20, (6, 0, -718)),   # index 0 passes with R = 40, index 1 fails K + 3R = -818
-    (-5, 5, 0, 7, 31, (3, -17, 609)),   # index 0 has K + 3R = 722, index 3 has 558
-    (0, 2, 0, 0, 0, None),              # R = 128 > 96
+    (0, -1, 1, 1, 1, ((2, -60, -64), (3, -62, -66))),   # -64 -66 -60 -62 -66 -68 -62 -64
+    (0, 1, 1, 1, 1, ((5, 60, 64), (1, 62, 62))),        # 64 62 68 66 62 60 66 64
+    (6, -6, 1, 9, 1, ((7, 16, -768), (3, 18, -770))),   # -16 -18 20 18 -18 -20 18 16, K + 3R = -720 at 7
+    (-6, 6, 1, 9, 1, ((0, -16, 768), (1, -18, 766))),   # K + 3R = 720 at 0, 816 at 7
+    (6, -6, 30, 5, 20, ((6, 0, -718), (0, 40, -778))),  # index 1 fails with K + 3R = -818
+    (-5, 5, 0, 7, 31, ((3, -17, 609), (7, -17, 609))),  # index 0 has K + 3R = 722, index 3 has 558
+    (-4, 5, 1, 7, 1, ((5, 48, 576),)),                  # only index 5, K + 3R = 720
+    (0, 2, 0, 0, 0, None),                              # R = 128 > 96
 ])
 def test_circle_variant_b(a, b, d1, d2, d3, expected):
-    result = circle_test(True, B, a, b, d1, d2, d3)
-    assert (None if result is None else tuple(result)) == expected
+    assert combinations(circle_test(True, B, a, b, d1, d2, d3)) == expected
+
+
+def combinations(result):
+    return None if result is None else tuple(tuple(combination) for combination in result)
 
 
 # Seed word
@@ -89,12 +94,14 @@ def test_seed_word(fields, word):
 
 # One track with its stereo hits, engine 1
 #
-# a = -1, b = +1, d = (5, 3, 8) gives index 3 (+ - -), R = 3, K = 115 by the tie rule.
-# p2 = 640 + 32 - 3 = 669. In variant A, Q1 = 669 + (-12970 >>> 8) = 618,
-# Q2 = 669 + (1750 >>> 8) = 675, Q3 = 669 + (16470 >>> 8) = 733.
-# Stereo hits: layer 3 cell 9 d 30 (x2 = 638 or 578), layer 1 cell 10 d 23 (695 or 649),
-# layer 5 cell 11 d 14 (750 or 722). With x2 = 638, E12 = 40 and E23 = -20, so M = 20.
-# The minus side x2 = 578 has no layer 5 solution.
+# a = -1, b = +1, d = (5, 3, 8) keeps index 3 (+ - -, R = 3, K = 115) and index 4 (- + +, R = -3,
+# K = 141). Combination 0 has p2 = 669 and in variant A Q1 = 669 + (-12970 >>> 8) = 618,
+# Q2 = 669 + (1750 >>> 8) = 675, Q3 = 669 + (16470 >>> 8) = 733. Combination 1 has p2 = 675 and
+# Q = (610, 681, 751). Stereo hits: layer 3 cell 9 d 30 (x2 = 638 or 578), layer 1 cell 10 d 23
+# (695 or 649), layer 5 cell 11 d 14 (750 or 722).
+# Combination 0 with x2 = 638 gives E12 = 40, E23 = -20, M = 20, S = 20 + 640 = 660, and
+# E12 = -6 with M = -946, S = 1586. Combination 1 and x2 = 578 find no layer 5 solution.
+# cost = (8 * 3 >> 2) + (660 >> 4) = 47, bucket 5, quality 11.
 
 def track_writes():
     return engine_writes(
@@ -107,7 +114,7 @@ def test_track_variant_a():
     assert len(result.candidates) == 1
     candidate = result.candidates[0]
     assert (candidate.inner, candidate.middle, candidate.outer) == (17, 42, 99)
-    assert (candidate.signs, candidate.r, candidate.k) == (3, 3, 115)
+    assert combinations(candidate.combinations) == ((3, 3, 115), (4, -3, 141))
     assert candidate.queue_cycle == 3
     assert candidate.started == 4
     assert candidate.cycles == 1
@@ -115,59 +122,72 @@ def test_track_variant_a():
     assert len(result.seeds) == 1
     seed = result.seeds[0]
     assert tuple(seed.ids) == (17, 42, 99, 120, 130, 140)
-    assert (seed.w2, seed.e23, abs(seed.m)) == (-37, -20, 20)
-    # cost = (8 * 3 >> 2) + (20 >> 4)
-    assert (seed.cost, seed.bucket) == (7, 0)
-    assert seed.word == 0x112A637EDB21
-    assert [accepted.word for accepted in result.accepted] == [0x112A637EDB21]
+    assert (seed.signs, seed.r, seed.k) == (3, 3, 115)
+    assert (seed.w2, seed.e23, seed.m, seed.score) == (-37, -20, 20, 660)
+    assert (seed.cost, seed.bucket) == (47, 5)
+    assert seed.word == 0x112A637EDB2B
+    assert [accepted.word for accepted in result.accepted] == [0x112A637EDB2B]
     assert tuple(result.counts) == (0,) * 7
 
 
-def test_track_variant_b_misses_with_its_own_prediction():
-    # B has H = (93, 5, 148), so Q = (618, 674, 734). E12 becomes 41 for the plus side of
-    # layer 1, and the minus side gives M = 21 * -5 + 41 * -20 = -925.
+def test_track_variant_b():
+    # B has H = (93, 5, 148): Q = (618, 674, 734) and (610, 682, 750). The plus side of layer 1
+    # gives E12 = 41 and is out, so the match is E12 = -5, E23 = -20, M = -925, S = 1565.
+    # cost = (3 >> 2) + (1565 >> 4) = 97, bucket 12, quality 24, w2 = 638 - 674 = -36.
     result = run_engine("B", B, 1, track_writes())
-    assert [(c.signs, c.r, c.k) for c in result.candidates] == [(3, 3, 115)]
-    assert result.seeds == []
+    assert [combinations(c.combinations) for c in result.candidates] == [((3, 3, 115), (4, -3, 141))]
+    assert len(result.seeds) == 1
+    seed = result.seeds[0]
+    assert tuple(seed.ids) == (17, 42, 99, 120, 130, 140)
+    assert (seed.w2, seed.e23, seed.m, seed.score) == (-36, -20, -925, 1565)
+    assert (seed.cost, seed.bucket) == (97, 12)
+    assert seed.word == 0x112A637EFB38
 
 
 # Cost weight per variant
 #
-# The track above with layer 1 moved to d = 22 (694 or 650). A predicts (618, 675, 733):
-# x2 = 638 gives E12 = 39, E23 = -20, M = -1, cost = (8 * 3 >> 2) + 0 = 6.
-# B predicts (618, 674, 734): x2 = 638 gives E12 = 40, E23 = -20, M = 20, cost = (3 >> 2) + 1 = 1.
+# The track above with layer 1 moved to d = 22 (694 or 650). In A, combination 0 and x2 = 638
+# give E12 = 39, E23 = -20, M = -1, S = 641, cost = (8 * 3 >> 2) + (641 >> 4) = 46.
+# In B they give E12 = 40, E23 = -20, M = 20, S = 660, cost = (3 >> 2) + (660 >> 4) = 41.
 
-@pytest.mark.parametrize("variant, m, w2, cost, word", [
-    ("A", -1, -37, 6, (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (2 << 5) | 1),
-    ("B", 20, -36, 1, (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (2 << 5) | 0),
+@pytest.mark.parametrize("variant, m, w2, score, cost, word", [
+    ("A", -1, -37, 641, 46,
+     (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (2 << 5) | 11),
+    ("B", 20, -36, 660, 41,
+     (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (2 << 5) | 10),
 ])
-def test_cost_weight_per_variant(variant, m, w2, cost, word):
+def test_cost_weight_per_variant(variant, m, w2, score, cost, word):
     writes = engine_writes(
         (0, 17, 9, 5), (2, 42, 10, 3), (4, 99, 11, 8),
         (1, 120, 10, 22), (3, 130, 9, 30), (5, 140, 11, 14))
     result = run_engine(variant, PARAMS[variant], 2, writes)
-    assert [(seed.m, seed.w2, seed.e23, seed.cost, seed.bucket) for seed in result.seeds] == [(m, w2, -20, cost, 0)]
+    assert [(seed.m, seed.w2, seed.e23, seed.score, seed.cost, seed.bucket) for seed in result.seeds] == \
+        [(m, w2, -20, score, cost, 5)]
     assert result.seeds[0].word == word
 
 
 # Stereo prediction, Q_s = p2 + ((G_s K + H_s R) >>> 8)
 
-@pytest.mark.parametrize("variant, inner_distances, expected", [
+@pytest.mark.parametrize("variant, inner_distances, combination, expected", [
     # p2 = 669, R = 3, K = 115. A: -12970 >>> 8 = -51 where truncation would give -50
-    ("A", None, [618, 675, 733]),
+    ("A", None, 0, [618, 675, 733]),
     # B: (-13225 + 279) >>> 8 = -51, (1495 + 15) >>> 8 = 5, (16215 + 444) >>> 8 = 65
-    ("B", None, [618, 674, 734]),
+    ("B", None, 0, [618, 674, 734]),
+    # p2 = 675, R = -3, K = 141. A: -16470 >>> 8 = -65, 1578 >>> 8 = 6, 19626 >>> 8 = 76
+    ("A", None, 1, [610, 681, 751]),
+    # B: -16494 >>> 8 = -65, 1818 >>> 8 = 7, 19437 >>> 8 = 75
+    ("B", None, 1, [610, 682, 750]),
     # p2 = 672, R = 5, K = -5. A: 1000 >>> 8 = 3, 360 >>> 8 = 1, -280 >>> 8 = -2
-    ("A", (5, 0), [675, 673, 670]),
+    ("A", (5, 0), 0, [675, 673, 670]),
     # B: 1040 >>> 8 = 4, -40 >>> 8 = -1, 35 >>> 8 = 0
-    ("B", (5, 0), [676, 671, 672]),
+    ("B", (5, 0), 0, [676, 671, 672]),
 ])
-def test_stereo_prediction(variant, inner_distances, expected):
+def test_stereo_prediction(variant, inner_distances, combination, expected):
     if inner_distances is None:
         candidate = run_engine(variant, PARAMS[variant], 1, track_writes()).candidates[0]
     else:
         candidate = run_engine(variant, PARAMS[variant], 0, rank_writes(1, inner_distances)).candidates[0]
-    assert list(predictions(PARAMS[variant], candidate)) == expected
+    assert list(predictions(PARAMS[variant], candidate, combination)) == expected
 
 
 # Pair enumeration, circle lanes and cycles
@@ -276,42 +296,46 @@ def test_middle_list_cap():
 
 # Line units
 #
-# Six candidates from one middle hit in lane 2 (A) or lane 0 (B), queue cycles 3 to 8.
-# Every candidate window holds the same stereo slots of layer 3, so n_c is their number.
+# One middle hit in lane 2 (A) or lane 0 (B) with two inner hits and outer cells given,
+# all d = 31, so every pair passes. Every candidate window holds the same stereo slots of
+# layer 3, so n_c is their number. Candidates enter the queue from cycle 3, one per cycle.
 
-def busy_writes(stereo_cells):
-    hits = [(2, 1, 10, 31), (0, 2, 10, 31), (0, 3, 10, 31),
-            (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31)]
+def busy_writes(stereo_cells, outer_cells=(9, 10, 11)):
+    hits = [(2, 1, 10, 31), (0, 2, 10, 31), (0, 3, 10, 31)]
+    hits += [(4, 4 + cell, cell, 31) for cell in outer_cells]
     for cell in stereo_cells:
         hits += [(3, 100 + 2 * cell, cell, 16), (3, 101 + 2 * cell, cell, 16)]
     return engine_writes(*hits)
 
 
-@pytest.mark.parametrize("variant, cells, started, overflow", [
-    # n_c = 20: units start at 4 and 5, the next start at 24 would end at 43
-    ("A", range(5, 15), [4, 5], 4),
-    # n_c = 18: the third candidate starts at 22 and ends exactly at 39
-    ("A", range(5, 14), [4, 5, 22], 3),
-    # four units: starts at 4 to 7, then 24 would end at 43
-    ("B", range(5, 15), [4, 5, 6, 7], 2),
+@pytest.mark.parametrize("variant, cells, outer_cells, started, overflow", [
+    # n_c = 20, four units start at 4 to 7. At 24 the fifth would end at 43, so it is
+    # dropped and the same unit drops the sixth in that cycle.
+    ("A", range(5, 15), (9, 10, 11), [4, 5, 6, 7, None, None], 2),
+    # n_c = 18: the fifth starts at 22 and ends exactly at 39, the sixth would end at 40
+    ("A", range(5, 14), (9, 10, 11), [4, 5, 6, 7, 22, None], 1),
+    # ten candidates, n_c = 28: six units start at 4 to 9, the other four cannot finish
+    ("B", range(4, 18), (8, 9, 10, 11, 12), [4, 5, 6, 7, 8, 9, None, None, None, None], 4),
 ])
-def test_line_unit_schedule(variant, cells, started, overflow):
-    result = run_engine(variant, PARAMS[variant], 0, busy_writes(cells))
-    assert len(result.candidates) == 6
-    assert [c.started for c in result.candidates[:len(started)]] == started
-    assert all(c.cycles == 2 * len(cells) for c in result.candidates[:len(started)])
+def test_line_unit_schedule(variant, cells, outer_cells, started, overflow):
+    result = run_engine(variant, PARAMS[variant], 0, busy_writes(cells, outer_cells))
+    assert [c.queue_cycle for c in result.candidates] == list(range(3, 3 + len(started)))
+    assert [c.started for c in result.candidates] == started
+    assert all(c.cycles == 2 * len(cells) for c in result.candidates)
     assert result.count("line_overflow") == overflow
 
 
 # Line match: keep-four rule and best-match tie
 #
-# All axial d = 0 in cells 10, so R = K = 0, index 0 and Q1 = Q2 = Q3 = 672.
+# All axial d = 0 in cells 10, so R = K = 0 for indices 0 and 1 alike, and Q1 = Q2 = Q3 = 672.
 # Layer 3 hit id 50, cell 10 d 1: x2 = 673, then 671.
 # Layer 1: id 60 cell 10 d 5 (677, 667), id 61 cell 10 d 10 (682, 662), id 62 cell 11 d 30 (766, 706).
 # Layer 5: id 70 cell 10 d 19 (691, 653).
-# For x2 = 673 the layer 1 solutions are E12 = 6, -4, 11, -9 and a fifth, 35, that is cut.
-# Kept, the best is E12 = 11 with E23 = -18, M = -507. The cut one would give M = -3.
-# For x2 = 671 the best is E12 = -11 with E23 = 18, M = +507, which loses the tie.
+# For x2 = 673 the layer 1 solutions are E12 = 6, -4, 11, -9 and a fifth, 35, that is cut, and
+# the layer 5 ones E23 = 20 and -18. The best S = |M| + 32|E23| is E12 = 11 with E23 = -18,
+# M = -507, S = 1083. The cut solution would give M = -3, S = 579.
+# For x2 = 671 the best is E12 = -11 with E23 = 18, M = 507, the same S, which loses the tie.
+# Each of the four (side, combination) listings cuts one layer 1 solution.
 
 def keep_writes():
     return engine_writes((2, 1, 10, 0), (0, 2, 10, 0), (4, 3, 10, 0), (3, 50, 10, 1),
@@ -324,19 +348,19 @@ def test_keep_four_and_match_tie(variant, engine):
     assert len(result.seeds) == 1
     seed = result.seeds[0]
     assert tuple(seed.ids) == (2, 1, 3, 61, 50, 70)
-    assert (seed.w2, seed.e23, abs(seed.m)) == (1, -18, 507)
-    # cost = 507 >> 4 = 31, bucket 3, quality 7, z0 bin -9
-    assert (seed.cost, seed.bucket) == (31, 3)
-    assert seed.word == (2 << 40) | (1 << 32) | (3 << 24) | (0x37 << 7) | (engine << 5) | 7
-    assert result.count("linesol_overflow") == 2
+    assert (seed.w2, seed.e23, seed.m, seed.score) == (1, -18, -507, 1083)
+    # cost = 1083 >> 4 = 67, bucket 8, quality 16, z0 bin -9
+    assert (seed.cost, seed.bucket) == (67, 8)
+    assert seed.word == (2 << 40) | (1 << 32) | (3 << 24) | (0x37 << 7) | (engine << 5) | 16
+    assert result.count("linesol_overflow") == 4
 
 
-# Ranker
+# Ranker, through the engine
 #
 # Same axial layout with R = K = 0 and stereo hits id 40 (layer 1, cell 10 d 3: 675, 669),
 # id 41 (layer 3, cell 10 d 1: 673, 671), id 42 (layer 5, cell 10 d 2: 674, 670).
-# With x2 = 673: E12 = 4 or -2, E23 = 3 or -1, best M = 21 * 4 - 41 = 43.
-# With x2 = 671 the best is M = -43, which loses the tie. So w2 = 1, E23 = -1, cost 2.
+# With x2 = 673: E12 = 4 or -2, E23 = 3 or -1, best M = 21 * 4 - 41 = 43, S = 75.
+# With x2 = 671 the best is M = -43, S = 75, which loses the tie. So w2 = 1, E23 = -1, cost 4.
 
 def rank_writes(middles, inner_distances=(0, 0)):
     hits = [(2, 1 + n, 10, 0) for n in range(middles)]
@@ -346,36 +370,72 @@ def rank_writes(middles, inner_distances=(0, 0)):
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])
-def test_ranker_six_ids_and_limit(variant):
+def test_ranker_conflicts_and_limit(variant):
     # five middle hits with four pairs each give 20 seeds that all share the stereo hits.
-    # Seed 7 (middle 2, inner 21, outer 31) shares only stereo hits with seed 0.
+    # Seed 7 (middle 2, inner 21, outer 31) shares only the three stereo hits with seed 0.
     result = run_engine(variant, PARAMS[variant], 3, rank_writes(5))
     assert len(result.seeds) == 20
-    assert all(seed.bucket == 0 and seed.cost == 2 for seed in result.seeds)
+    assert all((seed.score, seed.cost, seed.bucket) == (75, 4, 0) for seed in result.seeds)
     assert [tuple(seed.ids) for seed in result.accepted] == [(20, 1, 30, 40, 41, 42)]
-    assert result.accepted[0].word == (20 << 40) | (1 << 32) | (30 << 24) | (0x3F << 7) | (3 << 5)
+    assert result.accepted[0].word == (20 << 40) | (1 << 32) | (30 << 24) | (0x3F << 7) | (3 << 5) | 1
     assert result.count("rank_overflow") == 4
 
 
 def test_ranker_takes_lower_bucket_first():
-    # Inner id 20 has d = 5: R = 5, K = -5, Q = (675, 673, 670), exact match with M = 0,
-    # cost = 8 * 5 >> 2 = 10, bucket 1. Inner id 21 (queue index 2) has cost 2, bucket 0.
-    # All four seeds share the stereo hits, so only the first of bucket 0 is accepted.
+    # Inner id 20 has d = 5: R = 5, K = -5, Q = (675, 673, 670), exact match with S = 0,
+    # cost = 8 * 5 >> 2 = 10, bucket 1. Inner id 21 (queue index 2) has cost 4, bucket 0.
+    # The other seeds share the middle hit with it and are rejected.
     result = run_engine("A", A, 0, rank_writes(1, inner_distances=(5, 0)))
     costs = {(seed.ids[0], seed.ids[2]): (seed.cost, seed.bucket) for seed in result.seeds}
     assert costs[(20, 30)] == (10, 1)
-    assert costs[(21, 30)] == (2, 0)
+    assert costs[(21, 30)] == (4, 0)
     assert [(seed.ids[0], seed.ids[2]) for seed in result.accepted] == [(21, 30)]
 
 
-@pytest.mark.parametrize("variant", ["A", "B"])
-def test_candidate_queue_of_32(variant):
-    # nine middle hits with four pairs each fill the 36 pair cycles exactly, and all 36 pass
-    result = run_engine(variant, PARAMS[variant], 0, rank_writes(9))
+# Ranker rule on its own
+
+def made_seed(ids, bucket, queue_index):
+    return Seed(bucket=bucket, cost=8 * bucket, ids=tuple(ids), word=queue_index, queue_index=queue_index,
+                m=0, w2=0, e23=0, r=0, engine=0)
+
+
+def test_ranker_one_stereo_conflict():
+    seeds = [
+        made_seed((1, 2, 3, 10, 11, 12), 0, 0),
+        made_seed((4, 5, 6, 10, 21, 22), 0, 1),    # one stereo hit used: accepted without it
+        made_seed((7, 8, 9, 11, 12, 23), 0, 2),    # two used: rejected
+        made_seed((1, 30, 31, 40, 41, 42), 0, 3),  # axial hit used: rejected
+        made_seed((50, 51, 52, 21, 60, 61), 0, 4),  # 21 was kept by seed 1: accepted without it
+    ]
+    accepted, rejected, cut = rank(A, seeds)
+    assert [tuple(seed.ids) for seed in accepted] == [
+        (1, 2, 3, 10, 11, 12), (4, 5, 6, None, 21, 22), (50, 51, 52, None, 60, 61)]
+    assert sorted(seed.queue_index for seed in rejected) == [2, 3]
+    assert cut == []
+
+
+def test_ranker_order_and_limit():
+    seeds = [made_seed((3 * n, 3 * n + 1, 3 * n + 2, 100 + n, 150 + n, 200 + n), 1 if n < 3 else 0, n)
+             for n in range(18)]
+    accepted, rejected, cut = rank(A, seeds)
+    # bucket 0 first (queue indices 3 to 17), then bucket 1, and 16 examined
+    assert [seed.queue_index for seed in accepted] == list(range(3, 18)) + [0]
+    assert sorted(seed.queue_index for seed in cut) == [1, 2]
+
+
+# Candidate queue
+#
+# Nine middle hits in cell 10, inner hits in cells 10 and 11 (two each, lanes of a = 0 and 1),
+# two outer hits in cell 10, all d = 31. Every middle hit has four pairs in each of two lanes,
+# so 36 cycles give 72 candidates, two per cycle.
+
+@pytest.mark.parametrize("variant, queued, last_cycle", [("A", 48, 26), ("B", 64, 34)])
+def test_candidate_queue_limit(variant, queued, last_cycle):
+    hits = [(2, 1 + n, 10, 31) for n in range(9)]
+    hits += [(0, 20, 10, 31), (0, 21, 10, 31), (0, 22, 11, 31), (0, 23, 11, 31), (4, 30, 10, 31), (4, 31, 10, 31)]
+    result = run_engine(variant, PARAMS[variant], 0, engine_writes(*hits))
     assert result.count("pair_overflow") == 0
-    assert len(result.candidates) == 32
-    assert result.candidates[-1].queue_cycle == 34
-    assert result.count("queue_overflow") == 4
-    assert len(result.seeds) == 32
-    assert result.count("rank_overflow") == 16
-    assert len(result.accepted) == 1
+    assert result.stats["pairs_tested"] == 72
+    assert len(result.candidates) == queued
+    assert result.candidates[-1].queue_cycle == last_cycle
+    assert result.count("queue_overflow") == 72 - queued

@@ -42,6 +42,27 @@ def test_round_robin_deal(count, sizes, truncated):
     assert not dealt - everything
 
 
+def test_truncation_drops_overlap_hits_first():
+    # board 0: 192 hits in owned cells and 8 in the axial overlap band (cell 130)
+    owned = [Hit(wire=n % 128, layer=2 * (n % 3), drift=n, track=None) for n in range(192)]
+    overlap = [Hit(wire=130, layer=0, drift=1000 + n, track=None) for n in range(8)]
+    event = Event(board=0, hits=owned[:100] + overlap + owned[100:], tracks=[])
+    lanes, flag = deal_to_lanes(event, random.Random(11))
+    assert flag
+    assert Counter(word for lane in lanes for word in lane) == Counter(hit_word(hit) for hit in owned)
+
+
+def test_truncation_keeps_owned_hits_in_shuffled_order():
+    # 190 owned and 20 overlap hits: 18 overlap hits go, 2 stay
+    owned = [Hit(wire=n % 128, layer=4, drift=n, track=None) for n in range(190)]
+    overlap = [Hit(wire=1020, layer=0, drift=1000 + n, track=None) for n in range(20)]
+    lanes, flag = deal_to_lanes(Event(board=0, hits=overlap + owned, tracks=[]), random.Random(12))
+    words = [word for lane in lanes for word in lane]
+    assert flag and len(words) == 192
+    assert sum(1 for word in words if (word >> 14) == 1020) == 2
+    assert Counter(word for word in words if (word >> 14) != 1020) == Counter(hit_word(hit) for hit in owned)
+
+
 def test_deal_shuffles():
     event = made_event(48)
     lanes, _ = deal_to_lanes(event, random.Random(5))
@@ -105,7 +126,7 @@ def test_output_seeds_share_no_hit(variant):
         status = TRUNCATED if truncated else GOOD
         frames = [LaneFrame(status, list(lane) + [None] * (8 - len(lane))) for lane in lanes]
         out = process_event(event.board, variant, frames, number, params=params)
-        ids = [hit for seed in out.merged.seeds for hit in seed.ids]
+        ids = [hit for seed in out.merged.seeds for hit in seed.ids if hit is not None]
         assert len(ids) == len(set(ids))
         assert [seed.word for seed in out.merged.seeds] == list(out.seeds)
         assert (out.event_word >> 16) & 0x3F == len(out.seeds) <= 32

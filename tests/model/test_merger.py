@@ -28,12 +28,28 @@ def test_order_is_bucket_engine_acceptance():
     assert merged.left_out == 0
 
 
-def test_shared_stereo_hit_across_engines():
+def test_one_shared_stereo_hit_across_engines():
+    # the second seed loses only the shared stereo hit
     a = seed(0, 0, shared=(1000,))
     c = seed(1, 0, shared=(1000,))
     d = seed(1, 1)
     merged = merge(results([a], [c, d], [], []))
-    assert [s.ids for s in merged.seeds] == [a.ids, d.ids]
+    assert [s.ids for s in merged.seeds] == [a.ids, (*c.ids[:3], None, *c.ids[4:]), d.ids]
+
+
+def test_two_shared_stereo_hits_reject():
+    a = seed(0, 0, shared=(1004, 1005))
+    c = seed(3, 0, shared=(1004, 1005))
+    merged = merge(results([a], [], [], [c]))
+    assert [s.ids for s in merged.seeds] == [a.ids]
+
+
+def test_shared_axial_hit_rejects():
+    a = seed(1, 0)
+    c = seed(2, 0)
+    c.ids = (a.ids[1],) + c.ids[1:]
+    merged = merge(results([], [a], [c], []))
+    assert [s.ids for s in merged.seeds] == [a.ids]
 
 
 def test_later_bucket_loses_to_earlier_engine_order():
@@ -41,7 +57,7 @@ def test_later_bucket_loses_to_earlier_engine_order():
     a = seed(0, 1, shared=(1001, 1002))
     c = seed(2, 0, shared=(1001, 1003))
     merged = merge(results([a], [], [c], []))
-    assert [s.ids for s in merged.seeds] == [c.ids]
+    assert [s.ids for s in merged.seeds] == [c.ids, (*a.ids[:3], None, *a.ids[4:])]
 
 
 def test_limit_of_32_examined():
@@ -55,7 +71,7 @@ def test_limit_of_32_examined():
 
 def test_rejected_seed_still_counts_as_examined():
     first = [seed(0, 0) for _ in range(16)]
-    clash = seed(1, 0, shared=first[0].ids[3:4])
+    clash = seed(1, 0, shared=first[0].ids[3:5])
     second = [clash] + [seed(1, 0) for _ in range(15)]
     extra = seed(2, 0)
     merged = merge(results(first, second, [extra], []))
