@@ -76,11 +76,11 @@ tb-selftest: tb-loopback tb-check-selftest tb-cases-fresh
 TB_CELLS = $(shell yosys-config --datdir)/ecp5
 TB_NETLIST := $(TB_BUILD)/netlist_A
 
-$(TB_NETLIST)/seeder_top.v: $(TB_RTL_DEPS)
+# the netlist comes from the flow's own synthesis of variant A
+$(TB_NETLIST)/seeder_top.v: $(BUILD)/flow/A/seeder_top.json
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang -f flow/files.f -v $(TB_CELLS)/cells_bb.v --top seeder_top \
-	  -G VARIANT=0; synth_ecp5 -nowidelut -top seeder_top; write_verilog -noattr $@" > /dev/null \
-	  || { grep -i error $(@D)/synth.log | head -n 20; exit 1; }
+	yosys -q -l $(@D)/netlist.log -p "read_json $<; write_verilog -noattr $@" > /dev/null \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 $(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
 	$(TB_VERILATOR) --binary -DNETLIST -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
