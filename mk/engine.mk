@@ -24,6 +24,9 @@ $(ENGINE_BUILD)/tb_%/Vtb_engine: tests/engine/tb_engine.sv tests/engine/tb_engin
 ENGINE_MODELS := $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_BUILD)/tb_$(v)$(e)/Vtb_engine))
 
 engine-test: $(ENGINE_MODELS)
+	case_file=$$(ls $(ENGINE_CASES)/engine_A_*/engine0.txt 2>/dev/null | head -n 1); \
+	  [ -n "$$case_file" ] || { echo "FAIL no variant A engine case for the checker self-test"; exit 1; }; \
+	  tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest
 	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_BUILD)
 
 # out of context, both variants side by side

@@ -190,6 +190,7 @@ module engine_circle import seeder_pkg::*; #(
   logic signed [11:0] c5_k;
   hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
   logic signed [13:0] c5_q [3];
+  logic signed [13:0] c5_q2_low;
   logic [5:0]         c5_cycle;
 
   always_ff @(posedge clk) begin
@@ -199,6 +200,8 @@ module engine_circle import seeder_pkg::*; #(
     for (int s = 0; s < 3; s++) begin
       bend = scale(pred_g(s), 22'(c4_k)) + scale(pred_h(VARIANT, s), 22'(c4_r));
       c5_q[s] <= p2 + 14'(bend >>> 8);
+      if (s == 1)
+        c5_q2_low <= (p2 - 14'(TOL_W2)) + 14'(bend >>> 8);
     end
     c5_valid    <= c4_valid && !rst;
     c5_signs    <= c4_signs;
@@ -232,7 +235,7 @@ module engine_circle import seeder_pkg::*; #(
 
   always_ff @(posedge clk) begin
     logic signed [13:0] low, shifted;
-    shifted = c5_q[1] - 14'(TOL_W2);
+    shifted = c5_q2_low;
     low     = shifted >>> 6;
     // slots of cells -32 .. 63 with zeros outside the slice, shifted down to the window
     if (low < -14'sd32 || low > 14'sd47)

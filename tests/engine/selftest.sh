@@ -26,7 +26,7 @@ mutate() {
     "$case_file" > "$out/$name.txt"
 }
 
-mutate acc_word ACC '$9 = sprintf("%012x", ("0x" $9) + 0 == 0 ? 1 : 0) ""; $9 = "000000000001"'
+mutate acc_word ACC '$9 = ($9 == "000000000001") ? "000000000002" : "000000000001"'
 expect acc_word "$out/acc_word.txt" "first mismatch: .*ACC"
 mutate count_pair COUNT '$4 = $4 + 1'
 expect count_pair "$out/count_pair.txt" "first mismatch: .*COUNT pair"
