@@ -439,3 +439,21 @@ def test_candidate_queue_limit(variant, queued, last_cycle):
     assert len(result.candidates) == queued
     assert result.candidates[-1].queue_cycle == last_cycle
     assert result.count("queue_overflow") == 72 - queued
+
+
+# Counter saturation
+#
+# 36 candidates with R = K = 0 (nine middle hits, two inner and two outer hits in cell 10) and
+# one layer 3 hit (cell 10 d 1). Layer 1 has eight solutions for either x2: cell 9 plus side
+# (d 30, two slots), cell 10 both sides (d 5 and 10), cell 11 minus side (d 30, two slots).
+# Each of the four listings per candidate cuts four, 576 in all, and the 8-bit count stops at 255.
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_line_solution_count_saturates(variant):
+    hits = [(2, 1 + n, 10, 0) for n in range(9)]
+    hits += [(0, 20, 10, 0), (0, 21, 10, 0), (4, 30, 10, 0), (4, 31, 10, 0), (3, 40, 10, 1)]
+    hits += [(1, 50, 9, 30), (1, 51, 9, 30), (1, 52, 10, 5), (1, 53, 10, 10), (1, 54, 11, 30), (1, 55, 11, 30)]
+    result = run_engine(variant, PARAMS[variant], 0, engine_writes(*hits))
+    assert len(result.candidates) == 36
+    assert all(c.solutions_cut == 16 for c in result.candidates)
+    assert result.count("linesol_overflow") == 255

@@ -135,3 +135,10 @@ def test_single_hit_write_cycle(lane, slot, cycle):
     result = route(0, frames_from({(lane, slot): word(5, 0)}), PARAMS)
     assert [entry[0] for entry in result.writes[0][0]] == [8 * lane + slot]
     assert list(result.write_cycles[0][0]) == [cycle]
+
+
+def test_drop_counted_per_engine():
+    # cells 24 to 39 of layer 0 go to engines 0 and 1, so both queues drop 12 of the burst
+    result = route(0, frames_from({(lane, 0): word(24 + lane % 16, 0) for lane in range(24)}), PARAMS)
+    assert [len(result.writes[engine][0]) for engine in range(4)] == [12, 12, 0, 0]
+    assert drop_count(result) == 24
