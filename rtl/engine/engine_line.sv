@@ -171,11 +171,12 @@ module engine_line import seeder_pkg::*; #(
   logic [1:0]        s2_v5 [3];
   logic [4:0]        s2_d2;
   hit_id_t           s2_id2;
-  logic signed [10:0] s2_base12 [4];
-  logic signed [10:0] s2_base23 [3];
-  logic signed [10:0] s2_wbase;
+  logic signed [10:0] s2_base12 [4], s2_low12 [4], s2_high12 [4];
+  logic signed [10:0] s2_base23 [3], s2_low23 [3], s2_high23 [3];
+  logic signed [10:0] s2_wbase, s2_wlow, s2_whigh;
 
   always_ff @(posedge clk) begin
+    logic signed [10:0] base;
     s2_valid  <= s1_valid && !rst;
     s2_last   <= s1_last;
     s2_info   <= s1_info;
@@ -185,11 +186,22 @@ module engine_line import seeder_pkg::*; #(
     s2_d1     <= cells1_d;
     s2_d2     <= layer3_d;
     s2_id2    <= layer3_id;
-    for (int k = 0; k < 4; k++)
-      s2_base12[k] <= -11'sd39 - 11'(s1_info.frac1) + 11'(64 * k);
-    for (int k = 0; k < 3; k++)
-      s2_base23[k] <= -11'sd27 - 11'(s1_info.frac3) + 11'(64 * k);
-    s2_wbase  <= -11'sd448 - 11'(s1_info.low_frac) + 11'(64 * s1_offset);
+    for (int k = 0; k < 4; k++) begin
+      base = -11'sd39 - 11'(s1_info.frac1) + 11'(64 * k);
+      s2_base12[k] <= base;
+      s2_low12[k]  <= -LIMIT_12 - base;
+      s2_high12[k] <= LIMIT_12 - base;
+    end
+    for (int k = 0; k < 3; k++) begin
+      base = -11'sd27 - 11'(s1_info.frac3) + 11'(64 * k);
+      s2_base23[k] <= base;
+      s2_low23[k]  <= -LIMIT_23 - base;
+      s2_high23[k] <= LIMIT_23 - base;
+    end
+    base = -11'sd448 - 11'(s1_info.low_frac) + 11'(64 * s1_offset);
+    s2_wbase  <= base;
+    s2_wlow   <= -LIMIT_W2 - base;
+    s2_whigh  <= LIMIT_W2 - base;
     s2_v1     <= cells1_v;
     for (int j = 0; j < 3; j++) begin
       s2_d5[j] <= cells5_d[j];
@@ -208,8 +220,10 @@ module engine_line import seeder_pkg::*; #(
   logic signed [5:0] s3_e23 [2][12];
   logic signed [9:0] s3_w2 [2];
 
+  // the window tests compare the drift terms against bounds prepared one stage earlier, so
+  // only one addition sits in front of each compare
   always_ff @(posedge clk) begin
-    logic signed [10:0] w2, e, cell_base;
+    logic signed [10:0] w2, e, drift;
     logic signed [10:0] d2;
     logic               side_ok;
     s3_valid <= s2_valid && !rst;
@@ -221,28 +235,26 @@ module engine_line import seeder_pkg::*; #(
     for (int side = 0; side < 2; side++) begin
       d2 = (side != 0) ? -11'(s2_d2) : 11'(s2_d2);
       w2 = s2_wbase + d2;
-      side_ok = (w2 >= -LIMIT_W2) && (w2 <= LIMIT_W2);
+      side_ok = (d2 >= s2_wlow) && (d2 <= s2_whigh);
       s3_w2[side] <= w2[9:0];
-      for (int k = 0; k < 4; k++) begin
-        cell_base = s2_base12[k] + d2;
+      for (int k = 0; k < 4; k++)
         for (int slot = 0; slot < 2; slot++)
           for (int s1 = 0; s1 < 2; s1++) begin
-            e = (s1 != 0) ? cell_base - 11'(s2_d1[k][slot]) : cell_base + 11'(s2_d1[k][slot]);
+            drift = (s1 != 0) ? d2 - 11'(s2_d1[k][slot]) : d2 + 11'(s2_d1[k][slot]);
+            e     = s2_base12[k] + drift;
             s3_e12[side][4*k + 2*slot + s1]   <= e[6:0];
             s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot]
-                                                 && (e >= -LIMIT_12) && (e <= LIMIT_12);
+                                                 && (drift >= s2_low12[k]) && (drift <= s2_high12[k]);
           end
-      end
-      for (int k = 0; k < 3; k++) begin
-        cell_base = s2_base23[k] + d2;
+      for (int k = 0; k < 3; k++)
         for (int slot = 0; slot < 2; slot++)
           for (int s3 = 0; s3 < 2; s3++) begin
-            e = (s3 != 0) ? cell_base - 11'(s2_d5[k][slot]) : cell_base + 11'(s2_d5[k][slot]);
+            drift = (s3 != 0) ? d2 - 11'(s2_d5[k][slot]) : d2 + 11'(s2_d5[k][slot]);
+            e     = s2_base23[k] + drift;
             s3_e23[side][4*k + 2*slot + s3]   <= e[5:0];
             s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot]
-                                                 && (e >= -LIMIT_23) && (e <= LIMIT_23);
+                                                 && (drift >= s2_low23[k]) && (drift <= s2_high23[k]);
           end
-      end
     end
   end
 

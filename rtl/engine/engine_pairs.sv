@@ -168,8 +168,36 @@ module engine_pairs import seeder_pkg::*; #(
     return level[0];
   endfunction
 
+  // two or more bits set, as a tree of (any, several) pairs; a subtraction would put a
+  // carry chain into the enumerator loop
+  function automatic logic several(logic [NB-1:0] bits);
+    logic any [128];
+    logic more [128];
+    for (int i = 0; i < 128; i++) begin
+      any[i]  = (i < NB) ? bits[i] : 1'b0;
+      more[i] = 1'b0;
+    end
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width) begin
+        more[i] = more[i] || more[i + width] || (any[i] && any[i + width]);
+        any[i]  = any[i] || any[i + width];
+      end
+    return more[0];
+  endfunction
+
+  // at most two bits set
+  function automatic logic few(logic [NB-1:0] bits);
+    logic [1:0] count [128];
+    for (int i = 0; i < 128; i++)
+      count[i] = (i < NB) ? 2'(bits[i]) : 2'd0;
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width)
+        count[i] = (3'(count[i]) + 3'(count[i + width]) > 3'd3) ? 2'd3 : count[i] + count[i + width];
+    return count[0] != 2'd3;
+  endfunction
+
   // loader, stage B: window into the buffer; pair counts for the overflow one cycle later
-  localparam int FW = 5 + 4 * NW;
+  localparam int FW = 5 + 4 * NW + P;
 
   logic [FW-1:0]  buffer [16];
   logic [7*P-1:0] win_counts;
@@ -177,9 +205,16 @@ module engine_pairs import seeder_pkg::*; #(
   logic [9:0]     count_total;
   logic [13:0]    total_pairs;
 
+  // lanes with at most one pair, so the enumerator knows its last step without counting
+  logic [P-1:0] win_single;
+
+  always_comb
+    for (int lane = 0; lane < P; lane++)
+      win_single[lane] = !several(lane_vector(lane, win_in, win_out));
+
   always_ff @(posedge clk) begin
     if (win_valid)
-      buffer[win_index] <= {win_rho, win_in, win_out};
+      buffer[win_index] <= {win_rho, win_in, win_out, win_single};
   end
 
   always_comb begin
@@ -230,45 +265,34 @@ module engine_pairs import seeder_pkg::*; #(
   logic [NB-1:0]   remaining [P];
   logic [P-1:0]    lane_busy;
 
-  // two or more bits set, as a tree of (any, several) pairs; a subtraction would put a
-  // carry chain into the enumerator loop
-  function automatic logic several(logic [NB-1:0] bits);
-    logic any [128];
-    logic more [128];
-    for (int i = 0; i < 128; i++) begin
-      any[i]  = (i < NB) ? bits[i] : 1'b0;
-      more[i] = 1'b0;
-    end
-    for (int width = 1; width < 128; width = width * 2)
-      for (int i = 0; i < 128; i = i + 2 * width) begin
-        more[i] = more[i] || more[i + width] || (any[i] && any[i + width]);
-        any[i]  = any[i] || any[i + width];
-      end
-    return more[0];
-  endfunction
+  // a middle hit ends when no lane has more than one pair left; the test is made for the
+  // next state and registered, to keep it out of the enumerator loop
+  logic last_next_shift;
+  logic last_next_load;
 
-  // a middle hit ends when no lane has more than one pair left
   always_comb begin
-    last_step = 1'b1;
+    last_next_shift = 1'b1;
     for (int lane = 0; lane < P; lane++) begin
       lowest[lane]    = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
       remaining[lane] = lane_pairs[lane] & ~lowest[lane];
       lane_busy[lane] = |lane_pairs[lane];
-      if (several(lane_pairs[lane]))
-        last_step = 1'b0;
+      if (!few(lane_pairs[lane]))
+        last_next_shift = 1'b0;
     end
     load_entry = start_pipe[0] ? 5'd0 : next_entry;
     load_now   = (start_pipe[0] || (running && current_valid && last_step)) && (load_entry < middle_count);
     if (win_valid && win_index == load_entry[3:0])
-      load_word = {win_rho, win_in, win_out};
+      load_word = {win_rho, win_in, win_out, win_single};
     else
       load_word = buffer[load_entry[3:0]];
+    last_next_load = &load_word[P-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running       <= 1'b0;
       current_valid <= 1'b0;
+      last_step     <= 1'b1;
       cycle         <= '0;
       next_entry    <= '0;
     end else begin
@@ -286,13 +310,16 @@ module engine_pairs import seeder_pkg::*; #(
         current_index <= load_entry[3:0];
         current_rho   <= load_word[FW-1 -: 5];
         next_entry    <= load_entry + 5'd1;
+        last_step     <= last_next_load;
         for (int lane = 0; lane < P; lane++)
-          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[2*NW-1:0]);
+          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[P +: 2*NW]);
       end else if (start_pipe[0] || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
+        last_step     <= 1'b1;
         for (int lane = 0; lane < P; lane++)
           lane_pairs[lane] <= '0;
       end else if (running && current_valid) begin
+        last_step     <= last_next_shift;
         for (int lane = 0; lane < P; lane++)
           lane_pairs[lane] <= remaining[lane];
       end
