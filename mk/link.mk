@@ -46,7 +46,8 @@ link-test: link-code link-crc link-loop
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
-# be placed next to a pad. nextpnr fails the run when a clock misses its target.
+# be placed next to a pad. The summary is printed first and the target then
+# fails if any clock missed its target.
 LINK_OOC := $(LINK_BUILD)/ooc
 
 $(LINK_OOC)/clocks.py:
@@ -60,15 +61,20 @@ $(LINK_OOC)/%.json: $(LINK_PKG) $(LINK_RTL) tests/link/ooc_io_standin.sv
 
 $(LINK_OOC)/%_pnr.log: $(LINK_OOC)/%.json $(LINK_OOC)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1 \
-	  --json $< --pre-pack $(LINK_OOC)/clocks.py --report $(LINK_OOC)/$*_report.json \
-	  --log $(LINK_OOC)/$*_pnr.tmp --quiet
+	  --timing-allow-fail --json $< --pre-pack $(LINK_OOC)/clocks.py \
+	  --report $(LINK_OOC)/$*_report.json --log $(LINK_OOC)/$*_pnr.tmp --quiet
 	mv $(LINK_OOC)/$*_pnr.tmp $@
 
 link-ooc: $(LINK_OOC)/link_rx_bank_pnr.log $(LINK_OOC)/link_tx_pnr.log
 	for top in link_rx_bank link_tx; do \
 	  echo "$$top:"; \
-	  grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(LINK_OOC)/$${top}_pnr.log | tail -n 4; \
-	  grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 3; \
+	  grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" $(LINK_OOC)/$${top}_pnr.log | tail -n 4; \
+	  grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 2; \
+	done
+	for top in link_rx_bank link_tx; do \
+	  grep -q "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log; \
+	  if grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 2 | grep -q FAIL; then \
+	    echo "$$top misses a clock target"; exit 1; fi; \
 	done
 
 CI_TARGETS += link-test

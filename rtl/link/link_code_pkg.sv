@@ -89,38 +89,87 @@ package link_code_pkg;
   // Decoding is split in the same way: a table lookup gives {k, byte}, and
   // the code is valid when the encoder produces it for that byte and either
   // running disparity.
+  // 6b and 4b blocks of either disparity back to their values; any other
+  // block gives a value whose re-encoding fails the check
+  function automatic logic [4:0] six_value(input logic [5:0] six);
+    case (six)
+      6'b011000, 6'b100111: return 5'd0;
+      6'b011101, 6'b100010: return 5'd1;
+      6'b010010, 6'b101101: return 5'd2;
+      6'b110001: return 5'd3;
+      6'b001010, 6'b110101: return 5'd4;
+      6'b101001: return 5'd5;
+      6'b011001: return 5'd6;
+      6'b000111, 6'b111000: return 5'd7;
+      6'b000110, 6'b111001: return 5'd8;
+      6'b100101: return 5'd9;
+      6'b010101: return 5'd10;
+      6'b110100: return 5'd11;
+      6'b001101: return 5'd12;
+      6'b101100: return 5'd13;
+      6'b011100: return 5'd14;
+      6'b010111, 6'b101000: return 5'd15;
+      6'b011011, 6'b100100: return 5'd16;
+      6'b100011: return 5'd17;
+      6'b010011: return 5'd18;
+      6'b110010: return 5'd19;
+      6'b001011: return 5'd20;
+      6'b101010: return 5'd21;
+      6'b011010: return 5'd22;
+      6'b000101, 6'b111010: return 5'd23;
+      6'b001100, 6'b110011: return 5'd24;
+      6'b100110: return 5'd25;
+      6'b010110: return 5'd26;
+      6'b001001, 6'b110110: return 5'd27;
+      6'b001110, 6'b001111, 6'b110000: return 5'd28;
+      6'b010001, 6'b101110: return 5'd29;
+      6'b011110, 6'b100001: return 5'd30;
+      6'b010100, 6'b101011: return 5'd31;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] four_value(input logic [3:0] four);
+    case (four)
+      4'b0100, 4'b1011: return 3'd0;
+      4'b1001: return 3'd1;
+      4'b0101: return 3'd2;
+      4'b0011, 4'b1100: return 3'd3;
+      4'b0010, 4'b1101: return 3'd4;
+      4'b1010: return 3'd5;
+      4'b0110: return 3'd6;
+      4'b0001, 4'b0111, 4'b1000, 4'b1110: return 3'd7;
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  // K28.y, with the 4b block turned to its negative-disparity form
+  function automatic logic [2:0] four_k28_value(input logic [3:0] four);
+    case (four)
+      4'b1011: return 3'd0;
+      4'b0110: return 3'd1;
+      4'b1010: return 3'd2;
+      4'b1100: return 3'd3;
+      4'b1101: return 3'd4;
+      4'b0101: return 3'd5;
+      4'b1001: return 3'd6;
+      default: return 3'd7;
+    endcase
+  endfunction
+
   function automatic logic [8:0] decode_lookup(input logic [9:0] code);
     logic [5:0] six;
-    logic [3:0] four, four_k;
+    logic [3:0] four;
     logic [4:0] x;
-    logic [2:0] y;
-    logic       k28, k;
+    logic       k28, alternate_seven;
     six  = code[9:4];
     four = code[3:0];
-
-    x = 5'd0;
-    for (int i = 0; i < 32; i++) begin
-      if (six == six_minus(5'(i))) x = 5'(i);
-      if ((six_unbalanced(5'(i)) || i == 7) && six == ~six_minus(5'(i))) x = 5'(i);
-    end
-    k28 = six == 6'b001111 || six == 6'b110000;
-    if (k28) x = 5'd28;
-
-    y = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (four == four_minus(3'(i))) y = 3'(i);
-      if ((i == 0 || i == 3 || i == 4 || i == 7) && four == ~four_minus(3'(i))) y = 3'(i);
-    end
-    if (four == 4'b0111 || four == 4'b1000) y = 3'd7;
-    four_k = (six == 6'b001111) ? ~four : four;
-    if (k28) begin
-      for (int i = 0; i < 8; i++)
-        if (four_k == four_k28_minus(3'(i))) y = 3'(i);
-    end
-
-    k = k28 || ((four == 4'b0111 || four == 4'b1000) &&
-                (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
-    return {k, y, x};
+    x    = six_value(six);
+    k28  = six == 6'b001111 || six == 6'b110000;
+    alternate_seven = four == 4'b0111 || four == 4'b1000;
+    return {k28 || (alternate_seven && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30)),
+            k28 ? four_k28_value((six == 6'b001111) ? ~four : four) : four_value(four),
+            x};
   endfunction
 
   function automatic logic decode_invalid(input logic [9:0] code, input logic [16:0] split);
