@@ -3,9 +3,9 @@
 // all free and at most one of whose stereo hits is taken by a seed already
 // kept. The engines hand their seeds over sorted by bucket, so the order stage
 // only compares the heads of the four lists. A pair takes four stages: order
-// (with the heads fetched), select and decode the hit IDs, look them up, and
-// keep or drop. The result is written into one of two register banks, so the
-// last record stays readable while the next event merges.
+// (with the heads fetched), select, look the hit IDs up, and keep or drop.
+// The result goes into one of two register banks, so the last record stays
+// readable while the next event merges.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -142,23 +142,8 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // select stage: pick the pair, decode its hit IDs
+  // select stage: pick the pair
   head_t first_head, second_head;
-
-  function automatic logic [ID_SPACE-1:0] id_mask(input hit_id_t [5:0] ids);
-    logic [15:0] high [6];
-    logic [15:0] low  [6];
-    logic [ID_SPACE-1:0] mask;
-    for (int i = 0; i < 6; i++) begin
-      high[i] = 16'(1) << ids[i][7:4];
-      low[i]  = 16'(1) << ids[i][3:0];
-    end
-    for (int k = 0; k < ID_SPACE; k++) begin
-      mask[k] = 1'b0;
-      for (int i = 0; i < 6; i++) mask[k] |= high[i][k / 16] && low[i][k % 16];
-    end
-    return mask;
-  endfunction
 
   always_comb begin
     first_head  = '0;
@@ -172,7 +157,6 @@ module seed_merger import seeder_pkg::*; (
 
   logic                probe_valid, probe_first_valid, probe_second_valid, probe_last;
   hit_id_t [5:0]       probe_first_ids, probe_second_ids;
-  logic [ID_SPACE-1:0] probe_first_mask, probe_second_mask;
   seed_word_t          probe_first_word, probe_second_word;
 
   always_ff @(posedge clk) begin
@@ -183,8 +167,6 @@ module seed_merger import seeder_pkg::*; (
     probe_last         <= select_last;
     probe_first_ids    <= first_head.ids;
     probe_second_ids   <= second_head.ids;
-    probe_first_mask   <= id_mask(first_head.ids);
-    probe_second_mask  <= id_mask(second_head.ids);
     probe_first_word   <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
     probe_second_word  <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
   end
@@ -200,6 +182,22 @@ module seed_merger import seeder_pkg::*; (
         if (ids[i] < hit_id_t'(ID_SPACE) && ids[i] == set[j]) found[i] = 1'b1;
     end
     return found;
+  endfunction
+
+  // one bit per hit ID of the seed, for the used-map update
+  function automatic logic [ID_SPACE-1:0] id_mask(input hit_id_t [5:0] ids);
+    logic [15:0] high [6];
+    logic [15:0] low  [6];
+    logic [ID_SPACE-1:0] mask;
+    for (int i = 0; i < 6; i++) begin
+      high[i] = 16'(1) << ids[i][7:4];
+      low[i]  = 16'(1) << ids[i][3:0];
+    end
+    for (int k = 0; k < ID_SPACE; k++) begin
+      mask[k] = 1'b0;
+      for (int i = 0; i < 6; i++) mask[k] |= high[i][k / 16] && low[i][k % 16];
+    end
+    return mask;
   endfunction
 
   logic [ID_SPACE-1:0] used;
@@ -227,8 +225,8 @@ module seed_merger import seeder_pkg::*; (
     check_last         <= probe_valid && probe_last;
     check_first_ids    <= probe_first_ids;
     check_second_ids   <= probe_second_ids;
-    check_first_mask   <= probe_first_mask;
-    check_second_mask  <= probe_second_mask;
+    check_first_mask   <= id_mask(probe_first_ids);
+    check_second_mask  <= id_mask(probe_second_ids);
     check_first_word   <= probe_first_word;
     check_second_word  <= probe_second_word;
     first_used         <= found_used(probe_first_ids);
@@ -244,8 +242,7 @@ module seed_merger import seeder_pkg::*; (
   // of its stereo hits is taken
   logic        keep_first, keep_second;
   logic        bank_work, bank_out;
-  logic [32:0] position;
-  logic [5:0]  count_work;
+  logic [32:0] position, position_next, position_out;
   logic [7:0]  left_work;
   (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
@@ -253,13 +250,22 @@ module seed_merger import seeder_pkg::*; (
     return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
   endfunction
 
+  // the second seed is judged for both outcomes of the first, then picked
   always_comb begin
     logic [5:0] first_taken, second_taken;
+    logic       second_alone, second_after;
     first_taken  = first_used | (kept_first ? first_in_first : '0) | (kept_second ? first_in_second : '0);
+    second_taken = second_used | (kept_first ? second_in_first : '0) | (kept_second ? second_in_second : '0);
     keep_first   = check_first_valid && allowed(first_taken);
-    second_taken = second_used | (kept_first ? second_in_first : '0) | (kept_second ? second_in_second : '0)
-                   | (keep_first ? second_in_pair : '0);
-    keep_second  = check_second_valid && allowed(second_taken);
+    second_alone = allowed(second_taken);
+    second_after = allowed(second_taken | second_in_pair);
+    keep_second  = check_second_valid && (keep_first ? second_after : second_alone);
+
+    unique case ({keep_first, keep_second})
+      2'b11:        position_next = position << 2;
+      2'b10, 2'b01: position_next = position << 1;
+      default:      position_next = position;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -268,7 +274,6 @@ module seed_merger import seeder_pkg::*; (
       kept_first  <= 1'b0;
       kept_second <= 1'b0;
       position    <= 33'd1;
-      count_work  <= '0;
       bank_work   <= 1'b0;
       bank_out    <= 1'b1;
     end else if (start) begin
@@ -276,18 +281,12 @@ module seed_merger import seeder_pkg::*; (
       kept_first  <= 1'b0;
       kept_second <= 1'b0;
       position    <= 33'd1;
-      count_work  <= '0;
       bank_work   <= !bank_out;
     end else if (check_valid) begin
       used        <= used | (keep_first ? check_first_mask : '0) | (keep_second ? check_second_mask : '0);
       kept_first  <= keep_first;
       kept_second <= keep_second;
-      count_work  <= count_work + 6'(keep_first) + 6'(keep_second);
-      unique case ({keep_first, keep_second})
-        2'b11:          position <= position << 2;
-        2'b10, 2'b01:   position <= position << 1;
-        default:        position <= position;
-      endcase
+      position    <= position_next;
       if (check_last) bank_out <= bank_work;
     end
   end
@@ -308,15 +307,21 @@ module seed_merger import seeder_pkg::*; (
           bank[b][k] <= first_slot[k] ? check_first_word : check_second_word;
   end
 
+  // the count of the record in the output bank, from its one-hot slot position
   always_ff @(posedge clk)
-    if (check_valid && check_last) begin
-      accepted <= count_work + 6'(keep_first) + 6'(keep_second);
-      left_out <= left_work;
+    if (rst) position_out <= 33'd1;
+    else if (check_valid && check_last) begin
+      position_out <= position_next;
+      left_out     <= left_work;
     end
 
-  always_comb
+  always_comb begin
+    accepted = '0;
+    for (int k = 0; k <= SEEDS_MAX; k++)
+      if (position_out[k]) accepted = 6'(k);
     for (int k = 0; k < SEEDS_MAX; k++)
       merged[k] = (6'(k) < accepted) ? bank[bank_out][k] : '0;
+  end
 
   // seeds past the merge limit
   always_ff @(posedge clk)

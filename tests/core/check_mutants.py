@@ -13,7 +13,7 @@ VERILATOR = ['verilator', '--binary', '--timing', '--assert', '-O1', '-j', '4',
 # name, file, text, replacement, testbench
 MUTANTS = [
     ('merger ignores a clash inside the pair', 'seed_merger.sv',
-     "\n                   | (keep_first ? second_in_pair : '0)", '', 'merger'),
+     'allowed(second_taken | second_in_pair)', 'allowed(second_taken)', 'merger'),
     ('merger ignores a clash with the previous pair', 'seed_merger.sv',
      " | (kept_first ? first_in_first : '0)", '', 'merger'),
     ('merger drops a seed for one taken stereo hit', 'seed_merger.sv',
