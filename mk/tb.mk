@@ -32,12 +32,24 @@ tb-case-$(1): $(TB_BUILD)/obj_$(word 2,$(subst _, ,$(1)))/tb_top
 	$$< +case=tests/cases/$(1) +out=$(TB_BUILD)/$(1) > $(TB_BUILD)/$(1)/sim.log 2>&1 \
 	  || { tail -n 30 $(TB_BUILD)/$(1)/sim.log; exit 1; }
 	$(PYTHON) tests/tb/check.py tests/cases/$(1) $(TB_BUILD)/$(1)/observed.txt
+	touch $(TB_BUILD)/$(1)/passed
 endef
 $(foreach case,$(TB_CASES_A) $(TB_CASES_B),$(eval $(call TB_CASE,$(case))))
 
-tb-A: $(addprefix tb-case-,$(TB_CASES_A))
-tb-B: $(addprefix tb-case-,$(TB_CASES_B))
-tb-ci: $(addprefix tb-case-,$(TB_CI_CASES))
+# every case runs even after a failure, then one line per case
+define TB_SET
+	@status=0; $(MAKE) --no-print-directory -k $(addprefix tb-case-,$(1)) || status=1; \
+	for case in $(1); do \
+	  if [ -f $(TB_BUILD)/$$case/passed ]; then echo "$$case: pass"; else echo "$$case: FAIL"; fi; \
+	done; exit $$status
+endef
+
+tb-A:
+	$(call TB_SET,$(TB_CASES_A))
+tb-B:
+	$(call TB_SET,$(TB_CASES_B))
+tb-ci:
+	$(call TB_SET,$(TB_CI_CASES))
 
 # the harness on a loopback stand-in: the right delay passes, a wrong one fails
 TB_LOOP := $(TB_BUILD)/obj_loopback/tb_top
