@@ -52,18 +52,38 @@ module engine_rank import seeder_pkg::*; #(
 
   logic clear;
 
-  // rank of each arriving seed among the stored ones and the other arrivals
-  logic [4:0] arrival_rank [L];
+  // arrivals are compared in their first cycle and committed in the second; a seed that
+  // arrives while another is being committed is compared with it directly
+  logic          land_valid [L];
+  logic [4:0]    land_index [L];
+  logic [3:0]    land_bucket [L];
+  logic [31:0]   land_ahead [L];        // stored seeds ahead of it
+  logic [31:0]   land_behind [L];       // stored seeds behind it
+  logic [L-1:0]  land_ahead_new [L];    // seeds being committed ahead of it
+  logic [L-1:0]  land_ahead_group [L];  // seeds of its own cycle ahead of it
+  logic [L-1:0]  land_behind_new [L];   // seeds being committed behind it
+  logic          commit_valid [L];
+  logic [4:0]    commit_index [L];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      logic [127:0] ahead;
-      ahead = '0;
-      for (int other = 0; other < 32; other++)
-        ahead[other] = stored[other] && precedes(bucket[other], 5'(other), seed_bucket[n], seed_index[n]);
-      for (int m = 0; m < L; m++)
-        ahead[32 + m] = m != n && seed_valid[m] && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]);
-      arrival_rank[n] = 5'(ones(ahead));
+      land_valid[n]  <= !rst && !clear && seed_valid[n];
+      land_index[n]  <= seed_index[n];
+      land_bucket[n] <= seed_bucket[n];
+      for (int q = 0; q < 32; q++) begin
+        land_ahead[n][q]  <= stored[q] && precedes(bucket[q], 5'(q), seed_bucket[n], seed_index[n]);
+        land_behind[n][q] <= stored[q] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q));
+      end
+      for (int m = 0; m < L; m++) begin
+        land_ahead_new[n][m]   <= land_valid[m] && precedes(land_bucket[m], land_index[m], seed_bucket[n], seed_index[n]);
+        land_ahead_group[n][m] <= m != n && seed_valid[m]
+                                  && precedes(seed_bucket[m], seed_index[m], seed_bucket[n], seed_index[n]);
+        land_behind_new[n][m] <= land_valid[m] && precedes(seed_bucket[n], seed_index[n], land_bucket[m], land_index[m]);
+      end
+    end
+    for (int m = 0; m < L; m++) begin
+      commit_valid[m] <= !rst && !clear && land_valid[m];
+      commit_index[m] <= land_index[m];
     end
   end
 
@@ -75,7 +95,7 @@ module engine_rank import seeder_pkg::*; #(
       logic [5:0] arrivals;
       arrivals = '0;
       for (int n = 0; n < L; n++)
-        arrivals = arrivals + 6'(seed_valid[n]);
+        arrivals = arrivals + 6'(land_valid[n]);
       seed_count <= seed_count + arrivals;
 
       for (int q = 0; q < 32; q++) begin
@@ -84,15 +104,19 @@ module engine_rank import seeder_pkg::*; #(
         arriving = 1'b0;
         raise    = '0;
         for (int n = 0; n < L; n++) begin
-          if (seed_valid[n] && seed_index[n] == 5'(q)) begin
+          if (land_valid[n] && land_index[n] == 5'(q)) begin
             arriving     = 1'b1;
             stored[q]    <= 1'b1;
-            seed_rank[q] <= arrival_rank[n];
-            bucket[q]    <= seed_bucket[n];
+            seed_rank[q] <= 5'(ones(128'(land_ahead[n]))) + 5'(ones(128'(land_ahead_new[n])))
+                          + 5'(ones(128'(land_ahead_group[n])));
+            bucket[q]    <= land_bucket[n];
             owner[q]     <= UW'(n);
           end
-          if (seed_valid[n] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q)))
+          if (land_valid[n] && land_behind[n][q])
             raise = raise + 5'd1;
+          for (int m = 0; m < L; m++)
+            if (land_valid[n] && commit_valid[m] && commit_index[m] == 5'(q) && land_behind_new[n][m])
+              raise = raise + 5'd1;
         end
         if (!arriving && stored[q])
           seed_rank[q] <= seed_rank[q] + raise;

@@ -38,7 +38,7 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int PIPE         = LINE_DELAY;
   localparam int QUEUE_DRAIN  = 8;    // last pair to its queue entry being visible
   localparam int SOLVE_DRAIN  = 8;    // last slot select to its solution count
-  localparam int SEED_DRAIN   = 11;   // last slot select to the ranker's go
+  localparam int SEED_DRAIN   = 12;   // last slot select to the ranker's go
 
   // ---------------------------------------------------------------------------
   // drift tables
