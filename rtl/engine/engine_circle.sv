@@ -57,15 +57,17 @@ module engine_circle import seeder_pkg::*; #(
   localparam logic signed [11:0] TR = 12'(tol_r(VARIANT));
   localparam logic signed [11:0] TK = 12'(tol_k(VARIANT));
 
+  // constant product as a balanced sum of shifted terms
   function automatic logic signed [21:0] scale(int factor, logic signed [21:0] x);
-    logic signed [21:0] sum;
+    logic signed [21:0] term [16];
     int magnitude;
-    sum = '0;
     magnitude = (factor < 0) ? -factor : factor;
-    for (int b = 0; b < 9; b++)
-      if (magnitude[b])
-        sum = sum + (x <<< b);
-    return (factor < 0) ? -sum : sum;
+    for (int b = 0; b < 16; b++)
+      term[b] = (b < 9 && magnitude[b]) ? (x <<< b) : 22'sd0;
+    for (int width = 1; width < 16; width = width * 2)
+      for (int b = 0; b < 16; b = b + 2 * width)
+        term[b] = term[b] + term[b + width];
+    return (factor < 0) ? -term[0] : term[0];
   endfunction
 
   // addresses

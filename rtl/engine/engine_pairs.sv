@@ -2,7 +2,7 @@
 // A loader windows one middle hit per cycle into a small buffer and counts its pairs per lane.
 // The enumerator takes one buffered middle hit at a time and clears the lowest pair bit of
 // every lane each cycle, so middle hit m occupies exactly max(1, largest lane count) cycles.
-// Logical test cycle t is enumerated in physical cycle t + 2 after start.
+// Logical test cycle t is enumerated in physical cycle t + 3 after start.
 module engine_pairs import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   parameter int W = window_cells(VARIANT),
@@ -206,15 +206,12 @@ module engine_pairs import seeder_pkg::*; #(
   logic [13:0]    total_pairs;
 
   // lanes with at most one pair, so the enumerator knows its last step without counting
-  logic [P-1:0] win_single;
-
-  always_comb
-    for (int lane = 0; lane < P; lane++)
-      win_single[lane] = !several(lane_vector(lane, win_in, win_out));
-
   always_ff @(posedge clk) begin
+    logic [P-1:0] single;
+    for (int lane = 0; lane < P; lane++)
+      single[lane] = !several(lane_vector(lane, win_in, win_out));
     if (win_valid)
-      buffer[win_index] <= {win_rho, win_in, win_out, win_single};
+      buffer[win_index] <= {win_rho, win_in, win_out, single};
   end
 
   always_comb begin
@@ -279,12 +276,9 @@ module engine_pairs import seeder_pkg::*; #(
       if (!few(lane_pairs[lane]))
         last_next_shift = 1'b0;
     end
-    load_entry = start_pipe[0] ? 5'd0 : next_entry;
-    load_now   = (start_pipe[0] || (running && current_valid && last_step)) && (load_entry < middle_count);
-    if (win_valid && win_index == load_entry[3:0])
-      load_word = {win_rho, win_in, win_out, win_single};
-    else
-      load_word = buffer[load_entry[3:0]];
+    load_entry = start_pipe[1] ? 5'd0 : next_entry;
+    load_now   = (start_pipe[1] || (running && current_valid && last_step)) && (load_entry < middle_count);
+    load_word  = buffer[load_entry[3:0]];
     last_next_load = &load_word[P-1:0];
   end
 
@@ -296,7 +290,7 @@ module engine_pairs import seeder_pkg::*; #(
       cycle         <= '0;
       next_entry    <= '0;
     end else begin
-      if (start_pipe[0]) begin
+      if (start_pipe[1]) begin
         running <= 1'b1;
         cycle   <= '0;
       end else if (running) begin
@@ -313,7 +307,7 @@ module engine_pairs import seeder_pkg::*; #(
         last_step     <= last_next_load;
         for (int lane = 0; lane < P; lane++)
           lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[P +: 2*NW]);
-      end else if (start_pipe[0] || (running && current_valid && last_step)) begin
+      end else if (start_pipe[1] || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
         last_step     <= 1'b1;
         for (int lane = 0; lane < P; lane++)

@@ -87,6 +87,13 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
+  logic [4:0] land_rank [L];
+
+  always_comb
+    for (int n = 0; n < L; n++)
+      land_rank[n] = 5'(ones(128'(land_ahead[n]))) + 5'(ones(128'(land_ahead_new[n])))
+                   + 5'(ones(128'(land_ahead_group[n])));
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stored     <= '0;
@@ -107,8 +114,7 @@ module engine_rank import seeder_pkg::*; #(
           if (land_valid[n] && land_index[n] == 5'(q)) begin
             arriving     = 1'b1;
             stored[q]    <= 1'b1;
-            seed_rank[q] <= 5'(ones(128'(land_ahead[n]))) + 5'(ones(128'(land_ahead_new[n])))
-                          + 5'(ones(128'(land_ahead_group[n])));
+            seed_rank[q] <= land_rank[n];
             bucket[q]    <= land_bucket[n];
             owner[q]     <= UW'(n);
           end
