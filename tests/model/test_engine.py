@@ -457,3 +457,20 @@ def test_line_solution_count_saturates(variant):
     assert len(result.candidates) == 36
     assert all(c.solutions_cut == 16 for c in result.candidates)
     assert result.count("linesol_overflow") == 255
+
+
+# Bucket and quality limits
+#
+# Inner d = 28 gives R = 28, K = -28 (indices 0 and 1 alike) and Q = (693, 679, 665) in A.
+# Layer 3 cell 10 d 7 (679, 665), layer 1 cell 11 d 1 (737, 735), layer 5 cell 10 d 21 (693, 651).
+# Only x2 = 665 has layer 1 solutions (E12 = 30, 28). The matches are E12 = 30 or 28 with
+# E23 = -28, M = -518 (S = 1414) and M = -560 (S = 1456).
+# cost = (8 * 28 >> 2) + (1414 >> 4) = 144, so bucket min(15, 18) and quality min(31, 36).
+
+def test_bucket_and_quality_limits():
+    writes = engine_writes((2, 1, 10, 0), (0, 2, 10, 28), (4, 3, 10, 0),
+                           (3, 40, 10, 7), (1, 50, 11, 1), (5, 60, 10, 21))
+    result = run_engine("A", A, 3, writes)
+    assert [(seed.w2, seed.e23, seed.m, seed.score, seed.cost, seed.bucket) for seed in result.seeds] == \
+        [(-14, -28, -518, 1414, 144, 15)]
+    assert result.seeds[0].word == (2 << 40) | (1 << 32) | (3 << 24) | (0xFC << 13) | (0x32 << 7) | (3 << 5) | 31
