@@ -55,9 +55,11 @@ module core_sequencer import seeder_pkg::*; (
   logic        marker_reload;
 
   always_ff @(posedge clk) begin
+    // A marker already high when the reset ends is not taken, because its
+    // slot started before the core could count its cycles.
     if (rst) begin
-      marker      <= 1'b0;
-      marker_last <= 1'b0;
+      marker      <= 1'b1;
+      marker_last <= 1'b1;
     end else begin
       marker      <= m_slot_start;
       marker_last <= marker;

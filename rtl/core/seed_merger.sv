@@ -22,8 +22,8 @@ module seed_merger import seeder_pkg::*; (
   localparam int ID_SPACE = HITS_MAX;
 
   // bucket key of list position, invalid past the list's end
-  function automatic logic [4:0] key_at(input int e, input logic [4:0] index);
-    return {index >= count[e], seeds[e][index[3:0]].bucket};
+  function automatic logic [4:0] key_at(input int e, input logic [5:0] index);
+    return {index >= 6'(count[e]), seeds[e][index[3:0]].bucket};
   endfunction
 
   // head data carried into the select stage: six hit IDs and the seed word below them
@@ -39,7 +39,7 @@ module seed_merger import seeder_pkg::*; (
   // order stage
   logic             ordering, first;
   logic [4:0]       pair;
-  logic [4:0]       head [ENGINES];
+  logic [5:0]       head [ENGINES];
   logic [4:0]       key0_held [ENGINES], key1_held [ENGINES];
   logic [4:0]       key0 [ENGINES], key1 [ENGINES];
   logic [3:0]       take_first, take_second, take_next;
@@ -48,13 +48,17 @@ module seed_merger import seeder_pkg::*; (
   assign first    = start;
   assign ordering = start || pair != 5'd0;
 
+  // Every pick moves its list's head, also past the list's end. The head has
+  // room for the 32 picks of one event, so it cannot wrap back into the list.
   always_comb begin
     logic ahead [ENGINES][ENGINES];
     logic next_ahead [ENGINES][ENGINES];
+    logic [3:0] other [ENGINES];
+    logic [3:0] self;
 
     for (int e = 0; e < ENGINES; e++) begin
-      key0[e] = first ? key_at(e, 5'd0) : key0_held[e];
-      key1[e] = first ? key_at(e, 5'd1) : key1_held[e];
+      key0[e] = first ? key_at(e, 6'd0) : key0_held[e];
+      key1[e] = first ? key_at(e, 6'd1) : key1_held[e];
     end
 
     // (key, engine) order between list heads, and from each list's second entry to the other heads
@@ -64,31 +68,25 @@ module seed_merger import seeder_pkg::*; (
         next_ahead[e][f] = (e < f) ? key1[e] <= key0[f] : key1[e] < key0[f];
       end
 
-    for (int e = 0; e < ENGINES; e++) begin
-      take_first[e] = 1'b1;
+    // first pick, and the second pick for each possible first pick w
+    for (int w = 0; w < ENGINES; w++) begin
+      take_first[w] = 1'b1;
+      self[w]       = 1'b1;
       for (int f = 0; f < ENGINES; f++)
-        if (f != e) take_first[e] &= ahead[e][f];
+        if (f != w) begin
+          take_first[w] &= ahead[w][f];
+          self[w]       &= next_ahead[w][f];
+        end
+      for (int f = 0; f < ENGINES; f++) begin
+        other[w][f] = f != w && !next_ahead[w][f];
+        for (int g = 0; g < ENGINES; g++)
+          if (g != w && g != f) other[w][f] &= ahead[f][g];
+      end
     end
 
-    // second pick for each possible first pick w
     take_second = '0;
-    take_next   = '0;
-    for (int w = 0; w < ENGINES; w++) begin
-      logic [3:0] other;
-      logic       self;
-      self = 1'b1;
-      for (int f = 0; f < ENGINES; f++)
-        if (f != w) self &= next_ahead[w][f];
-      for (int f = 0; f < ENGINES; f++) begin
-        other[f] = f != w && !next_ahead[w][f];
-        for (int g = 0; g < ENGINES; g++)
-          if (g != w && g != f) other[f] &= ahead[f][g];
-      end
-      if (take_first[w]) begin
-        take_second = other;
-        take_next[w] = self;
-      end
-    end
+    for (int w = 0; w < ENGINES; w++) take_second |= take_first[w] ? other[w] : 4'd0;
+    take_next = take_first & self;
 
     first_valid  = 1'b0;
     second_valid = 1'b0;
@@ -106,17 +104,26 @@ module seed_merger import seeder_pkg::*; (
     end else if (ordering) begin
       pair <= (pair == 5'(PAIRS - 1)) ? 5'd0 : pair + 5'd1;
       for (int e = 0; e < ENGINES; e++) begin
-        logic [1:0] step;
-        step = 2'(take_first[e] && first_valid)
-             + 2'(take_second[e] && second_valid)
-             + 2'(take_next[e] && second_valid);
-        if (pair == 5'(PAIRS - 1)) head[e] <= '0;
-        else                       head[e] <= head[e] + 5'(step);
-        unique case (step)
-          2'd0: begin key0_held[e] <= key0[e];                   key1_held[e] <= key1[e];                   end
-          2'd1: begin key0_held[e] <= key1[e];                   key1_held[e] <= key_at(e, head[e] + 5'd2); end
-          default: begin key0_held[e] <= key_at(e, head[e] + 5'd2); key1_held[e] <= key_at(e, head[e] + 5'd3); end
-        endcase
+        logic [5:0] plus1, plus2;
+        plus1 = head[e] + 6'd1;
+        plus2 = head[e] + 6'd2;
+        if (pair == 5'(PAIRS - 1))
+          head[e] <= '0;
+        else if (take_first[e] && (take_second[e] || take_next[e]))
+          head[e] <= plus2;
+        else if (take_first[e] || take_second[e])
+          head[e] <= plus1;
+
+        if (take_first[e] && (take_second[e] || take_next[e])) begin
+          key0_held[e] <= key_at(e, plus2);
+          key1_held[e] <= key_at(e, head[e] + 6'd3);
+        end else if (take_first[e] || take_second[e]) begin
+          key0_held[e] <= key1[e];
+          key1_held[e] <= key_at(e, plus2);
+        end else begin
+          key0_held[e] <= key0[e];
+          key1_held[e] <= key1[e];
+        end
       end
     end
   end
@@ -138,7 +145,7 @@ module seed_merger import seeder_pkg::*; (
     select_second_valid <= second_valid;
     for (int e = 0; e < ENGINES; e++) begin
       head0[e] <= head_of(seeds[e][head[e][3:0]]);
-      head1[e] <= head_of(seeds[e][4'(head[e] + 5'd1)]);
+      head1[e] <= head_of(seeds[e][4'(head[e] + 6'd1)]);
     end
   end
 

@@ -4,11 +4,13 @@
 module tb_sequencer;
   import seeder_pkg::*;
 
-  localparam int MARKERS = 14;
-  // core cycle of each marker's first edge; 140 and 352 come early and must not be scheduled, and
-  // the reload at 496 reaches the event of 348 in the cycle of its record, too late for it
-  localparam int MARKER_AT [MARKERS] = '{20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
-  localparam bit RELOAD_AT [MARKERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
+  localparam int MARKERS = 15;
+  // core cycle of each marker's first edge. The one at 4 is still high when the reset ends and
+  // is not taken, 140 and 352 come early and must not be scheduled, and the reload at 496
+  // reaches the event of 348 in the cycle of its record, too late for it.
+  localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
+  localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
+  localparam int RESET_END = 5;
   localparam int STAGES = 9;
   localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 75, 73, 131, 149, 150};
   localparam int END_CYCLE = 800;
@@ -41,14 +43,14 @@ module tb_sequencer;
     int last;
     last = -1000;
     for (int m = 0; m < MARKERS; m++) begin
-      scheduled[m] = MARKER_AT[m] - last >= SLOT_CORE_CYCLES;
+      scheduled[m] = MARKER_AT[m] >= RESET_END && MARKER_AT[m] - last >= SLOT_CORE_CYCLES;
       if (scheduled[m]) last = MARKER_AT[m];
-      space[m] = m % 4;
+      space[m] = (m - 1) % 4;
       reloaded[m] = 1'b0;
     end
     // a reloading marker flags every scheduled event whose record is still to come
     for (int r = 0; r < MARKERS; r++)
-      if (RELOAD_AT[r])
+      if (RELOAD_AT[r] && MARKER_AT[r] >= RESET_END)
         for (int m = 0; m < r; m++)
           if (scheduled[m] && MARKER_AT[r] + 1 < MARKER_AT[m] + 149) reloaded[m] = 1'b1;
   end
@@ -118,11 +120,11 @@ module tb_sequencer;
   end
 
   initial begin
-    repeat (5) @(posedge clk);
+    repeat (RESET_END) @(posedge clk);
     rst <= 1'b0;
     wait (cycle == END_CYCLE);
-    if (sequence_count != 16'(MARKERS))
-      fail($sformatf("sequence count %0d after %0d markers", sequence_count, MARKERS));
+    if (sequence_count != 16'(MARKERS - 1))
+      fail($sformatf("sequence count %0d after %0d markers", sequence_count, MARKERS - 1));
     if (strobes != 8 * 12) fail($sformatf("%0d strobes seen, expected %0d", strobes, 8 * 12));
     if (errors != 0) $fatal(1, "tb_sequencer: FAIL, %0d mismatches", errors);
     $display("tb_sequencer: PASS, %0d markers, %0d stage strobes at their cycles", MARKERS, strobes);
