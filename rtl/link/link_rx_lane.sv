@@ -47,6 +47,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [8:0]  previous_bits;
   logic [12:0] bits;
   logic [3:0]  bit_phase;            // symbol phase of q0, always even
+  logic [3:0]  next_phase;
   logic [3:0]  lock_phase;
   logic [3:0]  window_phase [4];
   logic [3:0]  comma_hit;
@@ -56,6 +57,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [9:0]  symbol_code;
 
   assign bits = {previous_bits, q0, q1, q2, q3};
+  assign next_phase = (bit_phase >= 4'd6) ? bit_phase - 4'd6 : bit_phase + 4'd4;
 
   // Commas are registered before the aligner acts on them. The phase is
   // counted in bits modulo 10, so it stays valid a cycle later.
@@ -76,7 +78,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     for (int p = 3; p >= 0; p--) begin
       logic [9:0] code;
       code = bits[12 - p -: 10];
-      window_phase[p] = 4'((int'(bit_phase) + p + 1) % 10);
       comma_hit[p] = code[9:3] == 7'b0011111 || code[9:3] == 7'b1100000;
       if (comma_hit[p]) begin
         comma_now = 1'b1;
@@ -89,10 +90,16 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     end
   end
 
+  // The symbol phase of each window is worked out a cycle ahead, so that no
+  // adder sits in the symbol path.
   always_ff @(posedge clk) begin
     previous_bits <= bits[8:0];
-    bit_phase <= (bit_phase >= 4'd6) ? bit_phase - 4'd6 : bit_phase + 4'd4;
-    if (rst) bit_phase <= '0;
+    bit_phase <= next_phase;
+    for (int p = 0; p < 4; p++) window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
+    if (rst) begin
+      bit_phase <= '0;
+      for (int p = 0; p < 4; p++) window_phase[p] <= 4'(p + 1);
+    end
   end
 
   // decode in two register stages: table lookup, then the validity check

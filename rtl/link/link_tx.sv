@@ -211,6 +211,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [1:0]  seed_position;
   logic [383:0] group_read, group_data;
   logic        group_ready;
+  logic        crc_invert;
   logic        marker_append;
   logic [3:0]  marker_remainder;
 
@@ -234,6 +235,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
     group_ready <= group_written(write_link, {frame_tag, seed_position});
     group_data <= group_read;
+    crc_invert <= frame_valid && seed_late;
   end
 
   // per-lane symbol state
@@ -270,11 +272,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       else if (symbol_is_header)
         symbol_byte[i] = header_byte[i];
       else if (symbol_starts_seed)
-        symbol_byte[i] = frame_valid ? group_data[48 * i + 40 +: 8] : 8'h00;
+        symbol_byte[i] = group_data[48 * i + 40 +: 8] & {8{frame_valid}};
       else if (symbol_is_seed)
-        symbol_byte[i] = frame_valid ? current_seed[i][47:40] : 8'h00;
+        symbol_byte[i] = current_seed[i][47:40];
       else
-        symbol_byte[i] = lane_crc[i] ^ {8{frame_valid && seed_late}};
+        symbol_byte[i] = lane_crc[i] ^ {8{crc_invert}};
     end
   end
 
@@ -373,7 +375,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         lane_rd[i] <= encoded[10];
         if (symbol_is_header)    lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
         else if (symbol_is_seed) lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
-        if (symbol_starts_seed)  current_seed[i] <= {group_data[48 * i +: 40], 8'h00};
+        if (symbol_starts_seed)  current_seed[i] <= {group_data[48 * i +: 40] & {40{frame_valid}}, 8'h00};
         else if (symbol_is_seed) current_seed[i] <= {current_seed[i][39:0], 8'h00};
       end
       if (tx_rst) lane_rd[i] <= 1'b0;
