@@ -203,11 +203,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        frame_valid;
   logic        seed_late;
   logic [15:0] frame_event;
-  logic        record_present;
+  logic        record_present, header_present;
   logic [7:0]  header_byte [LANES];
+  logic        frame_next;
   logic [39:0] flushed_word;
 
   assign flushed_word = {12'd0, 1'b1, 11'd0, frame_event};
+  assign frame_next = frame_scheduled && symbols_to_frame == 0;
+
+  localparam logic [16:0] SPLIT_IDLE  = encode_split(1'b1, K28_5);
+  localparam logic [16:0] SPLIT_START = encode_split(1'b1, K27_7);
+  localparam logic [16:0] SPLIT_ZERO  = encode_split(1'b0, 8'h00);
   logic [1:0]  seed_position;
   logic [383:0] group_read, group_data;
   logic        group_ready;
@@ -289,7 +295,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         {kind_header, kind_seed, kind_seed_start, kind_crc} <= symbol_kind(frame_symbol + 1'b1);
         if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
-          frame_valid <= record_present;
+          frame_valid <= header_present;
           seed_late <= 1'b0;
         end
         if (symbol_starts_seed && !group_ready) seed_late <= 1'b1;
@@ -342,18 +348,41 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
-  // Each symbol is encoded up to its running disparity in the cycle before
-  // it is appended. Appends are at least two cycles apart, so the register
-  // always holds the symbol that follows the last append.
+  // Each symbol is encoded up to its running disparity in the cycle before it
+  // is appended. Appends are at least two cycles apart, so the register
+  // always holds the symbol that follows the last append. Every source is
+  // encoded into a register of its own beforehand, and only a multiplexer
+  // sits in front of encoded_split. The next seed byte and the CRC are taken
+  // at the append before theirs, so they hold still until they are used.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [16:0] encoded_split;
+    logic [16:0] split_header, split_flushed, split_group, split_seed, split_crc;
     logic [10:0] encoded;
     logic [7:0]  encoded_byte;
     logic [13:0] filled;
 
     always_ff @(posedge sclk) begin
-      encoded_split <= encode_split(symbol_k, symbol_byte[i]);
+      logic [64:0] header;
+      header = header_memory[frame_tag[1:0]];
+      split_header <= encode_split(1'b0, {header[40 + 3 * i +: 3], header[5 * i +: 5]});
+      split_flushed <= encode_split(1'b0, {3'b000, flushed_word[5 * i +: 5]});
+      split_group <= encode_split(1'b0, group_data[48 * i + 40 +: 8]);
+      if (append) begin
+        split_seed <= encode_split(1'b0, symbol_starts_seed ? group_data[48 * i + 32 +: 8] & {8{frame_valid}}
+                                                            : current_seed[i][39:32]);
+        split_crc <= encode_split(1'b0, crc8_byte(lane_crc[i], encoded_byte) ^ {8{crc_invert}});
+      end
+
+      if (!in_frame)                encoded_split <= frame_next ? SPLIT_START : SPLIT_IDLE;
+      else if (kind_header)         encoded_split <= record_present ? split_header : split_flushed;
+      else if (kind_seed_start)     encoded_split <= frame_valid ? split_group : SPLIT_ZERO;
+      else if (kind_seed)           encoded_split <= split_seed;
+      else                          encoded_split <= split_crc;
       encoded_byte <= symbol_byte[i];
+    end
+
+    if (i == 0) begin : g_present
+      always_ff @(posedge sclk) header_present <= record_present;
     end
 
     assign encoded = encode_finish(encoded_split, lane_rd[i]);
