@@ -195,15 +195,61 @@ module engine_circle import seeder_pkg::*; #(
   logic signed [13:0] c5_q2_low;
   logic [5:0]         c5_cycle;
 
+  // the shifted terms of G*K + H*R + 256*p2 are reduced with carry-save adders and one
+  // carry-propagate add, a chain of adders would not fit the cycle
+  function automatic logic [47:0] reduce(logic [23:0] a, logic [23:0] b, logic [23:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic signed [23:0] prediction(int g, int h, logic signed [11:0] k, logic signed [9:0] r,
+                                                     logic signed [23:0] base);
+    logic [23:0] term [12];
+    logic [47:0] pair;
+    int n, mg, mh;
+    mg = (g < 0) ? -g : g;
+    mh = (h < 0) ? -h : h;
+    n = 0;
+    for (int i = 0; i < 12; i++)
+      term[i] = '0;
+    for (int b = 0; b < 9; b++) begin
+      if (mg[b]) begin
+        term[n] = (g < 0) ? -(24'(k) <<< b) : (24'(k) <<< b);
+        n++;
+      end
+      if (mh[b]) begin
+        term[n] = (h < 0) ? -(24'(r) <<< b) : (24'(r) <<< b);
+        n++;
+      end
+    end
+    term[n] = base;
+    // Wallace rounds: 12, 8, 6, 4, 3, then 2 terms
+    for (int count = 12; count > 2; count = 2 * (count / 3) + count % 3) begin
+      logic [23:0] next [12];
+      for (int i = 0; i < 12; i++)
+        next[i] = '0;
+      for (int group = 0; group < count / 3; group++) begin
+        pair = reduce(term[3*group], term[3*group + 1], term[3*group + 2]);
+        next[2*group]     = pair[47:24];
+        next[2*group + 1] = pair[23:0];
+      end
+      for (int i = 0; i < count % 3; i++)
+        next[2 * (count / 3) + i] = term[3 * (count / 3) + i];
+      term = next;
+    end
+    return term[0] + term[1];
+  endfunction
+
   always_ff @(posedge clk) begin
     logic signed [13:0] p2;
-    logic signed [21:0] bend;
+    logic signed [23:0] sum;
     p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
     for (int s = 0; s < 3; s++) begin
-      bend = scale(pred_g(s), 22'(c4_k)) + scale(pred_h(VARIANT, s), 22'(c4_r));
-      c5_q[s] <= p2 + 14'(bend >>> 8);
-      if (s == 1)
-        c5_q2_low <= (p2 - 14'(TOL_W2)) + 14'(bend >>> 8);
+      sum = prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, 24'(p2) <<< 8);
+      c5_q[s] <= 14'(sum >>> 8);
+      if (s == 1) begin
+        sum = prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, (24'(p2) - 24'(TOL_W2)) <<< 8);
+        c5_q2_low <= 14'(sum >>> 8);
+      end
     end
     c5_valid    <= c4_valid && !rst;
     c5_signs    <= c4_signs;

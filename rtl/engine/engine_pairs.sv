@@ -200,9 +200,7 @@ module engine_pairs import seeder_pkg::*; #(
   localparam int FW = 5 + 4 * NW + P;
 
   logic [FW-1:0]  buffer [16];
-  logic [7*P-1:0] win_counts;
   logic           count_valid;
-  logic [9:0]     count_total;
   logic [13:0]    total_pairs;
 
   // lanes with at most one pair, so the enumerator knows its last step without counting
@@ -214,27 +212,31 @@ module engine_pairs import seeder_pkg::*; #(
       buffer[win_index] <= {win_rho, win_in, win_out, single};
   end
 
-  always_comb begin
-    logic [NB-1:0] v;
-    for (int lane = 0; lane < P; lane++) begin
-      v = lane_vector(lane, win_in, win_out);
-      win_counts[7*lane +: 7] = 7'(ones(128'(v)));
-    end
-  end
+  // pair counts: per lane in the stage after the window, their sum one stage later
+  logic [6:0] lane_total [P];
 
   always_ff @(posedge clk) begin
     count_valid <= win_valid && !rst;
+    for (int lane = 0; lane < P; lane++)
+      lane_total[lane] <= 7'(ones(128'(lane_vector(lane, win_in, win_out))));
+  end
+
+  logic       sum_valid;
+  logic [9:0] sum_total;
+
+  always_ff @(posedge clk) begin
+    sum_valid <= count_valid && !rst;
     begin
       logic [9:0] sum;
       sum = '0;
       for (int lane = 0; lane < P; lane++)
-        sum = sum + 10'(win_counts[7*lane +: 7]);
-      count_total <= sum;
+        sum = sum + 10'(lane_total[lane]);
+      sum_total <= sum;
     end
     if (rst || start)
       total_pairs <= '0;
-    else if (count_valid)
-      total_pairs <= total_pairs + 14'(count_total);
+    else if (sum_valid)
+      total_pairs <= total_pairs + 14'(sum_total);
   end
 
   // enumerator
