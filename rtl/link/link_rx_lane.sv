@@ -50,6 +50,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [3:0]  next_phase;
   logic [3:0]  lock_phase;
   logic [3:0]  window_phase [4];
+  logic [3:0]  window_select;
   logic [3:0]  comma_hit;
   logic        comma_seen;
   logic [3:0]  comma_phase;
@@ -83,19 +84,23 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
         comma_now = 1'b1;
         comma_now_phase = window_phase[p];
       end
-      if (window_phase[p] == lock_phase) begin
+      if (window_select[p]) begin
         symbol_ready = 1'b1;
         symbol_code = code;
       end
     end
   end
 
-  // The symbol phase of each window is worked out a cycle ahead, so that no
-  // adder sits in the symbol path.
+  // The symbol phase of each window, and whether it starts a symbol, are
+  // worked out a cycle ahead, so that no adder or compare sits in the symbol
+  // path. A new lock phase therefore takes effect one cycle later.
   always_ff @(posedge clk) begin
     previous_bits <= bits[8:0];
     bit_phase <= next_phase;
-    for (int p = 0; p < 4; p++) window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
+    for (int p = 0; p < 4; p++) begin
+      window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
+      window_select[p] <= 4'((int'(next_phase) + p + 1) % 10) == lock_phase;
+    end
     if (rst) begin
       bit_phase <= '0;
       for (int p = 0; p < 4; p++) window_phase[p] <= 4'(p + 1);
