@@ -268,11 +268,15 @@ def main():
         out = process_event(meta['board'], meta['variant'], frames, event_number,
                             reload=bool(word & RELOAD), flushed=bool(word & FLUSHED))
         recomputed += 1
-        if (word, flags, seeds) != (out.event_word, out.lane_flags, out.seeds) \
-                or bodies != expected_bodies(word, flags, seeds):
-            problems.append('event %d: word %010x flags %06x %d seeds, model with the observed flags '
-                            'gives %010x %06x %d seeds' % (n, word, flags, len(seeds), out.event_word,
-                                                            out.lane_flags, len(out.seeds)))
+        if (word, flags) != (out.event_word, out.lane_flags):
+            problems.append('event %d: word %010x flags %06x, model with the observed flags gives %010x %06x'
+                            % (n, word, flags, out.event_word, out.lane_flags))
+        elif seeds != out.seeds:
+            k = next(k for k in range(len(seeds)) if seeds[k] != out.seeds[k])
+            problems.append('event %d: seed %d is %012x, model with the observed flags gives %012x'
+                            % (n, k, seeds[k], out.seeds[k]))
+        elif bodies != expected_bodies(word, flags, seeds):
+            problems.append('event %d: unused seed positions are not zero' % n)
 
     # lanes that realign must be back within the limit and stay back
     last_event = max(expected)

@@ -99,8 +99,9 @@ def build_cases(rng):
                             '20 nominal events, core domain reset ending on the first edge of event 6'))
     cases.append(reset_case(rng, 'tx', 5.3, 6, 20,
                             '20 nominal events, transmit domain reset ending on the first edge of event 6'))
-    cases.append(reset_case(rng, 'rx_left', 3.3, 4, 70,
-                            '70 nominal events, left receive bank reset before event 4, lanes 0 to 11 rescan',
+    # the case runs to the end of the 100-event limit so that a late lane is decided
+    cases.append(reset_case(rng, 'rx_left', 3.3, 4, 106,
+                            '106 nominal events, left receive bank reset before event 4, lanes 0 to 11 rescan',
                             lanes='left'))
 
     # the board is out of step with the lanes until the sync 40 slots later
