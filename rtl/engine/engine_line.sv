@@ -171,9 +171,9 @@ module engine_line import seeder_pkg::*; #(
   logic [1:0]        s2_v5 [3];
   logic [4:0]        s2_d2;
   hit_id_t           s2_id2;
-  logic signed [10:0] s2_base12 [4], s2_low12 [4], s2_high12 [4];
-  logic signed [10:0] s2_base23 [3], s2_low23 [3], s2_high23 [3];
-  logic signed [10:0] s2_wbase, s2_wlow, s2_whigh;
+  logic signed [10:0] s2_base12 [4], s2_low12 [4], s2_high12 [4], s2_nlow12 [4], s2_nhigh12 [4];
+  logic signed [10:0] s2_base23 [3], s2_low23 [3], s2_high23 [3], s2_nlow23 [3], s2_nhigh23 [3];
+  logic signed [10:0] s2_wbase, s2_wlow, s2_whigh, s2_nwlow, s2_nwhigh;
 
   always_ff @(posedge clk) begin
     logic signed [10:0] base;
@@ -191,17 +191,23 @@ module engine_line import seeder_pkg::*; #(
       s2_base12[k] <= base;
       s2_low12[k]  <= -LIMIT_12 - base;
       s2_high12[k] <= LIMIT_12 - base;
+      s2_nlow12[k]  <= base - LIMIT_12;
+      s2_nhigh12[k] <= base + LIMIT_12;
     end
     for (int k = 0; k < 3; k++) begin
       base = -11'sd27 - 11'(s1_info.frac3) + 11'(64 * k);
       s2_base23[k] <= base;
       s2_low23[k]  <= -LIMIT_23 - base;
       s2_high23[k] <= LIMIT_23 - base;
+      s2_nlow23[k]  <= base - LIMIT_23;
+      s2_nhigh23[k] <= base + LIMIT_23;
     end
     base = -11'sd448 - 11'(s1_info.low_frac) + 11'(64 * s1_offset);
     s2_wbase  <= base;
     s2_wlow   <= -LIMIT_W2 - base;
     s2_whigh  <= LIMIT_W2 - base;
+    s2_nwlow  <= base - LIMIT_W2;
+    s2_nwhigh <= base + LIMIT_W2;
     s2_v1     <= cells1_v;
     for (int j = 0; j < 3; j++) begin
       s2_d5[j] <= cells5_d[j];
@@ -220,40 +226,57 @@ module engine_line import seeder_pkg::*; #(
   logic signed [5:0] s3_e23 [2][12];
   logic signed [9:0] s3_w2 [2];
 
-  // the window tests compare the drift terms against bounds prepared one stage earlier, so
-  // only one addition sits in front of each compare
+  // the window tests compare d2 + d and d2 - d against bounds prepared one stage earlier
+  // (negated for the minus side of d2), so one addition sits in front of each compare
   always_ff @(posedge clk) begin
-    logic signed [10:0] w2, e, drift;
-    logic signed [10:0] d2;
-    logic               side_ok;
+    logic signed [10:0] sum, difference, d2;
     s3_valid <= s2_valid && !rst;
     s3_last  <= s2_last;
     s3_info  <= s2_info;
     s3_c1    <= s2_c1;
     s3_c5    <= s2_c5;
     s3_id2   <= s2_id2;
+    d2 = 11'(s2_d2);
+    s3_w2[0] <= 10'(s2_wbase + d2);
+    s3_w2[1] <= 10'(s2_wbase - d2);
     for (int side = 0; side < 2; side++) begin
-      d2 = (side != 0) ? -11'(s2_d2) : 11'(s2_d2);
-      w2 = s2_wbase + d2;
-      side_ok = (d2 >= s2_wlow) && (d2 <= s2_whigh);
-      s3_w2[side] <= w2[9:0];
+      logic side_ok;
+      side_ok = (side == 0) ? (d2 >= s2_wlow) && (d2 <= s2_whigh) : (d2 >= s2_nwlow) && (d2 <= s2_nwhigh);
       for (int k = 0; k < 4; k++)
         for (int slot = 0; slot < 2; slot++)
           for (int s1 = 0; s1 < 2; s1++) begin
-            drift = (s1 != 0) ? d2 - 11'(s2_d1[k][slot]) : d2 + 11'(s2_d1[k][slot]);
-            e     = s2_base12[k] + drift;
+            logic signed [10:0] drift, e;
+            logic               inside_window;
+            sum        = d2 + 11'(s2_d1[k][slot]);
+            difference = d2 - 11'(s2_d1[k][slot]);
+            drift = (s1 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
+            if (side == 0) begin
+              e = s2_base12[k] + drift;
+              inside_window = (drift >= s2_low12[k]) && (drift <= s2_high12[k]);
+            end else begin
+              e = s2_base12[k] - drift;
+              inside_window = (drift >= s2_nlow12[k]) && (drift <= s2_nhigh12[k]);
+            end
             s3_e12[side][4*k + 2*slot + s1]   <= e[6:0];
-            s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot]
-                                                 && (drift >= s2_low12[k]) && (drift <= s2_high12[k]);
+            s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot] && inside_window;
           end
       for (int k = 0; k < 3; k++)
         for (int slot = 0; slot < 2; slot++)
           for (int s3 = 0; s3 < 2; s3++) begin
-            drift = (s3 != 0) ? d2 - 11'(s2_d5[k][slot]) : d2 + 11'(s2_d5[k][slot]);
-            e     = s2_base23[k] + drift;
+            logic signed [10:0] drift, e;
+            logic               inside_window;
+            sum        = d2 + 11'(s2_d5[k][slot]);
+            difference = d2 - 11'(s2_d5[k][slot]);
+            drift = (s3 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
+            if (side == 0) begin
+              e = s2_base23[k] + drift;
+              inside_window = (drift >= s2_low23[k]) && (drift <= s2_high23[k]);
+            end else begin
+              e = s2_base23[k] - drift;
+              inside_window = (drift >= s2_nlow23[k]) && (drift <= s2_nhigh23[k]);
+            end
             s3_e23[side][4*k + 2*slot + s3]   <= e[5:0];
-            s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot]
-                                                 && (drift >= s2_low23[k]) && (drift <= s2_high23[k]);
+            s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot] && inside_window;
           end
     end
   end
