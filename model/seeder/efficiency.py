@@ -188,6 +188,13 @@ def run_chunk(job):
                     samples['lost_m'].append(abs(pair[0].m))
                     samples['winner_r'].append(abs(pair[1].r))
                     samples['winner_m'].append(abs(pair[1].m))
+                    lost, winner = pair
+                    winner_tracks = {owner[hit_id] for hit_id in winner.ids[:3]}
+                    shared = len(set(winner.ids[:3]) & set(lost.ids[:3]))
+                    tally['winner_fake' if len(winner_tracks) != 1 or None in winner_tracks
+                          else 'winner_track'] += 1
+                    tally['winner_axial_%d' % shared] += 1
+                    tally['winner_lower_bucket'] += winner.bucket < lost.bucket
 
         # candidates whose axial hits are not all from one signal track
         for engine in out.engines:
@@ -265,6 +272,8 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'true_sigma_r': statistics.pstdev(samples['true_r']),
         'true_sigma_m': statistics.pstdev(samples['true_m']),
         'true_m_outside': sum(abs(m) > params.t_l for m in samples['true_m']) / len(samples['true_m']),
+        'ranking_winners': {key[7:]: value for key, value in sorted(tally.items())
+                            if key.startswith('winner_')},
         'ranking_medians': {key: statistics.median(samples[key]) if samples[key] else None
                             for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')},
         'load': {key: {'mean': sum(values) / len(values), 'p999': percentile(values, 0.999),
@@ -305,6 +314,8 @@ def summary(result):
         result['true_sigma_r'], result['true_sigma_m'], result['true_m_outside']))
     lines.append('lost in ranking, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
         result['ranking_medians'][key] for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')))
+    lines.append('lost in ranking, winners: ' + ', '.join(
+        '%s %d' % item for item in result['ranking_winners'].items()))
     for key, value in result['load'].items():
         lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (
             key, value['mean'], value['p999'], value['max']))
