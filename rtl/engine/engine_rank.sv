@@ -106,10 +106,10 @@ module engine_rank import seeder_pkg::*; #(
       seed_count <= seed_count + arrivals;
 
       for (int q = 0; q < 32; q++) begin
-        logic       arriving;
-        logic [4:0] raise;
+        logic         arriving;
+        logic [127:0] later;
         arriving = 1'b0;
-        raise    = '0;
+        later    = '0;
         for (int n = 0; n < L; n++) begin
           if (land_valid[n] && land_index[n] == 5'(q)) begin
             arriving     = 1'b1;
@@ -118,14 +118,12 @@ module engine_rank import seeder_pkg::*; #(
             bucket[q]    <= land_bucket[n];
             owner[q]     <= UW'(n);
           end
-          if (land_valid[n] && land_behind[n][q])
-            raise = raise + 5'd1;
+          later[n] = land_valid[n] && land_behind[n][q];
           for (int m = 0; m < L; m++)
-            if (land_valid[n] && commit_valid[m] && commit_index[m] == 5'(q) && land_behind_new[n][m])
-              raise = raise + 5'd1;
+            later[L + L*n + m] = land_valid[n] && commit_valid[m] && commit_index[m] == 5'(q) && land_behind_new[n][m];
         end
         if (!arriving && stored[q])
-          seed_rank[q] <= seed_rank[q] + raise;
+          seed_rank[q] <= seed_rank[q] + 5'(ones(later));
       end
     end
   end
