@@ -172,3 +172,23 @@ def crowded_layer_event(rng, board, variant, engine, layer, count=80):
     rng.shuffle(noise)
     event.hits = signal + noise[:max(0, HITS_MAX - count - len(signal))] + crowd
     return dealt(event, rng)
+
+
+def stereo_crowd_event(rng, board, variant, engine, reach=8):
+    """One track in the middle of an engine with both slots of every stereo cell around its
+    stereo hits taken, so that the line units cut solutions hundreds of times. A copy of each
+    axial hit makes eight candidates out of the one track."""
+    centre = CELLS_PER_BOARD * board + CELLS_PER_ENGINE * engine + CELLS_PER_ENGINE / 2
+    track = random_track(rng, variant, (centre + rng.uniform(-4, 4)) * CELL_ANGLE)
+    add_track_hits(rng, board, track, efficiency=1.0)
+    hits = list(track.hits)
+    hits += [Hit(hit.wire, hit.layer, hit.drift) for hit in track.hits if hit.layer in AXIAL_LAYERS]
+    for layer in (1, 3, 5):
+        own = track.hit(layer)
+        if own is None:
+            continue
+        for shift in range(-reach, reach + 1):
+            wire = (own.wire + shift) % CELLS
+            for _ in range(1 if shift == 0 else 2):
+                hits.append(Hit(wire, layer, rng.randint(0, 400)))
+    return dealt(Event(board, hits, [track]), rng)

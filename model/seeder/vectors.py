@@ -5,7 +5,7 @@ import os
 import random
 
 from .board import process_event
-from .engine import COUNT_NAMES
+from .engine import COUNT_NAMES, COUNT_WIDTHS
 from .params import ENGINES, LAYERS, SLICE_LOW, params_for
 from . import scenarios
 
@@ -28,7 +28,28 @@ def engine_cases():
             ('stereo_fake', variant, 4, '20 events with a track and a fake axial triplet on its stereo hits',
              lambda rng, v=variant: [scenarios.stereo_fake_event(rng, 4, v) for _ in range(20)]),
         ]
+    # appended after the other cases so that their random streams stay as they were
+    for variant in 'AB':
+        cases.append(('saturate', variant, 3, 'one track per engine in crowded stereo layers, '
+                      'the line solution count saturates',
+                      lambda rng, v=variant: saturating_events(rng, 3, v)))
     return cases
+
+
+def saturating_events(rng, board, variant, attempts=20):
+    """Stereo-crowded events, one per engine, each drawn until its line solution count saturates."""
+    limit = (1 << COUNT_WIDTHS[COUNT_NAMES.index('linesol_overflow')]) - 1
+    events = []
+    for engine in range(ENGINES):
+        for _ in range(attempts):
+            event = scenarios.stereo_crowd_event(rng, board, variant, engine)
+            out = process_event(board, variant, event.frames(), len(events))
+            if out.engines[engine].count('linesol_overflow') == limit:
+                events.append(event)
+                break
+        else:
+            raise RuntimeError('engine %d never saturated its line solution count' % engine)
+    return events
 
 
 def dense_events(rng, board, variant, minimum=12, maximum=60):
