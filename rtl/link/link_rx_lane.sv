@@ -297,8 +297,19 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [2:0] window_event;
   logic       window_taken, window_open, window_close;
 
-  assign window_open  = slot_cycle >= 7'(WINDOW_FIRST) && slot_cycle <= 7'(WINDOW_LAST);
-  assign window_close = slot_cycle == 7'(WINDOW_LAST + 1);
+  logic [6:0] slot_cycle_next;
+
+  // window flags registered from the next slot cycle
+  assign slot_cycle_next = slot_marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+
+  always_ff @(posedge clk) begin
+    window_open <= slot_cycle_next >= 7'(WINDOW_FIRST) && slot_cycle_next <= 7'(WINDOW_LAST);
+    window_close <= slot_cycle_next == 7'(WINDOW_LAST + 1);
+    if (rst) begin
+      window_open <= 1'b0;
+      window_close <= 1'b0;
+    end
+  end
 
   // frame parse
   logic       in_frame;
@@ -332,9 +343,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     frame_done <= 1'b0;
     frame_bad <= 1'b0;
 
-    if (slot_cycle != 7'd127) slot_cycle <= slot_cycle + 1'b1;
+    slot_cycle <= slot_cycle_next;
     if (slot_marker) begin
-      slot_cycle <= '0;
       window_tag <= slot_tag;
       window_event <= slot_event;
       window_taken <= 1'b0;
