@@ -220,38 +220,18 @@ module seed_merger import seeder_pkg::*; (
     return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
   endfunction
 
-  // The keeps of the pair in the check stage are not known yet, so the probe
-  // stage judges the new pair for each of their four outcomes, and the
-  // second seed also for each outcome of the first.
-  logic                check_valid, check_second_valid, check_last;
+  logic                check_valid, check_first_valid, check_second_valid, check_last;
   hit_id_t [5:0]       check_first_ids, check_second_ids;
   logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
   seed_word_t          check_first_word, check_second_word;
-  logic [3:0]          first_allowed, second_alone, second_after;
+  logic [5:0]          first_used, first_in_first, first_in_second;
+  logic [5:0]          second_used, second_in_first, second_in_second, second_in_pair;
   logic                kept_first, kept_second;
 
   always_ff @(posedge clk) begin
-    logic [5:0] first_used, second_used, first_in_first, first_in_second;
-    logic [5:0] second_in_first, second_in_second, second_in_pair;
-    first_used       = found_used(probe_first_ids);
-    second_used      = found_used(probe_second_ids);
-    first_in_first   = found_in(probe_first_ids, check_first_ids);
-    first_in_second  = found_in(probe_first_ids, check_second_ids);
-    second_in_first  = found_in(probe_second_ids, check_first_ids);
-    second_in_second = found_in(probe_second_ids, check_second_ids);
-    second_in_pair   = found_in(probe_second_ids, probe_first_ids);
-
-    for (int outcome = 0; outcome < 4; outcome++) begin
-      logic [5:0] first_taken, second_taken;
-      first_taken  = first_used | (outcome[1] ? first_in_first : '0) | (outcome[0] ? first_in_second : '0);
-      second_taken = second_used | (outcome[1] ? second_in_first : '0) | (outcome[0] ? second_in_second : '0);
-      first_allowed[outcome] <= probe_valid && probe_first_valid && allowed(first_taken);
-      second_alone[outcome]  <= allowed(second_taken);
-      second_after[outcome]  <= allowed(second_taken | second_in_pair);
-    end
-
     if (rst) check_valid <= 1'b0;
     else     check_valid <= probe_valid;
+    check_first_valid  <= probe_valid && probe_first_valid;
     check_second_valid <= probe_valid && probe_second_valid;
     check_last         <= probe_valid && probe_last;
     check_first_ids    <= probe_first_ids;
@@ -260,6 +240,13 @@ module seed_merger import seeder_pkg::*; (
     check_second_mask  <= id_mask(probe_second_ids);
     check_first_word   <= probe_first_word;
     check_second_word  <= probe_second_word;
+    first_used         <= found_used(probe_first_ids);
+    second_used        <= found_used(probe_second_ids);
+    first_in_first     <= found_in(probe_first_ids, check_first_ids);
+    first_in_second    <= found_in(probe_first_ids, check_second_ids);
+    second_in_first    <= found_in(probe_second_ids, check_first_ids);
+    second_in_second   <= found_in(probe_second_ids, check_second_ids);
+    second_in_pair     <= found_in(probe_second_ids, probe_first_ids);
   end
 
   // check stage: a seed is kept when none of its axial hits and at most one
@@ -270,10 +257,22 @@ module seed_merger import seeder_pkg::*; (
   logic [7:0]  left_work;
   (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
+  // Each seed is judged for all four keep outcomes of the pair ahead at once,
+  // and the second also for both outcomes of the first; the keeps then only
+  // select.
   always_comb begin
+    logic [3:0] first_allowed, second_alone, second_after;
     logic [1:0] outcome;
+    for (int ahead_kept = 0; ahead_kept < 4; ahead_kept++) begin
+      logic [5:0] first_taken, second_taken;
+      first_taken  = first_used | (ahead_kept[1] ? first_in_first : '0) | (ahead_kept[0] ? first_in_second : '0);
+      second_taken = second_used | (ahead_kept[1] ? second_in_first : '0) | (ahead_kept[0] ? second_in_second : '0);
+      first_allowed[ahead_kept] = allowed(first_taken);
+      second_alone[ahead_kept]  = allowed(second_taken);
+      second_after[ahead_kept]  = allowed(second_taken | second_in_pair);
+    end
     outcome     = {kept_first, kept_second};
-    keep_first  = first_allowed[outcome];
+    keep_first  = check_first_valid && first_allowed[outcome];
     keep_second = check_second_valid && (keep_first ? second_after[outcome] : second_alone[outcome]);
 
     unique case ({keep_first, keep_second})
