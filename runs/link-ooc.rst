@@ -1,0 +1,148 @@
+Link out-of-context timing
+==========================
+
+The two link modules were synthesized alone with Yosys (``read_slang``,
+``synth_ecp5 -nowidelut``) and placed and routed with ``nextpnr-ecp5 --85k
+--package CABGA554 --speed 7 --out-of-context --placer static --seed 1``. The
+link clocks (``sclk``) were constrained to 160 MHz, a third above their 120 MHz
+operating frequency, the edge clock to 320 MHz and the core side
+(``clk_core``) to 107 MHz against its 80 MHz. ``make link-ooc`` repeats the
+run, prints the figures below and fails while any clock misses its target.
+
+nextpnr places IDDRX2F, ODDRX2F and DELAYF only beside a pad, and an
+out-of-context run has none, so the run reads fabric stand-ins for the three
+primitives (one register where the IOLOGIC register would be). Paths inside
+the I/O cells and between IOLOGIC and fabric are therefore not in these
+figures.
+
+Results
+-------
+
+One ``link_rx_bank`` (12 lanes) and the ``link_tx`` (8 lanes). The top level
+holds two receive banks.
+
+==============  ============  ======  ===  ========  ===============  ===============
+Module          TRELLIS_COMB  FF      EBR  LUT RAM   sclk (160 MHz)   clk_core (107)
+==============  ============  ======  ===  ========  ===============  ===============
+link_rx_bank    9525          5503    6    0         132.7 MHz        141.0 MHz
+link_tx         5223          1867    0    117       132.5 MHz        147.2 MHz
+==============  ============  ======  ===  ========  ===============  ===============
+
+Both modules meet the core target and run above their 120 MHz operating
+frequency, but neither reaches the 160 MHz target, so the target fails. The
+margin at 120 MHz is about 10 % out of context and will shrink once the
+modules sit among the rest of the design.
+
+The worst transmit path runs from the LUT RAM that holds the record headers,
+through the record check, to the header byte register:
+
+::
+
+  clk-to-q  0.46  0.46 Source frame_tag_TRELLIS_FF_Q_1.Q
+     logic  0.21  2.01 Source header_memory.0.16$DPRAM_COMB0.F
+     logic  0.21  4.42 Source record_present_TRELLIS_FF_Q_DI_LUT4_Z.F
+     logic  0.21  5.79 Source record_present_TRELLIS_FF_Q_DI_LUT4_D.F
+     setup  0.36  7.55 Source header_byte[0]_TRELLIS_FF_Q_27.LSR
+
+In the receiver the worst path is now the frame parser, from the frame
+symbol count through the hit error flag to the registered hit write:
+
+::
+
+  clk-to-q  0.46  0.46 Source g_lane[0].u_lane.frame_symbol_TRELLIS_FF_Q_2.Q
+     logic  0.21  2.58 Source g_lane[0].u_lane.sym_k_LUT4_C_Z_LUT4_Z.F
+     logic  0.21  5.46 Source g_lane[0].u_lane.hit_error_TRELLIS_FF_Q_DI_LUT4_C_Z_LUT4_D.F
+     logic  0.21  7.41 Source g_lane[0].u_lane.hit_tag_TRELLIS_FF_Q_DI_LUT4_Z_2.F
+     setup  0.00  7.54 Source g_lane[0].u_lane.hit_tag_TRELLIS_FF_Q_3.DI
+
+Cause and fix
+-------------
+
+The first transmit run reached 64 MHz. The symbol mux, the 8b/10b encoder
+(whose disparity counts had become adders) and the gearbox shift sat in one
+cycle, behind the Gray conversion of the write progress. We encoded each
+symbol into a register in the cycle before its append, which is safe because
+appends are at least two cycles apart, replaced the counts by fixed tables,
+and registered the binary write progress. The seed reads were then too slow
+for frames of slot phase 0 and 1, so the record buffer was rebuilt as LUT RAM
+holding one seed position of all eight lanes per word, four slots deep, with
+the record written the cycle after ``tx_record_valid``. Finally the encoder
+was split at the running disparity, every symbol source got its own encoded
+register, and only a multiplexer is left in front of the symbol register.
+
+The first receive run put the deskew buffers in LUTs (15 806 cells), because
+the read registers were declared outside the RAM's generate block and Yosys
+found no output register. With the read register inside the block the six
+buffers map to DP16KD. The decoder then limited the lane to 91 MHz. It now
+runs in two register stages (table lookup, then the re-encode check) with
+parallel 6b and 4b tables, and the comma detector, the window phases, the
+symbol select and the slot window flags are registered a cycle ahead. The
+extra decode stage would have cost a link cycle of read margin, so the Gray
+write progress is now kept in step with the binary count instead of being
+converted after it.
+
+==============================================  ===========  ===========
+Step                                            link_tx      link_rx_bank
+==============================================  ===========  ===========
+first run                                       63.8 MHz     not run
+symbol encoded a cycle ahead, table encoder     83.7 MHz
+LUT RAM record buffer, registered symbol kinds  102.0 MHz
+encoder split at the running disparity          122.5 MHz
+deskew read register mapped to EBR                           91.3 MHz
+two-stage decode, Gray progress in step                      124.3 MHz
+parallel decode tables, registered comma                     113.0 MHz
+registered window phases and select                          132.8 MHz
+encoded register per symbol source              132.5 MHz
+registered slot window flags                                 132.7 MHz
+==============================================  ===========  ===========
+
+The 113 MHz step is not a regression of the decoder: with the lookup made
+parallel, the adders that computed the window phases became the worst path,
+and registering them gave the next figure.
+
+Clock crossings
+---------------
+
+nextpnr does not time paths between clocks. These are all the crossings in
+the two modules. The slot marker crossings rely on the fixed phase of the
+clocks from one PLL and belong to the top level's routed-delay check against
+their 8.33 ns window, which was not run here.
+
+=====================================  ===============  ==================================================
+Signal                                 From, to         Synchronisation
+=====================================  ===============  ==================================================
+``m_slot_start``, ``m_slot_event``,    machine, link    sampled on the link edge one link cycle after the
+``m_slot_phase``, ``m_slot_tag``       RX and TX        launching machine edge (same PLL), edge detected
+``rx_rst``, ``tx_rst``                 link, core       asserted asynchronously, released through two
+                                                        flip-flops
+``rst_core``                           core, link       asserted asynchronously, released through two
+                                                        flip-flops
+``core_ready`` (receive buffer)        core, link RX    two flip-flops, cleared by the link-side reset
+``running`` (receive buffer)           link RX, core    three flip-flops, cleared by the core-side reset
+``write_gray`` per lane, 7 bits        link RX, core    Gray count, two flip-flops
+``status_gray`` per lane, 4 bits       link RX, core    Gray count, two flip-flops
+deskew DP16KD (write sclk, read core)  link RX, core    read only behind the synchronised write progress
+lane status store (flip-flops)         link RX, core    read only behind the synchronised status progress
+``link_ready`` (transmit buffer)       link TX, core    two flip-flops, cleared by the core-side reset
+``core_running`` (transmit buffer)     core, link TX    three flip-flops, cleared by the link-side reset
+``write_gray``, 6 bits                 core, link TX    Gray count, two flip-flops, then a register for
+                                                        the binary value
+seed and header LUT RAM (write core,   core, link TX    read only behind the synchronised write progress
+asynchronous read on sclk)
+IDDRX2F, ODDRX2F                       eclk, sclk       inside the primitive, ECLK and SCLK from one
+                                                        CLKDIVF
+=====================================  ===============  ==================================================
+
+``rx_aligned`` leaves the bank on ``sclk`` and must be synchronised by its
+user. ``lane_enable``, ``rx_read_start`` and the record inputs are used on the
+core side only.
+
+Not checked
+-----------
+
+* The 160 MHz link target is missed by both modules.
+* The I/O primitives and the IOLOGIC to fabric paths are replaced by stand-ins
+  and not timed.
+* The crossings above are not timed by nextpnr, and the routed-delay check of
+  the slot marker window was not run with these modules.
+* The figures come from one placer seed.
