@@ -1,7 +1,7 @@
 // Circle lane: tests one pair per cycle and prepares its candidate for the queue.
 // The eight drift-side combinations are tested in parallel and the one with the
 // smallest |R| (lowest index on a tie) is kept. The stereo predictions and the
-// layer 3 slot window follow, and the candidate is written to the queue in the sixth cycle.
+// layer 3 slot window follow, and the candidate is written to the queue in the seventh cycle.
 module engine_circle import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -35,7 +35,7 @@ module engine_circle import seeder_pkg::*; #(
   // circle result, visible from the fourth cycle
   output logic               found,
 
-  // candidate, sixth cycle
+  // candidate, seventh cycle
   output logic               cand_valid,
   output logic [2:0]         cand_signs,
   output logic signed [9:0]  cand_r,
@@ -201,8 +201,8 @@ module engine_circle import seeder_pkg::*; #(
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
-  function automatic logic signed [23:0] prediction(int g, int h, logic signed [11:0] k, logic signed [9:0] r,
-                                                     logic signed [23:0] base);
+  function automatic logic [47:0] prediction(int g, int h, logic signed [11:0] k, logic signed [9:0] r,
+                                             logic signed [23:0] base);
     logic [23:0] term [12];
     logic [47:0] pair;
     int n, mg, mh;
@@ -236,29 +236,51 @@ module engine_circle import seeder_pkg::*; #(
         next[2 * (count / 3) + i] = term[3 * (count / 3) + i];
       term = next;
     end
-    return term[0] + term[1];
+    return {term[0], term[1]};
   endfunction
+
+  // carry-save terms in one cycle, the final additions in the next
+  logic               cs_valid;
+  logic [2:0]         cs_signs;
+  logic signed [9:0]  cs_r;
+  logic signed [11:0] cs_k;
+  hit_id_t            cs_inner_id, cs_outer_id, cs_middle_id;
+  logic [47:0]        cs_q [3];
+  logic [47:0]        cs_q2_low;
+  logic [5:0]         cs_cycle;
 
   always_ff @(posedge clk) begin
     logic signed [13:0] p2;
-    logic signed [23:0] sum;
     p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
+    for (int s = 0; s < 3; s++)
+      cs_q[s] <= prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, 24'(p2) <<< 8);
+    cs_q2_low    <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k, c4_r, (24'(p2) - 24'(TOL_W2)) <<< 8);
+    cs_valid     <= c4_valid && !rst;
+    cs_signs     <= c4_signs;
+    cs_r         <= c4_r;
+    cs_k         <= c4_k;
+    cs_inner_id  <= c4_inner_id;
+    cs_outer_id  <= c4_outer_id;
+    cs_middle_id <= c4_middle_id;
+    cs_cycle     <= c4_cycle;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [23:0] sum;
     for (int s = 0; s < 3; s++) begin
-      sum = prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, 24'(p2) <<< 8);
+      sum = cs_q[s][47:24] + cs_q[s][23:0];
       c5_q[s] <= 14'(sum >>> 8);
-      if (s == 1) begin
-        sum = prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, (24'(p2) - 24'(TOL_W2)) <<< 8);
-        c5_q2_low <= 14'(sum >>> 8);
-      end
     end
-    c5_valid    <= c4_valid && !rst;
-    c5_signs    <= c4_signs;
-    c5_r        <= c4_r;
-    c5_k        <= c4_k;
-    c5_inner_id <= c4_inner_id;
-    c5_outer_id <= c4_outer_id;
-    c5_middle_id <= c4_middle_id;
-    c5_cycle    <= c4_cycle;
+    sum = cs_q2_low[47:24] + cs_q2_low[23:0];
+    c5_q2_low    <= 14'(sum >>> 8);
+    c5_valid     <= cs_valid && !rst;
+    c5_signs     <= cs_signs;
+    c5_r         <= cs_r;
+    c5_k         <= cs_k;
+    c5_inner_id  <= cs_inner_id;
+    c5_outer_id  <= cs_outer_id;
+    c5_middle_id <= cs_middle_id;
+    c5_cycle     <= cs_cycle;
   end
 
   // layer 3 window, cells low .. low + 15

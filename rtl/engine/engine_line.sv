@@ -478,11 +478,30 @@ module engine_line import seeder_pkg::*; #(
     logic [4:0]  pick;
   } match_t;
 
+  // the winner of four is found from their six pairwise compares in one level
   function automatic match_t best_of_four(match_t m0, match_t m1, match_t m2, match_t m3);
-    match_t first_pair, second_pair;
-    first_pair  = later_wins(m0.ok, m0.abs_m, m1.ok, m1.abs_m) ? m1 : m0;
-    second_pair = later_wins(m2.ok, m2.abs_m, m3.ok, m3.abs_m) ? m3 : m2;
-    return later_wins(first_pair.ok, first_pair.abs_m, second_pair.ok, second_pair.abs_m) ? second_pair : first_pair;
+    match_t m [4];
+    match_t best;
+    m[0] = m0;
+    m[1] = m1;
+    m[2] = m2;
+    m[3] = m3;
+    best = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic wins;
+      wins = m[i].ok;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && m[j].ok && m[j].abs_m <= m[i].abs_m)
+          wins = 1'b0;
+        if (j > i && m[j].ok && m[j].abs_m < m[i].abs_m)
+          wins = 1'b0;
+      end
+      if (wins)
+        best = best | m[i];
+    end
+    if (!(m0.ok || m1.ok || m2.ok || m3.ok))
+      best = m0;
+    return best;
   endfunction
 
   logic              s7c_valid, s7c_last, s8c_valid, s8c_last;

@@ -185,14 +185,23 @@ module engine_pairs import seeder_pkg::*; #(
     return more[0];
   endfunction
 
-  // at most two bits set
+  // at most two bits set, counting in saturating pairs of bits so that no adder appears
+  function automatic logic [1:0] add_saturated(logic [1:0] a, logic [1:0] b);
+    case ({a, b})
+      4'b0000: return 2'd0;
+      4'b0001, 4'b0100: return 2'd1;
+      4'b0010, 4'b1000, 4'b0101: return 2'd2;
+      default: return 2'd3;
+    endcase
+  endfunction
+
   function automatic logic few(logic [NB-1:0] bits);
     logic [1:0] count [128];
     for (int i = 0; i < 128; i++)
       count[i] = (i < NB) ? 2'(bits[i]) : 2'd0;
     for (int width = 1; width < 128; width = width * 2)
       for (int i = 0; i < 128; i = i + 2 * width)
-        count[i] = (3'(count[i]) + 3'(count[i + width]) > 3'd3) ? 2'd3 : count[i] + count[i + width];
+        count[i] = add_saturated(count[i], count[i + width]);
     return count[0] != 2'd3;
   endfunction
 

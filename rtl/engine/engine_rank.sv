@@ -50,6 +50,16 @@ module engine_rank import seeder_pkg::*; #(
     return level[0];
   endfunction
 
+  function automatic logic [5:0] ones32(logic [31:0] bits);
+    logic [5:0] level [32];
+    for (int i = 0; i < 32; i++)
+      level[i] = 6'(bits[i]);
+    for (int width = 1; width < 32; width = width * 2)
+      for (int i = 0; i < 32; i = i + 2 * width)
+        level[i] = level[i] + level[i + width];
+    return level[0];
+  endfunction
+
   logic clear;
 
   // arrivals are compared in their first cycle and committed in the second; a seed that
@@ -107,7 +117,7 @@ module engine_rank import seeder_pkg::*; #(
 
       for (int q = 0; q < 32; q++) begin
         logic         arriving;
-        logic [127:0] later;
+        logic [31:0]  later;
         arriving = 1'b0;
         later    = '0;
         for (int n = 0; n < L; n++) begin
@@ -123,7 +133,7 @@ module engine_rank import seeder_pkg::*; #(
             later[L + L*n + m] = land_valid[n] && commit_valid[m] && commit_index[m] == 5'(q) && land_behind_new[n][m];
         end
         if (!arriving && stored[q])
-          seed_rank[q] <= seed_rank[q] + 5'(ones(later));
+          seed_rank[q] <= seed_rank[q] + 5'(ones32(later));
       end
     end
   end

@@ -1,6 +1,6 @@
 // Seeding engine: bins the router's hits of four events and finds the seeds of one event
 // at a time. The test phase runs as a fixed pipeline behind the logical test cycles:
-// pairs are enumerated 3 cycles late and the line unit schedule runs 6 cycles late. The
+// pairs are enumerated 3 cycles late and the line unit schedule runs 7 cycles late. The
 // ranker starts once the schedule has no work left and the last seed is through the line
 // units, so a quiet event finishes early. Event n + 1 may start its test phase 48 cycles
 // after event n while n is still in the line units and the ranker.
@@ -34,9 +34,9 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int L = line_units(VARIANT);
 
   // physical cycles after test_start of the fixed steps
-  localparam int LINE_DELAY   = 6;    // line schedule behind the logical cycle
+  localparam int LINE_DELAY   = 7;    // line schedule behind the logical cycle
   localparam int PIPE         = LINE_DELAY;
-  localparam int QUEUE_DRAIN  = 8;    // last pair to its queue entry being visible
+  localparam int QUEUE_DRAIN  = 9;    // last pair to its queue entry being visible
   localparam int SOLVE_DRAIN  = 8;    // last slot select to its solution count
   localparam int SEED_DRAIN   = 12;   // last slot select to the ranker's go
 
@@ -344,7 +344,7 @@ module seeding_engine import seeder_pkg::*; #(
   logic [5:0] entry_next [P];
   logic [5:0] entered_next;
   logic [7:0] overflow_next;
-  logic [5:0] entry_d1 [P], entry_d2 [P];
+  logic [5:0] entry_d1 [P], entry_d2 [P], entry_d3 [P];
 
   always_comb begin
     logic [3:0] ahead, total;
@@ -376,6 +376,7 @@ module seeding_engine import seeder_pkg::*; #(
     end
     entry_d1 <= entry_next;
     entry_d2 <= entry_d1;
+    entry_d3 <= entry_d2;
   end
 
   typedef struct packed {
@@ -409,7 +410,7 @@ module seeding_engine import seeder_pkg::*; #(
 
   always_comb begin
     for (int lane = 0; lane < P; lane++) begin
-      lane_write[lane] = pre_valid[lane] && entry_d2[lane] < 6'(QUEUE_MAX);
+      lane_write[lane] = pre_valid[lane] && entry_d3[lane] < 6'(QUEUE_MAX);
       lane_entry[lane] = '{low: pre_low[lane], low_frac: pre_low_frac[lane],
                            base1: pre_base1[lane], frac1: pre_frac1[lane],
                            base3: pre_base3[lane], frac3: pre_frac3[lane],
@@ -424,10 +425,10 @@ module seeding_engine import seeder_pkg::*; #(
       bank_in[b]        = '0;
       bank_write_row[b] = '0;
       for (int lane = 0; lane < P; lane++)
-        if (lane_write[lane] && entry_d2[lane][BANK_BITS-1:0] == BANK_BITS'(b)) begin
+        if (lane_write[lane] && entry_d3[lane][BANK_BITS-1:0] == BANK_BITS'(b)) begin
           bank_write[b]     = 1'b1;
           bank_in[b]        = bank_in[b] | lane_entry[lane];
-          bank_write_row[b] = bank_write_row[b] | entry_d2[lane][4:BANK_BITS];
+          bank_write_row[b] = bank_write_row[b] | entry_d3[lane][4:BANK_BITS];
         end
       entry = head + 6'(BANK_BITS'(BANK_BITS'(b) - head[BANK_BITS-1:0]));
       bank_read_row[b] = entry[4:BANK_BITS];
@@ -468,7 +469,7 @@ module seeding_engine import seeder_pkg::*; #(
       probe_write[lane] <= 1'b0;
       if (lane_write[lane]) begin
         probe_write[lane] <= 1'b1;
-        probe_index[lane] <= entry_d2[lane][4:0];
+        probe_index[lane] <= entry_d3[lane][4:0];
         probe_cycle[lane] <= pre_cycle[lane] + 6'(CIRCLE_DELAY);
         probe_ids[lane]   <= '{pre_middle_id[lane], pre_inner_id[lane], pre_outer_id[lane]};
         probe_signs[lane] <= pre_signs[lane];
