@@ -216,10 +216,6 @@ module seed_merger import seeder_pkg::*; (
     return found;
   endfunction
 
-  function automatic logic allowed(input logic [5:0] taken);
-    return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
-  endfunction
-
   logic                check_valid, check_first_valid, check_second_valid, check_last;
   hit_id_t [5:0]       check_first_ids, check_second_ids;
   logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
@@ -257,23 +253,20 @@ module seed_merger import seeder_pkg::*; (
   logic [7:0]  left_work;
   (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
-  // Each seed is judged for all four keep outcomes of the pair ahead at once,
-  // and the second also for both outcomes of the first; the keeps then only
-  // select.
+  function automatic logic allowed(input logic [5:0] taken);
+    return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
+  endfunction
+
+  // the second seed is judged for both outcomes of the first, then picked
   always_comb begin
-    logic [3:0] first_allowed, second_alone, second_after;
-    logic [1:0] outcome;
-    for (int ahead_kept = 0; ahead_kept < 4; ahead_kept++) begin
-      logic [5:0] first_taken, second_taken;
-      first_taken  = first_used | (ahead_kept[1] ? first_in_first : '0) | (ahead_kept[0] ? first_in_second : '0);
-      second_taken = second_used | (ahead_kept[1] ? second_in_first : '0) | (ahead_kept[0] ? second_in_second : '0);
-      first_allowed[ahead_kept] = allowed(first_taken);
-      second_alone[ahead_kept]  = allowed(second_taken);
-      second_after[ahead_kept]  = allowed(second_taken | second_in_pair);
-    end
-    outcome     = {kept_first, kept_second};
-    keep_first  = check_first_valid && first_allowed[outcome];
-    keep_second = check_second_valid && (keep_first ? second_after[outcome] : second_alone[outcome]);
+    logic [5:0] first_taken, second_taken;
+    logic       second_alone, second_after;
+    first_taken  = first_used | (kept_first ? first_in_first : '0) | (kept_second ? first_in_second : '0);
+    second_taken = second_used | (kept_first ? second_in_first : '0) | (kept_second ? second_in_second : '0);
+    keep_first   = check_first_valid && allowed(first_taken);
+    second_alone = allowed(second_taken);
+    second_after = allowed(second_taken | second_in_pair);
+    keep_second  = check_second_valid && (keep_first ? second_after : second_alone);
 
     unique case ({keep_first, keep_second})
       2'b11:        position_next = position << 2;

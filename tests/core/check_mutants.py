@@ -15,7 +15,7 @@ MUTANTS = [
     ('merger ignores a clash inside the pair', 'seed_merger.sv',
      'allowed(second_taken | second_in_pair)', 'allowed(second_taken)', 'merger'),
     ('merger ignores a clash with the previous pair', 'seed_merger.sv',
-     " | (ahead_kept[1] ? first_in_first : '0)", '', 'merger'),
+     " | (kept_first ? first_in_first : '0)", '', 'merger'),
     ('merger drops a seed for one taken stereo hit', 'seed_merger.sv',
      "2'(taken[5]) <= 2'd1", "2'(taken[5]) == 2'd0", 'merger'),
     ('merger puts the higher engine first on a tie', 'seed_merger.sv',
