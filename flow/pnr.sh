@@ -18,6 +18,13 @@ mkdir -p "$out"
 if [ "$mode" = pack ]; then
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
     --pack-only "$@" > "$out/pack.log" 2>&1 || { tail -n 30 "$out/pack.log"; exit 1; }
+
+  # nextpnr packs a design of any size, so the device limits are checked here
+  awk '/^Info:[ \t]+[A-Z_0-9]+:[ \t]+[0-9]+\/[ \t]+[0-9]+[ \t]+[0-9]+%/ {
+         lines++
+         if ($3 + 0 > $4 + 0) { print "over capacity: " $2 " " $3 " " $4; over = 1 }
+       }
+       END { if (lines == 0) { print "no utilisation in the pack log"; exit 1 } exit over }' "$out/pack.log"
 else
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
     --placer static --seed "$seed" \
