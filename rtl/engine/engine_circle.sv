@@ -254,7 +254,8 @@ module engine_circle import seeder_pkg::*; #(
     p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
     for (int s = 0; s < 3; s++)
       cs_q[s] <= prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, 24'(p2) <<< 8);
-    cs_q2_low    <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k, c4_r, (24'(p2) - 24'(TOL_W2)) <<< 8);
+    // offset by 32 cells so that the window index below needs no addition
+    cs_q2_low    <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k, c4_r, (24'(p2) - 24'(TOL_W2) + 24'd2048) <<< 8);
     cs_valid     <= c4_valid && !rst;
     cs_signs     <= c4_signs;
     cs_r         <= c4_r;
@@ -304,16 +305,15 @@ module engine_circle import seeder_pkg::*; #(
   logic [5:0]         c6_cycle;
 
   always_ff @(posedge clk) begin
-    logic signed [13:0] low, shifted;
-    shifted = c5_q2_low;
-    low     = shifted >>> 6;
+    logic signed [13:0] index;
+    index = c5_q2_low >>> 6;
     // slots of cells -32 .. 63 with zeros outside the slice, shifted down to the window
-    if (low < -14'sd32 || low > 14'sd47)
+    if (index < 14'sd0 || index > 14'sd79)
       c6_mask <= '0;
     else
-      c6_mask <= 32'(padded_valid >> (8'(low + 14'sd32) * 2));
-    c6_low      <= 7'(low);
-    c6_low_frac <= shifted[5:0];
+      c6_mask <= 32'(padded_valid >> (7'(index) * 2));
+    c6_low      <= 7'(index - 14'sd32);
+    c6_low_frac <= c5_q2_low[5:0];
     c6_valid    <= c5_valid && !rst;
     c6_signs    <= c5_signs;
     c6_r        <= c5_r;
