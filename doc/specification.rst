@@ -578,8 +578,8 @@ Name           A          B          Notes
 W              6          8          inner and outer window, cells
 F              2          3          prefilter, ``floor((T_R + 124) / 64)``
 P              4          8          circle lanes per engine
-L              4          6          line units per engine
-QUEUE          48         64         candidates per engine and event
+L              2          4          line units per engine
+QUEUE          64         64         candidates per engine and event
 K              2          2          slots per cell
 T_R            28         96         A: 4 sigma of R; B: 15 mm impact parameter plus
                                      4 sigma
@@ -592,10 +592,13 @@ C_R            8          1          cost weight of ``|R|``
 =============  =========  =========  ================================================
 
 The first efficiency run used one side combination per pair, the choice by
-``|M|`` alone, a ranker that rejected any shared hit, ``L`` of 2 and 4,
-``QUEUE`` of 32 and ``T_L`` of 640. Its loss analysis led to the present
-rules and sizes, and both runs are recorded in the run record "Model
-efficiency run".
+``|M|`` alone, a ranker that rejected any shared hit, ``QUEUE`` of 32 and
+``T_L`` of 640. Its loss analysis led to the present rules, and both runs
+are recorded in the run record "Model efficiency run". The model finds that
+more line units gain efficiency (``L`` of 4 and 6 gives 0.703 and 0.479
+against 0.662 and 0.468), but the engine does not fit the device even with
+2 and 4, so the line units stay at 2 and 4 until the engine's area is
+brought down.
 
 Event schedule and fixed latency
 --------------------------------
@@ -772,5 +775,5 @@ Variant B keeps the shell and changes only the engines. Its windows are 8
 cells instead of 6 and its prefilter 3 instead of 2, which gives 107 cell
 pairs per middle hit against 59 in variant A, a ratio of 1.81. The model
 measures a ratio of 1.65 for the tested pairs, because pairs near the window
-edges fall outside the bins more often in B. B has 8 circle lanes, 6 line
-units and a queue of 64 per engine against 4, 4 and 48 in A.
+edges fall outside the bins more often in B. B has 8 circle lanes and 4 line
+units per engine against 4 and 2 in A.

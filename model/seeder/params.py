@@ -70,9 +70,9 @@ class Params:
 
 
 _VARIANTS = {
-    'A': Params(variant='A', w=6, f=2, p=4, l=4, k=2, t_r=28, t_k=720, w2=480,
-                t12=40, t23=28, t_l=1000, c_r=8, queue_max=48, h=(85, 85, 85)),
-    'B': Params(variant='B', w=8, f=3, p=8, l=6, k=2, t_r=96, t_k=720, w2=480,
+    'A': Params(variant='A', w=6, f=2, p=4, l=2, k=2, t_r=28, t_k=720, w2=480,
+                t12=40, t23=28, t_l=1000, c_r=8, queue_max=64, h=(85, 85, 85)),
+    'B': Params(variant='B', w=8, f=3, p=8, l=4, k=2, t_r=96, t_k=720, w2=480,
                 t12=40, t23=28, t_l=1000, c_r=1, queue_max=64, h=(93, 5, 148)),
 }
 

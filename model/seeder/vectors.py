@@ -36,13 +36,13 @@ def engine_cases():
     return cases
 
 
-def saturating_events(rng, board, variant, attempts=20):
+def saturating_events(rng, board, variant, attempts=200):
     """Stereo-crowded events, one per engine, each drawn until its line solution count saturates."""
     limit = (1 << COUNT_WIDTHS[COUNT_NAMES.index('linesol_overflow')]) - 1
     events = []
     for engine in range(ENGINES):
         for _ in range(attempts):
-            event = scenarios.stereo_crowd_event(rng, board, variant, engine)
+            event = scenarios.stereo_crowd_event(rng, board, variant, engine, reach=4)
             out = process_event(board, variant, event.frames(), len(events))
             if out.engines[engine].count('linesol_overflow') == limit:
                 events.append(event)

@@ -67,7 +67,7 @@ package seeder_pkg;
   localparam int T_TEST          = 40;
   localparam int C_P             = 36;
   localparam int CIRCLE_DELAY    = 3;
-  localparam int QUEUE_MAX       = 32;
+  localparam int QUEUE_MAX       = 64;
   localparam int RANK_MAX        = 16;
   localparam int MERGE_MAX       = 32;
   localparam int LINE_KEEP       = 4;
@@ -83,7 +83,7 @@ package seeder_pkg;
   localparam int TOL_W2 = 480;
   localparam int TOL_12 = 40;
   localparam int TOL_23 = 28;
-  localparam int TOL_L  = 640;
+  localparam int TOL_L  = 1000;
 
   // stereo prediction, Q_s = p2 + ((G_s * K + H_s * R) >>> 8)
   function automatic int pred_g(int layer); // layer index 0, 1, 2 for sense layers 1, 3, 5
