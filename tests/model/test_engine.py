@@ -296,12 +296,14 @@ def test_middle_list_cap():
 
 # Line units
 #
-# One middle hit in lane 2 (A) or lane 0 (B) with two inner hits and outer cells given,
-# all d = 31, so every pair passes. Every candidate window holds the same stereo slots of
-# layer 3, so n_c is their number. Candidates enter the queue from cycle 3, one per cycle.
+# Middle hit 1 in cell 10 with two inner hits and the given outer cells, all d = 31, so every
+# pair passes, and middle hit 90 in cell 25 with one pair. Candidates enter the queue from
+# cycle 3, one per cycle, the one of middle hit 90 last. The windows of middle hit 1 hold the
+# layer 3 slots given, so n_c is their number, while the window of middle hit 90 starts at
+# cell 17 and is empty (n_c = 1).
 
 def busy_writes(stereo_cells, outer_cells=(9, 10, 11)):
-    hits = [(2, 1, 10, 31), (0, 2, 10, 31), (0, 3, 10, 31)]
+    hits = [(2, 1, 10, 31), (2, 90, 25, 31), (0, 2, 10, 31), (0, 3, 10, 31), (0, 91, 25, 31), (4, 92, 25, 31)]
     hits += [(4, 4 + cell, cell, 31) for cell in outer_cells]
     for cell in stereo_cells:
         hits += [(3, 100 + 2 * cell, cell, 16), (3, 101 + 2 * cell, cell, 16)]
@@ -309,19 +311,20 @@ def busy_writes(stereo_cells, outer_cells=(9, 10, 11)):
 
 
 @pytest.mark.parametrize("variant, cells, outer_cells, started, overflow", [
-    # n_c = 20, four units start at 4 to 7. At 24 the fifth would end at 43, so it is
-    # dropped and the same unit drops the sixth in that cycle.
-    ("A", range(5, 15), (9, 10, 11), [4, 5, 6, 7, None, None], 2),
-    # n_c = 18: the fifth starts at 22 and ends exactly at 39, the sixth would end at 40
-    ("A", range(5, 14), (9, 10, 11), [4, 5, 6, 7, 22, None], 1),
-    # ten candidates, n_c = 28: six units start at 4 to 9, the other four cannot finish
-    ("B", range(4, 18), (8, 9, 10, 11, 12), [4, 5, 6, 7, 8, 9, None, None, None, None], 4),
+    # n_c = 20, two units start at 4 and 5. At 24 the third would end at 43, so it is dropped,
+    # and the same unit drops the next three and starts the short last one.
+    ("A", range(5, 15), (9, 10, 11), [4, 5, None, None, None, None, 24], 4),
+    # n_c = 18: the third starts at 22 and ends exactly at 39, the fourth would end at 40
+    ("A", range(5, 14), (9, 10, 11), [4, 5, 22, None, None, None, 23], 3),
+    # eleven candidates, n_c = 26: four units start at 4 to 7, six cannot finish
+    ("B", range(4, 17), (8, 9, 10, 11, 12), [4, 5, 6, 7] + [None] * 6 + [30], 6),
 ])
 def test_line_unit_schedule(variant, cells, outer_cells, started, overflow):
     result = run_engine(variant, PARAMS[variant], 0, busy_writes(cells, outer_cells))
+    assert [c.middle for c in result.candidates] == [1] * (len(started) - 1) + [90]
     assert [c.queue_cycle for c in result.candidates] == list(range(3, 3 + len(started)))
     assert [c.started for c in result.candidates] == started
-    assert all(c.cycles == 2 * len(cells) for c in result.candidates)
+    assert [c.cycles for c in result.candidates] == [2 * len(cells)] * (len(started) - 1) + [1]
     assert result.count("line_overflow") == overflow
 
 
@@ -429,7 +432,7 @@ def test_ranker_order_and_limit():
 # two outer hits in cell 10, all d = 31. Every middle hit has four pairs in each of two lanes,
 # so 36 cycles give 72 candidates, two per cycle.
 
-@pytest.mark.parametrize("variant, queued, last_cycle", [("A", 48, 26), ("B", 64, 34)])
+@pytest.mark.parametrize("variant, queued, last_cycle", [("A", 64, 34), ("B", 64, 34)])
 def test_candidate_queue_limit(variant, queued, last_cycle):
     hits = [(2, 1 + n, 10, 31) for n in range(9)]
     hits += [(0, 20, 10, 31), (0, 21, 10, 31), (0, 22, 11, 31), (0, 23, 11, 31), (4, 30, 10, 31), (4, 31, 10, 31)]

@@ -4,9 +4,9 @@ from seeder.params import params_for
 
 
 @pytest.mark.parametrize("variant, expected", [
-    ("A", dict(w=6, f=2, p=4, l=4, queue_max=48, k=2, t_r=28, t_k=720, w2=480, t12=40, t23=28, t_l=1000, c_r=8,
+    ("A", dict(w=6, f=2, p=4, l=2, queue_max=64, k=2, t_r=28, t_k=720, w2=480, t12=40, t23=28, t_l=1000, c_r=8,
                g=(-115, 13, 141), h=(85, 85, 85))),
-    ("B", dict(w=8, f=3, p=8, l=6, queue_max=64, k=2, t_r=96, t_k=720, w2=480, t12=40, t23=28, t_l=1000, c_r=1,
+    ("B", dict(w=8, f=3, p=8, l=4, queue_max=64, k=2, t_r=96, t_k=720, w2=480, t12=40, t23=28, t_l=1000, c_r=1,
                g=(-115, 13, 141), h=(93, 5, 148))),
 ])
 def test_variant_parameters(variant, expected):
