@@ -25,6 +25,8 @@ PLANTS = [
      "for x1, hit_id1 in inner[:params.line_keep]:", "for x1, hit_id1 in inner:"),
     ("line unit ends one cycle early", "engine.py",
      "if t + candidate.cycles - 1 > last:", "if t + candidate.cycles > last:"),
+    ("a dropped candidate ends the unit's cycle", "engine.py",
+     "candidate.dropped = t\n                    continue", "candidate.dropped = t\n                    break"),
     ("any stereo conflict rejects the seed", "engine.py",
      "if len(clashes) > 1:", "if len(clashes) > 0:"),
     ("merger ignores the bucket", "merger.py",
