@@ -98,17 +98,21 @@ $(CORE_BUILD)/ooc/%.json: rtl/core/%.sv $(CORE_PKG)
 	  -p "synth_ecp5 -nowidelut -top $* -json $@" \
 	  -p "tee -o $(CORE_BUILD)/ooc/$*_stat.txt stat"
 
+# timing may fail here, the summary below reports every unit and then fails
 $(CORE_BUILD)/ooc/%_pnr.log: $(CORE_BUILD)/ooc/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
-	  --json $< --report $(CORE_BUILD)/ooc/$*_report.json --log $@ > /dev/null 2>&1 \
+	  --timing-allow-fail --json $< --report $(CORE_BUILD)/ooc/$*_report.json --log $@ > /dev/null 2>&1 \
 	  || { tail -n 30 $@; exit 1; }
 
 core-ooc: $(foreach unit,$(CORE_OOC_UNITS),$(CORE_BUILD)/ooc/$(unit)_pnr.log)
+	failed=0; \
 	for unit in $(CORE_OOC_UNITS); do \
-	  grep -q "Max frequency for clock" $(CORE_BUILD)/ooc/$${unit}_pnr.log \
-	    || { echo "$$unit: no clock report"; exit 1; }; \
-	  echo "$$unit: $$(grep 'Max frequency for clock' $(CORE_BUILD)/ooc/$${unit}_pnr.log | tail -n 1)"; \
-	done
+	  line=$$(grep 'Max frequency for clock' $(CORE_BUILD)/ooc/$${unit}_pnr.log | tail -n 1); \
+	  echo "$$unit: $${line:-no clock report}"; \
+	  grep -A4 'TRELLIS_FF:' $(CORE_BUILD)/ooc/$${unit}_pnr.log | grep -E 'TRELLIS_(FF|COMB|RAMW)' | head -n 3; \
+	  case "$$line" in *"PASS at 107.00 MHz"*) ;; *) failed=1 ;; esac; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "core-ooc: a unit misses 107 MHz"; exit 1; }
 
 FULL_TARGETS += core-ooc
 
