@@ -39,8 +39,8 @@ module core_sequencer import seeder_pkg::*; (
   localparam int AGE_ROUTE  = 20;
   localparam int AGE_BINS   = 22;
   localparam int AGE_STATUS = 68;
-  localparam int AGE_REPORT = 75;
   localparam int AGE_TEST   = 73;
+  localparam int AGE_REPORT = 75;
   localparam int AGE_MERGE  = 131;
   localparam int AGE_RECORD = 149;
   localparam int AGE_LAST   = 150;
