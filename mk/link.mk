@@ -49,6 +49,7 @@ link-test: link-code link-crc link-loop
 # be placed next to a pad. The summary is printed first and the target then
 # fails if any clock missed its target.
 LINK_OOC := $(LINK_BUILD)/ooc
+.SECONDARY: $(LINK_OOC)/link_rx_bank.json $(LINK_OOC)/link_tx.json
 
 $(LINK_OOC)/clocks.py:
 	mkdir -p $(@D)
@@ -68,7 +69,7 @@ $(LINK_OOC)/%_pnr.log: $(LINK_OOC)/%.json $(LINK_OOC)/clocks.py
 link-ooc: $(LINK_OOC)/link_rx_bank_pnr.log $(LINK_OOC)/link_tx_pnr.log
 	for top in link_rx_bank link_tx; do \
 	  echo "$$top:"; \
-	  grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" $(LINK_OOC)/$${top}_pnr.log | tail -n 4; \
+	  grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" $(LINK_OOC)/$${top}_pnr.log | tail -n 4; \
 	  grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 2; \
 	done
 	for top in link_rx_bank link_tx; do \

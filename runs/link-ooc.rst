@@ -7,7 +7,8 @@ The two link modules were synthesized alone with Yosys (``read_slang``,
 link clocks (``sclk``) were constrained to 160 MHz, a third above their 120 MHz
 operating frequency, the edge clock to 320 MHz and the core side
 (``clk_core``) to 107 MHz against its 80 MHz. ``make link-ooc`` repeats the
-run, prints the figures below and fails while any clock misses its target.
+run with seed 1, prints the figures below and fails while any clock misses
+its target.
 
 nextpnr places IDDRX2F, ODDRX2F and DELAYF only beside a pad, and an
 out-of-context run has none, so the run reads fabric stand-ins for the three
@@ -24,36 +25,38 @@ holds two receive banks.
 ==============  ============  ======  ===  ========  ===============  ===============
 Module          TRELLIS_COMB  FF      EBR  LUT RAM   sclk (160 MHz)   clk_core (107)
 ==============  ============  ======  ===  ========  ===============  ===============
-link_rx_bank    9525          5503    6    0         132.7 MHz        141.0 MHz
-link_tx         5223          1867    0    117       132.5 MHz        147.2 MHz
+link_rx_bank    9525          5503    6    0         138.9 MHz        146.0 MHz
+link_tx         5223          1867    0    117       136.3 MHz        167.7 MHz
 ==============  ============  ======  ===  ========  ===============  ===============
 
 Both modules meet the core target and run above their 120 MHz operating
-frequency, but neither reaches the 160 MHz target, so the target fails. The
-margin at 120 MHz is about 10 % out of context and will shrink once the
-modules sit among the rest of the design.
+frequency, but neither reaches the 160 MHz target, so the target fails. With
+nextpnr's default seed the same netlists reached 132.7 MHz (receive) and
+132.5 MHz (transmit), so the margin at 120 MHz is about 10 to 15 % out of
+context and will shrink once the modules sit among the rest of the design.
+The two receive banks together take 19 050 of the 83 640 logic cells.
 
-The worst transmit path runs from the LUT RAM that holds the record headers,
-through the record check, to the header byte register:
+The worst receive path with seed 1 is in the delay scan, from the run length
+through the step result to the enable of the longest-run register:
+
+::
+
+  clk-to-q  0.46  0.46 Source g_lane[9].u_lane.run_length_TRELLIS_FF_Q.Q
+     logic  0.35  2.06 Source g_lane[9].u_lane.run_length_LUT4_D_Z_CCU2C_S1_1$CCU2_COMB1.F
+     logic  0.21  6.18 Source g_lane[9].u_lane.step_errors_LUT4_C_1_Z_LUT4_Z.F
+     setup  0.00  7.20 Source g_lane[9].u_lane.best_length_TRELLIS_FF_Q.CE
+
+With the default seed it was the frame parser, from the frame symbol count
+through the hit error flag to the hit write (7.54 ns). The worst transmit
+path runs from the LUT RAM that holds the record headers, through the record
+check, to the header byte register:
 
 ::
 
   clk-to-q  0.46  0.46 Source frame_tag_TRELLIS_FF_Q_1.Q
-     logic  0.21  2.01 Source header_memory.0.16$DPRAM_COMB0.F
-     logic  0.21  4.42 Source record_present_TRELLIS_FF_Q_DI_LUT4_Z.F
-     logic  0.21  5.79 Source record_present_TRELLIS_FF_Q_DI_LUT4_D.F
-     setup  0.36  7.55 Source header_byte[0]_TRELLIS_FF_Q_27.LSR
-
-In the receiver the worst path is now the frame parser, from the frame
-symbol count through the hit error flag to the registered hit write:
-
-::
-
-  clk-to-q  0.46  0.46 Source g_lane[0].u_lane.frame_symbol_TRELLIS_FF_Q_2.Q
-     logic  0.21  2.58 Source g_lane[0].u_lane.sym_k_LUT4_C_Z_LUT4_Z.F
-     logic  0.21  5.46 Source g_lane[0].u_lane.hit_error_TRELLIS_FF_Q_DI_LUT4_C_Z_LUT4_D.F
-     logic  0.21  7.41 Source g_lane[0].u_lane.hit_tag_TRELLIS_FF_Q_DI_LUT4_Z_2.F
-     setup  0.00  7.54 Source g_lane[0].u_lane.hit_tag_TRELLIS_FF_Q_3.DI
+     logic  0.21  2.31 Source header_memory.0.16$DPRAM_COMB0.F
+     logic  0.21  5.91 Source record_present_TRELLIS_FF_Q_DI_LUT4_D.F
+     setup  0.36  7.34 Source header_byte[0]_TRELLIS_FF_Q_23.LSR
 
 Cause and fix
 -------------
@@ -80,6 +83,8 @@ symbol select and the slot window flags are registered a cycle ahead. The
 extra decode stage would have cost a link cycle of read margin, so the Gray
 write progress is now kept in step with the binary count instead of being
 converted after it.
+
+The steps below were run with nextpnr's default seed.
 
 ==============================================  ===========  ===========
 Step                                            link_tx      link_rx_bank
@@ -145,4 +150,4 @@ Not checked
   and not timed.
 * The crossings above are not timed by nextpnr, and the routed-delay check of
   the slot marker window was not run with these modules.
-* The figures come from one placer seed.
+* Only two placer seeds were tried, and they differ by about 5 %.
