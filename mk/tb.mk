@@ -88,15 +88,18 @@ tb-selftest: tb-loopback tb-check-selftest tb-cases-fresh
 TB_CELLS = $(shell yosys-config --datdir)/ecp5
 TB_NETLIST := $(TB_BUILD)/netlist_A
 
-# the netlist comes from the flow's own synthesis of variant A
+# The netlist comes from the flow's own synthesis of variant A. Its runs leave
+# out the cell library's flip-flop and pad wrappers (NO_INCLUDES), which the
+# netlist never uses and Icarus reports as declared twice, and take the SRAM
+# data bus tristates from the generic cell library (simcells.v).
 $(TB_NETLIST)/seeder_top.v: $(BUILD)/flow/A/seeder_top.json
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/netlist.log -p "read_json $<; write_verilog -noattr $@" > /dev/null \
 	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 $(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
-	$(TB_VERILATOR) --binary -DNETLIST -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
-	  tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v $(TB_CELLS)/cells_sim.v \
+	$(TB_VERILATOR) --binary -DNETLIST -DNO_INCLUDES -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
+	  tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v $(TB_CELLS)/cells_sim.v $(TB_CELLS)/../simcells.v \
 	  -y sim/primitives -y tests/top/primitives +libext+.v > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 tb-netlist: $(TB_NETLIST)/tb_top
@@ -110,8 +113,9 @@ tb-netlist: $(TB_NETLIST)/tb_top
 # the outputs. Icarus cannot read the RTL (named-member assignment patterns),
 # so the netlist stands in for it.
 tb-xcheck: $(TB_NETLIST)/seeder_top.v
-	iverilog -g2012 -I$(TB_CELLS) -o $(TB_NETLIST)/tb_xcheck.vvp -s tb_xcheck tests/tb/tb_xcheck.sv $< \
-	  $(TB_CELLS)/cells_sim.v -y sim/primitives -y tests/top/primitives > $(TB_NETLIST)/xcheck_build.log 2>&1 \
+	iverilog -g2012 -DNETLIST -DNO_INCLUDES -I$(TB_CELLS) -o $(TB_NETLIST)/tb_xcheck.vvp -s tb_xcheck \
+	  tests/tb/tb_xcheck.sv $< $(TB_CELLS)/cells_sim.v $(TB_CELLS)/../simcells.v \
+	  -y sim/primitives -y tests/top/primitives > $(TB_NETLIST)/xcheck_build.log 2>&1 \
 	  || { tail -n 30 $(TB_NETLIST)/xcheck_build.log; exit 1; }
 	vvp -n $(TB_NETLIST)/tb_xcheck.vvp > $(TB_NETLIST)/xcheck.log 2>&1 || { tail -n 30 $(TB_NETLIST)/xcheck.log; exit 1; }
 	tail -n 1 $(TB_NETLIST)/xcheck.log

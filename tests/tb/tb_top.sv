@@ -239,7 +239,12 @@ module tb_top;
   wire  [3:0] led;
   logic [2:0] slot_addr;
 
+  // the synthesised netlist has its variant built in and no parameter
+`ifdef NETLIST
+  `DUT_MODULE dut (
+`else
   `DUT_MODULE #(.VARIANT(VARIANT)) dut (
+`endif
     .mclk, .sync_in, .accept_in, .rx, .tx, .osc_clk, .reset_n, .slot_addr,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
     .sram_clk, .sram_addr, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n,

@@ -22,7 +22,12 @@ module tb_xcheck;
   wire  [35:0] sram_dq;
   wire  [3:0] sram_bw_n, led;
 
+  // the synthesised netlist has its variant built in and no parameter
+`ifdef NETLIST
+  `DUT_MODULE dut (
+`else
   `DUT_MODULE #(.VARIANT(VARIANT)) dut (
+`endif
     .mclk, .sync_in, .accept_in(1'b0), .rx, .tx, .osc_clk, .reset_n, .slot_addr(3'd2),
     .spi_sck(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso,
     .sram_clk, .sram_addr, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n,
