@@ -252,7 +252,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]  lane_word [LANES];
 
   // symbol to append next
-  logic       symbol_k;
   logic [7:0] symbol_byte [LANES];
   logic       symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
 
@@ -271,7 +270,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     symbol_is_seed = in_frame && kind_seed;
     symbol_starts_seed = in_frame && kind_seed_start;
     symbol_is_crc = in_frame && kind_crc;
-    symbol_k = !in_frame;
     for (int i = 0; i < LANES; i++) begin
       if (!in_frame)
         symbol_byte[i] = (frame_scheduled && symbols_to_frame == 0) ? K27_7 : K28_5;
