@@ -471,3 +471,28 @@ Not covered: as before, only generated events with the assumed detector
 numbers were used, and the parameter scan changed one group of parameters at
 a time from the revised set, so combinations beyond the two best sets were
 not searched.
+
+Committed sizes
+---------------
+
+The engine does not fit the device even with the first run's line units
+(run record "Area study"), so the sizes of the revised rules were taken back
+to ``L`` of 2 (A) and 4 (B), with ``QUEUE`` 64 in both variants and ``T_L``
+1000. ``make model-efficiency`` at commit ``bfcb95a`` (20000 events per
+variant, seed 1) gives the figures below, which are the ones the README
+quotes.
+
+=============================  ==================  ==================
+Quantity                       A                   B
+=============================  ==================  ==================
+Efficiency                     0.6623 +- 0.0015    0.4680 +- 0.0015
+Loose efficiency               0.7244              0.6000
+Target                         0.98                0.95
+Fake rate (of output seeds)    0.426 (of 121732)   0.637 (of 135818)
+Lost in ranking                20303 (19.2%)       37776 (35.9%)
+Line overflow                  10912 (10.3%)       7737 (7.3%)
+=============================  ==================  ==================
+
+Against the revised sizes (``L`` 4 and 6) the efficiency falls by 4.1 points
+in A and 1.1 points in B, almost all of it through line overflow. The
+targets are missed by 32 and 48 points, and ranking is still the main loss.
