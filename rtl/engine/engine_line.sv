@@ -55,7 +55,8 @@ module engine_line import seeder_pkg::*; #(
   localparam logic signed [10:0] LIMIT_W2 = 11'(TOL_W2);
   localparam logic signed [10:0] LIMIT_12 = 11'(TOL_12);
   localparam logic signed [10:0] LIMIT_23 = 11'(TOL_23);
-  localparam logic signed [12:0] LIMIT_L  = 13'(TOL_L);
+  // T_L of the first efficiency run's rules; the package now holds the revised value
+  localparam logic signed [12:0] LIMIT_L  = 13'sd640;
 
   typedef struct packed {
     logic [1:0]        space;
@@ -70,18 +71,18 @@ module engine_line import seeder_pkg::*; #(
 
   // candidate registers
   info_t             info;
-  logic signed [6:0] low;
-  logic signed [7:0] base1, base3;
+  logic [5:0]        first_index;      // layer 3 cell index of window cell 0
+  logic signed [7:0] reach1, reach3;   // layer 1 and 5 base cells less window cell 0
   logic [31:0]       mask;
 
   always_ff @(posedge clk) begin
     if (rst)
       mask <= '0;
     else if (start) begin
-      mask  <= start_mask;
-      low   <= start_low;
-      base1 <= start_base1;
-      base3 <= start_base3;
+      mask        <= start_mask;
+      first_index <= 6'(start_low + 7'sd16);
+      reach1      <= start_base1 - 8'(start_low);
+      reach3      <= start_base3 - 8'(start_low);
       info  <= '{space: start_space, index: start_index, low_frac: start_low_frac, frac1: start_frac1,
                  frac3: start_frac3, r_cost: 7'(((start_r[9] ? 10'(-start_r) : 10'(start_r)) << $clog2(CR)) >> 2),
                  signs: start_signs,
@@ -93,7 +94,6 @@ module engine_line import seeder_pkg::*; #(
   // slot select
   logic [31:0]       lowest;
   logic [4:0]        slot_number;
-  logic signed [6:0] cell2;
 
   always_comb begin
     lowest = mask & (~mask + 32'd1);
@@ -101,10 +101,9 @@ module engine_line import seeder_pkg::*; #(
     for (int j = 0; j < 32; j++)
       if (lowest[j])
         slot_number = slot_number | 5'(j);
-    cell2 = low + 7'(slot_number[4:1]);
   end
 
-  assign layer3_addr = {info.space, 6'(cell2 + 7'sd16), slot_number[0]};
+  assign layer3_addr = {info.space, first_index + 6'(slot_number[4:1]), slot_number[0]};
 
   logic              s1_valid, s1_last;
   info_t             s1_info;
@@ -116,8 +115,8 @@ module engine_line import seeder_pkg::*; #(
     s1_last   <= (mask & ~lowest) == 32'd0;
     s1_info   <= info;
     s1_offset <= slot_number[4:1];
-    s1_c1     <= base1 - 8'(cell2);
-    s1_c5     <= base3 - 8'(cell2);
+    s1_c1     <= reach1 - 8'(slot_number[4:1]);
+    s1_c5     <= reach3 - 8'(slot_number[4:1]);
   end
 
   // layer 1 and 5 cells c .. c + 3, rotated out of the banks

@@ -168,57 +168,21 @@ module engine_pairs import seeder_pkg::*; #(
     return level[0];
   endfunction
 
-  // two or more bits set, as a tree of (any, several) pairs; a subtraction would put a
-  // carry chain into the enumerator loop
-  function automatic logic several(logic [NB-1:0] bits);
-    logic any [128];
-    logic more [128];
-    for (int i = 0; i < 128; i++) begin
-      any[i]  = (i < NB) ? bits[i] : 1'b0;
-      more[i] = 1'b0;
-    end
-    for (int width = 1; width < 128; width = width * 2)
-      for (int i = 0; i < 128; i = i + 2 * width) begin
-        more[i] = more[i] || more[i + width] || (any[i] && any[i + width]);
-        any[i]  = any[i] || any[i + width];
-      end
-    return more[0];
-  endfunction
-
-  // at most two bits set, counting in saturating pairs of bits so that no adder appears
-  function automatic logic [1:0] add_saturated(logic [1:0] a, logic [1:0] b);
-    case ({a, b})
-      4'b0000: return 2'd0;
-      4'b0001, 4'b0100: return 2'd1;
-      4'b0010, 4'b1000, 4'b0101: return 2'd2;
-      default: return 2'd3;
-    endcase
-  endfunction
-
-  function automatic logic few(logic [NB-1:0] bits);
-    logic [1:0] count [128];
-    for (int i = 0; i < 128; i++)
-      count[i] = (i < NB) ? 2'(bits[i]) : 2'd0;
-    for (int width = 1; width < 128; width = width * 2)
-      for (int i = 0; i < 128; i = i + 2 * width)
-        count[i] = add_saturated(count[i], count[i + width]);
-    return count[0] != 2'd3;
-  endfunction
-
   // loader, stage B: window into the buffer; pair counts for the overflow one cycle later
-  localparam int FW = 5 + 4 * NW + P;
+  localparam int FW = 5 + 4 * NW + 7 * P;
 
   logic [FW-1:0]  buffer [16];
   logic           count_valid;
   logic [13:0]    total_pairs;
 
-  // lanes with at most one pair, so the enumerator knows its last step without counting
+  // pairs per lane go into the buffer with the window, so the enumerator counts instead of
+  // searching its pair bits for the last step
   always_ff @(posedge clk) begin
-    logic [P-1:0] single;
+    logic [7*P-1:0] counts;
     for (int lane = 0; lane < P; lane++)
-      single[lane] = !several(lane_vector(lane, win_in, win_out));
+      counts[7*lane +: 7] = 7'(ones(128'(lane_vector(lane, win_in, win_out))));
     if (win_valid)
-      buffer[win_index] <= {win_rho, win_in, win_out, single};
+      buffer[win_index] <= {win_rho, win_in, win_out, counts};
   end
 
   // pair counts: per lane in the stage after the window, their sum one stage later
@@ -257,6 +221,7 @@ module engine_pairs import seeder_pkg::*; #(
   logic [4:0]      current_rho;
   logic [4:0]      next_entry;
   logic [NB-1:0]   lane_pairs [P];
+  logic [6:0]      lane_count [P];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -283,14 +248,17 @@ module engine_pairs import seeder_pkg::*; #(
     for (int lane = 0; lane < P; lane++) begin
       lowest[lane]    = lane_pairs[lane] & (~lane_pairs[lane] + NB'(1));
       remaining[lane] = lane_pairs[lane] & ~lowest[lane];
-      lane_busy[lane] = |lane_pairs[lane];
-      if (!few(lane_pairs[lane]))
+      lane_busy[lane] = lane_count[lane] != 7'd0;
+      if (lane_count[lane] > 7'd2)
         last_next_shift = 1'b0;
     end
     load_entry = start_pipe[1] ? 5'd0 : next_entry;
     load_now   = (start_pipe[1] || (running && current_valid && last_step)) && (load_entry < middle_count);
     load_word  = buffer[load_entry[3:0]];
-    last_next_load = &load_word[P-1:0];
+    last_next_load = 1'b1;
+    for (int lane = 0; lane < P; lane++)
+      if (load_word[7*lane +: 7] > 7'd1)
+        last_next_load = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -316,17 +284,24 @@ module engine_pairs import seeder_pkg::*; #(
         current_rho   <= load_word[FW-1 -: 5];
         next_entry    <= load_entry + 5'd1;
         last_step     <= last_next_load;
-        for (int lane = 0; lane < P; lane++)
-          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[P +: 2*NW]);
+        for (int lane = 0; lane < P; lane++) begin
+          lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[7*P +: 2*NW]);
+          lane_count[lane] <= load_word[7*lane +: 7];
+        end
       end else if (start_pipe[1] || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
         last_step     <= 1'b1;
-        for (int lane = 0; lane < P; lane++)
+        for (int lane = 0; lane < P; lane++) begin
           lane_pairs[lane] <= '0;
+          lane_count[lane] <= '0;
+        end
       end else if (running && current_valid) begin
         last_step     <= last_next_shift;
-        for (int lane = 0; lane < P; lane++)
+        for (int lane = 0; lane < P; lane++) begin
           lane_pairs[lane] <= remaining[lane];
+          if (lane_count[lane] != 7'd0)
+            lane_count[lane] <= lane_count[lane] - 7'd1;
+        end
       end
     end
   end

@@ -101,8 +101,7 @@ module engine_rank import seeder_pkg::*; #(
 
   always_comb
     for (int n = 0; n < L; n++)
-      land_rank[n] = 5'(ones(128'(land_ahead[n]))) + 5'(ones(128'(land_ahead_new[n])))
-                   + 5'(ones(128'(land_ahead_group[n])));
+      land_rank[n] = 5'(ones(128'({land_ahead_group[n], land_ahead_new[n], land_ahead[n]})));
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin

@@ -33,6 +33,10 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int P = circle_lanes(VARIANT);
   localparam int L = line_units(VARIANT);
 
+  // The engine follows the seeding rules of the first efficiency run, with a queue of 32
+  // candidates. The package now carries the sizes of the revised rules.
+  localparam int QUEUE_LIMIT = 32;
+
   // physical cycles after test_start of the fixed steps
   localparam int LINE_DELAY   = 7;    // line schedule behind the logical cycle
   localparam int PIPE         = LINE_DELAY;
@@ -337,7 +341,7 @@ module seeding_engine import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------
-  // candidate queue, entries in lane order, at most QUEUE_MAX per event
+  // candidate queue, entries in lane order, at most QUEUE_LIMIT per event
 
   logic [5:0] queue_entered;      // candidates offered, saturating at 63 above the limit
   logic [7:0] queue_overflow;
@@ -359,8 +363,8 @@ module seeding_engine import seeder_pkg::*; #(
       entry_next[lane] = queue_entered + 6'(ahead);
     end
     offered       = 7'(queue_entered) + 7'(total);
-    entered_next  = (offered > 7'(QUEUE_MAX)) ? 6'(QUEUE_MAX) : 6'(offered);
-    overflow_next = (offered > 7'(QUEUE_MAX))
+    entered_next  = (offered > 7'(QUEUE_LIMIT)) ? 6'(QUEUE_LIMIT) : 6'(offered);
+    overflow_next = (offered > 7'(QUEUE_LIMIT))
                   ? ((9'(queue_overflow) + 9'(offered) - 9'(entered_next) > 9'd255) ? 8'd255
                      : queue_overflow + 8'(offered - 7'(entered_next)))
                   : queue_overflow;
@@ -396,7 +400,7 @@ module seeding_engine import seeder_pkg::*; #(
   // banked by entry mod P: a cycle's candidates fill distinct banks, and the L entries from
   // head on sit in distinct banks, so every bank needs one write and one read port
   localparam int BANK_BITS = $clog2(P);
-  localparam int ROWS      = QUEUE_MAX / P;
+  localparam int ROWS      = QUEUE_LIMIT / P;
 
   queue_entry_t lane_entry [P];
   logic [P-1:0] lane_write;
@@ -410,7 +414,7 @@ module seeding_engine import seeder_pkg::*; #(
 
   always_comb begin
     for (int lane = 0; lane < P; lane++) begin
-      lane_write[lane] = pre_valid[lane] && entry_d3[lane] < 6'(QUEUE_MAX);
+      lane_write[lane] = pre_valid[lane] && entry_d3[lane] < 6'(QUEUE_LIMIT);
       lane_entry[lane] = '{low: pre_low[lane], low_frac: pre_low_frac[lane],
                            base1: pre_base1[lane], frac1: pre_frac1[lane],
                            base3: pre_base3[lane], frac3: pre_frac3[lane],
