@@ -88,8 +88,8 @@ Total                              56,139    17,650  724   20      60,483
 =======================  ========  ========  ======  ====  ======  ==========
 
 Variant B has the same parts with 8 circle lanes and 4 line units. Its
-engine top level is larger because of the wider queue crossbar and the
-8-lane barrel shifts.
+engine top level is larger because the queue's write crossbar and read window
+grow with eight lanes and four units.
 
 =======================  ========  ========  ======  =====  ======  ==========
 Part (variant B)         Per eng.  LUT4 eq   FF      DPR    DP16KD  Sites
@@ -155,23 +155,23 @@ Engine load
 The run record "Model efficiency run", section Second attempt, gives the load
 per engine and event at the specification's sizes.
 
-=====================  ==========  =========  ==========  ======  ============
+=====================  ==========  =========  ==========  ======  ==============
 Unit                   Capacity    Load mean  Load 99.9%  Busy    Size, A
-=====================  ==========  =========  ==========  ======  ============
-circle lanes, A        144 pairs   17.0       82          12%     4 x 2,721
-circle lanes, B        288 pairs   28.1       118         10%     (B: 8 lanes)
-line units, A          160 cycles  34.7       292         22%     4 x 8,380
-line units, B          240 cycles  60.6       440         25%     (B: 6 units)
+=====================  ==========  =========  ==========  ======  ==============
+circle lanes, A        144 pairs   17.0       82          12%     2,721 per lane
+circle lanes, B        288 pairs   28.1       118         10%
+line units, A          160 cycles  34.7       292         22%     8,380 per unit
+line units, B          240 cycles  60.6       440         25%
 ranker, A              16 seeds    4.6        28          29%     14,114
 ranker, B              16 seeds    6.9        41          43%
-merger                 32 seeds    18.4 A     not given   58%     18,215
-=====================  ==========  =========  ==========  ======  ============
+merger, A              32 seeds    18.4       not given   58%     18,215
+=====================  ==========  =========  ==========  ======  ==============
 
 Capacity is ``P`` times the 36 pair cycles, and ``L`` times the 40 test
-cycles in unit cycles. The merger's mean is four engines' mean seeds. The
-circle lanes and line units are sized for the tail, which is eight to ten
-times the mean, while the ranker and merger are sized for a limit that the
-rules fix.
+cycles in unit cycles, both at the specification's sizes. The merger's mean is four engines' mean seeds. The
+circle lanes and line units are sized for the tail, whose 99.9% point is four
+to eight times the mean, while the ranker and merger are sized for a limit
+that the rules fix.
 
 Reductions that keep the behaviour
 ----------------------------------
@@ -200,8 +200,8 @@ cycle through a second copy. Eight cycles plus a three-cycle pipeline fit the
 Bin readers. The layer 1 and 5 drift distances move from the 16 LUT RAM banks
 per unit into block RAM, four DP16KD per layer, one for each cell modulo 4
 (rows of two slots by 13 bits in the 36-bit pseudo dual-port mode), shared by
-two units through the two ports. This saves 1,070 sites per unit for 8 DP16KD per unit pair.
-The circle lanes compute only the layer 3 window and the line unit cycles
+two units through the two ports. This saves 1,070 sites per unit for 8
+DP16KD per pair of units. The circle lanes compute only the layer 3 window and the line unit cycles
 ``n_c``, and the layer 1 and 5 predictions move to the line unit's start,
 where at most ``L`` candidates per cycle need them instead of ``P`` pairs.
 
@@ -256,7 +256,7 @@ Part                           Structure                                       B
 =============================  ==============================================  =======
 bins                           valid bits as now, but set through one shared   2,600
                                cell decoder per layer (one LUT4 per bit), hit
-                               data in DP16KD rows of two slots
+                               data in DP16KD as now
 pair enumeration               as now, window taken from registered bits       800
 circle                         2 lanes, one pair per cycle each, eight         1,200
                                combinations, two best by a three-level tree
@@ -267,6 +267,16 @@ line                           1 unit, one layer 3 slot, side and              1
 ranker                         one seed per cycle, 192-bit used-hit map        1,000
 Total                                                                          7,900
 =============================  ==============================================  =======
+
+Its memories are the router's write port into each bin and a private read
+port for each reader, as now. Layers 0 and 4 have one DP16KD per circle lane
+(512 x 13, rows of space, cell and slot), layers 1, 3 and 5 one per line unit,
+and the middle list stays in LUT RAM (64 x 23, 6 DPR16X4). The queue is two
+banks by entry parity of 24 words by 64 bits (32 DPR16X4 each, one write and
+one read port), written by at most two lanes and read by the one unit per
+cycle. The cycle budgets are 36 cycles of one pair per lane (72 pair tests),
+40 cycles of one line test and 16 ranker cycles plus two of pipeline inside
+the 18 of the rank stage.
 
 The rule changes, and what the model's runs say about them:
 
@@ -287,8 +297,15 @@ The rule changes, and what the model's runs say about them:
 
 ``T_R`` 20 and ``W2`` 400 in A gain 1.4 points at no cost in hardware, and
 the best set of the third attempt, which contains them, has a line work of
-27.2 unit cycles against 34.7, so they help any of these structures. Variant B has 1.75 times the line work
-of A and the same budget, so it is further out of reach.
+27.2 unit cycles against 34.7, so they help any of these structures. Variant
+B has 1.75 times the line work of A and the same budget, so it is further out
+of reach.
+
+One change keeps the rules and halves the line units: a line unit clocked at
+160 MHz from PLL 1 (twice the core clock) does two logical unit cycles per
+core cycle. The link logic reached 139 MHz out of context at a 160 MHz target
+(run record "Link out-of-context timing"), so a deep line unit at 160 MHz is
+not assured, and we have not tried it.
 
 Our conclusion is that the 75% target and the specified algorithm do not
 meet. The customer's 26,000 for four engines is about a seventh of what we
