@@ -87,6 +87,11 @@ bin and drift RAMs       20        460       616     0     20      460
 Total                              56,139    17,650  724   20      60,483
 =======================  ========  ========  ======  ====  ======  ==========
 
+By their share of gate cells, the bins and their slot allocation make up
+about 7,200 of the top level's 11,585, the test copy of the valid bits about
+1,200 and the queue's write crossbar and read window about 2,900, next to the
+696 sites of its LUT RAM. Each drift table is one DP16KD and 21 LUT4 eq.
+
 Variant B has the same parts with 8 circle lanes and 4 line units. Its
 engine top level is larger because the queue's write crossbar and read window
 grow with eight lanes and four units.
@@ -184,8 +189,11 @@ Merger. The engines keep their accepted seeds in two LUT RAM banks of 8
 words by 100 bits each (even and odd acceptance number, 25 DPR16X4 per bank,
 one write and one read port). The merger's two heads per engine are then two
 RAM reads, because ``head`` and ``head + 1`` always sit in different banks,
-and the 16-to-1 multiplexers and the engines' 1,600 result flip-flops go. The
-192-bit used-hit map stays, with 12 lookups per cycle. Estimate 4,000 sites
+and the 16-to-1 multiplexers and the engines' 1,600 result flip-flops go.
+With the event parity as the top address bit, each bank holds two events in
+the same 16-word RAM, so a list stays readable while the next event ranks.
+The 4-bit buckets stay in registers for the order stage, and the 192-bit
+used-hit map stays, with 12 lookups per cycle. Estimate 4,000 sites
 (from 18,215), and 6,400 FF less in the engines.
 
 Ranker. The 16 seeds are examined two per cycle, like the merger, against a
