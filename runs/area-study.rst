@@ -222,11 +222,11 @@ capture multiplexer (2,040 gate cells). The DPR16X4 count falls from 840 to
 600. Estimate 10,400 sites (from 13,147).
 
 With these, and with the engine written to the specification's sizes, we
-estimate an engine of about 43,000 sites in variant A: bins and windows 3,500,
+estimate an engine of about 44,000 sites in variant A: bins and windows 3,500,
 pairs 2,000, four circle lanes with two combinations 6,000, a queue of 48
 at 1,200, four line units at 7,000, a ranker at 2,500 and memories at 800. The
 line units are two thirds of it. Four engines and the shell come to
-about 205,000 sites, 2.4 times the device. No structure that keeps the line
+about 208,000 sites, 2.5 times the device. No structure that keeps the line
 test's width and count exact brings the image near 75%.
 
 Budget at 75%
