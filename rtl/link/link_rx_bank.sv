@@ -192,7 +192,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   end
 
   // read sequence: read_cycle is the window cycle plus 4, and the RAM address
-  // for window cycle c goes out in window cycle c - 2
+  // for window cycle c goes out in window cycle c - 1
   logic [5:0] read_cycle;
   logic       read_active;
   logic [3:0] read_tag;
@@ -202,11 +202,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       issue_active;
   logic [LANES-1:0] lane_late;
 
-  assign issue_active = read_active && read_cycle >= 6'd2 && issue_hit <= 4'd7;
+  assign issue_active = read_active && read_cycle >= 6'd3 && issue_hit <= 4'd7;
 
   always_ff @(posedge clk_core) begin
     if (read_active && read_cycle != 6'd63) read_cycle <= read_cycle + 1'b1;
-    if (issue_active || (read_active && read_cycle >= 6'd2)) begin
+    if (read_active && read_cycle >= 6'd3) begin
       if (issue_phase == 3'd4) begin
         issue_phase <= '0;
         if (issue_hit != 4'd15) issue_hit <= issue_hit + 1'b1;
@@ -278,23 +278,24 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     assign read_data[e] = read_register;
   end
 
+  // The RAM output register presents the hit word, so the valid flag is the
+  // only logic after it. That keeps the address one cycle closer to the
+  // window cycle and gives the latest lanes a core cycle more.
+  always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      rx_hit_valid[m] = issue_lane_q[m] && read_trusted && lane_enable[m] && issue_written_q[m] &&
+                        !lane_late[m] && read_data[m % PAIRS][24];
+      rx_hit_word[m] = read_data[m % PAIRS][23:0];
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     issue_lane_q <= issue_lane;
     issue_written_q <= issue_written;
-    rx_hit_valid <= '0;
-    for (int m = 0; m < LANES; m++) begin
-      if (issue_lane_q[m]) begin
-        rx_hit_valid[m] <= read_trusted && lane_enable[m] && issue_written_q[m] && !lane_late[m] &&
-                           read_data[m % PAIRS][24];
-        rx_hit_word[m] <= read_data[m % PAIRS][23:0];
-        if (!issue_written_q[m]) lane_late[m] <= 1'b1;
-      end
-    end
+    for (int m = 0; m < LANES; m++)
+      if (issue_lane_q[m] && !issue_written_q[m]) lane_late[m] <= 1'b1;
     if (rx_read_start) lane_late <= '0;
-    if (core_buffer_reset) begin
-      rx_hit_valid <= '0;
-      issue_lane_q <= '0;
-    end
+    if (core_buffer_reset) issue_lane_q <= '0;
   end
 
   // status, copied when the hit reads end and presented in window cycle 48
