@@ -25,7 +25,7 @@ merger     17786  4733   0        18410 (22%)  85.4        check stage: register
 ::
 
     hit_router:  Info: Max frequency for clock 'clk': 113.52 MHz (PASS at 107.00 MHz)
-    seed_merger: ERROR: Max frequency for clock 'clk': 85.43 MHz (FAIL at 107.00 MHz)
+    seed_merger: Warning: Max frequency for clock 'clk': 85.43 MHz (FAIL at 107.00 MHz)
 
 The router passes at 107 MHz. The merger fails it and meets the 80 MHz core
 clock with 0.8 ns to spare on its worst path, before the engines and the
