@@ -47,9 +47,10 @@ check against the occupancy, and the bank and owner-table writes.
 
 We moved the slice check and the ranks into a stage of their own between
 the capture register and the queues, so the queue stage starts from
-registered push bits, ranks and push counts. The receivers' read therefore
-starts one cycle earlier (core cycle 16), and router window cycle 0 stays at
-core cycle 22. The next limit was the per-event drop count, a sum over all
+registered push bits, ranks and push counts. The router's window therefore
+runs two cycles behind the receivers' window, and the bins open at core
+cycle 24. A queue has written its last hit by router window cycle 47 (core
+cycle 71), so the test phase still starts at core cycle 74. The next limit was the per-event drop count, a sum over all
 24 queues added to the running total in one cycle. The sum now passes two
 registered adder stages, and the report follows the window's close by four
 cycles, which the schedule has room for. Then the queue loop itself was the

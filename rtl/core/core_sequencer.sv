@@ -33,14 +33,18 @@ module core_sequencer import seeder_pkg::*; (
   output logic [15:0] sequence_count
 );
 
-  // core cycles of the slot, counted from the machine edge that starts it
+  // Core cycles of the slot, counted from the machine edge that starts it.
+  // The router's two input stages put its window two cycles behind the
+  // receivers' (22), so the bins open at 24. Its last write comes in router
+  // window cycle 47 (core 71), so the test still starts at 73 and the test
+  // phase keeps core cycles 74 to 113.
   localparam int AGE_DETECT = 1;
-  localparam int AGE_READ   = 16;
-  localparam int AGE_ROUTE  = 20;
-  localparam int AGE_BINS   = 22;
-  localparam int AGE_STATUS = 68;
+  localparam int AGE_READ   = 18;
+  localparam int AGE_ROUTE  = 22;
+  localparam int AGE_BINS   = 24;
+  localparam int AGE_STATUS = 70;
   localparam int AGE_TEST   = 73;
-  localparam int AGE_REPORT = 75;
+  localparam int AGE_REPORT = 77;
   localparam int AGE_MERGE  = 131;
   localparam int AGE_RECORD = 149;
   localparam int AGE_LAST   = 150;

@@ -10,6 +10,8 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
   localparam int MAX_EVENTS = 256;
   // the latest result the interface allows: 18 cycles after test cycle 39
   localparam int RESULT_DELAY = 1 + 39 + 18;
+  // the core opens the bins at core cycle 24 and starts the test at 73
+  localparam int TEST_AFTER_OPEN = 49;
 
   int             events;
   int             event_count  [MAX_EVENTS];
@@ -96,7 +98,7 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
       if (event_count[i] < 0) $fatal(1, "seeding_engine stand-in: event %0d has no engine %0d line", i, ENGINE);
   end
 
-  // every write in its model window cycle and order, test start in window cycle 51
+  // every write in its model window cycle and order, test start 49 cycles after the bins open
   int now = 0;
   int opened = 0;
   int open_time  [MAX_EVENTS];
@@ -123,7 +125,7 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
 
       if (test_start) begin
         if (started >= opened) write_error("test start before its bins opened");
-        if (now - open_time[started] != 51 || int'(test_space) != open_space[started])
+        if (now - open_time[started] != TEST_AFTER_OPEN || int'(test_space) != open_space[started])
           write_error($sformatf("event %0d: test start in window cycle %0d, space %0d of %0d", started,
                                 now - open_time[started], test_space, open_space[started]));
         for (int layer = 0; layer < 6; layer++)

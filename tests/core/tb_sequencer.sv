@@ -12,7 +12,7 @@ module tb_sequencer;
   localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
   localparam int RESET_END = 5;
   localparam int STAGES = 9;
-  localparam int STAGE_AGE [STAGES] = '{16, 20, 22, 68, 75, 73, 131, 149, 150};
+  localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 131, 149, 150};
   localparam int END_CYCLE = 800;
 
   logic clk = 1'b0;
