@@ -225,11 +225,19 @@ module seeding_engine import seeder_pkg::*; #(
   logic [1:0] test_stereo3 [64];
   logic [1:0] test_stereo5 [64];
 
+  // The line units read layers 1 and 5 until one cycle after the next event's test_start,
+  // so their bin space follows the test space one cycle late.
+  logic [1:0] line_bins;
+
+  always_ff @(posedge clk)
+    if (phase[1])
+      line_bins <= test_bins;
+
   assign test_inner   = inner_valid[test_bins];
   assign test_outer   = outer_valid[test_bins];
-  assign test_stereo1 = stereo1_valid[test_bins];
+  assign test_stereo1 = stereo1_valid[line_bins];
   assign test_stereo3 = stereo3_valid[test_bins];
-  assign test_stereo5 = stereo5_valid[test_bins];
+  assign test_stereo5 = stereo5_valid[line_bins];
 
   // ---------------------------------------------------------------------------
   // pairs
