@@ -1,0 +1,43 @@
+Full-size place and route of variant A
+======================================
+
+Variant A was synthesized whole and handed to nextpnr once, to see how far
+the design is from the device. The netlist came from ``make synth-A``
+(yosys 0.69, ``read_slang``, ``synth_ecp5 -nowidelut``) on the working tree
+of 15:10 UTC, whose nearest commit is ``3bca922``. Synthesis took 68
+minutes. Place and route ran as
+
+::
+
+    flow/pnr.sh route build/flow/A/seeder_top.json <out> 1 --timing-allow-fail
+
+that is ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static
+--seed 1`` with both constraint files. ``--timing-allow-fail`` was given
+because this first run was only meant to get figures, and no release run
+uses it. The run was stopped by its 30-minute time limit during global
+placement.
+
+Result
+------
+
+::
+
+    Info:     Total LUT4s:     331246/83640   396%
+    Info:               DP16KD:      83/    208    39%
+    Info:           TRELLIS_FF:   85175/  83640   101%
+    Info:         TRELLIS_COMB:  354108/  83640   423%
+    Info: overlap: COMB=100.0%, FF=99.8%, RAM=97.0%, MUL=0.0%
+
+The design needs four times the device's logic. The placer could not spread
+it, so there is no routed design, no clock figure, no worst path and no
+placement picture from this run. The run record "Area study" splits the size
+by unit: the four seeding engines hold 82% of it, and the line units, the
+ranker, the engine's valid-bit multiplexers and the merger are the largest
+items.
+
+What follows
+------------
+
+The engine and the merger must be rebuilt for area before any full-size run
+can place. The area study gives a budget for an image at 75% of the device.
+Variant B, at 5.8 times the device, was synthesized but not placed.
