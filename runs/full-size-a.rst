@@ -40,4 +40,6 @@ What follows
 
 The engine and the merger must be rebuilt for area before any full-size run
 can place. The area study gives a budget for an image at 75% of the device.
-Variant B, at 5.8 times the device, was synthesized but not placed.
+Variant B, at 5.8 times the device by the area study's unit sums, was not
+placed. Its whole-design synthesis, started with A's, had not finished after
+100 minutes.
