@@ -24,10 +24,21 @@ $(ENGINE_BUILD)/tb_%/Vtb_engine: tests/engine/tb_engine.sv tests/engine/tb_engin
 ENGINE_MODELS := $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_BUILD)/tb_$(v)$(e)/Vtb_engine))
 
 engine-test: $(ENGINE_MODELS)
+	status=0; \
+	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_BUILD) || status=1; \
 	case_file=$$(ls $(ENGINE_CASES)/engine_A_*/engine0.txt 2>/dev/null | head -n 1); \
-	  [ -n "$$case_file" ] || { echo "FAIL no variant A engine case for the checker self-test"; exit 1; }; \
-	  tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest
-	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_BUILD)
+	if [ -z "$$case_file" ]; then echo "FAIL no variant A engine case for the checker self-test"; status=1; \
+	else tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest || status=1; fi; \
+	exit $$status
+
+# the engine vectors of the first efficiency run's rules, which the RTL follows
+ENGINE_FIRST_RULES := 6992206
+
+.PHONY: engine-test-first-rules
+engine-test-first-rules: $(ENGINE_MODELS)
+	rm -rf $(ENGINE_BUILD)/first_rules && mkdir -p $(ENGINE_BUILD)/first_rules
+	git archive $(ENGINE_FIRST_RULES) tests/cases | tar -x -C $(ENGINE_BUILD)/first_rules
+	$(MAKE) engine-test ENGINE_CASES=$(ENGINE_BUILD)/first_rules/tests/cases
 
 # out of context, both variants side by side
 engine-ooc:
