@@ -25,38 +25,42 @@ holds two receive banks.
 ==============  ============  ======  ===  ========  ===============  ===============
 Module          TRELLIS_COMB  FF      EBR  LUT RAM   sclk (160 MHz)   clk_core (107)
 ==============  ============  ======  ===  ========  ===============  ===============
-link_rx_bank    9525          5503    6    0         138.9 MHz        146.0 MHz
-link_tx         5223          1867    0    117       136.3 MHz        167.7 MHz
+link_rx_bank    9531          5203    6    0         134.6 MHz        160.6 MHz
+link_tx         5215          1867    0    117       131.5 MHz        169.8 MHz
 ==============  ============  ======  ===  ========  ===============  ===============
 
 Both modules meet the core target and run above their 120 MHz operating
-frequency, but neither reaches the 160 MHz target, so the target fails. With
-nextpnr's default seed the same netlists reached 132.7 MHz (receive) and
-132.5 MHz (transmit), so the margin at 120 MHz is about 10 to 15 % out of
+frequency, but neither reaches the 160 MHz target, so the target fails. Over
+the last runs the same logic gave between 131 and 139 MHz depending on small
+netlist changes and the seed, so the margin at 120 MHz is about 10 % out of
 context and will shrink once the modules sit among the rest of the design.
-The two receive banks together take 19 050 of the 83 640 logic cells.
+The two receive banks together take 19 062 of the 83 640 logic cells.
 
-The worst receive path with seed 1 is in the delay scan, from the run length
-through the step result to the enable of the longest-run register:
+The receive hit outputs come straight from the deskew RAM output registers
+through one valid gate. An out-of-context run does not time paths to the
+module ports, so that path into the hit router is left to the top level.
+
+The worst receive path is in the delay scan, from the run length through the
+step result to the enable of the longest-run register:
 
 ::
 
-  clk-to-q  0.46  0.46 Source g_lane[9].u_lane.run_length_TRELLIS_FF_Q.Q
-     logic  0.35  2.06 Source g_lane[9].u_lane.run_length_LUT4_D_Z_CCU2C_S1_1$CCU2_COMB1.F
-     logic  0.21  6.18 Source g_lane[9].u_lane.step_errors_LUT4_C_1_Z_LUT4_Z.F
-     setup  0.00  7.20 Source g_lane[9].u_lane.best_length_TRELLIS_FF_Q.CE
+  clk-to-q  0.46  0.46 Source g_lane[11].u_lane.run_length_TRELLIS_FF_Q.Q
+     logic  0.21  2.45 Source g_lane[11].u_lane.step_errors_LUT4_C_1_Z_LUT4_Z_C_CCU2C_COUT_..._CCU2_COMB0.F
+     logic  0.21  6.22 Source g_lane[11].u_lane.step_errors_LUT4_C_1_Z_LUT4_Z.F
+     setup  0.00  7.43 Source g_lane[11].u_lane.best_length_TRELLIS_FF_Q_5.CE
 
-With the default seed it was the frame parser, from the frame symbol count
-through the hit error flag to the hit write (7.54 ns). The worst transmit
-path runs from the LUT RAM that holds the record headers, through the record
-check, to the header byte register:
+In other runs it was the frame parser, from the frame symbol count through
+the hit error flag to the hit write (7.54 ns). The worst transmit path runs
+from the LUT RAM that holds the record headers, through the record check, to
+the header byte register:
 
 ::
 
   clk-to-q  0.46  0.46 Source frame_tag_TRELLIS_FF_Q_1.Q
-     logic  0.21  2.31 Source header_memory.0.16$DPRAM_COMB0.F
-     logic  0.21  5.91 Source record_present_TRELLIS_FF_Q_DI_LUT4_D.F
-     setup  0.36  7.34 Source header_byte[0]_TRELLIS_FF_Q_23.LSR
+     logic  0.21  2.41 Source header_memory.0.16$DPRAM_COMB0.F
+     logic  0.21  6.22 Source record_present_TRELLIS_FF_Q_DI_LUT4_D.F
+     setup  0.36  7.61 Source header_byte[0]_TRELLIS_FF_Q_24.LSR
 
 Cause and fix
 -------------
@@ -82,9 +86,12 @@ parallel 6b and 4b tables, and the comma detector, the window phases, the
 symbol select and the slot window flags are registered a cycle ahead. The
 extra decode stage would have cost a link cycle of read margin, so the Gray
 write progress is now kept in step with the binary count instead of being
-converted after it.
+converted after it. Later the reader was changed to take the hit word
+straight from the RAM output register, which raised the read margin of the
+latest lane in the loopback from 2 to 8 bits.
 
-The steps below were run with nextpnr's default seed.
+The steps below were run with nextpnr's default seed, the table above with
+seed 1.
 
 ==============================================  ===========  ===========
 Step                                            link_tx      link_rx_bank
@@ -151,3 +158,5 @@ Not checked
 * The crossings above are not timed by nextpnr, and the routed-delay check of
   the slot marker window was not run with these modules.
 * Only two placer seeds were tried, and they differ by about 5 %.
+* The receive hit outputs are combinational from the RAM output registers and
+  are not timed here.
