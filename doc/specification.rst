@@ -629,10 +629,11 @@ Test phase                          40           74 to 114
 Rank, 16 seeds and pipeline         18           132
 Merge, 32 seeds at two per cycle    18           150
 Crossing to the transmitter         9            159
-Output header needed                             161.3 (symbol 96 + 0.8)
+Output header needed                             160.0 (symbol 96, phase 0)
 ==================================  ===========  ==============================
 
-The slack at the header is 2.3 core cycles at slot phase 4, the latest.
+The header of slot phase 0 is needed earliest, at core cycle 160.0, so the
+slack is 1.0 core cycle. Later phases add 0.33 cycle each.
 The RTL may move work between stages but must keep every window's length
 where the model depends on it (the routing window, the router's hit times
 and the test phase).
@@ -649,7 +650,7 @@ that sync never reloads) and ``slot_reload``. The core and link domains
 sample them as synchronous crossings inside PLL 1.
 
 Receivers to router. The core sequencer pulses ``rx_read_start`` with
-``rx_read_seq`` four cycles before window cycle 0. The receivers then present
+``rx_read_tag`` (the slot tag) four cycles before window cycle 0. The receivers then present
 hit ``(l, j)`` in window cycle ``5*j + (l div 5)`` as ``rx_hit_valid[l]`` with
 ``rx_hit_word[l]``. In window cycle 48 they present ``rx_status[l]`` (the
 lane status code) with ``rx_status_valid``.
