@@ -1,4 +1,4 @@
-// One write port, one read port; SYNC = 1 registers the read for block RAM
+// One write and one read port, with the read registered (SYNC = 1) for block RAM
 module engine_ram #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 512,

@@ -727,6 +727,7 @@ module seeding_engine import seeder_pkg::*; #(
     if (done_pipe[SOLVE_DRAIN-1])
       event_counts.linesol_overflow <= solution_sum[7:0];
     if (line_done) begin
+      event_counts.rank_overflow   <= '0;
       event_counts.pair_overflow   <= pair_overflow;
       event_counts.bin_overflow    <= bin_overflow[test_bins];
       event_counts.middle_overflow <= middle_overflow[test_bins];

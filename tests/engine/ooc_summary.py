@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of the out-of-context engine runs; fails when a report or a section is missing."""
+"""Summary of the out-of-context engine runs, failing when a report or a section is missing."""
 
 import json
 import os

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs every engine vector case found under a case folder; any missing piece is a failure
+# Runs every engine vector case under a case folder and fails on any missing piece
 set -u
 cases=$1
 tables=$2
