@@ -19,5 +19,13 @@ YS
 
 yosys -q -l "$out/yosys.log" "$out/synth.ys"
 
+# LUT4 plus both halves of every CCU2C is a floor on the COMB cells; placing a design
+# above the device's 83,640 only fails after a long anneal
+cells=$(awk '$2 == "LUT4" { lut = $1 } $2 == "CCU2C" { carry = $1 } END { print lut + 2 * carry }' "$out/synth_stat.txt")
+if [ "$cells" -gt 83640 ]; then
+  echo "FAIL variant $variant needs at least $cells COMB cells, the device has 83640"
+  exit 1
+fi
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
   --json "$out/engine.json" --report "$out/report.json" --log "$out/nextpnr.log" -q
