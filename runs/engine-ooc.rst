@@ -1,0 +1,157 @@
+Seeding engine out-of-context timing
+====================================
+
+One seeding engine was synthesised and placed alone, at 107 MHz, to leave a
+third of margin on the 80 MHz core clock. The tools were yosys 0.69
+(``read_slang``, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5 0.11.1 (``--85k
+--package CABGA554 --speed 7 --out-of-context --placer static --freq 107``).
+``make engine-ooc`` repeats the runs of both variants into ``build/engine/``
+and fails while a variant misses 107 MHz. ``tests/engine/ooc_part.sh`` places
+one engine unit (pairs, circle lane, line unit or ranker) the same way.
+
+The engine follows the seeding rules of the first efficiency run: one side
+combination per pair, the match chosen by ``|M|``, a ranker that rejects any
+shared hit, a queue of 32 candidates and ``T_L`` of 640. The rules that
+replaced them (Triplet seeder specification, section Seeding engine) are not
+built yet, and the engine test runs the vectors of the first rules
+(``make engine-test-first-rules``).
+
+Results
+-------
+
+=========  =======  ======  ======  =======  ======  =====  ============  ===========
+Variant    LUT4     CCU2C   FF      DPR16X4  DP16KD  MULT   COMB cells    Fmax (MHz)
+=========  =======  ======  ======  =======  ======  =====  ============  ===========
+A          44,391   6,529   17,525  726      20      0      67,797 (81%)  43.9
+B          74,266   13,485  28,591  1,413    34      0      over 101k     not placed
+=========  =======  ======  ======  =======  ======  =====  ============  ===========
+
+COMB cells count every LUT position that nextpnr fills, including the CCU2C
+halves and the distributed RAM. The device has 83,640, and variant B needs
+at least its LUT4 count plus both halves of every CCU2C (101,236), so it does
+not fit even alone. An earlier revision of the same structure was packed at
+106,175 COMB cells (126%) before the placement was stopped.
+
+The units were also placed one at a time. A has four circle lanes and two
+line units, B eight and four.
+
+=============  ======  ======  ======  =====  ======  ======  ======  =====  ============================
+Unit           A LUT4  CCU2C   FF      MHz    B LUT4  CCU2C   FF      MHz    Worst path
+=============  ======  ======  ======  =====  ======  ======  ======  =====  ============================
+circle lane    1,791   428     778     104.6  1,777   513     784     103.9  carry-save reduction of the
+                                                                             stereo prediction
+line unit      5,067   2,072   3,882   98.4   5,081   2,072   3,892   95.6   A: layer 5 window bits,
+                                                                             B: layer 1 window test
+pairs          2,395   234     541     89.2   3,824   375     875     88.3   pair count of a lane into
+                                                                             the loader buffer
+ranker         6,391   363     3,255   82.8   9,727   669     3,483   76.5   A: pick of a rank,
+                                                                             B: rank of an arriving seed
+=============  ======  ======  ======  =====  ======  ======  ======  =====  ============================
+
+Area
+----
+
+The first complete run of variant A needed 88,587 COMB cells (105% of the
+device) and 48 multipliers. The candidate queue was a flip-flop array that
+any lane could write, so each of its bits had a four-way write mux and each
+line unit a 32-way read mux, and ``-nowidelut`` makes an n-way mux cost
+about n LUTs per bit. Every reader of the bins indexed all four bin spaces,
+and the constant products of the stereo prediction and the line residual
+went to multipliers.
+
+We now select the bin space under test once and share it, read windows of
+slot bits with a shifter, and keep the queue in distributed RAM banks, one
+per entry index modulo the lane count. A cycle's candidates land in
+different banks, and so do the entries that the schedule can start in one
+cycle, so each bank needs one write port and one read port. The seeds wait
+for the ranker in one distributed RAM per line unit, and the constant
+products are shift-and-add trees.
+
+=====================================  ============  ===========
+Variant A synthesis                    First run     Final
+=====================================  ============  ===========
+LUT4                                   58,829        44,391
+CCU2C                                  9,051         6,529
+TRELLIS_FF                             18,923        17,525
+MULT18X18D                             48            0
+COMB cells after packing               88,587        67,797
+=====================================  ============  ===========
+
+Four engines of either variant do not fit the LFE5U-85F with this
+structure. The line units (32 line residuals and their minimum per cycle),
+the circle lanes and the ranker are the largest parts, and the timing stages
+added below cost flip-flops as well.
+
+Timing
+------
+
+Every unit missed 107 MHz at first. Most long paths were running sums, which
+yosys builds as one carry chain after another, and compare trees of more than
+two levels in one cycle.
+
+=================  ==========  ==========  =========================================
+Unit (variant B)   First run   Final       Change
+=================  ==========  ==========  =========================================
+ranker             14.6 MHz    76.5 MHz    ranks of arriving seeds from one balanced
+                                           count, compared in one cycle and
+                                           committed in the next, and acceptance
+                                           split into pick, read, compare, accept
+line unit          38.7 MHz    95.6 MHz    keep-four prefix in its own stage, each
+                                           window test one addition against bounds
+                                           prepared a stage earlier, the minimum of
+                                           32 in three steps of one compare level
+pairs              56.1 MHz    88.3 MHz    last step of a middle hit from pair
+                                           counts loaded with the window
+circle lane        66.8 MHz    103.9 MHz   best combination from all 28 pairwise
+                                           compares, and the prediction through
+                                           carry-save adders over two stages
+=================  ==========  ==========  =========================================
+
+The complete variant A engine was first limited by the ranker's serial count
+(16.3 MHz). With the units reworked it reaches 43.9 MHz, and the limit is now
+the line unit schedule in the engine's top level:
+
+::
+
+    Info: Max frequency for clock 'clk': 43.91 MHz (FAIL at 107.00 MHz)
+     0.46  head (register)
+     4.20  queue bank read, entries from head on
+     8.95  fit test of the candidate against the cycles left
+    18.96  unit starts and the next head
+    22.77  end-of-line-work test, line_open (register)
+
+The schedule reads the queue banks, tests every candidate it could start and
+decides the units' starts in one cycle, and the test for the end of the line
+work is chained behind it. The next step is to register that end test and to
+read the queue window for the next cycle ahead of the decision.
+
+Each added stage delays the result. The pairs now run three cycles behind
+the logical test cycle and the line unit schedule seven. When the line units
+are busy to the last cycle, the merger gets the result 28 cycles after test
+cycle 39, where the schedule of the specification allows 18.
+
+=============================  ==========================
+Step                           Cycles after test cycle 39
+=============================  ==========================
+last slot select               8
+seed at the ranker             18
+ranks committed, ranker start  20
+accepted seeds and counts      28
+=============================  ==========================
+
+The ranker starts as soon as the schedule has no work left, so quieter
+events finish earlier. Of the 896 events of the engine cases of the first rules,
+668 (74.6%) finish within 18 cycles.
+
+Open points
+-----------
+
+- Variant A closes at 43.9 MHz as a whole, limited by the line unit schedule,
+  and no unit reaches 107 MHz. The worst paths above are the next ones to
+  cut, and each cut so far has cost a cycle of latency or area.
+- Variant B was not placed as a whole, because it does not fit.
+- The result is 10 cycles later than the schedule allows.
+- The revised seeding rules (two side combinations per candidate, the score
+  ``S``, the stereo rule of the ranker, the skip in the line unit schedule)
+  and the queue of 64 are not in the RTL.
+- No simulation of the synthesised or placed netlist was run.
