@@ -562,17 +562,20 @@ module seeding_engine import seeder_pkg::*; #(
     end
   end
 
-  // end of line work: no candidate can arrive or start, and no unit is busy after this cycle
+  // end of line work: no candidate can arrive or start, and no unit is busy
   logic [QUEUE_DRAIN-1:0] arrivals_pipe;
   logic                   line_open;
   logic                   line_done;
-  logic                   idle_next;
+
+  // tested on the registered state, a cycle after the last start could have happened, to
+  // keep it off the schedule's own path
+  logic units_idle;
 
   always_comb begin
-    idle_next = 1'b1;
+    units_idle = 1'b1;
     for (int u = 0; u < L; u++)
-      if (unit_start[u] ? window[unit_pick[u]].cycles > 6'd1 : busy[u] > 6'd1)
-        idle_next = 1'b0;
+      if (busy[u] != 6'd0)
+        units_idle = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -587,8 +590,8 @@ module seeding_engine import seeder_pkg::*; #(
       line_done <= 1'b0;
       if (phase[LINE_DELAY - 1])
         line_open <= 1'b1;
-      else if (line_open && scheduling && (sched_cycle == 6'(T_TEST - 1) || (arrivals_pipe[QUEUE_DRAIN-1] && idle_next
-                              && (stopped || stop_now || head_next == queue_written)))) begin
+      else if (line_open && scheduling && (sched_cycle == 6'(T_TEST - 1) || (arrivals_pipe[QUEUE_DRAIN-1] && units_idle
+                              && (stopped || head == queue_written)))) begin
         line_open <= 1'b0;
         line_done <= 1'b1;
       end
