@@ -24,7 +24,8 @@ copied aside so that later edits did not reach the runs, with yosys 0.69:
 second time with ``read_slang --keep-hierarchy`` to split them into their
 parts. The ranker's loops exceed slang's default unroll limit of 4000, hence
 the larger limit. Every run finished inside its time limit except the full
-top level, see Not measured.
+top level, which was stopped by its limit of 3,900 s while writing its
+netlist, after its statistics had been written.
 
 Sizes are given in LUT4 sites, the figure that nextpnr reports as "Total
 LUT4s" before packing: one per LUT4, two per CCU2C and six per TRELLIS_DPR16X4
@@ -55,10 +56,13 @@ core_sequencer             1     304      173      0      0       304       304
 tx_record                  1     218      59       6      0       254       254
 slot_timer, link_clock     3     129      77       0      0       129       129
 Image A                          274,245  86,859   3,843  92                297,303
+Image A, full run                273,617  86,679   3,841  92                296,663
 Image B                          443,365  128,427  6,567  148               482,767
 =========================  ====  =======  =======  =====  ======  ========  ==========
 
-LUT4 eq counts a CCU2C as two LUT4. A receive lane alone (``link_rx_lane``)
+LUT4 eq counts a CCU2C as two LUT4. The image rows sum the units, and the
+full run synthesized ``seeder_top`` in one piece (220,945 LUT4 and 26,336
+CCU2C), which agrees with the sum within 0.2%. A receive lane alone (``link_rx_lane``)
 has 571 LUT4 eq and 292 FF, and the bank adds 2,038 for its deskew buffers and
 read side. The device has 83,640 LUT4 sites, 83,640 FF, 208 DP16KD and room
 for 2,613 DPR16X4. Both images are also over the flip-flop count, but not
@@ -327,11 +331,9 @@ variant A at the present sizes.
 Not measured
 ------------
 
-The full top level of variant A was started with the same commands as a
-check of the sum of the units, and it had not finished when this record was
-written.
-Nothing was placed or routed, so no figure here includes nextpnr's packing,
-and the cross-boundary optimisation of a full run is missing from the sums.
+The full top level of variant B was not run, and its figure is the sum of
+the units. Nothing was placed or routed, so no figure here includes nextpnr's packing,
+and only variant A has a full-run check of the sum.
 The lane, bank and transmitter were not analysed beyond their totals. The
 estimates for the proposed structures were not synthesized, and none of the
 rule changes was run in the model. The gate-cell shares come from one
