@@ -332,10 +332,9 @@ Not measured
 ------------
 
 The full top level of variant B was not run, and its figure is the sum of
-the units. Nothing was placed or routed, so no figure here includes nextpnr's packing,
-and only variant A has a full-run check of the sum.
-The lane, bank and transmitter were not analysed beyond their totals. The
-estimates for the proposed structures were not synthesized, and none of the
-rule changes was run in the model. The gate-cell shares come from one
-variant A run before ABC, which merges logic across source lines, so they
-rank causes rather than give their LUT counts.
+the units. Nothing was placed or routed, so no figure here includes
+nextpnr's packing. The lane, bank and transmitter were not analysed beyond
+their totals. The estimates for the proposed structures were not synthesized,
+and none of the rule changes was run in the model. The gate-cell shares come
+from variant A runs before ABC, which merges logic across source lines, so
+they rank causes rather than give their LUT counts.
