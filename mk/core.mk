@@ -9,7 +9,7 @@ CORE_VECTORS := $(CORE_BUILD)/router_vectors.txt $(CORE_BUILD)/merger_vectors.tx
 CORE_ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) \
   $(filter-out $(wildcard rtl/engine/*_pkg.sv),$(sort $(wildcard rtl/engine/*.sv)))
 
-.PHONY: core-test core-sequencer core-router core-merger core-standin core-engine core-planted core-mutants core-ooc
+.PHONY: core-test core-units core-sequencer core-router core-merger core-standin core-engine core-planted core-mutants core-ooc
 
 $(CORE_VECTORS) &: tests/core/make_vectors.py $(wildcard model/seeder/*.py)
 	mkdir -p $(CORE_BUILD)
@@ -83,9 +83,13 @@ core-planted: $(CORE_BUILD)/obj_router/tb_router $(CORE_BUILD)/obj_merger/tb_mer
 	  --router $(CORE_BUILD)/obj_router/tb_router --merger $(CORE_BUILD)/obj_merger/tb_merger \
 	  --core $(CORE_BUILD)/obj_standin/tb_core
 
-core-test: core-sequencer core-router core-merger core-standin core-planted core-engine
+core-test: core-units core-engine
 
-CI_TARGETS += core-test
+# CI runs the units with the stand-in engine apart from the test with the real
+# engines, so that a known miss in the second cannot hide a failure in the first
+core-units: core-sequencer core-router core-merger core-standin core-planted
+
+CI_TARGETS += core-units core-engine
 
 # out-of-context synthesis and place and route of the router and the merger at 107 MHz
 CORE_OOC_UNITS := hit_router seed_merger

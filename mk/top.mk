@@ -112,5 +112,7 @@ crossings-A crossings-B: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
 .PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \
   $(FLOW_BUILD)/%/seeder_top.json $(FLOW_BUILD)/%/seeder_top.config
 
-CI_TARGETS += synth-A synth-B pack-check-A pack-check-B
+# Whole-design synthesis takes over an hour per variant while the design is
+# four times the device, so it runs with the release targets, not in CI.
+FULL_TARGETS += synth-A synth-B pack-check-A pack-check-B
 FULL_TARGETS += pnr-A pnr-B bit-A bit-B crossings-A crossings-B
