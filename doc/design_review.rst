@@ -6,7 +6,7 @@ requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second round on the plan gave cases
 13 to 17. Each row gives the failing case, its severity, the fix (or why there
 is none) and the test or run that covers it. The status of each test is in
-the README's status table, not here.
+the README's status table and known issues, not here.
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +21,32 @@ the README's status table, not here.
      - A track with its middle axial hit in owned cell 2 has its inner hit in the neighbouring sector, so neither board sees all six hits. About 3% of tracks lose an axial hit, which caps efficiency near 93%.
      - high
      - Overlap bands of 8 axial and 16 stereo cells per side are delivered. A track belongs to the owner of its middle axial cell. The 55 hits per layer are read as delivered hits, because 199 would exceed the 192-hit link.
-     - Model efficiency run with tracks across sector and engine edges; testbench case ``engine_edge``
+     - Model efficiency run (tracks across sector and engine edges in every event); testbench cases ``top_A_engine_edge`` and ``top_B_engine_edge``; engine vector cases ``engine_A_edges`` and ``engine_B_edges``
    * - 2
      - At 21.5% occupancy with +-6 cell windows, the 99.9th percentile of pairs per engine reaches 161 to 227 against 4 lanes x 48 cycles.
      - high
      - Only cell pairs with ``|a + b| <= 2`` (A) or 3 (B) are enumerated. Lanes and line units are sized from the model.
-     - Efficiency run, pair and cycle statistics at the 99.9th percentile; engine testbench overflow counts
+     - Model efficiency run, engine load at the 99.9th percentile; engine vector cases ``engine_A_dense`` and ``engine_B_dense`` with every overflow count
    * - 3
      - A fake axial triplet next to a real track passes the line test with the track's stereo hits, so the stereo hits end up in two seeds.
      - medium
      - The line unit picks one stereo hit per layer by the best line residual, and the resolver and merger check all six hit IDs.
-     - Engine vector case ``stereo_fake``; testbench case ``stereo_fake``; model test that no hit ID appears in two seeds
+     - Engine vector cases ``engine_A_stereo_fake`` and ``engine_B_stereo_fake``; testbench cases ``top_A_stereo_fake`` and ``top_B_stereo_fake``; model test that no hit ID appears in two output seeds
    * - 4
      - Counting latency to the first output symbol hid 620 ns. To the last seed symbol the plan took 2.22 us.
      - high
      - Latency is counted to the last seed symbol and is fixed at 95 symbols (1979 ns).
-     - Testbench latency assertion on every event
+     - Testbench latency assertion (950 bits) on every event of every case
    * - 5
      - Frames start on the first symbol boundary of their slot, which moves by 0 to 8 bits. A lag fixed in slots gives a latency that varies by one symbol.
      - medium
      - Output frame ``n`` starts a fixed 95 symbols after input frame ``n``, so the latency is constant to the bit.
-     - Testbench assertion over at least five consecutive events
+     - Same assertion, constant over at least five consecutive events
    * - 6
      - Variant B's window of 17 cells spans five words of four cells, two in one bank.
      - medium
      - The engine reads its slot window as the RTL needs, the model fixes only the order of pairs and the cycles per middle hit.
-     - Engine vector cases of variant B at every cell alignment
+     - Engine vector cases of variant B (``engine_B_nominal``, ``engine_B_edges``)
    * - 7
      - One block RAM port writes 48 words per event period against 137 words of hits and seeds.
      - medium p
@@ -56,12 +56,12 @@ the README's status table, not here.
      - A transmit buffer is reset on one side only and resends old entries under a new header with a good CRC.
      - high
      - A dual-clock buffer takes both domains' resets, clears both pointers and accepts nothing until both sides are out of reset. Lost events are flagged.
-     - Testbench cases ``reset_tx``, ``reset_rx`` and ``reset_core``; link unit tests
+     - Testbench cases ``top_A_reset_tx``, ``top_A_reset_rx`` and ``top_A_reset_core``; link loopback testbench resets of each domain
    * - 9
      - A machine-domain reset restarts the event counter, so a later event lands in the bin space of an event still being tested.
      - medium
      - Buffers are indexed by the core sequence count, which only increments. The event number is data, and events in flight at a reload are flagged.
-     - Testbench cases ``reset_machine`` and ``sync_shift``
+     - Testbench cases ``top_A_reset_machine`` and ``top_A_sync_shift``
    * - 10
      - A late acknowledge from a lost machine clock is taken as the answer to the next register read.
      - medium
@@ -81,22 +81,22 @@ the README's status table, not here.
      - A link clock divider can start in either of two phases, 4.17 ns apart, against the machine clock. The slot marker then has 8.33 ns or 4.17 ns, and output bits move by two bits between starts.
      - high
      - The divider is started by a sequence from the machine clock, its phase is detected and the sequence is repeated until the phase is right.
-     - Top-level unit test of the divider start-up with a divider model that starts in the wrong phase; crossing check on routed delays
+     - Top-level unit test of the divider start-up (``make top-unit``), with a divider model that starts in the wrong phase
    * - 14
      - Two hits on one wire: the second overwrites the first with no count. At 0.19 hits per cell this happens 2.7 times per layer and event.
      - medium
      - Two slots per cell. A third hit in a cell is dropped, counted, and flagged as hit overflow.
-     - Model tests of the bins; engine vector case ``dense``
+     - Model tests of the bins; engine vector cases ``engine_A_dense`` and ``engine_B_dense``
    * - 15
      - Accidental stereo roads: for one circle candidate the stereo windows hold 4.6, 3.1 and 2.4 unrelated hits, so about three accidental roads pass, and a real track can take another track's stereo hit.
      - high
-     - The line test uses the exact positions with a z0 bound (``E12``, ``E23``) and the line residual ``M``, which leaves far fewer accidental matches than a road array, and picks the best match.
-     - Efficiency run (fake rate, losses by cause)
+     - The line test uses the exact positions with a z0 bound (``E12``, ``E23``) and the line residual ``M``, picks the match with the smallest ``|M| + 32*|E23|``, and a stereo conflict costs a seed only that hit. Fakes still win the ranking often, so the case stays open with the efficiency targets.
+     - Model efficiency run (fake rate and losses by cause)
    * - 16
      - Nothing tells the transmitter which of the five slot phases it is in. After a transmit-domain reset the latency jumps by a symbol within every five events.
      - high
      - The machine domain keeps the slot phase (``n mod 5``) and sends it with every slot marker. The transmitter takes its frame pattern only from it.
-     - Testbench case ``reset_tx`` with the latency assertion
+     - Testbench case ``top_A_reset_tx`` with the latency assertion
    * - 17
      - The accept spacing rule refuses an event that the spy buffer has time to copy.
      - medium
