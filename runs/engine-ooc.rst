@@ -141,7 +141,7 @@ accepted seeds and counts      28
 
 The ranker starts as soon as the schedule has no work left, so quieter
 events finish earlier. Of the 896 events of the engine cases of the first rules,
-668 (74.6%) finish within 18 cycles.
+657 (73.3%) finish within 18 cycles.
 
 Open points
 -----------
