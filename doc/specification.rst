@@ -309,8 +309,9 @@ Layers       Slice (rho)       Use
 1, 3 and 5   -16 to 47         stereo bins
 ===========  ================  =====================================
 
-A hit outside every slice is counted as unused and dropped. An axial hit can
-go to two engines and a stereo hit to three.
+A hit outside every slice is counted as unused and dropped. Slices are 48 or
+64 cells wide and engine origins 32 apart, so an axial or stereo hit goes to
+at most two engines.
 
 Hit ``(l, j)`` reaches the router in cycle ``5*j + (l div 5)`` of the event's
 routing window, so five lanes are read per core cycle. In each cycle the
@@ -532,8 +533,8 @@ The accepted seeds of all four engines are merged in increasing bucket, then
 engine, then acceptance order. At most 32 are examined, two per core cycle. A
 seed is accepted by the same rule as in the ranker, against the hits used by
 the seeds already accepted from any engine, and a used stereo hit is removed
-from it in the same way. A stereo hit can sit in three engines and an axial
-hit in two, so this check is needed at engine edges. The accepted seeds, in order,
+from it in the same way. An axial or stereo hit can sit in two engines, so
+this check is needed at engine edges. The accepted seeds, in order,
 are the event's output seeds. Seeds beyond the 32nd examined are counted in
 the event word as left out, and the seed overflow flag is set.
 
