@@ -22,7 +22,7 @@ Results
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
 Variant    LUT4     CCU2C   FF      DPR16X4  DP16KD  MULT   COMB cells    Fmax (MHz)
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
-A          44,391   6,529   17,525  726      20      0      67,797 (81%)  43.9
+A          44,165   6,523   17,525  726      20      0      67,557 (81%)  50.2
 B          74,266   13,485  28,591  1,413    34      0      over 101k     not placed
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
 
@@ -70,11 +70,11 @@ products are shift-and-add trees.
 =====================================  ============  ===========
 Variant A synthesis                    First run     Final
 =====================================  ============  ===========
-LUT4                                   58,829        44,391
-CCU2C                                  9,051         6,529
+LUT4                                   58,829        44,165
+CCU2C                                  9,051         6,523
 TRELLIS_FF                             18,923        17,525
 MULT18X18D                             48            0
-COMB cells after packing               88,587        67,797
+COMB cells after packing               88,587        67,557
 =====================================  ============  ===========
 
 Four engines of either variant do not fit the LFE5U-85F with this
@@ -108,22 +108,24 @@ circle lane        66.8 MHz    103.9 MHz   best combination from all 28 pairwise
 =================  ==========  ==========  =========================================
 
 The complete variant A engine was first limited by the ranker's serial count
-(16.3 MHz). With the units reworked it reaches 43.9 MHz, and the limit is now
-the line unit schedule in the engine's top level:
+(16.3 MHz). With the units reworked it reached 43.9 MHz, limited by the line
+unit schedule with the test for the end of the line work chained behind it.
+That test now looks at the registered schedule state one cycle later, and the
+engine reaches 50.2 MHz:
 
 ::
 
-    Info: Max frequency for clock 'clk': 43.91 MHz (FAIL at 107.00 MHz)
+    Info: Max frequency for clock 'clk': 50.19 MHz (FAIL at 107.00 MHz)
      0.46  head (register)
-     4.20  queue bank read, entries from head on
-     8.95  fit test of the candidate against the cycles left
-    18.96  unit starts and the next head
-    22.77  end-of-line-work test, line_open (register)
+     4.15  queue bank read, entries from head on
+     9.25  fit test of a candidate against the cycles left
+    14.07  unit starts
+    19.92  stopped (register)
 
-The schedule reads the queue banks, tests every candidate it could start and
-decides the units' starts in one cycle, and the test for the end of the line
-work is chained behind it. The next step is to register that end test and to
-read the queue window for the next cycle ahead of the decision.
+The schedule still reads the queue banks, tests every candidate it could
+start and decides the units' starts in one cycle. The next step is to read
+the queue window for the next cycle ahead of the decision and to keep the fit
+test of each window entry in a register.
 
 Each added stage delays the result. The pairs now run three cycles behind
 the logical test cycle and the line unit schedule seven. When the line units
@@ -146,7 +148,7 @@ events finish earlier. Of the 896 events of the engine cases of the first rules,
 Open points
 -----------
 
-- Variant A closes at 43.9 MHz as a whole, limited by the line unit schedule,
+- Variant A closes at 50.2 MHz as a whole, limited by the line unit schedule,
   and no unit reaches 107 MHz. The worst paths above are the next ones to
   cut, and each cut so far has cost a cycle of latency or area.
 - Variant B was not placed as a whole, because it does not fit.
