@@ -1,9 +1,10 @@
 // Core sequencer: slot marker, sequence count and the per-event schedule.
-// Every scheduled marker takes one of four context slots, which keeps the
-// event's tag, number, bin space and reload bit, and an age counter that
-// fires each stage at a fixed core cycle of the event's slot. A marker less
-// than one slot after the last scheduled one is counted but not scheduled,
-// because its routing window would overlap the previous event's.
+// Every marker takes one of four context slots, which keeps the event's tag,
+// number, bin space and reload bit, and an age counter that fires each stage
+// at a fixed core cycle of the event's slot. A marker less than one slot after
+// the last one means the slot timing restarted, so the younger event is
+// dropped and the new one takes its context. The merge starts once every
+// engine has its result, and at the latest in time for the record.
 module core_sequencer import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -11,6 +12,7 @@ module core_sequencer import seeder_pkg::*; (
   input  logic [15:0] m_slot_event,
   input  logic [3:0]  m_slot_tag,
   input  logic        m_slot_reload,
+  input  logic        results_ready,
 
   output logic        rx_read_start,
   output logic [3:0]  rx_read_tag,
@@ -24,6 +26,7 @@ module core_sequencer import seeder_pkg::*; (
   output logic        test_start,
   output logic [1:0]  test_space,
   output logic        merge_start,
+  output logic [4:0]  merge_pairs,
   output logic        record_strobe,
   output logic [1:0]  record_slot,
 
@@ -37,19 +40,21 @@ module core_sequencer import seeder_pkg::*; (
   // The router's two input stages put its window two cycles behind the
   // receivers' (22), so the bins open at 24. Its last write comes in router
   // window cycle 47 (core 71), so the test still starts at 73 and the test
-  // phase keeps core cycles 74 to 113.
-  localparam int AGE_DETECT = 1;
-  localparam int AGE_READ   = 18;
-  localparam int AGE_ROUTE  = 22;
-  localparam int AGE_BINS   = 24;
-  localparam int AGE_STATUS = 70;
-  localparam int AGE_TEST   = 73;
-  localparam int AGE_REPORT = 77;
-  localparam int AGE_MERGE  = 131;
-  localparam int AGE_RECORD = 149;
-  localparam int AGE_LAST   = 150;
+  // phase keeps core cycles 74 to 113. The merge may start from test cycle 34
+  // on and must leave room for one pair before the record.
+  localparam int AGE_DETECT     = 1;
+  localparam int AGE_READ       = 18;
+  localparam int AGE_ROUTE      = 22;
+  localparam int AGE_BINS       = 24;
+  localparam int AGE_STATUS     = 70;
+  localparam int AGE_TEST       = 73;
+  localparam int AGE_REPORT     = 77;
+  localparam int AGE_MERGE      = 108;
+  localparam int AGE_RECORD     = 152;
+  localparam int AGE_MERGE_LAST = AGE_RECORD - 3;
+  localparam int AGE_LAST       = AGE_RECORD + 1;
 
-  // a marker is scheduled only if every event in flight is at least this old
+  // a younger event is dropped by the next marker
   localparam int AGE_SPACING = AGE_DETECT + SLOT_CORE_CYCLES;
 
   // marker capture
@@ -73,19 +78,25 @@ module core_sequencer import seeder_pkg::*; (
     marker_reload <= m_slot_reload;
   end
 
-  logic detect, accept;
+  logic detect;
   assign detect = marker && !marker_last;
 
-  // context slots, taken in turn by the scheduled events
+  // context slots, taken in turn by the events
   logic       active [4];
   logic [7:0] age    [4];
   logic [1:0] space  [4];
-  logic [1:0] next_slot;
+  logic       merged [4];
+  logic [1:0] next_slot, new_slot;
+  logic       young;
 
   always_comb begin
-    accept = detect;
+    young    = 1'b0;
+    new_slot = next_slot;
     for (int i = 0; i < 4; i++)
-      if (active[i] && age[i] < 8'(AGE_SPACING)) accept = 1'b0;
+      if (active[i] && age[i] < 8'(AGE_SPACING)) begin
+        young    = 1'b1;
+        new_slot = 2'(i);
+      end
   end
 
   always_ff @(posedge clk) begin
@@ -95,6 +106,7 @@ module core_sequencer import seeder_pkg::*; (
       for (int i = 0; i < 4; i++) begin
         active[i]       <= 1'b0;
         age[i]          <= '0;
+        merged[i]       <= 1'b0;
         event_reload[i] <= 1'b0;
       end
     end else begin
@@ -107,23 +119,26 @@ module core_sequencer import seeder_pkg::*; (
         if (detect && marker_reload && active[i] && age[i] < 8'(AGE_LAST))
           event_reload[i] <= 1'b1;
       end
+      if (merge_start) merged[merge_slot] <= 1'b1;
 
-      // the sequence count steps at every marker, scheduled or not
-      if (detect) sequence_count <= sequence_count + 16'd1;
-      if (accept) begin
-        active[next_slot]       <= 1'b1;
-        age[next_slot]          <= 8'(AGE_DETECT + 1);
-        event_reload[next_slot] <= 1'b0;
-        next_slot               <= next_slot + 2'd1;
+      // the sequence count steps at every marker, and the new event takes the
+      // dropped event's context if there is one
+      if (detect) begin
+        sequence_count          <= sequence_count + 16'd1;
+        active[new_slot]        <= 1'b1;
+        age[new_slot]           <= 8'(AGE_DETECT + 1);
+        merged[new_slot]        <= 1'b0;
+        event_reload[new_slot]  <= 1'b0;
+        if (!young) next_slot   <= next_slot + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk)
-    if (accept) begin
-      event_tag[next_slot]    <= marker_tag;
-      event_number[next_slot] <= marker_event;
-      space[next_slot]        <= sequence_count[1:0];
+    if (detect) begin
+      event_tag[new_slot]    <= marker_tag;
+      event_number[new_slot] <= marker_event;
+      space[new_slot]        <= sequence_count[1:0];
     end
 
   // stage strobes
@@ -144,6 +159,22 @@ module core_sequencer import seeder_pkg::*; (
       testing_space <= test_space;
     end
 
+  // merge window, and the pairs that fit before the record
+  logic [1:0] merge_slot;
+
+  always_comb begin
+    merge_start = 1'b0;
+    merge_slot  = '0;
+    merge_pairs = '0;
+    for (int i = 0; i < 4; i++)
+      if (active[i] && !merged[i] && age[i] >= 8'(AGE_MERGE) && age[i] <= 8'(AGE_MERGE_LAST)
+          && (results_ready || age[i] == 8'(AGE_MERGE_LAST))) begin
+        merge_start = 1'b1;
+        merge_slot  = 2'(i);
+        merge_pairs = (age[i] <= 8'(AGE_RECORD - 18)) ? 5'd16 : 5'(8'(AGE_RECORD - 2) - age[i]);
+      end
+  end
+
   always_comb begin
     rx_read_start = 1'b0;  rx_read_tag = '0;
     route_start   = 1'b0;
@@ -151,7 +182,6 @@ module core_sequencer import seeder_pkg::*; (
     status_strobe = 1'b0;  status_slot = '0;
     report_strobe = 1'b0;  report_slot = '0;
     test_start    = 1'b0;  test_space  = testing_space;
-    merge_start   = 1'b0;
     record_strobe = 1'b0;  record_slot = '0;
     for (int i = 0; i < 4; i++) begin
       if (at_age(active[i], age[i], 8'(AGE_READ))) begin
@@ -176,8 +206,6 @@ module core_sequencer import seeder_pkg::*; (
         test_start = 1'b1;
         test_space = space[i];
       end
-      if (at_age(active[i], age[i], 8'(AGE_MERGE)))
-        merge_start = 1'b1;
       if (at_age(active[i], age[i], 8'(AGE_RECORD))) begin
         record_strobe = 1'b1;
         record_slot   = 2'(i);

@@ -29,7 +29,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   assign unused_phase = ^m_slot_phase;
 
   // schedule
-  logic        route_start, bin_open, test_start, merge_start;
+  logic        route_start, bin_open, test_start, merge_start, results_ready;
+  logic [4:0]  merge_pairs;
   logic [1:0]  bin_space, test_space;
   logic        status_strobe, report_strobe, record_strobe;
   logic [1:0]  status_slot, report_slot, record_slot;
@@ -40,13 +41,13 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   core_sequencer sequencer (
     .clk(clk_core), .rst(rst_core),
-    .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload,
+    .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload, .results_ready,
     .rx_read_start, .rx_read_tag,
     .route_start, .bin_open, .bin_space,
     .status_strobe, .status_slot,
     .report_strobe, .report_slot,
     .test_start, .test_space,
-    .merge_start,
+    .merge_start, .merge_pairs,
     .record_strobe, .record_slot,
     .event_tag, .event_number, .event_reload, .sequence_count);
 
@@ -82,40 +83,61 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .table_we(1'b0), .table_layer(3'd0), .table_addr(11'd0), .table_data(5'd0));
   end
 
+  // Each engine delivers one result per event, in order. The balance counts
+  // results not yet merged, so a result that misses its merge is dropped when
+  // it comes, and an engine without a result at the merge start joins it
+  // with no seeds and raises the work overflow bit.
+  logic signed [2:0]  balance [ENGINES];
+  logic [ENGINES-1:0] engine_ready, merge_mask, merge_mask_held;
+  logic [4:0]         merge_count [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) engine_ready[e] = balance[e] > 0;
+
+  assign results_ready = &engine_ready;
+
+  always_comb begin
+    merge_mask = merge_start ? engine_ready : merge_mask_held;
+    for (int e = 0; e < ENGINES; e++) merge_count[e] = merge_mask[e] ? result_count[e] : 5'd0;
+  end
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      merge_mask_held <= '0;
+      for (int e = 0; e < ENGINES; e++) balance[e] <= '0;
+    end else begin
+      if (merge_start) merge_mask_held <= engine_ready;
+      for (int e = 0; e < ENGINES; e++)
+        balance[e] <= balance[e] + 3'(result_valid[e]) - 3'(merge_start);
+    end
+
   // merge
   logic [5:0]  merged_count;
   logic [7:0]  merged_left_out;
   seed_word_t  merged [SEEDS_MAX];
 
   seed_merger merger (
-    .clk(clk_core), .rst(rst_core), .start(merge_start),
-    .count(result_count), .seeds(result_seed),
+    .clk(clk_core), .rst(rst_core), .start(merge_start), .pair_limit(merge_pairs),
+    .publish(record_strobe),
+    .count(merge_count), .seeds(result_seed),
     .accepted(merged_count), .left_out(merged_left_out), .merged);
 
   tx_record record (
     .clk(clk_core), .rst(rst_core),
     .status_strobe, .status_slot, .rx_status_valid, .rx_status,
     .report_strobe, .report_slot, .router_drops,
-    .merge_start, .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
+    .merge_start, .merge_mask, .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
     .engine_counts(result_counts),
     .merged_count, .merged_left_out, .merged,
     .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
 
 `ifndef SYNTHESIS
-  // every engine must have delivered its result when the merge starts
-  logic [ENGINES-1:0] result_seen;
+  // an engine without its result at the latest merge start breaks the schedule
   always_ff @(posedge clk_core)
-    if (rst_core) result_seen <= '0;
-    else begin
+    if (!rst_core && merge_start)
       for (int e = 0; e < ENGINES; e++)
-        if (result_valid[e]) result_seen[e] <= 1'b1;
-      if (merge_start) begin
-        for (int e = 0; e < ENGINES; e++)
-          if (!result_seen[e] && !result_valid[e])
-            $error("core_top: engine %0d has no result at the merge start", e);
-        result_seen <= '0;
-      end
-    end
+        if (!engine_ready[e])
+          $error("core_top: engine %0d has no result at the merge start", e);
 `endif
 
 endmodule

@@ -178,7 +178,8 @@ module hit_router import seeder_pkg::*; (
       closing        <= 1'b0;
     end else begin
       start_late  <= start;
-      closing     <= window_running && window_cycle == 6'(CLOSE_CYCLE - 1);
+      // a start inside the window (the slot timing restarted) closes it early
+      closing     <= window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
       if (start_late) begin
         window_running <= 1'b1;
         window_cycle   <= '0;

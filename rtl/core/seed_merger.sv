@@ -5,11 +5,14 @@
 // only compares the heads of the four lists. A pair takes four stages: order
 // (with the heads fetched), select, look the hit IDs up, and keep or drop.
 // The result goes into one of two register banks, so the last record stays
-// readable while the next event merges.
+// readable while the next event merges. Only the pairs that hold seeds are
+// run, at most pair_limit of them, and the result is shown at publish.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
+  input  logic [4:0]   pair_limit,
+  input  logic         publish,
   input  logic [4:0]   count [ENGINES],
   input  engine_seed_t seeds [ENGINES][RANK_MAX],
 
@@ -35,6 +38,21 @@ module seed_merger import seeder_pkg::*; (
   function automatic head_t head_of(input engine_seed_t seed);
     return {seed.ids, seed.word[23:0]};
   endfunction
+
+  // pairs to run: the seeds of all engines, two per pair, within the limit
+  logic [6:0] total;
+  logic [4:0] pairs_needed, last_pair, last_pair_held;
+
+  always_comb begin
+    total = '0;
+    for (int e = 0; e < ENGINES; e++) total = total + 7'(count[e]);
+    pairs_needed = (total >= 7'(MERGE_MAX)) ? 5'(PAIRS) : 5'((total + 7'd1) >> 1);
+    if (pairs_needed > pair_limit) pairs_needed = pair_limit;
+    last_pair = start ? ((pairs_needed == 0) ? 5'd0 : pairs_needed - 5'd1) : last_pair_held;
+  end
+
+  always_ff @(posedge clk)
+    if (start) last_pair_held <= last_pair;
 
   // order stage
   logic             ordering, first;
@@ -102,12 +120,12 @@ module seed_merger import seeder_pkg::*; (
       pair <= '0;
       for (int e = 0; e < ENGINES; e++) head[e] <= '0;
     end else if (ordering) begin
-      pair <= (pair == 5'(PAIRS - 1)) ? 5'd0 : pair + 5'd1;
+      pair <= (pair == last_pair) ? 5'd0 : pair + 5'd1;
       for (int e = 0; e < ENGINES; e++) begin
         logic [5:0] plus1, plus2;
         plus1 = head[e] + 6'd1;
         plus2 = head[e] + 6'd2;
-        if (pair == 5'(PAIRS - 1))
+        if (pair == last_pair)
           head[e] <= '0;
         else if (take_first[e] && (take_second[e] || take_next[e]))
           head[e] <= plus2;
@@ -137,7 +155,7 @@ module seed_merger import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) select_valid <= 1'b0;
     else     select_valid <= ordering;
-    select_last         <= pair == 5'(PAIRS - 1);
+    select_last         <= pair == last_pair;
     select_first        <= take_first;
     select_second       <= take_second;
     select_next         <= take_next;
@@ -249,7 +267,9 @@ module seed_merger import seeder_pkg::*; (
   // of its stereo hits is taken
   logic        keep_first, keep_second;
   logic        bank_work, bank_out;
-  logic [32:0] position, position_next, position_out;
+  logic [32:0] position, position_next, position_done, position_out;
+  logic [7:0]  left_done;
+  logic        bank_done;
   logic [7:0]  left_work;
   (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
 
@@ -294,8 +314,8 @@ module seed_merger import seeder_pkg::*; (
       kept_first  <= keep_first;
       kept_second <= keep_second;
       position    <= position_next;
-      if (check_last) bank_out <= bank_work;
     end
+    if (!rst && publish) bank_out <= (check_valid && check_last) ? bank_work : bank_done;
   end
 
   // Both words of a pair are written before the keeps are known: the next
@@ -316,10 +336,26 @@ module seed_merger import seeder_pkg::*; (
 
   // the count of the record in the output bank, from its one-hot slot position
   always_ff @(posedge clk)
-    if (rst) position_out <= 33'd1;
-    else if (check_valid && check_last) begin
-      position_out <= position_next;
-      left_out     <= left_work;
+    if (rst) begin
+      position_done <= 33'd1;
+      position_out  <= 33'd1;
+      left_done     <= '0;
+      left_out      <= '0;
+      bank_done     <= 1'b1;
+    end else begin
+      if (check_valid && check_last) begin
+        position_done <= position_next;
+        left_done     <= left_work;
+        bank_done     <= bank_work;
+      end
+      // a publish in the cycle of the last check takes that check's result
+      if (publish && check_valid && check_last) begin
+        position_out <= position_next;
+        left_out     <= left_work;
+      end else if (publish) begin
+        position_out <= position_done;
+        left_out     <= left_done;
+      end
     end
 
   always_comb begin
@@ -330,14 +366,10 @@ module seed_merger import seeder_pkg::*; (
       merged[k] = (6'(k) < accepted) ? bank[bank_out][k] : '0;
   end
 
-  // seeds past the merge limit
+  // seeds past the merge limit, or past the pairs that fit in time
   always_ff @(posedge clk)
-    if (start) begin
-      logic [6:0] total;
-      total = '0;
-      for (int e = 0; e < ENGINES; e++) total = total + 7'(count[e]);
-      left_work <= (total > 7'(MERGE_MAX)) ? 8'(total - 7'(MERGE_MAX)) : 8'd0;
-    end
+    if (start)
+      left_work <= (total > {pairs_needed, 1'b0}) ? 8'(total - {pairs_needed, 1'b0}) : 8'd0;
 
 `ifndef SYNTHESIS
   // the order stage relies on every engine list being sorted by bucket

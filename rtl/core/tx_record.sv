@@ -13,6 +13,7 @@ module tx_record import seeder_pkg::*; (
   input  logic [9:0]     router_drops,
 
   input  logic           merge_start,
+  input  logic [ENGINES-1:0] merge_mask,
   input  logic           record_strobe,
   input  logic [1:0]     record_slot,
   input  logic [3:0]     event_tag    [4],
@@ -57,7 +58,8 @@ module tx_record import seeder_pkg::*; (
   end
 
   // Engine counters are sampled with the results at the merge start. Some
-  // engines already show the next event's counts by the record cycle.
+  // engines already show the next event's counts by the record cycle. An
+  // engine that has not delivered by then counts as a work overflow.
   logic work_overflow, hit_overflow;
   logic engine_work_overflow, engine_hit_overflow;
 
@@ -65,11 +67,12 @@ module tx_record import seeder_pkg::*; (
     work_overflow = 1'b0;
     hit_overflow  = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (engine_counts[e].pair_overflow != '0 || engine_counts[e].queue_overflow != '0
+      if (!merge_mask[e]) work_overflow = 1'b1;
+      else if (engine_counts[e].pair_overflow != '0 || engine_counts[e].queue_overflow != '0
           || engine_counts[e].line_overflow != '0 || engine_counts[e].rank_overflow != '0)
         work_overflow = 1'b1;
-      if (engine_counts[e].bin_overflow != '0 || engine_counts[e].middle_overflow != '0
-          || engine_counts[e].linesol_overflow != '0)
+      if (merge_mask[e] && (engine_counts[e].bin_overflow != '0 || engine_counts[e].middle_overflow != '0
+          || engine_counts[e].linesol_overflow != '0))
         hit_overflow = 1'b1;
     end
   end

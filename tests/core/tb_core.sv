@@ -9,7 +9,7 @@ module tb_core;
   localparam int MAX_EVENTS  = 256;
   localparam int FIRST_SLOT  = 30;
   localparam int SPACING     = SLOT_CORE_CYCLES;
-  localparam int RECORD_AGE  = 150;
+  localparam int RECORD_AGE  = 153;
   localparam int RECORD_HOLD = 40;
 
   logic clk = 1'b0;

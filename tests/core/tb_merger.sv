@@ -7,8 +7,8 @@ module tb_merger;
   localparam int MAX_CASES   = 512;
   localparam int FIRST_START = 20;
   localparam int SPACING     = SLOT_CORE_CYCLES;
-  // engine lists are read up to start + 15, the result is out from start + 19 (core cycles 131 and 150)
-  // and must hold for 40 cycles
+  // engine lists are read up to start + 15, the result is published at start + 18 and out from
+  // start + 19, and must hold for 40 cycles
   localparam int LAST_READ   = 15;
   localparam int RESULT_AT   = 19;
   localparam int HOLD        = 40;
@@ -18,6 +18,8 @@ module tb_merger;
   always #5 clk = ~clk;
 
   logic         start;
+  logic         publish;
+  logic [4:0]   pair_limit;
   logic [4:0]   count [ENGINES];
   engine_seed_t seeds [ENGINES][RANK_MAX];
   logic [5:0]   accepted;
@@ -124,8 +126,12 @@ module tb_merger;
     int index, offset;
     cycle <= cycle + 1;
     start <= 1'b0;
+    publish <= 1'b0;
+    pair_limit <= 5'($urandom_range(31));
     index  = (cycle + 1 - FIRST_START) / SPACING;
     offset = (cycle + 1 - FIRST_START) % SPACING;
+    if (cycle + 1 >= FIRST_START && index < cases && offset == RESULT_AT - 1) publish <= 1'b1;
+    if (cycle + 1 >= FIRST_START && index < cases && offset == 0) pair_limit <= 5'd16;
     if (cycle + 1 >= FIRST_START && index < cases && offset <= LAST_READ) begin
       if (offset == 0) start <= 1'b1;
       for (int e = 0; e < ENGINES; e++) begin
@@ -172,6 +178,7 @@ module tb_merger;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "tb_merger: no +vectors= given");
     load(path);
     start = 1'b0;
+    publish = 1'b0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     wait (cycle == FIRST_START + cases * SPACING + 20);

@@ -6,13 +6,19 @@ module tb_sequencer;
 
   localparam int MARKERS = 15;
   // core cycle of each marker's first edge. The one at 4 is still high when the reset ends and
-  // is not taken, 140 and 352 come early and must not be scheduled, and the reload at 496
-  // reaches the event of 348 in the cycle of its record, too late for it.
+  // is not taken. 140 and 352 come early, so the events of 116 and 348 are dropped and the late
+  // ones are scheduled. The reload at 496 reaches the event of 352 before its record.
   localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
   localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
+  // age at which the engines report their results, 0 for never
+  localparam int READY_AT  [MARKERS] = '{0, 112, 140, 120, 104, 0, 148, 150, 110, 131, 108, 126, 0, 145, 101};
   localparam int RESET_END = 5;
   localparam int STAGES = 9;
-  localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 131, 149, 150};
+  localparam int AGE_MERGE = 108;
+  localparam int AGE_RECORD = 152;
+  localparam int AGE_MERGE_LAST = AGE_RECORD - 3;
+  localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 0, AGE_RECORD, AGE_RECORD + 1};
+  localparam int MERGE_STAGE = 6;
   localparam int END_CYCLE = 800;
 
   logic clk = 1'b0;
@@ -23,6 +29,8 @@ module tb_sequencer;
   logic [15:0] m_slot_event = '0;
   logic [3:0]  m_slot_tag = '0;
   logic        m_slot_reload = 1'b0;
+  logic        results_ready = 1'b0;
+  logic [4:0]  merge_pairs;
   logic        rx_read_start, route_start, bin_open, status_strobe, report_strobe;
   logic        test_start, merge_start, record_strobe;
   logic [3:0]  rx_read_tag;
@@ -34,25 +42,54 @@ module tb_sequencer;
 
   core_sequencer dut (.*);
 
-  // reference schedule: a marker is scheduled when it comes a slot or more after the last one
+  // reference schedule: every marker after the reset is scheduled, and a marker less than a
+  // slot after the previous one drops that event after its stages up to the new marker's detect
   bit scheduled [MARKERS];
+  int dropped_at [MARKERS];
   bit reloaded  [MARKERS];
   int space     [MARKERS];
+  int merge_age [MARKERS];
+  int expected_strobes;
+
+  function automatic bit fires(input int m, input int age);
+    return scheduled[m] && (dropped_at[m] < 0 || MARKER_AT[m] + age <= dropped_at[m]);
+  endfunction
 
   initial begin
     int last;
-    last = -1000;
+    last = -1;
     for (int m = 0; m < MARKERS; m++) begin
-      scheduled[m] = MARKER_AT[m] >= RESET_END && MARKER_AT[m] - last >= SLOT_CORE_CYCLES;
-      if (scheduled[m]) last = MARKER_AT[m];
+      scheduled[m] = MARKER_AT[m] >= RESET_END;
+      dropped_at[m] = -1;
+      if (scheduled[m] && last >= 0 && MARKER_AT[m] - MARKER_AT[last] < SLOT_CORE_CYCLES)
+        dropped_at[last] = MARKER_AT[m] + 1;
+      if (scheduled[m]) last = m;
       space[m] = (m - 1) % 4;
       reloaded[m] = 1'b0;
+      if (READY_AT[m] == 0 || READY_AT[m] > AGE_MERGE_LAST) merge_age[m] = AGE_MERGE_LAST;
+      else if (READY_AT[m] < AGE_MERGE)                      merge_age[m] = AGE_MERGE;
+      else                                                   merge_age[m] = READY_AT[m];
     end
     // a reloading marker flags every scheduled event whose record is still to come
     for (int r = 0; r < MARKERS; r++)
       if (RELOAD_AT[r] && MARKER_AT[r] >= RESET_END)
         for (int m = 0; m < r; m++)
-          if (scheduled[m] && MARKER_AT[r] + 1 < MARKER_AT[m] + 149) reloaded[m] = 1'b1;
+          if (scheduled[m] && MARKER_AT[r] + 1 < MARKER_AT[m] + AGE_RECORD) reloaded[m] = 1'b1;
+    expected_strobes = 0;
+    for (int m = 0; m < MARKERS; m++)
+      for (int s = 0; s < STAGES - 1; s++)
+        if (fires(m, s == MERGE_STAGE ? merge_age[m] : STAGE_AGE[s])) expected_strobes++;
+  end
+
+  // engine results: ready from the given age until the event's merge
+  always @(posedge clk) begin
+    logic ready;
+    ready = 1'b0;
+    for (int m = 0; m < MARKERS; m++)
+      if (fires(m, merge_age[m]) && READY_AT[m] != 0 && cycle + 1 >= MARKER_AT[m] + READY_AT[m]
+          && cycle + 1 <= MARKER_AT[m] + merge_age[m])
+        ready = 1'b1;
+    results_ready <= ready;
   end
 
   int cycle = 0;
@@ -87,7 +124,8 @@ module tb_sequencer;
         expect_strobe[s] = 1'b0;
         owner[s] = -1;
         for (int m = 0; m < MARKERS; m++)
-          if (scheduled[m] && cycle == MARKER_AT[m] + STAGE_AGE[s]) begin
+          if (fires(m, s == MERGE_STAGE ? merge_age[m] : STAGE_AGE[s])
+              && cycle == MARKER_AT[m] + (s == MERGE_STAGE ? merge_age[m] : STAGE_AGE[s])) begin
             expect_strobe[s] = 1'b1;
             owner[s] = m;
           end
@@ -96,11 +134,18 @@ module tb_sequencer;
               merge_start, record_strobe, 1'b0};
       for (int s = 0; s < STAGES - 1; s++)
         if (got[s] !== expect_strobe[s])
-          fail($sformatf("stage at age %0d: strobe %0b, expected %0b", STAGE_AGE[s], got[s], expect_strobe[s]));
+          fail($sformatf("stage %0d: strobe %0b, expected %0b", s, got[s], expect_strobe[s]));
         else if (got[s]) strobes++;
 
       if (rx_read_start && owner[0] >= 0 && rx_read_tag != 4'(owner[0]))
         fail($sformatf("read tag %0d for marker %0d", rx_read_tag, owner[0]));
+      if (merge_start && owner[MERGE_STAGE] >= 0) begin
+        int pairs;
+        pairs = AGE_RECORD - 2 - merge_age[owner[MERGE_STAGE]];
+        if (pairs > 16) pairs = 16;
+        if (int'(merge_pairs) != pairs)
+          fail($sformatf("merge of marker %0d: %0d pairs, expected %0d", owner[MERGE_STAGE], merge_pairs, pairs));
+      end
       if (bin_open && owner[2] >= 0 && int'(bin_space) != space[owner[2]])
         fail($sformatf("bin space %0d for marker %0d, expected %0d", bin_space, owner[2], space[owner[2]]));
       if (test_start && owner[5] >= 0 && int'(test_space) != space[owner[5]])
@@ -125,7 +170,8 @@ module tb_sequencer;
     wait (cycle == END_CYCLE);
     if (sequence_count != 16'(MARKERS - 1))
       fail($sformatf("sequence count %0d after %0d markers", sequence_count, MARKERS - 1));
-    if (strobes != 8 * 12) fail($sformatf("%0d strobes seen, expected %0d", strobes, 8 * 12));
+    if (strobes != expected_strobes) fail($sformatf("%0d strobes seen, expected %0d", strobes, expected_strobes));
+    if (expected_strobes < 8 * 12) fail($sformatf("only %0d strobes expected", expected_strobes));
     if (errors != 0) $fatal(1, "tb_sequencer: FAIL, %0d mismatches", errors);
     $display("tb_sequencer: PASS, %0d markers, %0d stage strobes at their cycles", MARKERS, strobes);
     $finish;
