@@ -4,7 +4,9 @@
 // counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
 // the lane's progress shows it written, and the lane status in window cycle 48.
 // The buffer clears on either domain's reset and only restarts, at a slot
-// marker, once both sides are out of reset.
+// marker, once both sides are out of reset. When the slot timing restarts
+// mid-slot, the lanes drop the cut slot and the bank steps their progress
+// through its remaining positions and status, one step per link cycle.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
   input  logic [11:0]   rx_pad,
   input  logic          eclk,
@@ -86,6 +88,26 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .aligned(rx_aligned[l]));
   end
 
+  // cut slots, told by a marker before the slot's last cycle
+  logic [6:0] slot_cycle;
+  logic       slot_cut;
+  logic [3:0] fill_tag;
+
+  assign slot_cut = marker && slot_cycle < 7'd71;
+
+  always_ff @(posedge sclk) begin
+    slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    if (slot_cut) fill_tag <= marker_tag - 1'b1;
+    if (rx_rst) slot_cycle <= 7'd127;
+  end
+
+  // a tag at most eight after the fill tag is past it
+  function automatic logic past_fill(input logic [3:0] tag, input logic [3:0] last);
+    logic [3:0] distance;
+    distance = tag - last - 1'b1;
+    return !distance[3];
+  endfunction
+
   // write progress: accept_position is the next position a lane may hand over,
   // write_position the next one to reach the RAM, and write_gray its Gray
   // code, kept in step with it rather than converted after it
@@ -97,6 +119,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [6:0] write_gray [LANES];
   logic [3:0] status_gray [LANES];
   logic       pending [LANES];
+  logic       filling [LANES];
   logic [6:0] pending_address [LANES];
   logic [24:0] pending_data [LANES];
   lane_status_t status_memory [LANES][16];
@@ -119,7 +142,25 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
+        filling[l] <= 1'b0;
+      end else if (running && filling[l]) begin
+        // the lane sends nothing while its progress steps through the cut slot
+        if (!pending[l] && !past_fill(accept_position[l][6:3], fill_tag)) begin
+          accept_position[l] <= accept_position[l] + 1'b1;
+          write_position[l] <= write_position[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+        end
+        if (lane_turn && pending[l]) begin
+          pending[l] <= 1'b0;
+          write_position[l] <= write_position[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+        end
+        if (!past_fill(status_position[l], fill_tag))
+          status_position[l] <= status_position[l] + 1'b1;
+        if (past_fill(accept_position[l][6:3], fill_tag) && past_fill(status_position[l], fill_tag) && !pending[l])
+          filling[l] <= 1'b0;
       end else if (running) begin
+        if (slot_cut) filling[l] <= 1'b1;
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
           write_position[l] <= write_position[l] + 1'b1;
@@ -140,12 +181,15 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
+        filling[l] <= 1'b0;
       end
       status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
     end
 
     always_ff @(posedge sclk)
-      if (running && status_write[l] && status_tag[l] == status_position[l])
+      if (running && filling[l] && !past_fill(status_position[l], fill_tag))
+        status_memory[l][status_position[l]] <= LANE_MISSING;
+      else if (running && status_write[l] && status_tag[l] == status_position[l])
         status_memory[l][status_tag[l]] <= status_code[l];
   end
 
@@ -298,11 +342,15 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (core_buffer_reset) issue_lane_q <= '0;
   end
 
-  // status, copied when the hit reads end and presented in window cycle 48
+  // Status, copied when the hit reads end and presented in window cycle 48.
+  // The status store is read one cycle ahead into status_buffer_read, and
+  // only behind the synchronised status progress, like the deskew RAM.
   logic [2:0]       status_timer;
   logic [3:0]       status_read_tag;
   logic             status_trusted;
   logic [LANES-1:0] status_late;
+  logic [LANES-1:0] status_written;
+  lane_status_t     status_buffer_read [LANES];
 
   always_ff @(posedge clk_core) begin
     rx_status_valid <= 1'b0;
@@ -313,14 +361,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       status_trusted <= read_trusted;
       status_late <= lane_late;
     end
-    if (status_timer == 3'd1) begin
-      rx_status_valid <= 1'b1;
+    if (status_timer == 3'd2)
       for (int m = 0; m < LANES; m++) begin
         logic [3:0] ahead;
         ahead = status_core[m] - status_read_tag - 1'b1;
-        if (!lane_enable[m])                                        rx_status[m] <= LANE_DISABLED;
-        else if (!status_trusted || status_late[m] || ahead[3])     rx_status[m] <= LANE_MISSING;
-        else                                                        rx_status[m] <= status_memory[m][status_read_tag];
+        status_written[m] <= !ahead[3];
+        if (!ahead[3]) status_buffer_read[m] <= status_memory[m][status_read_tag];
+      end
+    if (status_timer == 3'd1) begin
+      rx_status_valid <= 1'b1;
+      for (int m = 0; m < LANES; m++) begin
+        if (!lane_enable[m])                                               rx_status[m] <= LANE_DISABLED;
+        else if (!status_trusted || status_late[m] || !status_written[m])  rx_status[m] <= LANE_MISSING;
+        else                                                               rx_status[m] <= status_buffer_read[m];
       end
     end
     if (core_buffer_reset) begin

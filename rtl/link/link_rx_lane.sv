@@ -327,6 +327,12 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic       start_of_frame;
   logic       symbol_error;
 
+  // A marker before the slot's last cycle means the slot timing restarted
+  // (sync or machine reset). The lane then drops the cut slot's frame and its
+  // remaining positions, which the bank steps through on its own.
+  logic slot_cut;
+  assign slot_cut = slot_marker && slot_cycle < 7'd71;
+
   assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_k && !sym_bad &&
                           sym_byte == K27_7 && window_open && !window_taken;
   assign symbol_error = sym_bad || sym_k;
@@ -427,6 +433,15 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
           hit_word <= '0;
         end
       end
+    end
+
+    if (slot_cut) begin
+      window_taken <= 1'b0;
+      in_frame <= 1'b0;
+      skip_active <= 1'b0;
+      hit_write <= 1'b0;
+      status_write <= 1'b0;
+      frame_done <= 1'b0;
     end
 
     if (rst) begin

@@ -3,9 +3,10 @@
 // lanes per core cycle, and publishes its write progress as a Gray count. The
 // transmit side follows the symbol grid of the slot markers: the marker of
 // slot n+3 fixes where output frame n starts, so the pattern depends only on
-// the marker's slot phase. A frame whose record is not in the buffer in time
-// goes out flushed, and one whose seeds are still missing after its header
-// has left gets an inverted CRC.
+// the marker's slot phase, and a frame that is due cuts off any frame still
+// being sent. A frame whose record is not in the buffer in time goes out
+// flushed, and one whose seeds are still missing after its header has left
+// gets an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
   input  logic          eclk, sclk, tx_rst,
@@ -40,27 +41,32 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_buffer_reset) link_ready_sync <= 2'b00;
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
-  // Record writer. A record is written one cycle after tx_record_valid as
-  // four groups of eight seeds, one seed position of all lanes per core
-  // cycle, with the header in the first. Four slots are held, which is enough
-  // because a record is sent within one slot of its arrival.
+  // Record writer. A record whose tag is next is written from the cycle of
+  // tx_record_valid on, as four groups of eight seeds, one seed position of
+  // all lanes per core cycle, with the header in the first. Four slots are
+  // held, which is enough because a record is sent within one slot of its
+  // arrival.
   typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
 
   writer_state_t writer_state;
   logic          core_running;
   logic [5:0]    write_position;       // {tag, seed position}
+  logic [5:0]    position_next;
   logic [5:0]    write_gray;
   logic [5:0]    skip_end;
+  logic          skip_record;
   logic [5:0]    record_age;
   logic [3:0]    record_ahead;
   logic [31:0]   seed_used;
   logic [383:0]  seed_group;
-  logic          record_now, header_now;
+  logic          write_direct, record_now, header_now;
 
   assign record_ahead = tx_record_tag - write_position[5:2];
-  assign record_now = writer_state == WRITER_RECORD;
-  assign header_now = (writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
-                      write_position[1:0] == 2'd0;
+  assign write_direct = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
+                        tx_record_tag == write_position[5:2];
+  assign record_now = writer_state == WRITER_RECORD || write_direct;
+  assign header_now = ((writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
+                       write_position[1:0] == 2'd0) || write_direct;
 
   always_comb begin
     for (int k = 0; k < 32; k++) seed_used[k] = 6'(k) < tx_event_word[21:16];
@@ -71,47 +77,59 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
+  // The Gray progress is taken from the next position, so it moves in the
+  // same edge as the write it announces. At the start the position jumps to
+  // the first tag while core_running is still low, and core_running rises one
+  // cycle later, when the progress moves by one step only.
+  always_comb begin
+    position_next = write_position;
+    if (writer_state == WRITER_IDLE && tx_record_valid && !core_running && link_ready_sync[1])
+      position_next = {tx_record_tag, 2'd0};
+    else if (write_direct || writer_state == WRITER_SKIP || writer_state == WRITER_RECORD)
+      position_next = write_position + 1'b1;
+  end
+
   // A slot whose record has not come 56 cycles after the previous one is
   // stepped through at once, so that the next record finds the progress ready.
+  // A record that arrives ahead of the progress is written after the step
+  // through, while it is still held.
   always_ff @(posedge clk_core) begin
     if (record_age != 6'd63) record_age <= record_age + 1'b1;
     if (tx_record_valid) record_age <= '0;
     case (writer_state)
       WRITER_IDLE:
         if (tx_record_valid && !core_running) begin
-          if (link_ready_sync[1]) begin
-            core_running <= 1'b1;
-            write_position <= {tx_record_tag, 2'd0};
-            writer_state <= WRITER_RECORD;
-          end
-        end else if (tx_record_valid && tx_record_tag == write_position[5:2]) begin
+          if (link_ready_sync[1]) writer_state <= WRITER_RECORD;
+        end else if (write_direct) begin
           writer_state <= WRITER_RECORD;
         end else if (tx_record_valid && !record_ahead[3]) begin
           skip_end <= {tx_record_tag, 2'd0};
+          skip_record <= 1'b1;
           writer_state <= WRITER_SKIP;
         end else if (core_running && record_age == 6'd56) begin
           skip_end <= write_position + 6'd4;
+          skip_record <= 1'b0;
           record_age <= 6'd8;
           writer_state <= WRITER_SKIP;
         end
 
       // tags without a record are stepped through with an empty header
-      WRITER_SKIP: begin
-        write_position <= write_position + 1'b1;
-        if (write_position + 1'b1 == skip_end) writer_state <= WRITER_IDLE;
-      end
+      WRITER_SKIP:
+        if (position_next == skip_end) writer_state <= skip_record ? WRITER_RECORD : WRITER_IDLE;
 
       WRITER_RECORD: begin
-        write_position <= write_position + 1'b1;
+        core_running <= 1'b1;
         if (write_position[1:0] == 2'd3) writer_state <= WRITER_IDLE;
       end
 
       default: writer_state <= WRITER_IDLE;
     endcase
-    write_gray <= 6'(to_gray({2'b00, write_position}));
+    write_position <= position_next;
+    write_gray <= 6'(to_gray({2'b00, position_next}));
     if (core_buffer_reset) begin
       writer_state <= WRITER_IDLE;
       core_running <= 1'b0;
+      skip_record <= 1'b0;
       write_position <= '0;
       write_gray <= '0;
     end
@@ -266,13 +284,15 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   endfunction
 
   always_comb begin
-    symbol_is_header = in_frame && kind_header;
-    symbol_is_seed = in_frame && kind_seed;
-    symbol_starts_seed = in_frame && kind_seed_start;
-    symbol_is_crc = in_frame && kind_crc;
+    symbol_is_header = in_frame && !frame_next && kind_header;
+    symbol_is_seed = in_frame && !frame_next && kind_seed;
+    symbol_starts_seed = in_frame && !frame_next && kind_seed_start;
+    symbol_is_crc = in_frame && !frame_next && kind_crc;
     for (int i = 0; i < LANES; i++) begin
-      if (!in_frame)
-        symbol_byte[i] = (frame_scheduled && symbols_to_frame == 0) ? K27_7 : K28_5;
+      if (frame_next)
+        symbol_byte[i] = K27_7;
+      else if (!in_frame)
+        symbol_byte[i] = K28_5;
       else if (symbol_is_header)
         symbol_byte[i] = header_byte[i];
       else if (symbol_starts_seed)
@@ -300,13 +320,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         if (symbol_is_crc) in_frame <= 1'b0;
       end
       if (frame_scheduled) begin
-        if (symbols_to_frame == 0 && !in_frame) begin
+        if (symbols_to_frame == 0) begin
           frame_scheduled <= 1'b0;
           in_frame <= 1'b1;
           frame_symbol <= 5'd1;
           {kind_header, kind_seed, kind_seed_start, kind_crc} <= 4'b1000;
           seed_position <= 2'd0;
-        end else if (symbols_to_frame != 0) begin
+        end else begin
           symbols_to_frame <= symbols_to_frame - 1'b1;
         end
       end
@@ -371,7 +391,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         split_crc <= encode_split(1'b0, crc8_byte(lane_crc[i], encoded_byte) ^ {8{crc_invert}});
       end
 
-      if (!in_frame)                encoded_split <= frame_next ? SPLIT_START : SPLIT_IDLE;
+      if (frame_next)               encoded_split <= SPLIT_START;
+      else if (!in_frame)           encoded_split <= SPLIT_IDLE;
       else if (kind_header)         encoded_split <= record_present ? split_header : split_flushed;
       else if (kind_seed_start)     encoded_split <= frame_valid ? split_group : SPLIT_ZERO;
       else if (kind_seed)           encoded_split <= split_seed;
