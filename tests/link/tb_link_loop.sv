@@ -257,7 +257,7 @@ module tb_link_loop;
   hit_word_t  observed_word [4][24][8];
 
   initial begin : core
-    if (!$value$plusargs("record_cycle=%d", record_cycle)) record_cycle = 150;
+    if (!$value$plusargs("record_cycle=%d", record_cycle)) record_cycle = 153;
     for (int n = 0; n < SLOTS; n++) make_record(n);
     wait (current_slot == 0);
     forever begin
