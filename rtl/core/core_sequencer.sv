@@ -51,7 +51,7 @@ module core_sequencer import seeder_pkg::*; (
   localparam int AGE_REPORT     = 77;
   localparam int AGE_MERGE      = 108;
   localparam int AGE_RECORD     = 152;
-  localparam int AGE_MERGE_LAST = AGE_RECORD - 3;
+  localparam int AGE_MERGE_LAST = AGE_RECORD - 4;
   localparam int AGE_LAST       = AGE_RECORD + 1;
 
   // a younger event is dropped by the next marker
@@ -171,7 +171,7 @@ module core_sequencer import seeder_pkg::*; (
           && (results_ready || age[i] == 8'(AGE_MERGE_LAST))) begin
         merge_start = 1'b1;
         merge_slot  = 2'(i);
-        merge_pairs = (age[i] <= 8'(AGE_RECORD - 18)) ? 5'd16 : 5'(8'(AGE_RECORD - 2) - age[i]);
+        merge_pairs = (age[i] <= 8'(AGE_RECORD - 19)) ? 5'd16 : 5'(8'(AGE_RECORD - 3) - age[i]);
       end
   end
 

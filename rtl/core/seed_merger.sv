@@ -315,7 +315,7 @@ module seed_merger import seeder_pkg::*; (
       kept_second <= keep_second;
       position    <= position_next;
     end
-    if (!rst && publish) bank_out <= (check_valid && check_last) ? bank_work : bank_done;
+    if (!rst && publish) bank_out <= bank_done;
   end
 
   // Both words of a pair are written before the keeps are known: the next
@@ -348,11 +348,8 @@ module seed_merger import seeder_pkg::*; (
         left_done     <= left_work;
         bank_done     <= bank_work;
       end
-      // a publish in the cycle of the last check takes that check's result
-      if (publish && check_valid && check_last) begin
-        position_out <= position_next;
-        left_out     <= left_work;
-      end else if (publish) begin
+      // the last check must come at least a cycle before the publish
+      if (publish) begin
         position_out <= position_done;
         left_out     <= left_done;
       end

@@ -7,10 +7,10 @@ module tb_merger;
   localparam int MAX_CASES   = 512;
   localparam int FIRST_START = 20;
   localparam int SPACING     = SLOT_CORE_CYCLES;
-  // engine lists are read up to start + 15, the result is published at start + 18 and out from
-  // start + 19, and must hold for 40 cycles
+  // engine lists are read up to start + 15, the result is published at start + 19, a cycle
+  // after the last check, is out from start + 20 and must hold for 40 cycles
   localparam int LAST_READ   = 15;
-  localparam int RESULT_AT   = 19;
+  localparam int RESULT_AT   = 20;
   localparam int HOLD        = 40;
 
   logic clk = 1'b0;

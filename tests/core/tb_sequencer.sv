@@ -16,7 +16,7 @@ module tb_sequencer;
   localparam int STAGES = 9;
   localparam int AGE_MERGE = 108;
   localparam int AGE_RECORD = 152;
-  localparam int AGE_MERGE_LAST = AGE_RECORD - 3;
+  localparam int AGE_MERGE_LAST = AGE_RECORD - 4;
   localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 0, AGE_RECORD, AGE_RECORD + 1};
   localparam int MERGE_STAGE = 6;
   localparam int END_CYCLE = 800;
@@ -141,7 +141,7 @@ module tb_sequencer;
         fail($sformatf("read tag %0d for marker %0d", rx_read_tag, owner[0]));
       if (merge_start && owner[MERGE_STAGE] >= 0) begin
         int pairs;
-        pairs = AGE_RECORD - 2 - merge_age[owner[MERGE_STAGE]];
+        pairs = AGE_RECORD - 3 - merge_age[owner[MERGE_STAGE]];
         if (pairs > 16) pairs = 16;
         if (int'(merge_pairs) != pairs)
           fail($sformatf("merge of marker %0d: %0d pairs, expected %0d", owner[MERGE_STAGE], merge_pairs, pairs));
