@@ -88,25 +88,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .aligned(rx_aligned[l]));
   end
 
-  // cut slots, told by a marker before the slot's last cycle
+  // Cut slots, told by a marker before the slot's last cycle. A lane is
+  // stepped until its progress reaches the first position of the new slot,
+  // which no lane can pass before that slot's marker.
   logic [6:0] slot_cycle;
   logic       slot_cut;
-  logic [3:0] fill_tag;
+  logic [3:0] fill_end;
 
   assign slot_cut = marker && slot_cycle < 7'd71;
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    if (slot_cut) fill_tag <= marker_tag - 1'b1;
+    if (slot_cut) fill_end <= marker_tag;
     if (rx_rst) slot_cycle <= 7'd127;
   end
-
-  // a tag at most eight after the fill tag is past it
-  function automatic logic past_fill(input logic [3:0] tag, input logic [3:0] last);
-    logic [3:0] distance;
-    distance = tag - last - 1'b1;
-    return !distance[3];
-  endfunction
 
   // write progress: accept_position is the next position a lane may hand over,
   // write_position the next one to reach the RAM, and write_gray its Gray
@@ -145,7 +140,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         filling[l] <= 1'b0;
       end else if (running && filling[l]) begin
         // the lane sends nothing while its progress steps through the cut slot
-        if (!pending[l] && !past_fill(accept_position[l][6:3], fill_tag)) begin
+        if (!pending[l] && accept_position[l][6:3] != fill_end) begin
           accept_position[l] <= accept_position[l] + 1'b1;
           write_position[l] <= write_position[l] + 1'b1;
           write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
@@ -155,9 +150,9 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           write_position[l] <= write_position[l] + 1'b1;
           write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
         end
-        if (!past_fill(status_position[l], fill_tag))
+        if (status_position[l] != fill_end)
           status_position[l] <= status_position[l] + 1'b1;
-        if (past_fill(accept_position[l][6:3], fill_tag) && past_fill(status_position[l], fill_tag) && !pending[l])
+        if (accept_position[l][6:3] == fill_end && status_position[l] == fill_end && !pending[l])
           filling[l] <= 1'b0;
       end else if (running) begin
         if (slot_cut) filling[l] <= 1'b1;
@@ -187,7 +182,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
 
     always_ff @(posedge sclk)
-      if (running && filling[l] && !past_fill(status_position[l], fill_tag))
+      if (running && filling[l] && status_position[l] != fill_end)
         status_memory[l][status_position[l]] <= LANE_MISSING;
       else if (running && status_write[l] && status_tag[l] == status_position[l])
         status_memory[l][status_tag[l]] <= status_code[l];

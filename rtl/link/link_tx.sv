@@ -227,7 +227,25 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [39:0] flushed_word;
 
   assign flushed_word = {12'd0, 1'b1, 11'd0, frame_event};
-  assign frame_next = frame_scheduled && symbols_to_frame == 0;
+
+  // frame_next is a register set from the countdown's next state, so that the
+  // countdown compare stays out of the symbol path
+  always_ff @(posedge sclk) begin
+    logic       scheduled_next;
+    logic [3:0] countdown_next;
+    scheduled_next = frame_scheduled;
+    countdown_next = symbols_to_frame;
+    if (append && frame_scheduled) begin
+      if (symbols_to_frame == 0) scheduled_next = 1'b0;
+      else                       countdown_next = symbols_to_frame - 1'b1;
+    end
+    if (marker) begin
+      scheduled_next = 1'b1;
+      countdown_next = ((marker_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, marker_append};
+    end
+    if (tx_rst) scheduled_next = 1'b0;
+    frame_next <= scheduled_next && countdown_next == 0;
+  end
 
   localparam logic [16:0] SPLIT_IDLE  = encode_split(1'b1, K28_5);
   localparam logic [16:0] SPLIT_START = encode_split(1'b1, K27_7);
@@ -319,16 +337,14 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         if (symbol_starts_seed && !group_ready) seed_late <= 1'b1;
         if (symbol_is_crc) in_frame <= 1'b0;
       end
-      if (frame_scheduled) begin
-        if (symbols_to_frame == 0) begin
-          frame_scheduled <= 1'b0;
-          in_frame <= 1'b1;
-          frame_symbol <= 5'd1;
-          {kind_header, kind_seed, kind_seed_start, kind_crc} <= 4'b1000;
-          seed_position <= 2'd0;
-        end else begin
-          symbols_to_frame <= symbols_to_frame - 1'b1;
-        end
+      if (frame_next) begin
+        frame_scheduled <= 1'b0;
+        in_frame <= 1'b1;
+        frame_symbol <= 5'd1;
+        {kind_header, kind_seed, kind_seed_start, kind_crc} <= 4'b1000;
+        seed_position <= 2'd0;
+      end else if (frame_scheduled) begin
+        symbols_to_frame <= symbols_to_frame - 1'b1;
       end
     end
 
