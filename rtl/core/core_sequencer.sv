@@ -86,7 +86,7 @@ module core_sequencer import seeder_pkg::*; (
   logic [7:0] age    [4];
   logic [1:0] space  [4];
   logic       merged [4];
-  logic [1:0] next_slot, new_slot;
+  logic [1:0] next_slot, new_slot, merge_slot;
   logic       young;
 
   always_comb begin
@@ -160,8 +160,6 @@ module core_sequencer import seeder_pkg::*; (
     end
 
   // merge window, and the pairs that fit before the record
-  logic [1:0] merge_slot;
-
   always_comb begin
     merge_start = 1'b0;
     merge_slot  = '0;

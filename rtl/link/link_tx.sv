@@ -228,6 +228,20 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   assign flushed_word = {12'd0, 1'b1, 11'd0, frame_event};
 
+  localparam logic [16:0] SPLIT_IDLE  = encode_split(1'b1, K28_5);
+  localparam logic [16:0] SPLIT_START = encode_split(1'b1, K27_7);
+  localparam logic [16:0] SPLIT_ZERO  = encode_split(1'b0, 8'h00);
+  logic [1:0]  seed_position;
+  logic [383:0] group_read, group_data;
+  logic        group_ready;
+  logic        crc_invert;
+  logic        marker_append;
+  logic [3:0]  marker_remainder;
+
+  assign append = anchored && remainder < 4'd4;
+  assign marker_remainder = {marker_phase, 1'b0};
+  assign marker_append = marker_remainder < 4'd4;
+
   // frame_next is a register set from the countdown's next state, so that the
   // countdown compare stays out of the symbol path
   always_ff @(posedge sclk) begin
@@ -246,20 +260,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (tx_rst) scheduled_next = 1'b0;
     frame_next <= scheduled_next && countdown_next == 0;
   end
-
-  localparam logic [16:0] SPLIT_IDLE  = encode_split(1'b1, K28_5);
-  localparam logic [16:0] SPLIT_START = encode_split(1'b1, K27_7);
-  localparam logic [16:0] SPLIT_ZERO  = encode_split(1'b0, 8'h00);
-  logic [1:0]  seed_position;
-  logic [383:0] group_read, group_data;
-  logic        group_ready;
-  logic        crc_invert;
-  logic        marker_append;
-  logic [3:0]  marker_remainder;
-
-  assign append = anchored && remainder < 4'd4;
-  assign marker_remainder = {marker_phase, 1'b0};
-  assign marker_append = marker_remainder < 4'd4;
 
   assign group_read = seed_memory[{frame_tag[1:0], seed_position}];
 
