@@ -68,6 +68,8 @@ module seed_merger import seeder_pkg::*; (
 
   // Every pick moves its list's head, also past the list's end. The head has
   // room for the 32 picks of one event, so it cannot wrap back into the list.
+  // The heads return to zero while no merge runs, which keeps the pair count
+  // off their enables.
   always_comb begin
     logic ahead [ENGINES][ENGINES];
     logic next_ahead [ENGINES][ENGINES];
@@ -125,9 +127,7 @@ module seed_merger import seeder_pkg::*; (
         logic [5:0] plus1, plus2;
         plus1 = head[e] + 6'd1;
         plus2 = head[e] + 6'd2;
-        if (pair == last_pair)
-          head[e] <= '0;
-        else if (take_first[e] && (take_second[e] || take_next[e]))
+        if (take_first[e] && (take_second[e] || take_next[e]))
           head[e] <= plus2;
         else if (take_first[e] || take_second[e])
           head[e] <= plus1;
@@ -143,6 +143,8 @@ module seed_merger import seeder_pkg::*; (
           key1_held[e] <= key1[e];
         end
       end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) head[e] <= '0;
     end
   end
 
