@@ -222,7 +222,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        seed_late;
   logic [15:0] frame_event;
   logic        record_present, header_present;
-  logic [7:0]  header_byte [LANES];
+  logic [7:0]  record_byte [LANES], flushed_byte [LANES];
   logic        frame_next;
   logic [39:0] flushed_word;
 
@@ -267,13 +267,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   always_ff @(posedge sclk) begin
     record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
                       group_written(write_link, {frame_tag, 2'd0});
+    // both header bytes are kept and record_present picks one, so the record
+    // check stays off the byte registers
     for (int i = 0; i < LANES; i++) begin
       logic [64:0] header;
       header = header_memory[frame_tag[1:0]];
-      if (running_sync[2] && header[64] && group_written(write_link, {frame_tag, 2'd0}))
-        header_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
-      else
-        header_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
+      record_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
+      flushed_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
     end
     group_ready <= group_written(write_link, {frame_tag, seed_position});
     group_data <= group_read;
@@ -312,7 +312,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       else if (!in_frame)
         symbol_byte[i] = K28_5;
       else if (symbol_is_header)
-        symbol_byte[i] = header_byte[i];
+        symbol_byte[i] = record_present ? record_byte[i] : flushed_byte[i];
       else if (symbol_starts_seed)
         symbol_byte[i] = group_data[48 * i + 40 +: 8] & {8{frame_valid}};
       else if (symbol_is_seed)
