@@ -15,21 +15,24 @@ Results
 =========  =====  =====  =======  ===========  ==========  =========================================
 Unit       LUT4   FF     DPR16X4  COMB cells   Fmax (MHz)  Worst path
 =========  =====  =====  =======  ===========  ==========  =========================================
-router     8039   1756   840      13189 (15%)  113.5       slice stage: captured wire number to a
-                                                           queue rank, 8.8 ns
-merger     17786  4733   0        18410 (22%)  85.4        check stage: registered lookup bits
+router     8050   1756   840      13200 (15%)  112.5       slice stage: captured wire number to a
+                                                           queue rank
+merger     17793  4779   0        18459 (22%)  76.3        check stage: registered lookup bits
                                                            through both keeps to the slot
-                                                           position, 11.7 ns
+                                                           position, 13.1 ns
 =========  =====  =====  =======  ===========  ==========  =========================================
 
 ::
 
-    hit_router:  Info: Max frequency for clock 'clk': 113.52 MHz (PASS at 107.00 MHz)
-    seed_merger: Warning: Max frequency for clock 'clk': 85.43 MHz (FAIL at 107.00 MHz)
+    hit_router:  Info: Max frequency for clock 'clk': 112.46 MHz (PASS at 107.00 MHz)
+    seed_merger: Warning: Max frequency for clock 'clk': 76.27 MHz (FAIL at 107.00 MHz)
 
-The router passes at 107 MHz. The merger fails it and meets the 80 MHz core
-clock with 0.8 ns to spare on its worst path, before the engines and the
-rest of the design share the fabric. COMB cells include the LUTs that
+The router passes at 107 MHz. The merger fails it and now the 80 MHz core
+clock as well (13.1 ns on a 12.5 ns period). The previous version, placed
+again with the same options, still gives 85.43 MHz, so the loss comes with
+the merge changes below, although its worst path is the check stage, whose
+logic they did not change. The merger has no margin at 80 MHz and needs
+work before the engines and the rest of the design share the fabric. COMB cells include the LUTs that
 nextpnr spends on the write ports of distributed RAM. The router's 840
 DPR16X4 hold the queue entries, five banks of 8 x 25 bits per queue.
 
@@ -110,6 +113,28 @@ The fourth row was limited by the order stage (13.4 ns from a held bucket
 key through the pick to the head register), which had not been the worst
 path before, and the fifth row shortened it.
 
+The engines deliver their results up to 28 cycles after test cycle 39 in
+the top-level cases, where the schedule allowed 18, so the merge no longer
+starts at a fixed cycle. It starts when every engine has reported (from
+core cycle 108 on, at the latest at 148), runs only the pairs that hold
+seeds and fit before the record, and shows its result at the record strobe
+(``publish``) in core cycle 152. The runs below are of the merger with these
+changes, one seed each.
+
+==========================================================  ==========
+Merger change                                               Fmax (MHz)
+==========================================================  ==========
+pair count from the seeds, publish may take the last check  81.4
+publish a cycle after the last check                        79.1
+heads cleared while idle, off the pair count (this version)  76.3
+==========================================================  ==========
+
+The first row put the check stage in front of ``position_out``. The second
+had the order stage as its worst path (12.65 ns from a held key to a head
+enable, where the head now also cleared at the variable last pair), and
+the third took the pair count off the head enables. Its worst path is the
+check stage again.
+
 Not checked
 -----------
 
@@ -117,7 +142,8 @@ Out of context, nextpnr times only register to register paths, so the paths
 from the receivers' registers into the router's capture stage and from the
 engines' result registers into the merger's order stage are not timed here.
 The order stage reads the engines' bucket fields combinationally in its
-first cycle. Each run used one placer seed. The merger takes 18410 COMB
+first cycle. Each run used one placer seed, and of the merger changes above
+only the first reached 80 MHz. The merger takes 18459 COMB
 cells, most of them in the eight 16-to-1 head multiplexers of 72 bits and
 the two banks of 32 words. Whether the core fits next to four engines has
 not been checked.

@@ -25,16 +25,20 @@ holds two receive banks.
 ==============  ============  ======  ===  ========  ===============  ===============
 Module          TRELLIS_COMB  FF      EBR  LUT RAM   sclk (160 MHz)   clk_core (107)
 ==============  ============  ======  ===  ========  ===============  ===============
-link_rx_bank    9531          5203    6    0         134.6 MHz        160.6 MHz
-link_tx         5215          1867    0    117       131.5 MHz        169.8 MHz
+link_rx_bank    10204         5274    6    0         123.5 MHz        164.8 MHz
+link_tx         5138          1883    0    117       129.9 MHz        111.4 MHz
 ==============  ============  ======  ===  ========  ===============  ===============
 
 Both modules meet the core target and run above their 120 MHz operating
-frequency, but neither reaches the 160 MHz target, so the target fails. Over
-the last runs the same logic gave between 131 and 139 MHz depending on small
-netlist changes and the seed, so the margin at 120 MHz is about 10 % out of
-context and will shrink once the modules sit among the rest of the design.
-The two receive banks together take 19 062 of the 83 640 logic cells.
+frequency, but neither reaches the 160 MHz target, so the target fails. The
+receive bank's worst path is the unchanged delay scan (8.10 ns against
+7.43 ns before), so its loss is placement. Earlier runs of the same logic
+gave between 131 and 139 MHz, the spread between seeds and small netlist
+changes is about 10 %, and the margin at 120 MHz is not secured out of
+context. The two receive banks together take 20 408 of the 83 640 logic
+cells. The transmitter figures come from the same synthesis and placement
+options as ``make link-ooc`` (seed 1), run by hand after the last change of
+the next section, and ``make link-ooc`` was not repeated after it.
 
 The receive hit outputs come straight from the deskew RAM output registers
 through one valid gate. An out-of-context run does not time paths to the
@@ -112,6 +116,50 @@ The 113 MHz step is not a regression of the decoder: with the lookup made
 parallel, the adders that computed the window phases became the worst path,
 and registering them gave the next figure.
 
+Sync, slot cut and record timing
+--------------------------------
+
+The top-level testbench showed three faults at the first sync, whose slot
+marker comes in the middle of a slot of the free-running slot timing. The
+transmitter kept sending the frame that had started on the old grid, so the
+next frame waited for it and the following ones slid back into place by two
+symbols per frame (events 60 to 64 were 90 down to 10 bits late). A frame
+that is due now cuts off the frame in progress. The receivers lost the cut
+slot's status and positions, so the deskew progress of every lane stopped
+until its slot tag came round again (all lanes flagged for about 15 events).
+A lane now drops the cut slot's frame or skip at such a marker (one that comes
+before the slot's last link cycle), and the bank steps the lane's position
+and status progress through the rest of the cut slot, one step per link cycle,
+writing a missing status. By our count the next slot's first hit reaches
+the bank about 12 link cycles after the marker at the earliest, and the
+step-through takes at most 10, so the order holds with two cycles to spare.
+
+The record writer now writes the header and the first seed group in the
+cycle of ``tx_record_valid`` and moves its Gray progress in the same edge as
+the write, which lets the record come two core cycles later. The loopback
+passes with the record in core cycle 154 and fails at 155 (152 and 153
+before). The frame countdown compare went into a register (``frame_next``),
+because cutting a frame put it into the seed symbol path.
+
+======================================  ===========  ============
+Change (seed 1)                         link_tx      link_rx_bank
+======================================  ===========  ============
+before                                  131.5 MHz    134.6 MHz
+frame cut with a combinational due bit  112.7 MHz
+status read register, fill by compare                126.2 MHz
+due bit registered, fill by equality    114.6 MHz    123.5 MHz
+same netlist, seed 2                    125.1 MHz
+record check off the header bytes       129.9 MHz
+same netlist, seed 2                    140.3 MHz
+======================================  ===========  ============
+
+The previous transmitter placed again with seed 1 still gives 131.5 MHz.
+Its worst path, from the header LUT RAM through the record check to the
+reset of the header byte register, took 8.73 ns after the writer change.
+The header bytes of the record and of a flushed frame are now both
+registered and ``record_present`` picks one in the symbol multiplexer, so
+the check ends at ``record_present`` alone.
+
 Clock crossings
 ---------------
 
@@ -134,7 +182,8 @@ Signal                                 From, to         Synchronisation
 ``write_gray`` per lane, 7 bits        link RX, core    Gray count, two flip-flops
 ``status_gray`` per lane, 4 bits       link RX, core    Gray count, two flip-flops
 deskew DP16KD (write sclk, read core)  link RX, core    read only behind the synchronised write progress
-lane status store (flip-flops)         link RX, core    read only behind the synchronised status progress
+lane status store (flip-flops)         link RX, core    read into ``status_buffer_read`` only behind the
+                                                        synchronised status progress
 ``link_ready`` (transmit buffer)       link TX, core    two flip-flops, cleared by the core-side reset
 ``core_running`` (transmit buffer)     core, link TX    three flip-flops, cleared by the link-side reset
 ``write_gray``, 6 bits                 core, link TX    Gray count, two flip-flops, then a register for
@@ -149,6 +198,12 @@ IDDRX2F, ODDRX2F                       eclk, sclk       inside the primitive, EC
 user. ``lane_enable``, ``rx_read_start`` and the record inputs are used on the
 core side only.
 
+``scripts/check_crossings.py`` on these reports lists one crossing per
+clock pair in each direction. It marks all four as unclassified, because
+the out-of-context clock names (``sclk``) are not in its rules. The receive
+bank's core-side endpoint is now ``status_buffer_read``, where it was
+``rx_status`` before.
+
 Not checked
 -----------
 
@@ -157,6 +212,10 @@ Not checked
   and not timed.
 * The crossings above are not timed by nextpnr, and the routed-delay check of
   the slot marker window was not run with these modules.
-* Only two placer seeds were tried, and they differ by about 5 %.
+* Only seed 1 was run for the receive bank, and seeds 1 and 2 for the
+  transmitter after the changes above.
+* The step-through of a cut slot is exercised only by the top-level
+  testbench at its first sync. The loopback has no sync, and the two-cycle
+  margin against the next slot's first hit is counted, not simulated.
 * The receive hit outputs are combinational from the RAM output registers and
   are not timed here.
