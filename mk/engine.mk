@@ -31,15 +31,6 @@ engine-test: $(ENGINE_MODELS)
 	else tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest || status=1; fi; \
 	exit $$status
 
-# the engine vectors of the first efficiency run's rules, which the RTL follows
-ENGINE_FIRST_RULES := 6992206
-
-.PHONY: engine-test-first-rules
-engine-test-first-rules: $(ENGINE_MODELS)
-	rm -rf $(ENGINE_BUILD)/first_rules && mkdir -p $(ENGINE_BUILD)/first_rules
-	git archive $(ENGINE_FIRST_RULES) tests/cases | tar -x -C $(ENGINE_BUILD)/first_rules
-	$(MAKE) engine-test ENGINE_CASES=$(ENGINE_BUILD)/first_rules/tests/cases
-
 # out of context, both variants side by side
 engine-ooc:
 	$(MAKE) -j 2 engine-ooc-A engine-ooc-B

@@ -1,7 +1,8 @@
 // Circle lane: tests one pair per cycle and prepares its candidate for the queue.
-// The eight drift-side combinations are tested in parallel and the one with the
-// smallest |R| (lowest index on a tie) is kept. The stereo predictions and the
-// layer 3 slot window follow, and the candidate is written to the queue in the seventh cycle.
+// The eight drift-side combinations are tested in parallel and the two passing ones with the
+// smallest |R| (lowest index on a tie) are kept as combinations 0 and 1. The stereo
+// predictions of both and the layer 3 slot window over their union follow, and the candidate
+// is written to the queue in the seventh cycle.
 module engine_circle import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -35,21 +36,22 @@ module engine_circle import seeder_pkg::*; #(
   // circle result, visible from the fourth cycle
   output logic               found,
 
-  // candidate, seventh cycle
+  // candidate, seventh cycle; combination 1 is valid with cand_two
   output logic               cand_valid,
-  output logic [2:0]         cand_signs,
-  output logic signed [9:0]  cand_r,
-  output logic signed [11:0] cand_k,
+  output logic               cand_two,
+  output logic [2:0]         cand_signs [2],
+  output logic signed [9:0]  cand_r [2],
+  output logic signed [11:0] cand_k [2],
   output hit_id_t            cand_inner_id,
   output hit_id_t            cand_outer_id,
   output hit_id_t            cand_middle_id,
   output logic signed [6:0]  cand_low,
-  output logic [5:0]         cand_low_frac,
-  output logic signed [7:0]  cand_base1,
-  output logic [5:0]         cand_frac1,
-  output logic signed [7:0]  cand_base3,
-  output logic [5:0]         cand_frac3,
-  output logic [31:0]        cand_mask,
+  output logic [7:0]         cand_low_frac [2],
+  output logic signed [7:0]  cand_base1 [2],
+  output logic [5:0]         cand_frac1 [2],
+  output logic signed [7:0]  cand_base3 [2],
+  output logic [5:0]         cand_frac3 [2],
+  output logic [35:0]        cand_mask,
   output logic [5:0]         cand_cycles,
   output logic [5:0]         cand_cycle
 );
@@ -128,72 +130,68 @@ module engine_circle import seeder_pkg::*; #(
     end
   end
 
-  // smallest |R|, lowest index on a tie: every pair is compared at once, so the winner is
-  // found in one compare level instead of three
-  logic       best_pass;
-  logic [2:0] best_index;
-  logic [7:0] winner;
-  logic signed [9:0]  best_r;
-  logic signed [11:0] best_k;
+  // the first two passing combinations by |R|, then index; a combination is beaten by every
+  // passing one ahead of it, so the first has none ahead and the second exactly one
+  logic               best_pass, second_pass;
+  logic [2:0]         best_index, second_index;
+  logic signed [9:0]  best_r, second_r;
+  logic signed [11:0] best_k, second_k;
 
   always_comb begin
-    logic no_greater [8][8];
-    for (int i = 0; i < 8; i++)
-      for (int j = 0; j < 8; j++)
-        no_greater[i][j] = c3_abs_r[i] <= c3_abs_r[j];
+    logic [7:0] ahead [8];
+    logic [7:0] first, second;
     for (int i = 0; i < 8; i++) begin
-      winner[i] = c3_pass[i];
-      for (int j = 0; j < 8; j++) begin
-        if (j < i && c3_pass[j] && no_greater[j][i])
-          winner[i] = 1'b0;
-        if (j > i && c3_pass[j] && !no_greater[i][j])
-          winner[i] = 1'b0;
-      end
+      for (int j = 0; j < 8; j++)
+        ahead[i][j] = c3_pass[j] && ((j < i) ? c3_abs_r[j] <= c3_abs_r[i]
+                                             : (j > i) && c3_abs_r[j] < c3_abs_r[i]);
+      first[i]  = c3_pass[i] && ahead[i] == 8'd0;
+      second[i] = c3_pass[i] && ahead[i] != 8'd0 && (ahead[i] & (ahead[i] - 8'd1)) == 8'd0;
     end
-    best_pass  = |c3_pass;
-    best_index = '0;
-    best_r     = '0;
-    best_k     = '0;
-    for (int i = 0; i < 8; i++)
-      if (winner[i]) begin
+    best_pass    = |c3_pass;
+    second_pass  = |second;
+    best_index   = '0;
+    best_r       = '0;
+    best_k       = '0;
+    second_index = '0;
+    second_r     = '0;
+    second_k     = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (first[i]) begin
         best_index = best_index | 3'(i);
         best_r     = best_r | c3_r[i];
         best_k     = best_k | c3_k[i];
       end
+      if (second[i]) begin
+        second_index = second_index | 3'(i);
+        second_r     = second_r | c3_r[i];
+        second_k     = second_k | c3_k[i];
+      end
+    end
   end
 
-  logic               c4_valid;
-  logic [2:0]         c4_signs;
-  logic signed [9:0]  c4_r;
-  logic signed [11:0] c4_k;
+  logic               c4_valid, c4_two;
+  logic [2:0]         c4_signs [2];
+  logic signed [9:0]  c4_r [2];
+  logic signed [11:0] c4_k [2];
   hit_id_t            c4_inner_id, c4_outer_id, c4_middle_id;
   logic [4:0]         c4_d2, c4_rho;
   logic [5:0]         c4_cycle;
 
   always_ff @(posedge clk) begin
-    c4_valid    <= c3_valid && best_pass && !rst;
-    c4_signs    <= best_index;
-    c4_r        <= best_r;
-    c4_k        <= best_k;
-    c4_inner_id <= c3_inner_id;
-    c4_outer_id <= c3_outer_id;
+    c4_valid     <= c3_valid && best_pass && !rst;
+    c4_two       <= second_pass;
+    c4_signs     <= '{best_index, second_index};
+    c4_r         <= '{best_r, second_r};
+    c4_k         <= '{best_k, second_k};
+    c4_inner_id  <= c3_inner_id;
+    c4_outer_id  <= c3_outer_id;
     c4_middle_id <= c3_middle_id;
-    c4_d2       <= c3_d2;
-    c4_rho      <= c3_rho;
-    c4_cycle    <= c3_cycle;
+    c4_d2        <= c3_d2;
+    c4_rho       <= c3_rho;
+    c4_cycle     <= c3_cycle;
   end
 
   assign found = c4_valid;
-
-  // stereo predictions
-  logic               c5_valid;
-  logic [2:0]         c5_signs;
-  logic signed [9:0]  c5_r;
-  logic signed [11:0] c5_k;
-  hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
-  logic signed [13:0] c5_q [3];
-  logic signed [13:0] c5_q2_low;
-  logic [5:0]         c5_cycle;
 
   // the shifted terms of G*K + H*R + 256*p2 are reduced with carry-save adders and one
   // carry-propagate add, a chain of adders would not fit the cycle
@@ -240,23 +238,27 @@ module engine_circle import seeder_pkg::*; #(
   endfunction
 
   // carry-save terms in one cycle, the final additions in the next
-  logic               cs_valid;
-  logic [2:0]         cs_signs;
-  logic signed [9:0]  cs_r;
-  logic signed [11:0] cs_k;
+  logic               cs_valid, cs_two;
+  logic [2:0]         cs_signs [2];
+  logic signed [9:0]  cs_r [2];
+  logic signed [11:0] cs_k [2];
   hit_id_t            cs_inner_id, cs_outer_id, cs_middle_id;
-  logic [47:0]        cs_q [3];
-  logic [47:0]        cs_q2_low;
+  logic [47:0]        cs_q [2][3];
+  logic [47:0]        cs_q2_low [2];
   logic [5:0]         cs_cycle;
 
   always_ff @(posedge clk) begin
-    logic signed [13:0] p2;
-    p2 = 14'(64 * c4_rho + 32) + (c4_signs[1] ? -14'(c4_d2) : 14'(c4_d2));
-    for (int s = 0; s < 3; s++)
-      cs_q[s] <= prediction(pred_g(s), pred_h(VARIANT, s), c4_k, c4_r, 24'(p2) <<< 8);
-    // offset by 32 cells so that the window index below needs no addition
-    cs_q2_low    <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k, c4_r, (24'(p2) - 24'(TOL_W2) + 24'd2048) <<< 8);
+    for (int c = 0; c < 2; c++) begin
+      logic signed [13:0] p2;
+      p2 = 14'(64 * c4_rho + 32) + (c4_signs[c][1] ? -14'(c4_d2) : 14'(c4_d2));
+      for (int s = 0; s < 3; s++)
+        cs_q[c][s] <= prediction(pred_g(s), pred_h(VARIANT, s), c4_k[c], c4_r[c], 24'(p2) <<< 8);
+      // offset by 32 cells so that the window index below needs no addition
+      cs_q2_low[c] <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k[c], c4_r[c],
+                                 (24'(p2) - 24'(TOL_W2) + 24'd2048) <<< 8);
+    end
     cs_valid     <= c4_valid && !rst;
+    cs_two       <= c4_two;
     cs_signs     <= c4_signs;
     cs_r         <= c4_r;
     cs_k         <= c4_k;
@@ -266,15 +268,27 @@ module engine_circle import seeder_pkg::*; #(
     cs_cycle     <= c4_cycle;
   end
 
+  logic               c5_valid, c5_two;
+  logic [2:0]         c5_signs [2];
+  logic signed [9:0]  c5_r [2];
+  logic signed [11:0] c5_k [2];
+  hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
+  logic signed [13:0] c5_q [2][3];
+  logic signed [13:0] c5_q2_low [2];
+  logic [5:0]         c5_cycle;
+
   always_ff @(posedge clk) begin
     logic signed [23:0] sum;
-    for (int s = 0; s < 3; s++) begin
-      sum = cs_q[s][47:24] + cs_q[s][23:0];
-      c5_q[s] <= 14'(sum >>> 8);
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < 3; s++) begin
+        sum = cs_q[c][s][47:24] + cs_q[c][s][23:0];
+        c5_q[c][s] <= 14'(sum >>> 8);
+      end
+      sum = cs_q2_low[c][47:24] + cs_q2_low[c][23:0];
+      c5_q2_low[c] <= 14'(sum >>> 8);
     end
-    sum = cs_q2_low[47:24] + cs_q2_low[23:0];
-    c5_q2_low    <= 14'(sum >>> 8);
     c5_valid     <= cs_valid && !rst;
+    c5_two       <= cs_two;
     c5_signs     <= cs_signs;
     c5_r         <= cs_r;
     c5_k         <= cs_k;
@@ -284,45 +298,58 @@ module engine_circle import seeder_pkg::*; #(
     c5_cycle     <= cs_cycle;
   end
 
-  // layer 3 window, cells low .. low + 15
-  logic [191:0] padded_valid;
+  // Layer 3 window over both combinations, 16 to 18 cells from the lower start. The two
+  // predictions of Q2 lie at most 88 u apart, so the starts differ by at most two cells.
+  logic [255:0] padded_valid;
 
   always_comb begin
     padded_valid = '0;
     for (int c = 0; c < 64; c++)
-      padded_valid[2*(c + 16) +: 2] = stereo_valid[c];
+      padded_valid[2*(c + 24) +: 2] = stereo_valid[c];
   end
 
   logic signed [6:0]  c6_low;
-  logic [5:0]         c6_low_frac;
-  logic [31:0]        c6_mask;
-  logic               c6_valid;
-  logic [2:0]         c6_signs;
-  logic signed [9:0]  c6_r;
-  logic signed [11:0] c6_k;
+  logic [7:0]         c6_low_frac [2];
+  logic [35:0]        c6_mask;
+  logic               c6_valid, c6_two;
+  logic [2:0]         c6_signs [2];
+  logic signed [9:0]  c6_r [2];
+  logic signed [11:0] c6_k [2];
   hit_id_t            c6_inner_id, c6_outer_id, c6_middle_id;
-  logic signed [13:0] c6_q [3];
+  logic signed [13:0] c6_q [2][3];
   logic [5:0]         c6_cycle;
 
   always_ff @(posedge clk) begin
-    logic signed [13:0] index;
-    index = c5_q2_low >>> 6;
-    // slots of cells -32 .. 63 with zeros outside the slice, shifted down to the window
-    if (index < 14'sd0 || index > 14'sd79)
+    logic signed [13:0] index [2];
+    logic signed [13:0] low_index, high_index, shift;
+    logic [35:0]        cells;
+    index[0] = c5_q2_low[0] >>> 6;
+    index[1] = c5_two ? (c5_q2_low[1] >>> 6) : index[0];
+    low_index  = (index[1] < index[0]) ? index[1] : index[0];
+    high_index = (index[1] < index[0]) ? index[0] : index[1];
+    cells = '0;
+    for (int c = 0; c < 18; c++)
+      if (14'(c) <= 14'sd15 + high_index - low_index)
+        cells[2*c +: 2] = 2'b11;
+    // slots of cells -40 .. 87 with zeros outside the slice, shifted down to the window
+    shift = low_index + 14'sd8;
+    if (shift < 14'sd0 || shift > 14'sd100)
       c6_mask <= '0;
     else
-      c6_mask <= 32'(padded_valid >> (7'(index) * 2));
-    c6_low      <= 7'(index - 14'sd32);
-    c6_low_frac <= c5_q2_low[5:0];
-    c6_valid    <= c5_valid && !rst;
-    c6_signs    <= c5_signs;
-    c6_r        <= c5_r;
-    c6_k        <= c5_k;
-    c6_inner_id <= c5_inner_id;
-    c6_outer_id <= c5_outer_id;
+      c6_mask <= 36'(padded_valid >> (8'(shift) * 2)) & cells;
+    c6_low <= 7'(low_index - 14'sd32);
+    for (int c = 0; c < 2; c++)
+      c6_low_frac[c] <= {2'(index[c] - low_index), c5_q2_low[c][5:0]};
+    c6_valid     <= c5_valid && !rst;
+    c6_two       <= c5_two;
+    c6_signs     <= c5_signs;
+    c6_r         <= c5_r;
+    c6_k         <= c5_k;
+    c6_inner_id  <= c5_inner_id;
+    c6_outer_id  <= c5_outer_id;
     c6_middle_id <= c5_middle_id;
-    c6_q        <= c5_q;
-    c6_cycle    <= c5_cycle;
+    c6_q         <= c5_q;
+    c6_cycle     <= c5_cycle;
   end
 
   // population count as a balanced tree; a running sum would build a carry chain per bit
@@ -337,21 +364,24 @@ module engine_circle import seeder_pkg::*; #(
   endfunction
 
   // line unit cycles and the layer 1 and 5 cell bases
-  logic signed [14:0] sum12, sum23;
+  logic signed [14:0] sum12 [2], sum23 [2];
 
   always_comb begin
     logic [5:0] n;
     n = 6'(ones(128'(c6_mask)));
     cand_cycles = (n == 6'd0) ? 6'd1 : n;
-    sum12 = 15'(c6_q[0]) + 15'(c6_q[1]) - 15'(TOL_12 + 63);
-    sum23 = 15'(c6_q[1]) + 15'(c6_q[2]) - 15'(TOL_23 + 63);
+    for (int c = 0; c < 2; c++) begin
+      sum12[c] = 15'(c6_q[c][0]) + 15'(c6_q[c][1]) - 15'(TOL_12 + 63);
+      sum23[c] = 15'(c6_q[c][1]) + 15'(c6_q[c][2]) - 15'(TOL_23 + 63);
+      cand_base1[c] = 8'(sum12[c] >>> 6);
+      cand_frac1[c] = sum12[c][5:0];
+      cand_base3[c] = 8'(sum23[c] >>> 6);
+      cand_frac3[c] = sum23[c][5:0];
+    end
   end
 
-  assign cand_base1     = 8'(sum12 >>> 6);
-  assign cand_frac1     = sum12[5:0];
-  assign cand_base3     = 8'(sum23 >>> 6);
-  assign cand_frac3     = sum23[5:0];
   assign cand_valid     = c6_valid;
+  assign cand_two       = c6_two;
   assign cand_signs     = c6_signs;
   assign cand_r         = c6_r;
   assign cand_k         = c6_k;

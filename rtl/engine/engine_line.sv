@@ -1,26 +1,28 @@
 // Line unit: looks for the stereo hits of one candidate, one layer 3 slot per cycle.
-// For each slot and side we read four layer 1 cells and three layer 5 cells around the
-// predicted positions, keep the first four solutions of each layer, form the 32 line
-// residuals M and keep the smallest. The best match over all slots becomes the seed.
+// For each slot, side and combination we read four layer 1 cells and three layer 5 cells
+// around the predicted positions, keep the first four solutions of each layer, form the 64
+// line residuals M with their scores S and keep the smallest S. The best match over all slots
+// becomes the seed and takes the sides, R and K of its combination.
 module engine_line import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
   input  logic               clk,
   input  logic               rst,
 
-  // candidate start
+  // candidate start, combination 1 valid with start_two
   input  logic               start,
   input  logic [1:0]         start_space,
-  input  logic [4:0]         start_index,
+  input  logic [5:0]         start_index,
+  input  logic               start_two,
   input  logic signed [6:0]  start_low,
-  input  logic [5:0]         start_low_frac,
-  input  logic signed [7:0]  start_base1,
-  input  logic [5:0]         start_frac1,
-  input  logic signed [7:0]  start_base3,
-  input  logic [5:0]         start_frac3,
-  input  logic [31:0]        start_mask,
-  input  logic signed [9:0]  start_r,
-  input  logic [2:0]         start_signs,
+  input  logic [7:0]         start_low_frac [2],
+  input  logic signed [7:0]  start_base1 [2],
+  input  logic [5:0]         start_frac1 [2],
+  input  logic signed [7:0]  start_base3 [2],
+  input  logic [5:0]         start_frac3 [2],
+  input  logic [35:0]        start_mask,
+  input  logic signed [9:0]  start_r [2],
+  input  logic [2:0]         start_signs [2],
   input  hit_id_t            start_ids [3],
 
   // layer 3 slot data, one cycle after the address
@@ -28,11 +30,11 @@ module engine_line import seeder_pkg::*; #(
   input  hit_id_t            layer3_id,
   input  logic [4:0]         layer3_d,
 
-  // layer 1 and 5 drift distances, banked by cell mod 4, read in the same cycle
-  output logic [5:0]         layer1_row [4],
-  input  logic [4:0]         layer1_d [4][2],
-  output logic [5:0]         layer5_row [4],
-  input  logic [4:0]         layer5_d [4][2],
+  // layer 1 and 5 drift distances per combination, banked by cell mod 4, read in the same cycle
+  output logic [5:0]         layer1_row [2][4],
+  input  logic [4:0]         layer1_d [2][4][2],
+  output logic [5:0]         layer5_row [2][4],
+  input  logic [4:0]         layer5_d [2][4][2],
   input  logic [1:0]         layer1_valid [64],
   input  logic [1:0]         layer5_valid [64],
 
@@ -44,7 +46,7 @@ module engine_line import seeder_pkg::*; #(
 
   // seed
   output logic               seed_valid,
-  output logic [4:0]         seed_index,
+  output logic [5:0]         seed_index,
   output logic [3:0]         seed_bucket,
   output hit_id_t            seed_ids [6],
   output logic [21:0]        seed_fields,
@@ -55,25 +57,29 @@ module engine_line import seeder_pkg::*; #(
   localparam logic signed [10:0] LIMIT_W2 = 11'(TOL_W2);
   localparam logic signed [10:0] LIMIT_12 = 11'(TOL_12);
   localparam logic signed [10:0] LIMIT_23 = 11'(TOL_23);
-  // T_L of the first efficiency run's rules; the package now holds the revised value
-  localparam logic signed [12:0] LIMIT_L  = 13'sd640;
+  localparam logic signed [12:0] LIMIT_L  = 13'(TOL_L);
 
   typedef struct packed {
     logic [1:0]        space;
-    logic [4:0]        index;
-    logic [5:0]        low_frac;
-    logic [5:0]        frac1;
-    logic [5:0]        frac3;
-    logic [6:0]        r_cost;
-    logic [2:0]        signs;
+    logic [5:0]        index;
+    logic              two;
+    logic [1:0][7:0]   low_frac;
+    logic [1:0][5:0]   frac1;
+    logic [1:0][5:0]   frac3;
+    logic [1:0][7:0]   r_cost;
+    logic [1:0][2:0]   signs;
     hit_id_t           inner, middle, outer;
   } info_t;
 
+  function automatic logic [7:0] r_cost(logic signed [9:0] r);
+    return 8'(((r[9] ? 10'(-r) : 10'(r)) << $clog2(CR)) >> 2);
+  endfunction
+
   // candidate registers
   info_t             info;
-  logic [5:0]        first_index;      // layer 3 cell index of window cell 0
-  logic signed [7:0] reach1, reach3;   // layer 1 and 5 base cells less window cell 0
-  logic [31:0]       mask;
+  logic [5:0]        first_index;         // layer 3 cell index of window cell 0
+  logic signed [7:0] reach1 [2], reach3 [2];   // layer 1 and 5 base cells less window cell 0
+  logic [35:0]       mask;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -81,53 +87,58 @@ module engine_line import seeder_pkg::*; #(
     else if (start) begin
       mask        <= start_mask;
       first_index <= 6'(start_low + 7'sd16);
-      reach1      <= start_base1 - 8'(start_low);
-      reach3      <= start_base3 - 8'(start_low);
-      info  <= '{space: start_space, index: start_index, low_frac: start_low_frac, frac1: start_frac1,
-                 frac3: start_frac3, r_cost: 7'(((start_r[9] ? 10'(-start_r) : 10'(start_r)) << $clog2(CR)) >> 2),
-                 signs: start_signs,
-                 inner: start_ids[0], middle: start_ids[1], outer: start_ids[2]};
+      for (int c = 0; c < 2; c++) begin
+        reach1[c] <= start_base1[c] - 8'(start_low);
+        reach3[c] <= start_base3[c] - 8'(start_low);
+      end
+      info <= '{space: start_space, index: start_index, two: start_two,
+                low_frac: {start_low_frac[1], start_low_frac[0]},
+                frac1: {start_frac1[1], start_frac1[0]}, frac3: {start_frac3[1], start_frac3[0]},
+                r_cost: {r_cost(start_r[1]), r_cost(start_r[0])},
+                signs: {start_signs[1], start_signs[0]},
+                inner: start_ids[0], middle: start_ids[1], outer: start_ids[2]};
     end else
-      mask <= mask & ~(mask & (~mask + 32'd1));
+      mask <= mask & ~(mask & (~mask + 36'd1));
   end
 
   // slot select
-  logic [31:0]       lowest;
-  logic [4:0]        slot_number;
+  logic [35:0]       lowest;
+  logic [5:0]        slot_number;
 
   always_comb begin
-    lowest = mask & (~mask + 32'd1);
+    lowest = mask & (~mask + 36'd1);
     slot_number = '0;
-    for (int j = 0; j < 32; j++)
+    for (int j = 0; j < 36; j++)
       if (lowest[j])
-        slot_number = slot_number | 5'(j);
+        slot_number = slot_number | 6'(j);
   end
 
-  assign layer3_addr = {info.space, first_index + 6'(slot_number[4:1]), slot_number[0]};
+  assign layer3_addr = {info.space, first_index + 6'(slot_number[5:1]), slot_number[0]};
 
   logic              s1_valid, s1_last;
   info_t             s1_info;
-  logic [3:0]        s1_offset;
-  logic signed [7:0] s1_c1, s1_c5;
+  logic [4:0]        s1_offset;
+  logic signed [7:0] s1_c1 [2], s1_c5 [2];
 
   always_ff @(posedge clk) begin
-    s1_valid  <= !rst && (mask != 32'd0);
-    s1_last   <= (mask & ~lowest) == 32'd0;
+    s1_valid  <= !rst && (mask != 36'd0);
+    s1_last   <= (mask & ~lowest) == 36'd0;
     s1_info   <= info;
-    s1_offset <= slot_number[4:1];
-    s1_c1     <= reach1 - 8'(slot_number[4:1]);
-    s1_c5     <= reach3 - 8'(slot_number[4:1]);
+    s1_offset <= slot_number[5:1];
+    for (int c = 0; c < 2; c++) begin
+      s1_c1[c] <= reach1[c] - 8'(slot_number[5:1]);
+      s1_c5[c] <= reach3[c] - 8'(slot_number[5:1]);
+    end
   end
 
-  // layer 1 and 5 cells c .. c + 3, rotated out of the banks
-  logic [4:0] cells1_d [4][2];
-  logic [1:0] cells1_v [4];
-  logic [4:0] cells5_d [4][2];
-  logic [1:0] cells5_v [4];
+  // layer 1 and 5 cells c .. c + 3 of each combination, rotated out of the banks
+  logic [4:0] cells1_d [2][4][2];
+  logic [1:0] cells1_v [2][4];
+  logic [4:0] cells5_d [2][4][2];
+  logic [1:0] cells5_v [2][4];
 
   // slots of cells -4 .. 67, zeros outside the slice
   logic [143:0] padded1, padded5;
-  logic [7:0]   window1, window5;
 
   always_comb begin
     padded1 = '0;
@@ -139,91 +150,94 @@ module engine_line import seeder_pkg::*; #(
   end
 
   always_comb begin
-    logic signed [8:0] first1, first5, cell_at;
-    first1 = 9'(s1_c1) + 9'sd16;
-    first5 = 9'(s1_c5) + 9'sd16;
-    for (int k = 0; k < 4; k++) begin
-      cell_at = first1 + 9'(((k - int'(first1[1:0])) & 3));
-      layer1_row[k] = {s1_info.space, cell_at[5:2]};
-      cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
-      layer5_row[k] = {s1_info.space, cell_at[5:2]};
-    end
-    window1 = (first1 < -9'sd4 || first1 > 9'sd64) ? 8'd0 : 8'(padded1 >> (8'(first1 + 9'sd4) * 2));
-    window5 = (first5 < -9'sd4 || first5 > 9'sd64) ? 8'd0 : 8'(padded5 >> (8'(first5 + 9'sd4) * 2));
-    for (int j = 0; j < 4; j++) begin
-      cell_at = first1 + 9'(j);
-      cells1_d[j] = layer1_d[cell_at[1:0]];
-      cells1_v[j] = window1[2*j +: 2];
-      cell_at = first5 + 9'(j);
-      cells5_d[j] = layer5_d[cell_at[1:0]];
-      cells5_v[j] = window5[2*j +: 2];
+    for (int c = 0; c < 2; c++) begin
+      logic signed [8:0] first1, first5, cell_at;
+      logic [7:0]        window1, window5;
+      first1 = 9'(s1_c1[c]) + 9'sd16;
+      first5 = 9'(s1_c5[c]) + 9'sd16;
+      for (int k = 0; k < 4; k++) begin
+        cell_at = first1 + 9'(((k - int'(first1[1:0])) & 3));
+        layer1_row[c][k] = {s1_info.space, cell_at[5:2]};
+        cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
+        layer5_row[c][k] = {s1_info.space, cell_at[5:2]};
+      end
+      window1 = (first1 < -9'sd4 || first1 > 9'sd64) ? 8'd0 : 8'(padded1 >> (8'(first1 + 9'sd4) * 2));
+      window5 = (first5 < -9'sd4 || first5 > 9'sd64) ? 8'd0 : 8'(padded5 >> (8'(first5 + 9'sd4) * 2));
+      for (int j = 0; j < 4; j++) begin
+        cell_at = first1 + 9'(j);
+        cells1_d[c][j] = layer1_d[c][cell_at[1:0]];
+        cells1_v[c][j] = window1[2*j +: 2];
+        cell_at = first5 + 9'(j);
+        cells5_d[c][j] = layer5_d[c][cell_at[1:0]];
+        cells5_v[c][j] = window5[2*j +: 2];
+      end
     end
   end
 
   logic              s2_valid, s2_last;
   info_t             s2_info;
-  logic [3:0]        s2_offset;
-  logic signed [7:0] s2_c1, s2_c5;
-  logic [4:0]        s2_d1 [4][2];
-  logic [1:0]        s2_v1 [4];
-  logic [4:0]        s2_d5 [3][2];
-  logic [1:0]        s2_v5 [3];
+  logic signed [7:0] s2_c1 [2], s2_c5 [2];
+  logic [4:0]        s2_d1 [2][4][2];
+  logic [1:0]        s2_v1 [2][4];
+  logic [4:0]        s2_d5 [2][3][2];
+  logic [1:0]        s2_v5 [2][3];
   logic [4:0]        s2_d2;
   hit_id_t           s2_id2;
-  logic signed [10:0] s2_base12 [4], s2_low12 [4], s2_high12 [4], s2_nlow12 [4], s2_nhigh12 [4];
-  logic signed [10:0] s2_base23 [3], s2_low23 [3], s2_high23 [3], s2_nlow23 [3], s2_nhigh23 [3];
-  logic signed [10:0] s2_wbase, s2_wlow, s2_whigh, s2_nwlow, s2_nwhigh;
+  logic signed [10:0] s2_base12 [2][4], s2_low12 [2][4], s2_high12 [2][4], s2_nlow12 [2][4], s2_nhigh12 [2][4];
+  logic signed [10:0] s2_base23 [2][3], s2_low23 [2][3], s2_high23 [2][3], s2_nlow23 [2][3], s2_nhigh23 [2][3];
+  logic signed [10:0] s2_wbase [2], s2_wlow [2], s2_whigh [2], s2_nwlow [2], s2_nwhigh [2];
 
   always_ff @(posedge clk) begin
     logic signed [10:0] base;
     s2_valid  <= s1_valid && !rst;
     s2_last   <= s1_last;
     s2_info   <= s1_info;
-    s2_offset <= s1_offset;
     s2_c1     <= s1_c1;
     s2_c5     <= s1_c5;
     s2_d1     <= cells1_d;
     s2_d2     <= layer3_d;
     s2_id2    <= layer3_id;
-    for (int k = 0; k < 4; k++) begin
-      base = -11'sd39 - 11'(s1_info.frac1) + 11'(64 * k);
-      s2_base12[k] <= base;
-      s2_low12[k]  <= -LIMIT_12 - base;
-      s2_high12[k] <= LIMIT_12 - base;
-      s2_nlow12[k]  <= base - LIMIT_12;
-      s2_nhigh12[k] <= base + LIMIT_12;
-    end
-    for (int k = 0; k < 3; k++) begin
-      base = -11'sd27 - 11'(s1_info.frac3) + 11'(64 * k);
-      s2_base23[k] <= base;
-      s2_low23[k]  <= -LIMIT_23 - base;
-      s2_high23[k] <= LIMIT_23 - base;
-      s2_nlow23[k]  <= base - LIMIT_23;
-      s2_nhigh23[k] <= base + LIMIT_23;
-    end
-    base = -11'sd448 - 11'(s1_info.low_frac) + 11'(64 * s1_offset);
-    s2_wbase  <= base;
-    s2_wlow   <= -LIMIT_W2 - base;
-    s2_whigh  <= LIMIT_W2 - base;
-    s2_nwlow  <= base - LIMIT_W2;
-    s2_nwhigh <= base + LIMIT_W2;
     s2_v1     <= cells1_v;
-    for (int j = 0; j < 3; j++) begin
-      s2_d5[j] <= cells5_d[j];
-      s2_v5[j] <= cells5_v[j];
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        base = -11'sd39 - 11'(s1_info.frac1[c]) + 11'(64 * k);
+        s2_base12[c][k]  <= base;
+        s2_low12[c][k]   <= -LIMIT_12 - base;
+        s2_high12[c][k]  <= LIMIT_12 - base;
+        s2_nlow12[c][k]  <= base - LIMIT_12;
+        s2_nhigh12[c][k] <= base + LIMIT_12;
+      end
+      for (int k = 0; k < 3; k++) begin
+        base = -11'sd27 - 11'(s1_info.frac3[c]) + 11'(64 * k);
+        s2_base23[c][k]  <= base;
+        s2_low23[c][k]   <= -LIMIT_23 - base;
+        s2_high23[c][k]  <= LIMIT_23 - base;
+        s2_nlow23[c][k]  <= base - LIMIT_23;
+        s2_nhigh23[c][k] <= base + LIMIT_23;
+      end
+      base = -11'sd448 - 11'(s1_info.low_frac[c]) + 11'(64 * s1_offset);
+      s2_wbase[c]  <= base;
+      s2_wlow[c]   <= -LIMIT_W2 - base;
+      s2_whigh[c]  <= LIMIT_W2 - base;
+      s2_nwlow[c]  <= base - LIMIT_W2;
+      s2_nwhigh[c] <= base + LIMIT_W2;
+      for (int j = 0; j < 3; j++) begin
+        s2_d5[c][j] <= cells5_d[c][j];
+        s2_v5[c][j] <= cells5_v[c][j];
+      end
     end
   end
 
-  // E12, E23 and the layer 3 side window
+  // E12, E23 and the layer 3 side window, per combination and side
   logic              s3_valid, s3_last;
   info_t             s3_info;
-  logic signed [7:0] s3_c1, s3_c5;
+  logic signed [7:0] s3_c1 [2], s3_c5 [2];
   hit_id_t           s3_id2;
-  logic [15:0]       s3_pass1 [2];
-  logic [11:0]       s3_pass5 [2];
-  logic signed [6:0] s3_e12 [2][16];
-  logic signed [5:0] s3_e23 [2][12];
-  logic signed [9:0] s3_w2 [2];
+  logic [15:0]       s3_pass1 [2][2];
+  logic [11:0]       s3_pass5 [2][2];
+  logic signed [6:0] s3_e12 [2][2][16];
+  logic signed [5:0] s3_e23 [2][2][12];
+  logic signed [9:0] s3_w2 [2][2];
 
   // the window tests compare d2 + d and d2 - d against bounds prepared one stage earlier
   // (negated for the minus side of d2), so one addition sits in front of each compare
@@ -236,47 +250,52 @@ module engine_line import seeder_pkg::*; #(
     s3_c5    <= s2_c5;
     s3_id2   <= s2_id2;
     d2 = 11'(s2_d2);
-    s3_w2[0] <= 10'(s2_wbase + d2);
-    s3_w2[1] <= 10'(s2_wbase - d2);
-    for (int side = 0; side < 2; side++) begin
-      logic side_ok;
-      side_ok = (side == 0) ? (d2 >= s2_wlow) && (d2 <= s2_whigh) : (d2 >= s2_nwlow) && (d2 <= s2_nwhigh);
-      for (int k = 0; k < 4; k++)
-        for (int slot = 0; slot < 2; slot++)
-          for (int s1 = 0; s1 < 2; s1++) begin
-            logic signed [10:0] drift, e;
-            logic               inside_window;
-            sum        = d2 + 11'(s2_d1[k][slot]);
-            difference = d2 - 11'(s2_d1[k][slot]);
-            drift = (s1 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
-            if (side == 0) begin
-              e = s2_base12[k] + drift;
-              inside_window = (drift >= s2_low12[k]) && (drift <= s2_high12[k]);
-            end else begin
-              e = s2_base12[k] - drift;
-              inside_window = (drift >= s2_nlow12[k]) && (drift <= s2_nhigh12[k]);
+    for (int c = 0; c < 2; c++) begin
+      s3_w2[c][0] <= 10'(s2_wbase[c] + d2);
+      s3_w2[c][1] <= 10'(s2_wbase[c] - d2);
+      for (int side = 0; side < 2; side++) begin
+        logic side_ok;
+        side_ok = (side == 0) ? (d2 >= s2_wlow[c]) && (d2 <= s2_whigh[c])
+                              : (d2 >= s2_nwlow[c]) && (d2 <= s2_nwhigh[c]);
+        if (c == 1 && !s2_info.two)
+          side_ok = 1'b0;
+        for (int k = 0; k < 4; k++)
+          for (int slot = 0; slot < 2; slot++)
+            for (int s1 = 0; s1 < 2; s1++) begin
+              logic signed [10:0] drift, e;
+              logic               inside_window;
+              sum        = d2 + 11'(s2_d1[c][k][slot]);
+              difference = d2 - 11'(s2_d1[c][k][slot]);
+              drift = (s1 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
+              if (side == 0) begin
+                e = s2_base12[c][k] + drift;
+                inside_window = (drift >= s2_low12[c][k]) && (drift <= s2_high12[c][k]);
+              end else begin
+                e = s2_base12[c][k] - drift;
+                inside_window = (drift >= s2_nlow12[c][k]) && (drift <= s2_nhigh12[c][k]);
+              end
+              s3_e12[c][side][4*k + 2*slot + s1]   <= e[6:0];
+              s3_pass1[c][side][4*k + 2*slot + s1] <= side_ok && s2_v1[c][k][slot] && inside_window;
             end
-            s3_e12[side][4*k + 2*slot + s1]   <= e[6:0];
-            s3_pass1[side][4*k + 2*slot + s1] <= side_ok && s2_v1[k][slot] && inside_window;
-          end
-      for (int k = 0; k < 3; k++)
-        for (int slot = 0; slot < 2; slot++)
-          for (int s3 = 0; s3 < 2; s3++) begin
-            logic signed [10:0] drift, e;
-            logic               inside_window;
-            sum        = d2 + 11'(s2_d5[k][slot]);
-            difference = d2 - 11'(s2_d5[k][slot]);
-            drift = (s3 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
-            if (side == 0) begin
-              e = s2_base23[k] + drift;
-              inside_window = (drift >= s2_low23[k]) && (drift <= s2_high23[k]);
-            end else begin
-              e = s2_base23[k] - drift;
-              inside_window = (drift >= s2_nlow23[k]) && (drift <= s2_nhigh23[k]);
+        for (int k = 0; k < 3; k++)
+          for (int slot = 0; slot < 2; slot++)
+            for (int s3 = 0; s3 < 2; s3++) begin
+              logic signed [10:0] drift, e;
+              logic               inside_window;
+              sum        = d2 + 11'(s2_d5[c][k][slot]);
+              difference = d2 - 11'(s2_d5[c][k][slot]);
+              drift = (s3 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
+              if (side == 0) begin
+                e = s2_base23[c][k] + drift;
+                inside_window = (drift >= s2_low23[c][k]) && (drift <= s2_high23[c][k]);
+              end else begin
+                e = s2_base23[c][k] - drift;
+                inside_window = (drift >= s2_nlow23[c][k]) && (drift <= s2_nhigh23[c][k]);
+              end
+              s3_e23[c][side][4*k + 2*slot + s3]   <= e[5:0];
+              s3_pass5[c][side][4*k + 2*slot + s3] <= side_ok && s2_v5[c][k][slot] && inside_window;
             end
-            s3_e23[side][4*k + 2*slot + s3]   <= e[5:0];
-            s3_pass5[side][4*k + 2*slot + s3] <= side_ok && s2_v5[k][slot] && inside_window;
-          end
+      end
     end
   end
 
@@ -303,15 +322,15 @@ module engine_line import seeder_pkg::*; #(
 
   logic              s3b_valid, s3b_last;
   info_t             s3b_info;
-  logic signed [7:0] s3b_c1, s3b_c5;
+  logic signed [7:0] s3b_c1 [2], s3b_c5 [2];
   hit_id_t           s3b_id2;
-  logic signed [9:0] s3b_w2 [2];
-  logic [15:0]       s3b_pass1 [2];
-  logic [11:0]       s3b_pass5 [2];
-  logic signed [6:0] s3b_e12 [2][16];
-  logic signed [5:0] s3b_e23 [2][12];
-  logic [4:0]        s3b_ahead1 [2][17];
-  logic [4:0]        s3b_ahead5 [2][13];
+  logic signed [9:0] s3b_w2 [2][2];
+  logic [15:0]       s3b_pass1 [2][2];
+  logic [11:0]       s3b_pass5 [2][2];
+  logic signed [6:0] s3b_e12 [2][2][16];
+  logic signed [5:0] s3b_e23 [2][2][12];
+  logic [4:0]        s3b_ahead1 [2][2][17];
+  logic [4:0]        s3b_ahead5 [2][2][13];
 
   always_ff @(posedge clk) begin
     s3b_valid <= s3_valid && !rst;
@@ -325,99 +344,96 @@ module engine_line import seeder_pkg::*; #(
     s3b_pass5 <= s3_pass5;
     s3b_e12   <= s3_e12;
     s3b_e23   <= s3_e23;
-    for (int side = 0; side < 2; side++) begin
-      for (int n = 0; n <= 16; n++)
-        s3b_ahead1[side][n] <= ahead_count(s3_pass1[side], n);
-      for (int n = 0; n <= 12; n++)
-        s3b_ahead5[side][n] <= ahead_count({4'b0, s3_pass5[side]}, n);
-    end
+    for (int c = 0; c < 2; c++)
+      for (int side = 0; side < 2; side++) begin
+        for (int n = 0; n <= 16; n++)
+          s3b_ahead1[c][side][n] <= ahead_count(s3_pass1[c][side], n);
+        for (int n = 0; n <= 12; n++)
+          s3b_ahead5[c][side][n] <= ahead_count({4'b0, s3_pass5[c][side]}, n);
+      end
   end
 
-  // keep the first four solutions per layer and side
+  // keep the first four solutions per layer, combination and side
   logic              s4_valid, s4_last;
   info_t             s4_info;
-  logic signed [7:0] s4_c1, s4_c5;
   hit_id_t           s4_id2;
-  logic signed [9:0] s4_w2 [2];
-  logic [3:0]        s4_keep1 [2];
-  logic [3:0]        s4_keep5 [2];
-  logic signed [6:0] s4_e12 [2][4];
-  logic signed [5:0] s4_e23 [2][4];
-  logic [8:0]        s4_addr1 [2][4];
-  logic [8:0]        s4_addr5 [2][4];
-  logic [5:0]        s4_cut;
+  logic signed [9:0] s4_w2 [2][2];
+  logic [3:0]        s4_keep1 [2][2];
+  logic [3:0]        s4_keep5 [2][2];
+  logic signed [6:0] s4_e12 [2][2][4];
+  logic signed [5:0] s4_e23 [2][2][4];
+  logic [8:0]        s4_addr1 [2][2][4];
+  logic [8:0]        s4_addr5 [2][2][4];
+  logic [6:0]        s4_cut;
 
   always_ff @(posedge clk) begin
-    logic [5:0] cut;
+    logic [6:0] cut;
     s4_valid <= s3b_valid && !rst;
     s4_last  <= s3b_last;
     s4_info  <= s3b_info;
-    s4_c1    <= s3b_c1;
-    s4_c5    <= s3b_c5;
     s4_id2   <= s3b_id2;
     s4_w2    <= s3b_w2;
     cut = '0;
-    for (int side = 0; side < 2; side++) begin
-      logic [3:0]        keep1, keep5;
-      logic signed [6:0] e12 [4];
-      logic signed [5:0] e23 [4];
-      logic [3:0]        source1 [4], source5 [4];
-      if (s3b_ahead1[side][16] > 5'd4)
-        cut = cut + 6'(s3b_ahead1[side][16]) - 6'd4;
-      if (s3b_ahead5[side][12] > 5'd4)
-        cut = cut + 6'(s3b_ahead5[side][12]) - 6'd4;
-      for (int i = 0; i < 4; i++) begin
-        keep1[i]   = 1'b0;
-        keep5[i]   = 1'b0;
-        e12[i]     = '0;
-        e23[i]     = '0;
-        source1[i] = '0;
-        source5[i] = '0;
-        for (int n = 0; n < 16; n++)
-          if (s3b_pass1[side][n] && s3b_ahead1[side][n] == 5'(i)) begin
-            keep1[i]   = 1'b1;
-            e12[i]     = e12[i] | s3b_e12[side][n];
-            source1[i] = source1[i] | 4'(n);
-          end
-        for (int n = 0; n < 12; n++)
-          if (s3b_pass5[side][n] && s3b_ahead5[side][n] == 5'(i)) begin
-            keep5[i]   = 1'b1;
-            e23[i]     = e23[i] | s3b_e23[side][n];
-            source5[i] = source5[i] | 4'(n);
-          end
+    for (int c = 0; c < 2; c++)
+      for (int side = 0; side < 2; side++) begin
+        logic [3:0]        keep1, keep5;
+        logic signed [6:0] e12 [4];
+        logic signed [5:0] e23 [4];
+        logic [3:0]        source1 [4], source5 [4];
+        if (s3b_ahead1[c][side][16] > 5'd4)
+          cut = cut + 7'(s3b_ahead1[c][side][16]) - 7'd4;
+        if (s3b_ahead5[c][side][12] > 5'd4)
+          cut = cut + 7'(s3b_ahead5[c][side][12]) - 7'd4;
+        for (int i = 0; i < 4; i++) begin
+          keep1[i]   = 1'b0;
+          keep5[i]   = 1'b0;
+          e12[i]     = '0;
+          e23[i]     = '0;
+          source1[i] = '0;
+          source5[i] = '0;
+          for (int n = 0; n < 16; n++)
+            if (s3b_pass1[c][side][n] && s3b_ahead1[c][side][n] == 5'(i)) begin
+              keep1[i]   = 1'b1;
+              e12[i]     = e12[i] | s3b_e12[c][side][n];
+              source1[i] = source1[i] | 4'(n);
+            end
+          for (int n = 0; n < 12; n++)
+            if (s3b_pass5[c][side][n] && s3b_ahead5[c][side][n] == 5'(i)) begin
+              keep5[i]   = 1'b1;
+              e23[i]     = e23[i] | s3b_e23[c][side][n];
+              source5[i] = source5[i] | 4'(n);
+            end
+        end
+        s4_keep1[c][side] <= keep1;
+        s4_keep5[c][side] <= keep5;
+        s4_e12[c][side]   <= e12;
+        s4_e23[c][side]   <= e23;
+        for (int i = 0; i < 4; i++) begin
+          s4_addr1[c][side][i] <= {s3b_info.space, 6'(s3b_c1[c] + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
+          s4_addr5[c][side][i] <= {s3b_info.space, 6'(s3b_c5[c] + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
+        end
       end
-      s4_keep1[side] <= keep1;
-      s4_keep5[side] <= keep5;
-      s4_e12[side]   <= e12;
-      s4_e23[side]   <= e23;
-      for (int i = 0; i < 4; i++) begin
-        s4_addr1[side][i] <= {s3b_info.space, 6'(s3b_c1 + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
-        s4_addr5[side][i] <= {s3b_info.space, 6'(s3b_c5 + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
-      end
-    end
-    s4_cut <= s3b_valid ? cut : 6'd0;
+    s4_cut <= s3b_valid ? cut : 7'd0;
   end
 
-  // line residual terms
+  // line residual terms and the E23 part of the score
   logic              s5_valid, s5_last;
   info_t             s5_info;
-  logic signed [7:0] s5_c1, s5_c5;
   hit_id_t           s5_id2;
-  logic signed [9:0] s5_w2 [2];
-  logic [3:0]        s5_keep1 [2];
-  logic [3:0]        s5_keep5 [2];
-  logic signed [5:0] s5_e23 [2][4];
-  logic [8:0]        s5_addr1 [2][4];
-  logic [8:0]        s5_addr5 [2][4];
-  logic signed [11:0] s5_term1 [2][4];
-  logic signed [11:0] s5_term5 [2][4];
+  logic signed [9:0] s5_w2 [2][2];
+  logic [3:0]        s5_keep1 [2][2];
+  logic [3:0]        s5_keep5 [2][2];
+  logic signed [5:0] s5_e23 [2][2][4];
+  logic [8:0]        s5_addr1 [2][2][4];
+  logic [8:0]        s5_addr5 [2][2][4];
+  logic signed [11:0] s5_term1 [2][2][4];
+  logic signed [11:0] s5_term5 [2][2][4];
+  logic [10:0]       s5_z [2][2][4];
 
   always_ff @(posedge clk) begin
     s5_valid   <= s4_valid && !rst;
     s5_last    <= s4_last;
     s5_info    <= s4_info;
-    s5_c1      <= s4_c1;
-    s5_c5      <= s4_c5;
     s5_id2     <= s4_id2;
     s5_w2      <= s4_w2;
     s5_keep1   <= s4_keep1;
@@ -425,56 +441,64 @@ module engine_line import seeder_pkg::*; #(
     s5_e23     <= s4_e23;
     s5_addr1   <= s4_addr1;
     s5_addr5   <= s4_addr5;
-    for (int side = 0; side < 2; side++)
-      for (int i = 0; i < 4; i++) begin
-        s5_term1[side][i] <= (12'(s4_e12[side][i]) <<< 4) + (12'(s4_e12[side][i]) <<< 2) + 12'(s4_e12[side][i]);
-        s5_term5[side][i] <= (12'(s4_e23[side][i]) <<< 5) + (12'(s4_e23[side][i]) <<< 3) + 12'(s4_e23[side][i]);
-      end
+    for (int c = 0; c < 2; c++)
+      for (int side = 0; side < 2; side++)
+        for (int i = 0; i < 4; i++) begin
+          logic signed [6:0] e12;
+          logic signed [5:0] e23;
+          e12 = s4_e12[c][side][i];
+          e23 = s4_e23[c][side][i];
+          s5_term1[c][side][i] <= (12'(e12) <<< 4) + (12'(e12) <<< 2) + 12'(e12);
+          s5_term5[c][side][i] <= (12'(e23) <<< 5) + (12'(e23) <<< 3) + 12'(e23);
+          s5_z[c][side][i]     <= 11'(e23[5] ? 6'(-e23) : 6'(e23)) << 5;
+        end
   end
 
-  // matches, index side * 16 + layer 1 entry * 4 + layer 5 entry
+  // matches, index side * 32 + combination * 16 + layer 1 entry * 4 + layer 5 entry, so the
+  // index follows the order that breaks ties
   logic              s6_valid, s6_last;
   info_t             s6_info;
-  logic signed [7:0] s6_c1, s6_c5;
   hit_id_t           s6_id2;
-  logic signed [9:0] s6_w2 [2];
-  logic signed [5:0] s6_e23 [2][4];
-  logic [8:0]        s6_addr1 [2][4];
-  logic [8:0]        s6_addr5 [2][4];
-  logic [31:0]       s6_match;
-  logic [10:0]       s6_abs [32];
+  logic signed [9:0] s6_w2 [2][2];
+  logic signed [5:0] s6_e23 [2][2][4];
+  logic [8:0]        s6_addr1 [2][2][4];
+  logic [8:0]        s6_addr5 [2][2][4];
+  logic [63:0]       s6_match;
+  logic [10:0]       s6_score [64];
 
   always_ff @(posedge clk) begin
     logic signed [12:0] m;
     s6_valid   <= s5_valid && !rst;
     s6_last    <= s5_last;
     s6_info    <= s5_info;
-    s6_c1      <= s5_c1;
-    s6_c5      <= s5_c5;
     s6_id2     <= s5_id2;
     s6_w2      <= s5_w2;
     s6_e23     <= s5_e23;
     s6_addr1   <= s5_addr1;
     s6_addr5   <= s5_addr5;
     for (int side = 0; side < 2; side++)
-      for (int i = 0; i < 4; i++)
-        for (int j = 0; j < 4; j++) begin
-          m = 13'(s5_term1[side][i]) + 13'(s5_term5[side][j]);
-          s6_abs[16*side + 4*i + j]   <= m[12] ? 11'(-m) : 11'(m);
-          s6_match[16*side + 4*i + j] <= s5_keep1[side][i] && s5_keep5[side][j]
-                                         && (m >= -LIMIT_L) && (m <= LIMIT_L);
-        end
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 4; i++)
+          for (int j = 0; j < 4; j++) begin
+            int n;
+            n = 32*side + 16*c + 4*i + j;
+            m = 13'(s5_term1[c][side][i]) + 13'(s5_term5[c][side][j]);
+            s6_score[n] <= (m[12] ? 11'(-m) : 11'(m)) + s5_z[c][side][j];
+            s6_match[n] <= s5_keep1[c][side][i] && s5_keep5[c][side][j]
+                           && (m >= -LIMIT_L) && (m <= LIMIT_L);
+          end
   end
 
-  // smallest |M|, earliest on a tie, in three steps of two compare levels
-  function automatic logic later_wins(logic early_ok, logic [10:0] early_abs, logic late_ok, logic [10:0] late_abs);
-    return late_ok && (!early_ok || late_abs < early_abs);
+  // smallest S, earliest on a tie, in three steps of one compare level
+  function automatic logic later_wins(logic early_ok, logic [10:0] early_score, logic late_ok,
+                                      logic [10:0] late_score);
+    return late_ok && (!early_ok || late_score < early_score);
   endfunction
 
   typedef struct packed {
     logic        ok;
-    logic [10:0] abs_m;
-    logic [4:0]  pick;
+    logic [10:0] score;
+    logic [5:0]  pick;
   } match_t;
 
   // the winner of four is found from their six pairwise compares in one level
@@ -490,9 +514,9 @@ module engine_line import seeder_pkg::*; #(
       logic wins;
       wins = m[i].ok;
       for (int j = 0; j < 4; j++) begin
-        if (j < i && m[j].ok && m[j].abs_m <= m[i].abs_m)
+        if (j < i && m[j].ok && m[j].score <= m[i].score)
           wins = 1'b0;
-        if (j > i && m[j].ok && m[j].abs_m < m[i].abs_m)
+        if (j > i && m[j].ok && m[j].score < m[i].score)
           wins = 1'b0;
       end
       if (wins)
@@ -506,18 +530,18 @@ module engine_line import seeder_pkg::*; #(
   logic              s7c_valid, s7c_last, s8c_valid, s8c_last;
   info_t             s7c_info, s8c_info;
   hit_id_t           s7c_id2, s8c_id2;
-  logic signed [9:0] s7c_w2 [2], s8c_w2 [2];
-  logic signed [5:0] s7c_e23 [2][4], s8c_e23 [2][4];
-  logic [8:0]        s7c_addr1 [2][4], s8c_addr1 [2][4];
-  logic [8:0]        s7c_addr5 [2][4], s8c_addr5 [2][4];
-  match_t            s7_match [8];
-  match_t            s8_match [2];
+  logic signed [9:0] s7c_w2 [2][2], s8c_w2 [2][2];
+  logic signed [5:0] s7c_e23 [2][2][4], s8c_e23 [2][2][4];
+  logic [8:0]        s7c_addr1 [2][2][4], s8c_addr1 [2][2][4];
+  logic [8:0]        s7c_addr5 [2][2][4], s8c_addr5 [2][2][4];
+  match_t            s7_match [16];
+  match_t            s8_match [4];
 
   always_ff @(posedge clk) begin
-    match_t m [32];
-    for (int n = 0; n < 32; n++)
-      m[n] = '{ok: s6_match[n], abs_m: s6_abs[n], pick: 5'(n)};
-    for (int g = 0; g < 8; g++)
+    match_t m [64];
+    for (int n = 0; n < 64; n++)
+      m[n] = '{ok: s6_match[n], score: s6_score[n], pick: 6'(n)};
+    for (int g = 0; g < 16; g++)
       s7_match[g] <= best_of_four(m[4*g], m[4*g+1], m[4*g+2], m[4*g+3]);
     s7c_valid <= s6_valid && !rst;
     s7c_last  <= s6_last;
@@ -530,8 +554,8 @@ module engine_line import seeder_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    s8_match[0] <= best_of_four(s7_match[0], s7_match[1], s7_match[2], s7_match[3]);
-    s8_match[1] <= best_of_four(s7_match[4], s7_match[5], s7_match[6], s7_match[7]);
+    for (int g = 0; g < 4; g++)
+      s8_match[g] <= best_of_four(s7_match[4*g], s7_match[4*g+1], s7_match[4*g+2], s7_match[4*g+3]);
     s8c_valid   <= s7c_valid && !rst;
     s8c_last    <= s7c_last;
     s8c_info    <= s7c_info;
@@ -544,40 +568,25 @@ module engine_line import seeder_pkg::*; #(
 
   // best of the slot, then best of the candidate
   logic              slot_ok;
-  logic [10:0]       slot_abs;
-  logic [4:0]        slot_pick;
-  logic              s7_valid, s7_last;
-  info_t             s7_info;
-  hit_id_t           s7_id2;
-  logic signed [9:0] s7_w2 [2];
-  logic signed [5:0] s7_e23 [2][4];
-  logic [8:0]        s7_addr1 [2][4];
-  logic [8:0]        s7_addr5 [2][4];
+  logic [10:0]       slot_score;
+  logic [5:0]        slot_pick;
 
   always_comb begin
     match_t slot_best;
-    slot_best = later_wins(s8_match[0].ok, s8_match[0].abs_m, s8_match[1].ok, s8_match[1].abs_m)
-              ? s8_match[1] : s8_match[0];
-    slot_ok   = slot_best.ok;
-    slot_abs  = slot_best.abs_m;
-    slot_pick = slot_best.pick;
-    s7_valid  = s8c_valid;
-    s7_last   = s8c_last;
-    s7_info   = s8c_info;
-    s7_id2    = s8c_id2;
-    s7_w2     = s8c_w2;
-    s7_e23    = s8c_e23;
-    s7_addr1  = s8c_addr1;
-    s7_addr5  = s8c_addr5;
+    slot_best  = best_of_four(s8_match[0], s8_match[1], s8_match[2], s8_match[3]);
+    slot_ok    = slot_best.ok;
+    slot_score = slot_best.score;
+    slot_pick  = slot_best.pick;
   end
 
   logic              first_slot;
   logic              update;
-  logic              side;
+  logic              side, combination;
   logic [1:0]        entry1, entry5;
-  logic [6:0]        slot_cost;
+  logic [7:0]        slot_cost;
   logic              best_ok;
-  logic [10:0]       best_abs;
+  logic [10:0]       best_score;
+  logic [2:0]        best_signs;
   logic signed [9:0] best_w2;
   logic signed [5:0] best_e23;
   hit_id_t           best_id2;
@@ -588,40 +597,42 @@ module engine_line import seeder_pkg::*; #(
   info_t             s8_info;
 
   always_comb begin
-    side      = slot_pick[4];
-    entry1    = slot_pick[3:2];
-    entry5    = slot_pick[1:0];
-    update    = s7_valid && (first_slot || later_wins(best_ok, best_abs, slot_ok, slot_abs));
-    slot_cost = s7_info.r_cost + 7'(slot_abs >> 4);
-    id1_addr  = update ? s7_addr1[side][entry1] : best_addr1;
-    id5_addr  = update ? s7_addr5[side][entry5] : best_addr5;
+    side        = slot_pick[5];
+    combination = slot_pick[4];
+    entry1      = slot_pick[3:2];
+    entry5      = slot_pick[1:0];
+    update      = s8c_valid && (first_slot || later_wins(best_ok, best_score, slot_ok, slot_score));
+    slot_cost   = s8c_info.r_cost[combination] + 8'(slot_score >> 4);
+    id1_addr    = update ? s8c_addr1[combination][side][entry1] : best_addr1;
+    id5_addr    = update ? s8c_addr5[combination][side][entry5] : best_addr5;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       first_slot <= 1'b1;
-    else if (s7_valid)
-      first_slot <= s7_last;
+    else if (s8c_valid)
+      first_slot <= s8c_last;
     if (update) begin
       best_ok      <= slot_ok;
-      best_abs     <= slot_abs;
-      best_w2      <= s7_w2[side];
-      best_e23     <= s7_e23[side][entry5];
-      best_id2     <= s7_id2;
+      best_score   <= slot_score;
+      best_signs   <= s8c_info.signs[combination];
+      best_w2      <= s8c_w2[combination][side];
+      best_e23     <= s8c_e23[combination][side][entry5];
+      best_id2     <= s8c_id2;
       best_addr1   <= id1_addr;
       best_addr5   <= id5_addr;
-      best_bucket  <= (slot_cost >> 3) > 7'd15 ? 4'd15 : 4'(slot_cost >> 3);
-      best_quality <= (slot_cost >> 2) > 7'd31 ? 5'd31 : 5'(slot_cost >> 2);
+      best_bucket  <= (slot_cost >> 3) > 8'd15 ? 4'd15 : 4'(slot_cost >> 3);
+      best_quality <= (slot_cost >> 2) > 8'd31 ? 5'd31 : 5'(slot_cost >> 2);
     end
-    s8_done <= s7_valid && s7_last && !rst;
-    s8_info <= s7_info;
+    s8_done <= s8c_valid && s8c_last && !rst;
+    s8_info <= s8c_info;
   end
 
   // seed, with the stereo IDs of layers 1 and 5 straight from the ID memories
   assign seed_valid  = s8_done && best_ok;
   assign seed_index  = s8_info.index;
   assign seed_bucket = best_bucket;
-  assign seed_fields = {s8_info.signs, 8'(best_w2 >>> 2), 6'(best_e23 >>> 1), best_quality};
+  assign seed_fields = {best_signs, 8'(best_w2 >>> 2), 6'(best_e23 >>> 1), best_quality};
   assign seed_ids[0] = s8_info.inner;
   assign seed_ids[1] = s8_info.middle;
   assign seed_ids[2] = s8_info.outer;

@@ -1,8 +1,9 @@
 // Duplicate resolver and ranker of one engine.
 // Seeds are stored by queue index as they arrive, and every arrival updates the rank of
 // each stored seed in (bucket, queue index) order. After the last arrival the first 16
-// ranks are examined STEP at a time and a seed is accepted when it shares no hit ID with
-// an accepted seed.
+// ranks are examined STEP at a time. A seed is accepted when none of its axial hits and at
+// most one of its stereo hits is used by an accepted seed, and a used stereo hit is then
+// replaced by the absent ID 255.
 module engine_rank import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   parameter int ENGINE  = 0,
@@ -13,7 +14,7 @@ module engine_rank import seeder_pkg::*; #(
   input  logic           rst,
 
   input  logic [L-1:0]   seed_valid,
-  input  logic [4:0]     seed_index [L],
+  input  logic [5:0]     seed_index [L],
   input  logic [3:0]     seed_bucket [L],
   input  hit_id_t        seed_ids [L][6],
   input  logic [21:0]    seed_fields [L],
@@ -29,13 +30,15 @@ module engine_rank import seeder_pkg::*; #(
   // order keys of the stored seeds; the seeds themselves sit in one memory per line unit
   localparam int UW = (L > 1) ? $clog2(L) : 1;
 
-  logic [31:0]   stored;
-  logic [3:0]    bucket [32];
-  logic [4:0]    seed_rank [32];
-  logic [UW-1:0] owner [32];
-  logic [5:0]    seed_count;
+  localparam int SEEDS = QUEUE_MAX;
 
-  function automatic logic precedes(logic [3:0] bucket_a, logic [4:0] index_a, logic [3:0] bucket_b, logic [4:0] index_b);
+  logic [SEEDS-1:0] stored;
+  logic [3:0]    bucket [SEEDS];
+  logic [5:0]    seed_rank [SEEDS];
+  logic [UW-1:0] owner [SEEDS];
+  logic [6:0]    seed_count;
+
+  function automatic logic precedes(logic [3:0] bucket_a, logic [5:0] index_a, logic [3:0] bucket_b, logic [5:0] index_b);
     return {bucket_a, index_a} < {bucket_b, index_b};
   endfunction
 
@@ -65,24 +68,24 @@ module engine_rank import seeder_pkg::*; #(
   // arrivals are compared in their first cycle and committed in the second; a seed that
   // arrives while another is being committed is compared with it directly
   logic          land_valid [L];
-  logic [4:0]    land_index [L];
+  logic [5:0]    land_index [L];
   logic [3:0]    land_bucket [L];
-  logic [31:0]   land_ahead [L];        // stored seeds ahead of it
-  logic [31:0]   land_behind [L];       // stored seeds behind it
+  logic [SEEDS-1:0] land_ahead [L];     // stored seeds ahead of it
+  logic [SEEDS-1:0] land_behind [L];    // stored seeds behind it
   logic [L-1:0]  land_ahead_new [L];    // seeds being committed ahead of it
   logic [L-1:0]  land_ahead_group [L];  // seeds of its own cycle ahead of it
   logic [L-1:0]  land_behind_new [L];   // seeds being committed behind it
   logic          commit_valid [L];
-  logic [4:0]    commit_index [L];
+  logic [5:0]    commit_index [L];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       land_valid[n]  <= !rst && !clear && seed_valid[n];
       land_index[n]  <= seed_index[n];
       land_bucket[n] <= seed_bucket[n];
-      for (int q = 0; q < 32; q++) begin
-        land_ahead[n][q]  <= stored[q] && precedes(bucket[q], 5'(q), seed_bucket[n], seed_index[n]);
-        land_behind[n][q] <= stored[q] && precedes(seed_bucket[n], seed_index[n], bucket[q], 5'(q));
+      for (int q = 0; q < SEEDS; q++) begin
+        land_ahead[n][q]  <= stored[q] && precedes(bucket[q], 6'(q), seed_bucket[n], seed_index[n]);
+        land_behind[n][q] <= stored[q] && precedes(seed_bucket[n], seed_index[n], bucket[q], 6'(q));
       end
       for (int m = 0; m < L; m++) begin
         land_ahead_new[n][m]   <= land_valid[m] && precedes(land_bucket[m], land_index[m], seed_bucket[n], seed_index[n]);
@@ -97,30 +100,30 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
-  logic [4:0] land_rank [L];
+  logic [5:0] land_rank [L];
 
   always_comb
     for (int n = 0; n < L; n++)
-      land_rank[n] = 5'(ones(128'({land_ahead_group[n], land_ahead_new[n], land_ahead[n]})));
+      land_rank[n] = 6'(ones(128'({land_ahead_group[n], land_ahead_new[n], land_ahead[n]})));
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stored     <= '0;
       seed_count <= '0;
     end else begin
-      logic [5:0] arrivals;
+      logic [6:0] arrivals;
       arrivals = '0;
       for (int n = 0; n < L; n++)
-        arrivals = arrivals + 6'(land_valid[n]);
+        arrivals = arrivals + 7'(land_valid[n]);
       seed_count <= seed_count + arrivals;
 
-      for (int q = 0; q < 32; q++) begin
+      for (int q = 0; q < SEEDS; q++) begin
         logic         arriving;
         logic [31:0]  later;
         arriving = 1'b0;
         later    = '0;
         for (int n = 0; n < L; n++) begin
-          if (land_valid[n] && land_index[n] == 5'(q)) begin
+          if (land_valid[n] && land_index[n] == 6'(q)) begin
             arriving     = 1'b1;
             stored[q]    <= 1'b1;
             seed_rank[q] <= land_rank[n];
@@ -129,10 +132,10 @@ module engine_rank import seeder_pkg::*; #(
           end
           later[n] = land_valid[n] && land_behind[n][q];
           for (int m = 0; m < L; m++)
-            later[L + L*n + m] = land_valid[n] && commit_valid[m] && commit_index[m] == 5'(q) && land_behind_new[n][m];
+            later[L + L*n + m] = land_valid[n] && commit_valid[m] && commit_index[m] == 6'(q) && land_behind_new[n][m];
         end
         if (!arriving && stored[q])
-          seed_rank[q] <= seed_rank[q] + 5'(ones32(later));
+          seed_rank[q] <= seed_rank[q] + 6'(ones32(later));
       end
     end
   end
@@ -143,7 +146,7 @@ module engine_rank import seeder_pkg::*; #(
   logic [4:0]  position;
 
   logic          pick_hit [STEP];
-  logic [4:0]    pick_index [STEP];
+  logic [5:0]    pick_index [STEP];
   logic [UW-1:0] pick_owner [STEP];
 
   always_ff @(posedge clk) begin
@@ -160,15 +163,15 @@ module engine_rank import seeder_pkg::*; #(
     end
 
     for (int r = 0; r < STEP; r++) begin
-      logic [4:0] target;
-      target = (go ? 5'd0 : position) + 5'(r);
+      logic [5:0] target;
+      target = 6'(go ? 5'd0 : position) + 6'(r);
       pick_hit[r]   <= 1'b0;
       pick_index[r] <= '0;
       pick_owner[r] <= '0;
-      for (int q = 0; q < 32; q++)
+      for (int q = 0; q < SEEDS; q++)
         if (stored[q] && seed_rank[q] == target) begin
           pick_hit[r]   <= go || picking;
-          pick_index[r] <= 5'(q);
+          pick_index[r] <= 6'(q);
           pick_owner[r] <= owner[q];
         end
     end
@@ -182,7 +185,7 @@ module engine_rank import seeder_pkg::*; #(
 
   for (genvar u = 0; u < L; u++) begin : stores
     for (genvar r = 0; r < STEP; r++) begin : ports
-      engine_ram #(.WIDTH(74), .DEPTH(32), .SYNC(0)) seed_store (
+      engine_ram #(.WIDTH(74), .DEPTH(SEEDS), .SYNC(0)) seed_store (
         .clk,
         .write_enable (seed_valid[u]),
         .write_addr   (seed_index[u]),
@@ -212,19 +215,20 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
-  // accepted list
+  // Accepted list. A seed ahead that lost a stereo hit is compared with its full IDs, which
+  // gives the same answer because the lost hit was already used.
   logic         taken [RANK_MAX];
   logic [3:0]   taken_bucket [RANK_MAX];
   hit_id_t      taken_ids [RANK_MAX][6];
   logic [21:0]  taken_fields [RANK_MAX];
   logic [4:0]   taken_count;
 
-  function automatic logic shares(hit_id_t a [6], hit_id_t b [6]);
-    logic s;
-    s = 1'b0;
+  // Hits are compared by position, because a hit ID belongs to one layer. A removed stereo
+  // hit is 255 and never meets a seed from the line units, whose IDs are hit IDs.
+  function automatic logic [5:0] shared(hit_id_t a [6], hit_id_t b [6]);
+    logic [5:0] s;
     for (int k = 0; k < 6; k++)
-      if (a[k] == b[k])
-        s = 1'b1;
+      s[k] = a[k] == b[k];
     return s;
   endfunction
 
@@ -234,9 +238,9 @@ module engine_rank import seeder_pkg::*; #(
   logic [3:0]  check_bucket [STEP];
   hit_id_t     check_ids [STEP][6];
   logic [21:0] check_fields [STEP];
-  logic        conflict_taken [STEP];
-  logic        conflict_ahead [STEP][STEP];
-  logic        conflict_within [STEP][STEP];
+  logic [5:0]  conflict_taken [STEP];
+  logic [5:0]  conflict_ahead [STEP][STEP];
+  logic [5:0]  conflict_within [STEP][STEP];
   logic        accepted_ahead [STEP];
 
   always_ff @(posedge clk) begin
@@ -246,15 +250,15 @@ module engine_rank import seeder_pkg::*; #(
     check_ids    <= exam_ids;
     check_fields <= exam_fields;
     for (int r = 0; r < STEP; r++) begin
-      logic hit;
-      hit = 1'b0;
+      logic [5:0] hit;
+      hit = '0;
       for (int n = 0; n < RANK_MAX; n++)
-        if (taken[n] && shares(taken_ids[n], exam_ids[r]))
-          hit = 1'b1;
+        if (taken[n])
+          hit = hit | shared(taken_ids[n], exam_ids[r]);
       conflict_taken[r] <= hit;
       for (int e = 0; e < STEP; e++) begin
-        conflict_ahead[r][e]  <= shares(check_ids[e], exam_ids[r]);
-        conflict_within[r][e] <= (e < r) && shares(exam_ids[e], exam_ids[r]);
+        conflict_ahead[r][e]  <= shared(check_ids[e], exam_ids[r]);
+        conflict_within[r][e] <= (e < r) ? shared(exam_ids[e], exam_ids[r]) : 6'd0;
       end
     end
   end
@@ -271,18 +275,24 @@ module engine_rank import seeder_pkg::*; #(
       logic [4:0] slot;
       slot = taken_count;
       for (int r = 0; r < STEP; r++) begin
-        accept[r] = check_valid[r] && !conflict_taken[r];
+        logic [5:0] used;
+        hit_id_t    ids [6];
+        used = conflict_taken[r];
         for (int e = 0; e < STEP; e++) begin
-          if (accepted_ahead[e] && conflict_ahead[r][e])
-            accept[r] = 1'b0;
-          if (e < r && accept[e] && conflict_within[r][e])
-            accept[r] = 1'b0;
+          if (accepted_ahead[e])
+            used = used | conflict_ahead[r][e];
+          if (e < r && accept[e])
+            used = used | conflict_within[r][e];
         end
+        accept[r] = check_valid[r] && used[2:0] == 3'b000
+                    && (used[5:3] & (used[5:3] - 3'd1)) == 3'b000;
+        for (int k = 0; k < 6; k++)
+          ids[k] = used[k] ? 8'd255 : check_ids[r][k];
         accepted_ahead[r] <= accept[r];
         if (accept[r]) begin
           taken[slot[3:0]]        <= 1'b1;
           taken_bucket[slot[3:0]] <= check_bucket[r];
-          taken_ids[slot[3:0]]    <= check_ids[r];
+          taken_ids[slot[3:0]]    <= ids;
           taken_fields[slot[3:0]] <= check_fields[r];
           slot = slot + 5'd1;
         end
@@ -307,7 +317,7 @@ module engine_rank import seeder_pkg::*; #(
   end
 
   // valid with load
-  assign rank_overflow = (seed_count > 6'(RANK_MAX)) ? 8'(seed_count - 6'(RANK_MAX)) : 8'd0;
+  assign rank_overflow = (seed_count > 7'(RANK_MAX)) ? 8'(seed_count - 7'(RANK_MAX)) : 8'd0;
 
   assign clear = finishing;
   assign load  = finishing;

@@ -33,10 +33,6 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int P = circle_lanes(VARIANT);
   localparam int L = line_units(VARIANT);
 
-  // The engine follows the seeding rules of the first efficiency run, with a queue of 32
-  // candidates. The package now carries the sizes of the revised rules.
-  localparam int QUEUE_LIMIT = 32;
-
   // physical cycles after test_start of the fixed steps
   localparam int LINE_DELAY   = 7;    // line schedule behind the logical cycle
   localparam int PIPE         = LINE_DELAY;
@@ -284,15 +280,16 @@ module seeding_engine import seeder_pkg::*; #(
 
   logic               found [P];
   logic               pre_valid [P];
-  logic [2:0]         pre_signs [P];
-  logic signed [9:0]  pre_r [P];
-  logic signed [11:0] pre_k [P];
+  logic               pre_two [P];
+  logic [2:0]         pre_signs [P][2];
+  logic signed [9:0]  pre_r [P][2];
+  logic signed [11:0] pre_k [P][2];
   hit_id_t            pre_inner_id [P], pre_outer_id [P], pre_middle_id [P];
   logic signed [6:0]  pre_low [P];
-  logic [5:0]         pre_low_frac [P];
-  logic signed [7:0]  pre_base1 [P], pre_base3 [P];
-  logic [5:0]         pre_frac1 [P], pre_frac3 [P];
-  logic [31:0]        pre_mask [P];
+  logic [7:0]         pre_low_frac [P][2];
+  logic signed [7:0]  pre_base1 [P][2], pre_base3 [P][2];
+  logic [5:0]         pre_frac1 [P][2], pre_frac3 [P][2];
+  logic [35:0]        pre_mask [P];
   logic [5:0]         pre_cycles [P];
   logic [5:0]         pre_cycle [P];
 
@@ -330,6 +327,7 @@ module seeding_engine import seeder_pkg::*; #(
       .stereo_valid    (test_stereo3),
       .found           (found[lane]),
       .cand_valid      (pre_valid[lane]),
+      .cand_two        (pre_two[lane]),
       .cand_signs      (pre_signs[lane]),
       .cand_r          (pre_r[lane]),
       .cand_k          (pre_k[lane]),
@@ -349,18 +347,18 @@ module seeding_engine import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------
-  // candidate queue, entries in lane order, at most QUEUE_LIMIT per event
+  // candidate queue, entries in lane order, at most QUEUE_MAX per event
 
-  logic [5:0] queue_entered;      // candidates offered, saturating at 63 above the limit
+  logic [6:0] queue_entered;      // candidates offered, held at QUEUE_MAX once full
   logic [7:0] queue_overflow;
-  logic [5:0] entry_next [P];
-  logic [5:0] entered_next;
+  logic [6:0] entry_next [P];
+  logic [6:0] entered_next;
   logic [7:0] overflow_next;
-  logic [5:0] entry_d1 [P], entry_d2 [P], entry_d3 [P];
+  logic [6:0] entry_d1 [P], entry_d2 [P], entry_d3 [P];
 
   always_comb begin
     logic [3:0] ahead, total;
-    logic [6:0] offered;
+    logic [7:0] offered;
     total = '0;
     for (int lane = 0; lane < P; lane++)
       total = total + 4'(found[lane]);
@@ -368,13 +366,13 @@ module seeding_engine import seeder_pkg::*; #(
       ahead = '0;
       for (int other = 0; other < lane; other++)
         ahead = ahead + 4'(found[other]);
-      entry_next[lane] = queue_entered + 6'(ahead);
+      entry_next[lane] = queue_entered + 7'(ahead);
     end
-    offered       = 7'(queue_entered) + 7'(total);
-    entered_next  = (offered > 7'(QUEUE_LIMIT)) ? 6'(QUEUE_LIMIT) : 6'(offered);
-    overflow_next = (offered > 7'(QUEUE_LIMIT))
+    offered       = 8'(queue_entered) + 8'(total);
+    entered_next  = (offered > 8'(QUEUE_MAX)) ? 7'(QUEUE_MAX) : 7'(offered);
+    overflow_next = (offered > 8'(QUEUE_MAX))
                   ? ((9'(queue_overflow) + 9'(offered) - 9'(entered_next) > 9'd255) ? 8'd255
-                     : queue_overflow + 8'(offered - 7'(entered_next)))
+                     : queue_overflow + 8'(offered - 8'(entered_next)))
                   : queue_overflow;
   end
 
@@ -392,98 +390,99 @@ module seeding_engine import seeder_pkg::*; #(
   end
 
   typedef struct packed {
+    logic              two;
     logic signed [6:0] low;
-    logic [5:0]        low_frac;
-    logic signed [7:0] base1;
-    logic [5:0]        frac1;
-    logic signed [7:0] base3;
-    logic [5:0]        frac3;
-    logic [31:0]       mask;
-    logic [5:0]        cycles;
-    logic signed [9:0] r;
-    logic [2:0]        signs;
+    logic [1:0][7:0]   low_frac;
+    logic [1:0][7:0]   base1;
+    logic [1:0][5:0]   frac1;
+    logic [1:0][7:0]   base3;
+    logic [1:0][5:0]   frac3;
+    logic [35:0]       mask;
+    logic [1:0][9:0]   r;
+    logic [1:0][2:0]   signs;
     hit_id_t           inner, middle, outer;
   } queue_entry_t;
 
-  // banked by entry mod P: a cycle's candidates fill distinct banks, and the L entries from
-  // head on sit in distinct banks, so every bank needs one write and one read port
+  // Banked by entry mod P, so a cycle's candidates fill distinct banks and each bank needs
+  // one write port. The schedule can start any entries in one cycle, so every line unit
+  // reads its own copy of the banks.
   localparam int BANK_BITS = $clog2(P);
-  localparam int ROWS      = QUEUE_LIMIT / P;
+  localparam int ROWS      = QUEUE_MAX / P;
+  localparam int ROW_BITS  = $clog2(ROWS);
 
   queue_entry_t lane_entry [P];
   logic [P-1:0] lane_write;
   queue_entry_t bank_in [P];
   logic [P-1:0] bank_write;
-  logic [$clog2(ROWS)-1:0] bank_write_row [P];
-  logic [$clog2(ROWS)-1:0] bank_read_row [P];
-  queue_entry_t bank_out [P];
-  queue_entry_t window [L];
-  logic [5:0]   head;
+  logic [ROW_BITS-1:0] bank_write_row [P];
+  logic [5:0]   bank_write_cycles [P];
 
   always_comb begin
     for (int lane = 0; lane < P; lane++) begin
-      lane_write[lane] = pre_valid[lane] && entry_d3[lane] < 6'(QUEUE_LIMIT);
-      lane_entry[lane] = '{low: pre_low[lane], low_frac: pre_low_frac[lane],
-                           base1: pre_base1[lane], frac1: pre_frac1[lane],
-                           base3: pre_base3[lane], frac3: pre_frac3[lane],
-                           mask: pre_mask[lane], cycles: pre_cycles[lane],
-                           r: pre_r[lane], signs: pre_signs[lane],
+      lane_write[lane] = pre_valid[lane] && entry_d3[lane] < 7'(QUEUE_MAX);
+      lane_entry[lane] = '{two: pre_two[lane], low: pre_low[lane],
+                           low_frac: {pre_low_frac[lane][1], pre_low_frac[lane][0]},
+                           base1: {pre_base1[lane][1], pre_base1[lane][0]},
+                           frac1: {pre_frac1[lane][1], pre_frac1[lane][0]},
+                           base3: {pre_base3[lane][1], pre_base3[lane][0]},
+                           frac3: {pre_frac3[lane][1], pre_frac3[lane][0]},
+                           mask: pre_mask[lane],
+                           r: {pre_r[lane][1], pre_r[lane][0]},
+                           signs: {pre_signs[lane][1], pre_signs[lane][0]},
                            inner: pre_inner_id[lane], middle: pre_middle_id[lane],
                            outer: pre_outer_id[lane]};
     end
     for (int b = 0; b < P; b++) begin
-      logic [5:0] entry;
-      bank_write[b]     = 1'b0;
-      bank_in[b]        = '0;
-      bank_write_row[b] = '0;
+      bank_write[b]        = 1'b0;
+      bank_in[b]           = '0;
+      bank_write_row[b]    = '0;
+      bank_write_cycles[b] = '0;
       for (int lane = 0; lane < P; lane++)
         if (lane_write[lane] && entry_d3[lane][BANK_BITS-1:0] == BANK_BITS'(b)) begin
-          bank_write[b]     = 1'b1;
-          bank_in[b]        = bank_in[b] | lane_entry[lane];
-          bank_write_row[b] = bank_write_row[b] | entry_d3[lane][4:BANK_BITS];
+          bank_write[b]        = 1'b1;
+          bank_in[b]           = bank_in[b] | lane_entry[lane];
+          bank_write_row[b]    = bank_write_row[b] | entry_d3[lane][5:BANK_BITS];
+          bank_write_cycles[b] = bank_write_cycles[b] | pre_cycles[lane];
         end
-      entry = head + 6'(BANK_BITS'(BANK_BITS'(b) - head[BANK_BITS-1:0]));
-      bank_read_row[b] = entry[4:BANK_BITS];
-    end
-    for (int k = 0; k < L; k++) begin
-      logic [5:0] entry;
-      entry = head + 6'(k);
-      window[k] = bank_out[entry[BANK_BITS-1:0]];
     end
   end
 
-  for (genvar b = 0; b < P; b++) begin : banks
-    engine_ram #(.WIDTH($bits(queue_entry_t)), .DEPTH(ROWS), .SYNC(0)) queue_bank (
-      .clk, .write_enable(bank_write[b]), .write_addr(bank_write_row[b]), .write_data(bank_in[b]),
-      .read_addr(bank_read_row[b]), .read_data(bank_out[b]));
-  end
+  // line unit cycles of every entry, for the schedule's fit test
+  logic [5:0] entry_cycles [QUEUE_MAX];
 
-  logic [5:0]   queue_written;
+  always_ff @(posedge clk)
+    for (int q = 0; q < QUEUE_MAX; q++)
+      if (bank_write[q % P] && bank_write_row[q % P] == ROW_BITS'(q / P))
+        entry_cycles[q] <= bank_write_cycles[q % P];
+
+  logic [6:0]   queue_written;
   logic [1:0]   queue_bins;
 
   // testbench probe of the queue writes
   logic               probe_write [P];
-  logic [4:0]         probe_index [P];
+  logic [5:0]         probe_index [P];
   logic [5:0]         probe_cycle [P];
   hit_id_t            probe_ids [P][3];
-  logic [2:0]         probe_signs [P];
-  logic signed [9:0]  probe_r [P];
-  logic signed [11:0] probe_k [P];
+  logic               probe_two [P];
+  logic [2:0]         probe_signs [P][2];
+  logic signed [9:0]  probe_r [P][2];
+  logic signed [11:0] probe_k [P][2];
 
   always_ff @(posedge clk) begin
-    logic [5:0] written;
+    logic [6:0] written;
     if (phase[0])
       queue_bins <= test_bins;
-    written = (rst || phase[0]) ? 6'd0 : queue_written;
+    written = (rst || phase[0]) ? 7'd0 : queue_written;
     for (int lane = 0; lane < P; lane++)
-      written = written + 6'(lane_write[lane]);
+      written = written + 7'(lane_write[lane]);
     for (int lane = 0; lane < P; lane++) begin
       probe_write[lane] <= 1'b0;
       if (lane_write[lane]) begin
         probe_write[lane] <= 1'b1;
-        probe_index[lane] <= entry_d3[lane][4:0];
+        probe_index[lane] <= entry_d3[lane][5:0];
         probe_cycle[lane] <= pre_cycle[lane] + 6'(CIRCLE_DELAY);
         probe_ids[lane]   <= '{pre_middle_id[lane], pre_inner_id[lane], pre_outer_id[lane]};
+        probe_two[lane]   <= pre_two[lane];
         probe_signs[lane] <= pre_signs[lane];
         probe_r[lane]     <= pre_r[lane];
         probe_k[lane]     <= pre_k[lane];
@@ -495,68 +494,77 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // line unit schedule, logical cycle T in physical cycle T + LINE_DELAY
 
+  // A free unit starts the first waiting entry that can finish by cycle 39 and drops the ones
+  // ahead of it. An entry that cannot finish now never can later, so every drop is final and
+  // the drops need no count of their own.
   logic        scheduling;
   logic [5:0]  sched_cycle;
-  logic        stopped;
   logic [5:0]  busy [L];
   logic        unit_start [L];
   logic [5:0]  unit_entry [L];
-  logic [2:0]  unit_pick [L];
-  logic [5:0]  head_next;
-  logic        stop_now;
+  logic [6:0]  head;
+  logic [6:0]  head_next;
+  logic [6:0]  started;
+  logic [6:0]  started_next;
 
   always_comb begin
-    logic [2:0] taken;
-    logic       blocked;
-    taken    = '0;
-    blocked  = stopped || !scheduling;
-    stop_now = 1'b0;
+    logic [QUEUE_MAX-1:0] open;
+    logic                 exhausted;
+    for (int q = 0; q < QUEUE_MAX; q++)
+      open[q] = 7'(q) >= head && 7'(q) < queue_written
+                && 7'(sched_cycle) + 7'(entry_cycles[q]) <= 7'(T_TEST);
+    exhausted    = 1'b0;
+    head_next    = head;
+    started_next = started;
     for (int u = 0; u < L; u++) begin
-      logic [5:0] entry;
-      entry = head + 6'(taken);
+      logic found_entry;
       unit_start[u] = 1'b0;
-      unit_entry[u] = entry;
-      unit_pick[u]  = taken;
-      if (busy[u] == 6'd0 && !blocked) begin
-        if (entry < queue_written) begin
-          if (7'(sched_cycle) + 7'(window[taken].cycles) > 7'(T_TEST)) begin
-            stop_now = 1'b1;
-            blocked  = 1'b1;
-          end else begin
-            unit_start[u] = 1'b1;
-            taken = taken + 3'd1;
+      unit_entry[u] = '0;
+      found_entry   = 1'b0;
+      if (busy[u] == 6'd0 && scheduling && !exhausted) begin
+        for (int q = QUEUE_MAX - 1; q >= 0; q--)
+          if (open[q]) begin
+            found_entry   = 1'b1;
+            unit_entry[u] = 6'(q);
           end
-        end else
-          blocked = 1'b1;
+        if (found_entry) begin
+          unit_start[u] = 1'b1;
+          head_next     = 7'(unit_entry[u]) + 7'd1;
+          started_next  = started_next + 7'd1;
+          for (int q = 0; q < QUEUE_MAX; q++)
+            if (7'(q) <= 7'(unit_entry[u]))
+              open[q] = 1'b0;
+        end else begin
+          exhausted = 1'b1;
+          head_next = queue_written;
+        end
       end
     end
-    head_next = head + 6'(taken);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scheduling <= 1'b0;
-      stopped    <= 1'b0;
       head       <= '0;
+      started    <= '0;
       for (int u = 0; u < L; u++)
         busy[u] <= '0;
     end else if (phase[LINE_DELAY - 1]) begin
       scheduling  <= 1'b1;
       sched_cycle <= '0;
-      stopped     <= 1'b0;
       head        <= '0;
+      started     <= '0;
       for (int u = 0; u < L; u++)
         busy[u] <= '0;
     end else if (scheduling) begin
       sched_cycle <= sched_cycle + 6'd1;
       if (sched_cycle == 6'(T_TEST - 1))
         scheduling <= 1'b0;
-      head <= head_next;
-      if (stop_now)
-        stopped <= 1'b1;
+      head    <= head_next;
+      started <= started_next;
       for (int u = 0; u < L; u++)
         if (unit_start[u])
-          busy[u] <= window[unit_pick[u]].cycles - 6'd1;
+          busy[u] <= entry_cycles[unit_entry[u]] - 6'd1;
         else if (busy[u] != 6'd0)
           busy[u] <= busy[u] - 6'd1;
     end
@@ -590,8 +598,9 @@ module seeding_engine import seeder_pkg::*; #(
       line_done <= 1'b0;
       if (phase[LINE_DELAY - 1])
         line_open <= 1'b1;
-      else if (line_open && scheduling && (sched_cycle == 6'(T_TEST - 1) || (arrivals_pipe[QUEUE_DRAIN-1] && units_idle
-                              && (stopped || head == queue_written)))) begin
+      else if (line_open && scheduling && (sched_cycle == 6'(T_TEST - 1)
+                                           || (arrivals_pipe[QUEUE_DRAIN-1] && units_idle
+                                               && head == queue_written))) begin
         line_open <= 1'b0;
         line_done <= 1'b1;
       end
@@ -602,7 +611,7 @@ module seeding_engine import seeder_pkg::*; #(
   // line units
 
   logic [L-1:0] seed_valid;
-  logic [4:0]   seed_index [L];
+  logic [5:0]   seed_index [L];
   logic [3:0]   seed_bucket [L];
   hit_id_t      seed_ids [L][6];
   logic [21:0]  seed_fields [L];
@@ -610,17 +619,38 @@ module seeding_engine import seeder_pkg::*; #(
 
   for (genvar u = 0; u < L; u++) begin : units
     queue_entry_t entry;
+    queue_entry_t bank_out [P];
     logic [8:0]   layer3_addr, id1_addr, id5_addr;
     logic [12:0]  layer3_word;
     hit_id_t      id1_data, id5_data;
-    logic [5:0]   layer1_row [4], layer5_row [4];
-    logic [4:0]   layer1_d [4][2], layer5_d [4][2];
+    logic [5:0]   layer1_row [2][4], layer5_row [2][4];
+    logic [4:0]   layer1_d [2][4][2], layer5_d [2][4][2];
     hit_id_t      start_ids [3];
+    logic [7:0]   start_low_frac [2];
+    logic signed [7:0] start_base1 [2], start_base3 [2];
+    logic [5:0]   start_frac1 [2], start_frac3 [2];
+    logic signed [9:0] start_r [2];
+    logic [2:0]   start_signs [2];
 
-    assign entry = window[unit_pick[u]];
+    for (genvar b = 0; b < P; b++) begin : banks
+      engine_ram #(.WIDTH($bits(queue_entry_t)), .DEPTH(ROWS), .SYNC(0)) queue_bank (
+        .clk, .write_enable(bank_write[b]), .write_addr(bank_write_row[b]), .write_data(bank_in[b]),
+        .read_addr(unit_entry[u][5:BANK_BITS]), .read_data(bank_out[b]));
+    end
+
+    assign entry = bank_out[unit_entry[u][BANK_BITS-1:0]];
     assign start_ids[0] = entry.inner;
     assign start_ids[1] = entry.middle;
     assign start_ids[2] = entry.outer;
+    for (genvar c = 0; c < 2; c++) begin : combinations
+      assign start_low_frac[c] = entry.low_frac[c];
+      assign start_base1[c]    = entry.base1[c];
+      assign start_frac1[c]    = entry.frac1[c];
+      assign start_base3[c]    = entry.base3[c];
+      assign start_frac3[c]    = entry.frac3[c];
+      assign start_r[c]        = entry.r[c];
+      assign start_signs[c]    = entry.signs[c];
+    end
 
     engine_ram #(.WIDTH(13), .DEPTH(512), .SYNC(1)) layer3_ram (
       .clk, .write_enable(store_valid[3]), .write_addr(store_addr[3]),
@@ -634,23 +664,25 @@ module seeding_engine import seeder_pkg::*; #(
       .clk, .write_enable(store_valid[5]), .write_addr(store_addr[5]),
       .write_data(store_id[5]), .read_addr(id5_addr), .read_data(id5_data));
 
-    // layer 1 and 5 drift distances by cell mod 4 and slot
-    for (genvar bank = 0; bank < 4; bank++) begin : banks
-      for (genvar slot = 0; slot < 2; slot++) begin : slots
-        engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer1_bank (
-          .clk,
-          .write_enable (store_valid[1] && store_addr[1][2:1] == 2'(bank) && store_addr[1][0] == 1'(slot)),
-          .write_addr   ({store_addr[1][8:7], store_addr[1][6:3]}),
-          .write_data   (drift_d[1]),
-          .read_addr    (layer1_row[bank]),
-          .read_data    (layer1_d[bank][slot]));
-        engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer5_bank (
-          .clk,
-          .write_enable (store_valid[5] && store_addr[5][2:1] == 2'(bank) && store_addr[5][0] == 1'(slot)),
-          .write_addr   ({store_addr[5][8:7], store_addr[5][6:3]}),
-          .write_data   (drift_d[5]),
-          .read_addr    (layer5_row[bank]),
-          .read_data    (layer5_d[bank][slot]));
+    // layer 1 and 5 drift distances by cell mod 4 and slot, one copy per combination
+    for (genvar c = 0; c < 2; c++) begin : reads
+      for (genvar bank = 0; bank < 4; bank++) begin : banks
+        for (genvar slot = 0; slot < 2; slot++) begin : slots
+          engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer1_bank (
+            .clk,
+            .write_enable (store_valid[1] && store_addr[1][2:1] == 2'(bank) && store_addr[1][0] == 1'(slot)),
+            .write_addr   ({store_addr[1][8:7], store_addr[1][6:3]}),
+            .write_data   (drift_d[1]),
+            .read_addr    (layer1_row[c][bank]),
+            .read_data    (layer1_d[c][bank][slot]));
+          engine_ram #(.WIDTH(5), .DEPTH(64), .SYNC(0)) layer5_bank (
+            .clk,
+            .write_enable (store_valid[5] && store_addr[5][2:1] == 2'(bank) && store_addr[5][0] == 1'(slot)),
+            .write_addr   ({store_addr[5][8:7], store_addr[5][6:3]}),
+            .write_data   (drift_d[5]),
+            .read_addr    (layer5_row[c][bank]),
+            .read_data    (layer5_d[c][bank][slot]));
+        end
       end
     end
 
@@ -658,16 +690,17 @@ module seeding_engine import seeder_pkg::*; #(
       .clk, .rst,
       .start          (unit_start[u]),
       .start_space    (queue_bins),
-      .start_index    (unit_entry[u][4:0]),
+      .start_index    (unit_entry[u]),
+      .start_two      (entry.two),
       .start_low      (entry.low),
-      .start_low_frac (entry.low_frac),
-      .start_base1    (entry.base1),
-      .start_frac1    (entry.frac1),
-      .start_base3    (entry.base3),
-      .start_frac3    (entry.frac3),
+      .start_low_frac,
+      .start_base1,
+      .start_frac1,
+      .start_base3,
+      .start_frac3,
       .start_mask     (entry.mask),
-      .start_r        (entry.r),
-      .start_signs    (entry.signs),
+      .start_r,
+      .start_signs,
       .start_ids,
       .layer3_addr,
       .layer3_id      (layer3_word[12:5]),
@@ -709,11 +742,11 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // event counts, taken when the line work is done
 
-  logic [8:0]            solution_sum;
+  logic [7:0]            solution_sum;
   engine_counts_t        event_counts;
 
   always_ff @(posedge clk) begin
-    logic [8:0] add;
+    logic [9:0] add;
     if (rst)
       done_pipe <= '0;
     else
@@ -721,21 +754,21 @@ module seeding_engine import seeder_pkg::*; #(
 
     add = '0;
     for (int u = 0; u < L; u++)
-      add = add + 9'(unit_cut[u]);
+      add = add + 10'(unit_cut[u]);
     if (rst || done_pipe[SOLVE_DRAIN-1])
       solution_sum <= '0;
     else
-      solution_sum <= (solution_sum + add > 9'd255) ? 9'd255 : solution_sum + add;
+      solution_sum <= (10'(solution_sum) + add > 10'd255) ? 8'd255 : solution_sum + 8'(add);
 
     if (done_pipe[SOLVE_DRAIN-1])
-      event_counts.linesol_overflow <= solution_sum[7:0];
+      event_counts.linesol_overflow <= solution_sum;
     if (line_done) begin
       event_counts.rank_overflow   <= '0;
       event_counts.pair_overflow   <= pair_overflow;
       event_counts.bin_overflow    <= bin_overflow[test_bins];
       event_counts.middle_overflow <= middle_overflow[test_bins];
       event_counts.queue_overflow  <= queue_overflow;
-      event_counts.line_overflow   <= 8'((queue_written > head) ? queue_written - head : 6'd0);
+      event_counts.line_overflow   <= 8'(queue_written - started);
     end
   end
 

@@ -27,7 +27,7 @@ constexpr int kTestStart = 51;      // window cycle of test_start
 constexpr int kLatencyLimit = 18;   // result_valid after test cycle 39
 
 struct Write { int layer, id, cell, drift; };
-struct Cand { int index, cycle, middle, inner, outer, signs, r, k; };
+struct Cand { int index, cycle, middle, inner, outer, combinations, signs[2], r[2], k[2]; };
 struct Seed { int bucket; int ids[6]; uint64_t word; };
 
 struct Event {
@@ -113,9 +113,9 @@ std::vector<Event> parse(const std::string& path) {
           || v[3] < 0 || v[3] > 2047) bad();
       events.back().writes.push_back({int(v[0]), int(v[1]), int(v[2]), int(v[3])});
     } else if (tag == "CAND") {
-      if (!read_ints(in, v, 8)) bad();
+      if (!read_ints(in, v, 12) || v[5] < 1 || v[5] > 2) bad();
       events.back().cands.push_back({int(v[0]), int(v[1]), int(v[2]), int(v[3]), int(v[4]), int(v[5]),
-                                     int(v[6]), int(v[7])});
+                                     {int(v[6]), int(v[9])}, {int(v[7]), int(v[10])}, {int(v[8]), int(v[11])}});
     } else if (tag == "SEED") {
       Seed s;
       if (!read_seed(in, s, true)) bad();
@@ -278,16 +278,19 @@ int main(int argc, char** argv) {
     int owner = rel >= 0 ? int(rel / kSlot) : -1;
     for (int lane = 0; lane < 8; lane++) {
       if (!(top->cand_write >> lane & 1)) continue;
-      uint64_t v = top->cand_record[lane];
-      Cand c{int(v >> 55 & 31), int(v >> 49 & 63), int(v >> 41 & 255), int(v >> 33 & 255), int(v >> 25 & 255),
-             int(v >> 22 & 7), int(sign_extend(v >> 12 & 1023, 10)), int(sign_extend(v & 4095, 12))};
+      const VlWide<3>& w = top->cand_record[lane];
+      Cand c{int(bits(w, 81, 6)), int(bits(w, 75, 6)), int(bits(w, 67, 8)), int(bits(w, 59, 8)), int(bits(w, 51, 8)),
+             1 + int(bits(w, 50, 1)),
+             {int(bits(w, 47, 3)), int(bits(w, 22, 3))},
+             {int(sign_extend(bits(w, 37, 10), 10)), int(sign_extend(bits(w, 12, 10), 10))},
+             {int(sign_extend(bits(w, 25, 12), 12)), int(sign_extend(bits(w, 0, 12), 12))}};
       if (owner < 0 || owner >= n_events) fail("queue write outside every test phase");
       cands[owner].push_back(c);
     }
     for (int u = 0; u < 4; u++) {
       if (!(top->seed_write >> u & 1)) continue;
       const VlWide<3>& w = top->seed_record[u];
-      int index = int(bits(w, 74, 5));
+      int index = int(bits(w, 74, 6));
       Seed s;
       s.bucket = int(bits(w, 70, 4));
       uint64_t fields = bits(w, 48, 22);
@@ -342,14 +345,15 @@ int main(int argc, char** argv) {
       for (size_t i = 0; i < got.size() && ok; i++) {
         const Cand& a = got[i];
         const Cand& b = e.cands[i];
-        if (a.index != b.index || a.cycle != b.cycle || a.middle != b.middle || a.inner != b.inner
-            || a.outer != b.outer || a.signs != b.signs || a.r != b.r || a.k != b.k) {
+        auto text = [](const Cand& c) {
+          char buf[128];
+          std::snprintf(buf, sizeof buf, "%d %d %d %d %d %d %d %d %d %d %d %d", c.index, c.cycle, c.middle, c.inner,
+                        c.outer, c.combinations, c.signs[0], c.r[0], c.k[0], c.signs[1], c.r[1], c.k[1]);
+          return std::string(buf);
+        };
+        if (text(a) != text(b)) {
           ok = false;
-          char buf[256];
-          std::snprintf(buf, sizeof buf, "CAND %zu got %d %d %d %d %d %d %d %d expected %d %d %d %d %d %d %d %d", i,
-                        a.index, a.cycle, a.middle, a.inner, a.outer, a.signs, a.r, a.k, b.index, b.cycle, b.middle,
-                        b.inner, b.outer, b.signs, b.r, b.k);
-          why = buf;
+          why = "CAND " + std::to_string(i) + " got " + text(a) + " expected " + text(b);
         }
       }
     }

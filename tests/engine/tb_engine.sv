@@ -25,7 +25,7 @@ module tb_engine import seeder_pkg::*; #(
   input  logic [4:0]   table_data,
 
   output logic [7:0]   cand_write,
-  output logic [63:0]  cand_record [8],
+  output logic [95:0]  cand_record [8],
   output logic [3:0]   seed_write,
   output logic [79:0]  seed_record [4]
 );
@@ -55,9 +55,10 @@ module tb_engine import seeder_pkg::*; #(
       seed_record[u] = '0;
     for (int lane = 0; lane < P; lane++) begin
       cand_write[lane]  = dut.probe_write[lane];
-      cand_record[lane] = {2'b0, dut.probe_index[lane], dut.probe_cycle[lane], dut.probe_ids[lane][0],
-                           dut.probe_ids[lane][1], dut.probe_ids[lane][2], dut.probe_signs[lane],
-                           dut.probe_r[lane], dut.probe_k[lane]};
+      cand_record[lane] = {9'b0, dut.probe_index[lane], dut.probe_cycle[lane], dut.probe_ids[lane][0],
+                           dut.probe_ids[lane][1], dut.probe_ids[lane][2], dut.probe_two[lane],
+                           dut.probe_signs[lane][0], dut.probe_r[lane][0], dut.probe_k[lane][0],
+                           dut.probe_signs[lane][1], dut.probe_r[lane][1], dut.probe_k[lane][1]};
     end
     for (int u = 0; u < L; u++) begin
       seed_write[u]  = dut.seed_valid[u];
