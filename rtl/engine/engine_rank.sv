@@ -107,17 +107,23 @@ module engine_rank import seeder_pkg::*; #(
       land_rank[n] = 6'(ones(128'({land_ahead_group[n], land_ahead_new[n], land_ahead[n]})));
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      stored     <= '0;
+    if (rst || clear)
       seed_count <= '0;
-    end else begin
+    else begin
       logic [6:0] arrivals;
       arrivals = '0;
       for (int n = 0; n < L; n++)
         arrivals = arrivals + 7'(land_valid[n]);
       seed_count <= seed_count + arrivals;
+    end
+  end
 
-      for (int q = 0; q < SEEDS; q++) begin
+  // one block per stored seed keeps the loops within the elaborator's unroll limit
+  for (genvar q = 0; q < SEEDS; q++) begin : entries
+    always_ff @(posedge clk) begin
+      if (rst || clear)
+        stored[q] <= 1'b0;
+      else begin
         logic         arriving;
         logic [31:0]  later;
         arriving = 1'b0;
