@@ -32,6 +32,13 @@ mutate count_pair COUNT '$4 = $4 + 1'
 expect count_pair "$out/count_pair.txt" "first mismatch: .*COUNT pair"
 mutate cand_cycle CAND '$3 = $3 + 1'
 expect cand_cycle "$out/cand_cycle.txt" "first mismatch: .*CAND"
+mutate cand_second CAND '$13 = $13 + 1'
+expect cand_second "$out/cand_second.txt" "first mismatch: .*CAND"
+mutate acc_stereo ACC '$6 = ($6 == 255) ? 0 : 255'
+expect acc_stereo "$out/acc_stereo.txt" "first mismatch: .*ACC"
+awk 'BEGIN { done = 0 } $1 == "CAND" && !done { print $1, $2, $3, $4, $5, $6, $8, $9, $10; done = 1; next } { print }' \
+  "$case_file" > "$out/cand_old_format.txt"
+expect cand_old_format "$out/cand_old_format.txt" "unparsed line"
 mutate seed_bucket SEED '$2 = ($2 + 1) % 16'
 expect seed_bucket "$out/seed_bucket.txt" "first mismatch: .*SEED"
 awk 'NR == 6 { print "X 1 2 3" } { print }' "$case_file" > "$out/bad_line.txt"
