@@ -9,12 +9,67 @@ third of margin on the 80 MHz core clock. The tools were yosys 0.69
 and fails while a variant misses 107 MHz. ``tests/engine/ooc_part.sh`` places
 one engine unit (pairs, circle lane, line unit or ranker) the same way.
 
-The engine follows the seeding rules of the first efficiency run: one side
-combination per pair, the match chosen by ``|M|``, a ranker that rejects any
-shared hit, a queue of 32 candidates and ``T_L`` of 640. The rules that
-replaced them (Triplet seeder specification, section Seeding engine) are not
-built yet, and the engine test runs the vectors of the first rules
-(``make engine-test-first-rules``).
+The engine follows the revised seeding rules of the Triplet seeder
+specification (section Seeding engine) and matches the model's current
+vectors. The unit figures and the sections Area and Timing were measured on
+the engine of the first rules, which had one side combination per pair, the
+match chosen by ``|M|``, a ranker that rejected any shared hit, a queue of 32
+candidates and ``T_L`` of 640.
+
+Revised seeding rules
+---------------------
+
+The circle lane now keeps the two passing combinations with the smallest
+``|R|``. A combination is beaten by every passing one ahead of it in the
+order, so the first has no such combination and the second exactly one, and
+both come out of the same 28 pairwise compares as before. The lane forms the
+stereo predictions of both combinations, which doubles its prediction trees.
+The layer 3 window is the union of the two. The two predictions of ``Q2`` lie
+at most 87 u apart (62 u from the middle hit's side and 25 u from
+``(13*dK + 85*dR) >> 8`` with ``dK <= 124`` and ``dR <= 56`` in variant A,
+less in B), so the window starts of the two differ by at most two cells and
+the slot mask of a candidate grows from 32 to 36 bits.
+
+The line unit tests both combinations of a slot in the same cycle. The layer
+3 read, the hit ID memories and the final choice are shared, but each
+combination has its own copy of the layer 1 and layer 5 drift banks, because
+the cells that the two combinations need can lie up to four cells apart. The 64
+matches of a slot are indexed by side, combination, layer 1 entry and layer 5
+entry, which is the tie order, and are reduced by ``S`` in the same three
+compare steps as the 32 matches before. The unit pipeline keeps its length.
+
+The schedule keeps the line unit cycles of every queue entry in flip-flops
+and finds, for each free unit in turn, the first waiting entry that can still
+finish. Entries ahead of it are dropped in the same cycle. An entry that
+cannot finish now never can later, so the line overflow count is simply the
+queue length less the entries started. Because the entries that start in one
+cycle are no longer consecutive, every line unit reads its own copy of the
+queue banks. The ranker holds 64 seeds and compares the six hit IDs by
+position. A seed is accepted with at most one used stereo hit, and 255 is
+written in its place.
+
+The engine test now passes every vector and count, and fails only on the
+result time (see Result latency below):
+
+=====================  ========================  ==========  ============  ===============
+Case                   Events (4 engines)        Mismatches  Worst cycles  Events over 18
+=====================  ========================  ==========  ============  ===============
+engine_A_nominal       200                       0           28            50
+engine_A_dense         48                        0           28            12
+engine_A_edges         120                       0           28            48
+engine_A_stereo_fake   80                        0           28            10
+engine_A_saturate      16                        0           26            4
+engine_B_nominal       200                       0           28            57
+engine_B_dense         48                        0           28            12
+engine_B_edges         120                       0           28            41
+engine_B_stereo_fake   80                        0           28            11
+engine_B_saturate      16                        0           28            4
+=====================  ========================  ==========  ============  ===============
+
+The vectors exercise the new rules. 1,913 of the 4,489 line unit seeds take
+combination 1, 188 accepted seeds lost a stereo hit, 145 events drop
+candidates in the line schedule, 1,301 candidates have a queue index of 32 or
+more, and 8 events saturate the line solution count at 255.
 
 Results
 -------
@@ -32,8 +87,9 @@ at least its LUT4 count plus both halves of every CCU2C (101,236), so it does
 not fit even alone. An earlier revision of the same structure was packed at
 106,175 COMB cells (126%) before the placement was stopped.
 
-The units were also placed one at a time. A has four circle lanes and two
-line units, B eight and four.
+The units of the first rules' engine were also placed one at a time. A has
+four circle lanes and two line units, B eight and four. They were not placed
+again after the port.
 
 =============  ======  ======  ======  =====  ======  ======  ======  =====  ============================
 Unit           A LUT4  CCU2C   FF      MHz    B LUT4  CCU2C   FF      MHz    Worst path
@@ -140,8 +196,18 @@ accepted seeds and counts      28
 =============================  ==========================
 
 The ranker starts as soon as the schedule has no work left, so quieter
-events finish earlier. Of the 896 events of the engine cases of the first rules,
-657 (73.3%) finish within 18 cycles.
+events finish earlier. The port to the revised rules kept every stage, so the
+steps above are unchanged.
+
+=====================  ==========  ================  ============
+Engine cases           Events      Within 18 cycles  Worst cycles
+=====================  ==========  ================  ============
+first rules            896         657 (73.3%)       28
+revised rules          928         679 (73.2%)       28
+=====================  ==========  ================  ============
+
+The engine testbench counts every event over 18 cycles as a failure, so
+``make engine-test`` fails on the result time alone.
 
 Open points
 -----------
@@ -150,8 +216,12 @@ Open points
   and no unit reaches 107 MHz. The worst paths above are the next ones to
   cut, and each cut so far has cost a cycle of latency or area.
 - Variant B was not placed as a whole, because it does not fit.
-- The result is 10 cycles later than the schedule allows.
-- The revised seeding rules (two side combinations per candidate, the score
-  ``S``, the stereo rule of the ranker, the skip in the line unit schedule)
-  and the queue of 64 are not in the RTL.
+- The result is 10 cycles later than the schedule allows, and 249 of the
+  928 events of the engine cases are late.
+- The schedule's fit test and priority encoders over 64 entries, the queue
+  copy per line unit and the second set of layer 1 and layer 5 banks per
+  line unit were added for the revised rules and have not been timed or
+  placed on their own.
+- A window of more than 18 layer 3 cells, which the bound above excludes, is
+  not checked by the RTL.
 - No simulation of the synthesised or placed netlist was run.
