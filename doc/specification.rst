@@ -621,20 +621,33 @@ Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
 Input lanes may arrive up to 2 symbols after their nominal time.
 
 ==================================  ===========  ==============================
-Stage                               Core cycles  Ends at core cycle
+Stage                               Core cycles  At core cycle
 ==================================  ===========  ==============================
-Hit 0 of the latest lane decoded                 about 19 (symbol 5 + 0.8 + 2,
-and its pointer synchronised                     then 6 cycles)
+Receivers' read start                            18
 Routing window (hits and queues)    52           22 to 74
-Test phase                          40           74 to 114
-Rank, 16 seeds and pipeline         18           132
-Merge, 32 seeds at two per cycle    18           150
-Crossing to the transmitter         9            159
+Test phase                          40           74 to 113
+Engine results (rank and pipeline)  at most 18   by 131
+Merge start                                      when every engine has
+                                                 reported, 108 to 148
+Merge, two seeds per cycle          at most 19   last check by 151
+Record published, record valid                   152, 153
+Latest record the transmitter                    154
+takes
 Output header needed                             160.0 (symbol 96, phase 0)
 ==================================  ===========  ==============================
 
-The header of slot phase 0 is needed earliest, at core cycle 160.0, so the
-slack is 1.0 core cycle. Later phases add 0.33 cycle each.
+The header of slot phase 0 is needed earliest, at core cycle 160.0, and the
+transmitter needs 7 cycles from the record to the header, so it takes a
+record up to core cycle 154 and the record at 153 leaves one cycle of slack.
+Later phases add 0.33 cycle each.
+
+The merge starts as soon as all four engines have reported and runs at
+most ``min(16, 149 - start)`` pairs of seeds. With engines inside their 18
+cycles all 16 pairs fit. Seeds that do not fit in the time left are counted
+as left out and set the seed overflow flag, and an engine without a result
+at core cycle 148 is merged with no seeds and sets the work overflow flag.
+An event whose slot is cut short by a sync is dropped and goes out flushed.
+
 The RTL may move work between stages but must keep every window's length
 where the model depends on it (the routing window, the router's hit times
 and the test phase).
@@ -664,13 +677,13 @@ cycle 0 clears that bin space. ``test_start`` with ``test_space`` at window
 cycle 51 makes the next cycle test cycle 0.
 
 Engine to merger. ``result_valid`` pulses at most 18 cycles after test cycle
-39 with ``result_count`` (0 to 16), the accepted seeds in acceptance order
+39 (core cycle 131) with ``result_count`` (0 to 16), the accepted seeds in acceptance order
 (bucket, six hit IDs, seed word) and the event's counters. They stay stable
 until the next ``result_valid``.
 
 Merger to transmitters. One record per slot: ``slot_tag``, event word, lane
 flags, seed count and 32 seed words, held stable for 40 cycles after
-``tx_record_valid``. The transmit side copies it into its dual-clock buffer
+``tx_record_valid`` (core cycle 153). The transmit side copies it into its dual-clock buffer
 and sends it in the frame of the same slot tag. A frame whose record is
 missing or was flushed goes out with zero seeds and the flushed flag.
 

@@ -121,13 +121,13 @@ seeds and fit before the record, and shows its result at the record strobe
 (``publish``) in core cycle 152. The runs below are of the merger with these
 changes, one seed each.
 
-==========================================================  ==========
-Merger change                                               Fmax (MHz)
-==========================================================  ==========
-pair count from the seeds, publish may take the last check  81.4
-publish a cycle after the last check                        79.1
-heads cleared while idle, off the pair count (this version)  76.3
-==========================================================  ==========
+============================================================  ==========
+Merger change                                                 Fmax (MHz)
+============================================================  ==========
+pair count from the seeds, publish may take the last check    81.4
+publish a cycle after the last check                          79.1
+heads cleared while idle, off the pair count (this version)   76.3
+============================================================  ==========
 
 The first row put the check stage in front of ``position_out``. The second
 had the order stage as its worst path (12.65 ns from a held key to a head

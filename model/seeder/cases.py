@@ -13,9 +13,10 @@ from .receiver import lane_frames_from_symbols
 
 SEED = 4711
 # The delay scan takes 32 steps of 40 symbols (26.7 us, 45 slots) after the link
-# reset, so 60 idle slots leave room for the reset, alignment and margin. The sync
+# reset, and with the comma lock of every step the receivers align about 62 slots
+# after their reset ends (slot 11), so 80 idle slots leave some margin. The sync
 # slot is a multiple of 5 to keep the frame pattern on the stream's own.
-SYNC_SLOT = 60
+SYNC_SLOT = 80
 TAIL_SYMBOLS = 160
 INVALID_CODE = 0x04B
 DEAD_CODE = 0x000
