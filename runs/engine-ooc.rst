@@ -81,6 +81,27 @@ A          44,391   6,529   17,525  726      20      0      67,797 (81%)  43.9
 B          74,266   13,485  28,591  1,413    34      0      over 101k     not placed
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
 
+These are the figures of the first rules' engine. With the revised rules,
+``make engine-ooc`` did not get past yosys's ABC9 mapping within 40 minutes
+for either variant, and the runs were stopped there. The cell counts before
+ABC9 already show that neither variant fits alone:
+
+=======================  ===========  ============  ============  ============
+Cells before ABC9        A, first     A, revised    B, first      B, revised
+=======================  ===========  ============  ============  ============
+TRELLIS_FF               17,525       26,816        28,591        46,306
+CCU2C                    6,529        15,411        13,485        30,749
+TRELLIS_DPR16X4          726          1,506         1,413         3,645
+DP16KD                   20           20            34            34
+=======================  ===========  ============  ============  ============
+
+The first-rules columns are the final counts of the table above, because no
+count before ABC9 was kept for that run, so the CCU2C figures compare a
+final count with an intermediate one. The revised variant A needs at least
+30,822 COMB cells for its carries alone. The queue copy per line unit and
+the second set of layer 1 and layer 5 banks should account for most of the
+new distributed RAM, but the increase has not been split by unit.
+
 COMB cells count every LUT position that nextpnr fills, including the CCU2C
 halves and the distributed RAM. The device has 83,640, and variant B needs
 at least its LUT4 count plus both halves of every CCU2C (101,236), so it does
