@@ -49,7 +49,7 @@ position. A seed is accepted with at most one used stereo hit, and 255 is
 written in its place.
 
 The engine test now passes every vector and count, and fails only on the
-result time (see Result latency below):
+result time (see the section Timing below):
 
 =====================  ========================  ==========  ============  ===============
 Case                   Events (4 engines)        Mismatches  Worst cycles  Events over 18

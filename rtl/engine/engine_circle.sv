@@ -299,7 +299,7 @@ module engine_circle import seeder_pkg::*; #(
   end
 
   // Layer 3 window over both combinations, 16 to 18 cells from the lower start. The two
-  // predictions of Q2 lie at most 88 u apart, so the starts differ by at most two cells.
+  // predictions of Q2 lie at most 87 u apart, so the starts differ by at most two cells.
   logic [255:0] padded_valid;
 
   always_comb begin
