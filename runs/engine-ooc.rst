@@ -82,7 +82,7 @@ B          74,266   13,485  28,591  1,413    34      0      over 101k     not pl
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
 
 These are the figures of the first rules' engine. With the revised rules,
-``make engine-ooc`` did not get past yosys's ABC9 mapping within 40 minutes
+``make engine-ooc`` did not get past yosys's ABC9 mapping within 50 minutes
 for either variant, and the runs were stopped there. The cell counts before
 ABC9 already show that neither variant fits alone:
 
