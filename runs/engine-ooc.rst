@@ -49,7 +49,7 @@ position. A seed is accepted with at most one used stereo hit, and 255 is
 written in its place.
 
 The engine test now passes every vector and count, and fails only on the
-result time (see Result latency below):
+result time (see the section Timing below):
 
 =====================  ========================  ==========  ============  ===============
 Case                   Events (4 engines)        Mismatches  Worst cycles  Events over 18
@@ -80,6 +80,27 @@ Variant    LUT4     CCU2C   FF      DPR16X4  DP16KD  MULT   COMB cells    Fmax (
 A          44,165   6,523   17,525  726      20      0      67,557 (81%)  50.2
 B          74,266   13,485  28,591  1,413    34      0      over 101k     not placed
 =========  =======  ======  ======  =======  ======  =====  ============  ===========
+
+These are the figures of the first rules' engine. With the revised rules,
+``make engine-ooc`` did not get past yosys's ABC9 mapping within 50 minutes
+for either variant, and the runs were stopped there. The cell counts before
+ABC9 already show that neither variant fits alone:
+
+=======================  ===========  ============  ============  ============
+Cells before ABC9        A, first     A, revised    B, first      B, revised
+=======================  ===========  ============  ============  ============
+TRELLIS_FF               17,525       26,816        28,591        46,306
+CCU2C                    6,529        15,411        13,485        30,749
+TRELLIS_DPR16X4          726          1,506         1,413         3,645
+DP16KD                   20           20            34            34
+=======================  ===========  ============  ============  ============
+
+The first-rules columns are the final counts of the table above, because no
+count before ABC9 was kept for that run, so the CCU2C figures compare a
+final count with an intermediate one. The revised variant A needs at least
+30,822 COMB cells for its carries alone. The queue copy per line unit and
+the second set of layer 1 and layer 5 banks should account for most of the
+new distributed RAM, but the increase has not been split by unit.
 
 COMB cells count every LUT position that nextpnr fills, including the CCU2C
 halves and the distributed RAM. The device has 83,640, and variant B needs
