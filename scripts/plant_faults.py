@@ -181,9 +181,13 @@ def run(args):
         lines = path.read_text().split("\n")
         number = int(row["line"]) - 1
         if number >= len(lines) or lines[number].strip() != row["original"]:
-            print(f"fault {row['id']}: MISSED, line {row['file']}:{row['line']} no longer matches; redraw")
-            missed += 1
-            continue
+            # the line may have moved; it still counts when its text stands exactly once
+            places = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
+            if len(places) != 1:
+                print(f"fault {row['id']}: MISSED, line {row['file']}:{row['line']} is gone or not unique; redraw")
+                missed += 1
+                continue
+            number = places[0]
         indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
         lines[number] = indent + row["mutated"]
         path.write_text("\n".join(lines))
