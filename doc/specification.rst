@@ -672,9 +672,10 @@ lane status code) with ``rx_status_valid``.
 Router to engine. One write per sense layer and cycle: ``wr_valid``,
 ``wr_id`` (hit ID), ``wr_cell`` (the cell's index in the layer's slice,
 ``rho`` minus the slice's lowest ``rho``) and ``wr_drift`` (drift time). A
-pulse ``bin_open`` with ``bin_space`` (sequence count modulo 4) at window
-cycle 0 clears that bin space. ``test_start`` with ``test_space`` at window
-cycle 51 makes the next cycle test cycle 0.
+pulse ``bin_open`` with ``bin_space`` (sequence count modulo 4) at core
+cycle 24, when the router's own window opens two cycles behind the
+receivers', clears that bin space. ``test_start`` with ``test_space`` at core
+cycle 73 makes the next cycle test cycle 0.
 
 Engine to merger. ``result_valid`` pulses at most 18 cycles after test cycle
 39 (core cycle 131) with ``result_count`` (0 to 16), the accepted seeds in acceptance order
