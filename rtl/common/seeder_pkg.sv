@@ -111,4 +111,15 @@ package seeder_pkg;
     logic [7:0]  rank_overflow;
   } engine_counts_t;
 
+  // population count as a balanced tree; a running sum would build a carry chain per bit
+  function automatic logic [7:0] ones(logic [127:0] bits);
+    logic [7:0] level [128];
+    for (int i = 0; i < 128; i++)
+      level[i] = 8'(bits[i]);
+    for (int width = 1; width < 128; width = width * 2)
+      for (int i = 0; i < 128; i = i + 2 * width)
+        level[i] = level[i] + level[i + width];
+    return level[0];
+  endfunction
+
 endpackage

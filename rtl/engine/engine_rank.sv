@@ -42,17 +42,6 @@ module engine_rank import seeder_pkg::*; #(
     return {bucket_a, index_a} < {bucket_b, index_b};
   endfunction
 
-  // population count as a balanced tree; a running sum would build a carry chain per bit
-  function automatic logic [7:0] ones(logic [127:0] bits);
-    logic [7:0] level [128];
-    for (int i = 0; i < 128; i++)
-      level[i] = 8'(bits[i]);
-    for (int width = 1; width < 128; width = width * 2)
-      for (int i = 0; i < 128; i = i + 2 * width)
-        level[i] = level[i] + level[i + width];
-    return level[0];
-  endfunction
-
   function automatic logic [5:0] ones32(logic [31:0] bits);
     logic [5:0] level [32];
     for (int i = 0; i < 32; i++)
