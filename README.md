@@ -45,7 +45,7 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `6fca2dc`, the
+`.ci/run` on a clean checkout with an empty HOME at commit `f02f403`, the
 parent of the commit that brought this README. That run took 10 minutes and
 ended `15 passed, 1 failed`, the failed target being the listed known miss
 `engine-test`. The figures of `make tb-A` and `make tb-B` come from runs at
@@ -115,9 +115,11 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    after test cycle 39, against the 18 of the unit interface
    (`make engine-test` fails only on this; every vector and count matches).
 6. **Top-level cases that fail.** `make tb-A` and `make tb-B` (release
-   targets) fail five cases. In `top_B_truncated`, `top_B_misaligned_lane`
-   and `top_A_reset_rx` an engine reports so late (item 5) that the merge
-   runs out of time and leaves seeds out, which the model does not do. In
+   targets) fail five cases. In `top_B_truncated` and
+   `top_B_misaligned_lane` an engine reports so late (item 5) that the merge
+   runs out of time and leaves seeds out (seed overflow set), which the model
+   does not do. In `top_A_reset_rx` event 83 goes out with no seeds and no
+   flags where the model gives one seed; its cause is not found yet. In
    `top_A_reset_core` the transmitter marks a late record with an inverted
    CRC, a behaviour the specification does not have (it asks for a flushed
    frame). In `top_A_reset_machine` two events after the machine reset come
