@@ -42,16 +42,6 @@ module engine_rank import seeder_pkg::*; #(
     return {bucket_a, index_a} < {bucket_b, index_b};
   endfunction
 
-  function automatic logic [5:0] ones32(logic [31:0] bits);
-    logic [5:0] level [32];
-    for (int i = 0; i < 32; i++)
-      level[i] = 6'(bits[i]);
-    for (int width = 1; width < 32; width = width * 2)
-      for (int i = 0; i < 32; i = i + 2 * width)
-        level[i] = level[i] + level[i + width];
-    return level[0];
-  endfunction
-
   logic clear;
 
   // arrivals are compared in their first cycle and committed in the second; a seed that
@@ -130,7 +120,7 @@ module engine_rank import seeder_pkg::*; #(
             later[L + L*n + m] = land_valid[n] && commit_valid[m] && commit_index[m] == 6'(q) && land_behind_new[n][m];
         end
         if (!arriving && stored[q])
-          seed_rank[q] <= seed_rank[q] + 6'(ones32(later));
+          seed_rank[q] <= seed_rank[q] + 6'(ones(128'(later)));
       end
     end
   end
