@@ -9,7 +9,7 @@ ENGINE_RTL    := rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/en
 ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
   --top-module tb_engine
 
-.PHONY: engine-test engine-ooc engine-ooc-A engine-ooc-B
+.PHONY: engine-test engine-vectors engine-ooc engine-ooc-A engine-ooc-B
 
 # one model per variant and engine number, because the engine number is in the seed word
 $(ENGINE_BUILD)/tb_%/Vtb_engine: tests/engine/tb_engine.sv tests/engine/tb_engine.cpp $(ENGINE_RTL)
@@ -31,6 +31,18 @@ engine-test: $(ENGINE_MODELS)
 	else tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest || status=1; fi; \
 	exit $$status
 
+# Vectors and counts alone, with the result time left to engine-test. It has a
+# build folder of its own because CI runs it beside engine-test, a listed miss
+# that would otherwise hide a new mismatch.
+ENGINE_VECTOR_BUILD := $(BUILD)/engine-vectors
+
+engine-vectors:
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ENGINE_VECTOR_BUILD) \
+	  $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_VECTOR_BUILD)/tb_$(v)$(e)/Vtb_engine))
+	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_VECTOR_BUILD) \
+	  > $(ENGINE_VECTOR_BUILD)/cases.log 2>&1 || true
+	$(PYTHON) tests/engine/check_vectors.py $(ENGINE_VECTOR_BUILD)/cases.log $(ENGINE_CASES)
+
 # out of context, both variants side by side
 engine-ooc:
 	$(MAKE) -j 2 engine-ooc-A engine-ooc-B
@@ -39,5 +51,5 @@ engine-ooc:
 engine-ooc-A engine-ooc-B: engine-ooc-%:
 	tests/engine/ooc.sh $* $(ENGINE_BUILD)/ooc_$* $(ENGINE_TABLES)
 
-CI_TARGETS   += engine-test
+CI_TARGETS   += engine-test engine-vectors
 FULL_TARGETS += engine-ooc
