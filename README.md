@@ -45,10 +45,12 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `f02f403`, the
-parent of the commit that brought this README. That run took 10 minutes and
-ended `15 passed, 1 failed`, the failed target being the listed known miss
-`engine-test`. The figures of `make tb-A` and `make tb-B` come from runs at
+`.ci/run` on a clean checkout with an empty HOME at commit `a95a712`, the
+parent of the commit that brought this README. That run took 14
+minutes and ended `16 passed, 1 failed`, the failed target being the listed
+known miss `engine-test`. Because a listed miss could hide a new failure of
+the same target, `engine-vectors` checks the engine's vectors and counts on
+their own and must pass. The figures of `make tb-A` and `make tb-B` come from runs at
 commit `979bdf3`; the later commits change no RTL behaviour.
 
 | Item | Status | Figures and source |
@@ -60,7 +62,7 @@ commit `979bdf3`; the later commits change no RTL behaviour.
 | Link receivers and transmitters | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); out of context 123.5 MHz (RX) and 129.9 MHz (TX) against the 160 MHz target, **missed** (run record "Link out-of-context timing") |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router out of context 113.5 MHz, target 107 met (run record "Core out-of-context timing") |
 | Seed merger | built | passes against the model; out of context 76.3 MHz against 107, below the 80 MHz clock, **missed** |
-| Seeding engines | built, revised rules | `make engine-test`: every vector and count of the 40 engine files matches the model (928 events), but the results come up to 28 cycles after test cycle 39 against 18, **missed** (run record "Seeding engine out-of-context timing"); out of context the engine of the first rules reached 50.2 MHz against 107 and 81% of the device for variant A alone, and the revised engine is larger and was not placed |
+| Seeding engines | built, revised rules | `make engine-vectors` passes: every vector and count of the 40 engine files matches the model (928 events); `make engine-test` adds the result time: the results come up to 28 cycles after test cycle 39 against 18, **missed** (run record "Seeding engine out-of-context timing"); out of context the engine of the first rules reached 50.2 MHz against 107 and 81% of the device for variant A alone, and the revised engine is larger and was not placed |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes (A nominal, B nominal, A transmit reset: every event bit-exact with the model, latency 950 bits on every event); `make tb-A`: 12 of 15 cases pass, `make tb-B`: 7 of 9 (known issue 6) |
