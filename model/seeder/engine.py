@@ -265,6 +265,11 @@ def line_test(params, bins, candidate, engine):
                         if best is None or score < best[0]:
                             best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
 
+    return make_seed(params, candidate, engine, best)
+
+
+def make_seed(params, candidate, engine, best):
+    """The seed of a candidate's best match (score, m, combination, three stereo IDs, w2, E23)."""
     if best is None:
         return None
     score, m, combination, hit_id1, hit_id2, hit_id3, w2, e23 = best
@@ -277,6 +282,64 @@ def line_test(params, bins, candidate, engine):
                 signs=signs, k=k, combination=combination, score=score)
 
 
+def bit_arrays(params, bins):
+    """Stereo solutions by bin of line_bin u, per layer: the first solution of a bin by
+    slot, then side (plus first), as (x, hit_id). A bin never spans two cells."""
+    arrays = {}
+    for layer in (1, 3, 5):
+        array = {}
+        for rho in range(SLICE_LOW[layer], SLICE_LOW[layer] + SLICE_CELLS[layer]):
+            for hit_id, d in bins.cell(layer, rho):
+                for side in (1, -1):
+                    x = position(rho, d, side)
+                    array.setdefault(x // params.line_bin, (x, hit_id))
+        arrays[layer] = array
+    return arrays
+
+
+def nearest(array, index, offsets):
+    """The first offset in the list whose bin is set, or None."""
+    return next((offset for offset in offsets if index + offset in array), None)
+
+
+def bit_line_test(params, arrays, candidate, engine):
+    """Line test of the compact engine on bit arrays, one combination per cycle.
+
+    Relative bins j are counted along w: layer 3 at Q2 + w, layers 1 and 5 at Q1 - w and
+    Q3 - w. A coincidence at j needs layer 3 at j, layer 5 within one bin and layer 1
+    within two. Each combination takes its coincidence with the smallest (|dj3|, |dj1|),
+    then the lowest j, and passes when its exact M is within T_L. The candidate takes the
+    passing combination with the smaller S, combination 0 on a tie."""
+    span = params.w2 // params.line_bin
+    best = None
+    for combination in range(len(candidate.combinations)):
+        q1, q2, q3 = predictions(params, candidate, combination)
+        b1, b2, b3 = (q // params.line_bin for q in (q1, q2, q3))
+        found = None
+        for j in range(-span, span + 1):
+            if b2 + j not in arrays[3]:
+                continue
+            dj3 = nearest(arrays[5], b3 - j, (0, -1, 1))
+            dj1 = nearest(arrays[1], b1 - j, (0, -1, 1, -2, 2))
+            if dj3 is None or dj1 is None:
+                continue
+            key = (abs(dj3), abs(dj1))
+            if found is None or key < found[0]:
+                found = (key, arrays[1][b1 - j + dj1], arrays[3][b2 + j], arrays[5][b3 - j + dj3])
+        if found is None:
+            continue
+        (x1, hit_id1), (x2, hit_id2), (x3, hit_id3) = found[1:]
+        e12 = x1 + x2 - (q1 + q2)
+        e23 = x2 + x3 - (q2 + q3)
+        m = 21 * e12 + 41 * e23
+        if abs(m) > params.t_l:
+            continue
+        score = abs(m) + 32 * abs(e23)
+        if best is None or score < best[0]:
+            best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
+    return make_seed(params, candidate, engine, best)
+
+
 def schedule_line_units(params, bins, queue):
     """Start candidates on the line units; returns the number started and the last busy cycle + 1.
 
@@ -285,6 +348,8 @@ def schedule_line_units(params, bins, queue):
     for candidate in queue:
         q2_values = [predictions(params, candidate, c)[1] for c in range(len(candidate.combinations))]
         candidate.cycles = max(1, len(line_window(params, bins, q2_values)))
+        if params.line_test:
+            candidate.cycles = len(candidate.combinations)
 
     last = params.t_test - 1
     free_at = [0] * params.l
@@ -353,15 +418,22 @@ def run_engine(variant, params, engine, writes):
     started, line_span = schedule_line_units(params, bins, queue)
     seeds = []
     linesol_overflow = 0
+    arrays = bit_arrays(params, bins) if params.line_test else None
     for candidate in queue:
         if candidate.started is None:
             continue
-        candidate.seed = line_test(params, bins, candidate, engine)
+        if params.line_test:
+            candidate.seed = bit_line_test(params, arrays, candidate, engine)
+        else:
+            candidate.seed = line_test(params, bins, candidate, engine)
         linesol_overflow += candidate.solutions_cut
         if candidate.seed is not None:
             seeds.append(candidate.seed)
 
-    accepted, rejected, rank_cut = rank(params, seeds)
+    if params.merged_ranking:
+        accepted, rejected, rank_cut = sorted(seeds, key=lambda seed: (seed.bucket, seed.queue_index)), [], []
+    else:
+        accepted, rejected, rank_cut = rank(params, seeds)
 
     raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
                   len(arrivals) - len(queue), len(queue) - started, linesol_overflow, len(rank_cut))

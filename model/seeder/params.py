@@ -67,6 +67,11 @@ class Params:
     circle_delay: int = 3
     g: tuple = (-115, 13, 141)
     h: tuple = (85, 85, 85)
+    # study options of the compact engine, not built: line_test 1 uses bit arrays of
+    # line_bin u, merged_ranking 1 leaves the ranking to the merger
+    line_test: int = 0
+    line_bin: int = 16
+    merged_ranking: int = 0
 
 
 _VARIANTS = {
