@@ -52,7 +52,9 @@ commit ``0d75b35``, for example
         --seed 1 --set merged_ranking=1 --set line_test=1 --set l=2
 
 The first row of each variant is the same command without options, that is
-the specified engine. The binomial error of every efficiency is 0.0015.
+the specified engine. The rows "bit arrays" were run later with the same
+model (commit ``27e8b18``, whose model files are those of ``0d75b35``) and
+only ``--set line_test=1`` and the sizes given. The binomial error of every efficiency is 0.0015.
 
 =====  ===================================  ==========  =========  ============  ==========
 Var.   Rules                                Efficiency  Fake rate  Line work     Seeds per
@@ -60,11 +62,14 @@ Var.   Rules                                Efficiency  Fake rate  Line work    
 =====  ===================================  ==========  =========  ============  ==========
 A      specified (``P`` 4, ``L`` 2)         0.6623      0.426      34.8, 300     4.0
 A      ranking in the merger                0.6634      0.425      34.8, 300     4.0
+A      bit arrays, ``L`` 2                  0.6601      0.442      17.7, 90      4.4
+A      bit arrays, ``L`` 2, ``P`` 2         0.6536      0.444      17.3, 72      4.2
 A      both, ``L`` 1                        0.6330      0.445      17.7, 90      3.9
 A      both, ``L`` 2                        0.6602      0.442      17.7, 90      4.4
 A      both, ``L`` 2, ``P`` 2               0.6539      0.443      17.3, 72      4.2
 B      specified (``P`` 8, ``L`` 4)         0.4680      0.637      60.6, 440     6.3
 B      ranking in the merger                0.4660      0.633      60.6, 440     6.3
+B      bit arrays, ``L`` 4                  0.4396      0.657      33.0, 124     6.5
 B      both, ``L`` 2                        0.4287      0.656      33.0, 124     6.0
 B      both, ``L`` 4                        0.4342      0.655      33.0, 124     6.5
 B      both, ``L`` 2, ``P`` 4               0.4266      0.656      32.0, 121     5.9
@@ -79,7 +84,11 @@ the engines' rankers used to throw out rejected seeds before the merger saw
 them.
 
 The line test on bit arrays with two units loses 0.2 points in A and 3.4 to
-3.9 points in B. It halves the line work, and with two units only 0.5% of A's
+3.9 points in B. The rows "bit arrays" keep the engines' rankers (only
+``line_test=1`` and the sizes set), and they give the same efficiency as the
+rows with both changes within the error in A, and 0.5 points more in B, where
+the rankers' early rejections leave the merger's 32 examined seeds for
+accepted ones. It halves the line work, and with two units only 0.5% of A's
 tracks are lost to line overflow, against 10% with the specified unit.
 Those tracks are not all gained, because more candidates now find a match and
 more fakes reach the ranking: the tracks lost in ranking rise from 20,600 to
