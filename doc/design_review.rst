@@ -102,3 +102,50 @@ the README's status table and known issues, not here.
      - medium
      - No spacing rule. Accepts are queued and refused only when the copy cannot finish before its pre-buffer slot is reused.
      - Spy buffer (not built yet)
+
+Compact engine proposal
+-----------------------
+
+The proposal of the run record "Compact engine study" (a line test on bit
+arrays with two line units in variant A, and the ranking moved from the four
+engines into the merger) changes the architecture, so it was reviewed in the
+same way before any of it is built. The reviewer had the requirements, the
+specification, the run records "Area study" and "Compact engine study" and
+the model. The cases below were shown with the model at commit ``27e8b18``,
+20,000 events at seed 1. None is covered yet, because the proposal is not
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - With ranking in the merger, the limit of 32 examined seeds counts rejected seeds. The engines pass 17.5 seeds per event on average and 81 at most. In 9.3% of A's events seeds are left out while the frame carries fewer than 32 (9.4 on average), which loses 0.71% of the tracks in A and 5.9% in B with ``L`` of 4.
+     - high
+     - The merger examines four seeds per cycle (64 in all), or a filter stays in the engine. The seed overflow flag is set only when a seed that would have been sent is lost.
+     - Efficiency runs that report merge overflow with fewer than 32 seeds sent; a board case with more than 32 seeds in one engine
+   * - 19
+     - The area does not fit. At 75% of the device (62,730 sites) the other units as measured, with 4,800 for the spy buffer and register port, leave 2,991 sites for four engines. Even with every shell reduction of the area study, the parts the proposal keeps at ``P`` of 4 (13,500 sites per engine by that study) reach 102% before any line unit. The bit arrays add 3,072 flip-flops per engine to an image already over the device's flip-flops. Even and odd seed banks in the merger fail in queue-index order.
+     - high
+     - No claim of fit before synthesis. Start from the area study's budget engine (``P`` of 2), which leaves about 2,800 sites per engine for two line units, the arrays and a 64-seed store.
+     - Out-of-context synthesis of the compact engine and merger, summed against 62,730 sites and 83,640 flip-flops
+   * - 20
+     - The bit test loses tracks that the exact test finds: 1.9% of the tracks whose candidate had the right sides, against 8 tracks today. The first coincidence by offsets can fail ``M`` while the track's own is never tried, hits within ``T12`` and ``T23`` fall outside the bin windows (``E23`` of 2 at a bin offset of 2), and a hit can be masked by another in its bin. Output seeds reach ``|E12|`` of 57 and ``|E23|`` of 37, beyond ``T12`` and ``T23``.
+     - medium
+     - Test ``M`` on the first two coincidences, apply the exact ``T12`` and ``T23`` after the slot reads, and write the rule into the specification.
+     - Efficiency run with the line-test losses split by cause; engine vectors for the ``E23`` case
+   * - 21
+     - Counters go dead or change meaning. The rank overflow counter is always zero with ranking in the merger, the line solution counter is always zero with bit arrays, and an engine passes up to 44 seeds (64 in B) against ``result_count`` of 0 to 16. In 74% of engine events a bin holds solutions of two hits and the later one is dropped without a count.
+     - medium
+     - Revise the overflow table and the engine-to-merger interface, with ``result_count`` up to 64 and a 64-seed store per event parity. Count a masked solution only when the selected bin's slot read shows a second hit, excluding ``d = 0``.
+     - Engine cases with two hits in one bin, ``d = 0`` and more than 16 seeds in one engine, counters checked against the model
+   * - 22
+     - The study compares rows by the binomial error of each row, but every row runs on the same events, so a difference must be judged on the tracks whose outcome changed. Differences called smaller than their error are several times their paired error.
+     - low
+     - Report paired differences.
+     - A paired mode of the efficiency run

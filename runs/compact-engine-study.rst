@@ -77,8 +77,11 @@ B      both, ``L`` 2, ``P`` 4               0.4266      0.656      32.0, 121    
 
 Line work is in line unit cycles per engine and event.
 
-Ranking in the merger changes the efficiency by less than its error in
-variant A (+0.11 points) and by 1.3 errors in variant B (-0.20 points). In B
+Ranking in the merger changes the efficiency by +0.11 points in variant A
+and by -0.20 points in variant B. Every row runs on the same events, so the
+binomial error of a row overstates the error of a difference between rows.
+We did not count the tracks whose outcome changed, so these small
+differences are given without a significance (design review case 22). In B
 the merger's limit of 32 examined seeds now cuts 2.2% of the tracks, where
 the engines' rankers used to throw out rejected seeds before the merger saw
 them.
@@ -109,6 +112,17 @@ replaced by a seed store and a (bucket, queue index) bit matrix per engine,
 read by the merger. The remaining parts (bins, pair enumeration, circle
 lanes, queue) keep their rules and can shrink only by the reductions that the
 area study lists.
+
+Review
+------
+
+The design review of this proposal (cases 18 to 22 of the design review
+table) found that the merger's limit of 32 examined seeds now cuts seeds
+while the frame has room, that the line test on bit arrays loses tracks the
+exact test finds and passes seeds beyond ``T12`` and ``T23``, that some
+overflow counters lose their meaning, and that the area does not fit 75% of
+the device even by the area study's estimates. The proposal is therefore not
+adopted as it stands.
 
 Not run
 -------
