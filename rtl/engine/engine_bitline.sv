@@ -47,11 +47,13 @@ module engine_bitline import seeder_pkg::*; #(
   localparam int W1   = J + 4;
   localparam int W3   = J;
   localparam int W5   = J + 2;
-  localparam int PAD  = 64;
+  localparam int PAD  = 8;
   localparam int CR   = cost_r(VARIANT);
 
   // Window starts in padded bins: the predicted bin plus PAD, less the window's reach below
   // it (32, 30 and 31 bins). They are folded into the prediction as multiples of 16 u.
+  // The circle test keeps |R| <= 96 and |K| <= 1008 in both variants, so every start lies in
+  // 1 to 208 and the shift needs eight bits.
   function automatic int start_offset(int layer);
     case (layer) 0: return PAD + 64 - 32; 1: return PAD + 64 - 30; default: return PAD + 64 - 31; endcase
   endfunction
@@ -79,6 +81,14 @@ module engine_bitline import seeder_pkg::*; #(
   logic [4:0]         s1_rho, s1_d;
 
   assign cand_ready = !second;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && cand_valid && cand_ready)
+      for (int c = 0; c <= int'(cand_two); c++)
+        if (cand_r[c] < -10'sd96 || cand_r[c] > 10'sd96 || cand_k[c] < -12'sd1008 || cand_k[c] > 12'sd1008)
+          $error("engine_bitline: combination %0d of candidate %0d outside |R| <= 96, |K| <= 1008", c, cand_index);
+`endif
 
   function automatic logic [10:0] r_cost(logic signed [9:0] r);
     logic signed [10:0] wide;
@@ -146,44 +156,44 @@ module engine_bitline import seeder_pkg::*; #(
   // predictions: products and the middle position, then the sum
   tag_t               s2_tag;
   logic signed [21:0] s2_gk [3], s2_hr [3];
-  logic [12:0]        s2_base [3];
+  logic [11:0]        s2_base [3];
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++) begin
-      logic [12:0] centre;
-      centre = 13'(64 * s1_rho) + 13'(32 + 16 * start_offset(layer));
+      logic [11:0] centre;
+      centre = 12'(64 * s1_rho) + 12'(32 + 16 * start_offset(layer));
       s2_gk[layer]   <= times(pred_g(layer), 22'(s1_k));
       s2_hr[layer]   <= times(pred_h(VARIANT, layer), 22'(s1_r));
-      s2_base[layer] <= s1_tag.signs[1] ? centre - 13'(s1_d) : centre + 13'(s1_d);
+      s2_base[layer] <= s1_tag.signs[1] ? centre - 12'(s1_d) : centre + 12'(s1_d);
     end
     s2_tag <= s1_tag;
     if (rst)
       s2_tag.valid <= 1'b0;
   end
 
-  // Q + 16 * start_offset lies in 113 to 5039 for any R and K of their formats, so the start
-  // bin and the fraction are bit fields of it
+  // Q + 16 * start_offset lies in 30 to 3330, so the start bin and the fraction are its fields
   tag_t        s3_tag;
-  logic [12:0] s3_q [3];
+  logic [11:0] s3_q [3];
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++) begin
       logic signed [21:0] sum;
       sum = s2_gk[layer] + s2_hr[layer];
-      s3_q[layer] <= s2_base[layer] + 13'(sum >>> 8);
+      s3_q[layer] <= s2_base[layer] + 12'(sum >>> 8);
     end
     s3_tag <= s2_tag;
     if (rst)
       s3_tag.valid <= 1'b0;
   end
 
-  // windows: coarse shift by 16 bins in this cycle, fine shift in the next
-  localparam int PADDED = 2 * PAD + 256;
+  // windows: coarse shift by 16 bins in this cycle, fine shift in the next, largest step first
+  // so that every level is only as wide as the rest needs
+  localparam int PADDED = PAD + 256 + 32;
 
-  function automatic logic [W1+14:0] coarse_shift(logic [255:0] array, logic [4:0] step);
+  function automatic logic [W1+14:0] coarse_shift(logic [255:0] array, logic [3:0] step);
     logic [PADDED-1:0] level;
-    level = {{PAD{1'b0}}, array, {PAD{1'b0}}};
-    for (int k = 4; k >= 0; k--)
+    level = {32'b0, array, {PAD{1'b0}}};
+    for (int k = 3; k >= 0; k--)
       if (step[k])
         level = level >> (16 << k);
     return level[W1+14:0];
@@ -199,12 +209,12 @@ module engine_bitline import seeder_pkg::*; #(
   endfunction
 
   tag_t        s4_tag;
-  logic [12:0] s4_q [3];
+  logic [11:0] s4_q [3];
   logic [W1+14:0] s4_coarse [3];
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++)
-      s4_coarse[layer] <= coarse_shift(occupied[layer], s3_q[layer][12:8]);
+      s4_coarse[layer] <= coarse_shift(occupied[layer], s3_q[layer][11:8]);
     s4_q   <= s3_q;
     s4_tag <= s3_tag;
     if (rst)
@@ -215,7 +225,7 @@ module engine_bitline import seeder_pkg::*; #(
   logic [W3-1:0] window3;
   logic [W5-1:0] window5;
   tag_t          s5_tag;
-  logic [12:0]   s5_q [3];
+  logic [11:0]   s5_q [3];
 
   always_ff @(posedge clk) begin
     logic [W1-1:0] cut [3];
@@ -232,7 +242,7 @@ module engine_bitline import seeder_pkg::*; #(
 
   // coincidences by class: t = j + SPAN, layer 5 offset one bin, layer 1 offset two
   tag_t          s6_tag;
-  logic [12:0]   s6_q [3];
+  logic [11:0]   s6_q [3];
   logic [J-1:0]  s6_near3 [2];
   logic [J-1:0]  s6_near1 [3];
   logic [J-1:0]  s6_low5, s6_low1 [2];
@@ -265,7 +275,7 @@ module engine_bitline import seeder_pkg::*; #(
   localparam int GROUPS = (J + 7) / 8;
 
   tag_t              s7_tag;
-  logic [12:0]       s7_q [3];
+  logic [11:0]       s7_q [3];
   logic              s7_found;
   logic              s7_far3;
   logic [1:0]        s7_far1;
@@ -343,9 +353,9 @@ module engine_bitline import seeder_pkg::*; #(
       default: dj1 = low1 ? -3'sd2 : 3'sd2;
     endcase
     // window bit i of a layer is array bin start - PAD + i
-    bin[0] = 8'(s7_q[0][12:4] + 9'(J + 1 - PAD) - 9'(t) + 9'(dj1));
-    bin[1] = 8'(s7_q[1][12:4] - 9'(PAD) + 9'(t));
-    bin[2] = 8'(s7_q[2][12:4] + 9'(J - PAD) - 9'(t) + 9'(dj3));
+    bin[0] = 8'(9'(s7_q[0][11:4]) + 9'(J + 1 - PAD) - 9'(t) + 9'(dj1));
+    bin[1] = 8'(9'(s7_q[1][11:4]) - 9'(PAD) + 9'(t));
+    bin[2] = 8'(9'(s7_q[2][11:4]) + 9'(J - PAD) - 9'(t) + 9'(dj3));
     for (int layer = 0; layer < 3; layer++) begin
       slot_cell[layer]  <= bin[layer][7:2];
       s8_quarter[layer] <= bin[layer][1:0];

@@ -1,6 +1,6 @@
 #!/bin/bash
 # The line unit testbench must reject a vector file with one expected bit flipped, a bad line,
-# no END or the other variant's vectors
+# no END, the other variant's vectors or a combination outside the circle test's limits
 set -u
 model=$1        # a built testbench of variant A
 case_file=$2    # a good variant A vector file
@@ -35,6 +35,8 @@ mutate w2_field '^R 1 ' '$8 = $8 + 1'
 expect w2_field "$out/w2_field.txt" "first mismatch: .*w2"
 mutate bucket_bit '^R 1 ' '$13 = ($13 >= 8) ? $13 - 8 : $13 + 8'
 expect bucket_bit "$out/bucket_bit.txt" "first mismatch: .*bucket"
+awk 'BEGIN { done = 0 } $1 == "C" && !done { $8 = 1009; done = 1 } { print }' "$case_file" > "$out/k_range.txt"
+expect k_range "$out/k_range.txt" "outside |R| <= 96, |K| <= 1008"
 awk 'NR == 5 { print "X 1 2 3" } { print }' "$case_file" > "$out/bad_line.txt"
 expect bad_line "$out/bad_line.txt" "unparsed line"
 head -n -1 "$case_file" > "$out/no_end.txt"

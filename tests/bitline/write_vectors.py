@@ -115,16 +115,19 @@ def random_writes(rng, empty_layers):
 
 
 def random_candidate(rng, variant, index):
-    """Middle hit anywhere in the middle slice and R, K within the circle test's limits,
-    sometimes anywhere in their 10 and 12 bit formats."""
+    """Middle hit anywhere in the middle slice, R and K anywhere within the circle test's
+    limits of either variant (|R| <= 96, |K| <= 1008), sometimes at those limits."""
     def combination():
-        if rng.random() < 0.2:
-            return rng.randrange(8), rng.randrange(-512, 512), rng.randrange(-2048, 2048)
-        r = rng.randrange(-96, 97) if variant == 'B' else rng.randrange(-28, 29)
-        return rng.randrange(8), r, rng.randrange(-1008, 1009)
+        r = rng.choice([-96, 96, rng.randrange(-96, 97)]) if rng.random() < 0.3 else rng.randrange(-96, 97)
+        k = rng.choice([-1008, 1008, rng.randrange(-1008, 1009)]) if rng.random() < 0.4 else rng.randrange(-1008, 1009)
+        if variant == 'A' and rng.random() < 0.3:
+            r = rng.randrange(-28, 29)
+        return rng.randrange(8), r, k
+    # the slice ends lie within reach only from the ends of the middle slice
+    rho = rng.choice([0, 1, 30, 31]) if rng.random() < 0.4 else rng.randrange(32)
     combinations = tuple(combination() for _ in range(rng.choice((1, 2))))
     return Candidate(index=index, queue_cycle=0, middle=0, inner=0, outer=0, combinations=combinations,
-                     rho=(0, rng.randrange(32), 0), d=(0, rng.choice([0, 31, rng.randrange(32)]), 0))
+                     rho=(0, rho, 0), d=(0, rng.choice([0, 31, rng.randrange(32)]), 0))
 
 
 def edge_events(rng, variant, params, count, counts):
