@@ -37,8 +37,10 @@ bitline-size:
 	$(PYTHON) tests/bitline/summary.py size $(BITLINE_BUILD)/size/unit_A $(BITLINE_BUILD)/size/unit_B \
 	  $(BITLINE_BUILD)/size/layer
 
+# nextpnr stops with an error below the target but still writes its report, which the
+# summary reads and judges
 bitline-ooc:
-	tests/bitline/ooc.sh A $(BITLINE_BUILD)/ooc_A
+	tests/bitline/ooc.sh A $(BITLINE_BUILD)/ooc_A || true
 	$(PYTHON) tests/bitline/summary.py ooc $(BITLINE_BUILD)/ooc_A
 
 CI_TARGETS   += bitline-test

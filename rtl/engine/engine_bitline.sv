@@ -370,34 +370,31 @@ module engine_bitline import seeder_pkg::*; #(
       s8_tag.valid <= 1'b0;
   end
 
-  // slots read in this cycle
+  // slots read in this cycle; the parts of E12, E23 and w2 that do not depend on the slots
+  // are formed meanwhile
   tag_t              s9_tag, s10_tag;
-  logic [3:0]        s9_frac [3], s10_frac [3];
   logic              s9_found, s10_found;
-  logic signed [1:0] s9_dj3, s10_dj3;
-  logic signed [2:0] s9_dj1, s10_dj1;
-  logic [5:0]        s9_t, s10_t;
   logic [1:0]        s9_quarter [3], s10_quarter [3];
+  logic signed [7:0] s9_base12, s9_base23, s10_base12, s10_base23;
+  logic signed [9:0] s9_base_w2, s10_base_w2;
   hit_id_t           s10_slot_id [3][2];
   logic [4:0]        s10_slot_d [3][2];
 
   always_ff @(posedge clk) begin
-    s9_tag       <= s8_tag;
-    s9_frac      <= s8_frac;
-    s9_found     <= s8_found;
-    s9_dj3       <= s8_dj3;
-    s9_dj1       <= s8_dj1;
-    s9_t         <= s8_t;
-    s9_quarter   <= s8_quarter;
-    s10_tag      <= s9_tag;
-    s10_frac     <= s9_frac;
-    s10_found    <= s9_found;
-    s10_dj3      <= s9_dj3;
-    s10_dj1      <= s9_dj1;
-    s10_t        <= s9_t;
-    s10_quarter  <= s9_quarter;
-    s10_slot_id  <= slot_id;
-    s10_slot_d   <= slot_d;
+    s9_base12   <= 8'(s8_dj1 * 16) - 8'(s8_frac[0]) - 8'(s8_frac[1]);
+    s9_base23   <= 8'(s8_dj3 * 16) - 8'(s8_frac[1]) - 8'(s8_frac[2]);
+    s9_base_w2  <= 10'(16 * (10'(s8_t) - 10'(SPAN))) - 10'(s8_frac[1]);
+    s9_tag      <= s8_tag;
+    s9_found    <= s8_found;
+    s9_quarter  <= s8_quarter;
+    s10_base12  <= s9_base12;
+    s10_base23  <= s9_base23;
+    s10_base_w2 <= s9_base_w2;
+    s10_tag     <= s9_tag;
+    s10_found   <= s9_found;
+    s10_quarter <= s9_quarter;
+    s10_slot_id <= slot_id;
+    s10_slot_d  <= slot_d;
     if (rst) begin
       s9_tag.valid  <= 1'b0;
       s10_tag.valid <= 1'b0;
@@ -421,22 +418,21 @@ module engine_bitline import seeder_pkg::*; #(
   logic signed [6:0] s11_e12, s11_e23;
 
   always_ff @(posedge clk) begin
-    logic [3:0]        offset [3];
-    logic signed [7:0] sum12, sum23;
+    logic [3:0] offset [3];
     for (int layer = 0; layer < 3; layer++) begin
-      logic       slot;
-      logic [4:0] d;
-      slot = !(plus_quarter(s10_slot_d[layer][0]) == s10_quarter[layer]
-               || minus_quarter(s10_slot_d[layer][0]) == s10_quarter[layer]);
-      d = s10_slot_d[layer][slot];
-      offset[layer]   = (plus_quarter(d) == s10_quarter[layer]) ? d[3:0] : 4'(-d[3:0]);
-      s11_ids[layer] <= s10_slot_id[layer][slot];
+      logic [3:0] slot_offset [2];
+      logic       plus [2], minus [2];
+      for (int slot = 0; slot < 2; slot++) begin
+        plus[slot]        = plus_quarter(s10_slot_d[layer][slot]) == s10_quarter[layer];
+        minus[slot]       = minus_quarter(s10_slot_d[layer][slot]) == s10_quarter[layer];
+        slot_offset[slot] = plus[slot] ? s10_slot_d[layer][slot][3:0] : 4'(-s10_slot_d[layer][slot][3:0]);
+      end
+      offset[layer]   = (plus[0] || minus[0]) ? slot_offset[0] : slot_offset[1];
+      s11_ids[layer] <= (plus[0] || minus[0]) ? s10_slot_id[layer][0] : s10_slot_id[layer][1];
     end
-    sum12 = 8'(offset[0]) + 8'(offset[1]) - 8'(s10_frac[0]) - 8'(s10_frac[1]);
-    sum23 = 8'(offset[1]) + 8'(offset[2]) - 8'(s10_frac[1]) - 8'(s10_frac[2]);
-    s11_e12   <= 7'(sum12 + 8'(s10_dj1 * 16));
-    s11_e23   <= 7'(sum23 + 8'(s10_dj3 * 16));
-    s11_w2    <= 10'(16 * (10'(s10_t) - 10'(SPAN))) + 10'(offset[1]) - 10'(s10_frac[1]);
+    s11_e12   <= 7'(8'(offset[0]) + 8'(offset[1]) + s10_base12);
+    s11_e23   <= 7'(8'(offset[1]) + 8'(offset[2]) + s10_base23);
+    s11_w2    <= 10'(offset[1]) + s10_base_w2;
     s11_found <= s10_found;
     s11_tag   <= s10_tag;
     if (rst)

@@ -23,27 +23,45 @@ module engine_bitline_layer import seeder_pkg::*; #(
   output logic [4:0]    slot_d    [UNITS][2]
 );
 
-  // slot allocation in the write space
-  logic [1:0]               write_space;
-  logic [STEREO_CELLS-1:0]  used0, used1;
-  logic [1:0]               space;
-  logic                     taken, full, take;
-
-  assign space = bin_open ? bin_space : write_space;
-  assign taken = !bin_open && used0[wr_cell];
-  assign full  = !bin_open && used1[wr_cell];
-  assign take  = wr_valid && !full;
+  // Writes are registered with their cell decoded to one bit, so that the allocation below
+  // is an AND-OR over the cells rather than a 64-way multiplexer in the allocation loop.
+  logic                    open, valid;
+  logic [1:0]              open_space;
+  logic [5:0]              write_cell;
+  logic [STEREO_CELLS-1:0] select;
+  hit_id_t                 id;
+  logic [4:0]              d;
 
   always_ff @(posedge clk) begin
-    if (bin_open)
-      write_space <= bin_space;
-    if (rst || bin_open) begin
+    open       <= !rst && bin_open;
+    open_space <= bin_space;
+    valid      <= !rst && wr_valid;
+    write_cell <= wr_cell;
+    select     <= STEREO_CELLS'(1) << wr_cell;
+    id         <= wr_id;
+    d          <= wr_d;
+  end
+
+  // slot allocation in the write space
+  logic [1:0]              write_space;
+  logic [STEREO_CELLS-1:0] used0, used1;
+  logic [1:0]              space;
+  logic                    taken, full, take;
+
+  assign space = open ? open_space : write_space;
+  assign taken = !open && |(select & used0);
+  assign full  = !open && |(select & used1);
+  assign take  = valid && !full;
+
+  always_ff @(posedge clk) begin
+    if (open)
+      write_space <= open_space;
+    if (rst) begin
       used0 <= '0;
       used1 <= '0;
-    end
-    if (!rst && take) begin
-      used0[wr_cell] <= 1'b1;
-      used1[wr_cell] <= taken;
+    end else begin
+      used0 <= (open ? '0 : used0) | (take ? select : '0);
+      used1 <= (open ? '0 : used1) | (take && taken ? select : '0);
     end
   end
 
@@ -52,10 +70,10 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   always_comb begin
     new_bins = '0;
-    new_bins[wr_d[4] ? 3 : 2] = 1'b1;
-    if (wr_d == 5'd0)
+    new_bins[d[4] ? 3 : 2] = 1'b1;
+    if (d == 5'd0)
       new_bins[2] = 1'b1;
-    else if (wr_d <= 5'd16)
+    else if (d <= 5'd16)
       new_bins[1] = 1'b1;
     else
       new_bins[0] = 1'b1;
@@ -68,9 +86,9 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   always_ff @(posedge clk)
     if (take)
-      nibbles[wr_cell] <= nibble;
+      nibbles[write_cell] <= nibble;
 
-  assign nibble = new_bins | (taken ? nibbles[wr_cell] : 4'b0);
+  assign nibble = new_bins | (taken ? nibbles[write_cell] : 4'b0);
 
   // Bins of all four spaces, one LUT RAM per cell with the space as its address, so that
   // every cell clears its entry in the bin_open cycle and the read needs no multiplexer.
@@ -78,8 +96,8 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   always_ff @(posedge clk)
     for (int cell_number = 0; cell_number < STEREO_CELLS; cell_number++)
-      if (bin_open || (take && wr_cell == 6'(cell_number)))
-        spaces[space][4*cell_number +: 4] <= (take && wr_cell == 6'(cell_number)) ? nibble : 4'b0;
+      if (open || (take && select[cell_number]))
+        spaces[space][4*cell_number +: 4] <= (take && select[cell_number]) ? nibble : 4'b0;
 
   assign occupied = spaces[test_space];
 
@@ -90,9 +108,9 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
     always_ff @(posedge clk) begin
       if (take && !taken)
-        slots[{space, wr_cell}][17:0] <= 18'({wr_id, wr_d});
+        slots[{space, write_cell}][17:0] <= 18'({id, d});
       if (take && taken)
-        slots[{space, wr_cell}][35:18] <= 18'({wr_id, wr_d});
+        slots[{space, write_cell}][35:18] <= 18'({id, d});
       slot_word <= slots[{test_space, slot_cell[unit]}];
     end
 

@@ -4,6 +4,7 @@ set -eu -o pipefail
 variant=$1
 out=$2
 mkdir -p "$out"
+rm -f "$out/report.json"
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 
 cat > "$out/synth.ys" <<YS

@@ -34,6 +34,12 @@ module tb_bitline import seeder_pkg::*; #(
   output logic [3:0]   result_bucket
 );
 
+  // the engine holds the space under test in a register, so its path into the arrays is timed
+  logic [1:0]         test_space_held;
+
+  always_ff @(posedge clk)
+    test_space_held <= test_space;
+
   logic [255:0]       occupied [3];
   logic [5:0]         slot_cell [3];
   hit_id_t            slot_id [3][2];
@@ -64,7 +70,7 @@ module tb_bitline import seeder_pkg::*; #(
       .clk, .rst, .bin_open, .bin_space,
       .wr_valid (wr_valid[layer]), .wr_cell (wr_cell[6*layer +: 6]), .wr_id (wr_id[8*layer +: 8]),
       .wr_d (wr_d[5*layer +: 5]),
-      .test_space, .occupied (occupied[layer]),
+      .test_space (test_space_held), .occupied (occupied[layer]),
       .slot_cell (read_cell), .slot_id (id), .slot_d (d)
     );
   end
@@ -75,7 +81,8 @@ module tb_bitline import seeder_pkg::*; #(
     .cand_signs (signs), .cand_r (r), .cand_k (k),
     .occupied, .slot_cell, .slot_id, .slot_d,
     .result_valid, .result_index, .result_found, .result_combination, .result_signs,
-    .result_ids (ids), .result_w2, .result_e23, .result_m, .result_score, .result_cost,
+    .result_ids (ids), .result_w2 (result_w2), .result_e23 (result_e23), .result_m (result_m),
+    .result_score, .result_cost,
     .result_bucket
   );
 
