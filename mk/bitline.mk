@@ -1,7 +1,8 @@
 # Compact line unit prototype: Verilator test against the model, size and out-of-context timing
 
 BITLINE_BUILD := $(BUILD)/bitline
-BITLINE_RTL   := rtl/common/seeder_pkg.sv rtl/engine/engine_bitline_layer.sv rtl/engine/engine_bitline.sv
+BITLINE_RTL   := rtl/common/seeder_pkg.sv rtl/engine/engine_bitline_layer.sv rtl/engine/engine_bitline_predict.sv \
+  rtl/engine/engine_bitline_window.sv rtl/engine/engine_bitline.sv
 BITLINE_VERILATOR := verilator --cc --exe --build -O2 -j 3 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
   --top-module tb_bitline
 BITLINE_CASES := $(foreach v,A B,$(foreach c,nominal dense edges,bitline_$(v)_$(c)))
@@ -36,12 +37,15 @@ bitline-size:
 	tests/bitline/size.sh $(BITLINE_BUILD)/size
 	$(PYTHON) tests/bitline/summary.py size $(BITLINE_BUILD)/size/unit_A $(BITLINE_BUILD)/size/unit_B \
 	  $(BITLINE_BUILD)/size/layer
+	$(PYTHON) tests/bitline/summary.py parts $(BITLINE_BUILD)/size/parts_A
 
 # nextpnr stops with an error below the target but still writes its report, which the
 # summary reads and judges
 bitline-ooc:
-	tests/bitline/ooc.sh A $(BITLINE_BUILD)/ooc_A || true
-	$(PYTHON) tests/bitline/summary.py ooc $(BITLINE_BUILD)/ooc_A
+	tests/bitline/ooc.sh A $(BITLINE_BUILD)/ooc_A > /dev/null 2>&1 & \
+	tests/bitline/ooc.sh B $(BITLINE_BUILD)/ooc_B > /dev/null 2>&1 & \
+	wait
+	$(PYTHON) tests/bitline/summary.py ooc $(BITLINE_BUILD)/ooc_A $(BITLINE_BUILD)/ooc_B
 
 CI_TARGETS   += bitline-test
 FULL_TARGETS += bitline-size bitline-ooc

@@ -59,11 +59,11 @@ module engine_bitline import seeder_pkg::*; #(
   endfunction
 
   typedef struct packed {
-    logic       valid;
-    logic       last;
-    logic       combination;
-    logic [5:0] index;
-    logic [2:0] signs;
+    logic        valid;
+    logic        last;
+    logic        combination;
+    logic [5:0]  index;
+    logic [2:0]  signs;
     logic [10:0] r_cost;
   } tag_t;
 
@@ -128,116 +128,53 @@ module engine_bitline import seeder_pkg::*; #(
       s1_tag.valid <= 1'b0;
   end
 
-  // Constant products as signed-digit sums of shifted terms, added as a balanced tree.
-  // A product written with * would be mapped to a DSP block.
-  function automatic logic signed [21:0] times(int factor, logic signed [21:0] value);
-    logic signed [21:0] term [6];
-    int rest, count;
-    for (int i = 0; i < 6; i++)
-      term[i] = '0;
-    rest = factor;
-    count = 0;
-    for (int bit_number = 0; bit_number < 10; bit_number++) begin
-      if (rest % 2 != 0) begin
-        if ((rest & 3) == 1) begin
-          term[count] = value <<< bit_number;
-          rest = rest - 1;
-        end else begin
-          term[count] = -(value <<< bit_number);
-          rest = rest + 1;
-        end
-        count++;
-      end
-      rest = rest >>> 1;
-    end
-    return (term[0] + term[1]) + (term[2] + term[3]) + (term[4] + term[5]);
-  endfunction
+  // predictions, two cycles
+  logic [11:0] s3_q [3];
 
-  // predictions: products and the middle position, then the sum
-  tag_t               s2_tag;
-  logic signed [21:0] s2_gk [3], s2_hr [3];
-  logic [11:0]        s2_base [3];
-
-  always_ff @(posedge clk) begin
-    for (int layer = 0; layer < 3; layer++) begin
-      logic [11:0] centre;
-      centre = 12'(64 * s1_rho) + 12'(32 + 16 * start_offset(layer));
-      s2_gk[layer]   <= times(pred_g(layer), 22'(s1_k));
-      s2_hr[layer]   <= times(pred_h(VARIANT, layer), 22'(s1_r));
-      s2_base[layer] <= s1_tag.signs[1] ? centre - 12'(s1_d) : centre + 12'(s1_d);
-    end
-    s2_tag <= s1_tag;
-    if (rst)
-      s2_tag.valid <= 1'b0;
+  for (genvar layer = 0; layer < 3; layer++) begin : predictions
+    engine_bitline_predict #(
+      .G (pred_g(layer)), .H (pred_h(VARIANT, layer)), .OFFSET (start_offset(layer))
+    ) predict (
+      .clk, .rho (s1_rho), .d (s1_d), .minus (s1_tag.signs[1]), .r (s1_r), .k (s1_k), .q (s3_q[layer])
+    );
   end
 
   // Q + 16 * start_offset lies in 30 to 3330, so the start bin and the fraction are its fields
-  tag_t        s3_tag;
-  logic [11:0] s3_q [3];
+  tag_t s2_tag, s3_tag;
 
   always_ff @(posedge clk) begin
-    for (int layer = 0; layer < 3; layer++) begin
-      logic signed [21:0] sum;
-      sum = s2_gk[layer] + s2_hr[layer];
-      s3_q[layer] <= s2_base[layer] + 12'(sum >>> 8);
-    end
+    s2_tag <= s1_tag;
     s3_tag <= s2_tag;
-    if (rst)
+    if (rst) begin
+      s2_tag.valid <= 1'b0;
       s3_tag.valid <= 1'b0;
+    end
   end
 
-  // windows: coarse shift by 16 bins in this cycle, fine shift in the next, largest step first
-  // so that every level is only as wide as the rest needs
-  localparam int PADDED = PAD + 256 + 32;
-
-  function automatic logic [W1+14:0] coarse_shift(logic [255:0] array, logic [3:0] step);
-    logic [PADDED-1:0] level;
-    level = {32'b0, array, {PAD{1'b0}}};
-    for (int k = 3; k >= 0; k--)
-      if (step[k])
-        level = level >> (16 << k);
-    return level[W1+14:0];
-  endfunction
-
-  function automatic logic [W1-1:0] fine_shift(logic [W1+14:0] coarse, logic [3:0] step);
-    logic [W1+14:0] level;
-    level = coarse;
-    for (int k = 3; k >= 0; k--)
-      if (step[k])
-        level = level >> (1 << k);
-    return level[W1-1:0];
-  endfunction
-
-  tag_t        s4_tag;
-  logic [11:0] s4_q [3];
-  logic [W1+14:0] s4_coarse [3];
-
-  always_ff @(posedge clk) begin
-    for (int layer = 0; layer < 3; layer++)
-      s4_coarse[layer] <= coarse_shift(occupied[layer], s3_q[layer][11:8]);
-    s4_q   <= s3_q;
-    s4_tag <= s3_tag;
-    if (rst)
-      s4_tag.valid <= 1'b0;
-  end
-
+  // windows, two cycles
   logic [W1-1:0] window1;
   logic [W3-1:0] window3;
   logic [W5-1:0] window5;
-  tag_t          s5_tag;
-  logic [11:0]   s5_q [3];
+
+  engine_bitline_window #(.WIDTH(W1), .PAD(PAD)) window_layer1 (
+    .clk, .array (occupied[0]), .start (s3_q[0][11:4]), .window (window1));
+  engine_bitline_window #(.WIDTH(W3), .PAD(PAD)) window_layer3 (
+    .clk, .array (occupied[1]), .start (s3_q[1][11:4]), .window (window3));
+  engine_bitline_window #(.WIDTH(W5), .PAD(PAD)) window_layer5 (
+    .clk, .array (occupied[2]), .start (s3_q[2][11:4]), .window (window5));
+
+  tag_t        s4_tag, s5_tag;
+  logic [11:0] s4_q [3], s5_q [3];
 
   always_ff @(posedge clk) begin
-    logic [W1-1:0] cut [3];
-    for (int layer = 0; layer < 3; layer++)
-      cut[layer] = fine_shift(s4_coarse[layer], s4_q[layer][7:4]);
-    window1 <= cut[0];
-    window3 <= W3'(cut[1]);
-    window5 <= W5'(cut[2]);
-    s5_q    <= s4_q;
-    s5_tag  <= s4_tag;
-    if (rst)
+    s4_q   <= s3_q;
+    s4_tag <= s3_tag;
+    s5_q   <= s4_q;
+    s5_tag <= s4_tag;
+    if (rst) begin
+      s4_tag.valid <= 1'b0;
       s5_tag.valid <= 1'b0;
+    end
   end
 
   // coincidences by class: t = j + SPAN, layer 5 offset one bin, layer 1 offset two

@@ -8,7 +8,7 @@ rm -f "$out/report.json"
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 
 cat > "$out/synth.ys" <<YS
-read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_bitline_layer.sv rtl/engine/engine_bitline.sv tests/bitline/tb_bitline.sv --top tb_bitline -G VARIANT=$value
+read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_bitline_layer.sv rtl/engine/engine_bitline_predict.sv rtl/engine/engine_bitline_window.sv rtl/engine/engine_bitline.sv tests/bitline/tb_bitline.sv --top tb_bitline -G VARIANT=$value
 synth_ecp5 -nowidelut -top tb_bitline -json $out/netlist.json
 tee -o $out/synth_stat.txt stat
 YS

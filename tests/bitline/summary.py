@@ -33,6 +33,28 @@ def size_line(folder, cells):
         cells.get('TRELLIS_FF', 0), cells.get('DP16KD', 0), cells.get('MULT18X18D', 0)))
 
 
+def parts(folder):
+    """Local cell counts of every module of a run that kept the hierarchy."""
+    path = os.path.join(folder, 'synth_stat.txt')
+    counts = {}
+    module = None
+    with open(path) as f:
+        for line in f:
+            header = re.match(r'=== (.+) ===$', line.strip())
+            if header:
+                module = None if header.group(1) == 'design hierarchy' else header.group(1).split('$')[-1]
+                if module:
+                    counts[module] = {}
+                continue
+            match = re.match(r'\s+(\d+)\s+(\S+)\s*$', line)
+            if module and match and match.group(2) in CELLS:
+                counts[module][match.group(2)] = int(match.group(1))
+    if len(counts) < 2 or not all('LUT4' in cells for cells in counts.values()):
+        raise ValueError('%s: no module with its own LUT4 count' % path)
+    for module, cells in counts.items():
+        print(size_line(module, cells))
+
+
 def ooc(folder):
     path = os.path.join(folder, 'report.json')
     with open(path) as f:
@@ -56,12 +78,15 @@ def ooc(folder):
 
 def main():
     mode, folders = sys.argv[1], sys.argv[2:]
-    if mode not in ('size', 'ooc') or not folders:
-        print('usage: summary.py size|ooc <folder>...')
+    if mode not in ('size', 'parts', 'ooc') or not folders:
+        print('usage: summary.py size|parts|ooc <folder>...')
         return 1
     failed = False
     for folder in folders:
         try:
+            if mode == 'parts':
+                parts(folder)
+                continue
             print(size_line(folder, synth_cells(folder)))
             if mode == 'ooc' and not ooc(folder):
                 failed = True
