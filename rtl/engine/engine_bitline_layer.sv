@@ -23,16 +23,24 @@ module engine_bitline_layer import seeder_pkg::*; #(
   output logic [4:0]    slot_d    [UNITS][2]
 );
 
-  // Writes are registered with their cell decoded to one bit, so that the allocation below
-  // is an AND-OR over the cells rather than a 64-way multiplexer in the allocation loop.
-  logic                    open, valid;
-  logic [1:0]              open_space;
+  // Slot allocation a cycle ahead of the write. The cell's slot bits are looked up as the
+  // write arrives, with a bypass for a write to the same cell still in the write stage, so
+  // that the write stage itself starts from registered taken and full bits.
+  logic                    open, valid, taken, full, take;
+  logic [1:0]              open_space, write_space, space;
   logic [5:0]              write_cell;
-  logic [STEREO_CELLS-1:0] select;
+  logic [STEREO_CELLS-1:0] select, used0, used1;
   hit_id_t                 id;
   logic [4:0]              d;
 
+  assign take  = valid && !full;
+  assign space = open ? open_space : write_space;
+
   always_ff @(posedge clk) begin
+    logic same;
+    same = take && write_cell == wr_cell;
+    taken      <= !bin_open && (same || (!open && used0[wr_cell]));
+    full       <= !bin_open && ((same && taken) || (!open && used1[wr_cell]));
     open       <= !rst && bin_open;
     open_space <= bin_space;
     valid      <= !rst && wr_valid;
@@ -41,17 +49,6 @@ module engine_bitline_layer import seeder_pkg::*; #(
     id         <= wr_id;
     d          <= wr_d;
   end
-
-  // slot allocation in the write space
-  logic [1:0]              write_space;
-  logic [STEREO_CELLS-1:0] used0, used1;
-  logic [1:0]              space;
-  logic                    taken, full, take;
-
-  assign space = open ? open_space : write_space;
-  assign taken = !open && |(select & used0);
-  assign full  = !open && |(select & used1);
-  assign take  = valid && !full;
 
   always_ff @(posedge clk) begin
     if (open)
