@@ -1,9 +1,8 @@
 // Compact line unit: the line test on bit arrays of 16 u, one side combination per cycle.
-// We predict Q1 to Q3 of the combination, cut a window around each predicted bin out of the
-// three bit arrays, and look for the coincidence j with the nearest layer 5 and layer 1 bins.
-// The three bins' slots then give the exact solutions, from which E12, E23, M and S follow.
-// The candidate keeps the passing combination with the smaller S, so its result leaves with
-// its last combination, a fixed number of cycles after that combination was taken.
+// We predict Q1 to Q3, cut a window around each predicted bin out of the three bit arrays and
+// find the coincidence j with the nearest layer 5 and layer 1 bins. The three bins' slots then
+// give the exact E12, E23, M and S, and the candidate keeps the passing combination with the
+// smaller S, so its result leaves a fixed time after its last combination.
 module engine_bitline import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -128,7 +127,8 @@ module engine_bitline import seeder_pkg::*; #(
       s1_tag.valid <= 1'b0;
   end
 
-  // predictions, two cycles
+  // Predictions, two cycles. Q + 16 * start_offset lies in 30 to 3330, so the window start
+  // and the fraction are bit fields of it.
   logic [11:0] s3_q [3];
 
   for (genvar layer = 0; layer < 3; layer++) begin : predictions
@@ -139,7 +139,6 @@ module engine_bitline import seeder_pkg::*; #(
     );
   end
 
-  // Q + 16 * start_offset lies in 30 to 3330, so the start bin and the fraction are its fields
   tag_t s2_tag, s3_tag;
 
   always_ff @(posedge clk) begin
