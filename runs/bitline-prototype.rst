@@ -17,10 +17,10 @@ four bin spaces, set when a solution ``x = 64*rho + 32 +/- d`` of a hit in
 one of the cell's two slots falls into the bin. The bits of a cell sit in a
 LUT RAM of their own (16 x 4, the space as address), so that every cell
 clears its entry in the ``bin_open`` cycle and the space under test is read
-with no multiplexer. The layer allocates the slots of the space being
-written itself, one cycle ahead of the write, and it keeps the bins of that
-space in a second small LUT RAM, because the second hit of a cell must be
-ORed into the bins of the first. The hit IDs and drift distances of both
+with no multiplexer. The layer does its own slot allocation for the space
+being written, one cycle ahead of the write, and keeps the bins of that space
+in a second small LUT RAM, because the second hit of a cell must be ORed into
+the bins of the first. The hit IDs and drift distances of both
 slots of a cell are kept in one DP16KD per reading unit, so a bin lookup
 gives the bin's first solution by slot, then side (plus first), as the model
 requires.
@@ -77,7 +77,7 @@ testbench writes event ``k`` into space ``k mod 4`` while the candidates of
 event ``k - 1`` run, so writes, clears and tests overlap as in the engine,
 and every fourth event writes its first hits in the ``bin_open`` cycle.
 
-At commit ``e47f018`` every case passes:
+At commit ``9bedfe1`` every case passes:
 
 =====================  ======  ==========  =====  ==================
 Case                   Events  Candidates  Found  Found by comb. 1
@@ -116,7 +116,7 @@ Size
 ``make bitline-size`` synthesizes the unit of each variant and one layer
 alone (``read_slang``, ``synth_ecp5 -nowidelut``) and the unit of variant A
 once more with ``--keep-hierarchy``. Sites are LUT4 plus two per CCU2C and six
-per DPR16X4. At commit ``e47f018``:
+per DPR16X4. At commit ``9bedfe1``:
 
 =============================  =====  =====  =====  =====  ======  =====
 Part                           LUT4   CCU2C  DPR    FF     DP16KD  Sites
@@ -147,10 +147,13 @@ four coarse levels (128 to 16 bins) and the four fine levels together come to
 about 720 LUT4 per layer. We found no structure that selects the windows for
 much less. By our estimate, a coarse step of 64 bins done by LUT RAM
 addressed by space and step would save about 100 LUT4 per layer, but it
-needs four writes per RAM to clear a space, and we did not build it. An engine with two units
-and its arrays comes to about 11,500 sites in variant A (2 x 4,124 + 3 x 1,087)
-and six DP16KD, against 18,902 for the two line units of the first rules and
-their layer 1 and 5 banks in the run record "Area study".
+needs four writes per RAM to clear a space, and we did not build it. A
+search over layers 3 and 5 alone, with layer 1 read only at the chosen ``j``,
+would drop one window, but it changes the rule and has not been run in the
+model. An engine with two units and its arrays comes to about 11,500 sites in
+variant A (2 x 4,124 + 3 x 1,087) and six DP16KD, against 18,902 for the two
+line units of the first rules and their layer 1 and 5 banks in the run record
+"Area study".
 
 Timing
 ------
@@ -159,7 +162,7 @@ Timing
 (``tests/bitline/tb_bitline.sv``, which holds the space under test in a
 register, as the engine does) with nextpnr-ecp5 ``--85k --package CABGA554
 --speed 7 --out-of-context --placer static --freq 107``, for both variants.
-At commit ``e47f018`` both meet 107 MHz:
+At commit ``9bedfe1`` both meet 107 MHz:
 
 =========  =====  =====  ======  =====  =============  ==========
 Variant    LUT4   CCU2C  DPR     FF     COMB cells     Fmax (MHz)
@@ -177,15 +180,16 @@ B          5,859  214    204     2,843  7,665          117.0
      8.42  unit.slot_cell (register, setup)
 
 The worst path of both variants is now the choice of the lowest ``j`` across
-the groups of eight, followed by the addition that forms the layer 1 bin of
-the coincidence. Three changes brought the design there, each measured with
-the same command on the commit named:
+the groups of eight, followed by the addition that forms a bin of the
+coincidence. A second placement of the same variant A netlist with
+``--seed 2`` and otherwise the same options, run by hand, reached 119.8 MHz.
+The steps that brought the design there were placed with the same options:
 
 ======================================================  =======  ==========  =========
 Change                                                  Commit   Fmax A      Fmax B
 ======================================================  =======  ==========  =========
-first placement, space under test from a port           5f04364  91.2        not run
-write registered with the cell decoded to one bit       15c56d3  94.8        not run
+first placement, space under test from a port           none     91.2        not run
+write registered with the cell decoded to one bit       none     94.8        not run
 slot offsets side by side, slot-free parts of ``E12``,  15c56d3  108.9       not run
 ``E23`` and ``w2`` formed during the slot read
 parts split into modules, same logic                    777bd53  106.8       101.4
@@ -211,9 +215,9 @@ engine's result time of 18 cycles. The space under test must stay fixed
 while its candidates are in the unit, which the testbench ensures by
 draining between events but nothing in the RTL checks. The edge cases keep
 ``R`` and ``K`` within the circle test's limits, and values outside them are
-stopped by the assertion rather than tested. Only one placer seed was run for
-each row, hold time was not analysed, and the unit was not placed together
-with an engine. The tie rule of the model takes the lowest ``j``, that is the
+stopped by the assertion rather than tested. Apart from the second seed of
+variant A, every row above is a single placement, hold time was not analysed,
+and the unit was not placed together with an engine. The tie rule of the model takes the lowest ``j``, that is the
 most negative ``w2``, among coincidences of the best class. The smallest
 ``|j|`` would cost the same priority encoder on reordered bits, but that is a
 rule change for the model to measure first.
