@@ -213,7 +213,9 @@ middle hit, the line schedule of one cycle per combination and the unit's
 13-cycle latency behind test cycle 39 have not been checked against the
 engine's result time of 18 cycles. The space under test must stay fixed
 while its candidates are in the unit, which the testbench ensures by
-draining between events but nothing in the RTL checks. The edge cases keep
+draining between events but nothing in the RTL checks. The bins and slots are
+not cleared by reset, only the slot allocation of the space being written, so
+a space must be opened before it is tested. The edge cases keep
 ``R`` and ``K`` within the circle test's limits, and values outside them are
 stopped by the assertion rather than tested. Apart from the second seed of
 variant A, every row above is a single placement, hold time was not analysed,
