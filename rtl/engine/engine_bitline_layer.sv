@@ -1,0 +1,120 @@
+// Bit array of 16 u bins and slot store of one stereo layer, for the compact line units
+module engine_bitline_layer import seeder_pkg::*; #(
+  parameter int UNITS = 1
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  // writes go to the space opened last, with the drift distance already looked up
+  input  logic          bin_open,
+  input  logic [1:0]    bin_space,
+  input  logic          wr_valid,
+  input  logic [5:0]    wr_cell,
+  input  hit_id_t       wr_id,
+  input  logic [4:0]    wr_d,
+
+  // bins of the space under test, four to a cell
+  input  logic [1:0]    test_space,
+  output logic [255:0]  occupied,
+
+  // both slots of a cell of the space under test, one cycle after the address
+  input  logic [5:0]    slot_cell [UNITS],
+  output hit_id_t       slot_id   [UNITS][2],
+  output logic [4:0]    slot_d    [UNITS][2]
+);
+
+  // Slot allocation a cycle ahead of the write. The cell's slot bits are looked up as the
+  // write arrives, with a bypass for a write to the same cell still in the write stage, so
+  // that the write stage itself starts from registered taken and full bits.
+  logic                    open, valid, taken, full, take;
+  logic [1:0]              open_space, write_space, space;
+  logic [5:0]              write_cell;
+  logic [STEREO_CELLS-1:0] select, used0, used1;
+  hit_id_t                 id;
+  logic [4:0]              d;
+
+  assign take  = valid && !full;
+  assign space = open ? open_space : write_space;
+
+  always_ff @(posedge clk) begin
+    logic same;
+    same = take && write_cell == wr_cell;
+    taken      <= !bin_open && (same || (!open && used0[wr_cell]));
+    full       <= !bin_open && ((same && taken) || (!open && used1[wr_cell]));
+    open       <= !rst && bin_open;
+    open_space <= bin_space;
+    valid      <= !rst && wr_valid;
+    write_cell <= wr_cell;
+    select     <= STEREO_CELLS'(1) << wr_cell;
+    id         <= wr_id;
+    d          <= wr_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (open)
+      write_space <= open_space;
+    if (rst) begin
+      used0 <= '0;
+      used1 <= '0;
+    end else begin
+      used0 <= (open ? '0 : used0) | (take ? select : '0);
+      used1 <= (open ? '0 : used1) | (take && taken ? select : '0);
+    end
+  end
+
+  // bins of the new hit: plus side in 2 or 3, minus side in 0, 1 or 2 (d = 0)
+  logic [3:0] new_bins;
+
+  always_comb begin
+    new_bins = '0;
+    new_bins[d[4] ? 3 : 2] = 1'b1;
+    if (d == 5'd0)
+      new_bins[2] = 1'b1;
+    else if (d <= 5'd16)
+      new_bins[1] = 1'b1;
+    else
+      new_bins[0] = 1'b1;
+  end
+
+  // Bins of the write space, sixteen cells to a LUT RAM and addressed by the cell's low
+  // bits. A cell's entry is stale until its first hit, so it is read through used0.
+  logic [3:0] nibbles [STEREO_CELLS];
+  logic [3:0] nibble;
+
+  always_ff @(posedge clk)
+    if (take)
+      nibbles[write_cell] <= nibble;
+
+  assign nibble = new_bins | (taken ? nibbles[write_cell] : 4'b0);
+
+  // Bins of all four spaces, one LUT RAM per cell with the space as its address, so that
+  // every cell clears its entry in the bin_open cycle and the read needs no multiplexer.
+  (* ram_style = "distributed" *) logic [4*STEREO_CELLS-1:0] spaces [4];
+
+  always_ff @(posedge clk)
+    for (int cell_number = 0; cell_number < STEREO_CELLS; cell_number++)
+      if (open || (take && select[cell_number]))
+        spaces[space][4*cell_number +: 4] <= (take && select[cell_number]) ? nibble : 4'b0;
+
+  assign occupied = spaces[test_space];
+
+  // slot store, slot 0 in the low half; one block RAM per reading unit
+  for (genvar unit = 0; unit < UNITS; unit++) begin : stores
+    (* ram_style = "block" *) logic [35:0] slots [4*STEREO_CELLS];
+    logic [35:0] slot_word;
+
+    always_ff @(posedge clk) begin
+      if (take && !taken)
+        slots[{space, write_cell}][17:0] <= 18'({id, d});
+      if (take && taken)
+        slots[{space, write_cell}][35:18] <= 18'({id, d});
+      slot_word <= slots[{test_space, slot_cell[unit]}];
+    end
+
+    assign slot_id[unit][0] = slot_word[12:5];
+    assign slot_d[unit][0]  = slot_word[4:0];
+    assign slot_id[unit][1] = slot_word[30:23];
+    assign slot_d[unit][1]  = slot_word[22:18];
+  end
+
+endmodule
