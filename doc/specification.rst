@@ -747,7 +747,12 @@ core       Router, engines, merger and pre-buffer writes are cleared. The
            and the flushed flag. Core registers read as refused over SPI.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
-           frames arrive again.
+           frames arrive again. A reset during the hit reads of an event
+           ends them, the bank presents no status, and the core counts the
+           bank's lanes as missing for that event, although the hits read
+           before the reset have reached the router. An event whose hits
+           have all been read gets its lane statuses from what was written
+           before the reset.
 link TX    The transmit buffer is flushed. The transmitters restart on the
            next slot marker's phase. Events whose seeds were flushed go out
            with zero seeds and the flushed flag.

@@ -4,7 +4,10 @@
 // counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
 // the lane's progress shows it written, and the lane status in window cycle 48.
 // The buffer clears on either domain's reset and only restarts, at a slot
-// marker, once both sides are out of reset. When the slot timing restarts
+// marker, once both sides are out of reset. A link-side reset during the hit
+// reads ends the read, and the bank gives no status for that event. After the
+// hit reads it only holds the progress seen by the core, so the statuses are
+// still presented from what was written before it. When the slot timing restarts
 // mid-slot, the lanes drop the cut slot and the bank steps their progress
 // through its remaining positions and status, one step per link cycle.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
@@ -213,14 +216,25 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       running_sync <= {running_sync[1:0], running};
     end
 
+  // A link-side reset holds the progress seen by the core until the next
+  // statuses have been presented, and a read that starts meanwhile is not
+  // trusted.
+  logic progress_hold;
+  logic [2:0] status_timer;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                 progress_hold <= 1'b0;
+    else if (link_reset_sync[1])  progress_hold <= 1'b1;
+    else if (status_timer == 3'd1) progress_hold <= 1'b0;
+
   for (genvar l = 0; l < LANES; l++) begin : g_sync
-    always_ff @(posedge clk_core or posedge core_buffer_reset)
-      if (core_buffer_reset) begin
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core) begin
         write_sync[l][0] <= '0;
         write_sync[l][1] <= '0;
         status_sync[l][0] <= '0;
         status_sync[l][1] <= '0;
-      end else begin
+      end else if (!link_reset_sync[1] && !progress_hold) begin
         write_sync[l][0] <= write_gray[l];
         write_sync[l][1] <= write_sync[l][0];
         status_sync[l][0] <= status_gray[l];
@@ -239,9 +253,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [2:0] issue_phase;          // window cycle mod 5
   logic [3:0] issue_hit;            // window cycle div 5
   logic       issue_active;
+  logic       read_cut;
   logic [LANES-1:0] lane_late;
 
   assign issue_active = read_active && read_cycle >= 6'd3 && issue_hit <= 4'd7;
+  assign read_cut = link_reset_sync[1] && !(read_active && issue_hit[3]);
 
   always_ff @(posedge clk_core) begin
     if (read_active && read_cycle != 6'd63) read_cycle <= read_cycle + 1'b1;
@@ -257,11 +273,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       read_active <= 1'b1;
       read_cycle <= 6'd1;
       read_tag <= rx_read_tag;
-      read_trusted <= running_sync[2];
+      read_trusted <= running_sync[2] && !progress_hold;
       issue_phase <= '0;
       issue_hit <= '0;
     end
-    if (core_buffer_reset) begin
+    if (rst_core || read_cut) begin
       read_active <= 1'b0;
       read_cycle <= '0;
       read_trusted <= 1'b0;
@@ -334,13 +350,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     for (int m = 0; m < LANES; m++)
       if (issue_lane_q[m] && !issue_written_q[m]) lane_late[m] <= 1'b1;
     if (rx_read_start) lane_late <= '0;
-    if (core_buffer_reset) issue_lane_q <= '0;
+    if (rst_core || read_cut) issue_lane_q <= '0;
   end
 
   // Status, copied when the hit reads end and presented in window cycle 48.
   // The status store is read one cycle ahead into status_buffer_read, and
   // only behind the synchronised status progress, like the deskew RAM.
-  logic [2:0]       status_timer;
   logic [3:0]       status_read_tag;
   logic             status_trusted;
   logic [LANES-1:0] status_late;
@@ -371,7 +386,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         else                                                               rx_status[m] <= status_buffer_read[m];
       end
     end
-    if (core_buffer_reset) begin
+    if (rst_core) begin
       status_timer <= '0;
       rx_status_valid <= 1'b0;
     end

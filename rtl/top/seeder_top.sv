@@ -153,11 +153,14 @@ module seeder_top
     .rx_status_valid(rx_status_valid[1]), .rx_status(right_status),
     .rx_aligned(rx_aligned[23:12]));
 
+  // A bank that gives no status for the event, because a reset of its link
+  // domain cut the read short, has its lanes counted as missing. Its status
+  // registers still hold the previous event's codes.
   for (genvar lane = 0; lane < 12; lane++) begin : lane_join
     assign rx_hit_word[lane]      = left_hit_word[lane];
     assign rx_hit_word[lane + 12] = right_hit_word[lane];
-    assign rx_status[lane]        = left_status[lane];
-    assign rx_status[lane + 12]   = right_status[lane];
+    assign rx_status[lane]        = rx_status_valid[0] ? left_status[lane] : LANE_MISSING;
+    assign rx_status[lane + 12]   = rx_status_valid[1] ? right_status[lane] : LANE_MISSING;
   end
 
   // seeding core
