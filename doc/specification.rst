@@ -615,7 +615,12 @@ Both frames follow the same 29, 29, 29, 29, 28 symbol pattern, and the
 transmitter starts output frame ``n`` at bit ``10 * (ceil(28.8 * n) + 95)``
 after the start of slot 0. It takes ``n mod 5`` from the slot phase that the
 machine domain sends with every slot marker, never from its own count, so a
-reset of the transmit domain cannot shift the pattern.
+reset of the transmit domain cannot shift the pattern. Frame ``n`` is placed
+216 link cycles (three slots) after the marker of slot ``n``, which is where
+the marker of slot ``n + 3`` arrives while the slot timing runs on. The frames
+of the events in flight therefore keep their time when a machine reset or a
+sync restarts the slot timing. After a transmit reset, until three markers
+have been seen again, the marker of slot ``n + 3`` places frame ``n``.
 
 Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
 Input lanes may arrive up to 2 symbols after their nominal time.
@@ -646,7 +651,10 @@ most ``min(16, 149 - start)`` pairs of seeds. With engines inside their 18
 cycles all 16 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
-An event whose slot is cut short by a sync is dropped and goes out flushed.
+An event whose slot is cut short by a sync, or by the restart after a machine
+reset, is dropped. Its output frame would overlap the frame of the slot that
+follows, so it is not sent. When a restart moves the symbol grid, a frame still
+being sent when the first frame of the new timing is placed is cut off.
 
 The RTL may move work between stages but must keep every window's length
 where the model depends on it (the routing window, the router's hit times
@@ -738,9 +746,9 @@ synchronously. A reset of one domain alone does the following.
 Domain     Effect
 =========  ====================================================================
 machine    Slot timing restarts at slot phase 0 and event number 0. Events in
-           flight get the reload flag. The board stays out of step with the
-           upstream transmitters until the next sync, so lanes show event
-           mismatches until then.
+           flight get the reload flag and keep their output time. The board
+           stays out of step with the upstream transmitters until the next
+           sync, so lanes show event mismatches until then.
 core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds

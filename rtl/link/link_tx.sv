@@ -1,12 +1,12 @@
 // Eight output lanes: record buffer from the core, framing, 8b/10b and 4:1 output.
 // The core writes each record by slot tag, one seed position of all eight
 // lanes per core cycle, and publishes its write progress as a Gray count. The
-// transmit side follows the symbol grid of the slot markers: the marker of
-// slot n+3 fixes where output frame n starts, so the pattern depends only on
-// the marker's slot phase, and a frame that is due cuts off any frame still
-// being sent. A frame whose record is not in the buffer in time goes out
-// flushed, and one whose seeds are still missing after its header has left
-// gets an inverted CRC.
+// transmit side places output frame n three slots after the marker of slot n,
+// on the symbol grid of that marker's slot phase, so a restart of the slot
+// timing does not move the frames already on their way. A frame that is due
+// cuts off any frame still being sent. A frame whose record is not in the
+// buffer in time goes out flushed, and one whose seeds are still missing
+// after its header has left gets an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
   input  logic          eclk, sclk, tx_rst,
@@ -151,10 +151,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]  tag_sample;
   logic [2:0]  phase_sample;
   logic [15:0] event_sample;
-  logic        marker;
-  logic [3:0]  marker_tag;
-  logic [2:0]  marker_phase;
+  logic        new_marker;
   logic [15:0] event_memory [16];
+
+  assign new_marker = start_sample && !start_previous;
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
@@ -162,11 +162,62 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     tag_sample <= m_slot_tag;
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;
-    marker <= start_sample && !start_previous;
-    if (start_sample && !start_previous) begin
-      marker_tag <= tag_sample;
-      marker_phase <= phase_sample;
-      event_memory[tag_sample] <= event_sample;
+    if (new_marker) event_memory[tag_sample] <= event_sample;
+  end
+
+  // Frame schedule. Frame n is placed 216 link cycles (three slots) after the
+  // marker of slot n, where the marker of slot n+3 comes while the slot timing
+  // runs on. The frames in flight so keep their time when a machine reset or
+  // a sync restarts the slot timing. A transmit reset empties the schedule,
+  // and until it has filled again the marker of slot n+3 places frame n.
+  // A marker less than a slot after the previous one has cut that slot short.
+  // Its event is dropped by the core, and its frame would overlap the frame
+  // of the new slot, so it is taken out of the schedule.
+  localparam int FRAME_DELAY = 216;
+  localparam int SLOT_LINK_CYCLES = 72;
+
+  logic [8:0] link_time;
+  logic [6:0] slot_cycle;
+  logic [3:0] entry_armed, entry_pending;
+  logic [8:0] entry_due [4];
+  logic [3:0] entry_tag [4];
+  logic [2:0] entry_phase [4];
+  logic       schedule;
+  logic [3:0] schedule_tag;
+  logic [2:0] schedule_phase;       // phase of slot n+3
+
+  always_ff @(posedge sclk) begin
+    logic [3:0] earlier_tag, cut_tag;
+    earlier_tag = tag_sample - 4'd3;
+    cut_tag = tag_sample - 4'd1;
+    link_time <= link_time + 1'b1;
+    slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    schedule <= 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (entry_pending[i] && entry_due[i] == link_time) begin
+        entry_pending[i] <= 1'b0;
+        schedule <= 1'b1;
+        schedule_tag <= entry_tag[i];
+        schedule_phase <= entry_phase[i];
+      end
+    if (new_marker) begin
+      if (slot_cycle < 7'(SLOT_LINK_CYCLES)) entry_pending[cut_tag[1:0]] <= 1'b0;
+      if (!entry_armed[earlier_tag[1:0]]) begin
+        schedule <= 1'b1;
+        schedule_tag <= earlier_tag;
+        schedule_phase <= phase_sample;
+      end
+      entry_armed[tag_sample[1:0]] <= 1'b1;
+      entry_pending[tag_sample[1:0]] <= 1'b1;
+      entry_due[tag_sample[1:0]] <= link_time + 9'(FRAME_DELAY);
+      entry_tag[tag_sample[1:0]] <= tag_sample;
+      entry_phase[tag_sample[1:0]] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
+    end
+    if (tx_rst) begin
+      link_time <= '0;
+      slot_cycle <= 7'd127;
+      entry_armed <= '0;
+      entry_pending <= '0;
     end
   end
 
@@ -205,7 +256,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     return distance != 0 && distance <= 6'd8;
   endfunction
 
-  // Symbol grid. In the marker cycle the gearbox works on slot word 5 (bits
+  // Symbol grid. In the schedule cycle, which is the cycle of the marker of
+  // slot n+3 while the timing runs on, the gearbox works on slot word 5 (bits
   // 20 to 23), which reaches the pins three cycles later, so the remainder of
   // the current symbol must be 2 * phase bits, and the next symbol appended is
   // symbol 2 of the slot's grid. Frame n starts at grid symbol 9 of slot n+3
@@ -235,12 +287,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [383:0] group_read, group_data;
   logic        group_ready;
   logic        crc_invert;
-  logic        marker_append;
-  logic [3:0]  marker_remainder;
+  logic        schedule_append;
+  logic [3:0]  schedule_remainder;
 
   assign append = anchored && remainder < 4'd4;
-  assign marker_remainder = {marker_phase, 1'b0};
-  assign marker_append = marker_remainder < 4'd4;
+  assign schedule_remainder = {schedule_phase, 1'b0};
+  assign schedule_append = schedule_remainder < 4'd4;
 
   // frame_next is a register set from the countdown's next state, so that the
   // countdown compare stays out of the symbol path
@@ -253,9 +305,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       if (symbols_to_frame == 0) scheduled_next = 1'b0;
       else                       countdown_next = symbols_to_frame - 1'b1;
     end
-    if (marker) begin
+    if (schedule) begin
       scheduled_next = 1'b1;
-      countdown_next = ((marker_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, marker_append};
+      countdown_next = ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
     end
     if (tx_rst) scheduled_next = 1'b0;
     frame_next <= scheduled_next && countdown_next == 0;
@@ -348,13 +400,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
-    // a marker fixes the grid and schedules frame n from slot n+3
-    if (marker) begin
+    // the schedule fixes the grid and places the frame
+    if (schedule) begin
       frame_scheduled <= 1'b1;
-      frame_tag <= marker_tag - 4'd3;
-      frame_event <= event_memory[4'(marker_tag - 4'd3)];
-      symbols_to_frame <= ((marker_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, marker_append};
-      if (!anchored || remainder != marker_remainder) begin
+      frame_tag <= schedule_tag;
+      frame_event <= event_memory[schedule_tag];
+      symbols_to_frame <= ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
+      if (!anchored || remainder != schedule_remainder) begin
         in_frame <= 1'b0;
         frame_valid <= 1'b0;
       end
@@ -371,10 +423,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // gearbox
   always_ff @(posedge sclk) begin
     if (anchored) remainder <= (append ? remainder + 4'd10 : remainder) - 4'd4;
-    if (marker) begin
+    if (schedule) begin
       anchored <= 1'b1;
-      if (!anchored || remainder != marker_remainder)
-        remainder <= (marker_append ? marker_remainder + 4'd10 : marker_remainder) - 4'd4;
+      if (!anchored || remainder != schedule_remainder)
+        remainder <= (schedule_append ? schedule_remainder + 4'd10 : schedule_remainder) - 4'd4;
     end
     if (tx_rst) begin
       anchored <= 1'b0;

@@ -104,12 +104,14 @@ def build_cases(rng):
                             '106 nominal events, left receive bank reset before event 4, lanes 0 to 11 rescan',
                             lanes='left'))
 
-    # the board is out of step with the lanes until the sync 40 slots later
+    # The board is out of step with the lanes from the first slot after the
+    # reset until the sync at event 40. Events 3 to 5 are in flight at the
+    # reset and are checked, and so is everything from the sync on.
     case = reset_case(rng, 'machine', 5.5, 6, 60,
                       '60 nominal events, machine domain reset in event 5, board synced again at event 40')
     case.resyncs.append(40)
     case.tb['extra_syncs'] = [SYNC_SLOT + 40]
-    case.tb['exempt_slots'] = [[SYNC_SLOT + 5, SYNC_SLOT + 44]]
+    case.tb['exempt_slots'] = [[SYNC_SLOT + 6, SYNC_SLOT + 39]]
     cases.append(case)
 
     # 40 slots keep both the slot phase and the header event bits unchanged
