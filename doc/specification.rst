@@ -695,6 +695,13 @@ flags, seed count and 32 seed words, held stable for 40 cycles after
 ``tx_record_valid`` (core cycle 153). The transmit side copies it into its dual-clock buffer
 and sends it in the frame of the same slot tag. A frame whose record is
 missing or was flushed goes out with zero seeds and the flushed flag.
+The record is written as four seed groups at core cycles 154 to 157. The
+transmitter decides whether the header goes out with the record at core
+cycle 157.33 for slot phase 0 and later for the other phases, so a reset that
+flushes the buffer before this gives a flushed frame, and one after it finds
+every seed group written and the frame is finished from the buffer. A seed
+group that is not in the buffer at its turn, which this schedule rules out,
+is sent under an inverted CRC so that the frame is discarded.
 
 Clocks, crossings and resets
 ----------------------------
@@ -752,7 +759,9 @@ machine    Slot timing restarts at slot phase 0 and event number 0. Events in
 core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds
-           and the flushed flag. Core registers read as refused over SPI.
+           and the flushed flag, except a frame whose header has already left
+           with its record, which is finished. Core registers read as refused
+           over SPI.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
            frames arrive again. A reset during the hit reads of an event

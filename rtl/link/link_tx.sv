@@ -5,8 +5,9 @@
 // on the symbol grid of that marker's slot phase, so a restart of the slot
 // timing does not move the frames already on their way. A frame that is due
 // cuts off any frame still being sent. A frame whose record is not in the
-// buffer in time goes out flushed, and one whose seeds are still missing
-// after its header has left gets an inverted CRC.
+// buffer in time goes out flushed, and one whose header has left with its
+// record is finished from the buffer even if a reset flushes it meanwhile.
+// A seed group still missing at its turn is sent under an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
   input  logic          eclk, sclk, tx_rst,
@@ -327,7 +328,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       record_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
       flushed_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
     end
-    group_ready <= group_written(write_link, {frame_tag, seed_position});
+    // A record valid in core cycle 153 has its last group written at 157, before
+    // the header is decided, so after a flush every group of a frame that has
+    // its record is in the buffer. The check below covers this in simulation.
+    group_ready <= !running_sync[2] || group_written(write_link, {frame_tag, seed_position});
     group_data <= group_read;
     crc_invert <= frame_valid && seed_late;
   end
@@ -502,5 +506,19 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       .D0(lane_word[i][3]), .D1(lane_word[i][2]), .D2(lane_word[i][1]), .D3(lane_word[i][0]),
       .Q(tx_pad[i]));
   end
+
+`ifndef SYNTHESIS
+  // every group sent with its record must have been written for that frame
+  logic [5:0] group_stamp [16];
+
+  always_ff @(posedge clk_core)
+    if (record_now) group_stamp[write_position[3:0]] <= write_position;
+
+  always_ff @(posedge sclk)
+    if (append && symbol_starts_seed && frame_valid && group_ready &&
+        group_stamp[{frame_tag[1:0], seed_position}] != {frame_tag, seed_position})
+      $error("link_tx: frame of tag %0d sends seed group %0d, which was not written for it",
+             frame_tag, seed_position);
+`endif
 
 endmodule
