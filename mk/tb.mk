@@ -1,7 +1,9 @@
 # Top-level testbench: one Verilator build per variant, one run per case
 
 TB_BUILD := $(BUILD)/tb
-TB_VERILATOR := verilator -j 0 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
+# build threads, 0 for one per core
+TB_JOBS ?= 0
+TB_VERILATOR := verilator -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-BLKSEQ -Wno-DECLFILENAME \
   -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tb_top
 
 # the synthesis file list finds the units by module name; the prerequisites
@@ -14,7 +16,9 @@ TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits t
   top_A_reset_machine top_A_reset_core top_A_reset_rx top_A_reset_tx top_A_sync_shift
 TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits top_B_truncated \
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
-TB_CI_CASES := top_A_nominal top_B_nominal top_A_reset_tx
+# The two B cases in which an engine reports too late for the merge stay out
+# of CI until the engine meets its result time.
+TB_CI_CASES := $(TB_CASES_A) $(filter-out top_B_truncated top_B_misaligned_lane,$(TB_CASES_B))
 
 .PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-cases-fresh tb-xcheck tb-netlist
 
