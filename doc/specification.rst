@@ -615,7 +615,12 @@ Both frames follow the same 29, 29, 29, 29, 28 symbol pattern, and the
 transmitter starts output frame ``n`` at bit ``10 * (ceil(28.8 * n) + 95)``
 after the start of slot 0. It takes ``n mod 5`` from the slot phase that the
 machine domain sends with every slot marker, never from its own count, so a
-reset of the transmit domain cannot shift the pattern.
+reset of the transmit domain cannot shift the pattern. Frame ``n`` is placed
+216 link cycles (three slots) after the marker of slot ``n``, which is where
+the marker of slot ``n + 3`` arrives while the slot timing runs on. The frames
+of the events in flight therefore keep their time when a machine reset or a
+sync restarts the slot timing. After a transmit reset, until three markers
+have been seen again, the marker of slot ``n + 3`` places frame ``n``.
 
 Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
 Input lanes may arrive up to 2 symbols after their nominal time.
@@ -646,7 +651,10 @@ most ``min(16, 149 - start)`` pairs of seeds. With engines inside their 18
 cycles all 16 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
-An event whose slot is cut short by a sync is dropped and goes out flushed.
+An event whose slot is cut short by a sync, or by the restart after a machine
+reset, is dropped. Its output frame would overlap the frame of the slot that
+follows, so it is not sent. When a restart moves the symbol grid, a frame still
+being sent when the first frame of the new timing is placed is cut off.
 
 The RTL may move work between stages but must keep every window's length
 where the model depends on it (the routing window, the router's hit times
@@ -687,6 +695,13 @@ flags, seed count and 32 seed words, held stable for 40 cycles after
 ``tx_record_valid`` (core cycle 153). The transmit side copies it into its dual-clock buffer
 and sends it in the frame of the same slot tag. A frame whose record is
 missing or was flushed goes out with zero seeds and the flushed flag.
+The record is written as four seed groups at core cycles 154 to 157. The
+transmitter decides whether the header goes out with the record at core
+cycle 157.33 for slot phase 0 and later for the other phases, so a reset that
+flushes the buffer before this gives a flushed frame, and one after it finds
+every seed group written and the frame is finished from the buffer. A seed
+group that is not in the buffer at its turn, which this schedule rules out,
+is sent under an inverted CRC so that the frame is discarded.
 
 Clocks, crossings and resets
 ----------------------------
@@ -738,16 +753,23 @@ synchronously. A reset of one domain alone does the following.
 Domain     Effect
 =========  ====================================================================
 machine    Slot timing restarts at slot phase 0 and event number 0. Events in
-           flight get the reload flag. The board stays out of step with the
-           upstream transmitters until the next sync, so lanes show event
-           mismatches until then.
+           flight get the reload flag and keep their output time. The board
+           stays out of step with the upstream transmitters until the next
+           sync, so lanes show event mismatches until then.
 core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds
-           and the flushed flag. Core registers read as refused over SPI.
+           and the flushed flag, except a frame whose header has already left
+           with its record, which is finished. Core registers read as refused
+           over SPI.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
-           frames arrive again.
+           frames arrive again. A reset during the hit reads of an event
+           ends them, the bank presents no status, and the core counts the
+           bank's lanes as missing for that event, although the hits read
+           before the reset have reached the router. An event whose hits
+           have all been read gets its lane statuses from what was written
+           before the reset.
 link TX    The transmit buffer is flushed. The transmitters restart on the
            next slot marker's phase. Events whose seeds were flushed go out
            with zero seeds and the flushed flag.
