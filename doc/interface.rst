@@ -81,7 +81,10 @@ frame ``n`` starts exactly 95 symbols after the nominal start of input frame
 ``n``, so the fitter sees the seeds of every event a fixed 1979.2 ns after
 the end of its last hit symbol. The eight output lanes start their frames in
 the same symbol. An event whose data was lost to a reset still gets its
-frame, with zero seeds and the flushed flag.
+frame, with zero seeds and the flushed flag. The exception is an event whose
+slot is cut short by a sync or by the restart after a machine reset. Its
+frame would overlap the next one, so it is not sent, and the fitter sees one
+frame fewer (specification, section "Event schedule and fixed latency").
 
 Sync and accept
 ---------------
