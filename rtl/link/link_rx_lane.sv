@@ -71,6 +71,20 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     if (rst) comma_seen <= 1'b0;
   end
 
+  // The comma bits of windows 0 to 2 are all in previous_bits, and those of
+  // window 3 but its last one, so they are compared a cycle early from bits.
+  logic [2:0] comma_early;
+  logic       prefix_plus, prefix_minus;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++)
+      comma_early[p] <= bits[8 - p -: 7] == 7'b0011111 || bits[8 - p -: 7] == 7'b1100000;
+    prefix_plus <= bits[5:0] == 6'b001111;
+    prefix_minus <= bits[5:0] == 6'b110000;
+  end
+
+  assign comma_hit = {(prefix_plus && q0) || (prefix_minus && !q0), comma_early};
+
   always_comb begin
     comma_now = 1'b0;
     comma_now_phase = '0;
@@ -79,7 +93,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     for (int p = 3; p >= 0; p--) begin
       logic [9:0] code;
       code = bits[12 - p -: 10];
-      comma_hit[p] = code[9:3] == 7'b0011111 || code[9:3] == 7'b1100000;
       if (comma_hit[p]) begin
         comma_now = 1'b1;
         comma_now_phase = window_phase[p];
@@ -107,25 +120,37 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     end
   end
 
-  // decode in two register stages: table lookup, then the validity check
-  logic        code_valid, lookup_valid;
-  logic [9:0]  code_register, lookup_code;
-  logic [8:0]  lookup;
-  logic        sym_valid, sym_k, sym_bad;
+  // decode in two register stages, the 6b block first
+  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
+  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
+
+  // Yosys maps the decode tables to ROMs and merges a plain register at a ROM
+  // address into the ROM, which moves the lookup ahead of the register and
+  // into the previous stage. The initial values on code_register and front
+  // stop that merge, so each table stays in its own stage.
+  logic        code_valid, front_valid;
+  logic [9:0]  code_register = '0;
+  logic [15:0] front = '0;
+  logic        front_start;
+  logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
 
   always_ff @(posedge clk) begin
+    logic [9:0] decoded;
     code_valid <= symbol_ready;
     code_register <= symbol_code;
-    lookup_valid <= code_valid;
-    lookup_code <= code_register;
-    lookup <= decode_lookup(code_register);
-    sym_valid <= lookup_valid;
-    {sym_k, sym_byte} <= lookup;
-    sym_bad <= decode_invalid(lookup_code, encode_split(lookup[8], lookup[7:0]));
+    front_valid <= code_valid;
+    front <= decode_front(code_register);
+    front_start <= code_register == START_MINUS || code_register == START_PLUS;
+    decoded = decode_back(front);
+    sym_valid <= front_valid;
+    sym_bad <= decoded[9];
+    sym_byte <= decoded[7:0];
+    sym_error <= decoded[9] || decoded[8];
+    sym_start <= front_start;
     if (rst) begin
       code_valid <= 1'b0;
-      lookup_valid <= 1'b0;
+      front_valid <= 1'b0;
       sym_valid <= 1'b0;
     end
   end
@@ -150,13 +175,23 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
 
   assign aligned = is_aligned;
 
+  // The timer starts from zero in every state, so each end count is tested
+  // by its set bits alone. The step's counts and the run compare are kept in
+  // flags, because they are used at the end of a step only.
+  logic count_open, count_full, run_empty, run_longer;
+
+  always_ff @(posedge clk) begin
+    run_empty <= run_length == 0;
+    run_longer <= run_length >= best_length;
+  end
+
   always_ff @(posedge clk) begin
     delay_move <= 1'b0;
     case (state)
       SCAN_LOAD: begin
         delay_loadn <= 1'b0;
         timer <= timer + 1'b1;
-        if (timer == 9'd3) begin
+        if (&timer[1:0]) begin
           delay_loadn <= 1'b1;
           timer <= '0;
           state <= SCAN_SETTLE;
@@ -166,7 +201,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       SCAN_MOVE: begin
         timer <= timer + 1'b1;
         delay_move <= !timer[0];
-        if (timer == 9'd7) begin
+        if (&timer[2:0]) begin
           timer <= '0;
           state <= SCAN_SETTLE;
         end
@@ -174,7 +209,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
 
       SCAN_SETTLE: begin
         timer <= timer + 1'b1;
-        if (timer == 9'd15) begin
+        if (&timer[3:0]) begin
           timer <= '0;
           state <= SCAN_HUNT;
         end
@@ -183,14 +218,16 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       SCAN_HUNT: begin
         timer <= timer + 1'b1;
         symbols_counted <= '0;
+        count_open <= 1'b0;
+        count_full <= 1'b0;
         step_errors <= 1'b0;
         if (comma_seen) begin
           lock_phase <= comma_phase;
           timer <= '0;
           state <= SCAN_COUNT;
-        end else if (timer == 9'd511) begin
+        end else if (&timer) begin
           step_errors <= 1'b1;
-          symbols_counted <= 6'd40;
+          count_full <= 1'b1;
           timer <= '0;
           state <= SCAN_COUNT;
         end
@@ -198,26 +235,28 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
 
       // the first symbols after a new lock phase are still in the decoder
       SCAN_COUNT: begin
-        if (timer != 9'd5) timer <= timer + 1'b1;
-        if (sym_valid && timer == 9'd5 && symbols_counted != 6'd40) begin
+        if (!count_open) timer <= timer + 1'b1;
+        if (timer[2] && !timer[0]) count_open <= 1'b1;
+        if (sym_valid && count_open && !count_full) begin
           symbols_counted <= symbols_counted + 1'b1;
+          if (symbols_counted == 6'd39) count_full <= 1'b1;
           if (sym_bad) step_errors <= 1'b1;
         end
-        if (symbols_counted == 6'd40) begin
+        if (count_full) begin
           // track the longest clean run of steps
           if (!step_errors) begin
-            if (run_length == 0) run_start <= {1'b0, step};
+            if (run_empty) run_start <= {1'b0, step};
             run_length <= run_length + 1'b1;
-            if (run_length + 1'b1 > best_length) begin
+            if (run_longer) begin
               best_length <= run_length + 1'b1;
-              best_start <= (run_length == 0) ? {1'b0, step} : run_start;
+              best_start <= run_empty ? {1'b0, step} : run_start;
             end
           end else begin
             run_length <= '0;
           end
           timer <= '0;
           step <= step + 1'b1;
-          state <= (step == 5'd31) ? SET_LOAD : SCAN_MOVE;
+          state <= (&step) ? SET_LOAD : SCAN_MOVE;
         end
       end
 
@@ -225,7 +264,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
         delay_loadn <= 1'b0;
         timer <= timer + 1'b1;
         moves_left <= 7'((best_start + (best_length - 1'b1) / 2) * 4);
-        if (timer == 9'd3) begin
+        if (&timer[1:0]) begin
           delay_loadn <= 1'b1;
           timer <= '0;
           if (best_length == 0) begin
@@ -297,23 +336,29 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [2:0] window_event;
   logic       window_taken, window_open, window_close;
 
-  logic [6:0] slot_cycle_next;
+  logic       slot_short;
 
-  // window flags registered from the next slot cycle
-  assign slot_cycle_next = slot_marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-
+  // Window flags for the next slot cycle, which is zero after a marker and
+  // otherwise one more, unless slot_cycle has stopped at 127 outside every
+  // window. slot_short tells whether the current slot_cycle is below 71.
   always_ff @(posedge clk) begin
-    window_open <= slot_cycle_next >= 7'(WINDOW_FIRST) && slot_cycle_next <= 7'(WINDOW_LAST);
-    window_close <= slot_cycle_next == 7'(WINDOW_LAST + 1);
+    if (slot_marker) begin
+      window_open <= WINDOW_FIRST == 0;
+      window_close <= 1'b0;
+    end else begin
+      window_open <= (WINDOW_FIRST == 0 || slot_cycle >= 7'(WINDOW_FIRST - 1)) && slot_cycle <= 7'(WINDOW_LAST - 1);
+      window_close <= slot_cycle == 7'(WINDOW_LAST);
+    end
+    slot_short <= slot_marker || slot_cycle < 7'd70;
     if (rst) begin
       window_open <= 1'b0;
       window_close <= 1'b0;
+      slot_short <= 1'b0;
     end
   end
 
   // frame parse
   logic       in_frame;
-  logic [4:0] frame_symbol;
   logic [3:0] frame_tag;
   logic [2:0] frame_event;
   logic       header_unused, header_mismatch, header_count, truncated;
@@ -324,18 +369,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [2:0] hit_number;
   logic       hit_error;
   logic [15:0] hit_high;
-  logic       start_of_frame;
-  logic       symbol_error;
-
-  // A marker before the slot's last cycle means the slot timing restarted
-  // (sync or machine reset). The lane then drops the cut slot's frame and its
-  // remaining positions, which the bank steps through on its own.
-  logic slot_cut;
-  assign slot_cut = slot_marker && slot_cycle < 7'd71;
-
-  assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_k && !sym_bad &&
-                          sym_byte == K27_7 && window_open && !window_taken;
-  assign symbol_error = sym_bad || sym_k;
+  logic       kind_header, kind_body;
+  logic       hit_last, crc_next;      // the next symbol ends a hit, is the CRC
+  logic       hit_live;
+  logic       status_fixed;
+  lane_status_t status_early, status_clean;
 
   // skipped slot
   logic       skip_active;
@@ -343,13 +381,39 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [3:0] skip_position;
   logic [1:0] skip_timer;
 
-  always_ff @(posedge clk) begin
-    hit_write <= 1'b0;
-    status_write <= 1'b0;
-    frame_done <= 1'b0;
-    frame_bad <= 1'b0;
+  // A marker before the slot's last cycle means the slot timing restarted
+  // (sync or machine reset). The lane then drops the cut slot's frame and its
+  // remaining positions, which the bank steps through on its own.
+  logic slot_cut;
+  assign slot_cut = slot_marker && slot_short;
 
-    slot_cycle <= slot_cycle_next;
+  // symbol and skip events
+  logic start_of_frame, frame_step, hit_end, frame_end;
+  logic skip_step, skip_hit, skip_end;
+
+  assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken;
+  assign frame_step = in_frame && sym_valid;
+  assign hit_end = frame_step && hit_last;
+  assign frame_end = frame_step && crc_next;
+  assign skip_step = skip_active && !frame_step && skip_timer == 2'd3;
+  assign skip_hit = skip_step && !skip_position[3];
+  assign skip_end = skip_step && skip_position[3];
+
+  // Flags taken from the frame registers a cycle before their use. This holds
+  // because the symbols of a frame are at least two cycles apart (the lock
+  // phase cannot change while the lane is aligned), which the loopback
+  // testbench checks.
+  always_ff @(posedge clk) begin
+    hit_live <= !header_unused && {1'b0, hit_number} < hit_count;
+    status_fixed <= header_count || header_mismatch || code_errors;
+    if (header_count)         status_early <= LANE_COUNT;
+    else if (header_mismatch) status_early <= LANE_MISMATCH;
+    else                      status_early <= LANE_CODE;
+    status_clean <= truncated ? LANE_TRUNCATED : LANE_GOOD;
+  end
+
+  always_ff @(posedge clk) begin
+    slot_cycle <= slot_marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
     if (slot_marker) begin
       window_tag <= slot_tag;
       window_event <= slot_event;
@@ -359,51 +423,43 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     if (start_of_frame) begin
       window_taken <= 1'b1;
       in_frame <= 1'b1;
-      frame_symbol <= 5'd1;
+      kind_header <= 1'b1;
+      kind_body <= 1'b0;
+      hit_last <= 1'b0;
+      crc_next <= 1'b0;
       frame_tag <= window_tag;
       frame_event <= window_event;
       hit_byte <= '0;
       hit_number <= '0;
       hit_error <= 1'b0;
       code_errors <= 1'b0;
-    end else if (in_frame && sym_valid) begin
-      frame_symbol <= frame_symbol + 1'b1;
-      if (frame_symbol == 5'd1) begin
+    end else if (frame_step) begin
+      // the body ends with the third byte of hit 7
+      kind_header <= 1'b0;
+      kind_body <= kind_header || (kind_body && !(hit_number == 3'd7 && hit_byte == 2'd2));
+      hit_last <= kind_body && hit_byte == 2'd1;
+      crc_next <= kind_body && hit_number == 3'd7 && hit_byte == 2'd2;
+      if (kind_header) begin
         crc <= crc8_byte(8'h00, sym_byte);
         hit_count <= sym_byte[3:0];
         truncated <= sym_byte[7];
-        header_count <= !symbol_error && sym_byte[3:0] > 4'd8;
-        header_mismatch <= symbol_error || sym_byte[6:4] != frame_event;
-        header_unused <= symbol_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
-      end else if (frame_symbol <= 5'd25) begin
+        header_count <= !sym_error && sym_byte[3:0] > 4'd8;
+        header_mismatch <= sym_error || sym_byte[6:4] != frame_event;
+        header_unused <= sym_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
+      end else if (kind_body) begin
         crc <= crc8_byte(crc, sym_byte);
-        if (symbol_error) code_errors <= 1'b1;
+        if (sym_error) code_errors <= 1'b1;
         if (hit_byte == 2'd2) begin
           hit_byte <= '0;
           hit_number <= hit_number + 1'b1;
           hit_error <= 1'b0;
-          hit_write <= 1'b1;
-          hit_tag <= frame_tag;
-          hit_index <= hit_number;
-          hit_used <= !header_unused && {1'b0, hit_number} < hit_count && !hit_error && !symbol_error;
-          hit_word <= {hit_high, sym_byte};
         end else begin
           hit_byte <= hit_byte + 1'b1;
           hit_high <= {hit_high[7:0], sym_byte};
-          if (symbol_error) hit_error <= 1'b1;
+          if (sym_error) hit_error <= 1'b1;
         end
       end else begin
         in_frame <= 1'b0;
-        status_write <= 1'b1;
-        status_tag <= frame_tag;
-        frame_done <= 1'b1;
-        if (header_count)                      status_code <= LANE_COUNT;
-        else if (header_mismatch)              status_code <= LANE_MISMATCH;
-        else if (code_errors || symbol_error)  status_code <= LANE_CODE;
-        else if (sym_byte != crc)              status_code <= LANE_CRC;
-        else if (truncated)                    status_code <= LANE_TRUNCATED;
-        else                                   status_code <= LANE_GOOD;
-        frame_bad <= header_mismatch || code_errors || symbol_error;
       end
     end
 
@@ -414,24 +470,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       skip_position <= '0;
       skip_timer <= '0;
     end
-    if (skip_active && !(in_frame && sym_valid)) begin
+    if (skip_active && !frame_step) begin
       skip_timer <= skip_timer + 1'b1;
       if (skip_timer == 2'd3) begin
         skip_position <= skip_position + 1'b1;
-        if (skip_position == 4'd8) begin
-          skip_active <= 1'b0;
-          status_write <= 1'b1;
-          status_tag <= skip_tag;
-          status_code <= LANE_MISSING;
-          frame_done <= 1'b1;
-          frame_bad <= 1'b1;
-        end else begin
-          hit_write <= 1'b1;
-          hit_tag <= skip_tag;
-          hit_index <= skip_position[2:0];
-          hit_used <= 1'b0;
-          hit_word <= '0;
-        end
+        if (skip_position == 4'd8) skip_active <= 1'b0;
       end
     end
 
@@ -439,9 +482,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       window_taken <= 1'b0;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
-      hit_write <= 1'b0;
-      status_write <= 1'b0;
-      frame_done <= 1'b0;
     end
 
     if (rst) begin
@@ -449,6 +489,40 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
       window_taken <= 1'b1;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
+    end
+  end
+
+  // Hit and status outputs. A frame and a skip never end a position in the
+  // same cycle, because the skip waits while the lane takes a frame symbol.
+  always_ff @(posedge clk) begin
+    hit_write <= (hit_end || skip_hit) && !slot_cut;
+    if (hit_end) begin
+      hit_tag <= frame_tag;
+      hit_index <= hit_number;
+      hit_used <= hit_live && !hit_error && !sym_error;
+      hit_word <= {hit_high, sym_byte};
+    end else if (skip_hit) begin
+      hit_tag <= skip_tag;
+      hit_index <= skip_position[2:0];
+      hit_used <= 1'b0;
+      hit_word <= '0;
+    end
+
+    status_write <= (frame_end || skip_end) && !slot_cut;
+    frame_done <= (frame_end || skip_end) && !slot_cut;
+    frame_bad <= frame_end ? header_mismatch || code_errors || sym_error : skip_end;
+    if (frame_end) begin
+      status_tag <= frame_tag;
+      if (status_fixed)          status_code <= status_early;
+      else if (sym_error)        status_code <= LANE_CODE;
+      else if (sym_byte != crc)  status_code <= LANE_CRC;
+      else                       status_code <= status_clean;
+    end else if (skip_end) begin
+      status_tag <= skip_tag;
+      status_code <= LANE_MISSING;
+    end
+
+    if (rst) begin
       hit_write <= 1'b0;
       status_write <= 1'b0;
     end

@@ -49,11 +49,14 @@ module tb_link_code;
     $fclose(fd);
     if (checked != 268) fail($sformatf("table has %0d entries, expected 268", checked));
 
-    // every other 10-bit value is flagged
+    // every other 10-bit value is flagged, and the lanes' two-stage decode
+    // agrees with decode() on all of them
     for (int c = 0; c < 1024; c++) begin
       dec = decode(10'(c));
       if (dec[9] == in_table[c])
         fail($sformatf("code %03x flagged invalid=%0d, in table=%0d", c, dec[9], in_table[c]));
+      if (decode_back(decode_front(10'(c))) != dec)
+        fail($sformatf("two-stage decode of %03x gave %03x, decode %03x", c, decode_back(decode_front(10'(c))), dec));
     end
 
     // a long encoded stream decodes back and keeps its disparity bounded

@@ -121,6 +121,19 @@ module tb_link_loop;
       .rx_status_valid(rx_status_valid[b]), .rx_status(rx_status[b]), .rx_aligned(rx_aligned[b]));
   end
 
+  // the lanes' registered frame flags need two link cycles between frame symbols
+  for (genvar b = 0; b < 2; b++) begin : g_spacing
+    for (genvar m = 0; m < 12; m++) begin : g_lane
+      logic previous_symbol = 1'b0;
+      always @(posedge sclk[b]) begin
+        if (g_bank[b].u_bank.g_lane[m].u_lane.sym_valid && previous_symbol &&
+            g_bank[b].u_bank.g_lane[m].u_lane.in_frame)
+          fail($sformatf("lane %0d: frame symbols in consecutive link cycles", 12 * b + m));
+        previous_symbol <= g_bank[b].u_bank.g_lane[m].u_lane.sym_valid;
+      end
+    end
+  end
+
   link_tx u_tx (
     .tx_pad(tx_pad), .eclk(eclk[2]), .sclk(sclk[2]), .tx_rst(tx_rst),
     .m_slot_start(m_slot_start), .m_slot_event(m_slot_event), .m_slot_phase(m_slot_phase),
