@@ -92,24 +92,31 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // stepped until its progress reaches the first position of the new slot,
   // which no lane can pass before that slot's marker.
   logic [6:0] slot_cycle;
+  logic       slot_short;
   logic       slot_cut;
   logic [3:0] fill_end;
 
-  assign slot_cut = marker && slot_cycle < 7'd71;
+  // slot_short holds slot_cycle < 71, registered from the next slot cycle
+  assign slot_cut = marker && slot_short;
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    slot_short <= marker || slot_cycle < 7'd70;
     if (slot_cut) fill_end <= marker_tag;
-    if (rx_rst) slot_cycle <= 7'd127;
+    if (rx_rst) begin
+      slot_cycle <= 7'd127;
+      slot_short <= 1'b0;
+    end
   end
 
   // write progress: accept_position is the next position a lane may hand over,
-  // write_position the next one to reach the RAM, and write_gray its Gray
-  // code, kept in step with it rather than converted after it
+  // write_gray the Gray code of the next one to reach the RAM, kept in step
+  // with the count rather than converted after it, and write_next the position
+  // after that one, which keeps the adder off the step condition
   logic       running;
   logic       turn;
   logic [6:0] accept_position [LANES];
-  logic [6:0] write_position [LANES];
+  logic [6:0] write_next [LANES];
   logic [3:0] status_position [LANES];
   logic [6:0] write_gray [LANES];
   logic [3:0] status_gray [LANES];
@@ -133,7 +140,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       if (marker && !running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
-        write_position[l] <= {marker_tag, 3'd0};
+        write_next[l] <= {marker_tag, 3'd1};
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
@@ -142,13 +149,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         // the lane sends nothing while its progress steps through the cut slot
         if (!pending[l] && accept_position[l][6:3] != fill_end) begin
           accept_position[l] <= accept_position[l] + 1'b1;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (status_position[l] != fill_end)
           status_position[l] <= status_position[l] + 1'b1;
@@ -158,8 +165,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         if (slot_cut) filling[l] <= 1'b1;
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
           pending[l] <= 1'b1;
@@ -172,7 +179,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       end
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
-        write_position[l] <= '0;
+        write_next[l] <= 7'd1;
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
@@ -185,7 +192,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (running && filling[l] && status_position[l] != fill_end)
         status_memory[l][status_position[l]] <= LANE_MISSING;
       else if (running && status_write[l] && status_tag[l] == status_position[l])
-        status_memory[l][status_tag[l]] <= status_code[l];
+        status_memory[l][status_position[l]] <= status_code[l];
   end
 
   // ---------------------------------------------------------------- core side
