@@ -124,7 +124,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       filling [LANES];
   logic [6:0] pending_address [LANES];
   logic [24:0] pending_data [LANES];
-  lane_status_t status_memory [LANES][16];
+  lane_status_t status_store_read [LANES];
+  logic [3:0] status_read_tag;
 
   always_ff @(posedge sclk) begin
     turn <= !turn;
@@ -188,11 +189,17 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
     end
 
+    // Status store of the lane, one per lane so that it maps to LUT RAM,
+    // written on the link side and read asynchronously on the core side.
+    lane_status_t status_store [16];
+
     always_ff @(posedge sclk)
       if (running && filling[l] && status_position[l] != fill_end)
-        status_memory[l][status_position[l]] <= LANE_MISSING;
+        status_store[status_position[l]] <= LANE_MISSING;
       else if (running && status_write[l] && status_tag[l] == status_position[l])
-        status_memory[l][status_position[l]] <= status_code[l];
+        status_store[status_position[l]] <= status_code[l];
+
+    assign status_store_read[l] = status_store[status_read_tag];
   end
 
   // ---------------------------------------------------------------- core side
@@ -348,7 +355,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // The status store is read one cycle ahead into status_buffer_read, and
   // only behind the synchronised status progress, like the deskew RAM.
   logic [2:0]       status_timer;
-  logic [3:0]       status_read_tag;
   logic             status_trusted;
   logic [LANES-1:0] status_late;
   logic [LANES-1:0] status_written;
@@ -368,7 +374,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         logic [3:0] ahead;
         ahead = status_core[m] - status_read_tag - 1'b1;
         status_written[m] <= !ahead[3];
-        if (!ahead[3]) status_buffer_read[m] <= status_memory[m][status_read_tag];
+        if (!ahead[3]) status_buffer_read[m] <= status_store_read[m];
       end
     if (status_timer == 3'd1) begin
       rx_status_valid <= 1'b1;
