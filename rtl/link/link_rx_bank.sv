@@ -94,7 +94,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [6:0] slot_cycle;
   logic       slot_short;
   logic       slot_cut;
-  logic [3:0] fill_end;
 
   // slot_short holds slot_cycle < 71, registered from the next slot cycle
   assign slot_cut = marker && slot_short;
@@ -102,7 +101,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
     slot_short <= marker || slot_cycle < 7'd70;
-    if (slot_cut) fill_end <= marker_tag;
     if (rx_rst) begin
       slot_cycle <= 7'd127;
       slot_short <= 1'b0;
@@ -137,6 +135,15 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   for (genvar l = 0; l < LANES; l++) begin : g_progress
     logic lane_turn;
     assign lane_turn = (l < PAIRS) ? !turn : turn;
+
+    // Each lane keeps its own copy of the cut slot's tag, so that the fill
+    // compares do not share one register across the bank. A lane fills only
+    // while running, so the copy is written at every cut that can matter;
+    // the filling term only keeps Yosys from merging the twelve copies.
+    logic [3:0] fill_end;
+
+    always_ff @(posedge sclk)
+      if (slot_cut && (running || filling[l])) fill_end <= marker_tag;
 
     always_ff @(posedge sclk) begin
       if (marker && !running && core_ready_sync[1]) begin
@@ -190,14 +197,26 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
 
     // Status store of the lane, one per lane so that it maps to LUT RAM,
-    // written on the link side and read asynchronously on the core side.
+    // written on the link side and read asynchronously on the core side. The
+    // write is registered and lands in the same edge as the status_gray step
+    // that shows it, as the deskew RAM write does with write_gray.
     lane_status_t status_store [16];
+    logic         store_write;
+    logic [3:0]   store_address;
+    lane_status_t store_data;
 
-    always_ff @(posedge sclk)
-      if (running && filling[l] && status_position[l] != fill_end)
-        status_store[status_position[l]] <= LANE_MISSING;
-      else if (running && status_write[l] && status_tag[l] == status_position[l])
-        status_store[status_position[l]] <= status_code[l];
+    always_ff @(posedge sclk) begin
+      store_write <= 1'b0;
+      store_address <= status_position[l];
+      if (running && filling[l] && status_position[l] != fill_end) begin
+        store_write <= 1'b1;
+        store_data <= LANE_MISSING;
+      end else if (running && status_write[l] && status_tag[l] == status_position[l]) begin
+        store_write <= 1'b1;
+        store_data <= status_code[l];
+      end
+      if (store_write) status_store[store_address] <= store_data;
+    end
 
     assign status_store_read[l] = status_store[status_read_tag];
   end
