@@ -52,7 +52,7 @@ link-test: link-code link-crc link-loop
 # be placed next to a pad. The summary is printed first and the target then
 # fails if any clock missed its target.
 LINK_OOC := $(LINK_BUILD)/ooc
-.SECONDARY: $(LINK_OOC)/link_rx_bank.json $(LINK_OOC)/link_tx.json
+.SECONDARY: $(LINK_OOC)/link_rx_bank.json $(LINK_OOC)/link_tx.json $(LINK_OOC)/link_rx_lane.json
 
 $(LINK_OOC)/clocks.py:
 	mkdir -p $(@D)
@@ -81,5 +81,25 @@ link-ooc: $(LINK_OOC)/link_rx_bank_pnr.log $(LINK_OOC)/link_tx_pnr.log
 	    echo "$$top misses a clock target"; exit 1; fi; \
 	done
 
+# The receive lane alone, for its size and its own paths. Its clock port is
+# clk, so it has a clock file of its own.
+.PHONY: link-lane-ooc
+
+$(LINK_OOC)/lane_clocks.py:
+	mkdir -p $(@D)
+	printf 'ctx.addClock("clk", 160)\nctx.addClock("eclk", 320)\n' > $@
+
+$(LINK_OOC)/link_rx_lane_pnr.log: $(LINK_OOC)/link_rx_lane.json $(LINK_OOC)/lane_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1 \
+	  --timing-allow-fail --json $< --pre-pack $(LINK_OOC)/lane_clocks.py \
+	  --report $(LINK_OOC)/link_rx_lane_report.json --log $(LINK_OOC)/link_rx_lane_pnr.tmp --quiet
+	mv $(LINK_OOC)/link_rx_lane_pnr.tmp $@
+
+link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log
+	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$$" $(LINK_OOC)/link_rx_lane_synth.log | tail -n 3
+	grep -E "Max frequency for clock" $< | tail -n 1
+	if grep -E "Max frequency for clock" $< | tail -n 1 | grep -q FAIL; then \
+	  echo "link_rx_lane misses its clock target"; exit 1; fi
+
 CI_TARGETS += link-test
-FULL_TARGETS += link-ooc
+FULL_TARGETS += link-ooc link-lane-ooc
