@@ -95,24 +95,29 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // stepped until its progress reaches the first position of the new slot,
   // which no lane can pass before that slot's marker.
   logic [6:0] slot_cycle;
+  logic       slot_short;
   logic       slot_cut;
-  logic [3:0] fill_end;
 
-  assign slot_cut = marker && slot_cycle < 7'd71;
+  // slot_short holds slot_cycle < 71, registered from the next slot cycle
+  assign slot_cut = marker && slot_short;
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    if (slot_cut) fill_end <= marker_tag;
-    if (rx_rst) slot_cycle <= 7'd127;
+    slot_short <= marker || slot_cycle < 7'd70;
+    if (rx_rst) begin
+      slot_cycle <= 7'd127;
+      slot_short <= 1'b0;
+    end
   end
 
   // write progress: accept_position is the next position a lane may hand over,
-  // write_position the next one to reach the RAM, and write_gray its Gray
-  // code, kept in step with it rather than converted after it
+  // write_gray the Gray code of the next one to reach the RAM, kept in step
+  // with the count rather than converted after it, and write_next the position
+  // after that one, which keeps the adder off the step condition
   logic       running;
   logic       turn;
   logic [6:0] accept_position [LANES];
-  logic [6:0] write_position [LANES];
+  logic [6:0] write_next [LANES];
   logic [3:0] status_position [LANES];
   logic [6:0] write_gray [LANES];
   logic [3:0] status_gray [LANES];
@@ -120,7 +125,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       filling [LANES];
   logic [6:0] pending_address [LANES];
   logic [24:0] pending_data [LANES];
-  lane_status_t status_memory [LANES][16];
+  lane_status_t status_store_read [LANES];
+  logic [3:0] status_read_tag;
 
   always_ff @(posedge sclk) begin
     turn <= !turn;
@@ -133,10 +139,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic lane_turn;
     assign lane_turn = (l < PAIRS) ? !turn : turn;
 
+    // Each lane keeps its own copy of the cut slot's tag, so that the fill
+    // compares do not share one register across the bank. A lane fills only
+    // while running, so the copy is written at every cut that can matter;
+    // the filling term only keeps Yosys from merging the twelve copies.
+    logic [3:0] fill_end;
+
+    always_ff @(posedge sclk)
+      if (slot_cut && (running || filling[l])) fill_end <= marker_tag;
+
     always_ff @(posedge sclk) begin
       if (marker && !running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
-        write_position[l] <= {marker_tag, 3'd0};
+        write_next[l] <= {marker_tag, 3'd1};
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
@@ -145,13 +160,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         // the lane sends nothing while its progress steps through the cut slot
         if (!pending[l] && accept_position[l][6:3] != fill_end) begin
           accept_position[l] <= accept_position[l] + 1'b1;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (status_position[l] != fill_end)
           status_position[l] <= status_position[l] + 1'b1;
@@ -161,8 +176,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         if (slot_cut) filling[l] <= 1'b1;
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_position[l] <= write_position[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_position[l] + 1'b1}));
+          write_next[l] <= write_next[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
         end
         if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
           pending[l] <= 1'b1;
@@ -175,7 +190,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       end
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
-        write_position[l] <= '0;
+        write_next[l] <= 7'd1;
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
@@ -184,11 +199,29 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
     end
 
-    always_ff @(posedge sclk)
-      if (running && filling[l] && status_position[l] != fill_end)
-        status_memory[l][status_position[l]] <= LANE_MISSING;
-      else if (running && status_write[l] && status_tag[l] == status_position[l])
-        status_memory[l][status_tag[l]] <= status_code[l];
+    // Status store of the lane, one per lane so that it maps to LUT RAM,
+    // written on the link side and read asynchronously on the core side. The
+    // write is registered and lands in the same edge as the status_gray step
+    // that shows it, as the deskew RAM write does with write_gray.
+    lane_status_t status_store [16];
+    logic         store_write;
+    logic [3:0]   store_address;
+    lane_status_t store_data;
+
+    always_ff @(posedge sclk) begin
+      store_write <= 1'b0;
+      store_address <= status_position[l];
+      if (running && filling[l] && status_position[l] != fill_end) begin
+        store_write <= 1'b1;
+        store_data <= LANE_MISSING;
+      end else if (running && status_write[l] && status_tag[l] == status_position[l]) begin
+        store_write <= 1'b1;
+        store_data <= status_code[l];
+      end
+      if (store_write) status_store[store_address] <= store_data;
+    end
+
+    assign status_store_read[l] = status_store[status_read_tag];
   end
 
   // ---------------------------------------------------------------- core side
@@ -356,7 +389,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // Status, copied when the hit reads end and presented in window cycle 48.
   // The status store is read one cycle ahead into status_buffer_read, and
   // only behind the synchronised status progress, like the deskew RAM.
-  logic [3:0]       status_read_tag;
   logic             status_trusted;
   logic [LANES-1:0] status_late;
   logic [LANES-1:0] status_written;
@@ -376,7 +408,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         logic [3:0] ahead;
         ahead = status_core[m] - status_read_tag - 1'b1;
         status_written[m] <= !ahead[3];
-        if (!ahead[3]) status_buffer_read[m] <= status_memory[m][status_read_tag];
+        if (!ahead[3]) status_buffer_read[m] <= status_store_read[m];
       end
     if (status_timer == 3'd1) begin
       rx_status_valid <= 1'b1;
