@@ -2,7 +2,8 @@
 // For each slot, side and combination we read four layer 1 cells and three layer 5 cells
 // around the predicted positions, keep the first four solutions of each layer, form the 64
 // line residuals M with their scores S and keep the smallest S. The best match over all slots
-// becomes the seed and takes the sides, R and K of its combination.
+// becomes the seed and takes the sides, R and K of its combination. The seed is out seven
+// cycles after the slot select of the candidate's last slot.
 module engine_line import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -30,7 +31,7 @@ module engine_line import seeder_pkg::*; #(
   input  hit_id_t            layer3_id,
   input  logic [4:0]         layer3_d,
 
-  // layer 1 and 5 drift distances per combination, banked by cell mod 4, read in the same cycle
+  // layer 1 and 5 drift distances per combination, banked by cell mod 4, read without a register
   output logic [5:0]         layer1_row [2][4],
   input  logic [4:0]         layer1_d [2][4][2],
   output logic [5:0]         layer5_row [2][4],
@@ -115,19 +116,70 @@ module engine_line import seeder_pkg::*; #(
 
   assign layer3_addr = {info.space, first_index + 6'(slot_number[5:1]), slot_number[0]};
 
+  // Cell bases, bank rows and window bounds of the slot, registered for the tests in the
+  // next cycle, which read the layer 3 slot and the layer 1 and 5 banks directly.
   logic              s1_valid, s1_last;
   info_t             s1_info;
-  logic [4:0]        s1_offset;
   logic signed [7:0] s1_c1 [2], s1_c5 [2];
+  logic signed [8:0] s1_first1 [2], s1_first5 [2];
+  logic [5:0]        s1_row1 [2][4], s1_row5 [2][4];
+  logic signed [10:0] s1_base12 [2][4], s1_low12 [2][4], s1_high12 [2][4], s1_nlow12 [2][4], s1_nhigh12 [2][4];
+  logic signed [10:0] s1_base23 [2][3], s1_low23 [2][3], s1_high23 [2][3], s1_nlow23 [2][3], s1_nhigh23 [2][3];
+  logic signed [10:0] s1_wbase [2], s1_wlow [2], s1_whigh [2], s1_nwlow [2], s1_nwhigh [2];
+
+  assign layer1_row = s1_row1;
+  assign layer5_row = s1_row5;
 
   always_ff @(posedge clk) begin
+    logic [4:0]         offset;
+    logic signed [7:0]  c1, c5;
+    logic signed [8:0]  first1, first5, cell_at;
+    logic signed [10:0] base, origin, step;
+    offset    = slot_number[5:1];
     s1_valid  <= !rst && (mask != 36'd0);
     s1_last   <= (mask & ~lowest) == 36'd0;
     s1_info   <= info;
-    s1_offset <= slot_number[5:1];
     for (int c = 0; c < 2; c++) begin
-      s1_c1[c] <= reach1[c] - 8'(slot_number[5:1]);
-      s1_c5[c] <= reach3[c] - 8'(slot_number[5:1]);
+      c1 = reach1[c] - 8'(offset);
+      c5 = reach3[c] - 8'(offset);
+      first1 = 9'(c1) + 9'sd16;
+      first5 = 9'(c5) + 9'sd16;
+      s1_c1[c]     <= c1;
+      s1_c5[c]     <= c5;
+      s1_first1[c] <= first1;
+      s1_first5[c] <= first5;
+      for (int k = 0; k < 4; k++) begin
+        cell_at = first1 + 9'(((k - int'(first1[1:0])) & 3));
+        s1_row1[c][k] <= {info.space, cell_at[5:2]};
+        cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
+        s1_row5[c][k] <= {info.space, cell_at[5:2]};
+      end
+
+      // the bounds depend on the candidate alone, except the layer 3 window's, where the
+      // slot's cell moves every bound by the same step
+      for (int k = 0; k < 4; k++) begin
+        base = -11'sd39 - 11'(info.frac1[c]) + 11'(64 * k);
+        s1_base12[c][k]  <= base;
+        s1_low12[c][k]   <= -LIMIT_12 - base;
+        s1_high12[c][k]  <= LIMIT_12 - base;
+        s1_nlow12[c][k]  <= base - LIMIT_12;
+        s1_nhigh12[c][k] <= base + LIMIT_12;
+      end
+      for (int k = 0; k < 3; k++) begin
+        base = -11'sd27 - 11'(info.frac3[c]) + 11'(64 * k);
+        s1_base23[c][k]  <= base;
+        s1_low23[c][k]   <= -LIMIT_23 - base;
+        s1_high23[c][k]  <= LIMIT_23 - base;
+        s1_nlow23[c][k]  <= base - LIMIT_23;
+        s1_nhigh23[c][k] <= base + LIMIT_23;
+      end
+      origin = -11'sd448 - 11'(info.low_frac[c]);
+      step   = 11'(offset) <<< 6;
+      s1_wbase[c]  <= origin + step;
+      s1_wlow[c]   <= (-LIMIT_W2 - origin) - step;
+      s1_whigh[c]  <= (LIMIT_W2 - origin) - step;
+      s1_nwlow[c]  <= (origin - LIMIT_W2) + step;
+      s1_nwhigh[c] <= (origin + LIMIT_W2) + step;
     end
   end
 
@@ -153,14 +205,8 @@ module engine_line import seeder_pkg::*; #(
     for (int c = 0; c < 2; c++) begin
       logic signed [8:0] first1, first5, cell_at;
       logic [7:0]        window1, window5;
-      first1 = 9'(s1_c1[c]) + 9'sd16;
-      first5 = 9'(s1_c5[c]) + 9'sd16;
-      for (int k = 0; k < 4; k++) begin
-        cell_at = first1 + 9'(((k - int'(first1[1:0])) & 3));
-        layer1_row[c][k] = {s1_info.space, cell_at[5:2]};
-        cell_at = first5 + 9'(((k - int'(first5[1:0])) & 3));
-        layer5_row[c][k] = {s1_info.space, cell_at[5:2]};
-      end
+      first1 = s1_first1[c];
+      first5 = s1_first5[c];
       window1 = (first1 < -9'sd4 || first1 > 9'sd64) ? 8'd0 : 8'(padded1 >> (8'(first1 + 9'sd4) * 2));
       window5 = (first5 < -9'sd4 || first5 > 9'sd64) ? 8'd0 : 8'(padded5 >> (8'(first5 + 9'sd4) * 2));
       for (int j = 0; j < 4; j++) begin
@@ -170,60 +216,6 @@ module engine_line import seeder_pkg::*; #(
         cell_at = first5 + 9'(j);
         cells5_d[c][j] = layer5_d[c][cell_at[1:0]];
         cells5_v[c][j] = window5[2*j +: 2];
-      end
-    end
-  end
-
-  logic              s2_valid, s2_last;
-  info_t             s2_info;
-  logic signed [7:0] s2_c1 [2], s2_c5 [2];
-  logic [4:0]        s2_d1 [2][4][2];
-  logic [1:0]        s2_v1 [2][4];
-  logic [4:0]        s2_d5 [2][3][2];
-  logic [1:0]        s2_v5 [2][3];
-  logic [4:0]        s2_d2;
-  hit_id_t           s2_id2;
-  logic signed [10:0] s2_base12 [2][4], s2_low12 [2][4], s2_high12 [2][4], s2_nlow12 [2][4], s2_nhigh12 [2][4];
-  logic signed [10:0] s2_base23 [2][3], s2_low23 [2][3], s2_high23 [2][3], s2_nlow23 [2][3], s2_nhigh23 [2][3];
-  logic signed [10:0] s2_wbase [2], s2_wlow [2], s2_whigh [2], s2_nwlow [2], s2_nwhigh [2];
-
-  always_ff @(posedge clk) begin
-    logic signed [10:0] base;
-    s2_valid  <= s1_valid && !rst;
-    s2_last   <= s1_last;
-    s2_info   <= s1_info;
-    s2_c1     <= s1_c1;
-    s2_c5     <= s1_c5;
-    s2_d1     <= cells1_d;
-    s2_d2     <= layer3_d;
-    s2_id2    <= layer3_id;
-    s2_v1     <= cells1_v;
-    for (int c = 0; c < 2; c++) begin
-      for (int k = 0; k < 4; k++) begin
-        base = -11'sd39 - 11'(s1_info.frac1[c]) + 11'(64 * k);
-        s2_base12[c][k]  <= base;
-        s2_low12[c][k]   <= -LIMIT_12 - base;
-        s2_high12[c][k]  <= LIMIT_12 - base;
-        s2_nlow12[c][k]  <= base - LIMIT_12;
-        s2_nhigh12[c][k] <= base + LIMIT_12;
-      end
-      for (int k = 0; k < 3; k++) begin
-        base = -11'sd27 - 11'(s1_info.frac3[c]) + 11'(64 * k);
-        s2_base23[c][k]  <= base;
-        s2_low23[c][k]   <= -LIMIT_23 - base;
-        s2_high23[c][k]  <= LIMIT_23 - base;
-        s2_nlow23[c][k]  <= base - LIMIT_23;
-        s2_nhigh23[c][k] <= base + LIMIT_23;
-      end
-      base = -11'sd448 - 11'(s1_info.low_frac[c]) + 11'(64 * s1_offset);
-      s2_wbase[c]  <= base;
-      s2_wlow[c]   <= -LIMIT_W2 - base;
-      s2_whigh[c]  <= LIMIT_W2 - base;
-      s2_nwlow[c]  <= base - LIMIT_W2;
-      s2_nwhigh[c] <= base + LIMIT_W2;
-      for (int j = 0; j < 3; j++) begin
-        s2_d5[c][j] <= cells5_d[c][j];
-        s2_v5[c][j] <= cells5_v[c][j];
       end
     end
   end
@@ -243,57 +235,57 @@ module engine_line import seeder_pkg::*; #(
   // (negated for the minus side of d2), so one addition sits in front of each compare
   always_ff @(posedge clk) begin
     logic signed [10:0] sum, difference, d2;
-    s3_valid <= s2_valid && !rst;
-    s3_last  <= s2_last;
-    s3_info  <= s2_info;
-    s3_c1    <= s2_c1;
-    s3_c5    <= s2_c5;
-    s3_id2   <= s2_id2;
-    d2 = 11'(s2_d2);
+    s3_valid <= s1_valid && !rst;
+    s3_last  <= s1_last;
+    s3_info  <= s1_info;
+    s3_c1    <= s1_c1;
+    s3_c5    <= s1_c5;
+    s3_id2   <= layer3_id;
+    d2 = 11'(layer3_d);
     for (int c = 0; c < 2; c++) begin
-      s3_w2[c][0] <= 10'(s2_wbase[c] + d2);
-      s3_w2[c][1] <= 10'(s2_wbase[c] - d2);
+      s3_w2[c][0] <= 10'(s1_wbase[c] + d2);
+      s3_w2[c][1] <= 10'(s1_wbase[c] - d2);
       for (int side = 0; side < 2; side++) begin
         logic side_ok;
-        side_ok = (side == 0) ? (d2 >= s2_wlow[c]) && (d2 <= s2_whigh[c])
-                              : (d2 >= s2_nwlow[c]) && (d2 <= s2_nwhigh[c]);
-        if (c == 1 && !s2_info.two)
+        side_ok = (side == 0) ? (d2 >= s1_wlow[c]) && (d2 <= s1_whigh[c])
+                              : (d2 >= s1_nwlow[c]) && (d2 <= s1_nwhigh[c]);
+        if (c == 1 && !s1_info.two)
           side_ok = 1'b0;
         for (int k = 0; k < 4; k++)
           for (int slot = 0; slot < 2; slot++)
             for (int s1 = 0; s1 < 2; s1++) begin
               logic signed [10:0] drift, e;
               logic               inside_window;
-              sum        = d2 + 11'(s2_d1[c][k][slot]);
-              difference = d2 - 11'(s2_d1[c][k][slot]);
+              sum        = d2 + 11'(cells1_d[c][k][slot]);
+              difference = d2 - 11'(cells1_d[c][k][slot]);
               drift = (s1 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
               if (side == 0) begin
-                e = s2_base12[c][k] + drift;
-                inside_window = (drift >= s2_low12[c][k]) && (drift <= s2_high12[c][k]);
+                e = s1_base12[c][k] + drift;
+                inside_window = (drift >= s1_low12[c][k]) && (drift <= s1_high12[c][k]);
               end else begin
-                e = s2_base12[c][k] - drift;
-                inside_window = (drift >= s2_nlow12[c][k]) && (drift <= s2_nhigh12[c][k]);
+                e = s1_base12[c][k] - drift;
+                inside_window = (drift >= s1_nlow12[c][k]) && (drift <= s1_nhigh12[c][k]);
               end
               s3_e12[c][side][4*k + 2*slot + s1]   <= e[6:0];
-              s3_pass1[c][side][4*k + 2*slot + s1] <= side_ok && s2_v1[c][k][slot] && inside_window;
+              s3_pass1[c][side][4*k + 2*slot + s1] <= side_ok && cells1_v[c][k][slot] && inside_window;
             end
         for (int k = 0; k < 3; k++)
           for (int slot = 0; slot < 2; slot++)
             for (int s3 = 0; s3 < 2; s3++) begin
               logic signed [10:0] drift, e;
               logic               inside_window;
-              sum        = d2 + 11'(s2_d5[c][k][slot]);
-              difference = d2 - 11'(s2_d5[c][k][slot]);
+              sum        = d2 + 11'(cells5_d[c][k][slot]);
+              difference = d2 - 11'(cells5_d[c][k][slot]);
               drift = (s3 == 0) ? ((side == 0) ? sum : difference) : ((side == 0) ? difference : sum);
               if (side == 0) begin
-                e = s2_base23[c][k] + drift;
-                inside_window = (drift >= s2_low23[c][k]) && (drift <= s2_high23[c][k]);
+                e = s1_base23[c][k] + drift;
+                inside_window = (drift >= s1_low23[c][k]) && (drift <= s1_high23[c][k]);
               end else begin
-                e = s2_base23[c][k] - drift;
-                inside_window = (drift >= s2_nlow23[c][k]) && (drift <= s2_nhigh23[c][k]);
+                e = s1_base23[c][k] - drift;
+                inside_window = (drift >= s1_nlow23[c][k]) && (drift <= s1_nhigh23[c][k]);
               end
               s3_e23[c][side][4*k + 2*slot + s3]   <= e[5:0];
-              s3_pass5[c][side][4*k + 2*slot + s3] <= side_ok && s2_v5[c][k][slot] && inside_window;
+              s3_pass5[c][side][4*k + 2*slot + s3] <= side_ok && cells5_v[c][k][slot] && inside_window;
             end
       end
     end
@@ -353,26 +345,28 @@ module engine_line import seeder_pkg::*; #(
       end
   end
 
-  // keep the first four solutions per layer, combination and side
-  logic              s4_valid, s4_last;
-  info_t             s4_info;
-  hit_id_t           s4_id2;
-  logic signed [9:0] s4_w2 [2][2];
-  logic [3:0]        s4_keep1 [2][2];
-  logic [3:0]        s4_keep5 [2][2];
-  logic signed [6:0] s4_e12 [2][2][4];
-  logic signed [5:0] s4_e23 [2][2][4];
-  logic [8:0]        s4_addr1 [2][2][4];
-  logic [8:0]        s4_addr5 [2][2][4];
-  logic [6:0]        s4_cut;
+  // keep the first four solutions per layer, combination and side, and form their line
+  // residual terms and the E23 part of the score
+  logic              s5_valid, s5_last;
+  info_t             s5_info;
+  hit_id_t           s5_id2;
+  logic signed [9:0] s5_w2 [2][2];
+  logic [3:0]        s5_keep1 [2][2];
+  logic [3:0]        s5_keep5 [2][2];
+  logic signed [5:0] s5_e23 [2][2][4];
+  logic [8:0]        s5_addr1 [2][2][4];
+  logic [8:0]        s5_addr5 [2][2][4];
+  logic signed [11:0] s5_term1 [2][2][4];
+  logic signed [11:0] s5_term5 [2][2][4];
+  logic [10:0]       s5_z [2][2][4];
 
   always_ff @(posedge clk) begin
     logic [6:0] cut;
-    s4_valid <= s3b_valid && !rst;
-    s4_last  <= s3b_last;
-    s4_info  <= s3b_info;
-    s4_id2   <= s3b_id2;
-    s4_w2    <= s3b_w2;
+    s5_valid <= s3b_valid && !rst;
+    s5_last  <= s3b_last;
+    s5_info  <= s3b_info;
+    s5_id2   <= s3b_id2;
+    s5_w2    <= s3b_w2;
     cut = '0;
     for (int c = 0; c < 2; c++)
       for (int side = 0; side < 2; side++) begin
@@ -404,54 +398,18 @@ module engine_line import seeder_pkg::*; #(
               source5[i] = source5[i] | 4'(n);
             end
         end
-        s4_keep1[c][side] <= keep1;
-        s4_keep5[c][side] <= keep5;
-        s4_e12[c][side]   <= e12;
-        s4_e23[c][side]   <= e23;
+        s5_keep1[c][side] <= keep1;
+        s5_keep5[c][side] <= keep5;
+        s5_e23[c][side]   <= e23;
         for (int i = 0; i < 4; i++) begin
-          s4_addr1[c][side][i] <= {s3b_info.space, 6'(s3b_c1[c] + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
-          s4_addr5[c][side][i] <= {s3b_info.space, 6'(s3b_c5[c] + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
+          s5_addr1[c][side][i] <= {s3b_info.space, 6'(s3b_c1[c] + 8'(source1[i][3:2]) + 8'sd16), source1[i][1]};
+          s5_addr5[c][side][i] <= {s3b_info.space, 6'(s3b_c5[c] + 8'(source5[i][3:2]) + 8'sd16), source5[i][1]};
+          s5_term1[c][side][i] <= (12'(e12[i]) <<< 4) + (12'(e12[i]) <<< 2) + 12'(e12[i]);
+          s5_term5[c][side][i] <= (12'(e23[i]) <<< 5) + (12'(e23[i]) <<< 3) + 12'(e23[i]);
+          s5_z[c][side][i]     <= 11'(e23[i][5] ? 6'(-e23[i]) : 6'(e23[i])) << 5;
         end
       end
-    s4_cut <= s3b_valid ? cut : 7'd0;
-  end
-
-  // line residual terms and the E23 part of the score
-  logic              s5_valid, s5_last;
-  info_t             s5_info;
-  hit_id_t           s5_id2;
-  logic signed [9:0] s5_w2 [2][2];
-  logic [3:0]        s5_keep1 [2][2];
-  logic [3:0]        s5_keep5 [2][2];
-  logic signed [5:0] s5_e23 [2][2][4];
-  logic [8:0]        s5_addr1 [2][2][4];
-  logic [8:0]        s5_addr5 [2][2][4];
-  logic signed [11:0] s5_term1 [2][2][4];
-  logic signed [11:0] s5_term5 [2][2][4];
-  logic [10:0]       s5_z [2][2][4];
-
-  always_ff @(posedge clk) begin
-    s5_valid   <= s4_valid && !rst;
-    s5_last    <= s4_last;
-    s5_info    <= s4_info;
-    s5_id2     <= s4_id2;
-    s5_w2      <= s4_w2;
-    s5_keep1   <= s4_keep1;
-    s5_keep5   <= s4_keep5;
-    s5_e23     <= s4_e23;
-    s5_addr1   <= s4_addr1;
-    s5_addr5   <= s4_addr5;
-    for (int c = 0; c < 2; c++)
-      for (int side = 0; side < 2; side++)
-        for (int i = 0; i < 4; i++) begin
-          logic signed [6:0] e12;
-          logic signed [5:0] e23;
-          e12 = s4_e12[c][side][i];
-          e23 = s4_e23[c][side][i];
-          s5_term1[c][side][i] <= (12'(e12) <<< 4) + (12'(e12) <<< 2) + 12'(e12);
-          s5_term5[c][side][i] <= (12'(e23) <<< 5) + (12'(e23) <<< 3) + 12'(e23);
-          s5_z[c][side][i]     <= 11'(e23[5] ? 6'(-e23) : 6'(e23)) << 5;
-        end
+    solution_overflow <= (rst || !s3b_valid) ? 8'd0 : 8'(cut);
   end
 
   // matches, index side * 32 + combination * 16 + layer 1 entry * 4 + layer 5 entry, so the
@@ -489,7 +447,7 @@ module engine_line import seeder_pkg::*; #(
           end
   end
 
-  // smallest S, earliest on a tie, in three steps of one compare level
+  // smallest S, earliest on a tie
   function automatic logic later_wins(logic early_ok, logic [10:0] early_score, logic late_ok,
                                       logic [10:0] late_score);
     return late_ok && (!early_ok || late_score < early_score);
@@ -527,43 +485,33 @@ module engine_line import seeder_pkg::*; #(
     return best;
   endfunction
 
-  logic              s7c_valid, s7c_last, s8c_valid, s8c_last;
-  info_t             s7c_info, s8c_info;
-  hit_id_t           s7c_id2, s8c_id2;
-  logic signed [9:0] s7c_w2 [2][2], s8c_w2 [2][2];
-  logic signed [5:0] s7c_e23 [2][2][4], s8c_e23 [2][2][4];
-  logic [8:0]        s7c_addr1 [2][2][4], s8c_addr1 [2][2][4];
-  logic [8:0]        s7c_addr5 [2][2][4], s8c_addr5 [2][2][4];
-  match_t            s7_match [16];
+  // the 64 matches down to four in one stage, two compare levels deep
+  logic              s8c_valid, s8c_last;
+  info_t             s8c_info;
+  hit_id_t           s8c_id2;
+  logic signed [9:0] s8c_w2 [2][2];
+  logic signed [5:0] s8c_e23 [2][2][4];
+  logic [8:0]        s8c_addr1 [2][2][4];
+  logic [8:0]        s8c_addr5 [2][2][4];
   match_t            s8_match [4];
 
   always_ff @(posedge clk) begin
     match_t m [64];
+    match_t group_best [16];
     for (int n = 0; n < 64; n++)
       m[n] = '{ok: s6_match[n], score: s6_score[n], pick: 6'(n)};
     for (int g = 0; g < 16; g++)
-      s7_match[g] <= best_of_four(m[4*g], m[4*g+1], m[4*g+2], m[4*g+3]);
-    s7c_valid <= s6_valid && !rst;
-    s7c_last  <= s6_last;
-    s7c_info  <= s6_info;
-    s7c_id2   <= s6_id2;
-    s7c_w2    <= s6_w2;
-    s7c_e23   <= s6_e23;
-    s7c_addr1 <= s6_addr1;
-    s7c_addr5 <= s6_addr5;
-  end
-
-  always_ff @(posedge clk) begin
+      group_best[g] = best_of_four(m[4*g], m[4*g+1], m[4*g+2], m[4*g+3]);
     for (int g = 0; g < 4; g++)
-      s8_match[g] <= best_of_four(s7_match[4*g], s7_match[4*g+1], s7_match[4*g+2], s7_match[4*g+3]);
-    s8c_valid   <= s7c_valid && !rst;
-    s8c_last    <= s7c_last;
-    s8c_info    <= s7c_info;
-    s8c_id2     <= s7c_id2;
-    s8c_w2      <= s7c_w2;
-    s8c_e23     <= s7c_e23;
-    s8c_addr1   <= s7c_addr1;
-    s8c_addr5   <= s7c_addr5;
+      s8_match[g] <= best_of_four(group_best[4*g], group_best[4*g+1], group_best[4*g+2], group_best[4*g+3]);
+    s8c_valid <= s6_valid && !rst;
+    s8c_last  <= s6_last;
+    s8c_info  <= s6_info;
+    s8c_id2   <= s6_id2;
+    s8c_w2    <= s6_w2;
+    s8c_e23   <= s6_e23;
+    s8c_addr1 <= s6_addr1;
+    s8c_addr5 <= s6_addr5;
   end
 
   // best of the slot, then best of the candidate
@@ -639,9 +587,5 @@ module engine_line import seeder_pkg::*; #(
   assign seed_ids[3] = id1_data;
   assign seed_ids[4] = best_id2;
   assign seed_ids[5] = id5_data;
-
-  always_ff @(posedge clk) begin
-    solution_overflow <= rst ? 8'd0 : 8'(s4_cut);
-  end
 
 endmodule

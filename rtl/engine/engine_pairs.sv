@@ -2,7 +2,8 @@
 // A loader windows one middle hit per cycle into a small buffer and counts its pairs per lane.
 // The enumerator takes one buffered middle hit at a time and clears the lowest pair bit of
 // every lane each cycle, so middle hit m occupies exactly max(1, largest lane count) cycles.
-// Logical test cycle t is enumerated in physical cycle t + 3 after start.
+// Logical test cycle t is enumerated in physical cycle t + 2 after start, and its pairs leave
+// without a register.
 module engine_pairs import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   parameter int W = window_cells(VARIANT),
@@ -161,18 +162,22 @@ module engine_pairs import seeder_pkg::*; #(
   localparam int FW = 5 + 4 * NW + 7 * P;
 
   logic [FW-1:0]  buffer [16];
+  logic [FW-1:0]  win_word;
   logic           count_valid;
   logic [13:0]    total_pairs;
 
   // pairs per lane go into the buffer with the window, so the enumerator counts instead of
   // searching its pair bits for the last step
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [7*P-1:0] counts;
     for (int lane = 0; lane < P; lane++)
       counts[7*lane +: 7] = 7'(ones(128'(lane_vector(lane, win_in, win_out))));
-    if (win_valid)
-      buffer[win_index] <= {win_rho, win_in, win_out, counts};
+    win_word = {win_rho, win_in, win_out, counts};
   end
+
+  always_ff @(posedge clk)
+    if (win_valid)
+      buffer[win_index] <= win_word;
 
   // pair counts: per lane in the stage after the window, their sum one stage later
   logic [6:0] lane_total [P];
@@ -202,7 +207,7 @@ module engine_pairs import seeder_pkg::*; #(
   end
 
   // enumerator
-  logic [1:0]      start_pipe;
+  logic            start_pipe;
   logic            running;
   logic [5:0]      cycle;
   logic            current_valid;
@@ -212,12 +217,8 @@ module engine_pairs import seeder_pkg::*; #(
   logic [NB-1:0]   lane_pairs [P];
   logic [6:0]      lane_count [P];
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      start_pipe <= '0;
-    else
-      start_pipe <= {start_pipe[0], start};
-  end
+  always_ff @(posedge clk)
+    start_pipe <= !rst && start;
 
   logic [4:0]      load_entry;
   logic            last_step;
@@ -241,9 +242,10 @@ module engine_pairs import seeder_pkg::*; #(
       if (lane_count[lane] > 7'd2)
         last_next_shift = 1'b0;
     end
-    load_entry = start_pipe[1] ? 5'd0 : next_entry;
-    load_now   = (start_pipe[1] || (running && current_valid && last_step)) && (load_entry < middle_count);
-    load_word  = buffer[load_entry[3:0]];
+    // A middle hit can be taken in the cycle after its window, before the buffer holds it
+    load_entry = start_pipe ? 5'd0 : next_entry;
+    load_now   = (start_pipe || (running && current_valid && last_step)) && (load_entry < middle_count);
+    load_word  = (win_valid && win_index == load_entry[3:0]) ? win_word : buffer[load_entry[3:0]];
     last_next_load = 1'b1;
     for (int lane = 0; lane < P; lane++)
       if (load_word[7*lane +: 7] > 7'd1)
@@ -258,7 +260,7 @@ module engine_pairs import seeder_pkg::*; #(
       cycle         <= '0;
       next_entry    <= '0;
     end else begin
-      if (start_pipe[1]) begin
+      if (start_pipe) begin
         running <= 1'b1;
         cycle   <= '0;
       end else if (running) begin
@@ -277,7 +279,7 @@ module engine_pairs import seeder_pkg::*; #(
           lane_pairs[lane] <= lane_vector(lane, load_word[FW-6 -: 2*NW], load_word[7*P +: 2*NW]);
           lane_count[lane] <= load_word[7*lane +: 7];
         end
-      end else if (start_pipe[1] || (running && current_valid && last_step)) begin
+      end else if (start_pipe || (running && current_valid && last_step)) begin
         current_valid <= 1'b0;
         last_step     <= 1'b1;
         for (int lane = 0; lane < P; lane++) begin
@@ -305,24 +307,26 @@ module engine_pairs import seeder_pkg::*; #(
       pairs_done <= 1'b1;
   end
 
-  // tested pair, registered per lane
-  always_ff @(posedge clk) begin
-    pair_middle <= current_index;
-    pair_rho    <= current_rho;
-    pair_cycle  <= cycle;
+  // Tested pairs go to the circle lanes straight from the enumerator state. The lanes
+  // register them on the way into their bin reads, and a register here would cost the
+  // engine a cycle of result time.
+  always_comb begin
+    pair_middle = current_index;
+    pair_rho    = current_rho;
+    pair_cycle  = cycle;
     for (int lane = 0; lane < P; lane++) begin
       logic [11:0] c;
       c = '0;
       for (int k = 0; k < NB; k++)
         if (lowest[lane][k])
           c = c | code_of(lane, k);
-      pair_valid[lane]      <= !rst && running && current_valid && lane_busy[lane];
-      pair_inner_cell[lane] <= 6'(current_rho) + 6'(c[11:7]) + 6'(8 - W);
-      pair_inner_slot[lane] <= c[6];
-      pair_outer_cell[lane] <= 6'(current_rho) + 6'(c[5:1]) + 6'(8 - W);
-      pair_outer_slot[lane] <= c[0];
-      pair_a[lane]          <= $signed({1'b0, c[11:7]}) - WS;
-      pair_b[lane]          <= $signed({1'b0, c[5:1]}) - WS;
+      pair_valid[lane]      = !rst && running && current_valid && lane_busy[lane];
+      pair_inner_cell[lane] = 6'(current_rho) + 6'(c[11:7]) + 6'(8 - W);
+      pair_inner_slot[lane] = c[6];
+      pair_outer_cell[lane] = 6'(current_rho) + 6'(c[5:1]) + 6'(8 - W);
+      pair_outer_slot[lane] = c[0];
+      pair_a[lane]          = $signed({1'b0, c[11:7]}) - WS;
+      pair_b[lane]          = $signed({1'b0, c[5:1]}) - WS;
     end
   end
 

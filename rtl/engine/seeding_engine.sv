@@ -1,9 +1,10 @@
 // Seeding engine: bins the router's hits of four events and finds the seeds of one event
 // at a time. The test phase runs as a fixed pipeline behind the logical test cycles:
-// pairs are enumerated 3 cycles late and the line unit schedule runs 7 cycles late. The
-// ranker starts once the schedule has no work left and the last seed is through the line
-// units, so a quiet event finishes early. Event n + 1 may start its test phase 48 cycles
-// after event n while n is still in the line units and the ranker.
+// pairs are enumerated 2 cycles late and the line unit schedule runs 5 cycles late. The
+// ranker's pass starts once the schedule has no work left and the last seed is through the
+// line units, so a quiet event finishes early, and a full one reports 18 cycles after test
+// cycle 39. Event n + 1 may start its test phase 48 cycles after event n while n is still
+// in the line units and the ranker.
 module seeding_engine import seeder_pkg::*; #(
   parameter int    VARIANT    = 0,
   parameter int    ENGINE     = 0,
@@ -34,11 +35,11 @@ module seeding_engine import seeder_pkg::*; #(
   localparam int L = line_units(VARIANT);
 
   // physical cycles after test_start of the fixed steps
-  localparam int LINE_DELAY   = 7;    // line schedule behind the logical cycle
+  localparam int LINE_DELAY   = 5;    // line schedule behind the logical cycle
   localparam int PIPE         = LINE_DELAY;
-  localparam int QUEUE_DRAIN  = 9;    // last pair to its queue entry being visible
-  localparam int SOLVE_DRAIN  = 8;    // last slot select to its solution count
-  localparam int SEED_DRAIN   = 12;   // last slot select to the ranker's go
+  localparam int QUEUE_DRAIN  = 8;    // last pair to its queue entry being visible
+  localparam int SOLVE_DRAIN  = 6;    // last slot select to its solution count
+  localparam int SEED_DRAIN   = 8;    // last slot select to the ranker's first group
 
   // ---------------------------------------------------------------------------
   // drift tables
