@@ -44,12 +44,12 @@ finish. Entries ahead of it are dropped in the same cycle. An entry that
 cannot finish now never can later, so the line overflow count is simply the
 queue length less the entries started. Because the entries that start in one
 cycle are no longer consecutive, every line unit reads its own copy of the
-queue banks. The ranker holds 64 seeds and compares the six hit IDs by
-position. A seed is accepted with at most one used stereo hit, and 255 is
-written in its place.
+queue banks. The ranker compares the six hit IDs by position. A seed is
+accepted with at most one used stereo hit, and 255 is written in its place.
 
-The engine test now passes every vector and count, and fails only on the
-result time (see the section Timing below):
+At commit ``dd6c2e0`` the engine test passed every vector and count, and
+failed only on the result time (see the sections Timing and Result time
+below):
 
 =====================  ========================  ==========  ============  ===============
 Case                   Events (4 engines)        Mismatches  Worst cycles  Events over 18
@@ -204,10 +204,11 @@ start and decides the units' starts in one cycle. The next step is to read
 the queue window for the next cycle ahead of the decision and to keep the fit
 test of each window entry in a register.
 
-Each added stage delays the result. The pairs now run three cycles behind
-the logical test cycle and the line unit schedule seven. When the line units
-are busy to the last cycle, the merger gets the result 28 cycles after test
-cycle 39, where the schedule of the specification allows 18.
+Each added stage delayed the result. The pairs ran three cycles behind the
+logical test cycle and the line unit schedule seven. When the line units
+were busy to the last cycle, the merger got the result 28 cycles after test
+cycle 39, where the schedule of the specification allows 18. The section
+Result time gives the fix.
 
 =============================  ==========================
 Step                           Cycles after test cycle 39
@@ -218,9 +219,9 @@ ranks committed, ranker start  20
 accepted seeds and counts      28
 =============================  ==========================
 
-The ranker starts as soon as the schedule has no work left, so quieter
-events finish earlier. The port to the revised rules kept every stage, so the
-steps above are unchanged.
+The ranker started as soon as the schedule had no work left, so quieter
+events finished earlier. The port to the revised rules kept every stage, so
+the steps above were unchanged.
 
 =====================  ==========  ================  ============
 Engine cases           Events      Within 18 cycles  Worst cycles
@@ -230,7 +231,80 @@ revised rules          928         679 (73.2%)       28
 =====================  ==========  ================  ============
 
 The engine testbench counts every event over 18 cycles as a failure, so
-``make engine-test`` fails on the result time alone.
+``make engine-test`` failed on the result time alone.
+
+Result time
+-----------
+
+The result was late because three parts had each been pipelined for timing.
+The pair enumerator ran three cycles behind the logical test cycle, which put
+the line schedule seven behind. A line unit took ten cycles from the slot
+select of a candidate's last slot to its seed. The ranker then needed ten
+more, two to commit the ranks of its 64 stored seeds and eight to pick, read,
+compare and accept the first 16 four at a time. We took the ten cycles out of
+these three parts and left the circle lanes and the schedule as they were.
+
+Pairs, two cycles. The enumerator takes a middle hit from the window register
+in the cycle after its window, before the buffer holds it, and its pairs go
+to the circle lanes without a register, because the lanes register them on
+the way into their bin reads anyway. The line schedule now runs five cycles
+behind the logical test cycle.
+
+Line unit, three cycles. The cell rows of the layer 1 and 5 banks and every
+window bound are registered with the slot select, so the window tests read
+the layer 3 slot and the banks directly. The terms ``21*E12`` and
+``41*E23`` are formed in the keep-four stage, and the 64 matches are reduced
+to four in one stage of two compare levels. The seed now leaves seven cycles
+after the last slot select.
+
+Ranker, five cycles. Arriving seeds are merged into a list of the first 16 in
+(bucket, queue index) order, up to ``L`` per cycle, so the list is complete
+in the cycle after the last seed and a seed that falls out of it is only
+counted. The pass then takes four list places per cycle. A group's conflicts
+with the group ahead of it, within itself and with the seeds accepted before
+that are compared a cycle early and registered, so only the acceptance chain
+of the four members is left in the group's own cycle. Group 0 has nothing
+ahead and compares within itself in its cycle. The last group's seeds go
+straight into the result registers.
+
+=======================================  ==========  ==========
+Cycles after test cycle 39               Before      After
+=======================================  ==========  ==========
+last decision of the line schedule       7           5
+last slot select                         8           6
+seed at the ranker                       18          13
+ranker's first group                     20          14
+accepted seeds and counts                28          18
+=======================================  ==========  ==========
+
+``make engine-test`` at commit ``9998de3`` passes every vector, count and
+result time. A full event reports at exactly 18 cycles, with no cycle to
+spare, so a stage added anywhere between the pair enumerator and the ranker's
+result breaks the unit interface again.
+
+=====================  ==========  ==========  ============  ===============
+Case                   Events      Mismatches  Worst cycles  Events over 18
+=====================  ==========  ==========  ============  ===============
+engine_A_nominal       200         0           18            0
+engine_A_dense         48          0           18            0
+engine_A_edges         120         0           18            0
+engine_A_stereo_fake   80          0           18            0
+engine_A_saturate      16          0           16            0
+engine_B_nominal       200         0           18            0
+engine_B_dense         48          0           18            0
+engine_B_edges         120         0           18            0
+engine_B_stereo_fake   80          0           18            0
+engine_B_saturate      16          0           18            0
+=====================  ==========  ==========  ============  ===============
+
+The events are those of all four engines of each case. ``make engine-vectors``
+at the same commit also passes (40 files).
+
+Every removed stage makes the logic in front of a register deeper: the pair
+outputs now reach the lanes' bin read addresses from the enumerator state,
+the window tests start at the bin memory outputs, and the keep-four stage
+and the match reduction each hold one more level than before. None of these
+paths has been placed yet.
 
 Open points
 -----------
@@ -239,8 +313,9 @@ Open points
   and no unit reaches 107 MHz. The worst paths above are the next ones to
   cut, and each cut so far has cost a cycle of latency or area.
 - Variant B was not placed as a whole, because it does not fit.
-- The result is 10 cycles later than the schedule allows, and 249 of the
-  928 events of the engine cases are late.
+- The result time meets the 18 cycles of the unit interface with no margin,
+  and the deeper stages of the pairs and the line unit that bought it have
+  not been placed.
 - The schedule's fit test and priority encoders over 64 entries, the queue
   copy per line unit and the second set of layer 1 and layer 5 banks per
   line unit were added for the revised rules and have not been timed or
