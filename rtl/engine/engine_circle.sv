@@ -1,8 +1,9 @@
 // Circle lane: tests one pair per cycle and prepares its candidate for the queue.
 // The eight drift-side combinations are tested in parallel and the two passing ones with the
-// smallest |R| (lowest index on a tie) are kept as combinations 0 and 1. The stereo
-// predictions of both and the layer 3 slot window over their union follow, and the candidate
-// is written to the queue in the seventh cycle.
+// smallest |R| (lowest index on a tie) are kept as combinations 0 and 1. Their stereo
+// predictions are sums of products that depend on the pair alone, with signs taken from the
+// kept combinations, and the layer 3 window is cut from bits aligned to the middle hit a cycle
+// earlier. The candidate is written to the queue in the seventh cycle.
 module engine_circle import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -59,234 +60,337 @@ module engine_circle import seeder_pkg::*; #(
   localparam logic signed [11:0] TR = 12'(tol_r(VARIANT));
   localparam logic signed [11:0] TK = 12'(tol_k(VARIANT));
 
+  // a passing |R| fits in R_BITS, and the order key adds a fail bit above it
+  localparam int R_BITS = $clog2(tol_r(VARIANT) + 1);
+
+  // With one H for all layers and G stepping by 128, Q1 and Q3 follow from Q2 and K
+  // (variant A), so only the layer 3 sum is built.
+  localparam bit LINEAR = pred_h(VARIANT, 0) == pred_h(VARIANT, 1) && pred_h(VARIANT, 2) == pred_h(VARIANT, 1)
+                       && pred_g(1) - pred_g(0) == 128 && pred_g(2) - pred_g(1) == 128;
+
+  // G*K + H*R + 256*s2*d2 = 64*(ALPHA*a + BETA*b) + ALPHA*s1*d1 + BETA*s3*d3 + GAMMA*s2*d2
+  function automatic int alpha(int layer); return pred_h(VARIANT, layer) - pred_g(layer); endfunction
+  function automatic int beta (int layer); return pred_h(VARIANT, layer) + pred_g(layer); endfunction
+  function automatic int gamma(int layer); return 256 - 2 * pred_h(VARIANT, layer);       endfunction
+
+  // canonical signed digits of a constant, as masks of the +1 and -1 digits
+  function automatic int digits(int value, bit minus);
+    int n, mask;
+    n = (value < 0) ? -value : value;
+    mask = 0;
+    for (int b = 0; b < 16; b++) begin
+      if (n % 2 != 0) begin
+        if ((n % 4 == 1) != (minus != (value < 0)))
+          mask = mask | (1 << b);
+        n = (n % 4 == 1) ? n - 1 : n + 1;
+      end
+      n = n / 2;
+    end
+    return mask;
+  endfunction
+
   // constant product as a balanced sum of shifted terms
-  function automatic logic signed [21:0] scale(int factor, logic signed [21:0] x);
-    logic signed [21:0] term [16];
-    int magnitude;
-    magnitude = (factor < 0) ? -factor : factor;
+  function automatic logic signed [15:0] times(int factor, logic signed [15:0] x);
+    logic signed [15:0] term [16];
+    int plus, minus;
+    plus  = digits(factor, 1'b0);
+    minus = digits(factor, 1'b1);
     for (int b = 0; b < 16; b++)
-      term[b] = (b < 9 && magnitude[b]) ? (x <<< b) : 22'sd0;
+      term[b] = plus[b] ? (x <<< b) : minus[b] ? -(x <<< b) : 16'sd0;
     for (int width = 1; width < 16; width = width * 2)
       for (int b = 0; b < 16; b = b + 2 * width)
         term[b] = term[b] + term[b + width];
-    return (factor < 0) ? -term[0] : term[0];
+    return term[0];
+  endfunction
+
+  // Compares and the absolute value are written bit by bit, so that they map to LUTs; the
+  // operators would each become a carry chain.
+  function automatic logic not_above(logic [11:0] x, logic [11:0] y);
+    logic result;
+    result = 1'b1;
+    for (int b = 0; b < 12; b++)
+      result = (x[b] == y[b]) ? result : y[b];
+    return result;
+  endfunction
+
+  function automatic logic bounded(logic signed [11:0] x, logic signed [11:0] limit);
+    return not_above(x ^ 12'h800, limit ^ 12'h800) && not_above((-limit) ^ 12'h800, x ^ 12'h800);
+  endfunction
+
+  function automatic logic [11:0] magnitude(logic signed [11:0] x);
+    logic [11:0] result;
+    logic lower;
+    lower = 1'b0;
+    for (int b = 0; b < 12; b++) begin
+      result[b] = x[b] ^ (x[11] && lower);
+      lower = lower || x[b];
+    end
+    return result;
   endfunction
 
   // addresses
   assign inner_addr = {space, pair_inner_cell, pair_inner_slot};
   assign outer_addr = {space, pair_outer_cell, pair_outer_slot};
 
+  // pair sums, each also negated so that the combinations only add
   logic               c2_valid;
-  logic signed [5:0]  c2_a, c2_b;
+  logic signed [6:0]  c2_sum, c2_sum_neg, c2_diff, c2_diff_neg;
+  logic signed [7:0]  c2_curve, c2_curve_neg;
   logic [4:0]         c2_rho;
   logic [5:0]         c2_cycle;
 
-  logic signed [11:0] c2_sum, c2_diff, c2_curve;
-
   always_ff @(posedge clk) begin
-    c2_sum   <= 12'(64 * (pair_a + pair_b));
-    c2_diff  <= 12'(64 * (pair_b - pair_a));
-    c2_curve <= 12'(64 * (2 * pair_a + 4 * pair_b));
-    c2_valid <= pair_valid && !rst;
-    c2_a     <= pair_a;
-    c2_b     <= pair_b;
-    c2_rho   <= pair_rho;
-    c2_cycle <= pair_cycle;
+    c2_sum       <= 7'(pair_a + pair_b);
+    c2_sum_neg   <= 7'(-(pair_a + pair_b));
+    c2_diff      <= 7'(pair_b - pair_a);
+    c2_diff_neg  <= 7'(pair_a - pair_b);
+    c2_curve     <= 8'(2 * pair_a + 4 * pair_b);
+    c2_curve_neg <= 8'(-(2 * pair_a + 4 * pair_b));
+    c2_valid     <= pair_valid && !rst;
+    c2_rho       <= pair_rho;
+    c2_cycle     <= pair_cycle;
   end
 
-  // all eight combinations
+  // All eight combinations, reduced to an order key each. With q = [s1 == s3] and
+  // w = [s1 == s2], R = 64*(a+b) + s1*Z(q,w) and K = 64*(b-a) - s1*F(q), and for variant B
+  // K + 3R = 64*(2a+4b) + 2*s1*V(q,w). The tests are symmetric, so each combination adds
+  // or subtracts the 64-multiple on the high bits of one of four shared terms.
   logic               c3_valid;
-  logic [7:0]         c3_pass;
-  logic signed [9:0]  c3_r [8];
-  logic signed [11:0] c3_k [8];
-  logic [8:0]         c3_abs_r [8];
+  logic [R_BITS:0]    c3_key [8];
   hit_id_t            c3_inner_id, c3_outer_id, c3_middle_id;
   logic [4:0]         c3_d1, c3_d2, c3_d3, c3_rho;
+  logic signed [6:0]  c3_sum, c3_diff;
   logic [5:0]         c3_cycle;
 
   always_ff @(posedge clk) begin
-    c3_valid    <= c2_valid && !rst;
-    c3_inner_id <= inner_id;
-    c3_outer_id <= outer_id;
-    c3_middle_id <= middle_id;
-    c3_d1       <= inner_d;
-    c3_d2       <= middle_d;
-    c3_d3       <= outer_d;
-    c3_rho      <= c2_rho;
-    c3_cycle    <= c2_cycle;
+    logic signed [7:0] outer_sum, outer_diff, middle2, middle2_neg;
+    logic signed [9:0] outer2_sum, outer2_diff, middle3, middle3_neg;
+    logic signed [7:0] z [2][2];
+    logic signed [9:0] v [2][2];
+    outer_sum   = 8'(inner_d) + 8'(outer_d);
+    outer_diff  = 8'(inner_d) - 8'(outer_d);
+    middle2     = 8'(middle_d) <<< 1;
+    middle2_neg = -(8'(middle_d) <<< 1);
+    outer2_sum  = 10'(inner_d) + (10'(outer_d) <<< 1);
+    outer2_diff = 10'(inner_d) - (10'(outer_d) <<< 1);
+    middle3     = 10'(middle_d) + (10'(middle_d) <<< 1);
+    middle3_neg = -middle3;
+    for (int q = 0; q < 2; q++)
+      for (int w = 0; w < 2; w++) begin
+        z[q][w] = (q ? outer_sum : outer_diff) + (w ? middle2_neg : middle2);
+        v[q][w] = (q ? outer2_sum : outer2_diff) + (w ? middle3_neg : middle3);
+      end
+
     for (int index = 0; index < 8; index++) begin
-      logic signed [11:0] t1, t2, t3, r, k, kc;
-      t1 = index[2] ? -12'(inner_d) : 12'(inner_d);
-      t2 = index[1] ? -12'(middle_d) : 12'(middle_d);
-      t3 = index[0] ? -12'(outer_d) : 12'(outer_d);
-      // K + 3R is formed from the drift terms directly, so no sum waits for another
-      r  = (c2_sum + t1) + (t3 - (t2 <<< 1));
-      k  = (c2_diff - t1) + t3;
-      kc = (VARIANT != 0) ? (c2_curve + (t1 <<< 1)) + ((t3 <<< 2) - ((t2 <<< 2) + (t2 <<< 1))) : k;
-      c3_r[index]     <= r[9:0];
-      c3_k[index]     <= k;
-      c3_abs_r[index] <= r[11] ? 9'(-r) : 9'(r);
-      c3_pass[index]  <= (r >= -TR) && (r <= TR) && (kc >= -TK) && (kc <= TK);
+      logic               n1, q, w, pass;
+      logic signed [7:0]  f;
+      logic signed [11:0] r, k, c;
+      n1 = index[2];
+      q  = index[2] == index[0];
+      w  = index[2] == index[1];
+      f  = q ? outer_diff : outer_sum;
+      r  = {6'(12'(z[q][w]) >>> 6) + 6'(n1 ? c2_sum_neg : c2_sum), z[q][w][5:0]};
+      k  = {6'(12'(f) >>> 6) + 6'(n1 ? c2_diff : c2_diff_neg), f[5:0]};
+      c  = {7'(12'(v[q][w]) >>> 5) + 7'(n1 ? c2_curve_neg : c2_curve), v[q][w][4:0]};
+      pass = bounded(r, TR) && ((VARIANT != 0) ? bounded(c, TK / 2) : bounded(k, TK));
+      c3_key[index] <= pass ? {1'b0, R_BITS'(magnitude(r))} : '1;
     end
+
+    c3_valid     <= c2_valid && !rst;
+    c3_inner_id  <= inner_id;
+    c3_outer_id  <= outer_id;
+    c3_middle_id <= middle_id;
+    c3_d1        <= inner_d;
+    c3_d2        <= middle_d;
+    c3_d3        <= outer_d;
+    c3_sum       <= c2_sum;
+    c3_diff      <= c2_diff;
+    c3_rho       <= c2_rho;
+    c3_cycle     <= c2_cycle;
   end
 
-  // the first two passing combinations by |R|, then index; a combination is beaten by every
-  // passing one ahead of it, so the first has none ahead and the second exactly one
-  logic               best_pass, second_pass;
-  logic [2:0]         best_index, second_index;
-  logic signed [9:0]  best_r, second_r;
-  logic signed [11:0] best_k, second_k;
+  // The first two passing combinations by key, which orders by |R| and puts failing ones
+  // last. A combination is beaten by every passing one ahead of it in the order, so the
+  // first has none ahead and the second exactly one. Both are registered one-hot and
+  // encoded a cycle later, which keeps the compares alone in this cycle.
+  logic [7:0] first, second;
 
   always_comb begin
     logic [7:0] ahead [8];
-    logic [7:0] first, second;
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++)
-        ahead[i][j] = c3_pass[j] && ((j < i) ? c3_abs_r[j] <= c3_abs_r[i]
-                                             : (j > i) && c3_abs_r[j] < c3_abs_r[i]);
-      first[i]  = c3_pass[i] && ahead[i] == 8'd0;
-      second[i] = c3_pass[i] && ahead[i] != 8'd0 && (ahead[i] & (ahead[i] - 8'd1)) == 8'd0;
-    end
-    best_pass    = |c3_pass;
-    second_pass  = |second;
-    best_index   = '0;
-    best_r       = '0;
-    best_k       = '0;
-    second_index = '0;
-    second_r     = '0;
-    second_k     = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (first[i]) begin
-        best_index = best_index | 3'(i);
-        best_r     = best_r | c3_r[i];
-        best_k     = best_k | c3_k[i];
+    for (int i = 0; i < 8; i++)
+      ahead[i] = '0;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < i; j++) begin
+        ahead[i][j] = not_above(12'(c3_key[j]), 12'(c3_key[i]));
+        ahead[j][i] = !ahead[i][j];
       end
-      if (second[i]) begin
-        second_index = second_index | 3'(i);
-        second_r     = second_r | c3_r[i];
-        second_k     = second_k | c3_k[i];
+    for (int i = 0; i < 8; i++) begin
+      logic seen, many;
+      seen = 1'b0;
+      many = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        many = many || (seen && ahead[i][j]);
+        seen = seen || ahead[i][j];
       end
+      first[i]  = !c3_key[i][R_BITS] && !seen;
+      second[i] = !c3_key[i][R_BITS] && seen && !many;
     end
   end
 
-  logic               c4_valid, c4_two;
-  logic [2:0]         c4_signs [2];
-  logic signed [9:0]  c4_r [2];
-  logic signed [11:0] c4_k [2];
+  function automatic logic [2:0] encode(logic [7:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++)
+      if (one_hot[i])
+        index = index | 3'(i);
+    return index;
+  endfunction
+
+  // Products of the pair, per stereo layer. The cell part also carries 256*rho and a
+  // constant OFFSET, so that the sums below come out as Q - 32 - OFFSET. Layer 3 is offset
+  // by 7 cells, which makes its cell index the window start that cand_low reports, and the
+  // other two layers by what is left of the base constants.
+  localparam int OFFSET [3] = '{64 - TOL_12 - 63 + 7 * 64, -7 * 64, 64 - TOL_23 - 63 + 7 * 64};
+
+  // in variant A both bases come from layer 3 as Q2 - 32 - OFFSET[1] + (a term of K) / 2
+  localparam int LINEAR_12 = 2 * 7 * 64 + 64 - TOL_12 - 63;
+  localparam int LINEAR_23 = 2 * 7 * 64 + 64 - TOL_23 - 63;
+
+  logic               c4_valid;
+  logic [7:0]         c4_first, c4_second;
   hit_id_t            c4_inner_id, c4_outer_id, c4_middle_id;
-  logic [4:0]         c4_d2, c4_rho;
+  logic [4:0]         c4_d1, c4_d2, c4_d3, c4_rho;
+  logic signed [6:0]  c4_sum, c4_diff;
   logic [5:0]         c4_cycle;
+  logic signed [15:0] c4_cell_part [3];
+  logic signed [15:0] c4_inner_part [3], c4_middle_part [3], c4_outer_part [3];
 
   always_ff @(posedge clk) begin
-    c4_valid     <= c3_valid && best_pass && !rst;
-    c4_two       <= second_pass;
-    c4_signs     <= '{best_index, second_index};
-    c4_r         <= '{best_r, second_r};
-    c4_k         <= '{best_k, second_k};
+    for (int s = 0; s < 3; s++) begin
+      c4_cell_part[s]   <= times(pred_h(VARIANT, s), 16'(c3_sum)) + times(pred_g(s), 16'(c3_diff))
+                         + 16'({c3_rho, 8'd0}) + 16'(4 * OFFSET[s]);
+      c4_inner_part[s]  <= times(alpha(s), 16'(c3_d1));
+      c4_middle_part[s] <= times(gamma(s), 16'(c3_d2));
+      c4_outer_part[s]  <= times(beta(s), 16'(c3_d3));
+    end
+    c4_valid     <= c3_valid && !(&{c3_key[0][R_BITS], c3_key[1][R_BITS], c3_key[2][R_BITS], c3_key[3][R_BITS],
+                                   c3_key[4][R_BITS], c3_key[5][R_BITS], c3_key[6][R_BITS], c3_key[7][R_BITS]})
+                    && !rst;
+    c4_first     <= first;
+    c4_second    <= second;
     c4_inner_id  <= c3_inner_id;
     c4_outer_id  <= c3_outer_id;
     c4_middle_id <= c3_middle_id;
+    c4_d1        <= c3_d1;
     c4_d2        <= c3_d2;
+    c4_d3        <= c3_d3;
+    c4_sum       <= c3_sum;
+    c4_diff      <= c3_diff;
     c4_rho       <= c3_rho;
     c4_cycle     <= c3_cycle;
   end
 
   assign found = c4_valid;
 
-  // the shifted terms of G*K + H*R + 256*p2 are reduced with carry-save adders and one
-  // carry-propagate add, a chain of adders would not fit the cycle
-  function automatic logic [47:0] reduce(logic [23:0] a, logic [23:0] b, logic [23:0] c);
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
-  endfunction
-
-  function automatic logic [47:0] prediction(int g, int h, logic signed [11:0] k, logic signed [9:0] r,
-                                             logic signed [23:0] base);
-    logic [23:0] term [12];
-    logic [47:0] pair;
-    int n, mg, mh;
-    mg = (g < 0) ? -g : g;
-    mh = (h < 0) ? -h : h;
-    n = 0;
-    for (int i = 0; i < 12; i++)
-      term[i] = '0;
-    for (int b = 0; b < 9; b++) begin
-      if (mg[b]) begin
-        term[n] = (g < 0) ? -(24'(k) <<< b) : (24'(k) <<< b);
-        n++;
-      end
-      if (mh[b]) begin
-        term[n] = (h < 0) ? -(24'(r) <<< b) : (24'(r) <<< b);
-        n++;
-      end
-    end
-    term[n] = base;
-    // Wallace rounds: 12, 8, 6, 4, 3, then 2 terms
-    for (int count = 12; count > 2; count = 2 * (count / 3) + count % 3) begin
-      logic [23:0] next [12];
-      for (int i = 0; i < 12; i++)
-        next[i] = '0;
-      for (int group = 0; group < count / 3; group++) begin
-        pair = reduce(term[3*group], term[3*group + 1], term[3*group + 2]);
-        next[2*group]     = pair[47:24];
-        next[2*group + 1] = pair[23:0];
-      end
-      for (int i = 0; i < count % 3; i++)
-        next[2 * (count / 3) + i] = term[3 * (count / 3) + i];
-      term = next;
-    end
-    return {term[0], term[1]};
-  endfunction
-
-  // carry-save terms in one cycle, the final additions in the next
+  // R, K and the prediction sums U = 256*(Q - 32 - OFFSET) of the two kept combinations.
+  // A negative term enters as its complement plus one, so no term needs its own adder.
+  // Combination 1 of a candidate without a second one has R = K = 0 and no signs, and its
+  // predictions are the middle hit's position.
   logic               cs_valid, cs_two;
   logic [2:0]         cs_signs [2];
   logic signed [9:0]  cs_r [2];
   logic signed [11:0] cs_k [2];
+  logic signed [12:0] cs_u [2][3];
+  logic               cs_half [2];
   hit_id_t            cs_inner_id, cs_outer_id, cs_middle_id;
-  logic [47:0]        cs_q [2][3];
-  logic [47:0]        cs_q2_low [2];
+  logic [4:0]         cs_rho;
   logic [5:0]         cs_cycle;
 
   always_ff @(posedge clk) begin
+    logic       two;
+    logic [2:0] signs [2];
+    two      = |c4_second;
+    signs[0] = encode(c4_first);
+    signs[1] = encode(c4_second);
     for (int c = 0; c < 2; c++) begin
-      logic signed [13:0] p2;
-      p2 = 14'(64 * c4_rho + 32) + (c4_signs[c][1] ? -14'(c4_d2) : 14'(c4_d2));
-      for (int s = 0; s < 3; s++)
-        cs_q[c][s] <= prediction(pred_g(s), pred_h(VARIANT, s), c4_k[c], c4_r[c], 24'(p2) <<< 8);
-      // offset by 32 cells so that the window index below needs no addition
-      cs_q2_low[c] <= prediction(pred_g(1), pred_h(VARIANT, 1), c4_k[c], c4_r[c],
-                                 (24'(p2) - 24'(TOL_W2) + 24'd2048) <<< 8);
+      logic               used, n1, n2, n3;
+      logic [11:0]        e1, e3, e2;
+      logic [21:0]        base, inner, outer, middle, sum;
+      logic [1:0]         ones_in;
+      used = (c == 0) || two;
+      n1 = signs[c][2];
+      n2 = signs[c][1];
+      n3 = signs[c][0];
+      e1 = 12'(c4_d1) ^ {12{n1}};
+      e2 = 12'(c4_d2) ^ {12{n2}};
+      e3 = 12'(c4_d3) ^ {12{n3}};
+      ones_in = 2'(n1) + 2'(n2) + 2'(n3);
+      cs_r[c] <= used ? 10'({c4_sum[5:0], 6'(3'(n1) + 3'(n3) + 3'(2 * !n2))} + e1 + e3 + (~e2 << 1)) : '0;
+      cs_k[c] <= used ? {c4_diff[5:0], 6'(2'(n3) + 2'(!n1))} + e3 + ~e1 : '0;
+      for (int s = 0; s < 3; s++) begin
+        base   = used ? {16'(c4_cell_part[s]), 4'd0, ones_in} : 22'({c4_rho, 14'd0}) + 22'(256 * OFFSET[s]);
+        inner  = used ? (22'(c4_inner_part[s]) ^ {22{n1}}) : '0;
+        outer  = used ? (22'(c4_outer_part[s]) ^ {22{n3}}) : '0;
+        middle = used ? (22'(c4_middle_part[s]) ^ {22{n2}}) : 22'({c4_d2, 8'd0});
+        sum = base + inner + outer + middle;
+        cs_u[c][s] <= 13'(sum >> 8);
+        if (s == 1)
+          cs_half[c] <= sum[7];
+      end
     end
     cs_valid     <= c4_valid && !rst;
-    cs_two       <= c4_two;
-    cs_signs     <= c4_signs;
-    cs_r         <= c4_r;
-    cs_k         <= c4_k;
+    cs_two       <= two;
+    cs_signs     <= signs;
     cs_inner_id  <= c4_inner_id;
     cs_outer_id  <= c4_outer_id;
     cs_middle_id <= c4_middle_id;
+    cs_rho       <= c4_rho;
     cs_cycle     <= c4_cycle;
   end
 
+  // Layer 1 and 5 bases, and where the layer 3 window starts. Q2 - 480 lies 9 to 6 cells
+  // below the middle hit's cell for every passing combination (|13*K + H*R| < 14,000 and
+  // |d2| < 32), so the window is cut from the 21 cells from rho - 9 on, taken here, and
+  // never reaches the edge of the slice.
   logic               c5_valid, c5_two;
   logic [2:0]         c5_signs [2];
   logic signed [9:0]  c5_r [2];
   logic signed [11:0] c5_k [2];
+  logic [13:0]        c5_sum12 [2], c5_sum23 [2];
+  logic [6:0]         c5_start [2];
+  logic [5:0]         c5_frac [2];
+  logic [41:0]        c5_window;
   hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
-  logic signed [13:0] c5_q [2][3];
-  logic signed [13:0] c5_q2_low [2];
+  logic [4:0]         c5_rho;
   logic [5:0]         c5_cycle;
 
   always_ff @(posedge clk) begin
-    logic signed [23:0] sum;
+    logic [127:0] flat;
+    logic [103:0] cut;
+    for (int c = 0; c < 64; c++)
+      flat[2*c +: 2] = stereo_valid[c];
+    cut = flat[117:14];
+    for (int b = 4; b >= 0; b--)
+      if (cs_rho[b])
+        cut = cut >> (2 << b);
+    c5_window <= cut[41:0];
+
     for (int c = 0; c < 2; c++) begin
-      for (int s = 0; s < 3; s++) begin
-        sum = cs_q[c][s][47:24] + cs_q[c][s][23:0];
-        c5_q[c][s] <= 14'(sum >>> 8);
+      if (LINEAR) begin
+        // Q1 = Q2 + floor((half - K) / 2), Q3 = Q2 + floor((K + half) / 2), half = U mod 256 >= 128
+        logic [12:0] low, high;
+        low  = ~13'(cs_k[c]) + 13'(LINEAR_12 * 2 + 1) + 13'(cs_half[c]);
+        high = 13'(cs_k[c]) + 13'(LINEAR_23 * 2) + 13'(cs_half[c]);
+        c5_sum12[c] <= {cs_u[c][1][12:0], 1'b0} + 14'(signed'(low) >>> 1);
+        c5_sum23[c] <= {cs_u[c][1][12:0], 1'b0} + 14'(signed'(high) >>> 1);
+      end else begin
+        c5_sum12[c] <= 14'(cs_u[c][0] + cs_u[c][1]);
+        c5_sum23[c] <= 14'(cs_u[c][1] + cs_u[c][2]);
       end
-      sum = cs_q2_low[c][47:24] + cs_q2_low[c][23:0];
-      c5_q2_low[c] <= 14'(sum >>> 8);
+      c5_start[c] <= 7'(cs_u[c][1] >>> 6);
+      c5_frac[c]  <= cs_u[c][1][5:0];
     end
+
     c5_valid     <= cs_valid && !rst;
     c5_two       <= cs_two;
     c5_signs     <= cs_signs;
@@ -295,19 +399,11 @@ module engine_circle import seeder_pkg::*; #(
     c5_inner_id  <= cs_inner_id;
     c5_outer_id  <= cs_outer_id;
     c5_middle_id <= cs_middle_id;
+    c5_rho       <= cs_rho;
     c5_cycle     <= cs_cycle;
   end
 
-  // Layer 3 window over both combinations, 16 to 18 cells from the lower start. The two
-  // predictions of Q2 lie at most 87 u apart, so the starts differ by at most two cells.
-  logic [255:0] padded_valid;
-
-  always_comb begin
-    padded_valid = '0;
-    for (int c = 0; c < 64; c++)
-      padded_valid[2*(c + 24) +: 2] = stereo_valid[c];
-  end
-
+  // Layer 3 window over both combinations, 16 to 18 cells from the lower start
   logic signed [6:0]  c6_low;
   logic [7:0]         c6_low_frac [2];
   logic [35:0]        c6_mask;
@@ -315,57 +411,53 @@ module engine_circle import seeder_pkg::*; #(
   logic [2:0]         c6_signs [2];
   logic signed [9:0]  c6_r [2];
   logic signed [11:0] c6_k [2];
+  logic [13:0]        c6_sum12 [2], c6_sum23 [2];
   hit_id_t            c6_inner_id, c6_outer_id, c6_middle_id;
-  logic signed [13:0] c6_q [2][3];
   logic [5:0]         c6_cycle;
 
   always_ff @(posedge clk) begin
-    logic signed [13:0] index [2];
-    logic signed [13:0] low_index, high_index, shift;
-    logic [35:0]        cells;
-    index[0] = c5_q2_low[0] >>> 6;
-    index[1] = c5_two ? (c5_q2_low[1] >>> 6) : index[0];
-    low_index  = (index[1] < index[0]) ? index[1] : index[0];
-    high_index = (index[1] < index[0]) ? index[0] : index[1];
-    cells = '0;
-    for (int c = 0; c < 18; c++)
-      if (14'(c) <= 14'sd15 + high_index - low_index)
-        cells[2*c +: 2] = 2'b11;
-    // slots of cells -40 .. 87 with zeros outside the slice, shifted down to the window
-    shift = low_index + 14'sd8;
-    if (shift < 14'sd0 || shift > 14'sd100)
-      c6_mask <= '0;
-    else
-      c6_mask <= 36'(padded_valid >> (8'(shift) * 2)) & cells;
-    c6_low <= 7'(low_index - 14'sd32);
-    for (int c = 0; c < 2; c++)
-      c6_low_frac[c] <= {2'(index[c] - low_index), c5_q2_low[c][5:0]};
+    logic [6:0]        start;
+    logic signed [2:0] apart;
+    logic [1:0]        spread;
+    logic              second_low;
+    logic [35:0]       cells;
+    start      = c5_two ? c5_start[1] : c5_start[0];
+    apart      = 3'(start - c5_start[0]);
+    second_low = apart < 0;
+    spread     = second_low ? 2'(-apart) : 2'(apart);
+    cells = {4'b0000, 32'hffff_ffff};
+    if (spread >= 2'd1)
+      cells[33:32] = 2'b11;
+    if (spread >= 2'd2)
+      cells[35:34] = 2'b11;
+    c6_mask <= 36'(c5_window >> {2'((second_low ? start[1:0] : c5_start[0][1:0]) - c5_rho[1:0] + 2'd1), 1'b0})
+             & cells;
+    c6_low  <= second_low ? start : c5_start[0];
+    c6_low_frac[0] <= {second_low ? spread : 2'd0, c5_frac[0]};
+    c6_low_frac[1] <= {second_low ? 2'd0 : spread, c5_frac[1]};
     c6_valid     <= c5_valid && !rst;
     c6_two       <= c5_two;
     c6_signs     <= c5_signs;
     c6_r         <= c5_r;
     c6_k         <= c5_k;
+    c6_sum12     <= c5_sum12;
+    c6_sum23     <= c5_sum23;
     c6_inner_id  <= c5_inner_id;
     c6_outer_id  <= c5_outer_id;
     c6_middle_id <= c5_middle_id;
-    c6_q         <= c5_q;
     c6_cycle     <= c5_cycle;
   end
 
   // line unit cycles and the layer 1 and 5 cell bases
-  logic signed [14:0] sum12 [2], sum23 [2];
-
   always_comb begin
     logic [5:0] n;
     n = 6'(ones(128'(c6_mask)));
     cand_cycles = (n == 6'd0) ? 6'd1 : n;
     for (int c = 0; c < 2; c++) begin
-      sum12[c] = 15'(c6_q[c][0]) + 15'(c6_q[c][1]) - 15'(TOL_12 + 63);
-      sum23[c] = 15'(c6_q[c][1]) + 15'(c6_q[c][2]) - 15'(TOL_23 + 63);
-      cand_base1[c] = 8'(sum12[c] >>> 6);
-      cand_frac1[c] = sum12[c][5:0];
-      cand_base3[c] = 8'(sum23[c] >>> 6);
-      cand_frac3[c] = sum23[c][5:0];
+      cand_base1[c] = 8'(c6_sum12[c] >> 6);
+      cand_frac1[c] = c6_sum12[c][5:0];
+      cand_base3[c] = 8'(c6_sum23[c] >> 6);
+      cand_frac3[c] = c6_sum23[c][5:0];
     end
   end
 
