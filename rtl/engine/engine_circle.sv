@@ -1,9 +1,9 @@
 // Circle lane: tests one pair per cycle and prepares its candidate for the queue.
-// The eight drift-side combinations are tested in parallel and the two passing ones with the
-// smallest |R| (lowest index on a tie) are kept as combinations 0 and 1. Their stereo
-// predictions are sums of products that depend on the pair alone, with signs taken from the
-// kept combinations, and the layer 3 window is cut from bits aligned to the middle hit a cycle
-// earlier. The candidate is written to the queue in the seventh cycle.
+// All eight drift-side combinations are tested at once, and the two passing ones with the
+// smallest |R| (lowest index on a tie) become combinations 0 and 1 in the fourth cycle. Their
+// stereo predictions add products of the pair's drift distances with the kept signs, and the
+// layer 3 window is cut from 21 cells around the middle hit. The candidate is written to the
+// queue in the seventh cycle.
 module engine_circle import seeder_pkg::*; #(
   parameter int VARIANT = 0
 ) (
@@ -68,7 +68,7 @@ module engine_circle import seeder_pkg::*; #(
   localparam bit LINEAR = pred_h(VARIANT, 0) == pred_h(VARIANT, 1) && pred_h(VARIANT, 2) == pred_h(VARIANT, 1)
                        && pred_g(1) - pred_g(0) == 128 && pred_g(2) - pred_g(1) == 128;
 
-  // G*K + H*R + 256*s2*d2 = 64*(ALPHA*a + BETA*b) + ALPHA*s1*d1 + BETA*s3*d3 + GAMMA*s2*d2
+  // G*K + H*R + 256*s2*d2 = 64*(alpha*a + beta*b) + alpha*s1*d1 + beta*s3*d3 + gamma*s2*d2
   function automatic int alpha(int layer); return pred_h(VARIANT, layer) - pred_g(layer); endfunction
   function automatic int beta (int layer); return pred_h(VARIANT, layer) + pred_g(layer); endfunction
   function automatic int gamma(int layer); return 256 - 2 * pred_h(VARIANT, layer);       endfunction
@@ -103,7 +103,7 @@ module engine_circle import seeder_pkg::*; #(
     return term[0];
   endfunction
 
-  // Compares and the absolute value are written bit by bit, so that they map to LUTs; the
+  // Compares and the absolute value are written bit by bit so that they map to LUTs. The
   // operators would each become a carry chain.
   function automatic logic not_above(logic [11:0] x, logic [11:0] y);
     logic result;
@@ -136,6 +136,7 @@ module engine_circle import seeder_pkg::*; #(
   logic               c2_valid;
   logic signed [6:0]  c2_sum, c2_sum_neg, c2_diff, c2_diff_neg;
   logic signed [7:0]  c2_curve, c2_curve_neg;
+  logic signed [5:0]  c2_a, c2_b;
   logic [4:0]         c2_rho;
   logic [5:0]         c2_cycle;
 
@@ -147,6 +148,8 @@ module engine_circle import seeder_pkg::*; #(
     c2_curve     <= 8'(2 * pair_a + 4 * pair_b);
     c2_curve_neg <= 8'(-(2 * pair_a + 4 * pair_b));
     c2_valid     <= pair_valid && !rst;
+    c2_a         <= pair_a;
+    c2_b         <= pair_b;
     c2_rho       <= pair_rho;
     c2_cycle     <= pair_cycle;
   end
@@ -160,6 +163,7 @@ module engine_circle import seeder_pkg::*; #(
   hit_id_t            c3_inner_id, c3_outer_id, c3_middle_id;
   logic [4:0]         c3_d1, c3_d2, c3_d3, c3_rho;
   logic signed [6:0]  c3_sum, c3_diff;
+  logic signed [5:0]  c3_a, c3_b;
   logic [5:0]         c3_cycle;
 
   always_ff @(posedge clk) begin
@@ -184,15 +188,15 @@ module engine_circle import seeder_pkg::*; #(
     for (int index = 0; index < 8; index++) begin
       logic               n1, q, w, pass;
       logic signed [7:0]  f;
-      logic signed [11:0] r, k, c;
+      logic signed [11:0] r, k, curve;
       n1 = index[2];
       q  = index[2] == index[0];
       w  = index[2] == index[1];
       f  = q ? outer_diff : outer_sum;
       r  = {6'(12'(z[q][w]) >>> 6) + 6'(n1 ? c2_sum_neg : c2_sum), z[q][w][5:0]};
       k  = {6'(12'(f) >>> 6) + 6'(n1 ? c2_diff : c2_diff_neg), f[5:0]};
-      c  = {7'(12'(v[q][w]) >>> 5) + 7'(n1 ? c2_curve_neg : c2_curve), v[q][w][4:0]};
-      pass = bounded(r, TR) && ((VARIANT != 0) ? bounded(c, TK / 2) : bounded(k, TK));
+      curve = {7'(12'(v[q][w]) >>> 5) + 7'(n1 ? c2_curve_neg : c2_curve), v[q][w][4:0]};
+      pass = bounded(r, TR) && ((VARIANT != 0) ? bounded(curve, TK / 2) : bounded(k, TK));
       c3_key[index] <= pass ? {1'b0, R_BITS'(magnitude(r))} : '1;
     end
 
@@ -204,6 +208,8 @@ module engine_circle import seeder_pkg::*; #(
     c3_d2        <= middle_d;
     c3_d3        <= outer_d;
     c3_sum       <= c2_sum;
+    c3_a         <= c2_a;
+    c3_b         <= c2_b;
     c3_diff      <= c2_diff;
     c3_rho       <= c2_rho;
     c3_cycle     <= c2_cycle;
@@ -211,31 +217,57 @@ module engine_circle import seeder_pkg::*; #(
 
   // The first two passing combinations by key, which orders by |R| and puts failing ones
   // last. A combination is beaten by every passing one ahead of it in the order, so the
-  // first has none ahead and the second exactly one. Both are registered one-hot and
-  // encoded a cycle later, which keeps the compares alone in this cycle.
-  logic [7:0] first, second;
+  // first has none ahead and the second exactly one. The 28 compares are registered, and
+  // the count of those ahead is taken a cycle later.
+  logic [7:0] ahead [8];
 
-  always_comb begin
-    logic [7:0] ahead [8];
+  always_comb
     for (int i = 0; i < 8; i++)
-      ahead[i] = '0;
+      for (int j = 0; j < 8; j++)
+        ahead[i][j] = (j < i) && not_above(12'(c3_key[j]), 12'(c3_key[i]));
+
+  logic               c4_valid;
+  logic [7:0]         c4_ahead [8];
+  logic [7:0]         c4_pass;
+  hit_id_t            c4_inner_id, c4_outer_id, c4_middle_id;
+  logic [4:0]         c4_d1, c4_d2, c4_d3, c4_rho;
+  logic signed [6:0]  c4_sum, c4_diff;
+  logic signed [5:0]  c4_a, c4_b;
+  logic [5:0]         c4_cycle;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++)
-      for (int j = 0; j < i; j++) begin
-        ahead[i][j] = not_above(12'(c3_key[j]), 12'(c3_key[i]));
-        ahead[j][i] = !ahead[i][j];
-      end
-    for (int i = 0; i < 8; i++) begin
-      logic seen, many;
-      seen = 1'b0;
-      many = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        many = many || (seen && ahead[i][j]);
-        seen = seen || ahead[i][j];
-      end
-      first[i]  = !c3_key[i][R_BITS] && !seen;
-      second[i] = !c3_key[i][R_BITS] && seen && !many;
-    end
+      c4_pass[i] <= !c3_key[i][R_BITS];
+    c4_valid     <= c3_valid && !(&{c3_key[0][R_BITS], c3_key[1][R_BITS], c3_key[2][R_BITS], c3_key[3][R_BITS],
+                                   c3_key[4][R_BITS], c3_key[5][R_BITS], c3_key[6][R_BITS], c3_key[7][R_BITS]})
+                    && !rst;
+    c4_ahead     <= ahead;
+    c4_inner_id  <= c3_inner_id;
+    c4_outer_id  <= c3_outer_id;
+    c4_middle_id <= c3_middle_id;
+    c4_d1        <= c3_d1;
+    c4_d2        <= c3_d2;
+    c4_d3        <= c3_d3;
+    c4_sum       <= c3_sum;
+    c4_diff      <= c3_diff;
+    c4_a         <= c3_a;
+    c4_b         <= c3_b;
+    c4_rho       <= c3_rho;
+    c4_cycle     <= c3_cycle;
   end
+
+  assign found = c4_valid;
+
+  // Signs of the kept combinations, and the products of the pair per stereo layer. The cell
+  // part also carries 256*rho and a constant OFFSET, so that each sum below comes out as
+  // Q - 32 + OFFSET. Layer 3 is moved down by 7 cells, which makes its cell index the window
+  // start that cand_low reports, and layers 1 and 5 take the rest of the base constants, so
+  // that a base is the sum of two predictions.
+  localparam int OFFSET [3] = '{64 - TOL_12 - 63 + 7 * 64, -7 * 64, 64 - TOL_23 - 63 + 7 * 64};
+
+  // base constants of variant A, where both bases come from the layer 3 sum and K
+  localparam int LINEAR_12 = 2 * 7 * 64 + 64 - TOL_12 - 63;
+  localparam int LINEAR_23 = 2 * 7 * 64 + 64 - TOL_23 - 63;
 
   function automatic logic [2:0] encode(logic [7:0] one_hot);
     logic [2:0] index;
@@ -246,122 +278,68 @@ module engine_circle import seeder_pkg::*; #(
     return index;
   endfunction
 
-  // Products of the pair, per stereo layer. The cell part also carries 256*rho and a
-  // constant OFFSET, so that the sums below come out as Q - 32 - OFFSET. Layer 3 is offset
-  // by 7 cells, which makes its cell index the window start that cand_low reports, and the
-  // other two layers by what is left of the base constants.
-  localparam int OFFSET [3] = '{64 - TOL_12 - 63 + 7 * 64, -7 * 64, 64 - TOL_23 - 63 + 7 * 64};
-
-  // in variant A both bases come from layer 3 as Q2 - 32 - OFFSET[1] + (a term of K) / 2
-  localparam int LINEAR_12 = 2 * 7 * 64 + 64 - TOL_12 - 63;
-  localparam int LINEAR_23 = 2 * 7 * 64 + 64 - TOL_23 - 63;
-
-  logic               c4_valid;
-  logic [7:0]         c4_first, c4_second;
-  hit_id_t            c4_inner_id, c4_outer_id, c4_middle_id;
-  logic [4:0]         c4_d1, c4_d2, c4_d3, c4_rho;
-  logic signed [6:0]  c4_sum, c4_diff;
-  logic [5:0]         c4_cycle;
-  logic signed [15:0] c4_cell_part [3];
-  logic signed [15:0] c4_inner_part [3], c4_middle_part [3], c4_outer_part [3];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      c4_cell_part[s]   <= times(pred_h(VARIANT, s), 16'(c3_sum)) + times(pred_g(s), 16'(c3_diff))
-                         + 16'({c3_rho, 8'd0}) + 16'(4 * OFFSET[s]);
-      c4_inner_part[s]  <= times(alpha(s), 16'(c3_d1));
-      c4_middle_part[s] <= times(gamma(s), 16'(c3_d2));
-      c4_outer_part[s]  <= times(beta(s), 16'(c3_d3));
-    end
-    c4_valid     <= c3_valid && !(&{c3_key[0][R_BITS], c3_key[1][R_BITS], c3_key[2][R_BITS], c3_key[3][R_BITS],
-                                   c3_key[4][R_BITS], c3_key[5][R_BITS], c3_key[6][R_BITS], c3_key[7][R_BITS]})
-                    && !rst;
-    c4_first     <= first;
-    c4_second    <= second;
-    c4_inner_id  <= c3_inner_id;
-    c4_outer_id  <= c3_outer_id;
-    c4_middle_id <= c3_middle_id;
-    c4_d1        <= c3_d1;
-    c4_d2        <= c3_d2;
-    c4_d3        <= c3_d3;
-    c4_sum       <= c3_sum;
-    c4_diff      <= c3_diff;
-    c4_rho       <= c3_rho;
-    c4_cycle     <= c3_cycle;
-  end
-
-  assign found = c4_valid;
-
-  // R, K and the prediction sums U = 256*(Q - 32 - OFFSET) of the two kept combinations.
-  // A negative term enters as its complement plus one, so no term needs its own adder.
-  // Combination 1 of a candidate without a second one has R = K = 0 and no signs, and its
-  // predictions are the middle hit's position.
   logic               cs_valid, cs_two;
   logic [2:0]         cs_signs [2];
-  logic signed [9:0]  cs_r [2];
-  logic signed [11:0] cs_k [2];
-  logic signed [12:0] cs_u [2][3];
-  logic               cs_half [2];
   hit_id_t            cs_inner_id, cs_outer_id, cs_middle_id;
-  logic [4:0]         cs_rho;
+  logic [4:0]         cs_d1, cs_d2, cs_d3, cs_rho;
+  logic signed [6:0]  cs_sum, cs_diff;
   logic [5:0]         cs_cycle;
+  logic signed [15:0] cs_cell_part [3];
+  logic signed [15:0] cs_inner_part [3], cs_middle_part [3], cs_outer_part [3];
 
   always_ff @(posedge clk) begin
-    logic       two;
-    logic [2:0] signs [2];
-    two      = |c4_second;
-    signs[0] = encode(c4_first);
-    signs[1] = encode(c4_second);
-    for (int c = 0; c < 2; c++) begin
-      logic               used, n1, n2, n3;
-      logic [11:0]        e1, e3, e2;
-      logic [21:0]        base, inner, outer, middle, sum;
-      logic [1:0]         ones_in;
-      used = (c == 0) || two;
-      n1 = signs[c][2];
-      n2 = signs[c][1];
-      n3 = signs[c][0];
-      e1 = 12'(c4_d1) ^ {12{n1}};
-      e2 = 12'(c4_d2) ^ {12{n2}};
-      e3 = 12'(c4_d3) ^ {12{n3}};
-      ones_in = 2'(n1) + 2'(n2) + 2'(n3);
-      cs_r[c] <= used ? 10'({c4_sum[5:0], 6'(3'(n1) + 3'(n3) + 3'(2 * !n2))} + e1 + e3 + (~e2 << 1)) : '0;
-      cs_k[c] <= used ? {c4_diff[5:0], 6'(2'(n3) + 2'(!n1))} + e3 + ~e1 : '0;
-      for (int s = 0; s < 3; s++) begin
-        base   = used ? {16'(c4_cell_part[s]), 4'd0, ones_in} : 22'({c4_rho, 14'd0}) + 22'(256 * OFFSET[s]);
-        inner  = used ? (22'(c4_inner_part[s]) ^ {22{n1}}) : '0;
-        outer  = used ? (22'(c4_outer_part[s]) ^ {22{n3}}) : '0;
-        middle = used ? (22'(c4_middle_part[s]) ^ {22{n2}}) : 22'({c4_d2, 8'd0});
-        sum = base + inner + outer + middle;
-        cs_u[c][s] <= 13'(sum >> 8);
-        if (s == 1)
-          cs_half[c] <= sum[7];
+    logic [7:0] first, second;
+    for (int i = 0; i < 8; i++) begin
+      logic seen, many;
+      seen = 1'b0;
+      many = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        logic beaten;
+        beaten = (j < i) ? c4_ahead[i][j] : (j > i) && !c4_ahead[j][i];
+        many = many || (seen && beaten);
+        seen = seen || beaten;
       end
+      first[i]  = c4_pass[i] && !seen;
+      second[i] = c4_pass[i] && seen && !many;
+    end
+    cs_two      <= |second;
+    cs_signs[0] <= encode(first);
+    cs_signs[1] <= encode(second);
+
+    for (int s = 0; s < 3; s++) begin
+      cs_cell_part[s]   <= times(alpha(s), 16'(c4_a)) + times(beta(s), 16'(c4_b))
+                         + 16'({c4_rho, 8'd0}) + 16'(4 * OFFSET[s]);
+      cs_inner_part[s]  <= times(alpha(s), 16'(c4_d1));
+      cs_middle_part[s] <= times(gamma(s), 16'(c4_d2));
+      cs_outer_part[s]  <= times(beta(s), 16'(c4_d3));
     end
     cs_valid     <= c4_valid && !rst;
-    cs_two       <= two;
-    cs_signs     <= signs;
     cs_inner_id  <= c4_inner_id;
     cs_outer_id  <= c4_outer_id;
     cs_middle_id <= c4_middle_id;
+    cs_d1        <= c4_d1;
+    cs_d2        <= c4_d2;
+    cs_d3        <= c4_d3;
+    cs_sum       <= c4_sum;
+    cs_diff      <= c4_diff;
     cs_rho       <= c4_rho;
     cs_cycle     <= c4_cycle;
   end
 
-  // Layer 1 and 5 bases, and where the layer 3 window starts. Q2 - 480 lies 9 to 6 cells
-  // below the middle hit's cell for every passing combination (|13*K + H*R| < 14,000 and
-  // |d2| < 32), so the window is cut from the 21 cells from rho - 9 on, taken here, and
-  // never reaches the edge of the slice.
+  // R, K and the prediction sums U of the two kept combinations, U / 256 = Q - 32 + OFFSET.
+  // A negative term enters as its complement plus one, so no term needs its own adder.
+  // Q2 - 480 lies 9 to 6 cells below the middle hit's cell for every passing combination
+  // (|13*K + H*R| < 14,000 and |d2| < 32). The window is therefore cut from the 21 cells
+  // from rho - 9 on, which never reach the edge of the slice.
   logic               c5_valid, c5_two;
   logic [2:0]         c5_signs [2];
   logic signed [9:0]  c5_r [2];
   logic signed [11:0] c5_k [2];
-  logic [13:0]        c5_sum12 [2], c5_sum23 [2];
-  logic [6:0]         c5_start [2];
-  logic [5:0]         c5_frac [2];
+  logic signed [12:0] c5_u [2][3];
+  logic               c5_half [2];
   logic [41:0]        c5_window;
   hit_id_t            c5_inner_id, c5_outer_id, c5_middle_id;
-  logic [4:0]         c5_rho;
+  logic [4:0]         c5_rho, c5_d2;
   logic [5:0]         c5_cycle;
 
   always_ff @(posedge clk) begin
@@ -376,34 +354,43 @@ module engine_circle import seeder_pkg::*; #(
     c5_window <= cut[41:0];
 
     for (int c = 0; c < 2; c++) begin
-      if (LINEAR) begin
-        // Q1 = Q2 + floor((half - K) / 2), Q3 = Q2 + floor((K + half) / 2), half = U mod 256 >= 128
-        logic [12:0] low, high;
-        low  = ~13'(cs_k[c]) + 13'(LINEAR_12 * 2 + 1) + 13'(cs_half[c]);
-        high = 13'(cs_k[c]) + 13'(LINEAR_23 * 2) + 13'(cs_half[c]);
-        c5_sum12[c] <= {cs_u[c][1][12:0], 1'b0} + 14'(signed'(low) >>> 1);
-        c5_sum23[c] <= {cs_u[c][1][12:0], 1'b0} + 14'(signed'(high) >>> 1);
-      end else begin
-        c5_sum12[c] <= 14'(cs_u[c][0] + cs_u[c][1]);
-        c5_sum23[c] <= 14'(cs_u[c][1] + cs_u[c][2]);
+      logic               used, n1, n2, n3;
+      logic [11:0]        e1, e3, e2;
+      logic [21:0]        sum;
+      logic [1:0]         ones_in;
+      used = (c == 0) || cs_two;
+      n1 = cs_signs[c][2];
+      n2 = cs_signs[c][1];
+      n3 = cs_signs[c][0];
+      e1 = 12'(cs_d1) ^ {12{n1}};
+      e2 = 12'(cs_d2) ^ {12{n2}};
+      e3 = 12'(cs_d3) ^ {12{n3}};
+      ones_in = 2'(n1) + 2'(n2) + 2'(n3);
+      c5_r[c] <= used ? 10'({cs_sum[5:0], 6'(3'(n1) + 3'(n3) + 3'(2 * !n2))} + e1 + e3 + (~e2 << 1)) : '0;
+      c5_k[c] <= used ? {cs_diff[5:0], 6'(2'(n3) + 2'(!n1))} + e3 + ~e1 : '0;
+      for (int s = 0; s < 3; s++) begin
+        sum = {16'(cs_cell_part[s]), 4'd0, ones_in} + (22'(cs_inner_part[s]) ^ {22{n1}})
+            + (22'(cs_outer_part[s]) ^ {22{n3}}) + (22'(cs_middle_part[s]) ^ {22{n2}});
+        c5_u[c][s] <= 13'(sum >> 8);
+        if (s == 1)
+          c5_half[c] <= sum[7];
       end
-      c5_start[c] <= 7'(cs_u[c][1] >>> 6);
-      c5_frac[c]  <= cs_u[c][1][5:0];
     end
 
     c5_valid     <= cs_valid && !rst;
     c5_two       <= cs_two;
     c5_signs     <= cs_signs;
-    c5_r         <= cs_r;
-    c5_k         <= cs_k;
     c5_inner_id  <= cs_inner_id;
     c5_outer_id  <= cs_outer_id;
     c5_middle_id <= cs_middle_id;
     c5_rho       <= cs_rho;
+    c5_d2        <= cs_d2;
     c5_cycle     <= cs_cycle;
   end
 
-  // Layer 3 window over both combinations, 16 to 18 cells from the lower start
+  // Layer 1 and 5 bases, and the layer 3 window over both combinations, 16 to 18 cells from
+  // the lower start. Combination 1 of a candidate without a second one has R = K = 0 and no
+  // signs, and its predictions are the middle hit's position.
   logic signed [6:0]  c6_low;
   logic [7:0]         c6_low_frac [2];
   logic [35:0]        c6_mask;
@@ -416,13 +403,37 @@ module engine_circle import seeder_pkg::*; #(
   logic [5:0]         c6_cycle;
 
   always_ff @(posedge clk) begin
-    logic [6:0]        start;
+    logic [6:0]        start [2];
+    logic [5:0]        frac [2];
     logic signed [2:0] apart;
     logic [1:0]        spread;
     logic              second_low;
     logic [35:0]       cells;
-    start      = c5_two ? c5_start[1] : c5_start[0];
-    apart      = 3'(start - c5_start[0]);
+
+    for (int c = 0; c < 2; c++) begin
+      logic signed [12:0] u [3];
+      logic               half;
+      for (int s = 0; s < 3; s++)
+        u[s] = (c == 0 || c5_two) ? c5_u[c][s] : 13'(64 * c5_rho + OFFSET[s] + c5_d2);
+      half = (c == 0 || c5_two) && c5_half[c];
+      if (LINEAR) begin
+        // Q1 = Q2 + floor((half - K) / 2), Q3 = Q2 + floor((K + half) / 2), half = U mod 256 >= 128
+        logic [12:0] low, high;
+        low  = ~13'(c5_k[c]) + 13'(LINEAR_12 * 2 + 1) + 13'(half);
+        high = 13'(c5_k[c]) + 13'(LINEAR_23 * 2) + 13'(half);
+        c6_sum12[c] <= {u[1], 1'b0} + 14'(signed'(low) >>> 1);
+        c6_sum23[c] <= {u[1], 1'b0} + 14'(signed'(high) >>> 1);
+      end else begin
+        c6_sum12[c] <= 14'(u[0] + u[1]);
+        c6_sum23[c] <= 14'(u[1] + u[2]);
+      end
+      start[c] = 7'(u[1] >>> 6);
+      frac[c]  = u[1][5:0];
+    end
+
+    if (!c5_two)
+      start[1] = start[0];
+    apart      = 3'(start[1] - start[0]);
     second_low = apart < 0;
     spread     = second_low ? 2'(-apart) : 2'(apart);
     cells = {4'b0000, 32'hffff_ffff};
@@ -430,18 +441,17 @@ module engine_circle import seeder_pkg::*; #(
       cells[33:32] = 2'b11;
     if (spread >= 2'd2)
       cells[35:34] = 2'b11;
-    c6_mask <= 36'(c5_window >> {2'((second_low ? start[1:0] : c5_start[0][1:0]) - c5_rho[1:0] + 2'd1), 1'b0})
+    c6_mask <= 36'(c5_window >> {2'((second_low ? start[1][1:0] : start[0][1:0]) - c5_rho[1:0] + 2'd1), 1'b0})
              & cells;
-    c6_low  <= second_low ? start : c5_start[0];
-    c6_low_frac[0] <= {second_low ? spread : 2'd0, c5_frac[0]};
-    c6_low_frac[1] <= {second_low ? 2'd0 : spread, c5_frac[1]};
+    c6_low  <= second_low ? start[1] : start[0];
+    c6_low_frac[0] <= {second_low ? spread : 2'd0, frac[0]};
+    c6_low_frac[1] <= {second_low ? 2'd0 : spread, frac[1]};
+
     c6_valid     <= c5_valid && !rst;
     c6_two       <= c5_two;
     c6_signs     <= c5_signs;
     c6_r         <= c5_r;
     c6_k         <= c5_k;
-    c6_sum12     <= c5_sum12;
-    c6_sum23     <= c5_sum23;
     c6_inner_id  <= c5_inner_id;
     c6_outer_id  <= c5_outer_id;
     c6_middle_id <= c5_middle_id;
