@@ -143,18 +143,19 @@ The whole engine was synthesised with the commands of
 ``tests/engine/ooc.sh`` and not placed. For variant A at ``27e8b18`` this
 took 107 minutes, most of them in ABC9 mapping, which the runs of the run
 record "Seeding engine out-of-context timing" had stopped after 50. At
-``5cb9a9a`` it took 14 minutes.
+``5cb9a9a`` it took 14 minutes for A and 33 for B.
 
-=======  ===========  ======  ======  =======  ======  ==========  ======
-Variant  Source       LUT4    CCU2C   DPR16X4  DP16KD  LUT4 sites  FF
-=======  ===========  ======  ======  =======  ======  ==========  ======
-A        ``27e8b18``  66,506  13,176  1,506    20      101,894     26,816
-A        ``5cb9a9a``  57,460  11,818  1,506    20      90,132      25,268
-=======  ===========  ======  ======  =======  ======  ==========  ======
+=======  ===========  =======  ======  =======  ======  ==========  ======
+Variant  Source       LUT4     CCU2C   DPR16X4  DP16KD  LUT4 sites  FF
+=======  ===========  =======  ======  =======  ======  ==========  ======
+A        ``27e8b18``  66,506   13,176  1,506    20      101,894     26,816
+A        ``5cb9a9a``  57,460   11,818  1,506    20      90,132      25,268
+B        ``5cb9a9a``  103,759  23,705  3,645    34      173,039     43,956
+=======  ===========  =======  ======  =======  ======  ==========  ======
 
-The engine is 11,762 LUT4 sites smaller, somewhat more than the four lanes
-alone, and it still exceeds the device's 83,640 on its own. Neither engine
-uses a multiplier.
+The engine of A is 11,762 LUT4 sites smaller, somewhat more than its four
+lanes alone, and both engines still exceed the device's 83,640 on their
+own. No engine uses a multiplier.
 
 The products stay in LUTs. Written as plain products they map to
 MULT18X18D, 5 per lane in A and 13 in B, and the lane shrinks by about 130
@@ -193,7 +194,8 @@ candidates in the first 2,000,000 pairs of A).
 Not run
 -------
 
-The engine of variant B was not synthesised to the end at either commit,
-and the eight lanes of B at ``27e8b18`` were not synthesised together. No
+The engine of variant B at ``27e8b18`` was not synthesised, and neither
+were the eight lanes of B at that commit together, so B has no figure
+before the change beyond the lane alone. No
 engine was placed, so the lane's timing inside an engine is not known. The comparison bench is not yet in the repository and
 so is not part of ``make test``.
