@@ -1,12 +1,10 @@
 // Seed merger: takes the engines' accepted seeds in bucket, engine and
 // acceptance order, two per cycle, and keeps each seed whose axial hits are
 // all free and at most one of whose stereo hits is taken by a seed already
-// kept. The engines hand their seeds over sorted by bucket, so the order stage
-// only compares the heads of the four lists. A pair takes four stages: order
-// (with the heads fetched), select, look the hit IDs up, and keep or drop.
-// The result goes into one of two register banks, so the last record stays
-// readable while the next event merges. Only the pairs that hold seeds are
-// run, at most pair_limit of them, and the result is shown at publish.
+// kept. A pair passes four stages: order (with the list reads), select, probe
+// (used-map lookups) and check (keep or drop, used-map update, work bank
+// write). The record is copied from the work bank at publish, so it holds
+// while the next event merges.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -22,21 +20,53 @@ module seed_merger import seeder_pkg::*; (
 );
 
   localparam int PAIRS    = MERGE_MAX / 2;
+  localparam int HALF     = RANK_MAX / 2;
   localparam int ID_SPACE = HITS_MAX;
+  localparam int ROWS     = ID_SPACE / 16;
 
-  // bucket key of list position, invalid past the list's end
-  function automatic logic [4:0] key_at(input int e, input logic [5:0] index);
+  // bucket key {past the end, bucket}
+  typedef logic [4:0] key_t;
+
+  function automatic key_t key_at(input int e, input logic [5:0] index);
     return {index >= 6'(count[e]), seeds[e][index[3:0]].bucket};
   endfunction
 
-  // head data carried into the select stage: six hit IDs and the seed word below them
+  // key order without a carry chain
+  function automatic logic less(input key_t a, input key_t b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 5; i++)
+      result = (!a[i] && b[i]) || (a[i] == b[i] && result);
+    return result;
+  endfunction
+
+  // (key, engine) order, the lower engine first on equal keys
+  function automatic logic precedes(input key_t a, input int e, input key_t b, input int f);
+    return (e < f) ? !less(b, a) : less(a, b);
+  endfunction
+
+  // what a pair needs of a seed: six hit IDs and the seed word below them
   typedef struct packed {
     hit_id_t [5:0] ids;
     logic [23:0]   tail;
-  } head_t;
+  } entry_t;
 
-  function automatic head_t head_of(input engine_seed_t seed);
+  function automatic entry_t entry_of(input engine_seed_t seed);
     return {seed.ids, seed.word[23:0]};
+  endfunction
+
+  // A hit ID decoded into its row of 16 IDs and its column in the row. An
+  // absent stereo ID (255) lies past the last row and has no row bit set.
+  typedef struct packed {
+    logic [ROWS-1:0] row;
+    logic [15:0]     column;
+  } spot_t;
+
+  function automatic spot_t spot_of(input hit_id_t id);
+    spot_t spot;
+    for (int h = 0; h < ROWS; h++) spot.row[h] = id[7:4] == 4'(h);
+    for (int l = 0; l < 16; l++) spot.column[l] = id[3:0] == 4'(l);
+    return spot;
   endfunction
 
   // pairs to run: the seeds of all engines, two per pair, within the limit
@@ -55,37 +85,41 @@ module seed_merger import seeder_pkg::*; (
     if (start) last_pair_held <= last_pair;
 
   // order stage
-  logic             ordering, first;
-  logic [4:0]       pair;
-  logic [5:0]       head [ENGINES];
-  logic [4:0]       key0_held [ENGINES], key1_held [ENGINES];
-  logic [4:0]       key0 [ENGINES], key1 [ENGINES];
-  logic [3:0]       take_first, take_second, take_next;
-  logic             first_valid, second_valid;
+  logic       ordering;
+  logic [4:0] pair;
 
-  assign first    = start;
   assign ordering = start || pair != 5'd0;
 
-  // Every pick moves its list's head, also past the list's end. The head has
-  // room for the 32 picks of one event, so it cannot wrap back into the list.
-  // The heads return to zero while no merge runs, which keeps the pair count
-  // off their enables.
+  // The stage keeps the keys of the four entries from each list's head on,
+  // and the order between the heads (ahead) and from each list's second
+  // entry to the other heads (next_ahead), both worked out a cycle early from
+  // the keys. A start takes all of it from the inputs instead.
+  key_t       keys [ENGINES][4];
+  logic [5:0] fetch [ENGINES];
+  logic       ahead [ENGINES][ENGINES];
+  logic       next_ahead [ENGINES][ENGINES];
+
+  key_t       key_now [ENGINES][6];
+  logic       ahead_now [ENGINES][ENGINES];
+  logic       next_ahead_now [ENGINES][ENGINES];
+  logic [3:0] take_first, take_second, take_next, step_one, step_two;
+  logic       first_valid, second_valid;
+
   always_comb begin
-    logic ahead [ENGINES][ENGINES];
-    logic next_ahead [ENGINES][ENGINES];
+    logic       self [ENGINES];
     logic [3:0] other [ENGINES];
-    logic [3:0] self;
 
     for (int e = 0; e < ENGINES; e++) begin
-      key0[e] = first ? key_at(e, 6'd0) : key0_held[e];
-      key1[e] = first ? key_at(e, 6'd1) : key1_held[e];
+      for (int i = 0; i < 4; i++) key_now[e][i] = start ? key_at(e, 6'(i)) : keys[e][i];
+      key_now[e][4] = key_at(e, fetch[e]);
+      key_now[e][5] = key_at(e, fetch[e] + 6'd1);
     end
 
-    // (key, engine) order between list heads, and from each list's second entry to the other heads
+    // at a start the order comes straight from the first two entries of each list
     for (int e = 0; e < ENGINES; e++)
       for (int f = 0; f < ENGINES; f++) begin
-        ahead[e][f]      = (e < f) ? key0[e] <= key0[f] : key0[e] < key0[f];
-        next_ahead[e][f] = (e < f) ? key1[e] <= key0[f] : key1[e] < key0[f];
+        ahead_now[e][f]      = start ? precedes(key_at(e, 6'd0), e, key_at(f, 6'd0), f) : ahead[e][f];
+        next_ahead_now[e][f] = start ? precedes(key_at(e, 6'd1), e, key_at(f, 6'd0), f) : next_ahead[e][f];
       end
 
     // first pick, and the second pick for each possible first pick w
@@ -94,281 +128,346 @@ module seed_merger import seeder_pkg::*; (
       self[w]       = 1'b1;
       for (int f = 0; f < ENGINES; f++)
         if (f != w) begin
-          take_first[w] &= ahead[w][f];
-          self[w]       &= next_ahead[w][f];
+          take_first[w] &= ahead_now[w][f];
+          self[w]       &= next_ahead_now[w][f];
         end
       for (int f = 0; f < ENGINES; f++) begin
-        other[w][f] = f != w && !next_ahead[w][f];
+        other[w][f] = f != w && !next_ahead_now[w][f];
         for (int g = 0; g < ENGINES; g++)
-          if (g != w && g != f) other[w][f] &= ahead[f][g];
+          if (g != w && g != f) other[w][f] &= ahead_now[f][g];
       end
     end
 
     take_second = '0;
     for (int w = 0; w < ENGINES; w++) take_second |= take_first[w] ? other[w] : 4'd0;
-    take_next = take_first & self;
+    for (int w = 0; w < ENGINES; w++) take_next[w] = take_first[w] && self[w];
+
+    // every engine's head moves by the entries taken from it
+    step_two = take_next;
+    step_one = (take_first & ~take_next) | take_second;
 
     first_valid  = 1'b0;
     second_valid = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (take_first[e]  && !key0[e][4]) first_valid  = 1'b1;
-      if (take_second[e] && !key0[e][4]) second_valid = 1'b1;
-      if (take_next[e]   && !key1[e][4]) second_valid = 1'b1;
+      if (take_first[e]  && !key_now[e][0][4]) first_valid  = 1'b1;
+      if (take_second[e] && !key_now[e][0][4]) second_valid = 1'b1;
+      if (take_next[e]   && !key_now[e][1][4]) second_valid = 1'b1;
     end
   end
 
+  // Every pick moves its list's head, also past the list's end, and the
+  // keys past the end stay behind every real seed. The heads return to the
+  // list start while no merge runs, which keeps the pair count off their
+  // enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       pair <= '0;
-      for (int e = 0; e < ENGINES; e++) head[e] <= '0;
+      for (int e = 0; e < ENGINES; e++) fetch[e] <= 6'd4;
     end else if (ordering) begin
       pair <= (pair == last_pair) ? 5'd0 : pair + 5'd1;
-      for (int e = 0; e < ENGINES; e++) begin
-        logic [5:0] plus1, plus2;
-        plus1 = head[e] + 6'd1;
-        plus2 = head[e] + 6'd2;
-        if (take_first[e] && (take_second[e] || take_next[e]))
-          head[e] <= plus2;
-        else if (take_first[e] || take_second[e])
-          head[e] <= plus1;
-
-        if (take_first[e] && (take_second[e] || take_next[e])) begin
-          key0_held[e] <= key_at(e, plus2);
-          key1_held[e] <= key_at(e, head[e] + 6'd3);
-        end else if (take_first[e] || take_second[e]) begin
-          key0_held[e] <= key1[e];
-          key1_held[e] <= key_at(e, plus2);
-        end else begin
-          key0_held[e] <= key0[e];
-          key1_held[e] <= key1[e];
-        end
-      end
+      for (int e = 0; e < ENGINES; e++)
+        if (step_two[e])      fetch[e] <= fetch[e] + 6'd2;
+        else if (step_one[e]) fetch[e] <= fetch[e] + 6'd1;
     end else begin
-      for (int e = 0; e < ENGINES; e++) head[e] <= '0;
+      for (int e = 0; e < ENGINES; e++) fetch[e] <= 6'd4;
     end
   end
 
-  // heads fetched alongside the order decision
+  // Keys and order for the next pair. Two picks move two lists by (0, 0),
+  // (1, 0), (1, 1) or (2, 0) in some order, so ten comparisons between the
+  // entries of two lists cover every outcome, and the moves pick the result.
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < 4; i++)
+        keys[e][i] <= step_two[e] ? key_now[e][i + 2] : step_one[e] ? key_now[e][i + 1] : key_now[e][i];
+
+      for (int f = e + 1; f < ENGINES; f++) begin
+        logic [2:0] move_e, move_f;
+        logic       goes_first [4][4];
+        logic       new_ahead, new_next_ahead, new_next_behind;
+        move_e = {step_two[e], step_one[e], !step_two[e] && !step_one[e]};
+        move_f = {step_two[f], step_one[f], !step_two[f] && !step_one[f]};
+        for (int a = 0; a < 4; a++)
+          for (int b = 0; b < 4; b++)
+            goes_first[a][b] = (a + b <= 3) ? !less(key_now[f][b], key_now[e][a]) : 1'b0;
+        new_ahead       = 1'b0;
+        new_next_ahead  = 1'b0;
+        new_next_behind = 1'b0;
+        for (int a = 0; a < 3; a++)
+          for (int b = 0; b < 3; b++)
+            if (a + b <= 2 && move_e[a] && move_f[b]) begin
+              new_ahead       |= goes_first[a][b];
+              new_next_ahead  |= goes_first[a + 1][b];
+              new_next_behind |= !goes_first[a][b + 1];
+            end
+        ahead[e][f]      <= new_ahead;
+        ahead[f][e]      <= !new_ahead;
+        next_ahead[e][f] <= new_next_ahead;
+        next_ahead[f][e] <= new_next_behind;
+      end
+    end
+
+  // Each list is read in its even and odd entries, and a head and the entry
+  // after it always fall in different halves. Both reads are registered
+  // beside the order decision, with one-hot positions that also run past the
+  // end of a list.
+  logic [HALF-1:0] even_at [ENGINES], odd_at [ENGINES];
+  logic [3:0]      odd_head;
+
+  always_ff @(posedge clk)
+    if (rst || !ordering) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        even_at[e]  <= HALF'(1);
+        odd_at[e]   <= HALF'(1);
+        odd_head[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (step_two[e] || (step_one[e] && !odd_head[e])) even_at[e] <= even_at[e] << 1;
+        if (step_two[e] || (step_one[e] && odd_head[e]))  odd_at[e]  <= odd_at[e] << 1;
+        if (step_one[e]) odd_head[e] <= !odd_head[e];
+      end
+    end
+
   logic   select_valid, select_last;
   logic   select_first_valid, select_second_valid;
-  logic [3:0] select_first, select_second, select_next;
-  head_t  head0 [ENGINES], head1 [ENGINES];
+  logic [3:0] first_even, first_odd, second_even, second_odd;
+  entry_t even_entry [ENGINES], odd_entry [ENGINES];
 
   always_ff @(posedge clk) begin
     if (rst) select_valid <= 1'b0;
     else     select_valid <= ordering;
     select_last         <= pair == last_pair;
-    select_first        <= take_first;
-    select_second       <= take_second;
-    select_next         <= take_next;
     select_first_valid  <= first_valid;
     select_second_valid <= second_valid;
+    first_even          <= take_first & ~odd_head;
+    first_odd           <= take_first & odd_head;
+    second_even         <= (take_second & ~odd_head) | (take_next & odd_head);
+    second_odd          <= (take_second & odd_head) | (take_next & ~odd_head);
     for (int e = 0; e < ENGINES; e++) begin
-      head0[e] <= head_of(seeds[e][head[e][3:0]]);
-      head1[e] <= head_of(seeds[e][4'(head[e] + 6'd1)]);
+      entry_t even_read, odd_read;
+      even_read = '0;
+      odd_read  = '0;
+      for (int j = 0; j < HALF; j++) begin
+        if (even_at[e][j]) even_read |= entry_of(seeds[e][2 * j]);
+        if (odd_at[e][j])  odd_read  |= entry_of(seeds[e][2 * j + 1]);
+      end
+      even_entry[e] <= even_read;
+      odd_entry[e]  <= odd_read;
     end
   end
 
-  // select stage: pick the pair
-  head_t first_head, second_head;
+  // select stage: pick the pair and decode its hit IDs
+  entry_t first_entry, second_entry;
 
   always_comb begin
-    first_head  = '0;
-    second_head = '0;
+    first_entry  = '0;
+    second_entry = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (select_first[e])  first_head  |= head0[e];
-      if (select_second[e]) second_head |= head0[e];
-      if (select_next[e])   second_head |= head1[e];
+      if (first_even[e])  first_entry  |= even_entry[e];
+      if (first_odd[e])   first_entry  |= odd_entry[e];
+      if (second_even[e]) second_entry |= even_entry[e];
+      if (second_odd[e])  second_entry |= odd_entry[e];
     end
   end
 
-  logic                probe_valid, probe_first_valid, probe_second_valid, probe_last;
-  hit_id_t [5:0]       probe_first_ids, probe_second_ids;
-  seed_word_t          probe_first_word, probe_second_word;
+  logic          probe_valid, probe_first_valid, probe_second_valid;
+  hit_id_t [5:0] probe_first_ids, probe_second_ids;
+  spot_t [5:0]   probe_first_spots, probe_second_spots;
+  logic [23:0]   probe_first_tail, probe_second_tail;
 
   always_ff @(posedge clk) begin
     if (rst) probe_valid <= 1'b0;
     else     probe_valid <= select_valid;
     probe_first_valid  <= select_valid && select_first_valid;
     probe_second_valid <= select_valid && select_second_valid;
-    probe_last         <= select_last;
-    probe_first_ids    <= first_head.ids;
-    probe_second_ids   <= second_head.ids;
-    probe_first_word   <= {first_head.ids[0], first_head.ids[1], first_head.ids[2], first_head.tail};
-    probe_second_word  <= {second_head.ids[0], second_head.ids[1], second_head.ids[2], second_head.tail};
+    probe_first_ids    <= first_entry.ids;
+    probe_second_ids   <= second_entry.ids;
+    probe_first_tail   <= first_entry.tail;
+    probe_second_tail  <= second_entry.tail;
+    for (int i = 0; i < 6; i++) begin
+      probe_first_spots[i]  <= spot_of(first_entry.ids[i]);
+      probe_second_spots[i] <= spot_of(second_entry.ids[i]);
+    end
   end
 
-  // probe stage: look up each hit ID of the pair in the used-hit map, which
+  // Probe stage: look up each hit ID of the pair in the used-hit map, which
   // still lacks the pair in the check stage, in that pair, and the second
   // seed's IDs in the first seed. An absent stereo ID (255) is never found.
   function automatic logic [5:0] found_in(input hit_id_t [5:0] ids, input hit_id_t [5:0] set);
     logic [5:0] found;
     for (int i = 0; i < 6; i++) begin
-      found[i] = 1'b0;
-      for (int j = 0; j < 6; j++)
-        if (ids[i] < hit_id_t'(ID_SPACE) && ids[i] == set[j]) found[i] = 1'b1;
+      logic [5:0] same;
+      for (int j = 0; j < 6; j++) same[j] = ids[i] == set[j];
+      found[i] = ids[i] < hit_id_t'(ID_SPACE) && |same;
     end
     return found;
   endfunction
 
   // one bit per hit ID of the seed, for the used-map update
-  function automatic logic [ID_SPACE-1:0] id_mask(input hit_id_t [5:0] ids);
-    logic [15:0] high [6];
-    logic [15:0] low  [6];
+  function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [5:0] spots);
     logic [ID_SPACE-1:0] mask;
-    for (int i = 0; i < 6; i++) begin
-      high[i] = 16'(1) << ids[i][7:4];
-      low[i]  = 16'(1) << ids[i][3:0];
-    end
     for (int k = 0; k < ID_SPACE; k++) begin
-      mask[k] = 1'b0;
-      for (int i = 0; i < 6; i++) mask[k] |= high[i][k / 16] && low[i][k % 16];
+      logic [5:0] here;
+      for (int i = 0; i < 6; i++) here[i] = spots[i].row[k / 16] && spots[i].column[k % 16];
+      mask[k] = |here;
     end
     return mask;
   endfunction
 
   logic [ID_SPACE-1:0] used;
+  logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
+  hit_id_t [5:0]       check_first_ids, check_second_ids;
 
-  function automatic logic [5:0] found_used(input hit_id_t [5:0] ids);
+  // AND-OR trees over the decoded IDs, about half as deep as multiplexers on the binary IDs
+  function automatic logic [5:0] found_used(input spot_t [5:0] spots);
     logic [5:0] found;
-    for (int i = 0; i < 6; i++)
-      found[i] = ids[i] < hit_id_t'(ID_SPACE) && used[ids[i]];
+    for (int i = 0; i < 6; i++) begin
+      logic [ROWS-1:0] in_row;
+      for (int h = 0; h < ROWS; h++) in_row[h] = |(spots[i].column & used[16 * h +: 16]);
+      found[i] = |(spots[i].row & in_row);
+    end
     return found;
   endfunction
 
-  logic                check_valid, check_first_valid, check_second_valid, check_last;
-  hit_id_t [5:0]       check_first_ids, check_second_ids;
-  logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
-  seed_word_t          check_first_word, check_second_word;
-  logic [5:0]          first_used, first_in_first, first_in_second;
-  logic [5:0]          second_used, second_in_first, second_in_second, second_in_pair;
-  logic                kept_first, kept_second;
-
-  always_ff @(posedge clk) begin
-    if (rst) check_valid <= 1'b0;
-    else     check_valid <= probe_valid;
-    check_first_valid  <= probe_valid && probe_first_valid;
-    check_second_valid <= probe_valid && probe_second_valid;
-    check_last         <= probe_valid && probe_last;
-    check_first_ids    <= probe_first_ids;
-    check_second_ids   <= probe_second_ids;
-    check_first_mask   <= id_mask(probe_first_ids);
-    check_second_mask  <= id_mask(probe_second_ids);
-    check_first_word   <= probe_first_word;
-    check_second_word  <= probe_second_word;
-    first_used         <= found_used(probe_first_ids);
-    second_used        <= found_used(probe_second_ids);
-    first_in_first     <= found_in(probe_first_ids, check_first_ids);
-    first_in_second    <= found_in(probe_first_ids, check_second_ids);
-    second_in_first    <= found_in(probe_second_ids, check_first_ids);
-    second_in_second   <= found_in(probe_second_ids, check_second_ids);
-    second_in_pair     <= found_in(probe_second_ids, probe_first_ids);
-  end
-
-  // check stage: a seed is kept when none of its axial hits and at most one
-  // of its stereo hits is taken
-  logic        keep_first, keep_second;
-  logic        bank_work, bank_out;
-  logic [32:0] position, position_next, position_done, position_out;
-  logic [7:0]  left_done;
-  logic        bank_done;
-  logic [7:0]  left_work;
-  (* ram_style = "logic" *) seed_word_t bank [2][SEEDS_MAX];
-
+  // a seed is kept when none of its axial hits and at most one of its stereo hits is taken
   function automatic logic allowed(input logic [5:0] taken);
     return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
   endfunction
 
-  // the second seed is judged for both outcomes of the first, then picked
-  always_comb begin
-    logic [5:0] first_taken, second_taken;
-    logic       second_alone, second_after;
-    first_taken  = first_used | (kept_first ? first_in_first : '0) | (kept_second ? first_in_second : '0);
-    second_taken = second_used | (kept_first ? second_in_first : '0) | (kept_second ? second_in_second : '0);
-    keep_first   = check_first_valid && allowed(first_taken);
-    second_alone = allowed(second_taken);
-    second_after = allowed(second_taken | second_in_pair);
-    keep_second  = check_second_valid && (keep_first ? second_after : second_alone);
+  // The lookups and comparisons stay signals of their own ahead of the
+  // judgement, because synthesis merges them into one long chain otherwise.
+  (* keep *) logic [5:0] first_used, first_in_first, first_in_second;
+  (* keep *) logic [5:0] second_used, second_in_first, second_in_second, second_in_pair;
 
-    unique case ({keep_first, keep_second})
-      2'b11:        position_next = position << 2;
-      2'b10, 2'b01: position_next = position << 1;
-      default:      position_next = position;
-    endcase
-  end
+  assign first_used       = found_used(probe_first_spots);
+  assign second_used      = found_used(probe_second_spots);
+  assign first_in_first   = found_in(probe_first_ids, check_first_ids);
+  assign first_in_second  = found_in(probe_first_ids, check_second_ids);
+  assign second_in_first  = found_in(probe_second_ids, check_first_ids);
+  assign second_in_second = found_in(probe_second_ids, check_second_ids);
+  assign second_in_pair   = found_in(probe_second_ids, probe_first_ids);
+
+  // Each seed is judged here for the four keep patterns of the pair in the
+  // check stage, and the second seed also with and without the first, so
+  // the check stage only picks by the keeps.
+  logic       check_valid;
+  seed_word_t check_first_word, check_second_word;
+  logic [3:0] first_fits, second_fits_alone, second_fits_after;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      used        <= '0;
+    for (int ahead_keeps = 0; ahead_keeps < 4; ahead_keeps++) begin
+      logic [5:0] first_taken, second_taken;
+      first_taken  = first_used | (ahead_keeps[0] ? first_in_first : '0) | (ahead_keeps[1] ? first_in_second : '0);
+      second_taken = second_used | (ahead_keeps[0] ? second_in_first : '0) | (ahead_keeps[1] ? second_in_second : '0);
+      first_fits[ahead_keeps]        <= probe_first_valid && allowed(first_taken);
+      second_fits_alone[ahead_keeps] <= probe_second_valid && allowed(second_taken);
+      second_fits_after[ahead_keeps] <= probe_second_valid && allowed(second_taken | second_in_pair);
+    end
+
+    if (rst) check_valid <= 1'b0;
+    else     check_valid <= probe_valid;
+    check_first_ids   <= probe_first_ids;
+    check_second_ids  <= probe_second_ids;
+    check_first_mask  <= id_mask(probe_first_spots);
+    check_second_mask <= id_mask(probe_second_spots);
+    check_first_word  <= {probe_first_ids[0], probe_first_ids[1], probe_first_ids[2], probe_first_tail};
+    check_second_word <= {probe_second_ids[0], probe_second_ids[1], probe_second_ids[2], probe_second_tail};
+  end
+
+  // check stage: pick by the keeps of the pair ahead
+  logic keep_first, keep_second, kept_first, kept_second;
+
+  assign keep_first  = first_fits[{kept_second, kept_first}];
+  assign keep_second = keep_first ? second_fits_after[{kept_second, kept_first}]
+                                  : second_fits_alone[{kept_second, kept_first}];
+
+  always_ff @(posedge clk)
+    if (rst || start) begin
       kept_first  <= 1'b0;
       kept_second <= 1'b0;
-      position    <= 33'd1;
-      bank_work   <= 1'b0;
-      bank_out    <= 1'b1;
-    end else if (start) begin
-      used        <= '0;
-      kept_first  <= 1'b0;
-      kept_second <= 1'b0;
-      position    <= 33'd1;
-      bank_work   <= !bank_out;
-    end else if (check_valid) begin
-      used        <= used | (keep_first ? check_first_mask : '0) | (keep_second ? check_second_mask : '0);
+    end else begin
       kept_first  <= keep_first;
       kept_second <= keep_second;
-      position    <= position_next;
     end
-    if (!rst && publish) bank_out <= bank_done;
-  end
 
-  // Both words of a pair are written before the keeps are known: the next
-  // free slot takes the first word if it is kept, else the second, and the
-  // slot after it takes the second word. A dropped word is overwritten by the
-  // next pair or lies past the count, and the output hides slots past it.
-  logic [SEEDS_MAX-1:0] first_slot;
-
-  always_comb
-    for (int k = 0; k < SEEDS_MAX; k++) first_slot[k] = keep_first && position[k];
-
-  for (genvar b = 0; b < 2; b++) begin : bank_write
-    always_ff @(posedge clk)
-      for (int k = 0; k < SEEDS_MAX; k++)
-        if (check_valid && bank_work == 1'(b) && (position[k] || (k > 0 && position[k-1])))
-          bank[b][k] <= first_slot[k] ? check_first_word : check_second_word;
-  end
-
-  // the count of the record in the output bank, from its one-hot slot position
   always_ff @(posedge clk)
-    if (rst) begin
-      position_done <= 33'd1;
-      position_out  <= 33'd1;
-      left_done     <= '0;
-      left_out      <= '0;
-      bank_done     <= 1'b1;
-    end else begin
-      if (check_valid && check_last) begin
-        position_done <= position_next;
-        left_done     <= left_work;
-        bank_done     <= bank_work;
-      end
-      // the last check must come at least a cycle before the publish
-      if (publish) begin
-        position_out <= position_done;
-        left_out     <= left_done;
-      end
-    end
+    for (int k = 0; k < ID_SPACE; k++)
+      if (rst || start)
+        used[k] <= 1'b0;
+      else if ((keep_first && check_first_mask[k]) || (keep_second && check_second_mask[k]))
+        used[k] <= 1'b1;
 
-  always_comb begin
-    accepted = '0;
-    for (int k = 0; k <= SEEDS_MAX; k++)
-      if (position_out[k]) accepted = 6'(k);
-    for (int k = 0; k < SEEDS_MAX; k++)
-      merged[k] = (6'(k) < accepted) ? bank[bank_out][k] : '0;
-  end
+  // Seeds kept ahead of the pair in the check stage, which is also its
+  // first free slot. It adds the registered keeps, so the keeps of the
+  // pair in the check stage stay off it.
+  logic [5:0] kept_before, filled;
+
+  assign filled = kept_before + 6'(kept_first) + 6'(kept_second);
+
+  always_ff @(posedge clk)
+    if (rst || start) kept_before <= '0;
+    else              kept_before <= filled;
+
+  // Both words of a pair are written before the keeps are known. The free
+  // slot takes the first word if it is kept and the second otherwise, and
+  // the slot after it takes the second word. These two slots always differ
+  // in parity, so the even and odd halves of the work bank each get a single
+  // word per cycle and need no multiplexer per slot. A dropped word lies at
+  // or past the count and is overwritten or cleared at publish.
+  seed_word_t work_even [SEEDS_MAX / 2], work_odd [SEEDS_MAX / 2];
+  seed_word_t even_word, odd_word;
+  logic [4:0] even_slot, odd_slot;
+
+  assign even_word = (keep_first && !filled[0]) ? check_first_word : check_second_word;
+  assign odd_word  = (keep_first &&  filled[0]) ? check_first_word : check_second_word;
+  assign even_slot = 5'((filled + 6'd1) >> 1);
+  assign odd_slot  = 5'(filled >> 1);
+
+  always_ff @(posedge clk)
+    if (check_valid)
+      for (int j = 0; j < SEEDS_MAX / 2; j++) begin
+        if (even_slot == 5'(j)) work_even[j] <= even_word;
+        if (odd_slot == 5'(j))  work_odd[j]  <= odd_word;
+      end
+
+  logic [7:0] left_work;
 
   // seeds past the merge limit, or past the pairs that fit in time
   always_ff @(posedge clk)
-    if (start)
+    if (rst)
+      left_work <= '0;
+    else if (start)
       left_work <= (total > {pairs_needed, 1'b0}) ? 8'(total - {pairs_needed, 1'b0}) : 8'd0;
+
+  // Record, taken at publish. The count stands from the cycle after the last
+  // check, so the last check must come at least a cycle before the publish.
+  always_ff @(posedge clk)
+    if (rst) begin
+      accepted <= '0;
+      left_out <= '0;
+    end else if (publish) begin
+      accepted <= filled;
+      left_out <= left_work;
+    end
+
+  // slots below the count, compared bit by bit to keep them off carry chains
+  logic [SEEDS_MAX-1:0] below;
+
+  always_comb
+    for (int k = 0; k < SEEDS_MAX; k++) begin
+      logic [5:0] slot;
+      slot     = 6'(k);
+      below[k] = 1'b0;
+      for (int i = 0; i < 6; i++) below[k] = (filled[i] && !slot[i]) || (filled[i] == slot[i] && below[k]);
+    end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < SEEDS_MAX; k++)
+      if (rst || (publish && !below[k]))
+        merged[k] <= '0;
+      else if (publish)
+        merged[k] <= (k % 2 == 0) ? work_even[k / 2] : work_odd[k / 2];
 
 `ifndef SYNTHESIS
   // the order stage relies on every engine list being sorted by bucket
