@@ -31,13 +31,14 @@ module seed_merger import seeder_pkg::*; (
     return {index >= 6'(count[e]), seeds[e][index[3:0]].bucket};
   endfunction
 
-  // key order without a carry chain
+  // Key order without a carry chain, split in two halves so that it maps to
+  // three levels of LUTs rather than a ripple through all five bits.
   function automatic logic less(input key_t a, input key_t b);
-    logic result;
-    result = 1'b0;
-    for (int i = 0; i < 5; i++)
-      result = (!a[i] && b[i]) || (a[i] == b[i] && result);
-    return result;
+    logic high_less, high_same, low_less;
+    high_less = (!a[4] && b[4]) || (a[4] == b[4] && !a[3] && b[3]);
+    high_same = a[4:3] == b[4:3];
+    low_less  = (!a[2] && b[2]) || (a[2] == b[2] && ((!a[1] && b[1]) || (a[1] == b[1] && !a[0] && b[0])));
+    return high_less || (high_same && low_less);
   endfunction
 
   // (key, engine) order, the lower engine first on equal keys
@@ -69,27 +70,44 @@ module seed_merger import seeder_pkg::*; (
     return spot;
   endfunction
 
-  // pairs to run: the seeds of all engines, two per pair, within the limit
+  // Pairs to run: as many as the limit allows, at most 16. Pairs past the
+  // last seed hold no valid seed and keep nothing. Counting the seeds
+  // first would put three adders between the engines' counts and the order
+  // stage, whose depth then sets the depth that synthesis allows everywhere.
+  logic [4:0] pairs_left;
+  logic       ordering;
+
+  assign ordering = start || pairs_left != 5'd0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      pairs_left <= '0;
+    else if (start)
+      pairs_left <= (pair_limit > 5'(PAIRS)) ? 5'(PAIRS - 1) : pair_limit - 5'd1;
+    else if (ordering)
+      pairs_left <= pairs_left - 5'd1;
+
+  // seeds past the merge limit, or past the pairs that fit in time
+  logic [4:0] count_held [ENGINES];
+  logic [4:0] limit_held;
   logic [6:0] total;
-  logic [4:0] pairs_needed, last_pair, last_pair_held;
+  logic [5:0] examined;
+  logic [7:0] left_work;
+
+  always_ff @(posedge clk)
+    if (start) begin
+      count_held <= count;
+      limit_held <= pair_limit;
+    end
 
   always_comb begin
     total = '0;
-    for (int e = 0; e < ENGINES; e++) total = total + 7'(count[e]);
-    pairs_needed = (total >= 7'(MERGE_MAX)) ? 5'(PAIRS) : 5'((total + 7'd1) >> 1);
-    if (pairs_needed > pair_limit) pairs_needed = pair_limit;
-    last_pair = start ? ((pairs_needed == 0) ? 5'd0 : pairs_needed - 5'd1) : last_pair_held;
+    for (int e = 0; e < ENGINES; e++) total = total + 7'(count_held[e]);
+    examined  = (limit_held > 5'(PAIRS)) ? 6'(MERGE_MAX) : {limit_held, 1'b0};
+    left_work = (total > 7'(examined)) ? 8'(total - 7'(examined)) : 8'd0;
   end
 
-  always_ff @(posedge clk)
-    if (start) last_pair_held <= last_pair;
-
   // order stage
-  logic       ordering;
-  logic [4:0] pair;
-
-  assign ordering = start || pair != 5'd0;
-
   // The stage keeps the keys of the four entries from each list's head on,
   // and the order between the heads (ahead) and from each list's second
   // entry to the other heads (next_ahead), both worked out a cycle early from
@@ -102,45 +120,65 @@ module seed_merger import seeder_pkg::*; (
   key_t       key_now [ENGINES][6];
   logic       ahead_now [ENGINES][ENGINES];
   logic       next_ahead_now [ENGINES][ENGINES];
-  logic [3:0] take_first, take_second, take_next, step_one, step_two;
+  logic [3:0] take_first, take_second, take_next;
+  logic [3:0] step_one, step_two;
   logic       first_valid, second_valid;
 
+  // At a start the keys and the order come straight from the lists. The
+  // paths from the engines' registers through them are not timed out of
+  // context, and they are kept as signals of their own so that their depth
+  // does not set the depth that synthesis allows everywhere else.
+  (* keep *) key_t list_keys [ENGINES][4];
+  (* keep *) logic list_ahead [ENGINES][ENGINES];
+  (* keep *) logic list_next_ahead [ENGINES][ENGINES];
+
   always_comb begin
-    logic       self [ENGINES];
-    logic [3:0] other [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      for (int i = 0; i < 4; i++) list_keys[e][i] = key_at(e, 6'(i));
+    for (int e = 0; e < ENGINES; e++)
+      for (int f = 0; f < ENGINES; f++) begin
+        list_ahead[e][f]      = precedes(list_keys[e][0], e, list_keys[f][0], f);
+        list_next_ahead[e][f] = precedes(list_keys[e][1], e, list_keys[f][0], f);
+      end
+  end
+
+  always_comb begin
+    logic self [ENGINES];
 
     for (int e = 0; e < ENGINES; e++) begin
-      for (int i = 0; i < 4; i++) key_now[e][i] = start ? key_at(e, 6'(i)) : keys[e][i];
+      for (int i = 0; i < 4; i++) key_now[e][i] = start ? list_keys[e][i] : keys[e][i];
       key_now[e][4] = key_at(e, fetch[e]);
       key_now[e][5] = key_at(e, fetch[e] + 6'd1);
     end
 
-    // at a start the order comes straight from the first two entries of each list
     for (int e = 0; e < ENGINES; e++)
       for (int f = 0; f < ENGINES; f++) begin
-        ahead_now[e][f]      = start ? precedes(key_at(e, 6'd0), e, key_at(f, 6'd0), f) : ahead[e][f];
-        next_ahead_now[e][f] = start ? precedes(key_at(e, 6'd1), e, key_at(f, 6'd0), f) : next_ahead[e][f];
+        ahead_now[e][f]      = start ? list_ahead[e][f] : ahead[e][f];
+        next_ahead_now[e][f] = start ? list_next_ahead[e][f] : next_ahead[e][f];
       end
 
-    // first pick, and the second pick for each possible first pick w
+    // The first pick is the head with no head ahead of it. The second is the
+    // first pick's next entry if that is ahead of every other head, else
+    // the head with exactly one head ahead of it.
     for (int w = 0; w < ENGINES; w++) begin
+      logic [2:0] behind;
+      logic       passed;
+      int         n;
       take_first[w] = 1'b1;
       self[w]       = 1'b1;
+      passed        = 1'b0;
+      n             = 0;
       for (int f = 0; f < ENGINES; f++)
         if (f != w) begin
           take_first[w] &= ahead_now[w][f];
           self[w]       &= next_ahead_now[w][f];
+          behind[n]      = ahead_now[f][w];
+          passed        |= ahead_now[f][w] && !next_ahead_now[f][w];
+          n++;
         end
-      for (int f = 0; f < ENGINES; f++) begin
-        other[w][f] = f != w && !next_ahead_now[w][f];
-        for (int g = 0; g < ENGINES; g++)
-          if (g != w && g != f) other[w][f] &= ahead_now[f][g];
-      end
+      take_second[w] = passed && (behind == 3'b001 || behind == 3'b010 || behind == 3'b100);
+      take_next[w]   = take_first[w] && self[w];
     end
-
-    take_second = '0;
-    for (int w = 0; w < ENGINES; w++) take_second |= take_first[w] ? other[w] : 4'd0;
-    for (int w = 0; w < ENGINES; w++) take_next[w] = take_first[w] && self[w];
 
     // every engine's head moves by the entries taken from it
     step_two = take_next;
@@ -161,10 +199,8 @@ module seed_merger import seeder_pkg::*; (
   // enables.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair <= '0;
       for (int e = 0; e < ENGINES; e++) fetch[e] <= 6'd4;
     end else if (ordering) begin
-      pair <= (pair == last_pair) ? 5'd0 : pair + 5'd1;
       for (int e = 0; e < ENGINES; e++)
         if (step_two[e])      fetch[e] <= fetch[e] + 6'd2;
         else if (step_one[e]) fetch[e] <= fetch[e] + 6'd1;
@@ -229,7 +265,7 @@ module seed_merger import seeder_pkg::*; (
       end
     end
 
-  logic   select_valid, select_last;
+  logic   select_valid;
   logic   select_first_valid, select_second_valid;
   logic [3:0] first_even, first_odd, second_even, second_odd;
   entry_t even_entry [ENGINES], odd_entry [ENGINES];
@@ -237,7 +273,6 @@ module seed_merger import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) select_valid <= 1'b0;
     else     select_valid <= ordering;
-    select_last         <= pair == last_pair;
     select_first_valid  <= first_valid;
     select_second_valid <= second_valid;
     first_even          <= take_first & ~odd_head;
@@ -257,7 +292,19 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // select stage: pick the pair and decode its hit IDs
+  // Select stage: pick the pair, decode its hit IDs and compare them with
+  // the pair a stage ahead, which is in the check stage when this pair is
+  // probed, and with each other. An absent stereo ID (255) is never found.
+  function automatic logic [5:0] found_in(input hit_id_t [5:0] ids, input hit_id_t [5:0] set);
+    logic [5:0] found;
+    for (int i = 0; i < 6; i++) begin
+      logic [5:0] same;
+      for (int j = 0; j < 6; j++) same[j] = ids[i] == set[j];
+      found[i] = ids[i] < hit_id_t'(ID_SPACE) && |same;
+    end
+    return found;
+  endfunction
+
   entry_t first_entry, second_entry;
 
   always_comb begin
@@ -275,10 +322,17 @@ module seed_merger import seeder_pkg::*; (
   hit_id_t [5:0] probe_first_ids, probe_second_ids;
   spot_t [5:0]   probe_first_spots, probe_second_spots;
   logic [23:0]   probe_first_tail, probe_second_tail;
+  logic [5:0]    first_in_first, first_in_second;
+  logic [5:0]    second_in_first, second_in_second, second_in_pair;
 
   always_ff @(posedge clk) begin
     if (rst) probe_valid <= 1'b0;
     else     probe_valid <= select_valid;
+    first_in_first     <= found_in(first_entry.ids, probe_first_ids);
+    first_in_second    <= found_in(first_entry.ids, probe_second_ids);
+    second_in_first    <= found_in(second_entry.ids, probe_first_ids);
+    second_in_second   <= found_in(second_entry.ids, probe_second_ids);
+    second_in_pair     <= found_in(second_entry.ids, first_entry.ids);
     probe_first_valid  <= select_valid && select_first_valid;
     probe_second_valid <= select_valid && select_second_valid;
     probe_first_ids    <= first_entry.ids;
@@ -292,18 +346,7 @@ module seed_merger import seeder_pkg::*; (
   end
 
   // Probe stage: look up each hit ID of the pair in the used-hit map, which
-  // still lacks the pair in the check stage, in that pair, and the second
-  // seed's IDs in the first seed. An absent stereo ID (255) is never found.
-  function automatic logic [5:0] found_in(input hit_id_t [5:0] ids, input hit_id_t [5:0] set);
-    logic [5:0] found;
-    for (int i = 0; i < 6; i++) begin
-      logic [5:0] same;
-      for (int j = 0; j < 6; j++) same[j] = ids[i] == set[j];
-      found[i] = ids[i] < hit_id_t'(ID_SPACE) && |same;
-    end
-    return found;
-  endfunction
-
+  // still lacks the pair in the check stage.
   // one bit per hit ID of the seed, for the used-map update
   function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [5:0] spots);
     logic [ID_SPACE-1:0] mask;
@@ -317,36 +360,27 @@ module seed_merger import seeder_pkg::*; (
 
   logic [ID_SPACE-1:0] used;
   logic [ID_SPACE-1:0] check_first_mask, check_second_mask;
-  hit_id_t [5:0]       check_first_ids, check_second_ids;
-
-  // AND-OR trees over the decoded IDs, about half as deep as multiplexers on the binary IDs
-  function automatic logic [5:0] found_used(input spot_t [5:0] spots);
-    logic [5:0] found;
-    for (int i = 0; i < 6; i++) begin
-      logic [ROWS-1:0] in_row;
-      for (int h = 0; h < ROWS; h++) in_row[h] = |(spots[i].column & used[16 * h +: 16]);
-      found[i] = |(spots[i].row & in_row);
-    end
-    return found;
-  endfunction
 
   // a seed is kept when none of its axial hits and at most one of its stereo hits is taken
   function automatic logic allowed(input logic [5:0] taken);
-    return taken[2:0] == 3'b000 && 2'(taken[3]) + 2'(taken[4]) + 2'(taken[5]) <= 2'd1;
+    return !(taken[0] || taken[1] || taken[2])
+        && !((taken[3] && taken[4]) || (taken[3] && taken[5]) || (taken[4] && taken[5]));
   endfunction
 
-  // The lookups and comparisons stay signals of their own ahead of the
-  // judgement, because synthesis merges them into one long chain otherwise.
-  (* keep *) logic [5:0] first_used, first_in_first, first_in_second;
-  (* keep *) logic [5:0] second_used, second_in_first, second_in_second, second_in_pair;
+  // The lookups are AND-OR trees over the decoded IDs, about half as deep as
+  // multiplexers on the binary IDs.
+  logic [ROWS-1:0] first_in_rows [6], second_in_rows [6];
+  logic [5:0]      first_used, second_used;
 
-  assign first_used       = found_used(probe_first_spots);
-  assign second_used      = found_used(probe_second_spots);
-  assign first_in_first   = found_in(probe_first_ids, check_first_ids);
-  assign first_in_second  = found_in(probe_first_ids, check_second_ids);
-  assign second_in_first  = found_in(probe_second_ids, check_first_ids);
-  assign second_in_second = found_in(probe_second_ids, check_second_ids);
-  assign second_in_pair   = found_in(probe_second_ids, probe_first_ids);
+  always_comb
+    for (int i = 0; i < 6; i++) begin
+      for (int h = 0; h < ROWS; h++) begin
+        first_in_rows[i][h]  = |(probe_first_spots[i].column & used[16 * h +: 16]);
+        second_in_rows[i][h] = |(probe_second_spots[i].column & used[16 * h +: 16]);
+      end
+      first_used[i]  = |(probe_first_spots[i].row & first_in_rows[i]);
+      second_used[i] = |(probe_second_spots[i].row & second_in_rows[i]);
+    end
 
   // Each seed is judged here for the four keep patterns of the pair in the
   // check stage, and the second seed also with and without the first, so
@@ -367,8 +401,6 @@ module seed_merger import seeder_pkg::*; (
 
     if (rst) check_valid <= 1'b0;
     else     check_valid <= probe_valid;
-    check_first_ids   <= probe_first_ids;
-    check_second_ids  <= probe_second_ids;
     check_first_mask  <= id_mask(probe_first_spots);
     check_second_mask <= id_mask(probe_second_spots);
     check_first_word  <= {probe_first_ids[0], probe_first_ids[1], probe_first_ids[2], probe_first_tail};
@@ -430,15 +462,6 @@ module seed_merger import seeder_pkg::*; (
         if (even_slot == 5'(j)) work_even[j] <= even_word;
         if (odd_slot == 5'(j))  work_odd[j]  <= odd_word;
       end
-
-  logic [7:0] left_work;
-
-  // seeds past the merge limit, or past the pairs that fit in time
-  always_ff @(posedge clk)
-    if (rst)
-      left_work <= '0;
-    else if (start)
-      left_work <= (total > {pairs_needed, 1'b0}) ? 8'(total - {pairs_needed, 1'b0}) : 8'd0;
 
   // Record, taken at publish. The count stands from the cycle after the last
   // check, so the last check must come at least a cycle before the publish.
