@@ -1,10 +1,11 @@
 // Seed merger: takes the engines' accepted seeds in bucket, engine and
 // acceptance order, two per cycle, and keeps each seed whose axial hits are
 // all free and at most one of whose stereo hits is taken by a seed already
-// kept. A pair passes four stages: order (with the list reads), select, probe
-// (used-map lookups) and check (keep or drop, used-map update, work bank
-// write). The record is copied from the work bank at publish, so it holds
-// while the next event merges.
+// kept. A pair passes four stages: order (with the list reads), select
+// (with the comparisons against the pair ahead), probe (used-map lookups and
+// the judgement for every outcome of the pair ahead) and check (pick by the
+// keeps, used-map update, work bank write). The record is copied from the
+// work bank at publish, so it holds while the next event merges.
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -71,9 +72,9 @@ module seed_merger import seeder_pkg::*; (
   endfunction
 
   // Pairs to run: as many as the limit allows, at most 16. Pairs past the
-  // last seed hold no valid seed and keep nothing. Counting the seeds
-  // first would put three adders between the engines' counts and the order
-  // stage, whose depth then sets the depth that synthesis allows everywhere.
+  // last seed hold no valid seed and keep nothing. The seeds are not counted
+  // first, because three adders from the engines' counts to the pair count
+  // set the depth to which synthesis then maps every other path.
   logic [4:0] pairs_left;
   logic       ordering;
 
@@ -83,7 +84,7 @@ module seed_merger import seeder_pkg::*; (
     if (rst)
       pairs_left <= '0;
     else if (start)
-      pairs_left <= (pair_limit > 5'(PAIRS)) ? 5'(PAIRS - 1) : pair_limit - 5'd1;
+      pairs_left <= (pair_limit > 5'(PAIRS)) ? 5'(PAIRS - 1) : (pair_limit == 5'd0) ? 5'd0 : pair_limit - 5'd1;
     else if (ordering)
       pairs_left <= pairs_left - 5'd1;
 
@@ -107,11 +108,10 @@ module seed_merger import seeder_pkg::*; (
     left_work = (total > 7'(examined)) ? 8'(total - 7'(examined)) : 8'd0;
   end
 
-  // order stage
-  // The stage keeps the keys of the four entries from each list's head on,
-  // and the order between the heads (ahead) and from each list's second
-  // entry to the other heads (next_ahead), both worked out a cycle early from
-  // the keys. A start takes all of it from the inputs instead.
+  // Order stage. It keeps the keys of the four entries from each list's
+  // head on, and the order between the heads (ahead) and from each list's
+  // second entry to the other heads (next_ahead), both worked out a cycle
+  // early from the keys. A start takes all of it from the inputs instead.
   key_t       keys [ENGINES][4];
   logic [5:0] fetch [ENGINES];
   logic       ahead [ENGINES][ENGINES];
@@ -124,13 +124,10 @@ module seed_merger import seeder_pkg::*; (
   logic [3:0] step_one, step_two;
   logic       first_valid, second_valid;
 
-  // At a start the keys and the order come straight from the lists. The
-  // paths from the engines' registers through them are not timed out of
-  // context, and they are kept as signals of their own so that their depth
-  // does not set the depth that synthesis allows everywhere else.
-  (* keep *) key_t list_keys [ENGINES][4];
-  (* keep *) logic list_ahead [ENGINES][ENGINES];
-  (* keep *) logic list_next_ahead [ENGINES][ENGINES];
+  // at a start the keys and the order come straight from the lists
+  key_t list_keys [ENGINES][4];
+  logic list_ahead [ENGINES][ENGINES];
+  logic list_next_ahead [ENGINES][ENGINES];
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
