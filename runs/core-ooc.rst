@@ -7,7 +7,7 @@ full design. Both were built with yosys 0.69 (``read_slang``,
 ``synth_ecp5 -nowidelut``) and nextpnr-ecp5 0.11.1 (``--85k --package
 CABGA554 --speed 7 --out-of-context --placer static --freq 107``).
 ``make core-ooc`` repeats the runs into ``build/core/ooc/`` and fails when a
-unit misses 107 MHz, which the merger does.
+unit misses 107 MHz, which the merger still does.
 
 Results
 -------
@@ -17,24 +17,22 @@ Unit       LUT4   FF     DPR16X4  COMB cells   Fmax (MHz)  Worst path
 =========  =====  =====  =======  ===========  ==========  =========================================
 router     8050   1756   840      13200 (15%)  112.5       slice stage: captured wire number to a
                                                            queue rank
-merger     17793  4779   0        18459 (22%)  76.3        check stage: registered lookup bits
-                                                           through both keeps to the slot
-                                                           position, 13.1 ns
+merger     10280  5113   0        10566 (12%)  90.8        probe stage: decoded hit IDs through
+                                                           the used-map lookup into the
+                                                           judgement, 11.0 ns
 =========  =====  =====  =======  ===========  ==========  =========================================
 
 ::
 
     hit_router:  Info: Max frequency for clock 'clk': 112.46 MHz (PASS at 107.00 MHz)
-    seed_merger: Warning: Max frequency for clock 'clk': 76.27 MHz (FAIL at 107.00 MHz)
+    seed_merger: Warning: Max frequency for clock 'clk': 90.83 MHz (FAIL at 107.00 MHz)
 
-The router passes at 107 MHz. The merger fails it and now the 80 MHz core
-clock as well (13.1 ns on a 12.5 ns period). The previous version, placed
-again with the same options, still gives 85.43 MHz, so the loss comes with
-the merge changes below, although its worst path is the check stage, whose
-logic they did not change. The merger has no margin at 80 MHz and needs
-work before the engines and the rest of the design share the fabric. COMB cells include the LUTs that
-nextpnr spends on the write ports of distributed RAM. The router's 840
-DPR16X4 hold the queue entries, five banks of 8 x 25 bits per queue.
+Both lines and the table come from ``make core-ooc`` at ``6ddc2d4``. The
+router passes at 107 MHz. The merger now clears the 80 MHz core clock with
+margin but still misses 107 MHz, and it is a little over half its former
+size (section "Merger restructure" below). COMB cells include the
+LUTs that nextpnr spends on the write ports of distributed RAM. The router's
+840 DPR16X4 hold the queue entries, five banks of 8 x 25 bits per queue.
 
 Router
 ------
@@ -135,15 +133,104 @@ enable, where the head now also cleared at the variable last pair), and
 the third took the pair count off the head enables. Its worst path is the
 check stage again.
 
+Merger restructure
+------------------
+
+We rebuilt the merger for size and depth. Its ports, its latency and every
+result stay as they were: ``make core-units`` passes, and so does ``make
+tb-ci`` (A nominal, B nominal, A transmit reset, every output bit and a
+latency of 950 bits on every event). The run record "Area study" put 31% of
+the merger's gate cells in the eight 16-to-1 head multiplexers of 72 bits
+and another large share in the 192-bit hit masks. The changes are these:
+
+* Each engine list is read in its even and odd entries through one-hot
+  positions. A head and the entry after it always fall in different halves,
+  so the two reads per engine are 8-to-1 instead of 16-to-1. The order stage
+  holds the keys of four entries per list and the order between the heads,
+  worked out a cycle early. Two picks move two lists by (0, 0), (1, 0),
+  (1, 1) or (2, 0) in some order, so ten key comparisons per pair of lists
+  cover every outcome.
+* The select stage decodes the pair's hit IDs into a row of 16 IDs and a
+  column, and compares them with the pair a stage ahead and with each other.
+  The used-map lookups in the probe stage are AND-OR trees over the decoded
+  IDs, about half as deep as multiplexers on the binary IDs.
+* The probe stage judges each seed for the four keep patterns of the pair
+  ahead, and the check stage only picks by the keeps. The slot count adds
+  the registered keeps, so the keeps reach no adder.
+* The kept words go into a work bank of 32 slots. The two slots a pair may
+  write always differ in parity, so each half of the bank takes one word
+  per cycle and no slot needs a multiplexer. The bank is copied to the
+  record at ``publish``, which clears the slots past the count.
+* The merge runs as many pairs as the limit allows, at most 16. Pairs past
+  the last seed hold no valid seed and keep nothing. The left-out count is
+  worked out from the counts held at the start.
+
+The last change mattered more than its size suggests. While it recovers
+area, ABC9 lets every path of the module grow to the delay of the deepest
+one, and that path ran from the engines' counts through three adders to the
+pair count, a path that nextpnr does not time out of context. The mapping
+delay in the synthesis log fell from 5921 ps to 4847 ps without it, and the
+probe stage went from 12 to 10 LUT levels.
+
+An earlier restructure that was never committed, with one-hot list reads
+and a record copied at ``publish``, passed the merger testbench but placed
+at 64.9 MHz. Its count came from a priority encoder on the one-hot
+slot position and cleared the record's slots through it (15.4 ns). We kept
+its order stage and list reads and replaced its check stage and record.
+
+===================================================  =====  =====  =====  ==========  ==========
+Merger                                               LUT4   CCU2C  FF     LUT4 sites  Fmax (MHz)
+===================================================  =====  =====  =====  ==========  ==========
+before, ``dd6c2e0``                                  17793  187    4779   18167       76.3
+one-hot reads, record copied at publish              12749  82     4842   12913       64.9
+parity-written bank, AND-OR lookups                  10468  146    5151   10760       88.0
+judgement in the probe stage, ``78aa637``            10504  88     5119   10680       84.1
+comparisons in the select stage, pairs from the      10296  83     5113   10462       93.1
+limit, ``7579441``
+after, ``6ddc2d4``                                   10280  82     5113   10444       90.8
+===================================================  =====  =====  =====  ==========  ==========
+
+LUT4 sites count a CCU2C as two LUT4, as in the area study, and nextpnr
+reports the same figure as "Total LUT4s". The last two rows are ``make
+core-ooc`` at the named commit. The others are the same yosys and nextpnr
+commands run on the merger file alone (the file at ``dd6c2e0`` for the
+before row, which matches the results table before this round). Every row
+was placed once with nextpnr's default seed, so the order of the rows
+between 84 and 88 MHz says little, and only the last two steps are clear
+gains. The last two differ only in the handling of a pair limit of 0 and
+in attributes that did not change the mapping, so their 2.3 MHz apart is
+the spread of a single placement.
+
+Synthesis runs with parts taken out show where the remaining area is. The
+list reads take 2,882 LUT4 and the comparisons 1,174 (run on the
+parity-written version), and twelve lookups synthesized alone take 1,971
+LUT4 with their ID decoders. The area study's estimate of 4,000 sites for
+the merger assumed that the engines keep their lists in LUT RAM, which
+changes the engine-to-merger interface. With the lists in the engines'
+result registers the reads alone come near that figure, so the merger
+cannot reach it on its own.
+
+The worst path is now the probe stage, from the decoded hit IDs through the
+used-map lookup into the judgement, 10 LUT levels of which routing takes
+about four fifths. Moving the judgement back into the check stage puts it
+into the loop from one pair's keeps to the next (87.0 and 88.0 MHz in the
+two runs with it there), and a fifth stage would put the last check after
+core cycle 151. The next candidates are a shallower start path through the
+order stage, now the deepest path of the module, and a split of the
+judgement between the probe and check stages.
+
 Not checked
 -----------
 
 Out of context, nextpnr times only register to register paths, so the paths
 from the receivers' registers into the router's capture stage and from the
 engines' result registers into the merger's order stage are not timed here.
-The order stage reads the engines' bucket fields combinationally in its
-first cycle. Each run used one placer seed, and of the merger changes above
-only the first reached 80 MHz. The merger takes 18459 COMB
-cells, most of them in the eight 16-to-1 head multiplexers of 72 bits and
-the two banks of 32 words. Whether the core fits next to four engines has
-not been checked.
+The order stage reads the engines' bucket and count fields combinationally
+in its first cycle, through the key comparisons and the pick to the order
+registers (12 LUT levels in the mapped netlist). In the full design that
+path starts at the engines' result registers and the merge start, and it
+is likely to be the merger's worst. Each run used one placer seed. The
+merger still misses 107 MHz. The merge testbench drives only a pair limit
+of 16, so the shorter limits of late engines are covered only by the
+top-level cases. Whether the core fits next to four engines has not been
+checked.
