@@ -51,5 +51,17 @@ engine-ooc:
 engine-ooc-A engine-ooc-B: engine-ooc-%:
 	tests/engine/ooc.sh $* $(ENGINE_BUILD)/ooc_$* $(ENGINE_TABLES)
 
+# synthesis alone with the units kept apart, LUT4 sites per unit and in all; the ranker
+# is also placed alone, because the whole engine does not get through placement
+.PHONY: engine-area engine-area-A engine-area-B engine-rank-ooc
+engine-area: engine-area-A engine-area-B
+
+engine-area-A engine-area-B: engine-area-%:
+	tests/engine/area.sh $* seeding_engine $(ENGINE_BUILD)/area_$* rtl $(ENGINE_TABLES)
+
+engine-rank-ooc:
+	tests/engine/ooc_part.sh A engine_rank $(ENGINE_BUILD)/ooc_rank_A
+	$(PYTHON) tests/engine/ooc_summary.py $(ENGINE_BUILD)/ooc_rank_A
+
 CI_TARGETS   += engine-test engine-vectors
 FULL_TARGETS += engine-ooc

@@ -306,6 +306,104 @@ the window tests start at the bin memory outputs, and the keep-four stage
 and the match reduction each hold one more level than before. None of these
 paths has been placed yet.
 
+Ranker area
+-----------
+
+The ranker of the section Result time is also much smaller, because it no
+longer keeps a rank for each of 64 stored seeds. Before, every arriving seed
+was compared with all 64 keys in two directions, four picks a cycle searched
+the 64 ranks, the seed store was copied in LUT RAM once per pick and line
+unit to give the read ports, and four seeds a cycle were compared with all 16
+accepted seeds. Now an arriving seed is compared with the 16 keys of the list
+only, and the list is read at fixed places. A group is compared with the
+first eight accepted seeds, which are all that can be ahead of the group
+before it, with the group ahead and within itself, 360 hit ID comparators in
+all.
+
+We measured the ranker alone with yosys (no placement), at ``STEP`` 4 as the
+engine uses it:
+
+::
+
+    AREA_PARAMETERS="-G STEP=4" tests/engine/area.sh <A|B> engine_rank <folder> <source folder>
+
+The script runs ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut
+-noflatten`` and gives LUT4 sites as in the run record "Area study" (LUT4
+plus two per CCU2C plus six per DPR16X4). The sources were those of commit
+``dd6c2e0`` (before), ``9998de3`` (the first list ranker) and the commit
+that brought this section (final, with the timing changes below).
+
+===========  =======  ======  =====  =======  ======  ======
+Ranker       LUT4     CCU2C   FF     DPR16X4  Sites   Change
+===========  =======  ======  =====  =======  ======  ======
+A, before    15,491   791     4,272  608      20,721
+A, 9998de3   11,096   211     4,145  0        11,518  -44%
+A, final     11,992   262     4,045  0        12,516  -40%
+B, before    23,372   1,434   4,666  1,216    33,536
+B, 9998de3   15,329   400     4,145  0        16,129  -52%
+B, final     17,299   453     4,045  0        18,205  -46%
+===========  =======  ======  =====  =======  ======  ======
+
+The figures before are larger than the 14,114 sites of the run record "Area
+study", which measured an older commit with a 32-seed store. The flip-flop
+count stays, because the list of 16 seeds (1,296), the accepted seeds (1,184)
+and the results (1,184) are all registers. The logic was not split further.
+We expect the list's insertion to be its largest item, because every place
+takes one of up to ``2L + 1`` seeds of 81 bits, and that is where B differs
+from A.
+
+The proposal of the run record "Area study" examines two seeds a cycle from
+a (bucket, queue index) bit matrix and checks them against a 192-bit used-hit
+map. It would need eight cycles and a pipeline after the last seed, where
+the result time leaves five, so we did not build it. Its map lookups would
+also not be cheap without wide LUTs: a 192-to-1 multiplexer is about 190
+LUT4 when every LUT4 holds one 2-to-1 multiplexer, and four seeds a cycle
+need 24 lookups.
+
+The ranker was placed alone at 107 MHz with ``make engine-rank-ooc``
+(``tests/engine/ooc_part.sh``, variant A). We did not run the whole engine,
+because ``make engine-ooc`` had not got past ABC9 within 50 minutes for the
+revised engine (section Results), and the yosys run of the engine alone with
+its parts kept apart was still in ABC9 after 70 minutes here, at about 14
+minutes per circle lane, when we stopped it. So the engine has no area or
+timing figure after these changes.
+
+The first list ranker reached 37.5 MHz. Its worst path ran from the group
+counter through the four acceptance steps and the adder of the accepted
+count into the place select of the result registers. Two changes brought it
+to 54.5 MHz. Every member's answer is now formed for each set of accepted
+members ahead of it, so the chain through a group is one multiplexer per
+member. The group being decided joins the next group's conflicts at the
+register instead of at the start of the next cycle, and a place's bank is
+found from its rank among the group's accepted seeds against a value
+prepared from the registered count.
+
+================  =======  ======  =====  =====  ===============================
+Ranker, A         LUT4     CCU2C   FF     MHz    Worst path
+================  =======  ======  =====  =====  ===============================
+``9998de3``       11,096   211     4,145  37.5   group counter, acceptance
+                                                 chain, accepted count's adder,
+                                                 result registers
+final             11,992   262     4,045  54.5   group counter, member valid,
+                                                 acceptance chain, place write
+                                                 compare, accepted list
+================  =======  ======  =====  =====  ===============================
+
+::
+
+    Info: Max frequency for clock 'clk': 54.46 MHz (FAIL at 107.00 MHz)
+     0.46  group_next (register)
+     9.97  acceptance of the group's last member
+    12.62  accepted count
+    18.36  accepted list (setup)
+
+The ranker of ``dd6c2e0`` was not placed. The ranker of the first rules
+reached 82.8 MHz placed alone (section Results), so the list ranker is
+slower than that and well below the 80 MHz core clock. The next
+cuts are the place writes, which can be prepared for every count of
+accepted members, and group 0, which compares within itself in its own
+cycle.
+
 Open points
 -----------
 
@@ -316,6 +414,9 @@ Open points
 - The result time meets the 18 cycles of the unit interface with no margin,
   and the deeper stages of the pairs and the line unit that bought it have
   not been placed.
+- The list ranker reaches 54.5 MHz alone, below the 80 MHz core clock.
+- The engine's area after these changes is not known, because its
+  synthesis did not finish in the time we gave it.
 - The schedule's fit test and priority encoders over 64 entries, the queue
   copy per line unit and the second set of layer 1 and layer 5 banks per
   line unit were added for the revised rules and have not been timed or

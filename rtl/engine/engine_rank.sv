@@ -162,7 +162,7 @@ module engine_rank import seeder_pkg::*; #(
   logic [5:0]  within_group [STEP][STEP];
   logic [5:0]  ahead_group [STEP][STEP];
   logic [5:0]  taken_conflict [STEP];
-  logic        accepted_ahead [STEP];
+  logic [STEP-1:0] accept;
 
   // accepted seeds so far, their hits with the removed stereo hits marked absent
   logic [4:0]   taken_count;
@@ -190,62 +190,91 @@ module engine_rank import seeder_pkg::*; #(
   always_ff @(posedge clk) begin
     look_seed       <= look;
     look_seed_valid <= look_valid;
-    for (int i = 0; i < STEP; i++) begin
-      logic [5:0] used;
-      used = '0;
-      for (int t = 0; t < TAKEN_CHECKED; t++)
-        if (5'(t) < taken_count)
-          used = used | shared(taken_ids[t], look[i].ids);
-      taken_conflict[i] <= used;
-      for (int j = 0; j < STEP; j++) begin
-        ahead_group[i][j]  <= shared(member[j].ids, look[i].ids);
+    for (int i = 0; i < STEP; i++)
+      for (int j = 0; j < STEP; j++)
         within_group[i][j] <= (j < i) ? shared(look[j].ids, look[i].ids) : 6'd0;
-      end
-    end
   end
 
-  // acceptance within the group, member by member
-  logic        accept [STEP];
-  logic [5:0]  used_hits [STEP];
-  logic [4:0]  target [STEP];
-  logic [4:0]  taken_after;
-  logic [STEP-1:0] bank_write;
-  logic [3:0]  bank_bucket [STEP];
-  hit_id_t [5:0] bank_ids [STEP];
-  logic [21:0] bank_fields [STEP];
+  // The group being decided joins the next group's conflicts at the register, so that its
+  // acceptance chain ends there and does not run on into the next cycle's.
+  logic [5:0] earlier_conflict [STEP];
 
-  always_comb begin
-    logic [4:0] slot;
-    slot = taken_count;
+  always_comb
+    for (int i = 0; i < STEP; i++) begin
+      earlier_conflict[i] = '0;
+      for (int t = 0; t < TAKEN_CHECKED; t++)
+        if (5'(t) < taken_count)
+          earlier_conflict[i] = earlier_conflict[i] | shared(taken_ids[t], look[i].ids);
+      for (int j = 0; j < STEP; j++)
+        ahead_group[i][j] = shared(member[j].ids, look[i].ids);
+    end
+
+  always_ff @(posedge clk)
     for (int i = 0; i < STEP; i++) begin
       logic [5:0] used;
-      used = '0;
-      if (group != '0) begin
-        used = taken_conflict[i];
-        for (int j = 0; j < STEP; j++)
-          if (accepted_ahead[j])
-            used = used | ahead_group[i][j];
-      end
-      for (int j = 0; j < i; j++)
+      used = earlier_conflict[i];
+      for (int j = 0; j < STEP; j++)
         if (accept[j])
-          used = used | ((group == '0) ? within_next[i][j] : within_group[i][j]);
-      used_hits[i] = used;
-      accept[i]    = active && member_valid[i] && acceptable(used);
-      target[i]    = slot;
-      if (accept[i])
-        slot = slot + 5'd1;
+          used = used | ahead_group[i][j];
+      taken_conflict[i] <= used;
     end
-    taken_after = slot;
 
-    // accepted seeds land in consecutive places, so place mod STEP picks one member
+  // Acceptance within the group. Every member's answer is formed for each set of accepted
+  // members ahead of it and then picked by their answers, so the chain through the group is
+  // one multiplexer per member. Accepted seeds land in consecutive places, so a place takes
+  // the accepted member of its rank, and the rank of a place mod STEP picks its bank.
+  localparam int SETS = 1 << STEP;
+
+  logic [5:0]      base_hits [STEP];
+  logic [SETS-1:0] answer [STEP];
+  logic [5:0]      used_hits [STEP];
+  logic [4:0]      accepted_number;
+  logic [3:0]      bank_bucket [STEP];
+  hit_id_t [5:0]   bank_ids [STEP];
+  logic [21:0]     bank_fields [STEP];
+
+  // rank among the group's accepted seeds that lands in each bank
+  logic [4:0] bank_rank [STEP];
+
+  always_comb
+    for (int b = 0; b < STEP; b++)
+      bank_rank[b] = 5'((b + STEP - int'(taken_count) % STEP) % STEP);
+
+  always_comb begin
+    logic [STEP-1:0] accepted_set;
+    for (int i = 0; i < STEP; i++) begin
+      base_hits[i] = (group != '0) ? taken_conflict[i] : 6'd0;
+      for (int set = 0; set < SETS; set++) begin
+        logic [5:0] used;
+        used = base_hits[i];
+        for (int j = 0; j < i; j++)
+          if (set[j])
+            used = used | ((group == '0) ? within_next[i][j] : within_group[i][j]);
+        answer[i][set] = (set >> i) == 0 && active && member_valid[i] && acceptable(used);
+      end
+    end
+
+    accepted_set = '0;
+    for (int i = 0; i < STEP; i++) begin
+      accept[i]       = answer[i][accepted_set];
+      accepted_set[i] = accept[i];
+      used_hits[i]    = base_hits[i];
+      for (int j = 0; j < i; j++)
+        if (accepted_set[j])
+          used_hits[i] = used_hits[i] | ((group == '0) ? within_next[i][j] : within_group[i][j]);
+    end
+    accepted_number = 5'(ones(128'(accepted_set)));
+
     for (int b = 0; b < STEP; b++) begin
-      bank_write[b]  = 1'b0;
       bank_bucket[b] = '0;
       bank_ids[b]    = '0;
       bank_fields[b] = '0;
-      for (int i = 0; i < STEP; i++)
-        if (accept[i] && target[i] % STEP == b) begin
-          bank_write[b]  = 1'b1;
+    end
+    for (int i = 0; i < STEP; i++) begin
+      logic [4:0] rank;
+      rank = 5'(ones(128'(accepted_set & STEP'((1 << i) - 1))));
+      for (int b = 0; b < STEP; b++)
+        if (accept[i] && rank == bank_rank[b]) begin
           bank_bucket[b] = bank_bucket[b] | member[i].bucket;
           for (int k = 0; k < 6; k++)
             bank_ids[b][k] = bank_ids[b][k] | (used_hits[i][k] ? 8'd255 : member[i].ids[k]);
@@ -254,19 +283,23 @@ module engine_rank import seeder_pkg::*; #(
     end
   end
 
+  // places from the accepted count on, prepared from the registered count
   logic [RANK_MAX-1:0] place_write;
+  logic [RANK_MAX-1:0] place_kept;
 
   always_comb
-    for (int p = 0; p < RANK_MAX; p++)
-      place_write[p] = bank_write[p % STEP] && 5'(p) >= taken_count && 5'(p) < taken_after;
+    for (int p = 0; p < RANK_MAX; p++) begin
+      logic [5:0] offset;
+      offset = 6'(p) - 6'(taken_count);
+      place_kept[p]  = 5'(p) < taken_count;
+      place_write[p] = !offset[5] && offset < 6'(accepted_number);
+    end
 
   always_ff @(posedge clk) begin
     if (rst || load)
       taken_count <= '0;
     else if (active)
-      taken_count <= taken_after;
-    for (int i = 0; i < STEP; i++)
-      accepted_ahead[i] <= accept[i];
+      taken_count <= taken_count + 5'(accepted_number);
     for (int p = 0; p < RANK_MAX; p++)
       if (place_write[p]) begin
         taken_bucket[p] <= bank_bucket[p % STEP];
@@ -284,7 +317,7 @@ module engine_rank import seeder_pkg::*; #(
       for (int p = 0; p < RANK_MAX; p++)
         accepted_seed[p] <= '0;
     end else if (load) begin
-      accepted_count <= taken_after;
+      accepted_count <= taken_count + 5'(accepted_number);
       for (int p = 0; p < RANK_MAX; p++) begin
         engine_seed_t s;
         logic [3:0]    bucket;
@@ -294,7 +327,7 @@ module engine_rank import seeder_pkg::*; #(
         ids    = place_write[p] ? bank_ids[p % STEP] : taken_ids[p];
         fields = place_write[p] ? bank_fields[p % STEP] : taken_fields[p];
         s = '0;
-        if (5'(p) < taken_after) begin
+        if (place_kept[p] || place_write[p]) begin
           s.bucket = bucket;
           s.ids    = ids;
           s.word   = {ids[0], ids[1], ids[2], fields[21:5], 2'(ENGINE), fields[4:0]};
