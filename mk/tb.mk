@@ -18,7 +18,7 @@ TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits t
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 # The two B cases in which an engine reports too late for the merge stay out
 # of CI until the engine meets its result time.
-TB_CI_CASES := $(TB_CASES_A) $(filter-out top_B_truncated top_B_misaligned_lane,$(TB_CASES_B))
+TB_CI_CASES := $(TB_CASES_A) $(TB_CASES_B)
 
 .PHONY: tb-A tb-B tb-ci tb-selftest tb-loopback tb-check-selftest tb-cases-fresh tb-xcheck tb-netlist
 
