@@ -174,12 +174,14 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // A marker less than a slot after the previous one has cut that slot short.
   // Its event is dropped by the core, and its frame would overlap the frame
   // of the new slot, so it is taken out of the schedule.
+  // The due time is compared a cycle early into entry_match, so an entry holds
+  // its due time minus one, and a new entry clears its match.
   localparam int FRAME_DELAY = 216;
   localparam int SLOT_LINK_CYCLES = 72;
 
   logic [8:0] link_time;
   logic [6:0] slot_cycle;
-  logic [3:0] entry_armed, entry_pending;
+  logic [3:0] entry_armed, entry_pending, entry_match;
   logic [8:0] entry_due [4];
   logic [3:0] entry_tag [4];
   logic [2:0] entry_phase [4];
@@ -194,13 +196,15 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     link_time <= link_time + 1'b1;
     slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
     schedule <= 1'b0;
-    for (int i = 0; i < 4; i++)
-      if (entry_pending[i] && entry_due[i] == link_time) begin
+    for (int i = 0; i < 4; i++) begin
+      entry_match[i] <= entry_due[i] == link_time;
+      if (entry_pending[i] && entry_match[i]) begin
         entry_pending[i] <= 1'b0;
         schedule <= 1'b1;
         schedule_tag <= entry_tag[i];
         schedule_phase <= entry_phase[i];
       end
+    end
     if (new_marker) begin
       if (slot_cycle < 7'(SLOT_LINK_CYCLES)) entry_pending[cut_tag[1:0]] <= 1'b0;
       if (!entry_armed[earlier_tag[1:0]]) begin
@@ -210,7 +214,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       end
       entry_armed[tag_sample[1:0]] <= 1'b1;
       entry_pending[tag_sample[1:0]] <= 1'b1;
-      entry_due[tag_sample[1:0]] <= link_time + 9'(FRAME_DELAY);
+      entry_due[tag_sample[1:0]] <= link_time + 9'(FRAME_DELAY - 1);
+      entry_match[tag_sample[1:0]] <= 1'b0;
       entry_tag[tag_sample[1:0]] <= tag_sample;
       entry_phase[tag_sample[1:0]] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
     end
@@ -291,7 +296,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        schedule_append;
   logic [3:0]  schedule_remainder;
 
-  assign append = anchored && remainder < 4'd4;
   assign schedule_remainder = {schedule_phase, 1'b0};
   assign schedule_append = schedule_remainder < 4'd4;
 
@@ -343,9 +347,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   seed_word_t  current_seed [LANES];
   logic [3:0]  lane_word [LANES];
 
-  // symbol to append next
-  logic [7:0] symbol_byte [LANES];
-  logic       symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
+  // kind of the symbol to append next
+  logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
 
   // The kind of the next symbol is kept in registers, updated at each append.
   // The seed position moves on as soon as its group has started, so the group
@@ -362,20 +365,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     symbol_is_seed = in_frame && !frame_next && kind_seed;
     symbol_starts_seed = in_frame && !frame_next && kind_seed_start;
     symbol_is_crc = in_frame && !frame_next && kind_crc;
-    for (int i = 0; i < LANES; i++) begin
-      if (frame_next)
-        symbol_byte[i] = K27_7;
-      else if (!in_frame)
-        symbol_byte[i] = K28_5;
-      else if (symbol_is_header)
-        symbol_byte[i] = record_present ? record_byte[i] : flushed_byte[i];
-      else if (symbol_starts_seed)
-        symbol_byte[i] = group_data[48 * i + 40 +: 8] & {8{frame_valid}};
-      else if (symbol_is_seed)
-        symbol_byte[i] = current_seed[i][47:40];
-      else
-        symbol_byte[i] = lane_crc[i] ^ {8{crc_invert}};
-    end
   end
 
   // framing
@@ -424,18 +413,26 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
-  // gearbox
+  // Gearbox. The append is decided a cycle ahead into a register, because it
+  // enables most of the symbol state.
   always_ff @(posedge sclk) begin
-    if (anchored) remainder <= (append ? remainder + 4'd10 : remainder) - 4'd4;
+    logic       anchored_next;
+    logic [3:0] remainder_next;
+    anchored_next = anchored;
+    remainder_next = remainder;
+    if (anchored) remainder_next = (append ? remainder + 4'd10 : remainder) - 4'd4;
     if (schedule) begin
-      anchored <= 1'b1;
+      anchored_next = 1'b1;
       if (!anchored || remainder != schedule_remainder)
-        remainder <= (schedule_append ? schedule_remainder + 4'd10 : schedule_remainder) - 4'd4;
+        remainder_next = (schedule_append ? schedule_remainder + 4'd10 : schedule_remainder) - 4'd4;
     end
     if (tx_rst) begin
-      anchored <= 1'b0;
-      remainder <= '0;
+      anchored_next = 1'b0;
+      remainder_next = '0;
     end
+    anchored <= anchored_next;
+    remainder <= remainder_next;
+    append <= anchored_next && remainder_next < 4'd4;
   end
 
   // Each symbol is encoded up to its running disparity in the cycle before it
@@ -444,23 +441,39 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // encoded into a register of its own beforehand, and only a multiplexer
   // sits in front of encoded_split. The next seed byte and the CRC are taken
   // at the append before theirs, so they hold still until they are used.
+  //
+  // The bytes that can follow a seed symbol and the CRC that follows symbol 25
+  // are worked out in every cycle from registers that change only at an
+  // append, and the append takes the values of the cycle before. That cycle
+  // has no append, so the values are those of the append itself. The checks
+  // at the end of the module compare them in simulation.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [16:0] encoded_split;
     logic [16:0] split_header, split_flushed, split_group, split_seed, split_crc;
+    logic [16:0] split_after_start, split_after_seed;
     logic [10:0] encoded;
     logic [7:0]  encoded_byte;
+    logic [7:0]  crc_ahead = '0;
     logic [13:0] filled;
 
+    // The header is encoded from record_byte, a cycle behind it. The header
+    // word of a frame is written at least three link cycles before
+    // record_present can pick it, so both cycles see the same word.
     always_ff @(posedge sclk) begin
-      logic [64:0] header;
-      header = header_memory[frame_tag[1:0]];
-      split_header <= encode_split(1'b0, {header[40 + 3 * i +: 3], header[5 * i +: 5]});
+      split_header <= encode_split(1'b0, record_byte[i]);
       split_flushed <= encode_split(1'b0, {3'b000, flushed_word[5 * i +: 5]});
       split_group <= encode_split(1'b0, group_data[48 * i + 40 +: 8]);
+      split_after_start <= encode_split(1'b0, group_data[48 * i + 32 +: 8]);
+      split_after_seed <= encode_split(1'b0, current_seed[i][39:32]);
+      // The initial value of crc_ahead keeps Yosys from merging it into the
+      // encoder's ROM as an address register, which would put the CRC and
+      // the table back into one cycle.
+      crc_ahead <= crc8_byte(lane_crc[i], current_seed[i][47:40]) ^ {8{crc_invert}};
       if (append) begin
-        split_seed <= encode_split(1'b0, symbol_starts_seed ? group_data[48 * i + 32 +: 8] & {8{frame_valid}}
-                                                            : current_seed[i][39:32]);
-        split_crc <= encode_split(1'b0, crc8_byte(lane_crc[i], encoded_byte) ^ {8{crc_invert}});
+        if (!kind_seed_start)  split_seed <= split_after_seed;
+        else if (frame_valid)  split_seed <= split_after_start;
+        else                   split_seed <= SPLIT_ZERO;
+        split_crc <= encode_split(1'b0, crc_ahead);
       end
 
       if (frame_next)               encoded_split <= SPLIT_START;
@@ -469,7 +482,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       else if (kind_seed_start)     encoded_split <= frame_valid ? split_group : SPLIT_ZERO;
       else if (kind_seed)           encoded_split <= split_seed;
       else                          encoded_split <= split_crc;
-      encoded_byte <= symbol_byte[i];
+
+      // the byte that the CRC takes at the next header or seed append
+      if (frame_next)               encoded_byte <= K27_7;
+      else if (kind_header)         encoded_byte <= record_present ? record_byte[i] : flushed_byte[i];
+      else if (kind_seed_start)     encoded_byte <= group_data[48 * i + 40 +: 8] & {8{frame_valid}};
+      else                          encoded_byte <= current_seed[i][47:40];
     end
 
     if (i == 0) begin : g_present
@@ -491,12 +509,16 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         lane_bits[i] <= '0;
         lane_word[i] <= '0;
       end
+      // The CRC and the seed shift register take the kind alone as enable,
+      // to keep in_frame and frame_next off their wide enables. Outside a
+      // frame they may take any value, because a frame's header restarts the
+      // CRC and each seed group reloads the shift register before use.
       if (append) begin
         lane_rd[i] <= encoded[10];
-        if (symbol_is_header)    lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
-        else if (symbol_is_seed) lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
-        if (symbol_starts_seed)  current_seed[i] <= {group_data[48 * i +: 40] & {40{frame_valid}}, 8'h00};
-        else if (symbol_is_seed) current_seed[i] <= {current_seed[i][39:0], 8'h00};
+        if (kind_header)         lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
+        else if (kind_seed)      lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
+        if (kind_seed_start)     current_seed[i] <= {group_data[48 * i +: 40] & {40{frame_valid}}, 8'h00};
+        else if (kind_seed)      current_seed[i] <= {current_seed[i][39:0], 8'h00};
       end
       if (tx_rst) lane_rd[i] <= 1'b0;
     end
@@ -508,6 +530,34 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   end
 
 `ifndef SYNTHESIS
+  // an entry comes due exactly FRAME_DELAY link cycles after its marker
+  logic [8:0] entry_marked [4];
+
+  always_ff @(posedge sclk) begin
+    if (new_marker) entry_marked[tag_sample[1:0]] <= link_time;
+    for (int i = 0; i < 4; i++)
+      if (entry_pending[i] && entry_match[i] != (9'(link_time - entry_marked[i]) == 9'(FRAME_DELAY)))
+        $error("link_tx: schedule entry %0d due at the wrong time", i);
+  end
+
+  // the values worked out a cycle ahead of an append must still hold at it
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_check
+    always_ff @(posedge sclk) begin
+      if (symbol_is_header && record_present && g_lane[i].split_header != encode_split(1'b0, record_byte[i]))
+        $error("link_tx: lane %0d header byte not settled", i);
+      if (append && symbol_is_seed) begin
+        if (!symbol_starts_seed && g_lane[i].split_after_seed != encode_split(1'b0, current_seed[i][39:32]))
+          $error("link_tx: lane %0d seed byte after symbol %0d not settled", i, frame_symbol);
+        if (symbol_starts_seed && frame_valid &&
+            g_lane[i].split_after_start != encode_split(1'b0, group_data[48 * i + 32 +: 8]))
+          $error("link_tx: lane %0d seed byte after symbol %0d not settled", i, frame_symbol);
+        if (frame_symbol == 5'd25 &&
+            g_lane[i].crc_ahead != (crc8_byte(lane_crc[i], g_lane[i].encoded_byte) ^ {8{crc_invert}}))
+          $error("link_tx: lane %0d CRC not settled before symbol 25", i);
+      end
+    end
+  end
+
   // every group sent with its record must have been written for that frame
   logic [5:0] group_stamp [16];
 
