@@ -25,27 +25,27 @@ holds two receive banks.
 ==============  ============  ======  ===  ========  ===============  ===============
 Module          TRELLIS_COMB  FF      EBR  LUT RAM   sclk (160 MHz)   clk_core (107)
 ==============  ============  ======  ===  ========  ===============  ===============
-link_rx_bank    8375          4827    6    12        161.0 MHz        154.4 MHz
-link_tx         5138          1883    0    117       129.9 MHz        111.4 MHz
+link_rx_bank    8432          4828    6    12        159.2 MHz        156.6 MHz
+link_tx         5610          2311    0    117       184.1 MHz        147.6 MHz
 ==============  ============  ======  ===  ========  ===============  ===============
 
-Both rows come from ``make link-ooc`` at commit ``17a7193``. The receive bank
-meets the 160 MHz target with seed 1, by 0.6 %, and the transmitter still
-misses it, so the target fails. Both meet the core target. The transmitter's
-figures are those of ``dd6c2e0``, because its source has not changed and the
-code package gained only functions it does not call. The two receive banks
-together take 16 750 of the 83 640 logic cells. The spread between seeds and
-small netlist changes is about 10 %, so a gain of a few percent from one seed
+Both rows come from ``make link-ooc`` at commit ``55e2abd``. The transmitter
+meets the 160 MHz target with seed 1 by 15 %, and the receive bank misses it
+by 0.5 %, so the target fails. Both meet the core target. The receive bank
+reached 161.0 MHz (8375 cells, 4827 FF) at ``17a7193``, and its reset change
+in ``ada209b`` brought it to the figures above. The two receive banks together
+take 16 864 of the 83 640 logic cells. The spread between seeds and small
+netlist changes is about 10 %, so a gain of a few percent from one seed
 decides nothing.
 
 The receive hit outputs come straight from the deskew RAM output registers
 through one valid gate. An out-of-context run does not time paths to the
 module ports, so that path into the hit router is left to the top level.
 
-The worst receive path now runs from ``fill_end``, the end tag of a cut slot,
-through the fill compare of one lane to the write data of its status store.
-The first route reaches across the bank, because ``fill_end`` feeds the fill
-logic of all twelve lanes:
+At ``17a7193`` the worst receive path ran from ``fill_end``, the end tag of a
+cut slot, through the fill compare of one lane to the write data of its status
+store. The first route reaches across the bank, because ``fill_end`` feeds the
+fill logic of all twelve lanes:
 
 ::
 
@@ -55,17 +55,21 @@ logic of all twelve lanes:
      setup  0.00  6.78 Source g_progress[8].status_store.0.0$DPRAM_COMB0.WD
   1.50 ns logic, 5.28 ns routing
 
-The worst transmit path runs from the byte of the last seed symbol through the
-CRC update and the encoder tables into ``split_crc``, seven LUT levels in one
-cycle:
+At ``55e2abd`` it lies inside one lane, from ``sym_valid`` through the frame
+step and the skip logic to ``hit_write``, five LUT levels and 6.28 ns (4.78 ns
+of it routing).
+
+The worst transmit path now runs through the frame schedule, from an entry's
+pending bit through the choice among the four entries and the marker's own
+entry to ``schedule_phase``, six LUT levels:
 
 ::
 
-  clk-to-q  0.46  0.46 Source g_lane[5].encoded_byte_TRELLIS_FF_Q_4.Q
-     logic  0.21  1.66 Source g_lane[5].split_crc_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_Z_D_LUT4_Z.F
-     logic  0.21  7.58 Source g_lane[5].split_crc_TRELLIS_FF_Q_15_DI_LUT4_Z_D_LUT4_B_Z_LUT4_Z_3.F
-     setup  0.00  7.70 Source g_lane[5].split_crc_TRELLIS_FF_Q_5.DI
-  1.92 ns logic, 5.78 ns routing
+  clk-to-q  0.46  0.46 Source entry_pending_TRELLIS_FF_Q.Q
+     logic  0.21  1.27 Source entry_tag[0]_LUT4_C_D_LUT4_Z.F
+     logic  0.21  5.31 Source schedule_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z.F
+     setup  0.00  5.43 Source schedule_phase_TRELLIS_FF_Q_2.DI
+  1.71 ns logic, 3.72 ns routing
 
 Cause and fix
 -------------
@@ -273,6 +277,133 @@ every deskew write. The first reworks the bank's reset and start logic and
 the second adds a link cycle to every deskew write, so neither was made
 here.
 
+Transmitter at 160 MHz
+----------------------
+
+At ``cb936f8`` the transmitter reached 128.9 MHz with seed 1. Its worst path
+ran from a lane's ``encoded_byte`` through ``crc8_byte`` and the encoder
+tables into ``split_crc``, seven LUT levels and 7.76 ns, 5.63 ns of it
+routing. As many levels lay in front of ``split_seed``, where the next seed
+byte was chosen between the group and the shift register and then encoded,
+and in the frame schedule, where four 9-bit due compares chose the tag and
+phase of the next frame.
+
+All of this was worked out in the cycle of an append from registers that had
+settled before it. Appends are two or three link cycles apart, and the
+registers they read change only at an append, so the cycle before an append
+sees the values of the append itself. We moved each of these steps into that
+cycle:
+
+* ``crc_ahead`` holds the CRC over ``lane_crc`` and the byte waiting in
+  ``current_seed``, inverted for a late group, and the append only encodes it
+  into ``split_crc``. The byte must come from ``current_seed`` and not from
+  ``encoded_byte``. ``encoded_byte`` is loaded in the cycle after an append,
+  so when the next append follows two cycles later it still holds the
+  previous symbol's byte in the cycle before. A loopback built with
+  ``encoded_byte`` there fails the CRC check below at 12.3 us.
+* ``split_after_seed`` and ``split_after_start`` hold the encoded byte that
+  follows a plain seed symbol and a group start, and the append picks one.
+* ``split_header`` is encoded from ``record_byte``, a cycle behind it, which
+  takes the header LUT RAM and the 2 ns route of ``frame_tag`` off the
+  encoder. A header word is written in the same core edge as its progress
+  step, and ``record_present`` sees that step only after the two synchroniser
+  stages and ``write_link``, so the word has been in the memory for at least
+  three link cycles when ``record_present`` picks it.
+* The schedule compares each due time a cycle early into ``entry_match``. An
+  entry therefore holds its due time minus one, and a new entry clears its
+  match.
+* ``append`` is a register set from the gearbox's next state, and the CRC and
+  ``current_seed`` take the symbol kind alone as their enable. ``in_frame``
+  and ``frame_next`` had reached the 384 enables of ``current_seed`` through
+  three LUT levels and a 2.2 ns route. Outside a frame these registers may
+  hold anything, because a header restarts the CRC and every group start
+  reloads ``current_seed`` before its bytes are used.
+* ``encoded_byte`` now carries only the byte for the CRC, so its multiplexer
+  lost the idle and CRC inputs.
+
+Yosys turns the encoder's tables into ROMs, and in the first placement it had
+merged ``crc_ahead``, whose only load is the encoder, into each lane's ROM as
+its address register (``merged address FF to cell``, eight times). That put
+the CRC and the table back into one cycle. ``crc_ahead`` now has an initial
+value, which Yosys does not move (``address FF has fully-defined init
+value``). The other table registers are output registers, which
+``memory_map`` puts back behind the table (``Extracted data FF``).
+
+The steps were placed with seed 1 and the options and clock file of ``make
+link-ooc``. Only the first and the last row are commits:
+
+======================================================  =========  ================================================
+Transmitter                                             sclk       worst path
+======================================================  =========  ================================================
+before, ``cb936f8``                                     128.9 MHz  ``encoded_byte`` to ``split_crc``, 7.76 ns
+CRC and next seed bytes a cycle ahead, due compare      158.1 MHz  ``in_frame`` to the ``current_seed`` enables,
+registered                                                         6.32 ns
+``crc_ahead`` with an initial value, ``append``         155.2 MHz  ``frame_tag`` through the header LUT RAM to
+registered                                                         ``split_header``, 6.44 ns
+header encoded from ``record_byte``                     161.4 MHz  ``frame_next`` to the ``current_seed`` enables,
+                                                                   6.20 ns
+enables from the symbol kind, ``55e2abd``               184.1 MHz  ``entry_pending`` to ``schedule_phase``, 5.43 ns
+======================================================  =========  ================================================
+
+The 155.2 MHz step does not undo the one before it. With ``crc_ahead`` kept
+in its stage and the enable registered, the header path became the worst one.
+
+The same netlists placed with seeds 2 and 3 (the ``make link-ooc`` command
+with ``--seed`` changed) give the figures below. The rows of ``cb936f8`` come
+from that commit's ``link_tx.sv`` synthesized with the ``make link-ooc``
+command:
+
+==============  ===========  =========  =========  =========  ============  ======
+Transmitter     clock        seed 1     seed 2     seed 3     TRELLIS_COMB  FF
+==============  ===========  =========  =========  =========  ============  ======
+``cb936f8``     sclk         128.9 MHz  123.2 MHz  126.1 MHz  5342          1971
+                clk_core     113.7 MHz  107.0 MHz  109.2 MHz
+``55e2abd``     sclk         184.1 MHz  180.9 MHz  174.8 MHz  5610          2311
+                clk_core     147.6 MHz  127.3 MHz  126.6 MHz
+==============  ===========  =========  =========  =========  ============  ======
+
+With seed 2 the worst path runs from ``group_data`` through the encoder into
+``split_group`` (5.53 ns) and with seed 3 from ``encoded_split`` through the
+running disparity and the gearbox shift into ``lane_bits`` (5.72 ns), five
+LUT levels each. The extra 340 flip-flops are the two encoded bytes and
+``crc_ahead`` of each lane.
+
+The pins carry the same bits as before. The loopback log of ``make
+link-test`` at ``55e2abd`` equals that of ``cb936f8`` except for run time,
+and ``make TB_JOBS=3 tb-ci`` passed all 22 cases at ``55e2abd`` (15 of
+variant A and 7 of B, every output bit and the latency checked). The
+transmitter checks its timing assumptions in both simulations, and a failed
+check stops the run:
+
+==================  ==========================================================
+Check               Compares
+==================  ==========================================================
+schedule            every pending entry comes due exactly 216 link cycles
+                    after its marker
+header byte         in every cycle in which the header is next and
+                    ``record_present`` is set, ``split_header`` with the
+                    encoded ``record_byte``
+seed bytes          at every seed append, ``split_after_seed`` or, in a frame
+                    with its record, ``split_after_start`` with the encoding
+                    of the append's own byte
+CRC                 at the append of symbol 25, ``crc_ahead`` with the CRC
+                    over ``lane_crc`` and ``encoded_byte``, inverted for a
+                    late group, which is what the append computed before
+==================  ==========================================================
+
+Each check was seen to fail once. Four altered copies of ``link_tx.sv``,
+none committed, were built into the loopback with the command of ``make
+link-loop``:
+
+======================================================  =====================================================  =========
+Alteration                                              First failure                                          At
+======================================================  =====================================================  =========
+``crc_ahead`` over ``encoded_byte``                     lane 0 CRC not settled before symbol 25                12.342 us
+entry due time at 216 instead of 215                    schedule entry 0 due at the wrong time                 8.075 us
+``split_header`` three more cycles behind               lane 4 header byte not settled                         8.233 us
+``split_after_seed`` through one more register          lane 4 seed byte after symbol 4 not settled            8.300 us
+======================================================  =====================================================  =========
+
 Clock crossings
 ---------------
 
@@ -320,14 +451,18 @@ bank's core-side endpoint is now ``status_buffer_read``, where it was
 Not checked
 -----------
 
-* The transmitter misses the 160 MHz link target.
 * The I/O primitives and the IOLOGIC to fabric paths are replaced by stand-ins
   and not timed.
 * The crossings above are not timed by nextpnr, and the routed-delay check of
   the slot marker window was not run with these modules.
-* The receive bank meets 160 MHz with seed 1 only. Seeds 2 and 3 give 153.4
-  and 152.9 MHz. Seeds 1 and 2 were run for the transmitter after its last
-  change.
+* The receive bank misses 160 MHz by 0.5 % with seed 1 since ``ada209b``, so
+  ``make link-ooc`` fails. Seeds 2 and 3 were placed only with the bank of
+  ``17a7193`` (153.4 and 152.9 MHz).
+* The transmitter's checks cover the frames that the two testbenches produce.
+  A seed group that the core writes in the cycle before its group start,
+  which the schedule rules out, would be sent with the byte after the start
+  one cycle older than before (as the start byte already was). The seed byte
+  check would report it in a frame with its record.
 * The step-through of a cut slot is exercised only by the top-level
   testbench at its first sync. The loopback has no sync, and the two-cycle
   margin against the next slot's first hit is counted, not simulated.
