@@ -20,7 +20,7 @@ PLANTS = [
     ("stereo prediction truncates", "engine.py",
      "((g * k + h * r) >> 8)", "int((g * k + h * r) / 256)"),
     ("best match tie takes the latest", "engine.py",
-     "if best is None or score < best[0]:", "if best is None or score <= best[0]:"),
+     " " * 24 + "if best is None or score < best[0]:", " " * 24 + "if best is None or score <= best[0]:"),
     ("line solutions not cut at four", "engine.py",
      "for x1, hit_id1 in inner[:params.line_keep]:", "for x1, hit_id1 in inner:"),
     ("line unit ends one cycle early", "engine.py",
