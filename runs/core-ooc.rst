@@ -219,6 +219,39 @@ core cycle 151. The next candidates are a shallower start path through the
 order stage, now the deepest path of the module, and a split of the
 judgement between the probe and check stages.
 
+Merger start stage, not kept
+----------------------------
+
+A third attempt gave the start cycle a job of its own: it only loaded the
+keys of the first entries of each list, the order between the heads and a
+present bit per entry, and picked nothing. The select stage was folded into
+the order stage (read, pick and ID decode of the pair) and the probe stage
+(compares with the pair ahead), so the schedule stayed the same. The counts
+and buckets then reached the load registers through 4 LUT levels instead of
+11 and a carry chain, and the merger lost 110 LUT4 sites and 557 flip-flops.
+It passed ``make core-units`` and ``make core-mutants``.
+
+=====================================================  =====  =====  =====  ==========  ===============================
+Merger                                                 LUT4   CCU2C  FF     LUT4 sites  Fmax (MHz), seeds default, 2, 3
+=====================================================  =====  =====  =====  ==========  ===============================
+kept, ``6ddc2d4``                                      10280  82     5113   10444       90.8, 91.0, 88.4
+far keys through one-hot positions only                10111  66     5133   10243       93.9 (seed 1)
+load cycle and no select stage                         10206  64     4556   10334       88.1 (seed 1)
+=====================================================  =====  =====  =====  ==========  ===============================
+
+The last two rows are the yosys and nextpnr commands of ``make core-ooc`` on
+the merger file alone, placed once each. Out of context the gain did not
+show: ABC9 still mapped to 10 LUT levels, and the worst path moved into the
+order stage, from the head order through the pick, whose selects each drive
+72 bits of eight list reads, and the ID decode into the probe registers
+(11.35 ns, 9.23 ns of it routing). We did not find what now sets ABC9's
+mapping depth. The change was not kept, because it was slower on its one
+placement and its top-level cases had not finished. With the restructure
+above (90.8 MHz) and the first merger (76.3 MHz), this is the third attempt
+that misses 107 MHz. The next candidates are duplicated pick selects to cut
+the fan-out of the worst path, and finding the path that sets the mapping
+depth.
+
 Not checked
 -----------
 
