@@ -404,6 +404,41 @@ entry due time at 216 instead of 215                    schedule entry 0 due at 
 ``split_after_seed`` through one more register          lane 4 seed byte after symbol 4 not settled            8.300 us
 ======================================================  =====================================================  =========
 
+Receive bank, per-lane copies, not kept
+---------------------------------------
+
+At ``b65f95a`` the receive bank gives 159.2, 154.4 and 149.1 MHz with seeds
+1, 2 and 3. The reset change of ``ada209b`` touched only core-clock logic,
+so the drop from 161.0 MHz is a different placement, not a longer path. The
+worst paths were inside one lane (``sym_valid`` to ``hit_write``, seed 1)
+and from the shared ``running`` through the hit accept to ``pending``'s
+reset (six LUT levels, seeds 2 and 3).
+
+A third attempt gave every lane its own copy of the buffer start and of
+``running``, with the start registered a cycle ahead, registered the
+hand-over compare of a hit with the accept position, and kept two lane
+flags in registers. A ``keep`` attribute on the wire did not stop yosys from
+merging the copies, while ``(* keep *)`` on the ``always_ff`` block did. It
+passed ``make link-test``, and placed with the same commands:
+
+==================================  ============  =====  =========  =========  =========
+Receive bank                        TRELLIS_COMB  FF     Seed 1     Seed 2     Seed 3
+==================================  ============  =====  =========  =========  =========
+kept, ``b65f95a``                   8432          4828   159.2 MHz  154.4 MHz  149.1 MHz
+per-lane start and running          8504          4879   150.9 MHz  155.2 MHz  155.8 MHz
+==================================  ============  =====  =========  =========  =========
+
+The worst seed improved and seed 1 got worse. The limit moved to one lane's
+copy of ``running``, placed about 2 ns of routing away, through the status
+compare into the enables of the status and accept positions. The change was
+not kept, since it gave no clear gain and its top-level cases and the
+failure runs of its new checks had not been run. With the first bank
+(123.5 MHz) and the decode and status-store changes above (161.0 MHz on
+seed 1 only), this is the third attempt that misses 160 MHz on every seed.
+Still limiting are the status compare, the fill-step compare
+``accept_position[6:3] != fill_end`` and the shared ``marker`` into all
+twelve lanes.
+
 Clock crossings
 ---------------
 
