@@ -432,9 +432,9 @@ The worst seed improved and seed 1 got worse. The limit moved to one lane's
 copy of ``running``, placed about 2 ns of routing away, through the status
 compare into the enables of the status and accept positions. The change was
 not kept, since it gave no clear gain and its top-level cases and the
-failure runs of its new checks had not been run. With the first bank
-(123.5 MHz) and the decode and status-store changes above (161.0 MHz on
-seed 1 only), this is the third attempt that misses 160 MHz on every seed.
+failure runs of its new checks had not been run. With the decode and
+status-store changes above (161.0 MHz on seed 1 only), this is the second
+attempt at the target, and neither meets 160 MHz on every seed.
 Still limiting are the status compare, the fill-step compare
 ``accept_position[6:3] != fill_end`` and the shared ``marker`` into all
 twelve lanes.
