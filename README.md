@@ -45,10 +45,10 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `@CICOMMIT@`,
+`.ci/run` on a clean checkout with an empty HOME at commit `c8b2af7`,
 the parent of the commit that brought this README. That run took
-@CITIME@ minutes on a machine shared with other runs and ended
-`@CIRESULT@`. No target is listed as a known miss.
+27 minutes on a machine shared with other runs and ended
+`18 passed, 0 failed`. No target is listed as a known miss.
 
 | Item | Status | Figures and source |
 |---|---|---|
@@ -56,16 +56,16 @@ the parent of the commit that brought this README. That run took
 | Bit-exact model and generator | built | `make model-test` passes; `make model-planted`: 11 of 11 planted errors caught; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.662 +- 0.0015, fake rate 0.426 (model at `bfcb95a`, 20,000 events, run record "Model efficiency run") |
 | Efficiency, variant B (target 0.95) | **missed** | 0.468 +- 0.0015, fake rate 0.637 (same run) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); receive bank out of context @RXFIG@ against 160 MHz (run record "Link out-of-context timing") |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); receive bank out of context 159.2 MHz with seed 1 (154.4 and 149.1 with seeds 2 and 3) against 160 MHz, **missed** (161.0 MHz with seed 1 at `17a7193`, before the receive reset change) against 160 MHz (run record "Link out-of-context timing") |
 | Link transmitters | built | out of context 184.1 MHz (seeds 2 and 3: 180.9 and 174.8) against 160, met (same record, commit `55e2abd`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router out of context 112.5 MHz, target 107 met (run record "Core out-of-context timing", `6ddc2d4`) |
 | Seed merger | built | passes against the model; 10,444 LUT4 sites (18,167 before), out of context 90.8 MHz against 107, **missed** after three attempts (same record) |
-| Seeding engines | built | `make engine-test` passes: every vector and count of the 40 engine files matches the model (928 events), and every result comes within 18 cycles of test cycle 39 (run record "Seeding engine out-of-context timing"); one engine of variant A synthesizes to @ENGFIG@, more than the device, so it cannot be placed alone; parts alone: circle lane 138.1 MHz (A) and 135.0 MHz (B) (run record "Circle lane area"), @PARTSFIG@ |
+| Seeding engines | built | `make engine-test` passes: every vector and count of the 40 engine files matches the model (928 events), and every result comes within 18 cycles of test cycle 39 (run record "Seeding engine out-of-context timing"); one engine of variant A synthesizes to 90,132 LUT4 sites (commit `5cb9a9a`, run record "Circle lane area"), more than the device, so it cannot be placed alone, and its ranker has since shrunk from 20,721 to 12,516 sites, more than the device, so it cannot be placed alone; parts alone: circle lane 138.1 MHz (A) and 135.0 MHz (B) (run record "Circle lane area"), ranker 54.5 MHz (A) against 107, below the 80 MHz clock, **missed** |
 | Compact line unit prototype | built, not in the engine | `make bitline-test` passes against the model's line test on bit arrays; 4,124 LUT4 sites per unit, 118.8 MHz out of context (run record "Compact line unit prototype") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 24 cases (15 of variant A, 9 of B): every output frame bit-exact with the model and a latency of 950 bits on every checked event |
-| Whole-design size | **does not fit** | @IMAGEFIG@ |
+| Whole-design size | **does not fit** | variant A about 4.5 times the device's LUT4 sites by the sum of its units (known issue 2); one engine of variant B alone synthesizes to 173,039 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit (run record "Full-size place and route of variant A" has the one earlier attempt, stopped in global placement at 396%) |
 | Variant B place and route, bitstreams, crossing check on a routed design | not run | the design does not fit |
 | Spy buffer, SRAM controller, SPI register port | not built | outputs held idle |
@@ -90,7 +90,20 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    (accidental stereo roads) therefore stays open. Reaching the targets needs
    a change of the algorithm or of the detector assumptions, which goes
    through a new review of the plan.
-2. **The images do not fit the device.** @AREATEXT@ The
+2. **The images do not fit the device.** One seeding engine of variant A synthesizes
+   to 90,132 LUT4 sites at commit `5cb9a9a` (run record "Circle lane
+   area"), more than the device's 83,640, and its ranker has since shrunk by
+   8,205 sites (run record "Seeding engine out-of-context timing"). With the
+   other units as measured alone in this round (receive banks 16,864,
+   transmitters 5,610, router 13,200, merger 10,444), variant A needs about
+   4.5 times the device. This is a sum over units synthesized alone, not a
+   whole-design run. The engine is larger than the first rules' 60,591 sites
+   (run record "Area study") because of the two side combinations and the
+   wider line units of the revised rules. This round took 11,762 sites out
+   of the engine's circle lanes, 8,205 out of its ranker and 7,723 out of
+   the merger, which is far from enough. The line units are held at 2 (A)
+   and 4 (B), below the model's preference of 4 and 6, which costs 4.1 and
+   1.1 points of efficiency. The
    compact engine of the run record "Compact engine study" (a line test on
    bit arrays and the ranking moved into the merger) was reviewed before
    being built (design review cases 18 to 22). The review showed that it
@@ -107,7 +120,23 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    run on a routed image, hold is unchecked, the region constraints and the
    shared floorplan of the two images do not exist yet, and no placement
    picture could be made.
-4. **Out-of-context timing misses.** @OOCTEXT@
+4. **Out-of-context timing misses.** The link receive bank reaches 159.2 MHz
+   with seed 1 (154.4 and 149.1 with seeds 2 and 3) against 160, after two
+   attempts (161.0 MHz on seed 1 only at `17a7193`, and per-lane copies of
+   the shared registers at 150.9 to 155.8 MHz, not kept); routing from the
+   bank's shared registers into the twelve lanes limits it (run record "Link
+   out-of-context timing"). The seed merger reaches 90.8 MHz against 107
+   after three attempts (76.3, 90.8 kept, 88.1 not kept); routing of the
+   pick selects, each driving 72 bits of eight list reads, limits it, and
+   ABC9 maps every path to the depth of the deepest (run record "Core
+   out-of-context timing"). The engine's ranker alone reaches 54.5 MHz,
+   below the 80 MHz clock, with its worst path from the group counter
+   through the accept chain into the accepted list. The pair enumerator and
+   line unit were made shallower for the result time and have not been
+   placed since, and the whole engine cannot be placed alone (run record
+   "Seeding engine out-of-context timing"). The transmitter (184.1 MHz),
+   the router (112.5), the circle lanes (138.1 and 135.0) and the prototype
+   line unit (118.8) meet their targets.
 5. **Result time without margin.** A full event reports exactly 18 cycles
    after test cycle 39, so any stage added between the pair enumerator and
    the ranker breaks the unit interface again.
@@ -124,7 +153,7 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    let a reset in a window of about 0.7 cycle send a stale seed group with a
    good CRC; only a simulation check would see it.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis takes
-   @SYNTHTIME@ per variant at the current size, and packing fails on purpose
+   over an hour and a half per variant at the current size, and packing fails on purpose
    while the design exceeds the device. Both are release targets.
 8. **Spy buffer, SRAM controller, SPI register port and accept logic are not
    built.** They are specified (interface document) and their outputs are
