@@ -154,7 +154,11 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    good CRC; only a simulation check would see it.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis takes
    over an hour and a half per variant at the current size, and packing fails on purpose
-   while the design exceeds the device. Both are release targets.
+   while the design exceeds the device. Both are release targets. CI itself
+   took 27 minutes at `c8b2af7` against an aim of 20, on a machine shared
+   with other runs. Its longest target is `tb-ci` (23 minutes with two
+   Verilator builds and 24 cases), which CI starts beside the engine
+   targets.
 8. **Spy buffer, SRAM controller, SPI register port and accept logic are not
    built.** They are specified (interface document) and their outputs are
    held idle. The registers of the interface document, the drift-table
