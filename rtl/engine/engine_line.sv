@@ -367,17 +367,23 @@ module engine_line import seeder_pkg::*; #(
     s5_info  <= s3b_info;
     s5_id2   <= s3b_id2;
     s5_w2    <= s3b_w2;
-    cut = '0;
+    // solutions beyond the first four, summed as a balanced tree
+    begin
+      logic [6:0] excess [8];
+      for (int c = 0; c < 2; c++)
+        for (int side = 0; side < 2; side++) begin
+          excess[4*c + 2*side]     = (s3b_ahead1[c][side][16] > 5'd4) ? 7'(s3b_ahead1[c][side][16] - 5'd4) : 7'd0;
+          excess[4*c + 2*side + 1] = (s3b_ahead5[c][side][12] > 5'd4) ? 7'(s3b_ahead5[c][side][12] - 5'd4) : 7'd0;
+        end
+      cut = ((excess[0] + excess[1]) + (excess[2] + excess[3]))
+          + ((excess[4] + excess[5]) + (excess[6] + excess[7]));
+    end
     for (int c = 0; c < 2; c++)
       for (int side = 0; side < 2; side++) begin
         logic [3:0]        keep1, keep5;
         logic signed [6:0] e12 [4];
         logic signed [5:0] e23 [4];
         logic [3:0]        source1 [4], source5 [4];
-        if (s3b_ahead1[c][side][16] > 5'd4)
-          cut = cut + 7'(s3b_ahead1[c][side][16]) - 7'd4;
-        if (s3b_ahead5[c][side][12] > 5'd4)
-          cut = cut + 7'(s3b_ahead5[c][side][12]) - 7'd4;
         for (int i = 0; i < 4; i++) begin
           keep1[i]   = 1'b0;
           keep5[i]   = 1'b0;
