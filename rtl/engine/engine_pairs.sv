@@ -175,9 +175,34 @@ module engine_pairs import seeder_pkg::*; #(
     win_word = {win_rho, win_in, win_out, counts};
   end
 
+  // Whether every lane has at most one pair, found without the counts, because the
+  // enumerator's last-step test reads it in the cycle after the window.
+  function automatic logic at_most_one(logic [NB-1:0] v);
+    logic [127:0] any, many;
+    any  = 128'(v);
+    many = '0;
+    for (int width = 1; width < 128; width = width * 2)
+      for (int k = 0; k < 128; k = k + 2 * width) begin
+        many[k] = many[k] | many[k + width] | (any[k] & any[k + width]);
+        any[k]  = any[k] | any[k + width];
+      end
+    return !many[0];
+  endfunction
+
+  logic win_single;
+  logic buffer_single [16];
+
+  always_comb begin
+    win_single = 1'b1;
+    for (int lane = 0; lane < P; lane++)
+      win_single = win_single & at_most_one(lane_vector(lane, win_in, win_out));
+  end
+
   always_ff @(posedge clk)
-    if (win_valid)
-      buffer[win_index] <= win_word;
+    if (win_valid) begin
+      buffer[win_index]        <= win_word;
+      buffer_single[win_index] <= win_single;
+    end
 
   // pair counts: per lane in the stage after the window, their sum one stage later
   logic [6:0] lane_total [P];
@@ -246,10 +271,7 @@ module engine_pairs import seeder_pkg::*; #(
     load_entry = start_pipe ? 5'd0 : next_entry;
     load_now   = (start_pipe || (running && current_valid && last_step)) && (load_entry < middle_count);
     load_word  = (win_valid && win_index == load_entry[3:0]) ? win_word : buffer[load_entry[3:0]];
-    last_next_load = 1'b1;
-    for (int lane = 0; lane < P; lane++)
-      if (load_word[7*lane +: 7] > 7'd1)
-        last_next_load = 1'b0;
+    last_next_load = (win_valid && win_index == load_entry[3:0]) ? win_single : buffer_single[load_entry[3:0]];
   end
 
   always_ff @(posedge clk) begin
