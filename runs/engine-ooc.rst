@@ -404,6 +404,109 @@ cuts are the place writes, which can be prepared for every count of
 accepted members, and group 0, which compares within itself in its own
 cycle.
 
+Unit timing at the 18-cycle engine
+----------------------------------
+
+The pair enumerator, the line unit and the ranker were placed alone again
+after the section Result time, each with
+
+::
+
+    tests/engine/ooc_part.sh <A|B> <engine_pairs|engine_line|engine_rank> <folder>
+
+(yosys ``synth_ecp5 -nowidelut``, nextpnr at 107 MHz, as in the first
+section). The circle lane was not placed again, because its source has not
+changed since its 138.1 MHz (A).
+
+At commit ``839cd96`` all three had lost speed against the first rules'
+figures of the section Results, and the line unit and the ranker were below
+the 80 MHz core clock:
+
+==========  =======  =======  =====  =====  =====  ==================================
+Unit        A LUT4   A CCU2C  A FF   A MHz  B MHz  Worst path (A)
+==========  =======  =======  =====  =====  =====  ==================================
+pairs       2,452    234      425    76.4   67.4   window register, pair counts of
+                                                   the window, last-step test
+line unit   10,015   4,667    5,955  54.3   51.5   solution counts of a slot, sum of
+                                                   the solutions beyond four, into
+                                                   ``solution_overflow``
+ranker      11,992   262      4,045  54.5   55.2   group counter, acceptance chain,
+                                                   place write, taken list
+==========  =======  =======  =====  =====  =====  ==================================
+
+Two of the paths were plain to cut without a change of latency or of any
+output bit:
+
+- Line unit. The number of solutions beyond the first four of each layer,
+  combination and side was a running sum of eight terms, which yosys built
+  as eight carry chains in a row (18.4 ns). It is now a balanced tree of the
+  same terms.
+- Pairs. When a middle hit is taken straight from the window register, the
+  enumerator's last-step test compared the window's pair counts, which come
+  out of a popcount in that cycle. The test only asks whether every lane has
+  at most one pair, so that flag is now formed from the window bits by a
+  balanced tree and kept in the buffer beside the window. The same test
+  written as a loop was left as a serial chain by the mapper and gave only
+  49.4 MHz, so the tree is written out.
+
+=========  =========  =========  ===================================================
+Unit, A    Before     After      Worst path after
+=========  =========  =========  ===================================================
+pairs      76.4 MHz   87.5 MHz   pair count of the window into the lane count
+                                 register, on the same bypass (11.4 ns)
+line unit  54.3 MHz   69.2 MHz   match register, slot test and score, best-bucket
+                                 compare (14.5 ns)
+=========  =========  =========  ===================================================
+
+The figures after are those of commits ``7e83aca`` (line unit, 10,281 LUT4)
+and ``f4ecd2e`` (pairs, 2,794 LUT4). Variant B was not placed after the
+changes.
+
+Ranker
+~~~~~~
+
+A full event leaves exactly four cycles between the list's last seed and the
+result, so the pass must keep four list places per cycle, and we tried to
+shorten what each cycle holds. The attempt was checked against the ranker of
+``839cd96`` on 20,000 random events per variant, every output in every
+cycle, with no difference (116,942 and 130,168 accepted seeds, 32,192 and
+37,828 of them with a removed stereo hit), and its first step also passed
+``make engine-test``. It was not kept, because its best step reached only
+58.9 MHz, still below the 80 MHz clock, with 47% more LUTs. Its figures come
+from working copies on ``839cd96`` that were not committed:
+
+==========================================  =======  =====  =====================================
+Ranker, A                                   LUT4     MHz    Worst path
+==========================================  =======  =====  =====================================
+``839cd96``                                 11,992   54.5   group counter, acceptance chain,
+                                                            place write
+group in registers, compaction a cycle      20,401   52.4   acceptance chain, rank of the last
+later                                                       group, result registers (19.1 ns)
+and conflicts reduced to block and          17,670   58.9   list insertion into the first
+stereo bits, last group by bank                             group's pair compares (17.0 ns)
+and place of an arriving seed from the      17,441   55.1   previous group's count, window of
+edge of the seeds ahead                                     the last group, result registers
+                                                            (18.2 ns)
+==========================================  =======  =====  =====================================
+
+The steps were these. The group being decided sat in registers that follow
+the list's first four places between events, so that group 0 needed no
+compare and no multiplexer in the go cycle. A decided group waited a cycle
+and was compacted into the taken list from registers. The conflicts were
+kept as a block bit per member (invalid, or an axial hit used) with its used
+stereo hits, and per pair of members an axial bit and three stereo bits. An
+arriving seed found its place from the edge of the run of stored seeds ahead
+of it, because the valid places are a prefix in key order.
+
+Every step moved the worst path, but none of them shortened the acceptance
+chain itself. In the first step the four members' acceptance, from the
+registered conflicts, took 9.2 ns, nearly the whole 9.35 ns period, with
+routing hops of 1.5 to 2.1 ns. The steps also cost 45% to 70% more LUTs,
+mostly for the result and compaction multiplexers and the first group's
+compares at insertion. So a ranker at 107 MHz needs fewer members per cycle
+on the chain, which the four cycles of a full event do not allow, or a cycle
+of result time taken from another stage.
+
 Open points
 -----------
 
@@ -411,10 +514,11 @@ Open points
   and no unit reaches 107 MHz. The worst paths above are the next ones to
   cut, and each cut so far has cost a cycle of latency or area.
 - Variant B was not placed as a whole, because it does not fit.
-- The result time meets the 18 cycles of the unit interface with no margin,
-  and the deeper stages of the pairs and the line unit that bought it have
-  not been placed.
-- The list ranker reaches 54.5 MHz alone, below the 80 MHz core clock.
+- The result time meets the 18 cycles of the unit interface with no margin.
+- The list ranker reaches 54.5 MHz alone, below the 80 MHz core clock, and
+  the line unit 69.2 MHz. The pair enumerator reaches 87.5 MHz. None of the
+  three meets 107 MHz, and variant B was not placed after the changes of the
+  section Unit timing at the 18-cycle engine.
 - The engine's area after these changes is not known, because its
   synthesis did not finish in the time we gave it.
 - The schedule's fit test and priority encoders over 64 entries, the queue
