@@ -45,9 +45,9 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `c8b2af7`,
+`.ci/run` on a clean checkout with an empty HOME at commit `933106e`,
 the parent of the commit that brought this README. That run took
-27 minutes on a machine shared with other runs and ended
+30 minutes on a machine shared with other runs and ended
 `18 passed, 0 failed`. No target is listed as a known miss.
 
 | Item | Status | Figures and source |
@@ -60,7 +60,7 @@ the parent of the commit that brought this README. That run took
 | Link transmitters | built | out of context 184.1 MHz (seeds 2 and 3: 180.9 and 174.8) against 160, met (same record, commit `55e2abd`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router out of context 112.5 MHz, target 107 met (run record "Core out-of-context timing", `6ddc2d4`) |
 | Seed merger | built | passes against the model; 10,444 LUT4 sites (18,167 before), out of context 90.8 MHz against 107, **missed** after three attempts (same record) |
-| Seeding engines | built | `make engine-test` passes: every vector and count of the 40 engine files matches the model (928 events), and every result comes within 18 cycles of test cycle 39 (run record "Seeding engine out-of-context timing"); one engine of variant A synthesizes to 90,132 LUT4 sites (commit `5cb9a9a`, run record "Circle lane area"), more than the device, so it cannot be placed alone, and its ranker has since shrunk from 20,721 to 12,516 sites, more than the device, so it cannot be placed alone; parts alone: circle lane 138.1 MHz (A) and 135.0 MHz (B) (run record "Circle lane area"), ranker 54.5 MHz (A) against 107, below the 80 MHz clock, **missed** |
+| Seeding engines | built | `make engine-test` passes: every vector and count of the 40 engine files matches the model (928 events), and every result comes within 18 cycles of test cycle 39 (run record "Seeding engine out-of-context timing"); one engine of variant A synthesizes to 90,132 LUT4 sites (commit `5cb9a9a`, run record "Circle lane area"), more than the device, so it cannot be placed alone, and its ranker has since shrunk from 20,721 to 12,516 sites, more than the device, so it cannot be placed alone; parts alone against 107 MHz: circle lane 138.1 (A) and 135.0 (B) (run record "Circle lane area"), pair enumerator 87.5 (A), line unit 69.2 (A) and ranker 54.5 (A), the last two below the 80 MHz clock, **missed** |
 | Compact line unit prototype | built, not in the engine | `make bitline-test` passes against the model's line test on bit arrays; 4,124 LUT4 sites per unit, 118.8 MHz out of context (run record "Compact line unit prototype") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
@@ -129,12 +129,15 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    after three attempts (76.3, 90.8 kept, 88.1 not kept); routing of the
    pick selects, each driving 72 bits of eight list reads, limits it, and
    ABC9 maps every path to the depth of the deepest (run record "Core
-   out-of-context timing"). The engine's ranker alone reaches 54.5 MHz,
-   below the 80 MHz clock, with its worst path from the group counter
-   through the accept chain into the accepted list. The pair enumerator and
-   line unit were made shallower for the result time and have not been
-   placed since, and the whole engine cannot be placed alone (run record
-   "Seeding engine out-of-context timing"). The transmitter (184.1 MHz),
+   out-of-context timing"). The engine's parts were placed alone after the
+   result-time change. The ranker reaches 54.5 MHz, below the 80 MHz clock,
+   with its worst path from the group counter through the acceptance chain
+   into the accepted list; a restructure reached only 58.9 MHz with 47% more
+   LUTs and was not kept. The line unit reaches 69.2 MHz (match register,
+   slot test and score into the best-bucket compare) and the pair
+   enumerator 87.5 MHz, both in A; B was placed only before these changes.
+   The whole engine cannot be placed alone (run record "Seeding engine
+   out-of-context timing"). The transmitter (184.1 MHz),
    the router (112.5), the circle lanes (138.1 and 135.0) and the prototype
    line unit (118.8) meet their targets.
 5. **Result time without margin.** A full event reports exactly 18 cycles
@@ -155,8 +158,8 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis takes
    over an hour and a half per variant at the current size, and packing fails on purpose
    while the design exceeds the device. Both are release targets. CI itself
-   took 27 minutes at `c8b2af7` against an aim of 20, on a machine shared
-   with other runs. Its longest target is `tb-ci` (23 minutes with two
+   took 30 minutes at `933106e` against an aim of 20, on a machine shared
+   with other runs. Its longest target is `tb-ci` (26 minutes with two
    Verilator builds and 24 cases), which CI starts beside the engine
    targets.
 8. **Spy buffer, SRAM controller, SPI register port and accept logic are not
