@@ -43,3 +43,28 @@ can place. The area study gives a budget for an image at 75% of the device.
 Variant B, at 5.8 times the device by the area study's unit sums, was not
 placed. Its whole-design synthesis, started with A's, had not finished after
 100 minutes.
+
+Whole-design synthesis after the unit reductions
+------------------------------------------------
+
+Variant A was synthesized whole again with ``make synth-A`` at commit
+``deab943``, after the circle lane, merger, link and result-time changes
+and the first ranker rewrite. It took 153 minutes, most of it in ABC9
+mapping.
+
+::
+
+    46520   CCU2C
+       92   DP16KD
+   249871   LUT4
+     4577   TRELLIS_DPR16X4
+   107280   TRELLIS_FF
+
+That is 370,373 LUT4 sites (LUT4, two per CCU2C and six per DPR16X4), 4.4
+times the device's 83,640, and 107,280 flip-flops, 1.28 times its 83,640.
+The sum of the units synthesized alone gives the same picture. The image is
+larger than the 331,246 LUT4 of the first run because the engine of the
+revised rules (two side combinations and wider line units) is larger than
+that of the first rules, more than the circle lane, merger and ranker
+reductions take out. Placement was not tried, because it would stop in
+global placement as before.

@@ -45,8 +45,8 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `933106e`,
-the parent of the commit that brought this README. That run took
+`.ci/run` on a clean checkout with an empty HOME at commit `933106e`;
+the commits after it change only documents and run records. That run took
 30 minutes on a machine shared with other runs and ended
 `18 passed, 0 failed`. No target is listed as a known miss.
 
@@ -65,7 +65,7 @@ the parent of the commit that brought this README. That run took
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 24 cases (15 of variant A, 9 of B): every output frame bit-exact with the model and a latency of 950 bits on every checked event |
-| Whole-design size | **does not fit** | variant A about 4.5 times the device's LUT4 sites by the sum of its units (known issue 2); one engine of variant B alone synthesizes to 173,039 sites |
+| Whole-design size | **does not fit** | variant A synthesized whole at `deab943`: 370,373 LUT4 sites (4.4 times the device) and 107,280 flip-flops (1.28 times) (run record "Full-size place and route of variant A"); one engine of variant B alone synthesizes to 173,039 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit (run record "Full-size place and route of variant A" has the one earlier attempt, stopped in global placement at 396%) |
 | Variant B place and route, bitstreams, crossing check on a routed design | not run | the design does not fit |
 | Spy buffer, SRAM controller, SPI register port | not built | outputs held idle |
@@ -96,8 +96,10 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    8,205 sites (run record "Seeding engine out-of-context timing"). With the
    other units as measured alone in this round (receive banks 16,864,
    transmitters 5,610, router 13,200, merger 10,444), variant A needs about
-   4.5 times the device. This is a sum over units synthesized alone, not a
-   whole-design run. The engine is larger than the first rules' 60,591 sites
+   4.5 times the device. This is a sum over units synthesized alone, and
+   the whole design synthesized at `deab943` agrees: 370,373 LUT4 sites
+   (4.4 times) and 107,280 flip-flops (run record "Full-size place and
+   route of variant A"). The engine is larger than the first rules' 60,591 sites
    (run record "Area study") because of the two side combinations and the
    wider line units of the revised rules. This round took 11,762 sites out
    of the engine's circle lanes, 8,205 out of its ranker and 7,723 out of
@@ -156,7 +158,7 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    let a reset in a window of about 0.7 cycle send a stale seed group with a
    good CRC; only a simulation check would see it.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis takes
-   over an hour and a half per variant at the current size, and packing fails on purpose
+   153 minutes for variant A at the current size, and packing fails on purpose
    while the design exceeds the device. Both are release targets. CI itself
    took 30 minutes at `933106e` against an aim of 20, on a machine shared
    with other runs. Its longest target is `tb-ci` (26 minutes with two
