@@ -115,7 +115,8 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    1.9% of the tracks that the exact test finds. Its line unit, built as a
    prototype, takes 4,124 LUT4 sites against a budget of about 2,500. So
    the proposal is not adopted. The engine needs a structure of about a
-   fifth of its present size, which the next round must design and review.
+   tenth of its present size (the area study's budget is 7,900 LUT4 sites
+   per engine), which the next round must design and review.
 3. **No full-size place and route, no routed timing, no bitstream.** While
    the design is larger than the device, nextpnr cannot place it, so no
    clock is known to close on the whole device, the crossing check has not
