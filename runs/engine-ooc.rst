@@ -460,7 +460,10 @@ line unit  54.3 MHz   69.2 MHz   match register, slot test and score, best-bucke
 
 The figures after are those of commits ``7e83aca`` (line unit, 10,281 LUT4)
 and ``f4ecd2e`` (pairs, 2,794 LUT4). Variant B was not placed after the
-changes.
+changes. At ``f4ecd2e``, ``make engine-test`` passes every vector and count
+of the 40 engine files (928 events) with a worst result time of 18 cycles,
+``make engine-vectors`` passes (40 of 40), and ``make TB_JOBS=3 tb-ci``
+passes all 24 top-level cases.
 
 Ranker
 ~~~~~~
