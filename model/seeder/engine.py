@@ -302,6 +302,25 @@ def nearest(array, index, offsets):
     return next((offset for offset in offsets if index + offset in array), None)
 
 
+def coincidence(params, arrays, q1, q2, q3):
+    """The coincidence of one combination on the bit arrays as (j, dj1, dj3) and the
+    (x, hit_id) of layers 1, 3 and 5, or None: the smallest (|dj3|, |dj1|), then the lowest j."""
+    span = params.w2 // params.line_bin
+    b1, b2, b3 = (q // params.line_bin for q in (q1, q2, q3))
+    found = None
+    for j in range(-span, span + 1):
+        if b2 + j not in arrays[3]:
+            continue
+        dj3 = nearest(arrays[5], b3 - j, (0, -1, 1))
+        dj1 = nearest(arrays[1], b1 - j, (0, -1, 1, -2, 2))
+        if dj3 is None or dj1 is None:
+            continue
+        key = (abs(dj3), abs(dj1))
+        if found is None or key < found[0]:
+            found = (key, j, dj1, dj3, arrays[1][b1 - j + dj1], arrays[3][b2 + j], arrays[5][b3 - j + dj3])
+    return None if found is None else found[1:]
+
+
 def bit_line_test(params, arrays, candidate, engine):
     """Line test of the compact engine on bit arrays, one combination per cycle.
 
@@ -310,25 +329,13 @@ def bit_line_test(params, arrays, candidate, engine):
     within two. Each combination takes its coincidence with the smallest (|dj3|, |dj1|),
     then the lowest j, and passes when its exact M is within T_L. The candidate takes the
     passing combination with the smaller S, combination 0 on a tie."""
-    span = params.w2 // params.line_bin
     best = None
     for combination in range(len(candidate.combinations)):
         q1, q2, q3 = predictions(params, candidate, combination)
-        b1, b2, b3 = (q // params.line_bin for q in (q1, q2, q3))
-        found = None
-        for j in range(-span, span + 1):
-            if b2 + j not in arrays[3]:
-                continue
-            dj3 = nearest(arrays[5], b3 - j, (0, -1, 1))
-            dj1 = nearest(arrays[1], b1 - j, (0, -1, 1, -2, 2))
-            if dj3 is None or dj1 is None:
-                continue
-            key = (abs(dj3), abs(dj1))
-            if found is None or key < found[0]:
-                found = (key, arrays[1][b1 - j + dj1], arrays[3][b2 + j], arrays[5][b3 - j + dj3])
+        found = coincidence(params, arrays, q1, q2, q3)
         if found is None:
             continue
-        (x1, hit_id1), (x2, hit_id2), (x3, hit_id3) = found[1:]
+        (x1, hit_id1), (x2, hit_id2), (x3, hit_id3) = found[3:]
         e12 = x1 + x2 - (q1 + q2)
         e23 = x2 + x3 - (q2 + q3)
         m = 21 * e12 + 41 * e23

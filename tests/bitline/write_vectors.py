@@ -2,8 +2,8 @@
 """Vectors of the compact line unit from the model's line test on bit arrays.
 
 Every expected result is the model's bit_line_test. The edge cases draw random candidates
-and keep those that reach a rare path of the unit; the path of a candidate is found by
-repeating the search of bit_line_test here, and it only steers the choice and the counts.
+and keep those that reach a rare path of the unit; the path of a candidate comes from the
+model's own coincidence search, and it only steers the choice and the counts.
 """
 
 import argparse
@@ -12,7 +12,7 @@ import os
 import random
 import sys
 
-from seeder.engine import Bins, Candidate, bit_arrays, bit_line_test, nearest, position, predictions, run_engine
+from seeder.engine import Bins, Candidate, bit_arrays, bit_line_test, coincidence, position, predictions, run_engine
 from seeder.events import deal_hits, generate_event, hit_word
 from seeder.params import BOARDS, SLICE_CELLS, SLICE_LOW, params_for
 from seeder.receiver import good_frame
@@ -52,20 +52,7 @@ def routed_events(rng, variant, params, count, noise_scale):
 
 def search(params, arrays, candidate, combination):
     """(j, dj1, dj3, three (x, hit_id)) of a combination's coincidence as bit_line_test finds it."""
-    q1, q2, q3 = predictions(params, candidate, combination)
-    b1, b2, b3 = (q // params.line_bin for q in (q1, q2, q3))
-    span = params.w2 // params.line_bin
-    found = None
-    for j in range(-span, span + 1):
-        if b2 + j not in arrays[3]:
-            continue
-        dj3 = nearest(arrays[5], b3 - j, (0, -1, 1))
-        dj1 = nearest(arrays[1], b1 - j, (0, -1, 1, -2, 2))
-        if dj3 is None or dj1 is None:
-            continue
-        if found is None or (abs(dj3), abs(dj1)) < (abs(found[2]), abs(found[1])):
-            found = (j, dj1, dj3, arrays[1][b1 - j + dj1], arrays[3][b2 + j], arrays[5][b3 - j + dj3])
-    return found
+    return coincidence(params, arrays, *predictions(params, candidate, combination))
 
 
 def features(params, bins, arrays, candidate, seed):
