@@ -45,8 +45,11 @@ Long stages are redone only when the hash of their inputs changes.
 
 Figures come from the run records in `runs/` and from the commits named
 there. "Passes" means that the named make target passed in a run of
-`.ci/run` on a clean checkout with an empty HOME at commit `933106e`;
-the commits after it change only documents and run records. That run took
+`.ci/run` on a clean checkout with an empty HOME at commit `933106e`.
+The commits after it change documents and run records, and `d960c82` makes
+the coincidence search of the model's study line test one function, after
+which `model-test`, `model-planted`, `model-vectors` and `bitline-test`
+were run again and passed with the same results. That run took
 30 minutes on a machine shared with other runs and ended
 `18 passed, 0 failed`. No target is listed as a known miss.
 
@@ -189,7 +192,9 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     version over every pair offset and drift triple, but that bench is not
     in the repository. The prototype line unit assumes that the space under
     test stays fixed while its candidates are in the unit, and nothing
-    checks it.
+    checks it. Some test plumbing is written twice: the self-test
+    scripts of the engine and the prototype line unit share their run and
+    expect steps, and their two Verilator drivers share the vector parsing.
 12. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records; among them the
     routing window's 52-cycle drop, which the queue depth makes unreachable,
