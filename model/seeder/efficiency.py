@@ -11,7 +11,7 @@ from collections import Counter
 from multiprocessing import Pool
 
 from .board import process_event
-from .engine import COUNT_NAMES, PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
+from .engine import Candidate, COUNT_NAMES, PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
 from .events import deal_hits, generate_event, hit_ids, hit_word
 from .params import AXIAL_LAYERS, BOARDS, CELLS, CELLS_PER_ENGINE, HITS_MAX, params_for
 from .receiver import good_frame
@@ -20,7 +20,8 @@ from .tables import TABLES
 TARGETS = {'A': 0.98, 'B': 0.95}
 CHUNK = 250
 SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m')
-LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds')
+LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds',
+             'examined')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
           'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
           'line solution limit', 'line test, wrong sides', 'line test', 'rank overflow',
@@ -30,6 +31,19 @@ CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'midd
 def true_signs(track):
     inner, middle, outer = (track.hit(layer).side < 0 for layer in AXIAL_LAYERS)
     return 4 * inner + 2 * middle + outer
+
+
+def pick_status(track, statuses):
+    """Of the coincidence engine's pair statuses, the candidate with the track's own sides,
+    else the furthest along."""
+    candidates = [status for status in statuses if isinstance(status, Candidate)]
+    for candidate in candidates:
+        if candidate.signs == true_signs(track):
+            return candidate
+    for status in (PAIR_QUEUE_FULL, PAIR_UNTESTED, PAIR_FAILED):
+        if status in statuses:
+            return status
+    return candidates[0] if candidates else None
 
 
 def loss_cause(track, ids, out):
@@ -50,6 +64,8 @@ def loss_cause(track, ids, out):
         return 'bin overflow'
 
     status = engine.pairs.get((middle, inner, outer))
+    if isinstance(status, list):
+        status = pick_status(track, status)
     if status is None:
         return 'outside windows'
     if status == PAIR_UNTESTED:
@@ -143,8 +159,9 @@ def run_chunk(job):
         tally['hits_lost'] += max(0, len(event.hits) - HITS_MAX)
         tally['truncated_events'] += truncated
         for engine in out.engines:
-            for key in LOAD_KEYS:
+            for key in LOAD_KEYS[:-1]:
                 load[key].append(engine.stats[key])
+        load['examined'].append(len(out.merged.seeds) + len(out.merged.rejected))
 
         # seeds by axial hit IDs
         owner = {hit_id: hit.track for hit_id, hit in

@@ -15,6 +15,7 @@ from .tables import TABLES
 
 BINNED_LAYERS = (0, 1, 3, 4, 5)
 MIDDLE = 2
+AXIAL_BIN = 16
 COUNT_NAMES = ('bin_overflow', 'middle_overflow', 'pair_overflow', 'queue_overflow',
                'line_overflow', 'linesol_overflow', 'rank_overflow')
 COUNT_WIDTHS = (8, 8, 12, 8, 8, 8, 8)
@@ -341,10 +342,146 @@ def bit_line_test(params, arrays, candidate, engine):
         m = 21 * e12 + 41 * e23
         if abs(m) > params.t_l:
             continue
+        if params.coincidence and (abs(e12) > params.t12 or abs(e23) > params.t23):
+            continue
         score = abs(m) + 32 * abs(e23)
         if best is None or score < best[0]:
             best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
     return make_seed(params, candidate, engine, best)
+
+
+def axial_arrays(params, bins):
+    """Axial solutions by bin of 16 u for layers 0 and 4, as lists of (x, hit_id, side) in
+    slot order. A bin lies inside one cell and on one side of its wire, so it holds at most
+    one solution per slot (a hit with d = 0 gives only its plus solution)."""
+    arrays = {}
+    for layer in (0, 4):
+        array = {}
+        for rho in range(SLICE_LOW[layer], SLICE_LOW[layer] + SLICE_CELLS[layer]):
+            for hit_id, d in bins.cell(layer, rho):
+                for side in ((1,) if d == 0 else (1, -1)):
+                    x = position(rho, d, side)
+                    array.setdefault(x // AXIAL_BIN, []).append((x, hit_id, side))
+        arrays[layer] = array
+    return arrays
+
+
+def circle_steps(params, bins, arrays):
+    """The circle steps in order, two per middle hit (plus side first), each as
+    (middle_id, rho, d, side, x2, pairs). A pair is an inner and an outer solution in bins
+    within W cells of the middle cell whose bin sums can give |R| <= T_R, in increasing
+    inner bin, inner slot, outer bin and outer slot."""
+    w = params.w
+    steps = []
+    for middle_id, rho_m, d2 in bins.middle:
+        for s2 in (1, -1):
+            x2 = position(rho_m, d2, s2)
+            first, last = (rho_m - w) * 4, (rho_m + w) * 4 + 3
+            low = -((params.t_r + 30 - 2 * x2) // AXIAL_BIN)
+            high = (2 * x2 + params.t_r) // AXIAL_BIN
+            pairs = []
+            if s2 > 0 or d2 > 0:
+                for i in range(first, last + 1):
+                    for inner in arrays[0].get(i, ()):
+                        for o in range(max(low - i, first), min(high - i, last) + 1):
+                            for outer in arrays[4].get(o, ()):
+                                pairs.append((inner, outer))
+            steps.append((middle_id, rho_m, d2, s2, x2, pairs))
+    return steps
+
+
+def schedule_steps(params, steps):
+    """Test cycle and lane of every pair: (t, lane, step index, pair index).
+
+    A step with pairs goes whole to the lowest-numbered free lane, never before its own
+    index and never before the step ahead of it, and the lane tests one pair per cycle.
+    A step without pairs takes no lane."""
+    free = [0] * params.p
+    start = 0
+    tests = []
+    for k, step in enumerate(steps):
+        if not step[5]:
+            continue
+        start = max(start, k, min(free))
+        lane = min(j for j in range(params.p) if free[j] <= start)
+        tests += [(start + index, lane, k, index) for index in range(len(step[5]))]
+        free[lane] = start + len(step[5])
+    tests.sort()
+    return tests, max(free)
+
+
+def coincidence_pairs(params, bins, arrays, variant_b):
+    """Test the pairs of the circle steps; returns candidates in queue order."""
+    steps = circle_steps(params, bins, arrays)
+    tests, pair_cycles = schedule_steps(params, steps)
+    arrivals, pairs = [], {}
+    untested = 0
+    for t, lane, k, index in tests:
+        middle_id, rho_m, d2, s2, x2, step_pairs = steps[k]
+        (x1, inner_id, s1), (x3, outer_id, s3) = step_pairs[index]
+        statuses = pairs.setdefault((middle_id, inner_id, outer_id), [])
+        if t >= params.c_p:
+            untested += 1
+            statuses.append(PAIR_UNTESTED)
+            continue
+        r = x1 + x3 - 2 * x2
+        k_value = x3 - x1
+        if abs(r) > params.t_r or abs(k_value + 3 * r if variant_b else k_value) > params.t_k:
+            statuses.append(PAIR_FAILED)
+            continue
+        signs = 4 * (s1 < 0) + 2 * (s2 < 0) + (s3 < 0)
+        rho1, rho3 = (x1 - 1) // 64, (x3 - 1) // 64
+        arrivals.append(Candidate(
+            index=None, queue_cycle=t + params.circle_delay, middle=middle_id,
+            inner=inner_id, outer=outer_id, combinations=((signs, r, k_value),),
+            rho=(rho1, rho_m, rho3), d=(abs(x1 - 64 * rho1 - 32), d2, abs(x3 - 64 * rho3 - 32))))
+        statuses.append(arrivals[-1])
+    return arrivals, pairs, untested, pair_cycles, len(tests)
+
+
+def run_coincidence_engine(variant, params, engine, bins):
+    """The coincidence engine: axial pairs from bit arrays, one combination per candidate,
+    the line test on bit arrays and no ranker."""
+    params = replace(params, line_test=1)
+    arrays = axial_arrays(params, bins)
+    arrivals, pairs, untested, pair_cycles, n_pairs = coincidence_pairs(params, bins, arrays, variant == 'B')
+    queue = arrivals[:params.queue_max]
+    for index, candidate in enumerate(queue):
+        candidate.index = index
+    for candidate in arrivals[params.queue_max:]:
+        statuses = pairs[(candidate.middle, candidate.inner, candidate.outer)]
+        statuses[statuses.index(candidate)] = PAIR_QUEUE_FULL
+
+    started, line_span = schedule_line_units(params, bins, queue)
+    stereo = bit_arrays(params, bins)
+    seeds = []
+    for candidate in queue:
+        if candidate.started is None:
+            continue
+        candidate.seed = bit_line_test(params, stereo, candidate, engine)
+        if candidate.seed is not None:
+            seeds.append(candidate.seed)
+    stored = seeds[:params.store_max]
+    accepted = sorted(stored, key=lambda seed: (seed.bucket, seed.queue_index))
+
+    raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
+                  len(arrivals) - len(queue), len(queue) - started, 0, len(seeds) - len(stored))
+    counts = tuple(min(count, (1 << width) - 1) for count, width in zip(raw_counts, COUNT_WIDTHS))
+    stats = {
+        'counts': raw_counts,
+        'middle': len(bins.middle),
+        'pairs': n_pairs,
+        'pairs_tested': n_pairs - untested,
+        'pair_cycles': pair_cycles,
+        'candidates': len(arrivals),
+        'line_work': len(queue),
+        'line_cycles': line_span,
+        'seeds': len(seeds),
+    }
+    return EngineResult(engine=engine, candidates=queue, seeds=seeds, accepted=accepted,
+                        counts=counts, cycles=(min(pair_cycles, params.c_p), line_span),
+                        stats=stats, pairs=pairs, dropped=bins.dropped, rejected=[],
+                        rank_cut=[])
 
 
 def schedule_line_units(params, bins, queue):
@@ -414,6 +551,8 @@ def run_engine(variant, params, engine, writes):
     """Run one engine on one event's writes (writes[layer] = [(hit_id, rho, drift_time)])."""
     variant_b = variant == 'B'
     bins = Bins(params, writes)
+    if params.coincidence:
+        return run_coincidence_engine(variant, params, engine, bins)
 
     arrivals, pairs, untested, pair_cycles, n_pairs = enumerate_pairs(params, bins, variant_b)
     queue = arrivals[:params.queue_max]

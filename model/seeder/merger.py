@@ -3,6 +3,7 @@
 from dataclasses import dataclass, field
 
 from .engine import accept
+from .params import SEEDS_MAX
 
 
 @dataclass
@@ -23,11 +24,15 @@ def merge(engine_results, merge_max=32):
 
     used = set()
     seeds, rejected = [], []
+    examined = 0
     for seed in ordered[:merge_max]:
+        if len(seeds) == SEEDS_MAX:
+            break
+        examined += 1
         taken = accept(seed, used)
         if taken is None:
             rejected.append(seed)
         else:
             seeds.append(taken)
-    cut = ordered[merge_max:]
+    cut = ordered[examined:]
     return MergeResult(seeds, len(cut), rejected, cut)

@@ -72,6 +72,11 @@ class Params:
     line_test: int = 0
     line_bin: int = 16
     merged_ranking: int = 0
+    # study option of the coincidence engine, not built: coincidence 1 finds the axial
+    # pairs on bit arrays, one combination per candidate, tests lines on bit arrays with
+    # the T12 and T23 bounds, and leaves the ranking to the merger
+    coincidence: int = 0
+    store_max: int = 64
 
 
 _VARIANTS = {
