@@ -211,9 +211,9 @@ Bits     Field
 15:0     event number
 21:16    seed count, 0 to 32
 22       seed overflow: seeds were left out by the merger's limit
-23       work overflow: a pair, candidate, line or rank budget ran out
+23       work overflow: a pair, queue, line or seed store budget ran out
 24       hit overflow: a hit was dropped by a router queue, a full bin
-         cell, the middle list, or a line unit's solution limit
+         cell or the middle list
 25       input truncated: some lane's truncation flag was set
 26       reload: the event was in flight when the event counter was
          reloaded or the machine domain was reset
@@ -344,9 +344,14 @@ SPI.
 Seeding engine
 --------------
 
-Each engine works on one event while later events are binned. Bin spaces and
-lists are indexed by the core sequence count modulo 4, a count that
-increments at every slot marker and is never loaded.
+Each engine works on one event while later events are binned. Bin spaces are
+indexed by the core sequence count modulo 4, a count that increments at
+every slot marker and is never loaded. The engine finds its pairs and its
+stereo matches on bit arrays, in the manner of the Tiny Triplet Finder ("A 3D
+FPGA Track Segment Seeding Engine", section "General Structure of the Tiny
+Triplet Finder"), and then tests every pair and match exactly on the stored
+drift distances. The engine keeps all
+its seeds, and the merger ranks the seeds of the four engines together.
 
 Bins
 ~~~~
@@ -367,56 +372,85 @@ efficiency.
 Middle hits (layer 2 with ``rho`` from 0 to 31) go to a list in increasing
 order key, at most 16 per event. Further ones are dropped and counted.
 
-Pair enumeration
-~~~~~~~~~~~~~~~~
+Bit arrays
+~~~~~~~~~~
+
+Every binned cell is cut into four bins of 16 u. Bin ``q`` of cell ``rho``
+covers ``x`` from ``64*rho + 16*q`` to ``64*rho + 16*q + 15``, so the bin
+index of a position is ``floor(x / 16) = 4*rho + q``. A valid slot with drift
+distance ``d`` has its plus solution in bin ``q = 2 + [d >= 16]`` and, when
+``d > 0``, its minus solution in bin ``q = [d <= 16]``. A hit with ``d = 0``
+has one solution, the plus one. A bin therefore lies on one side of its wire,
+and a slot has at most one solution in it.
+
+The axial layers keep one bit per bin and slot. The stereo layers keep one
+bit per bin, set when either slot has a solution in it, and the solution of a
+stereo bin is that of slot 0 if it has one there, else that of slot 1.
+
+Circle steps
+~~~~~~~~~~~~
 
 The test phase of an event has ``T_TEST = 40`` core cycles, numbered 0 to
-39. Middle hits are taken in list order. For middle hit ``m`` in cell
-``rho_m``, an inner slot in cell ``rho_m + a`` and an outer slot in cell
-``rho_m + b`` form a pair when both slots are valid and
+39. Each middle hit gives two circle steps, plus side first, so middle hit
+``m`` of the list (from 0) gives steps ``2m`` and ``2m + 1``. Step ``k``
+takes the middle solution ``x2 = 64*rho_m + 32 + s2*d2``. The minus step of a
+middle hit with ``d2 = 0`` is empty.
+
+The pairs of a step are the inner solutions in bins ``i`` and the outer
+solutions in bins ``o`` with both bins in cells ``rho_m - W`` to ``rho_m +
+W`` (bins ``4*(rho_m - W)`` to ``4*(rho_m + W) + 3``) and
 
 ::
 
-    |a| <= W,  |b| <= W,  |a + b| <= F
+    ceil((2*x2 - T_R - 30) / 16)  <=  i + o  <=  floor((2*x2 + T_R) / 16)
 
-The prefilter ``|a + b| <= F`` only drops pairs that can never pass the
-circle test. The circle residual below satisfies ``R = 64*(a+b) + e`` with
-``|e| <= 124``, so ``|R| <= T_R`` needs ``|a + b| <= floor((T_R + 124) /
-64)``. That is 2 for variant A and 3 for variant B.
+These are exactly the bin pairs that hold solutions with ``|x1 + x3 - 2*x2|
+<= T_R``, because ``x1 + x3`` lies between ``16*(i + o)`` and ``16*(i + o)
++ 30``. The range spans five or six values of ``i + o``. A step's pairs are
+ordered by increasing ``i``, inner slot, ``o`` and outer slot.
 
-A pair is tested in circle lane ``(a + W) mod P``. The pairs of each lane are
-taken in increasing ``a``, then inner slot, then ``b``, then outer slot.
-Middle hit ``m`` takes ``n_m = max(1, largest number of pairs in one lane)``
-cycles, and in its ``k``-th cycle every lane tests its ``k``-th pair. Middle
-hits follow each other without gaps from cycle 0. No pair is tested in cycle
-``C_P = 36`` or later. Pairs not tested are counted as work overflow.
+Step lanes
+~~~~~~~~~~
+
+An engine has ``P`` step lanes, and a lane tests one pair per cycle. The
+steps are given to the lanes in order. A step with pairs goes whole to the
+lowest-numbered lane that is free in its start cycle
+
+::
+
+    a_k = max(a_k', k, earliest cycle in which some lane is free)
+
+where ``a_k'`` is the start cycle of the last earlier step with pairs (0 for
+the first). The lane tests the step's ``j``-th pair in cycle ``a_k + j`` and
+is free again in cycle ``a_k + n_k`` for a step of ``n_k`` pairs. A step
+without pairs takes no lane and no cycle. No pair is tested in cycle ``C_P =
+36`` or later, and pairs not tested are counted as work overflow.
+
+Sixteen middle hits give 32 steps, so the start rule alone never reaches
+``C_P``. Only the pairs of crowded events do.
 
 Circle test
 ~~~~~~~~~~~
 
-All eight drift-side combinations of a pair are tested at once. With inner
-drift ``d1``, middle ``d2``, outer ``d3`` and sides ``s1, s2, s3``:
+A pair is tested exactly on the positions of its two solutions, with sides
+``s1`` and ``s3`` taken from the bins:
 
 ::
 
-    R = 64*(a + b) + s1*d1 + s3*d3 - 2*s2*d2      (phi1 + phi3 - 2*phi2)
-    K = 64*(b - a) + s3*d3 - s1*d1                (phi3 - phi1)
+    R = x1 + x3 - 2*x2      (phi1 + phi3 - 2*phi2)
+    K = x3 - x1             (phi3 - phi1)
 
-Variant A passes a combination when ``|R| <= T_R`` and ``|K| <= T_K``. In
+Variant A passes the pair when ``|R| <= T_R`` and ``|K| <= T_K``. In
 variant A ``R`` is a residual, because three points on a circle through the
 beam line at equal radial spacing have ``phi1 + phi3 - 2*phi2`` within 0.8 u
 of zero. Variant B passes it when ``|R| <= T_R`` and ``|K + 3*R| <= T_C``.
 There, ``R`` measures the impact parameter (``R = 0.4167 * d0`` rad with
 ``d0`` in m) and ``K + 3*R`` the curvature (``0.2 * kappa`` rad).
 
-The passing combinations are ordered by ``|R|``, and equal ones by the index
-``4*[s1 < 0] + 2*[s2 < 0] + [s3 < 0]``. The first two (or the only one) are
-kept as the candidate's combinations 0 and 1, and a pair with at least one
-passing combination is a candidate. Two are kept because the mirror of a
-track (all three sides flipped) often has an ``R`` within its resolution,
-while it moves the stereo prediction by up to a cell. Keeping only the best
-``|R|`` picked the wrong sides for about a third of the tracks in variant A
-in the first efficiency run.
+A passing pair is a candidate with one drift-side combination, its signs
+index ``4*[s1 < 0] + 2*[s2 < 0] + [s3 < 0]``, ``R`` and ``K``. The mirror of
+a track (all three sides flipped) is tested as a candidate of its own, so the
+line test, not the circle residual, decides between the two.
 
 A pair tested in cycle ``t`` gives its candidate to the queue in cycle ``t +
 3``, lanes in increasing order, and at most ``QUEUE`` candidates enter the
@@ -426,13 +460,11 @@ candidate's queue index is its entry number.
 Line test
 ~~~~~~~~~
 
-For each of its combinations, the candidate's three axial positions relative
-to the engine origin are ``p_i = 64*rho_i + 32 + s_i*d_i``, and its azimuth at
-each stereo radius is predicted as
+The candidate's azimuth at each stereo radius is predicted as
 
 ::
 
-    Q_s = p2 + ((G_s * K + H_s * R) >>> 8)
+    Q_s = x2 + ((G_s * K + H_s * R) >>> 8)
 
 with ``G = (-115, 13, 141)`` for stereo layers 1, 3 and 5 in both variants,
 ``H = (85, 85, 85)`` in variant A and ``H = (93, 5, 148)`` in variant B. The
@@ -443,10 +475,23 @@ exactly.
 A stereo hit of layer ``s`` has the positions ``x = 64*rho + 32 +/- d``. For
 a track, ``x1 = Q1 - w1``, ``x2 = Q2 + w2`` and ``x3 = Q3 - w3``, where ``w_s
 = z_s * 0.03 / r_s``. The middle layer has the opposite sign because its
-stereo angle is reversed. With ``z = z0 + r *
-cot(theta)``, ``w_s = 0.03 * (cot(theta) + z0 / r_s)``, so the ``w`` values
-of a straight track from the beam line differ only through ``z0``. The
-engine forms
+stereo angle is reversed. With ``z = z0 + r * cot(theta)``, ``w_s = 0.03 *
+(cot(theta) + z0 / r_s)``, so the ``w`` values of a straight track from the
+beam line differ only through ``z0``, and a track shows up on the stereo bit
+arrays as a coincidence of the three layers along ``w``.
+
+With ``b_s = floor(Q_s / 16)``, the unit looks at every relative bin ``j``
+from ``-W2 / 16`` to ``W2 / 16`` (-30 to 30) for
+
+* layer 3 bin ``b2 + j`` set,
+* the first of the layer 5 bins ``b3 - j + dj3`` set, for ``dj3`` in the order
+  0, -1, 1,
+* the first of the layer 1 bins ``b1 - j + dj1`` set, for ``dj1`` in the
+  order 0, -1, 1, -2, 2.
+
+The coincidence with the smallest ``(|dj3|, |dj1|)``, then the lowest ``j``,
+gives the three stereo solutions ``x1``, ``x2`` and ``x3`` of its bins. The
+engine then forms
 
 ::
 
@@ -456,52 +501,29 @@ engine forms
 
 ``M`` is 50 times ``(r1*w1 + r3*w3 - 2*r2*w2)`` with the sign reversed, which
 is proportional to ``z1 + z3 - 2*z2`` and vanishes for any straight line
-because the stereo radii are equally spaced. The bounds on ``E12`` and
-``E23`` bound ``z0``.
+because the stereo radii are equally spaced. The candidate becomes a seed
+when ``|M| <= T_L``, ``|E12| <= T12`` and ``|E23| <= T23``. The seed keeps
+the three stereo hits, ``w2 = x2 - Q2``, ``E23`` and the score ``S = |M| +
+32*|E23|``. The ``|E23|`` term prefers a ``z0`` near the beam spot. ``E23``
+is 1.2 u per 10 mm of ``z0``, so the term weighs one sigma of the ``z0``
+spread (40 mm, 4.9 u, plus 4 u of measurement) about as much as one sigma of
+``M`` (259 u, measured).
 
-The layer 2 window of a candidate is the set of stereo cells ``rho`` from
-``floor((min Q2 - W2) / 64)`` to ``floor((max Q2 + W2) / 64)``, where the
-minimum and maximum are taken over its combinations, clipped to the slice.
-Its valid slots are examined in increasing cell, then slot. For each such
-slot, side (plus first, then minus) and combination (0 first) with ``|x2 -
-Q2| <= W2``:
-
-1. The layer 1 solutions with ``|E12| <= T12`` are listed in increasing
-   cell, slot, side (plus first). The first four are kept, and further ones
-   are counted as hit overflow.
-2. The layer 3 solutions with ``|E23| <= T23`` are listed and cut the same
-   way.
-3. Every kept pair, layer 1 entry outer and layer 3 entry inner in the loop,
-   with ``|M| <= T_L`` is a match with the score ``S = |M| + 32*|E23|``.
-
-The best match has the smallest ``S``, the earliest in the order above on a
-tie. A candidate with a match becomes a seed with that match's combination
-(sides, ``R`` and ``K``), its stereo hits, ``w2 = x2 - Q2`` and ``E23``.
-``T12`` and ``T23`` are at most 40, so a solution range never touches more
-than three cells. A stereo hit with ``d = 0`` has two equal solutions, and
-both count against the limit of four.
-
-The ``|E23|`` term prefers a ``z0`` near the beam spot. ``E23`` is 1.2 u per
-10 mm of ``z0``, so the term weighs one sigma of the ``z0`` spread (40 mm,
-4.9 u, plus 4 u of measurement) about as much as one sigma of ``M`` (259 u,
-measured). Choosing by ``|M|`` alone picked an accidental stereo match over
-the track's own in about one candidate in ten.
+The ranges ``dj3`` of one bin and ``dj1`` of two bins stand for ``T23`` and
+``T12`` on the bit arrays, and the exact bounds after the choice remove what
+the bins let through.
 
 Line units and their schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine has ``L`` line units. A candidate busies a unit for ``n_c = max(1,
-number of valid slots in its layer 2 window)`` cycles, and both of its
-combinations are tested in those cycles. In each cycle ``t`` from 0 to 39 the
-units are taken in increasing number. A free unit takes the oldest candidate
-not yet started whose queue cycle is at most ``t - 1``. If ``t + n_c - 1 >
-39`` the candidate cannot finish, so it is dropped and counted as work
-overflow, and the unit looks at the next candidate in the same cycle.
-Candidates still waiting after cycle 39 are dropped and counted the same
-way.
+An engine has ``L`` line units, and a unit tests one candidate per cycle. In
+each cycle ``t`` from 0 to 39 the units are taken in increasing number, and
+each takes the oldest candidate not yet started whose queue cycle is at most
+``t - 1``. Candidates still waiting after cycle 39 are dropped and counted as
+work overflow.
 
-Seed cost
-~~~~~~~~~
+Seed cost and seed store
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -512,31 +534,27 @@ Seed cost
 1 in variant B, where ``R`` is the impact parameter and only breaks near
 ties in favour of prompt tracks. A lower cost is better.
 
-Duplicate resolver and ranker
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The engine's seeds are taken in increasing bucket, then queue index, and at
-most 16 are examined. A seed is accepted when none of its three axial hit IDs
-and at most one of its stereo hit IDs is already used by an accepted seed of
-the engine. A used stereo hit is then removed from the seed (its ID is
-marked absent), and the seed's remaining IDs are marked used. Seeds beyond
-the 16th are counted as work overflow.
-
-A stereo conflict costs the seed only that hit, because a seed that had
-borrowed one stereo hit from a neighbouring track used to take the whole
-neighbouring track with it. Every hit still ends up in at most one seed.
+The engine keeps its first ``STORE = 64`` seeds in queue order. Later seeds
+are dropped and counted as work overflow. The engine does not rank its
+seeds.
 
 Seed merger
 ~~~~~~~~~~~
 
-The accepted seeds of all four engines are merged in increasing bucket, then
-engine, then acceptance order. At most 32 are examined, two per core cycle. A
-seed is accepted by the same rule as in the ranker, against the hits used by
-the seeds already accepted from any engine, and a used stereo hit is removed
-from it in the same way. An axial or stereo hit can sit in two engines, so
-this check is needed at engine edges. The accepted seeds, in order,
-are the event's output seeds. Seeds beyond the 32nd examined are counted in
-the event word as left out, and the seed overflow flag is set.
+The stored seeds of all four engines are merged in increasing bucket, then
+engine, then queue index. At most ``MERGE = 48`` are examined, two per core
+cycle, and none after the 32nd accepted one. A seed is accepted when none of
+its three axial hit IDs and at most one of its stereo hit IDs is already used
+by an accepted seed. A used stereo hit is then removed from the seed (its ID
+is marked absent), and the seed's remaining IDs are marked used. The
+accepted seeds, in order, are the event's output seeds. Seeds that were not
+examined are counted in the event word as left out, and the seed overflow
+flag is set.
+
+A stereo conflict costs the seed only that hit, because a seed that had
+borrowed one stereo hit from a neighbouring track used to take the whole
+neighbouring track with it. Every hit still ends up in at most one seed, and
+an axial or stereo hit that sits in two engines is caught here too.
 
 Overflows
 ---------
@@ -551,19 +569,18 @@ router queue full or     router drop counter         hit overflow
 late
 bin cell full            bin overflow counter        hit overflow
 middle list full         middle overflow counter     hit overflow
-line solution limit      line solution counter       hit overflow
 pairs past ``C_P``       pair overflow counter       work overflow
 candidate queue full     queue overflow counter      work overflow
 line work past cycle 39  line overflow counter       work overflow
-more than 16 seeds in    rank overflow counter       work overflow
+more than 64 seeds in    store overflow counter      work overflow
 an engine
-more than 32 seeds       seed overflow counter and   seed overflow
-examined by the merger   event word bits 35:28
+seeds not examined by    seed overflow counter and   seed overflow
+the merger               event word bits 35:28
 =======================  ==========================  ======================
 
-Each counter counts one unit: hits for the router, bin, middle list and line
-solution counters, pairs for the pair counter, candidates for the queue and
-line counters, seeds for the rank and seed counters. The engine reports its
+Each counter counts one unit: hits for the router, bin and middle list
+counters, pairs for the pair counter, candidates for the queue and line
+counters, seeds for the store and seed counters. The engine reports its
 counts per event together with its seeds, and each count saturates at the
 largest value of its field.
 
@@ -577,10 +594,11 @@ Parameters
 Name           A          B          Notes
 =============  =========  =========  ================================================
 W              6          8          inner and outer window, cells
-F              2          3          prefilter, ``floor((T_R + 124) / 64)``
-P              4          8          circle lanes per engine
+P              4          8          step lanes per engine
 L              2          4          line units per engine
-QUEUE          64         64         candidates per engine and event
+QUEUE          128        128        candidates per engine and event
+STORE          64         64         seeds per engine and event
+MERGE          48         48         seeds examined by the merger per event
 K              2          2          slots per cell
 T_R            28         96         A: 4 sigma of R; B: 15 mm impact parameter plus
                                      4 sigma
@@ -592,14 +610,12 @@ T_L            1000       1000       3.9 sigma of M (259 u measured)
 C_R            8          1          cost weight of ``|R|``
 =============  =========  =========  ================================================
 
-The first efficiency run used one side combination per pair, the choice by
-``|M|`` alone, a ranker that rejected any shared hit, ``QUEUE`` of 32 and
-``T_L`` of 640. Its loss analysis led to the present rules, and both runs
-are recorded in the run record "Model efficiency run". The model finds that
-more line units gain efficiency (``L`` of 4 and 6 gives 0.703 and 0.479
-against 0.662 and 0.468), but the engine does not fit the device even with
-2 and 4, so the line units stay at 2 and 4 until the engine's area is
-brought down.
+The parameters were chosen with the model's efficiency runs (run record
+"Coincidence engine study"). In variant A, ``L`` of 1 loses 6 points of
+efficiency to line overflow, and ``MERGE`` of 64 gains 0.2 points over 48.
+The earlier engine, which tested all eight side combinations of cell pairs
+and ranked its seeds itself, is kept in the model as a study option for
+comparison (run record "Model efficiency run").
 
 Event schedule and fixed latency
 --------------------------------
@@ -631,10 +647,10 @@ Stage                               Core cycles  At core cycle
 Receivers' read start                            18
 Routing window (hits and queues)    52           22 to 74
 Test phase                          40           74 to 113
-Engine results (rank and pipeline)  at most 18   by 131
+Engine results (line pipeline)      at most 8    by 121
 Merge start                                      when every engine has
                                                  reported, 108 to 148
-Merge, two seeds per cycle          at most 19   last check by 151
+Merge, two seeds per cycle          at most 24   last check by 151
 Record published, record valid                   152, 153
 Latest record the transmitter                    154
 takes
@@ -647,8 +663,8 @@ record up to core cycle 154 and the record at 153 leaves one cycle of slack.
 Later phases add 0.33 cycle each.
 
 The merge starts as soon as all four engines have reported and runs at
-most ``min(16, 149 - start)`` pairs of seeds. With engines inside their 18
-cycles all 16 pairs fit. Seeds that do not fit in the time left are counted
+most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 8
+cycles all 24 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
 An event whose slot is cut short by a sync, or by the restart after a machine
@@ -685,10 +701,14 @@ cycle 24, when the router's own window opens two cycles behind the
 receivers', clears that bin space. ``test_start`` with ``test_space`` at core
 cycle 73 makes the next cycle test cycle 0.
 
-Engine to merger. ``result_valid`` pulses at most 18 cycles after test cycle
-39 (core cycle 131) with ``result_count`` (0 to 16), the accepted seeds in acceptance order
-(bucket, six hit IDs, seed word) and the event's counters. They stay stable
-until the next ``result_valid``.
+Engine to merger. ``result_valid`` pulses at most 8 cycles after test cycle
+39 (core cycle 121) with ``result_count`` (0 to 64), ``result_half``, the
+bucket of every stored seed in queue order (``result_bucket``) and the
+event's counters. They stay stable until the next ``result_valid``. The
+seeds themselves (six hit IDs and seed word) stay in the engine's seed
+store, whose two halves take alternate events, and the merger reads them
+through two ports: ``seed_addr`` (half and queue order) in one cycle gives
+``seed_data`` in the next.
 
 Merger to transmitters. One record per slot: ``slot_tag``, event word, lane
 flags, seed count and 32 seed words, held stable for 40 cycles after

@@ -52,11 +52,10 @@ def process_event(board, variant, frames, event_number, reload=False, flushed=Fa
     merged = merge(engines, params.merge_max)
 
     hit_overflow = routed.counts[0] > 0 or any(
-        r.count('bin_overflow') or r.count('middle_overflow') or r.count('linesol_overflow')
-        for r in engines)
+        r.count('bin_overflow') or r.count('middle_overflow') for r in engines)
     work_overflow = any(
         r.count('pair_overflow') or r.count('queue_overflow') or r.count('line_overflow')
-        or r.count('rank_overflow') for r in engines)
+        or r.count('store_overflow') for r in engines)
     truncated = any(frame.status == TRUNCATED for frame in frames)
 
     word = event_word(event_number, len(merged.seeds), merged.left_out > 0, work_overflow,

@@ -24,8 +24,7 @@ LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 
              'examined')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
           'outside windows', 'pair overflow', 'circle test', 'queue overflow', 'line overflow',
-          'line solution limit', 'line test, wrong sides', 'line test', 'rank overflow',
-          'lost in ranking', 'merge overflow', 'lost in merging')
+          'line test', 'store overflow', 'merge overflow', 'lost in merging')
 
 
 def true_signs(track):
@@ -84,15 +83,9 @@ def loss_cause(track, ids, out):
             return 'hit inefficiency'
         if any(id(hit) not in ids for hit in stereo):
             return 'truncation'
-        if candidate.solutions_cut:
-            return 'line solution limit'
-        if true_signs(track) not in [signs for signs, _, _ in candidate.combinations]:
-            return 'line test, wrong sides'
         return 'line test'
-    if any(seed is cut for cut in engine.rank_cut):
-        return 'rank overflow'
-    if any(seed is rejected for rejected in engine.rejected):
-        return 'lost in ranking'
+    if not any(seed is stored for stored in engine.seeds):
+        return 'store overflow'
     if any(seed is cut.made for cut in out.merged.cut):
         return 'merge overflow'
     return 'lost in merging'
@@ -126,14 +119,13 @@ def true_residuals(track, params):
 
 
 def ranking_pair(track, ids, out):
-    """(lost seed, accepted seed that took one of its hits) of a track lost in ranking."""
+    """(lost seed, accepted seed that took one of its hits) of a track lost in merging."""
     key = tuple(ids[id(track.hit(layer))] for layer in AXIAL_LAYERS)
-    for engine in out.engines:
-        for seed in engine.rejected:
-            if seed.ids[:3] == key:
-                hits = set(seed.ids)
-                winner = next(a for a in engine.accepted if hits & (set(a.ids) - {None}))
-                return seed, winner
+    for seed in out.merged.rejected:
+        if seed.ids[:3] == key:
+            hits = set(seed.ids)
+            winner = next(a for a in out.merged.seeds if hits & (set(a.ids) - {None}))
+            return seed, winner
     return None
 
 
@@ -188,7 +180,6 @@ def run_chunk(job):
                 tally['found_loose'] += 1
             if seed is not None:
                 tally['found'] += 1
-                tally['found_second_combination'] += seed.combination == 1
                 tally['found_stereo_removed'] += None in seed.ids
                 stereo = tuple(ids.get(id(track.hit(layer))) if track.hit(layer) else None
                                for layer in (1, 3, 5))
@@ -199,7 +190,7 @@ def run_chunk(job):
             else:
                 cause = loss_cause(track, ids, out)
                 causes[cause] += 1
-                pair = ranking_pair(track, ids, out) if cause == 'lost in ranking' else None
+                pair = ranking_pair(track, ids, out) if cause == 'lost in merging' else None
                 if pair:
                     samples['lost_r'].append(abs(pair[0].r))
                     samples['lost_m'].append(abs(pair[0].m))
@@ -227,7 +218,6 @@ def run_chunk(job):
             for name, count in zip(COUNT_NAMES, engine.stats['counts']):
                 tally['count_' + name] += count
                 tally['events_' + name] += count > 0
-            tally['count_line_dropped'] += sum(c.dropped is not None for c in engine.candidates)
         tally['count_router_drop'] += out.route.counts[0]
         tally['events_left_out'] += out.merged.left_out > 0
         tally['events_any_line_overflow'] += any(e.count('line_overflow') for e in out.engines)
@@ -270,7 +260,6 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'efficiency_error': math.sqrt(efficiency * (1 - efficiency) / tally['tracks']),
         'found_loose': tally['found_loose'],
         'efficiency_loose': tally['found_loose'] / tally['tracks'],
-        'found_second_combination': tally['found_second_combination'],
         'found_stereo_removed': tally['found_stereo_removed'],
         'target': TARGETS[variant],
         'seeds': tally['seeds'],
@@ -312,8 +301,7 @@ def summary(result):
         result['target']))
     lines.append('loose efficiency %.4f (%d tracks with two axial and two stereo hits in one seed), '
                  'for information' % (result['efficiency_loose'], result['found_loose']))
-    lines.append('found with combination 1 %d, found with a stereo hit removed %d' % (
-        result['found_second_combination'], result['found_stereo_removed']))
+    lines.append('found with a stereo hit removed %d' % result['found_stereo_removed'])
     lines.append('fake rate %.4f of %d seeds, found with other stereo hits %d, with other drift sides %d' % (
         result['fake_rate'], result['seeds'], result['found_wrong_stereo'], result['found_wrong_sides']))
     lines.append('hits per event %.1f, truncated events %.4f, hits lost %.3f per event (%.5f)' % (

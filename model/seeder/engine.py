@@ -1,11 +1,10 @@
-"""Seeding engine: bins, pair enumeration, circle test, line units and ranker.
+"""Seeding engine: bins, bit arrays, circle steps, line units and the seed store.
 
-Hits are binned in write order, then the middle hits are paired with inner
-and outer bin slots and tested in circle lanes over the first C_P cycles of
-the test phase. A passing pair keeps its two best drift-side combinations and
-queues up for the line units, which look for a stereo hit in each stereo
-layer on a straight line in z for either combination. The engine's seeds are
-ranked by cost, and a seed may lose one stereo hit to an earlier one.
+Hits are binned in write order. Each middle solution is a circle step whose
+inner and outer pairs come from the axial bit arrays; step lanes test them
+exactly, and every passing pair queues up, with its one side combination, for
+the line units, which look for a coincidence on the stereo bit arrays and test
+it exactly. The engine keeps its seeds in queue order, and the merger ranks them.
 """
 
 from dataclasses import dataclass, field, replace
@@ -17,8 +16,9 @@ BINNED_LAYERS = (0, 1, 3, 4, 5)
 MIDDLE = 2
 AXIAL_BIN = 16
 COUNT_NAMES = ('bin_overflow', 'middle_overflow', 'pair_overflow', 'queue_overflow',
-               'line_overflow', 'linesol_overflow', 'rank_overflow')
-COUNT_WIDTHS = (8, 8, 12, 8, 8, 8, 8)
+               'line_overflow', 'store_overflow')
+COUNT_WIDTHS = (8, 8, 12, 8, 8, 8)
+STEREO_BIN = 16
 
 # pair status codes kept for the loss breakdown
 PAIR_UNTESTED = 'untested'
@@ -33,13 +33,10 @@ class Candidate:
     middle: int
     inner: int
     outer: int
-    combinations: tuple  # one or two (signs, R, K), best |R| first
+    combinations: tuple  # one (signs, R, K)
     rho: tuple
     d: tuple
     started: int = None
-    dropped: int = None
-    cycles: int = 0
-    solutions_cut: int = 0
     seed: object = None
 
     # combination 0
@@ -84,14 +81,11 @@ class EngineResult:
     engine: int
     candidates: list
     seeds: list
-    accepted: list
     counts: tuple
     cycles: tuple
     stats: dict = field(default_factory=dict)
     pairs: dict = field(default_factory=dict)
     dropped: set = field(default_factory=set)
-    rejected: list = field(default_factory=list)
-    rank_cut: list = field(default_factory=list)
 
     def count(self, name):
         return self.counts[COUNT_NAMES.index(name)]
@@ -109,25 +103,6 @@ def seed_word(inner, middle, outer, signs, w2, e23, engine, cost):
 
 def sides(index):
     return (-1 if index & 4 else 1, -1 if index & 2 else 1, -1 if index & 1 else 1)
-
-
-def circle_test(variant_b, params, a, b, d1, d2, d3):
-    """The first two passing drift-side combinations by |R|, then index, as a tuple of
-    (signs, R, K); None when none passes."""
-    passing = []
-    for index in range(8):
-        s1, s2, s3 = sides(index)
-        r = 64 * (a + b) + s1 * d1 + s3 * d3 - 2 * s2 * d2
-        if abs(r) > params.t_r:
-            continue
-        k = 64 * (b - a) + s3 * d3 - s1 * d1
-        if abs(k + 3 * r if variant_b else k) > params.t_k:
-            continue
-        passing.append((index, r, k))
-    if not passing:
-        return None
-    passing.sort(key=lambda combination: (abs(combination[1]), combination[0]))
-    return tuple(passing[:2])
 
 
 class Bins:
@@ -165,108 +140,12 @@ class Bins:
         return ()
 
 
-def enumerate_pairs(params, bins, variant_b):
-    """Walk the middle list through the circle lanes; returns candidates in queue order."""
-    p, w = params.p, params.w
-    arrivals = []
-    pairs = {}
-    untested = 0
-    cycle = 0
-    n_pairs = 0
-
-    for middle_id, rho_m, d2 in bins.middle:
-        lanes = [[] for _ in range(p)]
-        for a in range(-w, w + 1):
-            inner_cell = bins.cell(0, rho_m + a)
-            for inner_id, d1 in inner_cell:
-                for b in range(-w, w + 1):
-                    if abs(a + b) > params.f:
-                        continue
-                    for outer_id, d3 in bins.cell(4, rho_m + b):
-                        lanes[(a + w) % p].append((a, b, inner_id, d1, outer_id, d3))
-        n_m = max(1, max(len(lane) for lane in lanes))
-
-        for step in range(n_m):
-            t = cycle + step
-            for lane in lanes:
-                if step >= len(lane):
-                    continue
-                a, b, inner_id, d1, outer_id, d3 = lane[step]
-                key = (middle_id, inner_id, outer_id)
-                n_pairs += 1
-                if t >= params.c_p:
-                    untested += 1
-                    pairs[key] = PAIR_UNTESTED
-                    continue
-                result = circle_test(variant_b, params, a, b, d1, d2, d3)
-                if result is None:
-                    pairs[key] = PAIR_FAILED
-                    continue
-                arrivals.append(Candidate(
-                    index=None, queue_cycle=t + params.circle_delay, middle=middle_id,
-                    inner=inner_id, outer=outer_id, combinations=result,
-                    rho=(rho_m + a, rho_m, rho_m + b), d=(d1, d2, d3)))
-                pairs[key] = arrivals[-1]
-        cycle += n_m
-
-    return arrivals, pairs, untested, cycle, n_pairs
-
-
-def stereo_solutions(bins, layer, target, tolerance):
-    """(x, hit_id) of a stereo layer with |x - target| <= tolerance, in cell, slot, side order."""
-    found = []
-    for rho in range((target - tolerance) // 64 - 1, (target + tolerance) // 64 + 2):
-        for hit_id, d in bins.cell(layer, rho):
-            for side in (1, -1):
-                x = position(rho, d, side)
-                if abs(x - target) <= tolerance:
-                    found.append((x, hit_id))
-    return found
-
-
-def line_window(params, bins, q2_values):
-    """Valid layer 3 slots over the union of the combinations' windows, as (rho, hit_id, d)."""
-    low = max((min(q2_values) - params.w2) // 64, SLICE_LOW[3])
-    high = min((max(q2_values) + params.w2) // 64, SLICE_LOW[3] + SLICE_CELLS[3] - 1)
-    return [(rho, hit_id, d) for rho in range(low, high + 1) for hit_id, d in bins.cell(3, rho)]
-
-
 def predictions(params, candidate, combination=0):
     """Q1, Q2, Q3 of one of the candidate's combinations."""
     signs, r, k = candidate.combinations[combination]
     (rho1, rho2, rho3), (d1, d2, d3) = candidate.rho, candidate.d
     p2 = position(rho2, d2, sides(signs)[1])
     return [p2 + ((g * k + h * r) >> 8) for g, h in zip(params.g, params.h)]
-
-
-def line_test(params, bins, candidate, engine):
-    """Best stereo match over both combinations of a candidate as a Seed, or None."""
-    q = [predictions(params, candidate, c) for c in range(len(candidate.combinations))]
-    best = None
-    for rho, hit_id2, d in line_window(params, bins, [q2 for _, q2, _ in q]):
-        for side in (1, -1):
-            x2 = position(rho, d, side)
-            for combination, (q1, q2, q3) in enumerate(q):
-                if abs(x2 - q2) > params.w2:
-                    continue
-
-                inner = stereo_solutions(bins, 1, q1 + q2 - x2, params.t12)
-                outer = stereo_solutions(bins, 5, q2 + q3 - x2, params.t23)
-                candidate.solutions_cut += max(0, len(inner) - params.line_keep)
-                candidate.solutions_cut += max(0, len(outer) - params.line_keep)
-
-                for x1, hit_id1 in inner[:params.line_keep]:
-                    e12 = x1 + x2 - (q1 + q2)
-                    for x3, hit_id3 in outer[:params.line_keep]:
-                        e23 = x2 + x3 - (q2 + q3)
-                        m = 21 * e12 + 41 * e23
-                        if abs(m) > params.t_l:
-                            continue
-                        score = abs(m) + 32 * abs(e23)
-                        if best is None or score < best[0]:
-                            best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
-
-    return make_seed(params, candidate, engine, best)
 
 
 def make_seed(params, candidate, engine, best):
@@ -283,9 +162,9 @@ def make_seed(params, candidate, engine, best):
                 signs=signs, k=k, combination=combination, score=score)
 
 
-def bit_arrays(params, bins):
-    """Stereo solutions by bin of line_bin u, per layer: the first solution of a bin by
-    slot, then side (plus first), as (x, hit_id). A bin never spans two cells."""
+def bit_arrays(bins):
+    """Stereo solutions by bin of 16 u, per layer: the solution of slot 0 in the bin, else
+    that of slot 1, as (x, hit_id). A bin lies inside one cell and on one side of its wire."""
     arrays = {}
     for layer in (1, 3, 5):
         array = {}
@@ -293,7 +172,7 @@ def bit_arrays(params, bins):
             for hit_id, d in bins.cell(layer, rho):
                 for side in (1, -1):
                     x = position(rho, d, side)
-                    array.setdefault(x // params.line_bin, (x, hit_id))
+                    array.setdefault(x // STEREO_BIN, (x, hit_id))
         arrays[layer] = array
     return arrays
 
@@ -304,10 +183,10 @@ def nearest(array, index, offsets):
 
 
 def coincidence(params, arrays, q1, q2, q3):
-    """The coincidence of one combination on the bit arrays as (j, dj1, dj3) and the
+    """The coincidence of a candidate on the stereo bit arrays as (j, dj1, dj3) and the
     (x, hit_id) of layers 1, 3 and 5, or None: the smallest (|dj3|, |dj1|), then the lowest j."""
-    span = params.w2 // params.line_bin
-    b1, b2, b3 = (q // params.line_bin for q in (q1, q2, q3))
+    span = params.w2 // STEREO_BIN
+    b1, b2, b3 = (q // STEREO_BIN for q in (q1, q2, q3))
     found = None
     for j in range(-span, span + 1):
         if b2 + j not in arrays[3]:
@@ -322,35 +201,28 @@ def coincidence(params, arrays, q1, q2, q3):
     return None if found is None else found[1:]
 
 
-def bit_line_test(params, arrays, candidate, engine):
-    """Line test of the compact engine on bit arrays, one combination per cycle.
+def line_test(params, arrays, candidate, engine):
+    """The candidate's seed, or None.
 
     Relative bins j are counted along w: layer 3 at Q2 + w, layers 1 and 5 at Q1 - w and
     Q3 - w. A coincidence at j needs layer 3 at j, layer 5 within one bin and layer 1
-    within two. Each combination takes its coincidence with the smallest (|dj3|, |dj1|),
-    then the lowest j, and passes when its exact M is within T_L. The candidate takes the
-    passing combination with the smaller S, combination 0 on a tie."""
-    best = None
-    for combination in range(len(candidate.combinations)):
-        q1, q2, q3 = predictions(params, candidate, combination)
-        found = coincidence(params, arrays, q1, q2, q3)
-        if found is None:
-            continue
-        (x1, hit_id1), (x2, hit_id2), (x3, hit_id3) = found[3:]
-        e12 = x1 + x2 - (q1 + q2)
-        e23 = x2 + x3 - (q2 + q3)
-        m = 21 * e12 + 41 * e23
-        if abs(m) > params.t_l:
-            continue
-        if params.coincidence and (abs(e12) > params.t12 or abs(e23) > params.t23):
-            continue
-        score = abs(m) + 32 * abs(e23)
-        if best is None or score < best[0]:
-            best = (score, m, combination, hit_id1, hit_id2, hit_id3, x2 - q2, e23)
-    return make_seed(params, candidate, engine, best)
+    within two. The coincidence with the smallest (|dj3|, |dj1|), then the lowest j, gives
+    the stereo hits, which must pass T_L, T12 and T23 on their exact positions."""
+    q1, q2, q3 = predictions(params, candidate)
+    found = coincidence(params, arrays, q1, q2, q3)
+    if found is None:
+        return None
+    (x1, hit_id1), (x2, hit_id2), (x3, hit_id3) = found[3:]
+    e12 = x1 + x2 - (q1 + q2)
+    e23 = x2 + x3 - (q2 + q3)
+    m = 21 * e12 + 41 * e23
+    if abs(m) > params.t_l or abs(e12) > params.t12 or abs(e23) > params.t23:
+        return None
+    score = abs(m) + 32 * abs(e23)
+    return make_seed(params, candidate, engine, (score, m, 0, hit_id1, hit_id2, hit_id3, x2 - q2, e23))
 
 
-def axial_arrays(params, bins):
+def axial_arrays(bins):
     """Axial solutions by bin of 16 u for layers 0 and 4, as lists of (x, hit_id, side) in
     slot order. A bin lies inside one cell and on one side of its wire, so it holds at most
     one solution per slot (a hit with d = 0 gives only its plus solution)."""
@@ -391,7 +263,8 @@ def circle_steps(params, bins, arrays):
 
 
 def schedule_steps(params, steps):
-    """Test cycle and lane of every pair: (t, lane, step index, pair index).
+    """Test cycle and lane of every pair, as (t, lane, step index, pair index) in test order,
+    and the cycle after the last pair.
 
     A step with pairs goes whole to the lowest-numbered free lane, never before its own
     index and never before the step ahead of it, and the lane tests one pair per cycle.
@@ -410,8 +283,9 @@ def schedule_steps(params, steps):
     return tests, max(free)
 
 
-def coincidence_pairs(params, bins, arrays, variant_b):
-    """Test the pairs of the circle steps; returns candidates in queue order."""
+def circle_pairs(params, bins, arrays, variant_b):
+    """Test the pairs of the circle steps; returns the candidates in queue order, the pair
+    statuses, the untested pairs, the pair cycles and the number of pairs."""
     steps = circle_steps(params, bins, arrays)
     tests, pair_cycles = schedule_steps(params, steps)
     arrivals, pairs = [], {}
@@ -439,87 +313,27 @@ def coincidence_pairs(params, bins, arrays, variant_b):
     return arrivals, pairs, untested, pair_cycles, len(tests)
 
 
-def run_coincidence_engine(variant, params, engine, bins):
-    """The coincidence engine: axial pairs from bit arrays, one combination per candidate,
-    the line test on bit arrays and no ranker."""
-    params = replace(params, line_test=1)
-    arrays = axial_arrays(params, bins)
-    arrivals, pairs, untested, pair_cycles, n_pairs = coincidence_pairs(params, bins, arrays, variant == 'B')
-    queue = arrivals[:params.queue_max]
-    for index, candidate in enumerate(queue):
-        candidate.index = index
-    for candidate in arrivals[params.queue_max:]:
-        statuses = pairs[(candidate.middle, candidate.inner, candidate.outer)]
-        statuses[statuses.index(candidate)] = PAIR_QUEUE_FULL
-
-    started, line_span = schedule_line_units(params, bins, queue)
-    stereo = bit_arrays(params, bins)
-    seeds = []
-    for candidate in queue:
-        if candidate.started is None:
-            continue
-        candidate.seed = bit_line_test(params, stereo, candidate, engine)
-        if candidate.seed is not None:
-            seeds.append(candidate.seed)
-    stored = seeds[:params.store_max]
-    accepted = sorted(stored, key=lambda seed: (seed.bucket, seed.queue_index))
-
-    raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
-                  len(arrivals) - len(queue), len(queue) - started, 0, len(seeds) - len(stored))
-    counts = tuple(min(count, (1 << width) - 1) for count, width in zip(raw_counts, COUNT_WIDTHS))
-    stats = {
-        'counts': raw_counts,
-        'middle': len(bins.middle),
-        'pairs': n_pairs,
-        'pairs_tested': n_pairs - untested,
-        'pair_cycles': pair_cycles,
-        'candidates': len(arrivals),
-        'line_work': len(queue),
-        'line_cycles': line_span,
-        'seeds': len(seeds),
-    }
-    return EngineResult(engine=engine, candidates=queue, seeds=seeds, accepted=accepted,
-                        counts=counts, cycles=(min(pair_cycles, params.c_p), line_span),
-                        stats=stats, pairs=pairs, dropped=bins.dropped, rejected=[],
-                        rank_cut=[])
-
-
-def schedule_line_units(params, bins, queue):
-    """Start candidates on the line units; returns the number started and the last busy cycle + 1.
-
-    A candidate that a free unit cannot finish by the last test cycle is dropped, and the
-    same unit goes on to the next candidate in the same cycle."""
-    for candidate in queue:
-        q2_values = [predictions(params, candidate, c)[1] for c in range(len(candidate.combinations))]
-        candidate.cycles = max(1, len(line_window(params, bins, q2_values)))
-        if params.line_test:
-            candidate.cycles = len(candidate.combinations)
-
-    last = params.t_test - 1
+def schedule_line_units(params, queue):
+    """Start candidates on the line units, one cycle each; returns the number started and
+    the cycle after the last start."""
     free_at = [0] * params.l
     following = 0
     started = 0
     span = 0
     for t in range(params.t_test):
         for unit in range(params.l):
-            if free_at[unit] > t:
+            if free_at[unit] > t or following == len(queue) or queue[following].queue_cycle > t - 1:
                 continue
-            while following < len(queue) and queue[following].queue_cycle <= t - 1:
-                candidate = queue[following]
-                following += 1
-                if t + candidate.cycles - 1 > last:
-                    candidate.dropped = t
-                    continue
-                candidate.started = t
-                free_at[unit] = t + candidate.cycles
-                span = max(span, free_at[unit])
-                started += 1
-                break
+            queue[following].started = t
+            following += 1
+            free_at[unit] = t + 1
+            span = t + 1
+            started += 1
     return started, span
 
 
 def accept(seed, used):
-    """The ranker and merger rule: the seed as accepted (a used stereo hit removed), or None.
+    """The merger rule: the seed as accepted (a used stereo hit removed), or None.
     Marks the accepted seed's hits in used."""
     if not used.isdisjoint(seed.ids[:3]):
         return None
@@ -534,55 +348,31 @@ def accept(seed, used):
     return seed
 
 
-def rank(params, seeds):
-    ordered = sorted(seeds, key=lambda seed: (seed.bucket, seed.queue_index))
-    used = set()
-    accepted, rejected = [], []
-    for seed in ordered[:params.rank_max]:
-        taken = accept(seed, used)
-        if taken is None:
-            rejected.append(seed)
-        else:
-            accepted.append(taken)
-    return accepted, rejected, ordered[params.rank_max:]
-
-
 def run_engine(variant, params, engine, writes):
     """Run one engine on one event's writes (writes[layer] = [(hit_id, rho, drift_time)])."""
-    variant_b = variant == 'B'
     bins = Bins(params, writes)
-    if params.coincidence:
-        return run_coincidence_engine(variant, params, engine, bins)
-
-    arrivals, pairs, untested, pair_cycles, n_pairs = enumerate_pairs(params, bins, variant_b)
+    arrays = axial_arrays(bins)
+    arrivals, pairs, untested, pair_cycles, n_pairs = circle_pairs(params, bins, arrays, variant == 'B')
     queue = arrivals[:params.queue_max]
     for index, candidate in enumerate(queue):
         candidate.index = index
     for candidate in arrivals[params.queue_max:]:
-        pairs[(candidate.middle, candidate.inner, candidate.outer)] = PAIR_QUEUE_FULL
+        statuses = pairs[(candidate.middle, candidate.inner, candidate.outer)]
+        statuses[statuses.index(candidate)] = PAIR_QUEUE_FULL
 
-    started, line_span = schedule_line_units(params, bins, queue)
+    started, line_span = schedule_line_units(params, queue)
+    stereo = bit_arrays(bins)
     seeds = []
-    linesol_overflow = 0
-    arrays = bit_arrays(params, bins) if params.line_test else None
     for candidate in queue:
         if candidate.started is None:
             continue
-        if params.line_test:
-            candidate.seed = bit_line_test(params, arrays, candidate, engine)
-        else:
-            candidate.seed = line_test(params, bins, candidate, engine)
-        linesol_overflow += candidate.solutions_cut
+        candidate.seed = line_test(params, stereo, candidate, engine)
         if candidate.seed is not None:
             seeds.append(candidate.seed)
-
-    if params.merged_ranking:
-        accepted, rejected, rank_cut = sorted(seeds, key=lambda seed: (seed.bucket, seed.queue_index)), [], []
-    else:
-        accepted, rejected, rank_cut = rank(params, seeds)
+    stored = seeds[:params.store_max]
 
     raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
-                  len(arrivals) - len(queue), len(queue) - started, linesol_overflow, len(rank_cut))
+                  len(arrivals) - len(queue), len(queue) - started, len(seeds) - len(stored))
     counts = tuple(min(count, (1 << width) - 1) for count, width in zip(raw_counts, COUNT_WIDTHS))
     stats = {
         'counts': raw_counts,
@@ -591,11 +381,10 @@ def run_engine(variant, params, engine, writes):
         'pairs_tested': n_pairs - untested,
         'pair_cycles': pair_cycles,
         'candidates': len(arrivals),
-        'line_work': sum(candidate.cycles for candidate in queue),
+        'line_work': len(queue),
         'line_cycles': line_span,
         'seeds': len(seeds),
     }
-    return EngineResult(engine=engine, candidates=queue, seeds=seeds, accepted=accepted,
-                        counts=counts, cycles=(min(pair_cycles, params.c_p), line_span),
-                        stats=stats, pairs=pairs, dropped=bins.dropped, rejected=rejected,
-                        rank_cut=rank_cut)
+    return EngineResult(engine=engine, candidates=queue, seeds=stored, counts=counts,
+                        cycles=(min(pair_cycles, params.c_p), line_span), stats=stats,
+                        pairs=pairs, dropped=bins.dropped)

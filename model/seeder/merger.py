@@ -14,11 +14,11 @@ class MergeResult:
     cut: list = field(default_factory=list)
 
 
-def merge(engine_results, merge_max=32):
-    """Merge the engines' accepted seeds by bucket, engine and acceptance order."""
+def merge(engine_results, merge_max):
+    """Merge the engines' stored seeds by bucket, engine and queue index."""
     ordered = []
     for result in sorted(engine_results, key=lambda result: result.engine):
-        ordered += [(seed.bucket, result.engine, order, seed) for order, seed in enumerate(result.accepted)]
+        ordered += [(seed.bucket, result.engine, order, seed) for order, seed in enumerate(result.seeds)]
     ordered.sort(key=lambda entry: entry[:3])
     ordered = [entry[3] for entry in ordered]
 

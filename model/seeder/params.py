@@ -44,7 +44,6 @@ SLICE_CELLS = (48, 64, 32, 64, 48, 64)
 class Params:
     variant: str
     w: int
-    f: int
     p: int
     l: int
     k: int
@@ -57,33 +56,22 @@ class Params:
     c_r: int
     t_test: int = 40
     c_p: int = 36
-    queue_max: int = 32
-    rank_max: int = 16
-    merge_max: int = 32
-    line_keep: int = 4
+    queue_max: int = 128
+    store_max: int = 64
+    merge_max: int = 48
     route_window: int = 52
     route_queue: int = 8
     middle_max: int = 16
     circle_delay: int = 3
     g: tuple = (-115, 13, 141)
     h: tuple = (85, 85, 85)
-    # study options of the compact engine, not built: line_test 1 uses bit arrays of
-    # line_bin u, merged_ranking 1 leaves the ranking to the merger
-    line_test: int = 0
-    line_bin: int = 16
-    merged_ranking: int = 0
-    # study option of the coincidence engine, not built: coincidence 1 finds the axial
-    # pairs on bit arrays, one combination per candidate, tests lines on bit arrays with
-    # the T12 and T23 bounds, and leaves the ranking to the merger
-    coincidence: int = 0
-    store_max: int = 64
 
 
 _VARIANTS = {
-    'A': Params(variant='A', w=6, f=2, p=4, l=2, k=2, t_r=28, t_k=720, w2=480,
-                t12=40, t23=28, t_l=1000, c_r=8, queue_max=64, h=(85, 85, 85)),
-    'B': Params(variant='B', w=8, f=3, p=8, l=4, k=2, t_r=96, t_k=720, w2=480,
-                t12=40, t23=28, t_l=1000, c_r=1, queue_max=64, h=(93, 5, 148)),
+    'A': Params(variant='A', w=6, p=4, l=2, k=2, t_r=28, t_k=720, w2=480,
+                t12=40, t23=28, t_l=1000, c_r=8, h=(85, 85, 85)),
+    'B': Params(variant='B', w=8, p=8, l=4, k=2, t_r=96, t_k=720, w2=480,
+                t12=40, t23=28, t_l=1000, c_r=1, h=(93, 5, 148)),
 }
 
 

@@ -29,9 +29,9 @@ def checks():
         failures.append('frame spacing is not 29, 29, 29, 29, 28')
     for variant in 'AB':
         params = params_for(variant)
-        if params.f != (params.t_r + 124) // 64:
-            failures.append('variant %s prefilter %d does not follow T_R %d'
-                            % (variant, params.f, params.t_r))
+        if params.w2 % 16:
+            failures.append('variant %s: W2 %d is not a whole number of 16 u bins'
+                            % (variant, params.w2))
     if any(len(table) != 2048 or max(table) > 31 for table in TABLES):
         failures.append('drift tables are not 2048 entries of 0 to 31')
     return failures
