@@ -413,20 +413,18 @@ Step lanes
 ~~~~~~~~~~
 
 An engine has ``P`` step lanes, and a lane tests one pair per cycle. The
-steps are given to the lanes in order. A step with pairs goes whole to the
-lowest-numbered lane that is free in its start cycle
+steps are examined in order, at most one per cycle, and step ``k`` never
+before cycle ``k``. A step without pairs is passed over in the cycle it is
+examined. A step with pairs waits until a lane is free, and in that cycle it
+goes whole to the lowest-numbered free lane. The lane tests the step's
+``j``-th pair ``j`` cycles later and is free again after its last pair.
+Examination stops at cycle ``C_P = 36``, and no pair is tested in cycle 36 or
+later. A step that has not been examined by then, or whose lane has not
+tested all its pairs, is counted as work overflow. The engine does not know
+the pairs of a step it has not examined, so such a step counts whether it has
+pairs or not.
 
-::
-
-    a_k = max(a_k', k, earliest cycle in which some lane is free)
-
-where ``a_k'`` is the start cycle of the last earlier step with pairs (0 for
-the first). The lane tests the step's ``j``-th pair in cycle ``a_k + j`` and
-is free again in cycle ``a_k + n_k`` for a step of ``n_k`` pairs. A step
-without pairs takes no lane and no cycle. No pair is tested in cycle ``C_P =
-36`` or later, and pairs not tested are counted as work overflow.
-
-Sixteen middle hits give 32 steps, so the start rule alone never reaches
+Sixteen middle hits give 32 steps, so the examination alone never reaches
 ``C_P``. Only the pairs of crowded events do.
 
 Circle test
@@ -569,7 +567,7 @@ router queue full or     router drop counter         hit overflow
 late
 bin cell full            bin overflow counter        hit overflow
 middle list full         middle overflow counter     hit overflow
-pairs past ``C_P``       pair overflow counter       work overflow
+steps past ``C_P``       pair overflow counter       work overflow
 candidate queue full     queue overflow counter      work overflow
 line work past cycle 39  line overflow counter       work overflow
 more than 64 seeds in    store overflow counter      work overflow
@@ -579,7 +577,7 @@ the merger               event word bits 35:28
 =======================  ==========================  ======================
 
 Each counter counts one unit: hits for the router, bin and middle list
-counters, pairs for the pair counter, candidates for the queue and line
+counters, circle steps for the pair counter, candidates for the queue and line
 counters, seeds for the store and seed counters. The engine reports its
 counts per event together with its seeds, and each count saturates at the
 largest value of its field.
@@ -647,7 +645,7 @@ Stage                               Core cycles  At core cycle
 Receivers' read start                            18
 Routing window (hits and queues)    52           22 to 74
 Test phase                          40           74 to 113
-Engine results (line pipeline)      at most 8    by 121
+Engine results (line pipeline)      at most 10   by 123
 Merge start                                      when every engine has
                                                  reported, 108 to 148
 Merge, two seeds per cycle          at most 24   last check by 151
@@ -663,7 +661,7 @@ record up to core cycle 154 and the record at 153 leaves one cycle of slack.
 Later phases add 0.33 cycle each.
 
 The merge starts as soon as all four engines have reported and runs at
-most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 8
+most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 10
 cycles all 24 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
@@ -701,8 +699,8 @@ cycle 24, when the router's own window opens two cycles behind the
 receivers', clears that bin space. ``test_start`` with ``test_space`` at core
 cycle 73 makes the next cycle test cycle 0.
 
-Engine to merger. ``result_valid`` pulses at most 8 cycles after test cycle
-39 (core cycle 121) with ``result_count`` (0 to 64), ``result_half``, the
+Engine to merger. ``result_valid`` pulses at most 10 cycles after test cycle
+39 (core cycle 123) with ``result_count`` (0 to 64), ``result_half``, the
 bucket of every stored seed in queue order (``result_bucket``) and the
 event's counters. They stay stable until the next ``result_valid``. The
 seeds themselves (six hit IDs and seed word) stay in the engine's seed

@@ -17,7 +17,7 @@ MIDDLE = 2
 AXIAL_BIN = 16
 COUNT_NAMES = ('bin_overflow', 'middle_overflow', 'pair_overflow', 'queue_overflow',
                'line_overflow', 'store_overflow')
-COUNT_WIDTHS = (8, 8, 12, 8, 8, 8)
+COUNT_WIDTHS = (8, 8, 8, 8, 8, 8)
 STEREO_BIN = 16
 
 # pair status codes kept for the loss breakdown
@@ -264,38 +264,47 @@ def circle_steps(params, bins, arrays):
 
 def schedule_steps(params, steps):
     """Test cycle and lane of every pair, as (t, lane, step index, pair index) in test order,
-    and the cycle after the last pair.
+    and the number of steps not finished by cycle C_P.
 
-    A step with pairs goes whole to the lowest-numbered free lane, never before its own
-    index and never before the step ahead of it, and the lane tests one pair per cycle.
-    A step without pairs takes no lane."""
+    The steps are examined in order, at most one per cycle and step k not before cycle k.
+    A step without pairs is passed over in the cycle it is examined. A step with pairs
+    waits until a lane is free and then goes whole to the lowest-numbered free lane, which
+    tests one pair per cycle. Examination stops at cycle C_P."""
     free = [0] * params.p
-    start = 0
+    cycle = 0
     tests = []
+    unfinished = 0
     for k, step in enumerate(steps):
-        if not step[5]:
-            continue
-        start = max(start, k, min(free))
-        lane = min(j for j in range(params.p) if free[j] <= start)
-        tests += [(start + index, lane, k, index) for index in range(len(step[5]))]
-        free[lane] = start + len(step[5])
-    tests.sort()
-    return tests, max(free)
+        cycle = max(cycle, k)
+        if step[5]:
+            cycle = max(cycle, min(free))
+        if cycle >= params.c_p:
+            unfinished += len(steps) - k
+            tests += [(params.c_p, None, later, index) for later in range(k, len(steps))
+                      for index in range(len(steps[later][5]))]
+            break
+        if step[5]:
+            lane = min(j for j in range(params.p) if free[j] <= cycle)
+            tests += [(cycle + index, lane, k, index) for index in range(len(step[5]))]
+            free[lane] = cycle + len(step[5])
+            unfinished += free[lane] > params.c_p
+        cycle += 1
+    tests.sort(key=lambda test: (test[0], -1 if test[1] is None else test[1], test[2], test[3]))
+    return tests, unfinished, max(free)
 
 
 def circle_pairs(params, bins, arrays, variant_b):
     """Test the pairs of the circle steps; returns the candidates in queue order, the pair
-    statuses, the untested pairs, the pair cycles and the number of pairs."""
+    statuses, the steps not finished, the untested pairs, the pair cycles and the number
+    of pairs."""
     steps = circle_steps(params, bins, arrays)
-    tests, pair_cycles = schedule_steps(params, steps)
+    tests, unfinished, pair_cycles = schedule_steps(params, steps)
     arrivals, pairs = [], {}
-    untested = 0
     for t, lane, k, index in tests:
         middle_id, rho_m, d2, s2, x2, step_pairs = steps[k]
         (x1, inner_id, s1), (x3, outer_id, s3) = step_pairs[index]
         statuses = pairs.setdefault((middle_id, inner_id, outer_id), [])
         if t >= params.c_p:
-            untested += 1
             statuses.append(PAIR_UNTESTED)
             continue
         r = x1 + x3 - 2 * x2
@@ -310,7 +319,8 @@ def circle_pairs(params, bins, arrays, variant_b):
             inner=inner_id, outer=outer_id, combinations=((signs, r, k_value),),
             rho=(rho1, rho_m, rho3), d=(abs(x1 - 64 * rho1 - 32), d2, abs(x3 - 64 * rho3 - 32))))
         statuses.append(arrivals[-1])
-    return arrivals, pairs, untested, pair_cycles, len(tests)
+    untested = sum(t >= params.c_p for t, _, _, _ in tests)
+    return arrivals, pairs, unfinished, untested, pair_cycles, len(tests)
 
 
 def schedule_line_units(params, queue):
@@ -352,7 +362,8 @@ def run_engine(variant, params, engine, writes):
     """Run one engine on one event's writes (writes[layer] = [(hit_id, rho, drift_time)])."""
     bins = Bins(params, writes)
     arrays = axial_arrays(bins)
-    arrivals, pairs, untested, pair_cycles, n_pairs = circle_pairs(params, bins, arrays, variant == 'B')
+    arrivals, pairs, unfinished, untested, pair_cycles, n_pairs = circle_pairs(params, bins, arrays,
+                                                                              variant == 'B')
     queue = arrivals[:params.queue_max]
     for index, candidate in enumerate(queue):
         candidate.index = index
@@ -371,7 +382,7 @@ def run_engine(variant, params, engine, writes):
             seeds.append(candidate.seed)
     stored = seeds[:params.store_max]
 
-    raw_counts = (bins.bin_overflow, bins.middle_overflow, untested,
+    raw_counts = (bins.bin_overflow, bins.middle_overflow, unfinished,
                   len(arrivals) - len(queue), len(queue) - started, len(seeds) - len(stored))
     counts = tuple(min(count, (1 << width) - 1) for count, width in zip(raw_counts, COUNT_WIDTHS))
     stats = {
