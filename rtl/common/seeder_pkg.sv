@@ -67,15 +67,17 @@ package seeder_pkg;
   localparam int T_TEST          = 40;
   localparam int C_P             = 36;
   localparam int CIRCLE_DELAY    = 3;
-  localparam int QUEUE_MAX       = 64;
+  localparam int QUEUE_MAX       = 128;
+  localparam int STORE_MAX       = 64;
+  localparam int MERGE_MAX       = 48;
   localparam int RANK_MAX        = 16;
-  localparam int MERGE_MAX       = 32;
   localparam int LINE_KEEP       = 4;
 
   // variant parameters, 0 = A (beam-constrained), 1 = B (displaced)
   function automatic int window_cells (int variant); return (variant != 0) ? 8 : 6;     endfunction
   function automatic int prefilter    (int variant); return (variant != 0) ? 3 : 2;     endfunction
   function automatic int circle_lanes (int variant); return (variant != 0) ? 8 : 4;     endfunction
+  function automatic int step_lanes   (int variant); return (variant != 0) ? 8 : 4;     endfunction
   function automatic int line_units   (int variant); return (variant != 0) ? 4 : 2;     endfunction
   function automatic int tol_r        (int variant); return (variant != 0) ? 96 : 28;   endfunction
   function automatic int tol_k        (int variant); return 720;                 endfunction
@@ -104,12 +106,27 @@ package seeder_pkg;
   typedef struct packed {
     logic [7:0]  bin_overflow;
     logic [7:0]  middle_overflow;
-    logic [11:0] pair_overflow;
+    logic [7:0]  pair_overflow;
     logic [7:0]  queue_overflow;
     logic [7:0]  line_overflow;
-    logic [7:0]  linesol_overflow;
-    logic [7:0]  rank_overflow;
+    logic [7:0]  store_overflow;
   } engine_counts_t;
+
+  // step stage to line stage, one candidate with its one side combination
+  typedef struct packed {
+    hit_id_t            middle_id;
+    logic [4:0]         middle_rho;
+    logic [4:0]         middle_d;
+    hit_id_t            inner_id;
+    hit_id_t            outer_id;
+    logic [2:0]         signs;
+    logic signed [9:0]  r;
+    logic signed [11:0] k;
+  } step_candidate_t;
+
+  // pipeline delays of the coincidence engine beyond the logical schedule
+  localparam int STEP_EXTRA   = 2;
+  localparam int LINE_LATENCY = 6;
 
   // population count as a balanced tree; a running sum would build a carry chain per bit
   function automatic logic [7:0] ones(logic [127:0] bits);
