@@ -169,7 +169,7 @@ module core_sequencer import seeder_pkg::*; (
           && (results_ready || age[i] == 8'(AGE_MERGE_LAST))) begin
         merge_start = 1'b1;
         merge_slot  = 2'(i);
-        merge_pairs = (age[i] <= 8'(AGE_RECORD - 19)) ? 5'd16 : 5'(8'(AGE_RECORD - 3) - age[i]);
+        merge_pairs = (age[i] <= 8'(AGE_RECORD - 27)) ? 5'd24 : 5'(8'(AGE_RECORD - 3) - age[i]);
       end
   end
 

@@ -142,7 +142,7 @@ module tb_sequencer;
       if (merge_start && owner[MERGE_STAGE] >= 0) begin
         int pairs;
         pairs = AGE_RECORD - 3 - merge_age[owner[MERGE_STAGE]];
-        if (pairs > 16) pairs = 16;
+        if (pairs > MERGE_MAX / 2) pairs = MERGE_MAX / 2;
         if (int'(merge_pairs) != pairs)
           fail($sformatf("merge of marker %0d: %0d pairs, expected %0d", owner[MERGE_STAGE], merge_pairs, pairs));
       end
