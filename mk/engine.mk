@@ -3,9 +3,7 @@
 ENGINE_BUILD  := $(BUILD)/engine
 ENGINE_CASES  ?= tests/cases
 ENGINE_TABLES ?= rtl/tables/drift_layer
-ENGINE_RTL    := rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_drift_table.sv \
-  rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv \
-  rtl/engine/engine_rank.sv rtl/engine/seeding_engine.sv
+ENGINE_RTL    := rtl/common/seeder_pkg.sv $(sort $(wildcard rtl/engine/*.sv))
 ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
   --top-module tb_engine
 
@@ -53,15 +51,11 @@ engine-ooc-A engine-ooc-B: engine-ooc-%:
 
 # synthesis alone with the units kept apart, LUT4 sites per unit and in all; the ranker
 # is also placed alone, because the whole engine does not get through placement
-.PHONY: engine-area engine-area-A engine-area-B engine-rank-ooc
+.PHONY: engine-area engine-area-A engine-area-B
 engine-area: engine-area-A engine-area-B
 
 engine-area-A engine-area-B: engine-area-%:
 	tests/engine/area.sh $* seeding_engine $(ENGINE_BUILD)/area_$* rtl $(ENGINE_TABLES)
-
-engine-rank-ooc:
-	tests/engine/ooc_part.sh A engine_rank $(ENGINE_BUILD)/ooc_rank_A
-	$(PYTHON) tests/engine/ooc_summary.py $(ENGINE_BUILD)/ooc_rank_A
 
 CI_TARGETS   += engine-test engine-vectors
 FULL_TARGETS += engine-ooc

@@ -2,19 +2,15 @@
 # Synthesis alone (no placement) of the engine or one of its units, with the parts kept apart
 set -eu -o pipefail
 variant=$1          # A or B
-top=$2              # seeding_engine, engine_rank, engine_line, ...
+top=$2              # seeding_engine or one of its parts
 out=$3
 rtl=${4:-rtl}       # source folder, so that a saved copy can be measured
 tables=${5:-rtl/tables/drift_layer}
 mkdir -p "$out"
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 
-sources="$rtl/common/seeder_pkg.sv $rtl/engine/engine_ram.sv $rtl/engine/engine_drift_table.sv \
-  $rtl/engine/engine_pairs.sv $rtl/engine/engine_circle.sv $rtl/engine/engine_line.sv \
-  $rtl/engine/engine_rank.sv $rtl/engine/seeding_engine.sv"
-for file in $sources; do
-  [ -f "$file" ] || { echo "FAIL $file missing"; exit 1; }
-done
+[ -f "$rtl/engine/seeding_engine.sv" ] || { echo "FAIL $rtl/engine/seeding_engine.sv missing"; exit 1; }
+sources="$rtl/common/seeder_pkg.sv $(ls $rtl/engine/*.sv | tr '\n' ' ')"
 parameters="-G VARIANT=$value ${AREA_PARAMETERS:-}"
 [ "$top" = seeding_engine ] && parameters="$parameters -G TABLE_PATH=\"$tables\""
 

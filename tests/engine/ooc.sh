@@ -12,7 +12,7 @@ for layer in 0 1 2 3 4 5; do
 done
 
 cat > "$out/synth.ys" <<YS
-read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_drift_table.sv rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv rtl/engine/engine_rank.sv rtl/engine/seeding_engine.sv --top seeding_engine -G VARIANT=$value -G TABLE_PATH="$tables"
+read_slang rtl/common/seeder_pkg.sv $(ls rtl/engine/*.sv | tr '\n' ' ') --top seeding_engine -G VARIANT=$value -G TABLE_PATH="$tables"
 synth_ecp5 -nowidelut -top seeding_engine -json $out/engine.json
 tee -o $out/synth_stat.txt stat
 YS

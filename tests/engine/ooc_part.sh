@@ -8,7 +8,7 @@ mkdir -p "$out"
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 
 cat > "$out/synth.ys" <<YS
-read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv rtl/engine/engine_rank.sv --top $module -G VARIANT=$value
+read_slang rtl/common/seeder_pkg.sv $(ls rtl/engine/*.sv | tr '\n' ' ') --top $module -G VARIANT=$value
 synth_ecp5 -nowidelut -top $module -json $out/engine.json
 tee -o $out/synth_stat.txt stat
 YS
