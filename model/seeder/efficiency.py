@@ -317,9 +317,9 @@ def summary(result):
         c['seeded_real'], c['seeded_fake']))
     lines.append('tracks with six hits and their own sides: sigma R %.2f, sigma M %.1f, |M| > T_L %.4f' % (
         result['true_sigma_r'], result['true_sigma_m'], result['true_m_outside']))
-    lines.append('lost in ranking, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
+    lines.append('lost in merging, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
         result['ranking_medians'][key] for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')))
-    lines.append('lost in ranking, winners: ' + ', '.join(
+    lines.append('lost in merging, winners: ' + ', '.join(
         '%s %d' % item for item in result['ranking_winners'].items()))
     for key, value in result['load'].items():
         lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (
