@@ -1,6 +1,11 @@
-// Bit array of 16 u bins and slot store of one stereo layer, for the compact line units
+// Bit array of 16 u bins and slot store of one binned layer, axial (one bit per bin and
+// slot) or stereo (one bit per bin, the OR of the slots)
 module engine_bitline_layer import seeder_pkg::*; #(
-  parameter int UNITS = 1
+  parameter int CELLS       = STEREO_CELLS,
+  parameter int SPLIT_SLOTS = 0,
+  // UNITS is the read port count under its prototype name, READERS under the engine's
+  parameter int UNITS       = 1,
+  parameter int READERS     = UNITS
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -12,29 +17,33 @@ module engine_bitline_layer import seeder_pkg::*; #(
   input  logic [5:0]    wr_cell,
   input  hit_id_t       wr_id,
   input  logic [4:0]    wr_d,
+  output logic          dropped,
 
-  // bins of the space under test, four to a cell
+  // bins of the space under test: bit 8*cell + 4*slot + q when split, else 4*cell + q
   input  logic [1:0]    test_space,
-  output logic [255:0]  occupied,
+  output logic [(SPLIT_SLOTS ? 8 : 4)*CELLS-1:0] occupied,
 
   // both slots of a cell of the space under test, one cycle after the address
-  input  logic [5:0]    slot_cell [UNITS],
-  output hit_id_t       slot_id   [UNITS][2],
-  output logic [4:0]    slot_d    [UNITS][2]
+  input  logic [5:0]    slot_cell [READERS],
+  output hit_id_t       slot_id   [READERS][2],
+  output logic [4:0]    slot_d    [READERS][2]
 );
+
+  localparam int BITS = SPLIT_SLOTS ? 8 : 4;
 
   // Slot allocation a cycle ahead of the write. The cell's slot bits are looked up as the
   // write arrives, with a bypass for a write to the same cell still in the write stage, so
   // that the write stage itself starts from registered taken and full bits.
-  logic                    open, valid, taken, full, take;
-  logic [1:0]              open_space, write_space, space;
-  logic [5:0]              write_cell;
-  logic [STEREO_CELLS-1:0] select, used0, used1;
-  hit_id_t                 id;
-  logic [4:0]              d;
+  logic             open, valid, taken, full, take;
+  logic [1:0]       open_space, write_space, space;
+  logic [5:0]       write_cell;
+  logic [CELLS-1:0] select, used0, used1;
+  hit_id_t          id;
+  logic [4:0]       d;
 
-  assign take  = valid && !full;
-  assign space = open ? open_space : write_space;
+  assign take    = valid && !full;
+  assign dropped = valid && full;
+  assign space   = open ? open_space : write_space;
 
   always_ff @(posedge clk) begin
     logic same;
@@ -45,7 +54,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
     open_space <= bin_space;
     valid      <= !rst && wr_valid;
     write_cell <= wr_cell;
-    select     <= STEREO_CELLS'(1) << wr_cell;
+    select     <= CELLS'(1) << wr_cell;
     id         <= wr_id;
     d          <= wr_d;
   end
@@ -76,31 +85,35 @@ module engine_bitline_layer import seeder_pkg::*; #(
       new_bins[0] = 1'b1;
   end
 
-  // Bins of the write space, sixteen cells to a LUT RAM and addressed by the cell's low
-  // bits. A cell's entry is stale until its first hit, so it is read through used0.
-  logic [3:0] nibbles [STEREO_CELLS];
-  logic [3:0] nibble;
+  // Bins of the first hit of each cell of the write space, sixteen cells to a LUT RAM.
+  // A cell's entry is stale until its first hit, so it is read through taken.
+  logic [3:0]      nibbles [CELLS];
+  logic [BITS-1:0] entry;
 
   always_ff @(posedge clk)
-    if (take)
-      nibbles[write_cell] <= nibble;
+    if (take && (!SPLIT_SLOTS || !taken))
+      nibbles[write_cell] <= SPLIT_SLOTS ? new_bins : entry[3:0];
 
-  assign nibble = new_bins | (taken ? nibbles[write_cell] : 4'b0);
+  if (SPLIT_SLOTS) begin : split
+    assign entry = taken ? {new_bins, nibbles[write_cell]} : {4'b0, new_bins};
+  end else begin : merged
+    assign entry = new_bins | (taken ? nibbles[write_cell] : 4'b0);
+  end
 
   // Bins of all four spaces, one LUT RAM per cell with the space as its address, so that
   // every cell clears its entry in the bin_open cycle and the read needs no multiplexer.
-  (* ram_style = "distributed" *) logic [4*STEREO_CELLS-1:0] spaces [4];
+  (* ram_style = "distributed" *) logic [BITS*CELLS-1:0] spaces [4];
 
   always_ff @(posedge clk)
-    for (int cell_number = 0; cell_number < STEREO_CELLS; cell_number++)
+    for (int cell_number = 0; cell_number < CELLS; cell_number++)
       if (open || (take && select[cell_number]))
-        spaces[space][4*cell_number +: 4] <= (take && select[cell_number]) ? nibble : 4'b0;
+        spaces[space][BITS*cell_number +: BITS] <= (take && select[cell_number]) ? entry : '0;
 
   assign occupied = spaces[test_space];
 
-  // slot store, slot 0 in the low half; one block RAM per reading unit
-  for (genvar unit = 0; unit < UNITS; unit++) begin : stores
-    (* ram_style = "block" *) logic [35:0] slots [4*STEREO_CELLS];
+  // slot store, slot 0 in the low half; one block RAM per reader
+  for (genvar reader = 0; reader < READERS; reader++) begin : stores
+    (* ram_style = "block" *) logic [35:0] slots [256];
     logic [35:0] slot_word;
 
     always_ff @(posedge clk) begin
@@ -108,13 +121,13 @@ module engine_bitline_layer import seeder_pkg::*; #(
         slots[{space, write_cell}][17:0] <= 18'({id, d});
       if (take && taken)
         slots[{space, write_cell}][35:18] <= 18'({id, d});
-      slot_word <= slots[{test_space, slot_cell[unit]}];
+      slot_word <= slots[{test_space, slot_cell[reader]}];
     end
 
-    assign slot_id[unit][0] = slot_word[12:5];
-    assign slot_d[unit][0]  = slot_word[4:0];
-    assign slot_id[unit][1] = slot_word[30:23];
-    assign slot_d[unit][1]  = slot_word[22:18];
+    assign slot_id[reader][0] = slot_word[12:5];
+    assign slot_d[reader][0]  = slot_word[4:0];
+    assign slot_id[reader][1] = slot_word[30:23];
+    assign slot_d[reader][1]  = slot_word[22:18];
   end
 
 endmodule

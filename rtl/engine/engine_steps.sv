@@ -1,0 +1,501 @@
+// Circle steps of the coincidence engine: step examination, step lanes and the exact circle test.
+//
+// Two steps per middle hit run down a short pipeline that cuts the inner and outer windows out
+// of the axial bit arrays, marks the inner solutions with a partner in the step's band of bin
+// sums, and finds the first three of them. The head step is examined once per cycle and goes
+// whole to the lowest free lane, which walks its pairs (inner bin, inner slot, outer bin, outer
+// slot) one per cycle, reads both slot stores and tests R and K exactly.
+module engine_steps import seeder_pkg::*; #(
+  parameter int VARIANT = 0,
+  localparam int P = step_lanes(VARIANT)
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            start,
+  input  logic [4:0]      middle_count,
+  output logic [3:0]      middle_addr,
+  input  hit_id_t         middle_id,
+  input  logic [4:0]      middle_rho,
+  input  logic [4:0]      middle_d,
+  input  logic [383:0]    inner_bins,
+  input  logic [383:0]    outer_bins,
+  output logic [5:0]      inner_cell [P],
+  output logic [5:0]      outer_cell [P],
+  input  hit_id_t         inner_id [P][2],
+  input  hit_id_t         outer_id [P][2],
+  input  logic [4:0]      inner_d  [P][2],
+  input  logic [4:0]      outer_d  [P][2],
+  output logic [P-1:0] cand_valid,
+  output step_candidate_t cand [P],
+  output logic [7:0]      unfinished,
+  output logic            done
+);
+
+  localparam int W     = window_cells(VARIANT);
+  localparam int T_R   = tol_r(VARIANT);
+  localparam int T_K   = tol_k(VARIANT);
+  localparam int NB    = 4 * (2*W + 1);
+
+  // band of bin sums a + b - 8W for the middle solution e2 = s2*d2: lo(e2) to lo(e2) + span - 1
+  function automatic int band_low(int e2);  return (49 - T_R + 2*e2) >>> 4; endfunction
+  function automatic int band_high(int e2); return (64 + T_R + 2*e2) >>> 4; endfunction
+
+  function automatic int widest_band();
+    int widest = 0;
+    for (int e2 = -31; e2 <= 31; e2++)
+      if (band_high(e2) - band_low(e2) + 1 > widest)
+        widest = band_high(e2) - band_low(e2) + 1;
+    return widest;
+  endfunction
+
+  localparam int LO_MIN   = band_low(-31);
+  localparam int LO_MAX   = band_low(31);
+  localparam int SPAN_MAX = widest_band();
+  localparam int SPAN_W   = SPAN_MAX > 8 ? 16 : 8;
+  localparam int LW       = 4 * SPAN_W;
+  localparam int GW       = NB + SPAN_MAX - 1;
+  // reversed outer window shifted by lo: G[j] = outer bin 8W + lo + SPAN_MAX - 1 - j
+  localparam int PAD      = SPAN_MAX - 4 + LO_MAX;
+  localparam int RW       = PAD + NB + SPAN_MAX + LO_MAX - LO_MIN + 1;
+
+  typedef logic [NB-1:0] bins_t;
+  typedef logic [GW-1:0] gbins_t;
+  typedef logic [LW-1:0] local_t;
+
+  typedef struct packed {
+    hit_id_t           id;
+    logic [4:0]        rho;
+    logic [4:0]        d;
+    logic              minus;
+    logic signed [5:0] e2;
+    logic signed [4:0] lo;
+    logic              full;
+    logic [5:0]        base;
+    logic [7:0]        obase;
+  } step_info_t;
+
+  // an inner bin as the lanes use it: its cell, its side and the outer bin of its first sum
+  typedef struct packed {
+    logic [5:0] inner;
+    logic       minus1;
+    logic [7:0] obase;
+  } item_t;
+
+  typedef struct packed {
+    logic       si, so, minus1, minus3;
+    logic [5:0] inner, outer;
+  } pair_t;
+
+  // ---------------------------------------------------------------------------------------
+  // event control
+  logic       active;
+  logic [5:0] count;
+  logic [5:0] steps, issued, examined;
+  logic       take, advance, issuing;
+  logic [5:0] steps_now, issue_now;
+
+  assign steps_now = start ? {middle_count, 1'b0} : steps;
+  assign issue_now = start ? '0 : issued;
+  assign issuing   = (start || (active && advance)) && issue_now < steps_now;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active <= 1'b1;
+      steps  <= {middle_count, 1'b0};
+      count  <= '0;
+    end else if (active) begin
+      count <= count + 1'b1;
+      if (count == 6'd41)
+        active <= 1'b0;
+    end
+    if (start || !active) begin
+      issued      <= 6'(issuing);
+      middle_addr <= '0;
+    end else if (issuing) begin
+      issued      <= issued + 1'b1;
+      middle_addr <= 4'((issued + 1'b1) >> 1);
+    end
+    if (rst) begin
+      active      <= 1'b0;
+      issued      <= '0;
+      middle_addr <= '0;
+    end
+  end
+
+  assign done = active && count == 6'd41;
+
+  // ---------------------------------------------------------------------------------------
+  // stage 0: the middle solution and the two windows
+  step_info_t info0;
+  bins_t      iw0, iw1, ow0, ow1;
+
+  always_comb begin
+    logic [8*(2*W+1)-1:0] inner_window, outer_window;
+    int e2;
+    info0.id    = middle_id;
+    info0.rho   = middle_rho;
+    info0.d     = middle_d;
+    info0.minus = issue_now[0];
+    e2          = issue_now[0] ? -int'(middle_d) : int'(middle_d);
+    info0.e2    = 6'(e2);
+    info0.lo    = 5'(band_low(e2));
+    info0.full  = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
+    info0.base  = 6'(middle_rho) + 6'(8 - W);
+    info0.obase = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
+    inner_window = inner_bins[8*info0.base +: 8*(2*W+1)];
+    outer_window = outer_bins[8*info0.base +: 8*(2*W+1)];
+    for (int a = 0; a < NB; a++) begin
+      iw0[a] = inner_window[8*(a/4) + a%4];
+      iw1[a] = inner_window[8*(a/4) + 4 + a%4];
+      ow0[a] = outer_window[8*(a/4) + a%4];
+      ow1[a] = outer_window[8*(a/4) + 4 + a%4];
+    end
+    // the minus step of a hit with d = 0 has no solution
+    if (issue_now[0] && middle_d == 5'd0) begin
+      iw0 = '0;
+      iw1 = '0;
+    end
+  end
+
+  logic       valid0;
+  step_info_t info1;
+  bins_t      in1_0, in1_1, out1_0, out1_1;
+
+  always_ff @(posedge clk)
+    if (start || advance) begin
+      valid0 <= issuing;
+      info1  <= info0;
+      in1_0  <= iw0;
+      in1_1  <= iw1;
+      out1_0 <= ow0;
+      out1_1 <= ow1;
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // stage 1: inner solutions with a partner in the band
+  gbins_t g0, g1;
+  bins_t  m0, m1;
+
+  always_comb begin
+    logic [RW-1:0] reversed0, reversed1;
+    gbins_t any;
+    bins_t  partner;
+    reversed0 = '0;
+    reversed1 = '0;
+    for (int u = 0; u < NB; u++) begin
+      reversed0[PAD + u] = out1_0[NB-1-u];
+      reversed1[PAD + u] = out1_1[NB-1-u];
+    end
+    g0  = gbins_t'(reversed0 >> (LO_MAX - int'(info1.lo)));
+    g1  = gbins_t'(reversed1 >> (LO_MAX - int'(info1.lo)));
+    any = g0 | g1;
+    for (int a = 0; a < NB; a++) begin
+      partner[a] = info1.full && any[a];
+      for (int n = 0; n < SPAN_MAX - 1; n++)
+        partner[a] |= any[a + SPAN_MAX - 1 - n];
+    end
+    m0 = in1_0 & partner;
+    m1 = in1_1 & partner;
+  end
+
+  logic       valid1;
+  step_info_t info2;
+  gbins_t     g2_0, g2_1;
+  bins_t      m2_0, m2_1;
+
+  always_ff @(posedge clk)
+    if (start || advance) begin
+      valid1 <= !start && valid0;
+      info2  <= info1;
+      g2_0   <= g0;
+      g2_1   <= g1;
+      m2_0   <= m0;
+      m2_1   <= m1;
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // local pairs of one inner bin: bit SPAN_W*(2*si) + 2*n + so, in test order
+  function automatic local_t local_pairs(logic in0, logic in1, logic [SPAN_MAX-1:0] out0,
+                                         logic [SPAN_MAX-1:0] out1, logic full);
+    local_t pairs = '0;
+    for (int n = 0; n < SPAN_MAX; n++) begin
+      logic use_n;
+      use_n = n < SPAN_MAX - 1 || full;
+      pairs[2*n]                = in0 && use_n && out0[n];
+      pairs[2*n + 1]            = in0 && use_n && out1[n];
+      pairs[2*SPAN_W + 2*n]     = in1 && use_n && out0[n];
+      pairs[2*SPAN_W + 2*n + 1] = in1 && use_n && out1[n];
+    end
+    return pairs;
+  endfunction
+
+  // outer bins of inner bin a in increasing b: G[a + SPAN_MAX - 1 - n] for n = 0, 1, ...
+  function automatic local_t pairs_onehot(bins_t hot, bins_t in0, bins_t in1, gbins_t out0,
+                                          gbins_t out1, logic full);
+    logic                in0_bit, in1_bit;
+    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
+    in0_bit = |(hot & in0);
+    in1_bit = |(hot & in1);
+    for (int n = 0; n < SPAN_MAX; n++) begin
+      out0_bits[n] = 1'b0;
+      out1_bits[n] = 1'b0;
+      for (int a = 0; a < NB; a++) begin
+        out0_bits[n] |= hot[a] && out0[a + SPAN_MAX - 1 - n];
+        out1_bits[n] |= hot[a] && out1[a + SPAN_MAX - 1 - n];
+      end
+    end
+    return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
+  endfunction
+
+  function automatic local_t pairs_at(logic [6:0] a, bins_t in0, bins_t in1, gbins_t out0,
+                                      gbins_t out1, logic full);
+    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
+    gbins_t shifted0, shifted1;
+    shifted0 = out0 >> a;
+    shifted1 = out1 >> a;
+    for (int n = 0; n < SPAN_MAX; n++) begin
+      out0_bits[n] = shifted0[SPAN_MAX - 1 - n];
+      out1_bits[n] = shifted1[SPAN_MAX - 1 - n];
+    end
+    return local_pairs(in0[a], in1[a], out0_bits, out1_bits, full);
+  endfunction
+
+  function automatic bins_t lowest_bin(bins_t bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [6:0] encode(bins_t hot);
+    logic [6:0] index = '0;
+    for (int a = 0; a < NB; a++)
+      if (hot[a])
+        index |= 7'(a);
+    return index;
+  endfunction
+
+  function automatic item_t item_of(logic [6:0] a, step_info_t info);
+    item_t item;
+    item.inner = info.base + 6'(a >> 2);
+    item.minus1 = !a[1];
+    item.obase = info.obase - 8'(a);
+    return item;
+  endfunction
+
+  // first pair of a local mask, as the cells to read and the sides
+  function automatic pair_t first_pair(local_t pairs, item_t item);
+    local_t     hot;
+    logic [5:0] index;
+    logic [7:0] outer_bin;
+    pair_t      pair;
+    hot   = pairs & (~pairs + 1'b1);
+    index = '0;
+    for (int i = 0; i < LW; i++)
+      if (hot[i])
+        index |= 6'(i);
+    outer_bin  = item.obase + 8'(SPAN_W == 8 ? index[3:1] : index[4:1]);
+    pair.si    = SPAN_W == 8 ? index[4] : index[5];
+    pair.so    = index[0];
+    pair.minus1 = item.minus1;
+    pair.minus3 = !outer_bin[1];
+    pair.inner = item.inner;
+    pair.outer = outer_bin[7:2];
+    return pair;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // stage 2: first and second inner bin, pairs of the first
+  bins_t  any2, hot0, rest1, hot1, rest2;
+  local_t pairs0;
+
+  always_comb begin
+    any2   = m2_0 | m2_1;
+    hot0   = lowest_bin(any2);
+    rest1  = any2 & ~hot0;
+    hot1   = lowest_bin(rest1);
+    rest2  = rest1 & ~hot1;
+    pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
+  end
+
+  logic       valid2, has3;
+  step_info_t info3;
+  gbins_t     g3_0, g3_1;
+  bins_t      m3_0, m3_1, hot3_1, rest3;
+  item_t      item3_0;
+  local_t     pairs3_0;
+
+  always_ff @(posedge clk)
+    if (start || advance) begin
+      valid2   <= !start && valid1;
+      info3    <= info2;
+      g3_0     <= g2_0;
+      g3_1     <= g2_1;
+      m3_0     <= m2_0;
+      m3_1     <= m2_1;
+      has3     <= |any2;
+      hot3_1   <= hot1;
+      rest3    <= rest2;
+      item3_0  <= item_of(encode(hot0), info2);
+      pairs3_0 <= pairs0;
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
+  logic [P-1:0] busy, load;
+  logic         exam_window;
+  bins_t        hot3_2, rest3_2;
+  local_t       pairs3_1;
+
+  assign exam_window = active && count >= 6'd2 && count <= 6'd37;
+
+  always_comb begin
+    hot3_2   = lowest_bin(rest3);
+    rest3_2  = rest3 & ~hot3_2;
+    pairs3_1 = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    load = '0;
+    take = 1'b0;
+    if (exam_window && valid2) begin
+      if (!has3)
+        take = 1'b1;
+      else
+        for (int lane = P - 1; lane >= 0; lane--)
+          if (!busy[lane]) begin
+            load = '0;
+            load[lane] = 1'b1;
+            take = 1'b1;
+          end
+    end
+  end
+
+  assign advance = !valid2 || take;
+
+  always_ff @(posedge clk)
+    if (start)
+      examined <= '0;
+    else if (take)
+      examined <= examined + 1'b1;
+
+  // ---------------------------------------------------------------------------------------
+  // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
+  // and the index of the one after, so that a bin with a single pair costs one cycle
+  logic       cur_valid [P];
+  pair_t      cur [P];
+  item_t      item [P], next_item [P];
+  local_t     rest [P], next_pairs [P];
+  logic       next_valid [P], after_valid [P];
+  logic [6:0] after_a [P];
+  bins_t      remaining [P], lane_m0 [P], lane_m1 [P];
+  gbins_t     lane_g0 [P], lane_g1 [P];
+  step_info_t lane_info [P];
+
+  for (genvar lane = 0; lane < P; lane++) begin : lanes
+    bins_t after_hot;
+
+    assign busy[lane]       = rest[lane] != '0 || next_valid[lane];
+    assign inner_cell[lane] = cur[lane].inner;
+    assign outer_cell[lane] = cur[lane].outer;
+    assign after_hot        = lowest_bin(remaining[lane]);
+
+    always_ff @(posedge clk) begin
+      if (load[lane]) begin
+        cur_valid[lane]   <= 1'b1;
+        cur[lane]         <= first_pair(pairs3_0, item3_0);
+        item[lane]        <= item3_0;
+        rest[lane]        <= pairs3_0 & (pairs3_0 - 1'b1);
+        next_valid[lane]  <= hot3_1 != '0;
+        next_item[lane]   <= item_of(encode(hot3_1), info3);
+        next_pairs[lane]  <= pairs3_1;
+        after_valid[lane] <= rest3 != '0;
+        after_a[lane]     <= encode(hot3_2);
+        remaining[lane]   <= rest3_2;
+        lane_m0[lane]     <= m3_0;
+        lane_m1[lane]     <= m3_1;
+        lane_g0[lane]     <= g3_0;
+        lane_g1[lane]     <= g3_1;
+        lane_info[lane]   <= info3;
+      end else if (rest[lane] != '0) begin
+        cur_valid[lane] <= 1'b1;
+        cur[lane]       <= first_pair(rest[lane], item[lane]);
+        rest[lane]      <= rest[lane] & (rest[lane] - 1'b1);
+      end else if (next_valid[lane]) begin
+        cur_valid[lane]   <= 1'b1;
+        cur[lane]         <= first_pair(next_pairs[lane], next_item[lane]);
+        item[lane]        <= next_item[lane];
+        rest[lane]        <= next_pairs[lane] & (next_pairs[lane] - 1'b1);
+        next_valid[lane]  <= after_valid[lane];
+        next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
+        next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
+                                      lane_g1[lane], lane_info[lane].full);
+        after_valid[lane] <= remaining[lane] != '0;
+        after_a[lane]     <= encode(after_hot);
+        remaining[lane]   <= remaining[lane] & ~after_hot;
+      end else begin
+        cur_valid[lane] <= 1'b0;
+      end
+      if (start || rst) begin
+        cur_valid[lane]  <= 1'b0;
+        rest[lane]       <= '0;
+        next_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
+  // pairs tested in logical cycle 36 or later are dropped, and their steps are unfinished
+  logic [3:0] lanes_busy;
+
+  always_comb begin
+    lanes_busy = '0;
+    for (int lane = 0; lane < P; lane++)
+      lanes_busy += 4'(busy[lane]);
+  end
+
+  always_ff @(posedge clk)
+    if (active && count == 6'd38)
+      unfinished <= 8'(steps - examined) + 8'(lanes_busy);
+
+  // ---------------------------------------------------------------------------------------
+  // exact circle test: constants while the slot stores are read, then R and K on the data
+  logic               test_valid [P];
+  logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
+  logic signed [13:0] test_r [P], test_k [P];
+  step_info_t         test_info [P];
+
+  for (genvar lane = 0; lane < P; lane++) begin : tests
+    always_ff @(posedge clk) begin
+      logic signed [13:0] inner, outer;
+      inner = 14'(cur[lane].inner);
+      outer = 14'(cur[lane].outer);
+      test_valid[lane] <= cur_valid[lane] && active && count <= 6'd38;
+      test_si[lane]    <= cur[lane].si;
+      test_so[lane]    <= cur[lane].so;
+      test_minus1[lane] <= cur[lane].minus1;
+      test_minus3[lane] <= cur[lane].minus3;
+      test_r[lane]     <= 64 * (inner + outer - 2 * 14'(lane_info[lane].rho) - 14'd16)
+                          - 2 * 14'(lane_info[lane].e2);
+      test_k[lane]     <= 64 * (outer - inner);
+      test_info[lane]  <= lane_info[lane];
+    end
+
+    always_ff @(posedge clk) begin
+      logic signed [13:0] e1, e3, r, k, c;
+      logic [4:0] d1, d3;
+      d1 = inner_d[lane][test_si[lane]];
+      d3 = outer_d[lane][test_so[lane]];
+      e1 = test_minus1[lane] ? -14'(d1) : 14'(d1);
+      e3 = test_minus3[lane] ? -14'(d3) : 14'(d3);
+      r  = test_r[lane] + e1 + e3;
+      k  = test_k[lane] + e3 - e1;
+      c  = VARIANT != 0 ? k + 3 * r : k;
+      cand_valid[lane]      <= test_valid[lane] && r >= -T_R && r <= T_R && c >= -T_K && c <= T_K;
+      cand[lane].middle_id  <= test_info[lane].id;
+      cand[lane].middle_rho <= test_info[lane].rho;
+      cand[lane].middle_d   <= test_info[lane].d;
+      cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
+      cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
+      cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
+      cand[lane].r          <= 10'(r);
+      cand[lane].k          <= 12'(k);
+      if (rst)
+        cand_valid[lane] <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+#!/bin/bash
+# Out-of-context synthesis and place and route of the step stage (A or B) or the axial bin layer
+set -eu -o pipefail
+part=$1
+out=$2
+mkdir -p "$out"
+
+case "$part" in
+  A|B)
+    top=engine_steps
+    sources="rtl/common/seeder_pkg.sv rtl/engine/engine_steps.sv"
+    options="-G VARIANT=$([ "$part" = B ] && echo 1 || echo 0)" ;;
+  layer_A|layer_B)
+    top=engine_bitline_layer
+    sources="rtl/common/seeder_pkg.sv rtl/engine/engine_bitline_layer.sv"
+    options="-G CELLS=48 -G SPLIT_SLOTS=1 -G READERS=$([ "$part" = layer_B ] && echo 8 || echo 4)" ;;
+  *)
+    echo "ooc.sh: unknown part $part" >&2
+    exit 2 ;;
+esac
+
+cat > "$out/synth.ys" <<YS
+read_slang $sources --top $top $options
+synth_ecp5 -nowidelut -top $top -json $out/netlist.json
+tee -o $out/synth_stat.txt stat
+YS
+yosys -q -l "$out/yosys.log" "$out/synth.ys"
+
+# nextpnr stops with an error below the target but still writes its report
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 --seed 1 \
+  --json "$out/netlist.json" --report "$out/report.json" --log "$out/nextpnr.log" -q || true
