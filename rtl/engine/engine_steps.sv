@@ -35,6 +35,7 @@ module engine_steps import seeder_pkg::*; #(
   localparam int T_R   = tol_r(VARIANT);
   localparam int T_K   = tol_k(VARIANT);
   localparam int NB    = 4 * (2*W + 1);
+  localparam int WINDOW = 2 * NB;
 
   // band of bin sums a + b - 8W for the middle solution e2 = s2*d2: lo(e2) to lo(e2) + span - 1
   function automatic int band_low(int e2);  return (49 - T_R + 2*e2) >>> 4; endfunction
@@ -130,7 +131,7 @@ module engine_steps import seeder_pkg::*; #(
   bins_t      iw0, iw1, ow0, ow1;
 
   always_comb begin
-    logic [8*(2*W+1)-1:0] inner_window, outer_window;
+    logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
     info0.id    = middle_id;
     info0.rho   = middle_rho;
@@ -142,8 +143,8 @@ module engine_steps import seeder_pkg::*; #(
     info0.full  = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
     info0.base  = 6'(middle_rho) + 6'(8 - W);
     info0.obase = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
-    inner_window = inner_bins[8*info0.base +: 8*(2*W+1)];
-    outer_window = outer_bins[8*info0.base +: 8*(2*W+1)];
+    inner_window = WINDOW'(inner_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
+    outer_window = WINDOW'(outer_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
     for (int a = 0; a < NB; a++) begin
       iw0[a] = inner_window[8*(a/4) + a%4];
       iw1[a] = inner_window[8*(a/4) + 4 + a%4];
@@ -387,19 +388,26 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t lane_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    bins_t after_hot;
+    bins_t  after_hot;
+    local_t pairs;
+    item_t  source;
+    logic   promote;
 
     assign busy[lane]       = rest[lane] != '0 || next_valid[lane];
     assign inner_cell[lane] = cur[lane].inner;
     assign outer_cell[lane] = cur[lane].outer;
     assign after_hot        = lowest_bin(remaining[lane]);
+    assign promote          = !load[lane] && rest[lane] == '0;
+    assign pairs            = load[lane] ? pairs3_0 : rest[lane] != '0 ? rest[lane] :
+                              next_valid[lane] ? next_pairs[lane] : '0;
+    assign source           = load[lane] ? item3_0 : rest[lane] != '0 ? item[lane] : next_item[lane];
 
     always_ff @(posedge clk) begin
+      cur_valid[lane] <= load[lane] || busy[lane];
+      cur[lane]       <= first_pair(pairs, source);
+      item[lane]      <= source;
+      rest[lane]      <= pairs & (pairs - 1'b1);
       if (load[lane]) begin
-        cur_valid[lane]   <= 1'b1;
-        cur[lane]         <= first_pair(pairs3_0, item3_0);
-        item[lane]        <= item3_0;
-        rest[lane]        <= pairs3_0 & (pairs3_0 - 1'b1);
         next_valid[lane]  <= hot3_1 != '0;
         next_item[lane]   <= item_of(encode(hot3_1), info3);
         next_pairs[lane]  <= pairs3_1;
@@ -411,15 +419,7 @@ module engine_steps import seeder_pkg::*; #(
         lane_g0[lane]     <= g3_0;
         lane_g1[lane]     <= g3_1;
         lane_info[lane]   <= info3;
-      end else if (rest[lane] != '0) begin
-        cur_valid[lane] <= 1'b1;
-        cur[lane]       <= first_pair(rest[lane], item[lane]);
-        rest[lane]      <= rest[lane] & (rest[lane] - 1'b1);
-      end else if (next_valid[lane]) begin
-        cur_valid[lane]   <= 1'b1;
-        cur[lane]         <= first_pair(next_pairs[lane], next_item[lane]);
-        item[lane]        <= next_item[lane];
-        rest[lane]        <= next_pairs[lane] & (next_pairs[lane] - 1'b1);
+      end else if (promote && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
         next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
@@ -427,8 +427,6 @@ module engine_steps import seeder_pkg::*; #(
         after_valid[lane] <= remaining[lane] != '0;
         after_a[lane]     <= encode(after_hot);
         remaining[lane]   <= remaining[lane] & ~after_hot;
-      end else begin
-        cur_valid[lane] <= 1'b0;
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
