@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Size and out-of-context summary of the line unit runs; fails on a missing report or section."""
+"""Size and out-of-context summary of the line stage runs; fails on a missing report or section."""
 
 import json
 import os

@@ -1,0 +1,224 @@
+// Line stage of the coincidence engine: candidate queue, line schedule and line units.
+// Candidates enter the queue in lane order, up to P a cycle, and the first 128 of an event are
+// kept in P banks of LUT RAM by queue index. In line cycles 0 to 39 the units take the oldest
+// waiting candidates, lower unit first, each one whose queue cycle lies before the cycle. The
+// choice for cycle t is made in cycle t - 1, so a candidate written in that cycle is taken from
+// the bank's write data rather than from the bank.
+module engine_lines import seeder_pkg::*; #(
+  parameter  int VARIANT = 0,
+  parameter  int ENGINE  = 0,
+  localparam int P = step_lanes(VARIANT),
+  localparam int L = line_units(VARIANT)
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            start,
+  input  logic [P-1:0]    cand_valid,
+  input  step_candidate_t cand [P],
+  input  logic [255:0]    occupied1, occupied3, occupied5,
+  output logic [5:0]      slot_cell1 [L], slot_cell3 [L], slot_cell5 [L],
+  input  hit_id_t         slot_id1 [L][2], slot_id3 [L][2], slot_id5 [L][2],
+  input  logic [4:0]      slot_d1  [L][2], slot_d3  [L][2], slot_d5  [L][2],
+  output logic [L-1:0]    seed_valid,
+  output engine_seed_t    seed [L],
+  output logic [7:0]      queue_overflow, line_overflow,
+  output logic            done
+);
+
+  localparam int UNIT_DELAY = 6;   // take in t - 1, seed_valid in t + 6
+  localparam int DEPTH      = QUEUE_MAX / P;
+  localparam int ROW_BITS   = $clog2(DEPTH);
+  localparam int BANK_BITS  = $clog2(P);
+  localparam int R_BITS     = $clog2(tol_r(VARIANT) + 1) + 1;
+  localparam int K_BITS     = 11;
+  localparam int LAST       = T_TEST - 1;
+  localparam int DONE_CYCLE = LAST + UNIT_DELAY + 1;
+
+  if (LINE_LATENCY != UNIT_DELAY) begin : latency_check
+    $error("engine_lines: LINE_LATENCY in seeder_pkg is %0d, the line units take %0d", LINE_LATENCY, UNIT_DELAY);
+  end
+
+  // queue entry, R and K narrowed to the circle test's limits (|R| <= T_R, |K| <= 1008)
+  typedef struct packed {
+    hit_id_t                   middle_id;
+    logic [4:0]                middle_rho;
+    logic [4:0]                middle_d;
+    hit_id_t                   inner_id;
+    hit_id_t                   outer_id;
+    logic [2:0]                signs;
+    logic signed [R_BITS-1:0]  r;
+    logic signed [K_BITS-1:0]  k;
+  } entry_t;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < P; lane++)
+      if (!rst && cand_valid[lane]
+          && (cand[lane].r > 10'(tol_r(VARIANT)) || cand[lane].r < -10'(tol_r(VARIANT))
+              || cand[lane].k > 12'sd1008 || cand[lane].k < -12'sd1008))
+        $error("engine_lines: lane %0d candidate outside |R| <= %0d, |K| <= 1008", lane, tol_r(VARIANT));
+`endif
+
+  // ---------------------------------------------------------------------------------------
+  // line cycle
+
+  logic       active;
+  logic [5:0] cycle;
+  logic       accepting, choosing;
+
+  assign accepting = active && cycle <= 6'(LAST);
+  assign choosing  = active && cycle < 6'(LAST);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active <= 1'b1;
+      cycle  <= '0;
+    end else if (active) begin
+      active <= cycle != 6'(DONE_CYCLE);
+      cycle  <= cycle + 6'd1;
+    end
+    done <= active && cycle == 6'(DONE_CYCLE - 1);
+    if (rst) begin
+      active <= 1'b0;
+      done   <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // arrivals: lane i goes to queue index count + (valid lanes below i), bank index mod P
+
+  logic [7:0]          count, head;
+  logic [P-1:0]        arriving;
+  logic [3:0]          arrived, accepted;
+  logic [8:0]          index [P];
+  logic [P-1:0]        write;
+  entry_t              write_data [P];
+  logic [ROW_BITS-1:0] write_row [P];
+
+  entry_t lane_entry [P];
+
+  always_comb
+    for (int lane = 0; lane < P; lane++)
+      lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
+                           middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
+                           outer_id: cand[lane].outer_id, signs: cand[lane].signs,
+                           r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
+
+  always_comb begin
+    logic [3:0] below;
+    arriving = accepting ? cand_valid : '0;
+    below = '0;
+    for (int lane = 0; lane < P; lane++) begin
+      index[lane] = 9'(count) + 9'(below);
+      below = below + 4'(arriving[lane]);
+    end
+    arrived  = below;
+    accepted = (9'(count) + 9'(arrived) > 9'(QUEUE_MAX)) ? 4'(QUEUE_MAX - count) : arrived;
+
+    for (int bank = 0; bank < P; bank++) begin
+      write[bank]      = 1'b0;
+      write_data[bank] = '0;
+      write_row[bank]  = ROW_BITS'(count >> BANK_BITS) + ROW_BITS'(bank < int'(count[BANK_BITS-1:0]));
+      for (int lane = 0; lane < P; lane++)
+        if (arriving[lane] && index[lane] < 9'(QUEUE_MAX) && int'(index[lane][BANK_BITS-1:0]) == bank) begin
+          write[bank]       = 1'b1;
+          write_data[bank] |= lane_entry[lane];
+        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // banks, and the next P queue entries from head on, each from its bank or its write data
+
+  entry_t next_entry [P];
+
+  for (genvar bank = 0; bank < P; bank++) begin : banks
+    (* ram_style = "distributed" *) entry_t entries [DEPTH];
+    logic [7:0]          place;
+    logic [ROW_BITS-1:0] row;
+
+    always_ff @(posedge clk)
+      if (write[bank])
+        entries[write_row[bank]] <= write_data[bank];
+
+    assign place = head + 8'((bank - int'(head[BANK_BITS-1:0]) + P) % P);
+    assign row   = ROW_BITS'(place >> BANK_BITS);
+    assign next_entry[bank] = (place >= count) ? write_data[bank] : entries[row];
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // schedule: in cycle t - 1 the units take the entries head to head + L - 1 that exist by
+  // the end of it, for cycle t
+
+  logic [7:0]     waiting;
+  logic [2:0]     taken;
+  logic [L-1:0]   take;
+  step_candidate_t unit_cand [L];
+
+  always_comb begin
+    waiting = count + 8'(accepted) - head;
+    taken   = !choosing ? 3'd0 : (waiting > 8'(L)) ? 3'(L) : 3'(waiting);
+    for (int unit = 0; unit < L; unit++) begin
+      entry_t entry;
+      take[unit] = unit < int'(taken);
+      entry = next_entry[(int'(head[BANK_BITS-1:0]) + unit) % P];
+      unit_cand[unit] = '{middle_id: entry.middle_id, middle_rho: entry.middle_rho, middle_d: entry.middle_d,
+                          inner_id: entry.inner_id, outer_id: entry.outer_id, signs: entry.signs,
+                          r: 10'(entry.r), k: 12'(entry.k)};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // counts: queue overflow as candidates arrive, line overflow once cycle 39 is over
+
+  logic [7:0] dropped;
+
+  always_ff @(posedge clk) begin
+    logic [8:0] more;
+    if (start) begin
+      count   <= '0;
+      head    <= '0;
+      dropped <= '0;
+    end else begin
+      count <= count + 8'(accepted);
+      head  <= head + 8'(taken);
+      more  = 9'(dropped) + 9'(arrived - accepted);
+      dropped <= more[8] ? 8'hFF : more[7:0];
+    end
+    if (active && cycle == 6'(LAST + 1)) begin
+      queue_overflow <= dropped;
+      line_overflow  <= count - head;
+    end
+    if (rst) begin
+      count <= '0;
+      head  <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // line units on a registered copy of the arrays, which hold still during the test phase
+
+  logic [255:0] arrays [3];
+
+  always_ff @(posedge clk)
+    arrays <= '{occupied1, occupied3, occupied5};
+
+  for (genvar unit = 0; unit < L; unit++) begin : units
+    logic [5:0] read_cell [3];
+    hit_id_t    id [3][2];
+    logic [4:0] d [3][2];
+
+    assign slot_cell1[unit] = read_cell[0];
+    assign slot_cell3[unit] = read_cell[1];
+    assign slot_cell5[unit] = read_cell[2];
+    assign id = '{slot_id1[unit], slot_id3[unit], slot_id5[unit]};
+    assign d  = '{slot_d1[unit], slot_d3[unit], slot_d5[unit]};
+
+    engine_line_unit #(.VARIANT(VARIANT), .ENGINE(ENGINE)) line_unit (
+      .clk, .rst,
+      .take (take[unit]), .cand (unit_cand[unit]),
+      .occupied (arrays), .slot_cell (read_cell), .slot_id (id), .slot_d (d),
+      .seed_valid (seed_valid[unit]), .seed (seed[unit]));
+  end
+
+endmodule
