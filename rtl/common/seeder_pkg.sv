@@ -128,6 +128,9 @@ package seeder_pkg;
   localparam int STEP_EXTRA   = 2;
   localparam int LINE_LATENCY = 6;
 
+  // seed store and merger
+  localparam int BUCKETS = 16;
+
   // population count as a balanced tree; a running sum would build a carry chain per bit
   function automatic logic [7:0] ones(logic [127:0] bits);
     logic [7:0] level [128];
