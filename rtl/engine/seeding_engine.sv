@@ -23,6 +23,7 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [6:0]     result_count,
   output logic           result_half,
   output logic [3:0]     result_bucket [STORE_MAX],
+  output logic [6:0]     result_bucket_count [BUCKETS],
   output engine_counts_t result_counts,
   input  logic [6:0]     seed_addr [2],
   output engine_seed_t   seed_data [2],
@@ -193,16 +194,16 @@ module seeding_engine import seeder_pkg::*; #(
         middle_overflow[s] <= '0;
       end
     end else begin
-      logic [7:0] before;
-      before = bin_open ? 8'd0 : middle_overflow[bin_space];
+      logic [7:0] overflow_before;
+      overflow_before = bin_open ? 8'd0 : middle_overflow[bin_space];
       if (bin_open)
         middle_count[bin_space] <= 5'(middle_take);
       else if (middle_take)
         middle_count[bin_space] <= middle_count[bin_space] + 5'd1;
       if (wr_valid[2] && middle_full)
-        middle_overflow[bin_space] <= (before == 8'd255) ? 8'd255 : before + 8'd1;
+        middle_overflow[bin_space] <= (overflow_before == 8'd255) ? 8'd255 : overflow_before + 8'd1;
       else
-        middle_overflow[bin_space] <= before;
+        middle_overflow[bin_space] <= overflow_before;
     end
     middle_write   <= !rst && middle_take;
     middle_entry_d <= middle_entry;
@@ -287,8 +288,8 @@ module seeding_engine import seeder_pkg::*; #(
     .seed_valid, .seed,
     .close         (lines_done),
     .result_valid  (store_valid),
-    .result_count, .result_half, .result_bucket,
-    .store_overflow,
+    .result_count, .result_half, .result_bucket, .result_bucket_count,
+    .result_overflow (store_overflow),
     .seed_addr, .seed_data);
 
   assign result_valid  = store_valid;
