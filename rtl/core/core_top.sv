@@ -67,10 +67,14 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
     .report_valid(route_report), .drop_count(router_drops), .unused_count(router_unused));
 
   // engines
-  logic           result_valid  [ENGINES];
-  logic [4:0]     result_count  [ENGINES];
-  engine_seed_t   result_seed   [ENGINES][RANK_MAX];
-  engine_counts_t result_counts [ENGINES];
+  logic           result_valid        [ENGINES];
+  logic [6:0]     result_count        [ENGINES];
+  logic           result_half         [ENGINES];
+  logic [3:0]     result_bucket       [ENGINES][STORE_MAX];
+  logic [6:0]     result_bucket_count [ENGINES][BUCKETS];
+  engine_counts_t result_counts       [ENGINES];
+  logic [6:0]     seed_addr           [ENGINES][2];
+  engine_seed_t   seed_data           [ENGINES][2];
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     seeding_engine #(.VARIANT(VARIANT), .ENGINE(e)) seeding (
@@ -78,8 +82,9 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .bin_open, .bin_space,
       .wr_valid(wr_valid[e]), .wr_id(wr_id[e]), .wr_cell(wr_cell[e]), .wr_drift(wr_drift[e]),
       .test_start, .test_space,
-      .result_valid(result_valid[e]), .result_count(result_count[e]),
-      .result_seed(result_seed[e]), .result_counts(result_counts[e]),
+      .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
+      .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
+      .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
       .table_we(1'b0), .table_layer(3'd0), .table_addr(11'd0), .table_data(5'd0));
   end
 
@@ -89,7 +94,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   // with no seeds and raises the work overflow bit.
   logic signed [2:0]  balance [ENGINES];
   logic [ENGINES-1:0] engine_ready, merge_mask, merge_mask_held;
-  logic [4:0]         merge_count [ENGINES];
+  logic [6:0]         merge_count [ENGINES];
+  logic [6:0]         merge_bucket_count [ENGINES][BUCKETS];
 
   always_comb
     for (int e = 0; e < ENGINES; e++) engine_ready[e] = balance[e] > 0;
@@ -98,7 +104,11 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   always_comb begin
     merge_mask = merge_start ? engine_ready : merge_mask_held;
-    for (int e = 0; e < ENGINES; e++) merge_count[e] = merge_mask[e] ? result_count[e] : 5'd0;
+    for (int e = 0; e < ENGINES; e++) begin
+      merge_count[e] = merge_mask[e] ? result_count[e] : 7'd0;
+      for (int b = 0; b < BUCKETS; b++)
+        merge_bucket_count[e][b] = merge_mask[e] ? result_bucket_count[e][b] : 7'd0;
+    end
   end
 
   always_ff @(posedge clk_core)
@@ -119,7 +129,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   seed_merger merger (
     .clk(clk_core), .rst(rst_core), .start(merge_start), .pair_limit(merge_pairs),
     .publish(record_strobe),
-    .count(merge_count), .seeds(result_seed),
+    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .half(result_half),
+    .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);
 
   tx_record record (

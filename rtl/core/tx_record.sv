@@ -69,10 +69,9 @@ module tx_record import seeder_pkg::*; (
     for (int e = 0; e < ENGINES; e++) begin
       if (!merge_mask[e]) work_overflow = 1'b1;
       else if (engine_counts[e].pair_overflow != '0 || engine_counts[e].queue_overflow != '0
-          || engine_counts[e].line_overflow != '0 || engine_counts[e].rank_overflow != '0)
+          || engine_counts[e].line_overflow != '0 || engine_counts[e].store_overflow != '0)
         work_overflow = 1'b1;
-      if (merge_mask[e] && (engine_counts[e].bin_overflow != '0 || engine_counts[e].middle_overflow != '0
-          || engine_counts[e].linesol_overflow != '0))
+      if (merge_mask[e] && (engine_counts[e].bin_overflow != '0 || engine_counts[e].middle_overflow != '0))
         hit_overflow = 1'b1;
     end
   end
