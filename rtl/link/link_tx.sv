@@ -1,6 +1,7 @@
 // Eight output lanes: record buffer from the core, framing, 8b/10b and 4:1 output.
 // The core writes each record by slot tag, one seed position of all eight
-// lanes per core cycle, and publishes its write progress as a Gray count. The
+// lanes per core cycle, into twelve block RAMs that the link side reads a byte
+// per lane and symbol, and publishes its write progress as a Gray count. The
 // transmit side places output frame n three slots after the marker of slot n,
 // on the symbol grid of that marker's slot phase, so a restart of the slot
 // timing does not move the frames already on their way. A frame that is due
@@ -58,7 +59,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic          skip_record;
   logic [5:0]    record_age;
   logic [3:0]    record_ahead;
-  logic [31:0]   seed_used;
+  logic [7:0]    seed_used;
   logic [383:0]  seed_group;
   logic          write_direct, record_now, header_now;
 
@@ -69,14 +70,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign header_now = ((writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
                        write_position[1:0] == 2'd0) || write_direct;
 
-  always_comb begin
-    for (int k = 0; k < 32; k++) seed_used[k] = 6'(k) < tx_event_word[21:16];
+  // seeds below the count, compared bit by bit to keep them off carry chains
+  function automatic logic below_count(input logic [5:0] slot, input logic [5:0] count);
+    logic below;
+    below = 1'b0;
+    for (int b = 0; b < 6; b++) below = (count[b] && !slot[b]) || (count[b] == slot[b] && below);
+    return below;
+  endfunction
+
+  always_comb
     for (int i = 0; i < LANES; i++) begin
       logic [4:0] k;
       k = {write_position[1:0], 3'(i)};
-      seed_group[48 * i +: 48] = seed_used[k] ? tx_seeds[k] : 48'd0;
+      seed_used[i] = below_count({1'b0, k}, tx_event_word[21:16]);
+      seed_group[48 * i +: 48] = seed_used[i] ? tx_seeds[k] : 48'd0;
     end
-  end
 
   // The Gray progress is taken from the next position, so it moves in the
   // same edge as the write it announces. At the start the position jumps to
@@ -136,14 +144,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
-  // record memories
-  logic [383:0] seed_memory [16];
+  // header memory
   logic [64:0]  header_memory [4];
 
-  always_ff @(posedge clk_core) begin
-    if (record_now) seed_memory[write_position[3:0]] <= seed_group;
+  always_ff @(posedge clk_core)
     if (header_now) header_memory[write_position[3:2]] <= {record_now, tx_lane_flags, tx_event_word};
-  end
 
   // ---------------------------------------------------------------- link side
 
@@ -290,7 +295,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   localparam logic [16:0] SPLIT_START = encode_split(1'b1, K27_7);
   localparam logic [16:0] SPLIT_ZERO  = encode_split(1'b0, 8'h00);
   logic [1:0]  seed_position;
-  logic [383:0] group_read, group_data;
   logic        group_ready;
   logic        crc_invert;
   logic        schedule_append;
@@ -318,8 +322,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     frame_next <= scheduled_next && countdown_next == 0;
   end
 
-  assign group_read = seed_memory[{frame_tag[1:0], seed_position}];
-
   // the record checks are registered and so decided a cycle ahead of their use
   always_ff @(posedge sclk) begin
     record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
@@ -336,7 +338,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     // the header is decided, so after a flush every group of a frame that has
     // its record is in the buffer. The check below covers this in simulation.
     group_ready <= !running_sync[2] || group_written(write_link, {frame_tag, seed_position});
-    group_data <= group_read;
     crc_invert <= frame_valid && seed_late;
   end
 
@@ -344,20 +345,19 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [13:0] lane_bits [LANES];
   logic        lane_rd [LANES];
   logic [7:0]  lane_crc [LANES];
-  seed_word_t  current_seed [LANES];
   logic [3:0]  lane_word [LANES];
 
   // kind of the symbol to append next
   logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
 
   // The kind of the next symbol is kept in registers, updated at each append.
-  // The seed position moves on as soon as its group has started, so the group
-  // is read from the memory well before it is needed.
-  logic kind_header, kind_seed, kind_seed_start, kind_crc;
+  // The seed position moves on as soon as its group has started, and only
+  // serves the check that the group has been written.
+  logic kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc;
 
-  function automatic logic [3:0] symbol_kind(input logic [4:0] n);
+  function automatic logic [4:0] symbol_kind(input logic [4:0] n);
     return {n == 5'd1, n >= 5'd2 && n <= 5'd25,
-            n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20, n == 5'd26};
+            n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20, n == 5'd25, n == 5'd26};
   endfunction
 
   always_comb begin
@@ -373,7 +373,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
-        {kind_header, kind_seed, kind_seed_start, kind_crc} <= symbol_kind(frame_symbol + 1'b1);
+        {kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc} <= symbol_kind(frame_symbol + 1'b1);
         if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
           frame_valid <= header_present;
@@ -386,7 +386,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         frame_scheduled <= 1'b0;
         in_frame <= 1'b1;
         frame_symbol <= 5'd1;
-        {kind_header, kind_seed, kind_seed_start, kind_crc} <= 4'b1000;
+        {kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc} <= 5'b10000;
         seed_position <= 2'd0;
       end else if (frame_scheduled) begin
         symbols_to_frame <= symbols_to_frame - 1'b1;
@@ -414,7 +414,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   end
 
   // Gearbox. The append is decided a cycle ahead into a register, because it
-  // enables most of the symbol state.
+  // enables most of the symbol state. The remainder is below 4 in every cycle
+  // with an append, so the lanes shift by its two low bits only.
   always_ff @(posedge sclk) begin
     logic       anchored_next;
     logic [3:0] remainder_next;
@@ -435,25 +436,106 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     append <= anchored_next && remainder_next < 4'd4;
   end
 
+  // Seed fetch. Every lane reads its seed bytes from block RAM, one byte per
+  // symbol, three appends ahead of the append that sends it. The RAM takes the
+  // address at an append and holds its output until the next one, and the
+  // fabric register behind it keeps the RAM's slow clock-to-out off the
+  // encoder. Bytes 0 to 3 of a lane's seed are in the lane's own RAM, bytes 4
+  // and 5 of two lanes in a shared one.
+  logic [5:0]  fetch_address;
+  logic        fetch_back, fetched_back;
+
+  // group and byte of the seed symbol three after frame_symbol
+  function automatic logic [4:0] fetch_place(input logic [4:0] symbol);
+    logic [4:0] place;
+    place = '0;
+    for (int g = 0; g < 4; g++)
+      for (int b = 0; b < 6; b++)
+        if (6 * g + b > 0 && symbol == 5'(6 * g + b - 1)) place = {2'(g), 3'(b)};
+    return place;
+  endfunction
+
+  // The schedule moves frame_tag to the next frame during the last symbols of
+  // the frame being sent, so the fetch takes the tag of the frame being sent
+  // from send_tag, and frame_tag only for the first two seed bytes of the next
+  // frame, which it fetches at the two appends before that frame's header.
+  logic [1:0]  send_tag;
+
+  always_ff @(posedge sclk) begin
+    logic [4:0] place;
+    logic [1:0] tag;
+    if (frame_next) begin
+      place = 5'b00_001;
+      tag = frame_tag[1:0];
+    end else if (frame_scheduled && symbols_to_frame == 4'd1) begin
+      place = 5'b00_000;
+      tag = frame_tag[1:0];
+    end else begin
+      place = fetch_place(frame_symbol);
+      tag = send_tag;
+    end
+    fetch_address <= {tag, place[4:3], place[1:0]};
+    fetch_back <= place[2];
+    if (append) fetched_back <= fetch_back;
+    if (append && frame_next) send_tag <= frame_tag[1:0];
+  end
+
+  // seed RAMs, written on clk_core and read on sclk
+  logic [7:0]  front_byte [LANES];
+  logic [15:0] back_bytes [LANES / 2];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_front
+    (* ram_style = "block" *) logic [7:0] memory [64];
+    logic [7:0] read_byte;
+
+    always_ff @(posedge clk_core)
+      if (record_now)
+        for (int j = 0; j < 4; j++) memory[{write_position[3:0], 2'(j)}] <= seed_group[48 * i + 40 - 8 * j +: 8];
+
+    always_ff @(posedge sclk) begin
+      if (append) read_byte <= memory[fetch_address];
+      front_byte[i] <= read_byte;
+    end
+  end
+
+  for (genvar k = 0; k < LANES / 2; k++) begin : g_back
+    (* ram_style = "block" *) logic [15:0] memory [32];
+    logic [15:0] read_bytes;
+
+    always_ff @(posedge clk_core)
+      if (record_now)
+        for (int j = 0; j < 2; j++)
+          memory[{write_position[3:0], 1'(j)}] <= {seed_group[96 * k + 48 + 8 - 8 * j +: 8],
+                                                   seed_group[96 * k + 8 - 8 * j +: 8]};
+
+    always_ff @(posedge sclk) begin
+      if (append) read_bytes <= memory[{fetch_address[5:2], fetch_address[0]}];
+      back_bytes[k] <= read_bytes;
+    end
+  end
+
   // Each symbol is encoded up to its running disparity in the cycle before it
   // is appended. Appends are at least two cycles apart, so the register
   // always holds the symbol that follows the last append. Every source is
   // encoded into a register of its own beforehand, and only a multiplexer
-  // sits in front of encoded_split. The next seed byte and the CRC are taken
-  // at the append before theirs, so they hold still until they are used.
+  // sits in front of encoded_split.
   //
-  // The bytes that can follow a seed symbol and the CRC that follows symbol 25
-  // are worked out in every cycle from registers that change only at an
-  // append, and the append takes the values of the cycle before. That cycle
-  // has no append, so the values are those of the append itself. The checks
-  // at the end of the module compare them in simulation.
+  // A lane's data byte moves one stage per append: fetched from the RAM, held
+  // in data_in, encoded into split_data and sent from there, while data_now
+  // holds the byte of the symbol about to be appended for the CRC. The CRC
+  // after symbol 25 is taken into the encoder in place of the next seed byte.
+  // crc_plain is worked out in every cycle from registers that change only at
+  // an append, and the append takes the value of the cycle before, which has
+  // no append. The checks at the end of the module compare these values in
+  // simulation.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [16:0] encoded_split;
-    logic [16:0] split_header, split_flushed, split_group, split_seed, split_crc;
-    logic [16:0] split_after_start, split_after_seed;
+    logic [16:0] split_header, split_flushed, split_data;
     logic [10:0] encoded;
-    logic [7:0]  encoded_byte;
-    logic [7:0]  crc_ahead = '0;
+    logic [7:0]  data_in = '0;
+    logic [7:0]  data_now;
+    logic [7:0]  header_sent;
+    logic [7:0]  crc_plain = '0;
     logic [13:0] filled;
 
     // The header is encoded from record_byte, a cycle behind it. The header
@@ -462,32 +544,24 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     always_ff @(posedge sclk) begin
       split_header <= encode_split(1'b0, record_byte[i]);
       split_flushed <= encode_split(1'b0, {3'b000, flushed_word[5 * i +: 5]});
-      split_group <= encode_split(1'b0, group_data[48 * i + 40 +: 8]);
-      split_after_start <= encode_split(1'b0, group_data[48 * i + 32 +: 8]);
-      split_after_seed <= encode_split(1'b0, current_seed[i][39:32]);
-      // The initial value of crc_ahead keeps Yosys from merging it into the
-      // encoder's ROM as an address register, which would put the CRC and
-      // the table back into one cycle.
-      crc_ahead <= crc8_byte(lane_crc[i], current_seed[i][47:40]) ^ {8{crc_invert}};
+      // The initial values of data_in and crc_plain keep Yosys from merging
+      // them into the encoder's ROM as address registers, which would put the
+      // table into the cycle before them.
+      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{frame_valid}});
       if (append) begin
-        if (!kind_seed_start)  split_seed <= split_after_seed;
-        else if (frame_valid)  split_seed <= split_after_start;
-        else                   split_seed <= SPLIT_ZERO;
-        split_crc <= encode_split(1'b0, crc_ahead);
+        data_in <= fetched_back ? back_bytes[i / 2][8 * (i % 2) +: 8] : front_byte[i];
+        data_now <= data_in;
+        split_data <= encode_split(1'b0, kind_last_seed ? crc_plain ^ {8{crc_invert}} : data_in);
       end
 
-      if (frame_next)               encoded_split <= SPLIT_START;
-      else if (!in_frame)           encoded_split <= SPLIT_IDLE;
-      else if (kind_header)         encoded_split <= record_present ? split_header : split_flushed;
-      else if (kind_seed_start)     encoded_split <= frame_valid ? split_group : SPLIT_ZERO;
-      else if (kind_seed)           encoded_split <= split_seed;
-      else                          encoded_split <= split_crc;
+      if (frame_next)                     encoded_split <= SPLIT_START;
+      else if (!in_frame)                 encoded_split <= SPLIT_IDLE;
+      else if (kind_header)               encoded_split <= record_present ? split_header : split_flushed;
+      else if (kind_seed && !frame_valid) encoded_split <= SPLIT_ZERO;
+      else                                encoded_split <= split_data;
 
-      // the byte that the CRC takes at the next header or seed append
-      if (frame_next)               encoded_byte <= K27_7;
-      else if (kind_header)         encoded_byte <= record_present ? record_byte[i] : flushed_byte[i];
-      else if (kind_seed_start)     encoded_byte <= group_data[48 * i + 40 +: 8] & {8{frame_valid}};
-      else                          encoded_byte <= current_seed[i][47:40];
+      // the header byte that the CRC takes at the header append
+      header_sent <= record_present ? record_byte[i] : flushed_byte[i];
     end
 
     if (i == 0) begin : g_present
@@ -498,7 +572,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
     always_comb begin
       filled = lane_bits[i];
-      if (append) filled = lane_bits[i] | ({encoded[9:0], 4'd0} >> remainder);
+      if (append) filled = lane_bits[i] | ({encoded[9:0], 4'd0} >> remainder[1:0]);
     end
 
     always_ff @(posedge sclk) begin
@@ -509,16 +583,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         lane_bits[i] <= '0;
         lane_word[i] <= '0;
       end
-      // The CRC and the seed shift register take the kind alone as enable,
-      // to keep in_frame and frame_next off their wide enables. Outside a
-      // frame they may take any value, because a frame's header restarts the
-      // CRC and each seed group reloads the shift register before use.
+      // The CRC takes the kind alone as enable, to keep in_frame and
+      // frame_next off its enable. Outside a frame it may take any value,
+      // because a frame's header restarts it.
       if (append) begin
         lane_rd[i] <= encoded[10];
-        if (kind_header)         lane_crc[i] <= crc8_byte(8'h00, encoded_byte);
-        else if (kind_seed)      lane_crc[i] <= crc8_byte(lane_crc[i], encoded_byte);
-        if (kind_seed_start)     current_seed[i] <= {group_data[48 * i +: 40] & {40{frame_valid}}, 8'h00};
-        else if (kind_seed)      current_seed[i] <= {current_seed[i][39:0], 8'h00};
+        if (kind_header)         lane_crc[i] <= crc8_byte(8'h00, header_sent);
+        else if (kind_seed)      lane_crc[i] <= crc_plain;
       end
       if (tx_rst) lane_rd[i] <= 1'b0;
     end
@@ -540,21 +611,42 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         $error("link_tx: schedule entry %0d due at the wrong time", i);
   end
 
-  // the values worked out a cycle ahead of an append must still hold at it
+  // The values worked out ahead of an append must still hold at it. Every
+  // seed byte sent with its record must be the buffer's byte, and the CRC is
+  // formed again here from the bytes at their appends.
+  logic group_started_ready;
+
+  always_ff @(posedge sclk)
+    if (append && symbol_starts_seed) group_started_ready <= group_ready;
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane_check
+    logic [7:0] crc_sent;
+
     always_ff @(posedge sclk) begin
+      logic [4:0] offset;
+      logic [7:0] buffer_byte;
+      offset = frame_symbol - 5'd2;
+      buffer_byte = (offset % 5'd6 < 5'd4) ?
+        g_front[i].memory[{send_tag, 2'(offset / 5'd6), 2'(offset % 5'd6)}] :
+        g_back[i / 2].memory[{send_tag, 2'(offset / 5'd6), offset[0]}][8 * (i % 2) +: 8];
       if (symbol_is_header && record_present && g_lane[i].split_header != encode_split(1'b0, record_byte[i]))
         $error("link_tx: lane %0d header byte not settled", i);
+      if (append && symbol_is_header) crc_sent <= crc8_byte(8'h00, g_lane[i].header_sent);
       if (append && symbol_is_seed) begin
-        if (!symbol_starts_seed && g_lane[i].split_after_seed != encode_split(1'b0, current_seed[i][39:32]))
-          $error("link_tx: lane %0d seed byte after symbol %0d not settled", i, frame_symbol);
-        if (symbol_starts_seed && frame_valid &&
-            g_lane[i].split_after_start != encode_split(1'b0, group_data[48 * i + 32 +: 8]))
-          $error("link_tx: lane %0d seed byte after symbol %0d not settled", i, frame_symbol);
+        crc_sent <= crc8_byte(crc_sent, g_lane[i].data_now & {8{frame_valid}});
+        if (frame_valid && g_lane[i].split_data != encode_split(1'b0, g_lane[i].data_now))
+          $error("link_tx: lane %0d seed byte of symbol %0d not settled", i, frame_symbol);
+        if (frame_valid && (symbol_starts_seed ? group_ready : group_started_ready) &&
+            g_lane[i].data_now != buffer_byte)
+          $error("link_tx: lane %0d symbol %0d sends %02x, the buffer holds %02x",
+                 i, frame_symbol, g_lane[i].data_now, buffer_byte);
         if (frame_symbol == 5'd25 &&
-            g_lane[i].crc_ahead != (crc8_byte(lane_crc[i], g_lane[i].encoded_byte) ^ {8{crc_invert}}))
+            g_lane[i].crc_plain != crc8_byte(lane_crc[i], g_lane[i].data_now & {8{frame_valid}}))
           $error("link_tx: lane %0d CRC not settled before symbol 25", i);
       end
+      if (append && symbol_is_crc &&
+          g_lane[i].split_data != encode_split(1'b0, crc_sent ^ {8{crc_invert}}))
+        $error("link_tx: lane %0d CRC symbol differs from the CRC of the bytes sent", i);
     end
   end
 
