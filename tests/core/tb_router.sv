@@ -10,6 +10,8 @@ module tb_router;
   localparam int SPACING     = SLOT_CORE_CYCLES;
   // router window cycle 0 comes this many cycles after the start pulse
   localparam int ROUTER_DELAY = 2;
+  // the report follows the window's close (router window cycle 48) by four cycles
+  localparam int REPORT_WINDOW_CYCLE = 52;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -190,6 +192,9 @@ module tb_router;
       if (report_valid) begin
         if (reports >= events)
           fail("report without an event");
+        else if (cycle != FIRST_START + ROUTER_DELAY + reports * SPACING + REPORT_WINDOW_CYCLE)
+          fail($sformatf("event %0d: report in cycle %0d, expected %0d", reports, cycle,
+                         FIRST_START + ROUTER_DELAY + reports * SPACING + REPORT_WINDOW_CYCLE));
         else if (int'(drop_count) != expect_drops[reports] || int'(unused_count) != expect_unused[reports])
           fail($sformatf("event %0d: drops %0d unused %0d, model %0d %0d", reports, drop_count,
                          unused_count, expect_drops[reports], expect_unused[reports]));
