@@ -1,10 +1,11 @@
 // Hit router: slices the five hits of each routing cycle into one queue per
 // engine and sense layer and writes the oldest entry of every queue into the
-// engine each cycle. Two register stages sit in front of the queues (capture,
-// then slices and queue ranks), so router window cycle c pushes the hits that
-// the receivers presented in their window cycle c, two cycles after start. A
-// queue keeps its entries in five single-write banks, one per arrival
-// position, and a small table records which bank holds each entry.
+// engine each cycle. The hit data of a routing cycle is written once, as one
+// row, into a block RAM copy per queue, and a queue keeps only row numbers and
+// masks of its waiting positions. The capture and slice stages put the pushes
+// of receiver window cycle c into router window cycle c, two cycles after
+// start, and the row is written a cycle ahead of the push so that the read for
+// the next cycle's write always finds it.
 module hit_router import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -26,20 +27,15 @@ module hit_router import seeder_pkg::*; (
 
   localparam int POSITIONS   = 5;
   localparam int LAYERS      = 6;
-  localparam int ENTRY_BITS  = 25;
+  localparam int GROUPS      = 5;
   localparam int CLOSE_CYCLE = 48;
 
-  typedef struct packed {
-    logic             valid;
-    hit_id_t          id;
-    hit_word_t        word;
-  } capture_t;
+  // A row holds {cell base, drift} of every position. The cell base is the
+  // cell of the engine whose origin has bit 5 clear, and the others flip its
+  // top bit.
+  localparam int HIT_BITS = 17;
 
-  typedef struct packed {
-    hit_id_t          id;
-    logic [10:0]      drift;
-    logic [3:0][5:0]  bin_cell;
-  } arrival_t;
+  typedef logic [5:0] row_t;
 
   // receiver read position
   logic       in_running;
@@ -78,19 +74,32 @@ module hit_router import seeder_pkg::*; (
           $error("hit_router: lane %0d presented a hit outside its routing cycle", l);
 `endif
 
-  // capture stage: the five lanes of this routing cycle
-  capture_t captured [POSITIONS];
+  // capture stage: position p takes lane 5*group + p
+  logic [POSITIONS-1:0] captured_valid;
+  hit_word_t            captured_word [POSITIONS];
+  row_t                 captured_row;
+  logic                 captured_cycle;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int p = 0; p < POSITIONS; p++) begin
-      logic [4:0] lane;
-      lane = {group, 2'b00} + 5'(group) + 5'(p);
-      captured[p].valid <= !rst && capture && lane < 5'(LANES_IN) && rx_hit_valid[lane];
-      captured[p].word  <= rx_hit_word[lane];
-      captured[p].id    <= {lane, slot};
+      logic      valid;
+      hit_word_t word;
+      valid = 1'b0;
+      word  = '0;
+      for (int g = 0; g < GROUPS; g++)
+        if (GROUPS * g + p < LANES_IN && capture && group == 3'(g)) begin
+          valid = rx_hit_valid[GROUPS * g + p];
+          word  = rx_hit_word[GROUPS * g + p];
+        end
+      captured_valid[p] <= !rst && valid;
+      captured_word[p]  <= word;
     end
+    captured_row   <= {slot, group};
+    captured_cycle <= !rst && capture;
+  end
 
-  // slice stage: engine slices, queue pushes and each hit's rank in its queue
+  // slice stage: engine slices, queue pushes, each hit's rank in its queue
+  // and the row write
   logic [4:0] engine_high [ENGINES][3];
 
   always_ff @(posedge clk)
@@ -100,68 +109,113 @@ module hit_router import seeder_pkg::*; (
       engine_high[e][2] <= {board, 2'(e)} + 5'd1;
     end
 
-  arrival_t             arrival      [POSITIONS];
+  // Rank of each position among the pushes of a cycle, and whether a cycle
+  // pushes more than k hits, as tables over the push bits. Written with
+  // adders, these map to carry chains and a deeper stage.
+  typedef logic [2:0] rank_table_t [32];
+  typedef logic       more_table_t [32];
+
+  function automatic rank_table_t rank_table(int position);
+    for (int pushes = 0; pushes < 32; pushes++)
+      rank_table[pushes] = 3'($countones(pushes & ((1 << position) - 1)));
+  endfunction
+
+  function automatic more_table_t more_table(int count);
+    for (int pushes = 0; pushes < 32; pushes++)
+      more_table[pushes] = $countones(pushes) > count;
+  endfunction
+
+  localparam rank_table_t RANK [POSITIONS] = '{rank_table(0), rank_table(1), rank_table(2),
+                                               rank_table(3), rank_table(4)};
+  localparam more_table_t MORE_THAN [POSITIONS] = '{more_table(0), more_table(1), more_table(2),
+                                                    more_table(3), more_table(4)};
+
+  logic [HIT_BITS-1:0]  row_hit      [POSITIONS];
+  row_t                 arrival_row;
   logic [POSITIONS-1:0] queue_push   [ENGINES][LAYERS];
   logic [2:0]           queue_rank   [ENGINES][LAYERS][POSITIONS];
-  logic [2:0]           queue_pushes [ENGINES][LAYERS];
+  logic [POSITIONS-1:0] queue_more   [ENGINES][LAYERS];
   logic [2:0]           cycle_unused_next;
+  logic [3:0]           cycle_pushes_next;
+
+  // cell base: +8 for layers 0 and 4, +16 for the stereo layers
+  always_comb
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic [9:0] wire_cell;
+      logic [2:0] layer;
+      logic       axial, middle;
+      logic [5:0] cell_base;
+      wire_cell = hit_wire(captured_word[p]);
+      layer     = hit_layer(captured_word[p]);
+      axial     = layer == 3'd0 || layer == 3'd4;
+      middle    = layer == 3'd2;
+      cell_base[2:0] = wire_cell[2:0];
+      cell_base[3]   = wire_cell[3] ^ axial;
+      cell_base[4]   = middle ? wire_cell[4] : wire_cell[4] ^ (!axial || wire_cell[3]);
+      cell_base[5]   = !middle && (wire_cell[5] ^ (wire_cell[4] && (!axial || wire_cell[3])));
+      row_hit[p] = {cell_base, hit_drift(captured_word[p])};
+    end
 
   always_ff @(posedge clk) begin
     logic [3:0]  in_slice [POSITIONS];
     logic [2:0]  layer    [POSITIONS];
     logic [2:0]  unused;
+    logic [3:0]  pushes;
     unused = '0;
+    pushes = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       logic [9:0] wire_cell;
       logic [4:0] high, low;
       logic       below, same, above;
-      wire_cell = hit_wire(captured[p].word);
-      layer[p]  = hit_layer(captured[p].word);
+      wire_cell = hit_wire(captured_word[p]);
+      layer[p]  = hit_layer(captured_word[p]);
       high = wire_cell[9:5];
       low  = wire_cell[4:0];
-      arrival[p].id    <= captured[p].id;
-      arrival[p].drift <= hit_drift(captured[p].word);
       for (int e = 0; e < ENGINES; e++) begin
         below = high == engine_high[e][0];
         same  = high == engine_high[e][1];
         above = high == engine_high[e][2];
         unique case (layer[p])
-          3'd2: begin
-            in_slice[p][e] = same;
-            arrival[p].bin_cell[e] <= {1'b0, low};
-          end
-          3'd0, 3'd4: begin
-            in_slice[p][e] = same || (below && low >= 5'd24) || (above && low <= 5'd7);
-            arrival[p].bin_cell[e] <= {high[0] ^ 1'(e), low} + 6'd8;
-          end
-          3'd1, 3'd3, 3'd5: begin
-            in_slice[p][e] = same || (below && low >= 5'd16) || (above && low <= 5'd15);
-            arrival[p].bin_cell[e] <= {high[0] ^ 1'(e), low} + 6'd16;
-          end
-          default: begin
-            in_slice[p][e] = 1'b0;
-            arrival[p].bin_cell[e] <= '0;
-          end
+          3'd2:             in_slice[p][e] = same;
+          3'd0, 3'd4:       in_slice[p][e] = same || (below && low >= 5'd24) || (above && low <= 5'd7);
+          3'd1, 3'd3, 3'd5: in_slice[p][e] = same || (below && low >= 5'd16) || (above && low <= 5'd15);
+          default:          in_slice[p][e] = 1'b0;
         endcase
-        in_slice[p][e] = in_slice[p][e] && captured[p].valid;
+        in_slice[p][e] = in_slice[p][e] && captured_valid[p];
       end
-      unused = unused + 3'(captured[p].valid && in_slice[p] == 4'd0);
+      unused = unused + 3'(captured_valid[p] && in_slice[p] == 4'd0);
+      pushes = pushes + 4'($countones(in_slice[p]));
     end
 
+    // ranks and push counts straight from the push bits, to keep the stage shallow
     for (int e = 0; e < ENGINES; e++)
       for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++) begin
-        logic [2:0] ahead;
-        ahead = '0;
-        for (int p = 0; p < POSITIONS; p++) begin
-          logic push;
-          push = in_slice[p][e] && layer[p] == 3'(queue_layer);
-          queue_push[e][queue_layer][p] <= push;
-          queue_rank[e][queue_layer][p] <= ahead;
-          ahead = ahead + 3'(push);
-        end
-        queue_pushes[e][queue_layer] <= ahead;
+        logic [POSITIONS-1:0] push;
+        for (int p = 0; p < POSITIONS; p++)
+          push[p] = in_slice[p][e] && layer[p] == 3'(queue_layer);
+        for (int p = 0; p < POSITIONS; p++)
+          queue_rank[e][queue_layer][p] <= RANK[p][push];
+        for (int k = 0; k < POSITIONS; k++)
+          queue_more[e][queue_layer][k] <= MORE_THAN[k][push];
+        queue_push[e][queue_layer] <= push;
       end
+    arrival_row       <= captured_row;
     cycle_unused_next <= unused;
+    cycle_pushes_next <= pushes;
+  end
+
+  // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
+  // a read port of 9 bits picks the position itself, and position 4 has a RAM
+  // of its own. Only the last of these needs a multiplexer behind the RAMs.
+  logic [35:0] row_low, row_high;
+  logic [16:0] row_last;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      row_low[9 * p +: 9]  = row_hit[p][8:0];
+      row_high[9 * p +: 9] = {1'b0, row_hit[p][16:9]};
+    end
+    row_last = row_hit[4];
   end
 
   // router window, two cycles behind the receivers' window
@@ -190,98 +244,173 @@ module hit_router import seeder_pkg::*; (
     end
   end
 
+  // lowest waiting position of a mask, and the mask without it
+  function automatic logic [2:0] first_position(logic [POSITIONS-1:0] mask);
+    first_position = 3'd0;
+    for (int p = POSITIONS - 1; p >= 0; p--)
+      if (mask[p]) first_position = 3'(p);
+  endfunction
+
+  function automatic logic [POSITIONS-1:0] without_first(logic [POSITIONS-1:0] mask);
+    for (int p = 0; p < POSITIONS; p++) without_first[p] = mask[p] && (mask & ((5'd1 << p) - 5'd1)) != '0;
+  endfunction
+
+  // FIFO pointer increment, kept off the carry chains
+  function automatic logic [2:0] step(logic [2:0] pointer, logic enable);
+    return {pointer[2] ^ (enable && pointer[1] && pointer[0]), pointer[1] ^ (enable && pointer[0]),
+            pointer[0] ^ enable};
+  endfunction
+
   // queues
-  logic [3:0] dropped   [ENGINES][LAYERS];
+  logic [LAYERS-1:0] waiting [ENGINES];
+
+  typedef struct packed {
+    row_t                 row;
+    logic [2:0]           position;
+    logic [POSITIONS-1:0] rest;
+    logic                 more;
+  } queued_row_t;
 
   // The fill level is kept as a thermometer code (bit i set while more than i
   // entries wait), which keeps the pop, room and refill logic to a few LUTs.
+  // The entries are the head row with the position written next and the
+  // positions after it, and a FIFO of the later rows. A row is stored with
+  // its first position apart, so that the read address of the row RAMs comes
+  // from registers and the FIFO's output without a priority encoder.
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     for (genvar layer = 0; layer < LAYERS; layer++) begin : sense_layer
       logic [7:0] level, after_pop, level_next;
-      logic [2:0] head, tail, taken;
-      logic [2:0] owner [8];
-      logic [POSITIONS-1:0] push, accept;
-      logic [2:0] place [POSITIONS];
-      logic [2:0] pushes;
+      logic [POSITIONS-1:0] push, accept, more;
       logic       pop;
-      logic [ENTRY_BITS-1:0] bank_out [POSITIONS];
 
       assign push      = queue_push[e][layer];
-      assign pushes    = queue_pushes[e][layer];
+      assign more      = queue_more[e][layer];
       assign pop       = !closing && level[0];
       assign after_pop = closing ? 8'd0 : {1'b0, level[7:1]};
 
+      // the level after the pushes adds two thermometer codes
       always_comb begin
-        for (int p = 0; p < POSITIONS; p++) begin
-          place[p]  = tail + queue_rank[e][layer][p];
+        for (int p = 0; p < POSITIONS; p++)
           accept[p] = push[p] && !after_pop[7 - queue_rank[e][layer][p]];
+        for (int i = 0; i < 8; i++) begin
+          level_next[i] = after_pop[i] || (i < POSITIONS && more[i]);
+          for (int j = 0; j < i && j < 7; j++)
+            if (i - j - 1 < POSITIONS) level_next[i] = level_next[i] || (after_pop[j] && more[i - j - 1]);
         end
-        for (int i = 0; i < 8; i++)
-          level_next[i] = 32'(pushes) > i || (i >= 32'(pushes) && after_pop[i - 32'(pushes)]);
-        taken = 3'($countones(accept));
       end
 
-      // one bank per arrival position
-      for (genvar p = 0; p < POSITIONS; p++) begin : bank
-        logic [ENTRY_BITS-1:0] entries [8];
-        always_ff @(posedge clk)
-          if (accept[p])
-            entries[place[p]] <= {arrival[p].id, arrival[p].bin_cell[e], arrival[p].drift};
-        assign bank_out[p] = entries[head];
+      row_t                 head_row;
+      logic [2:0]           head_position;
+      logic [POSITIONS-1:0] head_rest;
+      logic                 head_more;
+      logic [2:0]           fifo_read, fifo_write;
+      queued_row_t          fifo [8];
+
+      queued_row_t          arriving, fifo_out, next;
+      logic                 from_head, from_fifo, fifo_put;
+
+      assign fifo_out = fifo[fifo_read];
+
+      always_comb begin
+        arriving.row      = arrival_row;
+        arriving.position = first_position(push);
+        for (int p = 0; p < POSITIONS; p++) arriving.rest[p] = accept[p] && queue_rank[e][layer][p] != 3'd0;
+        arriving.more     = more[1] && !after_pop[6];
+
+        from_head = !closing && head_more;
+        from_fifo = !closing && !from_head && fifo_read != fifo_write;
+        fifo_put  = accept != '0 && (from_head || from_fifo);
+        if (from_head) begin
+          next.row      = head_row;
+          next.position = first_position(head_rest);
+          next.rest     = without_first(head_rest);
+          next.more     = without_first(head_rest) != '0;
+        end else if (from_fifo) begin
+          next = fifo_out;
+        end else begin
+          next = arriving;
+        end
       end
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          level <= '0;
-          head  <= '0;
-          tail  <= '0;
-          dropped[e][layer] <= '0;
+          level      <= '0;
+          head_more  <= 1'b0;
+          fifo_read  <= '0;
+          fifo_write <= '0;
         end else begin
-          level <= level_next;
-          head  <= closing ? tail : head + 3'(pop);
-          tail  <= tail + taken;
-          // a closing queue reports its flushed entries, the new event cannot drop yet
-          if (closing)
-            dropped[e][layer] <= level[7] ? 4'd8 : 4'(tail - head);
-          else
-            dropped[e][layer] <= 4'(pushes - taken);
+          level      <= level_next;
+          head_more  <= next.more;
+          fifo_read  <= closing ? fifo_write : step(fifo_read, from_fifo);
+          fifo_write <= step(fifo_write, fifo_put);
         end
-        for (int p = 0; p < POSITIONS; p++)
-          if (accept[p]) owner[place[p]] <= 3'(p);
+        if (fifo_put) fifo[fifo_write] <= arriving;
+        head_row      <= next.row;
+        head_position <= next.position;
+        head_rest     <= next.rest;
       end
 
-      logic [ENTRY_BITS-1:0] oldest;
-      assign oldest = bank_out[owner[head]];
+`ifndef SYNTHESIS
+      always_ff @(posedge clk)
+        if (!rst && !level[0] && (head_more || fifo_read != fifo_write))
+          $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
+`endif
+
+      // row copies of this queue, read at the next head
+      (* no_rw_check *) logic [8:0]  low_words  [256];
+      (* no_rw_check *) logic [8:0]  high_words [256];
+      (* no_rw_check, ram_style = "block" *) logic [16:0] last_words [64];
+      logic [8:0]  low_out, high_out;
+      logic [16:0] last_out;
+
+      always_ff @(posedge clk) begin
+        if (captured_cycle)
+          for (int k = 0; k < 4; k++) begin
+            low_words[{captured_row, 2'(k)}]  <= row_low[9 * k +: 9];
+            high_words[{captured_row, 2'(k)}] <= row_high[9 * k +: 9];
+          end
+        if (captured_cycle) last_words[captured_row] <= row_last;
+        low_out  <= low_words[{next.row, next.position[1:0]}];
+        high_out <= high_words[{next.row, next.position[1:0]}];
+        last_out <= last_words[next.row];
+      end
+
+      logic [16:0] oldest;
+      logic [2:0]  head_group;
+      assign oldest     = head_position[2] ? last_out : {high_out[7:0], low_out};
+      assign head_group = head_row[2:0];
       assign wr_valid[e][layer] = pop;
-      assign wr_id[e][layer]    = oldest[24:17];
-      assign wr_cell[e][layer]  = oldest[16:11];
+      assign waiting[e][layer]  = level[0];
+      assign wr_id[e][layer]    = {{head_group, 2'b00} + 5'(head_group) + 5'(head_position), head_row[5:3]};
+      assign wr_cell[e][layer]  = oldest[16:11] ^ {layer != 2 && e % 2 == 1, 5'd0};
       assign wr_drift[e][layer] = oldest[10:0];
     end
   end
 
-  // drop and unused counts per event; the drops pass two adder stages, so the
-  // report follows the window's close by four cycles
-  localparam int GROUPS = 4;
-  logic [5:0] group_drops [GROUPS];
-  logic [7:0] cycle_drops;
+  // Drop and unused counts per event. Every push is either written or
+  // dropped by the queue, full or at the close, so an event's drops are its
+  // pushes less its writes. The writes pass two stages, and the report
+  // follows the window's close by four cycles.
+  logic [2:0] engine_writes [ENGINES];
+  logic [3:0] pushes_late;
+  logic [9:0] cycle_change;
   logic [2:0] close_delay;
-  logic [9:0] drops_total;
+  logic [9:0] drops_total, event_drops;
   logic [7:0] unused_total;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [5:0] sum;
-      sum = '0;
-      for (int layer = 0; layer < LAYERS; layer++) sum = sum + 6'(dropped[g][layer]);
-      group_drops[g] <= sum;
-    end
-    cycle_drops <= 8'(group_drops[0]) + 8'(group_drops[1]) + 8'(group_drops[2]) + 8'(group_drops[3]);
+    for (int e = 0; e < ENGINES; e++)
+      engine_writes[e] <= closing ? 3'd0 : 3'($countones(waiting[e]));
+    pushes_late  <= cycle_pushes_next;
+    cycle_change <= 10'(pushes_late) - 10'(engine_writes[0]) - 10'(engine_writes[1])
+                    - 10'(engine_writes[2]) - 10'(engine_writes[3]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_delay  <= '0;
       drops_total  <= '0;
+      event_drops  <= '0;
       unused_total <= '0;
       report_valid <= 1'b0;
       drop_count   <= '0;
@@ -298,12 +427,13 @@ module hit_router import seeder_pkg::*; (
         unused_total <= unused_total + 8'(cycle_unused_next);
       end
 
-      if (close_delay[2]) begin
-        drop_count  <= drops_total + 10'(cycle_drops);
-        drops_total <= '0;
+      if (close_delay[1]) begin
+        event_drops <= drops_total;
+        drops_total <= cycle_change;
       end else begin
-        drops_total <= drops_total + 10'(cycle_drops);
+        drops_total <= drops_total + cycle_change;
       end
+      if (close_delay[2]) drop_count <= event_drops;
     end
   end
 
