@@ -6,7 +6,7 @@ LINK_PKG := rtl/common/seeder_pkg.sv rtl/link/link_code_pkg.sv
 LINK_RTL := rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
 LINK_MODELS := $(sort $(wildcard sim/primitives/*.v))
 
-.PHONY: link-test link-code link-crc link-loop link-ooc
+.PHONY: link-test link-code link-crc link-loop link-rom link-ooc
 
 # testbench builds
 $(LINK_BUILD)/obj_code/tb_link_code: tests/link/tb_link_code.sv $(LINK_PKG)
@@ -45,7 +45,14 @@ link-loop: $(LINK_BUILD)/obj_loop/tb_link_loop
 	grep -q "PASS tb_link_loop" $(LINK_BUILD)/loop.log
 	grep -E "^(receive|statuses|lane|left|transmit|input)" $(LINK_BUILD)/loop.log
 
-link-test: link-code link-crc link-loop
+# The decode ROMs of the receive bank as Yosys reads them, against the code table
+link-rom: $(LINK_PKG) $(LINK_RTL) tests/link/ooc_io_standin.sv tests/link/check_decode_rom.py
+	mkdir -p $(LINK_BUILD)
+	yosys -q -l $(LINK_BUILD)/rom_synth.log -p "read_slang $(LINK_PKG) tests/link/ooc_io_standin.sv rtl/link/link_rx_lane.sv \
+	  rtl/link/link_rx_bank.sv --top link_rx_bank; proc; write_rtlil $(LINK_BUILD)/link_rx_bank_proc.il"
+	$(PYTHON) tests/link/check_decode_rom.py $(LINK_BUILD)/link_rx_bank_proc.il tests/cases/link_8b10b_table.txt
+
+link-test: link-code link-crc link-loop link-rom
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only

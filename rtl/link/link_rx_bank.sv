@@ -1,6 +1,8 @@
-// Twelve input lanes of one side with their deskew buffers and the core-side reader.
-// Lanes write hit positions into block RAM by slot tag, two lanes per EBR (m and
-// m+6) on alternate link cycles, and publish their write progress as Gray
+// Twelve input lanes of one side with their shared parts, deskew buffers and the core-side reader.
+// The lanes share the slot window, a delay scan sequencer that steps all
+// scanning lanes together, and one block RAM decode table for each two lanes.
+// Lanes write hit positions into block RAM by slot tag, two lanes per EBR (m
+// and m+6) on alternate link cycles, and publish their write progress as Gray
 // counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
 // the lane's progress shows it written, and the lane status in window cycle 48.
 // The buffer clears on either domain's reset and only restarts, at a slot
@@ -81,50 +83,224 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [3:0]  status_tag [LANES];
   lane_status_t status_code [LANES];
 
+  // Slot window of every lane, and cut slots, told by a marker before the
+  // slot's last cycle. A lane is stepped until its progress reaches the first
+  // position of the new slot, which no lane can pass before that slot's marker.
+  localparam int WINDOW_FIRST = 2;
+  localparam int WINDOW_LAST = 16;
+
+  logic [6:0] slot_cycle;
+  logic       slot_short;
+  logic       slot_cut;
+  logic       window_open, window_close;
+  logic [3:0] window_tag;
+  logic [2:0] window_event;
+
+  // slot_short holds slot_cycle < 71, and the window flags hold the state of
+  // the next slot cycle
+  assign slot_cut = marker && slot_short;
+
+  always_ff @(posedge sclk) begin
+    slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    slot_short <= marker || slot_cycle < 7'd70;
+    if (marker) begin
+      window_open <= WINDOW_FIRST == 0;
+      window_close <= 1'b0;
+      window_tag <= marker_tag;
+      window_event <= marker_event;
+    end else begin
+      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1);
+      window_close <= slot_cycle == 7'(WINDOW_LAST);
+    end
+    if (rx_rst) begin
+      slot_cycle <= 7'd127;
+      slot_short <= 1'b0;
+      window_open <= 1'b0;
+      window_close <= 1'b0;
+    end
+  end
+
+  // 8b/10b decode table, one block RAM ROM for each two lanes
+  // The table is built as a constant and only copied in the initial block.
+  // Yosys evaluates case functions with several labels per item to zero in an
+  // initial block (decode() there gives a zero 5b value), and make link-rom
+  // compares the ROMs that Yosys builds with the 8b/10b code table.
+  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
+  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
+
+  function automatic logic [11263:0] symbol_words();
+    logic [11263:0] words;
+    for (int code = 0; code < 1024; code++) begin
+      logic [9:0] decoded;
+      decoded = decode(10'(code));
+      words[11 * code +: 11] = {10'(code) == START_MINUS || 10'(code) == START_PLUS,
+                                decoded[9], decoded[9] || decoded[8], decoded[7:0]};
+    end
+    return words;
+  endfunction
+
+  localparam logic [11263:0] SYMBOL_WORDS = symbol_words();
+
+  logic [9:0]  table_address [LANES];
+  logic [10:0] table_data [LANES];
+
+  for (genvar e = 0; e < PAIRS; e++) begin : g_decode
+    logic [10:0] symbol_table [1024];
+    logic [10:0] first_read, second_read;
+
+    initial
+      for (int code = 0; code < 1024; code++) symbol_table[code] = SYMBOL_WORDS[11 * code +: 11];
+
+  always_ff @(posedge sclk) begin
+      first_read <= symbol_table[table_address[2 * e]];
+      second_read <= symbol_table[table_address[2 * e + 1]];
+    end
+
+    assign table_data[2 * e] = first_read;
+    assign table_data[2 * e + 1] = second_read;
+  end
+
+  // Delay scan sequencer. The lanes reset together and scan their input delays
+  // in step. Each lane measures its own step, and the step ends when every
+  // scanning lane has measured. A lane that hunts for a comma longer than 128
+  // cycles (more than one and a half frames) counts the step as bad, so a dead
+  // lane does not hold the others back. A lane that found no clean run scans
+  // again while the others go on to align.
+  typedef enum logic [2:0] {
+    SCAN_IDLE, SCAN_LOAD, SCAN_SETTLE, SCAN_MEASURE, SCAN_MOVE, SET_LOAD, SET_MOVE, SET_SETTLE
+  } scan_phase_t;
+
+  scan_phase_t      scan_phase;
+  logic [6:0]       scan_timer;
+  logic [4:0]       scan_step;
+  logic             scan_load, scan_move, scan_begin, scan_expired, scan_step_end;
+  logic             scan_set, scan_setting, scan_finish;
+  logic [LANES-1:0] lane_busy, lane_done, lane_moving;
+  logic             any_busy, all_done, any_moving;
+
+  assign scan_setting = scan_phase == SET_MOVE;
+
+  always_ff @(posedge sclk) begin
+    any_busy <= |lane_busy;
+    all_done <= &lane_done;
+    any_moving <= |lane_moving;
+  end
+
+  always_ff @(posedge sclk) begin
+    scan_begin <= 1'b0;
+    scan_step_end <= 1'b0;
+    scan_set <= 1'b0;
+    scan_finish <= 1'b0;
+    scan_move <= 1'b0;
+    scan_timer <= scan_timer + 1'b1;
+    if (scan_step_end) scan_step <= scan_step + 1'b1;
+
+    case (scan_phase)
+      // the lanes' busy flags are seen two cycles after a finish
+      SCAN_IDLE: begin
+        if (scan_timer[1]) scan_timer <= scan_timer;
+        if (scan_timer[1] && any_busy) begin
+          scan_load <= 1'b1;
+          scan_timer <= '0;
+          scan_phase <= SCAN_LOAD;
+        end
+      end
+
+      SCAN_LOAD, SET_LOAD: begin
+        scan_set <= scan_phase == SET_LOAD && scan_timer == 0;
+        if (&scan_timer[1:0]) begin
+          scan_load <= 1'b0;
+          scan_timer <= '0;
+          scan_phase <= (scan_phase == SCAN_LOAD) ? SCAN_SETTLE : SET_MOVE;
+        end
+      end
+
+      SCAN_SETTLE:
+        if (&scan_timer[3:0]) begin
+          scan_begin <= 1'b1;
+          scan_expired <= 1'b0;
+          scan_timer <= '0;
+          scan_phase <= SCAN_MEASURE;
+        end
+
+      SCAN_MEASURE: begin
+        if (&scan_timer) scan_expired <= 1'b1;
+        if (all_done && !scan_begin) begin
+          scan_step_end <= 1'b1;
+          scan_timer <= '0;
+          if (&scan_step) begin
+            scan_load <= 1'b1;
+            scan_phase <= SET_LOAD;
+          end else begin
+            scan_phase <= SCAN_MOVE;
+          end
+        end
+      end
+
+      // four taps per step, one MOVE edge every other cycle
+      SCAN_MOVE: begin
+        scan_move <= !scan_timer[0];
+        if (&scan_timer[2:0]) begin
+          scan_timer <= '0;
+          scan_phase <= SCAN_SETTLE;
+        end
+      end
+
+      SET_MOVE: begin
+        scan_move <= !scan_timer[0];
+        if (&scan_timer[2:0]) begin
+          scan_step <= scan_step + 1'b1;
+          scan_timer <= '0;
+          if (!any_moving || &scan_step) scan_phase <= SET_SETTLE;
+        end
+      end
+
+      default:
+        if (&scan_timer[3:0]) begin
+          scan_finish <= 1'b1;
+          scan_timer <= '0;
+          scan_phase <= SCAN_IDLE;
+        end
+    endcase
+
+    if (rx_rst) begin
+      scan_phase <= SCAN_IDLE;
+      scan_timer <= '0;
+      scan_step <= '0;
+      scan_load <= 1'b0;
+      scan_expired <= 1'b0;
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
-      .slot_marker(marker), .slot_tag(marker_tag), .slot_event(marker_event),
+      .slot_marker(marker), .slot_cut(slot_cut), .window_open(window_open), .window_close(window_close),
+      .window_tag(window_tag), .window_event(window_event),
+      .table_address(table_address[l]), .table_data(table_data[l]),
+      .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
+      .scan_step_end(scan_step_end), .scan_step(scan_step), .scan_set(scan_set),
+      .scan_setting(scan_setting), .scan_finish(scan_finish),
+      .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_moving(lane_moving[l]),
       .hit_write(hit_write[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
       .hit_used(hit_used[l]), .hit_word(hit_word[l]),
       .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),
       .aligned(rx_aligned[l]));
   end
 
-  // Cut slots, told by a marker before the slot's last cycle. A lane is
-  // stepped until its progress reaches the first position of the new slot,
-  // which no lane can pass before that slot's marker.
-  logic [6:0] slot_cycle;
-  logic       slot_short;
-  logic       slot_cut;
-
-  // slot_short holds slot_cycle < 71, registered from the next slot cycle
-  assign slot_cut = marker && slot_short;
-
-  always_ff @(posedge sclk) begin
-    slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    slot_short <= marker || slot_cycle < 7'd70;
-    if (rx_rst) begin
-      slot_cycle <= 7'd127;
-      slot_short <= 1'b0;
-    end
-  end
-
-  // write progress: accept_position is the next position a lane may hand over,
-  // write_gray the Gray code of the next one to reach the RAM, kept in step
-  // with the count rather than converted after it, and write_next the position
-  // after that one, which keeps the adder off the step condition
+  // Write progress. accept_position is the next position a lane may hand over,
+  // and write_gray the Gray code of the next one to reach the RAM, kept in step
+  // with the count rather than converted after it. A hit waits in the lane's
+  // output registers while pending, which the lane holds for at least four
+  // link cycles, and the loopback testbench checks it.
   logic       running;
   logic       turn;
   logic [6:0] accept_position [LANES];
-  logic [6:0] write_next [LANES];
   logic [3:0] status_position [LANES];
   logic [6:0] write_gray [LANES];
   logic [3:0] status_gray [LANES];
   logic       pending [LANES];
   logic       filling [LANES];
-  logic [6:0] pending_address [LANES];
-  logic [24:0] pending_data [LANES];
   lane_status_t status_store_read [LANES];
   logic [3:0] status_read_tag;
 
@@ -148,10 +324,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk)
       if (slot_cut && (running || filling[l])) fill_end <= marker_tag;
 
+    logic [6:0] accept_next;
+    assign accept_next = accept_position[l] + 1'b1;
+
     always_ff @(posedge sclk) begin
       if (marker && !running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
-        write_next[l] <= {marker_tag, 3'd1};
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
@@ -159,14 +337,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       end else if (running && filling[l]) begin
         // the lane sends nothing while its progress steps through the cut slot
         if (!pending[l] && accept_position[l][6:3] != fill_end) begin
-          accept_position[l] <= accept_position[l] + 1'b1;
-          write_next[l] <= write_next[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
+          accept_position[l] <= accept_next;
+          write_gray[l] <= 7'(to_gray({1'b0, accept_next}));
         end
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_next[l] <= write_next[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
+          write_gray[l] <= 7'(to_gray({1'b0, accept_position[l]}));
         end
         if (status_position[l] != fill_end)
           status_position[l] <= status_position[l] + 1'b1;
@@ -176,21 +352,17 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         if (slot_cut) filling[l] <= 1'b1;
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
-          write_next[l] <= write_next[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, write_next[l]}));
+          write_gray[l] <= 7'(to_gray({1'b0, accept_position[l]}));
         end
         if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
           pending[l] <= 1'b1;
-          pending_address[l] <= accept_position[l];
-          pending_data[l] <= {hit_used[l], hit_word[l]};
-          accept_position[l] <= accept_position[l] + 1'b1;
+          accept_position[l] <= accept_next;
         end
         if (status_write[l] && status_tag[l] == status_position[l])
           status_position[l] <= status_position[l] + 1'b1;
       end
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
-        write_next[l] <= 7'd1;
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
@@ -346,12 +518,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_comb begin
       if (!turn) begin
         write_enable = running && pending[e];
-        write_address = {1'b0, pending_address[e]};
-        write_data = pending_data[e];
+        write_address = {1'b0, hit_tag[e], hit_index[e]};
+        write_data = {hit_used[e], hit_word[e]};
       end else begin
         write_enable = running && pending[e + PAIRS];
-        write_address = {1'b1, pending_address[e + PAIRS]};
-        write_data = pending_data[e + PAIRS];
+        write_address = {1'b1, hit_tag[e + PAIRS], hit_index[e + PAIRS]};
+        write_data = {hit_used[e + PAIRS], hit_word[e + PAIRS]};
       end
     end
 

@@ -1,22 +1,43 @@
 // One input lane: delay scan, 1:4 capture, comma alignment, decode and frame parse.
-// After reset the lane steps the input delay through 32 settings, counts code
-// errors at each and settles in the middle of the longest clean run. It then
-// locks the 10-bit boundary after four commas at one bit offset and parses
-// every frame that starts in its slot window. Each slot's window yields exactly
+// After reset the lane steps the input delay through 32 settings in step with
+// the bank's scan sequencer, counts code errors at each and settles in the
+// middle of the longest clean run. It then locks the 10-bit boundary after four
+// commas at one bit offset and parses every frame that starts in its slot window. Each slot's window yields exactly
 // eight hit positions and one status, in order, so the deskew buffer can step
-// its write progress one position at a time even for missing frames.
-module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
-  parameter int WINDOW_FIRST = 2,      // slot cycles after the marker pulse
-  parameter int WINDOW_LAST  = 16
-) (
+// its write progress one position at a time even for missing frames. The slot
+// window and the decode table belong to the bank.
+module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         clk,            // link RX clock (SCLK)
   input  logic         eclk,
   input  logic         rst,
   input  logic         pad,
 
+  // slot window of the bank
   input  logic         slot_marker,
-  input  logic [3:0]   slot_tag,
-  input  logic [2:0]   slot_event,
+  input  logic         slot_cut,
+  input  logic         window_open,
+  input  logic         window_close,
+  input  logic [3:0]   window_tag,
+  input  logic [2:0]   window_event,
+
+  // decode table: {start of frame, invalid, code error, byte}, read one cycle
+  // after its address
+  output logic [9:0]   table_address,
+  input  logic [10:0]  table_data,
+
+  // delay scan sequencer of the bank
+  input  logic         scan_load,
+  input  logic         scan_move,
+  input  logic         scan_begin,
+  input  logic         scan_expired,
+  input  logic         scan_step_end,
+  input  logic [4:0]   scan_step,
+  input  logic         scan_set,
+  input  logic         scan_setting,
+  input  logic         scan_finish,
+  output logic         scan_busy,
+  output logic         scan_done,
+  output logic         scan_moving,
 
   output logic         hit_write,
   output logic [3:0]   hit_tag,
@@ -50,12 +71,13 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [3:0]  next_phase;
   logic [3:0]  lock_phase;
   logic [3:0]  window_phase [4];
-  logic [3:0]  window_select;
+  logic        symbol_ready;
+  logic [1:0]  symbol_window;        // window that holds the symbol
   logic [3:0]  comma_hit;
   logic        comma_seen;
   logic [3:0]  comma_phase;
-  logic        symbol_ready;
   logic [9:0]  symbol_code;
+  logic [10:0] symbol_shift;
 
   assign bits = {previous_bits, q0, q1, q2, q3};
   assign next_phase = (bit_phase >= 4'd6) ? bit_phase - 4'd6 : bit_phase + 4'd4;
@@ -88,21 +110,16 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   always_comb begin
     comma_now = 1'b0;
     comma_now_phase = '0;
-    symbol_ready = 1'b0;
-    symbol_code = '0;
-    for (int p = 3; p >= 0; p--) begin
-      logic [9:0] code;
-      code = bits[12 - p -: 10];
+    for (int p = 3; p >= 0; p--)
       if (comma_hit[p]) begin
         comma_now = 1'b1;
         comma_now_phase = window_phase[p];
       end
-      if (window_select[p]) begin
-        symbol_ready = 1'b1;
-        symbol_code = code;
-      end
-    end
   end
+
+  // window p is bits[12 - p -: 10], taken in two shift stages
+  assign symbol_shift = symbol_window[1] ? bits[10:0] : bits[12:2];
+  assign symbol_code = symbol_window[0] ? symbol_shift[9:0] : symbol_shift[10:1];
 
   // The symbol phase of each window, and whether it starts a symbol, are
   // worked out a cycle ahead, so that no adder or compare sits in the symbol
@@ -110,9 +127,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   always_ff @(posedge clk) begin
     previous_bits <= bits[8:0];
     bit_phase <= next_phase;
+    symbol_ready <= 1'b0;
+    symbol_window <= '0;
     for (int p = 0; p < 4; p++) begin
       window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
-      window_select[p] <= 4'((int'(next_phase) + p + 1) % 10) == lock_phase;
+      if (4'((int'(next_phase) + p + 1) % 10) == lock_phase) begin
+        symbol_ready <= 1'b1;
+        symbol_window <= 2'(p);
+      end
     end
     if (rst) begin
       bit_phase <= '0;
@@ -120,242 +142,166 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     end
   end
 
-  // decode in two register stages, the 6b block first
-  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
-  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
-
-  // Yosys maps the decode tables to ROMs and merges a plain register at a ROM
-  // address into the ROM, which moves the lookup ahead of the register and
-  // into the previous stage. The initial values on code_register and front
-  // stop that merge, so each table stays in its own stage.
-  logic        code_valid, front_valid;
+  // decode by table lookup, one cycle to the table and one through it
+  // The initial value keeps Yosys from moving code_register into the table's
+  // block RAM as its address register, which would put the symbol select and
+  // the RAM address setup into one cycle.
+  logic        code_valid, lookup_valid;
   logic [9:0]  code_register = '0;
-  logic [15:0] front = '0;
-  logic        front_start;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
 
+  assign table_address = code_register;
+
   always_ff @(posedge clk) begin
-    logic [9:0] decoded;
     code_valid <= symbol_ready;
     code_register <= symbol_code;
-    front_valid <= code_valid;
-    front <= decode_front(code_register);
-    front_start <= code_register == START_MINUS || code_register == START_PLUS;
-    decoded = decode_back(front);
-    sym_valid <= front_valid;
-    sym_bad <= decoded[9];
-    sym_byte <= decoded[7:0];
-    sym_error <= decoded[9] || decoded[8];
-    sym_start <= front_start;
+    lookup_valid <= code_valid;
+    sym_valid <= lookup_valid;
+    {sym_start, sym_bad, sym_error, sym_byte} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
-      front_valid <= 1'b0;
+      lookup_valid <= 1'b0;
       sym_valid <= 1'b0;
     end
   end
 
-  // lane state
-  typedef enum logic [2:0] {
-    SCAN_LOAD, SCAN_MOVE, SCAN_SETTLE, SCAN_HUNT, SCAN_COUNT, SET_LOAD, SET_MOVE, SEARCH
-  } scan_state_t;
-
-  scan_state_t state;
+  // delay scan, in step with the bank's scan sequencer
+  logic        scanning, moving, found;
+  logic        measuring, step_locked, count_open, step_errors, step_done;
+  logic [5:0]  tally;
+  logic [5:0]  run_length, best_length;
+  logic [4:0]  run_start, best_start, middle;
+  logic        run_empty, run_longer;
   logic        is_aligned;
-  logic [4:0]  step;
-  logic [8:0]  timer;
-  logic [6:0]  moves_left;
-  logic [5:0]  symbols_counted;
-  logic        step_errors;
-  logic [5:0]  run_start, run_length, best_start, best_length;
   logic [3:0]  candidate_phase;
   logic [2:0]  comma_count;
   logic [2:0]  bad_frames;
   logic        frame_done, frame_bad;
 
   assign aligned = is_aligned;
+  assign scan_busy = scanning;
+  assign scan_done = !scanning || step_done;
+  assign scan_moving = scanning && moving;
 
-  // The timer starts from zero in every state, so each end count is tested
-  // by its set bits alone. The step's counts and the run compare are kept in
-  // flags, because they are used at the end of a step only.
-  logic count_open, count_full, run_empty, run_longer;
-
+  // The run compare is registered, because it is used at the end of a step
+  // only. It tests for equality, because the best run is never shorter than
+  // the current one and a run that reaches it takes its place at every step.
   always_ff @(posedge clk) begin
     run_empty <= run_length == 0;
-    run_longer <= run_length >= best_length;
+    run_longer <= run_length == best_length;
   end
 
   always_ff @(posedge clk) begin
-    delay_move <= 1'b0;
-    case (state)
-      SCAN_LOAD: begin
-        delay_loadn <= 1'b0;
-        timer <= timer + 1'b1;
-        if (&timer[1:0]) begin
-          delay_loadn <= 1'b1;
-          timer <= '0;
-          state <= SCAN_SETTLE;
-        end
-      end
+    delay_loadn <= !(scanning && scan_load);
+    delay_move <= scanning && moving && scan_move;
 
-      SCAN_MOVE: begin
-        timer <= timer + 1'b1;
-        delay_move <= !timer[0];
-        if (&timer[2:0]) begin
-          timer <= '0;
-          state <= SCAN_SETTLE;
-        end
-      end
-
-      SCAN_SETTLE: begin
-        timer <= timer + 1'b1;
-        if (&timer[3:0]) begin
-          timer <= '0;
-          state <= SCAN_HUNT;
-        end
-      end
-
-      SCAN_HUNT: begin
-        timer <= timer + 1'b1;
-        symbols_counted <= '0;
-        count_open <= 1'b0;
-        count_full <= 1'b0;
-        step_errors <= 1'b0;
+    // One step: hunt for a comma, wait while the new lock phase passes the
+    // decoder, then count code errors over 40 symbols.
+    if (scan_begin) begin
+      measuring <= scanning;
+      step_locked <= 1'b0;
+      count_open <= 1'b0;
+      step_errors <= 1'b0;
+    end else if (measuring) begin
+      if (!step_locked) begin
         if (comma_seen) begin
           lock_phase <= comma_phase;
-          timer <= '0;
-          state <= SCAN_COUNT;
-        end else if (&timer) begin
+          step_locked <= 1'b1;
+          tally <= '0;
+        end else if (scan_expired) begin
           step_errors <= 1'b1;
-          count_full <= 1'b1;
-          timer <= '0;
-          state <= SCAN_COUNT;
+          measuring <= 1'b0;
+          step_done <= 1'b1;
+        end
+      end else if (!count_open) begin
+        tally <= tally + 1'b1;
+        if (tally[2]) begin
+          count_open <= 1'b1;
+          tally <= '0;
+        end
+      end else if (sym_valid) begin
+        tally <= tally + 1'b1;
+        if (sym_bad) step_errors <= 1'b1;
+        if (tally == 6'd39) begin
+          measuring <= 1'b0;
+          step_done <= 1'b1;
         end
       end
+    end
 
-      // the first symbols after a new lock phase are still in the decoder
-      SCAN_COUNT: begin
-        if (!count_open) timer <= timer + 1'b1;
-        if (timer[2] && !timer[0]) count_open <= 1'b1;
-        if (sym_valid && count_open && !count_full) begin
-          symbols_counted <= symbols_counted + 1'b1;
-          if (symbols_counted == 6'd39) count_full <= 1'b1;
-          if (sym_bad) step_errors <= 1'b1;
+    // longest clean run of steps
+    if (scan_step_end && scanning) begin
+      step_done <= 1'b0;
+      if (!step_errors) begin
+        if (run_empty) run_start <= scan_step;
+        run_length <= run_length + 1'b1;
+        if (run_longer) begin
+          found <= 1'b1;
+          best_length <= run_length + 1'b1;
+          best_start <= run_empty ? scan_step : run_start;
         end
-        if (count_full) begin
-          // track the longest clean run of steps
-          if (!step_errors) begin
-            if (run_empty) run_start <= {1'b0, step};
-            run_length <= run_length + 1'b1;
-            if (run_longer) begin
-              best_length <= run_length + 1'b1;
-              best_start <= run_empty ? {1'b0, step} : run_start;
-            end
-          end else begin
-            run_length <= '0;
-          end
-          timer <= '0;
-          step <= step + 1'b1;
-          state <= (&step) ? SET_LOAD : SCAN_MOVE;
-        end
+      end else begin
+        run_length <= '0;
       end
+    end
 
-      SET_LOAD: begin
-        delay_loadn <= 1'b0;
-        timer <= timer + 1'b1;
-        moves_left <= 7'((best_start + (best_length - 1'b1) / 2) * 4);
-        if (&timer[1:0]) begin
-          delay_loadn <= 1'b1;
-          timer <= '0;
-          if (best_length == 0) begin
-            run_length <= '0;
-            state <= SCAN_LOAD;
-          end else begin
-            state <= SET_MOVE;
-          end
-        end
+    // set the delay to the middle of the run, moving while the step is below it
+    if (scan_set) begin
+      middle <= best_start + 5'((best_length - 1'b1) >> 1);
+      moving <= found;
+    end
+    if (scan_setting && scan_step == middle) moving <= 1'b0;
+
+    if (scan_finish && scanning) begin
+      moving <= 1'b1;
+      if (found) begin
+        scanning <= 1'b0;
+        comma_count <= '0;
+      end else begin
+        run_length <= '0;
       end
+    end
 
-      SET_MOVE: begin
-        timer <= timer + 1'b1;
-        if (moves_left == 0) begin
-          if (timer[4]) begin
-            comma_count <= '0;
-            state <= SEARCH;
+    // comma alignment
+    if (!scanning) begin
+      if (is_aligned) begin
+        if (frame_done && frame_bad && bad_frames == 3'd3) begin
+          is_aligned <= 1'b0;
+          comma_count <= '0;
+        end
+      end else if (comma_seen) begin
+        if (comma_count != 0 && comma_phase == candidate_phase) begin
+          comma_count <= comma_count + 1'b1;
+          if (comma_count == 3'd3) begin
+            lock_phase <= candidate_phase;
+            is_aligned <= 1'b1;
           end
         end else begin
-          delay_move <= !timer[0];
-          if (timer[0]) moves_left <= moves_left - 1'b1;
-          if (moves_left == 7'd1 && timer[0]) timer <= '0;
+          candidate_phase <= comma_phase;
+          comma_count <= 3'd1;
         end
       end
-
-      SEARCH: begin
-        if (is_aligned) begin
-          if (frame_done && frame_bad && bad_frames == 3'd3) begin
-            is_aligned <= 1'b0;
-            comma_count <= '0;
-          end
-        end else if (comma_seen) begin
-          if (comma_count != 0 && comma_phase == candidate_phase) begin
-            comma_count <= comma_count + 1'b1;
-            if (comma_count == 3'd3) begin
-              lock_phase <= candidate_phase;
-              is_aligned <= 1'b1;
-            end
-          end else begin
-            candidate_phase <= comma_phase;
-            comma_count <= 3'd1;
-          end
-        end
-      end
-
-      default: state <= SCAN_LOAD;
-    endcase
+    end
 
     if (rst) begin
-      state <= SCAN_LOAD;
+      scanning <= 1'b1;
+      moving <= 1'b1;
+      found <= 1'b0;
+      best_length <= '0;
+      measuring <= 1'b0;
+      step_done <= 1'b0;
       is_aligned <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
-      timer <= '0;
-      step <= '0;
       run_length <= '0;
-      best_length <= '0;
-      best_start <= '0;
-      run_start <= '0;
       lock_phase <= '0;
       comma_count <= '0;
       candidate_phase <= '0;
     end
   end
 
-  // slot window
-  logic [6:0] slot_cycle;
-  logic [3:0] window_tag;
-  logic [2:0] window_event;
-  logic       window_taken, window_open, window_close;
-
-  logic       slot_short;
-
-  // Window flags for the next slot cycle, which is zero after a marker and
-  // otherwise one more, unless slot_cycle has stopped at 127 outside every
-  // window. slot_short tells whether the current slot_cycle is below 71.
-  always_ff @(posedge clk) begin
-    if (slot_marker) begin
-      window_open <= WINDOW_FIRST == 0;
-      window_close <= 1'b0;
-    end else begin
-      window_open <= (WINDOW_FIRST == 0 || slot_cycle >= 7'(WINDOW_FIRST - 1)) && slot_cycle <= 7'(WINDOW_LAST - 1);
-      window_close <= slot_cycle == 7'(WINDOW_LAST);
-    end
-    slot_short <= slot_marker || slot_cycle < 7'd70;
-    if (rst) begin
-      window_open <= 1'b0;
-      window_close <= 1'b0;
-      slot_short <= 1'b0;
-    end
-  end
+  logic window_taken;
 
   // frame parse
   logic       in_frame;
@@ -381,11 +327,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   logic [3:0] skip_position;
   logic [1:0] skip_timer;
 
-  // A marker before the slot's last cycle means the slot timing restarted
-  // (sync or machine reset). The lane then drops the cut slot's frame and its
-  // remaining positions, which the bank steps through on its own.
-  logic slot_cut;
-  assign slot_cut = slot_marker && slot_short;
+  // A cut slot (a marker before the slot's last cycle, after a sync or a
+  // machine reset) drops the frame and its remaining positions, which the bank
+  // steps through on its own.
 
   // symbol and skip events
   logic start_of_frame, frame_step, hit_end, frame_end;
@@ -413,12 +357,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    slot_cycle <= slot_marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    if (slot_marker) begin
-      window_tag <= slot_tag;
-      window_event <= slot_event;
-      window_taken <= 1'b0;
-    end
+    if (slot_marker) window_taken <= 1'b0;
 
     if (start_of_frame) begin
       window_taken <= 1'b1;
@@ -485,7 +424,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; #(
     end
 
     if (rst) begin
-      slot_cycle <= 7'd127;
       window_taken <= 1'b1;
       in_frame <= 1'b0;
       skip_active <= 1'b0;

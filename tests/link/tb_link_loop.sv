@@ -134,6 +134,17 @@ module tb_link_loop;
     end
   end
 
+  // a pending hit is written from the lane's output registers, which must not
+  // change before the write
+  for (genvar b = 0; b < 2; b++) begin : g_pending
+    for (genvar m = 0; m < 12; m++) begin : g_lane
+      always @(posedge sclk[b])
+        if ((g_bank[b].u_bank.g_lane[m].u_lane.hit_end || g_bank[b].u_bank.g_lane[m].u_lane.skip_hit) &&
+            g_bank[b].u_bank.pending[m])
+          fail($sformatf("lane %0d: hit output changed while its previous hit was pending", 12 * b + m));
+    end
+  end
+
   link_tx u_tx (
     .tx_pad(tx_pad), .eclk(eclk[2]), .sclk(sclk[2]), .tx_rst(tx_rst),
     .m_slot_start(m_slot_start), .m_slot_event(m_slot_event), .m_slot_phase(m_slot_phase),

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Compare the decode ROMs of the receive bank, as Yosys builds them, with the 8b/10b table.
+
+Reads the RTLIL of link_rx_bank after proc (argument 1) and the code table
+(argument 2). Every ROM word must be {start of frame, invalid, code error,
+byte} of its code, with the byte that the lanes' decoder gives for invalid
+codes as well.
+"""
+import re
+import sys
+
+SIX = ["100111", "011101", "101101", "110001", "110101", "101001", "011001", "111000",
+       "111001", "100101", "010101", "110100", "001101", "101100", "011100", "010111",
+       "011011", "100011", "010011", "110010", "001011", "101010", "011010", "111010",
+       "110011", "100110", "010110", "110110", "001110", "101110", "011110", "101011"]
+FOUR = ["1011", "1001", "0101", "1100", "1101", "1010", "0110", "1110"]
+FOUR_K28 = ["1011", "0110", "1010", "1100", "1101", "0101", "1001", "0111"]
+
+
+def invert(bits):
+    return "".join("1" if b == "0" else "0" for b in bits)
+
+
+def unbalanced(bits):
+    return bits.count("1") != bits.count("0")
+
+
+def block_values():
+    six, four = {}, {}
+    for x, block in enumerate(SIX):
+        six[block] = x
+        if unbalanced(block) or x == 7:
+            six[invert(block)] = x
+    six["001111"] = six["110000"] = 28
+    for y, block in enumerate(FOUR):
+        four[block] = y
+        if unbalanced(block) or y == 3:
+            four[invert(block)] = y
+    four["0111"] = four["1000"] = 7
+    return six, four
+
+
+def lookup(code, six_value, four_value):
+    """{k, byte} as the lanes' decoder gives it, also for invalid codes"""
+    bits = f"{code:010b}"
+    six, four = bits[:6], bits[6:]
+    x = six_value.get(six, 0)
+    k28 = six in ("001111", "110000")
+    if k28:
+        k28_four = invert(four) if six == "001111" else four
+        y = FOUR_K28.index(k28_four) if k28_four in FOUR_K28 else 7
+    else:
+        y = four_value.get(four, 0)
+    k = k28 or (four in ("0111", "1000") and x in (23, 27, 29, 30))
+    return int(k), y << 5 | x
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: check_decode_rom.py bank.il code_table.txt")
+    valid, start = {}, set()
+    for line in open(sys.argv[2]):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            sys.exit(f"unparsed table line: {line.strip()}")
+        k, byte = int(fields[0]), int(fields[1], 16)
+        for code in (int(fields[2], 16), int(fields[4], 16)):
+            valid[code] = (k, byte)
+            if k == 1 and byte == 0xFB:
+                start.add(code)
+    if len(valid) != 464 or len(start) != 2:
+        sys.exit(f"code table has {len(valid)} codes and {len(start)} start codes, expected 464 and 2")
+
+    six_value, four_value = block_values()
+    expected = []
+    for code in range(1024):
+        k, byte = lookup(code, six_value, four_value)
+        if code in valid and valid[code] != (k, byte):
+            sys.exit(f"reference decoder disagrees with the table at {code:03x}")
+        invalid = code not in valid
+        expected.append((code in start) << 10 | invalid << 9 | (invalid or k) << 8 | byte)
+
+    text = open(sys.argv[1]).read()
+    words = {}
+    for body in re.findall(r"cell \$meminit_v2 \S+\n(.*?)\n  end", text, re.S):
+        memory = re.search(r'parameter \\MEMID "(.*)"', body).group(1)
+        if "symbol_table" not in memory:
+            continue
+        address = re.search(r"connect \\ADDR (\S+)", body).group(1)
+        data = re.search(r"connect \\DATA (\S+)", body).group(1)
+        address = int(address.split("'")[1], 2) if "'" in address else int(address)
+        if not re.fullmatch(r"11'[01]{11}", data):
+            sys.exit(f"unparsed ROM word in {memory}: {data}")
+        words.setdefault(memory, {})[address] = int(data.split("'")[1], 2)
+
+    if len(words) != 6:
+        sys.exit(f"found {len(words)} decode ROMs, expected 6")
+    errors = 0
+    for memory, table in sorted(words.items()):
+        if sorted(table) != list(range(1024)):
+            sys.exit(f"{memory} has {len(table)} initialised words, expected 1024")
+        for code in range(1024):
+            if table[code] != expected[code]:
+                errors += 1
+                if errors <= 10:
+                    print(f"{memory} code {code:03x}: {table[code]:03x}, expected {expected[code]:03x}")
+    print(f"decode ROMs: {len(words)} of 1024 words, {errors} wrong")
+    sys.exit(1 if errors else 0)
+
+
+if __name__ == "__main__":
+    main()
