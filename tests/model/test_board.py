@@ -75,29 +75,30 @@ def test_truncated_lane_sets_event_bit_but_no_flag():
 
 
 def track_frames(board):
-    # the engine test track moved into engine 1 of the board: cells 128b + 32 + rho
-    base = 128 * board + 32
-    placed = {2: (0, 9, 5), 5: (2, 10, 3), 12: (4, 11, 8), 15: (1, 10, 23), 16: (3, 9, 30), 17: (5, 11, 14)}
+    # the engine test track in engine 1 of the board: axial hits at x = 672 of cell 128b + 42,
+    # stereo hits in the same cell with d 9, 3 and 7
+    cell = (128 * board + 42) % 1024
+    placed = {2: (0, 0), 5: (2, 0), 12: (4, 0), 15: (1, 9), 16: (3, 3), 17: (5, 7)}
     frames = quiet_frames()
-    for lane, (layer, rho, distance) in placed.items():
-        word = (((base + rho) % 1024) << 14) | (layer << 11) | drift_time(layer, distance)
+    for lane, (layer, distance) in placed.items():
+        word = (cell << 14) | (layer << 11) | drift_time(layer, distance)
         frames[lane] = LaneFrame(GOOD, [word] + [None] * 7)
     return frames
 
 
-# hit IDs 8l: inner 16, middle 40, outer 96, stereo 120, 128, 136. Quality 11 (A) and 24 (B).
-TRACK_WORD = {
-    "A": (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (1 << 5) | 11,
-    "B": (16 << 40) | (40 << 32) | (96 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (1 << 5) | 24,
-}
+# hit IDs 8l: inner 16, middle 40, outer 96, stereo 120, 128, 136. Quality 15, z0 bin 5, engine 1,
+# in both variants because R = 0
+TRACK_WORD = (16 << 40) | (40 << 32) | (96 << 24) | (5 << 7) | (1 << 5) | 15
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])
 @pytest.mark.parametrize("board", [0, 5])
 def test_track_event(board, variant):
     out = process_event(board, variant, track_frames(board), 0x2222)
-    assert seed_words(out) == [TRACK_WORD[variant]]
+    assert seed_words(out) == [TRACK_WORD]
     assert out.event_word == 0x2222 | (1 << 16)
+    # engine 0 holds the stereo hits too (rho 42 of its stereo slice) but has no axial hits
+    assert [len(engine.seeds) for engine in out.engines] == [0, 1, 0, 0]
 
 
 def frames_from_writes(writes):
@@ -119,13 +120,18 @@ def test_router_drop_sets_hit_overflow():
     assert process_event(0, "A", frames_from_writes(writes), 4).event_word == 4 | (1 << 24)
 
 
-def test_engine_work_overflow():
-    # nine middle hits, two inner, two outer and one stereo hit per layer, all in cell 10:
-    # 36 candidates and 36 seeds, of which 16 are examined and one accepted
-    hits = [(2, 0, 10, 0)] * 9 + [(0, 0, 10, 0)] * 2 + [(4, 0, 10, 0)] * 2
-    hits += [(1, 0, 10, 3), (3, 0, 10, 1), (5, 0, 10, 2)]
-    out = process_event(0, "B", frames_from_writes(engine_writes(*hits)), 5)
-    assert out.event_word == 5 | (1 << 16) | (1 << 23)
+@pytest.mark.parametrize("variant, stored", [("A", 71), ("B", 96)])
+def test_engine_work_overflow(variant, stored):
+    # eight middle hits at x = 673 and 671, inner hits at 672 and 673/671, two outer hits at 672
+    # and stereo hits with solutions in bins 41 and 42, all in cell 10 of engine 0: 96 candidates,
+    # all seeds. A starts 71 of them (line overflow), B all 96, and both store 64 (store
+    # overflow). One seed is accepted and the other 47 examined clash with it, so 16 are left out.
+    hits = [(2, 0, 10, 1)] * 8 + [(0, 0, 10, 0), (0, 0, 10, 1), (4, 0, 10, 0), (4, 0, 10, 0)]
+    hits += [(1, 0, 10, 5), (3, 0, 10, 5), (5, 0, 10, 5)]
+    out = process_event(0, variant, frames_from_writes(engine_writes(*hits)), 5)
+    assert len(out.engines[0].seeds) == 64
+    assert out.engines[0].stats["seeds"] == stored
+    assert out.event_word == 5 | (1 << 16) | (1 << 22) | (1 << 23) | (16 << 28)
     assert len(out.seeds) == 1
 
 

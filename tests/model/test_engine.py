@@ -1,7 +1,8 @@
 import pytest
 
 from seeder import tables
-from seeder.engine import Seed, circle_test, predictions, rank, run_engine, seed_word
+from seeder.engine import (Bins, Candidate, axial_arrays, bit_arrays, circle_steps, coincidence, line_test,
+                           make_seed, predictions, run_engine, schedule_line_units, schedule_steps, seed_word)
 from seeder.params import params_for
 
 from handmade import drift_time, engine_writes
@@ -9,6 +10,14 @@ from handmade import drift_time, engine_writes
 A = params_for("A")
 B = params_for("B")
 PARAMS = {"A": A, "B": B}
+
+
+def bins_of(variant, *hits):
+    return Bins(PARAMS[variant], engine_writes(*hits))
+
+
+def candidate_fields(result):
+    return [(c.signs, c.r, c.k) for c in result.candidates]
 
 
 # Drift tables
@@ -29,56 +38,394 @@ def test_drift_helper_matches_tables():
             assert tables.drift_distance(layer, drift_time(layer, distance)) == distance
 
 
-# Circle test: R and K of every sign combination
+# Axial bit arrays
 #
-# R = 64(a+b) + s1 d1 + s3 d3 - 2 s2 d2, K = 64(b-a) + s3 d3 - s1 d1, index 4[s1<0] + 2[s2<0] + [s3<0].
-# The passing combinations are ordered by |R|, then index, and the first two are kept.
-# The comment after each case lists R for indices 0 to 7.
+# Bin q of cell rho covers x = 64*rho + 16*q to + 15. The plus solution of d is in q = 2 + [d >= 16],
+# the minus solution, for d > 0, in q = [d <= 16].
+
+@pytest.mark.parametrize("rho, d, expected", [
+    (10, 0, {42: [(672, 1)]}),
+    (10, 15, {42: [(687, 1)], 41: [(657, -1)]}),
+    (10, 16, {43: [(688, 1)], 41: [(656, -1)]}),
+    (10, 17, {43: [(689, 1)], 40: [(655, -1)]}),
+    (10, 31, {43: [(703, 1)], 40: [(641, -1)]}),
+    # negative positions round down: -463 / 16 = -28.9 is bin -29
+    (-8, 17, {-29: [(-463, 1)], -32: [(-497, -1)]}),
+    (39, 1, {158: [(2529, 1)], 157: [(2527, -1)]}),
+])
+@pytest.mark.parametrize("layer", [0, 4])
+def test_axial_bins_of_one_hit(layer, rho, d, expected):
+    arrays = axial_arrays(bins_of("A", (layer, 7, rho, d)))
+    assert arrays[layer] == {b: [(x, 7, side) for x, side in entries] for b, entries in expected.items()}
+    assert arrays[4 - layer] == {}
+
+
+def test_axial_bins_keep_both_slots():
+    # slot 0 (id 1, d 5) and slot 1 (id 2, d 10) share bins 41 and 42, slot order kept
+    arrays = axial_arrays(bins_of("A", (0, 1, 10, 5), (0, 2, 10, 10), (0, 3, 11, 20), (0, 4, 11, 18)))
+    assert arrays[0] == {
+        42: [(677, 1, 1), (682, 2, 1)], 41: [(667, 1, -1), (662, 2, -1)],
+        47: [(756, 3, 1), (754, 4, 1)], 44: [(716, 3, -1), (718, 4, -1)]}
+
+
+def test_third_hit_in_a_cell_overflows():
+    bins = bins_of("A", (0, 1, 10, 5), (0, 2, 10, 10), (0, 3, 10, 15), (4, 4, 10, 0))
+    assert axial_arrays(bins)[0] == {42: [(677, 1, 1), (682, 2, 1)], 41: [(667, 1, -1), (662, 2, -1)]}
+    assert (bins.bin_overflow, bins.dropped) == (1, {3})
+
+
+# Stereo bit arrays: one bit per bin, the solution of slot 0 if it has one there, else slot 1
+
+@pytest.mark.parametrize("hits, expected", [
+    ([(10, 5), (10, 10)], {42: (677, 1), 41: (667, 1)}),
+    ([(10, 20), (10, 5)], {43: (692, 1), 40: (652, 1), 42: (677, 2), 41: (667, 2)}),
+    ([(10, 0), (10, 3)], {42: (672, 1), 41: (669, 2)}),
+    ([(10, 3), (10, 0)], {42: (675, 1), 41: (669, 1)}),
+    ([(-16, 16), (47, 17)], {-61: (-976, 1), -63: (-1008, 1), 191: (3057, 2), 188: (3023, 2)}),
+])
+@pytest.mark.parametrize("layer", [1, 3, 5])
+def test_stereo_bins(layer, hits, expected):
+    bins = bins_of("A", *[(layer, number + 1, rho, d) for number, (rho, d) in enumerate(hits)])
+    arrays = bit_arrays(bins)
+    assert arrays[layer] == expected
+    assert all(arrays[other] == {} for other in (1, 3, 5) if other != layer)
+
+
+def test_middle_list_cap_and_order():
+    bins = bins_of("A", *[(2, 1 + n, 31 - n, n) for n in range(17)])
+    assert [hit_id for hit_id, _, _ in bins.middle] == list(range(1, 17))
+    assert bins.middle[3] == (4, 28, 3)
+    assert (bins.middle_overflow, bins.dropped) == (1, {17})
+
+
+# Circle steps: the pairs of a step
+#
+# Middle hit in cell 10, one inner hit at x = 672 (bin 42). The outer cells of the window each
+# hold d = 1 and d = 20, which covers every bin of the cell, so the outer bins o of the step's pairs
+# show the bounds ceil((2*x2 - T_R - 30) / 16) <= 42 + o <= floor((2*x2 + T_R) / 16).
+
+def window_writes(variant, d2):
+    w = PARAMS[variant].w
+    hits = [(2, 1, 10, d2), (0, 2, 10, 0)]
+    for number, rho in enumerate(range(10 - w - 2, 10 + w + 3)):
+        hits += [(4, 10 + 2 * number, rho, 1), (4, 11 + 2 * number, rho, 20)]
+    return engine_writes(*hits)
+
+
+@pytest.mark.parametrize("variant, d2, plus_sums, minus_sums", [
+    # x2 = 672: 1286 / 16 = 80.4 up to 1372 / 16 = 85.8
+    ("A", 0, (81, 85), None),
+    # x2 = 677: 1296 / 16 = 81 exactly, 1382 / 16 = 86.4; x2 = 667: 1276 / 16 = 79.75, 1362 / 16 = 85.1
+    ("A", 5, (81, 86), (80, 85)),
+    # x2 = 688 and 656 with d2 = 16: 1318 / 16 = 82.4, 1404 / 16 = 87.75; 1254 / 16 = 78.4, 1340 / 16 = 83.75
+    ("A", 16, (83, 87), (79, 83)),
+    # B: 1218 / 16 = 76.1 up to 1440 / 16 = 90
+    ("B", 0, (77, 90), None),
+    # B, x2 = 703 and 641: 1280 / 16 = 80 up to 1502 / 16 = 93.9; 1156 / 16 = 72.25 up to 1378 / 16 = 86.1
+    ("B", 31, (80, 93), (73, 86)),
+])
+def test_step_bin_sum_bounds(variant, d2, plus_sums, minus_sums):
+    params = PARAMS[variant]
+    bins = Bins(params, window_writes(variant, d2))
+    steps = circle_steps(params, bins, axial_arrays(bins))
+    assert [(step[3], step[4]) for step in steps] == [(1, 672 + d2), (-1, 672 - d2)]
+    for step, sums in zip(steps, (plus_sums, minus_sums)):
+        found = sorted({42 + outer[0] // 16 for _, outer in step[5]})
+        if sums is None:
+            assert found == []
+        else:
+            assert found == list(range(sums[0], sums[1] + 1))
+
+
+# Window: cells rho_m - W to rho_m + W. Inner hits d 20 in cells 1, 3 and 4 (bins 4 and 7, 12
+# and 15, 16 and 19), outer hits d 20 in cells 16, 17 and 19 (bins 64 and 67, 68 and 71, 76 and
+# 79), middle hit x2 = 672. A keeps cells 4 to 16 and sums 81 to 85, B cells 2 to 18 and 77 to 90.
+
+@pytest.mark.parametrize("variant, expected", [
+    ("A", [(16, 67), (19, 64)]),
+    ("B", [(12, 67), (12, 68), (12, 71), (15, 64), (15, 67), (15, 68), (15, 71), (16, 64), (16, 67),
+           (16, 68), (16, 71), (19, 64), (19, 67), (19, 68), (19, 71)]),
+])
+def test_step_window_edges(variant, expected):
+    writes = engine_writes((2, 1, 10, 0), (0, 2, 1, 20), (0, 3, 3, 20), (0, 4, 4, 20),
+                           (4, 5, 16, 20), (4, 6, 17, 20), (4, 7, 19, 20))
+    bins = Bins(PARAMS[variant], writes)
+    steps = circle_steps(PARAMS[variant], bins, axial_arrays(bins))
+    assert [(inner[0] // 16, outer[0] // 16) for inner, outer in steps[0][5]] == expected
+
+
+def test_pair_order():
+    # inner slots (1: d 5, 2: d 10) and outer slots (3: d 3, 4: d 8) all in cell 10, bins 41 and 42:
+    # increasing inner bin, inner slot, outer bin, outer slot
+    writes = engine_writes((2, 9, 10, 0), (0, 1, 10, 5), (0, 2, 10, 10), (4, 3, 10, 3), (4, 4, 10, 8))
+    bins = Bins(A, writes)
+    steps = circle_steps(A, bins, axial_arrays(bins))
+    outers = [(3, -1), (4, -1), (3, 1), (4, 1)]
+    expected = [(inner, s1, outer, s3) for s1 in (-1, 1) for inner in (1, 2) for outer, s3 in outers]
+    assert [(inner[1], inner[2], outer[1], outer[2]) for inner, outer in steps[0][5]] == expected
+    assert steps[1][5] == []
+
+
+# Step lanes, with steps given by their pair counts
+
+def steps_of(counts):
+    return [(None, None, None, None, None, [None] * count) for count in counts]
+
+
+def lane_schedule(tests):
+    """(first cycle, lane, pairs) of every step that was given to a lane."""
+    steps = {}
+    for t, lane, k, index in tests:
+        if lane is not None:
+            first, _, pairs = steps.get(k, (t, lane, 0))
+            steps[k] = (min(first, t), lane, pairs + 1)
+    return steps
+
+
+def test_lowest_free_lane():
+    # step 1 is passed over in cycle 1, step 2 finds lane 0 busy until 3, step 3 gets lane 0
+    # back, step 4 the lowest of the free lanes 2 and 3
+    tests, unfinished, last = schedule_steps(A, steps_of([3, 0, 5, 2, 1, 4]))
+    assert lane_schedule(tests) == {0: (0, 0, 3), 2: (2, 1, 5), 3: (3, 0, 2), 4: (4, 2, 1), 5: (5, 0, 4)}
+    assert (unfinished, last) == (0, 9)
+    # queue order: cycle, then lane
+    assert [(t, lane, k) for t, lane, k, _ in tests if t in (2, 4)] == \
+        [(2, 0, 0), (2, 1, 2), (4, 0, 3), (4, 1, 2), (4, 2, 4)]
+
+
+def test_steps_wait_for_lanes():
+    # 18 steps of 10 pairs: steps 4 to 7 wait for lanes 0 to 3 from cycle 10, and so on;
+    # steps 12 to 15 (cycles 30 to 33) do not finish, steps 16 and 17 are never examined
+    tests, unfinished, _ = schedule_steps(A, steps_of([10] * 18))
+    starts = [0, 1, 2, 3, 10, 11, 12, 13, 20, 21, 22, 23, 30, 31, 32, 33]
+    assert lane_schedule([test for test in tests if test[0] < 36]) == \
+        {k: (start, k % 4, 10 if k < 12 else 36 - start) for k, start in enumerate(starts)}
+    assert unfinished == 6
+    assert sum(t < 36 for t, _, _, _ in tests) == 138
+    # in cycle 10 the queue takes step 4 (lane 0) before step 1 (lane 1), although step 1 came first
+    assert [(k, index) for t, _, k, index in tests if t == 10] == [(4, 0), (1, 9), (2, 8), (3, 7)]
+
+
+def test_step_k_not_before_cycle_k():
+    tests, unfinished, _ = schedule_steps(A, steps_of([0, 0, 0, 1, 1]))
+    assert [(t, lane, k) for t, lane, k, _ in tests] == [(3, 0, 3), (4, 0, 4)]
+    assert unfinished == 0
+
+
+def test_empty_step_takes_its_examination_cycle():
+    # step 4 waits for lane 0 until cycle 10, step 5 is passed over in cycle 11, so step 6 comes
+    # in cycle 12, although lanes 0 and 1 are free from cycle 11
+    tests, _, _ = schedule_steps(A, steps_of([10, 10, 10, 10, 1, 0, 1]))
+    assert lane_schedule(tests)[4] == (10, 0, 1)
+    assert lane_schedule(tests)[6] == (12, 0, 1)
+
+
+@pytest.mark.parametrize("counts, unfinished, tested", [
+    ([36], 0, 36),                 # the last pair in cycle 35
+    ([37], 1, 36),
+    ([0] * 32, 0, 0),              # 32 empty steps are all examined by cycle 31
+    ([1] * 32, 0, 32),
+    ([35, 0, 1], 0, 36),
+    # lanes 1 to 3 finish after cycle 35 and step 4 would wait for cycle 36; steps 5 and 6 have
+    # no pairs but are counted because they are never examined
+    ([36, 36, 36, 36, 36, 0, 0], 6, 36 + 35 + 34 + 33),
+])
+def test_cut_at_c_p(counts, unfinished, tested):
+    tests, count, _ = schedule_steps(A, steps_of(counts))
+    assert count == unfinished
+    assert sum(t < 36 for t, _, _, _ in tests) == tested
+    assert sum(t >= 36 for t, _, _, _ in tests) == sum(counts) - tested
+
+
+# Circle test through the engine: middle hit x2 = 672 (cell 10, d 0) unless given
+
+@pytest.mark.parametrize("variant, inner, outer, expected", [
+    # R bound: (658 or 686) + (658 or 686) - 1344 = -28, 0, 0, 28
+    ("A", (10, 14), (10, 14), [(5, -28, 0), (4, 0, 28), (1, 0, -28), (0, 28, 0)]),
+    # 658 + 657 and 686 + 687 give R = -29 and 29
+    ("A", (10, 14), (10, 15), [(4, 1, 29), (1, -1, -29)]),
+    ("B", (10, 14), (10, 15), [(5, -29, -1), (4, 1, 29), (1, -1, -29), (0, 29, 1)]),
+    # K bound in A: 312 (bins 19) and 1032 (bin 64) give K = 720, 264 and 1080 give 816
+    ("A", (4, 24), (16, 24), [(1, 0, 720)]),
+    ("A", (4, 24), (16, 23), []),
+    ("A", (16, 24), (4, 24), [(4, 0, -720)]),
+    # B: |K + 3R| <= 720. 264 + 1032 (R = -48, K = 768) gives 624, 312 + 1080 (R = 48) gives 912
+    ("B", (4, 24), (16, 24), [(5, -48, 768), (1, 0, 720)]),
+    ("B", (16, 24), (4, 24), [(4, 0, -720), (0, 48, -768)]),
+    # 315 + 1031: R = 2, K = 716, K + 3R = 722 fails; 261 + 1031: R = -52, K = 770 passes
+    ("B", (4, 27), (16, 25), [(5, -52, 770)]),
+    # R and K have the same parity, so K + 3R is even and 720 is followed by 722
+    ("B", (4, 24), (16, 23), [(5, -47, 769)]),
+])
+def test_circle_bounds(variant, inner, outer, expected):
+    writes = engine_writes((2, 1, 10, 0), (0, 2, *inner), (4, 3, *outer))
+    assert candidate_fields(run_engine(variant, PARAMS[variant], 0, writes)) == expected
+
+
+# The mirror candidate
+#
+# Inner, middle and outer hit in cell 10 with d = 5. The plus step (x2 = 677) goes to lane 0 in
+# cycle 0, the minus step (x2 = 667) to lane 1 in cycle 1. Every one of the eight side
+# combinations passes and is a candidate of its own, the mirror of (+ + +) being (- - -).
+
+MIRROR = [
+    # signs, R, K, queue cycle, started (A and B alike)
+    (5, -20, 0, 3, 4), (4, -10, 10, 4, 5), (7, 0, 0, 4, 5), (1, -10, -10, 5, 6),
+    (6, 10, 10, 5, 6), (0, 0, 0, 6, 7), (3, 10, -10, 6, 7), (2, 20, 0, 7, 8),
+]
+
 
 @pytest.mark.parametrize("variant", ["A", "B"])
-@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, 1, 1, 31, 3, ((1, 0, 60), (5, -2, 62))),       # 6 0 130 124 4 -2 128 122
-    (0, -1, 3, 31, 1, ((3, 0, -68), (2, 2, -66))),     # -122 -124 2 0 -128 -130 -4 -6
-    (0, 1, 3, 31, 1, ((4, 0, 68), (5, -2, 66))),       # 6 4 130 128 0 -2 124 122
-    (0, -1, 1, 31, 3, ((6, 0, -60), (2, 2, -62))),     # -122 -128 2 -4 -124 -130 0 -6
-    (0, 0, 5, 3, 1, ((0, 0, -4), (7, 0, 4))),          # 0 -2 12 10 -10 -12 2 0, tie of 0 and 7
-    (-1, 1, 5, 3, 8, ((3, 3, 115), (4, -3, 141))),     # 7 -9 19 3 -3 -19 9 -7, tie of |3|
+def test_mirror_candidates_and_queue_order(variant):
+    writes = engine_writes((2, 1, 10, 5), (0, 2, 10, 5), (4, 3, 10, 5))
+    result = run_engine(variant, PARAMS[variant], 0, writes)
+    assert [(c.signs, c.r, c.k, c.queue_cycle, c.started) for c in result.candidates] == MIRROR
+    assert [c.index for c in result.candidates] == list(range(8))
+    assert all((c.middle, c.inner, c.outer, c.rho, c.d) == (1, 2, 3, (10, 10, 10), (5, 5, 5))
+               for c in result.candidates)
+    assert result.seeds == []
+    assert tuple(result.counts) == (0,) * 6
+
+
+# Line test
+#
+# Stereo prediction, Q_s = x2 + ((G_s K + H_s R) >>> 8)
+
+def made_candidate(signs, r, k, rho2, d2, index=0, queue_cycle=3):
+    return Candidate(index=index, queue_cycle=queue_cycle, middle=1, inner=2, outer=3,
+                     combinations=((signs, r, k),), rho=(rho2, rho2, rho2), d=(0, d2, 0))
+
+
+@pytest.mark.parametrize("variant, signs, r, k, expected", [
+    # x2 = 669. A: -12970 >>> 8 = -51 where truncation would give -50, 1750 >>> 8 = 6, 16470 >>> 8 = 64
+    ("A", 3, 3, 115, [618, 675, 733]),
+    # B: -12946 >>> 8 = -51, 1510 >>> 8 = 5, 16659 >>> 8 = 65
+    ("B", 3, 3, 115, [618, 674, 734]),
+    # x2 = 675. A: -16470 >>> 8 = -65, 1578 >>> 8 = 6, 19626 >>> 8 = 76
+    ("A", 4, -3, 141, [610, 681, 751]),
+    # B: -16494 >>> 8 = -65, 1818 >>> 8 = 7, 19437 >>> 8 = 75
+    ("B", 4, -3, 141, [610, 682, 750]),
 ])
-def test_circle_both_variants(variant, a, b, d1, d2, d3, expected):
-    assert combinations(circle_test(variant == "B", PARAMS[variant], a, b, d1, d2, d3)) == expected
+def test_stereo_prediction(variant, signs, r, k, expected):
+    assert predictions(PARAMS[variant], made_candidate(signs, r, k, 10, 3)) == expected
 
 
-@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, -1, 1, 19, 1, ((2, -24, -64), (3, -26, -66))),  # -100 -102 -24 -26 -102 -104 -26 -28
-    (0, 1, 1, 19, 1, ((5, 24, 64), (1, 26, 62))),       # 28 26 104 102 26 24 102 100
-    (6, -6, 30, 5, 20, ((6, 0, -718), (4, -20, -718))),  # 40 0 60 20 -20 -60 0 -40, index 1 has K = -818
-    (-5, 5, 0, 7, 31, ((0, 17, 671), (3, -17, 609))),   # 17 -45 45 -17 and the same for s1 < 0
-    (-1, 0, 1, 16, 4, ((2, -27, 67),)),                 # -91 -99 -27 -35 -93 -101 -29 -37
-    (0, 2, 0, 0, 0, None),                              # R = 128 everywhere
+# Coincidence on the stereo bit arrays, Q1 = Q2 = Q3 = 1632 (bins 102)
+
+def arrays_of(layer1=(), layer3=(), layer5=()):
+    """Bit arrays with one solution in the middle of each bin given, hit ID 100 * layer + bin."""
+    return {layer: {b: (16 * b + 8, 100 * layer + b) for b in bins}
+            for layer, bins in ((1, layer1), (3, layer3), (5, layer5))}
+
+
+@pytest.mark.parametrize("layer1, layer3, layer5, expected", [
+    # j = -5 has (dj3, dj1) = (0, 2), j = 2 has (-1, 0): |dj3| decides first
+    ((109, 100), (97, 104), (107, 99), (-5, 2, 0)),
+    # equal (|dj3|, |dj1|) = (0, 1) at j = -3 and 4: the lowest j
+    ((104, 99), (99, 106), (105, 98), (-3, -1, 0)),
+    # j = 4 has (0, 0) and wins over j = -3 with (0, 1)
+    ((104, 98), (99, 106), (105, 98), (4, 0, 0)),
+    # layer 5 order 0, -1, 1: -1 before 1
+    ((102,), (102,), (101, 103), (0, 0, -1)),
+    # layer 1 order 0, -1, 1, -2, 2
+    ((101, 103), (102,), (102,), (0, -1, 0)),
+    ((100, 103), (102,), (102,), (0, 1, 0)),
+    ((100, 104), (102,), (102,), (0, -2, 0)),
+    # nothing within one bin of layer 5 or two of layer 1
+    ((102,), (102,), (100, 104), None),
+    ((99, 105), (102,), (102,), None),
+    # j runs from -30 to 30
+    ((72,), (132,), (72,), (30, 0, 0)),
+    ((132,), (72,), (132,), (-30, 0, 0)),
+    ((71,), (133,), (71,), None),
+    ((133,), (71,), (133,), None),
 ])
-def test_circle_variant_a(a, b, d1, d2, d3, expected):
-    assert combinations(circle_test(False, A, a, b, d1, d2, d3)) == expected
+def test_coincidence_order(layer1, layer3, layer5, expected):
+    found = coincidence(A, arrays_of(layer1, layer3, layer5), 1632, 1632, 1632)
+    if expected is None:
+        assert found is None
+        return
+    j, dj1, dj3 = expected
+    assert found[:3] == expected
+    b1, b2, b3 = 102 - j + dj1, 102 + j, 102 - j + dj3
+    assert found[3:] == ((16 * b1 + 8, 100 + b1), (16 * b2 + 8, 300 + b2), (16 * b3 + 8, 500 + b3))
 
 
-@pytest.mark.parametrize("a, b, d1, d2, d3, expected", [
-    (0, -1, 1, 1, 1, ((2, -60, -64), (3, -62, -66))),   # -64 -66 -60 -62 -66 -68 -62 -64
-    (0, 1, 1, 1, 1, ((5, 60, 64), (1, 62, 62))),        # 64 62 68 66 62 60 66 64
-    (6, -6, 1, 9, 1, ((7, 16, -768), (3, 18, -770))),   # -16 -18 20 18 -18 -20 18 16, K + 3R = -720 at 7
-    (-6, 6, 1, 9, 1, ((0, -16, 768), (1, -18, 766))),   # K + 3R = 720 at 0, 816 at 7
-    (6, -6, 30, 5, 20, ((6, 0, -718), (0, 40, -778))),  # index 1 fails with K + 3R = -818
-    (-5, 5, 0, 7, 31, ((3, -17, 609), (7, -17, 609))),  # index 0 has K + 3R = 722, index 3 has 558
-    (-4, 5, 1, 7, 1, ((5, 48, 576),)),                  # only index 5, K + 3R = 720
-    (0, 2, 0, 0, 0, None),                              # R = 128 > 96
+# Exact bounds. R = K = 0, so Q1 = Q2 = Q3 = x2; the only layer 3 solution is in bin b2 (j = 0).
+# x2 = 1632 (cell 25, d 0) sits at the start of bin 102 and reaches E up to +46 (E12) and +46 (E23)
+# through the bins; x2 = 1647 (d 15) sits at its end and reaches the negative bounds.
+
+@pytest.mark.parametrize("x2, x1, x2s, x3, e12, e23, passes", [
+    (1632, 1664, 1632, 1640, 32, 8, True),        # M = 1000
+    (1632, 1666, 1632, 1639, 34, 7, False),       # M = 1001
+    (1632, 1672, 1632, 1632, 40, 0, True),
+    (1632, 1673, 1632, 1632, 41, 0, False),       # M = 861, T12 alone
+    (1632, 1624, 1632, 1660, -8, 28, True),       # M = 980
+    (1632, 1623, 1632, 1661, -9, 29, False),      # M = 1000, T23 alone
+    (1647, 1607, 1647, 1647, -40, 0, True),
+    (1647, 1606, 1647, 1647, -41, 0, False),
+    (1647, 1655, 1647, 1619, 8, -28, True),       # M = -980
+    (1647, 1656, 1647, 1618, 9, -29, False),      # M = -1000, T23 alone
+    (1647, 1615, 1647, 1639, -32, -8, True),      # M = -1000
+    (1647, 1613, 1647, 1640, -34, -7, False),     # M = -1001
 ])
-def test_circle_variant_b(a, b, d1, d2, d3, expected):
-    assert combinations(circle_test(True, B, a, b, d1, d2, d3)) == expected
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_line_bounds(variant, x2, x1, x2s, x3, e12, e23, passes):
+    params = PARAMS[variant]
+    arrays = {1: {x1 // 16: (x1, 11)}, 3: {x2s // 16: (x2s, 13)}, 5: {x3 // 16: (x3, 15)}}
+    candidate = made_candidate(0, 0, 0, 25, x2 - 1632)
+    assert predictions(params, candidate) == [x2] * 3
+    seed = line_test(params, arrays, candidate, 2)
+    m = 21 * e12 + 41 * e23
+    if not passes:
+        assert seed is None
+        return
+    assert (seed.m, seed.e23, seed.w2, seed.score) == (m, e23, x2s - x2, abs(m) + 32 * abs(e23))
+    assert seed.ids == (2, 1, 3, 11, 13, 15)
 
 
-def combinations(result):
-    return None if result is None else tuple(tuple(combination) for combination in result)
+# One seed through the engine
+#
+# Inner, middle and outer hit at x = 672 (cell 10, d 0): one pair, R = K = 0, Q = 672 (bin 42).
+# Stereo hits in cell 10: layer 1 d 9 (681, 663), layer 3 d 3 (675, 669), layer 5 d 7 (679, 665).
+# j = -1 (layer 3 bin 41) finds (dj3, dj1) = (-1, -1), j = 0 finds (0, 0) and wins:
+# E12 = 681 + 675 - 1344 = 12, E23 = 675 + 679 - 1344 = 10, M = 662, S = 982, w2 = 3,
+# cost = 982 >> 4 = 61, bucket 7, quality 15, z0 bin 5, slope bin 0.
+
+def track_writes():
+    return engine_writes((0, 17, 10, 0), (2, 42, 10, 0), (4, 99, 10, 0),
+                         (1, 120, 10, 9), (3, 130, 10, 3), (5, 140, 10, 7))
 
 
-# Seed word
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_one_track(variant):
+    result = run_engine(variant, PARAMS[variant], 1, track_writes())
+    assert [(c.index, c.queue_cycle, c.started, c.signs, c.r, c.k) for c in result.candidates] == \
+        [(0, 3, 4, 0, 0, 0)]
+    assert len(result.seeds) == 1
+    seed = result.seeds[0]
+    assert seed.ids == (17, 42, 99, 120, 130, 140)
+    assert (seed.m, seed.w2, seed.e23, seed.score, seed.cost, seed.bucket, seed.queue_index) == \
+        (662, 3, 10, 982, 61, 7, 0)
+    assert seed.word == (17 << 40) | (42 << 32) | (99 << 24) | (5 << 7) | (1 << 5) | 15
+    assert tuple(result.counts) == (0,) * 6
+
+
+# Seed cost, bucket and word
+
+@pytest.mark.parametrize("variant, r, score, cost, bucket", [
+    ("A", 28, 1414, 144, 15),    # 224 >> 2 = 56, 1414 >> 4 = 88; quality min(31, 36)
+    ("B", 28, 1414, 95, 11),     # 28 >> 2 = 7
+    ("A", -3, 15, 6, 0),         # |R| = 3: 24 >> 2 = 6, 15 >> 4 = 0
+    ("B", -3, 15, 0, 0),
+    ("A", 1, 1999, 126, 15),     # 2 + 124, cost >> 3 = 15 exactly
+    ("A", 0, 1904, 119, 14),
+])
+def test_cost_and_bucket(variant, r, score, cost, bucket):
+    seed = make_seed(PARAMS[variant], made_candidate(0, r, 0, 10, 0), 3, (score, 0, 0, 11, 13, 15, -14, -28))
+    assert (seed.cost, seed.bucket) == (cost, bucket)
+    assert seed.word & 31 == min(31, cost >> 2)
+
 
 @pytest.mark.parametrize("fields, word", [
     # inner, middle, outer, signs, w2, E23, engine, cost
@@ -92,388 +439,71 @@ def test_seed_word(fields, word):
     assert seed_word(*fields) == word
 
 
-# One track with its stereo hits, engine 1
-#
-# a = -1, b = +1, d = (5, 3, 8) keeps index 3 (+ - -, R = 3, K = 115) and index 4 (- + +, R = -3,
-# K = 141). Combination 0 has p2 = 669 and in variant A Q1 = 669 + (-12970 >>> 8) = 618,
-# Q2 = 669 + (1750 >>> 8) = 675, Q3 = 669 + (16470 >>> 8) = 733. Combination 1 has p2 = 675 and
-# Q = (610, 681, 751). Stereo hits: layer 3 cell 9 d 30 (x2 = 638 or 578), layer 1 cell 10 d 23
-# (695 or 649), layer 5 cell 11 d 14 (750 or 722).
-# Combination 0 with x2 = 638 gives E12 = 40, E23 = -20, M = 20, S = 20 + 640 = 660, and
-# E12 = -6 with M = -946, S = 1586. Combination 1 and x2 = 578 find no layer 5 solution.
-# cost = (8 * 3 >> 2) + (660 >> 4) = 47, bucket 5, quality 11.
+# Line units: each cycle t from 0 to 39 the units in order take the oldest candidate not yet
+# started whose queue cycle is at most t - 1
 
-def track_writes():
-    return engine_writes(
-        (0, 17, 9, 5), (2, 42, 10, 3), (4, 99, 11, 8),
-        (1, 120, 10, 23), (3, 130, 9, 30), (5, 140, 11, 14))
-
-
-def test_track_variant_a():
-    result = run_engine("A", A, 1, track_writes())
-    assert len(result.candidates) == 1
-    candidate = result.candidates[0]
-    assert (candidate.inner, candidate.middle, candidate.outer) == (17, 42, 99)
-    assert combinations(candidate.combinations) == ((3, 3, 115), (4, -3, 141))
-    assert candidate.queue_cycle == 3
-    assert candidate.started == 4
-    assert candidate.cycles == 1
-
-    assert len(result.seeds) == 1
-    seed = result.seeds[0]
-    assert tuple(seed.ids) == (17, 42, 99, 120, 130, 140)
-    assert (seed.signs, seed.r, seed.k) == (3, 3, 115)
-    assert (seed.w2, seed.e23, seed.m, seed.score) == (-37, -20, 20, 660)
-    assert (seed.cost, seed.bucket) == (47, 5)
-    assert seed.word == 0x112A637EDB2B
-    assert [accepted.word for accepted in result.accepted] == [0x112A637EDB2B]
-    assert tuple(result.counts) == (0,) * 7
-
-
-def test_track_variant_b():
-    # B has H = (93, 5, 148): Q = (618, 674, 734) and (610, 682, 750). The plus side of layer 1
-    # gives E12 = 41 and is out, so the match is E12 = -5, E23 = -20, M = -925, S = 1565.
-    # cost = (3 >> 2) + (1565 >> 4) = 97, bucket 12, quality 24, w2 = 638 - 674 = -36.
-    result = run_engine("B", B, 1, track_writes())
-    assert [combinations(c.combinations) for c in result.candidates] == [((3, 3, 115), (4, -3, 141))]
-    assert len(result.seeds) == 1
-    seed = result.seeds[0]
-    assert tuple(seed.ids) == (17, 42, 99, 120, 130, 140)
-    assert (seed.w2, seed.e23, seed.m, seed.score) == (-36, -20, -925, 1565)
-    assert (seed.cost, seed.bucket) == (97, 12)
-    assert seed.word == 0x112A637EFB38
-
-
-# Cost weight per variant
-#
-# The track above with layer 1 moved to d = 22 (694 or 650). In A, combination 0 and x2 = 638
-# give E12 = 39, E23 = -20, M = -1, S = 641, cost = (8 * 3 >> 2) + (641 >> 4) = 46.
-# In B they give E12 = 40, E23 = -20, M = 20, S = 660, cost = (3 >> 2) + (660 >> 4) = 41.
-
-@pytest.mark.parametrize("variant, m, w2, score, cost, word", [
-    ("A", -1, -37, 641, 46,
-     (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF6 << 13) | (0x36 << 7) | (2 << 5) | 11),
-    ("B", 20, -36, 660, 41,
-     (17 << 40) | (42 << 32) | (99 << 24) | (3 << 21) | (0xF7 << 13) | (0x36 << 7) | (2 << 5) | 10),
+@pytest.mark.parametrize("variant, queue_cycles, started", [
+    ("A", [3, 3, 3, 3, 4], [4, 4, 5, 5, 6]),
+    ("A", [3, 10, 10, 10], [4, 11, 11, 12]),
+    ("A", [38, 38, 38], [39, 39, None]),
+    ("A", [39], [None]),
+    ("A", [3] * 100, [4 + n // 2 for n in range(72)] + [None] * 28),
+    ("B", [3] * 9, [4, 4, 4, 4, 5, 5, 5, 5, 6]),
+    ("B", [3] * 150, [4 + n // 4 for n in range(144)] + [None] * 6),
 ])
-def test_cost_weight_per_variant(variant, m, w2, score, cost, word):
-    writes = engine_writes(
-        (0, 17, 9, 5), (2, 42, 10, 3), (4, 99, 11, 8),
-        (1, 120, 10, 22), (3, 130, 9, 30), (5, 140, 11, 14))
-    result = run_engine(variant, PARAMS[variant], 2, writes)
-    assert [(seed.m, seed.w2, seed.e23, seed.score, seed.cost, seed.bucket) for seed in result.seeds] == \
-        [(m, w2, -20, score, cost, 5)]
-    assert result.seeds[0].word == word
+def test_line_schedule(variant, queue_cycles, started):
+    queue = [made_candidate(0, 0, 0, 10, 0, index, cycle) for index, cycle in enumerate(queue_cycles)]
+    count, _ = schedule_line_units(PARAMS[variant], queue)
+    assert [c.started for c in queue] == started
+    assert count == sum(t is not None for t in started)
 
 
-# Stereo prediction, Q_s = p2 + ((G_s K + H_s R) >>> 8)
-
-@pytest.mark.parametrize("variant, inner_distances, combination, expected", [
-    # p2 = 669, R = 3, K = 115. A: -12970 >>> 8 = -51 where truncation would give -50
-    ("A", None, 0, [618, 675, 733]),
-    # B: (-13225 + 279) >>> 8 = -51, (1495 + 15) >>> 8 = 5, (16215 + 444) >>> 8 = 65
-    ("B", None, 0, [618, 674, 734]),
-    # p2 = 675, R = -3, K = 141. A: -16470 >>> 8 = -65, 1578 >>> 8 = 6, 19626 >>> 8 = 76
-    ("A", None, 1, [610, 681, 751]),
-    # B: -16494 >>> 8 = -65, 1818 >>> 8 = 7, 19437 >>> 8 = 75
-    ("B", None, 1, [610, 682, 750]),
-    # p2 = 672, R = 5, K = -5. A: 1000 >>> 8 = 3, 360 >>> 8 = 1, -280 >>> 8 = -2
-    ("A", (5, 0), 0, [675, 673, 670]),
-    # B: 1040 >>> 8 = 4, -40 >>> 8 = -1, 35 >>> 8 = 0
-    ("B", (5, 0), 0, [676, 671, 672]),
-])
-def test_stereo_prediction(variant, inner_distances, combination, expected):
-    if inner_distances is None:
-        candidate = run_engine(variant, PARAMS[variant], 1, track_writes()).candidates[0]
-    else:
-        candidate = run_engine(variant, PARAMS[variant], 0, rank_writes(1, inner_distances)).candidates[0]
-    assert list(predictions(PARAMS[variant], candidate, combination)) == expected
-
-
-# Pair enumeration, circle lanes and cycles
+# A crowded engine: every counter
 #
-# Every drift distance is 31, so each pair with |a + b| <= 2 (A) or 3 (B) passes the circle
-# test. The middle hit (id 1) is in cell 10. Inner hits: ids 2 and 3 in cell 10, 4 in cell 7,
-# 5 in cell 6. Outer hits: ids 6, 7 and 8 in cells 9, 10 and 11.
+# 16 middle hits (ids 1 to 16) at x = 673 and 671 (cell 10, d 1), a 17th dropped. Inner hits
+# 20 (672) and 21 (673, 671), outer hits 30 and 31 (672), a third outer hit dropped. Every step
+# has six pairs with |R| <= 3, so Q lies in bins 41 and 42, and the stereo hits (d 5) have
+# solutions in both, so every candidate is a seed.
+# A: step 4g + m goes to lane m in cycle 6g + m. Steps 21 to 23 (cycles 31 to 33) do not finish
+# and steps 24 to 31 are never examined: 11 unfinished, 126 + 5 + 4 + 3 = 138 candidates, 128
+# queued. The two line units start one candidate in cycle 4 (only one has queue cycle 3) and two
+# in each of cycles 5 to 39, 71 in all, and 64 of the 71 seeds are stored.
+# B: step k on lane k mod 8 in cycle k; step 31 does not finish, 31 * 6 + 5 = 191 candidates,
+# and four units start all 128.
 
-def lanes_writes():
-    return engine_writes(
-        (2, 1, 10, 31),
-        (0, 2, 10, 31), (0, 3, 10, 31), (0, 4, 7, 31), (0, 5, 6, 31),
-        (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31))
-
-
-@pytest.mark.parametrize("variant, pairs, queue_cycles", [
-    # A: lane (a + 6) mod 4. Lane 2 has a = 0 with six pairs, lane 3 has a = -3 with b = 1 only,
-    # a = -4 (lane 2) has none.
-    ("A", [(2, 6), (4, 8), (2, 7), (2, 8), (3, 6), (3, 7), (3, 8)], [3, 3, 4, 5, 6, 7, 8]),
-    # B: lane (a + 8) mod 8. Lane 0 has the six a = 0 pairs, lane 4 has a = -4 with b = 1,
-    # lane 5 has a = -3 with b = 0 and 1.
-    ("B", [(2, 6), (5, 8), (4, 7), (2, 7), (4, 8), (2, 8), (3, 6), (3, 7), (3, 8)],
-     [3, 3, 3, 4, 4, 5, 6, 7, 8]),
-])
-def test_pair_order_and_lanes(variant, pairs, queue_cycles):
-    result = run_engine(variant, PARAMS[variant], 0, lanes_writes())
-    assert [(c.inner, c.outer) for c in result.candidates] == pairs
-    assert [c.queue_cycle for c in result.candidates] == queue_cycles
-    assert [c.index for c in result.candidates] == list(range(len(pairs)))
-    assert result.stats["pairs_tested"] == len(pairs)
-    assert result.stats["pair_cycles"] == 6
-    assert result.count("pair_overflow") == 0
-
-
-def overflow_writes(lead_without_pairs):
-    # inner d = 31 and the rest 0, so |R| = |64(a + b) +/- 31| > 28 and no pair passes in A
-    hits = []
-    if lead_without_pairs:
-        hits.append((2, 90, 25, 0))
-    hits += [(2, 1 + n, 10, 0) for n in range(7 if not lead_without_pairs else 6)]
-    hits += [(0, 20, 10, 31), (0, 21, 10, 31), (4, 30, 9, 0), (4, 31, 10, 0), (4, 32, 11, 0)]
+def crowd_writes():
+    hits = [(2, n, 10, 1) for n in range(1, 18)]
+    hits += [(0, 20, 10, 0), (0, 21, 10, 1), (4, 30, 10, 0), (4, 31, 10, 0), (4, 32, 10, 5)]
+    hits += [(1, 40, 10, 5), (3, 41, 10, 5), (5, 42, 10, 5)]
     return engine_writes(*hits)
 
 
-def test_pair_budget_of_36_cycles():
-    # seven middle hits of six cycles each, the seventh falls in cycles 36 to 41
-    result = run_engine("A", A, 0, overflow_writes(False))
-    assert result.candidates == []
-    assert result.stats["pairs_tested"] == 36
-    assert result.count("pair_overflow") == 6
-
-
-def test_middle_without_pairs_takes_one_cycle():
-    # 1 + 6 * 6 = 37 cycles, so one pair falls in cycle 36
-    result = run_engine("A", A, 0, overflow_writes(True))
-    assert result.stats["pairs_tested"] == 35
-    assert result.count("pair_overflow") == 1
-
-
-def test_prefilter_edge():
-    # a = -3: b = 1 gives |a + b| = 2 (A passes), b = 0 gives 3 (B only), b = -1 gives 4 (never).
-    # The circle test would reject the extra pairs anyway, so the formed pairs are compared.
-    writes = engine_writes((2, 1, 10, 31), (0, 4, 7, 31),
-                           (4, 6, 9, 31), (4, 7, 10, 31), (4, 8, 11, 31))
-    formed = {variant: {(inner, outer) for _, inner, outer in run_engine(variant, PARAMS[variant], 0, writes).pairs}
-              for variant in "AB"}
-    assert formed["A"] == {(4, 8)}
-    assert formed["B"] == {(4, 7), (4, 8)}
-
-
-def test_window_edge():
-    # inner cells at a = -6 and -7, outer cells at b = 6 to 9, whatever the circle test says
-    writes = engine_writes((2, 1, 10, 31), (0, 2, 4, 31), (0, 3, 3, 31),
-                           (4, 6, 16, 31), (4, 7, 17, 31), (4, 8, 18, 31), (4, 9, 19, 31))
-    formed = {variant: {(inner, outer) for _, inner, outer in run_engine(variant, PARAMS[variant], 0, writes).pairs}
-              for variant in "AB"}
-    assert formed["A"] == {(2, 6)}
-    assert formed["B"] == {(2, 6), (2, 7), (2, 8), (3, 6), (3, 7), (3, 8)}
-
-
-# Bins and the middle list
-
-def test_third_hit_in_a_cell_overflows():
-    writes = engine_writes((2, 1, 10, 31), (0, 20, 10, 31), (0, 21, 10, 31), (0, 22, 10, 31),
-                           (4, 30, 10, 31))
-    result = run_engine("A", A, 0, writes)
-    assert [(c.inner, c.outer) for c in result.candidates] == [(20, 30), (21, 30)]
-    assert result.count("bin_overflow") == 1
-
-
-def test_middle_list_keeps_write_order():
-    writes = engine_writes((2, 1, 20, 31), (2, 2, 5, 31),
-                           (0, 10, 20, 31), (4, 11, 20, 31), (0, 12, 5, 31), (4, 13, 5, 31))
-    result = run_engine("A", A, 0, writes)
-    assert [(c.middle, c.inner, c.outer, c.queue_cycle) for c in result.candidates] == \
-        [(1, 10, 11, 3), (2, 12, 13, 4)]
-
-
-def test_middle_list_cap():
-    writes = engine_writes(*[(2, 1 + n, n, 0) for n in range(17)], (0, 40, 16, 31), (4, 41, 16, 31))
-    result = run_engine("A", A, 0, writes)
-    # the seventeenth middle hit (id 17, cell 16) is dropped, so its pair never forms
-    assert result.count("middle_overflow") == 1
-    assert all(c.middle != 17 for c in result.candidates)
-
-
-# Line units
-#
-# Middle hit 1 in cell 10 with two inner hits and the given outer cells, all d = 31, so every
-# pair passes, and middle hit 90 in cell 25 with one pair. Candidates enter the queue from
-# cycle 3, one per cycle, the one of middle hit 90 last. The windows of middle hit 1 hold the
-# layer 3 slots given, so n_c is their number, while the window of middle hit 90 starts at
-# cell 17 and is empty (n_c = 1).
-
-def busy_writes(stereo_cells, outer_cells=(9, 10, 11)):
-    hits = [(2, 1, 10, 31), (2, 90, 25, 31), (0, 2, 10, 31), (0, 3, 10, 31), (0, 91, 25, 31), (4, 92, 25, 31)]
-    hits += [(4, 4 + cell, cell, 31) for cell in outer_cells]
-    for cell in stereo_cells:
-        hits += [(3, 100 + 2 * cell, cell, 16), (3, 101 + 2 * cell, cell, 16)]
-    return engine_writes(*hits)
-
-
-@pytest.mark.parametrize("variant, cells, outer_cells, started, overflow", [
-    # n_c = 20, two units start at 4 and 5. At 24 the third would end at 43, so it is dropped,
-    # and the same unit drops the next three and starts the short last one.
-    ("A", range(5, 15), (9, 10, 11), [4, 5, None, None, None, None, 24], 4),
-    # n_c = 18: the third starts at 22 and ends exactly at 39, the fourth would end at 40
-    ("A", range(5, 14), (9, 10, 11), [4, 5, 22, None, None, None, 23], 3),
-    # eleven candidates, n_c = 26: four units start at 4 to 7, six cannot finish
-    ("B", range(4, 17), (8, 9, 10, 11, 12), [4, 5, 6, 7] + [None] * 6 + [30], 6),
+@pytest.mark.parametrize("variant, counts, candidates, started", [
+    ("A", (1, 1, 11, 10, 57, 7), 138, 71),
+    ("B", (1, 1, 1, 63, 0, 64), 191, 128),
 ])
-def test_line_unit_schedule(variant, cells, outer_cells, started, overflow):
-    result = run_engine(variant, PARAMS[variant], 0, busy_writes(cells, outer_cells))
-    assert [c.middle for c in result.candidates] == [1] * (len(started) - 1) + [90]
-    assert [c.queue_cycle for c in result.candidates] == list(range(3, 3 + len(started)))
-    assert [c.started for c in result.candidates] == started
-    assert [c.cycles for c in result.candidates] == [2 * len(cells)] * (len(started) - 1) + [1]
-    assert result.count("line_overflow") == overflow
+def test_crowded_engine_counts(variant, counts, candidates, started):
+    result = run_engine(variant, PARAMS[variant], 0, crowd_writes())
+    assert tuple(result.counts) == counts
+    assert result.stats["candidates"] == candidates
+    assert len(result.candidates) == 128
+    assert sum(c.started is not None for c in result.candidates) == started
+    assert [seed.queue_index for seed in result.seeds] == list(range(64))
+    assert result.dropped == {17, 32}
 
 
-# Line match: keep-four rule and best-match tie
-#
-# All axial d = 0 in cells 10, so R = K = 0 for indices 0 and 1 alike, and Q1 = Q2 = Q3 = 672.
-# Layer 3 hit id 50, cell 10 d 1: x2 = 673, then 671.
-# Layer 1: id 60 cell 10 d 5 (677, 667), id 61 cell 10 d 10 (682, 662), id 62 cell 11 d 30 (766, 706).
-# Layer 5: id 70 cell 10 d 19 (691, 653).
-# For x2 = 673 the layer 1 solutions are E12 = 6, -4, 11, -9 and a fifth, 35, that is cut, and
-# the layer 5 ones E23 = 20 and -18. The best S = |M| + 32|E23| is E12 = 11 with E23 = -18,
-# M = -507, S = 1083. The cut solution would give M = -3, S = 579.
-# For x2 = 671 the best is E12 = -11 with E23 = 18, M = 507, the same S, which loses the tie.
-# Each of the four (side, combination) listings cuts one layer 1 solution.
-
-def keep_writes():
-    return engine_writes((2, 1, 10, 0), (0, 2, 10, 0), (4, 3, 10, 0), (3, 50, 10, 1),
-                         (1, 60, 10, 5), (1, 61, 10, 10), (1, 62, 11, 30), (5, 70, 10, 19))
+def test_crowded_engine_first_candidates():
+    # plus step of middle hit 1: inner 21 minus (671), then 20 (672), then 21 plus (673), each
+    # with outer 30 and 31; the minus step of middle hit 1 starts on lane 1 in cycle 1
+    result = run_engine("A", A, 0, crowd_writes())
+    first = [(c.middle, c.inner, c.outer, c.signs, c.r, c.k, c.queue_cycle) for c in result.candidates[:4]]
+    assert first == [(1, 21, 30, 4, -3, 1, 3), (1, 21, 31, 4, -3, 1, 4), (1, 21, 30, 6, 1, 1, 4),
+                     (1, 20, 30, 0, -2, 0, 5)]
 
 
-@pytest.mark.parametrize("variant, engine", [("A", 0), ("B", 2)])
-def test_keep_four_and_match_tie(variant, engine):
-    result = run_engine(variant, PARAMS[variant], engine, keep_writes())
-    assert len(result.seeds) == 1
-    seed = result.seeds[0]
-    assert tuple(seed.ids) == (2, 1, 3, 61, 50, 70)
-    assert (seed.w2, seed.e23, seed.m, seed.score) == (1, -18, -507, 1083)
-    # cost = 1083 >> 4 = 67, bucket 8, quality 16, z0 bin -9
-    assert (seed.cost, seed.bucket) == (67, 8)
-    assert seed.word == (2 << 40) | (1 << 32) | (3 << 24) | (0x37 << 7) | (engine << 5) | 16
-    assert result.count("linesol_overflow") == 4
-
-
-# Ranker, through the engine
-#
-# Same axial layout with R = K = 0 and stereo hits id 40 (layer 1, cell 10 d 3: 675, 669),
-# id 41 (layer 3, cell 10 d 1: 673, 671), id 42 (layer 5, cell 10 d 2: 674, 670).
-# With x2 = 673: E12 = 4 or -2, E23 = 3 or -1, best M = 21 * 4 - 41 = 43, S = 75.
-# With x2 = 671 the best is M = -43, S = 75, which loses the tie. So w2 = 1, E23 = -1, cost 4.
-
-def rank_writes(middles, inner_distances=(0, 0)):
-    hits = [(2, 1 + n, 10, 0) for n in range(middles)]
-    hits += [(0, 20, 10, inner_distances[0]), (0, 21, 10, inner_distances[1]),
-             (4, 30, 10, 0), (4, 31, 10, 0), (1, 40, 10, 3), (3, 41, 10, 1), (5, 42, 10, 2)]
-    return engine_writes(*hits)
-
-
-@pytest.mark.parametrize("variant", ["A", "B"])
-def test_ranker_conflicts_and_limit(variant):
-    # five middle hits with four pairs each give 20 seeds that all share the stereo hits.
-    # Seed 7 (middle 2, inner 21, outer 31) shares only the three stereo hits with seed 0.
-    result = run_engine(variant, PARAMS[variant], 3, rank_writes(5))
-    assert len(result.seeds) == 20
-    assert all((seed.score, seed.cost, seed.bucket) == (75, 4, 0) for seed in result.seeds)
-    assert [tuple(seed.ids) for seed in result.accepted] == [(20, 1, 30, 40, 41, 42)]
-    assert result.accepted[0].word == (20 << 40) | (1 << 32) | (30 << 24) | (0x3F << 7) | (3 << 5) | 1
-    assert result.count("rank_overflow") == 4
-
-
-def test_ranker_takes_lower_bucket_first():
-    # Inner id 20 has d = 5: R = 5, K = -5, Q = (675, 673, 670), exact match with S = 0,
-    # cost = 8 * 5 >> 2 = 10, bucket 1. Inner id 21 (queue index 2) has cost 4, bucket 0.
-    # The other seeds share the middle hit with it and are rejected.
-    result = run_engine("A", A, 0, rank_writes(1, inner_distances=(5, 0)))
-    costs = {(seed.ids[0], seed.ids[2]): (seed.cost, seed.bucket) for seed in result.seeds}
-    assert costs[(20, 30)] == (10, 1)
-    assert costs[(21, 30)] == (4, 0)
-    assert [(seed.ids[0], seed.ids[2]) for seed in result.accepted] == [(21, 30)]
-
-
-# Ranker rule on its own
-
-def made_seed(ids, bucket, queue_index):
-    return Seed(bucket=bucket, cost=8 * bucket, ids=tuple(ids), word=queue_index, queue_index=queue_index,
-                m=0, w2=0, e23=0, r=0, engine=0)
-
-
-def test_ranker_one_stereo_conflict():
-    seeds = [
-        made_seed((1, 2, 3, 10, 11, 12), 0, 0),
-        made_seed((4, 5, 6, 10, 21, 22), 0, 1),    # one stereo hit used: accepted without it
-        made_seed((7, 8, 9, 11, 12, 23), 0, 2),    # two used: rejected
-        made_seed((1, 30, 31, 40, 41, 42), 0, 3),  # axial hit used: rejected
-        made_seed((50, 51, 52, 21, 60, 61), 0, 4),  # 21 was kept by seed 1: accepted without it
-    ]
-    accepted, rejected, cut = rank(A, seeds)
-    assert [tuple(seed.ids) for seed in accepted] == [
-        (1, 2, 3, 10, 11, 12), (4, 5, 6, None, 21, 22), (50, 51, 52, None, 60, 61)]
-    assert sorted(seed.queue_index for seed in rejected) == [2, 3]
-    assert cut == []
-
-
-def test_ranker_order_and_limit():
-    seeds = [made_seed((3 * n, 3 * n + 1, 3 * n + 2, 100 + n, 150 + n, 200 + n), 1 if n < 3 else 0, n)
-             for n in range(18)]
-    accepted, rejected, cut = rank(A, seeds)
-    # bucket 0 first (queue indices 3 to 17), then bucket 1, and 16 examined
-    assert [seed.queue_index for seed in accepted] == list(range(3, 18)) + [0]
-    assert sorted(seed.queue_index for seed in cut) == [1, 2]
-
-
-# Candidate queue
-#
-# Nine middle hits in cell 10, inner hits in cells 10 and 11 (two each, lanes of a = 0 and 1),
-# two outer hits in cell 10, all d = 31. Every middle hit has four pairs in each of two lanes,
-# so 36 cycles give 72 candidates, two per cycle.
-
-@pytest.mark.parametrize("variant, queued, last_cycle", [("A", 64, 34), ("B", 64, 34)])
-def test_candidate_queue_limit(variant, queued, last_cycle):
-    hits = [(2, 1 + n, 10, 31) for n in range(9)]
-    hits += [(0, 20, 10, 31), (0, 21, 10, 31), (0, 22, 11, 31), (0, 23, 11, 31), (4, 30, 10, 31), (4, 31, 10, 31)]
-    result = run_engine(variant, PARAMS[variant], 0, engine_writes(*hits))
-    assert result.count("pair_overflow") == 0
-    assert result.stats["pairs_tested"] == 72
-    assert len(result.candidates) == queued
-    assert result.candidates[-1].queue_cycle == last_cycle
-    assert result.count("queue_overflow") == 72 - queued
-
-
-# Counter saturation
-#
-# 36 candidates with R = K = 0 (nine middle hits, two inner and two outer hits in cell 10) and
-# one layer 3 hit (cell 10 d 1). Layer 1 has eight solutions for either x2: cell 9 plus side
-# (d 30, two slots), cell 10 both sides (d 5 and 10), cell 11 minus side (d 30, two slots).
-# Each of the four listings per candidate cuts four, 576 in all, and the 8-bit count stops at 255.
-
-@pytest.mark.parametrize("variant", ["A", "B"])
-def test_line_solution_count_saturates(variant):
-    hits = [(2, 1 + n, 10, 0) for n in range(9)]
-    hits += [(0, 20, 10, 0), (0, 21, 10, 0), (4, 30, 10, 0), (4, 31, 10, 0), (3, 40, 10, 1)]
-    hits += [(1, 50, 9, 30), (1, 51, 9, 30), (1, 52, 10, 5), (1, 53, 10, 10), (1, 54, 11, 30), (1, 55, 11, 30)]
-    result = run_engine(variant, PARAMS[variant], 0, engine_writes(*hits))
-    assert len(result.candidates) == 36
-    assert all(c.solutions_cut == 16 for c in result.candidates)
-    assert result.count("linesol_overflow") == 255
-
-
-# Bucket and quality limits
-#
-# Inner d = 28 gives R = 28, K = -28 (indices 0 and 1 alike) and Q = (693, 679, 665) in A.
-# Layer 3 cell 10 d 7 (679, 665), layer 1 cell 11 d 1 (737, 735), layer 5 cell 10 d 21 (693, 651).
-# Only x2 = 665 has layer 1 solutions (E12 = 30, 28). The matches are E12 = 30 or 28 with
-# E23 = -28, M = -518 (S = 1414) and M = -560 (S = 1456).
-# cost = (8 * 28 >> 2) + (1414 >> 4) = 144, so bucket min(15, 18) and quality min(31, 36).
-
-def test_bucket_and_quality_limits():
-    writes = engine_writes((2, 1, 10, 0), (0, 2, 10, 28), (4, 3, 10, 0),
-                           (3, 40, 10, 7), (1, 50, 11, 1), (5, 60, 10, 21))
-    result = run_engine("A", A, 3, writes)
-    assert [(seed.w2, seed.e23, seed.m, seed.score, seed.cost, seed.bucket) for seed in result.seeds] == \
-        [(-14, -28, -518, 1414, 144, 15)]
-    assert result.seeds[0].word == (2 << 40) | (1 << 32) | (3 << 24) | (0xFC << 13) | (0x32 << 7) | (3 << 5) | 31
+def test_counts_saturate():
+    # 17 middle hits over the list limit give 17, 272 give 255; the counter field is 8 bits
+    hits = [(2, n, n % 32, 0) for n in range(16 + 272)]
+    result = run_engine("A", A, 0, engine_writes(*[(layer, n, rho, d) for layer, n, rho, d in hits]))
+    assert result.count("middle_overflow") == 255
+    assert result.stats["counts"][1] == 272
