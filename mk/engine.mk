@@ -1,47 +1,57 @@
-# Seeding engine: Verilator test on the engine vector cases, out-of-context place and route
+# Seeding engine: Verilator testbench on the engine vector cases, the vector writer,
+# out-of-context place and route
 
 ENGINE_BUILD  := $(BUILD)/engine
 ENGINE_CASES  ?= tests/cases
 ENGINE_TABLES ?= rtl/tables/drift_layer
-ENGINE_RTL    := rtl/common/seeder_pkg.sv rtl/engine/engine_ram.sv rtl/engine/engine_drift_table.sv \
-  rtl/engine/engine_pairs.sv rtl/engine/engine_circle.sv rtl/engine/engine_line.sv \
-  rtl/engine/engine_rank.sv rtl/engine/seeding_engine.sv
-ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
+ENGINE_PKG    := rtl/common/seeder_pkg.sv $(sort $(wildcard rtl/engine/*_pkg.sv))
+ENGINE_RTL    := $(ENGINE_PKG) $(filter-out $(ENGINE_PKG),$(sort $(wildcard rtl/engine/*.sv)))
+ENGINE_TB     := tests/engine/tb_engine.sv tests/engine/tb_engine.cpp
+ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 1 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
   --top-module tb_engine
 
-.PHONY: engine-test engine-vectors engine-ooc engine-ooc-A engine-ooc-B
+.PHONY: engine-test engine-selftest engine-vectors engine-ooc engine-ooc-A engine-ooc-B
 
-# one model per variant and engine number, because the engine number is in the seed word
-$(ENGINE_BUILD)/tb_%/Vtb_engine: tests/engine/tb_engine.sv tests/engine/tb_engine.cpp $(ENGINE_RTL)
+# One model per variant and engine number, because the engine number is in the seed word.
+# The engine's modules are taken from rtl/engine by name, so files that it no longer uses
+# do not have to compile.
+$(ENGINE_BUILD)/tb_%/Vtb_engine: $(ENGINE_TB) $(ENGINE_RTL)
 	mkdir -p $(@D)
+	for layer in 0 1 2 3 4 5; do \
+	  [ -f $(ENGINE_TABLES)$$layer.mem ] || { echo "FAIL drift table $(ENGINE_TABLES)$$layer.mem missing"; exit 1; }; \
+	done
 	$(ENGINE_VERILATOR) -Mdir $(@D) \
 	  -GVARIANT=$(if $(findstring B,$*),1,0) -GENGINE=$(subst A,,$(subst B,,$*)) \
 	  -GTABLE_PATH='"$(ENGINE_TABLES)"' \
-	  -CFLAGS "-DTB_VARIANT=$(if $(findstring B,$*),1,0) -DTB_ENGINE=$(subst A,,$(subst B,,$*))" \
-	  $(ENGINE_RTL) tests/engine/tb_engine.sv tests/engine/tb_engine.cpp \
+	  $(ENGINE_PKG) -y rtl/engine +libext+.sv tests/engine/tb_engine.sv tests/engine/tb_engine.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 ENGINE_MODELS := $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_BUILD)/tb_$(v)$(e)/Vtb_engine))
 
 engine-test: $(ENGINE_MODELS)
+	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_BUILD)
+
+# The same testbench around a stand-in that plays the vector files back: every case must
+# pass, and the self-test's bad files and faulty stand-ins must fail
+ENGINE_STANDIN_BUILD := $(BUILD)/engine-standin
+
+$(ENGINE_STANDIN_BUILD)/tb_%/Vtb_engine: $(ENGINE_TB) tests/engine/seeding_engine_standin.sv rtl/common/seeder_pkg.sv
+	mkdir -p $(@D)
+	$(ENGINE_VERILATOR) -Mdir $(@D) \
+	  -GVARIANT=$(if $(findstring B,$*),1,0) -GENGINE=$(subst A,,$(subst B,,$*)) \
+	  rtl/common/seeder_pkg.sv tests/engine/seeding_engine_standin.sv tests/engine/tb_engine.sv \
+	  tests/engine/tb_engine.cpp > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+
+engine-selftest: $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_STANDIN_BUILD)/tb_$(v)$(e)/Vtb_engine))
 	status=0; \
-	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_BUILD) || status=1; \
-	case_file=$$(ls $(ENGINE_CASES)/engine_A_*/engine0.txt 2>/dev/null | head -n 1); \
-	if [ -z "$$case_file" ]; then echo "FAIL no variant A engine case for the checker self-test"; status=1; \
-	else tests/engine/selftest.sh $(ENGINE_BUILD)/tb_A0/Vtb_engine $$case_file $(ENGINE_BUILD)/selftest || status=1; fi; \
+	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_STANDIN_BUILD) $(ENGINE_STANDIN_BUILD)/playback || status=1; \
+	tests/engine/selftest.sh $(ENGINE_STANDIN_BUILD) $(ENGINE_CASES) $(ENGINE_STANDIN_BUILD)/selftest || status=1; \
 	exit $$status
 
-# Vectors and counts alone, with the result time left to engine-test. It has a
-# build folder of its own because CI runs it beside engine-test, a listed miss
-# that would otherwise hide a new mismatch.
-ENGINE_VECTOR_BUILD := $(BUILD)/engine-vectors
-
+# rewrites the committed engine cases; model-vectors checks that they are up to date
 engine-vectors:
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ENGINE_VECTOR_BUILD) \
-	  $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_VECTOR_BUILD)/tb_$(v)$(e)/Vtb_engine))
-	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_TABLES) $(ENGINE_VECTOR_BUILD) \
-	  > $(ENGINE_VECTOR_BUILD)/cases.log 2>&1 || true
-	$(PYTHON) tests/engine/check_vectors.py $(ENGINE_VECTOR_BUILD)/cases.log $(ENGINE_CASES)
+	rm -rf $(ENGINE_CASES)/engine_A_* $(ENGINE_CASES)/engine_B_*
+	$(PYTHON) -m seeder.vectors --out $(ENGINE_CASES)
 
 # out of context, both variants side by side
 engine-ooc:
@@ -63,5 +73,5 @@ engine-rank-ooc:
 	tests/engine/ooc_part.sh A engine_rank $(ENGINE_BUILD)/ooc_rank_A
 	$(PYTHON) tests/engine/ooc_summary.py $(ENGINE_BUILD)/ooc_rank_A
 
-CI_TARGETS   += engine-test engine-vectors
+CI_TARGETS   += engine-test engine-selftest
 FULL_TARGETS += engine-ooc

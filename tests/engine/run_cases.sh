@@ -1,16 +1,10 @@
 #!/bin/bash
-# Runs every engine vector case under a case folder and fails on any missing piece
+# Runs every engine vector case through the built testbenches; with a playback folder the
+# testbenches hold the stand-in engine, which is given each file's playback memory
 set -u
 cases=$1
-tables=$2
-build=$3
-
-for layer in 0 1 2 3 4 5; do
-  if [ ! -f "${tables}${layer}.mem" ]; then
-    echo "FAIL drift table ${tables}${layer}.mem missing"
-    exit 1
-  fi
-done
+build=$2
+playback=${3:-}
 
 shopt -s nullglob
 folders=("$cases"/engine_A_* "$cases"/engine_B_*)
@@ -20,21 +14,33 @@ if [ ${#folders[@]} -eq 0 ]; then
 fi
 
 failed=0
+files=0
 for folder in "${folders[@]}"; do
   name=$(basename "$folder")
   variant=${name:7:1}
   for engine in 0 1 2 3; do
     file=$folder/engine$engine.txt
+    files=$((files + 1))
     if [ ! -f "$file" ]; then
       echo "FAIL $file missing"
       failed=$((failed + 1))
       continue
     fi
-    if ! "$build/tb_$variant$engine/Vtb_engine" "$file"; then
+    extra=()
+    if [ -n "$playback" ]; then
+      mkdir -p "$playback"
+      memory=$playback/${name}_engine$engine.mem
+      if ! tests/engine/playback.py "$file" "$memory"; then
+        failed=$((failed + 1))
+        continue
+      fi
+      extra=(+playback="$memory")
+    fi
+    if ! "$build/tb_$variant$engine/Vtb_engine" "$file" "${extra[@]}"; then
       failed=$((failed + 1))
     fi
   done
 done
 
-echo "engine cases: ${#folders[@]} folders, $failed files failed"
+echo "engine cases: ${#folders[@]} folders, $files files, $failed failed"
 [ $failed -eq 0 ]
