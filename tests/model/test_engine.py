@@ -352,8 +352,8 @@ def test_coincidence_order(layer1, layer3, layer5, expected):
 
 
 # Exact bounds. R = K = 0, so Q1 = Q2 = Q3 = x2; the only layer 3 solution is in bin b2 (j = 0).
-# x2 = 1632 (cell 25, d 0) sits at the start of bin 102 and reaches E up to +46 (E12) and +46 (E23)
-# through the bins; x2 = 1647 (d 15) sits at its end and reaches the negative bounds.
+# x2 = 1632 (cell 25, d 0) sits at the start of bin 102, where the bins reach E12 from -32 to 62
+# and E23 from -16 to 46; x2 = 1647 (d 15) sits at its end and reaches the negative bounds.
 
 @pytest.mark.parametrize("x2, x1, x2s, x3, e12, e23, passes", [
     (1632, 1664, 1632, 1640, 32, 8, True),        # M = 1000
@@ -502,8 +502,7 @@ def test_crowded_engine_first_candidates():
 
 
 def test_counts_saturate():
-    # 17 middle hits over the list limit give 17, 272 give 255; the counter field is 8 bits
-    hits = [(2, n, n % 32, 0) for n in range(16 + 272)]
-    result = run_engine("A", A, 0, engine_writes(*[(layer, n, rho, d) for layer, n, rho, d in hits]))
+    # 272 middle hits over the list limit, and the 8-bit count stops at 255
+    result = run_engine("A", A, 0, engine_writes(*[(2, n, n % 32, 0) for n in range(16 + 272)]))
     assert result.count("middle_overflow") == 255
     assert result.stats["counts"][1] == 272
