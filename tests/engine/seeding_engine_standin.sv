@@ -25,7 +25,7 @@ module seeding_engine import seeder_pkg::*; #(
   // playback: per event a header {hash 32, writes 16, space 2, count 7, counts 48}, then 64 seeds
   logic [127:0] playback [EVENTS * ENTRY];
   string path;
-  int    latency, skip, clobber, file;
+  int    latency, skip, clobber, wobble, file;
 
   // playback memory from tests/engine/playback.py, and the faults the self-test asks for
   initial begin
@@ -39,6 +39,7 @@ module seeding_engine import seeder_pkg::*; #(
     if (!$value$plusargs("standin_latency=%d", latency)) latency = 45;
     if (!$value$plusargs("standin_skip=%d", skip))       skip = -1;
     if (!$value$plusargs("standin_clobber=%d", clobber)) clobber = 0;
+    if (!$value$plusargs("standin_wobble=%d", wobble))   wobble = 0;
   end
 
   // write count and hash per bin space, in cycle and layer order
@@ -71,7 +72,7 @@ module seeding_engine import seeder_pkg::*; #(
   int     due_event [4];
   int     head, tail;
   engine_seed_t store [2][STORE_MAX];
-  longint clobber_at;
+  longint clobber_at, wobble_at;
 
   always_ff @(posedge clk) begin
     logic [127:0] header;
@@ -84,6 +85,7 @@ module seeding_engine import seeder_pkg::*; #(
       result_valid <= 1'b0;
       result_half  <= 1'b1;
       clobber_at   <= -1;
+      wobble_at    <= -1;
     end else begin
       cycle        <= cycle + 1;
       result_valid <= 1'b0;
@@ -116,11 +118,14 @@ module seeding_engine import seeder_pkg::*; #(
             result_bucket[n]       <= playback[event_index * ENTRY + 1 + n][99:96];
           end
           if (clobber > 0) clobber_at <= cycle + 1 + longint'(clobber);
+          if (wobble > 0)  wobble_at  <= cycle + 1 + longint'(wobble);
         end
       end
 
       if (cycle == clobber_at)
         store[result_half][0].word[0] <= !store[result_half][0].word[0];
+      if (cycle == wobble_at)
+        result_counts.store_overflow[0] <= !result_counts.store_overflow[0];
     end
   end
 
