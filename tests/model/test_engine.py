@@ -411,6 +411,40 @@ def test_one_track(variant):
     assert tuple(result.counts) == (0,) * 6
 
 
+# Two seeds with R of +-10 through the engine
+#
+# Middle hit cell 10 d 5, inner and outer hits at 672: the plus step (x2 = 677) gives R = -10 and
+# the minus step (x2 = 667) R = 10, K = 0 in both. Stereo hits in cell 10: layer 1 d 4 (676, 668),
+# layer 3 d 2 (674, 670), layer 5 d 6 (678, 666).
+# A, Q = 677 + (-850 >>> 8) = 673 (bins 42): j = 0 gives 676, 674, 678, E12 = 4, E23 = 6, M = 330,
+# S = 522, w2 = 1, cost = 20 + 32 = 52. Q = 670 (bins 41): 668, 670, 666, E12 = -2, E23 = -4,
+# M = -206, S = 334, w2 = 0, cost = 20 + 20 = 40.
+# B, Q = (673, 676, 671): j = 0 gives 676, 674, 666, E12 = 1, E23 = -7, M = -266, S = 490, w2 = -2,
+# cost = 2 + 30 = 32. Q = (670, 667, 672): 668, 670, 678, E12 = 1, E23 = 9, M = 390, S = 678, w2 = 3,
+# cost = 2 + 42 = 44.
+
+RESIDUAL_SEEDS = {
+    # signs, m, w2, e23, cost, bucket, word fields (slope bin, z0 bin, quality)
+    "A": [(0, 330, 1, 6, 52, 6, (0x00, 0x03, 13)), (2, -206, 0, -4, 40, 5, (0x00, 0x3E, 10))],
+    "B": [(0, -266, -2, -7, 32, 4, (0xFF, 0x3C, 8)), (2, 390, 3, 9, 44, 5, (0x00, 0x04, 11))],
+}
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_two_seeds_with_residual(variant):
+    writes = engine_writes((0, 17, 10, 0), (2, 42, 10, 5), (4, 99, 10, 0),
+                           (1, 120, 10, 4), (3, 130, 10, 2), (5, 140, 10, 6))
+    result = run_engine(variant, PARAMS[variant], 2, writes)
+    assert [(c.signs, c.r, c.k, c.queue_cycle) for c in result.candidates] == [(0, -10, 0, 3), (2, 10, 0, 4)]
+    expected = RESIDUAL_SEEDS[variant]
+    assert [(seed.signs, seed.m, seed.w2, seed.e23, seed.cost, seed.bucket) for seed in result.seeds] == \
+        [fields[:6] for fields in expected]
+    for seed, (signs, *_, (slope, z0, quality)) in zip(result.seeds, expected):
+        assert seed.ids == (17, 42, 99, 120, 130, 140)
+        assert seed.word == ((17 << 40) | (42 << 32) | (99 << 24) | (signs << 21) | (slope << 13) | (z0 << 7)
+                             | (2 << 5) | quality)
+
+
 # Seed cost, bucket and word
 
 @pytest.mark.parametrize("variant, r, score, cost, bucket", [
