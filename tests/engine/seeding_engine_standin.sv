@@ -25,7 +25,7 @@ module seeding_engine import seeder_pkg::*; #(
   // playback: per event a header {hash 32, writes 16, space 2, count 7, counts 48}, then 64 seeds
   logic [127:0] playback [EVENTS * ENTRY];
   string path;
-  int    latency, skip, clobber, wobble, file;
+  int    latency, skip, clobber, wobble, same_half, file;
 
   // playback memory from tests/engine/playback.py, and the faults the self-test asks for
   initial begin
@@ -40,6 +40,7 @@ module seeding_engine import seeder_pkg::*; #(
     if (!$value$plusargs("standin_skip=%d", skip))       skip = -1;
     if (!$value$plusargs("standin_clobber=%d", clobber)) clobber = 0;
     if (!$value$plusargs("standin_wobble=%d", wobble))   wobble = 0;
+    same_half = $test$plusargs("standin_same_half");
   end
 
   // write count and hash per bin space, in cycle and layer order
@@ -112,9 +113,9 @@ module seeding_engine import seeder_pkg::*; #(
           result_valid  <= 1'b1;
           result_count  <= header[54:48];
           result_counts <= header[47:0];
-          result_half   <= !result_half;
+          result_half   <= same_half ? 1'b0 : !result_half;
           for (int n = 0; n < STORE_MAX; n++) begin
-            store[!result_half][n] <= playback[event_index * ENTRY + 1 + n][99:0];
+            store[same_half ? 1'b0 : !result_half][n] <= playback[event_index * ENTRY + 1 + n][99:0];
             result_bucket[n]       <= playback[event_index * ENTRY + 1 + n][99:96];
           end
           if (clobber > 0) clobber_at <= cycle + 1 + longint'(clobber);

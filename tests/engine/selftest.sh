@@ -46,6 +46,7 @@ expect result_at_limit pass "latest result at test cycle 49" "$good" "$out/good.
 # results from a faulty engine
 expect late_result fail "late (limit 49" "$good" "$out/good.mem" +standin_latency=50
 expect missing_result fail "8 events, 7 results" "$good" "$out/good.mem" +standin_skip=1
+expect same_half fail "result_half 0 again" "$good" "$out/good.mem" +standin_same_half
 expect result_changes fail "result outputs changed" "$good" "$out/good.mem" +standin_wobble=30
 expect seed_changes fail "seed 0 (queue index 0) read" "$good" "$out/good.mem" +standin_clobber=20
 mutate engine_word SEED 'last = substr($10, 12, 1); $10 = substr($10, 1, 11) (last == "0" ? "1" : "0")'

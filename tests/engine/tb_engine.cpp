@@ -311,6 +311,7 @@ int main(int argc, char** argv) {
           miss("event " + std::to_string(k) + ": result_valid at test cycle " + std::to_string(at) +
                (at < 0 ? ", before its test phase" : ", late (limit 49, 10 cycles after test cycle 39)"));
         }
+        int previous_half = holding ? held.half : -1;
         held.count = top->result_count;
         held.half = top->result_half;
         held.counts = top->result_counts;
@@ -322,14 +323,14 @@ int main(int argc, char** argv) {
 
         std::string why;
         readable = std::min(held.count, int(e.seeds.size()));
-        if (held.count != int(e.seeds.size())) {
+        if (held.half == previous_half)
+          why = "result_half " + std::to_string(held.half) + " again, the halves take alternate events";
+        else if (held.count != int(e.seeds.size()))
           why = "result_count " + std::to_string(held.count) + " expected " + std::to_string(e.seeds.size());
-        } else {
-          for (int n = 0; n < held.count && why.empty(); n++)
-            if (held.bucket[n] != e.seeds[n].bucket)
-              why = "result_bucket[" + std::to_string(n) + "] " + std::to_string(held.bucket[n]) + " expected " +
-                    std::to_string(e.seeds[n].bucket);
-        }
+        for (int n = 0; n < readable && why.empty(); n++)
+          if (held.bucket[n] != e.seeds[n].bucket)
+            why = "result_bucket[" + std::to_string(n) + "] " + std::to_string(held.bucket[n]) + " expected " +
+                  std::to_string(e.seeds[n].bucket);
         for (int i = 0; i < 6 && why.empty(); i++) {
           long got = long(held.counts >> (40 - 8 * i) & 0xff);
           if (got != e.counts[i])
