@@ -93,11 +93,16 @@ module seeding_engine import seeder_pkg::*; #(
     assign line_start = start_delay[STEP_EXTRA-1];
   end
 
+  // A stage may read its space in its start cycle, so the new space passes straight through
+  // in that cycle.
+  logic [1:0] step_space_held, line_space_held;
+
+  assign step_space = test_start ? test_space : step_space_held;
+  assign line_space = line_start ? step_space : line_space_held;
+
   always_ff @(posedge clk) begin
-    if (test_start)
-      step_space <= test_space;
-    if (line_start)
-      line_space <= test_start ? test_space : step_space;
+    step_space_held <= step_space;
+    line_space_held <= line_space;
   end
 
   // ---------------------------------------------------------------------------
@@ -215,7 +220,7 @@ module seeding_engine import seeder_pkg::*; #(
   engine_ram #(.WIDTH(18), .DEPTH(64), .SYNC(0)) middle_ram (
     .clk, .write_enable(middle_write), .write_addr({space_d, middle_entry_d}),
     .write_data({id_d[2], cell_d[2][4:0], drift_d[2]}),
-    .read_addr({test_start ? test_space : step_space, middle_addr}), .read_data(middle_word));
+    .read_addr({step_space, middle_addr}), .read_data(middle_word));
 
   // ---------------------------------------------------------------------------
   // step stage
@@ -270,7 +275,7 @@ module seeding_engine import seeder_pkg::*; #(
     if (steps_done)
       unfinished_held <= steps_unfinished;
     if (line_start)
-      count_bins <= test_start ? test_space : step_space;
+      count_bins <= step_space;
     if (lines_done)
       held_counts <= '{bin_overflow[count_bins], middle_overflow[count_bins],
                        steps_done ? steps_unfinished : unfinished_held, queue_overflow, line_overflow};
@@ -296,5 +301,26 @@ module seeding_engine import seeder_pkg::*; #(
   assign result_counts = '{bin_overflow: held_counts[0], middle_overflow: held_counts[1],
                            pair_overflow: held_counts[2], queue_overflow: held_counts[3],
                            line_overflow: held_counts[4], store_overflow: store_overflow};
+
+`ifdef ENGINE_TRACE
+  // candidate and seed streams for debugging against the model's vectors
+  int trace_cycle;
+  always_ff @(posedge clk) begin
+    trace_cycle <= test_start ? 0 : trace_cycle + 1;
+    for (int lane = 0; lane < P; lane++)
+      if (cand_valid[lane])
+        $display("TRACE CAND %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", trace_cycle, lane, cand[lane].middle_id,
+                 cand[lane].middle_rho, cand[lane].middle_d, cand[lane].inner_id, cand[lane].outer_id,
+                 cand[lane].signs, cand[lane].r, cand[lane].k);
+    for (int unit = 0; unit < L; unit++)
+      if (seed_valid[unit])
+        $display("TRACE SEED %0d %0d %0d %0d %0d %0d %0d %0d %0d %012x", trace_cycle, unit, seed[unit].bucket,
+                 seed[unit].ids[0], seed[unit].ids[1], seed[unit].ids[2], seed[unit].ids[3], seed[unit].ids[4],
+                 seed[unit].ids[5], seed[unit].word);
+    if (steps_done) $display("TRACE STEPS_DONE %0d %0d", trace_cycle, steps_unfinished);
+    if (lines_done) $display("TRACE LINES_DONE %0d %0d %0d", trace_cycle, queue_overflow, line_overflow);
+    if (test_start) $display("TRACE START");
+  end
+`endif
 
 endmodule
