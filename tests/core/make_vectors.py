@@ -10,8 +10,8 @@ from seeder import scenarios
 from seeder.board import process_event
 from seeder.engine import Seed
 from seeder.merger import merge
-from seeder.params import (CELLS, CELLS_PER_BOARD, ENGINES, HITS_PER_LANE, LANES_IN, LAYERS,
-                           SLICE_LOW, TRUNCATED, GOOD, params_for)
+from seeder.params import (CELLS, CELLS_PER_BOARD, ENGINES, HITS_MAX, HITS_PER_LANE, LANES_IN,
+                           LAYERS, SLICE_LOW, TRUNCATED, GOOD, params_for)
 from seeder.receiver import LaneFrame
 from seeder.router import route
 
@@ -121,57 +121,89 @@ def router_lines(events, params):
 # merger cases
 
 ABSENT_ID = 255
+FULL_LIMIT = 24
+MODEL_PARAMS = params_for('A')
+STORE_MAX = MODEL_PARAMS.store_max
+MERGE_MAX = MODEL_PARAMS.merge_max
 
 
 def id_text(ids):
     return ' '.join(str(ABSENT_ID if hit_id is None else hit_id) for hit_id in ids)
 
 
-def fake_seed(rng, engine, bucket, ids):
-    low = rng.randrange(1 << 24)
-    word = (ids[0] << 40) | (ids[1] << 32) | (ids[2] << 24) | low
-    return Seed(bucket=bucket, cost=8 * bucket, ids=tuple(ids), word=word, queue_index=0, m=0,
-                w2=0, e23=0, r=0, engine=engine)
+def merger_case(name, engines, limit=FULL_LIMIT, masked=()):
+    """engines: four seed lists in queue order; masked engines have no result at the merge start."""
+    return SimpleNamespace(name=name, limit=limit, engines=[
+        SimpleNamespace(engine=e, seeds=list(seeds), reported=e not in masked)
+        for e, seeds in enumerate(engines)])
 
 
-def synthetic_engines(rng, counts, pool, bucket_span=16, absent=0.1):
-    """Engine results with sorted buckets and no hit shared inside one engine; a stereo ID is
-    absent now and then, as after the engine's own ranker."""
-    engines = []
-    for engine, count in enumerate(counts):
-        used = set()
-        buckets = sorted(rng.randrange(bucket_span) for _ in range(count))
-        accepted = []
-        for bucket in buckets:
-            free = [i for i in pool if i not in used]
-            ids = rng.sample(free, 6)
-            used.update(ids)
-            for index in range(3, 6):
-                if rng.random() < absent:
-                    ids[index] = None
-            accepted.append(fake_seed(rng, engine, bucket, ids))
-        engines.append(SimpleNamespace(engine=engine, accepted=accepted))
-    return engines
+def merged(case, engines=None):
+    engines = case.engines if engines is None else engines
+    present = [SimpleNamespace(engine=r.engine, seeds=r.seeds if r.reported else []) for r in engines]
+    return merge(present, min(MERGE_MAX, 2 * case.limit))
 
 
-def pair_conflict_engines(rng):
-    """Clashes inside the first pairs: an axial hit, two stereo hits, one stereo hit."""
-    engines = synthetic_engines(rng, [3, 3, 3, 2], list(range(100, 192)), bucket_span=4, absent=0)
-    engines[0].accepted[0] = fake_seed(rng, 0, 0, [7, 20, 21, 22, 23, 24])
-    engines[1].accepted[0] = fake_seed(rng, 1, 0, [30, 31, 32, 33, 34, 7])
-    engines[2].accepted[0] = fake_seed(rng, 2, 0, [40, 41, 42, 22, 24, 45])
-    engines[3].accepted[0] = fake_seed(rng, 3, 0, [50, 51, 52, 23, 54, 55])
-    engines[0].accepted[1] = fake_seed(rng, 0, 1, [60, 61, 62, 63, 64, 65])
-    engines[1].accepted[1] = fake_seed(rng, 1, 1, [70, 71, 72, None, 64, 75])
-    for engine in engines:
-        engine.accepted.sort(key=lambda seed: seed.bucket)
-    return engines
+def used_by(result):
+    return {hit_id for seed in result.seeds for hit_id in seed.ids if hit_id is not None}
 
 
-def merger_cases(rng, model_count):
+def renumbered(case):
+    """The engines with their numbers reversed, to show that a case depends on engine order."""
+    return [SimpleNamespace(engine=ENGINES - 1 - r.engine, seeds=r.seeds, reported=r.reported)
+            for r in case.engines]
+
+
+def examined(case, result):
+    return sum(len(r.seeds) for r in case.engines if r.reported) - result.left_out
+
+
+class HitPool:
+    """Hit IDs dealt to the six layers; an ID keeps its layer in every seed, as a real hit does."""
+
+    def __init__(self, rng, ids):
+        ids = list(ids)
+        rng.shuffle(ids)
+        self.layers = [ids[layer::6] for layer in range(6)]
+        self.free = [list(layer) for layer in self.layers]
+
+    def shared(self, rng):
+        """Six IDs drawn with replacement, so seeds share hits."""
+        return [rng.choice(layer) for layer in self.layers]
+
+    def fresh(self, rng):
+        """Six IDs that no earlier fresh seed has."""
+        return [layer.pop(rng.randrange(len(layer))) for layer in self.free]
+
+
+def stored_seed(rng, engine, bucket, ids):
+    """A seed as the engine stores it: word fields from its IDs, engine and a cost in its bucket."""
+    cost = 120 + rng.randrange(400) if bucket == 15 else 8 * bucket + rng.randrange(8)
+    fields = rng.randrange(1 << 17) << 7
+    word = ((ids[0] << 40) | (ids[1] << 32) | (ids[2] << 24) | fields | (engine << 5)
+            | min(31, cost >> 2))
+    return Seed(bucket=bucket, cost=cost, ids=tuple(ids), word=word, queue_index=0, m=0, w2=0,
+                e23=0, r=0, engine=engine)
+
+
+def random_lists(rng, counts, pool, buckets=range(16), fresh=0.0):
+    """Seeds with random buckets in queue order; a share of them have hits of their own while
+    the pool lasts, the others share hits."""
+    lists = []
+    for e, count in enumerate(counts):
+        seeds = []
+        for _ in range(count):
+            own = fresh > 0 and rng.random() < fresh and min(map(len, pool.free)) > 0
+            ids = pool.fresh(rng) if own else pool.shared(rng)
+            seeds.append(stored_seed(rng, e, rng.choice(buckets), ids))
+        lists.append(seeds)
+    return lists
+
+
+def model_merger_cases(rng, count):
+    """Stored seeds of model events of both variants, some with a late start or a missing engine."""
     cases = []
-    # engine results of model events, both variants
-    for index in range(model_count):
+    for index in range(count):
         variant = 'AB'[index % 2]
         board = rng.randrange(8)
         if index % 5 == 4:
@@ -179,37 +211,168 @@ def merger_cases(rng, model_count):
         else:
             event = scenarios.nominal(rng, board, variant)
         out = process_event(board, variant, event.frames(), index)
-        cases.append([SimpleNamespace(engine=r.engine, accepted=r.accepted) for r in out.engines])
-    # directed: full lists, crowded pools, empty engines, extreme IDs
-    cases.append(synthetic_engines(rng, [16, 16, 16, 16], list(range(192)), bucket_span=3))
-    cases.append(synthetic_engines(rng, [16, 16, 16, 16], list(range(192))))
-    cases.append(synthetic_engines(rng, [0, 0, 0, 0], []))
-    cases.append(synthetic_engines(rng, [16, 0, 0, 16], list(range(192))))
-    cases.append(synthetic_engines(rng, [1, 0, 0, 0], [0, 1, 2, 189, 190, 191], absent=0))
-    cases.append(pair_conflict_engines(rng))
-    for _ in range(60):
-        counts = [rng.randrange(17) for _ in range(ENGINES)]
-        pool = rng.sample(range(192), rng.randrange(24, 192))
-        pool.sort()
-        if len(pool) < 6 * max(counts):
-            pool = list(range(192))
-        cases.append(synthetic_engines(rng, counts, pool, bucket_span=rng.choice((2, 4, 16))))
+        limit = rng.randrange(1, FULL_LIMIT) if index % 4 == 3 else FULL_LIMIT
+        masked = (rng.randrange(ENGINES),) if index % 6 == 5 else ()
+        cases.append(merger_case('model event %d, variant %s' % (index, variant),
+                                 [r.seeds for r in out.engines], limit, masked))
     return cases
+
+
+def full_by_32(rng, rejected_first):
+    """32 seeds with their own hits ahead of more seeds, so the merge stops at the 32nd accepted.
+    With rejected_first, a copy of the first one's hits comes first in the order, so that the
+    first one is rejected and the 32nd acceptance falls in the first half of a pair."""
+    pool = HitPool(rng, range(HITS_MAX))
+    good = [pool.fresh(rng) for _ in range(32)]
+    engines = [[] for _ in range(ENGINES)]
+    for k, ids in enumerate(good):
+        engines[k % ENGINES].append(stored_seed(rng, k % ENGINES, 1 + k // 8, ids))
+    for e in range(ENGINES):
+        engines[e] += [stored_seed(rng, e, rng.randrange(6, 16), pool.shared(rng)) for _ in range(10)]
+    if rejected_first:
+        first = engines[0][0]
+        engines[3].insert(0, stored_seed(rng, 3, 0, list(first.ids)))
+    return engines
+
+
+def directed_merger_cases(rng):
+    """(case, purpose) pairs; the purpose is checked on the model's merge."""
+    cases = []
+
+    def add(name, engines, purpose, limit=FULL_LIMIT, masked=()):
+        cases.append((merger_case(name, engines, limit, masked), purpose))
+
+    # merge length
+    crowded = HitPool(rng, range(60))
+    add('48 examined, fewer accepted', random_lists(rng, [20, 20, 20, 20], crowded),
+        lambda case, result: examined(case, result) == MERGE_MAX and len(result.seeds) < 32)
+    add('32 accepted at an even count', full_by_32(rng, False),
+        lambda case, result: len(result.seeds) == 32 and examined(case, result) == 32)
+    add('32 accepted in the first half of a pair', full_by_32(rng, True),
+        lambda case, result: len(result.seeds) == 32 and examined(case, result) == 33)
+    # every engine rejects four seeds behind its own eight, engine 3 ahead of its own eight, so
+    # the 48th seed in order is the 32nd accepted
+    pool = HitPool(rng, range(HITS_MAX))
+    fresh = [[pool.fresh(rng) for _ in range(8)] for _ in range(ENGINES)]
+    engines = [[stored_seed(rng, e, 2 * e if e < 3 else 6, ids) for ids in fresh[e]]
+               for e in range(ENGINES)]
+    for e in range(ENGINES):
+        for k in range(4):
+            ids = pool.shared(rng)
+            ids[k % 3] = fresh[e if e < 3 else 0][k][k % 3]
+            engines[e].append(stored_seed(rng, e, 2 * e + 1 if e < 3 else 5, ids))
+    engines[0] += [stored_seed(rng, 0, 12, pool.shared(rng)) for _ in range(6)]
+    add('32nd accepted is the 48th examined', engines,
+        lambda case, result: len(result.seeds) == 32 and examined(case, result) == MERGE_MAX)
+
+    # acceptance rule
+    pool = HitPool(rng, range(HITS_MAX))
+    base = [pool.fresh(rng) for _ in range(4)]
+    one = pool.fresh(rng)
+    one[3] = base[0][3]
+    two = pool.fresh(rng)
+    two[4], two[5] = base[1][4], base[2][5]
+    axial = pool.fresh(rng)
+    axial[1] = base[3][1]
+    add('one used stereo hit removed, two reject, a used axial hit rejects',
+        [[stored_seed(rng, 0, 0, base[0]), stored_seed(rng, 0, 2, one)],
+         [stored_seed(rng, 1, 0, base[1]), stored_seed(rng, 1, 2, two)],
+         [stored_seed(rng, 2, 0, base[2]), stored_seed(rng, 2, 2, axial)],
+         [stored_seed(rng, 3, 1, base[3])]],
+        lambda case, result: len(result.seeds) == 5 and result.seeds[4].ids[3] is None
+        and len(result.rejected) == 2)
+    def stereo_removals(case, result):
+        return (sum(None in s.ids for s in result.seeds) >= 3
+                and any(not used_by(result).intersection(r.ids[:3]) for r in result.rejected))
+
+    # few stereo hits, drawn again until the merge removes three and rejects one for them
+    for _ in range(100):
+        removal = HitPool(rng, range(HITS_MAX))
+        removal.layers[3:] = [layer[:6] for layer in removal.layers[3:]]
+        engines = random_lists(rng, [12, 12, 12, 12], removal)
+        if stereo_removals(merger_case('', engines), merged(merger_case('', engines))):
+            break
+    add('stereo hits shared across engines', engines, stereo_removals)
+
+    # order
+    pool = HitPool(rng, range(24))
+    tied = random_lists(rng, [10, 10, 10, 10], pool, buckets=(3,))
+    add('equal buckets in every engine', tied,
+        lambda case, result: [s.word for s in result.seeds]
+        != [s.word for s in merged(case, renumbered(case)).seeds])
+    pool = HitPool(rng, range(HITS_MAX))
+    falling = [stored_seed(rng, 1, 15 - k, pool.fresh(rng)) for k in range(16)]
+    add('buckets falling in queue order', [[], falling, [], []],
+        lambda case, result: result.seeds[0].word == falling[-1].word)
+
+    # empty, missing and full engines
+    pool = HitPool(rng, range(HITS_MAX))
+    add('one empty engine', random_lists(rng, [12, 0, 12, 12], pool),
+        lambda case, result: len(result.seeds) > 0)
+    add('every engine empty', [[], [], [], []],
+        lambda case, result: len(result.seeds) == 0 and result.left_out == 0)
+    pool = HitPool(rng, range(48))
+    add('engine without a result, its seeds ahead of the others', random_lists(rng, [10, 10, 10, 10], pool,
+                                                                             buckets=range(4)),
+        lambda case, result: [s.word for s in result.seeds]
+        != [s.word for s in merged(merger_case('', [r.seeds for r in case.engines])).seeds],
+        masked=(1,))
+    add('no engine has a result', random_lists(rng, [5, 5, 5, 5], pool),
+        lambda case, result: len(result.seeds) == 0 and result.left_out == 0, limit=1,
+        masked=(0, 1, 2, 3))
+    pool = HitPool(rng, range(HITS_MAX))
+    add('every store full', random_lists(rng, [STORE_MAX] * ENGINES, pool),
+        lambda case, result: result.left_out >= ENGINES * STORE_MAX - MERGE_MAX)
+    add('lowest and highest hit IDs', [[stored_seed(rng, 0, 0, [0, 1, 2, 3, 4, 5])], [],
+                                       [stored_seed(rng, 2, 0, [186, 187, 188, 189, 190, 191])],
+                                       [stored_seed(rng, 3, 1, [191, 6, 7, 8, 9, 0])]],
+        lambda case, result: len(result.seeds) == 2)
+
+    # pair limits below 24
+    for limit in (1, 2, 7, 16, 23):
+        add('pair limit %d' % limit, random_lists(rng, [STORE_MAX] * ENGINES, pool),
+            lambda case, result: examined(case, result) <= 2 * case.limit
+            and result.left_out == 4 * STORE_MAX - examined(case, result), limit=limit)
+    return cases
+
+
+def random_merger_cases(rng, count):
+    cases = []
+    for index in range(count):
+        counts = [rng.choice((0, rng.randrange(8), rng.randrange(STORE_MAX + 1))) for _ in range(ENGINES)]
+        pool = HitPool(rng, rng.sample(range(HITS_MAX), rng.randrange(24, HITS_MAX + 1)))
+        buckets = range(rng.choice((1, 2, 4, 16)))
+        limit = FULL_LIMIT if rng.random() < 0.7 else rng.randrange(1, FULL_LIMIT)
+        masked = (rng.randrange(ENGINES),) if rng.random() < 0.1 else ()
+        fresh = rng.choice((0.0, 0.5, 0.9))
+        cases.append(merger_case('random %d' % index, random_lists(rng, counts, pool, buckets, fresh),
+                                 limit, masked))
+    return cases
+
+
+def merger_cases(rng, model_count, random_count):
+    cases = model_merger_cases(rng, model_count)
+    for case, purpose in directed_merger_cases(rng):
+        if not purpose(case, merged(case)):
+            raise SystemExit('make_vectors: merger case "%s" misses its purpose' % case.name)
+        cases.append(case)
+    return cases + random_merger_cases(rng, random_count)
 
 
 def merger_lines(cases):
     lines = ['# generated by tests/core/make_vectors.py: merger cases']
-    for index, engines in enumerate(cases):
-        result = merge(engines, 32)
-        lines.append('case %d' % index)
-        for engine in engines:
-            lines.append('engine %d %d' % (engine.engine, len(engine.accepted)))
-            for seed in engine.accepted:
-                lines.append('seed %d %d %s %012x' % (engine.engine, seed.bucket, id_text(seed.ids),
-                                                      seed.word))
+    for index, case in enumerate(cases):
+        result = merged(case)
+        lines.append('case %d %d  # %s' % (index, case.limit, case.name))
+        for engine in case.engines:
+            assert len(engine.seeds) <= STORE_MAX
+            lines.append('engine %d %d %d' % (engine.engine, len(engine.seeds), engine.reported))
+            for order, seed in enumerate(engine.seeds):
+                lines.append('seed %d %d %d %s %012x' % (engine.engine, order, seed.bucket,
+                                                         id_text(seed.ids), seed.word))
         lines.append('expect %d %d' % (len(result.seeds), result.left_out))
         for k, seed in enumerate(result.seeds):
-            lines.append('out %d %012x' % (k, seed.word))
+            lines.append('out %d %s %012x' % (k, id_text(seed.ids), seed.word))
         lines.append('end')
     return lines
 
@@ -251,16 +414,16 @@ def core_lines(variant, board, count, rng):
                     lines.append('hit %d %d %06x' % (lane, slot, hit))
         # the model's router writes and engine results, read only by the stand-in engine
         for result in out.engines:
-            lines.append('engine %d %d %s' % (result.engine, len(result.accepted),
+            lines.append('engine %d %d %s' % (result.engine, len(result.seeds),
                                               ' '.join(map(str, result.counts))))
             for layer in range(LAYERS):
                 for (hit_id, rho, drift), cycle in zip(out.route.writes[result.engine][layer],
                                                        out.route.write_cycles[result.engine][layer]):
                     lines.append('ewrite %d %d %d %d %d %d' % (result.engine, layer, cycle, hit_id,
                                                                rho - SLICE_LOW[layer], drift))
-            for seed in result.accepted:
-                lines.append('eseed %d %d %s %012x' % (result.engine, seed.bucket, id_text(seed.ids),
-                                                       seed.word))
+            for order, seed in enumerate(result.seeds):
+                lines.append('eseed %d %d %d %s %012x' % (result.engine, order, seed.bucket,
+                                                          id_text(seed.ids), seed.word))
         lines.append('expect %010x %06x %d' % (out.event_word, out.lane_flags, len(out.seeds)))
         for k, seed in enumerate(out.seeds):
             lines.append('out %d %012x' % (k, seed))
@@ -277,7 +440,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--out', default='build/core')
     parser.add_argument('--router-events', type=int, default=40)
-    parser.add_argument('--merger-events', type=int, default=40)
+    parser.add_argument('--merger-events', type=int, default=48)
+    parser.add_argument('--merger-random', type=int, default=80)
     parser.add_argument('--core-events', type=int, default=50)
     parser.add_argument('--core-board', type=int, default=5)
     args = parser.parse_args()
@@ -287,7 +451,7 @@ def main():
     write(os.path.join(args.out, 'router_vectors.txt'),
           router_lines(router_events(rng, args.router_events), params_for('A')))
     write(os.path.join(args.out, 'merger_vectors.txt'),
-          merger_lines(merger_cases(rng, args.merger_events)))
+          merger_lines(merger_cases(rng, args.merger_events, args.merger_random)))
     for variant in 'AB':
         write(os.path.join(args.out, 'core_vectors_%s.txt' % variant),
               core_lines(variant, args.core_board, args.core_events, random.Random(SEED + ord(variant))))

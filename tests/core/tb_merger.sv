@@ -1,40 +1,51 @@
-// Merger testbench: one case per slot, engine lists held only while the merger may read them
+// Merger testbench: one case per slot, the testbench plays the four engines' result interfaces
 `timescale 1ns/1ps
 
 module tb_merger;
   import seeder_pkg::*;
 
-  localparam int MAX_CASES   = 512;
-  localparam int FIRST_START = 20;
-  localparam int SPACING     = SLOT_CORE_CYCLES;
-  // engine lists are read up to start + 15, the result is published at start + 19, a cycle
-  // after the last check, is out from start + 20 and must hold for 40 cycles
-  localparam int LAST_READ   = 15;
-  localparam int RESULT_AT   = 20;
-  localparam int HOLD        = 40;
+  localparam int MAX_CASES  = 256;
+  localparam int FIRST_SLOT = 20;
+  localparam int SPACING    = SLOT_CORE_CYCLES;
+  localparam int FULL_PAIRS = MERGE_MAX / 2;
+
+  // core cycles of the slot
+  localparam int AGE_MERGE_FIRST = 108;
+  localparam int AGE_FULL_LAST   = 149 - FULL_PAIRS;
+  localparam int AGE_RESULT_MIN  = 105;
+  localparam int AGE_PUBLISH     = 152;
+  localparam int HOLD            = 40;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   always #5 clk = ~clk;
 
-  logic         start;
+  logic         merge_start;
   logic         publish;
   logic [4:0]   pair_limit;
-  logic [4:0]   count [ENGINES];
-  engine_seed_t seeds [ENGINES][RANK_MAX];
+  logic [6:0]   result_count  [ENGINES];
+  logic         result_half   [ENGINES];
+  logic [3:0]   result_bucket [ENGINES][STORE_MAX];
+  logic [6:0]   seed_addr     [ENGINES][2];
+  engine_seed_t seed_data     [ENGINES][2];
   logic [5:0]   accepted;
   logic [7:0]   left_out;
   seed_word_t   merged [SEEDS_MAX];
 
-  seed_merger dut (.*);
+  seed_merger dut (
+    .clk, .rst, .start(merge_start), .pair_limit, .publish,
+    .result_count, .result_half, .result_bucket, .seed_addr, .seed_data,
+    .accepted, .left_out, .merged);
 
   // vectors
   int           cases;
-  int           case_count  [MAX_CASES][ENGINES];
-  engine_seed_t case_seed   [MAX_CASES][ENGINES][RANK_MAX];
-  int           expect_kept [MAX_CASES];
-  int           expect_left [MAX_CASES];
-  seed_word_t   expect_word [MAX_CASES][SEEDS_MAX];
+  int           case_limit    [MAX_CASES];
+  int           case_count    [MAX_CASES][ENGINES];
+  bit           case_reported [MAX_CASES][ENGINES];
+  engine_seed_t case_seed     [MAX_CASES][ENGINES][STORE_MAX];
+  int           expect_kept   [MAX_CASES];
+  int           expect_left   [MAX_CASES];
+  seed_word_t   expect_word   [MAX_CASES][SEEDS_MAX];
 
   int errors = 0;
 
@@ -43,11 +54,15 @@ module tb_merger;
     if (errors <= 20) $display("MISMATCH %s", message);
   endtask
 
+  task automatic bad_line(input int line_number, input string line);
+    $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+  endtask
+
   task automatic load(input string path);
     int fd, fields, line_number, current, outs;
     int seen [ENGINES];
     string line, keyword;
-    int a, b, i0, i1, i2, i3, i4, i5;
+    int a, b, c, d, i0, i1, i2, i3, i4, i5;
     logic [47:0] value;
     bit open_case;
 
@@ -63,49 +78,50 @@ module tb_merger;
       if (line.len() == 0 || line[0] == "#" || line == "\n") continue;
       fields = $sscanf(line, "%s", keyword);
       if (keyword == "case") begin
-        fields = $sscanf(line, "case %d", a);
-        if (fields != 1 || open_case || a != cases || cases == MAX_CASES)
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+        fields = $sscanf(line, "case %d %d", a, b);
+        if (fields != 2 || open_case || a != cases || cases == MAX_CASES || b < 1 || b > FULL_PAIRS)
+          bad_line(line_number, line);
         current = cases;
         cases++;
         open_case = 1;
         outs = 0;
+        case_limit[current] = b;
         expect_kept[current] = -1;
         for (int e = 0; e < ENGINES; e++) begin
           case_count[current][e] = -1;
           seen[e] = 0;
-          for (int k = 0; k < RANK_MAX; k++) case_seed[current][e][k] = '0;
         end
         for (int k = 0; k < SEEDS_MAX; k++) expect_word[current][k] = '0;
       end else if (keyword == "engine") begin
-        fields = $sscanf(line, "engine %d %d", a, b);
-        if (fields != 2 || !open_case || a >= ENGINES || b > RANK_MAX)
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+        fields = $sscanf(line, "engine %d %d %d", a, b, c);
+        if (fields != 3 || !open_case || a >= ENGINES || b > STORE_MAX || c > 1 || case_count[current][a] >= 0)
+          bad_line(line_number, line);
         case_count[current][a] = b;
+        case_reported[current][a] = c != 0;
       end else if (keyword == "seed") begin
-        fields = $sscanf(line, "seed %d %d %d %d %d %d %d %d %h", a, b, i0, i1, i2, i3, i4, i5, value);
-        if (fields != 9 || !open_case || a >= ENGINES || case_count[current][a] < 0
-            || seen[a] >= case_count[current][a])
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
-        case_seed[current][a][seen[a]].bucket = 4'(b);
-        case_seed[current][a][seen[a]].ids    = {8'(i5), 8'(i4), 8'(i3), 8'(i2), 8'(i1), 8'(i0)};
-        case_seed[current][a][seen[a]].word   = value;
+        fields = $sscanf(line, "seed %d %d %d %d %d %d %d %d %d %h", a, b, c, i0, i1, i2, i3, i4, i5, value);
+        if (fields != 10 || !open_case || a >= ENGINES || case_count[current][a] < 0
+            || b != seen[a] || b >= case_count[current][a] || c > 15)
+          bad_line(line_number, line);
+        case_seed[current][a][b].bucket = 4'(c);
+        case_seed[current][a][b].ids    = {8'(i5), 8'(i4), 8'(i3), 8'(i2), 8'(i1), 8'(i0)};
+        case_seed[current][a][b].word   = value;
         seen[a]++;
       end else if (keyword == "expect") begin
         fields = $sscanf(line, "expect %d %d", a, b);
-        if (fields != 2 || !open_case)
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+        if (fields != 2 || !open_case || a > SEEDS_MAX)
+          bad_line(line_number, line);
         expect_kept[current] = a;
         expect_left[current] = b;
       end else if (keyword == "out") begin
-        fields = $sscanf(line, "out %d %h", a, value);
-        if (fields != 2 || !open_case || a != outs || a >= SEEDS_MAX)
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+        fields = $sscanf(line, "out %d %d %d %d %d %d %d %h", a, i0, i1, i2, i3, i4, i5, value);
+        if (fields != 8 || !open_case || a != outs || a >= SEEDS_MAX)
+          bad_line(line_number, line);
         expect_word[current][a] = value;
         outs++;
       end else if (keyword == "end") begin
         if (!open_case || expect_kept[current] != outs)
-          $fatal(1, "tb_merger: bad line %0d: %s", line_number, line);
+          bad_line(line_number, line);
         for (int e = 0; e < ENGINES; e++)
           if (case_count[current][e] < 0 || seen[e] != case_count[current][e])
             $fatal(1, "tb_merger: case %0d engine %0d incomplete at line %0d", current, e, line_number);
@@ -119,69 +135,139 @@ module tb_merger;
     if (cases == 0) $fatal(1, "tb_merger: no cases in %s", path);
   endtask
 
-  // drive: lists valid from the start cycle to the last read, scrambled otherwise
-  int cycle = 0;
+  // schedule of every case: merge start as the sequencer gives it for the pair limit,
+  // engine results a few cycles ahead of it
+  int start_age  [MAX_CASES];
+  int result_age [MAX_CASES][ENGINES];
 
-  always @(posedge clk) begin
-    int index, offset;
-    cycle <= cycle + 1;
-    start <= 1'b0;
-    publish <= 1'b0;
-    pair_limit <= 5'($urandom_range(31));
-    index  = (cycle + 1 - FIRST_START) / SPACING;
-    offset = (cycle + 1 - FIRST_START) % SPACING;
-    if (cycle + 1 >= FIRST_START && index < cases && offset == RESULT_AT - 1) publish <= 1'b1;
-    if (cycle + 1 >= FIRST_START && index < cases && offset == 0) pair_limit <= 5'd16;
-    if (cycle + 1 >= FIRST_START && index < cases && offset <= LAST_READ) begin
-      if (offset == 0) start <= 1'b1;
-      for (int e = 0; e < ENGINES; e++) begin
-        count[e] <= 5'(case_count[index][e]);
-        for (int k = 0; k < RANK_MAX; k++) seeds[e][k] <= case_seed[index][e][k];
-      end
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        count[e] <= 5'($urandom_range(16));
-        for (int k = 0; k < RANK_MAX; k++)
-          seeds[e][k] <= {$urandom, $urandom, $urandom, $urandom};
-      end
+  function automatic int slot_start(input int index);
+    return FIRST_SLOT + index * SPACING;
+  endfunction
+
+  task automatic plan();
+    int earliest;
+    for (int n = 0; n < cases; n++) begin
+      start_age[n] = (case_limit[n] < FULL_PAIRS) ? 149 - case_limit[n]
+                                                  : $urandom_range(AGE_FULL_LAST, AGE_MERGE_FIRST);
+      earliest = (start_age[n] - 6 > AGE_RESULT_MIN) ? start_age[n] - 6 : AGE_RESULT_MIN;
+      for (int e = 0; e < ENGINES; e++) result_age[n][e] = $urandom_range(start_age[n] - 1, earliest);
     end
-  end
-
-  int checked = 0;
-
-  task automatic compare(input int index, input string when);
-    if (int'(accepted) != expect_kept[index] || int'(left_out) != expect_left[index])
-      fail($sformatf("case %0d %s: %0d seeds, %0d left out; model %0d, %0d", index, when, accepted,
-                     left_out, expect_kept[index], expect_left[index]));
-    for (int k = 0; k < SEEDS_MAX; k++)
-      if (merged[k] !== expect_word[index][k])
-        fail($sformatf("case %0d %s seed %0d: %012h, model %012h", index, when, k, merged[k],
-                       expect_word[index][k]));
   endtask
 
-  always @(negedge clk) begin
-    int index, offset;
-    if (!rst && cycle >= FIRST_START) begin
-      index  = (cycle - FIRST_START) / SPACING;
-      offset = (cycle - FIRST_START) % SPACING;
-      if (index < cases && offset == RESULT_AT) begin
-        compare(index, "at the record");
-        checked++;
+  // Reads outside the allowed time return noise with real hit IDs, so that a merger using
+  // it sees clashes and accepts words that the model never made. The noise words are kept
+  // to name such a read when one turns up in the output.
+  int noise_cycle [seed_word_t];
+
+  function automatic engine_seed_t noise(input int at);
+    engine_seed_t seed;
+    seed.bucket = 4'($urandom);
+    for (int i = 0; i < 6; i++) seed.ids[i] = 8'($urandom_range(HITS_MAX - 1));
+    seed.word = {$urandom, $urandom};
+    noise_cycle[seed.word] = at;
+    return seed;
+  endfunction
+
+  // The case whose merge may read the stores in this cycle: from the merge start to two
+  // cycles before the record, so that the data of the last read arrives by the last check.
+  function automatic int reading_case(input int at);
+    for (int n = 0; n < cases; n++)
+      if (at >= slot_start(n) + start_age[n] && at <= slot_start(n) + AGE_PUBLISH - 2) return n;
+    return -1;
+  endfunction
+
+  // engines
+  int cycle = 0;
+  int shown [ENGINES];
+
+  always @(posedge clk) begin
+    int next, index, offset, reader;
+    cycle <= cycle + 1;
+    next = cycle + 1;
+
+    merge_start <= 1'b0;
+    publish     <= 1'b0;
+    pair_limit  <= 5'($urandom_range(31));
+    for (int n = 0; n < cases; n++) begin
+      if (next == slot_start(n) + start_age[n]) begin
+        merge_start <= 1'b1;
+        pair_limit  <= 5'(case_limit[n]);
       end
-      if (index >= 1 && index <= cases && offset == RESULT_AT + HOLD - SPACING)
-        compare(index - 1, "40 cycles on");
+      if (next == slot_start(n) + AGE_PUBLISH) publish <= 1'b1;
     end
+
+    // A result changes the engine's count, half and buckets. An engine without a result at
+    // the merge start shows a count of zero, as core_top gives it, and noise elsewhere.
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int n = 0; n < cases; n++)
+        if (next == slot_start(n) + result_age[n][e]) shown[e] <= n;
+      index = shown[e];
+      for (int n = 0; n < cases; n++)
+        if (next == slot_start(n) + result_age[n][e]) index = n;
+      if (index < 0 || !case_reported[index][e]) begin
+        result_count[e] <= '0;
+        result_half[e]  <= 1'($urandom);
+        for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] <= 4'($urandom);
+      end else if (index != shown[e]) begin
+        result_count[e] <= 7'(case_count[index][e]);
+        result_half[e]  <= 1'((index + e) % 2);
+        for (int k = 0; k < STORE_MAX; k++)
+          result_bucket[e][k] <= (k < case_count[index][e]) ? case_seed[index][e][k].bucket : 4'($urandom);
+      end
+    end
+
+    // store reads: the case's seed only inside its read time, from its half and below its count
+    reader = reading_case(cycle);
+    for (int e = 0; e < ENGINES; e++)
+      for (int p = 0; p < 2; p++)
+        if (reader >= 0 && case_reported[reader][e] && seed_addr[e][p][6] == 1'((reader + e) % 2)
+            && int'(seed_addr[e][p][5:0]) < case_count[reader][e])
+          seed_data[e][p] <= case_seed[reader][e][seed_addr[e][p][5:0]];
+        else
+          seed_data[e][p] <= noise(cycle);
   end
+
+  // outputs: published with the record strobe and held through the record's hold time
+  int checked = 0;
+
+  task automatic compare(input int index);
+    if (int'(accepted) != expect_kept[index])
+      fail($sformatf("case %0d cycle %0d: %0d seeds accepted, model %0d", index, cycle, accepted,
+                     expect_kept[index]));
+    if (int'(left_out) != expect_left[index])
+      fail($sformatf("case %0d cycle %0d: %0d seeds left out, model %0d", index, cycle, left_out,
+                     expect_left[index]));
+    for (int k = 0; k < SEEDS_MAX; k++)
+      if (merged[k] !== expect_word[index][k]) begin
+        if (noise_cycle.exists(merged[k]))
+          fail($sformatf("case %0d seed %0d: %012h was read outside the merge time, half or count, in cycle %0d (merge start %0d, publish %0d)",
+                         index, k, merged[k], noise_cycle[merged[k]], slot_start(index) + start_age[index],
+                         slot_start(index) + AGE_PUBLISH));
+        else
+          fail($sformatf("case %0d cycle %0d seed %0d: %012h, model %012h", index, cycle, k, merged[k],
+                         expect_word[index][k]));
+      end
+  endtask
+
+  always @(negedge clk)
+    if (!rst)
+      for (int n = 0; n < cases; n++) begin
+        if (cycle > slot_start(n) + AGE_PUBLISH && cycle <= slot_start(n) + AGE_PUBLISH + HOLD + 1)
+          compare(n);
+        if (cycle == slot_start(n) + AGE_PUBLISH + HOLD + 1) checked++;
+      end
 
   initial begin
     string path;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "tb_merger: no +vectors= given");
     load(path);
-    start = 1'b0;
-    publish = 1'b0;
+    plan();
+    for (int e = 0; e < ENGINES; e++) shown[e] = -1;
+    merge_start = 1'b0;
+    publish     = 1'b0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
-    wait (cycle == FIRST_START + cases * SPACING + 20);
+    wait (cycle == slot_start(cases) + AGE_PUBLISH + HOLD + 10);
     if (checked != cases) fail($sformatf("%0d cases checked of %0d", checked, cases));
     if (errors != 0) $fatal(1, "tb_merger: FAIL, %0d mismatches over %0d cases", errors, cases);
     $display("tb_merger: PASS, %0d cases match the model", cases);
