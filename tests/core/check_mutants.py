@@ -12,19 +12,6 @@ VERILATOR = ['verilator', '--binary', '--timing', '--assert', '-O1', '-j', '4',
 
 # name, file, text, replacement, testbench
 MUTANTS = [
-    ('merger ignores a clash inside the pair', 'seed_merger.sv',
-     'allowed(second_taken | second_in_pair)', 'allowed(second_taken)', 'merger'),
-    ('merger ignores a clash with the previous pair', 'seed_merger.sv',
-     " | (ahead_keeps[0] ? first_in_first : '0)", '', 'merger'),
-    ('merger marks no hits of a kept second seed', 'seed_merger.sv',
-     " || (keep_second && check_second_mask[k])", '', 'merger'),
-    ('merger drops a seed for one taken stereo hit', 'seed_merger.sv',
-     '!((taken[3] && taken[4]) || (taken[3] && taken[5]) || (taken[4] && taken[5]))',
-     '!(taken[3] || taken[4] || taken[5])', 'merger'),
-    ('merger puts the higher engine first on a tie', 'seed_merger.sv',
-     '!less(key_now[f][b], key_now[e][a])', 'less(key_now[e][a], key_now[f][b])', 'merger'),
-    ('merger writes the first word to the wrong half', 'seed_merger.sv',
-     "(keep_first &&  filled[0]) ? check_first_word", "(keep_first && !filled[0]) ? check_first_word", 'merger'),
     ('router queue one entry short', 'hit_router.sv',
      'after_pop[7 - queue_rank[e][layer][p]]', 'after_pop[6 - queue_rank[e][layer][p]]', 'router'),
     ('router stereo slice one cell short', 'hit_router.sv',
@@ -39,6 +26,65 @@ MUTANTS = [
      'if (rx_status[l] == LANE_TRUNCATED) any_truncated', 'if (1\'b0) any_truncated', 'core'),
 ]
 
+# The merger is altered from outside: its module is renamed and a wrapper with the same
+# ports changes what it sees, so that these hold whatever its inside looks like.
+MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
+  input  logic         clk, rst,
+  input  logic         start,
+  input  logic [4:0]   pair_limit,
+  input  logic         publish,
+  input  logic [6:0]   result_count  [ENGINES],
+  input  logic         result_half   [ENGINES],
+  input  logic [3:0]   result_bucket [ENGINES][STORE_MAX],
+  output logic [6:0]   seed_addr     [ENGINES][2],
+  input  engine_seed_t seed_data     [ENGINES][2],
+  output logic [5:0]   accepted,
+  output logic [7:0]   left_out,
+  output seed_word_t   merged [SEEDS_MAX]);
+"""
+
+MERGER_INNER = """  seed_merger_inner inner (
+    .clk, .rst, .start(start_seen), .pair_limit(limit_seen), .publish,
+    .result_count, .result_half(half_seen), .result_bucket(bucket_seen), .seed_addr, .seed_data,
+    .accepted, .left_out, .merged);
+endmodule
+"""
+
+PLAIN = """  logic start_seen;
+  logic [4:0] limit_seen;
+  logic half_seen [ENGINES];
+  logic [3:0] bucket_seen [ENGINES][STORE_MAX];
+  assign start_seen  = start;
+  assign limit_seen  = pair_limit;
+  assign half_seen   = result_half;
+  assign bucket_seen = result_bucket;
+"""
+
+# name, [(line of PLAIN, replacement)]
+WRAPPERS = [
+    ('merger reads the other store half', [
+        ('  assign half_seen   = result_half;',
+         '  always_comb for (int e = 0; e < ENGINES; e++) half_seen[e] = !result_half[e];')]),
+    ('merger starts three cycles late', [
+        ('  assign start_seen  = start;',
+         """  logic [2:0] start_line;
+  logic [4:0] limit_line [3];
+  always_ff @(posedge clk) begin
+    start_line <= {start_line[1:0], start};
+    limit_line <= '{pair_limit, limit_line[0], limit_line[1]};
+  end
+  assign start_seen  = start_line[2];"""),
+        ('  assign limit_seen  = pair_limit;', '  assign limit_seen  = limit_line[2];')]),
+    ('merger runs one pair past a short limit', [
+        ('  assign limit_seen  = pair_limit;',
+         "  assign limit_seen  = (pair_limit < 5'd24) ? pair_limit + 5'd1 : pair_limit;")]),
+    ('merger ignores the lowest bucket bit', [
+        ('  assign bucket_seen = result_bucket;',
+         """  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < STORE_MAX; k++) bucket_seen[e][k] = result_bucket[e][k] & 4'b1110;""")]),
+]
+
 BENCHES = {
     'router': (['hit_router.sv'], ['tests/core/tb_router.sv'], 'tb_router', 'router_vectors.txt'),
     'merger': (['seed_merger.sv'], ['tests/core/tb_merger.sv'], 'tb_merger', 'merger_vectors.txt'),
@@ -49,23 +95,43 @@ BENCHES = {
 }
 
 
+def wrapped_merger(source, changes):
+    if source.count('module seed_merger ') != 1:
+        return None
+    body = PLAIN
+    for line, replacement in changes:
+        if body.count(line) != 1:
+            return None
+        body = body.replace(line, replacement)
+    inner = source.replace('module seed_merger ', 'module seed_merger_inner ')
+    return inner + '\n' + MERGER_PORTS + body + MERGER_INNER
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--vectors', required=True)
     parser.add_argument('--scratch', required=True)
+    parser.add_argument('--rtl', default='rtl/core')
     args = parser.parse_args()
 
+    alterations = list(MUTANTS) + [(name, 'seed_merger.sv', None, changes, 'merger')
+                                   for name, changes in WRAPPERS]
     caught = 0
-    for index, (name, target, text, replacement, bench) in enumerate(MUTANTS):
+    for index, (name, target, text, replacement, bench) in enumerate(alterations):
         folder = os.path.join(args.scratch, 'mutant_%02d' % index)
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         rtl_files, tb_files, top, vectors = BENCHES[bench]
         sources = ['rtl/common/seeder_pkg.sv']
         for rtl in rtl_files:
-            with open(os.path.join('rtl/core', rtl)) as f:
+            with open(os.path.join(args.rtl, rtl)) as f:
                 source = f.read()
-            if rtl == target:
+            if rtl == target and text is None:
+                source = wrapped_merger(source, replacement)
+                if source is None:
+                    print('check_mutants: cannot wrap %s for "%s"' % (rtl, name))
+                    return 1
+            elif rtl == target:
                 if source.count(text) != 1:
                     print('check_mutants: "%s" not found once in %s' % (text, rtl))
                     return 1
@@ -88,8 +154,8 @@ def main():
         passed = run.returncode == 0 and 'PASS' in run.stdout
         print('%-48s %s' % (name, 'not caught' if passed else 'caught'))
         caught += not passed
-    print('check_mutants: %d of %d altered designs caught' % (caught, len(MUTANTS)))
-    return 0 if caught == len(MUTANTS) else 1
+    print('check_mutants: %d of %d altered designs caught' % (caught, len(alterations)))
+    return 0 if caught == len(alterations) else 1
 
 
 if __name__ == '__main__':

@@ -1,22 +1,30 @@
-// Stand-in for seeding_engine in the core testbench: plays the model's engine results
-module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, parameter int ENGINE = 0) (
+// Stand-in for seeding_engine in the core testbench: plays the model's stored seeds and counts
+module seeding_engine import seeder_pkg::*; #(
+  parameter int VARIANT = 0, parameter int ENGINE = 0, parameter string TABLE_PATH = "rtl/tables/drift_layer"
+) (
   input  logic clk, rst,
   input  logic bin_open, input logic [1:0] bin_space,
-  input  logic [5:0] wr_valid, input hit_id_t wr_id[6], input logic [5:0] wr_cell[6], input logic [10:0] wr_drift[6],
+  input  logic [5:0] wr_valid, input hit_id_t wr_id [6], input logic [5:0] wr_cell [6], input logic [10:0] wr_drift [6],
   input  logic test_start, input logic [1:0] test_space,
-  output logic result_valid, output logic [4:0] result_count, output engine_seed_t result_seed[16], output engine_counts_t result_counts,
+  output logic result_valid,
+  output logic [6:0] result_count,
+  output logic result_half,
+  output logic [3:0] result_bucket [STORE_MAX],
+  output engine_counts_t result_counts,
+  input  logic [6:0] seed_addr [2],
+  output engine_seed_t seed_data [2],
   input  logic table_we, input logic [2:0] table_layer, input logic [10:0] table_addr, input logic [4:0] table_data);
 
   localparam int MAX_EVENTS = 256;
-  // the latest result the interface allows: 18 cycles after test cycle 39
-  localparam int RESULT_DELAY = 1 + 39 + 18;
+  // the latest result the interface allows: 10 cycles after test cycle 39
+  localparam int RESULT_DELAY = 1 + 39 + 10;
   // the core opens the bins at core cycle 24 and starts the test at 73
   localparam int TEST_AFTER_OPEN = 49;
 
   int             events;
   int             event_count  [MAX_EVENTS];
   engine_counts_t event_counts [MAX_EVENTS];
-  engine_seed_t   event_seeds  [MAX_EVENTS][16];
+  engine_seed_t   event_seeds  [MAX_EVENTS][STORE_MAX];
 
   // router writes expected by this engine: window cycle, hit ID, cell, drift time
   localparam int MAX_WRITES = 32768;
@@ -29,7 +37,7 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
   initial begin
     string path, line, keyword;
     int fd, fields, line_number, seen;
-    int a, b, c0, c1, c2, c3, c4, c5, c6, i0, i1, i2, i3, i4, i5;
+    int a, b, c0, c1, c2, c3, c4, c5, i0, i1, i2, i3, i4, i5;
     logic [47:0] value;
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "seeding_engine stand-in: no +vectors= given");
@@ -45,6 +53,8 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
       fields = $sscanf(line, "%s", keyword);
       if (keyword == "event") begin
         if (events == MAX_EVENTS) $fatal(1, "seeding_engine stand-in: too many events");
+        if (events > 0 && seen != event_count[events-1])
+          $fatal(1, "seeding_engine stand-in: event %0d has %0d of %0d seeds", events - 1, seen, event_count[events-1]);
         events++;
         event_count[events-1] = -1;
         seen = 0;
@@ -52,26 +62,25 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
           write_first[events-1][layer] = -1;
           write_count[events-1][layer] = 0;
         end
-        for (int k = 0; k < 16; k++) event_seeds[events-1][k] = '0;
+        for (int k = 0; k < STORE_MAX; k++) event_seeds[events-1][k] = '0;
       end else if (keyword == "engine") begin
-        fields = $sscanf(line, "engine %d %d %d %d %d %d %d %d %d", a, b, c0, c1, c2, c3, c4, c5, c6);
-        if (fields != 9 || events == 0 || b > 16)
+        fields = $sscanf(line, "engine %d %d %d %d %d %d %d %d", a, b, c0, c1, c2, c3, c4, c5);
+        if (fields != 8 || events == 0 || b > STORE_MAX)
           $fatal(1, "seeding_engine stand-in: bad line %0d: %s", line_number, line);
         if (a == ENGINE) begin
           event_count[events-1]  = b;
           event_counts[events-1] = '{bin_overflow: 8'(c0), middle_overflow: 8'(c1),
-                                     pair_overflow: 12'(c2), queue_overflow: 8'(c3),
-                                     line_overflow: 8'(c4), linesol_overflow: 8'(c5),
-                                     rank_overflow: 8'(c6)};
+                                     pair_overflow: 8'(c2), queue_overflow: 8'(c3),
+                                     line_overflow: 8'(c4), store_overflow: 8'(c5)};
         end
       end else if (keyword == "eseed") begin
-        fields = $sscanf(line, "eseed %d %d %d %d %d %d %d %d %h", a, b, i0, i1, i2, i3, i4, i5, value);
-        if (fields != 9 || events == 0)
+        fields = $sscanf(line, "eseed %d %d %d %d %d %d %d %d %d %h", a, b, c0, i0, i1, i2, i3, i4, i5, value);
+        if (fields != 10 || events == 0 || c0 > 15)
           $fatal(1, "seeding_engine stand-in: bad line %0d: %s", line_number, line);
         if (a == ENGINE) begin
-          if (seen >= event_count[events-1])
-            $fatal(1, "seeding_engine stand-in: too many seeds at line %0d", line_number);
-          event_seeds[events-1][seen] = '{bucket: 4'(b),
+          if (b != seen || seen >= event_count[events-1])
+            $fatal(1, "seeding_engine stand-in: seed out of order or beyond the count at line %0d", line_number);
+          event_seeds[events-1][seen] = '{bucket: 4'(c0),
                                           ids: {8'(i5), 8'(i4), 8'(i3), 8'(i2), 8'(i1), 8'(i0)},
                                           word: value};
           seen++;
@@ -96,6 +105,8 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
     $fclose(fd);
     for (int i = 0; i < events; i++)
       if (event_count[i] < 0) $fatal(1, "seeding_engine stand-in: event %0d has no engine %0d line", i, ENGINE);
+    if (seen != event_count[events-1])
+      $fatal(1, "seeding_engine stand-in: last event has %0d of %0d seeds", seen, event_count[events-1]);
   end
 
   // every write in its model window cycle and order, test start 49 cycles after the bins open
@@ -158,24 +169,56 @@ module seeding_engine import seeder_pkg::*; #(parameter int VARIANT = 0, paramet
     end
   end
 
-  // one result per test phase, in event order; test phases overlap the previous result's delay
+  // One result per test phase, in event order, at the latest time allowed. The store halves
+  // take alternate events, and a half is readable only from its result to the next result,
+  // after which the real engine may overwrite it. Any other read returns noise.
+  engine_seed_t store      [2][STORE_MAX];
+  int           store_count[2];
+  logic         readable   [2];
+  logic         half;
+
+  function automatic engine_seed_t noise();
+    engine_seed_t seed;
+    seed.bucket = 4'($urandom);
+    for (int i = 0; i < 6; i++) seed.ids[i] = 8'($urandom_range(HITS_MAX - 1));
+    seed.word = {$urandom, $urandom};
+    return seed;
+  endfunction
+
   always_ff @(posedge clk) begin
     result_valid <= 1'b0;
     if (rst) begin
       tests <= 0;
       due.delete();
+      half <= 1'b0;
+      readable <= '{1'b0, 1'b0};
     end else begin
       now <= now + 1;
       if (test_start) due.push_back(now + RESULT_DELAY - 1);
       if (due.size() != 0 && due[0] == now) begin
+        if (tests >= events) write_error("more test phases than events");
         void'(due.pop_front());
         result_valid  <= 1'b1;
-        result_count  <= 5'(event_count[tests]);
+        result_count  <= 7'(event_count[tests]);
+        result_half   <= half;
         result_counts <= event_counts[tests];
-        for (int k = 0; k < 16; k++) result_seed[k] <= event_seeds[tests][k];
+        for (int k = 0; k < STORE_MAX; k++)
+          result_bucket[k] <= (k < event_count[tests]) ? event_seeds[tests][k].bucket : 4'($urandom);
+        store[half]       <= event_seeds[tests];
+        store_count[half] <= event_count[tests];
+        readable[half]    <= 1'b1;
+        readable[!half]   <= 1'b0;
+        half  <= !half;
         tests <= tests + 1;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (readable[seed_addr[p][6]] && int'(seed_addr[p][5:0]) < store_count[seed_addr[p][6]])
+        seed_data[p] <= store[seed_addr[p][6]][seed_addr[p][5:0]];
+      else
+        seed_data[p] <= noise();
 
 endmodule
