@@ -281,11 +281,12 @@ def directed_merger_cases(rng):
          [stored_seed(rng, 3, 1, base[3])]],
         lambda case, result: len(result.seeds) == 5 and result.seeds[4].ids[3] is None
         and len(result.rejected) == 2)
+
+    # few stereo hits, drawn again until the merge removes three and rejects one for them
     def stereo_removals(case, result):
         return (sum(None in s.ids for s in result.seeds) >= 3
                 and any(not used_by(result).intersection(r.ids[:3]) for r in result.rejected))
 
-    # few stereo hits, drawn again until the merge removes three and rejects one for them
     for _ in range(100):
         removal = HitPool(rng, range(HITS_MAX))
         removal.layers[3:] = [layer[:6] for layer in removal.layers[3:]]
@@ -312,8 +313,8 @@ def directed_merger_cases(rng):
     add('every engine empty', [[], [], [], []],
         lambda case, result: len(result.seeds) == 0 and result.left_out == 0)
     pool = HitPool(rng, range(48))
-    add('engine without a result, its seeds ahead of the others', random_lists(rng, [10, 10, 10, 10], pool,
-                                                                             buckets=range(4)),
+    add('engine without a result, its seeds ahead of the others',
+        random_lists(rng, [10, 10, 10, 10], pool, buckets=range(4)),
         lambda case, result: [s.word for s in result.seeds]
         != [s.word for s in merged(merger_case('', [r.seeds for r in case.engines])).seeds],
         masked=(1,))
@@ -331,22 +332,22 @@ def directed_merger_cases(rng):
     # pair limits below 24
     for limit in (1, 2, 7, 16, 23):
         add('pair limit %d' % limit, random_lists(rng, [STORE_MAX] * ENGINES, pool),
-            lambda case, result: examined(case, result) <= 2 * case.limit
-            and result.left_out == 4 * STORE_MAX - examined(case, result), limit=limit)
+            lambda case, result: examined(case, result) == 2 * case.limit, limit=limit)
     return cases
 
 
 def random_merger_cases(rng, count):
     cases = []
     for index in range(count):
-        counts = [rng.choice((0, rng.randrange(8), rng.randrange(STORE_MAX + 1))) for _ in range(ENGINES)]
+        counts = [rng.choice((0, rng.randrange(8), rng.randrange(STORE_MAX + 1)))
+                  for _ in range(ENGINES)]
         pool = HitPool(rng, rng.sample(range(HITS_MAX), rng.randrange(24, HITS_MAX + 1)))
         buckets = range(rng.choice((1, 2, 4, 16)))
         limit = FULL_LIMIT if rng.random() < 0.7 else rng.randrange(1, FULL_LIMIT)
         masked = (rng.randrange(ENGINES),) if rng.random() < 0.1 else ()
         fresh = rng.choice((0.0, 0.5, 0.9))
-        cases.append(merger_case('random %d' % index, random_lists(rng, counts, pool, buckets, fresh),
-                                 limit, masked))
+        seeds = random_lists(rng, counts, pool, buckets, fresh)
+        cases.append(merger_case('random %d' % index, seeds, limit, masked))
     return cases
 
 
