@@ -5,7 +5,8 @@ CORE_VERILATOR := verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Wno-
 CORE_PKG := rtl/common/seeder_pkg.sv
 CORE_RTL := $(sort $(wildcard rtl/core/*.sv))
 CORE_VECTORS := $(CORE_BUILD)/router_vectors.txt $(CORE_BUILD)/merger_vectors.txt \
-  $(CORE_BUILD)/core_vectors_A.txt $(CORE_BUILD)/core_vectors_B.txt
+  $(CORE_BUILD)/core_vectors_A.txt $(CORE_BUILD)/core_vectors_B.txt \
+  $(CORE_BUILD)/core_late_A.txt $(CORE_BUILD)/core_late_B.txt
 CORE_ENGINE_RTL = $(sort $(wildcard rtl/engine/*_pkg.sv)) \
   $(filter-out $(wildcard rtl/engine/*_pkg.sv),$(sort $(wildcard rtl/engine/*.sv)))
 
@@ -61,12 +62,27 @@ core-merger: $(CORE_BUILD)/obj_merger/tb_merger $(CORE_VECTORS)
 	grep -q "tb_merger: PASS" $(CORE_BUILD)/merger.log
 	grep "tb_merger:" $(CORE_BUILD)/merger.log
 
+# The late vectors have engine results after the last merge start, which may trip core_top's
+# own check of the schedule. Those runs go on past it, and that message is the only error
+# allowed, at most once per late result.
 core-standin: $(CORE_BUILD)/obj_standin/tb_core $(CORE_VECTORS)
 	for variant in A B; do \
 	  $< +vectors=$(CORE_BUILD)/core_vectors_$$variant.txt > $(CORE_BUILD)/standin_$$variant.log 2>&1 \
 	    || { tail -n 30 $(CORE_BUILD)/standin_$$variant.log; exit 1; }; \
 	  grep -q "tb_core: PASS" $(CORE_BUILD)/standin_$$variant.log; \
 	  echo "stand-in engine, vectors $$variant: $$(grep 'tb_core:' $(CORE_BUILD)/standin_$$variant.log)"; \
+	done
+	for variant in A B; do \
+	  log=$(CORE_BUILD)/standin_late_$$variant.log; \
+	  $< +vectors=$(CORE_BUILD)/core_late_$$variant.txt +verilator+error+limit+1000 > $$log 2>&1 \
+	    || { tail -n 30 $$log; exit 1; }; \
+	  grep -q "tb_core: PASS" $$log; \
+	  late=$$(grep -c '^engine .* 152$$' $(CORE_BUILD)/core_late_$$variant.txt); \
+	  errors=$$(grep -c '%Error' $$log || true); \
+	  missing=$$(grep -c 'has no result at the merge start' $$log || true); \
+	  [ "$$late" -gt 0 ] && [ "$$errors" -eq "$$missing" ] && [ "$$missing" -le "$$late" ] \
+	    || { echo "stand-in engine, late results $$variant: $$late late, $$errors errors, $$missing missing results"; exit 1; }; \
+	  echo "stand-in engine, late results $$variant ($$late engines): $$(grep 'tb_core:' $$log)"; \
 	done
 
 core-engine: $(CORE_BUILD)/obj_engine_A/tb_core $(CORE_BUILD)/obj_engine_B/tb_core $(CORE_VECTORS)

@@ -16,13 +16,16 @@ module seeding_engine import seeder_pkg::*; #(
   input  logic table_we, input logic [2:0] table_layer, input logic [10:0] table_addr, input logic [4:0] table_data);
 
   localparam int MAX_EVENTS = 256;
-  // the latest result the interface allows: 10 cycles after test cycle 39
-  localparam int RESULT_DELAY = 1 + 39 + 10;
-  // the core opens the bins at core cycle 24 and starts the test at 73
+  // The core opens the bins at core cycle 24 and starts the test at 73. The vectors give the
+  // core cycle of each result, 123 (10 cycles after test cycle 39, the latest the interface
+  // allows) or a later one that misses the merge.
   localparam int TEST_AFTER_OPEN = 49;
+  localparam int TEST_AGE = 73;
+  localparam int TEST_END_AGE = TEST_AGE + 1 + 39;
 
   int             events;
   int             event_count  [MAX_EVENTS];
+  int             event_age    [MAX_EVENTS];
   engine_counts_t event_counts [MAX_EVENTS];
   engine_seed_t   event_seeds  [MAX_EVENTS][STORE_MAX];
 
@@ -37,7 +40,7 @@ module seeding_engine import seeder_pkg::*; #(
   initial begin
     string path, line, keyword;
     int fd, fields, line_number, seen;
-    int a, b, c0, c1, c2, c3, c4, c5, i0, i1, i2, i3, i4, i5;
+    int a, b, c0, c1, c2, c3, c4, c5, c6, i0, i1, i2, i3, i4, i5;
     logic [47:0] value;
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "seeding_engine stand-in: no +vectors= given");
@@ -64,11 +67,12 @@ module seeding_engine import seeder_pkg::*; #(
         end
         for (int k = 0; k < STORE_MAX; k++) event_seeds[events-1][k] = '0;
       end else if (keyword == "engine") begin
-        fields = $sscanf(line, "engine %d %d %d %d %d %d %d %d", a, b, c0, c1, c2, c3, c4, c5);
-        if (fields != 8 || events == 0 || b > STORE_MAX)
+        fields = $sscanf(line, "engine %d %d %d %d %d %d %d %d %d", a, b, c0, c1, c2, c3, c4, c5, c6);
+        if (fields != 9 || events == 0 || b > STORE_MAX || c6 <= TEST_END_AGE)
           $fatal(1, "seeding_engine stand-in: bad line %0d: %s", line_number, line);
         if (a == ENGINE) begin
           event_count[events-1]  = b;
+          event_age[events-1]    = c6;
           event_counts[events-1] = '{bin_overflow: 8'(c0), middle_overflow: 8'(c1),
                                      pair_overflow: 8'(c2), queue_overflow: 8'(c3),
                                      line_overflow: 8'(c4), store_overflow: 8'(c5)};
@@ -194,7 +198,7 @@ module seeding_engine import seeder_pkg::*; #(
       readable <= '{1'b0, 1'b0};
     end else begin
       now <= now + 1;
-      if (test_start) due.push_back(now + RESULT_DELAY - 1);
+      if (test_start) due.push_back(now + event_age[started] - TEST_AGE - 1);
       if (due.size() != 0 && due[0] == now) begin
         if (tests >= events) write_error("more test phases than events");
         void'(due.pop_front());
