@@ -33,9 +33,10 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
   input  logic         start,
   input  logic [4:0]   pair_limit,
   input  logic         publish,
-  input  logic [6:0]   result_count  [ENGINES],
-  input  logic         result_half   [ENGINES],
-  input  logic [3:0]   result_bucket [ENGINES][STORE_MAX],
+  input  logic [6:0]   count [ENGINES],
+  input  logic [6:0]   bucket_count [ENGINES][16],
+  input  logic [3:0]   bucket [ENGINES][STORE_MAX],
+  input  logic         half [ENGINES],
   output logic [6:0]   seed_addr     [ENGINES][2],
   input  engine_seed_t seed_data     [ENGINES][2],
   output logic [5:0]   accepted,
@@ -45,7 +46,7 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
 
 MERGER_INNER = """  seed_merger_inner inner (
     .clk, .rst, .start(start_seen), .pair_limit(limit_seen), .publish,
-    .result_count, .result_half(half_seen), .result_bucket(bucket_seen), .seed_addr, .seed_data,
+    .count, .bucket_count, .bucket(bucket_seen), .half(half_seen), .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 endmodule
 """
@@ -56,15 +57,15 @@ PLAIN = """  logic start_seen;
   logic [3:0] bucket_seen [ENGINES][STORE_MAX];
   assign start_seen  = start;
   assign limit_seen  = pair_limit;
-  assign half_seen   = result_half;
-  assign bucket_seen = result_bucket;
+  assign half_seen   = half;
+  assign bucket_seen = bucket;
 """
 
 # name, [(line of PLAIN, replacement)]
 WRAPPERS = [
     ('merger reads the other store half', [
-        ('  assign half_seen   = result_half;',
-         '  always_comb for (int e = 0; e < ENGINES; e++) half_seen[e] = !result_half[e];')]),
+        ('  assign half_seen   = half;',
+         '  always_comb for (int e = 0; e < ENGINES; e++) half_seen[e] = !half[e];')]),
     ('merger starts three cycles late', [
         ('  assign start_seen  = start;',
          """  logic [2:0] start_line;
@@ -75,14 +76,14 @@ WRAPPERS = [
   end
   assign start_seen  = start_line[2];"""),
         ('  assign limit_seen  = pair_limit;', '  assign limit_seen  = limit_line[2];')]),
-    ('merger runs one pair past a short limit', [
+    ('merger runs one pair short of the limit', [
         ('  assign limit_seen  = pair_limit;',
-         "  assign limit_seen  = (pair_limit < 5'd24) ? pair_limit + 5'd1 : pair_limit;")]),
+         "  assign limit_seen  = (pair_limit > 5'd1) ? pair_limit - 5'd1 : pair_limit;")]),
     ('merger ignores the lowest bucket bit', [
-        ('  assign bucket_seen = result_bucket;',
+        ('  assign bucket_seen = bucket;',
          """  always_comb
     for (int e = 0; e < ENGINES; e++)
-      for (int k = 0; k < STORE_MAX; k++) bucket_seen[e][k] = result_bucket[e][k] & 4'b1110;""")]),
+      for (int k = 0; k < STORE_MAX; k++) bucket_seen[e][k] = bucket[e][k] & 4'b1110;""")]),
 ]
 
 BENCHES = {
@@ -112,6 +113,7 @@ def main():
     parser.add_argument('--vectors', required=True)
     parser.add_argument('--scratch', required=True)
     parser.add_argument('--rtl', default='rtl/core')
+    parser.add_argument('--package', default='rtl/common/seeder_pkg.sv')
     args = parser.parse_args()
 
     alterations = list(MUTANTS) + [(name, 'seed_merger.sv', None, changes, 'merger')
@@ -122,7 +124,7 @@ def main():
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         rtl_files, tb_files, top, vectors = BENCHES[bench]
-        sources = ['rtl/common/seeder_pkg.sv']
+        sources = [args.package]
         for rtl in rtl_files:
             with open(os.path.join(args.rtl, rtl)) as f:
                 source = f.read()

@@ -10,6 +10,7 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [6:0] result_count,
   output logic result_half,
   output logic [3:0] result_bucket [STORE_MAX],
+  output logic [6:0] result_bucket_count [16],
   output engine_counts_t result_counts,
   input  logic [6:0] seed_addr [2],
   output engine_seed_t seed_data [2],
@@ -185,7 +186,7 @@ module seeding_engine import seeder_pkg::*; #(
     engine_seed_t seed;
     seed.bucket = 4'($urandom);
     for (int i = 0; i < 6; i++) seed.ids[i] = 8'($urandom_range(HITS_MAX - 1));
-    seed.word = {$urandom, $urandom};
+    seed.word = {seed.ids[0], seed.ids[1], seed.ids[2], 24'($urandom)};
     return seed;
   endfunction
 
@@ -208,6 +209,11 @@ module seeding_engine import seeder_pkg::*; #(
         result_counts <= event_counts[tests];
         for (int k = 0; k < STORE_MAX; k++)
           result_bucket[k] <= (k < event_count[tests]) ? event_seeds[tests][k].bucket : 4'($urandom);
+        for (int b = 0; b < 16; b++) begin
+          int members = 0;
+          for (int k = 0; k < event_count[tests]; k++) members += int'(event_seeds[tests][k].bucket == 4'(b));
+          result_bucket_count[b] <= 7'(members);
+        end
         store[half]       <= event_seeds[tests];
         store_count[half] <= event_count[tests];
         readable[half]    <= 1'b1;

@@ -24,6 +24,7 @@ module tb_merger;
   logic         publish;
   logic [4:0]   pair_limit;
   logic [6:0]   result_count  [ENGINES];
+  logic [6:0]   result_bucket_count [ENGINES][16];
   logic         result_half   [ENGINES];
   logic [3:0]   result_bucket [ENGINES][STORE_MAX];
   logic [6:0]   seed_addr     [ENGINES][2];
@@ -34,7 +35,8 @@ module tb_merger;
 
   seed_merger dut (
     .clk, .rst, .start(merge_start), .pair_limit, .publish,
-    .result_count, .result_half, .result_bucket, .seed_addr, .seed_data,
+    .count(result_count), .bucket_count(result_bucket_count), .bucket(result_bucket), .half(result_half),
+    .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 
   // vectors
@@ -140,6 +142,12 @@ module tb_merger;
   int start_age  [MAX_CASES];
   int result_age [MAX_CASES][ENGINES];
 
+  function automatic int bucket_members(input int index, input int e, input int b);
+    int members = 0;
+    for (int k = 0; k < case_count[index][e]; k++) members += int'(case_seed[index][e][k].bucket == 4'(b));
+    return members;
+  endfunction
+
   function automatic int slot_start(input int index);
     return FIRST_SLOT + index * SPACING;
   endfunction
@@ -163,7 +171,7 @@ module tb_merger;
     engine_seed_t seed;
     seed.bucket = 4'($urandom);
     for (int i = 0; i < 6; i++) seed.ids[i] = 8'($urandom_range(HITS_MAX - 1));
-    seed.word = {$urandom, $urandom};
+    seed.word = {seed.ids[0], seed.ids[1], seed.ids[2], 24'($urandom)};
     noise_cycle[seed.word] = at;
     return seed;
   endfunction
@@ -178,10 +186,9 @@ module tb_merger;
 
   // engines
   int cycle = 0;
-  int shown [ENGINES];
 
   always @(posedge clk) begin
-    int next, index, offset, reader;
+    int next, reader;
     cycle <= cycle + 1;
     next = cycle + 1;
 
@@ -196,23 +203,31 @@ module tb_merger;
       if (next == slot_start(n) + AGE_PUBLISH) publish <= 1'b1;
     end
 
-    // A result changes the engine's count, half and buckets. An engine without a result at
-    // the merge start shows a count of zero, as core_top gives it, and noise elsewhere.
+    // A result changes the engine's counts, half and buckets. An engine without a result
+    // keeps showing its last one until the merge start, which is where the core finds it
+    // missing. From there to the record it shows counts of zero, as the core gives them,
+    // and noise elsewhere.
     for (int e = 0; e < ENGINES; e++) begin
-      for (int n = 0; n < cases; n++)
-        if (next == slot_start(n) + result_age[n][e]) shown[e] <= n;
-      index = shown[e];
-      for (int n = 0; n < cases; n++)
-        if (next == slot_start(n) + result_age[n][e]) index = n;
-      if (index < 0 || !case_reported[index][e]) begin
+      int fresh;
+      bit gated;
+      fresh = -1;
+      gated = 0;
+      for (int n = 0; n < cases; n++) begin
+        if (case_reported[n][e] && next == slot_start(n) + result_age[n][e]) fresh = n;
+        if (!case_reported[n][e] && next >= slot_start(n) + start_age[n] && next <= slot_start(n) + AGE_PUBLISH)
+          gated = 1;
+      end
+      if (gated) begin
         result_count[e] <= '0;
+        for (int b = 0; b < 16; b++) result_bucket_count[e][b] <= '0;
         result_half[e]  <= 1'($urandom);
         for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] <= 4'($urandom);
-      end else if (index != shown[e]) begin
-        result_count[e] <= 7'(case_count[index][e]);
-        result_half[e]  <= 1'((index + e) % 2);
+      end else if (fresh >= 0) begin
+        result_count[e] <= 7'(case_count[fresh][e]);
+        for (int b = 0; b < 16; b++) result_bucket_count[e][b] <= 7'(bucket_members(fresh, e, b));
+        result_half[e]  <= 1'((fresh + e) % 2);
         for (int k = 0; k < STORE_MAX; k++)
-          result_bucket[e][k] <= (k < case_count[index][e]) ? case_seed[index][e][k].bucket : 4'($urandom);
+          result_bucket[e][k] <= (k < case_count[fresh][e]) ? case_seed[fresh][e][k].bucket : 4'($urandom);
       end
     end
 
@@ -229,8 +244,10 @@ module tb_merger;
 
   // outputs: published with the record strobe and held through the record's hold time
   int checked = 0;
+  bit case_failed [MAX_CASES];
 
   task automatic compare(input int index);
+    int errors_before = errors;
     if (int'(accepted) != expect_kept[index])
       fail($sformatf("case %0d cycle %0d: %0d seeds accepted, model %0d", index, cycle, accepted,
                      expect_kept[index]));
@@ -247,6 +264,7 @@ module tb_merger;
           fail($sformatf("case %0d cycle %0d seed %0d: %012h, model %012h", index, cycle, k, merged[k],
                          expect_word[index][k]));
       end
+    if (errors != errors_before) case_failed[index] = 1'b1;
   endtask
 
   always @(negedge clk)
@@ -262,14 +280,24 @@ module tb_merger;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "tb_merger: no +vectors= given");
     load(path);
     plan();
-    for (int e = 0; e < ENGINES; e++) shown[e] = -1;
+    for (int e = 0; e < ENGINES; e++) begin
+      result_count[e] = '0;
+      result_half[e]  = 1'b0;
+      for (int b = 0; b < 16; b++) result_bucket_count[e][b] = '0;
+      for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] = '0;
+    end
     merge_start = 1'b0;
     publish     = 1'b0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     wait (cycle == slot_start(cases) + AGE_PUBLISH + HOLD + 10);
     if (checked != cases) fail($sformatf("%0d cases checked of %0d", checked, cases));
-    if (errors != 0) $fatal(1, "tb_merger: FAIL, %0d mismatches over %0d cases", errors, cases);
+    if (errors != 0) begin
+      string failed = "";
+      for (int n = 0; n < cases; n++) if (case_failed[n]) failed = {failed, $sformatf(" %0d", n)};
+      $display("tb_merger: cases that differ:%s", failed);
+      $fatal(1, "tb_merger: FAIL, %0d mismatches over %0d cases", errors, cases);
+    end
     $display("tb_merger: PASS, %0d cases match the model", cases);
     $finish;
   end
