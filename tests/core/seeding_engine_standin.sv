@@ -210,7 +210,8 @@ module seeding_engine import seeder_pkg::*; #(
         for (int k = 0; k < STORE_MAX; k++)
           result_bucket[k] <= (k < event_count[tests]) ? event_seeds[tests][k].bucket : 4'($urandom);
         for (int b = 0; b < 16; b++) begin
-          int members = 0;
+          int members;
+          members = 0;
           for (int k = 0; k < event_count[tests]; k++) members += int'(event_seeds[tests][k].bucket == 4'(b));
           result_bucket_count[b] <= 7'(members);
         end

@@ -204,9 +204,10 @@ module tb_merger;
     end
 
     // A result changes the engine's counts, half and buckets. An engine without a result
-    // keeps showing its last one until the merge start, which is where the core finds it
-    // missing. From there to the record it shows counts of zero, as the core gives them,
-    // and noise elsewhere.
+    // keeps showing its last one up to two cycles before the merge start. From the cycle
+    // before the start to the record it shows counts of zero, which the core must give the
+    // merger by then, and noise elsewhere. A merger that takes the counts earlier sees the
+    // stale ones.
     for (int e = 0; e < ENGINES; e++) begin
       int fresh;
       bit gated;
@@ -214,7 +215,7 @@ module tb_merger;
       gated = 0;
       for (int n = 0; n < cases; n++) begin
         if (case_reported[n][e] && next == slot_start(n) + result_age[n][e]) fresh = n;
-        if (!case_reported[n][e] && next >= slot_start(n) + start_age[n] && next <= slot_start(n) + AGE_PUBLISH)
+        if (!case_reported[n][e] && next >= slot_start(n) + start_age[n] - 1 && next <= slot_start(n) + AGE_PUBLISH)
           gated = 1;
       end
       if (gated) begin
