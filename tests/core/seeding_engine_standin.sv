@@ -174,7 +174,7 @@ module seeding_engine import seeder_pkg::*; #(
     end
   end
 
-  // One result per test phase, in event order, at the latest time allowed. The store halves
+  // One result per test phase, in event order, at the core cycle the vectors give. The store halves
   // take alternate events, and a half is readable only from its result to the next result,
   // after which the real engine may overwrite it. Any other read returns noise.
   engine_seed_t store      [2][STORE_MAX];
