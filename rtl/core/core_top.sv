@@ -93,7 +93,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   // it comes, and an engine without a result at the merge start joins it
   // with no seeds and raises the work overflow bit.
   logic signed [2:0]  balance [ENGINES];
-  logic [ENGINES-1:0] engine_ready, merge_mask, merge_mask_held;
+  logic [ENGINES-1:0] engine_ready, merge_mask, merge_mask_held, reporting, count_mask;
+  logic               merging;
   logic [6:0]         merge_count [ENGINES];
   logic [6:0]         merge_bucket_count [ENGINES][BUCKETS];
 
@@ -102,21 +103,27 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   assign results_ready = &engine_ready;
 
+  // The merger takes the counts in the cycle before its start, so until the start they
+  // also include a result that arrives in that cycle.
   always_comb begin
     merge_mask = merge_start ? engine_ready : merge_mask_held;
+    for (int e = 0; e < ENGINES; e++) reporting[e] = result_valid[e];
+    count_mask = merge_start ? engine_ready : merging ? merge_mask_held : (engine_ready | reporting);
     for (int e = 0; e < ENGINES; e++) begin
-      merge_count[e] = merge_mask[e] ? result_count[e] : 7'd0;
+      merge_count[e] = count_mask[e] ? result_count[e] : 7'd0;
       for (int b = 0; b < BUCKETS; b++)
-        merge_bucket_count[e][b] = merge_mask[e] ? result_bucket_count[e][b] : 7'd0;
+        merge_bucket_count[e][b] = count_mask[e] ? result_bucket_count[e][b] : 7'd0;
     end
   end
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
       merge_mask_held <= '0;
+      merging         <= 1'b0;
       for (int e = 0; e < ENGINES; e++) balance[e] <= '0;
     end else begin
       if (merge_start) merge_mask_held <= engine_ready;
+      merging <= merge_start || (merging && !record_strobe);
       for (int e = 0; e < ENGINES; e++)
         balance[e] <= balance[e] + 3'(result_valid[e]) - 3'(merge_start);
     end
