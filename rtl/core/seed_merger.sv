@@ -28,23 +28,53 @@ module seed_merger import seeder_pkg::*; (
   localparam int ID_SPACE = HITS_MAX;
   localparam int ROWS     = ID_SPACE / 16;
 
-  // lowest and second lowest set bit of a word
-  function automatic logic [5:0] lowest(input logic [63:0] bits);
-    lowest = '0;
-    for (int i = 63; i >= 0; i--)
-      if (bits[i]) lowest = 6'(i);
-  endfunction
+  // First and second set bit of a word, found per nibble, then per group of four nibbles, then
+  // over the four groups, so that no step chains more than four places.
+  typedef struct packed {
+    logic [1:0] count;   // set bits, at most 2
+    logic [5:0] first;
+    logic [5:0] second;
+  } two_t;
 
-  function automatic logic [5:0] second_lowest(input logic [63:0] bits);
-    logic [5:0] first, second;
-    first  = '0;
-    second = '0;
-    for (int i = 63; i >= 0; i--)
-      if (bits[i]) begin
-        second = first;
-        first  = 6'(i);
+  function automatic two_t first_two(input logic [63:0] bits);
+    logic [1:0] count [16], first [16], second [16];
+    logic [1:0] group_count [4];
+    logic [3:0] group_first [4], group_second [4];
+    two_t result;
+
+    for (int n = 0; n < 16; n++) begin
+      logic [3:0] nibble;
+      nibble   = bits[4 * n +: 4];
+      count[n] = (nibble == 4'b0000) ? 2'd0 : (nibble & (nibble - 4'd1)) == 4'b0000 ? 2'd1 : 2'd2;
+      first[n]  = nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
+      second[n] = nibble[0] ? (nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3)
+                            : (nibble[1] ? (nibble[2] ? 2'd2 : 2'd3) : 2'd3);
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      logic found;
+      group_count[g]  = '0;
+      group_first[g]  = '0;
+      group_second[g] = '0;
+      found = 1'b0;
+      for (int n = 4 * g + 3; n >= 4 * g; n--)
+        if (count[n] != '0) begin
+          group_second[g] = (count[n] == 2'd2) ? {2'(n), second[n]} : group_first[g];
+          group_first[g]  = {2'(n), first[n]};
+        end
+      for (int n = 4 * g; n < 4 * g + 4; n++) begin
+        if (count[n] == 2'd2 && group_count[g] == '0) group_count[g] = 2'd2;
+        else if (count[n] != '0 && group_count[g] != 2'd2) group_count[g] = group_count[g] + 2'd1;
       end
-    return second;
+    end
+
+    result = '0;
+    for (int g = 3; g >= 0; g--)
+      if (group_count[g] != '0) begin
+        result.second = (group_count[g] == 2'd2) ? {2'(g), group_second[g]} : result.first;
+        result.first  = {2'(g), group_first[g]};
+      end
+    return result;
   endfunction
 
   function automatic logic [3:0] lowest_bucket(input logic [BUCKETS-1:0] bits);
@@ -53,8 +83,26 @@ module seed_merger import seeder_pkg::*; (
       if (bits[b]) lowest_bucket = 4'(b);
   endfunction
 
+  // positions above an index, from two eight-way decodes instead of comparators
+  function automatic logic [7:0] greater(input logic [2:0] value);
+    case (value)
+      3'd0:    return 8'b1111_1110;
+      3'd1:    return 8'b1111_1100;
+      3'd2:    return 8'b1111_1000;
+      3'd3:    return 8'b1111_0000;
+      3'd4:    return 8'b1110_0000;
+      3'd5:    return 8'b1100_0000;
+      3'd6:    return 8'b1000_0000;
+      default: return 8'b0000_0000;
+    endcase
+  endfunction
+
   function automatic logic [63:0] above(input logic [5:0] index);
-    for (int i = 0; i < 64; i++) above[i] = 6'(i) > index;
+    logic [7:0] high_above, low_above, high_same;
+    high_above = greater(index[5:3]);
+    low_above  = greater(index[2:0]);
+    high_same  = 8'(1) << index[5:3];
+    for (int i = 0; i < 64; i++) above[i] = high_above[i / 8] || (high_same[i / 8] && low_above[i % 8]);
   endfunction
 
   // Order stage
@@ -105,7 +153,8 @@ module seed_merger import seeder_pkg::*; (
 
   // members of the current and next bucket
   logic [63:0] current_member [ENGINES], next_member [ENGINES];
-  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES];
+  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES], next_unused [ENGINES];
+  logic [1:0]  current_found [ENGINES], next_found [ENGINES];
   logic [ENGINES-1:0] has_one, has_two, has_next;
 
   always_comb
@@ -114,11 +163,10 @@ module seed_merger import seeder_pkg::*; (
         current_member[e][i] = bucket[e][i] == current_bucket && ahead[e][i];
         next_member[e][i]    = bucket[e][i] == next_bucket;
       end
-      first_at[e]  = lowest(current_member[e]);
-      second_at[e] = second_lowest(current_member[e]);
-      next_at[e]   = lowest(next_member[e]);
+      {current_found[e], first_at[e], second_at[e]} = first_two(current_member[e]);
+      {next_found[e], next_at[e], next_unused[e]}   = first_two(next_member[e]);
       has_one[e]   = current_left[e] != '0;
-      has_two[e]   = current_left[e] > 7'd1;
+      has_two[e]   = current_left[e][6:1] != '0;
       has_next[e]  = next_left[e] != '0;
     end
 
@@ -174,11 +222,20 @@ module seed_merger import seeder_pkg::*; (
     current_done = 1'b1;
     next_done    = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
-      taken[e] = 2'(pick_first[e]) + 2'(pick_second_same[e]) + 2'(pick_second_other[e]);
-      if (current_left[e] > 7'(taken[e])) current_done = 1'b0;
-      if (next_left[e] > 7'(pick_second_next[e])) next_done = 1'b0;
+      taken[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
+      if (!(current_left[e] == '0 || (current_left[e] == 7'd1 && taken[e] != '0)
+            || (current_left[e] == 7'd2 && taken[e] == 2'd2)))
+        current_done = 1'b0;
+      if (!(next_left[e] == '0 || (next_left[e] == 7'd1 && pick_second_next[e])))
+        next_done = 1'b0;
     end
   end
+
+  // the last position taken from each engine's current bucket
+  logic [5:0] last_taken [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) last_taken[e] = taken[e][1] ? second_at[e] : first_at[e];
 
   // buckets that follow the next one
   logic [3:0]         later_first, later_second;
@@ -207,8 +264,7 @@ module seed_merger import seeder_pkg::*; (
         // still in the current bucket
         for (int e = 0; e < ENGINES; e++) begin
           current_left[e] <= current_left[e] - 7'(taken[e]);
-          if (taken[e] == 2'd2) ahead[e] <= above(second_at[e]);
-          else if (taken[e] == 2'd1) ahead[e] <= above(first_at[e]);
+          if (taken[e] != '0) ahead[e] <= above(last_taken[e]);
         end
       end else if (!second_from_next || !next_done) begin
         // the next bucket becomes the current one, less the seed it gave the pair
@@ -353,9 +409,9 @@ module seed_merger import seeder_pkg::*; (
   // Check stage. A seed is kept when none of its axial hits and at most one of its stereo hits
   // is taken; a taken stereo hit is then left out of the seed, which changes nothing in the
   // used map, because that hit is in it already. No seed is examined after the 32nd keep.
-  function automatic logic allowed(input logic [5:0] taken);
-    return !(taken[0] || taken[1] || taken[2])
-        && !((taken[3] && taken[4]) || (taken[3] && taken[5]) || (taken[4] && taken[5]));
+  function automatic logic allowed(input logic [5:0] clash);
+    return !(clash[0] || clash[1] || clash[2])
+        && !((clash[3] && clash[4]) || (clash[3] && clash[5]) || (clash[4] && clash[5]));
   endfunction
 
   logic       kept_first, kept_second, examined_first, examined_second;

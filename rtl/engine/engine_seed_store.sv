@@ -1,8 +1,7 @@
 // Seed store: keeps the first 64 seeds of an event in queue order and reports them to the
 // merger. Events alternate between two halves, and a close hands the filled half to the merger,
-// which reads it through two ports while the other half fills. Each half is a true dual-port block RAM pair (one per index parity
-// in variant B), whose ports write while the half fills and read while it is merged. The
-// buckets and per-bucket counts of the reported event are held in registers beside it.
+// which reads it through two ports while the other half fills. The buckets and per-bucket
+// counts of the reported event are held in registers beside it.
 module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   input  logic               clk,
   input  logic               rst,
@@ -22,10 +21,9 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output engine_seed_t       seed_data [2]
 );
 
-  localparam int L     = line_units(VARIANT);
-  localparam int BANKS = (L > 2) ? 2 : 1;
-  localparam int ROWS  = STORE_MAX / BANKS;
-  localparam int RW    = $clog2(ROWS);
+  localparam int L    = line_units(VARIANT);
+  localparam int ROWS = STORE_MAX / L;
+  localparam int RW   = $clog2(ROWS);
 
   // what the merger needs of a seed: six hit IDs and the seed word below them
   typedef logic [71:0] entry_t;
@@ -51,7 +49,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic       fill_half;
   logic [6:0] fill_count;
   logic [7:0] fill_overflow;
-  logic [3:0] fill_bucket [STORE_MAX];
+  logic [STORE_MAX-1:0][3:0] fill_bucket;
   logic [6:0] fill_bucket_count [BUCKETS];
 
   logic [6:0] base;
@@ -64,6 +62,30 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     for (int j = 0; j < L; j++) begin
       slot_index[j] = base + 7'(j);
       slot_kept[j]  = slot_valid[j] && slot_index[j] < 7'(STORE_MAX);
+    end
+
+  // Block RAM. Seeds of one cycle have consecutive indices, so bank (index mod L) takes at most
+  // one write per cycle, and each bank has a copy per read port. A copy whose bank does not
+  // hold the address reads zero, so the banks are merged by an OR. The merger never reads the
+  // half that fills, which lets the RAM ignore a read and a write of the same row.
+  logic          write_on     [L];
+  logic [RW:0]   write_row    [L];
+  entry_t        write_data   [L];
+  logic [3:0]    write_bucket [L];
+
+  always_comb
+    for (int b = 0; b < L; b++) begin
+      write_on[b]     = 1'b0;
+      write_row[b]    = '0;
+      write_data[b]   = '0;
+      write_bucket[b] = '0;
+      for (int j = 0; j < L; j++)
+        if (int'(slot_index[j]) % L == b) begin
+          write_on[b]   = slot_kept[j];
+          write_row[b]  = {fill_half, RW'(slot_index[j][5:0] / L)};
+          write_data[b]   = {slot_seed[j].ids, slot_seed[j].word[23:0]};
+          write_bucket[b] = slot_seed[j].bucket;
+        end
     end
 
   // counts after this cycle's seeds
@@ -101,74 +123,48 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       fill_overflow <= next_overflow;
       fill_bucket_count <= next_bucket_count;
     end
-    for (int j = 0; j < L; j++)
-      if (slot_kept[j]) fill_bucket[slot_index[j][5:0]] <= slot_seed[j].bucket;
+    for (int b = 0; b < L; b++)
+      if (write_on[b]) fill_bucket[L * int'(write_row[b][RW-1:0]) + b] <= write_bucket[b];
   end
 
-  // result, taken with the seeds of the closing cycle
+  // Result. The close comes after the event's last seed, so the fill state is complete.
   always_ff @(posedge clk) begin
     if (rst) result_valid <= 1'b0;
     else     result_valid <= close;
     if (close) begin
-      result_count        <= next_count;
-      result_overflow     <= next_overflow;
+      result_count        <= fill_count;
+      result_overflow     <= fill_overflow;
       result_half         <= fill_half;
-      result_bucket_count <= next_bucket_count;
-      for (int i = 0; i < STORE_MAX; i++) begin
-        result_bucket[i] <= fill_bucket[i];
-        for (int j = 0; j < L; j++)
-          if (slot_kept[j] && slot_index[j] == 7'(i)) result_bucket[i] <= slot_seed[j].bucket;
-      end
+      result_bucket_count <= fill_bucket_count;
+      for (int i = 0; i < STORE_MAX; i++) result_bucket[i] <= fill_bucket[i];
     end
   end
 
-  // Block RAM ports. Seed j of a cycle goes to bank (index mod BANKS) and port (j / BANKS),
-  // which keeps each port to one write per cycle. A read port whose half or bank does not
-  // match returns zero, so the banks and halves are merged by an OR.
-  logic          write_half;
-  logic [RW-1:0] write_row  [BANKS][2];
-  logic          write_on   [BANKS][2];
-  entry_t        write_data [BANKS][2];
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && close && seed_valid != '0)
+      $error("engine_seed_store: a seed arrives with the close");
+`endif
 
-  assign write_half = fill_half;
+  entry_t read_word [L][2];
 
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      for (int p = 0; p < 2; p++) begin
-        write_on[b][p]   = 1'b0;
-        write_row[b][p]  = '0;
-        write_data[b][p] = '0;
-        for (int j = 0; j < L; j++)
-          if (j / BANKS == p && int'(slot_index[j]) % BANKS == b) begin
-            write_on[b][p]   = slot_kept[j];
-            write_row[b][p]  = RW'(slot_index[j][5:0] / BANKS);
-            write_data[b][p] = {slot_seed[j].ids, slot_seed[j].word[23:0]};
-          end
-      end
+  for (genvar b = 0; b < L; b++) begin : bank
+    for (genvar p = 0; p < 2; p++) begin : copy
+      (* ram_style = "block", no_rw_check *) entry_t memory [2 * ROWS];
+      logic [RW:0] read_row;
+      logic        reading;
+      entry_t      word;
 
-  entry_t read_word [2][BANKS][2];
-
-  for (genvar h = 0; h < 2; h++) begin : half
-    for (genvar b = 0; b < BANKS; b++) begin : bank
-      entry_t memory [ROWS];
-      logic [RW-1:0] row [2];
-      logic          writing;
-      logic          reading [2];
-
-      assign writing = write_half == 1'(h);
-
-      always_comb
-        for (int p = 0; p < 2; p++) begin
-          row[p]     = writing ? write_row[b][p] : RW'(seed_addr[p][5:0] / BANKS);
-          reading[p] = !writing && seed_addr[p][6] == 1'(h) && int'(seed_addr[p][5:0]) % BANKS == b;
-        end
+      assign read_row = {seed_addr[p][6], RW'(seed_addr[p][5:0] / L)};
+      assign reading  = int'(seed_addr[p][5:0]) % L == b;
 
       always_ff @(posedge clk) begin
-        if (writing && write_on[b][0]) memory[row[0]] <= write_data[b][0];
-        if (writing && write_on[b][1]) memory[row[1]] <= write_data[b][1];
-        read_word[h][b][0] <= reading[0] ? memory[row[0]] : '0;
-        read_word[h][b][1] <= reading[1] ? memory[row[1]] : '0;
+        if (write_on[b]) memory[write_row[b]] <= write_data[b];
+        if (reading) word <= memory[read_row];
+        else         word <= '0;
       end
+
+      assign read_word[b][p] = word;
     end
   end
 
@@ -177,8 +173,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     for (int p = 0; p < 2; p++) begin
       entry_t word;
       word = '0;
-      for (int h = 0; h < 2; h++)
-        for (int b = 0; b < BANKS; b++) word |= read_word[h][b][p];
+      for (int b = 0; b < L; b++) word |= read_word[b][p];
       seed_data[p].ids    = word[71:24];
       seed_data[p].word   = {word[31:24], word[39:32], word[47:40], word[23:0]};
       seed_data[p].bucket = word[4:1];
