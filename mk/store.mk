@@ -28,8 +28,9 @@ store-test: $(STORE_BUILD)/obj_A/tb_store $(STORE_BUILD)/obj_B/tb_store $(STORE_
 
 CI_TARGETS += store-test
 
-# Out-of-context runs at 107 MHz: the merger (the same in A and B) and the store of each variant
-STORE_OOC_RUNS := seed_merger engine_seed_store_A engine_seed_store_B
+# Out-of-context runs at 107 MHz: the merger (the same in A and B), the store of each variant,
+# and four stores of variant A with the merger, which times the store addresses and read data
+STORE_OOC_RUNS := seed_merger engine_seed_store_A engine_seed_store_B store_merger_A
 .PRECIOUS: $(STORE_BUILD)/ooc/%.json
 
 $(STORE_BUILD)/ooc/seed_merger.json: $(STORE_RTL)
@@ -45,6 +46,13 @@ $(STORE_BUILD)/ooc/engine_seed_store_%.json: $(STORE_RTL)
 	  -p "read_slang rtl/common/seeder_pkg.sv rtl/engine/engine_seed_store.sv --top engine_seed_store -G VARIANT=$(if $(filter B,$*),1,0)" \
 	  -p "synth_ecp5 -nowidelut -top engine_seed_store -json $@" \
 	  -p "tee -o $(@D)/engine_seed_store_$*_stat.txt stat"
+
+$(STORE_BUILD)/ooc/store_merger_A.json: $(STORE_RTL) tests/store/ooc_pair.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/store_merger_A_synth.log \
+	  -p "read_slang $(STORE_RTL) tests/store/ooc_pair.sv --top store_merger_ooc -G VARIANT=0" \
+	  -p "synth_ecp5 -nowidelut -top store_merger_ooc -json $@" \
+	  -p "tee -o $(@D)/store_merger_A_stat.txt stat"
 
 # timing may fail here; the summary reports every run and then fails
 $(STORE_BUILD)/ooc/%_pnr.log: $(STORE_BUILD)/ooc/%.json

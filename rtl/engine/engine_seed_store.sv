@@ -28,23 +28,6 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   // what the merger needs of a seed: six hit IDs and the seed word below them
   typedef logic [71:0] entry_t;
 
-  // seeds of the cycle packed to the lowest slots, in queue order
-  engine_seed_t  slot_seed [L];
-  logic [L-1:0]  slot_valid;
-
-  always_comb begin
-    int n;
-    n = 0;
-    slot_valid = '0;
-    for (int j = 0; j < L; j++) slot_seed[j] = '0;
-    for (int u = 0; u < L; u++)
-      if (seed_valid[u]) begin
-        slot_seed[n]  = seed[u];
-        slot_valid[n] = 1'b1;
-        n++;
-      end
-  end
-
   // fill state
   logic       fill_half;
   logic [6:0] fill_count;
@@ -52,22 +35,27 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [STORE_MAX-1:0][3:0] fill_bucket;
   logic [6:0] fill_bucket_count [BUCKETS];
 
-  logic [6:0] base;
-  logic [6:0] slot_index [L];
-  logic [L-1:0] slot_kept;
+  // Each unit's seed takes the next index after the valid units below it. Seeds of one cycle
+  // have consecutive indices, so bank (index mod L) takes at most one write per cycle, and
+  // each bank has a copy per read port. A copy whose bank does not hold the address reads
+  // zero, so the banks are merged by an OR. The merger never reads the half that fills, which
+  // lets the RAM ignore a read and a write of the same row.
+  logic [6:0]   base;
+  logic [6:0]   unit_index [L];
+  logic [L-1:0] unit_kept;
 
   assign base = open ? 7'd0 : fill_count;
 
-  always_comb
-    for (int j = 0; j < L; j++) begin
-      slot_index[j] = base + 7'(j);
-      slot_kept[j]  = slot_valid[j] && slot_index[j] < 7'(STORE_MAX);
+  always_comb begin
+    logic [6:0] index;
+    index = base;
+    for (int u = 0; u < L; u++) begin
+      unit_index[u] = index;
+      unit_kept[u]  = seed_valid[u] && index < 7'(STORE_MAX);
+      index += 7'(seed_valid[u]);
     end
+  end
 
-  // Block RAM. Seeds of one cycle have consecutive indices, so bank (index mod L) takes at most
-  // one write per cycle, and each bank has a copy per read port. A copy whose bank does not
-  // hold the address reads zero, so the banks are merged by an OR. The merger never reads the
-  // half that fills, which lets the RAM ignore a read and a write of the same row.
   logic          write_on     [L];
   logic [RW:0]   write_row    [L];
   entry_t        write_data   [L];
@@ -79,12 +67,12 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       write_row[b]    = '0;
       write_data[b]   = '0;
       write_bucket[b] = '0;
-      for (int j = 0; j < L; j++)
-        if (int'(slot_index[j]) % L == b) begin
-          write_on[b]   = slot_kept[j];
-          write_row[b]  = {fill_half, RW'(slot_index[j][5:0] / L)};
-          write_data[b]   = {slot_seed[j].ids, slot_seed[j].word[23:0]};
-          write_bucket[b] = slot_seed[j].bucket;
+      for (int u = 0; u < L; u++)
+        if (unit_kept[u] && int'(unit_index[u]) % L == b) begin
+          write_on[b]     = 1'b1;
+          write_row[b]    |= {fill_half, RW'(unit_index[u][5:0] / L)};
+          write_data[b]   |= {seed[u].ids, seed[u].word[23:0]};
+          write_bucket[b] |= seed[u].bucket;
         end
     end
 
@@ -97,16 +85,16 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     int kept, dropped;
     kept = 0;
     dropped = 0;
-    for (int j = 0; j < L; j++) begin
-      kept    += int'(slot_kept[j]);
-      dropped += int'(slot_valid[j] && !slot_kept[j]);
+    for (int u = 0; u < L; u++) begin
+      kept    += int'(unit_kept[u]);
+      dropped += int'(seed_valid[u] && !unit_kept[u]);
     end
     next_count    = base + 7'(kept);
     next_overflow = open ? 8'(dropped) : (int'(fill_overflow) + dropped > 255) ? 8'd255 : fill_overflow + 8'(dropped);
     for (int b = 0; b < BUCKETS; b++) begin
       int add;
       add = 0;
-      for (int j = 0; j < L; j++) add += int'(slot_kept[j] && slot_seed[j].bucket == 4'(b));
+      for (int u = 0; u < L; u++) add += int'(unit_kept[u] && seed[u].bucket == 4'(b));
       next_bucket_count[b] = (open ? 7'd0 : fill_bucket_count[b]) + 7'(add);
     end
   end
