@@ -125,6 +125,16 @@ module engine_steps import seeder_pkg::*; #(
 
   assign done = active && count == 6'd41;
 
+  // cells rho_m - W to rho_m + W of an axial array, shifted by whole cells, largest step first
+  function automatic logic [WINDOW-1:0] window_of(logic [383:0] array, logic [4:0] rho);
+    logic [383:0] shifted;
+    shifted = array >> (8*(8-W));
+    for (int stage = 4; stage >= 0; stage--)
+      if (rho[stage])
+        shifted = shifted >> (8 << stage);
+    return shifted[WINDOW-1:0];
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // stage 0: the middle solution and the two windows
   step_info_t info0;
@@ -143,8 +153,8 @@ module engine_steps import seeder_pkg::*; #(
     info0.full  = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
     info0.base  = 6'(middle_rho) + 6'(8 - W);
     info0.obase = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
-    inner_window = WINDOW'(inner_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
-    outer_window = WINDOW'(outer_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
+    inner_window = window_of(inner_bins, middle_rho);
+    outer_window = window_of(outer_bins, middle_rho);
     for (int a = 0; a < NB; a++) begin
       iw0[a] = inner_window[8*(a/4) + a%4];
       iw1[a] = inner_window[8*(a/4) + 4 + a%4];
