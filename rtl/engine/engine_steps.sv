@@ -387,7 +387,7 @@ module engine_steps import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
   // and the index of the one after, so that a bin with a single pair costs one cycle
-  logic       cur_valid [P];
+  logic       cur_valid [P], more [P];
   pair_t      cur [P];
   item_t      item [P], next_item [P];
   local_t     rest [P], next_pairs [P];
@@ -397,26 +397,32 @@ module engine_steps import seeder_pkg::*; #(
   gbins_t     lane_g0 [P], lane_g1 [P];
   step_info_t lane_info [P];
 
+  // the first pair of the examined step, the same for whichever lane takes it
+  pair_t  load_pair;
+  local_t load_rest;
+
+  assign load_pair = first_pair(pairs3_0, item3_0);
+  assign load_rest = pairs3_0 & (pairs3_0 - 1'b1);
+
   for (genvar lane = 0; lane < P; lane++) begin : lanes
     bins_t  after_hot;
-    local_t pairs;
+    local_t pairs, others;
     item_t  source;
-    logic   promote;
 
-    assign busy[lane]       = rest[lane] != '0 || next_valid[lane];
+    assign busy[lane]       = more[lane] || next_valid[lane];
     assign inner_cell[lane] = cur[lane].inner;
     assign outer_cell[lane] = cur[lane].outer;
     assign after_hot        = lowest_bin(remaining[lane]);
-    assign promote          = !load[lane] && rest[lane] == '0;
-    assign pairs            = load[lane] ? pairs3_0 : rest[lane] != '0 ? rest[lane] :
-                              next_valid[lane] ? next_pairs[lane] : '0;
-    assign source           = load[lane] ? item3_0 : rest[lane] != '0 ? item[lane] : next_item[lane];
+    assign pairs            = more[lane] ? rest[lane] : next_pairs[lane];
+    assign source           = more[lane] ? item[lane] : next_item[lane];
+    assign others           = pairs & (pairs - 1'b1);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      cur[lane]       <= first_pair(pairs, source);
-      item[lane]      <= source;
-      rest[lane]      <= pairs & (pairs - 1'b1);
+      cur[lane]       <= load[lane] ? load_pair : first_pair(pairs, source);
+      item[lane]      <= load[lane] ? item3_0 : source;
+      rest[lane]      <= load[lane] ? load_rest : others;
+      more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
       if (load[lane]) begin
         next_valid[lane]  <= hot3_1 != '0;
         next_item[lane]   <= item_of(encode(hot3_1), info3);
@@ -429,7 +435,7 @@ module engine_steps import seeder_pkg::*; #(
         lane_g0[lane]     <= g3_0;
         lane_g1[lane]     <= g3_1;
         lane_info[lane]   <= info3;
-      end else if (promote && next_valid[lane]) begin
+      end else if (!more[lane] && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
         next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
@@ -440,7 +446,7 @@ module engine_steps import seeder_pkg::*; #(
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
-        rest[lane]       <= '0;
+        more[lane]       <= 1'b0;
         next_valid[lane] <= 1'b0;
       end
     end
