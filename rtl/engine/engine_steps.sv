@@ -36,6 +36,7 @@ module engine_steps import seeder_pkg::*; #(
   localparam int T_K   = tol_k(VARIANT);
   localparam int NB    = 4 * (2*W + 1);
   localparam int WINDOW = 2 * NB;
+  localparam int AW     = $clog2(NB);
 
   // band of bin sums a + b - 8W for the middle solution e2 = s2*d2: lo(e2) to lo(e2) + span - 1
   function automatic int band_low(int e2);  return (49 - T_R + 2*e2) >>> 4; endfunction
@@ -258,17 +259,28 @@ module engine_steps import seeder_pkg::*; #(
     return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
   endfunction
 
-  function automatic local_t pairs_at(logic [6:0] a, bins_t in0, bins_t in1, gbins_t out0,
+  // pairs of inner bin a from the lane's copy of the arrays, shifted largest step first
+  function automatic local_t pairs_at(logic [AW-1:0] a, bins_t in0, bins_t in1, gbins_t out0,
                                       gbins_t out1, logic full);
     logic [SPAN_MAX-1:0] out0_bits, out1_bits;
     gbins_t shifted0, shifted1;
-    shifted0 = out0 >> a;
-    shifted1 = out1 >> a;
+    bins_t  inner0, inner1;
+    shifted0 = out0;
+    shifted1 = out1;
+    inner0   = in0;
+    inner1   = in1;
+    for (int stage = AW - 1; stage >= 0; stage--)
+      if (a[stage]) begin
+        shifted0 = shifted0 >> (1 << stage);
+        shifted1 = shifted1 >> (1 << stage);
+        inner0   = inner0 >> (1 << stage);
+        inner1   = inner1 >> (1 << stage);
+      end
     for (int n = 0; n < SPAN_MAX; n++) begin
       out0_bits[n] = shifted0[SPAN_MAX - 1 - n];
       out1_bits[n] = shifted1[SPAN_MAX - 1 - n];
     end
-    return local_pairs(in0[a], in1[a], out0_bits, out1_bits, full);
+    return local_pairs(inner0[0], inner1[0], out0_bits, out1_bits, full);
   endfunction
 
   function automatic bins_t lowest_bin(bins_t bits);
@@ -438,7 +450,7 @@ module engine_steps import seeder_pkg::*; #(
       end else if (!more[lane] && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
-        next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
+        next_pairs[lane]  <= pairs_at(AW'(after_a[lane]), lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                       lane_g1[lane], lane_info[lane].full);
         after_valid[lane] <= remaining[lane] != '0;
         after_a[lane]     <= encode(after_hot);
