@@ -190,6 +190,7 @@ module engine_steps import seeder_pkg::*; #(
 
   always_comb begin
     logic [RW-1:0] reversed0, reversed1;
+    logic [3:0]    offset;
     gbins_t any;
     bins_t  partner;
     reversed0 = '0;
@@ -198,8 +199,14 @@ module engine_steps import seeder_pkg::*; #(
       reversed0[PAD + u] = out1_0[NB-1-u];
       reversed1[PAD + u] = out1_1[NB-1-u];
     end
-    g0  = gbins_t'(reversed0 >> (LO_MAX - int'(info1.lo)));
-    g1  = gbins_t'(reversed1 >> (LO_MAX - int'(info1.lo)));
+    offset = 4'(LO_MAX - int'(info1.lo));
+    for (int stage = 3; stage >= 0; stage--)
+      if (offset[stage]) begin
+        reversed0 = reversed0 >> (1 << stage);
+        reversed1 = reversed1 >> (1 << stage);
+      end
+    g0  = gbins_t'(reversed0);
+    g1  = gbins_t'(reversed1);
     any = g0 | g1;
     for (int a = 0; a < NB; a++) begin
       partner[a] = info1.full && any[a];
@@ -481,35 +488,40 @@ module engine_steps import seeder_pkg::*; #(
   // exact circle test: constants while the slot stores are read, then R and K on the data
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
-  logic signed [13:0] test_r [P], test_k [P];
+  logic signed [11:0] test_r [P], test_k [P];
+  logic signed [13:0] test_c [P];
   step_info_t         test_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
     always_ff @(posedge clk) begin
-      logic signed [13:0] inner, outer;
-      inner = 14'(cur[lane].inner);
-      outer = 14'(cur[lane].outer);
-      test_valid[lane] <= cur_valid[lane] && active && count <= 6'd38;
-      test_si[lane]    <= cur[lane].si;
-      test_so[lane]    <= cur[lane].so;
+      logic signed [11:0] r, k;
+      r = 12'(64 * (7'(cur[lane].inner) + 7'(cur[lane].outer) - 7'(2 * lane_info[lane].rho) - 7'd16))
+          - 12'(2 * lane_info[lane].e2);
+      k = 12'(64 * (7'(cur[lane].outer) - 7'(cur[lane].inner)));
+      test_valid[lane]  <= cur_valid[lane] && active && count <= 6'd38;
+      test_si[lane]     <= cur[lane].si;
+      test_so[lane]     <= cur[lane].so;
       test_minus1[lane] <= cur[lane].minus1;
       test_minus3[lane] <= cur[lane].minus3;
-      test_r[lane]     <= 64 * (inner + outer - 2 * 14'(lane_info[lane].rho) - 14'd16)
-                          - 2 * 14'(lane_info[lane].e2);
-      test_k[lane]     <= 64 * (outer - inner);
-      test_info[lane]  <= lane_info[lane];
+      test_r[lane]      <= r;
+      test_k[lane]      <= k;
+      test_c[lane]      <= 14'(k) + 14'(3) * 14'(r);
+      test_info[lane]   <= lane_info[lane];
     end
 
+    // variant B bounds K + 3R, which is c + 2*e1 + 4*e3
     always_ff @(posedge clk) begin
-      logic signed [13:0] e1, e3, r, k, c;
+      logic signed [5:0]  e1, e3;
+      logic signed [11:0] r, k;
+      logic signed [13:0] c;
       logic [4:0] d1, d3;
       d1 = inner_d[lane][test_si[lane]];
       d3 = outer_d[lane][test_so[lane]];
-      e1 = test_minus1[lane] ? -14'(d1) : 14'(d1);
-      e3 = test_minus3[lane] ? -14'(d3) : 14'(d3);
-      r  = test_r[lane] + e1 + e3;
-      k  = test_k[lane] + e3 - e1;
-      c  = VARIANT != 0 ? k + 3 * r : k;
+      e1 = test_minus1[lane] ? -6'(d1) : 6'(d1);
+      e3 = test_minus3[lane] ? -6'(d3) : 6'(d3);
+      r  = test_r[lane] + 12'(e1) + 12'(e3);
+      k  = test_k[lane] + 12'(e3) - 12'(e1);
+      c  = VARIANT != 0 ? test_c[lane] + 14'(2 * e1) + 14'(4 * e3) : 14'(k);
       cand_valid[lane]      <= test_valid[lane] && r >= -T_R && r <= T_R && c >= -T_K && c <= T_K;
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;
