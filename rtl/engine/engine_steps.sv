@@ -31,10 +31,10 @@ module engine_steps import seeder_pkg::*; #(
   output logic            done
 );
 
-  localparam int W     = window_cells(VARIANT);
-  localparam int T_R   = tol_r(VARIANT);
-  localparam int T_K   = tol_k(VARIANT);
-  localparam int NB    = 4 * (2*W + 1);
+  localparam int W      = window_cells(VARIANT);
+  localparam int T_R    = tol_r(VARIANT);
+  localparam int T_K    = tol_k(VARIANT);
+  localparam int NB     = 4 * (2*W + 1);
   localparam int WINDOW = 2 * NB;
   localparam int AW     = $clog2(NB);
 
@@ -70,7 +70,7 @@ module engine_steps import seeder_pkg::*; #(
     logic [4:0]        d;
     logic              minus;
     logic signed [5:0] e2;
-    logic signed [4:0] lo;
+    logic [3:0]        offset;
     logic              full;
     logic [5:0]        base;
     logic [7:0]        obase;
@@ -83,14 +83,15 @@ module engine_steps import seeder_pkg::*; #(
     logic [7:0] obase;
   } item_t;
 
+  // one pair: inner and outer slot and the outer bin's place in the band
   typedef struct packed {
-    logic       si, so, minus1, minus3;
-    logic [5:0] inner, outer;
-  } pair_t;
+    logic       si, so;
+    logic [3:0] n;
+  } pick_t;
 
   // ---------------------------------------------------------------------------------------
-  // event control
-  logic       active;
+  // event control, count 0 in logical test cycle 0
+  logic       active, examining, testing;
   logic [5:0] count;
   logic [5:0] steps, issued, examined;
   logic       take, advance, issuing;
@@ -102,11 +103,15 @@ module engine_steps import seeder_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      active <= 1'b1;
-      steps  <= {middle_count, 1'b0};
-      count  <= '0;
+      active    <= 1'b1;
+      steps     <= {middle_count, 1'b0};
+      count     <= '0;
+      examining <= 1'b0;
+      testing   <= 1'b0;
     end else if (active) begin
-      count <= count + 1'b1;
+      count     <= count + 1'b1;
+      examining <= count >= 6'd1 && count <= 6'd36;
+      testing   <= count >= 6'd2 && count <= 6'd37;
       if (count == 6'd41)
         active <= 1'b0;
     end
@@ -119,6 +124,8 @@ module engine_steps import seeder_pkg::*; #(
     end
     if (rst) begin
       active      <= 1'b0;
+      examining   <= 1'b0;
+      testing     <= 1'b0;
       issued      <= '0;
       middle_addr <= '0;
     end
@@ -144,16 +151,16 @@ module engine_steps import seeder_pkg::*; #(
   always_comb begin
     logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
-    info0.id    = middle_id;
-    info0.rho   = middle_rho;
-    info0.d     = middle_d;
-    info0.minus = issue_now[0];
-    e2          = issue_now[0] ? -int'(middle_d) : int'(middle_d);
-    info0.e2    = 6'(e2);
-    info0.lo    = 5'(band_low(e2));
-    info0.full  = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
-    info0.base  = 6'(middle_rho) + 6'(8 - W);
-    info0.obase = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
+    e2           = issue_now[0] ? -int'(middle_d) : int'(middle_d);
+    info0.id     = middle_id;
+    info0.rho    = middle_rho;
+    info0.d      = middle_d;
+    info0.minus  = issue_now[0];
+    info0.e2     = 6'(e2);
+    info0.offset = 4'(LO_MAX - band_low(e2));
+    info0.full   = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
+    info0.base   = 6'(middle_rho) + 6'(8 - W);
+    info0.obase  = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
     inner_window = window_of(inner_bins, middle_rho);
     outer_window = window_of(outer_bins, middle_rho);
     for (int a = 0; a < NB; a++) begin
@@ -171,50 +178,51 @@ module engine_steps import seeder_pkg::*; #(
 
   logic       valid0;
   step_info_t info1;
-  bins_t      in1_0, in1_1, out1_0, out1_1;
+  bins_t      in1_0, in1_1, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
     if (start || advance) begin
-      valid0 <= issuing;
-      info1  <= info0;
-      in1_0  <= iw0;
-      in1_1  <= iw1;
-      out1_0 <= ow0;
-      out1_1 <= ow1;
+      valid0   <= issuing;
+      info1    <= info0;
+      in1_0    <= iw0;
+      in1_1    <= iw1;
+      out1_0   <= ow0;
+      out1_1   <= ow1;
+      out1_any <= ow0 | ow1;
     end
 
   // ---------------------------------------------------------------------------------------
-  // stage 1: inner solutions with a partner in the band
+  // stage 1: inner solutions with a partner in the band. The band's OR does not depend on
+  // the shift, so it is formed on the reversed window and shifted with it.
   gbins_t g0, g1;
   bins_t  m0, m1;
 
   always_comb begin
-    logic [RW-1:0] reversed0, reversed1;
-    logic [3:0]    offset;
-    gbins_t any;
-    bins_t  partner;
-    reversed0 = '0;
-    reversed1 = '0;
+    logic [RW-1:0] reversed0, reversed1, reversed_any, band;
+    reversed0    = '0;
+    reversed1    = '0;
+    reversed_any = '0;
     for (int u = 0; u < NB; u++) begin
-      reversed0[PAD + u] = out1_0[NB-1-u];
-      reversed1[PAD + u] = out1_1[NB-1-u];
+      reversed0[PAD + u]    = out1_0[NB-1-u];
+      reversed1[PAD + u]    = out1_1[NB-1-u];
+      reversed_any[PAD + u] = out1_any[NB-1-u];
     end
-    offset = 4'(LO_MAX - int'(info1.lo));
+    for (int v = 0; v < RW; v++) begin
+      band[v] = info1.full && reversed_any[v];
+      for (int n = 0; n < SPAN_MAX - 1; n++)
+        if (v + SPAN_MAX - 1 - n < RW)
+          band[v] |= reversed_any[v + SPAN_MAX - 1 - n];
+    end
     for (int stage = 3; stage >= 0; stage--)
-      if (offset[stage]) begin
+      if (info1.offset[stage]) begin
         reversed0 = reversed0 >> (1 << stage);
         reversed1 = reversed1 >> (1 << stage);
+        band      = band >> (1 << stage);
       end
-    g0  = gbins_t'(reversed0);
-    g1  = gbins_t'(reversed1);
-    any = g0 | g1;
-    for (int a = 0; a < NB; a++) begin
-      partner[a] = info1.full && any[a];
-      for (int n = 0; n < SPAN_MAX - 1; n++)
-        partner[a] |= any[a + SPAN_MAX - 1 - n];
-    end
-    m0 = in1_0 & partner;
-    m1 = in1_1 & partner;
+    g0 = gbins_t'(reversed0);
+    g1 = gbins_t'(reversed1);
+    m0 = in1_0 & bins_t'(band);
+    m1 = in1_1 & bins_t'(band);
   end
 
   logic       valid1;
@@ -233,7 +241,7 @@ module engine_steps import seeder_pkg::*; #(
     end
 
   // ---------------------------------------------------------------------------------------
-  // local pairs of one inner bin: bit SPAN_W*(2*si) + 2*n + so, in test order
+  // local pairs of one inner bin: bit 2*SPAN_W*si + 2*n + so, in test order
   function automatic local_t local_pairs(logic in0, logic in1, logic [SPAN_MAX-1:0] out0,
                                          logic [SPAN_MAX-1:0] out1, logic full);
     local_t pairs = '0;
@@ -294,41 +302,32 @@ module engine_steps import seeder_pkg::*; #(
     return bits & (~bits + 1'b1);
   endfunction
 
-  function automatic logic [6:0] encode(bins_t hot);
-    logic [6:0] index = '0;
+  function automatic logic [AW-1:0] encode(bins_t hot);
+    logic [AW-1:0] index = '0;
     for (int a = 0; a < NB; a++)
       if (hot[a])
-        index |= 7'(a);
+        index |= AW'(a);
     return index;
   endfunction
 
-  function automatic item_t item_of(logic [6:0] a, step_info_t info);
+  function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
     item_t item;
-    item.inner = info.base + 6'(a >> 2);
+    item.inner  = info.base + 6'(a >> 2);
     item.minus1 = !a[1];
-    item.obase = info.obase - 8'(a);
+    item.obase  = info.obase - 8'(a);
     return item;
   endfunction
 
-  // first pair of a local mask, as the cells to read and the sides
-  function automatic pair_t first_pair(local_t pairs, item_t item);
+  function automatic pick_t first_pair(local_t pairs);
     local_t     hot;
     logic [5:0] index;
-    logic [7:0] outer_bin;
-    pair_t      pair;
     hot   = pairs & (~pairs + 1'b1);
     index = '0;
     for (int i = 0; i < LW; i++)
       if (hot[i])
         index |= 6'(i);
-    outer_bin  = item.obase + 8'(SPAN_W == 8 ? index[3:1] : index[4:1]);
-    pair.si    = SPAN_W == 8 ? index[4] : index[5];
-    pair.so    = index[0];
-    pair.minus1 = item.minus1;
-    pair.minus3 = !outer_bin[1];
-    pair.inner = item.inner;
-    pair.outer = outer_bin[7:2];
-    return pair;
+    return '{si: SPAN_W == 8 ? index[4] : index[5], so: index[0],
+             n: SPAN_W == 8 ? 4'(index[3:1]) : index[4:1]};
   endfunction
 
   // ---------------------------------------------------------------------------------------
@@ -345,7 +344,7 @@ module engine_steps import seeder_pkg::*; #(
     pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
   end
 
-  logic       valid2, has3;
+  logic       valid2, has3, second3, third3;
   step_info_t info3;
   gbins_t     g3_0, g3_1;
   bins_t      m3_0, m3_1, hot3_1, rest3;
@@ -360,7 +359,9 @@ module engine_steps import seeder_pkg::*; #(
       g3_1     <= g2_1;
       m3_0     <= m2_0;
       m3_1     <= m2_1;
-      has3     <= |any2;
+      has3     <= any2 != '0;
+      second3  <= rest1 != '0;
+      third3   <= rest2 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
       item3_0  <= item_of(encode(hot0), info2);
@@ -370,19 +371,20 @@ module engine_steps import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  logic         exam_window;
   bins_t        hot3_2, rest3_2;
   local_t       pairs3_1;
-
-  assign exam_window = active && count >= 6'd2 && count <= 6'd37;
+  pick_t        load_pick;
+  local_t       load_rest;
 
   always_comb begin
-    hot3_2   = lowest_bin(rest3);
-    rest3_2  = rest3 & ~hot3_2;
-    pairs3_1 = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    hot3_2    = lowest_bin(rest3);
+    rest3_2   = rest3 & ~hot3_2;
+    pairs3_1  = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    load_pick = first_pair(pairs3_0);
+    load_rest = pairs3_0 & (pairs3_0 - 1'b1);
     load = '0;
     take = 1'b0;
-    if (exam_window && valid2) begin
+    if (examining && valid2) begin
       if (!has3)
         take = 1'b1;
       else
@@ -406,48 +408,48 @@ module engine_steps import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
   // and the index of the one after, so that a bin with a single pair costs one cycle
-  logic       cur_valid [P], more [P];
-  pair_t      cur [P];
-  item_t      item [P], next_item [P];
-  local_t     rest [P], next_pairs [P];
-  logic       next_valid [P], after_valid [P];
-  logic [6:0] after_a [P];
-  bins_t      remaining [P], lane_m0 [P], lane_m1 [P];
-  gbins_t     lane_g0 [P], lane_g1 [P];
-  step_info_t lane_info [P];
-
-  // the first pair of the examined step, the same for whichever lane takes it
-  pair_t  load_pair;
-  local_t load_rest;
-
-  assign load_pair = first_pair(pairs3_0, item3_0);
-  assign load_rest = pairs3_0 & (pairs3_0 - 1'b1);
+  logic          cur_valid [P], more [P];
+  pick_t         pick [P];
+  item_t         item [P], next_item [P];
+  local_t        rest [P], next_pairs [P];
+  logic          next_valid [P], after_valid [P], after_more [P];
+  logic [AW-1:0] after_a [P];
+  bins_t         remaining [P], lane_m0 [P], lane_m1 [P];
+  gbins_t        lane_g0 [P], lane_g1 [P];
+  step_info_t    lane_info [P];
+  logic [7:0]    outer_bin [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    bins_t  after_hot;
+    bins_t  after_hot, later;
     local_t pairs, others;
-    item_t  source;
 
-    assign busy[lane]       = more[lane] || next_valid[lane];
-    assign inner_cell[lane] = cur[lane].inner;
-    assign outer_cell[lane] = cur[lane].outer;
-    assign after_hot        = lowest_bin(remaining[lane]);
-    assign pairs            = more[lane] ? rest[lane] : next_pairs[lane];
-    assign source           = more[lane] ? item[lane] : next_item[lane];
-    assign others           = pairs & (pairs - 1'b1);
+    // the cells go to the slot stores straight from the pair registers
+    assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
+    assign inner_cell[lane] = item[lane].inner;
+    assign outer_cell[lane] = outer_bin[lane][7:2];
+
+    assign busy[lane] = more[lane] || next_valid[lane];
+    assign after_hot  = lowest_bin(remaining[lane]);
+    assign later      = remaining[lane] & ~after_hot;
+    assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
+    assign others     = pairs & (pairs - 1'b1);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      cur[lane]       <= load[lane] ? load_pair : first_pair(pairs, source);
-      item[lane]      <= load[lane] ? item3_0 : source;
+      pick[lane]      <= load[lane] ? load_pick : first_pair(pairs);
       rest[lane]      <= load[lane] ? load_rest : others;
       more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
+      if (load[lane])
+        item[lane] <= item3_0;
+      else if (!more[lane])
+        item[lane] <= next_item[lane];
       if (load[lane]) begin
-        next_valid[lane]  <= hot3_1 != '0;
+        next_valid[lane]  <= second3;
         next_item[lane]   <= item_of(encode(hot3_1), info3);
         next_pairs[lane]  <= pairs3_1;
-        after_valid[lane] <= rest3 != '0;
+        after_valid[lane] <= third3;
         after_a[lane]     <= encode(hot3_2);
+        after_more[lane]  <= rest3_2 != '0;
         remaining[lane]   <= rest3_2;
         lane_m0[lane]     <= m3_0;
         lane_m1[lane]     <= m3_1;
@@ -457,11 +459,12 @@ module engine_steps import seeder_pkg::*; #(
       end else if (!more[lane] && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
-        next_pairs[lane]  <= pairs_at(AW'(after_a[lane]), lane_m0[lane], lane_m1[lane], lane_g0[lane],
+        next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                       lane_g1[lane], lane_info[lane].full);
-        after_valid[lane] <= remaining[lane] != '0;
+        after_valid[lane] <= after_more[lane];
         after_a[lane]     <= encode(after_hot);
-        remaining[lane]   <= remaining[lane] & ~after_hot;
+        after_more[lane]  <= later != '0;
+        remaining[lane]   <= later;
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
@@ -485,52 +488,57 @@ module engine_steps import seeder_pkg::*; #(
       unfinished <= 8'(steps - examined) + 8'(lanes_busy);
 
   // ---------------------------------------------------------------------------------------
-  // exact circle test: constants while the slot stores are read, then R and K on the data
+  // Exact circle test. While the slot stores are read, R, K and K + 3R are formed without
+  // the drift distances, and the limits are moved onto the sums of the distances.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
   logic signed [11:0] test_r [P], test_k [P];
-  logic signed [13:0] test_c [P];
+  logic signed [13:0] r_low [P], r_high [P], c_low [P], c_high [P];
   step_info_t         test_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
     always_ff @(posedge clk) begin
       logic signed [11:0] r, k;
-      r = 12'(64 * (7'(cur[lane].inner) + 7'(cur[lane].outer) - 7'(2 * lane_info[lane].rho) - 7'd16))
+      logic signed [13:0] c;
+      r = 12'(64 * (7'(item[lane].inner) + 7'(outer_bin[lane][7:2]) - 7'(2 * lane_info[lane].rho) - 7'd16))
           - 12'(2 * lane_info[lane].e2);
-      k = 12'(64 * (7'(cur[lane].outer) - 7'(cur[lane].inner)));
-      test_valid[lane]  <= cur_valid[lane] && active && count <= 6'd38;
-      test_si[lane]     <= cur[lane].si;
-      test_so[lane]     <= cur[lane].so;
-      test_minus1[lane] <= cur[lane].minus1;
-      test_minus3[lane] <= cur[lane].minus3;
+      k = 12'(64 * (7'(outer_bin[lane][7:2]) - 7'(item[lane].inner)));
+      c = VARIANT != 0 ? 14'(k) + 14'(3) * 14'(r) : 14'(k);
+      test_valid[lane]  <= cur_valid[lane] && testing;
+      test_si[lane]     <= pick[lane].si;
+      test_so[lane]     <= pick[lane].so;
+      test_minus1[lane] <= item[lane].minus1;
+      test_minus3[lane] <= !outer_bin[lane][1];
       test_r[lane]      <= r;
       test_k[lane]      <= k;
-      test_c[lane]      <= 14'(k) + 14'(3) * 14'(r);
+      r_low[lane]       <= 14'(-T_R) - 14'(r);
+      r_high[lane]      <= 14'(T_R) - 14'(r);
+      c_low[lane]       <= 14'(-T_K) - c;
+      c_high[lane]      <= 14'(T_K) - c;
       test_info[lane]   <= lane_info[lane];
     end
 
-    // variant B bounds K + 3R, which is c + 2*e1 + 4*e3
+    // R = r + e1 + e3, K = k + e3 - e1, and variant B bounds K + 3R = c + 2*e1 + 4*e3
     always_ff @(posedge clk) begin
       logic signed [5:0]  e1, e3;
-      logic signed [11:0] r, k;
-      logic signed [13:0] c;
+      logic signed [13:0] sum_r, sum_c;
       logic [4:0] d1, d3;
-      d1 = inner_d[lane][test_si[lane]];
-      d3 = outer_d[lane][test_so[lane]];
-      e1 = test_minus1[lane] ? -6'(d1) : 6'(d1);
-      e3 = test_minus3[lane] ? -6'(d3) : 6'(d3);
-      r  = test_r[lane] + 12'(e1) + 12'(e3);
-      k  = test_k[lane] + 12'(e3) - 12'(e1);
-      c  = VARIANT != 0 ? test_c[lane] + 14'(2 * e1) + 14'(4 * e3) : 14'(k);
-      cand_valid[lane]      <= test_valid[lane] && r >= -T_R && r <= T_R && c >= -T_K && c <= T_K;
+      d1    = inner_d[lane][test_si[lane]];
+      d3    = outer_d[lane][test_so[lane]];
+      e1    = test_minus1[lane] ? -6'(d1) : 6'(d1);
+      e3    = test_minus3[lane] ? -6'(d3) : 6'(d3);
+      sum_r = 14'(e1) + 14'(e3);
+      sum_c = VARIANT != 0 ? 14'(2 * e1) + 14'(4 * e3) : 14'(e3) - 14'(e1);
+      cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
+                               && sum_c >= c_low[lane] && sum_c <= c_high[lane];
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;
       cand[lane].middle_d   <= test_info[lane].d;
       cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
       cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
       cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
-      cand[lane].r          <= 10'(r);
-      cand[lane].k          <= 12'(k);
+      cand[lane].r          <= 10'(test_r[lane] + 12'(e1) + 12'(e3));
+      cand[lane].k          <= test_k[lane] + 12'(e3) - 12'(e1);
       if (rst)
         cand_valid[lane] <= 1'b0;
     end
