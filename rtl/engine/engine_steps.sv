@@ -338,18 +338,18 @@ module engine_steps import seeder_pkg::*; #(
   always_comb begin
     any2   = m2_0 | m2_1;
     hot0   = lowest_bin(any2);
-    rest1  = any2 & ~hot0;
+    rest1  = any2 & (any2 - 1'b1);
     hot1   = lowest_bin(rest1);
-    rest2  = rest1 & ~hot1;
+    rest2  = rest1 & (rest1 - 1'b1);
     pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
   end
 
-  logic       valid2, has3, second3, third3;
-  step_info_t info3;
-  gbins_t     g3_0, g3_1;
-  bins_t      m3_0, m3_1, hot3_1, rest3;
-  item_t      item3_0;
-  local_t     pairs3_0;
+  logic          valid2, has3, second3;
+  step_info_t    info3;
+  gbins_t        g3_0, g3_1;
+  bins_t         m3_0, m3_1, hot3_1, rest3;
+  logic [AW-1:0] bin3_0;
+  local_t        pairs3_0;
 
   always_ff @(posedge clk)
     if (start || advance) begin
@@ -361,10 +361,9 @@ module engine_steps import seeder_pkg::*; #(
       m3_1     <= m2_1;
       has3     <= any2 != '0;
       second3  <= rest1 != '0;
-      third3   <= rest2 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      item3_0  <= item_of(encode(hot0), info2);
+      bin3_0   <= encode(hot0);
       pairs3_0 <= pairs0;
     end
 
@@ -440,14 +439,14 @@ module engine_steps import seeder_pkg::*; #(
       rest[lane]      <= load[lane] ? load_rest : others;
       more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
       if (load[lane])
-        item[lane] <= item3_0;
+        item[lane] <= item_of(bin3_0, info3);
       else if (!more[lane])
         item[lane] <= next_item[lane];
       if (load[lane]) begin
         next_valid[lane]  <= second3;
         next_item[lane]   <= item_of(encode(hot3_1), info3);
         next_pairs[lane]  <= pairs3_1;
-        after_valid[lane] <= third3;
+        after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= encode(hot3_2);
         after_more[lane]  <= rest3_2 != '0;
         remaining[lane]   <= rest3_2;
