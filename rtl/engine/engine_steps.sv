@@ -70,17 +70,22 @@ module engine_steps import seeder_pkg::*; #(
     logic [4:0]        d;
     logic              minus;
     logic signed [5:0] e2;
+    logic signed [4:0] lo;
     logic [3:0]        offset;
     logic              full;
     logic [5:0]        base;
     logic [7:0]        obase;
   } step_info_t;
 
-  // an inner bin as the lanes use it: its cell, its side and the outer bin of its first sum
+  // An inner bin as the lanes use it: its cell, its side, the outer bin of its first sum,
+  // and the parts of R, K and K + 3R that do not depend on the outer bin (see the test).
   typedef struct packed {
-    logic [5:0] inner;
-    logic       minus1;
-    logic [7:0] obase;
+    logic [5:0]         inner;
+    logic               minus1;
+    logic [7:0]         obase;
+    logic signed [11:0] r;
+    logic signed [11:0] k;
+    logic signed [13:0] c;
   } item_t;
 
   // one pair: inner and outer slot and the outer bin's place in the band
@@ -157,6 +162,7 @@ module engine_steps import seeder_pkg::*; #(
     info0.d      = middle_d;
     info0.minus  = issue_now[0];
     info0.e2     = 6'(e2);
+    info0.lo     = 5'(band_low(e2));
     info0.offset = 4'(LO_MAX - band_low(e2));
     info0.full   = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
     info0.base   = 6'(middle_rho) + 6'(8 - W);
@@ -311,10 +317,16 @@ module engine_steps import seeder_pkg::*; #(
   endfunction
 
   function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
-    item_t item;
+    item_t              item;
+    logic signed [11:0] r, k;
+    r = 12'(16 * (int'(info.lo) - int'(a[1:0])) - 2 * int'(info.e2));
+    k = 12'(16 * (8*W + int'(info.lo) - 2 * int'(a) + int'(a[1:0])));
     item.inner  = info.base + 6'(a >> 2);
     item.minus1 = !a[1];
     item.obase  = info.obase - 8'(a);
+    item.r      = r + 12'(item.minus1);
+    item.k      = k - 12'(item.minus1);
+    item.c      = 14'(k) + 14'(3) * 14'(r) + 14'(2 * item.minus1);
     return item;
   endfunction
 
@@ -487,8 +499,10 @@ module engine_steps import seeder_pkg::*; #(
       unfinished <= 8'(steps - examined) + 8'(lanes_busy);
 
   // ---------------------------------------------------------------------------------------
-  // Exact circle test. While the slot stores are read, R, K and K + 3R are formed without
-  // the drift distances, and the limits are moved onto the sums of the distances.
+  // Exact circle test. With q1 and q3 the bins' places in their cells, 4*(ci + co - 2W) =
+  // lo + n - q1 - q3, so R = 16*(lo - q1 + n - q3) - 2*e2 + e1 + e3, and K and K + 3R have
+  // the same form. The item carries everything but t = n - q3; the drift distance of a
+  // minus side enters as its complement u, and the missing 1 is added to the item's part.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
   logic signed [11:0] test_r [P], test_k [P];
@@ -497,37 +511,41 @@ module engine_steps import seeder_pkg::*; #(
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
     always_ff @(posedge clk) begin
-      logic signed [11:0] r, k;
-      logic signed [13:0] c;
-      r = 12'(64 * (7'(item[lane].inner) + 7'(outer_bin[lane][7:2]) - 7'(2 * lane_info[lane].rho) - 7'd16))
-          - 12'(2 * lane_info[lane].e2);
-      k = 12'(64 * (7'(outer_bin[lane][7:2]) - 7'(item[lane].inner)));
-      c = VARIANT != 0 ? 14'(k) + 14'(3) * 14'(r) : 14'(k);
+      logic [1:0]         q3;
+      logic               minus3;
+      logic signed [5:0]  t;
+      logic signed [13:0] r, k, c;
+      q3     = item[lane].obase[1:0] + pick[lane].n[1:0];
+      minus3 = !q3[1];
+      t      = 6'(pick[lane].n) - 6'(q3);
+      r      = 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
+      k      = 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
+      c      = item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
       test_valid[lane]  <= cur_valid[lane] && testing;
       test_si[lane]     <= pick[lane].si;
       test_so[lane]     <= pick[lane].so;
       test_minus1[lane] <= item[lane].minus1;
-      test_minus3[lane] <= !outer_bin[lane][1];
-      test_r[lane]      <= r;
-      test_k[lane]      <= k;
-      r_low[lane]       <= 14'(-T_R) - 14'(r);
-      r_high[lane]      <= 14'(T_R) - 14'(r);
-      c_low[lane]       <= 14'(-T_K) - c;
-      c_high[lane]      <= 14'(T_K) - c;
+      test_minus3[lane] <= minus3;
+      test_r[lane]      <= 12'(r);
+      test_k[lane]      <= 12'(k);
+      r_low[lane]       <= 14'(-T_R) - r;
+      r_high[lane]      <= 14'(T_R) - r;
+      c_low[lane]       <= 14'(-T_K) - (VARIANT != 0 ? c : k);
+      c_high[lane]      <= 14'(T_K) - (VARIANT != 0 ? c : k);
       test_info[lane]   <= lane_info[lane];
     end
 
-    // R = r + e1 + e3, K = k + e3 - e1, and variant B bounds K + 3R = c + 2*e1 + 4*e3
     always_ff @(posedge clk) begin
-      logic signed [5:0]  e1, e3;
-      logic signed [13:0] sum_r, sum_c;
+      logic signed [5:0]  u1, u3;
+      logic signed [13:0] sum_r, sum_k, sum_c;
       logic [4:0] d1, d3;
       d1    = inner_d[lane][test_si[lane]];
       d3    = outer_d[lane][test_so[lane]];
-      e1    = test_minus1[lane] ? -6'(d1) : 6'(d1);
-      e3    = test_minus3[lane] ? -6'(d3) : 6'(d3);
-      sum_r = 14'(e1) + 14'(e3);
-      sum_c = VARIANT != 0 ? 14'(2 * e1) + 14'(4 * e3) : 14'(e3) - 14'(e1);
+      u1    = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
+      u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
+      sum_r = 14'(u1) + 14'(u3);
+      sum_k = 14'(u3) - 14'(u1);
+      sum_c = VARIANT != 0 ? 14'(2 * u1) + 14'(4 * u3) : sum_k;
       cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
                                && sum_c >= c_low[lane] && sum_c <= c_high[lane];
       cand[lane].middle_id  <= test_info[lane].id;
@@ -536,8 +554,8 @@ module engine_steps import seeder_pkg::*; #(
       cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
       cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
       cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
-      cand[lane].r          <= 10'(test_r[lane] + 12'(e1) + 12'(e3));
-      cand[lane].k          <= test_k[lane] + 12'(e3) - 12'(e1);
+      cand[lane].r          <= 10'(test_r[lane] + 12'(sum_r));
+      cand[lane].k          <= test_k[lane] + 12'(sum_k);
       if (rst)
         cand_valid[lane] <= 1'b0;
     end
