@@ -31,11 +31,12 @@ module engine_steps import seeder_pkg::*; #(
   output logic            done
 );
 
-  localparam int W     = window_cells(VARIANT);
-  localparam int T_R   = tol_r(VARIANT);
-  localparam int T_K   = tol_k(VARIANT);
-  localparam int NB    = 4 * (2*W + 1);
+  localparam int W      = window_cells(VARIANT);
+  localparam int T_R    = tol_r(VARIANT);
+  localparam int T_K    = tol_k(VARIANT);
+  localparam int NB     = 4 * (2*W + 1);
   localparam int WINDOW = 2 * NB;
+  localparam int AW     = $clog2(NB);
 
   // band of bin sums a + b - 8W for the middle solution e2 = s2*d2: lo(e2) to lo(e2) + span - 1
   function automatic int band_low(int e2);  return (49 - T_R + 2*e2) >>> 4; endfunction
@@ -70,26 +71,32 @@ module engine_steps import seeder_pkg::*; #(
     logic              minus;
     logic signed [5:0] e2;
     logic signed [4:0] lo;
+    logic [3:0]        offset;
     logic              full;
     logic [5:0]        base;
     logic [7:0]        obase;
   } step_info_t;
 
-  // an inner bin as the lanes use it: its cell, its side and the outer bin of its first sum
+  // An inner bin as the lanes use it: its cell, its side, the outer bin of its first sum,
+  // and the parts of R, K and K + 3R that do not depend on the outer bin (see the test).
   typedef struct packed {
-    logic [5:0] inner;
-    logic       minus1;
-    logic [7:0] obase;
+    logic [5:0]         inner;
+    logic               minus1;
+    logic [7:0]         obase;
+    logic signed [11:0] r;
+    logic signed [11:0] k;
+    logic signed [13:0] c;
   } item_t;
 
+  // one pair: inner and outer slot and the outer bin's place in the band
   typedef struct packed {
-    logic       si, so, minus1, minus3;
-    logic [5:0] inner, outer;
-  } pair_t;
+    logic       si, so;
+    logic [3:0] n;
+  } pick_t;
 
   // ---------------------------------------------------------------------------------------
-  // event control
-  logic       active;
+  // event control, count 0 in logical test cycle 0
+  logic       active, examining, testing;
   logic [5:0] count;
   logic [5:0] steps, issued, examined;
   logic       take, advance, issuing;
@@ -101,11 +108,15 @@ module engine_steps import seeder_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      active <= 1'b1;
-      steps  <= {middle_count, 1'b0};
-      count  <= '0;
+      active    <= 1'b1;
+      steps     <= {middle_count, 1'b0};
+      count     <= '0;
+      examining <= 1'b0;
+      testing   <= 1'b0;
     end else if (active) begin
-      count <= count + 1'b1;
+      count     <= count + 1'b1;
+      examining <= count >= 6'd1 && count <= 6'd36;
+      testing   <= count >= 6'd2 && count <= 6'd37;
       if (count == 6'd41)
         active <= 1'b0;
     end
@@ -118,12 +129,24 @@ module engine_steps import seeder_pkg::*; #(
     end
     if (rst) begin
       active      <= 1'b0;
+      examining   <= 1'b0;
+      testing     <= 1'b0;
       issued      <= '0;
       middle_addr <= '0;
     end
   end
 
   assign done = active && count == 6'd41;
+
+  // cells rho_m - W to rho_m + W of an axial array, shifted by whole cells, largest step first
+  function automatic logic [WINDOW-1:0] window_of(logic [383:0] array, logic [4:0] rho);
+    logic [383:0] shifted;
+    shifted = array >> (8*(8-W));
+    for (int stage = 4; stage >= 0; stage--)
+      if (rho[stage])
+        shifted = shifted >> (8 << stage);
+    return shifted[WINDOW-1:0];
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // stage 0: the middle solution and the two windows
@@ -133,18 +156,19 @@ module engine_steps import seeder_pkg::*; #(
   always_comb begin
     logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
-    info0.id    = middle_id;
-    info0.rho   = middle_rho;
-    info0.d     = middle_d;
-    info0.minus = issue_now[0];
-    e2          = issue_now[0] ? -int'(middle_d) : int'(middle_d);
-    info0.e2    = 6'(e2);
-    info0.lo    = 5'(band_low(e2));
-    info0.full  = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
-    info0.base  = 6'(middle_rho) + 6'(8 - W);
-    info0.obase = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
-    inner_window = WINDOW'(inner_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
-    outer_window = WINDOW'(outer_bins[383:8*(8-W)] >> {middle_rho, 3'b0});
+    e2           = issue_now[0] ? -int'(middle_d) : int'(middle_d);
+    info0.id     = middle_id;
+    info0.rho    = middle_rho;
+    info0.d      = middle_d;
+    info0.minus  = issue_now[0];
+    info0.e2     = 6'(e2);
+    info0.lo     = 5'(band_low(e2));
+    info0.offset = 4'(LO_MAX - band_low(e2));
+    info0.full   = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
+    info0.base   = 6'(middle_rho) + 6'(8 - W);
+    info0.obase  = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
+    inner_window = window_of(inner_bins, middle_rho);
+    outer_window = window_of(outer_bins, middle_rho);
     for (int a = 0; a < NB; a++) begin
       iw0[a] = inner_window[8*(a/4) + a%4];
       iw1[a] = inner_window[8*(a/4) + 4 + a%4];
@@ -160,43 +184,51 @@ module engine_steps import seeder_pkg::*; #(
 
   logic       valid0;
   step_info_t info1;
-  bins_t      in1_0, in1_1, out1_0, out1_1;
+  bins_t      in1_0, in1_1, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
     if (start || advance) begin
-      valid0 <= issuing;
-      info1  <= info0;
-      in1_0  <= iw0;
-      in1_1  <= iw1;
-      out1_0 <= ow0;
-      out1_1 <= ow1;
+      valid0   <= issuing;
+      info1    <= info0;
+      in1_0    <= iw0;
+      in1_1    <= iw1;
+      out1_0   <= ow0;
+      out1_1   <= ow1;
+      out1_any <= ow0 | ow1;
     end
 
   // ---------------------------------------------------------------------------------------
-  // stage 1: inner solutions with a partner in the band
+  // stage 1: inner solutions with a partner in the band. The band's OR does not depend on
+  // the shift, so it is formed on the reversed window and shifted with it.
   gbins_t g0, g1;
   bins_t  m0, m1;
 
   always_comb begin
-    logic [RW-1:0] reversed0, reversed1;
-    gbins_t any;
-    bins_t  partner;
-    reversed0 = '0;
-    reversed1 = '0;
+    logic [RW-1:0] reversed0, reversed1, reversed_any, band;
+    reversed0    = '0;
+    reversed1    = '0;
+    reversed_any = '0;
     for (int u = 0; u < NB; u++) begin
-      reversed0[PAD + u] = out1_0[NB-1-u];
-      reversed1[PAD + u] = out1_1[NB-1-u];
+      reversed0[PAD + u]    = out1_0[NB-1-u];
+      reversed1[PAD + u]    = out1_1[NB-1-u];
+      reversed_any[PAD + u] = out1_any[NB-1-u];
     end
-    g0  = gbins_t'(reversed0 >> (LO_MAX - int'(info1.lo)));
-    g1  = gbins_t'(reversed1 >> (LO_MAX - int'(info1.lo)));
-    any = g0 | g1;
-    for (int a = 0; a < NB; a++) begin
-      partner[a] = info1.full && any[a];
+    for (int v = 0; v < RW; v++) begin
+      band[v] = info1.full && reversed_any[v];
       for (int n = 0; n < SPAN_MAX - 1; n++)
-        partner[a] |= any[a + SPAN_MAX - 1 - n];
+        if (v + SPAN_MAX - 1 - n < RW)
+          band[v] |= reversed_any[v + SPAN_MAX - 1 - n];
     end
-    m0 = in1_0 & partner;
-    m1 = in1_1 & partner;
+    for (int stage = 3; stage >= 0; stage--)
+      if (info1.offset[stage]) begin
+        reversed0 = reversed0 >> (1 << stage);
+        reversed1 = reversed1 >> (1 << stage);
+        band      = band >> (1 << stage);
+      end
+    g0 = gbins_t'(reversed0);
+    g1 = gbins_t'(reversed1);
+    m0 = in1_0 & bins_t'(band);
+    m1 = in1_1 & bins_t'(band);
   end
 
   logic       valid1;
@@ -215,7 +247,7 @@ module engine_steps import seeder_pkg::*; #(
     end
 
   // ---------------------------------------------------------------------------------------
-  // local pairs of one inner bin: bit SPAN_W*(2*si) + 2*n + so, in test order
+  // local pairs of one inner bin: bit 2*SPAN_W*si + 2*n + so, in test order
   function automatic local_t local_pairs(logic in0, logic in1, logic [SPAN_MAX-1:0] out0,
                                          logic [SPAN_MAX-1:0] out1, logic full);
     local_t pairs = '0;
@@ -248,58 +280,66 @@ module engine_steps import seeder_pkg::*; #(
     return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
   endfunction
 
-  function automatic local_t pairs_at(logic [6:0] a, bins_t in0, bins_t in1, gbins_t out0,
+  // pairs of inner bin a from the lane's copy of the arrays, shifted largest step first
+  function automatic local_t pairs_at(logic [AW-1:0] a, bins_t in0, bins_t in1, gbins_t out0,
                                       gbins_t out1, logic full);
     logic [SPAN_MAX-1:0] out0_bits, out1_bits;
     gbins_t shifted0, shifted1;
-    shifted0 = out0 >> a;
-    shifted1 = out1 >> a;
+    bins_t  inner0, inner1;
+    shifted0 = out0;
+    shifted1 = out1;
+    inner0   = in0;
+    inner1   = in1;
+    for (int stage = AW - 1; stage >= 0; stage--)
+      if (a[stage]) begin
+        shifted0 = shifted0 >> (1 << stage);
+        shifted1 = shifted1 >> (1 << stage);
+        inner0   = inner0 >> (1 << stage);
+        inner1   = inner1 >> (1 << stage);
+      end
     for (int n = 0; n < SPAN_MAX; n++) begin
       out0_bits[n] = shifted0[SPAN_MAX - 1 - n];
       out1_bits[n] = shifted1[SPAN_MAX - 1 - n];
     end
-    return local_pairs(in0[a], in1[a], out0_bits, out1_bits, full);
+    return local_pairs(inner0[0], inner1[0], out0_bits, out1_bits, full);
   endfunction
 
   function automatic bins_t lowest_bin(bins_t bits);
     return bits & (~bits + 1'b1);
   endfunction
 
-  function automatic logic [6:0] encode(bins_t hot);
-    logic [6:0] index = '0;
+  function automatic logic [AW-1:0] encode(bins_t hot);
+    logic [AW-1:0] index = '0;
     for (int a = 0; a < NB; a++)
       if (hot[a])
-        index |= 7'(a);
+        index |= AW'(a);
     return index;
   endfunction
 
-  function automatic item_t item_of(logic [6:0] a, step_info_t info);
-    item_t item;
-    item.inner = info.base + 6'(a >> 2);
+  function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
+    item_t              item;
+    logic signed [11:0] r, k;
+    r = 12'(16 * (int'(info.lo) - int'(a[1:0])) - 2 * int'(info.e2));
+    k = 12'(16 * (8*W + int'(info.lo) - 2 * int'(a) + int'(a[1:0])));
+    item.inner  = info.base + 6'(a >> 2);
     item.minus1 = !a[1];
-    item.obase = info.obase - 8'(a);
+    item.obase  = info.obase - 8'(a);
+    item.r      = r + 12'(item.minus1);
+    item.k      = k - 12'(item.minus1);
+    item.c      = 14'(k) + 14'(3) * 14'(r) + 14'(2 * item.minus1);
     return item;
   endfunction
 
-  // first pair of a local mask, as the cells to read and the sides
-  function automatic pair_t first_pair(local_t pairs, item_t item);
+  function automatic pick_t first_pair(local_t pairs);
     local_t     hot;
     logic [5:0] index;
-    logic [7:0] outer_bin;
-    pair_t      pair;
     hot   = pairs & (~pairs + 1'b1);
     index = '0;
     for (int i = 0; i < LW; i++)
       if (hot[i])
         index |= 6'(i);
-    outer_bin  = item.obase + 8'(SPAN_W == 8 ? index[3:1] : index[4:1]);
-    pair.si    = SPAN_W == 8 ? index[4] : index[5];
-    pair.so    = index[0];
-    pair.minus1 = item.minus1;
-    pair.minus3 = !outer_bin[1];
-    pair.inner = item.inner;
-    pair.outer = outer_bin[7:2];
-    return pair;
+    return '{si: SPAN_W == 8 ? index[4] : index[5], so: index[0],
+             n: SPAN_W == 8 ? 4'(index[3:1]) : index[4:1]};
   endfunction
 
   // ---------------------------------------------------------------------------------------
@@ -310,18 +350,18 @@ module engine_steps import seeder_pkg::*; #(
   always_comb begin
     any2   = m2_0 | m2_1;
     hot0   = lowest_bin(any2);
-    rest1  = any2 & ~hot0;
+    rest1  = any2 & (any2 - 1'b1);
     hot1   = lowest_bin(rest1);
-    rest2  = rest1 & ~hot1;
+    rest2  = rest1 & (rest1 - 1'b1);
     pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
   end
 
-  logic       valid2, has3;
-  step_info_t info3;
-  gbins_t     g3_0, g3_1;
-  bins_t      m3_0, m3_1, hot3_1, rest3;
-  item_t      item3_0;
-  local_t     pairs3_0;
+  logic          valid2, has3, second3;
+  step_info_t    info3;
+  gbins_t        g3_0, g3_1;
+  bins_t         m3_0, m3_1, hot3_1, rest3;
+  logic [AW-1:0] bin3_0;
+  local_t        pairs3_0;
 
   always_ff @(posedge clk)
     if (start || advance) begin
@@ -331,29 +371,31 @@ module engine_steps import seeder_pkg::*; #(
       g3_1     <= g2_1;
       m3_0     <= m2_0;
       m3_1     <= m2_1;
-      has3     <= |any2;
+      has3     <= any2 != '0;
+      second3  <= rest1 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      item3_0  <= item_of(encode(hot0), info2);
+      bin3_0   <= encode(hot0);
       pairs3_0 <= pairs0;
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  logic         exam_window;
   bins_t        hot3_2, rest3_2;
   local_t       pairs3_1;
-
-  assign exam_window = active && count >= 6'd2 && count <= 6'd37;
+  pick_t        load_pick;
+  local_t       load_rest;
 
   always_comb begin
-    hot3_2   = lowest_bin(rest3);
-    rest3_2  = rest3 & ~hot3_2;
-    pairs3_1 = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    hot3_2    = lowest_bin(rest3);
+    rest3_2   = rest3 & ~hot3_2;
+    pairs3_1  = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    load_pick = first_pair(pairs3_0);
+    load_rest = pairs3_0 & (pairs3_0 - 1'b1);
     load = '0;
     take = 1'b0;
-    if (exam_window && valid2) begin
+    if (examining && valid2) begin
       if (!has3)
         take = 1'b1;
       else
@@ -377,60 +419,67 @@ module engine_steps import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
   // and the index of the one after, so that a bin with a single pair costs one cycle
-  logic       cur_valid [P];
-  pair_t      cur [P];
-  item_t      item [P], next_item [P];
-  local_t     rest [P], next_pairs [P];
-  logic       next_valid [P], after_valid [P];
-  logic [6:0] after_a [P];
-  bins_t      remaining [P], lane_m0 [P], lane_m1 [P];
-  gbins_t     lane_g0 [P], lane_g1 [P];
-  step_info_t lane_info [P];
+  logic          cur_valid [P], more [P];
+  pick_t         pick [P];
+  item_t         item [P], next_item [P];
+  local_t        rest [P], next_pairs [P];
+  logic          next_valid [P], after_valid [P], after_more [P];
+  logic [AW-1:0] after_a [P];
+  bins_t         remaining [P], lane_m0 [P], lane_m1 [P];
+  gbins_t        lane_g0 [P], lane_g1 [P];
+  step_info_t    lane_info [P];
+  logic [7:0]    outer_bin [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    bins_t  after_hot;
-    local_t pairs;
-    item_t  source;
-    logic   promote;
+    bins_t  after_hot, later;
+    local_t pairs, others;
 
-    assign busy[lane]       = rest[lane] != '0 || next_valid[lane];
-    assign inner_cell[lane] = cur[lane].inner;
-    assign outer_cell[lane] = cur[lane].outer;
-    assign after_hot        = lowest_bin(remaining[lane]);
-    assign promote          = !load[lane] && rest[lane] == '0;
-    assign pairs            = load[lane] ? pairs3_0 : rest[lane] != '0 ? rest[lane] :
-                              next_valid[lane] ? next_pairs[lane] : '0;
-    assign source           = load[lane] ? item3_0 : rest[lane] != '0 ? item[lane] : next_item[lane];
+    // the cells go to the slot stores straight from the pair registers
+    assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
+    assign inner_cell[lane] = item[lane].inner;
+    assign outer_cell[lane] = outer_bin[lane][7:2];
+
+    assign busy[lane] = more[lane] || next_valid[lane];
+    assign after_hot  = lowest_bin(remaining[lane]);
+    assign later      = remaining[lane] & ~after_hot;
+    assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
+    assign others     = pairs & (pairs - 1'b1);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      cur[lane]       <= first_pair(pairs, source);
-      item[lane]      <= source;
-      rest[lane]      <= pairs & (pairs - 1'b1);
+      pick[lane]      <= load[lane] ? load_pick : first_pair(pairs);
+      rest[lane]      <= load[lane] ? load_rest : others;
+      more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
+      if (load[lane])
+        item[lane] <= item_of(bin3_0, info3);
+      else if (!more[lane])
+        item[lane] <= next_item[lane];
       if (load[lane]) begin
-        next_valid[lane]  <= hot3_1 != '0;
+        next_valid[lane]  <= second3;
         next_item[lane]   <= item_of(encode(hot3_1), info3);
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= encode(hot3_2);
+        after_more[lane]  <= rest3_2 != '0;
         remaining[lane]   <= rest3_2;
         lane_m0[lane]     <= m3_0;
         lane_m1[lane]     <= m3_1;
         lane_g0[lane]     <= g3_0;
         lane_g1[lane]     <= g3_1;
         lane_info[lane]   <= info3;
-      end else if (promote && next_valid[lane]) begin
+      end else if (!more[lane] && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
         next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                       lane_g1[lane], lane_info[lane].full);
-        after_valid[lane] <= remaining[lane] != '0;
+        after_valid[lane] <= after_more[lane];
         after_a[lane]     <= encode(after_hot);
-        remaining[lane]   <= remaining[lane] & ~after_hot;
+        after_more[lane]  <= later != '0;
+        remaining[lane]   <= later;
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
-        rest[lane]       <= '0;
+        more[lane]       <= 1'b0;
         next_valid[lane] <= 1'b0;
       end
     end
@@ -450,47 +499,63 @@ module engine_steps import seeder_pkg::*; #(
       unfinished <= 8'(steps - examined) + 8'(lanes_busy);
 
   // ---------------------------------------------------------------------------------------
-  // exact circle test: constants while the slot stores are read, then R and K on the data
+  // Exact circle test. With q1 and q3 the bins' places in their cells, 4*(ci + co - 2W) =
+  // lo + n - q1 - q3, so R = 16*(lo - q1 + n - q3) - 2*e2 + e1 + e3, and K and K + 3R have
+  // the same form. The item carries everything but t = n - q3; the drift distance of a
+  // minus side enters as its complement u, and the missing 1 is added to the item's part.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
-  logic signed [13:0] test_r [P], test_k [P];
+  logic signed [11:0] test_r [P], test_k [P];
+  logic signed [13:0] r_low [P], r_high [P], c_low [P], c_high [P];
   step_info_t         test_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
     always_ff @(posedge clk) begin
-      logic signed [13:0] inner, outer;
-      inner = 14'(cur[lane].inner);
-      outer = 14'(cur[lane].outer);
-      test_valid[lane] <= cur_valid[lane] && active && count <= 6'd38;
-      test_si[lane]    <= cur[lane].si;
-      test_so[lane]    <= cur[lane].so;
-      test_minus1[lane] <= cur[lane].minus1;
-      test_minus3[lane] <= cur[lane].minus3;
-      test_r[lane]     <= 64 * (inner + outer - 2 * 14'(lane_info[lane].rho) - 14'd16)
-                          - 2 * 14'(lane_info[lane].e2);
-      test_k[lane]     <= 64 * (outer - inner);
-      test_info[lane]  <= lane_info[lane];
+      logic [1:0]         q3;
+      logic               minus3;
+      logic signed [5:0]  t;
+      logic signed [13:0] r, k, c;
+      q3     = item[lane].obase[1:0] + pick[lane].n[1:0];
+      minus3 = !q3[1];
+      t      = 6'(pick[lane].n) - 6'(q3);
+      r      = 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
+      k      = 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
+      c      = item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
+      test_valid[lane]  <= cur_valid[lane] && testing;
+      test_si[lane]     <= pick[lane].si;
+      test_so[lane]     <= pick[lane].so;
+      test_minus1[lane] <= item[lane].minus1;
+      test_minus3[lane] <= minus3;
+      test_r[lane]      <= 12'(r);
+      test_k[lane]      <= 12'(k);
+      r_low[lane]       <= 14'(-T_R) - r;
+      r_high[lane]      <= 14'(T_R) - r;
+      c_low[lane]       <= 14'(-T_K) - (VARIANT != 0 ? c : k);
+      c_high[lane]      <= 14'(T_K) - (VARIANT != 0 ? c : k);
+      test_info[lane]   <= lane_info[lane];
     end
 
     always_ff @(posedge clk) begin
-      logic signed [13:0] e1, e3, r, k, c;
+      logic signed [5:0]  u1, u3;
+      logic signed [13:0] sum_r, sum_k, sum_c;
       logic [4:0] d1, d3;
-      d1 = inner_d[lane][test_si[lane]];
-      d3 = outer_d[lane][test_so[lane]];
-      e1 = test_minus1[lane] ? -14'(d1) : 14'(d1);
-      e3 = test_minus3[lane] ? -14'(d3) : 14'(d3);
-      r  = test_r[lane] + e1 + e3;
-      k  = test_k[lane] + e3 - e1;
-      c  = VARIANT != 0 ? k + 3 * r : k;
-      cand_valid[lane]      <= test_valid[lane] && r >= -T_R && r <= T_R && c >= -T_K && c <= T_K;
+      d1    = inner_d[lane][test_si[lane]];
+      d3    = outer_d[lane][test_so[lane]];
+      u1    = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
+      u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
+      sum_r = 14'(u1) + 14'(u3);
+      sum_k = 14'(u3) - 14'(u1);
+      sum_c = VARIANT != 0 ? 14'(2 * u1) + 14'(4 * u3) : sum_k;
+      cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
+                               && sum_c >= c_low[lane] && sum_c <= c_high[lane];
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;
       cand[lane].middle_d   <= test_info[lane].d;
       cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
       cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
       cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
-      cand[lane].r          <= 10'(r);
-      cand[lane].k          <= 12'(k);
+      cand[lane].r          <= 10'(test_r[lane] + 12'(sum_r));
+      cand[lane].k          <= test_k[lane] + 12'(sum_k);
       if (rst)
         cand_valid[lane] <= 1'b0;
     end
