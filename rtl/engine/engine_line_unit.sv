@@ -198,9 +198,10 @@ module engine_line_unit import seeder_pkg::*; #(
   place_t       s3_place;
 
   always_ff @(posedge clk) begin
-    logic [J-1:0] near3 [2], near1 [3], hits [6], low1 [2], low5;
+    logic [J-1:0] near3 [2], near1 [3], low1 [2], low5, hits;
     logic [5:0]   any;
-    logic [2:0]   best;
+    logic         far3;
+    logic [1:0]   far1;
     for (int t = 0; t < J; t++) begin
       near3[0][t] = s2_window3[t] && s2_window5[J - t];
       near3[1][t] = s2_window3[t] && (s2_window5[J - 1 - t] || s2_window5[J + 1 - t]);
@@ -211,21 +212,20 @@ module engine_line_unit import seeder_pkg::*; #(
       low1[0][t]  = s2_window1[J - t];
       low1[1][t]  = s2_window1[J - 1 - t];
     end
-    for (int class_number = 0; class_number < 6; class_number++) begin
-      hits[class_number] = near3[class_number / 3] & near1[class_number % 3];
-      any[class_number]  = |hits[class_number];
-    end
-    best = 3'd0;
-    for (int class_number = 5; class_number >= 0; class_number--)
-      if (any[class_number])
-        best = 3'(class_number);
+    for (int class_number = 0; class_number < 6; class_number++)
+      any[class_number] = |(near3[class_number / 3] & near1[class_number % 3]);
+
+    // best class: (0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)
+    far3 = !(any[0] || any[1] || any[2]);
+    far1 = (far3 ? any[3] : any[0]) ? 2'd0 : (far3 ? any[4] : any[1]) ? 2'd1 : 2'd2;
+    hits = (far3 ? near3[1] : near3[0]) & near1[far1];
 
     s3_found <= |any;
-    s3_far3  <= best >= 3'd3;
-    s3_far1  <= 2'(best % 3);
-    s3_hits  <= 64'(hits[best]);
+    s3_far3  <= far3;
+    s3_far1  <= far1;
+    s3_hits  <= 64'(hits);
     s3_low5  <= 64'(low5);
-    s3_low1  <= 64'((best % 3 == 2) ? low1[1] : low1[0]);
+    s3_low1  <= 64'(far1[1] ? low1[1] : low1[0]);
     s3_place <= s2_place;
     s3_valid <= !rst && s2_valid;
     s3_tag   <= s2_tag;
@@ -298,19 +298,17 @@ module engine_line_unit import seeder_pkg::*; #(
   // slots read: the bin's solution is slot 0's if it has one there, else slot 1's, and its
   // place in the bin is all that the exact values need
 
+  // a slot has its plus solution in quarter 2 + d[4] and, for d > 0, its minus solution in
+  // quarter 1 (d <= 16) or 0
   function automatic logic has_solution(logic [4:0] d, logic [1:0] quarter);
+    logic low;
+    low = |d[3:0];
     case (quarter)
       2'd3:    return d[4];
       2'd2:    return !d[4];
-      2'd1:    return d != 5'd0 && d <= 5'd16;
-      default: return d > 5'd16;
+      2'd1:    return d[4] ? !low : low;
+      default: return d[4] && low;
     endcase
-  endfunction
-
-  function automatic logic [3:0] offset_of(logic [4:0] d0, logic [4:0] d1, logic [1:0] quarter);
-    logic [3:0] offset;
-    offset = has_solution(d0, quarter) ? d0[3:0] : d1[3:0];
-    return quarter[1] ? offset : -offset;
   endfunction
 
   // 336 dj1 + 656 dj3, the dj part of 21 E12 + 41 E23
@@ -319,63 +317,129 @@ module engine_line_unit import seeder_pkg::*; #(
          + (13'(step3) <<< 9) + (13'(step3) <<< 7) + (13'(step3) <<< 4);
   endfunction
 
-  logic               s5_valid, s5_found;
-  tag_t               s5_tag;
-  hit_id_t            s5_ids [3];
-  logic [3:0]         s5_offset [3];
-  logic [9:0]         s5_m_offset [3];   // 21 off1, 62 off3, 41 off5
-  logic signed [6:0]  s5_c12, s5_c23;
-  logic signed [12:0] s5_mc;
-  logic signed [9:0]  s5_w2_base;
+  // Both signs of every exact value are formed, so that the magnitudes, the bounds and the
+  // cost in the last stage are carry-save sums and one carry chain each.
+  typedef logic signed [9:0]  short_t;
+  typedef logic signed [15:0] long_t;
 
+  function automatic short_t [1:0] csa10(short_t a, short_t b, short_t c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
+  endfunction
+
+  function automatic long_t [1:0] csa16(long_t a, long_t b, long_t c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
+  endfunction
+
+  function automatic short_t add3(short_t a, short_t b, short_t c);
+    short_t [1:0] level;
+    level = csa10(a, b, c);
+    return level[1] + level[0];
+  endfunction
+
+  function automatic long_t add4(long_t a, long_t b, long_t c, long_t d);
+    long_t [1:0] lower, upper;
+    lower = csa16(a, b, c);
+    upper = csa16(lower[1], lower[0], d);
+    return upper[1] + upper[0];
+  endfunction
+
+  localparam int M_FACTOR [3] = '{21, 62, 41};   // M = 21 E12 + 41 E23
+
+  // a product of an offset as a table, so that it stays a LUT per bit
+  function automatic long_t times(logic [3:0] offset, int factor);
+    long_t product [16];
+    for (int value = 0; value < 16; value++)
+      product[value] = long_t'(value * factor);
+    return product[offset];
+  endfunction
+
+  logic       s5_valid, s5_found;
+  tag_t       s5_tag;
+  hit_id_t    s5_ids [3];
+  short_t     s5_offset [3], s5_minus_offset [3];
+  long_t      s5_m_part [3], s5_minus_m_part [3];     // 21 off1, 62 off3, 41 off5
+  long_t      s5_mc, s5_minus_mc;
+  long_t      s5_m_low, s5_m_high;                    // Mc + T_L, T_L - Mc
+  short_t     s5_c23, s5_minus_c23;
+  short_t     s5_e12_low, s5_e12_high;                // c12 + T12, T12 - c12
+  short_t     s5_e23_low, s5_e23_high;                // c23 + T23, T23 - c23
+  short_t     s5_cost [3];                            // r_cost, r_cost - 120, r_cost - 124
+  short_t     s5_w2_base;
+
+  // Both slots are decoded side by side and the bin's own slot picked last, because the
+  // slot data arrive late in the cycle.
   always_ff @(posedge clk) begin
-    logic [3:0] offset [3];
+    logic [3:0]        offset [2];
+    logic              own;
+    logic signed [6:0] c12, c23;
+    long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      offset[layer]     = offset_of(slot_d[layer][0], slot_d[layer][1], s4_quarter[layer]);
-      s5_offset[layer] <= offset[layer];
-      s5_ids[layer]    <= has_solution(slot_d[layer][0], s4_quarter[layer]) ? slot_id[layer][0] : slot_id[layer][1];
+      own = has_solution(slot_d[layer][0], s4_quarter[layer]);
+      for (int slot = 0; slot < 2; slot++)
+        offset[slot] = s4_quarter[layer][1] ? slot_d[layer][slot][3:0] : -slot_d[layer][slot][3:0];
+      s5_offset[layer]       <= own ? short_t'({6'b0, offset[0]}) : short_t'({6'b0, offset[1]});
+      s5_minus_offset[layer] <= own ? -short_t'({6'b0, offset[0]}) : -short_t'({6'b0, offset[1]});
+      s5_m_part[layer]       <= own ? times(offset[0], M_FACTOR[layer]) : times(offset[1], M_FACTOR[layer]);
+      s5_minus_m_part[layer] <= own ? times(offset[0], -M_FACTOR[layer]) : times(offset[1], -M_FACTOR[layer]);
+      s5_ids[layer]          <= own ? slot_id[layer][0] : slot_id[layer][1];
     end
-    s5_m_offset[0] <= (10'(offset[0]) << 4) + (10'(offset[0]) << 2) + 10'(offset[0]);
-    s5_m_offset[1] <= (10'(offset[1]) << 6) - (10'(offset[1]) << 1);
-    s5_m_offset[2] <= (10'(offset[2]) << 5) + (10'(offset[2]) << 3) + 10'(offset[2]);
-    s5_c12     <= 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
-    s5_c23     <= 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
-    s5_mc      <= 13'(s4_place.fm) + dj_m(s4_dj1, s4_dj3);
-    s5_w2_base <= ((10'(s4_t) - 10'(SPAN)) << 4) - 10'(s4_place.frac3);
-    s5_found   <= s4_found;
-    s5_valid   <= !rst && s4_valid;
-    s5_tag     <= s4_tag;
+
+    c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
+    c23 = 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
+    mc  = long_t'(s4_place.fm) + long_t'(dj_m(s4_dj1, s4_dj3));
+    s5_mc        <= mc;
+    s5_minus_mc  <= -mc;
+    s5_m_low     <= mc + long_t'(TOL_L);
+    s5_m_high    <= long_t'(TOL_L) - mc;
+    s5_c23       <= short_t'(c23);
+    s5_minus_c23 <= -short_t'(c23);
+    s5_e12_low   <= short_t'(c12) + short_t'(TOL_12);
+    s5_e12_high  <= short_t'(TOL_12) - short_t'(c12);
+    s5_e23_low   <= short_t'(c23) + short_t'(TOL_23);
+    s5_e23_high  <= short_t'(TOL_23) - short_t'(c23);
+    s5_cost      <= '{short_t'(s4_tag.r_cost), short_t'(s4_tag.r_cost) - short_t'(120),
+                      short_t'(s4_tag.r_cost) - short_t'(124)};
+    s5_w2_base   <= ((short_t'(s4_t) - short_t'(SPAN)) <<< 4) - short_t'(s4_place.frac3);
+    s5_found     <= s4_found;
+    s5_valid     <= !rst && s4_valid;
+    s5_tag       <= s4_tag;
   end
 
   // ---------------------------------------------------------------------------------------
   // exact values, the three bounds, cost, bucket and seed word
+  //
+  // cost = C_R * |R| / 4 + S / 16 = r_cost + 2 * |E23| + (|M| >> 4), below 256 for a seed.
+  // Each bound and each saturation of the cost is the sign of a sum of its own, so that no
+  // compare follows an addition.
 
   always_ff @(posedge clk) begin
-    logic signed [13:0] m;
-    logic signed [7:0]  e12, e23;
-    logic [12:0]        m_magnitude;
-    logic [6:0]         e12_magnitude, e23_magnitude;
-    logic [9:0]         cost;
-    logic signed [9:0]  w2;
-    logic               pass;
-    logic [4:0]         quality;
-    m   = 14'(s5_mc) + 14'(s5_m_offset[0]) + 14'(s5_m_offset[1]) + 14'(s5_m_offset[2]);
-    e12 = 8'(s5_c12) + 8'(s5_offset[0]) + 8'(s5_offset[1]);
-    e23 = 8'(s5_c23) + 8'(s5_offset[1]) + 8'(s5_offset[2]);
-    w2  = s5_w2_base + 10'(s5_offset[1]);
-    m_magnitude   = 13'(m[13] ? -m : m);
-    e12_magnitude = 7'(e12[7] ? -e12 : e12);
-    e23_magnitude = 7'(e23[7] ? -e23 : e23);
-    pass = s5_found && m_magnitude <= 13'(TOL_L) && e12_magnitude <= 7'(TOL_12)
-        && e23_magnitude <= 7'(TOL_23);
-    cost = 10'(s5_tag.r_cost) + 10'(m_magnitude >> 4) + 10'(e23_magnitude) * 10'd2;
-    quality = (cost >> 2) > 10'd31 ? 5'd31 : 5'(cost >> 2);
+    long_t  m, minus_m, m_magnitude;
+    short_t e23, minus_e23, e23_magnitude, w2;
+    short_t cost [3];
+    logic   pass;
+    m         = add4(s5_mc, s5_m_part[0], s5_m_part[1], s5_m_part[2]);
+    minus_m   = add4(s5_minus_mc, s5_minus_m_part[0], s5_minus_m_part[1], s5_minus_m_part[2]);
+    e23       = add3(s5_c23, s5_offset[1], s5_offset[2]);
+    minus_e23 = add3(s5_minus_c23, s5_minus_offset[1], s5_minus_offset[2]);
+    pass = s5_found
+        && !add4(s5_m_low, s5_m_part[0], s5_m_part[1], s5_m_part[2])[15]
+        && !add4(s5_m_high, s5_minus_m_part[0], s5_minus_m_part[1], s5_minus_m_part[2])[15]
+        && !add3(s5_e12_low, s5_offset[0], s5_offset[1])[9]
+        && !add3(s5_e12_high, s5_minus_offset[0], s5_minus_offset[1])[9]
+        && !add3(s5_e23_low, s5_offset[1], s5_offset[2])[9]
+        && !add3(s5_e23_high, s5_minus_offset[1], s5_minus_offset[2])[9];
+
+    m_magnitude   = m[15] ? minus_m : m;
+    e23_magnitude = e23[9] ? minus_e23 : e23;
+    for (int part = 0; part < 3; part++)
+      cost[part] = add3(s5_cost[part], e23_magnitude <<< 1, short_t'(m_magnitude >>> 4));
+    w2 = s5_w2_base + s5_offset[1];
 
     seed_valid  <= !rst && s5_valid && pass;
-    seed.bucket <= (cost >> 3) > 10'd15 ? 4'd15 : 4'(cost >> 3);
+    seed.bucket <= !cost[1][9] ? 4'd15 : 4'(cost[0] >> 3);
     seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
     seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
-                    6'(e23 >>> 1), 2'(ENGINE), quality};
+                    6'(e23 >>> 1), 2'(ENGINE), !cost[2][9] ? 5'd31 : 5'(cost[0] >> 2)};
   end
 
 endmodule

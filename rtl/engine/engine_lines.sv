@@ -60,67 +60,63 @@ module engine_lines import seeder_pkg::*; #(
 `endif
 
   // ---------------------------------------------------------------------------------------
-  // line cycle
+  // line cycle, with the flags of each cycle registered ahead of it
 
-  logic       active;
+  logic       active, accepting, choosing;
   logic [5:0] cycle;
-  logic       accepting, choosing;
-
-  assign accepting = active && cycle <= 6'(LAST);
-  assign choosing  = active && cycle < 6'(LAST);
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      active <= 1'b1;
-      cycle  <= '0;
-    end else if (active) begin
-      active <= cycle != 6'(DONE_CYCLE);
-      cycle  <= cycle + 6'd1;
-    end
-    done <= active && cycle == 6'(DONE_CYCLE - 1);
+    logic [5:0] following;
+    following = start ? 6'd0 : cycle + 6'd1;
+    if (start || active)
+      cycle <= following;
+    active    <= start || (active && cycle != 6'(DONE_CYCLE));
+    accepting <= start || (active && following <= 6'(LAST));
+    choosing  <= start || (active && following < 6'(LAST));
+    done      <= active && cycle == 6'(DONE_CYCLE - 1);
     if (rst) begin
-      active <= 1'b0;
-      done   <= 1'b0;
+      active    <= 1'b0;
+      accepting <= 1'b0;
+      choosing  <= 1'b0;
+      done      <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------------------
   // arrivals: lane i goes to queue index count + (valid lanes below i), bank index mod P
 
-  logic [7:0]          count, head;
-  logic [P-1:0]        arriving;
+  logic [7:0]          count, head, waiting, room;   // waiting = count - head, room = 128 - count
+  logic [P-1:0]        arriving, kept;
+  logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
-  logic [8:0]          index [P];
   logic [P-1:0]        write;
+  entry_t              lane_entry [P];
   entry_t              write_data [P];
   logic [ROW_BITS-1:0] write_row [P];
-
-  entry_t lane_entry [P];
-
-  always_comb
-    for (int lane = 0; lane < P; lane++)
-      lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
-                           middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
-                           outer_id: cand[lane].outer_id, signs: cand[lane].signs,
-                           r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
 
   always_comb begin
     logic [3:0] below;
     arriving = accepting ? cand_valid : '0;
     below = '0;
+    accepted = '0;
     for (int lane = 0; lane < P; lane++) begin
-      index[lane] = 9'(count) + 9'(below);
-      below = below + 4'(arriving[lane]);
+      offset[lane] = below;
+      kept[lane]   = arriving[lane] && (room >= 8'(P) || 8'(below) < room);
+      below        = below + 4'(arriving[lane]);
+      accepted     = accepted + 4'(kept[lane]);
+      lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
+                           middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
+                           outer_id: cand[lane].outer_id, signs: cand[lane].signs,
+                           r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
     end
-    arrived  = below;
-    accepted = (9'(count) + 9'(arrived) > 9'(QUEUE_MAX)) ? 4'(QUEUE_MAX - count) : arrived;
+    arrived = below;
 
     for (int bank = 0; bank < P; bank++) begin
       write[bank]      = 1'b0;
       write_data[bank] = '0;
       write_row[bank]  = ROW_BITS'(count >> BANK_BITS) + ROW_BITS'(bank < int'(count[BANK_BITS-1:0]));
       for (int lane = 0; lane < P; lane++)
-        if (arriving[lane] && index[lane] < 9'(QUEUE_MAX) && int'(index[lane][BANK_BITS-1:0]) == bank) begin
+        if (kept[lane] && BANK_BITS'(count[BANK_BITS-1:0] + BANK_BITS'(offset[lane])) == BANK_BITS'(bank)) begin
           write[bank]       = 1'b1;
           write_data[bank] |= lane_entry[lane];
         end
@@ -128,40 +124,45 @@ module engine_lines import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // banks, and the next P queue entries from head on, each from its bank or its write data
+  // banks, read at the P queue entries from head on
 
-  entry_t next_entry [P];
+  entry_t queued [P];
 
   for (genvar bank = 0; bank < P; bank++) begin : banks
     (* ram_style = "distributed" *) entry_t entries [DEPTH];
-    logic [7:0]          place;
-    logic [ROW_BITS-1:0] row;
+    logic [7:0] place;
 
     always_ff @(posedge clk)
       if (write[bank])
         entries[write_row[bank]] <= write_data[bank];
 
     assign place = head + 8'((bank - int'(head[BANK_BITS-1:0]) + P) % P);
-    assign row   = ROW_BITS'(place >> BANK_BITS);
-    assign next_entry[bank] = (place >= count) ? write_data[bank] : entries[row];
+    assign queued[bank] = entries[ROW_BITS'(place >> BANK_BITS)];
   end
 
   // ---------------------------------------------------------------------------------------
   // schedule: in cycle t - 1 the units take the entries head to head + L - 1 that exist by
-  // the end of it, for cycle t
+  // the end of it, for cycle t. Unit u takes a queued entry when u < waiting, else the
+  // arriving lane with u - waiting valid lanes below it.
 
-  logic [7:0]     waiting;
-  logic [2:0]     taken;
-  logic [L-1:0]   take;
+  logic [2:0]      taken;
+  logic [L-1:0]    take;
   step_candidate_t unit_cand [L];
 
   always_comb begin
-    waiting = count + 8'(accepted) - head;
-    taken   = !choosing ? 3'd0 : (waiting > 8'(L)) ? 3'(L) : 3'(waiting);
+    logic [8:0] ready;
+    ready = 9'(waiting) + 9'(accepted);
+    taken = !choosing ? 3'd0 : (ready > 9'(L)) ? 3'(L) : 3'(ready);
     for (int unit = 0; unit < L; unit++) begin
-      entry_t entry;
+      entry_t     entry, arrival;
+      logic [3:0] rank;
+      rank = 4'(unit) - 4'(waiting);
+      arrival = '0;
+      for (int lane = 0; lane < P; lane++)
+        if (arriving[lane] && offset[lane] == rank)
+          arrival |= lane_entry[lane];
+      entry = (waiting > 8'(unit)) ? queued[(int'(head[BANK_BITS-1:0]) + unit) % P] : arrival;
       take[unit] = unit < int'(taken);
-      entry = next_entry[(int'(head[BANK_BITS-1:0]) + unit) % P];
       unit_cand[unit] = '{middle_id: entry.middle_id, middle_rho: entry.middle_rho, middle_d: entry.middle_d,
                           inner_id: entry.inner_id, outer_id: entry.outer_id, signs: entry.signs,
                           r: 10'(entry.r), k: 12'(entry.k)};
@@ -178,20 +179,26 @@ module engine_lines import seeder_pkg::*; #(
     if (start) begin
       count   <= '0;
       head    <= '0;
+      waiting <= '0;
+      room    <= 8'(QUEUE_MAX);
       dropped <= '0;
     end else begin
-      count <= count + 8'(accepted);
-      head  <= head + 8'(taken);
-      more  = 9'(dropped) + 9'(arrived - accepted);
+      count   <= count + 8'(accepted);
+      head    <= head + 8'(taken);
+      waiting <= waiting + 8'(accepted) - 8'(taken);
+      room    <= room - 8'(accepted);
+      more     = 9'(dropped) + 9'(arrived - accepted);
       dropped <= more[8] ? 8'hFF : more[7:0];
     end
     if (active && cycle == 6'(LAST + 1)) begin
       queue_overflow <= dropped;
-      line_overflow  <= count - head;
+      line_overflow  <= waiting;
     end
     if (rst) begin
-      count <= '0;
-      head  <= '0;
+      count   <= '0;
+      head    <= '0;
+      waiting <= '0;
+      room    <= 8'(QUEUE_MAX);
     end
   end
 
