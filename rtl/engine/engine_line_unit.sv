@@ -118,7 +118,10 @@ module engine_line_unit import seeder_pkg::*; #(
   logic [7:0]  s1_start [3];
   logic [3:0]  s1_frac [3];
 
-  always_ff @(posedge clk) begin
+  logic [7:0] start [3];
+  logic [3:0] frac [3];
+
+  always_comb begin
     wide_t sum [3];
     if (VARIANT == 0) begin
       sum[0] = sum5(e_base, e_k5, e_r[0], e_r[1], e_minus_k128);
@@ -130,9 +133,14 @@ module engine_line_unit import seeder_pkg::*; #(
       sum[2] = sum5(e_base, e_k5, e_r[3], e_r1 <<< 2, e_k128);
     end
     for (int layer = 0; layer < 3; layer++) begin
-      s1_start[layer] <= sum[layer][19:12];
-      s1_frac[layer]  <= sum[layer][11:8];
+      start[layer] = sum[layer][19:12];
+      frac[layer]  = sum[layer][11:8];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_start <= start;
+    s1_frac  <= frac;
     s1_valid <= !rst && e_valid;
     s1_tag   <= e_tag;
   end
@@ -143,16 +151,16 @@ module engine_line_unit import seeder_pkg::*; #(
   // Window bit i of layer s is bin b_s - REACH_s + i. At t = j + 30 the coincidence reads
   // layer 3 bit t, layer 5 bit 61 - t + dj3 and layer 1 bit 62 - t + dj1.
 
-  logic [WIDTH[0]-1:0] s2_window1;
-  logic [WIDTH[1]-1:0] s2_window3;
-  logic [WIDTH[2]-1:0] s2_window5;
+  logic [WIDTH[0]-1:0] window1;
+  logic [WIDTH[1]-1:0] window3;
+  logic [WIDTH[2]-1:0] window5;
 
-  engine_line_window #(.WIDTH(WIDTH[0]), .LOW(REACH[0])) window1 (
-    .clk, .array (occupied[0]), .start (s1_start[0]), .window (s2_window1));
-  engine_line_window #(.WIDTH(WIDTH[1]), .LOW(REACH[1])) window3 (
-    .clk, .array (occupied[1]), .start (s1_start[1]), .window (s2_window3));
-  engine_line_window #(.WIDTH(WIDTH[2]), .LOW(REACH[2])) window5 (
-    .clk, .array (occupied[2]), .start (s1_start[2]), .window (s2_window5));
+  engine_line_window #(.WIDTH(WIDTH[0]), .LOW(REACH[0])) window_layer1 (
+    .clk, .array (occupied[0]), .start (start[0]), .window (window1));
+  engine_line_window #(.WIDTH(WIDTH[1]), .LOW(REACH[1])) window_layer3 (
+    .clk, .array (occupied[1]), .start (start[1]), .window (window3));
+  engine_line_window #(.WIDTH(WIDTH[2]), .LOW(REACH[2])) window_layer5 (
+    .clk, .array (occupied[2]), .start (start[2]), .window (window5));
 
   // Array index of a chosen bin: layer 3 at base3 + t, layers 5 and 1 at base - t, with
   // the base of each dj taken here. E12 = 16 dj1 + off1 + off3 - f1 - f3 and E23 likewise,
@@ -166,9 +174,10 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [3:0]         frac3;
   } place_t;
 
-  logic   s2_valid;
-  tag_t   s2_tag;
-  place_t s2_place;
+  logic         s2_valid;
+  tag_t         s2_tag;
+  place_t       s2_place;
+  logic [J-1:0] s2_hits [6], s2_low5, s2_low1 [2];   // classes (|dj3|, |dj1|) as 3 |dj3| + |dj1|
 
   always_ff @(posedge clk) begin
     logic signed [5:0] f12, f23;
@@ -184,6 +193,19 @@ module engine_line_unit import seeder_pkg::*; #(
     s2_place.fm    <= ((12'(f12) <<< 4) + (12'(f12) <<< 2) + 12'(f12))
                     + ((12'(f23) <<< 5) + (12'(f23) <<< 3) + 12'(f23));
     s2_place.frac3 <= s1_frac[1];
+    for (int t = 0; t < J; t++) begin
+      logic near3 [2], near1 [3];
+      near3[0] = window3[t] && window5[J - t];
+      near3[1] = window3[t] && (window5[J - 1 - t] || window5[J + 1 - t]);
+      near1[0] = window1[J + 1 - t];
+      near1[1] = window1[J - t] || window1[J + 2 - t];
+      near1[2] = window1[J - 1 - t] || window1[J + 3 - t];
+      for (int class_number = 0; class_number < 6; class_number++)
+        s2_hits[class_number][t] <= near3[class_number / 3] && near1[class_number % 3];
+      s2_low5[t]    <= window5[J - 1 - t];
+      s2_low1[0][t] <= window1[J - t];
+      s2_low1[1][t] <= window1[J - 1 - t];
+    end
     s2_valid <= !rst && s1_valid;
     s2_tag   <= s1_tag;
   end
@@ -198,65 +220,51 @@ module engine_line_unit import seeder_pkg::*; #(
   place_t       s3_place;
 
   always_ff @(posedge clk) begin
-    logic [J-1:0] near3 [2], near1 [3], low1 [2], low5, hits;
-    logic [5:0]   any;
-    logic         far3;
-    logic [1:0]   far1;
-    for (int t = 0; t < J; t++) begin
-      near3[0][t] = s2_window3[t] && s2_window5[J - t];
-      near3[1][t] = s2_window3[t] && (s2_window5[J - 1 - t] || s2_window5[J + 1 - t]);
-      near1[0][t] = s2_window1[J + 1 - t];
-      near1[1][t] = s2_window1[J - t] || s2_window1[J + 2 - t];
-      near1[2][t] = s2_window1[J - 1 - t] || s2_window1[J + 3 - t];
-      low5[t]     = s2_window5[J - 1 - t];
-      low1[0][t]  = s2_window1[J - t];
-      low1[1][t]  = s2_window1[J - 1 - t];
-    end
+    logic [5:0] any;
+    logic       far3;
+    logic [1:0] far1;
     for (int class_number = 0; class_number < 6; class_number++)
-      any[class_number] = |(near3[class_number / 3] & near1[class_number % 3]);
+      any[class_number] = |s2_hits[class_number];
 
     // best class: (0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)
     far3 = !(any[0] || any[1] || any[2]);
     far1 = (far3 ? any[3] : any[0]) ? 2'd0 : (far3 ? any[4] : any[1]) ? 2'd1 : 2'd2;
-    hits = (far3 ? near3[1] : near3[0]) & near1[far1];
 
     s3_found <= |any;
     s3_far3  <= far3;
     s3_far1  <= far1;
-    s3_hits  <= 64'(hits);
-    s3_low5  <= 64'(low5);
-    s3_low1  <= 64'(far1[1] ? low1[1] : low1[0]);
+    s3_hits  <= 64'(s2_hits[3 * int'(far3) + int'(far1)]);
+    s3_low5  <= 64'(s2_low5);
+    s3_low1  <= 64'(far1[1] ? s2_low1[1] : s2_low1[0]);
     s3_place <= s2_place;
     s3_valid <= !rst && s2_valid;
     s3_tag   <= s2_tag;
   end
 
   // ---------------------------------------------------------------------------------------
-  // lowest t of the best class, as a tree that carries the near side of layers 5 and 1,
-  // and the slot reads of the three bins
+  // lowest t of the best class and the slot reads of its three bins
+  //
+  // The lowest hit is isolated by a carry chain (hits & -hits), which is faster here than a
+  // priority tree. The near side of layers 5 and 1 at that hit is the carry out of a chain run
+  // from t = 60 down to 0 that each hit reloads with its own near bit, so that the base of
+  // each layer is known before the index.
 
-  typedef struct packed {
-    logic       any;
-    logic [5:0] index;
-    logic       low5;
-    logic       low1;
-  } first_t;
-
-  function automatic first_t lowest(logic [63:0] hits, logic [63:0] low5, logic [63:0] low1);
-    first_t node [64];
+  function automatic logic [63:0] index_mask(int bit_number);
+    logic [63:0] mask;
     for (int t = 0; t < 64; t++)
-      node[t] = '{any: hits[t], index: '0, low5: low5[t], low1: low1[t]};
-    for (int level = 0; level < 6; level++)
-      for (int t = 0; t < (64 >> (level + 1)); t++) begin
-        first_t left, right, chosen;
-        left   = node[2 * t];
-        right  = node[2 * t + 1];
-        chosen = left.any ? left : right;
-        chosen.any = left.any || right.any;
-        chosen.index[level] = !left.any;
-        node[t] = chosen;
-      end
-    return node[0];
+      mask[t] = t[bit_number];
+    return mask;
+  endfunction
+
+  function automatic logic near_at_lowest(logic [63:0] hits, logic [63:0] near);
+    logic [64:0] generate_bits, pass_bits;
+    for (int t = 0; t < 64; t++) begin
+      pass_bits[63 - t]     = !hits[t] || near[t];
+      generate_bits[63 - t] = hits[t] && near[t];
+    end
+    pass_bits[64]     = 1'b0;
+    generate_bits[64] = 1'b0;
+    return 1'((pass_bits + generate_bits) >> 64);
   endfunction
 
   logic              s4_valid, s4_found;
@@ -267,17 +275,26 @@ module engine_line_unit import seeder_pkg::*; #(
   logic signed [1:0] s4_dj3;
   place_t            s4_place;
   logic [7:0]        bin [3];
-  first_t            first;
+  logic [63:0]       lowest;
+  logic [5:0]        index;
+  logic              near5, near1;
   logic signed [2:0] dj1;
   logic signed [1:0] dj3;
 
   always_comb begin
-    first = lowest(s3_hits, s3_low5, s3_low1);
-    dj3 = !s3_far3 ? 2'sd0 : first.low5 ? -2'sd1 : 2'sd1;
-    dj1 = (s3_far1 == 2'd0) ? 3'sd0 : first.low1 ? -3'(s3_far1) : 3'(s3_far1);
-    bin[0] = s3_place.base1[3'(int'(dj1) + 2)] - 8'(first.index);
-    bin[1] = s3_place.base3 + 8'(first.index);
-    bin[2] = s3_place.base5[2'(int'(dj3) + 1)] - 8'(first.index);
+    logic [7:0] base5, base1;
+    lowest = s3_hits & (~s3_hits + 64'd1);
+    for (int bit_number = 0; bit_number < 6; bit_number++)
+      index[bit_number] = |(lowest & index_mask(bit_number));
+    near5 = near_at_lowest(s3_hits, s3_low5);
+    near1 = near_at_lowest(s3_hits, s3_low1);
+    dj3 = !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
+    dj1 = (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
+    base5 = s3_place.base5[2'(int'(dj3) + 1)];
+    base1 = s3_place.base1[3'(int'(dj1) + 2)];
+    bin[0] = base1 - 8'(index);
+    bin[1] = s3_place.base3 + 8'(index);
+    bin[2] = base5 - 8'(index);
     for (int layer = 0; layer < 3; layer++)
       slot_cell[layer] = bin[layer][7:2];
   end
@@ -285,7 +302,7 @@ module engine_line_unit import seeder_pkg::*; #(
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++)
       s4_quarter[layer] <= bin[layer][1:0];
-    s4_t     <= first.index;
+    s4_t     <= index;
     s4_dj1   <= dj1;
     s4_dj3   <= dj3;
     s4_found <= s3_found;
@@ -320,126 +337,147 @@ module engine_line_unit import seeder_pkg::*; #(
   // Both signs of every exact value are formed, so that the magnitudes, the bounds and the
   // cost in the last stage are carry-save sums and one carry chain each.
   typedef logic signed [9:0]  short_t;
-  typedef logic signed [15:0] long_t;
+  typedef logic signed [13:0] long_t;
 
-  function automatic short_t [1:0] csa10(short_t a, short_t b, short_t c);
+  function automatic short_t [1:0] csa_short(short_t a, short_t b, short_t c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
   endfunction
 
-  function automatic long_t [1:0] csa16(long_t a, long_t b, long_t c);
+  function automatic long_t [1:0] csa_long(long_t a, long_t b, long_t c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
   endfunction
 
   function automatic short_t add3(short_t a, short_t b, short_t c);
     short_t [1:0] level;
-    level = csa10(a, b, c);
+    level = csa_short(a, b, c);
     return level[1] + level[0];
   endfunction
 
   function automatic long_t add4(long_t a, long_t b, long_t c, long_t d);
     long_t [1:0] lower, upper;
-    lower = csa16(a, b, c);
-    upper = csa16(lower[1], lower[0], d);
+    lower = csa_long(a, b, c);
+    upper = csa_long(lower[1], lower[0], d);
     return upper[1] + upper[0];
   endfunction
 
   localparam int M_FACTOR [3] = '{21, 62, 41};   // M = 21 E12 + 41 E23
 
-  // a product of an offset as a table, so that it stays a LUT per bit
-  function automatic long_t times(logic [3:0] offset, int factor);
-    long_t product [16];
-    for (int value = 0; value < 16; value++)
-      product[value] = long_t'(value * factor);
-    return product[offset];
+  // A product of a slot's place in its bin with a factor, as a table of the slot's d[3:0] and
+  // the side of the bin, so that it stays two LUT levels per bit. The place is d on the plus
+  // side and -d modulo 16 on the minus side.
+  function automatic long_t times(logic [4:0] entry, int factor);
+    long_t product [32];
+    for (int value = 0; value < 32; value++)
+      product[value] = long_t'((value >= 16 ? value % 16 : (16 - value) % 16) * factor);
+    return product[entry];
   endfunction
+
+  function automatic long_t pick(logic own, logic [4:0] entry [2], int factor);
+    return own ? times(entry[0], factor) : times(entry[1], factor);
+  endfunction
+
+  // The cost is formed four times, once for each pair of signs of E23 and M, as
+  // 16 * cost = 16 * r_cost + 32 * |E23| + |M|, a sum of four terms, and the signs pick one at
+  // the end. off3 and off5 enter E23 and M together, so each sign pair has one table of each.
+  localparam int U3 [2][2] = '{'{32 + 62, 32 - 62}, '{-32 + 62, -32 - 62}};
+  localparam int U5 [2][2] = '{'{32 + 41, 32 - 41}, '{-32 + 41, -32 - 41}};
 
   logic       s5_valid, s5_found;
   tag_t       s5_tag;
   hit_id_t    s5_ids [3];
-  short_t     s5_offset [3], s5_minus_offset [3];
-  long_t      s5_m_part [3], s5_minus_m_part [3];     // 21 off1, 62 off3, 41 off5
-  long_t      s5_mc, s5_minus_mc;
-  long_t      s5_m_low, s5_m_high;                    // Mc + T_L, T_L - Mc
-  short_t     s5_c23, s5_minus_c23;
-  short_t     s5_e12_low, s5_e12_high;                // c12 + T12, T12 - c12
-  short_t     s5_e23_low, s5_e23_high;                // c23 + T23, T23 - c23
-  short_t     s5_cost [3];                            // r_cost, r_cost - 120, r_cost - 124
+  short_t     s5_offset [3];
+  long_t      s5_m_part [3];                          // 21 off1, 62 off3, 41 off5
+  long_t      s5_u1 [2], s5_u3 [2][2], s5_u5 [2][2];  // index 1 for a negative E23 or M
+  long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
+  long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
+  short_t     s5_c23;
+  short_t     s5_e12_low, s5_e12_high;                // c12 + T12, c12 - T12 - 1
+  short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
   short_t     s5_w2_base;
 
   // Both slots are decoded side by side and the bin's own slot picked last, because the
   // slot data arrive late in the cycle.
   always_ff @(posedge clk) begin
-    logic [3:0]        offset [2];
-    logic              own;
+    logic [4:0]        entry [3][2];
+    logic              own [3];
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      own = has_solution(slot_d[layer][0], s4_quarter[layer]);
+      own[layer] = has_solution(slot_d[layer][0], s4_quarter[layer]);
       for (int slot = 0; slot < 2; slot++)
-        offset[slot] = s4_quarter[layer][1] ? slot_d[layer][slot][3:0] : -slot_d[layer][slot][3:0];
-      s5_offset[layer]       <= own ? short_t'({6'b0, offset[0]}) : short_t'({6'b0, offset[1]});
-      s5_minus_offset[layer] <= own ? -short_t'({6'b0, offset[0]}) : -short_t'({6'b0, offset[1]});
-      s5_m_part[layer]       <= own ? times(offset[0], M_FACTOR[layer]) : times(offset[1], M_FACTOR[layer]);
-      s5_minus_m_part[layer] <= own ? times(offset[0], -M_FACTOR[layer]) : times(offset[1], -M_FACTOR[layer]);
-      s5_ids[layer]          <= own ? slot_id[layer][0] : slot_id[layer][1];
+        entry[layer][slot] = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
+      s5_offset[layer] <= short_t'(pick(own[layer], entry[layer], 1));
+      s5_m_part[layer] <= pick(own[layer], entry[layer], M_FACTOR[layer]);
+      s5_ids[layer]    <= own[layer] ? slot_id[layer][0] : slot_id[layer][1];
     end
+    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+      for (int minus_m = 0; minus_m < 2; minus_m++) begin
+        s5_u3[minus_e23][minus_m] <= pick(own[1], entry[1], U3[minus_e23][minus_m]);
+        s5_u5[minus_e23][minus_m] <= pick(own[2], entry[2], U5[minus_e23][minus_m]);
+      end
+    s5_u1[0] <= pick(own[0], entry[0], M_FACTOR[0]);
+    s5_u1[1] <= pick(own[0], entry[0], -M_FACTOR[0]);
 
     c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
     c23 = 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
     mc  = long_t'(s4_place.fm) + long_t'(dj_m(s4_dj1, s4_dj3));
-    s5_mc        <= mc;
-    s5_minus_mc  <= -mc;
-    s5_m_low     <= mc + long_t'(TOL_L);
-    s5_m_high    <= long_t'(TOL_L) - mc;
-    s5_c23       <= short_t'(c23);
-    s5_minus_c23 <= -short_t'(c23);
-    s5_e12_low   <= short_t'(c12) + short_t'(TOL_12);
-    s5_e12_high  <= short_t'(TOL_12) - short_t'(c12);
-    s5_e23_low   <= short_t'(c23) + short_t'(TOL_23);
-    s5_e23_high  <= short_t'(TOL_23) - short_t'(c23);
-    s5_cost      <= '{short_t'(s4_tag.r_cost), short_t'(s4_tag.r_cost) - short_t'(120),
-                      short_t'(s4_tag.r_cost) - short_t'(124)};
-    s5_w2_base   <= ((short_t'(s4_t) - short_t'(SPAN)) <<< 4) - short_t'(s4_place.frac3);
-    s5_found     <= s4_found;
-    s5_valid     <= !rst && s4_valid;
-    s5_tag       <= s4_tag;
+    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+      for (int minus_m = 0; minus_m < 2; minus_m++)
+        s5_cost_base[minus_e23][minus_m] <= (long_t'(s4_tag.r_cost) <<< 4)
+            + ((minus_e23 != 0) ? -(long_t'(c23) <<< 5) : long_t'(c23) <<< 5) + ((minus_m != 0) ? -mc : mc);
+    s5_mc       <= mc;
+    s5_m_low    <= mc + long_t'(TOL_L);
+    s5_m_high   <= mc - long_t'(TOL_L + 1);
+    s5_c23      <= short_t'(c23);
+    s5_e12_low  <= short_t'(c12) + short_t'(TOL_12);
+    s5_e12_high <= short_t'(c12) - short_t'(TOL_12 + 1);
+    s5_e23_low  <= short_t'(c23) + short_t'(TOL_23);
+    s5_e23_high <= short_t'(c23) - short_t'(TOL_23 + 1);
+    s5_w2_base  <= ((short_t'(s4_t) - short_t'(SPAN)) <<< 4) - short_t'(s4_place.frac3);
+    s5_found    <= s4_found;
+    s5_valid    <= !rst && s4_valid;
+    s5_tag      <= s4_tag;
   end
 
   // ---------------------------------------------------------------------------------------
   // exact values, the three bounds, cost, bucket and seed word
   //
   // cost = C_R * |R| / 4 + S / 16 = r_cost + 2 * |E23| + (|M| >> 4), below 256 for a seed.
-  // Each bound and each saturation of the cost is the sign of a sum of its own, so that no
-  // compare follows an addition.
+  // Each bound is the sign of a sum of its own, so that no compare follows an addition: a
+  // value v lies within +-T when v + T >= 0 and v - T - 1 < 0.
 
   always_ff @(posedge clk) begin
-    long_t  m, minus_m, m_magnitude;
-    short_t e23, minus_e23, e23_magnitude, w2;
-    short_t cost [3];
-    logic   pass;
-    m         = add4(s5_mc, s5_m_part[0], s5_m_part[1], s5_m_part[2]);
-    minus_m   = add4(s5_minus_mc, s5_minus_m_part[0], s5_minus_m_part[1], s5_minus_m_part[2]);
-    e23       = add3(s5_c23, s5_offset[1], s5_offset[2]);
-    minus_e23 = add3(s5_minus_c23, s5_minus_offset[1], s5_minus_offset[2]);
+    long_t      m;
+    logic [11:0] cost16;
+    short_t     e23, w2;
+    logic [3:0] bucket [2][2];
+    logic [4:0] quality [2][2];
+    logic       pass;
+    m   = add4(s5_mc, s5_m_part[0], s5_m_part[1], s5_m_part[2]);
+    e23 = add3(s5_c23, s5_offset[1], s5_offset[2]);
     pass = s5_found
-        && !add4(s5_m_low, s5_m_part[0], s5_m_part[1], s5_m_part[2])[15]
-        && !add4(s5_m_high, s5_minus_m_part[0], s5_minus_m_part[1], s5_minus_m_part[2])[15]
+        && !add4(s5_m_low, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
+        && add4(s5_m_high, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
         && !add3(s5_e12_low, s5_offset[0], s5_offset[1])[9]
-        && !add3(s5_e12_high, s5_minus_offset[0], s5_minus_offset[1])[9]
+        && add3(s5_e12_high, s5_offset[0], s5_offset[1])[9]
         && !add3(s5_e23_low, s5_offset[1], s5_offset[2])[9]
-        && !add3(s5_e23_high, s5_minus_offset[1], s5_minus_offset[2])[9];
+        && add3(s5_e23_high, s5_offset[1], s5_offset[2])[9];
 
-    m_magnitude   = m[15] ? minus_m : m;
-    e23_magnitude = e23[9] ? minus_e23 : e23;
-    for (int part = 0; part < 3; part++)
-      cost[part] = add3(s5_cost[part], e23_magnitude <<< 1, short_t'(m_magnitude >>> 4));
+    // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
+    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+      for (int minus_m = 0; minus_m < 2; minus_m++) begin
+        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], s5_u1[minus_m], s5_u3[minus_e23][minus_m],
+                      s5_u5[minus_e23][minus_m]));
+        bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
+        quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
+      end
     w2 = s5_w2_base + s5_offset[1];
 
     seed_valid  <= !rst && s5_valid && pass;
-    seed.bucket <= !cost[1][9] ? 4'd15 : 4'(cost[0] >> 3);
+    seed.bucket <= bucket[e23[9]][m[13]];
     seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
     seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
-                    6'(e23 >>> 1), 2'(ENGINE), !cost[2][9] ? 5'd31 : 5'(cost[0] >> 2)};
+                    6'(e23 >>> 1), 2'(ENGINE), quality[e23[9]][m[13]]};
   end
 
 endmodule
