@@ -647,7 +647,7 @@ Routing window (hits and queues)    52           22 to 74
 Test phase                          40           74 to 113
 Engine results (line pipeline)      at most 10   by 123
 Merge start                                      when every engine has
-                                                 reported, 108 to 148
+                                                 reported, 114 to 148
 Merge, two seeds per cycle          at most 24   last check by 151
 Record published, record valid                   152, 153
 Latest record the transmitter                    154
@@ -665,6 +665,9 @@ most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 10
 cycles all 24 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
+Its counters are not used, so its bin and middle list counts set no hit
+overflow flag. The earliest merge start is 114, because an engine reports
+after its last line test.
 An event whose slot is cut short by a sync, or by the restart after a machine
 reset, is dropped. Its output frame would overlap the frame of the slot that
 follows, so it is not sent. When a restart moves the symbol grid, a frame still
@@ -701,8 +704,9 @@ cycle 73 makes the next cycle test cycle 0.
 
 Engine to merger. ``result_valid`` pulses at most 10 cycles after test cycle
 39 (core cycle 123) with ``result_count`` (0 to 64), ``result_half``, the
-bucket of every stored seed in queue order (``result_bucket``) and the
-event's counters. They stay stable until the next ``result_valid``. The
+bucket of every stored seed in queue order (``result_bucket``), the number
+of stored seeds in each bucket (``result_bucket_count``) and the event's
+counters. They stay stable until the next ``result_valid``. The
 seeds themselves (six hit IDs and seed word) stay in the engine's seed
 store, whose two halves take alternate events, and the merger reads them
 through two ports: ``seed_addr`` (half and queue order) in one cycle gives
