@@ -645,9 +645,10 @@ Stage                               Core cycles  At core cycle
 Receivers' read start                            18
 Routing window (hits and queues)    52           22 to 74
 Test phase                          40           74 to 113
-Engine results (line pipeline)      at most 10   by 123
+Engine results (line pipeline)      10           at 123
 Merge start                                      when every engine has
-                                                 reported, 114 to 148
+                                                 reported, 124 (148 at the
+                                                 latest)
 Merge, two seeds per cycle          at most 24   last check by 151
 Record published, record valid                   152, 153
 Latest record the transmitter                    154
@@ -666,8 +667,8 @@ cycles all 24 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
 Its counters are not used, so its bin and middle list counts set no hit
-overflow flag. The earliest merge start is 114, because an engine reports
-after its last line test.
+overflow flag. An engine reports at a fixed cycle after its line stage, so
+the merge starts at core cycle 124 in normal operation.
 An event whose slot is cut short by a sync, or by the restart after a machine
 reset, is dropped. Its output frame would overlap the frame of the slot that
 follows, so it is not sent. When a restart moves the symbol grid, a frame still
