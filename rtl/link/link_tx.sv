@@ -1,7 +1,7 @@
 // Eight output lanes: record buffer from the core, framing, 8b/10b and 4:1 output.
-// The core writes each record by slot tag, one seed position of all eight
-// lanes per core cycle, into twelve block RAMs that the link side reads a byte
-// per lane and symbol, and publishes its write progress as a Gray count. The
+// The core writes each record by slot tag into block RAMs, three per lane,
+// which the link side reads a byte per lane and symbol, and publishes its
+// write progress as a Gray count, one seed position per core cycle. The
 // transmit side places output frame n three slots after the marker of slot n,
 // on the symbol grid of that marker's slot phase, so a restart of the slot
 // timing does not move the frames already on their way. A frame that is due
@@ -59,8 +59,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic          skip_record;
   logic [5:0]    record_age;
   logic [3:0]    record_ahead;
-  logic [7:0]    seed_used;
-  logic [383:0]  seed_group;
   logic          write_direct, record_now, header_now;
 
   assign record_ahead = tx_record_tag - write_position[5:2];
@@ -69,22 +67,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign record_now = writer_state == WRITER_RECORD || write_direct;
   assign header_now = ((writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
                        write_position[1:0] == 2'd0) || write_direct;
-
-  // seeds below the count, compared bit by bit to keep them off carry chains
-  function automatic logic below_count(input logic [5:0] slot, input logic [5:0] count);
-    logic below;
-    below = 1'b0;
-    for (int b = 0; b < 6; b++) below = (count[b] && !slot[b]) || (count[b] == slot[b] && below);
-    return below;
-  endfunction
-
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      logic [4:0] k;
-      k = {write_position[1:0], 3'(i)};
-      seed_used[i] = below_count({1'b0, k}, tx_event_word[21:16]);
-      seed_group[48 * i +: 48] = seed_used[i] ? tx_seeds[k] : 48'd0;
-    end
 
   // The Gray progress is taken from the next position, so it moves in the
   // same edge as the write it announces. At the start the position jumps to
@@ -286,7 +268,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [15:0] frame_event;
   logic        record_present, header_present;
   logic [7:0]  record_byte [LANES], flushed_byte [LANES];
-  logic        frame_next;
+  logic        frame_next, frame_ahead;
   logic [39:0] flushed_word;
 
   assign flushed_word = {12'd0, 1'b1, 11'd0, frame_event};
@@ -303,8 +285,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign schedule_remainder = {schedule_phase, 1'b0};
   assign schedule_append = schedule_remainder < 4'd4;
 
-  // frame_next is a register set from the countdown's next state, so that the
-  // countdown compare stays out of the symbol path
+  // frame_next and frame_ahead are registers set from the countdown's next
+  // state, so that the countdown compare stays out of the symbol path. They
+  // mark the append of the start of frame and the one before it.
   always_ff @(posedge sclk) begin
     logic       scheduled_next;
     logic [3:0] countdown_next;
@@ -320,6 +303,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
     if (tx_rst) scheduled_next = 1'b0;
     frame_next <= scheduled_next && countdown_next == 0;
+    frame_ahead <= scheduled_next && countdown_next == 1;
   end
 
   // the record checks are registered and so decided a cycle ahead of their use
@@ -353,11 +337,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // The kind of the next symbol is kept in registers, updated at each append.
   // The seed position moves on as soon as its group has started, and only
   // serves the check that the group has been written.
-  logic kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc;
+  logic kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc;
 
-  function automatic logic [4:0] symbol_kind(input logic [4:0] n);
+  function automatic logic [5:0] symbol_kind(input logic [4:0] n);
     return {n == 5'd1, n >= 5'd2 && n <= 5'd25,
-            n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20, n == 5'd25, n == 5'd26};
+            n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20,
+            n == 5'd7 || n == 5'd13 || n == 5'd19, n == 5'd25, n == 5'd26};
   endfunction
 
   always_comb begin
@@ -373,7 +358,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
-        {kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc} <= symbol_kind(frame_symbol + 1'b1);
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <=
+          symbol_kind(frame_symbol + 1'b1);
         if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
           frame_valid <= header_present;
@@ -386,7 +372,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         frame_scheduled <= 1'b0;
         in_frame <= 1'b1;
         frame_symbol <= 5'd1;
-        {kind_header, kind_seed, kind_seed_start, kind_last_seed, kind_crc} <= 5'b10000;
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <= 6'b100000;
         seed_position <= 2'd0;
       end else if (frame_scheduled) begin
         symbols_to_frame <= symbols_to_frame - 1'b1;
@@ -437,81 +423,96 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   end
 
   // Seed fetch. Every lane reads its seed bytes from block RAM, one byte per
-  // symbol, three appends ahead of the append that sends it. The RAM takes the
+  // symbol, three appends ahead of the append that sends it. A RAM takes the
   // address at an append and holds its output until the next one, and the
   // fabric register behind it keeps the RAM's slow clock-to-out off the
-  // encoder. Bytes 0 to 3 of a lane's seed are in the lane's own RAM, bytes 4
-  // and 5 of two lanes in a shared one.
-  logic [5:0]  fetch_address;
-  logic        fetch_back, fetched_back;
-
-  // group and byte of the seed symbol three after frame_symbol
-  function automatic logic [4:0] fetch_place(input logic [4:0] symbol);
-    logic [4:0] place;
-    place = '0;
-    for (int g = 0; g < 4; g++)
-      for (int b = 0; b < 6; b++)
-        if (6 * g + b > 0 && symbol == 5'(6 * g + b - 1)) place = {2'(g), 3'(b)};
-    return place;
-  endfunction
-
+  // encoder.
   // The schedule moves frame_tag to the next frame during the last symbols of
   // the frame being sent, so the fetch takes the tag of the frame being sent
   // from send_tag, and frame_tag only for the first two seed bytes of the next
   // frame, which it fetches at the two appends before that frame's header.
+  // fetch_place counts {group, byte} of the symbol three after the next one.
   logic [1:0]  send_tag;
+  logic [4:0]  fetch_place;
+  logic [4:0]  fetch_address;          // {tag, group, byte bit 0}
+  logic [1:0]  fetch_ram;              // byte / 2
 
   always_ff @(posedge sclk) begin
     logic [4:0] place;
     logic [1:0] tag;
-    if (frame_next) begin
-      place = 5'b00_001;
-      tag = frame_tag[1:0];
-    end else if (frame_scheduled && symbols_to_frame == 4'd1) begin
-      place = 5'b00_000;
+    if (append) begin
+      if (frame_next)                 fetch_place <= 5'b00_010;
+      else if (fetch_place[2:0] == 5) fetch_place <= {fetch_place[4:3] + 2'd1, 3'd0};
+      else                            fetch_place <= fetch_place + 5'd1;
+    end
+    if (frame_ahead || frame_next) begin
+      place = {4'd0, frame_next};
       tag = frame_tag[1:0];
     end else begin
-      place = fetch_place(frame_symbol);
+      place = fetch_place;
       tag = send_tag;
     end
-    fetch_address <= {tag, place[4:3], place[1:0]};
-    fetch_back <= place[2];
-    if (append) fetched_back <= fetch_back;
+    fetch_address <= {tag, place[4:3], place[0]};
+    fetch_ram <= place[2:1];
     if (append && frame_next) send_tag <= frame_tag[1:0];
   end
 
-  // seed RAMs, written on clk_core and read on sclk
-  logic [7:0]  front_byte [LANES];
-  logic [15:0] back_bytes [LANES / 2];
+  // Seed RAMs. RAM r of lane i holds seed bytes 2r and 2r+1 of the lane. The
+  // core writes a record's groups two at a time, at its positions 0 and 1, so
+  // that every RAM input chooses between two seeds only, and the seed count is
+  // applied on the link side. Only the RAM that holds the fetched byte reads,
+  // the other two clear their outputs, and the lane ORs the three.
+  logic [7:0]  ram_byte [LANES][3];
 
-  for (genvar i = 0; i < LANES; i++) begin : g_front
-    (* ram_style = "block" *) logic [7:0] memory [64];
-    logic [7:0] read_byte;
+  for (genvar i = 0; i < LANES; i++) begin : g_seed
+    for (genvar r = 0; r < 3; r++) begin : g_ram
+      (* ram_style = "block" *) logic [7:0] memory [32];
+      logic [7:0] read_byte;
 
-    always_ff @(posedge clk_core)
-      if (record_now)
-        for (int j = 0; j < 4; j++) memory[{write_position[3:0], 2'(j)}] <= seed_group[48 * i + 40 - 8 * j +: 8];
+      always_ff @(posedge clk_core)
+        if (record_now && !write_position[1])
+          for (int g = 0; g < 2; g++)
+            for (int h = 0; h < 2; h++)
+              memory[{write_position[3:2], write_position[0], 1'(g), 1'(h)}] <=
+                tx_seeds[{write_position[0], 1'(g), 3'(i)}][40 - 16 * r - 8 * h +: 8];
 
-    always_ff @(posedge sclk) begin
-      if (append) read_byte <= memory[fetch_address];
-      front_byte[i] <= read_byte;
+      always_ff @(posedge sclk) begin
+        if (append) read_byte <= (fetch_ram == 2'(r)) ? memory[fetch_address] : 8'd0;
+        ram_byte[i][r] <= read_byte;
+      end
     end
   end
 
-  for (genvar k = 0; k < LANES / 2; k++) begin : g_back
-    (* ram_style = "block" *) logic [15:0] memory [32];
-    logic [15:0] read_bytes;
+  // Seed count. The count is taken from the header at the frame start. At
+  // the header append each lane loads which of its four seeds are below it,
+  // and steps on to the next seed at the end of each group.
+  logic [5:0]  frame_count;
+  logic [5:0]  header_count;
+  logic [3:0]  group_used [LANES];
+  logic [3:0]  seeds_used [LANES];
+  logic [LANES-1:0] lane_used;
 
-    always_ff @(posedge clk_core)
-      if (record_now)
-        for (int j = 0; j < 2; j++)
-          memory[{write_position[3:0], 1'(j)}] <= {seed_group[96 * k + 48 + 8 - 8 * j +: 8],
-                                                   seed_group[96 * k + 8 - 8 * j +: 8]};
+  assign header_count = {record_byte[4][1:0], record_byte[3][4:1]};
 
-    always_ff @(posedge sclk) begin
-      if (append) read_bytes <= memory[{fetch_address[5:2], fetch_address[0]}];
-      back_bytes[k] <= read_bytes;
+  // seeds below the count, compared bit by bit to keep them off carry chains
+  function automatic logic below_count(input logic [5:0] slot, input logic [5:0] count);
+    logic below;
+    below = 1'b0;
+    for (int b = 0; b < 6; b++) below = (count[b] && !slot[b]) || (count[b] == slot[b] && below);
+    return below;
+  endfunction
+
+  always_ff @(posedge sclk) begin
+    if (append && frame_next) frame_count <= header_count;
+    for (int i = 0; i < LANES; i++) begin
+      for (int g = 0; g < 4; g++) group_used[i][g] <= below_count({1'b0, 2'(g), 3'(i)}, frame_count);
+      if (append && kind_header)         seeds_used[i] <= group_used[i];
+      else if (append && kind_group_end) seeds_used[i] <= seeds_used[i] >> 1;
     end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_used
+    assign lane_used[i] = seeds_used[i][0];
   end
 
   // Each symbol is encoded up to its running disparity in the cycle before it
@@ -547,9 +548,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       // The initial values of data_in and crc_plain keep Yosys from merging
       // them into the encoder's ROM as address registers, which would put the
       // table into the cycle before them.
-      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{frame_valid}});
+      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{frame_valid && lane_used[i]}});
       if (append) begin
-        data_in <= fetched_back ? back_bytes[i / 2][8 * (i % 2) +: 8] : front_byte[i];
+        data_in <= ram_byte[i][0] | ram_byte[i][1] | ram_byte[i][2];
         data_now <= data_in;
         split_data <= encode_split(1'b0, kind_last_seed ? crc_plain ^ {8{crc_invert}} : data_in);
       end
@@ -557,7 +558,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       if (frame_next)                     encoded_split <= SPLIT_START;
       else if (!in_frame)                 encoded_split <= SPLIT_IDLE;
       else if (kind_header)               encoded_split <= record_present ? split_header : split_flushed;
-      else if (kind_seed && !frame_valid) encoded_split <= SPLIT_ZERO;
+      else if (kind_seed && !(frame_valid && lane_used[i])) encoded_split <= SPLIT_ZERO;
       else                                encoded_split <= split_data;
 
       // the header byte that the CRC takes at the header append
@@ -626,14 +627,20 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       logic [4:0] offset;
       logic [7:0] buffer_byte;
       offset = frame_symbol - 5'd2;
-      buffer_byte = (offset % 5'd6 < 5'd4) ?
-        g_front[i].memory[{send_tag, 2'(offset / 5'd6), 2'(offset % 5'd6)}] :
-        g_back[i / 2].memory[{send_tag, 2'(offset / 5'd6), offset[0]}][8 * (i % 2) +: 8];
+      case ((offset % 5'd6) / 5'd2)
+        5'd0:    buffer_byte = g_seed[i].g_ram[0].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
+        5'd1:    buffer_byte = g_seed[i].g_ram[1].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
+        default: buffer_byte = g_seed[i].g_ram[2].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
+      endcase
       if (symbol_is_header && record_present && g_lane[i].split_header != encode_split(1'b0, record_byte[i]))
         $error("link_tx: lane %0d header byte not settled", i);
+      if (i == 0 && append && symbol_is_header && record_present && frame_count != header_count)
+        $error("link_tx: seed count %0d taken at the frame start, %0d in the header", frame_count, header_count);
       if (append && symbol_is_header) crc_sent <= crc8_byte(8'h00, g_lane[i].header_sent);
       if (append && symbol_is_seed) begin
-        crc_sent <= crc8_byte(crc_sent, g_lane[i].data_now & {8{frame_valid}});
+        crc_sent <= crc8_byte(crc_sent, g_lane[i].data_now & {8{frame_valid && lane_used[i]}});
+        if (frame_valid && lane_used[i] != (8 * ((int'(frame_symbol) - 2) / 6) + i < int'(frame_count)))
+          $error("link_tx: lane %0d symbol %0d seed shown against the count %0d", i, frame_symbol, frame_count);
         if (frame_valid && g_lane[i].split_data != encode_split(1'b0, g_lane[i].data_now))
           $error("link_tx: lane %0d seed byte of symbol %0d not settled", i, frame_symbol);
         if (frame_valid && (symbol_starts_seed ? group_ready : group_started_ready) &&
@@ -641,7 +648,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
           $error("link_tx: lane %0d symbol %0d sends %02x, the buffer holds %02x",
                  i, frame_symbol, g_lane[i].data_now, buffer_byte);
         if (frame_symbol == 5'd25 &&
-            g_lane[i].crc_plain != crc8_byte(lane_crc[i], g_lane[i].data_now & {8{frame_valid}}))
+            g_lane[i].crc_plain != crc8_byte(lane_crc[i], g_lane[i].data_now & {8{frame_valid && lane_used[i]}}))
           $error("link_tx: lane %0d CRC not settled before symbol 25", i);
       end
       if (append && symbol_is_crc &&
