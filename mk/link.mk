@@ -6,7 +6,7 @@ LINK_PKG := rtl/common/seeder_pkg.sv rtl/link/link_code_pkg.sv
 LINK_RTL := rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
 LINK_MODELS := $(sort $(wildcard sim/primitives/*.v))
 
-.PHONY: link-test link-code link-crc link-loop link-ooc
+.PHONY: link-test link-code link-crc link-loop link-tx-equiv link-ooc
 
 # testbench builds
 $(LINK_BUILD)/obj_code/tb_link_code: tests/link/tb_link_code.sv $(LINK_PKG)
@@ -45,7 +45,32 @@ link-loop: $(LINK_BUILD)/obj_loop/tb_link_loop
 	grep -q "PASS tb_link_loop" $(LINK_BUILD)/loop.log
 	grep -E "^(receive|statuses|lane|left|transmit|input)" $(LINK_BUILD)/loop.log
 
-link-test: link-code link-crc link-loop
+# The transmitter against its implementation at LINK_TX_REFERENCE, taken
+# from the repository history, compared at the pins in every link cycle.
+LINK_TX_REFERENCE := 55e2abd
+
+$(LINK_BUILD)/obj_equiv/link_tx_previous.sv: mk/link.mk
+	mkdir -p $(@D)
+	git show $(LINK_TX_REFERENCE):rtl/link/link_tx.sv | sed 's/^module link_tx /module link_tx_previous /' > $@.tmp
+	grep -q '^module link_tx_previous ' $@.tmp
+	mv $@.tmp $@
+
+$(LINK_BUILD)/obj_equiv/tb_link_tx_equiv: tests/link/tb_link_tx_equiv.sv $(LINK_PKG) rtl/link/link_tx.sv \
+  sim/primitives/ODDRX2F.v $(LINK_BUILD)/obj_equiv/link_tx_previous.sv
+	$(LINK_VERILATOR) --top-module tb_link_tx_equiv -Mdir $(@D) -o tb_link_tx_equiv $(LINK_PKG) rtl/link/link_tx.sv \
+	  $(@D)/link_tx_previous.sv sim/primitives/ODDRX2F.v tests/link/tb_link_tx_equiv.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Either implementation may report its own schedule checks here, because the
+# stimulus also leaves the schedule. They are counted, and only the pins decide.
+link-tx-equiv: $(LINK_BUILD)/obj_equiv/tb_link_tx_equiv
+	$< +verilator+error+limit+1000000 > $(LINK_BUILD)/equiv.log 2>&1 \
+	  || { grep -v -e 'Assertion failed' -e 'ignored due to' $(LINK_BUILD)/equiv.log | tail -n 30; exit 1; }
+	grep -q "PASS tb_link_tx_equiv" $(LINK_BUILD)/equiv.log
+	grep "^equivalence:" $(LINK_BUILD)/equiv.log
+	echo "equivalence: $$(grep -c 'Assertion failed' $(LINK_BUILD)/equiv.log || true) transmitter check reports from both implementations"
+
+link-test: link-code link-crc link-loop link-tx-equiv
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
