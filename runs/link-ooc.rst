@@ -503,3 +503,137 @@ Not checked
   margin against the next slot's first hit is counted, not simulated.
 * The receive hit outputs are combinational from the RAM output registers and
   are not timed here.
+
+Transmitter area
+----------------
+
+The transmitter took 5,484 LUT4 sites at ``55e2abd`` (4,602 LUT4, 90 CCU2C
+and 117 DPR16X4, counting a CCU2C as two sites and a DPR16X4 as six), against
+a budget of 3,000. Most of it went into four places. Every lane had five
+8b/10b encoders of about 40 LUT4 each (header, group start, byte after the
+start, byte after a seed symbol and CRC), a 48-bit seed shift register with
+its load multiplexer, and a 48-bit share of the 384-bit group register. The
+seed buffer took 96 of the DPR16X4 (576 sites). On the core side every bit of
+the 384-bit write word chose one of four seeds and was masked by the seed
+count, about three LUT4 per bit, and the 32 count compares had become carry
+chains (64 CCU2C).
+
+The transmitter now keeps the seeds in 24 DP16KD, three per lane. RAM r of
+lane i holds seed bytes 2r and 2r+1 of that lane, written as a 36-bit word of
+two groups and read as one byte. The core writes a record's groups 0 and 1
+at its position 0 and groups 2 and 3 at position 1, so each RAM input picks
+one of two seeds with one LUT4, while the write progress still moves one
+group per core cycle, as before. The seed count is no longer applied on the
+write. The link side takes it from the header at the start of frame, and
+each lane keeps a flag per seed that zeroes the seed's symbols and their CRC
+input. Each lane fetches one byte per symbol, three appends ahead of the
+append that sends it. The RAM takes the address at an append and holds its
+output, and a fabric register behind it takes the RAM's 5.05 ns
+clock-to-output off the encoder. The byte then passes through ``data_in`` and
+one encoder into ``split_data``, which also encodes the CRC after symbol 25.
+The header keeps its own encoder, so a lane has two. The gearbox shifts by
+the two low bits of the remainder, which is below 4 in every cycle with an
+append.
+
+The schedule moves ``frame_tag`` to the next frame while the last symbols of
+the previous frame are still being sent. The old design held a whole group in
+``current_seed`` from its start, so it never read the buffer then. The fetch
+therefore reads with ``send_tag``, the tag taken at the start of frame, and
+with ``frame_tag`` only for the two bytes it fetches before the next header.
+The first version read with ``frame_tag`` throughout and failed the new seed
+byte check in the loopback (lane 4, symbol 23).
+
+A first step kept the write word of 384 bits in twelve DP16KD (bytes 0 to 3
+of a lane in its own RAM, bytes 4 and 5 of two lanes in a shared one). It
+reached 3,004 sites, and its write path, from ``write_position`` through the
+count compare and the four-way pick into the RAM data, missed the core target
+with 104.0 MHz. Writing two groups at a time took the compare and one LUT
+level off that path, and with the count moved to the link side it took 320
+sites out of the design, for twelve more DP16KD.
+
+All figures are from the ``make link-ooc`` commands for the transmitter
+(``make build/link/ooc/link_tx_pnr.log``), seeds 2 and 3 with ``--seed``
+changed on the same netlist. The ``55e2abd`` rows are those of the table above,
+and ``link_tx.sv`` has not changed between that commit and ``aefea8a``.
+LUT4 sites are nextpnr's "Total LUT4s".
+
+=================================  ============  ====  ========  ======  ==========  ===============================  ===============================
+Transmitter, commit                TRELLIS_COMB  FF    LUT RAM   DP16KD  LUT4 sites  sclk (seeds 1, 2, 3), MHz        clk_core (seeds 1, 2, 3), MHz
+=================================  ============  ====  ========  ======  ==========  ===============================  ===============================
+before, ``55e2abd``                5610          2311  117       0       5484        184.1, 180.9, 174.8              147.6, 127.3, 126.6
+twelve block RAMs, ``417c5c7``     3034          1314  21        12      3004        161.8, not run, not run          104.0, not run, not run
+24 block RAMs, ``13237b3``         2718          1454  21        24      2684        163.4, 163.6, 163.3              135.9, 153.6, 130.2
+=================================  ============  ====  ========  ======  ==========  ===============================  ===============================
+
+The 21 DPR16X4 left are the header memory (17) and the event numbers (4).
+The transmitter now needs 2,684 sites, 49 % of what it took before, and meets
+both targets with all three seeds. Its sclk margin is small. With seed 1 the
+worst path is the fixed clock-to-output of a RAM and its route into the
+fabric register:
+
+::
+
+  clk-to-q  5.05  5.05 Source g_seed[3].g_ram[0].memory.0.0.DOB4
+     setup  0.00  6.12 Source ram_byte[0]_TRELLIS_FF_Q_42.M
+  5.05 ns logic, 1.07 ns routing
+
+With seeds 2 and 3 it runs from ``kind_last_seed``, which picks the CRC or
+the seed byte for all 64 encoder inputs, through the encoder into
+``split_data`` (6.11 and 6.12 ns). The RAM alone limits sclk to about 175 MHz
+whatever the placement. The core side's worst path is the write address,
+routed from ``write_position`` to all 24 RAMs (7.36 ns with seed 1, 5.84 ns
+of it routing). The flip-flops fell by 857, because the group register and
+the shift registers are gone. The device has 208 DP16KD, and variant A used
+83 in the whole-design synthesis at ``deab943``.
+
+The seed RAMs are written on ``clk_core`` and read on ``sclk``. As with the
+LUT RAM before, a group is used only behind the synchronised write progress,
+and groups 1 to 3 are now in the RAM one or two core cycles before the
+progress announces them. A fetch that reads a group before it is written can
+happen only for a group that is late, which the schedule rules out and which
+goes out under an inverted CRC. There the bytes sent may differ from those of
+``55e2abd``, which read a group three link cycles before the append of its
+first byte and its other bytes one cycle before that append.
+
+Checks
+~~~~~~
+
+``make link-test`` passes at ``13237b3``, and the loopback log equals that of
+``aefea8a`` except for the run time (481 frames with their record, 14 flushed
+as expected, 18 in reset windows). The transmitter's own checks now compare
+every seed byte sent with its record with the byte in its RAM, the seed flags
+with the header's count, the count taken at the start of frame with the one
+in the header, and the CRC symbol with a CRC formed from the bytes at their
+appends.
+
+``make link-tx-equiv`` (in ``link-test`` from ``1d44939``) runs the
+transmitter and the one of ``55e2abd`` side by side and compares the pins in
+every link cycle. Three runs gave no difference:
+
+==================================================  ======  =====  ===============  ===========  =======  ================
+Run                                                 Slots   Syncs  Transmit resets  Core resets  Records  Differing cycles
+==================================================  ======  =====  ===============  ===========  =======  ================
+default                                             3000    20     13               155          2856     0
+``+verilator+seed+7 +sync_chance=300 +slots=5000``  5000    377    26               253          4734     0
+``+verilator+seed+11 +slots=10000``                 10000   47     46               499          9589     0
+==================================================  ======  =====  ===============  ===========  =======  ================
+
+In the default run each implementation reports that a frame of tag 2 sends
+seed groups 0 to 3 that were not written for it. The stimulus
+leaves the schedule there, and the pins agree. With the CRC inversion of the
+new design turned round, which was not committed, the bench reports 210,242
+differing link cycles and fails.
+
+Not run
+~~~~~~~
+
+* The top-level testbench cases were run at ``417c5c7`` (twelve block RAMs)
+  only: ``top_A_nominal``, ``top_A_reset_core`` and ``top_A_reset_machine``
+  passed. Variant B and the rest of ``tb-ci`` were not run.
+* ``make link-ooc`` as a whole was not run, because the receive bank did not
+  change. The ``55e2abd`` figures were not placed again.
+* The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
+  was run. Their read-reset use (a RAM that does not hold the fetched byte
+  clears its output) was checked only in the Yosys log and by the loopback on
+  the RTL.
+* Whole-design synthesis was not run with the new transmitter.
