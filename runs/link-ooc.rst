@@ -619,17 +619,22 @@ default                                             3000    20     13           
 ==================================================  ======  =====  ===============  ===========  =======  ================
 
 In the default run each implementation reports that a frame of tag 2 sends
-seed groups 0 to 3 that were not written for it. The stimulus
-leaves the schedule there, and the pins agree. With the CRC inversion of the
-new design turned round, which was not committed, the bench reports 210,242
-differing link cycles and fails.
+seed groups 0 to 3 that were not written for it. The stimulus leaves the
+schedule there, and the pins agree. With the CRC inversion of the new design
+turned round, which was not committed, the bench reports 210,242 differing
+link cycles and fails.
+
+The loopback passes with the record in core cycle 154 and fails at 155 with
+the same 40 failures as ``aefea8a``. The top-level cases ``top_A_nominal``,
+``top_A_reset_tx``, ``top_A_reset_core`` and ``top_A_reset_machine`` (``make
+TB_JOBS=3 tb-case-<case>``) pass at ``417c5c7`` and at ``13237b3``, and at
+both commits each case's ``observed.txt`` (every output frame with its start
+bit and 27 codes) is byte for byte that of ``aefea8a``.
 
 Not run
 ~~~~~~~
 
-* The top-level testbench cases were run at ``417c5c7`` (twelve block RAMs)
-  only: ``top_A_nominal``, ``top_A_reset_core`` and ``top_A_reset_machine``
-  passed. Variant B and the rest of ``tb-ci`` were not run.
+* Of ``tb-ci`` only the four cases above were run.
 * ``make link-ooc`` as a whole was not run, because the receive bank did not
   change. The ``55e2abd`` figures were not placed again.
 * The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
