@@ -44,8 +44,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
   // Record writer. A record whose tag is next is written from the cycle of
-  // tx_record_valid on, as four groups of eight seeds, one seed position of
-  // all lanes per core cycle, with the header in the first. Four slots are
+  // tx_record_valid on, as four groups of eight seeds. The progress steps one
+  // group per core cycle, with the header in the first, and the seed RAMs on
+  // the link side take two groups in each of the first two. Four slots are
   // held, which is enough because a record is sent within one slot of its
   // arrival.
   typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
@@ -425,13 +426,14 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // Seed fetch. Every lane reads its seed bytes from block RAM, one byte per
   // symbol, three appends ahead of the append that sends it. A RAM takes the
   // address at an append and holds its output until the next one, and the
-  // fabric register behind it keeps the RAM's slow clock-to-out off the
-  // encoder.
+  // fabric register behind it keeps the RAM's 5 ns clock-to-out off the
+  // encoder. fetch_place counts {group, byte} of the symbol three after the
+  // next one.
+  //
   // The schedule moves frame_tag to the next frame during the last symbols of
   // the frame being sent, so the fetch takes the tag of the frame being sent
   // from send_tag, and frame_tag only for the first two seed bytes of the next
   // frame, which it fetches at the two appends before that frame's header.
-  // fetch_place counts {group, byte} of the symbol three after the next one.
   logic [1:0]  send_tag;
   logic [4:0]  fetch_place;
   logic [4:0]  fetch_address;          // {tag, group, byte bit 0}
@@ -461,7 +463,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // core writes a record's groups two at a time, at its positions 0 and 1, so
   // that every RAM input chooses between two seeds only, and the seed count is
   // applied on the link side. Only the RAM that holds the fetched byte reads,
-  // the other two clear their outputs, and the lane ORs the three.
+  // the other two clear their output registers through the RAM's own reset,
+  // and the lane ORs the three.
   logic [7:0]  ram_byte [LANES][3];
 
   for (genvar i = 0; i < LANES; i++) begin : g_seed
