@@ -6,10 +6,13 @@ module tb_link_tx_equiv;
   int slots, sync_chance;
   initial if (!$value$plusargs("slots=%d", slots)) slots = 3000;
   initial if (!$value$plusargs("sync_chance=%d", sync_chance)) sync_chance = 4000;   // 1 in N machine cycles
-  localparam int CORE_PS = 12000;          // core 2, link 3 and edge clock 6 edges per machine cycle
+  localparam int CLOCK_TO_OUT_PS = 100;
+
+  // Periods in the ratios of the board's clocks, two core, three link and six
+  // edge clock cycles per machine cycle, all rising together as from one PLL.
+  localparam int CORE_PS = 12000;
   localparam int LINK_PS = 8000;
   localparam int MACHINE_PS = 24000;
-  localparam int CLOCK_TO_OUT_PS = 100;
 
   // ---------------------------------------------------------------- clocks
 
