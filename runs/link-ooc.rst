@@ -629,14 +629,19 @@ the same 40 failures as ``aefea8a``. The top-level cases ``top_A_nominal``,
 ``top_A_reset_tx``, ``top_A_reset_core`` and ``top_A_reset_machine`` (``make
 TB_JOBS=3 tb-case-<case>``) pass at ``417c5c7`` and at ``13237b3``, and at
 both commits each case's ``observed.txt`` (every output frame with its start
-bit and 27 codes) is byte for byte that of ``aefea8a``.
+bit and 27 codes) is byte for byte that of ``aefea8a``. The other eleven cases
+of variant A and the nine of variant B (``make TB_JOBS=2 tb-B``) pass at
+``13237b3`` as well, so all 24 cases of ``tb-ci`` pass. Run one at a time on
+a shared machine, not as ``tb-ci``, they took about 70 minutes.
 
 Not run
 ~~~~~~~
 
-* Of ``tb-ci`` only the four cases above were run.
 * ``make link-ooc`` as a whole was not run, because the receive bank did not
-  change. The ``55e2abd`` figures were not placed again.
+  change. The transmitter of ``aefea8a`` placed again with seed 1 gives the
+  figures of ``55e2abd`` (5,610 TRELLIS_COMB, 2,311 FF, 184.1 and 147.6 MHz).
+  Its seeds 2 and 3 were not placed again, and the twelve-RAM step was placed
+  with seed 1 only.
 * The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
   was run. Their read-reset use (a RAM that does not hold the fetched byte
   clears its output) was checked only in the Yosys log and by the loopback on
