@@ -631,8 +631,8 @@ TB_JOBS=3 tb-case-<case>``) pass at ``417c5c7`` and at ``13237b3``, and at
 both commits each case's ``observed.txt`` (every output frame with its start
 bit and 27 codes) is byte for byte that of ``aefea8a``. The other eleven cases
 of variant A and the nine of variant B (``make TB_JOBS=2 tb-B``) pass at
-``13237b3`` as well, so all 24 cases of ``tb-ci`` pass. Run one at a time on
-a shared machine, not as ``tb-ci``, they took about 70 minutes.
+``13237b3`` as well, so all 24 cases of ``tb-ci`` pass. They were run case by
+case with these targets, not as ``tb-ci``.
 
 Not run
 ~~~~~~~
