@@ -643,7 +643,8 @@ Not run
   Its seeds 2 and 3 were not placed again, and the twelve-RAM step was placed
   with seed 1 only.
 * The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
-  was run. Their read-reset use (a RAM that does not hold the fetched byte
-  clears its output) was checked only in the Yosys log and by the loopback on
-  the RTL.
+  was run. Their read reset (a RAM that does not hold the fetched byte clears
+  its output) was checked only in the timing report of the placed netlist,
+  where it drives RSTB and the RAM output goes straight into the fabric
+  register, and by the loopback on the RTL.
 * Whole-design synthesis was not run with the new transmitter.
