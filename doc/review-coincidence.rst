@@ -33,17 +33,17 @@ choices quote gains without a paired error.
      - Give each stage a loss share that sums to 0.8% and size it from the model with case 23 fixed. ``K`` of 3, ``P`` of 8 and ``L`` of 4 together bring the bin, pair, queue, line and store losses to 0.74%, but merge overflow then rises to 2.14% (case 26), and four line units do not fit as the unit stands (case 27).
      - Efficiency run of A with losses by cause against a written budget per stage, paired with the present parameters
    * - 25
-     - Variant B's load is three times A's, not the 1.81 or 1.65 of the section "Variant B", and B has only twice A's lanes and line units. With ``T_R`` of 96 the pair rule spans 14 values of ``i + o``, not five or six, so a step holds about ten pairs. Per engine and event B has 122.4 pairs (A 41.5), 70.5 candidates (A 24.9) and 20.2 seeds (p99.9 105, max 123, against ``STORE`` of 64). B loses 5.5% of its tracks to pair overflow, 5.7% to the queue (which becomes line overflow at ``queue_max=256``, because four units start at most 144 candidates), and 1.0% to the store. A step goes whole to one lane and must finish by cycle 35, so even 32 lanes leave 3.3% of the tracks to pair overflow.
+     - Variant B's load is three times A's, not the 1.81 or 1.65 of the section "Variant B", and B has only twice A's lanes and line units. With ``T_R`` of 96 the pair rule spans 14 values of ``i + o``, not five or six, so a step holds about ten pairs. Per engine and event B has 122.4 pairs (A 41.5), 70.5 candidates (A 24.9) and 20.2 seeds (p99.9 105, max 123, against ``STORE`` of 64). B loses 5.5% of its tracks to pair overflow, 5.7% to the queue (which becomes line overflow with ``QUEUE`` of 256, because four units start at most 144 candidates), and 1.0% to the store. A step goes whole to one lane and must finish by cycle 35, so even 32 lanes leave 3.3% of the tracks to pair overflow.
      - high
      - Split a step's pairs over free lanes, and size ``P``, ``L``, ``QUEUE`` and ``STORE`` of B from B's own percentiles, then check the area (case 27). Rewrite the section "Variant B" from the present rules.
-     - Efficiency run of B with load percentiles and losses by cause; an engine vector case with one step of more than 36 pairs
+     - Efficiency run of B with load percentiles and losses by cause, and an engine vector case with one step of more than 36 pairs
    * - 26
-     - The merger examines at most 48 seeds, and the schedule has room for no more than 52 at two per cycle (results at core cycle 123, merge to cycle 149). The engines store 36.8 seeds per event in A and 80.9 in B (examined limit reached at p99.9 in both). Seeds are left out in 26% of A's events and 75% of B's (14,920 of 20,000), and the tracks lost as merge overflow are 1.33% in A and 10.9% in B.
+     - The merger examines at most 48 seeds, and the schedule has room for no more than 52 at two per cycle (results at core cycle 123, merge to cycle 149). The engines store 36.8 seeds per event in A and 80.9 in B, and the merger examines its full 48 at the 99.9th percentile in both. Seeds are left out in 26% of A's events and 75% of B's (14,920 of 20,000), and the tracks lost as merge overflow are 1.33% in A and 10.9% in B.
      - medium
-     - Resolve hit conflicts among each engine's own seeds before the merger, or examine four seeds per cycle. Neither helps much until case 23 is fixed, since B with no merge limit (``store_max=128 merge_max=256``) reaches only 0.4850.
+     - Resolve hit conflicts among each engine's own seeds before the merger, or examine four seeds per cycle. Neither helps much until case 23 is fixed, since B with ``STORE`` of 128 and ``MERGE`` of 256 reaches only 0.4850.
      - Efficiency runs of both variants reporting left-out seeds with fewer than 32 sent; a board case with more than 48 stored seeds
    * - 27
-     - The line unit alone exceeds the area aimed for. Each unit cuts three windows of 61, 63 and 65 bins from the 256-bin stereo arrays at any bin offset and searches 61 positions in six offset classes, every cycle. A trimmed logarithmic shifter needs at least 1,998 LUT4 for the three windows (one 4:1 multiplexer per output bit and stage), and yosys 0.69 ``synth_ecp5`` maps the search and choice to 1,870 LUT4 sites, so one unit takes about 3,900. A's two units take about 7,700 of the 10,000 aimed per engine, before the step lanes, bins, exact tests, queue and store. B's four units take about 15,500 per engine and 61,900 for the four engines, 74% of the device, while B must fit in A's totals.
+     - The line unit alone exceeds the area aimed for. Each unit cuts three windows of 61, 63 and 65 bins from the 256-bin stereo arrays at any bin offset and searches 61 positions in six offset classes, every cycle. A trimmed logarithmic shifter of four stages needs at least 1,998 LUT4 for the three windows (two LUT4 for the 4:1 multiplexer of each output bit and stage, 3,996 as mapped by yosys 0.69 ``synth_ecp5``), and yosys maps the search and choice to 1,870 LUT4 sites, so one unit takes about 3,900. A's two units take about 7,700 of the 10,000 aimed per engine, before the step lanes, bins, exact tests, queue and store. B's four units take about 15,500 per engine and 61,900 for the four engines, 74% of the device, while B must fit in A's totals.
      - high
      - Synthesize one line unit and one step lane out of context before ``P`` and ``L`` are fixed, and derive the engine area in the specification. B needs a cheaper stereo search (for example windows cut once per step and shared by its candidates) or fewer units.
      - Out-of-context synthesis of the line unit, step lane and engine of both variants, summed with the shell against 83,640 LUT4 and 83,640 flip-flops
@@ -67,3 +67,8 @@ choices quote gains without a paired error.
      - low
      - Drop the late rule and its counter, or replace them by an assertion that every router queue is empty at window cycle 48.
      - Router testbench assertion at window cycle 48 on every event, seen to fail once with a queue held back
+   * - 32
+     - A seed that loses a stereo hit in the merger keeps the slope and z0 bins computed from it. When seed Y shares only its layer 3 stereo hit with an accepted seed X, Y is sent without that hit's ID, but its slope bin (``w2 >>> 2``) and z0 bin (``E23 >>> 1``) still come from that hit's position, so two output seeds carry line parameters from one stereo hit and nothing in the seed word says so. In A, 6,353 found tracks (9.0% of those found) had a stereo hit removed.
+     - low
+     - Recompute the line bins from the stereo hits that remain, or mark such a seed in its quality field.
+     - Merger unit test with two seeds sharing a layer 3 stereo hit, checking the second seed's word against the model
