@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second round on the plan gave cases
-13 to 17. Each row gives the failing case, its severity, the fix (or why there
+13 to 17, a review of a compact proposal cases 18 to 22, and a review of the
+coincidence engine cases 23 to 32. Each row gives the failing case, its severity, the fix (or why there
 is none) and the test or run that covers it. The status of each test is in
 the README's status table and known issues, not here.
 
@@ -149,3 +150,81 @@ built.
      - low
      - Report paired differences.
      - A paired mode of the efficiency run
+
+   * - 23
+     - The merge order, not the budgets, caps the efficiency. With every limit lifted (``K`` of 3, ``P`` of 16, ``L`` of 8, ``QUEUE`` of 1024, ``STORE`` of 256 and ``MERGE`` of 256, with ``P`` of 32 and ``L`` of 16 in B), A reaches 0.6882 and B 0.5047. A then loses 26.5% of its tracks in merging, 94% of them (26,344) to a fake seed. The winning seed shares two axial hits with the lost one in 12,679 cases, one in 11,075 and none in 4,191. A seed that differs from a track in one axial hit has an ``|R|`` anywhere within ``T_R`` of 28 u, against a sigma of 6.5 u for the track's own ``R``, and the median winner has ``|R|`` of 4 and ``|M|`` of 105 against 6 and 270 for the seed it beat. ``C_R`` of 32 gains only 0.4 points. With the planned parameters the engines store a seed with the exact axial hits of 93.3% of A's tracks and 87.4% of B's, and a merge that takes real seeds first finds 92.7% and 87.0% (4,000 events, seed 11), against 67.4% and 47.0% with the planned order.
+     - high
+     - None within the present cost. The merge order must be chosen with the model against the real-first bound before the merger is built. Even that bound is below 98% and 95%, so the engine's own losses (cases 24 to 26) must also be closed, or the target and the efficiency definition settled with the customer.
+     - Efficiency run of each variant with the real-first merge bound and the losses by cause, run paired against the planned order
+   * - 24
+     - Variant A's limits do not close the plan's own loss budget. The specification leaves 0.8% for every loss other than hit inefficiency, truncation takes 0.40% of it, and each of these stages loses more on its own: bin overflow 1.10% (two slots), pair overflow 1.87% (``P`` of 4, pairs per engine 270 at the 99.9th percentile against 144 lane cycles), line overflow 1.46% (``L`` of 2, candidates 96 at the 99.9th percentile against 72 line starts), line test 2.84% and merge overflow 1.33%. The single fixes remove their own loss, ``K`` of 3 from 1,160 tracks to 50, ``L`` of 4 from 1,544 to 0 and ``P`` of 8 from 1,974 to 167 (line overflow then grows to 2,800), but each gains only 0.1 to 0.5 points while case 23 stands.
+     - medium
+     - Give each stage a loss share that sums to 0.8% and size it from the model with case 23 fixed. ``K`` of 3, ``P`` of 8 and ``L`` of 4 together bring the bin, pair, queue, line and store losses to 0.74%, but merge overflow then rises to 2.14% (case 26), and four line units do not fit as the unit stands (case 27).
+     - Efficiency run of A with losses by cause against a written budget per stage, paired with the present parameters
+   * - 25
+     - Variant B's load is three times A's, not the 1.81 or 1.65 of the section "Variant B", and B has only twice A's lanes and line units. With ``T_R`` of 96 the pair rule spans 14 values of ``i + o``, not five or six, so a step holds about ten pairs. Per engine and event B has 122.4 pairs (A 41.5), 70.5 candidates (A 24.9) and 20.2 seeds (p99.9 105, max 123, against ``STORE`` of 64). B loses 5.5% of its tracks to pair overflow, 5.7% to the queue (which becomes line overflow with ``QUEUE`` of 256, because four units start at most 144 candidates), and 1.0% to the store. A step goes whole to one lane and must finish by cycle 35, so even 32 lanes leave 3.3% of the tracks to pair overflow.
+     - high
+     - Split a step's pairs over free lanes, and size ``P``, ``L``, ``QUEUE`` and ``STORE`` of B from B's own percentiles, then check the area (case 27). Rewrite the section "Variant B" from the present rules.
+     - Efficiency run of B with load percentiles and losses by cause, and an engine vector case with one step of more than 36 pairs
+   * - 26
+     - The merger examines at most 48 seeds, and the schedule has room for no more than 52 at two per cycle (results at core cycle 123, merge to cycle 149). The engines store 36.8 seeds per event in A and 80.9 in B, and the merger examines its full 48 at the 99.9th percentile in both. Seeds are left out in 26% of A's events and 75% of B's (14,920 of 20,000), and the tracks lost as merge overflow are 1.33% in A and 10.9% in B.
+     - medium
+     - Resolve hit conflicts among each engine's own seeds before the merger, or examine four seeds per cycle. Neither helps much until case 23 is fixed, since B with ``STORE`` of 128 and ``MERGE`` of 256 reaches only 0.4850.
+     - Efficiency runs of both variants reporting left-out seeds with fewer than 32 sent; a board case with more than 48 stored seeds
+   * - 27
+     - The line unit alone exceeds the area aimed for. Each unit cuts three windows of 61, 63 and 65 bins from the 256-bin stereo arrays at any bin offset and searches 61 positions in six offset classes, every cycle. A trimmed logarithmic shifter of four stages needs at least 1,998 LUT4 for the three windows (two LUT4 for the 4:1 multiplexer of each output bit and stage, 3,996 as mapped by yosys 0.69 ``synth_ecp5``), and yosys maps the search and choice to 1,870 LUT4 sites, so one unit takes about 3,900. A's two units take about 7,700 of the 10,000 aimed per engine, before the step lanes, bins, exact tests, queue and store. B's four units take about 15,500 per engine and 61,900 for the four engines, 74% of the device, while B must fit in A's totals.
+     - high
+     - Synthesize one line unit and one step lane out of context before ``P`` and ``L`` are fixed, and derive the engine area in the specification. B needs a cheaper stereo search (for example windows cut once per step and shared by its candidates) or fewer units.
+     - Out-of-context synthesis of the line unit, step lane and engine of both variants, summed with the shell against 83,640 LUT4 and 83,640 flip-flops
+   * - 28
+     - A burst of slot markers reopens the bin space of an event under test. Slot ``n`` starts at core cycle 0 and slot ``n+1`` at 48. Syncs on the next three machine cycles (core cycles 50, 52 and 54) send markers ``n+2`` to ``n+4``. Slots ``n+1`` to ``n+3`` are cut short and dropped, but event ``n`` is not, and event ``n+4`` opens space ``(n+4) mod 4``, event ``n``'s own, at core cycle 78, test cycle 4 of event ``n``. Event ``n`` is then tested on event ``n+4``'s hits and goes out with only the reload flag. If the seed store halves follow the sequence count's parity, a single sync at core cycle 50 already lets event ``n+2`` write seeds from about cycle 130 into the half that the merger reads for event ``n`` until cycle 151.
+     - medium
+     - Open a bin space only when the event last binned in it has reported its result, and drop and flag the new event otherwise. Select the seed store half by tested event, not by the sequence count.
+     - Testbench case with syncs on three consecutive machine cycles during an event's test phase, checking that event's seeds against the model and the dropped events' flags
+   * - 29
+     - Seeds of one bucket are merged in engine and queue order, so a worse seed wins a tie. A bucket spans 8 units of cost. In the merger replay (3,000 events, seed 7), 272 of variant A's 15,725 tracks (1.7%) were lost to a seed of the same bucket with a higher exact cost.
+     - medium
+     - Merge in order of the exact cost (8 bits, saturating), then engine and queue index. The interface then passes 8 bits per stored seed instead of 4.
+     - Merger unit test with two conflicting seeds of one bucket in reversed engine order; efficiency run with the change
+   * - 30
+     - The bit arrays of four bin spaces take 6,144 flip-flops per engine (1,536 per space), 24,576 in four engines, or 29% of the device's flip-flops, because a one-cycle clear and whole-window reads leave no other storage. An event's arrays are read only in its test cycles (core cycles 74 to 113), and the next-but-one event opens its space at core cycle 120, so two array spaces are enough. Only the slot data, which the line pipeline reads until cycle 123, needs more.
+     - low
+     - The built bin layers keep the four spaces of every cell in LUT RAM addressed by the space, so the arrays take no flip-flop per space (run record "Engine size", bin layer row). Two spaces would halve that LUT RAM, and the busy check of case 28 would then be needed.
+     - Engine testbench with back-to-back events and the case 28 sync burst, checking every event against the model
+   * - 31
+     - The router's late drop can never happen, so its counter can never be seen to count. The last hit is pushed in window cycle 39 and a queue holds at most eight hits, so every queue is empty by window cycle 47. The 52-cycle window is also longer than the 48-cycle slot, and from window cycle 48 the same queues take the next event's pushes, so a late hit, if one existed, would be written while the next event's bin space is already open.
+     - low
+     - Drop the late rule and its counter, or replace them by an assertion that every router queue is empty at window cycle 48.
+     - Router testbench assertion at window cycle 48 on every event, seen to fail once with a queue held back
+   * - 32
+     - A seed that loses a stereo hit in the merger keeps the slope and z0 bins computed from it. When seed Y shares only its layer 3 stereo hit with an accepted seed X, Y is sent without that hit's ID, but its slope bin (``w2 >>> 2``) and z0 bin (``E23 >>> 1``) still come from that hit's position, so two output seeds carry line parameters from one stereo hit and nothing in the seed word says so. In A, 6,353 found tracks (9.0% of those found) had a stereo hit removed.
+     - low
+     - Recompute the line bins from the stereo hits that remain, or mark such a seed in its quality field.
+     - Merger unit test with two seeds sharing a layer 3 stereo hit, checking the second seed's word against the model
+
+Coincidence engine review
+-------------------------
+
+The coincidence engine of the specification (sections "Seeding engine" to
+"Parameters", "Event schedule and fixed latency" and "Unit interfaces") was
+reviewed in the same way, against the requirements and the earlier cases.
+Unless a row names another run, figures come from the model at commit
+``73fc2a5`` with
+``PYTHONPATH=model python3 -m seeder.efficiency --variant A --events 20000 --jobs 3 --seed 1``
+(and ``--variant B``, and ``--set`` for the parameters a row names), which
+gives 0.6705 in variant A and 0.4672 in variant B. Case 18 is not fixed. The
+merger examines 48 seeds, and the seed overflow flag is still set whenever a
+seed is left unexamined. In a replay of the merger on 3,000 events (seed 7),
+that flag was set in 788 events of variant A, every one with fewer than 32
+seeds sent, and in 550 of them no left-out seed could have been accepted
+(2,264 and 1,097 in variant B). Case 19 is not fixed, because the plan gives
+no area for the engine (see case 27). Case 20 is fixed only in part. The exact
+``T12``, ``T23`` and ``T_L`` are applied after the choice, but one coincidence
+is still taken, and the offsets of one bin on layer 5 and two on layer 1 do
+not cover ``T23`` and ``T12``. Of the real tracks whose own stereo hits pass
+the exact bounds (20,000 generated events, seed 3), 1.6% in A (1,631 of
+103,016) and 1.7% in B have their own bins outside the searched offsets, for
+example ``E12`` of -22 and ``E23`` of 7 at ``dj3`` of 2. Case 21 is fixed
+except for the masked stereo solution, which is still dropped without a count.
+Case 22 is open as far as the specification shows, because its parameter
+choices quote gains without a paired error.
