@@ -162,36 +162,113 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // Delay scan sequencer. The lanes reset together and scan their input delays
   // in step. Each lane measures its own step, and the step ends when every
-  // scanning lane has measured. A lane that hunts for a comma longer than 128
-  // cycles (more than one and a half frames) counts the step as bad, so a dead
-  // lane does not hold the others back. A lane that found no clean run scans
-  // again while the others go on to align.
-  typedef enum logic [2:0] {
-    SCAN_IDLE, SCAN_LOAD, SCAN_SETTLE, SCAN_MEASURE, SCAN_MOVE, SET_LOAD, SET_MOVE, SET_SETTLE
+  // scanning lane has measured. The runs of clean steps of all lanes are kept
+  // in one LUT RAM and updated by a pass over the lanes, one lane per cycle,
+  // while the delays move to the next step. In the set phase a pass before
+  // every step of four taps stops the lanes that have reached the middle of
+  // their best run. A lane that
+  // hunts for a comma longer than 128 cycles (more than one and a half frames)
+  // counts the step as bad, so a dead lane does not hold the others back, and a
+  // lane that found no clean run scans again while the others go on to align.
+  typedef enum logic [3:0] {
+    SCAN_IDLE, SCAN_LOAD, SCAN_SETTLE, SCAN_MEASURE, SCAN_MOVE,
+    SET_LOAD, SET_CHECK, SET_MOVE, SET_SETTLE
   } scan_phase_t;
+
+  typedef struct packed {
+    logic [5:0] run_length;
+    logic [4:0] run_start;
+    logic [5:0] best_length;
+    logic [4:0] best_start;
+  } scan_record_t;
 
   scan_phase_t      scan_phase;
   logic [6:0]       scan_timer;
   logic [4:0]       scan_step;
-  logic             scan_load, scan_move, scan_begin, scan_expired, scan_step_end;
-  logic             scan_set, scan_setting, scan_finish;
-  logic [LANES-1:0] lane_busy, lane_done, lane_moving;
+  logic             scan_load, scan_move, scan_begin, scan_expired, scan_step_end, scan_finish;
+  logic [LANES-1:0] lane_busy, lane_done, lane_errors;
+  logic [LANES-1:0] scan_found, scan_moving;
   logic             any_busy, all_done, any_moving;
-
-  assign scan_setting = scan_phase == SET_MOVE;
 
   always_ff @(posedge sclk) begin
     any_busy <= |lane_busy;
     all_done <= &lane_done;
-    any_moving <= |lane_moving;
+    any_moving <= |(scan_moving & scan_found & lane_busy);
+  end
+
+  // pass over the lanes: read in one cycle, write back in the next
+  scan_record_t scan_records [16];
+  scan_record_t pass_record, updated;
+  logic         pass_start, pass_update, pass_active, pass_live, pass_errors;
+  logic [3:0]   pass_index, pass_lane;
+  logic [4:0]   pass_step;
+  logic [4:0]   pass_middle;
+
+  assign pass_middle = pass_record.best_start + 5'((pass_record.best_length - 1'b1) >> 1);
+
+  always_comb begin
+    updated = pass_record;
+    if (pass_errors) begin
+      updated.run_length = '0;
+    end else begin
+      updated.run_length = pass_record.run_length + 1'b1;
+      if (pass_record.run_length == 0) updated.run_start = pass_step;
+      if (pass_record.run_length == pass_record.best_length) begin
+        updated.best_length = pass_record.run_length + 1'b1;
+        updated.best_start = (pass_record.run_length == 0) ? pass_step : pass_record.run_start;
+      end
+    end
+  end
+
+  // records cleared during the load, updated after each step
+  logic         record_write;
+  logic [3:0]   record_address;
+  scan_record_t record_data;
+
+  always_comb begin
+    record_write = pass_live && pass_update;
+    record_address = pass_lane;
+    record_data = updated;
+    if (scan_phase == SCAN_LOAD) begin
+      record_write = scan_timer < 7'd12;
+      record_address = scan_timer[3:0];
+      record_data = '0;
+    end
+  end
+
+  always_ff @(posedge sclk) begin
+    if (pass_start) begin
+      pass_active <= 1'b1;
+      pass_index <= '0;
+      pass_update <= scan_phase != SET_CHECK;
+      pass_step <= scan_step;
+    end else if (pass_active) begin
+      pass_index <= pass_index + 1'b1;
+      if (pass_index == 4'd11) pass_active <= 1'b0;
+    end
+    pass_live <= pass_active && lane_busy[pass_index];
+    pass_lane <= pass_index;
+    pass_record <= scan_records[pass_index];
+    pass_errors <= lane_errors[pass_index];
+
+    if (record_write) scan_records[record_address] <= record_data;
+    if (pass_live && pass_update && !pass_errors) scan_found[pass_lane] <= 1'b1;
+    if (pass_live && !pass_update && pass_middle == scan_step) scan_moving[pass_lane] <= 1'b0;
+
+    if (scan_phase == SCAN_LOAD) begin
+      scan_found <= '0;
+      scan_moving <= '1;
+    end
+    if (scan_phase == SET_LOAD) scan_moving <= scan_found;
+    if (rx_rst) pass_active <= 1'b0;
   end
 
   always_ff @(posedge sclk) begin
     scan_begin <= 1'b0;
     scan_step_end <= 1'b0;
-    scan_set <= 1'b0;
     scan_finish <= 1'b0;
     scan_move <= 1'b0;
+    pass_start <= 1'b0;
     scan_timer <= scan_timer + 1'b1;
     if (scan_step_end) scan_step <= scan_step + 1'b1;
 
@@ -206,14 +283,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         end
       end
 
-      SCAN_LOAD, SET_LOAD: begin
-        scan_set <= scan_phase == SET_LOAD && scan_timer == 0;
-        if (&scan_timer[1:0]) begin
+      SCAN_LOAD:
+        if (&scan_timer[3:0]) begin
           scan_load <= 1'b0;
           scan_timer <= '0;
-          scan_phase <= (scan_phase == SCAN_LOAD) ? SCAN_SETTLE : SET_MOVE;
+          scan_phase <= SCAN_SETTLE;
         end
-      end
 
       SCAN_SETTLE:
         if (&scan_timer[3:0]) begin
@@ -223,10 +298,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           scan_phase <= SCAN_MEASURE;
         end
 
+      // the update pass runs during the move and settle of the next step
       SCAN_MEASURE: begin
         if (&scan_timer) scan_expired <= 1'b1;
         if (all_done && !scan_begin) begin
           scan_step_end <= 1'b1;
+          pass_start <= 1'b1;
           scan_timer <= '0;
           if (&scan_step) begin
             scan_load <= 1'b1;
@@ -238,22 +315,36 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       end
 
       // four taps per step, one MOVE edge every other cycle
-      SCAN_MOVE: begin
+      SCAN_MOVE, SET_MOVE: begin
         scan_move <= !scan_timer[0];
         if (&scan_timer[2:0]) begin
           scan_timer <= '0;
-          scan_phase <= SCAN_SETTLE;
+          if (scan_phase == SCAN_MOVE) begin
+            scan_phase <= SCAN_SETTLE;
+          end else begin
+            scan_step <= scan_step + 1'b1;
+            pass_start <= !(&scan_step);
+            scan_phase <= (&scan_step) ? SET_SETTLE : SET_CHECK;
+          end
         end
       end
 
-      SET_MOVE: begin
-        scan_move <= !scan_timer[0];
-        if (&scan_timer[2:0]) begin
-          scan_step <= scan_step + 1'b1;
+      // long enough for the last update pass
+      SET_LOAD:
+        if (&scan_timer[3:0]) begin
+          scan_load <= 1'b0;
+          pass_start <= 1'b1;
           scan_timer <= '0;
-          if (!any_moving || &scan_step) scan_phase <= SET_SETTLE;
+          scan_phase <= SET_CHECK;
         end
-      end
+
+      // the pass reads from the second cycle, clears its last flag a cycle
+      // after its last read, and any_moving shows it a cycle later
+      SET_CHECK:
+        if (scan_timer == 7'd15) begin
+          scan_timer <= '0;
+          scan_phase <= any_moving ? SET_MOVE : SET_SETTLE;
+        end
 
       default:
         if (&scan_timer[3:0]) begin
@@ -279,9 +370,9 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .window_tag(window_tag), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
       .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
-      .scan_step_end(scan_step_end), .scan_step(scan_step), .scan_set(scan_set),
-      .scan_setting(scan_setting), .scan_finish(scan_finish),
-      .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_moving(lane_moving[l]),
+      .scan_step_end(scan_step_end), .scan_finish(scan_finish),
+      .scan_found(scan_found[l]), .scan_moving(scan_moving[l]),
+      .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_errors(lane_errors[l]),
       .hit_write(hit_write[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
       .hit_used(hit_used[l]), .hit_word(hit_word[l]),
       .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),

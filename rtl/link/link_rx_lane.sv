@@ -31,13 +31,12 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         scan_begin,
   input  logic         scan_expired,
   input  logic         scan_step_end,
-  input  logic [4:0]   scan_step,
-  input  logic         scan_set,
-  input  logic         scan_setting,
   input  logic         scan_finish,
+  input  logic         scan_found,
+  input  logic         scan_moving,
   output logic         scan_busy,
   output logic         scan_done,
-  output logic         scan_moving,
+  output logic         scan_errors,
 
   output logic         hit_write,
   output logic [3:0]   hit_tag,
@@ -167,12 +166,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   end
 
   // delay scan, in step with the bank's scan sequencer
-  logic        scanning, moving, found;
+  logic        scanning;
   logic        measuring, step_locked, count_open, step_errors, step_done;
   logic [5:0]  tally;
-  logic [5:0]  run_length, best_length;
-  logic [4:0]  run_start, best_start, middle;
-  logic        run_empty, run_longer;
   logic        is_aligned;
   logic [3:0]  candidate_phase;
   logic [2:0]  comma_count;
@@ -182,19 +178,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign aligned = is_aligned;
   assign scan_busy = scanning;
   assign scan_done = !scanning || step_done;
-  assign scan_moving = scanning && moving;
-
-  // The run compare is registered, because it is used at the end of a step
-  // only. It tests for equality, because the best run is never shorter than
-  // the current one and a run that reaches it takes its place at every step.
-  always_ff @(posedge clk) begin
-    run_empty <= run_length == 0;
-    run_longer <= run_length == best_length;
-  end
+  assign scan_errors = step_errors;
 
   always_ff @(posedge clk) begin
     delay_loadn <= !(scanning && scan_load);
-    delay_move <= scanning && moving && scan_move;
+    delay_move <= scanning && scan_moving && scan_move;
 
     // One step: hunt for a comma, wait while the new lock phase passes the
     // decoder, then count code errors over 40 symbols.
@@ -230,37 +218,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
-    // longest clean run of steps
-    if (scan_step_end && scanning) begin
-      step_done <= 1'b0;
-      if (!step_errors) begin
-        if (run_empty) run_start <= scan_step;
-        run_length <= run_length + 1'b1;
-        if (run_longer) begin
-          found <= 1'b1;
-          best_length <= run_length + 1'b1;
-          best_start <= run_empty ? scan_step : run_start;
-        end
-      end else begin
-        run_length <= '0;
-      end
-    end
+    if (scan_step_end) step_done <= 1'b0;
 
-    // set the delay to the middle of the run, moving while the step is below it
-    if (scan_set) begin
-      middle <= best_start + 5'((best_length - 1'b1) >> 1);
-      moving <= found;
-    end
-    if (scan_setting && scan_step == middle) moving <= 1'b0;
-
-    if (scan_finish && scanning) begin
-      moving <= 1'b1;
-      if (found) begin
-        scanning <= 1'b0;
-        comma_count <= '0;
-      end else begin
-        run_length <= '0;
-      end
+    if (scan_finish && scanning && scan_found) begin
+      scanning <= 1'b0;
+      comma_count <= '0;
     end
 
     // comma alignment
@@ -286,15 +248,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
     if (rst) begin
       scanning <= 1'b1;
-      moving <= 1'b1;
-      found <= 1'b0;
-      best_length <= '0;
       measuring <= 1'b0;
       step_done <= 1'b0;
       is_aligned <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
-      run_length <= '0;
       lock_phase <= '0;
       comma_count <= '0;
       candidate_phase <= '0;
