@@ -120,7 +120,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
-  // 8b/10b decode table, one block RAM ROM for each two lanes
+  // 8b/10b decode table, one block RAM ROM for each two lanes, with the CRC-8
+  // step of each byte, which the lane's CRC adds to the step of its register
   // The table is built as a constant and only copied in the initial block.
   // Yosys evaluates case functions with several labels per item to zero in an
   // initial block (decode() there gives a zero 5b value), and make link-rom
@@ -128,30 +129,34 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
   localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
 
-  function automatic logic [11263:0] symbol_words();
-    logic [11263:0] words;
+  function automatic logic [18431:0] symbol_words();
+    logic [18431:0] words;
     for (int code = 0; code < 1024; code++) begin
       logic [9:0] decoded;
+      logic [1:0] kind;
       decoded = decode(10'(code));
-      words[11 * code +: 11] = {10'(code) == START_MINUS || 10'(code) == START_PLUS,
-                                decoded[9], decoded[9] || decoded[8], decoded[7:0]};
+      if (10'(code) == START_MINUS || 10'(code) == START_PLUS) kind = SYMBOL_START;
+      else if (decoded[9])                                      kind = SYMBOL_INVALID;
+      else if (decoded[8])                                      kind = SYMBOL_CONTROL;
+      else                                                      kind = SYMBOL_DATA;
+      words[18 * code +: 18] = {kind, decoded[7:0], crc8_byte(8'h00, decoded[7:0])};
     end
     return words;
   endfunction
 
-  localparam logic [11263:0] SYMBOL_WORDS = symbol_words();
+  localparam logic [18431:0] SYMBOL_WORDS = symbol_words();
 
   logic [9:0]  table_address [LANES];
-  logic [10:0] table_data [LANES];
+  logic [17:0] table_data [LANES];
 
   for (genvar e = 0; e < PAIRS; e++) begin : g_decode
-    logic [10:0] symbol_table [1024];
-    logic [10:0] first_read, second_read;
+    logic [17:0] symbol_table [1024];
+    logic [17:0] first_read, second_read;
 
     initial
-      for (int code = 0; code < 1024; code++) symbol_table[code] = SYMBOL_WORDS[11 * code +: 11];
+      for (int code = 0; code < 1024; code++) symbol_table[code] = SYMBOL_WORDS[18 * code +: 18];
 
-  always_ff @(posedge sclk) begin
+    always_ff @(posedge sclk) begin
       first_read <= symbol_table[table_address[2 * e]];
       second_read <= symbol_table[table_address[2 * e + 1]];
     end

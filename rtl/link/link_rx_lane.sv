@@ -20,10 +20,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]   window_tag,
   input  logic [2:0]   window_event,
 
-  // decode table: {start of frame, invalid, code error, byte}, read one cycle
-  // after its address
+  // decode table: {kind, byte, CRC-8 step of the byte}, read one cycle after
+  // its address
   output logic [9:0]   table_address,
-  input  logic [10:0]  table_data,
+  input  logic [17:0]  table_data,
 
   // delay scan sequencer of the bank
   input  logic         scan_load,
@@ -149,6 +149,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic [9:0]  code_register = '0;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
+  logic [7:0]  sym_crc;
 
   assign table_address = code_register;
 
@@ -157,13 +158,34 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     code_register <= symbol_code;
     lookup_valid <= code_valid;
     sym_valid <= lookup_valid;
-    {sym_start, sym_bad, sym_error, sym_byte} <= table_data;
+    sym_start <= table_data[17:16] == SYMBOL_START;
+    sym_bad <= table_data[17:16] == SYMBOL_INVALID;
+    sym_error <= table_data[17:16] != SYMBOL_DATA;
+    {sym_byte, sym_crc} <= table_data[15:0];
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;
       sym_valid <= 1'b0;
     end
   end
+
+  // The step tally is a 6-bit LFSR, which needs no adder. It counts five
+  // cycles from the lock (TALLY_FIRST to TALLY_OPEN), then one step per
+  // symbol up to the 40th (TALLY_LAST).
+  function automatic logic [5:0] tally_next(input logic [5:0] state);
+    return {state[4:0], state[5] ^ state[4]};
+  endfunction
+
+  function automatic logic [5:0] tally_after(input int steps);
+    logic [5:0] state;
+    state = 6'd1;
+    for (int i = 0; i < steps; i++) state = tally_next(state);
+    return state;
+  endfunction
+
+  localparam logic [5:0] TALLY_FIRST = tally_after(0);
+  localparam logic [5:0] TALLY_OPEN = tally_after(4);
+  localparam logic [5:0] TALLY_LAST = tally_after(44);
 
   // delay scan, in step with the bank's scan sequencer
   logic        scanning;
@@ -196,22 +218,19 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
         if (comma_seen) begin
           lock_phase <= comma_phase;
           step_locked <= 1'b1;
-          tally <= '0;
+          tally <= TALLY_FIRST;
         end else if (scan_expired) begin
           step_errors <= 1'b1;
           measuring <= 1'b0;
           step_done <= 1'b1;
         end
       end else if (!count_open) begin
-        tally <= tally + 1'b1;
-        if (tally[2]) begin
-          count_open <= 1'b1;
-          tally <= '0;
-        end
+        tally <= tally_next(tally);
+        if (tally == TALLY_OPEN) count_open <= 1'b1;
       end else if (sym_valid) begin
-        tally <= tally + 1'b1;
+        tally <= tally_next(tally);
         if (sym_bad) step_errors <= 1'b1;
-        if (tally == 6'd39) begin
+        if (tally == TALLY_LAST) begin
           measuring <= 1'b0;
           step_done <= 1'b1;
         end
@@ -337,14 +356,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       hit_last <= kind_body && hit_byte == 2'd1;
       crc_next <= kind_body && hit_number == 3'd7 && hit_byte == 2'd2;
       if (kind_header) begin
-        crc <= crc8_byte(8'h00, sym_byte);
+        crc <= sym_crc;
         hit_count <= sym_byte[3:0];
         truncated <= sym_byte[7];
         header_count <= !sym_error && sym_byte[3:0] > 4'd8;
         header_mismatch <= sym_error || sym_byte[6:4] != frame_event;
         header_unused <= sym_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
       end else if (kind_body) begin
-        crc <= crc8_byte(crc, sym_byte);
+        crc <= crc8_byte(crc, 8'h00) ^ sym_crc;
         if (sym_error) code_errors <= 1'b1;
         if (hit_byte == 2'd2) begin
           hit_byte <= '0;

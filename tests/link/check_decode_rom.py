@@ -2,9 +2,10 @@
 """Compare the decode ROMs of the receive bank, as Yosys builds them, with the 8b/10b table.
 
 Reads the RTLIL of link_rx_bank after proc (argument 1) and the code table
-(argument 2). Every ROM word must be {start of frame, invalid, code error,
-byte} of its code, with the byte that the lanes' decoder gives for invalid
-codes as well.
+(argument 2). Every ROM word must be {kind, byte, CRC-8 of the byte} of its
+code, with the byte that the lanes' decoder gives for invalid codes as well.
+The kind is 0 for data, 1 for a K character other than K27.7, 2 for an
+invalid code and 3 for K27.7.
 """
 import re
 import sys
@@ -38,6 +39,12 @@ def block_values():
             four[invert(block)] = y
     four["0111"] = four["1000"] = 7
     return six, four
+
+
+def crc8(byte):
+    for _ in range(8):
+        byte = ((byte << 1) ^ 0x07) & 0xFF if byte & 0x80 else (byte << 1) & 0xFF
+    return byte
 
 
 def lookup(code, six_value, four_value):
@@ -79,8 +86,13 @@ def main():
         k, byte = lookup(code, six_value, four_value)
         if code in valid and valid[code] != (k, byte):
             sys.exit(f"reference decoder disagrees with the table at {code:03x}")
-        invalid = code not in valid
-        expected.append((code in start) << 10 | invalid << 9 | (invalid or k) << 8 | byte)
+        if code in start:
+            kind = 3
+        elif code not in valid:
+            kind = 2
+        else:
+            kind = k
+        expected.append(kind << 16 | byte << 8 | crc8(byte))
 
     text = open(sys.argv[1]).read()
     words = {}
@@ -91,7 +103,7 @@ def main():
         address = re.search(r"connect \\ADDR (\S+)", body).group(1)
         data = re.search(r"connect \\DATA (\S+)", body).group(1)
         address = int(address.split("'")[1], 2) if "'" in address else int(address)
-        if not re.fullmatch(r"11'[01]{11}", data):
+        if not re.fullmatch(r"18'[01]{18}", data):
             sys.exit(f"unparsed ROM word in {memory}: {data}")
         words.setdefault(memory, {})[address] = int(data.split("'")[1], 2)
 
@@ -105,7 +117,7 @@ def main():
             if table[code] != expected[code]:
                 errors += 1
                 if errors <= 10:
-                    print(f"{memory} code {code:03x}: {table[code]:03x}, expected {expected[code]:03x}")
+                    print(f"{memory} code {code:03x}: {table[code]:05x}, expected {expected[code]:05x}")
     print(f"decode ROMs: {len(words)} of 1024 words, {errors} wrong")
     sys.exit(1 if errors else 0)
 
