@@ -64,33 +64,30 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     .Q0(q0), .Q1(q1), .Q2(q2), .Q3(q3));
 
   // gearbox and comma detection
+  // A symbol phase is kept as a ring of ten flags, one per bit offset, that
+  // rotates by four bits every cycle. Flag p (0 to 3) of the ring of the lock
+  // phase marks window p as a symbol, and the ring of a comma holds one flag,
+  // so phases are loaded, compared and applied without adders.
   logic [8:0]  previous_bits;
   logic [12:0] bits;
-  logic [3:0]  bit_phase;            // symbol phase of q0, always even
-  logic [3:0]  next_phase;
-  logic [3:0]  lock_phase;
-  logic [3:0]  window_phase [4];
+  logic [9:0]  lock_ring, candidate_ring;
   logic        symbol_ready;
   logic [1:0]  symbol_window;        // window that holds the symbol
   logic [3:0]  comma_hit;
   logic        comma_seen;
-  logic [3:0]  comma_phase;
+  logic [3:0]  comma_window;         // window of the comma seen, one-hot
   logic [9:0]  symbol_code;
   logic [10:0] symbol_shift;
 
+  function automatic logic [9:0] rotate(input logic [9:0] ring);
+    return {ring[3:0], ring[9:4]};
+  endfunction
+
+  // ring of a comma seen in the previous cycle, rotated to the next one
+  logic [9:0] comma_ring_next;
+  assign comma_ring_next = {4'd0, comma_window, 2'd0};
+
   assign bits = {previous_bits, q0, q1, q2, q3};
-  assign next_phase = (bit_phase >= 4'd6) ? bit_phase - 4'd6 : bit_phase + 4'd4;
-
-  // Commas are registered before the aligner acts on them. The phase is
-  // counted in bits modulo 10, so it stays valid a cycle later.
-  logic       comma_now;
-  logic [3:0] comma_now_phase;
-
-  always_ff @(posedge clk) begin
-    comma_seen <= comma_now;
-    comma_phase <= comma_now_phase;
-    if (rst) comma_seen <= 1'b0;
-  end
 
   // The comma bits of windows 0 to 2 are all in previous_bits, and those of
   // window 3 but its last one, so they are compared a cycle early from bits.
@@ -106,39 +103,23 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
   assign comma_hit = {(prefix_plus && q0) || (prefix_minus && !q0), comma_early};
 
-  always_comb begin
-    comma_now = 1'b0;
-    comma_now_phase = '0;
-    for (int p = 3; p >= 0; p--)
-      if (comma_hit[p]) begin
-        comma_now = 1'b1;
-        comma_now_phase = window_phase[p];
-      end
+  // commas are registered before the aligner acts on them, the first window wins
+  always_ff @(posedge clk) begin
+    comma_seen <= |comma_hit;
+    comma_window <= comma_hit & ~(comma_hit << 1) & ~(comma_hit << 2) & ~(comma_hit << 3);
+    if (rst) comma_seen <= 1'b0;
   end
 
   // window p is bits[12 - p -: 10], taken in two shift stages
   assign symbol_shift = symbol_window[1] ? bits[10:0] : bits[12:2];
   assign symbol_code = symbol_window[0] ? symbol_shift[9:0] : symbol_shift[10:1];
 
-  // The symbol phase of each window, and whether it starts a symbol, are
-  // worked out a cycle ahead, so that no adder or compare sits in the symbol
-  // path. A new lock phase therefore takes effect one cycle later.
+  // The symbol window is taken from the ring a cycle ahead, so a new lock
+  // phase takes effect one cycle later.
   always_ff @(posedge clk) begin
     previous_bits <= bits[8:0];
-    bit_phase <= next_phase;
-    symbol_ready <= 1'b0;
-    symbol_window <= '0;
-    for (int p = 0; p < 4; p++) begin
-      window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
-      if (4'((int'(next_phase) + p + 1) % 10) == lock_phase) begin
-        symbol_ready <= 1'b1;
-        symbol_window <= 2'(p);
-      end
-    end
-    if (rst) begin
-      bit_phase <= '0;
-      for (int p = 0; p < 4; p++) window_phase[p] <= 4'(p + 1);
-    end
+    symbol_ready <= |lock_ring[7:4];
+    symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
   // decode by table lookup, one cycle to the table and one through it
@@ -192,7 +173,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic        measuring, step_locked, count_open, step_errors, step_done;
   logic [5:0]  tally;
   logic        is_aligned;
-  logic [3:0]  candidate_phase;
   logic [2:0]  comma_count;
   logic [2:0]  bad_frames;
   logic        frame_done, frame_bad;
@@ -203,6 +183,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign scan_errors = step_errors;
 
   always_ff @(posedge clk) begin
+    lock_ring <= rotate(lock_ring);
+    candidate_ring <= rotate(candidate_ring);
     delay_loadn <= !(scanning && scan_load);
     delay_move <= scanning && scan_moving && scan_move;
 
@@ -216,7 +198,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     end else if (measuring) begin
       if (!step_locked) begin
         if (comma_seen) begin
-          lock_phase <= comma_phase;
+          lock_ring <= comma_ring_next;
           step_locked <= 1'b1;
           tally <= TALLY_FIRST;
         end else if (scan_expired) begin
@@ -252,14 +234,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
           comma_count <= '0;
         end
       end else if (comma_seen) begin
-        if (comma_count != 0 && comma_phase == candidate_phase) begin
+        if (comma_count != 0 && |(comma_window & candidate_ring[9:6])) begin
           comma_count <= comma_count + 1'b1;
           if (comma_count == 3'd3) begin
-            lock_phase <= candidate_phase;
+            lock_ring <= rotate(candidate_ring);
             is_aligned <= 1'b1;
           end
         end else begin
-          candidate_phase <= comma_phase;
+          candidate_ring <= comma_ring_next;
           comma_count <= 3'd1;
         end
       end
@@ -272,9 +254,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       is_aligned <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
-      lock_phase <= '0;
       comma_count <= '0;
-      candidate_phase <= '0;
+      lock_ring <= 10'b10_0000_0000;
+      candidate_ring <= 10'b10_0000_0000;
     end
   end
 
