@@ -208,6 +208,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [3:0]   pass_index, pass_lane;
   logic [4:0]   pass_step;
   logic [4:0]   pass_middle;
+  logic         pass_stop;
+  logic [3:0]   stop_lane;
 
   assign pass_middle = pass_record.best_start + 5'((pass_record.best_length - 1'b1) >> 1);
 
@@ -258,14 +260,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
     if (record_write) scan_records[record_address] <= record_data;
     if (pass_live && pass_update && !pass_errors) scan_found[pass_lane] <= 1'b1;
-    if (pass_live && !pass_update && pass_middle == scan_step) scan_moving[pass_lane] <= 1'b0;
+    pass_stop <= pass_live && !pass_update && pass_middle == scan_step;
+    stop_lane <= pass_lane;
+    if (pass_stop) scan_moving[stop_lane] <= 1'b0;
 
     if (scan_phase == SCAN_LOAD) begin
       scan_found <= '0;
       scan_moving <= '1;
     end
     if (scan_phase == SET_LOAD) scan_moving <= scan_found;
-    if (rx_rst) pass_active <= 1'b0;
+    if (rx_rst) begin
+      pass_active <= 1'b0;
+      pass_stop <= 1'b0;
+    end
   end
 
   always_ff @(posedge sclk) begin
@@ -343,10 +350,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           scan_phase <= SET_CHECK;
         end
 
-      // the pass reads from the second cycle, clears its last flag a cycle
+      // the pass reads from the second cycle, clears its last flag two cycles
       // after its last read, and any_moving shows it a cycle later
       SET_CHECK:
-        if (scan_timer == 7'd15) begin
+        if (scan_timer == 7'd16) begin
           scan_timer <= '0;
           scan_phase <= any_moving ? SET_MOVE : SET_SETTLE;
         end
