@@ -296,12 +296,6 @@ package link_code_pkg;
             x};
   endfunction
 
-  // kind of a symbol in the receive bank's decode table
-  localparam logic [1:0] SYMBOL_DATA    = 2'd0;
-  localparam logic [1:0] SYMBOL_CONTROL = 2'd1;   // a K character other than K27.7
-  localparam logic [1:0] SYMBOL_INVALID = 2'd2;
-  localparam logic [1:0] SYMBOL_START   = 2'd3;   // K27.7
-
   // CRC-8, polynomial 0x07, initial value 0, no reflection
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] d);
     logic [7:0] c;

@@ -126,20 +126,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // Yosys evaluates case functions with several labels per item to zero in an
   // initial block (decode() there gives a zero 5b value), and make link-rom
   // compares the ROMs that Yosys builds with the 8b/10b code table.
-  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
-  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
-
   function automatic logic [18431:0] symbol_words();
     logic [18431:0] words;
     for (int code = 0; code < 1024; code++) begin
       logic [9:0] decoded;
-      logic [1:0] kind;
       decoded = decode(10'(code));
-      if (10'(code) == START_MINUS || 10'(code) == START_PLUS) kind = SYMBOL_START;
-      else if (decoded[9])                                      kind = SYMBOL_INVALID;
-      else if (decoded[8])                                      kind = SYMBOL_CONTROL;
-      else                                                      kind = SYMBOL_DATA;
-      words[18 * code +: 18] = {kind, decoded[7:0], crc8_byte(8'h00, decoded[7:0])};
+      words[18 * code +: 18] = {decoded[9], decoded[9] || decoded[8], decoded[7:0],
+                                crc8_byte(8'h00, decoded[7:0])};
     end
     return words;
   endfunction

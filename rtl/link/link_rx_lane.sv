@@ -20,8 +20,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]   window_tag,
   input  logic [2:0]   window_event,
 
-  // decode table: {kind, byte, CRC-8 step of the byte}, read one cycle after
-  // its address
+  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, read
+  // one cycle after its address
   output logic [9:0]   table_address,
   input  logic [17:0]  table_data,
 
@@ -125,8 +125,12 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // decode by table lookup, one cycle to the table and one through it
   // The initial value keeps Yosys from moving code_register into the table's
   // block RAM as its address register, which would put the symbol select and
-  // the RAM address setup into one cycle.
-  logic        code_valid, lookup_valid;
+  // the RAM address setup into one cycle. The table output goes straight
+  // into registers, because the block RAM's clock to output takes 5 ns.
+  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
+  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
+
+  logic        code_valid, lookup_valid, lookup_start;
   logic [9:0]  code_register = '0;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
@@ -138,11 +142,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     code_valid <= symbol_ready;
     code_register <= symbol_code;
     lookup_valid <= code_valid;
+    lookup_start <= code_register == START_MINUS || code_register == START_PLUS;
     sym_valid <= lookup_valid;
-    sym_start <= table_data[17:16] == SYMBOL_START;
-    sym_bad <= table_data[17:16] == SYMBOL_INVALID;
-    sym_error <= table_data[17:16] != SYMBOL_DATA;
-    {sym_byte, sym_crc} <= table_data[15:0];
+    sym_start <= lookup_start;
+    {sym_bad, sym_error, sym_byte, sym_crc} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;

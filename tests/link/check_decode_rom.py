@@ -2,10 +2,9 @@
 """Compare the decode ROMs of the receive bank, as Yosys builds them, with the 8b/10b table.
 
 Reads the RTLIL of link_rx_bank after proc (argument 1) and the code table
-(argument 2). Every ROM word must be {kind, byte, CRC-8 of the byte} of its
-code, with the byte that the lanes' decoder gives for invalid codes as well.
-The kind is 0 for data, 1 for a K character other than K27.7, 2 for an
-invalid code and 3 for K27.7.
+(argument 2). Every ROM word must be {invalid, code error, byte, CRC-8 of
+the byte} of its code, with the byte that the lanes' decoder gives for
+invalid codes as well. A code error is an invalid code or a K character.
 """
 import re
 import sys
@@ -65,7 +64,7 @@ def lookup(code, six_value, four_value):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_decode_rom.py bank.il code_table.txt")
-    valid, start = {}, set()
+    valid = {}
     for line in open(sys.argv[2]):
         if line.startswith("#") or not line.strip():
             continue
@@ -75,10 +74,8 @@ def main():
         k, byte = int(fields[0]), int(fields[1], 16)
         for code in (int(fields[2], 16), int(fields[4], 16)):
             valid[code] = (k, byte)
-            if k == 1 and byte == 0xFB:
-                start.add(code)
-    if len(valid) != 464 or len(start) != 2:
-        sys.exit(f"code table has {len(valid)} codes and {len(start)} start codes, expected 464 and 2")
+    if len(valid) != 464:
+        sys.exit(f"code table has {len(valid)} codes, expected 464")
 
     six_value, four_value = block_values()
     expected = []
@@ -86,13 +83,8 @@ def main():
         k, byte = lookup(code, six_value, four_value)
         if code in valid and valid[code] != (k, byte):
             sys.exit(f"reference decoder disagrees with the table at {code:03x}")
-        if code in start:
-            kind = 3
-        elif code not in valid:
-            kind = 2
-        else:
-            kind = k
-        expected.append(kind << 16 | byte << 8 | crc8(byte))
+        invalid = code not in valid
+        expected.append(invalid << 17 | (invalid or k) << 16 | byte << 8 | crc8(byte))
 
     text = open(sys.argv[1]).read()
     words = {}
