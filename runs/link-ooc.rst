@@ -503,3 +503,157 @@ Not checked
   margin against the next slot's first hit is counted, not simulated.
 * The receive hit outputs are combinational from the RAM output registers and
   are not timed here.
+
+Receive bank area
+-----------------
+
+The whole image of variant A is 4.4 times the device, and the budget of a
+receive bank is 4,600 LUT4 sites, 300 per lane and 1,000 for the deskew
+buffers and the read side. Before this change one bank took 8,432 logic
+cells. We split its synthesized netlist by the registers that each LUT feeds
+(a LUT that feeds several registers counted in equal parts). A lane alone had
+501 LUT4 eq and 297 flip-flops. In the twelve lanes the largest items were the
+delay scan (``moves_left``, ``timer``, ``state`` and the run registers, about
+1,600 LUT4 eq), the decode tables behind ``front`` and the symbol registers
+(about 1,430), the comma and symbol select (about 830), the slot window
+(``slot_cycle`` and its flags, about 440, the same in every lane) and the CRC
+(306). The bank's own share was about 1,600, mostly the write progress
+(``accept_position``, ``write_next``, ``write_gray``, 562), the written test of
+the reader (204) and the deskew write multiplexers (203).
+
+What changed
+~~~~~~~~~~~~
+
+* Decode. Each two lanes share one DP16KD as a ROM of 1024 words by 18 bits:
+  the invalid flag, the code error flag, the byte and the byte's CRC-8 step.
+  ``code_register`` is the ROM address and the ROM's read register takes the
+  place of ``front``, so a symbol takes as many link cycles as before. The ROM
+  output goes straight into the symbol registers, because the block RAM's
+  clock to output is 5.05 ns (with one LUT behind it, it was the worst path of
+  ``d8efa6c``). The start of frame is compared on ``code_register`` as before.
+  The CRC is linear, so a lane adds the ROM's step of the byte to the step of
+  its own register.
+* Slot window. The slot cycle, window flags, tag and event bits are kept once
+  in the bank.
+* Delay scan. The lanes reset together, so they scan together under one
+  sequencer. Each lane measures its own step (comma hunt, five cycles for the
+  decoder, 40 symbols), and the step ends when every scanning lane is done.
+  The runs of clean steps of all lanes sit in one LUT RAM (12 words of 22
+  bits), updated by a pass over the lanes, one per cycle, while the delays
+  move to the next step. In the set phase a pass before each step of four
+  taps stops the lanes that have reached the middle of their best run. A
+  lane's comma hunt gives up after 128 link cycles instead of 512, so that a
+  dead lane does not slow the others: with correct frames a comma comes every
+  72 or 73 cycles.
+* Phases. The lock and candidate phases of a lane are rings of ten flags, one
+  per bit offset, that rotate by four bits every cycle. A comma loads a ring
+  from its window, two phases are compared by one AND, and the ring gives the
+  symbol window directly. The bit phase, the four window phases and their
+  compares are gone.
+* Smaller items. The scan tally is a 6-bit LFSR. The bank writes a pending hit
+  straight from the lane's output registers, which removes 32 flip-flops per
+  lane, and ``write_next`` is replaced by an adder in front of ``write_gray``.
+  The symbol select is a two-stage shifter on a registered window number.
+
+Yosys fills a memory wrongly when an initial block calls ``decode()``: every
+case function whose items carry several labels returns zero there, and the
+table came out with a zero 5b value (4,944 of the 6,144 words wrong). The same
+functions synthesize correctly as logic. The table is therefore built as a
+constant (``SYMBOL_WORDS``, evaluated by slang) and only copied in the initial
+block. ``make link-rom``, now part of ``make link-test``, reads the bank with
+Yosys and compares the six ROMs with the code table. It reported the wrong
+table before the fix and passes on every commit after it.
+
+Results
+~~~~~~~
+
+All rows come from ``make link-ooc`` (seed 1), and the seeds 2 and 3 from the
+same command with ``--seed`` changed, on the netlist of the same commit:
+
+===============================  ============  =====  ===  ========  =====================  =======================
+Receive bank                     TRELLIS_COMB  FF     EBR  LUT RAM   sclk, seeds 1, 2, 3    clk_core, seeds 1, 2, 3
+===============================  ============  =====  ===  ========  =====================  =======================
+before, ``aefea8a``              8432          4828   6    12        136.3, 154.4, 149.1    160.2, 165.5, 163.0
+decode ROM, shared window and    5506          3826   12   12        149.0, 160.9, 157.2    158.6, 161.8, 157.8
+scan, ``c598447``
+scan runs in LUT RAM,            4932          3518   12   18        137.3                  144.6
+``08be5ea``
+CRC step in the ROM, LFSR,       4594          3535   12   18        152.6                  156.5
+phase rings, ``d8efa6c``
+ROM output into registers,       4689          3547   12   18        153.2, 153.4           147.3, 148.9          
+``f32481b``
+===============================  ============  =====  ===  ========  =====================  =======================
+
+The sums of one bank in synthesis went from 6,372 LUT4 and 625 CCU2C (7,622
+LUT4 eq) to 4,171 LUT4 and 132 CCU2C (4,435 LUT4 eq). The lane alone, from
+``make link-lane-ooc``, no longer holds the decode table, the slot window or
+the scan sequencer:
+
+==========================  ====  =====  ===  ==========
+Lane alone                  LUT4  CCU2C  FF   clk
+==========================  ====  =====  ===  ==========
+lane of ``aefea8a``         423   39     297  199.3 MHz
+lane of ``f32481b``         234   0      214  216.3 MHz
+==========================  ====  =====  ===  ==========
+
+The bank of ``f32481b`` is 89 cells above its budget of 4,600 (``d8efa6c`` was
+6 below), and the lane alone is at 234 LUT4 against 300. The change of
+``f32481b`` added about 95 LUT4 for a start-of-frame compare of about 45, so
+part of the difference is the spread between netlists. The largest items
+left are the lock ring (322 LUT4 eq in the twelve lanes), the symbol select
+(252), the write progress (474), the deskew write multiplexers (205), the
+reader's written test (204), the comma count (175), the CRC (168) and the
+candidate ring (160).
+
+Neither clock target is met with seed 1. The worst ``sclk`` path of
+``f32481b`` is the bank's hit accept: from ``running`` through the compare of
+a lane's hit position with ``accept_position`` to that register's enable, six
+LUT levels and 6.53 ns, 4.82 ns of it routing. It was the worst path of seeds
+2 and 3 before this change too. The 136.3 MHz of ``aefea8a`` comes from the
+``make link-ooc`` run beside other jobs. The same netlist placed again with
+the same command gave 159.2 and 156.6 MHz, the figures of the first table, so
+single runs of this bank with one seed differ by up to 15 %.
+
+Checks
+~~~~~~
+
+``make link-test`` passes at every commit above. The loopback log equals that
+of ``aefea8a`` in everything the scan does not touch, and every lane settles on
+the same input delay taps (40 32 24 16 56 52 44 32 24 20 60 52 44 32 28 20 60
+52 48 36 28 20 60 56). Because the scan steps wait for the slowest lane, the
+recovery takes longer:
+
+====================================  =============  =============
+Loopback                              ``aefea8a``    ``f32481b``
+====================================  =============  =============
+exact and tolerant lane checks        9383 and 2809  9165 and 3027
+left bank back after its reset        66 and 65      71 and 70
+(lanes 0 and 11, slots)
+====================================  =============  =============
+
+By our count a step lasts at most about 205 link cycles (a hunt of up to 73,
+5 for the decoder, 100 for 40 symbols, 8 to move and 16 to settle). With every
+hunt at its longest, a bank reset takes about 100 slots until the lanes are
+back, against the 100 events that the specification allows. The scans in the
+lanes had nearly the same worst case, because the lanes of a bank see their
+commas within a few cycles of each other, but the margin is now smaller. The
+loopback sees 71 slots.
+
+The loopback has a new check: a lane must not produce its next hit while the
+bank still holds the previous one pending, since the pending hit is written
+from the lane's output registers. It did not fire. A copy of the lane that
+steps missing positions every two link cycles instead of four, built into the
+loopback with the command of ``make link-loop`` and not committed, failed it
+at 7.67 us (``lane 0: hit output changed while its previous hit was
+pending``).
+
+The top-level testbench cases were not run at this commit yet.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+* The two-stage decode of the code package (``six_decode``, ``class_fours``,
+  ``decode_front``, ``decode_back``) is no longer used by the lanes, only by
+  the code testbench and ``make link-code``.
+* A dead lane during a bank-wide scan is not simulated. Its steps end at the
+  128-cycle hunt limit, which was counted, not run.

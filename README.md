@@ -59,7 +59,7 @@ were run again and passed with the same results. That run took
 | Bit-exact model and generator | built | `make model-test` passes; `make model-planted`: 11 of 11 planted errors caught; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.662 +- 0.0015, fake rate 0.426 (model at `bfcb95a`, 20,000 events, run record "Model efficiency run") |
 | Efficiency, variant B (target 0.95) | **missed** | 0.468 +- 0.0015, fake rate 0.637 (same run) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); receive bank out of context 159.2 MHz with seed 1 (154.4 and 149.1 with seeds 2 and 3) against 160 MHz, **missed** (161.0 MHz with seed 1 at `17a7193`, before the receive reset change; run record "Link out-of-context timing") |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,689 logic cells against a budget of 4,600 (8,432 before) and 153.2 MHz with seed 1 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank area", `f32481b`) |
 | Link transmitters | built | out of context 184.1 MHz (seeds 2 and 3: 180.9 and 174.8) against 160, met (same record, commit `55e2abd`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router out of context 112.5 MHz, target 107 met (run record "Core out-of-context timing", `6ddc2d4`) |
 | Seed merger | built | passes against the model; 10,444 LUT4 sites (18,167 before), out of context 90.8 MHz against 107, **missed** after three attempts (same record) |
@@ -97,7 +97,7 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    to 90,132 LUT4 sites at commit `5cb9a9a` (run record "Circle lane
    area"), more than the device's 83,640, and its ranker has since shrunk by
    8,205 sites (run record "Seeding engine out-of-context timing"). With the
-   other units as measured alone in this round (receive banks 16,864,
+   other units as measured alone in this round (receive banks 9,378,
    transmitters 5,610, router 13,200, merger 10,444), variant A needs about
    4.5 times the device. This is a sum over units synthesized alone, and
    the whole design synthesized at `deab943` agrees: 370,373 LUT4 sites
@@ -126,12 +126,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    run on a routed image, hold is unchecked, the region constraints and the
    shared floorplan of the two images do not exist yet, and no placement
    picture could be made.
-4. **Out-of-context timing misses.** The link receive bank reaches 159.2 MHz
-   with seed 1 (154.4 and 149.1 with seeds 2 and 3) against 160, after two
-   attempts (161.0 MHz on seed 1 only at `17a7193`, and per-lane copies of
-   the shared registers at 150.9 to 155.8 MHz, not kept); routing from the
-   bank's shared registers into the twelve lanes limits it (run record "Link
-   out-of-context timing"). The seed merger reaches 90.8 MHz against 107
+4. **Out-of-context timing misses.** The link receive bank, reduced to 4,689
+   logic cells at `f32481b`, reaches 153.2 MHz with seed 1 against 160, with
+   its worst path from the shared `running` through a lane's hit accept;
+   before the reduction it reached 159.2 MHz in one run and 136.3 MHz in
+   another of the same netlist and seed, so single runs differ by up to 15%
+   (run record "Link out-of-context timing"). The seed merger reaches 90.8 MHz against 107
    after three attempts (76.3, 90.8 kept, 88.1 not kept); routing of the
    pick selects, each driving 72 bits of eight list reads, limits it, and
    ABC9 maps every path to the depth of the deepest (run record "Core
@@ -183,6 +183,9 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    scan. Two timing fixes of the link depend on yosys behaviour: initial
    values stop yosys from moving registers behind the 8b/10b tables, and an
    extra enable term keeps the twelve per-lane copies of a register apart.
+   Yosys fills a memory wrongly when an initial block calls the decode
+   functions, so the receive bank's decode ROMs are built from a constant,
+   and `make link-rom` compares them with the code table.
 10. **Four-state and netlist runs.** Icarus cannot parse the engines'
     assignment patterns, so the four-state run of the RTL did not run, and
     the netlist runs need a netlist that fits.
