@@ -580,7 +580,7 @@ scan runs in LUT RAM,            4932          3518   12   18        137.3      
 ``08be5ea``
 CRC step in the ROM, LFSR,       4594          3535   12   18        152.6                  156.5
 phase rings, ``d8efa6c``
-ROM output into registers,       4689          3547   12   18        153.2, 153.4           147.3, 148.9          
+ROM output into registers,       4689          3547   12   18        153.2, 153.4, 155.5    147.3, 148.9, 143.7
 ``f32481b``
 ===============================  ============  =====  ===  ========  =====================  =======================
 

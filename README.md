@@ -59,7 +59,7 @@ were run again and passed with the same results. That run took
 | Bit-exact model and generator | built | `make model-test` passes; `make model-planted`: 11 of 11 planted errors caught; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.662 +- 0.0015, fake rate 0.426 (model at `bfcb95a`, 20,000 events, run record "Model efficiency run") |
 | Efficiency, variant B (target 0.95) | **missed** | 0.468 +- 0.0015, fake rate 0.637 (same run) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,689 logic cells against a budget of 4,600 (8,432 before) and 153.2 MHz with seed 1 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank area", `f32481b`) |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,689 logic cells against a budget of 4,600 (8,432 before) and 153.2 MHz with seed 1 (153.4 and 155.5 with seeds 2 and 3) against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank area", `f32481b`) |
 | Link transmitters | built | out of context 184.1 MHz (seeds 2 and 3: 180.9 and 174.8) against 160, met (same record, commit `55e2abd`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router out of context 112.5 MHz, target 107 met (run record "Core out-of-context timing", `6ddc2d4`) |
 | Seed merger | built | passes against the model; 10,444 LUT4 sites (18,167 before), out of context 90.8 MHz against 107, **missed** after three attempts (same record) |
