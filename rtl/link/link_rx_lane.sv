@@ -1,11 +1,11 @@
 // One input lane: delay scan, 1:4 capture, comma alignment, decode and frame parse.
-// After reset the lane steps the input delay through 32 settings in step with
-// the bank's scan sequencer, counts code errors at each and settles in the
-// middle of the longest clean run. It then locks the 10-bit boundary after four
-// commas at one bit offset and parses every frame that starts in its slot window. Each slot's window yields exactly
-// eight hit positions and one status, in order, so the deskew buffer can step
-// its write progress one position at a time even for missing frames. The slot
-// window and the decode table belong to the bank.
+// After reset the lane steps its input delay through 32 settings with the
+// bank's scan sequencer and settles in the middle of the longest run without
+// code errors. It then locks the 10-bit boundary after four commas at one bit
+// offset and parses every frame that starts in its slot window. Each window
+// yields exactly eight hit positions and one status, in order, so the deskew
+// buffer can step its write progress one position at a time even for missing
+// frames.
 module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         clk,            // link RX clock (SCLK)
   input  logic         eclk,
