@@ -647,7 +647,21 @@ loopback with the command of ``make link-loop`` and not committed, failed it
 at 7.67 us (``lane 0: hit output changed while its previous hit was
 pending``).
 
-The top-level testbench cases were not run at this commit yet.
+The four top-level cases that exercise the receivers pass with the RTL of
+``f32481b`` (the testbench built with ``make TB_JOBS=2
+build/tb/obj_A/tb_top`` and each case run with ``make tb-case-<case>``):
+
+=========================  ==============================================================
+Case                       Result of ``tests/tb/check.py``
+=========================  ==============================================================
+``top_A_nominal``          40 events compared with the expected ones, 0 problems
+``top_A_reset_rx``         4 compared, 102 recomputed with the observed flags, 0 problems
+``top_A_misaligned_lane``  8 compared, 42 recomputed with the observed flags, 0 problems
+``top_A_drift``            30 compared, 0 problems
+=========================  ==============================================================
+
+Every case ends with ``no errors`` and the latency checked on every event.
+The other top-level cases and variant B were not run.
 
 Not checked here
 ~~~~~~~~~~~~~~~~
