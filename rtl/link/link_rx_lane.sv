@@ -1,11 +1,11 @@
 // One input lane: delay scan, 1:4 capture, comma alignment, decode and frame parse.
-// After reset the lane steps the input delay through 32 settings in step with
-// the bank's scan sequencer, counts code errors at each and settles in the
-// middle of the longest clean run. It then locks the 10-bit boundary after four
-// commas at one bit offset and parses every frame that starts in its slot window. Each slot's window yields exactly
-// eight hit positions and one status, in order, so the deskew buffer can step
-// its write progress one position at a time even for missing frames. The slot
-// window and the decode table belong to the bank.
+// After reset the lane steps its input delay through 32 settings with the
+// bank's scan sequencer and settles in the middle of the longest run without
+// code errors. It then locks the 10-bit boundary after four commas at one bit
+// offset and parses every frame that starts in its slot window. Each window
+// yields exactly eight hit positions and one status, in order, so the deskew
+// buffer can step its write progress one position at a time even for missing
+// frames.
 module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         clk,            // link RX clock (SCLK)
   input  logic         eclk,
@@ -20,10 +20,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]   window_tag,
   input  logic [2:0]   window_event,
 
-  // decode table: {start of frame, invalid, code error, byte}, read one cycle
-  // after its address
+  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, read
+  // one cycle after its address
   output logic [9:0]   table_address,
-  input  logic [10:0]  table_data,
+  input  logic [17:0]  table_data,
 
   // delay scan sequencer of the bank
   input  logic         scan_load,
@@ -31,13 +31,12 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         scan_begin,
   input  logic         scan_expired,
   input  logic         scan_step_end,
-  input  logic [4:0]   scan_step,
-  input  logic         scan_set,
-  input  logic         scan_setting,
   input  logic         scan_finish,
+  input  logic         scan_found,
+  input  logic         scan_moving,
   output logic         scan_busy,
   output logic         scan_done,
-  output logic         scan_moving,
+  output logic         scan_errors,
 
   output logic         hit_write,
   output logic [3:0]   hit_tag,
@@ -65,33 +64,30 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     .Q0(q0), .Q1(q1), .Q2(q2), .Q3(q3));
 
   // gearbox and comma detection
+  // A symbol phase is kept as a ring of ten flags, one per bit offset, that
+  // rotates by four bits every cycle. Flag p (0 to 3) of the ring of the lock
+  // phase marks window p as a symbol, and the ring of a comma holds one flag,
+  // so phases are loaded, compared and applied without adders.
   logic [8:0]  previous_bits;
   logic [12:0] bits;
-  logic [3:0]  bit_phase;            // symbol phase of q0, always even
-  logic [3:0]  next_phase;
-  logic [3:0]  lock_phase;
-  logic [3:0]  window_phase [4];
+  logic [9:0]  lock_ring, candidate_ring;
   logic        symbol_ready;
   logic [1:0]  symbol_window;        // window that holds the symbol
   logic [3:0]  comma_hit;
   logic        comma_seen;
-  logic [3:0]  comma_phase;
+  logic [3:0]  comma_window;         // window of the comma seen, one-hot
   logic [9:0]  symbol_code;
   logic [10:0] symbol_shift;
 
+  function automatic logic [9:0] rotate(input logic [9:0] ring);
+    return {ring[3:0], ring[9:4]};
+  endfunction
+
+  // ring of a comma seen in the previous cycle, rotated to the next one
+  logic [9:0] comma_ring_next;
+  assign comma_ring_next = {4'd0, comma_window, 2'd0};
+
   assign bits = {previous_bits, q0, q1, q2, q3};
-  assign next_phase = (bit_phase >= 4'd6) ? bit_phase - 4'd6 : bit_phase + 4'd4;
-
-  // Commas are registered before the aligner acts on them. The phase is
-  // counted in bits modulo 10, so it stays valid a cycle later.
-  logic       comma_now;
-  logic [3:0] comma_now_phase;
-
-  always_ff @(posedge clk) begin
-    comma_seen <= comma_now;
-    comma_phase <= comma_now_phase;
-    if (rst) comma_seen <= 1'b0;
-  end
 
   // The comma bits of windows 0 to 2 are all in previous_bits, and those of
   // window 3 but its last one, so they are compared a cycle early from bits.
@@ -107,49 +103,38 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
   assign comma_hit = {(prefix_plus && q0) || (prefix_minus && !q0), comma_early};
 
-  always_comb begin
-    comma_now = 1'b0;
-    comma_now_phase = '0;
-    for (int p = 3; p >= 0; p--)
-      if (comma_hit[p]) begin
-        comma_now = 1'b1;
-        comma_now_phase = window_phase[p];
-      end
+  // commas are registered before the aligner acts on them, the first window wins
+  always_ff @(posedge clk) begin
+    comma_seen <= |comma_hit;
+    comma_window <= comma_hit & ~(comma_hit << 1) & ~(comma_hit << 2) & ~(comma_hit << 3);
+    if (rst) comma_seen <= 1'b0;
   end
 
   // window p is bits[12 - p -: 10], taken in two shift stages
   assign symbol_shift = symbol_window[1] ? bits[10:0] : bits[12:2];
   assign symbol_code = symbol_window[0] ? symbol_shift[9:0] : symbol_shift[10:1];
 
-  // The symbol phase of each window, and whether it starts a symbol, are
-  // worked out a cycle ahead, so that no adder or compare sits in the symbol
-  // path. A new lock phase therefore takes effect one cycle later.
+  // The symbol window is taken from the ring a cycle ahead, so a new lock
+  // phase takes effect one cycle later.
   always_ff @(posedge clk) begin
     previous_bits <= bits[8:0];
-    bit_phase <= next_phase;
-    symbol_ready <= 1'b0;
-    symbol_window <= '0;
-    for (int p = 0; p < 4; p++) begin
-      window_phase[p] <= 4'((int'(next_phase) + p + 1) % 10);
-      if (4'((int'(next_phase) + p + 1) % 10) == lock_phase) begin
-        symbol_ready <= 1'b1;
-        symbol_window <= 2'(p);
-      end
-    end
-    if (rst) begin
-      bit_phase <= '0;
-      for (int p = 0; p < 4; p++) window_phase[p] <= 4'(p + 1);
-    end
+    symbol_ready <= |lock_ring[7:4];
+    symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
   // decode by table lookup, one cycle to the table and one through it
   // The initial value keeps Yosys from moving code_register into the table's
   // block RAM as its address register, which would put the symbol select and
-  // the RAM address setup into one cycle.
-  logic        code_valid, lookup_valid;
+  // the RAM address setup into one cycle. The table output goes straight
+  // into registers, because the block RAM's clock to output takes 5 ns.
+  localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
+  localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
+
+  logic        code_valid, lookup_valid, lookup_start;
   logic [9:0]  code_register = '0;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
+  logic [7:0]  sym_crc;
 
   assign table_address = code_register;
 
@@ -157,8 +142,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     code_valid <= symbol_ready;
     code_register <= symbol_code;
     lookup_valid <= code_valid;
+    lookup_start <= code_register == START_MINUS || code_register == START_PLUS;
     sym_valid <= lookup_valid;
-    {sym_start, sym_bad, sym_error, sym_byte} <= table_data;
+    sym_start <= lookup_start;
+    {sym_bad, sym_error, sym_byte, sym_crc} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;
@@ -166,15 +153,29 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
+  // The step tally is a 6-bit LFSR, which needs no adder. It counts five
+  // cycles from the lock (TALLY_FIRST to TALLY_OPEN), then one step per
+  // symbol up to the 40th (TALLY_LAST).
+  function automatic logic [5:0] tally_next(input logic [5:0] state);
+    return {state[4:0], state[5] ^ state[4]};
+  endfunction
+
+  function automatic logic [5:0] tally_after(input int steps);
+    logic [5:0] state;
+    state = 6'd1;
+    for (int i = 0; i < steps; i++) state = tally_next(state);
+    return state;
+  endfunction
+
+  localparam logic [5:0] TALLY_FIRST = tally_after(0);
+  localparam logic [5:0] TALLY_OPEN = tally_after(4);
+  localparam logic [5:0] TALLY_LAST = tally_after(44);
+
   // delay scan, in step with the bank's scan sequencer
-  logic        scanning, moving, found;
+  logic        scanning;
   logic        measuring, step_locked, count_open, step_errors, step_done;
   logic [5:0]  tally;
-  logic [5:0]  run_length, best_length;
-  logic [4:0]  run_start, best_start, middle;
-  logic        run_empty, run_longer;
   logic        is_aligned;
-  logic [3:0]  candidate_phase;
   logic [2:0]  comma_count;
   logic [2:0]  bad_frames;
   logic        frame_done, frame_bad;
@@ -182,19 +183,13 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign aligned = is_aligned;
   assign scan_busy = scanning;
   assign scan_done = !scanning || step_done;
-  assign scan_moving = scanning && moving;
-
-  // The run compare is registered, because it is used at the end of a step
-  // only. It tests for equality, because the best run is never shorter than
-  // the current one and a run that reaches it takes its place at every step.
-  always_ff @(posedge clk) begin
-    run_empty <= run_length == 0;
-    run_longer <= run_length == best_length;
-  end
+  assign scan_errors = step_errors;
 
   always_ff @(posedge clk) begin
+    lock_ring <= rotate(lock_ring);
+    candidate_ring <= rotate(candidate_ring);
     delay_loadn <= !(scanning && scan_load);
-    delay_move <= scanning && moving && scan_move;
+    delay_move <= scanning && scan_moving && scan_move;
 
     // One step: hunt for a comma, wait while the new lock phase passes the
     // decoder, then count code errors over 40 symbols.
@@ -206,61 +201,32 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     end else if (measuring) begin
       if (!step_locked) begin
         if (comma_seen) begin
-          lock_phase <= comma_phase;
+          lock_ring <= comma_ring_next;
           step_locked <= 1'b1;
-          tally <= '0;
+          tally <= TALLY_FIRST;
         end else if (scan_expired) begin
           step_errors <= 1'b1;
           measuring <= 1'b0;
           step_done <= 1'b1;
         end
       end else if (!count_open) begin
-        tally <= tally + 1'b1;
-        if (tally[2]) begin
-          count_open <= 1'b1;
-          tally <= '0;
-        end
+        tally <= tally_next(tally);
+        if (tally == TALLY_OPEN) count_open <= 1'b1;
       end else if (sym_valid) begin
-        tally <= tally + 1'b1;
+        tally <= tally_next(tally);
         if (sym_bad) step_errors <= 1'b1;
-        if (tally == 6'd39) begin
+        if (tally == TALLY_LAST) begin
           measuring <= 1'b0;
           step_done <= 1'b1;
         end
       end
     end
 
-    // longest clean run of steps
-    if (scan_step_end && scanning) begin
-      step_done <= 1'b0;
-      if (!step_errors) begin
-        if (run_empty) run_start <= scan_step;
-        run_length <= run_length + 1'b1;
-        if (run_longer) begin
-          found <= 1'b1;
-          best_length <= run_length + 1'b1;
-          best_start <= run_empty ? scan_step : run_start;
-        end
-      end else begin
-        run_length <= '0;
-      end
-    end
+    if (scan_step_end) step_done <= 1'b0;
 
-    // set the delay to the middle of the run, moving while the step is below it
-    if (scan_set) begin
-      middle <= best_start + 5'((best_length - 1'b1) >> 1);
-      moving <= found;
-    end
-    if (scan_setting && scan_step == middle) moving <= 1'b0;
-
-    if (scan_finish && scanning) begin
-      moving <= 1'b1;
-      if (found) begin
-        scanning <= 1'b0;
-        comma_count <= '0;
-      end else begin
-        run_length <= '0;
-      end
+    if (scan_finish && scanning && scan_found) begin
+      scanning <= 1'b0;
+      comma_count <= '0;
     end
 
     // comma alignment
@@ -271,14 +237,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
           comma_count <= '0;
         end
       end else if (comma_seen) begin
-        if (comma_count != 0 && comma_phase == candidate_phase) begin
+        if (comma_count != 0 && |(comma_window & candidate_ring[9:6])) begin
           comma_count <= comma_count + 1'b1;
           if (comma_count == 3'd3) begin
-            lock_phase <= candidate_phase;
+            lock_ring <= rotate(candidate_ring);
             is_aligned <= 1'b1;
           end
         end else begin
-          candidate_phase <= comma_phase;
+          candidate_ring <= comma_ring_next;
           comma_count <= 3'd1;
         end
       end
@@ -286,18 +252,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
     if (rst) begin
       scanning <= 1'b1;
-      moving <= 1'b1;
-      found <= 1'b0;
-      best_length <= '0;
       measuring <= 1'b0;
       step_done <= 1'b0;
       is_aligned <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
-      run_length <= '0;
-      lock_phase <= '0;
       comma_count <= '0;
-      candidate_phase <= '0;
+      lock_ring <= 10'b10_0000_0000;
+      candidate_ring <= 10'b10_0000_0000;
     end
   end
 
@@ -379,14 +341,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       hit_last <= kind_body && hit_byte == 2'd1;
       crc_next <= kind_body && hit_number == 3'd7 && hit_byte == 2'd2;
       if (kind_header) begin
-        crc <= crc8_byte(8'h00, sym_byte);
+        crc <= sym_crc;
         hit_count <= sym_byte[3:0];
         truncated <= sym_byte[7];
         header_count <= !sym_error && sym_byte[3:0] > 4'd8;
         header_mismatch <= sym_error || sym_byte[6:4] != frame_event;
         header_unused <= sym_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
       end else if (kind_body) begin
-        crc <= crc8_byte(crc, sym_byte);
+        crc <= crc8_byte(crc, 8'h00) ^ sym_crc;
         if (sym_error) code_errors <= 1'b1;
         if (hit_byte == 2'd2) begin
           hit_byte <= '0;

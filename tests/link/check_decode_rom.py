@@ -2,9 +2,9 @@
 """Compare the decode ROMs of the receive bank, as Yosys builds them, with the 8b/10b table.
 
 Reads the RTLIL of link_rx_bank after proc (argument 1) and the code table
-(argument 2). Every ROM word must be {start of frame, invalid, code error,
-byte} of its code, with the byte that the lanes' decoder gives for invalid
-codes as well.
+(argument 2). Every ROM word must be {invalid, code error, byte, CRC-8 of
+the byte} of its code, with the byte that the lanes' decoder gives for
+invalid codes as well. A code error is an invalid code or a K character.
 """
 import re
 import sys
@@ -40,6 +40,12 @@ def block_values():
     return six, four
 
 
+def crc8(byte):
+    for _ in range(8):
+        byte = ((byte << 1) ^ 0x07) & 0xFF if byte & 0x80 else (byte << 1) & 0xFF
+    return byte
+
+
 def lookup(code, six_value, four_value):
     """{k, byte} as the lanes' decoder gives it, also for invalid codes"""
     bits = f"{code:010b}"
@@ -58,7 +64,7 @@ def lookup(code, six_value, four_value):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_decode_rom.py bank.il code_table.txt")
-    valid, start = {}, set()
+    valid = {}
     for line in open(sys.argv[2]):
         if line.startswith("#") or not line.strip():
             continue
@@ -68,10 +74,8 @@ def main():
         k, byte = int(fields[0]), int(fields[1], 16)
         for code in (int(fields[2], 16), int(fields[4], 16)):
             valid[code] = (k, byte)
-            if k == 1 and byte == 0xFB:
-                start.add(code)
-    if len(valid) != 464 or len(start) != 2:
-        sys.exit(f"code table has {len(valid)} codes and {len(start)} start codes, expected 464 and 2")
+    if len(valid) != 464:
+        sys.exit(f"code table has {len(valid)} codes, expected 464")
 
     six_value, four_value = block_values()
     expected = []
@@ -80,7 +84,7 @@ def main():
         if code in valid and valid[code] != (k, byte):
             sys.exit(f"reference decoder disagrees with the table at {code:03x}")
         invalid = code not in valid
-        expected.append((code in start) << 10 | invalid << 9 | (invalid or k) << 8 | byte)
+        expected.append(invalid << 17 | (invalid or k) << 16 | byte << 8 | crc8(byte))
 
     text = open(sys.argv[1]).read()
     words = {}
@@ -91,7 +95,7 @@ def main():
         address = re.search(r"connect \\ADDR (\S+)", body).group(1)
         data = re.search(r"connect \\DATA (\S+)", body).group(1)
         address = int(address.split("'")[1], 2) if "'" in address else int(address)
-        if not re.fullmatch(r"11'[01]{11}", data):
+        if not re.fullmatch(r"18'[01]{18}", data):
             sys.exit(f"unparsed ROM word in {memory}: {data}")
         words.setdefault(memory, {})[address] = int(data.split("'")[1], 2)
 
@@ -105,7 +109,7 @@ def main():
             if table[code] != expected[code]:
                 errors += 1
                 if errors <= 10:
-                    print(f"{memory} code {code:03x}: {table[code]:03x}, expected {expected[code]:03x}")
+                    print(f"{memory} code {code:03x}: {table[code]:05x}, expected {expected[code]:05x}")
     print(f"decode ROMs: {len(words)} of 1024 words, {errors} wrong")
     sys.exit(1 if errors else 0)
 
