@@ -595,6 +595,60 @@ goes out under an inverted CRC. There the bytes sent may differ from those of
 ``55e2abd``, which read a group three link cycles before the append of its
 first byte and its other bytes one cycle before that append.
 
+Checks
+~~~~~~
+
+``make link-test`` passes at ``13237b3``, and the loopback log equals that of
+``aefea8a`` except for the run time (481 frames with their record, 14 flushed
+as expected, 18 in reset windows). The transmitter's own checks now compare
+every seed byte sent with its record with the byte in its RAM, the seed flags
+with the header's count, the count taken at the start of frame with the one
+in the header, and the CRC symbol with a CRC formed from the bytes at their
+appends.
+
+``make link-tx-equiv`` (in ``link-test`` from ``1d44939``) runs the
+transmitter and the one of ``55e2abd`` side by side and compares the pins in
+every link cycle. Three runs gave no difference:
+
+==================================================  ======  =====  ===============  ===========  =======  ================
+Run                                                 Slots   Syncs  Transmit resets  Core resets  Records  Differing cycles
+==================================================  ======  =====  ===============  ===========  =======  ================
+default                                             3000    20     13               155          2856     0
+``+verilator+seed+7 +sync_chance=300 +slots=5000``  5000    377    26               253          4734     0
+``+verilator+seed+11 +slots=10000``                 10000   47     46               499          9589     0
+==================================================  ======  =====  ===============  ===========  =======  ================
+
+In the default run each implementation reports that a frame of tag 2 sends
+seed groups 0 to 3 that were not written for it. The stimulus leaves the
+schedule there, and the pins agree. With the CRC inversion of the new design
+turned round, which was not committed, the bench reports 210,242 differing
+link cycles and fails.
+
+The loopback passes with the record in core cycle 154 and fails at 155 with
+the same 40 failures as ``aefea8a``. The top-level cases ``top_A_nominal``,
+``top_A_reset_tx``, ``top_A_reset_core`` and ``top_A_reset_machine`` (``make
+TB_JOBS=3 tb-case-<case>``) pass at ``417c5c7`` and at ``13237b3``, and at
+both commits each case's ``observed.txt`` (every output frame with its start
+bit and 27 codes) is byte for byte that of ``aefea8a``. The other eleven cases
+of variant A and the nine of variant B (``make TB_JOBS=2 tb-B``) pass at
+``13237b3`` as well, so all 24 cases of ``tb-ci`` pass. They were run case by
+case with these targets, not as ``tb-ci``.
+
+Not run
+~~~~~~~
+
+* ``make link-ooc`` as a whole was not run, because the receive bank did not
+  change. The transmitter of ``aefea8a`` placed again with seed 1 gives the
+  figures of ``55e2abd`` (5,610 TRELLIS_COMB, 2,311 FF, 184.1 and 147.6 MHz).
+  Its seeds 2 and 3 were not placed again, and the twelve-RAM step was placed
+  with seed 1 only.
+* The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
+  was run. Their read reset (a RAM that does not hold the fetched byte clears
+  its output) was checked only in the timing report of the placed netlist,
+  where it drives RSTB and the RAM output goes straight into the fabric
+  register, and by the loopback on the RTL.
+* Whole-design synthesis was not run with the new transmitter.
+
 Receive bank area
 -----------------
 
@@ -707,57 +761,6 @@ single runs of this bank with one seed differ by up to 15 %.
 
 Checks
 ~~~~~~
-
-``make link-test`` passes at ``13237b3``, and the loopback log equals that of
-``aefea8a`` except for the run time (481 frames with their record, 14 flushed
-as expected, 18 in reset windows). The transmitter's own checks now compare
-every seed byte sent with its record with the byte in its RAM, the seed flags
-with the header's count, the count taken at the start of frame with the one
-in the header, and the CRC symbol with a CRC formed from the bytes at their
-appends.
-
-``make link-tx-equiv`` (in ``link-test`` from ``1d44939``) runs the
-transmitter and the one of ``55e2abd`` side by side and compares the pins in
-every link cycle. Three runs gave no difference:
-
-==================================================  ======  =====  ===============  ===========  =======  ================
-Run                                                 Slots   Syncs  Transmit resets  Core resets  Records  Differing cycles
-==================================================  ======  =====  ===============  ===========  =======  ================
-default                                             3000    20     13               155          2856     0
-``+verilator+seed+7 +sync_chance=300 +slots=5000``  5000    377    26               253          4734     0
-``+verilator+seed+11 +slots=10000``                 10000   47     46               499          9589     0
-==================================================  ======  =====  ===============  ===========  =======  ================
-
-In the default run each implementation reports that a frame of tag 2 sends
-seed groups 0 to 3 that were not written for it. The stimulus leaves the
-schedule there, and the pins agree. With the CRC inversion of the new design
-turned round, which was not committed, the bench reports 210,242 differing
-link cycles and fails.
-
-The loopback passes with the record in core cycle 154 and fails at 155 with
-the same 40 failures as ``aefea8a``. The top-level cases ``top_A_nominal``,
-``top_A_reset_tx``, ``top_A_reset_core`` and ``top_A_reset_machine`` (``make
-TB_JOBS=3 tb-case-<case>``) pass at ``417c5c7`` and at ``13237b3``, and at
-both commits each case's ``observed.txt`` (every output frame with its start
-bit and 27 codes) is byte for byte that of ``aefea8a``. The other eleven cases
-of variant A and the nine of variant B (``make TB_JOBS=2 tb-B``) pass at
-``13237b3`` as well, so all 24 cases of ``tb-ci`` pass. They were run case by
-case with these targets, not as ``tb-ci``.
-
-Not run
-~~~~~~~
-
-* ``make link-ooc`` as a whole was not run, because the receive bank did not
-  change. The transmitter of ``aefea8a`` placed again with seed 1 gives the
-  figures of ``55e2abd`` (5,610 TRELLIS_COMB, 2,311 FF, 184.1 and 147.6 MHz).
-  Its seeds 2 and 3 were not placed again, and the twelve-RAM step was placed
-  with seed 1 only.
-* The seed RAMs were not simulated as DP16KD cells, and no netlist simulation
-  was run. Their read reset (a RAM that does not hold the fetched byte clears
-  its output) was checked only in the timing report of the placed netlist,
-  where it drives RSTB and the RAM output goes straight into the fabric
-  register, and by the loopback on the RTL.
-* Whole-design synthesis was not run with the new transmitter.
 
 ``make link-test`` passes at every commit above. The loopback log equals that
 of ``aefea8a`` in everything the scan does not touch, and every lane settles on
