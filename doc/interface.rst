@@ -149,11 +149,10 @@ Address    Dom.  Access   Content
 0x0011     core  RO       router drops
 0x0012     core  RO       bin overflow hits
 0x0013     core  RO       middle list overflow hits
-0x0014     core  RO       pair overflow pairs
+0x0014     core  RO       pair overflow steps
 0x0015     core  RO       candidate queue overflow
 0x0016     core  RO       line work overflow
-0x0017     core  RO       line solution overflow
-0x0018     core  RO       rank overflow
+0x0017     core  RO       seed store overflow
 0x0019     core  RO       seeds left out by the merger
 0x001A     core  RO       truncated events
 0x001B     core  RO       reloaded events

@@ -70,13 +70,9 @@ package seeder_pkg;
   localparam int QUEUE_MAX       = 128;
   localparam int STORE_MAX       = 64;
   localparam int MERGE_MAX       = 48;
-  localparam int RANK_MAX        = 16;
-  localparam int LINE_KEEP       = 4;
 
   // variant parameters, 0 = A (beam-constrained), 1 = B (displaced)
   function automatic int window_cells (int variant); return (variant != 0) ? 8 : 6;     endfunction
-  function automatic int prefilter    (int variant); return (variant != 0) ? 3 : 2;     endfunction
-  function automatic int circle_lanes (int variant); return (variant != 0) ? 8 : 4;     endfunction
   function automatic int step_lanes   (int variant); return (variant != 0) ? 8 : 4;     endfunction
   function automatic int line_units   (int variant); return (variant != 0) ? 4 : 2;     endfunction
   function automatic int tol_r        (int variant); return (variant != 0) ? 96 : 28;   endfunction
