@@ -100,14 +100,11 @@ module hit_router import seeder_pkg::*; (
 
   // slice stage: engine slices, queue pushes, each hit's rank in its queue
   // and the row write
-  logic [4:0] engine_high [ENGINES][3];
+  // upper wire bits of the cells 32 below engine 0 up to 32 above engine 3
+  logic [4:0] slice_high [ENGINES + 2];
 
   always_ff @(posedge clk)
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_high[e][0] <= {board, 2'(e)} - 5'd1;
-      engine_high[e][1] <= {board, 2'(e)};
-      engine_high[e][2] <= {board, 2'(e)} + 5'd1;
-    end
+    for (int k = 0; k < ENGINES + 2; k++) slice_high[k] <= {board, 2'b00} + 5'(k) - 5'd1;
 
   // Rank of each position among the pushes of a cycle, and whether a cycle
   // pushes more than k hits, as tables over the push bits. Written with
@@ -135,10 +132,19 @@ module hit_router import seeder_pkg::*; (
   logic [POSITIONS-1:0] queue_push   [ENGINES][LAYERS];
   logic [2:0]           queue_rank   [ENGINES][LAYERS][POSITIONS];
   logic [POSITIONS-1:0] queue_more   [ENGINES][LAYERS];
-  logic [2:0]           cycle_unused_next;
-  logic [3:0]           cycle_pushes_next;
+  logic [POSITIONS-1:0] hit_unused;
+  logic [1:0]           hit_pushes   [POSITIONS];
 
   // cell base: +8 for layers 0 and 4, +16 for the stereo layers
+  // ranks and push counts straight from the push bits
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
+        for (int p = 0; p < POSITIONS; p++) begin
+          queue_rank[e][queue_layer][p] = RANK[p][queue_push[e][queue_layer]];
+          queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
+        end
+
   always_comb
     for (int p = 0; p < POSITIONS; p++) begin
       logic [9:0] wire_cell;
@@ -159,10 +165,6 @@ module hit_router import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     logic [3:0]  in_slice [POSITIONS];
     logic [2:0]  layer    [POSITIONS];
-    logic [2:0]  unused;
-    logic [3:0]  pushes;
-    unused = '0;
-    pushes = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       logic [9:0] wire_cell;
       logic [4:0] high, low;
@@ -172,9 +174,9 @@ module hit_router import seeder_pkg::*; (
       high = wire_cell[9:5];
       low  = wire_cell[4:0];
       for (int e = 0; e < ENGINES; e++) begin
-        below = high == engine_high[e][0];
-        same  = high == engine_high[e][1];
-        above = high == engine_high[e][2];
+        below = high == slice_high[e];
+        same  = high == slice_high[e + 1];
+        above = high == slice_high[e + 2];
         unique case (layer[p])
           3'd2:             in_slice[p][e] = same;
           3'd0, 3'd4:       in_slice[p][e] = same || (below && low >= 5'd24) || (above && low <= 5'd7);
@@ -183,25 +185,15 @@ module hit_router import seeder_pkg::*; (
         endcase
         in_slice[p][e] = in_slice[p][e] && captured_valid[p];
       end
-      unused = unused + 3'(captured_valid[p] && in_slice[p] == 4'd0);
-      pushes = pushes + 4'($countones(in_slice[p]));
+      hit_unused[p] <= captured_valid[p] && in_slice[p] == 4'd0;
+      hit_pushes[p] <= 2'($countones(in_slice[p]));
     end
 
-    // ranks and push counts straight from the push bits, to keep the stage shallow
     for (int e = 0; e < ENGINES; e++)
-      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++) begin
-        logic [POSITIONS-1:0] push;
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
         for (int p = 0; p < POSITIONS; p++)
-          push[p] = in_slice[p][e] && layer[p] == 3'(queue_layer);
-        for (int p = 0; p < POSITIONS; p++)
-          queue_rank[e][queue_layer][p] <= RANK[p][push];
-        for (int k = 0; k < POSITIONS; k++)
-          queue_more[e][queue_layer][k] <= MORE_THAN[k][push];
-        queue_push[e][queue_layer] <= push;
-      end
+          queue_push[e][queue_layer][p] <= in_slice[p][e] && layer[p] == 3'(queue_layer);
     arrival_row       <= captured_row;
-    cycle_unused_next <= unused;
-    cycle_pushes_next <= pushes;
   end
 
   // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
@@ -393,7 +385,10 @@ module hit_router import seeder_pkg::*; (
   // follows the window's close by four cycles.
   logic [2:0] engine_writes [ENGINES];
   logic [3:0] pushes_late;
+  logic [2:0] cycle_unused;
   logic [9:0] cycle_change;
+
+  assign cycle_unused = 3'($countones(hit_unused));
   logic [2:0] close_delay;
   logic [9:0] drops_total, event_drops;
   logic [7:0] unused_total;
@@ -401,7 +396,8 @@ module hit_router import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++)
       engine_writes[e] <= closing ? 3'd0 : 3'($countones(waiting[e]));
-    pushes_late  <= cycle_pushes_next;
+    pushes_late  <= 4'(hit_pushes[0]) + 4'(hit_pushes[1]) + 4'(hit_pushes[2]) + 4'(hit_pushes[3])
+                    + 4'(hit_pushes[4]);
     cycle_change <= 10'(pushes_late) - 10'(engine_writes[0]) - 10'(engine_writes[1])
                     - 10'(engine_writes[2]) - 10'(engine_writes[3]);
   end
@@ -422,9 +418,9 @@ module hit_router import seeder_pkg::*; (
       // the arrivals of the closing cycle already belong to the next event
       if (closing) begin
         unused_count <= unused_total;
-        unused_total <= 8'(cycle_unused_next);
+        unused_total <= 8'(cycle_unused);
       end else begin
-        unused_total <= unused_total + 8'(cycle_unused_next);
+        unused_total <= unused_total + 8'(cycle_unused);
       end
 
       if (close_delay[1]) begin
