@@ -31,8 +31,7 @@ module hit_router import seeder_pkg::*; (
   localparam int CLOSE_CYCLE = 48;
 
   // A row holds {cell base, drift} of every position. The cell base is the
-  // cell of the engine whose origin has bit 5 clear, and the others flip its
-  // top bit.
+  // cell for an even engine, and an odd engine flips its top bit.
   localparam int HIT_BITS = 17;
 
   typedef logic [5:0] row_t;
@@ -98,34 +97,13 @@ module hit_router import seeder_pkg::*; (
     captured_cycle <= !rst && capture;
   end
 
-  // slice stage: engine slices, queue pushes, each hit's rank in its queue
-  // and the row write
+  // slice stage: engine slices, queue pushes and the row write
+
   // upper wire bits of the cells 32 below engine 0 up to 32 above engine 3
   logic [4:0] slice_high [ENGINES + 2];
 
   always_ff @(posedge clk)
     for (int k = 0; k < ENGINES + 2; k++) slice_high[k] <= {board, 2'b00} + 5'(k) - 5'd1;
-
-  // Rank of each position among the pushes of a cycle, and whether a cycle
-  // pushes more than k hits, as tables over the push bits. Written with
-  // adders, these map to carry chains and a deeper stage.
-  typedef logic [2:0] rank_table_t [32];
-  typedef logic       more_table_t [32];
-
-  function automatic rank_table_t rank_table(int position);
-    for (int pushes = 0; pushes < 32; pushes++)
-      rank_table[pushes] = 3'($countones(pushes & ((1 << position) - 1)));
-  endfunction
-
-  function automatic more_table_t more_table(int count);
-    for (int pushes = 0; pushes < 32; pushes++)
-      more_table[pushes] = $countones(pushes) > count;
-  endfunction
-
-  localparam rank_table_t RANK [POSITIONS] = '{rank_table(0), rank_table(1), rank_table(2),
-                                               rank_table(3), rank_table(4)};
-  localparam more_table_t MORE_THAN [POSITIONS] = '{more_table(0), more_table(1), more_table(2),
-                                                    more_table(3), more_table(4)};
 
   logic [HIT_BITS-1:0]  row_hit      [POSITIONS];
   row_t                 arrival_row;
@@ -136,15 +114,6 @@ module hit_router import seeder_pkg::*; (
   logic [1:0]           hit_pushes   [POSITIONS];
 
   // cell base: +8 for layers 0 and 4, +16 for the stereo layers
-  // ranks and push counts straight from the push bits
-  always_comb
-    for (int e = 0; e < ENGINES; e++)
-      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
-        for (int p = 0; p < POSITIONS; p++) begin
-          queue_rank[e][queue_layer][p] = RANK[p][queue_push[e][queue_layer]];
-          queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
-        end
-
   always_comb
     for (int p = 0; p < POSITIONS; p++) begin
       logic [9:0] wire_cell;
@@ -193,8 +162,38 @@ module hit_router import seeder_pkg::*; (
       for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
         for (int p = 0; p < POSITIONS; p++)
           queue_push[e][queue_layer][p] <= in_slice[p][e] && layer[p] == 3'(queue_layer);
-    arrival_row       <= captured_row;
+    arrival_row <= captured_row;
   end
+
+  // Rank of each position among the pushes of a cycle, and whether a cycle
+  // pushes more than k hits, as tables over the push bits. Written with
+  // adders, these map to carry chains and a deeper stage.
+  typedef logic [2:0] rank_table_t [32];
+  typedef logic       more_table_t [32];
+
+  function automatic rank_table_t rank_table(int position);
+    for (int pushes = 0; pushes < 32; pushes++)
+      rank_table[pushes] = 3'($countones(pushes & ((1 << position) - 1)));
+  endfunction
+
+  function automatic more_table_t more_table(int count);
+    for (int pushes = 0; pushes < 32; pushes++)
+      more_table[pushes] = $countones(pushes) > count;
+  endfunction
+
+  localparam rank_table_t RANK [POSITIONS] = '{rank_table(0), rank_table(1), rank_table(2),
+                                               rank_table(3), rank_table(4)};
+  localparam more_table_t MORE_THAN [POSITIONS] = '{more_table(0), more_table(1), more_table(2),
+                                                    more_table(3), more_table(4)};
+
+  // ranks and push counts of the queue stage
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
+        for (int p = 0; p < POSITIONS; p++) begin
+          queue_rank[e][queue_layer][p] = RANK[p][queue_push[e][queue_layer]];
+          queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
+        end
 
   // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
   // a read port of 9 bits picks the position itself, and position 4 has a RAM
@@ -348,7 +347,10 @@ module hit_router import seeder_pkg::*; (
           $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
 `endif
 
-      // row copies of this queue, read at the next head
+      // Row copies of this queue, read at the next head. A read meets the row
+      // being written only while the queue is empty or closing and its output
+      // unused, so the collision is left undefined, which spares the bypass
+      // logic that yosys would otherwise add.
       (* no_rw_check *) logic [8:0]  low_words  [256];
       (* no_rw_check *) logic [8:0]  high_words [256];
       (* no_rw_check, ram_style = "block" *) logic [16:0] last_words [64];
@@ -381,17 +383,17 @@ module hit_router import seeder_pkg::*; (
 
   // Drop and unused counts per event. Every push is either written or
   // dropped by the queue, full or at the close, so an event's drops are its
-  // pushes less its writes. The writes pass two stages, and the report
+  // pushes less its writes. These counts pass two stages, and the report
   // follows the window's close by four cycles.
   logic [2:0] engine_writes [ENGINES];
   logic [3:0] pushes_late;
   logic [2:0] cycle_unused;
   logic [9:0] cycle_change;
-
-  assign cycle_unused = 3'($countones(hit_unused));
   logic [2:0] close_delay;
   logic [9:0] drops_total, event_drops;
   logic [7:0] unused_total;
+
+  assign cycle_unused = 3'($countones(hit_unused));
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++)
