@@ -267,3 +267,107 @@ merger still misses 107 MHz. The merge testbench drives only a pair limit
 of 16, so the shorter limits of late engines are covered only by the
 top-level cases. Whether the core fits next to four engines has not been
 checked.
+
+Router restructure
+------------------
+
+The router took 13,158 LUT4 sites, of which 5,040 were the 840 DPR16X4 of
+its queues, against a budget of 6,000. Counting the gate cells by source
+line before ABC showed where the rest went: 2,400 in the read multiplexer
+behind the five banks of each queue, 2,040 in the capture multiplexer (each
+of the five capture registers selected from all 24 lanes through a computed
+lane number), and about 4,500 in the queue control, of which the refill of
+the fill level (1,632), the bank addresses (744) and the room checks (624)
+were the largest. The storage cost five banks per queue because a queue can
+take five hits in a cycle, and every bank needs its own read port.
+
+We now write the data of a routing cycle once, as a row of the five
+positions, and let the queues hold only row numbers and position masks:
+
+* Each hit is stored as its drift time and a cell base, the cell for an
+  engine with an even index. An odd engine flips the top bit of the cell,
+  so the same row serves all four engines. The hit ID follows from the row
+  number (slot and group) and the position.
+* Every queue has its own copy of the rows in three DP16KD, written by the
+  slice stage one cycle before the push and read at the address of the next
+  head. Positions 0 to 3 sit in two memories of four 9-bit words per row,
+  where a 9-bit read port picks the position, and position 4 in a third. The
+  read multiplexer shrinks to one 2-to-1 per output bit.
+* A queue keeps its head row with the position written next and the
+  positions after it, and a FIFO of eight later rows in LUT RAM (four
+  DPR16X4). The thermometer fill level stays as it was and decides the room.
+* The capture stage selects position ``p`` from the five lanes ``5*g + p``.
+* The drops of an event are its pushes less its writes, since every accepted
+  hit is either written or flushed at the close. This replaces a drop count
+  per queue and the adder tree over the 24 queues.
+* Ranks and push counts come from constant tables over the registered push
+  bits in the queue stage. Written as sums, they had become carry chains.
+
+The first version passed all tests and fitted the budget but placed at 96.8
+MHz. ABC9 had mapped it to 11 LUT levels, set by the slice stage, where the
+compares, the push bits, the ranks and the per-cycle counts formed one
+chain. Sharing six registered targets between the compares, registering
+only the push bits and counting a stage later brought the mapping to 7
+levels.
+
+=========================================  =====  =====  =======  ======  ==========  =====  ================
+Router                                     LUT4   CCU2C  DPR16X4  DP16KD  LUT4 sites  FF     Fmax (MHz)
+=========================================  =====  =====  =======  ======  ==========  =====  ================
+before, ``aefea8a``                        8050   34     840      0       13158       1756   112.5
+rows in block RAM, ``fcb1d45``             4251   90     96       72      5007        1347   96.8
+shared targets, counts a stage later       4323   93     96       72      5085        1358   113.6
+ranks from tables in the queue stage,      4095   93     96       72      4857        1070   128.9
+``3fd4fd7``
+after, ``d959593``                         4068   93     96       72      4830        1070   111.2, 118.3,
+                                                                                                 131.5
+=========================================  =====  =====  =======  ======  ==========  =====  ================
+
+::
+
+    Info:     Total LUT4s:      4830/83640     5%
+    Info: 	              DP16KD:      72/    208    34%
+    Info: 	          TRELLIS_FF:    1070/  83640     1%
+    Info: Max frequency for clock 'clk': 111.23 MHz (PASS at 107.00 MHz)
+
+LUT4, CCU2C, DPR16X4, DP16KD and FF are yosys counts, and LUT4 sites is
+nextpnr's "Total LUT4s". The rows at ``fcb1d45``, ``3fd4fd7`` and
+``d959593`` are ``make build/core/ooc/hit_router_pnr.log`` at those commits,
+and the lines above are from the last of them. The before row and the third
+row (a version between the two commits) are the same yosys and nextpnr
+commands on the file alone. Every row was placed with the default seed, and
+the last row also with seeds 2 and 3. The last commit only moved comments
+and declarations, yet ABC9 mapped it with 27 fewer LUT4, and the placement
+moved from 128.9 to 111.2 MHz. Its worst path runs from the FIFO pointers
+through the choice of the next row into a row RAM address, 9.0 ns of which
+7.3 ns is routing. The last hop alone takes 3.8 ns, from a queue placed in
+column 46 to its DP16KD in column 116, so the margin over 107 MHz depends on
+where the placer puts each queue against its three block RAMs. The earlier
+table's 13,147 sites for the router come from an older synthesis run with
+11 fewer LUT4. Of the 4,095 LUT4 at ``3fd4fd7``, the 24 queues take 2,641
+(110 each), the outputs 576, the capture multiplexer 385 and the slice
+stage 364.
+
+The router passes ``make core-router`` (with a new check that every report
+comes in router window cycle 52), ``make core-standin`` and ``make
+core-planted`` at all three commits. At ``3fd4fd7`` ``make tb-A`` passed all
+15 cases of variant A, among them ``top_A_nominal``, ``top_A_max_hits`` and
+``top_A_engine_edge``, with every output frame equal to the model's.
+
+Three things got worse. The router now uses 72 of the device's 208 DP16KD,
+where it used none. The whole image of variant A synthesized at ``deab943``
+used 92 (run record "Full-size place and route of variant A"), so the two
+together come to 164. The CCU2C count rose from 34 to 93, mostly the lane
+adders of the hit IDs. The writes
+into the engines now start at a block RAM's clock-to-output time instead of
+a LUT RAM read. Out of context nextpnr does not time that path, so we placed
+the router at ``3fd4fd7`` once inside a wrapper that registers its inputs
+and outputs, with the same yosys and nextpnr commands. The wrapper is not
+kept in the repository. It reached 131.8 MHz, and its worst path was again
+the row-RAM address, so the paths from the block RAM to the output
+registers met 107 MHz in that run. The engines' own logic behind
+``wr_cell`` is not in that wrapper.
+
+Not run: ``make core-ooc`` as a whole (the merger's part was not repeated),
+the variant B top-level cases and ``make core-mutants``. The router
+testbench drives one event per slot, so a window closed early by a start
+inside it is covered only by the top-level reset and sync cases.
