@@ -200,6 +200,11 @@ module hit_router import seeder_pkg::*; (
   // of its own. Only the last of these needs a multiplexer behind the RAMs.
   logic [35:0] row_low, row_high;
   logic [16:0] row_last;
+  logic        row_write;
+  row_t        write_row;
+
+  assign row_write = captured_cycle;
+  assign write_row = captured_row;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -358,16 +363,26 @@ module hit_router import seeder_pkg::*; (
       logic [16:0] last_out;
 
       always_ff @(posedge clk) begin
-        if (captured_cycle)
+        if (row_write)
           for (int k = 0; k < 4; k++) begin
-            low_words[{captured_row, 2'(k)}]  <= row_low[9 * k +: 9];
-            high_words[{captured_row, 2'(k)}] <= row_high[9 * k +: 9];
+            low_words[{write_row, 2'(k)}]  <= row_low[9 * k +: 9];
+            high_words[{write_row, 2'(k)}] <= row_high[9 * k +: 9];
           end
-        if (captured_cycle) last_words[captured_row] <= row_last;
+        if (row_write) last_words[write_row] <= row_last;
         low_out  <= low_words[{next.row, next.position[1:0]}];
         high_out <= high_words[{next.row, next.position[1:0]}];
         last_out <= last_words[next.row];
       end
+
+`ifndef SYNTHESIS
+      // a write that collided with the read must not be used
+      logic collided;
+      always_ff @(posedge clk) begin
+        collided <= row_write && next.row == write_row;
+        if (!rst && collided && pop)
+          $error("hit_router: queue %0d.%0d writes a row read while it was written", e, layer);
+      end
+`endif
 
       logic [16:0] oldest;
       logic [2:0]  head_group;
