@@ -318,56 +318,68 @@ rows in block RAM, ``fcb1d45``             4251   90     96       72      5007  
 shared targets, counts a stage later       4323   93     96       72      5085        1358   113.6
 ranks from tables in the queue stage,      4095   93     96       72      4857        1070   128.9
 ``3fd4fd7``
-after, ``d959593``                         4068   93     96       72      4830        1070   111.2, 118.3,
+comments and order only, ``d959593``       4068   93     96       72      4830        1070   111.2, 118.3,
                                                                                                  131.5
+after, ``41c18db``                         4086   93     96       72      4848        1070   130.7, 126.8,
+                                                                                                 132.6
 =========================================  =====  =====  =======  ======  ==========  =====  ================
 
 ::
 
-    Info:     Total LUT4s:      4830/83640     5%
+    Info:     Total LUT4s:      4848/83640     5%
     Info: 	              DP16KD:      72/    208    34%
     Info: 	          TRELLIS_FF:    1070/  83640     1%
-    Info: Max frequency for clock 'clk': 111.23 MHz (PASS at 107.00 MHz)
+    Info: Max frequency for clock 'clk': 130.67 MHz (PASS at 107.00 MHz)
 
 LUT4, CCU2C, DPR16X4, DP16KD and FF are yosys counts, and LUT4 sites is
-nextpnr's "Total LUT4s". The rows at ``fcb1d45``, ``3fd4fd7`` and
-``d959593`` are ``make build/core/ooc/hit_router_pnr.log`` at those commits,
-and the lines above are from the last of them. The before row and the third
-row (a version between the two commits) are the same yosys and nextpnr
-commands on the file alone. Every row was placed with the default seed, and
-the last row also with seeds 2 and 3. The last commit only moved comments
-and declarations, yet ABC9 mapped it with 27 fewer LUT4, and the placement
-moved from 128.9 to 111.2 MHz. Its worst path runs from the FIFO pointers
-through the choice of the next row into a row RAM address, 9.0 ns of which
-7.3 ns is routing. The last hop alone takes 3.8 ns, from a queue placed in
-column 46 to its DP16KD in column 116, so the margin over 107 MHz depends on
-where the placer puts each queue against its three block RAMs. The earlier
-table's 13,147 sites for the router come from an older synthesis run with
-11 fewer LUT4. Of the 4,095 LUT4 at ``3fd4fd7``, the 24 queues take 2,641
-(110 each), the outputs 576, the capture multiplexer 385 and the slice
-stage 364.
+nextpnr's "Total LUT4s". The rows with a commit are ``make
+build/core/ooc/hit_router_pnr.log`` at that commit, and the lines above are
+from the last of them. The before row and the third row (a version between
+two commits) are the same yosys and nextpnr commands on the file alone.
+Every row was placed with the default seed, and the last two also with seeds
+2 and 3 (the same commands with ``--seed``). The last two commits changed
+only comments, declarations and a simulation check, yet ABC9 mapped them
+with 27 fewer and 18 more LUT4, so about 30 LUT4 is the noise of the
+mapping. At ``d959593`` the default seed gave 111.2 MHz, with the worst path
+from the FIFO pointers through the choice of the next row into a row RAM
+address, 9.0 ns of which 7.3 ns is routing. Its last hop alone takes 3.8 ns,
+from a queue placed in column 46 to its DP16KD in column 116, so the margin
+over 107 MHz depends on where the placer puts each queue against its three
+block RAMs. The earlier table's 13,147 sites for the router come from an
+older synthesis run with 11 fewer LUT4. Of the 4,095 LUT4 at ``3fd4fd7``,
+the 24 queues take 2,641 (110 each), the outputs 576, the capture
+multiplexer 385 and the slice stage 364.
 
 The router passes ``make core-router`` (with a new check that every report
 comes in router window cycle 52), ``make core-standin`` and ``make
-core-planted`` at all three commits. At ``3fd4fd7`` ``make tb-A`` passed all
-15 cases of variant A, among them ``top_A_nominal``, ``top_A_max_hits`` and
-``top_A_engine_edge``, with every output frame equal to the model's.
+core-planted`` at every commit, and ``make core-mutants`` (12 of 12 caught)
+at ``41c18db``. Two simulation checks in the router stop the run when a
+queue holds rows while its level is zero, or when it writes a row that it
+read while the row was being written. The row RAMs leave that collision
+undefined (``no_rw_check``), which spares yosys's bypass logic, and the
+second check shows that such a read is never used. Each check was seen to
+fire on a damaged copy of the router (the head flag forced on while entries
+wait, the rows written a cycle late). ``make tb-A`` passed all 15 cases of
+variant A at ``3fd4fd7`` and again at ``41c18db``, among them
+``top_A_nominal``, ``top_A_max_hits`` and ``top_A_engine_edge``, with every
+output frame equal to the model's. ``make tb-B`` passed all 9 cases of
+variant B at ``d959593`` and again at ``41c18db``.
 
 Three things got worse. The router now uses 72 of the device's 208 DP16KD,
 where it used none. The whole image of variant A synthesized at ``deab943``
 used 92 (run record "Full-size place and route of variant A"), so the two
 together come to 164. The CCU2C count rose from 34 to 93, mostly the lane
-adders of the hit IDs. The writes
-into the engines now start at a block RAM's clock-to-output time instead of
-a LUT RAM read. Out of context nextpnr does not time that path, so we placed
-the router at ``3fd4fd7`` once inside a wrapper that registers its inputs
-and outputs, with the same yosys and nextpnr commands. The wrapper is not
-kept in the repository. It reached 131.8 MHz, and its worst path was again
-the row-RAM address, so the paths from the block RAM to the output
-registers met 107 MHz in that run. The engines' own logic behind
-``wr_cell`` is not in that wrapper.
+adders of the hit IDs. The writes into the engines now start at a block
+RAM's clock-to-output time instead of a LUT RAM read. Out of context nextpnr
+does not time that path, so we placed the router at ``3fd4fd7`` once inside
+a wrapper that registers its inputs and outputs, with the same yosys and
+nextpnr commands. The wrapper is not kept in the repository. It reached
+131.8 MHz, and its worst path was again the row-RAM address, so the paths
+from the block RAM to the output registers met 107 MHz in that run. The
+engines' own logic behind ``wr_cell`` is not in that wrapper.
 
-Not run: ``make core-ooc`` as a whole (the merger's part was not repeated),
-the variant B top-level cases and ``make core-mutants``. The router
-testbench drives one event per slot, so a window closed early by a start
-inside it is covered only by the top-level reset and sync cases.
+Not run: ``make core-ooc`` as a whole (the merger's part was not repeated)
+and the netlist runs. The router testbench drives one event per slot, so a
+window closed early by a start inside it is covered only by the top-level
+reset and sync cases. The results table at the top of this record still
+shows the router before this restructure.
