@@ -31,8 +31,7 @@ module hit_router import seeder_pkg::*; (
   localparam int CLOSE_CYCLE = 48;
 
   // A row holds {cell base, drift} of every position. The cell base is the
-  // cell of the engine whose origin has bit 5 clear, and the others flip its
-  // top bit.
+  // cell for an even engine, and an odd engine flips its top bit.
   localparam int HIT_BITS = 17;
 
   typedef logic [5:0] row_t;
@@ -98,45 +97,21 @@ module hit_router import seeder_pkg::*; (
     captured_cycle <= !rst && capture;
   end
 
-  // slice stage: engine slices, queue pushes, each hit's rank in its queue
-  // and the row write
-  logic [4:0] engine_high [ENGINES][3];
+  // slice stage: engine slices, queue pushes and the row write
+
+  // upper wire bits of the cells 32 below engine 0 up to 32 above engine 3
+  logic [4:0] slice_high [ENGINES + 2];
 
   always_ff @(posedge clk)
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_high[e][0] <= {board, 2'(e)} - 5'd1;
-      engine_high[e][1] <= {board, 2'(e)};
-      engine_high[e][2] <= {board, 2'(e)} + 5'd1;
-    end
-
-  // Rank of each position among the pushes of a cycle, and whether a cycle
-  // pushes more than k hits, as tables over the push bits. Written with
-  // adders, these map to carry chains and a deeper stage.
-  typedef logic [2:0] rank_table_t [32];
-  typedef logic       more_table_t [32];
-
-  function automatic rank_table_t rank_table(int position);
-    for (int pushes = 0; pushes < 32; pushes++)
-      rank_table[pushes] = 3'($countones(pushes & ((1 << position) - 1)));
-  endfunction
-
-  function automatic more_table_t more_table(int count);
-    for (int pushes = 0; pushes < 32; pushes++)
-      more_table[pushes] = $countones(pushes) > count;
-  endfunction
-
-  localparam rank_table_t RANK [POSITIONS] = '{rank_table(0), rank_table(1), rank_table(2),
-                                               rank_table(3), rank_table(4)};
-  localparam more_table_t MORE_THAN [POSITIONS] = '{more_table(0), more_table(1), more_table(2),
-                                                    more_table(3), more_table(4)};
+    for (int k = 0; k < ENGINES + 2; k++) slice_high[k] <= {board, 2'b00} + 5'(k) - 5'd1;
 
   logic [HIT_BITS-1:0]  row_hit      [POSITIONS];
   row_t                 arrival_row;
   logic [POSITIONS-1:0] queue_push   [ENGINES][LAYERS];
   logic [2:0]           queue_rank   [ENGINES][LAYERS][POSITIONS];
   logic [POSITIONS-1:0] queue_more   [ENGINES][LAYERS];
-  logic [2:0]           cycle_unused_next;
-  logic [3:0]           cycle_pushes_next;
+  logic [POSITIONS-1:0] hit_unused;
+  logic [1:0]           hit_pushes   [POSITIONS];
 
   // cell base: +8 for layers 0 and 4, +16 for the stereo layers
   always_comb
@@ -159,10 +134,6 @@ module hit_router import seeder_pkg::*; (
   always_ff @(posedge clk) begin
     logic [3:0]  in_slice [POSITIONS];
     logic [2:0]  layer    [POSITIONS];
-    logic [2:0]  unused;
-    logic [3:0]  pushes;
-    unused = '0;
-    pushes = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       logic [9:0] wire_cell;
       logic [4:0] high, low;
@@ -172,9 +143,9 @@ module hit_router import seeder_pkg::*; (
       high = wire_cell[9:5];
       low  = wire_cell[4:0];
       for (int e = 0; e < ENGINES; e++) begin
-        below = high == engine_high[e][0];
-        same  = high == engine_high[e][1];
-        above = high == engine_high[e][2];
+        below = high == slice_high[e];
+        same  = high == slice_high[e + 1];
+        above = high == slice_high[e + 2];
         unique case (layer[p])
           3'd2:             in_slice[p][e] = same;
           3'd0, 3'd4:       in_slice[p][e] = same || (below && low >= 5'd24) || (above && low <= 5'd7);
@@ -183,32 +154,57 @@ module hit_router import seeder_pkg::*; (
         endcase
         in_slice[p][e] = in_slice[p][e] && captured_valid[p];
       end
-      unused = unused + 3'(captured_valid[p] && in_slice[p] == 4'd0);
-      pushes = pushes + 4'($countones(in_slice[p]));
+      hit_unused[p] <= captured_valid[p] && in_slice[p] == 4'd0;
+      hit_pushes[p] <= 2'($countones(in_slice[p]));
     end
 
-    // ranks and push counts straight from the push bits, to keep the stage shallow
     for (int e = 0; e < ENGINES; e++)
-      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++) begin
-        logic [POSITIONS-1:0] push;
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
         for (int p = 0; p < POSITIONS; p++)
-          push[p] = in_slice[p][e] && layer[p] == 3'(queue_layer);
-        for (int p = 0; p < POSITIONS; p++)
-          queue_rank[e][queue_layer][p] <= RANK[p][push];
-        for (int k = 0; k < POSITIONS; k++)
-          queue_more[e][queue_layer][k] <= MORE_THAN[k][push];
-        queue_push[e][queue_layer] <= push;
-      end
-    arrival_row       <= captured_row;
-    cycle_unused_next <= unused;
-    cycle_pushes_next <= pushes;
+          queue_push[e][queue_layer][p] <= in_slice[p][e] && layer[p] == 3'(queue_layer);
+    arrival_row <= captured_row;
   end
+
+  // Rank of each position among the pushes of a cycle, and whether a cycle
+  // pushes more than k hits, as tables over the push bits. Written with
+  // adders, these map to carry chains and a deeper stage.
+  typedef logic [2:0] rank_table_t [32];
+  typedef logic       more_table_t [32];
+
+  function automatic rank_table_t rank_table(int position);
+    for (int pushes = 0; pushes < 32; pushes++)
+      rank_table[pushes] = 3'($countones(pushes & ((1 << position) - 1)));
+  endfunction
+
+  function automatic more_table_t more_table(int count);
+    for (int pushes = 0; pushes < 32; pushes++)
+      more_table[pushes] = $countones(pushes) > count;
+  endfunction
+
+  localparam rank_table_t RANK [POSITIONS] = '{rank_table(0), rank_table(1), rank_table(2),
+                                               rank_table(3), rank_table(4)};
+  localparam more_table_t MORE_THAN [POSITIONS] = '{more_table(0), more_table(1), more_table(2),
+                                                    more_table(3), more_table(4)};
+
+  // ranks and push counts of the queue stage
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int queue_layer = 0; queue_layer < LAYERS; queue_layer++)
+        for (int p = 0; p < POSITIONS; p++) begin
+          queue_rank[e][queue_layer][p] = RANK[p][queue_push[e][queue_layer]];
+          queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
+        end
 
   // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
   // a read port of 9 bits picks the position itself, and position 4 has a RAM
   // of its own. Only the last of these needs a multiplexer behind the RAMs.
   logic [35:0] row_low, row_high;
   logic [16:0] row_last;
+  logic        row_write;
+  row_t        write_row;
+
+  assign row_write = captured_cycle;
+  assign write_row = captured_row;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -356,7 +352,10 @@ module hit_router import seeder_pkg::*; (
           $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
 `endif
 
-      // row copies of this queue, read at the next head
+      // Row copies of this queue, read at the next head. A read meets the row
+      // being written only while the queue is empty or closing and its output
+      // unused, so the collision is left undefined, which spares the bypass
+      // logic that yosys would otherwise add.
       (* no_rw_check *) logic [8:0]  low_words  [256];
       (* no_rw_check *) logic [8:0]  high_words [256];
       (* no_rw_check, ram_style = "block" *) logic [16:0] last_words [64];
@@ -364,16 +363,26 @@ module hit_router import seeder_pkg::*; (
       logic [16:0] last_out;
 
       always_ff @(posedge clk) begin
-        if (captured_cycle)
+        if (row_write)
           for (int k = 0; k < 4; k++) begin
-            low_words[{captured_row, 2'(k)}]  <= row_low[9 * k +: 9];
-            high_words[{captured_row, 2'(k)}] <= row_high[9 * k +: 9];
+            low_words[{write_row, 2'(k)}]  <= row_low[9 * k +: 9];
+            high_words[{write_row, 2'(k)}] <= row_high[9 * k +: 9];
           end
-        if (captured_cycle) last_words[captured_row] <= row_last;
+        if (row_write) last_words[write_row] <= row_last;
         low_out  <= low_words[{next.row, next.position[1:0]}];
         high_out <= high_words[{next.row, next.position[1:0]}];
         last_out <= last_words[next.row];
       end
+
+`ifndef SYNTHESIS
+      // a write that collided with the read must not be used
+      logic collided;
+      always_ff @(posedge clk) begin
+        collided <= row_write && next.row == write_row;
+        if (!rst && collided && pop)
+          $error("hit_router: queue %0d.%0d writes a row read while it was written", e, layer);
+      end
+`endif
 
       logic [16:0] oldest;
       logic [2:0]  head_group;
@@ -389,19 +398,23 @@ module hit_router import seeder_pkg::*; (
 
   // Drop and unused counts per event. Every push is either written or
   // dropped by the queue, full or at the close, so an event's drops are its
-  // pushes less its writes. The writes pass two stages, and the report
+  // pushes less its writes. These counts pass two stages, and the report
   // follows the window's close by four cycles.
   logic [2:0] engine_writes [ENGINES];
   logic [3:0] pushes_late;
+  logic [2:0] cycle_unused;
   logic [9:0] cycle_change;
   logic [2:0] close_delay;
   logic [9:0] drops_total, event_drops;
   logic [7:0] unused_total;
 
+  assign cycle_unused = 3'($countones(hit_unused));
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++)
       engine_writes[e] <= closing ? 3'd0 : 3'($countones(waiting[e]));
-    pushes_late  <= cycle_pushes_next;
+    pushes_late  <= 4'(hit_pushes[0]) + 4'(hit_pushes[1]) + 4'(hit_pushes[2]) + 4'(hit_pushes[3])
+                    + 4'(hit_pushes[4]);
     cycle_change <= 10'(pushes_late) - 10'(engine_writes[0]) - 10'(engine_writes[1])
                     - 10'(engine_writes[2]) - 10'(engine_writes[3]);
   end
@@ -422,9 +435,9 @@ module hit_router import seeder_pkg::*; (
       // the arrivals of the closing cycle already belong to the next event
       if (closing) begin
         unused_count <= unused_total;
-        unused_total <= 8'(cycle_unused_next);
+        unused_total <= 8'(cycle_unused);
       end else begin
-        unused_total <= unused_total + 8'(cycle_unused_next);
+        unused_total <= unused_total + 8'(cycle_unused);
       end
 
       if (close_delay[1]) begin
