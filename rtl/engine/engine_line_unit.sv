@@ -81,6 +81,14 @@ module engine_line_unit import seeder_pkg::*; #(
   // so that Q_s + 1024 lies in 414 to 3682 and its bits 11:4 are the bin plus 64. G_s is
   // 13 + {-128, 0, 128}, which lets the layers share the 13 K terms.
 
+  // 32 +- d as a table, so that it takes no carry chain in front of the first sums
+  function automatic logic [5:0] low_bits(logic minus, logic [4:0] d);
+    logic [5:0] value [64];
+    for (int entry = 0; entry < 64; entry++)
+      value[entry] = (entry >= 32) ? 6'(32 - entry % 32) : 6'(32 + entry);
+    return value[{minus, d}];
+  endfunction
+
   logic        e_valid;
   tag_t        e_tag;
   wide_t       e_base, e_k5, e_k128, e_minus_k128, e_r1, e_r [4];
@@ -92,13 +100,14 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [9:0]         magnitude;
     k = cand.k;
     r = cand.r;
-    low = cand.signs[1] ? 6'd32 - 6'(cand.middle_d) : 6'd32 + 6'(cand.middle_d);
+    low = low_bits(cand.signs[1], cand.middle_d);
     magnitude = r[9] ? 10'(-r) : 10'(r);
 
     e_valid      <= !rst && take;
     e_tag        <= '{inner: cand.inner_id, middle: cand.middle_id, outer: cand.outer_id,
                       signs: cand.signs, r_cost: 6'((magnitude << $clog2(CR)) >> 2)};
-    e_base       <= wide_t'({6'(cand.middle_rho) + 6'd16, low, 8'b0}) + (wide_t'(k) <<< 3);
+    e_base       <= wide_t'({cand.middle_rho[4], !cand.middle_rho[4], cand.middle_rho[3:0], low, 8'b0})
+                  + (wide_t'(k) <<< 3);
     e_k5         <= (wide_t'(k) <<< 2) + wide_t'(k);
     e_k128       <= wide_t'(k) <<< 7;
     e_minus_k128 <= -(wide_t'(k) <<< 7);
@@ -244,27 +253,26 @@ module engine_line_unit import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // lowest t of the best class and the slot reads of its three bins
   //
-  // The lowest hit is isolated by a carry chain (hits & -hits), which is faster here than a
-  // priority tree. The near side of layers 5 and 1 at that hit is the carry out of a chain run
-  // from t = 60 down to 0 that each hit reloads with its own near bit, so that the base of
-  // each layer is known before the index.
+  // Every bit of the index of the lowest hit, and the near side of layers 5 and 1 there, is
+  // the carry out of a chain run from t = 63 down to 0 in which a hit reloads the carry with
+  // its own bit; this is faster here than a priority tree.
 
-  function automatic logic [63:0] index_mask(int bit_number);
-    logic [63:0] mask;
-    for (int t = 0; t < 64; t++)
-      mask[t] = t[bit_number];
-    return mask;
-  endfunction
-
-  function automatic logic near_at_lowest(logic [63:0] hits, logic [63:0] near);
-    logic [64:0] generate_bits, pass_bits;
+  function automatic logic at_lowest(logic [63:0] hits, logic [63:0] bits);
+    logic [64:0] pass_bits, generate_bits;
     for (int t = 0; t < 64; t++) begin
-      pass_bits[63 - t]     = !hits[t] || near[t];
-      generate_bits[63 - t] = hits[t] && near[t];
+      pass_bits[63 - t]     = !hits[t] || bits[t];
+      generate_bits[63 - t] = hits[t] && bits[t];
     end
     pass_bits[64]     = 1'b0;
     generate_bits[64] = 1'b0;
     return 1'((pass_bits + generate_bits) >> 64);
+  endfunction
+
+  function automatic logic [63:0] index_bits(int bit_number);
+    logic [63:0] mask;
+    for (int t = 0; t < 64; t++)
+      mask[t] = t[bit_number];
+    return mask;
   endfunction
 
   logic              s4_valid, s4_found;
@@ -275,7 +283,6 @@ module engine_line_unit import seeder_pkg::*; #(
   logic signed [1:0] s4_dj3;
   place_t            s4_place;
   logic [7:0]        bin [3];
-  logic [63:0]       lowest;
   logic [5:0]        index;
   logic              near5, near1;
   logic signed [2:0] dj1;
@@ -283,11 +290,10 @@ module engine_line_unit import seeder_pkg::*; #(
 
   always_comb begin
     logic [7:0] base5, base1;
-    lowest = s3_hits & (~s3_hits + 64'd1);
     for (int bit_number = 0; bit_number < 6; bit_number++)
-      index[bit_number] = |(lowest & index_mask(bit_number));
-    near5 = near_at_lowest(s3_hits, s3_low5);
-    near1 = near_at_lowest(s3_hits, s3_low1);
+      index[bit_number] = at_lowest(s3_hits, index_bits(bit_number));
+    near5 = at_lowest(s3_hits, s3_low5);
+    near1 = at_lowest(s3_hits, s3_low1);
     dj3 = !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
     dj1 = (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
     base5 = s3_place.base5[2'(int'(dj3) + 1)];

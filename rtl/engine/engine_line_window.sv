@@ -1,4 +1,4 @@
-// Window of a stereo bit array for a line unit: the steps of 32 bins and more are registered,
+// Window of a stereo bit array for a line unit: the steps of 64 bins and more are registered,
 // the finer steps follow a cycle later without a register
 module engine_line_window #(
   parameter int WIDTH = 61,
@@ -12,25 +12,25 @@ module engine_line_window #(
 
   // largest step first, so that synthesis keeps every level only as wide as the rest needs
   localparam int PADDED = LOW + 256 + WIDTH;
-  localparam int COARSE = WIDTH + 31;
+  localparam int COARSE = WIDTH + 63;
 
   logic [COARSE-1:0] coarse;
-  logic [4:0]        fine;
+  logic [5:0]        fine;
 
   always_ff @(posedge clk) begin
     logic [PADDED-1:0] level;
     level = PADDED'({array, LOW'(0)});
-    for (int k = 7; k >= 5; k--)
+    for (int k = 7; k >= 6; k--)
       if (start[k])
         level = level >> (1 << k);
     coarse <= level[COARSE-1:0];
-    fine   <= start[4:0];
+    fine   <= start[5:0];
   end
 
   always_comb begin
     logic [COARSE-1:0] level;
     level = coarse;
-    for (int k = 4; k >= 0; k--)
+    for (int k = 5; k >= 0; k--)
       if (fine[k])
         level = level >> (1 << k);
     window = level[WIDTH-1:0];

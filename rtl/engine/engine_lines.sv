@@ -126,18 +126,17 @@ module engine_lines import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // banks, read at the P queue entries from head on
 
-  entry_t queued [P];
+  entry_t              queued [P];
+  logic [ROW_BITS-1:0] read_row [P];
 
   for (genvar bank = 0; bank < P; bank++) begin : banks
     (* ram_style = "distributed" *) entry_t entries [DEPTH];
-    logic [7:0] place;
 
     always_ff @(posedge clk)
       if (write[bank])
         entries[write_row[bank]] <= write_data[bank];
 
-    assign place = head + 8'((bank - int'(head[BANK_BITS-1:0]) + P) % P);
-    assign queued[bank] = entries[ROW_BITS'(place >> BANK_BITS)];
+    assign queued[bank] = entries[read_row[bank]];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -173,6 +172,14 @@ module engine_lines import seeder_pkg::*; #(
   // counts: queue overflow as candidates arrive, line overflow once cycle 39 is over
 
   logic [7:0] dropped;
+
+  // the rows of the next P entries from head on, for the next cycle
+  always_ff @(posedge clk) begin
+    logic [7:0] following;
+    following = start ? 8'd0 : head + 8'(taken);
+    for (int bank = 0; bank < P; bank++)
+      read_row[bank] <= ROW_BITS'(following >> BANK_BITS) + ROW_BITS'(bank < int'(following[BANK_BITS-1:0]));
+  end
 
   always_ff @(posedge clk) begin
     logic [8:0] more;
