@@ -378,10 +378,6 @@ module engine_line_unit import seeder_pkg::*; #(
     return product[entry];
   endfunction
 
-  function automatic long_t pick(logic own, logic [4:0] entry [2], int factor);
-    return own ? times(entry[0], factor) : times(entry[1], factor);
-  endfunction
-
   // The cost is formed four times, once for each pair of signs of E23 and M, as
   // 16 * cost = 16 * r_cost + 32 * |E23| + |M|, a sum of four terms, and the signs pick one at
   // the end. off3 and off5 enter E23 and M together, so each sign pair has one table of each.
@@ -390,10 +386,11 @@ module engine_line_unit import seeder_pkg::*; #(
 
   logic       s5_valid, s5_found;
   tag_t       s5_tag;
-  hit_id_t    s5_ids [3];
-  short_t     s5_offset [3];
-  long_t      s5_m_part [3];                          // 21 off1, 62 off3, 41 off5
-  long_t      s5_u1 [2], s5_u3 [2][2], s5_u5 [2][2];  // index 1 for a negative E23 or M
+  logic       s5_own [3];                             // the bin's solution is slot 0's
+  hit_id_t    s5_ids [3][2];
+  short_t     s5_offset [3][2];
+  long_t      s5_m_part [3][2];                       // 21 off1, 62 off3, 41 off5
+  long_t      s5_u1 [2][2], s5_u3 [2][2][2], s5_u5 [2][2][2];  // sign of E23, of M, slot
   long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
   long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
   short_t     s5_c23;
@@ -401,28 +398,32 @@ module engine_line_unit import seeder_pkg::*; #(
   short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
   short_t     s5_w2_base;
 
-  // Both slots are decoded side by side and the bin's own slot picked last, because the
-  // slot data arrive late in the cycle.
+  // The slot data arrive late in the cycle, so both slots are decoded side by side and the
+  // bin's own slot is picked in the next stage.
   always_ff @(posedge clk) begin
-    logic [4:0]        entry [3][2];
-    logic              own [3];
+    logic [4:0]        entry;
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      own[layer] = has_solution(slot_d[layer][0], s4_quarter[layer]);
-      for (int slot = 0; slot < 2; slot++)
-        entry[layer][slot] = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
-      s5_offset[layer] <= short_t'(pick(own[layer], entry[layer], 1));
-      s5_m_part[layer] <= pick(own[layer], entry[layer], M_FACTOR[layer]);
-      s5_ids[layer]    <= own[layer] ? slot_id[layer][0] : slot_id[layer][1];
-    end
-    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
-      for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        s5_u3[minus_e23][minus_m] <= pick(own[1], entry[1], U3[minus_e23][minus_m]);
-        s5_u5[minus_e23][minus_m] <= pick(own[2], entry[2], U5[minus_e23][minus_m]);
+      s5_own[layer] <= has_solution(slot_d[layer][0], s4_quarter[layer]);
+      s5_ids[layer] <= slot_id[layer];
+      for (int slot = 0; slot < 2; slot++) begin
+        entry = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
+        s5_offset[layer][slot] <= short_t'(times(entry, 1));
+        s5_m_part[layer][slot] <= times(entry, M_FACTOR[layer]);
+        if (layer == 0) begin
+          s5_u1[0][slot] <= times(entry, M_FACTOR[0]);
+          s5_u1[1][slot] <= times(entry, -M_FACTOR[0]);
+        end
+        for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+          for (int minus_m = 0; minus_m < 2; minus_m++) begin
+            if (layer == 1)
+              s5_u3[minus_e23][minus_m][slot] <= times(entry, U3[minus_e23][minus_m]);
+            if (layer == 2)
+              s5_u5[minus_e23][minus_m][slot] <= times(entry, U5[minus_e23][minus_m]);
+          end
       end
-    s5_u1[0] <= pick(own[0], entry[0], M_FACTOR[0]);
-    s5_u1[1] <= pick(own[0], entry[0], -M_FACTOR[0]);
+    end
 
     c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
     c23 = 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
@@ -453,35 +454,50 @@ module engine_line_unit import seeder_pkg::*; #(
   // value v lies within +-T when v + T >= 0 and v - T - 1 < 0.
 
   always_ff @(posedge clk) begin
-    long_t      m;
+    long_t       m;
     logic [11:0] cost16;
-    short_t     e23, w2;
-    logic [3:0] bucket [2][2];
-    logic [4:0] quality [2][2];
-    logic       pass;
-    m   = add4(s5_mc, s5_m_part[0], s5_m_part[1], s5_m_part[2]);
-    e23 = add3(s5_c23, s5_offset[1], s5_offset[2]);
+    short_t      e23, w2;
+    logic [3:0]  bucket [2][2];
+    logic [4:0]  quality [2][2];
+    logic        pass;
+    short_t      offset [3];
+    long_t       m_part [3], u1 [2], u3 [2][2], u5 [2][2];
+    for (int layer = 0; layer < 3; layer++) begin
+      offset[layer] = s5_offset[layer][!s5_own[layer]];
+      m_part[layer] = s5_m_part[layer][!s5_own[layer]];
+    end
+    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+      for (int minus_m = 0; minus_m < 2; minus_m++) begin
+        u3[minus_e23][minus_m] = s5_u3[minus_e23][minus_m][!s5_own[1]];
+        u5[minus_e23][minus_m] = s5_u5[minus_e23][minus_m][!s5_own[2]];
+      end
+    u1[0] = s5_u1[0][!s5_own[0]];
+    u1[1] = s5_u1[1][!s5_own[0]];
+
+    m   = add4(s5_mc, m_part[0], m_part[1], m_part[2]);
+    e23 = add3(s5_c23, offset[1], offset[2]);
     pass = s5_found
-        && !add4(s5_m_low, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
-        && add4(s5_m_high, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
-        && !add3(s5_e12_low, s5_offset[0], s5_offset[1])[9]
-        && add3(s5_e12_high, s5_offset[0], s5_offset[1])[9]
-        && !add3(s5_e23_low, s5_offset[1], s5_offset[2])[9]
-        && add3(s5_e23_high, s5_offset[1], s5_offset[2])[9];
+        && !add4(s5_m_low, m_part[0], m_part[1], m_part[2])[13]
+        && add4(s5_m_high, m_part[0], m_part[1], m_part[2])[13]
+        && !add3(s5_e12_low, offset[0], offset[1])[9]
+        && add3(s5_e12_high, offset[0], offset[1])[9]
+        && !add3(s5_e23_low, offset[1], offset[2])[9]
+        && add3(s5_e23_high, offset[1], offset[2])[9];
 
     // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], s5_u1[minus_m], s5_u3[minus_e23][minus_m],
-                      s5_u5[minus_e23][minus_m]));
+        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], u1[minus_m], u3[minus_e23][minus_m],
+                      u5[minus_e23][minus_m]));
         bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
         quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
       end
-    w2 = s5_w2_base + s5_offset[1];
+    w2 = s5_w2_base + offset[1];
 
     seed_valid  <= !rst && s5_valid && pass;
     seed.bucket <= bucket[e23[9]][m[13]];
-    seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
+    seed.ids    <= {s5_ids[2][!s5_own[2]], s5_ids[1][!s5_own[1]], s5_ids[0][!s5_own[0]],
+                    s5_tag.outer, s5_tag.middle, s5_tag.inner};
     seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
                     6'(e23 >>> 1), 2'(ENGINE), quality[e23[9]][m[13]]};
   end

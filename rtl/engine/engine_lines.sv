@@ -85,7 +85,9 @@ module engine_lines import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // arrivals: lane i goes to queue index count + (valid lanes below i), bank index mod P
 
-  logic [7:0]          count, head, waiting, room;   // waiting = count - head, room = 128 - count
+  // head is the queue index of the oldest waiting candidate
+  logic [7:0]          count, waiting, room;         // waiting = count - head, room = 128 - count
+  logic                waiting_wide, room_wide;      // waiting >= L, room >= P
   logic [P-1:0]        arriving, kept;
   logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
@@ -101,7 +103,7 @@ module engine_lines import seeder_pkg::*; #(
     accepted = '0;
     for (int lane = 0; lane < P; lane++) begin
       offset[lane] = below;
-      kept[lane]   = arriving[lane] && (room >= 8'(P) || 8'(below) < room);
+      kept[lane]   = arriving[lane] && (room_wide || below < room[3:0]);
       below        = below + 4'(arriving[lane]);
       accepted     = accepted + 4'(kept[lane]);
       lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
@@ -128,6 +130,8 @@ module engine_lines import seeder_pkg::*; #(
 
   entry_t              queued [P];
   logic [ROW_BITS-1:0] read_row [P];
+  logic [7:0]          head_row [3];   // head / P + 0, 1, 2
+  logic [BANK_BITS-1:0] head_bank;     // head mod P
 
   for (genvar bank = 0; bank < P; bank++) begin : banks
     (* ram_style = "distributed" *) entry_t entries [DEPTH];
@@ -149,18 +153,18 @@ module engine_lines import seeder_pkg::*; #(
   step_candidate_t unit_cand [L];
 
   always_comb begin
-    logic [8:0] ready;
-    ready = 9'(waiting) + 9'(accepted);
-    taken = !choosing ? 3'd0 : (ready > 9'(L)) ? 3'(L) : 3'(ready);
+    logic [4:0] ready;
+    ready = 5'(waiting[2:0]) + 5'(accepted);
+    taken = !choosing ? 3'd0 : (waiting_wide || ready > 5'(L)) ? 3'(L) : 3'(ready);
     for (int unit = 0; unit < L; unit++) begin
       entry_t     entry, arrival;
       logic [3:0] rank;
-      rank = 4'(unit) - 4'(waiting);
+      rank = 4'(unit) - 4'(waiting[2:0]);
       arrival = '0;
       for (int lane = 0; lane < P; lane++)
         if (arriving[lane] && offset[lane] == rank)
           arrival |= lane_entry[lane];
-      entry = (waiting > 8'(unit)) ? queued[(int'(head[BANK_BITS-1:0]) + unit) % P] : arrival;
+      entry = (waiting_wide || waiting[2:0] > 3'(unit)) ? queued[(int'(head_bank) + unit) % P] : arrival;
       take[unit] = unit < int'(taken);
       unit_cand[unit] = '{middle_id: entry.middle_id, middle_rho: entry.middle_rho, middle_d: entry.middle_d,
                           inner_id: entry.inner_id, outer_id: entry.outer_id, signs: entry.signs,
@@ -173,27 +177,46 @@ module engine_lines import seeder_pkg::*; #(
 
   logic [7:0] dropped;
 
-  // the rows of the next P entries from head on, for the next cycle
+  // The rows of the next P entries from head on, for the next cycle. taken is at most P, so
+  // the row of head moves by at most one and is picked from rows kept one and two ahead.
   always_ff @(posedge clk) begin
-    logic [7:0] following;
-    following = start ? 8'd0 : head + 8'(taken);
+    logic [BANK_BITS:0] bank_sum;
+    logic               carry;
+    logic [7:0]         next_row [4];
+    bank_sum = (BANK_BITS + 1)'(head_bank) + (BANK_BITS + 1)'(taken);
+    carry    = bank_sum[BANK_BITS];
+    next_row = '{head_row[0], head_row[1], head_row[2], head_row[2] + 8'd1};
     for (int bank = 0; bank < P; bank++)
-      read_row[bank] <= ROW_BITS'(following >> BANK_BITS) + ROW_BITS'(bank < int'(following[BANK_BITS-1:0]));
+      read_row[bank] <= ROW_BITS'(next_row[int'(carry) + int'(bank < int'(bank_sum[BANK_BITS-1:0]))]);
+    for (int ahead = 0; ahead < 3; ahead++)
+      head_row[ahead] <= next_row[int'(carry) + ahead];
+    head_bank <= bank_sum[BANK_BITS-1:0];
+    if (start || rst) begin
+      for (int bank = 0; bank < P; bank++)
+        read_row[bank] <= '0;
+      head_row  <= '{8'd0, 8'd1, 8'd2};
+      head_bank <= '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     logic [8:0] more;
+    logic [7:0] following_waiting, following_room;
+    following_waiting = waiting + 8'(4'(accepted) - 4'(taken));
+    following_room    = room - 8'(accepted);
     if (start) begin
       count   <= '0;
-      head    <= '0;
       waiting <= '0;
       room    <= 8'(QUEUE_MAX);
+      waiting_wide <= 1'b0;
+      room_wide    <= 1'b1;
       dropped <= '0;
     end else begin
       count   <= count + 8'(accepted);
-      head    <= head + 8'(taken);
-      waiting <= waiting + 8'(accepted) - 8'(taken);
-      room    <= room - 8'(accepted);
+      waiting <= following_waiting;
+      room    <= following_room;
+      waiting_wide <= following_waiting >= 8'(L);
+      room_wide    <= following_room >= 8'(P);
       more     = 9'(dropped) + 9'(arrived - accepted);
       dropped <= more[8] ? 8'hFF : more[7:0];
     end
@@ -203,9 +226,10 @@ module engine_lines import seeder_pkg::*; #(
     end
     if (rst) begin
       count   <= '0;
-      head    <= '0;
       waiting <= '0;
       room    <= 8'(QUEUE_MAX);
+      waiting_wide <= 1'b0;
+      room_wide    <= 1'b1;
     end
   end
 
