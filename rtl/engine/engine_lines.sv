@@ -88,6 +88,7 @@ module engine_lines import seeder_pkg::*; #(
   // head is the queue index of the oldest waiting candidate
   logic [7:0]          count, waiting, room;         // waiting = count - head, room = 128 - count
   logic                waiting_wide, room_wide;      // waiting >= L, room >= P
+  logic [8:0]          waiting_less, room_less;      // waiting - L, room - P
   logic [P-1:0]        arriving, kept;
   logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
@@ -150,12 +151,18 @@ module engine_lines import seeder_pkg::*; #(
 
   logic [2:0]      taken;
   logic [L-1:0]    take;
+
+  // min(L, waiting + accepted) for waiting below L, as a table
+  function automatic logic [2:0] taken_table(logic [1:0] waiting_low, logic [3:0] arrivals);
+    logic [2:0] value [64];
+    for (int entry = 0; entry < 64; entry++)
+      value[entry] = 3'((entry / 16 + entry % 16 > L) ? L : entry / 16 + entry % 16);
+    return value[{waiting_low, arrivals}];
+  endfunction
   step_candidate_t unit_cand [L];
 
   always_comb begin
-    logic [4:0] ready;
-    ready = 5'(waiting[2:0]) + 5'(accepted);
-    taken = !choosing ? 3'd0 : (waiting_wide || ready > 5'(L)) ? 3'(L) : 3'(ready);
+    taken = !choosing ? 3'd0 : waiting_wide ? 3'(L) : taken_table(waiting[1:0], accepted);
     for (int unit = 0; unit < L; unit++) begin
       entry_t     entry, arrival;
       logic [3:0] rank;
@@ -202,7 +209,11 @@ module engine_lines import seeder_pkg::*; #(
   always_ff @(posedge clk) begin
     logic [8:0] more;
     logic [7:0] following_waiting, following_room;
-    following_waiting = waiting + 8'(4'(accepted) - 4'(taken));
+    logic [8:0] change, following_waiting_less, following_room_less;
+    change = 9'(signed'(5'(accepted) - 5'(taken)));
+    following_waiting_less = waiting_less + change;
+    following_room_less    = room_less - 9'(accepted);
+    following_waiting = waiting + 8'(change);
     following_room    = room - 8'(accepted);
     if (start) begin
       count   <= '0;
@@ -210,13 +221,17 @@ module engine_lines import seeder_pkg::*; #(
       room    <= 8'(QUEUE_MAX);
       waiting_wide <= 1'b0;
       room_wide    <= 1'b1;
+      waiting_less <= -9'(L);
+      room_less    <= 9'(QUEUE_MAX - P);
       dropped <= '0;
     end else begin
       count   <= count + 8'(accepted);
       waiting <= following_waiting;
       room    <= following_room;
-      waiting_wide <= following_waiting >= 8'(L);
-      room_wide    <= following_room >= 8'(P);
+      waiting_less <= following_waiting_less;
+      room_less    <= following_room_less;
+      waiting_wide <= !following_waiting_less[8];
+      room_wide    <= !following_room_less[8];
       more     = 9'(dropped) + 9'(arrived - accepted);
       dropped <= more[8] ? 8'hFF : more[7:0];
     end
@@ -230,6 +245,8 @@ module engine_lines import seeder_pkg::*; #(
       room    <= 8'(QUEUE_MAX);
       waiting_wide <= 1'b0;
       room_wide    <= 1'b1;
+      waiting_less <= -9'(L);
+      room_less    <= 9'(QUEUE_MAX - P);
     end
   end
 
