@@ -101,18 +101,17 @@ module engine_lines import seeder_pkg::*; #(
     logic [3:0] below;
     arriving = accepting ? cand_valid : '0;
     below = '0;
-    accepted = '0;
     for (int lane = 0; lane < P; lane++) begin
       offset[lane] = below;
       kept[lane]   = arriving[lane] && (room_wide || below < room[3:0]);
       below        = below + 4'(arriving[lane]);
-      accepted     = accepted + 4'(kept[lane]);
       lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
                            middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
                            outer_id: cand[lane].outer_id, signs: cand[lane].signs,
                            r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
     end
-    arrived = below;
+    arrived  = ones(128'(arriving))[3:0];
+    accepted = (room_wide || arrived < room[3:0]) ? arrived : room[3:0];
 
     for (int bank = 0; bank < P; bank++) begin
       write[bank]      = 1'b0;
