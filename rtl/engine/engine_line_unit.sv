@@ -253,9 +253,9 @@ module engine_line_unit import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // lowest t of the best class and the slot reads of its three bins
   //
-  // Every bit of the index of the lowest hit, and the near side of layers 5 and 1 there, is
-  // the carry out of a chain run from t = 63 down to 0 in which a hit reloads the carry with
-  // its own bit; this is faster here than a priority tree.
+  // The lowest hit is isolated by a carry chain (hits & -hits), which is faster here than a
+  // priority tree. The near side of layers 5 and 1 at that hit is the carry out of a chain run
+  // from t = 63 down to 0 in which a hit reloads the carry with its own near bit.
 
   function automatic logic at_lowest(logic [63:0] hits, logic [63:0] bits);
     logic [64:0] pass_bits, generate_bits;
@@ -283,6 +283,7 @@ module engine_line_unit import seeder_pkg::*; #(
   logic signed [1:0] s4_dj3;
   place_t            s4_place;
   logic [7:0]        bin [3];
+  logic [63:0]       lowest;
   logic [5:0]        index;
   logic              near5, near1;
   logic signed [2:0] dj1;
@@ -290,8 +291,9 @@ module engine_line_unit import seeder_pkg::*; #(
 
   always_comb begin
     logic [7:0] base5, base1;
+    lowest = s3_hits & (~s3_hits + 64'd1);
     for (int bit_number = 0; bit_number < 6; bit_number++)
-      index[bit_number] = at_lowest(s3_hits, index_bits(bit_number));
+      index[bit_number] = |(lowest & index_bits(bit_number));
     near5 = at_lowest(s3_hits, s3_low5);
     near1 = at_lowest(s3_hits, s3_low1);
     dj3 = !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;

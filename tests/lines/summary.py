@@ -68,10 +68,11 @@ def ooc(folder):
                                                      'met' if fmax >= TARGET_MHZ else 'MISSED'))
     print('  placed: ' + ', '.join('%s %d' % (name, value['used']) for name, value in data['utilization'].items()
                                    if value['used']))
+    # carry-chain hops of under 0.1 ns are summed into the next step
     total = 0.0
     for step in worst['path']:
         total += step['delay']
-        if step['type'] != 'routing':
+        if step['type'] != 'routing' and (step['delay'] >= 0.1 or step['type'] != 'logic'):
             print('  %6.2f %-8s %s' % (total, step['type'], step['to']['cell'][:100]))
     return fmax >= TARGET_MHZ
 
