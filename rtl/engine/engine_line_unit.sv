@@ -342,8 +342,7 @@ module engine_line_unit import seeder_pkg::*; #(
          + (13'(step3) <<< 9) + (13'(step3) <<< 7) + (13'(step3) <<< 4);
   endfunction
 
-  // Both signs of every exact value are formed, so that the magnitudes, the bounds and the
-  // cost in the last stage are carry-save sums and one carry chain each.
+  // the last stage's sums, carry-save with one carry chain each
   typedef logic signed [9:0]  short_t;
   typedef logic signed [13:0] long_t;
 

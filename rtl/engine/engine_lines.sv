@@ -2,8 +2,8 @@
 // Candidates enter the queue in lane order, up to P a cycle, and the first 128 of an event are
 // kept in P banks of LUT RAM by queue index. In line cycles 0 to 39 the units take the oldest
 // waiting candidates, lower unit first, each one whose queue cycle lies before the cycle. The
-// choice for cycle t is made in cycle t - 1, so a candidate written in that cycle is taken from
-// the bank's write data rather than from the bank.
+// choice for cycle t is made in cycle t - 1, so a candidate arriving in that cycle is taken
+// straight from its lane.
 module engine_lines import seeder_pkg::*; #(
   parameter  int VARIANT = 0,
   parameter  int ENGINE  = 0,
