@@ -81,6 +81,14 @@ module engine_line_unit import seeder_pkg::*; #(
   // so that Q_s + 1024 lies in 414 to 3682 and its bits 11:4 are the bin plus 64. G_s is
   // 13 + {-128, 0, 128}, which lets the layers share the 13 K terms.
 
+  // 32 +- d as a table, so that it takes no carry chain in front of the first sums
+  function automatic logic [5:0] low_bits(logic minus, logic [4:0] d);
+    logic [5:0] value [64];
+    for (int entry = 0; entry < 64; entry++)
+      value[entry] = (entry >= 32) ? 6'(32 - entry % 32) : 6'(32 + entry);
+    return value[{minus, d}];
+  endfunction
+
   logic        e_valid;
   tag_t        e_tag;
   wide_t       e_base, e_k5, e_k128, e_minus_k128, e_r1, e_r [4];
@@ -92,13 +100,14 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [9:0]         magnitude;
     k = cand.k;
     r = cand.r;
-    low = cand.signs[1] ? 6'd32 - 6'(cand.middle_d) : 6'd32 + 6'(cand.middle_d);
+    low = low_bits(cand.signs[1], cand.middle_d);
     magnitude = r[9] ? 10'(-r) : 10'(r);
 
     e_valid      <= !rst && take;
     e_tag        <= '{inner: cand.inner_id, middle: cand.middle_id, outer: cand.outer_id,
                       signs: cand.signs, r_cost: 6'((magnitude << $clog2(CR)) >> 2)};
-    e_base       <= wide_t'({6'(cand.middle_rho) + 6'd16, low, 8'b0}) + (wide_t'(k) <<< 3);
+    e_base       <= wide_t'({cand.middle_rho[4], !cand.middle_rho[4], cand.middle_rho[3:0], low, 8'b0})
+                  + (wide_t'(k) <<< 3);
     e_k5         <= (wide_t'(k) <<< 2) + wide_t'(k);
     e_k128       <= wide_t'(k) <<< 7;
     e_minus_k128 <= -(wide_t'(k) <<< 7);
@@ -246,25 +255,24 @@ module engine_line_unit import seeder_pkg::*; #(
   //
   // The lowest hit is isolated by a carry chain (hits & -hits), which is faster here than a
   // priority tree. The near side of layers 5 and 1 at that hit is the carry out of a chain run
-  // from t = 60 down to 0 that each hit reloads with its own near bit, so that the base of
-  // each layer is known before the index.
+  // from t = 63 down to 0 in which a hit reloads the carry with its own near bit.
 
-  function automatic logic [63:0] index_mask(int bit_number);
-    logic [63:0] mask;
-    for (int t = 0; t < 64; t++)
-      mask[t] = t[bit_number];
-    return mask;
-  endfunction
-
-  function automatic logic near_at_lowest(logic [63:0] hits, logic [63:0] near);
-    logic [64:0] generate_bits, pass_bits;
+  function automatic logic at_lowest(logic [63:0] hits, logic [63:0] bits);
+    logic [64:0] pass_bits, generate_bits;
     for (int t = 0; t < 64; t++) begin
-      pass_bits[63 - t]     = !hits[t] || near[t];
-      generate_bits[63 - t] = hits[t] && near[t];
+      pass_bits[63 - t]     = !hits[t] || bits[t];
+      generate_bits[63 - t] = hits[t] && bits[t];
     end
     pass_bits[64]     = 1'b0;
     generate_bits[64] = 1'b0;
     return 1'((pass_bits + generate_bits) >> 64);
+  endfunction
+
+  function automatic logic [63:0] index_bits(int bit_number);
+    logic [63:0] mask;
+    for (int t = 0; t < 64; t++)
+      mask[t] = t[bit_number];
+    return mask;
   endfunction
 
   logic              s4_valid, s4_found;
@@ -285,9 +293,9 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [7:0] base5, base1;
     lowest = s3_hits & (~s3_hits + 64'd1);
     for (int bit_number = 0; bit_number < 6; bit_number++)
-      index[bit_number] = |(lowest & index_mask(bit_number));
-    near5 = near_at_lowest(s3_hits, s3_low5);
-    near1 = near_at_lowest(s3_hits, s3_low1);
+      index[bit_number] = |(lowest & index_bits(bit_number));
+    near5 = at_lowest(s3_hits, s3_low5);
+    near1 = at_lowest(s3_hits, s3_low1);
     dj3 = !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
     dj1 = (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
     base5 = s3_place.base5[2'(int'(dj3) + 1)];
@@ -334,8 +342,7 @@ module engine_line_unit import seeder_pkg::*; #(
          + (13'(step3) <<< 9) + (13'(step3) <<< 7) + (13'(step3) <<< 4);
   endfunction
 
-  // Both signs of every exact value are formed, so that the magnitudes, the bounds and the
-  // cost in the last stage are carry-save sums and one carry chain each.
+  // the last stage's sums, carry-save with one carry chain each
   typedef logic signed [9:0]  short_t;
   typedef logic signed [13:0] long_t;
 
@@ -372,10 +379,6 @@ module engine_line_unit import seeder_pkg::*; #(
     return product[entry];
   endfunction
 
-  function automatic long_t pick(logic own, logic [4:0] entry [2], int factor);
-    return own ? times(entry[0], factor) : times(entry[1], factor);
-  endfunction
-
   // The cost is formed four times, once for each pair of signs of E23 and M, as
   // 16 * cost = 16 * r_cost + 32 * |E23| + |M|, a sum of four terms, and the signs pick one at
   // the end. off3 and off5 enter E23 and M together, so each sign pair has one table of each.
@@ -384,10 +387,11 @@ module engine_line_unit import seeder_pkg::*; #(
 
   logic       s5_valid, s5_found;
   tag_t       s5_tag;
-  hit_id_t    s5_ids [3];
-  short_t     s5_offset [3];
-  long_t      s5_m_part [3];                          // 21 off1, 62 off3, 41 off5
-  long_t      s5_u1 [2], s5_u3 [2][2], s5_u5 [2][2];  // index 1 for a negative E23 or M
+  logic       s5_own [3];                             // the bin's solution is slot 0's
+  hit_id_t    s5_ids [3][2];
+  short_t     s5_offset [3][2];
+  long_t      s5_m_part [3][2];                       // 21 off1, 62 off3, 41 off5
+  long_t      s5_u1 [2][2], s5_u3 [2][2][2], s5_u5 [2][2][2];  // sign of E23, of M, slot
   long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
   long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
   short_t     s5_c23;
@@ -395,28 +399,32 @@ module engine_line_unit import seeder_pkg::*; #(
   short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
   short_t     s5_w2_base;
 
-  // Both slots are decoded side by side and the bin's own slot picked last, because the
-  // slot data arrive late in the cycle.
+  // The slot data arrive late in the cycle, so both slots are decoded side by side and the
+  // bin's own slot is picked in the next stage.
   always_ff @(posedge clk) begin
-    logic [4:0]        entry [3][2];
-    logic              own [3];
+    logic [4:0]        entry;
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      own[layer] = has_solution(slot_d[layer][0], s4_quarter[layer]);
-      for (int slot = 0; slot < 2; slot++)
-        entry[layer][slot] = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
-      s5_offset[layer] <= short_t'(pick(own[layer], entry[layer], 1));
-      s5_m_part[layer] <= pick(own[layer], entry[layer], M_FACTOR[layer]);
-      s5_ids[layer]    <= own[layer] ? slot_id[layer][0] : slot_id[layer][1];
-    end
-    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
-      for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        s5_u3[minus_e23][minus_m] <= pick(own[1], entry[1], U3[minus_e23][minus_m]);
-        s5_u5[minus_e23][minus_m] <= pick(own[2], entry[2], U5[minus_e23][minus_m]);
+      s5_own[layer] <= has_solution(slot_d[layer][0], s4_quarter[layer]);
+      s5_ids[layer] <= slot_id[layer];
+      for (int slot = 0; slot < 2; slot++) begin
+        entry = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
+        s5_offset[layer][slot] <= short_t'(times(entry, 1));
+        s5_m_part[layer][slot] <= times(entry, M_FACTOR[layer]);
+        if (layer == 0) begin
+          s5_u1[0][slot] <= times(entry, M_FACTOR[0]);
+          s5_u1[1][slot] <= times(entry, -M_FACTOR[0]);
+        end
+        for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+          for (int minus_m = 0; minus_m < 2; minus_m++) begin
+            if (layer == 1)
+              s5_u3[minus_e23][minus_m][slot] <= times(entry, U3[minus_e23][minus_m]);
+            if (layer == 2)
+              s5_u5[minus_e23][minus_m][slot] <= times(entry, U5[minus_e23][minus_m]);
+          end
       end
-    s5_u1[0] <= pick(own[0], entry[0], M_FACTOR[0]);
-    s5_u1[1] <= pick(own[0], entry[0], -M_FACTOR[0]);
+    end
 
     c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
     c23 = 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
@@ -447,35 +455,50 @@ module engine_line_unit import seeder_pkg::*; #(
   // value v lies within +-T when v + T >= 0 and v - T - 1 < 0.
 
   always_ff @(posedge clk) begin
-    long_t      m;
+    long_t       m;
     logic [11:0] cost16;
-    short_t     e23, w2;
-    logic [3:0] bucket [2][2];
-    logic [4:0] quality [2][2];
-    logic       pass;
-    m   = add4(s5_mc, s5_m_part[0], s5_m_part[1], s5_m_part[2]);
-    e23 = add3(s5_c23, s5_offset[1], s5_offset[2]);
+    short_t      e23, w2;
+    logic [3:0]  bucket [2][2];
+    logic [4:0]  quality [2][2];
+    logic        pass;
+    short_t      offset [3];
+    long_t       m_part [3], u1 [2], u3 [2][2], u5 [2][2];
+    for (int layer = 0; layer < 3; layer++) begin
+      offset[layer] = s5_offset[layer][!s5_own[layer]];
+      m_part[layer] = s5_m_part[layer][!s5_own[layer]];
+    end
+    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
+      for (int minus_m = 0; minus_m < 2; minus_m++) begin
+        u3[minus_e23][minus_m] = s5_u3[minus_e23][minus_m][!s5_own[1]];
+        u5[minus_e23][minus_m] = s5_u5[minus_e23][minus_m][!s5_own[2]];
+      end
+    u1[0] = s5_u1[0][!s5_own[0]];
+    u1[1] = s5_u1[1][!s5_own[0]];
+
+    m   = add4(s5_mc, m_part[0], m_part[1], m_part[2]);
+    e23 = add3(s5_c23, offset[1], offset[2]);
     pass = s5_found
-        && !add4(s5_m_low, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
-        && add4(s5_m_high, s5_m_part[0], s5_m_part[1], s5_m_part[2])[13]
-        && !add3(s5_e12_low, s5_offset[0], s5_offset[1])[9]
-        && add3(s5_e12_high, s5_offset[0], s5_offset[1])[9]
-        && !add3(s5_e23_low, s5_offset[1], s5_offset[2])[9]
-        && add3(s5_e23_high, s5_offset[1], s5_offset[2])[9];
+        && !add4(s5_m_low, m_part[0], m_part[1], m_part[2])[13]
+        && add4(s5_m_high, m_part[0], m_part[1], m_part[2])[13]
+        && !add3(s5_e12_low, offset[0], offset[1])[9]
+        && add3(s5_e12_high, offset[0], offset[1])[9]
+        && !add3(s5_e23_low, offset[1], offset[2])[9]
+        && add3(s5_e23_high, offset[1], offset[2])[9];
 
     // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], s5_u1[minus_m], s5_u3[minus_e23][minus_m],
-                      s5_u5[minus_e23][minus_m]));
+        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], u1[minus_m], u3[minus_e23][minus_m],
+                      u5[minus_e23][minus_m]));
         bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
         quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
       end
-    w2 = s5_w2_base + s5_offset[1];
+    w2 = s5_w2_base + offset[1];
 
     seed_valid  <= !rst && s5_valid && pass;
     seed.bucket <= bucket[e23[9]][m[13]];
-    seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
+    seed.ids    <= {s5_ids[2][!s5_own[2]], s5_ids[1][!s5_own[1]], s5_ids[0][!s5_own[0]],
+                    s5_tag.outer, s5_tag.middle, s5_tag.inner};
     seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
                     6'(e23 >>> 1), 2'(ENGINE), quality[e23[9]][m[13]]};
   end

@@ -2,8 +2,8 @@
 // Candidates enter the queue in lane order, up to P a cycle, and the first 128 of an event are
 // kept in P banks of LUT RAM by queue index. In line cycles 0 to 39 the units take the oldest
 // waiting candidates, lower unit first, each one whose queue cycle lies before the cycle. The
-// choice for cycle t is made in cycle t - 1, so a candidate written in that cycle is taken from
-// the bank's write data rather than from the bank.
+// choice for cycle t is made in cycle t - 1, so a candidate arriving in that cycle is taken
+// straight from its lane.
 module engine_lines import seeder_pkg::*; #(
   parameter  int VARIANT = 0,
   parameter  int ENGINE  = 0,
@@ -85,7 +85,10 @@ module engine_lines import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // arrivals: lane i goes to queue index count + (valid lanes below i), bank index mod P
 
-  logic [7:0]          count, head, waiting, room;   // waiting = count - head, room = 128 - count
+  // head is the queue index of the oldest waiting candidate
+  logic [7:0]          count, waiting, room;         // waiting = count - head, room = 128 - count
+  logic                waiting_wide, room_wide;      // waiting >= L, room >= P
+  logic [8:0]          waiting_less, room_less;      // waiting - L, room - P
   logic [P-1:0]        arriving, kept;
   logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
@@ -98,18 +101,17 @@ module engine_lines import seeder_pkg::*; #(
     logic [3:0] below;
     arriving = accepting ? cand_valid : '0;
     below = '0;
-    accepted = '0;
     for (int lane = 0; lane < P; lane++) begin
       offset[lane] = below;
-      kept[lane]   = arriving[lane] && (room >= 8'(P) || 8'(below) < room);
+      kept[lane]   = arriving[lane] && (room_wide || below < room[3:0]);
       below        = below + 4'(arriving[lane]);
-      accepted     = accepted + 4'(kept[lane]);
       lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
                            middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
                            outer_id: cand[lane].outer_id, signs: cand[lane].signs,
                            r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
     end
-    arrived = below;
+    arrived  = ones(128'(arriving))[3:0];
+    accepted = (room_wide || arrived < room[3:0]) ? arrived : room[3:0];
 
     for (int bank = 0; bank < P; bank++) begin
       write[bank]      = 1'b0;
@@ -126,18 +128,19 @@ module engine_lines import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // banks, read at the P queue entries from head on
 
-  entry_t queued [P];
+  entry_t              queued [P];
+  logic [ROW_BITS-1:0] read_row [P];
+  logic [7:0]          head_row [3];   // head / P + 0, 1, 2
+  logic [BANK_BITS-1:0] head_bank;     // head mod P
 
   for (genvar bank = 0; bank < P; bank++) begin : banks
     (* ram_style = "distributed" *) entry_t entries [DEPTH];
-    logic [7:0] place;
 
     always_ff @(posedge clk)
       if (write[bank])
         entries[write_row[bank]] <= write_data[bank];
 
-    assign place = head + 8'((bank - int'(head[BANK_BITS-1:0]) + P) % P);
-    assign queued[bank] = entries[ROW_BITS'(place >> BANK_BITS)];
+    assign queued[bank] = entries[read_row[bank]];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -147,21 +150,27 @@ module engine_lines import seeder_pkg::*; #(
 
   logic [2:0]      taken;
   logic [L-1:0]    take;
+
+  // min(L, waiting + accepted) for waiting below L, as a table
+  function automatic logic [2:0] taken_table(logic [1:0] waiting_low, logic [3:0] arrivals);
+    logic [2:0] value [64];
+    for (int entry = 0; entry < 64; entry++)
+      value[entry] = 3'((entry / 16 + entry % 16 > L) ? L : entry / 16 + entry % 16);
+    return value[{waiting_low, arrivals}];
+  endfunction
   step_candidate_t unit_cand [L];
 
   always_comb begin
-    logic [8:0] ready;
-    ready = 9'(waiting) + 9'(accepted);
-    taken = !choosing ? 3'd0 : (ready > 9'(L)) ? 3'(L) : 3'(ready);
+    taken = !choosing ? 3'd0 : waiting_wide ? 3'(L) : taken_table(waiting[1:0], accepted);
     for (int unit = 0; unit < L; unit++) begin
       entry_t     entry, arrival;
       logic [3:0] rank;
-      rank = 4'(unit) - 4'(waiting);
+      rank = 4'(unit) - 4'(waiting[2:0]);
       arrival = '0;
       for (int lane = 0; lane < P; lane++)
         if (arriving[lane] && offset[lane] == rank)
           arrival |= lane_entry[lane];
-      entry = (waiting > 8'(unit)) ? queued[(int'(head[BANK_BITS-1:0]) + unit) % P] : arrival;
+      entry = (waiting_wide || waiting[2:0] > 3'(unit)) ? queued[(int'(head_bank) + unit) % P] : arrival;
       take[unit] = unit < int'(taken);
       unit_cand[unit] = '{middle_id: entry.middle_id, middle_rho: entry.middle_rho, middle_d: entry.middle_d,
                           inner_id: entry.inner_id, outer_id: entry.outer_id, signs: entry.signs,
@@ -174,19 +183,54 @@ module engine_lines import seeder_pkg::*; #(
 
   logic [7:0] dropped;
 
+  // The rows of the next P entries from head on, for the next cycle. taken is at most P, so
+  // the row of head moves by at most one and is picked from rows kept one and two ahead.
+  always_ff @(posedge clk) begin
+    logic [BANK_BITS:0] bank_sum;
+    logic               carry;
+    logic [7:0]         next_row [4];
+    bank_sum = (BANK_BITS + 1)'(head_bank) + (BANK_BITS + 1)'(taken);
+    carry    = bank_sum[BANK_BITS];
+    next_row = '{head_row[0], head_row[1], head_row[2], head_row[2] + 8'd1};
+    for (int bank = 0; bank < P; bank++)
+      read_row[bank] <= ROW_BITS'(next_row[int'(carry) + int'(bank < int'(bank_sum[BANK_BITS-1:0]))]);
+    for (int ahead = 0; ahead < 3; ahead++)
+      head_row[ahead] <= next_row[int'(carry) + ahead];
+    head_bank <= bank_sum[BANK_BITS-1:0];
+    if (start || rst) begin
+      for (int bank = 0; bank < P; bank++)
+        read_row[bank] <= '0;
+      head_row  <= '{8'd0, 8'd1, 8'd2};
+      head_bank <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [8:0] more;
+    logic [7:0] following_waiting, following_room;
+    logic [8:0] change, following_waiting_less, following_room_less;
+    change = 9'(signed'(5'(accepted) - 5'(taken)));
+    following_waiting_less = waiting_less + change;
+    following_room_less    = room_less - 9'(accepted);
+    following_waiting = waiting + 8'(change);
+    following_room    = room - 8'(accepted);
     if (start) begin
       count   <= '0;
-      head    <= '0;
       waiting <= '0;
       room    <= 8'(QUEUE_MAX);
+      waiting_wide <= 1'b0;
+      room_wide    <= 1'b1;
+      waiting_less <= -9'(L);
+      room_less    <= 9'(QUEUE_MAX - P);
       dropped <= '0;
     end else begin
       count   <= count + 8'(accepted);
-      head    <= head + 8'(taken);
-      waiting <= waiting + 8'(accepted) - 8'(taken);
-      room    <= room - 8'(accepted);
+      waiting <= following_waiting;
+      room    <= following_room;
+      waiting_less <= following_waiting_less;
+      room_less    <= following_room_less;
+      waiting_wide <= !following_waiting_less[8];
+      room_wide    <= !following_room_less[8];
       more     = 9'(dropped) + 9'(arrived - accepted);
       dropped <= more[8] ? 8'hFF : more[7:0];
     end
@@ -196,9 +240,12 @@ module engine_lines import seeder_pkg::*; #(
     end
     if (rst) begin
       count   <= '0;
-      head    <= '0;
       waiting <= '0;
       room    <= 8'(QUEUE_MAX);
+      waiting_wide <= 1'b0;
+      room_wide    <= 1'b1;
+      waiting_less <= -9'(L);
+      room_less    <= 9'(QUEUE_MAX - P);
     end
   end
 
