@@ -107,8 +107,9 @@ What it means for the area
 The specified engine has 60,591 LUT4 sites in variant A at the sizes of the
 first rules (run record "Area study"), of which 16,758 are two line units and
 14,114 the ranker. With the rules above, the line units become a shifter and
-coincidence unit, which the run record "Compact line unit prototype" measures
-at 4,124 LUT4 sites per unit and 1,087 per layer of bit arrays in variant A,
+coincidence unit, whose prototype measured 4,124 LUT4 sites per unit and
+1,087 per layer of bit arrays in variant A (commit ``9bedfe1``; the run record
+"Line stage of the coincidence engine" now holds the unit built from it),
 about 11,500 sites for two units and their arrays, and the ranker is
 replaced by a seed store and a (bucket, queue index) bit matrix per engine,
 read by the merger. The remaining parts (bins, pair enumeration, circle
