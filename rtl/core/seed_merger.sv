@@ -83,34 +83,68 @@ module seed_merger import seeder_pkg::*; (
       if (bits[b]) lowest_bucket = 4'(b);
   endfunction
 
-  // positions above an index, from two eight-way decodes instead of comparators
-  function automatic logic [7:0] greater(input logic [2:0] value);
-    case (value)
-      3'd0:    return 8'b1111_1110;
-      3'd1:    return 8'b1111_1100;
-      3'd2:    return 8'b1111_1000;
-      3'd3:    return 8'b1111_0000;
-      3'd4:    return 8'b1110_0000;
-      3'd5:    return 8'b1100_0000;
-      3'd6:    return 8'b1000_0000;
-      default: return 8'b0000_0000;
-    endcase
+  // first set bit, per nibble and then per group of four nibbles
+  function automatic logic [5:0] first_of(input logic [63:0] bits);
+    logic [3:0] any;
+    logic [3:0] nibble_first [4];
+    for (int g = 0; g < 4; g++) begin
+      logic [15:0] word;
+      word = bits[16 * g +: 16];
+      any[g] = word != '0;
+      nibble_first[g] = '0;
+      for (int n = 3; n >= 0; n--)
+        if (word[4 * n +: 4] != '0)
+          nibble_first[g] = {2'(n), word[4 * n] ? 2'd0 : word[4 * n + 1] ? 2'd1 : word[4 * n + 2] ? 2'd2 : 2'd3};
+    end
+    first_of = '0;
+    for (int g = 3; g >= 0; g--)
+      if (any[g]) first_of = {2'(g), nibble_first[g]};
   endfunction
 
-  function automatic logic [63:0] above(input logic [5:0] index);
-    logic [7:0] high_above, low_above, high_same;
-    high_above = greater(index[5:3]);
-    low_above  = greater(index[2:0]);
-    high_same  = 8'(1) << index[5:3];
-    for (int i = 0; i < 64; i++) above[i] = high_above[i / 8] || (high_same[i / 8] && low_above[i % 8]);
+  // Set bits below each position, counted to 2, from nibble, group and word prefixes
+  function automatic logic [1:0] saturated(input logic [2:0] sum);
+    return (sum > 3'd2) ? 2'd2 : 2'(sum);
+  endfunction
+
+  function automatic logic [63:0] without_first(input logic [63:0] bits, input logic [1:0] drop);
+    logic [1:0] nibble_count [16], group_count [4];
+    logic [1:0] before_nibble [16], before_group [4];
+    for (int n = 0; n < 16; n++) begin
+      logic [3:0] nibble;
+      nibble = bits[4 * n +: 4];
+      nibble_count[n] = (nibble == '0) ? 2'd0 : (nibble & (nibble - 4'd1)) == '0 ? 2'd1 : 2'd2;
+    end
+    for (int g = 0; g < 4; g++) begin
+      logic [1:0] sum;
+      sum = '0;
+      for (int n = 4 * g; n < 4 * g + 4; n++) begin
+        before_nibble[n] = sum;
+        sum = saturated(3'(sum) + 3'(nibble_count[n]));
+      end
+      group_count[g] = sum;
+    end
+    begin
+      logic [1:0] sum;
+      sum = '0;
+      for (int g = 0; g < 4; g++) begin
+        before_group[g] = sum;
+        sum = saturated(3'(sum) + 3'(group_count[g]));
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      logic [1:0] below;
+      below = saturated(3'(before_group[i / 16]) + 3'(before_nibble[i / 4]));
+      for (int k = 4 * (i / 4); k < i; k++) below = saturated(3'(below) + 3'(bits[k]));
+      without_first[i] = bits[i] && below >= drop;
+    end
   endfunction
 
   // Order stage
   //
-  // The walk state is the current bucket with each engine's seeds left in it and a mask of
-  // the queue positions still ahead, the next bucket with its counts, and the buckets after
-  // it. While no merge runs the state is loaded every cycle from the engines' results, which
-  // stand from the cycle before the start, so the first pair is addressed in the start cycle.
+  // The walk state is, per engine, the queue positions of the current bucket's seeds not yet
+  // taken and their count, the next bucket with its counts, and the buckets after it. While no
+  // merge runs the state is loaded every cycle from the engines' results, which stand from the
+  // cycle before the start, so the first pair is addressed in the start cycle.
   logic [4:0]  pairs_left;
   logic        running, issuing, loading;
 
@@ -126,9 +160,8 @@ module seed_merger import seeder_pkg::*; (
     else if (running)
       pairs_left <= pairs_left - 5'd1;
 
-  logic [3:0]         current_bucket, next_bucket;
   logic [6:0]         current_left [ENGINES], next_left [ENGINES];
-  logic [63:0]        ahead [ENGINES];
+  logic [63:0]        current_member [ENGINES];
   logic [BUCKETS-1:0] later;
   logic [6:0]         held_count [ENGINES][BUCKETS];
   logic [8:0]         total, merge_total;
@@ -151,20 +184,42 @@ module seed_merger import seeder_pkg::*; (
     load_second      = lowest_bucket(load_after_first);
   end
 
-  // members of the current and next bucket
-  logic [63:0] current_member [ENGINES], next_member [ENGINES];
-  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES], next_unused [ENGINES];
-  logic [1:0]  current_found [ENGINES], next_found [ENGINES];
+  // buckets that follow the next one
+  logic [3:0]         later_first, later_second;
+  logic [BUCKETS-1:0] later_after_first;
+
+  always_comb begin
+    later_first       = lowest_bucket(later);
+    later_after_first = later & ~(BUCKETS'(1) << later_first);
+    later_second      = lowest_bucket(later_after_first);
+  end
+
+  // Members of the two buckets that may be loaded: the first two with seeds while no merge
+  // runs, the two after the next bucket during a merge. Queue positions past an engine's count
+  // may match too, but they lie behind its real members and are never taken.
+  logic [63:0] first_member [ENGINES], second_member [ENGINES], next_member [ENGINES];
+  logic [3:0]  first_bucket, second_bucket;
+
+  assign first_bucket  = loading ? load_first : later_first;
+  assign second_bucket = loading ? load_second : later_second;
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int i = 0; i < 64; i++) begin
+        first_member[e][i]  = bucket[e][i] == first_bucket;
+        second_member[e][i] = bucket[e][i] == second_bucket;
+      end
+
+  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES];
   logic [ENGINES-1:0] has_one, has_two, has_next;
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      for (int i = 0; i < 64; i++) begin
-        current_member[e][i] = bucket[e][i] == current_bucket && ahead[e][i];
-        next_member[e][i]    = bucket[e][i] == next_bucket;
-      end
-      {current_found[e], first_at[e], second_at[e]} = first_two(current_member[e]);
-      {next_found[e], next_at[e], next_unused[e]}   = first_two(next_member[e]);
+      two_t current_two;
+      current_two  = first_two(current_member[e]);
+      first_at[e]  = current_two.first;
+      second_at[e] = current_two.second;
+      next_at[e]   = first_of(next_member[e]);
       has_one[e]   = current_left[e] != '0;
       has_two[e]   = current_left[e][6:1] != '0;
       has_next[e]  = next_left[e] != '0;
@@ -231,61 +286,42 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // the last position taken from each engine's current bucket
-  logic [5:0] last_taken [ENGINES];
-
-  always_comb
-    for (int e = 0; e < ENGINES; e++) last_taken[e] = taken[e][1] ? second_at[e] : first_at[e];
-
-  // buckets that follow the next one
-  logic [3:0]         later_first, later_second;
-  logic [BUCKETS-1:0] later_after_first;
-
-  always_comb begin
-    later_first       = lowest_bucket(later);
-    later_after_first = later & ~(BUCKETS'(1) << later_first);
-    later_second      = lowest_bucket(later_after_first);
-  end
-
   always_ff @(posedge clk) begin
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_left[e] <= present != '0 ? bucket_count[e][load_first] : '0;
-        next_left[e]    <= load_after_first != '0 ? bucket_count[e][load_second] : '0;
-        ahead[e]        <= '1;
+        current_member[e] <= first_member[e];
+        next_member[e]    <= second_member[e];
+        current_left[e]   <= present != '0 ? bucket_count[e][load_first] : '0;
+        next_left[e]      <= load_after_first != '0 ? bucket_count[e][load_second] : '0;
       end
-      current_bucket <= load_first;
-      next_bucket    <= load_second;
-      later          <= load_after_first & ~(BUCKETS'(1) << load_second);
-      held_count     <= bucket_count;
-      total          <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
-    end else if (issuing && first_valid) begin
+      later       <= load_after_first & ~(BUCKETS'(1) << load_second);
+      held_count  <= bucket_count;
+      total       <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
+    end else if (first_valid) begin
       if (!current_done) begin
         // still in the current bucket
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= current_left[e] - 7'(taken[e]);
-          if (taken[e] != '0) ahead[e] <= above(last_taken[e]);
+          current_member[e] <= without_first(current_member[e], taken[e]);
+          current_left[e]   <= current_left[e] - 7'(taken[e]);
         end
       end else if (!second_from_next || !next_done) begin
         // the next bucket becomes the current one, less the seed it gave the pair
-        current_bucket <= next_bucket;
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= next_left[e] - 7'(pick_second_next[e]);
-          ahead[e]        <= pick_second_next[e] ? above(next_at[e]) : '1;
-          next_left[e]    <= later != '0 ? held_count[e][later_first] : '0;
+          current_member[e] <= without_first(next_member[e], {1'b0, pick_second_next[e]});
+          next_member[e]    <= first_member[e];
+          current_left[e]   <= next_left[e] - 7'(pick_second_next[e]);
+          next_left[e]      <= later != '0 ? held_count[e][later_first] : '0;
         end
-        next_bucket <= later_first;
         later       <= later_after_first;
       end else begin
         // the next bucket gave its only seed
-        current_bucket <= later_first;
-        next_bucket    <= later_second;
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= later != '0 ? held_count[e][later_first] : '0;
-          next_left[e]    <= later_after_first != '0 ? held_count[e][later_second] : '0;
-          ahead[e]        <= '1;
+          current_member[e] <= first_member[e];
+          next_member[e]    <= second_member[e];
+          current_left[e]   <= later != '0 ? held_count[e][later_first] : '0;
+          next_left[e]      <= later_after_first != '0 ? held_count[e][later_second] : '0;
         end
-        later <= later_after_first & ~(BUCKETS'(1) << later_second);
+        later       <= later_after_first & ~(BUCKETS'(1) << later_second);
       end
     end
   end
