@@ -106,9 +106,16 @@ module seed_merger import seeder_pkg::*; (
     return (sum > 3'd2) ? 2'd2 : 2'(sum);
   endfunction
 
-  function automatic logic [63:0] without_first(input logic [63:0] bits, input logic [1:0] drop);
+  // the word without its lowest set bit, and without its lowest two
+  typedef struct packed {
+    logic [63:0] one;
+    logic [63:0] two;
+  } stripped_t;
+
+  function automatic stripped_t stripped(input logic [63:0] bits);
     logic [1:0] nibble_count [16], group_count [4];
     logic [1:0] before_nibble [16], before_group [4];
+    stripped_t result;
     for (int n = 0; n < 16; n++) begin
       logic [3:0] nibble;
       nibble = bits[4 * n +: 4];
@@ -135,8 +142,10 @@ module seed_merger import seeder_pkg::*; (
       logic [1:0] below;
       below = saturated(3'(before_group[i / 16]) + 3'(before_nibble[i / 4]));
       for (int k = 4 * (i / 4); k < i; k++) below = saturated(3'(below) + 3'(bits[k]));
-      without_first[i] = bits[i] && below >= drop;
+      result.one[i] = bits[i] && below != '0;
+      result.two[i] = bits[i] && below == 2'd2;
     end
+    return result;
   endfunction
 
   // Order stage
@@ -211,7 +220,7 @@ module seed_merger import seeder_pkg::*; (
       end
 
   logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES];
-  logic [ENGINES-1:0] has_one, has_two, has_next;
+  logic [ENGINES-1:0] has_one, has_two, just_one, just_two, has_next, next_one;
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
@@ -220,9 +229,6 @@ module seed_merger import seeder_pkg::*; (
       first_at[e]  = current_two.first;
       second_at[e] = current_two.second;
       next_at[e]   = first_of(next_member[e]);
-      has_one[e]   = current_left[e] != '0;
-      has_two[e]   = current_left[e][6:1] != '0;
-      has_next[e]  = next_left[e] != '0;
     end
 
   // The first seed comes from the lowest engine with seeds left. The second is that
@@ -269,6 +275,14 @@ module seed_merger import seeder_pkg::*; (
       seed_addr[e][1] = {half[e], pick_second_same[e] ? second_at[e] : pick_second_other[e] ? first_at[e] : next_at[e]};
     end
 
+  stripped_t current_stripped [ENGINES], next_stripped [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) begin
+      current_stripped[e] = stripped(current_member[e]);
+      next_stripped[e]    = stripped(next_member[e]);
+    end
+
   // seeds taken from the current bucket per engine, and whether it runs out
   logic [1:0] taken [ENGINES];
   logic       current_done, next_done;
@@ -278,51 +292,80 @@ module seed_merger import seeder_pkg::*; (
     next_done    = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
       taken[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
-      if (!(current_left[e] == '0 || (current_left[e] == 7'd1 && taken[e] != '0)
-            || (current_left[e] == 7'd2 && taken[e] == 2'd2)))
+      if (!(!has_one[e] || (just_one[e] && taken[e] != '0) || (just_two[e] && taken[e] == 2'd2)))
         current_done = 1'b0;
-      if (!(next_left[e] == '0 || (next_left[e] == 7'd1 && pick_second_next[e])))
+      if (!(!has_next[e] || (next_one[e] && pick_second_next[e])))
         next_done = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // next walk state
+  logic [63:0]        current_member_next [ENGINES], next_member_next [ENGINES];
+  logic [6:0]         current_left_next [ENGINES], next_left_next [ENGINES];
+  logic [BUCKETS-1:0] later_next;
+
+  always_comb begin
+    current_member_next = current_member;
+    next_member_next    = next_member;
+    current_left_next   = current_left;
+    next_left_next      = next_left;
+    later_next          = later;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_member[e] <= first_member[e];
-        next_member[e]    <= second_member[e];
-        current_left[e]   <= present != '0 ? bucket_count[e][load_first] : '0;
-        next_left[e]      <= load_after_first != '0 ? bucket_count[e][load_second] : '0;
+        current_member_next[e] = first_member[e];
+        next_member_next[e]    = second_member[e];
+        current_left_next[e]   = present != '0 ? bucket_count[e][load_first] : '0;
+        next_left_next[e]      = load_after_first != '0 ? bucket_count[e][load_second] : '0;
       end
-      later       <= load_after_first & ~(BUCKETS'(1) << load_second);
-      held_count  <= bucket_count;
-      total       <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
+      later_next = load_after_first & ~(BUCKETS'(1) << load_second);
     end else if (first_valid) begin
       if (!current_done) begin
         // still in the current bucket
         for (int e = 0; e < ENGINES; e++) begin
-          current_member[e] <= without_first(current_member[e], taken[e]);
-          current_left[e]   <= current_left[e] - 7'(taken[e]);
+          current_member_next[e] = (taken[e] == 2'd2) ? current_stripped[e].two
+                                 : (taken[e] == 2'd1) ? current_stripped[e].one : current_member[e];
+          current_left_next[e]   = current_left[e] - 7'(taken[e]);
         end
       end else if (!second_from_next || !next_done) begin
         // the next bucket becomes the current one, less the seed it gave the pair
         for (int e = 0; e < ENGINES; e++) begin
-          current_member[e] <= without_first(next_member[e], {1'b0, pick_second_next[e]});
-          next_member[e]    <= first_member[e];
-          current_left[e]   <= next_left[e] - 7'(pick_second_next[e]);
-          next_left[e]      <= later != '0 ? held_count[e][later_first] : '0;
+          current_member_next[e] = pick_second_next[e] ? next_stripped[e].one : next_member[e];
+          next_member_next[e]    = first_member[e];
+          current_left_next[e]   = next_left[e] - 7'(pick_second_next[e]);
+          next_left_next[e]      = later != '0 ? held_count[e][later_first] : '0;
         end
-        later       <= later_after_first;
+        later_next = later_after_first;
       end else begin
         // the next bucket gave its only seed
         for (int e = 0; e < ENGINES; e++) begin
-          current_member[e] <= first_member[e];
-          next_member[e]    <= second_member[e];
-          current_left[e]   <= later != '0 ? held_count[e][later_first] : '0;
-          next_left[e]      <= later_after_first != '0 ? held_count[e][later_second] : '0;
+          current_member_next[e] = first_member[e];
+          next_member_next[e]    = second_member[e];
+          current_left_next[e]   = later != '0 ? held_count[e][later_first] : '0;
+          next_left_next[e]      = later_after_first != '0 ? held_count[e][later_second] : '0;
         end
-        later       <= later_after_first & ~(BUCKETS'(1) << later_second);
+        later_next = later_after_first & ~(BUCKETS'(1) << later_second);
       end
+    end
+  end
+
+  // The counts are kept with flags for 0, 1 and 2 seeds left, which the picks read at once.
+  always_ff @(posedge clk) begin
+    current_member <= current_member_next;
+    next_member    <= next_member_next;
+    current_left   <= current_left_next;
+    next_left      <= next_left_next;
+    later          <= later_next;
+    for (int e = 0; e < ENGINES; e++) begin
+      has_one[e]  <= current_left_next[e] != '0;
+      has_two[e]  <= current_left_next[e][6:1] != '0;
+      just_one[e] <= current_left_next[e] == 7'd1;
+      just_two[e] <= current_left_next[e] == 7'd2;
+      has_next[e] <= next_left_next[e] != '0;
+      next_one[e] <= next_left_next[e] == 7'd1;
+    end
+    if (loading) begin
+      held_count <= bucket_count;
+      total      <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
     end
   end
 
