@@ -83,6 +83,18 @@ module seed_merger import seeder_pkg::*; (
       if (bits[b]) lowest_bucket = 4'(b);
   endfunction
 
+  // second lowest set bit, from the bits that have exactly one set bit below them
+  function automatic logic [3:0] second_lowest_bucket(input logic [BUCKETS-1:0] bits);
+    logic [BUCKETS-1:0] second;
+    for (int b = 0; b < BUCKETS; b++) begin
+      int below;
+      below = 0;
+      for (int c = 0; c < b; c++) below += int'(bits[c]);
+      second[b] = bits[b] && below == 1;
+    end
+    return lowest_bucket(second);
+  endfunction
+
   // first set bit, per nibble and then per group of four nibbles
   function automatic logic [5:0] first_of(input logic [63:0] bits);
     logic [3:0] any;
@@ -199,8 +211,8 @@ module seed_merger import seeder_pkg::*; (
 
   always_comb begin
     later_first       = lowest_bucket(later);
+    later_second      = second_lowest_bucket(later);
     later_after_first = later & ~(BUCKETS'(1) << later_first);
-    later_second      = lowest_bucket(later_after_first);
   end
 
   // Members of the two buckets that may be loaded: the first two with seeds while no merge
@@ -348,7 +360,54 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // The counts are kept with flags for 0, 1 and 2 seeds left, which the picks read at once.
+  // The counts are kept with flags for at least one, at least two, exactly one and exactly
+  // two seeds left, which the picks read at once. Each case takes its flags from a short
+  // source: compares of the registered counts for the seeds taken, flags of every bucket held
+  // at the load, or the results themselves while no merge runs.
+  typedef struct packed {
+    logic some, many, one, two;
+  } flags_t;
+
+  function automatic flags_t flags_of(input logic [6:0] value);
+    return '{some: value != '0, many: value[6:1] != '0, one: value == 7'd1, two: value == 7'd2};
+  endfunction
+
+  // flags of a count less 0, 1 or 2
+  function automatic flags_t flags_less(input logic [6:0] value, input logic [1:0] less);
+    logic [4:0] at_least, exactly;
+    for (int k = 1; k <= 4; k++) begin
+      at_least[k] = value >= 7'(k);
+      exactly[k]  = value == 7'(k);
+    end
+    at_least[0] = 1'b1;
+    exactly[0]  = value == '0;
+    return '{some: at_least[int'(less) + 1], many: at_least[int'(less) + 2], one: exactly[int'(less) + 1],
+             two: exactly[int'(less) + 2]};
+  endfunction
+
+  flags_t held_flags [ENGINES][BUCKETS];
+  flags_t current_flags_next [ENGINES], next_flags_next [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) begin
+      current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
+      next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
+      if (loading) begin
+        current_flags_next[e] = flags_of(current_left_next[e]);
+        next_flags_next[e]    = flags_of(next_left_next[e]);
+      end else if (first_valid) begin
+        if (!current_done) begin
+          current_flags_next[e] = flags_less(current_left[e], taken[e]);
+        end else if (!second_from_next || !next_done) begin
+          current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
+          next_flags_next[e]    = later != '0 ? held_flags[e][later_first] : '0;
+        end else begin
+          current_flags_next[e] = later != '0 ? held_flags[e][later_first] : '0;
+          next_flags_next[e]    = later_after_first != '0 ? held_flags[e][later_second] : '0;
+        end
+      end
+    end
+
   always_ff @(posedge clk) begin
     current_member <= current_member_next;
     next_member    <= next_member_next;
@@ -356,15 +415,14 @@ module seed_merger import seeder_pkg::*; (
     next_left      <= next_left_next;
     later          <= later_next;
     for (int e = 0; e < ENGINES; e++) begin
-      has_one[e]  <= current_left_next[e] != '0;
-      has_two[e]  <= current_left_next[e][6:1] != '0;
-      just_one[e] <= current_left_next[e] == 7'd1;
-      just_two[e] <= current_left_next[e] == 7'd2;
-      has_next[e] <= next_left_next[e] != '0;
-      next_one[e] <= next_left_next[e] == 7'd1;
+      {has_one[e], has_two[e], just_one[e], just_two[e]} <= current_flags_next[e];
+      has_next[e] <= next_flags_next[e].some;
+      next_one[e] <= next_flags_next[e].one;
     end
     if (loading) begin
       held_count <= bucket_count;
+      for (int e = 0; e < ENGINES; e++)
+        for (int b = 0; b < BUCKETS; b++) held_flags[e][b] <= flags_of(bucket_count[e][b]);
       total      <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
     end
   end
