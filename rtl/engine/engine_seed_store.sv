@@ -40,19 +40,30 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   // each bank has a copy per read port. A copy whose bank does not hold the address reads
   // zero, so the banks are merged by an OR. The merger never reads the half that fills, which
   // lets the RAM ignore a read and a write of the same row.
-  logic [6:0]   base;
-  logic [6:0]   unit_index [L];
-  logic [L-1:0] unit_kept;
+  // The bank of a unit's seed needs only the low bits of the first free index and the valid
+  // units below it, and its row is the first free row or the next, so no adder lies between
+  // the count and the RAM.
+  localparam int LW = $clog2(L);
 
-  assign base = open ? 7'd0 : fill_count;
+  logic [6:0]   base;
+  logic [LW-1:0] base_bank;
+  logic [RW-1:0] base_row;
+  logic [L-1:0] unit_kept;
+  logic [LW:0]  unit_rank [L];
+  logic [L:0]   room;
+
+  assign base      = open ? 7'd0 : fill_count;
+  assign base_bank = LW'(base);
+  assign base_row  = RW'(base[5:0] / L);
 
   always_comb begin
-    logic [6:0] index;
-    index = base;
+    for (int k = 0; k <= L; k++) room[k] = open || fill_count + 7'(k) <= 7'(STORE_MAX);
     for (int u = 0; u < L; u++) begin
-      unit_index[u] = index;
-      unit_kept[u]  = seed_valid[u] && index < 7'(STORE_MAX);
-      index += 7'(seed_valid[u]);
+      int below;
+      below = 0;
+      for (int v = 0; v < u; v++) below += int'(seed_valid[v]);
+      unit_rank[u] = (LW + 1)'(below);
+      unit_kept[u] = seed_valid[u] && room[below + 1];
     end
   end
 
@@ -64,13 +75,12 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   always_comb
     for (int b = 0; b < L; b++) begin
       write_on[b]     = 1'b0;
-      write_row[b]    = '0;
+      write_row[b]    = {fill_half, (b < int'(base_bank)) ? base_row + RW'(1) : base_row};
       write_data[b]   = '0;
       write_bucket[b] = '0;
       for (int u = 0; u < L; u++)
-        if (unit_kept[u] && int'(unit_index[u]) % L == b) begin
+        if (unit_kept[u] && LW'(int'(base_bank) + int'(unit_rank[u])) == LW'(b)) begin
           write_on[b]     = 1'b1;
-          write_row[b]    |= {fill_half, RW'(unit_index[u][5:0] / L)};
           write_data[b]   |= {seed[u].ids, seed[u].word[23:0]};
           write_bucket[b] |= seed[u].bucket;
         end
