@@ -393,8 +393,8 @@ module seed_merger import seeder_pkg::*; (
       current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
       next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
       if (loading) begin
-        current_flags_next[e] = flags_of(current_left_next[e]);
-        next_flags_next[e]    = flags_of(next_left_next[e]);
+        current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_first]) : '0;
+        next_flags_next[e]    = load_after_first != '0 ? flags_of(bucket_count[e][load_second]) : '0;
       end else if (first_valid) begin
         if (!current_done) begin
           current_flags_next[e] = flags_less(current_left[e], taken[e]);

@@ -57,7 +57,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   assign base_row  = RW'(base[5:0] / L);
 
   always_comb begin
-    for (int k = 0; k <= L; k++) room[k] = open || fill_count + 7'(k) <= 7'(STORE_MAX);
+    for (int k = 0; k <= L; k++) room[k] = open || fill_count <= 7'(STORE_MAX - k);
     for (int u = 0; u < L; u++) begin
       int below;
       below = 0;
