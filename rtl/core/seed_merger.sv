@@ -28,6 +28,14 @@ module seed_merger import seeder_pkg::*; (
   localparam int ID_SPACE = HITS_MAX;
   localparam int ROWS     = ID_SPACE / 16;
 
+  // set bits of a nibble, counted to 2
+  function automatic logic [1:0] nibble_count_of(input logic [3:0] nibble);
+    logic two;
+    two = (nibble[0] & (nibble[1] | nibble[2] | nibble[3])) | (nibble[1] & (nibble[2] | nibble[3]))
+        | (nibble[2] & nibble[3]);
+    return two ? 2'd2 : {1'b0, nibble != '0};
+  endfunction
+
   // First and second set bit of a word, found per nibble, then per group of four nibbles, then
   // over the four groups, so that no step chains more than four places.
   typedef struct packed {
@@ -45,7 +53,7 @@ module seed_merger import seeder_pkg::*; (
     for (int n = 0; n < 16; n++) begin
       logic [3:0] nibble;
       nibble   = bits[4 * n +: 4];
-      count[n] = (nibble == 4'b0000) ? 2'd0 : (nibble & (nibble - 4'd1)) == 4'b0000 ? 2'd1 : 2'd2;
+      count[n] = nibble_count_of(nibble);
       first[n]  = nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
       second[n] = nibble[0] ? (nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3)
                             : (nibble[1] ? (nibble[2] ? 2'd2 : 2'd3) : 2'd3);
@@ -77,6 +85,12 @@ module seed_merger import seeder_pkg::*; (
     return result;
   endfunction
 
+  // Set bits below each position, counted to 2, from nibble, group and word prefixes
+  function automatic logic [1:0] saturated(input logic [1:0] a, input logic [1:0] b);
+    if (a[1] || b[1] || (a[0] && b[0])) return 2'd2;
+    return {1'b0, a[0] | b[0]};
+  endfunction
+
   function automatic logic [3:0] lowest_bucket(input logic [BUCKETS-1:0] bits);
     lowest_bucket = '0;
     for (int b = BUCKETS - 1; b >= 0; b--)
@@ -87,10 +101,10 @@ module seed_merger import seeder_pkg::*; (
   function automatic logic [3:0] second_lowest_bucket(input logic [BUCKETS-1:0] bits);
     logic [BUCKETS-1:0] second;
     for (int b = 0; b < BUCKETS; b++) begin
-      int below;
-      below = 0;
-      for (int c = 0; c < b; c++) below += int'(bits[c]);
-      second[b] = bits[b] && below == 1;
+      logic [1:0] below;
+      below = '0;
+      for (int c = 0; c < b; c++) below = saturated(below, {1'b0, bits[c]});
+      second[b] = bits[b] && below == 2'd1;
     end
     return lowest_bucket(second);
   endfunction
@@ -113,11 +127,6 @@ module seed_merger import seeder_pkg::*; (
       if (any[g]) first_of = {2'(g), nibble_first[g]};
   endfunction
 
-  // Set bits below each position, counted to 2, from nibble, group and word prefixes
-  function automatic logic [1:0] saturated(input logic [2:0] sum);
-    return (sum > 3'd2) ? 2'd2 : 2'(sum);
-  endfunction
-
   // the word without its lowest set bit, and without its lowest two
   typedef struct packed {
     logic [63:0] one;
@@ -131,14 +140,14 @@ module seed_merger import seeder_pkg::*; (
     for (int n = 0; n < 16; n++) begin
       logic [3:0] nibble;
       nibble = bits[4 * n +: 4];
-      nibble_count[n] = (nibble == '0) ? 2'd0 : (nibble & (nibble - 4'd1)) == '0 ? 2'd1 : 2'd2;
+      nibble_count[n] = nibble_count_of(nibble);
     end
     for (int g = 0; g < 4; g++) begin
       logic [1:0] sum;
       sum = '0;
       for (int n = 4 * g; n < 4 * g + 4; n++) begin
         before_nibble[n] = sum;
-        sum = saturated(3'(sum) + 3'(nibble_count[n]));
+        sum = saturated(sum, nibble_count[n]);
       end
       group_count[g] = sum;
     end
@@ -147,13 +156,13 @@ module seed_merger import seeder_pkg::*; (
       sum = '0;
       for (int g = 0; g < 4; g++) begin
         before_group[g] = sum;
-        sum = saturated(3'(sum) + 3'(group_count[g]));
+        sum = saturated(sum, group_count[g]);
       end
     end
     for (int i = 0; i < 64; i++) begin
       logic [1:0] below;
-      below = saturated(3'(before_group[i / 16]) + 3'(before_nibble[i / 4]));
-      for (int k = 4 * (i / 4); k < i; k++) below = saturated(3'(below) + 3'(bits[k]));
+      below = saturated(before_group[i / 16], before_nibble[i / 4]);
+      for (int k = 4 * (i / 4); k < i; k++) below = saturated(below, {1'b0, bits[k]});
       result.one[i] = bits[i] && below != '0;
       result.two[i] = bits[i] && below == 2'd2;
     end
@@ -376,8 +385,8 @@ module seed_merger import seeder_pkg::*; (
   function automatic flags_t flags_less(input logic [6:0] value, input logic [1:0] less);
     logic [4:0] at_least, exactly;
     for (int k = 1; k <= 4; k++) begin
-      at_least[k] = value >= 7'(k);
-      exactly[k]  = value == 7'(k);
+      at_least[k] = value[6:3] != '0 || value[2:0] >= 3'(k);
+      exactly[k]  = value[6:3] == '0 && value[2:0] == 3'(k);
     end
     at_least[0] = 1'b1;
     exactly[0]  = value == '0;
