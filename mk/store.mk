@@ -31,7 +31,7 @@ CI_TARGETS += store-test
 # Out-of-context runs at 107 MHz: the merger (the same in A and B), the store of each variant,
 # and four stores of variant A with the merger, which times the store addresses and read data
 STORE_OOC_RUNS := seed_merger engine_seed_store_A engine_seed_store_B store_merger_A
-.PRECIOUS: $(STORE_BUILD)/ooc/%.json
+.PRECIOUS: $(STORE_BUILD)/ooc/%.json $(foreach run,$(STORE_OOC_RUNS),$(STORE_BUILD)/ooc/$(run).json)
 
 $(STORE_BUILD)/ooc/seed_merger.json: $(STORE_RTL)
 	mkdir -p $(@D)

@@ -1,0 +1,236 @@
+Seed store and merger of the coincidence engine
+===============================================
+
+The coincidence engine keeps its seeds unranked, and the merger ranks the
+seeds of all four engines together (specification, sections "Seed cost and
+seed store" and "Seed merger"). This record gives the first RTL of the
+engine's seed store and of the new merger, the bench that checks both
+against the model, and their size and speed out of context.
+
+Structure
+---------
+
+The store (``engine_seed_store``) writes the first 64 seeds of an event in
+queue order into block RAM. Seeds of one cycle have consecutive queue
+indices, so bank ``index mod L`` takes at most one write per cycle, and each
+bank has one copy per read port. Every memory therefore has one write and one
+read port and maps to a pair of DP16KD in the 36-bit pseudo dual-port mode.
+A memory word holds the six hit IDs and the seed word's low 24 bits. The
+bucket returned with a seed is its quality halved, which the cost formulas
+make equal to the bucket. The two halves are address ranges of the same memories. A close hands the
+filled half to the merger and the next event fills the other one. A read port
+whose bank does not hold the address returns zero through the RAM's output
+reset, so the banks are merged by an OR. The store keeps the bucket of every
+stored seed and the number of seeds per bucket in registers and reports them
+with the count and the store overflow.
+
+The merger (``seed_merger``) walks the stored seeds in bucket, engine and
+queue order without sorting them. From the per-bucket counts it knows which
+buckets hold seeds and how many each engine has in each, so a pair is the
+next two members of the current bucket, or its last member and the first of
+the next bucket. Per engine the walk keeps the queue positions of the current
+and the next bucket's members not yet taken, as 64-bit masks, and strips the
+taken ones with a prefix count. The masks of the buckets that follow are
+compared from the engines' bucket lists when they are loaded. While no merge
+runs the walk state is loaded every cycle from the engines' results, so the
+first pair is addressed in the start cycle.
+
+A pair then passes the stages of the earlier merger. The read stage takes the
+pair from port 0 of the first seed's engine and port 1 of the second's, the
+probe stage looks the twelve hit IDs up in the 192-bit used-hit map and
+compares them with the pair ahead and with each other, and the check stage
+decides the keeps, marks the used hits and writes the work bank. A stereo hit
+taken by an earlier seed is left out of the accepted seed, which does not
+change the used map, because the hit is in it already. Pair ``k`` is checked
+in cycle ``start + 3 + k``, so a merge with the pair limit ``min(24, 149 -
+start)`` has its last check in core cycle 151 and the record is published in
+152, as before.
+
+====================  =========  ==================================================
+Port                  Direction  Contents
+====================  =========  ==================================================
+``open``              store in   start of an event's seeds (clears the counts)
+``close``             store in   the cycle after the event's last seed
+``seed_valid``,       store in   up to ``L`` seeds a cycle in queue order
+``seed``
+``result_*``          store out  one cycle after ``close``: count, half, bucket of
+                                 each stored seed, seeds per bucket, overflow
+``seed_addr``,        both       two ports, ``{half, index}``, data one cycle later
+``seed_data``
+``start``,            merger in  merge start and its pair limit, publish (record
+``pair_limit``,                  strobe)
+``publish``
+``count``,            merger in  each engine's count and seeds per bucket, zero for
+``bucket_count``                 an engine that has not reported, stable from the
+                                 cycle before ``start``
+``accepted``,         merger     seed count, left-out count (saturating at 255)
+``left_out``,         out        and 32 seed words, from the cycle after
+``merged``                       ``publish``
+====================  =========  ==================================================
+
+The per-bucket counts (``result_bucket_count``) are an addition to the
+engine-to-merger interface of the specification. Without them the merger has
+to find the buckets that hold seeds from the 256 bucket fields alone, within
+the one cycle between the last result and the merge start. A presence vector
+of one engine's 64 buckets synthesizes to 1,604 LUT4 and 160 CCU2C, so the
+four would take more than the whole merger's budget, while the store builds
+the counts with sixteen counters as the seeds arrive.
+
+Bench
+-----
+
+``make store-test`` runs ``tests/store/tb_store.sv`` in A and B: four stores
+fill from the vector seed lists, with a random set of line units delivering
+each cycle, the merger reads them, and the next case fills while the merge of
+the last one runs. The merge starts one to three cycles after the results and
+is published at ``start + min(limit, 24) + 3``, the latest check the schedule
+allows. ``tests/store/make_vectors.py`` writes 59 cases per variant from the
+model: 12 board events (nominal, stereo fakes and dense events), seed lists
+past the store limit (overflow up to 255), cases that reach 48 examined seeds
+and 32 accepted ones with the last acceptance on either seed of a pair,
+stereo removals and rejections, one-seed buckets that end two buckets in one
+pair, engines that have not reported, and pair limits from 1 to 23. The
+expected results are the model's ``merge`` over the reporting engines with the
+examined limit cut to ``2 * min(limit, 24)``.
+
+::
+
+    make store-test
+    tb_store: variant A, 59 cases, 59 checked, 0 mismatches
+    tb_store: PASS
+    tb_store: variant B, 59 cases, 59 checked, 0 mismatches
+    tb_store: PASS
+    selftest: wrong_word rejected
+    selftest: wrong_count rejected
+
+The self-test runs the bench on a copy of the A vectors with one expected
+word changed and on one with a left-out count raised by one, and both fail.
+The vector tally (``build/store/vectors.log``) gives, per variant, the cases
+with left-out seeds (40 in A, 41 in B), with 32 accepted (5, 6), with a
+removed stereo hit (32, 33) and with a store overflow (11, 14).
+
+Results
+-------
+
+All figures come from ``make store-ooc`` at ``58ab8a5`` (yosys 0.69,
+``read_slang`` and ``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--85k --package
+CABGA554 --speed 7 --out-of-context --placer static --freq 107``, one placement
+each). The merger is the same in A and B. The last row places four stores of
+variant A with the merger, so that the store addresses and read data, which
+are ports of the merger alone, are timed between registers. LUT4 sites are
+nextpnr's "Total LUT4s" (LUT4, two per CCU2C, six per DPR16X4).
+
+=================================  =====  =====  =====  ======  ==========  ==========
+Run                                LUT4   CCU2C  FF     DP16KD  LUT4 sites  Fmax (MHz)
+=================================  =====  =====  =====  ======  ==========  ==========
+merger                             13436  126    5363   0       13688       53.75
+store, variant A                   569    79     769    8       727         123.41
+store, variant B                   1444   82     769    16      1608        92.35
+four stores (A) with the merger    15796  442    8436   32      16680       43.37
+=================================  =====  =====  =====  ======  ==========  ==========
+
+The static placer did not finish the store of variant A, at iteration 7,400
+after 13 minutes with the default seed and still placing after 7 minutes with
+``--seed 2``, so that row was placed with ``--placer heap`` on the same netlist.
+
+::
+
+    store A (heap):   Info: Max frequency for clock 'clk': 123.41 MHz (PASS at 107.00 MHz)
+    seed_merger:      Warning: Max frequency for clock 'clk': 53.75 MHz (FAIL at 107.00 MHz)
+    store B:          Warning: Max frequency for clock 'clk': 92.35 MHz (FAIL at 107.00 MHz)
+    stores + merger:  Warning: Max frequency for clock 'clk': 43.37 MHz (FAIL at 107.00 MHz)
+
+The merger's worst path runs from the register of the buckets that follow
+the next one, through the choice of the next two of them, the per-bucket
+flags and the next-state selection, into the next bucket's position mask: 19
+LUT levels, 4.0 ns of logic and 14.2 ns of routing. Placed with the stores,
+the worst path starts at a store's per-bucket counts and goes through the
+merger's load of the walk state into the same mask (21 levels). The worst
+path of the store of variant B goes from its overflow count, which yosys
+shares with the room check, through the write crossbar into the RAM data (14
+levels).
+
+``make store-ooc`` fails because the merger misses 107 MHz by far. It is a
+release target, so ``tests/known_misses.txt``, which lists CI targets, does
+not name it.
+
+
+Causes and fixes
+----------------
+
+The store first synthesized to 27,963 LUT4 and 10,273 flip-flops in variant A
+(``169db4e``), because yosys could not map a memory with two write ports of
+undefined order to DP16KD and built it from flip-flops. With one write and one
+read port per memory, ``ram_style = "block"`` and ``no_rw_check`` each memory
+maps to two DP16KD, and the store of A placed at 778 LUT4 sites and 123.3 MHz
+(``3a1f3fc``). In variant B the four seeds of a cycle first went through a
+packing crossbar and then a bank crossbar (2,338 sites). One crossbar cut that
+to 1,440 LUT4, but its select then came from an adder on the count, 13 LUT
+levels at 79.7 MHz (``1cdfa15``). The bank and row now come from the count's
+low bits and the valid units below, and the room check from constant
+compares.
+
+The merger's order stage is new, and most of its trouble is depth. Each cycle
+it chooses the pair from four engines' counts, finds the first two positions
+of the current bucket per engine, strips them, and selects the next state of
+512 position bits among four cases. ABC9 maps this loop deep, and every fix
+moved the worst path to the next chain rather than shortening the loop:
+
+=====================================================  =======  =====  =====  ====  ==========  ===========================================
+Merger                                                 Commit   LUT4   CCU2C  FF    Fmax (MHz)  Worst path (LUT levels)
+=====================================================  =======  =====  =====  ====  ==========  ===========================================
+bucket compare every cycle, thermometers as compares   169db4e  12852  1419   4835  37.9        not routed (estimate after placement)
+encoders per nibble, thermometers from decodes         3a1f3fc  12063  126    4835  57.2        bucket compare, encoders, thermometer,
+                                                                                                position mask (18)
+current positions in registers, prefix strip           none     12227  123    4831  61.7        counts, pick, positions (21)
+next positions in registers, count flags registered    d6014ae  12849  123    5107  49.2        later buckets, count multiplexer, flags (22)
+later buckets side by side, flags from short sources   93e1cd1  --     --     --    39.3        later buckets, next-state multiplexer,
+                                                                                                flags (25)
+load flags from the reported counts                    aaa8f60  13328  168    5363  41.0        later buckets through a carry chain,
+                                                                                                next positions (23)
+saturating counts and flags without carry chains       58ab8a5  13436  126    5363  53.75       later buckets, flags, next positions (19)
+=====================================================  =======  =====  =====  ====  ==========  ===========================================
+
+The synthesis figures of ``93e1cd1`` were not kept.
+
+The rows before ``58ab8a5`` are the same yosys and nextpnr commands run on the
+merger file at the named commit, and the row without a commit on the working
+copy between ``1cdfa15`` and ``d960926``. Four stores placed with that merger
+reached 53.2 MHz, the worst path going from a store's bucket counts through
+the merger's load of the walk state (20 levels).
+
+Synthesizing the order stage alone (the merger cut after the order stage, at
+``d960926``) gives 6,572 LUT4. The rest, about 5,700, is the read, probe and
+check stages of the earlier merger, with the 192-bit used-hit map, its twelve
+lookups, the two hit masks and the work bank. The area study's 4,000 sites
+for the whole merger are therefore missed by more than three times, and the
+old merger's 10,444 sites did not include a ranking at all. Most of the order
+stage goes into per-engine work over the 64 queue positions: two bucket
+compares, two position encoders and two prefix strips per engine. A store that
+placed its seeds at ``{bucket, rank}`` addresses would leave the merger a walk
+over 64 counts, but in variant B four seeds of a cycle may go to four unrelated
+addresses, which two-port RAMs do not take, so we did not build it.
+
+
+Not checked
+-----------
+
+* The project's merger testbench (``tests/core/tb_merger.sv``) was not run
+  against this merger. Its ports differ: the merger reads the per-bucket
+  counts, the buckets and the halves, and addresses the stores.
+* ``core_top`` and the engine top are not wired to the store and merger, so
+  ``core-units``, ``core-engine`` and ``tb-ci`` were not run.
+* The merger loads its walk state from the results in every idle cycle and
+  starts from the state loaded in the cycle before ``start``. It depends on
+  results that stand from the cycle before the start, which ``core_top``
+  gives when ``merge_start`` follows the last ``result_valid``. The bench
+  starts one to three cycles after the results, and the store flags a seed
+  that arrives with ``close`` only in simulation.
+* Variant B was placed only as a store alone, not with the merger.
+* Each run used one placement. The store of variant A was placed with the
+  heap placer, because the static one did not finish.
+* A stereo hit left out of an accepted seed is not visible at the outputs,
+  which carry seed words only, so the bench checks it through the later
+  acceptances that depend on it.
+* Four stores take 32 DP16KD in variant A and 64 in B.
+
