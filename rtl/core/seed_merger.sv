@@ -28,6 +28,14 @@ module seed_merger import seeder_pkg::*; (
   localparam int ID_SPACE = HITS_MAX;
   localparam int ROWS     = ID_SPACE / 16;
 
+  // set bits of a nibble, counted to 2
+  function automatic logic [1:0] nibble_count_of(input logic [3:0] nibble);
+    logic two;
+    two = (nibble[0] & (nibble[1] | nibble[2] | nibble[3])) | (nibble[1] & (nibble[2] | nibble[3]))
+        | (nibble[2] & nibble[3]);
+    return two ? 2'd2 : {1'b0, nibble != '0};
+  endfunction
+
   // First and second set bit of a word, found per nibble, then per group of four nibbles, then
   // over the four groups, so that no step chains more than four places.
   typedef struct packed {
@@ -45,7 +53,7 @@ module seed_merger import seeder_pkg::*; (
     for (int n = 0; n < 16; n++) begin
       logic [3:0] nibble;
       nibble   = bits[4 * n +: 4];
-      count[n] = (nibble == 4'b0000) ? 2'd0 : (nibble & (nibble - 4'd1)) == 4'b0000 ? 2'd1 : 2'd2;
+      count[n] = nibble_count_of(nibble);
       first[n]  = nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
       second[n] = nibble[0] ? (nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3)
                             : (nibble[1] ? (nibble[2] ? 2'd2 : 2'd3) : 2'd3);
@@ -77,40 +85,96 @@ module seed_merger import seeder_pkg::*; (
     return result;
   endfunction
 
+  // Set bits below each position, counted to 2, from nibble, group and word prefixes
+  function automatic logic [1:0] saturated(input logic [1:0] a, input logic [1:0] b);
+    if (a[1] || b[1] || (a[0] && b[0])) return 2'd2;
+    return {1'b0, a[0] | b[0]};
+  endfunction
+
   function automatic logic [3:0] lowest_bucket(input logic [BUCKETS-1:0] bits);
     lowest_bucket = '0;
     for (int b = BUCKETS - 1; b >= 0; b--)
       if (bits[b]) lowest_bucket = 4'(b);
   endfunction
 
-  // positions above an index, from two eight-way decodes instead of comparators
-  function automatic logic [7:0] greater(input logic [2:0] value);
-    case (value)
-      3'd0:    return 8'b1111_1110;
-      3'd1:    return 8'b1111_1100;
-      3'd2:    return 8'b1111_1000;
-      3'd3:    return 8'b1111_0000;
-      3'd4:    return 8'b1110_0000;
-      3'd5:    return 8'b1100_0000;
-      3'd6:    return 8'b1000_0000;
-      default: return 8'b0000_0000;
-    endcase
+  // second lowest set bit, from the bits that have exactly one set bit below them
+  function automatic logic [3:0] second_lowest_bucket(input logic [BUCKETS-1:0] bits);
+    logic [BUCKETS-1:0] second;
+    for (int b = 0; b < BUCKETS; b++) begin
+      logic [1:0] below;
+      below = '0;
+      for (int c = 0; c < b; c++) below = saturated(below, {1'b0, bits[c]});
+      second[b] = bits[b] && below == 2'd1;
+    end
+    return lowest_bucket(second);
   endfunction
 
-  function automatic logic [63:0] above(input logic [5:0] index);
-    logic [7:0] high_above, low_above, high_same;
-    high_above = greater(index[5:3]);
-    low_above  = greater(index[2:0]);
-    high_same  = 8'(1) << index[5:3];
-    for (int i = 0; i < 64; i++) above[i] = high_above[i / 8] || (high_same[i / 8] && low_above[i % 8]);
+  // first set bit, per nibble and then per group of four nibbles
+  function automatic logic [5:0] first_of(input logic [63:0] bits);
+    logic [3:0] any;
+    logic [3:0] nibble_first [4];
+    for (int g = 0; g < 4; g++) begin
+      logic [15:0] word;
+      word = bits[16 * g +: 16];
+      any[g] = word != '0;
+      nibble_first[g] = '0;
+      for (int n = 3; n >= 0; n--)
+        if (word[4 * n +: 4] != '0)
+          nibble_first[g] = {2'(n), word[4 * n] ? 2'd0 : word[4 * n + 1] ? 2'd1 : word[4 * n + 2] ? 2'd2 : 2'd3};
+    end
+    first_of = '0;
+    for (int g = 3; g >= 0; g--)
+      if (any[g]) first_of = {2'(g), nibble_first[g]};
+  endfunction
+
+  // the word without its lowest set bit, and without its lowest two
+  typedef struct packed {
+    logic [63:0] one;
+    logic [63:0] two;
+  } stripped_t;
+
+  function automatic stripped_t stripped(input logic [63:0] bits);
+    logic [1:0] nibble_count [16], group_count [4];
+    logic [1:0] before_nibble [16], before_group [4];
+    stripped_t result;
+    for (int n = 0; n < 16; n++) begin
+      logic [3:0] nibble;
+      nibble = bits[4 * n +: 4];
+      nibble_count[n] = nibble_count_of(nibble);
+    end
+    for (int g = 0; g < 4; g++) begin
+      logic [1:0] sum;
+      sum = '0;
+      for (int n = 4 * g; n < 4 * g + 4; n++) begin
+        before_nibble[n] = sum;
+        sum = saturated(sum, nibble_count[n]);
+      end
+      group_count[g] = sum;
+    end
+    begin
+      logic [1:0] sum;
+      sum = '0;
+      for (int g = 0; g < 4; g++) begin
+        before_group[g] = sum;
+        sum = saturated(sum, group_count[g]);
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      logic [1:0] below;
+      below = saturated(before_group[i / 16], before_nibble[i / 4]);
+      for (int k = 4 * (i / 4); k < i; k++) below = saturated(below, {1'b0, bits[k]});
+      result.one[i] = bits[i] && below != '0;
+      result.two[i] = bits[i] && below == 2'd2;
+    end
+    return result;
   endfunction
 
   // Order stage
   //
-  // The walk state is the current bucket with each engine's seeds left in it and a mask of
-  // the queue positions still ahead, the next bucket with its counts, and the buckets after
-  // it. While no merge runs the state is loaded every cycle from the engines' results, which
-  // stand from the cycle before the start, so the first pair is addressed in the start cycle.
+  // The walk state is, per engine, the queue positions of the current bucket's seeds not yet
+  // taken and their count, the next bucket with its counts, and the buckets after it. While no
+  // merge runs the state is loaded every cycle from the engines' results, which stand from the
+  // cycle before the start, so the first pair is addressed in the start cycle.
   logic [4:0]  pairs_left;
   logic        running, issuing, loading;
 
@@ -126,9 +190,8 @@ module seed_merger import seeder_pkg::*; (
     else if (running)
       pairs_left <= pairs_left - 5'd1;
 
-  logic [3:0]         current_bucket, next_bucket;
   logic [6:0]         current_left [ENGINES], next_left [ENGINES];
-  logic [63:0]        ahead [ENGINES];
+  logic [63:0]        current_member [ENGINES];
   logic [BUCKETS-1:0] later;
   logic [6:0]         held_count [ENGINES][BUCKETS];
   logic [8:0]         total, merge_total;
@@ -151,23 +214,42 @@ module seed_merger import seeder_pkg::*; (
     load_second      = lowest_bucket(load_after_first);
   end
 
-  // members of the current and next bucket
-  logic [63:0] current_member [ENGINES], next_member [ENGINES];
-  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES], next_unused [ENGINES];
-  logic [1:0]  current_found [ENGINES], next_found [ENGINES];
-  logic [ENGINES-1:0] has_one, has_two, has_next;
+  // buckets that follow the next one
+  logic [3:0]         later_first, later_second;
+  logic [BUCKETS-1:0] later_after_first;
+
+  always_comb begin
+    later_first       = lowest_bucket(later);
+    later_second      = second_lowest_bucket(later);
+    later_after_first = later & ~(BUCKETS'(1) << later_first);
+  end
+
+  // Members of the two buckets that may be loaded: the first two with seeds while no merge
+  // runs, the two after the next bucket during a merge. Queue positions past an engine's count
+  // may match too, but they lie behind its real members and are never taken.
+  logic [63:0] first_member [ENGINES], second_member [ENGINES], next_member [ENGINES];
+  logic [3:0]  first_bucket, second_bucket;
+
+  assign first_bucket  = loading ? load_first : later_first;
+  assign second_bucket = loading ? load_second : later_second;
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int i = 0; i < 64; i++) begin
+        first_member[e][i]  = bucket[e][i] == first_bucket;
+        second_member[e][i] = bucket[e][i] == second_bucket;
+      end
+
+  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES];
+  logic [ENGINES-1:0] has_one, has_two, just_one, just_two, has_next, next_one;
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      for (int i = 0; i < 64; i++) begin
-        current_member[e][i] = bucket[e][i] == current_bucket && ahead[e][i];
-        next_member[e][i]    = bucket[e][i] == next_bucket;
-      end
-      {current_found[e], first_at[e], second_at[e]} = first_two(current_member[e]);
-      {next_found[e], next_at[e], next_unused[e]}   = first_two(next_member[e]);
-      has_one[e]   = current_left[e] != '0;
-      has_two[e]   = current_left[e][6:1] != '0;
-      has_next[e]  = next_left[e] != '0;
+      two_t current_two;
+      current_two  = first_two(current_member[e]);
+      first_at[e]  = current_two.first;
+      second_at[e] = current_two.second;
+      next_at[e]   = first_of(next_member[e]);
     end
 
   // The first seed comes from the lowest engine with seeds left. The second is that
@@ -214,6 +296,14 @@ module seed_merger import seeder_pkg::*; (
       seed_addr[e][1] = {half[e], pick_second_same[e] ? second_at[e] : pick_second_other[e] ? first_at[e] : next_at[e]};
     end
 
+  stripped_t current_stripped [ENGINES], next_stripped [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) begin
+      current_stripped[e] = stripped(current_member[e]);
+      next_stripped[e]    = stripped(next_member[e]);
+    end
+
   // seeds taken from the current bucket per engine, and whether it runs out
   logic [1:0] taken [ENGINES];
   logic       current_done, next_done;
@@ -223,70 +313,126 @@ module seed_merger import seeder_pkg::*; (
     next_done    = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
       taken[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
-      if (!(current_left[e] == '0 || (current_left[e] == 7'd1 && taken[e] != '0)
-            || (current_left[e] == 7'd2 && taken[e] == 2'd2)))
+      if (!(!has_one[e] || (just_one[e] && taken[e] != '0) || (just_two[e] && taken[e] == 2'd2)))
         current_done = 1'b0;
-      if (!(next_left[e] == '0 || (next_left[e] == 7'd1 && pick_second_next[e])))
+      if (!(!has_next[e] || (next_one[e] && pick_second_next[e])))
         next_done = 1'b0;
     end
   end
 
-  // the last position taken from each engine's current bucket
-  logic [5:0] last_taken [ENGINES];
-
-  always_comb
-    for (int e = 0; e < ENGINES; e++) last_taken[e] = taken[e][1] ? second_at[e] : first_at[e];
-
-  // buckets that follow the next one
-  logic [3:0]         later_first, later_second;
-  logic [BUCKETS-1:0] later_after_first;
+  // next walk state
+  logic [63:0]        current_member_next [ENGINES], next_member_next [ENGINES];
+  logic [6:0]         current_left_next [ENGINES], next_left_next [ENGINES];
+  logic [BUCKETS-1:0] later_next;
 
   always_comb begin
-    later_first       = lowest_bucket(later);
-    later_after_first = later & ~(BUCKETS'(1) << later_first);
-    later_second      = lowest_bucket(later_after_first);
-  end
-
-  always_ff @(posedge clk) begin
+    current_member_next = current_member;
+    next_member_next    = next_member;
+    current_left_next   = current_left;
+    next_left_next      = next_left;
+    later_next          = later;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_left[e] <= present != '0 ? bucket_count[e][load_first] : '0;
-        next_left[e]    <= load_after_first != '0 ? bucket_count[e][load_second] : '0;
-        ahead[e]        <= '1;
+        current_member_next[e] = first_member[e];
+        next_member_next[e]    = second_member[e];
+        current_left_next[e]   = present != '0 ? bucket_count[e][load_first] : '0;
+        next_left_next[e]      = load_after_first != '0 ? bucket_count[e][load_second] : '0;
       end
-      current_bucket <= load_first;
-      next_bucket    <= load_second;
-      later          <= load_after_first & ~(BUCKETS'(1) << load_second);
-      held_count     <= bucket_count;
-      total          <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
-    end else if (issuing && first_valid) begin
+      later_next = load_after_first & ~(BUCKETS'(1) << load_second);
+    end else if (first_valid) begin
       if (!current_done) begin
         // still in the current bucket
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= current_left[e] - 7'(taken[e]);
-          if (taken[e] != '0) ahead[e] <= above(last_taken[e]);
+          current_member_next[e] = (taken[e] == 2'd2) ? current_stripped[e].two
+                                 : (taken[e] == 2'd1) ? current_stripped[e].one : current_member[e];
+          current_left_next[e]   = current_left[e] - 7'(taken[e]);
         end
       end else if (!second_from_next || !next_done) begin
         // the next bucket becomes the current one, less the seed it gave the pair
-        current_bucket <= next_bucket;
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= next_left[e] - 7'(pick_second_next[e]);
-          ahead[e]        <= pick_second_next[e] ? above(next_at[e]) : '1;
-          next_left[e]    <= later != '0 ? held_count[e][later_first] : '0;
+          current_member_next[e] = pick_second_next[e] ? next_stripped[e].one : next_member[e];
+          next_member_next[e]    = first_member[e];
+          current_left_next[e]   = next_left[e] - 7'(pick_second_next[e]);
+          next_left_next[e]      = later != '0 ? held_count[e][later_first] : '0;
         end
-        next_bucket <= later_first;
-        later       <= later_after_first;
+        later_next = later_after_first;
       end else begin
         // the next bucket gave its only seed
-        current_bucket <= later_first;
-        next_bucket    <= later_second;
         for (int e = 0; e < ENGINES; e++) begin
-          current_left[e] <= later != '0 ? held_count[e][later_first] : '0;
-          next_left[e]    <= later_after_first != '0 ? held_count[e][later_second] : '0;
-          ahead[e]        <= '1;
+          current_member_next[e] = first_member[e];
+          next_member_next[e]    = second_member[e];
+          current_left_next[e]   = later != '0 ? held_count[e][later_first] : '0;
+          next_left_next[e]      = later_after_first != '0 ? held_count[e][later_second] : '0;
         end
-        later <= later_after_first & ~(BUCKETS'(1) << later_second);
+        later_next = later_after_first & ~(BUCKETS'(1) << later_second);
       end
+    end
+  end
+
+  // The counts are kept with flags for at least one, at least two, exactly one and exactly
+  // two seeds left, which the picks read at once. Each case takes its flags from a short
+  // source: compares of the registered counts for the seeds taken, flags of every bucket held
+  // at the load, or the results themselves while no merge runs.
+  typedef struct packed {
+    logic some, many, one, two;
+  } flags_t;
+
+  function automatic flags_t flags_of(input logic [6:0] value);
+    return '{some: value != '0, many: value[6:1] != '0, one: value == 7'd1, two: value == 7'd2};
+  endfunction
+
+  // flags of a count less 0, 1 or 2
+  function automatic flags_t flags_less(input logic [6:0] value, input logic [1:0] less);
+    logic [4:0] at_least, exactly;
+    for (int k = 1; k <= 4; k++) begin
+      at_least[k] = value[6:3] != '0 || value[2:0] >= 3'(k);
+      exactly[k]  = value[6:3] == '0 && value[2:0] == 3'(k);
+    end
+    at_least[0] = 1'b1;
+    exactly[0]  = value == '0;
+    return '{some: at_least[int'(less) + 1], many: at_least[int'(less) + 2], one: exactly[int'(less) + 1],
+             two: exactly[int'(less) + 2]};
+  endfunction
+
+  flags_t held_flags [ENGINES][BUCKETS];
+  flags_t current_flags_next [ENGINES], next_flags_next [ENGINES];
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++) begin
+      current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
+      next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
+      if (loading) begin
+        current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_first]) : '0;
+        next_flags_next[e]    = load_after_first != '0 ? flags_of(bucket_count[e][load_second]) : '0;
+      end else if (first_valid) begin
+        if (!current_done) begin
+          current_flags_next[e] = flags_less(current_left[e], taken[e]);
+        end else if (!second_from_next || !next_done) begin
+          current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
+          next_flags_next[e]    = later != '0 ? held_flags[e][later_first] : '0;
+        end else begin
+          current_flags_next[e] = later != '0 ? held_flags[e][later_first] : '0;
+          next_flags_next[e]    = later_after_first != '0 ? held_flags[e][later_second] : '0;
+        end
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    current_member <= current_member_next;
+    next_member    <= next_member_next;
+    current_left   <= current_left_next;
+    next_left      <= next_left_next;
+    later          <= later_next;
+    for (int e = 0; e < ENGINES; e++) begin
+      {has_one[e], has_two[e], just_one[e], just_two[e]} <= current_flags_next[e];
+      has_next[e] <= next_flags_next[e].some;
+      next_one[e] <= next_flags_next[e].one;
+    end
+    if (loading) begin
+      held_count <= bucket_count;
+      for (int e = 0; e < ENGINES; e++)
+        for (int b = 0; b < BUCKETS; b++) held_flags[e][b] <= flags_of(bucket_count[e][b]);
+      total      <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
     end
   end
 
