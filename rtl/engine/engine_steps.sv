@@ -326,7 +326,7 @@ module engine_steps import seeder_pkg::*; #(
     item.obase  = info.obase - 8'(a);
     item.r      = r + 12'(item.minus1);
     item.k      = k - 12'(item.minus1);
-    item.c      = 14'(k) + 14'(3) * 14'(r) + 14'(2 * item.minus1);
+    item.c      = 14'(k) + 14'(r) + (14'(r) <<< 1) + (14'(item.minus1) << 1);
     return item;
   endfunction
 
@@ -545,7 +545,7 @@ module engine_steps import seeder_pkg::*; #(
       u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
       sum_r = 14'(u1) + 14'(u3);
       sum_k = 14'(u3) - 14'(u1);
-      sum_c = VARIANT != 0 ? 14'(2 * u1) + 14'(4 * u3) : sum_k;
+      sum_c = VARIANT != 0 ? (14'(u1) <<< 1) + (14'(u3) <<< 2) : sum_k;
       cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
                                && sum_c >= c_low[lane] && sum_c <= c_high[lane];
       cand[lane].middle_id  <= test_info[lane].id;
