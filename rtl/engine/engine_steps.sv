@@ -382,14 +382,16 @@ module engine_steps import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  bins_t        hot3_2, rest3_2;
+  bins_t        hot3_2, rest3_2, hot3_3, rest3_3;
   local_t       pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
   always_comb begin
     hot3_2    = lowest_bin(rest3);
-    rest3_2   = rest3 & ~hot3_2;
+    rest3_2   = rest3 & (rest3 - 1'b1);
+    hot3_3    = lowest_bin(rest3_2);
+    rest3_3   = rest3_2 & (rest3_2 - 1'b1);
     pairs3_1  = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
     load_pick = first_pair(pairs3_0);
     load_rest = pairs3_0 & (pairs3_0 - 1'b1);
@@ -418,20 +420,20 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
-  // and the index of the one after, so that a bin with a single pair costs one cycle
+  // the index of the one after and the one-hot of the one after that, so that a bin with a
+  // single pair costs one cycle
   logic          cur_valid [P], more [P];
   pick_t         pick [P];
   item_t         item [P], next_item [P];
   local_t        rest [P], next_pairs [P];
-  logic          next_valid [P], after_valid [P], after_more [P];
+  logic          next_valid [P], after_valid [P], ahead_valid [P];
   logic [AW-1:0] after_a [P];
-  bins_t         remaining [P], lane_m0 [P], lane_m1 [P];
+  bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    bins_t  after_hot, later;
     local_t pairs, others;
 
     // the cells go to the slot stores straight from the pair registers
@@ -440,8 +442,6 @@ module engine_steps import seeder_pkg::*; #(
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
     assign busy[lane] = more[lane] || next_valid[lane];
-    assign after_hot  = lowest_bin(remaining[lane]);
-    assign later      = remaining[lane] & ~after_hot;
     assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
     assign others     = pairs & (pairs - 1'b1);
 
@@ -460,8 +460,9 @@ module engine_steps import seeder_pkg::*; #(
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= encode(hot3_2);
-        after_more[lane]  <= rest3_2 != '0;
-        remaining[lane]   <= rest3_2;
+        ahead_valid[lane] <= rest3_2 != '0;
+        ahead[lane]       <= hot3_3;
+        remaining[lane]   <= rest3_3;
         lane_m0[lane]     <= m3_0;
         lane_m1[lane]     <= m3_1;
         lane_g0[lane]     <= g3_0;
@@ -472,10 +473,11 @@ module engine_steps import seeder_pkg::*; #(
         next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
         next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                       lane_g1[lane], lane_info[lane].full);
-        after_valid[lane] <= after_more[lane];
-        after_a[lane]     <= encode(after_hot);
-        after_more[lane]  <= later != '0;
-        remaining[lane]   <= later;
+        after_valid[lane] <= ahead_valid[lane];
+        after_a[lane]     <= encode(ahead[lane]);
+        ahead_valid[lane] <= remaining[lane] != '0;
+        ahead[lane]       <= lowest_bin(remaining[lane]);
+        remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
