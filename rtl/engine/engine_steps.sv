@@ -75,6 +75,10 @@ module engine_steps import seeder_pkg::*; #(
     logic              full;
     logic [5:0]        base;
     logic [7:0]        obase;
+    // R, K and K + 3R of the step's first bins, filled in stage 1 (see the test)
+    logic signed [11:0] r;
+    logic signed [11:0] k;
+    logic [3:0][13:0]  c;
   } step_info_t;
 
   // An inner bin as the lanes use it: its cell, its side, the outer bin of its first sum,
@@ -231,6 +235,20 @@ module engine_steps import seeder_pkg::*; #(
     m1 = in1_1 & bins_t'(band);
   end
 
+  // the step's part of R, K and K + 3R, and the latter for each place q1 of the inner bin
+  step_info_t info1_sums;
+
+  always_comb begin
+    logic signed [13:0] r, k;
+    r = 14'(16 * int'(info1.lo) - 2 * int'(info1.e2));
+    k = 14'(16 * (8*W + int'(info1.lo)));
+    info1_sums   = info1;
+    info1_sums.r = 12'(r);
+    info1_sums.k = 12'(k);
+    for (int q1 = 0; q1 < 4; q1++)
+      info1_sums.c[q1] = k + r + (r <<< 1) - 14'(64 * q1) + 14'(q1 < 2 ? 2 : 0);
+  end
+
   logic       valid1;
   step_info_t info2;
   gbins_t     g2_0, g2_1;
@@ -239,7 +257,7 @@ module engine_steps import seeder_pkg::*; #(
   always_ff @(posedge clk)
     if (start || advance) begin
       valid1 <= !start && valid0;
-      info2  <= info1;
+      info2  <= info1_sums;
       g2_0   <= g0;
       g2_1   <= g1;
       m2_0   <= m0;
@@ -316,17 +334,18 @@ module engine_steps import seeder_pkg::*; #(
     return index;
   endfunction
 
+  // with a = 4*c + q1: 16*(lo - q1) - 2*e2 + minus1, 16*(8W + lo - 2a + q1) - minus1, and
+  // the first plus three times the second without minus1 and with 2*minus1
   function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
-    item_t              item;
-    logic signed [11:0] r, k;
-    r = 12'(16 * (int'(info.lo) - int'(a[1:0])) - 2 * int'(info.e2));
-    k = 12'(16 * (8*W + int'(info.lo) - 2 * int'(a) + int'(a[1:0])));
+    item_t      item;
+    logic [1:0] q1;
+    q1 = a[1:0];
     item.inner  = info.base + 6'(a >> 2);
     item.minus1 = !a[1];
     item.obase  = info.obase - 8'(a);
-    item.r      = r + 12'(item.minus1);
-    item.k      = k - 12'(item.minus1);
-    item.c      = 14'(k) + 14'(r) + (14'(r) <<< 1) + (14'(item.minus1) << 1);
+    item.r      = info.r + 12'(q1 < 2 ? 1 - 16 * int'(q1) : -16 * int'(q1));
+    item.k      = info.k - 12'({a >> 2, 1'b0, q1, 3'b000, item.minus1});
+    item.c      = signed'(info.c[q1]) - 14'({a >> 2, 7'b0});
     return item;
   endfunction
 
