@@ -443,10 +443,10 @@ module engine_steps import seeder_pkg::*; #(
   // single pair costs one cycle
   logic          cur_valid [P], more [P];
   pick_t         pick [P];
-  item_t         item [P], next_item [P];
+  item_t         item [P];
   local_t        rest [P], next_pairs [P];
   logic          next_valid [P], after_valid [P], ahead_valid [P];
-  logic [AW-1:0] after_a [P];
+  logic [AW-1:0] next_a [P], after_a [P];
   bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
@@ -472,10 +472,10 @@ module engine_steps import seeder_pkg::*; #(
       if (load[lane])
         item[lane] <= item_of(bin3_0, info3);
       else if (!more[lane])
-        item[lane] <= next_item[lane];
+        item[lane] <= item_of(next_a[lane], lane_info[lane]);
       if (load[lane]) begin
         next_valid[lane]  <= second3;
-        next_item[lane]   <= item_of(encode(hot3_1), info3);
+        next_a[lane]      <= encode(hot3_1);
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= encode(hot3_2);
@@ -489,7 +489,7 @@ module engine_steps import seeder_pkg::*; #(
         lane_info[lane]   <= info3;
       end else if (!more[lane] && next_valid[lane]) begin
         next_valid[lane]  <= after_valid[lane];
-        next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
+        next_a[lane]      <= after_a[lane];
         next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                       lane_g1[lane], lane_info[lane].full);
         after_valid[lane] <= ahead_valid[lane];
