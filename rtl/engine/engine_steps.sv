@@ -452,8 +452,31 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
+  // The lane's own next state and the examined step's are formed apart and chosen last,
+  // so that the late lane choice passes one multiplexer only; the keep attributes stop
+  // synthesis from merging the choice into the logic in front of it.
+  (* keep *) pick_t         load_pick_kept;
+  (* keep *) local_t        load_rest_kept;
+  (* keep *) logic          load_more;
+  (* keep *) item_t         load_item;
+  (* keep *) logic [AW-1:0] load_next_a, load_after_a;
+
+  assign load_pick_kept = load_pick;
+  assign load_rest_kept = load_rest;
+  assign load_more      = load_rest != '0;
+  assign load_item      = item_of(bin3_0, info3);
+  assign load_next_a    = encode(hot3_1);
+  assign load_after_a   = encode(hot3_2);
+
   for (genvar lane = 0; lane < P; lane++) begin : lanes
     local_t pairs, others;
+    logic   promote;
+
+    (* keep *) pick_t         own_pick;
+    (* keep *) local_t        own_rest, own_pairs;
+    (* keep *) logic          own_more;
+    (* keep *) item_t         own_item;
+    (* keep *) logic [AW-1:0] own_after_a;
 
     // the cells go to the slot stores straight from the pair registers
     assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
@@ -461,24 +484,30 @@ module engine_steps import seeder_pkg::*; #(
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
     assign busy[lane] = more[lane] || next_valid[lane];
+    assign promote    = !more[lane] && next_valid[lane];
     assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
     assign others     = pairs & (pairs - 1'b1);
 
+    assign own_pick    = first_pair(pairs);
+    assign own_rest    = others;
+    assign own_more    = busy[lane] && others != '0;
+    assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
+    assign own_pairs   = pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
+                                  lane_g1[lane], lane_info[lane].full);
+    assign own_after_a = encode(ahead[lane]);
+
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      pick[lane]      <= load[lane] ? load_pick : first_pair(pairs);
-      rest[lane]      <= load[lane] ? load_rest : others;
-      more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
-      if (load[lane])
-        item[lane] <= item_of(bin3_0, info3);
-      else if (!more[lane])
-        item[lane] <= item_of(next_a[lane], lane_info[lane]);
+      pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
+      rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
+      more[lane]      <= load[lane] ? load_more : own_more;
+      item[lane]      <= load[lane] ? load_item : own_item;
       if (load[lane]) begin
         next_valid[lane]  <= second3;
-        next_a[lane]      <= encode(hot3_1);
+        next_a[lane]      <= load_next_a;
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
-        after_a[lane]     <= encode(hot3_2);
+        after_a[lane]     <= load_after_a;
         ahead_valid[lane] <= rest3_2 != '0;
         ahead[lane]       <= hot3_3;
         remaining[lane]   <= rest3_3;
@@ -487,13 +516,12 @@ module engine_steps import seeder_pkg::*; #(
         lane_g0[lane]     <= g3_0;
         lane_g1[lane]     <= g3_1;
         lane_info[lane]   <= info3;
-      end else if (!more[lane] && next_valid[lane]) begin
+      end else if (promote) begin
         next_valid[lane]  <= after_valid[lane];
         next_a[lane]      <= after_a[lane];
-        next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
-                                      lane_g1[lane], lane_info[lane].full);
+        next_pairs[lane]  <= own_pairs;
         after_valid[lane] <= ahead_valid[lane];
-        after_a[lane]     <= encode(ahead[lane]);
+        after_a[lane]     <= own_after_a;
         ahead_valid[lane] <= remaining[lane] != '0;
         ahead[lane]       <= lowest_bin(remaining[lane]);
         remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
