@@ -298,9 +298,11 @@ module engine_steps import seeder_pkg::*; #(
     return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
   endfunction
 
-  // pairs of inner bin a from the lane's copy of the arrays, shifted largest step first
-  function automatic local_t pairs_at(logic [AW-1:0] a, bins_t in0, bins_t in1, gbins_t out0,
-                                      gbins_t out1, logic full);
+  // Pairs of inner bin a from the lane's copy of the arrays, shifted largest step first.
+  // Each of the four vectors has its own copy of a, which keeps the fan-out of the selects
+  // low enough to reach the clock.
+  function automatic local_t pairs_at(logic [3:0][AW-1:0] a, bins_t in0, bins_t in1,
+                                      gbins_t out0, gbins_t out1, logic full);
     logic [SPAN_MAX-1:0] out0_bits, out1_bits;
     gbins_t shifted0, shifted1;
     bins_t  inner0, inner1;
@@ -308,13 +310,16 @@ module engine_steps import seeder_pkg::*; #(
     shifted1 = out1;
     inner0   = in0;
     inner1   = in1;
-    for (int stage = AW - 1; stage >= 0; stage--)
-      if (a[stage]) begin
+    for (int stage = AW - 1; stage >= 0; stage--) begin
+      if (a[0][stage])
         shifted0 = shifted0 >> (1 << stage);
+      if (a[1][stage])
         shifted1 = shifted1 >> (1 << stage);
-        inner0   = inner0 >> (1 << stage);
-        inner1   = inner1 >> (1 << stage);
-      end
+      if (a[2][stage])
+        inner0 = inner0 >> (1 << stage);
+      if (a[3][stage])
+        inner1 = inner1 >> (1 << stage);
+    end
     for (int n = 0; n < SPAN_MAX; n++) begin
       out0_bits[n] = shifted0[SPAN_MAX - 1 - n];
       out1_bits[n] = shifted1[SPAN_MAX - 1 - n];
@@ -447,6 +452,7 @@ module engine_steps import seeder_pkg::*; #(
   local_t        rest [P], next_pairs [P];
   logic          next_valid [P], after_valid [P], ahead_valid [P];
   logic [AW-1:0] next_a [P], after_a [P];
+  (* keep *) logic [3:0][AW-1:0] after_select [P];
   bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
@@ -492,7 +498,7 @@ module engine_steps import seeder_pkg::*; #(
     assign own_rest    = others;
     assign own_more    = busy[lane] && others != '0;
     assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
-    assign own_pairs   = pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
+    assign own_pairs   = pairs_at(after_select[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
                                   lane_g1[lane], lane_info[lane].full);
     assign own_after_a = encode(ahead[lane]);
 
@@ -508,6 +514,7 @@ module engine_steps import seeder_pkg::*; #(
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= load_after_a;
+        after_select[lane] <= {4{load_after_a}};
         ahead_valid[lane] <= rest3_2 != '0;
         ahead[lane]       <= hot3_3;
         remaining[lane]   <= rest3_3;
@@ -522,6 +529,7 @@ module engine_steps import seeder_pkg::*; #(
         next_pairs[lane]  <= own_pairs;
         after_valid[lane] <= ahead_valid[lane];
         after_a[lane]     <= own_after_a;
+        after_select[lane] <= {4{own_after_a}};
         ahead_valid[lane] <= remaining[lane] != '0;
         ahead[lane]       <= lowest_bin(remaining[lane]);
         remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
