@@ -188,13 +188,14 @@ module engine_steps import seeder_pkg::*; #(
 
   logic       valid0;
   step_info_t info1;
-  bins_t      in1_0, in1_1, out1_0, out1_1, out1_any;
+  bins_t      in1_0, in1_1, in1_any, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
     if (start || advance) begin
       valid0   <= issuing;
       info1    <= info0;
       in1_0    <= iw0;
+      in1_any  <= iw0 | iw1;
       in1_1    <= iw1;
       out1_0   <= ow0;
       out1_1   <= ow1;
@@ -205,7 +206,7 @@ module engine_steps import seeder_pkg::*; #(
   // stage 1: inner solutions with a partner in the band. The band's OR does not depend on
   // the shift, so it is formed on the reversed window and shifted with it.
   gbins_t g0, g1;
-  bins_t  m0, m1;
+  bins_t  m0, m1, m_any;
 
   always_comb begin
     logic [RW-1:0] reversed0, reversed1, reversed_any, band;
@@ -231,8 +232,9 @@ module engine_steps import seeder_pkg::*; #(
       end
     g0 = gbins_t'(reversed0);
     g1 = gbins_t'(reversed1);
-    m0 = in1_0 & bins_t'(band);
-    m1 = in1_1 & bins_t'(band);
+    m0    = in1_0 & bins_t'(band);
+    m1    = in1_1 & bins_t'(band);
+    m_any = in1_any & bins_t'(band);
   end
 
   // the step's part of R, K and K + 3R, and the latter for each place q1 of the inner bin
@@ -252,7 +254,7 @@ module engine_steps import seeder_pkg::*; #(
   logic       valid1;
   step_info_t info2;
   gbins_t     g2_0, g2_1;
-  bins_t      m2_0, m2_1;
+  bins_t      m2_0, m2_1, any2;
 
   always_ff @(posedge clk)
     if (start || advance) begin
@@ -262,6 +264,7 @@ module engine_steps import seeder_pkg::*; #(
       g2_1   <= g1;
       m2_0   <= m0;
       m2_1   <= m1;
+      any2   <= m_any;
     end
 
   // ---------------------------------------------------------------------------------------
@@ -280,22 +283,31 @@ module engine_steps import seeder_pkg::*; #(
     return pairs;
   endfunction
 
-  // outer bins of inner bin a in increasing b: G[a + SPAN_MAX - 1 - n] for n = 0, 1, ...
-  function automatic local_t pairs_onehot(bins_t hot, bins_t in0, bins_t in1, gbins_t out0,
-                                          gbins_t out1, logic full);
-    logic                in0_bit, in1_bit;
-    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
-    in0_bit = |(hot & in0);
-    in1_bit = |(hot & in1);
+  // Slot bits of inner bin a and its outer bins in increasing b, G[a + SPAN_MAX - 1 - n] for
+  // n = 0, 1, ..., picked by the one-hot of a
+  typedef struct packed {
+    logic                in0, in1;
+    logic [SPAN_MAX-1:0] out0, out1;
+  } raw_t;
+
+  function automatic raw_t raw_onehot(bins_t hot, bins_t in0, bins_t in1, gbins_t out0,
+                                      gbins_t out1);
+    raw_t raw;
+    raw.in0 = |(hot & in0);
+    raw.in1 = |(hot & in1);
     for (int n = 0; n < SPAN_MAX; n++) begin
-      out0_bits[n] = 1'b0;
-      out1_bits[n] = 1'b0;
+      raw.out0[n] = 1'b0;
+      raw.out1[n] = 1'b0;
       for (int a = 0; a < NB; a++) begin
-        out0_bits[n] |= hot[a] && out0[a + SPAN_MAX - 1 - n];
-        out1_bits[n] |= hot[a] && out1[a + SPAN_MAX - 1 - n];
+        raw.out0[n] |= hot[a] && out0[a + SPAN_MAX - 1 - n];
+        raw.out1[n] |= hot[a] && out1[a + SPAN_MAX - 1 - n];
       end
     end
-    return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
+    return raw;
+  endfunction
+
+  function automatic local_t local_of(raw_t raw, logic full);
+    return local_pairs(raw.in0, raw.in1, raw.out0, raw.out1, full);
   endfunction
 
   // Pairs of inner bin a from the lane's copy of the arrays, shifted largest step first.
@@ -368,16 +380,15 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // stage 2: first and second inner bin, pairs of the first
-  bins_t  any2, hot0, rest1, hot1, rest2;
-  local_t pairs0;
+  bins_t hot0, rest1, hot1, rest2;
+  raw_t  raw0;
 
   always_comb begin
-    any2   = m2_0 | m2_1;
     hot0   = lowest_bin(any2);
     rest1  = any2 & (any2 - 1'b1);
     hot1   = lowest_bin(rest1);
     rest2  = rest1 & (rest1 - 1'b1);
-    pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
+    raw0   = raw_onehot(hot0, m2_0, m2_1, g2_0, g2_1);
   end
 
   logic          valid2, has3, second3;
@@ -385,7 +396,7 @@ module engine_steps import seeder_pkg::*; #(
   gbins_t        g3_0, g3_1;
   bins_t         m3_0, m3_1, hot3_1, rest3;
   logic [AW-1:0] bin3_0;
-  local_t        pairs3_0;
+  raw_t          raw3_0;
 
   always_ff @(posedge clk)
     if (start || advance) begin
@@ -400,14 +411,14 @@ module engine_steps import seeder_pkg::*; #(
       hot3_1   <= hot1;
       rest3    <= rest2;
       bin3_0   <= encode(hot0);
-      pairs3_0 <= pairs0;
+      raw3_0   <= raw0;
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
   bins_t        hot3_2, rest3_2, hot3_3, rest3_3;
-  local_t       pairs3_1;
+  local_t       pairs3_0, pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
@@ -416,7 +427,8 @@ module engine_steps import seeder_pkg::*; #(
     rest3_2   = rest3 & (rest3 - 1'b1);
     hot3_3    = lowest_bin(rest3_2);
     rest3_3   = rest3_2 & (rest3_2 - 1'b1);
-    pairs3_1  = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    pairs3_0  = local_of(raw3_0, info3.full);
+    pairs3_1  = local_of(raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1), info3.full);
     load_pick = first_pair(pairs3_0);
     load_rest = pairs3_0 & (pairs3_0 - 1'b1);
     load = '0;
