@@ -310,28 +310,57 @@ module engine_steps import seeder_pkg::*; #(
     return local_pairs(raw.in0, raw.in1, raw.out0, raw.out1, full);
   endfunction
 
-  // Pairs of inner bin a from the lane's copy of the arrays, shifted largest step first.
-  // Each of the four vectors has its own copy of a, which keeps the fan-out of the selects
-  // low enough to reach the clock.
-  function automatic local_t pairs_at(logic [3:0][AW-1:0] a, bins_t in0, bins_t in1,
-                                      gbins_t out0, gbins_t out1, logic full);
-    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
-    gbins_t shifted0, shifted1;
-    bins_t  inner0, inner1;
-    shifted0 = out0;
-    shifted1 = out1;
-    inner0   = in0;
-    inner1   = in1;
-    for (int stage = AW - 1; stage >= 0; stage--) begin
-      if (a[0][stage])
-        shifted0 = shifted0 >> (1 << stage);
-      if (a[1][stage])
-        shifted1 = shifted1 >> (1 << stage);
-      if (a[2][stage])
-        inner0 = inner0 >> (1 << stage);
-      if (a[3][stage])
-        inner1 = inner1 >> (1 << stage);
+  // A bin's pairs are taken in two steps. When the bin becomes the one after next, its
+  // block of eight bins is picked from its one-hot, with the G bits that the block's bins
+  // can reach, and when it becomes the next bin, the bin is picked within the block.
+  localparam int BLOCKS = (NB + 7) / 8;
+  localparam int CW     = SPAN_MAX + 7;
+
+  typedef struct packed {
+    logic [7:0]    in0, in1;
+    logic [CW-1:0] out0, out1;
+  } coarse_t;
+
+  function automatic coarse_t coarse_onehot(logic [BLOCKS-1:0] block, bins_t in0, bins_t in1,
+                                            gbins_t out0, gbins_t out1);
+    coarse_t coarse = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      for (int j = 0; j < 8; j++)
+        if (8*k + j < NB) begin
+          coarse.in0[j] |= block[k] && in0[8*k + j];
+          coarse.in1[j] |= block[k] && in1[8*k + j];
+        end
+      for (int j = 0; j < CW; j++)
+        if (8*k + j < GW) begin
+          coarse.out0[j] |= block[k] && out0[8*k + j];
+          coarse.out1[j] |= block[k] && out1[8*k + j];
+        end
     end
+    return coarse;
+  endfunction
+
+  function automatic logic [BLOCKS-1:0] blocks_of(bins_t bits);
+    logic [BLOCKS-1:0] block = '0;
+    for (int a = 0; a < NB; a++)
+      block[a / 8] |= bits[a];
+    return block;
+  endfunction
+
+  function automatic local_t pairs_fine(coarse_t coarse, logic [2:0] fine, logic full);
+    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
+    logic [CW-1:0]       shifted0, shifted1;
+    logic [7:0]          inner0, inner1;
+    shifted0 = coarse.out0;
+    shifted1 = coarse.out1;
+    inner0   = coarse.in0;
+    inner1   = coarse.in1;
+    for (int stage = 2; stage >= 0; stage--)
+      if (fine[stage]) begin
+        shifted0 = shifted0 >> (1 << stage);
+        shifted1 = shifted1 >> (1 << stage);
+        inner0   = inner0 >> (1 << stage);
+        inner1   = inner1 >> (1 << stage);
+      end
     for (int n = 0; n < SPAN_MAX; n++) begin
       out0_bits[n] = shifted0[SPAN_MAX - 1 - n];
       out1_bits[n] = shifted1[SPAN_MAX - 1 - n];
@@ -464,7 +493,7 @@ module engine_steps import seeder_pkg::*; #(
   local_t        rest [P], next_pairs [P];
   logic          next_valid [P], after_valid [P], ahead_valid [P];
   logic [AW-1:0] next_a [P], after_a [P];
-  (* keep *) logic [3:0][AW-1:0] after_select [P];
+  coarse_t       after_coarse [P];
   bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
@@ -478,6 +507,7 @@ module engine_steps import seeder_pkg::*; #(
   (* keep *) logic          load_more;
   (* keep *) item_t         load_item;
   (* keep *) logic [AW-1:0] load_next_a, load_after_a;
+  (* keep *) coarse_t       load_after_coarse;
 
   assign load_pick_kept = load_pick;
   assign load_rest_kept = load_rest;
@@ -485,6 +515,13 @@ module engine_steps import seeder_pkg::*; #(
   assign load_item      = item_of(bin3_0, info3);
   assign load_next_a    = encode(hot3_1);
   assign load_after_a   = encode(hot3_2);
+
+  // the block of the third bin is the lowest block with a bin left, found without the chain
+  always_comb begin
+    logic [BLOCKS-1:0] left;
+    left = blocks_of(rest3);
+    load_after_coarse = coarse_onehot(left & (~left + 1'b1), m3_0, m3_1, g3_0, g3_1);
+  end
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
     local_t pairs, others;
@@ -495,6 +532,7 @@ module engine_steps import seeder_pkg::*; #(
     (* keep *) logic          own_more;
     (* keep *) item_t         own_item;
     (* keep *) logic [AW-1:0] own_after_a;
+    (* keep *) coarse_t       own_after_coarse;
 
     // the cells go to the slot stores straight from the pair registers
     assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
@@ -510,9 +548,10 @@ module engine_steps import seeder_pkg::*; #(
     assign own_rest    = others;
     assign own_more    = busy[lane] && others != '0;
     assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
-    assign own_pairs   = pairs_at(after_select[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
-                                  lane_g1[lane], lane_info[lane].full);
+    assign own_pairs   = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
     assign own_after_a = encode(ahead[lane]);
+    assign own_after_coarse = coarse_onehot(blocks_of(ahead[lane]), lane_m0[lane], lane_m1[lane],
+                                            lane_g0[lane], lane_g1[lane]);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
@@ -526,7 +565,7 @@ module engine_steps import seeder_pkg::*; #(
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
         after_a[lane]     <= load_after_a;
-        after_select[lane] <= {4{load_after_a}};
+        after_coarse[lane] <= load_after_coarse;
         ahead_valid[lane] <= rest3_2 != '0;
         ahead[lane]       <= hot3_3;
         remaining[lane]   <= rest3_3;
@@ -541,7 +580,7 @@ module engine_steps import seeder_pkg::*; #(
         next_pairs[lane]  <= own_pairs;
         after_valid[lane] <= ahead_valid[lane];
         after_a[lane]     <= own_after_a;
-        after_select[lane] <= {4{own_after_a}};
+        after_coarse[lane] <= own_after_coarse;
         ahead_valid[lane] <= remaining[lane] != '0;
         ahead[lane]       <= lowest_bin(remaining[lane]);
         remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
