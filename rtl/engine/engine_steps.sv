@@ -2,9 +2,9 @@
 //
 // Two steps per middle hit run down a short pipeline that cuts the inner and outer windows out
 // of the axial bit arrays, marks the inner solutions with a partner in the step's band of bin
-// sums, and finds the first three of them. The head step is examined once per cycle and goes
-// whole to the lowest free lane, which walks its pairs (inner bin, inner slot, outer bin, outer
-// slot) one per cycle, reads both slot stores and tests R and K exactly.
+// sums, and finds the first of them. The head step is examined once per cycle and goes whole
+// to the lowest free lane, which walks its pairs (inner bin, inner slot, outer bin, outer slot)
+// one per cycle, reads both slot stores and tests R and K exactly.
 module engine_steps import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   localparam int P = step_lanes(VARIANT)
@@ -25,7 +25,7 @@ module engine_steps import seeder_pkg::*; #(
   input  hit_id_t         outer_id [P][2],
   input  logic [4:0]      inner_d  [P][2],
   input  logic [4:0]      outer_d  [P][2],
-  output logic [P-1:0] cand_valid,
+  output logic [P-1:0]    cand_valid,
   output step_candidate_t cand [P],
   output logic [7:0]      unfinished,
   output logic            done
@@ -485,8 +485,8 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
-  // the index of the one after and the one-hot of the one after that, so that a bin with a
-  // single pair costs one cycle
+  // the index and block of the one after, and the one-hot of the one after that, so that a
+  // bin with a single pair costs one cycle
   logic          cur_valid [P], more [P];
   pick_t         pick [P];
   item_t         item [P];
