@@ -1,5 +1,4 @@
-# Step stage of the coincidence engine: Verilator test against the model, the bin layer against
-# its earlier copy, size and out-of-context timing
+# Step stage of the coincidence engine and its bin layer: tests, size and timing
 
 STEPS_BUILD := $(BUILD)/steps
 STEPS_RTL   := rtl/common/seeder_pkg.sv rtl/engine/engine_steps.sv

@@ -1,6 +1,5 @@
 #!/bin/bash
-# The step stage testbench must reject a vector file with one candidate field changed, a
-# candidate removed, a wrong unfinished count, a bad line, no END or the other variant's vectors
+# The step stage testbench must reject each of these broken vector files
 set -u
 model=$1        # a built testbench of variant A
 case_file=$2    # a good variant A vector file

@@ -1,5 +1,4 @@
-// Stereo bin layer against its earlier copy, and the axial layer against the stereo one:
-// random writes, opens and reads, outputs compared in every cycle
+// Stereo bin layer against its earlier copy, and the axial layer against the stereo one
 module tb_layer_compare import seeder_pkg::*;;
   localparam int CYCLES = 200000;
 

@@ -1,5 +1,4 @@
-// Step stage testbench: replays the bit arrays, slot stores and middle list of each event of a
-// vector file and compares every candidate (cycle, lane, fields) and the unfinished count
+// Step stage testbench against the model's candidates, lanes, cycles and unfinished counts
 #include "Vtb_steps.h"
 #include "verilated.h"
 

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors of the step stage from the model's circle steps, step schedule and circle test.
-
-Each event gives the axial bit arrays of layers 0 and 4, both slot stores, the middle list,
-every candidate with its test cycle and lane, and the count of unfinished steps. The
-candidates are the model's circle_pairs, in queue order; the lane of each comes from
-schedule_steps, and the two are checked against each other here.
-"""
+"""Step stage vectors from the model's circle steps, step schedule and circle test."""
 
 import argparse
 import os
