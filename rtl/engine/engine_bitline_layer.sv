@@ -21,7 +21,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   // bins of the space under test: bit 8*cell + 4*slot + q when split, else 4*cell + q
   input  logic [1:0]    test_space,
-  output logic [(SPLIT_SLOTS ? 8 : 4)*CELLS-1:0] occupied,
+  output logic [(SPLIT_SLOTS != 0 ? 8 : 4)*CELLS-1:0] occupied,
 
   // both slots of a cell of the space under test, one cycle after the address
   input  logic [5:0]    slot_cell [READERS],
@@ -29,7 +29,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
   output logic [4:0]    slot_d    [READERS][2]
 );
 
-  localparam int BITS = SPLIT_SLOTS ? 8 : 4;
+  localparam int BITS = SPLIT_SLOTS != 0 ? 8 : 4;
 
   // Slot allocation a cycle ahead of the write. The cell's slot bits are looked up as the
   // write arrives, with a bypass for a write to the same cell still in the write stage, so
@@ -91,10 +91,10 @@ module engine_bitline_layer import seeder_pkg::*; #(
   logic [BITS-1:0] entry;
 
   always_ff @(posedge clk)
-    if (take && (!SPLIT_SLOTS || !taken))
-      nibbles[write_cell] <= SPLIT_SLOTS ? new_bins : entry[3:0];
+    if (take && (SPLIT_SLOTS == 0 || !taken))
+      nibbles[write_cell] <= SPLIT_SLOTS != 0 ? new_bins : entry[3:0];
 
-  if (SPLIT_SLOTS) begin : split
+  if (SPLIT_SLOTS != 0) begin : split
     assign entry = taken ? {new_bins, nibbles[write_cell]} : {4'b0, new_bins};
   end else begin : merged
     assign entry = new_bins | (taken ? nibbles[write_cell] : 4'b0);

@@ -161,6 +161,7 @@ module engine_steps import seeder_pkg::*; #(
     logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
     e2           = issue_now[0] ? -int'(middle_d) : int'(middle_d);
+    info0        = '0;
     info0.id     = middle_id;
     info0.rho    = middle_rho;
     info0.d      = middle_d;
