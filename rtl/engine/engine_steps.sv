@@ -2,9 +2,9 @@
 //
 // Two steps per middle hit run down a short pipeline that cuts the inner and outer windows out
 // of the axial bit arrays, marks the inner solutions with a partner in the step's band of bin
-// sums, and finds the first three of them. The head step is examined once per cycle and goes
-// whole to the lowest free lane, which walks its pairs (inner bin, inner slot, outer bin, outer
-// slot) one per cycle, reads both slot stores and tests R and K exactly.
+// sums, and finds the first of them. The head step is examined once per cycle and goes whole
+// to the lowest free lane, which walks its pairs (inner bin, inner slot, outer bin, outer slot)
+// one per cycle, reads both slot stores and tests R and K exactly.
 module engine_steps import seeder_pkg::*; #(
   parameter int VARIANT = 0,
   localparam int P = step_lanes(VARIANT)
@@ -25,7 +25,7 @@ module engine_steps import seeder_pkg::*; #(
   input  hit_id_t         outer_id [P][2],
   input  logic [4:0]      inner_d  [P][2],
   input  logic [4:0]      outer_d  [P][2],
-  output logic [P-1:0] cand_valid,
+  output logic [P-1:0]    cand_valid,
   output step_candidate_t cand [P],
   output logic [7:0]      unfinished,
   output logic            done
@@ -75,6 +75,10 @@ module engine_steps import seeder_pkg::*; #(
     logic              full;
     logic [5:0]        base;
     logic [7:0]        obase;
+    // R, K and K + 3R of the step's first bins, filled in stage 1 (see the test)
+    logic signed [11:0] r;
+    logic signed [11:0] k;
+    logic [3:0][13:0]  c;
   } step_info_t;
 
   // An inner bin as the lanes use it: its cell, its side, the outer bin of its first sum,
@@ -157,6 +161,7 @@ module engine_steps import seeder_pkg::*; #(
     logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
     e2           = issue_now[0] ? -int'(middle_d) : int'(middle_d);
+    info0        = '0;
     info0.id     = middle_id;
     info0.rho    = middle_rho;
     info0.d      = middle_d;
@@ -184,13 +189,14 @@ module engine_steps import seeder_pkg::*; #(
 
   logic       valid0;
   step_info_t info1;
-  bins_t      in1_0, in1_1, out1_0, out1_1, out1_any;
+  bins_t      in1_0, in1_1, in1_any, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
     if (start || advance) begin
       valid0   <= issuing;
       info1    <= info0;
       in1_0    <= iw0;
+      in1_any  <= iw0 | iw1;
       in1_1    <= iw1;
       out1_0   <= ow0;
       out1_1   <= ow1;
@@ -201,7 +207,7 @@ module engine_steps import seeder_pkg::*; #(
   // stage 1: inner solutions with a partner in the band. The band's OR does not depend on
   // the shift, so it is formed on the reversed window and shifted with it.
   gbins_t g0, g1;
-  bins_t  m0, m1;
+  bins_t  m0, m1, m_any;
 
   always_comb begin
     logic [RW-1:0] reversed0, reversed1, reversed_any, band;
@@ -227,23 +233,39 @@ module engine_steps import seeder_pkg::*; #(
       end
     g0 = gbins_t'(reversed0);
     g1 = gbins_t'(reversed1);
-    m0 = in1_0 & bins_t'(band);
-    m1 = in1_1 & bins_t'(band);
+    m0    = in1_0 & bins_t'(band);
+    m1    = in1_1 & bins_t'(band);
+    m_any = in1_any & bins_t'(band);
+  end
+
+  // the step's part of R, K and K + 3R, and the latter for each place q1 of the inner bin
+  step_info_t info1_sums;
+
+  always_comb begin
+    logic signed [13:0] r, k;
+    r = 14'(16 * int'(info1.lo) - 2 * int'(info1.e2));
+    k = 14'(16 * (8*W + int'(info1.lo)));
+    info1_sums   = info1;
+    info1_sums.r = 12'(r);
+    info1_sums.k = 12'(k);
+    for (int q1 = 0; q1 < 4; q1++)
+      info1_sums.c[q1] = k + r + (r <<< 1) - 14'(64 * q1) + 14'(q1 < 2 ? 2 : 0);
   end
 
   logic       valid1;
   step_info_t info2;
   gbins_t     g2_0, g2_1;
-  bins_t      m2_0, m2_1;
+  bins_t      m2_0, m2_1, any2;
 
   always_ff @(posedge clk)
     if (start || advance) begin
       valid1 <= !start && valid0;
-      info2  <= info1;
+      info2  <= info1_sums;
       g2_0   <= g0;
       g2_1   <= g1;
       m2_0   <= m0;
       m2_1   <= m1;
+      any2   <= m_any;
     end
 
   // ---------------------------------------------------------------------------------------
@@ -262,36 +284,79 @@ module engine_steps import seeder_pkg::*; #(
     return pairs;
   endfunction
 
-  // outer bins of inner bin a in increasing b: G[a + SPAN_MAX - 1 - n] for n = 0, 1, ...
-  function automatic local_t pairs_onehot(bins_t hot, bins_t in0, bins_t in1, gbins_t out0,
-                                          gbins_t out1, logic full);
-    logic                in0_bit, in1_bit;
-    logic [SPAN_MAX-1:0] out0_bits, out1_bits;
-    in0_bit = |(hot & in0);
-    in1_bit = |(hot & in1);
+  // Slot bits of inner bin a and its outer bins in increasing b, G[a + SPAN_MAX - 1 - n] for
+  // n = 0, 1, ..., picked by the one-hot of a
+  typedef struct packed {
+    logic                in0, in1;
+    logic [SPAN_MAX-1:0] out0, out1;
+  } raw_t;
+
+  function automatic raw_t raw_onehot(bins_t hot, bins_t in0, bins_t in1, gbins_t out0,
+                                      gbins_t out1);
+    raw_t raw;
+    raw.in0 = |(hot & in0);
+    raw.in1 = |(hot & in1);
     for (int n = 0; n < SPAN_MAX; n++) begin
-      out0_bits[n] = 1'b0;
-      out1_bits[n] = 1'b0;
+      raw.out0[n] = 1'b0;
+      raw.out1[n] = 1'b0;
       for (int a = 0; a < NB; a++) begin
-        out0_bits[n] |= hot[a] && out0[a + SPAN_MAX - 1 - n];
-        out1_bits[n] |= hot[a] && out1[a + SPAN_MAX - 1 - n];
+        raw.out0[n] |= hot[a] && out0[a + SPAN_MAX - 1 - n];
+        raw.out1[n] |= hot[a] && out1[a + SPAN_MAX - 1 - n];
       end
     end
-    return local_pairs(in0_bit, in1_bit, out0_bits, out1_bits, full);
+    return raw;
   endfunction
 
-  // pairs of inner bin a from the lane's copy of the arrays, shifted largest step first
-  function automatic local_t pairs_at(logic [AW-1:0] a, bins_t in0, bins_t in1, gbins_t out0,
-                                      gbins_t out1, logic full);
+  function automatic local_t local_of(raw_t raw, logic full);
+    return local_pairs(raw.in0, raw.in1, raw.out0, raw.out1, full);
+  endfunction
+
+  // A bin's pairs are taken in two steps. When the bin becomes the one after next, its
+  // block of eight bins is picked from its one-hot, with the G bits that the block's bins
+  // can reach, and when it becomes the next bin, the bin is picked within the block.
+  localparam int BLOCKS = (NB + 7) / 8;
+  localparam int CW     = SPAN_MAX + 7;
+
+  typedef struct packed {
+    logic [7:0]    in0, in1;
+    logic [CW-1:0] out0, out1;
+  } coarse_t;
+
+  function automatic coarse_t coarse_onehot(logic [BLOCKS-1:0] block, bins_t in0, bins_t in1,
+                                            gbins_t out0, gbins_t out1);
+    coarse_t coarse = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      for (int j = 0; j < 8; j++)
+        if (8*k + j < NB) begin
+          coarse.in0[j] |= block[k] && in0[8*k + j];
+          coarse.in1[j] |= block[k] && in1[8*k + j];
+        end
+      for (int j = 0; j < CW; j++)
+        if (8*k + j < GW) begin
+          coarse.out0[j] |= block[k] && out0[8*k + j];
+          coarse.out1[j] |= block[k] && out1[8*k + j];
+        end
+    end
+    return coarse;
+  endfunction
+
+  function automatic logic [BLOCKS-1:0] blocks_of(bins_t bits);
+    logic [BLOCKS-1:0] block = '0;
+    for (int a = 0; a < NB; a++)
+      block[a / 8] |= bits[a];
+    return block;
+  endfunction
+
+  function automatic local_t pairs_fine(coarse_t coarse, logic [2:0] fine, logic full);
     logic [SPAN_MAX-1:0] out0_bits, out1_bits;
-    gbins_t shifted0, shifted1;
-    bins_t  inner0, inner1;
-    shifted0 = out0;
-    shifted1 = out1;
-    inner0   = in0;
-    inner1   = in1;
-    for (int stage = AW - 1; stage >= 0; stage--)
-      if (a[stage]) begin
+    logic [CW-1:0]       shifted0, shifted1;
+    logic [7:0]          inner0, inner1;
+    shifted0 = coarse.out0;
+    shifted1 = coarse.out1;
+    inner0   = coarse.in0;
+    inner1   = coarse.in1;
+    for (int stage = 2; stage >= 0; stage--)
+      if (fine[stage]) begin
         shifted0 = shifted0 >> (1 << stage);
         shifted1 = shifted1 >> (1 << stage);
         inner0   = inner0 >> (1 << stage);
@@ -316,17 +381,18 @@ module engine_steps import seeder_pkg::*; #(
     return index;
   endfunction
 
+  // with a = 4*c + q1: 16*(lo - q1) - 2*e2 + minus1, 16*(8W + lo - 2a + q1) - minus1, and
+  // the first plus three times the second without minus1 and with 2*minus1
   function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
-    item_t              item;
-    logic signed [11:0] r, k;
-    r = 12'(16 * (int'(info.lo) - int'(a[1:0])) - 2 * int'(info.e2));
-    k = 12'(16 * (8*W + int'(info.lo) - 2 * int'(a) + int'(a[1:0])));
+    item_t      item;
+    logic [1:0] q1;
+    q1 = a[1:0];
     item.inner  = info.base + 6'(a >> 2);
     item.minus1 = !a[1];
     item.obase  = info.obase - 8'(a);
-    item.r      = r + 12'(item.minus1);
-    item.k      = k - 12'(item.minus1);
-    item.c      = 14'(k) + 14'(3) * 14'(r) + 14'(2 * item.minus1);
+    item.r      = info.r + 12'(q1 < 2 ? 1 - 16 * int'(q1) : -16 * int'(q1));
+    item.k      = info.k - 12'({a >> 2, 1'b0, q1, 3'b000, item.minus1});
+    item.c      = signed'(info.c[q1]) - 14'({a >> 2, 7'b0});
     return item;
   endfunction
 
@@ -344,16 +410,15 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // stage 2: first and second inner bin, pairs of the first
-  bins_t  any2, hot0, rest1, hot1, rest2;
-  local_t pairs0;
+  bins_t hot0, rest1, hot1, rest2;
+  raw_t  raw0;
 
   always_comb begin
-    any2   = m2_0 | m2_1;
     hot0   = lowest_bin(any2);
     rest1  = any2 & (any2 - 1'b1);
     hot1   = lowest_bin(rest1);
     rest2  = rest1 & (rest1 - 1'b1);
-    pairs0 = pairs_onehot(hot0, m2_0, m2_1, g2_0, g2_1, info2.full);
+    raw0   = raw_onehot(hot0, m2_0, m2_1, g2_0, g2_1);
   end
 
   logic          valid2, has3, second3;
@@ -361,7 +426,7 @@ module engine_steps import seeder_pkg::*; #(
   gbins_t        g3_0, g3_1;
   bins_t         m3_0, m3_1, hot3_1, rest3;
   logic [AW-1:0] bin3_0;
-  local_t        pairs3_0;
+  raw_t          raw3_0;
 
   always_ff @(posedge clk)
     if (start || advance) begin
@@ -376,21 +441,24 @@ module engine_steps import seeder_pkg::*; #(
       hot3_1   <= hot1;
       rest3    <= rest2;
       bin3_0   <= encode(hot0);
-      pairs3_0 <= pairs0;
+      raw3_0   <= raw0;
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  bins_t        hot3_2, rest3_2;
-  local_t       pairs3_1;
+  bins_t        hot3_2, rest3_2, hot3_3, rest3_3;
+  local_t       pairs3_0, pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
   always_comb begin
     hot3_2    = lowest_bin(rest3);
-    rest3_2   = rest3 & ~hot3_2;
-    pairs3_1  = pairs_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1, info3.full);
+    rest3_2   = rest3 & (rest3 - 1'b1);
+    hot3_3    = lowest_bin(rest3_2);
+    rest3_3   = rest3_2 & (rest3_2 - 1'b1);
+    pairs3_0  = local_of(raw3_0, info3.full);
+    pairs3_1  = local_of(raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1), info3.full);
     load_pick = first_pair(pairs3_0);
     load_rest = pairs3_0 & (pairs3_0 - 1'b1);
     load = '0;
@@ -418,21 +486,54 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
-  // and the index of the one after, so that a bin with a single pair costs one cycle
+  // the index and block of the one after, and the one-hot of the one after that, so that a
+  // bin with a single pair costs one cycle
   logic          cur_valid [P], more [P];
   pick_t         pick [P];
-  item_t         item [P], next_item [P];
+  item_t         item [P];
   local_t        rest [P], next_pairs [P];
-  logic          next_valid [P], after_valid [P], after_more [P];
-  logic [AW-1:0] after_a [P];
-  bins_t         remaining [P], lane_m0 [P], lane_m1 [P];
+  logic          next_valid [P], after_valid [P], ahead_valid [P];
+  logic [AW-1:0] next_a [P], after_a [P];
+  coarse_t       after_coarse [P];
+  bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
+  // The lane's own next state and the examined step's are formed apart and chosen last,
+  // so that the late lane choice passes one multiplexer only; the keep attributes stop
+  // synthesis from merging the choice into the logic in front of it.
+  (* keep *) pick_t         load_pick_kept;
+  (* keep *) local_t        load_rest_kept;
+  (* keep *) logic          load_more;
+  (* keep *) item_t         load_item;
+  (* keep *) logic [AW-1:0] load_next_a, load_after_a;
+  (* keep *) coarse_t       load_after_coarse;
+
+  assign load_pick_kept = load_pick;
+  assign load_rest_kept = load_rest;
+  assign load_more      = load_rest != '0;
+  assign load_item      = item_of(bin3_0, info3);
+  assign load_next_a    = encode(hot3_1);
+  assign load_after_a   = encode(hot3_2);
+
+  // the block of the third bin is the lowest block with a bin left, found without the chain
+  always_comb begin
+    logic [BLOCKS-1:0] left;
+    left = blocks_of(rest3);
+    load_after_coarse = coarse_onehot(left & (~left + 1'b1), m3_0, m3_1, g3_0, g3_1);
+  end
+
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    bins_t  after_hot, later;
     local_t pairs, others;
+    logic   promote;
+
+    (* keep *) pick_t         own_pick;
+    (* keep *) local_t        own_rest, own_pairs;
+    (* keep *) logic          own_more;
+    (* keep *) item_t         own_item;
+    (* keep *) logic [AW-1:0] own_after_a;
+    (* keep *) coarse_t       own_after_coarse;
 
     // the cells go to the slot stores straight from the pair registers
     assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
@@ -440,42 +541,50 @@ module engine_steps import seeder_pkg::*; #(
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
     assign busy[lane] = more[lane] || next_valid[lane];
-    assign after_hot  = lowest_bin(remaining[lane]);
-    assign later      = remaining[lane] & ~after_hot;
+    assign promote    = !more[lane] && next_valid[lane];
     assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
     assign others     = pairs & (pairs - 1'b1);
 
+    assign own_pick    = first_pair(pairs);
+    assign own_rest    = others;
+    assign own_more    = busy[lane] && others != '0;
+    assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
+    assign own_pairs   = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
+    assign own_after_a = encode(ahead[lane]);
+    assign own_after_coarse = coarse_onehot(blocks_of(ahead[lane]), lane_m0[lane], lane_m1[lane],
+                                            lane_g0[lane], lane_g1[lane]);
+
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      pick[lane]      <= load[lane] ? load_pick : first_pair(pairs);
-      rest[lane]      <= load[lane] ? load_rest : others;
-      more[lane]      <= load[lane] ? load_rest != '0 : busy[lane] && others != '0;
-      if (load[lane])
-        item[lane] <= item_of(bin3_0, info3);
-      else if (!more[lane])
-        item[lane] <= next_item[lane];
+      pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
+      rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
+      more[lane]      <= load[lane] ? load_more : own_more;
+      item[lane]      <= load[lane] ? load_item : own_item;
       if (load[lane]) begin
         next_valid[lane]  <= second3;
-        next_item[lane]   <= item_of(encode(hot3_1), info3);
+        next_a[lane]      <= load_next_a;
         next_pairs[lane]  <= pairs3_1;
         after_valid[lane] <= rest3 != '0;
-        after_a[lane]     <= encode(hot3_2);
-        after_more[lane]  <= rest3_2 != '0;
-        remaining[lane]   <= rest3_2;
+        after_a[lane]     <= load_after_a;
+        after_coarse[lane] <= load_after_coarse;
+        ahead_valid[lane] <= rest3_2 != '0;
+        ahead[lane]       <= hot3_3;
+        remaining[lane]   <= rest3_3;
         lane_m0[lane]     <= m3_0;
         lane_m1[lane]     <= m3_1;
         lane_g0[lane]     <= g3_0;
         lane_g1[lane]     <= g3_1;
         lane_info[lane]   <= info3;
-      end else if (!more[lane] && next_valid[lane]) begin
+      end else if (promote) begin
         next_valid[lane]  <= after_valid[lane];
-        next_item[lane]   <= item_of(after_a[lane], lane_info[lane]);
-        next_pairs[lane]  <= pairs_at(after_a[lane], lane_m0[lane], lane_m1[lane], lane_g0[lane],
-                                      lane_g1[lane], lane_info[lane].full);
-        after_valid[lane] <= after_more[lane];
-        after_a[lane]     <= encode(after_hot);
-        after_more[lane]  <= later != '0;
-        remaining[lane]   <= later;
+        next_a[lane]      <= after_a[lane];
+        next_pairs[lane]  <= own_pairs;
+        after_valid[lane] <= ahead_valid[lane];
+        after_a[lane]     <= own_after_a;
+        after_coarse[lane] <= own_after_coarse;
+        ahead_valid[lane] <= remaining[lane] != '0;
+        ahead[lane]       <= lowest_bin(remaining[lane]);
+        remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
@@ -545,7 +654,7 @@ module engine_steps import seeder_pkg::*; #(
       u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
       sum_r = 14'(u1) + 14'(u3);
       sum_k = 14'(u3) - 14'(u1);
-      sum_c = VARIANT != 0 ? 14'(2 * u1) + 14'(4 * u3) : sum_k;
+      sum_c = VARIANT != 0 ? (14'(u1) <<< 1) + (14'(u3) <<< 2) : sum_k;
       cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
                                && sum_c >= c_low[lane] && sum_c <= c_high[lane];
       cand[lane].middle_id  <= test_info[lane].id;
