@@ -68,3 +68,12 @@ revised rules (two side combinations and wider line units) is larger than
 that of the first rules, more than the circle lane, merger and ranker
 reductions take out. Placement was not tried, because it would stop in
 global placement as before.
+
+Whole-design synthesis with the coincidence engine
+--------------------------------------------------
+
+The coincidence engine replaced the engine of the revised rules, and the
+whole design of variant A synthesized at ``7872990`` packs to 143,845 LUT4
+sites (1.72 times the device) and 220 DP16KD (1.06 times), with 54,928
+flip-flops (run record "Engine size"). Packing therefore still fails, and
+placement was not tried.
