@@ -833,8 +833,10 @@ Variant B
 ---------
 
 Variant B keeps the shell and changes only the engines. Its windows are 8
-cells instead of 6 and its prefilter 3 instead of 2, which gives 107 cell
-pairs per middle hit against 59 in variant A, a ratio of 1.81. The model
-measures a ratio of 1.65 for the tested pairs, because pairs near the window
-edges fall outside the bins more often in B. B has 8 circle lanes and 4 line
-units per engine against 4 and 2 in A.
+cells instead of 6 and its ``T_R`` is 96 instead of 28, so the bin sums of a
+step span 13 or 14 values instead of 5 or 6. The model measures 122.4 pairs,
+70.5 candidates and 20.2 seeds per engine and event against 41.5, 24.9 and
+9.2 in variant A (run record "Coincidence engine study"), about three times
+the load. B has 8 step lanes and 4 line units per engine against 4 and 2 in
+A, and it loses 5.5% of its tracks to pair overflow and 5.7% to the
+candidate queue.
