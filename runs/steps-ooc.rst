@@ -7,7 +7,7 @@ per cycle, hands each step with pairs to the lowest free step lane and tests
 every pair exactly on the drift distances from the slot stores. This record
 gives its size and speed placed alone, in both variants, and those of the
 axial bin layer that feeds it. Neither target is met yet: variant A reaches
-98.7 MHz against 107, and it takes 9,626 LUT4 sites against an aim of about
+100.7 MHz against 107, and it takes 9,589 LUT4 sites against an aim of about
 3,000.
 
 Structure
@@ -71,7 +71,7 @@ B dense      40      1280   176411   6044        1243
 B crowded    120     2194   102772   7837        1346
 ===========  ======  =====  =======  ==========  ==========
 
-At commit ``dd8031c`` (the logic of ``4de2b4c``) every case passes with no
+At commit ``ee19f0f`` every case passes with no
 mismatch, and the testbench rejects each of ten broken vector files (a
 changed ID, ``K``, lane or cycle, a dropped candidate, a wrong unfinished
 count, a bad line, no ``END``, the other variant, a missing file).
@@ -91,15 +91,15 @@ Size and timing
 ``synth_ecp5 -nowidelut`` and places it alone with ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 7 --out-of-context --placer static --freq 107
 --seed 1``. LUT4 sites count a CCU2C as two and a DPR16X4 as six, as
-nextpnr's "Total LUT4s" does. The run is at commit ``4de2b4c``.
+nextpnr's "Total LUT4s" does. The run is at commit ``ee19f0f``.
 
 =========  ======  =====  =======  ==========  =====  ======  =====
 Part       LUT4    CCU2C  DPR16X4  LUT4 sites  FF     DP16KD  MHz
 =========  ======  =====  =======  ==========  =====  ======  =====
-A          7,886   870    0        9,626       4,161  0       98.7
-B          18,346  1,809  0        21,964      8,995  0       65.5
+A          7,845   872    0        9,589       4,161  0       100.7
+B          18,313  1,807  0        21,927      8,995  0       68.8
 layer, A   827     0      99       1,421       213    4       131.2
-layer, B   960     0      99       1,554       221    8       149.9
+layer, B   960     0      99       1,554       221    8       137.4
 =========  ======  =====  =======  ==========  =====  ======  =====
 
 The layer is ``engine_bitline_layer`` with 48 cells, split slots and four (A)
@@ -108,23 +108,23 @@ the step stage misses it in both variants. The summary ends:
 
 ::
 
-    A worst path: 10.13 ns in 21 steps, any2_TRELLIS_FF_Q to raw3_0_TRELLIS_FF_Q_10
-    B worst path: 15.26 ns in 21 steps, more[0]_TRELLIS_FF_Q to middle_addr_TRELLIS_FF_Q_2
+    A worst path: 9.93 ns in 61 steps, raw3_0_TRELLIS_FF_Q_13 to pick[1]_TRELLIS_FF_Q_1
+    B worst path: 14.53 ns in 21 steps, more[0]_TRELLIS_FF_Q to info2_TRELLIS_FF_Q_53
 
-The worst path of variant A runs from the registered partner bins through
-the first carry chain of stage 2 and the one-hot pick of the first bin's slot
-and outer bits (10.13 ns, of which 7.43 ns is routing):
+The worst path of variant A runs from the registered slot and outer bits of
+the first bin through their last AND, the first-pair carry chain and encoder
+at examination and the lane choice into a lane's pair register (9.93 ns, of
+which 6.78 ns is routing). In variant B it runs from a lane's ``more`` flag
+through the choice among eight lanes, ``take`` and the pipeline's advance into
+the clock enable of the stage registers (14.53 ns, of which 12.2 ns is
+routing), because the advance enables more than a thousand flip-flops spread
+over 22,000 LUT4 sites.
 
-::
-
-    clk-to-q  0.46  0.46 Source any2_TRELLIS_FF_Q.Q
-       setup  0.00 10.13 Source raw3_0_TRELLIS_FF_Q_10.DI
-
-In variant B the worst path runs from a lane's ``more`` flag through the
-choice among eight lanes, ``take`` and the pipeline's advance into the clock
-enable of the stage registers and the middle list address (15.26 ns, of which
-12.93 ns is routing), because the advance enables more than a thousand flip-flops
-spread over 22,000 LUT4 sites.
+The same run at ``4de2b4c``, whose logic differs only in fields that stage 0
+leaves at zero, gave 98.7 MHz (9,626 sites) in A, 65.5 MHz (21,964 sites) in B
+and 149.9 MHz for the layer of B. The layer's logic did not change between the
+two runs, so its 149.9 and 137.4 MHz show how far synthesis and placement alone
+move a result.
 
 A further change was tried on top of ``4de2b4c`` and not kept: the first
 chain's output held as a kept signal, so that the one-hot folds into the
@@ -153,6 +153,7 @@ Commit       MHz (A)  Worst path
 ``2977807``  89.7     six-step bin shifter of the lane
 ``43a3aa7``  91.4     first chain of stage 2 into the one-hot pick
 ``4de2b4c``  98.7     first chain of stage 2 into the one-hot pick
+``ee19f0f``  100.7    first bin's pairs through the first-pair search at examination
 ===========  =======  ==============================================================
 
 In variant B the first measured run (``78ba522``) reached 53.3 MHz because
