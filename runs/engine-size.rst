@@ -87,8 +87,19 @@ Flip-flops                    107,280 (1.28 x)     54,928 (0.66 x)
 DP16KD                        92                   220 (1.06 x)
 ============================  ===================  ===================
 
-Four engines take 119,128 sites of the 143,845, and the shell the other
-24,700: receive banks, transmitters, router, merger, sequencer and record.
+The same run on the tree of ``f158d3a``, after the last changes of the
+stages, the store, the router and the transmitter of this round, took 42
+minutes and packs to 145,214 LUT4 sites (173%), 232 DP16KD (111%) and 58,923
+flip-flops (70%):
+
+::
+
+    Info:     Total LUT4s:     145214/83640   173%
+    Info:               DP16KD:     232/    208   111%
+    Info:           TRELLIS_FF:   58923/  83640    70%
+
+At ``7872990`` four engines take 119,128 sites of the 143,845, and the shell
+the other 24,700: receive banks, transmitters, router, merger, sequencer and record.
 Block RAM is now over the device as well. The router holds its queues' hit
 data in 72 DP16KD, the transmitter its seed buffer in 24 and the receive
 banks their decode tables and deskew buffers in 24 (run records "Core
@@ -113,5 +124,6 @@ Not run
 
 No part of the engine was placed alone in this record (the stages' own run
 records give their timing). Variant B was not synthesized whole. The
-figures are from the tree of ``7872990``, before the last changes of the step
-stage, line stage, seed store, router and transmitter of this round.
+parts were measured on the tree of ``7872990``, before the last changes of
+the step stage, line stage, seed store, router and transmitter of this round,
+and only the whole image was synthesized again at ``f158d3a``.

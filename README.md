@@ -62,7 +62,7 @@ this section.
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 24 cases (15 of variant A, 9 of B) with the coincidence engine: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `make core-engine` passes core_top with the real engines against the model |
-| Whole-design size | **does not fit** | variant A synthesized whole at `7872990` and packed: 143,845 LUT4 sites (1.72 times the device), 220 DP16KD (1.06 times) and 54,928 flip-flops (0.66 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
+| Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B place and route, bitstreams, crossing check on a routed design | not run | the design does not fit |
 | Spy buffer, SRAM controller, SPI register port | not built | outputs held idle |
@@ -98,9 +98,9 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    of B's) and 29 (ties inside a bucket) stay open.
 2. **The images do not fit the device.** The coincidence engine of variant A
    is 29,782 LUT4 sites, three times smaller than the earlier 90,132, but
-   the whole image is still 1.72 times the device in LUT4 sites and 1.06
-   times in block RAM (run record "Engine size"). Four engines take 119,128
-   of its 143,845 sites. The step stage (9,139 sites) and the line stage
+   the whole image is still 1.73 times the device in LUT4 sites (145,214)
+   and 1.11 times in block RAM (232 DP16KD) at `f158d3a` (run record
+   "Engine size"). Four engines took 119,128 of 143,845 sites at `7872990`. The step stage (9,139 sites) and the line stage
    (13,167 with its windows and units) are three quarters of an engine. An
    engine must come down to about 11,500 sites for the image to fit at 85%,
    which needs line units shared between engines or a step rule that needs
