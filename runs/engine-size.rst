@@ -106,6 +106,20 @@ banks their decode tables and deskew buffers in 24 (run records "Core
 out-of-context timing" and "Link out-of-context timing"), and the engines
 use 28 each in variant A.
 
+Whole image of variant B
+------------------------
+
+``flow/synth.sh B`` on the tree of ``925d526`` (the engine and shell of
+``f158d3a``) took 81 minutes and packs to
+
+::
+
+    Info:     Total LUT4s:     256182/83640   306%
+    Info:               DP16KD:     320/    208   153%
+    Info:           TRELLIS_FF:   93947/  83640   112%
+
+so variant B synthesizes, at three times the device.
+
 What a fit needs
 ----------------
 
@@ -123,7 +137,7 @@ Not run
 -------
 
 No part of the engine was placed alone in this record (the stages' own run
-records give their timing). Variant B was not synthesized whole. The
+records give their timing). The
 parts were measured on the tree of ``7872990``, before the last changes of
 the step stage, line stage, seed store, router and transmitter of this round,
 and only the whole image was synthesized again at ``f158d3a``.

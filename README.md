@@ -64,7 +64,7 @@ this section.
 | Top-level testbench | built | `make tb-ci` passes all 24 cases (15 of variant A, 9 of B) with the coincidence engine: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
-| Variant B place and route, bitstreams, crossing check on a routed design | not run | the design does not fit |
+| Variant B | synthesized, **does not fit** | synthesized whole at `925d526` and packed: 256,182 LUT4 sites (3.06 times the device), 320 DP16KD and 93,947 flip-flops (run record "Engine size"); place and route, bitstreams and the crossing check on a routed design not run |
 | Spy buffer, SRAM controller, SPI register port | not built | outputs held idle |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
@@ -72,8 +72,8 @@ The last such run was at commit `f158d3a` (the branch that brought the
 coincidence engine in, before its merge): 21 passed, 0 failed, in 20.5
 minutes, with no target listed as a known miss. The commits after it change
 run records and documents only (`runs/steps-ooc.rst`, `runs/full-size-a.rst`,
-the specification's section on variant B and this README), and `make
-docs-check` passed on them.
+`runs/engine-size.rst`, the specification's section on variant B and this
+README), and `make docs-check` passed on them.
 
 ## Known issues
 
