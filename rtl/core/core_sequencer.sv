@@ -53,6 +53,7 @@ module core_sequencer import seeder_pkg::*; (
   localparam int AGE_RECORD     = 152;
   localparam int AGE_MERGE_LAST = AGE_RECORD - 4;
   localparam int AGE_LAST       = AGE_RECORD + 1;
+  localparam int MERGE_PAIRS    = MERGE_MAX / 2;
 
   // a younger event is dropped by the next marker
   localparam int AGE_SPACING = AGE_DETECT + SLOT_CORE_CYCLES;
@@ -169,7 +170,8 @@ module core_sequencer import seeder_pkg::*; (
           && (results_ready || age[i] == 8'(AGE_MERGE_LAST))) begin
         merge_start = 1'b1;
         merge_slot  = 2'(i);
-        merge_pairs = (age[i] <= 8'(AGE_RECORD - 27)) ? 5'd24 : 5'(8'(AGE_RECORD - 3) - age[i]);
+        merge_pairs = (age[i] <= 8'(AGE_RECORD - 3 - MERGE_PAIRS)) ? 5'(MERGE_PAIRS)
+                                                                   : 5'(8'(AGE_RECORD - 3) - age[i]);
       end
   end
 

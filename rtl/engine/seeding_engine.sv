@@ -267,18 +267,17 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // counts of the event, gathered as its stages finish
 
+  // The step stage is done by test cycle 41 and the line stage ends at a fixed later
+  // cycle, while its space is still the event's own.
   logic [7:0] unfinished_held;
-  logic [1:0] count_bins;
   logic [7:0] held_counts [5];
 
   always_ff @(posedge clk) begin
     if (steps_done)
       unfinished_held <= steps_unfinished;
-    if (line_start)
-      count_bins <= step_space;
     if (lines_done)
-      held_counts <= '{bin_overflow[count_bins], middle_overflow[count_bins],
-                       steps_done ? steps_unfinished : unfinished_held, queue_overflow, line_overflow};
+      held_counts <= '{bin_overflow[line_space], middle_overflow[line_space], unfinished_held,
+                       queue_overflow, line_overflow};
   end
 
   // ---------------------------------------------------------------------------
@@ -301,26 +300,5 @@ module seeding_engine import seeder_pkg::*; #(
   assign result_counts = '{bin_overflow: held_counts[0], middle_overflow: held_counts[1],
                            pair_overflow: held_counts[2], queue_overflow: held_counts[3],
                            line_overflow: held_counts[4], store_overflow: store_overflow};
-
-`ifdef ENGINE_TRACE
-  // candidate and seed streams for debugging against the model's vectors
-  int trace_cycle;
-  always_ff @(posedge clk) begin
-    trace_cycle <= test_start ? 0 : trace_cycle + 1;
-    for (int lane = 0; lane < P; lane++)
-      if (cand_valid[lane])
-        $display("TRACE CAND %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", trace_cycle, lane, cand[lane].middle_id,
-                 cand[lane].middle_rho, cand[lane].middle_d, cand[lane].inner_id, cand[lane].outer_id,
-                 cand[lane].signs, cand[lane].r, cand[lane].k);
-    for (int unit = 0; unit < L; unit++)
-      if (seed_valid[unit])
-        $display("TRACE SEED %0d %0d %0d %0d %0d %0d %0d %0d %0d %012x", trace_cycle, unit, seed[unit].bucket,
-                 seed[unit].ids[0], seed[unit].ids[1], seed[unit].ids[2], seed[unit].ids[3], seed[unit].ids[4],
-                 seed[unit].ids[5], seed[unit].word);
-    if (steps_done) $display("TRACE STEPS_DONE %0d %0d", trace_cycle, steps_unfinished);
-    if (lines_done) $display("TRACE LINES_DONE %0d %0d %0d", trace_cycle, queue_overflow, line_overflow);
-    if (test_start) $display("TRACE START");
-  end
-`endif
 
 endmodule
