@@ -71,9 +71,13 @@ this section.
 The last such run was at commit `f158d3a` (the branch that brought the
 coincidence engine in, before its merge): 21 passed, 0 failed, in 20.5
 minutes, with no target listed as a known miss. The commits after it change
-run records and documents only (`runs/steps-ooc.rst`, `runs/full-size-a.rst`,
+run records and documents (`runs/steps-ooc.rst`, `runs/full-size-a.rst`,
 `runs/engine-size.rst`, the specification's section on variant B and this
-README), and `make docs-check` passed on them.
+README), and `c140c0f` simplifies the engine top and the sequencer without
+a change of behaviour; after it `engine-test`, `core-engine`,
+`core-sequencer`, `top-lint`, `docs-check` and the cases `top_A_reset_core`,
+`top_A_nominal` and `top_B_dead_lane` passed, and the rest of CI was not
+run again.
 
 ## Known issues
 
@@ -187,6 +191,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     stage. The line stage bench is built for engine number 2 only. A seed
     that loses a stereo hit in the merger keeps the slope and z0 bins of
     that hit (review case 32). The router's late drop cannot happen, so its
-    counter is never seen to count (review case 31).
+    counter is never seen to count (review case 31). Test plumbing is
+    written more than once: the self-test scripts of the step, line and store
+    stages share their run and expect steps, the Verilator drivers of the line
+    stage and the engine share their vector parsing, the engine and core
+    stand-in engines share their result playback, and the store and merger
+    testbenches share their case loading. The line unit keeps carry-save
+    adders for three widths as three copies of one function.
 12. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
