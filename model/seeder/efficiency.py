@@ -19,7 +19,7 @@ from .tables import TABLES
 
 TARGETS = {'A': 0.98, 'B': 0.95}
 CHUNK = 250
-SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m')
+SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m', 'found_flags')
 LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds',
              'examined')
 CAUSES = ('hit inefficiency', 'truncation', 'router drop', 'bin overflow', 'middle overflow',
@@ -118,6 +118,30 @@ def true_residuals(track, params):
     return r, 21 * e12 + 41 * e23
 
 
+def line_loss_kind(track, params):
+    """Why the line test failed a track with all six hits: its own stereo hits outside the exact
+    bounds, their bins outside the searched offsets, or inside both, so that another coincidence
+    or a hidden solution was taken."""
+    origin = track.middle_cell - track.middle_cell % CELLS_PER_ENGINE
+    x = []
+    for layer in range(6):
+        hit = track.hit(layer)
+        rho = ((hit.wire - origin + 512) % CELLS) - 512
+        x.append(position(rho, TABLES[layer][hit.drift], hit.side))
+    r, k = x[0] + x[4] - 2 * x[2], x[4] - x[0]
+    q1, q2, q3 = (x[2] + ((g * k + h * r) >> 8) for g, h in zip(params.g, params.h))
+    e12 = x[1] + x[3] - (q1 + q2)
+    e23 = x[3] + x[5] - (q2 + q3)
+    if abs(21 * e12 + 41 * e23) > params.t_l or abs(e12) > params.t12 or abs(e23) > params.t23:
+        return 'exact bounds'
+    width = params.stereo_bin
+    dj1 = x[1] // width + x[3] // width - q1 // width - q2 // width
+    dj3 = x[5] // width + x[3] // width - q3 // width - q2 // width
+    if abs(dj1) > params.line_dj1 or abs(dj3) > params.line_dj3:
+        return 'offsets'
+    return 'choice'
+
+
 def ranking_pair(track, ids, out):
     """(lost seed, accepted seed that took one of its hits) of a track lost in merging."""
     key = tuple(ids[id(track.hit(layer))] for layer in AXIAL_LAYERS)
@@ -176,6 +200,7 @@ def run_chunk(job):
             axial = [track.hit(layer) for layer in AXIAL_LAYERS]
             key = tuple(ids.get(id(hit)) for hit in axial) if None not in axial else None
             seed = seeds.get(key)
+            samples['found_flags'].append('1' if seed is not None else '0')
             if loosely_found(track, ids, out.merged.seeds):
                 tally['found_loose'] += 1
             if seed is not None:
@@ -190,6 +215,8 @@ def run_chunk(job):
             else:
                 cause = loss_cause(track, ids, out)
                 causes[cause] += 1
+                if cause == 'line test' and len(track.hits) == 6:
+                    tally['line_test_' + line_loss_kind(track, params)] += 1
                 pair = ranking_pair(track, ids, out) if cause == 'lost in merging' else None
                 if pair:
                     samples['lost_r'].append(abs(pair[0].r))
@@ -258,6 +285,7 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'found': tally['found'],
         'efficiency': efficiency,
         'efficiency_error': math.sqrt(efficiency * (1 - efficiency) / tally['tracks']),
+        'found_flags': ''.join(samples['found_flags']),
         'found_loose': tally['found_loose'],
         'efficiency_loose': tally['found_loose'] / tally['tracks'],
         'found_stereo_removed': tally['found_stereo_removed'],
@@ -278,6 +306,8 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'true_sigma_r': statistics.pstdev(samples['true_r']),
         'true_sigma_m': statistics.pstdev(samples['true_m']),
         'true_m_outside': sum(abs(m) > params.t_l for m in samples['true_m']) / len(samples['true_m']),
+        'line_test_kinds': {key[10:]: value for key, value in sorted(tally.items())
+                            if key.startswith('line_test_')},
         'ranking_winners': {key[7:]: value for key, value in sorted(tally.items())
                             if key.startswith('winner_')},
         'ranking_medians': {key: statistics.median(samples[key]) if samples[key] else None
@@ -308,6 +338,8 @@ def summary(result):
         result['hits_mean'], result['truncated_events'], result['hits_lost_per_event'],
         result['hits_lost_fraction']))
     lines.append('losses: ' + ', '.join('%s %d' % item for item in result['losses'].items() if item[1]))
+    lines.append('line test losses of tracks with six hits, by kind: ' + ', '.join(
+        '%s %d' % item for item in result['line_test_kinds'].items()))
     for name in ('overflow_counts', 'overflow_events'):
         items = sorted(result[name].items())
         lines.append(name.replace('_', ' ') + ': ' + ', '.join('%s %d' % item for item in items))
@@ -325,6 +357,21 @@ def summary(result):
         lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (
             key, value['mean'], value['p999'], value['max']))
     return '\n'.join(lines)
+
+
+def paired_difference(result, reference):
+    """Efficiency change against a run on the same events, its error from the tracks found in
+    one run only, and the numbers of tracks gained and lost."""
+    same = ('variant', 'events', 'seed', 'tracks', 'noise_scale')
+    if any(result[key] != reference.get(key) for key in same):
+        raise ValueError('the reference run is not on the same events: %s' % ', '.join(
+            '%s %s against %s' % (key, result[key], reference.get(key)) for key in same))
+    ours, theirs = result['found_flags'], reference.get('found_flags', '')
+    if len(ours) != len(theirs) or len(ours) != result['tracks']:
+        raise ValueError('the reference run has no per-track results for these tracks')
+    gained = sum(a == '1' and b == '0' for a, b in zip(ours, theirs))
+    lost = sum(a == '0' and b == '1' for a, b in zip(ours, theirs))
+    return (gained - lost) / len(ours), math.sqrt(gained + lost) / len(ours), gained, lost
 
 
 def parse_override(text):
@@ -346,13 +393,25 @@ def main():
                         help='scale the noise for a diagnostic run, never for a target')
     parser.add_argument('--json', help='write the full result here')
     parser.add_argument('--check', action='store_true', help='exit 1 when the target is missed')
+    parser.add_argument('--paired', help='result file of a run on the same events to compare with')
     args = parser.parse_args()
 
+    reference = None
+    if args.paired:
+        with open(args.paired) as f:
+            reference = json.load(f)
     result = run(args.variant, args.events, args.jobs, args.seed, dict(args.set), args.noise_scale)
     print(summary(result))
     if args.json:
         with open(args.json, 'w') as f:
             json.dump(result, f, indent=1)
+    if reference is not None:
+        try:
+            change, error, gained, lost = paired_difference(result, reference)
+        except ValueError as problem:
+            parser.error(str(problem))
+        print('against %s (overrides %s): efficiency change %+.4f +- %.4f, %d tracks gained, %d lost' % (
+            args.paired, reference['overrides'] or 'none', change, error, gained, lost))
     if args.check and args.noise_scale != 1.0:
         parser.error('--check needs the nominal noise')
     if args.check and result['efficiency'] < result['target']:

@@ -185,6 +185,8 @@ def nearest(array, index, offsets):
 def coincidence(params, arrays, q1, q2, q3):
     """The coincidence of a candidate on the stereo bit arrays as (j, dj1, dj3) and the
     (x, hit_id) of layers 1, 3 and 5, or None: the smallest (|dj3|, |dj1|), then the lowest j."""
+    if study_line_rule(params):
+        return study_coincidence(params, arrays, q1, q2, q3)
     span = params.w2 // STEREO_BIN
     b1, b2, b3 = (q // STEREO_BIN for q in (q1, q2, q3))
     found = None
@@ -222,6 +224,95 @@ def line_test(params, arrays, candidate, engine):
     return make_seed(params, candidate, engine, (score, m, 0, hit_id1, hit_id2, hit_id3, x2 - q2, e23))
 
 
+# Study options: coarser bit arrays and wider offset ranges
+#
+# These are not the rules of the engine. At 32 u a bin is one side of a cell (minus side 0 to
+# 31 u from the cell edge, plus side 32 to 63), so it still holds at most one solution per slot.
+
+def study_line_rule(params):
+    return (params.stereo_bin, params.line_dj3, params.line_dj1) != (STEREO_BIN, 1, 2)
+
+
+def offset_order(reach):
+    """Bin offsets 0, -1, 1, -2, 2 and so on up to reach."""
+    return (0,) + tuple(sign * size for size in range(1, reach + 1) for sign in (-1, 1))
+
+
+def study_bit_arrays(bins, width):
+    """Stereo solutions by bin of width u, slot 0 first, as in bit_arrays."""
+    arrays = {}
+    for layer in (1, 3, 5):
+        array = {}
+        for rho in range(SLICE_LOW[layer], SLICE_LOW[layer] + SLICE_CELLS[layer]):
+            for hit_id, d in bins.cell(layer, rho):
+                for x in (position(rho, d, 1), position(rho, d, -1)):
+                    if x // width not in array:
+                        array[x // width] = (x, hit_id)
+        arrays[layer] = array
+    return arrays
+
+
+def study_coincidence(params, arrays, q1, q2, q3):
+    """coincidence() on bins of params.stereo_bin u, with j up to W2 over the bin width and dj3
+    and dj1 up to line_dj3 and line_dj1 bins."""
+    width = params.stereo_bin
+    reach = params.w2 // width
+    order3, order1 = offset_order(params.line_dj3), offset_order(params.line_dj1)
+    b1, b2, b3 = q1 // width, q2 // width, q3 // width
+    best = None
+    for j in range(-reach, reach + 1):
+        if b2 + j not in arrays[3]:
+            continue
+        dj3 = nearest(arrays[5], b3 - j, order3)
+        dj1 = nearest(arrays[1], b1 - j, order1)
+        if dj3 is None or dj1 is None:
+            continue
+        rank = (abs(dj3), abs(dj1))
+        if best is None or rank < best[0]:
+            best = (rank, j, dj1, dj3, arrays[1][b1 - j + dj1], arrays[3][b2 + j], arrays[5][b3 - j + dj3])
+    return None if best is None else best[1:]
+
+
+def study_axial_arrays(bins, width):
+    """Axial solutions by bin of width u, as lists of (x, hit_id, side) in slot order."""
+    arrays = {}
+    for layer in (0, 4):
+        array = {}
+        for rho in range(SLICE_LOW[layer], SLICE_LOW[layer] + SLICE_CELLS[layer]):
+            for hit_id, d in bins.cell(layer, rho):
+                for side in (1, -1)[:1 + (d > 0)]:
+                    x = position(rho, d, side)
+                    array.setdefault(x // width, []).append((x, hit_id, side))
+        arrays[layer] = array
+    return arrays
+
+
+def study_circle_steps(params, bins):
+    """circle_steps() on axial bins of params.axial_bin u. The x of a bin lies in width*i to
+    width*i + width - 1, so x1 + x3 of bins i and o spans width*(i + o) to width*(i + o) +
+    2*width - 2, and the band of i + o follows as for 16 u bins."""
+    width = params.axial_bin
+    per_cell = 64 // width
+    spread = 2 * (width - 1)
+    arrays = study_axial_arrays(bins, width)
+    steps = []
+    for middle_id, rho_m, d2 in bins.middle:
+        for s2 in (1, -1):
+            x2 = position(rho_m, d2, s2)
+            lowest = (rho_m - params.w) * per_cell
+            highest = (rho_m + params.w + 1) * per_cell - 1
+            low_sum = -((params.t_r + spread - 2 * x2) // width)
+            high_sum = (2 * x2 + params.t_r) // width
+            pairs = []
+            if d2 > 0 or s2 == 1:
+                for i in range(lowest, highest + 1):
+                    for inner in arrays[0].get(i, ()):
+                        for o in range(max(low_sum - i, lowest), min(high_sum - i, highest) + 1):
+                            pairs += [(inner, outer) for outer in arrays[4].get(o, ())]
+            steps.append((middle_id, rho_m, d2, s2, x2, pairs))
+    return steps
+
+
 def axial_arrays(bins):
     """Axial solutions by bin of 16 u for layers 0 and 4, as lists of (x, hit_id, side) in
     slot order. A bin lies inside one cell and on one side of its wire, so it holds at most
@@ -243,6 +334,8 @@ def circle_steps(params, bins, arrays):
     (middle_id, rho, d, side, x2, pairs). A pair is an inner and an outer solution in bins
     within W cells of the middle cell whose bin sums can give |R| <= T_R, in increasing
     inner bin, inner slot, outer bin and outer slot."""
+    if params.axial_bin != AXIAL_BIN:
+        return study_circle_steps(params, bins)
     w = params.w
     steps = []
     for middle_id, rho_m, d2 in bins.middle:
@@ -372,7 +465,7 @@ def run_engine(variant, params, engine, writes):
         statuses[statuses.index(candidate)] = PAIR_QUEUE_FULL
 
     started, line_span = schedule_line_units(params, queue)
-    stereo = bit_arrays(bins)
+    stereo = bit_arrays(bins) if params.stereo_bin == STEREO_BIN else study_bit_arrays(bins, params.stereo_bin)
     seeds = []
     for candidate in queue:
         if candidate.started is None:

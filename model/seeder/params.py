@@ -54,6 +54,11 @@ class Params:
     t23: int
     t_l: int
     c_r: int
+    # study options for coarser bit arrays, off at 16 u (run record "Lean engine rules study")
+    stereo_bin: int = 16
+    line_dj3: int = 1
+    line_dj1: int = 2
+    axial_bin: int = 16
     t_test: int = 40
     c_p: int = 36
     queue_max: int = 128
