@@ -615,6 +615,41 @@ The earlier engine, which tested all eight side combinations of cell pairs
 and ranked its seeds itself, is kept in the model as a study option for
 comparison (run record "Model efficiency run").
 
+Study options: coarser bit arrays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Study option, not a rule of the engine.** The RTL does not implement it,
+and every vector and case is made with it off. The model can replace the
+16 u bins of the bit arrays with 32 u bins to measure what coarser arrays
+cost (run record "Lean engine rules study").
+
+==============  ======  ======  ==============================================
+Model setting   Rule    Study   Meaning
+==============  ======  ======  ==============================================
+``stereo_bin``  16      32      bin width of the stereo bit arrays, u
+``line_dj3``    1       2       largest ``|dj3|`` searched on layer 5
+``line_dj1``    2       3       largest ``|dj1|`` searched on layer 1
+``axial_bin``   16      32      bin width of the axial bit arrays, u
+==============  ======  ======  ==============================================
+
+A 32 u bin is one side of a cell. Bin ``floor(x / 32)`` of cell ``rho`` is
+``2*rho`` on the minus side (0 to 31 u from the cell edge) and ``2*rho + 1``
+on the plus side (32 to 63 u), and the solution of a stereo bin is that of
+slot 0 if it has one there, else that of slot 1. The line test then takes
+``b_s = floor(Q_s / 32)``, ``j`` from ``-W2 / 32`` to ``W2 / 32`` (-15 to
+15), ``dj3`` in the order 0, -1, 1, -2, 2 and ``dj1`` in the order 0, -1, 1,
+-2, 2, -3, 3, and keeps the exact ``T_L``, ``T12`` and ``T23``. These ranges
+cover the bounds, because ``E23`` is ``32*dj3`` plus a part from -62 to 62,
+so ``|E23| <= 28`` allows ``|dj3|`` up to 2, and ``|E12| <= 40`` allows
+``|dj1|`` up to 3. A circle step takes the axial bins ``2*(rho_m - W)`` to
+``2*(rho_m + W) + 1`` and
+
+::
+
+    ceil((2*x2 - T_R - 62) / 32)  <=  i + o  <=  floor((2*x2 + T_R) / 32)
+
+because ``x1 + x3`` lies between ``32*(i + o)`` and ``32*(i + o) + 62``.
+
 Event schedule and fixed latency
 --------------------------------
 
