@@ -233,6 +233,13 @@ def study_line_rule(params):
     return (params.stereo_bin, params.line_dj3, params.line_dj1) != (STEREO_BIN, 1, 2)
 
 
+def study_width(width):
+    """A bin must lie on one side of a wire, which only 16 u and 32 u bins do."""
+    if width not in (16, 32):
+        raise ValueError('bin width %d u is not 16 or 32' % width)
+    return width
+
+
 def offset_order(reach):
     """Bin offsets 0, -1, 1, -2, 2 and so on up to reach."""
     return (0,) + tuple(sign * size for size in range(1, reach + 1) for sign in (-1, 1))
@@ -255,7 +262,7 @@ def study_bit_arrays(bins, width):
 def study_coincidence(params, arrays, q1, q2, q3):
     """coincidence() on bins of params.stereo_bin u, with j up to W2 over the bin width and dj3
     and dj1 up to line_dj3 and line_dj1 bins."""
-    width = params.stereo_bin
+    width = study_width(params.stereo_bin)
     reach = params.w2 // width
     order3, order1 = offset_order(params.line_dj3), offset_order(params.line_dj1)
     b1, b2, b3 = q1 // width, q2 // width, q3 // width
@@ -291,7 +298,7 @@ def study_circle_steps(params, bins):
     """circle_steps() on axial bins of params.axial_bin u. The x of a bin lies in width*i to
     width*i + width - 1, so x1 + x3 of bins i and o spans width*(i + o) to width*(i + o) +
     2*width - 2, and the band of i + o follows as for 16 u bins."""
-    width = params.axial_bin
+    width = study_width(params.axial_bin)
     per_cell = 64 // width
     spread = 2 * (width - 1)
     arrays = study_axial_arrays(bins, width)

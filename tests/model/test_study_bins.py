@@ -6,7 +6,7 @@ import pytest
 
 from seeder.engine import (Bins, axial_arrays, bit_arrays, circle_steps, coincidence, offset_order, position,
                            run_engine, study_axial_arrays, study_bit_arrays, study_circle_steps,
-                           study_coincidence)
+                           study_coincidence, study_width)
 from seeder.params import SLICE_CELLS, SLICE_LOW, params_for
 
 from handmade import engine_writes
@@ -47,6 +47,16 @@ def test_study_functions_at_16_u(variant, seed):
     for _ in range(200):
         q1, q2, q3 = (rng.randrange(-1000, 3000) for _ in range(3))
         assert study_coincidence(params, arrays, q1, q2, q3) == coincidence(params, arrays, q1, q2, q3)
+
+
+@pytest.mark.parametrize("width", [8, 24, 64])
+def test_only_bins_on_one_side_of_the_wire(width):
+    with pytest.raises(ValueError):
+        study_width(width)
+    with pytest.raises(ValueError):
+        run_engine("A", study("A", axial_bin=width), 0, engine_writes((2, 1, 10, 0)))
+    with pytest.raises(ValueError):
+        study_coincidence(study("A", stereo_bin=width), {1: {}, 3: {}, 5: {}}, 672, 672, 672)
 
 
 def test_offset_order():
