@@ -362,10 +362,11 @@ def summary(result):
 def paired_difference(result, reference):
     """Efficiency change against a run on the same events, its error from the tracks found in
     one run only, and the numbers of tracks gained and lost."""
-    same = ('variant', 'events', 'seed', 'tracks', 'noise_scale')
-    if any(result[key] != reference.get(key) for key in same):
+    differ = [key for key in ('variant', 'events', 'seed', 'tracks', 'noise_scale')
+              if result[key] != reference.get(key)]
+    if differ:
         raise ValueError('the reference run is not on the same events: %s' % ', '.join(
-            '%s %s against %s' % (key, result[key], reference.get(key)) for key in same))
+            '%s %s against %s' % (key, result[key], reference.get(key)) for key in differ))
     ours, theirs = result['found_flags'], reference.get('found_flags', '')
     if len(ours) != len(theirs) or len(ours) != result['tracks']:
         raise ValueError('the reference run has no per-track results for these tracks')
