@@ -52,8 +52,8 @@ at 16 u gives what the rules give, that every bin pair able to hold a
 solution pair within ``T_R`` is in the band, and that the offsets above are
 the widest that the bounds admit. Ten errors planted by hand in the study
 code were each caught by them. The rules themselves did not change. At
-``abc5389`` ``make model-test`` passes (332 tests) and ``seeder.vectors``
-writes files identical to ``tests/cases``, and at ``90a6c1a`` ``make
+``abc5389`` ``make model-test`` passes (332 tests), ``make model-vectors``
+reproduces every committed vector, case and table, and ``make
 model-planted`` catches 31 of 31 planted errors.
 
 Method
