@@ -1,11 +1,11 @@
 // Hit router: slices the five hits of each routing cycle into one queue per
 // engine and sense layer and writes the oldest entry of every queue into the
 // engine each cycle. The hit data of a routing cycle is written once, as one
-// row, into a block RAM copy per queue, and a queue keeps only row numbers and
-// masks of its waiting positions. The capture and slice stages put the pushes
-// of receiver window cycle c into router window cycle c, two cycles after
-// start, and the row is written a cycle ahead of the push so that the read for
-// the next cycle's write always finds it.
+// row, into a store per queue, and a queue keeps only row numbers and masks of
+// its waiting positions. The capture and slice stages put the pushes of
+// receiver window cycle c into router window cycle c, two cycles after start,
+// and the row is written a cycle ahead of the push so that the read for the
+// next cycle's write always finds it.
 module hit_router import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -195,24 +195,39 @@ module hit_router import seeder_pkg::*; (
           queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
         end
 
-  // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
-  // a read port of 9 bits picks the position itself, and position 4 has a RAM
-  // of its own. Only the last of these needs a multiplexer behind the RAMs.
-  logic [35:0] row_low, row_high;
-  logic [16:0] row_last;
-  logic        row_write;
-  row_t        write_row;
+  // A row store holds the low nine bits of positions 0 to 3 in one block RAM,
+  // four 9-bit words per row, so that its 9-bit read port picks the position.
+  // The rest of the row goes into a LUT RAM ring: the upper eight bits of
+  // every position and the low nine bits of position 4.
+  localparam int RING_BITS = 8 * POSITIONS + 9;
+
+  logic [35:0]          row_low;
+  logic [RING_BITS-1:0] row_ring;
+  logic                 row_write;
+  row_t                 write_row;
 
   assign row_write = captured_cycle;
   assign write_row = captured_row;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      row_low[9 * p +: 9]  = row_hit[p][8:0];
-      row_high[9 * p +: 9] = {1'b0, row_hit[p][16:9]};
-    end
-    row_last = row_hit[4];
+    for (int p = 0; p < 4; p++) row_low[9 * p +: 9] = row_hit[p][8:0];
+    for (int p = 0; p < POSITIONS; p++) row_ring[8 * p +: 8] = row_hit[p][16:9];
+    row_ring[RING_BITS-1 -: 9] = row_hit[4][8:0];
   end
+
+  // The ring has sixteen rows, addressed by the low slot bit and the group.
+  // Ten consecutive rows all differ in these bits, and a queue reads a row at
+  // most eight rows after it, so a ring slot is never reused while read.
+  function automatic logic [3:0] ring_slot(row_t row);
+    return row[3:0];
+  endfunction
+
+`ifndef SYNTHESIS
+  row_t ring_rows [16];
+
+  always_ff @(posedge clk)
+    if (row_write) ring_rows[ring_slot(write_row)] <= write_row;
+`endif
 
   // router window, two cycles behind the receivers' window
   logic       start_late;
@@ -352,41 +367,53 @@ module hit_router import seeder_pkg::*; (
           $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
 `endif
 
-      // Row copies of this queue, read at the next head. A read meets the row
+      // Row store of this queue, read at the next head. A read meets the row
       // being written only while the queue is empty or closing and its output
-      // unused, so the collision is left undefined, which spares the bypass
-      // logic that yosys would otherwise add.
-      (* no_rw_check *) logic [8:0]  low_words  [256];
-      (* no_rw_check *) logic [8:0]  high_words [256];
-      (* no_rw_check, ram_style = "block" *) logic [16:0] last_words [64];
-      logic [8:0]  low_out, high_out;
-      logic [16:0] last_out;
+      // unused, so the block RAM leaves the collision undefined, which spares
+      // the bypass logic that yosys would otherwise add.
+      (* no_rw_check *) logic [8:0] low_words [256];
+      logic [RING_BITS-1:0] ring [16];
+      logic [RING_BITS-1:0] ring_out;
+      logic [8:0]           low_out, last_low;
+      logic [7:0]           high_out;
+
+      assign ring_out = ring[ring_slot(next.row)];
 
       always_ff @(posedge clk) begin
-        if (row_write)
-          for (int k = 0; k < 4; k++) begin
-            low_words[{write_row, 2'(k)}]  <= row_low[9 * k +: 9];
-            high_words[{write_row, 2'(k)}] <= row_high[9 * k +: 9];
-          end
-        if (row_write) last_words[write_row] <= row_last;
+        if (row_write) begin
+          for (int k = 0; k < 4; k++) low_words[{write_row, 2'(k)}] <= row_low[9 * k +: 9];
+          ring[ring_slot(write_row)] <= row_ring;
+        end
         low_out  <= low_words[{next.row, next.position[1:0]}];
-        high_out <= high_words[{next.row, next.position[1:0]}];
-        last_out <= last_words[next.row];
+        last_low <= ring_out[RING_BITS-1 -: 9];
+        unique case (next.position)
+          3'd0:    high_out <= ring_out[0 +: 8];
+          3'd1:    high_out <= ring_out[8 +: 8];
+          3'd2:    high_out <= ring_out[16 +: 8];
+          3'd3:    high_out <= ring_out[24 +: 8];
+          default: high_out <= ring_out[32 +: 8];
+        endcase
       end
 
 `ifndef SYNTHESIS
-      // a write that collided with the read must not be used
+      // a row read while it was written, or from a ring slot since reused,
+      // must not be used
       logic collided;
+      row_t ring_owner;
       always_ff @(posedge clk) begin
-        collided <= row_write && next.row == write_row;
+        collided   <= row_write && next.row == write_row;
+        ring_owner <= ring_rows[ring_slot(next.row)];
         if (!rst && collided && pop)
           $error("hit_router: queue %0d.%0d writes a row read while it was written", e, layer);
+        if (!rst && pop && ring_owner != head_row)
+          $error("hit_router: queue %0d.%0d reads ring slot %0d after its reuse", e, layer,
+                 ring_slot(head_row));
       end
 `endif
 
       logic [16:0] oldest;
       logic [2:0]  head_group;
-      assign oldest     = head_position[2] ? last_out : {high_out[7:0], low_out};
+      assign oldest     = {high_out, head_position[2] ? last_low : low_out};
       assign head_group = head_row[2:0];
       assign wr_valid[e][layer] = pop;
       assign waiting[e][layer]  = level[0];
