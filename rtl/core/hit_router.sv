@@ -315,12 +315,18 @@ module hit_router import seeder_pkg::*; (
       logic [POSITIONS-1:0] head_rest;
       logic                 head_more;
       logic [2:0]           fifo_read, fifo_write;
+      logic                 fifo_filled, fifo_last;
       queued_row_t          fifo [8];
 
       queued_row_t          arriving, fifo_out, next;
       logic                 from_head, from_fifo, fifo_put;
 
       assign fifo_out = fifo[fifo_read];
+
+      // The FIFO holds at most seven rows, since the head holds a hit of its
+      // own, so equal pointers always mean empty. fifo_filled keeps the
+      // pointer compare off the choice of the next row.
+      assign fifo_last = step(fifo_read, 1'b1) == fifo_write;
 
       always_comb begin
         arriving.row      = arrival_row;
@@ -329,7 +335,7 @@ module hit_router import seeder_pkg::*; (
         arriving.more     = more[1] && !after_pop[6];
 
         from_head = !closing && head_more;
-        from_fifo = !closing && !from_head && fifo_read != fifo_write;
+        from_fifo = !closing && !from_head && fifo_filled;
         fifo_put  = accept != '0 && (from_head || from_fifo);
         if (from_head) begin
           next.row      = head_row;
@@ -345,15 +351,17 @@ module hit_router import seeder_pkg::*; (
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          level      <= '0;
-          head_more  <= 1'b0;
-          fifo_read  <= '0;
-          fifo_write <= '0;
+          level       <= '0;
+          head_more   <= 1'b0;
+          fifo_read   <= '0;
+          fifo_write  <= '0;
+          fifo_filled <= 1'b0;
         end else begin
-          level      <= level_next;
-          head_more  <= next.more;
-          fifo_read  <= closing ? fifo_write : step(fifo_read, from_fifo);
-          fifo_write <= step(fifo_write, fifo_put);
+          level       <= level_next;
+          head_more   <= next.more;
+          fifo_read   <= closing ? fifo_write : step(fifo_read, from_fifo);
+          fifo_write  <= step(fifo_write, fifo_put);
+          fifo_filled <= fifo_put || (fifo_filled && !closing && !(from_fifo && fifo_last));
         end
         if (fifo_put) fifo[fifo_write] <= arriving;
         head_row      <= next.row;
@@ -363,8 +371,12 @@ module hit_router import seeder_pkg::*; (
 
 `ifndef SYNTHESIS
       always_ff @(posedge clk)
-        if (!rst && !level[0] && (head_more || fifo_read != fifo_write))
-          $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
+        if (!rst) begin
+          if (!level[0] && (head_more || fifo_read != fifo_write))
+            $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
+          if (fifo_filled != (fifo_read != fifo_write))
+            $error("hit_router: queue %0d.%0d FIFO flag differs from its pointers", e, layer);
+        end
 `endif
 
       // Row store of this queue, read at the next head. A read meets the row
@@ -375,7 +387,7 @@ module hit_router import seeder_pkg::*; (
       logic [RING_BITS-1:0] ring [16];
       logic [RING_BITS-1:0] ring_out;
       logic [8:0]           low_out, last_low;
-      logic [7:0]           high_out;
+      logic [7:0]           high_low, high_last;
 
       assign ring_out = ring[ring_slot(next.row)];
 
@@ -384,15 +396,10 @@ module hit_router import seeder_pkg::*; (
           for (int k = 0; k < 4; k++) low_words[{write_row, 2'(k)}] <= row_low[9 * k +: 9];
           ring[ring_slot(write_row)] <= row_ring;
         end
-        low_out  <= low_words[{next.row, next.position[1:0]}];
-        last_low <= ring_out[RING_BITS-1 -: 9];
-        unique case (next.position)
-          3'd0:    high_out <= ring_out[0 +: 8];
-          3'd1:    high_out <= ring_out[8 +: 8];
-          3'd2:    high_out <= ring_out[16 +: 8];
-          3'd3:    high_out <= ring_out[24 +: 8];
-          default: high_out <= ring_out[32 +: 8];
-        endcase
+        low_out   <= low_words[{next.row, next.position[1:0]}];
+        last_low  <= ring_out[RING_BITS-1 -: 9];
+        high_last <= ring_out[32 +: 8];
+        high_low  <= ring_out[8 * next.position[1:0] +: 8];
       end
 
 `ifndef SYNTHESIS
@@ -413,7 +420,7 @@ module hit_router import seeder_pkg::*; (
 
       logic [16:0] oldest;
       logic [2:0]  head_group;
-      assign oldest     = {high_out, head_position[2] ? last_low : low_out};
+      assign oldest     = head_position[2] ? {high_last, last_low} : {high_low, low_out};
       assign head_group = head_row[2:0];
       assign wr_valid[e][layer] = pop;
       assign waiting[e][layer]  = level[0];
