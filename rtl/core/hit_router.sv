@@ -233,7 +233,9 @@ module hit_router import seeder_pkg::*; (
   logic       start_late;
   logic       window_running;
   logic [5:0] window_cycle;
-  logic       closing;
+  logic       closing, closing_next;
+
+  assign closing_next = window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -244,7 +246,7 @@ module hit_router import seeder_pkg::*; (
     end else begin
       start_late  <= start;
       // a start inside the window (the slot timing restarted) closes it early
-      closing     <= window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
+      closing     <= closing_next;
       if (start_late) begin
         window_running <= 1'b1;
         window_cycle   <= '0;
@@ -296,8 +298,8 @@ module hit_router import seeder_pkg::*; (
 
       assign push      = queue_push[e][layer];
       assign more      = queue_more[e][layer];
-      assign pop       = !closing && level[0];
-      assign after_pop = closing ? 8'd0 : {1'b0, level[7:1]};
+      assign pop       = level[0];
+      assign after_pop = {1'b0, level[7:1]};
 
       // the level after the pushes adds two thermometer codes
       always_comb begin
@@ -334,8 +336,8 @@ module hit_router import seeder_pkg::*; (
         for (int p = 0; p < POSITIONS; p++) arriving.rest[p] = accept[p] && queue_rank[e][layer][p] != 3'd0;
         arriving.more     = more[1] && !after_pop[6];
 
-        from_head = !closing && head_more;
-        from_fifo = !closing && !from_head && fifo_filled;
+        from_head = head_more;
+        from_fifo = !head_more && fifo_filled;
         fifo_put  = accept != '0 && (from_head || from_fifo);
         if (from_head) begin
           next.row      = head_row;
@@ -349,6 +351,9 @@ module hit_router import seeder_pkg::*; (
         end
       end
 
+      // A queue empties on entry to the closing cycle instead of during it,
+      // which keeps closing out of the pop and the choice of the next row. The
+      // FIFO pointers meet again at the end of the closing cycle.
       always_ff @(posedge clk) begin
         if (rst) begin
           level       <= '0;
@@ -357,11 +362,11 @@ module hit_router import seeder_pkg::*; (
           fifo_write  <= '0;
           fifo_filled <= 1'b0;
         end else begin
-          level       <= level_next;
-          head_more   <= next.more;
+          level       <= closing_next ? 8'd0 : level_next;
+          head_more   <= next.more && !closing_next;
           fifo_read   <= closing ? fifo_write : step(fifo_read, from_fifo);
           fifo_write  <= step(fifo_write, fifo_put);
-          fifo_filled <= fifo_put || (fifo_filled && !closing && !(from_fifo && fifo_last));
+          fifo_filled <= !closing_next && (fifo_put || (fifo_filled && !(from_fifo && fifo_last)));
         end
         if (fifo_put) fifo[fifo_write] <= arriving;
         head_row      <= next.row;
@@ -371,7 +376,7 @@ module hit_router import seeder_pkg::*; (
 
 `ifndef SYNTHESIS
       always_ff @(posedge clk)
-        if (!rst) begin
+        if (!rst && !closing) begin
           if (!level[0] && (head_more || fifo_read != fifo_write))
             $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
           if (fifo_filled != (fifo_read != fifo_write))
