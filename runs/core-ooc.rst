@@ -383,3 +383,114 @@ and the netlist runs. The router testbench drives one event per slot, so a
 window closed early by a start inside it is covered only by the top-level
 reset and sync cases. The results table at the top of this record still
 shows the router before this restructure.
+
+Router queues out of block RAM
+------------------------------
+
+The whole image of variant A needs 232 DP16KD against the device's 208, and
+72 of them were the router's: every queue kept its own copy of the rows in
+three DP16KD. A queue reads one hit of any recent row in every cycle, so each
+queue needs a read port of its own, and a row of five hits is 85 bits while
+a DP16KD takes at most 36 bits per write. With one DP16KD per queue, 49 bits
+of every row must therefore be held somewhere else, and no sharing of a block
+between queues helps, because both ports of a block would then be read ports.
+
+A queue only ever reads recent rows. A hit pushed in router cycle ``P`` is
+written into the engine by cycle ``P + 8`` at the latest, its row was written
+in ``P - 1``, and its read goes out in the cycle before its write, when the
+row of cycle ``P + 8`` is being written. At most nine rows are in use at once.
+The part of a row outside block RAM therefore goes into a LUT RAM ring of
+sixteen rows, addressed by the low slot bit and the group (four bits of the
+row number), which differ for any ten consecutive rows.
+
+Each queue now has:
+
+* one DP16KD with the low nine bits of positions 0 to 3, four 9-bit words per
+  row, so that its 9-bit read port still picks the position;
+* a ring of 16 rows by 49 bits in LUT RAM (13 DPR16X4) with the upper eight
+  bits of every position and the low nine bits of position 4, read
+  asynchronously at the next head and registered behind a 4-to-1 select;
+* the upper bits of position 4 registered apart, so that the 2-to-1 select
+  behind the registers (present before for position 4) covers them too.
+
+Two changes then took logic depth out of the queues. The next row is chosen
+from a registered flag for a non-empty FIFO instead of a compare of the
+pointers (the FIFO holds at most seven rows, because the head holds a hit of
+its own, so equal pointers always mean empty). A queue now empties on entry to
+the closing cycle, through its level, head flag and FIFO flag, instead of
+during it, so ``closing`` no longer reaches the pop, the room checks or the
+choice of the next row. Its state after the closing cycle is the same as
+before, and so are its writes and the drop counts.
+
+=========================================  =====  =====  =======  ======  =====  ==========  ===================
+Router                                     LUT4   CCU2C  DPR16X4  DP16KD  FF     LUT4 sites  Fmax (MHz)
+=========================================  =====  =====  =======  ======  =====  ==========  ===================
+before, ``9129f2d``                        4086   93     96       72      1070   4848        130.7
+whole rows in a LUT RAM ring               5756   93     624      0       1478   9686        98.7
+positions 0 and 1 in block RAM             5185   93     408      24      1478   7819        113.4
+low bits of positions 0 to 3 in block      4904   93     408      24      1478   7538        108.8, 107.6, 106.2
+RAM, ``759da6d``
+hit IDs from a table, middle cells         5125   21     408      24      1474   7615        109.0
+narrowed (not kept)
+FIFO flag, position 4 chosen behind the    4732   93     408      24      1694   7366        111.5, 118.4, 115.7
+register, ``09e5238``
+queues empty on entry to the closing       4525   93     408      24      1694   7159        124.5, 124.2, 123.9
+cycle, ``5af1d94``
+=========================================  =====  =====  =======  ======  =====  ==========  ===================
+
+::
+
+    Info:     Total LUT4s:      7159/83640     8%
+    Info: 	              DP16KD:      24/    208    11%
+    Info: 	          TRELLIS_FF:    1694/  83640     1%
+    Info: Max frequency for clock 'clk': 124.53 MHz (PASS at 107.00 MHz)
+
+LUT4, CCU2C, DPR16X4, DP16KD and FF are yosys counts, and LUT4 sites is
+nextpnr's "Total LUT4s" (a LUT4, two per CCU2C and six per DPR16X4). The first
+row and the rows with a commit are ``make build/core/ooc/hit_router_pnr.log``
+at that commit, and the lines above are from the last. The other rows are the
+same yosys and nextpnr commands on a copy of the file. The first figure is the
+default seed, and seeds 2 and 3 are the same nextpnr command with ``--seed``
+on the same netlist. The variant with the hit IDs from a table traded 72
+CCU2C for 221 LUT4 and was larger in sites, and yosys did not drop the ring
+bits that the middle queues never read.
+
+The router now uses 24 DP16KD instead of 72, so the image of ``f158d3a``
+would need 184 of the 208 by count, but it takes 2,311 more LUT4 sites than
+before and misses the budget of 6,000 by 1,159. The ring costs 1,872 sites and
+the row FIFOs 576, and the selects behind the rings and the block RAM take
+about 980 LUT4. The whole row in LUT RAM, with no block RAM at all, needs
+9,686 sites, so a router without block RAM is further from the budget. We did
+not find a structure that meets both figures. Each queue needs a read port of
+its own on the last nine rows, block RAM gives one per DP16KD and holds only
+36 bits of a row per write, and LUT RAM costs 1.5 sites per bit and read port.
+Counted by the nets they drive, the queues take 3,669 of the 4,525 LUT4
+(153 each: refill 27, choice of the next row 25, arrivals and room checks 24,
+FIFO output 15, position selects 41, hit ID 6 and 15 in the pointers and
+flags), the capture multiplexer 358 and the slice stage about 310.
+
+The worst path of ``5af1d94`` runs from ``window_cycle`` through the
+compare that makes ``closing_next`` to the synchronous clear of the queues'
+levels (8.03 ns, four LUT levels and 6.38 ns of routing, of which 2.34 ns
+carry ``closing_next`` across the array and 2.18 ns the clear to one queue). The worst path of ``09e5238`` was the one that the
+last change removed: from ``closing``, through the choice of the next row and
+the ring read, into the position select (8.97 ns, seven levels, of which the
+first hop alone was 2.37 ns of routing). Registering ``closing_next`` a cycle
+earlier would take the compare off the first path.
+
+The router passes ``make core-router``, ``make core-standin`` and ``make
+core-planted`` at each of the three commits, and ``make core-engine`` at
+``759da6d``. Two new simulation checks stop the run when a queue writes a hit
+whose ring slot has since taken another row, and when the FIFO flag differs
+from the pointers. Each was seen to fire on a damaged copy built with the
+router testbench: a ring of eight slots (``ring_slot`` returning the group
+only) failed at event 42 with ``queue 0.0 reads ring slot 1 after its reuse``
+and a wrong drift, and a FIFO flag set only by a put failed with ``queue 3.1
+FIFO flag differs from its pointers``. The closing change is only exercised
+at the end of each window by the router testbench. A window closed early by a
+start inside it is covered by the top-level reset and sync cases.
+
+Not run for this section: ``make core-mutants``, ``make core-ooc`` as a whole
+(the merger's part), the netlist runs, and place and route of the router
+inside a wrapper that times its outputs. The outputs still leave through one
+2-to-1 select behind registers, as before.
