@@ -411,6 +411,21 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic lane_turn;
     assign lane_turn = (l < PAIRS) ? !turn : turn;
 
+    // Each lane's progress logic reads its own copy of running, which spares
+    // the route from one register to all twelve lanes. A copy always equals
+    // running, so it may take the next value at any time, and the pending term
+    // of its enable only keeps Yosys from merging the copies.
+    logic lane_running;
+
+    always_ff @(posedge sclk)
+      if ((marker && !running && core_ready_sync[1]) || link_buffer_reset || pending[l])
+        lane_running <= !link_buffer_reset && (running || (marker && core_ready_sync[1]));
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk)
+      if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
+`endif
+
     // Each lane keeps its own copy of the cut slot's tag, so that the fill
     // compares do not share one register across the bank. A lane fills only
     // while running, so the copy is written at every cut that can matter;
@@ -418,19 +433,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [3:0] fill_end;
 
     always_ff @(posedge sclk)
-      if (slot_cut && (running || filling[l])) fill_end <= marker_tag;
+      if (slot_cut && (lane_running || filling[l])) fill_end <= marker_tag;
 
     logic [6:0] accept_next;
     assign accept_next = accept_position[l] + 1'b1;
 
     always_ff @(posedge sclk) begin
-      if (marker && !running && core_ready_sync[1]) begin
+      if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
         filling[l] <= 1'b0;
-      end else if (running && filling[l]) begin
+      end else if (lane_running && filling[l]) begin
         // the lane sends nothing while its progress steps through the cut slot
         if (!pending[l] && accept_position[l][6:3] != fill_end) begin
           accept_position[l] <= accept_next;
@@ -444,7 +459,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           status_position[l] <= status_position[l] + 1'b1;
         if (accept_position[l][6:3] == fill_end && status_position[l] == fill_end && !pending[l])
           filling[l] <= 1'b0;
-      end else if (running) begin
+      end else if (lane_running) begin
         if (slot_cut) filling[l] <= 1'b1;
         if (lane_turn && pending[l]) begin
           pending[l] <= 1'b0;
@@ -479,10 +494,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       store_write <= 1'b0;
       store_address <= status_position[l];
-      if (running && filling[l] && status_position[l] != fill_end) begin
+      if (lane_running && filling[l] && status_position[l] != fill_end) begin
         store_write <= 1'b1;
         store_data <= LANE_MISSING;
-      end else if (running && status_write[l] && status_tag[l] == status_position[l]) begin
+      end else if (lane_running && status_write[l] && status_tag[l] == status_position[l]) begin
         store_write <= 1'b1;
         store_data <= status_code[l];
       end
