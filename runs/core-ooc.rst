@@ -469,18 +469,28 @@ Counted by the nets they drive, the queues take 3,669 of the 4,525 LUT4
 FIFO output 15, position selects 41, hit ID 6 and 15 in the pointers and
 flags), the capture multiplexer 358 and the slice stage about 310.
 
-The worst path of ``5af1d94`` runs from ``window_cycle`` through the
-compare that makes ``closing_next`` to the synchronous clear of the queues'
-levels (8.03 ns, four LUT levels and 6.38 ns of routing, of which 2.34 ns
-carry ``closing_next`` across the array and 2.18 ns the clear to one queue). The worst path of ``09e5238`` was the one that the
-last change removed: from ``closing``, through the choice of the next row and
-the ring read, into the position select (8.97 ns, seven levels, of which the
-first hop alone was 2.37 ns of routing). Registering ``closing_next`` a cycle
-earlier would take the compare off the first path.
+Up to ``09e5238`` every version was limited by one kind of path: from a
+queue's FIFO pointers, its push bits or ``closing``, through the choice of
+the next row and the ring read, into the position select. It took 10.14 ns
+and eight LUT levels with whole rows in LUT RAM, and 8.8 to 9.2 ns and seven
+or eight levels in the others. At ``09e5238`` it started at ``closing``,
+whose first hop alone took 2.37 ns of routing to the far queues, which is
+why the last change took ``closing`` out of the queues.
+
+The worst path of ``5af1d94`` runs from ``window_cycle`` through the compare
+that makes ``closing_next`` to the synchronous clear of the queues' levels
+(8.03 ns, four LUT levels and 6.38 ns of routing, of which 2.34 ns carry
+``closing_next`` across the array and 2.18 ns the clear to one queue).
+Registering ``closing_next`` a cycle earlier would take the compare off this
+path.
 
 The router passes ``make core-router``, ``make core-standin`` and ``make
 core-planted`` at each of the three commits, and ``make core-engine`` at
-``759da6d``. Two new simulation checks stop the run when a queue writes a hit
+``759da6d`` and ``5af1d94``. At ``5af1d94`` ``make core-sequencer``, ``make
+core-merger`` and ``make core-mutants`` (10 of 10 caught) pass too, and ``make
+tb-ci`` passes all 24 cases (15 of A, 9 of B) with 0 problems in every check,
+with the receive bank of ``9504f02`` in the build (29.4 minutes with ``make
+-j2 TB_JOBS=1``). Two new simulation checks stop the run when a queue writes a hit
 whose ring slot has since taken another row, and when the FIFO flag differs
 from the pointers. Each was seen to fire on a damaged copy built with the
 router testbench: a ring of eight slots (``ring_slot`` returning the group
@@ -490,7 +500,7 @@ FIFO flag differs from its pointers``. The closing change is only exercised
 at the end of each window by the router testbench. A window closed early by a
 start inside it is covered by the top-level reset and sync cases.
 
-Not run for this section: ``make core-mutants``, ``make core-ooc`` as a whole
-(the merger's part), the netlist runs, and place and route of the router
+Not run for this section: ``make core-ooc`` as a whole (the merger's part),
+the whole image, the netlist runs, and place and route of the router
 inside a wrapper that times its outputs. The outputs still leave through one
 2-to-1 select behind registers, as before.

@@ -54,9 +54,9 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); the earlier engine gave 0.662 |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); the earlier engine gave 0.468 |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,689 logic cells against a budget of 4,600 (8,432 before) and 153.2 MHz with seed 1 (153.4 and 155.5 with seeds 2 and 3) against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank area", `f32481b`) |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
-| Hit router, sequencer, transmit record | built | `make core-units` passes against the model; router 4,848 LUT4 sites against 6,000 (13,158 before) and 130.7, 126.8 and 132.6 MHz (seeds 1 to 3) against 107, met, with 72 DP16KD (run record "Core out-of-context timing", `41c18db`) |
+| Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger takes 13,688 LUT4 sites (10,444 for the earlier merger, which did not rank) and reaches 53.75 MHz placed alone, below the 80 MHz clock, **missed**; the store of A is 727 sites and 123.4 MHz (run record "Seed store and merger of the coincidence engine", `58ab8a5`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine is 29,782 LUT4 sites in A and 58,599 in B (run record "Engine size", `7872990`), against 90,132 for the earlier engine of A; placed alone, the step stage of A takes 9,589 sites and reaches 100.7 MHz against 107 (B 68.8 MHz, run record "Step stage out-of-context size and timing", `ee19f0f`) and the line stage of A 12,038 sites and 67.5 MHz, below the 80 MHz clock (B 59.4 MHz, run record "Line stage of the coincidence engine", `ed4bfec`), all **missed** |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
@@ -77,7 +77,11 @@ README), and `c140c0f` simplifies the engine top and the sequencer without
 a change of behaviour; after it `engine-test`, `core-engine`,
 `core-sequencer`, `top-lint`, `docs-check` and the cases `top_A_reset_core`,
 `top_A_nominal` and `top_B_dead_lane` passed, and the rest of CI was not
-run again.
+run again. The router's row store (`5af1d94`) and the receive bank's copies of
+`running` (`9504f02`) came after that; with both, `core-router`,
+`core-sequencer`, `core-merger`, `core-standin`, `core-planted`,
+`core-engine`, `core-mutants`, `link-test`, `docs-check` and all 24 cases of
+`tb-ci` passed, and the rest of CI was not run.
 
 ## Known issues
 
@@ -108,8 +112,10 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    (13,167 with its windows and units) are three quarters of an engine. An
    engine must come down to about 11,500 sites for the image to fit at 85%,
    which needs line units shared between engines or a step rule that needs
-   less state per lane (review case 27). Block RAM is over because the router
-   holds its queues' hits in 72 DP16KD and the transmitter its seeds in 24.
+   less state per lane (review case 27). The router now holds its queues' rows in
+   24 DP16KD instead of 72, which by count brings the image of `f158d3a` to
+   184 DP16KD (not synthesized again), and the transmitter holds its seeds in
+   24. The router paid for it with 2,311 more LUT4 sites.
    Variant B is 58,599 sites per engine, because its loads are three times
    A's (review case 25).
 3. **No full-size place and route, no routed timing, no bitstream.** While
@@ -126,10 +132,10 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    never needs (run record "Line stage of the coincidence engine"). The step
    stage reaches 100.7 MHz in A against 107 and 68.8 MHz in B, whose lane
    choice enables over 1,000 flip-flops (run record "Step stage
-   out-of-context size and timing"). The link receive bank reaches 153.2 MHz with seed 1
-   against 160 and is 89 logic cells over its budget; its worst path is the
-   hit accept from the shared `running` (run record "Link out-of-context
-   timing"). The merger reaches 53.75 MHz alone, below the 80 MHz clock:
+   out-of-context size and timing"). The link receive bank reaches 155.8, 155.6 and 147.4
+   MHz with seeds 1 to 3 against 160 and is 66 logic cells over its budget;
+   its worst paths are the decode ROM's output into the symbol registers and
+   the hit accept compare (run record "Link out-of-context timing"). The merger reaches 53.75 MHz alone, below the 80 MHz clock:
    it walks the seeds of the four engines by bucket two per cycle, and the
    walk from the reported bucket counts is 19 LUT levels deep; the earlier
    merger, which did not rank, reached 90.8 MHz. The store of B reaches 92.4
