@@ -446,12 +446,15 @@ cycle, ``5af1d94``
     Info: Max frequency for clock 'clk': 124.53 MHz (PASS at 107.00 MHz)
 
 LUT4, CCU2C, DPR16X4, DP16KD and FF are yosys counts, and LUT4 sites is
-nextpnr's "Total LUT4s" (a LUT4, two per CCU2C and six per DPR16X4). The first
-row and the rows with a commit are ``make build/core/ooc/hit_router_pnr.log``
-at that commit, and the lines above are from the last. The other rows are the
-same yosys and nextpnr commands on a copy of the file. The first figure is the
-default seed, and seeds 2 and 3 are the same nextpnr command with ``--seed``
-on the same netlist. The variant with the hit IDs from a table traded 72
+nextpnr's "Total LUT4s" (a LUT4, two per CCU2C and six per DPR16X4). The rows of
+``9129f2d``, ``759da6d`` and ``5af1d94`` are ``make
+build/core/ooc/hit_router_pnr.log`` at that commit, and the lines above are
+from the last. The other rows are the same yosys and nextpnr commands on a
+copy of the file, which for ``09e5238`` is the committed file itself. The
+first figure is the default seed, and seeds 2 and 3 are the same nextpnr
+command with ``--seed`` on the same netlist. The netlist of ``5af1d94`` came
+out the same as that of its copy without the new comment, whose seeds 2 and 3
+are given. The variant with the hit IDs from a table traded 72
 CCU2C for 221 LUT4 and was larger in sites, and yosys did not drop the ring
 bits that the middle queues never read.
 
