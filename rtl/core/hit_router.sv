@@ -1,11 +1,11 @@
 // Hit router: slices the five hits of each routing cycle into one queue per
 // engine and sense layer and writes the oldest entry of every queue into the
 // engine each cycle. The hit data of a routing cycle is written once, as one
-// row, into a block RAM copy per queue, and a queue keeps only row numbers and
-// masks of its waiting positions. The capture and slice stages put the pushes
-// of receiver window cycle c into router window cycle c, two cycles after
-// start, and the row is written a cycle ahead of the push so that the read for
-// the next cycle's write always finds it.
+// row, into a store per queue, and a queue keeps only row numbers and masks of
+// its waiting positions. The capture and slice stages put the pushes of
+// receiver window cycle c into router window cycle c, two cycles after start,
+// and the row is written a cycle ahead of the push so that the read for the
+// next cycle's write always finds it.
 module hit_router import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -195,30 +195,47 @@ module hit_router import seeder_pkg::*; (
           queue_more[e][queue_layer][p] = MORE_THAN[p][queue_push[e][queue_layer]];
         end
 
-  // Positions 0 to 3 are split over two RAMs of four 9-bit words per row, so
-  // a read port of 9 bits picks the position itself, and position 4 has a RAM
-  // of its own. Only the last of these needs a multiplexer behind the RAMs.
-  logic [35:0] row_low, row_high;
-  logic [16:0] row_last;
-  logic        row_write;
-  row_t        write_row;
+  // A row store holds the low nine bits of positions 0 to 3 in one block RAM,
+  // four 9-bit words per row, so that its 9-bit read port picks the position.
+  // The rest of the row goes into a LUT RAM ring: the upper eight bits of
+  // every position and the low nine bits of position 4.
+  localparam int RING_BITS = 8 * POSITIONS + 9;
+
+  logic [35:0]          row_low;
+  logic [RING_BITS-1:0] row_ring;
+  logic                 row_write;
+  row_t                 write_row;
 
   assign row_write = captured_cycle;
   assign write_row = captured_row;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      row_low[9 * p +: 9]  = row_hit[p][8:0];
-      row_high[9 * p +: 9] = {1'b0, row_hit[p][16:9]};
-    end
-    row_last = row_hit[4];
+    for (int p = 0; p < 4; p++) row_low[9 * p +: 9] = row_hit[p][8:0];
+    for (int p = 0; p < POSITIONS; p++) row_ring[8 * p +: 8] = row_hit[p][16:9];
+    row_ring[RING_BITS-1 -: 9] = row_hit[4][8:0];
   end
+
+  // The ring has sixteen rows, addressed by the low slot bit and the group.
+  // Ten consecutive rows all differ in these bits, and a queue reads a row at
+  // most eight rows after it, so a ring slot is never reused while read.
+  function automatic logic [3:0] ring_slot(row_t row);
+    return row[3:0];
+  endfunction
+
+`ifndef SYNTHESIS
+  row_t ring_rows [16];
+
+  always_ff @(posedge clk)
+    if (row_write) ring_rows[ring_slot(write_row)] <= write_row;
+`endif
 
   // router window, two cycles behind the receivers' window
   logic       start_late;
   logic       window_running;
   logic [5:0] window_cycle;
-  logic       closing;
+  logic       closing, closing_next;
+
+  assign closing_next = window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +246,7 @@ module hit_router import seeder_pkg::*; (
     end else begin
       start_late  <= start;
       // a start inside the window (the slot timing restarted) closes it early
-      closing     <= window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
+      closing     <= closing_next;
       if (start_late) begin
         window_running <= 1'b1;
         window_cycle   <= '0;
@@ -281,8 +298,8 @@ module hit_router import seeder_pkg::*; (
 
       assign push      = queue_push[e][layer];
       assign more      = queue_more[e][layer];
-      assign pop       = !closing && level[0];
-      assign after_pop = closing ? 8'd0 : {1'b0, level[7:1]};
+      assign pop       = level[0];
+      assign after_pop = {1'b0, level[7:1]};
 
       // the level after the pushes adds two thermometer codes
       always_comb begin
@@ -300,6 +317,7 @@ module hit_router import seeder_pkg::*; (
       logic [POSITIONS-1:0] head_rest;
       logic                 head_more;
       logic [2:0]           fifo_read, fifo_write;
+      logic                 fifo_filled, fifo_last;
       queued_row_t          fifo [8];
 
       queued_row_t          arriving, fifo_out, next;
@@ -307,14 +325,19 @@ module hit_router import seeder_pkg::*; (
 
       assign fifo_out = fifo[fifo_read];
 
+      // The FIFO holds at most seven rows, since the head holds a hit of its
+      // own, so equal pointers always mean empty. fifo_filled keeps the
+      // pointer compare off the choice of the next row.
+      assign fifo_last = step(fifo_read, 1'b1) == fifo_write;
+
       always_comb begin
         arriving.row      = arrival_row;
         arriving.position = first_position(push);
         for (int p = 0; p < POSITIONS; p++) arriving.rest[p] = accept[p] && queue_rank[e][layer][p] != 3'd0;
         arriving.more     = more[1] && !after_pop[6];
 
-        from_head = !closing && head_more;
-        from_fifo = !closing && !from_head && fifo_read != fifo_write;
+        from_head = head_more;
+        from_fifo = !head_more && fifo_filled;
         fifo_put  = accept != '0 && (from_head || from_fifo);
         if (from_head) begin
           next.row      = head_row;
@@ -328,17 +351,22 @@ module hit_router import seeder_pkg::*; (
         end
       end
 
+      // A queue empties on entry to the closing cycle instead of during it,
+      // which keeps closing out of the pop and the choice of the next row. The
+      // FIFO pointers meet again at the end of the closing cycle.
       always_ff @(posedge clk) begin
         if (rst) begin
-          level      <= '0;
-          head_more  <= 1'b0;
-          fifo_read  <= '0;
-          fifo_write <= '0;
+          level       <= '0;
+          head_more   <= 1'b0;
+          fifo_read   <= '0;
+          fifo_write  <= '0;
+          fifo_filled <= 1'b0;
         end else begin
-          level      <= level_next;
-          head_more  <= next.more;
-          fifo_read  <= closing ? fifo_write : step(fifo_read, from_fifo);
-          fifo_write <= step(fifo_write, fifo_put);
+          level       <= closing_next ? 8'd0 : level_next;
+          head_more   <= next.more && !closing_next;
+          fifo_read   <= closing ? fifo_write : step(fifo_read, from_fifo);
+          fifo_write  <= step(fifo_write, fifo_put);
+          fifo_filled <= !closing_next && (fifo_put || (fifo_filled && !(from_fifo && fifo_last)));
         end
         if (fifo_put) fifo[fifo_write] <= arriving;
         head_row      <= next.row;
@@ -348,45 +376,56 @@ module hit_router import seeder_pkg::*; (
 
 `ifndef SYNTHESIS
       always_ff @(posedge clk)
-        if (!rst && !level[0] && (head_more || fifo_read != fifo_write))
-          $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
+        if (!rst && !closing) begin
+          if (!level[0] && (head_more || fifo_read != fifo_write))
+            $error("hit_router: queue %0d.%0d holds rows while its level is zero", e, layer);
+          if (fifo_filled != (fifo_read != fifo_write))
+            $error("hit_router: queue %0d.%0d FIFO flag differs from its pointers", e, layer);
+        end
 `endif
 
-      // Row copies of this queue, read at the next head. A read meets the row
+      // Row store of this queue, read at the next head. A read meets the row
       // being written only while the queue is empty or closing and its output
-      // unused, so the collision is left undefined, which spares the bypass
-      // logic that yosys would otherwise add.
-      (* no_rw_check *) logic [8:0]  low_words  [256];
-      (* no_rw_check *) logic [8:0]  high_words [256];
-      (* no_rw_check, ram_style = "block" *) logic [16:0] last_words [64];
-      logic [8:0]  low_out, high_out;
-      logic [16:0] last_out;
+      // unused, so the block RAM leaves the collision undefined, which spares
+      // the bypass logic that yosys would otherwise add.
+      (* no_rw_check *) logic [8:0] low_words [256];
+      logic [RING_BITS-1:0] ring [16];
+      logic [RING_BITS-1:0] ring_out;
+      logic [8:0]           low_out, last_low;
+      logic [7:0]           high_low, high_last;
+
+      assign ring_out = ring[ring_slot(next.row)];
 
       always_ff @(posedge clk) begin
-        if (row_write)
-          for (int k = 0; k < 4; k++) begin
-            low_words[{write_row, 2'(k)}]  <= row_low[9 * k +: 9];
-            high_words[{write_row, 2'(k)}] <= row_high[9 * k +: 9];
-          end
-        if (row_write) last_words[write_row] <= row_last;
-        low_out  <= low_words[{next.row, next.position[1:0]}];
-        high_out <= high_words[{next.row, next.position[1:0]}];
-        last_out <= last_words[next.row];
+        if (row_write) begin
+          for (int k = 0; k < 4; k++) low_words[{write_row, 2'(k)}] <= row_low[9 * k +: 9];
+          ring[ring_slot(write_row)] <= row_ring;
+        end
+        low_out   <= low_words[{next.row, next.position[1:0]}];
+        last_low  <= ring_out[RING_BITS-1 -: 9];
+        high_last <= ring_out[32 +: 8];
+        high_low  <= ring_out[8 * next.position[1:0] +: 8];
       end
 
 `ifndef SYNTHESIS
-      // a write that collided with the read must not be used
+      // a row read while it was written, or from a ring slot since reused,
+      // must not be used
       logic collided;
+      row_t ring_owner;
       always_ff @(posedge clk) begin
-        collided <= row_write && next.row == write_row;
+        collided   <= row_write && next.row == write_row;
+        ring_owner <= ring_rows[ring_slot(next.row)];
         if (!rst && collided && pop)
           $error("hit_router: queue %0d.%0d writes a row read while it was written", e, layer);
+        if (!rst && pop && ring_owner != head_row)
+          $error("hit_router: queue %0d.%0d reads ring slot %0d after its reuse", e, layer,
+                 ring_slot(head_row));
       end
 `endif
 
       logic [16:0] oldest;
       logic [2:0]  head_group;
-      assign oldest     = head_position[2] ? last_out : {high_out[7:0], low_out};
+      assign oldest     = head_position[2] ? {high_last, last_low} : {high_low, low_out};
       assign head_group = head_row[2:0];
       assign wr_valid[e][layer] = pop;
       assign waiting[e][layer]  = level[0];
