@@ -57,21 +57,24 @@ module engine_line_unit import seeder_pkg::*; #(
     return second[1] + second[0];
   endfunction
 
-  function automatic wide_t sum5(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e);
+  // The carry input goes into bit 0 of the last carry vector, which is free, so that a
+  // negated term costs no carry chain of its own.
+  function automatic wide_t sum5(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, logic carry = 1'b0);
     wide_t [1:0] first, second, third;
     first  = csa(a, b, c);
     second = csa(first[1], first[0], d);
     third  = csa(second[1], second[0], e);
-    return third[1] + third[0];
+    return third[1] + (third[0] | wide_t'(carry));
   endfunction
 
-  function automatic wide_t sum6(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, wide_t f);
+  function automatic wide_t sum6(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, wide_t f,
+                                 logic carry = 1'b0);
     wide_t [1:0] left, right, second, third;
     left   = csa(a, b, c);
     right  = csa(d, e, f);
     second = csa(left[1], left[0], right[1]);
     third  = csa(second[1], second[0], right[0]);
-    return third[1] + third[0];
+    return third[1] + (third[0] | wide_t'(carry));
   endfunction
 
   // ---------------------------------------------------------------------------------------
@@ -91,26 +94,23 @@ module engine_line_unit import seeder_pkg::*; #(
 
   logic        e_valid;
   tag_t        e_tag;
-  wide_t       e_base, e_k5, e_k128, e_minus_k128, e_r1, e_r [4];
+  wide_t       e_base, e_k5, e_k128, e_r1, e_r [4];
 
   always_ff @(posedge clk) begin
     logic [5:0]         low;
     logic signed [11:0] k;
     logic signed [9:0]  r;
-    logic [9:0]         magnitude;
     k = cand.k;
     r = cand.r;
     low = low_bits(cand.signs[1], cand.middle_d);
-    magnitude = r[9] ? 10'(-r) : 10'(r);
 
     e_valid      <= !rst && take;
     e_tag        <= '{inner: cand.inner_id, middle: cand.middle_id, outer: cand.outer_id,
-                      signs: cand.signs, r_cost: 6'((magnitude << $clog2(CR)) >> 2)};
+                      signs: cand.signs, r_cost: '0};
     e_base       <= wide_t'({cand.middle_rho[4], !cand.middle_rho[4], cand.middle_rho[3:0], low, 8'b0})
                   + (wide_t'(k) <<< 3);
     e_k5         <= (wide_t'(k) <<< 2) + wide_t'(k);
     e_k128       <= wide_t'(k) <<< 7;
-    e_minus_k128 <= -(wide_t'(k) <<< 7);
     e_r1         <= wide_t'(r);
     // A: 85 R = 80 R + 5 R; B: 93 R = 80 R + 12 R + R, 5 R, 148 R = 144 R + 4 R
     e_r[0] <= (wide_t'(r) <<< 6) + (wide_t'(r) <<< 4);
@@ -133,11 +133,11 @@ module engine_line_unit import seeder_pkg::*; #(
   always_comb begin
     wide_t sum [3];
     if (VARIANT == 0) begin
-      sum[0] = sum5(e_base, e_k5, e_r[0], e_r[1], e_minus_k128);
+      sum[0] = sum5(e_base, e_k5, e_r[0], e_r[1], ~e_k128, 1'b1);
       sum[1] = sum4(e_base, e_k5, e_r[0], e_r[1]);
       sum[2] = sum5(e_base, e_k5, e_r[0], e_r[1], e_k128);
     end else begin
-      sum[0] = sum6(e_base, e_k5, e_r[0], e_r[2], e_r1, e_minus_k128);
+      sum[0] = sum6(e_base, e_k5, e_r[0], e_r[2], e_r1, ~e_k128, 1'b1);
       sum[1] = sum3(e_base, e_k5, e_r[1]);
       sum[2] = sum5(e_base, e_k5, e_r[3], e_r1 <<< 2, e_k128);
     end
@@ -147,11 +147,15 @@ module engine_line_unit import seeder_pkg::*; #(
     end
   end
 
+  // r_cost = C_R * |R| / 4, formed here to keep a carry chain off the choice's stage
   always_ff @(posedge clk) begin
+    logic [9:0] magnitude;
+    magnitude = e_r1[9] ? 10'(-e_r1) : 10'(e_r1);
     s1_start <= start;
     s1_frac  <= frac;
     s1_valid <= !rst && e_valid;
     s1_tag   <= e_tag;
+    s1_tag.r_cost <= 6'((magnitude << $clog2(CR)) >> 2);
   end
 
   // ---------------------------------------------------------------------------------------
@@ -220,11 +224,13 @@ module engine_line_unit import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // coincidences by class (|dj3|, |dj1|), the best class and its hits
+  // best class and its hits; the bases of the near and far side of layers 5 and 1 for it
 
   logic         s3_valid, s3_found, s3_far3;
   logic [1:0]   s3_far1;
   logic [63:0]  s3_hits, s3_low5, s3_low1;
+  logic [7:0]   s3_base3;
+  logic [1:0][7:0] s3_base5, s3_base1;               // dj = -far, +far
   tag_t         s3_tag;
   place_t       s3_place;
 
@@ -232,19 +238,24 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [5:0] any;
     logic       far3;
     logic [1:0] far1;
+    logic [J-1:0] hits;
     for (int class_number = 0; class_number < 6; class_number++)
       any[class_number] = |s2_hits[class_number];
 
     // best class: (0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)
     far3 = !(any[0] || any[1] || any[2]);
     far1 = (far3 ? any[3] : any[0]) ? 2'd0 : (far3 ? any[4] : any[1]) ? 2'd1 : 2'd2;
+    hits = s2_hits[3 * int'(far3) + int'(far1)];
 
     s3_found <= |any;
     s3_far3  <= far3;
     s3_far1  <= far1;
-    s3_hits  <= 64'(s2_hits[3 * int'(far3) + int'(far1)]);
+    s3_hits  <= 64'(hits);
     s3_low5  <= 64'(s2_low5);
     s3_low1  <= 64'(far1[1] ? s2_low1[1] : s2_low1[0]);
+    s3_base3 <= s2_place.base3;
+    s3_base5 <= far3 ? {s2_place.base5[2], s2_place.base5[0]} : {2{s2_place.base5[1]}};
+    s3_base1 <= {s2_place.base1[2 + int'(far1)], s2_place.base1[2 - int'(far1)]};
     s3_place <= s2_place;
     s3_valid <= !rst && s2_valid;
     s3_tag   <= s2_tag;
@@ -284,25 +295,18 @@ module engine_line_unit import seeder_pkg::*; #(
   place_t            s4_place;
   logic [7:0]        bin [3];
   logic [63:0]       lowest;
-  logic [5:0]        index;
+  logic [5:0]        position;
   logic              near5, near1;
-  logic signed [2:0] dj1;
-  logic signed [1:0] dj3;
 
   always_comb begin
-    logic [7:0] base5, base1;
     lowest = s3_hits & (~s3_hits + 64'd1);
     for (int bit_number = 0; bit_number < 6; bit_number++)
-      index[bit_number] = |(lowest & index_bits(bit_number));
+      position[bit_number] = |(lowest & index_bits(bit_number));
     near5 = at_lowest(s3_hits, s3_low5);
     near1 = at_lowest(s3_hits, s3_low1);
-    dj3 = !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
-    dj1 = (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
-    base5 = s3_place.base5[2'(int'(dj3) + 1)];
-    base1 = s3_place.base1[3'(int'(dj1) + 2)];
-    bin[0] = base1 - 8'(index);
-    bin[1] = s3_place.base3 + 8'(index);
-    bin[2] = base5 - 8'(index);
+    bin[0] = s3_base1[!near1] - 8'(position);
+    bin[1] = s3_base3 + 8'(position);
+    bin[2] = s3_base5[!near5] - 8'(position);
     for (int layer = 0; layer < 3; layer++)
       slot_cell[layer] = bin[layer][7:2];
   end
@@ -310,9 +314,9 @@ module engine_line_unit import seeder_pkg::*; #(
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++)
       s4_quarter[layer] <= bin[layer][1:0];
-    s4_t     <= index;
-    s4_dj1   <= dj1;
-    s4_dj3   <= dj3;
+    s4_t     <= position;
+    s4_dj3   <= !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
+    s4_dj1   <= (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
     s4_found <= s3_found;
     s4_place <= s3_place;
     s4_valid <= !rst && s3_valid;
@@ -336,47 +340,30 @@ module engine_line_unit import seeder_pkg::*; #(
     endcase
   endfunction
 
+  // the place of a solution in its bin: d on the plus side, -d modulo 16 on the minus side
+  function automatic logic [3:0] place_in_bin(logic plus, logic [3:0] d);
+    return plus ? d : 4'(-d);
+  endfunction
+
   // 336 dj1 + 656 dj3, the dj part of 21 E12 + 41 E23
   function automatic logic signed [12:0] dj_m(logic signed [2:0] step1, logic signed [1:0] step3);
     return (13'(step1) <<< 8) + (13'(step1) <<< 6) + (13'(step1) <<< 4)
          + (13'(step3) <<< 9) + (13'(step3) <<< 7) + (13'(step3) <<< 4);
   endfunction
 
-  // the last stage's sums, carry-save with one carry chain each
+  // the last stage's sums use the prediction's carry-save adders, and synthesis keeps only
+  // the low bits that each result needs
   typedef logic signed [9:0]  short_t;
   typedef logic signed [13:0] long_t;
 
-  function automatic short_t [1:0] csa_short(short_t a, short_t b, short_t c);
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
-  endfunction
-
-  function automatic long_t [1:0] csa_long(long_t a, long_t b, long_t c);
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
-  endfunction
-
-  function automatic short_t add3(short_t a, short_t b, short_t c);
-    short_t [1:0] level;
-    level = csa_short(a, b, c);
-    return level[1] + level[0];
-  endfunction
-
-  function automatic long_t add4(long_t a, long_t b, long_t c, long_t d);
-    long_t [1:0] lower, upper;
-    lower = csa_long(a, b, c);
-    upper = csa_long(lower[1], lower[0], d);
-    return upper[1] + upper[0];
-  endfunction
-
   localparam int M_FACTOR [3] = '{21, 62, 41};   // M = 21 E12 + 41 E23
 
-  // A product of a slot's place in its bin with a factor, as a table of the slot's d[3:0] and
-  // the side of the bin, so that it stays two LUT levels per bit. The place is d on the plus
-  // side and -d modulo 16 on the minus side.
-  function automatic long_t times(logic [4:0] entry, int factor);
-    long_t product [32];
-    for (int value = 0; value < 32; value++)
-      product[value] = long_t'((value >= 16 ? value % 16 : (16 - value) % 16) * factor);
-    return product[entry];
+  // a place times a constant as a table, one LUT level per bit
+  function automatic long_t times(logic [3:0] place, int factor);
+    long_t product [16];
+    for (int value = 0; value < 16; value++)
+      product[value] = long_t'(value * factor);
+    return product[place];
   endfunction
 
   // The cost is formed four times, once for each pair of signs of E23 and M, as
@@ -387,11 +374,10 @@ module engine_line_unit import seeder_pkg::*; #(
 
   logic       s5_valid, s5_found;
   tag_t       s5_tag;
-  logic       s5_own [3];                             // the bin's solution is slot 0's
-  hit_id_t    s5_ids [3][2];
-  short_t     s5_offset [3][2];
-  long_t      s5_m_part [3][2];                       // 21 off1, 62 off3, 41 off5
-  long_t      s5_u1 [2][2], s5_u3 [2][2][2], s5_u5 [2][2][2];  // sign of E23, of M, slot
+  short_t     s5_offset [3];
+  long_t      s5_m_part [3];                          // 21 off1, 62 off3, 41 off5
+  long_t      s5_u1 [2], s5_u3 [2][2], s5_u5 [2][2];  // sign of E23, of M
+  hit_id_t    s5_ids [3];
   long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
   long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
   short_t     s5_c23;
@@ -399,30 +385,24 @@ module engine_line_unit import seeder_pkg::*; #(
   short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
   short_t     s5_w2_base;
 
-  // The slot data arrive late in the cycle, so both slots are decoded side by side and the
-  // bin's own slot is picked in the next stage.
+  // The bin's own slot picks its place first, and the products are tables of the place.
   always_ff @(posedge clk) begin
-    logic [4:0]        entry;
+    logic              own;
+    logic [3:0]        place [3];
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      s5_own[layer] <= has_solution(slot_d[layer][0], s4_quarter[layer]);
-      s5_ids[layer] <= slot_id[layer];
-      for (int slot = 0; slot < 2; slot++) begin
-        entry = {s4_quarter[layer][1], slot_d[layer][slot][3:0]};
-        s5_offset[layer][slot] <= short_t'(times(entry, 1));
-        s5_m_part[layer][slot] <= times(entry, M_FACTOR[layer]);
-        if (layer == 0) begin
-          s5_u1[0][slot] <= times(entry, M_FACTOR[0]);
-          s5_u1[1][slot] <= times(entry, -M_FACTOR[0]);
-        end
-        for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
-          for (int minus_m = 0; minus_m < 2; minus_m++) begin
-            if (layer == 1)
-              s5_u3[minus_e23][minus_m][slot] <= times(entry, U3[minus_e23][minus_m]);
-            if (layer == 2)
-              s5_u5[minus_e23][minus_m][slot] <= times(entry, U5[minus_e23][minus_m]);
-          end
+      own = has_solution(slot_d[layer][0], s4_quarter[layer]);
+      place[layer] = place_in_bin(s4_quarter[layer][1], own ? slot_d[layer][0][3:0] : slot_d[layer][1][3:0]);
+      s5_offset[layer] <= short_t'(place[layer]);
+      s5_m_part[layer] <= times(place[layer], M_FACTOR[layer]);
+      s5_ids[layer]    <= own ? slot_id[layer][0] : slot_id[layer][1];
+    end
+    for (int minus_m = 0; minus_m < 2; minus_m++) begin
+      s5_u1[minus_m] <= times(place[0], (minus_m != 0) ? -M_FACTOR[0] : M_FACTOR[0]);
+      for (int minus_e23 = 0; minus_e23 < 2; minus_e23++) begin
+        s5_u3[minus_e23][minus_m] <= times(place[1], U3[minus_e23][minus_m]);
+        s5_u5[minus_e23][minus_m] <= times(place[2], U5[minus_e23][minus_m]);
       end
     end
 
@@ -462,34 +442,25 @@ module engine_line_unit import seeder_pkg::*; #(
     logic [4:0]  quality [2][2];
     logic        pass;
     short_t      offset [3];
-    long_t       m_part [3], u1 [2], u3 [2][2], u5 [2][2];
-    for (int layer = 0; layer < 3; layer++) begin
-      offset[layer] = s5_offset[layer][!s5_own[layer]];
-      m_part[layer] = s5_m_part[layer][!s5_own[layer]];
-    end
-    for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
-      for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        u3[minus_e23][minus_m] = s5_u3[minus_e23][minus_m][!s5_own[1]];
-        u5[minus_e23][minus_m] = s5_u5[minus_e23][minus_m][!s5_own[2]];
-      end
-    u1[0] = s5_u1[0][!s5_own[0]];
-    u1[1] = s5_u1[1][!s5_own[0]];
+    long_t       m_part [3];
+    offset = s5_offset;
+    m_part = s5_m_part;
 
-    m   = add4(s5_mc, m_part[0], m_part[1], m_part[2]);
-    e23 = add3(s5_c23, offset[1], offset[2]);
+    m   = sum4(s5_mc, m_part[0], m_part[1], m_part[2]);
+    e23 = sum3(s5_c23, offset[1], offset[2]);
     pass = s5_found
-        && !add4(s5_m_low, m_part[0], m_part[1], m_part[2])[13]
-        && add4(s5_m_high, m_part[0], m_part[1], m_part[2])[13]
-        && !add3(s5_e12_low, offset[0], offset[1])[9]
-        && add3(s5_e12_high, offset[0], offset[1])[9]
-        && !add3(s5_e23_low, offset[1], offset[2])[9]
-        && add3(s5_e23_high, offset[1], offset[2])[9];
+        && !sum4(s5_m_low, m_part[0], m_part[1], m_part[2])[13]
+        && sum4(s5_m_high, m_part[0], m_part[1], m_part[2])[13]
+        && !sum3(s5_e12_low, offset[0], offset[1])[9]
+        && sum3(s5_e12_high, offset[0], offset[1])[9]
+        && !sum3(s5_e23_low, offset[1], offset[2])[9]
+        && sum3(s5_e23_high, offset[1], offset[2])[9];
 
     // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        cost16 = 12'(add4(s5_cost_base[minus_e23][minus_m], u1[minus_m], u3[minus_e23][minus_m],
-                      u5[minus_e23][minus_m]));
+        cost16 = 12'(sum4(s5_cost_base[minus_e23][minus_m], s5_u1[minus_m], s5_u3[minus_e23][minus_m],
+                          s5_u5[minus_e23][minus_m]));
         bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
         quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
       end
@@ -497,8 +468,7 @@ module engine_line_unit import seeder_pkg::*; #(
 
     seed_valid  <= !rst && s5_valid && pass;
     seed.bucket <= bucket[e23[9]][m[13]];
-    seed.ids    <= {s5_ids[2][!s5_own[2]], s5_ids[1][!s5_own[1]], s5_ids[0][!s5_own[0]],
-                    s5_tag.outer, s5_tag.middle, s5_tag.inner};
+    seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
     seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
                     6'(e23 >>> 1), 2'(ENGINE), quality[e23[9]][m[13]]};
   end

@@ -84,11 +84,18 @@ module engine_lines import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // arrivals: lane i goes to queue index count + (valid lanes below i), bank index mod P
+  //
+  // The counts that decide a cycle are kept as threshold flags: waiting >= k for k = 1 to L
+  // and room >= k for k = 1 to P, each the sign of a register that holds waiting - k or
+  // room - k. The accepted count is a threshold code too, so the flags need no carry chain
+  // between the lanes' valid bits and the units' take.
 
   // head is the queue index of the oldest waiting candidate
-  logic [7:0]          count, waiting, room;         // waiting = count - head, room = 128 - count
-  logic                waiting_wide, room_wide;      // waiting >= L, room >= P
-  logic [8:0]          waiting_less, room_less;      // waiting - L, room - P
+  logic [7:0]          count, count_ahead;           // count and count + P
+  logic signed [8:0]   waiting_less [L + 1];         // waiting - k
+  logic signed [8:0]   room_less [P + 1];            // room - k, room = 128 - count
+  logic [L:0]          waiting_at_least;             // waiting >= k
+  logic [P:0]          room_at_least, accepted_at_least;
   logic [P-1:0]        arriving, kept;
   logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
@@ -99,24 +106,32 @@ module engine_lines import seeder_pkg::*; #(
 
   always_comb begin
     logic [3:0] below;
+    for (int k = 0; k <= L; k++)
+      waiting_at_least[k] = !waiting_less[k][8];
+    for (int k = 0; k <= P; k++)
+      room_at_least[k] = !room_less[k][8];
+
     arriving = accepting ? cand_valid : '0;
     below = '0;
     for (int lane = 0; lane < P; lane++) begin
       offset[lane] = below;
-      kept[lane]   = arriving[lane] && (room_wide || below < room[3:0]);
+      kept[lane]   = arriving[lane] && room_at_least[int'(below) + 1];
       below        = below + 4'(arriving[lane]);
       lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
                            middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
                            outer_id: cand[lane].outer_id, signs: cand[lane].signs,
                            r: R_BITS'(cand[lane].r), k: K_BITS'(cand[lane].k)};
     end
-    arrived  = ones(128'(arriving))[3:0];
-    accepted = (room_wide || arrived < room[3:0]) ? arrived : room[3:0];
+    arrived = ones(128'(arriving))[3:0];
+    accepted_at_least[0] = 1'b1;
+    for (int k = 1; k <= P; k++)
+      accepted_at_least[k] = arrived >= 4'(k) && room_at_least[k];
+    accepted = ones(128'(accepted_at_least[P:1]))[3:0];
 
     for (int bank = 0; bank < P; bank++) begin
       write[bank]      = 1'b0;
       write_data[bank] = '0;
-      write_row[bank]  = ROW_BITS'(count >> BANK_BITS) + ROW_BITS'(bank < int'(count[BANK_BITS-1:0]));
+      write_row[bank]  = ROW_BITS'((bank < int'(count[BANK_BITS-1:0]) ? count_ahead : count) >> BANK_BITS);
       for (int lane = 0; lane < P; lane++)
         if (kept[lane] && BANK_BITS'(count[BANK_BITS-1:0] + BANK_BITS'(offset[lane])) == BANK_BITS'(bank)) begin
           write[bank]       = 1'b1;
@@ -150,28 +165,27 @@ module engine_lines import seeder_pkg::*; #(
 
   logic [2:0]      taken;
   logic [L-1:0]    take;
-
-  // min(L, waiting + accepted) for waiting below L, as a table
-  function automatic logic [2:0] taken_table(logic [1:0] waiting_low, logic [3:0] arrivals);
-    logic [2:0] value [64];
-    for (int entry = 0; entry < 64; entry++)
-      value[entry] = 3'((entry / 16 + entry % 16 > L) ? L : entry / 16 + entry % 16);
-    return value[{waiting_low, arrivals}];
-  endfunction
   step_candidate_t unit_cand [L];
 
+  // Unit u takes an entry when waiting + accepted > u, that is when waiting >= w and
+  // accepted >= u + 1 - w for some w.
   always_comb begin
-    taken = !choosing ? 3'd0 : waiting_wide ? 3'(L) : taken_table(waiting[1:0], accepted);
+    for (int unit = 0; unit < L; unit++) begin
+      logic available;
+      available = 1'b0;
+      for (int w = 0; w <= unit + 1; w++)
+        available |= waiting_at_least[w] && accepted_at_least[unit + 1 - w];
+      take[unit] = choosing && available;
+    end
+    taken = ones(128'(take))[2:0];
     for (int unit = 0; unit < L; unit++) begin
       entry_t     entry, arrival;
-      logic [3:0] rank;
-      rank = 4'(unit) - 4'(waiting[2:0]);
       arrival = '0;
-      for (int lane = 0; lane < P; lane++)
-        if (arriving[lane] && offset[lane] == rank)
-          arrival |= lane_entry[lane];
-      entry = (waiting_wide || waiting[2:0] > 3'(unit)) ? queued[(int'(head_bank) + unit) % P] : arrival;
-      take[unit] = unit < int'(taken);
+      for (int w = 0; w <= unit; w++)
+        for (int lane = 0; lane < P; lane++)
+          if (waiting_at_least[w] && !waiting_at_least[w + 1] && arriving[lane] && offset[lane] == 4'(unit - w))
+            arrival |= lane_entry[lane];
+      entry = waiting_at_least[unit + 1] ? queued[(int'(head_bank) + unit) % P] : arrival;
       unit_cand[unit] = '{middle_id: entry.middle_id, middle_rho: entry.middle_rho, middle_d: entry.middle_d,
                           inner_id: entry.inner_id, outer_id: entry.outer_id, signs: entry.signs,
                           r: 10'(entry.r), k: 12'(entry.k)};
@@ -181,7 +195,10 @@ module engine_lines import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // counts: queue overflow as candidates arrive, line overflow once cycle 39 is over
 
+  // Candidates dropped for want of room, added a cycle late to keep the sum off the lanes'
+  // path; the count taken after cycle 39 adds the last cycle's share itself.
   logic [7:0] dropped;
+  logic [3:0] excess;
 
   // The rows of the next P entries from head on, for the next cycle. taken is at most P, so
   // the row of head moves by at most one and is picked from rows kept one and two ahead.
@@ -205,47 +222,42 @@ module engine_lines import seeder_pkg::*; #(
     end
   end
 
+  // waiting after the cycle: waiting + accepted - taken, which is max(0, waiting + accepted - L)
+  // when the units choose
   always_ff @(posedge clk) begin
-    logic [8:0] more;
-    logic [7:0] following_waiting, following_room;
-    logic [8:0] change, following_waiting_less, following_room_less;
-    change = 9'(signed'(5'(accepted) - 5'(taken)));
-    following_waiting_less = waiting_less + change;
-    following_room_less    = room_less - 9'(accepted);
-    following_waiting = waiting + 8'(change);
-    following_room    = room - 8'(accepted);
-    if (start) begin
-      count   <= '0;
-      waiting <= '0;
-      room    <= 8'(QUEUE_MAX);
-      waiting_wide <= 1'b0;
-      room_wide    <= 1'b1;
-      waiting_less <= -9'(L);
-      room_less    <= 9'(QUEUE_MAX - P);
-      dropped <= '0;
-    end else begin
-      count   <= count + 8'(accepted);
-      waiting <= following_waiting;
-      room    <= following_room;
-      waiting_less <= following_waiting_less;
-      room_less    <= following_room_less;
-      waiting_wide <= !following_waiting_less[8];
-      room_wide    <= !following_room_less[8];
-      more     = 9'(dropped) + 9'(arrived - accepted);
-      dropped <= more[8] ? 8'hFF : more[7:0];
+    logic [8:0]        more;
+    logic signed [8:0] base, change, sum, total;
+    logic              clamp;
+    base  = choosing ? waiting_less[L] : waiting_less[0];
+    total = base + 9'(accepted);
+    clamp = choosing && total[8];
+    for (int k = 0; k <= L; k++) begin
+      change = 9'(accepted) - 9'(k);
+      sum    = base + change;
+      waiting_less[k] <= clamp ? -9'(k) : sum;
     end
+    for (int k = 0; k <= P; k++)
+      room_less[k] <= room_less[k] - 9'(accepted);
+    count       <= count + 8'(accepted);
+    count_ahead <= count_ahead + 8'(accepted);
+    excess   <= arrived - accepted;
+    more     = 9'(dropped) + 9'(excess);
+    dropped <= more[8] ? 8'hFF : more[7:0];
     if (active && cycle == 6'(LAST + 1)) begin
-      queue_overflow <= dropped;
-      line_overflow  <= waiting;
+      queue_overflow <= more[8] ? 8'hFF : more[7:0];
+      line_overflow  <= 8'(waiting_less[0]);
     end
-    if (rst) begin
-      count   <= '0;
-      waiting <= '0;
-      room    <= 8'(QUEUE_MAX);
-      waiting_wide <= 1'b0;
-      room_wide    <= 1'b1;
-      waiting_less <= -9'(L);
-      room_less    <= 9'(QUEUE_MAX - P);
+    if (start || rst) begin
+      for (int k = 0; k <= L; k++)
+        waiting_less[k] <= -9'(k);
+      for (int k = 0; k <= P; k++)
+        room_less[k] <= 9'(QUEUE_MAX - k);
+      count       <= '0;
+      count_ahead <= 8'(P);
+    end
+    if (start) begin
+      excess  <= '0;
+      dropped <= '0;
     end
   end
 
