@@ -234,13 +234,27 @@ module engine_line_unit import seeder_pkg::*; #(
   tag_t         s3_tag;
   place_t       s3_place;
 
+  // The OR of every four positions is kept, so that each class's OR is a tree of three LUT
+  // levels and not the deeper chain that synthesis would otherwise build.
+  localparam int QUADS = (J + 3) / 4;
+
+  (* keep *) logic [QUADS-1:0] quad_any [6];
+
+  for (genvar class_number = 0; class_number < 6; class_number++) begin : classes
+    logic [4*QUADS-1:0] hits;
+    assign hits = (4 * QUADS)'(s2_hits[class_number]);
+    for (genvar quad = 0; quad < QUADS; quad++) begin : quads
+      assign quad_any[class_number][quad] = |hits[4 * quad +: 4];
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [5:0] any;
     logic       far3;
     logic [1:0] far1;
     logic [J-1:0] hits;
     for (int class_number = 0; class_number < 6; class_number++)
-      any[class_number] = |s2_hits[class_number];
+      any[class_number] = |quad_any[class_number];
 
     // best class: (0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)
     far3 = !(any[0] || any[1] || any[2]);
@@ -264,26 +278,33 @@ module engine_line_unit import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------------------
   // lowest t of the best class and the slot reads of its three bins
   //
-  // The lowest hit is isolated by a carry chain (hits & -hits), which is faster here than a
-  // priority tree. The near side of layers 5 and 1 at that hit is the carry out of a chain run
-  // from t = 63 down to 0 in which a hit reloads the carry with its own near bit.
+  // Each half of the 64 positions isolates its lowest hit by a carry chain (hits & -hits),
+  // which is faster here than a priority tree, and the lower half wins when it has a hit. The
+  // near side of layers 5 and 1 at that hit is the carry out of a chain run from the top of
+  // the half down in which a hit reloads the carry with its own near bit.
 
-  function automatic logic at_lowest(logic [63:0] hits, logic [63:0] bits);
-    logic [64:0] pass_bits, generate_bits;
-    for (int t = 0; t < 64; t++) begin
-      pass_bits[63 - t]     = !hits[t] || bits[t];
-      generate_bits[63 - t] = hits[t] && bits[t];
+  function automatic logic at_lowest(logic [31:0] hits, logic [31:0] bits);
+    logic [32:0] pass_bits, generate_bits;
+    for (int t = 0; t < 32; t++) begin
+      pass_bits[31 - t]     = !hits[t] || bits[t];
+      generate_bits[31 - t] = hits[t] && bits[t];
     end
-    pass_bits[64]     = 1'b0;
-    generate_bits[64] = 1'b0;
-    return 1'((pass_bits + generate_bits) >> 64);
+    pass_bits[32]     = 1'b0;
+    generate_bits[32] = 1'b0;
+    return 1'((pass_bits + generate_bits) >> 32);
   endfunction
 
-  function automatic logic [63:0] index_bits(int bit_number);
-    logic [63:0] mask;
-    for (int t = 0; t < 64; t++)
-      mask[t] = t[bit_number];
-    return mask;
+  function automatic logic [4:0] lowest_index(logic [31:0] hits);
+    logic [31:0] lowest;
+    logic [4:0]  index;
+    lowest = hits & (~hits + 32'd1);
+    for (int bit_number = 0; bit_number < 5; bit_number++) begin
+      index[bit_number] = 1'b0;
+      for (int t = 0; t < 32; t++)
+        if (t[bit_number])
+          index[bit_number] |= lowest[t];
+    end
+    return index;
   endfunction
 
   logic              s4_valid, s4_found;
@@ -294,16 +315,15 @@ module engine_line_unit import seeder_pkg::*; #(
   logic signed [1:0] s4_dj3;
   place_t            s4_place;
   logic [7:0]        bin [3];
-  logic [63:0]       lowest;
   logic [5:0]        position;
   logic              near5, near1;
 
   always_comb begin
-    lowest = s3_hits & (~s3_hits + 64'd1);
-    for (int bit_number = 0; bit_number < 6; bit_number++)
-      position[bit_number] = |(lowest & index_bits(bit_number));
-    near5 = at_lowest(s3_hits, s3_low5);
-    near1 = at_lowest(s3_hits, s3_low1);
+    logic upper;
+    upper    = !(|s3_hits[31:0]);
+    position = upper ? {1'b1, lowest_index(s3_hits[63:32])} : {1'b0, lowest_index(s3_hits[31:0])};
+    near5    = upper ? at_lowest(s3_hits[63:32], s3_low5[63:32]) : at_lowest(s3_hits[31:0], s3_low5[31:0]);
+    near1    = upper ? at_lowest(s3_hits[63:32], s3_low1[63:32]) : at_lowest(s3_hits[31:0], s3_low1[31:0]);
     bin[0] = s3_base1[!near1] - 8'(position);
     bin[1] = s3_base3 + 8'(position);
     bin[2] = s3_base5[!near5] - 8'(position);
@@ -374,9 +394,7 @@ module engine_line_unit import seeder_pkg::*; #(
 
   logic       s5_valid, s5_found;
   tag_t       s5_tag;
-  short_t     s5_offset [3];
-  long_t      s5_m_part [3];                          // 21 off1, 62 off3, 41 off5
-  long_t      s5_u1 [2], s5_u3 [2][2], s5_u5 [2][2];  // sign of E23, of M
+  logic [3:0] s5_place [3];
   hit_id_t    s5_ids [3];
   long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
   long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
@@ -385,25 +403,16 @@ module engine_line_unit import seeder_pkg::*; #(
   short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
   short_t     s5_w2_base;
 
-  // The bin's own slot picks its place first, and the products are tables of the place.
+  // The bin's own slot picks its place here, and the products are tables of the place in the
+  // next stage.
   always_ff @(posedge clk) begin
     logic              own;
-    logic [3:0]        place [3];
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
       own = has_solution(slot_d[layer][0], s4_quarter[layer]);
-      place[layer] = place_in_bin(s4_quarter[layer][1], own ? slot_d[layer][0][3:0] : slot_d[layer][1][3:0]);
-      s5_offset[layer] <= short_t'(place[layer]);
-      s5_m_part[layer] <= times(place[layer], M_FACTOR[layer]);
-      s5_ids[layer]    <= own ? slot_id[layer][0] : slot_id[layer][1];
-    end
-    for (int minus_m = 0; minus_m < 2; minus_m++) begin
-      s5_u1[minus_m] <= times(place[0], (minus_m != 0) ? -M_FACTOR[0] : M_FACTOR[0]);
-      for (int minus_e23 = 0; minus_e23 < 2; minus_e23++) begin
-        s5_u3[minus_e23][minus_m] <= times(place[1], U3[minus_e23][minus_m]);
-        s5_u5[minus_e23][minus_m] <= times(place[2], U5[minus_e23][minus_m]);
-      end
+      s5_place[layer] <= place_in_bin(s4_quarter[layer][1], own ? slot_d[layer][0][3:0] : slot_d[layer][1][3:0]);
+      s5_ids[layer]   <= own ? slot_id[layer][0] : slot_id[layer][1];
     end
 
     c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
@@ -443,8 +452,10 @@ module engine_line_unit import seeder_pkg::*; #(
     logic        pass;
     short_t      offset [3];
     long_t       m_part [3];
-    offset = s5_offset;
-    m_part = s5_m_part;
+    for (int layer = 0; layer < 3; layer++) begin
+      offset[layer] = short_t'(s5_place[layer]);
+      m_part[layer] = times(s5_place[layer], M_FACTOR[layer]);
+    end
 
     m   = sum4(s5_mc, m_part[0], m_part[1], m_part[2]);
     e23 = sum3(s5_c23, offset[1], offset[2]);
@@ -459,8 +470,10 @@ module engine_line_unit import seeder_pkg::*; #(
     // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        cost16 = 12'(sum4(s5_cost_base[minus_e23][minus_m], s5_u1[minus_m], s5_u3[minus_e23][minus_m],
-                          s5_u5[minus_e23][minus_m]));
+        cost16 = 12'(sum4(s5_cost_base[minus_e23][minus_m],
+                          times(s5_place[0], (minus_m != 0) ? -M_FACTOR[0] : M_FACTOR[0]),
+                          times(s5_place[1], U3[minus_e23][minus_m]),
+                          times(s5_place[2], U5[minus_e23][minus_m])));
         bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
         quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
       end
