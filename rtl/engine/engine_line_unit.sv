@@ -224,13 +224,11 @@ module engine_line_unit import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // best class and its hits; the bases of the near and far side of layers 5 and 1 for it
+  // best class and its hits
 
-  logic         s3_valid, s3_found, s3_far3;
+  logic         s3_valid, s3_far3;
   logic [1:0]   s3_far1;
   logic [63:0]  s3_hits, s3_low5, s3_low1;
-  logic [7:0]   s3_base3;
-  logic [1:0][7:0] s3_base5, s3_base1;               // dj = -far, +far
   tag_t         s3_tag;
   place_t       s3_place;
 
@@ -261,15 +259,11 @@ module engine_line_unit import seeder_pkg::*; #(
     far1 = (far3 ? any[3] : any[0]) ? 2'd0 : (far3 ? any[4] : any[1]) ? 2'd1 : 2'd2;
     hits = s2_hits[3 * int'(far3) + int'(far1)];
 
-    s3_found <= |any;
     s3_far3  <= far3;
     s3_far1  <= far1;
     s3_hits  <= 64'(hits);
     s3_low5  <= 64'(s2_low5);
     s3_low1  <= 64'(far1[1] ? s2_low1[1] : s2_low1[0]);
-    s3_base3 <= s2_place.base3;
-    s3_base5 <= far3 ? {s2_place.base5[2], s2_place.base5[0]} : {2{s2_place.base5[1]}};
-    s3_base1 <= {s2_place.base1[2 + int'(far1)], s2_place.base1[2 - int'(far1)]};
     s3_place <= s2_place;
     s3_valid <= !rst && s2_valid;
     s3_tag   <= s2_tag;
@@ -318,15 +312,20 @@ module engine_line_unit import seeder_pkg::*; #(
   logic [5:0]        position;
   logic              near5, near1;
 
+  // The bases of the near and far side of layers 5 and 1 are picked by the registered class
+  // while the lowest hit is searched, so only the side waits for the search.
   always_comb begin
+    logic [1:0][7:0] base5, base1;   // dj = -far, +far
     logic upper;
+    base5 = s3_far3 ? {s3_place.base5[2], s3_place.base5[0]} : {2{s3_place.base5[1]}};
+    base1 = {s3_place.base1[2 + int'(s3_far1)], s3_place.base1[2 - int'(s3_far1)]};
     upper    = !(|s3_hits[31:0]);
     position = upper ? {1'b1, lowest_index(s3_hits[63:32])} : {1'b0, lowest_index(s3_hits[31:0])};
     near5    = upper ? at_lowest(s3_hits[63:32], s3_low5[63:32]) : at_lowest(s3_hits[31:0], s3_low5[31:0]);
     near1    = upper ? at_lowest(s3_hits[63:32], s3_low1[63:32]) : at_lowest(s3_hits[31:0], s3_low1[31:0]);
-    bin[0] = s3_base1[!near1] - 8'(position);
-    bin[1] = s3_base3 + 8'(position);
-    bin[2] = s3_base5[!near5] - 8'(position);
+    bin[0] = base1[!near1] - 8'(position);
+    bin[1] = s3_place.base3 + 8'(position);
+    bin[2] = base5[!near5] - 8'(position);
     for (int layer = 0; layer < 3; layer++)
       slot_cell[layer] = bin[layer][7:2];
   end
@@ -337,7 +336,7 @@ module engine_line_unit import seeder_pkg::*; #(
     s4_t     <= position;
     s4_dj3   <= !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
     s4_dj1   <= (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
-    s4_found <= s3_found;
+    s4_found <= |s3_hits;
     s4_place <= s3_place;
     s4_valid <= !rst && s3_valid;
     s4_tag   <= s3_tag;

@@ -96,7 +96,7 @@ module engine_lines import seeder_pkg::*; #(
   logic signed [8:0]   room_less [P + 1];            // room - k, room = 128 - count
   logic [L:0]          waiting_at_least;             // waiting >= k
   logic [P:0]          room_at_least, accepted_at_least;
-  logic [P-1:0]        arriving, kept;
+  logic [P-1:0]        arriving;
   logic [3:0]          offset [P];
   logic [3:0]          arrived, accepted;
   logic [P-1:0]        write;
@@ -115,7 +115,6 @@ module engine_lines import seeder_pkg::*; #(
     below = '0;
     for (int lane = 0; lane < P; lane++) begin
       offset[lane] = below;
-      kept[lane]   = arriving[lane] && room_at_least[int'(below) + 1];
       below        = below + 4'(arriving[lane]);
       lane_entry[lane] = '{middle_id: cand[lane].middle_id, middle_rho: cand[lane].middle_rho,
                            middle_d: cand[lane].middle_d, inner_id: cand[lane].inner_id,
@@ -128,15 +127,17 @@ module engine_lines import seeder_pkg::*; #(
       accepted_at_least[k] = arrived >= 4'(k) && room_at_least[k];
     accepted = ones(128'(accepted_at_least[P:1]))[3:0];
 
+    // The accepted lanes are the first ones, so bank b is written when more than
+    // (b - count) mod P of them arrive.
     for (int bank = 0; bank < P; bank++) begin
-      write[bank]      = 1'b0;
+      logic [BANK_BITS-1:0] rank;
+      rank             = BANK_BITS'(bank) - count[BANK_BITS-1:0];
+      write[bank]      = accepted_at_least[int'(rank) + 1];
       write_data[bank] = '0;
       write_row[bank]  = ROW_BITS'((bank < int'(count[BANK_BITS-1:0]) ? count_ahead : count) >> BANK_BITS);
       for (int lane = 0; lane < P; lane++)
-        if (kept[lane] && BANK_BITS'(count[BANK_BITS-1:0] + BANK_BITS'(offset[lane])) == BANK_BITS'(bank)) begin
-          write[bank]       = 1'b1;
+        if (arriving[lane] && offset[lane] == 4'(rank))
           write_data[bank] |= lane_entry[lane];
-        end
     end
   end
 
