@@ -235,3 +235,167 @@ and slots are not cleared by reset, so a space must be opened before it is
 tested, and nothing in the RTL checks that the space under test stays fixed
 while its candidates are in the units. Arrivals outside line cycles 0 to 39
 are ignored, and the bench never drives one.
+
+Queue flags and search stage
+----------------------------
+
+The commits ``3fe4791``, ``6ba3394`` and ``c4cc7a4`` rework the paths that the
+placed runs above named. ``LINE_LATENCY`` stays 6, and the stage gives the same
+seeds in the same cycles on the same units: ``make lines-test`` passes all
+eight cases at each of the three commits, and the self-test still catches all
+13 faults. At ``c4cc7a4`` ``make engine-test`` passes all 40 engine files with
+every result at test cycle 49, the limit, as before.
+
+The queue no longer forms ``waiting`` and ``room`` with a carry chain behind
+the lanes' valid bits. We keep ``waiting - k`` for ``k`` from 0 to ``L`` and
+``room - k`` for ``k`` from 0 to ``P`` in registers, so that the flags
+``waiting >= k`` and ``room >= k`` are sign bits, and we form the accepted
+count as a threshold code (``arrived >= k`` and ``room >= k``). Unit ``u``
+takes an entry when ``waiting >= w`` and ``accepted >= u + 1 - w`` for some
+``w``, and bank ``b`` is written when more than ``(b - count) mod P``
+candidates are accepted. The dropped count is summed a cycle late, and the
+queue overflow taken after cycle 39 adds the last cycle's share itself.
+
+In the unit, ``r_cost`` is formed a stage after the choice, and ``-128*K``
+enters the prediction as a complement whose carry goes into the free low bit
+of the last carry vector, so the choice's stage keeps fewer carry chains. The
+OR of each class is built on kept ORs of four positions. The lowest hit is
+searched in two halves of 32 positions, and the lower half wins when it has a
+hit. The near and far bases of layers 5 and 1 are picked by the registered
+class while the search runs, and the found flag is taken from the best
+class's hits a stage later. In the read stage the bin's own slot picks its
+place, and the last stage forms the three products as tables of the 4-bit
+place, which replaces the 32 tables of both slots. All sums use the
+prediction's carry-save adders, and synthesis keeps only the low bits that
+each result needs.
+
+Size from ``make lines-size`` (``read_slang``, ``synth_ecp5 -nowidelut``),
+before at ``9129f2d`` (variant B at ``ed4bfec``, whose line stage RTL differs
+only in comments and lint fixes; variant A gives the same figures at both)
+and after at ``c4cc7a4``:
+
+==========================  =======  ======  =====  ======  ======  =====
+Part                        Commit   LUT4    CCU2C  DPR     Sites   FF
+==========================  =======  ======  =====  ======  ======  =====
+line stage, A (2 units)     before   10,060  653    112     12,038  4,643
+line stage, A (2 units)     after    10,038  647    112     12,004  4,432
+line stage, B (4 units)     before   22,622  1,282  112     25,858  8,545
+line stage, B (4 units)     after    21,943  1,306  112     25,227  8,106
+line unit alone, A          before   4,156   305    0       4,766   1,890
+line unit alone, A          after    4,096   297    0       4,690   1,767
+line unit alone, B          before   4,219   314    0       4,847   1,925
+line unit alone, B          after    4,175   307    0       4,789   1,797
+==========================  =======  ======  =====  ======  ======  =====
+
+With the hierarchy kept, the stage of A now splits into 2,543 sites for the
+queue and schedule (2,495 before) and per unit 2,457 sites of unit logic
+(2,618) and the same 876, 832 and 854 for the windows of layers 1, 3 and 5.
+No part uses a DP16KD or a MULT18X18D.
+
+Placed alone with ``make lines-ooc`` (the options of the section Timing, one
+placement each). The second pair of columns comes from the same runs with the
+layer's slot store marked ``(* no_rw_check *)`` in a copy outside the tree,
+which removes the read-during-write bypass that yosys adds and shows the paths
+of the stage's own files:
+
+=======  ======  ==================  ==================  ==================
+Variant  Commit  Sites, FF placed    Fmax, layer as is   Fmax, no bypass
+=======  ======  ==================  ==================  ==================
+A        before  15,318, 5,410       66.4 MHz            69.2 MHz
+A        after   14,986, 5,199       74.1 MHz            72.3 MHz
+B        before  29,346, 9,324       57.5 MHz            not run
+B        after   28,714, 8,885       64.0 MHz            70.5 MHz
+=======  ======  ==================  ==================  ==================
+
+The sites and flip-flops are those of the runs with the layer as committed,
+three stereo layers included (316 DPR16X4 and 6 DP16KD in A, 12 in B). The
+runs before the rework were made at ``9129f2d`` with the same scripts. Two
+placements of the same netlist differ by a few MHz, so the A figures after
+the rework (74.1 and 72.3 MHz) bound the stage's own paths from both sides.
+
+Each attempt, variant A:
+
+=======  ======  =====  =====  ===  ======  ======  ========  ==================================
+Commit   LUT4    CCU2C  FF     DPR  DP16KD  Sites   Fmax      Worst path
+=======  ======  =====  =====  ===  ======  ======  ========  ==================================
+9129f2d  10,060  653    4,643  112  0       12,038  66.4      search to slot store bypass
+9129f2d  10,060  653    4,643  112  0       12,038  69.2 (1)  search to slot store address
+3fe4791  10,029  643    4,438  112  0       11,987  70.7 (1)  search to slot store address
+6ba3394  10,167  647    4,376  112  0       12,133  --        not placed
+c4cc7a4  10,038  647    4,432  112  0       12,004  74.1      search to slot store bypass
+c4cc7a4  10,038  647    4,432  112  0       12,004  72.3 (1)  search to slot store address
+=======  ======  =====  =====  ===  ======  ======  ========  ==================================
+
+The cell counts are those of the stage synthesized alone, and each Fmax comes
+from one placement with its three layers; (1) marks the runs with the slot
+store marked ``no_rw_check``. Three structures were synthesized from the
+working tree and dropped before a commit: the search in four groups of 16
+positions, each with its own bin sums, which came out deeper than the two
+halves (unit of A 4,845 sites); the class chosen by a one-hot AND-OR instead
+of the class number, no shallower after synthesis; and the products of both
+slots registered next to the place, no faster in the read stage.
+
+Worst path of variant A at ``c4cc7a4`` with the layer as committed, from
+``make lines-ooc``:
+
+::
+
+    ERROR: Max frequency for clock 'clk': 74.08 MHz (FAIL at 107.00 MHz)
+     0.46  unit 0, s3_hits (register)
+     4.84  lowest hit of the lower half (carry chain), any hit of the lower half
+     8.71  position (index bits of the lowest hit, half chosen)
+    10.87  bin sum (carry chain), placed next to the slot store
+    12.37  layer 3 slot store, read-during-write compare of the address
+    13.50  layer 3 slot store, bypass register (setup)
+
+B ends the same way at 15.63 ns, with 4.3 ns of routing from the position to
+the bin sum.
+
+With the bypass removed the path ends at the block RAM's address:
+
+::
+
+    ERROR: Max frequency for clock 'clk': 72.28 MHz (FAIL at 107.00 MHz)
+     0.46  unit 1, s3_hits (register)
+     8.99  position
+    12.29  bin sum (carry chain), 3.3 ns of routing after the position
+    13.84  layer 1 slot store, address (setup)
+
+B (70.5 MHz) ends at the address of a layer 5 slot store at 14.19 ns, with
+3.7 ns of routing from the position to the bin sum.
+
+The worst path of both variants still runs from the best class's hits through
+the lowest-hit search and the bin sum into the slot store's address. About 3.5
+to 4 ns of it is routing from the unit to the block RAM column, where the
+placer puts the bin sum next to the memory. The stage goes from 66.4 to 74.1
+MHz in A and from 57.5 to 64.0 MHz in B, so it is still below the 80 MHz core
+clock and well below 107 MHz.
+
+At 107 MHz a stage has about 9.3 ns. The search stage alone needs 8.1 to 9.0
+ns of logic before its 3.3 to 4.3 ns route to the block RAM, and the stages
+before it are about as deep: the section Timing found 10 to 12 ns for every
+stage of the unit placed alone, and this pass moved work between the stages
+without taking much of it away. A seventh stage would relieve one stage, not
+all of them, so it does not reach 107 MHz by itself, and we did not change
+``LINE_LATENCY``. A shallower search is needed, for example windows cut once
+per step and shared by its candidates (design review case 27), or a slot read
+that does not wait for the search.
+
+The stage of A stays near 12,000 LUT4 sites, against the aim of 8,000. The
+three windows of a unit take 2,562 sites (876, 832 and 854), so the windows of
+A's two units alone are 5,124, and the queue with its LUT RAM is 2,500 to
+2,550. Two window structures were tried and dropped: 4:1 selections of two
+LUT4 each with the first LUT kept, which yosys mapped to 1,483 LUT4 for a
+window of 61 bins against 833, and, from the earlier section Size, the fine
+step in MULT18X18D blocks. The product tables now take four inputs, but the
+unit logic fell only from 2,618 to 2,457 sites, because the carry-save sums
+and sign tests of the last stage are unchanged. The constant products of
+the prediction were not moved to MULT18X18D blocks: six per unit would take 48
+of the device's 156 in A and 96 in B, and a multiplier in the prediction's
+stage, which already holds two window levels, would lengthen it (the
+multiplier stage of the section Size reached 90.2 MHz on its own).
+
+Not run at this pass: ``make core-engine``, a second placement of any
+variant, a placement of the stage inside an engine, hold analysis, and the
+no-bypass run of B before the rework. The estimate that a seventh stage would not suffice rests on the
+placed paths of single stages, not on a build with seven.
