@@ -244,7 +244,8 @@ placed runs above named. ``LINE_LATENCY`` stays 6, and the stage gives the same
 seeds in the same cycles on the same units: ``make lines-test`` passes all
 eight cases at each of the three commits, and the self-test still catches all
 13 faults. At ``c4cc7a4`` ``make engine-test`` passes all 40 engine files with
-every result at test cycle 49, the limit, as before.
+every result at test cycle 49, the limit, as before, and ``make core-engine``
+matches all 50 transmit records of each variant with the model.
 
 The queue no longer forms ``waiting`` and ``room`` with a carry chain behind
 the lanes' valid bits. We keep ``waiting - k`` for ``k`` from 0 to ``L`` and
@@ -395,7 +396,7 @@ of the device's 156 in A and 96 in B, and a multiplier in the prediction's
 stage, which already holds two window levels, would lengthen it (the
 multiplier stage of the section Size reached 90.2 MHz on its own).
 
-Not run at this pass: ``make core-engine``, a second placement of any
-variant, a placement of the stage inside an engine, hold analysis, and the
-no-bypass run of B before the rework. The estimate that a seventh stage would not suffice rests on the
+Not run at this pass: a second placement of any variant, a placement of the
+stage inside an engine, hold analysis, and the no-bypass run of B before the
+rework. The estimate that a seventh stage would not suffice rests on the
 placed paths of single stages, not on a build with seven.
