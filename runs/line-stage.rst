@@ -304,7 +304,7 @@ Variant  Commit  Sites, FF placed    Fmax, layer as is   Fmax, no bypass
 =======  ======  ==================  ==================  ==================
 A        before  15,318, 5,410       66.4 MHz            69.2 MHz
 A        after   14,986, 5,199       74.1 MHz            72.3 MHz
-B        before  29,346, 9,324       57.5 MHz            not run
+B        before  29,346, 9,324       57.5 MHz            64.8 MHz
 B        after   28,714, 8,885       64.0 MHz            70.5 MHz
 =======  ======  ==================  ==================  ==================
 
@@ -397,6 +397,5 @@ stage, which already holds two window levels, would lengthen it (the
 multiplier stage of the section Size reached 90.2 MHz on its own).
 
 Not run at this pass: a second placement of any variant, a placement of the
-stage inside an engine, hold analysis, and the no-bypass run of B before the
-rework. The estimate that a seventh stage would not suffice rests on the
+stage inside an engine, and hold analysis. The estimate that a seventh stage would not suffice rests on the
 placed paths of single stages, not on a build with seven.
