@@ -272,7 +272,8 @@ each result needs.
 
 Size from ``make lines-size`` (``read_slang``, ``synth_ecp5 -nowidelut``),
 before at ``9129f2d`` (variant B at ``ed4bfec``, whose line stage RTL differs
-only in comments and lint fixes; variant A gives the same figures at both)
+only in comments and unused package constants; variant A gives the same
+figures at both)
 and after at ``c4cc7a4``:
 
 ==========================  =======  ======  =====  ======  ======  =====
@@ -294,10 +295,10 @@ queue and schedule (2,495 before) and per unit 2,457 sites of unit logic
 No part uses a DP16KD or a MULT18X18D.
 
 Placed alone with ``make lines-ooc`` (the options of the section Timing, one
-placement each). The second pair of columns comes from the same runs with the
-layer's slot store marked ``(* no_rw_check *)`` in a copy outside the tree,
-which removes the read-during-write bypass that yosys adds and shows the paths
-of the stage's own files:
+placement each). The last column comes from the same flow with the layer's
+slot store marked ``(* no_rw_check *)`` in a copy outside the tree, which
+removes the read-during-write bypass that yosys adds and shows the paths of
+the stage's own files:
 
 =======  ======  ==================  ==================  ==================
 Variant  Commit  Sites, FF placed    Fmax, layer as is   Fmax, no bypass
