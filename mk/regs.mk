@@ -1,0 +1,62 @@
+# Register port: bench of the SPI port, bridge and register blocks, planted faults, out-of-context runs
+
+REGS_BUILD := $(BUILD)/regs
+REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
+REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-INITIALDLY
+REGS_FAULTS := refused_code stale_tag late_request
+
+.PHONY: regs-test regs-ooc
+
+$(REGS_BUILD)/obj_%/tb_regs: tests/regs/tb_regs.sv rtl/top/reset_sync.sv $(REGS_RTL)
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_regs -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_regs \
+	  $(REGS_RTL) rtl/top/reset_sync.sv tests/regs/tb_regs.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs
+	status=0; \
+	for variant in A B; do \
+	  $(REGS_BUILD)/obj_$$variant/tb_regs > $(REGS_BUILD)/run_$$variant.log 2>&1 || status=1; \
+	  grep "tb_regs:" $(REGS_BUILD)/run_$$variant.log | tail -n 3; \
+	  grep -q "tb_regs: PASS" $(REGS_BUILD)/run_$$variant.log || { grep -m 20 MISMATCH $(REGS_BUILD)/run_$$variant.log; status=1; }; \
+	done; \
+	for fault in $(REGS_FAULTS); do \
+	  tests/regs/planted.sh $$fault $(REGS_BUILD)/planted_$$fault || status=1; \
+	done; \
+	exit $$status
+
+CI_TARGETS += regs-test
+
+# Each block placed alone at its clock plus a third: control 75 MHz (asked
+# for, above 66.7), core 107, link RX 160, SRAM 133.
+REGS_OOC := reg_port:75 core_regs:107 rx_regs:160 sram_regs:133
+REGS_OOC_RUNS := $(foreach run,$(REGS_OOC),$(word 1,$(subst :, ,$(run))))
+.PRECIOUS: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run).json)
+
+$(REGS_BUILD)/ooc/%.json: $(REGS_RTL)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/$*_synth.log \
+	  -p "read_slang $(REGS_RTL) --top $*" \
+	  -p "synth_ecp5 -nowidelut -top $* -json $@" \
+	  -p "tee -o $(@D)/$*_stat.txt stat"
+
+# timing may fail here; the summary reports every run and then fails
+$(REGS_BUILD)/ooc/%_pnr.log: $(REGS_BUILD)/ooc/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq $(word 2,$(subst :, ,$(filter $*:%,$(REGS_OOC)))) \
+	  --timing-allow-fail --json $< --report $(REGS_BUILD)/ooc/$*_report.json --log $@ > /dev/null 2>&1 \
+	  || { tail -n 30 $@; exit 1; }
+
+regs-ooc: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run)_pnr.log)
+	failed=0; \
+	for pair in $(REGS_OOC); do \
+	  run=$${pair%%:*}; freq=$${pair##*:}; \
+	  line=$$(grep 'Max frequency for clock' $(REGS_BUILD)/ooc/$${run}_pnr.log | tail -n 1); \
+	  sites=$$(grep -m1 'Total LUT4s:' $(REGS_BUILD)/ooc/$${run}_pnr.log | sed 's/.*Total LUT4s: *//'); \
+	  echo "$$run: LUT4 sites $${sites:-not reported}; $${line:-no clock report}"; \
+	  grep -E '^Info: +(TRELLIS_FF|DP16KD|TRELLIS_COMB):' $(REGS_BUILD)/ooc/$${run}_pnr.log | head -n 3; \
+	  [ -n "$$sites" ] || failed=1; \
+	  case "$$line" in *"PASS at $$freq.00 MHz"*) ;; *) failed=1 ;; esac; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "regs-ooc: a run misses its clock or has no report"; exit 1; }
+
+FULL_TARGETS += regs-ooc

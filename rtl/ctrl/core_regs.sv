@@ -1,0 +1,89 @@
+// Core-domain registers: lane enables, board number, event counters,
+// tolerances and the drift table write port
+module core_regs
+  import seeder_pkg::*;
+#(
+  parameter int VARIANT         = 0,
+  parameter int INCREMENT_WIDTH = 10
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [3:0]  request_tag,
+  input  logic        request_write,
+  input  logic [15:0] request_address,
+  input  logic [31:0] request_data,
+  output logic [3:0]  ack_tag,
+  output logic [31:0] ack_data,
+  output logic        ready,
+  output logic        beat,
+
+  input  logic [23:0]                aligned,
+  input  logic [2:0]                 board,
+  input  logic [INCREMENT_WIDTH-1:0] count_increment [12],
+  output logic [23:0]                lane_enable,
+  output logic                       drift_write,
+  output logic [13:0]                drift_address,
+  output logic [4:0]                 drift_data
+);
+
+  logic        access, access_write;
+  logic [15:0] address;
+  logic [31:0] write_data, read_data;
+
+  reg_remote remote (
+    .clk, .rst, .request_tag, .request_write, .request_address, .request_data,
+    .ack_tag, .ack_data, .ready, .beat,
+    .access, .access_write, .access_address(address), .access_data(write_data),
+    .read_data, .done(1'b1));
+
+  logic write;
+
+  assign write = access && access_write;
+
+  // counters 0x0010 to 0x001C, without 0x0018
+  logic [3:0]  counter_index;
+  logic [11:0] clear;
+  logic [31:0] count [12];
+
+  assign counter_index = (address[3:0] < 4'd8) ? address[3:0] : address[3:0] - 4'd1;
+  assign clear = (write && address[15:4] == 12'h001) ? 12'(1) << counter_index : '0;
+
+  reg_counters #(.COUNTERS(12), .INCREMENT_WIDTH(INCREMENT_WIDTH)) counters (
+    .clk, .rst, .clear, .increment(count_increment), .value(count));
+
+  // writable registers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lane_enable   <= '1;
+      drift_address <= '0;
+      drift_data    <= '0;
+      drift_write   <= 1'b0;
+    end else begin
+      drift_write <= write && address == 16'h1001;
+      if (write && address == 16'h0004) lane_enable   <= write_data[23:0];
+      if (write && address == 16'h1000) drift_address <= write_data[13:0];
+      if (write && address == 16'h1001) drift_data    <= write_data[4:0];
+    end
+
+  // read
+  always_comb
+    if (address[15:4] == 12'h001)
+      read_data = count[counter_index];
+    else
+      case (address)
+        16'h0004: read_data = {8'd0, lane_enable};
+        16'h0005: read_data = {8'd0, aligned};
+        16'h0006: read_data = {29'd0, board};
+        16'h0200: read_data = 32'(tol_r(VARIANT));
+        16'h0201: read_data = 32'(tol_k(VARIANT));
+        16'h0202: read_data = 32'(TOL_W2);
+        16'h0203: read_data = 32'(TOL_12);
+        16'h0204: read_data = 32'(TOL_23);
+        16'h0205: read_data = 32'(TOL_L);
+        16'h1000: read_data = {18'd0, drift_address};
+        16'h1001: read_data = {27'd0, drift_data};
+        default:  read_data = '0;
+      endcase
+
+endmodule

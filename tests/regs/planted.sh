@@ -1,0 +1,43 @@
+#!/bin/bash
+# Plant one fault in a copy of the register port sources and require the bench to fail on it
+set -eu -o pipefail
+fault=$1
+scratch=$2
+
+case "$fault" in
+  refused_code)
+    file=reg_pkg.sv; from="STATUS_REFUSED     = 8'h02"; to="STATUS_REFUSED     = 8'h01" ;;
+  stale_tag)
+    file=control_regs.sv; from="else if (ack_tag_sync[1][channel] == tag[channel])"; to="else if (ack_tag_sync[1][channel] != ack_tag_sync[0][channel])" ;;
+  late_request)
+    file=reg_remote.sv; from="if (!ready) served <= tag_sync[1];"; to="if (!ready) served <= served;" ;;
+  *)
+    echo "planted: unknown fault $fault"; exit 1 ;;
+esac
+
+rm -rf "$scratch"
+mkdir -p "$scratch/rtl"
+cp rtl/ctrl/*.sv "$scratch/rtl/"
+python3 - "$scratch/rtl/$file" "$from" "$to" <<'PY'
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"planted: '{old}' found {text.count(old)} times in {path}")
+open(path, "w").write(text.replace(old, new))
+PY
+
+sources=("$scratch/rtl/reg_pkg.sv")
+for source in "$scratch"/rtl/*.sv; do
+  [ "$source" = "$scratch/rtl/reg_pkg.sv" ] || sources+=("$source")
+done
+verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+  --top-module tb_regs -Mdir "$scratch/obj" -o tb_regs rtl/common/seeder_pkg.sv "${sources[@]}" \
+  rtl/top/reset_sync.sv tests/regs/tb_regs.sv > "$scratch/build.log" 2>&1 || { tail -n 20 "$scratch/build.log"; exit 1; }
+"$scratch/obj/tb_regs" > "$scratch/run.log" 2>&1 || true
+
+if grep -q "tb_regs: FAIL" "$scratch/run.log" && grep -q MISMATCH "$scratch/run.log"; then
+  echo "planted $fault: caught, $(grep -c MISMATCH "$scratch/run.log") mismatches, first: $(grep -m1 MISMATCH "$scratch/run.log")"
+else
+  echo "planted $fault: NOT caught"; tail -n 5 "$scratch/run.log"; exit 1
+fi
