@@ -4,7 +4,7 @@ REGS_BUILD := $(BUILD)/regs
 REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
-REGS_FAULTS := refused_code stale_tag late_request
+REGS_FAULTS := refused_code stale_tag late_request stray_clear
 
 .PHONY: regs-test regs-ooc
 

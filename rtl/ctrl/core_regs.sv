@@ -41,16 +41,16 @@ module core_regs
 
   assign write = access && access_write;
 
-  // counters 0x0010 to 0x001C, without 0x0018
+  // Counters 0x0010 to 0x001C, without 0x0018. The scan visits a counter
+  // every 12 cycles, and its pending count holds 16 increments.
   logic [3:0]  counter_index;
-  logic [11:0] clear;
-  logic [31:0] count [12];
+  logic [31:0] count;
 
   assign counter_index = (address[3:0] < 4'd8) ? address[3:0] : address[3:0] - 4'd1;
-  assign clear = (write && address[15:4] == 12'h001) ? 12'(1) << counter_index : '0;
 
-  reg_counters #(.COUNTERS(12), .INCREMENT_WIDTH(INCREMENT_WIDTH)) counters (
-    .clk, .rst, .clear, .increment(count_increment), .value(count));
+  reg_counters #(.COUNTERS(12), .INCREMENT_WIDTH(INCREMENT_WIDTH), .PENDING_WIDTH(INCREMENT_WIDTH + 4)) counters (
+    .clk, .rst, .increment(count_increment),
+    .select(access && address[15:4] == 12'h001), .index(counter_index), .clear(access_write), .value(count));
 
   // writable registers
   always_ff @(posedge clk or posedge rst)
@@ -69,7 +69,7 @@ module core_regs
   // read
   always_comb
     if (address[15:4] == 12'h001)
-      read_data = count[counter_index];
+      read_data = count;
     else
       case (address)
         16'h0004: read_data = {8'd0, lane_enable};

@@ -34,14 +34,13 @@ module rx_regs #(
     .read_data, .done(1'b1));
 
   // Counter 4*l + o is offset o of the bank's lane l (0x0100 + 4*lane + o),
-  // counter 48 + l its realignments (0x0180 + lane).
+  // counter 48 + l its realignments (0x0180 + lane). The scan comes round
+  // every 60 cycles, within a slot, and a lane reports each event at most
+  // once per frame.
   logic [5:0] index;
-  logic [COUNTERS-1:0] clear;
   logic [0:0] increment [COUNTERS];
-  logic [31:0] count [COUNTERS];
 
   assign index = address[7] ? 6'(address[6:0] - 7'(FIRST_LANE) + 7'd48) : 6'(address[7:0] - 8'(4 * FIRST_LANE));
-  assign clear = (access && access_write) ? COUNTERS'(1) << index : '0;
 
   for (genvar l = 0; l < 12; l++) begin : lane
     assign increment[4 * l]     = crc_error[l];
@@ -51,9 +50,7 @@ module rx_regs #(
     assign increment[48 + l]    = realignment[l];
   end
 
-  reg_counters #(.COUNTERS(COUNTERS), .INCREMENT_WIDTH(1)) counters (
-    .clk, .rst, .clear, .increment, .value(count));
-
-  assign read_data = count[index];
+  reg_counters #(.COUNTERS(COUNTERS), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
+    .clk, .rst, .increment, .select(access), .index, .clear(access_write), .value(read_data));
 
 endmodule

@@ -44,17 +44,15 @@ module sram_regs (
   assign done       = address != 16'h2011 || word_ready;
 
   // counters 0x2003 and 0x2004
-  logic [1:0]  clear;
   logic [0:0]  increment [2];
-  logic [31:0] count [2];
+  logic [31:0] count;
 
-  assign clear[0]     = access && access_write && address == 16'h2003;
-  assign clear[1]     = access && access_write && address == 16'h2004;
   assign increment[0] = refused_accept;
   assign increment[1] = copy_mismatch;
 
-  reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(1)) counters (
-    .clk, .rst, .clear, .increment, .value(count));
+  reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
+    .clk, .rst, .increment, .select(access && (address == 16'h2003 || address == 16'h2004)),
+    .index(address == 16'h2004), .clear(access_write), .value(count));
 
   // A delay above the limit is stored as the limit.
   always_ff @(posedge clk or posedge rst)
@@ -80,8 +78,8 @@ module sram_regs (
       16'h2000: read_data = {28'd0, accept_delay};
       16'h2001: read_data = {20'd0, spy_pointer};
       16'h2002: read_data = spy_wraps;
-      16'h2003: read_data = count[0];
-      16'h2004: read_data = count[1];
+      16'h2003: read_data = count;
+      16'h2004: read_data = count;
       16'h2010: read_data = {12'd0, read_address};
       16'h2011: read_data = high_half ? {28'd0, read_word[35:32]} : read_word[31:0];
       default:  read_data = '0;

@@ -11,6 +11,8 @@ case "$fault" in
     file=control_regs.sv; from="else if (ack_tag_sync[1][channel] == tag[channel])"; to="else if (ack_tag_sync[1][channel] != ack_tag_sync[0][channel])" ;;
   late_request)
     file=reg_remote.sv; from="if (!ready) served <= tag_sync[1];"; to="if (!ready) served <= served;" ;;
+  stray_clear)
+    file=reg_counters.sv; from="assign wipe    = select && clear;"; to="assign wipe    = clear;" ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac

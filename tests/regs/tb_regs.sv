@@ -22,7 +22,7 @@ module tb_regs;
     checks++;
     if (!condition) begin
       errors++;
-      if (errors <= 40) $display("MISMATCH at %0t ns: %s", $realtime, message);
+      if (errors <= 40) $display("MISMATCH at %0.1f ns: %s", $realtime, message);
     end
   endtask
 
@@ -209,6 +209,7 @@ module tb_regs;
 
   task automatic core_cycles(input int n);
     repeat (n) @(posedge clk_core);
+    #1;
   endtask
 
   task automatic control_cycles(input int n);
@@ -234,15 +235,26 @@ module tb_regs;
     end
 
   // direct counter unit for wrap and clear-with-increment
-  logic        unit_rst = 1'b1;
-  logic [1:0]  unit_clear = '0;
+  logic        unit_rst = 1'b1, unit_select = 1'b0, unit_index = 1'b0, unit_clear = 1'b0;
   logic [31:0] unit_increment [2];
-  logic [31:0] unit_value [2];
+  logic [31:0] unit_value;
 
   initial begin unit_increment[0] = '0; unit_increment[1] = '0; end
 
-  reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(32)) unit (
-    .clk(clk_core), .rst(unit_rst), .clear(unit_clear), .increment(unit_increment), .value(unit_value));
+  reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(32), .PENDING_WIDTH(33)) unit (
+    .clk(clk_core), .rst(unit_rst), .increment(unit_increment),
+    .select(unit_select), .index(unit_index), .clear(unit_clear), .value(unit_value));
+
+  task automatic unit_read(input logic index, output logic [31:0] value);
+    @(posedge clk_core) #1;
+    unit_select = 1'b1;
+    unit_index = index;
+    #1;
+    @(negedge clk_core);
+    value = unit_value;
+    @(posedge clk_core) #1;
+    unit_select = 1'b0;
+  endtask
 
   // tests
   logic [31:0] value, first, second;
@@ -338,10 +350,10 @@ module tb_regs;
   task automatic test_core_counters;
     logic [15:0] address;
     $display("tb_regs: core counters");
-    @(posedge clk_core);
-    for (int c = 0; c < 12; c++) core_increment[c] <= 10'(c + 1);
+    @(posedge clk_core) #1;
+    for (int c = 0; c < 12; c++) core_increment[c] = 10'(c + 1);
     core_cycles(10);
-    for (int c = 0; c < 12; c++) core_increment[c] <= '0;
+    for (int c = 0; c < 12; c++) core_increment[c] = '0;
     for (int c = 0; c < 12; c++) begin
       address = (c < 8) ? 16'h0010 + 16'(c) : 16'h0011 + 16'(c);
       expect_read(address, 32'(10 * (c + 1)));
@@ -360,9 +372,9 @@ module tb_regs;
     $display("tb_regs: counters read and cleared while they count");
     // Every core cycle adds 1023, so a value taken in one cycle is a multiple of 1023.
     expect_write(16'h0011, 32'h0);
-    @(posedge clk_core);
-    core_increment[1] <= 10'd1023;
-    core_increment[0] <= 10'd1;
+    @(posedge clk_core) #1;
+    core_increment[1] = 10'd1023;
+    core_increment[0] = 10'd1;
     #1000;
     read_value(16'h0011, first, status);
     check(status === DONE && first % 1023 == 0 && first != 0,
@@ -377,34 +389,47 @@ module tb_regs;
     read_value(16'h0010, second, status);
     check(status === DONE && second != 0 && second < 32'd1300,
           $sformatf("counter cleared while counting reads %0d", second));
-    @(posedge clk_core);
-    core_increment[0] <= '0;
-    core_increment[1] <= '0;
+    @(posedge clk_core) #1;
+    core_increment[0] = '0;
+    core_increment[1] = '0;
 
     // the counter unit itself: wrap, clear with increment, clear alone
-    @(posedge clk_core);
-    unit_rst <= 1'b0;
-    unit_increment[0] <= 32'hFFFF_FFF0;
-    @(posedge clk_core);
-    unit_increment[0] <= 32'h0000_0020;
-    @(posedge clk_core);
-    unit_increment[0] <= '0;
-    @(posedge clk_core);
-    check(unit_value[0] === 32'h10, $sformatf("counter wraps to %08x, expected 00000010", unit_value[0]));
-    unit_increment[1] <= 32'd7;
+    @(posedge clk_core) #1;
+    unit_rst = 1'b0;
+    unit_increment[0] = 32'hFFFF_FFF0;
+    @(posedge clk_core) #1;
+    unit_increment[0] = 32'h0000_0020;
+    @(posedge clk_core) #1;
+    unit_increment[0] = '0;
+    unit_read(1'b0, value);
+    check(value === 32'h10, $sformatf("counter wraps to %08x, expected 00000010", value));
+    core_cycles(4);
+    unit_read(1'b0, value);
+    check(value === 32'h10, $sformatf("counter reads %08x after its scan, expected 00000010", value));
+    unit_increment[1] = 32'd7;
     core_cycles(3);
-    unit_clear[1] <= 1'b1;
-    unit_increment[1] <= 32'd1;
-    @(posedge clk_core);
-    unit_clear[1] <= 1'b0;
-    unit_increment[1] <= '0;
-    @(posedge clk_core);
-    check(unit_value[1] === 32'd1, $sformatf("counter cleared in the cycle it counts reads %0d, expected 1", unit_value[1]));
-    unit_clear[0] <= 1'b1;
-    @(posedge clk_core);
-    unit_clear[0] <= 1'b0;
-    @(posedge clk_core);
-    check(unit_value[0] === 32'd0, "counter clear without increment");
+    unit_select = 1'b1;
+    unit_index = 1'b1;
+    unit_clear = 1'b1;
+    unit_increment[1] = 32'd1;
+    @(posedge clk_core) #1;
+    unit_select = 1'b0;
+    unit_clear = 1'b0;
+    unit_increment[1] = '0;
+    unit_read(1'b1, value);
+    check(value === 32'd1, $sformatf("counter cleared in the cycle it counts reads %0d, expected 1", value));
+    core_cycles(4);
+    unit_read(1'b1, value);
+    check(value === 32'd1, $sformatf("counter cleared in the cycle it counts reads %0d after its scan", value));
+    @(posedge clk_core) #1;
+    unit_select = 1'b1;
+    unit_index = 1'b0;
+    unit_clear = 1'b1;
+    @(posedge clk_core) #1;
+    unit_select = 1'b0;
+    unit_clear = 1'b0;
+    unit_read(1'b0, value);
+    check(value === 32'd0, "counter clear without increment");
   endtask
 
   task automatic test_rx;
@@ -414,14 +439,15 @@ module tb_regs;
       for (int l = 0; l < 12; l++)
         for (int o = 0; o < 5; o++) counts[b][l][o] = ((12 * b + l) * 5 + o) % 7 + 1;
     for (int n = 0; n < 7; n++) begin
-      @(posedge clk_rx_left);
-      for (int l = 0; l < 12; l++) for (int o = 0; o < 5; o++) rx_event[0][o][l] <= counts[0][l][o] > n;
-      @(posedge clk_rx_left);
-      for (int o = 0; o < 5; o++) rx_event[0][o] <= '0;
-      @(posedge clk_rx_right);
-      for (int l = 0; l < 12; l++) for (int o = 0; o < 5; o++) rx_event[1][o][l] <= counts[1][l][o] > n;
-      @(posedge clk_rx_right);
-      for (int o = 0; o < 5; o++) rx_event[1][o] <= '0;
+      @(posedge clk_rx_left) #1;
+      for (int l = 0; l < 12; l++) for (int o = 0; o < 5; o++) rx_event[0][o][l] = counts[0][l][o] > n;
+      @(posedge clk_rx_left) #1;
+      for (int o = 0; o < 5; o++) rx_event[0][o] = '0;
+      @(posedge clk_rx_right) #1;
+      for (int l = 0; l < 12; l++) for (int o = 0; o < 5; o++) rx_event[1][o][l] = counts[1][l][o] > n;
+      @(posedge clk_rx_right) #1;
+      for (int o = 0; o < 5; o++) rx_event[1][o] = '0;
+      repeat (72) @(posedge clk_rx_left);
     end
     for (int lane = 0; lane < 24; lane++) begin
       for (int o = 0; o < 4; o++) expect_read(16'h0100 + 16'(4 * lane + o), 32'(counts[lane / 12][lane % 12][o]));
@@ -460,12 +486,12 @@ module tb_regs;
     expect_read(16'h2002, 32'h1234_5678);
 
     repeat (3) begin
-      @(posedge clk_sram) refused_accept <= 1'b1;
-      @(posedge clk_sram) refused_accept <= 1'b0;
+      @(posedge clk_sram) #1 refused_accept = 1'b1;
+      @(posedge clk_sram) #1 refused_accept = 1'b0;
     end
     repeat (2) begin
-      @(posedge clk_sram) copy_mismatch <= 1'b1;
-      @(posedge clk_sram) copy_mismatch <= 1'b0;
+      @(posedge clk_sram) #1 copy_mismatch = 1'b1;
+      @(posedge clk_sram) #1 copy_mismatch = 1'b0;
     end
     expect_read(16'h2003, 32'd3);
     expect_read(16'h2004, 32'd2);
@@ -728,6 +754,21 @@ module tb_regs;
     transfer(WRITE, 16'h0004, 32'h0000_5678, ignored, status, 66);
     expect_read(16'h0004, 32'h0000_5678);
     expect_read(16'h0000, IDENTIFIER);
+
+    // 10 MHz with the shortest high and low times
+    sck_high = 40.0;
+    sck_low  = 60.0;
+    expect_read(16'h0000, IDENTIFIER);
+    expect_write(16'h0004, 32'h00AB_CDEF);
+    expect_read(16'h0004, 32'h00AB_CDEF);
+    sck_high = 60.0;
+    sck_low  = 40.0;
+    expect_read(16'h0000, IDENTIFIER);
+    expect_write(16'h0004, 32'h0012_3456);
+    expect_read(16'h0004, 32'h0012_3456);
+    expect_read(16'h0180, 32'(counts[0][0][4]));
+    sck_high = 50.0;
+    sck_low  = 50.0;
   endtask
 
   initial begin
