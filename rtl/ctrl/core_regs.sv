@@ -27,7 +27,7 @@ module core_regs
   output logic [4:0]                 drift_data
 );
 
-  logic        access, access_write;
+  logic        access, access_write, done;
   logic [15:0] address;
   logic [31:0] write_data, read_data;
 
@@ -35,9 +35,9 @@ module core_regs
     .clk, .rst, .request_tag, .request_write, .request_address, .request_data,
     .ack_tag, .ack_data, .ready, .beat,
     .access, .access_write, .access_address(address), .access_data(write_data),
-    .read_data, .done(1'b1));
+    .read_data, .done);
 
-  logic write;
+  logic write, counted, counter_valid;
 
   assign write = access && access_write;
 
@@ -46,11 +46,15 @@ module core_regs
   logic [3:0]  counter_index;
   logic [31:0] count;
 
+  assign counted = address[15:4] == 12'h001;
+  assign done    = !counted || counter_valid;
+
   assign counter_index = (address[3:0] < 4'd8) ? address[3:0] : address[3:0] - 4'd1;
 
   reg_counters #(.COUNTERS(12), .INCREMENT_WIDTH(INCREMENT_WIDTH), .PENDING_WIDTH(INCREMENT_WIDTH + 4)) counters (
     .clk, .rst, .increment(count_increment),
-    .select(access && address[15:4] == 12'h001), .index(counter_index), .clear(access_write), .value(count));
+    .select(access && counted), .index(counter_index), .clear(access_write), .value(count),
+    .value_valid(counter_valid));
 
   // writable registers
   always_ff @(posedge clk or posedge rst)
@@ -68,7 +72,7 @@ module core_regs
 
   // read
   always_comb
-    if (address[15:4] == 12'h001)
+    if (counted)
       read_data = count;
     else
       case (address)

@@ -26,12 +26,13 @@ module rx_regs #(
   logic        access, access_write;
   logic [15:0] address;
   logic [31:0] write_data, read_data;
+  logic        done;
 
   reg_remote remote (
     .clk, .rst, .request_tag, .request_write, .request_address, .request_data,
     .ack_tag, .ack_data, .ready, .beat,
     .access, .access_write, .access_address(address), .access_data(write_data),
-    .read_data, .done(1'b1));
+    .read_data, .done);
 
   // Counter 4*l + o is offset o of the bank's lane l (0x0100 + 4*lane + o),
   // counter 48 + l its realignments (0x0180 + lane). The scan comes round
@@ -51,6 +52,7 @@ module rx_regs #(
   end
 
   reg_counters #(.COUNTERS(COUNTERS), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
-    .clk, .rst, .increment, .select(access), .index, .clear(access_write), .value(read_data));
+    .clk, .rst, .increment, .select(access), .index, .clear(access_write), .value(read_data),
+    .value_valid(done));
 
 endmodule

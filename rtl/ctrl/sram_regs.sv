@@ -38,10 +38,11 @@ module sram_regs (
     .access, .access_write, .access_address(address), .access_data(write_data),
     .read_data, .done);
 
-  logic word_ready, high_half;
+  logic word_ready, high_half, counted, counter_valid;
 
   assign word_ready = read_word_valid && read_word_address == read_address;
-  assign done       = address != 16'h2011 || word_ready;
+  assign counted    = address == 16'h2003 || address == 16'h2004;
+  assign done       = (address == 16'h2011) ? word_ready : (!counted || counter_valid);
 
   // counters 0x2003 and 0x2004
   logic [0:0]  increment [2];
@@ -51,8 +52,8 @@ module sram_regs (
   assign increment[1] = copy_mismatch;
 
   reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
-    .clk, .rst, .increment, .select(access && (address == 16'h2003 || address == 16'h2004)),
-    .index(address == 16'h2004), .clear(access_write), .value(count));
+    .clk, .rst, .increment, .select(access && counted), .index(address == 16'h2004),
+    .clear(access_write), .value(count), .value_valid(counter_valid));
 
   // A delay above the limit is stored as the limit.
   always_ff @(posedge clk or posedge rst)

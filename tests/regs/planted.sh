@@ -12,7 +12,7 @@ case "$fault" in
   late_request)
     file=reg_remote.sv; from="if (!ready) served <= tag_sync[1];"; to="if (!ready) served <= served;" ;;
   stray_clear)
-    file=reg_counters.sv; from="assign wipe    = select && clear;"; to="assign wipe    = clear;" ;;
+    file=reg_counters.sv; from="wipe        <= pick_access && clear;"; to="wipe        <= clear;" ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac

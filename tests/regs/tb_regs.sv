@@ -238,23 +238,36 @@ module tb_regs;
   logic        unit_rst = 1'b1, unit_select = 1'b0, unit_index = 1'b0, unit_clear = 1'b0;
   logic [31:0] unit_increment [2];
   logic [31:0] unit_value;
+  logic        unit_valid;
 
   initial begin unit_increment[0] = '0; unit_increment[1] = '0; end
 
   reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(32), .PENDING_WIDTH(33)) unit (
     .clk(clk_core), .rst(unit_rst), .increment(unit_increment),
-    .select(unit_select), .index(unit_index), .clear(unit_clear), .value(unit_value));
+    .select(unit_select), .index(unit_index), .clear(unit_clear), .value(unit_value),
+    .value_valid(unit_valid));
 
   task automatic unit_read(input logic index, output logic [31:0] value);
     @(posedge clk_core) #1;
     unit_select = 1'b1;
     unit_index = index;
-    #1;
-    @(negedge clk_core);
+    @(posedge clk_core) #1;
+    check(unit_valid === 1'b1, "counter value not valid in the cycle after the access");
     value = unit_value;
     @(posedge clk_core) #1;
     unit_select = 1'b0;
   endtask
+
+  // control cycles from access start to acknowledge for the core and rx blocks, for the log
+  int access_cycles = 0, fastest = 1000, slowest = 0;
+  always @(posedge clk_control) begin
+    access_cycles = port.access_start ? 0 : access_cycles + 1;
+    if (port.registers.access_busy && port.registers.ack_tag_sync[1][port.registers.channel] ==
+        port.registers.tag[port.registers.channel] && !port.access_abandon && port.registers.channel != 2'd3) begin
+      if (access_cycles < fastest) fastest = access_cycles;
+      if (access_cycles > slowest) slowest = access_cycles;
+    end
+  end
 
   // tests
   logic [31:0] value, first, second;
@@ -795,6 +808,7 @@ module tb_regs;
     test_reset_edge();
     test_control_reset();
 
+    $display("tb_regs: core and rx acknowledges came %0d to %0d control cycles after the access start", fastest, slowest);
     if (errors == 0) $display("tb_regs: PASS, %0d checks (variant %s)", checks, (VARIANT != 0) ? "B" : "A");
     else             $display("tb_regs: FAIL, %0d of %0d checks failed", errors, checks);
     $finish;
