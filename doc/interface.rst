@@ -131,6 +131,30 @@ status 0x02 and has no effect. An access that gets no acknowledge within 64
 control cycles ends with status 0x01. A write that ends with 0x01 may or may
 not have taken effect, and the register must be read back.
 
+The port samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` on the control
+clock through two-flop synchronisers, so ``spi_sck`` must stay high and low
+for at least 40 ns each. ``spi_miso`` changes 40 to 60 ns (plus the output
+delay) after a rising edge of ``spi_sck`` and holds until 40 ns after the
+next one. A read starts its access once the address is in (bit 48) and must
+have its data when the first data bit is driven, 8 bit times later. A write
+starts once its data is in (bit 8) and runs while the status goes out. Every
+status code fits in bits 1:0, and bit 1 is known as soon as the access
+starts, so a write has until bit 0 is driven, 7 bit times after its last data
+bit. An access still without acknowledge at that point ends with 0x01, like
+a time-out. At 10 MHz this leaves a read 40 and a write 35 control cycles,
+less than the bridge's 64, so the 64-cycle time-out only decides at SPI
+clocks below about 6 MHz. A remote access takes 4 to 6 control cycles (run
+record "Register port").
+
+A command other than 0x01 and 0x02 starts no access and returns 0x03, and so
+does a write to a read-only register other than a counter, which has no
+effect. The bridge serves one access at a time. A domain whose register
+block still waits on an earlier access (only a read of 0x2011 can wait, for
+the SRAM) takes the latest request once it is free, so a write that timed
+out can still take effect later. A request that reaches its domain while
+the domain is in reset is dropped. A domain counts as without clock when the
+heartbeat of its register block has not changed for 12 control cycles.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -138,7 +162,9 @@ Register map
 Address    Dom.  Access   Content
 =========  ====  =======  ===============================================================
 0x0000     ctl   RO       identifier, 0x5EED000A (variant A) or 0x5EED000B (variant B)
-0x0001     ctl   RO       status: PLL locks, machine clock present, domain resets
+0x0001     ctl   RO       status: bit 0 machine PLL locked, 1 oscillator PLL locked,
+                          2 machine clock present, 13:8 domain in reset (same order
+                          as 0x0002)
 0x0002     ctl   RW       soft reset requests, bit 0 machine, 1 core, 2 link RX left,
                           3 link RX right, 4 link TX, 5 SRAM; self-clearing
 0x0003     ctl   RW       spy control: bit 0 freeze
@@ -160,8 +186,8 @@ Address    Dom.  Access   Content
 0x0100+4l  rx    RO       lane ``l``: CRC errors, code errors, event mismatches and
                           missing frames at offsets 0 to 3
 0x0180+l   rx    RO       lane ``l``: realignments
-0x0200     core  RO       tolerances T_R, T_K or T_C, W2, T12, T23, T_L (fixed at
-                          build time in this version)
+0x0200+t   core  RO       tolerance ``t`` = 0 to 5: T_R, T_K or T_C, W2, T12, T23, T_L
+                          (fixed at build time in this version)
 0x1000     core  RW       drift table address: layer in bits 13:11, entry in 10:0
 0x1001     core  RW       drift table data, 5 bits; a write stores to all four engines
 0x2000     sram  RW       accept delay, 0 to 12 slots
@@ -175,6 +201,18 @@ Address    Dom.  Access   Content
 
 Counters are 32 bits and wrap. They are cleared by a write of any value to
 their address.
+
+The tolerances do not fit in one 32-bit word, so each has its own address,
+0x0200 to 0x0205. A soft reset request starts a pulse of 8 control cycles
+for each bit set, and a read of 0x0002 shows the pulses still running. A
+request for a domain that is still in reset, from an earlier request or for
+another reason, is dropped. An accept delay above 12 is stored as 12. A
+write to 0x2010 sets the SRAM read address and makes the next read of 0x2011
+return bits 31:0 of that word. A read of 0x2011 waits until the SRAM
+controller holds the word, and every second read moves the address on by
+one, wrapping at the end of the SRAM. A reset of a domain returns its
+registers to their defaults, but its counters keep their values. Counters
+start from zero at configuration.
 
 Spy record
 ----------
@@ -226,6 +264,8 @@ Two seeds share a hit                     The seed with the lower bucket wins, t
                                           own order. The other is dropped without a count,
                                           because this is the intended resolution.
 A register access to a domain in reset    Refused at once with status 0x02.
+A domain goes into reset while an access  The access times out with 0x01, and the request is
+to it is on its way                       dropped, never carried out after the reset.
 ========================================  ===================================================
 
 External interface budgets

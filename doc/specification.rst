@@ -769,6 +769,45 @@ Gray-coded pointers. A dual-clock buffer takes the resets of both its
 domains, each synchronised to the other side, clears both pointers, and
 accepts nothing on either side until both sides are out of reset.
 
+The register port in the control domain reaches the registers of the core,
+link RX and SRAM domains through a request-acknowledge bridge. The control
+side puts write flag, address and data on a bus shared by all domains and
+steps the domain's 4-bit Gray-coded request tag in the same cycle. The
+register block of that domain sees the tag change through two flip-flops,
+captures the bus, which the control side holds until the access ends, and
+returns the read data together with the tag as an acknowledge. Its crossings
+and their synchronisers:
+
+=================================  ==================  ==========================================
+Signal                             Direction           Synchroniser
+=================================  ==================  ==========================================
+request tag, one per domain        control to core,    two flip-flops (``tag_sync``)
+                                   link RX, SRAM
+write flag, address, write data    same                captured (``request_cdc_*``) after the tag
+                                                       has passed its two flip-flops
+acknowledge tag                    core, link RX,      two flip-flops (``ack_tag_sync``)
+                                   SRAM to control
+acknowledge data                   same                captured (``ack_cdc_data``) once the
+                                                       synchronised tag matches
+ready and heartbeat of a block     same                two flip-flops (``ready_sync``,
+                                                       ``beat_sync``)
+domain resets, PLL locks,          all to control      two flip-flops (``domain_reset_sync``,
+machine clock heartbeat                                ``*_lock_sync``, ``machine_beat_sync``)
+soft reset requests                control to all      the domain's reset synchroniser
+spy freeze                         control to SRAM     two flip-flops in the spy copier
+SPI pins                           pins to control     two flip-flops (``*_sync``)
+=================================  ==================  ==========================================
+
+The bus and the acknowledge data change on the same edge as their tag and
+then hold until the access ends. They are captured on the edge after the tag
+has passed its two flip-flops, so their routed delay must stay below the
+tag's delay plus one period of the capturing clock (8.33 ns for link RX).
+The crossing check confirms that these paths end in a synchroniser or a
+capture register, but not this delay. The tag is never reset, so that the reset of either
+side cannot make a stale acknowledge look current. While a register block is
+in reset it takes the current tag as already served, so a request that
+reaches it then is dropped.
+
 Every domain has its own reset, asserted asynchronously and released
 synchronously. A reset of one domain alone does the following.
 
@@ -826,8 +865,9 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The spy buffer, SRAM controller and SPI port are specified here and in the
-interface document but are not built yet.
+The SPI port and the register blocks of every domain are built. The spy
+buffer, the accept queue and the SRAM controller are specified here and in
+the interface document but are not built yet.
 
 Variant B
 ---------
