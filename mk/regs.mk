@@ -4,7 +4,8 @@ REGS_BUILD := $(BUILD)/regs
 REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
-REGS_FAULTS := refused_code stale_tag late_request stray_clear
+REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data
+SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv
 
 .PHONY: regs-test regs-ooc
 
@@ -13,8 +14,16 @@ $(REGS_BUILD)/obj_%/tb_regs: tests/regs/tb_regs.sv rtl/top/reset_sync.sv $(REGS_
 	$(REGS_VERILATOR) --top-module tb_regs -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_regs \
 	  $(REGS_RTL) rtl/top/reset_sync.sv tests/regs/tb_regs.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs
+$(REGS_BUILD)/obj_sram/tb_sram: tests/regs/tb_sram.sv rtl/ctrl/sram_ctrl.sv $(SRAM_SIM)
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_sram -Mdir $(@D) -o tb_sram rtl/ctrl/sram_ctrl.sv $(SRAM_SIM) \
+	  tests/regs/tb_sram.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram
 	status=0; \
+	$(REGS_BUILD)/obj_sram/tb_sram > $(REGS_BUILD)/run_sram.log 2>&1 || status=1; \
+	grep "tb_sram:" $(REGS_BUILD)/run_sram.log || status=1; \
+	grep -q "tb_sram: PASS" $(REGS_BUILD)/run_sram.log || { grep -m 20 -E "MISMATCH|ERROR" $(REGS_BUILD)/run_sram.log; status=1; }; \
 	for variant in A B; do \
 	  $(REGS_BUILD)/obj_$$variant/tb_regs > $(REGS_BUILD)/run_$$variant.log 2>&1 || status=1; \
 	  grep "tb_regs:" $(REGS_BUILD)/run_$$variant.log | tail -n 3; \
@@ -28,15 +37,16 @@ regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs
 CI_TARGETS += regs-test
 
 # Each block placed alone at its clock plus a third: control 75 MHz (asked
-# for, above 66.7), core 107, link RX 160, SRAM 133.
-REGS_OOC := reg_port:75 core_regs:107 rx_regs:160 sram_regs:133
+# for, above 66.7), core 107, link RX 160, SRAM 133, and the SRAM block
+# with the SRAM controller.
+REGS_OOC := reg_port:75 core_regs:107 rx_regs:160 sram_regs:133 sram_domain_ooc:133
 REGS_OOC_RUNS := $(foreach run,$(REGS_OOC),$(word 1,$(subst :, ,$(run))))
 .PRECIOUS: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run).json)
 
-$(REGS_BUILD)/ooc/%.json: $(REGS_RTL)
+$(REGS_BUILD)/ooc/%.json: $(REGS_RTL) tests/regs/sram_domain_ooc.sv
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/$*_synth.log \
-	  -p "read_slang $(REGS_RTL) --top $*" \
+	  -p "read_slang $(REGS_RTL) tests/regs/sram_domain_ooc.sv --top $*" \
 	  -p "synth_ecp5 -nowidelut -top $* -json $@" \
 	  -p "tee -o $(@D)/$*_stat.txt stat"
 

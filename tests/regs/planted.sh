@@ -4,6 +4,7 @@ set -eu -o pipefail
 fault=$1
 scratch=$2
 
+bench=tb_regs
 case "$fault" in
   refused_code)
     file=reg_pkg.sv; from="STATUS_REFUSED     = 8'h02"; to="STATUS_REFUSED     = 8'h01" ;;
@@ -13,6 +14,8 @@ case "$fault" in
     file=reg_remote.sv; from="if (!ready) served <= tag_sync[1];"; to="if (!ready) served <= served;" ;;
   stray_clear)
     file=reg_counters.sv; from="wipe        <= pick_access && clear;"; to="wipe        <= clear;" ;;
+  early_data)
+    bench=tb_sram; file=sram_ctrl.sv; from="sram_dq_drive <= write_pipe[1];"; to="sram_dq_drive <= write_pipe[0];" ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac
@@ -33,12 +36,17 @@ sources=("$scratch/rtl/reg_pkg.sv")
 for source in "$scratch"/rtl/*.sv; do
   [ "$source" = "$scratch/rtl/reg_pkg.sv" ] || sources+=("$source")
 done
+if [ "$bench" = tb_regs ]; then
+  extra=(rtl/common/seeder_pkg.sv "${sources[@]}" rtl/top/reset_sync.sv)
+else
+  extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
+fi
 verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-  --top-module tb_regs -Mdir "$scratch/obj" -o tb_regs rtl/common/seeder_pkg.sv "${sources[@]}" \
-  rtl/top/reset_sync.sv tests/regs/tb_regs.sv > "$scratch/build.log" 2>&1 || { tail -n 20 "$scratch/build.log"; exit 1; }
-"$scratch/obj/tb_regs" > "$scratch/run.log" 2>&1 || true
+  --top-module "$bench" -Mdir "$scratch/obj" -o "$bench" "${extra[@]}" tests/regs/$bench.sv \
+  > "$scratch/build.log" 2>&1 || { tail -n 20 "$scratch/build.log"; exit 1; }
+"$scratch/obj/$bench" > "$scratch/run.log" 2>&1 || true
 
-if grep -q "tb_regs: FAIL" "$scratch/run.log" && grep -q MISMATCH "$scratch/run.log"; then
+if grep -q "$bench: FAIL" "$scratch/run.log" && grep -q MISMATCH "$scratch/run.log"; then
   echo "planted $fault: caught, $(grep -c MISMATCH "$scratch/run.log") mismatches, first: $(grep -m1 MISMATCH "$scratch/run.log")"
 else
   echo "planted $fault: NOT caught"; tail -n 5 "$scratch/run.log"; exit 1

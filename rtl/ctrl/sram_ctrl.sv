@@ -1,0 +1,108 @@
+// Controller of the 1M x 36 pipelined SRAM (no-bus-turnaround type) at 100 MHz.
+// Every pin is driven from a register with no logic behind it. The top level
+// forwards the SRAM clock through an output DDR register (ODDRX1F) on the same
+// edge, because that register must sit at the pin. The control pins start
+// deselected at configuration, before any reset. A
+// command leaves in cycle n, write data goes out in cycle n+2, and read data
+// is captured at the edge that ends cycle n+2. Writes from the spy copier take
+// every cycle they ask for. The read window of the register block gets the
+// cycles left over: it fetches the word at its read address whenever the held
+// word is for another address.
+module sram_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        write_valid,
+  output logic        write_ready,
+  input  logic [19:0] write_address,
+  input  logic [35:0] write_data,
+
+  input  logic [19:0] read_address,
+  output logic [35:0] read_word,
+  output logic [19:0] read_word_address,
+  output logic        read_word_valid,
+
+  output logic [19:0] sram_addr,
+  output logic [35:0] sram_dq_out,
+  output logic        sram_dq_drive,
+  input  logic [35:0] sram_dq_in,
+  output logic [3:0]  sram_bw_n = '1,
+  output logic        sram_ce_n = 1'b1,
+  output logic        sram_we_n = 1'b1,
+  output logic        sram_oe_n = 1'b1,
+  output logic        sram_adv_n = 1'b1
+);
+
+  // command choice
+  // A write may not follow a read directly, because the SRAM still drives
+  // the bus when the write data would go out.
+  logic       fetch_needed, issue_read, issue_write;
+  logic [3:0] read_pipe;
+  logic [1:0] write_pipe;
+  logic       fetching;
+
+  assign fetch_needed = !fetching && (!read_word_valid || read_word_address != read_address);
+  assign write_ready  = !read_pipe[0];
+  assign issue_write  = write_valid && write_ready;
+  assign issue_read   = !issue_write && fetch_needed;
+
+  // pins
+  logic [35:0] data_pipe [2];
+  logic [19:0] fetch_address;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sram_addr     <= '0;
+      sram_ce_n     <= 1'b1;
+      sram_we_n     <= 1'b1;
+      sram_adv_n    <= 1'b1;
+      sram_bw_n     <= '1;
+      sram_oe_n     <= 1'b1;
+      sram_dq_out   <= '0;
+      sram_dq_drive <= 1'b0;
+    end else begin
+      sram_ce_n     <= !(issue_write || issue_read);
+      sram_adv_n    <= !(issue_write || issue_read);
+      sram_we_n     <= !issue_write;
+      sram_bw_n     <= issue_write ? 4'b0000 : 4'b1111;
+      if (issue_write)     sram_addr <= write_address;
+      else if (issue_read) sram_addr <= read_address;
+      sram_oe_n     <= !(read_pipe[0] || read_pipe[1]);
+      sram_dq_out   <= data_pipe[1];
+      sram_dq_drive <= write_pipe[1];
+    end
+
+  // read data is captured in the input register
+  logic [35:0] dq_capture;
+
+  always_ff @(posedge clk) dq_capture <= sram_dq_in;
+
+  // pipelines
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_pipe       <= '0;
+      write_pipe      <= '0;
+      fetching        <= 1'b0;
+      fetch_address   <= '0;
+      read_word_valid <= 1'b0;
+    end else begin
+      read_pipe  <= {read_pipe[2:0], issue_read};
+      write_pipe <= {write_pipe[0], issue_write};
+      if (issue_read) begin
+        fetching      <= 1'b1;
+        fetch_address <= read_address;
+      end
+      if (read_pipe[3]) begin
+        fetching          <= 1'b0;
+        read_word_valid   <= 1'b1;
+        read_word_address <= fetch_address;
+        read_word         <= dq_capture;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    data_pipe[0] <= write_data;
+    data_pipe[1] <= data_pipe[0];
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+// SRAM domain placed alone: register block and SRAM controller
+module sram_domain_ooc (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [3:0]  request_tag,
+  input  logic        request_write,
+  input  logic [15:0] request_address,
+  input  logic [31:0] request_data,
+  output logic [3:0]  ack_tag,
+  output logic [31:0] ack_data,
+  output logic        ready,
+  output logic        beat,
+  output logic [3:0]  accept_delay,
+  input  logic [11:0] spy_pointer,
+  input  logic [31:0] spy_wraps,
+  input  logic        refused_accept,
+  input  logic        copy_mismatch,
+  input  logic        write_valid,
+  output logic        write_ready,
+  input  logic [19:0] write_address,
+  input  logic [35:0] write_data,
+  output logic [19:0] sram_addr,
+  output logic [35:0] sram_dq_out,
+  output logic        sram_dq_drive,
+  input  logic [35:0] sram_dq_in,
+  output logic [3:0]  sram_bw_n,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_oe_n,
+  output logic        sram_adv_n
+);
+
+  logic [19:0] read_address, read_word_address;
+  logic [35:0] read_word;
+  logic        read_word_valid;
+
+  sram_regs registers (
+    .clk, .rst, .request_tag, .request_write, .request_address, .request_data,
+    .ack_tag, .ack_data, .ready, .beat, .accept_delay, .spy_pointer, .spy_wraps,
+    .refused_accept, .copy_mismatch, .read_address, .read_word, .read_word_address, .read_word_valid);
+
+  sram_ctrl controller (
+    .clk, .rst, .write_valid, .write_ready, .write_address, .write_data,
+    .read_address, .read_word, .read_word_address, .read_word_valid,
+    .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in,
+    .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
+
+endmodule
