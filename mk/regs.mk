@@ -4,7 +4,7 @@ REGS_BUILD := $(BUILD)/regs
 REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
-REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data
+REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data short_record deep_queue late_start
 SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv
 
 .PHONY: regs-test regs-ooc
@@ -19,11 +19,18 @@ $(REGS_BUILD)/obj_sram/tb_sram: tests/regs/tb_sram.sv rtl/ctrl/sram_ctrl.sv $(SR
 	$(REGS_VERILATOR) --top-module tb_sram -Mdir $(@D) -o tb_sram rtl/ctrl/sram_ctrl.sv $(SRAM_SIM) \
 	  tests/regs/tb_sram.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram
+$(REGS_BUILD)/obj_spy/tb_spy: tests/regs/tb_spy.sv rtl/ctrl/spy_copier.sv rtl/ctrl/sram_ctrl.sv $(SRAM_SIM)
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_spy -Mdir $(@D) -o tb_spy rtl/ctrl/spy_copier.sv rtl/ctrl/sram_ctrl.sv $(SRAM_SIM) \
+	  tests/regs/tb_spy.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram $(REGS_BUILD)/obj_spy/tb_spy
 	status=0; \
-	$(REGS_BUILD)/obj_sram/tb_sram > $(REGS_BUILD)/run_sram.log 2>&1 || status=1; \
-	grep "tb_sram:" $(REGS_BUILD)/run_sram.log || status=1; \
-	grep -q "tb_sram: PASS" $(REGS_BUILD)/run_sram.log || { grep -m 20 -E "MISMATCH|ERROR" $(REGS_BUILD)/run_sram.log; status=1; }; \
+	for bench in sram spy; do \
+	  $(REGS_BUILD)/obj_$$bench/tb_$$bench > $(REGS_BUILD)/run_$$bench.log 2>&1 || status=1; \
+	  grep "tb_$$bench:" $(REGS_BUILD)/run_$$bench.log || status=1; \
+	  grep -q "tb_$$bench: PASS" $(REGS_BUILD)/run_$$bench.log || { grep -m 20 -E "MISMATCH|ERROR" $(REGS_BUILD)/run_$$bench.log; status=1; }; \
+	done; \
 	for variant in A B; do \
 	  $(REGS_BUILD)/obj_$$variant/tb_regs > $(REGS_BUILD)/run_$$variant.log 2>&1 || status=1; \
 	  grep "tb_regs:" $(REGS_BUILD)/run_$$variant.log | tail -n 3; \
@@ -63,7 +70,7 @@ regs-ooc: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run)_pnr.log)
 	  line=$$(grep 'Max frequency for clock' $(REGS_BUILD)/ooc/$${run}_pnr.log | tail -n 1); \
 	  sites=$$(grep -m1 'Total LUT4s:' $(REGS_BUILD)/ooc/$${run}_pnr.log | sed 's/.*Total LUT4s: *//'); \
 	  echo "$$run: LUT4 sites $${sites:-not reported}; $${line:-no clock report}"; \
-	  grep -E '^Info: +(TRELLIS_FF|DP16KD|TRELLIS_COMB):' $(REGS_BUILD)/ooc/$${run}_pnr.log | head -n 3; \
+	  grep -E '^Info:[[:space:]]+(TRELLIS_FF|TRELLIS_COMB|TRELLIS_RAMW|DP16KD):' $(REGS_BUILD)/ooc/$${run}_pnr.log || true; \
 	  [ -n "$$sites" ] || failed=1; \
 	  case "$$line" in *"PASS at $$freq.00 MHz"*) ;; *) failed=1 ;; esac; \
 	done; \

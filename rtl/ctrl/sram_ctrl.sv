@@ -40,15 +40,23 @@ module sram_ctrl (
   logic [3:0] read_pipe;
   logic [1:0] write_pipe;
   logic       fetching;
+  logic [19:0] fetch_address;
 
-  assign fetch_needed = !fetching && (!read_word_valid || read_word_address != read_address);
+  // The address comparison is registered, so a new read address is fetched
+  // a cycle later. The register block checks the word's address itself.
+  logic moved;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) moved <= 1'b1;
+    else     moved <= (read_pipe[3] ? fetch_address : read_word_address) != read_address;
+
+  assign fetch_needed = !fetching && (!read_word_valid || moved);
   assign write_ready  = !read_pipe[0];
   assign issue_write  = write_valid && write_ready;
   assign issue_read   = !issue_write && fetch_needed;
 
   // pins
   logic [35:0] data_pipe [2];
-  logic [19:0] fetch_address;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -40,7 +40,6 @@ module sram_regs (
 
   logic word_ready, high_half, counted, counter_valid;
 
-  assign word_ready = read_word_valid && read_word_address == read_address;
   assign counted    = address == 16'h2003 || address == 16'h2004;
   assign done       = (address == 16'h2011) ? word_ready : (!counted || counter_valid);
 
@@ -54,6 +53,13 @@ module sram_regs (
   reg_counters #(.COUNTERS(2), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
     .clk, .rst, .increment, .select(access && counted), .index(address == 16'h2004),
     .clear(access_write), .value(count), .value_valid(counter_valid));
+
+  // The word comparison is registered and cleared whenever the read address
+  // moves, so it is never true for a word at another address.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) word_ready <= 1'b0;
+    else     word_ready <= read_word_valid && read_word_address == read_address
+                           && !(access && done && (address == 16'h2010 ? access_write : address == 16'h2011 && high_half));
 
   // A delay above the limit is stored as the limit.
   always_ff @(posedge clk or posedge rst)

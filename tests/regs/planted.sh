@@ -16,6 +16,12 @@ case "$fault" in
     file=reg_counters.sv; from="wipe        <= pick_access && clear;"; to="wipe        <= clear;" ;;
   early_data)
     bench=tb_sram; file=sram_ctrl.sv; from="sram_dq_drive <= write_pipe[1];"; to="sram_dq_drive <= write_pipe[0];" ;;
+  short_record)
+    bench=tb_spy; file=spy_copier.sv; from="return 8'(6 + "; to="return 8'(5 + " ;;
+  deep_queue)
+    bench=tb_spy; file=spy_copier.sv; from="(queue_tail - queue_head) == 4'd8"; to="(queue_tail - queue_head) == 4'd9" ;;
+  late_start)
+    bench=tb_spy; file=spy_copier.sv; from="localparam int START_LIMIT = 13;"; to="localparam int START_LIMIT = 14;" ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac
@@ -38,8 +44,10 @@ for source in "$scratch"/rtl/*.sv; do
 done
 if [ "$bench" = tb_regs ]; then
   extra=(rtl/common/seeder_pkg.sv "${sources[@]}" rtl/top/reset_sync.sv)
-else
+elif [ "$bench" = tb_sram ]; then
   extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
+else
+  extra=("$scratch/rtl/spy_copier.sv" "$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
 fi
 verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
   --top-module "$bench" -Mdir "$scratch/obj" -o "$bench" "${extra[@]}" tests/regs/$bench.sv \

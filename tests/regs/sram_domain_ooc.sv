@@ -1,4 +1,4 @@
-// SRAM domain placed alone: register block and SRAM controller
+// SRAM domain placed alone: register block, spy copier and SRAM controller
 module sram_domain_ooc (
   input  logic        clk,
   input  logic        rst,
@@ -11,14 +11,13 @@ module sram_domain_ooc (
   output logic        ready,
   output logic        beat,
   output logic [3:0]  accept_delay,
-  input  logic [11:0] spy_pointer,
-  input  logic [31:0] spy_wraps,
-  input  logic        refused_accept,
-  input  logic        copy_mismatch,
-  input  logic        write_valid,
-  output logic        write_ready,
-  input  logic [19:0] write_address,
-  input  logic [35:0] write_data,
+  input  logic         accept,
+  input  logic [3:0]   accept_buffer_slot,
+  input  logic [7:0]   accept_event_slot,
+  input  logic [7:0]   slot_count,
+  input  logic         freeze,
+  output logic [8:0]   row_address,
+  input  logic [287:0] row_data,
   output logic [19:0] sram_addr,
   output logic [35:0] sram_dq_out,
   output logic        sram_dq_drive,
@@ -30,9 +29,17 @@ module sram_domain_ooc (
   output logic        sram_adv_n
 );
 
-  logic [19:0] read_address, read_word_address;
-  logic [35:0] read_word;
-  logic        read_word_valid;
+  logic [19:0] read_address, read_word_address, write_address;
+  logic [35:0] read_word, write_data;
+  logic        read_word_valid, write_valid, write_ready;
+  logic [11:0] spy_pointer;
+  logic [31:0] spy_wraps;
+  logic        refused_accept, copy_mismatch;
+
+  spy_copier copier (
+    .clk, .rst, .accept, .accept_buffer_slot, .accept_event_slot, .slot_count, .freeze,
+    .row_address, .row_data, .write_valid, .write_ready, .write_address, .write_data,
+    .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);
 
   sram_regs registers (
     .clk, .rst, .request_tag, .request_write, .request_address, .request_data,

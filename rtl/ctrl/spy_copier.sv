@@ -1,0 +1,183 @@
+// Spy copier in the SRAM domain. Accepts wait in an eight-deep queue, each
+// naming a pre-buffer slot and the slot count of its event. The copier takes
+// them in order, reads the record from the pre-buffer row by row (eight SRAM
+// words per 288-bit row, two cycles from row address to data) and writes it to
+// the SRAM as record number spy_pointer. The record length comes from the
+// header's hit and seed counts. An accept is refused and counted when the
+// queue is full, while the buffer is frozen, or when its copy could not end
+// before the pre-buffer slot is reused 16 slots after the event. A record
+// whose trailer does not carry the header's event number and length is
+// counted as a copy mismatch. A freeze refuses new accepts and keeps queued
+// ones waiting, and a copy already running is finished.
+module spy_copier (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         accept,
+  input  logic [3:0]   accept_buffer_slot,
+  input  logic [7:0]   accept_event_slot,
+  input  logic [7:0]   slot_count,
+  input  logic         freeze,
+
+  output logic [8:0]   row_address,
+  input  logic [287:0] row_data,
+
+  output logic         write_valid,
+  input  logic         write_ready,
+  output logic [19:0]  write_address,
+  output logic [35:0]  write_data,
+
+  output logic [11:0]  spy_pointer,
+  output logic [31:0]  spy_wraps,
+  output logic         refused_accept,
+  output logic         copy_mismatch
+);
+
+  // A copy takes at most 177 SRAM cycles, under 3 slots, so it must start
+  // within 13 slots of its event.
+  localparam int START_LIMIT = 13;
+
+  // accept queue
+  logic [11:0] queue [8];
+  logic [3:0]  queue_head, queue_tail;
+  logic        queue_full, queue_empty, refuse_new, take;
+
+  assign queue_full  = (queue_tail - queue_head) == 4'd8;
+  assign queue_empty = queue_tail == queue_head;
+  assign refuse_new  = accept && (freeze || queue_full);
+
+  always_ff @(posedge clk)
+    if (accept && !freeze && !queue_full) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      if (accept && !freeze && !queue_full) queue_tail <= queue_tail + 4'd1;
+      if (take) queue_head <= queue_head + 4'd1;
+    end
+
+  // copy
+  typedef enum logic [1:0] {IDLE, FETCH, WRITE} state_t;
+
+  state_t      state;
+  logic [3:0]  buffer_slot;
+  logic [4:0]  row;
+  logic [2:0]  column;
+  logic [7:0]  length, written;
+  logic [15:0] event_number;
+  logic [1:0]  fetch_wait;
+  logic [287:0] row_words;
+  logic        too_late, head_fresh;
+  logic [7:0]  age;
+
+  // The age of the queue's head is registered, so a head is taken only once it
+  // has stood at the head for a cycle.
+  assign age = slot_count - queue[queue_head[2:0]][7:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      too_late   <= 1'b0;
+      head_fresh <= 1'b0;
+    end else begin
+      too_late   <= age > 8'(START_LIMIT);
+      head_fresh <= !take && !queue_empty;
+    end
+
+  // A freeze holds the queue, and a late entry waits a cycle when a new
+  // accept is refused, so that both refusals are counted.
+  assign take = state == IDLE && !queue_empty && head_fresh && !freeze && !(too_late && refuse_new);
+
+  // words of the record from its header: 5, hits (three in two words), seeds
+  // (three in four words), trailer
+  function automatic logic [7:0] record_length(logic [35:0] header);
+    logic [8:0] hits, seeds;
+    hits  = 9'(header[15:8]);
+    seeds = 9'(header[7:2]);
+    return 8'(6 + (2 * hits + 2) / 3 + (4 * seeds + 2) / 3);
+  endfunction
+
+  logic [35:0] word_out;
+  logic        trailer_written;
+
+  assign word_out = row_words[36 * column +: 36];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state          <= IDLE;
+      buffer_slot    <= '0;
+      row            <= '0;
+      column         <= '0;
+      length         <= '0;
+      written        <= '0;
+      event_number   <= '0;
+      fetch_wait     <= '0;
+      row_words      <= '0;
+      write_valid    <= 1'b0;
+      write_address  <= '0;
+      write_data     <= '0;
+      spy_pointer    <= '0;
+      spy_wraps      <= '0;
+      refused_accept <= 1'b0;
+      copy_mismatch  <= 1'b0;
+      trailer_written <= 1'b0;
+    end else begin
+      refused_accept  <= refuse_new;
+      trailer_written <= 1'b0;
+      // the trailer is checked in the cycle after it was loaded for writing
+      copy_mismatch   <= trailer_written && write_data != {4'hE, event_number, 8'd0, length};
+      if (write_valid && write_ready) write_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (take) begin
+            if (too_late) refused_accept <= 1'b1;
+            else begin
+              state       <= FETCH;
+              buffer_slot <= queue[queue_head[2:0]][11:8];
+              row         <= '0;
+              written     <= '0;
+              fetch_wait  <= '0;
+            end
+          end
+
+        FETCH: begin
+          fetch_wait <= fetch_wait + 2'd1;
+          if (fetch_wait == 2'd2) begin
+            row_words <= row_data;
+            column    <= '0;
+            state     <= WRITE;
+            if (row == '0) begin
+              length       <= record_length(row_data[35:0]);
+              event_number <= row_data[31:16];
+            end
+          end
+        end
+
+        WRITE:
+          if (!write_valid || write_ready) begin
+            write_valid   <= 1'b1;
+            write_address <= {spy_pointer, written};
+            write_data    <= word_out;
+            written       <= written + 8'd1;
+            column        <= column + 3'd1;
+            if (written == length - 8'd1) begin
+              state           <= IDLE;
+              trailer_written <= 1'b1;
+              spy_pointer   <= spy_pointer + 12'd1;
+              if (spy_pointer == '1) spy_wraps <= spy_wraps + 32'd1;
+            end else if (column == 3'd7) begin
+              state      <= FETCH;
+              row        <= row + 5'd1;
+              fetch_wait <= '0;
+            end
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  assign row_address = {buffer_slot, row};
+
+endmodule
