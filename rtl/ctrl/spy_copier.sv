@@ -37,6 +37,14 @@ module spy_copier (
   // within 13 slots of its event.
   localparam int START_LIMIT = 13;
 
+  // freeze comes from the control domain
+  logic [1:0] freeze_sync;
+  logic       frozen;
+
+  always_ff @(posedge clk) freeze_sync <= {freeze_sync[0], freeze};
+
+  assign frozen = freeze_sync[1];
+
   // accept queue
   logic [11:0] queue [8];
   logic [3:0]  queue_head, queue_tail;
@@ -44,17 +52,17 @@ module spy_copier (
 
   assign queue_full  = (queue_tail - queue_head) == 4'd8;
   assign queue_empty = queue_tail == queue_head;
-  assign refuse_new  = accept && (freeze || queue_full);
+  assign refuse_new  = accept && (frozen || queue_full);
 
   always_ff @(posedge clk)
-    if (accept && !freeze && !queue_full) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
+    if (accept && !frozen && !queue_full) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       queue_head <= '0;
       queue_tail <= '0;
     end else begin
-      if (accept && !freeze && !queue_full) queue_tail <= queue_tail + 4'd1;
+      if (accept && !frozen && !queue_full) queue_tail <= queue_tail + 4'd1;
       if (take) queue_head <= queue_head + 4'd1;
     end
 
@@ -87,7 +95,7 @@ module spy_copier (
 
   // A freeze holds the queue, and a late entry waits a cycle when a new
   // accept is refused, so that both refusals are counted.
-  assign take = state == IDLE && !queue_empty && head_fresh && !freeze && !(too_late && refuse_new);
+  assign take = state == IDLE && !queue_empty && head_fresh && !frozen && !(too_late && refuse_new);
 
   // words of the record from its header: 5, hits (three in two words), seeds
   // (three in four words), trailer
