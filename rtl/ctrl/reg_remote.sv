@@ -28,6 +28,7 @@ module reg_remote (
 
   logic [3:0] tag_sync [2];
   logic [3:0] served;
+  logic       captured;
   logic [2:0] beat_count = '0;
 
   always_ff @(posedge clk) begin
@@ -50,7 +51,7 @@ module reg_remote (
 
   always_ff @(posedge clk)
     if (!ready) served <= tag_sync[1];
-    else if (!access && tag_sync[1] != served) begin
+    else if (!captured && !access && tag_sync[1] != served) begin
       served              <= tag_sync[1];
       current             <= tag_sync[1];
       request_cdc_write   <= request_write;
@@ -58,10 +59,17 @@ module reg_remote (
       request_cdc_data    <= request_data;
     end
 
+  // The access starts the cycle after the capture, so that a block can
+  // decode the captured address into registers first.
   always_ff @(posedge clk or posedge rst)
-    if (rst) access <= 1'b0;
-    else if (!access) access <= ready && tag_sync[1] != served;
-    else if (done) access <= 1'b0;
+    if (rst) begin
+      captured <= 1'b0;
+      access   <= 1'b0;
+    end else begin
+      captured <= ready && !captured && !access && tag_sync[1] != served;
+      if (captured)  access <= 1'b1;
+      else if (done) access <= 1'b0;
+    end
 
   assign access_write   = request_cdc_write;
   assign access_address = request_cdc_address;

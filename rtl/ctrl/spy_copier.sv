@@ -47,23 +47,29 @@ module spy_copier (
 
   // accept queue
   logic [11:0] queue [8];
-  logic [3:0]  queue_head, queue_tail;
-  logic        queue_full, queue_empty, refuse_new, take;
+  logic [3:0]  queue_head, queue_tail, queue_count;
+  logic        queue_full, queue_empty, push, refuse_new, take;
 
-  assign queue_full  = (queue_tail - queue_head) == 4'd8;
-  assign queue_empty = queue_tail == queue_head;
-  assign refuse_new  = accept && (frozen || queue_full);
+  assign push       = accept && !frozen && !queue_full;
+  assign refuse_new = accept && (frozen || queue_full);
 
   always_ff @(posedge clk)
-    if (accept && !frozen && !queue_full) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
+    if (push) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
 
+  // fill level and its flags in registers
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      queue_full  <= 1'b0;
+      queue_empty <= 1'b1;
     end else begin
-      if (accept && !frozen && !queue_full) queue_tail <= queue_tail + 4'd1;
+      if (push) queue_tail <= queue_tail + 4'd1;
       if (take) queue_head <= queue_head + 4'd1;
+      queue_count <= queue_count + 4'(push) - 4'(take);
+      queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd8;
+      queue_empty <= queue_count + 4'(push) - 4'(take) == 4'd0;
     end
 
   // copy

@@ -40,8 +40,18 @@ module sram_regs (
 
   logic word_ready, high_half, counted, counter_valid;
 
-  assign counted    = address == 16'h2003 || address == 16'h2004;
-  assign done       = (address == 16'h2011) ? word_ready : (!counted || counter_valid);
+  // The captured address is decoded into registers before the access starts.
+  logic window;
+  logic [4:0] select;
+
+  always_ff @(posedge clk) begin
+    window  <= address == 16'h2011;
+    counted <= address == 16'h2003 || address == 16'h2004;
+    select  <= {address == 16'h2010, address == 16'h2002, address == 16'h2001, address == 16'h2000,
+                address == 16'h2003 || address == 16'h2004};
+  end
+
+  assign done = window ? word_ready : (!counted || counter_valid);
 
   // counters 0x2003 and 0x2004
   logic [0:0]  increment [2];
@@ -81,15 +91,11 @@ module sram_regs (
     end
 
   always_comb
-    case (address)
-      16'h2000: read_data = {28'd0, accept_delay};
-      16'h2001: read_data = {20'd0, spy_pointer};
-      16'h2002: read_data = spy_wraps;
-      16'h2003: read_data = count;
-      16'h2004: read_data = count;
-      16'h2010: read_data = {12'd0, read_address};
-      16'h2011: read_data = high_half ? {28'd0, read_word[35:32]} : read_word[31:0];
-      default:  read_data = '0;
-    endcase
+    read_data = ({32{select[0]}} & count)
+              | ({32{select[1]}} & {28'd0, accept_delay})
+              | ({32{select[2]}} & {20'd0, spy_pointer})
+              | ({32{select[3]}} & spy_wraps)
+              | ({32{select[4]}} & {12'd0, read_address})
+              | ({32{window}} & (high_half ? {28'd0, read_word[35:32]} : read_word[31:0]));
 
 endmodule
