@@ -104,6 +104,15 @@ is refused and counted when its copy cannot finish before the event's
 pre-buffer slot is reused 16 slots after the event, when the queue is full,
 or while the buffer is frozen.
 
+The copier decides at the start of a copy whether it can finish in time. A
+copy takes up to 3 slots, so an accept whose event is more than 13 slots old
+by then is refused. A freeze refuses new accepts and holds the queued ones,
+and a copy already running is finished. A record whose trailer does not
+carry the header's event number and the length computed from the header's
+hit and seed counts is counted as a copy mismatch. The write pointer is the
+number of the next record, and the wrap count rises when it passes from 4095
+to 0. Both restart from zero with the SRAM domain.
+
 Register port
 -------------
 
@@ -143,8 +152,8 @@ starts, so a write has until bit 0 is driven, 7 bit times after its last data
 bit. An access still without acknowledge at that point ends with 0x01, like
 a time-out. At 10 MHz this leaves a read 40 and a write 35 control cycles,
 less than the bridge's 64, so the 64-cycle time-out only decides at SPI
-clocks below about 6 MHz. A remote access takes 4 to 6 control cycles (run
-record "Register port").
+clocks below about 6 MHz. A remote access takes 5 to 6 control cycles (run
+record "Register port and spy copier").
 
 A command other than 0x01 and 0x02 starts no access and returns 0x03, and so
 does a write to a read-only register other than a counter, which has no
@@ -287,5 +296,10 @@ Write path: 4.5 + 1.0 - 0 + 1.5                 7.0 ns      slack 3.0 ns
 Read path: 1.0 (clock) + 3.0 + 1.0 + 1.0        6.0 ns      slack 4.0 ns
 =============================================  ==========  ===================
 
-The SRAM controller is not built yet, so these figures are not yet checked
-against the routed design.
+The controller sends a command in cycle ``n``, drives the write data in cycle
+``n + 2`` and captures read data at the end of cycle ``n + 2``, with
+``sram_oe_n`` low in cycles ``n + 1`` and ``n + 2`` of a read. A write never
+directly follows a read, which leaves the bus an idle cycle to turn around.
+The SRAM read window (0x2010, 0x2011) fetches only in cycles without a copy
+write. The controller is not yet placed at the pins, so these figures are not
+checked against a routed design.

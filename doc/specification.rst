@@ -794,7 +794,8 @@ ready and heartbeat of a block     same                two flip-flops (``ready_s
 domain resets, PLL locks,          all to control      two flip-flops (``domain_reset_sync``,
 machine clock heartbeat                                ``*_lock_sync``, ``machine_beat_sync``)
 soft reset requests                control to all      the domain's reset synchroniser
-spy freeze                         control to SRAM     two flip-flops in the spy copier
+spy freeze                         control to SRAM     two flip-flops (``freeze_sync``)
+accepts, slot count                machine to SRAM     not built (accept front end)
 SPI pins                           pins to control     two flip-flops (``*_sync``)
 =================================  ==================  ==========================================
 
@@ -865,9 +866,15 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The SPI port and the register blocks of every domain are built. The spy
-buffer, the accept queue and the SRAM controller are specified here and in
-the interface document but are not built yet.
+The SPI port, the register blocks, the SRAM controller and the spy copier
+with its accept queue are built. The copier reads the record of pre-buffer
+slot ``i`` from rows ``32i`` to ``32i + 22``, eight words per row (word
+``8r + j`` in bits ``36j + 35`` to ``36j`` of row ``r``), with the data two
+SRAM cycles after the row address. The pre-buffer and its writer in the core
+are not built, and neither is the accept front end in the machine domain
+that samples ``accept_in``, applies the accept delay and carries the accepts
+and the slot count into the SRAM domain. A copy abandoned by an SRAM reset is
+not yet counted.
 
 Variant B
 ---------

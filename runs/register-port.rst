@@ -1,12 +1,14 @@
-Register port
-=============
+Register port and spy copier
+============================
 
 The crate controller reaches the board's registers through an SPI slave in
 the control domain (50 MHz) and a request-acknowledge bridge to register
-blocks in the core, link RX (one per bank) and SRAM domains. This record
-covers what was built, how it was tested, and its size and speed placed
-alone. The spy copier, the accept queue and the SRAM controller are not
-built, and the port is not yet connected in the top level.
+blocks in the core, link RX (one per bank) and SRAM domains. The SRAM domain
+also holds the spy copier with its accept queue and the SRAM controller. This
+record covers what was built, how it was tested, and its size and speed
+placed alone. None of it is connected in the top level yet, and the
+pre-buffer in the core and the accept front end in the machine domain are
+not built.
 
 Design
 ------
@@ -93,10 +95,10 @@ checks:
 * a control reset (remote registers keep their values), transactions cut
   short by ``spi_cs_n``, and 10 MHz clocks with 40 and 60 ns high times.
 
-At commit ``637f1fa`` both variants pass all 682 checks. The log gives 48
-writes done and 12 refused in the reset scan, 3 of them starting in the first
-core cycle after the reset, and acknowledges from the core and rx blocks 4 to
-6 control cycles after the access start. ``make regs-test`` then plants four
+At commit ``35aa389`` both variants pass all 682 checks. The log gives 46
+writes done and 14 refused in the reset scan, 3 of them starting in the first
+core cycle after the reset, and acknowledges from the core and rx blocks 5 to
+6 control cycles after the access start. ``make regs-test`` then plants
 faults in a copy of the sources and requires the testbench to fail on each:
 
 ==============  =============================================  ==========
@@ -115,19 +117,22 @@ Size and timing
 ``synth_ecp5 -nowidelut``) and places and routes it with ``nextpnr-ecp5
 --85k --package CABGA554 --speed 7 --out-of-context --placer static`` at
 its clock plus a third (75 MHz for the control domain). Figures at
-``637f1fa``, maximum frequency after routing:
+``35aa389``, maximum frequency after routing:
 
-==========  =======  ======  =====  =========  ===========  ==========
-Block       Clock    Target  LUT4   Flip-flop  RAM slices   Reached
-==========  =======  ======  =====  =========  ===========  ==========
-reg_port    control  75      644    407        0            112.6 MHz
-core_regs   core     107     755    335        8            136.8 MHz
-rx_regs     link RX  160     650    202        32           132.2 MHz
-sram_regs   SRAM     133     386    142        8            158.6 MHz
-==========  =======  ======  =====  =========  ===========  ==========
+===============  =======  ======  =====  =========  ===========  ==========
+Block            Clock    Target  LUT4   Flip-flop  RAM slices   Reached
+===============  =======  ======  =====  =========  ===========  ==========
+reg_port         control  75      644    407        0            112.6 MHz
+core_regs        core     107     756    336        8            132.3 MHz
+rx_regs          link RX  160     650    203        32           130.9 MHz
+sram_regs        SRAM     133     366    150        8            171.3 MHz
+sram_domain_ooc  SRAM     133     1,002  860        11           152.5 MHz
+===============  =======  ======  =====  =========  ===========  ==========
 
-The image needs one of each and two rx blocks, 3,085 LUT4 sites in all. The
-rx block meets its 120 MHz clock but misses the margin of a third. Its worst
+The last row is the SRAM register block with the spy copier and the SRAM
+controller (next section). The image needs the control side, the core block,
+two rx blocks and the SRAM domain, 3,702 LUT4 sites in all. The rx block
+meets its 120 MHz clock but misses the margin of a third. Its worst
 path runs from the scan's registered counter index through the RAM read, the
 bank multiplexer and the 32-bit adder back into the RAM's write data. A third
 scan stage with a bypass for a counter written and read in consecutive cycles
@@ -135,7 +140,8 @@ would shorten it.
 
 The counters were first built as one 32-bit register and adder per counter.
 The rx block was then 5,649 LUT4 sites, and a single-stage RAM scan came to
-676 sites but only 88.8 MHz:
+676 sites but only 88.8 MHz. The column for ``637f1fa`` is the two-stage scan
+before the register blocks started their accesses a cycle after the capture:
 
 ==========  =======================  ==================  ==================
 Block       Registers                One-stage scan      Two-stage scan
@@ -151,11 +157,70 @@ step (``Abc_LitIsCompl``). ABC has written its mapped netlist before that
 step, and yosys reads that netlist, so the result is valid but not
 re-optimised by ``&mfs``.
 
+SRAM controller and spy copier
+------------------------------
+
+The SRAM controller drives every pin from a register. A command leaves in
+cycle ``n``, write data in cycle ``n + 2``, and read data is captured at the
+end of cycle ``n + 2``. A write never follows a read directly, which gives
+the bus an idle cycle to turn around. Copy writes take every cycle they ask
+for, and the read window of 0x2010 and 0x2011 fetches in the cycles left
+over. The forwarded SRAM clock needs an ODDRX1F at the pin, so the top level
+instantiates it, and ``sim/primitives/ODDRX1F.v`` models it for simulation.
+
+The copier keeps eight accepts in a queue, each with its pre-buffer slot and
+the slot count of its event. At the start of a copy it refuses an accept
+whose event is more than 13 slots old, because a copy takes up to 3 slots.
+It reads the record row by row and writes it to record ``spy_pointer``, with
+the length computed from the header's hit and seed counts, and counts a copy
+mismatch when the trailer does not carry the header's event number and that
+length. A freeze refuses new accepts and holds the queued ones.
+
+``make regs-test`` also runs two more benches against the behavioural SRAM
+model ``sim/sram/sram_pipelined.sv``, which takes a write's data two edges
+after its command, drives read data for one cycle while ``sram_oe_n`` is
+low, and counts data not driven in time and both sides on the bus.
+
+* ``tb_sram`` sends 12,000 cycles of random copy writes (0 to 95% of the
+  cycles) and read-window moves over small and full address ranges. Every
+  fetched word is compared with the memory as it stood when the read command
+  left the pins: 850 fetches and 5,653 writes, no mismatch and no SRAM
+  protocol error. A read window starved by copy writes for 50 cycles must
+  not fetch, and fetches once they end.
+* ``tb_spy`` copies records of 6 to 177 words from a pre-buffer model into
+  the SRAM and compares every word: five copies (two of the same event), ten
+  accepts in ten cycles (one copied at once, eight queued, one refused),
+  accepts 14 and 13 slots after their event (refused and copied), a freeze
+  (an accept refused, queued accepts held, the running copy finished), a
+  record changed in the pre-buffer during its copy (one mismatch), and 4096
+  short records for a wrap of the record number.
+
+Four more planted faults are caught: write data driven a cycle early
+(``early_data``, SRAM protocol errors), a record length one short
+(``short_record``), a queue nine deep (``deep_queue``) and a copy allowed to
+start 14 slots after its event (``late_start``).
+
+Placed alone, the SRAM domain with its register block, the copier and the
+controller (``tests/regs/sram_domain_ooc.sv``) reaches 152.5 MHz against 133
+(table above). Its first version reached 101.9 MHz, limited by the queue
+head's age check into the copier's state. Registering that check, the
+trailer comparison, the read window's word and address comparisons, the
+register block's address decode and the queue's fill flags brought it to
+152.5 MHz. Between two of these steps, adding the two-flop synchroniser for
+the freeze alone moved it from 138.3 to 125.8 MHz, so a margin of a few
+percent in these runs is within placement noise.
+
 Not run
 -------
 
-The port is not connected in ``seeder_top``, so ``spi_miso`` still idles and
-the soft resets stay tied off. The counters' increments (core counts, lane
+Nothing is connected in ``seeder_top``, so ``spi_miso`` and the SRAM pins
+still idle and the soft resets stay tied off. Connecting it needs the package
+and the new folder in the synthesis file list. The pre-buffer, its writer in
+the core and the accept front end are not built, so no record has gone from
+an event to the SRAM, and the copier's row layout is this design's own
+choice. A copy abandoned by an SRAM reset is not counted, as the
+specification asks, and the record pointer restarts from zero with the SRAM
+domain. The counters' increments (core counts, lane
 errors, realignments), the lane enables, the aligned lanes and the drift
 table write port are not wired to their units. The bus and acknowledge-data
 crossings need a routed delay below the tag's delay plus one capture period,

@@ -65,8 +65,8 @@ this section.
 | Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B | synthesized, **does not fit** | synthesized whole at `925d526` and packed: 256,182 LUT4 sites (3.06 times the device), 320 DP16KD and 93,947 flip-flops (run record "Engine size"); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, **not connected** | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; placed alone the control side reaches 112.6 MHz against 75 and the SRAM block 158.6 against 133, the core block 136.8 against 107, and an rx bank 132.2 MHz against 160, **missed** (clock 120); 3,085 LUT4 sites for all blocks (run record "Register port", `637f1fa`) |
-| Spy buffer, accept queue, SRAM controller | not built | SRAM and SPI outputs held idle in the top level |
+| SPI register port and register blocks | built, **not connected** | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); with the SRAM domain 3,702 LUT4 sites in all (run record "Register port and spy copier", `35aa389`) |
+| SRAM controller, spy copier and accept queue | built, **not connected** | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the pre-buffer, its writer and the accept front end are **not built** |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `f158d3a` (the branch that brought the
@@ -159,18 +159,22 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    minutes at `f158d3a`, against an aim of 20. Its longest target is
    `engine-test` (20 minutes, eight Verilator builds of one job each and 40
    vector files).
-8. **Spy buffer, SRAM controller and accept logic are not built, and the
-   register port is not connected.** The SPI slave, the bridge and the
-   register blocks of the core, link RX and SRAM domains are built and pass
-   `make regs-test`, but `seeder_top` still holds `spi_miso` and the SRAM
-   pins idle and ties the soft resets off, and the counters, lane enables,
-   aligned lanes and drift table write port are not wired to their units.
-   The registers, the drift-table writes and the soft resets are therefore
-   not reachable from outside, and the SRAM budget is not checked against a
-   routed design. The rx register bank reaches 132.2 MHz placed alone,
-   above its 120 MHz clock but short of 160 (run record "Register port").
-   The bus and acknowledge-data crossings of the bridge need a routed delay
-   that no check measures yet.
+8. **Register port, SRAM controller and spy copier are not connected, and
+   the pre-buffer and accept front end are not built.** The SPI slave, the
+   bridge, the register blocks of the core, link RX and SRAM domains, the
+   SRAM controller and the spy copier pass `make regs-test`, but
+   `seeder_top` still holds `spi_miso` and the SRAM pins idle and ties the
+   soft resets off, because connecting them needs the synthesis file list.
+   The counters, lane enables, aligned lanes and drift table write port are
+   not wired to their units. The pre-buffer in the core, its writer and the
+   accept front end in the machine domain do not exist, so no spy record is
+   made. The registers, the drift-table writes and the soft resets are
+   therefore not reachable from outside, and the SRAM budget is not checked
+   against a routed design. A copy abandoned by an SRAM reset is not
+   counted. The rx register bank reaches 130.9 MHz placed alone, above its
+   120 MHz clock but short of 160 (run record "Register port and spy
+   copier"). The bus and acknowledge-data crossings of the bridge need a
+   routed delay that no check measures yet.
 9. **Link details.** The right receivers and the transmitters share one edge
    clock and divider (run record "I/O skeleton place and route"). The IDDRX2F
    and ODDRX2F latencies and the DELAYF tap direction are assumptions of the
