@@ -78,7 +78,9 @@ README), and `c140c0f` simplifies the engine top and the sequencer without
 a change of behaviour; after it `engine-test`, `core-engine`,
 `core-sequencer`, `top-lint`, `docs-check` and the cases `top_A_reset_core`,
 `top_A_nominal` and `top_B_dead_lane` passed, and the rest of CI was not
-run again.
+run again. `make regs-test`, added to CI after that run, passed on its own at
+`35aa389` in 13 minutes (three testbenches, both variants, eight planted
+faults); the whole of `make test` has not been run with it.
 
 ## Known issues
 
