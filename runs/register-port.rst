@@ -222,7 +222,11 @@ choice. A copy abandoned by an SRAM reset is not counted, as the
 specification asks, and the record pointer restarts from zero with the SRAM
 domain. The counters' increments (core counts, lane
 errors, realignments), the lane enables, the aligned lanes and the drift
-table write port are not wired to their units. The bus and acknowledge-data
+table write port are not wired to their units. The outcome of a lane enable write
+during an event (interface document, section Where requests meet) therefore
+remains open: the register changes at once in the core domain, and taking it
+over at the next slot start is left to the receive banks once they are
+connected. The bus and acknowledge-data
 crossings need a routed delay below the tag's delay plus one capture period,
 which no check measures, and the crossing check has not run on a design with
 the port. The soft reset request ends at the asynchronous reset of the
