@@ -49,7 +49,7 @@ def process_event(board, variant, frames, event_number, reload=False, flushed=Fa
 
     routed = route(board, frames, params)
     engines = [run_engine(variant, params, e, routed.writes[e]) for e in range(ENGINES)]
-    merged = merge(engines, params.merge_max)
+    merged = merge(engines, params.merge_max, params)
 
     hit_overflow = routed.counts[0] > 0 or any(
         r.count('bin_overflow') or r.count('middle_overflow') for r in engines)

@@ -13,11 +13,13 @@ from multiprocessing import Pool
 from .board import process_event
 from .engine import Candidate, COUNT_NAMES, PAIR_FAILED, PAIR_QUEUE_FULL, PAIR_UNTESTED, position
 from .events import deal_hits, generate_event, hit_ids, hit_word
+from .merger import STUDY_FIELDS, merge, rank_cost
 from .params import AXIAL_LAYERS, BOARDS, CELLS, CELLS_PER_ENGINE, HITS_MAX, params_for
 from .receiver import good_frame
 from .tables import TABLES
 
 TARGETS = {'A': 0.98, 'B': 0.95}
+AXIAL_NAMES = ('inner', 'middle', 'outer')
 CHUNK = 250
 SAMPLE_KEYS = ('true_r', 'true_m', 'lost_r', 'lost_m', 'winner_r', 'winner_m')
 LOAD_KEYS = ('pairs', 'pairs_tested', 'pair_cycles', 'candidates', 'line_work', 'line_cycles', 'seeds',
@@ -124,9 +126,33 @@ def ranking_pair(track, ids, out):
     for seed in out.merged.rejected:
         if seed.ids[:3] == key:
             hits = set(seed.ids)
-            winner = next(a for a in out.merged.seeds if hits & (set(a.ids) - {None}))
-            return seed, winner
+            winner = next((a for a in out.merged.seeds if hits & (set(a.ids) - {None})), None)
+            return (seed, winner) if winner else None
     return None
+
+
+def winner_anatomy(track, ids, lost, winner, owner, sharing, params):
+    """Tallies comparing a lost track's seed with the accepted seed that took one of its hits."""
+    tally = Counter()
+    shared = [AXIAL_NAMES[i] for i in range(3) if lost.ids[i] == winner.ids[i]]
+    tally['winner_layers_' + ('+'.join(shared) or 'none')] += 1
+    winner_stereo = set(winner.ids[3:]) - {None}
+    tally['winner_stereo_%d' % sum(hit_id in winner_stereo for hit_id in lost.ids[3:])] += 1
+    kinds = ''.join('t' if owner[hit_id] is track else 'n' if owner[hit_id] is None else 'o'
+                    for hit_id in winner.ids[:3])
+    tally['winner_from_' + kinds] += 1
+    own_stereo = tuple(ids.get(id(track.hit(layer))) if track.hit(layer) else None for layer in (1, 3, 5))
+    tally['winner_lost_own_stereo'] += lost.made.ids[3:] == own_stereo
+
+    def e12(seed):
+        return (seed.m - 41 * seed.e23) // 21
+    for name, value in (('r', lambda s: abs(s.r)), ('m', lambda s: abs(s.m)), ('e12', lambda s: abs(e12(s))),
+                        ('e23', lambda s: abs(s.e23)), ('cost', lambda s: rank_cost(params, s))):
+        tally['winner_smaller_' + name] += value(winner) < value(lost)
+    use = [min(sharing[hit_id] for hit_id in seed.ids[:3]) for seed in (winner, lost)]
+    tally['winner_hits_less_shared'] += use[0] < use[1]
+    tally['winner_hits_more_shared'] += use[0] > use[1]
+    return tally
 
 
 def run_chunk(job):
@@ -146,6 +172,18 @@ def run_chunk(job):
         frames = [good_frame([hit_word(hit) for hit in lane], truncated) for lane in lanes]
         out = process_event(board, variant, frames, 0, params=params)
 
+        # real-first bound and the specified merger on the same engine results
+        owner = {hit_id: hit.track for hit_id, hit in
+                 ((ids[id(hit)], hit) for hit in event.hits if id(hit) in ids)}
+
+        def real(seed):
+            tracks = {owner[hit_id] for hit_id in seed.ids[:3]}
+            return len(tracks) == 1 and None not in tracks
+        bound = {seed.ids[:3] for seed in merge(out.engines, params.merge_max, ahead=real).seeds}
+        study = any(getattr(params, name) for name in STUDY_FIELDS)
+        reference = {seed.ids[:3] for seed in merge(out.engines, params.merge_max).seeds} if study else None
+        sharing = Counter(hit_id for engine in out.engines for seed in engine.seeds for hit_id in set(seed.ids[:3]))
+
         tally['events'] += 1
         tally['hits'] += len(event.hits)
         tally['hits_lost'] += max(0, len(event.hits) - HITS_MAX)
@@ -156,8 +194,6 @@ def run_chunk(job):
         load['examined'].append(len(out.merged.seeds) + len(out.merged.rejected))
 
         # seeds by axial hit IDs
-        owner = {hit_id: hit.track for hit_id, hit in
-                 ((ids[id(hit)], hit) for hit in event.hits if id(hit) in ids)}
         seeds = {seed.ids[:3]: seed for seed in out.merged.seeds}
         tally['seeds'] += len(seeds)
         for axial in seeds:
@@ -176,6 +212,10 @@ def run_chunk(job):
             axial = [track.hit(layer) for layer in AXIAL_LAYERS]
             key = tuple(ids.get(id(hit)) for hit in axial) if None not in axial else None
             seed = seeds.get(key)
+            tally['found_bound'] += key in bound
+            if study:
+                tally['paired_gained'] += seed is not None and key not in reference
+                tally['paired_lost'] += seed is None and key in reference
             if loosely_found(track, ids, out.merged.seeds):
                 tally['found_loose'] += 1
             if seed is not None:
@@ -203,6 +243,7 @@ def run_chunk(job):
                           else 'winner_track'] += 1
                     tally['winner_axial_%d' % shared] += 1
                     tally['winner_lower_bucket'] += winner.bucket < lost.bucket
+                    tally.update(winner_anatomy(track, ids, lost, winner, owner, sharing, params))
 
         # candidates whose axial hits are not all from one signal track
         for engine in out.engines:
@@ -258,6 +299,11 @@ def run(variant, n_events, jobs, seed, overrides, noise_scale=1.0):
         'found': tally['found'],
         'efficiency': efficiency,
         'efficiency_error': math.sqrt(efficiency * (1 - efficiency) / tally['tracks']),
+        'efficiency_bound': tally['found_bound'] / tally['tracks'],
+        'paired': ({'gained': tally['paired_gained'], 'lost': tally['paired_lost'],
+                    'difference': (tally['paired_gained'] - tally['paired_lost']) / tally['tracks'],
+                    'error': math.sqrt(tally['paired_gained'] + tally['paired_lost']) / tally['tracks']}
+                   if any(overrides.get(name) for name in STUDY_FIELDS) else None),
         'found_loose': tally['found_loose'],
         'efficiency_loose': tally['found_loose'] / tally['tracks'],
         'found_stereo_removed': tally['found_stereo_removed'],
@@ -299,6 +345,12 @@ def summary(result):
     lines.append('efficiency %.4f +- %.4f (%d of %d tracks), target %.2f' % (
         result['efficiency'], result['efficiency_error'], result['found'], result['tracks'],
         result['target']))
+    lines.append('real-first bound %.4f (real seeds merged first, specified rule, same engine results)'
+                 % result['efficiency_bound'])
+    if result['paired']:
+        lines.append('against the specified merger on the same events %+.4f +- %.4f (gained %d, lost %d)' % (
+            result['paired']['difference'], result['paired']['error'], result['paired']['gained'],
+            result['paired']['lost']))
     lines.append('loose efficiency %.4f (%d tracks with two axial and two stereo hits in one seed), '
                  'for information' % (result['efficiency_loose'], result['found_loose']))
     lines.append('found with a stereo hit removed %d' % result['found_stereo_removed'])
@@ -319,8 +371,13 @@ def summary(result):
         result['true_sigma_r'], result['true_sigma_m'], result['true_m_outside']))
     lines.append('lost in merging, medians: lost seed |R| %s |M| %s, winner |R| %s |M| %s' % tuple(
         result['ranking_medians'][key] for key in ('lost_r', 'lost_m', 'winner_r', 'winner_m')))
-    lines.append('lost in merging, winners: ' + ', '.join(
-        '%s %d' % item for item in result['ranking_winners'].items()))
+    groups = (('winners', ('axial_', 'fake', 'track', 'lower_bucket')), ('shared layers', ('layers_',)),
+              ('shared stereo hits', ('stereo_',)), ('winner hits (t track, n noise, o other)', ('from_',)),
+              ('winner smaller', ('smaller_',)), ('axial hits shared by other stored seeds', ('hits_',)),
+              ('lost seed with its own stereo hits', ('lost_own',)))
+    for title, prefixes in groups:
+        items = [(key, value) for key, value in result['ranking_winners'].items() if key.startswith(prefixes)]
+        lines.append('lost in merging, %s: ' % title + ', '.join('%s %d' % item for item in items))
     for key, value in result['load'].items():
         lines.append('per engine %-12s mean %7.2f  p99.9 %4d  max %4d' % (
             key, value['mean'], value['p999'], value['max']))

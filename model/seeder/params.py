@@ -65,6 +65,13 @@ class Params:
     circle_delay: int = 3
     g: tuple = (-115, 13, 141)
     h: tuple = (85, 85, 85)
+    # merge studies, all 0 for the specified merger
+    rank_r: int = 0
+    rank_e12: int = 0
+    rank_e23: int = 0
+    merge_order: int = 0
+    merge_accept: int = 0
+    merge_engine_pass: int = 0
 
 
 _VARIANTS = {
