@@ -131,6 +131,7 @@ study cost                                        0.6977 +- 0.0014  +0.0272 +- 0
 ``merge_accept=3``                                0.9208 +- 0.0008  +0.2502 +- 0.0015  0.696   16.0    0.00%      0.84%
 study cost, ``merge_accept=2``                    0.8905 +- 0.0010  +0.2200 +- 0.0015  0.628   12.6    3.25%      0.24%
 study cost, ``merge_accept=2``, engine pass       0.8935 +- 0.0009  +0.2230 +- 0.0015  0.642   13.2    3.34%      0.00%
+study cost, ``merge_accept=2``, ``MERGE`` 96      0.8934 +- 0.0009  +0.2193 +- 0.0015  0.641   13.1    3.34%      0.00%
 ================================================  ================  =================  ======  ======  =========  =========
 
 Variant B, seed 1 (105,269 tracks, real-first bound 0.8702):
@@ -147,6 +148,7 @@ study cost                                        0.4809 +- 0.0015  +0.0137 +- 0
 ``merge_accept=3``                                0.8036 +- 0.0012  +0.3364 +- 0.0018  0.775   18.8    0.00%      5.04%
 study cost, ``merge_accept=2``                    0.7396 +- 0.0014  +0.2724 +- 0.0017  0.725   14.2    5.03%      5.47%
 study cost, ``merge_accept=2``, engine pass       0.7772 +- 0.0013  +0.3100 +- 0.0018  0.766   17.5    7.72%      0.01%
+study cost, ``merge_accept=2``, ``MERGE`` 96      0.7745 +- 0.0013  +0.2930 +- 0.0017  0.758   16.9    7.25%      0.62%
 ================================================  ================  =================  ======  ======  =========  =========
 
 Within the rule that each hit goes to one seed, the study cost is the only
@@ -166,7 +168,10 @@ and 68% in B. The fake rate then rises from 0.43 to 0.63 in A and from 0.62
 to 0.73 in B, and the output carries twice the seeds. Distinct triplets come
 within 0.6 points of the bound in A, because no track is then lost in
 merging at all, with a fake rate of 0.70. In B, 5.5% of the tracks are still
-left out by the 48 examined, and the engine pass brings B to 0.7772.
+left out by the 48 examined. The engine pass brings B to 0.7772, and so does
+a merger that examines four seeds a cycle (``merge_max=96``, review case 26),
+with 0.7745. That row is paired against the specified rule with ``MERGE`` of
+96 (0.6741 in A, 0.4815 in B).
 
 Hardware
 --------
@@ -207,7 +212,10 @@ distinct triplets      a compare of both seeds of a pair with up to 32
 =====================  ========================================================
 
 None of the rules moves the merge window or the 48 examined, except the
-engine pass, which needs cycles the schedule does not give.
+engine pass, which needs cycles the schedule does not give. Four seeds a
+cycle fit the window but double the probe stage (24 hit IDs a cycle, each
+seed compared with the three ahead of it) in a merger that misses its clock
+at two.
 
 The three acceptance rules give up the rule that a hit ends up in at most
 one output seed (specification, sections "Seed word" and "Seed merger"). With
