@@ -1,12 +1,13 @@
 """Seed merger over the four engines."""
 
+from collections import Counter
 from dataclasses import dataclass, field
 
 from .engine import accept
 from .params import SEEDS_MAX
 
 # acceptance rules of the merge studies (merge_accept)
-SPECIFIED, SHARED_STEREO, SHARED_PAIR, DISTINCT = range(4)
+SPECIFIED, SHARED_STEREO, SHARED_PAIR, DISTINCT, SHARED_TWICE = range(5)
 STUDY_FIELDS = ('rank_r', 'rank_e12', 'rank_e23', 'merge_order', 'merge_accept', 'merge_engine_pass')
 
 
@@ -64,9 +65,10 @@ def rank_key(params, seed):
     return min(15, cost >> 3)
 
 
-def study_accept(rule, seed, used, triplets):
+def study_accept(rule, seed, used, triplets, uses):
     """The seed as accepted under a study rule, or None. Only the specified rule removes a used
-    stereo hit; the others let stereo hits be shared and keep the seed whole."""
+    stereo hit; the others let stereo hits be shared and keep the seed whole. SHARED_TWICE is
+    SHARED_PAIR with every axial hit in at most two accepted seeds."""
     if rule == SPECIFIED:
         taken = accept(seed, used)
     else:
@@ -77,6 +79,8 @@ def study_accept(rule, seed, used, triplets):
             refused = all(hit_id in used for hit_id in axial)
         elif rule == DISTINCT:
             refused = axial in triplets
+        elif rule == SHARED_TWICE:
+            refused = all(hit_id in used for hit_id in axial) or any(uses[hit_id] == 2 for hit_id in axial)
         else:
             raise ValueError('unknown merge_accept %d' % rule)
         taken = None if refused else seed
@@ -84,6 +88,7 @@ def study_accept(rule, seed, used, triplets):
             used.update(hit_id for hit_id in seed.ids if hit_id is not None)
     if taken is not None:
         triplets.add(seed.ids[:3])
+        uses.update(seed.ids[:3])
     return taken
 
 
@@ -106,23 +111,23 @@ def merge_study(engine_results, merge_max, params, ahead=None):
     if params is not None and params.merge_engine_pass:
         survivors = []
         for engine in sorted({seed.engine for seed in ordered}):
-            used, triplets = set(), set()
+            used, triplets, uses = set(), set(), Counter()
             for seed in (seed for seed in ordered if seed.engine == engine):
-                if study_accept(rule, seed, used, triplets) is None:
+                if study_accept(rule, seed, used, triplets, uses) is None:
                     rejected.append(seed)
                 else:
                     survivors.append(seed)
         kept = {id(seed) for seed in survivors}
         ordered = [seed for seed in ordered if id(seed) in kept]
 
-    used, triplets = set(), set()
+    used, triplets, uses = set(), set(), Counter()
     seeds = []
     examined = 0
     for seed in ordered:
         if examined == merge_max or len(seeds) >= SEEDS_MAX:
             break
         examined += 1
-        taken = study_accept(rule, seed, used, triplets)
+        taken = study_accept(rule, seed, used, triplets, uses)
         if taken is None:
             rejected.append(seed)
         else:

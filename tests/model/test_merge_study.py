@@ -4,7 +4,7 @@ import dataclasses
 import pytest
 
 from seeder.engine import EngineResult, Seed
-from seeder.merger import DISTINCT, SHARED_PAIR, SHARED_STEREO, merge, rank_cost, rank_key
+from seeder.merger import DISTINCT, SHARED_PAIR, SHARED_STEREO, SHARED_TWICE, merge, rank_cost, rank_key
 from seeder.params import params_for
 
 
@@ -103,6 +103,18 @@ def test_distinct_refuses_only_the_same_triplet():
     merged = merge(results([a, b], [c, d, mirror]), 48, study(merge_accept=DISTINCT))
     assert ids_of(merged) == [a.ids, b.ids, c.ids, d.ids]
     assert [s.ids for s in merged.rejected] == [mirror.ids]
+
+
+def test_shared_twice_keeps_an_axial_hit_in_two_seeds_at_most():
+    a = make(0, 0, (1, 2, 3, 4, 5, 6))
+    b = make(0, 1, (1, 7, 8, 9, 10, 11))
+    c = make(1, 2, (1, 12, 13, 14, 15, 16))
+    d = make(1, 3, (17, 7, 18, 19, 20, 21))
+    engines = results([a, b], [c, d])
+    assert ids_of(merge(engines, 48, study(merge_accept=SHARED_PAIR))) == [a.ids, b.ids, c.ids, d.ids]
+    merged = merge(engines, 48, study(merge_accept=SHARED_TWICE))
+    assert ids_of(merged) == [a.ids, b.ids, d.ids]
+    assert [s.ids for s in merged.rejected] == [c.ids]
 
 
 def test_unknown_acceptance_rule_is_refused():
