@@ -19,6 +19,8 @@ model at ``5c01ceb``:
         --set name=value ...
 
 with ``--variant B`` for variant B and ``--seed 2`` where a row says so.
+The rows with ``merge_accept=4`` come from ``7708ed8``, which adds that rule
+and changes nothing else.
 Every run of one seed sees the same events and the same engine results. When
 a study option is set, the run merges them a second time with the specified
 rule, so the difference it reports is paired: its error is ``sqrt(gained + lost) / N``
@@ -97,6 +99,8 @@ Option                       Rule
                              hits are taken, stereo hits may be shared
 ``merge_accept=3``           distinct triplets: refused only when an accepted
                              seed has the same three axial hits
+``merge_accept=4``           shared pair, and no axial hit in more than two
+                             accepted seeds
 ===========================  =================================================
 
 The study cost weights were fitted on the events of seed 2, not on those of
@@ -130,6 +134,7 @@ study cost                                        0.6977 +- 0.0014  +0.0272 +- 0
 ``merge_accept=2``                                0.8744 +- 0.0010  +0.2038 +- 0.0014  0.637   12.7    4.00%      1.01%
 ``merge_accept=3``                                0.9208 +- 0.0008  +0.2502 +- 0.0015  0.696   16.0    0.00%      0.84%
 study cost, ``merge_accept=2``                    0.8905 +- 0.0010  +0.2200 +- 0.0015  0.628   12.6    3.25%      0.24%
+study cost, ``merge_accept=4``                    0.8587 +- 0.0011  +0.1882 +- 0.0014  0.572   10.6    6.12%      0.26%
 study cost, ``merge_accept=2``, engine pass       0.8935 +- 0.0009  +0.2230 +- 0.0015  0.642   13.2    3.34%      0.00%
 study cost, ``merge_accept=2``, ``MERGE`` 96      0.8934 +- 0.0009  +0.2193 +- 0.0015  0.641   13.1    3.34%      0.00%
 ================================================  ================  =================  ======  ======  =========  =========
@@ -147,6 +152,7 @@ study cost                                        0.4809 +- 0.0015  +0.0137 +- 0
 ``merge_accept=2``                                0.7278 +- 0.0014  +0.2606 +- 0.0016  0.738   14.6    4.84%      6.76%
 ``merge_accept=3``                                0.8036 +- 0.0012  +0.3364 +- 0.0018  0.775   18.8    0.00%      5.04%
 study cost, ``merge_accept=2``                    0.7396 +- 0.0014  +0.2724 +- 0.0017  0.725   14.2    5.03%      5.47%
+study cost, ``merge_accept=4``                    0.6768 +- 0.0014  +0.2096 +- 0.0016  0.683   11.3    9.74%      6.31%
 study cost, ``merge_accept=2``, engine pass       0.7772 +- 0.0013  +0.3100 +- 0.0018  0.766   17.5    7.72%      0.01%
 study cost, ``merge_accept=2``, ``MERGE`` 96      0.7745 +- 0.0013  +0.2930 +- 0.0017  0.758   16.9    7.25%      0.62%
 ================================================  ================  =================  ======  ======  =========  =========
@@ -158,8 +164,8 @@ gains 1.37 +- 0.13. The exact cost (review case 29) gains 0.21 and 0.39
 points, and sharing stereo hits 0.70 and 0.76. The engine pass (review case
 26) frees the examinations of B and removes its merge overflow, but nearly
 all of what it frees is then lost in merging, so it gains 1.30 points in B
-and 0.11 in A. Together these rules leave more than 20 points between each variant and
-its bound.
+and 0.11 in A. Together these rules leave more than 20 points between each
+variant and its bound.
 
 The gap closes only when a seed that shares hits with an accepted one may
 still go out. With the shared pair, A reaches 0.8744 and B 0.7278, and with
@@ -167,11 +173,16 @@ the study cost 0.8905 and 0.7396, which is 86% of the gap to the bound in A
 and 68% in B. The fake rate then rises from 0.43 to 0.63 in A and from 0.62
 to 0.73 in B, and the output carries twice the seeds. Distinct triplets come
 within 0.6 points of the bound in A, because no track is then lost in
-merging at all, with a fake rate of 0.70. In B, 5.5% of the tracks are still
-left out by the 48 examined. The engine pass brings B to 0.7772, and so does
-a merger that examines four seeds a cycle (``merge_max=96``, review case 26),
-with 0.7745. That row is paired against the specified rule with ``MERGE`` of
-96 (0.6741 in A, 0.4815 in B).
+merging at all, with a fake rate of 0.70. Letting an axial hit into at most
+two seeds (``merge_accept=4``) lies between the specified rule and the
+shared pair: 0.8587 in A with a fake rate of 0.57, and 0.6768 in B with
+0.68.
+
+With the study cost and the shared pair, B still leaves 5.5% of its tracks
+unexamined. The engine pass brings B to 0.7772, and a merger that examines
+four seeds a cycle (``merge_max=96``, review case 26) to 0.7745. That row is
+paired against the specified rule with ``merge_max=96`` (0.6741 in A, 0.4815
+in B).
 
 Hardware
 --------
@@ -205,6 +216,9 @@ shared pair            less than today: the same map, a seed refused when all
                        three of its axial bits are set (an AND in place of the
                        OR, with the first seed of the pair counted as now), no
                        stereo test and no removal
+shared pair, at most   a 2-bit count per hit in place of the used bit (384
+two seeds a hit        flip-flops or LUT RAM instead of 192) and a test of the
+                       counts of the three axial hits
 distinct triplets      a compare of both seeds of a pair with up to 32
                        accepted triplets, 64 comparators of 24 bits (roughly
                        1,000 LUT4 by count, not synthesized) and a deeper
@@ -241,7 +255,10 @@ in each engine. The store keeps 4-bit buckets, and the merge window, the
 board: a hit can sit in more than one output seed, the fake rate rises to
 0.63 and 0.73, and twice the seeds go out. That needs the consumer's
 agreement and a change of the specification's merger rule, which this record
-does not make.
+does not make. If the consumer asks for fewer fakes, the same rule with at
+most two seeds per axial hit (``merge_accept=4``) gives up 3.2 points in A
+and 6.3 in B for a fake rate of 0.57 and 0.68, at the price of a 2-bit count
+per hit.
 
 If each hit must stay in one seed, the study cost alone is the rule to take
 (+2.72 points in A, +1.37 in B, same hardware as above), and the rest of the
@@ -264,6 +281,7 @@ Not run
   tuned for the specified acceptance.
 * No model of the seed consumer exists, so the effect of shared hits and of
   the higher fake rate downstream is unknown.
-* ``make test`` was not run. ``make model-test``, ``make model-vectors``,
-  ``make model-planted`` pass at ``5c01ceb``, and ``make docs-check`` with
+* ``make test`` was not run. ``make model-test``, ``make model-vectors`` and
+  ``make model-planted`` pass at ``5c01ceb``, ``make model-test`` and
+  ``make model-vectors`` again at ``7708ed8``, and ``make docs-check`` with
   this record.
