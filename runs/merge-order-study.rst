@@ -18,15 +18,14 @@ model at ``5c01ceb``:
     PYTHONPATH=model python3 -m seeder.efficiency --variant A --events 20000 --jobs 3 --seed 1 \
         --set name=value ...
 
-with ``--variant B`` for variant B and ``--seed 2`` where a row says so.
-The rows with ``merge_accept=4`` come from ``7708ed8``, which adds that rule
-and changes nothing else.
-Every run of one seed sees the same events and the same engine results. When
-a study option is set, the run merges them a second time with the specified
-rule, so the difference it reports is paired: its error is ``sqrt(gained + lost) / N``
-over the tracks whose outcome changed (review case 22). The same run also
-merges the seeds with the real ones first, which gives the real-first bound
-of every row (92.65% in A and 87.02% in B).
+with ``--variant B`` for variant B and ``--seed 2`` where a row says so. The
+rows with ``merge_accept=4`` come from ``7708ed8``, which adds that rule and
+changes nothing else. Every run of one seed sees the same events and the same
+engine results. When a study option is set, the run merges them a second time
+with the specified rule, so the difference it reports is paired: its error is
+``sqrt(gained + lost) / N`` over the tracks whose outcome changed (review case
+22). The same run also merges the seeds with the real ones first, which gives
+the real-first bound of every row (92.65% in A and 87.02% in B).
 
 Why fakes win
 -------------
@@ -36,38 +35,36 @@ record "Coincidence engine study". For each track lost in merging the run
 compares the track's own seed with the accepted seed that took one of its
 hits (the winner).
 
-============================================  ===============  ===============
-Lost in merging                               A (24,042)       B (25,704)
-============================================  ===============  ===============
-winner is a fake                              22,803 (94.8%)   25,113 (97.7%)
-winner shares two axial hits                  11,387 (47.4%)   12,911 (50.2%)
-winner shares one axial hit                   9,501 (39.5%)    9,848 (38.3%)
-winner shares only stereo hits                3,154 (13.1%)    2,945 (11.5%)
-winner shares all three stereo hits           8,475 (35.3%)    8,374 (32.6%)
-winner is the track with one axial hit        9,944 (41.4%)    11,344 (44.1%)
-replaced by noise
-winner has the lower cost                     21,321 (88.7%)   22,340 (86.9%)
-winner has the smaller ``|M|``                18,294 (76.1%)   18,939 (73.7%)
-winner has the smaller ``|R|``                13,597 (56.6%)   16,095 (62.6%)
-winner has the smaller ``|E12|``              11,884 (49.4%)   14,304 (55.6%)
-winner has the smaller ``|E23|``              15,066 (62.7%)   14,673 (57.1%)
-lost seed carries its track's stereo hits     14,905 (62.0%)   17,142 (66.7%)
-winner's least shared axial hit is shared     7,383 / 8,078    9,248 / 10,055
-by fewer / more stored seeds
-============================================  ===============  ===============
+========================================================  ===============  ===============
+Lost in merging                                           A (24,042)       B (25,704)
+========================================================  ===============  ===============
+winner is a fake                                          22,803 (94.8%)   25,113 (97.7%)
+winner shares two axial hits                              11,387 (47.4%)   12,911 (50.2%)
+winner shares one axial hit                               9,501 (39.5%)    9,848 (38.3%)
+winner shares only stereo hits                            3,154 (13.1%)    2,945 (11.5%)
+winner shares all three stereo hits                       8,475 (35.3%)    8,374 (32.6%)
+winner is the track with a noise hit for one axial hit    9,944 (41.4%)    11,344 (44.1%)
+winner has the lower cost                                 21,321 (88.7%)   22,340 (86.9%)
+winner has the smaller ``|M|``                            18,294 (76.1%)   18,939 (73.7%)
+winner has the smaller ``|R|``                            13,597 (56.6%)   16,095 (62.6%)
+winner has the smaller ``|E12|``                          11,884 (49.4%)   14,304 (55.6%)
+winner has the smaller ``|E23|``                          15,066 (62.7%)   14,673 (57.1%)
+lost seed carries its track's stereo hits                 14,905 (62.0%)   17,142 (66.7%)
+winner's least shared axial hit in fewer / more seeds     7,383 / 8,078    9,248 / 10,055
+========================================================  ===============  ===============
 
-The typical loss is the track's own seed against a fake that is the same
-track with one axial hit replaced by a noise hit, and that takes the track's
-stereo hits with it. The residuals of such a fake are not tied to the
-resolution. They fall anywhere inside ``T_R`` and ``T_L``, which are set at
-4 sigma of the track's own (6.5 u in ``R``, 259 u in ``M``), and each track
-has several such neighbours, so one of them often lands closer to zero than
-the track itself. The median winner in A has ``|R|`` of 4 and ``|M|`` of 106
-against 6 and 270 for the seed it beat. In 38% of these losses (A) the
-track's seed had taken a foreign stereo hit in the line test, which makes its
-``M`` worse still. The number of stored seeds that share a hit does not tell the two
-apart (last row). Every stored seed holds three stereo hits, because the line
-test needs all three, so the count of stereo hits cannot rank them either.
+The typical loss is the track's own seed against a fake that is the same track
+with one axial hit replaced by a noise hit, and that takes the track's stereo
+hits with it. The residuals of such a fake are not tied to the resolution.
+They fall anywhere inside ``T_R`` and ``T_L``, which are set at 4 sigma of the
+track's own (6.5 u in ``R``, 259 u in ``M``), and each track has several such
+neighbours, so one of them often lands closer to zero than the track itself.
+The median winner in A has ``|R|`` of 4 and ``|M|`` of 106 against 6 and 270
+for the seed it beat. In 38% of these losses (A) the track's seed had taken a
+foreign stereo hit in the line test, which makes its ``M`` worse still. The
+number of stored seeds that share a hit does not tell the two apart (last
+row). Every stored seed holds three stereo hits, because the line test needs
+all three, so the count of stereo hits cannot rank them either.
 
 A seed therefore carries too little to decide such a pair much better than
 the cost does today. The oracle of the bound knows which seed is real, and
@@ -76,42 +73,42 @@ no rule that keeps each hit in one seed comes close to it.
 Rules studied
 -------------
 
-Each rule is a study option of the model (``model/seeder/merger.py``), off
-by default. With every option at 0 the model, its vectors and cases are
-unchanged (``make model-test``, ``make model-vectors`` and
-``make model-planted`` pass at ``5c01ceb``).
+Each rule is a study option of the model's merger, off by default. With every
+option at 0 the model, its vectors and cases are unchanged
+(``make model-test``, ``make model-vectors`` and ``make model-planted`` pass
+at ``5c01ceb``).
 
-===========================  =================================================
-Option                       Rule
-===========================  =================================================
-``merge_order=1``            merge in order of the exact cost (8 bits,
-                             saturating), review case 29
-``rank_r``, ``rank_e12``,    study cost in place of the specified cost,
-``rank_e23``                 ``(rank_r*|R| + rank_e12*|E12|``
-                             ``+ rank_e23*|E23|) >> 2``, and bucket
-                             ``min(15, cost >> 3)``
-``merge_engine_pass=1``      each engine's seeds first pass the acceptance rule
-                             among themselves, and only the survivors count
-                             against the 48 examined, review case 26
-``merge_accept=1``           shared stereo: refused only for a taken axial hit,
-                             stereo hits may be shared and are never removed
-``merge_accept=2``           shared pair: refused only when all three axial
-                             hits are taken, stereo hits may be shared
-``merge_accept=3``           distinct triplets: refused only when an accepted
-                             seed has the same three axial hits
-``merge_accept=4``           shared pair, and no axial hit in more than two
-                             accepted seeds
-===========================  =================================================
+======================================  ==================================================
+Option                                  Rule
+======================================  ==================================================
+``merge_order=1``                       merge in order of the exact cost (8 bits,
+                                        saturating), review case 29
+``rank_r``, ``rank_e12``, ``rank_e23``  study cost
+                                        ``(rank_r*|R| + rank_e12*|E12| + rank_e23*|E23|) >> 2``
+                                        in place of the specified cost, and bucket
+                                        ``min(15, cost >> 3)``
+``merge_engine_pass=1``                 each engine's seeds first pass the acceptance rule
+                                        among themselves, and only the survivors count
+                                        against the 48 examined, review case 26
+``merge_accept=1``                      shared stereo: refused only for a taken axial hit,
+                                        stereo hits may be shared and are never removed
+``merge_accept=2``                      shared pair: refused only when all three axial
+                                        hits are taken, stereo hits may be shared
+``merge_accept=3``                      distinct triplets: refused only when an accepted
+                                        seed has the same three axial hits
+``merge_accept=4``                      shared pair, and no axial hit in more than two
+                                        accepted seeds
+======================================  ==================================================
 
 The study cost weights were fitted on the events of seed 2, not on those of
 the results: a logistic fit of real seeds against the fakes that share a hit
-with them, then a coordinate search on the merged efficiency, both in a
-replay of the stored seeds that is not in the repository. The fit gives
-``|M|`` almost no weight once ``|E12|`` and ``|E23|`` are in, and in variant B,
-where ``R`` measures the impact parameter, ``|R|`` only a small one. We chose
-16, 6 and 9 for A, and 2, 7 and 9 for B. On seed 2 they gain 2.55 +- 0.11
-points in A and 1.41 +- 0.13 in B over the specified cost, and the results
-below on seed 1 are events the fit never saw.
+with them, then a coordinate search on the merged efficiency, both in a replay
+of the stored seeds that is not in the repository. The fit gives ``|M|``
+almost no weight once ``|E12|`` and ``|E23|`` are in, and in variant B, where
+``R`` measures the impact parameter, ``|R|`` only a small one. We chose 16, 6
+and 9 for A, and 2, 7 and 9 for B. On seed 2 they gain 2.55 +- 0.11 points in
+A and 1.41 +- 0.13 in B over the specified cost, and the results below on seed
+1 are events the fit never saw.
 
 Results
 -------
@@ -202,8 +199,8 @@ exact cost             8 bits of rank per stored seed instead of 4, and a walk
 study cost             no change in the store or the merger; the engine's
                        cost adder takes ``|E12|``, which it forms for the
                        ``T12`` test, in place of ``|M|``, and the constant
-                       products (``16x`` a shift, ``6x``, ``9x`` and ``7x``
-                       one adder each) cost about as much as the present
+                       products (``16x`` and ``2x`` shifts, ``6x``, ``9x``
+                       and ``7x`` one adder each) cost about as much as the present
                        ``|M| + 32*|E23|``; the seed word's quality field
                        follows the new cost
 engine pass            a taken-hit map and a bucket walk per engine, and up to
@@ -216,8 +213,8 @@ shared pair            less than today: the same map, a seed refused when all
                        three of its axial bits are set (an AND in place of the
                        OR, with the first seed of the pair counted as now), no
                        stereo test and no removal
-shared pair, at most   a 2-bit count per hit in place of the used bit (384
-two seeds a hit        flip-flops or LUT RAM instead of 192) and a test of the
+two seeds a hit        a 2-bit count per hit in place of the used bit (384
+                       flip-flops or LUT RAM instead of 192) and a test of the
                        counts of the three axial hits
 distinct triplets      a compare of both seeds of a pair with up to 32
                        accepted triplets, 64 comparators of 24 bits (roughly
@@ -231,16 +228,15 @@ cycle fit the window but double the probe stage (24 hit IDs a cycle, each
 seed compared with the three ahead of it) in a merger that misses its clock
 at two.
 
-The three acceptance rules give up the rule that a hit ends up in at most
-one output seed (specification, sections "Seed word" and "Seed merger"). With
+The four study acceptance rules give up the rule that a hit ends up in at
+most one output seed (specification, sections "Seed word" and "Seed merger"). With
 the shared pair, an axial hit can sit in several output seeds, but no two of
 them carry the same three axial hits, and each brings at least one axial hit
-that no seed before it holds.
-Stereo hits are never removed, so a seed's slope and z0 bins always come from
+that no seed before it holds. Stereo hits are never removed, so a seed's slope and z0 bins always come from
 its own stereo hits, which also settles review case 32. The specification
-sets no limit on the fake rate, so whether the seed consumer can take shared
-hits and about twice the seeds is a question for its owners, not one the
-model can answer.
+sets no limit on the fake rate, so whether the fitter can take shared hits
+and about twice the seeds is a question for its owners, not one the model
+can answer.
 
 Recommendation
 --------------
@@ -253,9 +249,9 @@ no logic in the merger, which gets simpler, and only a changed cost adder
 in each engine. The store keeps 4-bit buckets, and the merge window, the
 48 examined and the 32 sent stay as they are. Its price is outside the
 board: a hit can sit in more than one output seed, the fake rate rises to
-0.63 and 0.73, and twice the seeds go out. That needs the consumer's
+0.63 and 0.73, and twice the seeds go out. That needs the fitter's
 agreement and a change of the specification's merger rule, which this record
-does not make. If the consumer asks for fewer fakes, the same rule with at
+does not make. If the fitter needs fewer fakes, the same rule with at
 most two seeds per axial hit (``merge_accept=4``) gives up 3.2 points in A
 and 6.3 in B for a fake rate of 0.57 and 0.68, at the price of a 2-bit count
 per hit.
@@ -279,7 +275,7 @@ Not run
 * Only seed 1 (and seed 2 for the study cost) with 20,000 events each. The
   weights were not tuned for the shared pair, which was run with the weights
   tuned for the specified acceptance.
-* No model of the seed consumer exists, so the effect of shared hits and of
+* No model of the fitter exists, so the effect of shared hits and of
   the higher fake rate downstream is unknown.
 * ``make test`` was not run. ``make model-test``, ``make model-vectors`` and
   ``make model-planted`` pass at ``5c01ceb``, ``make model-test`` and
