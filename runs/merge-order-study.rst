@@ -244,7 +244,9 @@ Recommendation
 We recommend the shared pair (``merge_accept=2``) with the study cost
 (``rank_r``, ``rank_e12`` and ``rank_e23`` of 16, 6 and 9 in A, 2, 7 and 9
 in B). It is the only affordable rule that closes most of the gap: 0.8905 in
-A and 0.7396 in B, 86% and 68% of the way to the real-first bound. It costs
+A and 0.7396 in B, 86% and 68% of the way to the real-first bound. On the
+events of seed 2 it gives 0.8884 and 0.7409 (+21.79 +- 0.15 and +27.30 +-
+0.17 points, fake rates 0.63 and 0.72). It costs
 no logic in the merger, which gets simpler, and only a changed cost adder
 in each engine. The store keeps 4-bit buckets, and the merge window, the
 48 examined and the 32 sent stay as they are. Its price is outside the
@@ -272,12 +274,13 @@ Not run
   winner.
 * An engine pass that fits the schedule, for example one that resolves an
   engine's conflicts as its seeds arrive, was not modelled.
-* Only seed 1 (and seed 2 for the study cost) with 20,000 events each. The
+* Only seed 1 (and seed 2 for the study cost and the recommended rule) with
+  20,000 events each. The
   weights were not tuned for the shared pair, which was run with the weights
   tuned for the specified acceptance.
 * No model of the fitter exists, so the effect of shared hits and of
   the higher fake rate downstream is unknown.
 * ``make test`` was not run. ``make model-test``, ``make model-vectors`` and
   ``make model-planted`` pass at ``5c01ceb``, ``make model-test`` and
-  ``make model-vectors`` again at ``7708ed8``, and ``make docs-check`` with
-  this record.
+  ``make model-vectors`` again at ``7708ed8``, ``make model-planted`` (31 of
+  31 caught) at ``dfa5570``, and ``make docs-check`` with this record.
