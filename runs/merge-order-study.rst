@@ -19,8 +19,9 @@ model at ``5c01ceb``:
         --set name=value ...
 
 with ``--variant B`` for variant B and ``--seed 2`` where a row says so. The
-rows with ``merge_accept=4`` come from ``7708ed8``, which adds that rule and
-changes nothing else. Every run of one seed sees the same events and the same
+rows with ``merge_accept=4`` come from ``7708ed8``, and the seed 2 runs of the
+recommended rule from ``dfa5570``, which add that rule to the model and change
+nothing else in it. Every run of one seed sees the same events and the same
 engine results. When a study option is set, the run merges them a second time
 with the specified rule, so the difference it reports is paired: its error is
 ``sqrt(gained + lost) / N`` over the tracks whose outcome changed (review case
