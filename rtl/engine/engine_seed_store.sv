@@ -50,14 +50,14 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [RW-1:0] base_row;
   logic [L-1:0] unit_kept;
   logic [LW:0]  unit_rank [L];
-  logic [L:0]   room;
+  logic [L:0]   room, room_held;
 
   assign base      = open ? 7'd0 : fill_count;
   assign base_bank = LW'(base);
   assign base_row  = RW'(base[5:0] / L);
 
   always_comb begin
-    for (int k = 0; k <= L; k++) room[k] = open || fill_count <= 7'(STORE_MAX - k);
+    for (int k = 0; k <= L; k++) room[k] = open || room_held[k];
     for (int u = 0; u < L; u++) begin
       int below;
       below = 0;
@@ -113,11 +113,13 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     if (rst) begin
       fill_half     <= 1'b0;
       fill_count    <= '0;
+      room_held     <= '1;
       fill_overflow <= '0;
       for (int b = 0; b < BUCKETS; b++) fill_bucket_count[b] <= '0;
     end else begin
       if (close) fill_half <= !fill_half;
       fill_count    <= next_count;
+      for (int k = 0; k <= L; k++) room_held[k] <= next_count <= 7'(STORE_MAX - k);
       fill_overflow <= next_overflow;
       fill_bucket_count <= next_bucket_count;
     end
