@@ -85,28 +85,10 @@ module seed_merger import seeder_pkg::*; (
     return result;
   endfunction
 
-  // Set bits below each position, counted to 2, from nibble, group and word prefixes
-  function automatic logic [1:0] saturated(input logic [1:0] a, input logic [1:0] b);
-    if (a[1] || b[1] || (a[0] && b[0])) return 2'd2;
-    return {1'b0, a[0] | b[0]};
-  endfunction
-
   function automatic logic [3:0] lowest_bucket(input logic [BUCKETS-1:0] bits);
     lowest_bucket = '0;
     for (int b = BUCKETS - 1; b >= 0; b--)
       if (bits[b]) lowest_bucket = 4'(b);
-  endfunction
-
-  // second lowest set bit, from the bits that have exactly one set bit below them
-  function automatic logic [3:0] second_lowest_bucket(input logic [BUCKETS-1:0] bits);
-    logic [BUCKETS-1:0] second;
-    for (int b = 0; b < BUCKETS; b++) begin
-      logic [1:0] below;
-      below = '0;
-      for (int c = 0; c < b; c++) below = saturated(below, {1'b0, bits[c]});
-      second[b] = bits[b] && below == 2'd1;
-    end
-    return lowest_bucket(second);
   endfunction
 
   // first set bit, per nibble and then per group of four nibbles
@@ -133,38 +115,44 @@ module seed_merger import seeder_pkg::*; (
     logic [63:0] two;
   } stripped_t;
 
+  // The flags below each position come from flat terms over the groups, nibbles and bits
+  // below it rather than from a running count, which mapped 15 LUTs deep.
+  function automatic logic at_least_two(input logic [8:0] flags);
+    logic result;
+    result = 1'b0;
+    for (int a = 0; a < 9; a++)
+      for (int b = a + 1; b < 9; b++) result |= flags[a] & flags[b];
+    return result;
+  endfunction
+
   function automatic stripped_t stripped(input logic [63:0] bits);
-    logic [1:0] nibble_count [16], group_count [4];
-    logic [1:0] before_nibble [16], before_group [4];
-    stripped_t result;
+    logic [15:0] nibble_any, nibble_two;
+    logic [3:0]  group_any, group_two;
+    stripped_t   result;
     for (int n = 0; n < 16; n++) begin
-      logic [3:0] nibble;
-      nibble = bits[4 * n +: 4];
-      nibble_count[n] = nibble_count_of(nibble);
+      nibble_any[n] = bits[4 * n +: 4] != '0;
+      nibble_two[n] = nibble_count_of(bits[4 * n +: 4]) == 2'd2;
     end
     for (int g = 0; g < 4; g++) begin
-      logic [1:0] sum;
-      sum = '0;
-      for (int n = 4 * g; n < 4 * g + 4; n++) begin
-        before_nibble[n] = sum;
-        sum = saturated(sum, nibble_count[n]);
-      end
-      group_count[g] = sum;
-    end
-    begin
-      logic [1:0] sum;
-      sum = '0;
-      for (int g = 0; g < 4; g++) begin
-        before_group[g] = sum;
-        sum = saturated(sum, group_count[g]);
-      end
+      group_any[g] = nibble_any[4 * g +: 4] != '0;
+      group_two[g] = nibble_two[4 * g +: 4] != '0 || nibble_count_of(nibble_any[4 * g +: 4]) == 2'd2;
     end
     for (int i = 0; i < 64; i++) begin
-      logic [1:0] below;
-      below = saturated(before_group[i / 16], before_nibble[i / 4]);
-      for (int k = 4 * (i / 4); k < i; k++) below = saturated(below, {1'b0, bits[k]});
-      result.one[i] = bits[i] && below != '0;
-      result.two[i] = bits[i] && below == 2'd2;
+      logic [8:0] any_below;
+      logic       two_below;
+      any_below = '0;
+      two_below = 1'b0;
+      for (int g = 0; g < i / 16; g++) begin
+        any_below[g] = group_any[g];
+        two_below   |= group_two[g];
+      end
+      for (int n = 4 * (i / 16); n < i / 4; n++) begin
+        any_below[3 + n % 4] = nibble_any[n];
+        two_below           |= nibble_two[n];
+      end
+      for (int k = 4 * (i / 4); k < i; k++) any_below[6 + k % 4] = bits[k];
+      result.one[i] = bits[i] && any_below != '0;
+      result.two[i] = bits[i] && (two_below || at_least_two(any_below));
     end
     return result;
   endfunction
@@ -192,37 +180,51 @@ module seed_merger import seeder_pkg::*; (
 
   logic [6:0]         current_left [ENGINES], next_left [ENGINES];
   logic [63:0]        current_member [ENGINES];
-  logic [BUCKETS-1:0] later;
+  logic [3:0]         third, fourth;
+  logic               third_valid, fourth_valid;
+  logic [BUCKETS-1:0] beyond;
   logic [6:0]         held_count [ENGINES][BUCKETS];
   logic [8:0]         total, merge_total;
 
   always_ff @(posedge clk)
     if (start) merge_total <= total;
 
-  // buckets with seeds in the results as they stand
-  logic [BUCKETS-1:0] present;
-  logic [3:0]         load_first, load_second;
-  logic [BUCKETS-1:0] load_after_first;
+  // buckets with seeds in the results as they stand, and the lowest four of them
+  logic [BUCKETS-1:0] present, load_after [4];
+  logic [3:0]         load_bucket [4];
 
   always_comb begin
     for (int b = 0; b < BUCKETS; b++) begin
       present[b] = 1'b0;
       for (int e = 0; e < ENGINES; e++) present[b] |= bucket_count[e][b] != '0;
     end
-    load_first       = lowest_bucket(present);
-    load_after_first = present & ~(BUCKETS'(1) << load_first);
-    load_second      = lowest_bucket(load_after_first);
+    for (int k = 0; k < 4; k++) begin
+      logic [BUCKETS-1:0] left;
+      left           = (k == 0) ? present : load_after[(k == 0) ? 0 : k - 1];
+      load_bucket[k] = lowest_bucket(left);
+      load_after[k]  = left & (left - BUCKETS'(1));
+    end
   end
 
-  // buckets that follow the next one
-  logic [3:0]         later_first, later_second;
-  logic [BUCKETS-1:0] later_after_first;
+  // The third and fourth buckets with seeds are kept in registers, so that the compares and
+  // the count selections below start from a register. The two after them are found here.
+  logic [3:0]         beyond_first, beyond_second;
+  logic [BUCKETS-1:0] beyond_one, beyond_two;
 
   always_comb begin
-    later_first       = lowest_bucket(later);
-    later_second      = second_lowest_bucket(later);
-    later_after_first = later & ~(BUCKETS'(1) << later_first);
+    beyond_first  = lowest_bucket(beyond);
+    beyond_one    = beyond & (beyond - BUCKETS'(1));
+    beyond_second = lowest_bucket(beyond_one);
+    beyond_two    = beyond_one & (beyond_one - BUCKETS'(1));
   end
+
+  logic [3:0] later_first, later_second;
+  logic       later_some, later_many;
+
+  assign later_first  = third;
+  assign later_second = fourth;
+  assign later_some   = third_valid;
+  assign later_many   = fourth_valid;
 
   // Members of the two buckets that may be loaded: the first two with seeds while no merge
   // runs, the two after the next bucket during a merge. Queue positions past an engine's count
@@ -230,8 +232,8 @@ module seed_merger import seeder_pkg::*; (
   logic [63:0] first_member [ENGINES], second_member [ENGINES], next_member [ENGINES];
   logic [3:0]  first_bucket, second_bucket;
 
-  assign first_bucket  = loading ? load_first : later_first;
-  assign second_bucket = loading ? load_second : later_second;
+  assign first_bucket  = loading ? load_bucket[0] : later_first;
+  assign second_bucket = loading ? load_bucket[1] : later_second;
 
   always_comb
     for (int e = 0; e < ENGINES; e++)
@@ -323,22 +325,32 @@ module seed_merger import seeder_pkg::*; (
   // next walk state
   logic [63:0]        current_member_next [ENGINES], next_member_next [ENGINES];
   logic [6:0]         current_left_next [ENGINES], next_left_next [ENGINES];
-  logic [BUCKETS-1:0] later_next;
+  logic [3:0]         third_next, fourth_next;
+  logic               third_valid_next, fourth_valid_next;
+  logic [BUCKETS-1:0] beyond_next;
 
   always_comb begin
     current_member_next = current_member;
     next_member_next    = next_member;
     current_left_next   = current_left;
     next_left_next      = next_left;
-    later_next          = later;
+    third_next          = third;
+    fourth_next         = fourth;
+    third_valid_next    = third_valid;
+    fourth_valid_next   = fourth_valid;
+    beyond_next         = beyond;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
         current_member_next[e] = first_member[e];
         next_member_next[e]    = second_member[e];
-        current_left_next[e]   = present != '0 ? bucket_count[e][load_first] : '0;
-        next_left_next[e]      = load_after_first != '0 ? bucket_count[e][load_second] : '0;
+        current_left_next[e]   = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
+        next_left_next[e]      = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
       end
-      later_next = load_after_first & ~(BUCKETS'(1) << load_second);
+      third_next        = load_bucket[2];
+      fourth_next       = load_bucket[3];
+      third_valid_next  = load_after[1] != '0;
+      fourth_valid_next = load_after[2] != '0;
+      beyond_next       = load_after[3];
     end else if (first_valid) begin
       if (!current_done) begin
         // still in the current bucket
@@ -353,18 +365,26 @@ module seed_merger import seeder_pkg::*; (
           current_member_next[e] = pick_second_next[e] ? next_stripped[e].one : next_member[e];
           next_member_next[e]    = first_member[e];
           current_left_next[e]   = next_left[e] - 7'(pick_second_next[e]);
-          next_left_next[e]      = later != '0 ? held_count[e][later_first] : '0;
+          next_left_next[e]      = later_some ? held_count[e][later_first] : '0;
         end
-        later_next = later_after_first;
+        third_next        = fourth;
+        fourth_next       = beyond_first;
+        third_valid_next  = fourth_valid;
+        fourth_valid_next = beyond != '0;
+        beyond_next       = beyond_one;
       end else begin
         // the next bucket gave its only seed
         for (int e = 0; e < ENGINES; e++) begin
           current_member_next[e] = first_member[e];
           next_member_next[e]    = second_member[e];
-          current_left_next[e]   = later != '0 ? held_count[e][later_first] : '0;
-          next_left_next[e]      = later_after_first != '0 ? held_count[e][later_second] : '0;
+          current_left_next[e]   = later_some ? held_count[e][later_first] : '0;
+          next_left_next[e]      = later_many ? held_count[e][later_second] : '0;
         end
-        later_next = later_after_first & ~(BUCKETS'(1) << later_second);
+        third_next        = beyond_first;
+        fourth_next       = beyond_second;
+        third_valid_next  = beyond != '0;
+        fourth_valid_next = beyond_one != '0;
+        beyond_next       = beyond_two;
       end
     end
   end
@@ -402,17 +422,17 @@ module seed_merger import seeder_pkg::*; (
       current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
       next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
       if (loading) begin
-        current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_first]) : '0;
-        next_flags_next[e]    = load_after_first != '0 ? flags_of(bucket_count[e][load_second]) : '0;
+        current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_bucket[0]]) : '0;
+        next_flags_next[e]    = load_after[0] != '0 ? flags_of(bucket_count[e][load_bucket[1]]) : '0;
       end else if (first_valid) begin
         if (!current_done) begin
           current_flags_next[e] = flags_less(current_left[e], taken[e]);
         end else if (!second_from_next || !next_done) begin
           current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
-          next_flags_next[e]    = later != '0 ? held_flags[e][later_first] : '0;
+          next_flags_next[e]    = later_some ? held_flags[e][later_first] : '0;
         end else begin
-          current_flags_next[e] = later != '0 ? held_flags[e][later_first] : '0;
-          next_flags_next[e]    = later_after_first != '0 ? held_flags[e][later_second] : '0;
+          current_flags_next[e] = later_some ? held_flags[e][later_first] : '0;
+          next_flags_next[e]    = later_many ? held_flags[e][later_second] : '0;
         end
       end
     end
@@ -422,7 +442,11 @@ module seed_merger import seeder_pkg::*; (
     next_member    <= next_member_next;
     current_left   <= current_left_next;
     next_left      <= next_left_next;
-    later          <= later_next;
+    third          <= third_next;
+    fourth         <= fourth_next;
+    third_valid    <= third_valid_next;
+    fourth_valid   <= fourth_valid_next;
+    beyond         <= beyond_next;
     for (int e = 0; e < ENGINES; e++) begin
       {has_one[e], has_two[e], just_one[e], just_two[e]} <= current_flags_next[e];
       has_next[e] <= next_flags_next[e].some;
@@ -502,24 +526,33 @@ module seed_merger import seeder_pkg::*; (
     return found;
   endfunction
 
-  function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [5:0] spots);
+  function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [2:0] spots);
     logic [ID_SPACE-1:0] mask;
-    for (int k = 0; k < ID_SPACE; k++) begin
-      mask[k] = 1'b0;
-      for (int i = 0; i < 6; i++) mask[k] |= spots[i].row[k / 16] && spots[i].column[k % 16];
-    end
+    for (int k = 0; k < ID_SPACE; k++)
+      mask[k] = (spots[0].row[k / 16] & spots[0].column[k % 16]) | (spots[1].row[k / 16] & spots[1].column[k % 16])
+              | (spots[2].row[k / 16] & spots[2].column[k % 16]);
     return mask;
   endfunction
 
-  logic [ID_SPACE-1:0] used;
+  // Any used axial hit rejects a seed, so the three axial IDs share one lookup through their
+  // mask. The stereo IDs are looked up one by one, because two of them must be counted.
+  logic [ID_SPACE-1:0] used, first_axial, second_axial, first_stereo, second_stereo;
   spot_t [5:0]         first_spots, second_spots;
   logic [5:0]          first_used, second_used;
 
-  always_comb
+  always_comb begin
     for (int i = 0; i < 6; i++) begin
-      logic [ROWS-1:0] first_rows, second_rows;
       first_spots[i]  = spot_of(probe_first.ids[i]);
       second_spots[i] = spot_of(probe_second.ids[i]);
+    end
+    first_axial   = id_mask(first_spots[2:0]);
+    second_axial  = id_mask(second_spots[2:0]);
+    first_stereo  = id_mask(first_spots[5:3]);
+    second_stereo = id_mask(second_spots[5:3]);
+    first_used    = {3'b000, 2'b00, |(used & first_axial)};
+    second_used   = {3'b000, 2'b00, |(used & second_axial)};
+    for (int i = 3; i < 6; i++) begin
+      logic [ROWS-1:0] first_rows, second_rows;
       for (int h = 0; h < ROWS; h++) begin
         first_rows[h]  = |(first_spots[i].column & used[16 * h +: 16]);
         second_rows[h] = |(second_spots[i].column & used[16 * h +: 16]);
@@ -527,6 +560,7 @@ module seed_merger import seeder_pkg::*; (
       first_used[i]  = |(first_spots[i].row & first_rows);
       second_used[i] = |(second_spots[i].row & second_rows);
     end
+  end
 
   logic                check_valid, check_first_valid, check_second_valid;
   entry_t              check_first, check_second;
@@ -548,8 +582,8 @@ module seed_merger import seeder_pkg::*; (
     second_in_first    <= found_in(probe_second.ids, check_first.ids);
     second_in_second   <= found_in(probe_second.ids, check_second.ids);
     second_in_pair     <= found_in(probe_second.ids, probe_first.ids);
-    check_first_mask   <= id_mask(first_spots);
-    check_second_mask  <= id_mask(second_spots);
+    check_first_mask   <= first_axial | first_stereo;
+    check_second_mask  <= second_axial | second_stereo;
   end
 
   // Check stage. A seed is kept when none of its axial hits and at most one of its stereo hits
@@ -560,15 +594,14 @@ module seed_merger import seeder_pkg::*; (
         && !((clash[3] && clash[4]) || (clash[3] && clash[5]) || (clash[4] && clash[5]));
   endfunction
 
-  logic       kept_first, kept_second, examined_first, examined_second;
-  logic [5:0] kept_before, filled;
-  logic [8:0] examined_before, examined;
+  // The kept and examined counts are registers, so that the keeps start from a register and
+  // the count adders follow them.
+  logic       kept_first, kept_second, examine_first, examine_second;
+  logic [5:0] filled;
+  logic [8:0] examined;
   logic       room_first, room_second_alone, room_second_after;
   logic [5:0] first_taken, second_taken;
   logic       keep_first, keep_second;
-
-  assign filled   = kept_before + 6'(kept_first) + 6'(kept_second);
-  assign examined = examined_before + 9'(examined_first) + 9'(examined_second);
 
   always_comb begin
     room_first        = filled < 6'(SEEDS_MAX);
@@ -582,21 +615,20 @@ module seed_merger import seeder_pkg::*; (
                                : room_second_alone && allowed(second_taken));
   end
 
+  assign examine_first  = check_valid && check_first_valid && room_first;
+  assign examine_second = check_valid && check_second_valid && (keep_first ? room_second_after : room_second_alone);
+
   always_ff @(posedge clk)
     if (rst || start) begin
-      kept_first      <= 1'b0;
-      kept_second     <= 1'b0;
-      examined_first  <= 1'b0;
-      examined_second <= 1'b0;
-      kept_before     <= '0;
-      examined_before <= '0;
+      kept_first  <= 1'b0;
+      kept_second <= 1'b0;
+      filled      <= '0;
+      examined    <= '0;
     end else begin
-      kept_first      <= keep_first;
-      kept_second     <= keep_second;
-      examined_first  <= check_valid && check_first_valid && room_first;
-      examined_second <= check_valid && check_second_valid && (keep_first ? room_second_after : room_second_alone);
-      kept_before     <= filled;
-      examined_before <= examined;
+      kept_first  <= keep_first;
+      kept_second <= keep_second;
+      filled      <= filled + 6'(keep_first) + 6'(keep_second);
+      examined    <= examined + 9'(examine_first) + 9'(examine_second);
     end
 
   always_ff @(posedge clk)
