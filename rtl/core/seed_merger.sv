@@ -117,12 +117,8 @@ module seed_merger import seeder_pkg::*; (
 
   // The flags below each position come from flat terms over the groups, nibbles and bits
   // below it rather than from a running count, which mapped 15 LUTs deep.
-  function automatic logic at_least_two(input logic [8:0] flags);
-    logic result;
-    result = 1'b0;
-    for (int a = 0; a < 9; a++)
-      for (int b = a + 1; b < 9; b++) result |= flags[a] & flags[b];
-    return result;
+  function automatic logic two_of_three(input logic [2:0] flags);
+    return (flags[0] & flags[1]) | (flags[0] & flags[2]) | (flags[1] & flags[2]);
   endfunction
 
   function automatic stripped_t stripped(input logic [63:0] bits);
@@ -138,21 +134,17 @@ module seed_merger import seeder_pkg::*; (
       group_two[g] = nibble_two[4 * g +: 4] != '0 || nibble_count_of(nibble_any[4 * g +: 4]) == 2'd2;
     end
     for (int i = 0; i < 64; i++) begin
-      logic [8:0] any_below;
+      logic [2:0] groups_below, nibbles_below, bits_below;
       logic       two_below;
-      any_below = '0;
-      two_below = 1'b0;
-      for (int g = 0; g < i / 16; g++) begin
-        any_below[g] = group_any[g];
-        two_below   |= group_two[g];
-      end
-      for (int n = 4 * (i / 16); n < i / 4; n++) begin
-        any_below[3 + n % 4] = nibble_any[n];
-        two_below           |= nibble_two[n];
-      end
-      for (int k = 4 * (i / 4); k < i; k++) any_below[6 + k % 4] = bits[k];
-      result.one[i] = bits[i] && any_below != '0;
-      result.two[i] = bits[i] && (two_below || at_least_two(any_below));
+      groups_below  = 3'(group_any & ((4'd1 << (i / 16)) - 4'd1));
+      nibbles_below = 3'(nibble_any[4 * (i / 16) +: 4] & ((4'd1 << (i / 4 % 4)) - 4'd1));
+      bits_below    = 3'(bits[4 * (i / 4) +: 4] & ((4'd1 << (i % 4)) - 4'd1));
+      two_below = (group_two & ((4'd1 << (i / 16)) - 4'd1)) != '0
+               || (nibble_two[4 * (i / 16) +: 4] & ((4'd1 << (i / 4 % 4)) - 4'd1)) != '0
+               || two_of_three(groups_below) || two_of_three(nibbles_below) || two_of_three(bits_below)
+               || two_of_three({groups_below != '0, nibbles_below != '0, bits_below != '0});
+      result.one[i] = bits[i] && {groups_below, nibbles_below, bits_below} != '0;
+      result.two[i] = bits[i] && two_below;
     end
     return result;
   endfunction
