@@ -115,37 +115,12 @@ module seed_merger import seeder_pkg::*; (
     logic [63:0] two;
   } stripped_t;
 
-  // The flags below each position come from flat terms over the groups, nibbles and bits
-  // below it rather than from a running count, which mapped 15 LUTs deep.
-  function automatic logic two_of_three(input logic [2:0] flags);
-    return (flags[0] & flags[1]) | (flags[0] & flags[2]) | (flags[1] & flags[2]);
-  endfunction
-
+  // The strips are subtractions, which map to carry chains: a flat form of the same terms
+  // was mapped up to 15 LUT levels deep, shared with the position encoders.
   function automatic stripped_t stripped(input logic [63:0] bits);
-    logic [15:0] nibble_any, nibble_two;
-    logic [3:0]  group_any, group_two;
-    stripped_t   result;
-    for (int n = 0; n < 16; n++) begin
-      nibble_any[n] = bits[4 * n +: 4] != '0;
-      nibble_two[n] = nibble_count_of(bits[4 * n +: 4]) == 2'd2;
-    end
-    for (int g = 0; g < 4; g++) begin
-      group_any[g] = nibble_any[4 * g +: 4] != '0;
-      group_two[g] = nibble_two[4 * g +: 4] != '0 || nibble_count_of(nibble_any[4 * g +: 4]) == 2'd2;
-    end
-    for (int i = 0; i < 64; i++) begin
-      logic [2:0] groups_below, nibbles_below, bits_below;
-      logic       two_below;
-      groups_below  = 3'(group_any & ((4'd1 << (i / 16)) - 4'd1));
-      nibbles_below = 3'(nibble_any[4 * (i / 16) +: 4] & ((4'd1 << (i / 4 % 4)) - 4'd1));
-      bits_below    = 3'(bits[4 * (i / 4) +: 4] & ((4'd1 << (i % 4)) - 4'd1));
-      two_below = (group_two & ((4'd1 << (i / 16)) - 4'd1)) != '0
-               || (nibble_two[4 * (i / 16) +: 4] & ((4'd1 << (i / 4 % 4)) - 4'd1)) != '0
-               || two_of_three(groups_below) || two_of_three(nibbles_below) || two_of_three(bits_below)
-               || two_of_three({groups_below != '0, nibbles_below != '0, bits_below != '0});
-      result.one[i] = bits[i] && {groups_below, nibbles_below, bits_below} != '0;
-      result.two[i] = bits[i] && two_below;
-    end
+    stripped_t result;
+    result.one = bits & (bits - 64'd1);
+    result.two = result.one & (result.one - 64'd1);
     return result;
   endfunction
 
@@ -251,7 +226,7 @@ module seed_merger import seeder_pkg::*; (
   // of the next bucket. Port 0 of each engine reads its first member and port 1 the seed the
   // second pick may need of it, so the addresses wait for no pick.
   logic [ENGINES-1:0] pick_first, pick_second_same, pick_second_other, pick_second_next;
-  logic               first_valid, second_valid, second_from_next;
+  logic               first_valid, second_valid;
 
   always_comb begin
     logic found_first, found_other, found_next;
@@ -281,7 +256,6 @@ module seed_merger import seeder_pkg::*; (
       end
     first_valid      = issuing && found_first;
     second_valid     = issuing && (found_other || found_next);
-    second_from_next = !found_other && found_next;
   end
 
   always_comb
@@ -298,20 +272,27 @@ module seed_merger import seeder_pkg::*; (
       next_stripped[e]    = stripped(next_member[e]);
     end
 
-  // seeds taken from the current bucket per engine, and whether it runs out
+  // Seeds taken from the current bucket per engine. A pair takes two seeds of the current
+  // bucket while it has them, so the bucket runs out when at most two are left over all
+  // engines, and the pair reaches into the next bucket when exactly one is left. These are
+  // read from the flags directly rather than from the picks, which keeps them shallow.
   logic [1:0] taken [ENGINES];
-  logic       current_done, next_done;
+  logic       current_done, current_single, next_done;
 
   always_comb begin
-    current_done = 1'b1;
-    next_done    = 1'b1;
+    int ones, twos, nexts;
+    ones  = 0;
+    twos  = 0;
+    nexts = 0;
     for (int e = 0; e < ENGINES; e++) begin
       taken[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
-      if (!(!has_one[e] || (just_one[e] && taken[e] != '0) || (just_two[e] && taken[e] == 2'd2)))
-        current_done = 1'b0;
-      if (!(!has_next[e] || (next_one[e] && pick_second_next[e])))
-        next_done = 1'b0;
+      ones  += int'(just_one[e]);
+      twos  += int'(just_two[e]);
+      nexts += int'(has_next[e]);
     end
+    current_done   = (has_two & ~just_two) == '0 && ((twos == 0 && ones <= 2) || (twos == 1 && ones == 0));
+    current_single = (has_two & ~just_two) == '0 && twos == 0 && ones == 1;
+    next_done      = nexts == 1 && (has_next & next_one) != '0;
   end
 
   // next walk state
@@ -321,9 +302,35 @@ module seed_merger import seeder_pkg::*; (
   logic               third_valid_next, fourth_valid_next;
   logic [BUCKETS-1:0] beyond_next;
 
+  // Each mask bit is a flat AND-OR of its sources under one-hot selects, so that the strips
+  // and the selects meet only in the last LUT level.
+  logic               staying, advancing, jumping;
+  logic [ENGINES-1:0] hold_current, take_one, take_two, enter_next, enter_next_less, enter_new;
+
   always_comb begin
-    current_member_next = current_member;
-    next_member_next    = next_member;
+    staying   = !loading && first_valid && !current_done;
+    advancing = !loading && first_valid && current_done && !(current_single && next_done);
+    jumping   = loading || (first_valid && current_done && current_single && next_done);
+    for (int e = 0; e < ENGINES; e++) begin
+      take_one[e]        = staying && taken[e] == 2'd1;
+      take_two[e]        = staying && taken[e] == 2'd2;
+      enter_next[e]      = advancing && !pick_second_next[e];
+      enter_next_less[e] = advancing && pick_second_next[e];
+      enter_new[e]       = jumping;
+      hold_current[e]    = !(take_one[e] || take_two[e] || advancing || jumping);
+      current_member_next[e] = ({64{hold_current[e]}} & current_member[e])
+                             | ({64{take_one[e]}} & current_stripped[e].one)
+                             | ({64{take_two[e]}} & current_stripped[e].two)
+                             | ({64{enter_next[e]}} & next_member[e])
+                             | ({64{enter_next_less[e]}} & next_stripped[e].one)
+                             | ({64{enter_new[e]}} & first_member[e]);
+      next_member_next[e]    = ({64{!advancing && !jumping}} & next_member[e])
+                             | ({64{advancing}} & first_member[e])
+                             | ({64{jumping}} & second_member[e]);
+    end
+  end
+
+  always_comb begin
     current_left_next   = current_left;
     next_left_next      = next_left;
     third_next          = third;
@@ -333,8 +340,6 @@ module seed_merger import seeder_pkg::*; (
     beyond_next         = beyond;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_member_next[e] = first_member[e];
-        next_member_next[e]    = second_member[e];
         current_left_next[e]   = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
         next_left_next[e]      = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
       end
@@ -347,15 +352,11 @@ module seed_merger import seeder_pkg::*; (
       if (!current_done) begin
         // still in the current bucket
         for (int e = 0; e < ENGINES; e++) begin
-          current_member_next[e] = (taken[e] == 2'd2) ? current_stripped[e].two
-                                 : (taken[e] == 2'd1) ? current_stripped[e].one : current_member[e];
           current_left_next[e]   = current_left[e] - 7'(taken[e]);
         end
-      end else if (!second_from_next || !next_done) begin
+      end else if (!(current_single && next_done)) begin
         // the next bucket becomes the current one, less the seed it gave the pair
         for (int e = 0; e < ENGINES; e++) begin
-          current_member_next[e] = pick_second_next[e] ? next_stripped[e].one : next_member[e];
-          next_member_next[e]    = first_member[e];
           current_left_next[e]   = next_left[e] - 7'(pick_second_next[e]);
           next_left_next[e]      = later_some ? held_count[e][later_first] : '0;
         end
@@ -367,8 +368,6 @@ module seed_merger import seeder_pkg::*; (
       end else begin
         // the next bucket gave its only seed
         for (int e = 0; e < ENGINES; e++) begin
-          current_member_next[e] = first_member[e];
-          next_member_next[e]    = second_member[e];
           current_left_next[e]   = later_some ? held_count[e][later_first] : '0;
           next_left_next[e]      = later_many ? held_count[e][later_second] : '0;
         end
@@ -419,7 +418,7 @@ module seed_merger import seeder_pkg::*; (
       end else if (first_valid) begin
         if (!current_done) begin
           current_flags_next[e] = flags_less(current_left[e], taken[e]);
-        end else if (!second_from_next || !next_done) begin
+        end else if (!(current_single && next_done)) begin
           current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
           next_flags_next[e]    = later_some ? held_flags[e][later_first] : '0;
         end else begin
@@ -633,7 +632,9 @@ module seed_merger import seeder_pkg::*; (
   // Both words of a pair are written before the keeps are known. The free slot takes the
   // first word if it is kept and the second otherwise, and the slot after it takes the second
   // word. These two slots always differ in parity, so each half of the work bank takes one
-  // word per cycle. A dropped word lies at or past the count and is cleared at publish.
+  // word per cycle. A dropped word lies at or past the count and is cleared at publish. The
+  // choice uses the first seed's hit rule alone: without a valid seed or room no later word
+  // is kept, so the slot is never read, and this keeps the valid and room terms off the path.
   function automatic seed_word_t word_of(input entry_t entry);
     return {entry.ids[0], entry.ids[1], entry.ids[2], entry.tail};
   endfunction
@@ -642,8 +643,11 @@ module seed_merger import seeder_pkg::*; (
   seed_word_t even_word, odd_word;
   logic [4:0] even_slot, odd_slot;
 
-  assign even_word = (keep_first && !filled[0]) ? word_of(check_first) : word_of(check_second);
-  assign odd_word  = (keep_first &&  filled[0]) ? word_of(check_first) : word_of(check_second);
+  logic first_allowed;
+
+  assign first_allowed = allowed(first_taken);
+  assign even_word = (first_allowed && !filled[0]) ? word_of(check_first) : word_of(check_second);
+  assign odd_word  = (first_allowed &&  filled[0]) ? word_of(check_first) : word_of(check_second);
   assign even_slot = 5'((filled + 6'd1) >> 1);
   assign odd_slot  = 5'(filled >> 1);
 
