@@ -196,7 +196,10 @@ module seed_merger import seeder_pkg::*; (
   // Members of the two buckets that may be loaded: the first two with seeds while no merge
   // runs, the two after the next bucket during a merge. Queue positions past an engine's count
   // may match too, but they lie behind its real members and are never taken.
-  logic [63:0] first_member [ENGINES], second_member [ENGINES], next_member [ENGINES];
+  // The compares and the selects below are kept as nets of their own, so that the mapper
+  // does not fold the late selects into the compare and strip logic.
+  (* keep *) logic [63:0] first_member [ENGINES], second_member [ENGINES];
+  logic [63:0] next_member [ENGINES];
   logic [3:0]  first_bucket, second_bucket;
 
   assign first_bucket  = loading ? load_bucket[0] : later_first;
@@ -304,8 +307,8 @@ module seed_merger import seeder_pkg::*; (
 
   // Each mask bit is a flat AND-OR of its sources under one-hot selects, so that the strips
   // and the selects meet only in the last LUT level.
-  logic               staying, advancing, jumping;
-  logic [ENGINES-1:0] hold_current, take_one, take_two, enter_next, enter_next_less, enter_new;
+  (* keep *) logic               staying, advancing, jumping;
+  (* keep *) logic [ENGINES-1:0] hold_current, take_one, take_two, enter_next, enter_next_less, enter_new;
 
   always_comb begin
     staying   = !loading && first_valid && !current_done;
