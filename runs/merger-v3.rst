@@ -234,3 +234,160 @@ Not checked
   acceptances that depend on it.
 * Four stores take 32 DP16KD in variant A and 64 in B.
 
+
+
+Second round: walk registers and a shared axial lookup
+------------------------------------------------------
+
+This round keeps the ports, the order of examination and the schedule of the
+merger and the store, and changes their structure for depth. Every result
+bit, count and output cycle stays as it was: ``make core-merger`` (147 cases)
+and ``make store-test`` pass after every step below.
+
+Order stage. The third and fourth buckets with seeds (``third``,
+``fourth``) and the buckets beyond them are registers, so the two bucket
+compares and the count and flag selections start from a register instead of
+from a search over the later buckets. The load finds the four lowest buckets
+by clearing the lowest set bit four times. Whether the current bucket runs
+out, and whether the pair reaches into the next bucket, is read from the
+per-engine flags directly (at most two seeds left over all engines, exactly
+one left), not from the picks. The strips of the position masks are
+subtractions (``x & (x - 1)``), which map to carry chains, and the next masks
+are flat AND-OR terms under one-hot selects. The bucket compares and the
+selects carry a ``keep`` attribute, because the mapper otherwise folds the
+late selects into the compare and strip logic and puts them at the start of
+a five-level chain.
+
+Check stage. The kept and examined counts are registers, so the keeps start
+from registers and the adders follow them. Any used axial hit rejects a seed,
+so the three axial IDs of a seed share one lookup: the used map is ANDed with
+the seed's axial mask and reduced, which replaces three 192-to-1 lookups. The
+work bank chooses the word of the free slot by the first seed's hit rule
+alone, which keeps the valid and room terms off that path (without a valid
+seed or room no later word is kept, so the slot is never read).
+
+Store. The room flags for the next seeds are registers updated from the next
+count. The write crossbar of variant B no longer waits for a compare on the
+count.
+
+Each row below is the yosys and nextpnr command of ``make store-ooc`` run on
+the merger file at that step, one placement each. Rows without a commit were
+working copies between the named commits.
+
+==================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+Merger                              Commit   LUT4   CCU2C  FF    LUT4 sites  Fmax (MHz)  Worst path (LUT levels)
+==================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+first RTL                           58ab8a5  13436  126    5363  13688       53.75       later buckets, flags, next positions (19)
+bucket registers, count registers   none     13528  164    5371  13856       70.80       position mask, encoder and strip logic, next mask
+                                                                                         (15)
+shared axial lookup                 none     12831  164    5367  --          --          not placed
+flat strip terms                    41352d6  12863  174    5367  13211       73.51       position mask, strip logic shared with the
+                                                                                         encoders, next mask (16)
+one-hot mask selects                none     12990  174    5367  13338       67.77       flags, picks, bucket-done, selects, next mask (14)
+carry-chain strips and word choice  none     12767  558    5367  13883       74.91       flags, picks, bucket-done, selects, next mask (13)
+bucket-done from the flags          78dc4d2  12949  558    5367  14065       80.59       next-bucket flags, selects, next mask (11)
+the same with flat strips           none     13151  174    5367  13499       72.41       position mask, strip logic, next mask (13)
+compares and selects kept           8af53f7  12797  558    5367  13913       82.05       position mask, two strip carry chains, next mask
+                                                                                         (8 LUTs and the carry chains)
+==================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+
+The shared axial lookup saved 700 LUT4 and the explicit mask terms about 380.
+The carry chains cost 384 CCU2C (768 sites) against about 220 LUT4 of flat
+strip terms, but they are the only form that placed above the 80 MHz clock;
+with flat strips the same design reaches 72.41 MHz.
+
+The runs of ``make store-ooc`` and ``make core-ooc`` at ``8af53f7`` give the
+figures below, against those at ``58ab8a5``. The merger is the same netlist
+in both targets and places at the same 82.05 MHz; the hit router of
+``core-ooc`` is unchanged and places at 130.67 MHz.
+
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+Run                                Commit      LUT4   CCU2C  FF     DP16KD  LUT4 sites  Fmax (MHz)
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+merger                             58ab8a5     13436  126    5363   0       13688       53.75
+merger                             8af53f7     12797  558    5367   0       13913       82.05
+store, variant A                   58ab8a5     569    79     769    8       727         123.41
+store, variant A                   8af53f7     566    79     771    8       724         138.87
+store, variant B                   58ab8a5     1444   82     769    16      1608        92.35
+store, variant B                   8af53f7     1445   82     773    16      1609        121.02
+four stores (A) with the merger    58ab8a5     15796  442    8436   32      16680       43.37
+four stores (A) with the merger    8af53f7     15198  874    8448   32      16946       51.57
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+
+::
+
+    seed_merger:      Warning: Max frequency for clock 'clk': 82.05 MHz (FAIL at 107.00 MHz)
+    store A (heap):   Info: Max frequency for clock 'clk': 138.87 MHz (PASS at 107.00 MHz)
+    store B:          Info: Max frequency for clock 'clk': 121.02 MHz (PASS at 107.00 MHz)
+    stores + merger:  Warning: Max frequency for clock 'clk': 51.57 MHz (FAIL at 107.00 MHz)
+    hit_router:       Info: Max frequency for clock 'clk': 130.67 MHz (PASS at 107.00 MHz)
+
+The store of variant A was placed with ``--placer heap`` on the netlist of
+``make store-ooc`` again: the static placer was still running after 25
+minutes. The worst path of the store of B now runs from the registered room
+flag through the bank choice to the RAM row (6 LUT levels, 8.26 ns). Placed
+with the stores, the worst path still starts at a store's per-bucket counts
+and runs through the merger's load of the walk state into its held flags (16
+LUT levels, 4.66 ns of logic and 14.73 ns of routing): the load finds the
+four lowest buckets with seeds and compares every stored bucket with two of
+them in the one cycle between the results and the start.
+
+The summary of ``make store-ooc`` stops after its first run, because its
+resource lines match ``Info:`` followed by spaces while nextpnr writes a tab
+there, and with ``pipefail`` the failed grep ends the loop. The target fails
+either way, since the merger misses 107 MHz, so the miss is not hidden, but
+its other three lines are not printed.
+
+Why the merger stays near 13,000 sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The area target of about 4,000 LUT4 sites is missed by more than three
+times. Synthesized alone with the same yosys command, the building blocks of
+the present architecture take:
+
+====================================================  =====
+Block                                                 LUT4
+====================================================  =====
+one lookup of a hit ID in the 192-bit used map        169
+mask of six hit IDs over the 192 IDs                  1128
+six IDs compared with six IDs                         215
+first two set bits of a 64-bit mask                   303
+first set bit of a 64-bit mask                        103
+====================================================  =====
+
+The check stage needs per cycle six stereo lookups and two axial reductions
+(about 1,300), the masks of both seeds for the used map (about 2,200) and five
+six-by-six compares with the pair ahead and within the pair (about 1,100), so
+it cannot come below about 4,500 LUT4 while it examines two seeds per cycle
+against one used map. The check stage alone, cut from the merger at
+``58ab8a5``, synthesized to 5,823 LUT4 and placed at 88.35 MHz, its worst path
+from the keep of the pair ahead to the work bank.
+
+The order stage is per engine: two bucket compares over 64 positions, the
+first two and the first set bit, and the strips, for four engines (about
+7,800 LUT4). A walk over per-bucket lists or counts would remove that, but the
+store would have to build the lists as seeds arrive. In variant B four seeds
+of one cycle can extend four lists whose tails sit anywhere in the store, so
+a next pointer or a ``{bucket, rank}`` slot needs four writes per cycle to
+unrelated addresses. LUT RAM and DP16KD take one write per port, and a table
+in flip-flops with four write ports costs about 20 LUT4 per seed entry
+(about 1,300 per store), more than the store's whole budget. We found no form
+that fits the store's budget, so the merger still reads the stores in queue
+order.
+
+Checks run and not run
+~~~~~~~~~~~~~~~~~~~~~~
+
+At ``8af53f7``, ``make core-merger`` (147 cases), ``store-test`` (59 cases per
+variant and the self-test), ``core-standin`` (50 records per variant and the
+late results), ``core-planted`` (11 of 11 damaged files caught),
+``core-engine`` (50 records per variant) and ``tb-ci`` (all 24 cases) pass.
+``make engine-test`` passed (40 files) at ``396bce5``, the last change to the
+store; the merger is not part of that bench.
+
+* The merger misses 107 MHz (82.05 MHz) and its area target, and the four
+  stores with the merger miss 107 MHz (51.57 MHz); the load of the walk state
+  was not shortened.
+* Each placement used one seed, and the store of variant A was placed with
+  the heap placer.
+* Variant B was placed only as a store alone, not with the merger.
