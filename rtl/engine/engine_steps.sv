@@ -381,6 +381,39 @@ module engine_steps import seeder_pkg::*; #(
     return index;
   endfunction
 
+  // Index of the lowest set bit, found on groups of four bins and blocks of four groups. It is
+  // smaller and shallower than the carry chain of lowest_bin followed by an encoder.
+  function automatic logic [AW-1:0] first_index(bins_t bits);
+    localparam int GROUPS   = (NB + 3) / 4;
+    localparam int SECTIONS = (GROUPS + 3) / 4;
+    logic [4*GROUPS-1:0]   padded;
+    logic [4*SECTIONS-1:0] group_any;
+    logic [1:0]            group_low [4*SECTIONS];
+    logic [SECTIONS-1:0]   section_any;
+    logic [3:0]            section_low [SECTIONS];
+    logic [AW-1:0]         index;
+    padded    = (4*GROUPS)'(bits);
+    group_any = '0;
+    for (int g = 0; g < 4*SECTIONS; g++) begin
+      group_low[g] = 2'd3;
+      if (g < GROUPS) begin
+        group_any[g] = padded[4*g +: 4] != '0;
+        group_low[g] = padded[4*g] ? 2'd0 : padded[4*g + 1] ? 2'd1 : padded[4*g + 2] ? 2'd2 : 2'd3;
+      end
+    end
+    for (int b = 0; b < SECTIONS; b++) begin
+      section_any[b] = group_any[4*b +: 4] != '0;
+      section_low[b] = group_any[4*b]     ? {2'd0, group_low[4*b]} :
+                       group_any[4*b + 1] ? {2'd1, group_low[4*b + 1]} :
+                       group_any[4*b + 2] ? {2'd2, group_low[4*b + 2]} : {2'd3, group_low[4*b + 3]};
+    end
+    index = '0;
+    for (int b = SECTIONS - 1; b >= 0; b--)
+      if (section_any[b])
+        index = AW'({b, section_low[b]});
+    return index;
+  endfunction
+
   // with a = 4*c + q1: 16*(lo - q1) - 2*e2 + minus1, 16*(8W + lo - 2a + q1) - minus1, and
   // the first plus three times the second without minus1 and with 2*minus1
   function automatic item_t item_of(logic [AW-1:0] a, step_info_t info);
@@ -440,39 +473,33 @@ module engine_steps import seeder_pkg::*; #(
       second3  <= rest1 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      bin3_0   <= encode(hot0);
+      bin3_0   <= first_index(any2);
       raw3_0   <= raw0;
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  bins_t        hot3_2, rest3_2, hot3_3, rest3_3;
-  local_t       pairs3_0, pairs3_1;
+  bins_t        rest3_2, hot3_3, rest3_3;
+  local_t       pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
   always_comb begin
-    hot3_2    = lowest_bin(rest3);
     rest3_2   = rest3 & (rest3 - 1'b1);
     hot3_3    = lowest_bin(rest3_2);
     rest3_3   = rest3_2 & (rest3_2 - 1'b1);
-    pairs3_0  = local_of(raw3_0, info3.full);
     pairs3_1  = local_of(raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1), info3.full);
-    load_pick = first_pair(pairs3_0);
-    load_rest = pairs3_0 & (pairs3_0 - 1'b1);
-    load = '0;
-    take = 1'b0;
-    if (examining && valid2) begin
-      if (!has3)
-        take = 1'b1;
-      else
-        for (int lane = P - 1; lane >= 0; lane--)
-          if (!busy[lane]) begin
-            load = '0;
-            load[lane] = 1'b1;
-            take = 1'b1;
-          end
+  end
+
+  // lane choice, written flat so that take and each load are a few levels from the busy flags
+  always_comb begin
+    logic lower_busy;
+    take       = examining && valid2 && (!has3 || busy != '1);
+    lower_busy = 1'b1;
+    for (int lane = 0; lane < P; lane++) begin
+      load[lane] = examining && valid2 && has3 && !busy[lane] && lower_busy;
+      lower_busy = lower_busy && busy[lane];
     end
   end
 
@@ -510,12 +537,35 @@ module engine_steps import seeder_pkg::*; #(
   (* keep *) logic [AW-1:0] load_next_a, load_after_a;
   (* keep *) coarse_t       load_after_coarse;
 
+  // The first bin's first pair is searched on its outer bits alone, which are a third of
+  // its pair mask in A and less than half in B.
+  always_comb begin
+    logic [2*SPAN_MAX-1:0] outer, first, later;
+    logic [4:0]            index;
+    for (int n = 0; n < SPAN_MAX; n++) begin
+      outer[2*n]     = raw3_0.out0[n] && (n < SPAN_MAX - 1 || info3.full);
+      outer[2*n + 1] = raw3_0.out1[n] && (n < SPAN_MAX - 1 || info3.full);
+    end
+    first = outer & (~outer + 1'b1);
+    later = outer & (outer - 1'b1);
+    index = '0;
+    for (int j = 0; j < 2*SPAN_MAX; j++)
+      if (first[j])
+        index |= 5'(j);
+    load_pick = '{si: !raw3_0.in0, so: index[0], n: index[4:1]};
+    load_rest = '0;
+    for (int j = 0; j < 2*SPAN_MAX; j++) begin
+      load_rest[j]            = raw3_0.in0 && later[j];
+      load_rest[2*SPAN_W + j] = raw3_0.in0 ? raw3_0.in1 && outer[j] : later[j];
+    end
+    load_more = raw3_0.in0 && raw3_0.in1 || later != '0;
+  end
+
   assign load_pick_kept = load_pick;
   assign load_rest_kept = load_rest;
-  assign load_more      = load_rest != '0;
   assign load_item      = item_of(bin3_0, info3);
   assign load_next_a    = encode(hot3_1);
-  assign load_after_a   = encode(hot3_2);
+  assign load_after_a   = first_index(rest3);
 
   // the block of the third bin is the lowest block with a bin left, found without the chain
   always_comb begin
@@ -540,7 +590,6 @@ module engine_steps import seeder_pkg::*; #(
     assign inner_cell[lane] = item[lane].inner;
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
-    assign busy[lane] = more[lane] || next_valid[lane];
     assign promote    = !more[lane] && next_valid[lane];
     assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
     assign others     = pairs & (pairs - 1'b1);
@@ -556,6 +605,8 @@ module engine_steps import seeder_pkg::*; #(
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
+      busy[lane]      <= load[lane] ? load_more || second3
+                                    : own_more || next_valid[lane] && (more[lane] || after_valid[lane]);
       pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
       rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
       more[lane]      <= load[lane] ? load_more : own_more;
@@ -588,6 +639,7 @@ module engine_steps import seeder_pkg::*; #(
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
+        busy[lane]       <= 1'b0;
         more[lane]       <= 1'b0;
         next_valid[lane] <= 1'b0;
       end
@@ -614,8 +666,7 @@ module engine_steps import seeder_pkg::*; #(
   // minus side enters as its complement u, and the missing 1 is added to the item's part.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
-  logic signed [11:0] test_r [P], test_k [P];
-  logic signed [13:0] r_low [P], r_high [P], c_low [P], c_high [P];
+  logic signed [13:0] test_r [P], test_k [P], test_c [P];
   step_info_t         test_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
@@ -623,48 +674,44 @@ module engine_steps import seeder_pkg::*; #(
       logic [1:0]         q3;
       logic               minus3;
       logic signed [5:0]  t;
-      logic signed [13:0] r, k, c;
       q3     = item[lane].obase[1:0] + pick[lane].n[1:0];
       minus3 = !q3[1];
       t      = 6'(pick[lane].n) - 6'(q3);
-      r      = 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
-      k      = 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
-      c      = item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
       test_valid[lane]  <= cur_valid[lane] && testing;
       test_si[lane]     <= pick[lane].si;
       test_so[lane]     <= pick[lane].so;
       test_minus1[lane] <= item[lane].minus1;
       test_minus3[lane] <= minus3;
-      test_r[lane]      <= 12'(r);
-      test_k[lane]      <= 12'(k);
-      r_low[lane]       <= 14'(-T_R) - r;
-      r_high[lane]      <= 14'(T_R) - r;
-      c_low[lane]       <= 14'(-T_K) - (VARIANT != 0 ? c : k);
-      c_high[lane]      <= 14'(T_K) - (VARIANT != 0 ? c : k);
+      test_r[lane]      <= 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
+      test_k[lane]      <= 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
+      test_c[lane]      <= item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
       test_info[lane]   <= lane_info[lane];
     end
 
+    // R, K and K + 3R in full, then the limits on them
     always_ff @(posedge clk) begin
       logic signed [5:0]  u1, u3;
-      logic signed [13:0] sum_r, sum_k, sum_c;
+      logic signed [13:0] r, k, c;
+      logic               r_in, c_in;
       logic [4:0] d1, d3;
-      d1    = inner_d[lane][test_si[lane]];
-      d3    = outer_d[lane][test_so[lane]];
-      u1    = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
-      u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
-      sum_r = 14'(u1) + 14'(u3);
-      sum_k = 14'(u3) - 14'(u1);
-      sum_c = VARIANT != 0 ? (14'(u1) <<< 1) + (14'(u3) <<< 2) : sum_k;
-      cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
-                               && sum_c >= c_low[lane] && sum_c <= c_high[lane];
+      d1   = inner_d[lane][test_si[lane]];
+      d3   = outer_d[lane][test_so[lane]];
+      u1   = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
+      u3   = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
+      r    = test_r[lane] + (14'(u1) + 14'(u3));
+      k    = test_k[lane] + (14'(u3) - 14'(u1));
+      c    = VARIANT != 0 ? test_c[lane] + ((14'(u1) <<< 1) + (14'(u3) <<< 2)) : k;
+      r_in = r >= 14'(-T_R) && r <= 14'(T_R);
+      c_in = c >= 14'(-T_K) && c <= 14'(T_K);
+      cand_valid[lane]      <= test_valid[lane] && r_in && c_in;
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;
       cand[lane].middle_d   <= test_info[lane].d;
       cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
       cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
       cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
-      cand[lane].r          <= 10'(test_r[lane] + 12'(sum_r));
-      cand[lane].k          <= test_k[lane] + 12'(sum_k);
+      cand[lane].r          <= 10'(r);
+      cand[lane].k          <= 12'(k);
       if (rst)
         cand_valid[lane] <= 1'b0;
     end
