@@ -104,6 +104,7 @@ module engine_steps import seeder_pkg::*; #(
   logic [5:0] count;
   logic [5:0] steps, issued, examined;
   logic       take, advance, issuing;
+  logic [5:0] enable;
   logic [5:0] steps_now, issue_now;
 
   assign steps_now = start ? {middle_count, 1'b0} : steps;
@@ -192,12 +193,16 @@ module engine_steps import seeder_pkg::*; #(
   bins_t      in1_0, in1_1, in1_any, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[0]) begin
       valid0   <= issuing;
       info1    <= info0;
       in1_0    <= iw0;
       in1_any  <= iw0 | iw1;
       in1_1    <= iw1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[1]) begin
       out1_0   <= ow0;
       out1_1   <= ow1;
       out1_any <= ow0 | ow1;
@@ -258,11 +263,15 @@ module engine_steps import seeder_pkg::*; #(
   bins_t      m2_0, m2_1, any2;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[2]) begin
       valid1 <= !start && valid0;
       info2  <= info1_sums;
       g2_0   <= g0;
       g2_1   <= g1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[3]) begin
       m2_0   <= m0;
       m2_1   <= m1;
       any2   <= m_any;
@@ -338,6 +347,33 @@ module engine_steps import seeder_pkg::*; #(
         end
     end
     return coarse;
+  endfunction
+
+  function automatic logic [1:0] saturated(logic [1:0] a, logic [1:0] b);
+    return 3'(a) + 3'(b) > 3'd3 ? 2'd3 : a + b;
+  endfunction
+
+  // One-hot of the block that holds the third bin, from counts of the bins saturated at 3:
+  // a tree within each block and a prefix over the blocks, both of logarithmic depth.
+  function automatic logic [BLOCKS-1:0] third_block(bins_t bits);
+    logic [8*BLOCKS-1:0] padded;
+    logic [1:0]          count [8*BLOCKS];
+    logic [1:0]          total [BLOCKS];
+    logic [BLOCKS-1:0]   block;
+    padded = (8*BLOCKS)'(bits);
+    for (int i = 0; i < 8*BLOCKS; i++)
+      count[i] = 2'(padded[i]);
+    for (int width = 1; width < 8; width *= 2)
+      for (int i = 0; i < 8*BLOCKS; i += 2*width)
+        count[i] = saturated(count[i], count[i + width]);
+    for (int k = 0; k < BLOCKS; k++)
+      total[k] = count[8*k];
+    for (int step = 1; step < BLOCKS; step *= 2)
+      for (int k = BLOCKS - 1; k >= step; k--)
+        total[k] = saturated(total[k], total[k - step]);
+    for (int k = 0; k < BLOCKS; k++)
+      block[k] = total[k] == 2'd3 && (k == 0 || total[k-1] != 2'd3);
+    return block;
   endfunction
 
   function automatic logic [BLOCKS-1:0] blocks_of(bins_t bits);
@@ -458,23 +494,33 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t    info3;
   gbins_t        g3_0, g3_1;
   bins_t         m3_0, m3_1, hot3_1, rest3;
+  logic [BLOCKS-1:0] block3;
   logic [AW-1:0] bin3_0;
   raw_t          raw3_0;
 
   always_ff @(posedge clk)
     if (start || advance) begin
       valid2   <= !start && valid1;
+      has3     <= any2 != '0;
+      second3  <= rest1 != '0;
+      bin3_0   <= first_index(any2);
+      raw3_0   <= raw0;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[4]) begin
       info3    <= info2;
       g3_0     <= g2_0;
       g3_1     <= g2_1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[5]) begin
       m3_0     <= m2_0;
       m3_1     <= m2_1;
-      has3     <= any2 != '0;
-      second3  <= rest1 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      bin3_0   <= first_index(any2);
-      raw3_0   <= raw0;
+      block3   <= third_block(any2);
     end
 
   // ---------------------------------------------------------------------------------------
@@ -504,6 +550,31 @@ module engine_steps import seeder_pkg::*; #(
   end
 
   assign advance = !valid2 || take;
+
+  // Each group of stage registers takes its enable from its own copies of the flags that
+  // decide the advance, because one net enabling all of them spans the whole stage (B missed
+  // 70 MHz on it). The keep attributes stop synthesis from merging the copies.
+  logic [P-1:0] busy_next;
+
+  for (genvar group = 0; group < 6; group++) begin : enables
+    logic         valid_copy, has_copy, examining_copy;
+    logic [P-1:0] busy_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (enable[group]) begin
+        valid_copy <= !start && valid1;
+        has_copy   <= any2 != '0;
+      end
+      examining_copy <= start ? 1'b0 : active ? count >= 6'd1 && count <= 6'd36 : examining_copy;
+      busy_copy      <= start ? '0 : busy_next;
+      if (rst) begin
+        examining_copy <= 1'b0;
+        busy_copy      <= '0;
+      end
+    end
+
+    assign enable[group] = start || !valid_copy || examining_copy && (!has_copy || busy_copy != '1);
+  end
 
   always_ff @(posedge clk)
     if (start)
@@ -567,12 +638,8 @@ module engine_steps import seeder_pkg::*; #(
   assign load_next_a    = encode(hot3_1);
   assign load_after_a   = first_index(rest3);
 
-  // the block of the third bin is the lowest block with a bin left, found without the chain
-  always_comb begin
-    logic [BLOCKS-1:0] left;
-    left = blocks_of(rest3);
-    load_after_coarse = coarse_onehot(left & (~left + 1'b1), m3_0, m3_1, g3_0, g3_1);
-  end
+  // the block of the third bin comes from stage 2
+  assign load_after_coarse = coarse_onehot(block3, m3_0, m3_1, g3_0, g3_1);
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
     local_t pairs, others;
@@ -600,13 +667,14 @@ module engine_steps import seeder_pkg::*; #(
     assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
     assign own_pairs   = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
     assign own_after_a = encode(ahead[lane]);
+    assign busy_next[lane] = load[lane] ? load_more || second3
+                                        : own_more || next_valid[lane] && (more[lane] || after_valid[lane]);
     assign own_after_coarse = coarse_onehot(blocks_of(ahead[lane]), lane_m0[lane], lane_m1[lane],
                                             lane_g0[lane], lane_g1[lane]);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      busy[lane]      <= load[lane] ? load_more || second3
-                                    : own_more || next_valid[lane] && (more[lane] || after_valid[lane]);
+      busy[lane]      <= busy_next[lane];
       pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
       rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
       more[lane]      <= load[lane] ? load_more : own_more;
