@@ -552,8 +552,8 @@ module engine_steps import seeder_pkg::*; #(
   assign advance = !valid2 || take;
 
   // Each group of stage registers takes its enable from its own copies of the flags that
-  // decide the advance, because one net enabling all of them spans the whole stage (B missed
-  // 70 MHz on it). The keep attributes stop synthesis from merging the copies.
+  // decide the advance, because a single enable net would reach over a thousand flip-flops
+  // across the whole stage. The keep attributes stop synthesis from merging the copies.
   logic [P-1:0] busy_next;
 
   for (genvar group = 0; group < 6; group++) begin : enables
@@ -598,15 +598,11 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
-  // The lane's own next state and the examined step's are formed apart and chosen last,
-  // so that the late lane choice passes one multiplexer only; the keep attributes stop
-  // synthesis from merging the choice into the logic in front of it.
-  (* keep *) pick_t         load_pick_kept;
-  (* keep *) local_t        load_rest_kept;
-  (* keep *) logic          load_more;
-  (* keep *) item_t         load_item;
-  (* keep *) logic [AW-1:0] load_next_a, load_after_a;
-  (* keep *) coarse_t       load_after_coarse;
+  // the examined step's fields as a lane takes them
+  logic          load_more;
+  item_t         load_item;
+  logic [AW-1:0] load_next_a, load_after_a;
+  coarse_t       load_after_coarse;
 
   // The first bin's first pair is searched on its outer bits alone, which are a third of
   // its pair mask in A and less than half in B.
@@ -632,8 +628,6 @@ module engine_steps import seeder_pkg::*; #(
     load_more = raw3_0.in0 && raw3_0.in1 || later != '0;
   end
 
-  assign load_pick_kept = load_pick;
-  assign load_rest_kept = load_rest;
   assign load_item      = item_of(bin3_0, info3);
   assign load_next_a    = encode(hot3_1);
   assign load_after_a   = first_index(rest3);
@@ -645,12 +639,12 @@ module engine_steps import seeder_pkg::*; #(
     local_t pairs, others;
     logic   promote;
 
-    (* keep *) pick_t         own_pick;
-    (* keep *) local_t        own_rest, own_pairs;
-    (* keep *) logic          own_more;
-    (* keep *) item_t         own_item;
-    (* keep *) logic [AW-1:0] own_after_a;
-    (* keep *) coarse_t       own_after_coarse;
+    pick_t         own_pick;
+    local_t        own_rest, own_pairs;
+    logic          own_more;
+    item_t         own_item;
+    logic [AW-1:0] own_after_a;
+    coarse_t       own_after_coarse;
 
     // the cells go to the slot stores straight from the pair registers
     assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
@@ -675,8 +669,8 @@ module engine_steps import seeder_pkg::*; #(
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
       busy[lane]      <= busy_next[lane];
-      pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
-      rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
+      pick[lane]      <= load[lane] ? load_pick : own_pick;
+      rest[lane]      <= load[lane] ? load_rest : own_rest;
       more[lane]      <= load[lane] ? load_more : own_more;
       item[lane]      <= load[lane] ? load_item : own_item;
       if (load[lane]) begin
