@@ -357,17 +357,17 @@ module engine_steps import seeder_pkg::*; #(
   // a tree within each block and a prefix over the blocks, both of logarithmic depth.
   function automatic logic [BLOCKS-1:0] third_block(bins_t bits);
     logic [8*BLOCKS-1:0] padded;
-    logic [1:0]          count [8*BLOCKS];
+    logic [1:0]          tally [8*BLOCKS];
     logic [1:0]          total [BLOCKS];
     logic [BLOCKS-1:0]   block;
     padded = (8*BLOCKS)'(bits);
     for (int i = 0; i < 8*BLOCKS; i++)
-      count[i] = 2'(padded[i]);
+      tally[i] = 2'(padded[i]);
     for (int width = 1; width < 8; width *= 2)
       for (int i = 0; i < 8*BLOCKS; i += 2*width)
-        count[i] = saturated(count[i], count[i + width]);
+        tally[i] = saturated(tally[i], tally[i + width]);
     for (int k = 0; k < BLOCKS; k++)
-      total[k] = count[8*k];
+      total[k] = tally[8*k];
     for (int step = 1; step < BLOCKS; step *= 2)
       for (int k = BLOCKS - 1; k >= step; k--)
         total[k] = saturated(total[k], total[k - step]);
