@@ -6,9 +6,9 @@ the middle list and the axial bit arrays of layers 0 and 4, examines one step
 per cycle, hands each step with pairs to the lowest free step lane and tests
 every pair exactly on the drift distances from the slot stores. This record
 gives its size and speed placed alone, in both variants, and those of the
-axial bin layer that feeds it. Neither target is met yet: variant A reaches
-100.7 MHz against 107, and it takes 9,589 LUT4 sites against an aim of about
-3,000.
+axial bin layer that feeds it. Neither target is met yet. At ``cbb9892``
+variant A reaches 95.0 MHz against 107 and B 77.5 MHz, and A takes 9,128 LUT4
+sites against an aim of 6,000 (section "Second round").
 
 Structure
 ---------
@@ -19,10 +19,10 @@ out of both arrays with a log shifter on whole cells. Stage 1 reverses the
 outer window, shifts it by the step's lowest bin sum ``lo`` and marks the
 inner solutions that have a partner in the band of bin sums. The band's OR is
 formed before the shift because it does not depend on it. Stage 2 finds the
-first two inner bins with a partner (two carry chains) and the slot and outer
-bits of the first. The examination in stage 3 forms the pairs of the first
-two bins and the index and block of the third, and loads the step into the
-lowest free lane.
+first two inner bins with a partner (two carry chains), the slot and outer
+bits and the index of the first, and the block of eight bins that holds the
+third. The examination in stage 3 forms the pairs of the first two bins and
+the index of the third, and loads the step into the lowest free lane.
 
 A lane holds the pair under test, the rest of the pairs of its inner bin,
 the next bin with all its pairs, the index and the block of eight bins of the
@@ -35,10 +35,11 @@ cell addresses leave through one adder after the pair register.
 The circle test uses ``4*(ci + co - 2W) = lo + n - q1 - q3``, where ``q1``
 and ``q3`` are the bins' places in their cells and ``n`` the outer bin's place
 in the band. ``R``, ``K`` and ``K + 3R`` are then a part per step, a part per
-inner bin and ``t = n - q3`` per pair, so the limits are moved onto the drift
-sums with one short addition while the slot stores are read. A minus-side
-drift distance enters as its complement, and the missing 1 sits in the inner
-bin's part.
+inner bin and ``t = n - q3`` per pair. The pair's part is added while the slot
+stores are read, and the drift distances are added in the next cycle, which
+gives ``R``, ``K`` and ``K + 3R`` in full for the limits and the candidate. A
+minus-side drift distance enters as its complement, and the missing 1 sits in
+the inner bin's part.
 
 A pair tested in logical cycle ``t`` leaves as a candidate in cycle
 ``P0 + t + 5``, so ``STEP_EXTRA`` stays 2. The first step's middle entry is
@@ -164,19 +165,208 @@ the lane's seven-step bin shifter, which ``4de2b4c`` split over two cycles.
 Open points
 -----------
 
-The stage misses 107 MHz in both variants, and its size is three times the
-aim in variant A. Syntheses with parts left out put most of the area in the
+At ``ee19f0f`` the stage missed 107 MHz in both variants, and its size was
+three times the aim of about 3,000 sites then set for variant A. Syntheses with parts left out put most of the area in the
 window shifters (about 1,500 LUT4 in A), the two one-hot picks of the first
 two bins (about 650 LUT4 each) and the lanes (about 1,070 sites each in A at
 ``78ba522``, from a synthesis with one lane), which all follow from the latency:
 the first pair of a step must be addressed four cycles after the middle list
 is read, and a lane must be able to start a new inner bin in every cycle.
 
-Synthesis keeps the lanes' own next state apart from the examined step's with
-``keep`` attributes, because at ``21a2d99`` ABC had merged the lane choice
-into four LUT levels of the lane's bin shifter.
+Up to ``b5c8315`` synthesis kept the lanes' own next state apart from the
+examined step's with ``keep`` attributes, because at ``21a2d99`` ABC had
+merged the lane choice into four LUT levels of the lane's bin shifter. Since
+the lane choice became a few levels deep, they cost area without a gain in
+speed and were removed (section "Second round").
 
 Paths from the input ports are not timed out of context. In the engine, the
 middle list read (LUT RAM) feeds the window shifter in the same cycle, and the
 lane addresses reach the slot store block RAMs through one adder, so both
 need checking in place.
+
+Second round
+------------
+
+This round aimed at 107 MHz in both variants and at 6,000 LUT4 sites in A,
+with the same candidates in the same cycles and lanes, the same unfinished
+counts and the same ``done`` cycle. Three commits change the stage:
+
+* ``231a37b``: the examined step's first pair is searched on the first bin's
+  outer bits (12 in A, 28 in B) instead of its whole pair mask (32 and 64
+  bits). The circle test forms ``R``, ``K`` and ``K + 3R`` in full from the
+  drift distances and compares them with the constant limits, instead of
+  moving four limits onto the drift sums per pair. The index of the first bin
+  (stage 2) and of the third (stage 3) comes from a tree on groups of four
+  bins instead of a carry chain and an encoder. The lane choice is written
+  flat, and each lane keeps its busy flag in a register of its own.
+* ``b5c8315``: the stage registers are split into six groups, and each group
+  takes its enable from its own copies of the flags that decide the advance
+  (``valid``, ``has``, ``examining`` and the lanes' busy flags). Stage 2
+  registers the block of the third bin, found from bin counts saturated at 3,
+  so the examination no longer searches for it.
+* ``cbb9892``: the ``keep`` attributes on the lanes' own next state and on
+  the examined step's fields are removed.
+
+Results
+~~~~~~~
+
+``make steps-ooc`` at ``cbb9892`` against the same run at ``9129f2d``, whose
+step stage is that of ``ee19f0f`` (``tests/steps/ooc.sh``, seed 1). Neither
+part uses DPR16X4 or DP16KD.
+
+=======  ========  ======  =====  =====  ==========  =====
+Part     Commit    LUT4    CCU2C  FF     LUT4 sites  MHz
+=======  ========  ======  =====  =====  ==========  =====
+A        9129f2d   7,845   872    4,161  9,589       100.7
+A        cbb9892   7,812   658    3,711  9,128       95.0
+B        9129f2d   18,313  1,807  8,995  21,927      68.8
+B        cbb9892   18,620  1,492  8,765  21,604      77.5
+=======  ========  ======  =====  =====  ==========  =====
+
+The axial layers, which did not change, gave 131.2 MHz (A) and 149.9 MHz (B)
+in the same run. The summary ends:
+
+::
+
+    A worst path: 10.53 ns in 85 steps, rest3_TRELLIS_FF_Q_9 to remaining[1]_TRELLIS_FF_Q_48
+    B worst path: 12.91 ns in 21 steps, busy_TRELLIS_FF_Q_3 to issued_TRELLIS_FF_Q
+
+In A the worst path runs from the registered bins of the examined step from
+the third on (``rest3``) through the removal of the lowest bin, the carry
+chain that removes the next one and a lane's load multiplexer into its
+remaining bins (10.53 ns, of which 6.85 ns is routing). In B it runs from a
+lane's busy flag through the flat lane choice (``busy != '1`` took four LUT
+levels) and ``take`` into the advance of the issue counter and the middle
+list address, which still use the undivided advance (12.91 ns, of which
+10.57 ns is routing). The copied
+enables removed the net that enabled all stage registers, which was the worst
+path of B before. A is 461 LUT4 sites smaller and no faster; B is 323 sites
+smaller and 8.7 MHz faster.
+
+Steps
+~~~~~
+
+Each row is ``nextpnr-ecp5`` with the options above on a ``read_slang`` and
+``synth_ecp5 -nowidelut`` netlist of the stage file as it stood at that step.
+Rows without a commit were measured on the working file and are contained in
+the next commit named in this section. DPR16X4 and DP16KD are zero in every
+row.
+
+====================================  ======  =====  =====  ======  =====  ===============================================
+Step (commit)                         LUT4    CCU2C  FF     Sites   MHz    Worst path
+====================================  ======  =====  =====  ======  =====  ===============================================
+A, start (``9129f2d``)                7,845   872    4,161  9,589   100.7  first bin's pairs through their carry chain
+                                                                           and encoder into a lane's pair register
+                                                                           (9.93 ns)
+A, first pair on outer bits           7,839   864    4,161  9,567   100.4  first bin's carry chain and encoder into its
+                                                                           index in stage 2 (9.96 ns)
+A, test in full, index trees          8,102   706    3,953  9,514   99.2   third bin's block search and pick at
+                                                                           examination (10.08 ns)
+A, enable copies (no block from       8,121   706    3,998  9,533   97.5   the same (10.26 ns)
+stage 2)
+A, ``b5c8315``                        8,110   702    4,005  9,514   97.2   third bin through two chains into a lane's
+                                                                           remaining bins (10.29 ns)
+A, no ``keep`` attributes             7,874   658    3,711  9,190   96.7   the same (10.35 ns)
+B, start (``9129f2d``)                18,313  1,807  8,995  21,927  68.8   a lane's busy flag through the lane choice
+                                                                           into the enable of the stage registers
+                                                                           (14.53 ns)
+B, enable copies (no block from       18,887  1,495  8,756  21,877  77.5   third bin's block search and pick at
+stage 2)                                                                   examination (12.90 ns)
+====================================  ======  =====  =====  ======  =====  ===============================================
+
+The first change took the first bin's chain off the worst path of A, which
+then moved to the next path of about 10 ns. Every later change did the same,
+and A stayed between 95.0 and 100.7 MHz. The spread of the placements alone
+is of that size (see the layer above), so the round gives no gain in the
+speed of A. In B the flat lane choice and the copied enables removed the
+enable net that reached over a thousand flip-flops, and B went from 68.8 to
+77.5 MHz.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Syntheses of variant A at ``cbb9892`` with the number of lanes set by hand or
+a part cut out (synthesis only, LUT4 sites):
+
+============================================  ==========
+Synthesis                                     LUT4 sites
+============================================  ==========
+1 lane                                        6,084
+2 lanes                                       7,138
+4 lanes                                       9,128
+1 lane, windows cut at a fixed place          4,745
+1 lane, no shift by ``lo`` in stage 1         5,157
+============================================  ==========
+
+A lane therefore takes about 1,000 sites and the front about 5,070, of
+which the window cut takes 1,340 and the shift by ``lo`` with the band 930.
+The remaining 2,800 were not split further. They hold the searches and picks
+of the first four bins in stages 2 and 3, the step's sums and the control.
+The test in full saved about 190 sites in A (9,567 before
+and 9,373 after it, synthesis only), and the removed ``keep`` attributes 320
+sites.
+
+In the engine, ``tests/engine/area.sh A`` (synthesis with the hierarchy kept)
+gives the step stage 9,573 LUT4 sites at ``9129f2d`` and 9,205 at ``7692839``
+(``cbb9892`` with a signal renamed), and the engine of A 29,920 and 29,552.
+
+============  ======  =====  =====  ==========
+Commit        LUT4    CCU2C  FF     LUT4 sites
+============  ======  =====  =====  ==========
+``9129f2d``   7,829   872    4,161  9,573
+``7692839``   7,889   658    3,711  9,205
+============  ======  =====  =====  ==========
+
+What limits the stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Speed. A lane may start a new inner bin in every cycle, so at the
+examination a lane must be loaded with the pairs of the first bin, all pairs
+of the second, the block and index of the third and the one-hot of the fourth
+with the bins after it. The fourth bin and the rest of the bins are two
+lowest-bin searches after the third, which stage 3 runs in series (the worst
+path of A at ``cbb9892``), and the third comes after two such searches in
+stage 2. Moving either search into an earlier stage puts it in series with
+the searches there. Meeting 107 MHz needs a lane that takes the remaining
+bins one cycle after the load, with a lane pipeline one bin deeper, or the
+fourth bin registered from stage 2 by counts, as done for the block of the
+third.
+
+In B the next step is to give the issue counter and the middle list address
+their own copies of the advance, as the stage registers have, and to form
+the test for a free lane as a reduction of the busy flags. After that, each
+lane's load signal, which enables about 700 flip-flops of the lane in B,
+is the next net of that kind.
+
+Area. The aim of 6,000 sites is not reached. The front alone is about 5,070
+sites, and most of it follows from cutting two windows of 104 bits out of
+the 384-bit arrays and shifting the outer one by ``lo`` for every step. Both
+steps of a middle hit cut the same windows, but the second step can follow
+the first in the next cycle, so the cut cannot be shared over two cycles.
+Reading the two windows from the bin layers by cell address would remove the
+window cut (about 1,340 sites in A) from the stage, but it changes the ports
+of ``engine_steps`` and of the bin layer and was not done. The lanes keep
+copies of the step's masks in flip-flops, which cost no LUT4 sites; a shared
+store read by bin block would need one read port per lane and does not save
+sites. The lane's own logic (about 1,000 sites) is the pair search of the
+current bin, the pick of the next bin by block and within the block, the
+search of the bin after next and the sums of the inner bin, all of which a
+lane needs each cycle.
+
+Not run
+~~~~~~~
+
+Only seed 1 was placed, so the spread of the placements at ``cbb9892`` is not
+known. Neither the whole engine nor the image was placed, and the paths of the
+stage from its input ports (the middle list read into the window cut) and to
+the slot stores are not timed out of context, so they stay unchecked in place.
+The engine was synthesized by part in variant A only. The copied enables and
+the busy registers repeat state that the rest of the stage also holds; no
+assertion checks that the copies agree, and only the candidate comparison of
+the tests below would show a difference.
+
+The checks run on this round are ``make steps-test`` at every commit (all
+eight cases and the ten broken files of its self-test), ``make engine-test``
+(40 files, 0 failed, 16.4 minutes) and ``make core-engine`` (A and B pass,
+50 transmit records each) at ``cbb9892``, and ``make steps-layer-check`` at
+``7692839``. The rest of ``make test`` was not run.
