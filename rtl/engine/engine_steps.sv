@@ -103,13 +103,13 @@ module engine_steps import seeder_pkg::*; #(
   logic       active, examining, testing;
   logic [5:0] count;
   logic [5:0] steps, issued, examined;
-  logic       take, advance, issuing;
-  logic [5:0] enable;
+  logic       take, issuing;
+  logic [7:0] enable;
   logic [5:0] steps_now, issue_now;
 
   assign steps_now = start ? {middle_count, 1'b0} : steps;
   assign issue_now = start ? '0 : issued;
-  assign issuing   = (start || (active && advance)) && issue_now < steps_now;
+  assign issuing   = (start || (active && enable[7])) && issue_now < steps_now;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -499,7 +499,7 @@ module engine_steps import seeder_pkg::*; #(
   raw_t          raw3_0;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[6]) begin
       valid2   <= !start && valid1;
       has3     <= any2 != '0;
       second3  <= rest1 != '0;
@@ -541,7 +541,7 @@ module engine_steps import seeder_pkg::*; #(
   // lane choice, written flat so that take and each load are a few levels from the busy flags
   always_comb begin
     logic lower_busy;
-    take       = examining && valid2 && (!has3 || busy != '1);
+    take       = examining && valid2 && (!has3 || !(&busy));
     lower_busy = 1'b1;
     for (int lane = 0; lane < P; lane++) begin
       load[lane] = examining && valid2 && has3 && !busy[lane] && lower_busy;
@@ -549,14 +549,13 @@ module engine_steps import seeder_pkg::*; #(
     end
   end
 
-  assign advance = !valid2 || take;
-
-  // Each group of stage registers takes its enable from its own copies of the flags that
-  // decide the advance, because a single enable net would reach over a thousand flip-flops
-  // across the whole stage. The keep attributes stop synthesis from merging the copies.
+  // Each group of stage registers, and the issue counter, takes its enable from its own
+  // copies of the flags that decide the advance, because a single enable net would reach
+  // over a thousand flip-flops across the whole stage. The keep attributes stop synthesis
+  // from merging the copies.
   logic [P-1:0] busy_next;
 
-  for (genvar group = 0; group < 6; group++) begin : enables
+  for (genvar group = 0; group < 8; group++) begin : enables
     logic         valid_copy, has_copy, examining_copy;
     logic [P-1:0] busy_copy;
 
@@ -573,7 +572,7 @@ module engine_steps import seeder_pkg::*; #(
       end
     end
 
-    assign enable[group] = start || !valid_copy || examining_copy && (!has_copy || busy_copy != '1);
+    assign enable[group] = start || !valid_copy || examining_copy && (!has_copy || !(&busy_copy));
   end
 
   always_ff @(posedge clk)
