@@ -8,7 +8,8 @@ every pair exactly on the drift distances from the slot stores. This record
 gives its size and speed placed alone, in both variants, and those of the
 axial bin layer that feeds it. Neither target is met yet. At ``cbb9892``
 variant A reaches 95.0 MHz against 107 and B 77.5 MHz, and A takes 9,128 LUT4
-sites against an aim of 6,000 (section "Second round").
+sites against an aim of 6,000. At ``c6b33bc`` A reaches 97.7 MHz with 9,244
+sites and B 77.2 MHz (section "Second round").
 
 Structure
 ---------
@@ -189,7 +190,7 @@ Second round
 
 This round aimed at 107 MHz in both variants and at 6,000 LUT4 sites in A,
 with the same candidates in the same cycles and lanes, the same unfinished
-counts and the same ``done`` cycle. Three commits change the stage:
+counts and the same ``done`` cycle. Four commits change the stage:
 
 * ``231a37b``: the examined step's first pair is searched on the first bin's
   outer bits (12 in A, 28 in B) instead of its whole pair mask (32 and 64
@@ -206,6 +207,10 @@ counts and the same ``done`` cycle. Three commits change the stage:
   so the examination no longer searches for it.
 * ``cbb9892``: the ``keep`` attributes on the lanes' own next state and on
   the examined step's fields are removed.
+* ``c6b33bc``: the issue counter and the stage-3 flags take copied enables
+  too, so no single advance net is left, and the test for a free lane is a
+  reduction of the busy flags (``7692839`` before it only renames a
+  variable).
 
 Results
 ~~~~~~~
@@ -238,10 +243,9 @@ remaining bins (10.53 ns, of which 6.85 ns is routing). In B it runs from a
 lane's busy flag through the flat lane choice (``busy != '1`` took four LUT
 levels) and ``take`` into the advance of the issue counter and the middle
 list address, which still use the undivided advance (12.91 ns, of which
-10.57 ns is routing). The copied
-enables removed the net that enabled all stage registers, which was the worst
-path of B before. A is 461 LUT4 sites smaller and no faster; B is 323 sites
-smaller and 8.7 MHz faster.
+10.57 ns is routing). The copied enables removed the net that enabled all
+stage registers, which was the worst path of B before. A is 461 LUT4 sites
+smaller and 5.7 MHz slower, and B is 323 sites smaller and 8.7 MHz faster.
 
 Steps
 ~~~~~
@@ -272,6 +276,12 @@ B, start (``9129f2d``)                18,313  1,807  8,995  21,927  68.8   a lan
                                                                            (14.53 ns)
 B, enable copies (no block from       18,887  1,495  8,756  21,877  77.5   third bin's block search and pick at
 stage 2)                                                                   examination (12.90 ns)
+A, ``c6b33bc``                        7,924   660    3,723  9,244   97.7   first bin's outer bits through the lane's
+                                                                           busy flag into a copy of it (10.24 ns, 7.57
+                                                                           ns routing)
+B, ``c6b33bc``                        18,535  1,491  8,785  21,517  77.2   first bin's outer bits through the lane's
+                                                                           busy flag into a copy of it (12.96 ns, 9.60
+                                                                           ns routing)
 ====================================  ======  =====  =====  ======  =====  ===============================================
 
 The first change took the first bin's chain off the worst path of A, which
@@ -280,7 +290,10 @@ and A stayed between 95.0 and 100.7 MHz. The spread of the placements alone
 is of that size (see the layer above), so the round gives no gain in the
 speed of A. In B the flat lane choice and the copied enables removed the
 enable net that reached over a thousand flip-flops, and B went from 68.8 to
-77.5 MHz.
+77.5 MHz. With no advance net left at ``c6b33bc``, the worst path of both
+variants ends in the copies of the busy flags: a lane's next busy flag now
+drives eight flip-flops spread over the stage, and in B routing is three
+quarters of the path.
 
 Where the area is
 ~~~~~~~~~~~~~~~~~
@@ -332,11 +345,13 @@ bins one cycle after the load, with a lane pipeline one bin deeper, or the
 fourth bin registered from stage 2 by counts, as done for the block of the
 third.
 
-In B the next step is to give the issue counter and the middle list address
-their own copies of the advance, as the stage registers have, and to form
-the test for a free lane as a reduction of the busy flags. After that, each
-lane's load signal, which enables about 700 flip-flops of the lane in B,
-is the next net of that kind.
+In B the copied enables moved the limit from the enable net to the copies of
+the busy flags, which a lane's next state must reach across the stage. The
+next step there is to decide the advance and the lane choice one cycle ahead
+from registered flags (whether each lane holds at least two more pairs),
+which needs the count of pairs of the next bin to be kept with its mask.
+After that, each lane's load signal, which enables about 700 flip-flops of
+the lane in B, is the next net of that kind.
 
 Area. The aim of 6,000 sites is not reached. The front alone is about 5,070
 sites, and most of it follows from cutting two windows of 104 bits out of
@@ -368,5 +383,8 @@ the tests below would show a difference.
 The checks run on this round are ``make steps-test`` at every commit (all
 eight cases and the ten broken files of its self-test), ``make engine-test``
 (40 files, 0 failed, 16.4 minutes) and ``make core-engine`` (A and B pass,
-50 transmit records each) at ``cbb9892``, and ``make steps-layer-check`` at
-``7692839``. The rest of ``make test`` was not run.
+50 transmit records each) at ``cbb9892`` and again at ``c6b33bc`` (engine-test
+40 files, 0 failed; core-engine A and B pass), and ``make steps-layer-check`` at
+``7692839``. ``make steps-ooc`` was run at ``cbb9892`` only; the rows of
+``c6b33bc`` come from the commands of ``tests/steps/ooc.sh`` run on the file
+at that commit. The rest of ``make test`` was not run.
