@@ -103,12 +103,13 @@ module engine_steps import seeder_pkg::*; #(
   logic       active, examining, testing;
   logic [5:0] count;
   logic [5:0] steps, issued, examined;
-  logic       take, advance, issuing;
+  logic       take, issuing;
+  logic [7:0] enable;
   logic [5:0] steps_now, issue_now;
 
   assign steps_now = start ? {middle_count, 1'b0} : steps;
   assign issue_now = start ? '0 : issued;
-  assign issuing   = (start || (active && advance)) && issue_now < steps_now;
+  assign issuing   = (start || (active && enable[7])) && issue_now < steps_now;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -192,12 +193,16 @@ module engine_steps import seeder_pkg::*; #(
   bins_t      in1_0, in1_1, in1_any, out1_0, out1_1, out1_any;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[0]) begin
       valid0   <= issuing;
       info1    <= info0;
       in1_0    <= iw0;
       in1_any  <= iw0 | iw1;
       in1_1    <= iw1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[1]) begin
       out1_0   <= ow0;
       out1_1   <= ow1;
       out1_any <= ow0 | ow1;
@@ -258,11 +263,15 @@ module engine_steps import seeder_pkg::*; #(
   bins_t      m2_0, m2_1, any2;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[2]) begin
       valid1 <= !start && valid0;
       info2  <= info1_sums;
       g2_0   <= g0;
       g2_1   <= g1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[3]) begin
       m2_0   <= m0;
       m2_1   <= m1;
       any2   <= m_any;
@@ -340,6 +349,33 @@ module engine_steps import seeder_pkg::*; #(
     return coarse;
   endfunction
 
+  function automatic logic [1:0] saturated(logic [1:0] a, logic [1:0] b);
+    return 3'(a) + 3'(b) > 3'd3 ? 2'd3 : a + b;
+  endfunction
+
+  // One-hot of the block that holds the third bin, from counts of the bins saturated at 3:
+  // a tree within each block and a prefix over the blocks, both of logarithmic depth.
+  function automatic logic [BLOCKS-1:0] third_block(bins_t bits);
+    logic [8*BLOCKS-1:0] padded;
+    logic [1:0]          tally [8*BLOCKS];
+    logic [1:0]          total [BLOCKS];
+    logic [BLOCKS-1:0]   block;
+    padded = (8*BLOCKS)'(bits);
+    for (int i = 0; i < 8*BLOCKS; i++)
+      tally[i] = 2'(padded[i]);
+    for (int width = 1; width < 8; width *= 2)
+      for (int i = 0; i < 8*BLOCKS; i += 2*width)
+        tally[i] = saturated(tally[i], tally[i + width]);
+    for (int k = 0; k < BLOCKS; k++)
+      total[k] = tally[8*k];
+    for (int step = 1; step < BLOCKS; step *= 2)
+      for (int k = BLOCKS - 1; k >= step; k--)
+        total[k] = saturated(total[k], total[k - step]);
+    for (int k = 0; k < BLOCKS; k++)
+      block[k] = total[k] == 2'd3 && (k == 0 || total[k-1] != 2'd3);
+    return block;
+  endfunction
+
   function automatic logic [BLOCKS-1:0] blocks_of(bins_t bits);
     logic [BLOCKS-1:0] block = '0;
     for (int a = 0; a < NB; a++)
@@ -378,6 +414,39 @@ module engine_steps import seeder_pkg::*; #(
     for (int a = 0; a < NB; a++)
       if (hot[a])
         index |= AW'(a);
+    return index;
+  endfunction
+
+  // Index of the lowest set bit, found on groups of four bins and blocks of four groups. It is
+  // smaller and shallower than the carry chain of lowest_bin followed by an encoder.
+  function automatic logic [AW-1:0] first_index(bins_t bits);
+    localparam int GROUPS   = (NB + 3) / 4;
+    localparam int SECTIONS = (GROUPS + 3) / 4;
+    logic [4*GROUPS-1:0]   padded;
+    logic [4*SECTIONS-1:0] group_any;
+    logic [1:0]            group_low [4*SECTIONS];
+    logic [SECTIONS-1:0]   section_any;
+    logic [3:0]            section_low [SECTIONS];
+    logic [AW-1:0]         index;
+    padded    = (4*GROUPS)'(bits);
+    group_any = '0;
+    for (int g = 0; g < 4*SECTIONS; g++) begin
+      group_low[g] = 2'd3;
+      if (g < GROUPS) begin
+        group_any[g] = padded[4*g +: 4] != '0;
+        group_low[g] = padded[4*g] ? 2'd0 : padded[4*g + 1] ? 2'd1 : padded[4*g + 2] ? 2'd2 : 2'd3;
+      end
+    end
+    for (int b = 0; b < SECTIONS; b++) begin
+      section_any[b] = group_any[4*b +: 4] != '0;
+      section_low[b] = group_any[4*b]     ? {2'd0, group_low[4*b]} :
+                       group_any[4*b + 1] ? {2'd1, group_low[4*b + 1]} :
+                       group_any[4*b + 2] ? {2'd2, group_low[4*b + 2]} : {2'd3, group_low[4*b + 3]};
+    end
+    index = '0;
+    for (int b = SECTIONS - 1; b >= 0; b--)
+      if (section_any[b])
+        index = AW'({b, section_low[b]});
     return index;
   endfunction
 
@@ -425,58 +494,86 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t    info3;
   gbins_t        g3_0, g3_1;
   bins_t         m3_0, m3_1, hot3_1, rest3;
+  logic [BLOCKS-1:0] block3;
   logic [AW-1:0] bin3_0;
   raw_t          raw3_0;
 
   always_ff @(posedge clk)
-    if (start || advance) begin
+    if (enable[6]) begin
       valid2   <= !start && valid1;
+      has3     <= any2 != '0;
+      second3  <= rest1 != '0;
+      bin3_0   <= first_index(any2);
+      raw3_0   <= raw0;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[4]) begin
       info3    <= info2;
       g3_0     <= g2_0;
       g3_1     <= g2_1;
+    end
+
+  always_ff @(posedge clk)
+    if (enable[5]) begin
       m3_0     <= m2_0;
       m3_1     <= m2_1;
-      has3     <= any2 != '0;
-      second3  <= rest1 != '0;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      bin3_0   <= encode(hot0);
-      raw3_0   <= raw0;
+      block3   <= third_block(any2);
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  bins_t        hot3_2, rest3_2, hot3_3, rest3_3;
-  local_t       pairs3_0, pairs3_1;
+  bins_t        rest3_2, hot3_3, rest3_3;
+  local_t       pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
   always_comb begin
-    hot3_2    = lowest_bin(rest3);
     rest3_2   = rest3 & (rest3 - 1'b1);
     hot3_3    = lowest_bin(rest3_2);
     rest3_3   = rest3_2 & (rest3_2 - 1'b1);
-    pairs3_0  = local_of(raw3_0, info3.full);
     pairs3_1  = local_of(raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1), info3.full);
-    load_pick = first_pair(pairs3_0);
-    load_rest = pairs3_0 & (pairs3_0 - 1'b1);
-    load = '0;
-    take = 1'b0;
-    if (examining && valid2) begin
-      if (!has3)
-        take = 1'b1;
-      else
-        for (int lane = P - 1; lane >= 0; lane--)
-          if (!busy[lane]) begin
-            load = '0;
-            load[lane] = 1'b1;
-            take = 1'b1;
-          end
+  end
+
+  // lane choice, written flat so that take and each load are a few levels from the busy flags
+  always_comb begin
+    logic lower_busy;
+    take       = examining && valid2 && (!has3 || !(&busy));
+    lower_busy = 1'b1;
+    for (int lane = 0; lane < P; lane++) begin
+      load[lane] = examining && valid2 && has3 && !busy[lane] && lower_busy;
+      lower_busy = lower_busy && busy[lane];
     end
   end
 
-  assign advance = !valid2 || take;
+  // Each group of stage registers, and the issue counter, takes its enable from its own
+  // copies of the flags that decide the advance, because a single enable net would reach
+  // over a thousand flip-flops across the whole stage. The keep attributes stop synthesis
+  // from merging the copies.
+  logic [P-1:0] busy_next;
+
+  for (genvar group = 0; group < 8; group++) begin : enables
+    logic         valid_copy, has_copy, examining_copy;
+    logic [P-1:0] busy_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (enable[group]) begin
+        valid_copy <= !start && valid1;
+        has_copy   <= any2 != '0;
+      end
+      examining_copy <= start ? 1'b0 : active ? count >= 6'd1 && count <= 6'd36 : examining_copy;
+      busy_copy      <= start ? '0 : busy_next;
+      if (rst) begin
+        examining_copy <= 1'b0;
+        busy_copy      <= '0;
+      end
+    end
+
+    assign enable[group] = start || !valid_copy || examining_copy && (!has_copy || !(&busy_copy));
+  end
 
   always_ff @(posedge clk)
     if (start)
@@ -500,47 +597,59 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
-  // The lane's own next state and the examined step's are formed apart and chosen last,
-  // so that the late lane choice passes one multiplexer only; the keep attributes stop
-  // synthesis from merging the choice into the logic in front of it.
-  (* keep *) pick_t         load_pick_kept;
-  (* keep *) local_t        load_rest_kept;
-  (* keep *) logic          load_more;
-  (* keep *) item_t         load_item;
-  (* keep *) logic [AW-1:0] load_next_a, load_after_a;
-  (* keep *) coarse_t       load_after_coarse;
+  // the examined step's fields as a lane takes them
+  logic          load_more;
+  item_t         load_item;
+  logic [AW-1:0] load_next_a, load_after_a;
+  coarse_t       load_after_coarse;
 
-  assign load_pick_kept = load_pick;
-  assign load_rest_kept = load_rest;
-  assign load_more      = load_rest != '0;
+  // The first bin's first pair is searched on its outer bits alone, which are a third of
+  // its pair mask in A and less than half in B.
+  always_comb begin
+    logic [2*SPAN_MAX-1:0] outer, first, later;
+    logic [4:0]            index;
+    for (int n = 0; n < SPAN_MAX; n++) begin
+      outer[2*n]     = raw3_0.out0[n] && (n < SPAN_MAX - 1 || info3.full);
+      outer[2*n + 1] = raw3_0.out1[n] && (n < SPAN_MAX - 1 || info3.full);
+    end
+    first = outer & (~outer + 1'b1);
+    later = outer & (outer - 1'b1);
+    index = '0;
+    for (int j = 0; j < 2*SPAN_MAX; j++)
+      if (first[j])
+        index |= 5'(j);
+    load_pick = '{si: !raw3_0.in0, so: index[0], n: index[4:1]};
+    load_rest = '0;
+    for (int j = 0; j < 2*SPAN_MAX; j++) begin
+      load_rest[j]            = raw3_0.in0 && later[j];
+      load_rest[2*SPAN_W + j] = raw3_0.in0 ? raw3_0.in1 && outer[j] : later[j];
+    end
+    load_more = raw3_0.in0 && raw3_0.in1 || later != '0;
+  end
+
   assign load_item      = item_of(bin3_0, info3);
   assign load_next_a    = encode(hot3_1);
-  assign load_after_a   = encode(hot3_2);
+  assign load_after_a   = first_index(rest3);
 
-  // the block of the third bin is the lowest block with a bin left, found without the chain
-  always_comb begin
-    logic [BLOCKS-1:0] left;
-    left = blocks_of(rest3);
-    load_after_coarse = coarse_onehot(left & (~left + 1'b1), m3_0, m3_1, g3_0, g3_1);
-  end
+  // the block of the third bin comes from stage 2
+  assign load_after_coarse = coarse_onehot(block3, m3_0, m3_1, g3_0, g3_1);
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
     local_t pairs, others;
     logic   promote;
 
-    (* keep *) pick_t         own_pick;
-    (* keep *) local_t        own_rest, own_pairs;
-    (* keep *) logic          own_more;
-    (* keep *) item_t         own_item;
-    (* keep *) logic [AW-1:0] own_after_a;
-    (* keep *) coarse_t       own_after_coarse;
+    pick_t         own_pick;
+    local_t        own_rest, own_pairs;
+    logic          own_more;
+    item_t         own_item;
+    logic [AW-1:0] own_after_a;
+    coarse_t       own_after_coarse;
 
     // the cells go to the slot stores straight from the pair registers
     assign outer_bin[lane]  = item[lane].obase + 8'(pick[lane].n);
     assign inner_cell[lane] = item[lane].inner;
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
-    assign busy[lane] = more[lane] || next_valid[lane];
     assign promote    = !more[lane] && next_valid[lane];
     assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
     assign others     = pairs & (pairs - 1'b1);
@@ -551,13 +660,16 @@ module engine_steps import seeder_pkg::*; #(
     assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
     assign own_pairs   = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
     assign own_after_a = encode(ahead[lane]);
+    assign busy_next[lane] = load[lane] ? load_more || second3
+                                        : own_more || next_valid[lane] && (more[lane] || after_valid[lane]);
     assign own_after_coarse = coarse_onehot(blocks_of(ahead[lane]), lane_m0[lane], lane_m1[lane],
                                             lane_g0[lane], lane_g1[lane]);
 
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
-      pick[lane]      <= load[lane] ? load_pick_kept : own_pick;
-      rest[lane]      <= load[lane] ? load_rest_kept : own_rest;
+      busy[lane]      <= busy_next[lane];
+      pick[lane]      <= load[lane] ? load_pick : own_pick;
+      rest[lane]      <= load[lane] ? load_rest : own_rest;
       more[lane]      <= load[lane] ? load_more : own_more;
       item[lane]      <= load[lane] ? load_item : own_item;
       if (load[lane]) begin
@@ -588,6 +700,7 @@ module engine_steps import seeder_pkg::*; #(
       end
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
+        busy[lane]       <= 1'b0;
         more[lane]       <= 1'b0;
         next_valid[lane] <= 1'b0;
       end
@@ -614,8 +727,7 @@ module engine_steps import seeder_pkg::*; #(
   // minus side enters as its complement u, and the missing 1 is added to the item's part.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
-  logic signed [11:0] test_r [P], test_k [P];
-  logic signed [13:0] r_low [P], r_high [P], c_low [P], c_high [P];
+  logic signed [13:0] test_r [P], test_k [P], test_c [P];
   step_info_t         test_info [P];
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
@@ -623,48 +735,44 @@ module engine_steps import seeder_pkg::*; #(
       logic [1:0]         q3;
       logic               minus3;
       logic signed [5:0]  t;
-      logic signed [13:0] r, k, c;
       q3     = item[lane].obase[1:0] + pick[lane].n[1:0];
       minus3 = !q3[1];
       t      = 6'(pick[lane].n) - 6'(q3);
-      r      = 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
-      k      = 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
-      c      = item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
       test_valid[lane]  <= cur_valid[lane] && testing;
       test_si[lane]     <= pick[lane].si;
       test_so[lane]     <= pick[lane].so;
       test_minus1[lane] <= item[lane].minus1;
       test_minus3[lane] <= minus3;
-      test_r[lane]      <= 12'(r);
-      test_k[lane]      <= 12'(k);
-      r_low[lane]       <= 14'(-T_R) - r;
-      r_high[lane]      <= 14'(T_R) - r;
-      c_low[lane]       <= 14'(-T_K) - (VARIANT != 0 ? c : k);
-      c_high[lane]      <= 14'(T_K) - (VARIANT != 0 ? c : k);
+      test_r[lane]      <= 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
+      test_k[lane]      <= 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
+      test_c[lane]      <= item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
       test_info[lane]   <= lane_info[lane];
     end
 
+    // R, K and K + 3R in full, then the limits on them
     always_ff @(posedge clk) begin
       logic signed [5:0]  u1, u3;
-      logic signed [13:0] sum_r, sum_k, sum_c;
+      logic signed [13:0] r, k, c;
+      logic               r_in, c_in;
       logic [4:0] d1, d3;
-      d1    = inner_d[lane][test_si[lane]];
-      d3    = outer_d[lane][test_so[lane]];
-      u1    = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
-      u3    = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
-      sum_r = 14'(u1) + 14'(u3);
-      sum_k = 14'(u3) - 14'(u1);
-      sum_c = VARIANT != 0 ? (14'(u1) <<< 1) + (14'(u3) <<< 2) : sum_k;
-      cand_valid[lane]      <= test_valid[lane] && sum_r >= r_low[lane] && sum_r <= r_high[lane]
-                               && sum_c >= c_low[lane] && sum_c <= c_high[lane];
+      d1   = inner_d[lane][test_si[lane]];
+      d3   = outer_d[lane][test_so[lane]];
+      u1   = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
+      u3   = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
+      r    = test_r[lane] + (14'(u1) + 14'(u3));
+      k    = test_k[lane] + (14'(u3) - 14'(u1));
+      c    = VARIANT != 0 ? test_c[lane] + ((14'(u1) <<< 1) + (14'(u3) <<< 2)) : k;
+      r_in = r >= 14'(-T_R) && r <= 14'(T_R);
+      c_in = c >= 14'(-T_K) && c <= 14'(T_K);
+      cand_valid[lane]      <= test_valid[lane] && r_in && c_in;
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;
       cand[lane].middle_d   <= test_info[lane].d;
       cand[lane].inner_id   <= inner_id[lane][test_si[lane]];
       cand[lane].outer_id   <= outer_id[lane][test_so[lane]];
       cand[lane].signs      <= {test_minus1[lane], test_info[lane].minus, test_minus3[lane]};
-      cand[lane].r          <= 10'(test_r[lane] + 12'(sum_r));
-      cand[lane].k          <= test_k[lane] + 12'(sum_k);
+      cand[lane].r          <= 10'(r);
+      cand[lane].k          <= 12'(k);
       if (rst)
         cand_valid[lane] <= 1'b0;
     end
