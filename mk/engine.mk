@@ -10,7 +10,7 @@ ENGINE_TB     := tests/engine/tb_engine.sv tests/engine/tb_engine.cpp
 ENGINE_VERILATOR := verilator --cc --exe --build -O2 -j 1 -Wno-fatal -Wno-lint -Wno-UNOPTFLAT \
   --top-module tb_engine
 
-.PHONY: engine-test engine-selftest engine-vectors engine-ooc engine-ooc-A engine-ooc-B
+.PHONY: engine-test engine-selftest engine-collision-check engine-vectors engine-ooc engine-ooc-A engine-ooc-B
 
 # One model per variant and engine number, because the engine number is in the seed word.
 # The engine's modules are taken from rtl/engine by name, so files that it no longer uses
@@ -30,6 +30,25 @@ ENGINE_MODELS := $(foreach v,A B,$(foreach e,0 1 2 3,$(ENGINE_BUILD)/tb_$(v)$(e)
 
 engine-test: $(ENGINE_MODELS)
 	tests/engine/run_cases.sh $(ENGINE_CASES) $(ENGINE_BUILD)
+
+# The slot stores leave a read that meets a write undefined, and the testbench flags such a
+# read in a space under test. A layer that writes its slots into the space under test must
+# be flagged.
+ENGINE_PLANT := $(ENGINE_BUILD)/collision
+
+engine-collision-check: $(ENGINE_TB) $(ENGINE_RTL)
+	rm -rf $(ENGINE_PLANT) && mkdir -p $(ENGINE_PLANT)/rtl
+	cp $(filter-out $(ENGINE_PKG),$(ENGINE_RTL)) $(ENGINE_PLANT)/rtl/
+	sed -i 's/assign slot_address = {space, write_cell};/assign slot_address = {test_space, write_cell};/' \
+	  $(ENGINE_PLANT)/rtl/engine_bitline_layer.sv
+	! cmp -s rtl/engine/engine_bitline_layer.sv $(ENGINE_PLANT)/rtl/engine_bitline_layer.sv
+	$(ENGINE_VERILATOR) -Mdir $(ENGINE_PLANT)/obj -GVARIANT=0 -GENGINE=0 -GTABLE_PATH='"$(ENGINE_TABLES)"' \
+	  $(ENGINE_PKG) -y $(ENGINE_PLANT)/rtl +libext+.sv tests/engine/tb_engine.sv tests/engine/tb_engine.cpp \
+	  > $(ENGINE_PLANT)/build.log 2>&1 || { tail -n 40 $(ENGINE_PLANT)/build.log; exit 1; }
+	$(ENGINE_PLANT)/obj/Vtb_engine $(ENGINE_CASES)/engine_A_nominal/engine0.txt > $(ENGINE_PLANT)/run.log 2>&1 || true
+	grep -m1 "meets a write in space" $(ENGINE_PLANT)/run.log \
+	  || { echo "engine-collision-check: the planted collision was not flagged"; exit 1; }
+	@echo "engine-collision-check: the planted collision is flagged"
 
 # The same testbench around a stand-in that plays the vector files back: every case must
 # pass, and the self-test's bad files and faulty stand-ins must fail
@@ -69,5 +88,5 @@ engine-area: engine-area-A engine-area-B
 engine-area-A engine-area-B: engine-area-%:
 	tests/engine/area.sh $* seeding_engine $(ENGINE_BUILD)/area_$* rtl $(ENGINE_TABLES)
 
-CI_TARGETS   += engine-test engine-selftest
+CI_TARGETS   += engine-test engine-selftest engine-collision-check
 FULL_TARGETS += engine-ooc

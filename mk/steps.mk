@@ -32,7 +32,8 @@ steps-test: $(STEPS_BUILD)/cases/.written $(STEPS_BUILD)/tb_A/Vtb_steps $(STEPS_
 	  $(STEPS_BUILD)/cases/steps_A_crowded.txt $(STEPS_BUILD)/selftest || status=1; \
 	exit $$status
 
-# the comparison must also catch a planted change of the minus-side bin rule
+# the comparison must also catch a planted change of the minus-side bin rule, and the layer
+# must flag a write in an opening cycle
 STEPS_LAYER := $(STEPS_BUILD)/layer
 steps-layer-check:
 	rm -rf $(STEPS_LAYER) && mkdir -p $(STEPS_LAYER)
@@ -52,6 +53,10 @@ steps-layer-check:
 	grep -q "^FAIL layer compare: outputs differ" $(STEPS_LAYER)/planted.log \
 	  || { echo "steps-layer-check: the planted change was not caught"; exit 1; }
 	@echo "steps-layer-check: the planted change is caught"
+	$(STEPS_LAYER)/obj_before/Vtb_layer_compare +open_write > $(STEPS_LAYER)/open_write.log 2>&1 || true
+	grep -q "in the cycle that opens space" $(STEPS_LAYER)/open_write.log \
+	  || { echo "steps-layer-check: a write in an opening cycle was not flagged"; exit 1; }
+	@echo "steps-layer-check: a write in an opening cycle is flagged"
 
 # both variants of the stage and the axial layer alone, two at a time
 steps-ooc:

@@ -31,13 +31,22 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   localparam int BITS = SPLIT_SLOTS != 0 ? 8 : 4;
 
+  // The router never writes in the cycle that opens a space, because its queues are closed
+  // in that cycle. The arrays rely on it: every cell shares one write word, which is zero
+  // while a space is opened.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && bin_open && wr_valid)
+      $error("engine_bitline_layer: write to cell %0d in the cycle that opens space %0d", wr_cell, bin_space);
+`endif
+
   // Slot allocation a cycle ahead of the write. The cell's slot bits are looked up as the
   // write arrives, with a bypass for a write to the same cell still in the write stage, so
   // that the write stage itself starts from registered taken and full bits.
   logic             open, valid, taken, full, take;
   logic [1:0]       open_space, write_space, space;
   logic [5:0]       write_cell;
-  logic [CELLS-1:0] select, used0, used1;
+  logic [CELLS-1:0] enable, used0, used1;
   hit_id_t          id;
   logic [4:0]       d;
 
@@ -45,30 +54,41 @@ module engine_bitline_layer import seeder_pkg::*; #(
   assign dropped = valid && full;
   assign space   = open ? open_space : write_space;
 
+  // A cell's write enable is registered with the allocation, so it is set for every cell
+  // in the opening cycle and for the written cell when the write takes a slot.
   always_ff @(posedge clk) begin
-    logic same;
-    same = take && write_cell == wr_cell;
-    taken      <= !bin_open && (same || (!open && used0[wr_cell]));
-    full       <= !bin_open && ((same && taken) || (!open && used1[wr_cell]));
+    logic       same, taken_next, full_next, take_next;
+    logic [7:0] group, member;
+    same       = take && write_cell == wr_cell;
+    taken_next = !bin_open && (same || (!open && used0[wr_cell]));
+    full_next  = !bin_open && ((same && taken) || (!open && used1[wr_cell]));
+    take_next  = !rst && wr_valid && !full_next;
+    taken      <= taken_next;
+    full       <= full_next;
+    group      = 8'd1 << wr_cell[5:3];
+    member     = take_next ? 8'd1 << wr_cell[2:0] : 8'd0;
+    for (int number = 0; number < CELLS; number++)
+      enable[number] <= (!rst && bin_open) || (group[number / 8] && member[number % 8]);
     open       <= !rst && bin_open;
     open_space <= bin_space;
     valid      <= !rst && wr_valid;
     write_cell <= wr_cell;
-    select     <= CELLS'(1) << wr_cell;
     id         <= wr_id;
     d          <= wr_d;
   end
 
+  // the opening clears the slot bits ahead of the enable
   always_ff @(posedge clk) begin
     if (open)
       write_space <= open_space;
-    if (rst) begin
-      used0 <= '0;
-      used1 <= '0;
-    end else begin
-      used0 <= (open ? '0 : used0) | (take ? select : '0);
-      used1 <= (open ? '0 : used1) | (take && taken ? select : '0);
-    end
+    for (int number = 0; number < CELLS; number++)
+      if (rst || open) begin
+        used0[number] <= 1'b0;
+        used1[number] <= 1'b0;
+      end else if (enable[number]) begin
+        used0[number] <= 1'b1;
+        used1[number] <= taken;
+      end
   end
 
   // bins of the new hit: plus side in 2 or 3, minus side in 0, 1 or 2 (d = 0)
@@ -88,7 +108,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
   // Bins of the first hit of each cell of the write space, sixteen cells to a LUT RAM.
   // A cell's entry is stale until its first hit, so it is read through taken.
   logic [3:0]      nibbles [CELLS];
-  logic [BITS-1:0] entry;
+  logic [BITS-1:0] entry, word;
 
   always_ff @(posedge clk)
     if (take && (SPLIT_SLOTS == 0 || !taken))
@@ -100,27 +120,45 @@ module engine_bitline_layer import seeder_pkg::*; #(
     assign entry = new_bins | (taken ? nibbles[write_cell] : 4'b0);
   end
 
+  assign word = open ? '0 : entry;
+
   // Bins of all four spaces, one LUT RAM per cell with the space as its address, so that
   // every cell clears its entry in the bin_open cycle and the read needs no multiplexer.
   (* ram_style = "distributed" *) logic [BITS*CELLS-1:0] spaces [4];
 
   always_ff @(posedge clk)
-    for (int cell_number = 0; cell_number < CELLS; cell_number++)
-      if (open || (take && select[cell_number]))
-        spaces[space][BITS*cell_number +: BITS] <= (take && select[cell_number]) ? entry : '0;
+    for (int number = 0; number < CELLS; number++)
+      if (enable[number])
+        spaces[space][BITS*number +: BITS] <= word;
 
   assign occupied = spaces[test_space];
 
-  // slot store, slot 0 in the low half; one block RAM per reader
+  // Slot store, slot 0 in the low half, one block RAM per reader. A read that meets a
+  // write on one address is left undefined, which spares yosys's bypass in front of the
+  // read address. Writes go to the space being binned and reads to the space under test,
+  // so they meet only in a space that is not under test or whose test is already lost
+  // (design review case 28). The engine testbench checks this with collision below.
+  logic [7:0] slot_address;
+
+  assign slot_address = {space, write_cell};
+
+`ifndef SYNTHESIS
+  logic [READERS-1:0] collision;
+
+  always_comb
+    for (int reader = 0; reader < READERS; reader++)
+      collision[reader] = take && slot_address == {test_space, slot_cell[reader]};
+`endif
+
   for (genvar reader = 0; reader < READERS; reader++) begin : stores
-    (* ram_style = "block" *) logic [35:0] slots [256];
+    (* no_rw_check, ram_style = "block" *) logic [35:0] slots [256];
     logic [35:0] slot_word;
 
     always_ff @(posedge clk) begin
       if (take && !taken)
-        slots[{space, write_cell}][17:0] <= 18'({id, d});
+        slots[slot_address][17:0] <= 18'({id, d});
       if (take && taken)
-        slots[{space, write_cell}][35:18] <= 18'({id, d});
+        slots[slot_address][35:18] <= 18'({id, d});
       slot_word <= slots[{test_space, slot_cell[reader]}];
     end
 

@@ -46,4 +46,33 @@ module tb_engine import seeder_pkg::*; #(
   assign cfg_variant   = 2'(VARIANT);
   assign cfg_engine    = 2'(ENGINE);
 
+  // A slot store read that meets a write on one address returns undefined data, so no such
+  // read may come while the test of its space runs, from test_start to the result.
+  logic [1:0] under_test [$];
+
+  always_ff @(posedge clk) begin
+    logic       collision [6];
+    logic [1:0] space [6];
+    collision = '{|dut.inner_layer.collision, |dut.stereo1_layer.collision, 1'b0,
+                  |dut.stereo3_layer.collision, |dut.outer_layer.collision, |dut.stereo5_layer.collision};
+    space     = '{dut.inner_layer.test_space, dut.stereo1_layer.test_space, 2'd0,
+                  dut.stereo3_layer.test_space, dut.outer_layer.test_space, dut.stereo5_layer.test_space};
+    if (rst) begin
+      under_test.delete();
+    end else begin
+      for (int layer = 0; layer < 6; layer++) begin
+        logic tested;
+        tested = test_start && space[layer] == test_space;
+        foreach (under_test[k])
+          tested |= space[layer] == under_test[k];
+        if (collision[layer] && tested)
+          $error("tb_engine: a slot read of layer %0d meets a write in space %0d under test", layer, space[layer]);
+      end
+      if (test_start)
+        under_test.push_back(test_space);
+      if (result_valid && under_test.size() != 0)
+        void'(under_test.pop_front());
+    end
+  end
+
 endmodule

@@ -252,8 +252,9 @@ int main(int argc, char** argv) {
   tick();
 
   // Phase k opens space k mod 4 and writes event k while event k - 1 runs on space
-  // (k - 1) mod 4; start comes in phase cycle 0, so line cycle c is phase cycle c + 1. Every
-  // fourth phase writes its first hits in the bin_open cycle.
+  // (k - 1) mod 4; start comes in phase cycle 0, so line cycle c is phase cycle c + 1. The
+  // writes start in the cycle after bin_open, because the bin layer takes no write in an
+  // opening cycle, as the router never sends one.
   Pattern pattern;
   for (size_t phase = 0; phase <= events.size(); phase++) {
     const Event* writing = phase < events.size() ? &events[phase] : nullptr;
@@ -287,7 +288,7 @@ int main(int argc, char** argv) {
       top.wr_cell = 0;
       top.wr_id = 0;
       top.wr_d = 0;
-      if (writing && (step > 0 || phase % 4 == 1))
+      if (writing && step > 0)
         for (int layer = 0; layer < 3; layer++)
           if (write_next[layer] < by_layer[layer].size() && pattern.next(85)) {
             const Write& w = by_layer[layer][write_next[layer]++];

@@ -46,6 +46,7 @@ module tb_layer_compare import seeder_pkg::*;;
   // cycles the writes pause, and the axial slot bits are checked against the slot store.
   initial begin
     int errors = 0, axial_errors = 0, drops = 0, reads = 0, slot_checks = 0;
+    bit planted = $test$plusargs("open_write");
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       logic quiet;
       quiet = cycle % 64 >= 56;
@@ -53,7 +54,10 @@ module tb_layer_compare import seeder_pkg::*;;
       rst          = cycle < 3;
       bin_open     = !quiet && $urandom_range(0, 40) == 0;
       bin_space    = 2'($urandom);
-      wr_valid     = !quiet && $urandom_range(0, 3) != 0;
+      // the router never writes in an opening cycle, and +open_write plants one such write
+      wr_valid     = !quiet && $urandom_range(0, 3) != 0 && !bin_open;
+      if (planted && cycle == 1000)
+        {bin_open, wr_valid} = 2'b11;
       wr_cell      = $urandom_range(0, 1) ? 6'($urandom_range(0, 5)) : 6'($urandom);
       wr_id        = 8'($urandom);
       wr_d         = $urandom_range(0, 2) == 0 ? 5'(16 * $urandom_range(0, 1)) : 5'($urandom);
