@@ -54,19 +54,16 @@ module engine_bitline_layer import seeder_pkg::*; #(
   assign dropped = valid && full;
   assign space   = open ? open_space : write_space;
 
-  // A cell's write enable is registered with the allocation, so it is set for every cell
-  // in the opening cycle and for the written cell when the write takes a slot.
+  // A cell's write enable is registered from the address alone, so it is set for every
+  // cell in the opening cycle and for the addressed cell with every write, taken or dropped.
   always_ff @(posedge clk) begin
-    logic       same, taken_next, full_next, take_next;
+    logic       same;
     logic [7:0] group, member;
     same       = take && write_cell == wr_cell;
-    taken_next = !bin_open && (same || (!open && used0[wr_cell]));
-    full_next  = !bin_open && ((same && taken) || (!open && used1[wr_cell]));
-    take_next  = !rst && wr_valid && !full_next;
-    taken      <= taken_next;
-    full       <= full_next;
+    taken      <= !bin_open && (same || (!open && used0[wr_cell]));
+    full       <= !bin_open && ((same && taken) || (!open && used1[wr_cell]));
     group      = 8'd1 << wr_cell[5:3];
-    member     = take_next ? 8'd1 << wr_cell[2:0] : 8'd0;
+    member     = (!rst && wr_valid) ? 8'd1 << wr_cell[2:0] : 8'd0;
     for (int number = 0; number < CELLS; number++)
       enable[number] <= (!rst && bin_open) || (group[number / 8] && member[number % 8]);
     open       <= !rst && bin_open;
@@ -77,7 +74,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
     d          <= wr_d;
   end
 
-  // the opening clears the slot bits ahead of the enable
+  // A dropped write finds both slot bits set and sets them again.
   always_ff @(posedge clk) begin
     if (open)
       write_space <= open_space;
@@ -124,14 +121,15 @@ module engine_bitline_layer import seeder_pkg::*; #(
 
   // Bins of all four spaces, one LUT RAM per cell with the space as its address, so that
   // every cell clears its entry in the bin_open cycle and the read needs no multiplexer.
-  (* ram_style = "distributed" *) logic [BITS*CELLS-1:0] spaces [4];
+  // A dropped write goes to the upper half of the address range, which is never read.
+  (* ram_style = "distributed" *) logic [BITS*CELLS-1:0] spaces [8];
 
   always_ff @(posedge clk)
     for (int number = 0; number < CELLS; number++)
       if (enable[number])
-        spaces[space][BITS*number +: BITS] <= word;
+        spaces[{!(open || take), space}][BITS*number +: BITS] <= word;
 
-  assign occupied = spaces[test_space];
+  assign occupied = spaces[{1'b0, test_space}];
 
   // Slot store, slot 0 in the low half, one block RAM per reader. A read that meets a
   // write on one address is left undefined, which spares yosys's bypass in front of the
