@@ -46,7 +46,8 @@ module engine_bitline_layer import seeder_pkg::*; #(
   logic             open, valid, taken, full, take;
   logic [1:0]       open_space, write_space, space;
   logic [5:0]       write_cell;
-  logic [CELLS-1:0] enable, used0, used1;
+  logic [CELLS-1:0] enable, used0;
+  logic             second [CELLS];
   hit_id_t          id;
   logic [4:0]       d;
 
@@ -61,7 +62,7 @@ module engine_bitline_layer import seeder_pkg::*; #(
     logic [7:0] group, member;
     same       = take && write_cell == wr_cell;
     taken      <= !bin_open && (same || (!open && used0[wr_cell]));
-    full       <= !bin_open && ((same && taken) || (!open && used1[wr_cell]));
+    full       <= !bin_open && ((same && taken) || (!open && used0[wr_cell] && second[wr_cell]));
     group      = 8'd1 << wr_cell[5:3];
     member     = (!rst && wr_valid) ? 8'd1 << wr_cell[2:0] : 8'd0;
     for (int number = 0; number < CELLS; number++)
@@ -74,19 +75,22 @@ module engine_bitline_layer import seeder_pkg::*; #(
     d          <= wr_d;
   end
 
-  // A dropped write finds both slot bits set and sets them again.
+  // A cell's first slot is marked in a flip-flop that the opening clears. Whether its
+  // second slot is taken is kept in LUT RAM, which every first hit overwrites, so a stale
+  // entry is never read through used0.
   always_ff @(posedge clk) begin
     if (open)
       write_space <= open_space;
     for (int number = 0; number < CELLS; number++)
-      if (rst || open) begin
+      if (rst || open)
         used0[number] <= 1'b0;
-        used1[number] <= 1'b0;
-      end else if (enable[number]) begin
+      else if (enable[number])
         used0[number] <= 1'b1;
-        used1[number] <= taken;
-      end
   end
+
+  always_ff @(posedge clk)
+    if (take)
+      second[write_cell] <= taken;
 
   // bins of the new hit: plus side in 2 or 3, minus side in 0, 1 or 2 (d = 0)
   logic [3:0] new_bins;
