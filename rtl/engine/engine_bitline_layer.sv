@@ -138,8 +138,9 @@ module engine_bitline_layer import seeder_pkg::*; #(
   // Slot store, slot 0 in the low half, one block RAM per reader. A read that meets a
   // write on one address is left undefined, which spares yosys's bypass in front of the
   // read address. Writes go to the space being binned and reads to the space under test,
-  // so they meet only in a space that is not under test or whose test is already lost
-  // (design review case 28). The engine testbench checks this with collision below.
+  // so they meet only after a reset, in the test_start cycle before any lane reads, and
+  // in a space whose test is already lost (design review case 28). The engine testbench
+  // fails on a meeting while the space is under test.
   logic [7:0] slot_address;
 
   assign slot_address = {space, write_cell};
