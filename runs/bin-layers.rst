@@ -105,9 +105,11 @@ engine-collision-check     passes at ``77336f8`` and ``1281504`` (the planted co
                            flagged)
 core-engine                passes at ``1281504``: 50 transmit records of A and of B
                            match the model
-tb-case-top_A_nominal,     pass at ``7766f96`` (``make TB_JOBS=2``), with the layer's
-top_A_reset_core,          check of opening cycles in place
-top_A_sync_shift
+tb-case-top_A_nominal,     pass at ``7766f96`` (``make TB_JOBS=2`` and ``TB_JOBS=3``),
+top_A_reset_core,          with the layer's check of opening cycles in place
+top_A_sync_shift,
+top_B_nominal,
+top_B_dead_lane
 =========================  ==========================================================
 
 Size
