@@ -105,11 +105,8 @@ engine-collision-check     passes at ``77336f8`` and ``1281504`` (the planted co
                            flagged)
 core-engine                passes at ``1281504``: 50 transmit records of A and of B
                            match the model
-tb-case-top_A_nominal,     pass at ``7766f96`` (``make TB_JOBS=2`` and ``TB_JOBS=3``),
-top_A_reset_core,          with the layer's check of opening cycles in place
-top_A_sync_shift,
-top_B_nominal,
-top_B_dead_lane
+tb-ci                      passes at ``d6e2250`` (``make -j3 TB_JOBS=3 tb-ci``): all 24
+                           cases, with the layer's check of opening cycles in place
 =========================  ==========================================================
 
 Size
@@ -237,7 +234,6 @@ Not run
 -------
 
 The whole image was not synthesized again, so its site and DP16KD counts are
-still those of the run record "Engine size". The other top-level cases of
-``make tb-ci``, the netlist runs and the rest of CI were not run, and the
-step stage was not placed again. Every placement above was run once, with the seed of
+still those of the run record "Engine size". The netlist runs and the rest
+of CI were not run, and the step stage was not placed again. Every placement above was run once, with the seed of
 its script.
