@@ -56,7 +56,7 @@ ENGINE_STANDIN_BUILD := $(BUILD)/engine-standin
 
 $(ENGINE_STANDIN_BUILD)/tb_%/Vtb_engine: $(ENGINE_TB) tests/engine/seeding_engine_standin.sv rtl/common/seeder_pkg.sv
 	mkdir -p $(@D)
-	$(ENGINE_VERILATOR) -Mdir $(@D) \
+	$(ENGINE_VERILATOR) -Mdir $(@D) +define+ENGINE_STANDIN \
 	  -GVARIANT=$(if $(findstring B,$*),1,0) -GENGINE=$(subst A,,$(subst B,,$*)) \
 	  rtl/common/seeder_pkg.sv tests/engine/seeding_engine_standin.sv tests/engine/tb_engine.sv \
 	  tests/engine/tb_engine.cpp > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }

@@ -46,8 +46,10 @@ module tb_engine import seeder_pkg::*; #(
   assign cfg_variant   = 2'(VARIANT);
   assign cfg_engine    = 2'(ENGINE);
 
+`ifndef ENGINE_STANDIN
   // A slot store read that meets a write on one address returns undefined data, so no such
-  // read may come while the test of its space runs, from test_start to the result.
+  // read may come while the test of its space runs, from test_start to the result. The
+  // stand-in engine has no bin layers.
   logic [1:0] under_test [$];
 
   always_ff @(posedge clk) begin
@@ -74,5 +76,6 @@ module tb_engine import seeder_pkg::*; #(
         void'(under_test.pop_front());
     end
   end
+`endif
 
 endmodule
