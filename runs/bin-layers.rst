@@ -103,8 +103,12 @@ lines-test                 passes at ``1281504`` (8 cases)
 engine-test                passes at ``cc95f26`` and ``1281504``: 40 files, 0 failed
 engine-collision-check     passes at ``77336f8`` and ``1281504`` (the planted collision is
                            flagged)
+engine-selftest            passes at ``d01d409`` (40 files, 0 missed); it did not build
+                           from ``77336f8`` to ``4ae86c2``, because the check above
+                           was compiled into the stand-in as well
 core-engine                passes at ``1281504``: 50 transmit records of A and of B
                            match the model
+top-lint, docs-check       pass at ``4ae86c2``
 tb-ci                      passes at ``d6e2250`` (``make -j3 TB_JOBS=3 tb-ci``): all 24
                            cases, with the layer's check of opening cycles in place
 =========================  ==========================================================
