@@ -211,8 +211,9 @@ The B figure before is from the line stage's run record, and B was not
 placed at ``9129f2d``. The stage with the second slot in LUT RAM is 12 DPR16X4
 larger, and its A and B figures lie 1.6 and 2.5 MHz below those of
 ``cc95f26`` on the same path. Each was placed once, so we cannot tell how much
-of that is the spread between placements. Removing the compare gave back 0.4 to 1 ns, because it
-sat at the end of the path. The rest of the path lies in the line unit: the
+of that is the spread between placements. Removing the compare gave back 0.3
+to 0.7 ns (15.06 ns before, 14.38 and 14.71 ns after), because it sat at the
+end of the path. The rest of the path lies in the line unit: the
 lowest-hit search (about 9 ns, most of it routing) and the cell subtraction.
 The stage still misses the 80 MHz core clock. The layer cannot shorten the
 path further without taking its read address a cycle earlier, which would
