@@ -130,10 +130,10 @@ B        1281504    908    711    420    28      3,428
 =======  =========  =====  =====  =====  ======  =====
 
 The engine of A went from 29,920 to 27,096 sites and that of B from 58,294 to
-55,076 in the same runs. The steps, measured on one layer of A alone
-(``read_slang``, ``synth_ecp5 -nowidelut``; 64 cells and two readers for
-stereo, 48 cells and four readers for axial). The first two rows were taken
-from the working tree on the way to ``77336f8``.
+55,076 in the same runs. The steps below were measured on one layer of A
+alone (``read_slang``, ``synth_ecp5 -nowidelut``, 64 cells and two readers
+for stereo, 48 cells and four readers for axial). The two rows without a
+commit were taken from the working tree on the way to ``77336f8``.
 
 =================================================  =======  =============  =============
 Step                                               Commit   Stereo         Axial
