@@ -32,7 +32,7 @@ Part, variant A            Inst.  LUT4     CCU2C  FF      DPR  DP16KD  Sites
 step stage                 1      7,501    819    3,493   0    0       9,139
 line windows               6      5,396    0      594     0    0       5,396
 line units                 2      4,000    616    2,884   0    0       5,232
-bin layers                 5      902      0      711     420  14      3,422
+bin layers                 5      3,794    0      1,197   402  14      6,206
 line stage (queue, rest)   1      1,709    79     834     112  0       2,539
 seed store                 1      571      77     769     0    8       725
 drift tables, middle list  7      184      0      138     20   6       304
@@ -49,16 +49,11 @@ step stage                 1      18,072   1,848  7,691   0    0       21,768
 line units                 4      8,288    1,268  5,908   0    0       10,824
 line windows               12     10,792   0      1,188   0    0       10,792
 line stage (queue, rest)   1      5,522    108    834     112  0       6,410
-bin layers                 5      908      0      711     420  28      3,428
+bin layers                 5      4,233    0      1,225   402  28      6,645
 seed store                 1      1,442    85     769     0    16      1,612
 rest                       8      404      12     381     20   6       548
 Total                             48,753   3,321  17,996  534  50      58,599
 =========================  =====  =======  =====  ======  ===  ======  =======
-
-The bin layer rows are from commit ``1281504``, measured with the same
-command (run record "Bin layers of the coincidence engine"). The other rows
-and the totals are still those of ``7872990``, where the layers took 6,206
-sites in A and 6,645 in B.
 
 The step stage is the largest part. Each lane holds its step's pair masks,
 the next bin with its pairs and the bin after it, so that a bin with one
