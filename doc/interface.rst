@@ -98,7 +98,8 @@ of the next machine cycle, which becomes the start of slot 0. Events already
 in flight get the reload flag. A sync that arrives exactly at a slot start
 that already had phase 0 and the expected event number changes nothing.
 
-An accept in slot ``s`` names the event of slot ``s - accept_delay``. Accepts
+An accept in slot ``s`` names the event of slot ``s - accept_delay``, and an
+accept sampled on the edge that starts a slot belongs to that slot. Accepts
 are queued, eight deep, and the spy copier takes them in order. An accept
 is refused and counted when its copy cannot finish before the event's
 pre-buffer slot is reused 16 slots after the event, when the queue is full,
@@ -192,9 +193,10 @@ Address    Dom.  Access   Content
 0x001A     core  RO       truncated events
 0x001B     core  RO       reloaded events
 0x001C     core  RO       flushed events
-0x0100+4l  rx    RO       lane ``l``: CRC errors, code errors, event mismatches and
-                          missing frames at offsets 0 to 3
-0x0180+l   rx    RO       lane ``l``: realignments
+0x0100+4l  rx    RO       lane ``l``: CRC errors, code errors, event mismatches (with
+                          bad hit counts) and missing frames at offsets 0 to 3, one
+                          count per event from the lane status
+0x0180+l   rx    RO       lane ``l``: realignments (losses of alignment)
 0x0200+t   core  RO       tolerance ``t`` = 0 to 5: T_R, T_K or T_C, W2, T12, T23, T_L
                           (fixed at build time in this version)
 0x1000     core  RW       drift table address: layer in bits 13:11, entry in 10:0
@@ -257,8 +259,9 @@ A counter is cleared in the cycle it      The clear wins and the increment is co
 counts                                    so the counter reads 1.
 Two soft reset requests for one domain    The second has no further effect while the first is
                                           in progress.
-A lane enable write during an event       It takes effect at the next slot start in the link
-                                          domain. The event in progress uses the old value.
+A lane enable write during an event       It takes effect in the core cycle before the hit
+                                          reads of the next event begin. The event in progress
+                                          uses the old value for its hits and its lane status.
 A drift table write while hits are        The order is free. Hits written before the table
 binned                                    write use the old entry, later ones the new. Tables
                                           should be written with the lanes disabled.

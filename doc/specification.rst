@@ -810,8 +810,9 @@ side puts write flag, address and data on a bus shared by all domains and
 steps the domain's 4-bit Gray-coded request tag in the same cycle. The
 register block of that domain sees the tag change through two flip-flops,
 captures the bus, which the control side holds until the access ends, and
-returns the read data together with the tag as an acknowledge. Its crossings
-and their synchronisers:
+returns the read data together with the tag as an acknowledge. The crossings
+of the register port, its counters and the spy buffer, with their
+synchronisers:
 
 =================================  ==================  ==========================================
 Signal                             Direction           Synchroniser
@@ -829,8 +830,20 @@ ready and heartbeat of a block     same                two flip-flops (``ready_s
 domain resets, PLL locks,          all to control      two flip-flops (``domain_reset_sync``,
 machine clock heartbeat                                ``*_lock_sync``, ``machine_beat_sync``)
 soft reset requests                control to all      the domain's reset synchroniser
+                                                       (``*_reset_sync``)
 spy freeze                         control to SRAM     two flip-flops (``freeze_sync``)
-accepts, slot count                machine to SRAM     not built (accept front end)
+accepts                            machine to SRAM     queue of eight slot counts, Gray pointers
+                                                       through two flip-flops (``write_gray_sync``,
+                                                       ``read_gray_sync``), the entry captured
+                                                       (``queue_cdc_slot``) behind its pointer
+slot count                         machine to SRAM     Gray code through two flip-flops
+                                                       (``slot_gray_sync``)
+accept queue resets                machine to SRAM,    two flip-flops (``sram_reset_sync``,
+                                   SRAM to machine     ``machine_reset_sync``)
+lane statuses of an event          core to link RX     captured (``status_cdc_flags``) after a
+                                                       toggle has passed two flip-flops
+                                                       (``status_toggle_sync``)
+lanes aligned                      link RX to core     two flip-flops (``aligned_sync``)
 SPI pins                           pins to control     two flip-flops (``*_sync``)
 =================================  ==================  ==========================================
 

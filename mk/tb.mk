@@ -8,12 +8,13 @@ TB_VERILATOR := verilator -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wno-fatal 
 
 # the synthesis file list finds the units by module name; the prerequisites
 # only decide when to rebuild
-TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv sim/primitives/*.v tests/top/primitives/*.v)
-TB_RTL = -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv
+TB_RTL_DEPS = flow/files.f $(wildcard rtl/*/*.sv sim/primitives/*.v sim/sram/*.sv tests/top/primitives/*.v)
+TB_RTL = -f flow/files.f -y sim/primitives -y sim/sram -y tests/top/primitives +libext+.v+.sv
 
 TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits top_A_truncated \
   top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
-  top_A_reset_machine top_A_reset_core top_A_reset_rx top_A_reset_tx top_A_sync_shift
+  top_A_reset_machine top_A_reset_core top_A_reset_rx top_A_reset_tx top_A_sync_shift \
+  top_A_registers
 TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits top_B_truncated \
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 # The two B cases in which an engine reports too late for the merge stay out
@@ -104,7 +105,7 @@ $(TB_NETLIST)/seeder_top.v: $(BUILD)/flow/A/seeder_top.json
 $(TB_NETLIST)/tb_top: tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v
 	$(TB_VERILATOR) --binary -DNETLIST -DNO_INCLUDES -Wno-lint -Wno-style -I$(TB_CELLS) -Mdir $(@D)/obj -o ../tb_top \
 	  tests/tb/tb_top.sv $(TB_NETLIST)/seeder_top.v $(TB_CELLS)/cells_sim.v $(TB_CELLS)/../simcells.v \
-	  -y sim/primitives -y tests/top/primitives +libext+.v > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+	  -y sim/primitives -y sim/sram -y tests/top/primitives +libext+.v+.sv > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
 
 tb-netlist: $(TB_NETLIST)/tb_top
 	rm -rf $(TB_NETLIST)/run && mkdir -p $(TB_NETLIST)/run

@@ -21,7 +21,13 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output logic [3:0]    tx_record_tag,
   output event_word_t   tx_event_word,
   output logic [23:0]   tx_lane_flags,
-  output seed_word_t    tx_seeds [32]
+  output seed_word_t    tx_seeds [32],
+
+  // drift table write to every engine: enable, layer, entry, distance
+  input  logic [19:0]   table_write,
+  // per-event counts for the event counters: route report, router drops, merge
+  // start, merged engines, and the counts of engines 3 to 0
+  output logic [207:0]  count_report
 );
 
   // the slot phase is used only by the transmitters
@@ -85,7 +91,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
       .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
-      .table_we(1'b0), .table_layer(3'd0), .table_addr(11'd0), .table_data(5'd0));
+      .table_we(table_write[19]), .table_layer(table_write[18:16]), .table_addr(table_write[15:5]),
+      .table_data(table_write[4:0]));
   end
 
   // Each engine delivers one result per event, in order. The balance counts
@@ -139,6 +146,9 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
     .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .half(result_half),
     .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);
+
+  assign count_report = {route_report, router_drops, merge_start, merge_mask,
+                         result_counts[3], result_counts[2], result_counts[1], result_counts[0]};
 
   tx_record record (
     .clk(clk_core), .rst(rst_core),

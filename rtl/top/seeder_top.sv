@@ -23,10 +23,12 @@ module seeder_top
 );
 
   // Soft reset requests, one bit per domain: machine, core, link RX left,
-  // link RX right, link TX, SRAM, control. Tied off until the register port
-  // drives them. The top-level testbench forces this vector by name.
+  // link RX right, link TX, SRAM, control. The register port requests all but
+  // the control domain's. The top-level testbench forces this vector by name.
   logic [6:0] soft_reset;
-  assign soft_reset = '0;
+  logic [5:0] reset_request;
+
+  assign soft_reset = {1'b0, reset_request};
 
   // machine clock PLL
   logic clk_edge, clk_core, clk_machine, machine_lock;
@@ -97,16 +99,16 @@ module seeder_top
   assign machine_down = !reset_n || !machine_lock;
   assign osc_down     = !reset_n || !osc_lock;
 
-  reset_sync machine_reset (.clk(clk_machine), .async_reset(machine_down || soft_reset[0]), .reset(rst_machine));
-  reset_sync core_reset    (.clk(clk_core),    .async_reset(machine_down || soft_reset[1]), .reset(rst_core));
-  reset_sync rx_left_reset (.clk(clk_rx_left),
-                            .async_reset(machine_down || !left_ready || soft_reset[2]), .reset(rst_rx_left));
-  reset_sync rx_right_reset (.clk(clk_right),
-                             .async_reset(machine_down || !right_ready || soft_reset[3]), .reset(rst_rx_right));
-  reset_sync tx_reset      (.clk(clk_right),
+  reset_sync machine_reset_sync (.clk(clk_machine), .async_reset(machine_down || soft_reset[0]), .reset(rst_machine));
+  reset_sync core_reset_sync (.clk(clk_core), .async_reset(machine_down || soft_reset[1]), .reset(rst_core));
+  reset_sync rx_left_reset_sync (.clk(clk_rx_left),
+                                 .async_reset(machine_down || !left_ready || soft_reset[2]), .reset(rst_rx_left));
+  reset_sync rx_right_reset_sync (.clk(clk_right),
+                                  .async_reset(machine_down || !right_ready || soft_reset[3]), .reset(rst_rx_right));
+  reset_sync tx_reset_sync (.clk(clk_right),
                             .async_reset(machine_down || !right_ready || soft_reset[4]), .reset(rst_tx));
-  reset_sync sram_reset    (.clk(clk_sram),    .async_reset(osc_down || soft_reset[5]), .reset(rst_sram));
-  reset_sync control_reset (.clk(clk_control), .async_reset(osc_down || soft_reset[6]), .reset(rst_control));
+  reset_sync sram_reset_sync (.clk(clk_sram), .async_reset(osc_down || soft_reset[5]), .reset(rst_sram));
+  reset_sync control_reset_sync (.clk(clk_control), .async_reset(osc_down || soft_reset[6]), .reset(rst_control));
 
   // slot timing
   logic        m_slot_start, m_slot_reload;
@@ -133,14 +135,26 @@ module seeder_top
   hit_word_t       rx_hit_word [24], left_hit_word [12], right_hit_word [12];
   lane_status_t    rx_status [24], left_status [12], right_status [12];
   logic [1:0]      rx_status_valid;
-  logic [11:0]     lane_enable;
+  logic [23:0]     lane_enable, lane_enable_register;
 
-  assign lane_enable = '1;
+  // A new lane enable takes effect in the cycle before window cycle 0, so the
+  // reads of the next event use it, and the status of the previous event,
+  // registered in that same cycle, still uses the old value.
+  logic [2:0] read_start_delay;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      read_start_delay <= '0;
+      lane_enable      <= '1;
+    end else begin
+      read_start_delay <= {read_start_delay[1:0], rx_read_start};
+      if (read_start_delay[2]) lane_enable <= lane_enable_register;
+    end
 
   link_rx_bank #(.FIRST_LANE(0)) rx_left (
     .rx_pad(rx[11:0]), .eclk(eclk_left), .sclk(clk_rx_left), .rx_rst(rst_rx_left),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
-    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable(lane_enable[11:0]),
     .rx_hit_valid(rx_hit_valid[11:0]), .rx_hit_word(left_hit_word),
     .rx_status_valid(rx_status_valid[0]), .rx_status(left_status),
     .rx_aligned(rx_aligned[11:0]));
@@ -148,7 +162,7 @@ module seeder_top
   link_rx_bank #(.FIRST_LANE(12)) rx_right (
     .rx_pad(rx[23:12]), .eclk(eclk_right), .sclk(clk_right), .rx_rst(rst_rx_right),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
-    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable,
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable(lane_enable[23:12]),
     .rx_hit_valid(rx_hit_valid[23:12]), .rx_hit_word(right_hit_word),
     .rx_status_valid(rx_status_valid[1]), .rx_status(right_status),
     .rx_aligned(rx_aligned[23:12]));
@@ -169,13 +183,16 @@ module seeder_top
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
+  logic [19:0]   table_write;
+  logic [207:0]  count_report;
 
   core_top #(.VARIANT(VARIANT)) core (
     .clk_core, .rst_core, .board,
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
     .rx_read_start, .rx_read_tag,
     .rx_hit_valid, .rx_hit_word, .rx_status_valid(|rx_status_valid), .rx_status,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .table_write, .count_report);
 
   // transmitters
   link_tx transmit (
@@ -184,26 +201,139 @@ module seeder_top
     .clk_core, .rst_core,
     .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
 
-  // The register port, spy buffer and SRAM controller are not built yet.
-  // Their pins idle: the SRAM is deselected with its data bus released, and
-  // miso stays low. The accept input and the SPI inputs are not used. The
-  // data bus goes through an enable that stays low, because a constant Z on
-  // the port is synthesised as an undefined output.
-  logic sram_drive;
+  // register port
+  logic [3:0][3:0]  request_tag, ack_tag;
+  logic             request_write;
+  logic [15:0]      request_address;
+  logic [31:0]      request_data;
+  logic [3:0][31:0] ack_data;
+  logic [3:0]       remote_ready, remote_beat;
+  logic             spy_freeze;
+  logic [2:0]       machine_beat;
 
-  always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram) sram_drive <= 1'b0;
-    else          sram_drive <= 1'b0;
+  always_ff @(posedge clk_machine or posedge rst_start)
+    if (rst_start) machine_beat <= '0;
+    else           machine_beat <= machine_beat + 3'd1;
 
-  assign spi_miso   = 1'b0;
-  assign sram_clk   = 1'b0;
-  assign sram_addr  = '0;
-  assign sram_dq    = sram_drive ? '0 : 'z;
-  assign sram_bw_n  = '1;
-  assign sram_ce_n  = 1'b1;
-  assign sram_we_n  = 1'b1;
-  assign sram_oe_n  = 1'b1;
-  assign sram_adv_n = 1'b1;
+  reg_port #(.VARIANT(VARIANT)) register_port (
+    .clk(clk_control), .rst(rst_control),
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .request_tag, .request_write, .request_address, .request_data,
+    .ack_tag, .ack_data, .remote_ready, .remote_beat,
+    .machine_lock, .osc_lock, .machine_beat(machine_beat[2]),
+    .domain_reset({rst_sram, rst_tx, rst_rx_right, rst_rx_left, rst_core, rst_machine}),
+    .soft_reset(reset_request), .spy_freeze);
+
+  // core registers
+  logic [23:0] aligned_sync [2];
+  logic [9:0]  count_increment [12];
+  logic        drift_write;
+  logic [13:0] drift_address;
+  logic [4:0]  drift_data;
+
+  always_ff @(posedge clk_core) begin
+    aligned_sync[0] <= rx_aligned;
+    aligned_sync[1] <= aligned_sync[0];
+  end
+
+  core_counts core_counting (
+    .clk(clk_core), .rst(rst_core), .count_report, .tx_record_valid, .tx_event_word,
+    .increment(count_increment));
+
+  core_regs #(.VARIANT(VARIANT)) core_registers (
+    .clk(clk_core), .rst(rst_core),
+    .request_tag(request_tag[reg_pkg::CHAN_CORE]), .request_write, .request_address, .request_data,
+    .ack_tag(ack_tag[reg_pkg::CHAN_CORE]), .ack_data(ack_data[reg_pkg::CHAN_CORE]),
+    .ready(remote_ready[reg_pkg::CHAN_CORE]), .beat(remote_beat[reg_pkg::CHAN_CORE]),
+    .aligned(aligned_sync[1]), .board, .count_increment, .lane_enable(lane_enable_register),
+    .drift_write, .drift_address, .drift_data);
+
+  always_ff @(posedge clk_core) table_write <= {drift_write, drift_address, drift_data};
+
+  // link RX registers, one block per bank
+  logic [11:0] crc_error [2], code_error [2], event_mismatch [2], missing_frame [2], realignment [2];
+
+  lane_counts left_counting (
+    .clk_core, .status_valid(rx_status_valid[0]), .status(left_status),
+    .clk_link(clk_rx_left), .rst_link(rst_rx_left), .aligned(rx_aligned[11:0]),
+    .crc_error(crc_error[0]), .code_error(code_error[0]), .event_mismatch(event_mismatch[0]),
+    .missing_frame(missing_frame[0]), .realignment(realignment[0]));
+
+  lane_counts right_counting (
+    .clk_core, .status_valid(rx_status_valid[1]), .status(right_status),
+    .clk_link(clk_right), .rst_link(rst_rx_right), .aligned(rx_aligned[23:12]),
+    .crc_error(crc_error[1]), .code_error(code_error[1]), .event_mismatch(event_mismatch[1]),
+    .missing_frame(missing_frame[1]), .realignment(realignment[1]));
+
+  rx_regs #(.FIRST_LANE(0)) left_registers (
+    .clk(clk_rx_left), .rst(rst_rx_left),
+    .request_tag(request_tag[reg_pkg::CHAN_RX_LEFT]), .request_write, .request_address, .request_data,
+    .ack_tag(ack_tag[reg_pkg::CHAN_RX_LEFT]), .ack_data(ack_data[reg_pkg::CHAN_RX_LEFT]),
+    .ready(remote_ready[reg_pkg::CHAN_RX_LEFT]), .beat(remote_beat[reg_pkg::CHAN_RX_LEFT]),
+    .crc_error(crc_error[0]), .code_error(code_error[0]), .event_mismatch(event_mismatch[0]),
+    .missing_frame(missing_frame[0]), .realignment(realignment[0]));
+
+  rx_regs #(.FIRST_LANE(12)) right_registers (
+    .clk(clk_right), .rst(rst_rx_right),
+    .request_tag(request_tag[reg_pkg::CHAN_RX_RIGHT]), .request_write, .request_address, .request_data,
+    .ack_tag(ack_tag[reg_pkg::CHAN_RX_RIGHT]), .ack_data(ack_data[reg_pkg::CHAN_RX_RIGHT]),
+    .ready(remote_ready[reg_pkg::CHAN_RX_RIGHT]), .beat(remote_beat[reg_pkg::CHAN_RX_RIGHT]),
+    .crc_error(crc_error[1]), .code_error(code_error[1]), .event_mismatch(event_mismatch[1]),
+    .missing_frame(missing_frame[1]), .realignment(realignment[1]));
+
+  // SRAM domain: registers, spy copier and SRAM controller
+  logic [3:0]   accept_delay;
+  logic         spy_accept;
+  logic [3:0]   accept_buffer_slot;
+  logic [7:0]   accept_event_slot, sram_slot_count;
+  logic [8:0]   row_address;
+  logic [287:0] row_data;
+  logic         copy_valid, copy_ready;
+  logic [19:0]  copy_address, read_address, read_word_address;
+  logic [35:0]  copy_data, read_word;
+  logic         read_word_valid;
+  logic [11:0]  spy_pointer;
+  logic [31:0]  spy_wraps;
+  logic         refused_accept, copy_mismatch;
+  logic [35:0]  sram_dq_out;
+  logic         sram_dq_drive;
+
+  spy_accept accept_front (
+    .clk_machine, .rst_machine, .accept_in, .m_slot_tag,
+    .clk_sram, .rst_sram, .accept_delay,
+    .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count));
+
+  // The pre-buffer and its writer in the core are not built, so the copier
+  // reads an empty record.
+  assign row_data = '0;
+
+  sram_regs sram_registers (
+    .clk(clk_sram), .rst(rst_sram),
+    .request_tag(request_tag[reg_pkg::CHAN_SRAM]), .request_write, .request_address, .request_data,
+    .ack_tag(ack_tag[reg_pkg::CHAN_SRAM]), .ack_data(ack_data[reg_pkg::CHAN_SRAM]),
+    .ready(remote_ready[reg_pkg::CHAN_SRAM]), .beat(remote_beat[reg_pkg::CHAN_SRAM]),
+    .accept_delay, .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch,
+    .read_address, .read_word, .read_word_address, .read_word_valid);
+
+  spy_copier copier (
+    .clk(clk_sram), .rst(rst_sram),
+    .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count),
+    .freeze(spy_freeze), .row_address, .row_data,
+    .write_valid(copy_valid), .write_ready(copy_ready), .write_address(copy_address), .write_data(copy_data),
+    .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);
+
+  sram_ctrl sram_controller (
+    .clk(clk_sram), .rst(rst_sram),
+    .write_valid(copy_valid), .write_ready(copy_ready), .write_address(copy_address), .write_data(copy_data),
+    .read_address, .read_word, .read_word_address, .read_word_valid,
+    .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in(sram_dq),
+    .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
+
+  // The SRAM clock leaves through an output DDR register on the same edge as
+  // the controller's registered pins.
+  ODDRX1F sram_clock_forward (.SCLK(clk_sram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+
+  assign sram_dq = sram_dq_drive ? sram_dq_out : 'z;
 
   // LEDs: PLL lock, lanes aligned, seeding, link clock start not finished
   logic [22:0] seeding_hold;

@@ -129,6 +129,28 @@ def build_cases(rng):
                   '20': {'amplitude_bits': 0.4, 'period_slots': 30}}
     case.delays = {3: 0.0, 20: 19.5}
     cases.append(case)
+
+    # Register reads over SPI at 10 MHz while events run, 13 slots apart, and
+    # one accept. The pre-buffer is not built, so the copy of slot 90 finds an
+    # empty record: six words are written and the trailer counts a mismatch.
+    # The case draws from its own generator, because the cases above take
+    # their lane delays from the shared one when they are written.
+    case = TbCase('A', 'registers', 3, '55 nominal events, register reads over SPI during traffic '
+                  'and one accept', 55, random.Random(SEED + 1))
+    reads = [(20, 0x0000, 0x5EED000A, 0x5EED000A, False),
+             (33, 0x0001, 0x7, 0x7, False),
+             (46, 0x0010, 0, 0xFFFFFFFF, False),
+             (59, 0x0100, 0, 0xFFFFFFFF, False),
+             (72, 0x0010, 25, 27, True),
+             (85, 0x0005, 0xFFFFFF, 0xFFFFFF, False),
+             (98, 0x2001, 1, 1, False),
+             (111, 0x2004, 1, 1, False),
+             (124, 0x0100, 0, 0, True)]
+    case.tb['spi'] = [{'slot': slot, 'address': address, 'min': low, 'max': high, 'relative': relative}
+                      for slot, address, low, high, relative in reads]
+    case.tb['accepts'] = [90]
+    case.tb['sram_writes'] = 6
+    cases.append(case)
     return cases
 
 

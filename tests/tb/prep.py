@@ -75,6 +75,15 @@ def main():
         off_ps = round(reset['release_slot'] * SLOT_PS + reset.get('release_offset_ps', 0))
         lines.append('reset %d %d %d' % (bit, on_ps, off_ps))
 
+    for access in tb.get('spi', []):
+        lines.append('spi %d %d %04x %08x %d %d %d' % (
+            access['slot'], 1 if access.get('write') else 0, access['address'], access.get('data', 0),
+            access.get('min', 0), access.get('max', 0), 1 if access.get('relative') else 0))
+    for slot in tb.get('accepts', []):
+        lines.append('accept %d' % slot)
+    if 'sram_writes' in tb:
+        lines.append('sram_writes %d' % tb['sram_writes'])
+
     for first, last in tb.get('exempt_slots', []):
         lines.append('exempt %d %d' % (first, last))
 

@@ -134,6 +134,21 @@ module tb_top;
 
   int     expected_event [MAX_SLOTS];   // -1 when the slot is not a case event
 
+  // register accesses over SPI: a write, or a read whose value, or its
+  // increase since the last read of the same address, must lie in a range
+  int     n_spi;
+  longint spi_slot [MAX_FAULTS];
+  bit     spi_write [MAX_FAULTS];
+  int     spi_address [MAX_FAULTS];
+  longint spi_data [MAX_FAULTS];
+  longint spi_min [MAX_FAULTS];
+  longint spi_max [MAX_FAULTS];
+  bit     spi_relative [MAX_FAULTS];
+
+  int     n_accepts;
+  longint accept_slot [MAX_FAULTS];
+  int     expected_sram_writes;   // -1 when the case does not count them
+
   int errors;
   bit stim_ready;
 
@@ -152,7 +167,8 @@ module tb_top;
       drift_period_bits[l] = 1;
     end
     for (int n = 0; n < MAX_SLOTS; n++) expected_event[n] = -1;
-    n_syncs = 0; n_resets = 0; n_steps = 0; n_exempt = 0;
+    n_syncs = 0; n_resets = 0; n_steps = 0; n_exempt = 0; n_spi = 0; n_accepts = 0;
+    expected_sram_writes = -1;
     check_event_number = 1;
     osc_half_ps = 20001;
     reset_release_ps = 2_000_000;
@@ -195,6 +211,18 @@ module tb_top;
           reset_bit[n_resets] = lane; reset_on_ps[n_resets] = a; reset_off_ps[n_resets] = b;
           n_resets++;
         end
+        "spi": begin
+          status = $fscanf(fd, "%d %d %h %h %d %d %d", a, lane, spi_address[n_spi], spi_data[n_spi],
+                           spi_min[n_spi], spi_max[n_spi], c);
+          spi_slot[n_spi] = a; spi_write[n_spi] = lane != 0; spi_relative[n_spi] = c != 0;
+          n_spi++;
+        end
+        "accept": begin
+          status = $fscanf(fd, "%d", a);
+          accept_slot[n_accepts] = a;
+          n_accepts++;
+        end
+        "sram_writes":   status = $fscanf(fd, "%d", expected_sram_writes);
         "exempt": begin
           status = $fscanf(fd, "%d %d", a, b);
           exempt_from[n_exempt] = a; exempt_to[n_exempt] = b;
@@ -251,6 +279,25 @@ module tb_top;
     .sram_oe_n, .sram_adv_n, .led
   );
 
+  // SRAM on the board. The model needs to know when the board drives the
+  // data bus, which the RTL run reads from the controller's enable.
+  logic [35:0] sram_to_fpga;
+  logic        sram_drives, fpga_drives;
+  int          sram_errors;
+
+`ifndef NETLIST
+  assign fpga_drives = dut.sram_dq_drive;
+`else
+  assign fpga_drives = 1'b0;
+`endif
+
+  sram_pipelined sram (
+    .clk(sram_clk), .addr(sram_addr), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_n(sram_adv_n),
+    .oe_n(sram_oe_n), .bw_n(sram_bw_n), .dq_from_fpga(sram_dq), .fpga_drives,
+    .dq_to_fpga(sram_to_fpga), .sram_drives, .errors(sram_errors));
+
+  assign sram_dq = sram_drives ? sram_to_fpga : 'z;
+
   // rising edges on the slot grid, the first one at time 0
   initial begin
     mclk = 1'b1;
@@ -295,6 +342,83 @@ module tb_top;
       sync_in = 1'b0;
     end
   end
+
+  // accepts are held around the slot's first edge, like sync
+  initial begin
+    wait (stim_ready);
+    for (int i = 0; i < n_accepts; i++) begin
+      #(accept_slot[i] * 600_000 - MCLK_PS + 2000 - $time);
+      accept_in = 1'b1;
+      #(MCLK_PS);
+      accept_in = 1'b0;
+    end
+  end
+
+  // SPI master, mode 0 at 10 MHz, idle unless the case lists accesses. miso
+  // is sampled 10 ns before each rising edge and must hold until 5 ns after.
+  task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic [7:0] status);
+    logic [71:0] frame, reply;
+    logic early;
+    frame = {command, address, 8'h00, data, 8'h00};
+    spi_cs_n = 1'b0;
+    for (int i = 71; i >= 0; i--) begin
+      spi_mosi = frame[i];
+      #40_000;
+      early = spi_miso;
+      #10_000;
+      spi_sck = 1'b1;
+      #5_000;
+      if (spi_miso !== early)
+        fail($sformatf("SPI: miso changed at rising edge %0d of the access to %04x", 72 - i, address));
+      reply[i] = early;
+      #45_000;
+      spi_sck = 1'b0;
+    end
+    #50_000;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    read_data = reply[39:8];
+    status = reply[7:0];
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic [7:0] status;
+    longint last_value [int];
+    longint compared;
+    wait (stim_ready);
+    for (int i = 0; i < n_spi; i++) begin
+      #(spi_slot[i] * 600_000 - $time);
+      spi_transfer(spi_write[i] ? 8'h01 : 8'h02, 16'(spi_address[i]), 32'(spi_data[i]), value, status);
+      if (status != 8'h00)
+        fail($sformatf("SPI: %s of %04x ended with status %02x", spi_write[i] ? "write" : "read",
+                       spi_address[i], status));
+      if (!spi_write[i]) begin
+        compared = longint'(value);
+        if (spi_relative[i]) begin
+          if (!last_value.exists(spi_address[i]))
+            $fatal(1, "SPI: read %0d of %04x has no earlier read to compare with", i, spi_address[i]);
+          compared = longint'(value) - last_value[spi_address[i]];
+        end
+        if (compared < spi_min[i] || compared > spi_max[i]) begin
+          if (spi_relative[i])
+            fail($sformatf("SPI: read of %04x in slot %0d rose by %0d, expected %0d to %0d", spi_address[i],
+                           spi_slot[i], compared, spi_min[i], spi_max[i]));
+          else
+            fail($sformatf("SPI: read of %04x in slot %0d gave %08x, expected %08x to %08x", spi_address[i],
+                           spi_slot[i], value, spi_min[i], spi_max[i]));
+        end
+        $display("%0t: SPI read %04x = %08x", $time, spi_address[i], value);
+        last_value[spi_address[i]] = longint'(value);
+      end
+    end
+  end
+
+  int sram_writes = 0;
+
+  always @(posedge sram_clk)
+    if (!sram_ce_n && !sram_adv_n && !sram_we_n) sram_writes++;
 
   // soft resets of one domain, forced on the internal request vector, which
   // the synthesised netlist no longer has
@@ -570,6 +694,13 @@ module tb_top;
 
     #(stop_ps - $time);
     check_frames();
+    if (expected_sram_writes >= 0 && sram_writes != expected_sram_writes)
+      fail($sformatf("%0d SRAM writes, expected %0d", sram_writes, expected_sram_writes));
+`ifndef NETLIST
+    if (sram_errors != 0) fail($sformatf("%0d SRAM protocol errors", sram_errors));
+`else
+    $display("SRAM protocol not checked: the netlist has no data bus enable to read");
+`endif
     $fdisplay(out_fd, "END %0d", frames_written);
     $fclose(out_fd);
     if (errors != 0) $fatal(1, "%0d errors", errors);
