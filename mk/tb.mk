@@ -58,10 +58,11 @@ tb-ci:
 
 # the harness on a loopback stand-in: the right delay passes, a wrong one fails
 TB_LOOP := $(TB_BUILD)/obj_loopback/tb_top
-$(TB_LOOP): tests/tb/tb_top.sv tests/tb/tb_loopback.sv
+$(TB_LOOP): tests/tb/tb_top.sv tests/tb/tb_loopback.sv sim/sram/sram_pipelined.sv
 	mkdir -p $(@D)
 	$(TB_VERILATOR) --binary -DDUT_MODULE=tb_loopback -Mdir $(@D) -o tb_top \
-	  tests/tb/tb_top.sv tests/tb/tb_loopback.sv > $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; exit 1; }
+	  tests/tb/tb_top.sv tests/tb/tb_loopback.sv sim/sram/sram_pipelined.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
 tb-loopback: $(TB_LOOP)
 	rm -rf $(TB_BUILD)/loopback && mkdir -p $(TB_BUILD)/loopback

@@ -28,6 +28,7 @@ module tb_loopback #(
 );
 
   logic [6:0] soft_reset = '0;
+  logic       sram_dq_drive = 1'b0;
 
   // 950 bits of 25/12 ns, rounded to the picosecond
   longint delay_ps = 1_979_167;
