@@ -851,8 +851,10 @@ The bus and the acknowledge data change on the same edge as their tag and
 then hold until the access ends. They are captured on the edge after the tag
 has passed its two flip-flops, so their routed delay must stay below the
 tag's delay plus one period of the capturing clock (8.33 ns for link RX).
-The crossing check confirms that these paths end in a synchroniser or a
-capture register, but not this delay. The tag is never reset, so that the reset of either
+The lane status flags and the accept queue's entries are captured the same
+way, behind their toggle or pointer, and hold for a slot and until the entry
+is taken. The crossing check confirms that these paths end in a synchroniser
+or a capture register, but not this delay. The tag is never reset, so that the reset of either
 side cannot make a stale acknowledge look current. While a register block is
 in reset it takes the current tag as already served, so a request that
 reaches it then is dropped.
@@ -914,15 +916,19 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The SPI port, the register blocks, the SRAM controller and the spy copier
-with its accept queue are built. The copier reads the record of pre-buffer
-slot ``i`` from rows ``32i`` to ``32i + 22``, eight words per row (word
-``8r + j`` in bits ``36j + 35`` to ``36j`` of row ``r``), with the data two
-SRAM cycles after the row address. The pre-buffer and its writer in the core
-are not built, and neither is the accept front end in the machine domain
-that samples ``accept_in``, applies the accept delay and carries the accepts
-and the slot count into the SRAM domain. A copy abandoned by an SRAM reset is
-not yet counted.
+The SPI port, the register blocks, the SRAM controller, the spy copier
+with its accept queue and the accept front end are built and connected. The
+copier reads the record of pre-buffer slot ``i`` from rows ``32i`` to
+``32i + 22``, eight words per row (word ``8r + j`` in bits ``36j + 35`` to
+``36j`` of row ``r``), with the data two SRAM cycles after the row address.
+The front end samples ``accept_in`` in the machine domain and carries each
+accept with the 8-bit slot count of its slot, whose low four bits are the
+slot tag and so the pre-buffer slot, through a dual-clock queue into the SRAM
+domain, where the accept delay is applied. The pre-buffer and its writer in
+the core are not built, and a copy abandoned by an SRAM reset is not yet
+counted. A record is complete only after its transmit record, core cycle 153
+of its slot, so an accept delay below 4 slots would name a record that is
+still being written.
 
 Variant B
 ---------

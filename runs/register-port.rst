@@ -5,10 +5,10 @@ The crate controller reaches the board's registers through an SPI slave in
 the control domain (50 MHz) and a request-acknowledge bridge to register
 blocks in the core, link RX (one per bank) and SRAM domains. The SRAM domain
 also holds the spy copier with its accept queue and the SRAM controller. This
-record covers what was built, how it was tested, and its size and speed
-placed alone. None of it is connected in the top level yet, and the
-pre-buffer in the core and the accept front end in the machine domain are
-not built.
+record covers what was built, how it was tested, its size and speed placed
+alone, and its connection in the top level with the accept front end
+(section "Integration in the top level"). The pre-buffer in the core and its
+writer are not built.
 
 Design
 ------
@@ -210,26 +210,166 @@ register block's address decode and the queue's fill flags brought it to
 the freeze alone moved it from 138.3 to 125.8 MHz, so a margin of a few
 percent in these runs is within placement noise.
 
+Integration in the top level
+----------------------------
+
+``seeder_top`` now holds every block of this record, and ``flow/files.f``
+reads ``rtl/ctrl`` with its package, so synthesis, lint and the top-level
+testbench see the same list. The register port runs on the control clock and
+drives the soft reset inputs of the domains' reset synchronisers, which were
+renamed ``*_reset_sync`` so that the crossing check's pattern finds them.
+The status register gets both PLL locks, the domain resets and a machine
+heartbeat (bit 2 of a free-running 3-bit count, so it changes every 100 ns).
+
+The core block sits on the core clock. Its lane enable register is copied
+into the receive banks three cycles after ``rx_read_start``, which is the
+cycle before window cycle 0. The banks gate each hit with the enable in the
+cycle they present it and register the previous event's status in that same
+cycle, so the event whose reads begin uses the new value and the event before
+it keeps the old one for its hits and its status. This settles the lane
+enable outcome of "Where requests meet" in the interface document, whose row
+now says so. The aligned lanes come from the link domains through two
+flip-flops. Drift table writes are registered once more and go to the table
+ports of all four engines through a new ``core_top`` input. A second new
+``core_top`` output carries the router's drop count with its report strobe,
+the merge start, the mask of merged engines and the six counts of every
+engine. ``core_counts`` adds the counts of the merged engines at the merge
+start, as the event word does, and takes events processed, seeds left out,
+truncated, reloaded and flushed from the transmit record. The increments are
+at most 1,020 per event, inside the block's 10-bit increment.
+
+The receive banks present their lane statuses in the core domain, once per
+event, and have no per-lane error pulses in their link domain. ``lane_counts``
+therefore turns each status into four flags (CRC error, code error, event
+mismatch or bad hit count, missing frame), crosses them into the bank's link
+domain, captured after a toggle has passed two flip-flops, and pulses the
+rx block's counters for one cycle. The flags stand for a whole slot before
+they change, 72 link cycles, against the three cycles the capture needs.
+Realignments count the falling edges of a lane's aligned flag. A bank whose
+reads were cut by its reset presents no status and counts nothing for that
+event.
+
+The accept front end (``spy_accept``) samples ``accept_in`` on the machine
+clock and writes the slot count of the accept's slot into an eight-entry
+dual-clock queue with Gray-coded pointers. The slot count is the slot tag
+extended to 8 bits, so its low bits are the pre-buffer slot of the slot's
+event and it never reloads on a sync. The SRAM side takes one accept per
+cycle, subtracts ``accept_delay`` and hands the event slot to the copier.
+Accepts arrive at most once per machine cycle and leave once per SRAM cycle,
+so the queue holds two or three entries at most while both sides run. The
+slot count itself crosses as a Gray code through two flip-flops. The queue
+takes both domains' resets, each synchronised to the other side.
+
+The pre-buffer is not built. The copier reads a 288-bit row, eight 36-bit
+words, in one access, and a DP16KD reads at most 36 bits a cycle, so the
+pre-buffer needs eight DP16KD (512 words of 36 bits each, one per word
+column), although 16 records of 177 words would fit in six by capacity. The
+writer is the hard part. The receivers present slot ``j`` of five lanes per
+cycle, while the record wants every lane's hits together and compacted, so
+the place of a lane's first hit depends on the hit counts of all lower lanes,
+which are known only after window cycle 39. The writer must therefore hold
+the whole event's hits (192 of 25 bits) while the next event arrives 48
+cycles later, and write about three 36-bit words a cycle on average. Two
+events in flip-flops are 9,600 flip-flops, and LUT RAM that gives a lane's
+eight slots in one cycle needs eight banks with a rotation on both sides. We
+estimate either at 2,500 to 4,000 LUT4 sites with the word packer, which is
+not a synthesized figure. The receive banks' deskew RAMs already hold every
+lane's hits by slot tag for 16 slots, so a second read port there, or a
+record with the hits in order-key order, would remove the reordering. Until
+then ``row_data`` is tied to zero, and a copy writes the six words of an
+empty record and counts a copy mismatch, which the top-level case below
+relies on.
+
+Checks of the integration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench now drives the SRAM pins into
+``sim/sram/sram_pipelined.sv`` and runs an SPI master that idles unless a
+case lists accesses. The new case ``top_A_registers`` plays 55 nominal
+events and reads nine registers at 10 MHz, 13 slots apart, with one accept
+in slot 90. At commit ``93c74bb`` (``make tb-case-top_A_registers``) every
+frame matches the model and the reads give:
+
+======  =======  =================================  ============
+Slot    Address  Register                           Read
+======  =======  =================================  ============
+20      0x0000   identifier                         0x5EED000A
+33      0x0001   status (locks, machine clock)      0x00000007
+46      0x0010   events processed                   0x00000027
+59      0x0100   CRC errors of lane 0               0
+72      0x0010   events processed                   0x00000041
+85      0x0005   lanes aligned                      0x00FFFFFF
+98      0x2001   spy write pointer                  1
+111     0x2004   copy mismatches                    1
+124     0x0100   CRC errors of lane 0               0
+======  =======  =================================  ============
+
+The events processed rose by 26 in 26 slots, inside the case's range of 25
+to 27. The copy of the empty record made six SRAM writes with no protocol
+error in the SRAM model. With the identifier expected as 0x5EED000B and seven
+SRAM writes expected, the same run fails with both errors.
+
+With the SRAM model and the SPI master in place, ``make tb-ci`` passes all
+25 cases at ``93c74bb`` (16 of variant A with the new one, 9 of B) in 15.2
+minutes with ``TB_JOBS=3``, so the live SPI and SRAM pins change no output
+frame. At the same commit ``make regs-test`` passes both variants (682
+checks each, 850 SRAM fetches, the spy bench) and catches all eight planted
+faults in 7.0 minutes, ``make core-engine`` matches 50 transmit records of
+each variant with the model through the changed ``core_top``, ``make
+core-units`` passes with the stand-in engine and catches its 11 damaged
+vector files, and ``make top-lint``, ``make pins-check``, ``make
+crossings-selftest`` and ``make docs-check`` pass as well. ``make
+tb-selftest`` passes at ``1af68f0``, after the loopback stand-in got the bus
+enable that the testbench now reads. The crossing check on a routed image
+was not run, because the image does not fit the device.
+
+Size of the new logic
+~~~~~~~~~~~~~~~~~~~~~
+
+The new units were synthesized alone at ``93c74bb`` (``read_slang`` and
+``synth_ecp5 -nowidelut``) and placed and routed alone with ``nextpnr-ecp5
+--out-of-context --placer static`` at a third above their fastest clock
+(107 MHz for ``core_counts``, 160 for ``lane_counts``, 133 for
+``spy_accept``, applied to every clock of the unit):
+
+============================  ==========  ==========  =========  =========================
+Unit                          Clocks      LUT4 sites  Flip-flop  Reached after routing
+============================  ==========  ==========  =========  =========================
+core_counts                   core        429         82         no register-to-register
+                                                                 path inside the unit
+lane_counts, each of two      core, RX    110         113        1,009 MHz core,
+                                                                 427.7 MHz link RX
+spy_accept                    machine,    69          88         230.0 MHz machine,
+                              SRAM                               293.0 MHz SRAM
+============================  ==========  ==========  =========  =========================
+
+``spy_accept`` keeps its queue in two LUT RAM slices. The three units add
+718 LUT4 sites, and ``seeder_top`` adds 98 flip-flops of wiring (lane
+enables, aligned lanes, drift table write, machine heartbeat). The register
+blocks, the copier and the SRAM controller are the 3,702 LUT4 sites placed
+alone above, so the register port with its feeds comes to about 4,420. Most
+of ``core_counts`` is its adders, six sums of four 8-bit counts, each 10 bits
+wide, whose timing is set by the engines' count registers in front of it
+and was not measured alone. No DP16KD is added, because the pre-buffer is
+not built.
+
 Not run
 -------
 
-Nothing is connected in ``seeder_top``, so ``spi_miso`` and the SRAM pins
-still idle and the soft resets stay tied off. Connecting it needs the package
-and the new folder in the synthesis file list. The pre-buffer, its writer in
-the core and the accept front end are not built, so no record has gone from
-an event to the SRAM, and the copier's row layout is this design's own
-choice. A copy abandoned by an SRAM reset is not counted, as the
+The pre-buffer and its writer are not built (section "Integration in the top
+level"), so no record has gone from an event to the SRAM, and the copier's
+row layout is still this design's own choice. The flushed-events counter
+counts the flushed bit of the core's event word, which only the transmitters
+set, so it reads zero. An accept that meets a full accept queue is lost
+without a count; the queue fills only when the SRAM side stops reading
+without a reset. A copy abandoned by an SRAM reset is not counted, as the
 specification asks, and the record pointer restarts from zero with the SRAM
-domain. The counters' increments (core counts, lane
-errors, realignments), the lane enables, the aligned lanes and the drift
-table write port are not wired to their units. The outcome of a lane enable write
-during an event (interface document, section Where requests meet) therefore
-remains open: the register changes at once in the core domain, and taking it
-over at the next slot start is left to the receive banks once they are
-connected. The bus and acknowledge-data
-crossings need a routed delay below the tag's delay plus one capture period,
-which no check measures, and the crossing check has not run on a design with
-the port. The soft reset request ends at the asynchronous reset of the
-domain's reset synchroniser, whose instance names do not match the crossing
-check's synchroniser pattern. Hold timing was not checked. The testbench ran
-only under Verilator, not Icarus.
+domain. The drift table writes, the soft resets over SPI and the spy freeze
+are wired but not exercised by a top-level case. The bus, acknowledge data,
+lane status and accept entry crossings need a routed delay below their
+toggle's or pointer's delay plus one capture period, which no check
+measures, and the crossing check has not run on a design with the port.
+Hold timing was not checked, and the new units were placed only alone. The register
+bench ran only under Verilator, not Icarus, and the top-level netlist run
+cannot check the SRAM protocol, because the netlist has no bus enable to
+read.

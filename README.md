@@ -61,12 +61,12 @@ this section.
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine is 29,782 LUT4 sites in A and 58,599 in B (run record "Engine size", `7872990`), against 90,132 for the earlier engine of A; placed alone, the step stage of A takes 9,589 sites and reaches 100.7 MHz against 107 (B 68.8 MHz, run record "Step stage out-of-context size and timing", `ee19f0f`) and the line stage of A 12,038 sites and 67.5 MHz, below the 80 MHz clock (B 59.4 MHz, run record "Line stage of the coincidence engine", `ed4bfec`), all **missed** |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
-| Top-level testbench | built | `make tb-ci` passes all 24 cases (15 of variant A, 9 of B) with the coincidence engine: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `make core-engine` passes core_top with the real engines against the model |
+| Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` reads nine registers over SPI during traffic and checks one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B | synthesized, **does not fit** | synthesized whole at `925d526` and packed: 256,182 LUT4 sites (3.06 times the device), 320 DP16KD and 93,947 flip-flops (run record "Engine size"); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, **not connected** | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); with the SRAM domain 3,702 LUT4 sites in all (run record "Register port and spy copier", `35aa389`) |
-| SRAM controller, spy copier and accept queue | built, **not connected** | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the pre-buffer, its writer and the accept front end are **not built** |
+| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); 3,702 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (run record "Register port and spy copier", `35aa389` and `93c74bb`) |
+| SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `f158d3a` (the branch that brought the
@@ -85,7 +85,11 @@ run again. The router's row store (`5af1d94`) and the receive bank's copies of
 `tb-ci` passed, and the rest of CI was not run.
 `make regs-test`, added to CI after that run, passed on its own at
 `35aa389` in 13 minutes (three testbenches, both variants, eight planted
-faults); the whole of `make test` has not been run with it.
+faults). With the register port connected in the top level (`93c74bb`),
+`tb-ci` (25 of 25 cases), `regs-test`, `core-engine`, `core-units`,
+`top-lint`, `pins-check`, `crossings-selftest` and `docs-check` passed, and
+`tb-selftest` at `1af68f0`; the whole of `make test` has not been run with
+them.
 
 ## Known issues
 
@@ -168,22 +172,26 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    minutes at `f158d3a`, against an aim of 20. Its longest target is
    `engine-test` (20 minutes, eight Verilator builds of one job each and 40
    vector files).
-8. **Register port, SRAM controller and spy copier are not connected, and
-   the pre-buffer and accept front end are not built.** The SPI slave, the
-   bridge, the register blocks of the core, link RX and SRAM domains, the
-   SRAM controller and the spy copier pass `make regs-test`, but
-   `seeder_top` still holds `spi_miso` and the SRAM pins idle and ties the
-   soft resets off, because connecting them needs the synthesis file list.
-   The counters, lane enables, aligned lanes and drift table write port are
-   not wired to their units. The pre-buffer in the core, its writer and the
-   accept front end in the machine domain do not exist, so no spy record is
-   made. The registers, the drift-table writes and the soft resets are
-   therefore not reachable from outside, and the SRAM budget is not checked
-   against a routed design. A copy abandoned by an SRAM reset is not
-   counted. The rx register bank reaches 130.9 MHz placed alone, above its
-   120 MHz clock but short of 160 (run record "Register port and spy
-   copier"). The bus and acknowledge-data crossings of the bridge need a
-   routed delay that no check measures yet.
+8. **No spy record is made, because the pre-buffer and its writer are not
+   built.** The register port, the register blocks, the SRAM controller, the
+   spy copier and the accept front end are connected in `seeder_top`, but the
+   copier reads an empty record, writes its six words and counts a copy
+   mismatch. The record wants each lane's hits together, while the receivers
+   present one hit slot of five lanes per cycle, so the writer must hold and
+   reorder two events' hits and write about three words a cycle beside the
+   seed writes of an earlier event. We estimate it at 2,500 to 4,000 LUT4
+   sites, against eight DP16KD for the pre-buffer itself, which the copier's
+   288-bit rows require (run record "Register port and spy copier", section
+   "Integration in the top level"). The flushed-events counter (0x001C)
+   counts the event word's flushed bit, which only the transmitters set, so
+   it stays at zero. An accept that meets a full accept queue, which needs
+   the SRAM domain to stop reading, is lost without a count, and a copy
+   abandoned by an SRAM reset is not counted. The drift table writes and the
+   soft resets are wired but not exercised at the top level. The rx register
+   bank reaches 130.9 MHz placed alone, above its 120 MHz clock but short of
+   160. The crossings of the bridge's bus and data, the lane status flags and
+   the accept entries need a routed delay that no check measures, and the
+   crossing check has not run on a routed image with them.
 9. **Link details.** The right receivers and the transmitters share one edge
    clock and divider (run record "I/O skeleton place and route"). The IDDRX2F
    and ODDRX2F latencies and the DELAYF tap direction are assumptions of the
