@@ -285,10 +285,13 @@ Checks of the integration
 
 The top-level testbench now drives the SRAM pins into
 ``sim/sram/sram_pipelined.sv`` and runs an SPI master that idles unless a
-case lists accesses. The new case ``top_A_registers`` plays 55 nominal
-events and reads nine registers at 10 MHz, 13 slots apart, with one accept
-in slot 90. At commit ``93c74bb`` (``make tb-case-top_A_registers``) every
-frame matches the model and the reads give:
+case lists accesses. The new case ``top_A_registers`` plays 105 nominal
+events and makes thirteen accesses at 10 MHz, 13 slots apart, with accepts
+in slots 90 and 150. A write of 0x0003 in slot 137 freezes the spy buffer
+and a write of 0x0002 in slot 163 resets the SRAM domain. With the case as
+rewritten after ``09ba33e`` (``make tb-case-top_A_registers``, RTL and
+testbench as at ``93c74bb``) every frame matches the model and the reads
+give:
 
 ======  =======  =================================  ============
 Slot    Address  Register                           Read
@@ -302,12 +305,17 @@ Slot    Address  Register                           Read
 98      0x2001   spy write pointer                  1
 111     0x2004   copy mismatches                    1
 124     0x0100   CRC errors of lane 0               0
+150     0x2003   refused accepts                    1
+176     0x2001   spy write pointer                  0
 ======  =======  =================================  ============
 
 The events processed rose by 26 in 26 slots, inside the case's range of 25
 to 27. The copy of the empty record made six SRAM writes with no protocol
-error in the SRAM model. With the identifier expected as 0x5EED000B and seven
-SRAM writes expected, the same run fails with both errors.
+error in the SRAM model, the accept during the freeze was refused without a
+copy, and the SRAM domain's soft reset set the record pointer back to zero.
+With the identifier expected as 0x5EED000B and seven SRAM writes expected,
+the first version of the case (55 events, the first nine reads) fails with
+both errors.
 
 With the SRAM model and the SPI master in place, ``make tb-ci`` passes all
 25 cases at ``93c74bb`` (16 of variant A with the new one, 9 of B) in 15.2
@@ -364,8 +372,8 @@ set, so it reads zero. An accept that meets a full accept queue is lost
 without a count; the queue fills only when the SRAM side stops reading
 without a reset. A copy abandoned by an SRAM reset is not counted, as the
 specification asks, and the record pointer restarts from zero with the SRAM
-domain. The drift table writes, the soft resets over SPI and the spy freeze
-are wired but not exercised by a top-level case. The bus, acknowledge data,
+domain. The drift table writes and the soft resets of every domain but the
+SRAM's are wired but not exercised by a top-level case. The bus, acknowledge data,
 lane status and accept entry crossings need a routed delay below their
 toggle's or pointer's delay plus one capture period, which no check
 measures, and the crossing check has not run on a design with the port.

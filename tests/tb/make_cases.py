@@ -130,13 +130,15 @@ def build_cases(rng):
     case.delays = {3: 0.0, 20: 19.5}
     cases.append(case)
 
-    # Register reads over SPI at 10 MHz while events run, 13 slots apart, and
-    # one accept. The pre-buffer is not built, so the copy of slot 90 finds an
-    # empty record: six words are written and the trailer counts a mismatch.
-    # The case draws from its own generator, because the cases above take
-    # their lane delays from the shared one when they are written.
-    case = TbCase('A', 'registers', 3, '55 nominal events, register reads over SPI during traffic '
-                  'and one accept', 55, random.Random(SEED + 1))
+    # Register accesses over SPI at 10 MHz while events run, 13 slots apart.
+    # The pre-buffer is not built, so the copy of the accept in slot 90 finds
+    # an empty record: six words are written and the trailer counts a
+    # mismatch. The accept in slot 150 meets the freeze and is refused, and the
+    # SRAM domain's soft reset restarts the record pointer. The case draws from
+    # its own generator, because the cases above take their lane delays from
+    # the shared one when they are written.
+    case = TbCase('A', 'registers', 3, '105 nominal events, register accesses over SPI during traffic, '
+                  'two accepts, a freeze and an SRAM domain reset', 105, random.Random(SEED + 1))
     reads = [(20, 0x0000, 0x5EED000A, 0x5EED000A, False),
              (33, 0x0001, 0x7, 0x7, False),
              (46, 0x0010, 0, 0xFFFFFFFF, False),
@@ -145,10 +147,15 @@ def build_cases(rng):
              (85, 0x0005, 0xFFFFFF, 0xFFFFFF, False),
              (98, 0x2001, 1, 1, False),
              (111, 0x2004, 1, 1, False),
-             (124, 0x0100, 0, 0, True)]
+             (124, 0x0100, 0, 0, True),
+             (150, 0x2003, 1, 1, False),
+             (176, 0x2001, 0, 0, False)]
     case.tb['spi'] = [{'slot': slot, 'address': address, 'min': low, 'max': high, 'relative': relative}
                       for slot, address, low, high, relative in reads]
-    case.tb['accepts'] = [90]
+    case.tb['spi'] += [{'slot': 137, 'address': 0x0003, 'write': True, 'data': 1},
+                       {'slot': 163, 'address': 0x0002, 'write': True, 'data': 0x20}]
+    case.tb['spi'].sort(key=lambda access: access['slot'])
+    case.tb['accepts'] = [90, 150]
     case.tb['sram_writes'] = 6
     cases.append(case)
     return cases

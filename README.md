@@ -61,7 +61,7 @@ this section.
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine is 29,782 LUT4 sites in A and 58,599 in B (run record "Engine size", `7872990`), against 90,132 for the earlier engine of A; placed alone, the step stage of A takes 9,589 sites and reaches 100.7 MHz against 107 (B 68.8 MHz, run record "Step stage out-of-context size and timing", `ee19f0f`) and the line stage of A 12,038 sites and 67.5 MHz, below the 80 MHz clock (B 59.4 MHz, run record "Line stage of the coincidence engine", `ed4bfec`), all **missed** |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
-| Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` reads nine registers over SPI during traffic and checks one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
+| Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B | synthesized, **does not fit** | synthesized whole at `925d526` and packed: 256,182 LUT4 sites (3.06 times the device), 320 DP16KD and 93,947 flip-flops (run record "Engine size"); place and route, bitstreams and the crossing check on a routed design not run |
@@ -187,7 +187,8 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    it stays at zero. An accept that meets a full accept queue, which needs
    the SRAM domain to stop reading, is lost without a count, and a copy
    abandoned by an SRAM reset is not counted. The drift table writes and the
-   soft resets are wired but not exercised at the top level. The rx register
+   soft resets of all domains but the SRAM's are wired but not exercised at
+   the top level. The rx register
    bank reaches 130.9 MHz placed alone, above its 120 MHz clock but short of
    160. The crossings of the bridge's bus and data, the lane status flags and
    the accept entries need a routed delay that no check measures, and the
