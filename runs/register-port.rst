@@ -269,7 +269,9 @@ cycle, while the record wants every lane's hits together and compacted, so
 the place of a lane's first hit depends on the hit counts of all lower lanes,
 which are known only after window cycle 39. The writer must therefore hold
 the whole event's hits (192 of 25 bits) while the next event arrives 48
-cycles later, and write about three 36-bit words a cycle on average. Two
+cycles later, and write about three 36-bit words a cycle on average. The
+seeds of an event come three slots after its hits, so the hits of a later
+event share the eight columns' write ports with them. Two
 events in flip-flops are 9,600 flip-flops, and LUT RAM that gives a lane's
 eight slots in one cycle needs eight banks with a rotation on both sides. We
 estimate either at 2,500 to 4,000 LUT4 sites with the word packer, which is
@@ -319,8 +321,9 @@ both errors.
 
 With the SRAM model and the SPI master in place, ``make tb-ci`` passes all
 25 cases at ``93c74bb`` (16 of variant A with the new one, 9 of B) in 15.2
-minutes with ``TB_JOBS=3``, so the live SPI and SRAM pins change no output
-frame. At the same commit ``make regs-test`` passes both variants (682
+minutes with ``TB_JOBS=3``, and again at ``8fbadad`` with the rewritten
+register case in 3.9 minutes without a rebuild, so the live SPI and SRAM pins
+change no output frame. At the same commit ``make regs-test`` passes both variants (682
 checks each, 850 SRAM fetches, the spy bench) and catches all eight planted
 faults in 7.0 minutes, ``make core-engine`` matches 50 transmit records of
 each variant with the model through the changed ``core_top``, ``make

@@ -87,9 +87,9 @@ run again. The router's row store (`5af1d94`) and the receive bank's copies of
 `35aa389` in 13 minutes (three testbenches, both variants, eight planted
 faults). With the register port connected in the top level (`93c74bb`),
 `tb-ci` (25 of 25 cases), `regs-test`, `core-engine`, `core-units`,
-`top-lint`, `pins-check`, `crossings-selftest` and `docs-check` passed, and
-`tb-selftest` at `1af68f0`; the whole of `make test` has not been run with
-them.
+`top-lint`, `pins-check`, `crossings-selftest` and `docs-check` passed,
+`tb-selftest` at `1af68f0`, and `tb-ci` again at `8fbadad` with the longer
+register case; the whole of `make test` has not been run with them.
 
 ## Known issues
 
