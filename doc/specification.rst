@@ -810,8 +810,9 @@ side puts write flag, address and data on a bus shared by all domains and
 steps the domain's 4-bit Gray-coded request tag in the same cycle. The
 register block of that domain sees the tag change through two flip-flops,
 captures the bus, which the control side holds until the access ends, and
-returns the read data together with the tag as an acknowledge. Its crossings
-and their synchronisers:
+returns the read data together with the tag as an acknowledge. The crossings
+of the register port, its counters and the spy buffer, with their
+synchronisers:
 
 =================================  ==================  ==========================================
 Signal                             Direction           Synchroniser
@@ -829,8 +830,20 @@ ready and heartbeat of a block     same                two flip-flops (``ready_s
 domain resets, PLL locks,          all to control      two flip-flops (``domain_reset_sync``,
 machine clock heartbeat                                ``*_lock_sync``, ``machine_beat_sync``)
 soft reset requests                control to all      the domain's reset synchroniser
+                                                       (``*_reset_sync``)
 spy freeze                         control to SRAM     two flip-flops (``freeze_sync``)
-accepts, slot count                machine to SRAM     not built (accept front end)
+accepts                            machine to SRAM     queue of eight slot counts, Gray pointers
+                                                       through two flip-flops (``write_gray_sync``,
+                                                       ``read_gray_sync``), the entry captured
+                                                       (``queue_cdc_slot``) behind its pointer
+slot count                         machine to SRAM     Gray code through two flip-flops
+                                                       (``slot_gray_sync``)
+accept queue resets                machine to SRAM,    two flip-flops (``sram_reset_sync``,
+                                   SRAM to machine     ``machine_reset_sync``)
+lane statuses of an event          core to link RX     captured (``status_cdc_flags``) after a
+                                                       toggle has passed two flip-flops
+                                                       (``status_toggle_sync``)
+lanes aligned                      link RX to core     two flip-flops (``aligned_sync``)
 SPI pins                           pins to control     two flip-flops (``*_sync``)
 =================================  ==================  ==========================================
 
@@ -838,8 +851,10 @@ The bus and the acknowledge data change on the same edge as their tag and
 then hold until the access ends. They are captured on the edge after the tag
 has passed its two flip-flops, so their routed delay must stay below the
 tag's delay plus one period of the capturing clock (8.33 ns for link RX).
-The crossing check confirms that these paths end in a synchroniser or a
-capture register, but not this delay. The tag is never reset, so that the reset of either
+The lane status flags and the accept queue's entries are captured the same
+way, behind their toggle or pointer, and hold for a slot and until the entry
+is taken. The crossing check confirms that these paths end in a synchroniser
+or a capture register, but not this delay. The tag is never reset, so that the reset of either
 side cannot make a stale acknowledge look current. While a register block is
 in reset it takes the current tag as already served, so a request that
 reaches it then is dropped.
@@ -901,15 +916,19 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The SPI port, the register blocks, the SRAM controller and the spy copier
-with its accept queue are built. The copier reads the record of pre-buffer
-slot ``i`` from rows ``32i`` to ``32i + 22``, eight words per row (word
-``8r + j`` in bits ``36j + 35`` to ``36j`` of row ``r``), with the data two
-SRAM cycles after the row address. The pre-buffer and its writer in the core
-are not built, and neither is the accept front end in the machine domain
-that samples ``accept_in``, applies the accept delay and carries the accepts
-and the slot count into the SRAM domain. A copy abandoned by an SRAM reset is
-not yet counted.
+The SPI port, the register blocks, the SRAM controller, the spy copier
+with its accept queue and the accept front end are built and connected. The
+copier reads the record of pre-buffer slot ``i`` from rows ``32i`` to
+``32i + 22``, eight words per row (word ``8r + j`` in bits ``36j + 35`` to
+``36j`` of row ``r``), with the data two SRAM cycles after the row address.
+The front end samples ``accept_in`` in the machine domain and carries each
+accept with the 8-bit slot count of its slot, whose low four bits are the
+slot tag and so the pre-buffer slot, through a dual-clock queue into the SRAM
+domain, where the accept delay is applied. The pre-buffer and its writer in
+the core are not built, and a copy abandoned by an SRAM reset is not yet
+counted. A record is complete only after its transmit record, core cycle 153
+of its slot, so an accept delay below 4 slots would name a record that is
+still being written.
 
 Variant B
 ---------
