@@ -77,3 +77,30 @@ regs-ooc: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run)_pnr.log)
 	[ $$failed -eq 0 ] || { echo "regs-ooc: a run misses its clock or has no report"; exit 1; }
 
 FULL_TARGETS += regs-ooc
+
+# Independent bench of the register port, written from the interface
+# document. Both variants must pass, and each planted fault must add a
+# mismatch to those of the clean run of variant A. The counter wrap takes
+# 2^32 increments, so it runs in variant A only.
+REGSPEC_BUILD := $(BUILD)/regspec
+REGSPEC_FAULTS := refused_code missed_increment
+.PHONY: regs-spec
+
+$(REGSPEC_BUILD)/obj_%/tb_regspec: tests/regspec/tb_regspec.sv $(REGS_RTL)
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_regspec -GVARIANT=$(if $(filter B,$*),1,0) -Mdir $(@D) -o tb_regspec \
+	  $(REGS_RTL) tests/regspec/tb_regspec.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-spec: $(REGSPEC_BUILD)/obj_A/tb_regspec $(REGSPEC_BUILD)/obj_B/tb_regspec
+	status=0; \
+	for variant in A B; do \
+	  $(REGSPEC_BUILD)/obj_$$variant/tb_regspec $$([ $$variant = B ] && echo +skip_wrap || true) > $(REGSPEC_BUILD)/run_$$variant.log 2>&1 || status=1; \
+	  sed -n '/^tb_regspec: variant/,/^tb_regspec: \(PASS\|FAIL\)/p' $(REGSPEC_BUILD)/run_$$variant.log; \
+	  grep -q "^tb_regspec: PASS" $(REGSPEC_BUILD)/run_$$variant.log || { grep -m 30 MISMATCH $(REGSPEC_BUILD)/run_$$variant.log; status=1; }; \
+	done; \
+	for fault in $(REGSPEC_FAULTS); do \
+	  tests/regspec/planted.sh $$fault $(REGSPEC_BUILD)/planted_$$fault $(REGSPEC_BUILD)/run_A.log || status=1; \
+	done; \
+	exit $$status
+
+CI_TARGETS += regs-spec

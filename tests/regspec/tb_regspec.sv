@@ -221,6 +221,8 @@ module tb_regspec #(
   longint      ack_cycle [4];
   logic [3:0]  seen_request [4];
   logic [3:0]  seen_ack [4];
+  bit          was_in_reset [4];
+  longint      release_cycle [4];
 
   // Counter increments, per channel and slot: an amount still to give, one
   // stream slot that counts every cycle with a recorded history, and a single
@@ -248,8 +250,10 @@ module tb_regspec #(
     return c == CORE ? 1023 : 1;
   endfunction
 
-  function automatic void channel_step(int c, logic [3:0] request_now, logic [3:0] ack_now);
+  function automatic void channel_step(int c, logic [3:0] request_now, logic [3:0] ack_now, logic in_reset);
     cycle[c]++;
+    if (was_in_reset[c] && !in_reset) release_cycle[c] = cycle[c];
+    was_in_reset[c] = in_reset;
     if (request_now !== seen_request[c]) begin
       seen_request[c] = request_now;
       arrival_cycle[c] = cycle[c];
@@ -291,22 +295,22 @@ module tb_regspec #(
   endfunction
 
   always @(posedge core_clk) begin
-    channel_step(CORE, request_tag[CORE], ack_tag_block[CORE]);
+    channel_step(CORE, request_tag[CORE], ack_tag_block[CORE], domain_reset[D_CORE]);
     for (int s = 0; s < 12; s++) core_increment[s] <= 10'(drive[CORE][s]);
   end
 
   always @(posedge rx_left_clk) begin
-    channel_step(RX_LEFT, request_tag[RX_LEFT], ack_tag_block[RX_LEFT]);
+    channel_step(RX_LEFT, request_tag[RX_LEFT], ack_tag_block[RX_LEFT], domain_reset[D_RX_LEFT]);
     for (int s = 0; s < 60; s++) rx_left_increment[s % 5][s / 5] <= drive[RX_LEFT][s] != 0;
   end
 
   always @(posedge rx_right_clk) begin
-    channel_step(RX_RIGHT, request_tag[RX_RIGHT], ack_tag_block[RX_RIGHT]);
+    channel_step(RX_RIGHT, request_tag[RX_RIGHT], ack_tag_block[RX_RIGHT], domain_reset[D_RX_RIGHT]);
     for (int s = 0; s < 60; s++) rx_right_increment[s % 5][s / 5] <= drive[RX_RIGHT][s] != 0;
   end
 
   always @(posedge sram_clk) begin
-    channel_step(SRAM, request_tag[SRAM], ack_tag_block[SRAM]);
+    channel_step(SRAM, request_tag[SRAM], ack_tag_block[SRAM], domain_reset[D_SRAM]);
     refused_accept <= drive[SRAM][0] != 0;
     copy_mismatch  <= drive[SRAM][1] != 0;
   end
@@ -708,6 +712,7 @@ module tb_regspec #(
     group("counter read while counting");
     for (int c = 0; c < 4; c++) begin
       int s = c == CORE ? 5 : (c == SRAM ? 1 : 17);
+      int sampled_first = 1000, sampled_last = -1000;
       expect_write(counter_address(c, s), 0, DONE, "counter clear before the stream");
       stream_history[c].delete();
       stream_sum[c] = 0;
@@ -716,6 +721,7 @@ module tb_regspec #(
       control_cycles(4);
       for (int i = 0; i < 12; i++) begin
         bit found = 0;
+        int sampled_at = 0;
         longint first, last;
         read_register(counter_address(c, s), data, status);
         check(status == DONE, $sformatf("%s read while counting gave status 0x%02h", channel_name(c), status));
@@ -723,13 +729,21 @@ module tb_regspec #(
         last = ack_cycle[c] + 1 - stream_first[c];
         if (first < 0) first = 0;
         for (longint n = first; n <= last && n < stream_history[c].size(); n++)
-          if (stream_history[c][n] == 64'(data)) found = 1;
+          if (stream_history[c][n] == 64'(data)) begin
+            found = 1;
+            sampled_at = int'(n + stream_first[c] - arrival_cycle[c]);
+          end
         check(found, $sformatf("%s counter read %0d while counting gave %0d, which it never held in cycles %0d to %0d (%0d to %0d)",
                                channel_name(c), i, data, first, last,
                                first < stream_history[c].size() ? stream_history[c][first] : 0,
                                last < stream_history[c].size() ? stream_history[c][last] : 0));
+        if (found) begin
+          sampled_first = sampled_at < sampled_first ? sampled_at : sampled_first;
+          sampled_last = sampled_at > sampled_last ? sampled_at : sampled_last;
+        end
         #(real'(i) * 3.7);
       end
+      $display("  %s: a read holds the count before request cycle %0d to %0d", channel_name(c), sampled_first, sampled_last);
       stream_slot[c] = -1;
       control_cycles(4);
       tracked_slot[c] = -1;
@@ -738,9 +752,10 @@ module tb_regspec #(
   endtask
 
   // A clear and a single increment are swept across each other. An increment
-  // sampled before the request reaches the block is cleared, one sampled
-  // after the acknowledge is counted, and between them the outcome changes
-  // once, from 0 to 1, in the cycle of the clear.
+  // sampled before the request reaches the block is cleared. The clear takes
+  // place at the latest in the cycle in which the block updates its
+  // acknowledge, so an increment sampled in that cycle or later is counted.
+  // Between the two the outcome changes once, from 0 to 1.
   task automatic test_clear_while_counting();
     logic [31:0] data;
     logic [7:0]  status;
@@ -749,6 +764,7 @@ module tb_regspec #(
       int s = c == CORE ? 9 : (c == SRAM ? 0 : 42);
       real period = 2.0 * (c == CORE ? core_half : (c == SRAM ? sram_half : rx_left_half));
       int zero_last = -1000, one_first = 1000, points = 0;
+      int ack_first = 1000, ack_last = -1000;
       bit inconsistent = 0;
       int outcome [int];
       shot_slot[c] = s;
@@ -770,7 +786,10 @@ module tb_regspec #(
           check(shot_cycle[c] >= 0, "increment was given");
           check(data <= 1, $sformatf("%s counter reads %0d after a clear and one increment", channel_name(c), data));
           if (k < 0) check(data == 0, $sformatf("%s increment %0d cycles before the request reached the block survived the clear", channel_name(c), -k));
-          if (k > acked) check(data == 1, $sformatf("%s increment %0d cycles after the acknowledge was lost (cycle %0d, ack %0d)", channel_name(c), k - acked, k, acked));
+          if (k >= acked) check(data == 1, $sformatf("%s increment in request cycle %0d was lost, although the acknowledge left in cycle %0d",
+                                                      channel_name(c), k, acked));
+          ack_first = acked < ack_first ? int'(acked) : ack_first;
+          ack_last = acked > ack_last ? int'(acked) : ack_last;
           if (outcome.exists(int'(k)) && outcome[int'(k)] != int'(data)) inconsistent = 1;
           outcome[int'(k)] = int'(data);
           if (data == 0 && k > zero_last) zero_last = int'(k);
@@ -782,8 +801,8 @@ module tb_regspec #(
       check(zero_last > -1000 && one_first < 1000, $sformatf("%s sweep did not cross the clear", channel_name(c)));
       check(zero_last < one_first, $sformatf("%s a cleared increment (cycle %0d) came after a counted one (cycle %0d)",
                                              channel_name(c), zero_last, one_first));
-      $display("  %s: %0d points, last cleared increment at request cycle %0d, first counted at %0d",
-               channel_name(c), points, zero_last, one_first);
+      $display("  %s: %0d points, last cleared increment at request cycle %0d, first counted at %0d, acknowledge in cycle %0d to %0d",
+               channel_name(c), points, zero_last, one_first, ack_first, ack_last);
     end
   endtask
 
@@ -791,10 +810,14 @@ module tb_regspec #(
     logic [31:0] data;
     group("counter wrap");
     expect_write(counter_address(CORE, 2), 0, DONE, "counter clear");
+    // the link and machine clocks are stopped to shorten the run
+    for (int d = 0; d < 6; d++) if (d != D_CORE && d != D_SRAM) set_run(d, 0);
     fixed_steps = 1;
     pending[CORE][2] = 64'h1_0000_0000 + 64'd777;
     wait_quiet();
     fixed_steps = 0;
+    for (int d = 0; d < 6; d++) set_run(d, 1);
+    control_cycles(40);
     expect_read(counter_address(CORE, 2), 32'd777, "core counter after 2^32 + 777 increments");
   endtask
 
@@ -1120,7 +1143,8 @@ module tb_regspec #(
     for (int c = 0; c < 4; c++) begin
       int d = channel_domain(c);
       int done_count = 0, refused_count = 0;
-      real first_done = 1.0e9, last_refused = -1.0e9;
+      longint nearest = 1000000;
+      real last_refused = -1.0e9;
       for (int write = 0; write < 2; write++) begin
         for (real offset = -260.0; offset <= 160.0; offset += 6.3) begin
           if (write) begin
@@ -1149,7 +1173,7 @@ module tb_regspec #(
                                                channel_name(c), write ? "write" : "read", offset, status));
           if (status == DONE) begin
             done_count++;
-            if (offset < first_done) first_done = offset;
+            if (arrival_cycle[c] - release_cycle[c] < nearest) nearest = arrival_cycle[c] - release_cycle[c];
           end
           if (status == REFUSED) begin
             refused_count++;
@@ -1168,8 +1192,10 @@ module tb_regspec #(
           end
         end
       end
-      $display("  %s: %0d done, %0d refused, latest refused at %0.1f ns, earliest done at %0.1f ns",
-               channel_name(c), done_count, refused_count, last_refused, first_done);
+      check(done_count > 0 && refused_count > 0, $sformatf("%s reset scan saw %0d done and %0d refused", channel_name(c),
+                                                           done_count, refused_count));
+      $display("  %s: %0d done, %0d refused, latest refused at %0.1f ns, earliest request at the block in cycle %0d after its reset (0 is the first)",
+               channel_name(c), done_count, refused_count, last_refused, nearest);
     end
 
     group("access as the control domain leaves reset");
