@@ -223,6 +223,7 @@ module tb_regspec #(
   logic [3:0]  seen_ack [4];
   bit          was_in_reset [4];
   longint      release_cycle [4];
+  longint      reset_start_cycle [4];
 
   // Counter increments, per channel and slot: an amount still to give, one
   // stream slot that counts every cycle with a recorded history, and a single
@@ -253,6 +254,7 @@ module tb_regspec #(
   function automatic void channel_step(int c, logic [3:0] request_now, logic [3:0] ack_now, logic in_reset);
     cycle[c]++;
     if (was_in_reset[c] && !in_reset) release_cycle[c] = cycle[c];
+    if (!was_in_reset[c] && in_reset) reset_start_cycle[c] = cycle[c];
     was_in_reset[c] = in_reset;
     if (request_now !== seen_request[c]) begin
       seen_request[c] = request_now;
@@ -1133,6 +1135,82 @@ module tb_regspec #(
     end
   endtask
 
+  // A short reset of the block is swept across the moment the request tag
+  // reaches it. The tag passes two flip-flops before the block acts on it,
+  // so a tag first sampled three or more cycles before the reset ends is
+  // dropped, and one first sampled after the reset has ended is carried out.
+  // In every case a done write has its effect, a refused one has none, and
+  // nothing is carried out after the transaction.
+  task automatic test_reset_meets_request();
+    logic [31:0] count, after, later;
+    logic [7:0]  status;
+    group("request reaching a block as its reset ends");
+    for (int c = 0; c < 4; c++) begin
+      int d = channel_domain(c);
+      int s = slot_of(c, 6);
+      int served_first = 0, dropped = 0, served = 0, refused = 0, points = 0;
+      longint nearest_served = -1000, latest_dropped = 1000;
+      string outcomes = "";
+      for (int point = 0; point < 150; point++) begin
+        longint gap, arrived, released, reset_began;
+        real start = -30.0 + 1.7 * real'(point % 75);
+        real hold = point < 75 ? 25.0 : 6.0;
+        pending[c][s] = 7;
+        wait_quiet();
+        read_value(counter_address(c, s), count, "counter before the point");
+        fork
+          write_register(counter_address(c, s), 32'h0, status);
+          begin
+            #(rise_of(8) + start);
+            raw_reset[d] = 1;
+            #(hold);
+            raw_reset[d] = 0;
+          end
+        join
+        control_cycles(10);
+        arrived = arrival_cycle[c];
+        released = release_cycle[c];
+        reset_began = reset_start_cycle[c];
+        read_value(counter_address(c, s), after, "counter after the point");
+        control_cycles(100);
+        read_value(counter_address(c, s), later, "counter well after the point");
+        points++;
+        gap = arrived - released;
+        check(status != NO_REGISTER, $sformatf("%s clear around a reset gave 0x%02h", channel_name(c), status));
+        check(later == after, $sformatf("%s clear carried out after its transaction (%0d, then %0d)", channel_name(c), after, later));
+        if (status == DONE) check(after == 0, $sformatf("%s clear done without effect (%0d)", channel_name(c), after));
+        if (status == REFUSED) begin
+          refused++;
+          check(after == count, $sformatf("%s refused clear had an effect", channel_name(c)));
+        end else if (arrived >= reset_began && released >= reset_began) begin
+          // the request reached the block after this reset began
+          if (gap >= 0) begin
+            check(status == DONE && after == 0, $sformatf("%s request first sampled %0d cycles after the reset ended: status 0x%02h, counter %0d",
+                                                          channel_name(c), gap, status, after));
+            if (gap == 0 && status == DONE) served_first++;
+          end
+          if (gap <= -3)
+            check(status == TIMED_OUT && after == count, $sformatf("%s request reaching the block %0d cycles before its reset ended: status 0x%02h, counter %0d of %0d",
+                                                                   channel_name(c), -gap, status, after, count));
+          if (gap > -6 && gap < 4) outcomes = {outcomes, $sformatf(" %0d:%s", gap, after == count ? "dropped" : "done")};
+          if (after == count) begin
+            dropped++;
+            if (gap > latest_dropped || latest_dropped == 1000) latest_dropped = gap;
+          end else begin
+            served++;
+            if (gap < nearest_served || nearest_served == -1000) nearest_served = gap;
+          end
+          if (status == TIMED_OUT) check(after == count || after == 0, "timed-out clear left a count");
+        end
+      end
+      check(served_first > 0, $sformatf("%s no request reached the block in its first cycle out of reset", channel_name(c)));
+      check(dropped > 0, $sformatf("%s no request met the block in reset", channel_name(c)));
+      $display("  %s: %0d points, %0d refused, %0d dropped (latest %0d cycles from the reset end), %0d carried out (earliest %0d), %0d in the first cycle",
+               channel_name(c), points, refused, dropped, latest_dropped, served, nearest_served, served_first);
+      if ($test$plusargs("gap_trace")) $display("  cycle from the reset end and outcome:%s", outcomes);
+    end
+  endtask
+
   // The domain leaves reset at a swept time around the start of the access.
   // Either the access is refused and has no effect, or it is done and has its
   // effect; it never times out. Well after the reset it must be done.
@@ -1343,6 +1421,7 @@ module tb_regspec #(
     test_no_acknowledge();
     test_reset_on_the_way();
     test_reset_end_scan();
+    test_reset_meets_request();
     test_slow_clock();
     if (!$test$plusargs("skip_wrap")) test_counter_wrap();
 
