@@ -110,6 +110,159 @@ late_request    a block in reset keeps its last served tag     2
 stray_clear     a clear applied without an access              28
 ==============  =============================================  ==========
 
+Independent testbench
+---------------------
+
+A second testbench, ``tests/regspec/tb_regspec.sv``, was written from the
+interface document (sections Register port, Register map and Where requests
+meet) and the specification's section "Clocks, crossings and resets", with
+the RTL read only for its ports and parameters. ``make regs-spec`` builds it
+for both variants, runs it, and then plants two faults in a copy of the
+sources.
+
+The bench takes the place of the top level. It runs the control (50 MHz),
+SRAM (100 MHz), machine, core, both link RX and the link TX clocks at periods
+off each other's grid, so that every phase between them occurs, and every
+domain has its own reset synchroniser, fed by a bench reset and the domain's
+soft reset bit. Every clock can be stopped. The SPI master runs mode 0 at
+10 MHz and 1 MHz, starts each transaction at a random point of the control
+clock and samples ``spi_miso`` on the rising edge. A lost acknowledge is
+made by holding the acknowledge tag between a block and the port. A model of
+the SRAM controller shows the word of ``read_address`` three cycles later and
+can stall, either with no word or with the word of an older address.
+
+=====================================  ========================================================
+Group                                  What is checked
+=====================================  ========================================================
+identifier and status                  identifier of the variant, status bits with each lock,
+                                       the machine clock and each of the six domain resets
+read and write                         every RW register with 6 patterns and 20 random words,
+                                       unused bits read as zero, the lane enable, freeze,
+                                       accept delay and read address outputs, one drift table
+                                       strobe per data write, accept delay 0 to 15 and large
+refusals                               every read-only register and 19 unknown addresses (read
+                                       and write), 6 unknown commands, all 0x03 and no effect
+counters                               all 134 counters count a different number, a clear with
+                                       any value, its neighbour untouched, a core counter
+                                       wrapped past 2^32 (variant A)
+read while counting                    every value read is one the counter held between the
+                                       request reaching the block and its acknowledge
+clear in the cycle it counts           a clear swept across one increment, 75 to 112 points
+                                       per block
+soft resets                            one pulse of 8 control cycles per request, the domain in
+                                       reset, 0x0002 reads 0, registers back to their power-up
+                                       values, counters kept, a request for a domain in reset
+                                       (held, or by an earlier request) dropped
+domain in reset, clock stopped         0x02, no request tag change, no effect after the return
+no acknowledge                         0x01 on every block, a stale acknowledge during the next
+                                       access, the waiting SRAM read and the write behind it
+reset on the way                       reset as soon as the tag leaves: 0x01 and no effect
+reset end scan                         block reset ending at 67 points around the start of a
+                                       read and of a write: 0x00 with effect or 0x02 without
+reset meets the request                a 6 or 25 ns block reset swept across the tag's arrival
+                                       (150 points per block), no effect after the transaction
+SPI at 1 MHz                           acknowledge after 30 control cycles 0x00, after 100 0x01
+``spi_miso`` timing                    changes only 40 to 60 ns after a rising ``spi_sck``
+=====================================  ========================================================
+
+At commit ``a4498fc``, ``make regs-spec`` took 8 min 23 s. Every group passes
+in both variants except one:
+
+=======  ======  ======  ========================================================
+Variant  Checks  Failed  Failed checks
+=======  ======  ======  ========================================================
+A        8,754   4       core, link RX left and right with the machine PLL
+                         unlocked, SRAM with the oscillator PLL unlocked: 0x00
+B        8,752   4       the same
+=======  ======  ======  ========================================================
+
+The interface document refuses an access to a domain "whose PLL is
+unlocked" with 0x02. The control side refuses only for a domain reset or a
+missing heartbeat (section Design), and a domain whose PLL has lost lock
+can keep a heartbeat. The four checks stay in, and ``regs-spec`` is listed in
+``tests/known_misses.txt`` until the document or the port changes. Both
+planted faults are caught beyond these four failures:
+
+================  ============================================  ====================
+Fault             Change                                        New mismatch lines
+================  ============================================  ====================
+refused_code      status 0x02 sent as 0x01                      42
+missed_increment  increment lost in the cycle the scan takes    55
+                  its counter
+================  ============================================  ====================
+
+The log also gives these figures, in cycles of the block's clock counted
+from the cycle in which the request tag is first sampled at the block. In
+every block a clear removes the increments up to cycle 3 and counts those
+from cycle 4, and the acknowledge leaves in cycle 5. A read of a core or
+SRAM counter returns the count of the increments before cycle 4 (the rx
+counters change too rarely in that test to tell). The reset end scan gave
+85 to 91 accesses done and 43 to 49 refused per block, and none timed out.
+When a short reset meets the request, a tag first sampled two or more
+cycles before the reset ends is dropped (0x01, no effect), and one sampled
+a cycle before or later is carried out. Every block got 5 to 7 requests in
+its first cycle out of reset, all carried out. ``spi_miso`` changed 40.0 to
+60.0 ns after a rising edge.
+
+We took the following readings where the documents leave a choice open:
+
+* unused bits of an RW register read as zero (0x0003 bit 0, 0x0004 bits
+  23:0, 0x1000 bits 13:0, 0x1001 bits 4:0, 0x2010 bits 19:0), and an accept
+  delay is compared with 12 as a whole word, so 0x10 is stored as 12;
+* the core and link RX domains run from the machine PLL and the SRAM domain
+  from the oscillator PLL, as in the specification's clock table;
+* the twelve core increment inputs follow the register map from 0x0010 to
+  0x001C without 0x0018, each adds its value, and bit ``i`` of an rx input
+  is lane ``FIRST_LANE + i``;
+* the spy write pointer and wrap count are not counters, so a write to them
+  is answered with 0x03;
+* a soft reset write ends with 0x00 even when its request is dropped;
+* defaults that the register map does not give (drift address and data,
+  accept delay, SRAM read address) are the values read after power-up, and
+  a soft reset must restore them;
+* the second read of an SRAM word returns bits 35:32 in bits 3:0;
+* the link RX counters count frame statuses, at most one per lane and frame
+  (72 link cycles), so the bench gives each of them at most one increment
+  in 24 link cycles.
+
+The last reading matters. With all 60 counters of a bank counting, the rx
+block loses counts when increments come closer than 24 cycles, because a
+pending count of 2 bits is folded in once every 60 cycles (section Design).
+The interface document states no rate. Measured with
+``build/regspec/obj_A/tb_regspec +skip_wrap +rx_rate`` at ``a4498fc``, with
+20 increments per counter and 15 counters read:
+
+====================  ================  =================
+Increment every       Counters short    Largest shortfall
+====================  ================  =================
+1 to 3 cycles         15                17
+4 and 6 cycles        15                14
+8 cycles              15                11
+12 cycles             15                8
+16 cycles             15                4
+24 and 48 cycles      0                 0
+====================  ================  =================
+
+The rule for a clear in the cycle of an increment cannot be seen at the
+block's ports, because the cycle of the clear is not visible there. A fault
+that drops the increment of the clear's own cycle moves the clear's cut from
+cycle 4 to 5, which looks like a later clear and stays before the
+acknowledge. It is not caught (``tests/regspec/planted.sh
+clear_drops_increment``). The first testbench checks this rule on a counter
+unit alone. The rx reads while counting see a change only every 24 cycles,
+which tests tearing in the rx blocks only weakly.
+
+The two benches expect the same outcome everywhere they overlap. They
+differ in scope. Only the new bench checks a refusal for an unlocked PLL,
+and the first checks just the status bits. The new bench also runs the reset
+scans, the reset on the way and the soft reset held by an earlier request on
+all four blocks (the first on the core), checks reads while counting against
+the counter's history and the ``spi_miso`` window of the interface document,
+and wraps a counter through the port. The first bench alone checks
+transactions cut short by ``spi_cs_n``, ``spi_sck`` high and low for 40 and
+60 ns, a wrap and a clear on the same cycle on the counter unit, and the
+SRAM controller and spy copier. The new bench ran only under Verilator.
+
 Size and timing
 ---------------
 
