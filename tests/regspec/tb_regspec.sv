@@ -1,8 +1,4 @@
-// Register port bench written from the interface document, not from the RTL.
-// It drives the SPI pins as the crate controller does, runs the control, core,
-// link RX (left and right), SRAM, machine and link TX domains on their own
-// clocks and resets, and checks every status code, register class and the
-// outcomes of the table of requests that meet.
+// Register port bench written from the interface document, not from the RTL
 `timescale 1ns / 1ps
 
 module tb_regspec #(
@@ -394,9 +390,7 @@ module tb_regspec #(
   real    sck_half = 50.0;
   real    spi_gap = 200.0;
   int     spi_bit = 99;
-  real    spi_start;
   real    last_rise;
-  bit     miso_window_checked = 1;
   int     miso_early = 0, miso_late = 0;
   real    miso_soonest = 1.0e9, miso_latest = 0.0;
 
@@ -407,7 +401,7 @@ module tb_regspec #(
   real  since;
   always @(posedge control_clk) begin
     #0.5;
-    if (spi_miso !== miso_seen && !spi_cs_n && spi_bit < 71 && miso_window_checked) begin
+    if (spi_miso !== miso_seen && !spi_cs_n && spi_bit < 71) begin
       since = $realtime - 0.5 - last_rise;
       if ($test$plusargs("miso_trace") && miso_early + miso_late < 40)
         $display("  spi_miso to %b at %t, %0.2f ns after the rise of bit %0d", spi_miso, $realtime, since, spi_bit);
@@ -425,7 +419,6 @@ module tb_regspec #(
     logic [71:0] frame_in;
     // start off the control clock grid, as a crate controller does
     #(real'($urandom % 2000) / 100.0 + 0.13);
-    spi_start = $realtime;
     spi_cs_n = 0;
     for (int b = 71; b >= 0; b--) begin
       spi_mosi = frame_out[b];
@@ -656,7 +649,6 @@ module tb_regspec #(
 
   // Clear every counter, give each a different count, read all, clear again.
   task automatic test_counters_count();
-    logic [31:0] data;
     longint unsigned expected [4][SLOTS];
     group("counters count and clear");
     for (int c = 0; c < 4; c++)
@@ -915,7 +907,7 @@ module tb_regspec #(
   // A refused write leaves the counter and, where the domain has one, a
   // writable register unchanged.
   task automatic test_domain_in_reset();
-    logic [31:0] data, count, kept;
+    logic [31:0] data, count;
     logic [7:0]  status;
     logic [3:0]  tags;
     group("domain in reset or without clock");
@@ -1293,10 +1285,7 @@ module tb_regspec #(
     // control reset while a remote access waits, then the stale acknowledge
     hold_ack(CORE);
     fork
-      begin
-        logic [31:0] unused;
-        read_register(16'h0005, data, status);
-      end
+      read_register(16'h0005, data, status);
       begin
         #(rise_of(30));
         control_raw_reset = 1;
