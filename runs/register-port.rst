@@ -165,7 +165,7 @@ SPI at 1 MHz                           acknowledge after 30 control cycles 0x00,
 ``spi_miso`` timing                    changes only 40 to 60 ns after a rising ``spi_sck``
 =====================================  ========================================================
 
-At commit ``a4498fc``, ``make regs-spec`` took 8 min 23 s. Every group passes
+At commit ``18a7697``, ``make regs-spec`` took 8 min 1 s. Every group passes
 in both variants except one:
 
 =======  ======  ======  ========================================================
