@@ -191,6 +191,13 @@ missed_increment  increment lost in the cycle the scan takes    55
                   its counter
 ================  ============================================  ====================
 
+The control side now also refuses an access when the PLL of the target
+domain is unlocked: the oscillator PLL for the SRAM domain, the machine PLL
+for the core and both link RX domains. After that change ``make regs-spec``
+passes in both variants with every check (8,754 in A, 8,752 in B), both
+planted faults are still caught, ``make regs-test`` still passes, and
+``regs-spec`` is no longer a known miss.
+
 The log also gives these figures, in cycles of the block's clock counted
 from the cycle in which the request tag is first sampled at the block. In
 every block a clear removes the increments up to cycle 3 and counts those

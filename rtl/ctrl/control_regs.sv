@@ -2,9 +2,10 @@
 // Registers of the control domain answer in the cycle the access starts. An
 // access to another domain puts address and data on a bus shared by every
 // channel, steps that channel's Gray-coded tag, and waits until the remote end
-// echoes the tag. A domain that is in reset or shows no clock is refused at
-// once, and an access without an echo ends after 64 cycles or when the SPI
-// port abandons it, so an echo that comes later carries a stale tag.
+// echoes the tag. A domain that is in reset, shows no clock or has its PLL
+// unlocked is refused at once, and an access without an echo ends after 64
+// cycles or when the SPI port abandons it, so an echo that comes later carries
+// a stale tag.
 module control_regs
   import reg_pkg::*;
 #(
@@ -86,7 +87,9 @@ module control_regs
       else if (beat_sync[2][r] != beat_sync[1][r]) remote_quiet[r] <= '0;
       else if (remote_quiet[r] != 4'(BEAT_LIMIT)) remote_quiet[r] <= remote_quiet[r] + 4'd1;
 
-    assign remote_open[r] = ready_sync[1][r] && remote_quiet[r] != 4'(BEAT_LIMIT);
+    // the SRAM domain runs from the oscillator PLL, the others from the machine PLL
+    assign remote_open[r] = ready_sync[1][r] && remote_quiet[r] != 4'(BEAT_LIMIT)
+                            && (r == int'(DOMAIN_SRAM) ? osc_lock_sync[1] : machine_lock_sync[1]);
   end
 
   // soft resets
