@@ -120,24 +120,87 @@ Whole image of variant B
 
 so variant B synthesizes, at three times the device.
 
+Second round of reductions
+--------------------------
+
+The bin layers, the step stage, the line stage, the seed store, the merger
+and the router were then reworked one by one without a change of behaviour
+(run records "Bin layers of the coincidence engine", "Step stage
+out-of-context timing", "Line stage of the coincidence engine", "Seed store
+and merger of the coincidence engine" and "Core out-of-context timing"). The
+engine of A, measured by part with the same command on the tree of
+``9c94508``:
+
+=========================  =====  =======  =====  ======  ===  ======  =======
+Part, variant A            Inst.  LUT4     CCU2C  FF      DPR  DP16KD  Sites
+=========================  =====  =======  =====  ======  ===  ======  =======
+step stage                 1      7,875    660    3,723   0    0       9,195
+line windows               6      5,124    0      792     0    0       5,124
+line units                 2      3,715    594    2,778   0    0       4,903
+bin layers                 5      902      0      711     420  14      3,422
+line stage (queue, rest)   1      1,749    57     910     112  0       2,535
+seed store                 1      563      79     771     0    8       721
+drift tables, middle list  7      184      0      138     20   6       304
+top level                  1      205      12     241     0    0       229
+Total                             20,317   1,402  10,064  552  28      26,433
+=========================  =====  =======  =====  ======  ===  ======  =======
+
+Only the bin layers shrank much (6,206 to 3,422 sites), because every cell
+had its own write word. The step and line stages gained little: the step
+stage front cuts its windows with shifters (about 5,000 sites with the band
+logic) and each lane needs about 1,000, and a line unit's three windows take
+2,560 of its 5,000 sites.
+
+``flow/synth.sh A`` and ``flow/pnr.sh pack`` on the same tree took 31 minutes
+and gave
+
+::
+
+    Info:     Total LUT4s:     134543/83640   160%
+    Info:           RAM LUTs:  10452/10455    99%
+    Info:               DP16KD:     184/    208    88%
+    Info:           TRELLIS_FF:   55107/  83640    65%
+
+so the image of A is 1.61 times the device in LUT4 sites (1.73 at
+``f158d3a``) and now fits in block RAM, because the router keeps most of its
+queues in LUT RAM (72 to 24 DP16KD). That move fills the distributed RAM:
+the image uses 2,613 DPR16X4, the device's whole supply of RAM-capable
+slices, so no further storage can move from block RAM into LUT RAM. The
+register port, SRAM controller and spy copier came in after ``9c94508`` and
+add about 4,400 sites by their own out-of-context runs (run record "Register
+port and spy copier").
+
+Variant B on the same tree took 66 minutes and packs to 242,029 LUT4 sites
+(2.89 times the device, 3.06 before), 272 DP16KD, 90,011 flip-flops (1.08
+times) and 10,708 RAM LUTs (1.02 times).
+
 What a fit needs
 ----------------
 
 To fit at about 85% of the device, four engines and the shell must come to
-about 71,000 sites, so an engine must shrink to about 11,500, 39% of its
-present size, with the shell as it is. The step stage and the line stage are
-three quarters of the engine. Neither shrinks that far by local work: the
-step lanes keep one pair per cycle only through their look-ahead state, and
-the line units need three windows each. The next round must share the line
-units and their windows between engines, or change the step rule so that a
-lane needs less state, and take the router's queues back from block RAM.
-Variant B, at 58,599 sites per engine, is further away.
+about 71,000 sites. The shell alone is now about 33,000 (merger 13,900,
+router 7,200, receive banks 4,700, transmitters 2,700, register port and spy
+4,400), so even with a merger of 6,000 an engine must come to about 11,000
+sites, 42% of its present 26,433. The per-unit work of this round shows that
+the present rules do not get there by local changes. The line unit needs
+three windows cut at any bin offset, every cycle, and the step lanes need
+their look-ahead state to test one pair per cycle. Coarser bit arrays do not
+help enough either: 32 u stereo bins lose 6.6 points of efficiency in A, and
+32 u axial bins with one more lane save about 2,200 sites per engine of A for
+0.1 point (run record "Lean engine rules study"). A fit needs other engine
+rules, for example a line test whose windows are cut once per step and
+shared by the step's candidates (design review case 27), and a merger whose
+order comes from ranks given at arrival. Variant B, at about 55,000 sites
+per engine, is further away.
 
 Not run
 -------
 
 No part of the engine was placed alone in this record (the stages' own run
-records give their timing). The
-parts were measured on the tree of ``7872990``, before the last changes of
-the step stage, line stage, seed store, router and transmitter of this round,
-and only the whole image was synthesized again at ``f158d3a``.
+records give their timing). The first tables were measured on the tree of
+``7872990`` and the whole image synthesized again at ``f158d3a``. In the
+second round only the engine of A was measured by part, at ``9c94508``, and
+the whole images of both variants were synthesized and packed on that tree,
+before the register port, the SRAM controller and the spy copier were
+connected. The step stage that reads its windows by address and the merger
+that orders its seeds by rank were not in that tree.
