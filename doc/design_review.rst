@@ -189,7 +189,7 @@ built.
    * - 30
      - The bit arrays of four bin spaces take 6,144 flip-flops per engine (1,536 per space), 24,576 in four engines, or 29% of the device's flip-flops, because a one-cycle clear and whole-window reads leave no other storage. An event's arrays are read only in its test cycles (core cycles 74 to 113), and the next-but-one event opens its space at core cycle 120, so two array spaces are enough. Only the slot data, which the line pipeline reads until cycle 123, needs more.
      - low
-     - The built bin layers keep the four spaces of every cell in LUT RAM addressed by the space, so the arrays take no flip-flop per space (run record "Engine size", bin layer row). Two spaces would halve that LUT RAM, and the busy check of case 28 would then be needed.
+     - The built bin layers keep the four spaces of every cell in LUT RAM addressed by the space, so the arrays take no flip-flop per space (run record "Engine size", bin layer row). Two spaces would not save LUT RAM, because a DPR16X4 holds sixteen entries and the read width, four bits per DPR16X4, sets their number (run record "Bin layers of the coincidence engine").
      - Engine testbench with back-to-back events and the case 28 sync burst, checking every event against the model
    * - 31
      - The router's late drop can never happen, so its counter can never be seen to count. The last hit is pushed in window cycle 39 and a queue holds at most eight hits, so every queue is empty by window cycle 47. The 52-cycle window is also longer than the 48-cycle slot, and from window cycle 48 the same queues take the next event's pushes, so a late hit, if one existed, would be written while the next event's bin space is already open.

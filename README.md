@@ -102,30 +102,42 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    0.723 and 0.496 at sizes that never fitted), both in the run record
    "Model efficiency run", and the coincidence engine. What limits it: the
    merger loses 23% of the tracks of A, 95% of them to fake seeds that share
-   one or two axial hits with the track and have the lower cost. Design
-   review case 23 shows that with every engine and merger limit lifted A
-   reaches only 0.688 and B 0.505, while a merge that took the real seeds
-   first would find 92.7% and 87.0%, so the ranking rule, not the budgets,
-   caps the efficiency, and even that bound is below the targets.
-   Truncation, hit inefficiency and bin overflow take 2.5% of A before the
-   engine. Reaching the targets needs a new ranking rule or other detector
-   assumptions, and review cases 24 (loss budget per stage), 26 (the merger
-   examines 48 seeds, which leaves out seeds in 26% of A's events and 75%
-   of B's) and 29 (ties inside a bucket) stay open.
-2. **The images do not fit the device.** The coincidence engine of variant A
-   is 29,782 LUT4 sites, three times smaller than the earlier 90,132, but
-   the whole image is still 1.73 times the device in LUT4 sites (145,214)
-   and 1.11 times in block RAM (232 DP16KD) at `f158d3a` (run record
-   "Engine size"). Four engines took 119,128 of 143,845 sites at `7872990`. The step stage (9,139 sites) and the line stage
-   (13,167 with its windows and units) are three quarters of an engine. An
-   engine must come down to about 11,500 sites for the image to fit at 85%,
-   which needs line units shared between engines or a step rule that needs
-   less state per lane (review case 27). The router now holds its queues' rows in
-   24 DP16KD instead of 72, which by count brings the image of `f158d3a` to
-   184 DP16KD (not synthesized again), and the transmitter holds its seeds in
-   24. The router paid for it with 2,311 more LUT4 sites.
-   Variant B is 58,599 sites per engine, because its loads are three times
-   A's (review case 25).
+   one or two axial hits with the track and have the lower cost. A merge
+   that took the real seeds first would find 92.65% (A) and 87.02% (B)
+   (design review case 23), so even that bound is below the targets. The
+   merge order study (run record "Merge order study", model options only)
+   found no order that keeps every hit in at most one seed and closes much of
+   the gap: the best, a cost from `|R|`, `|E12|` and `|E23|` with weights
+   fitted on other events, gains 2.72 +- 0.11 points in A and 1.37 +- 0.13 in
+   B. Accepting a seed unless all three axial hits are taken reaches 0.8905
+   and 0.7396, but then a hit can be in two output seeds, which the
+   requirements rule out, so it was not adopted. Truncation, hit
+   inefficiency and bin overflow take 2.5% of A before the engine. Review
+   cases 24 (loss budget per stage), 26 (the merger examines 48 seeds) and
+   29 (ties inside a bucket) stay open. The targets cannot be met under the
+   one-seed-per-hit rule with this event model, and the efficiency definition
+   or the rule must be settled with the customer.
+2. **The images do not fit the device.** Variant A synthesized whole at
+   `9c94508` packs to 134,543 LUT4 sites (1.61 times the device; 145,214 at
+   `f158d3a`), 184 DP16KD (0.88 times) and 55,107 flip-flops, and its 2,613
+   DPR16X4 fill every slice that can hold distributed RAM (run record
+   "Engine size", section "Second round of reductions"). The register port
+   and spy, connected after it, add about 4,400 sites by their own runs. One
+   engine of A is 26,433 sites (29,782 before): step stage 9,195, line
+   windows 5,124, line units 4,903, bin layers 3,422 (6,206 before), line
+   queue 2,535. Three rounds of reductions are recorded (the earlier engine at
+   4.4 times the device, the coincidence engine at 1.73, and this round of
+   unit rework at 1.61). What limits it: at 85% the shell of about 33,000
+   sites leaves about 11,000 per engine, and neither the line units, which
+   cut three windows at any offset every cycle, nor the step lanes, which
+   need look-ahead state for one pair per cycle, come near that by local
+   change. Coarser bit arrays cost too much efficiency in the stereo layers
+   (6.6 points in A) and save too little in the axial ones (about 2,200 sites
+   per engine for 0.1 point, run record "Lean engine rules study"). A fit
+   needs other engine rules (review case 27), and no storage can move into
+   LUT RAM any more. Variant B packs to 242,029 sites (2.89 times) and 272
+   DP16KD at `9c94508`, because its loads are three times A's (review case
+   25).
 3. **No full-size place and route, no routed timing, no bitstream.** While
    the design is larger than the device, nextpnr cannot place it, so no
    clock is known to close on the whole device, the crossing check has not
@@ -169,11 +181,11 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    burst of syncs on consecutive machine cycles can reopen the bin space of
    an event under test (review case 28), and no case covers it.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis of variant
-   A takes 51 minutes on a shared machine, and packing fails on purpose while
-   the design exceeds the device. Both are release targets. CI took 20.5
-   minutes at `f158d3a`, against an aim of 20. Its longest target is
-   `engine-test` (20 minutes, eight Verilator builds of one job each and 40
-   vector files).
+   A takes 31 to 51 minutes on a shared machine and B 66 to 81, and packing
+   fails on purpose while the design exceeds the device. Both are release
+   targets. Its longest CI target is `engine-test` (20 minutes, eight
+   Verilator builds of one job each and 40 vector files), and the register
+   benches (`regs-test`, `regs-spec`) add 8 to 13 minutes each beside it.
 8. **No spy record is made, because the pre-buffer and its writer are not
    built.** The register port, the register blocks, the SRAM controller, the
    spy copier and the accept front end are connected in `seeder_top`, but the
@@ -194,7 +206,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    bank reaches 130.9 MHz placed alone, above its 120 MHz clock but short of
    160. The crossings of the bridge's bus and data, the lane status flags and
    the accept entries need a routed delay that no check measures, and the
-   crossing check has not run on a routed image with them.
+   crossing check has not run on a routed image with them. An rx counter
+   loses increments that come closer than 24 link cycles (one per frame is
+   72), which a code error on every symbol would exceed, and a bad hit count
+   is counted as an event mismatch. The independent register bench
+   (`make regs-spec`) cannot see the cycle of a clear at the block's ports,
+   so the rule for a clear in the cycle a counter counts is checked only by
+   `make regs-test` on the counter unit.
 9. **Link details.** The right receivers and the transmitters share one edge
    clock and divider (run record "I/O skeleton place and route"). The IDDRX2F
    and ODDRX2F latencies and the DELAYF tap direction are assumptions of the
@@ -228,7 +246,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     stages share their run and expect steps, the Verilator drivers of the line
     stage and the engine share their vector parsing, the engine and core
     stand-in engines share their result playback, and the store and merger
-    testbenches share their case loading. The line unit keeps carry-save
-    adders for three widths as three copies of one function.
+    testbenches share their case loading. The bin layers no longer accept
+    a write in the cycle that opens a space, which the router never sends;
+    the layer asserts it, and the layer comparison and line stage benches,
+    which drove such writes before, no longer do. The copied enables and busy
+    flags of the step stage have no assertion that they equal their
+    originals, and the merger's 82 MHz depends on keep attributes that steer
+    the mapper. In the netlist run the testbench cannot see the SRAM bus
+    enable, so it prints that the SRAM protocol was not checked.
 12. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
