@@ -71,6 +71,7 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [6:0]     result_count        [ENGINES];
   logic           result_half         [ENGINES];
   logic [3:0]     result_bucket       [ENGINES][STORE_MAX];
+  logic [6:0]     result_rank         [ENGINES][STORE_MAX];
   logic [6:0]     result_bucket_count [ENGINES][BUCKETS];
   engine_counts_t result_counts       [ENGINES];
   logic [6:0]     seed_addr           [ENGINES][2];
@@ -83,7 +84,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .wr_valid(wr_valid[e]), .wr_id(wr_id[e]), .wr_cell(wr_cell[e]), .wr_drift(wr_drift[e]),
       .test_start, .test_space,
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
-      .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
+      .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
+      .result_bucket_count(result_bucket_count[e]),
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
       .table_we(1'b0), .table_layer(3'd0), .table_addr(11'd0), .table_data(5'd0));
   end
@@ -136,7 +138,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   seed_merger merger (
     .clk(clk_core), .rst(rst_core), .start(merge_start), .pair_limit(merge_pairs),
     .publish(record_strobe),
-    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .half(result_half),
+    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .rank(result_rank),
+    .half(result_half),
     .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);
 

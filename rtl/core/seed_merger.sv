@@ -1,10 +1,12 @@
 // Seed merger: walks the four engines' stored seeds in bucket, engine and queue order, two per
 // cycle, reads them from the engines' seed stores and keeps each seed none of whose axial hits
 // and at most one of whose stereo hits is taken by a seed kept before it. The walk needs no
-// sort: the engines report how many seeds each bucket holds, so a pair is the next two
-// members of the current bucket, or its last member and the first of the next bucket. A pair
-// passes four stages: order (store addresses), read (the pair from the store ports), probe
-// (used-map lookups and compares with the pair ahead) and check (keeps, used map, work bank).
+// sort: the engines report how many seeds each bucket holds and each seed's rank in its
+// bucket, so a pair is the next two members of the current bucket, or its last member and the
+// first of the next bucket, and each member is found in its store by a compare of bucket and
+// rank. A pair passes four stages: order (store addresses), read (the pair from the store
+// ports), probe (used-map lookups and compares with the pair ahead) and check (keeps, used
+// map, work bank).
 module seed_merger import seeder_pkg::*; (
   input  logic         clk,
   input  logic         rst,
@@ -14,6 +16,7 @@ module seed_merger import seeder_pkg::*; (
   input  logic [6:0]   count [ENGINES],
   input  logic [6:0]   bucket_count [ENGINES][BUCKETS],
   input  logic [3:0]   bucket [ENGINES][STORE_MAX],
+  input  logic [6:0]   rank [ENGINES][STORE_MAX],
   input  logic         half [ENGINES],
 
   output logic [6:0]   seed_addr [ENGINES][2],
@@ -28,108 +31,28 @@ module seed_merger import seeder_pkg::*; (
   localparam int ID_SPACE = HITS_MAX;
   localparam int ROWS     = ID_SPACE / 16;
 
-  // set bits of a nibble, counted to 2
-  function automatic logic [1:0] nibble_count_of(input logic [3:0] nibble);
-    logic two;
-    two = (nibble[0] & (nibble[1] | nibble[2] | nibble[3])) | (nibble[1] & (nibble[2] | nibble[3]))
-        | (nibble[2] & nibble[3]);
-    return two ? 2'd2 : {1'b0, nibble != '0};
-  endfunction
-
-  // First and second set bit of a word, found per nibble, then per group of four nibbles, then
-  // over the four groups, so that no step chains more than four places.
-  typedef struct packed {
-    logic [1:0] count;   // set bits, at most 2
-    logic [5:0] first;
-    logic [5:0] second;
-  } two_t;
-
-  function automatic two_t first_two(input logic [63:0] bits);
-    logic [1:0] count [16], first [16], second [16];
-    logic [1:0] group_count [4];
-    logic [3:0] group_first [4], group_second [4];
-    two_t result;
-
-    for (int n = 0; n < 16; n++) begin
-      logic [3:0] nibble;
-      nibble   = bits[4 * n +: 4];
-      count[n] = nibble_count_of(nibble);
-      first[n]  = nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3;
-      second[n] = nibble[0] ? (nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3)
-                            : (nibble[1] ? (nibble[2] ? 2'd2 : 2'd3) : 2'd3);
-    end
-
-    for (int g = 0; g < 4; g++) begin
-      logic found;
-      group_count[g]  = '0;
-      group_first[g]  = '0;
-      group_second[g] = '0;
-      found = 1'b0;
-      for (int n = 4 * g + 3; n >= 4 * g; n--)
-        if (count[n] != '0) begin
-          group_second[g] = (count[n] == 2'd2) ? {2'(n), second[n]} : group_first[g];
-          group_first[g]  = {2'(n), first[n]};
-        end
-      for (int n = 4 * g; n < 4 * g + 4; n++) begin
-        if (count[n] == 2'd2 && group_count[g] == '0) group_count[g] = 2'd2;
-        else if (count[n] != '0 && group_count[g] != 2'd2) group_count[g] = group_count[g] + 2'd1;
-      end
-    end
-
-    result = '0;
-    for (int g = 3; g >= 0; g--)
-      if (group_count[g] != '0) begin
-        result.second = (group_count[g] == 2'd2) ? {2'(g), group_second[g]} : result.first;
-        result.first  = {2'(g), group_first[g]};
-      end
-    return result;
-  endfunction
-
   function automatic logic [3:0] lowest_bucket(input logic [BUCKETS-1:0] bits);
     lowest_bucket = '0;
     for (int b = BUCKETS - 1; b >= 0; b--)
       if (bits[b]) lowest_bucket = 4'(b);
   endfunction
 
-  // first set bit, per nibble and then per group of four nibbles
-  function automatic logic [5:0] first_of(input logic [63:0] bits);
-    logic [3:0] any;
-    logic [3:0] nibble_first [4];
-    for (int g = 0; g < 4; g++) begin
-      logic [15:0] word;
-      word = bits[16 * g +: 16];
-      any[g] = word != '0;
-      nibble_first[g] = '0;
-      for (int n = 3; n >= 0; n--)
-        if (word[4 * n +: 4] != '0)
-          nibble_first[g] = {2'(n), word[4 * n] ? 2'd0 : word[4 * n + 1] ? 2'd1 : word[4 * n + 2] ? 2'd2 : 2'd3};
+  // queue position of a one-hot match, zero without one
+  function automatic logic [5:0] position_of(input logic [STORE_MAX-1:0] match);
+    for (int k = 0; k < 6; k++) begin
+      position_of[k] = 1'b0;
+      for (int i = 0; i < STORE_MAX; i++)
+        if (((i >> k) & 1) != 0) position_of[k] |= match[i];
     end
-    first_of = '0;
-    for (int g = 3; g >= 0; g--)
-      if (any[g]) first_of = {2'(g), nibble_first[g]};
-  endfunction
-
-  // the word without its lowest set bit, and without its lowest two
-  typedef struct packed {
-    logic [63:0] one;
-    logic [63:0] two;
-  } stripped_t;
-
-  // The strips are subtractions, which map to carry chains: a flat form of the same terms
-  // was mapped up to 15 LUT levels deep, shared with the position encoders.
-  function automatic stripped_t stripped(input logic [63:0] bits);
-    stripped_t result;
-    result.one = bits & (bits - 64'd1);
-    result.two = result.one & (result.one - 64'd1);
-    return result;
   endfunction
 
   // Order stage
   //
-  // The walk state is, per engine, the queue positions of the current bucket's seeds not yet
-  // taken and their count, the next bucket with its counts, and the buckets after it. While no
-  // merge runs the state is loaded every cycle from the engines' results, which stand from the
-  // cycle before the start, so the first pair is addressed in the start cycle.
+  // The walk state is the current and the next bucket with seeds, the buckets after them, and
+  // per engine the seeds of the current bucket issued so far and the counts left in the current
+  // and the next bucket. While no merge runs the state is loaded every cycle from the engines'
+  // results, which stand from the cycle before the start, so the first pair is addressed in the
+  // start cycle.
   logic [4:0]  pairs_left;
   logic        running, issuing, loading;
 
@@ -146,11 +69,11 @@ module seed_merger import seeder_pkg::*; (
       pairs_left <= pairs_left - 5'd1;
 
   logic [6:0]         current_left [ENGINES], next_left [ENGINES];
-  logic [63:0]        current_member [ENGINES];
+  logic [5:0]         issued [ENGINES], issued_plus [ENGINES];
+  logic [3:0]         current_bucket, next_bucket;
   logic [3:0]         third, fourth;
   logic               third_valid, fourth_valid;
   logic [BUCKETS-1:0] beyond;
-  logic [6:0]         held_count [ENGINES][BUCKETS];
   logic [8:0]         total, merge_total;
 
   always_ff @(posedge clk)
@@ -173,8 +96,8 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // The third and fourth buckets with seeds are kept in registers, so that the compares and
-  // the count selections below start from a register. The two after them are found here.
+  // The third and fourth buckets with seeds are kept in registers, so that the count
+  // selections below start from a register. The two after them are found here.
   logic [3:0]         beyond_first, beyond_second;
   logic [BUCKETS-1:0] beyond_one, beyond_two;
 
@@ -185,49 +108,33 @@ module seed_merger import seeder_pkg::*; (
     beyond_two    = beyond_one & (beyond_one - BUCKETS'(1));
   end
 
-  logic [3:0] later_first, later_second;
-  logic       later_some, later_many;
-
-  assign later_first  = third;
-  assign later_second = fourth;
-  assign later_some   = third_valid;
-  assign later_many   = fourth_valid;
-
-  // Members of the two buckets that may be loaded: the first two with seeds while no merge
-  // runs, the two after the next bucket during a merge. Queue positions past an engine's count
-  // may match too, but they lie behind its real members and are never taken.
-  // The compares and the selects below are kept as nets of their own, so that the mapper
-  // does not fold the late selects into the compare and strip logic.
-  (* keep *) logic [63:0] first_member [ENGINES], second_member [ENGINES];
-  logic [63:0] next_member [ENGINES];
-  logic [3:0]  first_bucket, second_bucket;
-
-  assign first_bucket  = loading ? load_bucket[0] : later_first;
-  assign second_bucket = loading ? load_bucket[1] : later_second;
-
-  always_comb
-    for (int e = 0; e < ENGINES; e++)
-      for (int i = 0; i < 64; i++) begin
-        first_member[e][i]  = bucket[e][i] == first_bucket;
-        second_member[e][i] = bucket[e][i] == second_bucket;
-      end
-
-  logic [5:0]  first_at [ENGINES], second_at [ENGINES], next_at [ENGINES];
   logic [ENGINES-1:0] has_one, has_two, just_one, just_two, has_next, next_one;
+
+  // Store lookups. Port 0 of an engine reads its next member, which is rank `issued` of the
+  // current bucket or, with none left there, rank 0 of the next bucket. Port 1 reads the
+  // member after it, which the pair needs only when both seeds come from this engine. A
+  // position that the event did not fill carries rank 64, so exactly one position matches the
+  // key of a stored seed.
+  logic [3:0] key_bucket [ENGINES][2];
+  logic [5:0] key_rank   [ENGINES][2];
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      two_t current_two;
-      current_two  = first_two(current_member[e]);
-      first_at[e]  = current_two.first;
-      second_at[e] = current_two.second;
-      next_at[e]   = first_of(next_member[e]);
+      key_bucket[e][0] = has_one[e] ? current_bucket : next_bucket;
+      key_rank[e][0]   = has_one[e] ? issued[e] : '0;
+      key_bucket[e][1] = has_two[e] ? current_bucket : next_bucket;
+      key_rank[e][1]   = has_two[e] ? issued_plus[e] : '0;
+      for (int p = 0; p < 2; p++) begin
+        logic [STORE_MAX-1:0] match;
+        for (int i = 0; i < STORE_MAX; i++)
+          match[i] = bucket[e][i] == key_bucket[e][p] && rank[e][i] == {1'b0, key_rank[e][p]};
+        seed_addr[e][p] = {half[e], position_of(match)};
+      end
     end
 
   // The first seed comes from the lowest engine with seeds left. The second is that
   // engine's next seed, else the first of the next engine with seeds left, else the first
-  // of the next bucket. Port 0 of each engine reads its first member and port 1 the seed the
-  // second pick may need of it, so the addresses wait for no pick.
+  // of the next bucket.
   logic [ENGINES-1:0] pick_first, pick_second_same, pick_second_other, pick_second_next;
   logic               first_valid, second_valid;
 
@@ -261,25 +168,11 @@ module seed_merger import seeder_pkg::*; (
     second_valid     = issuing && (found_other || found_next);
   end
 
-  always_comb
-    for (int e = 0; e < ENGINES; e++) begin
-      seed_addr[e][0] = {half[e], first_at[e]};
-      seed_addr[e][1] = {half[e], pick_second_same[e] ? second_at[e] : pick_second_other[e] ? first_at[e] : next_at[e]};
-    end
-
-  stripped_t current_stripped [ENGINES], next_stripped [ENGINES];
-
-  always_comb
-    for (int e = 0; e < ENGINES; e++) begin
-      current_stripped[e] = stripped(current_member[e]);
-      next_stripped[e]    = stripped(next_member[e]);
-    end
-
   // Seeds taken from the current bucket per engine. A pair takes two seeds of the current
   // bucket while it has them, so the bucket runs out when at most two are left over all
   // engines, and the pair reaches into the next bucket when exactly one is left. These are
   // read from the flags directly rather than from the picks, which keeps them shallow.
-  logic [1:0] taken [ENGINES];
+  logic [1:0] taking [ENGINES];
   logic       current_done, current_single, next_done;
 
   always_comb begin
@@ -288,7 +181,7 @@ module seed_merger import seeder_pkg::*; (
     twos  = 0;
     nexts = 0;
     for (int e = 0; e < ENGINES; e++) begin
-      taken[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
+      taking[e] = {pick_second_same[e], pick_first[e] ^ pick_second_same[e] | pick_second_other[e]};
       ones  += int'(just_one[e]);
       twos  += int'(just_two[e]);
       nexts += int'(has_next[e]);
@@ -299,43 +192,25 @@ module seed_merger import seeder_pkg::*; (
   end
 
   // next walk state
-  logic [63:0]        current_member_next [ENGINES], next_member_next [ENGINES];
-  logic [6:0]         current_left_next [ENGINES], next_left_next [ENGINES];
-  logic [3:0]         third_next, fourth_next;
-  logic               third_valid_next, fourth_valid_next;
+  logic       staying, advancing, jumping;
+  logic [6:0] current_left_next [ENGINES], next_left_next [ENGINES];
+  logic [5:0] issued_next [ENGINES], issued_plus_next [ENGINES];
+  logic [3:0] current_bucket_next, next_bucket_next;
+  logic [3:0] third_next, fourth_next;
+  logic       third_valid_next, fourth_valid_next;
   logic [BUCKETS-1:0] beyond_next;
 
-  // Each mask bit is a flat AND-OR of its sources under one-hot selects, so that the strips
-  // and the selects meet only in the last LUT level.
-  (* keep *) logic               staying, advancing, jumping;
-  (* keep *) logic [ENGINES-1:0] hold_current, take_one, take_two, enter_next, enter_next_less, enter_new;
-
-  always_comb begin
-    staying   = !loading && first_valid && !current_done;
-    advancing = !loading && first_valid && current_done && !(current_single && next_done);
-    jumping   = loading || (first_valid && current_done && current_single && next_done);
-    for (int e = 0; e < ENGINES; e++) begin
-      take_one[e]        = staying && taken[e] == 2'd1;
-      take_two[e]        = staying && taken[e] == 2'd2;
-      enter_next[e]      = advancing && !pick_second_next[e];
-      enter_next_less[e] = advancing && pick_second_next[e];
-      enter_new[e]       = jumping;
-      hold_current[e]    = !(take_one[e] || take_two[e] || advancing || jumping);
-      current_member_next[e] = ({64{hold_current[e]}} & current_member[e])
-                             | ({64{take_one[e]}} & current_stripped[e].one)
-                             | ({64{take_two[e]}} & current_stripped[e].two)
-                             | ({64{enter_next[e]}} & next_member[e])
-                             | ({64{enter_next_less[e]}} & next_stripped[e].one)
-                             | ({64{enter_new[e]}} & first_member[e]);
-      next_member_next[e]    = ({64{!advancing && !jumping}} & next_member[e])
-                             | ({64{advancing}} & first_member[e])
-                             | ({64{jumping}} & second_member[e]);
-    end
-  end
+  assign staying   = !loading && first_valid && !current_done;
+  assign advancing = !loading && first_valid && current_done && !(current_single && next_done);
+  assign jumping   = !loading && first_valid && current_done && current_single && next_done;
 
   always_comb begin
     current_left_next   = current_left;
     next_left_next      = next_left;
+    issued_next         = issued;
+    issued_plus_next    = issued_plus;
+    current_bucket_next = current_bucket;
+    next_bucket_next    = next_bucket;
     third_next          = third;
     fourth_next         = fourth;
     third_valid_next    = third_valid;
@@ -343,50 +218,61 @@ module seed_merger import seeder_pkg::*; (
     beyond_next         = beyond;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_left_next[e]   = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
-        next_left_next[e]      = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
+        current_left_next[e] = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
+        next_left_next[e]    = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
+        issued_next[e]       = '0;
+        issued_plus_next[e]  = 6'd1;
       end
-      third_next        = load_bucket[2];
-      fourth_next       = load_bucket[3];
-      third_valid_next  = load_after[1] != '0;
-      fourth_valid_next = load_after[2] != '0;
-      beyond_next       = load_after[3];
-    end else if (first_valid) begin
-      if (!current_done) begin
-        // still in the current bucket
-        for (int e = 0; e < ENGINES; e++) begin
-          current_left_next[e]   = current_left[e] - 7'(taken[e]);
-        end
-      end else if (!(current_single && next_done)) begin
-        // the next bucket becomes the current one, less the seed it gave the pair
-        for (int e = 0; e < ENGINES; e++) begin
-          current_left_next[e]   = next_left[e] - 7'(pick_second_next[e]);
-          next_left_next[e]      = later_some ? held_count[e][later_first] : '0;
-        end
-        third_next        = fourth;
-        fourth_next       = beyond_first;
-        third_valid_next  = fourth_valid;
-        fourth_valid_next = beyond != '0;
-        beyond_next       = beyond_one;
-      end else begin
-        // the next bucket gave its only seed
-        for (int e = 0; e < ENGINES; e++) begin
-          current_left_next[e]   = later_some ? held_count[e][later_first] : '0;
-          next_left_next[e]      = later_many ? held_count[e][later_second] : '0;
-        end
-        third_next        = beyond_first;
-        fourth_next       = beyond_second;
-        third_valid_next  = beyond != '0;
-        fourth_valid_next = beyond_one != '0;
-        beyond_next       = beyond_two;
+      current_bucket_next = load_bucket[0];
+      next_bucket_next    = load_bucket[1];
+      third_next          = load_bucket[2];
+      fourth_next         = load_bucket[3];
+      third_valid_next    = load_after[1] != '0;
+      fourth_valid_next   = load_after[2] != '0;
+      beyond_next         = load_after[3];
+    end else if (staying) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        current_left_next[e] = current_left[e] - 7'(taking[e]);
+        issued_next[e]       = issued[e] + 6'(taking[e]);
+        issued_plus_next[e]  = issued_plus[e] + 6'(taking[e]);
       end
+    end else if (advancing) begin
+      // the next bucket becomes the current one, less the seed it gave the pair
+      for (int e = 0; e < ENGINES; e++) begin
+        current_left_next[e] = next_left[e] - 7'(pick_second_next[e]);
+        next_left_next[e]    = third_valid ? bucket_count[e][third] : '0;
+        issued_next[e]       = 6'(pick_second_next[e]);
+        issued_plus_next[e]  = 6'(pick_second_next[e]) + 6'd1;
+      end
+      current_bucket_next = next_bucket;
+      next_bucket_next    = third;
+      third_next          = fourth;
+      fourth_next         = beyond_first;
+      third_valid_next    = fourth_valid;
+      fourth_valid_next   = beyond != '0;
+      beyond_next         = beyond_one;
+    end else if (jumping) begin
+      // the next bucket gave its only seed
+      for (int e = 0; e < ENGINES; e++) begin
+        current_left_next[e] = third_valid ? bucket_count[e][third] : '0;
+        next_left_next[e]    = fourth_valid ? bucket_count[e][fourth] : '0;
+        issued_next[e]       = '0;
+        issued_plus_next[e]  = 6'd1;
+      end
+      current_bucket_next = third;
+      next_bucket_next    = fourth;
+      third_next          = beyond_first;
+      fourth_next         = beyond_second;
+      third_valid_next    = beyond != '0;
+      fourth_valid_next   = beyond_one != '0;
+      beyond_next         = beyond_two;
     end
   end
 
   // The counts are kept with flags for at least one, at least two, exactly one and exactly
   // two seeds left, which the picks read at once. Each case takes its flags from a short
-  // source: compares of the registered counts for the seeds taken, flags of every bucket held
-  // at the load, or the results themselves while no merge runs.
+  // source: compares of the registered counts for the seeds taken, or the per-bucket counts,
+  // which stand unchanged from the cycle before the start to the publish.
   typedef struct packed {
     logic some, many, one, two;
   } flags_t;
@@ -408,7 +294,6 @@ module seed_merger import seeder_pkg::*; (
              two: exactly[int'(less) + 2]};
   endfunction
 
-  flags_t held_flags [ENGINES][BUCKETS];
   flags_t current_flags_next [ENGINES], next_flags_next [ENGINES];
 
   always_comb
@@ -418,24 +303,24 @@ module seed_merger import seeder_pkg::*; (
       if (loading) begin
         current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_bucket[0]]) : '0;
         next_flags_next[e]    = load_after[0] != '0 ? flags_of(bucket_count[e][load_bucket[1]]) : '0;
-      end else if (first_valid) begin
-        if (!current_done) begin
-          current_flags_next[e] = flags_less(current_left[e], taken[e]);
-        end else if (!(current_single && next_done)) begin
-          current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
-          next_flags_next[e]    = later_some ? held_flags[e][later_first] : '0;
-        end else begin
-          current_flags_next[e] = later_some ? held_flags[e][later_first] : '0;
-          next_flags_next[e]    = later_many ? held_flags[e][later_second] : '0;
-        end
+      end else if (staying) begin
+        current_flags_next[e] = flags_less(current_left[e], taking[e]);
+      end else if (advancing) begin
+        current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
+        next_flags_next[e]    = third_valid ? flags_of(bucket_count[e][third]) : '0;
+      end else if (jumping) begin
+        current_flags_next[e] = third_valid ? flags_of(bucket_count[e][third]) : '0;
+        next_flags_next[e]    = fourth_valid ? flags_of(bucket_count[e][fourth]) : '0;
       end
     end
 
   always_ff @(posedge clk) begin
-    current_member <= current_member_next;
-    next_member    <= next_member_next;
     current_left   <= current_left_next;
     next_left      <= next_left_next;
+    issued         <= issued_next;
+    issued_plus    <= issued_plus_next;
+    current_bucket <= current_bucket_next;
+    next_bucket    <= next_bucket_next;
     third          <= third_next;
     fourth         <= fourth_next;
     third_valid    <= third_valid_next;
@@ -447,14 +332,12 @@ module seed_merger import seeder_pkg::*; (
       next_one[e] <= next_flags_next[e].one;
     end
     if (loading) begin
-      held_count <= bucket_count;
-      for (int e = 0; e < ENGINES; e++)
-        for (int b = 0; b < BUCKETS; b++) held_flags[e][b] <= flags_of(bucket_count[e][b]);
       total      <= 9'(count[0]) + 9'(count[1]) + 9'(count[2]) + 9'(count[3]);
     end
   end
 
-  // Read stage: the pair comes from port 0 of the first engine and port 1 of the second
+  // Read stage: the first seed comes from port 0 of its engine, and the second from port 1
+  // of the same engine or port 0 of another
   typedef struct packed {
     hit_id_t [5:0] ids;
     logic [23:0]   tail;
@@ -478,8 +361,10 @@ module seed_merger import seeder_pkg::*; (
     first_entry  = '0;
     second_entry = '0;
     for (int e = 0; e < ENGINES; e++) begin
+      engine_seed_t second_seed;
+      second_seed = read_first_from[e] ? seed_data[e][1] : seed_data[e][0];
       if (read_first_from[e])  first_entry  |= {seed_data[e][0].ids, seed_data[e][0].word[23:0]};
-      if (read_second_from[e]) second_entry |= {seed_data[e][1].ids, seed_data[e][1].word[23:0]};
+      if (read_second_from[e]) second_entry |= {second_seed.ids, second_seed.word[23:0]};
     end
   end
 

@@ -1,7 +1,8 @@
 // Seed store: keeps the first 64 seeds of an event in queue order and reports them to the
 // merger. Events alternate between two halves, and a close hands the filled half to the merger,
-// which reads it through two ports while the other half fills. The buckets and per-bucket
-// counts of the reported event are held in registers beside it.
+// which reads it through two ports while the other half fills. The bucket and the rank within
+// the bucket of every stored seed, and the per-bucket counts, are held in registers beside it,
+// so the merger can find the seed of a given bucket and rank by a compare.
 module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   input  logic               clk,
   input  logic               rst,
@@ -14,6 +15,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output logic [6:0]         result_count,
   output logic               result_half,
   output logic [3:0]         result_bucket [STORE_MAX],
+  output logic [6:0]         result_rank [STORE_MAX],
   output logic [6:0]         result_bucket_count [BUCKETS],
   output logic [7:0]         result_overflow,
 
@@ -33,6 +35,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [6:0] fill_count;
   logic [7:0] fill_overflow;
   logic [STORE_MAX-1:0][3:0] fill_bucket;
+  logic [STORE_MAX-1:0][6:0] fill_rank;
   logic [6:0] fill_bucket_count [BUCKETS];
 
   // Each unit's seed takes the next index after the valid units below it. Seeds of one cycle
@@ -67,10 +70,23 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     end
   end
 
+  // Rank of a seed in its bucket: the bucket's count so far and the earlier seeds of this
+  // cycle with the same bucket
+  logic [5:0] unit_bucket_rank [L];
+
+  always_comb
+    for (int u = 0; u < L; u++) begin
+      logic [5:0] same;
+      same = '0;
+      for (int v = 0; v < u; v++) same += 6'(unit_kept[v] && seed[v].bucket == seed[u].bucket);
+      unit_bucket_rank[u] = (open ? 6'd0 : 6'(fill_bucket_count[seed[u].bucket])) + same;
+    end
+
   logic          write_on     [L];
   logic [RW:0]   write_row    [L];
   entry_t        write_data   [L];
   logic [3:0]    write_bucket [L];
+  logic [5:0]    write_rank   [L];
 
   always_comb
     for (int b = 0; b < L; b++) begin
@@ -78,11 +94,13 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       write_row[b]    = {fill_half, (b < int'(base_bank)) ? base_row + RW'(1) : base_row};
       write_data[b]   = '0;
       write_bucket[b] = '0;
+      write_rank[b]   = '0;
       for (int u = 0; u < L; u++)
         if (unit_kept[u] && LW'(int'(base_bank) + int'(unit_rank[u])) == LW'(b)) begin
           write_on[b]     = 1'b1;
           write_data[b]   |= {seed[u].ids, seed[u].word[23:0]};
           write_bucket[b] |= seed[u].bucket;
+          write_rank[b]   |= unit_bucket_rank[u];
         end
     end
 
@@ -125,6 +143,13 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     end
     for (int b = 0; b < L; b++)
       if (write_on[b]) fill_bucket[L * int'(write_row[b][RW-1:0]) + b] <= write_bucket[b];
+
+    // An open marks every position empty (rank 64), so a position the event does not fill
+    // never matches a rank the merger looks for.
+    for (int i = 0; i < STORE_MAX; i++)
+      if (open) fill_rank[i][6] <= 1'b1;
+    for (int b = 0; b < L; b++)
+      if (write_on[b]) fill_rank[L * int'(write_row[b][RW-1:0]) + b] <= {1'b0, write_rank[b]};
   end
 
   // Result. The close comes after the event's last seed, so the fill state is complete.
@@ -136,7 +161,10 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       result_overflow     <= fill_overflow;
       result_half         <= fill_half;
       result_bucket_count <= fill_bucket_count;
-      for (int i = 0; i < STORE_MAX; i++) result_bucket[i] <= fill_bucket[i];
+      for (int i = 0; i < STORE_MAX; i++) begin
+        result_bucket[i] <= fill_bucket[i];
+        result_rank[i]   <= fill_rank[i];
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [6:0]     result_count,
   output logic           result_half,
   output logic [3:0]     result_bucket [STORE_MAX],
+  output logic [6:0]     result_rank [STORE_MAX],
   output logic [6:0]     result_bucket_count [BUCKETS],
   output engine_counts_t result_counts,
   input  logic [6:0]     seed_addr [2],
@@ -292,7 +293,7 @@ module seeding_engine import seeder_pkg::*; #(
     .seed_valid, .seed,
     .close         (lines_done),
     .result_valid  (store_valid),
-    .result_count, .result_half, .result_bucket, .result_bucket_count,
+    .result_count, .result_half, .result_bucket, .result_rank, .result_bucket_count,
     .result_overflow (store_overflow),
     .seed_addr, .seed_data);
 

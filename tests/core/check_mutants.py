@@ -36,6 +36,7 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
   input  logic [6:0]   count [ENGINES],
   input  logic [6:0]   bucket_count [ENGINES][16],
   input  logic [3:0]   bucket [ENGINES][STORE_MAX],
+  input  logic [6:0]   rank [ENGINES][STORE_MAX],
   input  logic         half [ENGINES],
   output logic [6:0]   seed_addr     [ENGINES][2],
   input  engine_seed_t seed_data     [ENGINES][2],
@@ -46,7 +47,7 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
 
 MERGER_INNER = """  seed_merger_inner inner (
     .clk, .rst, .start(start_seen), .pair_limit(limit_seen), .publish,
-    .count, .bucket_count, .bucket(bucket_seen), .half(half_seen), .seed_addr, .seed_data,
+    .count, .bucket_count, .bucket(bucket_seen), .rank, .half(half_seen), .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 endmodule
 """

@@ -10,6 +10,7 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [6:0] result_count,
   output logic result_half,
   output logic [3:0] result_bucket [STORE_MAX],
+  output logic [6:0] result_rank [STORE_MAX],
   output logic [6:0] result_bucket_count [16],
   output engine_counts_t result_counts,
   input  logic [6:0] seed_addr [2],
@@ -209,6 +210,13 @@ module seeding_engine import seeder_pkg::*; #(
         result_counts <= event_counts[tests];
         for (int k = 0; k < STORE_MAX; k++)
           result_bucket[k] <= (k < event_count[tests]) ? event_seeds[tests][k].bucket : 4'($urandom);
+        // rank in the bucket, and 64 or more where the event stored no seed
+        for (int k = 0; k < STORE_MAX; k++) begin
+          int earlier;
+          earlier = 0;
+          for (int j = 0; j < k; j++) earlier += int'(event_seeds[tests][j].bucket == event_seeds[tests][k].bucket);
+          result_rank[k] <= (k < event_count[tests]) ? 7'(earlier) : 7'(64 + $urandom_range(63));
+        end
         for (int b = 0; b < 16; b++) begin
           int members;
           members = 0;

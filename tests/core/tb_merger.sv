@@ -27,6 +27,7 @@ module tb_merger;
   logic [6:0]   result_bucket_count [ENGINES][16];
   logic         result_half   [ENGINES];
   logic [3:0]   result_bucket [ENGINES][STORE_MAX];
+  logic [6:0]   result_rank   [ENGINES][STORE_MAX];
   logic [6:0]   seed_addr     [ENGINES][2];
   engine_seed_t seed_data     [ENGINES][2];
   logic [5:0]   accepted;
@@ -35,7 +36,7 @@ module tb_merger;
 
   seed_merger dut (
     .clk, .rst, .start(merge_start), .pair_limit, .publish,
-    .count(result_count), .bucket_count(result_bucket_count), .bucket(result_bucket), .half(result_half),
+    .count(result_count), .bucket_count(result_bucket_count), .bucket(result_bucket), .rank(result_rank), .half(result_half),
     .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 
@@ -148,6 +149,13 @@ module tb_merger;
     return members;
   endfunction
 
+  // rank of a seed in its bucket, as the store gives it
+  function automatic int rank_of(input int index, input int e, input int k);
+    int earlier = 0;
+    for (int j = 0; j < k; j++) earlier += int'(case_seed[index][e][j].bucket == case_seed[index][e][k].bucket);
+    return earlier;
+  endfunction
+
   function automatic int slot_start(input int index);
     return FIRST_SLOT + index * SPACING;
   endfunction
@@ -223,12 +231,16 @@ module tb_merger;
         for (int b = 0; b < 16; b++) result_bucket_count[e][b] <= '0;
         result_half[e]  <= 1'($urandom);
         for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] <= 4'($urandom);
+        for (int k = 0; k < STORE_MAX; k++) result_rank[e][k] <= 7'($urandom);
       end else if (fresh >= 0) begin
         result_count[e] <= 7'(case_count[fresh][e]);
         for (int b = 0; b < 16; b++) result_bucket_count[e][b] <= 7'(bucket_members(fresh, e, b));
         result_half[e]  <= 1'((fresh + e) % 2);
         for (int k = 0; k < STORE_MAX; k++)
           result_bucket[e][k] <= (k < case_count[fresh][e]) ? case_seed[fresh][e][k].bucket : 4'($urandom);
+        // a position the event did not fill carries rank 64 or more
+        for (int k = 0; k < STORE_MAX; k++)
+          result_rank[e][k] <= (k < case_count[fresh][e]) ? 7'(rank_of(fresh, e, k)) : 7'(64 + $urandom_range(63));
       end
     end
 
@@ -286,6 +298,7 @@ module tb_merger;
       result_half[e]  = 1'b0;
       for (int b = 0; b < 16; b++) result_bucket_count[e][b] = '0;
       for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] = '0;
+      for (int k = 0; k < STORE_MAX; k++) result_rank[e][k] = 7'd64;
     end
     merge_start = 1'b0;
     publish     = 1'b0;

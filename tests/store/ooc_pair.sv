@@ -21,6 +21,7 @@ module store_merger_ooc import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [6:0]   result_count [ENGINES];
   logic         result_half [ENGINES];
   logic [3:0]   result_bucket [ENGINES][STORE_MAX];
+  logic [6:0]   result_rank [ENGINES][STORE_MAX];
   logic [6:0]   result_bucket_count [ENGINES][BUCKETS];
   logic [6:0]   seed_addr [ENGINES][2];
   engine_seed_t seed_data [ENGINES][2];
@@ -31,7 +32,8 @@ module store_merger_ooc import seeder_pkg::*; #(parameter int VARIANT = 0) (
     engine_seed_store #(.VARIANT(VARIANT)) unit (
       .clk, .rst, .open, .close, .seed_valid(seed_valid[e]), .seed(seed[e]),
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
-      .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
+      .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
+      .result_bucket_count(result_bucket_count[e]),
       .result_overflow(result_overflow[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]));
   end
 
@@ -43,6 +45,6 @@ module store_merger_ooc import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   seed_merger merger (
     .clk, .rst, .start, .pair_limit, .publish, .count, .bucket_count, .bucket(result_bucket),
-    .half(result_half), .seed_addr, .seed_data, .accepted, .left_out, .merged);
+    .rank(result_rank), .half(result_half), .seed_addr, .seed_data, .accepted, .left_out, .merged);
 
 endmodule

@@ -121,6 +121,7 @@ module tb_store;
   logic [6:0]    result_count [ENGINES];
   logic          result_half [ENGINES];
   logic [3:0]    result_bucket [ENGINES][STORE_MAX];
+  logic [6:0]    result_rank [ENGINES][STORE_MAX];
   logic [6:0]    result_bucket_count [ENGINES][BUCKETS];
   logic [7:0]    result_overflow [ENGINES];
   logic [6:0]    seed_addr [ENGINES][2];
@@ -131,7 +132,8 @@ module tb_store;
       .clk, .rst, .open, .close,
       .seed_valid(seed_valid[e]), .seed(seed[e]),
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
-      .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
+      .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
+      .result_bucket_count(result_bucket_count[e]),
       .result_overflow(result_overflow[e]),
       .seed_addr(seed_addr[e]), .seed_data(seed_data[e]));
   end
@@ -154,7 +156,7 @@ module tb_store;
 
   seed_merger merger (
     .clk, .rst, .start, .pair_limit, .publish,
-    .count, .bucket_count, .bucket(result_bucket), .half(result_half),
+    .count, .bucket_count, .bucket(result_bucket), .rank(result_rank), .half(result_half),
     .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 
