@@ -108,6 +108,23 @@ module seed_merger import seeder_pkg::*; (
     beyond_two    = beyond_one & (beyond_one - BUCKETS'(1));
   end
 
+  // Counts of the buckets that may be loaded next: the first two with seeds while no merge
+  // runs, the two after the next bucket during a merge. Their selects depend only on the load
+  // and the bucket registers, so one multiplexer per engine and bucket serves every case.
+  logic [3:0] upcoming_bucket [2];
+  logic       upcoming_valid [2];
+  logic [6:0] upcoming [ENGINES][2];
+
+  assign upcoming_bucket[0] = loading ? load_bucket[0] : third;
+  assign upcoming_bucket[1] = loading ? load_bucket[1] : fourth;
+  assign upcoming_valid[0]  = loading ? present != '0 : third_valid;
+  assign upcoming_valid[1]  = loading ? load_after[0] != '0 : fourth_valid;
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < 2; k++)
+        upcoming[e][k] = upcoming_valid[k] ? bucket_count[e][upcoming_bucket[k]] : '0;
+
   logic [ENGINES-1:0] has_one, has_two, just_one, just_two, has_next, next_one;
 
   // Store lookups. Port 0 of an engine reads its next member, which is rank `issued` of the
@@ -218,8 +235,8 @@ module seed_merger import seeder_pkg::*; (
     beyond_next         = beyond;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_left_next[e] = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
-        next_left_next[e]    = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
+        current_left_next[e] = upcoming[e][0];
+        next_left_next[e]    = upcoming[e][1];
         issued_next[e]       = '0;
         issued_plus_next[e]  = 6'd1;
       end
@@ -240,7 +257,7 @@ module seed_merger import seeder_pkg::*; (
       // the next bucket becomes the current one, less the seed it gave the pair
       for (int e = 0; e < ENGINES; e++) begin
         current_left_next[e] = next_left[e] - 7'(pick_second_next[e]);
-        next_left_next[e]    = third_valid ? bucket_count[e][third] : '0;
+        next_left_next[e]    = upcoming[e][0];
         issued_next[e]       = 6'(pick_second_next[e]);
         issued_plus_next[e]  = 6'(pick_second_next[e]) + 6'd1;
       end
@@ -254,8 +271,8 @@ module seed_merger import seeder_pkg::*; (
     end else if (jumping) begin
       // the next bucket gave its only seed
       for (int e = 0; e < ENGINES; e++) begin
-        current_left_next[e] = third_valid ? bucket_count[e][third] : '0;
-        next_left_next[e]    = fourth_valid ? bucket_count[e][fourth] : '0;
+        current_left_next[e] = upcoming[e][0];
+        next_left_next[e]    = upcoming[e][1];
         issued_next[e]       = '0;
         issued_plus_next[e]  = 6'd1;
       end
@@ -295,22 +312,25 @@ module seed_merger import seeder_pkg::*; (
   endfunction
 
   flags_t current_flags_next [ENGINES], next_flags_next [ENGINES];
+  flags_t upcoming_flags [ENGINES][2];
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
+      upcoming_flags[e][0]  = flags_of(upcoming[e][0]);
+      upcoming_flags[e][1]  = flags_of(upcoming[e][1]);
       current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
       next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
       if (loading) begin
-        current_flags_next[e] = present != '0 ? flags_of(bucket_count[e][load_bucket[0]]) : '0;
-        next_flags_next[e]    = load_after[0] != '0 ? flags_of(bucket_count[e][load_bucket[1]]) : '0;
+        current_flags_next[e] = upcoming_flags[e][0];
+        next_flags_next[e]    = upcoming_flags[e][1];
       end else if (staying) begin
         current_flags_next[e] = flags_less(current_left[e], taking[e]);
       end else if (advancing) begin
         current_flags_next[e] = flags_less(next_left[e], {1'b0, pick_second_next[e]});
-        next_flags_next[e]    = third_valid ? flags_of(bucket_count[e][third]) : '0;
+        next_flags_next[e]    = upcoming_flags[e][0];
       end else if (jumping) begin
-        current_flags_next[e] = third_valid ? flags_of(bucket_count[e][third]) : '0;
-        next_flags_next[e]    = fourth_valid ? flags_of(bucket_count[e][fourth]) : '0;
+        current_flags_next[e] = upcoming_flags[e][0];
+        next_flags_next[e]    = upcoming_flags[e][1];
       end
     end
 
