@@ -53,20 +53,26 @@ module seed_merger import seeder_pkg::*; (
   // and the next bucket. While no merge runs the state is loaded every cycle from the engines'
   // results, which stand from the cycle before the start, so the first pair is addressed in the
   // start cycle.
-  logic [4:0]  pairs_left;
+  logic [4:0]  pairs_left, pairs_left_next;
   logic        running, issuing, loading;
 
-  assign running = pairs_left != '0;
   assign issuing = start ? pair_limit != '0 : running;
   assign loading = !start && !running;
 
+  always_comb
+    if (start)        pairs_left_next = (pair_limit > 5'(PAIRS)) ? 5'(PAIRS - 1) : (pair_limit == '0) ? '0 : pair_limit - 5'd1;
+    else if (running) pairs_left_next = pairs_left - 5'd1;
+    else              pairs_left_next = pairs_left;
+
+  // running is its own register, because the load selects below hang on it
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       pairs_left <= '0;
-    else if (start)
-      pairs_left <= (pair_limit > 5'(PAIRS)) ? 5'(PAIRS - 1) : (pair_limit == '0) ? '0 : pair_limit - 5'd1;
-    else if (running)
-      pairs_left <= pairs_left - 5'd1;
+      running    <= 1'b0;
+    end else begin
+      pairs_left <= pairs_left_next;
+      running    <= pairs_left_next != '0;
+    end
 
   logic [6:0]         current_left [ENGINES], next_left [ENGINES];
   logic [5:0]         issued [ENGINES], issued_plus [ENGINES];
@@ -517,6 +523,16 @@ module seed_merger import seeder_pkg::*; (
   assign examine_first  = check_valid && check_first_valid && room_first;
   assign examine_second = check_valid && check_second_valid && (keep_first ? room_second_after : room_second_alone);
 
+  // The counts add the keeps by a selection among sums formed from the registers, so that no
+  // carry chain follows the keeps.
+  logic [5:0] filled_one, filled_two;
+  logic [8:0] examined_one, examined_two;
+
+  assign filled_one   = filled + 6'd1;
+  assign filled_two   = filled + 6'd2;
+  assign examined_one = examined + 9'd1;
+  assign examined_two = examined + 9'd2;
+
   always_ff @(posedge clk)
     if (rst || start) begin
       kept_first  <= 1'b0;
@@ -526,8 +542,9 @@ module seed_merger import seeder_pkg::*; (
     end else begin
       kept_first  <= keep_first;
       kept_second <= keep_second;
-      filled      <= filled + 6'(keep_first) + 6'(keep_second);
-      examined    <= examined + 9'(examine_first) + 9'(examine_second);
+      filled      <= (keep_first && keep_second) ? filled_two : (keep_first || keep_second) ? filled_one : filled;
+      examined    <= (examine_first && examine_second) ? examined_two
+                   : (examine_first || examine_second) ? examined_one : examined;
     end
 
   always_ff @(posedge clk)
