@@ -114,22 +114,19 @@ module seed_merger import seeder_pkg::*; (
     beyond_two    = beyond_one & (beyond_one - BUCKETS'(1));
   end
 
-  // Counts of the buckets that may be loaded next: the first two with seeds while no merge
-  // runs, the two after the next bucket during a merge. Their selects depend only on the load
-  // and the bucket registers, so one multiplexer per engine and bucket serves every case.
-  logic [3:0] upcoming_bucket [2];
-  logic       upcoming_valid [2];
-  logic [6:0] upcoming [ENGINES][2];
-
-  assign upcoming_bucket[0] = loading ? load_bucket[0] : third;
-  assign upcoming_bucket[1] = loading ? load_bucket[1] : fourth;
-  assign upcoming_valid[0]  = loading ? present != '0 : third_valid;
-  assign upcoming_valid[1]  = loading ? load_after[0] != '0 : fourth_valid;
+  // Counts of the first two buckets with seeds, loaded while no merge runs, and of the two
+  // after the next bucket, loaded during a merge. The load and the merge have multiplexers of
+  // their own, because a shared one has its select wait for the load decision, which made it
+  // the merger's worst path.
+  logic [6:0] loaded [ENGINES][2], upcoming [ENGINES][2];
 
   always_comb
-    for (int e = 0; e < ENGINES; e++)
-      for (int k = 0; k < 2; k++)
-        upcoming[e][k] = upcoming_valid[k] ? bucket_count[e][upcoming_bucket[k]] : '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      loaded[e][0]   = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
+      loaded[e][1]   = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
+      upcoming[e][0] = third_valid ? bucket_count[e][third] : '0;
+      upcoming[e][1] = fourth_valid ? bucket_count[e][fourth] : '0;
+    end
 
   logic [ENGINES-1:0] has_one, has_two, just_one, just_two, has_next, next_one;
 
@@ -241,8 +238,8 @@ module seed_merger import seeder_pkg::*; (
     beyond_next         = beyond;
     if (loading) begin
       for (int e = 0; e < ENGINES; e++) begin
-        current_left_next[e] = upcoming[e][0];
-        next_left_next[e]    = upcoming[e][1];
+        current_left_next[e] = loaded[e][0];
+        next_left_next[e]    = loaded[e][1];
         issued_next[e]       = '0;
         issued_plus_next[e]  = 6'd1;
       end
@@ -327,8 +324,8 @@ module seed_merger import seeder_pkg::*; (
       current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
       next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
       if (loading) begin
-        current_flags_next[e] = upcoming_flags[e][0];
-        next_flags_next[e]    = upcoming_flags[e][1];
+        current_flags_next[e] = flags_of(loaded[e][0]);
+        next_flags_next[e]    = flags_of(loaded[e][1]);
       end else if (staying) begin
         current_flags_next[e] = flags_less(current_left[e], taking[e]);
       end else if (advancing) begin

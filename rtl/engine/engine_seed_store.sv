@@ -71,21 +71,21 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   end
 
   // Rank of a seed in its bucket: the bucket's count so far and the earlier seeds of this
-  // cycle with the same bucket
-  logic [5:0] unit_bucket_rank [L];
+  // cycle with the same bucket. The count is selected by the bucket after the write crossbar,
+  // so that the crossbar does not follow the count multiplexer.
+  logic [LW:0] unit_same [L];
 
   always_comb
     for (int u = 0; u < L; u++) begin
-      logic [5:0] same;
-      same = '0;
-      for (int v = 0; v < u; v++) same += 6'(unit_kept[v] && seed[v].bucket == seed[u].bucket);
-      unit_bucket_rank[u] = (open ? 6'd0 : 6'(fill_bucket_count[seed[u].bucket])) + same;
+      unit_same[u] = '0;
+      for (int v = 0; v < u; v++) unit_same[u] += (LW + 1)'(unit_kept[v] && seed[v].bucket == seed[u].bucket);
     end
 
   logic          write_on     [L];
   logic [RW:0]   write_row    [L];
   entry_t        write_data   [L];
   logic [3:0]    write_bucket [L];
+  logic [LW:0]   write_same   [L];
   logic [5:0]    write_rank   [L];
 
   always_comb
@@ -94,14 +94,15 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       write_row[b]    = {fill_half, (b < int'(base_bank)) ? base_row + RW'(1) : base_row};
       write_data[b]   = '0;
       write_bucket[b] = '0;
-      write_rank[b]   = '0;
+      write_same[b]   = '0;
       for (int u = 0; u < L; u++)
         if (unit_kept[u] && LW'(int'(base_bank) + int'(unit_rank[u])) == LW'(b)) begin
           write_on[b]     = 1'b1;
           write_data[b]   |= {seed[u].ids, seed[u].word[23:0]};
           write_bucket[b] |= seed[u].bucket;
-          write_rank[b]   |= unit_bucket_rank[u];
+          write_same[b]   |= unit_same[u];
         end
+      write_rank[b] = (open ? 6'd0 : 6'(fill_bucket_count[write_bucket[b]])) + 6'(write_same[b]);
     end
 
   // counts after this cycle's seeds
