@@ -71,21 +71,22 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   end
 
   // Rank of a seed in its bucket: the bucket's count so far and the earlier seeds of this
-  // cycle with the same bucket. The count is selected by the bucket after the write crossbar,
-  // so that the crossbar does not follow the count multiplexer.
-  logic [LW:0] unit_same [L];
+  // cycle with the same bucket. The per-bucket counts are cleared at the close as well as at
+  // the open, so the rank needs no open term: every open follows a close or the reset.
+  logic [5:0] unit_bucket_rank [L];
 
   always_comb
     for (int u = 0; u < L; u++) begin
-      unit_same[u] = '0;
-      for (int v = 0; v < u; v++) unit_same[u] += (LW + 1)'(unit_kept[v] && seed[v].bucket == seed[u].bucket);
+      logic [5:0] same;
+      same = '0;
+      for (int v = 0; v < u; v++) same += 6'(unit_kept[v] && seed[v].bucket == seed[u].bucket);
+      unit_bucket_rank[u] = 6'(fill_bucket_count[seed[u].bucket]) + same;
     end
 
   logic          write_on     [L];
   logic [RW:0]   write_row    [L];
   entry_t        write_data   [L];
   logic [3:0]    write_bucket [L];
-  logic [LW:0]   write_same   [L];
   logic [5:0]    write_rank   [L];
 
   always_comb
@@ -94,15 +95,14 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       write_row[b]    = {fill_half, (b < int'(base_bank)) ? base_row + RW'(1) : base_row};
       write_data[b]   = '0;
       write_bucket[b] = '0;
-      write_same[b]   = '0;
+      write_rank[b]   = '0;
       for (int u = 0; u < L; u++)
         if (unit_kept[u] && LW'(int'(base_bank) + int'(unit_rank[u])) == LW'(b)) begin
           write_on[b]     = 1'b1;
           write_data[b]   |= {seed[u].ids, seed[u].word[23:0]};
           write_bucket[b] |= seed[u].bucket;
-          write_same[b]   |= unit_same[u];
+          write_rank[b]   |= unit_bucket_rank[u];
         end
-      write_rank[b] = (open ? 6'd0 : 6'(fill_bucket_count[write_bucket[b]])) + 6'(write_same[b]);
     end
 
   // counts after this cycle's seeds
@@ -140,7 +140,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       fill_count    <= next_count;
       for (int k = 0; k <= L; k++) room_held[k] <= next_count <= 7'(STORE_MAX - k);
       fill_overflow <= next_overflow;
-      fill_bucket_count <= next_bucket_count;
+      for (int b = 0; b < BUCKETS; b++) fill_bucket_count[b] <= close ? 7'd0 : next_bucket_count[b];
     end
     for (int b = 0; b < L; b++)
       if (write_on[b]) fill_bucket[L * int'(write_row[b][RW-1:0]) + b] <= write_bucket[b];
