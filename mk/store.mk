@@ -54,7 +54,8 @@ $(STORE_BUILD)/ooc/store_merger_A.json: $(STORE_RTL) tests/store/ooc_pair.sv
 	  -p "synth_ecp5 -nowidelut -top store_merger_ooc -json $@" \
 	  -p "tee -o $(@D)/store_merger_A_stat.txt stat"
 
-# timing may fail here; the summary reports every run and then fails
+# timing may fail here; the summary reports every run and then fails (nextpnr indents its
+# resource lines with a tab)
 $(STORE_BUILD)/ooc/%_pnr.log: $(STORE_BUILD)/ooc/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
 	  --timing-allow-fail --json $< --report $(STORE_BUILD)/ooc/$*_report.json --log $@ > /dev/null 2>&1 \
@@ -66,7 +67,8 @@ store-ooc: $(foreach run,$(STORE_OOC_RUNS),$(STORE_BUILD)/ooc/$(run)_pnr.log)
 	  line=$$(grep 'Max frequency for clock' $(STORE_BUILD)/ooc/$${run}_pnr.log | tail -n 1); \
 	  sites=$$(grep -m1 'Total LUT4s:' $(STORE_BUILD)/ooc/$${run}_pnr.log | sed 's/.*Total LUT4s: *//'); \
 	  echo "$$run: LUT4 sites $${sites:-not reported}; $${line:-no clock report}"; \
-	  grep -E '^Info: +(TRELLIS_FF|DP16KD|TRELLIS_COMB):' $(STORE_BUILD)/ooc/$${run}_pnr.log | head -n 3; \
+	  grep -E '^Info:[[:space:]]+(TRELLIS_FF|DP16KD|TRELLIS_COMB):' $(STORE_BUILD)/ooc/$${run}_pnr.log | head -n 3 \
+	    || { echo "$$run: no resource lines"; failed=1; }; \
 	  [ -n "$$sites" ] || failed=1; \
 	  case "$$line" in *"PASS at 107.00 MHz"*) ;; *) failed=1 ;; esac; \
 	done; \
