@@ -359,6 +359,27 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
+  // A hit ID decoded into its row of 16 IDs and its column in the row
+  typedef struct packed {
+    logic [ROWS-1:0] row;
+    logic [15:0]     column;
+  } spot_t;
+
+  function automatic spot_t spot_of(input hit_id_t id);
+    spot_t spot;
+    for (int h = 0; h < ROWS; h++) spot.row[h] = id[7:4] == 4'(h);
+    for (int l = 0; l < 16; l++) spot.column[l] = id[3:0] == 4'(l);
+    return spot;
+  endfunction
+
+  function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [2:0] spots);
+    logic [ID_SPACE-1:0] mask;
+    for (int k = 0; k < ID_SPACE; k++)
+      mask[k] = (spots[0].row[k / 16] & spots[0].column[k % 16]) | (spots[1].row[k / 16] & spots[1].column[k % 16])
+              | (spots[2].row[k / 16] & spots[2].column[k % 16]);
+    return mask;
+  endfunction
+
   // Read stage: the first seed comes from port 0 of its engine, and the second from port 1
   // of the same engine or port 0 of another
   typedef struct packed {
@@ -391,8 +412,18 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  logic   probe_valid, probe_first_valid, probe_second_valid;
-  entry_t probe_first, probe_second;
+  // The mask of the three axial IDs is formed here, so that the probe stage only meets it
+  // with the used map.
+  logic [ID_SPACE-1:0] read_first_axial, read_second_axial;
+
+  always_comb begin
+    read_first_axial  = id_mask({spot_of(first_entry.ids[2]), spot_of(first_entry.ids[1]), spot_of(first_entry.ids[0])});
+    read_second_axial = id_mask({spot_of(second_entry.ids[2]), spot_of(second_entry.ids[1]), spot_of(second_entry.ids[0])});
+  end
+
+  logic                probe_valid, probe_first_valid, probe_second_valid;
+  entry_t              probe_first, probe_second;
+  logic [ID_SPACE-1:0] first_axial, second_axial;
 
   always_ff @(posedge clk) begin
     if (rst) probe_valid <= 1'b0;
@@ -401,23 +432,12 @@ module seed_merger import seeder_pkg::*; (
     probe_second_valid <= read_valid && read_second_valid;
     probe_first        <= first_entry;
     probe_second       <= second_entry;
+    first_axial        <= read_first_axial;
+    second_axial       <= read_second_axial;
   end
 
   // Probe stage: look each hit ID up in the used-hit map, which still lacks the pair in the
   // check stage, and compare the pair with that pair and with itself.
-
-  // A hit ID decoded into its row of 16 IDs and its column in the row
-  typedef struct packed {
-    logic [ROWS-1:0] row;
-    logic [15:0]     column;
-  } spot_t;
-
-  function automatic spot_t spot_of(input hit_id_t id);
-    spot_t spot;
-    for (int h = 0; h < ROWS; h++) spot.row[h] = id[7:4] == 4'(h);
-    for (int l = 0; l < 16; l++) spot.column[l] = id[3:0] == 4'(l);
-    return spot;
-  endfunction
 
   function automatic logic [5:0] found_in(input hit_id_t [5:0] ids, input hit_id_t [5:0] set);
     logic [5:0] found;
@@ -428,17 +448,9 @@ module seed_merger import seeder_pkg::*; (
     return found;
   endfunction
 
-  function automatic logic [ID_SPACE-1:0] id_mask(input spot_t [2:0] spots);
-    logic [ID_SPACE-1:0] mask;
-    for (int k = 0; k < ID_SPACE; k++)
-      mask[k] = (spots[0].row[k / 16] & spots[0].column[k % 16]) | (spots[1].row[k / 16] & spots[1].column[k % 16])
-              | (spots[2].row[k / 16] & spots[2].column[k % 16]);
-    return mask;
-  endfunction
-
   // Any used axial hit rejects a seed, so the three axial IDs share one lookup through their
   // mask. The stereo IDs are looked up one by one, because two of them must be counted.
-  logic [ID_SPACE-1:0] used, first_axial, second_axial, first_stereo, second_stereo;
+  logic [ID_SPACE-1:0] used, first_stereo, second_stereo;
   spot_t [5:0]         first_spots, second_spots;
   logic [5:0]          first_used, second_used;
 
@@ -447,8 +459,6 @@ module seed_merger import seeder_pkg::*; (
       first_spots[i]  = spot_of(probe_first.ids[i]);
       second_spots[i] = spot_of(probe_second.ids[i]);
     end
-    first_axial   = id_mask(first_spots[2:0]);
-    second_axial  = id_mask(second_spots[2:0]);
     first_stereo  = id_mask(first_spots[5:3]);
     second_stereo = id_mask(second_spots[5:3]);
     first_used    = {3'b000, 2'b00, |(used & first_axial)};
