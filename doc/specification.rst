@@ -740,9 +740,11 @@ cycle 73 makes the next cycle test cycle 0.
 
 Engine to merger. ``result_valid`` pulses at most 10 cycles after test cycle
 39 (core cycle 123) with ``result_count`` (0 to 64), ``result_half``, the
-bucket of every stored seed in queue order (``result_bucket``), the number
-of stored seeds in each bucket (``result_bucket_count``) and the event's
-counters. They stay stable until the next ``result_valid``. The
+bucket of every stored seed in queue order (``result_bucket``), the rank of
+every stored seed among the stored seeds of its bucket in queue order, with
+64 or more at a position that holds no seed of the event (``result_rank``),
+the number of stored seeds in each bucket (``result_bucket_count``) and the
+event's counters. They stay stable until the next ``result_valid``. The
 seeds themselves (six hit IDs and seed word) stay in the engine's seed
 store, whose two halves take alternate events, and the merger reads them
 through two ports: ``seed_addr`` (half and queue order) in one cycle gives

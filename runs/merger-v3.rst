@@ -391,3 +391,166 @@ store; the merger is not part of that bench.
 * Each placement used one seed, and the store of variant A was placed with
   the heap placer.
 * Variant B was placed only as a store alone, not with the merger.
+
+
+Third round: ranks at arrival and a lookup by bucket and rank
+-------------------------------------------------------------
+
+This round removes the position masks from the merger's order stage. The
+order of examination, the pair limit, the schedule and every output are
+unchanged: ``make core-merger`` (147 cases) passes after every step below,
+and the store and merger pass ``store-test``.
+
+Store. Each seed gets its rank within its bucket as it arrives: the
+bucket's count so far plus the earlier seeds of the same cycle with the same
+bucket. The rank is kept beside the bucket at the seed's queue position and
+reported with the other results (``result_rank``). An open marks every
+position empty by setting the rank to 64, so a position that the event does
+not fill never matches a rank that the merger looks for. The per-bucket
+counts are now cleared at the close as well as at the open. Every open
+follows a close or the reset, so the rank can take the count without an open
+term, which keeps the store of B at 107 MHz.
+
+Merger. The walk state is the one of the second round without the masks:
+the current and the next bucket with seeds, the third and fourth, the
+buckets beyond them, and per engine the seeds left in the current and the
+next bucket with their flags. Per engine it also counts the seeds issued from
+the current bucket (``issued``). Port 0 of an engine then reads its next
+member, which is rank ``issued`` of the current bucket or, when the engine
+has none left there, rank 0 of the next bucket. Port 1 reads the member after
+it, rank ``issued + 1`` of the current bucket or rank 0 of the next. Each
+port compares the bucket and rank of its key with the 64 positions of its
+engine, and the one-hot match is encoded to the store address. The first
+seed of a pair comes from port 0 of its engine, the second from port 1 of the
+same engine or from port 0 of another, so no address waits for a pick.
+
+For example, with engine 0 holding bucket 3 at queue positions 5 and 9 and
+engine 2 holding bucket 3 at position 1, the ranks are 0 and 1 in engine 0
+and 0 in engine 2. The first pair reads engine 0's port 0 at key (3, 0),
+which matches position 5, and port 1 at key (3, 1), which matches position 9.
+The next pair's first seed is engine 2's port 0 at key (3, 0), position 1.
+
+The merger's ports gain ``rank`` (``[ENGINES][STORE_MAX]``, 7 bits) beside
+``bucket``. The merger now reads the per-bucket counts during the merge
+instead of a copy taken at the load, because the results stand from the
+cycle before the start to the next ``result_valid``, so the merge ends
+before they change.
+
+Attempts
+~~~~~~~~
+
+Each row is the yosys and nextpnr command of ``make core-ooc`` on the merger
+file at that step (``read_slang``, ``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
+static --freq 107``), one placement each. Rows without a commit were working
+copies between the named commits. The merger's inputs are ports in this run,
+so the load of the walk state from the results is not timed; the run with
+the stores below times it.
+
+=========================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+Merger                                     Commit   LUT4   CCU2C  FF    LUT4 sites  Fmax (MHz)  Worst path (LUT levels)
+=========================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+second round (masks)                       8af53f7  12797  558    5367  13913       82.05       position mask, two strip carry chains, next mask
+                                                                                                (8 and the carry chains)
+rank lookups, keys in registers            none     13459  195    4967  13849       88.73       flags, picks, issued count, next flags, key
+                                                                                                registers (12)
+keys from the flags, counts read directly  622845e  12954  198    4207  13350       92.87       used flags, both keeps, kept-count carry chain
+                                                                                                (8 and the chain)
+one count multiplexer for load and merge   ab90445  12136  195    4207  12526       75.80       pair counter, load decision, bucket select, count
+                                                                                                multiplexer, flags (14)
+counts by selection, running flag          10b4f04  12198  199    4208  12596       74.91       running flag, load decision, bucket select, count
+                                                                                                multiplexer, flags (13)
+the same with one-hot bucket selects       none     12169  199    4208  12567       82.69       running flag, load decision, select, flags (11)
+load and merge multiplexers apart          500c224  12999  199    4208  13397       89.15       axial mask of the second seed, used map (10)
+axial mask formed in the read stage        0ced885  13047  202    4592  13451       99.80       flags, picks, bucket-done, next flags (11)
+=========================================  =======  =====  =====  ====  ==========  ==========  ====================================================
+
+The first attempt registered the keys of the next cycle, which put the key
+selection behind the whole next-state logic. Keys formed from the registered
+flags put one multiplexer in front of the compares instead, and the worst path
+moved to the check stage, where the kept count was added through a carry
+chain after both keeps; the counts now select among sums formed from their
+registers. Sharing one count multiplexer per engine between the load and the
+merge saved 818 LUT4, but its select then waited for the decision to load, and
+that path fell to 75 MHz, so the two have multiplexers of their own again.
+The last step forms the mask of a seed's three axial IDs in the read stage,
+after the store data, and registers it (384 flip-flops), so the probe stage
+only meets it with the used map.
+
+Results
+~~~~~~~
+
+Final figures at ``0ced885`` (merger) and ``f2efef1`` (store, unchanged
+after it), against those of the second round at ``8af53f7``:
+
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+Run                                Commit      LUT4   CCU2C  FF     DP16KD  LUT4 sites  Fmax (MHz)
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+merger                             8af53f7     12797  558    5367   0       13913       82.05
+merger                             0ced885     13047  202    4592   0       13451       99.80
+store, variant A                   8af53f7     566    79     771    8       724         138.87
+store, variant A                   f2efef1     810    82     1667   8       974         123.29
+store, variant B                   8af53f7     1445   82     773    16      1609        121.02
+store, variant B                   f2efef1     1965   91     1669   16      2147        107.86
+=================================  ==========  =====  =====  =====  ======  ==========  ==========
+
+::
+
+    seed_merger:      Warning: Max frequency for clock 'clk': 99.80 MHz (FAIL at 107.00 MHz)
+    store B:          Info: Max frequency for clock 'clk': 107.86 MHz (PASS at 107.00 MHz)
+    store A (heap):   Info: Max frequency for clock 'clk': 123.29 MHz (PASS at 107.00 MHz)
+
+The merger's worst path now runs from the per-engine flags through the picks
+and the decision that the current bucket runs out into the next flags (11
+LUT levels, 2.75 ns of logic and 7.27 ns of routing). The compares and
+encoders start from registers and are not on it. The store of A was placed with ``--placer
+heap`` on the netlist of ``make store-ooc``, as in the earlier rounds. The
+worst path of the store of B runs from the per-bucket counts through the rank's count multiplexer,
+its adder and the write crossbar into the rank registers (9.27 ns).
+
+Why the merger is not smaller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger gets 462 LUT4 sites smaller and 18 MHz faster, far from the 8,000
+sites this round aimed at. The lookups cost about as much as the masks they
+replace. Synthesized alone, one compare of a 4-bit bucket and a 7-bit rank
+against a key over 64 positions, with its encoder, is 714 LUT4, about ten per
+position where a hand mapping of the two-bit equalities would take seven.
+Two keys per engine are 1,415 LUT4, so the eight lookups take about 5,700.
+With the compares replaced by a constant, the first attempt of the table
+synthesized to 8,183 LUT4 and 179 CCU2C, which is the check stage (about
+5,000) and the walk with its count multiplexers and the read stage.
+
+Two lookups per engine are needed because one engine can give both seeds of
+a pair, and they cannot share one compare: the second member is either rank
+``issued + 1`` of the current bucket or rank 0 of the next, two different
+buckets. A compare that shares the bucket part between the ports (1,110 LUT4
+per engine) would need a table of each bucket's first position in the store,
+which costs the store more than the 300 LUT4 it saves per engine. A table
+from bucket and rank to position in block RAM would replace the compares in
+variant A, whose store takes two seeds a cycle, one per port of a
+true-dual-port DP16KD, but in variant B four seeds of one cycle go to four
+unrelated addresses.
+
+The store grew by 250 LUT4 sites in A and 538 in B, over the 900 and 1,900
+planned: each line unit needs a 16-to-1 multiplexer of the bucket counts for
+its rank (about 420 LUT4 in B), and the empty marks take about 70. The rank
+registers and their result copy add 896 flip-flops per store.
+
+Checks run and not run
+~~~~~~~~~~~~~~~~~~~~~~
+
+At ``0ced885``, ``make store-test`` (59 cases per variant and the
+self-test), ``core-merger`` (147 cases), ``core-standin`` (50 records per
+variant and the late results), ``core-planted`` (11 of 11 damaged files
+caught), ``core-engine`` (50 records per variant) and ``tb-ci`` (all 24
+cases) pass. ``make engine-test`` passes (40
+files, 0 failed) at ``f2efef1``, the last change to the store; the merger is
+not part of that bench. ``make docs-check`` passes.
+
+* The merger misses 107 MHz (99.80 MHz) and its area target of 8,000 LUT4
+  sites (13,451). The stores miss their area targets (974 and 2,147 sites).
+* The four stores of A with the merger (the last run of ``make store-ooc``)
+  are still being placed at the time of writing.
+* Each placement used one seed.
+* ``make core-mutants`` and the rest of CI were not run.

@@ -57,7 +57,7 @@ this section.
 | Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
-| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger takes 13,913 LUT4 sites against about 4,000 and reaches 82.05 MHz placed alone against 107, both **missed** (13,688 sites and 53.75 MHz before); the store of A is 724 sites and 138.9 MHz (heap placer), the store of B 1,609 sites and 121.0 MHz; four stores of A placed with the merger reach 51.57 MHz (run record "Seed store and merger of the coincidence engine", section "Second round: walk registers and a shared axial lookup", `8af53f7`) |
+| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine is 29,782 LUT4 sites in A and 58,599 in B (run record "Engine size", `7872990`), against 90,132 for the earlier engine of A; placed alone, the step stage of A takes 9,589 sites and reaches 100.7 MHz against 107 (B 68.8 MHz, run record "Step stage out-of-context size and timing", `ee19f0f`) and the line stage of A 12,038 sites and 67.5 MHz, below the 80 MHz clock (B 59.4 MHz, run record "Line stage of the coincidence engine", `ed4bfec`), all **missed** |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
@@ -139,14 +139,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    out-of-context size and timing"). The link receive bank reaches 155.8, 155.6 and 147.4
    MHz with seeds 1 to 3 against 160 and is 66 logic cells over its budget;
    its worst paths are the decode ROM's output into the symbol registers and
-   the hit accept compare (run record "Link out-of-context timing"). The merger reaches 82.05 MHz alone against 107: its worst
-   path runs from a position mask through the two strip carry chains into
-   the next mask, and its 13,913 LUT4 sites are more than three times the
-   4,000 planned, because two seeds per cycle against one used-hit map need
-   about 4,500 LUT4 and the walk scans 64 queue positions in each of four
-   engines (run record "Seed store and merger of the coincidence engine",
-   section "Second round: walk registers and a shared axial lookup"). The
-   stores of A and B reach 138.9 and 121.0 MHz.
+   the hit accept compare (run record "Link out-of-context timing"). The merger reaches 99.80 MHz alone against 107: its worst
+   path runs from the per-engine flags through the picks into the next flags,
+   and its 13,451 LUT4 sites are more than three times the 4,000 planned, because the
+   check stage takes about 5,000 LUT4 and the two compares of bucket and rank
+   over 64 queue positions per engine about 5,700 (run record "Seed store and
+   merger of the coincidence engine", section "Third round: ranks at arrival
+   and a lookup by bucket and rank"). The store of B reaches 107.86 MHz.
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
    stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
