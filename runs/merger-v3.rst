@@ -503,10 +503,11 @@ store, variant B                   f2efef1     1965   91     1669   16      2147
 The merger's worst path now runs from the per-engine flags through the picks
 and the decision that the current bucket runs out into the next flags (11
 LUT levels, 2.75 ns of logic and 7.27 ns of routing). The compares and
-encoders start from registers and are not on it. The store of A was placed with ``--placer
-heap`` on the netlist of ``make store-ooc``, as in the earlier rounds. The
-worst path of the store of B runs from the per-bucket counts through the rank's count multiplexer,
-its adder and the write crossbar into the rank registers (9.27 ns).
+encoders start from registers and are not on it. The store of A was placed
+with ``--placer heap`` on the netlist of ``make store-ooc``, as in the
+earlier rounds. The worst path of the store of B runs from the per-bucket
+counts through the rank's count multiplexer, its adder and the write
+crossbar into the rank registers (9.27 ns).
 
 Why the merger is not smaller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,16 +518,17 @@ replace. Synthesized alone, one compare of a 4-bit bucket and a 7-bit rank
 against a key over 64 positions, with its encoder, is 714 LUT4, about ten per
 position where a hand mapping of the two-bit equalities would take seven.
 Two keys per engine are 1,415 LUT4, so the eight lookups take about 5,700.
-With the compares replaced by a constant, the first attempt of the table
-synthesized to 8,183 LUT4 and 179 CCU2C, which is the check stage (about
+With the compares replaced by a constant, the first attempt in the table
+above synthesized to 8,183 LUT4 and 179 CCU2C, which is the check stage (about
 5,000) and the walk with its count multiplexers and the read stage.
 
 Two lookups per engine are needed because one engine can give both seeds of
 a pair, and they cannot share one compare: the second member is either rank
 ``issued + 1`` of the current bucket or rank 0 of the next, two different
 buckets. A compare that shares the bucket part between the ports (1,110 LUT4
-per engine) would need a table of each bucket's first position in the store,
-which costs the store more than the 300 LUT4 it saves per engine. A table
+per engine) would need a table of each bucket's first position from the
+store, which we estimate at 150 LUT4 per store in A and 300 in B, on top of
+stores already over their budget, so we did not build it. A table
 from bucket and rank to position in block RAM would replace the compares in
 variant A, whose store takes two seeds a cycle, one per port of a
 true-dual-port DP16KD, but in variant B four seeds of one cycle go to four
@@ -544,9 +546,11 @@ At ``0ced885``, ``make store-test`` (59 cases per variant and the
 self-test), ``core-merger`` (147 cases), ``core-standin`` (50 records per
 variant and the late results), ``core-planted`` (11 of 11 damaged files
 caught), ``core-engine`` (50 records per variant) and ``tb-ci`` (all 24
-cases) pass. ``make engine-test`` passes (40
-files, 0 failed) at ``f2efef1``, the last change to the store; the merger is
-not part of that bench. ``make docs-check`` passes.
+cases) pass. ``make engine-test`` passes (40 files, 0 failed) at
+``f2efef1``, the last change to the store; the merger is not part of that
+bench. ``make docs-check`` passes. The merger row of ``make core-ooc``
+(``make build/core/ooc/seed_merger_pnr.log``) gives the 99.80 MHz above; the
+hit router, which this round does not change, was not placed again.
 
 * The merger misses 107 MHz (99.80 MHz) and its area target of 8,000 LUT4
   sites (13,451). The stores miss their area targets (974 and 2,147 sites).
