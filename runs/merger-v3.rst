@@ -492,6 +492,8 @@ store, variant A                   8af53f7     566    79     771    8       724 
 store, variant A                   f2efef1     810    82     1667   8       974         123.29
 store, variant B                   8af53f7     1445   82     773    16      1609        121.02
 store, variant B                   f2efef1     1965   91     1669   16      2147        107.86
+four stores (A) with the merger    8af53f7     15198  874    8448   32      16946       51.57
+four stores (A) with the merger    0ced885     16644  530    11169  32      17704       54.19
 =================================  ==========  =====  =====  =====  ======  ==========  ==========
 
 ::
@@ -499,6 +501,7 @@ store, variant B                   f2efef1     1965   91     1669   16      2147
     seed_merger:      Warning: Max frequency for clock 'clk': 99.80 MHz (FAIL at 107.00 MHz)
     store B:          Info: Max frequency for clock 'clk': 107.86 MHz (PASS at 107.00 MHz)
     store A (heap):   Info: Max frequency for clock 'clk': 123.29 MHz (PASS at 107.00 MHz)
+    stores + merger:  Warning: Max frequency for clock 'clk': 54.19 MHz (FAIL at 107.00 MHz)
 
 The merger's worst path now runs from the per-engine flags through the picks
 and the decision that the current bucket runs out into the next flags (11
@@ -507,7 +510,12 @@ encoders start from registers and are not on it. The store of A was placed
 with ``--placer heap`` on the netlist of ``make store-ooc``, as in the
 earlier rounds. The worst path of the store of B runs from the per-bucket
 counts through the rank's count multiplexer, its adder and the write
-crossbar into the rank registers (9.27 ns).
+crossbar into the rank registers (9.27 ns). Placed with the stores, the
+worst path is still the load of the walk state: from a store's per-bucket
+counts through the search for the lowest buckets with seeds, their count
+multiplexers and the flags into the merger's next-bucket flags (18.45 ns,
+4.60 ns of logic and 13.85 ns of routing). This is the one cycle between the
+results and the start, and this round did not shorten it.
 
 Why the merger is not smaller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +562,12 @@ hit router, which this round does not change, was not placed again.
 
 * The merger misses 107 MHz (99.80 MHz) and its area target of 8,000 LUT4
   sites (13,451). The stores miss their area targets (974 and 2,147 sites).
-* The four stores of A with the merger (the last run of ``make store-ooc``)
-  are still being placed at the time of writing.
+* The four stores of A with the merger reach 54.19 MHz, far below 107; the
+  load of the walk state from the results was not shortened. Variant B was
+  placed only as a store alone, not with the merger.
+* ``make store-ooc`` was run as its separate rules (the merger, the store of
+  B and the four stores with the merger through make, the store of A with
+  the heap placer by hand), not as the one target, whose static placement of
+  the store of A did not finish in earlier rounds.
 * Each placement used one seed.
 * ``make core-mutants`` and the rest of CI were not run.
