@@ -565,9 +565,10 @@ hit router, which this round does not change, was not placed again.
 * The four stores of A with the merger reach 54.19 MHz, far below 107; the
   load of the walk state from the results was not shortened. Variant B was
   placed only as a store alone, not with the merger.
-* ``make store-ooc`` was run as its separate rules (the merger, the store of
-  B and the four stores with the merger through make, the store of A with
-  the heap placer by hand), not as the one target, whose static placement of
-  the store of A did not finish in earlier rounds.
+* ``make store-ooc`` was not run as one target, whose static placement of
+  the store of A did not finish in earlier rounds. Its runs were made one by
+  one: the store of B and the four stores with the merger through their make
+  rules, the merger through the same command in the rule of ``core-ooc``, and
+  the store of A with the heap placer by hand.
 * Each placement used one seed.
 * ``make core-mutants`` and the rest of CI were not run.
