@@ -571,4 +571,6 @@ hit router, which this round does not change, was not placed again.
   rules, the merger through the same command in the rule of ``core-ooc``, and
   the store of A with the heap placer by hand.
 * Each placement used one seed.
-* ``make core-mutants`` and the rest of CI were not run.
+* ``make core-mutants`` passes at ``0ced885`` (10 of 10 altered designs
+  caught; its merger wrapper passes the new ``rank`` port through). The rest
+  of CI and of the release targets was not run.
