@@ -77,6 +77,7 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [6:0]     result_count        [ENGINES];
   logic           result_half         [ENGINES];
   logic [3:0]     result_bucket       [ENGINES][STORE_MAX];
+  logic [6:0]     result_rank         [ENGINES][STORE_MAX];
   logic [6:0]     result_bucket_count [ENGINES][BUCKETS];
   engine_counts_t result_counts       [ENGINES];
   logic [6:0]     seed_addr           [ENGINES][2];
@@ -89,7 +90,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .wr_valid(wr_valid[e]), .wr_id(wr_id[e]), .wr_cell(wr_cell[e]), .wr_drift(wr_drift[e]),
       .test_start, .test_space,
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
-      .result_bucket(result_bucket[e]), .result_bucket_count(result_bucket_count[e]),
+      .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
+      .result_bucket_count(result_bucket_count[e]),
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
       .table_we(table_write[19]), .table_layer(table_write[18:16]), .table_addr(table_write[15:5]),
       .table_data(table_write[4:0]));
@@ -143,7 +145,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   seed_merger merger (
     .clk(clk_core), .rst(rst_core), .start(merge_start), .pair_limit(merge_pairs),
     .publish(record_strobe),
-    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .half(result_half),
+    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .rank(result_rank),
+    .half(result_half),
     .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);
 
