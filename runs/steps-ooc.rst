@@ -388,3 +388,23 @@ eight cases and the ten broken files of its self-test), ``make engine-test``
 ``7692839``. ``make steps-ooc`` was run at ``cbb9892`` only; the rows of
 ``c6b33bc`` come from the commands of ``tests/steps/ooc.sh`` run on the file
 at that commit. The rest of ``make test`` was not run.
+
+Windows read by address, not kept
+---------------------------------
+
+We then built the read by address on a branch that is not merged. The axial
+layer kept cell ``c`` in LUT RAM bank ``c mod (2W + 1)``, addressed by space
+and row (13 banks of four rows in A, 17 of three in B, 26 and 34 DPR16X4 per
+layer instead of 96), a rotator put the banks' words into cell order, and
+the step stage took both windows from the layers in the same cycle. Because
+a bank has one write port, an opening cleared only row 0 and a sweep cleared
+the other rows over the next 28 (A) or 15 (B) cycles. Every test of that
+branch passed (``steps-test``, ``steps-layer-check`` with a planted faulty
+sweep, ``engine-test``, ``core-engine``, ``lines-test``,
+``engine-collision-check``). The engine of A went from 26,433 to 25,979
+sites and that of B from 54,068 to 54,027 (``tests/engine/area.sh``),
+because the rotator (about 510 LUT4 per layer), the per-bank writes and the
+address tables took back most of the 1,359 sites that the stage lost. Placed
+with the middle list and the axial layers, the read took 14.5 ns (69.1 MHz)
+where the cut took 11.4 ns (88.0 MHz), and the opening no longer cleared its
+space in one cycle. We kept the cut.

@@ -52,20 +52,20 @@ this section.
 |---|---|---|
 | Specification, interface, pin plan, review table | written | `make docs-check` passes; design review cases 23 to 32 cover the coincidence engine |
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
-| Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); the earlier engine gave 0.662 |
-| Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); the earlier engine gave 0.468 |
+| Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
+| Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
 | Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
-| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine is 29,782 LUT4 sites in A and 58,599 in B (run record "Engine size", `7872990`), against 90,132 for the earlier engine of A; placed alone, the step stage of A takes 9,589 sites and reaches 100.7 MHz against 107 (B 68.8 MHz, run record "Step stage out-of-context size and timing", `ee19f0f`) and the line stage of A 12,038 sites and 67.5 MHz, below the 80 MHz clock (B 59.4 MHz, run record "Line stage of the coincidence engine", `ed4bfec`), all **missed** |
+| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 95.0 to 97.7 MHz against 107 and B 77.5 MHz (run record "Step stage out-of-context timing", `cbb9892` and `c6b33bc`), the line stage of A 74.1 MHz and B 64.0 MHz, below the 80 MHz clock (run record "Line stage of the coincidence engine", `c4cc7a4`), all **missed**; the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
-| Whole-design size | **does not fit** | variant A synthesized whole at `f158d3a` and packed: 145,214 LUT4 sites (1.73 times the device), 232 DP16KD (1.11 times) and 58,923 flip-flops (0.70 times) (run record "Engine size"); the earlier engine's image was 370,373 sites |
+| Whole-design size | **does not fit** | variant A synthesized whole at `9c94508` and packed: 134,543 LUT4 sites (1.61 times the device), 184 DP16KD (0.88 times), 55,107 flip-flops (0.66 times) and every RAM-capable slice (2,613 DPR16X4), before the register port and spy were connected (run record "Engine size", section "Second round of reductions"); 145,214 sites at `f158d3a` |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
-| Variant B | synthesized, **does not fit** | synthesized whole at `925d526` and packed: 256,182 LUT4 sites (3.06 times the device), 320 DP16KD and 93,947 flip-flops (run record "Engine size"); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); 3,702 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (run record "Register port and spy copier", `35aa389` and `93c74bb`) |
+| Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
+| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); 3,702 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (run record "Register port and spy copier", `35aa389` and `93c74bb`) |
 | SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
@@ -145,23 +145,24 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    shared floorplan of the two images do not exist yet, and no placement
    picture could be made.
 4. **Out-of-context timing misses.** The line stage of variant A reaches
-   67.5 MHz and that of B 59.4 MHz, below the 80 MHz clock: its six-cycle
-   latency, which the result time allows, leaves 10 to 12 ns stages, and the
-   worst path runs from the lowest-hit search into the stereo slot store's
-   address, where yosys builds a read-during-write bypass that the engine
-   never needs (run record "Line stage of the coincidence engine"). The step
-   stage reaches 100.7 MHz in A against 107 and 68.8 MHz in B, whose lane
-   choice enables over 1,000 flip-flops (run record "Step stage
-   out-of-context size and timing"). The link receive bank reaches 155.8, 155.6 and 147.4
-   MHz with seeds 1 to 3 against 160 and is 66 logic cells over its budget;
-   its worst paths are the decode ROM's output into the symbol registers and
-   the hit accept compare (run record "Link out-of-context timing"). The merger reaches 99.80 MHz alone against 107: its worst
-   path runs from the per-engine flags through the picks into the next flags,
-   and its 13,451 LUT4 sites are more than three times the 4,000 planned, because the
-   check stage takes about 5,000 LUT4 and the two compares of bucket and rank
-   over 64 queue positions per engine about 5,700 (run record "Seed store and
-   merger of the coincidence engine", section "Third round: ranks at arrival
-   and a lookup by bucket and rank"). The store of B reaches 107.86 MHz.
+   74.1 MHz and that of B 64.0 MHz, below the 80 MHz clock. The slot stores
+   no longer carry yosys's read-during-write bypass, and the worst path now
+   runs from the best class's hits through the lowest-hit search and the bin
+   sum into the stereo slot store's address, 13.8 to 14.2 ns with 8 to 9 ns of
+   logic, so a seventh stage alone would not reach 107 MHz (run record "Line
+   stage of the coincidence engine", section "Queue flags and search
+   stage"). The step stage reaches 95.0 to 97.7 MHz in A against 107 and
+   77.5 MHz in B; its worst paths end in the copied busy flags, mostly
+   routing (run record "Step stage out-of-context timing", section "Second
+   round"). The merger reaches 99.80 MHz alone against 107, and placed with
+   the four stores of A only 54.19 MHz, because the walk state loads in one
+   cycle from the stores' per-bucket counts (run record "Seed store and
+   merger of the coincidence engine", section "Third round"). The link
+   receive bank reaches 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against
+   160 and is 66 logic cells over its budget; its worst paths are the decode
+   ROM's output into the symbol registers and the hit accept compare (run
+   record "Link out-of-context timing"). The router (124.5 MHz), the stores
+   (A 123.3, B 107.9 MHz) and the bin layers meet 107 MHz alone.
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
    stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
