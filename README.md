@@ -69,27 +69,9 @@ this section.
 | SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `f158d3a` (the branch that brought the
-coincidence engine in, before its merge): 21 passed, 0 failed, in 20.5
+The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
 minutes, with no target listed as a known miss. The commits after it change
-run records and documents (`runs/steps-ooc.rst`, `runs/full-size-a.rst`,
-`runs/engine-size.rst`, the specification's section on variant B and this
-README), and `c140c0f` simplifies the engine top and the sequencer without
-a change of behaviour; after it `engine-test`, `core-engine`,
-`core-sequencer`, `top-lint`, `docs-check` and the cases `top_A_reset_core`,
-`top_A_nominal` and `top_B_dead_lane` passed, and the rest of CI was not
-run again. The router's row store (`5af1d94`) and the receive bank's copies of
-`running` (`9504f02`) came after that; with both, `core-router`,
-`core-sequencer`, `core-merger`, `core-standin`, `core-planted`,
-`core-engine`, `core-mutants`, `link-test`, `docs-check` and all 24 cases of
-`tb-ci` passed, and the rest of CI was not run.
-`make regs-test`, added to CI after that run, passed on its own at
-`35aa389` in 13 minutes (three testbenches, both variants, eight planted
-faults). With the register port connected in the top level (`93c74bb`),
-`tb-ci` (25 of 25 cases), `regs-test`, `core-engine`, `core-units`,
-`top-lint`, `pins-check`, `crossings-selftest` and `docs-check` passed,
-`tb-selftest` at `1af68f0`, and `tb-ci` again at `8fbadad` with the longer
-register case; the whole of `make test` has not been run with them.
+run records, the design review table and this README only.
 
 ## Known issues
 
