@@ -71,7 +71,7 @@ this section.
 
 The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
 minutes, with no target listed as a known miss. The commits after it change
-run records, the design review table and this README only.
+the step stage run record and this README only.
 
 ## Known issues
 
