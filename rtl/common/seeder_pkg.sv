@@ -108,6 +108,23 @@ package seeder_pkg;
     logic [7:0]  store_overflow;
   } engine_counts_t;
 
+  // per-event counts from the core to the event counters
+  typedef struct packed {
+    logic                         route_report;
+    logic [9:0]                   router_drops;
+    logic                         merge_start;
+    logic [ENGINES-1:0]           merge_mask;
+    engine_counts_t [ENGINES-1:0] engine;
+  } count_report_t;
+
+  // drift table write from the register port to every engine
+  typedef struct packed {
+    logic        write;
+    logic [2:0]  layer;
+    logic [10:0] entry;
+    logic [4:0]  data;
+  } table_write_t;
+
   // step stage to line stage, one candidate with its one side combination
   typedef struct packed {
     hit_id_t            middle_id;

@@ -23,11 +23,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output logic [23:0]   tx_lane_flags,
   output seed_word_t    tx_seeds [32],
 
-  // drift table write to every engine: enable, layer, entry, distance
-  input  logic [19:0]   table_write,
-  // per-event counts for the event counters: route report, router drops, merge
-  // start, merged engines, and the counts of engines 3 to 0
-  output logic [207:0]  count_report
+  input  table_write_t  table_write,
+  output count_report_t count_report
 );
 
   // the slot phase is used only by the transmitters
@@ -93,8 +90,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
       .result_bucket_count(result_bucket_count[e]),
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
-      .table_we(table_write[19]), .table_layer(table_write[18:16]), .table_addr(table_write[15:5]),
-      .table_data(table_write[4:0]));
+      .table_we(table_write.write), .table_layer(table_write.layer), .table_addr(table_write.entry),
+      .table_data(table_write.data));
   end
 
   // Each engine delivers one result per event, in order. The balance counts
@@ -150,8 +147,13 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
     .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);
 
-  assign count_report = {route_report, router_drops, merge_start, merge_mask,
-                         result_counts[3], result_counts[2], result_counts[1], result_counts[0]};
+  always_comb begin
+    count_report.route_report = route_report;
+    count_report.router_drops = router_drops;
+    count_report.merge_start  = merge_start;
+    count_report.merge_mask   = merge_mask;
+    for (int e = 0; e < ENGINES; e++) count_report.engine[e] = result_counts[e];
+  end
 
   tx_record record (
     .clk(clk_core), .rst(rst_core),

@@ -183,8 +183,8 @@ module seeder_top
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
-  logic [19:0]   table_write;
-  logic [207:0]  count_report;
+  table_write_t  table_write;
+  count_report_t count_report;
 
   core_top #(.VARIANT(VARIANT)) core (
     .clk_core, .rst_core, .board,
@@ -248,7 +248,7 @@ module seeder_top
     .aligned(aligned_sync[1]), .board, .count_increment, .lane_enable(lane_enable_register),
     .drift_write, .drift_address, .drift_data);
 
-  always_ff @(posedge clk_core) table_write <= {drift_write, drift_address, drift_data};
+  always_ff @(posedge clk_core) table_write <= '{write: drift_write, layer: drift_address[13:11], entry: drift_address[10:0], data: drift_data};
 
   // link RX registers, one block per bank
   logic [11:0] crc_error [2], code_error [2], event_mismatch [2], missing_frame [2], realignment [2];
