@@ -70,8 +70,11 @@ this section.
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
-minutes, with no target listed as a known miss. The commits after it change
-the step stage run record and this README only.
+minutes, with no target listed as a known miss. After it, `a92db5a` turns
+the core's count report and drift table write into packed structs without
+changing a bit, and `top-lint`, `core-engine` and `tb-ci` (25 cases) passed
+on it; the other later commits change the step stage run record and this
+README only.
 
 ## Known issues
 
