@@ -56,7 +56,7 @@ grown=$(join -t $'\t' <(failed_by_group "$clean_log") <(failed_by_group "$folder
 new_lines=$(comm -13 <(strip "$clean_log") <(strip "$folder/run.log") | wc -l)
 if [ -n "$grown" ] || [ "$new_lines" -gt 0 ]; then
   echo "planted $fault: caught, more failures in: $(printf '%s' "$grown" | paste -sd ';'), $new_lines new mismatch lines, first:"
-  comm -13 <(strip "$clean_log") <(strip "$folder/run.log") | head -n 1
+  comm -13 <(strip "$clean_log") <(strip "$folder/run.log") | sed -n 1p
   exit 0
 fi
 echo "planted $fault: NOT caught, no failure beyond those of the clean run"
