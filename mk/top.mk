@@ -3,10 +3,11 @@
 TOP_BUILD := $(BUILD)/top
 FLOW_BUILD := $(BUILD)/flow
 PNR_SEED ?= 1
+PNR_OPTIONS ?=
 
 .PHONY: pins-check top-unit top-lint io-skeleton FORCE
-.PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B
-.PHONY: crossings-selftest crossings-A crossings-B
+.PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B synth-A1 pack-check-A1 pnr-A1
+.PHONY: crossings-selftest crossings-A crossings-B crossings-A1
 
 # pin plan against the device database and the pin table
 pins-check:
@@ -41,7 +42,12 @@ top-lint:
 	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
 	  > $(TOP_BUILD)/lint.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint.log; exit 1; }
 	@if grep -E '^%(Warning|Error)[^:]*: rtl/top/' $(TOP_BUILD)/lint.log; then exit 1; fi
-	@echo "top-lint: no warnings in rtl/top"
+	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top -GENGINES_BUILT=1 \
+	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
+	  > $(TOP_BUILD)/lint_bringup.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint_bringup.log; exit 1; }
+	@if grep -E '^%(Warning|Error)[^:]*: rtl/core/core_top' $(TOP_BUILD)/lint_bringup.log; then exit 1; fi
+	@echo "top-lint: no warnings in rtl/top, and the bring-up image elaborates"
 
 # routed I/O skeleton on the real pins
 io-skeleton:
@@ -87,11 +93,11 @@ $(FLOW_BUILD)/%/pack.done: $(FLOW_BUILD)/%/pack.stamp
 	  { flow/pnr.sh pack $(@D)/seeder_top.json $(@D) $(PNR_SEED) && touch $@; }'
 
 $(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
-	$(call write_stamp,$< $(PNR_INPUTS),echo seed $(PNR_SEED); nextpnr-ecp5 --version 2>&1)
+	$(call write_stamp,$< $(PNR_INPUTS),echo seed $(PNR_SEED) $(PNR_OPTIONS); nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_BUILD)/%/seeder_top.config: $(FLOW_BUILD)/%/route.stamp
 	flock $(@D)/route.lock $(SHELL) -c '[ $@ -nt $< ] || \
-	  flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }'
+	  flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) $(PNR_OPTIONS) || { rm -f $@; exit 1; }'
 
 $(FLOW_BUILD)/%/seeder_top.bit: $(FLOW_BUILD)/%/seeder_top.config flow/pack.sh
 	flow/pack.sh $< $@
@@ -105,8 +111,14 @@ pnr-B: $(FLOW_BUILD)/B/seeder_top.config
 bit-A: $(FLOW_BUILD)/A/seeder_top.bit
 bit-B: $(FLOW_BUILD)/B/seeder_top.bit
 
+# Bring-up image of variant A with engine 0 alone, which fits the device while
+# the whole image does not. Its first run takes PNR_OPTIONS=--timing-allow-fail.
+synth-A1: $(FLOW_BUILD)/A1/seeder_top.json
+pack-check-A1: $(FLOW_BUILD)/A1/pack.done
+pnr-A1: $(FLOW_BUILD)/A1/seeder_top.config
+
 # clock crossings of the routed design against their windows
-crossings-A crossings-B: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
+crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
 	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json | tee $(FLOW_BUILD)/$*/crossings.txt
 
 .PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \

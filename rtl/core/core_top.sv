@@ -1,5 +1,8 @@
 // Core domain: sequencer, hit router, four seeding engines, merger and transmit record
-module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
+module core_top import seeder_pkg::*; #(
+  parameter int VARIANT       = 0,
+  parameter int ENGINES_BUILT = ENGINES
+) (
   input  logic          clk_core,
   input  logic          rst_core,
   input  logic [2:0]    board,
@@ -80,7 +83,7 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [6:0]     seed_addr           [ENGINES][2];
   engine_seed_t   seed_data           [ENGINES][2];
 
-  for (genvar e = 0; e < ENGINES; e++) begin : engine
+  for (genvar e = 0; e < ENGINES_BUILT; e++) begin : engine
     seeding_engine #(.VARIANT(VARIANT), .ENGINE(e)) seeding (
       .clk(clk_core), .rst(rst_core),
       .bin_open, .bin_space,
@@ -92,6 +95,19 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
       .table_we(table_write.write), .table_layer(table_write.layer), .table_addr(table_write.entry),
       .table_data(table_write.data));
+  end
+
+  // Bring-up image only: an engine left out reports with engine 0 and without seeds, so the
+  // merge starts at its normal cycle.
+  for (genvar e = ENGINES_BUILT; e < ENGINES; e++) begin : absent
+    assign result_valid[e]        = result_valid[0];
+    assign result_half[e]         = result_half[0];
+    assign result_count[e]        = '0;
+    assign result_counts[e]       = '0;
+    assign result_bucket_count[e] = '{default: '0};
+    assign result_bucket[e]       = '{default: '0};
+    assign result_rank[e]         = '{default: 7'(STORE_MAX)};
+    assign seed_data[e]           = '{default: '0};
   end
 
   // Each engine delivers one result per event, in order. The balance counts

@@ -2,7 +2,8 @@
 module seeder_top
   import seeder_pkg::*;
 #(
-  parameter int VARIANT = 0
+  parameter int VARIANT       = 0,
+  parameter int ENGINES_BUILT = ENGINES
 ) (
   input  logic        mclk,
   input  logic        sync_in,
@@ -186,7 +187,7 @@ module seeder_top
   table_write_t  table_write;
   count_report_t count_report;
 
-  core_top #(.VARIANT(VARIANT)) core (
+  core_top #(.VARIANT(VARIANT), .ENGINES_BUILT(ENGINES_BUILT)) core (
     .clk_core, .rst_core, .board,
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
     .rx_read_start, .rx_read_tag,
