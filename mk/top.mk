@@ -35,18 +35,17 @@ top-unit:
 
 # Lint of the whole design from the top. Errors anywhere fail, warnings
 # only in rtl/top, and unused signals of the unbuilt units are not counted.
+TOP_LINT := verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top \
+  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv
+
+# the top level as built, and the bring-up image with engine 0 alone
 top-lint:
 	mkdir -p $(TOP_BUILD)
-	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top \
-	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
-	  > $(TOP_BUILD)/lint.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint.log; exit 1; }
+	$(TOP_LINT) > $(TOP_BUILD)/lint.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint.log; exit 1; }
 	@if grep -E '^%(Warning|Error)[^:]*: rtl/top/' $(TOP_BUILD)/lint.log; then exit 1; fi
-	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module seeder_top -GENGINES_BUILT=1 \
-	  -f flow/files.f -y sim/primitives -y tests/top/primitives +libext+.v+.sv \
-	  > $(TOP_BUILD)/lint_bringup.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint_bringup.log; exit 1; }
-	@if grep -E '^%(Warning|Error)[^:]*: rtl/core/core_top' $(TOP_BUILD)/lint_bringup.log; then exit 1; fi
+	$(TOP_LINT) -GENGINES_BUILT=1 > $(TOP_BUILD)/lint_bringup.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lint_bringup.log; exit 1; }
+	@if grep -E '^%(Warning|Error)[^:]*: rtl/(top|core/core_top)' $(TOP_BUILD)/lint_bringup.log; then exit 1; fi
 	@echo "top-lint: no warnings in rtl/top, and the bring-up image elaborates"
 
 # routed I/O skeleton on the real pins
