@@ -28,6 +28,6 @@ if [ "$mode" = pack ]; then
 else
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
     --placer static --seed "$seed" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
     --textcfg "$out/seeder_top.config" "$@" > "$out/pnr.log" 2>&1 || { tail -n 30 "$out/pnr.log"; exit 1; }
 fi
