@@ -116,6 +116,10 @@ synth-A1: $(FLOW_BUILD)/A1/seeder_top.json
 pack-check-A1: $(FLOW_BUILD)/A1/pack.done
 pnr-A1: $(FLOW_BUILD)/A1/seeder_top.config
 
+# small picture of a routed image's placement for the run records
+$(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/seeder_top.config scripts/placement_png.py
+	$(PYTHON) scripts/placement_png.py $(@D)/placed.svg $@
+
 # clock crossings of the routed design against their windows
 crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
 	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json | tee $(FLOW_BUILD)/$*/crossings.txt

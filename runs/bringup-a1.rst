@@ -1,0 +1,145 @@
+Bring-up image A1 on the whole device
+=====================================
+
+The whole image of variant A does not fit the device, so no clock had been
+seen on the whole device. The bring-up image A1 is variant A with engine 0
+alone (``ENGINES_BUILT = 1`` on ``seeder_top``). Engines 1 to 3 report with
+engine 0 and without seeds, so the merge starts at its normal cycle, and the
+rest of the shell is the one of the real image: both receive banks, the eight
+transmitters, the router, the merger, the transmit record, the register port
+with its blocks, the SRAM controller and spy copier, and every I/O cell,
+PLL and edge clock on the pins of the pin plan. Synthesis removes what the
+absent engines would have used: the router's queues and writes for engines 1
+to 3, and the merger's logic for their constant results. The image is a
+stepping stone for the flow and the shell. It is not the full-size run, and
+its figures for the router and the merger are not those of the real image.
+
+Run
+---
+
+``make pnr-A1 PNR_OPTIONS=--timing-allow-fail`` on the tree of ``9cdcf36``
+(yosys 0.69 ``read_slang`` and ``synth_ecp5 -nowidelut``, 22 minutes;
+nextpnr-ecp5 ``--85k --package CABGA554 --speed 7`` with both constraint
+files, ``--placer static``, seed 1, 21 minutes of which the router took 620
+seconds). This first run allows failing timing to get its figures, as a
+release run never does. Then ``make crossings-A1`` on its report.
+
+Utilisation after packing:
+
+=================  ===============  ======
+Resource           Used / device    Share
+=================  ===============  ======
+LUT4 sites         51,986 / 83,640  62%
+of them RAM LUTs   3,132 / 10,455   29%
+Flip-flops         26,861 / 83,640  32%
+DP16KD             82 / 208         39%
+MULT18X18D         0 / 156          0%
+TRELLIS_IO         113 / 365        30%
+IOLOGIC            33 / 224         14%
+EHXPLLL            2 / 4            50%
+ECLKSYNCB          2 / 10           20%
+CLKDIVF            2 / 4            50%
+DCCA               6 / 56           10%
+=================  ===============  ======
+
+Clocks after routing (the placer's estimate in brackets):
+
+===========  =========  ===================  ======
+Clock        Required   Achieved             Result
+===========  =========  ===================  ======
+clk_core     80 MHz     39.95 MHz (36.28)    fails
+clk_rx_left  120 MHz    81.65 MHz (80.06)    fails
+clk_right    120 MHz    82.58 MHz (70.78)    fails
+clk_sram     100 MHz    134.30 MHz (123.56)  meets
+clk_control  50 MHz     78.55 MHz (82.13)    meets
+clk_machine  40 MHz     119.90 MHz (98.15)   meets
+===========  =========  ===================  ======
+
+Hold was not reported by this run and stays unchecked.
+
+Worst paths
+-----------
+
+Core clock, 25.03 ns. The path starts at a slot's ``age`` register in the
+sequencer, whose compare decides ``merge_start`` once all engines have
+reported, and goes on through ``merging`` into the merger's load of its walk
+state (``third_valid``, the current and next bucket flags) and ends at
+``next_one``. About two thirds of it is routing, 5.1 ns of it on the one net
+from ``merge_start`` to ``merging``'s logic. This is the load path that placed
+the merger with its four stores at 54.19 MHz (run record "Seed store and
+merger of the coincidence engine"), with the sequencer's decision in front of
+it and the spread of a whole device added.
+
+::
+
+    clk-to-q  0.46   0.46  core.sequencer.age[3]
+       logic         5.43  core.merge_start
+       logic        10.52  core.merging (5.1 ns of routing before it)
+       logic        15.26  core.merger.current_flags_next (carry chain)
+       logic        24.91  core.merger.next_flags_next
+       setup        25.03  core.merger.next_one
+
+Link clocks, 12.25 ns (left) and 12.11 ns (right). Both paths are in the rx
+register blocks, not in the receivers. They run from the bridge's ``access``
+register through the counter scan's ``pick_access`` and ``pick``, the
+selection of a pending count among 120 counters and the request decode into
+the counters' value registers, with nine LUT levels and mostly routing.
+Placed alone the block made 130.9 MHz (run record "Register port and spy
+copier"), so the whole device stretched it by about 40%.
+
+Control clock, 12.73 ns against 20 ns, from the SPI port's access address
+into the register decode. SRAM clock, 7.45 ns against 10 ns, from the bridge's
+request address into the SRAM read address. Machine clock, 8.34 ns against
+25 ns, from the slot timer's tag into the accept front end.
+
+Crossing check
+--------------
+
+``make crossings-A1`` lists 22 crossings and fails on four of them. All four
+are the asynchronous assertion of a reset synchroniser: a soft reset register
+of the control domain (or the machine reset in the accept front end) through
+the OR gate of ``async_reset`` into the LSR pin of a ``reset_sync`` flip-flop.
+Yosys renamed those flip-flops after the nets they drive (for example
+``core.engine[0].seeding.inner_layer.rst``), so the check's name test did not
+recognise them. The PLL 1 crossings are inside their windows (machine to core
+1.59 ns against 12.5 ns, machine to link clocks 3.07 and 4.08 ns against 8.33
+ns, link clocks to the core's falling edge 0.89 and 1.06 ns against 2.08 ns).
+
+The run also shows that the check is blind where it matters: nextpnr's
+critical paths hold one path per pair of clocks, so the data crossings of a
+pair whose worst path is a reset, such as the register bridge's request and
+acknowledge between the control and the core domain, are not seen at all. The
+route runs now add nextpnr's detailed net timing to the report, which lists
+every endpoint with its clock, so that a check can classify each crossing.
+
+Whole image of variant A
+------------------------
+
+``make pack-check-A`` on the tree of ``c33769e``, the first whole synthesis
+with the register port, SRAM controller and spy copier connected, packs to
+
+::
+
+    Info:     Total LUT4s:     139910/83640   167%
+    Info:           RAM LUTs:  10788/10455   103%
+    Info:               DP16KD:     184/    208    88%
+    Info:           TRELLIS_FF:   59922/  83640    71%
+
+so the image is 1.67 times the device in LUT4 sites (1.61 at ``9c94508``,
+before the register port) and now also over in RAM-capable slices. The check
+fails on purpose, as it must while the design exceeds the device.
+
+What the run decides
+--------------------
+
+The flow, the constraints and the I/O plan hold on the device: every port
+found its pin, the edge clocks were promoted to their banks (``eclk_left`` to
+bank 7, ``eclk_right`` to banks 2 and 3), and the PLLs, dividers and
+synchronisers placed. Three clocks fail, and each failing path is a shell
+path that met its target placed alone or was already known to miss it. They
+are the merger's load with the sequencer's start decision, and the rx
+register blocks' counter scan. The engine's own paths sit behind them and
+are not yet visible.
+
+Not run: other seeds, hold, the bitstream, the crossing check with the
+detailed report, and any simulation of the netlist.
