@@ -160,14 +160,38 @@ module core_sequencer import seeder_pkg::*; (
       testing_space <= test_space;
     end
 
+  // Merge window flags, registered so that the start decision waits only for
+  // results_ready. merge_open[i] stands for active, not merged and an age from
+  // AGE_MERGE to AGE_MERGE_LAST, merge_last[i] for an active slot at AGE_MERGE_LAST.
+  logic merge_open [4], merge_last [4];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (rst || (detect && new_slot == 2'(i)) || (merge_start && merge_slot == 2'(i))) begin
+        merge_open[i] <= 1'b0;
+        merge_last[i] <= 1'b0;
+      end else begin
+        if (active[i] && age[i] == 8'(AGE_MERGE - 1))      merge_open[i] <= 1'b1;
+        else if (age[i] == 8'(AGE_MERGE_LAST))             merge_open[i] <= 1'b0;
+        merge_last[i] <= active[i] && age[i] == 8'(AGE_MERGE_LAST - 1);
+      end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int i = 0; i < 4; i++)
+        if (merge_open[i] != (active[i] && !merged[i] && age[i] >= 8'(AGE_MERGE) && age[i] <= 8'(AGE_MERGE_LAST))
+            || merge_last[i] != (active[i] && age[i] == 8'(AGE_MERGE_LAST)))
+          $error("core_sequencer: merge window flags of slot %0d differ from its age", i);
+`endif
+
   // merge window, and the pairs that fit before the record
   always_comb begin
     merge_start = 1'b0;
     merge_slot  = '0;
     merge_pairs = '0;
     for (int i = 0; i < 4; i++)
-      if (active[i] && !merged[i] && age[i] >= 8'(AGE_MERGE) && age[i] <= 8'(AGE_MERGE_LAST)
-          && (results_ready || age[i] == 8'(AGE_MERGE_LAST))) begin
+      if (merge_open[i] && (results_ready || merge_last[i])) begin
         merge_start = 1'b1;
         merge_slot  = 2'(i);
         merge_pairs = (age[i] <= 8'(AGE_RECORD - 3 - MERGE_PAIRS)) ? 5'(MERGE_PAIRS)
