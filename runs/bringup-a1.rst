@@ -22,7 +22,10 @@ Run
 nextpnr-ecp5 ``--85k --package CABGA554 --speed 7`` with both constraint
 files, ``--placer static``, seed 1, 21 minutes of which the router took 620
 seconds). This first run allows failing timing to get its figures, as a
-release run never does. Then ``make crossings-A1`` on its report.
+release run never does. Then ``make crossings-A1`` on its report. The
+placement picture beside this record (``bringup-a1-placed.png``, from ``make
+build/flow/A1/placed.png``) shades each tile by its share of used sites: the
+static placer spreads the 62% over the whole die.
 
 Utilisation after packing:
 
