@@ -62,19 +62,22 @@ this section.
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
-| Whole-design size | **does not fit** | variant A synthesized whole at `9c94508` and packed: 134,543 LUT4 sites (1.61 times the device), 184 DP16KD (0.88 times), 55,107 flip-flops (0.66 times) and every RAM-capable slice (2,613 DPR16X4), before the register port and spy were connected (run record "Engine size", section "Second round of reductions"); 145,214 sites at `f158d3a` |
+| Whole-design size | **does not fit** | variant A synthesized whole at `c33769e`, the first tree with the register port, SRAM controller and spy copier connected, and packed: 139,910 LUT4 sites (1.67 times the device), 10,788 RAM LUTs (1.03 times), 184 DP16KD (0.88 times) and 59,922 flip-flops (0.72 times) (run record "Bring-up image A1 on the whole device", section "Whole image of variant A"); 134,543 sites at `9c94508` before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
+| Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail` at `9cdcf36`, seed 1: 51,986 LUT4 sites (62%), 82 DP16KD, 113 I/O; core clock 39.95 MHz against 80 and both link clocks 81.65 and 82.58 MHz against 120 **missed**, SRAM 134.3, control 78.6 and machine 119.9 MHz met; `make crossings-A1` fails on four reset synchronisers it does not recognise (run record "Bring-up image A1 on the whole device") |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); 3,702 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (run record "Register port and spy copier", `35aa389` and `93c74bb`) |
 | SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
-minutes, with no target listed as a known miss. After it, `a92db5a` turns
-the core's count report and drift table write into packed structs without
-changing a bit, and `top-lint`, `core-engine` and `tb-ci` (25 cases) passed
-on it; the other later commits change the step stage run record and this
-README only.
+The last such run was at commit `c33769e`: 24 passed, 0 failed, in 23.3
+minutes on a machine shared with other runs, with no target listed as a known
+miss. The run before it, at `9becdc0`, failed `regs-spec`: its planted-fault
+check printed the first new mismatch through `head`, and under `pipefail` the
+writer's SIGPIPE failed the check although both faults were caught;
+`c33769e` fixes that. The commits after it add the bring-up image, its run
+record and the sequencer's registered merge window (`make core-sequencer`
+passes, with an assertion that fires on a planted early window).
 
 ## Known issues
 
@@ -123,12 +126,19 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    LUT RAM any more. Variant B packs to 242,029 sites (2.89 times) and 272
    DP16KD at `9c94508`, because its loads are three times A's (review case
    25).
-3. **No full-size place and route, no routed timing, no bitstream.** While
-   the design is larger than the device, nextpnr cannot place it, so no
-   clock is known to close on the whole device, the crossing check has not
-   run on a routed image, hold is unchecked, the region constraints and the
-   shared floorplan of the two images do not exist yet, and no placement
-   picture could be made.
+3. **No full-size place and route, no bitstream.** While the design is
+   larger than the device, nextpnr cannot place it, so no clock is known to
+   close on the whole device, hold is unchecked, and the region constraints
+   and the shared floorplan of the two images do not exist yet. The bring-up
+   image A1 (variant A with engine 0 alone) was placed and routed instead, to
+   try the flow, the constraints and the shell on the device (run record
+   "Bring-up image A1 on the whole device"). Its core clock reaches 39.95 MHz
+   (merge start and the merger's walk-state load) and its link clocks 81.65
+   and 82.58 MHz (the rx register blocks' counter scan), all against clocks
+   that those units met or nearly met placed alone. Its crossing check fails,
+   because it reads one path per pair of clocks and does not recognise reset
+   synchronisers renamed by yosys, so the data crossings behind a reset path
+   are not seen.
 4. **Out-of-context timing misses.** The line stage of variant A reaches
    74.1 MHz and that of B 64.0 MHz, below the 80 MHz clock. The slot stores
    no longer carry yosys's read-during-write bypass, and the worst path now
