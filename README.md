@@ -106,11 +106,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    one-seed-per-hit rule with this event model, and the efficiency definition
    or the rule must be settled with the customer.
 2. **The images do not fit the device.** Variant A synthesized whole at
-   `9c94508` packs to 134,543 LUT4 sites (1.61 times the device; 145,214 at
-   `f158d3a`), 184 DP16KD (0.88 times) and 55,107 flip-flops, and its 2,613
-   DPR16X4 fill every slice that can hold distributed RAM (run record
-   "Engine size", section "Second round of reductions"). The register port
-   and spy, connected after it, add about 4,400 sites by their own runs. One
+   `c33769e` packs to 139,910 LUT4 sites (1.67 times the device), 184 DP16KD
+   (0.88 times) and 59,922 flip-flops, and its 10,788 RAM LUTs are 3% more
+   than the device's slices that can hold distributed RAM (run record
+   "Bring-up image A1 on the whole device"). At `9c94508`, before the
+   register port and spy were connected, it was 134,543 sites (1.61 times;
+   145,214 at `f158d3a`), with 2,613 DPR16X4 (run record "Engine size",
+   section "Second round of reductions"). One
    engine of A is 26,433 sites (29,782 before): step stage 9,195, line
    windows 5,124, line units 4,903, bin layers 3,422 (6,206 before), line
    queue 2,535. Three rounds of reductions are recorded (the earlier engine at
