@@ -3,7 +3,7 @@
 LINK_BUILD := $(BUILD)/link
 LINK_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style
 LINK_PKG := rtl/common/seeder_pkg.sv rtl/link/link_code_pkg.sv
-LINK_RTL := rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
+LINK_RTL := rtl/link/link_decode_rom.sv rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
 LINK_MODELS := $(sort $(wildcard sim/primitives/*.v))
 
 .PHONY: link-test link-code link-crc link-loop link-rom link-tx-equiv link-ooc
@@ -45,12 +45,17 @@ link-loop: $(LINK_BUILD)/obj_loop/tb_link_loop
 	grep -q "PASS tb_link_loop" $(LINK_BUILD)/loop.log
 	grep -E "^(receive|statuses|lane|left|transmit|input)" $(LINK_BUILD)/loop.log
 
+# Synthesis reads only the ports and parameters of the block RAM model, which
+# is marked as a black box.
+LINK_CELLS := -v sim/primitives/DP16KD.v
+
 # The decode ROMs of the receive bank as Yosys reads them, against the code table
-link-rom: $(LINK_PKG) $(LINK_RTL) tests/link/ooc_io_standin.sv tests/link/check_decode_rom.py
+link-rom: $(LINK_PKG) $(LINK_RTL) sim/primitives/DP16KD.v tests/link/ooc_io_standin.sv tests/link/check_decode_rom.py
 	mkdir -p $(LINK_BUILD)
-	yosys -q -l $(LINK_BUILD)/rom_synth.log -p "read_slang $(LINK_PKG) tests/link/ooc_io_standin.sv rtl/link/link_rx_lane.sv \
-	  rtl/link/link_rx_bank.sv --top link_rx_bank; proc; write_rtlil $(LINK_BUILD)/link_rx_bank_proc.il"
-	$(PYTHON) tests/link/check_decode_rom.py $(LINK_BUILD)/link_rx_bank_proc.il tests/cases/link_8b10b_table.txt
+	yosys -q -l $(LINK_BUILD)/rom_synth.log -p "read_slang $(LINK_PKG) $(LINK_CELLS) tests/link/ooc_io_standin.sv \
+	  rtl/link/link_decode_rom.sv rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv --top link_rx_bank; \
+	  hierarchy -top link_rx_bank; flatten; write_rtlil $(LINK_BUILD)/link_rx_bank_rom.il"
+	$(PYTHON) tests/link/check_decode_rom.py $(LINK_BUILD)/link_rx_bank_rom.il tests/cases/link_8b10b_table.txt
 
 # The transmitter against its implementation at LINK_TX_REFERENCE, taken
 # from the repository history, compared at the pins in every link cycle.
@@ -90,9 +95,9 @@ $(LINK_OOC)/clocks.py:
 	mkdir -p $(@D)
 	printf 'ctx.addClock("sclk", 160)\nctx.addClock("eclk", 320)\nctx.addClock("clk_core", 107)\n' > $@
 
-$(LINK_OOC)/%.json: $(LINK_PKG) $(LINK_RTL) tests/link/ooc_io_standin.sv
+$(LINK_OOC)/%.json: $(LINK_PKG) $(LINK_RTL) sim/primitives/DP16KD.v tests/link/ooc_io_standin.sv
 	mkdir -p $(@D)
-	yosys -q -l $(LINK_OOC)/$*_synth.log -p "read_slang $(LINK_PKG) tests/link/ooc_io_standin.sv $(LINK_RTL) --top $*; \
+	yosys -q -l $(LINK_OOC)/$*_synth.log -p "read_slang $(LINK_PKG) $(LINK_CELLS) tests/link/ooc_io_standin.sv $(LINK_RTL) --top $*; \
 	  hierarchy -top $*; synth_ecp5 -nowidelut -top $* -json $@; stat"
 
 $(LINK_OOC)/%_pnr.log: $(LINK_OOC)/%.json $(LINK_OOC)/clocks.py

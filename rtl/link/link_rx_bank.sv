@@ -75,6 +75,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // lanes
   logic        hit_write [LANES];
+  logic [6:0]  hit_next [LANES];
   logic [3:0]  hit_tag [LANES];
   logic [2:0]  hit_index [LANES];
   logic        hit_used [LANES];
@@ -120,42 +121,16 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
-  // 8b/10b decode table, one block RAM ROM for each two lanes, with the CRC-8
-  // step of each byte, which the lane's CRC adds to the step of its register
-  // The table is built as a constant and only copied in the initial block.
-  // Yosys evaluates case functions with several labels per item to zero in an
-  // initial block (decode() there gives a zero 5b value), and make link-rom
-  // compares the ROMs that Yosys builds with the 8b/10b code table.
-  function automatic logic [18431:0] symbol_words();
-    logic [18431:0] words;
-    for (int code = 0; code < 1024; code++) begin
-      logic [9:0] decoded;
-      decoded = decode(10'(code));
-      words[18 * code +: 18] = {decoded[9], decoded[9] || decoded[8], decoded[7:0],
-                                crc8_byte(8'h00, decoded[7:0])};
-    end
-    return words;
-  endfunction
-
-  localparam logic [18431:0] SYMBOL_WORDS = symbol_words();
-
+  // 8b/10b decode table, one block RAM for each two lanes, with the CRC-8 step
+  // of each byte, which the lane's CRC adds to the step of its register
   logic [9:0]  table_address [LANES];
   logic [17:0] table_data [LANES];
 
   for (genvar e = 0; e < PAIRS; e++) begin : g_decode
-    logic [17:0] symbol_table [1024];
-    logic [17:0] first_read, second_read;
-
-    initial
-      for (int code = 0; code < 1024; code++) symbol_table[code] = SYMBOL_WORDS[18 * code +: 18];
-
-    always_ff @(posedge sclk) begin
-      first_read <= symbol_table[table_address[2 * e]];
-      second_read <= symbol_table[table_address[2 * e + 1]];
-    end
-
-    assign table_data[2 * e] = first_read;
-    assign table_data[2 * e + 1] = second_read;
+    link_decode_rom u_table (
+      .clk(sclk),
+      .first_address(table_address[2 * e]), .second_address(table_address[2 * e + 1]),
+      .first_data(table_data[2 * e]), .second_data(table_data[2 * e + 1]));
   end
 
   // Delay scan sequencer. The lanes reset together and scan their input delays
@@ -378,7 +353,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .scan_step_end(scan_step_end), .scan_finish(scan_finish),
       .scan_found(scan_found[l]), .scan_moving(scan_moving[l]),
       .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_errors(lane_errors[l]),
-      .hit_write(hit_write[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
+      .hit_write(hit_write[l]), .hit_next(hit_next[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
       .hit_used(hit_used[l]), .hit_word(hit_word[l]),
       .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),
       .aligned(rx_aligned[l]));
@@ -438,6 +413,24 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [6:0] accept_next;
     assign accept_next = accept_position[l] + 1'b1;
 
+    // The accept compare is made a cycle ahead, on the position that the lane
+    // loads with its next hit. accept_position does not move in the cycle
+    // before a hit that it could match: an accepted hit stays pending for a
+    // cycle in which the lane sends none, a fill ends a cycle after its last
+    // step, and no hit of position 0 or of the new slot's first position comes
+    // in the cycle after a start. The check below stops a simulation in which
+    // the two compares differ.
+    logic hit_match;
+
+    always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk)
+      if (lane_running && !filling[l] && hit_write[l] &&
+          hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l]))
+        $error("link_rx_bank: lane %0d hit accept compared ahead differs", l);
+`endif
+
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
@@ -465,7 +458,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           pending[l] <= 1'b0;
           write_gray[l] <= 7'(to_gray({1'b0, accept_position[l]}));
         end
-        if (hit_write[l] && {hit_tag[l], hit_index[l]} == accept_position[l]) begin
+        if (hit_write[l] && hit_match) begin
           pending[l] <= 1'b1;
           accept_position[l] <= accept_next;
         end

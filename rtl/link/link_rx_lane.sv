@@ -20,8 +20,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]   window_tag,
   input  logic [2:0]   window_event,
 
-  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, read
-  // one cycle after its address
+  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, from
+  // the block RAM's output register two cycles after its address
   output logic [9:0]   table_address,
   input  logic [17:0]  table_data,
 
@@ -39,6 +39,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   output logic         scan_errors,
 
   output logic         hit_write,
+  output logic [6:0]   hit_next,       // position loaded with a hit at the next edge
   output logic [3:0]   hit_tag,
   output logic [2:0]   hit_index,
   output logic         hit_used,
@@ -122,21 +123,19 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
-  // decode by table lookup, one cycle to the table and one through it
-  // The initial value keeps Yosys from moving code_register into the table's
-  // block RAM as its address register, which would put the symbol select and
-  // the RAM address setup into one cycle. The table output goes straight
-  // into registers, because the block RAM's clock to output takes 5 ns.
+  // decode by table lookup: a cycle to the table, one into its address
+  // register and one into its output register, which holds the symbol
   localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
   localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
 
   logic        code_valid, lookup_valid, lookup_start;
-  logic [9:0]  code_register = '0;
+  logic [9:0]  code_register;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
   logic [7:0]  sym_crc;
 
   assign table_address = code_register;
+  assign {sym_bad, sym_error, sym_byte, sym_crc} = table_data;
 
   always_ff @(posedge clk) begin
     code_valid <= symbol_ready;
@@ -145,7 +144,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     lookup_start <= code_register == START_MINUS || code_register == START_PLUS;
     sym_valid <= lookup_valid;
     sym_start <= lookup_start;
-    {sym_bad, sym_error, sym_byte, sym_crc} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;
@@ -304,6 +302,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign skip_step = skip_active && !frame_step && skip_timer == 2'd3;
   assign skip_hit = skip_step && !skip_position[3];
   assign skip_end = skip_step && skip_position[3];
+  assign hit_next = hit_end ? {frame_tag, hit_number} : {skip_tag, skip_position[2:0]};
 
   // Flags taken from the frame registers a cycle before their use. This holds
   // because the symbols of a frame are at least two cycles apart (the lock

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Compare the decode ROMs of the receive bank, as Yosys builds them, with the 8b/10b table.
+"""Compare the decode ROMs of the receive bank, as Yosys reads them, with the 8b/10b table.
 
-Reads the RTLIL of link_rx_bank after proc (argument 1) and the code table
-(argument 2). Every ROM word must be {invalid, code error, byte, CRC-8 of
-the byte} of its code, with the byte that the lanes' decoder gives for
-invalid codes as well. A code error is an invalid code or a K character.
+Reads the flattened RTLIL of link_rx_bank (argument 1) and the code table
+(argument 2). Every word in the INITVAL parameters of the six DP16KD must be
+{invalid, code error, byte, CRC-8 of the byte} of its code, with the byte
+that the lanes' decoder gives for invalid codes as well, and the two unused
+bits of its 20-bit field clear. A code error is an invalid code or a K
+character.
 """
 import re
 import sys
@@ -87,31 +89,59 @@ def main():
         expected.append(invalid << 17 | (invalid or k) << 16 | byte << 8 | crc8(byte))
 
     text = open(sys.argv[1]).read()
-    words = {}
-    for body in re.findall(r"cell \$meminit_v2 \S+\n(.*?)\n  end", text, re.S):
-        memory = re.search(r'parameter \\MEMID "(.*)"', body).group(1)
-        if "symbol_table" not in memory:
-            continue
-        address = re.search(r"connect \\ADDR (\S+)", body).group(1)
-        data = re.search(r"connect \\DATA (\S+)", body).group(1)
-        address = int(address.split("'")[1], 2) if "'" in address else int(address)
-        if not re.fullmatch(r"18'[01]{18}", data):
-            sys.exit(f"unparsed ROM word in {memory}: {data}")
-        words.setdefault(memory, {})[address] = int(data.split("'")[1], 2)
-
-    if len(words) != 6:
-        sys.exit(f"found {len(words)} decode ROMs, expected 6")
+    cells = re.findall(r"cell \\DP16KD (\S+)\n(.*?)\n  end", text, re.S)
+    if len(cells) != 6:
+        sys.exit(f"found {len(cells)} DP16KD decode ROMs, expected 6")
     errors = 0
-    for memory, table in sorted(words.items()):
-        if sorted(table) != list(range(1024)):
-            sys.exit(f"{memory} has {len(table)} initialised words, expected 1024")
-        for code in range(1024):
-            if table[code] != expected[code]:
-                errors += 1
-                if errors <= 10:
-                    print(f"{memory} code {code:03x}: {table[code]:05x}, expected {expected[code]:05x}")
-    print(f"decode ROMs: {len(words)} of 1024 words, {errors} wrong")
+    for name, body in cells:
+        parameters = dict(re.findall(r"parameter \\(\S+) (.*)", body))
+        connections = dict(re.findall(r"connect \\(\S+) (.*)", body))
+        problems = setup_problems(parameters, connections)
+        if problems:
+            sys.exit(f"{name}: {problems[0]}")
+        for row in range(64):
+            key = f"INITVAL_{row:02X}"
+            value = parameters.get(key, "")
+            if not re.fullmatch(r"320'[01]{320}", value):
+                sys.exit(f"{name}: unparsed {key}: {value[:40]}")
+            bits = int(value.split("'")[1], 2)
+            for field in range(16):
+                code = 16 * row + field
+                word = bits >> (20 * field) & 0xFFFFF
+                if word != expected[code]:
+                    errors += 1
+                    if errors <= 10:
+                        print(f"{name} code {code:03x}: {word:05x}, expected {expected[code]:05x}")
+    print(f"decode ROMs: {len(cells)} DP16KD of 1024 words, {errors} wrong")
     sys.exit(1 if errors else 0)
+
+
+def setup_problems(parameters, connections):
+    """Both ports read 18-bit words through the output register, never write,
+    and take address bit n on ADx(n+4), as the INITVAL layout assumes."""
+    problems = []
+    for port in "AB":
+        for key, value in ((f"DATA_WIDTH_{port}", "18"), (f"REGMODE_{port}", '"OUTREG"'),
+                           (f"CSDECODE_{port}", '"0b000"')):
+            if parameters.get(key) != value:
+                problems.append(f"{key} is {parameters.get(key)}, expected {value}")
+        for pin, value in ((f"WE{port}", "1'0"), (f"RST{port}", "1'0"), (f"CE{port}", "1'1"),
+                           (f"OCE{port}", "1'1"), (f"AD{port}0", "1'0"), (f"AD{port}1", "1'0"),
+                           (f"AD{port}2", "1'0"), (f"AD{port}3", "1'0"), (f"CS{port}0", "1'0"),
+                           (f"CS{port}1", "1'0"), (f"CS{port}2", "1'0")):
+            if connections.get(pin) != value:
+                problems.append(f"{pin} is connected to {connections.get(pin)}, expected {value}")
+        for prefix, first, count in ((f"AD{port}", 4, 10), (f"DO{port}", 0, 18)):
+            bases = set()
+            for n in range(count):
+                match = re.fullmatch(r"(\S+) \[(\d+)\]", connections.get(f"{prefix}{first + n}", ""))
+                if not match or int(match.group(2)) != n:
+                    problems.append(f"{prefix}{first + n} is not bit {n} of a bus")
+                else:
+                    bases.add(match.group(1))
+            if len(bases) > 1:
+                problems.append(f"{prefix} pins connect to {len(bases)} buses")
+    return problems
 
 
 if __name__ == "__main__":
