@@ -179,8 +179,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic         pass_stop;
   logic [3:0]   stop_lane;
 
-  assign pass_middle = pass_record.best_start + 5'((pass_record.best_length - 1'b1) >> 1);
-
   always_comb begin
     updated = pass_record;
     if (pass_errors) begin
@@ -224,6 +222,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     pass_live <= pass_active && lane_busy[pass_index];
     pass_lane <= pass_index;
     pass_record <= scan_records[pass_index];
+    pass_middle <= scan_records[pass_index].best_start + 5'((scan_records[pass_index].best_length - 1'b1) >> 1);
     pass_errors <= lane_errors[pass_index];
 
     if (record_write) scan_records[record_address] <= record_data;

@@ -123,8 +123,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
-  // decode by table lookup: a cycle to the table, one into its address
-  // register and one into its output register, which holds the symbol
+  // Decode by table lookup. The block RAM's address register takes the place
+  // of code_register, and its output register is followed by the symbol
+  // registers, which keep the RAM's output route out of the frame logic.
   localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
   localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
 
@@ -134,8 +135,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic [7:0]  sym_byte;
   logic [7:0]  sym_crc;
 
-  assign table_address = code_register;
-  assign {sym_bad, sym_error, sym_byte, sym_crc} = table_data;
+  assign table_address = symbol_code;
 
   always_ff @(posedge clk) begin
     code_valid <= symbol_ready;
@@ -144,6 +144,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     lookup_start <= code_register == START_MINUS || code_register == START_PLUS;
     sym_valid <= lookup_valid;
     sym_start <= lookup_start;
+    {sym_bad, sym_error, sym_byte, sym_crc} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;
@@ -286,6 +287,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0] skip_tag;
   logic [3:0] skip_position;
   logic [1:0] skip_timer;
+  logic       skip_ready;
 
   // A cut slot (a marker before the slot's last cycle, after a sync or a
   // machine reset) drops the frame and its remaining positions, which the bank
@@ -299,7 +301,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign frame_step = in_frame && sym_valid;
   assign hit_end = frame_step && hit_last;
   assign frame_end = frame_step && crc_next;
-  assign skip_step = skip_active && !frame_step && skip_timer == 2'd3;
+  assign skip_step = skip_ready && !frame_step;
   assign skip_hit = skip_step && !skip_position[3];
   assign skip_end = skip_step && skip_position[3];
   assign hit_next = hit_end ? {frame_tag, hit_number} : {skip_tag, skip_position[2:0]};
@@ -378,18 +380,32 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
+    // skip_ready is skip_active && skip_timer == 3 taken a cycle early, which
+    // keeps two LUT levels in front of hit_write. A skip that starts clears
+    // the timer unless one is still counting, whose count then goes on.
+    skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
+                  (frame_step && skip_ready && !(window_close && !window_taken && !start_of_frame));
+
     if (slot_cut) begin
       window_taken <= 1'b0;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
+      skip_ready <= 1'b0;
     end
 
     if (rst) begin
       window_taken <= 1'b1;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
+      skip_ready <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && skip_ready != (skip_active && skip_timer == 2'd3))
+      $error("link_rx_lane: skip_ready differs from the skip timer");
+`endif
 
   // Hit and status outputs. A frame and a skip never end a position in the
   // same cycle, because the skip waits while the lane takes a frame symbol.
