@@ -127,6 +127,7 @@ module DP16KD(
   // a synchronous reset is modelled, and any other setting stops the run.
   reg [20479:0] initial_bits;
   reg [17:0] memory [0:1023];
+  reg [17:0] latch_a, register_a, latch_b, register_b;
   integer i;
 
   initial begin
@@ -144,6 +145,10 @@ module DP16KD(
       INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
       INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
     for (i = 0; i < 1024; i = i + 1) memory[i] = initial_bits[20 * i +: 18];
+    latch_a = 18'd0;
+    register_a = 18'd0;
+    latch_b = 18'd0;
+    register_b = 18'd0;
   end
 
   // chip select: the last three characters of "0bxyz", whose ASCII codes end in the bit
@@ -156,7 +161,6 @@ module DP16KD(
                         DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [9:0]  address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
   wire        enable_a = CEA && {CSA2, CSA1, CSA0} == select_code(CSDECODE_A);
-  reg  [17:0] latch_a = 18'd0, register_a = 18'd0;
 
   // ADA1 and ADA0 are the byte enables of a write
   always @(posedge CLKA) begin
@@ -183,7 +187,6 @@ module DP16KD(
                         DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
   wire [9:0]  address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
   wire        enable_b = CEB && {CSB2, CSB1, CSB0} == select_code(CSDECODE_B);
-  reg  [17:0] latch_b = 18'd0, register_b = 18'd0;
 
   always @(posedge CLKB) begin
     if (enable_b && WEB) begin
