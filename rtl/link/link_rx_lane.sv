@@ -123,9 +123,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
-  // Decode by table lookup. The block RAM's address register takes the place
-  // of code_register, and its output register is followed by the symbol
-  // registers, which keep the RAM's output route out of the frame logic.
+  // Decode by table lookup. The block RAM takes symbol_code into its address
+  // register in the same edge as code_register, and the symbol registers
+  // follow its output register, which keeps the RAM's output route out of
+  // the frame logic.
   localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
   localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
 
@@ -381,8 +382,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     end
 
     // skip_ready is skip_active && skip_timer == 3 taken a cycle early, which
-    // keeps two LUT levels in front of hit_write. A skip that starts clears
-    // the timer unless one is still counting, whose count then goes on.
+    // takes the timer compare off the hit write. A skip that starts clears the
+    // timer unless one is still counting, whose count then goes on.
     skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
                   (frame_step && skip_ready && !(window_close && !window_taken && !start_of_frame));
 
