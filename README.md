@@ -54,7 +54,7 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context 170.9, 160.5 and 168.4 MHz on the link clock with seeds 1 to 3 against 160 MHz and 160.5, 165.0 and 160.0 MHz on the core side against 107, met (155.8, 155.6 and 147.4 MHz before); 4,702 logic cells against a budget of 4,600, **missed** (4,666 before) (run record "Link out-of-context timing", section "Receive bank, decode ROM output register and accept compare ahead", `de94bb6`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
@@ -74,7 +74,10 @@ minutes, with no target listed as a known miss. After it, `a92db5a` turns
 the core's count report and drift table write into packed structs without
 changing a bit, and `top-lint`, `core-engine` and `tb-ci` (25 cases) passed
 on it; the other later commits change the step stage run record and this
-README only.
+README only. After `c33769e`, `3e31930` to `5566cd7` change the receive bank,
+its decode ROMs and their simulation model, and list the model in
+`flow/files.f`; `link-test`, `link-ooc` and `top-lint` pass on `5566cd7`,
+and `tb-ci` (25 cases) passed on the same logic at `f792ba3`.
 
 ## Known issues
 
@@ -143,10 +146,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    the four stores of A only 54.19 MHz, because the walk state loads in one
    cycle from the stores' per-bucket counts (run record "Seed store and
    merger of the coincidence engine", section "Third round"). The link
-   receive bank reaches 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against
-   160 and is 66 logic cells over its budget; its worst paths are the decode
-   ROM's output into the symbol registers and the hit accept compare (run
-   record "Link out-of-context timing"). The router (124.5 MHz), the stores
+   receive bank meets 160 MHz with seeds 1 to 3, by only 0.3 % with seed 2,
+   where the fill compare into the accept position's enable limits it, and is
+   102 logic cells over its budget of 4,600. A registered next hit position
+   saves 70 cells but leaves that compare to limit every seed near 155 MHz
+   (run record "Link out-of-context timing", section "Receive bank, decode ROM
+   output register and accept compare ahead"). The router (124.5 MHz), the stores
    (A 123.3, B 107.9 MHz) and the bin layers meet 107 MHz alone.
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
@@ -208,17 +213,22 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    scan, and a bank now scans its lanes together, so a bank reset can take
    about 100 slots in the worst case, the specification's limit (71 in the
    loopback). Two timing fixes of the link depend on yosys behaviour: initial
-   values stop yosys from moving registers behind the 8b/10b tables, and an
-   extra enable term keeps the twelve per-lane copies of a register apart.
-   Yosys fills a memory wrongly when an initial block calls the decode
-   functions, so the receive bank's decode ROMs are built from a constant,
-   and `make link-rom` compares them with the code table. `make
+   values stop yosys from moving registers behind the transmitter's 8b/10b
+   tables, and an extra enable term keeps the twelve per-lane copies of a
+   register apart. The receive bank's decode ROMs are DP16KD instantiated with
+   their contents as INITVAL parameters, because the yosys mapping never uses
+   a block RAM's output register, and `make link-rom` compares them with the
+   code table. Their INITVAL layout follows yosys's own mapping and has not
+   been checked on the device, and their simulation model is a black box to
+   synthesis, so `flow/files.f` lists it. `make
    link-tx-equiv` reads the earlier transmitter from commit `55e2abd`, and
    `make steps-layer-check` the earlier stereo layer from `10e8a17`, so both
    fail in a checkout without that history.
 10. **Four-state and netlist runs.** Icarus cannot parse the engines'
     assignment patterns, so the four-state run of the RTL did not run, and
-    the netlist runs need a netlist that fits.
+    the netlist runs need a netlist that fits. They also take every DP16KD
+    from the yosys cell library, where it is an empty black box, so the
+    decode ROMs and all block RAM buffers would read nothing there.
 11. **Test gaps.** The engine testbench checks the stored seeds and counts at
     the engine's ports, and the candidates only in the step and line stage
     benches; the drift table write port is not exercised. Nothing checks
