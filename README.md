@@ -148,10 +148,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    merger of the coincidence engine", section "Third round"). The link
    receive bank meets 160 MHz with seeds 1 to 3, by only 0.3 % with seed 2,
    where the fill compare into the accept position's enable limits it, and is
-   102 logic cells over its budget of 4,600. A registered next hit position
-   saves 70 cells but leaves that compare to limit every seed near 155 MHz
-   (run record "Link out-of-context timing", section "Receive bank, decode ROM
-   output register and accept compare ahead"). The router (124.5 MHz), the stores
+   102 logic cells over its budget of 4,600. A deskew RAM for each lane, with
+   six more DP16KD per bank, brings it to about 4,400 cells, but none of the
+   placed variants of it met all three seeds, because the bank has many paths
+   between 6.2 and 7 ns, mostly routing (run record "Link out-of-context
+   timing", section "Receive bank, decode ROM output register and accept
+   compare ahead"). The router (124.5 MHz), the stores
    (A 123.3, B 107.9 MHz) and the bin layers meet 107 MHz alone.
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
