@@ -20,8 +20,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]   window_tag,
   input  logic [2:0]   window_event,
 
-  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, read
-  // one cycle after its address
+  // decode table: {invalid, code error, byte, CRC-8 step of the byte}, from
+  // the block RAM's output register two cycles after its address
   output logic [9:0]   table_address,
   input  logic [17:0]  table_data,
 
@@ -39,6 +39,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   output logic         scan_errors,
 
   output logic         hit_write,
+  output logic [6:0]   hit_next,       // position loaded with a hit at the next edge
   output logic [3:0]   hit_tag,
   output logic [2:0]   hit_index,
   output logic         hit_used,
@@ -122,21 +123,20 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     symbol_window <= {lock_ring[6] || lock_ring[7], lock_ring[5] || lock_ring[7]};
   end
 
-  // decode by table lookup, one cycle to the table and one through it
-  // The initial value keeps Yosys from moving code_register into the table's
-  // block RAM as its address register, which would put the symbol select and
-  // the RAM address setup into one cycle. The table output goes straight
-  // into registers, because the block RAM's clock to output takes 5 ns.
+  // Decode by table lookup. The block RAM takes symbol_code into its address
+  // register in the same edge as code_register, and the symbol registers
+  // follow its output register, which keeps the RAM's output route out of
+  // the frame logic.
   localparam logic [9:0] START_MINUS = 10'(encode(1'b1, K27_7, 1'b0));
   localparam logic [9:0] START_PLUS  = 10'(encode(1'b1, K27_7, 1'b1));
 
   logic        code_valid, lookup_valid, lookup_start;
-  logic [9:0]  code_register = '0;
+  logic [9:0]  code_register;
   logic        sym_valid, sym_bad, sym_error, sym_start;
   logic [7:0]  sym_byte;
   logic [7:0]  sym_crc;
 
-  assign table_address = code_register;
+  assign table_address = symbol_code;
 
   always_ff @(posedge clk) begin
     code_valid <= symbol_ready;
@@ -288,6 +288,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0] skip_tag;
   logic [3:0] skip_position;
   logic [1:0] skip_timer;
+  logic       skip_ready;
 
   // A cut slot (a marker before the slot's last cycle, after a sync or a
   // machine reset) drops the frame and its remaining positions, which the bank
@@ -301,9 +302,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign frame_step = in_frame && sym_valid;
   assign hit_end = frame_step && hit_last;
   assign frame_end = frame_step && crc_next;
-  assign skip_step = skip_active && !frame_step && skip_timer == 2'd3;
+  assign skip_step = skip_ready && !frame_step;
   assign skip_hit = skip_step && !skip_position[3];
   assign skip_end = skip_step && skip_position[3];
+  assign hit_next = hit_end ? {frame_tag, hit_number} : {skip_tag, skip_position[2:0]};
 
   // Flags taken from the frame registers a cycle before their use. This holds
   // because the symbols of a frame are at least two cycles apart (the lock
@@ -379,18 +381,32 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
+    // skip_ready is skip_active && skip_timer == 3 taken a cycle early, which
+    // takes the timer compare off the hit write. A skip that starts clears the
+    // timer unless one is still counting, whose count then goes on.
+    skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
+                  (frame_step && skip_ready && !(window_close && !window_taken && !start_of_frame));
+
     if (slot_cut) begin
       window_taken <= 1'b0;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
+      skip_ready <= 1'b0;
     end
 
     if (rst) begin
       window_taken <= 1'b1;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
+      skip_ready <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && skip_ready != (skip_active && skip_timer == 2'd3))
+      $error("link_rx_lane: skip_ready differs from the skip timer");
+`endif
 
   // Hit and status outputs. A frame and a skip never end a position in the
   // same cycle, because the skip waits while the lane takes a frame symbol.
