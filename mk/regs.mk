@@ -4,7 +4,8 @@ REGS_BUILD := $(BUILD)/regs
 REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
-REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data short_record deep_queue late_start
+REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data short_record deep_queue late_start \
+  hit_order lost_deferral
 SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv
 
 .PHONY: regs-test regs-ooc
@@ -24,9 +25,22 @@ $(REGS_BUILD)/obj_spy/tb_spy: tests/regs/tb_spy.sv rtl/ctrl/spy_copier.sv rtl/ct
 	$(REGS_VERILATOR) --top-module tb_spy -Mdir $(@D) -o tb_spy rtl/ctrl/spy_copier.sv rtl/ctrl/sram_ctrl.sv $(SRAM_SIM) \
 	  tests/regs/tb_spy.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram $(REGS_BUILD)/obj_spy/tb_spy
+# the writer's vectors come from the model and must match what it makes now
+SPY_VECTORS := tests/cases/spy_writer/vectors.txt
+
+$(REGS_BUILD)/obj_spy_writer/tb_spy_writer: tests/regs/tb_spy_writer.sv rtl/common/seeder_pkg.sv rtl/ctrl/spy_writer.sv \
+    rtl/ctrl/spy_prebuffer.sv
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_spy_writer -Mdir $(@D) -o tb_spy_writer rtl/common/seeder_pkg.sv rtl/ctrl/spy_writer.sv \
+	  rtl/ctrl/spy_prebuffer.sv tests/regs/tb_spy_writer.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram $(REGS_BUILD)/obj_spy/tb_spy \
+    $(REGS_BUILD)/obj_spy_writer/tb_spy_writer
 	status=0; \
-	for bench in sram spy; do \
+	rm -rf $(REGS_BUILD)/spy_vectors; \
+	$(PYTHON) tests/regs/make_spy_vectors.py --out $(REGS_BUILD)/spy_vectors > /dev/null || status=1; \
+	cmp $(REGS_BUILD)/spy_vectors/vectors.txt $(SPY_VECTORS) || { echo "regs-test: $(SPY_VECTORS) differs from the model"; status=1; }; \
+	for bench in sram spy spy_writer; do \
 	  $(REGS_BUILD)/obj_$$bench/tb_$$bench > $(REGS_BUILD)/run_$$bench.log 2>&1 || status=1; \
 	  grep "tb_$$bench:" $(REGS_BUILD)/run_$$bench.log || status=1; \
 	  grep -q "tb_$$bench: PASS" $(REGS_BUILD)/run_$$bench.log || { grep -m 20 -E "MISMATCH|ERROR" $(REGS_BUILD)/run_$$bench.log; status=1; }; \
@@ -77,6 +91,42 @@ regs-ooc: $(foreach run,$(REGS_OOC_RUNS),$(REGS_BUILD)/ooc/$(run)_pnr.log)
 	[ $$failed -eq 0 ] || { echo "regs-ooc: a run misses its clock or has no report"; exit 1; }
 
 FULL_TARGETS += regs-ooc
+
+# Spy writer and pre-buffer placed alone, the core clock at 107 MHz and the
+# SRAM clock at 133 MHz
+SPY_OOC := $(REGS_BUILD)/ooc/spy
+.PHONY: spy-ooc
+
+$(SPY_OOC)/spy_writer_ooc.json: rtl/common/seeder_pkg.sv rtl/ctrl/spy_writer.sv rtl/ctrl/spy_prebuffer.sv tests/regs/spy_writer_ooc.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log \
+	  -p "read_slang $^ --top spy_writer_ooc" \
+	  -p "synth_ecp5 -nowidelut -top spy_writer_ooc -json $@" \
+	  -p "tee -o $(@D)/stat.txt stat"
+
+$(SPY_OOC)/clocks.py:
+	mkdir -p $(@D)
+	printf 'ctx.addClock("clk_core", 107)\nctx.addClock("clk_sram", 133)\n' > $@
+
+$(SPY_OOC)/pnr.log: $(SPY_OOC)/spy_writer_ooc.json $(SPY_OOC)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --pre-pack $(SPY_OOC)/clocks.py \
+	  --timing-allow-fail --json $< --report $(SPY_OOC)/report.json --log $@ > /dev/null 2>&1 \
+	  || { tail -n 30 $@; exit 1; }
+
+spy-ooc: $(SPY_OOC)/pnr.log
+	sites=$$(grep -m1 'Total LUT4s:' $< | sed 's/.*Total LUT4s: *//'); \
+	echo "spy_writer_ooc: LUT4 sites $${sites:-not reported}"; \
+	grep -E '^Info:[[:space:]]+(TRELLIS_FF|TRELLIS_COMB|TRELLIS_RAMW|DP16KD):' $<; \
+	failed=0; \
+	for pair in clk_core:107 clk_sram:133; do \
+	  line=$$(grep "Max frequency for clock '$${pair%%:*}'" $< | tail -n 1); \
+	  echo "$${line:-$${pair%%:*}: no clock report}"; \
+	  case "$$line" in *"PASS at $${pair##*:}.00 MHz"*) ;; *) failed=1 ;; esac; \
+	done; \
+	[ -n "$$sites" ] || failed=1; \
+	[ $$failed -eq 0 ] || { echo "spy-ooc: a clock is missed or a report is missing"; exit 1; }
+
+FULL_TARGETS += spy-ooc
 
 # Independent bench of the register port, written from the interface
 # document. Both variants must pass, and each planted fault must add a

@@ -22,6 +22,10 @@ case "$fault" in
     bench=tb_spy; file=spy_copier.sv; from="queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd8;"; to="queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd9;" ;;
   late_start)
     bench=tb_spy; file=spy_copier.sv; from="localparam int START_LIMIT = 13;"; to="localparam int START_LIMIT = 14;" ;;
+  hit_order)
+    bench=tb_spy_writer; file=spy_writer.sv; from=": held[i][23:0];"; to=": held[4 - i][23:0];" ;;
+  lost_deferral)
+    bench=tb_spy_writer; file=spy_writer.sv; from="end else if (!record_here[c]) begin"; to="end else begin" ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac
@@ -46,6 +50,8 @@ if [ "$bench" = tb_regs ]; then
   extra=(rtl/common/seeder_pkg.sv "${sources[@]}" rtl/top/reset_sync.sv)
 elif [ "$bench" = tb_sram ]; then
   extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
+elif [ "$bench" = tb_spy_writer ]; then
+  extra=(rtl/common/seeder_pkg.sv "$scratch/rtl/spy_writer.sv" "$scratch/rtl/spy_prebuffer.sv")
 else
   extra=("$scratch/rtl/spy_copier.sv" "$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
 fi
