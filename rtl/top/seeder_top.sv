@@ -303,9 +303,20 @@ module seeder_top
     .clk_sram, .rst_sram, .accept_delay,
     .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count));
 
-  // The pre-buffer and its writer in the core are not built, so the copier
-  // reads an empty record.
-  assign row_data = '0;
+  // spy pre-buffer and its writer in the core domain
+  logic [7:0]  spy_write_enable;
+  logic [8:0]  spy_write_row [8];
+  logic [35:0] spy_write_word [8];
+
+  spy_writer spy_record_writer (
+    .clk(clk_core), .rst(rst_core),
+    .rx_read_start, .rx_read_tag, .rx_hit_valid, .rx_hit_word,
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .write_enable(spy_write_enable), .write_row(spy_write_row), .write_word(spy_write_word));
+
+  spy_prebuffer spy_buffer (
+    .clk_core, .write_enable(spy_write_enable), .write_row(spy_write_row), .write_word(spy_write_word),
+    .clk_sram, .row_address, .row_data);
 
   sram_regs sram_registers (
     .clk(clk_sram), .rst(rst_sram),

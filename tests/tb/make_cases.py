@@ -15,6 +15,7 @@ from seeder.board import process_event
 from seeder.cases import SYNC_SLOT, CaseBuilder
 from seeder.params import LANES_IN, params_for
 from seeder.receiver import lane_frames_from_symbols
+from seeder.spy import spy_record
 
 GENERATOR = 'tests/tb/make_cases.py'
 SEED = 5113
@@ -35,15 +36,24 @@ class TbCase(CaseBuilder):
         base = max([sync for sync in self.resyncs if sync <= index], default=0)
         return (index - base) & 0xFFFF
 
-    def expected(self):
+    def outputs(self):
+        """Each event's lane frames and the model's output for them."""
         numbers = [self.board_number(index) for index in range(len(self.events))]
         per_lane = [lane_frames_from_symbols(self.lane_codes(lane), len(self.events), SYNC_SLOT, numbers)
                     for lane in range(LANES_IN)]
         params = params_for(self.variant)
-        lines = []
         for index, number in enumerate(numbers):
             frames = [per_lane[lane][index] for lane in range(LANES_IN)]
-            out = process_event(self.board, self.variant, frames, number, params=params)
+            yield frames, process_event(self.board, self.variant, frames, number, params=params)
+
+    def spy_words(self, index):
+        """The model's spy record of one event, as nine-digit hex words."""
+        frames, out = list(self.outputs())[index]
+        return ['%09x' % word for word in spy_record(out, frames)]
+
+    def expected(self):
+        lines = []
+        for index, (frames, out) in enumerate(self.outputs()):
             fields = ['E', str(SYNC_SLOT + index), '%010x' % out.event_word, '%06x' % out.lane_flags,
                       str(len(out.seeds))] + ['%012x' % seed for seed in out.seeds]
             lines.append(' '.join(fields))
@@ -131,32 +141,35 @@ def build_cases(rng):
     cases.append(case)
 
     # Register accesses over SPI at 10 MHz while events run, 13 slots apart.
-    # The pre-buffer is not built, so the copy of the accept in slot 90 finds
-    # an empty record: six words are written and the trailer counts a
-    # mismatch. The accept in slot 150 meets the freeze and is refused, and the
-    # SRAM domain's soft reset restarts the record pointer. The case draws from
-    # its own generator, because the cases above take their lane delays from
-    # the shared one when they are written.
+    # The accept delay is set to 5 in slot 59, so the accept in slot 90 copies
+    # the record of the event in slot 85, which must equal the model's record
+    # word for word, without a copy mismatch. The accept in slot 150 meets the
+    # freeze and is refused, and the SRAM domain's soft reset restarts the
+    # record pointer and the accept delay. The case draws from its own
+    # generator, because the cases above take their lane delays from the
+    # shared one when they are written.
     case = TbCase('A', 'registers', 3, '105 nominal events, register accesses over SPI during traffic, '
                   'two accepts, a freeze and an SRAM domain reset', 105, random.Random(SEED + 1))
     reads = [(20, 0x0000, 0x5EED000A, 0x5EED000A, False),
              (33, 0x0001, 0x7, 0x7, False),
              (46, 0x0010, 0, 0xFFFFFFFF, False),
-             (59, 0x0100, 0, 0xFFFFFFFF, False),
              (72, 0x0010, 25, 27, True),
              (85, 0x0005, 0xFFFFFF, 0xFFFFFF, False),
              (98, 0x2001, 1, 1, False),
-             (111, 0x2004, 1, 1, False),
-             (124, 0x0100, 0, 0, True),
+             (111, 0x2004, 0, 0, False),
+             (124, 0x0100, 0, 0, False),
              (150, 0x2003, 1, 1, False),
              (176, 0x2001, 0, 0, False)]
     case.tb['spi'] = [{'slot': slot, 'address': address, 'min': low, 'max': high, 'relative': relative}
                       for slot, address, low, high, relative in reads]
-    case.tb['spi'] += [{'slot': 137, 'address': 0x0003, 'write': True, 'data': 1},
+    case.tb['spi'] += [{'slot': 59, 'address': 0x2000, 'write': True, 'data': 5},
+                       {'slot': 137, 'address': 0x0003, 'write': True, 'data': 1},
                        {'slot': 163, 'address': 0x0002, 'write': True, 'data': 0x20}]
     case.tb['spi'].sort(key=lambda access: access['slot'])
     case.tb['accepts'] = [90, 150]
-    case.tb['sram_writes'] = 6
+    record = case.spy_words(85 - SYNC_SLOT)
+    case.tb['spy_records'] = [{'record': 0, 'slot': 85, 'words': record}]
+    case.tb['sram_writes'] = len(record)
     cases.append(case)
     return cases
 

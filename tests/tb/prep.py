@@ -83,6 +83,8 @@ def main():
         lines.append('accept %d' % slot)
     if 'sram_writes' in tb:
         lines.append('sram_writes %d' % tb['sram_writes'])
+    for record in tb.get('spy_records', []):
+        lines.append('spy %d %d %s' % (record['record'], len(record['words']), ' '.join(record['words'])))
 
     for first, last in tb.get('exempt_slots', []):
         lines.append('exempt %d %d' % (first, last))

@@ -149,6 +149,12 @@ module tb_top;
   longint accept_slot [MAX_FAULTS];
   int     expected_sram_writes;   // -1 when the case does not count them
 
+  // spy records the SRAM must hold at the end, from the model
+  int          n_spy;
+  int          spy_number [MAX_FAULTS];
+  int          spy_length [MAX_FAULTS];
+  logic [35:0] spy_word [MAX_FAULTS][177];
+
   int errors;
   bit stim_ready;
 
@@ -167,7 +173,7 @@ module tb_top;
       drift_period_bits[l] = 1;
     end
     for (int n = 0; n < MAX_SLOTS; n++) expected_event[n] = -1;
-    n_syncs = 0; n_resets = 0; n_steps = 0; n_exempt = 0; n_spi = 0; n_accepts = 0;
+    n_syncs = 0; n_resets = 0; n_steps = 0; n_exempt = 0; n_spi = 0; n_accepts = 0; n_spy = 0;
     expected_sram_writes = -1;
     check_event_number = 1;
     osc_half_ps = 20001;
@@ -223,6 +229,15 @@ module tb_top;
           n_accepts++;
         end
         "sram_writes":   status = $fscanf(fd, "%d", expected_sram_writes);
+        "spy": begin
+          status = $fscanf(fd, "%d %d", spy_number[n_spy], spy_length[n_spy]);
+          if (status != 2 || spy_length[n_spy] < 6 || spy_length[n_spy] > 177)
+            $fatal(1, "%s: bad spy record line", stim_path);
+          for (int w = 0; w < spy_length[n_spy]; w++)
+            if ($fscanf(fd, "%h", spy_word[n_spy][w]) != 1)
+              $fatal(1, "%s: spy record %0d word %0d unreadable", stim_path, spy_number[n_spy], w);
+          n_spy++;
+        end
         "exempt": begin
           status = $fscanf(fd, "%d %d", a, b);
           exempt_from[n_exempt] = a; exempt_to[n_exempt] = b;
@@ -416,6 +431,29 @@ module tb_top;
   end
 
   int sram_writes = 0;
+
+  // every word of each expected record, read from the SRAM model
+  task automatic check_spy_records();
+    for (int i = 0; i < n_spy; i++) begin
+      int bad;
+      bad = 0;
+      for (int w = 0; w < spy_length[i]; w++) begin
+        logic [19:0] address;
+        logic [35:0] word;
+        address = {12'(spy_number[i]), 8'(w)};
+        word = sram.memory.exists(address) ? sram.memory[address] : 36'h0;
+        if (word !== spy_word[i][w]) begin
+          bad++;
+          if (bad <= 5)
+            fail($sformatf("spy record %0d word %0d is %09x, the model's record has %09x", spy_number[i], w,
+                           word, spy_word[i][w]));
+        end
+      end
+      if (bad == 0) $display("spy record %0d: %0d words equal the model's record", spy_number[i], spy_length[i]);
+      else          fail($sformatf("spy record %0d: %0d of %0d words differ from the model's record",
+                                   spy_number[i], bad, spy_length[i]));
+    end
+  endtask
 
   always @(posedge sram_clk)
     if (!sram_ce_n && !sram_adv_n && !sram_we_n) sram_writes++;
@@ -696,6 +734,7 @@ module tb_top;
     check_frames();
     if (expected_sram_writes >= 0 && sram_writes != expected_sram_writes)
       fail($sformatf("%0d SRAM writes, expected %0d", sram_writes, expected_sram_writes));
+    check_spy_records();
 `ifndef NETLIST
     if (sram_errors != 0) fail($sformatf("%0d SRAM protocol errors", sram_errors));
 `else
