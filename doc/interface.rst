@@ -246,6 +246,15 @@ last      bits 35:32 0xE, 31:16 event number, 15:0 record length in words
 
 A record has at most 5 + 128 + 43 + 1 = 177 words.
 
+The board keeps the records of the last 16 slots in its pre-buffer and
+finishes each one 113 ns (9 core cycles) into the fourth slot after its
+event, so the accept delay (0x2000) must be at least 4 for a copy to find a
+finished record. The hit count, the lane counts and the hits are those the
+router received, and the seed count, reload bit and lane flags those the
+seeding core hands to the transmitters for the event.
+The flushed bit is zero in every record, because the record of an event whose
+data a core reset flushed is never finished.
+
 Where requests meet
 -------------------
 
@@ -268,6 +277,9 @@ binned                                    write use the old entry, later ones th
 A spy record read while copies run        The copy wins. A record can be read torn, which its
                                           trailer's event number shows. Freeze stops copies.
 An accept during freeze                   Refused and counted.
+An accept delay below 4                   The copy reads a record that is still being written,
+                                          mixed with the one of 16 slots earlier. It is counted
+                                          as a copy mismatch only when the trailer has changed.
 Two accepts for the same event            Both are queued and copied, into two records.
 A sync in the middle of a slot            The new slot starts with the sync. Events in flight
                                           get the reload flag.

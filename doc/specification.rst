@@ -846,6 +846,9 @@ lane statuses of an event          core to link RX     captured (``status_cdc_fl
                                                        toggle has passed two flip-flops
                                                        (``status_toggle_sync``)
 lanes aligned                      link RX to core     two flip-flops (``aligned_sync``)
+spy records                        core to SRAM        dual-clock pre-buffer (``spy_buffer``); a slot
+                                                       is read only after its record is finished
+                                                       (section "Spy buffer")
 SPI pins                           pins to control     two flip-flops (``*_sync``)
 =================================  ==================  ==========================================
 
@@ -918,19 +921,82 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The SPI port, the register blocks, the SRAM controller, the spy copier
-with its accept queue and the accept front end are built and connected. The
-copier reads the record of pre-buffer slot ``i`` from rows ``32i`` to
-``32i + 22``, eight words per row (word ``8r + j`` in bits ``36j + 35`` to
-``36j`` of row ``r``), with the data two SRAM cycles after the row address.
-The front end samples ``accept_in`` in the machine domain and carries each
-accept with the 8-bit slot count of its slot, whose low four bits are the
-slot tag and so the pre-buffer slot, through a dual-clock queue into the SRAM
-domain, where the accept delay is applied. The pre-buffer and its writer in
-the core are not built, and a copy abandoned by an SRAM reset is not yet
-counted. A record is complete only after its transmit record, core cycle 153
-of its slot, so an accept delay below 4 slots would name a record that is
-still being written.
+The pre-buffer holds slot ``i`` (the slot tag, so the low four bits of the
+slot count) in rows ``32i`` to ``32i + 31``. Word ``8r + j`` of a record lies
+in bits ``36j + 35`` to ``36j`` of row ``r``, and every word column ``j`` is
+a block RAM of its own, 512 words of 36 bits, written on the core clock and
+read on the SRAM clock. The copier reads rows ``32i`` to ``32i + 22`` and gets
+the data two SRAM cycles after the row address. The front end samples
+``accept_in`` in the machine domain and carries each accept with the 8-bit
+slot count of its slot through a dual-clock queue into the SRAM domain, where
+the accept delay is applied. A copy abandoned by an SRAM reset is not yet
+counted.
+
+Pre-buffer writer
+~~~~~~~~~~~~~~~~~
+
+The record wants the hits in hit ID order, lane by lane and without the
+absent ones, while the receivers present slot ``j`` of five lanes per cycle.
+The writer therefore keeps each event's hits in a hold RAM of five banks, hit
+``h`` in bank ``h mod 5`` at row ``h div 5``, with room for two events. The
+five hits of a receiver cycle have IDs ``40g + 8p + j`` (``p`` from 0 to 4),
+which lie in banks ``(3p + j) mod 5``, all different, so they are written in
+one cycle. Any five consecutive IDs also lie in five different banks, so once
+the window has closed the writer reads IDs ``5k`` to ``5k + 4`` in cycle
+``k`` and gets the hits already in record order. No sort is needed, and the
+only data movement is to squeeze out the absent hits of each group of five
+and lay the rest after the hits before them.
+
+A pre-buffer row of 288 bits holds exactly twelve hits, so record word
+``w`` (from word 5 on) takes its three 12-bit fields from hits whose record
+position ``m`` has fixed values of ``m mod 12``. The writer keeps twelve hit
+registers indexed by ``m mod 12``, and each column takes its word from fixed
+halves of them. The lane counts (words 2 to 4) go first, as record positions
+-5 to -1, so they need no path of their own. A word is written in the cycle
+after its last field has arrived. The record path writes word 0 (event
+number, hit count, seed count, reload and flushed bits of the event word),
+word 1 (the transmit record's lane flags), the seeds and the trailer, one word
+a cycle, from the transmit record. When both paths want a column in the same
+cycle the record path writes and the hit path writes its word a cycle later.
+This is safe because the hits that overwrite a word's hit registers are at
+least eleven positions later, which is two batches of at most five.
+
+The hit path of event ``n`` and the record path of event ``n - 2`` share the
+columns. In core cycles of slot ``n``:
+
+==================================  ==============  ==================================
+Step                                Core cycles     Notes
+==================================  ==============  ==================================
+receivers present the hits          22 to 61        window cycles 0 to 39
+hold RAM writes                     23 to 62        a cycle after the capture
+lane counts into the hit registers  64              final after cycle 61
+hold RAM rows read                  63 to 101       row ``k`` in cycle ``63 + k``
+hits into the hit registers         66 to 104       three cycles after their row
+last hit word written               105 or 106      106 when the record path takes
+                                                    its column
+next event's hold RAM writes        71 to 110       into the other half
+record path of event ``n - 2``      59 to 104       its cycles 155 to 200
+record path of event ``n``          155 to 200      word 0 in 155, word 1 in 156,
+                                                    seed words from 157, trailer by
+                                                    200
+==================================  ==============  ==================================
+
+A hold RAM half is read up to cycle 101 and written again by the event two
+slots later from cycle 119, so two halves suffice. The reads of successive
+events are 48 cycles apart and take 39. The record path reads the seeds up to
+cycle 198, and the merger publishes its next record in cycle 200.
+
+A record is therefore complete at the end of core cycle 200 of its slot,
+eight cycles into slot ``n + 4``. The record path finishes row ``r`` by core
+cycle ``159 + 8r``, and the hit path has finished by cycle 106. With an
+accept delay of 4 the accept is sampled at core cycle 192 at the earliest,
+and the copier then takes at least 11 SRAM cycles (110 ns, 8.8 core cycles)
+per row, so it cannot reach row ``r`` before core cycle ``192 + 8.8r``. An
+accept delay below 4 would name a record that is still being written. A core
+reset clears the writer, and the record of an event in flight or dropped by
+a restart is never finished, so its slot keeps what was written. The core's
+event word never sets the flushed bit, so it is zero in every finished
+record.
 
 Variant B
 ---------

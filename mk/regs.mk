@@ -121,7 +121,7 @@ spy-ooc: $(SPY_OOC)/pnr.log
 	for pair in clk_core:107 clk_sram:133; do \
 	  line=$$(grep "Max frequency for clock '$${pair%%:*}'" $< | tail -n 1); \
 	  echo "$${line:-$${pair%%:*}: no clock report}"; \
-	  case "$$line" in *"PASS at $${pair##*:}.00 MHz"*) ;; *) failed=1 ;; esac; \
+	  case "$$line" in *"PASS at $${pair##*:}."[0-9][0-9]" MHz"*) ;; *) failed=1 ;; esac; \
 	done; \
 	[ -n "$$sites" ] || failed=1; \
 	[ $$failed -eq 0 ] || { echo "spy-ooc: a clock is missed or a report is missing"; exit 1; }

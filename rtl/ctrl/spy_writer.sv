@@ -260,10 +260,18 @@ module spy_writer import seeder_pkg::*; (
   logic [1:0] next_half_hits;
   logic [3:0] half_sum;
 
+  // division by three as a table, to keep it off the carry chains
+  function automatic logic [4:0] thirds(input logic [3:0] value);
+    logic [4:0] result;
+    result = '0;
+    for (int v = 0; v < 16; v++)
+      if (value == 4'(v)) result = {3'(v / 3), 2'(v % 3)};
+    return result;
+  endfunction
+
   always_comb begin
-    half_sum       = 4'(half_hits) + 4'(2 * item_count);
-    new_words      = 3'(half_sum / 3);
-    next_half_hits = 2'(half_sum % 3);
+    half_sum = 4'(half_hits) + 4'(2 * item_count);
+    {new_words, next_half_hits} = thirds(half_sum);
     if (packed_pseudo) begin
       new_words      = 3'd3;
       next_half_hits = 2'd0;
@@ -289,8 +297,8 @@ module spy_writer import seeder_pkg::*; (
       half_hits  <= '0;
       hits_seen  <= '0;
     end else begin
-      place      <= 2'((5'(place) + 5'(item_count)) % 5'd3);
-      group_next <= group_next + 2'((5'(place) + 5'(item_count)) / 5'd3);
+      place      <= thirds(4'(place) + 4'(item_count))[1:0];
+      group_next <= group_next + 2'(thirds(4'(place) + 4'(item_count))[4:2]);
       next_word  <= next_word + 8'(new_words);
       half_hits  <= next_half_hits;
       if (!packed_pseudo) hits_seen <= hits_seen + 8'(item_count);
@@ -331,17 +339,21 @@ module spy_writer import seeder_pkg::*; (
     end
 
   // record path: header, lane flags, seeds, trailer
-  logic        record_active;
-  logic [5:0]  record_step;
-  logic [5:0]  seed_words;
-  logic [7:0]  seed_start;
-  logic [7:0]  hits_held;
+  typedef enum logic [1:0] {HEADER, FLAGS, SEEDS, TRAILER} record_part_t;
+
+  record_part_t  record_part;
+  logic          record_active;
+  logic [5:0]    seeds_left;
+  logic [1:0]    seed_tail;          // seed count modulo 3, for the last seed word
+  logic [7:0]    seed_start, word_next;
+  logic [7:0]    hits_held;
   logic [SEED_WORDS-1:0] seed_select;
-  logic        record_valid;
-  logic [7:0]  record_index;
-  logic [3:0]  record_tag;
-  logic [35:0] record_word;
+  logic          record_valid;
+  logic [7:0]    record_index;
+  logic [3:0]    record_tag;
+  logic [35:0]   record_word;
   logic [1583:0] seed_stream;
+  logic [5:0]    seed_count;
 
   function automatic logic [5:0] words_of_seeds(input logic [5:0] seeds);
     logic [5:0] words;
@@ -351,29 +363,37 @@ module spy_writer import seeder_pkg::*; (
     return words;
   endfunction
 
+  function automatic logic [1:0] seeds_modulo_3(input logic [5:0] seeds);
+    logic [1:0] remainder;
+    remainder = '0;
+    for (int k = 0; k <= 32; k++)
+      if (seeds == 6'(k)) remainder = 2'(k % 3);
+    return remainder;
+  endfunction
+
   always_comb begin
     seed_stream = '0;
     for (int k = 0; k < 32; k++) seed_stream[1583 - 48 * k -: 48] = tx_seeds[k];
   end
 
-  logic [5:0] seed_count;
   assign seed_count = tx_event_word[EW_SEED_COUNT_LO +: 6];
 
   always_ff @(posedge clk)
     if (rst) begin
       record_active <= 1'b0;
       record_valid  <= 1'b0;
-      record_step   <= '0;
+      record_part   <= HEADER;
       seed_select   <= '0;
     end else begin
       record_valid <= 1'b0;
       if (tx_record_valid) begin
         record_active <= 1'b1;
-        record_step   <= '0;
+        record_part   <= HEADER;
         record_tag    <= tx_record_tag;
         hits_held     <= event_hits[tx_record_tag[1:0]];
         seed_start    <= 8'd5 + event_hit_words[tx_record_tag[1:0]];
-        seed_words    <= words_of_seeds(seed_count);
+        seeds_left    <= words_of_seeds(seed_count);
+        seed_tail     <= seeds_modulo_3(seed_count);
         seed_select   <= '0;
       end else if (record_active) begin
         logic [35:0] seed_word;
@@ -381,31 +401,41 @@ module spy_writer import seeder_pkg::*; (
         for (int i = 0; i < SEED_WORDS; i++)
           if (seed_select[i]) seed_word = seed_word | seed_stream[1583 - 36 * i -: 36];
         // the last seed word keeps only the seeds below the count
-        if (record_step == seed_words + 6'd1)
-          case (seed_count % 3)
-            1: seed_word[23:0] = '0;
-            2: seed_word[11:0] = '0;
+        if (seeds_left == 6'd1)
+          case (seed_tail)
+            2'd1: seed_word[23:0] = '0;
+            2'd2: seed_word[11:0] = '0;
             default: ;
           endcase
 
         record_valid <= 1'b1;
-        record_step  <= record_step + 6'd1;
-        seed_select  <= {seed_select[SEED_WORDS-2:0], record_step == 6'd1};
-        if (record_step == 6'd0) begin
-          record_index <= 8'd0;
-          record_word  <= {4'hA, tx_event_word[15:0], hits_held, seed_count,
-                           tx_event_word[EW_RELOAD], tx_event_word[EW_FLUSHED]};
-        end else if (record_step == 6'd1) begin
-          record_index <= 8'd1;
-          record_word  <= {12'd0, tx_lane_flags};
-        end else if (record_step <= seed_words + 6'd1) begin
-          record_index <= seed_start + 8'(record_step) - 8'd2;
-          record_word  <= seed_word;
-        end else begin
-          record_index  <= seed_start + 8'(seed_words);
-          record_word   <= {4'hE, tx_event_word[15:0], 8'd0, seed_start + 8'(seed_words) + 8'd1};
-          record_active <= 1'b0;
-        end
+        seed_select  <= {seed_select[SEED_WORDS-2:0], record_part == FLAGS};
+        case (record_part)
+          HEADER: begin
+            record_index <= 8'd0;
+            record_word  <= {4'hA, tx_event_word[15:0], hits_held, seed_count,
+                             tx_event_word[EW_RELOAD], tx_event_word[EW_FLUSHED]};
+            record_part  <= FLAGS;
+          end
+          FLAGS: begin
+            record_index <= 8'd1;
+            record_word  <= {12'd0, tx_lane_flags};
+            word_next    <= seed_start;
+            record_part  <= seeds_left != '0 ? SEEDS : TRAILER;
+          end
+          SEEDS: begin
+            record_index <= word_next;
+            record_word  <= seed_word;
+            word_next    <= word_next + 8'd1;
+            seeds_left   <= seeds_left - 6'd1;
+            if (seeds_left == 6'd1) record_part <= TRAILER;
+          end
+          default: begin
+            record_index  <= word_next;
+            record_word   <= {4'hE, tx_event_word[15:0], 8'd0, word_next + 8'd1};
+            record_active <= 1'b0;
+          end
+        endcase
       end
     end
 
