@@ -987,7 +987,7 @@ events are 48 cycles apart and take 39. The record path reads the seeds up to
 cycle 198, and the merger publishes its next record in cycle 200.
 
 A record is therefore complete at the end of core cycle 200 of its slot,
-eight cycles into slot ``n + 4``. The record path finishes row ``r`` by core
+which is cycle 8 of slot ``n + 4``. The record path finishes row ``r`` by core
 cycle ``159 + 8r``, and the hit path has finished by cycle 106. With an
 accept delay of 4 the accept is sampled at core cycle 192 at the earliest,
 and the copier then takes at least 11 SRAM cycles (110 ns, 8.8 core cycles)

@@ -7,8 +7,8 @@ blocks in the core, link RX (one per bank) and SRAM domains. The SRAM domain
 also holds the spy copier with its accept queue and the SRAM controller. This
 record covers what was built, how it was tested, its size and speed placed
 alone, and its connection in the top level with the accept front end
-(section "Integration in the top level"). The pre-buffer in the core and its
-writer are not built.
+(section "Integration in the top level"), and the pre-buffer with its
+writer, built last (section "Spy pre-buffer and writer").
 
 Design
 ------
@@ -524,12 +524,146 @@ wide, whose timing is set by the engines' count registers in front of it
 and was not measured alone. No DP16KD is added, because the pre-buffer is
 not built.
 
+Spy pre-buffer and writer
+-------------------------
+
+The pre-buffer (``spy_prebuffer``) is eight DP16KD of 512 words of 36 bits,
+one per word column, written on the core clock and read on the SRAM clock
+with the copier's two-cycle latency. The writer (``spy_writer``) sits in the
+core domain of ``seeder_top`` and takes the receivers' hits, the read start
+and tag, and the transmit record. It is described in the specification,
+section "Spy buffer", with its cycle arithmetic.
+
+Choice of the order
+~~~~~~~~~~~~~~~~~~~
+
+The record is lane-major and the receivers are slot-major, so every design
+needs a store that turns one into the other. We keep the hits by hit ID in a
+hold RAM of five banks, hit ``h`` in bank ``h mod 5``. The five hits of a
+receiver cycle then land in five different banks, and so do any five
+consecutive IDs, so the writer reads the event back five IDs a cycle and the
+hits arrive in record order. What is left is to squeeze out the absent hits
+of each group of five and to lay the rest after the hits before them. We
+considered three others:
+
+* Reading a whole lane per cycle needs eight banks (three more DP16KD) and a
+  compaction of eight hits instead of five.
+* Writing each hit at its record position is impossible at arrival, because
+  the position depends on the counts of all lower lanes, which are known only
+  after window cycle 39.
+* Keeping two events in flip-flops costs about 9,600 flip-flops and a
+  192-way read.
+
+The words leave through twelve hit registers indexed by record position
+modulo 12. A 288-bit row holds exactly twelve hits, so each column's words
+come from fixed halves of these registers and no column needs a data
+multiplexer for the hits. The lane counts ride ahead of the hits as five
+hit positions, and the header, lane flags, seeds and trailer come one word a
+cycle from the transmit record, which wins a column over the hit path for one
+cycle.
+
+Tests
+~~~~~
+
+``tests/regs/make_spy_vectors.py`` writes ``tests/cases/spy_writer/vectors.txt``
+from the model: 16 events through ``process_event`` of variant A (nominal
+events, six of them with missing lanes, CRC errors and hits lost to code
+errors, three of 192 hits and one over-full event) and 49 events with random
+hits and 0 to 32 random seeds (no hits, all hits, a single hit in the first or
+last lane, every hit count modulo 3, reload bits, event numbers wrapping past
+65535). Each event carries the hits as the receivers present them, with a
+random word on every absent or idle lane, the transmit record with random
+words past the seed count, and the model's record (``seeder.spy.spy_record``).
+``tb_spy_writer`` plays them on the core schedule (read start at core cycle
+18, transmit record at 153), reads every record at core cycle 201 of its
+slot on the SRAM clock, one row per SRAM cycle and so faster than the copier,
+and compares every word. ``make regs-test`` builds and runs it and first
+checks that the committed vectors equal what the script writes now.
+
+At ``650abb4`` all 65 records (6 to 177 words) equal the model's records.
+Two faults planted by ``tests/regs/planted.sh`` are caught:
+
+=============  ================================================  =====================
+Fault          Change                                            Caught
+=============  ================================================  =====================
+hit_order      the five hits of a read taken in reverse order    event 0, 96 of 106
+                                                                 words differ
+lost_deferral  a hit word that meets the record path is dropped  event 3, 2 of 117
+               instead of written a cycle later                  words differ
+=============  ================================================  =====================
+
+``top_A_registers`` now writes an accept delay of 5 in slot 59 (in place of
+the baseline read of 0x0100, whose later read is now checked as zero), so
+the accept in slot 90 copies the record of the event in slot 85. The
+testbench compares every word of SRAM record 0 with the model's record of
+that event, written by ``tests/tb/make_cases.py`` into the case. With
+``make tb-case-top_A_registers`` at ``4f1d671`` all 143 words equal the
+model's record, the SRAM model counts 143 writes and no protocol error, the
+copy mismatch counter reads 0 in slot 111, and every output frame matches the
+model. With one bit of word 7 flipped in the expected record the run fails
+with ``spy record 0: 1 of 143 words differ from the model's record``.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+``make spy-ooc`` synthesizes the writer with the pre-buffer
+(``tests/regs/spy_writer_ooc.sv``) with ``read_slang`` and ``synth_ecp5
+-nowidelut``, as ``regs-ooc`` does, and places and routes it with
+``nextpnr-ecp5 --out-of-context --placer static`` and the core clock
+constrained to 107 MHz and the SRAM clock to 133 MHz. Figures at
+``650abb4``:
+
+=====================  ==========  =========  ======  ==============  ==============
+Unit                   LUT4 sites  Flip-flop  DP16KD  Core clock      SRAM clock
+=====================  ==========  =========  ======  ==============  ==============
+writer and pre-buffer  3,963       1,647      13      110.89 MHz      156.10 MHz
+=====================  ==========  =========  ======  ==============  ==============
+
+Both clocks meet their targets, by 3.6% on the core clock. The first
+placed version reached 56.0 MHz on the core clock, limited by divisions by
+three that yosys built as carry chains from the batch's hit count into the
+word pointers; registering the compacted batch, turning the divisions into
+tables and stepping the record path with a down-counter brought it to 110.89
+MHz. These steps were working states between ``0bedab3`` and ``650abb4``.
+Eight DP16KD are the pre-buffer and five the hold RAM, and no LUT RAM is
+used.
+
+The LUT4 cells split as follows by synthesis at ``650abb4`` (3,901 cells
+without carry chains), measured by tying parts off:
+
+=====================================================  =========
+Part                                                   LUT4
+=====================================================  =========
+reading the 32 seeds of the transmit record             1,093
+capture of five lanes and the turn into the banks         815
+compaction, hit registers, column selects and control   1,993
+=====================================================  =========
+
+The seeds cost most, because the transmit record hands over all 1,536 seed
+bits at once, and any reading of them one 36-bit word at a time is a
+multiplexer of about that many inputs. A port that gave the two seeds the
+merger accepts per cycle would remove most of it. The capture of five lanes
+per cycle repeats the router's own capture stage, and a second read port on
+the receive banks' deskew RAMs, which already hold every lane's hits by slot
+tag, would remove the hold RAM, its five DP16KD and the turn into the banks.
+Both need changes outside the spy path. The writer adds 4.7% of the
+device's LUT4 sites to an image that is already 1.61 times the device.
+
+The pre-buffer is the only new crossing: its write port is on the core clock
+and its read port on the SRAM clock, inside the block RAM, and the copier
+reads a slot only after the record is finished (specification, section
+"Spy buffer"). The crossing check already treats every path into or out of
+the SRAM domain as asynchronous and accepts one that ends in a cell named as
+a buffer, which ``spy_buffer`` is, so its list needs no entry. It has not run
+on a routed image.
+
 Not run
 -------
 
-The pre-buffer and its writer are not built (section "Integration in the top
-level"), so no record has gone from an event to the SRAM, and the copier's
-row layout is still this design's own choice. The flushed-events counter
+The pre-buffer and its writer were placed only alone, and the whole image
+with them was not synthesized. A record whose event is flushed by a core
+reset or dropped by a restart is never finished, and no test covers it. The
+writer's bench runs only under Verilator. The flushed-events counter
 counts the flushed bit of the core's event word, which only the transmitters
 set, so it reads zero. An accept that meets a full accept queue is lost
 without a count; the queue fills only when the SRAM side stops reading

@@ -66,7 +66,7 @@ this section.
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75, the core block 132.3 against 107, and an rx bank 130.9 MHz against 160, **missed** (clock 120); 3,702 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (run record "Register port and spy copier", `35aa389` and `93c74bb`) |
-| SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
+| SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 6 planted faults; `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
@@ -171,33 +171,34 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    targets. Its longest CI target is `engine-test` (20 minutes, eight
    Verilator builds of one job each and 40 vector files), and the register
    benches (`regs-test`, `regs-spec`) add 8 to 13 minutes each beside it.
-8. **No spy record is made, because the pre-buffer and its writer are not
-   built.** The register port, the register blocks, the SRAM controller, the
-   spy copier and the accept front end are connected in `seeder_top`, but the
-   copier reads an empty record, writes its six words and counts a copy
-   mismatch. The record wants each lane's hits together, while the receivers
-   present one hit slot of five lanes per cycle, so the writer must hold and
-   reorder two events' hits and write about three words a cycle beside the
-   seed writes of an earlier event. We estimate it at 2,500 to 4,000 LUT4
-   sites, against eight DP16KD for the pre-buffer itself, which the copier's
-   288-bit rows require (run record "Register port and spy copier", section
-   "Integration in the top level"). The flushed-events counter (0x001C)
-   counts the event word's flushed bit, which only the transmitters set, so
-   it stays at zero. An accept that meets a full accept queue, which needs
-   the SRAM domain to stop reading, is lost without a count, and a copy
-   abandoned by an SRAM reset is not counted. The drift table writes and the
-   soft resets of all domains but the SRAM's are wired but not exercised at
-   the top level. The rx register
-   bank reaches 130.9 MHz placed alone, above its 120 MHz clock but short of
-   160. The crossings of the bridge's bus and data, the lane status flags and
-   the accept entries need a routed delay that no check measures, and the
-   crossing check has not run on a routed image with them. An rx counter
-   loses increments that come closer than 24 link cycles (one per frame is
-   72), which a code error on every symbol would exceed, and a bad hit count
-   is counted as an event mismatch. The independent register bench
-   (`make regs-spec`) cannot see the cycle of a clear at the block's ports,
-   so the rule for a clear in the cycle a counter counts is checked only by
-   `make regs-test` on the counter unit.
+8. **The spy writer is large, and parts of the spy path are unchecked.** The
+   pre-buffer writer with its eight pre-buffer and five hold DP16KD is 3,963
+   LUT4 sites placed alone (run record "Register port and spy copier",
+   section "Spy pre-buffer and writer"), 1,093 of them to read the 32 seeds
+   of the transmit record one word at a time and 815 to capture five lanes a
+   cycle, as the router also does, and turn them into the hold RAM's banks. A
+   seed port from the merger and a second read port on the receive banks'
+   deskew RAMs would remove most of both. A record is finished 9 core cycles into the fourth slot after its
+   event, so the accept delay must be at least 4, while it resets to 0; with a
+   smaller delay a copy can be torn without a copy mismatch. The record of an
+   event flushed by a core reset or dropped by a restart is never finished,
+   and no test covers it. The flushed-events counter (0x001C) counts the
+   event word's flushed bit, which only the transmitters set, so it stays at
+   zero, and the flushed bit of every spy record is zero for the same reason.
+   An accept that meets a full accept queue, which needs the SRAM domain to
+   stop reading, is lost without a count, and a copy abandoned by an SRAM
+   reset is not counted. The drift table writes and the soft resets of all
+   domains but the SRAM's are wired but not exercised at the top level. The
+   rx register bank reaches 130.9 MHz placed alone, above its 120 MHz clock
+   but short of 160. The crossings of the bridge's bus and data, the lane
+   status flags and the accept entries need a routed delay that no check
+   measures, and the crossing check has not run on a routed image with them.
+   An rx counter loses increments that come closer than 24 link cycles (one
+   per frame is 72), which a code error on every symbol would exceed, and a
+   bad hit count is counted as an event mismatch. The independent register
+   bench (`make regs-spec`) cannot see the cycle of a clear at the block's
+   ports, so the rule for a clear in the cycle a counter counts is checked
+   only by `make regs-test` on the counter unit.
 9. **Link details.** The right receivers and the transmitters share one edge
    clock and divider (run record "I/O skeleton place and route"). The IDDRX2F
    and ODDRX2F latencies and the DELAYF tap direction are assumptions of the
