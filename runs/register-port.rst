@@ -596,12 +596,26 @@ lost_deferral  a hit word that meets the record path is dropped  event 3, 2 of 1
 the baseline read of 0x0100, whose later read is now checked as zero), so
 the accept in slot 90 copies the record of the event in slot 85. The
 testbench compares every word of SRAM record 0 with the model's record of
-that event, written by ``tests/tb/make_cases.py`` into the case. With
-``make tb-case-top_A_registers`` at ``4f1d671`` all 143 words equal the
-model's record, the SRAM model counts 143 writes and no protocol error, the
-copy mismatch counter reads 0 in slot 111, and every output frame matches the
-model. With one bit of word 7 flipped in the expected record the run fails
-with ``spy record 0: 1 of 143 words differ from the model's record``.
+that event, written by ``tests/tb/make_cases.py`` into the case. All 143
+words equal the model's record, the SRAM model counts 143 writes and no
+protocol error, the copy mismatch counter reads 0 in slot 111, and every
+output frame matches the model. With one bit of word 7 flipped in the
+expected record the run fails with ``spy record 0: 1 of 143 words differ from
+the model's record``. The writer's check that the seeds stay unchanged while
+its record path reads them fires when the bench changes a seed during a
+record.
+
+At ``44357c2``, with the RTL of ``650abb4``, these pass:
+
+* ``make regs-test``: ``tb_sram`` (850 fetches, 5,653 writes), ``tb_spy``
+  (30 checks), ``tb_spy_writer`` (65 records), ``tb_regs`` (682 checks in
+  each variant), the committed vectors equal the script's output, and all ten
+  planted faults are caught;
+* ``make regs-spec``: 8,754 checks in A and 8,752 in B, both planted faults
+  caught;
+* ``make tb-ci`` with ``TB_JOBS=3``: all 25 cases in 14.8 minutes, and
+  ``make tb-selftest``;
+* ``make top-lint`` (no warnings from the new files), ``make docs-check``.
 
 Size and timing
 ~~~~~~~~~~~~~~~
@@ -619,7 +633,9 @@ Unit                   LUT4 sites  Flip-flop  DP16KD  Core clock      SRAM clock
 writer and pre-buffer  3,963       1,647      13      110.89 MHz      156.10 MHz
 =====================  ==========  =========  ======  ==============  ==============
 
-Both clocks meet their targets, by 3.6% on the core clock. The first
+Both clocks meet their targets, by 3.6% on the core clock. With the
+placer seeds 2 and 3 (``--seed``, same netlist) the core clock reaches 111.56
+and 113.08 MHz and the SRAM clock 161.71 and 154.58 MHz. The first
 placed version reached 56.0 MHz on the core clock, limited by divisions by
 three that yosys built as carry chains from the batch's hit count into the
 word pointers; registering the compacted batch, turning the divisions into
