@@ -59,7 +59,7 @@ io-skeleton:
 	  || { tail -n 30 $(TOP_BUILD)/skeleton/pnr.log; exit 1; }
 	$(PYTHON) tests/top/check_skeleton.py $(TOP_BUILD)/skeleton/report.json
 
-# crossing check on made-up reports, including a missing section
+# crossing check on made-up netlists and reports, a bad one of each class
 crossings-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_crossings.py
 
@@ -116,9 +116,10 @@ synth-A1: $(FLOW_BUILD)/A1/seeder_top.json
 pack-check-A1: $(FLOW_BUILD)/A1/pack.done
 pnr-A1: $(FLOW_BUILD)/A1/seeder_top.config
 
-# clock crossings of the routed design against their windows
+# every clock crossing of the routed design, from its net timings and netlist
 crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
-	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json | tee $(FLOW_BUILD)/$*/crossings.txt
+	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json --netlist $(FLOW_BUILD)/$*/seeder_top.json \
+	  --exceptions constraints/crossing_exceptions.txt | tee $(FLOW_BUILD)/$*/crossings.txt
 
 .PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \
   $(FLOW_BUILD)/%/seeder_top.json $(FLOW_BUILD)/%/seeder_top.config
