@@ -34,6 +34,7 @@ ASYNCHRONOUS = [
 ASYNC = "<async>"
 DATA_PORTS = ("DI", "M")
 EXCEPTION_KINDS = ("capture", "gray", "bits", "pin")
+GENERATED = re.compile(r"\$|_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21)_")
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "$_TBUF_"}
 
 
@@ -97,9 +98,10 @@ class Netlist:
         self.inputs = {}
         for name, port in module["ports"].items():
             if port["direction"] in ("input", "inout"):
-                for bit in port["bits"]:
+                bits = port["bits"]
+                for index, bit in enumerate(bits):
                     if isinstance(bit, int):
-                        self.inputs[bit] = name
+                        self.inputs[bit] = name if len(bits) == 1 else f"{name}[{index}]"
 
         self.names = defaultdict(list)
         for name, net in module["netnames"].items():
@@ -127,6 +129,26 @@ class Netlist:
         edge = "negedge" if cell["parameters"].get(mux_parameter, "").strip() == "INV" else "posedge"
         return f"{edge} {clock}"
 
+    def ram_side(self, cell_name, port):
+        """Port side of a DP16KD pin. With a 36-bit port A the block is pseudo dual-port: every
+        read pin (outputs, ADB, CSB, CEB, OCEB, RSTB) is on CLKB and every write pin on CLKA."""
+        width = self.cells[cell_name]["parameters"].get("DATA_WIDTH_A", 0)
+        width = int(width, 2) if isinstance(width, str) else int(width)
+        if width == 36:
+            read = port.startswith(("DO", "ADB", "CSB")) or port in ("CEB", "OCEB", "RSTB")
+            return "B" if read else "A"
+        return re.sub(r"\d+$", "", port)[-1]
+
+    def ram_event(self, cell_name, port):
+        side = self.ram_side(cell_name, port)
+        return self.clock_event(cell_name, "CLK" + side, f"CLK{side}MUX")
+
+    def ram_pin_unused(self, cell_name, port):
+        """Write data of a side that never writes (yosys ties them to the other side's data)."""
+        side = self.ram_side(cell_name, port)
+        enable = self.bit(cell_name, "WE" + side)
+        return port.startswith("DI" + side) and enable == "0"
+
     def ff_event(self, cell_name):
         return self.clock_event(cell_name, "CLK", "CLKMUX")
 
@@ -153,11 +175,8 @@ class Netlist:
         directions = cell["port_directions"]
         if kind == "TRELLIS_FF":
             return {self.ff_event(name)}, []
-        if kind == "DP16KD":
-            side = port[2] if port.startswith("DO") else None
-            if side not in ("A", "B"):
-                raise CheckError(f"no timing rule for {kind}.{port} ({name})")
-            return {self.clock_event(name, "CLK" + side, f"CLK{side}MUX")}, []
+        if kind == "DP16KD" and port.startswith("DO"):
+            return {self.ram_event(name, port)}, []
         if kind == "IDDRX2F":
             return {self.clock_event(name, "SCLK", "SCLKMUX")}, []
         if kind == "EHXPLLL" and port == "LOCK":
@@ -213,17 +232,21 @@ class Netlist:
 
     # register names
     def register_names(self, cell_name):
+        """RTL names of a register's output. Names that yosys made from cell names are left out,
+        because they can name a neighbouring register."""
         bit = self.bit(cell_name, "Q")
-        return self.names.get(bit, []) if bit is not None else []
+        return [n for n in self.names.get(bit, []) if not GENERATED.search(n)] if bit is not None else []
 
     def source_name(self, bit):
         if bit in self.inputs:
             return self.inputs[bit]
-        cell_name = self.driver[bit][0]
-        names = [n for n in self.names.get(bit, []) if "$" not in n] or [cell_name]
+        cell_name, port = self.driver[bit]
+        if not self.is_ff(cell_name):
+            return f"{cell_name}.{port}"
+        names = [n for n in self.names.get(bit, []) if not GENERATED.search(n)] or [cell_name]
         # prefer the name in the driving register's own hierarchy
         scope = cell_name.rsplit(".", 1)[0] + "." if "." in cell_name else ""
-        names.sort(key=lambda n: (not n.startswith(scope), n.count("_TRELLIS_") + n.count("_LUT4_"), len(n)))
+        names.sort(key=lambda n: (not n.startswith(scope), len(n)))
         return names[0]
 
     # structure
@@ -233,8 +256,10 @@ class Netlist:
             return None
         if bit in self.inputs:
             return bit
-        if bit in self.driver and self.is_ff(self.driver[bit][0]):
-            return bit
+        if bit in self.driver:
+            name, port = self.driver[bit]
+            if self.is_ff(name) or (self.cells[name]["type"] == "EHXPLLL" and port == "LOCK"):
+                return bit
         return None
 
     def same_register_kind(self, first, second):
@@ -275,15 +300,14 @@ class Netlist:
         return stages
 
     def is_first_synchroniser_stage(self, cell_name):
-        """D straight from another register or a pin, Q into exactly one register of the same clock."""
+        """D straight from another register or a pin, Q into exactly one register of the same clock,
+        enable and reset from that clock only."""
         if not self.is_ff(cell_name) or self.direct_source(cell_name) is None:
             return False
         own = self.ff_event(cell_name)
-        enable = self.bit(cell_name, "CE")
-        if self.parameter(cell_name, "CEMUX") not in ("1", "") and not isinstance(enable, str):
-            return False
-        if not self.launches(self.bit(cell_name, "LSR")) <= {own}:
-            return False
+        for port in ("CE", "LSR"):
+            if not self.launches(self.bit(cell_name, port)) <= {own}:
+                return False
         loads = self.loads.get(self.bit(cell_name, "Q"), [])
         if len(loads) != 1:
             return False
@@ -411,14 +435,22 @@ def resolve_launches(endpoints, netlist, errors):
     for key, slot in endpoints.items():
         by_net[slot["net"]].append(key)
     crossings = []
+    retimed = []
     for net, keys in by_net.items():
         single = all(len(endpoints[key]["max"]) == 1 for key in keys)
         for key in keys:
             cell, port, capture = key
             slot = endpoints[key]
-            if single:
+            if netlist.cells.get(cell, {}).get("type") == "DP16KD":
+                if netlist.ram_pin_unused(cell, port):
+                    continue
+                real = netlist.ram_event(cell, port)
+                if real != capture:
+                    retimed.append((cell, port, capture, real))
+                    capture = real
+            if single or capture == ASYNC:
                 launches = {slot["first"]}
-                exact = True
+                exact = single
             else:
                 if cell not in netlist.cells:
                     errors.append(f"{cell}.{port}: several launch clocks and no such cell in the netlist")
@@ -436,47 +468,55 @@ def resolve_launches(endpoints, netlist, errors):
                 if launch != capture:
                     crossings.append({"launch": launch, "capture": capture, "cell": cell, "port": port,
                                       "net": net, "delay": max(slot["max"]), "exact": exact})
-    return crossings
+    return crossings, retimed
+
+
+def clocked_inputs(netlist):
+    """Register and block RAM inputs of the netlist with their capture events."""
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            capture = netlist.ff_event(name)
+            for port in ("DI", "CE", "LSR"):
+                yield name, port, capture
+        elif cell["type"] == "DP16KD":
+            for port in cell["connections"]:
+                if (cell["port_directions"].get(port) == "input" and not port.startswith("CLK")
+                        and not netlist.ram_pin_unused(name, port)):
+                    yield name, port, netlist.ram_event(name, port)
 
 
 def check_against_netlist(crossings, netlist, errors):
-    """Every register input that the netlist reaches from another clock must be in the net timings."""
+    """Every clocked input that the netlist reaches from another clock must be in the net timings.
+    A source that nextpnr does not time (a PLL lock) gives a crossing without a delay."""
     seen = {(c["cell"], "DI" if c["port"] == "M" else c["port"], c["launch"]) for c in crossings}
-    for name, cell in netlist.cells.items():
-        if cell["type"] != "TRELLIS_FF":
+    untimed = []
+    for name, port, capture in clocked_inputs(netlist):
+        bit = netlist.bit(name, port)
+        if bit is None or isinstance(bit, str):
             continue
-        capture = netlist.ff_event(name)
-        for port in ("DI", "CE", "LSR"):
-            bit = netlist.bit(name, port)
-            if bit is None or isinstance(bit, str):
+        for launch in sorted(netlist.launches(bit) - {capture}):
+            if (name, port, launch) in seen:
                 continue
-            for launch in sorted(netlist.launches(bit) - {capture}):
-                if (name, port, launch) not in seen:
-                    errors.append(f"{launch} -> {capture} into {name}.{port} is in the netlist "
-                                  f"but not in the net timings")
+            sources = netlist.pins_reaching(bit) if launch == ASYNC else set()
+            if sources and all(".LOCK" in source for source in sources):
+                untimed.append({"launch": launch, "capture": capture, "cell": name, "port": port,
+                                "net": "-", "delay": None, "exact": False})
+            else:
+                errors.append(f"{launch} -> {capture} into {name}.{port} is in the netlist "
+                              f"but not in the net timings")
+    return untimed
 
 
 def check_ram_ports(netlist, errors):
-    """RAM write and block RAM ports are clocked inputs that the placed names no longer show."""
+    """LUT RAM write pins reached from another clock. They keep no name after packing."""
     for name, cell in netlist.cells.items():
-        if cell["type"] == "TRELLIS_DPR16X4":
-            sides = {"": ("WCK", "WCKMUX", ("DI", "WAD", "WRE"))}
-        elif cell["type"] == "DP16KD":
-            sides = {side: ("CLK" + side, f"CLK{side}MUX", None) for side in "AB"}
-        else:
+        if cell["type"] != "TRELLIS_DPR16X4":
             continue
-        for side, (clock_port, mux, ports) in sides.items():
-            capture = netlist.clock_event(name, clock_port, mux)
-            for port, bits in cell["connections"].items():
-                if cell["port_directions"].get(port) != "input" or port.startswith("CLK") or port == "WCK":
-                    continue
-                if ports is not None and port not in ports:
-                    continue
-                if ports is None and not re.fullmatch(rf"(AD|DI|CS){side}\d+|(WE|CE|OCE|RST){side}", port):
-                    continue
-                for bit in bits:
-                    for launch in sorted(netlist.launches(bit) - {capture}):
-                        errors.append(f"{launch} -> {capture} into RAM port {name}.{port}")
+        capture = netlist.clock_event(name, "WCK", "WCKMUX")
+        for port in ("DI", "WAD", "WRE"):
+            for bit in cell["connections"][port]:
+                for launch in sorted(netlist.launches(bit) - {capture}):
+                    errors.append(f"{launch} -> {capture} into RAM port {name}.{port}")
 
 
 def classify(crossing, netlist, exceptions, setup):
@@ -510,21 +550,22 @@ def classify(crossing, netlist, exceptions, setup):
     if not pair_is_asynchronous(launch, capture):
         return verdict("unclassified", False, "pair with no window and no asynchronous rule")
 
+    if is_ff and port in DATA_PORTS and netlist.has_own_enable(cell):
+        entry = find_exception(exceptions, "capture", netlist.register_names(cell))
+        if entry:
+            return verdict("exception", True, f"capture: {entry['reason']}")
+
     if is_ff and port in DATA_PORTS and netlist.is_first_synchroniser_stage(cell):
         source = netlist.direct_source(cell)
         crossing["source"] = netlist.source_name(source)
         return verdict("synchroniser", True, f"from {crossing['source']}")
 
-    names = [cell] + (netlist.register_names(cell) if is_ff else [])
     if launch == ASYNC and cell in netlist.cells:
         pins = sorted(netlist.pins_reaching(netlist.bit(cell, "DI" if port == "M" else port)))
         entries = [find_exception(exceptions, "pin", [pin]) for pin in pins]
         if pins and all(entries):
             return verdict("exception", True, "; ".join(f"pin {p}: {e['reason']}" for p, e in zip(pins, entries)))
     if is_ff and port in DATA_PORTS and netlist.has_own_enable(cell):
-        entry = find_exception(exceptions, "capture", names)
-        if entry:
-            return verdict("exception", True, f"capture: {entry['reason']}")
         return verdict("data", False, "enabled register with no capture exception")
     return verdict("data", False, "not a synchroniser, Gray-coded pointer or listed capture register")
 
@@ -542,7 +583,8 @@ def check_buses(crossings, netlist, exceptions):
         if any("gray" in n.lower() for n in names):
             kind, note = "gray", f"Gray-coded {source}"
         else:
-            entry = find_exception(exceptions, "gray", [source]) or find_exception(exceptions, "bits", [source])
+            entry = (find_exception(exceptions, "gray", [source]) or find_exception(exceptions, "bits", [source])
+                     or find_exception(exceptions, "pin", [source]))
             if entry is None:
                 for m in members:
                     m.update(kind="bus", ok=False, note=f"bits of {source} synchronised separately, not Gray-coded")
@@ -569,12 +611,12 @@ def main():
         exceptions = load_exceptions(args.exceptions)
         setup = setup_times(report)
         check_critical_paths(report, endpoints, errors)
-        crossings = resolve_launches(endpoints, netlist, errors)
+        crossings, retimed = resolve_launches(endpoints, netlist, errors)
         for crossing in crossings:
             if crossing["cell"] in netlist.cells and crossing["launch"] not in launches_of(crossing, netlist):
                 errors.append(f"{crossing['launch']} -> {crossing['capture']} into {crossing['cell']}."
                               f"{crossing['port']} has no such launch clock in the netlist")
-        check_against_netlist(crossings, netlist, errors)
+        crossings += check_against_netlist(crossings, netlist, errors)
         check_ram_ports(netlist, errors)
         for crossing in crossings:
             classify(crossing, netlist, exceptions, setup)
@@ -590,7 +632,10 @@ def main():
     for kind in order:
         for c in sorted((c for c in crossings if c["kind"] == kind),
                         key=lambda c: (c["launch"], c["capture"], c["cell"], c["port"])):
-            delay = f"{c['delay']:7.3f}" + ("" if c["exact"] else "*")
+            if c["delay"] is None:
+                delay = "untimed"
+            else:
+                delay = f"{c['delay']:7.3f}" + ("" if c["exact"] else "*")
             mark = "" if c["ok"] else "  FAIL"
             print(f"{kind:13} {c['launch']:22} {c['capture']:22} {delay:8} {c['cell']}.{c['port']}"
                   f"  ({c['note']}){mark}")
@@ -598,6 +643,9 @@ def main():
                 errors.append(f"{c['launch']} -> {c['capture']} into {c['cell']}.{c['port']}: {c['note']}")
     for write, read, name in rams:
         print(f"{'ram':13} {write:22} {read:22} {'':8} {name}  (dual-clock RAM, not timed)")
+    for cell, port, reported, real in sorted(retimed):
+        print(f"{'port clock':13} {reported:22} {real:22} {'':8} {cell}.{port}  "
+              f"(timed by nextpnr on the first clock, clocked by the second)")
 
     checked = [c for c in crossings if c["kind"] != "unclocked"]
     if not checked:
@@ -610,7 +658,8 @@ def main():
     for c in crossings:
         counts[c["kind"]] += 1
     summary = ", ".join(f"{counts[k]} {k}" for k in order if counts[k])
-    print(f"summary: {summary}, {len(rams)} dual-clock RAM pairs; "
+    print(f"summary: {summary}, {len(rams)} dual-clock RAM pairs, {len(retimed)} block RAM pins timed "
+          f"on the other port's clock; "
           f"* marks a delay bounded by the worst launch clock of its endpoint")
     for text in errors:
         print(f"ERROR: {text}")

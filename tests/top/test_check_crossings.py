@@ -413,3 +413,79 @@ def test_ram_written_from_another_clock_fails(tmp_path):
     result = run(tmp_path, design)
     assert result.returncode == 1
     assert "posedge clk_core -> posedge clk_rx_left into RAM port seed_store.DI" in result.stdout
+
+
+def block_ram(design, read_address):
+    design.cell("deskew", "DP16KD",
+                {"CLKA": design.clock["clk_core"], "CLKB": design.clock["clk_rx_left"], "WEA": "1", "WEB": "0",
+                 "DIA0": "0", "DIB0": "0", "ADA5": "0", "ADB3": read_address, "CEB": "1"},
+                {"DOA0": design.wire("deskew_read")},
+                {"DATA_WIDTH_A": "00000000000000000000000000100100", "CLKAMUX": "CLKA", "CLKBMUX": "CLKB"})
+    design.nets.append({"net": "read_address", "driver": "x", "port": "Q", "event": event("clk_core"),
+                        "sources": [], "endpoints": [{"cell": "deskew", "port": "ADB3", "event": event("clk_core"),
+                                                      "delay": [1.0, 1.5]}]})
+
+
+def test_block_ram_pin_timed_on_the_other_port_clock_is_listed(tmp_path):
+    design = good_design()
+    block_ram(design, design.ff("fetch_address", "clk_rx_left", "0"))
+    design.nets[-1]["event"] = event("clk_rx_left")
+    result = run(tmp_path, design)
+    assert result.returncode == 0, result.stdout
+    listed = [line.split() for line in lines_of(result, "port clock")]
+    assert listed and listed[0][2:9] == ["posedge", "clk_core", "posedge", "clk_rx_left", "deskew.ADB3", "(timed", "by"]
+    assert "2 dual-clock RAM pairs" in result.stdout
+
+
+def test_block_ram_read_address_from_another_clock_fails(tmp_path):
+    design = good_design()
+    block_ram(design, design.ff("core_address", "clk_core", "0"))
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "deskew.ADB3  (not a synchroniser" in result.stdout
+
+
+def pll_lock(design):
+    lock = design.wire("machine_lock")
+    design.cell("machine_pll", "EHXPLLL", {"CLKI": "0"}, {"LOCK": lock})
+    return lock
+
+
+def test_pll_lock_synchroniser_is_listed_without_a_delay(tmp_path):
+    design = good_design()
+    meta = design.ff("machine_lock_sync_0", "clk_control", pll_lock(design))
+    design.ff("machine_lock_sync_1", "clk_control", meta)
+    result = run(tmp_path, design)
+    assert result.returncode == 0, result.stdout
+    assert "untimed  machine_lock_sync_0_TRELLIS_FF_Q.DI  (from machine_pll.LOCK)" in result.stdout
+
+
+def test_pll_lock_into_logic_fails(tmp_path):
+    design = good_design()
+    design.ff("lock_seen", "clk_control", design.lut("lock_and", pll_lock(design)))
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "lock_seen_TRELLIS_FF_Q.DI  (not a synchroniser" in result.stdout
+
+
+def test_synchroniser_with_own_enable_passes_and_foreign_enable_fails(tmp_path):
+    design = good_design()
+    hold = design.lut("progress_hold", design.ff("hold", "clk_core", "0"))
+    flag = design.ff("running", "clk_rx_left", "0")
+    meta = design.ff("running_sync_0", "clk_core", flag, ce=hold)
+    design.ff("running_sync_1", "clk_core", meta, ce=hold)
+    design.timing("running", "x", event("clk_rx_left"), [("running_sync_0", "M", "clk_core", [1.0])])
+    result = run(tmp_path, design)
+    assert result.returncode == 0, result.stdout
+    assert "running_sync_0_TRELLIS_FF_Q.M  (from running)" in result.stdout
+
+    design = good_design()
+    hold = design.lut("progress_hold", design.ff("hold", "clk_rx_left", "0"))
+    flag = design.ff("running", "clk_rx_left", "0")
+    meta = design.ff("running_sync_0", "clk_core", flag, ce=hold)
+    design.ff("running_sync_1", "clk_core", meta)
+    design.timing("running", "x", event("clk_rx_left"), [("running_sync_0", "M", "clk_core", [1.0])])
+    design.timing("progress_hold", "x", event("clk_rx_left"), [("running_sync_0", "CE", "clk_core", [1.0])])
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "running_sync_0_TRELLIS_FF_Q.M  (not a synchroniser" in result.stdout
