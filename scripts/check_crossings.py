@@ -540,6 +540,8 @@ def classify(crossing, netlist, exceptions, setup):
 
     if pair in WINDOWS:
         window = WINDOWS[pair]
+        if crossing["delay"] is None:
+            return verdict("window", False, "no routed delay")
         if port not in setup:
             return verdict("window", False, f"no setup time for port {port} in the critical paths")
         bound = crossing["delay"] + setup[port]
@@ -589,7 +591,8 @@ def check_buses(crossings, netlist, exceptions):
                 for m in members:
                     m.update(kind="bus", ok=False, note=f"bits of {source} synchronised separately, not Gray-coded")
                 continue
-            kind, note = entry["kind"], f"{source}: {entry['reason']}"
+            kind = "exception" if entry["kind"] == "pin" else entry["kind"]
+            note = f"{source}: {entry['reason']}"
         for m in members:
             m.update(kind=kind, note=note)
 
@@ -628,6 +631,7 @@ def main():
 
     order = ["reset", "window", "synchroniser", "gray", "bits", "exception", "unclocked",
              "data", "bus", "unclassified"]
+    order += sorted({c["kind"] for c in crossings} - set(order))
     print(f"{'class':13} {'from':22} {'to':22} {'delay':>7}  endpoint")
     for kind in order:
         for c in sorted((c for c in crossings if c["kind"] == kind),

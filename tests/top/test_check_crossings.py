@@ -489,3 +489,22 @@ def test_synchroniser_with_own_enable_passes_and_foreign_enable_fails(tmp_path):
     result = run(tmp_path, design)
     assert result.returncode == 1
     assert "running_sync_0_TRELLIS_FF_Q.M  (not a synchroniser" in result.stdout
+
+
+def test_pin_bus_is_listed_only_with_an_exception(tmp_path):
+    design = good_design()
+    bus = design.wire("sram_dq_bus")
+    design.ports["sram_dq"] = {"direction": "inout", "bits": [bus, bus + 100]}
+    design.netnames["sram_dq"] = {"bits": [bus, bus + 100]}
+    for bit, wire in enumerate((bus, bus + 100)):
+        capture = design.ff(f"dq_capture[{bit}]", "clk_control", wire)
+        design.ff(f"read_word[{bit}]", "clk_control", capture)
+        design.nets.append({"net": f"sram_dq[{bit}]", "driver": "io", "port": "O", "event": "<async>", "sources": [],
+                            "endpoints": [{"cell": f"dq_capture[{bit}]_TRELLIS_FF_Q", "port": "M",
+                                           "event": event("clk_control"), "delay": [2.0, 2.0]}]})
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert len(lines_of(result, "bus")) == 2
+    result = run(tmp_path, design, exceptions=CAPTURE + "pin sram_dq read data of the synchronous SRAM\n")
+    assert result.returncode == 0, result.stdout
+    assert sum("sram_dq: read data" in line for line in lines_of(result, "exception")) == 2
