@@ -402,6 +402,14 @@ def setup_times(report):
     return setup
 
 
+def clock_periods(report):
+    periods = {}
+    for name, entry in report.get("fmax", {}).items():
+        clock = name[len("$glbnet$"):] if name.startswith("$glbnet$") else name
+        periods[clock] = 1000.0 / float(entry["constraint"])
+    return periods
+
+
 def check_critical_paths(report, endpoints, errors):
     """Every worst path between two clocks must be found again in the net timings."""
     for entry in report.get("critical_paths", []):
@@ -519,7 +527,7 @@ def check_ram_ports(netlist, errors):
                     errors.append(f"{launch} -> {capture} into RAM port {name}.{port}")
 
 
-def classify(crossing, netlist, exceptions, setup):
+def classify(crossing, netlist, exceptions, setup, periods):
     """Set the crossing's class, verdict and note."""
     launch, capture, cell, port = crossing["launch"], crossing["capture"], crossing["cell"], crossing["port"]
     pair = (launch, capture)
@@ -555,7 +563,14 @@ def classify(crossing, netlist, exceptions, setup):
     if is_ff and port in DATA_PORTS and netlist.has_own_enable(cell):
         entry = find_exception(exceptions, "capture", netlist.register_names(cell))
         if entry:
-            return verdict("exception", True, f"capture: {entry['reason']}")
+            # held data must settle within one capture period, because the capture
+            # comes at least one period after the tag, which has a delay of its own
+            period = periods.get(bare(capture))
+            if crossing["delay"] is None or period is None or port not in setup:
+                return verdict("exception", False, "capture register without a routed delay or clock period")
+            bound = crossing["delay"] + setup[port]
+            note = f"capture, {bound:.3f} of {period:.2f} ns: {entry['reason']}"
+            return verdict("exception", bound <= period, note if bound <= period else note + ", LATE")
 
     if is_ff and port in DATA_PORTS and netlist.is_first_synchroniser_stage(cell):
         source = netlist.direct_source(cell)
@@ -613,6 +628,7 @@ def main():
         netlist = Netlist(args.netlist, clocks)
         exceptions = load_exceptions(args.exceptions)
         setup = setup_times(report)
+        periods = clock_periods(report)
         check_critical_paths(report, endpoints, errors)
         crossings, retimed = resolve_launches(endpoints, netlist, errors)
         for crossing in crossings:
@@ -622,7 +638,7 @@ def main():
         crossings += check_against_netlist(crossings, netlist, errors)
         check_ram_ports(netlist, errors)
         for crossing in crossings:
-            classify(crossing, netlist, exceptions, setup)
+            classify(crossing, netlist, exceptions, setup, periods)
         check_buses(crossings, netlist, exceptions)
         rams = netlist.dual_clock_rams()
     except (OSError, ValueError, KeyError, TypeError, CheckError) as error:

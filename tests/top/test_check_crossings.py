@@ -25,6 +25,8 @@ class Design:
         self.nets = []
         self.paths = []
         self.clock = {name: self.wire(name) for name in CLOCKS}
+        self.fmax = {f"$glbnet${name}": {"achieved": 1.0, "constraint": mhz}
+                     for name, mhz in zip(CLOCKS, (40, 80, 120, 50, 10))}
 
     def wire(self, name):
         self.bits += 1
@@ -79,7 +81,7 @@ class Design:
                                               "netnames": self.netnames}}}
         (folder / "netlist.json").write_text(json.dumps(netlist))
         if report is None:
-            report = {"critical_paths": self.paths, "detailed_net_timings": self.nets}
+            report = {"critical_paths": self.paths, "detailed_net_timings": self.nets, "fmax": self.fmax}
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "exceptions.txt").write_text("# kind pattern reason\n" + exceptions)
 
@@ -292,6 +294,22 @@ def test_capture_without_own_enable_fails(tmp_path):
     assert result.returncode == 1
     assert "ack_cdc_data_TRELLIS_FF_Q.M  (enabled register with no capture exception)  FAIL" not in result.stdout
     assert "ack_cdc_data_TRELLIS_FF_Q.M  (not a synchroniser" in result.stdout
+
+
+def test_late_capture_fails(tmp_path):
+    design = good_design()
+    design.nets[-3]["endpoints"][0]["delay"] = [12.0, 13.0]
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "request_cdc_address_TRELLIS_FF_Q.M  (capture, 13.000 of 12.50 ns" in result.stdout
+
+
+def test_capture_without_clock_period_fails(tmp_path):
+    design = good_design()
+    del design.fmax["$glbnet$clk_core"]
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "capture register without a routed delay or clock period" in result.stdout
 
 
 def test_capture_without_exception_fails(tmp_path):
