@@ -855,11 +855,71 @@ has passed its two flip-flops, so their routed delay must stay below the
 tag's delay plus one period of the capturing clock (8.33 ns for link RX).
 The lane status flags and the accept queue's entries are captured the same
 way, behind their toggle or pointer, and hold for a slot and until the entry
-is taken. The crossing check confirms that these paths end in a synchroniser
-or a capture register, but not this delay. The tag is never reset, so that the reset of either
-side cannot make a stale acknowledge look current. While a register block is
-in reset it takes the current tag as already served, so a request that
-reaches it then is dropped.
+is taken. The crossing check holds these paths to one period of the capturing
+clock, which is stricter than the rule above because the tag's own delay is
+left out. The accept queue's entries are read from LUT RAM, so their delay
+is not in the routed report and is not checked. The tag is never reset, so
+that the reset of either side cannot make a stale acknowledge look current.
+While a register block is in reset it takes the current tag as already
+served, so a request that reaches it then is dropped.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+The crossing check reads a routed image's net timings, which list every
+register and block RAM input with each clock that reaches it, and the
+netlist that was placed. Every input that is reached from a clock other than
+its own must fall into one of the classes below, and anything else fails.
+A report without net timings fails as well.
+
+==============  ==============================================================
+Class           Rule
+==============  ==============================================================
+reset           The asynchronous reset input of a reset synchroniser stage:
+                two or more registers on one clock and one reset, the first
+                loading the released value from a constant and each later
+                one loading the stage before. Listed with its delay.
+window          A pair of clocks from PLL 1 (table below). The routed delay
+                of the worst path plus the setup time stays within the
+                window.
+synchroniser    A register whose data input comes straight from a register,
+                pin or PLL lock of the other clock, whose output feeds exactly
+                one register of its own clock, and whose enable and reset
+                come from its own clock only.
+Gray bus        Several synchronisers fed from one register. The register
+                holds a Gray code, shown by its name or by a listed reason.
+capture         A listed register whose enable comes from its own clock
+                only. Its data arrive within one period of its clock.
+pin             A listed input pin that is synchronous to the clock that
+                samples it.
+dual-clock RAM  Block RAM or LUT RAM written on one clock and read on
+                another. Listed, because the data cross inside the memory
+                and only the pointers that guard it are checked.
+==============  ==============================================================
+
+The window of a pair is the shortest time from a launch edge to the next
+capture edge, with the link clocks rising on the machine clock's rising
+edge as the start sequence leaves them.
+
+===================  ===================  ===========
+Launch               Capture              Window (ns)
+===================  ===================  ===========
+machine, rising      core, rising         12.5
+core, rising         machine, rising      12.5
+machine, rising      link RX or TX        8.33
+machine, rising      machine, falling     12.5
+machine, falling     machine, rising      12.5
+core, falling        machine, rising      6.25
+link RX or TX        core, falling        2.08
+===================  ===================  ===========
+
+The listed registers, Gray codes and pins are kept with their reasons in
+the check's exception list (``constraints/crossing_exceptions.txt``). Output
+pins and the clock controls of the link clock start-up (ECLKSYNCB stop,
+CLKDIVF reset) are listed without a rule. The check does not cover clock
+skew, hold, input and output pin timing, or the reasoning behind a listed
+exception. The run record "Crossing check on the bring-up image" has its
+result on the first routed image.
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously. A reset of one domain alone does the following.
