@@ -62,7 +62,9 @@ the report with a launch clock that the netlist does not reach fails, as
 does a netlist crossing that is missing from the report, and the number of
 entries of an endpoint must equal the number of launch clocks the netlist
 finds. Every critical path between two clocks must also be found again in
-the net timings.
+the net timings. LUT RAM write pins and the DDR registers' inputs, which
+have no entries of their own, are checked in the netlist alone: they must
+be reached from their write clock or divided clock only.
 
 A window crossing is bounded by its arrival time plus the setup time of
 its port, which the check takes from the critical paths of the same report
@@ -184,7 +186,8 @@ setup time, a bound taken from the worse of two launch clocks, logic before
 a synchroniser, a synchroniser with two loads, a binary counter synchronised
 bit by bit, a capture register without its own enable or exception, a late
 capture, a pin without a synchroniser, a PLL lock into logic, a block RAM
-read address from the wrong clock, a LUT RAM written from another clock),
+read address from the wrong clock, a LUT RAM written from another clock,
+a DDR output register fed from the core clock),
 plus a report without net timings, an empty section, a crossing the report
 misses, entries that disagree with the netlist, a critical path missing from
 the net timings, an unreadable clock, a bad exception line and a missing

@@ -527,6 +527,22 @@ def check_ram_ports(netlist, errors):
                     errors.append(f"{launch} -> {capture} into RAM port {name}.{port}")
 
 
+def check_ddr_ports(netlist, errors):
+    """DDR register inputs belong to the divided clock (SCLK)."""
+    for name, cell in netlist.cells.items():
+        if cell["type"] not in ("ODDRX1F", "ODDRX2F", "IDDRX2F"):
+            continue
+        capture = netlist.clock_event(name, "SCLK", "SCLKMUX")
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input" or port in ("SCLK", "ECLK"):
+                continue
+            if cell["type"] == "IDDRX2F" and port == "D":
+                continue
+            for bit in bits:
+                for launch in sorted(netlist.launches(bit) - {capture}):
+                    errors.append(f"{launch} -> {capture} into DDR register port {name}.{port}")
+
+
 def classify(crossing, netlist, exceptions, setup, periods):
     """Set the crossing's class, verdict and note."""
     launch, capture, cell, port = crossing["launch"], crossing["capture"], crossing["cell"], crossing["port"]
@@ -637,6 +653,7 @@ def main():
                               f"{crossing['port']} has no such launch clock in the netlist")
         crossings += check_against_netlist(crossings, netlist, errors)
         check_ram_ports(netlist, errors)
+        check_ddr_ports(netlist, errors)
         for crossing in crossings:
             classify(crossing, netlist, exceptions, setup, periods)
         check_buses(crossings, netlist, exceptions)

@@ -526,3 +526,18 @@ def test_pin_bus_is_listed_only_with_an_exception(tmp_path):
     result = run(tmp_path, design, exceptions=CAPTURE + "pin sram_dq read data of the synchronous SRAM\n")
     assert result.returncode == 0, result.stdout
     assert sum("sram_dq: read data" in line for line in lines_of(result, "exception")) == 2
+
+
+def test_ddr_register_fed_from_another_clock_fails(tmp_path):
+    design = good_design()
+    symbol = design.ff("symbol_bit", "clk_rx_left", "0")
+    design.cell("output_ddr", "ODDRX2F", {"SCLK": design.clock["clk_rx_left"], "ECLK": "0", "RST": "0",
+                                          "D0": symbol, "D1": "0", "D2": "0", "D3": "0"},
+                {"Q": design.wire("tx_pad")}, {})
+    result = run(tmp_path, design)
+    assert result.returncode == 0, result.stdout
+
+    design.cells["output_ddr"]["connections"]["D1"] = [design.ff("seed_bit", "clk_core", "0")]
+    result = run(tmp_path, design)
+    assert result.returncode == 1
+    assert "posedge clk_core -> posedge clk_rx_left into DDR register port output_ddr.D1" in result.stdout
