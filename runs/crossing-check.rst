@@ -213,6 +213,9 @@ Not covered
 * The placement of synchroniser stages and their settling time.
 * The DDR registers' edge clock to divided clock transfer, inside the
   primitives.
-* The whole images of A and B, which do not fit the device. ``make
-  crossings-A1`` itself was not run, because the netlist was copied in and
-  the target would synthesize again; its command was run directly.
+* The whole images of A and B, which do not fit the device.
+
+``make crossings-A1 PNR_OPTIONS=--timing-allow-fail`` gives the same result.
+Because the netlist was copied in, its synthesis and route stamps were
+written by make first and the netlist and the routed configuration were then
+marked as newer, so that the target did not synthesize or route again.
