@@ -25,9 +25,10 @@ old check on four pairs of clocks:
     ERROR: posedge clk_machine -> posedge clk_sram: asynchronous path ends in accept_front.sram_clear_LUT4_Z_C_TRELLIS_FF_Q, not a synchroniser
 
 All four are the asynchronous assertion of a reset synchroniser. Yosys names
-the last stage of a chain after the net it drives (``rst_core`` of the core
-is used first inside the engine, so the stage became
-``core.engine[0].seeding.inner_layer.rst``), and the name test for "sync"
+a register after one of the names of the net it drives. The last stage of
+the core's chain drives ``rst_core``, which the engine calls
+``inner_layer.rst``, so the stage became
+``core.engine[0].seeding.inner_layer.rst``, and the name test for "sync"
 missed it. The report's critical paths hold the worst path of each pair
 only, so every data crossing of these pairs, the register bridge's request
 and acknowledge among them, was hidden behind the reset path. The new check
@@ -77,8 +78,9 @@ plus one period that the specification requires.
 Run
 ---
 
-The netlist of the first bring-up run (sha256 ``97135ece…``) was placed
-and routed again with the route command of ``flow/pnr.sh`` at ``b31dc51``,
+The netlist of the first bring-up run (sha256
+``97135ece4aec35c3d3f722940e4ce7c9fa0f35192ba4217b03ee468eabaea7f7``) was
+placed and routed again with the route command of ``flow/pnr.sh`` at ``b31dc51``,
 which passes ``--detailed-timing-report``:
 
 ::
@@ -116,8 +118,10 @@ reset             between core, link,   12      5.57   the 2-stage ``core_reset_
                   machine and SRAM                     ``link_reset_sync`` of the dual-clock
                                                        buffers and the accept queue's resets
 window            machine to core       22      1.59   slot marker, of 12.5
-window            machine to link RX    9       2.40   slot marker and link clock toggle, of 8.33
-window            machine to link TX    25      1.73   slot marker and link clock toggle, of 8.33
+window            machine to            9       2.40   slot marker and link clock toggle, of 8.33
+                  ``clk_rx_left``
+window            machine to            25      1.73   slot marker and link clock toggle, of 8.33
+                  ``clk_right``
 window            clock edges of the    8       1.66   edge gate of the start sequence, phase
                   start sequence                       detector samples, of 2.08 to 12.5
 synchroniser      link to core          27      3.49   ``aligned_sync`` (24 lanes), ``running``,
@@ -135,7 +139,7 @@ capture           control to the        106     1.87   ``request_cdc_*``, of 8.3
                   other domains
 capture           other domains to      128     4.04   ``ack_cdc_data``, of 20
                   control
-capture           core to link RX, TX   96      2.40   ``status_cdc_flags``, of 8.33
+capture           core to link RX       96      2.40   ``status_cdc_flags``, of 8.33
 pin               pins to machine       52      10.19  ``sync_in`` into the slot timer,
                                                        ``accept_in``
 pin               pins to SRAM          36      4.12   ``sram_dq`` into ``dq_capture``
@@ -172,7 +176,7 @@ paths that do not exist and never times these pins on ``clk_right``:
 
 The check takes the clock of every block RAM pin from the netlist (read pins
 of a pseudo dual-port block on CLKB, the rest by their letter) and lists
-these pins apart. The delays nextpnr gives for them, 1.6 to 4.0 ns, are far
+these pins apart. The delays nextpnr gives for them, 1.6 to 5.0 ns, are well
 below the 8.33 ns period, but they are not a setup check on the right clock.
 
 Self-test
