@@ -201,7 +201,7 @@ Address    Dom.  Access   Content
                           (fixed at build time in this version)
 0x1000     core  RW       drift table address: layer in bits 13:11, entry in 10:0
 0x1001     core  RW       drift table data, 5 bits; a write stores to all four engines
-0x2000     sram  RW       accept delay, 0 to 12 slots
+0x2000     sram  RW       accept delay, 0 to 12 slots, default 4
 0x2001     sram  RO       spy write pointer (record number)
 0x2002     sram  RO       spy wrap count
 0x2003     sram  RO       refused accepts

@@ -108,12 +108,14 @@ recognise them. The PLL 1 crossings are inside their windows (machine to core
 1.59 ns against 12.5 ns, machine to link clocks 3.07 and 4.08 ns against 8.33
 ns, link clocks to the core's falling edge 0.89 and 1.06 ns against 2.08 ns).
 
-The run also shows that the check is blind where it matters: nextpnr's
+The run also showed that the check was blind where it matters: nextpnr's
 critical paths hold one path per pair of clocks, so the data crossings of a
 pair whose worst path is a reset, such as the register bridge's request and
-acknowledge between the control and the core domain, are not seen at all. The
-route runs now add nextpnr's detailed net timing to the report, which lists
-every endpoint with its clock, so that a check can classify each crossing.
+acknowledge between the control and the core domain, were not seen at all.
+The route runs now add nextpnr's detailed net timing to the report, and the
+check was rebuilt on it and on the netlist. On the same netlist placed and
+routed again (seed 1, the same critical paths), it classifies 921 crossings
+and passes (run record "Crossing check on the bring-up image").
 
 Whole image of variant A
 ------------------------

@@ -71,10 +71,11 @@ module sram_regs (
     else     word_ready <= read_word_valid && read_word_address == read_address
                            && !(access && done && (address == 16'h2010 ? access_write : address == 16'h2011 && high_half));
 
-  // A delay above the limit is stored as the limit.
+  // A delay above the limit is stored as the limit. The default is the
+  // shortest delay whose record is finished when its copy starts.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      accept_delay <= '0;
+      accept_delay <= 4'd4;
       read_address <= '0;
       high_half    <= 1'b0;
     end else if (access && done) begin
