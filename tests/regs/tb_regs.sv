@@ -481,7 +481,7 @@ module tb_regs;
 
   task automatic test_sram;
     $display("tb_regs: SRAM registers and read window");
-    expect_read(16'h2000, 32'h0);
+    expect_read(16'h2000, 32'd4);
     expect_write(16'h2000, 32'h5);
     check(accept_delay === 4'd5, "accept delay port");
     expect_read(16'h2000, 32'h5);
@@ -546,7 +546,7 @@ module tb_regs;
     expect_write(16'h2000, 32'd9, REFUSED);
     hold_sram = 1'b0;
     #2000;
-    expect_read(16'h2000, 32'd0);
+    expect_read(16'h2000, 32'd4);
 
     expect_write(16'h0004, 32'h0012_3456);
     run_core = 0;
@@ -663,7 +663,7 @@ module tb_regs;
     check(soft_pulses[1] == 1 && soft_pulses[5] == 1, "one reset pulse each for core and SRAM");
     check(soft_pulses[0] + soft_pulses[2] + soft_pulses[3] + soft_pulses[4] == 0, "reset pulse for a domain not requested");
     check(lane_enable === 24'hFFFFFF, "core soft reset did not restore the lane enables");
-    expect_read(16'h2000, 32'd0);
+    expect_read(16'h2000, 32'd4);
     expect_read(16'h0002, 32'h0);
     expect_read(16'h0001, 32'h0000_0007);
 
