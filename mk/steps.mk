@@ -30,6 +30,7 @@ steps-test: $(STEPS_BUILD)/cases/.written $(STEPS_BUILD)/tb_A/Vtb_steps $(STEPS_
 	done; \
 	tests/steps/selftest.sh $(STEPS_BUILD)/tb_A/Vtb_steps \
 	  $(STEPS_BUILD)/cases/steps_A_crowded.txt $(STEPS_BUILD)/selftest || status=1; \
+	tests/steps/copycheck.sh $(STEPS_BUILD)/cases/steps_A_crowded.txt $(STEPS_BUILD)/copycheck || status=1; \
 	exit $$status
 
 # the comparison must also catch a planted change of the minus-side bin rule, and the layer
@@ -58,16 +59,17 @@ steps-layer-check:
 	  || { echo "steps-layer-check: a write in an opening cycle was not flagged"; exit 1; }
 	@echo "steps-layer-check: a write in an opening cycle is flagged"
 
-# both variants of the stage and the axial layer alone, two at a time
+# both variants of the stage and the axial layer alone, two at a time, each placed with every seed
+STEPS_SEEDS ?= 1 2 3
 steps-ooc:
-	status=0; \
+	mkdir -p $(STEPS_BUILD)
 	for pair in "A B" "layer_A layer_B"; do \
 	  for part in $$pair; do \
-	    tests/steps/ooc.sh $$part $(STEPS_BUILD)/ooc_$$part > $(STEPS_BUILD)/ooc_$$part.out 2>&1 & \
+	    tests/steps/ooc.sh $$part $(STEPS_BUILD)/ooc_$$part $(STEPS_SEEDS) > $(STEPS_BUILD)/ooc_$$part.out 2>&1 & \
 	  done; \
 	  wait; \
-	done; \
-	$(PYTHON) tests/steps/ooc_summary.py $(STEPS_BUILD) A B layer_A layer_B
+	done
+	$(PYTHON) tests/steps/ooc_summary.py $(STEPS_BUILD) --seeds $(STEPS_SEEDS) -- A B layer_A layer_B
 
 CI_TARGETS   += steps-test steps-layer-check
 FULL_TARGETS += steps-ooc

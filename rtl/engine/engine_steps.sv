@@ -274,7 +274,18 @@ module engine_steps import seeder_pkg::*; #(
     if (enable[3]) begin
       m2_0   <= m0;
       m2_1   <= m1;
-      any2   <= m_any;
+    end
+
+  // Stage 2 runs three searches on the mask at once, so each search reads its own copy of it
+  // (any2 the carry chains, the copies the pick of the first bin and the block counts). The
+  // keep attribute stops synthesis from merging them, and so from mixing the searches.
+  bins_t any2_pick, any2_count;
+
+  (* keep *) always_ff @(posedge clk)
+    if (enable[3]) begin
+      any2       <= m_any;
+      any2_pick  <= m_any;
+      any2_count <= m_any;
     end
 
   // ---------------------------------------------------------------------------------------
@@ -383,6 +394,109 @@ module engine_steps import seeder_pkg::*; #(
     return block;
   endfunction
 
+  // The searches below compare each bit with the OR of the bits under it instead of carrying
+  // a running OR, which synthesis would keep as a serial chain.
+  function automatic logic [BLOCKS-1:0] lowest_of_blocks(logic [BLOCKS-1:0] any);
+    logic [BLOCKS-1:0] block;
+    for (int k = 0; k < BLOCKS; k++)
+      block[k] = any[k] && (any & BLOCKS'((1 << k) - 1)) == '0;
+    return block;
+  endfunction
+
+  function automatic logic [BLOCKS-1:0] lowest_block(bins_t bits);
+    return lowest_of_blocks(blocks_of(bits));
+  endfunction
+
+  // The lowest bin of a mask, given the lowest block that holds one, is found within that
+  // block alone, so no search runs over the whole mask.
+  function automatic bins_t without_lowest(bins_t bits, logic [BLOCKS-1:0] block);
+    logic [8*BLOCKS-1:0] padded;
+    bins_t               left;
+    padded = (8*BLOCKS)'(bits);
+    left   = bits;
+    for (int k = 0; k < BLOCKS; k++)
+      for (int j = 0; j < 8; j++)
+        if (8*k + j < NB && block[k] && (padded[8*k +: 8] & 8'((1 << j) - 1)) == '0)
+          left[8*k + j] = 1'b0;
+    return left;
+  endfunction
+
+  function automatic logic [AW-1:0] index_in(bins_t bits, logic [BLOCKS-1:0] block);
+    logic [8*BLOCKS-1:0] padded;
+    logic [7:0]          members;
+    logic [AW-1:0]       index;
+    padded  = (8*BLOCKS)'(bits);
+    members = '0;
+    index   = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      if (block[k])
+        index |= AW'(8*k);
+      members |= block[k] ? padded[8*k +: 8] : 8'd0;
+    end
+    index[2] = members[3:0] == '0;
+    index[1] = members[1:0] == '0 && (members[3:2] != '0 || members[5:4] == '0);
+    index[0] = !members[0] && (members[1] || !members[2] && (members[3] || !members[4] && (members[5] || !members[6])));
+    return index;
+  endfunction
+
+  // lowest block of a mask once its lowest bin is taken, given the lowest block before
+  function automatic logic [BLOCKS-1:0] block_after(bins_t bits, logic [BLOCKS-1:0] block);
+    logic [8*BLOCKS-1:0] padded;
+    logic [BLOCKS-1:0]   above;
+    logic                stays;
+    padded = (8*BLOCKS)'(bits);
+    stays  = 1'b0;
+    for (int k = 0; k < BLOCKS; k++)
+      stays |= block[k] && at_least_two(local_t'(padded[8*k +: 8]));
+    above = blocks_of(bits) & ~block;
+    return stays ? block : lowest_of_blocks(above);
+  endfunction
+
+  // Slot bits of the lowest bin of a mask. Each block picks its own lowest bin while the
+  // lowest block is found, so the pick does not wait for a search over the whole mask.
+  function automatic raw_t raw_lowest(bins_t bits, bins_t in0, bins_t in1, gbins_t out0,
+                                      gbins_t out1);
+    logic [8*BLOCKS-1:0] padded;
+    logic [BLOCKS-1:0]   block;
+    raw_t                raw, part;
+    logic                first;
+    padded = (8*BLOCKS)'(bits);
+    block  = lowest_block(bits);
+    raw    = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      part = '0;
+      for (int j = 0; j < 8; j++)
+        if (8*k + j < NB) begin
+          first     = padded[8*k + j] && (padded[8*k +: 8] & 8'((1 << j) - 1)) == '0;
+          part.in0 |= first && in0[8*k + j];
+          part.in1 |= first && in1[8*k + j];
+          for (int n = 0; n < SPAN_MAX; n++) begin
+            part.out0[n] |= first && out0[8*k + j + SPAN_MAX - 1 - n];
+            part.out1[n] |= first && out1[8*k + j + SPAN_MAX - 1 - n];
+          end
+        end
+      raw |= block[k] ? part : '0;
+    end
+    return raw;
+  endfunction
+
+  // at least two bits set, on groups of four and a tree over the groups
+  function automatic logic at_least_two(local_t bits);
+    localparam int GROUPS = LW / 4;
+    logic [GROUPS-1:0] any, two;
+    for (int g = 0; g < GROUPS; g++) begin
+      any[g] = bits[4*g +: 4] != '0;
+      two[g] = bits[4*g] && (bits[4*g + 1] || bits[4*g + 2] || bits[4*g + 3])
+               || bits[4*g + 1] && (bits[4*g + 2] || bits[4*g + 3]) || bits[4*g + 2] && bits[4*g + 3];
+    end
+    for (int width = 1; width < GROUPS; width *= 2)
+      for (int g = 0; g + width < GROUPS; g += 2*width) begin
+        two[g] = two[g] || two[g + width] || any[g] && any[g + width];
+        any[g] = any[g] || any[g + width];
+      end
+    return two[0];
+  endfunction
+
   function automatic local_t pairs_fine(coarse_t coarse, logic [2:0] fine, logic full);
     logic [SPAN_MAX-1:0] out0_bits, out1_bits;
     logic [CW-1:0]       shifted0, shifted1;
@@ -465,29 +579,44 @@ module engine_steps import seeder_pkg::*; #(
     return item;
   endfunction
 
+  // index of the first pair, on groups of four pairs and sections of four groups
   function automatic pick_t first_pair(local_t pairs);
-    local_t     hot;
-    logic [5:0] index;
-    hot   = pairs & (~pairs + 1'b1);
+    logic [63:0] padded;
+    logic [15:0] group_any;
+    logic [1:0]  group_low [16];
+    logic [3:0]  section_any;
+    logic [3:0]  section_low [4];
+    logic [5:0]  index;
+    padded = 64'(pairs);
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = padded[4*g +: 4] != '0;
+      group_low[g] = padded[4*g] ? 2'd0 : padded[4*g + 1] ? 2'd1 : padded[4*g + 2] ? 2'd2 : 2'd3;
+    end
+    for (int b = 0; b < 4; b++) begin
+      section_any[b] = group_any[4*b +: 4] != '0;
+      section_low[b] = group_any[4*b]     ? {2'd0, group_low[4*b]} :
+                       group_any[4*b + 1] ? {2'd1, group_low[4*b + 1]} :
+                       group_any[4*b + 2] ? {2'd2, group_low[4*b + 2]} : {2'd3, group_low[4*b + 3]};
+    end
     index = '0;
-    for (int i = 0; i < LW; i++)
-      if (hot[i])
-        index |= 6'(i);
+    for (int b = 3; b >= 0; b--)
+      if (section_any[b])
+        index = {2'(b), section_low[b]};
     return '{si: SPAN_W == 8 ? index[4] : index[5], so: index[0],
              n: SPAN_W == 8 ? 4'(index[3:1]) : index[4:1]};
   endfunction
 
   // ---------------------------------------------------------------------------------------
   // stage 2: first and second inner bin, pairs of the first
-  bins_t hot0, rest1, hot1, rest2;
+  (* keep *) bins_t rest1;
+  bins_t hot1, rest2;
   raw_t  raw0;
 
   always_comb begin
-    hot0   = lowest_bin(any2);
     rest1  = any2 & (any2 - 1'b1);
     hot1   = lowest_bin(rest1);
     rest2  = rest1 & (rest1 - 1'b1);
-    raw0   = raw_onehot(hot0, m2_0, m2_1, g2_0, g2_1);
+    raw0   = raw_lowest(any2_pick, m2_0, m2_1, g2_0, g2_1);
   end
 
   logic          valid2, has3, second3;
@@ -501,9 +630,9 @@ module engine_steps import seeder_pkg::*; #(
   always_ff @(posedge clk)
     if (enable[6]) begin
       valid2   <= !start && valid1;
-      has3     <= any2 != '0;
+      has3     <= any2_count != '0;
       second3  <= rest1 != '0;
-      bin3_0   <= first_index(any2);
+      bin3_0   <= first_index(any2_pick);
       raw3_0   <= raw0;
     end
 
@@ -520,23 +649,22 @@ module engine_steps import seeder_pkg::*; #(
       m3_1     <= m2_1;
       hot3_1   <= hot1;
       rest3    <= rest2;
-      block3   <= third_block(any2);
+      block3   <= third_block(any2_count);
     end
 
   // ---------------------------------------------------------------------------------------
   // stage 3: examination in logical cycle count - 2, handing the step to the lowest free lane
   logic [P-1:0] busy, load;
-  bins_t        rest3_2, hot3_3, rest3_3;
   local_t       pairs3_1;
   pick_t        load_pick;
   local_t       load_rest;
 
-  always_comb begin
-    rest3_2   = rest3 & (rest3 - 1'b1);
-    hot3_3    = lowest_bin(rest3_2);
-    rest3_3   = rest3_2 & (rest3_2 - 1'b1);
-    pairs3_1  = local_of(raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1), info3.full);
-  end
+  // The second bin's slot bits are kept as a signal of their own, so that the mapper builds
+  // the pick from the one-hot as a shallow tree instead of folding the pair mask into it.
+  (* keep *) raw_t raw3_1;
+
+  assign raw3_1   = raw_onehot(hot3_1, m3_0, m3_1, g3_0, g3_1);
+  assign pairs3_1 = local_of(raw3_1, info3.full);
 
   // lane choice, written flat so that take and each load are a few levels from the busy flags
   always_comb begin
@@ -562,7 +690,7 @@ module engine_steps import seeder_pkg::*; #(
     (* keep *) always_ff @(posedge clk) begin
       if (enable[group]) begin
         valid_copy <= !start && valid1;
-        has_copy   <= any2 != '0;
+        has_copy   <= any2_count != '0;
       end
       examining_copy <= start ? 1'b0 : active ? count >= 6'd1 && count <= 6'd36 : examining_copy;
       busy_copy      <= start ? '0 : busy_next;
@@ -573,7 +701,36 @@ module engine_steps import seeder_pkg::*; #(
     end
 
     assign enable[group] = start || !valid_copy || examining_copy && (!has_copy || !(&busy_copy));
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && started) begin
+        if (valid_copy !== valid2)
+          $error("engine_steps: group %0d valid copy %b, stage 2 holds %b", group, valid_copy, valid2);
+        if (has_copy !== has3)
+          $error("engine_steps: group %0d has copy %b, stage 2 holds %b", group, has_copy, has3);
+        if (examining_copy !== examining)
+          $error("engine_steps: group %0d examining copy %b, examining %b", group, examining_copy, examining);
+        if (busy_copy !== busy)
+          $error("engine_steps: group %0d busy copy %b, busy %b", group, busy_copy, busy);
+      end
+`endif
   end
+
+  // The copies are loaded together at start, so they are checked from the first start on.
+`ifndef SYNTHESIS
+  logic started = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      started <= 1'b0;
+    else if (start)
+      started <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && started && (any2_pick !== any2 || any2_count !== any2))
+      $error("engine_steps: mask copy differs from the mask of stage 2");
+`endif
 
   always_ff @(posedge clk)
     if (start)
@@ -583,22 +740,25 @@ module engine_steps import seeder_pkg::*; #(
 
   // ---------------------------------------------------------------------------------------
   // step lanes: the pair under test, the rest of its inner bin, the next bin with its pairs,
-  // the index and block of the one after, and the one-hot of the one after that, so that a
+  // the index and block of the one after, and the mask of the bins after that, so that a
   // bin with a single pair costs one cycle
   logic          cur_valid [P], more [P];
   pick_t         pick [P];
   item_t         item [P];
   local_t        rest [P], next_pairs [P];
-  logic          next_valid [P], after_valid [P], ahead_valid [P];
+  logic          next_valid [P], after_valid [P];
   logic [AW-1:0] next_a [P], after_a [P];
   coarse_t       after_coarse [P];
-  bins_t         ahead [P], remaining [P], lane_m0 [P], lane_m1 [P];
+  bins_t         pending [P], lane_m0 [P], lane_m1 [P];
+  logic [BLOCKS-1:0] pending_block [P];
   gbins_t        lane_g0 [P], lane_g1 [P];
   step_info_t    lane_info [P];
   logic [7:0]    outer_bin [P];
 
   // the examined step's fields as a lane takes them
   logic          load_more;
+  bins_t         load_pending;
+  logic [BLOCKS-1:0] load_pending_block;
   item_t         load_item;
   logic [AW-1:0] load_next_a, load_after_a;
   coarse_t       load_after_coarse;
@@ -624,7 +784,7 @@ module engine_steps import seeder_pkg::*; #(
       load_rest[j]            = raw3_0.in0 && later[j];
       load_rest[2*SPAN_W + j] = raw3_0.in0 ? raw3_0.in1 && outer[j] : later[j];
     end
-    load_more = raw3_0.in0 && raw3_0.in1 || later != '0;
+    load_more = raw3_0.in0 && raw3_0.in1 || at_least_two(local_t'(outer));
   end
 
   assign load_item      = item_of(bin3_0, info3);
@@ -633,16 +793,17 @@ module engine_steps import seeder_pkg::*; #(
 
   // the block of the third bin comes from stage 2
   assign load_after_coarse = coarse_onehot(block3, m3_0, m3_1, g3_0, g3_1);
+  assign load_pending       = without_lowest(rest3, block3);
+  assign load_pending_block = block_after(rest3, block3);
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
-    local_t pairs, others;
-    logic   promote;
+    local_t            pairs, others;
+    logic              promote, rest_two, next_two;
 
     pick_t         own_pick;
-    local_t        own_rest, own_pairs;
     logic          own_more;
     item_t         own_item;
-    logic [AW-1:0] own_after_a;
+    local_t        own_pairs;
     coarse_t       own_after_coarse;
 
     // the cells go to the slot stores straight from the pair registers
@@ -650,59 +811,69 @@ module engine_steps import seeder_pkg::*; #(
     assign inner_cell[lane] = item[lane].inner;
     assign outer_cell[lane] = outer_bin[lane][7:2];
 
-    assign promote    = !more[lane] && next_valid[lane];
-    assign pairs      = more[lane] ? rest[lane] : next_pairs[lane];
-    assign others     = pairs & (pairs - 1'b1);
+    assign promote  = !more[lane] && next_valid[lane];
+    assign pairs    = more[lane] ? rest[lane] : next_pairs[lane];
+    assign others   = pairs & (pairs - 1'b1);
+    assign rest_two = at_least_two(rest[lane]);
+    assign next_two = at_least_two(next_pairs[lane]);
 
-    assign own_pick    = first_pair(pairs);
-    assign own_rest    = others;
-    assign own_more    = busy[lane] && others != '0;
-    assign own_item    = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
-    assign own_pairs   = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
-    assign own_after_a = encode(ahead[lane]);
-    assign busy_next[lane] = load[lane] ? load_more || second3
-                                        : own_more || next_valid[lane] && (more[lane] || after_valid[lane]);
-    assign own_after_coarse = coarse_onehot(blocks_of(ahead[lane]), lane_m0[lane], lane_m1[lane],
+    assign own_pick  = first_pair(pairs);
+    assign own_item  = more[lane] ? item[lane] : item_of(next_a[lane], lane_info[lane]);
+    assign own_pairs = pairs_fine(after_coarse[lane], after_a[lane][2:0], lane_info[lane].full);
+    assign own_after_coarse = coarse_onehot(pending_block[lane], lane_m0[lane], lane_m1[lane],
                                             lane_g0[lane], lane_g1[lane]);
 
+    // A busy lane always has more or next_valid set, so whether it stays busy follows from
+    // the registered masks without the pair search.
+    assign own_more        = more[lane] ? rest_two : next_valid[lane] && next_two;
+    assign busy_next[lane] = load[lane] ? load_more || second3
+                           : more[lane] ? rest_two || next_valid[lane]
+                                        : next_valid[lane] && (next_two || after_valid[lane]);
+
+    // A free lane takes the examined step's fields in every cycle, whether it is loaded or
+    // not, so that its data registers do not wait for the lane choice. Only the flags below
+    // follow the choice itself, and an idle lane's fields are never used.
     always_ff @(posedge clk) begin
       cur_valid[lane] <= load[lane] || busy[lane];
       busy[lane]      <= busy_next[lane];
-      pick[lane]      <= load[lane] ? load_pick : own_pick;
-      rest[lane]      <= load[lane] ? load_rest : own_rest;
       more[lane]      <= load[lane] ? load_more : own_more;
-      item[lane]      <= load[lane] ? load_item : own_item;
-      if (load[lane]) begin
-        next_valid[lane]  <= second3;
-        next_a[lane]      <= load_next_a;
-        next_pairs[lane]  <= pairs3_1;
-        after_valid[lane] <= rest3 != '0;
-        after_a[lane]     <= load_after_a;
-        after_coarse[lane] <= load_after_coarse;
-        ahead_valid[lane] <= rest3_2 != '0;
-        ahead[lane]       <= hot3_3;
-        remaining[lane]   <= rest3_3;
-        lane_m0[lane]     <= m3_0;
-        lane_m1[lane]     <= m3_1;
-        lane_g0[lane]     <= g3_0;
-        lane_g1[lane]     <= g3_1;
-        lane_info[lane]   <= info3;
-      end else if (promote) begin
-        next_valid[lane]  <= after_valid[lane];
-        next_a[lane]      <= after_a[lane];
-        next_pairs[lane]  <= own_pairs;
-        after_valid[lane] <= ahead_valid[lane];
-        after_a[lane]     <= own_after_a;
-        after_coarse[lane] <= own_after_coarse;
-        ahead_valid[lane] <= remaining[lane] != '0;
-        ahead[lane]       <= lowest_bin(remaining[lane]);
-        remaining[lane]   <= remaining[lane] & (remaining[lane] - 1'b1);
-      end
+      if (load[lane])
+        next_valid[lane] <= second3;
+      else if (promote)
+        next_valid[lane] <= after_valid[lane];
       if (start || rst) begin
         cur_valid[lane]  <= 1'b0;
         busy[lane]       <= 1'b0;
         more[lane]       <= 1'b0;
         next_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pick[lane] <= busy[lane] ? own_pick : load_pick;
+      rest[lane] <= busy[lane] ? others : load_rest;
+      item[lane] <= busy[lane] ? own_item : load_item;
+      if (!busy[lane]) begin
+        next_a[lane]        <= load_next_a;
+        next_pairs[lane]    <= pairs3_1;
+        after_valid[lane]   <= rest3 != '0;
+        after_a[lane]       <= load_after_a;
+        after_coarse[lane]  <= load_after_coarse;
+        pending[lane]       <= load_pending;
+        pending_block[lane] <= load_pending_block;
+        lane_m0[lane]       <= m3_0;
+        lane_m1[lane]       <= m3_1;
+        lane_g0[lane]       <= g3_0;
+        lane_g1[lane]       <= g3_1;
+        lane_info[lane]     <= info3;
+      end else if (promote) begin
+        next_a[lane]        <= after_a[lane];
+        next_pairs[lane]    <= own_pairs;
+        after_valid[lane]   <= pending[lane] != '0;
+        after_a[lane]       <= index_in(pending[lane], pending_block[lane]);
+        after_coarse[lane]  <= own_after_coarse;
+        pending[lane]       <= without_lowest(pending[lane], pending_block[lane]);
+        pending_block[lane] <= block_after(pending[lane], pending_block[lane]);
       end
     end
   end
@@ -727,43 +898,65 @@ module engine_steps import seeder_pkg::*; #(
   // minus side enters as its complement u, and the missing 1 is added to the item's part.
   logic               test_valid [P];
   logic               test_si [P], test_so [P], test_minus1 [P], test_minus3 [P];
-  logic signed [13:0] test_r [P], test_k [P], test_c [P];
+  logic signed [13:0] test_r [P], test_k [P];
+  logic        [13:0] test_r_window [P], test_c_window [P];
   step_info_t         test_info [P];
+
+  // a compare with a constant limit, written bit by bit so that it does not become a carry chain
+  function automatic logic at_most(logic [13:0] value, logic [13:0] limit);
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < 14; i++)
+      if (!limit[i])
+        above |= value[i] && ((value ^ limit) & ~14'((1 << (i + 1)) - 1)) == '0;
+    return !above;
+  endfunction
 
   for (genvar lane = 0; lane < P; lane++) begin : tests
     always_ff @(posedge clk) begin
       logic [1:0]         q3;
       logic               minus3;
       logic signed [5:0]  t;
-      q3     = item[lane].obase[1:0] + pick[lane].n[1:0];
-      minus3 = !q3[1];
-      t      = 6'(pick[lane].n) - 6'(q3);
+      logic signed [13:0] pair_part;
+      q3        = item[lane].obase[1:0] + pick[lane].n[1:0];
+      minus3    = !q3[1];
+      t         = 6'(pick[lane].n) - 6'(q3);
+      pair_part = 14'(signed'({t, 3'b000, minus3}));
       test_valid[lane]  <= cur_valid[lane] && testing;
       test_si[lane]     <= pick[lane].si;
       test_so[lane]     <= pick[lane].so;
       test_minus1[lane] <= item[lane].minus1;
       test_minus3[lane] <= minus3;
-      test_r[lane]      <= 14'(item[lane].r) + 14'(signed'({t, 3'b000, minus3}));
-      test_k[lane]      <= 14'(item[lane].k) + 14'(signed'({t, 3'b000, minus3}));
-      test_c[lane]      <= item[lane].c + 14'(signed'({t, 3'b000, minus3, 2'b00}));
+      test_r[lane]      <= 14'(item[lane].r) + pair_part;
+      test_k[lane]      <= 14'(item[lane].k) + pair_part;
+      test_r_window[lane] <= 14'(item[lane].r) + (pair_part + 14'(T_R));
+      test_c_window[lane] <= VARIANT != 0 ? item[lane].c + (14'(signed'({t, 3'b000, minus3, 2'b00})) + 14'(T_K))
+                                          : 14'(item[lane].k) + (pair_part + 14'(T_K));
       test_info[lane]   <= lane_info[lane];
     end
 
-    // R, K and K + 3R in full, then the limits on them
+    // R and K in full for the candidate. The limits are tested on R + T_R and on K + T_K
+    // (K + 3R + T_K in B), which lie in 0 to 2T exactly when |R| <= T_R and |K| <= T_K, so
+    // each is one compare with a constant instead of two carry chains.
     always_ff @(posedge clk) begin
       logic signed [5:0]  u1, u3;
-      logic signed [13:0] r, k, c;
+      logic signed [13:0] r, k, r_sum, k_sum, c_sum;
+      logic        [13:0] r_window, c_window;
       logic               r_in, c_in;
       logic [4:0] d1, d3;
-      d1   = inner_d[lane][test_si[lane]];
-      d3   = outer_d[lane][test_so[lane]];
-      u1   = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
-      u3   = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
-      r    = test_r[lane] + (14'(u1) + 14'(u3));
-      k    = test_k[lane] + (14'(u3) - 14'(u1));
-      c    = VARIANT != 0 ? test_c[lane] + ((14'(u1) <<< 1) + (14'(u3) <<< 2)) : k;
-      r_in = r >= 14'(-T_R) && r <= 14'(T_R);
-      c_in = c >= 14'(-T_K) && c <= 14'(T_K);
+      d1       = inner_d[lane][test_si[lane]];
+      d3       = outer_d[lane][test_so[lane]];
+      u1       = {test_minus1[lane], d1 ^ {5{test_minus1[lane]}}};
+      u3       = {test_minus3[lane], d3 ^ {5{test_minus3[lane]}}};
+      r_sum    = 14'(u1) + 14'(u3);
+      k_sum    = 14'(u3) - 14'(u1);
+      c_sum    = VARIANT != 0 ? (14'(u1) <<< 1) + (14'(u3) <<< 2) : k_sum;
+      r        = test_r[lane] + r_sum;
+      k        = test_k[lane] + k_sum;
+      r_window = test_r_window[lane] + r_sum;
+      c_window = test_c_window[lane] + c_sum;
+      r_in     = at_most(r_window, 14'(2*T_R));
+      c_in     = at_most(c_window, 14'(2*T_K));
       cand_valid[lane]      <= test_valid[lane] && r_in && c_in;
       cand[lane].middle_id  <= test_info[lane].id;
       cand[lane].middle_rho <= test_info[lane].rho;

@@ -3,6 +3,8 @@
 set -eu -o pipefail
 part=$1
 out=$2
+[ $# -ge 3 ] || { echo "usage: ooc.sh part folder seed..." >&2; exit 2; }
+rm -rf "$out"
 mkdir -p "$out"
 
 case "$part" in
@@ -27,5 +29,9 @@ YS
 yosys -q -l "$out/yosys.log" "$out/synth.ys"
 
 # nextpnr stops with an error below the target but still writes its report
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 --seed 1 \
-  --json "$out/netlist.json" --report "$out/report.json" --log "$out/nextpnr.log" -q || true
+for seed in "${@:3}"; do
+  mkdir -p "$out/seed$seed"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
+    --seed "$seed" --json "$out/netlist.json" --report "$out/seed$seed/report.json" \
+    --log "$out/seed$seed/nextpnr.log" -q || true
+done

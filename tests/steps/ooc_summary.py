@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Size and timing of the out-of-context step stage runs; a missing report or section fails."""
 
+import argparse
 import json
 import os
 import re
@@ -47,26 +48,32 @@ def timing(folder):
 
 
 def main():
-    build, parts = sys.argv[1], sys.argv[2:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument('build')
+    parser.add_argument('--seeds', nargs='+', required=True)
+    parser.add_argument('parts', nargs='+')
+    args = parser.parse_args()
     failed = False
-    print('%-8s %6s %6s %8s %10s %6s %7s %7s' % ('part', 'LUT4', 'CCU2C', 'DPR16X4', 'LUT4 sites', 'FF',
-                                                'DP16KD', 'MHz'))
+    print('%-8s %4s %6s %6s %8s %10s %6s %7s %7s' % ('part', 'seed', 'LUT4', 'CCU2C', 'DPR16X4', 'LUT4 sites',
+                                                     'FF', 'DP16KD', 'MHz'))
     paths = []
-    for part in parts:
-        folder = os.path.join(build, 'ooc_' + part)
-        try:
-            cells = synth_cells(folder)
-            sites = placed_sites(folder)
-            fmax, worst = timing(folder)
-        except (OSError, ValueError, KeyError) as error:
-            print('FAIL %s: %s' % (part, error))
-            failed = True
-            continue
-        print('%-8s %6d %6d %8d %10d %6d %7d %7.1f%s' % (
-            part, cells['LUT4'], cells.get('CCU2C', 0), cells.get('TRELLIS_DPR16X4', 0), sites,
-            cells['TRELLIS_FF'], cells.get('DP16KD', 0), fmax, '' if fmax >= TARGET_MHZ else '  MISSED'))
-        paths.append('%s worst path: %s' % (part, worst))
-        failed |= fmax < TARGET_MHZ
+    for part in args.parts:
+        folder = os.path.join(args.build, 'ooc_' + part)
+        for seed in args.seeds:
+            placed = os.path.join(folder, 'seed' + seed)
+            try:
+                cells = synth_cells(folder)
+                sites = placed_sites(placed)
+                fmax, worst = timing(placed)
+            except (OSError, ValueError, KeyError) as error:
+                print('FAIL %s seed %s: %s' % (part, seed, error))
+                failed = True
+                continue
+            print('%-8s %4s %6d %6d %8d %10d %6d %7d %7.1f%s' % (
+                part, seed, cells['LUT4'], cells.get('CCU2C', 0), cells.get('TRELLIS_DPR16X4', 0), sites,
+                cells['TRELLIS_FF'], cells.get('DP16KD', 0), fmax, '' if fmax >= TARGET_MHZ else '  MISSED'))
+            paths.append('%s seed %s worst path: %s' % (part, seed, worst))
+            failed |= fmax < TARGET_MHZ
     print('\n'.join(paths))
     return 1 if failed else 0
 
