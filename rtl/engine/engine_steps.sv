@@ -719,7 +719,7 @@ module engine_steps import seeder_pkg::*; #(
 
   // The copies are loaded together at start, so they are checked from the first start on.
 `ifndef SYNTHESIS
-  logic started = 1'b0;
+  logic started;
 
   always_ff @(posedge clk)
     if (rst)
