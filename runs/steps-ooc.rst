@@ -6,10 +6,12 @@ the middle list and the axial bit arrays of layers 0 and 4, examines one step
 per cycle, hands each step with pairs to the lowest free step lane and tests
 every pair exactly on the drift distances from the slot stores. This record
 gives its size and speed placed alone, in both variants, and those of the
-axial bin layer that feeds it. Neither target is met yet. At ``cbb9892``
-variant A reaches 95.0 MHz against 107 and B 77.5 MHz, and A takes 9,128 LUT4
-sites against an aim of 6,000. At ``c6b33bc`` A reaches 97.7 MHz with 9,244
-sites and B 77.2 MHz (section "Second round").
+axial bin layer that feeds it. At ``cbb9892`` variant A reached 95.0 MHz
+against 107 and B 77.5 MHz, and A took 9,128 LUT4 sites against an aim of
+6,000. At ``c6b33bc`` A reached 97.7 MHz with 9,244 sites and B 77.2 MHz
+(section "Second round"). At ``896e877`` A meets 107 MHz with seeds 1 to 3
+(108.1 to 112.8 MHz) in 9,109 sites, and B reaches 88.8 to 92.8 MHz
+(section "Third round").
 
 Structure
 ---------
@@ -20,18 +22,19 @@ out of both arrays with a log shifter on whole cells. Stage 1 reverses the
 outer window, shifts it by the step's lowest bin sum ``lo`` and marks the
 inner solutions that have a partner in the band of bin sums. The band's OR is
 formed before the shift because it does not depend on it. Stage 2 finds the
-first two inner bins with a partner (two carry chains), the slot and outer
-bits and the index of the first, and the block of eight bins that holds the
+slot and outer bits and the index of the first inner bin with a partner, the
+second bin (two carry chains) and the block of eight bins that holds the
 third. The examination in stage 3 forms the pairs of the first two bins and
 the index of the third, and loads the step into the lowest free lane.
 
 A lane holds the pair under test, the rest of the pairs of its inner bin,
 the next bin with all its pairs, the index and the block of eight bins of the
-bin after it, and the one-hot of the one after that. A bin with a single pair
-therefore costs one cycle, as the specification requires, and each bin's pairs
-are picked in two cycles: its block from its one-hot when it becomes the bin
-after next, and the bin within the block when it becomes the next. The lane's
-cell addresses leave through one adder after the pair register.
+bin after it, and the mask of the bins after that with the block of its lowest
+bin. A bin with a single pair therefore costs one cycle, as the specification
+requires, and each bin's pairs are picked in two cycles: its block and index
+from the mask when it becomes the bin after next, and the bin within the block
+when it becomes the next. The lane's cell addresses leave through one adder
+after the pair register.
 
 The circle test uses ``4*(ci + co - 2W) = lo + n - q1 - q3``, where ``q1``
 and ``q3`` are the bins' places in their cells and ``n`` the outer bin's place
@@ -56,7 +59,11 @@ from the model (``circle_steps``, ``schedule_steps`` and ``circle_pairs`` of
 ``seeder.engine``, which the writer checks against each other) and replays
 them on a Verilator model per variant, one event every 48 cycles. Every
 candidate is compared in cycle, lane and every field, and so are the
-unfinished count and the ``done`` cycle. The slot stores answer one cycle
+unfinished count and the ``done`` cycle. The stage checks in simulation that
+every copied enable flag, busy flag and mask equals its original, and
+``tests/steps/copycheck.sh`` (part of ``make steps-test``) plants a one-cycle
+difference in each of the five kinds of copy in a copy of the stage and
+expects the check to stop the run. The slot stores answer one cycle
 after the address, and empty slots, unread middle entries and the bins
 between tests hold random values.
 
@@ -408,3 +415,178 @@ address tables took back most of the 1,359 sites that the stage lost. Placed
 with the middle list and the axial layers, the read took 14.5 ns (69.1 MHz)
 where the cut took 11.4 ns (88.0 MHz), and the opening no longer cleared its
 space in one cycle. We kept the cut.
+
+Third round
+-----------
+
+This round aimed at 107 MHz for variant A with seeds 1, 2 and 3, and then at
+as high a frequency as possible for B, with the same candidates in the same
+cycles and lanes and at most about 3% more LUT4 sites. The round's changes are
+in ``896e877``:
+
+* The lane keeps the bins after the one after next as a mask, with the block
+  of its lowest bin in a register of its own. When a bin moves up, its index
+  and block come from that register, the mask loses its lowest bin within the
+  block, and the next block is the same one if it still holds a bin, else the
+  lowest block above it. The lane's bin pipeline has no carry chain left, and
+  the examination no longer searches for the fourth bin. It hands over the
+  mask of the bins after the third, cleared within the third's block from
+  stage 2.
+* A busy lane always has ``more`` or ``next_valid`` set, so the next ``busy``
+  and ``more`` follow from whether the registered rest and next bin hold at
+  least two pairs (a tree on groups of four pairs), and at a load from the
+  first bin's outer bits. The pair search is off the path into the copies of
+  the busy flags.
+* A free lane takes the examined step's fields in every cycle. Only
+  ``cur_valid``, ``busy``, ``more`` and ``next_valid`` follow the lane choice,
+  so the select of several hundred flip-flops per lane is the registered busy
+  flag instead of the load signal. An idle lane's fields are never used, but
+  they, its cell addresses and the fields of its invalid candidates now change
+  in every cycle.
+* Stage 2 picks the first bin's slot bits by block: each block of eight finds
+  its own lowest bin while the lowest block is found. The mask of stage 2 is
+  held three times (the carry chains, the pick and the block counts), and
+  ``rest1`` and the second bin's slot bits at the examination are kept
+  signals, so that synthesis does not fold the searches into each other.
+* The circle test checks ``R + T_R`` and ``K + T_K`` (``K + 3R + T_K`` in B)
+  against ``2T`` with a bitwise compare, instead of four compares on carry
+  chains. The offset sums are formed from the item and the pair in the cycle
+  before.
+* The lane's first pair is found on groups of four pairs, without a carry
+  chain.
+
+Every search is written as a compare of each bit with the OR of the bits
+under it. A running OR over the bits (``seen |= bit``) was mapped as a serial
+chain of LUTs, 12 deep in the lane, and that first form reached only 77 MHz
+(table below).
+
+Results
+~~~~~~~
+
+The synthesis and placement of ``tests/steps/ooc.sh`` with ``--seed`` 1, 2
+and 3, on the stage file at ``c33769e`` (whose step stage is that of
+``c6b33bc``) and at ``896e877``. Neither part uses DPR16X4 or DP16KD.
+
+=======  ========  ====  ======  =====  =====  ==========  =====
+Part     Commit    Seed  LUT4    CCU2C  FF     LUT4 sites  MHz
+=======  ========  ====  ======  =====  =====  ==========  =====
+A        c33769e   1     7,924   660    3,723  9,244       97.7
+A        c33769e   2     7,924   660    3,723  9,244       101.1
+A        c33769e   3     7,924   660    3,723  9,244       104.7
+A        896e877   1     8,041   534    3,731  9,109       108.1
+A        896e877   2     8,041   534    3,731  9,109       108.2
+A        896e877   3     8,041   534    3,731  9,109       112.8
+B        c33769e   1     18,535  1,491  8,785  21,517      77.2
+B        c33769e   2     18,535  1,491  8,785  21,517      76.7
+B        c33769e   3     18,535  1,491  8,785  21,517      77.9
+B        896e877   1     19,510  1,158  8,521  21,826      89.1
+B        896e877   2     19,510  1,158  8,521  21,826      92.8
+B        896e877   3     19,510  1,158  8,521  21,826      88.8
+=======  ========  ====  ======  =====  =====  ==========  =====
+
+Variant A meets 107 MHz with all three seeds and is 135 LUT4 sites smaller.
+B is 11 to 16 MHz faster and 309 sites (1.4%) larger, and still misses. The
+summary of the new runs ends:
+
+::
+
+    A seed 1 worst path: 9.25 ns in 23 steps, test_so[2]_TRELLIS_FF_Q to cand_valid_TRELLIS_FF_Q_2
+    A seed 2 worst path: 9.25 ns in 25 steps, test_si[0]_TRELLIS_FF_Q to cand_valid_TRELLIS_FF_Q
+    A seed 3 worst path: 8.87 ns in 19 steps, out1_any_TRELLIS_FF_Q_51 to any2_TRELLIS_FF_Q_4
+    B seed 1 worst path: 11.22 ns in 19 steps, rest[1]_TRELLIS_FF_Q_159 to enables[6].busy_copy_TRELLIS_FF_Q_6
+    B seed 2 worst path: 10.77 ns in 53 steps, raw3_0_TRELLIS_FF_Q_3 to pick[1]_TRELLIS_FF_Q_21
+    B seed 3 worst path: 11.26 ns in 19 steps, next_pairs[0]_TRELLIS_FF_Q_198 to enables[1].busy_copy_TRELLIS_FF_Q_3
+
+Before the round, the worst path of A ran from the first bin's outer bits
+through the load into the copies of the busy flags (seed 1, 10.24 ns), from
+the third bin's mask through the two chains into a lane's one-hot (seed 2,
+9.90 ns) and from the band mask into the first bin's slot bits (seed 3,
+9.55 ns), and all three seeds of B ended in the copies of the busy flags
+(12.83 to 13.04 ns). Now the worst path of A is the circle test, from the
+registered slot choice through the drift distance's multiplexer, one adder
+and the bitwise compare into ``cand_valid`` (9.25 ns against 9.35), or stage 1
+into the band mask. The margin of A is therefore 0.1 ns with seeds 1 and 2.
+
+In B the busy copies are still the worst path with seeds 1 and 3, now from
+the test for two more pairs on a lane's 64-bit rest or next-bin mask, and with
+seed 2 the first bin's slot bits through the first-pair search into a lane's
+pair register. The second bin's pairs, which stage 3 sends to all eight
+lanes, come next (11.1 ns). These are the nets that the record named before: the busy flags
+that a lane's next state must send across the stage, and the fields of the
+examined step that every lane loads. Deciding the advance a cycle ahead needs
+the pair count of the current and next bin in each lane. A count of the
+current bin's rest costs a popcount per lane when a bin moves up, about 400
+LUT4 in B by our estimate, and a three-pair test on the rest mask about 860,
+which the area margin does not allow. Neither was built.
+
+Steps
+~~~~~
+
+Each row is ``tests/steps/ooc.sh A`` on the working file, with the seeds
+named; rows without a commit are contained in ``896e877``.
+
+=====================================  ======  =====  =====  =====  ===================  ==========================================
+Step                                   LUT4    CCU2C  FF     Sites  MHz (seeds)          Worst path
+=====================================  ======  =====  =====  =====  ===================  ==========================================
+start (``c33769e``)                    7,924   660    3,723  9,244  97.7, 101.1, 104.7   first bin into the busy copies
+lane mask, busy from masks, first      8,267   503    3,511  9,273  77.4, 76.5           a lane's busy flag test and block search,
+pair on groups (running ORs)                                                             mapped as LUT chains (12.9 ns)
+searches as compares with the OR       8,389   504    3,511  9,397  95.5, 94.6           a lane's block search into the block's
+below                                                                                    slot bits (10.48 ns)
+first bin by block, offset limits      8,115   572    3,599  9,259  93.1, 92.6           the same, and the limits compared on
+                                                                                         carry chains
+lowest block registered, bitwise       8,029   534    3,627  9,097  104.7, 107.5         second bin's chains in stage 2 (9.55 ns)
+compare, free lanes load every cycle
+two copies of the mask                 8,079   536    3,679  9,151  101.5, 98.9, 95.9    the same (9.85 to 10.43 ns): synthesis
+                                                                                         merged the mask with one copy
+``896e877``: three kept copies, kept   8,041   534    3,731  9,109  108.1, 108.2, 112.8  the circle test (9.25 ns)
+``rest1`` and second bin
+=====================================  ======  =====  =====  =====  ===================  ==========================================
+
+The copies of the mask helped only once all three were kept. With one of them
+merged into the mask, synthesis built the second bin's chains partly from the
+block counts' logic, and the path from the mask to the second bin went through
+both.
+
+Checks
+~~~~~~
+
+``make steps-test`` passes at ``896e877`` and ``4c9887a`` (which only drops
+the initial value of the simulation flag that opens the copy checks): all
+eight cases match the model with no mismatch, the ten broken vector files are
+rejected, the planted copy passes unchanged, and each of the five planted
+differences stops the run, for example::
+
+    ok   busy: [0] %Error: engine_steps.sv:715: Assertion failed in TOP.tb_steps.steps.enables[3]: engine_steps: group 3 busy copy 1110, busy 1111
+    ok   mask: [0] %Error: engine_steps.sv:732: Assertion failed in TOP.tb_steps.steps: engine_steps: mask copy differs from the mask of stage 2
+
+``make engine-test`` passes at ``896e877`` (40 files, 0 failed, 16.5 minutes)
+and at ``4c9887a`` (40 files, 0 failed, 15.8 minutes), ``make core-engine``
+passes at both (A and B, 50 transmit records each), and ``make top-lint``
+passes at ``4c9887a``. At ``896e877``
+top-lint also passed but showed a new lint warning in the stage (PROCASSINIT),
+which ``4c9887a`` removes.
+
+Not run
+~~~~~~~
+
+``make steps-ooc`` was not run as a whole. The rows above come from its
+commands run by hand with the seeds side by side, and the axial layers, which
+did not change, were not placed again. The committed script itself,
+``tests/steps/ooc.sh A build/steps/ooc_A 1 2 3`` at ``896e877``, gave the same
+three results for A. The whole engine and the image
+were not placed, and the engine's size by part (``tests/engine/area.sh``) was
+not measured again. Paths from the input ports are not timed out of context,
+so the middle list read into the window cut and the lane addresses into the
+slot stores stay unchecked in place, as before. The worst path of A now
+starts at the registered slot choice and runs through the drift distance's
+multiplexer. In the engine the drift distances come from the slot stores'
+block RAM, so that path will be longer in place than the 9.25 ns measured
+here. Hold was not checked. The rest of ``make test`` was not run.
+
+The copy checks start at the first ``start`` after a reset, so copies that
+differ between a reset and the first event are not seen. The timing of A
+depends on the ``keep`` attributes on the copies of the mask and on two
+signals of stages 2 and 3. With only two copies, one of which synthesis
+merged into the mask, and without the kept signals, the same logic reached
+95.9 to 101.5 MHz (table above).

@@ -1,7 +1,7 @@
 #!/bin/bash
-# The step stage must flag a copied enable flag or busy flag that differs from its original.
-# Each difference is planted in a copy of the stage, switched on by a plusarg, and lasts one
-# cycle in one group.
+# The step stage must flag a copied enable flag, busy flag or mask that differs from its
+# original. Each difference is planted in a copy of the stage, switched on by a plusarg, and
+# lasts one cycle (in group 3 for the copies of the enable and busy flags).
 set -u
 case_file=$1    # a good variant A vector file
 out=$2

@@ -58,7 +58,7 @@ this section.
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
-| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 95.0 to 97.7 MHz against 107 and B 77.5 MHz (run record "Step stage out-of-context timing", `cbb9892` and `c6b33bc`), the line stage of A 74.1 MHz and B 64.0 MHz, below the 80 MHz clock (run record "Line stage of the coincidence engine", `c4cc7a4`), all **missed**; the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
+| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 108.1, 108.2 and 112.8 MHz with seeds 1 to 3 against 107, met, in 9,109 LUT4 sites (97.7 to 104.7 MHz and 9,244 sites before), and B 88.8 to 92.8 MHz in 21,826 sites (76.7 to 77.9 MHz and 21,517 sites before), **missed** (run record "Step stage out-of-context timing", section "Third round", `896e877`); the line stage of A reaches 74.1 MHz and B 64.0 MHz, below the 80 MHz clock, **missed** (run record "Line stage of the coincidence engine", `c4cc7a4`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
@@ -73,8 +73,11 @@ The last such run was at commit `8909227`: 24 passed, 0 failed, in 15.3
 minutes, with no target listed as a known miss. After it, `a92db5a` turns
 the core's count report and drift table write into packed structs without
 changing a bit, and `top-lint`, `core-engine` and `tb-ci` (25 cases) passed
-on it; the other later commits change the step stage run record and this
-README only.
+on it. `896e877` reworks the step stage's lanes, searches and circle test
+with the same candidates in the same cycles, and `4c9887a` changes its
+simulation checks only. `steps-test`, `engine-test` (40 files), `core-engine`
+and `top-lint` passed on `4c9887a`. The other later commits change run records,
+test scripts and this README only.
 
 ## Known issues
 
@@ -136,18 +139,24 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    sum into the stereo slot store's address, 13.8 to 14.2 ns with 8 to 9 ns of
    logic, so a seventh stage alone would not reach 107 MHz (run record "Line
    stage of the coincidence engine", section "Queue flags and search
-   stage"). The step stage reaches 95.0 to 97.7 MHz in A against 107 and
-   77.5 MHz in B; its worst paths end in the copied busy flags, mostly
-   routing (run record "Step stage out-of-context timing", section "Second
-   round"). The merger reaches 99.80 MHz alone against 107, and placed with
-   the four stores of A only 54.19 MHz, because the walk state loads in one
-   cycle from the stores' per-bucket counts (run record "Seed store and
-   merger of the coincidence engine", section "Third round"). The link
-   receive bank reaches 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against
-   160 and is 66 logic cells over its budget; its worst paths are the decode
-   ROM's output into the symbol registers and the hit accept compare (run
-   record "Link out-of-context timing"). The router (124.5 MHz), the stores
-   (A 123.3, B 107.9 MHz) and the bin layers meet 107 MHz alone.
+   stage"). The step stage of B reaches 88.8 to 92.8 MHz. Its worst paths
+   end in the copied busy flags, which each lane's next state must reach
+   across the stage, or in a lane's pair register, and next come the second
+   bin's pairs that all eight lanes load (run record "Step stage
+   out-of-context timing", section "Third round"). The step stage of A meets
+   107 MHz with seeds 1 to 3, by only 0.1 ns with seeds 1 and 2, and its
+   worst path, the circle test, starts from the slot stores' outputs in the
+   engine, which are not timed out of context. The merger reaches 99.80 MHz
+   alone against 107, and placed with the four stores of A only 54.19 MHz,
+   because the walk state loads in one cycle from the stores' per-bucket
+   counts (run record "Seed store and merger of the coincidence engine",
+   section "Third round"). The link receive bank reaches 155.8, 155.6 and
+   147.4 MHz with seeds 1 to 3 against 160 and is 66 logic cells over its
+   budget; its worst paths are the decode ROM's output into the symbol
+   registers and the hit accept compare (run record "Link out-of-context
+   timing"). The router (124.5 MHz), the stores
+   (A 123.3, B 107.9 MHz), the bin layers and the step stage of A meet
+   107 MHz alone.
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
    stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
@@ -234,10 +243,9 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     testbenches share their case loading. The bin layers no longer accept
     a write in the cycle that opens a space, which the router never sends;
     the layer asserts it, and the layer comparison and line stage benches,
-    which drove such writes before, no longer do. The copied enables and busy
-    flags of the step stage have no assertion that they equal their
-    originals, and the merger's 82 MHz depends on keep attributes that steer
-    the mapper. In the netlist run the testbench cannot see the SRAM bus
+    which drove such writes before, no longer do. The merger's 82 MHz and the
+    step stage's 107 MHz in A depend on keep attributes that steer the
+    mapper. In the netlist run the testbench cannot see the SRAM bus
     enable, so it prints that the SRAM protocol was not checked.
 12. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
