@@ -76,6 +76,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [3:0]     result_bucket       [ENGINES][STORE_MAX];
   logic [6:0]     result_rank         [ENGINES][STORE_MAX];
   logic [6:0]     result_bucket_count [ENGINES][BUCKETS];
+  logic           result_next         [ENGINES];
+  logic [6:0]     result_next_bucket_count [ENGINES][BUCKETS];
   engine_counts_t result_counts       [ENGINES];
   logic [6:0]     seed_addr           [ENGINES][2];
   engine_seed_t   seed_data           [ENGINES][2];
@@ -89,6 +91,7 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
       .result_valid(result_valid[e]), .result_count(result_count[e]), .result_half(result_half[e]),
       .result_bucket(result_bucket[e]), .result_rank(result_rank[e]),
       .result_bucket_count(result_bucket_count[e]),
+      .result_next(result_next[e]), .result_next_bucket_count(result_next_bucket_count[e]),
       .result_counts(result_counts[e]), .seed_addr(seed_addr[e]), .seed_data(seed_data[e]),
       .table_we(table_write.write), .table_layer(table_write.layer), .table_addr(table_write.entry),
       .table_data(table_write.data));
@@ -102,7 +105,9 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   logic [ENGINES-1:0] engine_ready, merge_mask, merge_mask_held, reporting, count_mask;
   logic               merging;
   logic [6:0]         merge_count [ENGINES];
-  logic [6:0]         merge_bucket_count [ENGINES][BUCKETS];
+  logic [6:0]         merge_bucket_count [ENGINES][BUCKETS], merge_bucket_count_ahead [ENGINES][BUCKETS];
+  logic signed [2:0]  balance_next [ENGINES];
+  logic [ENGINES-1:0] count_mask_ahead;
 
   always_comb
     for (int e = 0; e < ENGINES; e++) engine_ready[e] = balance[e] > 0;
@@ -122,16 +127,34 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
     end
   end
 
+  // The merger loads its walk state in two steps and takes the per-bucket counts one cycle
+  // ahead: these are the counts that merge_bucket_count will give in the next cycle, unless a
+  // merge starts in it.
+  logic               merging_next;
+  logic [ENGINES-1:0] mask_held_next;
+
+  always_comb begin
+    merging_next   = merge_start || (merging && !record_strobe);
+    mask_held_next = merge_start ? engine_ready : merge_mask_held;
+    for (int e = 0; e < ENGINES; e++) begin
+      balance_next[e]     = balance[e] + 3'(result_valid[e]) - 3'(merge_start);
+      count_mask_ahead[e] = merging_next ? mask_held_next[e] : (balance_next[e] > 0 || result_next[e]);
+      for (int b = 0; b < BUCKETS; b++)
+        merge_bucket_count_ahead[e][b] = !count_mask_ahead[e] ? 7'd0
+                                       : result_next[e] ? result_next_bucket_count[e][b] : result_bucket_count[e][b];
+    end
+  end
+
   always_ff @(posedge clk_core)
     if (rst_core) begin
       merge_mask_held <= '0;
       merging         <= 1'b0;
       for (int e = 0; e < ENGINES; e++) balance[e] <= '0;
     end else begin
-      if (merge_start) merge_mask_held <= engine_ready;
-      merging <= merge_start || (merging && !record_strobe);
+      merge_mask_held <= mask_held_next;
+      merging         <= merging_next;
       for (int e = 0; e < ENGINES; e++)
-        balance[e] <= balance[e] + 3'(result_valid[e]) - 3'(merge_start);
+        balance[e] <= balance_next[e];
     end
 
   // merge
@@ -142,7 +165,8 @@ module core_top import seeder_pkg::*; #(parameter int VARIANT = 0) (
   seed_merger merger (
     .clk(clk_core), .rst(rst_core), .start(merge_start), .pair_limit(merge_pairs),
     .publish(record_strobe),
-    .count(merge_count), .bucket_count(merge_bucket_count), .bucket(result_bucket), .rank(result_rank),
+    .count(merge_count), .bucket_count(merge_bucket_count), .bucket_count_ahead(merge_bucket_count_ahead),
+    .bucket(result_bucket), .rank(result_rank),
     .half(result_half),
     .seed_addr, .seed_data,
     .accepted(merged_count), .left_out(merged_left_out), .merged);

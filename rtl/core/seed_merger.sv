@@ -15,6 +15,7 @@ module seed_merger import seeder_pkg::*; (
   input  logic         publish,
   input  logic [6:0]   count [ENGINES],
   input  logic [6:0]   bucket_count [ENGINES][BUCKETS],
+  input  logic [6:0]   bucket_count_ahead [ENGINES][BUCKETS],
   input  logic [3:0]   bucket [ENGINES][STORE_MAX],
   input  logic [6:0]   rank [ENGINES][STORE_MAX],
   input  logic         half [ENGINES],
@@ -35,6 +36,15 @@ module seed_merger import seeder_pkg::*; (
     lowest_bucket = '0;
     for (int b = BUCKETS - 1; b >= 0; b--)
       if (bits[b]) lowest_bucket = 4'(b);
+  endfunction
+
+  function automatic logic [BUCKETS-1:0] lowest_one(input logic [BUCKETS-1:0] bits);
+    logic below;
+    below = 1'b0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      lowest_one[b] = bits[b] && !below;
+      below |= bits[b];
+    end
   endfunction
 
   // queue position of a one-hot match, zero without one
@@ -85,20 +95,89 @@ module seed_merger import seeder_pkg::*; (
   always_ff @(posedge clk)
     if (start) merge_total <= total;
 
-  // buckets with seeds in the results as they stand, and the lowest four of them
-  logic [BUCKETS-1:0] present, load_after [4];
-  logic [3:0]         load_bucket [4];
+  // Load, first step. The per-bucket counts come from four stores across the device, and a
+  // load in the one cycle between the results and the start was far too slow, so the load
+  // takes two cycles. bucket_count_ahead gives the counts as they will stand in the next cycle.
+  // We register them with their flags, the buckets that hold seeds and the lowest two of these
+  // as one-hot masks, and the second step only selects among registers.
+  typedef struct packed {
+    logic some, many, one, two;
+  } flags_t;
 
-  always_comb begin
+  function automatic flags_t flags_of(input logic [6:0] value);
+    return '{some: value != '0, many: value[6:1] != '0, one: value == 7'd1, two: value == 7'd2};
+  endfunction
+
+  logic [6:0]         ahead_count [ENGINES][BUCKETS];
+  flags_t             ahead_flags [ENGINES][BUCKETS];
+  logic [BUCKETS-1:0] ahead_present, ahead_first, ahead_second;
+
+  always_ff @(posedge clk) begin
+    logic [BUCKETS-1:0] present, rest;
     for (int b = 0; b < BUCKETS; b++) begin
       present[b] = 1'b0;
-      for (int e = 0; e < ENGINES; e++) present[b] |= bucket_count[e][b] != '0;
+      for (int e = 0; e < ENGINES; e++) present[b] |= bucket_count_ahead[e][b] != '0;
+    end
+    rest = present & ~lowest_one(present);
+    for (int e = 0; e < ENGINES; e++)
+      for (int b = 0; b < BUCKETS; b++) begin
+        ahead_count[e][b] <= bucket_count_ahead[e][b];
+        ahead_flags[e][b] <= flags_of(bucket_count_ahead[e][b]);
+      end
+    ahead_present <= present;
+    ahead_first   <= lowest_one(present);
+    ahead_second  <= lowest_one(rest);
+  end
+
+`ifndef SYNTHESIS
+  // the counts taken one cycle ahead must be the ones the merge then reads
+  logic ahead_held;
+
+  always_ff @(posedge clk) begin
+    ahead_held <= ahead_count == bucket_count;
+    if (!rst && start && !ahead_held)
+      $error("seed_merger: the per-bucket counts of the load differ from those at the start");
+  end
+`endif
+
+  // Load, second step: the counts and flags of the lowest two buckets with seeds, and the third
+  // and fourth of them. Each bucket's place among the buckets with seeds is counted in
+  // parallel, because a chain of four lowest-bit searches was the merger's worst path.
+  logic [BUCKETS-1:0] load_below [5], load_place [4], load_beyond;
+  logic [3:0]         load_bucket [4];
+  logic               load_valid [4];
+  logic [6:0]         loaded [ENGINES][2];
+  flags_t             loaded_flags [ENGINES][2];
+
+  // load_below[k][b]: at least k buckets below b hold seeds
+  always_comb begin
+    load_below[0] = '1;
+    for (int k = 1; k <= 4; k++) begin
+      load_below[k][0] = 1'b0;
+      for (int b = 1; b < BUCKETS; b++)
+        load_below[k][b] = load_below[k][b - 1] || (load_below[k - 1][b - 1] && ahead_present[b - 1]);
     end
     for (int k = 0; k < 4; k++) begin
-      logic [BUCKETS-1:0] left;
-      left           = (k == 0) ? present : load_after[(k == 0) ? 0 : k - 1];
-      load_bucket[k] = lowest_bucket(left);
-      load_after[k]  = left & (left - BUCKETS'(1));
+      load_place[k]  = ahead_present & load_below[k] & ~load_below[k + 1];
+      load_bucket[k] = '0;
+      for (int b = 0; b < BUCKETS; b++)
+        if (load_place[k][b]) load_bucket[k] |= 4'(b);
+      load_valid[k]  = load_place[k] != '0;
+    end
+    load_beyond = ahead_present & load_below[4];
+    for (int e = 0; e < ENGINES; e++) begin
+      loaded[e]       = '{default: '0};
+      loaded_flags[e] = '{default: '0};
+      for (int b = 0; b < BUCKETS; b++) begin
+        if (ahead_first[b]) begin
+          loaded[e][0]       |= ahead_count[e][b];
+          loaded_flags[e][0] |= ahead_flags[e][b];
+        end
+        if (ahead_second[b]) begin
+          loaded[e][1]       |= ahead_count[e][b];
+          loaded_flags[e][1] |= ahead_flags[e][b];
+        end
+      end
     end
   end
 
@@ -114,16 +193,11 @@ module seed_merger import seeder_pkg::*; (
     beyond_two    = beyond_one & (beyond_one - BUCKETS'(1));
   end
 
-  // Counts of the first two buckets with seeds, loaded while no merge runs, and of the two
-  // after the next bucket, loaded during a merge. The load and the merge have multiplexers of
-  // their own, because a shared one has its select wait for the load decision, which made it
-  // the merger's worst path.
-  logic [6:0] loaded [ENGINES][2], upcoming [ENGINES][2];
+  // counts of the two buckets after the next one, during a merge
+  logic [6:0] upcoming [ENGINES][2];
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      loaded[e][0]   = present != '0 ? bucket_count[e][load_bucket[0]] : '0;
-      loaded[e][1]   = load_after[0] != '0 ? bucket_count[e][load_bucket[1]] : '0;
       upcoming[e][0] = third_valid ? bucket_count[e][third] : '0;
       upcoming[e][1] = fourth_valid ? bucket_count[e][fourth] : '0;
     end
@@ -135,21 +209,26 @@ module seed_merger import seeder_pkg::*; (
   // member after it, which the pair needs only when both seeds come from this engine. A
   // position that the event did not fill carries rank 64, so exactly one position matches the
   // key of a stored seed.
-  logic [3:0] key_bucket [ENGINES][2];
-  logic [5:0] key_rank   [ENGINES][2];
-
+  //
+  // The three keys are compared and encoded from registers, and the flags choose among the
+  // positions at the end. Choosing the key first put its multiplexer and a route across the
+  // device in front of the compares, and that was the worst path with the stores.
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      key_bucket[e][0] = has_one[e] ? current_bucket : next_bucket;
-      key_rank[e][0]   = has_one[e] ? issued[e] : '0;
-      key_bucket[e][1] = has_two[e] ? current_bucket : next_bucket;
-      key_rank[e][1]   = has_two[e] ? issued_plus[e] : '0;
-      for (int p = 0; p < 2; p++) begin
-        logic [STORE_MAX-1:0] match;
-        for (int i = 0; i < STORE_MAX; i++)
-          match[i] = bucket[e][i] == key_bucket[e][p] && rank[e][i] == {1'b0, key_rank[e][p]};
-        seed_addr[e][p] = {half[e], position_of(match)};
+      logic [STORE_MAX-1:0] in_current, in_next, at_issued, at_following, at_first;
+      logic [5:0]           member, following, next_first;
+      for (int i = 0; i < STORE_MAX; i++) begin
+        in_current[i]   = bucket[e][i] == current_bucket;
+        in_next[i]      = bucket[e][i] == next_bucket;
+        at_issued[i]    = rank[e][i] == {1'b0, issued[e]};
+        at_following[i] = rank[e][i] == {1'b0, issued_plus[e]};
+        at_first[i]     = rank[e][i] == 7'd0;
       end
+      member     = position_of(in_current & at_issued);
+      following  = position_of(in_current & at_following);
+      next_first = position_of(in_next & at_first);
+      seed_addr[e][0] = {half[e], has_one[e] ? member : next_first};
+      seed_addr[e][1] = {half[e], has_two[e] ? following : next_first};
     end
 
   // The first seed comes from the lowest engine with seeds left. The second is that
@@ -247,9 +326,9 @@ module seed_merger import seeder_pkg::*; (
       next_bucket_next    = load_bucket[1];
       third_next          = load_bucket[2];
       fourth_next         = load_bucket[3];
-      third_valid_next    = load_after[1] != '0;
-      fourth_valid_next   = load_after[2] != '0;
-      beyond_next         = load_after[3];
+      third_valid_next    = load_valid[2];
+      fourth_valid_next   = load_valid[3];
+      beyond_next         = load_beyond;
     end else if (staying) begin
       for (int e = 0; e < ENGINES; e++) begin
         current_left_next[e] = current_left[e] - 7'(taking[e]);
@@ -293,14 +372,6 @@ module seed_merger import seeder_pkg::*; (
   // two seeds left, which the picks read at once. Each case takes its flags from a short
   // source: compares of the registered counts for the seeds taken, or the per-bucket counts,
   // which stand unchanged from the cycle before the start to the publish.
-  typedef struct packed {
-    logic some, many, one, two;
-  } flags_t;
-
-  function automatic flags_t flags_of(input logic [6:0] value);
-    return '{some: value != '0, many: value[6:1] != '0, one: value == 7'd1, two: value == 7'd2};
-  endfunction
-
   // flags of a count less 0, 1 or 2
   function automatic flags_t flags_less(input logic [6:0] value, input logic [1:0] less);
     logic [4:0] at_least, exactly;
@@ -324,8 +395,8 @@ module seed_merger import seeder_pkg::*; (
       current_flags_next[e] = '{some: has_one[e], many: has_two[e], one: just_one[e], two: just_two[e]};
       next_flags_next[e]    = '{some: has_next[e], many: 1'b0, one: next_one[e], two: 1'b0};
       if (loading) begin
-        current_flags_next[e] = flags_of(loaded[e][0]);
-        next_flags_next[e]    = flags_of(loaded[e][1]);
+        current_flags_next[e] = loaded_flags[e][0];
+        next_flags_next[e]    = loaded_flags[e][1];
       end else if (staying) begin
         current_flags_next[e] = flags_less(current_left[e], taking[e]);
       end else if (advancing) begin

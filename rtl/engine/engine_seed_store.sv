@@ -18,6 +18,8 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output logic [6:0]         result_rank [STORE_MAX],
   output logic [6:0]         result_bucket_count [BUCKETS],
   output logic [7:0]         result_overflow,
+  output logic               result_next,
+  output logic [6:0]         result_next_bucket_count [BUCKETS],
 
   input  logic [6:0]         seed_addr [2],
   output engine_seed_t       seed_data [2]
@@ -153,7 +155,12 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       if (write_on[b]) fill_rank[L * int'(write_row[b][RW-1:0]) + b] <= {1'b0, write_rank[b]};
   end
 
-  // Result. The close comes after the event's last seed, so the fill state is complete.
+  // Result. The close comes after the event's last seed, so the fill state is complete. The
+  // per-bucket counts are also shown in the close cycle, a cycle ahead of the result, for the
+  // merger's two-cycle load.
+  assign result_next              = close;
+  assign result_next_bucket_count = fill_bucket_count;
+
   always_ff @(posedge clk) begin
     if (rst) result_valid <= 1'b0;
     else     result_valid <= close;

@@ -25,6 +25,8 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [3:0]     result_bucket [STORE_MAX],
   output logic [6:0]     result_rank [STORE_MAX],
   output logic [6:0]     result_bucket_count [BUCKETS],
+  output logic           result_next,
+  output logic [6:0]     result_next_bucket_count [BUCKETS],
   output engine_counts_t result_counts,
   input  logic [6:0]     seed_addr [2],
   output engine_seed_t   seed_data [2],
@@ -294,6 +296,7 @@ module seeding_engine import seeder_pkg::*; #(
     .close         (lines_done),
     .result_valid  (store_valid),
     .result_count, .result_half, .result_bucket, .result_rank, .result_bucket_count,
+    .result_next, .result_next_bucket_count,
     .result_overflow (store_overflow),
     .seed_addr, .seed_data);
 

@@ -35,6 +35,7 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
   input  logic         publish,
   input  logic [6:0]   count [ENGINES],
   input  logic [6:0]   bucket_count [ENGINES][16],
+  input  logic [6:0]   bucket_count_ahead [ENGINES][16],
   input  logic [3:0]   bucket [ENGINES][STORE_MAX],
   input  logic [6:0]   rank [ENGINES][STORE_MAX],
   input  logic         half [ENGINES],
@@ -47,7 +48,7 @@ MERGER_PORTS = """module seed_merger import seeder_pkg::*; (
 
 MERGER_INNER = """  seed_merger_inner inner (
     .clk, .rst, .start(start_seen), .pair_limit(limit_seen), .publish,
-    .count, .bucket_count, .bucket(bucket_seen), .rank, .half(half_seen), .seed_addr, .seed_data,
+    .count, .bucket_count, .bucket_count_ahead, .bucket(bucket_seen), .rank, .half(half_seen), .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 endmodule
 """

@@ -12,6 +12,8 @@ module seeding_engine import seeder_pkg::*; #(
   output logic [3:0] result_bucket [STORE_MAX],
   output logic [6:0] result_rank [STORE_MAX],
   output logic [6:0] result_bucket_count [16],
+  output logic result_next,
+  output logic [6:0] result_next_bucket_count [16],
   output engine_counts_t result_counts,
   input  logic [6:0] seed_addr [2],
   output engine_seed_t seed_data [2],
@@ -191,6 +193,19 @@ module seeding_engine import seeder_pkg::*; #(
     return seed;
   endfunction
 
+  function automatic logic [6:0] bucket_members(input int index, input int b);
+    int members;
+    members = 0;
+    for (int k = 0; k < event_count[index]; k++) members += int'(event_seeds[index][k].bucket == 4'(b));
+    return 7'(members);
+  endfunction
+
+  // the result's per-bucket counts, shown in the cycle before the result as the store does
+  always_ff @(posedge clk) begin
+    result_next <= !rst && due.size() != 0 && due[0] == now + 1;
+    for (int b = 0; b < 16; b++) result_next_bucket_count[b] <= (tests < events) ? bucket_members(tests, b) : 7'd0;
+  end
+
   always_ff @(posedge clk) begin
     result_valid <= 1'b0;
     if (rst) begin
@@ -217,12 +232,7 @@ module seeding_engine import seeder_pkg::*; #(
           for (int j = 0; j < k; j++) earlier += int'(event_seeds[tests][j].bucket == event_seeds[tests][k].bucket);
           result_rank[k] <= (k < event_count[tests]) ? 7'(earlier) : 7'(64 + $urandom_range(63));
         end
-        for (int b = 0; b < 16; b++) begin
-          int members;
-          members = 0;
-          for (int k = 0; k < event_count[tests]; k++) members += int'(event_seeds[tests][k].bucket == 4'(b));
-          result_bucket_count[b] <= 7'(members);
-        end
+        for (int b = 0; b < 16; b++) result_bucket_count[b] <= bucket_members(tests, b);
         store[half]       <= event_seeds[tests];
         store_count[half] <= event_count[tests];
         readable[half]    <= 1'b1;

@@ -25,6 +25,7 @@ module tb_merger;
   logic [4:0]   pair_limit;
   logic [6:0]   result_count  [ENGINES];
   logic [6:0]   result_bucket_count [ENGINES][16];
+  logic [6:0]   result_bucket_count_ahead [ENGINES][16];
   logic         result_half   [ENGINES];
   logic [3:0]   result_bucket [ENGINES][STORE_MAX];
   logic [6:0]   result_rank   [ENGINES][STORE_MAX];
@@ -36,7 +37,8 @@ module tb_merger;
 
   seed_merger dut (
     .clk, .rst, .start(merge_start), .pair_limit, .publish,
-    .count(result_count), .bucket_count(result_bucket_count), .bucket(result_bucket), .rank(result_rank), .half(result_half),
+    .count(result_count), .bucket_count(result_bucket_count), .bucket_count_ahead(result_bucket_count_ahead),
+    .bucket(result_bucket), .rank(result_rank), .half(result_half),
     .seed_addr, .seed_data,
     .accepted, .left_out, .merged);
 
@@ -217,15 +219,24 @@ module tb_merger;
     // merger by then, and noise elsewhere. A merger that takes the counts earlier sees the
     // stale ones.
     for (int e = 0; e < ENGINES; e++) begin
-      int fresh;
-      bit gated;
+      int fresh, fresh_ahead;
+      bit gated, gated_ahead;
       fresh = -1;
       gated = 0;
+      fresh_ahead = -1;
+      gated_ahead = 0;
       for (int n = 0; n < cases; n++) begin
         if (case_reported[n][e] && next == slot_start(n) + result_age[n][e]) fresh = n;
         if (!case_reported[n][e] && next >= slot_start(n) + start_age[n] - 1 && next <= slot_start(n) + AGE_PUBLISH)
           gated = 1;
+        if (case_reported[n][e] && next + 1 == slot_start(n) + result_age[n][e]) fresh_ahead = n;
+        if (!case_reported[n][e] && next + 1 >= slot_start(n) + start_age[n] - 1 && next + 1 <= slot_start(n) + AGE_PUBLISH)
+          gated_ahead = 1;
       end
+      // the per-bucket counts one cycle ahead
+      for (int b = 0; b < 16; b++)
+        if (gated_ahead)            result_bucket_count_ahead[e][b] <= '0;
+        else if (fresh_ahead >= 0)  result_bucket_count_ahead[e][b] <= 7'(bucket_members(fresh_ahead, e, b));
       if (gated) begin
         result_count[e] <= '0;
         for (int b = 0; b < 16; b++) result_bucket_count[e][b] <= '0;
@@ -297,6 +308,7 @@ module tb_merger;
       result_count[e] = '0;
       result_half[e]  = 1'b0;
       for (int b = 0; b < 16; b++) result_bucket_count[e][b] = '0;
+      for (int b = 0; b < 16; b++) result_bucket_count_ahead[e][b] = '0;
       for (int k = 0; k < STORE_MAX; k++) result_bucket[e][k] = '0;
       for (int k = 0; k < STORE_MAX; k++) result_rank[e][k] = 7'd64;
     end
