@@ -49,11 +49,9 @@ module seed_merger import seeder_pkg::*; (
 
   // queue position of a one-hot match, zero without one
   function automatic logic [5:0] position_of(input logic [STORE_MAX-1:0] match);
-    for (int k = 0; k < 6; k++) begin
-      position_of[k] = 1'b0;
-      for (int i = 0; i < STORE_MAX; i++)
-        if (((i >> k) & 1) != 0) position_of[k] |= match[i];
-    end
+    position_of = '0;
+    for (int i = 0; i < STORE_MAX; i++)
+      if (match[i]) position_of |= 6'(i);
   endfunction
 
   // Order stage
