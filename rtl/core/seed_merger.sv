@@ -96,8 +96,8 @@ module seed_merger import seeder_pkg::*; (
   // Load, first step. The per-bucket counts come from four stores across the device, and a
   // load in the one cycle between the results and the start was far too slow, so the load
   // takes two cycles. bucket_count_ahead gives the counts as they will stand in the next cycle.
-  // We register them with their flags, the buckets that hold seeds and the lowest two of these
-  // as one-hot masks, and the second step only selects among registers.
+  // We register them with the buckets that hold seeds and the lowest two of these as one-hot
+  // masks, and the second step selects among registers.
   typedef struct packed {
     logic some, many, one, two;
   } flags_t;
@@ -107,7 +107,6 @@ module seed_merger import seeder_pkg::*; (
   endfunction
 
   logic [6:0]         ahead_count [ENGINES][BUCKETS];
-  flags_t             ahead_flags [ENGINES][BUCKETS];
   logic [BUCKETS-1:0] ahead_present, ahead_first, ahead_second;
 
   always_ff @(posedge clk) begin
@@ -118,10 +117,7 @@ module seed_merger import seeder_pkg::*; (
     end
     rest = present & ~lowest_one(present);
     for (int e = 0; e < ENGINES; e++)
-      for (int b = 0; b < BUCKETS; b++) begin
-        ahead_count[e][b] <= bucket_count_ahead[e][b];
-        ahead_flags[e][b] <= flags_of(bucket_count_ahead[e][b]);
-      end
+      for (int b = 0; b < BUCKETS; b++) ahead_count[e][b] <= bucket_count_ahead[e][b];
     ahead_present <= present;
     ahead_first   <= lowest_one(present);
     ahead_second  <= lowest_one(rest);
@@ -164,18 +160,13 @@ module seed_merger import seeder_pkg::*; (
     end
     load_beyond = ahead_present & load_below[4];
     for (int e = 0; e < ENGINES; e++) begin
-      loaded[e]       = '{default: '0};
-      loaded_flags[e] = '{default: '0};
+      loaded[e] = '{default: '0};
       for (int b = 0; b < BUCKETS; b++) begin
-        if (ahead_first[b]) begin
-          loaded[e][0]       |= ahead_count[e][b];
-          loaded_flags[e][0] |= ahead_flags[e][b];
-        end
-        if (ahead_second[b]) begin
-          loaded[e][1]       |= ahead_count[e][b];
-          loaded_flags[e][1] |= ahead_flags[e][b];
-        end
+        if (ahead_first[b])  loaded[e][0] |= ahead_count[e][b];
+        if (ahead_second[b]) loaded[e][1] |= ahead_count[e][b];
       end
+      loaded_flags[e][0] = flags_of(loaded[e][0]);
+      loaded_flags[e][1] = flags_of(loaded[e][1]);
     end
   end
 
@@ -481,18 +472,20 @@ module seed_merger import seeder_pkg::*; (
     end
   end
 
-  // The mask of the three axial IDs is formed here, so that the probe stage only meets it
-  // with the used map.
-  logic [ID_SPACE-1:0] read_first_axial, read_second_axial;
+  // The hit IDs are decoded into rows and columns here. The store data come late in the cycle
+  // (about 5 ns after the clock from a DP16KD without its output register), so the masks are
+  // formed in the probe stage.
+  spot_t [5:0] read_first_spots, read_second_spots;
 
-  always_comb begin
-    read_first_axial  = id_mask({spot_of(first_entry.ids[2]), spot_of(first_entry.ids[1]), spot_of(first_entry.ids[0])});
-    read_second_axial = id_mask({spot_of(second_entry.ids[2]), spot_of(second_entry.ids[1]), spot_of(second_entry.ids[0])});
-  end
+  always_comb
+    for (int i = 0; i < 6; i++) begin
+      read_first_spots[i]  = spot_of(first_entry.ids[i]);
+      read_second_spots[i] = spot_of(second_entry.ids[i]);
+    end
 
-  logic                probe_valid, probe_first_valid, probe_second_valid;
-  entry_t              probe_first, probe_second;
-  logic [ID_SPACE-1:0] first_axial, second_axial;
+  logic        probe_valid, probe_first_valid, probe_second_valid;
+  entry_t      probe_first, probe_second;
+  spot_t [5:0] first_spots, second_spots;
 
   always_ff @(posedge clk) begin
     if (rst) probe_valid <= 1'b0;
@@ -501,8 +494,8 @@ module seed_merger import seeder_pkg::*; (
     probe_second_valid <= read_valid && read_second_valid;
     probe_first        <= first_entry;
     probe_second       <= second_entry;
-    first_axial        <= read_first_axial;
-    second_axial       <= read_second_axial;
+    first_spots        <= read_first_spots;
+    second_spots       <= read_second_spots;
   end
 
   // Probe stage: look each hit ID up in the used-hit map, which still lacks the pair in the
@@ -519,15 +512,12 @@ module seed_merger import seeder_pkg::*; (
 
   // Any used axial hit rejects a seed, so the three axial IDs share one lookup through their
   // mask. The stereo IDs are looked up one by one, because two of them must be counted.
-  logic [ID_SPACE-1:0] used, first_stereo, second_stereo;
-  spot_t [5:0]         first_spots, second_spots;
+  logic [ID_SPACE-1:0] used, first_axial, second_axial, first_stereo, second_stereo;
   logic [5:0]          first_used, second_used;
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      first_spots[i]  = spot_of(probe_first.ids[i]);
-      second_spots[i] = spot_of(probe_second.ids[i]);
-    end
+    first_axial   = id_mask(first_spots[2:0]);
+    second_axial  = id_mask(second_spots[2:0]);
     first_stereo  = id_mask(first_spots[5:3]);
     second_stereo = id_mask(second_spots[5:3]);
     first_used    = {3'b000, 2'b00, |(used & first_axial)};

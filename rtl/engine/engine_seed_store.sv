@@ -42,9 +42,9 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   // Each unit's seed takes the next index after the valid units below it. Seeds of one cycle
   // have consecutive indices, so bank (index mod L) takes at most one write per cycle, and
-  // each bank has a copy per read port. A copy whose bank does not hold the address reads
-  // zero, so the banks are merged by an OR. The merger never reads the half that fills, which
-  // lets the RAM ignore a read and a write of the same row.
+  // each bank has a copy per read port. Every copy reads its row, and the bank of the address,
+  // registered, picks the word. The merger never reads the half that fills, which lets the RAM
+  // ignore a read and a write of the same row.
   // The bank of a unit's seed needs only the low bits of the first free index and the valid
   // units below it, and its row is the first free row or the next, so no adder lies between
   // the count and the RAM.
@@ -182,22 +182,25 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       $error("engine_seed_store: a seed arrives with the close");
 `endif
 
-  entry_t read_word [L][2];
+  // The bank choice used to reset the other banks' outputs, and that reset ended the worst path
+  // of the stores placed with the merger.
+  entry_t        read_word [L][2];
+  logic [LW-1:0] read_bank [2];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++) read_bank[p] <= LW'(seed_addr[p][5:0]);
 
   for (genvar b = 0; b < L; b++) begin : bank
     for (genvar p = 0; p < 2; p++) begin : copy
       (* ram_style = "block", no_rw_check *) entry_t memory [2 * ROWS];
       logic [RW:0] read_row;
-      logic        reading;
       entry_t      word;
 
       assign read_row = {seed_addr[p][6], RW'(seed_addr[p][5:0] / L)};
-      assign reading  = int'(seed_addr[p][5:0]) % L == b;
 
       always_ff @(posedge clk) begin
         if (write_on[b]) memory[write_row[b]] <= write_data[b];
-        if (reading) word <= memory[read_row];
-        else         word <= '0;
+        word <= memory[read_row];
       end
 
       assign read_word[b][p] = word;
@@ -208,8 +211,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   always_comb
     for (int p = 0; p < 2; p++) begin
       entry_t word;
-      word = '0;
-      for (int b = 0; b < L; b++) word |= read_word[b][p];
+      word = read_word[read_bank[p]][p];
       seed_data[p].ids    = word[71:24];
       seed_data[p].word   = {word[31:24], word[39:32], word[47:40], word[23:0]};
       seed_data[p].bucket = word[4:1];
