@@ -42,9 +42,8 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   // Each unit's seed takes the next index after the valid units below it. Seeds of one cycle
   // have consecutive indices, so bank (index mod L) takes at most one write per cycle, and
-  // each bank has a copy per read port. Every copy reads its row, and the bank of the address,
-  // registered, picks the word. The merger never reads the half that fills, which lets the RAM
-  // ignore a read and a write of the same row.
+  // each bank has a copy per read port. The merger never reads the half that fills, which lets
+  // the RAM ignore a read and a write of the same row.
   // The bank of a unit's seed needs only the low bits of the first free index and the valid
   // units below it, and its row is the first free row or the next, so no adder lies between
   // the count and the RAM.
@@ -182,8 +181,13 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       $error("engine_seed_store: a seed arrives with the close");
 `endif
 
-  // The bank choice used to reset the other banks' outputs, and that reset ended the worst path
-  // of the stores placed with the merger.
+  // In A every copy reads its row and the registered bank of the address picks the word,
+  // because resetting the other bank's output put the reset at the end of the worst path of the
+  // stores placed with the merger. In B the copies whose bank does not hold the address read
+  // zero through the output reset and the banks are merged by an OR, because a four-way
+  // multiplexer costs about 290 LUT4 more.
+  localparam bit PICK = L == 2;
+
   entry_t        read_word [L][2];
   logic [LW-1:0] read_bank [2];
 
@@ -194,13 +198,16 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     for (genvar p = 0; p < 2; p++) begin : copy
       (* ram_style = "block", no_rw_check *) entry_t memory [2 * ROWS];
       logic [RW:0] read_row;
+      logic        reading;
       entry_t      word;
 
       assign read_row = {seed_addr[p][6], RW'(seed_addr[p][5:0] / L)};
+      assign reading  = PICK || int'(seed_addr[p][5:0]) % L == b;
 
       always_ff @(posedge clk) begin
         if (write_on[b]) memory[write_row[b]] <= write_data[b];
-        word <= memory[read_row];
+        if (reading) word <= memory[read_row];
+        else         word <= '0;
       end
 
       assign read_word[b][p] = word;
@@ -211,7 +218,9 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   always_comb
     for (int p = 0; p < 2; p++) begin
       entry_t word;
-      word = read_word[read_bank[p]][p];
+      word = '0;
+      if (PICK) word = read_word[read_bank[p]][p];
+      else for (int b = 0; b < L; b++) word |= read_word[b][p];
       seed_data[p].ids    = word[71:24];
       seed_data[p].word   = {word[31:24], word[39:32], word[47:40], word[23:0]};
       seed_data[p].bucket = word[4:1];
