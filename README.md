@@ -57,7 +57,7 @@ this section.
 | Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
-| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
+| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 77.71, 79.42 and 78.25 MHz (default seed, seeds 2 and 3) against 107 (54.19 before) and 99.67 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 95.0 to 97.7 MHz against 107 and B 77.5 MHz (run record "Step stage out-of-context timing", `cbb9892` and `c6b33bc`), the line stage of A 74.1 MHz and B 64.0 MHz, below the 80 MHz clock (run record "Line stage of the coincidence engine", `c4cc7a4`), all **missed**; the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
@@ -74,7 +74,11 @@ minutes, with no target listed as a known miss. After it, `a92db5a` turns
 the core's count report and drift table write into packed structs without
 changing a bit, and `top-lint`, `core-engine` and `tb-ci` (25 cases) passed
 on it; the other later commits change the step stage run record and this
-README only.
+README only. The commits from `f43ce73` to `b7c5a6f` change the seed
+store, the merger, their wiring and their benches, and on `b7c5a6f`
+`store-test`, `core-merger`, `core-standin`, `core-planted`, `core-engine`,
+`core-mutants`, `engine-test` (40 files) and `tb-ci` (25 cases) passed; the
+full CI run was not repeated.
 
 ## Known issues
 
@@ -139,15 +143,22 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    stage"). The step stage reaches 95.0 to 97.7 MHz in A against 107 and
    77.5 MHz in B; its worst paths end in the copied busy flags, mostly
    routing (run record "Step stage out-of-context timing", section "Second
-   round"). The merger reaches 99.80 MHz alone against 107, and placed with
-   the four stores of A only 54.19 MHz, because the walk state loads in one
-   cycle from the stores' per-bucket counts (run record "Seed store and
-   merger of the coincidence engine", section "Third round"). The link
+   round"). The merger reaches 99.67 MHz alone against 107, and placed with
+   the four stores of A 77.71 to 79.42 MHz. Its walk state now loads in two
+   cycles, and the worst paths with the stores run through the 64-position
+   compares of bucket and rank into a store's RAM address, or from a store's
+   block RAM, whose data come 5 ns after the clock, into the read stage. A
+   merge of the engines' sorted seeds with a bucket and rank table in block
+   RAM would remove the compares in variant A but not in B (run record "Seed
+   store and merger of the coincidence engine", section "Fourth round"). The
+   engine's two outputs that give the per-bucket counts a cycle ahead are
+   not yet in the specification's section "Unit interfaces". The link
    receive bank reaches 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against
    160 and is 66 logic cells over its budget; its worst paths are the decode
    ROM's output into the symbol registers and the hit accept compare (run
-   record "Link out-of-context timing"). The router (124.5 MHz), the stores
-   (A 123.3, B 107.9 MHz) and the bin layers meet 107 MHz alone.
+   record "Link out-of-context timing"). The router (124.5 MHz), the store of
+   A (127.2 MHz) and the bin layers meet 107 MHz alone, and the store of B
+   misses it by 0.2 MHz (106.80).
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
    stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
@@ -236,8 +247,7 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     the layer asserts it, and the layer comparison and line stage benches,
     which drove such writes before, no longer do. The copied enables and busy
     flags of the step stage have no assertion that they equal their
-    originals, and the merger's 82 MHz depends on keep attributes that steer
-    the mapper. In the netlist run the testbench cannot see the SRAM bus
+    originals. In the netlist run the testbench cannot see the SRAM bus
     enable, so it prints that the SRAM protocol was not checked.
 12. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
