@@ -57,7 +57,7 @@ this section.
 | Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the synthesized decode tables; receive bank out of context 4,666 logic cells against a budget of 4,600 (8,432 before) and 155.8, 155.6 and 147.4 MHz with seeds 1 to 3 against 160 MHz, both **missed** (run record "Link out-of-context timing", section "Receive bank, copies of running", `9504f02`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
-| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 77.71, 79.42 and 78.25 MHz (default seed, seeds 2 and 3) against 107 (54.19 before) and 99.67 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
+| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 95.0 to 97.7 MHz against 107 and B 77.5 MHz (run record "Step stage out-of-context timing", `cbb9892` and `c6b33bc`), the line stage of A 74.1 MHz and B 64.0 MHz, below the 80 MHz clock (run record "Line stage of the coincidence engine", `c4cc7a4`), all **missed**; the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
@@ -143,11 +143,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    stage"). The step stage reaches 95.0 to 97.7 MHz in A against 107 and
    77.5 MHz in B; its worst paths end in the copied busy flags, mostly
    routing (run record "Step stage out-of-context timing", section "Second
-   round"). The merger reaches 99.67 MHz alone against 107, and placed with
-   the four stores of A 77.71 to 79.42 MHz. Its walk state now loads in two
-   cycles, and the worst paths with the stores run through the 64-position
-   compares of bucket and rank into a store's RAM address, or from a store's
-   block RAM, whose data come 5 ns after the clock, into the read stage. A
+   round"). The merger reaches 96.74 to 102.16 MHz alone against 107, and
+   placed with the four stores of A 69.69 to 79.42 MHz, below the 80 MHz
+   clock. Its walk state now loads in two cycles, and the worst paths with
+   the stores run through the 64-position compares of bucket and rank into a
+   store's RAM address, or from a store's block RAM, whose data come 5 ns
+   after the clock, into the read stage. A
    merge of the engines' sorted seeds with a bucket and rank table in block
    RAM would remove the compares in variant A but not in B (run record "Seed
    store and merger of the coincidence engine", section "Fourth round"). The
