@@ -18,6 +18,8 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
   output logic [6:0]         result_rank [STORE_MAX],
   output logic [6:0]         result_bucket_count [BUCKETS],
   output logic [7:0]         result_overflow,
+  output logic               result_next,
+  output logic [6:0]         result_next_bucket_count [BUCKETS],
 
   input  logic [6:0]         seed_addr [2],
   output engine_seed_t       seed_data [2]
@@ -40,9 +42,8 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
 
   // Each unit's seed takes the next index after the valid units below it. Seeds of one cycle
   // have consecutive indices, so bank (index mod L) takes at most one write per cycle, and
-  // each bank has a copy per read port. A copy whose bank does not hold the address reads
-  // zero, so the banks are merged by an OR. The merger never reads the half that fills, which
-  // lets the RAM ignore a read and a write of the same row.
+  // each bank has a copy per read port. The merger never reads the half that fills, which lets
+  // the RAM ignore a read and a write of the same row.
   // The bank of a unit's seed needs only the low bits of the first free index and the valid
   // units below it, and its row is the first free row or the next, so no adder lies between
   // the count and the RAM.
@@ -153,7 +154,12 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       if (write_on[b]) fill_rank[L * int'(write_row[b][RW-1:0]) + b] <= {1'b0, write_rank[b]};
   end
 
-  // Result. The close comes after the event's last seed, so the fill state is complete.
+  // Result. The close comes after the event's last seed, so the fill state is complete. The
+  // per-bucket counts are also shown in the close cycle, a cycle ahead of the result, for the
+  // merger's two-cycle load.
+  assign result_next              = close;
+  assign result_next_bucket_count = fill_bucket_count;
+
   always_ff @(posedge clk) begin
     if (rst) result_valid <= 1'b0;
     else     result_valid <= close;
@@ -175,7 +181,18 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       $error("engine_seed_store: a seed arrives with the close");
 `endif
 
-  entry_t read_word [L][2];
+  // In A every copy reads its row and the registered bank of the address picks the word,
+  // because resetting the other bank's output put the reset at the end of the worst path of the
+  // stores placed with the merger. In B the copies whose bank does not hold the address read
+  // zero through the output reset and the banks are merged by an OR, because a four-way
+  // multiplexer costs about 290 LUT4 more.
+  localparam bit PICK = L == 2;
+
+  entry_t        read_word [L][2];
+  logic [LW-1:0] read_bank [2];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++) read_bank[p] <= LW'(seed_addr[p][5:0]);
 
   for (genvar b = 0; b < L; b++) begin : bank
     for (genvar p = 0; p < 2; p++) begin : copy
@@ -185,7 +202,7 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
       entry_t      word;
 
       assign read_row = {seed_addr[p][6], RW'(seed_addr[p][5:0] / L)};
-      assign reading  = int'(seed_addr[p][5:0]) % L == b;
+      assign reading  = PICK || int'(seed_addr[p][5:0]) % L == b;
 
       always_ff @(posedge clk) begin
         if (write_on[b]) memory[write_row[b]] <= write_data[b];
@@ -202,7 +219,8 @@ module engine_seed_store import seeder_pkg::*; #(parameter int VARIANT = 0) (
     for (int p = 0; p < 2; p++) begin
       entry_t word;
       word = '0;
-      for (int b = 0; b < L; b++) word |= read_word[b][p];
+      if (PICK) word = read_word[read_bank[p]][p];
+      else for (int b = 0; b < L; b++) word |= read_word[b][p];
       seed_data[p].ids    = word[71:24];
       seed_data[p].word   = {word[31:24], word[39:32], word[47:40], word[23:0]};
       seed_data[p].bucket = word[4:1];

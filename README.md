@@ -57,7 +57,7 @@ this section.
 | Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context 170.9, 160.5 and 168.4 MHz on the link clock with seeds 1 to 3 against 160 MHz and 160.5, 165.0 and 160.0 MHz on the core side against 107, met (155.8, 155.6 and 147.4 MHz before); 4,702 logic cells against a budget of 4,600, **missed** (4,666 before) (run record "Link out-of-context timing", section "Receive bank, decode ROM output register and accept compare ahead", `de94bb6`) |
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
-| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
+| Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 108.1, 108.2 and 112.8 MHz with seeds 1 to 3 against 107, met, in 9,109 LUT4 sites (97.7 to 104.7 MHz and 9,244 sites before), and B 88.8 to 92.8 MHz in 21,826 sites (76.7 to 77.9 MHz and 21,517 sites before), **missed** (run record "Step stage out-of-context timing", section "Third round", `896e877`); the line stage of A reaches 74.1 MHz and B 64.0 MHz, below the 80 MHz clock, **missed** (run record "Line stage of the coincidence engine", `c4cc7a4`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
@@ -84,7 +84,11 @@ simulation model, and lists the model in `flow/files.f`; `link-test`,
 same logic at `f792ba3`. The step
 stage's rework (`896e877`, `4c9887a`) keeps the same candidates in the same
 cycles; `steps-test`, `engine-test` (40 files), `core-engine` and `top-lint`
-passed on `4c9887a`.
+passed on `4c9887a`. The seed store and
+merger rework (`f43ce73` to `b7c5a6f`) changes the store, the merger, their
+wiring and their benches; `store-test`, `core-merger`, `core-standin`,
+`core-planted`, `core-engine`, `core-mutants`, `engine-test` (40 files) and
+`tb-ci` (25 cases) passed on `b7c5a6f`.
 
 ## Known issues
 
@@ -162,11 +166,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    out-of-context timing", section "Third round"). The step stage of A meets
    107 MHz with seeds 1 to 3, by only 0.1 ns with seeds 1 and 2, and its
    worst path, the circle test, starts from the slot stores' outputs in the
-   engine, which are not timed out of context. The merger reaches 99.80 MHz
-   alone against 107, and placed with the four stores of A only 54.19 MHz,
-   because the walk state loads in one cycle from the stores' per-bucket
-   counts (run record "Seed store and merger of the coincidence engine",
-   section "Third round"). The link
+   engine, which are not timed out of context. The merger reaches 96.74 to
+   102.16 MHz alone against 107, and placed with the four stores of A 69.69
+   to 79.42 MHz, below the 80 MHz clock. Its walk state now loads in two
+   cycles, and the worst paths with the stores run through the 64-position
+   compares of bucket and rank into a store's RAM address, or from a store's
+   block RAM, whose data come 5 ns after the clock, into the read stage. A
+   merge of the engines' sorted seeds with a bucket and rank table in block
+   RAM would remove the compares in variant A but not in B (run record "Seed
+   store and merger of the coincidence engine", section "Fourth round"). The
+   engine's two outputs that give the per-bucket counts a cycle ahead are
+   not yet in the specification's section "Unit interfaces". The link
    receive bank meets 160 MHz with seeds 1 to 3, by only 0.3 % with seed 2,
    where the fill compare into the accept position's enable limits it, and is
    102 logic cells over its budget of 4,600. A deskew RAM for each lane, with
@@ -174,9 +184,9 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    placed variants of it met all three seeds, because the bank has many paths
    between 6.2 and 7 ns, mostly routing (run record "Link out-of-context
    timing", section "Receive bank, decode ROM output register and accept
-   compare ahead"). The router (124.5 MHz), the stores
-   (A 123.3, B 107.9 MHz), the bin layers and the step stage of A meet
-   107 MHz alone.
+   compare ahead"). The router (124.5 MHz), the store of A (127.2 MHz), the
+   bin layers and the step stage of A meet 107 MHz alone, and the store of B
+   misses it by 0.2 MHz (106.80).
 5. **Result time without margin.** Every engine reports exactly 10 cycles
    after test cycle 39, the limit of the specification, because the line
    stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
