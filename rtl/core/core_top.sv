@@ -103,14 +103,16 @@ module core_top import seeder_pkg::*; #(
   // Bring-up image only: an engine left out reports with engine 0 and without seeds, so the
   // merge starts at its normal cycle.
   for (genvar e = ENGINES_BUILT; e < ENGINES; e++) begin : absent
-    assign result_valid[e]        = result_valid[0];
-    assign result_half[e]         = result_half[0];
-    assign result_count[e]        = '0;
-    assign result_counts[e]       = '0;
-    assign result_bucket_count[e] = '{default: '0};
-    assign result_bucket[e]       = '{default: '0};
-    assign result_rank[e]         = '{default: 7'(STORE_MAX)};
-    assign seed_data[e]           = '{default: '0};
+    assign result_valid[e]                  = result_valid[0];
+    assign result_next[e]                   = result_next[0];
+    assign result_half[e]                   = result_half[0];
+    assign result_next_bucket_count[e]      = '{default: '0};
+    assign result_count[e]                  = '0;
+    assign result_counts[e]                 = '0;
+    assign result_bucket_count[e]           = '{default: '0};
+    assign result_bucket[e]                 = '{default: '0};
+    assign result_rank[e]                   = '{default: 7'(STORE_MAX)};
+    assign seed_data[e]                     = '{default: '0};
   end
 
   // Each engine delivers one result per event, in order. The balance counts
