@@ -47,22 +47,27 @@ module lane_counts
     if (status_toggle_sync[2] != status_toggle_sync[1]) status_cdc_flags <= status_flags;
   end
 
+  // The increments leave from registers, so that the counters' pending
+  // counts can sit next to them whatever the placement of the capture.
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin
       counted        <= 1'b0;
       aligned_before <= '0;
+      crc_error      <= '0;
+      code_error     <= '0;
+      event_mismatch <= '0;
+      missing_frame  <= '0;
+      realignment    <= '0;
     end else begin
       counted        <= status_toggle_sync[2] != status_toggle_sync[1];
       aligned_before <= aligned;
+      realignment    <= aligned_before & ~aligned;
+      for (int l = 0; l < 12; l++) begin
+        crc_error[l]      <= counted && status_cdc_flags[4 * l];
+        code_error[l]     <= counted && status_cdc_flags[4 * l + 1];
+        event_mismatch[l] <= counted && status_cdc_flags[4 * l + 2];
+        missing_frame[l]  <= counted && status_cdc_flags[4 * l + 3];
+      end
     end
-
-  for (genvar l = 0; l < 12; l++) begin : lane
-    assign crc_error[l]      = counted && status_cdc_flags[4 * l];
-    assign code_error[l]     = counted && status_cdc_flags[4 * l + 1];
-    assign event_mismatch[l] = counted && status_cdc_flags[4 * l + 2];
-    assign missing_frame[l]  = counted && status_cdc_flags[4 * l + 3];
-  end
-
-  assign realignment = aligned_before & ~aligned;
 
 endmodule

@@ -1,17 +1,24 @@
 // Event counters of a register block: 32 bits, wrapping, cleared by a write.
 // The counts sit in distributed RAM. Increments gather in a small pending
-// count per counter, and a two-stage scan adds one counter's pending count to
-// its RAM word every cycle: the first stage picks the counter and takes its
-// pending count, the second reads, adds and writes back. An access takes the
-// scan's place for one cycle and gets the sum of that cycle one cycle later
-// (value_valid), so every bit of the value is from one cycle. A clear keeps
-// the increment of its own cycle, so a counter cleared while it counts reads
-// that increment afterwards. The counts keep their values through a reset of
-// the domain and start from zero at configuration.
+// count per counter, and a scan takes one counter's pending count every cycle
+// and adds it to the counter's RAM word. An access takes the scan's place for
+// one cycle, so every bit of the value it reads is from that cycle, and a
+// clear keeps the increment of its own cycle, so a counter cleared while it
+// counts reads that increment afterwards. The counts keep their values
+// through a reset of the domain and start from zero at configuration.
+//
+// The direct form picks the counter from select and index in the same cycle
+// and gives the value one cycle later. The pipelined form is for blocks with
+// many counters on a fast clock: the pick is a registered one-hot take, the
+// pending counts are gathered in groups of eight, and the RAM is read, added
+// and written in later stages. The access takes its counter two cycles after
+// select rises and its value is valid three cycles later, and nothing wide
+// sits between the access and a register.
 module reg_counters #(
   parameter int COUNTERS        = 1,
   parameter int INCREMENT_WIDTH = 1,
   parameter int PENDING_WIDTH   = 2,
+  parameter bit PIPELINED       = 1'b0,
   localparam int INDEX_WIDTH    = (COUNTERS > 1) ? $clog2(COUNTERS) : 1
 ) (
   input  logic                       clk,
@@ -31,46 +38,170 @@ module reg_counters #(
   initial
     for (int c = 0; c < COUNTERS; c++) store[c] = '0;
 
-  // stage 1: pick the counter
-  logic                     taken, pick_access;
-  logic [INDEX_WIDTH-1:0]   scan, pick;
   logic [PENDING_WIDTH-1:0] pending [COUNTERS];
+  logic [COUNTERS-1:0]      take;
+  logic                     pick_access;
 
-  assign pick_access = select && !taken;
-  assign pick        = pick_access ? index : scan;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      scan  <= '0;
-      taken <= 1'b0;
-    end else begin
-      taken <= select;
-      if (!pick_access) scan <= (scan == INDEX_WIDTH'(COUNTERS - 1)) ? '0 : scan + 1'b1;
-    end
-
-  // stage 2: add and write back
-  logic [INDEX_WIDTH-1:0]   address;
-  logic [PENDING_WIDTH-1:0] carried;
-  logic                     wipe;
+  // stage after the take
+  logic fold_access, wipe;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      address     <= '0;
-      carried     <= '0;
+      fold_access <= 1'b0;
       wipe        <= 1'b0;
-      value_valid <= 1'b0;
     end else begin
-      address     <= pick;
-      carried     <= (pick_access && clear) ? '0 : pending[pick];
+      fold_access <= pick_access;
       wipe        <= pick_access && clear;
-      value_valid <= pick_access;
     end
 
-  // A clear writes the sum of nothing, which keeps the mux off the adder's output.
-  assign value = (wipe ? '0 : store[address]) + 32'(carried);
+  if (!PIPELINED) begin : direct
+    // stage 1: pick the counter
+    logic                   taken;
+    logic [INDEX_WIDTH-1:0] scan, pick;
 
-  always_ff @(posedge clk)
-    store[address] <= value;
+    assign pick_access = select && !taken;
+    assign pick        = pick_access ? index : scan;
+
+    for (genvar c = 0; c < COUNTERS; c++) begin : decode
+      assign take[c] = pick == INDEX_WIDTH'(c);
+    end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        scan  <= '0;
+        taken <= 1'b0;
+      end else begin
+        taken <= select;
+        if (!pick_access) scan <= (scan == INDEX_WIDTH'(COUNTERS - 1)) ? '0 : scan + 1'b1;
+      end
+
+    // stage 2: add and write back
+    logic [INDEX_WIDTH-1:0]   address;
+    logic [PENDING_WIDTH-1:0] carried;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        address <= '0;
+        carried <= '0;
+      end else begin
+        address <= pick;
+        carried <= (pick_access && clear) ? '0 : pending[pick];
+      end
+
+    assign value_valid = fold_access;
+
+    // A clear writes the sum of nothing, which keeps the mux off the adder's output.
+    assign value = (wipe ? '0 : store[address]) + 32'(carried);
+
+    always_ff @(posedge clk)
+      store[address] <= value;
+
+  end else begin : pipelined
+    localparam int GROUP  = 8;
+    localparam int GROUPS = (COUNTERS + GROUP - 1) / GROUP;
+
+    if (COUNTERS < 2) begin : too_few
+      $error("reg_counters: the pipelined form needs two counters or more");
+    end
+
+    // access start and decoded index
+    logic                selected = 1'b0, start = 1'b0;
+    logic [COUNTERS-1:0] hit;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        selected <= 1'b0;
+        start    <= 1'b0;
+      end else begin
+        selected <= select;
+        start    <= select && !selected;
+      end
+
+    always_ff @(posedge clk)
+      for (int c = 0; c < COUNTERS; c++) hit[c] <= index == INDEX_WIDTH'(c);
+
+    // Take: the access's counter for one cycle, otherwise the scan's. The scan
+    // holds for the access's cycle, so every counter still comes round once
+    // per pass. The scan and the stages after it run through a reset, so a
+    // count already taken still reaches the RAM.
+    logic [COUNTERS-1:0]    ring = COUNTERS'(1);
+    logic [INDEX_WIDTH-1:0] scan = '0, take_index = '0;
+
+    initial take = '0;
+
+    always_ff @(posedge clk) begin
+      take       <= start ? hit : ring;
+      take_index <= start ? index : scan;
+      if (!start) begin
+        ring <= {ring[COUNTERS-2:0], ring[COUNTERS-1]};
+        scan <= (scan == INDEX_WIDTH'(COUNTERS - 1)) ? '0 : scan + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) pick_access <= 1'b0;
+      else     pick_access <= start;
+
+    // gather: each group keeps the pending count of its taken counter, or zero
+    logic [PENDING_WIDTH-1:0] group [GROUPS];
+    logic [INDEX_WIDTH-1:0]   gather_index = '0;
+    logic                     same = 1'b0;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : part
+      logic [PENDING_WIDTH-1:0] held;
+
+      always_comb begin
+        held = '0;
+        for (int c = g * GROUP; c < (g + 1) * GROUP && c < COUNTERS; c++)
+          held |= take[c] ? pending[c] : '0;
+      end
+
+      initial group[g] = '0;
+
+      always_ff @(posedge clk)
+        group[g] <= held;
+    end
+
+    // read: the RAM word, or the sum being written when the same counter was
+    // taken in the cycle before, because the RAM holds it only after this edge
+    logic [PENDING_WIDTH-1:0] gathered, carried = '0;
+    logic [INDEX_WIDTH-1:0]   address = '0;
+    logic [31:0]              word = '0, sum;
+    logic                     word_access;
+
+    always_comb begin
+      gathered = '0;
+      for (int g = 0; g < GROUPS; g++) gathered |= group[g];
+    end
+
+    always_ff @(posedge clk) begin
+      gather_index <= take_index;
+      same         <= take_index == gather_index;
+      address      <= gather_index;
+      carried      <= wipe ? '0 : gathered;
+      word         <= wipe ? '0 : same ? sum : store[gather_index];
+    end
+
+    // add and write back
+    assign sum = word + 32'(carried);
+
+    always_ff @(posedge clk)
+      store[address] <= sum;
+
+    // The value leaves from a register, so that the adder sees no load
+    // outside the block.
+    always_ff @(posedge clk)
+      if (word_access) value <= sum;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        word_access <= 1'b0;
+        value_valid <= 1'b0;
+      end else begin
+        word_access <= fold_access;
+        value_valid <= word_access;
+      end
+  end
 
   // A pending count stops at its maximum; the scan must come round before then.
   for (genvar c = 0; c < COUNTERS; c++) begin : gather
@@ -81,7 +212,7 @@ module reg_counters #(
     always_ff @(posedge clk or posedge rst)
       if (rst)
         pending[c] <= '0;
-      else if (pick == INDEX_WIDTH'(c))
+      else if (take[c])
         pending[c] <= PENDING_WIDTH'(increment[c]);
       else
         pending[c] <= sum[PENDING_WIDTH] ? PENDING_FULL : sum[PENDING_WIDTH-1:0];

@@ -36,12 +36,14 @@ module rx_regs #(
 
   // Counter 4*l + o is offset o of the bank's lane l (0x0100 + 4*lane + o),
   // counter 48 + l its realignments (0x0180 + lane). The scan comes round
-  // every 60 cycles, within a slot, and a lane reports each event at most
-  // once per frame.
+  // every 60 cycles, 61 with an access, within a slot, and a lane reports
+  // each event at most once per frame. The index is registered, because the
+  // address stands from its capture until the next one.
   logic [5:0] index;
   logic [0:0] increment [COUNTERS];
 
-  assign index = address[7] ? 6'(address[6:0] - 7'(FIRST_LANE) + 7'd48) : 6'(address[7:0] - 8'(4 * FIRST_LANE));
+  always_ff @(posedge clk)
+    index <= address[7] ? 6'(address[6:0] - 7'(FIRST_LANE) + 7'd48) : 6'(address[7:0] - 8'(4 * FIRST_LANE));
 
   for (genvar l = 0; l < 12; l++) begin : lane
     assign increment[4 * l]     = crc_error[l];
@@ -51,7 +53,7 @@ module rx_regs #(
     assign increment[48 + l]    = realignment[l];
   end
 
-  reg_counters #(.COUNTERS(COUNTERS), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2)) counters (
+  reg_counters #(.COUNTERS(COUNTERS), .INCREMENT_WIDTH(1), .PENDING_WIDTH(2), .PIPELINED(1'b1)) counters (
     .clk, .rst, .increment, .select(access), .index, .clear(access_write), .value(read_data),
     .value_valid(done));
 
