@@ -24,7 +24,9 @@ module lane_counts
 
   // core side, never reset, so that a reset of either side makes no false toggle
   logic [47:0] status_flags;
-  logic        status_toggle = 1'b0;
+  logic        status_toggle;
+
+  initial status_toggle = 1'b0;
 
   always_ff @(posedge clk_core)
     if (status_valid) begin

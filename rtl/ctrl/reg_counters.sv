@@ -105,7 +105,7 @@ module reg_counters #(
     end
 
     // access start and decoded index
-    logic                selected = 1'b0, start = 1'b0;
+    logic                selected, start;
     logic [COUNTERS-1:0] hit;
 
     always_ff @(posedge clk or posedge rst)
@@ -124,10 +124,8 @@ module reg_counters #(
     // holds for the access's cycle, so every counter still comes round once
     // per pass. The scan and the stages after it run through a reset, so a
     // count already taken still reaches the RAM.
-    logic [COUNTERS-1:0]    ring = COUNTERS'(1);
-    logic [INDEX_WIDTH-1:0] scan = '0, take_index = '0;
-
-    initial take = '0;
+    logic [COUNTERS-1:0]    ring;
+    logic [INDEX_WIDTH-1:0] scan, take_index;
 
     always_ff @(posedge clk) begin
       take       <= start ? hit : ring;
@@ -144,8 +142,8 @@ module reg_counters #(
 
     // gather: each group keeps the pending count of its taken counter, or zero
     logic [PENDING_WIDTH-1:0] group [GROUPS];
-    logic [INDEX_WIDTH-1:0]   gather_index = '0;
-    logic                     same = 1'b0;
+    logic [INDEX_WIDTH-1:0]   gather_index;
+    logic                     same;
 
     for (genvar g = 0; g < GROUPS; g++) begin : part
       logic [PENDING_WIDTH-1:0] held;
@@ -156,17 +154,15 @@ module reg_counters #(
           held |= take[c] ? pending[c] : '0;
       end
 
-      initial group[g] = '0;
-
       always_ff @(posedge clk)
         group[g] <= held;
     end
 
     // read: the RAM word, or the sum being written when the same counter was
     // taken in the cycle before, because the RAM holds it only after this edge
-    logic [PENDING_WIDTH-1:0] gathered, carried = '0;
-    logic [INDEX_WIDTH-1:0]   address = '0;
-    logic [31:0]              word = '0, sum;
+    logic [PENDING_WIDTH-1:0] gathered, carried;
+    logic [INDEX_WIDTH-1:0]   address;
+    logic [31:0]              word, sum;
     logic                     word_access;
 
     always_comb begin
@@ -184,6 +180,20 @@ module reg_counters #(
 
     // add and write back
     assign sum = word + 32'(carried);
+
+    // configuration values of the stages that run without reset
+    initial begin
+      ring         = COUNTERS'(1);
+      scan         = '0;
+      take         = '0;
+      take_index   = '0;
+      gather_index = '0;
+      same         = 1'b0;
+      address      = '0;
+      carried      = '0;
+      word         = '0;
+      for (int g = 0; g < GROUPS; g++) group[g] = '0;
+    end
 
     always_ff @(posedge clk)
       store[address] <= sum;
