@@ -524,6 +524,210 @@ wide, whose timing is set by the engines' count registers in front of it
 and was not measured alone. No DP16KD is added, because the pre-buffer is
 not built.
 
+Link RX counters on the whole device
+------------------------------------
+
+The first place and route of the bring-up image A1 (variant A with engine 0
+alone, ``make pnr-A1 PNR_OPTIONS=--timing-allow-fail``, seed 1) gave the two
+link RX clocks 81.65 MHz (``clk_rx_left``) and 82.58 MHz (``clk_right``)
+against 120 MHz. Its log does not name a commit, and the RTL has not changed
+from ``9cdcf36``, which added the image, to ``b31dc51``. Both worst paths lie
+in the rx register blocks and not in the receivers. They start at the remote
+end's ``access`` register and run through ``pick_access``, the counter pick
+(the access's index or the scan's), the 60-way selection of the 2-bit pending
+counts and the index decode into the register that feeds the value adder:
+
+.. code-block:: text
+
+   Source left_registers.remote.access_TRELLIS_FF_Q.Q
+   routing  2.45  4.51 Net left_registers.counters.pick[1] (32,79) -> (32,40)
+   routing  2.32 11.92 Net left_registers.counters.value_CCU2C_S1_5_A0_TRELLIS_FF_Q_DI_LUT4_Z_1_D[1] (32,41) -> (32,74)
+   Info: 2.54 ns logic, 9.71 ns routing
+
+   Source right_registers.remote.access_TRELLIS_FF_Q.Q
+   routing  4.59  6.47 Net right_registers.counters.pick[0] (32,81) -> (43,13)
+   Info: 2.33 ns logic, 9.78 ns routing
+
+The paths are 12.25 and 12.11 ns with ten and nine LUT levels, and about
+80% of each is routing. The pick drives the take decode of all 60 pending
+counts, whose increments come from ``lane_counts``, and on the whole device
+the pick runs from row 79 to row 40 of the left block and from row 81 to
+row 13 of the right. Placed alone the same block reached 130.9 MHz (section
+"Size and timing").
+
+Pipelined counters
+~~~~~~~~~~~~~~~~~~
+
+``reg_counters`` now has a pipelined form (``PIPELINED``), which the rx
+blocks use. The direct form keeps its logic and stays in the core and SRAM
+blocks and in the counter unit of ``tb_regs``. In the pipelined form every
+stage starts from registers:
+
+=====  ======================================  ==============================================
+Cycle  Registers                               Work
+=====  ======================================  ==============================================
+0      ``select`` (the remote's ``access``)    access starts
+1      ``start``, ``hit``                      rising edge of select, index decoded one-hot
+2      ``take``, ``take_index``,               one-hot take of the access's counter or the
+       ``pick_access``                         scan's, pending count taken and restarted from
+                                               the cycle's increment
+3      ``group``, ``gather_index``,            each group of eight passes on the pending
+       ``same``, ``wipe``                      count of its taken counter, or zero
+4      ``word``, ``carried``, ``address``      RAM word (or the sum being written, when
+                                               ``same`` is set), sum formed and written back
+5      ``value``, ``value_valid``              value to the remote end
+=====  ======================================  ==============================================
+
+The scan is a one-hot ring beside its binary index. It holds for the cycle
+the access takes, so every counter still comes round once in 60 cycles, or
+61 with an access. The same counter can be taken in two consecutive cycles,
+by the scan right before or after the access, and the RAM holds the first
+sum only after the edge that ends the second read, so ``word`` takes the
+adder's output when ``same`` is set. The scan and the stages after the take
+run through a reset of the domain, so a pending count already taken still
+reaches the RAM. A clear zeroes ``word`` and ``carried`` in stage 4, and the
+pending count restarts from the increment of cycle 2, so the rule for a
+clear in the cycle a counter counts holds with cycle 2 as the clear's cycle.
+``rx_regs`` registers the counter index from the captured address, which
+stands from its capture until the next one, and ``lane_counts`` now sends
+its increments from registers, one link cycle later than before, so that
+the pending counts can be placed next to them. Neither changes a count.
+
+An rx access now takes four link cycles (33 ns) more. The independent
+bench measures it from the cycle in which the request tag is first sampled
+at the block: a clear now removes the increments up to cycle 5 and counts
+those from cycle 6 (3 and 4 before), and the acknowledge leaves in cycle 9
+(5 before). ``tb_regs`` logs acknowledges 5 to 7 control cycles after the
+access start (5 to 6 before), against the 40 control cycles of a read and 35
+of a write at 10 MHz and the bridge's 64-cycle time-out, so no access
+changes its outcome. The interface document (section Register port) still
+gives 5 to 6 control cycles for a remote access.
+
+Checks
+~~~~~~
+
+``make counters-test`` is new. It runs ``tests/counters/tb_counters.sv``,
+a cycle model of the counter unit with random increments and accesses
+(reads and clears of random counters, two or more idle cycles between
+accesses like the remote end), a reset after every pending count is folded,
+a clear swept across one increment from three cycles before to seven after
+select rises, and a read of every counter at the end. It builds three
+forms: the rx blocks' (60 counters, pipelined, 2-bit pending counts, an
+increment at most every 24 cycles on a third of the counters and at random
+on the rest), the same counters in the direct form, and 12 pipelined
+counters with 10-bit increments every cycle. Every value must come in the
+cycle the form promises and equal the model's count at the cut. Four faults
+planted in the rx form must fail it. At ``b17f1ee``:
+
+======================  ==============================================  =============
+Run                     Change                                          Failed checks
+======================  ==============================================  =============
+rx form                 none, 17,889 reads and 5,887 clears             0 of 329,818
+direct form             none, 23,117 reads and 7,724 clears             0 of 427,357
+12 counters             none, 17,571 reads and 5,910 clears             0 of 325,686
+no_bypass               a read of the counter written the cycle before  2,096
+                        takes the RAM word
+clear_drops_increment   a clear also drops the increment of its own     557
+                        cycle
+scan_skips              the scan moves on in the access's cycle         11,206
+early_value             ``value_valid`` one cycle early                 43,721
+======================  ==============================================  =============
+
+At the same commit ``make regs-test`` passes both variants with 682 checks
+each and catches its eight planted faults. ``stray_clear`` shows in the rx
+counters too (12 of its 28 mismatches), so that fault reaches the pipelined
+form. ``make regs-spec`` passes with 8,726 checks in A and 8,724 in B and
+catches both of its planted faults. The bench built from the sources of
+``b31dc51`` gives 8,754 checks in A. The 28 fewer are all in the sweep of a
+clear across one increment, which keeps its 112 points per rx block but
+checks a point only where it falls before the request or after the
+acknowledge, and both moved. ``make tb-ci`` passes all 25 cases, and
+``top_A_registers`` reads the same eleven values as in section "Checks of
+the integration".
+
+Timing placed alone
+~~~~~~~~~~~~~~~~~~~
+
+``make regs-ooc`` passes at ``b17f1ee``. The rx block was also routed with
+seeds 1 to 3 (``--seed``) on the netlist of that run, and the figures before
+come from the same commands on the sources of ``b31dc51``:
+
+==============================  ====================  ====================
+Run                             ``b31dc51``           ``b17f1ee``
+==============================  ====================  ====================
+rx_regs, ``make regs-ooc``      130.94 MHz            216.78 MHz
+rx_regs, seed 1                 133.53 MHz            212.40 MHz
+rx_regs, seed 2                 134.01 MHz            227.84 MHz
+rx_regs, seed 3                 131.20 MHz            216.64 MHz
+rx_regs LUT4 sites              650                   699
+rx_regs flip-flops              203                   486
+rx_regs RAM slices              32                    32
+lane_counts, seed 1             110 LUT4 sites,       110 LUT4 sites,
+                                113 flip-flops,       173 flip-flops,
+                                402.4 MHz link RX     404.5 MHz link RX
+==============================  ====================  ====================
+
+The rx block's worst paths now run from ``carried`` through the 32-bit
+adder, either through the bypass into ``word`` or into the RAM's write data,
+4.39 to 4.71 ns with 2.1 to 2.3 ns of logic. None starts at the access. The
+path from ``access`` to ``start`` has one LUT, and ``start``, the widest net
+the access drives (the take and ring multiplexers and the indices, 67 slices),
+arrives within 1.70 ns in the seed 1 run with detailed net timing, so we
+added no copies of it. The other blocks keep their figures within placement
+noise (control 109.35 MHz, core 131.60, SRAM block 167.62 and SRAM domain
+138.24 in the run at ``b17f1ee``, against 109.35, 132.28, 171.32 and 152.53
+at ``b31dc51``). The SRAM domain takes the direct form unchanged in logic,
+and with seeds 1 to 3 it gives 143.43, 146.18 and 142.90 MHz at ``b31dc51``
+and 142.80, 141.84 and 143.51 MHz at ``b17f1ee``.
+
+Timing on the whole device
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We placed and routed the bring-up image A1 again at ``b5fcbc3``, which has
+the same logic as ``b17f1ee`` (``make pnr-A1 PNR_OPTIONS=--timing-allow-fail``,
+seed 1). The register blocks no longer set either link clock. A block's own
+figure is the latest arrival at any of its register and RAM inputs, which
+``scripts/block_arrival.py build/flow/A1/report.json left_registers.
+right_registers.`` reads from the detailed net timing of the report. On the
+rx block placed alone (seed 1) it gives 4.71 ns, the worst path of that run.
+
+=================  ================================  ================================
+Clock              First run                         ``b5fcbc3``
+=================  ================================  ================================
+``clk_rx_left``    81.65 MHz, worst path 12.25 ns    126.89 MHz, worst path 7.88 ns
+                   in ``left_registers``             in the receive bank ``rx_left``
+``clk_right``      82.58 MHz, worst path 12.11 ns    112.46 MHz, worst path 8.89 ns
+                   in ``right_registers``            in the receive bank ``rx_right``
+left_registers     12.25 ns                          4.94 ns (into ``word``)
+right_registers    12.11 ns                          5.36 ns (into ``carried``)
+=================  ================================  ================================
+
+Both register blocks stay well inside 6.25 ns on the whole device, at most
+14% above the slowest of their runs placed alone (4.71 ns). The link clocks' worst paths are now in
+the receive banks, from a reset synchroniser through the buffer reset and
+fill logic into the reset of ``accept_position``, with 6.23 and 7.24 ns of
+routing:
+
+.. code-block:: text
+
+   Source transmit.core_reset_sync_TRELLIS_FF_DI.Q
+   routing  4.48  4.94 Net transmit.core_reset_sync_TRELLIS_FF_DI_Q[0] (93,61) -> (65,11)
+   setup  0.36  8.89 Source rx_right.accept_position[0]_TRELLIS_FF_Q_24.LSR
+   Info: 1.65 ns logic, 7.24 ns routing
+
+``clk_right`` still misses 120 MHz there, which is outside the register
+blocks. The other clocks of the image move with the new placement (core
+40.50 MHz, control 86.99, SRAM 131.27, machine 116.63, against 39.95, 78.55,
+134.30 and 119.90 in the first run).
+
+Not run
+~~~~~~~
+
+The three-seed figure is for the rx block placed alone. The core block keeps
+the direct form, because its worst path on the whole device lies in the
+sequencer and merger and not in its registers. Hold timing was not checked,
+and the crossing check did not run on a routed design.
+
 Not run
 -------
 
