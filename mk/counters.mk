@@ -9,6 +9,7 @@ COUNTERS_FAULTS := no_bypass clear_drops_increment scan_skips early_value
 COUNTERS_CONFIG_rx := 60 1 2 1 24
 COUNTERS_CONFIG_direct := 60 1 2 0 24
 COUNTERS_CONFIG_core := 12 10 14 1 1
+COUNTERS_CONFIG_wide := 2 32 33 1 2
 counters_parameters = $(foreach pair,$(join COUNTERS= INCREMENT_WIDTH= PENDING_WIDTH= PIPELINED= GAP=,$(COUNTERS_CONFIG_$(1))),-G$(pair))
 
 .PHONY: counters-test
@@ -18,9 +19,9 @@ $(COUNTERS_BUILD)/obj_%/tb_counters: tests/counters/tb_counters.sv rtl/ctrl/reg_
 	$(COUNTERS_VERILATOR) --top-module tb_counters $(call counters_parameters,$*) -Mdir $(@D) -o tb_counters \
 	  rtl/ctrl/reg_counters.sv tests/counters/tb_counters.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-counters-test: $(foreach form,rx direct core,$(COUNTERS_BUILD)/obj_$(form)/tb_counters)
+counters-test: $(foreach form,rx direct core wide,$(COUNTERS_BUILD)/obj_$(form)/tb_counters)
 	status=0; \
-	for form in rx direct core; do \
+	for form in rx direct core wide; do \
 	  $(COUNTERS_BUILD)/obj_$$form/tb_counters > $(COUNTERS_BUILD)/run_$$form.log 2>&1 || status=1; \
 	  grep "^tb_counters:" $(COUNTERS_BUILD)/run_$$form.log || status=1; \
 	  grep -q "^tb_counters: PASS" $(COUNTERS_BUILD)/run_$$form.log || { grep -m 20 MISMATCH $(COUNTERS_BUILD)/run_$$form.log; status=1; }; \

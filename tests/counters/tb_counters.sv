@@ -47,7 +47,7 @@ module tb_counters #(
   longint expected;
 
   string form = PIPELINED ? "pipelined" : "direct";
-  int    cycle = 0, rise = -1, gap = 0, reads = 0, clears = 0;
+  int    cycle = 0, rise = -1, gap = 0, reads = 0, clears = 0, wraps = 0;
   bit    active = 1'b0, counting = 1'b1, accessing = 1'b1;
 
   task automatic choose_increments();
@@ -67,7 +67,10 @@ module tb_counters #(
       if (clear) count[index] = 0;
       else       expected = count[index];
     end
-    for (int c = 0; c < COUNTERS; c++) count[c] = (count[c] + longint'(increment[c])) & 64'hFFFF_FFFF;
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (count[c] + longint'(increment[c]) > 64'hFFFF_FFFF) wraps++;
+      count[c] = (count[c] + longint'(increment[c])) & 64'hFFFF_FFFF;
+    end
   endtask
 
   // The access ends like the bridge's remote end: select falls in the cycle
@@ -197,8 +200,8 @@ module tb_counters #(
     quiet();
     for (int c = 0; c < COUNTERS; c++) read_check(c, count[c], $sformatf("counter %0d at the end", c));
 
-    $display("tb_counters: %0d counters, %0s form, %0d reads and %0d clears in %0d cycles",
-             COUNTERS, form, reads, clears, cycle);
+    $display("tb_counters: %0d counters, %0s form, %0d reads, %0d clears and %0d wraps in %0d cycles",
+             COUNTERS, form, reads, clears, wraps, cycle);
     if (failures == 0) $display("tb_counters: PASS, %0d checks", checks);
     else               $display("tb_counters: FAIL, %0d of %0d checks", failures, checks);
     $finish;
