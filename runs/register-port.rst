@@ -559,9 +559,9 @@ Pipelined counters
 ~~~~~~~~~~~~~~~~~~
 
 ``reg_counters`` now has a pipelined form (``PIPELINED``), which the rx
-blocks use. The direct form keeps its logic and stays in the core and SRAM
-blocks and in the counter unit of ``tb_regs``. In the pipelined form every
-stage starts from registers:
+blocks and the core block use. The direct form keeps its logic and stays in
+the SRAM block and in the counter unit of ``tb_regs``. In the pipelined form
+every stage starts from registers:
 
 =====  ======================================  ==============================================
 Cycle  Registers                               Work
@@ -593,15 +593,24 @@ stands from its capture until the next one, and ``lane_counts`` now sends
 its increments from registers, one link cycle later than before, so that
 the pending counts can be placed next to them. Neither changes a count.
 
-An rx access now takes four link cycles (33 ns) more. The independent
-bench measures it from the cycle in which the request tag is first sampled
-at the block: a clear now removes the increments up to cycle 5 and counts
+The core block followed after the A1 run below showed its counters
+stretched as well. ``core_regs`` now uses the pipelined form and decodes
+the captured address into registers before the access starts, as the SRAM
+block does: the counter select and index, the three write selects and the
+read data of every register but the counters.
+
+A counter access now takes four cycles of its block's clock more, 33 ns in
+an rx block and 50 ns in the core. The independent bench measures it from
+the cycle in which the request tag is first sampled at the block. In the rx
+and core blocks a clear now removes the increments up to cycle 5 and counts
 those from cycle 6 (3 and 4 before), and the acknowledge leaves in cycle 9
-(5 before). ``tb_regs`` logs acknowledges 5 to 7 control cycles after the
-access start (5 to 6 before), against the 40 control cycles of a read and 35
-of a write at 10 MHz and the bridge's 64-cycle time-out, so no access
-changes its outcome. The interface document (section Register port) still
-gives 5 to 6 control cycles for a remote access.
+(5 before). The other core registers still acknowledge in cycle 5.
+``tb_regs`` logs acknowledges from the core and rx blocks 5 to 9 control
+cycles after the access start (5 to 6 before), against the 40 control
+cycles of a read and 35 of a write at 10 MHz and the bridge's 64-cycle
+time-out, so no access changes its outcome. The interface document
+(section Register port) still gives 5 to 6 control cycles for a remote
+access.
 
 Checks
 ~~~~~~
@@ -611,13 +620,15 @@ a cycle model of the counter unit with random increments and accesses
 (reads and clears of random counters, two or more idle cycles between
 accesses like the remote end), a reset after every pending count is folded,
 a clear swept across one increment from three cycles before to seven after
-select rises, and a read of every counter at the end. It builds three
+select rises, and a read of every counter at the end. It builds four
 forms: the rx blocks' (60 counters, pipelined, 2-bit pending counts, an
 increment at most every 24 cycles on a third of the counters and at random
-on the rest), the same counters in the direct form, and 12 pipelined
-counters with 10-bit increments every cycle. Every value must come in the
-cycle the form promises and equal the model's count at the cut. Four faults
-planted in the rx form must fail it. At ``b17f1ee``:
+on the rest), the same counters in the direct form, 12 pipelined counters
+with 10-bit increments every cycle, and two pipelined counters with 32-bit
+increments, which wrap. Every value must come in the cycle the form
+promises and equal the model's count at the cut. Four faults planted in the
+rx form must fail it. At ``9572a17``, with the counters of ``b17f1ee``,
+which ``96cb136`` does not change:
 
 ======================  ==============================================  =============
 Run                     Change                                          Failed checks
@@ -625,6 +636,7 @@ Run                     Change                                          Failed c
 rx form                 none, 17,889 reads and 5,887 clears             0 of 329,818
 direct form             none, 23,117 reads and 7,724 clears             0 of 427,357
 12 counters             none, 17,571 reads and 5,910 clears             0 of 325,686
+two 32-bit counters     none, 17,574 reads, 6,093 clears, 20,776 wraps  0 of 323,905
 no_bypass               a read of the counter written the cycle before  2,096
                         takes the RAM word
 clear_drops_increment   a clear also drops the increment of its own     557
@@ -633,27 +645,28 @@ scan_skips              the scan moves on in the access's cycle         11,206
 early_value             ``value_valid`` one cycle early                 43,721
 ======================  ==============================================  =============
 
-At the same commit ``make regs-test`` passes both variants with 682 checks
-each and catches its eight planted faults. ``stray_clear`` shows in the rx
-counters too (12 of its 28 mismatches), so that fault reaches the pipelined
-form. ``make regs-spec`` passes with 8,726 checks in A and 8,724 in B and
-catches both of its planted faults. The bench built from the sources of
-``b31dc51`` gives 8,754 checks in A. The 28 fewer are all in the sweep of a
-clear across one increment, which keeps its 112 points per rx block but
-checks a point only where it falls before the request or after the
-acknowledge, and both moved. ``make tb-ci`` passes all 25 cases, and
-``top_A_registers`` reads the same eleven values as in section "Checks of
-the integration".
+At ``96cb136`` ``make regs-test`` passes both variants with 682 checks each
+and catches its eight planted faults. ``stray_clear`` now shows mostly in
+the rx counters (19 of its 28 mismatches, 8 in the core), so that fault
+reaches the pipelined form. ``make regs-spec`` passes with 8,716 checks in A
+and 8,714 in B and catches both of its planted faults. The bench built from
+the sources of ``b31dc51`` gives 8,754 checks in A. The 38 fewer are all in
+the sweep of a clear across one increment, which keeps its 75 and 112
+points per core and rx block but checks a point only where it falls before
+the request or after the acknowledge, and both moved. ``make tb-ci`` passes
+all 25 cases, and ``top_A_registers`` reads the same eleven values as in
+section "Checks of the integration".
 
 Timing placed alone
 ~~~~~~~~~~~~~~~~~~~
 
-``make regs-ooc`` passes at ``b17f1ee``. The rx block was also routed with
-seeds 1 to 3 (``--seed``) on the netlist of that run, and the figures before
-come from the same commands on the sources of ``b31dc51``:
+``make regs-ooc`` passes at ``96cb136``. The rx block was also routed with
+seeds 1 to 3 (``--seed``) on the netlist of the same run at ``b17f1ee``,
+whose rx block ``96cb136`` leaves as it is, and the figures before come
+from the same commands on the sources of ``b31dc51``:
 
 ==============================  ====================  ====================
-Run                             ``b31dc51``           ``b17f1ee``
+Run                             ``b31dc51``           ``96cb136``
 ==============================  ====================  ====================
 rx_regs, ``make regs-ooc``      130.94 MHz            216.78 MHz
 rx_regs, seed 1                 133.53 MHz            212.40 MHz
@@ -662,6 +675,9 @@ rx_regs, seed 3                 131.20 MHz            216.64 MHz
 rx_regs LUT4 sites              650                   699
 rx_regs flip-flops              203                   486
 rx_regs RAM slices              32                    32
+core_regs, ``make regs-ooc``    132.28 MHz            169.72 MHz
+core_regs LUT4 sites            756                   787
+core_regs flip-flops            336                   509
 lane_counts, seed 1             110 LUT4 sites,       110 LUT4 sites,
                                 113 flip-flops,       173 flip-flops,
                                 402.4 MHz link RX     404.5 MHz link RX
@@ -671,62 +687,89 @@ The rx block's worst paths now run from ``carried`` through the 32-bit
 adder, either through the bypass into ``word`` or into the RAM's write data,
 4.39 to 4.71 ns with 2.1 to 2.3 ns of logic. None starts at the access. The
 path from ``access`` to ``start`` has one LUT, and ``start``, the widest net
-the access drives (the take and ring multiplexers and the indices, 67 slices),
-arrives within 1.70 ns in the seed 1 run with detailed net timing, so we
-added no copies of it. The other blocks keep their figures within placement
-noise (control 109.35 MHz, core 131.60, SRAM block 167.62 and SRAM domain
-138.24 in the run at ``b17f1ee``, against 109.35, 132.28, 171.32 and 152.53
-at ``b31dc51``). The SRAM domain takes the direct form unchanged in logic,
-and with seeds 1 to 3 it gives 143.43, 146.18 and 142.90 MHz at ``b31dc51``
-and 142.80, 141.84 and 143.51 MHz at ``b17f1ee``.
+the access drives (the take and ring multiplexers and the indices, 67
+slices), arrives within 1.70 ns in the seed 1 run with detailed net timing,
+so we added no copies of it. The core block's worst path now runs from the
+captured address into its registered read data, 5.89 ns. The control side
+and the SRAM blocks keep their figures within placement noise (109.35 MHz,
+167.62 and 138.24 at ``96cb136``, against 109.35, 171.32 and 152.53 at
+``b31dc51``). The SRAM domain takes the direct form unchanged in logic, and
+with seeds 1 to 3 it gives 143.43, 146.18 and 142.90 MHz at ``b31dc51`` and
+142.80, 141.84 and 143.51 MHz at ``b17f1ee``.
 
 Timing on the whole device
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We placed and routed the bring-up image A1 again at ``b5fcbc3``, which has
-the same logic as ``b17f1ee`` (``make pnr-A1 PNR_OPTIONS=--timing-allow-fail``,
-seed 1). The register blocks no longer set either link clock. A block's own
-figure is the latest arrival at any of its register and RAM inputs, which
-``scripts/block_arrival.py build/flow/A1/report.json left_registers.
-right_registers.`` reads from the detailed net timing of the report. On the
-rx block placed alone (seed 1) it gives 4.71 ns, the worst path of that run.
+We placed and routed the bring-up image A1 again, first at ``b5fcbc3``
+(rx counters pipelined) and then at ``96cb136`` (core counters too), both
+with ``make crossings-A1 PNR_OPTIONS=--timing-allow-fail`` and seed 1. A
+block's own figure is the latest arrival at any of its register and RAM
+inputs, which ``scripts/block_arrival.py build/flow/A1/report.json
+left_registers. right_registers. core_registers.`` reads from the detailed
+net timing of the report. On the rx block placed alone (seed 1) it gives
+4.71 ns, the worst path of that run. The first run's report has no detailed
+net timing, so its block figures are the worst paths of the clocks.
 
-=================  ================================  ================================
-Clock              First run                         ``b5fcbc3``
-=================  ================================  ================================
-``clk_rx_left``    81.65 MHz, worst path 12.25 ns    126.89 MHz, worst path 7.88 ns
-                   in ``left_registers``             in the receive bank ``rx_left``
-``clk_right``      82.58 MHz, worst path 12.11 ns    112.46 MHz, worst path 8.89 ns
-                   in ``right_registers``            in the receive bank ``rx_right``
-left_registers     12.25 ns                          4.94 ns (into ``word``)
-right_registers    12.11 ns                          5.36 ns (into ``carried``)
-=================  ================================  ================================
+=====================  ======================  ======================  ======================
+Clock or block         First run               ``b5fcbc3``             ``96cb136``
+=====================  ======================  ======================  ======================
+``clk_rx_left``        81.65 MHz               126.89 MHz              110.90 MHz
+``clk_right``          82.58 MHz               112.46 MHz              112.21 MHz
+``left_registers``     12.25 ns                4.94 ns                 5.70 ns
+``right_registers``    12.11 ns                5.36 ns                 5.54 ns
+``core_registers``     not measured            14.58 ns                16.48 ns
+=====================  ======================  ======================  ======================
 
-Both register blocks stay well inside 6.25 ns on the whole device, at most
-14% above the slowest of their runs placed alone (4.71 ns). The link clocks' worst paths are now in
-the receive banks, from a reset synchroniser through the buffer reset and
-fill logic into the reset of ``accept_position``, with 6.23 and 7.24 ns of
-routing:
+The rx register blocks stay well inside 6.25 ns on the whole device, at
+most 21% above the slowest of their runs placed alone (4.71 ns), and no
+longer set either link clock. In the ``b5fcbc3`` run both link clocks were
+set by the receive banks' reset and fill logic (7.88 and 8.89 ns), and in
+the ``96cb136`` run by the domain reset nets, which cross the die from the
+reset synchronisers into the receive banks:
 
 .. code-block:: text
 
-   Source transmit.core_reset_sync_TRELLIS_FF_DI.Q
-   routing  4.48  4.94 Net transmit.core_reset_sync_TRELLIS_FF_DI_Q[0] (93,61) -> (65,11)
-   setup  0.36  8.89 Source rx_right.accept_position[0]_TRELLIS_FF_Q_24.LSR
-   Info: 1.65 ns logic, 7.24 ns routing
+   Source right_counting.rst_link_TRELLIS_FF_Q.Q
+   routing  6.79  7.25 Net rst_rx_right (46,88) -> (97,6)
+   setup  0.00  8.91 Source rx_right.scan_phase_TRELLIS_FF_Q_1.DI
+   Info: 1.08 ns logic, 7.83 ns routing
 
-``clk_right`` still misses 120 MHz there, which is outside the register
-blocks. The other clocks of the image move with the new placement (core
-40.50 MHz, control 86.99, SRAM 131.27, machine 116.63, against 39.95, 78.55,
-134.30 and 119.90 in the first run).
+The source is the last flip-flop of the rx right reset synchroniser, which
+yosys names after a port of ``lane_counts``. Both link clocks still miss
+120 MHz there, outside the register blocks, and the spread between the two
+runs (110.90 and 126.89 MHz on ``clk_rx_left``) comes from placement alone,
+because ``96cb136`` changes no logic in the link domains.
+
+The core block does not meet its 12.5 ns period on the whole device. At
+``b5fcbc3`` its latest input was a register that yosys names after the
+remote end's captured write flag, like the counter pick paths of the rx
+blocks in the first run, which led to the change of ``core_regs``. At
+``96cb136`` the 48 inputs later than 12.5 ns all sit behind carry chains
+next to the gather logic, by their names the saturating adders of the
+pending counts, which add the increments from ``core_counts``.
+``core_counts`` forms its sums from the engines' count registers without a
+register of its own, so these paths most likely start in the engines. The
+report gives arrival times but not the start of a path, so this was not
+confirmed. The core clock itself is
+set by the merger (26.99 ns, 37.06 MHz). The other clocks of the
+``96cb136`` run are control 75.84 MHz, SRAM 144.55 and machine 147.95.
+
+``make crossings-A1`` on the ``96cb136`` run reports 2 problems in 22
+crossings, both in the accept front end: the path from the control domain
+into ``accept_front.rst_machine`` and the one from the machine domain into
+``accept_front.sram_clear`` end in registers that the check does not take
+for synchronisers. The register blocks' crossings raise no error.
 
 Not run
 ~~~~~~~
 
-The three-seed figure is for the rx block placed alone. The core block keeps
-the direct form, because its worst path on the whole device lies in the
-sequencer and merger and not in its registers. Hold timing was not checked,
-and the crossing check did not run on a routed design.
+The whole device was routed only for the bring-up image A1 and with one
+seed per commit, because the full images do not fit. Hold timing was not
+checked. The increments of the core counters were not registered at the
+block's input and ``core_counts`` was not pipelined, so the core block's
+16.48 ns input paths stay open. The pipelined counters ran only under
+Verilator. The interface document's figure for the latency of a remote
+access was not changed here.
 
 Not run
 -------

@@ -65,7 +65,7 @@ this section.
 | Whole-design size | **does not fit** | variant A synthesized whole at `9c94508` and packed: 134,543 LUT4 sites (1.61 times the device), 184 DP16KD (0.88 times), 55,107 flip-flops (0.66 times) and every RAM-capable slice (2,613 DPR16X4), before the register port and spy were connected (run record "Engine size", section "Second round of reductions"); 145,214 sites at `f158d3a` |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 and the core block 132.3 against 107 (run record "Register port and spy copier", `35aa389`); the rx banks' counters now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160, and its worst register-to-register arrival in the bring-up image A1 is 4.94 ns (left) and 5.36 ns (right) against 12.25 and 12.11 before, met (clock 120); `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `b17f1ee`); 3,800 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `b17f1ee`) |
+| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
 | SRAM controller, spy copier and accept queue | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error) and `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and catches 4 planted faults; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the accept front end is built and drives the copier, and the SRAM pins drive the SRAM model in the top-level testbench; the pre-buffer and its writer are **not built**, so a copy writes an empty record |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
@@ -188,10 +188,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    abandoned by an SRAM reset is not counted. The drift table writes and the
    soft resets of all domains but the SRAM's are wired but not exercised at
    the top level. The rx register
-   banks reach 212.4 to 227.8 MHz placed alone against 160 and keep their
-   worst path within 5.36 ns in the bring-up image A1, where both link
-   clocks are now set by the receive banks, and `clk_right` still misses
-   120 MHz there (112.46 MHz). The crossings of the bridge's bus and data, the lane status flags and
+   banks reach 212.4 to 227.8 MHz placed alone against 160 and keep every
+   register input within 5.70 ns in the bring-up image A1, where both link
+   clocks are now set by the receive banks and their reset nets and still
+   miss 120 MHz (110.90 and 112.21 MHz). In the same run the core register
+   block's pending counts get their increments 16.48 ns after the clock,
+   against 12.5 ns, most likely from the engines' count registers through
+   `core_counts`, which has no register of its own. The crossings of the bridge's bus and data, the lane status flags and
    the accept entries need a routed delay that no check measures, and the
    crossing check has not run on a routed image with them. An rx counter
    loses increments that come closer than 24 link cycles (one per frame is
