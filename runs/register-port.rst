@@ -604,11 +604,10 @@ an rx block and 50 ns in the core. The independent bench measures it from
 the cycle in which the request tag is first sampled at the block. In the rx
 and core blocks a clear now removes the increments up to cycle 5 and counts
 those from cycle 6 (3 and 4 before), and the acknowledge leaves in cycle 9
-(5 before). The other core registers still acknowledge in cycle 5.
-``tb_regs`` logs acknowledges from the core and rx blocks 5 to 9 control
-cycles after the access start (5 to 6 before), against the 40 control
-cycles of a read and 35 of a write at 10 MHz and the bridge's 64-cycle
-time-out, so no access changes its outcome. The interface document
+(5 before). ``tb_regs`` logs acknowledges from the core and rx blocks 5 to
+9 control cycles after the access start (5 to 6 before), against the 40
+control cycles of a read and 35 of a write at 10 MHz and the bridge's
+64-cycle time-out, so no access changes its outcome. The interface document
 (section Register port) still gives 5 to 6 control cycles for a remote
 access.
 
