@@ -167,7 +167,7 @@ built.
      - Split a step's pairs over free lanes, and size ``P``, ``L``, ``QUEUE`` and ``STORE`` of B from B's own percentiles, then check the area (case 27). Rewrite the section "Variant B" from the present rules.
      - Efficiency run of B with load percentiles and losses by cause, and an engine vector case with one step of more than 36 pairs
    * - 26
-     - The merger examines at most 48 seeds, and the schedule has room for no more than 52 at two per cycle (results at core cycle 123, merge to cycle 149). The engines store 36.8 seeds per event in A and 80.9 in B, and the merger examines its full 48 at the 99.9th percentile in both. Seeds are left out in 26% of A's events and 75% of B's (14,920 of 20,000), and the tracks lost as merge overflow are 1.33% in A and 10.9% in B.
+     - The merger examines at most 48 seeds, and the schedule has room for no more than 50 at two per cycle (results at core cycle 124, merge to cycle 149). The engines store 36.8 seeds per event in A and 80.9 in B, and the merger examines its full 48 at the 99.9th percentile in both. Seeds are left out in 26% of A's events and 75% of B's (14,920 of 20,000), and the tracks lost as merge overflow are 1.33% in A and 10.9% in B.
      - medium
      - Resolve hit conflicts among each engine's own seeds before the merger, or examine four seeds per cycle. Neither helps much until case 23 is fixed, since B with ``STORE`` of 128 and ``MERGE`` of 256 reaches only 0.4850.
      - Efficiency runs of both variants reporting left-out seeds with fewer than 32 sent; a board case with more than 48 stored seeds
@@ -187,7 +187,7 @@ built.
      - Merge in order of the exact cost (8 bits, saturating), then engine and queue index. The interface then passes 8 bits per stored seed instead of 4.
      - Merger unit test with two conflicting seeds of one bucket in reversed engine order; efficiency run with the change
    * - 30
-     - The bit arrays of four bin spaces take 6,144 flip-flops per engine (1,536 per space), 24,576 in four engines, or 29% of the device's flip-flops, because a one-cycle clear and whole-window reads leave no other storage. An event's arrays are read only in its test cycles (core cycles 74 to 113), and the next-but-one event opens its space at core cycle 120, so two array spaces are enough. Only the slot data, which the line pipeline reads until cycle 123, needs more.
+     - The bit arrays of four bin spaces take 6,144 flip-flops per engine (1,536 per space), 24,576 in four engines, or 29% of the device's flip-flops, because a one-cycle clear and whole-window reads leave no other storage. An event's arrays are read only in its test cycles (core cycles 74 to 113), and the next-but-one event opens its space at core cycle 120, so two array spaces are enough. Only the slot data, which the line pipeline reads until cycle 124, needs more.
      - low
      - The built bin layers keep the four spaces of every cell in LUT RAM addressed by the space, so the arrays take no flip-flop per space (run record "Engine size", bin layer row). Two spaces would not save LUT RAM, because a DPR16X4 holds sixteen entries and the read width, four bits per DPR16X4, sets their number (run record "Bin layers of the coincidence engine").
      - Engine testbench with back-to-back events and the case 28 sync burst, checking every event against the model

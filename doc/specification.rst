@@ -680,9 +680,9 @@ Stage                               Core cycles  At core cycle
 Receivers' read start                            18
 Routing window (hits and queues)    52           22 to 74
 Test phase                          40           74 to 113
-Engine results (line pipeline)      10           at 123
+Engine results (line pipeline)      11           at 124
 Merge start                                      when every engine has
-                                                 reported, 124 (148 at the
+                                                 reported, 125 (148 at the
                                                  latest)
 Merge, two seeds per cycle          at most 24   last check by 151
 Record published, record valid                   152, 153
@@ -697,13 +697,13 @@ record up to core cycle 154 and the record at 153 leaves one cycle of slack.
 Later phases add 0.33 cycle each.
 
 The merge starts as soon as all four engines have reported and runs at
-most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 10
+most ``min(24, 149 - start)`` pairs of seeds. With engines inside their 11
 cycles all 24 pairs fit. Seeds that do not fit in the time left are counted
 as left out and set the seed overflow flag, and an engine without a result
 at core cycle 148 is merged with no seeds and sets the work overflow flag.
 Its counters are not used, so its bin and middle list counts set no hit
 overflow flag. An engine reports at a fixed cycle after its line stage, so
-the merge starts at core cycle 124 in normal operation.
+the merge starts at core cycle 125 in normal operation.
 An event whose slot is cut short by a sync, or by the restart after a machine
 reset, is dropped. Its output frame would overlap the frame of the slot that
 follows, so it is not sent. When a restart moves the symbol grid, a frame still
@@ -738,8 +738,8 @@ cycle 24, when the router's own window opens two cycles behind the
 receivers', clears that bin space. ``test_start`` with ``test_space`` at core
 cycle 73 makes the next cycle test cycle 0.
 
-Engine to merger. ``result_valid`` pulses at most 10 cycles after test cycle
-39 (core cycle 123) with ``result_count`` (0 to 64), ``result_half``, the
+Engine to merger. ``result_valid`` pulses at most 11 cycles after test cycle
+39 (core cycle 124) with ``result_count`` (0 to 64), ``result_half``, the
 bucket of every stored seed in queue order (``result_bucket``), the rank of
 every stored seed among the stored seeds of its bucket in queue order, with
 64 or more at a position that holds no seed of the event (``result_rank``),

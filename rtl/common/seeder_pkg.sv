@@ -139,7 +139,7 @@ package seeder_pkg;
 
   // pipeline delays of the coincidence engine beyond the logical schedule
   localparam int STEP_EXTRA   = 2;
-  localparam int LINE_LATENCY = 6;
+  localparam int LINE_LATENCY = 7;
 
   // seed store and merger
   localparam int BUCKETS = 16;

@@ -270,7 +270,7 @@ module engine_line_unit import seeder_pkg::*; #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // lowest t of the best class and the slot reads of its three bins
+  // lowest t of the best class, with the near sides of layers 5 and 1 there
   //
   // Each half of the 64 positions isolates its lowest hit by a carry chain (hits & -hits),
   // which is faster here than a priority tree, and the lower half wins when it has a hit. The
@@ -301,45 +301,61 @@ module engine_line_unit import seeder_pkg::*; #(
     return index;
   endfunction
 
-  logic              s4_valid, s4_found;
+  // The near and far bases of layers 5 and 1 are picked by the class while the lowest hit is
+  // searched, and the side picks one of them after the register.
+  logic              s4_valid, s4_found, s4_far3, s4_near5, s4_near1;
+  logic [1:0]        s4_far1;
+  logic [5:0]        s4_position;
+  logic [1:0][7:0]   s4_base5, s4_base1;   // dj = -far, +far
   tag_t              s4_tag;
-  logic [1:0]        s4_quarter [3];
-  logic [5:0]        s4_t;
-  logic signed [2:0] s4_dj1;
-  logic signed [1:0] s4_dj3;
   place_t            s4_place;
-  logic [7:0]        bin [3];
-  logic [5:0]        position;
-  logic              near5, near1;
 
-  // The bases of the near and far side of layers 5 and 1 are picked by the registered class
-  // while the lowest hit is searched, so only the side waits for the search.
-  always_comb begin
-    logic [1:0][7:0] base5, base1;   // dj = -far, +far
+  always_ff @(posedge clk) begin
     logic upper;
-    base5 = s3_far3 ? {s3_place.base5[2], s3_place.base5[0]} : {2{s3_place.base5[1]}};
-    base1 = {s3_place.base1[2 + int'(s3_far1)], s3_place.base1[2 - int'(s3_far1)]};
-    upper    = !(|s3_hits[31:0]);
-    position = upper ? {1'b1, lowest_index(s3_hits[63:32])} : {1'b0, lowest_index(s3_hits[31:0])};
-    near5    = upper ? at_lowest(s3_hits[63:32], s3_low5[63:32]) : at_lowest(s3_hits[31:0], s3_low5[31:0]);
-    near1    = upper ? at_lowest(s3_hits[63:32], s3_low1[63:32]) : at_lowest(s3_hits[31:0], s3_low1[31:0]);
-    bin[0] = base1[!near1] - 8'(position);
-    bin[1] = s3_place.base3 + 8'(position);
-    bin[2] = base5[!near5] - 8'(position);
+    upper = !(|s3_hits[31:0]);
+    s4_position <= upper ? {1'b1, lowest_index(s3_hits[63:32])} : {1'b0, lowest_index(s3_hits[31:0])};
+    s4_near5    <= upper ? at_lowest(s3_hits[63:32], s3_low5[63:32]) : at_lowest(s3_hits[31:0], s3_low5[31:0]);
+    s4_near1    <= upper ? at_lowest(s3_hits[63:32], s3_low1[63:32]) : at_lowest(s3_hits[31:0], s3_low1[31:0]);
+    s4_base5    <= s3_far3 ? {s3_place.base5[2], s3_place.base5[0]} : {2{s3_place.base5[1]}};
+    s4_base1    <= {s3_place.base1[2 + int'(s3_far1)], s3_place.base1[2 - int'(s3_far1)]};
+    s4_found    <= |s3_hits;
+    s4_far3     <= s3_far3;
+    s4_far1     <= s3_far1;
+    s4_place    <= s3_place;
+    s4_valid    <= !rst && s3_valid;
+    s4_tag      <= s3_tag;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // the three bins of the lowest hit and their slot reads
+
+  logic              s5_valid, s5_found;
+  tag_t              s5_tag;
+  logic [1:0]        s5_quarter [3];
+  logic [5:0]        s5_t;
+  logic signed [2:0] s5_dj1;
+  logic signed [1:0] s5_dj3;
+  place_t            s5_place;
+  logic [7:0]        bin [3];
+
+  always_comb begin
+    bin[0] = s4_base1[!s4_near1] - 8'(s4_position);
+    bin[1] = s4_place.base3 + 8'(s4_position);
+    bin[2] = s4_base5[!s4_near5] - 8'(s4_position);
     for (int layer = 0; layer < 3; layer++)
       slot_cell[layer] = bin[layer][7:2];
   end
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 3; layer++)
-      s4_quarter[layer] <= bin[layer][1:0];
-    s4_t     <= position;
-    s4_dj3   <= !s3_far3 ? 2'sd0 : near5 ? -2'sd1 : 2'sd1;
-    s4_dj1   <= (s3_far1 == 2'd0) ? 3'sd0 : near1 ? -3'(s3_far1) : 3'(s3_far1);
-    s4_found <= |s3_hits;
-    s4_place <= s3_place;
-    s4_valid <= !rst && s3_valid;
-    s4_tag   <= s3_tag;
+      s5_quarter[layer] <= bin[layer][1:0];
+    s5_t     <= s4_position;
+    s5_dj3   <= !s4_far3 ? 2'sd0 : s4_near5 ? -2'sd1 : 2'sd1;
+    s5_dj1   <= (s4_far1 == 2'd0) ? 3'sd0 : s4_near1 ? -3'(s4_far1) : 3'(s4_far1);
+    s5_found <= s4_found;
+    s5_place <= s4_place;
+    s5_valid <= !rst && s4_valid;
+    s5_tag   <= s4_tag;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -391,16 +407,16 @@ module engine_line_unit import seeder_pkg::*; #(
   localparam int U3 [2][2] = '{'{32 + 62, 32 - 62}, '{-32 + 62, -32 - 62}};
   localparam int U5 [2][2] = '{'{32 + 41, 32 - 41}, '{-32 + 41, -32 - 41}};
 
-  logic       s5_valid, s5_found;
-  tag_t       s5_tag;
-  logic [3:0] s5_place [3];
-  hit_id_t    s5_ids [3];
-  long_t      s5_mc, s5_m_low, s5_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
-  long_t      s5_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
-  short_t     s5_c23;
-  short_t     s5_e12_low, s5_e12_high;                // c12 + T12, c12 - T12 - 1
-  short_t     s5_e23_low, s5_e23_high;                // c23 + T23, c23 - T23 - 1
-  short_t     s5_w2_base;
+  logic       s6_valid, s6_found;
+  tag_t       s6_tag;
+  logic [3:0] s6_place [3];
+  hit_id_t    s6_ids [3];
+  long_t      s6_mc, s6_m_low, s6_m_high;             // Mc, Mc + T_L, Mc - T_L - 1
+  long_t      s6_cost_base [2][2];                    // 16 r_cost +- 32 c23 +- Mc
+  short_t     s6_c23;
+  short_t     s6_e12_low, s6_e12_high;                // c12 + T12, c12 - T12 - 1
+  short_t     s6_e23_low, s6_e23_high;                // c23 + T23, c23 - T23 - 1
+  short_t     s6_w2_base;
 
   // The bin's own slot picks its place here, and the products are tables of the place in the
   // next stage.
@@ -409,30 +425,30 @@ module engine_line_unit import seeder_pkg::*; #(
     logic signed [6:0] c12, c23;
     long_t             mc;
     for (int layer = 0; layer < 3; layer++) begin
-      own = has_solution(slot_d[layer][0], s4_quarter[layer]);
-      s5_place[layer] <= place_in_bin(s4_quarter[layer][1], own ? slot_d[layer][0][3:0] : slot_d[layer][1][3:0]);
-      s5_ids[layer]   <= own ? slot_id[layer][0] : slot_id[layer][1];
+      own = has_solution(slot_d[layer][0], s5_quarter[layer]);
+      s6_place[layer] <= place_in_bin(s5_quarter[layer][1], own ? slot_d[layer][0][3:0] : slot_d[layer][1][3:0]);
+      s6_ids[layer]   <= own ? slot_id[layer][0] : slot_id[layer][1];
     end
 
-    c12 = 7'(s4_place.f12) + (7'(s4_dj1) <<< 4);
-    c23 = 7'(s4_place.f23) + (7'(s4_dj3) <<< 4);
-    mc  = long_t'(s4_place.fm) + long_t'(dj_m(s4_dj1, s4_dj3));
+    c12 = 7'(s5_place.f12) + (7'(s5_dj1) <<< 4);
+    c23 = 7'(s5_place.f23) + (7'(s5_dj3) <<< 4);
+    mc  = long_t'(s5_place.fm) + long_t'(dj_m(s5_dj1, s5_dj3));
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++)
-        s5_cost_base[minus_e23][minus_m] <= (long_t'(s4_tag.r_cost) <<< 4)
+        s6_cost_base[minus_e23][minus_m] <= (long_t'(s5_tag.r_cost) <<< 4)
             + ((minus_e23 != 0) ? -(long_t'(c23) <<< 5) : long_t'(c23) <<< 5) + ((minus_m != 0) ? -mc : mc);
-    s5_mc       <= mc;
-    s5_m_low    <= mc + long_t'(TOL_L);
-    s5_m_high   <= mc - long_t'(TOL_L + 1);
-    s5_c23      <= short_t'(c23);
-    s5_e12_low  <= short_t'(c12) + short_t'(TOL_12);
-    s5_e12_high <= short_t'(c12) - short_t'(TOL_12 + 1);
-    s5_e23_low  <= short_t'(c23) + short_t'(TOL_23);
-    s5_e23_high <= short_t'(c23) - short_t'(TOL_23 + 1);
-    s5_w2_base  <= ((short_t'(s4_t) - short_t'(SPAN)) <<< 4) - short_t'(s4_place.frac3);
-    s5_found    <= s4_found;
-    s5_valid    <= !rst && s4_valid;
-    s5_tag      <= s4_tag;
+    s6_mc       <= mc;
+    s6_m_low    <= mc + long_t'(TOL_L);
+    s6_m_high   <= mc - long_t'(TOL_L + 1);
+    s6_c23      <= short_t'(c23);
+    s6_e12_low  <= short_t'(c12) + short_t'(TOL_12);
+    s6_e12_high <= short_t'(c12) - short_t'(TOL_12 + 1);
+    s6_e23_low  <= short_t'(c23) + short_t'(TOL_23);
+    s6_e23_high <= short_t'(c23) - short_t'(TOL_23 + 1);
+    s6_w2_base  <= ((short_t'(s5_t) - short_t'(SPAN)) <<< 4) - short_t'(s5_place.frac3);
+    s6_found    <= s5_found;
+    s6_valid    <= !rst && s5_valid;
+    s6_tag      <= s5_tag;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -452,36 +468,36 @@ module engine_line_unit import seeder_pkg::*; #(
     short_t      offset [3];
     long_t       m_part [3];
     for (int layer = 0; layer < 3; layer++) begin
-      offset[layer] = short_t'(s5_place[layer]);
-      m_part[layer] = times(s5_place[layer], M_FACTOR[layer]);
+      offset[layer] = short_t'(s6_place[layer]);
+      m_part[layer] = times(s6_place[layer], M_FACTOR[layer]);
     end
 
-    m   = sum4(s5_mc, m_part[0], m_part[1], m_part[2]);
-    e23 = sum3(s5_c23, offset[1], offset[2]);
-    pass = s5_found
-        && !sum4(s5_m_low, m_part[0], m_part[1], m_part[2])[13]
-        && sum4(s5_m_high, m_part[0], m_part[1], m_part[2])[13]
-        && !sum3(s5_e12_low, offset[0], offset[1])[9]
-        && sum3(s5_e12_high, offset[0], offset[1])[9]
-        && !sum3(s5_e23_low, offset[1], offset[2])[9]
-        && sum3(s5_e23_high, offset[1], offset[2])[9];
+    m   = sum4(s6_mc, m_part[0], m_part[1], m_part[2]);
+    e23 = sum3(s6_c23, offset[1], offset[2]);
+    pass = s6_found
+        && !sum4(s6_m_low, m_part[0], m_part[1], m_part[2])[13]
+        && sum4(s6_m_high, m_part[0], m_part[1], m_part[2])[13]
+        && !sum3(s6_e12_low, offset[0], offset[1])[9]
+        && sum3(s6_e12_high, offset[0], offset[1])[9]
+        && !sum3(s6_e23_low, offset[1], offset[2])[9]
+        && sum3(s6_e23_high, offset[1], offset[2])[9];
 
     // bucket = min(15, cost >> 3) and quality = min(31, cost >> 2), with cost16 below 4096
     for (int minus_e23 = 0; minus_e23 < 2; minus_e23++)
       for (int minus_m = 0; minus_m < 2; minus_m++) begin
-        cost16 = 12'(sum4(s5_cost_base[minus_e23][minus_m],
-                          times(s5_place[0], (minus_m != 0) ? -M_FACTOR[0] : M_FACTOR[0]),
-                          times(s5_place[1], U3[minus_e23][minus_m]),
-                          times(s5_place[2], U5[minus_e23][minus_m])));
+        cost16 = 12'(sum4(s6_cost_base[minus_e23][minus_m],
+                          times(s6_place[0], (minus_m != 0) ? -M_FACTOR[0] : M_FACTOR[0]),
+                          times(s6_place[1], U3[minus_e23][minus_m]),
+                          times(s6_place[2], U5[minus_e23][minus_m])));
         bucket[minus_e23][minus_m]  = (cost16[11] || &cost16[10:7]) ? 4'd15 : cost16[10:7];
         quality[minus_e23][minus_m] = (cost16[11] || &cost16[10:6]) ? 5'd31 : cost16[10:6];
       end
-    w2 = s5_w2_base + offset[1];
+    w2 = s6_w2_base + offset[1];
 
-    seed_valid  <= !rst && s5_valid && pass;
+    seed_valid  <= !rst && s6_valid && pass;
     seed.bucket <= bucket[e23[9]][m[13]];
-    seed.ids    <= {s5_ids[2], s5_ids[1], s5_ids[0], s5_tag.outer, s5_tag.middle, s5_tag.inner};
-    seed.word   <= {s5_tag.inner, s5_tag.middle, s5_tag.outer, s5_tag.signs, 8'(w2 >>> 2),
+    seed.ids    <= {s6_ids[2], s6_ids[1], s6_ids[0], s6_tag.outer, s6_tag.middle, s6_tag.inner};
+    seed.word   <= {s6_tag.inner, s6_tag.middle, s6_tag.outer, s6_tag.signs, 8'(w2 >>> 2),
                     6'(e23 >>> 1), 2'(ENGINE), quality[e23[9]][m[13]]};
   end
 

@@ -25,7 +25,7 @@ module engine_lines import seeder_pkg::*; #(
   output logic            done
 );
 
-  localparam int UNIT_DELAY = 6;   // take in t - 1, seed_valid in t + 6
+  localparam int UNIT_DELAY = 7;   // take in t - 1, seed_valid in t + 7
   localparam int DEPTH      = QUEUE_MAX / P;
   localparam int ROW_BITS   = $clog2(DEPTH);
   localparam int BANK_BITS  = $clog2(P);

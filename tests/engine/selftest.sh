@@ -41,10 +41,10 @@ mutate() {
 }
 
 expect good pass "PASS" "$good" "$out/good.mem"
-expect result_at_limit pass "latest result at test cycle 49" "$good" "$out/good.mem" +standin_latency=49
+expect result_at_limit pass "latest result at test cycle 50" "$good" "$out/good.mem" +standin_latency=50
 
 # results from a faulty engine
-expect late_result fail "late (limit 49" "$good" "$out/good.mem" +standin_latency=50
+expect late_result fail "late (limit 50" "$good" "$out/good.mem" +standin_latency=51
 expect missing_result fail "8 events, 7 results" "$good" "$out/good.mem" +standin_skip=1
 expect same_half fail "result_half 0 again" "$good" "$out/good.mem" +standin_same_half
 expect result_changes fail "result outputs changed" "$good" "$out/good.mem" +standin_wobble=30

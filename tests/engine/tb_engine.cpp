@@ -22,7 +22,7 @@ constexpr int kFirstSlot = 16;
 constexpr int kBinOpen = 24;      // router window cycle 0
 constexpr int kTestStart = 73;    // test cycle 0 is the next cycle
 constexpr int kLastWrite = kTestStart - kBinOpen - 1;
-constexpr int kResultLimit = 49;  // 10 cycles after test cycle 39
+constexpr int kResultLimit = 50;  // 11 cycles after test cycle 39
 constexpr int kStore = 64;
 
 struct Write { int cycle, layer, id, cell, drift; };
@@ -309,7 +309,7 @@ int main(int argc, char** argv) {
         if (at < 0 || at > kResultLimit) {
           event_bad[k] = true;
           miss("event " + std::to_string(k) + ": result_valid at test cycle " + std::to_string(at) +
-               (at < 0 ? ", before its test phase" : ", late (limit 49, 10 cycles after test cycle 39)"));
+               (at < 0 ? ", before its test phase" : ", late (limit 50, 11 cycles after test cycle 39)"));
         }
         int previous_half = holding ? held.half : -1;
         held.count = top->result_count;

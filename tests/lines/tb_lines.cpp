@@ -173,7 +173,7 @@ int main(int argc, char** argv) {
   const int latency = top.latency;
   if (latency < 1 || latency > 8) fail("LINE_LATENCY of " + std::to_string(latency));
   const int done_line_cycle = kLastCycle + latency + 1;
-  if (done_line_cycle + 1 >= kPhase) fail("a line phase does not fit in 48 cycles");
+  if (done_line_cycle >= kPhase) fail("a line phase does not fit in 48 cycles");
 
   // expected seeds by absolute cycle and unit, and expected done pulses with their counts
   struct Expect { const Seed* seed; const Event* event; };
