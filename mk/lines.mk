@@ -39,11 +39,13 @@ lines-size:
 	  $(LINES_BUILD)/size/unit_A $(LINES_BUILD)/size/unit_B
 	$(PYTHON) tests/lines/summary.py parts $(LINES_BUILD)/size/parts_A
 
-# nextpnr stops with an error below the target but still writes its report, which the
-# summary reads and judges
+# both variants side by side, each placed with every seed in turn
+LINES_SEEDS ?= 1 2 3
+
 lines-ooc:
-	tests/lines/ooc.sh A $(LINES_BUILD)/ooc_A > /dev/null 2>&1 & \
-	tests/lines/ooc.sh B $(LINES_BUILD)/ooc_B > /dev/null 2>&1 & \
+	mkdir -p $(LINES_BUILD)
+	tests/lines/ooc.sh A $(LINES_BUILD)/ooc_A $(LINES_SEEDS) > $(LINES_BUILD)/ooc_A.out 2>&1 & \
+	tests/lines/ooc.sh B $(LINES_BUILD)/ooc_B $(LINES_SEEDS) > $(LINES_BUILD)/ooc_B.out 2>&1 & \
 	wait
 	$(PYTHON) tests/lines/summary.py ooc $(LINES_BUILD)/ooc_A $(LINES_BUILD)/ooc_B
 

@@ -1,10 +1,12 @@
 #!/bin/bash
-# Out-of-context place and route of the line stage with its three stereo bit arrays
+# Out-of-context place and route of the line stage with its three stereo bit arrays, one
+# placement per seed
 set -eu -o pipefail
+[ $# -ge 3 ] || { echo "usage: ooc.sh variant folder seed..." >&2; exit 2; }
 variant=$1
 out=$2
 mkdir -p "$out"
-rm -f "$out/report.json" "$out/synth_stat.txt"
+rm -rf "$out"/seed* "$out/synth_stat.txt"
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 
 cat > "$out/synth.ys" <<YS
@@ -14,5 +16,11 @@ tee -o $out/synth_stat.txt stat
 YS
 yosys -q -l "$out/yosys.log" "$out/synth.ys"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
-  --json "$out/netlist.json" --report "$out/report.json" --log "$out/nextpnr.log" -q
+# nextpnr stops with an error below the target but still writes its report, which the
+# summary reads and judges
+for seed in "${@:3}"; do
+  mkdir -p "$out/seed$seed"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
+    --seed "$seed" --json "$out/netlist.json" --report "$out/seed$seed/report.json" \
+    --log "$out/seed$seed/nextpnr.log" -q || true
+done

@@ -56,6 +56,21 @@ def parts(folder):
 
 
 def ooc(folder):
+    """Every seed's placement of one run: Fmax, placed cells and worst path."""
+    seeds = sorted(name for name in os.listdir(folder) if re.match(r'seed\d+$', name))
+    if not seeds:
+        raise ValueError('%s: no placement' % folder)
+    met = True
+    for seed in seeds:
+        try:
+            met = placement(os.path.join(folder, seed)) and met
+        except (OSError, ValueError, KeyError) as error:
+            print('FAIL %s: %s' % (os.path.join(folder, seed), error))
+            met = False
+    return met
+
+
+def placement(folder):
     path = os.path.join(folder, 'report.json')
     with open(path) as f:
         data = json.load(f)
