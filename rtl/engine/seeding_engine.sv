@@ -268,8 +268,8 @@ module seeding_engine import seeder_pkg::*; #(
   // ---------------------------------------------------------------------------
   // counts of the event, gathered as its stages finish
 
-  // The step stage is done by test cycle 41 and the line stage ends at a fixed later
-  // cycle, while its space is still the event's own.
+  // The line stage's done can come in the cycle of the next event's line start, in which
+  // line_space already names the next space, so the counts are read from the held space.
   logic [7:0] unfinished_held;
   logic [7:0] held_counts [5];
 
@@ -277,7 +277,7 @@ module seeding_engine import seeder_pkg::*; #(
     if (steps_done)
       unfinished_held <= steps_unfinished;
     if (lines_done)
-      held_counts <= '{bin_overflow[line_space], middle_overflow[line_space], unfinished_held,
+      held_counts <= '{bin_overflow[line_space_held], middle_overflow[line_space_held], unfinished_held,
                        queue_overflow, line_overflow};
   end
 
