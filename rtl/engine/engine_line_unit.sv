@@ -44,31 +44,6 @@ module engine_line_unit import seeder_pkg::*; #(
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) <<< 1};
   endfunction
 
-  function automatic wide_t [1:0] pair4(wide_t a, wide_t b, wide_t c, wide_t d);
-    wide_t [1:0] first;
-    first = csa(a, b, c);
-    return csa(first[1], first[0], d);
-  endfunction
-
-  // The carry input goes into bit 0 of the last carry vector, which is free, so that a
-  // negated term costs no carry chain of its own.
-  function automatic wide_t [1:0] pair5(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, logic carry = 1'b0);
-    wide_t [1:0] second, third;
-    second = pair4(a, b, c, d);
-    third  = csa(second[1], second[0], e);
-    return {third[1], third[0] | wide_t'(carry)};
-  endfunction
-
-  function automatic wide_t [1:0] pair6(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, wide_t f,
-                                        logic carry = 1'b0);
-    wide_t [1:0] left, right, second, third;
-    left   = csa(a, b, c);
-    right  = csa(d, e, f);
-    second = csa(left[1], left[0], right[1]);
-    third  = csa(second[1], second[0], right[0]);
-    return {third[1], third[0] | wide_t'(carry)};
-  endfunction
-
   function automatic wide_t sum3(wide_t a, wide_t b, wide_t c);
     wide_t [1:0] level;
     level = csa(a, b, c);
@@ -76,9 +51,30 @@ module engine_line_unit import seeder_pkg::*; #(
   endfunction
 
   function automatic wide_t sum4(wide_t a, wide_t b, wide_t c, wide_t d);
-    wide_t [1:0] level;
-    level = pair4(a, b, c, d);
-    return level[1] + level[0];
+    wide_t [1:0] first, second;
+    first  = csa(a, b, c);
+    second = csa(first[1], first[0], d);
+    return second[1] + second[0];
+  endfunction
+
+  // The carry input goes into bit 0 of the last carry vector, which is free, so that a
+  // negated term costs no carry chain of its own.
+  function automatic wide_t sum5(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, logic carry = 1'b0);
+    wide_t [1:0] first, second, third;
+    first  = csa(a, b, c);
+    second = csa(first[1], first[0], d);
+    third  = csa(second[1], second[0], e);
+    return third[1] + (third[0] | wide_t'(carry));
+  endfunction
+
+  function automatic wide_t sum6(wide_t a, wide_t b, wide_t c, wide_t d, wide_t e, wide_t f,
+                                 logic carry = 1'b0);
+    wide_t [1:0] left, right, second, third;
+    left   = csa(a, b, c);
+    right  = csa(d, e, f);
+    second = csa(left[1], left[0], right[1]);
+    third  = csa(second[1], second[0], right[0]);
+    return third[1] + (third[0] | wide_t'(carry));
   endfunction
 
   // ---------------------------------------------------------------------------------------
@@ -134,29 +130,22 @@ module engine_line_unit import seeder_pkg::*; #(
   logic [7:0] start [3];
   logic [3:0] frac [3];
 
-  // The carry-save pairs are kept, because otherwise the mapper reuses the low sum bits of one
-  // layer's carry chain in another's and puts two chains in series.
-  (* keep *) wide_t [2:0][1:0] predicted;
-
   always_comb begin
+    wide_t sum [3];
     if (VARIANT == 0) begin
-      predicted[0] = pair5(e_base, e_k5, e_r[0], e_r[1], ~e_k128, 1'b1);
-      predicted[1] = pair4(e_base, e_k5, e_r[0], e_r[1]);
-      predicted[2] = pair5(e_base, e_k5, e_r[0], e_r[1], e_k128);
+      sum[0] = sum5(e_base, e_k5, e_r[0], e_r[1], ~e_k128, 1'b1);
+      sum[1] = sum4(e_base, e_k5, e_r[0], e_r[1]);
+      sum[2] = sum5(e_base, e_k5, e_r[0], e_r[1], e_k128);
     end else begin
-      predicted[0] = pair6(e_base, e_k5, e_r[0], e_r[2], e_r1, ~e_k128, 1'b1);
-      predicted[1] = csa(e_base, e_k5, e_r[1]);
-      predicted[2] = pair5(e_base, e_k5, e_r[3], e_r1 <<< 2, e_k128);
+      sum[0] = sum6(e_base, e_k5, e_r[0], e_r[2], e_r1, ~e_k128, 1'b1);
+      sum[1] = sum3(e_base, e_k5, e_r[1]);
+      sum[2] = sum5(e_base, e_k5, e_r[3], e_r1 <<< 2, e_k128);
+    end
+    for (int layer = 0; layer < 3; layer++) begin
+      start[layer] = sum[layer][19:12];
+      frac[layer]  = sum[layer][11:8];
     end
   end
-
-  always_comb
-    for (int layer = 0; layer < 3; layer++) begin
-      wide_t sum;
-      sum = predicted[layer][1] + predicted[layer][0];
-      start[layer] = sum[19:12];
-      frac[layer]  = sum[11:8];
-    end
 
   // r_cost = C_R * |R| / 4, formed here to keep a carry chain off the choice's stage
   always_ff @(posedge clk) begin
