@@ -400,3 +400,149 @@ multiplier stage of the section Size reached 90.2 MHz on its own).
 Not run at this pass: a second placement of any variant, a placement of the
 stage inside an engine, and hold analysis. The estimate that a seventh stage would not suffice rests on the
 placed paths of single stages, not on a build with seven.
+
+Seventh stage
+-------------
+
+The line units are now one cycle deeper, and the cycle sits where the previous
+section found the worst path. The lowest-hit search, with the near sides of
+layers 5 and 1 and the near and far bases that the class picks, ends in a
+register, and the bin sums that address the three slot stores follow in the
+next cycle (``1f51717``). ``LINE_LATENCY`` is 7. The stage gives the same
+seeds on the same units with the same counts, one cycle later.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+t - 1  choice of the entry; first partial sums of the predictions
+t      ``Q_s + 1024`` as a carry-save sum and one carry chain; window steps
+       of 128 and 64 bins
+t + 1  window steps of 32 to 1 bin; the six coincidence classes
+t + 2  best class and its hits
+t + 3  index of the lowest hit and the near sides of layers 5 and 1 there;
+       near and far bases picked by the class
+t + 4  bin sums and the three slot reads
+t + 5  the place in the bin from the bin's own slot
+t + 6  bounds, cost, bucket, quality and seed word
+=====  =====================================================================
+
+Schedule
+~~~~~~~~
+
+The test start comes at core cycle 73 and the line start two cycles later
+(``STEP_EXTRA``), so line cycle ``c`` is core cycle ``76 + c``. A candidate
+started in line cycle 39 (core 115) leaves as a seed in line cycle 46, the
+stage's ``done`` comes in line cycle 47 (core 123), and the seed store hands
+the event to the merger in core cycle 124, test cycle 50, where it was 123
+before. The merge then starts at core cycle 125 and runs
+``min(24, 149 - 125) = 24`` pairs, so its last check stays at 151 and the
+record at 152. The schedule has no further cycle to give: a start at 126
+would lose a pair.
+
+The next event's line start comes 48 cycles after this one's, at core cycle
+123, which is now the cycle of ``done``. The stage itself handles this, and
+the line stage bench now allows ``done`` up to line cycle 47 (it stopped at
+46 before); built with a latency of 8 it stops with "a line phase does not
+fit in 48 cycles". The seed store also takes the close of one event and the
+open of the next in the same cycle, because it publishes its registered
+state. The engine, however, read the event's bin and middle overflow counts
+at ``done`` through ``line_space``, which in the line start cycle already
+names the next event's space. It now reads them from the held space
+(``5ce1ba2``). The last slot read of an event is addressed in line cycle 43
+(core 119), well before its space is reused.
+
+Timing
+~~~~~~
+
+``make lines-ooc`` now takes ``LINES_SEEDS`` (1 2 3 by default) and places
+both variants with each seed, with the options of the section Timing. The
+figures before are from the same scripts on ``050765c``, whose layer no
+longer adds the read-during-write bypass. Sites and flip-flops are those of
+the synthesized stage with its three stereo layers (316 DPR16X4, 6 DP16KD in
+A and 12 in B):
+
+=======  =======  ======  =====  ======  ======  ======
+Variant  Commit   Sites   FF     Seed 1  Seed 2  Seed 3
+=======  =======  ======  =====  ======  ======  ======
+A        050765c  13,931  4,893  75.9    73.5    71.2
+A        1f51717  13,888  5,119  81.4    84.9    85.0
+B        050765c  26,959  8,567  66.3    68.7    67.3
+B        eacf949  27,148  9,023  74.2    71.5    69.7
+=======  =======  ======  =====  ======  ======  ======
+
+The Fmax figures are in MHz against the target of 107. ``eacf949`` has the
+line stage RTL of ``1f51717``. The stage of A is 43 LUT4 smaller than before
+and B 189 LUT4 larger (0.7% of its sites), and the extra stage adds 226
+flip-flops in A and 456 in B.
+
+Every placement of A now ends in the prediction stage, in the window's coarse
+register:
+
+::
+
+    ERROR: Max frequency for clock 'clk': 81.37 MHz (FAIL at 107.00 MHz)
+     0.46  unit 1, e_r[1] (register)
+     1.70  carry-save logic
+     4.57  a low sum bit of another layer's carry chain
+     6.43  carry-save logic
+     8.78  carry chain, start bits 7:6 of the window
+    11.19  window step of 128 bins, after 2.2 ns of routing
+    12.28  window step of 64 bins, coarse register (setup)
+
+With seeds 2 and 3 the same stage takes 11.8 ns, with four LUT levels of
+carry-save logic, 2.7 to 3.6 ns of routing to the chain and 1.7 to 2.9 ns
+from the chain to the first window step, whose start bits each drive about
+190 LUTs per window. In B the same stage is the worst with seed 1 (13.5 ns,
+3.6 ns of routing from the chain to the window step). With seeds 2 and 3 it
+is the choice in ``engine_lines``, 14.0 and 14.3 ns from the ``accepting``
+flag through the bank write selection, the lane choice and the unit's
+candidate into the carry chain of the first partial sum. The search no longer
+appears in the worst paths. In the placements before it reached the position
+at 8.6 ns, so its stage now has about 0.7 ns to spare at 107 MHz.
+
+With seed 1 the mapper takes a low sum bit of one layer's carry chain into
+another layer's sum, which puts two chains in series. Keeping the carry-save
+pairs as signals (``bc44c4d``) prevents that and gave 90.0 MHz with seed 1,
+but 81.9 and 78.9 MHz with seeds 2 and 3, where five LUT levels of carry-save
+logic and 3.3 to 4.0 ns of routing come before the chain. In B it gave 75.1,
+76.4 and 73.8 MHz, against 74.2, 71.5 and 69.7 without, for 147 more LUT4.
+``eacf949`` takes it back, because with it the worst seed of A falls below
+the 80 MHz core clock. A second run of the same netlist and seed gave the same
+figures, so the spread between seeds comes from the placement and not from
+the run.
+
+Three further changes were placed with seed 1 of A from the working tree and
+dropped:
+
+==========================================================  ======  ===========================
+Change                                                      Fmax    Worst path
+==========================================================  ======  ===========================
+R terms and ``13 K`` summed in the choice stage, so that    80.7    choice stage, 12.4 ns
+the predictions need one carry-save level
+every carry-save level of the predictions kept              83.2    prediction, 4.4 ns of
+                                                                    routing before the chain
+the 64-bin window step moved behind the register            79.7    fine steps and classes,
+                                                                    12.6 ns
+==========================================================  ======  ===========================
+
+The stage of A reaches 81.4 to 85.0 MHz, above 71 to 76 before and above the
+80 MHz core clock with every seed, but well short of 107 MHz. B reaches 69.7
+to 74.2 MHz (66.3 to 68.7 before). The seventh stage relieved the search, as
+the previous section expected, and the prediction and choice stages now limit
+the stage at 11.8 to 14.3 ns. We see two ways on. The products of ``R`` and
+``K`` could be formed as each candidate arrives and kept in the queue, so that
+neither the choice nor the prediction carries more than one level of
+carry-save logic, at the cost of wider queue entries and an adder per lane.
+The window's coarse step could also move behind the register if the classes
+moved to the stage of the best class, which in turn needs the search to give
+up its index encoding to the bin sum stage, which has time to spare.
+
+Tests at ``eacf949``: ``make lines-test`` passes all eight cases at a latency
+of 7 cycles and its self-test catches all 13 faults. ``make engine-test``
+passes all 40 engine files with every result at test cycle 50, the new limit,
+and ``make top-lint`` passes.
+
+Not run at this pass: hold analysis, a placement of the stage inside an
+engine, the engine's out-of-context run and whole-design synthesis. The core
+stand-in engine (``make core-standin``) still reports at core cycle 123, the
+earlier limit, and was not changed. No multicycle or false path is used.

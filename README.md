@@ -58,7 +58,7 @@ this section.
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the store gives each seed its rank in its bucket and the merger finds each member by a compare of bucket and rank instead of walking position masks; the merger takes 13,451 LUT4 sites against about 4,000 and reaches 99.80 MHz placed alone against 107, both **missed** (13,913 sites and 82.05 MHz before); the store of A is 974 sites and 123.3 MHz (heap placer), the store of B 2,147 sites and 107.86 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Third round: ranks at arrival and a lookup by bucket and rank", `0ced885`) |
-| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 10 cycles after test cycle 39, the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 108.1, 108.2 and 112.8 MHz with seeds 1 to 3 against 107, met, in 9,109 LUT4 sites (97.7 to 104.7 MHz and 9,244 sites before), and B 88.8 to 92.8 MHz in 21,826 sites (76.7 to 77.9 MHz and 21,517 sites before), **missed** (run record "Step stage out-of-context timing", section "Third round", `896e877`); the line stage of A reaches 74.1 MHz and B 64.0 MHz, below the 80 MHz clock, **missed** (run record "Line stage of the coincidence engine", `c4cc7a4`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
+| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 11 cycles after test cycle 39 (core cycle 124), the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 108.1, 108.2 and 112.8 MHz with seeds 1 to 3 against 107, met, in 9,109 LUT4 sites (97.7 to 104.7 MHz and 9,244 sites before), and B 88.8 to 92.8 MHz in 21,826 sites (76.7 to 77.9 MHz and 21,517 sites before), **missed** (run record "Step stage out-of-context timing", section "Third round", `896e877`); with a seventh pipeline stage the line stage of A reaches 81.4, 84.9 and 85.0 MHz with seeds 1 to 3 (75.9, 73.5 and 71.2 before) in 13,888 LUT4 sites (13,931 before), and B 74.2, 71.5 and 69.7 MHz (66.3, 68.7 and 67.3 before) in 27,148 sites (26,959 before), against 107, **missed** (run record "Line stage of the coincidence engine", section "Seventh stage", `1f51717`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
@@ -149,13 +149,16 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    synchronisers renamed by yosys, so the data crossings behind a reset path
    are not seen.
 4. **Out-of-context timing misses.** The line stage of variant A reaches
-   74.1 MHz and that of B 64.0 MHz, below the 80 MHz clock. The slot stores
-   no longer carry yosys's read-during-write bypass, and the worst path now
-   runs from the best class's hits through the lowest-hit search and the bin
-   sum into the stereo slot store's address, 13.8 to 14.2 ns with 8 to 9 ns of
-   logic, so a seventh stage alone would not reach 107 MHz (run record "Line
-   stage of the coincidence engine", section "Queue flags and search
-   stage"). The step stage of B reaches 88.8 to 92.8 MHz. Its worst paths
+   81.4 to 85.0 MHz with seeds 1 to 3 and that of B 69.7 to 74.2 MHz. A seventh
+   pipeline stage now separates the lowest-hit search from the bin sums into
+   the slot stores' address, and the worst paths of A run from the first
+   partial sums through the predictions' carry-save logic and carry chain
+   into the window's coarse steps (11.8 to 12.3 ns), where each start bit
+   drives about 190 LUTs per window. In B the choice of the next candidate
+   into the first partial sums limits two of the three seeds (14.0 and 14.3
+   ns). The schedule has no cycle left for another stage, so a further gain
+   needs shallower stages (run record "Line stage of the coincidence engine",
+   section "Seventh stage"). The step stage of B reaches 88.8 to 92.8 MHz. Its worst paths
    end in the copied busy flags, which each lane's next state must reach
    across the stage, or in a lane's pair register, and next come the second
    bin's pairs that all eight lanes load (run record "Step stage
@@ -177,10 +180,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    compare ahead"). The router (124.5 MHz), the stores
    (A 123.3, B 107.9 MHz), the bin layers and the step stage of A meet
    107 MHz alone.
-5. **Result time without margin.** Every engine reports exactly 10 cycles
-   after test cycle 39, the limit of the specification, because the line
-   stage ends at a fixed cycle. The merge then has 24 pairs of seeds up to
-   core cycle 148, one cycle before its last allowed check.
+5. **Result time without margin.** Every engine reports exactly 11 cycles
+   after test cycle 39 (core cycle 124), the limit of the specification,
+   because the line stage ends at a fixed cycle. The merge starts at core
+   cycle 125, the last start at which all 24 pairs of seeds fit, and the line
+   stage's done already meets the next event's line start, so the line stage
+   cannot take another cycle. The core stand-in engine still reports at core
+   cycle 123.
 6. **Top-level testbench allowances.** The checker exempts slots 86 to 119
    of `top_A_reset_machine`, from the first slot after the machine reset to
    the last before the resync, because the board is out of step with the
