@@ -23,10 +23,10 @@ choice for line cycle ``t`` is made in cycle ``t - 1``: unit ``u`` takes the
 entry ``head + u`` when it is waiting and exists by the end of that cycle,
 from its bank when it was written earlier and straight from its lane when it
 arrives in that cycle. Units therefore start in lane and queue order, lower
-unit first, and a seed leaves its unit exactly ``LINE_LATENCY = 6`` cycles
-after its start. Candidates still waiting after cycle 39 are counted as line
-overflow, and ``done`` comes in line cycle 46, one cycle after the last
-possible seed, with both counts.
+unit first, and a seed leaves its unit exactly ``LINE_LATENCY`` cycles after
+its start (6 here, 7 since the section Seventh stage). Candidates still
+waiting after cycle 39 are counted as line overflow, and ``done`` comes one
+cycle after the last possible seed (line cycle 46, now 47), with both counts.
 
 The unit is a six-stage pipeline behind the choice:
 
@@ -540,7 +540,10 @@ up its index encoding to the bin sum stage, which has time to spare.
 Tests at ``eacf949``: ``make lines-test`` passes all eight cases at a latency
 of 7 cycles and its self-test catches all 13 faults. ``make engine-test``
 passes all 40 engine files with every result at test cycle 50, the new limit,
-and ``make top-lint`` passes.
+``make core-engine`` matches all 50 transmit records of each variant with the
+model, ``make tb-ci`` passes all 25 cases and ``make top-lint`` passes. The
+engine files were not run without the count fix of ``5ce1ba2``, so whether
+they would have caught the counts of the wrong space is not known.
 
 Not run at this pass: hold analysis, a placement of the stage inside an
 engine, the engine's out-of-context run and whole-design synthesis. The core

@@ -84,7 +84,10 @@ simulation model, and lists the model in `flow/files.f`; `link-test`,
 same logic at `f792ba3`. The step
 stage's rework (`896e877`, `4c9887a`) keeps the same candidates in the same
 cycles; `steps-test`, `engine-test` (40 files), `core-engine` and `top-lint`
-passed on `4c9887a`.
+passed on `4c9887a`. The line stage's seventh stage (`1f51717` to `eacf949`)
+moves every engine result to core cycle 124 with the same seeds and counts;
+`lines-test`, `engine-test` (40 files), `core-engine`, `top-lint` and `tb-ci`
+(25 cases) passed on `eacf949`.
 
 ## Known issues
 
