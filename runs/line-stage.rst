@@ -541,9 +541,12 @@ Tests at ``eacf949``: ``make lines-test`` passes all eight cases at a latency
 of 7 cycles and its self-test catches all 13 faults. ``make engine-test``
 passes all 40 engine files with every result at test cycle 50, the new limit,
 ``make core-engine`` matches all 50 transmit records of each variant with the
-model, ``make tb-ci`` passes all 25 cases and ``make top-lint`` passes. The
-engine files were not run without the count fix of ``5ce1ba2``, so whether
-they would have caught the counts of the wrong space is not known.
+model, ``make tb-ci`` passes all 25 cases and ``make top-lint`` passes.
+``make engine-selftest`` misses none of its faults, with its result at the
+limit moved to test cycle 50 and its late result to 51. Built from
+``1f51717``, without the count fix, the engine bench fails the nominal, dense
+and limits files of engine 0 of A on the counts of the wrong space (for
+example "event 4: count bin 12 expected 10").
 
 Not run at this pass: hold analysis, a placement of the stage inside an
 engine, the engine's out-of-context run and whole-design synthesis. The core
