@@ -744,8 +744,10 @@ bucket of every stored seed in queue order (``result_bucket``), the rank of
 every stored seed among the stored seeds of its bucket in queue order, with
 64 or more at a position that holds no seed of the event (``result_rank``),
 the number of stored seeds in each bucket (``result_bucket_count``) and the
-event's counters. They stay stable until the next ``result_valid``. The
-seeds themselves (six hit IDs and seed word) stay in the engine's seed
+event's counters. They stay stable until the next ``result_valid``. In the
+cycle before, the engine raises ``result_next`` with the final per-bucket
+counts on ``result_next_bucket_count``, so that the merger can load its walk
+state over two cycles. The seeds themselves (six hit IDs and seed word) stay in the engine's seed
 store, whose two halves take alternate events, and the merger reads them
 through two ports: ``seed_addr`` (half and queue order) in one cycle gives
 ``seed_data`` in the next.
