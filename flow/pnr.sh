@@ -27,7 +27,7 @@ if [ "$mode" = pack ]; then
        END { if (lines == 0) { print "no utilisation in the pack log"; exit 1 } exit over }' "$out/pack.log"
 else
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
-    --placer static --seed "$seed" \
+    --placer heap --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
     --textcfg "$out/seeder_top.config" "$@" > "$out/pnr.log" 2>&1 || { tail -n 30 "$out/pnr.log"; exit 1; }
 fi
