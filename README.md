@@ -64,34 +64,21 @@ this section.
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `c33769e`, the first tree with the register port, SRAM controller and spy copier connected, and packed: 139,910 LUT4 sites (1.67 times the device), 10,788 RAM LUTs (1.03 times), 184 DP16KD (0.88 times) and 59,922 flip-flops (0.72 times) (run record "Bring-up image A1 on the whole device", section "Whole image of variant A"); 134,543 sites at `9c94508` before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
-| Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail` at `9cdcf36`, seed 1: 51,986 LUT4 sites (62%), 82 DP16KD, 113 I/O; core clock 39.95 MHz against 80 and both link clocks 81.65 and 82.58 MHz against 120 **missed**, SRAM 134.3, control 78.6 and machine 119.9 MHz met; `make crossings-A1` fails on four reset synchronisers it does not recognise (run record "Bring-up image A1 on the whole device") |
+| Bring-up image A1 (variant A, engine 0 alone) | routed once, **timing fails**; with the spy writer **does not route** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail` at `9cdcf36`, seed 1: 51,986 LUT4 sites (62%), 82 DP16KD, 113 I/O; core clock 39.95 MHz against 80 and both link clocks 81.65 and 82.58 MHz against 120 **missed**, SRAM 134.3, control 78.6 and machine 119.9 MHz met; `make crossings-A1` passes on it, 921 crossings (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image"); at `19c0850`, with the spy writer, 56,326 sites (67%) place but did not finish routing with either placer |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 6 planted faults; `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `c33769e`: 24 passed, 0 failed, in 23.3
-minutes on a machine shared with other runs, with no target listed as a known
-miss. The run before it, at `9becdc0`, failed `regs-spec`: its planted-fault
-check printed the first new mismatch through `head`, and under `pipefail` the
-writer's SIGPIPE failed the check although both faults were caught;
-`c33769e` fixes that. The commits after it add the bring-up image, its run
-record and the sequencer's registered merge window (`make core-sequencer`
-passes, with an assertion that fires on a planted early window). The receive bank's
-rework (`3e31930` to `5566cd7`) changes the bank, its decode ROMs and their
-simulation model, and lists the model in `flow/files.f`; `link-test`,
-`link-ooc` and `top-lint` passed on `5566cd7`, and `tb-ci` (25 cases) on the
-same logic at `f792ba3`. The step
-stage's rework (`896e877`, `4c9887a`) keeps the same candidates in the same
-cycles; `steps-test`, `engine-test` (40 files), `core-engine` and `top-lint`
-passed on `4c9887a`. The seed store and
-merger rework (`f43ce73` to `b7c5a6f`) changes the store, the merger, their
-wiring and their benches; `store-test`, `core-merger`, `core-standin`,
-`core-planted`, `core-engine`, `core-mutants`, `engine-test` (40 files) and
-`tb-ci` (25 cases) passed on `b7c5a6f`. The line stage's seventh stage
-(`1f51717` to `eacf949`) moves every engine result to core cycle 124 with
-the same seeds and counts; `lines-test`, `engine-test` (40 files),
-`core-engine`, `top-lint` and `tb-ci` (25 cases) passed on `eacf949`.
+The last such run was at commit `cbf9926`: 25 passed, 0 failed, in 28.7
+minutes on a machine shared with place-and-route runs, with no target listed
+as a known miss; the run at `f2709fa`, before the line stage's seventh stage,
+also passed all 25 (33.3 minutes, same load). The commits after `cbf9926`
+change the specification's unit interfaces, the placer of the route runs and
+the run records and README only. The submission before this round, at
+`9becdc0`, failed `regs-spec`: its planted-fault check printed the first new
+mismatch through `head`, and under `pipefail` the writer's SIGPIPE failed the
+check although both faults were caught; `c33769e` fixed that.
 
 ## Known issues
 
@@ -144,17 +131,25 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    25).
 3. **No full-size place and route, no bitstream.** While the design is
    larger than the device, nextpnr cannot place it, so no clock is known to
-   close on the whole device, hold is unchecked, and the region constraints
-   and the shared floorplan of the two images do not exist yet. The bring-up
-   image A1 (variant A with engine 0 alone) was placed and routed instead, to
-   try the flow, the constraints and the shell on the device (run record
-   "Bring-up image A1 on the whole device"). Its core clock reaches 39.95 MHz
-   (merge start and the merger's walk-state load) and its link clocks 81.65
-   and 82.58 MHz (the rx register blocks' counter scan), all against clocks
-   that those units met or nearly met placed alone. Its crossing check fails,
-   because it reads one path per pair of clocks and does not recognise reset
-   synchronisers renamed by yosys, so the data crossings behind a reset path
-   are not seen.
+   close on the whole device, hold is unchecked (nextpnr 0.11 reports none),
+   and the region constraints and the shared floorplan of the two images do
+   not exist yet. The bring-up image A1 (variant A with engine 0 alone) was
+   placed and routed instead, to try the flow, the constraints and the shell
+   on the device (run record "Bring-up image A1 on the whole device"). Its
+   first run reached 39.95 MHz on the core clock (merge start and the
+   merger's walk-state load) and 81.65 and 82.58 MHz on the link clocks (the
+   rx register blocks' counter scan). Both paths were reworked after it (the
+   sequencer's merge window, the merger's two-cycle load, the pipelined
+   counter scan), but the image with the spy writer, at 67% of the LUT4
+   sites, no longer finishes routing with the static or the heap placer, for
+   a cause not yet found, so the effect of that rework on the whole device
+   was seen only in the rx register blocks' own runs, on a tree without the
+   writer (link clocks 110.9 and 112.2 MHz against 120). The crossing check
+   now reads nextpnr's detailed net timing and passes on the first image's
+   921 crossings. nextpnr times three read-port pins of the transmit seed
+   RAMs on the core clock instead of the link clock, so those pins are not
+   checked against their own clock (run record "Crossing check on the
+   bring-up image").
 4. **Out-of-context timing misses.** The line stage of variant A reaches
    81.4 to 85.0 MHz with seeds 1 to 3 and that of B 69.7 to 74.2 MHz. A seventh
    pipeline stage now separates the lowest-hit search from the bin sums into
