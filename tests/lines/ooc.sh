@@ -16,11 +16,4 @@ tee -o $out/synth_stat.txt stat
 YS
 yosys -q -l "$out/yosys.log" "$out/synth.ys"
 
-# nextpnr stops with an error below the target but still writes its report, which the
-# summary reads and judges
-for seed in "${@:3}"; do
-  mkdir -p "$out/seed$seed"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 \
-    --seed "$seed" --json "$out/netlist.json" --report "$out/seed$seed/report.json" \
-    --log "$out/seed$seed/nextpnr.log" -q || true
-done
+scripts/ooc_seeds.sh "$out/netlist.json" "$out" 107 "${@:3}"
