@@ -134,39 +134,54 @@ so the image is 1.67 times the device in LUT4 sites (1.61 at ``9c94508``,
 before the register port) and now also over in RAM-capable slices. The check
 fails on purpose, as it must while the design exceeds the device.
 
-Later runs: the image with the spy writer does not route
---------------------------------------------------------
+Later runs: the image with the spy writer routes slowly
+-------------------------------------------------------
 
 The same target on the tree of ``19c0850``, after the spy pre-buffer and
 writer, the receive bank's instantiated decode ROMs and the registered merge
 window had come in, packs to 56,326 LUT4 sites (67%), 29,037 flip-flops and
-95 DP16KD. It placed (the placer's estimates: core 41.06, ``clk_rx_left``
-85.93, ``clk_right`` 58.99, SRAM 51.31, control 86.06 and machine 109.61
-MHz), but it did not route. The first image's router finished in 620
-seconds; this one still had 52,425 overused arcs after 4,962 seconds and
+95 DP16KD. The first image's router finished in 620 seconds. With the static
+placer this one still had 52,425 overused arcs after 4,962 seconds and
 458,000 iterations, falling by about 300 per 1,000 iterations, and we
-stopped it. Two runs on the same netlist, side by side:
+stopped it. Two more runs of the same netlist, side by side, seed 1:
 
 ==========================  ========================================================
 Run                         Outcome
 ==========================  ========================================================
 static placer, router2      overuse 11,528 at iteration 7, rising to 17,435 at
                             iteration 21; stopped
-heap placer, router1        placer's estimates: core 38.27, ``clk_rx_left`` 94.58,
-                            ``clk_right`` 74.42, SRAM 57.86 MHz; 13,876 overused arcs
-                            after 2,163 seconds and 460,000 iterations, falling by
-                            under 100 per 1,000 iterations; not finished
+heap placer, router1        routed in 2,426 seconds of routing
 ==========================  ========================================================
 
-The route runs now use the heap placer, which left a quarter of the overuse,
-but neither placement routes in the time a run has. We have not found the
-cause. Between the image that routed and this one, the spy writer added
-about 4,300 LUT4 sites and 13 DP16KD with wide buses across the die: it
-captures the five lanes of every cycle from both receive banks, which sit on
-opposite sides, beside the router, and reads the transmit record's 1,536
-seed bits a word at a time. The SRAM clock's estimate fell from 123.6 to
-51 to 58 MHz at the same time. A run of the same tree without the writer
-would tell, and was not made.
+Clocks of the heap run after routing (``--timing-allow-fail``):
+
+===========  =========  ==========  ======
+Clock        Required   Achieved    Result
+===========  =========  ==========  ======
+clk_core     80 MHz     43.23 MHz   fails
+clk_rx_left  120 MHz    103.69 MHz  fails
+clk_right    120 MHz    93.12 MHz   fails
+clk_sram     100 MHz    52.81 MHz   fails
+clk_control  50 MHz     84.76 MHz   meets
+clk_machine  40 MHz     125.66 MHz  meets
+===========  =========  ==========  ======
+
+The core and link clocks fail on the same paths as in the first run (the
+merge start into the merger's load, the rx register blocks' counter scan),
+which this tree did not yet have the fixes for. The SRAM clock is new: its
+worst path, 18.94 ns, runs from the pre-buffer's row outputs through the spy
+copier's record length, two divisions by three and a sum of the header's hit
+and seed counts, into the length register. The copier now forms the length a
+cycle later from a registered header, which the first write cannot miss
+because its end test sees the previous length, 0 or at least 6.
+
+The route runs now use the heap placer. We have not found why the static
+placement congests so much more than before. Between the image that routed
+quickly and this one, the spy writer added about 4,300 LUT4 sites and 13
+DP16KD with wide buses across the die: it captures the five lanes of every
+cycle from both receive banks, which sit on opposite sides, beside the
+router, and reads the transmit record's 1,536 seed bits a word at a time.
+A run of the same tree without the writer would tell, and was not made.
 
 The rx register blocks were reworked on a tree without the spy writer, and
 their own runs of this image routed: both link clocks reached 110.9 and
@@ -188,4 +203,6 @@ register blocks' counter scan. The engine's own paths sit behind them and
 are not yet visible.
 
 Not run: other seeds, hold, the bitstream and any simulation of the
-netlist. No run of the image with the spy writer has finished routing.
+netlist. The image of ``cbf9926``, with the fixes of the core and link
+clocks, was started with the heap placer and had not finished when this
+record was written.

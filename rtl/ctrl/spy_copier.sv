@@ -112,8 +112,8 @@ module spy_copier (
     return 8'(6 + (2 * hits + 2) / 3 + (4 * seeds + 2) / 3);
   endfunction
 
-  logic [35:0] word_out;
-  logic        trailer_written;
+  logic [35:0] word_out, header;
+  logic        trailer_written, header_loaded;
 
   assign word_out = row_words[36 * column +: 36];
 
@@ -136,9 +136,16 @@ module spy_copier (
       refused_accept <= 1'b0;
       copy_mismatch  <= 1'b0;
       trailer_written <= 1'b0;
+      header         <= '0;
+      header_loaded  <= 1'b0;
     end else begin
       refused_accept  <= refuse_new;
       trailer_written <= 1'b0;
+      // The length is formed a cycle after the header arrives, away from the
+      // pre-buffer's outputs. The first write's end test still sees the
+      // previous length, 0 or at least 6, so it cannot end the copy.
+      header_loaded   <= 1'b0;
+      if (header_loaded) length <= record_length(header);
       // the trailer is checked in the cycle after it was loaded for writing
       copy_mismatch   <= trailer_written && write_data != {4'hE, event_number, 8'd0, length};
       if (write_valid && write_ready) write_valid <= 1'b0;
@@ -163,8 +170,9 @@ module spy_copier (
             column    <= '0;
             state     <= WRITE;
             if (row == '0) begin
-              length       <= record_length(row_data[35:0]);
-              event_number <= row_data[31:16];
+              header        <= row_data[35:0];
+              header_loaded <= 1'b1;
+              event_number  <= row_data[31:16];
             end
           end
         end
