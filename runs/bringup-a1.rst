@@ -190,6 +190,46 @@ core register block's increments arrived 16.48 ns after the clock, against
 12.5 ns (run record "Register port and spy copier", section "Link RX
 counters on the whole device").
 
+Run of ``cbf9926`` with the heap placer
+---------------------------------------
+
+``make pnr-A1 PNR_OPTIONS=--timing-allow-fail`` on the tree of ``cbf9926``
+(the merger's two-cycle load, the pipelined counter scan, the line stage's
+seventh stage, the step stage's rework) with the route runs' heap placer,
+seed 1: 56,794 LUT4 sites (67%), 30,220 flip-flops, 95 DP16KD, routed in
+1,687 seconds. ``make crossings-A1`` passes, 921 crossings. The placement
+picture beside this record is of this run.
+
+===========  =========  ==========  ======  =======================================
+Clock        Required   Achieved    Result  Worst path
+===========  =========  ==========  ======  =======================================
+clk_core     80 MHz     51.90 MHz   fails   an engine's result balance into the
+                                            merger's walk-state flags (19.27 ns)
+clk_rx_left  120 MHz    133.94 MHz  meets   receive bank status position (7.47 ns)
+clk_right    120 MHz    100.56 MHz  fails   the right bank's reset net into its
+                                            scan phase (9.94 ns)
+clk_sram     100 MHz    48.31 MHz   fails   from the pre-buffer's row outputs into
+                                            the spy copier (20.70 ns)
+clk_control  50 MHz     73.63 MHz   meets
+clk_machine  40 MHz     153.00 MHz  meets
+===========  =========  ==========  ======  =======================================
+
+The left link clock now meets 120 MHz on the whole device, and the core clock
+rose from 39.95 to 51.90 MHz, but the merger's load still decides it: the
+merge mask that core_top predicts from the engines' result balance reaches the
+walk state's flags through about 19 ns, mostly routing, because the four
+stores sit with their engines across the die. The right link clock is limited
+by its bank's reset net, which crosses the die from the reset synchroniser.
+The SRAM path starts where the earlier one did, at the pre-buffer's row
+outputs, and yosys's names do not show whether it is the record length that
+``2da0045`` moved a cycle later; that commit came after this tree and has not
+been placed.
+
+Whole image of variant A at ``ac2377e`` (this tree plus documents and the
+placer change): ``make pack-check-A`` gives 145,150 LUT4 sites (1.74 times the
+device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265
+flip-flops, and fails on purpose.
+
 What the first run decides
 --------------------------
 
@@ -203,6 +243,4 @@ register blocks' counter scan. The engine's own paths sit behind them and
 are not yet visible.
 
 Not run: other seeds, hold, the bitstream and any simulation of the
-netlist. The image of ``cbf9926``, with the fixes of the core and link
-clocks, was started with the heap placer and had not finished when this
-record was written.
+netlist.
