@@ -62,9 +62,9 @@ this section.
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
 | Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
-| Whole-design size | **does not fit** | variant A synthesized whole at `c33769e`, the first tree with the register port, SRAM controller and spy copier connected, and packed: 139,910 LUT4 sites (1.67 times the device), 10,788 RAM LUTs (1.03 times), 184 DP16KD (0.88 times) and 59,922 flip-flops (0.72 times) (run record "Bring-up image A1 on the whole device", section "Whole image of variant A"); 134,543 sites at `9c94508` before the register port (run record "Engine size") |
+| Whole-design size | **does not fit** | variant A synthesized whole at `ac2377e` and packed: 145,150 LUT4 sites (1.74 times the device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265 flip-flops (0.77 times) (run record "Bring-up image A1 on the whole device"); 139,910 sites at `c33769e`, before the spy writer, and 134,543 at `9c94508`, before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
-| Bring-up image A1 (variant A, engine 0 alone) | routed once, **timing fails**; with the spy writer **does not route** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail` at `9cdcf36`, seed 1: 51,986 LUT4 sites (62%), 82 DP16KD, 113 I/O; core clock 39.95 MHz against 80 and both link clocks 81.65 and 82.58 MHz against 120 **missed**, SRAM 134.3, control 78.6 and machine 119.9 MHz met; `make crossings-A1` passes on it, 921 crossings (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image"); at `19c0850`, with the spy writer, 56,326 sites (67%) did not finish routing from the static placement in 83 minutes and routed from the heap placement in 40: core 43.23, link 103.69 and 93.12, SRAM 52.81 MHz **missed** (the spy copier's record length, fixed after it), control and machine met |
+| Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail`, seed 1, at `cbf9926` with the heap placer: 56,794 LUT4 sites (67%), 95 DP16KD; `clk_rx_left` 133.94 MHz met, core 51.90 MHz against 80, `clk_right` 100.56 against 120 and SRAM 48.31 against 100 **missed**, control 73.6 and machine 153.0 MHz met; `make crossings-A1` passes, 921 crossings. The first run, at `9cdcf36` without the spy writer: core 39.95, link 81.65 and 82.58 MHz (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image") |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 6 planted faults; `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
@@ -109,10 +109,11 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    one-seed-per-hit rule with this event model, and the efficiency definition
    or the rule must be settled with the customer.
 2. **The images do not fit the device.** Variant A synthesized whole at
-   `c33769e` packs to 139,910 LUT4 sites (1.67 times the device), 184 DP16KD
-   (0.88 times) and 59,922 flip-flops, and its 10,788 RAM LUTs are 3% more
+   `ac2377e` packs to 145,150 LUT4 sites (1.74 times the device), 197 DP16KD
+   (0.95 times) and 64,265 flip-flops, and its 10,792 RAM LUTs are 3% more
    than the device's slices that can hold distributed RAM (run record
-   "Bring-up image A1 on the whole device"). At `9c94508`, before the
+   "Bring-up image A1 on the whole device"). At `c33769e`, before the spy
+   writer, it was 139,910 sites (1.67 times). At `9c94508`, before the
    register port and spy were connected, it was 134,543 sites (1.61 times;
    145,214 at `f158d3a`), with 2,613 DPR16X4 (run record "Engine size",
    section "Second round of reductions"). One
@@ -135,26 +136,23 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    larger than the device, nextpnr cannot place it, so no clock is known to
    close on the whole device, hold is unchecked (nextpnr 0.11 reports none),
    and the region constraints and the shared floorplan of the two images do
-   not exist yet. The bring-up image A1 (variant A with engine 0 alone) was
+   not exist yet. The bring-up image A1 (variant A with engine 0 alone) is
    placed and routed instead, to try the flow, the constraints and the shell
-   on the device (run record "Bring-up image A1 on the whole device"). Its
-   first run reached 39.95 MHz on the core clock (merge start and the
-   merger's walk-state load) and 81.65 and 82.58 MHz on the link clocks (the
-   rx register blocks' counter scan). Both paths were reworked after it (the
-   sequencer's merge window, the merger's two-cycle load, the pipelined
-   counter scan). With the spy writer the image takes 67% of the LUT4 sites,
-   and its routing congests: the static placement did not finish routing in
-   83 minutes, so the route runs now use the heap placer, which routed it in
-   40 minutes, with the SRAM clock at 52.81 MHz from the spy copier's record
-   length, since moved off the pre-buffer's outputs. The cause of the
-   congestion is not established. The rework of the core and link clocks has
-   been seen on the whole device only in the rx register blocks' own runs,
-   on a tree without the writer (link clocks 110.9 and 112.2 MHz against
-   120). The crossing check now reads nextpnr's detailed net timing and
-   passes on the first image's 921 crossings. nextpnr times three read-port
-   pins of the transmit seed RAMs on the core clock instead of the link
-   clock, so those pins are not checked against their own clock (run record
-   "Crossing check on the bring-up image").
+   on the device (run record "Bring-up image A1 on the whole device"). At
+   `cbf9926` the left link clock meets 120 MHz, but the core clock reaches
+   51.90 MHz (the merge mask predicted from the engines' result balance into
+   the merger's walk-state flags, 19.27 ns, mostly routing between the four
+   stores), the right link clock 100.56 MHz (its bank's reset net across the
+   die) and the SRAM clock 48.31 MHz (the pre-buffer's row outputs into the
+   spy copier; `2da0045` moves the copier's record length a cycle later and
+   has not been placed). With the spy writer the image's routing congests:
+   the static placement did not finish routing in 83 minutes, so the route
+   runs now use the heap placer, and the cause is not established. The
+   crossing check reads nextpnr's detailed net timing and passes on 921
+   crossings. nextpnr times three read-port pins of the transmit seed RAMs
+   on the core clock instead of the link clock, so those pins are not
+   checked against their own clock (run record "Crossing check on the
+   bring-up image").
 4. **Out-of-context timing misses.** The line stage of variant A reaches
    81.4 to 85.0 MHz with seeds 1 to 3 and that of B 69.7 to 74.2 MHz. A seventh
    pipeline stage now separates the lowest-hit search from the bin sums into
