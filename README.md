@@ -70,17 +70,15 @@ this section.
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 6 planted faults; `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `cbf9926`: 25 passed, 0 failed, in 28.7
+The last such run was at commit `d979c87`: 25 passed, 0 failed, in 25.2
 minutes on a machine shared with place-and-route runs, with no target listed
-as a known miss; the run at `f2709fa`, before the line stage's seventh stage,
-also passed all 25 (33.3 minutes, same load). After `cbf9926`, `2da0045`
-moves the spy copier's record length a cycle later (`regs-test` passes on
-it), and the other commits change the specification's unit interfaces, the
-placer of the route runs, the out-of-context seed runs, the run records and
-this README. The submission before this round, at
-`9becdc0`, failed `regs-spec`: its planted-fault check printed the first new
-mismatch through `head`, and under `pipefail` the writer's SIGPIPE failed the
-check although both faults were caught; `c33769e` fixed that.
+as a known miss; the runs at `cbf9926` and `f2709fa` also passed all 25
+(28.7 and 33.3 minutes under the same load). The commits after `d979c87`
+change the bring-up run record, its placement picture and this README only.
+The submission before this round, at `9becdc0`, failed `regs-spec`: its
+planted-fault check printed the first new mismatch through `head`, and under
+`pipefail` the writer's SIGPIPE failed the check although both faults were
+caught; `c33769e` fixed that.
 
 ## Known issues
 
