@@ -80,7 +80,6 @@ module spy_copier (
   logic [4:0]  row;
   logic [2:0]  column;
   logic [7:0]  length, written;
-  logic [15:0] event_number;
   logic [1:0]  fetch_wait;
   logic [287:0] row_words;
   logic        too_late, head_fresh;
@@ -125,7 +124,6 @@ module spy_copier (
       column         <= '0;
       length         <= '0;
       written        <= '0;
-      event_number   <= '0;
       fetch_wait     <= '0;
       row_words      <= '0;
       write_valid    <= 1'b0;
@@ -147,7 +145,7 @@ module spy_copier (
       header_loaded   <= 1'b0;
       if (header_loaded) length <= record_length(header);
       // the trailer is checked in the cycle after it was loaded for writing
-      copy_mismatch   <= trailer_written && write_data != {4'hE, event_number, 8'd0, length};
+      copy_mismatch   <= trailer_written && write_data != {4'hE, header[31:16], 8'd0, length};
       if (write_valid && write_ready) write_valid <= 1'b0;
 
       case (state)
@@ -172,7 +170,6 @@ module spy_copier (
             if (row == '0) begin
               header        <= row_data[35:0];
               header_loaded <= 1'b1;
-              event_number  <= row_data[31:16];
             end
           end
         end
