@@ -26,8 +26,17 @@ if [ "$mode" = pack ]; then
        }
        END { if (lines == 0) { print "no utilisation in the pack log"; exit 1 } exit over }' "$out/pack.log"
 else
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" \
-    --placer heap --seed "$seed" \
+  # the options and exit status stay beside the reports for the sign-off check
+  options=(--placer heap --seed "$seed" "$@")
+  echo "${options[@]}" > "$out/options.txt"
+  rm -f "$out/exit.txt"
+  status=0
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" "${options[@]}" \
     --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
-    --textcfg "$out/seeder_top.config" "$@" > "$out/pnr.log" 2>&1 || { tail -n 30 "$out/pnr.log"; exit 1; }
+    --textcfg "$out/seeder_top.config" > "$out/pnr.log" 2>&1 || status=$?
+  echo "$status" > "$out/exit.txt"
+  if [ "$status" -ne 0 ]; then
+    tail -n 30 "$out/pnr.log"
+  fi
+  exit "$status"
 fi

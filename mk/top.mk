@@ -7,7 +7,7 @@ PNR_OPTIONS ?=
 
 .PHONY: pins-check top-unit top-lint io-skeleton FORCE
 .PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B synth-A1 pack-check-A1 pnr-A1
-.PHONY: crossings-selftest crossings-A crossings-B crossings-A1
+.PHONY: crossings-selftest crossings-A crossings-B crossings-A1 signoff-selftest signoff-A signoff-B signoff-A1
 
 # pin plan against the device database and the pin table
 pins-check:
@@ -63,7 +63,11 @@ io-skeleton:
 crossings-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_crossings.py
 
-CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest
+# sign-off check on made-up route folders
+signoff-selftest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_signoff.py
+
+CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest signoff-selftest
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs
 # changes, so a long stage reruns only when an input's content changed.
@@ -91,12 +95,21 @@ $(FLOW_BUILD)/%/pack.done: $(FLOW_BUILD)/%/pack.stamp
 	flock $(@D)/pack.lock $(SHELL) -c '[ $@ -nt $< ] || \
 	  { flow/pnr.sh pack $(@D)/seeder_top.json $(@D) $(PNR_SEED) && touch $@; }'
 
-$(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/seeder_top.json FORCE
-	$(call write_stamp,$< $(PNR_INPUTS),echo seed $(PNR_SEED) $(PNR_OPTIONS); nextpnr-ecp5 --version 2>&1)
+# One route folder per image and seed. A rerun with unchanged inputs gives
+# the status that nextpnr gave, so a timing failure is never hidden.
+SIGNOFF_OTHERS ?= 2 3 4
+ROUTE_SEEDS = $(sort $(PNR_SEED) $(SIGNOFF_OTHERS))
 
-$(FLOW_BUILD)/%/seeder_top.config: $(FLOW_BUILD)/%/route.stamp
-	flock $(@D)/route.lock $(SHELL) -c '[ $@ -nt $< ] || \
-	  flow/pnr.sh route $(@D)/seeder_top.json $(@D) $(PNR_SEED) $(PNR_OPTIONS) || { rm -f $@; exit 1; }'
+define route_seed
+$(FLOW_BUILD)/$(1)/seed$(2)/route.stamp: $(FLOW_BUILD)/$(1)/seeder_top.json FORCE
+	$$(call write_stamp,$$< $$(PNR_INPUTS),echo seed $(2) $$(PNR_OPTIONS); nextpnr-ecp5 --version 2>&1)
+
+$(FLOW_BUILD)/$(1)/seed$(2)/seeder_top.config: $(FLOW_BUILD)/$(1)/seed$(2)/route.stamp
+	flock $$(@D)/route.lock $$(SHELL) -c '[ $$@ -nt $$< ] || \
+	  flow/pnr.sh route $(FLOW_BUILD)/$(1)/seeder_top.json $$(@D) $(2) $$(PNR_OPTIONS) || true; \
+	  status=$$$$(cat $$(@D)/exit.txt) && exit $$$$status'
+endef
+$(foreach image,A B A1,$(foreach seed,$(ROUTE_SEEDS),$(eval $(call route_seed,$(image),$(seed)))))
 
 $(FLOW_BUILD)/%/seeder_top.bit: $(FLOW_BUILD)/%/seeder_top.config flow/pack.sh
 	flow/pack.sh $< $@
@@ -105,25 +118,38 @@ synth-A: $(FLOW_BUILD)/A/seeder_top.json
 synth-B: $(FLOW_BUILD)/B/seeder_top.json
 pack-check-A: $(FLOW_BUILD)/A/pack.done
 pack-check-B: $(FLOW_BUILD)/B/pack.done
-pnr-A: $(FLOW_BUILD)/A/seeder_top.config
-pnr-B: $(FLOW_BUILD)/B/seeder_top.config
-bit-A: $(FLOW_BUILD)/A/seeder_top.bit
-bit-B: $(FLOW_BUILD)/B/seeder_top.bit
+pnr-A: $(FLOW_BUILD)/A/seed$(PNR_SEED)/seeder_top.config
+pnr-B: $(FLOW_BUILD)/B/seed$(PNR_SEED)/seeder_top.config
+bit-A: $(FLOW_BUILD)/A/seed$(PNR_SEED)/seeder_top.bit
+bit-B: $(FLOW_BUILD)/B/seed$(PNR_SEED)/seeder_top.bit
+
+# Release sign-off: the committed seed and three others, routed side by side
+# without any allow-fail option. It passes when every clock and hold is met
+# on the committed seed and on at least one other, and reports all four.
+SIGNOFF_CLOCKS := clk_machine clk_core clk_rx_left clk_right clk_sram clk_control
+
+signoff-A signoff-B signoff-A1: signoff-%: $(FLOW_BUILD)/%/seeder_top.json
+	$(MAKE) --no-print-directory -k -j $(words $(ROUTE_SEEDS)) PNR_OPTIONS= \
+	  $(foreach seed,$(ROUTE_SEEDS),$(FLOW_BUILD)/$*/seed$(seed)/seeder_top.config) || true
+	$(PYTHON) scripts/check_signoff.py --clocks "$(SIGNOFF_CLOCKS)" \
+	  $(foreach seed,$(PNR_SEED) $(filter-out $(PNR_SEED),$(ROUTE_SEEDS)),$(FLOW_BUILD)/$*/seed$(seed)) \
+	  | tee $(FLOW_BUILD)/$*/signoff.txt
 
 # Bring-up image of variant A with engine 0 alone, which fits the device while
 # the whole image does not. Its first run takes PNR_OPTIONS=--timing-allow-fail.
 synth-A1: $(FLOW_BUILD)/A1/seeder_top.json
 pack-check-A1: $(FLOW_BUILD)/A1/pack.done
-pnr-A1: $(FLOW_BUILD)/A1/seeder_top.config
+pnr-A1: $(FLOW_BUILD)/A1/seed$(PNR_SEED)/seeder_top.config
 
 # small picture of a routed image's placement for the run records
 $(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/seeder_top.config scripts/placement_png.py
 	$(PYTHON) scripts/placement_png.py $(@D)/placed.svg $@
 
 # every clock crossing of the routed design, from its net timings and netlist
-crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seeder_top.config
-	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/report.json --netlist $(FLOW_BUILD)/$*/seeder_top.json \
-	  --exceptions constraints/crossing_exceptions.txt | tee $(FLOW_BUILD)/$*/crossings.txt
+crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seed$(PNR_SEED)/seeder_top.config
+	$(PYTHON) scripts/check_crossings.py $(FLOW_BUILD)/$*/seed$(PNR_SEED)/report.json \
+	  --netlist $(FLOW_BUILD)/$*/seeder_top.json --exceptions constraints/crossing_exceptions.txt \
+	  | tee $(FLOW_BUILD)/$*/crossings.txt
 
 .PRECIOUS: $(FLOW_BUILD)/%/synth.stamp $(FLOW_BUILD)/%/pack.stamp $(FLOW_BUILD)/%/route.stamp \
   $(FLOW_BUILD)/%/seeder_top.json $(FLOW_BUILD)/%/seeder_top.config
@@ -131,4 +157,4 @@ crossings-A crossings-B crossings-A1: crossings-%: $(FLOW_BUILD)/%/seeder_top.co
 # Whole-design synthesis takes over an hour per variant while the design is
 # four times the device, so it runs with the release targets, not in CI.
 FULL_TARGETS += synth-A synth-B pack-check-A pack-check-B
-FULL_TARGETS += pnr-A pnr-B bit-A bit-B crossings-A crossings-B
+FULL_TARGETS += signoff-A signoff-B bit-A bit-B crossings-A crossings-B

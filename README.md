@@ -35,9 +35,16 @@ still runs and is counted as failed in the closing line, but does not fail
 the run, and a listed target that passes does fail it.
 
 `make full` runs the release set: both efficiency runs, the out-of-context
-runs of every unit, whole-design synthesis, packing, place and route and
-bitstreams of both variants (seed `PNR_SEED`), the crossing check on the
-routed reports, all testbench cases of both variants and the netlist runs.
+runs of every unit, whole-design synthesis and packing of both variants, the
+sign-off place and route, bitstreams from the committed seed, the crossing
+check on its routed reports, all testbench cases of both variants and the
+netlist runs. The sign-off (`make signoff-A`, `signoff-B`) routes the
+committed seed `PNR_SEED` and the three seeds of `SIGNOFF_OTHERS` side by
+side with no allow-fail option, reports every clock and nextpnr's hold
+violation count of all four, and passes only when every clock and hold are
+met on the committed seed and on at least one other
+(`scripts/check_signoff.py`, checked on made-up reports by `make
+signoff-selftest`).
 Long stages are redone only when the hash of their inputs changes.
 `build/` holds all outputs and may be a link to a cache folder.
 
