@@ -101,7 +101,7 @@ the README's status table and known issues, not here.
    * - 17
      - The accept spacing rule refuses an event that the spy buffer has time to copy.
      - medium
-     - No spacing rule. Accepts are queued and refused only when the copy cannot finish before its pre-buffer slot is reused.
+     - No spacing rule. Accepts are queued and refused only when the event is more than 13 slots old when its copy would start, so the copy stays ahead of the writer that reuses its pre-buffer slot.
      - Spy buffer (not built yet)
 
 Compact engine proposal

@@ -32,7 +32,8 @@ Bank   Side         VCCIO  Use
 Port          Dir     Function
 ============  ======  =============================================================
 mclk          in      40 MHz machine clock, LVDS
-sync_in       in      LVDS, high for one machine cycle at the start of slot 0
+sync_in       in      LVDS, high for one machine cycle; the rising ``mclk`` edge
+                      that samples it high starts slot 0
 accept_in     in      LVDS, high for one machine cycle per accepted event
 rx[23:0]      in      input lanes, 480 Mb/s LVDS
 tx[7:0]       out     output lanes, 480 Mb/s LVDS
@@ -41,8 +42,11 @@ reset_n       in      board reset, LVCMOS33, low active
 slot_addr     in      board number 0 to 7 (the sector), LVCMOS33
 spi_*         in/out  register port (sck, cs_n, mosi in, miso out), LVCMOS33
 sram_*        out/io  1M x 36 synchronous pipelined SRAM, LVCMOS25 (*assumed*
-                      2.5 V SRAM I/O)
-led[3:0]      out     PLL lock, lanes aligned, seeding, error
+                      2.5 V SRAM I/O); ``sram_adv_n`` is low with every command
+                      (no bursts)
+led[3:0]      out     0 both PLLs locked, 1 every input lane aligned, 2 an event
+                      record within the last 105 ms, 3 machine PLL locked while a
+                      link clock has not finished its start
 ============  ======  =============================================================
 
 Input link protocol
@@ -81,10 +85,15 @@ frame ``n`` starts exactly 95 symbols after the nominal start of input frame
 ``n``, so the fitter sees the seeds of every event a fixed 1979.2 ns after
 the end of its last hit symbol. The eight output lanes start their frames in
 the same symbol. An event whose data was lost to a reset still gets its
-frame, with zero seeds and the flushed flag. The exception is an event whose
-slot is cut short by a sync or by the restart after a machine reset. Its
-frame would overlap the next one, so it is not sent, and the fitter sees one
-frame fewer (specification, section "Event schedule and fixed latency").
+frame, with zero seeds and the flushed flag. There are two exceptions. An
+event whose slot is cut short by a sync or by the restart after a machine
+reset is not sent, because its frame would overlap the next one, so the
+fitter sees one frame fewer (specification, section "Event schedule and
+fixed latency"). A transmit reset cuts the frame being sent, and no frame
+goes out until the transmitters restart on the first slot marker after the
+reset, so the one or two events whose frames fall in that time get none.
+From a transmit reset until the transmitters restart, the output lanes are
+held low, and the symbol being sent when the reset begins is cut off.
 
 Sync and accept
 ---------------
@@ -101,13 +110,13 @@ that already had phase 0 and the expected event number changes nothing.
 An accept in slot ``s`` names the event of slot ``s - accept_delay``, and an
 accept sampled on the edge that starts a slot belongs to that slot. Accepts
 are queued, eight deep, and the spy copier takes them in order. An accept
-is refused and counted when its copy cannot finish before the event's
-pre-buffer slot is reused 16 slots after the event, when the queue is full,
-or while the buffer is frozen.
+is refused and counted when its event is more than 13 slots old at the time
+its copy would start, when the queue is full, or while the buffer is frozen.
 
-The copier decides at the start of a copy whether it can finish in time. A
-copy takes up to 3 slots, so an accept whose event is more than 13 slots old
-by then is refused. A freeze refuses new accepts and holds the queued ones,
+A copy takes up to 246 SRAM cycles (about 4.1 slots), so a copy that starts
+in time ends by about 18.1 slots after its event. It stays ahead of the
+writer of the event 16 slots later, which rewrites the pre-buffer slot row
+by row from core cycle 65 of its own slot. A freeze refuses new accepts and holds the queued ones,
 and a copy already running is finished. A record whose trailer does not
 carry the header's event number and the length computed from the header's
 hit and seed counts is counted as a copy mismatch. The write pointer is the
@@ -174,7 +183,8 @@ Address    Dom.  Access   Content
 =========  ====  =======  ===============================================================
 0x0000     ctl   RO       identifier, 0x5EED000A (variant A) or 0x5EED000B (variant B)
 0x0001     ctl   RO       status: bit 0 machine PLL locked, 1 oscillator PLL locked,
-                          2 machine clock present, 13:8 domain in reset (same order
+                          2 machine domain clock running (PLL 1's
+                          40 MHz output), 13:8 domain in reset (same order
                           as 0x0002)
 0x0002     ctl   RW       soft reset requests, bit 0 machine, 1 core, 2 link RX left,
                           3 link RX right, 4 link TX, 5 SRAM; self-clearing
@@ -182,7 +192,7 @@ Address    Dom.  Access   Content
 0x0004     core  RW       input lane enable, 24 bits, default all ones
 0x0005     core  RO       input lanes aligned, 24 bits
 0x0006     core  RO       board number from the slot address pins
-0x0010     core  RO       events processed
+0x0010     core  RO       event records that the core hands to the transmitters
 0x0011     core  RO       router drops
 0x0012     core  RO       bin overflow hits
 0x0013     core  RO       middle list overflow hits
@@ -201,10 +211,12 @@ Address    Dom.  Access   Content
 0x0200+t   core  RO       tolerance ``t`` = 0 to 5: T_R, T_K or T_C, W2, T12, T23, T_L
                           (fixed at build time in this version)
 0x1000     core  RW       drift table address: layer in bits 13:11, entry in 10:0
-0x1001     core  RW       drift table data, 5 bits; a write stores to all four engines
+0x1001     core  RW       drift table data, 5 bits; a write stores to all four engines,
+                          and a read returns the last value written (not the table entry)
 0x2000     sram  RW       accept delay, 0 to 12 slots, default 4
-0x2001     sram  RO       spy write pointer (record number)
-0x2002     sram  RO       spy wrap count
+0x2001     sram  RO       spy write pointer (record number); not a counter, a write
+                          returns 0x03
+0x2002     sram  RO       spy wrap count; not a counter, a write returns 0x03
 0x2003     sram  RO       refused accepts
 0x2004     sram  RO       copy mismatches (event number changed during a copy)
 0x2010     sram  RW       SRAM read address (auto-incremented by reads of 0x2011)
@@ -212,7 +224,8 @@ Address    Dom.  Access   Content
 =========  ====  =======  ===============================================================
 
 Counters are 32 bits and wrap. They are cleared by a write of any value to
-their address.
+their address. The core counters include an event's counts by core cycle
+175 of its slot.
 
 The tolerances do not fit in one 32-bit word, so each has its own address,
 0x0200 to 0x0205. A soft reset request starts a pulse of 8 control cycles
@@ -245,7 +258,9 @@ then      the seeds, 48 bits each, three seeds in four words
 last      bits 35:32 0xE, 31:16 event number, 15:0 record length in words
 ========  =======================================================================
 
-A record has at most 5 + 128 + 43 + 1 = 177 words.
+Bits that the table does not name are zero. Record ``p`` occupies SRAM
+words ``256p`` to ``256p + 255``, its word ``w`` at address ``256p + w``. A
+record has at most 5 + 128 + 43 + 1 = 177 words.
 
 The board keeps the records of the last 16 slots in its pre-buffer and
 finishes each one 113 ns (9 core cycles) into the fourth slot after its

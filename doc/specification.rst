@@ -941,7 +941,8 @@ core       Router, engines, merger and pre-buffer writes are cleared. The
            frames of the events in flight go out on schedule with zero seeds
            and the flushed flag, except a frame whose header has already left
            with its record, which is finished. Core registers read as refused
-           over SPI.
+           over SPI. Counts of the events that it flushes may be counted in
+           part.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
            frames arrive again. A reset during the hit reads of an event
@@ -950,9 +951,11 @@ link RX    The bank's receivers scan the delay and realign. Their deskew
            before the reset have reached the router. An event whose hits
            have all been read gets its lane statuses from what was written
            before the reset.
-link TX    The transmit buffer is flushed. The transmitters restart on the
-           next slot marker's phase. Events whose seeds were flushed go out
-           with zero seeds and the flushed flag.
+link TX    The transmit buffer is flushed and the frame being sent is cut.
+           The transmitters restart on the first slot marker after the
+           reset, so the one or two events whose frames fall in that time
+           get no frame. None goes out flushed, because a record waits in
+           the buffer only about a tenth of a slot before its frame starts.
 SRAM       The spy copy in progress is abandoned and counted. The pre-buffer
            keeps filling.
 control    The SPI port and register bridge restart. Registers in other
@@ -971,10 +974,15 @@ The core writes a record of every event into a 16-event pre-buffer in eight
 block RAMs, each record striped in 288-bit rows. An accept names an event a
 fixed number of slots back (``accept_delay``, at most 12). Accepts go into a
 queue of depth 8, and the SRAM side copies queued records in order into the
-1M x 36 SRAM, 4096 records of 256 words. A copy takes at most 177 SRAM
-cycles, so at most 3 slots. An accept is refused and counted only when its
-copy cannot finish before the pre-buffer slot is reused, 16 slots after the
-event. There is no spacing rule between accepts.
+1M x 36 SRAM, 4096 records of 256 words. The copier takes three SRAM cycles
+to fetch a row and one per word, so a record of ``w`` words takes at most
+``w + 3 * ceil(w / 8)`` SRAM cycles, 246 for the longest record (2.46 us,
+about 4.1 slots). A queued accept whose event is more than 13 slots old when
+its copy would start is refused and counted. A copy started by then ends by
+about 18.1 slots after its event. The writer rewrites the slot for the event
+16 slots later from core cycle 65 of that event's slot and follows the
+copier row by row, so the copier reads every row before it is rewritten.
+There is no spacing rule between accepts.
 
 The record format is in the interface document (section Spy record), and
 a record has at most 177 words. The copier checks the event number at the

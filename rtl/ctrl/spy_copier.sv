@@ -4,8 +4,8 @@
 // words per 288-bit row, two cycles from row address to data) and writes it to
 // the SRAM as record number spy_pointer. The record length comes from the
 // header's hit and seed counts. An accept is refused and counted when the
-// queue is full, while the buffer is frozen, or when its copy could not end
-// before the pre-buffer slot is reused 16 slots after the event. A record
+// queue is full, while the buffer is frozen, or when its event is more than
+// START_LIMIT slots old at the start of its copy. A record
 // whose trailer does not carry the header's event number and length is
 // counted as a copy mismatch. A freeze refuses new accepts and keeps queued
 // ones waiting, and a copy already running is finished.
@@ -33,8 +33,10 @@ module spy_copier (
   output logic         copy_mismatch
 );
 
-  // A copy takes at most 177 SRAM cycles, under 3 slots, so it must start
-  // within 13 slots of its event.
+  // A copy takes at most 246 SRAM cycles (4.1 slots). Started within 13 slots
+  // of its event, it stays ahead of the writer that reuses the pre-buffer
+  // slot 16 slots after the event, which starts at core cycle 65 and follows
+  // row by row.
   localparam int START_LIMIT = 13;
 
   // freeze comes from the control domain
