@@ -9,7 +9,7 @@ from pathlib import Path
 
 FORBIDDEN_OPTIONS = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops")
 HOLD_LINE = re.compile(r"^Info: (\d+) Hold/min time violations")
-FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
 
 class Unreadable(Exception):

@@ -24,7 +24,8 @@ def write_seed(folder, seed, achieved=None, hold=0, options="", status=None, log
         for name, mhz in CLOCKS.items():
             verdict = "PASS" if achieved[name] >= mhz else "FAIL"
             prefix = "Info" if verdict == "PASS" else "ERROR"
-            lines.append(f"{prefix}: Max frequency for clock '$glbnet${name}': {achieved[name]:.2f} MHz "
+            # nextpnr pads the clock names to one width
+            lines.append(f"{prefix}: Max frequency for clock {' ' * (12 - len(name))}'$glbnet${name}': {achieved[name]:.2f} MHz "
                          f"({verdict} at {mhz:.2f} MHz)")
         if hold:
             lines += [f"Info: {hold} Hold/min time violations (showing 10 worst paths):",
