@@ -4,9 +4,9 @@ REGS_BUILD := $(BUILD)/regs
 REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/reg_pkg.sv,$(sort $(wildcard rtl/ctrl/*.sv)))
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
-REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data short_record deep_queue late_start \
-  hit_order lost_deferral
-SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv
+REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data early_capture read_after_write short_record \
+  deep_queue late_start hit_order lost_deferral
+SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv tests/regs/sram_board.sv
 
 .PHONY: regs-test regs-ooc
 

@@ -1,13 +1,12 @@
 // Controller of the 1M x 36 pipelined SRAM (no-bus-turnaround type) at 100 MHz.
-// Every pin is driven from a register with no logic behind it. The top level
-// forwards the SRAM clock through an output DDR register (ODDRX1F) on the same
-// edge, because that register must sit at the pin. The control pins start
-// deselected at configuration, before any reset. A
-// command leaves in cycle n, write data goes out in cycle n+2, and read data
-// is captured at the edge that ends cycle n+2. Writes from the spy copier take
-// every cycle they ask for. The read window of the register block gets the
-// cycles left over: it fetches the word at its read address whenever the held
-// word is for another address.
+// Every pin is driven from a register with no logic behind it, and the control
+// pins start deselected at configuration, before any reset. The top level
+// forwards the SRAM clock inverted, so the SRAM takes each command on the
+// clock edge that leaves half a cycle after it. A command leaves in cycle n,
+// write data goes out in cycle n + 2, and read data is captured at the edge
+// that ends cycle n + 2. Copier writes take every cycle they ask for, and the
+// read window fetches in the cycles left over whenever its held word is for
+// another address.
 module sram_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -33,11 +32,16 @@ module sram_ctrl (
   output logic        sram_adv_n = 1'b1
 );
 
+  // With the inverted clock forward the read word reaches the pins 24.5 ns
+  // after its command leaves, so it is captured at the end of cycle n + 2
+  // (interface document, section "External interface budgets").
+  localparam int CAPTURE_CYCLE = 2;
+
   // command choice
-  // A write may not follow a read directly, because the SRAM still drives
-  // the bus when the write data would go out.
+  // A read and a write never follow each other directly, so that the bus has
+  // an idle cycle to turn around in either direction.
   logic       fetch_needed, issue_read, issue_write;
-  logic [3:0] read_pipe;
+  logic [CAPTURE_CYCLE + 1:0] read_pipe;
   logic [1:0] write_pipe;
   logic       fetching;
   logic [19:0] fetch_address;
@@ -48,12 +52,12 @@ module sram_ctrl (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) moved <= 1'b1;
-    else     moved <= (read_pipe[3] ? fetch_address : read_word_address) != read_address;
+    else     moved <= (read_pipe[CAPTURE_CYCLE + 1] ? fetch_address : read_word_address) != read_address;
 
   assign fetch_needed = !fetching && (!read_word_valid || moved);
   assign write_ready  = !read_pipe[0];
   assign issue_write  = write_valid && write_ready;
-  assign issue_read   = !issue_write && fetch_needed;
+  assign issue_read   = !issue_write && !write_pipe[0] && fetch_needed;
 
   // pins
   logic [35:0] data_pipe [2];
@@ -94,13 +98,13 @@ module sram_ctrl (
       fetch_address   <= '0;
       read_word_valid <= 1'b0;
     end else begin
-      read_pipe  <= {read_pipe[2:0], issue_read};
+      read_pipe  <= {read_pipe[CAPTURE_CYCLE:0], issue_read};
       write_pipe <= {write_pipe[0], issue_write};
       if (issue_read) begin
         fetching      <= 1'b1;
         fetch_address <= read_address;
       end
-      if (read_pipe[3]) begin
+      if (read_pipe[CAPTURE_CYCLE + 1]) begin
         fetching          <= 1'b0;
         read_word_valid   <= 1'b1;
         read_word_address <= fetch_address;

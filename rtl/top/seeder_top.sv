@@ -341,9 +341,11 @@ module seeder_top
     .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in(sram_dq),
     .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
 
-  // The SRAM clock leaves through an output DDR register on the same edge as
-  // the controller's registered pins.
-  ODDRX1F sram_clock_forward (.SCLK(clk_sram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+  // The SRAM clock leaves inverted through an output DDR register, so its
+  // rising edge reaches the SRAM half a cycle after the controller's pins
+  // change, with the same output delay. The controller's read capture cycle
+  // depends on this phase.
+  ODDRX1F sram_clock_forward (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clk));
 
   assign sram_dq = sram_dq_drive ? sram_dq_out : 'z;
 

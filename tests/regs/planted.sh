@@ -16,6 +16,10 @@ case "$fault" in
     file=reg_counters.sv; from="wipe        <= pick_access && clear;"; to="wipe        <= clear;" ;;
   early_data)
     bench=tb_sram; file=sram_ctrl.sv; from="sram_dq_drive <= write_pipe[1];"; to="sram_dq_drive <= write_pipe[0];" ;;
+  early_capture)
+    bench=tb_sram; file=sram_ctrl.sv; from="CAPTURE_CYCLE = 2;"; to="CAPTURE_CYCLE = 1;" ;;
+  read_after_write)
+    bench=tb_sram; file=sram_ctrl.sv; from="!issue_write && !write_pipe[0] && fetch_needed"; to="!issue_write && fetch_needed" ;;
   short_record)
     bench=tb_spy; file=spy_copier.sv; from="return 8'(6 + "; to="return 8'(5 + " ;;
   deep_queue)
@@ -49,11 +53,12 @@ done
 if [ "$bench" = tb_regs ]; then
   extra=(rtl/common/seeder_pkg.sv "${sources[@]}" rtl/top/reset_sync.sv)
 elif [ "$bench" = tb_sram ]; then
-  extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
+  extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv tests/regs/sram_board.sv)
 elif [ "$bench" = tb_spy_writer ]; then
   extra=(rtl/common/seeder_pkg.sv "$scratch/rtl/spy_writer.sv" "$scratch/rtl/spy_prebuffer.sv")
 else
-  extra=("$scratch/rtl/spy_copier.sv" "$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv)
+  extra=("$scratch/rtl/spy_copier.sv" "$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv \
+    tests/regs/sram_board.sv)
 fi
 verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
   --top-module "$bench" -Mdir "$scratch/obj" -o "$bench" "${extra[@]}" tests/regs/$bench.sv \

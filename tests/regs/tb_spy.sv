@@ -45,13 +45,11 @@ module tb_spy;
     .row_address, .row_data, .write_valid, .write_ready, .write_address, .write_data,
     .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);
 
-  logic        sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_dq_drive, sram_drives;
+  logic        sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_dq_drive;
   logic [19:0] sram_addr;
-  logic [35:0] sram_dq_out, sram_to_fpga, bus;
+  logic [35:0] sram_dq_out, bus;
   logic [3:0]  sram_bw_n;
   int          model_errors;
-
-  ODDRX1F clock_forward (.SCLK(clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 
   sram_ctrl controller (
     .clk, .rst, .write_valid, .write_ready, .write_address, .write_data,
@@ -59,12 +57,9 @@ module tb_spy;
     .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in(bus),
     .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
 
-  sram_pipelined memory (
-    .clk(sram_clk), .addr(sram_addr), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_n(sram_adv_n),
-    .oe_n(sram_oe_n), .bw_n(sram_bw_n), .dq_from_fpga(sram_dq_out), .fpga_drives(sram_dq_drive),
-    .dq_to_fpga(sram_to_fpga), .sram_drives, .errors(model_errors));
-
-  assign bus = sram_dq_drive ? sram_dq_out : sram_drives ? sram_to_fpga : 36'hX_XXXX_XXXX;
+  sram_board board (
+    .clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_bw_n,
+    .sram_dq_out, .sram_dq_drive, .sram_dq_in(bus), .errors(model_errors));
 
   // the read window wanders, so that fetches take cycles from the copies
   always @(posedge clk) if ($urandom_range(15) == 0) read_address <= 20'($urandom);
@@ -125,7 +120,7 @@ module tb_spy;
   endtask
 
   function automatic logic [35:0] sram_word(logic [19:0] address);
-    return memory.memory.exists(address) ? memory.memory[address] : 36'h0;
+    return board.memory.memory.exists(address) ? board.memory.memory[address] : 36'h0;
   endfunction
 
   task automatic check_record(input int number, input int slot);

@@ -23,13 +23,11 @@ module tb_sram;
   logic [35:0] write_data = '0, read_word;
   logic        read_word_valid;
 
-  logic        sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_dq_drive, sram_drives;
+  logic        sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_dq_drive;
   logic [19:0] sram_addr;
-  logic [35:0] sram_dq_out, sram_to_fpga, bus;
+  logic [35:0] sram_dq_out, bus;
   logic [3:0]  sram_bw_n;
   int          model_errors;
-
-  ODDRX1F clock_forward (.SCLK(clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 
   sram_ctrl controller (
     .clk, .rst, .write_valid, .write_ready, .write_address, .write_data,
@@ -37,12 +35,9 @@ module tb_sram;
     .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in(bus),
     .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
 
-  sram_pipelined memory (
-    .clk(sram_clk), .addr(sram_addr), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_n(sram_adv_n),
-    .oe_n(sram_oe_n), .bw_n(sram_bw_n), .dq_from_fpga(sram_dq_out), .fpga_drives(sram_dq_drive),
-    .dq_to_fpga(sram_to_fpga), .sram_drives, .errors(model_errors));
-
-  assign bus = sram_dq_drive ? sram_dq_out : sram_drives ? sram_to_fpga : 36'hX_XXXX_XXXX;
+  sram_board board (
+    .clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_bw_n,
+    .sram_dq_out, .sram_dq_drive, .sram_dq_in(bus), .errors(model_errors));
 
   // reference memory, updated when a write is accepted, and the word each
   // read command should return
@@ -67,7 +62,7 @@ module tb_sram;
 
   // A fetch ends when the word is loaded into the read window.
   always @(posedge clk) begin
-    if (controller.read_pipe[3]) begin
+    if (controller.read_pipe[controller.CAPTURE_CYCLE + 1]) begin
       #1;
       fetches++;
       if (expected.size() == 0) check(0, "fetch without a read command at the pins");
