@@ -296,26 +296,51 @@ to it is on its way                       dropped, never carried out after the r
 External interface budgets
 --------------------------
 
-SRAM at 100 MHz, 10 ns per cycle, with the address, control and data
-outputs registered in the I/O cells and the SRAM clock forwarded through an
-output register on the same edge.
+SRAM at 100 MHz, 10 ns per cycle. The address, control, byte enable and data
+outputs are registered in the I/O cells, and the SRAM clock leaves inverted
+through an output DDR register on the same clock (ODDRX1F with ``D0 = 0`` and
+``D1 = 1``). Every output and the forwarded clock are taken to have the same
+output delay, so the SRAM sees its rising edge half a cycle after the outputs
+change.
 
-=============================================  ==========  ===================
-Item                                           Value       Source
-=============================================  ==========  ===================
-FPGA output clock to pad, registered I/O        4.5 ns      *assumed*
-Board trace, each direction                     1.0 ns      *assumed*
-SRAM setup / hold                               1.5 / 0.5   *assumed*
-SRAM clock to output                            3.0 ns      *assumed*
-FPGA input setup, registered I/O                1.0 ns      *assumed*
-Write path: 4.5 + 1.0 - 0 + 1.5                 7.0 ns      slack 3.0 ns
-Read path: 1.0 (clock) + 3.0 + 1.0 + 1.0        6.0 ns      slack 4.0 ns
-=============================================  ==========  ===================
+====================================================  ============  ==========
+Item                                                  Value         Source
+====================================================  ============  ==========
+FPGA output clock to pad, registered I/O and forward  4.5 ns        *assumed*
+Board trace, each direction                           1.0 ns        *assumed*
+SRAM setup / hold                                     1.5 / 0.5 ns  *assumed*
+SRAM clock to output                                  3.0 ns        *assumed*
+SRAM output hold after its clock                      1.0 ns        *assumed*
+FPGA input setup / hold, registered I/O               1.0 / 0.5 ns  *assumed*
+====================================================  ============  ==========
 
-The controller sends a command in cycle ``n``, drives the write data in cycle
-``n + 2`` and captures read data at the end of cycle ``n + 2``, with
-``sram_oe_n`` low in cycles ``n + 1`` and ``n + 2`` of a read. A write never
-directly follows a read, which leaves the bus an idle cycle to turn around.
-The SRAM read window (0x2010, 0x2011) fetches only in cycles without a copy
-write. The controller is not yet placed at the pins, so these figures are not
-checked against a routed design.
+Times below count from the internal edge that starts cycle ``n``, in which a
+command leaves. The command reaches the SRAM at 5.5 ns, and the forwarded edge
+that takes it leaves at 5.0 ns and arrives at 10.5 ns. The read word leaves
+the SRAM 3.0 ns after the next edge (20.5 ns) and is captured at the end of
+cycle ``n + 2`` (30 ns). Write data leaves in cycle ``n + 2`` for the SRAM's
+edge at 30.5 ns and has the same two lines as the command.
+
+============================  ============================================  =======
+Check                         Arithmetic (ns)                               Slack
+============================  ============================================  =======
+Outputs at the SRAM, setup    (5.0 + 4.5 + 1.0) - (4.5 + 1.0) - 1.5         3.5 ns
+Outputs at the SRAM, hold     (10.0 + 4.5 + 1.0) - (5.0 + 4.5 + 1.0) - 0.5  4.5 ns
+Read data at the FPGA, setup  30.0 - (10.5 + 10.0 + 3.0 + 1.0) - 1.0        4.5 ns
+Read data at the FPGA, hold   (10.5 + 20.0 + 1.0 + 1.0) - 30.0 - 0.5        2.0 ns
+============================  ============================================  =======
+
+``make sram-budget`` recomputes these lines from the forward's ``D0`` and
+``D1`` and the controller's capture cycle. A difference between the output
+delays of the pins and of the forwarded clock takes from the output lines,
+and the half-cycle offset relies on the PLL's 50 % duty cycle.
+
+The controller drives ``sram_oe_n`` low in cycles ``n + 1`` and ``n + 2`` of a
+read. A read and a write never follow each other directly, so that the bus
+turns around in an idle cycle. After a write in cycle ``n`` the FPGA releases
+the bus at the SRAM at 35.5 ns, and the SRAM drives the word of a read in
+cycle ``n + 2`` from its edge at 40.5 ns. After a read in cycle ``n`` the SRAM
+releases the bus after its edge at 30.5 ns, and the data of a write in cycle
+``n + 2`` reach it at 45.5 ns. The SRAM read window (0x2010, 0x2011) fetches
+only in cycles that the copies leave free. The controller is not yet placed at
+the pins, so these figures are not checked against a routed design.
