@@ -331,7 +331,8 @@ Read data at the FPGA, hold   (10.5 + 20.0 + 1.0 + 1.0) - 30.0 - 0.5        2.0 
 ============================  ============================================  =======
 
 ``make sram-budget`` recomputes these lines from the forward's ``D0`` and
-``D1`` and the controller's capture cycle. A difference between the output
+``D1`` and the controller's capture cycle (run record "SRAM interface timing
+with a forwarded clock"). A difference between the output
 delays of the pins and of the forwarded clock takes from the output lines,
 and the half-cycle offset relies on the PLL's 50 % duty cycle.
 
