@@ -85,6 +85,6 @@ neither the packing of each output register into its I/O cell nor the skew
 between the pins of banks 4 and 6 and the forwarded clock is known. A skew
 takes from the output lines (3.5 ns). The half-cycle offset relies on the
 PLL's 50 % duty cycle. The top-level testbench connects the SRAM model
-without delays, where the inverted clock makes the controller capture a read
-word a cycle late. Its writes are checked, but no top-level case reads the
-SRAM window.
+without delays. There the model drives a read word from 15 to 25 ns, before
+the capture at 30 ns, so a word read through the SRAM window would be wrong.
+Its writes are checked, but no top-level case reads the SRAM window.
