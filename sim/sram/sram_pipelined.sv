@@ -6,7 +6,10 @@
 // model counts protocol errors: write data not driven at edge k+2, both
 // sides driving the bus, or read data due while oe_n is high.
 `timescale 1ns/1ps
-module sram_pipelined (
+module sram_pipelined #(
+  // the bus check compares the live drive enables in the middle of a cycle
+  parameter bit BUS_CHECK = 1'b1
+) (
   input  logic        clk,
   input  logic [19:0] addr,
   input  logic        ce_n,
@@ -73,7 +76,7 @@ module sram_pipelined (
 
   always @(negedge clk) begin
     if (output_valid && oe_n) error("read data due while oe_n is high");
-    if (sram_drives && fpga_drives) error("both sides drive the data bus");
+    if (BUS_CHECK && sram_drives && fpga_drives) error("both sides drive the data bus");
   end
 
 endmodule
