@@ -10,7 +10,7 @@ status=0
 grep -E '^timing:|^tb_sram_timing:' "$out/budget.log"
 if ! grep -q '^tb_sram_timing: PASS' "$out/budget.log"; then
   # first error of each kind
-  awk '/ERROR/ { kind = $0; sub(/[:,] (change at|for|from|at) .*/, "", kind); sub(/ at [0-9.]+ ns/, "", kind)
+  awk '/ERROR/ { kind = $0; sub(/: change at .*/, "", kind); sub(/ (at|for|from) [0-9.]+ ns.*/, "", kind)
                  if (!(kind in seen)) { seen[kind] = 1; print } }' "$out/budget.log"
   echo "sram-timing: the interface does not close with the budget's figures"
   status=1

@@ -47,23 +47,26 @@ module tb_sram_timing;
   wire clk = dut.sram_controller.clk;
 
   // FPGA pins to the SRAM, every output registered in its I/O cell
-  wire [36:0] write_at_fpga = {dut.sram_dq_drive, dut.sram_dq_drive ? sram_dq : 36'h0};
+  wire [35:0] write_at_fpga = dut.sram_dq_drive ? sram_dq : 36'h0;
   wire        clk_at_sram;
   wire [19:0] addr_at_sram;
   wire [3:0]  bw_n_at_sram, control_at_sram;
-  wire [36:0] write_at_sram;
+  wire [35:0] write_at_sram;
+  wire        write_drive_at_sram;
 
-  // One delay line for each group, with the output connected whole. Verilator
-  // missed changes of a delay line's output that was split between the clock
-  // and other pins.
+  // Each group has its own delay line with its output connected whole. A
+  // delay line whose output was split between the clock and other pins lost
+  // changes in Verilator.
   transport_delay #(.WIDTH(1)) clock_delay (.in(sram_clk), .delay_ps(OUTPUT_PS + TRACE_PS), .out(clk_at_sram));
   transport_delay #(.WIDTH(20)) address_delay (.in(sram_addr), .delay_ps(OUTPUT_PS + TRACE_PS), .out(addr_at_sram));
   transport_delay #(.WIDTH(4)) byte_delay (.in(sram_bw_n), .delay_ps(OUTPUT_PS + TRACE_PS), .out(bw_n_at_sram));
   transport_delay #(.WIDTH(4)) control_delay (
     .in({sram_ce_n, sram_we_n, sram_adv_n, sram_oe_n}), .delay_ps(OUTPUT_PS + TRACE_PS), .out(control_at_sram));
 
-  transport_delay #(.WIDTH(37)) write_delay (
+  transport_delay #(.WIDTH(36)) write_delay (
     .in(write_at_fpga), .delay_ps(OUTPUT_PS + TRACE_PS + write_data_extra_ps), .out(write_at_sram));
+  transport_delay #(.WIDTH(1)) write_drive_delay (
+    .in(dut.sram_dq_drive), .delay_ps(OUTPUT_PS + TRACE_PS + write_data_extra_ps), .out(write_drive_at_sram));
 
   // SRAM
   logic [35:0] read_at_sram;
@@ -74,29 +77,32 @@ module tb_sram_timing;
   sram_timed #(.SETUP_PS(SRAM_SETUP_PS), .HOLD_PS(SRAM_HOLD_PS), .CLOCK_TO_OUTPUT_PS(SRAM_OUTPUT_PS)) sram (
     .clk(clk_at_sram), .addr(addr_at_sram), .ce_n(control_at_sram[3]), .we_n(control_at_sram[2]),
     .adv_n(control_at_sram[1]), .oe_n(control_at_sram[0]), .bw_n(bw_n_at_sram),
-    .dq_from_fpga(write_at_sram[35:0]), .fpga_drives(write_at_sram[36]), .report,
+    .dq_from_fpga(write_at_sram), .fpga_drives(write_drive_at_sram), .report,
     .dq_to_fpga(read_at_sram), .sram_drives, .errors(sram_errors), .quiet_pins(sram_quiet));
 
   // SRAM to the FPGA's capture register
-  wire  [36:0] read_leaving = {sram_drives, sram_drives ? read_at_sram : 36'h0};
-  wire  [36:0] read_at_fpga;
+  wire  [35:0] read_leaving = sram_drives ? read_at_sram : 36'h0;
+  wire  [35:0] read_at_fpga;
+  wire         read_drive_at_fpga;
   logic [36:0] capture_taken;
   int          capture_violations, capture_changes;
 
-  transport_delay #(.WIDTH(37)) read_delay (.in(read_leaving), .delay_ps(TRACE_PS + read_data_extra_ps), .out(read_at_fpga));
+  transport_delay #(.WIDTH(36)) read_delay (.in(read_leaving), .delay_ps(TRACE_PS + read_data_extra_ps), .out(read_at_fpga));
+  transport_delay #(.WIDTH(1)) read_drive_delay (
+    .in(sram_drives), .delay_ps(TRACE_PS + read_data_extra_ps), .out(read_drive_at_fpga));
 
-  assign sram_dq = read_at_fpga[36] ? read_at_fpga[35:0] : 'z;
+  assign sram_dq = read_drive_at_fpga ? read_at_fpga : 'z;
 
   setup_hold_check #(.WIDTH(37), .SETUP_PS(CAPTURE_SETUP_PS), .HOLD_PS(CAPTURE_HOLD_PS),
                      .NAME("sram_dq read at the FPGA capture register"))
-    capture_check (.clk, .value(read_at_fpga), .report, .sampled(capture_taken),
+    capture_check (.clk, .value({read_drive_at_fpga, read_at_fpga}), .report, .sampled(capture_taken),
                    .violations(capture_violations), .changes(capture_changes));
 
   // bus turnaround at the FPGA pins
   int fpga_overlaps;
 
   bus_turnaround_check #(.NAME("data bus at the FPGA pins")) turnaround (
-    .fpga_drives(dut.sram_dq_drive), .sram_drives(read_at_fpga[36]), .report, .overlaps(fpga_overlaps));
+    .fpga_drives(dut.sram_dq_drive), .sram_drives(read_drive_at_fpga), .report, .overlaps(fpga_overlaps));
 
   // Requests of the spy copier and the read window are forced, so the
   // controller gets its writes and reads from this bench.
@@ -150,6 +156,12 @@ module tb_sram_timing;
   endtask
 
   logic [19:0] first_block [$], second_block [$];
+
+  initial begin
+    #500_000_000;
+    $display("tb_sram_timing: FAIL, the traffic did not end within 500 us");
+    $fatal(1);
+  end
 
   initial begin
     void'($value$plusargs("write_data_extra_ps=%d", write_data_extra_ps));
