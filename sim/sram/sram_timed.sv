@@ -1,13 +1,15 @@
 // Pipelined SRAM model with setup, hold and clock to output times at its pins, simulation only.
 // Every input is checked at every rising clock edge, which is stricter than
 // a datasheet that checks the address only with a command, and oe_n is taken
-// at the edge like the others. The read data and the bus enable change
-// exactly the clock to output time after the edge.
+// at the edge like the others. The read data leave their old value the output
+// hold time after the edge and are driven invalid until the clock to output
+// time, and the bus enable changes at the clock to output time.
 `timescale 1ps/1ps
 module sram_timed #(
   parameter longint SETUP_PS,
   parameter longint HOLD_PS,
-  parameter longint CLOCK_TO_OUTPUT_PS
+  parameter longint CLOCK_TO_OUTPUT_PS,
+  parameter longint OUTPUT_HOLD_PS = CLOCK_TO_OUTPUT_PS
 ) (
   input  logic        clk,
   input  logic [19:0] addr,
@@ -30,9 +32,9 @@ module sram_timed #(
   localparam longint TAKEN_PS = HOLD_PS + 2;
 
   initial
-    if (CLOCK_TO_OUTPUT_PS <= TAKEN_PS)
-      $fatal(1, "sram_timed: clock to output %0d ps must exceed hold %0d ps by more than 2 ps",
-             CLOCK_TO_OUTPUT_PS, HOLD_PS);
+    if (OUTPUT_HOLD_PS <= TAKEN_PS || OUTPUT_HOLD_PS > CLOCK_TO_OUTPUT_PS)
+      $fatal(1, "sram_timed: output hold %0d ps must exceed hold %0d ps by more than 2 ps and not exceed clock to output %0d ps",
+             OUTPUT_HOLD_PS, HOLD_PS, CLOCK_TO_OUTPUT_PS);
 
   // pins taken at each edge
   logic [19:0] addr_taken;
@@ -76,7 +78,14 @@ module sram_timed #(
     .dq_to_fpga(memory_dq), .sram_drives(memory_drives), .errors(protocol_errors));
 
   // outputs
-  transport_delay #(.WIDTH(36)) output_delay (.in(memory_dq), .delay_ps(CLOCK_TO_OUTPUT_PS - TAKEN_PS), .out(dq_to_fpga));
+  // Between output hold and clock to output the pins carry the inverse of the
+  // old word, so a capture in that window reads neither word.
+  logic [35:0] dq_leaving, dq_valid;
+
+  transport_delay #(.WIDTH(36)) hold_delay (.in(memory_dq), .delay_ps(OUTPUT_HOLD_PS - TAKEN_PS), .out(dq_leaving));
+  transport_delay #(.WIDTH(36)) output_delay (.in(memory_dq), .delay_ps(CLOCK_TO_OUTPUT_PS - TAKEN_PS), .out(dq_valid));
+
+  assign dq_to_fpga = dq_leaving == dq_valid ? dq_valid : ~dq_valid;
   transport_delay #(.WIDTH(1)) enable_delay (.in(memory_drives), .delay_ps(CLOCK_TO_OUTPUT_PS - TAKEN_PS), .out(sram_drives));
 
   // bus turnaround at the pins

@@ -8,6 +8,7 @@ module tb_sram_timing;
   localparam longint SRAM_SETUP_PS    = 1500;
   localparam longint SRAM_HOLD_PS     = 500;
   localparam longint SRAM_OUTPUT_PS   = 3000;
+  localparam longint SRAM_OUTPUT_HOLD_PS = 1000;
   localparam longint CAPTURE_SETUP_PS = 1000;
 
   // The budget gives no hold time for the FPGA's input register, so one is
@@ -74,7 +75,8 @@ module tb_sram_timing;
   int          sram_errors, sram_quiet;
   logic        report = 1'b0;
 
-  sram_timed #(.SETUP_PS(SRAM_SETUP_PS), .HOLD_PS(SRAM_HOLD_PS), .CLOCK_TO_OUTPUT_PS(SRAM_OUTPUT_PS)) sram (
+  sram_timed #(.SETUP_PS(SRAM_SETUP_PS), .HOLD_PS(SRAM_HOLD_PS), .CLOCK_TO_OUTPUT_PS(SRAM_OUTPUT_PS),
+               .OUTPUT_HOLD_PS(SRAM_OUTPUT_HOLD_PS)) sram (
     .clk(clk_at_sram), .addr(addr_at_sram), .ce_n(control_at_sram[3]), .we_n(control_at_sram[2]),
     .adv_n(control_at_sram[1]), .oe_n(control_at_sram[0]), .bw_n(bw_n_at_sram),
     .dq_from_fpga(write_at_sram), .fpga_drives(write_drive_at_sram), .report,
