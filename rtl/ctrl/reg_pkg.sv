@@ -4,8 +4,12 @@ package reg_pkg;
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
   localparam logic [7:0] COMMAND_READ  = 8'h02;
 
-  localparam logic [7:0] STATUS_DONE        = 8'h00;
-  localparam logic [7:0] STATUS_TIMEOUT     = 8'h01;
+  // No code is 0x00 or 0xFF, which an idle line gives. A write ends while its
+  // status goes out, so done and timed out differ only in bit 0, the last bit
+  // sent, and bits 7:3 are zero in every code, because bit 7 leaves in the
+  // cycle the access starts.
+  localparam logic [7:0] STATUS_DONE        = 8'h04;
+  localparam logic [7:0] STATUS_TIMEOUT     = 8'h05;
   localparam logic [7:0] STATUS_REFUSED     = 8'h02;
   localparam logic [7:0] STATUS_NO_REGISTER = 8'h03;
 

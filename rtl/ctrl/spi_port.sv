@@ -6,6 +6,8 @@
 // the address is in, a write once its data is in. The read data is taken when
 // its first bit is driven and the status when its last bit is driven, and an
 // access still waiting at that point is abandoned and reported as timed out.
+// In reset miso is low, so a transfer reads status 0x00, which is no code,
+// and a frame already running when the reset ends is ignored up to its end.
 module spi_port
   import reg_pkg::*;
 (
@@ -37,7 +39,7 @@ module spi_port
     mosi_sync <= {mosi_sync[0], spi_mosi};
   end
 
-  logic selected, sck_rise;
+  logic selected, sck_rise, framed;
 
   assign selected = !cs_n_sync[1];
   assign sck_rise = sck_sync[1] && !sck_sync[2];
@@ -73,6 +75,7 @@ module spi_port
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      framed         <= 1'b0;
       bits           <= '0;
       shift          <= '0;
       command        <= '0;
@@ -86,10 +89,11 @@ module spi_port
       access_start <= 1'b0;
 
       if (!selected) begin
+        framed   <= 1'b1;
         bits     <= '0;
         command  <= '0;
         spi_miso <= 1'b0;
-      end else if (sck_rise && bits != 7'd72) begin
+      end else if (framed && sck_rise && bits != 7'd72) begin
         bits  <= bits_next;
         shift <= received[62:0];
 

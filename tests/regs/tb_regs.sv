@@ -7,8 +7,8 @@ module tb_regs;
   parameter int VARIANT = 0;
 
   // status codes and identifiers of the interface document
-  localparam logic [7:0] DONE        = 8'h00;
-  localparam logic [7:0] TIMED_OUT   = 8'h01;
+  localparam logic [7:0] DONE        = 8'h04;
+  localparam logic [7:0] TIMED_OUT   = 8'h05;
   localparam logic [7:0] REFUSED     = 8'h02;
   localparam logic [7:0] NO_REGISTER = 8'h03;
   localparam logic [7:0] WRITE       = 8'h01;
@@ -622,7 +622,7 @@ module tb_regs;
       end
     join
     check(status === DONE && data === 32'd11,
-          $sformatf("read after a stale acknowledge: %08x status %02x, expected 0000000b status 00", data, status));
+          $sformatf("read after a stale acknowledge: %08x status %02x, expected 0000000b status 04", data, status));
 
     // the same at 10 MHz
     sck_high = 50.0;
@@ -745,7 +745,7 @@ module tb_regs;
         hold_core = 1'b1;
       end
     join
-    check(status === TIMED_OUT, $sformatf("write cut by a reset: status %02x, expected 01", status));
+    check(status === TIMED_OUT, $sformatf("write cut by a reset: status %02x, expected 05", status));
     run_core = 1;
     #300;
     hold_core = 1'b0;

@@ -12,7 +12,7 @@ module tb_regspec #(
   localparam int D_MACHINE = 0, D_CORE = 1, D_RX_LEFT = 2, D_RX_RIGHT = 3, D_TX = 4, D_SRAM = 5;
 
   localparam logic [7:0] WRITE = 8'h01, READ = 8'h02;
-  localparam logic [7:0] DONE = 8'h00, TIMED_OUT = 8'h01, REFUSED = 8'h02, NO_REGISTER = 8'h03;
+  localparam logic [7:0] DONE = 8'h04, TIMED_OUT = 8'h05, REFUSED = 8'h02, NO_REGISTER = 8'h03;
 
   // Clocks
 
@@ -458,7 +458,7 @@ module tb_regspec #(
     logic [7:0]  status;
     read_register(address, data, status);
     check(status == DONE && data === expected,
-          $sformatf("%s: read 0x%04h gave status 0x%02h data 0x%08h, expected 0x00 and 0x%08h",
+          $sformatf("%s: read 0x%04h gave status 0x%02h data 0x%08h, expected 0x04 and 0x%08h",
                     what, address, status, data, expected));
   endtask
 
