@@ -4,8 +4,10 @@
 // and adds it to the counter's RAM word. An access takes the scan's place for
 // one cycle, so every bit of the value it reads is from that cycle, and a
 // clear keeps the increment of its own cycle, so a counter cleared while it
-// counts reads that increment afterwards. The counts keep their values
-// through a reset of the domain and start from zero at configuration.
+// counts reads that increment afterwards. The counts, the pending counts and
+// the scan keep running through a reset of the domain, so an increment that
+// comes just before or during the reset is still added, and all start from
+// zero at configuration.
 //
 // The direct form picks the counter from select and index in the same cycle
 // and gives the value one cycle later. The pipelined form is for blocks with
@@ -57,7 +59,7 @@ module reg_counters #(
   if (!PIPELINED) begin : direct
     // stage 1: pick the counter
     logic                   taken;
-    logic [INDEX_WIDTH-1:0] scan, pick;
+    logic [INDEX_WIDTH-1:0] scan = '0, pick;
 
     assign pick_access = select && !taken;
     assign pick        = pick_access ? index : scan;
@@ -67,26 +69,20 @@ module reg_counters #(
     end
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        scan  <= '0;
-        taken <= 1'b0;
-      end else begin
-        taken <= select;
-        if (!pick_access) scan <= (scan == INDEX_WIDTH'(COUNTERS - 1)) ? '0 : scan + 1'b1;
-      end
+      if (rst) taken <= 1'b0;
+      else     taken <= select;
+
+    always_ff @(posedge clk)
+      if (!pick_access) scan <= (scan == INDEX_WIDTH'(COUNTERS - 1)) ? '0 : scan + 1'b1;
 
     // stage 2: add and write back
-    logic [INDEX_WIDTH-1:0]   address;
-    logic [PENDING_WIDTH-1:0] carried;
+    logic [INDEX_WIDTH-1:0]   address = '0;
+    logic [PENDING_WIDTH-1:0] carried = '0;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        address <= '0;
-        carried <= '0;
-      end else begin
-        address <= pick;
-        carried <= (pick_access && clear) ? '0 : pending[pick];
-      end
+    always_ff @(posedge clk) begin
+      address <= pick;
+      carried <= (pick_access && clear) ? '0 : pending[pick];
+    end
 
     assign value_valid = fold_access;
 
@@ -122,8 +118,7 @@ module reg_counters #(
 
     // Take: the access's counter for one cycle, otherwise the scan's. The scan
     // holds for the access's cycle, so every counter still comes round once
-    // per pass. The scan and the stages after it run through a reset, so a
-    // count already taken still reaches the RAM.
+    // per pass.
     logic [COUNTERS-1:0]    ring;
     logic [INDEX_WIDTH-1:0] scan, take_index;
 
@@ -219,10 +214,10 @@ module reg_counters #(
 
     assign sum = {1'b0, pending[c]} + (PENDING_WIDTH + 1)'(increment[c]);
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        pending[c] <= '0;
-      else if (take[c])
+    initial pending[c] = '0;
+
+    always_ff @(posedge clk)
+      if (take[c])
         pending[c] <= PENDING_WIDTH'(increment[c]);
       else
         pending[c] <= sum[PENDING_WIDTH] ? PENDING_FULL : sum[PENDING_WIDTH-1:0];
