@@ -8,7 +8,8 @@
 // before the pre-buffer slot is reused 16 slots after the event. A record
 // whose trailer does not carry the header's event number and length is
 // counted as a copy mismatch. A freeze refuses new accepts and keeps queued
-// ones waiting, and a copy already running is finished.
+// ones waiting, and a copy already running is finished. A copy cut off by a
+// reset of the domain is counted as a refused accept once the reset is over.
 module spy_copier (
   input  logic         clk,
   input  logic         rst,
@@ -113,8 +114,30 @@ module spy_copier (
 
   logic [35:0] word_out, header;
   logic        trailer_written, header_loaded;
+  logic        copy_start, copy_end, refusal;
 
-  assign word_out = row_words[36 * column +: 36];
+  assign word_out   = row_words[36 * column +: 36];
+  assign copy_start = state == IDLE && take && !too_late;
+  assign copy_end   = state == WRITE && (!write_valid || write_ready) && written == length - 8'd1;
+  assign refusal    = refuse_new || (state == IDLE && take && too_late);
+
+  // Copy cut off by a reset. copy_open marks a running copy and keeps its value
+  // through the reset. In the first cycle after the reset it moves to copy_cut,
+  // which is counted from the next cycle on, in the first one without another
+  // refusal. Both change only out of reset and after a registered reset_seen,
+  // so the asynchronous start of a reset cannot clear them uncounted.
+  logic copy_open = 1'b0, copy_cut = 1'b0, reset_seen = 1'b1;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= rst;
+    if (!rst) begin
+      if (reset_seen)      copy_open <= 1'b0;
+      else if (copy_start) copy_open <= 1'b1;
+      else if (copy_end)   copy_open <= 1'b0;
+      if (reset_seen)      copy_cut <= copy_cut || copy_open;
+      else if (!refusal)   copy_cut <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -137,7 +160,7 @@ module spy_copier (
       header         <= '0;
       header_loaded  <= 1'b0;
     end else begin
-      refused_accept  <= refuse_new;
+      refused_accept  <= refuse_new || (copy_cut && !reset_seen);
       trailer_written <= 1'b0;
       // The length is formed a cycle after the header arrives, away from the
       // pre-buffer's outputs. The first write's end test still sees the
