@@ -21,7 +21,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   input  logic [3:0]    tx_record_tag,
   input  event_word_t   tx_event_word,
   input  logic [23:0]   tx_lane_flags,
-  input  seed_word_t    tx_seeds [32]
+  input  seed_word_t    tx_seeds [32],
+  output logic          flushed_toggle
 );
 
   localparam int LANES = 8;
@@ -398,6 +399,18 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       frame_valid <= 1'b0;
       seed_late <= 1'b0;
     end
+  end
+
+  // Flushed frames for the core's counter, from the first record after
+  // configuration on, so that the frames sent before the core has run are
+  // not counted. The toggle has no reset and is read through two flip-flops.
+  logic recorded = 1'b0;
+
+  initial flushed_toggle = 1'b0;
+
+  always_ff @(posedge sclk) begin
+    if (running_sync[2]) recorded <= 1'b1;
+    if (append && symbol_is_header && !header_present && recorded) flushed_toggle <= !flushed_toggle;
   end
 
   // Gearbox. The append is decided a cycle ahead into a register, because it

@@ -196,11 +196,13 @@ module seeder_top
     .table_write, .count_report);
 
   // transmitters
+  logic flushed_toggle;
+
   link_tx transmit (
     .tx_pad(tx), .eclk(eclk_right), .sclk(clk_right), .tx_rst(rst_tx),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds, .flushed_toggle);
 
   // register port
   logic [3:0][3:0]  request_tag, ack_tag;
@@ -238,7 +240,7 @@ module seeder_top
   end
 
   core_counts core_counting (
-    .clk(clk_core), .rst(rst_core), .count_report, .tx_record_valid, .tx_event_word,
+    .clk(clk_core), .count_report, .tx_record_valid, .tx_event_word, .flushed_toggle,
     .increment(count_increment));
 
   core_regs #(.VARIANT(VARIANT)) core_registers (
