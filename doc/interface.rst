@@ -129,16 +129,23 @@ Bits       Dir     Content
 63:48      in      register address
 47:40      --      turnaround, 8 bit times for the access to complete
 39:8       in/out  write data (in) or read data (out)
-7:0        out     status: 0x00 done, 0x01 timed out, 0x02 domain without clock
+7:0        out     status: 0x04 done, 0x05 timed out, 0x02 domain without clock
                    or in reset, 0x03 no such register
 =========  ======  ============================================================
+
+An idle ``spi_miso`` gives 0x00, or 0xFF where the line is pulled up, and
+neither is a status code, so a transfer that reads any other status has
+failed. The port holds ``spi_miso`` low while it is in reset, which lasts
+until the oscillator PLL has locked, so a transfer before the port runs reads
+status 0x00 with data 0 and has no effect. A transfer that is already running
+when the port leaves its reset is ignored until ``spi_cs_n`` rises.
 
 Every access to a register in another clock domain goes through a
 request-acknowledge bridge with a tag that the acknowledge echoes. A late
 acknowledge with a stale tag is discarded. An access to a domain whose clock
 is absent, whose PLL is unlocked or which is in reset is refused at once with
 status 0x02 and has no effect. An access that gets no acknowledge within 64
-control cycles ends with status 0x01. A write that ends with 0x01 may or may
+control cycles ends with status 0x05. A write that ends with 0x05 may or may
 not have taken effect, and the register must be read back.
 
 The port samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` on the control
@@ -148,14 +155,15 @@ delay) after a rising edge of ``spi_sck`` and holds until 40 ns after the
 next one. A read starts its access once the address is in (bit 48) and must
 have its data when the first data bit is driven, 8 bit times later. A write
 starts once its data is in (bit 8) and runs while the status goes out. Every
-status code fits in bits 1:0, and bit 1 is known as soon as the access
-starts, so a write has until bit 0 is driven, 7 bit times after its last data
-bit. An access still without acknowledge at that point ends with 0x01, like
-a time-out. At 10 MHz this leaves a read 40 and a write 35 control cycles,
-less than the bridge's 64, so the 64-cycle time-out only decides at SPI
-clocks below about 6 MHz. A remote access takes 5 to 9 control cycles, the
-longest to a counter of the core or an rx block (run record "Register port
-and spy copier", section "Link RX counters on the whole device").
+status code fits in bits 2:0, bits 2 and 1 are known as soon as the access
+starts, and done and timed out differ only in bit 0, so a write has until
+bit 0 is driven, 7 bit times after its last data bit. An access still
+without acknowledge at that point ends with 0x05, like a time-out. At 10 MHz
+this leaves a read 40 and a write 35 control cycles, less than the bridge's
+64, so the 64-cycle time-out only decides at SPI clocks below about 6 MHz. A
+remote access takes 5 to 9 control cycles, the longest to a counter of the
+core or an rx block (run record "Register port and spy copier", section
+"Link RX counters on the whole device").
 
 A command other than 0x01 and 0x02 starts no access and returns 0x03, and so
 does a write to a read-only register other than a counter, which has no
@@ -193,7 +201,7 @@ Address    Dom.  Access   Content
 0x0019     core  RO       seeds left out by the merger
 0x001A     core  RO       truncated events
 0x001B     core  RO       reloaded events
-0x001C     core  RO       flushed events
+0x001C     core  RO       flushed events (frames sent with the flushed flag)
 0x0100+4l  rx    RO       lane ``l``: CRC errors, code errors, event mismatches (with
                           bad hit counts) and missing frames at offsets 0 to 3, one
                           count per event from the lane status
@@ -205,14 +213,18 @@ Address    Dom.  Access   Content
 0x2000     sram  RW       accept delay, 0 to 12 slots, default 4
 0x2001     sram  RO       spy write pointer (record number)
 0x2002     sram  RO       spy wrap count
-0x2003     sram  RO       refused accepts
+0x2003     sram  RO       refused accepts, and copies abandoned by an SRAM reset
 0x2004     sram  RO       copy mismatches (event number changed during a copy)
 0x2010     sram  RW       SRAM read address (auto-incremented by reads of 0x2011)
 0x2011     sram  RO       SRAM read data, 36 bits in two reads: bits 31:0, then 35:32
 =========  ====  =======  ===============================================================
 
 Counters are 32 bits and wrap. They are cleared by a write of any value to
-their address.
+their address. The transmitters count a frame as flushed from their first
+record after configuration on, so the flushed frames sent while the board
+starts are not counted. A copy abandoned by an SRAM reset is counted as a
+refused accept, because its event gets no record, as for an accept that is
+refused outright.
 
 The tolerances do not fit in one 32-bit word, so each has its own address,
 0x0200 to 0x0205. A soft reset request starts a pulse of 8 control cycles
@@ -223,7 +235,8 @@ write to 0x2010 sets the SRAM read address and makes the next read of 0x2011
 return bits 31:0 of that word. A read of 0x2011 waits until the SRAM
 controller holds the word, and every second read moves the address on by
 one, wrapping at the end of the SRAM. A reset of a domain returns its
-registers to their defaults, but its counters keep their values. Counters
+registers to their defaults, but its counters keep their values, and so do
+the counts of an event that reached them just before the reset. Counters
 start from zero at configuration.
 
 Spy record
@@ -253,8 +266,10 @@ event, so the accept delay (0x2000) must be at least 4 for a copy to find a
 finished record. The hit count, the lane counts and the hits are those the
 router received, and the seed count, reload bit and lane flags those the
 seeding core hands to the transmitters for the event.
-The flushed bit is zero in every record, because the record of an event whose
-data a core reset flushed is never finished.
+The flushed bit is zero in every record. A core reset that flushes an
+event's frame also clears the record writer before that event's record is
+finished, and a transmit reset flushes only the transmitters' copy, so the
+record still holds what the core handed over.
 
 Where requests meet
 -------------------
@@ -289,7 +304,7 @@ Two seeds share a hit                     The seed with the lower bucket wins, t
                                           own order. The other is dropped without a count,
                                           because this is the intended resolution.
 A register access to a domain in reset    Refused at once with status 0x02.
-A domain goes into reset while an access  The access times out with 0x01, and the request is
+A domain goes into reset while an access  The access times out with 0x05, and the request is
 to it is on its way                       dropped, never carried out after the reset.
 ========================================  ===================================================
 

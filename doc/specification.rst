@@ -848,6 +848,8 @@ lane statuses of an event          core to link RX     captured (``status_cdc_fl
                                                        toggle has passed two flip-flops
                                                        (``status_toggle_sync``)
 lanes aligned                      link RX to core     two flip-flops (``aligned_sync``)
+flushed frames                     link TX to core     a toggle through two flip-flops
+                                                       (``flushed_sync``)
 spy records                        core to SRAM        dual-clock pre-buffer (``spy_buffer``); a slot
                                                        is read only after its record is finished
                                                        (section "Spy buffer")
@@ -940,8 +942,10 @@ core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds
            and the flushed flag, except a frame whose header has already left
-           with its record, which is finished. Core registers read as refused
-           over SPI.
+           with its record, which is finished. The flushed frames are counted
+           in 0x001C, and the core counters keep the counts of an event whose
+           record or merge came just before the reset. Core registers read as
+           refused over SPI.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
            frames arrive again. A reset during the hit reads of an event
@@ -952,9 +956,10 @@ link RX    The bank's receivers scan the delay and realign. Their deskew
            before the reset.
 link TX    The transmit buffer is flushed. The transmitters restart on the
            next slot marker's phase. Events whose seeds were flushed go out
-           with zero seeds and the flushed flag.
-SRAM       The spy copy in progress is abandoned and counted. The pre-buffer
-           keeps filling.
+           with zero seeds and the flushed flag and are counted as flushed
+           events.
+SRAM       The spy copy in progress is abandoned and counted as a refused
+           accept (0x2003). The pre-buffer keeps filling.
 control    The SPI port and register bridge restart. Registers in other
            domains keep their values.
 =========  ====================================================================
@@ -991,8 +996,7 @@ read on the SRAM clock. The copier reads rows ``32i`` to ``32i + 22`` and gets
 the data two SRAM cycles after the row address. The front end samples
 ``accept_in`` in the machine domain and carries each accept with the 8-bit
 slot count of its slot through a dual-clock queue into the SRAM domain, where
-the accept delay is applied. A copy abandoned by an SRAM reset is not yet
-counted.
+the accept delay is applied.
 
 Pre-buffer writer
 ~~~~~~~~~~~~~~~~~
@@ -1056,9 +1060,10 @@ and the copier then takes at least 11 SRAM cycles (110 ns, 8.8 core cycles)
 per row, so it cannot reach row ``r`` before core cycle ``192 + 8.8r``. An
 accept delay below 4 would name a record that is still being written. A core
 reset clears the writer, and the record of an event in flight or dropped by
-a restart is never finished, so its slot keeps what was written. The core's
-event word never sets the flushed bit, so it is zero in every finished
-record.
+a restart is never finished, so its slot keeps what was written. An event
+whose frame a core reset flushes is one of these, and a transmit reset
+leaves the core's record as it was, so the flushed bit is zero in every
+finished record.
 
 Variant B
 ---------
