@@ -154,3 +154,25 @@ regs-spec: $(REGSPEC_BUILD)/obj_A/tb_regspec $(REGSPEC_BUILD)/obj_B/tb_regspec
 	exit $$status
 
 CI_TARGETS += regs-spec
+
+# Benches of single rules, one target each: the core counters across a core
+# reset, the spy copy cut off by an SRAM reset, and the register port while
+# its own domain is in reset or without clock
+define REGS_RULE_BENCH
+$(REGS_BUILD)/obj_$(1)/tb_$(1): $(2) tests/regs/spi_master.svh tests/regs/sram_domain_ooc.sv rtl/top/reset_sync.sv $(REGS_RTL)
+	mkdir -p $$(@D)
+	$(REGS_VERILATOR) --top-module tb_$(1) -Itests/regs -Mdir $$(@D) -o tb_$(1) $(REGS_RTL) rtl/top/reset_sync.sv \
+	  tests/regs/sram_domain_ooc.sv $(2) > $$(@D)/build.log 2>&1 || { tail -n 30 $$(@D)/build.log; exit 1; }
+
+.PHONY: $(3)
+$(3): $(REGS_BUILD)/obj_$(1)/tb_$(1)
+	$$< > $(REGS_BUILD)/run_$(1).log 2>&1 || true
+	grep "^tb_$(1):" $(REGS_BUILD)/run_$(1).log || true
+	grep -q "^tb_$(1): PASS" $(REGS_BUILD)/run_$(1).log || { grep -m 40 MISMATCH $(REGS_BUILD)/run_$(1).log; exit 1; }
+
+CI_TARGETS += $(3)
+endef
+
+$(eval $(call REGS_RULE_BENCH,core_counts,tests/regs/tb_core_counts.sv,regs-core-reset))
+$(eval $(call REGS_RULE_BENCH,spy_abandon,tests/regs/tb_spy_abandon.sv,regs-spy-abandon))
+$(eval $(call REGS_RULE_BENCH,port_idle,tests/regspec/tb_port_idle.sv,regs-port-idle))
