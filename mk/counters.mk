@@ -32,3 +32,23 @@ counters-test: $(foreach form,rx direct core wide,$(COUNTERS_BUILD)/obj_$(form)/
 	exit $$status
 
 CI_TARGETS += counters-test
+
+# Increments given just before a reset of the domain, in the same four forms
+.PHONY: counters-reset
+
+$(COUNTERS_BUILD)/reset_%/tb_counters_reset: tests/counters/tb_counters_reset.sv rtl/ctrl/reg_counters.sv
+	mkdir -p $(@D)
+	$(COUNTERS_VERILATOR) --top-module tb_counters_reset $(call counters_parameters,$*) -Mdir $(@D) -o tb_counters_reset \
+	  rtl/ctrl/reg_counters.sv tests/counters/tb_counters_reset.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+counters-reset: $(foreach form,rx direct core wide,$(COUNTERS_BUILD)/reset_$(form)/tb_counters_reset)
+	status=0; \
+	for form in rx direct core wide; do \
+	  $(COUNTERS_BUILD)/reset_$$form/tb_counters_reset > $(COUNTERS_BUILD)/reset_$$form.log 2>&1 || status=1; \
+	  grep "^tb_counters_reset:" $(COUNTERS_BUILD)/reset_$$form.log || status=1; \
+	  grep -q "^tb_counters_reset: PASS" $(COUNTERS_BUILD)/reset_$$form.log \
+	    || { grep -m 10 MISMATCH $(COUNTERS_BUILD)/reset_$$form.log; status=1; }; \
+	done; \
+	exit $$status
+
+CI_TARGETS += counters-reset
