@@ -15,6 +15,8 @@ TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits t
   top_A_crc_error top_A_code_error top_A_dead_lane top_A_misaligned_lane top_A_drift \
   top_A_reset_machine top_A_reset_core top_A_reset_rx top_A_reset_tx top_A_sync_shift \
   top_A_registers
+# flushed-events counter after a core reset
+TB_CASES_A += top_A_flush_count
 TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits top_B_truncated \
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
 # The two B cases in which an engine reports too late for the merge stay out

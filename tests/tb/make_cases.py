@@ -171,6 +171,18 @@ def build_cases(rng):
     case.tb['spy_records'] = [{'record': 0, 'slot': 85, 'words': record}]
     case.tb['sram_writes'] = len(record)
     cases.append(case)
+
+    # A core reset in mid-traffic flushes the frames of the events in flight,
+    # and the flushed-events counter (0x001C) must rise by their number. With
+    # this reset the frames of events 3 to 6 go out flushed. The reads lie
+    # outside the reset, because a core register access during it is refused.
+    case = reset_case(random.Random(SEED + 17), 'core', 5.3, 6, 30,
+                      '30 nominal events, core domain reset ending on the first edge of event 6, '
+                      'flushed-events counter read before and after')
+    case.name = 'flush_count'
+    case.tb['spi'] = [{'slot': 68, 'address': 0x001C, 'min': 0, 'max': 0xFFFFFFFF, 'relative': False},
+                      {'slot': 92, 'address': 0x001C, 'min': 4, 'max': 4, 'relative': True}]
+    cases.append(case)
     return cases
 
 
