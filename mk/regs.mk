@@ -166,7 +166,7 @@ $(REGS_BUILD)/obj_$(1)/tb_$(1): $(2) tests/regs/spi_master.svh tests/regs/sram_d
 
 .PHONY: $(3)
 $(3): $(REGS_BUILD)/obj_$(1)/tb_$(1)
-	$$< > $(REGS_BUILD)/run_$(1).log 2>&1 || true
+	$$< $(4) > $(REGS_BUILD)/run_$(1).log 2>&1 || true
 	grep "^tb_$(1):" $(REGS_BUILD)/run_$(1).log || true
 	grep -q "^tb_$(1): PASS" $(REGS_BUILD)/run_$(1).log || { grep -m 40 MISMATCH $(REGS_BUILD)/run_$(1).log; exit 1; }
 
@@ -175,4 +175,7 @@ endef
 
 $(eval $(call REGS_RULE_BENCH,core_counts,tests/regs/tb_core_counts.sv,regs-core-reset))
 $(eval $(call REGS_RULE_BENCH,spy_abandon,tests/regs/tb_spy_abandon.sv,regs-spy-abandon))
-$(eval $(call REGS_RULE_BENCH,port_idle,tests/regspec/tb_port_idle.sv,regs-port-idle))
+# the done code as the interface document's status row gives it
+REGS_DOCUMENTED_DONE := +documented_done=$(shell sed -n 's/.*status: 0x\([0-9A-Fa-f][0-9A-Fa-f]\) done.*/\1/p' doc/interface.rst)
+
+$(eval $(call REGS_RULE_BENCH,port_idle,tests/regspec/tb_port_idle.sv,regs-port-idle,$(REGS_DOCUMENTED_DONE)))

@@ -122,7 +122,8 @@ module tb_port_idle #(
 
   initial begin
     logic [31:0] data;
-    logic [7:0]  cut_status;
+    logic [7:0]  cut_status, documented_done;
+    string       documented;
 
     // power-up with reset_n low; the core domain runs, so only the port is down
     #100 core_down = 1'b0;
@@ -134,6 +135,12 @@ module tb_port_idle #(
     #1000;
     spi_frame(READ, 16'h0000, 32'h0, data, done);
     check(data === IDENTIFIER, $sformatf("identifier read %08x with status %02x", data, done));
+    if ($value$plusargs("documented_done=%s", documented) && documented.len() == 2
+        && $sscanf(documented, "%h", documented_done) == 1)
+      check(done === documented_done,
+            $sformatf("done status %02x, the interface document gives %02x", done, documented_done));
+    else
+      check(1'b0, $sformatf("no done status from the interface document (+documented_done=%s)", documented));
     check(done !== 8'h00 && done !== 8'hFF,
           $sformatf("done status %02x is what an idle spi_miso held low (00) or high (ff) gives", done));
     expect_read(16'h0006, 32'(BOARD), "board number");
