@@ -1,5 +1,4 @@
-// Counter unit across a reset of its domain: an increment given before the
-// reset must be in the count afterwards, whatever the scan's position
+// Counter unit: increments given just before a reset of its domain
 module tb_counters_reset #(
   parameter int COUNTERS        = 60,
   parameter int INCREMENT_WIDTH = 1,

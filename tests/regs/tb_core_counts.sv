@@ -1,5 +1,4 @@
-// Core event counters across a core reset: an event's counts, reported just
-// before the reset, must reach their registers
+// Core event counters: the counts of an event reported just before a core reset
 `timescale 1ns / 1ps
 
 module tb_core_counts

@@ -1,6 +1,4 @@
-// SRAM domain reset while a spy copy runs: the abandoned copy must be counted
-// once, in the refused accepts or the copy mismatches, and a reset without a
-// copy running must count nothing
+// SRAM domain reset while a spy copy runs: the abandoned copy is counted once
 `timescale 1ns / 1ps
 
 module tb_spy_abandon #(

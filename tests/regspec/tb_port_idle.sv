@@ -1,5 +1,4 @@
-// Register port while its own domain is in reset or has no clock: no access
-// may read as done, and the done status must differ from an idle spi_miso
+// Register port in reset or without clock: no access may read as done
 `timescale 1ns / 1ps
 
 module tb_port_idle #(
