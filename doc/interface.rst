@@ -136,8 +136,9 @@ Bits       Dir     Content
 An idle ``spi_miso`` gives 0x00, or 0xFF where the line is pulled up, and
 neither is a status code, so a transfer that reads any other status has
 failed. The port holds ``spi_miso`` low while it is in reset, which lasts
-until the oscillator PLL has locked, so a transfer before the port runs reads
-status 0x00 with data 0 and has no effect. A transfer that is already running
+while ``reset_n`` is low and until the oscillator PLL has locked, so a
+transfer before the port runs reads status 0x00 with data 0 and has no
+effect. A transfer that is already running
 when the port leaves its reset is ignored until ``spi_cs_n`` rises.
 
 Every access to a register in another clock domain goes through a
