@@ -848,6 +848,8 @@ lane statuses of an event          core to link RX     captured (``status_cdc_fl
                                                        toggle has passed two flip-flops
                                                        (``status_toggle_sync``)
 lanes aligned                      link RX to core     two flip-flops (``aligned_sync``)
+flushed frames                     link TX to core     a toggle through two flip-flops
+                                                       (``flushed_sync``)
 spy records                        core to SRAM        dual-clock pre-buffer (``spy_buffer``); a slot
                                                        is read only after its record is finished
                                                        (section "Spy buffer")
@@ -940,9 +942,11 @@ core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds
            and the flushed flag, except a frame whose header has already left
-           with its record, which is finished. Core registers read as refused
-           over SPI. Counts of the events that it flushes may be counted in
-           part.
+           with its record, which is finished. The flushed frames are counted
+           in 0x001C, and the core counters keep the counts of an event whose
+           record or merge came just before the reset. Counts of the events
+           that it flushes may be counted in part. Core registers read as
+           refused over SPI.
 link RX    The bank's receivers scan the delay and realign. Their deskew
            buffers are flushed, and their lanes are flagged missing until
            frames arrive again. A reset during the hit reads of an event
@@ -956,8 +960,8 @@ link TX    The transmit buffer is flushed and the frame being sent is cut.
            reset, so the one or two events whose frames fall in that time
            get no frame. None goes out flushed, because a record waits in
            the buffer only about a tenth of a slot before its frame starts.
-SRAM       The spy copy in progress is abandoned and counted. The pre-buffer
-           keeps filling.
+SRAM       The spy copy in progress is abandoned and counted as a refused
+           accept (0x2003). The pre-buffer keeps filling.
 control    The SPI port and register bridge restart. Registers in other
            domains keep their values.
 =========  ====================================================================
@@ -999,8 +1003,7 @@ read on the SRAM clock. The copier reads rows ``32i`` to ``32i + 22`` and gets
 the data two SRAM cycles after the row address. The front end samples
 ``accept_in`` in the machine domain and carries each accept with the 8-bit
 slot count of its slot through a dual-clock queue into the SRAM domain, where
-the accept delay is applied. A copy abandoned by an SRAM reset is not yet
-counted.
+the accept delay is applied.
 
 Pre-buffer writer
 ~~~~~~~~~~~~~~~~~
@@ -1064,9 +1067,10 @@ and the copier then takes at least 11 SRAM cycles (110 ns, 8.8 core cycles)
 per row, so it cannot reach row ``r`` before core cycle ``192 + 8.8r``. An
 accept delay below 4 would name a record that is still being written. A core
 reset clears the writer, and the record of an event in flight or dropped by
-a restart is never finished, so its slot keeps what was written. The core's
-event word never sets the flushed bit, so it is zero in every finished
-record.
+a restart is never finished, so its slot keeps what was written. An event
+whose frame a core reset flushes is one of these, and a transmit reset
+leaves the core's record as it was, so the flushed bit is zero in every
+finished record.
 
 Variant B
 ---------

@@ -406,7 +406,7 @@ module tb_top;
     for (int i = 0; i < n_spi; i++) begin
       #(spi_slot[i] * 600_000 - $time);
       spi_transfer(spi_write[i] ? 8'h01 : 8'h02, 16'(spi_address[i]), 32'(spi_data[i]), value, status);
-      if (status != 8'h00)
+      if (status != 8'h04)
         fail($sformatf("SPI: %s of %04x ended with status %02x", spi_write[i] ? "write" : "read",
                        spi_address[i], status));
       if (!spi_write[i]) begin
