@@ -197,8 +197,7 @@ Run of ``cbf9926`` with the heap placer
 (the merger's two-cycle load, the pipelined counter scan, the line stage's
 seventh stage, the step stage's rework) with the route runs' heap placer,
 seed 1: 56,794 LUT4 sites (67%), 30,220 flip-flops, 95 DP16KD, routed in
-1,687 seconds. ``make crossings-A1`` passes, 921 crossings. The placement
-picture beside this record is of this run.
+1,687 seconds. ``make crossings-A1`` passes, 921 crossings.
 
 ===========  =========  ==========  ======  =======================================
 Clock        Required   Achieved    Result  Worst path
@@ -244,3 +243,42 @@ are not yet visible.
 
 Not run: other seeds, hold, the bitstream and any simulation of the
 netlist.
+
+Four seeds of ``d2da0c7``
+-------------------------
+
+``make signoff-A1`` on the tree of ``d2da0c7`` routes seed 1 and seeds 2 to 4
+side by side, with the heap placer and no allow-fail option. Synthesis took
+about 8 minutes. Every seed packs to 58,625 logic cells of 83,640 (70%),
+30,235 flip-flops and 95 DP16KD. The placement picture beside this record
+is of seed 1.
+
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+Seed   clk_core     clk_right  clk_rx_left  clk_sram   clk_control  clk_machine  Hold
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+1      45.64        90.09      140.85       50.58      77.41        133.44       0
+2      not routed
+3      44.30        103.69     141.22       50.61      79.65        138.08       0
+4      47.11        111.31     142.65       47.39      84.73        134.63       0
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+
+Figures are in MHz against 80, 120, 120, 100, 50 and 40, and Hold is the
+number of hold violations that nextpnr reports, which it prints only when
+there are any. Seeds 1, 3 and 4 routed in 1,489, 3,142 and 989 seconds of
+router time. Seed 2 still had about 13,600 overused wires after 4,861
+seconds and was stopped, so its folder has no report and the check counts
+it as failed. The sign-off check fails, as it must: the committed seed
+misses three clocks and no other seed meets them.
+
+The worst paths are those of the ``cbf9926`` run. The core clock runs from
+an engine's result balance (or the sequencer's age) into the merger's
+``ahead_second`` flags, 4.6 to 4.8 ns of logic and 16.6 to 17.8 ns of
+routing. The right link clock runs from the bank's reset register into its
+scan phase. The SRAM clock path now lies inside the SRAM register block's
+counter scan (``sram_registers.counters``, 9.19 ns of logic and 10.58 ns of
+routing on seed 1), so the pre-buffer path of the earlier run is gone with
+``2da0045``. This tree predates the counter change that keeps the scan
+running through a reset, and the SRAM block uses the counters' direct form.
+
+Not run: the crossing check and the bitstream on these seeds, and seed 2 to
+its end.
