@@ -226,7 +226,7 @@ Address    Dom.  Access   Content
 0x2001     sram  RO       spy write pointer (record number); not a counter, a write
                           returns 0x03
 0x2002     sram  RO       spy wrap count; not a counter, a write returns 0x03
-0x2003     sram  RO       refused accepts, and copies abandoned by an SRAM reset
+0x2003     sram  RO       refused accepts, and accepts dropped by an SRAM reset
 0x2004     sram  RO       copy mismatches (event number changed during a copy)
 0x2010     sram  RW       SRAM read address (auto-incremented by reads of 0x2011)
 0x2011     sram  RO       SRAM read data, 36 bits in two reads: bits 31:0, then 35:32
@@ -236,9 +236,11 @@ Counters are 32 bits and wrap. They are cleared by a write of any value to
 their address. The core counters include an event's counts by core cycle
 175 of its slot. The transmitters count a frame as flushed from their first
 record after configuration on, so the flushed frames sent while the board
-starts are not counted. A copy abandoned by an SRAM reset is counted as a
-refused accept, because its event gets no record, as for an accept that is
-refused outright.
+starts are not counted. An SRAM reset drops the copy in progress and the
+accepts waiting in the queue, up to nine in all. Each of them is counted as
+a refused accept, because its event gets no record, as for an accept that is
+refused outright. The counts are added one per cycle after the reset, in the
+cycles without another refusal.
 
 The tolerances do not fit in one 32-bit word, so each has its own address,
 0x0200 to 0x0205. A soft reset request starts a pulse of 8 control cycles

@@ -960,8 +960,9 @@ link TX    The transmit buffer is flushed and the frame being sent is cut.
            reset, so the one or two events whose frames fall in that time
            get no frame. None goes out flushed, because a record waits in
            the buffer only about a tenth of a slot before its frame starts.
-SRAM       The spy copy in progress is abandoned and counted as a refused
-           accept (0x2003). The pre-buffer keeps filling.
+SRAM       The spy copy in progress and the accepts waiting in the queue
+           are dropped, and each is counted as a refused accept (0x2003).
+           The pre-buffer keeps filling.
 control    The SPI port and register bridge restart. Registers in other
            domains keep their values.
 =========  ====================================================================

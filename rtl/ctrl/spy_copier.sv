@@ -8,8 +8,9 @@
 // START_LIMIT slots old at the start of its copy. A record
 // whose trailer does not carry the header's event number and length is
 // counted as a copy mismatch. A freeze refuses new accepts and keeps queued
-// ones waiting, and a copy already running is finished. A copy cut off by a
-// reset of the domain is counted as a refused accept once the reset is over.
+// ones waiting, and a copy already running is finished. The copy cut off by a
+// reset of the domain and the accepts waiting in the queue are counted as
+// refused accepts once the reset is over.
 module spy_copier (
   input  logic         clk,
   input  logic         rst,
@@ -123,21 +124,28 @@ module spy_copier (
   assign copy_end   = state == WRITE && (!write_valid || write_ready) && written == length - 8'd1;
   assign refusal    = refuse_new || (state == IDLE && take && too_late);
 
-  // Copy cut off by a reset. copy_open marks a running copy and keeps its value
-  // through the reset. In the first cycle after the reset it moves to copy_cut,
-  // which is counted from the next cycle on, in the first one without another
-  // refusal. Both change only out of reset and after a registered reset_seen,
-  // so the asynchronous start of a reset cannot clear them uncounted.
-  logic copy_open = 1'b0, copy_cut = 1'b0, reset_seen = 1'b1;
+  // Accepts lost to a reset. copy_open marks a running copy and waiting
+  // follows the queue's fill level, and both keep their values through the
+  // reset. In the first cycle after the reset they are added to dropped, which
+  // is counted down from the next cycle on, one in every cycle without another
+  // refusal. All three change only out of reset and after a registered
+  // reset_seen, so the asynchronous start of a reset cannot clear them
+  // uncounted. Eight bits are ample. A reset adds at most nine, and each
+  // accept that the next reset finds was queued in a cycle without a refusal,
+  // so dropped gains at most one per reset beyond the nine.
+  logic       copy_open = 1'b0, reset_seen = 1'b1;
+  logic [3:0] waiting = '0;
+  logic [7:0] dropped = '0;
 
   always_ff @(posedge clk) begin
     reset_seen <= rst;
     if (!rst) begin
+      waiting <= queue_count + 4'(push) - 4'(take);
       if (reset_seen)      copy_open <= 1'b0;
       else if (copy_start) copy_open <= 1'b1;
       else if (copy_end)   copy_open <= 1'b0;
-      if (reset_seen)      copy_cut <= copy_cut || copy_open;
-      else if (!refusal)   copy_cut <= 1'b0;
+      if (reset_seen)                     dropped <= dropped + 8'(waiting) + 8'(copy_open);
+      else if (!refusal && dropped != '0) dropped <= dropped - 8'd1;
     end
   end
 
@@ -162,7 +170,7 @@ module spy_copier (
       header         <= '0;
       header_loaded  <= 1'b0;
     end else begin
-      refused_accept  <= refuse_new || (copy_cut && !reset_seen);
+      refused_accept  <= refuse_new || (dropped != '0 && !reset_seen);
       trailer_written <= 1'b0;
       // The length is formed a cycle after the header arrives, away from the
       // pre-buffer's outputs. The first write's end test still sees the
