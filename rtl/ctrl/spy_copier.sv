@@ -149,6 +149,13 @@ module spy_copier (
     end
   end
 
+  // The refusal pulse has no asynchronous reset, so a reset that starts in its
+  // cycle cannot clear it before the counter takes it.
+  initial refused_accept = 1'b0;
+
+  always_ff @(posedge clk)
+    refused_accept <= !rst && (refusal || (dropped != '0 && !reset_seen));
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= IDLE;
@@ -164,13 +171,11 @@ module spy_copier (
       write_data     <= '0;
       spy_pointer    <= '0;
       spy_wraps      <= '0;
-      refused_accept <= 1'b0;
       copy_mismatch  <= 1'b0;
       trailer_written <= 1'b0;
       header         <= '0;
       header_loaded  <= 1'b0;
     end else begin
-      refused_accept  <= refuse_new || (dropped != '0 && !reset_seen);
       trailer_written <= 1'b0;
       // The length is formed a cycle after the header arrives, away from the
       // pre-buffer's outputs. The first write's end test still sees the
@@ -183,15 +188,12 @@ module spy_copier (
 
       case (state)
         IDLE:
-          if (take) begin
-            if (too_late) refused_accept <= 1'b1;
-            else begin
-              state       <= FETCH;
-              buffer_slot <= queue[queue_head[2:0]][11:8];
-              row         <= '0;
-              written     <= '0;
-              fetch_wait  <= '0;
-            end
+          if (copy_start) begin
+            state       <= FETCH;
+            buffer_slot <= queue[queue_head[2:0]][11:8];
+            row         <= '0;
+            written     <= '0;
+            fetch_wait  <= '0;
           end
 
         FETCH: begin
