@@ -1,4 +1,4 @@
-// SRAM domain reset while a spy copy runs: the abandoned copy is counted once
+// SRAM domain reset during a spy copy: the cut copy and every queued accept are counted
 `timescale 1ns / 1ps
 
 module tb_spy_abandon #(
@@ -128,6 +128,18 @@ module tb_spy_abandon #(
     mismatches = mismatches_now;
   endtask
 
+  // an accept without a record counts as refused, never as a mismatch
+  task automatic expect_refused(input int expected, input string what);
+    longint refused_now, mismatches_now;
+    read_register(16'h2003, refused_now);
+    read_register(16'h2004, mismatches_now);
+    check(refused_now - refused == expected && mismatches_now == mismatches,
+          $sformatf("%s: refused accepts rose by %0d and copy mismatches by %0d, expected %0d and 0",
+                    what, refused_now - refused, mismatches_now - mismatches, expected));
+    refused = refused_now;
+    mismatches = mismatches_now;
+  endtask
+
   task automatic send_accept(input int slot);
     @(posedge sram_clk) #1;
     slot_count = slot_count + 8'd1;
@@ -151,6 +163,41 @@ module tb_spy_abandon #(
   endtask
 
   int cut_points [5] = '{1, 8, 9, 90, RECORD_WORDS - 1};
+
+  // Accepts queued behind a running copy, an optional one more that finds the
+  // queue full, and a reset after the given number of the copy's words. With
+  // the queue full, an accept sent as the reset ends must still get its record.
+  task automatic queued_trial(input int queued, input int cut, input bit overflow);
+    int    start, sent, after_reset;
+    string what;
+    what = $sformatf("%0d accepts queued behind a copy", queued);
+    if (overflow) what = {what, " and one refused at once"};
+    what = {what, $sformatf(", SRAM reset after %0d of %0d words", cut, RECORD_WORDS)};
+    start = writes;
+    send_accept(1);
+    wait_writes(start + 1);
+    for (int k = 0; k < queued; k++) send_accept(2 + k);
+    if (overflow) send_accept(11);
+    sent = 1 + queued + int'(overflow);
+    wait_writes(start + cut);
+
+    fork
+      sram_reset_pulse();
+      if (overflow) begin
+        @(negedge sram_rst);
+        after_reset = writes;
+        send_accept(12);
+      end
+    join
+    #3000;
+    if (overflow) begin
+      check(writes - after_reset == RECORD_WORDS,
+            $sformatf("%s: the accept at the end of the reset wrote %0d words", what, writes - after_reset));
+      check(after_reset - start < RECORD_WORDS, $sformatf("%s: the cut copy wrote %0d words", what, after_reset - start));
+    end else
+      check(writes - start < RECORD_WORDS, $sformatf("%s: %0d words written", what, writes - start));
+    expect_refused(sent, what);
+  endtask
 
   initial begin
     logic [31:0] data;
@@ -202,6 +249,40 @@ module tb_spy_abandon #(
     check(writes - start > 0 && writes - start < RECORD_WORDS,
           $sformatf("copy under the soft reset wrote %0d words", writes - start));
     expect_counts(1, $sformatf("SRAM soft reset after %0d of %0d words of a copy", writes - start, RECORD_WORDS));
+
+    // accepts waiting in the queue are dropped by the reset
+    queued_trial(1, 8, 1'b0);
+    queued_trial(2, 90, 1'b0);
+    queued_trial(8, 40, 1'b0);
+    queued_trial(8, RECORD_WORDS - 1, 1'b1);
+
+    // A freeze that arrives during a copy holds the eight accepts behind it.
+    // The reset drops them, and the accepts that the freeze refuses while they
+    // are being counted must be counted as well.
+    start = writes;
+    fork
+      spi_frame(WRITE, 16'h0003, 32'h1, data, status);
+      begin
+        #5400;
+        for (int k = 0; k < 9; k++) send_accept(k);
+      end
+    join
+    #3000;
+    check(status === done, $sformatf("freeze request ended with status %02x", status));
+    check(writes - start == RECORD_WORDS, $sformatf("copies before the freeze wrote %0d words", writes - start));
+    expect_refused(0, "nine accepts before the freeze");
+    fork
+      sram_reset_pulse();
+      begin
+        @(negedge sram_rst);
+        for (int k = 0; k < 6; k++) send_accept(k);
+      end
+    join
+    #1000;
+    check(writes - start == RECORD_WORDS, $sformatf("frozen copier wrote %0d words", writes - start - RECORD_WORDS));
+    expect_refused(8 + 6, "8 accepts held by a freeze, SRAM reset, 6 accepts refused by the freeze after it");
+    spi_frame(WRITE, 16'h0003, 32'h0, data, status);
+    check(status === done, $sformatf("freeze release ended with status %02x", status));
 
     // and a whole copy afterwards still counts nothing
     start = writes;
