@@ -165,21 +165,23 @@ module tb_spy_abandon #(
   int cut_points [5] = '{1, 8, 9, 90, RECORD_WORDS - 1};
 
   // Accepts queued behind a running copy, an optional one more that finds the
-  // queue full, and a reset after the given number of the copy's words. With
-  // the queue full, an accept sent as the reset ends must still get its record.
+  // queue full, and a reset after the given number of the copy's words, or
+  // with no cut point in the cycle after the last accept. With the queue full,
+  // an accept sent as the reset ends must still get its record.
   task automatic queued_trial(input int queued, input int cut, input bit overflow);
     int    start, sent, after_reset;
     string what;
     what = $sformatf("%0d accepts queued behind a copy", queued);
     if (overflow) what = {what, " and one refused at once"};
-    what = {what, $sformatf(", SRAM reset after %0d of %0d words", cut, RECORD_WORDS)};
+    if (cut == 0) what = {what, ", SRAM reset in the cycle after the last accept"};
+    else          what = {what, $sformatf(", SRAM reset after %0d of %0d words", cut, RECORD_WORDS)};
     start = writes;
     send_accept(1);
     wait_writes(start + 1);
     for (int k = 0; k < queued; k++) send_accept(2 + k);
     if (overflow) send_accept(11);
     sent = 1 + queued + int'(overflow);
-    wait_writes(start + cut);
+    if (cut > 0) wait_writes(start + cut);
 
     fork
       sram_reset_pulse();
@@ -255,6 +257,8 @@ module tb_spy_abandon #(
     queued_trial(2, 90, 1'b0);
     queued_trial(8, 40, 1'b0);
     queued_trial(8, RECORD_WORDS - 1, 1'b1);
+    queued_trial(8, 0, 1'b0);
+    queued_trial(8, 0, 1'b1);
 
     // A freeze that arrives during a copy holds the eight accepts behind it.
     // The reset drops them, and the accepts that the freeze refuses while they
