@@ -87,7 +87,8 @@ tb-check-selftest:
 tb-cases-fresh:
 	rm -rf $(TB_BUILD)/cases && mkdir -p $(TB_BUILD)/cases
 	$(PYTHON) tests/tb/make_cases.py --out $(TB_BUILD)/cases > /dev/null
-	for case in $$(ls $(TB_BUILD)/cases); do diff -rq $(TB_BUILD)/cases/$$case tests/cases/$$case; done
+	status=0; for case in $$(ls $(TB_BUILD)/cases); do \
+	  diff -rq $(TB_BUILD)/cases/$$case tests/cases/$$case || status=1; done; exit $$status
 	@echo "tb-cases-fresh: $$(ls $(TB_BUILD)/cases | wc -l) cases match the model"
 
 tb-selftest: tb-loopback tb-check-selftest tb-cases-fresh
