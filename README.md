@@ -73,8 +73,8 @@ this section.
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail`, seed 1, at `cbf9926` with the heap placer: 56,794 LUT4 sites (67%), 95 DP16KD; `clk_rx_left` 133.94 MHz met, core 51.90 MHz against 80, `clk_right` 100.56 against 120 and SRAM 48.31 against 100 **missed**, control 73.6 and machine 153.0 MHz met; `make crossings-A1` passes, 921 crossings. The first run, at `9cdcf36` without the spy writer: core 39.95, link 81.65 and 82.58 MHz (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image") |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,754 and 8,752 checks) and catches 2 planted faults, after the port was made to refuse an access to a domain whose PLL is unlocked; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
-| SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | `make regs-test` runs `tb_sram` (850 fetched words checked against a pipelined SRAM model, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 6 planted faults; `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
+| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,716 and 8,714 checks) and catches 2 planted faults; the done status is 0x04 and the time-out 0x05, so a line held low or high never reads as done, and `make regs-port-idle` checks accesses while the port is in reset or without clock (26 checks); the counters keep an event's counts through a domain reset until the scan adds them, checked by `make regs-core-reset` (1,201 checks) and `make counters-reset` (all four counter forms); the flushed-events counter (0x001C) counts the frames that the transmitters send flushed, checked by the top-level case `top_A_flush_count`; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
+| SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `d979c87`: 25 passed, 0 failed, in 25.2
@@ -139,25 +139,27 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    25).
 3. **No full-size place and route, no bitstream.** While the design is
    larger than the device, nextpnr cannot place it, so no clock is known to
-   close on the whole device, hold is unchecked (nextpnr 0.11 reports none),
-   and the region constraints and the shared floorplan of the two images do
-   not exist yet. The bring-up image A1 (variant A with engine 0 alone) is
-   placed and routed instead, to try the flow, the constraints and the shell
-   on the device (run record "Bring-up image A1 on the whole device"). At
-   `cbf9926` the left link clock meets 120 MHz, but the core clock reaches
-   51.90 MHz (the merge mask predicted from the engines' result balance into
-   the merger's walk-state flags, 19.27 ns, mostly routing between the four
-   stores), the right link clock 100.56 MHz (its bank's reset net across the
-   die) and the SRAM clock 48.31 MHz (the pre-buffer's row outputs into the
-   spy copier; `2da0045` moves the copier's record length a cycle later and
-   has not been placed). With the spy writer the image's routing congests:
-   the static placement did not finish routing in 83 minutes, so the route
-   runs now use the heap placer, and the cause is not established. The
-   crossing check reads nextpnr's detailed net timing and passes on 921
-   crossings. nextpnr times three read-port pins of the transmit seed RAMs
-   on the core clock instead of the link clock, so those pins are not
-   checked against their own clock (run record "Crossing check on the
-   bring-up image").
+   close on the whole device, and the region constraints and the shared
+   floorplan of the two images do not exist yet. The release sign-off
+   (`make signoff-A`, `signoff-B`) routes four seeds and fails until they
+   meet. The bring-up image A1 (variant A with engine 0 alone) is placed and
+   routed instead, to try the flow, the constraints and the shell on the
+   device (run record "Bring-up image A1 on the whole device"). `make
+   signoff-A1` at `d2da0c7` routed seeds 1, 3 and 4. Each meets the left
+   link, control and machine clocks and has no hold violation in nextpnr's
+   count, but misses the core clock (45.64, 44.30 and 47.11 MHz against 80:
+   an engine's result balance or the sequencer's age into the merger's
+   `ahead_second` flags, 17 ns of it routing between the four stores), the
+   right link clock (90.09 to 111.31 MHz against 120: the bank's reset net
+   across the die) and the SRAM clock (47.39 to 50.61 MHz against 100: the
+   SRAM register block's counter scan, in the direct form). Seed 2 did not
+   finish routing in 4,861 seconds and was stopped. The image's routing
+   congests with the spy writer, and the cause is not established. The
+   crossing check reads nextpnr's detailed net timing and passed on 921
+   crossings at `cbf9926`; it was not run on the four seeds. nextpnr times
+   three read-port pins of the transmit seed RAMs on the core clock instead
+   of the link clock, so those pins are not checked against their own clock
+   (run record "Crossing check on the bring-up image").
 4. **Out-of-context timing misses.** The line stage of variant A reaches
    81.4 to 85.0 MHz with seeds 1 to 3 and that of B 69.7 to 74.2 MHz. A seventh
    pipeline stage now separates the lowest-hit search from the bin sums into
@@ -237,12 +239,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    cycle 153; a simulation assertion checks that they stay, and the
    specification does not yet say so. The record of an event flushed by a
    core reset or dropped by a restart is never finished, and no test covers
-   it. The flushed-events counter (0x001C) counts the event word's flushed
-   bit, which only the transmitters set, so it stays at zero, and the
-   flushed bit of every spy record is zero for the same reason. An accept
-   that meets a full accept queue, which needs the SRAM domain to stop
-   reading, is lost without a count, and a copy abandoned by an SRAM reset
-   is not counted. The drift table writes and the soft resets of all domains
+   it, so the flushed bit of every spy record is zero. The flushed-events
+   counter (0x001C) counts the flushed frames that the transmitters send
+   from their first record after configuration on, so after a later
+   `reset_n` the flushed frames of the restart are counted, and a flushed
+   frame that a restart then cuts is counted too. The accept front end's
+   dual-clock queue (`spy_accept`) loses without a count an accept that
+   meets it full, which needs the SRAM domain to stop reading, and the
+   accepts in it or arriving while an SRAM or machine reset clears it; the
+   copier's own queue and the copy in progress are counted. A copy mismatch
+   pulse can be cleared uncounted by an SRAM reset that starts in the next
+   cycle, as a refusal could before. The drift table writes and the soft resets of all domains
    but the SRAM's are wired but not exercised at the top level. The rx
    register banks reach 212.4 to 227.8 MHz placed alone against 160 and keep
    every register input within 5.70 ns in the bring-up image A1, where both
@@ -259,6 +266,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    counter counts is checked only on the counter unit, by `make regs-test`
    in the direct form of the SRAM block and by `make counters-test` in the
    pipelined form of the rx and core blocks.
+   The SRAM interface budget closes only on its assumed figures: nothing is
+   placed at the pins, so it is not known that every output register is
+   packed into its I/O cell, the skew between banks 4 and 6 and the
+   forwarded clock takes from the 3.5 ns output margin, and the half-cycle
+   offset relies on the PLL's 50 % duty cycle. The top-level testbench
+   connects its SRAM model without delays, where a word read through the
+   read window (0x2011) would be captured wrongly with the inverted clock;
+   no top-level case reads the window, and the register benches and `make
+   sram-timing` run with the delays. The register benches' SRAM board keeps
+   its own copy of the clock forward's settings, so only `make sram-budget`
+   and `make sram-timing` see a change of them in `seeder_top`.
 9. **Link details.** The right receivers and the transmitters share one edge
    clock and divider (run record "I/O skeleton place and route"). The IDDRX2F
    and ODDRX2F latencies and the DELAYF tap direction are assumptions of the
