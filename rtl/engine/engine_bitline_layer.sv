@@ -23,6 +23,11 @@ module engine_bitline_layer import seeder_pkg::*; #(
   input  logic [1:0]    test_space,
   output logic [(SPLIT_SLOTS != 0 ? 8 : 4)*CELLS-1:0] occupied,
 
+  // a write into the space under test, which occupied shows from the next cycle on
+  output logic          pending,
+  output logic [5:0]    pending_cell,
+  output logic [(SPLIT_SLOTS != 0 ? 8 : 4)-1:0] pending_bins,
+
   // both slots of a cell of the space under test, one cycle after the address
   input  logic [5:0]    slot_cell [READERS],
   output hit_id_t       slot_id   [READERS][2],
@@ -116,10 +121,15 @@ module engine_bitline_layer import seeder_pkg::*; #(
       nibbles[write_cell] <= SPLIT_SLOTS != 0 ? new_bins : entry[3:0];
 
   if (SPLIT_SLOTS != 0) begin : split
-    assign entry = taken ? {new_bins, nibbles[write_cell]} : {4'b0, new_bins};
+    assign entry        = taken ? {new_bins, nibbles[write_cell]} : {4'b0, new_bins};
+    assign pending_bins = taken ? {new_bins, 4'b0} : {4'b0, new_bins};
   end else begin : merged
-    assign entry = new_bins | (taken ? nibbles[write_cell] : 4'b0);
+    assign entry        = new_bins | (taken ? nibbles[write_cell] : 4'b0);
+    assign pending_bins = new_bins;
   end
+
+  assign pending      = take && space == test_space;
+  assign pending_cell = write_cell;
 
   assign word = open ? '0 : entry;
 

@@ -19,6 +19,12 @@ module engine_steps import seeder_pkg::*; #(
   input  logic [4:0]      middle_d,
   input  logic [383:0]    inner_bins,
   input  logic [383:0]    outer_bins,
+  input  logic            inner_pending,
+  input  logic [5:0]      inner_pending_cell,
+  input  logic [7:0]      inner_pending_bins,
+  input  logic            outer_pending,
+  input  logic [5:0]      outer_pending_cell,
+  input  logic [7:0]      outer_pending_bins,
   output logic [5:0]      inner_cell [P],
   output logic [5:0]      outer_cell [P],
   input  hit_id_t         inner_id [P][2],
@@ -153,6 +159,20 @@ module engine_steps import seeder_pkg::*; #(
     return shifted[WINDOW-1:0];
   endfunction
 
+  // The last write of the routing window reaches the arrays at the end of the start cycle, in
+  // which the first step cuts its windows, so a write still in flight is added to the window.
+  function automatic logic [WINDOW-1:0] landing(logic pending, logic [5:0] written, logic [7:0] solutions,
+                                                logic [4:0] rho);
+    logic [WINDOW-1:0] window;
+    logic [6:0]        place;
+    window = '0;
+    place  = 7'(written) - 7'(rho) - 7'(8 - W);
+    for (int j = 0; j <= 2*W; j++)
+      if (pending && place == 7'(j))
+        window[8*j +: 8] = solutions;
+    return window;
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // stage 0: the middle solution and the two windows
   step_info_t info0;
@@ -173,8 +193,10 @@ module engine_steps import seeder_pkg::*; #(
     info0.full   = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
     info0.base   = 6'(middle_rho) + 6'(8 - W);
     info0.obase  = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
-    inner_window = window_of(inner_bins, middle_rho);
-    outer_window = window_of(outer_bins, middle_rho);
+    inner_window = window_of(inner_bins, middle_rho)
+                 | landing(inner_pending, inner_pending_cell, inner_pending_bins, middle_rho);
+    outer_window = window_of(outer_bins, middle_rho)
+                 | landing(outer_pending, outer_pending_cell, outer_pending_bins, middle_rho);
     for (int a = 0; a < NB; a++) begin
       iw0[a] = inner_window[8*(a/4) + a%4];
       iw1[a] = inner_window[8*(a/4) + 4 + a%4];

@@ -112,6 +112,9 @@ module seeding_engine import seeder_pkg::*; #(
   // bin layers
 
   logic [383:0] inner_bins, outer_bins;
+  logic         inner_pending, outer_pending;
+  logic [5:0]   inner_pending_cell, outer_pending_cell;
+  logic [7:0]   inner_pending_bins, outer_pending_bins;
   logic [255:0] occupied1, occupied3, occupied5;
   logic [4:0]   dropped;
 
@@ -127,12 +130,14 @@ module seeding_engine import seeder_pkg::*; #(
     .clk, .rst, .bin_open(open_d), .bin_space(space_d),
     .wr_valid(valid_d[0]), .wr_cell(cell_d[0]), .wr_id(id_d[0]), .wr_d(drift_d[0]),
     .test_space(step_space), .occupied(inner_bins),
+    .pending(inner_pending), .pending_cell(inner_pending_cell), .pending_bins(inner_pending_bins),
     .slot_cell(inner_cell), .slot_id(inner_id), .slot_d(inner_d), .dropped(dropped[0]));
 
   engine_bitline_layer #(.CELLS(AXIAL_CELLS), .SPLIT_SLOTS(1), .UNITS(P)) outer_layer (
     .clk, .rst, .bin_open(open_d), .bin_space(space_d),
     .wr_valid(valid_d[4]), .wr_cell(cell_d[4]), .wr_id(id_d[4]), .wr_d(drift_d[4]),
     .test_space(step_space), .occupied(outer_bins),
+    .pending(outer_pending), .pending_cell(outer_pending_cell), .pending_bins(outer_pending_bins),
     .slot_cell(outer_cell), .slot_id(outer_id), .slot_d(outer_d), .dropped(dropped[4]));
 
   engine_bitline_layer #(.CELLS(STEREO_CELLS), .SPLIT_SLOTS(0), .UNITS(L)) stereo1_layer (
@@ -242,6 +247,8 @@ module seeding_engine import seeder_pkg::*; #(
     .middle_rho   (middle_word[9:5]),
     .middle_d     (middle_word[4:0]),
     .inner_bins, .outer_bins,
+    .inner_pending, .inner_pending_cell, .inner_pending_bins,
+    .outer_pending, .outer_pending_cell, .outer_pending_bins,
     .inner_cell, .outer_cell, .inner_id, .outer_id, .inner_d, .outer_d,
     .cand_valid, .cand,
     .unfinished   (steps_unfinished),

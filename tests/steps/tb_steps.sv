@@ -31,6 +31,14 @@ module tb_steps import seeder_pkg::*; #(
   logic [4:0]      inner_d [P][2], outer_d [P][2];
   step_candidate_t cand [P];
 
+  // the bench gives the bins of an event whole, with no write in flight
+  logic       inner_pending, outer_pending;
+  logic [5:0] inner_pending_cell, outer_pending_cell;
+  logic [7:0] inner_pending_bins, outer_pending_bins;
+
+  assign {inner_pending, inner_pending_cell, inner_pending_bins} = '0;
+  assign {outer_pending, outer_pending_cell, outer_pending_bins} = '0;
+
   assign step_extra = 4'(STEP_EXTRA);
 
   for (genvar lane = 0; lane < P; lane++) begin : lanes
