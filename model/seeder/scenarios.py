@@ -192,3 +192,42 @@ def stereo_crowd_event(rng, board, variant, engine, reach=8):
             for _ in range(1 if shift == 0 else 2):
                 hits.append(Hit(wire, layer, rng.randint(0, 400)))
     return dealt(Event(board, hits, [track]), rng)
+
+
+
+# A track of the engine as (rho, drift time) per layer, and three cells per layer for the hits
+# that crowd the router queue, in the engine's slice and away from the track
+LAST_WRITE_TRACK = {0: (17, 230), 1: (18, 382), 2: (16, 87), 3: (15, 179), 4: (16, 321), 5: (17, 68)}
+LAST_WRITE_CROWD = {0: (8, 9, 23), 1: (-14, -13, 44), 2: (0, 1, 31), 3: (-14, -13, 44), 4: (8, 9, 23),
+                    5: (-14, -13, 44)}
+LAST_WRITE_CROWD_DRIFT = (40, 150, 260)
+
+
+def last_write_event(board, engine, layer):
+    """One track of the engine whose hit in the given layer is written in window cycle 47, the
+    last cycle in which a router queue writes.
+
+    The track's other hits are in slot 0 of lanes 0 to 4 and arrive in window cycle 0. Slot 7 of
+    every lane holds a hit of the given layer in the engine's slice: lanes 0 to 19 arrive in
+    cycles 35 to 38 and fill the queue, lane 20 carries the track's hit and is pushed in cycle 39
+    as the eighth entry, and lanes 21 to 23 are dropped. Every other slot holds a hit that no
+    engine of the board takes."""
+    origin = CELLS_PER_BOARD * board + CELLS_PER_ENGINE * engine
+
+    def engine_hit(layer_of_hit, rho, drift):
+        return Hit((origin + rho) % CELLS, layer_of_hit, drift)
+
+    unused_wire = (CELLS_PER_BOARD * board + CELLS // 2 + 64) % CELLS
+    lanes = [[Hit(unused_wire, (lane + slot) % LAYERS, 100) for slot in range(7)] for lane in range(24)]
+
+    others = [other for other in (2, 1, 3, 4, 5, 0) if other != layer]
+    for lane, other in enumerate(others):
+        lanes[lane][0] = engine_hit(other, *LAST_WRITE_TRACK[other])
+
+    for lane in range(24):
+        if lane == 20:
+            lanes[lane].append(engine_hit(layer, *LAST_WRITE_TRACK[layer]))
+        else:
+            lanes[lane].append(engine_hit(layer, LAST_WRITE_CROWD[layer][lane % 3],
+                                          LAST_WRITE_CROWD_DRIFT[lane % 3]))
+    return DealtEvent(Event(board, [hit for lane in lanes for hit in lane], []), lanes, False)

@@ -37,6 +37,11 @@ def engine_cases():
     for variant in 'AB':
         cases.append(('limits', variant, 3, 'two events per engine that fill the candidate queue and '
                       'the seed store', lambda rng, v=variant: limit_events(rng, 3, v)))
+    for variant in 'AB':
+        cases.append(('last_write', variant, 0, 'for each engine of board 0 and each layer, a track whose hit '
+                      'in that layer is written in window cycle 47, the last cycle of a router write',
+                      lambda rng: [scenarios.last_write_event(0, engine, layer)
+                                   for engine in range(ENGINES) for layer in range(LAYERS)]))
     return cases
 
 
