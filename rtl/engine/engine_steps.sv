@@ -17,6 +17,7 @@ module engine_steps import seeder_pkg::*; #(
   input  hit_id_t         middle_id,
   input  logic [4:0]      middle_rho,
   input  logic [4:0]      middle_d,
+  input  logic [4:0]      first_rho,
   input  logic [383:0]    inner_bins,
   input  logic [383:0]    outer_bins,
   input  logic            inner_pending,
@@ -159,8 +160,7 @@ module engine_steps import seeder_pkg::*; #(
     return shifted[WINDOW-1:0];
   endfunction
 
-  // The last write of the routing window reaches the arrays at the end of the start cycle, in
-  // which the first step cuts its windows, so a write still in flight is added to the window.
+  // the window cells of a write in flight, placed around the middle cell rho
   function automatic logic [WINDOW-1:0] landing(logic pending, logic [5:0] written, logic [7:0] solutions,
                                                 logic [4:0] rho);
     logic [WINDOW-1:0] window;
@@ -178,6 +178,16 @@ module engine_steps import seeder_pkg::*; #(
   step_info_t info0;
   bins_t      iw0, iw1, ow0, ow1;
 
+  // The last write of the routing window (cycle 47) reaches the arrays only at the end of the
+  // start cycle, in which step 0 cuts its windows, so a write in flight then is added to them.
+  // It is placed from the first middle hit's rho, which is kept in a register, so that it does
+  // not wait for the middle list read. The landing windows are kept apart so that each joins
+  // its window in the shifter's last LUT instead of adding a level after it.
+  (* keep *) logic [WINDOW-1:0] inner_landing, outer_landing;
+
+  assign inner_landing = landing(start && inner_pending, inner_pending_cell, inner_pending_bins, first_rho);
+  assign outer_landing = landing(start && outer_pending, outer_pending_cell, outer_pending_bins, first_rho);
+
   always_comb begin
     logic [WINDOW-1:0] inner_window, outer_window;
     int e2;
@@ -193,22 +203,22 @@ module engine_steps import seeder_pkg::*; #(
     info0.full   = band_high(e2) - band_low(e2) + 1 == SPAN_MAX;
     info0.base   = 6'(middle_rho) + 6'(8 - W);
     info0.obase  = 8'(4*info0.base) + 8'(8*W) + 8'(band_low(e2));
-    inner_window = window_of(inner_bins, middle_rho)
-                 | landing(inner_pending, inner_pending_cell, inner_pending_bins, middle_rho);
-    outer_window = window_of(outer_bins, middle_rho)
-                 | landing(outer_pending, outer_pending_cell, outer_pending_bins, middle_rho);
+    inner_window = window_of(inner_bins, middle_rho);
+    outer_window = window_of(outer_bins, middle_rho);
     for (int a = 0; a < NB; a++) begin
-      iw0[a] = inner_window[8*(a/4) + a%4];
-      iw1[a] = inner_window[8*(a/4) + 4 + a%4];
-      ow0[a] = outer_window[8*(a/4) + a%4];
-      ow1[a] = outer_window[8*(a/4) + 4 + a%4];
-    end
-    // the minus step of a hit with d = 0 has no solution
-    if (issue_now[0] && middle_d == 5'd0) begin
-      iw0 = '0;
-      iw1 = '0;
+      iw0[a] = inner_window[8*(a/4) + a%4] | inner_landing[8*(a/4) + a%4];
+      iw1[a] = inner_window[8*(a/4) + 4 + a%4] | inner_landing[8*(a/4) + 4 + a%4];
+      ow0[a] = outer_window[8*(a/4) + a%4] | outer_landing[8*(a/4) + a%4];
+      ow1[a] = outer_window[8*(a/4) + 4 + a%4] | outer_landing[8*(a/4) + 4 + a%4];
     end
   end
+
+  // the landing place takes the first middle hit's rho from first_rho
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && start && middle_count != 0 && (inner_pending || outer_pending) && middle_rho != first_rho)
+      $error("engine_steps: first middle hit at rho %0d, first_rho %0d", middle_rho, first_rho);
+`endif
 
   logic       valid0;
   step_info_t info1;
@@ -263,6 +273,13 @@ module engine_steps import seeder_pkg::*; #(
     m0    = in1_0 & bins_t'(band);
     m1    = in1_1 & bins_t'(band);
     m_any = in1_any & bins_t'(band);
+    // The minus step of a hit with d = 0 has no solution. Its bins are cleared here rather than
+    // in stage 0, where the window's last LUT takes the landing write instead.
+    if (info1.minus && info1.d == 5'd0) begin
+      m0    = '0;
+      m1    = '0;
+      m_any = '0;
+    end
   end
 
   // the step's part of R, K and K + 3R, and the latter for each place q1 of the inner bin

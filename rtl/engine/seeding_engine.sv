@@ -222,6 +222,13 @@ module seeding_engine import seeder_pkg::*; #(
     middle_entry_d <= middle_entry;
   end
 
+  // rho of the first middle hit binned, which step 0 takes at the test start
+  logic [4:0] first_rho;
+
+  always_ff @(posedge clk)
+    if (middle_write && middle_entry_d == 4'd0)
+      first_rho <= cell_d[2][4:0];
+
   logic [3:0]  middle_addr;
   logic [17:0] middle_word;
 
@@ -246,6 +253,7 @@ module seeding_engine import seeder_pkg::*; #(
     .middle_id    (middle_word[17:10]),
     .middle_rho   (middle_word[9:5]),
     .middle_d     (middle_word[4:0]),
+    .first_rho,
     .inner_bins, .outer_bins,
     .inner_pending, .inner_pending_cell, .inner_pending_bins,
     .outer_pending, .outer_pending_cell, .outer_pending_bins,

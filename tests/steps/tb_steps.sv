@@ -35,9 +35,11 @@ module tb_steps import seeder_pkg::*; #(
   logic       inner_pending, outer_pending;
   logic [5:0] inner_pending_cell, outer_pending_cell;
   logic [7:0] inner_pending_bins, outer_pending_bins;
+  logic [4:0] first_rho;
 
   assign {inner_pending, inner_pending_cell, inner_pending_bins} = '0;
   assign {outer_pending, outer_pending_cell, outer_pending_bins} = '0;
+  assign first_rho = '0;
 
   assign step_extra = 4'(STEP_EXTRA);
 
