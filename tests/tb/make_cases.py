@@ -174,11 +174,26 @@ def build_cases(rng):
     return cases
 
 
+# Six nominal events, then one event per layer in which a track of engine 1 has its hit of that
+# layer written in window cycle 47, the last router write. Event 6 puts the inner hit there.
+def last_write_cases():
+    cases = []
+    for number, variant in enumerate('AB'):
+        case = TbCase(variant, 'last_write', 0, '6 nominal events, then 6 events in which a track of '
+                      'engine 1 has its inner, outer, middle, stereo 1, 3 or 5 hit written in window '
+                      'cycle 47', 6, random.Random(SEED + 2 + number))
+        case.events += [scenarios.last_write_event(0, 1, layer) for layer in (0, 4, 2, 1, 3, 5)]
+        cases.append(case)
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description='write the testbench-only board cases')
     parser.add_argument('--out', default='tests/cases')
     args = parser.parse_args()
     for case in build_cases(random.Random(SEED)):
+        print(case.write(args.out))
+    for case in last_write_cases():
         print(case.write(args.out))
 
 
