@@ -297,5 +297,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     step stage's 107 MHz in A depend on keep attributes that steer the
     mapper. In the netlist run the testbench cannot see the SRAM bus
     enable, so it prints that the SRAM protocol was not checked.
-12. **Readings taken where the specification was open** are listed in
+12. **A write in the last window cycle is missing from circle step 0.** A
+    router queue can write its last hit in window cycle 47, and the step
+    stage forms step 0's inner and outer windows from bins that do not yet
+    hold that write, while later steps see it. The engine cases
+    `engine_A_last_write` and `engine_B_last_write` miss the seeds of the
+    events whose inner or outer hit is written in that cycle, in every
+    engine, and the top-level cases `top_A_last_write` and
+    `top_B_last_write` miss the seed of events 6 and 7 (A) or send another
+    seed of the same track (B), so `engine-test` and `tb-ci` are known
+    misses. The same cases with the middle hit (list position 11) or a
+    stereo hit written in that cycle pass. A middle hit written in cycle 47
+    is at least the tenth of its list, so it never gives step 0.
+13. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
