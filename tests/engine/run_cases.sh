@@ -36,7 +36,9 @@ for folder in "${folders[@]}"; do
       fi
       extra=(+playback="$memory")
     fi
+    # an assertion aborts the bench before its summary, so the file is named here
     if ! "$build/tb_$variant$engine/Vtb_engine" "$file" "${extra[@]}"; then
+      echo "FAIL $file"
       failed=$((failed + 1))
     fi
   done
