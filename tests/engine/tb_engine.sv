@@ -51,6 +51,7 @@ module tb_engine import seeder_pkg::*; #(
   // read may come while the test of its space runs, from test_start to the result. The
   // stand-in engine has no bin layers.
   logic [1:0] under_test [$];
+  int         since_start;
 
   always_ff @(posedge clk) begin
     logic       collision [6];
@@ -68,8 +69,10 @@ module tb_engine import seeder_pkg::*; #(
         foreach (under_test[k])
           tested |= space[layer] == under_test[k];
         if (collision[layer] && tested)
-          $error("tb_engine: a slot read of layer %0d meets a write in space %0d under test", layer, space[layer]);
+          $error("tb_engine: a slot read of layer %0d meets a write in space %0d under test, %s", layer, space[layer],
+                 test_start ? "in the cycle of test_start" : $sformatf("%0d cycles after test_start", since_start));
       end
+      since_start <= test_start ? 1 : since_start + 1;
       if (test_start)
         under_test.push_back(test_space);
       if (result_valid && under_test.size() != 0)
