@@ -311,7 +311,7 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     `test_start`. The step lanes are idle in that cycle and still address
     the cells of the previous event's last step, which in these files is
     the same track. The same cases with the middle hit (list position 11)
-    or a stereo hit written in that cycle pass. A middle hit written in cycle 47
-    is at least the tenth of its list, so it never gives step 0.
+    or a stereo hit written in that cycle pass. A middle hit written in
+    cycle 47 is at least the tenth of its list, so it never gives step 0.
 13. **Readings taken where the specification was open** are listed in
     `model/README.rst` (model) and in the run records.
