@@ -49,7 +49,10 @@ module tb_engine import seeder_pkg::*; #(
 `ifndef ENGINE_STANDIN
   // A slot store read that meets a write on one address returns undefined data, so no such
   // read may come while the test of its space runs, from test_start to the result. The
-  // stand-in engine has no bin layers.
+  // inner and outer reads of the test_start cycle are left out, because a write of the last
+  // router window cycle lands in that cycle by design, and a step lane uses the word read in
+  // a cycle only when it is valid and testing then, which is asserted never to hold in the
+  // test_start cycle. The stand-in engine has no bin layers.
   logic [1:0] under_test [$];
   int         since_start;
 
@@ -65,13 +68,17 @@ module tb_engine import seeder_pkg::*; #(
     end else begin
       for (int layer = 0; layer < 6; layer++) begin
         logic tested;
-        tested = test_start && space[layer] == test_space;
+        tested = test_start && space[layer] == test_space && layer != 0 && layer != 4;
         foreach (under_test[k])
           tested |= space[layer] == under_test[k];
         if (collision[layer] && tested)
           $error("tb_engine: a slot read of layer %0d meets a write in space %0d under test, %s", layer, space[layer],
                  test_start ? "in the cycle of test_start" : $sformatf("%0d cycles after test_start", since_start));
       end
+      if (test_start)
+        foreach (dut.steps.cur_valid[lane])
+          if (dut.steps.cur_valid[lane] && dut.steps.testing)
+            $error("tb_engine: step lane %0d uses its slot read in the cycle of test_start", lane);
       since_start <= test_start ? 1 : since_start + 1;
       if (test_start)
         under_test.push_back(test_space);
