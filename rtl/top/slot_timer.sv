@@ -1,7 +1,9 @@
 // Machine-domain slot timer. It counts 24 machine cycles per slot and sends a
 // slot marker (event number, slot phase n mod 5, slot tag, reload bit) that
 // holds for the whole slot, with m_slot_start high in the slot's first cycle.
-// A sync sampled on an edge makes that edge the start of slot 0.
+// A sync sampled on an edge makes that edge the start of slot 0. Syncs on
+// consecutive edges hold m_slot_start high, and every one of these slots
+// steps the tag, so a receiver tells the slots apart by the tag.
 module slot_timer (
   input  logic        clk_machine,
   input  logic        rst_machine,
@@ -18,6 +20,14 @@ module slot_timer (
   localparam int SLOT_CYCLES = 24;
   localparam int PHASES = 5;
 
+  // The timer takes the machine reset through a register of its own, so that
+  // its state, and with it the tag's enable, changes only on a clock edge. An
+  // asynchronous assertion close to an edge could otherwise step some bits of
+  // the tag and not others.
+  logic reset_held;
+
+  always_ff @(posedge clk_machine) reset_held <= rst_machine;
+
   logic [4:0] slot_count;
   logic       restart;
 
@@ -32,8 +42,8 @@ module slot_timer (
   assign sync_agrees = slot_end && phase_next == 3'd0 && event_next == 16'd0;
 
   // counters and marker
-  always_ff @(posedge clk_machine or posedge rst_machine)
-    if (rst_machine) begin
+  always_ff @(posedge clk_machine)
+    if (reset_held) begin
       slot_count    <= '0;
       restart       <= 1'b1;
       m_slot_start  <= 1'b0;
@@ -58,12 +68,11 @@ module slot_timer (
       m_slot_start <= 1'b0;
     end
 
-  // The tag keeps counting through a machine-domain reset so that records in
-  // flight never share a tag with the slots that follow the reset. A soft
-  // reset can assert mid-cycle and leave the count one short or not, which
-  // is harmless because every unit reads this one register.
+  // The tag counts every slot start and keeps counting through a machine
+  // reset, so that records in flight never share a tag with the slots that
+  // follow the reset.
   always_ff @(posedge clk_machine or posedge rst_tag)
-    if (rst_tag) m_slot_tag <= '0;
-    else if (begin_slot && !rst_machine) m_slot_tag <= m_slot_tag + 4'd1;
+    if (rst_tag)                         m_slot_tag <= '0;
+    else if (begin_slot && !reset_held) m_slot_tag <= m_slot_tag + 4'd1;
 
 endmodule

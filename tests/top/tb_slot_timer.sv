@@ -1,4 +1,4 @@
-// Slot timer against a cycle reference: slot length, phase, event number, tag, sync and reload
+// Slot timer against a cycle reference: slot length, phase, event number, tag, sync, bursts and reload
 `timescale 1ps/1ps
 
 module tb_slot_timer;
@@ -21,10 +21,12 @@ module tb_slot_timer;
 
   // Reference: cycle index inside the slot, and the marker the slot must carry.
   // A sync seen on an edge makes the cycle after that edge cycle 0 of slot 0.
+  // The timer acts on the machine reset one edge after it samples it.
   int          ref_cycle;
   int          ref_event, ref_phase, ref_tag;
   bit          ref_reload, ref_valid, ref_after_reset;
-  int          errors, slots_seen, reloads_seen;
+  bit          ref_reset_held = 1'b1;
+  int          errors, slots_seen, reloads_seen, burst_slots;
 
   task automatic expect_marker();
     if (m_slot_start !== (ref_cycle == 0) ||
@@ -39,15 +41,18 @@ module tb_slot_timer;
   endtask
 
   always @(posedge clk) begin
-    bit sync_seen;
+    bit sync_seen, reset_now;
     sync_seen = sync_in;
+    reset_now = ref_reset_held;
+    ref_reset_held = rst_machine;
     #1;
-    if (rst_machine) begin
+    if (rst_tag) ref_tag = 0;
+    if (reset_now) begin
       ref_cycle = -1;
       ref_valid = 1'b0;
       ref_after_reset = 1'b1;
-      if (rst_tag) ref_tag = 0;
     end else begin
+      if (sync_seen && ref_cycle == 0) burst_slots++;
       if (sync_seen || ref_cycle == 23 || ref_after_reset) begin
         if (sync_seen || ref_after_reset) begin
           ref_reload = ref_after_reset || !(ref_cycle == 23 && (ref_phase + 1) % 5 == 0 &&
@@ -78,6 +83,16 @@ module tb_slot_timer;
     #(MCLK_PS - 3000);
     sync_in = 1'b1;
     @(posedge clk);
+    #1000;
+    sync_in = 1'b0;
+  endtask
+
+  // sync held over several consecutive rising edges
+  task automatic sync_burst(int cycles_from_now, int edges);
+    repeat (cycles_from_now - 1) @(posedge clk);
+    #(MCLK_PS - 3000);
+    sync_in = 1'b1;
+    repeat (edges) @(posedge clk);
     #1000;
     sync_in = 1'b0;
   endtask
@@ -129,6 +144,32 @@ module tb_slot_timer;
     end
     repeat (24 * 2) @(posedge clk);
 
+    // Syncs on three consecutive edges start three slots, each with its own
+    // tag, and the first of them cuts a slot one cycle old.
+    wait_slot_start();
+    sync_burst(1, 3);
+    repeat (24 * 2) @(posedge clk);
+    wait_slot_start();
+    sync_burst(9, 2);
+    repeat (24 * 2) @(posedge clk);
+
+    // A machine reset asserted just before the edge that starts a slot: the
+    // timer still starts that slot, and the tag steps once more at the restart.
+    wait_slot_start();
+    repeat (23) @(posedge clk);
+    #(MCLK_PS - 1);
+    tag_before = m_slot_tag;
+    rst_machine = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_machine = 1'b0;
+    wait_slot_start();
+    if (m_slot_tag !== 4'(tag_before + 2) || m_slot_reload !== 1'b1) begin
+      $display("ERROR: %0t: a reset just before a slot start gave tag %0d reload %b (tag before %0d)",
+               $time, m_slot_tag, m_slot_reload, tag_before);
+      errors++;
+    end
+    repeat (24 * 2) @(posedge clk);
+
     // machine-domain reset alone: slot timing restarts, the tag does not
     @(negedge clk);
     tag_before = m_slot_tag;
@@ -144,12 +185,14 @@ module tb_slot_timer;
     end
     repeat (24 * 6) @(posedge clk);
 
-    if (slots_seen < 40 || reloads_seen < 4) begin
-      $display("ERROR: only %0d slots and %0d reloads were checked", slots_seen, reloads_seen);
+    if (slots_seen < 40 || reloads_seen < 4 || burst_slots < 3) begin
+      $display("ERROR: only %0d slots, %0d reloads and %0d slots of a burst were checked",
+               slots_seen, reloads_seen, burst_slots);
       errors++;
     end
     if (errors != 0) $fatal(1, "FAIL: slot timer, %0d errors", errors);
-    $display("PASS: slot timer, %0d slots and %0d reloads checked", slots_seen, reloads_seen);
+    $display("PASS: slot timer, %0d slots, %0d reloads and %0d slots of a burst checked",
+             slots_seen, reloads_seen, burst_slots);
     $finish;
   end
 
