@@ -43,6 +43,45 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_buffer_reset) link_ready_sync <= 2'b00;
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
+  // Slots without a record. A marker less than a slot after the one before has
+  // cut that slot short, and the core drops its event, so its tag is marked
+  // here, a slot or more before the writer reaches it. The time of every
+  // marker is kept by tag, and a slot whose record has not come by core cycle
+  // 156 of its slot is taken as missing.
+  localparam int RECORD_MISSING = 156;
+  localparam int RECORD_MISSING_LAST = 199;
+
+  logic        marker_start, marker_start_last;
+  logic [3:0]  marker_tag, marker_tag_last;
+  logic        core_marker;
+  logic [5:0]  core_slot_cycle;
+  logic [7:0]  core_time = '0;
+  logic [7:0]  marker_time [16];
+  logic [15:0] dropped;
+  logic        skip_slot;
+
+  assign core_marker = marker_start && (!marker_start_last || marker_tag != marker_tag_last);
+
+  always_ff @(posedge clk_core) begin
+    marker_start <= m_slot_start;
+    marker_start_last <= marker_start;
+    marker_tag <= m_slot_tag;
+    marker_tag_last <= marker_tag;
+    core_time <= core_time + 1'b1;
+    if (core_marker) marker_time[marker_tag] <= core_time;
+    if (core_marker) core_slot_cycle <= 6'd1;
+    else if (core_slot_cycle != 6'd63) core_slot_cycle <= core_slot_cycle + 1'b1;
+    if (core_marker) begin
+      dropped[marker_tag] <= 1'b0;
+      if (core_slot_cycle < 6'(SLOT_CORE_CYCLES)) dropped[marker_tag_last] <= 1'b1;
+    end
+    if (skip_slot) dropped[write_position[5:2]] <= 1'b0;
+    if (core_buffer_reset) begin
+      core_slot_cycle <= 6'd63;
+      dropped <= '0;
+    end
+  end
+
   // Record writer. A record whose tag is next is written from the cycle of
   // tx_record_valid on, as four groups of eight seeds. The progress steps one
   // group per core cycle, with the header in the first, and the seed RAMs on
@@ -58,13 +97,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [5:0]    write_gray;
   logic [5:0]    skip_end;
   logic          skip_record;
-  logic [5:0]    record_age;
   logic [3:0]    record_ahead;
   logic          write_direct, record_now, header_now;
+  logic [7:0]    record_wait;
 
   assign record_ahead = tx_record_tag - write_position[5:2];
+  assign record_wait = core_time - marker_time[write_position[5:2]];
   assign write_direct = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
                         tx_record_tag == write_position[5:2];
+  assign skip_slot = writer_state == WRITER_IDLE && !tx_record_valid && core_running &&
+                     (dropped[write_position[5:2]] ||
+                      (record_wait >= 8'(RECORD_MISSING) && record_wait <= 8'(RECORD_MISSING_LAST)));
   assign record_now = writer_state == WRITER_RECORD || write_direct;
   assign header_now = ((writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
                        write_position[1:0] == 2'd0) || write_direct;
@@ -81,13 +124,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       position_next = write_position + 1'b1;
   end
 
-  // A slot whose record has not come 56 cycles after the previous one is
-  // stepped through at once, so that the next record finds the progress ready.
-  // A record that arrives ahead of the progress is written after the step
-  // through, while it is still held.
+  // A slot without a record is stepped through with an empty header as soon
+  // as the writer reaches it, or when its record is found missing. A record
+  // that arrives ahead of the progress is written after the step through,
+  // while it is still held.
   always_ff @(posedge clk_core) begin
-    if (record_age != 6'd63) record_age <= record_age + 1'b1;
-    if (tx_record_valid) record_age <= '0;
     case (writer_state)
       WRITER_IDLE:
         if (tx_record_valid && !core_running) begin
@@ -98,16 +139,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
           skip_end <= {tx_record_tag, 2'd0};
           skip_record <= 1'b1;
           writer_state <= WRITER_SKIP;
-        end else if (core_running && record_age == 6'd56) begin
+        end else if (skip_slot) begin
           skip_end <= write_position + 6'd4;
           skip_record <= 1'b0;
-          record_age <= 6'd8;
           writer_state <= WRITER_SKIP;
         end
 
       // tags without a record are stepped through with an empty header
       WRITER_SKIP:
-        if (position_next == skip_end) writer_state <= skip_record ? WRITER_RECORD : WRITER_IDLE;
+        if (tx_record_valid && !record_ahead[3]) begin
+          skip_end <= {tx_record_tag, 2'd0};
+          skip_record <= 1'b1;
+          if (position_next == {tx_record_tag, 2'd0}) writer_state <= WRITER_RECORD;
+        end else if (position_next == skip_end) begin
+          writer_state <= skip_record ? WRITER_RECORD : WRITER_IDLE;
+        end
 
       WRITER_RECORD: begin
         core_running <= 1'b1;
@@ -135,20 +181,23 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   // ---------------------------------------------------------------- link side
 
-  // slot marker, sampled one link cycle after the machine edge that launches it
+  // Slot marker, sampled one link cycle after the machine edge that launches
+  // it. Syncs on consecutive machine edges keep m_slot_start high, and each of
+  // their slots shows as a step of the tag.
   logic        start_sample, start_previous;
-  logic [3:0]  tag_sample;
+  logic [3:0]  tag_sample, tag_previous;
   logic [2:0]  phase_sample;
   logic [15:0] event_sample;
   logic        new_marker;
   logic [15:0] event_memory [16];
 
-  assign new_marker = start_sample && !start_previous;
+  assign new_marker = start_sample && (!start_previous || tag_sample != tag_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
     tag_sample <= m_slot_tag;
+    tag_previous <= tag_sample;
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;
     if (new_marker) event_memory[tag_sample] <= event_sample;
@@ -158,10 +207,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // marker of slot n, where the marker of slot n+3 comes while the slot timing
   // runs on. The frames in flight so keep their time when a machine reset or
   // a sync restarts the slot timing. A transmit reset empties the schedule,
-  // and until it has filled again the marker of slot n+3 places frame n.
+  // and until three markers have come the marker of slot n+3 places frame n.
   // A marker less than a slot after the previous one has cut that slot short.
   // Its event is dropped by the core, and its frame would overlap the frame
   // of the new slot, so it is taken out of the schedule.
+  // Slots at least a slot long are at most three in 216 cycles, so four
+  // entries hold them, and each marker takes a free entry, or the cut slot's.
   // The due time is compared a cycle early into entry_match, so an entry holds
   // its due time minus one, and a new entry clears its match.
   localparam int FRAME_DELAY = 216;
@@ -169,18 +220,30 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   logic [8:0] link_time;
   logic [6:0] slot_cycle;
-  logic [3:0] entry_armed, entry_pending, entry_match;
+  logic [3:0] entry_pending, entry_match, entry_free;
   logic [8:0] entry_due [4];
   logic [3:0] entry_tag [4];
   logic [2:0] entry_phase [4];
+  logic [1:0] marker_entry, free_entry;
+  logic [1:0] markers_seen;
+  logic       slot_cut;
   logic       schedule;
   logic [3:0] schedule_tag;
   logic [2:0] schedule_phase;       // phase of slot n+3
 
+  assign slot_cut = new_marker && slot_cycle < 7'(SLOT_LINK_CYCLES);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      entry_free[i] = !entry_pending[i] || entry_match[i] || (slot_cut && marker_entry == 2'(i));
+    free_entry = '0;
+    for (int i = 3; i >= 0; i--)
+      if (entry_free[i]) free_entry = 2'(i);
+  end
+
   always_ff @(posedge sclk) begin
-    logic [3:0] earlier_tag, cut_tag;
+    logic [3:0] earlier_tag;
     earlier_tag = tag_sample - 4'd3;
-    cut_tag = tag_sample - 4'd1;
     link_time <= link_time + 1'b1;
     slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
     schedule <= 1'b0;
@@ -194,23 +257,24 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
     if (new_marker) begin
-      if (slot_cycle < 7'(SLOT_LINK_CYCLES)) entry_pending[cut_tag[1:0]] <= 1'b0;
-      if (!entry_armed[earlier_tag[1:0]]) begin
+      if (slot_cut) entry_pending[marker_entry] <= 1'b0;
+      if (markers_seen != 2'd3) begin
+        markers_seen <= markers_seen + 1'b1;
         schedule <= 1'b1;
         schedule_tag <= earlier_tag;
         schedule_phase <= phase_sample;
       end
-      entry_armed[tag_sample[1:0]] <= 1'b1;
-      entry_pending[tag_sample[1:0]] <= 1'b1;
-      entry_due[tag_sample[1:0]] <= link_time + 9'(FRAME_DELAY - 1);
-      entry_match[tag_sample[1:0]] <= 1'b0;
-      entry_tag[tag_sample[1:0]] <= tag_sample;
-      entry_phase[tag_sample[1:0]] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
+      marker_entry <= free_entry;
+      entry_pending[free_entry] <= 1'b1;
+      entry_due[free_entry] <= link_time + 9'(FRAME_DELAY - 1);
+      entry_match[free_entry] <= 1'b0;
+      entry_tag[free_entry] <= tag_sample;
+      entry_phase[free_entry] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
     end
     if (tx_rst) begin
       link_time <= '0;
       slot_cycle <= 7'd127;
-      entry_armed <= '0;
+      markers_seen <= '0;
       entry_pending <= '0;
     end
   end
@@ -243,11 +307,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       write_link <= 6'(from_gray({2'b00, write_sync[1]}));
     end
 
-  // a group counts as written when the writer is at most two slots past it
+  // A group counts as written when the writer is past it by less than half
+  // the positions. After a burst of syncs the writer steps through the dropped
+  // slots while the frame of the slot before them is still being sent.
   function automatic logic group_written(input logic [5:0] progress, input logic [5:0] position);
     logic [5:0] distance;
     distance = progress - position;
-    return distance != 0 && distance <= 6'd8;
+    return distance != 0 && !distance[5];
   endfunction
 
   // Symbol grid. In the schedule cycle, which is the cycle of the marker of
@@ -609,7 +675,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [8:0] entry_marked [4];
 
   always_ff @(posedge sclk) begin
-    if (new_marker) entry_marked[tag_sample[1:0]] <= link_time;
+    if (new_marker) entry_marked[free_entry] <= link_time;
+    if (new_marker && entry_free == '0) $error("link_tx: no free schedule entry for the marker of tag %0d", tag_sample);
     for (int i = 0; i < 4; i++)
       if (entry_pending[i] && entry_match[i] != (9'(link_time - entry_marked[i]) == 9'(FRAME_DELAY)))
         $error("link_tx: schedule entry %0d due at the wrong time", i);
