@@ -11,7 +11,8 @@
 // hit reads it only holds the progress seen by the core, so the statuses are
 // still presented from what was written before it. When the slot timing restarts
 // mid-slot, the lanes drop the cut slot and the bank steps their progress
-// through its remaining positions and status, one step per link cycle.
+// through its remaining positions and status, one step per link cycle, and
+// the core ends the cut slot's hit reads with rx_read_stop.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
   input  logic [11:0]   rx_pad,
   input  logic          eclk,
@@ -24,6 +25,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   input  logic          clk_core, rst_core,
   input  logic          rx_read_start,
   input  logic [3:0]    rx_read_tag,
+  input  logic          rx_read_stop,
   input  logic [11:0]   lane_enable,
   output logic [11:0]   rx_hit_valid,
   output hit_word_t     rx_hit_word [12],
@@ -37,21 +39,26 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // ---------------------------------------------------------------- link side
 
-  // slot marker, sampled one link cycle after the machine edge that launches it
+  // Slot marker, sampled one link cycle after the machine edge that launches
+  // it. Syncs on consecutive machine edges keep m_slot_start high, and each of
+  // their slots shows as a step of the tag.
   logic       start_sample, start_previous;
-  logic [3:0] tag_sample;
+  logic [3:0] tag_sample, tag_previous;
   logic [2:0] event_sample;
-  logic       marker;
+  logic       marker, slot_begins;
   logic [3:0] marker_tag;
   logic [2:0] marker_event;
+
+  assign slot_begins = start_sample && (!start_previous || tag_sample != tag_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
     tag_sample <= m_slot_tag;
+    tag_previous <= tag_sample;
     event_sample <= m_slot_event[2:0];
-    marker <= start_sample && !start_previous;
-    if (start_sample && !start_previous) begin
+    marker <= slot_begins;
+    if (slot_begins) begin
       marker_tag <= tag_sample;
       marker_event <= event_sample;
     end
@@ -359,18 +366,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   end
 
   // Write progress. accept_position is the next position a lane may hand over,
-  // and write_gray the Gray code of the next one to reach the RAM, kept in step
-  // with the count rather than converted after it. A hit waits in the lane's
-  // output registers while pending, which the lane holds for at least four
-  // link cycles, and the loopback testbench checks it.
+  // and progress the next one the core may read, which follows the hits as
+  // they reach the RAM, one position per link cycle. write_gray is its Gray
+  // code, kept in step with the count rather than converted after it. A hit
+  // waits in the lane's output registers while pending, which the lane holds
+  // for at least four link cycles, and the loopback testbench checks it.
   logic       running;
   logic       turn;
   logic [6:0] accept_position [LANES];
+  logic [6:0] progress [LANES];
   logic [3:0] status_position [LANES];
   logic [6:0] write_gray [LANES];
   logic [3:0] status_gray [LANES];
   logic       pending [LANES];
-  logic       filling [LANES];
+  logic       skipping [LANES];
   lane_status_t status_store_read [LANES];
   logic [3:0] status_read_tag;
 
@@ -400,76 +409,88 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
 `endif
 
-    // Each lane keeps its own copy of the cut slot's tag, so that the fill
-    // compares do not share one register across the bank. A lane fills only
-    // while running, so the copy is written at every cut that can matter;
-    // the filling term only keeps Yosys from merging the twelve copies.
-    logic [3:0] fill_end;
+    // Skipped slots. A cut marks the tags from the cut slot up to the new
+    // slot, and a burst of syncs extends the range. The lane sends nothing
+    // for them, but it may still finish the frame of the slot before, so the
+    // accept position jumps over the range once it reaches it, the progress
+    // steps through it behind the jump, and the status steps through it with
+    // missing statuses. Each lane keeps its own copy of the range, so that the
+    // compares do not share registers across the bank; the skipping term only
+    // keeps Yosys from merging the twelve copies.
+    logic [3:0] skip_first, skip_end;
+    logic       accept_skipped, status_skipped, skip_done;
 
     always_ff @(posedge sclk)
-      if (slot_cut && (lane_running || filling[l])) fill_end <= marker_tag;
+      if (slot_cut && (lane_running || skipping[l])) begin
+        if (!skipping[l]) skip_first <= window_tag;
+        skip_end <= marker_tag;
+      end
 
-    logic [6:0] accept_next;
+    always_comb begin
+      logic [3:0] span, accept_offset, status_offset, accept_ahead, status_ahead;
+      span = skip_end - skip_first;
+      accept_offset = accept_position[l][6:3] - skip_first;
+      status_offset = status_position[l] - skip_first;
+      accept_ahead = accept_position[l][6:3] - skip_end;
+      status_ahead = status_position[l] - skip_end;
+      accept_skipped = skipping[l] && accept_offset < span;
+      status_skipped = skipping[l] && status_offset < span;
+      skip_done = !accept_ahead[3] && !status_ahead[3];
+    end
+
+    logic [6:0] accept_next, progress_limit;
     assign accept_next = accept_position[l] + 1'b1;
+    assign progress_limit = (pending[l] && !lane_turn) ? accept_position[l] - 1'b1 : accept_position[l];
 
     // The accept compare is made a cycle ahead, on the position that the lane
     // loads with its next hit. accept_position does not move in the cycle
     // before a hit that it could match: an accepted hit stays pending for a
-    // cycle in which the lane sends none, a fill ends a cycle after its last
-    // step, and no hit of position 0 or of the new slot's first position comes
-    // in the cycle after a start. The check below stops a simulation in which
-    // the two compares differ.
+    // cycle in which the lane sends none, a jump over skipped slots waits for
+    // the pending hit, and no hit of position 0 or of the new slot's first
+    // position comes in the cycle after a start or a cut. The check below
+    // stops a simulation in which the two compares differ.
     logic hit_match;
 
     always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l];
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)
-      if (lane_running && !filling[l] && hit_write[l] &&
-          hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l]))
+      if (lane_running && hit_write[l] && hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l]))
         $error("link_rx_bank: lane %0d hit accept compared ahead differs", l);
 `endif
 
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
+        progress[l] <= {marker_tag, 3'd0};
         write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
-        filling[l] <= 1'b0;
-      end else if (lane_running && filling[l]) begin
-        // the lane sends nothing while its progress steps through the cut slot
-        if (!pending[l] && accept_position[l][6:3] != fill_end) begin
-          accept_position[l] <= accept_next;
-          write_gray[l] <= 7'(to_gray({1'b0, accept_next}));
-        end
-        if (lane_turn && pending[l]) begin
-          pending[l] <= 1'b0;
-          write_gray[l] <= 7'(to_gray({1'b0, accept_position[l]}));
-        end
-        if (status_position[l] != fill_end)
-          status_position[l] <= status_position[l] + 1'b1;
-        if (accept_position[l][6:3] == fill_end && status_position[l] == fill_end && !pending[l])
-          filling[l] <= 1'b0;
+        skipping[l] <= 1'b0;
       end else if (lane_running) begin
-        if (slot_cut) filling[l] <= 1'b1;
-        if (lane_turn && pending[l]) begin
-          pending[l] <= 1'b0;
-          write_gray[l] <= 7'(to_gray({1'b0, accept_position[l]}));
-        end
+        if (lane_turn && pending[l]) pending[l] <= 1'b0;
         if (hit_write[l] && hit_match) begin
           pending[l] <= 1'b1;
           accept_position[l] <= accept_next;
+        end else if (accept_skipped && !pending[l]) begin
+          accept_position[l] <= {skip_end, 3'd0};
         end
-        if (status_write[l] && status_tag[l] == status_position[l])
+        if (progress[l] != progress_limit) begin
+          progress[l] <= progress[l] + 1'b1;
+          write_gray[l] <= 7'(to_gray({1'b0, progress[l] + 1'b1}));
+        end
+        if (status_skipped || (status_write[l] && status_tag[l] == status_position[l]))
           status_position[l] <= status_position[l] + 1'b1;
+        if (slot_cut)       skipping[l] <= 1'b1;
+        else if (skip_done) skipping[l] <= 1'b0;
       end
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
+        progress[l] <= '0;
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
-        filling[l] <= 1'b0;
+        skipping[l] <= 1'b0;
       end
       status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
     end
@@ -486,7 +507,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       store_write <= 1'b0;
       store_address <= status_position[l];
-      if (lane_running && filling[l] && status_position[l] != fill_end) begin
+      if (lane_running && status_skipped) begin
         store_write <= 1'b1;
         store_data <= LANE_MISSING;
       end else if (lane_running && status_write[l] && status_tag[l] == status_position[l]) begin
@@ -585,7 +606,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       issue_phase <= '0;
       issue_hit <= '0;
     end
-    if (rst_core || read_cut) begin
+    if (rst_core || read_cut || rx_read_stop) begin
       read_active <= 1'b0;
       read_cycle <= '0;
       read_trusted <= 1'b0;
@@ -658,7 +679,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     for (int m = 0; m < LANES; m++)
       if (issue_lane_q[m] && !issue_written_q[m]) lane_late[m] <= 1'b1;
     if (rx_read_start) lane_late <= '0;
-    if (rst_core || read_cut) issue_lane_q <= '0;
+    if (rst_core || read_cut || rx_read_stop) issue_lane_q <= '0;
   end
 
   // Status, copied when the hit reads end and presented in window cycle 48.

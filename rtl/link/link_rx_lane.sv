@@ -291,14 +291,23 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic       skip_ready;
 
   // A cut slot (a marker before the slot's last cycle, after a sync or a
-  // machine reset) drops the frame and its remaining positions, which the bank
-  // steps through on its own.
+  // machine reset) drops its frame or skip and its remaining positions, which
+  // the bank steps through on its own. The window_tag of the cut cycle is still
+  // the cut slot's, and a frame of the slot before, which can end a few cycles
+  // into the cut slot, is finished. A frame or skip of the cut slot does not
+  // start in the cut cycle.
+  logic frame_cut, skip_cut;
+
+  assign frame_cut = slot_cut && frame_tag == window_tag;
+  assign skip_cut  = slot_cut && skip_tag == window_tag;
 
   // symbol and skip events
   logic start_of_frame, frame_step, hit_end, frame_end;
-  logic skip_step, skip_hit, skip_end;
+  logic skip_start, skip_step, skip_hit, skip_end;
 
-  assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken;
+  assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken &&
+                          !slot_cut;
+  assign skip_start = window_close && !window_taken && !start_of_frame && !slot_cut;
   assign frame_step = in_frame && sym_valid;
   assign hit_end = frame_step && hit_last;
   assign frame_end = frame_step && crc_next;
@@ -367,7 +376,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     end
 
     // a slot without a frame still gives eight positions and a status
-    if (window_close && !window_taken && !start_of_frame) begin
+    if (skip_start) begin
       skip_active <= 1'b1;
       skip_tag <= window_tag;
       skip_position <= '0;
@@ -385,11 +394,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     // takes the timer compare off the hit write. A skip that starts clears the
     // timer unless one is still counting, whose count then goes on.
     skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
-                  (frame_step && skip_ready && !(window_close && !window_taken && !start_of_frame));
+                  (frame_step && skip_ready && !skip_start);
 
-    if (slot_cut) begin
-      window_taken <= 1'b0;
-      in_frame <= 1'b0;
+    if (slot_cut) window_taken <= 1'b0;
+    if (frame_cut) in_frame <= 1'b0;
+    if (skip_cut) begin
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
     end
@@ -411,7 +420,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // Hit and status outputs. A frame and a skip never end a position in the
   // same cycle, because the skip waits while the lane takes a frame symbol.
   always_ff @(posedge clk) begin
-    hit_write <= (hit_end || skip_hit) && !slot_cut;
+    hit_write <= (hit_end && !frame_cut) || (skip_hit && !skip_cut);
     if (hit_end) begin
       hit_tag <= frame_tag;
       hit_index <= hit_number;
@@ -424,8 +433,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       hit_word <= '0;
     end
 
-    status_write <= (frame_end || skip_end) && !slot_cut;
-    frame_done <= (frame_end || skip_end) && !slot_cut;
+    status_write <= (frame_end && !frame_cut) || (skip_end && !skip_cut);
+    frame_done <= (frame_end && !frame_cut) || (skip_end && !skip_cut);
     frame_bad <= frame_end ? header_mismatch || code_errors || sym_error : skip_end;
     if (frame_end) begin
       status_tag <= frame_tag;

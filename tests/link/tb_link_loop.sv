@@ -115,7 +115,7 @@ module tb_link_loop;
       .rx_pad(rx_line[12 * b +: 12]), .eclk(eclk[b]), .sclk(sclk[b]), .rx_rst(rx_rst[b]),
       .m_slot_start(m_slot_start), .m_slot_event(m_slot_event), .m_slot_phase(m_slot_phase),
       .m_slot_tag(m_slot_tag), .clk_core(clk_core), .rst_core(rst_core),
-      .rx_read_start(rx_read_start), .rx_read_tag(rx_read_tag),
+      .rx_read_start(rx_read_start), .rx_read_tag(rx_read_tag), .rx_read_stop(1'b0),
       .lane_enable(lane_enable[12 * b +: 12]),
       .rx_hit_valid(rx_hit_valid[b]), .rx_hit_word(rx_hit_word[b]),
       .rx_status_valid(rx_status_valid[b]), .rx_status(rx_status[b]), .rx_aligned(rx_aligned[b]));
