@@ -3,8 +3,8 @@
 // number, bin space and reload bit, and an age counter that fires each stage
 // at a fixed core cycle of the event's slot. A marker less than one slot after
 // the last one means the slot timing restarted, so the younger event is
-// dropped and the new one takes its context. The merge starts once every
-// engine has its result, and at the latest in time for the record.
+// dropped and the new one takes its context and bin space. The merge starts
+// once every engine has its result, and at the latest in time for the record.
 module core_sequencer import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -16,6 +16,7 @@ module core_sequencer import seeder_pkg::*; (
 
   output logic        rx_read_start,
   output logic [3:0]  rx_read_tag,
+  output logic        rx_read_stop,
   output logic        route_start,
   output logic        bin_open,
   output logic [1:0]  bin_space,
@@ -58,13 +59,15 @@ module core_sequencer import seeder_pkg::*; (
   // a younger event is dropped by the next marker
   localparam int AGE_SPACING = AGE_DETECT + SLOT_CORE_CYCLES;
 
-  // marker capture
-  logic        marker, marker_last;
+  // Marker capture. A slot starts where m_slot_start rises or, while it stays
+  // high for syncs on consecutive machine edges, where the tag steps.
+  logic        marker, marker_last, reset_last;
   logic [15:0] marker_event;
-  logic [3:0]  marker_tag;
+  logic [3:0]  marker_tag, marker_tag_last;
   logic        marker_reload;
 
   always_ff @(posedge clk) begin
+    reset_last <= rst;
     // A marker already high when the reset ends is not taken, because its
     // slot started before the core could count its cycles.
     if (rst) begin
@@ -74,13 +77,14 @@ module core_sequencer import seeder_pkg::*; (
       marker      <= m_slot_start;
       marker_last <= marker;
     end
-    marker_event  <= m_slot_event;
-    marker_tag    <= m_slot_tag;
-    marker_reload <= m_slot_reload;
+    marker_event    <= m_slot_event;
+    marker_tag      <= m_slot_tag;
+    marker_tag_last <= reset_last ? m_slot_tag : marker_tag;
+    marker_reload   <= m_slot_reload;
   end
 
   logic detect;
-  assign detect = marker && !marker_last;
+  assign detect = marker && (!marker_last || marker_tag != marker_tag_last);
 
   // context slots, taken in turn by the events
   logic       active [4];
@@ -99,6 +103,10 @@ module core_sequencer import seeder_pkg::*; (
         new_slot = 2'(i);
       end
   end
+
+  // The hit reads of a dropped event end with it, because no routing window
+  // follows them.
+  assign rx_read_stop = detect && young && age[new_slot] >= 8'(AGE_READ);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,15 +130,19 @@ module core_sequencer import seeder_pkg::*; (
       end
       if (merge_start) merged[merge_slot] <= 1'b1;
 
-      // the sequence count steps at every marker, and the new event takes the
-      // dropped event's context if there is one
+      // The sequence count steps at every marker that keeps the event before
+      // it. A new event that drops a younger one takes its context and its bin
+      // space, so a burst of syncs never reopens the space of an event that is
+      // still tested.
       if (detect) begin
-        sequence_count          <= sequence_count + 16'd1;
         active[new_slot]        <= 1'b1;
         age[new_slot]           <= 8'(AGE_DETECT + 1);
         merged[new_slot]        <= 1'b0;
         event_reload[new_slot]  <= 1'b0;
-        if (!young) next_slot   <= next_slot + 2'd1;
+        if (!young) begin
+          sequence_count <= sequence_count + 16'd1;
+          next_slot      <= next_slot + 2'd1;
+        end
       end
     end
   end
@@ -139,7 +151,7 @@ module core_sequencer import seeder_pkg::*; (
     if (detect) begin
       event_tag[new_slot]    <= marker_tag;
       event_number[new_slot] <= marker_event;
-      space[new_slot]        <= sequence_count[1:0];
+      if (!young) space[new_slot] <= sequence_count[1:0];
     end
 
   // stage strobes

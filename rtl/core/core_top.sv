@@ -15,6 +15,7 @@ module core_top import seeder_pkg::*; #(
 
   output logic          rx_read_start,
   output logic [3:0]    rx_read_tag,
+  output logic          rx_read_stop,
   input  logic [23:0]   rx_hit_valid,
   input  hit_word_t     rx_hit_word [24],
   input  logic          rx_status_valid,
@@ -48,7 +49,7 @@ module core_top import seeder_pkg::*; #(
   core_sequencer sequencer (
     .clk(clk_core), .rst(rst_core),
     .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload, .results_ready,
-    .rx_read_start, .rx_read_tag,
+    .rx_read_start, .rx_read_tag, .rx_read_stop,
     .route_start, .bin_open, .bin_space,
     .status_strobe, .status_slot,
     .report_strobe, .report_slot,

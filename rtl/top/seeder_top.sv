@@ -130,7 +130,7 @@ module seeder_top
   end
 
   // receivers
-  logic            rx_read_start;
+  logic            rx_read_start, rx_read_stop;
   logic [3:0]      rx_read_tag;
   logic [23:0]     rx_hit_valid, rx_aligned;
   hit_word_t       rx_hit_word [24], left_hit_word [12], right_hit_word [12];
@@ -155,7 +155,7 @@ module seeder_top
   link_rx_bank #(.FIRST_LANE(0)) rx_left (
     .rx_pad(rx[11:0]), .eclk(eclk_left), .sclk(clk_rx_left), .rx_rst(rst_rx_left),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
-    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable(lane_enable[11:0]),
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .rx_read_stop, .lane_enable(lane_enable[11:0]),
     .rx_hit_valid(rx_hit_valid[11:0]), .rx_hit_word(left_hit_word),
     .rx_status_valid(rx_status_valid[0]), .rx_status(left_status),
     .rx_aligned(rx_aligned[11:0]));
@@ -163,7 +163,7 @@ module seeder_top
   link_rx_bank #(.FIRST_LANE(12)) rx_right (
     .rx_pad(rx[23:12]), .eclk(eclk_right), .sclk(clk_right), .rx_rst(rst_rx_right),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
-    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .lane_enable(lane_enable[23:12]),
+    .clk_core, .rst_core, .rx_read_start, .rx_read_tag, .rx_read_stop, .lane_enable(lane_enable[23:12]),
     .rx_hit_valid(rx_hit_valid[23:12]), .rx_hit_word(right_hit_word),
     .rx_status_valid(rx_status_valid[1]), .rx_status(right_status),
     .rx_aligned(rx_aligned[23:12]));
@@ -190,7 +190,7 @@ module seeder_top
   core_top #(.VARIANT(VARIANT), .ENGINES_BUILT(ENGINES_BUILT)) core (
     .clk_core, .rst_core, .board,
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
-    .rx_read_start, .rx_read_tag,
+    .rx_read_start, .rx_read_tag, .rx_read_stop,
     .rx_hit_valid, .rx_hit_word, .rx_status_valid(|rx_status_valid), .rx_status,
     .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
     .table_write, .count_report);

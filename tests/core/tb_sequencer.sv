@@ -1,17 +1,23 @@
-// Sequencer testbench: irregular slot markers, reload bits and the stage cycles of every event
+// Sequencer testbench: irregular slot markers, a burst, reload bits and the stage cycles of every event
 `timescale 1ns/1ps
 
 module tb_sequencer;
   import seeder_pkg::*;
 
-  localparam int MARKERS = 15;
+  localparam int MARKERS = 19;
   // core cycle of each marker's first edge. The one at 4 is still high when the reset ends and
   // is not taken. 140 and 352 come early, so the events of 116 and 348 are dropped and the late
-  // ones are scheduled. The reload at 496 reaches the event of 352 before its record.
-  localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592};
-  localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0};
+  // ones are scheduled, and the hit reads of 116 end at 141. The reload at 496 reaches the event
+  // of 352 before its record. 642, 644 and 646 are syncs on three consecutive machine edges
+  // after the slot of 640 began, which keep m_slot_start high and step the tag. The event of
+  // 646 takes the context and bin space of 640, not the space of 592, which is being tested
+  // (design review case 28).
+  localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592,
+                                         640, 642, 644, 646};
+  localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1, 1};
   // age at which the engines report their results, 0 for never
-  localparam int READY_AT  [MARKERS] = '{0, 112, 140, 120, 104, 0, 148, 150, 110, 131, 108, 126, 0, 145, 101};
+  localparam int READY_AT  [MARKERS] = '{0, 112, 140, 120, 104, 0, 148, 150, 110, 131, 108, 126, 0, 145, 101,
+                                         0, 0, 0, 115};
   localparam int RESET_END = 5;
   localparam int STAGES = 9;
   localparam int AGE_MERGE = 108;
@@ -19,7 +25,7 @@ module tb_sequencer;
   localparam int AGE_MERGE_LAST = AGE_RECORD - 4;
   localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 0, AGE_RECORD, AGE_RECORD + 1};
   localparam int MERGE_STAGE = 6;
-  localparam int END_CYCLE = 800;
+  localparam int END_CYCLE = 820;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -31,7 +37,7 @@ module tb_sequencer;
   logic        m_slot_reload = 1'b0;
   logic        results_ready = 1'b0;
   logic [4:0]  merge_pairs;
-  logic        rx_read_start, route_start, bin_open, status_strobe, report_strobe;
+  logic        rx_read_start, rx_read_stop, route_start, bin_open, status_strobe, report_strobe;
   logic        test_start, merge_start, record_strobe;
   logic [3:0]  rx_read_tag;
   logic [1:0]  bin_space, status_slot, report_slot, test_space, record_slot;
@@ -49,22 +55,31 @@ module tb_sequencer;
   bit reloaded  [MARKERS];
   int space     [MARKERS];
   int merge_age [MARKERS];
-  int expected_strobes;
+  int tested_space [MARKERS] = '{default: -1};
+  int expected_strobes, expected_count;
 
   function automatic bit fires(input int m, input int age);
     return scheduled[m] && (dropped_at[m] < 0 || MARKER_AT[m] + age <= dropped_at[m]);
   endfunction
 
+  // A marker that drops the event before it takes that event's bin space, and
+  // any other marker takes the next one.
   initial begin
     int last;
     last = -1;
+    expected_count = 0;
     for (int m = 0; m < MARKERS; m++) begin
       scheduled[m] = MARKER_AT[m] >= RESET_END;
       dropped_at[m] = -1;
-      if (scheduled[m] && last >= 0 && MARKER_AT[m] - MARKER_AT[last] < SLOT_CORE_CYCLES)
+      space[m] = -1;
+      if (scheduled[m] && last >= 0 && MARKER_AT[m] - MARKER_AT[last] < SLOT_CORE_CYCLES) begin
         dropped_at[last] = MARKER_AT[m] + 1;
+        space[m] = space[last];
+      end else if (scheduled[m]) begin
+        space[m] = expected_count % 4;
+        expected_count++;
+      end
       if (scheduled[m]) last = m;
-      space[m] = (m - 1) % 4;
       reloaded[m] = 1'b0;
       if (READY_AT[m] == 0 || READY_AT[m] > AGE_MERGE_LAST) merge_age[m] = AGE_MERGE_LAST;
       else if (READY_AT[m] < AGE_MERGE)                      merge_age[m] = AGE_MERGE;
@@ -95,6 +110,7 @@ module tb_sequencer;
   int cycle = 0;
   int errors = 0;
   int strobes = 0;
+  int stops = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -148,6 +164,22 @@ module tb_sequencer;
       end
       if (bin_open && owner[2] >= 0 && int'(bin_space) != space[owner[2]])
         fail($sformatf("bin space %0d for marker %0d, expected %0d", bin_space, owner[2], space[owner[2]]));
+      // a space never opens while the event tested in it has not been merged
+      if (test_start && owner[5] >= 0) tested_space[owner[5]] = int'(test_space);
+      if (bin_open)
+        for (int m = 0; m < MARKERS; m++)
+          if (tested_space[m] >= 0 && cycle <= MARKER_AT[m] + merge_age[m] && int'(bin_space) == tested_space[m])
+            fail($sformatf("bin space %0d opens while marker %0d is tested in it", bin_space, m));
+      // the hit reads of an event dropped after its read start end at the drop
+      begin
+        logic stop_expected;
+        stop_expected = 1'b0;
+        for (int m = 0; m < MARKERS; m++)
+          if (dropped_at[m] >= 0 && cycle == dropped_at[m] && fires(m, STAGE_AGE[0])) stop_expected = 1'b1;
+        if (rx_read_stop !== stop_expected)
+          fail($sformatf("read stop %0b, expected %0b", rx_read_stop, stop_expected));
+        else if (rx_read_stop) stops++;
+      end
       if (test_start && owner[5] >= 0 && int'(test_space) != space[owner[5]])
         fail($sformatf("test space %0d for marker %0d, expected %0d", test_space, owner[5], space[owner[5]]));
       if (record_strobe && owner[7] >= 0) begin
@@ -168,8 +200,10 @@ module tb_sequencer;
     repeat (RESET_END) @(posedge clk);
     rst <= 1'b0;
     wait (cycle == END_CYCLE);
-    if (sequence_count != 16'(MARKERS - 1))
-      fail($sformatf("sequence count %0d after %0d markers", sequence_count, MARKERS - 1));
+    if (sequence_count != 16'(expected_count))
+      fail($sformatf("sequence count %0d after %0d markers, expected %0d", sequence_count, MARKERS - 1,
+                     expected_count));
+    if (stops != 1) fail($sformatf("%0d read stops seen, expected 1", stops));
     if (strobes != expected_strobes) fail($sformatf("%0d strobes seen, expected %0d", strobes, expected_strobes));
     if (expected_strobes < 8 * 12) fail($sformatf("only %0d strobes expected", expected_strobes));
     if (errors != 0) $fatal(1, "tb_sequencer: FAIL, %0d mismatches", errors);
