@@ -18,6 +18,7 @@ module core_sequencer import seeder_pkg::*; (
   output logic [3:0]  rx_read_tag,
   output logic        rx_read_stop,
   output logic        route_start,
+  output logic        route_stop,
   output logic        bin_open,
   output logic [1:0]  bin_space,
   output logic        status_strobe,
@@ -104,9 +105,11 @@ module core_sequencer import seeder_pkg::*; (
       end
   end
 
-  // The hit reads of a dropped event end with it, because no routing window
-  // follows them.
+  // The hit reads and the routing window of a dropped event end with it. A
+  // window that started before its bins opened would otherwise write into the
+  // space of the event before.
   assign rx_read_stop = detect && young && age[new_slot] >= 8'(AGE_READ);
+  assign route_stop   = detect && young && age[new_slot] >= 8'(AGE_ROUTE);
 
   always_ff @(posedge clk) begin
     if (rst) begin

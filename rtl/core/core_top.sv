@@ -36,7 +36,7 @@ module core_top import seeder_pkg::*; #(
   assign unused_phase = ^m_slot_phase;
 
   // schedule
-  logic        route_start, bin_open, test_start, merge_start, results_ready;
+  logic        route_start, route_stop, bin_open, test_start, merge_start, results_ready;
   logic [4:0]  merge_pairs;
   logic [1:0]  bin_space, test_space;
   logic        status_strobe, report_strobe, record_strobe;
@@ -50,7 +50,7 @@ module core_top import seeder_pkg::*; #(
     .clk(clk_core), .rst(rst_core),
     .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload, .results_ready,
     .rx_read_start, .rx_read_tag, .rx_read_stop,
-    .route_start, .bin_open, .bin_space,
+    .route_start, .route_stop, .bin_open, .bin_space,
     .status_strobe, .status_slot,
     .report_strobe, .report_slot,
     .test_start, .test_space,
@@ -68,7 +68,7 @@ module core_top import seeder_pkg::*; #(
   logic [7:0]  router_unused;
 
   hit_router router (
-    .clk(clk_core), .rst(rst_core), .board, .start(route_start),
+    .clk(clk_core), .rst(rst_core), .board, .start(route_start), .stop(route_stop),
     .rx_hit_valid, .rx_hit_word,
     .wr_valid, .wr_id, .wr_cell, .wr_drift,
     .report_valid(route_report), .drop_count(router_drops), .unused_count(router_unused));

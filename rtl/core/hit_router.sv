@@ -5,12 +5,14 @@
 // its waiting positions. The capture and slice stages put the pushes of
 // receiver window cycle c into router window cycle c, two cycles after start,
 // and the row is written a cycle ahead of the push so that the read for the
-// next cycle's write always finds it.
+// next cycle's write always finds it. A stop, for an event that the slot
+// timing dropped, ends the window and discards the hits still on their way.
 module hit_router import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
   input  logic [2:0]  board,
   input  logic        start,
+  input  logic        stop,
 
   input  logic [23:0] rx_hit_valid,
   input  hit_word_t   rx_hit_word [24],
@@ -47,7 +49,7 @@ module hit_router import seeder_pkg::*; (
   assign slot    = start ? 3'd0 : in_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || stop) begin
       in_running <= 1'b0;
       in_group   <= '0;
       in_slot    <= '0;
@@ -90,7 +92,7 @@ module hit_router import seeder_pkg::*; (
           valid = rx_hit_valid[GROUPS * g + p];
           word  = rx_hit_word[GROUPS * g + p];
         end
-      captured_valid[p] <= !rst && valid;
+      captured_valid[p] <= !rst && !stop && valid;
       captured_word[p]  <= word;
     end
     captured_row   <= {slot, group};
@@ -152,9 +154,9 @@ module hit_router import seeder_pkg::*; (
           3'd1, 3'd3, 3'd5: in_slice[p][e] = same || (below && low >= 5'd16) || (above && low <= 5'd15);
           default:          in_slice[p][e] = 1'b0;
         endcase
-        in_slice[p][e] = in_slice[p][e] && captured_valid[p];
+        in_slice[p][e] = in_slice[p][e] && captured_valid[p] && !stop;
       end
-      hit_unused[p] <= captured_valid[p] && in_slice[p] == 4'd0;
+      hit_unused[p] <= captured_valid[p] && !stop && in_slice[p] == 4'd0;
       hit_pushes[p] <= 2'($countones(in_slice[p]));
     end
 
@@ -235,7 +237,7 @@ module hit_router import seeder_pkg::*; (
   logic [5:0] window_cycle;
   logic       closing, closing_next;
 
-  assign closing_next = window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late);
+  assign closing_next = window_running && (window_cycle == 6'(CLOSE_CYCLE - 1) || start_late || stop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -244,10 +246,12 @@ module hit_router import seeder_pkg::*; (
       window_cycle   <= '0;
       closing        <= 1'b0;
     end else begin
-      start_late  <= start;
+      start_late  <= start && !stop;
       // a start inside the window (the slot timing restarted) closes it early
       closing     <= closing_next;
-      if (start_late) begin
+      if (stop) begin
+        window_running <= 1'b0;
+      end else if (start_late) begin
         window_running <= 1'b1;
         window_cycle   <= '0;
       end else if (window_running) begin

@@ -19,6 +19,7 @@ module tb_router;
 
   logic [2:0]  board;
   logic        start;
+  logic        stop = 1'b0;
   logic [23:0] rx_hit_valid;
   hit_word_t   rx_hit_word [24];
   logic [5:0]  wr_valid [4];

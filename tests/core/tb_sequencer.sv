@@ -37,7 +37,7 @@ module tb_sequencer;
   logic        m_slot_reload = 1'b0;
   logic        results_ready = 1'b0;
   logic [4:0]  merge_pairs;
-  logic        rx_read_start, rx_read_stop, route_start, bin_open, status_strobe, report_strobe;
+  logic        rx_read_start, rx_read_stop, route_start, route_stop, bin_open, status_strobe, report_strobe;
   logic        test_start, merge_start, record_strobe;
   logic [3:0]  rx_read_tag;
   logic [1:0]  bin_space, status_slot, report_slot, test_space, record_slot;
@@ -170,15 +170,21 @@ module tb_sequencer;
         for (int m = 0; m < MARKERS; m++)
           if (tested_space[m] >= 0 && cycle <= MARKER_AT[m] + merge_age[m] && int'(bin_space) == tested_space[m])
             fail($sformatf("bin space %0d opens while marker %0d is tested in it", bin_space, m));
-      // the hit reads of an event dropped after its read start end at the drop
+      // the hit reads and the routing window of an event dropped after they
+      // began end at the drop
       begin
-        logic stop_expected;
-        stop_expected = 1'b0;
+        logic read_stop_expected, route_stop_expected;
+        read_stop_expected = 1'b0;
+        route_stop_expected = 1'b0;
         for (int m = 0; m < MARKERS; m++)
-          if (dropped_at[m] >= 0 && cycle == dropped_at[m] && fires(m, STAGE_AGE[0])) stop_expected = 1'b1;
-        if (rx_read_stop !== stop_expected)
-          fail($sformatf("read stop %0b, expected %0b", rx_read_stop, stop_expected));
-        else if (rx_read_stop) stops++;
+          if (dropped_at[m] >= 0 && cycle == dropped_at[m]) begin
+            if (fires(m, STAGE_AGE[0])) read_stop_expected = 1'b1;
+            if (fires(m, STAGE_AGE[1])) route_stop_expected = 1'b1;
+          end
+        if (rx_read_stop !== read_stop_expected || route_stop !== route_stop_expected)
+          fail($sformatf("read stop %0b and route stop %0b, expected %0b and %0b", rx_read_stop, route_stop,
+                         read_stop_expected, route_stop_expected));
+        else if (rx_read_stop || route_stop) stops++;
       end
       if (test_start && owner[5] >= 0 && int'(test_space) != space[owner[5]])
         fail($sformatf("test space %0d for marker %0d, expected %0d", test_space, owner[5], space[owner[5]]));
@@ -203,7 +209,7 @@ module tb_sequencer;
     if (sequence_count != 16'(expected_count))
       fail($sformatf("sequence count %0d after %0d markers, expected %0d", sequence_count, MARKERS - 1,
                      expected_count));
-    if (stops != 1) fail($sformatf("%0d read stops seen, expected 1", stops));
+    if (stops != 1) fail($sformatf("%0d cycles with a stop seen, expected 1", stops));
     if (strobes != expected_strobes) fail($sformatf("%0d strobes seen, expected %0d", strobes, expected_strobes));
     if (expected_strobes < 8 * 12) fail($sformatf("only %0d strobes expected", expected_strobes));
     if (errors != 0) $fatal(1, "tb_sequencer: FAIL, %0d mismatches", errors);
