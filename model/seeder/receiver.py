@@ -84,3 +84,21 @@ def lane_frames_from_symbols(lane_codes, n_events, first_slot, board_event_numbe
 
 def disabled_frame():
     return empty_frame(DISABLED)
+
+
+def lane_frame_at_bit(bits, nominal_bit, event_number, step=10):
+    """One lane's frame from its bit stream (bit a of each code first).
+
+    The frame is the first K27.7 that starts between nominal_bit and
+    LATE_SYMBOLS symbols later, on the symbol grid with step 10 or at any bit
+    offset with step 1.
+    """
+    def code_at(bit):
+        return int(''.join(map(str, bits[bit:bit + 10])), 2)
+
+    for start in range(nominal_bit, nominal_bit + 10 * LATE_SYMBOLS + 1, step):
+        if start + 270 > len(bits):
+            break
+        if decode_symbol(code_at(start)) == (K27_7, True):
+            return check_frame([code_at(start + 10 * s) for s in range(1, 27)], event_number)
+    return empty_frame(MISSING)
