@@ -17,6 +17,9 @@ TB_CASES_A := top_A_nominal top_A_engine_edge top_A_stereo_fake top_A_max_hits t
   top_A_registers
 TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits top_B_truncated \
   top_B_crc_error top_B_code_error top_B_dead_lane top_B_misaligned_lane
+# syncs at every machine cycle of a slot, bursts of syncs, and a sync off the symbol grid
+TB_CASES_A += top_A_sync_walk top_A_sync_burst
+TB_CASES_B += top_B_sync_walk top_B_sync_burst top_B_sync_realign
 # The two B cases in which an engine reports too late for the merge stay out
 # of CI until the engine meets its result time.
 TB_CI_CASES := $(TB_CASES_A) $(TB_CASES_B)

@@ -113,3 +113,17 @@ def lane_drifts(meta):
 def sync_slots(meta):
     slots = [meta['sync_slot']] + list(meta.get('tb', {}).get('extra_syncs', []))
     return sorted(slots)
+
+
+def timings(meta):
+    """(first slot, machine cycle of its slot 0) of every timing a sync restarted."""
+    return [tuple(entry) for entry in meta.get('tb', {}).get('timing', [])]
+
+
+def frame_bit(meta, n):
+    """Bit at which input frame n starts, counted from time 0."""
+    first, origin = 0, 0
+    for entry_first, entry_origin in timings(meta):
+        if n >= entry_first:
+            first, origin = entry_first, entry_origin
+    return 12 * origin + 10 * -(-288 * (n - first) // 10)

@@ -11,7 +11,7 @@ from seeder import link  # noqa: E402
 from seeder.board import process_event  # noqa: E402
 from seeder.outframe import output_frames  # noqa: E402
 from seeder.params import MISSING  # noqa: E402
-from seeder.receiver import check_frame, empty_frame, lane_frames_from_symbols  # noqa: E402
+from seeder.receiver import check_frame, empty_frame, lane_frame_at_bit, lane_frames_from_symbols  # noqa: E402
 
 LANES_IN = caseio.LANES_IN
 LANES_OUT = caseio.LANES_OUT
@@ -20,6 +20,7 @@ RETURN_EVENTS = 100
 LATE_BITS = 10 * 2
 RELOAD = 1 << 26
 FLUSHED = 1 << 27
+MIN_EVENTS_AFTER_SYNC = 5
 
 
 class Mismatch(Exception):
@@ -208,6 +209,14 @@ def main():
     problems = []
     last_flagged = {}
     compared = recomputed = 0
+    checked = set()
+    bits_cache = {}
+
+    def bits_of_lane(lane):
+        if lane not in bits_cache:
+            bits_cache[lane] = lane_bits(lanes[lane])
+        return bits_cache[lane]
+
     for n in sorted(expected):
         want = expected[n]
         if n in skipped:
@@ -230,6 +239,7 @@ def main():
         active = [w for w in windows if w['first'] <= n <= w['last']]
         if not active:
             compared += 1
+            checked.add(n)
             if (word, flags) != (want.event_word, want.lane_flags):
                 problems.append('event %d: word %010x flags %06x, expected %010x %06x'
                                 % (n, word, flags, want.event_word, want.lane_flags))
@@ -257,17 +267,24 @@ def main():
             problems.append('event %d: reload or flushed set outside the fault' % n)
 
         event_number = want.event_word & 0xFFFF
-        frames = [lane_frames_from_symbols(lanes[lane], 1, n, [event_number])[0]
-                  for lane in range(LANES_IN)]
+        if caseio.timings(meta):
+            nominal = caseio.frame_bit(meta, n)
+            frames = [lane_frame_at_bit(bits_of_lane(lane), nominal, event_number) for lane in range(LANES_IN)]
+        else:
+            frames = [lane_frames_from_symbols(lanes[lane], 1, n, [event_number])[0]
+                      for lane in range(LANES_IN)]
         for lane in range(LANES_IN):
             flagged = bool(flags >> lane & 1)
             if flagged and not frames[lane].flagged:
                 frames[lane] = empty_frame(MISSING)
+            elif not flagged and frames[lane].flagged and caseio.timings(meta):
+                frames[lane] = lane_frame_at_bit(bits_of_lane(lane), nominal, event_number, step=1)
             elif not flagged and frames[lane].flagged:
                 frames[lane] = frame_at_any_offset(lane_bits(lanes[lane]), n, event_number)
         out = process_event(meta['board'], meta['variant'], frames, event_number,
                             reload=bool(word & RELOAD), flushed=bool(word & FLUSHED))
         recomputed += 1
+        checked.add(n)
         if (word, flags) != (out.event_word, out.lane_flags):
             problems.append('event %d: word %010x flags %06x, model with the observed flags gives %010x %06x'
                             % (n, word, flags, out.event_word, out.lane_flags))
@@ -277,6 +294,21 @@ def main():
                             % (n, k, seeds[k], out.seeds[k]))
         elif bodies != expected_bodies(word, flags, seeds):
             problems.append('event %d: unused seed positions are not zero' % n)
+
+    # a slot that a sync cuts short is dropped and sends no frame
+    for n in sorted(observed):
+        if min(expected) < n < max(expected) and n not in expected:
+            problems.append('slot %d: frames sent, but a sync cut the slot short' % n)
+
+    # every sync, or burst of syncs, is followed by checked events
+    syncs = sorted(meta.get('tb', {}).get('sync_cycles', []))
+    for cycle in syncs:
+        later = [other for other in syncs if other >= cycle + 24]
+        end = later[0] // 24 if later else max(expected) + 1
+        after = [n for n in checked if cycle // 24 <= n < end]
+        if len(after) < MIN_EVENTS_AFTER_SYNC:
+            problems.append('sync at machine cycle %d: %d events checked after it, at least %d required'
+                            % (cycle, len(after), MIN_EVENTS_AFTER_SYNC))
 
     # lanes that realign must be back within the limit and stay back
     last_event = max(expected)

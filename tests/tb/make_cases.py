@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the testbench cases that the model's case writer does not make.
 
-These are the domain resets, the sync that shifts the event number and the
-drifting lanes. They use the model's case builder, so the files have the same
+These are the domain resets, the syncs that restart the slot timing, the
+drifting lanes and the register accesses. They use the model's case builder, so the files have the same
 format, and add a "tb" entry to meta.json for the testbench schedule.
 """
 import argparse
@@ -12,9 +12,11 @@ import random
 
 from seeder import scenarios
 from seeder.board import process_event
-from seeder.cases import SYNC_SLOT, CaseBuilder
+from seeder.cases import SYNC_SLOT, TAIL_SYMBOLS, CaseBuilder
+from seeder.link import input_frame, input_header
 from seeder.params import LANES_IN, params_for
-from seeder.receiver import lane_frames_from_symbols
+from seeder.receiver import lane_frame_at_bit, lane_frames_from_symbols
+from seeder.schedule import SLOT_CYCLES, bits_to_codes, board_slots, timings, upstream_bits
 from seeder.spy import spy_record
 
 GENERATOR = 'tests/tb/make_cases.py'
@@ -174,11 +176,108 @@ def build_cases(rng):
     return cases
 
 
+class SyncCase(TbCase):
+    """Traffic across syncs at any machine cycle, the upstream restarting its frames with each."""
+
+    def __init__(self, variant, name, board, description, syncs, tail_events, rng):
+        first = SYNC_SLOT * SLOT_CYCLES
+        self.slots = board_slots([first] + syncs, syncs[-1] + SLOT_CYCLES * tail_events + 1)
+        super().__init__(variant, name, board, description, len(self.slots), rng)
+        self.tb['sync_cycles'] = syncs
+        self.tb['timing'] = [list(entry) for entry in timings(self.slots)]
+        self.bits = {}
+
+    def lane_bits(self, lane):
+        if lane not in self.bits:
+            frames = []
+            for slot, event in zip(self.slots, self.events):
+                words = event.words(lane)
+                frames.append(input_frame(input_header(event.truncated, slot.number, len(words)), words))
+            self.bits[lane] = upstream_bits(self.slots, frames, TAIL_SYMBOLS)
+        return self.bits[lane]
+
+    def lane_codes(self, lane):
+        return bits_to_codes(self.lane_bits(lane))
+
+    def outputs(self):
+        params = params_for(self.variant)
+        for slot in self.slots:
+            if slot.dropped:
+                continue
+            frames = [lane_frame_at_bit(self.lane_bits(lane), slot.frame_bit, slot.number)
+                      for lane in range(LANES_IN)]
+            yield slot, process_event(self.board, self.variant, frames, slot.number, reload=slot.reload,
+                                      params=params)
+
+    def expected(self):
+        lines = []
+        for slot, out in self.outputs():
+            fields = ['E', str(slot.key), '%010x' % out.event_word, '%06x' % out.lane_flags,
+                      str(len(out.seeds))] + ['%012x' % seed for seed in out.seeds]
+            lines.append(' '.join(fields))
+        return lines
+
+    def write(self, out_dir):
+        folder = super().write(out_dir)
+        path = os.path.join(folder, 'meta.json')
+        with open(path) as handle:
+            meta = json.load(handle)
+        meta['n_events'] = sum(1 for slot in self.slots if not slot.dropped)
+        meta['expected_key'] = ('stream slot, the machine cycle of the slot start divided by 24; '
+                                'the event number counts from the last sync')
+        with open(path, 'w') as handle:
+            handle.write(json.dumps(meta, indent=1) + '\n')
+        return folder
+
+
+def on_grid_sync(origin, offset, cycle):
+    """Machine cycle of a sync at the given cycle of a slot at least offset slots after origin."""
+    # 12 bits a machine cycle and 10 a symbol: slot 0 stays on the upstream's symbol grid
+    slot = offset + (cycle - offset) % 5
+    return origin + SLOT_CYCLES * slot + cycle
+
+
+def build_sync_cases():
+    cases = []
+    for number, variant in enumerate('AB'):
+        # one sync at each cycle 0 to 23 of a slot, 10 to 14 events apart
+        syncs, origin = [], SYNC_SLOT * SLOT_CYCLES
+        for cycle in range(SLOT_CYCLES):
+            origin = on_grid_sync(origin, 10, cycle)
+            syncs.append(origin)
+        cases.append(SyncCase(variant, 'sync_walk', 4, 'nominal traffic with a sync at each machine cycle 0 '
+                              'to 23 of a slot in turn, 10 to 14 events apart', syncs, 12,
+                              random.Random(SEED + 10 + number)))
+
+        # Bursts on consecutive cycles, the last one on the symbol grid. The
+        # first burst comes on cycles 1 to 3 of a slot, while the event of the
+        # slot before is in its test phase.
+        syncs, origin = [], SYNC_SLOT * SLOT_CYCLES
+        for first, length in ((1, 3), (5, 2), (10, 3), (23, 2)):
+            last = on_grid_sync(origin, 10, first + length - 1)
+            syncs += list(range(last - length + 1, last + 1))
+            origin = last
+        cases.append(SyncCase(variant, 'sync_burst', 5, 'nominal traffic with bursts of three, two, three '
+                              'and two syncs on consecutive machine cycles from cycles 1, 5, 10 and 23 of a '
+                              'slot', syncs, 12, random.Random(SEED + 20 + number)))
+
+    # A sync off the upstream's symbol grid moves every lane by 8 bits, so
+    # all lanes realign after it.
+    sync = SYNC_SLOT * SLOT_CYCLES + SLOT_CYCLES * 10 + 9
+    case = SyncCase('B', 'sync_realign', 6, 'nominal traffic with a sync 9 machine cycles into a slot, off '
+                    'the symbol grid, so that every lane realigns', [sync], 50, random.Random(SEED + 30))
+    first = sync // SLOT_CYCLES - SYNC_SLOT
+    case.faults.append({'kind': 'shift', 'lane': 'all', 'events': list(range(first, first + 50)),
+                        'shift_bits': 12 * sync % 10})
+    cases.append(case)
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description='write the testbench-only board cases')
     parser.add_argument('--out', default='tests/cases')
     args = parser.parse_args()
-    for case in build_cases(random.Random(SEED)):
+    for case in build_cases(random.Random(SEED)) + build_sync_cases():
         print(case.write(args.out))
 
 

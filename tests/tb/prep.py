@@ -68,6 +68,10 @@ def main():
     syncs = caseio.sync_slots(meta)
     for slot in syncs:
         lines.append('sync %d' % slot)
+    for cycle in tb.get('sync_cycles', []):
+        lines.append('sync_cycle %d' % cycle)
+    for first, origin in caseio.timings(meta):
+        lines.append('timing %d %d' % (first, origin))
 
     for reset in tb.get('resets', []):
         bit = DOMAIN_BITS[reset['domain']]
@@ -94,9 +98,9 @@ def main():
 
     # stop once the last event's frame and a few idles are out
     last = max(events)
-    stop_bit = 10 * ((288 * last + 9) // 10 + 95 + 40)
-    stop_ps = bit_time(stop_bit)
-    if symbols < (288 * last + 9) // 10 + 28:
+    last_bit = caseio.frame_bit(meta, last)
+    stop_ps = bit_time(last_bit + 10 * (95 + 40))
+    if 10 * symbols < last_bit + 280:
         sys.exit('%s: lanes.txt ends before the frame of event %d' % (case, last))
     lines.append('stop_ps %d' % stop_ps)
 

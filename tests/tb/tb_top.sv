@@ -34,10 +34,6 @@ module tb_top;
     return (288 * n + 9) / 10;
   endfunction
 
-  function automatic longint out_frame_bit(longint n);
-    return 10 * (frame_symbol(n) + 95);
-  endfunction
-
   // ---------------------------------------------------------------------
   // 8b/10b tables, filled from an encoder so that decoding accepts exactly
   // the codes of either running disparity
@@ -115,8 +111,16 @@ module tb_top;
   longint drift_amplitude_ps [IN_LANES];
   longint drift_period_bits [IN_LANES];
 
+  // syncs by the machine cycle whose edge samples them
   int     n_syncs;
-  longint sync_slot [MAX_FAULTS];
+  longint sync_edge [MAX_FAULTS];
+
+  // Timings restarted by a sync: from slot timing_first on, input frame n
+  // starts timing_origin machine cycles plus ceil(28.8 (n - timing_first))
+  // symbols after time 0. Without entries slot 0 is at time 0.
+  int     n_timings;
+  longint timing_first [MAX_FAULTS];
+  longint timing_origin [MAX_FAULTS];
 
   int     n_resets;
   int     reset_bit [MAX_FAULTS];
@@ -163,6 +167,20 @@ module tb_top;
     $display("ERROR: %s", message);
   endtask
 
+  function automatic longint in_frame_bit(longint n);
+    longint first = 0, origin = 0;
+    for (int i = 0; i < n_timings; i++)
+      if (n >= timing_first[i]) begin
+        first = timing_first[i];
+        origin = timing_origin[i];
+      end
+    return 12 * origin + 10 * frame_symbol(n - first);
+  endfunction
+
+  function automatic longint out_frame_bit(longint n);
+    return in_frame_bit(n) + 10 * 95;
+  endfunction
+
   task automatic read_stim();
     int fd, lane, status;
     string key;
@@ -173,7 +191,7 @@ module tb_top;
       drift_period_bits[l] = 1;
     end
     for (int n = 0; n < MAX_SLOTS; n++) expected_event[n] = -1;
-    n_syncs = 0; n_resets = 0; n_steps = 0; n_exempt = 0; n_spi = 0; n_accepts = 0; n_spy = 0;
+    n_syncs = 0; n_timings = 0; n_resets = 0; n_steps = 0; n_exempt = 0; n_spi = 0; n_accepts = 0; n_spy = 0;
     expected_sram_writes = -1;
     check_event_number = 1;
     osc_half_ps = 20001;
@@ -209,8 +227,19 @@ module tb_top;
         end
         "sync": begin
           status = $fscanf(fd, "%d", a);
-          sync_slot[n_syncs] = a;
+          sync_edge[n_syncs] = 24 * a;
           n_syncs++;
+        end
+        "sync_cycle": begin
+          status = $fscanf(fd, "%d", a);
+          sync_edge[n_syncs] = a;
+          n_syncs++;
+        end
+        "timing": begin
+          status = $fscanf(fd, "%d %d", a, b);
+          if (n_timings > 0 && a <= timing_first[n_timings - 1]) $fatal(1, "%s: timings out of order", stim_path);
+          timing_first[n_timings] = a; timing_origin[n_timings] = b;
+          n_timings++;
         end
         "reset": begin
           status = $fscanf(fd, "%d %d %d", lane, a, b);
@@ -259,6 +288,8 @@ module tb_top;
     if (n_symbols <= 0 || n_symbols > MAX_SYMBOLS) $fatal(1, "symbol count %0d out of range", n_symbols);
     if (first_checked < 0) $fatal(1, "%s lists no events", stim_path);
     if (n_syncs == 0) $fatal(1, "%s has no sync", stim_path);
+    for (int i = 1; i < n_syncs; i++)
+      if (sync_edge[i] <= sync_edge[i - 1]) $fatal(1, "%s: syncs out of order", stim_path);
     $readmemh({out_dir, "/lanes.mem"}, lane_codes, 0, IN_LANES * n_symbols - 1);
   endtask
 
@@ -342,15 +373,16 @@ module tb_top;
     reset_n = 1'b1;
   end
 
-  // sync is held around the rising edge that starts the slot, with 23 ns of
-  // setup and 2 ns of hold, so exactly that edge samples it
+  // sync is held around its rising edge, with 23 ns of setup and 2 ns of
+  // hold, so exactly that edge samples it; syncs on consecutive edges make
+  // one longer pulse
   initial begin
     longint edge_ps;
     sync_in = 1'b0;
     wait (stim_ready);
     for (int i = 0; i < n_syncs; i++) begin
-      edge_ps = sync_slot[i] * 600_000;
-      if (edge_ps < MCLK_PS) $fatal(1, "sync at slot %0d is too early", sync_slot[i]);
+      edge_ps = sync_edge[i] * MCLK_PS;
+      if (edge_ps < MCLK_PS) $fatal(1, "sync at machine cycle %0d is too early", sync_edge[i]);
       #(edge_ps - MCLK_PS + 2000 - $time);
       sync_in = 1'b1;
       #(MCLK_PS);
@@ -553,7 +585,7 @@ module tb_top;
     longint symbol = start_bit / 10 - 95;
     longint guess = (symbol * 10) / 288;
     longint best = guess;
-    for (longint n = guess - 1; n <= guess + 1; n++) begin
+    for (longint n = guess - 2; n <= guess + 2; n++) begin
       longint distance = out_frame_bit(n) - start_bit;
       longint best_distance = out_frame_bit(best) - start_bit;
       if (n >= 0 && (distance < 0 ? -distance : distance) < (best_distance < 0 ? -best_distance : best_distance))
@@ -671,7 +703,7 @@ module tb_top;
         continue;
       end
 
-      latency = frame_start[n][0] + 260 - 10 * (frame_symbol(longint'(n)) + 26);
+      latency = frame_start[n][0] - in_frame_bit(longint'(n));
       if (latency != longint'(LATENCY_BITS))
         fail($sformatf("event %0d: latency %0d bits, required %0d (frame starts at bit %0d, nominal %0d)",
                        n, latency, LATENCY_BITS, frame_start[n][0], out_frame_bit(longint'(n))));

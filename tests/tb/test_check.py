@@ -198,3 +198,52 @@ def test_shifted_lane_is_decoded_at_its_new_offset(tmp_path):
     case = ROOT / 'tests' / 'cases' / 'top_A_misaligned_lane'
     code, output = run_check(case, observed_lines(expected_events(case)), tmp_path)
     assert code == 0 and ' 0 problems' in output, output
+
+
+SYNC_WALK = ROOT / 'tests' / 'cases' / 'top_A_sync_walk'
+SYNC_BURST = ROOT / 'tests' / 'cases' / 'top_B_sync_burst'
+
+
+@pytest.mark.parametrize('case', [SYNC_WALK, SYNC_BURST, ROOT / 'tests' / 'cases' / 'top_B_sync_realign'])
+def test_sync_case_exact_copy_passes(tmp_path, case):
+    code, output = run_check(case, observed_lines(expected_events(case)), tmp_path)
+    assert code == 0 and ' 0 problems' in output, output
+
+
+def test_sync_new_slot_zero_missing_fails(tmp_path):
+    events = expected_events(SYNC_WALK)
+    first = caseio.read_meta(SYNC_WALK)['tb']['timing'][5][0]
+    del events[first]
+    code, output = run_check(SYNC_WALK, observed_lines(events), tmp_path)
+    assert code == 1 and 'event %d' % first in output, output
+
+
+def test_sync_cut_slot_frame_fails(tmp_path):
+    events = expected_events(SYNC_BURST)
+    cut = next(n for n in range(min(events), max(events)) if n not in events)
+    events[cut] = events[cut + 1]
+    code, output = run_check(SYNC_BURST, observed_lines(events), tmp_path)
+    assert code == 1 and 'slot %d' % cut in output, output
+
+
+def test_sync_reload_bit_fails(tmp_path):
+    events = expected_events(SYNC_WALK)
+    n = next(n for n in sorted(events) if events[n][0] >> 26 & 1)
+    word, flags, seeds = events[n]
+    events[n] = (word ^ 1 << 26, flags, seeds)
+    code, output = run_check(SYNC_WALK, observed_lines(events), tmp_path)
+    assert code == 1 and 'event %d' % n in output, output
+
+
+def test_sync_without_checked_events_fails(tmp_path):
+    case = tmp_path / 'case'
+    case.mkdir()
+    for name in ('meta.json', 'lanes.txt'):
+        (case / name).write_text((SYNC_BURST / name).read_text())
+    meta = caseio.read_meta(SYNC_BURST)
+    first, second = meta['tb']['timing'][1][0], meta['tb']['timing'][2][0]
+    lines = [line for line in (SYNC_BURST / 'expected.txt').read_text().splitlines()
+             if not line.startswith('E ') or not first <= int(line.split()[1]) < second - 2]
+    (case / 'expected.txt').write_text('\n'.join(lines) + '\n')
+    code, output = run_check(case, observed_lines(expected_events(case)), tmp_path)
+    assert code == 1 and 'events checked after it' in output, output
