@@ -20,13 +20,17 @@ module slot_timer (
   localparam int SLOT_CYCLES = 24;
   localparam int PHASES = 5;
 
-  // The timer takes the machine reset through a register of its own, so that
-  // its state, and with it the tag's enable, changes only on a clock edge. An
-  // asynchronous assertion close to an edge could otherwise step some bits of
-  // the tag and not others.
-  logic reset_held;
+  // The timer acts on the machine reset only once a register of its own has
+  // seen it, so that its state, and with it the tag's enable, changes only on
+  // a clock edge. An asynchronous assertion close to an edge could otherwise
+  // step some bits of the tag and not others. The release is synchronous
+  // already and takes effect at once, so the first slot after the reset
+  // starts on the edge after the release.
+  logic reset_held, reset_now;
 
   always_ff @(posedge clk_machine) reset_held <= rst_machine;
+
+  assign reset_now = rst_machine && reset_held;
 
   logic [4:0] slot_count;
   logic       restart;
@@ -43,7 +47,7 @@ module slot_timer (
 
   // counters and marker
   always_ff @(posedge clk_machine)
-    if (reset_held) begin
+    if (reset_now) begin
       slot_count    <= '0;
       restart       <= 1'b1;
       m_slot_start  <= 1'b0;
@@ -73,6 +77,6 @@ module slot_timer (
   // follow the reset.
   always_ff @(posedge clk_machine or posedge rst_tag)
     if (rst_tag)                         m_slot_tag <= '0;
-    else if (begin_slot && !reset_held) m_slot_tag <= m_slot_tag + 4'd1;
+    else if (begin_slot && !reset_now)  m_slot_tag <= m_slot_tag + 4'd1;
 
 endmodule

@@ -21,7 +21,8 @@ module tb_slot_timer;
 
   // Reference: cycle index inside the slot, and the marker the slot must carry.
   // A sync seen on an edge makes the cycle after that edge cycle 0 of slot 0.
-  // The timer acts on the machine reset one edge after it samples it.
+  // The timer acts on an asserted machine reset one edge after it samples it,
+  // and on its release at once.
   int          ref_cycle;
   int          ref_event, ref_phase, ref_tag;
   bit          ref_reload, ref_valid, ref_after_reset;
@@ -43,7 +44,7 @@ module tb_slot_timer;
   always @(posedge clk) begin
     bit sync_seen, reset_now;
     sync_seen = sync_in;
-    reset_now = ref_reset_held;
+    reset_now = ref_reset_held && rst_machine;
     ref_reset_held = rst_machine;
     #1;
     if (rst_tag) ref_tag = 0;
