@@ -302,14 +302,20 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign skip_cut  = slot_cut && skip_tag == window_tag;
 
   // symbol and skip events
-  logic start_of_frame, frame_step, hit_end, frame_end;
+  logic start_of_frame, frame_restart, frame_step, hit_end, frame_end;
   logic skip_start, skip_step, skip_hit, skip_end;
 
-  assign start_of_frame = is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken &&
-                          !slot_cut;
+  // A start of frame before the frame's first hit has ended restarts a frame
+  // of the current window. The upstream cuts its frame at a sync and starts
+  // frame 0 on the same edge, so the first symbols of the cut frame can come
+  // just ahead of frame 0 inside the new slot's window.
+  assign frame_restart = in_frame && sym_valid && sym_start && !slot_cut && frame_tag == window_tag &&
+                         hit_number == 3'd0 && !crc_next;
+  assign start_of_frame = (is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken &&
+                           !slot_cut) || frame_restart;
   assign skip_start = window_close && !window_taken && !start_of_frame && !slot_cut;
   assign frame_step = in_frame && sym_valid;
-  assign hit_end = frame_step && hit_last;
+  assign hit_end = frame_step && hit_last && !frame_restart;
   assign frame_end = frame_step && crc_next;
   assign skip_step = skip_ready && !frame_step;
   assign skip_hit = skip_step && !skip_position[3];

@@ -51,7 +51,9 @@ module tb_link_tx_equiv;
 
   // Slots of 24 machine cycles. Now and then a sync restarts the slot count
   // at phase 0 and event 0 in the middle of a slot, as a sync or a machine
-  // reset does. The tag runs on.
+  // reset does. The tag runs on. No sync comes on the cycle after a slot
+  // start, because the earlier transmitter took the two slots as one, which
+  // was wrong, and the top-level sync cases cover it.
   int slot = -1;
   int syncs = 0;
 
@@ -65,7 +67,7 @@ module tb_link_tx_equiv;
     tag = '0;
     forever begin
       @(posedge clk_machine);
-      if (count == 0 || (slot > 20 && $urandom % sync_chance == 0)) begin
+      if (count == 0 || (slot > 20 && count != 1 && $urandom % sync_chance == 0)) begin
         if (count != 0) begin
           syncs++;
           event_number = 0;
