@@ -153,9 +153,9 @@ starts, so a write has until bit 0 is driven, 7 bit times after its last data
 bit. An access still without acknowledge at that point ends with 0x01, like
 a time-out. At 10 MHz this leaves a read 40 and a write 35 control cycles,
 less than the bridge's 64, so the 64-cycle time-out only decides at SPI
-clocks below about 6 MHz. A remote access takes 5 to 9 control cycles, the
-longest to a counter of the core or an rx block (run record "Register port
-and spy copier", section "Link RX counters on the whole device").
+clocks below about 6 MHz. A remote access takes 6 to 9 control cycles, the
+longest to a counter of the core or an rx block (run record "Syncs at any
+machine cycle", section "Register echo").
 
 A command other than 0x01 and 0x02 starts no access and returns 0x03, and so
 does a write to a read-only register other than a counter, which has no

@@ -75,15 +75,26 @@ module reg_remote (
   assign access_address = request_cdc_address;
   assign access_data    = request_cdc_data;
 
-  // echo, kept through a reset of this domain
+  // Echo, kept through a reset of this domain. The reset clears access
+  // asynchronously, so access && done can change just before an edge, and an
+  // echo loaded from it directly could take some tag bits and not others. The
+  // load is therefore registered first, and the echo takes it on the next edge
+  // from registers that only change on this clock.
   logic [3:0]  echo_tag = '0;
   logic [31:0] echo_data;
+  logic        echo_load = 1'b0;
+  logic [3:0]  load_tag;
+  logic [31:0] load_data;
 
-  always_ff @(posedge clk)
-    if (access && done) begin
-      echo_tag  <= current;
-      echo_data <= read_data;
+  always_ff @(posedge clk) begin
+    echo_load <= access && done;
+    load_tag  <= current;
+    load_data <= read_data;
+    if (echo_load) begin
+      echo_tag  <= load_tag;
+      echo_data <= load_data;
     end
+  end
 
   assign ack_tag  = echo_tag;
   assign ack_data = echo_data;
