@@ -179,8 +179,8 @@ built.
    * - 28
      - A burst of slot markers reopens the bin space of an event under test. Slot ``n`` starts at core cycle 0 and slot ``n+1`` at 48. Syncs on the next three machine cycles (core cycles 50, 52 and 54) send markers ``n+2`` to ``n+4``. Slots ``n+1`` to ``n+3`` are cut short and dropped, but event ``n`` is not, and event ``n+4`` opens space ``(n+4) mod 4``, event ``n``'s own, at core cycle 78, test cycle 4 of event ``n``. Event ``n`` is then tested on event ``n+4``'s hits and goes out with only the reload flag. If the seed store halves follow the sequence count's parity, a single sync at core cycle 50 already lets event ``n+2`` write seeds from about cycle 130 into the half that the merger reads for event ``n`` until cycle 151.
      - medium
-     - Open a bin space only when the event last binned in it has reported its result, and drop and flag the new event otherwise. Select the seed store half by tested event, not by the sequence count.
-     - Testbench case with syncs on three consecutive machine cycles during an event's test phase, checking that event's seeds against the model and the dropped events' flags
+     - A new event that drops the event before it takes that event's context and bin space, and the sequence count steps only with an event that the next slot does not cut short, so the last event of a burst opens the space of the slot it cut, never the space of an event that is tested. Every slot of a burst is a slot start of its own for the sequencer, the receive banks and the transmitters, which tell the slots apart by the tag. The seed store halves alternate by tested event.
+     - Sequencer testbench with syncs on three consecutive machine edges after a slot start, checking every bin open against the spaces still tested; top-level cases with a burst of syncs followed by checked traffic
    * - 29
      - Seeds of one bucket are merged in engine and queue order, so a worse seed wins a tie. A bucket spans 8 units of cost. In the merger replay (3,000 events, seed 7), 272 of variant A's 15,725 tracks (1.7%) were lost to a seed of the same bucket with a higher exact cost.
      - medium

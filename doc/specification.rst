@@ -722,21 +722,34 @@ except where a crossing is named.
 Slot marker. The machine domain sends, at every slot start, ``slot_event``
 (16 bits), ``slot_phase`` (0 to 4), ``slot_tag`` (a slot count modulo 16
 that sync never reloads) and ``slot_reload``. The core and link domains
-sample them as synchronous crossings inside PLL 1.
+sample them as synchronous crossings inside PLL 1. ``slot_start`` is high in
+the first machine cycle of every slot, so syncs on consecutive machine
+cycles hold it high, and every one of their slots steps the tag. A slot
+therefore starts where ``slot_start`` rises or, while it stays high, where
+the tag steps.
 
 Receivers to router. The core sequencer pulses ``rx_read_start`` with
 ``rx_read_tag`` (the slot tag) four cycles before window cycle 0. The receivers then present
 hit ``(l, j)`` in window cycle ``5*j + (l div 5)`` as ``rx_hit_valid[l]`` with
 ``rx_hit_word[l]``. In window cycle 48 they present ``rx_status[l]`` (the
-lane status code) with ``rx_status_valid``.
+lane status code) with ``rx_status_valid``. When the slot timing restarts
+after an event's reads have begun, the sequencer drops the event and ends
+its reads with ``rx_read_stop``. If the event's routing window has started,
+``route_stop`` ends it in the same cycle and the router discards the hits
+still on their way to its queues. The receivers so present a hit only in a
+routing window, and no hit of a dropped event reaches a bin space after the
+drop.
 
 Router to engine. One write per sense layer and cycle: ``wr_valid``,
 ``wr_id`` (hit ID), ``wr_cell`` (the cell's index in the layer's slice,
 ``rho`` minus the slice's lowest ``rho``) and ``wr_drift`` (drift time). A
 pulse ``bin_open`` with ``bin_space`` (sequence count modulo 4) at core
 cycle 24, when the router's own window opens two cycles behind the
-receivers', clears that bin space. ``test_start`` with ``test_space`` at core
-cycle 73 makes the next cycle test cycle 0.
+receivers', clears that bin space. The sequence count steps with every
+event that the next slot does not cut short, and an event that drops the
+event before it takes that event's bin space, so a burst of syncs never
+opens the space of an event that is still tested. ``test_start`` with
+``test_space`` at core cycle 73 makes the next cycle test cycle 0.
 
 Engine to merger. ``result_valid`` pulses at most 11 cycles after test cycle
 39 (core cycle 124) with ``result_count`` (0 to 64), ``result_half``, the
@@ -935,7 +948,10 @@ Domain     Effect
 machine    Slot timing restarts at slot phase 0 and event number 0. Events in
            flight get the reload flag and keep their output time. The board
            stays out of step with the upstream transmitters until the next
-           sync, so lanes show event mismatches until then.
+           sync, so lanes show event mismatches until then. The slot timer
+           acts on the reset once a register of its own has seen it, so that
+           the slot tag, which the reset does not clear, changes only on a
+           clock edge.
 core       Router, engines, merger and pre-buffer writes are cleared. The
            deskew and transmit buffers are flushed on both sides. Output
            frames of the events in flight go out on schedule with zero seeds

@@ -1,0 +1,113 @@
+Syncs at any machine cycle
+==========================
+
+A sync may come at any machine cycle of a slot, alone or in a burst on
+consecutive cycles. The slot it cuts short is dropped, every event of the
+new timing is processed, and the events in flight keep their output time
+with the reload flag (interface document, section "Sync and accept"). On
+`e1e532b` only syncs at cycles 0, 7, 8 and 12 to 23 of a slot did that.
+The five sync cases of the top-level testbench (``top_A_sync_walk``,
+``top_B_sync_walk``, ``top_A_sync_burst``, ``top_B_sync_burst``,
+``top_B_sync_realign``) fail there, all on the router's assertion:
+
+::
+
+    [121188000] %Error: hit_router.sv:73: ... hit_router: lane 0 presented a hit outside its routing cycle
+
+and, with the assertion let through, on the output of the walk of A:
+
+::
+
+    check: event 101: word 000000000b flags ffffff, expected 0000050000 000000
+    check: 299 events compared with expected.txt, ... 281 problems
+
+Causes and fixes
+----------------
+
+The slot timer raises ``m_slot_start`` in the first cycle of every slot, so
+syncs on consecutive edges, or a sync on the edge after a slot start, hold
+it high for two or more cycles. The sequencer, the receive banks and the
+transmitters took a slot start on its rising edge only and merged the cut
+slot with the new slot 0. They now also take one where the tag steps while
+``m_slot_start`` stays high.
+
+The transmit record writer found out about a dropped slot only when the
+next record came one tag ahead, and then wrote it four positions late,
+after the header decision at core cycle 157.33, so event 0 went out
+flushed for a sync 2 to 6 cycles in. Its 56-cycle time-out fired before
+the new slot's record for a sync 5 or more cycles in and lost that record's
+valid in the skip state, so event 1 went out flushed as well. The writer
+now marks the tags of cut slots from the markers and steps through them as
+soon as it reaches them. A record is taken as missing by core cycle 156 of
+its own slot, a record valid during a step through is kept, and a group
+counts as written while the writer is less than half the positions past
+it. The frame schedule gives every marker a free entry, because a burst of
+three syncs overwrote the entry of tag mod 4 of a frame in flight.
+
+The receive banks stepped a lane's progress through a cut slot while the
+lane's hits were ignored, so after three cut slots the new slot's first
+hits were lost and the accept position never matched again. A cut now
+marks a range of skipped tags: the accept position jumps over it, and the
+progress follows one position per link cycle. A lane drops only the cut
+slot's frame or skip and finishes a frame of the slot before. The upstream
+cuts its frame at the sync, so the cut frame's K27.7 can come just ahead of
+frame 0 inside the new slot's window. A start of frame before the first
+hit has ended now restarts the frame.
+
+A dropped event keeps no claim on the bin spaces: the new event takes its
+context and bin space, and the sequence count steps only for events that
+are kept (design review case 28). The sequencer ends the hit reads of a
+dropped event with ``rx_read_stop`` and its routing window with
+``route_stop``. Before, a sync 9 or 10 cycles in left reads running without
+a window, and a sync 11 cycles in let the dropped event's first hits into
+the bin space of the event before it.
+
+Results
+-------
+
+=====================================  ==========================  ==========================
+Check                                  `e1e532b`                   this branch
+=====================================  ==========================  ==========================
+``make tb-ci``, 25 earlier cases       pass                        pass
+``make tb-ci``, 5 sync cases           fail (router assertion)     pass
+``make core-units``                    pass                        pass, with a burst in
+                                                                   ``tb_sequencer``
+``make top-unit``                      pass                        pass, with bursts and a
+                                                                   reset 1 ps before an edge
+``make link-test``                     pass                        pass
+=====================================  ==========================  ==========================
+
+A sweep outside CI, with the sync case of variant A replayed on a
+testbench copy that moves the resync to each cycle 0 to 23 of a slot and
+shifts the lanes by whole symbols, gave every event of the new timing
+correct for single syncs and for bursts of two to four syncs. A burst of
+five gave the first event of the new timing lanes flagged missing in four
+of seven runs, because the progress steps through 40 skipped positions one
+per link cycle, and the core's first hit reads come before it is through.
+
+Register echo
+-------------
+
+The register bridge's echo tag, which a domain reset does not clear, was
+loaded under ``access && done``, and the reset clears ``access``
+asynchronously. The load is now registered first, so the echo changes only
+on a clock edge, and an acknowledge leaves one cycle of the block's clock
+later. ``make regs-test`` passes and logs acknowledges from the core and rx
+blocks 6 to 9 control cycles after the access start (5 to 9 before).
+``make regs-spec`` passes, with 8,697 and 8,695 checks against 8,716 and
+8,714 with the earlier echo, because its check of a clear in the cycle a
+counter counts takes 19 cases fewer. The slot timer's tag had the same
+fault and now takes the machine reset through a register of its own.
+
+Not checked
+-----------
+
+A sync whose new slot 0 moves the output symbol grid (12 bits a machine
+cycle against 10 a symbol) still cuts the frame being sent when the first
+frame of the new timing is placed. In the sweep above this cut the frame of
+the last event before the cut slot for syncs 1 to 4 cycles in. Bursts of
+five or more syncs are not handled, and one of fifteen or more would reuse
+the tag of an event in flight. The out-of-context timing of the receive
+bank, the transmitters, the router and the sequencer, the crossing check
+(the transmitter now samples the slot marker on the core clock) and the
+netlist runs were not repeated.
