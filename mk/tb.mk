@@ -22,6 +22,9 @@ TB_CASES_B := top_B_nominal top_B_engine_edge top_B_stereo_fake top_B_max_hits t
 # a hit written in window cycle 47, the last router write
 TB_CASES_A += top_A_last_write
 TB_CASES_B += top_B_last_write
+# syncs at every machine cycle of a slot, bursts of syncs, and a sync off the symbol grid
+TB_CASES_A += top_A_sync_walk top_A_sync_burst
+TB_CASES_B += top_B_sync_walk top_B_sync_burst top_B_sync_realign
 # The two B cases in which an engine reports too late for the merge stay out
 # of CI until the engine meets its result time.
 TB_CI_CASES := $(TB_CASES_A) $(TB_CASES_B)
