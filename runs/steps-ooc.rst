@@ -590,3 +590,50 @@ depends on the ``keep`` attributes on the copies of the mask and on two
 signals of stages 2 and 3. With only two copies, one of which synthesis
 merged into the mask, and without the kept signals, the same logic reached
 95.9 to 101.5 MHz (table above).
+
+Fourth round: the write of the last router window cycle
+-------------------------------------------------------
+
+A router queue can write its last hit in window cycle 47, and that write
+reaches the axial bit arrays at the end of the ``test_start`` cycle, in
+which stage 0 cuts step 0's inner and outer windows. Step 0 therefore tested
+bins without it, while later steps saw it. The engine cases
+``engine_A_last_write`` and ``engine_B_last_write`` lost the seeds of their
+inner and outer events (``result_count 0 expected 1`` in A, ``3 expected
+6`` in B), and the top-level cases ``top_A_last_write`` and
+``top_B_last_write`` sent event word 0x0001000006 for 0x0001010006 (A) and
+another seed of the track (B). The middle list, its count and the stereo
+arrays are written or first read a cycle or more away from the start, and
+their cases passed before the change.
+
+Each axial layer now shows the write it makes into the space under test,
+and stage 0 ORs it into step 0's windows. Its place in the window comes from
+the rho of middle list entry 0, which the engine keeps in a register
+(``first_rho``), because reading it from the middle list in the start cycle
+added a LUT level after the RAM (88.0 and 83.2 MHz for A in that probe). A
+simulation check stops the run when ``first_rho`` differs from entry 0, and
+it fired when the register was wired to entry 1. The clearing of the minus
+step of a middle hit with ``d = 0`` moved from stage 0 to the stage 1 masks,
+which frees the last LUT of the window cut for the OR.
+
+The stage's out-of-context script at ``b5709fe``, seeds 1 to 3, against 107
+MHz:
+
+=======  ===================  ===================  ==============  ==============
+Variant  Before (MHz)         After (MHz)          Before (sites)  After (sites)
+=======  ===================  ===================  ==============  ==============
+A        108.1, 108.2, 112.8  107.7, 109.7, 110.2  9,109           9,409
+B        89.1, 92.8, 88.8     90.3, 87.7, 90.7     21,826          22,218
+=======  ===================  ===================  ==============  ==============
+
+The worst paths are of the same kinds as before. Stage 0 itself is not
+timed by the script, because its inputs are ports. A wrapper that registers
+its inputs and holds the middle list in LUT RAM, not committed, gave 96.0
+and 93.0 MHz before and 95.1 and 96.5 MHz after (seeds 1 and 2), both below
+107 MHz. The step stage bench ties the new inputs to zero, so only the
+engine and top-level benches exercise the added logic. The engine bench's
+collision check now leaves out the inner and outer reads of the
+``test_start`` cycle, which the write of window cycle 47 meets by design,
+and asserts instead that no step lane is valid while testing in that cycle,
+so no lane uses such a read; the assertion fired when the test window was
+planted to run 23 cycles longer.

@@ -65,15 +65,15 @@ this section.
 | Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
-| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 40 engine files of both variants matches the model, and every result comes 11 cycles after test cycle 39 (core cycle 124), the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A reaches 108.1, 108.2 and 112.8 MHz with seeds 1 to 3 against 107, met, in 9,109 LUT4 sites (97.7 to 104.7 MHz and 9,244 sites before), and B 88.8 to 92.8 MHz in 21,826 sites (76.7 to 77.9 MHz and 21,517 sites before), **missed** (run record "Step stage out-of-context timing", section "Third round", `896e877`); with a seventh pipeline stage the line stage of A reaches 81.4, 84.9 and 85.0 MHz with seeds 1 to 3 (75.9, 73.5 and 71.2 before) in 13,888 LUT4 sites (13,931 before), and B 74.2, 71.5 and 69.7 MHz (66.3, 68.7 and 67.3 before) in 27,148 sites (26,959 before), against 107, **missed** (run record "Line stage of the coincidence engine", section "Seventh stage", `1f51717`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
+| Seeding engines | built | `make engine-test` passes: every stored seed and count of the 48 engine files of both variants matches the model, among them a hit of every binned layer written in router window cycle 47, the last write before the test phase, and every result comes 11 cycles after test cycle 39 (core cycle 124), the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A, which now adds the axial write in flight to step 0's windows, reaches 107.7, 109.7 and 110.2 MHz with seeds 1 to 3 against 107, met, in 9,409 LUT4 sites (108.1 to 112.8 MHz and 9,109 sites before), and B 90.3, 87.7 and 90.7 MHz in 22,218 sites (88.8 to 92.8 MHz and 21,826 sites before), **missed** (run record "Step stage out-of-context timing", section "Fourth round", `b5709fe`); with a seventh pipeline stage the line stage of A reaches 81.4, 84.9 and 85.0 MHz with seeds 1 to 3 (75.9, 73.5 and 71.2 before) in 13,888 LUT4 sites (13,931 before), and B 74.2, 71.5 and 69.7 MHz (66.3, 68.7 and 67.3 before) in 27,148 sites (26,959 before), against 107, **missed** (run record "Line stage of the coincidence engine", section "Seventh stage", `1f51717`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
-| Top-level testbench | built | `make tb-ci` passes all 25 cases (16 of variant A, 9 of B) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
+| Top-level testbench | built | `make tb-ci` passes all 33 cases (20 of variant A, 13 of B, among them a sync at every machine cycle of a slot, bursts of syncs, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `ac2377e` and packed: 145,150 LUT4 sites (1.74 times the device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265 flip-flops (0.77 times) (run record "Bring-up image A1 on the whole device"); 139,910 sites at `c33769e`, before the spy writer, and 134,543 at `9c94508`, before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make pnr-A1 PNR_OPTIONS=--timing-allow-fail`, seed 1, at `cbf9926` with the heap placer: 56,794 LUT4 sites (67%), 95 DP16KD; `clk_rx_left` 133.94 MHz met, core 51.90 MHz against 80, `clk_right` 100.56 against 120 and SRAM 48.31 against 100 **missed**, control 73.6 and machine 153.0 MHz met; `make crossings-A1` passes, 921 crossings. The first run, at `9cdcf36` without the spy writer: core 39.95, link 81.65 and 82.58 MHz (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image") |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
-| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,716 and 8,714 checks) and catches 2 planted faults; the done status is 0x04 and the time-out 0x05, so a line held low or high never reads as done, and `make regs-port-idle` checks accesses while the port is in reset or without clock (26 checks); the counters keep an event's counts through a domain reset until the scan adds them, checked by `make regs-core-reset` (1,201 checks) and `make counters-reset` (all four counter forms); the flushed-events counter (0x001C) counts the frames that the transmitters send flushed, checked by the top-level case `top_A_flush_count`; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
+| SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,697 and 8,695 checks) and catches 2 planted faults; the done status is 0x04 and the time-out 0x05, so a line held low or high never reads as done, and `make regs-port-idle` checks accesses while the port is in reset or without clock (26 checks); the counters keep an event's counts through a domain reset until the scan adds them, checked by `make regs-core-reset` (1,201 checks) and `make counters-reset` (all four counter forms); the flushed-events counter (0x001C) counts the frames that the transmitters send flushed, checked by the top-level case `top_A_flush_count`; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
@@ -216,8 +216,18 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    cannot reproduce, and no top-level case covers it. The model has no
    engine that misses its merge, so late engine results are covered only by
    the core testbench with the stand-in engine (`make core-standin`). A
-   burst of syncs on consecutive machine cycles can reopen the bin space of
-   an event under test (review case 28), and no case covers it.
+   The sync cases cover a sync at every machine cycle of a slot and bursts
+   of two and three syncs. A burst of five or more flagged lanes missing on
+   the new slot 0 in 4 of 7 trial runs, because the receive progress steps
+   through the cut tags one position per link cycle, and a burst of 15 or
+   more would reuse the tag of an event in flight; no case covers either.
+   After a sync one or two machine cycles into a slot, the cut frame's
+   K27.7 lies within the 2-symbol lag budget before frame 0, so the checker
+   lets any lane be flagged on that one event (seeds and flags otherwise
+   exact). The specification does not yet say which lanes a receiver flags
+   there. The out-of-context runs of the receive bank, transmitters, router
+   and sequencer, and the crossing check, were not run again after the
+   slot-start rework (run record "Syncs at any machine cycle").
 7. **Whole-design synthesis and packing are not in CI.** Synthesis of variant
    A takes 31 to 51 minutes on a shared machine and B 66 to 81, and packing
    fails on purpose while the design exceeds the device. Both are release
