@@ -7,7 +7,7 @@ PNR_OPTIONS ?=
 
 .PHONY: pins-check top-unit top-lint io-skeleton FORCE
 .PHONY: synth-A synth-B pack-check-A pack-check-B pnr-A pnr-B bit-A bit-B synth-A1 pack-check-A1 pnr-A1
-.PHONY: crossings-selftest crossings-A crossings-B crossings-A1 signoff-selftest signoff-A signoff-B signoff-A1
+.PHONY: synth-elab crossings-selftest crossings-A crossings-B crossings-A1 signoff-selftest signoff-A signoff-B signoff-A1
 
 # pin plan against the device database and the pin table
 pins-check:
@@ -63,11 +63,22 @@ io-skeleton:
 crossings-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_crossings.py
 
+# Both variants must elaborate in yosys's own SystemVerilog front end, which
+# refuses some code that the Verilator lint accepts.
+synth-elab:
+	mkdir -p $(TOP_BUILD)
+	for variant in 0 1; do \
+	  yosys -p "read_slang -f flow/files.f -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top seeder_top \
+	    -G VARIANT=$$variant; hierarchy -check -top seeder_top" > $(TOP_BUILD)/elab_$$variant.log 2>&1 \
+	    || { grep -m 5 -E "error|ERROR" $(TOP_BUILD)/elab_$$variant.log; exit 1; }; \
+	done
+	@echo "synth-elab: both variants elaborate"
+
 # sign-off check on made-up route folders
 signoff-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_check_signoff.py
 
-CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest signoff-selftest
+CI_TARGETS += pins-check top-unit top-lint io-skeleton crossings-selftest signoff-selftest synth-elab
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs
 # changes, so a long stage reruns only when an input's content changed.

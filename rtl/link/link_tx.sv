@@ -60,6 +60,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [7:0]  marker_time [16];
   logic [15:0] dropped;
   logic        skip_slot;
+  logic [5:0]  write_position;         // {tag, seed position}
 
   assign core_marker = marker_start && (!marker_start_last || marker_tag != marker_tag_last);
 
@@ -93,7 +94,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   writer_state_t writer_state;
   logic          core_running;
-  logic [5:0]    write_position;       // {tag, seed position}
   logic [5:0]    position_next;
   logic [5:0]    write_gray;
   logic [5:0]    skip_end;
