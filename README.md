@@ -231,9 +231,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis of variant
    A takes 31 to 51 minutes on a shared machine and B 66 to 81, and packing
    fails on purpose while the design exceeds the device. Both are release
-   targets. Its longest CI target is `engine-test` (20 minutes, eight
-   Verilator builds of one job each and 40 vector files), and the register
-   benches (`regs-test`, `regs-spec`) add 8 to 13 minutes each beside it.
+   targets. CI elaborates both variants in yosys's front end (`make
+   synth-elab`, 32 seconds), which refuses some code that the Verilator
+   lint accepts, but it does not map them. Its longest CI target is
+   `engine-test` (about 8 minutes, eight Verilator builds of one job each
+   and 48 vector files), and the register benches (`regs-test`,
+   `regs-spec`) add about 4 minutes each beside it.
 8. **The spy writer is large, and parts of the spy path are unchecked.** The
    pre-buffer writer with its eight pre-buffer and five hold DP16KD is 3,963
    LUT4 sites placed alone (run record "Register port and spy copier",
