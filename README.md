@@ -77,15 +77,13 @@ this section.
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `d979c87`: 25 passed, 0 failed, in 25.2
-minutes on a machine shared with place-and-route runs, with no target listed
-as a known miss; the runs at `cbf9926` and `f2709fa` also passed all 25
-(28.7 and 33.3 minutes under the same load). The commits after `d979c87`
-change the bring-up run record, its placement picture and this README only.
-The submission before this round, at `9becdc0`, failed `regs-spec`: its
-planted-fault check printed the first new mismatch through `head`, and under
-`pipefail` the writer's SIGPIPE failed the check although both faults were
-caught; `c33769e` fixed that.
+The last such run was at commit `df8f2df`: 33 passed, 0 failed, in 18.1
+minutes beside four place-and-route runs, with no target listed as a known
+miss. The run at `0a05f54` passed all 32 targets of that commit in 15.8
+minutes, but whole-design synthesis failed at elaboration there, which no
+CI target saw; `a474b20` fixed the declaration order and added
+`synth-elab`. The commits after `df8f2df` change the bring-up run record
+and this README only.
 
 ## Known issues
 
