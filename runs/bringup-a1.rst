@@ -250,8 +250,7 @@ Four seeds of ``d2da0c7``
 ``make signoff-A1`` on the tree of ``d2da0c7`` routes seed 1 and seeds 2 to 4
 side by side, with the heap placer and no allow-fail option. Synthesis took
 about 8 minutes. Every seed packs to 58,625 logic cells of 83,640 (70%),
-30,235 flip-flops and 95 DP16KD. The placement picture beside this record
-is of seed 1.
+30,235 flip-flops and 95 DP16KD.
 
 =====  ===========  =========  ===========  =========  ===========  ===========  ====
 Seed   clk_core     clk_right  clk_rx_left  clk_sram   clk_control  clk_machine  Hold
@@ -281,4 +280,49 @@ routing on seed 1), so the pre-buffer path of the earlier run is gone with
 running through a reset, and the SRAM block uses the counters' direct form.
 
 Not run: the crossing check and the bitstream on these seeds, and seed 2 to
+its end.
+
+Four seeds of ``a474b20``
+-------------------------
+
+``make signoff-A1`` on the tree of ``a474b20``, which adds the mends of this
+round: the step stage's write in flight, the slot-start rework of the
+sequencer, receive banks and transmitters, the inverted SRAM clock, and the
+counters that keep their counts through a reset. Every seed packs to 61,021
+logic cells of 83,640 (72%), 30,710 flip-flops and 95 DP16KD, against 58,625
+cells at ``d2da0c7``. The placement picture beside this record is of seed 3.
+
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+Seed   clk_core     clk_right  clk_rx_left  clk_sram   clk_control  clk_machine  Hold
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+1      not routed
+2      48.88        86.67      104.33       51.86      72.88        122.22       0
+3      50.75        81.05      109.41       49.62      77.46        132.00       0
+4      53.59        77.30      113.47       51.36      69.39        126.10       0
+=====  ===========  =========  ===========  =========  ===========  ===========  ====
+
+Seeds 2, 3 and 4 routed in 2,860, 2,627 and 2,483 seconds of router time.
+Seed 1 still had about 15,100 overused wires after 2,960 seconds and was
+stopped, and the check reports its log as unfinished. The check fails:
+
+::
+
+    signoff: seed1/pnr.log does not end normally
+    seed2          clk_core          48.88    80.00  MISSED
+    seed2          hold                  0        0  met
+    signoff: committed seed misses timing, 0 of 3 other seeds meet it
+
+The left link clock, which met 120 MHz on every earlier run, now misses it,
+and the right link clock falls to 77.30 to 86.67 MHz. Both are set by the
+slot-start rework, which was not timed out of context. On the right clock
+the transmitters' sampled marker tag (``transmit.tag_sample``) reaches the
+frame schedule's entry flags (``entry_pending``, ``entry_match``) through
+2.75 ns of logic and about 10 ns of routing. On the left clock the paths run
+from the bank's slot marker into the lanes' hit match, or from the accept
+position into the deskew write pointers. The core clock runs from an
+engine's result balance into the merger's walk-state flags, as before. The
+SRAM clock stays inside the SRAM register block's counter scan
+(``sram_registers.counters.pending``, 9.15 ns of logic).
+
+Not run: the crossing check and the bitstream on these seeds, and seed 1 to
 its end.
