@@ -155,4 +155,10 @@ package seeder_pkg;
     return level[0];
   endfunction
 
+  // A slot starts where m_slot_start rises or, while syncs on consecutive
+  // machine edges hold it high, where the slot tag steps.
+  function automatic logic slot_begins(logic start, logic start_last, logic [3:0] tag, logic [3:0] tag_last);
+    return start && (!start_last || tag != tag_last);
+  endfunction
+
 endpackage

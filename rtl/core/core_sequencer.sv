@@ -85,7 +85,7 @@ module core_sequencer import seeder_pkg::*; (
   end
 
   logic detect;
-  assign detect = marker && (!marker_last || marker_tag != marker_tag_last);
+  assign detect = slot_begins(marker, marker_last, marker_tag, marker_tag_last);
 
   // context slots, taken in turn by the events
   logic       active [4];

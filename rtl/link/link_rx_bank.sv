@@ -45,11 +45,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       start_sample, start_previous;
   logic [3:0] tag_sample, tag_previous;
   logic [2:0] event_sample;
-  logic       marker, slot_begins;
+  logic       marker, slot_start;
   logic [3:0] marker_tag;
   logic [2:0] marker_event;
 
-  assign slot_begins = start_sample && (!start_previous || tag_sample != tag_previous);
+  assign slot_start = slot_begins(start_sample, start_previous, tag_sample, tag_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
@@ -57,8 +57,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     tag_sample <= m_slot_tag;
     tag_previous <= tag_sample;
     event_sample <= m_slot_event[2:0];
-    marker <= slot_begins;
-    if (slot_begins) begin
+    marker <= slot_start;
+    if (slot_start) begin
       marker_tag <= tag_sample;
       marker_event <= event_sample;
     end

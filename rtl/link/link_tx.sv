@@ -62,7 +62,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        skip_slot;
   logic [5:0]  write_position;         // {tag, seed position}
 
-  assign core_marker = marker_start && (!marker_start_last || marker_tag != marker_tag_last);
+  assign core_marker = slot_begins(marker_start, marker_start_last, marker_tag, marker_tag_last);
 
   always_ff @(posedge clk_core) begin
     marker_start <= m_slot_start;
@@ -192,7 +192,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        new_marker;
   logic [15:0] event_memory [16];
 
-  assign new_marker = start_sample && (!start_previous || tag_sample != tag_previous);
+  assign new_marker = slot_begins(start_sample, start_previous, tag_sample, tag_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
