@@ -52,10 +52,12 @@ module spy_copier (
   // accept queue
   logic [11:0] queue [8];
   logic [3:0]  queue_head, queue_tail, queue_count;
+  logic [3:0]  queue_next;
   logic        queue_full, queue_empty, push, refuse_new, take;
 
   assign push       = accept && !frozen && !queue_full;
   assign refuse_new = accept && (frozen || queue_full);
+  assign queue_next = queue_count + 4'(push) - 4'(take);
 
   always_ff @(posedge clk)
     if (push) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
@@ -71,9 +73,9 @@ module spy_copier (
     end else begin
       if (push) queue_tail <= queue_tail + 4'd1;
       if (take) queue_head <= queue_head + 4'd1;
-      queue_count <= queue_count + 4'(push) - 4'(take);
-      queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd8;
-      queue_empty <= queue_count + 4'(push) - 4'(take) == 4'd0;
+      queue_count <= queue_next;
+      queue_full  <= queue_next == 4'd8;
+      queue_empty <= queue_next == 4'd0;
     end
 
   // copy
@@ -140,7 +142,7 @@ module spy_copier (
   always_ff @(posedge clk) begin
     reset_seen <= rst;
     if (!rst) begin
-      waiting <= queue_count + 4'(push) - 4'(take);
+      waiting <= queue_next;
       if (reset_seen)      copy_open <= 1'b0;
       else if (copy_start) copy_open <= 1'b1;
       else if (copy_end)   copy_open <= 1'b0;

@@ -23,7 +23,7 @@ case "$fault" in
   short_record)
     bench=tb_spy; file=spy_copier.sv; from="return 8'(6 + "; to="return 8'(5 + " ;;
   deep_queue)
-    bench=tb_spy; file=spy_copier.sv; from="queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd8;"; to="queue_full  <= queue_count + 4'(push) - 4'(take) == 4'd9;" ;;
+    bench=tb_spy; file=spy_copier.sv; from="queue_full  <= queue_next == 4'd8;"; to="queue_full  <= queue_next == 4'd9;" ;;
   late_start)
     bench=tb_spy; file=spy_copier.sv; from="localparam int START_LIMIT = 13;"; to="localparam int START_LIMIT = 14;" ;;
   hit_order)
