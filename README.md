@@ -82,8 +82,12 @@ minutes beside four place-and-route runs, with no target listed as a known
 miss. The run at `0a05f54` passed all 32 targets of that commit in 15.8
 minutes, but whole-design synthesis failed at elaboration there, which no
 CI target saw; `a474b20` fixed the declaration order and added
-`synth-elab`. The commits after `df8f2df` change the bring-up run record
-and this README only.
+`synth-elab`. After `df8f2df`, besides the bring-up run record and this
+README, `8a421ed` and `e7735ee` write the slot start rule and the spy
+copier's next queue level once each, with no change in behaviour. A local
+`make test` on that tree passed every target but `regs-test`, whose planted
+fault still named the old copier line; with the fault updated, `regs-test`
+passes. That tree has not had a clean-checkout CI run.
 
 ## Known issues
 
