@@ -705,9 +705,11 @@ Its counters are not used, so its bin and middle list counts set no hit
 overflow flag. An engine reports at a fixed cycle after its line stage, so
 the merge starts at core cycle 125 in normal operation.
 An event whose slot is cut short by a sync, or by the restart after a machine
-reset, is dropped. Its output frame would overlap the frame of the slot that
-follows, so it is not sent. When a restart moves the symbol grid, a frame still
-being sent when the first frame of the new timing is placed is cut off.
+reset, is dropped. Its counts so far stay, and its hits still queued in the
+router are counted as router drops. Its output frame would overlap the frame
+of the slot that follows, so it is not sent. When a restart moves the symbol
+grid, a frame still being sent when the first frame of the new timing is
+placed is cut off.
 
 The RTL may move work between stages but must keep every window's length
 where the model depends on it (the routing window, the router's hit times
