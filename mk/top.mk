@@ -21,7 +21,7 @@ TOP_PRIMITIVES := sim/primitives/EHXPLLL.v sim/primitives/ECLKSYNCB.v sim/primit
 
 top-unit:
 	mkdir -p $(TOP_SIM)
-	iverilog -g2012 -o $(TOP_SIM)/tb_slot_timer tests/top/tb_slot_timer.sv rtl/top/slot_timer.sv
+	iverilog -g2012 -o $(TOP_SIM)/tb_slot_timer rtl/common/seeder_pkg.sv tests/top/tb_slot_timer.sv rtl/top/slot_timer.sv
 	vvp -n $(TOP_SIM)/tb_slot_timer > $(TOP_SIM)/slot_timer.log
 	grep -q '^PASS: slot timer' $(TOP_SIM)/slot_timer.log
 	iverilog -g2012 -o $(TOP_SIM)/tb_link_clock tests/top/tb_link_clock.sv rtl/top/link_clock.sv \

@@ -17,6 +17,11 @@ package seeder_pkg;
   // fixed latency in symbols from input frame start to output frame start
   localparam int LATENCY_SYMBOLS = 95;
 
+  // slot count that sync never reloads, wide enough that no slot in flight
+  // shares its tag with a later one
+  localparam int SLOT_TAG_BITS = 7;
+  typedef logic [SLOT_TAG_BITS-1:0] slot_tag_t;
+
   typedef logic [23:0] hit_word_t;
   typedef logic [7:0]  hit_id_t;
   typedef logic [47:0] seed_word_t;
@@ -156,9 +161,10 @@ package seeder_pkg;
   endfunction
 
   // A slot starts where m_slot_start rises or, while syncs on consecutive
-  // machine edges hold it high, where the slot tag steps.
-  function automatic logic slot_begins(logic start, logic start_last, logic [3:0] tag, logic [3:0] tag_last);
-    return start && (!start_last || tag != tag_last);
+  // machine edges hold it high, where the slot tag steps. Every slot start
+  // steps the tag, so its lowest bit tells the steps apart.
+  function automatic logic slot_begins(logic start, logic start_last, logic tag_bit, logic tag_bit_last);
+    return start && (!start_last || tag_bit != tag_bit_last);
   endfunction
 
 endpackage

@@ -10,12 +10,12 @@ module core_sequencer import seeder_pkg::*; (
   input  logic        rst,
   input  logic        m_slot_start,
   input  logic [15:0] m_slot_event,
-  input  logic [3:0]  m_slot_tag,
+  input  slot_tag_t   m_slot_tag,
   input  logic        m_slot_reload,
   input  logic        results_ready,
 
   output logic        rx_read_start,
-  output logic [3:0]  rx_read_tag,
+  output slot_tag_t   rx_read_tag,
   output logic        rx_read_stop,
   output logic        route_start,
   output logic        route_stop,
@@ -32,7 +32,7 @@ module core_sequencer import seeder_pkg::*; (
   output logic        record_strobe,
   output logic [1:0]  record_slot,
 
-  output logic [3:0]  event_tag    [4],
+  output slot_tag_t   event_tag    [4],
   output logic [15:0] event_number [4],
   output logic        event_reload [4],
   output logic [15:0] sequence_count
@@ -64,7 +64,7 @@ module core_sequencer import seeder_pkg::*; (
   // high for syncs on consecutive machine edges, where the tag steps.
   logic        marker, marker_last, reset_last;
   logic [15:0] marker_event;
-  logic [3:0]  marker_tag, marker_tag_last;
+  slot_tag_t   marker_tag, marker_tag_last;
   logic        marker_reload;
 
   always_ff @(posedge clk) begin
@@ -85,7 +85,7 @@ module core_sequencer import seeder_pkg::*; (
   end
 
   logic detect;
-  assign detect = slot_begins(marker, marker_last, marker_tag, marker_tag_last);
+  assign detect = slot_begins(marker, marker_last, marker_tag[0], marker_tag_last[0]);
 
   // context slots, taken in turn by the events
   logic       active [4];

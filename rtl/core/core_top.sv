@@ -10,11 +10,11 @@ module core_top import seeder_pkg::*; #(
   input  logic          m_slot_start,
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
-  input  logic [3:0]    m_slot_tag,
+  input  slot_tag_t     m_slot_tag,
   input  logic          m_slot_reload,
 
   output logic          rx_read_start,
-  output logic [3:0]    rx_read_tag,
+  output slot_tag_t     rx_read_tag,
   output logic          rx_read_stop,
   input  logic [23:0]   rx_hit_valid,
   input  hit_word_t     rx_hit_word [24],
@@ -22,7 +22,7 @@ module core_top import seeder_pkg::*; #(
   input  lane_status_t  rx_status [24],
 
   output logic          tx_record_valid,
-  output logic [3:0]    tx_record_tag,
+  output slot_tag_t     tx_record_tag,
   output event_word_t   tx_event_word,
   output logic [23:0]   tx_lane_flags,
   output seed_word_t    tx_seeds [32],
@@ -41,7 +41,7 @@ module core_top import seeder_pkg::*; #(
   logic [1:0]  bin_space, test_space;
   logic        status_strobe, report_strobe, record_strobe;
   logic [1:0]  status_slot, report_slot, record_slot;
-  logic [3:0]  event_tag    [4];
+  slot_tag_t   event_tag    [4];
   logic [15:0] event_number [4];
   logic        event_reload [4];
   logic [15:0] sequence_count;

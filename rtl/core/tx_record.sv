@@ -16,7 +16,7 @@ module tx_record import seeder_pkg::*; (
   input  logic [ENGINES-1:0] merge_mask,
   input  logic           record_strobe,
   input  logic [1:0]     record_slot,
-  input  logic [3:0]     event_tag    [4],
+  input  slot_tag_t      event_tag    [4],
   input  logic [15:0]    event_number [4],
   input  logic           event_reload [4],
   input  engine_counts_t engine_counts [ENGINES],
@@ -25,7 +25,7 @@ module tx_record import seeder_pkg::*; (
   input  seed_word_t     merged [SEEDS_MAX],
 
   output logic           tx_record_valid,
-  output logic [3:0]     tx_record_tag,
+  output slot_tag_t      tx_record_tag,
   output event_word_t    tx_event_word,
   output logic [23:0]    tx_lane_flags,
   output seed_word_t     tx_seeds [SEEDS_MAX]

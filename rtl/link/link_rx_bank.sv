@@ -21,10 +21,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   input  logic          m_slot_start,
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
-  input  logic [3:0]    m_slot_tag,
+  input  slot_tag_t     m_slot_tag,
   input  logic          clk_core, rst_core,
   input  logic          rx_read_start,
-  input  logic [3:0]    rx_read_tag,
+  input  slot_tag_t     rx_read_tag,
   input  logic          rx_read_stop,
   input  logic [11:0]   lane_enable,
   output logic [11:0]   rx_hit_valid,
@@ -49,12 +49,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [3:0] marker_tag;
   logic [2:0] marker_event;
 
-  assign slot_start = slot_begins(start_sample, start_previous, tag_sample, tag_previous);
+  assign slot_start = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous[0]);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
-    tag_sample <= m_slot_tag;
+    tag_sample <= m_slot_tag[3:0];
     tag_previous <= tag_sample;
     event_sample <= m_slot_event[2:0];
     marker <= slot_start;
@@ -601,7 +601,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rx_read_start) begin
       read_active <= 1'b1;
       read_cycle <= 6'd1;
-      read_tag <= rx_read_tag;
+      read_tag <= rx_read_tag[3:0];
       read_trusted <= running_sync[2] && !progress_hold;
       issue_phase <= '0;
       issue_hit <= '0;

@@ -15,10 +15,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   input  logic          m_slot_start,
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
-  input  logic [3:0]    m_slot_tag,
+  input  slot_tag_t     m_slot_tag,
   input  logic          clk_core, rst_core,
   input  logic          tx_record_valid,
-  input  logic [3:0]    tx_record_tag,
+  input  slot_tag_t     tx_record_tag,
   input  event_word_t   tx_event_word,
   input  logic [23:0]   tx_lane_flags,
   input  seed_word_t    tx_seeds [32],
@@ -62,12 +62,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        skip_slot;
   logic [5:0]  write_position;         // {tag, seed position}
 
-  assign core_marker = slot_begins(marker_start, marker_start_last, marker_tag, marker_tag_last);
+  assign core_marker = slot_begins(marker_start, marker_start_last, marker_tag[0], marker_tag_last[0]);
 
   always_ff @(posedge clk_core) begin
     marker_start <= m_slot_start;
     marker_start_last <= marker_start;
-    marker_tag <= m_slot_tag;
+    marker_tag <= m_slot_tag[3:0];
     marker_tag_last <= marker_tag;
     core_time <= core_time + 1'b1;
     if (core_marker) marker_time[marker_tag] <= core_time;
@@ -101,11 +101,14 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]    record_ahead;
   logic          write_direct, record_now, header_now;
   logic [7:0]    record_wait;
+  logic [3:0]    record_tag;
 
-  assign record_ahead = tx_record_tag - write_position[5:2];
+  assign record_tag = tx_record_tag[3:0];
+
+  assign record_ahead = record_tag - write_position[5:2];
   assign record_wait = core_time - marker_time[write_position[5:2]];
   assign write_direct = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
-                        tx_record_tag == write_position[5:2];
+                        record_tag == write_position[5:2];
   assign skip_slot = writer_state == WRITER_IDLE && !tx_record_valid && core_running &&
                      (dropped[write_position[5:2]] ||
                       (record_wait >= 8'(RECORD_MISSING) && record_wait <= 8'(RECORD_MISSING_LAST)));
@@ -120,7 +123,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   always_comb begin
     position_next = write_position;
     if (writer_state == WRITER_IDLE && tx_record_valid && !core_running && link_ready_sync[1])
-      position_next = {tx_record_tag, 2'd0};
+      position_next = {record_tag, 2'd0};
     else if (write_direct || writer_state == WRITER_SKIP || writer_state == WRITER_RECORD)
       position_next = write_position + 1'b1;
   end
@@ -137,7 +140,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         end else if (write_direct) begin
           writer_state <= WRITER_RECORD;
         end else if (tx_record_valid && !record_ahead[3]) begin
-          skip_end <= {tx_record_tag, 2'd0};
+          skip_end <= {record_tag, 2'd0};
           skip_record <= 1'b1;
           writer_state <= WRITER_SKIP;
         end else if (skip_slot) begin
@@ -149,9 +152,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       // tags without a record are stepped through with an empty header
       WRITER_SKIP:
         if (tx_record_valid && !record_ahead[3]) begin
-          skip_end <= {tx_record_tag, 2'd0};
+          skip_end <= {record_tag, 2'd0};
           skip_record <= 1'b1;
-          if (position_next == {tx_record_tag, 2'd0}) writer_state <= WRITER_RECORD;
+          if (position_next == {record_tag, 2'd0}) writer_state <= WRITER_RECORD;
         end else if (position_next == skip_end) begin
           writer_state <= skip_record ? WRITER_RECORD : WRITER_IDLE;
         end
@@ -192,12 +195,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        new_marker;
   logic [15:0] event_memory [16];
 
-  assign new_marker = slot_begins(start_sample, start_previous, tag_sample, tag_previous);
+  assign new_marker = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous[0]);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
-    tag_sample <= m_slot_tag;
+    tag_sample <= m_slot_tag[3:0];
     tag_previous <= tag_sample;
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;

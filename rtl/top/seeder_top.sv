@@ -115,7 +115,7 @@ module seeder_top
   logic        m_slot_start, m_slot_reload;
   logic [15:0] m_slot_event;
   logic [2:0]  m_slot_phase;
-  logic [3:0]  m_slot_tag;
+  slot_tag_t   m_slot_tag;
 
   slot_timer timer (
     .clk_machine, .rst_machine, .rst_tag(rst_start), .sync_in,
@@ -131,7 +131,7 @@ module seeder_top
 
   // receivers
   logic            rx_read_start, rx_read_stop;
-  logic [3:0]      rx_read_tag;
+  slot_tag_t       rx_read_tag;
   logic [23:0]     rx_hit_valid, rx_aligned;
   hit_word_t       rx_hit_word [24], left_hit_word [12], right_hit_word [12];
   lane_status_t    rx_status [24], left_status [12], right_status [12];
@@ -180,7 +180,7 @@ module seeder_top
 
   // seeding core
   logic          tx_record_valid;
-  logic [3:0]    tx_record_tag;
+  slot_tag_t     tx_record_tag;
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
@@ -302,7 +302,7 @@ module seeder_top
   logic         sram_dq_drive;
 
   spy_accept accept_front (
-    .clk_machine, .rst_machine, .accept_in, .m_slot_tag,
+    .clk_machine, .rst_machine, .accept_in, .m_slot_tag(m_slot_tag[3:0]),
     .clk_sram, .rst_sram, .accept_delay,
     .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count));
 
@@ -313,8 +313,8 @@ module seeder_top
 
   spy_writer spy_record_writer (
     .clk(clk_core), .rst(rst_core),
-    .rx_read_start, .rx_read_tag, .rx_hit_valid, .rx_hit_word,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .rx_read_start, .rx_read_tag(rx_read_tag[3:0]), .rx_hit_valid, .rx_hit_word,
+    .tx_record_valid, .tx_record_tag(tx_record_tag[3:0]), .tx_event_word, .tx_lane_flags, .tx_seeds,
     .write_enable(spy_write_enable), .write_row(spy_write_row), .write_word(spy_write_word));
 
   spy_prebuffer spy_buffer (

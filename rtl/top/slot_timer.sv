@@ -4,7 +4,7 @@
 // A sync sampled on an edge makes that edge the start of slot 0. Syncs on
 // consecutive edges hold m_slot_start high, and every one of these slots
 // steps the tag, so a receiver tells the slots apart by the tag.
-module slot_timer (
+module slot_timer import seeder_pkg::*; (
   input  logic        clk_machine,
   input  logic        rst_machine,
   input  logic        rst_tag,
@@ -13,7 +13,7 @@ module slot_timer (
   output logic        m_slot_start,
   output logic [15:0] m_slot_event,
   output logic [2:0]  m_slot_phase,
-  output logic [3:0]  m_slot_tag,
+  output slot_tag_t   m_slot_tag,
   output logic        m_slot_reload
 );
 
@@ -77,6 +77,6 @@ module slot_timer (
   // follow the reset.
   always_ff @(posedge clk_machine or posedge rst_tag)
     if (rst_tag)                         m_slot_tag <= '0;
-    else if (begin_slot && !reset_now)  m_slot_tag <= m_slot_tag + 4'd1;
+    else if (begin_slot && !reset_now)  m_slot_tag <= m_slot_tag + 1'b1;
 
 endmodule

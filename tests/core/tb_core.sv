@@ -19,16 +19,16 @@ module tb_core;
   logic          m_slot_start;
   logic [15:0]   m_slot_event;
   logic [2:0]    m_slot_phase;
-  logic [3:0]    m_slot_tag;
+  slot_tag_t     m_slot_tag;
   logic          m_slot_reload;
   logic          rx_read_start;
-  logic [3:0]    rx_read_tag;
+  slot_tag_t     rx_read_tag;
   logic [23:0]   rx_hit_valid;
   hit_word_t     rx_hit_word [24];
   logic          rx_status_valid;
   lane_status_t  rx_status [24];
   logic          tx_record_valid;
-  logic [3:0]    tx_record_tag;
+  slot_tag_t     tx_record_tag;
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
@@ -161,7 +161,7 @@ module tb_core;
         if (offset == 0) begin
           m_slot_event  <= 16'(event_number[index]);
           m_slot_phase  <= 3'(index % 5);
-          m_slot_tag    <= 4'(index);
+          m_slot_tag    <= SLOT_TAG_BITS'(index);
           m_slot_reload <= event_reload[index];
         end
       end else begin
@@ -203,7 +203,7 @@ module tb_core;
   int records = 0;
   event_word_t held_word;
   logic [23:0] held_flags;
-  logic [3:0]  held_tag;
+  slot_tag_t   held_tag;
   seed_word_t  held_seeds [32];
   int          held_until = -1;
 
@@ -213,7 +213,7 @@ module tb_core;
       if (rx_read_start) begin
         index = -1;
         for (int k = 0; k < events; k++)
-          if (4'(k) == rx_read_tag && cycle >= slot_start(k) && cycle < slot_start(k) + SPACING)
+          if (SLOT_TAG_BITS'(k) == rx_read_tag && cycle >= slot_start(k) && cycle < slot_start(k) + SPACING)
             index = k;
         if (index < 0)
           fail($sformatf("read start with tag %0d at cycle %0d matches no event", rx_read_tag, cycle));
@@ -239,7 +239,7 @@ module tb_core;
           if (cycle != slot_start(index) + RECORD_AGE)
             fail($sformatf("event %0d: record at core cycle %0d of its slot, expected %0d", index,
                            cycle - slot_start(index), RECORD_AGE));
-          if (tx_record_tag !== 4'(index))
+          if (tx_record_tag !== SLOT_TAG_BITS'(index))
             fail($sformatf("event %0d: record tag %0d", index, tx_record_tag));
           if (tx_event_word !== expect_word[index])
             fail($sformatf("event %0d: event word %010h, model %010h", index, tx_event_word, expect_word[index]));

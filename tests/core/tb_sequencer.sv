@@ -33,15 +33,15 @@ module tb_sequencer;
 
   logic        m_slot_start = 1'b0;
   logic [15:0] m_slot_event = '0;
-  logic [3:0]  m_slot_tag = '0;
+  slot_tag_t   m_slot_tag = '0;
   logic        m_slot_reload = 1'b0;
   logic        results_ready = 1'b0;
   logic [4:0]  merge_pairs;
   logic        rx_read_start, rx_read_stop, route_start, route_stop, bin_open, status_strobe, report_strobe;
   logic        test_start, merge_start, record_strobe;
-  logic [3:0]  rx_read_tag;
+  slot_tag_t   rx_read_tag;
   logic [1:0]  bin_space, status_slot, report_slot, test_space, record_slot;
-  logic [3:0]  event_tag    [4];
+  slot_tag_t   event_tag    [4];
   logic [15:0] event_number [4];
   logic        event_reload [4];
   logic [15:0] sequence_count;
@@ -125,7 +125,7 @@ module tb_sequencer;
       if (cycle + 1 == MARKER_AT[m] || cycle + 1 == MARKER_AT[m] + 1) m_slot_start <= 1'b1;
       if (cycle + 1 == MARKER_AT[m]) begin
         m_slot_event  <= 16'(1000 + m);
-        m_slot_tag    <= 4'(m);
+        m_slot_tag    <= SLOT_TAG_BITS'(m);
         m_slot_reload <= RELOAD_AT[m];
       end
     end
@@ -153,7 +153,7 @@ module tb_sequencer;
           fail($sformatf("stage %0d: strobe %0b, expected %0b", s, got[s], expect_strobe[s]));
         else if (got[s]) strobes++;
 
-      if (rx_read_start && owner[0] >= 0 && rx_read_tag != 4'(owner[0]))
+      if (rx_read_start && owner[0] >= 0 && rx_read_tag != SLOT_TAG_BITS'(owner[0]))
         fail($sformatf("read tag %0d for marker %0d", rx_read_tag, owner[0]));
       if (merge_start && owner[MERGE_STAGE] >= 0) begin
         int pairs;
@@ -189,7 +189,7 @@ module tb_sequencer;
       if (test_start && owner[5] >= 0 && int'(test_space) != space[owner[5]])
         fail($sformatf("test space %0d for marker %0d, expected %0d", test_space, owner[5], space[owner[5]]));
       if (record_strobe && owner[7] >= 0) begin
-        if (event_tag[record_slot] != 4'(owner[7]) || event_number[record_slot] != 16'(1000 + owner[7]))
+        if (event_tag[record_slot] != SLOT_TAG_BITS'(owner[7]) || event_number[record_slot] != 16'(1000 + owner[7]))
           fail($sformatf("record of marker %0d: tag %0d number %0d", owner[7], event_tag[record_slot],
                          event_number[record_slot]));
         if (event_reload[record_slot] !== reloaded[owner[7]])

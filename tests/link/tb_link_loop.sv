@@ -93,9 +93,9 @@ module tb_link_loop;
   logic         m_slot_start = 1'b0;
   logic [15:0]  m_slot_event = '0;
   logic [2:0]   m_slot_phase = '0;
-  logic [3:0]   m_slot_tag = '0;
+  slot_tag_t    m_slot_tag = '0;
   logic         rx_read_start = 1'b0;
-  logic [3:0]   rx_read_tag = '0;
+  slot_tag_t    rx_read_tag = '0;
   logic [23:0]  lane_enable = '1;
   logic [11:0]  rx_hit_valid [2];
   hit_word_t    rx_hit_word [2][12];
@@ -104,7 +104,7 @@ module tb_link_loop;
   logic [11:0]  rx_aligned [2];
 
   logic         tx_record_valid = 1'b0;
-  logic [3:0]   tx_record_tag = '0;
+  slot_tag_t    tx_record_tag = '0;
   event_word_t  tx_event_word = '0;
   logic [23:0]  tx_lane_flags = '0;
   seed_word_t   tx_seeds [32];
@@ -210,7 +210,7 @@ module tb_link_loop;
         m_slot_start <= #(CLOCK_TO_OUT_PS) 1'b1;
         m_slot_event <= #(CLOCK_TO_OUT_PS) 16'(current_slot);
         m_slot_phase <= #(CLOCK_TO_OUT_PS) 3'(current_slot % 5);
-        m_slot_tag <= #(CLOCK_TO_OUT_PS) 4'(current_slot);
+        m_slot_tag <= #(CLOCK_TO_OUT_PS) SLOT_TAG_BITS'(current_slot);
       end else begin
         m_slot_start <= #(CLOCK_TO_OUT_PS) 1'b0;
       end
@@ -304,7 +304,7 @@ module tb_link_loop;
       rx_read_start <= #(CLOCK_TO_OUT_PS) 1'b0;
       if (cycle == 18) begin
         rx_read_start <= #(CLOCK_TO_OUT_PS) 1'b1;
-        rx_read_tag <= #(CLOCK_TO_OUT_PS) 4'(slot);
+        rx_read_tag <= #(CLOCK_TO_OUT_PS) SLOT_TAG_BITS'(slot);
         for (int l = 0; l < 24; l++) begin
           observed_valid[slot % 4][l] = '0;
           observed_count[slot % 4][l] = 0;
@@ -317,7 +317,7 @@ module tb_link_loop;
         n = int'((global_cycle - record_cycle) / 48);
         if (n >= 0 && n < SLOTS && record_sent[n]) begin
           tx_record_valid <= #(CLOCK_TO_OUT_PS) 1'b1;
-          tx_record_tag <= #(CLOCK_TO_OUT_PS) 4'(n);
+          tx_record_tag <= #(CLOCK_TO_OUT_PS) SLOT_TAG_BITS'(n);
           tx_event_word <= #(CLOCK_TO_OUT_PS) record_event_word[n];
           tx_lane_flags <= #(CLOCK_TO_OUT_PS) record_flags[n];
           for (int k = 0; k < 32; k++) tx_seeds[k] <= #(CLOCK_TO_OUT_PS) record_seeds[n][k];

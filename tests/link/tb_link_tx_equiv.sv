@@ -28,9 +28,9 @@ module tb_link_tx_equiv;
   logic         m_slot_start = 1'b0;
   logic [15:0]  m_slot_event = '0;
   logic [2:0]   m_slot_phase = '0;
-  logic [3:0]   m_slot_tag = '0;
+  slot_tag_t    m_slot_tag = '0;
   logic         tx_record_valid = 1'b0;
-  logic [3:0]   tx_record_tag = '0;
+  slot_tag_t    tx_record_tag = '0;
   event_word_t  tx_event_word = '0;
   logic [23:0]  tx_lane_flags = '0;
   seed_word_t   tx_seeds [32];
@@ -44,7 +44,7 @@ module tb_link_tx_equiv;
 
   link_tx_previous u_previous (
     .tx_pad(pad_previous), .eclk, .sclk, .tx_rst, .m_slot_start, .m_slot_event, .m_slot_phase,
-    .m_slot_tag, .clk_core, .rst_core, .tx_record_valid, .tx_record_tag, .tx_event_word,
+    .m_slot_tag(m_slot_tag[3:0]), .clk_core, .rst_core, .tx_record_valid, .tx_record_tag(tx_record_tag[3:0]), .tx_event_word,
     .tx_lane_flags, .tx_seeds);
 
   // ---------------------------------------------------------------- machine domain
@@ -59,7 +59,7 @@ module tb_link_tx_equiv;
 
   initial begin : machine
     int count, event_number, phase;
-    logic [3:0] tag;
+    slot_tag_t  tag;
     repeat (20) @(posedge clk_machine);
     count = 0;
     event_number = 0;
@@ -136,7 +136,7 @@ module tb_link_tx_equiv;
         word = {$urandom, $urandom};
         word[21:16] = 6'($urandom % 33);
         tx_record_valid <= #(CLOCK_TO_OUT_PS) 1'b1;
-        tx_record_tag <= #(CLOCK_TO_OUT_PS) 4'(marker_slot - 3);
+        tx_record_tag <= #(CLOCK_TO_OUT_PS) SLOT_TAG_BITS'(marker_slot - 3);
         tx_event_word <= #(CLOCK_TO_OUT_PS) word;
         tx_lane_flags <= #(CLOCK_TO_OUT_PS) 24'($urandom);
         for (int k = 0; k < 32; k++) tx_seeds[k] <= #(CLOCK_TO_OUT_PS) {$urandom, $urandom};

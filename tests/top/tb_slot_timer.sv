@@ -2,6 +2,7 @@
 `timescale 1ps/1ps
 
 module tb_slot_timer;
+  import seeder_pkg::*;
 
   localparam longint MCLK_PS = 25000;
 
@@ -13,7 +14,7 @@ module tb_slot_timer;
   logic        m_slot_start, m_slot_reload;
   logic [15:0] m_slot_event;
   logic [2:0]  m_slot_phase;
-  logic [3:0]  m_slot_tag;
+  slot_tag_t   m_slot_tag;
 
   slot_timer dut (
     .clk_machine(clk), .rst_machine, .rst_tag, .sync_in,
@@ -32,7 +33,7 @@ module tb_slot_timer;
   task automatic expect_marker();
     if (m_slot_start !== (ref_cycle == 0) ||
         (ref_valid && (m_slot_event !== 16'(ref_event) || m_slot_phase !== 3'(ref_phase) ||
-                       m_slot_tag !== 4'(ref_tag) || m_slot_reload !== ref_reload))) begin
+                       m_slot_tag !== SLOT_TAG_BITS'(ref_tag) || m_slot_reload !== ref_reload))) begin
       errors++;
       if (errors < 10)
         $display("ERROR: %0t: start %b event %0d phase %0d tag %0d reload %b, expected start %b event %0d phase %0d tag %0d reload %b",
@@ -65,7 +66,7 @@ module tb_slot_timer;
           ref_event = (ref_event + 1) % 65536;
           ref_phase = (ref_phase + 1) % 5;
         end
-        ref_tag = (ref_tag + 1) % 16;
+        ref_tag = (ref_tag + 1) % (1 << SLOT_TAG_BITS);
         ref_cycle = 0;
         ref_valid = 1'b1;
         ref_after_reset = 1'b0;
@@ -164,7 +165,7 @@ module tb_slot_timer;
     repeat (4) @(negedge clk);
     rst_machine = 1'b0;
     wait_slot_start();
-    if (m_slot_tag !== 4'(tag_before + 2) || m_slot_reload !== 1'b1) begin
+    if (m_slot_tag !== SLOT_TAG_BITS'(tag_before + 2) || m_slot_reload !== 1'b1) begin
       $display("ERROR: %0t: a reset just before a slot start gave tag %0d reload %b (tag before %0d)",
                $time, m_slot_tag, m_slot_reload, tag_before);
       errors++;
@@ -179,7 +180,7 @@ module tb_slot_timer;
     rst_machine = 1'b0;
     wait_slot_start();
     if (m_slot_event !== 16'd0 || m_slot_phase !== 3'd0 || m_slot_reload !== 1'b1 ||
-        m_slot_tag !== 4'(tag_before + 1)) begin
+        m_slot_tag !== SLOT_TAG_BITS'(tag_before + 1)) begin
       $display("ERROR: %0t: after a machine reset event %0d phase %0d reload %b tag %0d (tag before %0d)",
                $time, m_slot_event, m_slot_phase, m_slot_reload, m_slot_tag, tag_before);
       errors++;
