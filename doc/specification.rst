@@ -722,13 +722,16 @@ The units meet at the interfaces below. All of them run on the core clock
 except where a crossing is named.
 
 Slot marker. The machine domain sends, at every slot start, ``slot_event``
-(16 bits), ``slot_phase`` (0 to 4), ``slot_tag`` (a slot count modulo 16
+(16 bits), ``slot_phase`` (0 to 4), ``slot_tag`` (a slot count modulo 128
 that sync never reloads) and ``slot_reload``. The core and link domains
 sample them as synchronous crossings inside PLL 1. ``slot_start`` is high in
 the first machine cycle of every slot, so syncs on consecutive machine
 cycles hold it high, and every one of their slots steps the tag. A slot
 therefore starts where ``slot_start`` rises or, while it stays high, where
-the tag steps.
+the tag steps. 128 slot starts take at least 128 machine cycles, and a slot
+stays in flight for at most about 102 (from its marker to the end of its
+output frame), so no two slots in flight share a tag, however long a burst
+of syncs is.
 
 Receivers to router. The core sequencer pulses ``rx_read_start`` with
 ``rx_read_tag`` (the slot tag) four cycles before window cycle 0. The receivers then present
@@ -1014,15 +1017,15 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The pre-buffer holds slot ``i`` (the slot tag, so the low four bits of the
-slot count) in rows ``32i`` to ``32i + 31``. Word ``8r + j`` of a record lies
-in bits ``36j + 35`` to ``36j`` of row ``r``, and every word column ``j`` is
-a block RAM of its own, 512 words of 36 bits, written on the core clock and
-read on the SRAM clock. The copier reads rows ``32i`` to ``32i + 22`` and gets
-the data two SRAM cycles after the row address. The front end samples
-``accept_in`` in the machine domain and carries each accept with the 8-bit
-slot count of its slot through a dual-clock queue into the SRAM domain, where
-the accept delay is applied.
+The pre-buffer holds slot ``i`` (the low four bits of the slot tag) in rows
+``32i`` to ``32i + 31``. Word ``8r + j`` of a record lies in bits ``36j + 35``
+to ``36j`` of row ``r``, and every word column ``j`` is a block RAM of its
+own, 512 words of 36 bits, written on the core clock and read on the SRAM
+clock. The copier reads rows ``32i`` to ``32i + 22`` and gets the data two
+SRAM cycles after the row address. The front end samples ``accept_in`` in the
+machine domain and carries each accept with the 8-bit slot count of its slot
+through a dual-clock queue into the SRAM domain, where the accept delay is
+applied.
 
 Pre-buffer writer
 ~~~~~~~~~~~~~~~~~
