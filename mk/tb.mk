@@ -25,6 +25,9 @@ TB_CASES_B += top_B_last_write
 # syncs at every machine cycle of a slot, bursts of syncs, and a sync off the symbol grid
 TB_CASES_A += top_A_sync_walk top_A_sync_burst
 TB_CASES_B += top_B_sync_walk top_B_sync_burst top_B_sync_realign
+# bursts of five to sixteen syncs
+TB_CASES_A += top_A_sync_long
+TB_CASES_B += top_B_sync_long
 # The two B cases in which an engine reports too late for the merge stay out
 # of CI until the engine meets its result time.
 TB_CI_CASES := $(TB_CASES_A) $(TB_CASES_B)

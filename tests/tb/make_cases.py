@@ -286,6 +286,18 @@ def build_sync_cases():
                               'and two syncs on consecutive machine cycles from cycles 1, 5, 10 and 23 of a '
                               'slot', syncs, 12, random.Random(SEED + 20 + number)))
 
+        # Longer bursts, each 12 to 16 slots after the last, the last sync
+        # on the symbol grid. From 15 syncs on the four-bit slot tag wraps
+        # into the tags of the events in flight.
+        syncs, origin = [], SYNC_SLOT * SLOT_CYCLES
+        for first, length in ((10, 5), (2, 6), (13, 7), (8, 12), (5, 15), (4, 16)):
+            last = on_grid_sync(origin, 12, first + length - 1)
+            syncs += list(range(last - length + 1, last + 1))
+            origin = last
+        cases.append(SyncCase(variant, 'sync_long', 7, 'nominal traffic with bursts of five, six, seven, '
+                              'twelve, fifteen and sixteen syncs on consecutive machine cycles from cycles 10, '
+                              '2, 13, 8, 5 and 4 of a slot', syncs, 12, random.Random(SEED + 40 + number)))
+
     # A sync off the upstream's symbol grid moves every lane by 8 bits, so
     # all lanes realign after it.
     sync = SYNC_SLOT * SLOT_CYCLES + SLOT_CYCLES * 10 + 9

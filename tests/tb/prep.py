@@ -9,6 +9,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import caseio  # noqa: E402
 
 SLOT_PS = 600_000
+# entries of each list that tb_top holds (its MAX_FAULTS)
+TB_LIST_ENTRIES = 64
+TB_LISTS = ('sync', 'sync_cycle', 'timing', 'reset', 'step', 'spi', 'accept', 'spy', 'exempt')
 MCLK_PS = 25_000
 DOMAIN_BITS = {'machine': 0, 'core': 1, 'rx_left': 2, 'rx_right': 3, 'tx': 4,
                'sram': 5, 'control': 6}
@@ -103,6 +106,17 @@ def main():
     if 10 * symbols < last_bit + 280:
         sys.exit('%s: lanes.txt ends before the frame of event %d' % (case, last))
     lines.append('stop_ps %d' % stop_ps)
+
+    # tb_top reads each list into arrays of this size and does not check the count
+    counts = {}
+    for line in lines:
+        key = line.split()[0]
+        if key in TB_LISTS:
+            key = 'sync' if key == 'sync_cycle' else key
+            counts[key] = counts.get(key, 0) + 1
+    for key, count in sorted(counts.items()):
+        if count > TB_LIST_ENTRIES:
+            sys.exit('%s: %d %s entries, the testbench holds %d' % (case, count, key, TB_LIST_ENTRIES))
 
     (out / 'stim.txt').write_text('\n'.join(lines) + '\n')
 
