@@ -6,7 +6,7 @@ LINK_PKG := rtl/common/seeder_pkg.sv rtl/link/link_code_pkg.sv
 LINK_RTL := rtl/link/link_decode_rom.sv rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
 LINK_MODELS := $(sort $(wildcard sim/primitives/*.v))
 
-.PHONY: link-test link-code link-crc link-loop link-rom link-tx-equiv link-ooc
+.PHONY: link-test link-code link-crc link-loop link-rom link-tx-equiv link-ooc link-ooc-selftest
 
 # testbench builds
 $(LINK_BUILD)/obj_code/tb_link_code: tests/link/tb_link_code.sv $(LINK_PKG)
@@ -86,8 +86,8 @@ link-test: link-code link-crc link-loop link-rom link-tx-equiv
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
-# be placed next to a pad. The summary is printed first and the target then
-# fails if any clock missed its target.
+# be placed next to a pad. check_ooc.py prints every routed clock figure of
+# both units and then fails if any clock misses its target or has no figure.
 LINK_OOC := $(LINK_BUILD)/ooc
 .SECONDARY: $(LINK_OOC)/link_rx_bank.json $(LINK_OOC)/link_tx.json $(LINK_OOC)/link_rx_lane.json
 
@@ -106,17 +106,16 @@ $(LINK_OOC)/%_pnr.log: $(LINK_OOC)/%.json $(LINK_OOC)/clocks.py
 	  --report $(LINK_OOC)/$*_report.json --log $(LINK_OOC)/$*_pnr.tmp --quiet
 	mv $(LINK_OOC)/$*_pnr.tmp $@
 
-link-ooc: $(LINK_OOC)/link_rx_bank_pnr.log $(LINK_OOC)/link_tx_pnr.log
+link-ooc: $(LINK_OOC)/link_rx_bank_pnr.log $(LINK_OOC)/link_tx_pnr.log scripts/check_ooc.py
 	for top in link_rx_bank link_tx; do \
 	  echo "$$top:"; \
 	  grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" $(LINK_OOC)/$${top}_pnr.log | tail -n 4; \
-	  grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 2; \
 	done
-	for top in link_rx_bank link_tx; do \
-	  grep -q "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log; \
-	  if grep -E "Max frequency for clock" $(LINK_OOC)/$${top}_pnr.log | tail -n 2 | grep -q FAIL; then \
-	    echo "$$top misses a clock target"; exit 1; fi; \
-	done
+	$(PYTHON) scripts/check_ooc.py link_rx_bank=$(LINK_OOC)/link_rx_bank_pnr.log link_tx=$(LINK_OOC)/link_tx_pnr.log
+
+# the clock check on a sample log and on broken copies of it
+link-ooc-selftest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/link/test_check_ooc.py
 
 # The receive lane alone, for its size and its own paths. Its clock port is
 # clk, so it has a clock file of its own.
@@ -138,5 +137,5 @@ link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log
 	if grep -E "Max frequency for clock" $< | tail -n 1 | grep -q FAIL; then \
 	  echo "link_rx_lane misses its clock target"; exit 1; fi
 
-CI_TARGETS += link-test
+CI_TARGETS += link-test link-ooc-selftest
 FULL_TARGETS += link-ooc link-lane-ooc
