@@ -11,7 +11,7 @@ TARGETS = {'sclk': 160.0, 'clk_core': 107.0, 'eclk': 320.0}
 REQUIRED = ('sclk', 'clk_core')
 
 # nextpnr pads the clock name to the width of the longest one
-FMAX_LINE = re.compile(r"^(Info|Warning): Max frequency for clock +'([^']+)': "
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'([^']+)': "
                        r"([0-9]+(?:\.[0-9]+)?) MHz \((PASS|FAIL) at ([0-9]+(?:\.[0-9]+)?) MHz\)$")
 ROUTED = 'Info: Routing complete.'
 FINISHED = 'Info: Program finished normally.'

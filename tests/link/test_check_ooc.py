@@ -112,3 +112,11 @@ def test_third_clock_does_not_hide_the_first(tmp_path):
     assert result.returncode == 1
     assert "link_tx clk_core: 101.00 MHz, target 107.00 MHz, FAIL" in result.stdout
     assert "link_tx eclk: 400.00 MHz, target 320.00 MHz, pass" in result.stdout
+
+
+def test_run_without_allow_fail_is_read(tmp_path):
+    # without --timing-allow-fail nextpnr prints a missed clock as an error
+    log = changed(tmp_path, ROUTED_SCLK, "ERROR: Max frequency for clock     'sclk': 132.22 MHz (FAIL at 160.00 MHz)")
+    result = run_check(f"link_tx={log}")
+    assert result.returncode == 1
+    assert "link_tx sclk: 132.22 MHz, target 160.00 MHz, FAIL (below target" in result.stdout
