@@ -84,6 +84,22 @@ link-tx-equiv: $(LINK_BUILD)/obj_equiv/tb_link_tx_equiv
 
 link-test: link-code link-crc link-loop link-rom link-tx-equiv
 
+# The transmitter behind the slot timer, with bursts of 1 to 130 syncs on
+# consecutive machine cycles, and a record for every kept slot
+.PHONY: link-tx-burst
+
+$(LINK_BUILD)/obj_burst/tb_link_tx_burst: tests/link/tb_link_tx_burst.sv $(LINK_PKG) rtl/link/link_tx.sv \
+  rtl/top/slot_timer.sv sim/primitives/ODDRX2F.v
+	mkdir -p $(@D)
+	$(LINK_VERILATOR) --top-module tb_link_tx_burst -Mdir $(@D) -o tb_link_tx_burst $(LINK_PKG) rtl/link/link_tx.sv \
+	  rtl/top/slot_timer.sv sim/primitives/ODDRX2F.v tests/link/tb_link_tx_burst.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+link-tx-burst: $(LINK_BUILD)/obj_burst/tb_link_tx_burst
+	$< > $(LINK_BUILD)/burst.log 2>&1 || { grep -E "FAIL|Error" $(LINK_BUILD)/burst.log | head -n 40; tail -n 4 $(LINK_BUILD)/burst.log; exit 1; }
+	grep -q "PASS tb_link_tx_burst" $(LINK_BUILD)/burst.log
+	grep "^burst" $(LINK_BUILD)/burst.log
+
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
 # be placed next to a pad. The summary is printed first and the target then
@@ -138,5 +154,5 @@ link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log
 	if grep -E "Max frequency for clock" $< | tail -n 1 | grep -q FAIL; then \
 	  echo "link_rx_lane misses its clock target"; exit 1; fi
 
-CI_TARGETS += link-test
+CI_TARGETS += link-test link-tx-burst
 FULL_TARGETS += link-ooc link-lane-ooc

@@ -44,144 +44,135 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_buffer_reset) link_ready_sync <= 2'b00;
     else                   link_ready_sync <= {link_ready_sync[0], link_ready};
 
-  // Slots without a record. A marker less than a slot after the one before has
-  // cut that slot short, and the core drops its event, so its tag is marked
-  // here, a slot or more before the writer reaches it. The time of every
-  // marker is kept by tag, and a slot whose record has not come by core cycle
-  // 156 of its slot is taken as missing.
+  // Slots with a record. A marker less than a slot after the one before has
+  // cut that slot short, and the core drops its event. A slot that has run a
+  // whole slot long is kept, and its tag and time go into a queue, where it
+  // waits for its record until core cycle 156 of its slot. Kept slots start at
+  // least a slot apart and leave the queue within 109 cycles, so at most three
+  // are queued. Nothing here is cleared by a core or transmit reset, because
+  // the markers go on through both, and the writer needs to know the kept
+  // slots after the reset.
   localparam int RECORD_MISSING = 156;
-  localparam int RECORD_MISSING_LAST = 199;
+  localparam int KEPT_WAIT = RECORD_MISSING - (SLOT_CORE_CYCLES - 1);
 
-  logic        marker_start, marker_start_last;
-  logic [3:0]  marker_tag, marker_tag_last;
+  logic        marker_start = 1'b0, marker_start_last = 1'b0;
+  slot_tag_t   marker_tag = '0;
+  logic        marker_tag_last = 1'b0;
   logic        core_marker;
-  logic [5:0]  core_slot_cycle;
+  logic [5:0]  core_slot_cycle = 6'd63;
   logic [7:0]  core_time = '0;
-  logic [7:0]  marker_time [16];
-  logic [15:0] dropped;
-  logic        skip_slot;
-  logic [5:0]  write_position;         // {tag, seed position}
+  slot_tag_t   kept_tag [4];
+  logic [7:0]  kept_time [4];
+  logic [2:0]  kept_write = '0, kept_read = '0;
+  logic        kept_push, kept_pop, kept_valid, kept_missing;
+  slot_tag_t   kept_head;
 
-  assign core_marker = slot_begins(marker_start, marker_start_last, marker_tag[0], marker_tag_last[0]);
+  assign core_marker = slot_begins(marker_start, marker_start_last, marker_tag[0], marker_tag_last);
+  assign kept_push = core_slot_cycle == 6'(SLOT_CORE_CYCLES - 1) && !core_marker;
+  assign kept_valid = kept_write != kept_read;
+  assign kept_head = kept_tag[kept_read[1:0]];
+  assign kept_missing = kept_valid && 8'(core_time - kept_time[kept_read[1:0]]) >= 8'(KEPT_WAIT);
 
   always_ff @(posedge clk_core) begin
     marker_start <= m_slot_start;
     marker_start_last <= marker_start;
-    marker_tag <= m_slot_tag[3:0];
-    marker_tag_last <= marker_tag;
+    marker_tag <= m_slot_tag;
+    marker_tag_last <= marker_tag[0];
     core_time <= core_time + 1'b1;
-    if (core_marker) marker_time[marker_tag] <= core_time;
     if (core_marker) core_slot_cycle <= 6'd1;
     else if (core_slot_cycle != 6'd63) core_slot_cycle <= core_slot_cycle + 1'b1;
-    if (core_marker) begin
-      dropped[marker_tag] <= 1'b0;
-      if (core_slot_cycle < 6'(SLOT_CORE_CYCLES)) dropped[marker_tag_last] <= 1'b1;
+    if (kept_push) begin
+      kept_tag[kept_write[1:0]] <= marker_tag;
+      kept_time[kept_write[1:0]] <= core_time;
+      kept_write <= kept_write + 1'b1;
     end
-    if (skip_slot) dropped[write_position[5:2]] <= 1'b0;
-    if (core_buffer_reset) begin
-      core_slot_cycle <= 6'd63;
-      dropped <= '0;
-    end
+    if (kept_pop) kept_read <= kept_read + 1'b1;
   end
 
-  // Record writer. A record whose tag is next is written from the cycle of
-  // tx_record_valid on, as four groups of eight seeds. The progress steps one
-  // group per core cycle, with the header in the first, and the seed RAMs on
-  // the link side take two groups in each of the first two. Four slots are
-  // held, which is enough because a record is sent within one slot of its
-  // arrival.
-  typedef enum logic [1:0] {WRITER_IDLE, WRITER_SKIP, WRITER_RECORD} writer_state_t;
+  // Record writer. The writer stands at a slot tag (write_tag) and takes that
+  // slot's record from the cycle of tx_record_valid on, as four groups of
+  // eight seeds, one group per core cycle with the header in the first. The
+  // seed RAMs on the link side take two groups in each of the first two.
+  // A slot that is not queued and lies behind the latest marker was cut, and
+  // a queued slot whose record is missing gets an empty header. The writer
+  // passes either in one cycle. A record for a later tag than the writer's is
+  // held, and the writer passes every slot before it, as for a missing record. The link side learns the progress as the sum
+  // of two Gray counts, the groups written (position_count) and four
+  // positions for every slot passed (skip_count). Both only increase and
+  // step at most once per cycle, so the sum of their synchronised samples is
+  // never ahead of the writes. The buffer holds four records by the low tag
+  // bits, which is enough because a record is sent within one slot of its
+  // arrival and kept slots are at least a slot apart.
+  logic        core_running;
+  logic        writing, record_start, record_here, record_ahead, record_held;
+  logic        write_direct, record_now, header_now;
+  logic        slot_queued, skip_slot;
+  slot_tag_t   write_tag, marker_lead, record_lead;
+  logic [1:0]  write_group;
+  logic [8:0]  write_position;         // {tag, group}
+  logic [8:0]  position_count, position_next, position_gray;
+  slot_tag_t   skip_count, skip_next, skip_gray;
 
-  writer_state_t writer_state;
-  logic          core_running;
-  logic [5:0]    position_next;
-  logic [5:0]    write_gray;
-  logic [5:0]    skip_end;
-  logic          skip_record;
-  logic [3:0]    record_ahead;
-  logic          write_direct, record_now, header_now;
-  logic [7:0]    record_wait;
-  logic [3:0]    record_tag;
+  assign write_position = {write_tag, write_group};
+  assign marker_lead = marker_tag - write_tag;
+  assign record_lead = tx_record_tag - write_tag;
+  assign record_here = (tx_record_valid || record_held) && tx_record_tag == write_tag;
+  assign record_ahead = tx_record_valid && record_lead != '0 && !record_lead[SLOT_TAG_BITS-1];
+  assign record_start = !writing && !core_running && tx_record_valid && link_ready_sync[1];
+  assign write_direct = !writing && core_running && record_here;
+  assign slot_queued = kept_valid && kept_head == write_tag;
+  assign skip_slot = !writing && core_running && !record_here &&
+                     (record_held || record_ahead || (slot_queued ? kept_missing :
+                                                      marker_lead != '0 && !marker_lead[SLOT_TAG_BITS-1]));
+  assign record_now = writing || write_direct;
+  assign header_now = (record_now && write_group == 2'd0) || (skip_slot && slot_queued);
+  assign kept_pop = kept_missing || (slot_queued && ((record_now && write_group == 2'd0) || skip_slot));
+  assign position_next = position_count + 9'(record_now);
+  assign skip_next = record_start ? tx_record_tag : skip_count + SLOT_TAG_BITS'(skip_slot);
 
-  assign record_tag = tx_record_tag[3:0];
-
-  assign record_ahead = record_tag - write_position[5:2];
-  assign record_wait = core_time - marker_time[write_position[5:2]];
-  assign write_direct = writer_state == WRITER_IDLE && tx_record_valid && core_running &&
-                        record_tag == write_position[5:2];
-  assign skip_slot = writer_state == WRITER_IDLE && !tx_record_valid && core_running &&
-                     (dropped[write_position[5:2]] ||
-                      (record_wait >= 8'(RECORD_MISSING) && record_wait <= 8'(RECORD_MISSING_LAST)));
-  assign record_now = writer_state == WRITER_RECORD || write_direct;
-  assign header_now = ((writer_state == WRITER_RECORD || writer_state == WRITER_SKIP) &&
-                       write_position[1:0] == 2'd0) || write_direct;
-
-  // The Gray progress is taken from the next position, so it moves in the
-  // same edge as the write it announces. At the start the position jumps to
-  // the first tag while core_running is still low, and core_running rises one
-  // cycle later, when the progress moves by one step only.
-  always_comb begin
-    position_next = write_position;
-    if (writer_state == WRITER_IDLE && tx_record_valid && !core_running && link_ready_sync[1])
-      position_next = {record_tag, 2'd0};
-    else if (write_direct || writer_state == WRITER_SKIP || writer_state == WRITER_RECORD)
-      position_next = write_position + 1'b1;
-  end
-
-  // A slot without a record is stepped through with an empty header as soon
-  // as the writer reaches it, or when its record is found missing. A record
-  // that arrives ahead of the progress is written after the step through,
-  // while it is still held.
+  // At the start the slot count jumps to the first record's tag while
+  // core_running is still low, and core_running rises one cycle later, when
+  // the counts move by one step only.
   always_ff @(posedge clk_core) begin
-    case (writer_state)
-      WRITER_IDLE:
-        if (tx_record_valid && !core_running) begin
-          if (link_ready_sync[1]) writer_state <= WRITER_RECORD;
-        end else if (write_direct) begin
-          writer_state <= WRITER_RECORD;
-        end else if (tx_record_valid && !record_ahead[3]) begin
-          skip_end <= {record_tag, 2'd0};
-          skip_record <= 1'b1;
-          writer_state <= WRITER_SKIP;
-        end else if (skip_slot) begin
-          skip_end <= write_position + 6'd4;
-          skip_record <= 1'b0;
-          writer_state <= WRITER_SKIP;
-        end
-
-      // tags without a record are stepped through with an empty header
-      WRITER_SKIP:
-        if (tx_record_valid && !record_ahead[3]) begin
-          skip_end <= {record_tag, 2'd0};
-          skip_record <= 1'b1;
-          if (position_next == {record_tag, 2'd0}) writer_state <= WRITER_RECORD;
-        end else if (position_next == skip_end) begin
-          writer_state <= skip_record ? WRITER_RECORD : WRITER_IDLE;
-        end
-
-      WRITER_RECORD: begin
-        core_running <= 1'b1;
-        if (write_position[1:0] == 2'd3) writer_state <= WRITER_IDLE;
+    if (record_start) begin
+      writing <= 1'b1;
+      write_tag <= tx_record_tag;
+    end else if (write_direct) begin
+      writing <= 1'b1;
+      write_group <= 2'd1;
+    end else if (writing) begin
+      core_running <= 1'b1;
+      write_group <= write_group + 1'b1;
+      if (write_group == 2'd3) begin
+        writing <= 1'b0;
+        write_tag <= write_tag + 1'b1;
       end
-
-      default: writer_state <= WRITER_IDLE;
-    endcase
-    write_position <= position_next;
-    write_gray <= 6'(to_gray({2'b00, position_next}));
+    end else if (skip_slot) begin
+      write_tag <= write_tag + 1'b1;
+    end
+    if (record_ahead && core_running && !writing) record_held <= 1'b1;
+    if (write_direct) record_held <= 1'b0;
+    position_count <= position_next;
+    skip_count <= skip_next;
+    position_gray <= position_next ^ (position_next >> 1);
+    skip_gray <= skip_next ^ (skip_next >> 1);
     if (core_buffer_reset) begin
-      writer_state <= WRITER_IDLE;
+      writing <= 1'b0;
       core_running <= 1'b0;
-      skip_record <= 1'b0;
-      write_position <= '0;
-      write_gray <= '0;
+      record_held <= 1'b0;
+      write_group <= '0;
+      position_count <= '0;
+      skip_count <= '0;
+      position_gray <= '0;
+      skip_gray <= '0;
     end
   end
 
-  // header memory
-  logic [64:0]  header_memory [4];
+  // header memory, with the tag that the link side checks against its frame
+  logic [71:0] header_memory [4];
 
   always_ff @(posedge clk_core)
-    if (header_now) header_memory[write_position[3:2]] <= {record_now, tx_lane_flags, tx_event_word};
+    if (header_now) header_memory[write_tag[1:0]] <= {record_now, write_tag, tx_lane_flags, tx_event_word};
 
   // ---------------------------------------------------------------- link side
 
@@ -189,22 +180,23 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // it. Syncs on consecutive machine edges keep m_slot_start high, and each of
   // their slots shows as a step of the tag.
   logic        start_sample, start_previous;
-  logic [3:0]  tag_sample, tag_previous;
+  slot_tag_t   tag_sample;
+  logic        tag_previous;
   logic [2:0]  phase_sample;
   logic [15:0] event_sample;
   logic        new_marker;
-  logic [15:0] event_memory [16];
+  logic [15:0] event_history [3];      // events of the last three markers
 
-  assign new_marker = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous[0]);
+  assign new_marker = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
-    tag_sample <= m_slot_tag[3:0];
-    tag_previous <= tag_sample;
+    tag_sample <= m_slot_tag;
+    tag_previous <= tag_sample[0];
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;
-    if (new_marker) event_memory[tag_sample] <= event_sample;
+    if (new_marker) event_history <= '{event_sample, event_history[0], event_history[1]};
   end
 
   // Frame schedule. Frame n is placed 216 link cycles (three slots) after the
@@ -215,41 +207,51 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // A marker less than a slot after the previous one has cut that slot short.
   // Its event is dropped by the core, and its frame would overlap the frame
   // of the new slot, so it is taken out of the schedule.
-  // Slots at least a slot long are at most three in 216 cycles, so four
-  // entries hold them, and each marker takes a free entry, or the cut slot's.
+  // Every entry keeps its slot's tag, phase and event number.
+  //
+  // Of the slots whose markers came within the last 216 cycles, at most two
+  // were kept before the current one, so one of the four entries is free at
+  // every marker, even counting the entries that are due or cut in that
+  // cycle as taken. The free entry is therefore chosen a cycle ahead from the
+  // registered flags (entry_take), the due time is formed a cycle ahead, and
+  // a marker only enables the writes of one entry.
   // The due time is compared a cycle early into entry_match, so an entry holds
   // its due time minus one, and a new entry clears its match.
   localparam int FRAME_DELAY = 216;
   localparam int SLOT_LINK_CYCLES = 72;
 
-  logic [8:0] link_time;
-  logic [6:0] slot_cycle;
-  logic [3:0] entry_pending, entry_match, entry_free;
-  logic [8:0] entry_due [4];
-  logic [3:0] entry_tag [4];
-  logic [2:0] entry_phase [4];
-  logic [1:0] marker_entry, free_entry;
-  logic [1:0] markers_seen;
-  logic       slot_cut;
-  logic       schedule;
-  logic [3:0] schedule_tag;
-  logic [2:0] schedule_phase;       // phase of slot n+3
-
-  assign slot_cut = new_marker && slot_cycle < 7'(SLOT_LINK_CYCLES);
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      entry_free[i] = !entry_pending[i] || entry_match[i] || (slot_cut && marker_entry == 2'(i));
-    free_entry = '0;
-    for (int i = 3; i >= 0; i--)
-      if (entry_free[i]) free_entry = 2'(i);
-  end
+  logic [8:0]  link_time;
+  logic [8:0]  marker_due;
+  logic [6:0]  slot_cycle;
+  logic        slot_short;             // slot_cycle below a slot
+  logic [3:0]  entry_pending, entry_match, entry_take;
+  logic [8:0]  entry_due [4];
+  slot_tag_t   entry_tag [4];
+  logic [2:0]  entry_phase [4];
+  logic [15:0] entry_event [4];
+  logic [1:0]  take_index, marker_entry;
+  logic [1:0]  markers_seen;
+  logic        schedule;
+  slot_tag_t   schedule_tag;
+  logic [15:0] schedule_event;
+  logic [2:0]  schedule_phase;       // phase of slot n+3
 
   always_ff @(posedge sclk) begin
-    logic [3:0] earlier_tag;
-    earlier_tag = tag_sample - 4'd3;
+    slot_tag_t earlier_tag;
+    earlier_tag = tag_sample - SLOT_TAG_BITS'(3);
     link_time <= link_time + 1'b1;
+    marker_due <= link_time + 9'(FRAME_DELAY);
     slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    slot_short <= new_marker || (slot_short && slot_cycle != 7'(SLOT_LINK_CYCLES - 1));
+
+    entry_take <= '0;
+    take_index <= '0;
+    for (int i = 3; i >= 0; i--)
+      if (!entry_pending[i]) begin
+        entry_take <= 4'(1 << i);
+        take_index <= 2'(i);
+      end
+
     schedule <= 1'b0;
     for (int i = 0; i < 4; i++) begin
       entry_match[i] <= entry_due[i] == link_time;
@@ -257,67 +259,90 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         entry_pending[i] <= 1'b0;
         schedule <= 1'b1;
         schedule_tag <= entry_tag[i];
+        schedule_event <= entry_event[i];
         schedule_phase <= entry_phase[i];
       end
     end
     if (new_marker) begin
-      if (slot_cut) entry_pending[marker_entry] <= 1'b0;
+      if (slot_short) entry_pending[marker_entry] <= 1'b0;
       if (markers_seen != 2'd3) begin
         markers_seen <= markers_seen + 1'b1;
         schedule <= 1'b1;
         schedule_tag <= earlier_tag;
+        schedule_event <= event_history[2];
         schedule_phase <= phase_sample;
       end
-      marker_entry <= free_entry;
-      entry_pending[free_entry] <= 1'b1;
-      entry_due[free_entry] <= link_time + 9'(FRAME_DELAY - 1);
-      entry_match[free_entry] <= 1'b0;
-      entry_tag[free_entry] <= tag_sample;
-      entry_phase[free_entry] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
+      marker_entry <= take_index;
     end
+    for (int i = 0; i < 4; i++)
+      if (new_marker && entry_take[i]) begin
+        entry_pending[i] <= 1'b1;
+        entry_due[i] <= marker_due;
+        entry_match[i] <= 1'b0;
+        entry_tag[i] <= tag_sample;
+        entry_event[i] <= event_sample;
+        entry_phase[i] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
+      end
     if (tx_rst) begin
       link_time <= '0;
+      marker_due <= 9'(FRAME_DELAY - 1);
       slot_cycle <= 7'd127;
+      slot_short <= 1'b0;
       markers_seen <= '0;
       entry_pending <= '0;
     end
   end
 
   // buffer reset and progress from the core side
-  logic [1:0] core_reset_sync;
-  logic       link_buffer_reset;
-  logic [2:0] running_sync;
-  logic [5:0] write_sync [2];
-  logic [5:0] write_link;
+  logic [1:0]  core_reset_sync;
+  logic        link_buffer_reset;
+  logic [2:0]  running_sync;
+  logic [8:0]  position_sync [2];
+  slot_tag_t   skip_sync [2];
+  logic [8:0]  write_link, skip_binary;
+
+  function automatic logic [8:0] from_gray_9(input logic [8:0] g);
+    logic [8:0] b;
+    b[8] = g[8];
+    for (int i = 7; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
 
   always_ff @(posedge sclk or posedge rst_core)
     if (rst_core) core_reset_sync <= 2'b11;
     else          core_reset_sync <= {core_reset_sync[0], 1'b0};
 
   assign link_buffer_reset = tx_rst || core_reset_sync[1];
+  assign skip_binary = from_gray_9({2'b00, skip_sync[1]});
 
   always_ff @(posedge sclk or posedge link_buffer_reset)
     if (link_buffer_reset) begin
       link_ready <= 1'b0;
       running_sync <= '0;
-      write_sync[0] <= '0;
-      write_sync[1] <= '0;
+      position_sync[0] <= '0;
+      position_sync[1] <= '0;
+      skip_sync[0] <= '0;
+      skip_sync[1] <= '0;
       write_link <= '0;
     end else begin
       link_ready <= 1'b1;
       running_sync <= {running_sync[1:0], core_running};
-      write_sync[0] <= write_gray;
-      write_sync[1] <= write_sync[0];
-      write_link <= 6'(from_gray({2'b00, write_sync[1]}));
+      position_sync[0] <= position_gray;
+      position_sync[1] <= position_sync[0];
+      skip_sync[0] <= skip_gray;
+      skip_sync[1] <= skip_sync[0];
+      write_link <= from_gray_9(position_sync[1]) + {skip_binary[6:0], 2'b00};
     end
 
   // A group counts as written when the writer is past it by less than half
-  // the positions. After a burst of syncs the writer steps through the dropped
-  // slots while the frame of the slot before them is still being sent.
-  function automatic logic group_written(input logic [5:0] progress, input logic [5:0] position);
-    logic [5:0] distance;
+  // the positions, 64 slots. After a burst of syncs the writer passes the cut
+  // slots while the frame of the slot before them is still being sent, at one
+  // slot per core cycle, and that frame's last group is checked some 40 core
+  // cycles after the writer has left it.
+  function automatic logic group_written(input logic [8:0] progress, input logic [8:0] position);
+    logic [8:0] distance;
     distance = progress - position;
-    return distance != 0 && !distance[5];
+    return distance != 0 && !distance[8];
   endfunction
 
   // Symbol grid. In the schedule cycle, which is the cycle of the marker of
@@ -331,7 +356,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic        append;
   logic        frame_scheduled;
   logic [3:0]  symbols_to_frame;
-  logic [3:0]  frame_tag;
+  slot_tag_t   frame_tag;
   logic        in_frame;
   logic [4:0]  frame_symbol;       // frame symbol of the next append
   logic        frame_valid;
@@ -379,12 +404,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   // the record checks are registered and so decided a cycle ahead of their use
   always_ff @(posedge sclk) begin
-    record_present <= running_sync[2] && header_memory[frame_tag[1:0]][64] &&
+    record_present <= running_sync[2] && header_memory[frame_tag[1:0]][71] &&
+                      header_memory[frame_tag[1:0]][70:64] == frame_tag &&
                       group_written(write_link, {frame_tag, 2'd0});
     // both header bytes are kept and record_present picks one, so the record
     // check stays off the byte registers
     for (int i = 0; i < LANES; i++) begin
-      logic [64:0] header;
+      logic [71:0] header;
       header = header_memory[frame_tag[1:0]];
       record_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
       flushed_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
@@ -454,7 +480,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (schedule) begin
       frame_scheduled <= 1'b1;
       frame_tag <= schedule_tag;
-      frame_event <= event_memory[schedule_tag];
+      frame_event <= schedule_event;
       symbols_to_frame <= ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
       if (!anchored || remainder != schedule_remainder) begin
         in_frame <= 1'b0;
@@ -689,10 +715,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 `ifndef SYNTHESIS
   // an entry comes due exactly FRAME_DELAY link cycles after its marker
   logic [8:0] entry_marked [4];
+  logic       link_reset_seen = 1'b0;
 
   always_ff @(posedge sclk) begin
-    if (new_marker) entry_marked[free_entry] <= link_time;
-    if (new_marker && entry_free == '0) $error("link_tx: no free schedule entry for the marker of tag %0d", tag_sample);
+    if (tx_rst) link_reset_seen <= 1'b1;
+    if (new_marker)
+      for (int i = 0; i < 4; i++)
+        if (entry_take[i]) entry_marked[i] <= link_time;
+    if (new_marker && (entry_take == '0 || (entry_take & entry_pending) != '0))
+      $error("link_tx: no free schedule entry for the marker of tag %0d", tag_sample);
+    if (link_reset_seen && slot_short != (slot_cycle < 7'(SLOT_LINK_CYCLES)))
+      $error("link_tx: slot_short differs from the slot cycle");
     for (int i = 0; i < 4; i++)
       if (entry_pending[i] && entry_match[i] != (9'(link_time - entry_marked[i]) == 9'(FRAME_DELAY)))
         $error("link_tx: schedule entry %0d due at the wrong time", i);
@@ -743,8 +776,31 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
+  // The writer's own position is the sum that the link side forms, it stays
+  // within 63 slots behind the latest marker, and no more than half the
+  // positions past a frame that is sent with its record. Every record comes
+  // when the writer waits at its tag.
+  always_ff @(posedge clk_core) begin
+    if (kept_push && 3'(kept_write - kept_read) == 3'd4)
+      $error("link_tx: kept slot queue full at the slot of tag %0d", marker_tag);
+    if (core_running && write_position != 9'(position_count + {skip_count, 2'b00}))
+      $error("link_tx: write position %0d differs from its counts %0d and %0d",
+             write_position, position_count, skip_count);
+    if (core_running && marker_lead[SLOT_TAG_BITS-1] && marker_lead != '1)
+      $error("link_tx: writer at tag %0d, the latest marker at %0d", write_tag, marker_tag);
+    if (core_running && tx_record_valid && !write_direct && !(record_ahead && !writing))
+      $error("link_tx: record of tag %0d not taken, the writer is at tag %0d", tx_record_tag, write_tag);
+  end
+
+  always_ff @(posedge sclk) begin
+    logic [8:0] passed;
+    passed = write_position - {frame_tag, 2'd0};
+    if (append && symbol_starts_seed && frame_valid && running_sync[2] && (passed == '0 || passed[8]))
+      $error("link_tx: frame of tag %0d sent with its record, the writer at position %0d", frame_tag, write_position);
+  end
+
   // every group sent with its record must have been written for that frame
-  logic [5:0] group_stamp [16];
+  logic [8:0] group_stamp [16];
 
   always_ff @(posedge clk_core)
     if (record_now) group_stamp[write_position[3:0]] <= write_position;
