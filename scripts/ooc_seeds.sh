@@ -1,6 +1,12 @@
 #!/usr/bin/env bash
-# Out-of-context placements of one netlist, the seeds side by side: ooc_seeds.sh <netlist> <folder> <MHz> <seed>...
+# Out-of-context placements of one netlist, the seeds side by side:
+# ooc_seeds.sh [--pre-pack <clock file>] <netlist> <folder> <MHz> <seed>...
 set -euo pipefail
+pre_pack=()
+if [ "${1:-}" = "--pre-pack" ]; then
+  pre_pack=(--pre-pack "$2")
+  shift 2
+fi
 netlist=$1
 out=$2
 freq=$3
@@ -11,7 +17,7 @@ shift 3
 for seed in "$@"; do
   mkdir -p "$out/seed$seed"
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq "$freq" \
-    --seed "$seed" --json "$netlist" --report "$out/seed$seed/report.json" \
+    --seed "$seed" --json "$netlist" "${pre_pack[@]}" --report "$out/seed$seed/report.json" \
     --log "$out/seed$seed/nextpnr.log" -q &
 done
 wait

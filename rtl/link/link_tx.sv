@@ -62,7 +62,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [5:0]  core_slot_cycle = 6'd63;
   logic [7:0]  core_time = '0;
   slot_tag_t   kept_tag [4];
-  logic [7:0]  kept_time [4];
+  logic [7:0]  kept_due [4];
+  logic [3:0]  kept_due_now = '0;
   logic [2:0]  kept_write = '0, kept_read = '0;
   logic        kept_push, kept_pop, kept_valid, kept_missing;
   slot_tag_t   kept_head;
@@ -71,7 +72,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign kept_push = core_slot_cycle == 6'(SLOT_CORE_CYCLES - 1) && !core_marker;
   assign kept_valid = kept_write != kept_read;
   assign kept_head = kept_tag[kept_read[1:0]];
-  assign kept_missing = kept_valid && 8'(core_time - kept_time[kept_read[1:0]]) >= 8'(KEPT_WAIT);
+  assign kept_missing = kept_valid && kept_due_now[kept_read[1:0]];
 
   always_ff @(posedge clk_core) begin
     marker_start <= m_slot_start;
@@ -81,40 +82,48 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     core_time <= core_time + 1'b1;
     if (core_marker) core_slot_cycle <= 6'd1;
     else if (core_slot_cycle != 6'd63) core_slot_cycle <= core_slot_cycle + 1'b1;
+    // The head's record is missing from the cycle KEPT_WAIT after its push,
+    // which kept_due_now marks for one cycle. The head leaves the queue in
+    // that cycle at the latest, so every later entry is still waiting when it
+    // becomes the head.
+    for (int i = 0; i < 4; i++) kept_due_now[i] <= kept_due[i] == core_time;
     if (kept_push) begin
       kept_tag[kept_write[1:0]] <= marker_tag;
-      kept_time[kept_write[1:0]] <= core_time;
+      kept_due[kept_write[1:0]] <= core_time + 8'(KEPT_WAIT - 1);
+      kept_due_now[kept_write[1:0]] <= 1'b0;
       kept_write <= kept_write + 1'b1;
     end
     if (kept_pop) kept_read <= kept_read + 1'b1;
   end
 
-  // Record writer. The writer stands at a slot tag (write_tag) and takes that
-  // slot's record from the cycle of tx_record_valid on, as four groups of
-  // eight seeds, one group per core cycle with the header in the first. The
-  // seed RAMs on the link side take two groups in each of the first two.
-  // A slot that is not queued and lies behind the latest marker was cut, and
+  // Record writer. A record goes into the buffer by the low bits of its tag
+  // as it arrives, its header and seed groups 0 and 1 in the cycle of
+  // tx_record_valid and groups 2 and 3 in the next, whatever the writer's
+  // state, so that the write enables stay off the writer's decisions. The
+  // writer stands at a slot tag (write_tag) and announces that slot's record
+  // from the cycle of tx_record_valid on, one group per core cycle, so every
+  // group is in the buffer by the time it is announced. A slot that is not
+  // queued and lies behind the latest marker was cut, and
   // a queued slot whose record is missing gets an empty header. The writer
   // passes either in one cycle. A record for a later tag than the writer's is
-  // held, and the writer passes every slot before it, as for a missing record. The link side learns the progress as the sum
-  // of two Gray counts, the groups written (position_count) and four
-  // positions for every slot passed (skip_count). Both only increase and
-  // step at most once per cycle, so the sum of their synchronised samples is
-  // never ahead of the writes. The buffer holds four records by the low tag
+  // held, and the writer passes every slot before it, as for a missing record.
+  // The link side learns the progress as the sum of two Gray counts, the
+  // groups written (position_count) and four positions for every slot passed
+  // (skip_count). Both only increase and step at most once per cycle, so the
+  // sum of their synchronised samples is never ahead of the writes. The buffer holds four records by the low tag
   // bits, which is enough because a record is sent within one slot of its
   // arrival and kept slots are at least a slot apart.
   logic        core_running;
   logic        writing, record_start, record_here, record_ahead, record_held;
-  logic        write_direct, record_now, header_now;
-  logic        slot_queued, skip_slot;
-  slot_tag_t   write_tag, marker_lead, record_lead;
+  logic        write_direct, record_now, record_header, seed_second;
+  logic        slot_queued, skip_slot, write_step, write_behind;
+  slot_tag_t   write_tag, record_lead;
   logic [1:0]  write_group;
   logic [8:0]  write_position;         // {tag, group}
-  logic [8:0]  position_count, position_next, position_gray;
-  slot_tag_t   skip_count, skip_next, skip_gray;
+  logic [8:0]  position_count, position_step, position_gray;
+  slot_tag_t   skip_count, skip_step, skip_gray;
 
   assign write_position = {write_tag, write_group};
-  assign marker_lead = marker_tag - write_tag;
   assign record_lead = tx_record_tag - write_tag;
   assign record_here = (tx_record_valid || record_held) && tx_record_tag == write_tag;
   assign record_ahead = tx_record_valid && record_lead != '0 && !record_lead[SLOT_TAG_BITS-1];
@@ -122,13 +131,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   assign write_direct = !writing && core_running && record_here;
   assign slot_queued = kept_valid && kept_head == write_tag;
   assign skip_slot = !writing && core_running && !record_here &&
-                     (record_held || record_ahead || (slot_queued ? kept_missing :
-                                                      marker_lead != '0 && !marker_lead[SLOT_TAG_BITS-1]));
+                     (record_held || record_ahead || (slot_queued ? kept_missing : write_behind));
   assign record_now = writing || write_direct;
-  assign header_now = (record_now && write_group == 2'd0) || (skip_slot && slot_queued);
-  assign kept_pop = kept_missing || (slot_queued && ((record_now && write_group == 2'd0) || skip_slot));
-  assign position_next = position_count + 9'(record_now);
-  assign skip_next = record_start ? tx_record_tag : skip_count + SLOT_TAG_BITS'(skip_slot);
+  assign record_header = record_now && write_group == 2'd0;
+  assign kept_pop = kept_missing || (slot_queued && (record_header || skip_slot));
+  assign write_step = skip_slot || (writing && write_group == 2'd3);
+  assign position_step = position_count + 1'b1;
+  assign skip_step = skip_count + 1'b1;
 
   // At the start the slot count jumps to the first record's tag while
   // core_running is still low, and core_running rises one cycle later, when
@@ -152,10 +161,27 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
     if (record_ahead && core_running && !writing) record_held <= 1'b1;
     if (write_direct) record_held <= 1'b0;
-    position_count <= position_next;
-    skip_count <= skip_next;
-    position_gray <= position_next ^ (position_next >> 1);
-    skip_gray <= skip_next ^ (skip_next >> 1);
+    // The writer's slot lies behind the marker of the cycle before, which
+    // is never ahead of the latest one, so a marker only delays a pass by a
+    // cycle. A jump at the start is followed by four cycles of writing.
+    begin
+      slot_tag_t lead_stay, lead_step;
+      lead_stay = marker_tag - write_tag;
+      lead_step = marker_tag - write_tag - 1'b1;
+      write_behind <= write_step ? lead_step != '0 && !lead_step[SLOT_TAG_BITS-1]
+                                 : lead_stay != '0 && !lead_stay[SLOT_TAG_BITS-1];
+    end
+    if (record_now) begin
+      position_count <= position_step;
+      position_gray <= position_step ^ (position_step >> 1);
+    end
+    if (record_start) begin
+      skip_count <= tx_record_tag;
+      skip_gray <= tx_record_tag ^ (tx_record_tag >> 1);
+    end else if (skip_slot) begin
+      skip_count <= skip_step;
+      skip_gray <= skip_step ^ (skip_step >> 1);
+    end
     if (core_buffer_reset) begin
       writing <= 1'b0;
       core_running <= 1'b0;
@@ -168,11 +194,19 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     end
   end
 
-  // header memory, with the tag that the link side checks against its frame
+  // Header memory, with the tag that the link side checks against its frame.
+  // A queued slot whose record is missing gets an empty header when it is
+  // found missing, wherever the writer is, because a stale header of the
+  // same low tag bits must not pass for it.
   logic [71:0] header_memory [4];
 
-  always_ff @(posedge clk_core)
-    if (header_now) header_memory[write_tag[1:0]] <= {record_now, write_tag, tx_lane_flags, tx_event_word};
+  always_ff @(posedge clk_core) begin
+    seed_second <= tx_record_valid;
+    if (tx_record_valid)
+      header_memory[tx_record_tag[1:0]] <= {1'b1, tx_record_tag, tx_lane_flags, tx_event_word};
+    else if (kept_missing)
+      header_memory[kept_head[1:0]] <= {1'b0, kept_head, tx_lane_flags, tx_event_word};
+  end
 
   // ---------------------------------------------------------------- link side
 
@@ -301,10 +335,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   slot_tag_t   skip_sync [2];
   logic [8:0]  write_link, skip_binary;
 
+  // every bit an XOR of the bits above it, as a tree rather than a chain
   function automatic logic [8:0] from_gray_9(input logic [8:0] g);
     logic [8:0] b;
-    b[8] = g[8];
-    for (int i = 7; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < 9; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -415,7 +449,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       record_byte[i] <= {header[40 + 3 * i +: 3], header[5 * i +: 5]};
       flushed_byte[i] <= {3'b000, flushed_word[5 * i +: 5]};
     end
-    // A record valid in core cycle 153 has its last group written at 157, before
+    // A record valid in core cycle 153 has its last group announced at 157, before
     // the header is decided, so after a flush every group of a frame that has
     // its record is in the buffer. The check below covers this in simulation.
     group_ready <= !running_sync[2] || group_written(write_link, {frame_tag, seed_position});
@@ -568,8 +602,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   end
 
   // Seed RAMs. RAM r of lane i holds seed bytes 2r and 2r+1 of the lane. The
-  // core writes a record's groups two at a time, at its positions 0 and 1, so
-  // that every RAM input chooses between two seeds only, and the seed count is
+  // core writes a record's groups two at a time, in the cycle of its arrival
+  // and the next, so that every RAM input chooses between two seeds only, and the seed count is
   // applied on the link side. Only the RAM that holds the fetched byte reads,
   // the other two clear their output registers through the RAM's own reset,
   // and the lane ORs the three.
@@ -581,11 +615,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       logic [7:0] read_byte;
 
       always_ff @(posedge clk_core)
-        if (record_now && !write_position[1])
+        if (tx_record_valid || seed_second)
           for (int g = 0; g < 2; g++)
             for (int h = 0; h < 2; h++)
-              memory[{write_position[3:2], write_position[0], 1'(g), 1'(h)}] <=
-                tx_seeds[{write_position[0], 1'(g), 3'(i)}][40 - 16 * r - 8 * h +: 8];
+              memory[{tx_record_tag[1:0], seed_second, 1'(g), 1'(h)}] <=
+                tx_seeds[{seed_second, 1'(g), 3'(i)}][40 - 16 * r - 8 * h +: 8];
 
       always_ff @(posedge sclk) begin
         if (append) read_byte <= (fetch_ram == 2'(r)) ? memory[fetch_address] : 8'd0;
@@ -786,7 +820,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (core_running && write_position != 9'(position_count + {skip_count, 2'b00}))
       $error("link_tx: write position %0d differs from its counts %0d and %0d",
              write_position, position_count, skip_count);
-    if (core_running && marker_lead[SLOT_TAG_BITS-1] && marker_lead != '1)
+    if (core_running && 7'(marker_tag - write_tag) >= 7'd64 && 7'(marker_tag - write_tag) != '1)
       $error("link_tx: writer at tag %0d, the latest marker at %0d", write_tag, marker_tag);
     if (core_running && tx_record_valid && !write_direct && !(record_ahead && !writing))
       $error("link_tx: record of tag %0d not taken, the writer is at tag %0d", tx_record_tag, write_tag);
@@ -803,7 +837,9 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [8:0] group_stamp [16];
 
   always_ff @(posedge clk_core)
-    if (record_now) group_stamp[write_position[3:0]] <= write_position;
+    if (tx_record_valid || seed_second)
+      for (int g = 0; g < 2; g++)
+        group_stamp[{tx_record_tag[1:0], seed_second, 1'(g)}] <= {tx_record_tag, seed_second, 1'(g)};
 
   always_ff @(posedge sclk)
     if (append && symbol_starts_seed && frame_valid && group_ready &&

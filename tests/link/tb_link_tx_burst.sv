@@ -9,7 +9,8 @@ module tb_link_tx_burst;
   localparam int LINK_PS = 8000;
   localparam int MACHINE_PS = 24000;
   localparam int BIT_PS = LINK_PS / 4;
-  localparam int RECORD_CYCLE = 153;     // core cycle of tx_record_valid after the slot start
+  int record_cycle;                      // core cycle of tx_record_valid after the slot start
+  initial if (!$value$plusargs("record_cycle=%d", record_cycle)) record_cycle = 153;
   localparam int MAX_SLOTS = 4096;
   localparam int BIT_SLOTS = 200_000;
 
@@ -164,11 +165,11 @@ module tb_link_tx_burst;
       @(posedge clk_core);
       now = $time;
       tx_record_valid <= #(CLOCK_TO_OUT_PS) 1'b0;
-      while (next_record < slots && now >= start_time[next_record] + longint'(RECORD_CYCLE) * CORE_PS) begin
+      while (next_record < slots && now >= start_time[next_record] + longint'(record_cycle) * CORE_PS) begin
         int n;
         n = next_record;
         next_record++;
-        if (now != start_time[n] + longint'(RECORD_CYCLE) * CORE_PS) fail($sformatf("record of slot %0d late", n));
+        if (now != start_time[n] + longint'(record_cycle) * CORE_PS) fail($sformatf("record of slot %0d late", n));
         if (!slot_kept(n)) continue;
         if (record_missing(n) || rst_core) begin
           records_missing++;
@@ -198,7 +199,7 @@ module tb_link_tx_burst;
     n = burst_last[6] + 2;
     wait (slots > n);
     for (int m = n - 3; m <= n + 1; m++) core_reset_near[m] = 1'b1;
-    repeat (RECORD_CYCLE - 20) @(posedge clk_core);
+    repeat (record_cycle - 20) @(posedge clk_core);
     rst_core <= #(CLOCK_TO_OUT_PS) 1'b1;
     repeat (30) @(posedge clk_core);
     rst_core <= #(CLOCK_TO_OUT_PS) 1'b0;
