@@ -4,20 +4,63 @@
 module tb_sequencer;
   import seeder_pkg::*;
 
-  localparam int MARKERS = 19;
+  localparam int MARKERS = 199;
   // core cycle of each marker's first edge. The one at 4 is still high when the reset ends and
   // is not taken. 140 and 352 come early, so the events of 116 and 348 are dropped and the late
   // ones are scheduled, and the hit reads of 116 end at 141. The reload at 496 reaches the event
   // of 352 before its record. 642, 644 and 646 are syncs on three consecutive machine edges
   // after the slot of 640 began, which keep m_slot_start high and step the tag. The event of
   // 646 takes the context and bin space of 640, not the space of 592, which is being tested
-  // (design review case 28).
-  localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544, 592,
-                                         640, 642, 644, 646};
-  localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1, 1};
+  // (design review case 28). Three longer bursts follow, of 20 syncs from 700, of 30 from 800,
+  // longer than a slot, and of 130 from 920, in which the tag passes all its values. The events
+  // of 646, 738 and 858 are in flight during the next burst, and only the last event of each
+  // burst is kept.
+  localparam int MARKER_AT [MARKERS] = '{4, 20, 68, 116, 140, 188, 236, 300, 348, 352, 400, 448, 496, 544,
+                                         592, 640, 642, 644, 646, 700, 702, 704, 706, 708, 710, 712, 714, 716,
+                                         718, 720, 722, 724, 726, 728, 730, 732, 734, 736, 738, 800, 802, 804,
+                                         806, 808, 810, 812, 814, 816, 818, 820, 822, 824, 826, 828, 830, 832,
+                                         834, 836, 838, 840, 842, 844, 846, 848, 850, 852, 854, 856, 858, 920,
+                                         922, 924, 926, 928, 930, 932, 934, 936, 938, 940, 942, 944, 946, 948,
+                                         950, 952, 954, 956, 958, 960, 962, 964, 966, 968, 970, 972, 974, 976,
+                                         978, 980, 982, 984, 986, 988, 990, 992, 994, 996, 998, 1000, 1002, 1004,
+                                         1006, 1008, 1010, 1012, 1014, 1016, 1018, 1020, 1022, 1024, 1026, 1028, 1030, 1032,
+                                         1034, 1036, 1038, 1040, 1042, 1044, 1046, 1048, 1050, 1052, 1054, 1056, 1058, 1060,
+                                         1062, 1064, 1066, 1068, 1070, 1072, 1074, 1076, 1078, 1080, 1082, 1084, 1086, 1088,
+                                         1090, 1092, 1094, 1096, 1098, 1100, 1102, 1104, 1106, 1108, 1110, 1112, 1114, 1116,
+                                         1118, 1120, 1122, 1124, 1126, 1128, 1130, 1132, 1134, 1136, 1138, 1140, 1142, 1144,
+                                         1146, 1148, 1150, 1152, 1154, 1156, 1158, 1160, 1162, 1164, 1166, 1168, 1170, 1172,
+                                         1174, 1176, 1178};
+  localparam bit RELOAD_AT [MARKERS] = '{1, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0,
+                                         0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                                         1, 1, 1};
   // age at which the engines report their results, 0 for never
-  localparam int READY_AT  [MARKERS] = '{0, 112, 140, 120, 104, 0, 148, 150, 110, 131, 108, 126, 0, 145, 101,
-                                         0, 0, 0, 115};
+  localparam int READY_AT  [MARKERS] = '{0, 112, 140, 120, 104, 0, 148, 150, 110, 131, 108, 126, 0, 145,
+                                         101, 0, 0, 0, 115, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 118, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                         0, 0, 139};
   localparam int RESET_END = 5;
   localparam int STAGES = 9;
   localparam int AGE_MERGE = 108;
@@ -25,7 +68,7 @@ module tb_sequencer;
   localparam int AGE_MERGE_LAST = AGE_RECORD - 4;
   localparam int STAGE_AGE [STAGES] = '{18, 22, 24, 70, 77, 73, 0, AGE_RECORD, AGE_RECORD + 1};
   localparam int MERGE_STAGE = 6;
-  localparam int END_CYCLE = 820;
+  localparam int END_CYCLE = 1360;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
