@@ -165,11 +165,10 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     // is never ahead of the latest one, so a marker only delays a pass by a
     // cycle. A jump at the start is followed by four cycles of writing.
     begin
-      slot_tag_t lead_stay, lead_step;
-      lead_stay = marker_tag - write_tag;
-      lead_step = marker_tag - write_tag - 1'b1;
-      write_behind <= write_step ? lead_step != '0 && !lead_step[SLOT_TAG_BITS-1]
-                                 : lead_stay != '0 && !lead_stay[SLOT_TAG_BITS-1];
+      slot_tag_t lead;
+      lead = marker_tag - write_tag;
+      write_behind <= write_step ? (lead[SLOT_TAG_BITS-2:1] != '0 && !lead[SLOT_TAG_BITS-1]) || lead == SLOT_TAG_BITS'(64)
+                                 : lead != '0 && !lead[SLOT_TAG_BITS-1];
     end
     if (record_now) begin
       position_count <= position_step;
@@ -262,12 +261,14 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [8:0]  entry_due [4];
   slot_tag_t   entry_tag [4];
   logic [2:0]  entry_phase [4];
-  logic [15:0] entry_event [4];
+  logic [15:0] entry_event [4];        // LUT RAM
   logic [1:0]  take_index, marker_entry;
   logic [1:0]  markers_seen;
   logic        schedule;
   slot_tag_t   schedule_tag;
-  logic [15:0] schedule_event;
+  logic [1:0]  schedule_entry;
+  logic        schedule_startup;
+  logic [15:0] startup_event;
   logic [2:0]  schedule_phase;       // phase of slot n+3
 
   always_ff @(posedge sclk) begin
@@ -293,7 +294,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         entry_pending[i] <= 1'b0;
         schedule <= 1'b1;
         schedule_tag <= entry_tag[i];
-        schedule_event <= entry_event[i];
+        schedule_entry <= 2'(i);
+        schedule_startup <= 1'b0;
         schedule_phase <= entry_phase[i];
       end
     end
@@ -303,7 +305,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         markers_seen <= markers_seen + 1'b1;
         schedule <= 1'b1;
         schedule_tag <= earlier_tag;
-        schedule_event <= event_history[2];
+        schedule_startup <= 1'b1;
+        startup_event <= event_history[2];
         schedule_phase <= phase_sample;
       end
       marker_entry <= take_index;
@@ -314,7 +317,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         entry_due[i] <= marker_due;
         entry_match[i] <= 1'b0;
         entry_tag[i] <= tag_sample;
-        entry_event[i] <= event_sample;
         entry_phase[i] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
       end
     if (tx_rst) begin
@@ -326,6 +328,11 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       entry_pending <= '0;
     end
   end
+
+  // The event number is read in the cycle after its entry comes due, before
+  // a marker can take the entry again.
+  always_ff @(posedge sclk)
+    if (new_marker) entry_event[take_index] <= event_sample;
 
   // buffer reset and progress from the core side
   logic [1:0]  core_reset_sync;
@@ -395,7 +402,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [4:0]  frame_symbol;       // frame symbol of the next append
   logic        frame_valid;
   logic        seed_late;
-  logic [15:0] frame_event;
+  logic [15:0] frame_event = '0;      // the initial value keeps the event RAM read asynchronous
   logic        record_present, header_present;
   logic [7:0]  record_byte [LANES], flushed_byte [LANES];
   logic        frame_next, frame_ahead;
@@ -514,7 +521,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (schedule) begin
       frame_scheduled <= 1'b1;
       frame_tag <= schedule_tag;
-      frame_event <= schedule_event;
+      frame_event <= schedule_startup ? startup_event : entry_event[schedule_entry];
       symbols_to_frame <= ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
       if (!anchored || remainder != schedule_remainder) begin
         in_frame <= 1'b0;
