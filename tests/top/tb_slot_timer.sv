@@ -155,6 +155,11 @@ module tb_slot_timer;
     sync_burst(9, 2);
     repeat (24 * 2) @(posedge clk);
 
+    // a burst longer than five slots, in which the tag passes all its values
+    wait_slot_start();
+    sync_burst(5, 140);
+    repeat (24 * 2) @(posedge clk);
+
     // A machine reset asserted just before the edge that starts a slot: the
     // timer still starts that slot, and the tag steps once more at the restart.
     wait_slot_start();
@@ -187,7 +192,7 @@ module tb_slot_timer;
     end
     repeat (24 * 6) @(posedge clk);
 
-    if (slots_seen < 40 || reloads_seen < 4 || burst_slots < 3) begin
+    if (slots_seen < 40 || reloads_seen < 4 || burst_slots < 140) begin
       $display("ERROR: only %0d slots, %0d reloads and %0d slots of a burst were checked",
                slots_seen, reloads_seen, burst_slots);
       errors++;
