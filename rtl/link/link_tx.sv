@@ -196,7 +196,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   // Header memory, with the tag that the link side checks against its frame.
   // A queued slot whose record is missing gets an empty header when it is
   // found missing, wherever the writer is, because a stale header of the
-  // same low tag bits must not pass for it.
+  // same low tag bits must not pass for it. The kept slot four tags before
+  // it has sent its header by then.
   logic [71:0] header_memory [4];
 
   always_ff @(posedge clk_core) begin
@@ -831,6 +832,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       $error("link_tx: writer at tag %0d, the latest marker at %0d", write_tag, marker_tag);
     if (core_running && tx_record_valid && !write_direct && !(record_ahead && !writing))
       $error("link_tx: record of tag %0d not taken, the writer is at tag %0d", tx_record_tag, write_tag);
+    if (tx_record_valid && kept_missing && tx_record_tag != kept_head)
+      $error("link_tx: empty header of tag %0d not written, a record of tag %0d came", kept_head, tx_record_tag);
   end
 
   always_ff @(posedge sclk) begin
