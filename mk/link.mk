@@ -98,7 +98,7 @@ $(LINK_BUILD)/obj_burst/tb_link_tx_burst: tests/link/tb_link_tx_burst.sv $(LINK_
 link-tx-burst: $(LINK_BUILD)/obj_burst/tb_link_tx_burst
 	$< > $(LINK_BUILD)/burst.log 2>&1 || { grep -E "FAIL|Error" $(LINK_BUILD)/burst.log | head -n 40; tail -n 4 $(LINK_BUILD)/burst.log; exit 1; }
 	grep -q "PASS tb_link_tx_burst" $(LINK_BUILD)/burst.log
-	grep "^burst" $(LINK_BUILD)/burst.log
+	grep "^burst:" $(LINK_BUILD)/burst.log
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
