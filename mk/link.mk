@@ -6,7 +6,7 @@ LINK_PKG := rtl/common/seeder_pkg.sv rtl/link/link_code_pkg.sv
 LINK_RTL := rtl/link/link_decode_rom.sv rtl/link/link_rx_lane.sv rtl/link/link_rx_bank.sv rtl/link/link_tx.sv
 LINK_MODELS := $(sort $(wildcard sim/primitives/*.v))
 
-.PHONY: link-test link-code link-crc link-loop link-rom link-tx-equiv link-ooc
+.PHONY: link-test link-code link-crc link-loop link-sync link-rom link-tx-equiv link-ooc
 
 # testbench builds
 $(LINK_BUILD)/obj_code/tb_link_code: tests/link/tb_link_code.sv $(LINK_PKG)
@@ -23,6 +23,14 @@ $(LINK_BUILD)/obj_loop/tb_link_loop: tests/link/tb_link_loop.sv $(LINK_PKG) $(LI
 	mkdir -p $(@D)
 	$(LINK_VERILATOR) --top-module tb_link_loop -Mdir $(@D) -o tb_link_loop $(LINK_PKG) $(LINK_RTL) \
 	  $(LINK_MODELS) tests/link/tb_link_loop.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# the banks with the slot timer and core sequencer, under bursts of syncs
+LINK_SYNC_RTL := rtl/top/slot_timer.sv rtl/core/core_sequencer.sv
+
+$(LINK_BUILD)/obj_sync/tb_link_sync: tests/link/tb_link_sync.sv $(LINK_PKG) $(LINK_RTL) $(LINK_SYNC_RTL) $(LINK_MODELS)
+	mkdir -p $(@D)
+	$(LINK_VERILATOR) --top-module tb_link_sync -Mdir $(@D) -o tb_link_sync $(LINK_PKG) $(LINK_RTL) $(LINK_SYNC_RTL) \
+	  $(LINK_MODELS) tests/link/tb_link_sync.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # runs
 link-code: $(LINK_BUILD)/obj_code/tb_link_code
@@ -82,7 +90,12 @@ link-tx-equiv: $(LINK_BUILD)/obj_equiv/tb_link_tx_equiv
 	grep "^equivalence:" $(LINK_BUILD)/equiv.log
 	echo "equivalence: $$(grep -c 'Assertion failed' $(LINK_BUILD)/equiv.log || true) transmitter check reports from both implementations"
 
-link-test: link-code link-crc link-loop link-rom link-tx-equiv
+link-sync: $(LINK_BUILD)/obj_sync/tb_link_sync
+	$< > $(LINK_BUILD)/sync.log 2>&1 || { grep FAIL $(LINK_BUILD)/sync.log | head -n 30; grep -E "^(wrong|sync|receive)" $(LINK_BUILD)/sync.log; exit 1; }
+	grep -q "PASS tb_link_sync" $(LINK_BUILD)/sync.log
+	grep -E "^(plan|sync bursts|receive)" $(LINK_BUILD)/sync.log
+
+link-test: link-code link-crc link-loop link-sync link-rom link-tx-equiv
 
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
