@@ -10,9 +10,9 @@
 // reads ends the read, and the bank gives no status for that event. After the
 // hit reads it only holds the progress seen by the core, so the statuses are
 // still presented from what was written before it. When the slot timing restarts
-// mid-slot, the lanes drop the cut slot and the bank steps their progress
-// through its remaining positions and status, one step per link cycle, and
-// the core ends the cut slot's hit reads with rx_read_stop.
+// mid-slot, the lanes drop the cut slot, their accept positions jump to the new
+// slot, the published progress passes each cut slot in two link cycles, and the
+// core ends the cut slot's hit reads with rx_read_stop.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
   input  logic [11:0]   rx_pad,
   input  logic          eclk,
@@ -43,19 +43,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // it. Syncs on consecutive machine edges keep m_slot_start high, and each of
   // their slots shows as a step of the tag.
   logic       start_sample, start_previous;
-  logic [3:0] tag_sample, tag_previous;
+  slot_tag_t  tag_sample;
+  logic       tag_bit_previous;
   logic [2:0] event_sample;
   logic       marker, slot_start;
-  logic [3:0] marker_tag;
+  slot_tag_t  marker_tag;
   logic [2:0] marker_event;
 
-  assign slot_start = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous[0]);
+  assign slot_start = slot_begins(start_sample, start_previous, tag_sample[0], tag_bit_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
-    tag_sample <= m_slot_tag[3:0];
-    tag_previous <= tag_sample;
+    tag_sample <= m_slot_tag;
+    tag_bit_previous <= tag_sample[0];
     event_sample <= m_slot_event[2:0];
     marker <= slot_start;
     if (slot_start) begin
@@ -101,7 +102,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       slot_short;
   logic       slot_cut;
   logic       window_open, window_close;
-  logic [3:0] window_tag;
+  slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
   // slot_short holds slot_cycle < 71, and the window flags hold the state of
@@ -115,6 +116,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       window_open <= WINDOW_FIRST == 0;
       window_close <= 1'b0;
       window_tag <= marker_tag;
+      window_previous <= window_tag;
       window_event <= marker_event;
     end else begin
       window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1);
@@ -353,7 +355,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
       .slot_marker(marker), .slot_cut(slot_cut), .window_open(window_open), .window_close(window_close),
-      .window_tag(window_tag), .window_event(window_event),
+      .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
       .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
       .scan_step_end(scan_step_end), .scan_finish(scan_finish),
@@ -365,23 +367,32 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .aligned(rx_aligned[l]));
   end
 
-  // Write progress. accept_position is the next position a lane may hand over,
-  // and progress the next one the core may read, which follows the hits as
-  // they reach the RAM, one position per link cycle. write_gray is its Gray
-  // code, kept in step with the count rather than converted after it. A hit
-  // waits in the lane's output registers while pending, which the lane holds
-  // for at least four link cycles, and the loopback testbench checks it.
+  // Write progress. accept_position is the next position {tag, index} that a
+  // lane may hand over, written_position the first one not yet in the RAM, and
+  // progress the next one the core may read, published as the Gray code
+  // write_gray. Positions carry the whole 7-bit slot tag, so the core's
+  // compares reach 64 slots either way, while the deskew RAM and the status
+  // stores are addressed by the tag's low four bits. A hit waits in the lane's
+  // output registers while pending, which the lane holds for at least four
+  // link cycles, and the loopback testbench checks it.
   logic       running;
   logic       turn;
-  logic [6:0] accept_position [LANES];
-  logic [6:0] progress [LANES];
-  logic [3:0] status_position [LANES];
-  logic [6:0] write_gray [LANES];
-  logic [3:0] status_gray [LANES];
+  logic [9:0] accept_position [LANES];
+  logic [9:0] written_position [LANES];
+  logic [9:0] progress [LANES];
+  logic [9:0] write_gray [LANES];
+  slot_tag_t  status_position [LANES];
+  slot_tag_t  status_gray [LANES];
   logic       pending [LANES];
-  logic       skipping [LANES];
   lane_status_t status_store_read [LANES];
-  logic [3:0] status_read_tag;
+  slot_tag_t  status_read_tag;
+
+`ifndef SYNTHESIS
+  // slot tag of every deskew RAM entry and status store entry, for the checks
+  // of the core side
+  slot_tag_t  entry_slot [LANES][128];
+  slot_tag_t  status_entry_slot [LANES][16];
+`endif
 
   always_ff @(posedge sclk) begin
     turn <= !turn;
@@ -409,91 +420,142 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
 `endif
 
-    // Skipped slots. A cut marks the tags from the cut slot up to the new
-    // slot, and a burst of syncs extends the range. The lane sends nothing
-    // for them, but it may still finish the frame of the slot before, so the
-    // accept position jumps over the range once it reaches it, the progress
-    // steps through it behind the jump, and the status steps through it with
-    // missing statuses. Each lane keeps its own copy of the range, so that the
-    // compares do not share registers across the bank; the skipping term only
-    // keeps Yosys from merging the twelve copies.
-    logic [3:0] skip_first, skip_end;
-    logic       accept_skipped, status_skipped, skip_done;
+    // Cut slots. A lane lags the slot window by at most one slot, so at a cut
+    // its accept position lies in the cut slot (window_tag), at the start of
+    // the new one, or in the slot before (window_previous), whose frame it
+    // still finishes. accept_cut marks a position in a cut slot, and the
+    // position then jumps to the start of the newest slot once no hit is
+    // pending. accept_held marks one in the slot before, which enters the cut
+    // slot when that slot's last hit is taken. The status position follows the
+    // same rule and steps through the cut slots one tag per link cycle. Their
+    // statuses are not written, because the core ends the reads of a cut slot
+    // with rx_read_stop and never presents them. A burst of syncs cuts one
+    // slot per machine cycle, and each cut extends the jump.
+    logic hit_match;
+    logic hit_taken, accept_crossing, accept_jump, status_taken;
+    logic accept_in_cut, accept_before_cut, status_in_cut, status_before_cut, status_at_newest;
+    logic accept_cut, accept_held, status_cut, status_held;
 
-    always_ff @(posedge sclk)
-      if (slot_cut && (lane_running || skipping[l])) begin
-        if (!skipping[l]) skip_first <= window_tag;
-        skip_end <= marker_tag;
-      end
+    assign hit_taken = hit_write[l] && hit_match;
+    assign accept_crossing = hit_taken && &accept_position[l][2:0];
+    assign accept_jump = accept_cut && !pending[l];
+    assign status_taken = status_write[l] && status_tag[l] == status_position[l][3:0];
 
-    always_comb begin
-      logic [3:0] span, accept_offset, status_offset, accept_ahead, status_ahead;
-      span = skip_end - skip_first;
-      accept_offset = accept_position[l][6:3] - skip_first;
-      status_offset = status_position[l] - skip_first;
-      accept_ahead = accept_position[l][6:3] - skip_end;
-      status_ahead = status_position[l] - skip_end;
-      accept_skipped = skipping[l] && accept_offset < span;
-      status_skipped = skipping[l] && status_offset < span;
-      skip_done = !accept_ahead[3] && !status_ahead[3];
-    end
-
-    logic [6:0] accept_next, progress_limit;
-    assign accept_next = accept_position[l] + 1'b1;
-    assign progress_limit = (pending[l] && !lane_turn) ? accept_position[l] - 1'b1 : accept_position[l];
+    assign accept_in_cut = accept_position[l][9:3] == window_tag;
+    assign accept_before_cut = accept_position[l][9:3] == window_previous;
+    assign status_in_cut = status_position[l] == window_tag;
+    assign status_before_cut = status_position[l] == window_previous;
+    assign status_at_newest = status_position[l] == marker_tag;
 
     // The accept compare is made a cycle ahead, on the position that the lane
-    // loads with its next hit. accept_position does not move in the cycle
-    // before a hit that it could match: an accepted hit stays pending for a
-    // cycle in which the lane sends none, a jump over skipped slots waits for
-    // the pending hit, and no hit of position 0 or of the new slot's first
-    // position comes in the cycle after a start or a cut. The check below
-    // stops a simulation in which the two compares differ.
-    logic hit_match;
-
-    always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l];
+    // loads with its next hit, and compares the tag's low four bits, because a
+    // lane's hits never lie further than a slot from its accept position.
+    // accept_position does not move in the cycle before a hit that it could
+    // match: an accepted hit stays pending for a cycle in which the lane sends
+    // none, a jump waits for the pending hit, and no hit of position 0 or of
+    // the new slot's first position comes in the cycle after a start or a cut.
+    // The check below stops a simulation in which the two compares differ.
+    always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l][6:0];
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)
-      if (lane_running && hit_write[l] && hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l]))
+      if (lane_running && hit_write[l] && hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l][6:0]))
         $error("link_rx_bank: lane %0d hit accept compared ahead differs", l);
 `endif
+
+    // Progress. Every position below written_position is in the RAM or lies in
+    // a cut slot. Below it, progress steps one position per link cycle, or
+    // from the first position of a slot to its last when the whole slot lies
+    // below, which changes one bit of the Gray code as a step by one does. A
+    // cut slot thus costs two link cycles.
+    logic [9:0] progress_next;
+    logic       progress_step;
+
+    always_comb begin
+      progress_step = progress[l] != written_position[l];
+      if (progress[l][2:0] == 3'd0 && progress[l][9:3] != written_position[l][9:3])
+        progress_next = {progress[l][9:3], 3'd7};
+      else
+        progress_next = progress[l] + 1'b1;
+    end
 
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 3'd0};
+        written_position[l] <= {marker_tag, 3'd0};
         progress[l] <= {marker_tag, 3'd0};
-        write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
+        write_gray[l] <= {marker_tag, 3'd0} ^ ({marker_tag, 3'd0} >> 1);
         status_position[l] <= marker_tag;
         pending[l] <= 1'b0;
-        skipping[l] <= 1'b0;
+        accept_cut <= 1'b0;
+        accept_held <= 1'b0;
+        status_cut <= 1'b0;
+        status_held <= 1'b0;
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
-        if (hit_write[l] && hit_match) begin
+        if (hit_taken) begin
           pending[l] <= 1'b1;
-          accept_position[l] <= accept_next;
-        end else if (accept_skipped && !pending[l]) begin
-          accept_position[l] <= {skip_end, 3'd0};
+          accept_position[l] <= accept_position[l] + 1'b1;
+        end else if (accept_jump) begin
+          accept_position[l] <= {marker_tag, 3'd0};
         end
-        if (progress[l] != progress_limit) begin
-          progress[l] <= progress[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, progress[l] + 1'b1}));
+        if (!pending[l] || lane_turn) written_position[l] <= accept_position[l];
+        if (progress_step) begin
+          progress[l] <= progress_next;
+          write_gray[l] <= progress_next ^ (progress_next >> 1);
         end
-        if (status_skipped || (status_write[l] && status_tag[l] == status_position[l]))
+
+        if ((slot_cut && accept_in_cut && !accept_crossing) ||
+            (accept_crossing && (accept_held || (slot_cut && accept_before_cut))))
+          accept_cut <= 1'b1;
+        else if (accept_jump)
+          accept_cut <= 1'b0;
+        if (accept_crossing)
+          accept_held <= 1'b0;
+        else if (slot_cut && accept_before_cut && !accept_cut)
+          accept_held <= 1'b1;
+
+        if (status_taken || (status_cut && !status_at_newest))
           status_position[l] <= status_position[l] + 1'b1;
-        if (slot_cut)       skipping[l] <= 1'b1;
-        else if (skip_done) skipping[l] <= 1'b0;
+        if ((slot_cut && status_in_cut && !status_taken) ||
+            (status_taken && (status_held || (slot_cut && status_before_cut))))
+          status_cut <= 1'b1;
+        else if (status_at_newest)
+          status_cut <= 1'b0;
+        if (status_taken)
+          status_held <= 1'b0;
+        else if (slot_cut && status_before_cut && !status_cut)
+          status_held <= 1'b1;
       end
       if (link_buffer_reset) begin
         accept_position[l] <= '0;
+        written_position[l] <= '0;
         progress[l] <= '0;
         write_gray[l] <= '0;
         status_position[l] <= '0;
         pending[l] <= 1'b0;
-        skipping[l] <= 1'b0;
+        accept_cut <= 1'b0;
+        accept_held <= 1'b0;
+        status_cut <= 1'b0;
+        status_held <= 1'b0;
       end
-      status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
+      status_gray[l] <= status_position[l] ^ (status_position[l] >> 1);
     end
+
+`ifndef SYNTHESIS
+    // A lane takes no hit while its accept position waits to jump, and every
+    // cut is passed before the next slot that is not cut starts.
+    slot_tag_t pending_slot;
+
+    always_ff @(posedge sclk) begin
+      if (hit_taken) pending_slot <= accept_position[l][9:3];
+      if (running && pending[l] && lane_turn) entry_slot[l][{hit_tag[l], hit_index[l]}] <= pending_slot;
+      if (lane_running && hit_taken && accept_cut)
+        $error("link_rx_bank: lane %0d took a hit while its accept position waits to jump", l);
+      if (lane_running && marker && !slot_cut && (accept_cut || accept_held || status_cut || status_held))
+        $error("link_rx_bank: lane %0d still in a cut slot at the next full slot's marker", l);
+    end
+`endif
 
     // Status store of the lane, one per lane so that it maps to LUT RAM,
     // written on the link side and read asynchronously on the core side. The
@@ -505,19 +567,22 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     lane_status_t store_data;
 
     always_ff @(posedge sclk) begin
-      store_write <= 1'b0;
-      store_address <= status_position[l];
-      if (lane_running && status_skipped) begin
-        store_write <= 1'b1;
-        store_data <= LANE_MISSING;
-      end else if (lane_running && status_write[l] && status_tag[l] == status_position[l]) begin
-        store_write <= 1'b1;
-        store_data <= status_code[l];
-      end
+      store_write <= lane_running && status_taken;
+      store_address <= status_position[l][3:0];
+      store_data <= status_code[l];
       if (store_write) status_store[store_address] <= store_data;
     end
 
-    assign status_store_read[l] = status_store[status_read_tag];
+`ifndef SYNTHESIS
+    slot_tag_t store_slot;
+
+    always_ff @(posedge sclk) begin
+      store_slot <= status_position[l];
+      if (store_write) status_entry_slot[l][store_address] <= store_slot;
+    end
+`endif
+
+    assign status_store_read[l] = status_store[status_read_tag[3:0]];
   end
 
   // ---------------------------------------------------------------- core side
@@ -525,10 +590,24 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [1:0] link_reset_sync;
   logic       core_buffer_reset;
   logic [2:0] running_sync;
-  logic [6:0] write_sync [LANES][2];
-  logic [3:0] status_sync [LANES][2];
-  logic [6:0] write_core [LANES];
-  logic [3:0] status_core [LANES];
+  logic [9:0] write_sync [LANES][2];
+  slot_tag_t  status_sync [LANES][2];
+  logic [9:0] write_core [LANES];
+  slot_tag_t  status_core [LANES];
+
+  function automatic logic [9:0] position_from_gray(input logic [9:0] gray);
+    logic [9:0] position;
+    position[9] = gray[9];
+    for (int i = 8; i >= 0; i--) position[i] = position[i + 1] ^ gray[i];
+    return position;
+  endfunction
+
+  function automatic slot_tag_t tag_from_gray(input slot_tag_t gray);
+    slot_tag_t tag;
+    tag[SLOT_TAG_BITS - 1] = gray[SLOT_TAG_BITS - 1];
+    for (int i = SLOT_TAG_BITS - 2; i >= 0; i--) tag[i] = tag[i + 1] ^ gray[i];
+    return tag;
+  endfunction
 
   always_ff @(posedge clk_core or posedge rx_rst)
     if (rx_rst) link_reset_sync <= 2'b11;
@@ -569,15 +648,15 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         status_sync[l][0] <= status_gray[l];
         status_sync[l][1] <= status_sync[l][0];
       end
-    assign write_core[l] = 7'(from_gray({1'b0, write_sync[l][1]}));
-    assign status_core[l] = 4'(from_gray({4'd0, status_sync[l][1]}));
+    assign write_core[l] = position_from_gray(write_sync[l][1]);
+    assign status_core[l] = tag_from_gray(status_sync[l][1]);
   end
 
   // read sequence: read_cycle is the window cycle plus 4, and the RAM address
   // for window cycle c goes out in window cycle c - 1
   logic [5:0] read_cycle;
   logic       read_active;
-  logic [3:0] read_tag;
+  slot_tag_t  read_tag;
   logic       read_trusted;
   logic [2:0] issue_phase;          // window cycle mod 5
   logic [3:0] issue_hit;            // window cycle div 5
@@ -601,7 +680,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rx_read_start) begin
       read_active <= 1'b1;
       read_cycle <= 6'd1;
-      read_tag <= rx_read_tag[3:0];
+      read_tag <= rx_read_tag;
       read_trusted <= running_sync[2] && !progress_hold;
       issue_phase <= '0;
       issue_hit <= '0;
@@ -613,7 +692,12 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
-  // deskew RAMs, lanes m and m+6 share one
+  // Deskew RAMs, lanes m and m+6 share one. An entry is addressed by the low
+  // four bits of its slot's tag and is reused 16 slot starts later. A slot
+  // that is read has run its full 48 core cycles, so the next slot with the
+  // same low bits starts at least 48 + 15 * 2 = 78 core cycles after its
+  // marker, after its last hit read (core cycle 61) and its status (70). The
+  // status stores are addressed in the same way.
   logic [PAIRS-1:0] issue_second;
   logic [LANES-1:0] issue_lane, issue_lane_q;
   logic [LANES-1:0] issue_written, issue_written_q;
@@ -625,10 +709,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic [6:0] distance;
+      logic [9:0] distance;
       issue_lane[m] = issue_active && lane_group(m) == issue_phase;
       distance = write_core[m] - {read_tag, issue_hit[2:0]};
-      issue_written[m] = distance != 0 && !distance[6];
+      issue_written[m] = distance != 0 && !distance[9];
     end
     for (int e = 0; e < PAIRS; e++) issue_second[e] = issue_lane[e + PAIRS];
   end
@@ -657,7 +741,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [24:0] read_register;
 
     always_ff @(posedge clk_core)
-      read_register <= memory[{issue_second[e], read_tag, issue_hit[2:0]}];
+      read_register <= memory[{issue_second[e], read_tag[3:0], issue_hit[2:0]}];
 
     assign read_data[e] = read_register;
   end
@@ -682,6 +766,21 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rst_core || read_cut || rx_read_stop) issue_lane_q <= '0;
   end
 
+`ifndef SYNTHESIS
+  // A hit that the core takes as written must be the read slot's entry.
+  slot_tag_t issue_entry [LANES];
+  slot_tag_t issue_slot;
+
+  always_ff @(posedge clk_core) begin
+    issue_slot <= read_tag;
+    for (int m = 0; m < LANES; m++) begin
+      issue_entry[m] <= entry_slot[m][{read_tag[3:0], issue_hit[2:0]}];
+      if (issue_lane_q[m] && issue_written_q[m] && read_trusted && issue_entry[m] != issue_slot)
+        $error("link_rx_bank: lane %0d read slot %0d from an entry of slot %0d", m, issue_slot, issue_entry[m]);
+    end
+  end
+`endif
+
   // Status, copied when the hit reads end and presented in window cycle 48.
   // The status store is read one cycle ahead into status_buffer_read, and
   // only behind the synchronised status progress, like the deskew RAM.
@@ -701,10 +800,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
     if (status_timer == 3'd2)
       for (int m = 0; m < LANES; m++) begin
-        logic [3:0] ahead;
+        slot_tag_t ahead;
         ahead = status_core[m] - status_read_tag - 1'b1;
-        status_written[m] <= !ahead[3];
-        if (!ahead[3]) status_buffer_read[m] <= status_store_read[m];
+        status_written[m] <= !ahead[SLOT_TAG_BITS - 1];
+        if (!ahead[SLOT_TAG_BITS - 1]) status_buffer_read[m] <= status_store_read[m];
       end
     if (status_timer == 3'd1) begin
       rx_status_valid <= 1'b1;
@@ -719,5 +818,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       rx_status_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // and a status presented from the store the read slot's status
+  slot_tag_t status_entry [LANES];
+
+  always_ff @(posedge clk_core)
+    for (int m = 0; m < LANES; m++) begin
+      if (status_timer == 3'd2) status_entry[m] <= status_entry_slot[m][status_read_tag[3:0]];
+      if (status_timer == 3'd1 && lane_enable[m] && status_trusted && !status_late[m] && status_written[m] &&
+          status_entry[m] != status_read_tag)
+        $error("link_rx_bank: lane %0d presented slot %0d's status from an entry of slot %0d", m,
+               status_read_tag, status_entry[m]);
+    end
+`endif
 
 endmodule
