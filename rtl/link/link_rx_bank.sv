@@ -3,16 +3,17 @@
 // scanning lanes together, and one block RAM decode table for each two lanes.
 // Lanes write hit positions into block RAM by slot tag, two lanes per EBR (m
 // and m+6) on alternate link cycles, and publish their write progress as Gray
-// counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
-// the lane's progress shows it written, and the lane status in window cycle 48.
+// counts, one count per lane for its hits and status. The reader presents hit
+// (l, j) in window cycle 5*j + (l div 5) when the lane's progress shows it
+// written, and the lane status in window cycle 48.
 // The buffer clears on either domain's reset and only restarts, at a slot
 // marker, once both sides are out of reset. A link-side reset during the hit
 // reads ends the read, and the bank gives no status for that event. After the
 // hit reads it only holds the progress seen by the core, so the statuses are
 // still presented from what was written before it. When the slot timing restarts
-// mid-slot, the lanes drop the cut slot, their accept positions jump to the new
-// slot, the published progress passes each cut slot in two link cycles, and the
-// core ends the cut slot's hit reads with rx_read_stop.
+// mid-slot, the lanes drop the cut slot, each lane's progress fills the cut
+// slots up to the new slot, two link cycles for a whole slot, and the core ends
+// the cut slot's hit reads with rx_read_stop.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
   input  logic [11:0]   rx_pad,
   input  logic          eclk,
@@ -83,7 +84,9 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // lanes
   logic        hit_write [LANES];
-  logic [6:0]  hit_next [LANES];
+  logic        hit_next_frame [LANES];
+  logic [6:0]  frame_next [LANES];
+  logic [6:0]  skip_next [LANES];
   logic [3:0]  hit_tag [LANES];
   logic [2:0]  hit_index [LANES];
   logic        hit_used [LANES];
@@ -93,25 +96,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   lane_status_t status_code [LANES];
 
   // Slot window of every lane, and cut slots, told by a marker before the
-  // slot's last cycle. A lane is stepped until its progress reaches the first
-  // position of the new slot, which no lane can pass before that slot's marker.
+  // slot's last cycle. slot_cut is high with the marker of a cut, and the
+  // window flags hold the state of the next slot cycle.
   localparam int WINDOW_FIRST = 2;
   localparam int WINDOW_LAST = 16;
 
   logic [6:0] slot_cycle;
-  logic       slot_short;
   logic       slot_cut;
   logic       window_open, window_close;
   slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
-  // slot_short holds slot_cycle < 71, and the window flags hold the state of
-  // the next slot cycle
-  assign slot_cut = marker && slot_short;
-
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    slot_short <= marker || slot_cycle < 7'd70;
+    slot_cut <= slot_start && (marker || slot_cycle < 7'd70);
     if (marker) begin
       window_open <= WINDOW_FIRST == 0;
       window_close <= 1'b0;
@@ -124,7 +122,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
     if (rx_rst) begin
       slot_cycle <= 7'd127;
-      slot_short <= 1'b0;
+      slot_cut <= 1'b0;
       window_open <= 1'b0;
       window_close <= 1'b0;
     end
@@ -361,31 +359,30 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       .scan_step_end(scan_step_end), .scan_finish(scan_finish),
       .scan_found(scan_found[l]), .scan_moving(scan_moving[l]),
       .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_errors(lane_errors[l]),
-      .hit_write(hit_write[l]), .hit_next(hit_next[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
+      .hit_write(hit_write[l]), .hit_next_frame(hit_next_frame[l]), .frame_next(frame_next[l]),
+      .skip_next(skip_next[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
       .hit_used(hit_used[l]), .hit_word(hit_word[l]),
       .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),
       .aligned(rx_aligned[l]));
   end
 
-  // Write progress. accept_position is the next position {tag, index} that a
-  // lane may hand over, written_position the first one not yet in the RAM, and
-  // progress the next one the core may read, published as the Gray code
-  // write_gray. Positions carry the whole 7-bit slot tag, so the core's
-  // compares reach 64 slots either way, while the deskew RAM and the status
-  // stores are addressed by the tag's low four bits. A hit waits in the lane's
-  // output registers while pending, which the lane holds for at least four
-  // link cycles, and the loopback testbench checks it.
-  logic       running;
-  logic       turn;
-  logic [9:0] accept_position [LANES];
-  logic [9:0] written_position [LANES];
-  logic [9:0] progress [LANES];
-  logic [9:0] write_gray [LANES];
-  slot_tag_t  status_position [LANES];
-  slot_tag_t  status_gray [LANES];
-  logic       pending [LANES];
+  // Write progress. A lane hands over eleven-bit positions {tag, index}, with
+  // the hits at index 0 to 7 and the status at 8; 9 to 15 are passed
+  // without data. accept_position is the next position a lane may hand over,
+  // and write_gray the Gray code of the first one the core may not read yet,
+  // taken from it a cycle later once the RAM or the status store holds
+  // everything below it. A hit waits in the lane's output registers while
+  // pending, which the lane holds for at least four link cycles, and the
+  // loopback testbench checks it. Positions carry the whole 7-bit slot tag, so
+  // the core's compares reach 64 slots either way, while the deskew RAM and
+  // the status stores are addressed by the tag's low four bits.
+  logic        running;
+  logic        turn;
+  logic [10:0] accept_position [LANES];
+  logic [10:0] write_gray [LANES];
+  logic        pending [LANES];
   lane_status_t status_store_read [LANES];
-  slot_tag_t  status_read_tag;
+  slot_tag_t   status_read_tag;
 
 `ifndef SYNTHESIS
   // slot tag of every deskew RAM entry and status store entry, for the checks
@@ -420,147 +417,146 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
 `endif
 
+    // Steps. A hit taken steps the position by one. The status at index 8 and
+    // every step from an index whose low three bits are zero go to index 15,
+    // which changes one bit of the Gray code as a step by one does, and index
+    // 15 steps on to the next slot at once.
+    //
     // Cut slots. A lane lags the slot window by at most one slot, so at a cut
     // its accept position lies in the cut slot (window_tag), at the start of
     // the new one, or in the slot before (window_previous), whose frame it
-    // still finishes. accept_cut marks a position in a cut slot, and the
-    // position then jumps to the start of the newest slot once no hit is
-    // pending. accept_held marks one in the slot before, which enters the cut
-    // slot when that slot's last hit is taken. The status position follows the
-    // same rule and steps through the cut slots one tag per link cycle. Their
-    // statuses are not written, because the core ends the reads of a cut slot
-    // with rx_read_stop and never presents them. A burst of syncs cuts one
-    // slot per machine cycle, and each cut extends the jump.
-    logic hit_match;
-    logic hit_taken, accept_crossing, accept_jump, status_taken;
-    logic accept_in_cut, accept_before_cut, status_in_cut, status_before_cut, status_at_newest;
-    logic accept_cut, accept_held, status_cut, status_held;
+    // still finishes. A position in a cut slot fills up to the start of the
+    // newest slot without data, which takes two link cycles for a whole slot,
+    // so the fill outruns a burst of syncs. accept_held marks a position in the
+    // slot before, which starts to fill when it enters the cut slot. A cut
+    // slot's status is not written, because the core ends the reads of a cut
+    // slot with rx_read_stop and never presents its status.
+    //
+    // The compares at a cut take the tags' low two bits, which tell the slot
+    // before, the cut slot and the new one apart, and the fill's end compares
+    // the low four, because no lane lags the newest slot by 16 slots. The
+    // checks below compare the whole tags.
+    logic [3:0]  newest_tag;
+    logic        newest_match;
+    logic        hit_match, frame_match, skip_match;
+    logic        hit_taken, status_taken, step, crossing;
+    logic        in_cut, before_cut, filled;
+    logic        filling, accept_held;
+    logic [10:0] accept_next;
 
+    // A lane hands over its status right after its last hit, so the status
+    // is taken at index 8 without a compare of its tag, which the check
+    // below makes.
     assign hit_taken = hit_write[l] && hit_match;
-    assign accept_crossing = hit_taken && &accept_position[l][2:0];
-    assign accept_jump = accept_cut && !pending[l];
-    assign status_taken = status_write[l] && status_tag[l] == status_position[l][3:0];
+    assign status_taken = status_write[l] && accept_position[l][3:0] == 4'd8;
+    assign filled = newest_match && accept_position[l][3:0] == 4'd0;
+    assign step = &accept_position[l][3:0] || (filling && !pending[l] && !filled);
+    assign crossing = &accept_position[l][3:0];
+    assign in_cut = accept_position[l][5:4] == window_tag[1:0];
+    assign before_cut = accept_position[l][5:4] == window_previous[1:0];
+    assign accept_next = (hit_taken || accept_position[l][2:0] != 3'd0) ? accept_position[l] + 1'b1
+                                                                         : {accept_position[l][10:4], 4'hF};
 
-    assign accept_in_cut = accept_position[l][9:3] == window_tag;
-    assign accept_before_cut = accept_position[l][9:3] == window_previous;
-    assign status_in_cut = status_position[l] == window_tag;
-    assign status_before_cut = status_position[l] == window_previous;
-    assign status_at_newest = status_position[l] == marker_tag;
+    // The fill compares with the lane's own copy of marker_tag's low bits,
+    // which spares the route from one register to all twelve lanes. The copy
+    // always equals marker_tag[3:0], and the pending term of its enable only
+    // keeps Yosys from merging the copies.
+    // newest_match, the compare of accept_position's tag with it, is made a
+    // cycle ahead: the tag steps only from index 15, which always steps on,
+    // and the copy only with a slot start.
+    always_ff @(posedge sclk) begin
+      if (slot_start || pending[l]) newest_tag <= slot_start ? tag_sample[3:0] : marker_tag[3:0];
+      newest_match <= (crossing ? accept_position[l][7:4] + 1'b1 : accept_position[l][7:4]) ==
+                      (slot_start ? tag_sample[3:0] : newest_tag);
+      if (marker && !lane_running) newest_match <= 1'b1;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk) begin
+      if (lane_running && newest_tag !== marker_tag[3:0]) $error("link_rx_bank: lane %0d newest tag copy differs", l);
+      if (lane_running && newest_match !== (accept_position[l][7:4] == newest_tag))
+        $error("link_rx_bank: lane %0d newest tag compared ahead differs", l);
+      if (lane_running && status_taken && status_tag[l] != accept_position[l][7:4])
+        $error("link_rx_bank: lane %0d status of tag %0d at position %0d", l, status_tag[l], accept_position[l]);
+    end
+`endif
 
     // The accept compare is made a cycle ahead, on the position that the lane
-    // loads with its next hit, and compares the tag's low four bits, because a
-    // lane's hits never lie further than a slot from its accept position.
-    // accept_position does not move in the cycle before a hit that it could
-    // match: an accepted hit stays pending for a cycle in which the lane sends
-    // none, a jump waits for the pending hit, and no hit of position 0 or of
-    // the new slot's first position comes in the cycle after a start or a cut.
-    // The check below stops a simulation in which the two compares differ.
-    always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l][6:0];
+    // loads with its next hit, and compares the tag's low four bits. The
+    // frame's and the skip's positions are compared apart, and the lane's late
+    // select only picks one of the results. accept_position does not move in
+    // the cycle before a hit that it could match: an accepted hit stays
+    // pending for a cycle in which the lane sends none, a status comes at
+    // least two symbols after the last hit and four link cycles before the
+    // next one, a fill waits for the pending hit and ends long before the new
+    // slot's first hit, and no hit of position 0 comes in the cycle after a
+    // start. The check below stops a simulation in which the two compares
+    // differ.
+    assign frame_match = frame_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+    assign skip_match = skip_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+
+    always_ff @(posedge sclk)
+      hit_match <= !accept_position[l][3] && (hit_next_frame[l] ? frame_match : skip_match);
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)
-      if (lane_running && hit_write[l] && hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l][6:0]))
+      if (lane_running && hit_write[l] && hit_match !=
+          ({hit_tag[l], 1'b0, hit_index[l]} == accept_position[l][7:0]))
         $error("link_rx_bank: lane %0d hit accept compared ahead differs", l);
 `endif
 
-    // Progress. Every position below written_position is in the RAM or lies in
-    // a cut slot. Below it, progress steps one position per link cycle, or
-    // from the first position of a slot to its last when the whole slot lies
-    // below, which changes one bit of the Gray code as a step by one does. A
-    // cut slot thus costs two link cycles.
-    logic [9:0] progress_next;
-    logic       progress_step;
-
-    always_comb begin
-      progress_step = progress[l] != written_position[l];
-      if (progress[l][2:0] == 3'd0 && progress[l][9:3] != written_position[l][9:3])
-        progress_next = {progress[l][9:3], 3'd7};
-      else
-        progress_next = progress[l] + 1'b1;
-    end
-
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
-        accept_position[l] <= {marker_tag, 3'd0};
-        written_position[l] <= {marker_tag, 3'd0};
-        progress[l] <= {marker_tag, 3'd0};
-        write_gray[l] <= {marker_tag, 3'd0} ^ ({marker_tag, 3'd0} >> 1);
-        status_position[l] <= marker_tag;
+        accept_position[l] <= {marker_tag, 4'd0};
+        write_gray[l] <= {marker_tag, 4'd0} ^ ({marker_tag, 4'd0} >> 1);
         pending[l] <= 1'b0;
-        accept_cut <= 1'b0;
+        filling <= 1'b0;
         accept_held <= 1'b0;
-        status_cut <= 1'b0;
-        status_held <= 1'b0;
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
-        if (hit_taken) begin
-          pending[l] <= 1'b1;
-          accept_position[l] <= accept_position[l] + 1'b1;
-        end else if (accept_jump) begin
-          accept_position[l] <= {marker_tag, 3'd0};
-        end
-        if (!pending[l] || lane_turn) written_position[l] <= accept_position[l];
-        if (progress_step) begin
-          progress[l] <= progress_next;
-          write_gray[l] <= progress_next ^ (progress_next >> 1);
-        end
+        if (hit_taken) pending[l] <= 1'b1;
+        if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
+        if (!pending[l] || lane_turn) write_gray[l] <= accept_position[l] ^ (accept_position[l] >> 1);
 
-        if ((slot_cut && accept_in_cut && !accept_crossing) ||
-            (accept_crossing && (accept_held || (slot_cut && accept_before_cut))))
-          accept_cut <= 1'b1;
-        else if (accept_jump)
-          accept_cut <= 1'b0;
-        if (accept_crossing)
+        if ((slot_cut && in_cut && !accept_held && !crossing) ||
+            (crossing && (accept_held || (slot_cut && before_cut))))
+          filling <= 1'b1;
+        else if (filled)
+          filling <= 1'b0;
+        if (crossing)
           accept_held <= 1'b0;
-        else if (slot_cut && accept_before_cut && !accept_cut)
+        else if (slot_cut && before_cut && !filling)
           accept_held <= 1'b1;
-
-        if (status_taken || (status_cut && !status_at_newest))
-          status_position[l] <= status_position[l] + 1'b1;
-        if ((slot_cut && status_in_cut && !status_taken) ||
-            (status_taken && (status_held || (slot_cut && status_before_cut))))
-          status_cut <= 1'b1;
-        else if (status_at_newest)
-          status_cut <= 1'b0;
-        if (status_taken)
-          status_held <= 1'b0;
-        else if (slot_cut && status_before_cut && !status_cut)
-          status_held <= 1'b1;
       end
-      if (link_buffer_reset) begin
-        accept_position[l] <= '0;
-        written_position[l] <= '0;
-        progress[l] <= '0;
-        write_gray[l] <= '0;
-        status_position[l] <= '0;
-        pending[l] <= 1'b0;
-        accept_cut <= 1'b0;
-        accept_held <= 1'b0;
-        status_cut <= 1'b0;
-        status_held <= 1'b0;
-      end
-      status_gray[l] <= status_position[l] ^ (status_position[l] >> 1);
+      if (link_buffer_reset) pending[l] <= 1'b0;
     end
 
 `ifndef SYNTHESIS
-    // A lane takes no hit while its accept position waits to jump, and every
-    // cut is passed before the next slot that is not cut starts.
+    // The narrow compares agree with the whole tags, a lane takes nothing
+    // while it fills, and every cut is passed before the next full slot's
+    // marker.
     slot_tag_t pending_slot;
 
     always_ff @(posedge sclk) begin
-      if (hit_taken) pending_slot <= accept_position[l][9:3];
+      if (hit_taken) pending_slot <= accept_position[l][10:4];
       if (running && pending[l] && lane_turn) entry_slot[l][{hit_tag[l], hit_index[l]}] <= pending_slot;
-      if (lane_running && hit_taken && accept_cut)
-        $error("link_rx_bank: lane %0d took a hit while its accept position waits to jump", l);
-      if (lane_running && marker && !slot_cut && (accept_cut || accept_held || status_cut || status_held))
+      if (lane_running && slot_cut && !filling && !accept_held &&
+          (in_cut != (accept_position[l][10:4] == window_tag) ||
+           before_cut != (accept_position[l][10:4] == window_previous)))
+        $error("link_rx_bank: lane %0d accept position %0d is not within a slot of the cut", l, accept_position[l]);
+      if (lane_running && filling && (accept_position[l][7:4] == newest_tag) != (accept_position[l][10:4] == marker_tag))
+        $error("link_rx_bank: lane %0d fills from 16 slots or more behind", l);
+      if (lane_running && filling && (hit_taken || status_taken))
+        $error("link_rx_bank: lane %0d took a hit or status while it fills", l);
+      if (lane_running && marker && !slot_cut && (filling || accept_held))
         $error("link_rx_bank: lane %0d still in a cut slot at the next full slot's marker", l);
     end
 `endif
 
     // Status store of the lane, one per lane so that it maps to LUT RAM,
     // written on the link side and read asynchronously on the core side. The
-    // write is registered and lands in the same edge as the status_gray step
-    // that shows it, as the deskew RAM write does with write_gray.
+    // write is registered and lands in the same edge as the write_gray step
+    // that shows it.
     lane_status_t status_store [16];
     logic         store_write;
     logic [3:0]   store_address;
@@ -568,7 +564,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
     always_ff @(posedge sclk) begin
       store_write <= lane_running && status_taken;
-      store_address <= status_position[l][3:0];
+      store_address <= accept_position[l][7:4];
       store_data <= status_code[l];
       if (store_write) status_store[store_address] <= store_data;
     end
@@ -577,7 +573,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     slot_tag_t store_slot;
 
     always_ff @(posedge sclk) begin
-      store_slot <= status_position[l];
+      store_slot <= accept_position[l][10:4];
       if (store_write) status_entry_slot[l][store_address] <= store_slot;
     end
 `endif
@@ -590,23 +586,14 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [1:0] link_reset_sync;
   logic       core_buffer_reset;
   logic [2:0] running_sync;
-  logic [9:0] write_sync [LANES][2];
-  slot_tag_t  status_sync [LANES][2];
-  logic [9:0] write_core [LANES];
-  slot_tag_t  status_core [LANES];
+  logic [10:0] write_sync [LANES][2];
+  logic [10:0] write_core [LANES];
 
-  function automatic logic [9:0] position_from_gray(input logic [9:0] gray);
-    logic [9:0] position;
-    position[9] = gray[9];
-    for (int i = 8; i >= 0; i--) position[i] = position[i + 1] ^ gray[i];
+  function automatic logic [10:0] position_from_gray(input logic [10:0] gray);
+    logic [10:0] position;
+    position[10] = gray[10];
+    for (int i = 9; i >= 0; i--) position[i] = position[i + 1] ^ gray[i];
     return position;
-  endfunction
-
-  function automatic slot_tag_t tag_from_gray(input slot_tag_t gray);
-    slot_tag_t tag;
-    tag[SLOT_TAG_BITS - 1] = gray[SLOT_TAG_BITS - 1];
-    for (int i = SLOT_TAG_BITS - 2; i >= 0; i--) tag[i] = tag[i + 1] ^ gray[i];
-    return tag;
   endfunction
 
   always_ff @(posedge clk_core or posedge rx_rst)
@@ -640,16 +627,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (rst_core) begin
         write_sync[l][0] <= '0;
         write_sync[l][1] <= '0;
-        status_sync[l][0] <= '0;
-        status_sync[l][1] <= '0;
       end else if (!link_reset_sync[1] && !progress_hold) begin
         write_sync[l][0] <= write_gray[l];
         write_sync[l][1] <= write_sync[l][0];
-        status_sync[l][0] <= status_gray[l];
-        status_sync[l][1] <= status_sync[l][0];
       end
     assign write_core[l] = position_from_gray(write_sync[l][1]);
-    assign status_core[l] = tag_from_gray(status_sync[l][1]);
   end
 
   // read sequence: read_cycle is the window cycle plus 4, and the RAM address
@@ -701,18 +683,23 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [PAIRS-1:0] issue_second;
   logic [LANES-1:0] issue_lane, issue_lane_q;
   logic [LANES-1:0] issue_written, issue_written_q;
+  logic [10:0]      check_position;
   logic [24:0]      read_data [PAIRS];
 
   function automatic logic [2:0] lane_group(input int local_lane);
     return 3'((FIRST_LANE + local_lane) / 5);
   endfunction
 
+  // One written test per lane serves the hit reads and, in a cycle without
+  // them, the status (position 8 of its slot).
+  assign check_position = (status_timer == 3'd2) ? {status_read_tag, 4'd8} : {read_tag, 1'b0, issue_hit[2:0]};
+
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic [9:0] distance;
+      logic [10:0] distance;
       issue_lane[m] = issue_active && lane_group(m) == issue_phase;
-      distance = write_core[m] - {read_tag, issue_hit[2:0]};
-      issue_written[m] = distance != 0 && !distance[9];
+      distance = write_core[m] - check_position;
+      issue_written[m] = distance != 0 && !distance[10];
     end
     for (int e = 0; e < PAIRS; e++) issue_second[e] = issue_lane[e + PAIRS];
   end
@@ -782,12 +769,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 `endif
 
   // Status, copied when the hit reads end and presented in window cycle 48.
-  // The status store is read one cycle ahead into status_buffer_read, and
-  // only behind the synchronised status progress, like the deskew RAM.
+  // The status store is read only behind the synchronised progress, like the
+  // deskew RAM, so an entry is never taken while it is written.
   logic             status_trusted;
   logic [LANES-1:0] status_late;
   logic [LANES-1:0] status_written;
-  lane_status_t     status_buffer_read [LANES];
 
   always_ff @(posedge clk_core) begin
     rx_status_valid <= 1'b0;
@@ -798,19 +784,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       status_trusted <= read_trusted;
       status_late <= lane_late;
     end
-    if (status_timer == 3'd2)
-      for (int m = 0; m < LANES; m++) begin
-        slot_tag_t ahead;
-        ahead = status_core[m] - status_read_tag - 1'b1;
-        status_written[m] <= !ahead[SLOT_TAG_BITS - 1];
-        if (!ahead[SLOT_TAG_BITS - 1]) status_buffer_read[m] <= status_store_read[m];
-      end
+    if (status_timer == 3'd2) status_written <= issue_written;
     if (status_timer == 3'd1) begin
       rx_status_valid <= 1'b1;
       for (int m = 0; m < LANES; m++) begin
         if (!lane_enable[m])                                               rx_status[m] <= LANE_DISABLED;
         else if (!status_trusted || status_late[m] || !status_written[m])  rx_status[m] <= LANE_MISSING;
-        else                                                               rx_status[m] <= status_buffer_read[m];
+        else                                                               rx_status[m] <= status_store_read[m];
       end
     end
     if (rst_core) begin
@@ -825,8 +805,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   always_ff @(posedge clk_core)
     for (int m = 0; m < LANES; m++) begin
-      if (status_timer == 3'd2) status_entry[m] <= status_entry_slot[m][status_read_tag[3:0]];
-      if (status_timer == 3'd1 && lane_enable[m] && status_trusted && !status_late[m] && status_written[m] &&
+      if (status_timer == 3'd1) status_entry[m] <= status_entry_slot[m][status_read_tag[3:0]];
+      if (rx_status_valid && lane_enable[m] && status_trusted && !status_late[m] && status_written[m] &&
           status_entry[m] != status_read_tag)
         $error("link_rx_bank: lane %0d presented slot %0d's status from an entry of slot %0d", m,
                status_read_tag, status_entry[m]);

@@ -39,7 +39,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   output logic         scan_errors,
 
   output logic         hit_write,
-  output logic [6:0]   hit_next,       // position loaded with a hit at the next edge
+  output logic         hit_next_frame, // the next edge loads a frame's hit
+  output logic [6:0]   frame_next,     // the positions it loads from a frame or a skip
+  output logic [6:0]   skip_next,
   output logic [3:0]   hit_tag,
   output logic [2:0]   hit_index,
   output logic         hit_used,
@@ -280,6 +282,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic       kind_header, kind_body;
   logic       hit_last, crc_next;      // the next symbol ends a hit, is the CRC
   logic       hit_live;
+  logic       first_hit;               // hit_number is 0 and the CRC is not next
   logic       status_fixed;
   lane_status_t status_early, status_clean;
 
@@ -292,14 +295,16 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
   // A cut slot (a marker before the slot's last cycle, after a sync or a
   // machine reset) drops its frame or skip and its remaining positions, which
-  // the bank steps through on its own. The window_tag of the cut cycle is still
-  // the cut slot's, and a frame of the slot before, which can end a few cycles
-  // into the cut slot, is finished. A frame or skip of the cut slot does not
-  // start in the cut cycle.
+  // the bank steps through on its own. A frame of the slot before, which can
+  // end a few cycles into the cut slot, is finished. A frame or skip of the
+  // cut slot does not start in the cut cycle. frame_current and skip_current
+  // mark a frame or skip of the present window, which is the cut slot in the
+  // cut cycle; they stand for a compare of its tag with window_tag.
   logic frame_cut, skip_cut;
+  logic frame_current, skip_current;
 
-  assign frame_cut = slot_cut && frame_tag == window_tag;
-  assign skip_cut  = slot_cut && skip_tag == window_tag;
+  assign frame_cut = slot_cut && frame_current;
+  assign skip_cut  = slot_cut && skip_current;
 
   // symbol and skip events
   logic start_of_frame, frame_restart, frame_step, hit_end, frame_end;
@@ -309,8 +314,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // of the current window. The upstream cuts its frame at a sync and starts
   // frame 0 on the same edge, so the first symbols of the cut frame can come
   // just ahead of frame 0 inside the new slot's window.
-  assign frame_restart = in_frame && sym_valid && sym_start && !slot_cut && frame_tag == window_tag &&
-                         hit_number == 3'd0 && !crc_next;
+  assign frame_restart = in_frame && sym_valid && sym_start && !slot_cut && frame_current && first_hit;
   assign start_of_frame = (is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken &&
                            !slot_cut) || frame_restart;
   assign skip_start = window_close && !window_taken && !start_of_frame && !slot_cut;
@@ -320,7 +324,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign skip_step = skip_ready && !frame_step;
   assign skip_hit = skip_step && !skip_position[3];
   assign skip_end = skip_step && skip_position[3];
-  assign hit_next = hit_end ? {frame_tag, hit_number} : {skip_tag, skip_position[2:0]};
+  assign hit_next_frame = hit_end;
+  assign frame_next = {frame_tag, hit_number};
+  assign skip_next = {skip_tag, skip_position[2:0]};
 
   // Flags taken from the frame registers a cycle before their use. This holds
   // because the symbols of a frame are at least two cycles apart (the lock
@@ -337,6 +343,10 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (slot_marker) window_taken <= 1'b0;
+    if (slot_marker) frame_current <= 1'b0;
+    if (slot_marker) skip_current <= 1'b0;
+    if (start_of_frame) frame_current <= 1'b1;
+    if (skip_start) skip_current <= 1'b1;
 
     if (start_of_frame) begin
       window_taken <= 1'b1;
@@ -347,6 +357,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       crc_next <= 1'b0;
       frame_tag <= window_tag;
       frame_event <= window_event;
+      first_hit <= 1'b1;
       hit_byte <= '0;
       hit_number <= '0;
       hit_error <= 1'b0;
@@ -368,6 +379,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
         crc <= crc8_byte(crc, 8'h00) ^ sym_crc;
         if (sym_error) code_errors <= 1'b1;
         if (hit_byte == 2'd2) begin
+          first_hit <= 1'b0;
           hit_byte <= '0;
           hit_number <= hit_number + 1'b1;
           hit_error <= 1'b0;
@@ -411,6 +423,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
     if (rst) begin
       window_taken <= 1'b1;
+      frame_current <= 1'b0;
+      skip_current <= 1'b0;
       in_frame <= 1'b0;
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
@@ -418,9 +432,16 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (!rst && skip_ready != (skip_active && skip_timer == 2'd3))
       $error("link_rx_lane: skip_ready differs from the skip timer");
+    if (!rst && in_frame && frame_current != (frame_tag == window_tag))
+      $error("link_rx_lane: frame_current differs from the frame's tag");
+    if (!rst && skip_active && skip_current != (skip_tag == window_tag))
+      $error("link_rx_lane: skip_current differs from the skip's tag");
+    if (!rst && in_frame && first_hit != (hit_number == 3'd0 && !crc_next))
+      $error("link_rx_lane: first_hit differs from the hit number");
+  end
 `endif
 
   // Hit and status outputs. A frame and a skip never end a position in the

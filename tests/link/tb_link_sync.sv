@@ -6,15 +6,17 @@ module tb_link_sync;
 
   // Warm-up slots, then bursts of syncs. Burst i raises sync_in on BURST_LENGTH[i]
   // consecutive machine edges from cycle BURST_CYCLE[i] of a natural slot, and
-  // BURST_GAP natural slots follow it. The first four are the cases of the
-  // specification's slot marker example, the last edge of each on cycle 19.
+  // BURST_GAP natural slots follow it. The first four end on machine cycle 19,
+  // and the last three are the shortest cuts right after a slot start.
   localparam int WARM_SLOTS  = 130;
   localparam int CHECK_FIRST = 110;     // every lane exact from this slot on
   localparam int BURST_GAP   = 5;
   localparam int TAIL_SLOTS  = 8;
-  localparam int BURSTS      = 22;
-  localparam int BURST_CYCLE  [BURSTS] = '{13, 8, 5, 4, 0, 11, 23, 6, 20, 9, 1, 10, 17, 3, 22, 7, 12, 2, 15, 19, 0, 14};
-  localparam int BURST_LENGTH [BURSTS] = '{ 7, 12, 15, 16, 1, 1, 1, 2, 3, 4, 5, 5, 8, 8, 17, 17, 30, 40, 64, 130, 24, 6};
+  localparam int BURSTS      = 25;
+  localparam int BURST_CYCLE  [BURSTS] = '{13, 8, 5, 4, 0, 11, 23, 6, 20, 9, 1, 10, 17, 3, 22, 7, 12, 2, 15, 19, 0, 14,
+                                           0, 0, 1};
+  localparam int BURST_LENGTH [BURSTS] = '{ 7, 12, 15, 16, 1, 1, 1, 2, 3, 4, 5, 5, 8, 8, 17, 17, 30, 40, 64, 130, 24, 6,
+                                            2, 3, 2};
 
   localparam int MACHINE_CYCLES = 9000;
   localparam int SYMBOLS = MACHINE_CYCLES * 12 / 10 + 40;
