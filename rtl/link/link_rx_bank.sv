@@ -97,19 +97,22 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // Slot window of every lane, and cut slots, told by a marker before the
   // slot's last cycle. slot_cut is high with the marker of a cut, and the
-  // window flags hold the state of the next slot cycle.
+  // window flags hold the state of the next slot cycle, with no window open or
+  // closing in the cycle of a cut.
   localparam int WINDOW_FIRST = 2;
   localparam int WINDOW_LAST = 16;
 
   logic [6:0] slot_cycle;
-  logic       slot_cut;
+  logic       cut_next, slot_cut;
   logic       window_open, window_close;
   slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
+  assign cut_next = slot_start && (marker || slot_cycle < 7'd70);
+
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    slot_cut <= slot_start && (marker || slot_cycle < 7'd70);
+    slot_cut <= cut_next;
     if (marker) begin
       window_open <= WINDOW_FIRST == 0;
       window_close <= 1'b0;
@@ -117,8 +120,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       window_previous <= window_tag;
       window_event <= marker_event;
     end else begin
-      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1);
-      window_close <= slot_cycle == 7'(WINDOW_LAST);
+      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1) && !cut_next;
+      window_close <= slot_cycle == 7'(WINDOW_LAST) && !cut_next;
     end
     if (rx_rst) begin
       slot_cycle <= 7'd127;
@@ -481,22 +484,23 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
 `endif
 
-    // The accept compare is made a cycle ahead, on the position that the lane
-    // loads with its next hit, and compares the tag's low four bits. The
-    // frame's and the skip's positions are compared apart, and the lane's late
-    // select only picks one of the results. accept_position does not move in
-    // the cycle before a hit that it could match: an accepted hit stays
-    // pending for a cycle in which the lane sends none, a status comes at
-    // least two symbols after the last hit and four link cycles before the
-    // next one, a fill waits for the pending hit and ends long before the new
-    // slot's first hit, and no hit of position 0 comes in the cycle after a
-    // start. The check below stops a simulation in which the two compares
-    // differ.
-    assign frame_match = frame_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
-    assign skip_match = skip_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
-
-    always_ff @(posedge sclk)
-      hit_match <= !accept_position[l][3] && (hit_next_frame[l] ? frame_match : skip_match);
+    // The accept compare is made ahead, on the positions that the lane loads
+    // with its next hit from a frame or from a skip, each compared two cycles
+    // ahead with the tag's low four bits, and the lane's select picks one of
+    // the results a cycle ahead. The positions and accept_position do not move
+    // in the two cycles before a hit that they could match: a frame's hits are
+    // at least seven link cycles apart and a skip's four, an accepted hit is
+    // pending for at least the next cycle, a status comes at least two symbols
+    // after the last hit and the next slot's first hit later still, a fill
+    // waits for the pending hit and ends long before the new slot's first hit,
+    // and a lane's first hit comes long after a start. The check below stops a
+    // simulation in which the compare ahead differs from the compare on the
+    // hit itself.
+    always_ff @(posedge sclk) begin
+      frame_match <= !accept_position[l][3] && frame_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+      skip_match <= !accept_position[l][3] && skip_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+      hit_match <= hit_next_frame[l] ? frame_match : skip_match;
+    end
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)
@@ -508,7 +512,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 4'd0};
-        write_gray[l] <= {marker_tag, 4'd0} ^ ({marker_tag, 4'd0} >> 1);
         pending[l] <= 1'b0;
         filling <= 1'b0;
         accept_held <= 1'b0;
@@ -516,7 +519,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
         if (hit_taken) pending[l] <= 1'b1;
         if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
-        if (!pending[l] || lane_turn) write_gray[l] <= accept_position[l] ^ (accept_position[l] >> 1);
 
         if ((slot_cut && in_cut && !accept_held && !crossing) ||
             (crossing && (accept_held || (slot_cut && before_cut))))
@@ -529,6 +531,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
           accept_held <= 1'b1;
       end
       if (link_buffer_reset) pending[l] <= 1'b0;
+
+      // At a start the count jumps to the new slot a cycle late, and the core
+      // trusts it only once it has seen running, two core cycles later still.
+      if (!pending[l] || lane_turn) write_gray[l] <= accept_position[l] ^ (accept_position[l] >> 1);
     end
 
 `ifndef SYNTHESIS

@@ -296,8 +296,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // A cut slot (a marker before the slot's last cycle, after a sync or a
   // machine reset) drops its frame or skip and its remaining positions, which
   // the bank steps through on its own. A frame of the slot before, which can
-  // end a few cycles into the cut slot, is finished. A frame or skip of the
-  // cut slot does not start in the cut cycle. frame_current and skip_current
+  // end a few cycles into the cut slot, is finished. The bank opens and closes
+  // no window in the cut cycle, so no frame or skip starts there, and a restart
+  // waits for the next cycle as well. frame_current and skip_current
   // mark a frame or skip of the present window, which is the cut slot in the
   // cut cycle; they stand for a compare of its tag with window_tag.
   logic frame_cut, skip_cut;
@@ -315,9 +316,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // frame 0 on the same edge, so the first symbols of the cut frame can come
   // just ahead of frame 0 inside the new slot's window.
   assign frame_restart = in_frame && sym_valid && sym_start && !slot_cut && frame_current && first_hit;
-  assign start_of_frame = (is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken &&
-                           !slot_cut) || frame_restart;
-  assign skip_start = window_close && !window_taken && !start_of_frame && !slot_cut;
+  assign start_of_frame = (is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken) ||
+                          frame_restart;
+  // The window closes after its last open cycle, so a frame of the window
+  // already holds window_taken when the skip could start.
+  assign skip_start = window_close && !window_taken;
   assign frame_step = in_frame && sym_valid;
   assign hit_end = frame_step && hit_last && !frame_restart;
   assign frame_end = frame_step && crc_next;
