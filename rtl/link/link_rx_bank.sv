@@ -84,6 +84,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // lanes
   logic        hit_write [LANES];
+  logic        lane_cut [LANES];
   logic        hit_next_frame [LANES];
   logic [6:0]  frame_next [LANES];
   logic [6:0]  skip_next [LANES];
@@ -355,7 +356,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
-      .slot_marker(marker), .slot_cut(slot_cut), .window_open(window_open), .window_close(window_close),
+      .slot_marker(marker), .slot_cut(lane_cut[l]), .window_open(window_open), .window_close(window_close),
       .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
       .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
@@ -420,7 +421,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
 `endif
 
-    // Steps. A hit taken steps the position by one. The status at index 8 and
+    // The lane and its progress logic read their own copy of slot_cut, in the
+    // same way.
+    always_ff @(posedge sclk)
+      if (cut_next || lane_cut[l] || rx_rst || pending[l]) lane_cut[l] <= cut_next && !rx_rst;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk)
+      if (lane_cut[l] !== slot_cut) $error("link_rx_bank: lane %0d cut copy differs", l);
+`endif
+
+    // Steps. A hit taken steps the position by one in the next cycle, which
+    // keeps the hit compare off the position's enable; the hit stays pending
+    // meanwhile, and the lane's next hit comes four cycles later at the
+    // earliest. The status at index 8 and
     // every step from an index whose low three bits are zero go to index 15,
     // which changes one bit of the Gray code as a step by one does, and index
     // 15 steps on to the next slot at once.
@@ -440,25 +454,30 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     // the low four, because no lane lags the newest slot by 16 slots. The
     // checks below compare the whole tags.
     logic [3:0]  newest_tag;
-    logic        newest_match;
+    logic        newest_match, at_status, at_first;
     logic        hit_match, frame_match, skip_match;
-    logic        hit_taken, status_taken, step, crossing;
+    logic        hit_taken, hit_step, status_taken, step, crossing;
     logic        in_cut, before_cut, filled;
     logic        filling, accept_held;
     logic [10:0] accept_next;
 
     // A lane hands over its status right after its last hit, so the status
     // is taken at index 8 without a compare of its tag, which the check
-    // below makes.
+    // below makes. at_status marks index 8 reached by the last hit, and
+    // at_first index 0 reached by a start or from index 15, so neither index
+    // compare lies on the path into accept_position. A fill passes index 8
+    // without at_status, because it takes no status.
     assign hit_taken = hit_write[l] && hit_match;
-    assign status_taken = status_write[l] && accept_position[l][3:0] == 4'd8;
-    assign filled = newest_match && accept_position[l][3:0] == 4'd0;
+    assign status_taken = status_write[l] && at_status;
+    assign filled = newest_match && at_first;
     assign step = &accept_position[l][3:0] || (filling && !pending[l] && !filled);
     assign crossing = &accept_position[l][3:0];
     assign in_cut = accept_position[l][5:4] == window_tag[1:0];
     assign before_cut = accept_position[l][5:4] == window_previous[1:0];
-    assign accept_next = (hit_taken || accept_position[l][2:0] != 3'd0) ? accept_position[l] + 1'b1
-                                                                         : {accept_position[l][10:4], 4'hF};
+    // Only a fill and the status leave index 0 or 8 for 15, and no hit comes
+    // during a fill.
+    assign accept_next = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling))
+                         ? {accept_position[l][10:4], 4'hF} : accept_position[l] + 1'b1;
 
     // The fill compares with the lane's own copy of marker_tag's low bits,
     // which spares the route from one register to all twelve lanes. The copy
@@ -479,6 +498,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running && newest_tag !== marker_tag[3:0]) $error("link_rx_bank: lane %0d newest tag copy differs", l);
       if (lane_running && newest_match !== (accept_position[l][7:4] == newest_tag))
         $error("link_rx_bank: lane %0d newest tag compared ahead differs", l);
+      if (lane_running && (at_first !== (accept_position[l][3:0] == 4'd0) ||
+                           (at_status && accept_position[l][3:0] != 4'd8) ||
+                           (!at_status && !filling && accept_position[l][3:0] == 4'd8)))
+        $error("link_rx_bank: lane %0d index flags differ from position %0d", l, accept_position[l]);
       if (lane_running && status_taken && status_tag[l] != accept_position[l][7:4])
         $error("link_rx_bank: lane %0d status of tag %0d at position %0d", l, status_tag[l], accept_position[l]);
     end
@@ -512,22 +535,28 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 4'd0};
+        hit_step <= 1'b0;
+        at_status <= 1'b0;
+        at_first <= 1'b1;
         pending[l] <= 1'b0;
         filling <= 1'b0;
         accept_held <= 1'b0;
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
         if (hit_taken) pending[l] <= 1'b1;
-        if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
+        hit_step <= hit_taken;
+        if (hit_step || status_taken || step) accept_position[l] <= accept_next;
+        at_status <= hit_step ? accept_position[l][2:0] == 3'd7 : at_status && !status_taken && !step;
+        at_first <= (hit_step || status_taken || step) ? crossing : at_first;
 
-        if ((slot_cut && in_cut && !accept_held && !crossing) ||
-            (crossing && (accept_held || (slot_cut && before_cut))))
+        if ((lane_cut[l] && in_cut && !accept_held && !crossing) ||
+            (crossing && (accept_held || (lane_cut[l] && before_cut))))
           filling <= 1'b1;
         else if (filled)
           filling <= 1'b0;
         if (crossing)
           accept_held <= 1'b0;
-        else if (slot_cut && before_cut && !filling)
+        else if (lane_cut[l] && before_cut && !filling)
           accept_held <= 1'b1;
       end
       if (link_buffer_reset) pending[l] <= 1'b0;
@@ -546,7 +575,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       if (hit_taken) pending_slot <= accept_position[l][10:4];
       if (running && pending[l] && lane_turn) entry_slot[l][{hit_tag[l], hit_index[l]}] <= pending_slot;
-      if (lane_running && slot_cut && !filling && !accept_held &&
+      if (lane_running && lane_cut[l] && !filling && !accept_held &&
           (in_cut != (accept_position[l][10:4] == window_tag) ||
            before_cut != (accept_position[l][10:4] == window_previous)))
         $error("link_rx_bank: lane %0d accept position %0d is not within a slot of the cut", l, accept_position[l]);
@@ -554,7 +583,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         $error("link_rx_bank: lane %0d fills from 16 slots or more behind", l);
       if (lane_running && filling && (hit_taken || status_taken))
         $error("link_rx_bank: lane %0d took a hit or status while it fills", l);
-      if (lane_running && marker && !slot_cut && (filling || accept_held))
+      if (lane_running && marker && !lane_cut[l] && (filling || accept_held))
         $error("link_rx_bank: lane %0d still in a cut slot at the next full slot's marker", l);
     end
 `endif
@@ -704,8 +733,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     for (int m = 0; m < LANES; m++) begin
       logic [10:0] distance;
       issue_lane[m] = issue_active && lane_group(m) == issue_phase;
-      distance = write_core[m] - check_position;
-      issue_written[m] = distance != 0 && !distance[10];
+      distance = check_position - write_core[m];
+      issue_written[m] = distance[10];
     end
     for (int e = 0; e < PAIRS; e++) issue_second[e] = issue_lane[e + PAIRS];
   end

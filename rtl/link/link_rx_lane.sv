@@ -449,9 +449,11 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
 
   // Hit and status outputs. A frame and a skip never end a position in the
   // same cycle, because the skip waits while the lane takes a frame symbol.
+  // The hit registers load also at a hit's end that a restart drops, which
+  // keeps the restart off their enable; no hit is pending then.
   always_ff @(posedge clk) begin
     hit_write <= (hit_end && !frame_cut) || (skip_hit && !skip_cut);
-    if (hit_end) begin
+    if (frame_step && hit_last) begin
       hit_tag <= frame_tag;
       hit_index <= hit_number;
       hit_used <= hit_live && !hit_error && !sym_error;
