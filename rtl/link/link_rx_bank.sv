@@ -431,10 +431,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_cut[l] !== slot_cut) $error("link_rx_bank: lane %0d cut copy differs", l);
 `endif
 
-    // Steps. A hit taken steps the position by one in the next cycle, which
-    // keeps the hit compare off the position's enable; the hit stays pending
-    // meanwhile, and the lane's next hit comes four cycles later at the
-    // earliest. The status at index 8 and
+    // Steps. A hit taken steps the position by one. The status at index 8 and
     // every step from an index whose low three bits are zero go to index 15,
     // which changes one bit of the Gray code as a step by one does, and index
     // 15 steps on to the next slot at once.
@@ -456,7 +453,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [3:0]  newest_tag;
     logic        newest_match, at_status, at_first;
     logic        hit_match, frame_match, skip_match;
-    logic        hit_taken, hit_step, status_taken, step, crossing;
+    logic        hit_taken, status_taken, step, crossing;
     logic        in_cut, before_cut, filled;
     logic        filling, accept_held;
     logic [10:0] accept_next;
@@ -535,7 +532,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 4'd0};
-        hit_step <= 1'b0;
         at_status <= 1'b0;
         at_first <= 1'b1;
         pending[l] <= 1'b0;
@@ -544,10 +540,9 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
         if (hit_taken) pending[l] <= 1'b1;
-        hit_step <= hit_taken;
-        if (hit_step || status_taken || step) accept_position[l] <= accept_next;
-        at_status <= hit_step ? accept_position[l][2:0] == 3'd7 : at_status && !status_taken && !step;
-        at_first <= (hit_step || status_taken || step) ? crossing : at_first;
+        if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
+        at_status <= hit_taken ? accept_position[l][2:0] == 3'd7 : at_status && !status_taken && !step;
+        at_first <= (hit_taken || status_taken || step) ? crossing : at_first;
 
         if ((lane_cut[l] && in_cut && !accept_held && !crossing) ||
             (crossing && (accept_held || (lane_cut[l] && before_cut))))
