@@ -3,16 +3,17 @@
 // scanning lanes together, and one block RAM decode table for each two lanes.
 // Lanes write hit positions into block RAM by slot tag, two lanes per EBR (m
 // and m+6) on alternate link cycles, and publish their write progress as Gray
-// counts. The reader presents hit (l, j) in window cycle 5*j + (l div 5) when
-// the lane's progress shows it written, and the lane status in window cycle 48.
+// counts, one count per lane for its hits and status. The reader presents hit
+// (l, j) in window cycle 5*j + (l div 5) when the lane's progress shows it
+// written, and the lane status in window cycle 48.
 // The buffer clears on either domain's reset and only restarts, at a slot
 // marker, once both sides are out of reset. A link-side reset during the hit
 // reads ends the read, and the bank gives no status for that event. After the
 // hit reads it only holds the progress seen by the core, so the statuses are
 // still presented from what was written before it. When the slot timing restarts
-// mid-slot, the lanes drop the cut slot and the bank steps their progress
-// through its remaining positions and status, one step per link cycle, and
-// the core ends the cut slot's hit reads with rx_read_stop.
+// mid-slot, the lanes drop the cut slot, each lane's progress fills the cut
+// slots up to the new slot, two link cycles for a whole slot, and the core ends
+// the cut slot's hit reads with rx_read_stop.
 module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter int FIRST_LANE = 0) (
   input  logic [11:0]   rx_pad,
   input  logic          eclk,
@@ -43,19 +44,20 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // it. Syncs on consecutive machine edges keep m_slot_start high, and each of
   // their slots shows as a step of the tag.
   logic       start_sample, start_previous;
-  logic [3:0] tag_sample, tag_previous;
+  slot_tag_t  tag_sample;
+  logic       tag_bit_previous;
   logic [2:0] event_sample;
   logic       marker, slot_start;
-  logic [3:0] marker_tag;
+  slot_tag_t  marker_tag;
   logic [2:0] marker_event;
 
-  assign slot_start = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous[0]);
+  assign slot_start = slot_begins(start_sample, start_previous, tag_sample[0], tag_bit_previous);
 
   always_ff @(posedge sclk) begin
     start_sample <= m_slot_start;
     start_previous <= start_sample;
-    tag_sample <= m_slot_tag[3:0];
-    tag_previous <= tag_sample;
+    tag_sample <= m_slot_tag;
+    tag_bit_previous <= tag_sample[0];
     event_sample <= m_slot_event[2:0];
     marker <= slot_start;
     if (slot_start) begin
@@ -82,7 +84,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // lanes
   logic        hit_write [LANES];
-  logic [6:0]  hit_next [LANES];
+  logic        lane_cut [LANES];
+  logic        hit_next_frame [LANES];
+  logic [6:0]  frame_next [LANES];
+  logic [6:0]  skip_next [LANES];
   logic [3:0]  hit_tag [LANES];
   logic [2:0]  hit_index [LANES];
   logic        hit_used [LANES];
@@ -92,37 +97,36 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   lane_status_t status_code [LANES];
 
   // Slot window of every lane, and cut slots, told by a marker before the
-  // slot's last cycle. A lane is stepped until its progress reaches the first
-  // position of the new slot, which no lane can pass before that slot's marker.
+  // slot's last cycle. slot_cut is high with the marker of a cut, and the
+  // window flags hold the state of the next slot cycle, with no window open or
+  // closing in the cycle of a cut.
   localparam int WINDOW_FIRST = 2;
   localparam int WINDOW_LAST = 16;
 
   logic [6:0] slot_cycle;
-  logic       slot_short;
-  logic       slot_cut;
+  logic       cut_next, slot_cut;
   logic       window_open, window_close;
-  logic [3:0] window_tag;
+  slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
-  // slot_short holds slot_cycle < 71, and the window flags hold the state of
-  // the next slot cycle
-  assign slot_cut = marker && slot_short;
+  assign cut_next = slot_start && (marker || slot_cycle < 7'd70);
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
-    slot_short <= marker || slot_cycle < 7'd70;
+    slot_cut <= cut_next;
     if (marker) begin
       window_open <= WINDOW_FIRST == 0;
       window_close <= 1'b0;
       window_tag <= marker_tag;
+      window_previous <= window_tag;
       window_event <= marker_event;
     end else begin
-      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1);
-      window_close <= slot_cycle == 7'(WINDOW_LAST);
+      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1) && !cut_next;
+      window_close <= slot_cycle == 7'(WINDOW_LAST) && !cut_next;
     end
     if (rx_rst) begin
       slot_cycle <= 7'd127;
-      slot_short <= 1'b0;
+      slot_cut <= 1'b0;
       window_open <= 1'b0;
       window_close <= 1'b0;
     end
@@ -352,36 +356,44 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
-      .slot_marker(marker), .slot_cut(slot_cut), .window_open(window_open), .window_close(window_close),
-      .window_tag(window_tag), .window_event(window_event),
+      .slot_marker(marker), .slot_cut(lane_cut[l]), .window_open(window_open), .window_close(window_close),
+      .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
       .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
       .scan_step_end(scan_step_end), .scan_finish(scan_finish),
       .scan_found(scan_found[l]), .scan_moving(scan_moving[l]),
       .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_errors(lane_errors[l]),
-      .hit_write(hit_write[l]), .hit_next(hit_next[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
+      .hit_write(hit_write[l]), .hit_next_frame(hit_next_frame[l]), .frame_next(frame_next[l]),
+      .skip_next(skip_next[l]), .hit_tag(hit_tag[l]), .hit_index(hit_index[l]),
       .hit_used(hit_used[l]), .hit_word(hit_word[l]),
       .status_write(status_write[l]), .status_tag(status_tag[l]), .status_code(status_code[l]),
       .aligned(rx_aligned[l]));
   end
 
-  // Write progress. accept_position is the next position a lane may hand over,
-  // and progress the next one the core may read, which follows the hits as
-  // they reach the RAM, one position per link cycle. write_gray is its Gray
-  // code, kept in step with the count rather than converted after it. A hit
-  // waits in the lane's output registers while pending, which the lane holds
-  // for at least four link cycles, and the loopback testbench checks it.
-  logic       running;
-  logic       turn;
-  logic [6:0] accept_position [LANES];
-  logic [6:0] progress [LANES];
-  logic [3:0] status_position [LANES];
-  logic [6:0] write_gray [LANES];
-  logic [3:0] status_gray [LANES];
-  logic       pending [LANES];
-  logic       skipping [LANES];
+  // Write progress. A lane hands over eleven-bit positions {tag, index}, with
+  // the hits at index 0 to 7 and the status at 8; 9 to 15 are passed
+  // without data. accept_position is the next position a lane may hand over,
+  // and write_gray the Gray code of the first one the core may not read yet,
+  // taken from it a cycle later once the RAM or the status store holds
+  // everything below it. A hit waits in the lane's output registers while
+  // pending, which the lane holds for at least four link cycles, and the
+  // loopback testbench checks it. Positions carry the whole 7-bit slot tag, so
+  // the core's compares reach 64 slots either way, while the deskew RAM and
+  // the status stores are addressed by the tag's low four bits.
+  logic        running;
+  logic        turn;
+  logic [10:0] accept_position [LANES];
+  logic [10:0] write_gray [LANES];
+  logic        pending [LANES];
   lane_status_t status_store_read [LANES];
-  logic [3:0] status_read_tag;
+  slot_tag_t   status_read_tag;
+
+`ifndef SYNTHESIS
+  // slot tag of every deskew RAM entry and status store entry, for the checks
+  // of the core side
+  slot_tag_t  entry_slot [LANES][128];
+  slot_tag_t  status_entry_slot [LANES][16];
+`endif
 
   always_ff @(posedge sclk) begin
     turn <= !turn;
@@ -409,115 +421,194 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
 `endif
 
-    // Skipped slots. A cut marks the tags from the cut slot up to the new
-    // slot, and a burst of syncs extends the range. The lane sends nothing
-    // for them, but it may still finish the frame of the slot before, so the
-    // accept position jumps over the range once it reaches it, the progress
-    // steps through it behind the jump, and the status steps through it with
-    // missing statuses. Each lane keeps its own copy of the range, so that the
-    // compares do not share registers across the bank; the skipping term only
-    // keeps Yosys from merging the twelve copies.
-    logic [3:0] skip_first, skip_end;
-    logic       accept_skipped, status_skipped, skip_done;
-
+    // The lane and its progress logic read their own copy of slot_cut, in the
+    // same way.
     always_ff @(posedge sclk)
-      if (slot_cut && (lane_running || skipping[l])) begin
-        if (!skipping[l]) skip_first <= window_tag;
-        skip_end <= marker_tag;
-      end
-
-    always_comb begin
-      logic [3:0] span, accept_offset, status_offset, accept_ahead, status_ahead;
-      span = skip_end - skip_first;
-      accept_offset = accept_position[l][6:3] - skip_first;
-      status_offset = status_position[l] - skip_first;
-      accept_ahead = accept_position[l][6:3] - skip_end;
-      status_ahead = status_position[l] - skip_end;
-      accept_skipped = skipping[l] && accept_offset < span;
-      status_skipped = skipping[l] && status_offset < span;
-      skip_done = !accept_ahead[3] && !status_ahead[3];
-    end
-
-    logic [6:0] accept_next, progress_limit;
-    assign accept_next = accept_position[l] + 1'b1;
-    assign progress_limit = (pending[l] && !lane_turn) ? accept_position[l] - 1'b1 : accept_position[l];
-
-    // The accept compare is made a cycle ahead, on the position that the lane
-    // loads with its next hit. accept_position does not move in the cycle
-    // before a hit that it could match: an accepted hit stays pending for a
-    // cycle in which the lane sends none, a jump over skipped slots waits for
-    // the pending hit, and no hit of position 0 or of the new slot's first
-    // position comes in the cycle after a start or a cut. The check below
-    // stops a simulation in which the two compares differ.
-    logic hit_match;
-
-    always_ff @(posedge sclk) hit_match <= hit_next[l] == accept_position[l];
+      if (cut_next || lane_cut[l] || rx_rst || pending[l]) lane_cut[l] <= cut_next && !rx_rst;
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)
-      if (lane_running && hit_write[l] && hit_match != ({hit_tag[l], hit_index[l]} == accept_position[l]))
+      if (lane_cut[l] !== slot_cut) $error("link_rx_bank: lane %0d cut copy differs", l);
+`endif
+
+    // Steps. A hit taken steps the position by one. The status at index 8 and
+    // every step from an index whose low three bits are zero go to index 15,
+    // which changes one bit of the Gray code as a step by one does, and index
+    // 15 steps on to the next slot at once.
+    //
+    // Cut slots. A lane lags the slot window by at most one slot, so at a cut
+    // its accept position lies in the cut slot (window_tag), at the start of
+    // the new one, or in the slot before (window_previous), whose frame it
+    // still finishes. A position in a cut slot fills up to the start of the
+    // newest slot without data, which takes two link cycles for a whole slot,
+    // so the fill outruns a burst of syncs. accept_held marks a position in the
+    // slot before, which starts to fill when it enters the cut slot. A cut
+    // slot's status is not written, because the core ends the reads of a cut
+    // slot with rx_read_stop and never presents its status.
+    //
+    // The compares at a cut take the tags' low two bits, which tell the slot
+    // before, the cut slot and the new one apart, and the fill's end compares
+    // the low four, because no lane lags the newest slot by 16 slots. The
+    // checks below compare the whole tags.
+    logic [3:0]  newest_tag;
+    logic        newest_match, at_status, at_first;
+    logic        hit_match, frame_match, skip_match;
+    logic        hit_taken, status_taken, step, crossing;
+    logic        in_cut, before_cut, filled;
+    logic        filling, accept_held;
+    logic [10:0] accept_next;
+
+    // A lane hands over its status right after its last hit, so the status
+    // is taken at index 8 without a compare of its tag, which the check
+    // below makes. at_status marks index 8 reached by the last hit, and
+    // at_first index 0 reached by a start or from index 15, so neither index
+    // compare lies on the path into accept_position. A fill passes index 8
+    // without at_status, because it takes no status.
+    assign hit_taken = hit_write[l] && hit_match;
+    assign status_taken = status_write[l] && at_status;
+    assign filled = newest_match && at_first;
+    assign step = &accept_position[l][3:0] || (filling && !pending[l] && !filled);
+    assign crossing = &accept_position[l][3:0];
+    assign in_cut = accept_position[l][5:4] == window_tag[1:0];
+    assign before_cut = accept_position[l][5:4] == window_previous[1:0];
+    // Only a fill and the status leave index 0 or 8 for 15, and no hit comes
+    // during a fill.
+    assign accept_next = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling))
+                         ? {accept_position[l][10:4], 4'hF} : accept_position[l] + 1'b1;
+
+    // The fill compares with the lane's own copy of marker_tag's low bits,
+    // which spares the route from one register to all twelve lanes. The copy
+    // always equals marker_tag[3:0], and the pending term of its enable only
+    // keeps Yosys from merging the copies.
+    // newest_match, the compare of accept_position's tag with it, is made a
+    // cycle ahead: the tag steps only from index 15, which always steps on,
+    // and the copy only with a slot start.
+    always_ff @(posedge sclk) begin
+      if (slot_start || pending[l]) newest_tag <= slot_start ? tag_sample[3:0] : marker_tag[3:0];
+      newest_match <= (crossing ? accept_position[l][7:4] + 1'b1 : accept_position[l][7:4]) ==
+                      (slot_start ? tag_sample[3:0] : newest_tag);
+      if (marker && !lane_running) newest_match <= 1'b1;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk) begin
+      if (lane_running && newest_tag !== marker_tag[3:0]) $error("link_rx_bank: lane %0d newest tag copy differs", l);
+      if (lane_running && newest_match !== (accept_position[l][7:4] == newest_tag))
+        $error("link_rx_bank: lane %0d newest tag compared ahead differs", l);
+      if (lane_running && (at_first !== (accept_position[l][3:0] == 4'd0) ||
+                           (at_status && accept_position[l][3:0] != 4'd8) ||
+                           (!at_status && !filling && accept_position[l][3:0] == 4'd8)))
+        $error("link_rx_bank: lane %0d index flags differ from position %0d", l, accept_position[l]);
+      if (lane_running && status_taken && status_tag[l] != accept_position[l][7:4])
+        $error("link_rx_bank: lane %0d status of tag %0d at position %0d", l, status_tag[l], accept_position[l]);
+    end
+`endif
+
+    // The accept compare is made ahead, on the positions that the lane loads
+    // with its next hit from a frame or from a skip, each compared two cycles
+    // ahead with the tag's low four bits, and the lane's select picks one of
+    // the results a cycle ahead. The positions and accept_position do not move
+    // in the two cycles before a hit that they could match: a frame's hits are
+    // at least seven link cycles apart and a skip's four, an accepted hit is
+    // pending for at least the next cycle, a status comes at least two symbols
+    // after the last hit and the next slot's first hit later still, a fill
+    // waits for the pending hit and ends long before the new slot's first hit,
+    // and a lane's first hit comes long after a start. The check below stops a
+    // simulation in which the compare ahead differs from the compare on the
+    // hit itself.
+    always_ff @(posedge sclk) begin
+      frame_match <= !accept_position[l][3] && frame_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+      skip_match <= !accept_position[l][3] && skip_next[l] == {accept_position[l][7:4], accept_position[l][2:0]};
+      hit_match <= hit_next_frame[l] ? frame_match : skip_match;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge sclk)
+      if (lane_running && hit_write[l] && hit_match !=
+          ({hit_tag[l], 1'b0, hit_index[l]} == accept_position[l][7:0]))
         $error("link_rx_bank: lane %0d hit accept compared ahead differs", l);
 `endif
 
     always_ff @(posedge sclk) begin
       if (marker && !lane_running && core_ready_sync[1]) begin
-        accept_position[l] <= {marker_tag, 3'd0};
-        progress[l] <= {marker_tag, 3'd0};
-        write_gray[l] <= 7'(to_gray({1'b0, marker_tag, 3'd0}));
-        status_position[l] <= marker_tag;
+        accept_position[l] <= {marker_tag, 4'd0};
+        at_status <= 1'b0;
+        at_first <= 1'b1;
         pending[l] <= 1'b0;
-        skipping[l] <= 1'b0;
+        filling <= 1'b0;
+        accept_held <= 1'b0;
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
-        if (hit_write[l] && hit_match) begin
-          pending[l] <= 1'b1;
-          accept_position[l] <= accept_next;
-        end else if (accept_skipped && !pending[l]) begin
-          accept_position[l] <= {skip_end, 3'd0};
-        end
-        if (progress[l] != progress_limit) begin
-          progress[l] <= progress[l] + 1'b1;
-          write_gray[l] <= 7'(to_gray({1'b0, progress[l] + 1'b1}));
-        end
-        if (status_skipped || (status_write[l] && status_tag[l] == status_position[l]))
-          status_position[l] <= status_position[l] + 1'b1;
-        if (slot_cut)       skipping[l] <= 1'b1;
-        else if (skip_done) skipping[l] <= 1'b0;
+        if (hit_taken) pending[l] <= 1'b1;
+        if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
+        at_status <= hit_taken ? accept_position[l][2:0] == 3'd7 : at_status && !status_taken && !step;
+        at_first <= (hit_taken || status_taken || step) ? crossing : at_first;
+
+        if ((lane_cut[l] && in_cut && !accept_held && !crossing) ||
+            (crossing && (accept_held || (lane_cut[l] && before_cut))))
+          filling <= 1'b1;
+        else if (filled)
+          filling <= 1'b0;
+        if (crossing)
+          accept_held <= 1'b0;
+        else if (lane_cut[l] && before_cut && !filling)
+          accept_held <= 1'b1;
       end
-      if (link_buffer_reset) begin
-        accept_position[l] <= '0;
-        progress[l] <= '0;
-        write_gray[l] <= '0;
-        status_position[l] <= '0;
-        pending[l] <= 1'b0;
-        skipping[l] <= 1'b0;
-      end
-      status_gray[l] <= 4'(to_gray({4'd0, status_position[l]}));
+      if (link_buffer_reset) pending[l] <= 1'b0;
+
+      // At a start the count jumps to the new slot a cycle late, and the core
+      // trusts it only once it has seen running, two core cycles later still.
+      if (!pending[l] || lane_turn) write_gray[l] <= accept_position[l] ^ (accept_position[l] >> 1);
     end
+
+`ifndef SYNTHESIS
+    // The narrow compares agree with the whole tags, a lane takes nothing
+    // while it fills, and every cut is passed before the next full slot's
+    // marker.
+    slot_tag_t pending_slot;
+
+    always_ff @(posedge sclk) begin
+      if (hit_taken) pending_slot <= accept_position[l][10:4];
+      if (running && pending[l] && lane_turn) entry_slot[l][{hit_tag[l], hit_index[l]}] <= pending_slot;
+      if (lane_running && lane_cut[l] && !filling && !accept_held &&
+          (in_cut != (accept_position[l][10:4] == window_tag) ||
+           before_cut != (accept_position[l][10:4] == window_previous)))
+        $error("link_rx_bank: lane %0d accept position %0d is not within a slot of the cut", l, accept_position[l]);
+      if (lane_running && filling && (accept_position[l][7:4] == newest_tag) != (accept_position[l][10:4] == marker_tag))
+        $error("link_rx_bank: lane %0d fills from 16 slots or more behind", l);
+      if (lane_running && filling && (hit_taken || status_taken))
+        $error("link_rx_bank: lane %0d took a hit or status while it fills", l);
+      if (lane_running && marker && !lane_cut[l] && (filling || accept_held))
+        $error("link_rx_bank: lane %0d still in a cut slot at the next full slot's marker", l);
+    end
+`endif
 
     // Status store of the lane, one per lane so that it maps to LUT RAM,
     // written on the link side and read asynchronously on the core side. The
-    // write is registered and lands in the same edge as the status_gray step
-    // that shows it, as the deskew RAM write does with write_gray.
+    // write is registered and lands in the same edge as the write_gray step
+    // that shows it.
     lane_status_t status_store [16];
     logic         store_write;
     logic [3:0]   store_address;
     lane_status_t store_data;
 
     always_ff @(posedge sclk) begin
-      store_write <= 1'b0;
-      store_address <= status_position[l];
-      if (lane_running && status_skipped) begin
-        store_write <= 1'b1;
-        store_data <= LANE_MISSING;
-      end else if (lane_running && status_write[l] && status_tag[l] == status_position[l]) begin
-        store_write <= 1'b1;
-        store_data <= status_code[l];
-      end
+      store_write <= lane_running && status_taken;
+      store_address <= accept_position[l][7:4];
+      store_data <= status_code[l];
       if (store_write) status_store[store_address] <= store_data;
     end
 
-    assign status_store_read[l] = status_store[status_read_tag];
+`ifndef SYNTHESIS
+    slot_tag_t store_slot;
+
+    always_ff @(posedge sclk) begin
+      store_slot <= accept_position[l][10:4];
+      if (store_write) status_entry_slot[l][store_address] <= store_slot;
+    end
+`endif
+
+    assign status_store_read[l] = status_store[status_read_tag[3:0]];
   end
 
   // ---------------------------------------------------------------- core side
@@ -525,10 +616,15 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [1:0] link_reset_sync;
   logic       core_buffer_reset;
   logic [2:0] running_sync;
-  logic [6:0] write_sync [LANES][2];
-  logic [3:0] status_sync [LANES][2];
-  logic [6:0] write_core [LANES];
-  logic [3:0] status_core [LANES];
+  logic [10:0] write_sync [LANES][2];
+  logic [10:0] write_core [LANES];
+
+  function automatic logic [10:0] position_from_gray(input logic [10:0] gray);
+    logic [10:0] position;
+    position[10] = gray[10];
+    for (int i = 9; i >= 0; i--) position[i] = position[i + 1] ^ gray[i];
+    return position;
+  endfunction
 
   always_ff @(posedge clk_core or posedge rx_rst)
     if (rx_rst) link_reset_sync <= 2'b11;
@@ -561,23 +657,18 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (rst_core) begin
         write_sync[l][0] <= '0;
         write_sync[l][1] <= '0;
-        status_sync[l][0] <= '0;
-        status_sync[l][1] <= '0;
       end else if (!link_reset_sync[1] && !progress_hold) begin
         write_sync[l][0] <= write_gray[l];
         write_sync[l][1] <= write_sync[l][0];
-        status_sync[l][0] <= status_gray[l];
-        status_sync[l][1] <= status_sync[l][0];
       end
-    assign write_core[l] = 7'(from_gray({1'b0, write_sync[l][1]}));
-    assign status_core[l] = 4'(from_gray({4'd0, status_sync[l][1]}));
+    assign write_core[l] = position_from_gray(write_sync[l][1]);
   end
 
   // read sequence: read_cycle is the window cycle plus 4, and the RAM address
   // for window cycle c goes out in window cycle c - 1
   logic [5:0] read_cycle;
   logic       read_active;
-  logic [3:0] read_tag;
+  slot_tag_t  read_tag;
   logic       read_trusted;
   logic [2:0] issue_phase;          // window cycle mod 5
   logic [3:0] issue_hit;            // window cycle div 5
@@ -601,7 +692,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rx_read_start) begin
       read_active <= 1'b1;
       read_cycle <= 6'd1;
-      read_tag <= rx_read_tag[3:0];
+      read_tag <= rx_read_tag;
       read_trusted <= running_sync[2] && !progress_hold;
       issue_phase <= '0;
       issue_hit <= '0;
@@ -613,22 +704,32 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
-  // deskew RAMs, lanes m and m+6 share one
+  // Deskew RAMs, lanes m and m+6 share one. An entry is addressed by the low
+  // four bits of its slot's tag and is reused 16 slot starts later. A slot
+  // that is read has run its full 48 core cycles, so the next slot with the
+  // same low bits starts at least 48 + 15 * 2 = 78 core cycles after its
+  // marker, after its last hit read (core cycle 61) and its status (70). The
+  // status stores are addressed in the same way.
   logic [PAIRS-1:0] issue_second;
   logic [LANES-1:0] issue_lane, issue_lane_q;
   logic [LANES-1:0] issue_written, issue_written_q;
+  logic [10:0]      check_position;
   logic [24:0]      read_data [PAIRS];
 
   function automatic logic [2:0] lane_group(input int local_lane);
     return 3'((FIRST_LANE + local_lane) / 5);
   endfunction
 
+  // One written test per lane serves the hit reads and, in a cycle without
+  // them, the status (position 8 of its slot).
+  assign check_position = (status_timer == 3'd2) ? {status_read_tag, 4'd8} : {read_tag, 1'b0, issue_hit[2:0]};
+
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic [6:0] distance;
+      logic [10:0] distance;
       issue_lane[m] = issue_active && lane_group(m) == issue_phase;
-      distance = write_core[m] - {read_tag, issue_hit[2:0]};
-      issue_written[m] = distance != 0 && !distance[6];
+      distance = check_position - write_core[m];
+      issue_written[m] = distance[10];
     end
     for (int e = 0; e < PAIRS; e++) issue_second[e] = issue_lane[e + PAIRS];
   end
@@ -657,7 +758,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [24:0] read_register;
 
     always_ff @(posedge clk_core)
-      read_register <= memory[{issue_second[e], read_tag, issue_hit[2:0]}];
+      read_register <= memory[{issue_second[e], read_tag[3:0], issue_hit[2:0]}];
 
     assign read_data[e] = read_register;
   end
@@ -682,13 +783,27 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rst_core || read_cut || rx_read_stop) issue_lane_q <= '0;
   end
 
+`ifndef SYNTHESIS
+  // A hit that the core takes as written must be the read slot's entry.
+  slot_tag_t issue_entry [LANES];
+  slot_tag_t issue_slot;
+
+  always_ff @(posedge clk_core) begin
+    issue_slot <= read_tag;
+    for (int m = 0; m < LANES; m++) begin
+      issue_entry[m] <= entry_slot[m][{read_tag[3:0], issue_hit[2:0]}];
+      if (issue_lane_q[m] && issue_written_q[m] && read_trusted && issue_entry[m] != issue_slot)
+        $error("link_rx_bank: lane %0d read slot %0d from an entry of slot %0d", m, issue_slot, issue_entry[m]);
+    end
+  end
+`endif
+
   // Status, copied when the hit reads end and presented in window cycle 48.
-  // The status store is read one cycle ahead into status_buffer_read, and
-  // only behind the synchronised status progress, like the deskew RAM.
+  // The status store is read only behind the synchronised progress, like the
+  // deskew RAM, so an entry is never taken while it is written.
   logic             status_trusted;
   logic [LANES-1:0] status_late;
   logic [LANES-1:0] status_written;
-  lane_status_t     status_buffer_read [LANES];
 
   always_ff @(posedge clk_core) begin
     rx_status_valid <= 1'b0;
@@ -699,19 +814,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       status_trusted <= read_trusted;
       status_late <= lane_late;
     end
-    if (status_timer == 3'd2)
-      for (int m = 0; m < LANES; m++) begin
-        logic [3:0] ahead;
-        ahead = status_core[m] - status_read_tag - 1'b1;
-        status_written[m] <= !ahead[3];
-        if (!ahead[3]) status_buffer_read[m] <= status_store_read[m];
-      end
+    if (status_timer == 3'd2) status_written <= issue_written;
     if (status_timer == 3'd1) begin
       rx_status_valid <= 1'b1;
       for (int m = 0; m < LANES; m++) begin
         if (!lane_enable[m])                                               rx_status[m] <= LANE_DISABLED;
         else if (!status_trusted || status_late[m] || !status_written[m])  rx_status[m] <= LANE_MISSING;
-        else                                                               rx_status[m] <= status_buffer_read[m];
+        else                                                               rx_status[m] <= status_store_read[m];
       end
     end
     if (rst_core) begin
@@ -719,5 +828,19 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       rx_status_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // and a status presented from the store the read slot's status
+  slot_tag_t status_entry [LANES];
+
+  always_ff @(posedge clk_core)
+    for (int m = 0; m < LANES; m++) begin
+      if (status_timer == 3'd1) status_entry[m] <= status_entry_slot[m][status_read_tag[3:0]];
+      if (rx_status_valid && lane_enable[m] && status_trusted && !status_late[m] && status_written[m] &&
+          status_entry[m] != status_read_tag)
+        $error("link_rx_bank: lane %0d presented slot %0d's status from an entry of slot %0d", m,
+               status_read_tag, status_entry[m]);
+    end
+`endif
 
 endmodule
