@@ -775,8 +775,10 @@ flags, seed count and 32 seed words, held stable for 40 cycles after
 ``tx_record_valid`` (core cycle 153). The transmit side copies it into its dual-clock buffer
 and sends it in the frame of the same slot tag. A frame whose record is
 missing or was flushed goes out with zero seeds and the flushed flag.
-The record is written as four seed groups at core cycles 154 to 157. The
-transmitter decides whether the header goes out with the record at core
+The record is written into the buffer at core cycles 154 and 155, and its
+four seed groups are announced to the link side at core cycles 154 to 157. A
+kept slot whose record has not come by core cycle 156 gets an empty header,
+so its frame goes out flushed. The transmitter decides whether the header goes out with the record at core
 cycle 157.33 for slot phase 0 and later for the other phases, so a reset that
 flushes the buffer before this gives a flushed frame, and one after it finds
 every seed group written and the frame is finished from the buffer. A seed
@@ -825,6 +827,22 @@ Data crossings between the link and core domains use dual-clock buffers with
 Gray-coded pointers. A dual-clock buffer takes the resets of both its
 domains, each synchronised to the other side, clears both pointers, and
 accepts nothing on either side until both sides are out of reset.
+
+The write side of each link buffer publishes its progress as a position, the
+full 7-bit slot tag and a place in the slot, so the reading side's test of
+whether an entry is written reaches 64 slots either way. A receive lane's
+position covers its eight hits and then its status, and the transmit writer's
+its four seed groups. The buffers themselves are addressed by the tag's low
+bits, four in the deskew buffers and status stores and two in the transmit
+buffer, because a slot's entries are read before a later slot with the same
+low bits writes its own. A slot that a sync cuts has no data and is passed
+without a write: a receive lane passes it in two link cycles, with one Gray
+step from its first position to its last, and the transmit writer in one
+core cycle, with a second Gray count of passed slots that the link side adds
+to the positions. Both counts only step forward, so the reading side never
+takes an entry as written before it is, and a burst of any length is passed
+before the first hit or record of the slot after it. The status of a cut slot
+is never presented.
 
 The register port in the control domain reaches the registers of the core,
 link RX and SRAM domains through a request-acknowledge bridge. The control

@@ -61,14 +61,14 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context 170.9, 160.5 and 168.4 MHz on the link clock with seeds 1 to 3 against 160 MHz and 160.5, 165.0 and 160.0 MHz on the core side against 107, met (155.8, 155.6 and 147.4 MHz before); 4,702 logic cells against a budget of 4,600, **missed** (4,666 before) (run record "Link out-of-context timing", section "Receive bank, decode ROM output register and accept compare ahead", `de94bb6`) |
-| Link transmitters | built | 2,684 LUT4 sites against 3,000 (5,484 before), 163.4, 163.6 and 163.3 MHz on the link clock (seeds 1 to 3) against 160, met, with 24 DP16KD; `make link-tx-equiv` finds no pin difference from the earlier transmitter (same record, section "Transmitter area", `13237b3`) |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `e2ab75e`: 163.5, 162.6 and 155.5 MHz on the link clock with seeds 1 to 3 against 160, seed 3 **missed** (170.9, 160.5 and 168.4 before the slot-start rework, 121.5 to 113.7 after it), and 151.8, 154.6 and 153.4 MHz on the core side against 107, met; 4,895 logic cells against a budget of 4,600, **missed** (4,702 before the rework) (run record "Link out-of-context timing", section "Receive bank under bursts of syncs") |
+| Link transmitters | built | `make link-tx-burst` passes (bursts of 1 to 130 syncs, missing records, a core reset: every frame at its bit with its own record or flushed with its own event number, none for a cut slot); `make link-tx-equiv` finds no pin difference from the earlier transmitter; out of context at `cc1dfc8`: 165.21, 165.84 and 165.76 MHz on the link clock with seeds 1 to 3 against 160 and 140.65, 142.31 and 156.91 MHz on the core side against 107, met; 2,941 LUT4 sites against 3,000 with 24 DP16KD (run record "Link out-of-context timing", section "Transmitter under bursts of syncs") |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 48 engine files of both variants matches the model, among them a hit of every binned layer written in router window cycle 47, the last write before the test phase, and every result comes 11 cycles after test cycle 39 (core cycle 124), the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A, which now adds the axial write in flight to step 0's windows, reaches 107.7, 109.7 and 110.2 MHz with seeds 1 to 3 against 107, met, in 9,409 LUT4 sites (108.1 to 112.8 MHz and 9,109 sites before), and B 90.3, 87.7 and 90.7 MHz in 22,218 sites (88.8 to 92.8 MHz and 21,826 sites before), **missed** (run record "Step stage out-of-context timing", section "Fourth round", `b5709fe`); with a seventh pipeline stage the line stage of A reaches 81.4, 84.9 and 85.0 MHz with seeds 1 to 3 (75.9, 73.5 and 71.2 before) in 13,888 LUT4 sites (13,931 before), and B 74.2, 71.5 and 69.7 MHz (66.3, 68.7 and 67.3 before) in 27,148 sites (26,959 before), against 107, **missed** (run record "Line stage of the coincidence engine", section "Seventh stage", `1f51717`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
-| Top-level testbench | built | `make tb-ci` passes all 33 cases (20 of variant A, 13 of B, among them a sync at every machine cycle of a slot, bursts of syncs, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
+| Top-level testbench | built | `make tb-ci` passes all 35 cases (21 of variant A, 14 of B, among them a sync at every machine cycle of a slot, bursts of 2 to 16 syncs, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `ac2377e` and packed: 145,150 LUT4 sites (1.74 times the device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265 flip-flops (0.77 times) (run record "Bring-up image A1 on the whole device"); 139,910 sites at `c33769e`, before the spy writer, and 134,543 at `9c94508`, before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make signoff-A1` at `a474b20`: 61,021 logic cells (72%), seeds 2 to 4 routed with no hold violation and core 48.88 to 53.59, right link 77.30 to 86.67, left link 104.33 to 113.47 and SRAM 49.62 to 51.86 MHz **missed**, seed 1 unrouted after 2,960 s, so the sign-off check fails (run record "Bring-up image A1 on the whole device", section "Four seeds of `a474b20`"); earlier, `make pnr-A1 PNR_OPTIONS=--timing-allow-fail`, seed 1, at `cbf9926` with the heap placer: 56,794 LUT4 sites (67%), 95 DP16KD; `clk_rx_left` 133.94 MHz met, core 51.90 MHz against 80, `clk_right` 100.56 against 120 and SRAM 48.31 against 100 **missed**, control 73.6 and machine 153.0 MHz met; `make crossings-A1` passes, 921 crossings. The first run, at `9cdcf36` without the spy writer: core 39.95, link 81.65 and 82.58 MHz (run records "Bring-up image A1 on the whole device" and "Crossing check on the bring-up image") |
@@ -188,14 +188,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    store and merger of the coincidence engine", section "Fourth round"). The
    engine's two outputs that give the per-bucket counts a cycle ahead are
    not yet in the specification's section "Unit interfaces". The link
-   receive bank meets 160 MHz with seeds 1 to 3, by only 0.3 % with seed 2,
-   where the fill compare into the accept position's enable limits it, and is
-   102 logic cells over its budget of 4,600. A deskew RAM for each lane, with
-   six more DP16KD per bank, brings it to about 4,400 cells, but none of the
-   placed variants of it met all three seeds, because the bank has many paths
-   between 6.2 and 7 ns, mostly routing (run record "Link out-of-context
-   timing", section "Receive bank, decode ROM output register and accept
-   compare ahead"). The router (124.5 MHz), the store of A (127.2 MHz), the
+   receive bank reaches 163.5, 162.6 and 155.5 MHz with seeds 1 to 3 against
+   160 at `e2ab75e`, so seed 3 misses, below the 170.9, 160.5 and 168.4 MHz
+   of the bank before the slot-start rework; its worst paths run from a
+   lane's hit compare into the accept position's enable (6.43 ns, seed 3)
+   and from each lane's copy of `slot_cut` through the frame restart (6.35
+   to 6.73 ns, mostly routing), and the spread between seeds is about 5 %.
+   It is 4,895 logic cells, over its budget of 4,600 and the 4,702 before
+   the rework; a 5-bit tag in its positions would save about 110 LUT4 by
+   estimate but leave a half range of 16 slots, where the cut fill can run
+   11 slots ahead of a status read (run record "Link out-of-context
+   timing", section "Receive bank under bursts of syncs"). The router (124.5 MHz), the store of A (127.2 MHz), the
    bin layers and the step stage of A meet 107 MHz alone, and the store of B
    misses it by 0.2 MHz (106.80).
 5. **Result time without margin.** Every engine reports exactly 11 cycles
@@ -215,19 +218,29 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    reach the router while the bank is flagged missing, which the model
    cannot reproduce, and no top-level case covers it. The model has no
    engine that misses its merge, so late engine results are covered only by
-   the core testbench with the stand-in engine (`make core-standin`). A
-   The sync cases cover a sync at every machine cycle of a slot and bursts
-   of two and three syncs. A burst of five or more flagged lanes missing on
-   the new slot 0 in 4 of 7 trial runs, because the receive progress steps
-   through the cut tags one position per link cycle, and a burst of 15 or
-   more would reuse the tag of an event in flight; no case covers either.
+   the core testbench with the stand-in engine (`make core-standin`). The
+   sync cases cover a sync at every machine cycle of a slot and bursts of 2,
+   3, 5 to 7, 12, 15 and 16 syncs at the top level (`top_A/B_sync_long`), and
+   bursts of 1 to 130 syncs in the link benches (`make link-sync`, `make
+   link-tx-burst`); the top-level testbench holds at most 64 syncs a case,
+   which `tests/tb/prep.py` enforces, so no top-level case has a burst
+   longer than 16 or covers every length from 5 to 16. Every new timing's
+   last sync lies on the upstream's symbol grid except in `sync_realign`.
    After a sync one or two machine cycles into a slot, the cut frame's
    K27.7 lies within the 2-symbol lag budget before frame 0, so the checker
    lets any lane be flagged on that one event (seeds and flags otherwise
    exact). The specification does not yet say which lanes a receiver flags
-   there. The out-of-context runs of the receive bank, transmitters, router
-   and sequencer, and the crossing check, were not run again after the
-   slot-start rework (run record "Syncs at any machine cycle").
+   there. The router and sequencer were not timed out of context again
+   after the slot-start rework. The receive bank's cut fill relies on three
+   timing margins that simulation checks but no proof covers: a lane lags
+   the slot window by at most one slot, a status arrives at least two
+   symbols after the last hit, and the fill finishes before the new slot's
+   first hit, by about 3 link cycles in the worst case (two syncs from
+   cycle 0). A transmit reset that ends inside a burst lets the first three
+   markers place frames for `tag - 3`, also for cut slots (found by reading,
+   not simulated). The transmitter's kept-slot queue starts from its
+   power-up values and is not cleared by a reset; a stale entry times out
+   within 109 core cycles.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis of variant
    A takes 31 to 51 minutes on a shared machine and B 66 to 81, and packing
    fails on purpose while the design exceeds the device. Both are release
