@@ -111,3 +111,62 @@ the tag of an event in flight. The out-of-context timing of the receive
 bank, the transmitters, the router and the sequencer, the crossing check
 (the transmitter now samples the slot marker on the core clock) and the
 netlist runs were not repeated.
+
+Bursts of five or more syncs
+----------------------------
+
+With the tag of four bits, a burst of ``b`` syncs on consecutive machine
+edges failed in two ways. The receive banks stepped each lane's published
+progress through the cut slots one position per link cycle, eight per slot,
+so from ``b = 5`` the new slot's first hits were not yet published when the
+core read them and event 0 went out with its lanes flagged missing. And from
+``b = 15`` the new slot's tag equalled that of a slot still in flight, which
+the transmitters' event store, their record writer and the receive banks'
+positions index by. The new top-level cases ``top_A_sync_long`` and
+``top_B_sync_long`` (bursts of 5, 6, 7, 12, 15 and 16 syncs, the last on
+the upstream's symbol grid, each followed by at least 12 checked events)
+show both on ``a6584ce``, in A:
+
+::
+
+    event 94: word 0000010000 flags 00001f, expected 0000050000 000000
+    event 106: word 0000000000 flags ffffff, expected 0020c80000 000000
+    event 148: word 0008000000 flags 000000, expected 0185cb000c 000000
+    event 151: word 000402000d flags 000000, expected 0001080000 000000
+
+The tag now counts slots modulo 128. 128 slot starts take at least 128
+machine cycles, longer than a slot stays in flight, so no burst makes two
+slots in flight share a tag. The receive banks publish one position per lane
+with the full tag and pass a cut slot in two link cycles, and the
+transmitters keep each frame's event with its schedule entry, keep the
+slots that ran a whole slot long in a queue, and pass a cut slot in one core
+cycle (run record "Link out-of-context timing", sections "Receive bank under
+bursts of syncs" and "Transmitter under bursts of syncs").
+
+=====================================  ==========================  ================================
+Check                                  ``a6584ce``                 ``c76db17``
+=====================================  ==========================  ================================
+``top_A_sync_long``                    9 events wrong              95 events exact
+``top_B_sync_long``                    9 events wrong              95 events exact
+``make link-sync`` (1 to 130 syncs)    event 0 missing after 5+    152 slots exact
+``make link-tx-burst`` (1 to 130)      19 frames without record    pass
+``make core-units`` (bursts to 130)    not in the bench            pass
+``make top-unit`` (140 edges)          not in the bench            pass
+``make test``                          33 passed                   35 passed at ``428c0df``
+=====================================  ==========================  ================================
+
+The link-bench columns of ``a6584ce`` were run on ``1478486``, which has the
+same receive bank and transmitter logic with the wider tag ports. ``make
+test`` ran at ``428c0df``, whose RTL and tests are those of ``c76db17``, on the
+working machine with ``JOBS=6``, not on a
+clean checkout. The top-level testbench holds at most 64 syncs in a case, so
+its bursts stop at 16 syncs and do not cover every length from 5 to 16; the
+link benches cover 1 to 130.
+
+The spy was read, not changed. Its accept front end counts every slot start,
+cut slots too, so an accept whose delay spans a burst can name a cut slot or
+a pre-buffer slot that holds an older record with the same low four tag
+bits. That record's trailer matches its own header, so no copy mismatch is
+counted. A kept record 16 tags later can also reuse a pre-buffer slot within
+about three slots and overwrite a copy in progress, which usually but not
+always shows as a copy mismatch.
