@@ -160,11 +160,9 @@ $(LINK_OOC)/link_rx_lane_pnr.log: $(LINK_OOC)/link_rx_lane.json $(LINK_OOC)/lane
 	  --report $(LINK_OOC)/link_rx_lane_report.json --log $(LINK_OOC)/link_rx_lane_pnr.tmp --quiet
 	mv $(LINK_OOC)/link_rx_lane_pnr.tmp $@
 
-link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log
+link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log scripts/check_ooc.py
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$$" $(LINK_OOC)/link_rx_lane_synth.log | tail -n 3
-	grep -E "Max frequency for clock" $< | tail -n 1
-	if grep -E "Max frequency for clock" $< | tail -n 1 | grep -q FAIL; then \
-	  echo "link_rx_lane misses its clock target"; exit 1; fi
+	$(PYTHON) scripts/check_ooc.py --clock clk=160 link_rx_lane=$<
 
 CI_TARGETS += link-test link-ooc-selftest link-tx-burst
 FULL_TARGETS += link-ooc link-lane-ooc

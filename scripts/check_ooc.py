@@ -39,17 +39,19 @@ def routed_figures(text):
     return figures, None
 
 
-def judge(unit, text):
+def judge(unit, text, targets=None, required=None):
     """One (line, passed) per clock of a unit."""
+    targets = TARGETS if targets is None else targets
+    required = REQUIRED if required is None else required
     figures, error = routed_figures(text)
     if error:
         return [('%s: %s, FAIL' % (unit, error), False)]
     results = []
-    for clock in REQUIRED:
+    for clock in required:
         if clock not in figures:
             results.append(('%s %s: no Max frequency line after routing, FAIL' % (unit, clock), False))
     for clock, (achieved, constraint, verdict) in sorted(figures.items()):
-        target = TARGETS.get(clock)
+        target = targets.get(clock)
         if target is None:
             results.append(('%s %s: %.2f MHz, no target for this clock, FAIL' % (unit, clock, achieved), False))
             continue
@@ -70,8 +72,21 @@ def judge(unit, text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('runs', nargs='+', metavar='UNIT=LOG', help='unit name and its nextpnr log')
+    parser.add_argument('--clock', action='append', default=[], metavar='NAME=MHZ',
+                        help='a required clock and its target, in place of the link targets')
     args = parser.parse_args()
     passed = True
+    targets, required = None, None
+    if args.clock:
+        targets = {}
+        for item in args.clock:
+            name, _, mhz = item.partition('=')
+            try:
+                targets[name] = float(mhz)
+            except ValueError:
+                print('check_ooc: %s is not NAME=MHZ, FAIL' % item)
+                return 1
+        required = tuple(targets)
     for run in args.runs:
         unit, _, path = run.partition('=')
         if not unit or not path:
@@ -83,7 +98,7 @@ def main():
             print('%s: %s is missing, FAIL' % (unit, log))
             passed = False
             continue
-        for line, ok in judge(unit, log.read_text(errors='replace')):
+        for line, ok in judge(unit, log.read_text(errors='replace'), targets, required):
             print(line)
             passed &= ok
     print('check_ooc: %s' % ('every clock meets its target' if passed else 'a clock misses its target '

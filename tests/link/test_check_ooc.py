@@ -120,3 +120,20 @@ def test_run_without_allow_fail_is_read(tmp_path):
     result = run_check(f"link_tx={log}")
     assert result.returncode == 1
     assert "link_tx sclk: 132.22 MHz, target 160.00 MHz, FAIL (below target" in result.stdout
+
+
+def test_own_clock_targets(tmp_path):
+    # the receive lane alone has one clock, clk, judged against its own target
+    log = changed(tmp_path, ROUTED_CORE, "Info: Max frequency for clock      'clk': 171.00 MHz (PASS at 160.00 MHz)")
+    result = run_check("--clock", "clk=160", f"link_rx_lane={log}")
+    assert result.returncode == 0, result.stdout
+    assert "link_rx_lane clk: 171.00 MHz, target 160.00 MHz, pass" in result.stdout
+    slow = changed(tmp_path, ROUTED_CORE, "Info: Max frequency for clock      'clk': 151.00 MHz (FAIL at 160.00 MHz)",
+                   name="slow.log")
+    result = run_check("--clock", "clk=160", f"link_rx_lane={slow}")
+    assert result.returncode == 1
+    result = run_check("--clock", "clk=160", f"link_rx_lane={SAMPLE}")
+    assert result.returncode == 1
+    assert "link_rx_lane clk: no Max frequency line after routing, FAIL" in result.stdout
+    result = run_check("--clock", "clk=fast", f"link_rx_lane={SAMPLE}")
+    assert result.returncode == 1
