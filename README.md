@@ -275,7 +275,14 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    accepts in it or arriving while an SRAM or machine reset clears it; the
    copier's own queue and the copy in progress are counted. A copy mismatch
    pulse can be cleared uncounted by an SRAM reset that starts in the next
-   cycle, as a refusal could before. The drift table writes and the soft resets of all domains
+   cycle, as a refusal could before. The accept front end counts every slot
+   start, cut slots too, so an accept whose delay spans a burst of syncs can
+   name a cut slot or a pre-buffer slot that holds an older record with the
+   same low four tag bits, and that copy is not counted as a mismatch. After
+   a burst a record 16 tags later can also overwrite a copy in progress
+   within about three slots, which usually but not always shows as a copy
+   mismatch (found by reading, run record "Syncs at any machine cycle",
+   section "Bursts of five or more syncs"). The drift table writes and the soft resets of all domains
    but the SRAM's are wired but not exercised at the top level. The rx
    register banks reach 212.4 to 227.8 MHz placed alone against 160 and keep
    every register input within 5.70 ns in the bring-up image A1, where both
