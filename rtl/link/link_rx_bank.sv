@@ -104,15 +104,17 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   localparam int WINDOW_LAST = 16;
 
   logic [6:0] slot_cycle;
+  logic       slot_short;           // slot_cycle < 70
   logic       cut_next, slot_cut;
   logic       window_open, window_close;
   slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
-  assign cut_next = slot_start && (marker || slot_cycle < 7'd70);
+  assign cut_next = slot_start && (marker || slot_short);
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
+    slot_short <= marker || slot_cycle < 7'd69;
     slot_cut <= cut_next;
     if (marker) begin
       window_open <= WINDOW_FIRST == 0;
@@ -126,11 +128,22 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
     if (rx_rst) begin
       slot_cycle <= 7'd127;
+      slot_short <= 1'b0;
       slot_cut <= 1'b0;
       window_open <= 1'b0;
       window_close <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge sclk) begin
+    if (rx_rst) reset_seen <= 1'b1;
+    if (reset_seen && !rx_rst && slot_short != (slot_cycle < 7'd70))
+      $error("link_rx_bank: slot_short differs from the slot cycle");
+  end
+`endif
 
   // 8b/10b decode table, one block RAM for each two lanes, with the CRC-8 step
   // of each byte, which the lane's CRC adds to the step of its register
@@ -356,7 +369,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
-      .slot_marker(marker), .slot_cut(lane_cut[l]), .window_open(window_open), .window_close(window_close),
+      .slot_marker(marker), .slot_cut(lane_cut[l]), .slot_cut_next(cut_next), .window_open(window_open), .window_close(window_close),
       .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
       .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
@@ -455,26 +468,31 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic        hit_match, frame_match, skip_match;
     logic        hit_taken, status_taken, step, crossing;
     logic        in_cut, before_cut, filled;
+    logic        advance, at_first_next, newest_match_next, crossing_ahead;
+    logic [3:0]  tag_ahead;
+    logic        sample_match, copy_match;
     logic        filling, accept_held;
     logic [10:0] accept_next;
 
     // A lane hands over its status right after its last hit, so the status
     // is taken at index 8 without a compare of its tag, which the check
     // below makes. at_status marks index 8 reached by the last hit, and
-    // at_first index 0 reached by a start or from index 15, so neither index
-    // compare lies on the path into accept_position. A fill passes index 8
-    // without at_status, because it takes no status.
+    // at_first index 0 reached by a start or from index 15, and crossing
+    // index 15, so no index compare lies on the path into accept_position.
+    // filled is newest_match && at_first, registered from their next values.
+    // A fill passes index 8 without at_status, because it takes no status.
     assign hit_taken = hit_write[l] && hit_match;
     assign status_taken = status_write[l] && at_status;
-    assign filled = newest_match && at_first;
-    assign step = &accept_position[l][3:0] || (filling && !pending[l] && !filled);
-    assign crossing = &accept_position[l][3:0];
+    assign step = crossing || (filling && !pending[l] && !filled);
+    assign advance = hit_taken || status_taken || step;
     assign in_cut = accept_position[l][5:4] == window_tag[1:0];
     assign before_cut = accept_position[l][5:4] == window_previous[1:0];
     // Only a fill and the status leave index 0 or 8 for 15, and no hit comes
     // during a fill.
     assign accept_next = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling))
                          ? {accept_position[l][10:4], 4'hF} : accept_position[l] + 1'b1;
+    assign crossing_ahead = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling)) ||
+                            accept_position[l][3:0] == 4'hE;
 
     // The fill compares with the lane's own copy of marker_tag's low bits,
     // which spares the route from one register to all twelve lanes. The copy
@@ -483,11 +501,23 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     // newest_match, the compare of accept_position's tag with it, is made a
     // cycle ahead: the tag steps only from index 15, which always steps on,
     // and the copy only with a slot start.
+    // both compares are made and slot_start picks one, because it comes late
+    always_comb begin
+      tag_ahead = crossing ? accept_position[l][7:4] + 1'b1 : accept_position[l][7:4];
+      sample_match = tag_ahead == tag_sample[3:0];
+      copy_match = tag_ahead == newest_tag;
+      newest_match_next = slot_start ? sample_match : copy_match;
+      if (marker && !lane_running) newest_match_next = 1'b1;
+      at_first_next = at_first;
+      if (marker && !lane_running && core_ready_sync[1]) at_first_next = 1'b1;
+      else if (lane_running && advance) at_first_next = crossing;
+    end
+
     always_ff @(posedge sclk) begin
       if (slot_start || pending[l]) newest_tag <= slot_start ? tag_sample[3:0] : marker_tag[3:0];
-      newest_match <= (crossing ? accept_position[l][7:4] + 1'b1 : accept_position[l][7:4]) ==
-                      (slot_start ? tag_sample[3:0] : newest_tag);
-      if (marker && !lane_running) newest_match <= 1'b1;
+      newest_match <= newest_match_next;
+      at_first <= at_first_next;
+      filled <= newest_match_next && at_first_next;
     end
 
 `ifndef SYNTHESIS
@@ -495,7 +525,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (lane_running && newest_tag !== marker_tag[3:0]) $error("link_rx_bank: lane %0d newest tag copy differs", l);
       if (lane_running && newest_match !== (accept_position[l][7:4] == newest_tag))
         $error("link_rx_bank: lane %0d newest tag compared ahead differs", l);
+      if (lane_running && filled !== (newest_match && at_first))
+        $error("link_rx_bank: lane %0d filled differs from its terms", l);
       if (lane_running && (at_first !== (accept_position[l][3:0] == 4'd0) ||
+                           crossing !== (&accept_position[l][3:0]) ||
                            (at_status && accept_position[l][3:0] != 4'd8) ||
                            (!at_status && !filling && accept_position[l][3:0] == 4'd8)))
         $error("link_rx_bank: lane %0d index flags differ from position %0d", l, accept_position[l]);
@@ -533,16 +566,16 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (marker && !lane_running && core_ready_sync[1]) begin
         accept_position[l] <= {marker_tag, 4'd0};
         at_status <= 1'b0;
-        at_first <= 1'b1;
+        crossing <= 1'b0;
         pending[l] <= 1'b0;
         filling <= 1'b0;
         accept_held <= 1'b0;
       end else if (lane_running) begin
         if (lane_turn && pending[l]) pending[l] <= 1'b0;
         if (hit_taken) pending[l] <= 1'b1;
-        if (hit_taken || status_taken || step) accept_position[l] <= accept_next;
+        if (advance) accept_position[l] <= accept_next;
+        if (advance) crossing <= crossing_ahead;
         at_status <= hit_taken ? accept_position[l][2:0] == 3'd7 : at_status && !status_taken && !step;
-        at_first <= (hit_taken || status_taken || step) ? crossing : at_first;
 
         if ((lane_cut[l] && in_cut && !accept_held && !crossing) ||
             (crossing && (accept_held || (lane_cut[l] && before_cut))))

@@ -15,6 +15,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // slot window of the bank
   input  logic         slot_marker,
   input  logic         slot_cut,
+  input  logic         slot_cut_next,  // slot_cut of the next cycle
   input  logic         window_open,
   input  logic         window_close,
   input  logic [3:0]   window_tag,
@@ -135,6 +136,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic        code_valid, lookup_valid, lookup_start;
   logic [9:0]  code_register;
   logic        sym_valid, sym_bad, sym_error, sym_start;
+  logic        sym_frame_start;    // a start symbol outside a cut cycle
   logic [7:0]  sym_byte;
   logic [7:0]  sym_crc;
 
@@ -147,11 +149,13 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     lookup_start <= code_register == START_MINUS || code_register == START_PLUS;
     sym_valid <= lookup_valid;
     sym_start <= lookup_start;
+    sym_frame_start <= lookup_valid && lookup_start && !slot_cut_next;
     {sym_bad, sym_error, sym_byte, sym_crc} <= table_data;
     if (rst) begin
       code_valid <= 1'b0;
       lookup_valid <= 1'b0;
       sym_valid <= 1'b0;
+      sym_frame_start <= 1'b0;
     end
   end
 
@@ -280,7 +284,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic       hit_error;
   logic [15:0] hit_high;
   logic       kind_header, kind_body;
-  logic       hit_last, crc_next;      // the next symbol ends a hit, is the CRC
+  logic       hit_last, crc_next;      // the next symbol ends a hit, is the CRC, in_frame implied
   logic       hit_live;
   logic       first_hit;               // hit_number is 0 and the CRC is not next
   logic       status_fixed;
@@ -303,6 +307,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // cut cycle; they stand for a compare of its tag with window_tag.
   logic frame_cut, skip_cut;
   logic frame_current, skip_current;
+  logic restart_armed;
 
   assign frame_cut = slot_cut && frame_current;
   assign skip_cut  = slot_cut && skip_current;
@@ -314,16 +319,19 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // A start of frame before the frame's first hit has ended restarts a frame
   // of the current window. The upstream cuts its frame at a sync and starts
   // frame 0 on the same edge, so the first symbols of the cut frame can come
-  // just ahead of frame 0 inside the new slot's window.
-  assign frame_restart = in_frame && sym_valid && sym_start && !slot_cut && frame_current && first_hit;
-  assign start_of_frame = (is_aligned && !in_frame && sym_valid && sym_start && window_open && !window_taken) ||
-                          frame_restart;
+  // just ahead of frame 0 inside the new slot's window. restart_armed stands
+  // for in_frame && frame_current && first_hit, and sym_frame_start for a
+  // start symbol outside a cut cycle, both kept as registers, which takes
+  // slot_cut and five terms off the start of frame. No window is open in a
+  // cut cycle, so a start in an open window needs no cut term of its own.
+  assign frame_restart = restart_armed && sym_frame_start;
+  assign start_of_frame = sym_frame_start && (restart_armed || (is_aligned && !in_frame && window_open && !window_taken));
   // The window closes after its last open cycle, so a frame of the window
   // already holds window_taken when the skip could start.
   assign skip_start = window_close && !window_taken;
   assign frame_step = in_frame && sym_valid;
-  assign hit_end = frame_step && hit_last && !frame_restart;
-  assign frame_end = frame_step && crc_next;
+  assign hit_end = sym_valid && hit_last && !frame_restart;
+  assign frame_end = sym_valid && crc_next;
   assign skip_step = skip_ready && !frame_step;
   assign skip_hit = skip_step && !skip_position[3];
   assign skip_end = skip_step && skip_position[3];
@@ -417,8 +425,18 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
                   (frame_step && skip_ready && !skip_start);
 
+    if (start_of_frame)
+      restart_armed <= 1'b1;
+    else if (slot_marker || (frame_step && !kind_header && (!kind_body || hit_byte == 2'd2)))
+      restart_armed <= 1'b0;
+
     if (slot_cut) window_taken <= 1'b0;
-    if (frame_cut) in_frame <= 1'b0;
+    if (frame_cut) begin
+      in_frame <= 1'b0;
+      restart_armed <= 1'b0;
+      hit_last <= 1'b0;
+      crc_next <= 1'b0;
+    end
     if (skip_cut) begin
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
@@ -429,6 +447,9 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       frame_current <= 1'b0;
       skip_current <= 1'b0;
       in_frame <= 1'b0;
+      restart_armed <= 1'b0;
+      hit_last <= 1'b0;
+      crc_next <= 1'b0;
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
     end
@@ -444,6 +465,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       $error("link_rx_lane: skip_current differs from the skip's tag");
     if (!rst && in_frame && first_hit != (hit_number == 3'd0 && !crc_next))
       $error("link_rx_lane: first_hit differs from the hit number");
+    if (!rst && !in_frame && (hit_last || crc_next))
+      $error("link_rx_lane: hit_last or crc_next outside a frame");
+    if (!rst && restart_armed != (in_frame && frame_current && first_hit))
+      $error("link_rx_lane: restart_armed differs from the frame flags");
+    if (!rst && sym_frame_start != (sym_valid && sym_start && !slot_cut))
+      $error("link_rx_lane: sym_frame_start differs from the symbol and the cut");
+    if (!rst && slot_cut && window_open)
+      $error("link_rx_lane: window open in a cut cycle");
   end
 `endif
 
@@ -453,7 +482,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // keeps the restart off their enable; no hit is pending then.
   always_ff @(posedge clk) begin
     hit_write <= (hit_end && !frame_cut) || (skip_hit && !skip_cut);
-    if (frame_step && hit_last) begin
+    if (sym_valid && hit_last) begin
       hit_tag <= frame_tag;
       hit_index <= hit_number;
       hit_used <= hit_live && !hit_error && !sym_error;
