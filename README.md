@@ -61,7 +61,7 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `e2ab75e`: 163.5, 162.6 and 155.5 MHz on the link clock with seeds 1 to 3 against 160, seed 3 **missed** (170.9, 160.5 and 168.4 before the slot-start rework, 121.5 to 113.7 after it), and 151.8, 154.6 and 153.4 MHz on the core side against 107, met; 4,895 logic cells against a budget of 4,600, **missed** (4,702 before the rework) (run record "Link out-of-context timing", section "Receive bank under bursts of syncs") |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `3cc5981`: 171.61, 176.40 and 172.68 MHz on the link clock with seeds 1 to 3 against 160, met (170.9, 160.5 and 168.4 before the slot-start rework, 121.5 to 113.7 after it), and 148.17, 153.47 and 147.30 MHz on the core side against 107, met; 5,044 logic cells against a budget of 4,600, **missed** (4,702 before the rework); `make link-ooc` at seed 1 passes (run record "Link out-of-context timing", sections "Receive bank under bursts of syncs" and "Receive bank, registered start of frame and fill flags") |
 | Link transmitters | built | `make link-tx-burst` passes (bursts of 1 to 130 syncs, missing records, a core reset: every frame at its bit with its own record or flushed with its own event number, none for a cut slot); `make link-tx-equiv` finds no pin difference from the earlier transmitter; out of context at `cc1dfc8`: 165.21, 165.84 and 165.76 MHz on the link clock with seeds 1 to 3 against 160 and 140.65, 142.31 and 156.91 MHz on the core side against 107, met; 2,941 LUT4 sites against 3,000 with 24 DP16KD (run record "Link out-of-context timing", section "Transmitter under bursts of syncs") |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
@@ -188,17 +188,16 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    store and merger of the coincidence engine", section "Fourth round"). The
    engine's two outputs that give the per-bucket counts a cycle ahead are
    not yet in the specification's section "Unit interfaces". The link
-   receive bank reaches 163.5, 162.6 and 155.5 MHz with seeds 1 to 3 against
-   160 at `e2ab75e`, so seed 3 misses, below the 170.9, 160.5 and 168.4 MHz
-   of the bank before the slot-start rework; its worst paths run from a
-   lane's hit compare into the accept position's enable (6.43 ns, seed 3)
-   and from each lane's copy of `slot_cut` through the frame restart (6.35
-   to 6.73 ns, mostly routing), and the spread between seeds is about 5 %.
-   It is 4,895 logic cells, over its budget of 4,600 and the 4,702 before
-   the rework; a 5-bit tag in its positions would save about 110 LUT4 by
-   estimate but leave a half range of 16 slots, where the cut fill can run
-   11 slots ahead of a status read (run record "Link out-of-context
-   timing", section "Receive bank under bursts of syncs"). The router (124.5 MHz), the store of A (127.2 MHz), the
+   receive bank meets 160 MHz with seeds 1 to 3 (171.61, 176.40 and 172.68
+   MHz at `3cc5981`), but part of the last gain is probably placement
+   spread, and its next paths run from `slot_start`, which fans out to all
+   twelve lanes, into the fill flags (5.79 to 5.83 ns). It is 5,044 logic
+   cells, over its budget of 4,600 and the 4,702 before the burst rework; a
+   5-bit tag in its positions would save about 110 LUT4 by estimate but leave
+   a half range of 16 slots, where the cut fill can run 11 slots ahead of a
+   status read (run record "Link out-of-context timing", sections "Receive
+   bank under bursts of syncs" and "Receive bank, registered start of frame
+   and fill flags"). The router (124.5 MHz), the store of A (127.2 MHz), the
    bin layers and the step stage of A meet 107 MHz alone, and the store of B
    misses it by 0.2 MHz (106.80).
 5. **Result time without margin.** Every engine reports exactly 11 cycles
