@@ -326,3 +326,42 @@ SRAM clock stays inside the SRAM register block's counter scan
 
 Not run: the crossing check and the bitstream on these seeds, and seed 1 to
 its end.
+
+Long bursts of syncs: runs at ``428c0df`` and ``bbc1244``
+---------------------------------------------------------
+
+``make signoff-A1`` ran on the tree of ``428c0df``, which has the 7-bit
+slot tag, the transmitter of ``cc1dfc8`` and the receive bank of
+``e2ab75e``, and again on ``bbc1244``, which adds the receive bank's
+registered start of frame and fill flags (``3cc5981``). Both images pack to
+60,111 logic cells of 83,640 (72%), 30,800 flip-flops and 95 DP16KD.
+
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+Tree         Seed  clk_core  clk_right  clk_rx_left  clk_sram  clk_control  clk_machine  Hold
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+``428c0df``  3     49.39     103.31     134.54       52.94     81.42        138.29       0
+``bbc1244``  1     44.47     96.45      129.80       49.56     83.95        124.56       0
+``bbc1244``  3     43.57     91.95      110.27       49.60     84.80        132.61       0
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+
+Figures are in MHz against 80, 120, 120, 100, 50 and 40. Seed 3 of
+``428c0df`` routed in 1,183 seconds of router time, and seeds 1 and 3 of
+``bbc1244`` in 1,567 and 1,763. The other seeds stalled at about 14,000 to
+15,000 overused wires: seeds 1, 2 and 4 of ``428c0df`` were stopped after
+3,150 to 3,400 seconds and seeds 2 and 4 of ``bbc1244`` after 3,030 and
+3,070 seconds, so the check reports them as unfinished and fails.
+
+The slot-start paths of the transmitters are gone from the right link
+clock. On ``bbc1244`` that clock is set by the receive bank's reset: the
+domain's reset synchroniser, which also serves the lane counters and the
+register block, sits at (17, 81) to (23, 85), and its net reaches the right
+bank's scan sequencer at (122, 4) after 8.94 to 9.03 ns of routing. The left
+link clock runs from the bank's sampled marker tag (``tag_sample``), placed
+2.6 ns of routing away from the lanes, through ``slot_start`` into a lane's
+``filled`` flag (7.70 and 9.07 ns, 1.92 ns of it logic). The core clock
+still runs from an engine's result balance into the merger's
+``ahead_second`` flags (4.62 ns of logic, 17.87 to 18.33 ns of routing), and
+the SRAM clock inside the SRAM register block's counter scan (9.19 ns of
+logic). The placement of the left bank's ``tag_sample`` and the spread
+between seeds are larger than the gain of the bank's last timing round, which
+reached 171.61 to 176.40 MHz out of context.
