@@ -66,6 +66,16 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
+  // The link-side logic takes the domain reset through a register of the
+  // bank's own, because the synchroniser also serves the lane counters and
+  // the register block, and its route to the far bank took more than a link
+  // cycle. The logic so enters and leaves reset one link cycle after the
+  // domain. The input registers and the core side keep the reset itself,
+  // which asserts without a clock.
+  logic bank_reset = 1'b1;
+
+  always_ff @(posedge sclk) bank_reset <= rx_rst;
+
   // buffer resets, each side's own plus the other's synchronised
   logic [1:0] core_reset_sync;
   logic       link_buffer_reset;
@@ -76,7 +86,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (rst_core) core_reset_sync <= 2'b11;
     else          core_reset_sync <= {core_reset_sync[0], 1'b0};
 
-  assign link_buffer_reset = rx_rst || core_reset_sync[1];
+  assign link_buffer_reset = bank_reset || core_reset_sync[1];
 
   always_ff @(posedge sclk or posedge link_buffer_reset)
     if (link_buffer_reset) core_ready_sync <= 2'b00;
@@ -126,7 +136,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1) && !cut_next;
       window_close <= slot_cycle == 7'(WINDOW_LAST) && !cut_next;
     end
-    if (rx_rst) begin
+    if (bank_reset) begin
       slot_cycle <= 7'd127;
       slot_short <= 1'b0;
       slot_cut <= 1'b0;
@@ -139,8 +149,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic reset_seen = 1'b0;
 
   always_ff @(posedge sclk) begin
-    if (rx_rst) reset_seen <= 1'b1;
-    if (reset_seen && !rx_rst && slot_short != (slot_cycle < 7'd70))
+    if (bank_reset) reset_seen <= 1'b1;
+    if (reset_seen && !bank_reset && slot_short != (slot_cycle < 7'd70))
       $error("link_rx_bank: slot_short differs from the slot cycle");
   end
 `endif
@@ -260,7 +270,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       scan_moving <= '1;
     end
     if (scan_phase == SET_LOAD) scan_moving <= scan_found;
-    if (rx_rst) begin
+    if (bank_reset) begin
       pass_active <= 1'b0;
       pass_stop <= 1'b0;
     end
@@ -357,7 +367,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         end
     endcase
 
-    if (rx_rst) begin
+    if (bank_reset) begin
       scan_phase <= SCAN_IDLE;
       scan_timer <= '0;
       scan_step <= '0;
@@ -368,7 +378,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
-      .clk(sclk), .eclk(eclk), .rst(rx_rst), .pad(rx_pad[l]),
+      .clk(sclk), .eclk(eclk), .rst(bank_reset), .capture_reset(rx_rst), .pad(rx_pad[l]),
       .slot_marker(marker), .slot_cut(lane_cut[l]), .slot_cut_next(cut_next), .window_open(window_open), .window_close(window_close),
       .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
@@ -412,7 +422,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     turn <= !turn;
     if (marker && !running && core_ready_sync[1]) running <= 1'b1;
     if (link_buffer_reset) running <= 1'b0;
-    if (rx_rst) turn <= 1'b0;
+    if (bank_reset) turn <= 1'b0;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_progress
@@ -437,7 +447,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     // The lane and its progress logic read their own copy of slot_cut, in the
     // same way.
     always_ff @(posedge sclk)
-      if (cut_next || lane_cut[l] || rx_rst || pending[l]) lane_cut[l] <= cut_next && !rx_rst;
+      if (cut_next || lane_cut[l] || bank_reset || pending[l]) lane_cut[l] <= cut_next && !bank_reset;
 
 `ifndef SYNTHESIS
     always_ff @(posedge sclk)

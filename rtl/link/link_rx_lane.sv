@@ -10,6 +10,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   input  logic         clk,            // link RX clock (SCLK)
   input  logic         eclk,
   input  logic         rst,
+  input  logic         capture_reset,  // the domain reset, for the input register
   input  logic         pad,
 
   // slot window of the bank
@@ -64,7 +65,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     .Z(pad_delayed), .CFLAG());
 
   IDDRX2F u_capture (
-    .D(pad_delayed), .SCLK(clk), .ECLK(eclk), .RST(rst), .ALIGNWD(1'b0),
+    .D(pad_delayed), .SCLK(clk), .ECLK(eclk), .RST(capture_reset), .ALIGNWD(1'b0),
     .Q0(q0), .Q1(q1), .Q2(q2), .Q3(q3));
 
   // gearbox and comma detection
