@@ -327,14 +327,17 @@ SRAM clock stays inside the SRAM register block's counter scan
 Not run: the crossing check and the bitstream on these seeds, and seed 1 to
 its end.
 
-Long bursts of syncs: runs at ``428c0df`` and ``bbc1244``
----------------------------------------------------------
+Long bursts of syncs: runs at ``428c0df``, ``bbc1244`` and ``4efd933``
+----------------------------------------------------------------------
 
 ``make signoff-A1`` ran on the tree of ``428c0df``, which has the 7-bit
 slot tag, the transmitter of ``cc1dfc8`` and the receive bank of
-``e2ab75e``, and again on ``bbc1244``, which adds the receive bank's
-registered start of frame and fill flags (``3cc5981``). Both images pack to
-60,111 logic cells of 83,640 (72%), 30,800 flip-flops and 95 DP16KD.
+``e2ab75e``, again on ``bbc1244``, which adds the receive bank's registered
+start of frame and fill flags (``3cc5981``), and last on ``4efd933``, where
+the bank's link-side logic takes the domain reset through a register of its
+own. The image of ``bbc1244`` packs to 60,111 logic cells of 83,640 (72%),
+30,800 flip-flops and 95 DP16KD. The placement picture beside this record is
+of seed 3 of ``4efd933``.
 
 ===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
 Tree         Seed  clk_core  clk_right  clk_rx_left  clk_sram  clk_control  clk_machine  Hold
@@ -342,14 +345,28 @@ Tree         Seed  clk_core  clk_right  clk_rx_left  clk_sram  clk_control  clk_
 ``428c0df``  3     49.39     103.31     134.54       52.94     81.42        138.29       0
 ``bbc1244``  1     44.47     96.45      129.80       49.56     83.95        124.56       0
 ``bbc1244``  3     43.57     91.95      110.27       49.60     84.80        132.61       0
+``4efd933``  3     44.74     117.38     139.16       46.93     85.51        130.70       0
 ===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
 
 Figures are in MHz against 80, 120, 120, 100, 50 and 40. Seed 3 of
 ``428c0df`` routed in 1,183 seconds of router time, and seeds 1 and 3 of
-``bbc1244`` in 1,567 and 1,763. The other seeds stalled at about 14,000 to
+``bbc1244`` in 1,567 and 1,763, and seed 3 of ``4efd933`` in 1,905. The
+other seeds stalled at about 14,000 to
 15,000 overused wires: seeds 1, 2 and 4 of ``428c0df`` were stopped after
 3,150 to 3,400 seconds and seeds 2 and 4 of ``bbc1244`` after 3,030 and
-3,070 seconds, so the check reports them as unfinished and fails.
+3,070 seconds, and seeds 1, 2 and 4 of ``4efd933`` at about 13,900, 14,300
+and 18,300 after 2,720 to 2,920 seconds. The check reports them as
+unfinished and fails:
+
+::
+
+    signoff: build/flow/A1/seed1/report.json is missing
+    build/flow/A1/seed3          clk_right        117.38   120.00  MISSED
+    build/flow/A1/seed3          clk_rx_left      139.16   120.00  met
+    build/flow/A1/seed3          hold                  0        0  met
+    signoff: committed seed misses timing, 0 of 3 other seeds meet it
+
+The committed seed is 1, so seed 3 counts as another seed.
 
 The slot-start paths of the transmitters are gone from the right link
 clock. On ``bbc1244`` that clock is set by the receive bank's reset: the
@@ -365,3 +382,23 @@ the SRAM clock inside the SRAM register block's counter scan (9.19 ns of
 logic). The placement of the left bank's ``tag_sample`` and the spread
 between seeds are larger than the gain of the bank's last timing round, which
 reached 171.61 to 176.40 MHz out of context.
+
+With the bank's own reset register (``4efd933``) the long reset route ends
+at that register, and the right link clock rises to 117.38 MHz on seed 3.
+What limits it now is the same synchroniser's net into the input registers'
+reset of the right bank (``rx[13]``, 7.96 ns of routing from (29, 80) to
+(126, 14)); those registers keep the domain reset, because it must assert
+while the link clock is stopped. The left link clock, 139.16 MHz, runs from
+a lane's ``hit_write`` through the hit compare and ``at_first`` into the
+accept position, within the bank. ``make crossings-A1 PNR_SEED=3`` on this
+run passes:
+
+::
+
+    summary: 65 reset, 82 window, 54 synchroniser, 328 gray, 3 bits, 421 exception, 108 unclocked,
+      87 dual-clock RAM pairs, 72 block RAM pins timed on the other port's clock
+    PASS: 953 crossings synchronised, within their windows or listed
+
+The 72 pins are ADB3, ADB4 and RSTB of the 24 transmit seed RAMs, which
+nextpnr times on the core clock. Not run: the bitstream, and seeds 1, 2
+and 4 of ``4efd933`` to their end.
