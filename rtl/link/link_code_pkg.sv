@@ -308,10 +308,11 @@ package link_code_pkg;
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [7:0] from_gray(input logic [7:0] g);
-    logic [7:0] b;
-    b[7] = g[7];
-    for (int i = 6; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+  // every bit the XOR of the Gray bits at and above it, formed as a tree
+  // rather than a chain; a narrower count is passed zero-extended
+  function automatic logic [15:0] from_gray(input logic [15:0] g);
+    logic [15:0] b;
+    for (int i = 0; i < 16; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 

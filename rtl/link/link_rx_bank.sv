@@ -662,13 +662,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [10:0] write_sync [LANES][2];
   logic [10:0] write_core [LANES];
 
-  function automatic logic [10:0] position_from_gray(input logic [10:0] gray);
-    logic [10:0] position;
-    position[10] = gray[10];
-    for (int i = 9; i >= 0; i--) position[i] = position[i + 1] ^ gray[i];
-    return position;
-  endfunction
-
   always_ff @(posedge clk_core or posedge rx_rst)
     if (rx_rst) link_reset_sync <= 2'b11;
     else        link_reset_sync <= {link_reset_sync[0], 1'b0};
@@ -704,7 +697,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
         write_sync[l][0] <= write_gray[l];
         write_sync[l][1] <= write_sync[l][0];
       end
-    assign write_core[l] = position_from_gray(write_sync[l][1]);
+    assign write_core[l] = 11'(from_gray(16'(write_sync[l][1])));
   end
 
   // read sequence: read_cycle is the window cycle plus 4, and the RAM address

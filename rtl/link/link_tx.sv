@@ -343,19 +343,12 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   slot_tag_t   skip_sync [2];
   logic [8:0]  write_link, skip_binary;
 
-  // every bit an XOR of the bits above it, as a tree rather than a chain
-  function automatic logic [8:0] from_gray_9(input logic [8:0] g);
-    logic [8:0] b;
-    for (int i = 0; i < 9; i++) b[i] = ^(g >> i);
-    return b;
-  endfunction
-
   always_ff @(posedge sclk or posedge rst_core)
     if (rst_core) core_reset_sync <= 2'b11;
     else          core_reset_sync <= {core_reset_sync[0], 1'b0};
 
   assign link_buffer_reset = tx_rst || core_reset_sync[1];
-  assign skip_binary = from_gray_9({2'b00, skip_sync[1]});
+  assign skip_binary = 9'(from_gray(16'(skip_sync[1])));
 
   always_ff @(posedge sclk or posedge link_buffer_reset)
     if (link_buffer_reset) begin
@@ -373,7 +366,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       position_sync[1] <= position_sync[0];
       skip_sync[0] <= skip_gray;
       skip_sync[1] <= skip_sync[0];
-      write_link <= from_gray_9(position_sync[1]) + {skip_binary[6:0], 2'b00};
+      write_link <= 9'(from_gray(16'(position_sync[1]))) + {skip_binary[6:0], 2'b00};
     end
 
   // A group counts as written when the writer is past it by less than half
