@@ -81,7 +81,11 @@ The last such run was at commit `4efd933`: 35 passed, 0 failed, in 17.8
 minutes beside four place-and-route runs, with no target listed as a known
 miss. The run at `e3109fa`, before the receive bank's last timing round and
 its own reset register, also passed all 35 (19.9 minutes). The commits after
-`4efd933` change documents and run records only.
+`4efd933` change documents and run records only, except `f2bbd56`, which
+puts the Gray decoding of the link units in one package function with the
+same logic; `make link-test`, `link-tx-burst`, `top-lint`, `synth-elab` and
+`tb-ci` passed on it on the working machine, and the out-of-context and A1
+runs were not repeated.
 
 ## Known issues
 
