@@ -354,7 +354,8 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     stages share their run and expect steps, the Verilator drivers of the line
     stage and the engine share their vector parsing, the engine and core
     stand-in engines share their result playback, and the store and merger
-    testbenches share their case loading. The bin layers no longer accept
+    testbenches share their case loading, and the link sync bench
+    (`tb_link_sync`) repeats the loopback's clock and primitive set-up. The bin layers no longer accept
     a write in the cycle that opens a space, which the router never sends;
     the layer asserts it, and the layer comparison and line stage benches,
     which drove such writes before, no longer do. The merger's 82 MHz and the
