@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Place and route: flow/pnr.sh <pack|route> <netlist json> <output folder> <seed> [extra nextpnr options]
+# A route that runs past PNR_TIME_LIMIT seconds (default 3600) is stopped and ends with status 124.
 set -euo pipefail
 
 mode=$1
@@ -30,10 +31,14 @@ else
   options=(--placer heap --seed "$seed" "$@")
   echo "${options[@]}" > "$out/options.txt"
   rm -f "$out/exit.txt"
+  limit=${PNR_TIME_LIMIT:-3600}
   status=0
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" "${options[@]}" \
+  timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$json" "${lpf[@]}" "${options[@]}" \
     --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
     --textcfg "$out/seeder_top.config" > "$out/pnr.log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "route stopped at the time limit of $limit seconds" >> "$out/pnr.log"
+  fi
   echo "$status" > "$out/exit.txt"
   if [ "$status" -ne 0 ]; then
     tail -n 30 "$out/pnr.log"

@@ -109,15 +109,18 @@ $(FLOW_BUILD)/%/pack.done: $(FLOW_BUILD)/%/pack.stamp
 # One route folder per image and seed. A rerun with unchanged inputs gives
 # the status that nextpnr gave, so a timing failure is never hidden.
 SIGNOFF_OTHERS ?= 2 3 4
+# Seeds of the bring-up image that congest never finish, so a route is
+# stopped after this many seconds and counts as failed.
+PNR_TIME_LIMIT ?= 3600
 ROUTE_SEEDS = $(sort $(PNR_SEED) $(SIGNOFF_OTHERS))
 
 define route_seed
 $(FLOW_BUILD)/$(1)/seed$(2)/route.stamp: $(FLOW_BUILD)/$(1)/seeder_top.json FORCE
-	$$(call write_stamp,$$< $$(PNR_INPUTS),echo seed $(2) $$(PNR_OPTIONS); nextpnr-ecp5 --version 2>&1)
+	$$(call write_stamp,$$< $$(PNR_INPUTS),echo seed $(2) $$(PNR_OPTIONS) limit $$(PNR_TIME_LIMIT); nextpnr-ecp5 --version 2>&1)
 
 $(FLOW_BUILD)/$(1)/seed$(2)/seeder_top.config: $(FLOW_BUILD)/$(1)/seed$(2)/route.stamp
 	flock $$(@D)/route.lock $$(SHELL) -c '[ $$@ -nt $$< ] || \
-	  flow/pnr.sh route $(FLOW_BUILD)/$(1)/seeder_top.json $$(@D) $(2) $$(PNR_OPTIONS) || true; \
+	  PNR_TIME_LIMIT=$$(PNR_TIME_LIMIT) flow/pnr.sh route $(FLOW_BUILD)/$(1)/seeder_top.json $$(@D) $(2) $$(PNR_OPTIONS) || true; \
 	  status=$$$$(cat $$(@D)/exit.txt) && exit $$$$status'
 endef
 $(foreach image,A B A1,$(foreach seed,$(ROUTE_SEEDS),$(eval $(call route_seed,$(image),$(seed)))))

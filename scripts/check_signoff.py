@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 FORBIDDEN_OPTIONS = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops")
+TIME_LIMIT_STATUS = 124
 HOLD_LINE = re.compile(r"^Info: (\d+) Hold/min time violations")
 FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
@@ -27,7 +28,7 @@ def read_seed(folder, clocks):
     exit_file = folder / "exit.txt"
     log_file = folder / "pnr.log"
     report_file = folder / "report.json"
-    for path in (options_file, exit_file, log_file, report_file):
+    for path in (options_file, exit_file):
         if not path.is_file():
             raise Unreadable(f"{path} is missing")
 
@@ -36,6 +37,11 @@ def read_seed(folder, clocks):
         exit_status = int(exit_file.read_text())
     except ValueError:
         raise Unreadable(f"{exit_file} holds no exit status")
+    if exit_status == TIME_LIMIT_STATUS:
+        raise Unreadable(f"{folder} was stopped at the route time limit")
+    for path in (log_file, report_file):
+        if not path.is_file():
+            raise Unreadable(f"{path} is missing")
     lines = log_file.read_text(errors="replace").splitlines()
     if not any(line.startswith("Info: Program finished normally.") for line in lines):
         raise Unreadable(f"{log_file} does not end normally")

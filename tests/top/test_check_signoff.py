@@ -101,6 +101,16 @@ def test_nonzero_exit_fails(tmp_path):
     assert "status 1" in result.stdout
 
 
+def test_time_limit_fails(tmp_path):
+    folders = seeds(tmp_path)
+    for name in ("report.json", "pnr.log"):
+        (folders[0] / name).unlink()
+    (folders[0] / "exit.txt").write_text("124\n")
+    result = run(folders)
+    assert result.returncode == 1
+    assert "stopped at the route time limit" in result.stdout
+
+
 def test_unfinished_log_fails(tmp_path):
     result = run(seeds(tmp_path, committed={"log_end": False}))
     assert result.returncode == 1
