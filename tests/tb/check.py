@@ -12,6 +12,7 @@ from seeder.board import process_event  # noqa: E402
 from seeder.outframe import output_frames  # noqa: E402
 from seeder.params import MISSING  # noqa: E402
 from seeder.receiver import check_frame, empty_frame, lane_frame_at_bit, lane_frames_from_symbols  # noqa: E402
+from seeder.schedule import OUTPUT_DELAY_SYMBOLS, SLOT_CYCLES, board_slots  # noqa: E402
 
 LANES_IN = caseio.LANES_IN
 LANES_OUT = caseio.LANES_OUT
@@ -178,10 +179,42 @@ def cut_events(meta, events):
         on_bit = (reset['assert_slot'] * 600_000 + reset.get('assert_offset_ps', 0)) * 12 / 25_000
         off_bit = (reset['release_slot'] * 600_000 + reset.get('release_offset_ps', 0)) * 12 / 25_000
         for n in events:
-            start = 10 * (link.frame_start_symbol(n) + 95)
+            start = caseio.frame_bit(meta, n) + 10 * OUTPUT_DELAY_SYMBOLS
             if start <= off_bit and start + 270 > on_bit:
                 cut.add(n)
     return cut
+
+
+def cut_slot_positions(meta, expected):
+    """Output frame bits that the slots cut short by a listed sync would have had."""
+    syncs = meta.get('tb', {}).get('sync_cycles', [])
+    if not syncs:
+        return set()
+    slots = board_slots([meta['sync_slot'] * SLOT_CYCLES] + syncs, SLOT_CYCLES * (max(expected) + 2))
+    return {slot.output_bit for slot in slots if slot.dropped}
+
+
+def position_problems(meta, expected, observed, skipped):
+    """Frames that do not start exactly at the output position of their slot."""
+    cut_positions = cut_slot_positions(meta, expected)
+    problems = []
+    for n in sorted(observed):
+        if n in skipped or not min(expected) <= n <= max(expected):
+            continue
+        nominal = caseio.frame_bit(meta, n) + 10 * OUTPUT_DELAY_SYMBOLS
+        starts = {}
+        for lane, frames in observed[n].items():
+            for start, _ in frames:
+                if start != nominal:
+                    starts.setdefault(start, []).append(lane)
+        for start, frame_lanes in sorted(starts.items()):
+            if start in cut_positions:
+                what = 'the frame of a slot that a sync cut short'
+            else:
+                what = 'at no slot\'s output position'
+            problems.append('slot %d: frame on output lanes %s at bit %d, not %d, %s'
+                            % (n, sorted(frame_lanes), start, nominal, what))
+    return problems
 
 
 def main():
@@ -294,6 +327,9 @@ def main():
                             % (n, k, seeds[k], out.seeds[k]))
         elif bodies != expected_bodies(word, flags, seeds):
             problems.append('event %d: unused seed positions are not zero' % n)
+
+    # every frame at its own slot's position, none for a cut slot
+    problems += position_problems(meta, expected, observed, skipped)
 
     # a slot that a sync cuts short is dropped and sends no frame
     for n in sorted(observed):

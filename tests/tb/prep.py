@@ -11,7 +11,7 @@ import caseio  # noqa: E402
 SLOT_PS = 600_000
 # entries of each list that tb_top holds (its MAX_FAULTS)
 TB_LIST_ENTRIES = 64
-TB_LISTS = ('sync', 'sync_cycle', 'timing', 'reset', 'step', 'spi', 'accept', 'spy', 'exempt')
+TB_LISTS = ('sync', 'sync_cycle', 'timing', 'reset', 'step', 'spi', 'accept', 'accept_cycle', 'spy', 'exempt')
 MCLK_PS = 25_000
 DOMAIN_BITS = {'machine': 0, 'core': 1, 'rx_left': 2, 'rx_right': 3, 'tx': 4,
                'sram': 5, 'control': 6}
@@ -86,8 +86,9 @@ def main():
         lines.append('spi %d %d %04x %08x %d %d %d' % (
             access['slot'], 1 if access.get('write') else 0, access['address'], access.get('data', 0),
             access.get('min', 0), access.get('max', 0), 1 if access.get('relative') else 0))
-    for slot in tb.get('accepts', []):
-        lines.append('accept %d' % slot)
+    accepts = [(24 * slot, 'accept %d' % slot) for slot in tb.get('accepts', [])]
+    accepts += [(cycle, 'accept_cycle %d' % cycle) for cycle in tb.get('accept_cycles', [])]
+    lines += [line for _, line in sorted(accepts)]
     if 'sram_writes' in tb:
         lines.append('sram_writes %d' % tb['sram_writes'])
     for record in tb.get('spy_records', []):
@@ -112,7 +113,7 @@ def main():
     for line in lines:
         key = line.split()[0]
         if key in TB_LISTS:
-            key = 'sync' if key == 'sync_cycle' else key
+            key = {'sync_cycle': 'sync', 'accept_cycle': 'accept'}.get(key, key)
             counts[key] = counts.get(key, 0) + 1
     for key, count in sorted(counts.items()):
         if count > TB_LIST_ENTRIES:

@@ -149,8 +149,9 @@ module tb_top;
   longint spi_max [MAX_FAULTS];
   bit     spi_relative [MAX_FAULTS];
 
+  // accepts by the machine cycle whose edge samples them
   int     n_accepts;
-  longint accept_slot [MAX_FAULTS];
+  longint accept_edge [MAX_FAULTS];
   int     expected_sram_writes;   // -1 when the case does not count them
 
   // spy records the SRAM must hold at the end, from the model
@@ -254,7 +255,12 @@ module tb_top;
         end
         "accept": begin
           status = $fscanf(fd, "%d", a);
-          accept_slot[n_accepts] = a;
+          accept_edge[n_accepts] = 24 * a;
+          n_accepts++;
+        end
+        "accept_cycle": begin
+          status = $fscanf(fd, "%d", a);
+          accept_edge[n_accepts] = a;
           n_accepts++;
         end
         "sram_writes":   status = $fscanf(fd, "%d", expected_sram_writes);
@@ -290,6 +296,8 @@ module tb_top;
     if (n_syncs == 0) $fatal(1, "%s has no sync", stim_path);
     for (int i = 1; i < n_syncs; i++)
       if (sync_edge[i] <= sync_edge[i - 1]) $fatal(1, "%s: syncs out of order", stim_path);
+    for (int i = 1; i < n_accepts; i++)
+      if (accept_edge[i] <= accept_edge[i - 1]) $fatal(1, "%s: accepts out of order", stim_path);
     $readmemh({out_dir, "/lanes.mem"}, lane_codes, 0, IN_LANES * n_symbols - 1);
   endtask
 
@@ -390,11 +398,11 @@ module tb_top;
     end
   end
 
-  // accepts are held around the slot's first edge, like sync
+  // accepts are held around their edge, like sync
   initial begin
     wait (stim_ready);
     for (int i = 0; i < n_accepts; i++) begin
-      #(accept_slot[i] * 600_000 - MCLK_PS + 2000 - $time);
+      #(accept_edge[i] * MCLK_PS - MCLK_PS + 2000 - $time);
       accept_in = 1'b1;
       #(MCLK_PS);
       accept_in = 1'b0;
@@ -467,8 +475,8 @@ module tb_top;
   // every word of each expected record, read from the SRAM model
   task automatic check_spy_records();
     for (int i = 0; i < n_spy; i++) begin
-      int bad;
-      bad = 0;
+      int bad, first_bad, last_bad;
+      bad = 0; first_bad = -1; last_bad = -1;
       for (int w = 0; w < spy_length[i]; w++) begin
         logic [19:0] address;
         logic [35:0] word;
@@ -476,14 +484,16 @@ module tb_top;
         word = sram.memory.exists(address) ? sram.memory[address] : 36'h0;
         if (word !== spy_word[i][w]) begin
           bad++;
+          if (first_bad < 0) first_bad = w;
+          last_bad = w;
           if (bad <= 5)
             fail($sformatf("spy record %0d word %0d is %09x, the model's record has %09x", spy_number[i], w,
                            word, spy_word[i][w]));
         end
       end
       if (bad == 0) $display("spy record %0d: %0d words equal the model's record", spy_number[i], spy_length[i]);
-      else          fail($sformatf("spy record %0d: %0d of %0d words differ from the model's record",
-                                   spy_number[i], bad, spy_length[i]));
+      else          fail($sformatf("spy record %0d: %0d of %0d words differ from the model's record, words %0d to %0d",
+                                   spy_number[i], bad, spy_length[i], first_bad, last_bad));
     end
   endtask
 
