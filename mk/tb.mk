@@ -28,6 +28,9 @@ TB_CASES_B += top_B_sync_walk top_B_sync_burst top_B_sync_realign
 # bursts of five to sixteen syncs
 TB_CASES_A += top_A_sync_long
 TB_CASES_B += top_B_sync_long
+# a spy copy across a burst of syncs, and a transmit reset that ends inside a burst
+TB_CASES_A += top_A_spy_burst top_A_reset_tx_burst
+TB_CASES_B += top_B_spy_burst top_B_reset_tx_burst
 # The two B cases in which an engine reports too late for the merge stay out
 # of CI until the engine meets its result time.
 TB_CI_CASES := $(TB_CASES_A) $(TB_CASES_B)

@@ -204,10 +204,12 @@ def last_write_cases():
 class SyncCase(TbCase):
     """Traffic across syncs at any machine cycle, the upstream restarting its frames with each."""
 
-    def __init__(self, variant, name, board, description, syncs, tail_events, rng):
+    def __init__(self, variant, name, board, description, syncs, tail_events, rng, hits=None):
         first = SYNC_SLOT * SLOT_CYCLES
         self.slots = board_slots([first] + syncs, syncs[-1] + SLOT_CYCLES * tail_events + 1)
         super().__init__(variant, name, board, description, len(self.slots), rng)
+        if hits is not None:
+            self.events = [scenarios.exact_hits_event(rng, board, variant, total=hits) for _ in self.slots]
         self.tb['sync_cycles'] = syncs
         self.tb['timing'] = [list(entry) for entry in timings(self.slots)]
         self.bits = {}
@@ -233,6 +235,14 @@ class SyncCase(TbCase):
                       for lane in range(LANES_IN)]
             yield slot, process_event(self.board, self.variant, frames, slot.number, reload=slot.reload,
                                       params=params)
+
+    def spy_words(self, key):
+        """The model's spy record of the event in stream slot key."""
+        slot = next(slot for slot in self.slots if slot.key == key and not slot.dropped)
+        frames = [lane_frame_at_bit(self.lane_bits(lane), slot.frame_bit, slot.number) for lane in range(LANES_IN)]
+        out = process_event(self.board, self.variant, frames, slot.number, reload=slot.reload,
+                            params=params_for(self.variant))
+        return ['%09x' % word for word in spy_record(out, frames)]
 
     def expected(self):
         lines = []
@@ -297,6 +307,54 @@ def build_sync_cases():
         cases.append(SyncCase(variant, 'sync_long', 7, 'nominal traffic with bursts of five, six, seven, '
                               'twelve, fifteen and sixteen syncs on consecutive machine cycles from cycles 10, '
                               '2, 13, 8, 5 and 4 of a slot', syncs, 12, random.Random(SEED + 40 + number)))
+
+    # A spy copy across a burst of twelve syncs. The accept on the first edge
+    # of slot u names event u - 4, whose copy starts at once, and the burst
+    # starts 2 (A) or 4 (B) machine cycles later. The new slot 0 is the 16th
+    # slot start after event u - 4, so its record only stays clear of the one
+    # being copied when pre-buffer slots count full slots. The second accept
+    # comes on the edge of the eighth burst slot and names the fourth, a cut
+    # slot without a record, so it must be refused. The reads at the end give
+    # the refused accepts, the copy mismatches and the write pointer.
+    for number, (variant, first) in enumerate((('A', 2), ('B', 4))):
+        origin = SYNC_SLOT * SLOT_CYCLES
+        last = on_grid_sync(origin, 12, first + 11)
+        syncs = list(range(last - 11, last + 1))
+        slot = (last - 11 - first) // SLOT_CYCLES
+        case = SyncCase(variant, 'spy_burst', 6, 'events of 186 hits, an accept of the event of slot %d on the '
+                        'first edge of slot %d, twelve syncs on consecutive machine cycles from cycle %d of '
+                        'that slot and an accept of a cut slot in the burst' % (slot - 4, slot, first),
+                        syncs, 50, random.Random(SEED + 50 + number), hits=186)
+        case.tb['accepts'] = [slot]
+        case.tb['accept_cycles'] = [syncs[7]]
+        record = case.spy_words(slot - 4)
+        case.tb['spy_records'] = [{'record': 0, 'slot': slot - 4, 'words': record}]
+        case.tb['sram_writes'] = len(record)
+        case.tb['spi'] = [{'slot': slot + 8, 'address': 0x2003, 'min': 1, 'max': 1, 'relative': False},
+                          {'slot': slot + 21, 'address': 0x2004, 'min': 0, 'max': 0, 'relative': False},
+                          {'slot': slot + 34, 'address': 0x2001, 'min': 1, 'max': 1, 'relative': False}]
+        cases.append(case)
+
+    # A transmit reset that ends inside a burst of twenty syncs on cycles 2
+    # to 21 of slot 31 of the first timing. The reset begins 4 ns after the
+    # first sync's edge and ends on the edge of machine cycle 9 of the burst,
+    # ten cycles before its last sync. Events 27 and 28 have their frames on
+    # the wire during the reset and get none. Events 29 and 30 come due later
+    # and must go out exactly, so the case lists no fault window for the
+    # reset, which would let their flushed bit pass.
+    for number, variant in enumerate('AB'):
+        origin = SYNC_SLOT * SLOT_CYCLES
+        last = on_grid_sync(origin, 31, 21)
+        syncs = list(range(last - 19, last + 1))
+        slot = SYNC_SLOT + 31
+        case = SyncCase(variant, 'reset_tx_burst', 3, 'nominal traffic with twenty syncs on consecutive machine '
+                        'cycles from cycle 2 of slot 31 of the first timing and a transmit domain reset that '
+                        'ends inside the burst',
+                        syncs, 20, random.Random(SEED + 60 + number))
+        case.tb['resets'] = [{'domain': 'tx',
+                              'assert_slot': slot, 'assert_offset_ps': 2 * 25_000 + 4_000,
+                              'release_slot': slot, 'release_offset_ps': 11 * 25_000 + RELEASE_OFFSET_PS['tx']}]
+        cases.append(case)
 
     # A sync off the upstream's symbol grid moves every lane by 8 bits, so
     # all lanes realign after it.
