@@ -113,6 +113,29 @@ link-tx-burst: $(LINK_BUILD)/obj_burst/tb_link_tx_burst
 	grep -q "PASS tb_link_tx_burst" $(LINK_BUILD)/burst.log
 	grep "^burst:" $(LINK_BUILD)/burst.log
 
+# Transmit resets that begin before or inside a burst of syncs and end inside
+# it, and a schedule reset. The bench must also fail with each of its planted
+# faults.
+.PHONY: link-tx-reset
+
+$(LINK_BUILD)/obj_reset/tb_link_tx_reset: tests/link/tb_link_tx_reset.sv $(LINK_PKG) rtl/link/link_tx.sv \
+  rtl/top/slot_timer.sv sim/primitives/ODDRX2F.v
+	mkdir -p $(@D)
+	$(LINK_VERILATOR) --top-module tb_link_tx_reset -Mdir $(@D) -o tb_link_tx_reset $(LINK_PKG) rtl/link/link_tx.sv \
+	  rtl/top/slot_timer.sv sim/primitives/ODDRX2F.v tests/link/tb_link_tx_reset.sv > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+link-tx-reset: $(LINK_BUILD)/obj_reset/tb_link_tx_reset
+	$< > $(LINK_BUILD)/reset.log 2>&1 || { grep -E "FAIL|Error" $(LINK_BUILD)/reset.log | head -n 40; grep -E "^(case|reset:)" $(LINK_BUILD)/reset.log; exit 1; }
+	grep -q "PASS tb_link_tx_reset" $(LINK_BUILD)/reset.log
+	grep -E "^(case|reset:)" $(LINK_BUILD)/reset.log
+	for fault in window shift; do \
+	  $< +planted=$$fault > $(LINK_BUILD)/reset_$$fault.log 2>&1; \
+	  grep -q "^FAIL tb_link_tx_reset" $(LINK_BUILD)/reset_$$fault.log \
+	    || { echo "link-tx-reset: the bench passes with its planted fault $$fault"; exit 1; }; \
+	  echo "link-tx-reset: planted fault $$fault fails, $$(grep -c ' FAIL ' $(LINK_BUILD)/reset_$$fault.log) errors"; \
+	done
+
 # Out-of-context place and route of each link module alone. The I/O
 # primitives are replaced by fabric stand-ins, because IOLOGIC cells can only
 # be placed next to a pad. check_ooc.py prints every routed clock figure of
@@ -164,5 +187,5 @@ link-lane-ooc: $(LINK_OOC)/link_rx_lane_pnr.log scripts/check_ooc.py
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$$" $(LINK_OOC)/link_rx_lane_synth.log | tail -n 3
 	$(PYTHON) scripts/check_ooc.py --clock clk=160 link_rx_lane=$<
 
-CI_TARGETS += link-test link-ooc-selftest link-tx-burst
+CI_TARGETS += link-test link-ooc-selftest link-tx-burst link-tx-reset
 FULL_TARGETS += link-ooc link-lane-ooc

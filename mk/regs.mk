@@ -57,6 +57,28 @@ regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)
 
 CI_TARGETS += regs-test
 
+# Spy accepts across bursts of syncs and machine resets: the slot timer, the
+# accept front end and the copier against a pre-buffer stand-in. The bench
+# must also fail with its planted fault.
+SPY_ACCEPT_RTL := rtl/common/seeder_pkg.sv rtl/top/slot_timer.sv rtl/ctrl/spy_accept.sv rtl/ctrl/spy_copier.sv
+.PHONY: regs-spy-accept
+
+$(REGS_BUILD)/obj_spy_accept/tb_spy_accept: tests/regs/tb_spy_accept.sv $(SPY_ACCEPT_RTL)
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_spy_accept -Mdir $(@D) -o tb_spy_accept $(SPY_ACCEPT_RTL) \
+	  tests/regs/tb_spy_accept.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+regs-spy-accept: $(REGS_BUILD)/obj_spy_accept/tb_spy_accept
+	$< > $(REGS_BUILD)/run_spy_accept.log 2>&1 || true
+	grep -E "^(scenario|tb_spy_accept:)" $(REGS_BUILD)/run_spy_accept.log || true
+	grep -q "^tb_spy_accept: PASS" $(REGS_BUILD)/run_spy_accept.log || { grep -m 40 MISMATCH $(REGS_BUILD)/run_spy_accept.log; exit 1; }
+	$< +planted=shift > $(REGS_BUILD)/run_spy_accept_shift.log 2>&1 || true
+	grep -q "^tb_spy_accept: FAIL" $(REGS_BUILD)/run_spy_accept_shift.log \
+	  || { echo "regs-spy-accept: the bench passes with its planted fault shift"; exit 1; }
+	echo "regs-spy-accept: planted fault shift: $$(grep '^tb_spy_accept: FAIL' $(REGS_BUILD)/run_spy_accept_shift.log)"
+
+CI_TARGETS += regs-spy-accept
+
 # Each block placed alone at its clock plus a third: control 75 MHz (asked
 # for, above 66.7), core 107, link RX 160, SRAM 133, and the SRAM block
 # with the SRAM controller.
