@@ -11,7 +11,7 @@ module tb_link_tx_reset;
   localparam int BIT_PS = LINK_PS / 4;
   localparam int RECORD_CYCLE = 153;
   localparam int MAX_SLOTS = 4096;
-  localparam int BIT_SLOTS = 200_000;
+  localparam int BIT_SLOTS = 500_000;
   localparam int FRAME_BITS = 270;
   localparam int DUE_CYCLES = 72;        // 216 link cycles
 
@@ -101,20 +101,49 @@ module tb_link_tx_reset;
   // ---------------------------------------------------------------- cases
 
   // Case k waits for a slot start (slot K) whose phase puts the last sync of
-  // its burst on the upstream's symbol grid, then sends CASE_SYNCS syncs from
-  // machine cycle CASE_FIRST of slot K on and holds the transmit reset from
-  // machine cycle CASE_RESET_FROM to CASE_RESET_TO of slot K. A case with
-  // CASE_SCHEDULE set also pulses schedule_rst a machine cycle into the
-  // reset. CASE_WITHHOLD names the kept slot, counted from the restart, whose
-  // record the core never sends. In case 15 the restart falls in the machine
-  // cycle in which the frame of slot K-2 comes due, so that frame must go out.
-  localparam int CASES = 18;
-  localparam int CASE_SYNCS      [CASES] = '{20, 20, 20, 20, 20,  2,  2,  5,  5,  5, 30, 30, 30, 30, 12, 30,  0, 20};
-  localparam int CASE_FIRST      [CASES] = '{ 2,  2,  4,  7,  1, 12, 20,  9,  2, 15,  2,  6,  3,  1,  3,  2,  0,  2};
-  localparam int CASE_RESET_FROM [CASES] = '{ 2,  2,  9,  4,  1,  4, 17,  9,  0, 10, 14, 20,  3,  1,  3, 10,  5,  2};
-  localparam int CASE_RESET_TO   [CASES] = '{11, 11, 22, 24, 17, 12, 20, 11,  3, 16, 30, 33, 12, 29, 13, 23, 14, 11};
-  localparam bit CASE_SCHEDULE   [CASES] = '{ 0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  1,  1};
-  localparam int CASE_WITHHOLD   [CASES] = '{ 0,  1,  0,  2,  0,  0,  1,  0,  2,  0,  0,  1,  0,  2,  0,  0,  0,  0};
+  // its burst on the upstream's symbol grid, then sends case_syncs syncs from
+  // machine cycle case_first of slot K on and holds the transmit reset from
+  // machine cycle case_reset_from to case_reset_to of slot K. A case with
+  // case_schedule set also pulses schedule_rst a machine cycle into the
+  // reset. case_withhold names the kept slot, counted from the restart, whose
+  // record the core never sends. In table case 15 the restart falls in the
+  // machine cycle in which the frame of slot K-2 comes due, so that frame
+  // must go out. The sweep after the table ends the reset in every machine
+  // cycle of a burst of 30 syncs.
+  localparam int TABLE_CASES = 21;
+  localparam int TABLE_SYNCS      [TABLE_CASES] = '{20, 20, 20, 20, 20,  2,  2,  5,  5,  5, 30, 30, 30, 30, 12, 30,  0, 20,  5, 30, 20};
+  localparam int TABLE_FIRST      [TABLE_CASES] = '{ 2,  2,  4,  7,  1, 12, 20,  9,  2, 15,  2,  6,  3,  1,  3,  2,  0,  2,  6,  4,  9};
+  localparam int TABLE_RESET_FROM [TABLE_CASES] = '{ 2,  2,  9,  4,  1,  4, 17,  9,  0, 10, 14, 20,  3,  1,  3, 10,  5,  2,  3,  8,  0};
+  localparam int TABLE_RESET_TO   [TABLE_CASES] = '{11, 11, 22, 24, 17, 12, 20, 11,  3, 16, 30, 33, 12, 29, 13, 23, 14, 11,  9, 30, 27};
+  localparam bit TABLE_SCHEDULE   [TABLE_CASES] = '{ 0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  1,  1,  0,  0,  0};
+  localparam int TABLE_WITHHOLD   [TABLE_CASES] = '{ 0,  1,  0,  2,  0,  0,  1,  0,  2,  0,  0,  1,  0,  2,  0,  0,  0,  0,  1,  0,  2};
+  localparam int SWEEP_CASES = 29;
+  localparam int CASES = TABLE_CASES + SWEEP_CASES;
+
+  int case_syncs [CASES], case_first [CASES], case_reset_from [CASES], case_reset_to [CASES], case_withhold [CASES];
+  bit case_schedule [CASES];
+
+  initial begin
+    for (int k = 0; k < TABLE_CASES; k++) begin
+      case_syncs[k] = TABLE_SYNCS[k];
+      case_first[k] = TABLE_FIRST[k];
+      case_reset_from[k] = TABLE_RESET_FROM[k];
+      case_reset_to[k] = TABLE_RESET_TO[k];
+      case_schedule[k] = TABLE_SCHEDULE[k];
+      case_withhold[k] = TABLE_WITHHOLD[k];
+    end
+    for (int i = 0; i < SWEEP_CASES; i++) begin
+      int k;
+      k = TABLE_CASES + i;
+      case_syncs[k] = 30;
+      case_first[k] = (i % 2 == 0) ? 2 : 7;
+      case_reset_to[k] = 2 + i;
+      case_reset_from[k] = (i % 4 < 2) ? case_reset_to[k] - 9 : case_reset_to[k] - 3;
+      if (case_reset_from[k] < 0) case_reset_from[k] = 0;
+      case_schedule[k] = 0;
+      case_withhold[k] = i % 3;
+    end
+  end
 
   longint reset_from [CASES], reset_to [CASES], schedule_time [CASES];
   longint restart_cycle [CASES];         // machine cycle of the first marker after the reset
@@ -132,8 +161,8 @@ module tb_link_tx_reset;
     wait (slots == 12);
     for (int k = 0; k < CASES; k++) begin
       int b, c, seen;
-      b = CASE_SYNCS[k];
-      c = CASE_FIRST[k];
+      b = case_syncs[k];
+      c = case_first[k];
       do begin
         seen = slots;
         wait (slots == seen + 1);
@@ -153,10 +182,10 @@ module tb_link_tx_reset;
         end
         begin : transmit_reset
           int after;
-          repeat (CASE_RESET_FROM[k]) @(posedge clk_machine);
+          repeat (case_reset_from[k]) @(posedge clk_machine);
           reset_from[k] = $time + DRIVE_PS;
           tx_rst <= #(DRIVE_PS) 1'b1;
-          if (CASE_SCHEDULE[k])
+          if (case_schedule[k])
             fork
               begin
                 @(posedge clk_machine);
@@ -167,7 +196,7 @@ module tb_link_tx_reset;
                 schedule_rst = 1'b0;
               end
             join_none
-          repeat (CASE_RESET_TO[k] - CASE_RESET_FROM[k]) @(posedge clk_machine);
+          repeat (case_reset_to[k] - case_reset_from[k]) @(posedge clk_machine);
           reset_to[k] = $time + DRIVE_PS;
           tx_rst <= #(DRIVE_PS) 1'b0;
           if (reset_to[k] > $time) #(reset_to[k] - $time);
@@ -180,10 +209,10 @@ module tb_link_tx_reset;
       @(posedge clk_machine);
       #1;
       $display("case %0d: %0d syncs from machine cycle %0d of slot %0d (phase %0d), transmit reset from cycle %0d to %0d, restart at cycle %0d",
-               k, b, c, case_slot[k], start_phase[case_slot[k]], CASE_RESET_FROM[k], CASE_RESET_TO[k],
+               k, b, c, case_slot[k], start_phase[case_slot[k]], case_reset_from[k], case_reset_to[k],
                restart_cycle[k] - start_cycle[case_slot[k]]);
-      if (CASE_SCHEDULE[k])
-        $display("case %0d: schedule reset at machine cycle %0d", k, CASE_RESET_FROM[k] + 1);
+      if (case_schedule[k])
+        $display("case %0d: schedule reset at machine cycle %0d", k, case_reset_from[k] + 1);
       cases_done++;
       repeat (24 * 12) @(posedge clk_machine);
     end
@@ -208,7 +237,7 @@ module tb_link_tx_reset;
     k = case_now;
     if (k < 0 || !restart_known[k] || due_cycle(n) < restart_cycle[k] || kept_after[k] >= 2) return 0;
     kept_after[k]++;
-    return kept_after[k] == CASE_WITHHOLD[k];
+    return kept_after[k] == case_withhold[k];
   endfunction
 
   initial begin : core
@@ -362,7 +391,7 @@ module tb_link_tx_reset;
       longint restart;
       restart = restart_cycle[k];
       if (bit_time(frame_start_bit(n) + FRAME_BITS) <= reset_from[k]) continue;
-      if (CASE_SCHEDULE[k] ? start_time[n] < schedule_time[k] : due_cycle(n) < restart) return k;
+      if (case_schedule[k] ? start_time[n] < schedule_time[k] : due_cycle(n) < restart) return k;
     end
     return -1;
   endfunction
@@ -410,7 +439,7 @@ module tb_link_tx_reset;
       end
       return;
     end
-    if (CASE_SCHEDULE[k]) begin
+    if (case_schedule[k]) begin
       if (state != ABSENT)
         fail($sformatf("frame of %s sent after the schedule reset of case %0d", slot_name(n), k));
       else frames_cleared++;

@@ -248,17 +248,17 @@ module tb_spy_accept;
   //   PLAIN   accept at machine cycle SC_FIRST of slot K (24 is the start
   //           of the next slot)
   typedef enum int {ISSUE, BURST, INSIDE, RESET, PLAIN} kind_t;
-  localparam int SCENARIOS = 28;
+  localparam int SCENARIOS = 32;
   localparam kind_t SC_KIND [SCENARIOS] = '{
     ISSUE, ISSUE, ISSUE, ISSUE, ISSUE, ISSUE, ISSUE, ISSUE,
     BURST, BURST, BURST, BURST, BURST, BURST, BURST, BURST, BURST,
     INSIDE, INSIDE, INSIDE,
     RESET, RESET, RESET, RESET,
-    PLAIN, PLAIN, PLAIN, ISSUE};
-  localparam int SC_DELAY  [SCENARIOS] = '{4, 4, 4, 4, 4, 4, 4, 6,   3, 7, 1, 1, 2, 5, 4, 4, 12,   5, 6, 0,   3, 4, 2, 9,   0, 12, 4, 5};
-  localparam int SC_LENGTH [SCENARIOS] = '{12, 12, 12, 12, 12, 16, 28, 10,   6, 6, 6, 6, 2, 1, 6, 12, 3,   10, 10, 10,   30, 30, 5, 5,   0, 0, 0, 11};
-  localparam int SC_FIRST  [SCENARIOS] = '{1, 2, 3, 4, 5, 3, 2, 2,   5, 5, 5, 5, 22, 24, 5, 2, 10,   3, 3, 3,   5, 5, 8, 8,   7, 24, 13, 4};
-  localparam int SC_AFTER  [SCENARIOS] = '{0, 0, 0, 0, 0, 0, 0, 0,   1, 1, 0, 1, 0, 4, 6, 4, 13,   4, 4, 6,   2, 4, 1, 5,   0, 0, 0, 0};
+    PLAIN, PLAIN, PLAIN, ISSUE, ISSUE, ISSUE, ISSUE, ISSUE};
+  localparam int SC_DELAY  [SCENARIOS] = '{4, 4, 4, 4, 4, 4, 4, 6,   3, 7, 1, 1, 2, 5, 4, 4, 12,   5, 6, 0,   3, 4, 2, 9,   0, 12, 4, 5, 5, 7, 8, 4};
+  localparam int SC_LENGTH [SCENARIOS] = '{12, 12, 12, 12, 12, 16, 28, 10,   6, 6, 6, 6, 2, 1, 6, 12, 3,   10, 10, 10,   30, 30, 5, 5,   0, 0, 0, 11, 11, 9, 8, 28};
+  localparam int SC_FIRST  [SCENARIOS] = '{1, 2, 3, 4, 5, 3, 2, 2,   5, 5, 5, 5, 22, 24, 5, 2, 10,   3, 3, 3,   5, 5, 8, 8,   7, 24, 13, 4, 1, 3, 5, 5};
+  localparam int SC_AFTER  [SCENARIOS] = '{0, 0, 0, 0, 0, 0, 0, 0,   1, 1, 0, 1, 0, 4, 6, 4, 13,   4, 4, 6,   2, 4, 1, 5,   0, 0, 0, 0, 0, 0, 0, 0};
 
   function automatic string kind_name(input kind_t kind);
     case (kind)
