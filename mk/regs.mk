@@ -5,7 +5,7 @@ REGS_RTL := rtl/common/seeder_pkg.sv rtl/ctrl/reg_pkg.sv $(filter-out rtl/ctrl/r
 REGS_VERILATOR := verilator --binary --timing --assert -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-INITIALDLY
 REGS_FAULTS := refused_code stale_tag late_request stray_clear early_data early_capture read_after_write short_record \
-  deep_queue late_start hit_order lost_deferral
+  deep_queue late_start hit_order lost_deferral cut_copied tag_slot cut_unmarked
 SRAM_SIM := sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv tests/regs/sram_board.sv
 
 .PHONY: regs-test regs-ooc
@@ -34,13 +34,20 @@ $(REGS_BUILD)/obj_spy_writer/tb_spy_writer: tests/regs/tb_spy_writer.sv rtl/comm
 	$(REGS_VERILATOR) --top-module tb_spy_writer -Mdir $(@D) -o tb_spy_writer rtl/common/seeder_pkg.sv rtl/ctrl/spy_writer.sv \
 	  rtl/ctrl/spy_prebuffer.sv tests/regs/tb_spy_writer.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
+# the accept front end behind the slot timer
+$(REGS_BUILD)/obj_spy_accept/tb_spy_accept: tests/regs/tb_spy_accept.sv rtl/common/seeder_pkg.sv rtl/top/slot_timer.sv \
+    rtl/ctrl/spy_accept.sv
+	mkdir -p $(@D)
+	$(REGS_VERILATOR) --top-module tb_spy_accept -Mdir $(@D) -o tb_spy_accept rtl/common/seeder_pkg.sv rtl/top/slot_timer.sv \
+	  rtl/ctrl/spy_accept.sv tests/regs/tb_spy_accept.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
 regs-test: $(REGS_BUILD)/obj_A/tb_regs $(REGS_BUILD)/obj_B/tb_regs $(REGS_BUILD)/obj_sram/tb_sram $(REGS_BUILD)/obj_spy/tb_spy \
-    $(REGS_BUILD)/obj_spy_writer/tb_spy_writer
+    $(REGS_BUILD)/obj_spy_writer/tb_spy_writer $(REGS_BUILD)/obj_spy_accept/tb_spy_accept
 	status=0; \
 	rm -rf $(REGS_BUILD)/spy_vectors; \
 	$(PYTHON) tests/regs/make_spy_vectors.py --out $(REGS_BUILD)/spy_vectors > /dev/null || status=1; \
 	cmp $(REGS_BUILD)/spy_vectors/vectors.txt $(SPY_VECTORS) || { echo "regs-test: $(SPY_VECTORS) differs from the model"; status=1; }; \
-	for bench in sram spy spy_writer; do \
+	for bench in sram spy spy_writer spy_accept; do \
 	  $(REGS_BUILD)/obj_$$bench/tb_$$bench > $(REGS_BUILD)/run_$$bench.log 2>&1 || status=1; \
 	  grep "tb_$$bench:" $(REGS_BUILD)/run_$$bench.log || status=1; \
 	  grep -q "tb_$$bench: PASS" $(REGS_BUILD)/run_$$bench.log || { grep -m 20 -E "MISMATCH|ERROR" $(REGS_BUILD)/run_$$bench.log; status=1; }; \

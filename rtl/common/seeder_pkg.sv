@@ -22,6 +22,12 @@ package seeder_pkg;
   localparam int SLOT_TAG_BITS = 7;
   typedef logic [SLOT_TAG_BITS-1:0] slot_tag_t;
 
+  // Pre-buffer slot of an event: the slots that ran their full length before
+  // it, modulo the pre-buffer's 16 records. Cut slots have no record, so they
+  // do not step it.
+  localparam int PREBUFFER_SLOT_BITS = 4;
+  typedef logic [PREBUFFER_SLOT_BITS-1:0] prebuffer_slot_t;
+
   typedef logic [23:0] hit_word_t;
   typedef logic [7:0]  hit_id_t;
   typedef logic [47:0] seed_word_t;

@@ -1,21 +1,24 @@
 // Core sequencer: slot marker, sequence count and the per-event schedule.
 // Every marker takes one of four context slots, which keeps the event's tag,
-// number, bin space and reload bit, and an age counter that fires each stage
-// at a fixed core cycle of the event's slot. A marker less than one slot after
-// the last one means the slot timing restarted, so the younger event is
-// dropped and the new one takes its context and bin space. The merge starts
-// once every engine has its result, and at the latest in time for the record.
+// pre-buffer slot, number, bin space and reload bit, and an age counter that
+// fires each stage at a fixed core cycle of the event's slot. A marker less
+// than one slot after the last one means the slot timing restarted, so the
+// younger event is dropped and the new one takes its context and bin space.
+// The merge starts once every engine has its result, and at the latest in
+// time for the record.
 module core_sequencer import seeder_pkg::*; (
   input  logic        clk,
   input  logic        rst,
   input  logic        m_slot_start,
   input  logic [15:0] m_slot_event,
   input  slot_tag_t   m_slot_tag,
+  input  prebuffer_slot_t m_slot_buffer,
   input  logic        m_slot_reload,
   input  logic        results_ready,
 
   output logic        rx_read_start,
   output slot_tag_t   rx_read_tag,
+  output prebuffer_slot_t rx_read_buffer,
   output logic        rx_read_stop,
   output logic        route_start,
   output logic        route_stop,
@@ -33,6 +36,7 @@ module core_sequencer import seeder_pkg::*; (
   output logic [1:0]  record_slot,
 
   output slot_tag_t   event_tag    [4],
+  output prebuffer_slot_t event_buffer [4],
   output logic [15:0] event_number [4],
   output logic        event_reload [4],
   output logic [15:0] sequence_count
@@ -65,6 +69,7 @@ module core_sequencer import seeder_pkg::*; (
   logic        marker, marker_last, reset_last;
   logic [15:0] marker_event;
   slot_tag_t   marker_tag, marker_tag_last;
+  prebuffer_slot_t marker_buffer;
   logic        marker_reload;
 
   always_ff @(posedge clk) begin
@@ -81,6 +86,7 @@ module core_sequencer import seeder_pkg::*; (
     marker_event    <= m_slot_event;
     marker_tag      <= m_slot_tag;
     marker_tag_last <= reset_last ? m_slot_tag : marker_tag;
+    marker_buffer   <= m_slot_buffer;
     marker_reload   <= m_slot_reload;
   end
 
@@ -136,7 +142,8 @@ module core_sequencer import seeder_pkg::*; (
       // The sequence count steps at every marker that keeps the event before
       // it. A new event that drops a younger one takes its context and its bin
       // space, so a burst of syncs never reopens the space of an event that is
-      // still tested.
+      // still tested. Its pre-buffer slot is the dropped one's, because the
+      // slot timer steps that number only past a full slot.
       if (detect) begin
         active[new_slot]        <= 1'b1;
         age[new_slot]           <= 8'(AGE_DETECT + 1);
@@ -153,6 +160,7 @@ module core_sequencer import seeder_pkg::*; (
   always_ff @(posedge clk)
     if (detect) begin
       event_tag[new_slot]    <= marker_tag;
+      event_buffer[new_slot] <= marker_buffer;
       event_number[new_slot] <= marker_event;
       if (!young) space[new_slot] <= sequence_count[1:0];
     end
@@ -215,7 +223,7 @@ module core_sequencer import seeder_pkg::*; (
   end
 
   always_comb begin
-    rx_read_start = 1'b0;  rx_read_tag = '0;
+    rx_read_start = 1'b0;  rx_read_tag = '0;  rx_read_buffer = '0;
     route_start   = 1'b0;
     bin_open      = 1'b0;  bin_space   = routing_space;
     status_strobe = 1'b0;  status_slot = '0;
@@ -224,8 +232,9 @@ module core_sequencer import seeder_pkg::*; (
     record_strobe = 1'b0;  record_slot = '0;
     for (int i = 0; i < 4; i++) begin
       if (at_age(active[i], age[i], 8'(AGE_READ))) begin
-        rx_read_start = 1'b1;
-        rx_read_tag   = event_tag[i];
+        rx_read_start  = 1'b1;
+        rx_read_tag    = event_tag[i];
+        rx_read_buffer = event_buffer[i];
       end
       if (at_age(active[i], age[i], 8'(AGE_ROUTE)))
         route_start = 1'b1;

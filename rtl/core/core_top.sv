@@ -11,10 +11,12 @@ module core_top import seeder_pkg::*; #(
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
   input  slot_tag_t     m_slot_tag,
+  input  prebuffer_slot_t m_slot_buffer,
   input  logic          m_slot_reload,
 
   output logic          rx_read_start,
   output slot_tag_t     rx_read_tag,
+  output prebuffer_slot_t rx_read_buffer,
   output logic          rx_read_stop,
   input  logic [23:0]   rx_hit_valid,
   input  hit_word_t     rx_hit_word [24],
@@ -23,6 +25,7 @@ module core_top import seeder_pkg::*; #(
 
   output logic          tx_record_valid,
   output slot_tag_t     tx_record_tag,
+  output prebuffer_slot_t tx_record_buffer,
   output event_word_t   tx_event_word,
   output logic [23:0]   tx_lane_flags,
   output seed_word_t    tx_seeds [32],
@@ -42,21 +45,22 @@ module core_top import seeder_pkg::*; #(
   logic        status_strobe, report_strobe, record_strobe;
   logic [1:0]  status_slot, report_slot, record_slot;
   slot_tag_t   event_tag    [4];
+  prebuffer_slot_t event_buffer [4];
   logic [15:0] event_number [4];
   logic        event_reload [4];
   logic [15:0] sequence_count;
 
   core_sequencer sequencer (
     .clk(clk_core), .rst(rst_core),
-    .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_reload, .results_ready,
-    .rx_read_start, .rx_read_tag, .rx_read_stop,
+    .m_slot_start, .m_slot_event, .m_slot_tag, .m_slot_buffer, .m_slot_reload, .results_ready,
+    .rx_read_start, .rx_read_tag, .rx_read_buffer, .rx_read_stop,
     .route_start, .route_stop, .bin_open, .bin_space,
     .status_strobe, .status_slot,
     .report_strobe, .report_slot,
     .test_start, .test_space,
     .merge_start, .merge_pairs,
     .record_strobe, .record_slot,
-    .event_tag, .event_number, .event_reload, .sequence_count);
+    .event_tag, .event_buffer, .event_number, .event_reload, .sequence_count);
 
   // routing
   logic [5:0]  wr_valid [ENGINES];
@@ -202,10 +206,10 @@ module core_top import seeder_pkg::*; #(
     .clk(clk_core), .rst(rst_core),
     .status_strobe, .status_slot, .rx_status_valid, .rx_status,
     .report_strobe, .report_slot, .router_drops,
-    .merge_start, .merge_mask, .record_strobe, .record_slot, .event_tag, .event_number, .event_reload,
-    .engine_counts(result_counts),
+    .merge_start, .merge_mask, .record_strobe, .record_slot, .event_tag, .event_buffer, .event_number,
+    .event_reload, .engine_counts(result_counts),
     .merged_count, .merged_left_out, .merged,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+    .tx_record_valid, .tx_record_tag, .tx_record_buffer, .tx_event_word, .tx_lane_flags, .tx_seeds);
 
 `ifndef SYNTHESIS
   // an engine without its result at the latest merge start breaks the schedule

@@ -17,6 +17,7 @@ module tx_record import seeder_pkg::*; (
   input  logic           record_strobe,
   input  logic [1:0]     record_slot,
   input  slot_tag_t      event_tag    [4],
+  input  prebuffer_slot_t event_buffer [4],
   input  logic [15:0]    event_number [4],
   input  logic           event_reload [4],
   input  engine_counts_t engine_counts [ENGINES],
@@ -26,6 +27,7 @@ module tx_record import seeder_pkg::*; (
 
   output logic           tx_record_valid,
   output slot_tag_t      tx_record_tag,
+  output prebuffer_slot_t tx_record_buffer,
   output event_word_t    tx_event_word,
   output logic [23:0]    tx_lane_flags,
   output seed_word_t     tx_seeds [SEEDS_MAX]
@@ -93,6 +95,7 @@ module tx_record import seeder_pkg::*; (
 
     if (record_strobe) begin
       tx_record_tag    <= event_tag[record_slot];
+      tx_record_buffer <= event_buffer[record_slot];
       tx_lane_flags    <= lane_flags[record_slot];
       record_number    <= event_number[record_slot];
       record_work      <= engine_work_overflow;

@@ -4,17 +4,21 @@
 // the event accept_delay slots back and hands it to the spy copier. The slot
 // count is the slot tag extended to 8 bits, so it never reloads on a sync,
 // and it reaches the SRAM domain as a Gray code, which changes once a slot.
-module spy_accept (
+// A history of the last 16 slots' pre-buffer slots gives the named event's
+// record, and tells a slot that a sync or a restart cut short, which has none.
+module spy_accept import seeder_pkg::*; (
   input  logic       clk_machine,
   input  logic       rst_machine,
   input  logic       accept_in,
   input  logic [3:0] m_slot_tag,
+  input  prebuffer_slot_t m_slot_buffer,
 
   input  logic       clk_sram,
   input  logic       rst_sram,
   input  logic [3:0] accept_delay,
   output logic       accept,
-  output logic [3:0] accept_buffer_slot,
+  output prebuffer_slot_t accept_buffer_slot,
+  output logic       accept_cut,
   output logic [7:0] accept_event_slot,
   output logic [7:0] slot_count
 );
@@ -46,6 +50,14 @@ module spy_accept (
     slot_gray     <= machine_slot ^ (machine_slot >> 1);
     accept_sample <= accept_in;
   end
+
+  // pre-buffer slot of each slot, by slot count modulo 16
+  prebuffer_slot_t buffer_history [16];
+
+  initial for (int i = 0; i < 16; i++) buffer_history[i] = '0;
+
+  always_ff @(posedge clk_machine)
+    if (m_slot_tag != slot_before[3:0]) buffer_history[m_slot_tag] <= m_slot_buffer;
 
   // queue of eight slot counts
   logic [7:0] queue_slot [8];
@@ -109,7 +121,16 @@ module spy_accept (
   always_ff @(posedge clk_sram)
     if (!queue_empty) queue_cdc_slot <= queue_slot[read_pointer[2:0]];
 
+  // Both entries read here were written in their slots' first cycles, no
+  // later than the accept entered the queue, and with the delay at most 12
+  // they are rewritten at least four machine cycles after it, well after the
+  // few SRAM cycles the crossing takes. With no delay the slot after the named
+  // one has not started, so its entry is not compared.
+  logic [3:0] history_next;
+
   assign accept_event_slot  = queue_cdc_slot - 8'(delay_held);
-  assign accept_buffer_slot = accept_event_slot[3:0];
+  assign history_next       = accept_event_slot[3:0] + 4'd1;
+  assign accept_buffer_slot = buffer_history[accept_event_slot[3:0]];
+  assign accept_cut         = delay_held != '0 && buffer_history[history_next] == accept_buffer_slot;
 
 endmodule

@@ -4,8 +4,9 @@
 // words per 288-bit row, two cycles from row address to data) and writes it to
 // the SRAM as record number spy_pointer. The record length comes from the
 // header's hit and seed counts. An accept is refused and counted when the
-// queue is full, while the buffer is frozen, or when its event is more than
-// START_LIMIT slots old at the start of its copy. A record
+// queue is full, while the buffer is frozen, when its event's slot was cut
+// short and has no record, or when its event is more than START_LIMIT slots
+// old at the start of its copy. A record
 // whose trailer does not carry the header's event number and length is
 // counted as a copy mismatch. A freeze refuses new accepts and keeps queued
 // ones waiting, and a copy already running is finished. The copy cut off by a
@@ -17,6 +18,7 @@ module spy_copier (
 
   input  logic         accept,
   input  logic [3:0]   accept_buffer_slot,
+  input  logic         accept_cut,
   input  logic [7:0]   accept_event_slot,
   input  logic [7:0]   slot_count,
   input  logic         freeze,
@@ -50,7 +52,7 @@ module spy_copier (
   assign frozen = freeze_sync[1];
 
   // accept queue
-  logic [11:0] queue [8];
+  logic [12:0] queue [8];
   logic [3:0]  queue_head, queue_tail, queue_count;
   logic [3:0]  queue_next;
   logic        queue_full, queue_empty, push, refuse_new, take;
@@ -60,7 +62,7 @@ module spy_copier (
   assign queue_next = queue_count + 4'(push) - 4'(take);
 
   always_ff @(posedge clk)
-    if (push) queue[queue_tail[2:0]] <= {accept_buffer_slot, accept_event_slot};
+    if (push) queue[queue_tail[2:0]] <= {accept_cut, accept_buffer_slot, accept_event_slot};
 
   // fill level and its flags in registers
   always_ff @(posedge clk or posedge rst)
@@ -88,25 +90,26 @@ module spy_copier (
   logic [7:0]  length, written;
   logic [1:0]  fetch_wait;
   logic [287:0] row_words;
-  logic        too_late, head_fresh;
+  logic        head_refused, head_fresh;
   logic [7:0]  age;
 
-  // The age of the queue's head is registered, so a head is taken only once it
-  // has stood at the head for a cycle.
+  // The refusal of the queue's head, for a cut slot or its age, is
+  // registered, so a head is taken only once it has stood at the head for a
+  // cycle.
   assign age = slot_count - queue[queue_head[2:0]][7:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      too_late   <= 1'b0;
-      head_fresh <= 1'b0;
+      head_refused <= 1'b0;
+      head_fresh   <= 1'b0;
     end else begin
-      too_late   <= age > 8'(START_LIMIT);
-      head_fresh <= !take && !queue_empty;
+      head_refused <= queue[queue_head[2:0]][12] || age > 8'(START_LIMIT);
+      head_fresh   <= !take && !queue_empty;
     end
 
-  // A freeze holds the queue, and a late entry waits a cycle when a new
+  // A freeze holds the queue, and a refused head waits a cycle when a new
   // accept is refused, so that both refusals are counted.
-  assign take = state == IDLE && !queue_empty && head_fresh && !frozen && !(too_late && refuse_new);
+  assign take = state == IDLE && !queue_empty && head_fresh && !frozen && !(head_refused && refuse_new);
 
   // words of the record from its header: 5, hits (three in two words), seeds
   // (three in four words), trailer
@@ -122,9 +125,9 @@ module spy_copier (
   logic        copy_start, copy_end, refusal;
 
   assign word_out   = row_words[36 * column +: 36];
-  assign copy_start = state == IDLE && take && !too_late;
+  assign copy_start = state == IDLE && take && !head_refused;
   assign copy_end   = state == WRITE && (!write_valid || write_ready) && written == length - 8'd1;
-  assign refusal    = refuse_new || (state == IDLE && take && too_late);
+  assign refusal    = refuse_new || (state == IDLE && take && head_refused);
 
   // Accepts lost to a reset. copy_open marks a running copy and waiting
   // follows the queue's fill level, and both keep their values through the

@@ -13,12 +13,12 @@ module spy_writer import seeder_pkg::*; (
   input  logic         rst,
 
   input  logic         rx_read_start,
-  input  logic [3:0]   rx_read_tag,
+  input  prebuffer_slot_t rx_read_buffer,
   input  logic [23:0]  rx_hit_valid,
   input  hit_word_t    rx_hit_word [24],
 
   input  logic         tx_record_valid,
-  input  logic [3:0]   tx_record_tag,
+  input  prebuffer_slot_t tx_record_buffer,
   input  event_word_t  tx_event_word,
   input  logic [23:0]  tx_lane_flags,
   input  seed_word_t   tx_seeds [32],
@@ -38,7 +38,7 @@ module spy_writer import seeder_pkg::*; (
   logic [1:0] lead;
   logic [2:0] group, slot;
   logic [4:0] group_hot;
-  logic [3:0] read_tag;
+  prebuffer_slot_t read_prebuffer;
   logic       read_buffer;
 
   always_ff @(posedge clk)
@@ -50,7 +50,7 @@ module spy_writer import seeder_pkg::*; (
       group         <= '0;
       group_hot     <= '0;
       slot          <= '0;
-      read_tag      <= '0;
+      read_prebuffer <= '0;
       read_buffer   <= 1'b0;
     end else begin
       window_done <= window_active && group == 3'd4 && slot == 3'd7;
@@ -60,7 +60,7 @@ module spy_writer import seeder_pkg::*; (
         lead          <= 2'd2;
         window_active <= 1'b0;
         window_done   <= 1'b0;
-        read_tag      <= rx_read_tag;
+        read_prebuffer <= rx_read_buffer;
         read_buffer   <= !read_buffer;
       end else if (leading) begin
         lead <= lead - 2'd1;
@@ -135,7 +135,7 @@ module spy_writer import seeder_pkg::*; (
   // scan
   logic       scan_issue, scan_pseudo, scan_buffer;
   logic [5:0] scan_row;
-  logic [3:0] scan_tag;
+  prebuffer_slot_t scan_prebuffer;
   logic [1:0] batch_hits;            // the read's two register stages
   logic       batch_last, issue_last;
   logic [24:0] held [BANKS];
@@ -168,7 +168,7 @@ module spy_writer import seeder_pkg::*; (
       scan_pseudo <= 1'b0;
       scan_buffer <= 1'b0;
       scan_row    <= '0;
-      scan_tag    <= '0;
+      scan_prebuffer <= '0;
       batch_hits  <= '0;
       batch_last  <= 1'b0;
       issue_last  <= 1'b0;
@@ -178,7 +178,7 @@ module spy_writer import seeder_pkg::*; (
         scan_issue  <= 1'b1;
         scan_row    <= '0;
         scan_buffer <= read_buffer;
-        scan_tag    <= read_tag;
+        scan_prebuffer <= read_prebuffer;
       end else if (scan_issue) begin
         scan_row <= scan_row + 6'd1;
         if (scan_row == 6'(SCAN_ROWS - 1)) scan_issue <= 1'b0;
@@ -280,7 +280,10 @@ module spy_writer import seeder_pkg::*; (
     end
   end
 
-  // per event: hits and hit words, by slot tag modulo 4
+  // Per event: hits and hit words, by pre-buffer slot modulo 4. The events
+  // kept between a read start and its record are at most three consecutive
+  // pre-buffer slots. A dropped event shares its number with the event that
+  // replaces it and writes here before that event does.
   logic [3:0][7:0] event_hits, event_hit_words;
 
   always_ff @(posedge clk)
@@ -303,8 +306,8 @@ module spy_writer import seeder_pkg::*; (
       half_hits  <= next_half_hits;
       if (!packed_pseudo) hits_seen <= hits_seen + 8'(item_count);
       if (packed_last) begin
-        event_hits[scan_tag[1:0]]      <= hits_seen + 8'(item_count);
-        event_hit_words[scan_tag[1:0]] <= next_word + 8'(new_words) - 8'd5;
+        event_hits[scan_prebuffer[1:0]]      <= hits_seen + 8'(item_count);
+        event_hit_words[scan_prebuffer[1:0]] <= next_word + 8'(new_words) - 8'd5;
       end
     end
 
@@ -350,7 +353,7 @@ module spy_writer import seeder_pkg::*; (
   logic [SEED_WORDS-1:0] seed_select;
   logic          record_valid;
   logic [7:0]    record_index;
-  logic [3:0]    record_tag;
+  prebuffer_slot_t record_prebuffer;
   logic [35:0]   record_word;
   logic [1583:0] seed_stream;
   logic [5:0]    seed_count;
@@ -389,9 +392,9 @@ module spy_writer import seeder_pkg::*; (
       if (tx_record_valid) begin
         record_active <= 1'b1;
         record_part   <= HEADER;
-        record_tag    <= tx_record_tag;
-        hits_held     <= event_hits[tx_record_tag[1:0]];
-        seed_start    <= 8'd5 + event_hit_words[tx_record_tag[1:0]];
+        record_prebuffer <= tx_record_buffer;
+        hits_held     <= event_hits[tx_record_buffer[1:0]];
+        seed_start    <= 8'd5 + event_hit_words[tx_record_buffer[1:0]];
         seeds_left    <= words_of_seeds(seed_count);
         seed_tail     <= seeds_modulo_3(seed_count);
         seed_select   <= '0;
@@ -458,7 +461,7 @@ module spy_writer import seeder_pkg::*; (
       end
       record_here[c]  = record_valid && record_index[2:0] == 3'(c);
       write_enable[c] = record_here[c] || pending[c];
-      write_row[c]    = record_here[c] ? {record_tag, record_index[7:3]} : {scan_tag, pending_row[c]};
+      write_row[c]    = record_here[c] ? {record_prebuffer, record_index[7:3]} : {scan_prebuffer, pending_row[c]};
       write_word[c]   = record_here[c] ? record_word : word;
     end
 
@@ -472,7 +475,7 @@ module spy_writer import seeder_pkg::*; (
     if (!rst && record_active && !tx_record_valid)
       for (int k = 0; k < 32; k++)
         if (tx_seeds[k] != seeds_seen[k])
-          $error("spy_writer: seed %0d changed while the record of tag %0d was written", k, record_tag);
+          $error("spy_writer: seed %0d changed while the record of pre-buffer slot %0d was written", k, record_prebuffer);
     if (!rst && window_done && scan_issue)
       $error("spy_writer: a hit window closed while the previous event was still read");
   end

@@ -116,10 +116,11 @@ module seeder_top
   logic [15:0] m_slot_event;
   logic [2:0]  m_slot_phase;
   slot_tag_t   m_slot_tag;
+  prebuffer_slot_t m_slot_buffer;
 
   slot_timer timer (
     .clk_machine, .rst_machine, .rst_tag(rst_start), .sync_in,
-    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_buffer, .m_slot_reload);
 
   // board number, static after power-up
   logic [2:0] board_meta, board;
@@ -132,6 +133,7 @@ module seeder_top
   // receivers
   logic            rx_read_start, rx_read_stop;
   slot_tag_t       rx_read_tag;
+  prebuffer_slot_t rx_read_buffer;
   logic [23:0]     rx_hit_valid, rx_aligned;
   hit_word_t       rx_hit_word [24], left_hit_word [12], right_hit_word [12];
   lane_status_t    rx_status [24], left_status [12], right_status [12];
@@ -181,6 +183,7 @@ module seeder_top
   // seeding core
   logic          tx_record_valid;
   slot_tag_t     tx_record_tag;
+  prebuffer_slot_t tx_record_buffer;
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
@@ -189,10 +192,10 @@ module seeder_top
 
   core_top #(.VARIANT(VARIANT), .ENGINES_BUILT(ENGINES_BUILT)) core (
     .clk_core, .rst_core, .board,
-    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
-    .rx_read_start, .rx_read_tag, .rx_read_stop,
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_buffer, .m_slot_reload,
+    .rx_read_start, .rx_read_tag, .rx_read_buffer, .rx_read_stop,
     .rx_hit_valid, .rx_hit_word, .rx_status_valid(|rx_status_valid), .rx_status,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .tx_record_valid, .tx_record_tag, .tx_record_buffer, .tx_event_word, .tx_lane_flags, .tx_seeds,
     .table_write, .count_report);
 
   // transmitters
@@ -286,8 +289,8 @@ module seeder_top
 
   // SRAM domain: registers, spy copier and SRAM controller
   logic [3:0]   accept_delay;
-  logic         spy_accept;
-  logic [3:0]   accept_buffer_slot;
+  logic         spy_accept, accept_cut;
+  prebuffer_slot_t accept_buffer_slot;
   logic [7:0]   accept_event_slot, sram_slot_count;
   logic [8:0]   row_address;
   logic [287:0] row_data;
@@ -302,9 +305,9 @@ module seeder_top
   logic         sram_dq_drive;
 
   spy_accept accept_front (
-    .clk_machine, .rst_machine, .accept_in, .m_slot_tag(m_slot_tag[3:0]),
+    .clk_machine, .rst_machine, .accept_in, .m_slot_tag(m_slot_tag[3:0]), .m_slot_buffer,
     .clk_sram, .rst_sram, .accept_delay,
-    .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count));
+    .accept(spy_accept), .accept_buffer_slot, .accept_cut, .accept_event_slot, .slot_count(sram_slot_count));
 
   // spy pre-buffer and its writer in the core domain
   logic [7:0]  spy_write_enable;
@@ -313,8 +316,8 @@ module seeder_top
 
   spy_writer spy_record_writer (
     .clk(clk_core), .rst(rst_core),
-    .rx_read_start, .rx_read_tag(rx_read_tag[3:0]), .rx_hit_valid, .rx_hit_word,
-    .tx_record_valid, .tx_record_tag(tx_record_tag[3:0]), .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .rx_read_start, .rx_read_buffer, .rx_hit_valid, .rx_hit_word,
+    .tx_record_valid, .tx_record_buffer, .tx_event_word, .tx_lane_flags, .tx_seeds,
     .write_enable(spy_write_enable), .write_row(spy_write_row), .write_word(spy_write_word));
 
   spy_prebuffer spy_buffer (
@@ -331,7 +334,7 @@ module seeder_top
 
   spy_copier copier (
     .clk(clk_sram), .rst(rst_sram),
-    .accept(spy_accept), .accept_buffer_slot, .accept_event_slot, .slot_count(sram_slot_count),
+    .accept(spy_accept), .accept_buffer_slot, .accept_cut, .accept_event_slot, .slot_count(sram_slot_count),
     .freeze(spy_freeze), .row_address, .row_data,
     .write_valid(copy_valid), .write_ready(copy_ready), .write_address(copy_address), .write_data(copy_data),
     .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);

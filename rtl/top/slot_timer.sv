@@ -3,7 +3,8 @@
 // holds for the whole slot, with m_slot_start high in the slot's first cycle.
 // A sync sampled on an edge makes that edge the start of slot 0. Syncs on
 // consecutive edges hold m_slot_start high, and every one of these slots
-// steps the tag, so a receiver tells the slots apart by the tag.
+// steps the tag, so a receiver tells the slots apart by the tag. The
+// pre-buffer slot steps only past a slot that ran its full length.
 module slot_timer import seeder_pkg::*; (
   input  logic        clk_machine,
   input  logic        rst_machine,
@@ -14,6 +15,7 @@ module slot_timer import seeder_pkg::*; (
   output logic [15:0] m_slot_event,
   output logic [2:0]  m_slot_phase,
   output slot_tag_t   m_slot_tag,
+  output prebuffer_slot_t m_slot_buffer,
   output logic        m_slot_reload
 );
 
@@ -74,9 +76,26 @@ module slot_timer import seeder_pkg::*; (
 
   // The tag counts every slot start and keeps counting through a machine
   // reset, so that records in flight never share a tag with the slots that
-  // follow the reset.
+  // follow the reset. The pre-buffer slot steps where a slot ends at least 24
+  // machine cycles after it started, the rule by which the core keeps an
+  // event. slot_age runs on through a machine reset and saturates, because
+  // the core measures from marker to marker whatever lies between.
+  logic [4:0] slot_age;
+  logic       slot_full;
+
+  assign slot_full = slot_age == 5'(SLOT_CYCLES - 1);
+
   always_ff @(posedge clk_machine or posedge rst_tag)
-    if (rst_tag)                         m_slot_tag <= '0;
-    else if (begin_slot && !reset_now)  m_slot_tag <= m_slot_tag + 1'b1;
+    if (rst_tag) begin
+      m_slot_tag    <= '0;
+      m_slot_buffer <= '0;
+      slot_age      <= '0;
+    end else if (begin_slot && !reset_now) begin
+      m_slot_tag    <= m_slot_tag + 1'b1;
+      m_slot_buffer <= m_slot_buffer + prebuffer_slot_t'(slot_full);
+      slot_age      <= '0;
+    end else if (!slot_full) begin
+      slot_age      <= slot_age + 5'd1;
+    end
 
 endmodule

@@ -22,6 +22,10 @@ MUTANTS = [
      'AGE_SPACING = AGE_DETECT + SLOT_CORE_CYCLES', 'AGE_SPACING = AGE_DETECT + 20', 'sequencer'),
     ('sequencer takes a marker high at reset', 'core_sequencer.sv',
      "      marker_last <= 1'b1;", "      marker_last <= 1'b0;", 'sequencer'),
+    ('sequencer takes the pre-buffer slot from the tag', 'core_sequencer.sv',
+     'event_buffer[new_slot] <= marker_buffer;', 'event_buffer[new_slot] <= marker_tag[3:0];', 'sequencer'),
+    ('record takes the pre-buffer slot from the tag', 'tx_record.sv',
+     'tx_record_buffer <= event_buffer[record_slot];', 'tx_record_buffer <= event_tag[record_slot][3:0];', 'core'),
     ('record drops the truncation flag', 'tx_record.sv',
      'if (rx_status[l] == LANE_TRUNCATED) any_truncated', 'if (1\'b0) any_truncated', 'core'),
 ]

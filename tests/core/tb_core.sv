@@ -11,6 +11,8 @@ module tb_core;
   localparam int SPACING     = SLOT_CORE_CYCLES;
   localparam int RECORD_AGE  = 153;
   localparam int RECORD_HOLD = 40;
+  // every slot runs full, and the pre-buffer slots are offset from the tags
+  localparam int BUFFER_OFFSET = 5;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -20,15 +22,18 @@ module tb_core;
   logic [15:0]   m_slot_event;
   logic [2:0]    m_slot_phase;
   slot_tag_t     m_slot_tag;
+  prebuffer_slot_t m_slot_buffer;
   logic          m_slot_reload;
   logic          rx_read_start;
   slot_tag_t     rx_read_tag;
+  prebuffer_slot_t rx_read_buffer;
   logic [23:0]   rx_hit_valid;
   hit_word_t     rx_hit_word [24];
   logic          rx_status_valid;
   lane_status_t  rx_status [24];
   logic          tx_record_valid;
   slot_tag_t     tx_record_tag;
+  prebuffer_slot_t tx_record_buffer;
   event_word_t   tx_event_word;
   logic [23:0]   tx_lane_flags;
   seed_word_t    tx_seeds [32];
@@ -36,9 +41,9 @@ module tb_core;
 
   core_top #(.VARIANT(VARIANT)) dut (
     .clk_core(clk), .rst_core(rst), .board,
-    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload,
-    .rx_read_start, .rx_read_tag, .rx_hit_valid, .rx_hit_word, .rx_status_valid, .rx_status,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_buffer, .m_slot_reload,
+    .rx_read_start, .rx_read_tag, .rx_read_buffer, .rx_hit_valid, .rx_hit_word, .rx_status_valid, .rx_status,
+    .tx_record_valid, .tx_record_tag, .tx_record_buffer, .tx_event_word, .tx_lane_flags, .tx_seeds);
 
   // vectors
   int           events;
@@ -162,6 +167,7 @@ module tb_core;
           m_slot_event  <= 16'(event_number[index]);
           m_slot_phase  <= 3'(index % 5);
           m_slot_tag    <= SLOT_TAG_BITS'(index);
+          m_slot_buffer <= PREBUFFER_SLOT_BITS'(index + BUFFER_OFFSET);
           m_slot_reload <= event_reload[index];
         end
       end else begin
@@ -204,6 +210,7 @@ module tb_core;
   event_word_t held_word;
   logic [23:0] held_flags;
   slot_tag_t   held_tag;
+  prebuffer_slot_t held_buffer;
   seed_word_t  held_seeds [32];
   int          held_until = -1;
 
@@ -217,6 +224,8 @@ module tb_core;
             index = k;
         if (index < 0)
           fail($sformatf("read start with tag %0d at cycle %0d matches no event", rx_read_tag, cycle));
+        else if (rx_read_buffer !== PREBUFFER_SLOT_BITS'(index + BUFFER_OFFSET))
+          fail($sformatf("read start of event %0d: pre-buffer slot %0d", index, rx_read_buffer));
         read_cycle[reads % 16] <= cycle;
         read_event[reads % 16] <= index;
         reads <= reads + 1;
@@ -224,7 +233,8 @@ module tb_core;
 
       // a record must not change for 40 cycles after its pulse
       if (held_until >= cycle && !tx_record_valid) begin
-        if (tx_event_word !== held_word || tx_lane_flags !== held_flags || tx_record_tag !== held_tag)
+        if (tx_event_word !== held_word || tx_lane_flags !== held_flags || tx_record_tag !== held_tag
+            || tx_record_buffer !== held_buffer)
           fail($sformatf("record changed at cycle %0d", cycle));
         for (int k = 0; k < 32; k++)
           if (tx_seeds[k] !== held_seeds[k]) fail($sformatf("record seed %0d changed at cycle %0d", k, cycle));
@@ -241,6 +251,8 @@ module tb_core;
                            cycle - slot_start(index), RECORD_AGE));
           if (tx_record_tag !== SLOT_TAG_BITS'(index))
             fail($sformatf("event %0d: record tag %0d", index, tx_record_tag));
+          if (tx_record_buffer !== PREBUFFER_SLOT_BITS'(index + BUFFER_OFFSET))
+            fail($sformatf("event %0d: record pre-buffer slot %0d", index, tx_record_buffer));
           if (tx_event_word !== expect_word[index])
             fail($sformatf("event %0d: event word %010h, model %010h", index, tx_event_word, expect_word[index]));
           if (tx_lane_flags !== expect_flags[index])
@@ -253,6 +265,7 @@ module tb_core;
         held_word  = tx_event_word;
         held_flags = tx_lane_flags;
         held_tag   = tx_record_tag;
+        held_buffer = tx_record_buffer;
         for (int k = 0; k < 32; k++) held_seeds[k] = tx_seeds[k];
         held_until = cycle + RECORD_HOLD;
         records <= records + 1;

@@ -77,14 +77,17 @@ module tb_sequencer;
   logic        m_slot_start = 1'b0;
   logic [15:0] m_slot_event = '0;
   slot_tag_t   m_slot_tag = '0;
+  prebuffer_slot_t m_slot_buffer = '0;
   logic        m_slot_reload = 1'b0;
   logic        results_ready = 1'b0;
   logic [4:0]  merge_pairs;
   logic        rx_read_start, rx_read_stop, route_start, route_stop, bin_open, status_strobe, report_strobe;
   logic        test_start, merge_start, record_strobe;
   slot_tag_t   rx_read_tag;
+  prebuffer_slot_t rx_read_buffer;
   logic [1:0]  bin_space, status_slot, report_slot, test_space, record_slot;
   slot_tag_t   event_tag    [4];
+  prebuffer_slot_t event_buffer [4];
   logic [15:0] event_number [4];
   logic        event_reload [4];
   logic [15:0] sequence_count;
@@ -99,6 +102,7 @@ module tb_sequencer;
   int space     [MARKERS];
   int merge_age [MARKERS];
   int tested_space [MARKERS] = '{default: -1};
+  int buffer    [MARKERS];
   int expected_strobes, expected_count;
 
   function automatic bit fires(input int m, input int age);
@@ -106,12 +110,14 @@ module tb_sequencer;
   endfunction
 
   // A marker that drops the event before it takes that event's bin space, and
-  // any other marker takes the next one.
+  // any other marker takes the next one. The pre-buffer slot steps, as the slot
+  // timer steps it, past a marker that the next one follows by a slot or more.
   initial begin
     int last;
     last = -1;
     expected_count = 0;
     for (int m = 0; m < MARKERS; m++) begin
+      buffer[m] = m == 0 ? 3 : (buffer[m - 1] + int'(MARKER_AT[m] - MARKER_AT[m - 1] >= SLOT_CORE_CYCLES)) % 16;
       scheduled[m] = MARKER_AT[m] >= RESET_END;
       dropped_at[m] = -1;
       space[m] = -1;
@@ -152,6 +158,7 @@ module tb_sequencer;
 
   int cycle = 0;
   int errors = 0;
+  int last_record = -1;
   int strobes = 0;
   int stops = 0;
 
@@ -169,6 +176,7 @@ module tb_sequencer;
       if (cycle + 1 == MARKER_AT[m]) begin
         m_slot_event  <= 16'(1000 + m);
         m_slot_tag    <= SLOT_TAG_BITS'(m);
+        m_slot_buffer <= PREBUFFER_SLOT_BITS'(buffer[m]);
         m_slot_reload <= RELOAD_AT[m];
       end
     end
@@ -198,6 +206,9 @@ module tb_sequencer;
 
       if (rx_read_start && owner[0] >= 0 && rx_read_tag != SLOT_TAG_BITS'(owner[0]))
         fail($sformatf("read tag %0d for marker %0d", rx_read_tag, owner[0]));
+      if (rx_read_start && owner[0] >= 0 && rx_read_buffer !== PREBUFFER_SLOT_BITS'(buffer[owner[0]]))
+        fail($sformatf("read pre-buffer slot %0d for marker %0d, expected %0d", rx_read_buffer, owner[0],
+                       buffer[owner[0]]));
       if (merge_start && owner[MERGE_STAGE] >= 0) begin
         int pairs;
         pairs = AGE_RECORD - 3 - merge_age[owner[MERGE_STAGE]];
@@ -235,6 +246,14 @@ module tb_sequencer;
         if (event_tag[record_slot] != SLOT_TAG_BITS'(owner[7]) || event_number[record_slot] != 16'(1000 + owner[7]))
           fail($sformatf("record of marker %0d: tag %0d number %0d", owner[7], event_tag[record_slot],
                          event_number[record_slot]));
+        if (event_buffer[record_slot] !== PREBUFFER_SLOT_BITS'(buffer[owner[7]]))
+          fail($sformatf("record of marker %0d: pre-buffer slot %0d, expected %0d", owner[7],
+                         event_buffer[record_slot], buffer[owner[7]]));
+        // the records of kept events take consecutive pre-buffer slots
+        if (last_record >= 0 && buffer[owner[7]] != (buffer[last_record] + 1) % 16)
+          fail($sformatf("record of marker %0d in pre-buffer slot %0d after marker %0d in %0d", owner[7],
+                         buffer[owner[7]], last_record, buffer[last_record]));
+        last_record = owner[7];
         if (event_reload[record_slot] !== reloaded[owner[7]])
           fail($sformatf("record of marker %0d: reload %0b, expected %0b", owner[7],
                          event_reload[record_slot], reloaded[owner[7]]));

@@ -198,6 +198,7 @@ module tb_link_sync;
   logic [15:0]  m_slot_event;
   logic [2:0]   m_slot_phase;
   slot_tag_t    m_slot_tag;
+  prebuffer_slot_t m_slot_buffer;
   logic         rx_read_start, rx_read_stop;
   slot_tag_t    rx_read_tag;
   logic [11:0]  rx_hit_valid [2];
@@ -209,15 +210,16 @@ module tb_link_sync;
   slot_timer u_timer (
     .clk_machine(clk_machine), .rst_machine(rst_machine), .rst_tag(rst_machine), .sync_in(sync_in),
     .m_slot_start(m_slot_start), .m_slot_event(m_slot_event), .m_slot_phase(m_slot_phase),
-    .m_slot_tag(m_slot_tag), .m_slot_reload(m_slot_reload));
+    .m_slot_tag(m_slot_tag), .m_slot_buffer(m_slot_buffer), .m_slot_reload(m_slot_reload));
 
   core_sequencer u_sequencer (
     .clk(clk_core), .rst(rst_core), .m_slot_start(m_slot_start), .m_slot_event(m_slot_event),
-    .m_slot_tag(m_slot_tag), .m_slot_reload(m_slot_reload), .results_ready(1'b0),
-    .rx_read_start(rx_read_start), .rx_read_tag(rx_read_tag), .rx_read_stop(rx_read_stop),
+    .m_slot_tag(m_slot_tag), .m_slot_buffer(m_slot_buffer), .m_slot_reload(m_slot_reload), .results_ready(1'b0),
+    .rx_read_start(rx_read_start), .rx_read_tag(rx_read_tag), .rx_read_buffer(), .rx_read_stop(rx_read_stop),
     .route_start(), .route_stop(), .bin_open(), .bin_space(), .status_strobe(), .status_slot(),
     .report_strobe(), .report_slot(), .test_start(), .test_space(), .merge_start(), .merge_pairs(),
-    .record_strobe(), .record_slot(), .event_tag(), .event_number(), .event_reload(), .sequence_count());
+    .record_strobe(), .record_slot(), .event_tag(), .event_buffer(), .event_number(), .event_reload(),
+    .sequence_count());
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     link_rx_bank #(.FIRST_LANE(12 * b)) u_bank (

@@ -42,7 +42,7 @@ module tb_link_tx_burst;
 
   slot_timer u_timer (
     .clk_machine, .rst_machine, .rst_tag, .sync_in,
-    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_buffer(), .m_slot_reload);
 
   link_tx u_tx (
     .tx_pad, .eclk, .sclk, .tx_rst, .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,

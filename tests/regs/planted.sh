@@ -30,6 +30,14 @@ case "$fault" in
     bench=tb_spy_writer; file=spy_writer.sv; from=": held[i][23:0];"; to=": held[4 - i][23:0];" ;;
   lost_deferral)
     bench=tb_spy_writer; file=spy_writer.sv; from="end else if (!record_here[c]) begin"; to="end else begin" ;;
+  cut_copied)
+    bench=tb_spy; file=spy_copier.sv; from="head_refused <= queue[queue_head[2:0]][12] || age"; to="head_refused <= age" ;;
+  tag_slot)
+    bench=tb_spy_accept; file=spy_accept.sv; from="assign accept_buffer_slot = buffer_history[accept_event_slot[3:0]];"
+    to="assign accept_buffer_slot = accept_event_slot[3:0];" ;;
+  cut_unmarked)
+    bench=tb_spy_accept; file=spy_accept.sv; from="assign accept_cut         = delay_held != '0 && "
+    to="assign accept_cut         = 1'b0 && " ;;
   *)
     echo "planted: unknown fault $fault"; exit 1 ;;
 esac
@@ -56,6 +64,8 @@ elif [ "$bench" = tb_sram ]; then
   extra=("$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv tests/regs/sram_board.sv)
 elif [ "$bench" = tb_spy_writer ]; then
   extra=(rtl/common/seeder_pkg.sv "$scratch/rtl/spy_writer.sv" "$scratch/rtl/spy_prebuffer.sv")
+elif [ "$bench" = tb_spy_accept ]; then
+  extra=(rtl/common/seeder_pkg.sv rtl/top/slot_timer.sv "$scratch/rtl/spy_accept.sv")
 else
   extra=("$scratch/rtl/spy_copier.sv" "$scratch/rtl/sram_ctrl.sv" sim/primitives/ODDRX1F.v sim/sram/sram_pipelined.sv \
     tests/regs/sram_board.sv)

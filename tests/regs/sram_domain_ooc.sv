@@ -13,6 +13,7 @@ module sram_domain_ooc (
   output logic [3:0]  accept_delay,
   input  logic         accept,
   input  logic [3:0]   accept_buffer_slot,
+  input  logic         accept_cut,
   input  logic [7:0]   accept_event_slot,
   input  logic [7:0]   slot_count,
   input  logic         freeze,
@@ -37,7 +38,7 @@ module sram_domain_ooc (
   logic        refused_accept, copy_mismatch;
 
   spy_copier copier (
-    .clk, .rst, .accept, .accept_buffer_slot, .accept_event_slot, .slot_count, .freeze,
+    .clk, .rst, .accept, .accept_buffer_slot, .accept_cut, .accept_event_slot, .slot_count, .freeze,
     .row_address, .row_data, .write_valid, .write_ready, .write_address, .write_data,
     .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);
 

@@ -29,7 +29,7 @@ module tb_spy;
     row_data      <= prebuffer[row_address_q];
   end
 
-  logic        accept = 1'b0, freeze = 1'b0;
+  logic        accept = 1'b0, accept_cut = 1'b0, freeze = 1'b0;
   logic [3:0]  accept_buffer_slot = '0;
   logic [7:0]  accept_event_slot = '0, slot_count = 8'd20;
   logic        write_valid, write_ready;
@@ -41,7 +41,7 @@ module tb_spy;
   logic        refused_accept, copy_mismatch;
 
   spy_copier copier (
-    .clk, .rst, .accept, .accept_buffer_slot, .accept_event_slot, .slot_count, .freeze,
+    .clk, .rst, .accept, .accept_buffer_slot, .accept_cut, .accept_event_slot, .slot_count, .freeze,
     .row_address, .row_data, .write_valid, .write_ready, .write_address, .write_data,
     .spy_pointer, .spy_wraps, .refused_accept, .copy_mismatch);
 
@@ -101,13 +101,15 @@ module tb_spy;
         prebuffer[32 * slot + row][36 * column +: 36] = (8 * row + column < 256) ? record[slot][8 * row + column] : '0;
   endtask
 
-  task automatic send_accept(input int slot, input int age);
+  task automatic send_accept(input int slot, input int age, input bit cut = 1'b0);
     @(posedge clk) #1;
     accept = 1'b1;
+    accept_cut = cut;
     accept_buffer_slot = 4'(slot);
     accept_event_slot = slot_count - 8'(age);
     @(posedge clk) #1;
     accept = 1'b0;
+    accept_cut = 1'b0;
   endtask
 
   task automatic wait_idle;
@@ -175,6 +177,19 @@ module tb_spy;
     check(refused == 2 && spy_pointer == 12'd15, "an accept 13 slots after its event was refused");
     check_record(14, 4);
 
+    // accepts of slots cut short, alone and queued between two copies
+    send_accept(5, 2, 1'b1);
+    wait_idle();
+    check(refused == 3 && spy_pointer == 12'd15, "an accept of a cut slot was not refused");
+    send_accept(6, 3);
+    send_accept(6, 2, 1'b1);
+    send_accept(7, 1);
+    wait_idle();
+    check(refused == 4 && spy_pointer == 12'd17,
+          $sformatf("cut slot between two copies: %0d refused, spy pointer %0d", refused, spy_pointer));
+    check_record(15, 6);
+    check_record(16, 7);
+
     // freeze: refused while frozen, queued entries wait
     send_accept(5, 0);
     send_accept(6, 0);
@@ -183,15 +198,15 @@ module tb_spy;
     send_accept(8, 0);
     repeat (400) @(posedge clk);
     #1;
-    check(refused == 3, $sformatf("%0d refused after an accept during freeze, expected 3", refused));
+    check(refused == 5, $sformatf("%0d refused after an accept during freeze, expected 5", refused));
     pointer = spy_pointer;
-    check(pointer == 16, $sformatf("spy pointer %0d during freeze, expected 16 (the running copy ends)", pointer));
+    check(pointer == 18, $sformatf("spy pointer %0d during freeze, expected 18 (the running copy ends)", pointer));
     freeze = 1'b0;
     repeat (3) @(posedge clk);
     wait_idle();
-    check(spy_pointer == 12'd17, $sformatf("spy pointer %0d after the freeze", spy_pointer));
-    check_record(15, 5);
-    check_record(16, 6);
+    check(spy_pointer == 12'd19, $sformatf("spy pointer %0d after the freeze", spy_pointer));
+    check_record(17, 5);
+    check_record(18, 6);
 
     // the event changes in the pre-buffer during a copy
     fork

@@ -62,7 +62,7 @@ module tb_spy_abandon #(
     .clk(sram_clk), .rst(sram_rst),
     .request_tag(request_tag[3]), .request_write, .request_address, .request_data,
     .ack_tag(ack_tag[3]), .ack_data(ack_data[3]), .ready(remote_ready[3]), .beat(remote_beat[3]),
-    .accept_delay, .accept, .accept_buffer_slot, .accept_event_slot, .slot_count, .freeze(spy_freeze),
+    .accept_delay, .accept, .accept_buffer_slot, .accept_cut(1'b0), .accept_event_slot, .slot_count, .freeze(spy_freeze),
     .row_address, .row_data, .sram_addr, .sram_dq_out, .sram_dq_drive, .sram_dq_in(36'h0),
     .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n);
 

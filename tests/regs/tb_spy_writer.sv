@@ -68,7 +68,7 @@ module tb_spy_writer;
 
   // writer and pre-buffer
   logic         rx_read_start = 1'b0, tx_record_valid = 1'b0;
-  logic [3:0]   rx_read_tag = '0, tx_record_tag = '0;
+  prebuffer_slot_t rx_read_buffer = '0, tx_record_buffer = '0;
   logic [23:0]  rx_hit_valid = '0, tx_lane_flags = '0;
   hit_word_t    rx_hit_word [24];
   event_word_t  tx_event_word = '0;
@@ -80,8 +80,8 @@ module tb_spy_writer;
   logic [287:0] row_data;
 
   spy_writer writer (
-    .clk(clk_core), .rst, .rx_read_start, .rx_read_tag, .rx_hit_valid, .rx_hit_word,
-    .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
+    .clk(clk_core), .rst, .rx_read_start, .rx_read_buffer, .rx_hit_valid, .rx_hit_word,
+    .tx_record_valid, .tx_record_buffer, .tx_event_word, .tx_lane_flags, .tx_seeds,
     .write_enable, .write_row, .write_word);
 
   spy_prebuffer prebuffer (
@@ -111,7 +111,7 @@ module tb_spy_writer;
 
     if (!rst && slot < n_events && age == READ_START) begin
       rx_read_start = 1'b1;
-      rx_read_tag = 4'(slot);
+      rx_read_buffer = 4'(slot);
     end
 
     // the window of the slot's own event, and the tail of the one before
@@ -131,7 +131,7 @@ module tb_spy_writer;
     // transmit record of the event three slots back, held until the next one
     if (!rst && slot >= 3 && slot - 3 < n_events && age == RECORD_CYCLE - 3 * SLOT_CYCLES) begin
       tx_record_valid = 1'b1;
-      tx_record_tag = 4'(slot - 3);
+      tx_record_buffer = 4'(slot - 3);
       tx_event_word = vector_word[slot - 3];
       tx_lane_flags = vector_flags[slot - 3];
       for (int k = 0; k < 32; k++) tx_seeds[k] = vector_seeds[slot - 3][k];

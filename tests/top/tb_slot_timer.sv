@@ -1,4 +1,4 @@
-// Slot timer against a cycle reference: slot length, phase, event number, tag, sync, bursts and reload
+// Slot timer against a cycle reference: slot length, phase, event number, tag, pre-buffer slot, sync, bursts and reload
 `timescale 1ps/1ps
 
 module tb_slot_timer;
@@ -15,20 +15,22 @@ module tb_slot_timer;
   logic [15:0] m_slot_event;
   logic [2:0]  m_slot_phase;
   slot_tag_t   m_slot_tag;
+  prebuffer_slot_t m_slot_buffer;
 
   slot_timer dut (
     .clk_machine(clk), .rst_machine, .rst_tag, .sync_in,
-    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
+    .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_buffer, .m_slot_reload);
 
   // Reference: cycle index inside the slot, and the marker the slot must carry.
   // A sync seen on an edge makes the cycle after that edge cycle 0 of slot 0.
   // The timer acts on an asserted machine reset one edge after it samples it,
-  // and on its release at once.
+  // and on its release at once. The pre-buffer slot steps at a slot start that
+  // comes 24 or more edges after the one before, machine reset or not.
   int          ref_cycle;
-  int          ref_event, ref_phase, ref_tag;
+  int          ref_event, ref_phase, ref_tag, ref_buffer, ref_since;
   bit          ref_reload, ref_valid, ref_after_reset;
   bit          ref_reset_held = 1'b1;
-  int          errors, slots_seen, reloads_seen, burst_slots;
+  int          errors, slots_seen, reloads_seen, burst_slots, buffer_steps, buffer_holds, reset_steps;
 
   task automatic expect_marker();
     if (m_slot_start !== (ref_cycle == 0) ||
@@ -42,13 +44,28 @@ module tb_slot_timer;
     end
   endtask
 
+  // the pre-buffer slot holds through a machine reset as well
+  task automatic expect_buffer();
+    if (m_slot_buffer !== PREBUFFER_SLOT_BITS'(ref_buffer)) begin
+      errors++;
+      if (errors < 10)
+        $display("ERROR: %0t: pre-buffer slot %0d, expected %0d (tag %0d)", $time, m_slot_buffer,
+                 ref_buffer, m_slot_tag);
+    end
+  endtask
+
   always @(posedge clk) begin
     bit sync_seen, reset_now;
     sync_seen = sync_in;
     reset_now = ref_reset_held && rst_machine;
     ref_reset_held = rst_machine;
     #1;
-    if (rst_tag) ref_tag = 0;
+    ref_since++;
+    if (rst_tag) begin
+      ref_tag = 0;
+      ref_buffer = 0;
+      ref_since = 0;
+    end
     if (reset_now) begin
       ref_cycle = -1;
       ref_valid = 1'b0;
@@ -67,6 +84,13 @@ module tb_slot_timer;
           ref_phase = (ref_phase + 1) % 5;
         end
         ref_tag = (ref_tag + 1) % (1 << SLOT_TAG_BITS);
+        if (ref_since >= 24) begin
+          ref_buffer = (ref_buffer + 1) % (1 << PREBUFFER_SLOT_BITS);
+          buffer_steps++;
+        end else begin
+          buffer_holds++;
+        end
+        ref_since = 0;
         ref_cycle = 0;
         ref_valid = 1'b1;
         ref_after_reset = 1'b0;
@@ -77,7 +101,28 @@ module tb_slot_timer;
       end
       expect_marker();
     end
+    expect_buffer();
   end
+
+  // A machine reset from the middle of a slot's first cycle, released after
+  // the given number of falling edges. The restart comes that many edges after
+  // the slot start, and the pre-buffer slot steps past the slot if it ran 24.
+  task automatic reset_in_slot(int edges);
+    int buffer_before;
+    wait_slot_start();
+    buffer_before = m_slot_buffer;
+    rst_machine = 1'b1;
+    repeat (edges) @(negedge clk);
+    rst_machine = 1'b0;
+    wait_slot_start();
+    if (m_slot_buffer !== PREBUFFER_SLOT_BITS'(buffer_before + (edges + 1 >= 24))) begin
+      $display("ERROR: %0t: restart %0d edges after a slot start gave pre-buffer slot %0d after %0d",
+               $time, edges + 1, m_slot_buffer, buffer_before);
+      errors++;
+    end
+    if (edges + 1 >= 24) reset_steps++;
+    repeat (24 * 2) @(posedge clk);
+  endtask
 
   // sync held around one rising edge, as the testbench of the board drives it
   task automatic sync_on_edge(int cycles_from_now);
@@ -110,6 +155,11 @@ module tb_slot_timer;
     errors = 0;
     slots_seen = 0;
     reloads_seen = 0;
+    buffer_steps = 0;
+    buffer_holds = 0;
+    reset_steps = 0;
+    ref_since = 0;
+    ref_buffer = 0;
     repeat (3) @(posedge clk);
     #2000;
     rst_tag = 1'b0;
@@ -192,14 +242,25 @@ module tb_slot_timer;
     end
     repeat (24 * 6) @(posedge clk);
 
-    if (slots_seen < 40 || reloads_seen < 4 || burst_slots < 140) begin
-      $display("ERROR: only %0d slots, %0d reloads and %0d slots of a burst were checked",
-               slots_seen, reloads_seen, burst_slots);
+    // restarts 23, 24 and 40 edges after a slot start
+    reset_in_slot(22);
+    reset_in_slot(23);
+    reset_in_slot(39);
+
+    // a burst that starts on the edge that ends a full slot
+    wait_slot_start();
+    sync_burst(24, 12);
+    repeat (24 * 2) @(posedge clk);
+
+    if (slots_seen < 40 || reloads_seen < 4 || burst_slots < 140 || buffer_holds < 150 || buffer_steps < 40
+        || reset_steps != 2) begin
+      $display("ERROR: only %0d slots, %0d reloads, %0d slots of a burst, %0d pre-buffer steps (%0d at a restart) and %0d holds were checked",
+               slots_seen, reloads_seen, burst_slots, buffer_steps, reset_steps, buffer_holds);
       errors++;
     end
     if (errors != 0) $fatal(1, "FAIL: slot timer, %0d errors", errors);
-    $display("PASS: slot timer, %0d slots, %0d reloads and %0d slots of a burst checked",
-             slots_seen, reloads_seen, burst_slots);
+    $display("PASS: slot timer, %0d slots, %0d reloads, %0d slots of a burst and %0d pre-buffer steps and %0d holds checked",
+             slots_seen, reloads_seen, burst_slots, buffer_steps, buffer_holds);
     $finish;
   end
 
