@@ -108,15 +108,18 @@ in flight get the reload flag. A sync that arrives exactly at a slot start
 that already had phase 0 and the expected event number changes nothing.
 
 An accept in slot ``s`` names the event of slot ``s - accept_delay``, and an
-accept sampled on the edge that starts a slot belongs to that slot. Accepts
-are queued, eight deep, and the spy copier takes them in order. An accept
-is refused and counted when its event is more than 13 slots old at the time
-its copy would start, when the queue is full, or while the buffer is frozen.
+accept sampled on the edge that starts a slot belongs to that slot. The delay
+counts every slot start, so the slots of a burst of syncs count as well.
+Accepts are queued, eight deep, and the spy copier takes them in order. An
+accept is refused and counted when its event is more than 13 slots old at the
+time its copy would start, when the queue is full, while the buffer is
+frozen, or when the named slot was cut short by a sync or by the restart
+after a machine reset, because that event has no record.
 
 A copy takes up to 246 SRAM cycles (about 4.1 slots), so a copy that starts
 in time ends by about 18.1 slots after its event. It stays ahead of the
-writer of the event 16 slots later, which rewrites the pre-buffer slot row
-by row from core cycle 65 of its own slot. A freeze refuses new accepts and holds the queued ones,
+writer of the event 16 full slots later, which rewrites the pre-buffer slot
+row by row from core cycle 65 of its own slot. A freeze refuses new accepts and holds the queued ones,
 and a copy already running is finished. A record whose trailer does not
 carry the header's event number and the length computed from the header's
 hit and seed counts is counted as a copy mismatch. The write pointer is the
@@ -278,7 +281,8 @@ Bits that the table does not name are zero. Record ``p`` occupies SRAM
 words ``256p`` to ``256p + 255``, its word ``w`` at address ``256p + w``. A
 record has at most 5 + 128 + 43 + 1 = 177 words.
 
-The board keeps the records of the last 16 slots in its pre-buffer and
+The board keeps the records of the last 16 slots that ran their full length
+in its pre-buffer and
 finishes each one 113 ns (9 core cycles) into the fourth slot after its
 event, so the accept delay (0x2000) must be at least 4 for a copy to find a
 finished record. The hit count, the lane counts and the hits are those the
@@ -312,8 +316,13 @@ A spy record read while copies run        The copy wins. A record can be read to
                                           trailer's event number shows. Freeze stops copies.
 An accept during freeze                   Refused and counted.
 An accept delay below 4                   The copy reads a record that is still being written,
-                                          mixed with the one of 16 slots earlier. It is counted
-                                          as a copy mismatch only when the trailer has changed.
+                                          mixed with the one of 16 full slots earlier. It is
+                                          counted as a copy mismatch only when the trailer has
+                                          changed.
+An accept whose delay spans a burst of    The delay counts the cut slots of the burst. An accept
+syncs                                     that names a cut slot is refused and counted, and one
+                                          that names a full slot gets its whole record, also
+                                          when the burst falls in the copy.
 Two accepts for the same event            Both are queued and copied, into two records.
 A sync in the middle of a slot            The new slot starts with the sync. Events in flight
                                           get the reload flag.

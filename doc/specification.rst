@@ -723,7 +723,8 @@ except where a crossing is named.
 
 Slot marker. The machine domain sends, at every slot start, ``slot_event``
 (16 bits), ``slot_phase`` (0 to 4), ``slot_tag`` (a slot count modulo 128
-that sync never reloads) and ``slot_reload``. The core and link domains
+that sync never reloads), ``slot_buffer`` (the pre-buffer slot, section
+"Spy buffer") and ``slot_reload``. The core and link domains
 sample them as synchronous crossings inside PLL 1. ``slot_start`` is high in
 the first machine cycle of every slot, so syncs on consecutive machine
 cycles hold it high, and every one of their slots steps the tag. A slot
@@ -733,8 +734,19 @@ stays in flight for at most about 102 (from its marker to the end of its
 output frame), so no two slots in flight share a tag, however long a burst
 of syncs is.
 
+``slot_buffer`` counts, modulo 16, the slots that ran their full length.
+It steps at a slot start when the slot that ends there started 24 or more
+machine cycles before, time in a machine reset included, and holds
+otherwise. The core drops the event of a slot whose next marker comes less
+than 48 core cycles after it, which is the same rule, so every kept event
+has the pre-buffer slot after that of the kept event before it, and a
+dropped event has the pre-buffer slot of the slot that replaces it. Like the
+tag, it keeps counting through a machine reset. A sync on the edge that
+ends a full slot keeps that slot.
+
 Receivers to router. The core sequencer pulses ``rx_read_start`` with
-``rx_read_tag`` (the slot tag) four cycles before window cycle 0. The receivers then present
+``rx_read_tag`` (the slot tag) and ``rx_read_buffer`` (the pre-buffer slot,
+for the spy writer) four cycles before window cycle 0. The receivers then present
 hit ``(l, j)`` in window cycle ``5*j + (l div 5)`` as ``rx_hit_valid[l]`` with
 ``rx_hit_word[l]``. In window cycle 48 they present ``rx_status[l]`` (the
 lane status code) with ``rx_status_valid``. When the slot timing restarts
@@ -770,7 +782,8 @@ store, whose two halves take alternate events, and the merger reads them
 through two ports: ``seed_addr`` (half and queue order) in one cycle gives
 ``seed_data`` in the next.
 
-Merger to transmitters. One record per slot: ``slot_tag``, event word, lane
+Merger to transmitters. One record per slot: ``slot_tag``, the pre-buffer
+slot (``tx_record_buffer``, for the spy writer), event word, lane
 flags, seed count and 32 seed words, held stable for 40 cycles after
 ``tx_record_valid`` (core cycle 153). The transmit side copies it into its dual-clock buffer
 and sends it in the frame of the same slot tag. A frame whose record is
@@ -878,6 +891,9 @@ accepts                            machine to SRAM     queue of eight slot count
                                                        (``queue_cdc_slot``) behind its pointer
 slot count                         machine to SRAM     Gray code through two flip-flops
                                                        (``slot_gray_sync``)
+pre-buffer slot of each slot       machine to SRAM     LUT RAM of 16 entries (``buffer_history``)
+                                                       written in each slot's first machine cycle,
+                                                       read behind the accept queue's pointer
 accept queue resets                machine to SRAM,    two flip-flops (``sram_reset_sync``,
                                    SRAM to machine     ``machine_reset_sync``)
 lane statuses of an event          core to link RX     captured (``status_cdc_flags``) after a
@@ -900,8 +916,12 @@ The lane status flags and the accept queue's entries are captured the same
 way, behind their toggle or pointer, and hold for a slot and until the entry
 is taken. The crossing check holds these paths to one period of the capturing
 clock, which is stricter than the rule above because the tag's own delay is
-left out. The accept queue's entries are read from LUT RAM, so their delay
-is not in the routed report and is not checked. The tag is never reset, so
+left out. The accept queue's entries and the pre-buffer slot history are
+read from LUT RAM, so their delay is not in the routed report and is not
+checked. A history entry is written no later than the accepts that name
+its slot enter the queue, and it is rewritten at the 16th slot start after
+its own. With the accept delay at most 12 that is at least four slot starts,
+so at least four machine cycles, after the accept's own slot start. The tag is never reset, so
 that the reset of either side cannot make a stale acknowledge look current.
 While a register block is in reset it takes the current tag as already
 served, so a request that reaches it then is dropped.
@@ -1022,11 +1042,17 @@ queue of depth 8, and the SRAM side copies queued records in order into the
 to fetch a row and one per word, so a record of ``w`` words takes at most
 ``w + 3 * ceil(w / 8)`` SRAM cycles, 246 for the longest record (2.46 us,
 about 4.1 slots). A queued accept whose event is more than 13 slots old when
-its copy would start is refused and counted. A copy started by then ends by
-about 18.1 slots after its event. The writer rewrites the slot for the event
-16 slots later from core cycle 65 of that event's slot and follows the
-copier row by row, so the copier reads every row before it is rewritten.
-There is no spacing rule between accepts.
+its copy would start is refused and counted, and so is an accept whose
+event's slot was cut short by a sync or by the restart after a machine
+reset, because that event has no record. A copy started in time ends by
+about 18.1 slots after its event. The pre-buffer slot is rewritten by the
+event 16 pre-buffer slots later, whose slot starts at least 16 full slots
+after the event's own, from core cycle 65 of that slot, and the writer
+follows the copier row by row, so the copier reads every row before it is
+rewritten. The age of 13 slots is counted in slot starts, cut slots
+included, so it never falls below the age in pre-buffer slots, and the
+rule stays safe across bursts of syncs. There is no spacing rule between
+accepts.
 
 The record format is in the interface document (section Spy record), and
 a record has at most 177 words. The copier checks the event number at the
@@ -1035,15 +1061,31 @@ freeze register stops copying so that the crate controller can read a stable
 buffer, and accepts during a freeze are counted as refused. The write pointer
 and wrap count are readable.
 
-The pre-buffer holds slot ``i`` (the low four bits of the slot tag) in rows
-``32i`` to ``32i + 31``. Word ``8r + j`` of a record lies in bits ``36j + 35``
+The pre-buffer holds the record of pre-buffer slot ``i`` (``slot_buffer``,
+section "Unit interfaces") in rows ``32i`` to ``32i + 31``. Only a slot that
+ran its full length has a record, so consecutive records take consecutive
+pre-buffer slots, and the pre-buffer holds the records of the last 16 full
+slots. Word ``8r + j`` of a record lies in bits ``36j + 35``
 to ``36j`` of row ``r``, and every word column ``j`` is a block RAM of its
 own, 512 words of 36 bits, written on the core clock and read on the SRAM
 clock. The copier reads rows ``32i`` to ``32i + 22`` and gets the data two
 SRAM cycles after the row address. The front end samples ``accept_in`` in the
 machine domain and carries each accept with the 8-bit slot count of its slot
 through a dual-clock queue into the SRAM domain, where the accept delay is
-applied.
+applied. The machine side also writes the pre-buffer slot of every slot into
+a history of 16 entries indexed by the low four bits of the slot count. The
+SRAM side takes the named event's pre-buffer slot from it and marks the
+accept as cut when the slot after the event has the same pre-buffer slot,
+which means that the event's slot did not run its full length. With an accept
+delay of 0 the named slot is still running and is never marked.
+
+For example, with the accept delay at 4, an accept on the edge that starts
+slot ``u`` names the event of slot ``u - 4``, whose record is in pre-buffer
+slot ``b``. If 12 syncs on consecutive machine edges follow from machine
+cycle 2 of slot ``u``, slot ``u`` and the next eleven are cut, and slot 0 of
+the new timing takes pre-buffer slot ``b + 4``, like slot ``u``. The record
+of slot ``u - 4`` is rewritten only by the slot that takes pre-buffer slot
+``b + 16``, 12 full slots after the new slot 0.
 
 Pre-buffer writer
 ~~~~~~~~~~~~~~~~~
