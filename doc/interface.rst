@@ -92,7 +92,10 @@ fitter sees one frame fewer (specification, section "Event schedule and
 fixed latency"). A transmit reset cuts the frame being sent, and no frame
 goes out until the transmitters restart on the first slot marker after the
 reset, so the one or two events whose frames fall in that time get none.
-From a transmit reset until the transmitters restart, the output lanes are
+The other events in flight keep their frames and positions, also when the
+reset ends inside a burst of syncs. A loss of the machine clock or a start
+of the link clock clears the transmitters' schedule, and the events in
+flight then get no frame. From a transmit reset until the transmitters restart, the output lanes are
 held low, and the symbol being sent when the reset begins is cut off.
 
 Sync and accept

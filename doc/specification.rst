@@ -668,8 +668,11 @@ reset of the transmit domain cannot shift the pattern. Frame ``n`` is placed
 216 link cycles (three slots) after the marker of slot ``n``, which is where
 the marker of slot ``n + 3`` arrives while the slot timing runs on. The frames
 of the events in flight therefore keep their time when a machine reset or a
-sync restarts the slot timing. After a transmit reset, until three markers
-have been seen again, the marker of slot ``n + 3`` places frame ``n``.
+sync restarts the slot timing. The schedule also runs on through a transmit
+reset. A frame that comes due between the reset and the first marker after
+it is not sent, and from that marker on every frame goes out at its place,
+so the slots in flight keep their frames even when the reset ends inside a
+burst of syncs.
 
 Core cycles (12.5 ns) are counted from the slot boundary of slot ``n``.
 Input lanes may arrive up to 2 symbols after their nominal time.
@@ -813,7 +816,12 @@ The right receivers and the transmitters share one edge clock and one
 divider, because the packer gives both right banks the same divider index
 and the upper-left PLL reaches the right edge only through an edge clock
 bridge (run record "I/O skeleton place and route"). The link TX domain keeps
-its own reset.
+its own reset. Its frame schedule has a second reset, asserted while the
+machine clock is lost or the link clock starts, but not by the transmit soft
+reset. After a stop of the link clock the due times of the frames in flight
+are stale, so this reset clears the schedule, the events in flight get no
+frame, and the first frames are those of the slots whose markers come after
+it.
 
 Each CLKDIVF halves a 240 MHz edge clock and can start on either of two edges
 relative to the machine clock, 4.17 ns apart. After lock, the start sequence

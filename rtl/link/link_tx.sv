@@ -5,13 +5,15 @@
 // transmit side places output frame n three slots after the marker of slot n,
 // on the symbol grid of that marker's slot phase, so a restart of the slot
 // timing does not move the frames already on their way. A frame that is due
-// cuts off any frame still being sent. A frame whose record is not in the
+// cuts off any frame still being sent. A transmit reset cuts the frame being
+// sent, and frames go out again from the first marker after it, while the
+// schedule keeps the slots in flight. A frame whose record is not in the
 // buffer in time goes out flushed, and one whose header has left with its
 // record is finished from the buffer even if a reset flushes it meanwhile.
 // A seed group still missing at its turn is sent under an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
-  input  logic          eclk, sclk, tx_rst,
+  input  logic          eclk, sclk, tx_rst, schedule_rst,
   input  logic          m_slot_start,
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
@@ -219,7 +221,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [2:0]  phase_sample;
   logic [15:0] event_sample;
   logic        new_marker;
-  logic [15:0] event_history [3];      // events of the last three markers
 
   assign new_marker = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous);
 
@@ -230,14 +231,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     tag_previous <= tag_sample[0];
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;
-    if (new_marker) event_history <= '{event_sample, event_history[0], event_history[1]};
   end
 
   // Frame schedule. Frame n is placed 216 link cycles (three slots) after the
   // marker of slot n, where the marker of slot n+3 comes while the slot timing
   // runs on. The frames in flight so keep their time when a machine reset or
-  // a sync restarts the slot timing. A transmit reset empties the schedule,
-  // and until three markers have come the marker of slot n+3 places frame n.
+  // a sync restarts the slot timing. The schedule also runs on through a
+  // transmit reset, so the markers of a burst of syncs during the reset still
+  // take out the cut slots. Entries that come due from the reset until the
+  // first marker after it are dropped, and one due in that marker's cycle is
+  // sent. Only schedule_rst, asserted when the link clock may have stopped,
+  // empties the schedule, because its due times are stale then.
   // A marker less than a slot after the previous one has cut that slot short.
   // Its event is dropped by the core, and its frame would overlap the frame
   // of the new slot, so it is taken out of the schedule.
@@ -264,17 +268,15 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [2:0]  entry_phase [4];
   logic [15:0] entry_event [4];        // LUT RAM
   logic [1:0]  take_index, marker_entry;
-  logic [1:0]  markers_seen;
+  logic        armed, armed_next;
   logic        schedule;
   slot_tag_t   schedule_tag;
   logic [1:0]  schedule_entry;
-  logic        schedule_startup;
-  logic [15:0] startup_event;
   logic [2:0]  schedule_phase;       // phase of slot n+3
 
+  assign armed_next = !tx_rst && (armed || new_marker);
+
   always_ff @(posedge sclk) begin
-    slot_tag_t earlier_tag;
-    earlier_tag = tag_sample - SLOT_TAG_BITS'(3);
     link_time <= link_time + 1'b1;
     marker_due <= link_time + 9'(FRAME_DELAY);
     slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
@@ -288,28 +290,20 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         take_index <= 2'(i);
       end
 
+    armed <= armed_next;
     schedule <= 1'b0;
     for (int i = 0; i < 4; i++) begin
       entry_match[i] <= entry_due[i] == link_time;
       if (entry_pending[i] && entry_match[i]) begin
         entry_pending[i] <= 1'b0;
-        schedule <= 1'b1;
+        schedule <= armed_next;
         schedule_tag <= entry_tag[i];
         schedule_entry <= 2'(i);
-        schedule_startup <= 1'b0;
         schedule_phase <= entry_phase[i];
       end
     end
     if (new_marker) begin
       if (slot_short) entry_pending[marker_entry] <= 1'b0;
-      if (markers_seen != 2'd3) begin
-        markers_seen <= markers_seen + 1'b1;
-        schedule <= 1'b1;
-        schedule_tag <= earlier_tag;
-        schedule_startup <= 1'b1;
-        startup_event <= event_history[2];
-        schedule_phase <= phase_sample;
-      end
       marker_entry <= take_index;
     end
     for (int i = 0; i < 4; i++)
@@ -320,13 +314,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         entry_tag[i] <= tag_sample;
         entry_phase[i] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
       end
-    if (tx_rst) begin
+    if (schedule_rst) begin
       link_time <= '0;
       marker_due <= 9'(FRAME_DELAY - 1);
       slot_cycle <= 7'd127;
       slot_short <= 1'b0;
-      markers_seen <= '0;
       entry_pending <= '0;
+      armed <= 1'b0;
     end
   end
 
@@ -515,7 +509,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (schedule) begin
       frame_scheduled <= 1'b1;
       frame_tag <= schedule_tag;
-      frame_event <= schedule_startup ? startup_event : entry_event[schedule_entry];
+      frame_event <= entry_event[schedule_entry];
       symbols_to_frame <= ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
       if (!anchored || remainder != schedule_remainder) begin
         in_frame <= 1'b0;
@@ -753,7 +747,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic       link_reset_seen = 1'b0;
 
   always_ff @(posedge sclk) begin
-    if (tx_rst) link_reset_seen <= 1'b1;
+    if (schedule_rst) link_reset_seen <= 1'b1;
     if (new_marker)
       for (int i = 0; i < 4; i++)
         if (entry_take[i]) entry_marked[i] <= link_time;

@@ -91,7 +91,7 @@ module seeder_top
     .eclk(eclk_right), .sclk(clk_right), .ready(right_ready), .attempts(right_attempts));
 
   // domain resets
-  logic rst_core, rst_rx_left, rst_rx_right, rst_tx, rst_sram, rst_control;
+  logic rst_core, rst_rx_left, rst_rx_right, rst_tx, rst_schedule, rst_sram, rst_control;
   /* verilator lint_off SYNCASYNCNET */
   logic rst_machine;
   /* verilator lint_on SYNCASYNCNET */
@@ -108,6 +108,7 @@ module seeder_top
                                   .async_reset(machine_down || !right_ready || soft_reset[3]), .reset(rst_rx_right));
   reset_sync tx_reset_sync (.clk(clk_right),
                             .async_reset(machine_down || !right_ready || soft_reset[4]), .reset(rst_tx));
+  reset_sync schedule_reset_sync (.clk(clk_right), .async_reset(machine_down || !right_ready), .reset(rst_schedule));
   reset_sync sram_reset_sync (.clk(clk_sram), .async_reset(osc_down || soft_reset[5]), .reset(rst_sram));
   reset_sync control_reset_sync (.clk(clk_control), .async_reset(osc_down || soft_reset[6]), .reset(rst_control));
 
@@ -199,7 +200,7 @@ module seeder_top
   logic flushed_toggle;
 
   link_tx transmit (
-    .tx_pad(tx), .eclk(eclk_right), .sclk(clk_right), .tx_rst(rst_tx),
+    .tx_pad(tx), .eclk(eclk_right), .sclk(clk_right), .tx_rst(rst_tx), .schedule_rst(rst_schedule),
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core,
     .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds, .flushed_toggle);

@@ -88,7 +88,7 @@ module tb_link_loop;
 
   logic [23:0]  rx_line = '0;
   logic [1:0]   rx_rst = 2'b11;
-  logic         tx_rst = 1'b1;
+  logic         tx_rst = 1'b1, schedule_rst = 1'b1;
   logic         rst_core = 1'b1;
   logic         m_slot_start = 1'b0;
   logic [15:0]  m_slot_event = '0;
@@ -146,7 +146,7 @@ module tb_link_loop;
   end
 
   link_tx u_tx (
-    .tx_pad(tx_pad), .eclk(eclk[2]), .sclk(sclk[2]), .tx_rst(tx_rst),
+    .tx_pad(tx_pad), .eclk(eclk[2]), .sclk(sclk[2]), .tx_rst(tx_rst), .schedule_rst(schedule_rst),
     .m_slot_start(m_slot_start), .m_slot_event(m_slot_event), .m_slot_phase(m_slot_phase),
     .m_slot_tag(m_slot_tag), .clk_core(clk_core), .rst_core(rst_core),
     .tx_record_valid(tx_record_valid), .tx_record_tag(tx_record_tag),
@@ -251,6 +251,7 @@ module tb_link_loop;
     wait (current_slot == 0);
     @(posedge sclk[2]);
     tx_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
+    schedule_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
     @(posedge sclk[0]);
     rx_rst[0] <= #(CLOCK_TO_OUT_PS) 1'b0;
     @(posedge sclk[1]);

@@ -12,7 +12,7 @@ module tb_link_tx_burst;
   int record_cycle;                      // core cycle of tx_record_valid after the slot start
   initial if (!$value$plusargs("record_cycle=%d", record_cycle)) record_cycle = 153;
   localparam int MAX_SLOTS = 4096;
-  localparam int BIT_SLOTS = 200_000;
+  localparam int BIT_SLOTS = 300_000;
 
   // ---------------------------------------------------------------- clocks
 
@@ -26,7 +26,7 @@ module tb_link_tx_burst;
   // ---------------------------------------------------------------- devices
 
   logic         rst_machine = 1'b1, rst_tag = 1'b1, sync_in = 1'b0;
-  logic         tx_rst = 1'b1, rst_core = 1'b1;
+  logic         tx_rst = 1'b1, schedule_rst = 1'b1, rst_core = 1'b1;
   logic         m_slot_start, m_slot_reload;
   logic [15:0]  m_slot_event;
   logic [2:0]   m_slot_phase;
@@ -45,7 +45,7 @@ module tb_link_tx_burst;
     .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag, .m_slot_reload);
 
   link_tx u_tx (
-    .tx_pad, .eclk, .sclk, .tx_rst, .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
+    .tx_pad, .eclk, .sclk, .tx_rst, .schedule_rst, .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core, .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds,
     .flushed_toggle());
 
@@ -90,13 +90,22 @@ module tb_link_tx_burst;
   // A burst of b syncs starts at machine cycle c of a slot. The last sync of
   // every burst lies on the output symbol grid, machine cycle c + b - 1
   // congruent to the slot's phase modulo 5, as the upstream places it, so the
-  // grid does not move and no frame in flight is cut.
-  localparam int BURSTS = 18;
-  localparam int BURST_LENGTH [BURSTS] = '{1, 2, 4, 5, 7, 8, 12, 15, 16, 17, 23, 30, 47, 130, 5, 15, 16, 17};
-  localparam int BURST_TARGET [BURSTS] = '{9, 3, 12, 1, 13, 6, 8, 5, 4, 2, 1, 5, 3, 7, 19, 17, 15, 14};
+  // grid does not move and no frame in flight is cut. The five bursts of
+  // three syncs start at cycles 1 to 5, one of them at cycle 1, where the new
+  // slot's record comes closest to the frame of the kept slot four tags
+  // before it, which shares its buffer rows. The last four bursts have a
+  // transmit reset of BURST_RESET link cycles that begins one link cycle
+  // after the first sync and ends inside the burst.
+  localparam int BURSTS = 27;
+  localparam int BURST_LENGTH [BURSTS] = '{1, 2, 4, 5, 7, 8, 12, 15, 16, 17, 23, 30, 47, 130, 5, 15, 16, 17,
+                                           3, 3, 3, 3, 3, 20, 12, 5, 20};
+  localparam int BURST_TARGET [BURSTS] = '{9, 3, 12, 1, 13, 6, 8, 5, 4, 2, 1, 5, 3, 7, 19, 17, 15, 14,
+                                           1, 1, 1, 1, 1, 2, 2, 10, 1};
+  localparam int BURST_RESET [BURSTS] = '{18{0}, 0, 0, 0, 0, 0, 28, 10, 6, 50};
   int bursts_done = 0;
   int burst_first [$];                   // first slot index of every burst
   int burst_last [$];
+  longint reset_from [$], reset_to [$];  // tx_rst rises and falls
 
   initial begin : machine
     repeat (10) @(posedge clk_machine);
@@ -118,6 +127,7 @@ module tb_link_tx_burst;
       for (int s = 0; s < b; s++) begin
         sync_in <= #(CLOCK_TO_OUT_PS) 1'b1;
         @(posedge clk_machine);
+        if (s == 0 && BURST_RESET[k] != 0) transmit_reset(BURST_RESET[k]);
       end
       sync_in <= #(CLOCK_TO_OUT_PS) 1'b0;
       @(posedge clk_machine);
@@ -175,6 +185,8 @@ module tb_link_tx_burst;
           records_missing++;
           continue;
         end
+        // the buffer restarts after a transmit reset with the first record it takes
+        if (tx_rst || (reset_to.size() != 0 && now < reset_to[$] + 10 * CORE_PS)) core_reset_near[n] = 1'b1;
         record_word[n] = {$urandom, $urandom};
         record_word[n][15:0] = start_event[n];
         record_word[n][21:16] = 6'($urandom % 33);
@@ -205,10 +217,23 @@ module tb_link_tx_burst;
     rst_core <= #(CLOCK_TO_OUT_PS) 1'b0;
   end
 
+  task automatic transmit_reset(input int cycles);
+    fork begin
+      #1;
+      @(posedge sclk);
+      tx_rst <= #(CLOCK_TO_OUT_PS) 1'b1;
+      reset_from.push_back($time + CLOCK_TO_OUT_PS);
+      repeat (cycles) @(posedge sclk);
+      tx_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
+      reset_to.push_back($time + CLOCK_TO_OUT_PS);
+    end join_none
+  endtask
+
   initial begin : link_reset
     wait (slots == 1);
     @(posedge sclk);
     tx_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
+    schedule_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
   end
 
   // ---------------------------------------------------------------- pins
@@ -331,21 +356,69 @@ module tb_link_tx_burst;
     end
   endtask
 
+  // A transmit reset cuts the frame on the pins, and the frames due from
+  // then until the first marker after the reset are not sent. That marker
+  // arms the schedule in the link cycle after the one it is sampled in, and
+  // every entry that comes due from that cycle on is sent.
+  typedef enum {FRAME_SENT, FRAME_CUT, FRAME_LOST} reset_effect_t;
+  int frames_cut = 0, frames_lost = 0;
+
+  function automatic reset_effect_t reset_effect(input int n, output int which);
+    longint first, last, due;
+    first = origin + frame_start_bit(n) * BIT_PS;
+    last = first + 270 * BIT_PS;
+    due = start_time[n] + 216 * LINK_PS;
+    foreach (reset_from[r]) begin
+      longint arming;
+      arming = -1;
+      for (int m = 0; m < slots && arming < 0; m++)
+        if (start_time[m] + LINK_PS >= reset_to[r] - CLOCK_TO_OUT_PS) arming = start_time[m];
+      if (arming < 0) $fatal(1, "no marker after the transmit reset at %0t", reset_to[r]);
+      if (due >= arming || last <= reset_from[r] - 4 * LINK_PS) continue;
+      if (last < reset_from[r] + 4 * LINK_PS || (first > reset_from[r] - 4 * LINK_PS && first < reset_from[r] + 4 * LINK_PS))
+        $fatal(1, "frame of slot %0d starts or ends too close to the transmit reset at %0t", n, reset_from[r]);
+      which = r;
+      return (first < reset_from[r]) ? FRAME_CUT : FRAME_LOST;
+    end
+    which = -1;
+    return FRAME_SENT;
+  endfunction
+
   initial begin : finish
     int last;
+    int affected [$];
     wait (bursts_done == BURSTS);
     repeat (24 * 12) @(posedge clk_machine);
     last = slots - 6;
     if (frame_start_bit(last) + 300 > bits_taken) $fatal(1, "pin record too short");
+    if (reset_from.size() != 4 || reset_to.size() != 4) $fatal(1, "transmit resets not made");
+    foreach (reset_from[r]) affected.push_back(0);
     for (int n = 4; n <= last; n++) begin
-      if (slot_kept(n)) check_frame(n);
-      else cut_slots++;
+      int which;
+      if (!slot_kept(n)) begin
+        cut_slots++;
+        continue;
+      end
+      case (reset_effect(n, which))
+        FRAME_SENT: check_frame(n);
+        FRAME_CUT: begin
+          expected_start[frame_start_bit(n)] = 1;
+          frames_cut++;
+        end
+        default: frames_lost++;
+      endcase
+      if (which >= 0) affected[which]++;
     end
+    foreach (affected[r])
+      if (affected[r] > 2)
+        fail($sformatf("transmit reset %0d at %0t takes the frames of %0d kept slots", r, reset_from[r], affected[r]));
     check_starts(frame_start_bit(4) - 5, frame_start_bit(last) + 270);
     $display("burst: %0d bursts, %0d slots, %0d cut, %0d records, %0d missing", bursts_done, slots, cut_slots,
              records, records_missing);
     $display("burst: %0d frames with their record, %0d flushed as expected, %0d around the core reset, %0d starts of frame",
              frames_record, frames_flushed, frames_reset, starts_found);
+    $display("burst: %0d transmit resets inside bursts, %0d frames cut and %0d not sent", reset_from.size(),
+             frames_cut, frames_lost);
     if (errors != 0) $fatal(1, "transmitter burst check failed with %0d errors", errors);
     $display("PASS tb_link_tx_burst");
     $finish;

@@ -24,7 +24,7 @@ module tb_link_tx_equiv;
 
   // ---------------------------------------------------------------- devices
 
-  logic         tx_rst = 1'b1, rst_core = 1'b1;
+  logic         tx_rst = 1'b1, schedule_rst = 1'b1, rst_core = 1'b1;
   logic         m_slot_start = 1'b0;
   logic [15:0]  m_slot_event = '0;
   logic [2:0]   m_slot_phase = '0;
@@ -39,7 +39,7 @@ module tb_link_tx_equiv;
   initial for (int k = 0; k < 32; k++) tx_seeds[k] = '0;
 
   link_tx u_new (
-    .tx_pad(pad_new), .eclk, .sclk, .tx_rst, .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
+    .tx_pad(pad_new), .eclk, .sclk, .tx_rst, .schedule_rst, .m_slot_start, .m_slot_event, .m_slot_phase, .m_slot_tag,
     .clk_core, .rst_core, .tx_record_valid, .tx_record_tag, .tx_event_word, .tx_lane_flags, .tx_seeds);
 
   link_tx_previous u_previous (
@@ -53,9 +53,13 @@ module tb_link_tx_equiv;
   // at phase 0 and event 0 in the middle of a slot, as a sync or a machine
   // reset does. The tag runs on. No sync comes on the cycle after a slot
   // start, because the earlier transmitter took the two slots as one, which
-  // was wrong, and the top-level sync cases cover it.
+  // was wrong, and the top-level sync cases cover it. No sync comes from four
+  // slots before a transmit reset to four slots after it either, because the
+  // earlier transmitter placed the frames of the first three markers after a
+  // reset without regard to cut slots.
   int slot = -1;
   int syncs = 0;
+  int last_sync_slot = -100, reset_end_slot = -100;
 
   initial begin : machine
     int count, event_number, phase;
@@ -67,9 +71,11 @@ module tb_link_tx_equiv;
     tag = '0;
     forever begin
       @(posedge clk_machine);
-      if (count == 0 || (slot > 20 && count != 1 && $urandom % sync_chance == 0)) begin
+      if (count == 0 || (slot > 20 && count != 1 && !tx_rst && slot > reset_end_slot + 4 &&
+                         $urandom % sync_chance == 0)) begin
         if (count != 0) begin
           syncs++;
+          last_sync_slot = slot + 1;
           event_number = 0;
           phase = 0;
         end
@@ -93,16 +99,28 @@ module tb_link_tx_equiv;
 
   int transmit_resets = 0, core_resets = 0;
 
+  // The schedule starts at slot 0 and the transmitters at slot 3, where the
+  // earlier transmitter placed the first three frames from the markers alone.
+  // A transmit reset never ends in the link cycle after a marker, where the
+  // earlier transmitter still placed a frame.
   initial begin : link_reset
     wait (slot == 0);
+    @(posedge sclk);
+    schedule_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
+    wait (slot == 3);
     @(posedge sclk);
     tx_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
     forever begin
       repeat (1000 + $urandom % 30000) @(posedge sclk);
+      while (slot < last_sync_slot + 4) @(posedge sclk);
       tx_rst <= #(CLOCK_TO_OUT_PS) 1'b1;
       transmit_resets++;
       repeat (1 + $urandom % 200) @(posedge sclk);
+      @(negedge sclk);
+      while (u_new.new_marker) @(negedge sclk);
+      @(posedge sclk);
       tx_rst <= #(CLOCK_TO_OUT_PS) 1'b0;
+      reset_end_slot = slot;
     end
   end
 
