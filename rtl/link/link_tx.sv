@@ -431,11 +431,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     frame_ahead <= scheduled_next && countdown_next == 1;
   end
 
-  // the record checks are registered and so decided a cycle ahead of their use
+  // The record checks are registered and so decided a cycle ahead of their
+  // use. The header's tag is compared one more cycle ahead into
+  // header_match, which gives record_present the same result as a compare
+  // in its own cycle, because a header is in the memory at least three link
+  // cycles before write_link counts it, and frame_tag is set five symbols or
+  // more before the header.
+  logic header_match;
+
   always_ff @(posedge sclk) begin
-    record_present <= running_sync[2] && header_memory[frame_tag[1:0]][71] &&
-                      header_memory[frame_tag[1:0]][70:64] == frame_tag &&
-                      group_written(write_link, {frame_tag, 2'd0});
+    header_match <= header_memory[frame_tag[1:0]][71] && header_memory[frame_tag[1:0]][70:64] == frame_tag;
+    record_present <= running_sync[2] && header_match && group_written(write_link, {frame_tag, 2'd0});
     // both header bytes are kept and record_present picks one, so the record
     // check stays off the byte registers
     for (int i = 0; i < LANES; i++) begin
@@ -458,17 +464,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]  lane_word [LANES];
 
   // kind of the symbol to append next
-  logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
+  logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed, symbol_loads_crc;
 
   // The kind of the next symbol is kept in registers, updated at each append.
   // The seed position moves on as soon as its group has started, and only
   // serves the check that the group has been written.
-  logic kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc;
+  logic kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc;
 
   function automatic logic [5:0] symbol_kind(input logic [4:0] n);
     return {n == 5'd1, n >= 5'd2 && n <= 5'd25,
             n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20,
-            n == 5'd7 || n == 5'd13 || n == 5'd19, n == 5'd25, n == 5'd26};
+            n == 5'd7 || n == 5'd13 || n == 5'd19, n == 5'd24, n == 5'd26};
   endfunction
 
   always_comb begin
@@ -476,6 +482,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     symbol_is_seed = in_frame && !frame_next && kind_seed;
     symbol_starts_seed = in_frame && !frame_next && kind_seed_start;
     symbol_is_crc = in_frame && !frame_next && kind_crc;
+    symbol_loads_crc = in_frame && !frame_next && kind_crc_load;
   end
 
   // framing
@@ -484,7 +491,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
-        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <=
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc} <=
           symbol_kind(frame_symbol + 1'b1);
         if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
@@ -498,7 +505,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         frame_scheduled <= 1'b0;
         in_frame <= 1'b1;
         frame_symbol <= 5'd1;
-        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <= 6'b100000;
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc} <= 6'b100000;
         seed_position <= 2'd0;
       end else if (frame_scheduled) begin
         symbols_to_frame <= symbols_to_frame - 1'b1;
@@ -630,7 +637,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [5:0]  header_count;
   logic [3:0]  group_used [LANES];
   logic [3:0]  seeds_used [LANES];
-  logic [LANES-1:0] lane_used;
+  logic [LANES-1:0] lane_used, lane_used_next;
 
   assign header_count = {record_byte[4][1:0], record_byte[3][4:1]};
 
@@ -653,7 +660,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   for (genvar i = 0; i < LANES; i++) begin : g_used
     assign lane_used[i] = seeds_used[i][0];
+    assign lane_used_next[i] = !append ? seeds_used[i][0] : kind_header ? group_used[i][0] :
+                               kind_group_end ? seeds_used[i][1] : seeds_used[i][0];
   end
+
+  // Each lane has its own register of frame_valid && lane_used, formed from
+  // their values after the append, so that the CRC and the zero seed symbols
+  // take it without the route from frame_valid to all eight lanes. A frame
+  // cut by a reset or a new grid does not clear it, because it is used only
+  // after a header, whose append sets it again.
+  logic             header_valid;
+  logic [LANES-1:0] lane_shown;
+
+  assign header_valid = (append && symbol_is_header) ? header_present : frame_valid;
+
+  always_ff @(posedge sclk) lane_shown <= {LANES{header_valid}} & lane_used_next;
 
   // Each symbol is encoded up to its running disparity in the cycle before it
   // is appended. Appends are at least two cycles apart, so the register
@@ -663,12 +684,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   //
   // A lane's data byte moves one stage per append: fetched from the RAM, held
   // in data_in, encoded into split_data and sent from there, while data_now
-  // holds the byte of the symbol about to be appended for the CRC. The CRC
-  // after symbol 25 is taken into the encoder in place of the next seed byte.
+  // holds the byte of the symbol about to be appended for the CRC.
   // crc_plain is worked out in every cycle from registers that change only at
   // an append, and the append takes the value of the cycle before, which has
-  // no append. The checks at the end of the module compare these values in
-  // simulation.
+  // no append. At the append of symbol 24, crc_plain has taken that symbol,
+  // and data_in takes the CRC after symbol 25 in place of the next seed byte,
+  // so the encoder has one source. The checks at the end of the module
+  // compare these values in simulation.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [16:0] encoded_split;
     logic [16:0] split_header, split_flushed, split_data;
@@ -688,17 +710,18 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       // The initial values of data_in and crc_plain keep Yosys from merging
       // them into the encoder's ROM as address registers, which would put the
       // table into the cycle before them.
-      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{frame_valid && lane_used[i]}});
+      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{lane_shown[i]}});
       if (append) begin
-        data_in <= ram_byte[i][0] | ram_byte[i][1] | ram_byte[i][2];
+        data_in <= symbol_loads_crc ? crc8_byte(crc_plain, data_in & {8{lane_shown[i]}}) ^ {8{crc_invert}}
+                                    : ram_byte[i][0] | ram_byte[i][1] | ram_byte[i][2];
         data_now <= data_in;
-        split_data <= encode_split(1'b0, kind_last_seed ? crc_plain ^ {8{crc_invert}} : data_in);
+        split_data <= encode_split(1'b0, data_in);
       end
 
       if (frame_next)                     encoded_split <= SPLIT_START;
       else if (!in_frame)                 encoded_split <= SPLIT_IDLE;
       else if (kind_header)               encoded_split <= record_present ? split_header : split_flushed;
-      else if (kind_seed && !(frame_valid && lane_used[i])) encoded_split <= SPLIT_ZERO;
+      else if (kind_seed && !lane_shown[i]) encoded_split <= SPLIT_ZERO;
       else                                encoded_split <= split_data;
 
       // the header byte that the CRC takes at the header append
@@ -760,6 +783,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         $error("link_tx: schedule entry %0d due at the wrong time", i);
   end
 
+  // header_match against the compare of record_present's own cycle
+  logic record_present_direct;
+
+  always_ff @(posedge sclk) begin
+    record_present_direct <= running_sync[2] && header_memory[frame_tag[1:0]][71] &&
+                             header_memory[frame_tag[1:0]][70:64] == frame_tag &&
+                             group_written(write_link, {frame_tag, 2'd0});
+    if (in_frame && kind_header && record_present != record_present_direct)
+      $error("link_tx: record check of tag %0d differs from the direct compare", frame_tag);
+  end
+
   // The values worked out ahead of an append must still hold at it. Every
   // seed byte sent with its record must be the buffer's byte, and the CRC is
   // formed again here from the bytes at their appends.
@@ -780,6 +814,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         5'd1:    buffer_byte = g_seed[i].g_ram[1].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
         default: buffer_byte = g_seed[i].g_ram[2].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
       endcase
+      if (in_frame && !frame_next && !kind_header && lane_shown[i] != (frame_valid && lane_used[i]))
+        $error("link_tx: lane %0d shown flag differs from the frame and seed flags", i);
       if (symbol_is_header && record_present && g_lane[i].split_header != encode_split(1'b0, record_byte[i]))
         $error("link_tx: lane %0d header byte not settled", i);
       if (i == 0 && append && symbol_is_header && record_present && frame_count != header_count)
