@@ -5,13 +5,15 @@
 // transmit side places output frame n three slots after the marker of slot n,
 // on the symbol grid of that marker's slot phase, so a restart of the slot
 // timing does not move the frames already on their way. A frame that is due
-// cuts off any frame still being sent. A frame whose record is not in the
+// cuts off any frame still being sent. A transmit reset cuts the frame being
+// sent, and frames go out again from the first marker after it, while the
+// schedule keeps the slots in flight. A frame whose record is not in the
 // buffer in time goes out flushed, and one whose header has left with its
 // record is finished from the buffer even if a reset flushes it meanwhile.
 // A seed group still missing at its turn is sent under an inverted CRC.
 module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   output logic [7:0]    tx_pad,
-  input  logic          eclk, sclk, tx_rst,
+  input  logic          eclk, sclk, tx_rst, schedule_rst,
   input  logic          m_slot_start,
   input  logic [15:0]   m_slot_event,
   input  logic [2:0]    m_slot_phase,
@@ -219,7 +221,6 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [2:0]  phase_sample;
   logic [15:0] event_sample;
   logic        new_marker;
-  logic [15:0] event_history [3];      // events of the last three markers
 
   assign new_marker = slot_begins(start_sample, start_previous, tag_sample[0], tag_previous);
 
@@ -230,14 +231,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     tag_previous <= tag_sample[0];
     phase_sample <= m_slot_phase;
     event_sample <= m_slot_event;
-    if (new_marker) event_history <= '{event_sample, event_history[0], event_history[1]};
   end
 
   // Frame schedule. Frame n is placed 216 link cycles (three slots) after the
   // marker of slot n, where the marker of slot n+3 comes while the slot timing
   // runs on. The frames in flight so keep their time when a machine reset or
-  // a sync restarts the slot timing. A transmit reset empties the schedule,
-  // and until three markers have come the marker of slot n+3 places frame n.
+  // a sync restarts the slot timing. The schedule also runs on through a
+  // transmit reset, so the markers of a burst of syncs during the reset still
+  // take out the cut slots. Entries that come due from the reset until the
+  // first marker after it are dropped, and one due in that marker's cycle is
+  // sent. Only schedule_rst, asserted when the link clock may have stopped,
+  // empties the schedule, because its due times are stale then.
   // A marker less than a slot after the previous one has cut that slot short.
   // Its event is dropped by the core, and its frame would overlap the frame
   // of the new slot, so it is taken out of the schedule.
@@ -264,17 +268,15 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [2:0]  entry_phase [4];
   logic [15:0] entry_event [4];        // LUT RAM
   logic [1:0]  take_index, marker_entry;
-  logic [1:0]  markers_seen;
+  logic        armed, armed_next;
   logic        schedule;
   slot_tag_t   schedule_tag;
   logic [1:0]  schedule_entry;
-  logic        schedule_startup;
-  logic [15:0] startup_event;
   logic [2:0]  schedule_phase;       // phase of slot n+3
 
+  assign armed_next = !tx_rst && (armed || new_marker);
+
   always_ff @(posedge sclk) begin
-    slot_tag_t earlier_tag;
-    earlier_tag = tag_sample - SLOT_TAG_BITS'(3);
     link_time <= link_time + 1'b1;
     marker_due <= link_time + 9'(FRAME_DELAY);
     slot_cycle <= new_marker ? 7'd1 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
@@ -288,28 +290,20 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         take_index <= 2'(i);
       end
 
+    armed <= armed_next;
     schedule <= 1'b0;
     for (int i = 0; i < 4; i++) begin
       entry_match[i] <= entry_due[i] == link_time;
       if (entry_pending[i] && entry_match[i]) begin
         entry_pending[i] <= 1'b0;
-        schedule <= 1'b1;
+        schedule <= armed_next;
         schedule_tag <= entry_tag[i];
         schedule_entry <= 2'(i);
-        schedule_startup <= 1'b0;
         schedule_phase <= entry_phase[i];
       end
     end
     if (new_marker) begin
       if (slot_short) entry_pending[marker_entry] <= 1'b0;
-      if (markers_seen != 2'd3) begin
-        markers_seen <= markers_seen + 1'b1;
-        schedule <= 1'b1;
-        schedule_tag <= earlier_tag;
-        schedule_startup <= 1'b1;
-        startup_event <= event_history[2];
-        schedule_phase <= phase_sample;
-      end
       marker_entry <= take_index;
     end
     for (int i = 0; i < 4; i++)
@@ -320,13 +314,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         entry_tag[i] <= tag_sample;
         entry_phase[i] <= (phase_sample >= 3'd2) ? phase_sample - 3'd2 : phase_sample + 3'd3;
       end
-    if (tx_rst) begin
+    if (schedule_rst) begin
       link_time <= '0;
       marker_due <= 9'(FRAME_DELAY - 1);
       slot_cycle <= 7'd127;
       slot_short <= 1'b0;
-      markers_seen <= '0;
       entry_pending <= '0;
+      armed <= 1'b0;
     end
   end
 
@@ -437,11 +431,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     frame_ahead <= scheduled_next && countdown_next == 1;
   end
 
-  // the record checks are registered and so decided a cycle ahead of their use
+  // The record checks are registered and so decided a cycle ahead of their
+  // use. The header's tag is compared one more cycle ahead into
+  // header_match, which gives record_present the same result as a compare
+  // in its own cycle, because a header is in the memory at least three link
+  // cycles before write_link counts it, and frame_tag is set five symbols or
+  // more before the header.
+  logic header_match;
+
   always_ff @(posedge sclk) begin
-    record_present <= running_sync[2] && header_memory[frame_tag[1:0]][71] &&
-                      header_memory[frame_tag[1:0]][70:64] == frame_tag &&
-                      group_written(write_link, {frame_tag, 2'd0});
+    header_match <= header_memory[frame_tag[1:0]][71] && header_memory[frame_tag[1:0]][70:64] == frame_tag;
+    record_present <= running_sync[2] && header_match && group_written(write_link, {frame_tag, 2'd0});
     // both header bytes are kept and record_present picks one, so the record
     // check stays off the byte registers
     for (int i = 0; i < LANES; i++) begin
@@ -464,17 +464,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0]  lane_word [LANES];
 
   // kind of the symbol to append next
-  logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed;
+  logic symbol_is_header, symbol_is_crc, symbol_starts_seed, symbol_is_seed, symbol_loads_crc;
 
   // The kind of the next symbol is kept in registers, updated at each append.
   // The seed position moves on as soon as its group has started, and only
   // serves the check that the group has been written.
-  logic kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc;
+  logic kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc;
 
   function automatic logic [5:0] symbol_kind(input logic [4:0] n);
     return {n == 5'd1, n >= 5'd2 && n <= 5'd25,
             n == 5'd2 || n == 5'd8 || n == 5'd14 || n == 5'd20,
-            n == 5'd7 || n == 5'd13 || n == 5'd19, n == 5'd25, n == 5'd26};
+            n == 5'd7 || n == 5'd13 || n == 5'd19, n == 5'd24, n == 5'd26};
   endfunction
 
   always_comb begin
@@ -482,6 +482,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     symbol_is_seed = in_frame && !frame_next && kind_seed;
     symbol_starts_seed = in_frame && !frame_next && kind_seed_start;
     symbol_is_crc = in_frame && !frame_next && kind_crc;
+    symbol_loads_crc = in_frame && !frame_next && kind_crc_load;
   end
 
   // framing
@@ -490,7 +491,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (append) begin
       if (in_frame) begin
         frame_symbol <= frame_symbol + 1'b1;
-        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <=
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc} <=
           symbol_kind(frame_symbol + 1'b1);
         if (symbol_starts_seed && seed_position != 2'd3) seed_position <= seed_position + 1'b1;
         if (symbol_is_header) begin
@@ -504,7 +505,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         frame_scheduled <= 1'b0;
         in_frame <= 1'b1;
         frame_symbol <= 5'd1;
-        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_last_seed, kind_crc} <= 6'b100000;
+        {kind_header, kind_seed, kind_seed_start, kind_group_end, kind_crc_load, kind_crc} <= 6'b100000;
         seed_position <= 2'd0;
       end else if (frame_scheduled) begin
         symbols_to_frame <= symbols_to_frame - 1'b1;
@@ -515,7 +516,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     if (schedule) begin
       frame_scheduled <= 1'b1;
       frame_tag <= schedule_tag;
-      frame_event <= schedule_startup ? startup_event : entry_event[schedule_entry];
+      frame_event <= entry_event[schedule_entry];
       symbols_to_frame <= ((schedule_phase <= 3'd2) ? 4'd7 : 4'd6) - {3'd0, schedule_append};
       if (!anchored || remainder != schedule_remainder) begin
         in_frame <= 1'b0;
@@ -636,7 +637,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic [5:0]  header_count;
   logic [3:0]  group_used [LANES];
   logic [3:0]  seeds_used [LANES];
-  logic [LANES-1:0] lane_used;
+  logic [LANES-1:0] lane_used, lane_used_next;
 
   assign header_count = {record_byte[4][1:0], record_byte[3][4:1]};
 
@@ -659,7 +660,21 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
 
   for (genvar i = 0; i < LANES; i++) begin : g_used
     assign lane_used[i] = seeds_used[i][0];
+    assign lane_used_next[i] = !append ? seeds_used[i][0] : kind_header ? group_used[i][0] :
+                               kind_group_end ? seeds_used[i][1] : seeds_used[i][0];
   end
+
+  // Each lane has its own register of frame_valid && lane_used, formed from
+  // their values after the append, so that the CRC and the zero seed symbols
+  // take it without the route from frame_valid to all eight lanes. A frame
+  // cut by a reset or a new grid does not clear it, because it is used only
+  // after a header, whose append sets it again.
+  logic             header_valid;
+  logic [LANES-1:0] lane_shown;
+
+  assign header_valid = (append && symbol_is_header) ? header_present : frame_valid;
+
+  always_ff @(posedge sclk) lane_shown <= {LANES{header_valid}} & lane_used_next;
 
   // Each symbol is encoded up to its running disparity in the cycle before it
   // is appended. Appends are at least two cycles apart, so the register
@@ -669,12 +684,13 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   //
   // A lane's data byte moves one stage per append: fetched from the RAM, held
   // in data_in, encoded into split_data and sent from there, while data_now
-  // holds the byte of the symbol about to be appended for the CRC. The CRC
-  // after symbol 25 is taken into the encoder in place of the next seed byte.
+  // holds the byte of the symbol about to be appended for the CRC.
   // crc_plain is worked out in every cycle from registers that change only at
   // an append, and the append takes the value of the cycle before, which has
-  // no append. The checks at the end of the module compare these values in
-  // simulation.
+  // no append. At the append of symbol 24, crc_plain has taken that symbol,
+  // and data_in takes the CRC after symbol 25 in place of the next seed byte,
+  // so the encoder has one source. The checks at the end of the module
+  // compare these values in simulation.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [16:0] encoded_split;
     logic [16:0] split_header, split_flushed, split_data;
@@ -694,17 +710,18 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
       // The initial values of data_in and crc_plain keep Yosys from merging
       // them into the encoder's ROM as address registers, which would put the
       // table into the cycle before them.
-      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{frame_valid && lane_used[i]}});
+      crc_plain <= crc8_byte(lane_crc[i], data_now & {8{lane_shown[i]}});
       if (append) begin
-        data_in <= ram_byte[i][0] | ram_byte[i][1] | ram_byte[i][2];
+        data_in <= symbol_loads_crc ? crc8_byte(crc_plain, data_in & {8{lane_shown[i]}}) ^ {8{crc_invert}}
+                                    : ram_byte[i][0] | ram_byte[i][1] | ram_byte[i][2];
         data_now <= data_in;
-        split_data <= encode_split(1'b0, kind_last_seed ? crc_plain ^ {8{crc_invert}} : data_in);
+        split_data <= encode_split(1'b0, data_in);
       end
 
       if (frame_next)                     encoded_split <= SPLIT_START;
       else if (!in_frame)                 encoded_split <= SPLIT_IDLE;
       else if (kind_header)               encoded_split <= record_present ? split_header : split_flushed;
-      else if (kind_seed && !(frame_valid && lane_used[i])) encoded_split <= SPLIT_ZERO;
+      else if (kind_seed && !lane_shown[i]) encoded_split <= SPLIT_ZERO;
       else                                encoded_split <= split_data;
 
       // the header byte that the CRC takes at the header append
@@ -753,7 +770,7 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
   logic       link_reset_seen = 1'b0;
 
   always_ff @(posedge sclk) begin
-    if (tx_rst) link_reset_seen <= 1'b1;
+    if (schedule_rst) link_reset_seen <= 1'b1;
     if (new_marker)
       for (int i = 0; i < 4; i++)
         if (entry_take[i]) entry_marked[i] <= link_time;
@@ -764,6 +781,17 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
     for (int i = 0; i < 4; i++)
       if (entry_pending[i] && entry_match[i] != (9'(link_time - entry_marked[i]) == 9'(FRAME_DELAY)))
         $error("link_tx: schedule entry %0d due at the wrong time", i);
+  end
+
+  // header_match against the compare of record_present's own cycle
+  logic record_present_direct;
+
+  always_ff @(posedge sclk) begin
+    record_present_direct <= running_sync[2] && header_memory[frame_tag[1:0]][71] &&
+                             header_memory[frame_tag[1:0]][70:64] == frame_tag &&
+                             group_written(write_link, {frame_tag, 2'd0});
+    if (in_frame && kind_header && record_present != record_present_direct)
+      $error("link_tx: record check of tag %0d differs from the direct compare", frame_tag);
   end
 
   // The values worked out ahead of an append must still hold at it. Every
@@ -786,6 +814,8 @@ module link_tx import seeder_pkg::*; import link_code_pkg::*; (
         5'd1:    buffer_byte = g_seed[i].g_ram[1].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
         default: buffer_byte = g_seed[i].g_ram[2].memory[{send_tag, 2'(offset / 5'd6), offset[0]}];
       endcase
+      if (in_frame && !frame_next && !kind_header && lane_shown[i] != (frame_valid && lane_used[i]))
+        $error("link_tx: lane %0d shown flag differs from the frame and seed flags", i);
       if (symbol_is_header && record_present && g_lane[i].split_header != encode_split(1'b0, record_byte[i]))
         $error("link_tx: lane %0d header byte not settled", i);
       if (i == 0 && append && symbol_is_header && record_present && frame_count != header_count)
