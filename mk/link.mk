@@ -130,7 +130,7 @@ link-tx-reset: $(LINK_BUILD)/obj_reset/tb_link_tx_reset
 	grep -q "PASS tb_link_tx_reset" $(LINK_BUILD)/reset.log
 	grep -E "^(case|reset:)" $(LINK_BUILD)/reset.log
 	for fault in window shift; do \
-	  $< +planted=$$fault > $(LINK_BUILD)/reset_$$fault.log 2>&1; \
+	  $< +planted=$$fault > $(LINK_BUILD)/reset_$$fault.log 2>&1 || true; \
 	  grep -q "^FAIL tb_link_tx_reset" $(LINK_BUILD)/reset_$$fault.log \
 	    || { echo "link-tx-reset: the bench passes with its planted fault $$fault"; exit 1; }; \
 	  echo "link-tx-reset: planted fault $$fault fails, $$(grep -c ' FAIL ' $(LINK_BUILD)/reset_$$fault.log) errors"; \
