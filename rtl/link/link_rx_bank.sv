@@ -95,6 +95,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   // lanes
   logic        hit_write [LANES];
   logic        lane_cut [LANES];
+  logic        lane_window_open [LANES];
+  logic        lane_scan_begin [LANES];
   logic        hit_next_frame [LANES];
   logic [6:0]  frame_next [LANES];
   logic [6:0]  skip_next [LANES];
@@ -108,8 +110,9 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
   // Slot window of every lane, and cut slots, told by a marker before the
   // slot's last cycle. slot_cut is high with the marker of a cut, and the
-  // window flags hold the state of the next slot cycle, with no window open or
-  // closing in the cycle of a cut.
+  // window flags hold the state of the next slot cycle, with no window
+  // closing in the cycle of a cut. window_open has no cut term, because a
+  // lane takes no start symbol in a cut cycle.
   localparam int WINDOW_FIRST = 2;
   localparam int WINDOW_LAST = 16;
 
@@ -117,30 +120,33 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic       slot_short;           // slot_cycle < 70
   logic       cut_next, slot_cut;
   logic       window_open, window_close;
+  logic       window_span;          // slot_cycle from WINDOW_FIRST - 1 to WINDOW_LAST - 1
+  logic       window_open_next;
   slot_tag_t  window_tag, window_previous;
   logic [2:0] window_event;
 
   assign cut_next = slot_start && (marker || slot_short);
+  assign window_open_next = window_span && !marker && !bank_reset;
 
   always_ff @(posedge sclk) begin
     slot_cycle <= marker ? 7'd0 : (slot_cycle == 7'd127) ? slot_cycle : slot_cycle + 1'b1;
     slot_short <= marker || slot_cycle < 7'd69;
+    window_span <= !marker && slot_cycle >= 7'(WINDOW_FIRST - 2) && slot_cycle <= 7'(WINDOW_LAST - 2);
     slot_cut <= cut_next;
+    window_open <= window_open_next;
     if (marker) begin
-      window_open <= WINDOW_FIRST == 0;
       window_close <= 1'b0;
       window_tag <= marker_tag;
       window_previous <= window_tag;
       window_event <= marker_event;
     end else begin
-      window_open <= slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1) && !cut_next;
       window_close <= slot_cycle == 7'(WINDOW_LAST) && !cut_next;
     end
     if (bank_reset) begin
       slot_cycle <= 7'd127;
       slot_short <= 1'b0;
+      window_span <= 1'b0;
       slot_cut <= 1'b0;
-      window_open <= 1'b0;
       window_close <= 1'b0;
     end
   end
@@ -152,6 +158,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (bank_reset) reset_seen <= 1'b1;
     if (reset_seen && !bank_reset && slot_short != (slot_cycle < 7'd70))
       $error("link_rx_bank: slot_short differs from the slot cycle");
+    if (reset_seen && !bank_reset && window_span != (slot_cycle >= 7'(WINDOW_FIRST - 1) && slot_cycle <= 7'(WINDOW_LAST - 1)))
+      $error("link_rx_bank: window_span differs from the slot cycle");
+    if (reset_seen && !bank_reset && scan_phase == SET_CHECK && |(scan_moving & ~(scan_found & lane_busy)))
+      $error("link_rx_bank: a lane moves in the set phase that is not found or not busy");
   end
 `endif
 
@@ -186,21 +196,24 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [5:0] run_length;
     logic [4:0] run_start;
     logic [5:0] best_length;
-    logic [4:0] best_start;
+    logic [4:0] best_middle;
   } scan_record_t;
 
   scan_phase_t      scan_phase;
   logic [6:0]       scan_timer;
   logic [4:0]       scan_step;
   logic             scan_load, scan_move, scan_begin, scan_expired, scan_step_end, scan_finish;
+  logic             scan_settling, scan_begin_next;
   logic [LANES-1:0] lane_busy, lane_done, lane_errors;
   logic [LANES-1:0] scan_found, scan_moving;
   logic             any_busy, all_done, any_moving;
 
+  // In the set phase only found lanes move, and every found lane is busy, so
+  // any_moving, which only the set phase reads, needs no other term.
   always_ff @(posedge sclk) begin
     any_busy <= |lane_busy;
     all_done <= &lane_done;
-    any_moving <= |(scan_moving & scan_found & lane_busy);
+    any_moving <= |scan_moving;
   end
 
   // pass over the lanes: read in one cycle, write back in the next
@@ -210,6 +223,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   logic [3:0]   pass_index, pass_lane;
   logic [4:0]   pass_step;
   logic [4:0]   pass_middle;
+  logic [4:0]   pass_run_middle;      // middle of the run with one more step
   logic         pass_stop;
   logic [3:0]   stop_lane;
 
@@ -222,12 +236,14 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
       if (pass_record.run_length == 0) updated.run_start = pass_step;
       if (pass_record.run_length == pass_record.best_length) begin
         updated.best_length = pass_record.run_length + 1'b1;
-        updated.best_start = (pass_record.run_length == 0) ? pass_step : pass_record.run_start;
+        updated.best_middle = (pass_record.run_length == 0) ? pass_step : pass_run_middle;
       end
     end
   end
 
-  // records cleared during the load, updated after each step
+  // Records cleared during the load, updated after each step. A record keeps
+  // the middle of its best run, and a cleared record holds 31 there, which
+  // start 0 and length 0 give in five-bit arithmetic.
   logic         record_write;
   logic [3:0]   record_address;
   scan_record_t record_data;
@@ -239,7 +255,7 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     if (scan_phase == SCAN_LOAD) begin
       record_write = scan_timer < 7'd12;
       record_address = scan_timer[3:0];
-      record_data = '0;
+      record_data = '{best_middle: 5'd31, default: '0};
     end
   end
 
@@ -256,7 +272,8 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     pass_live <= pass_active && lane_busy[pass_index];
     pass_lane <= pass_index;
     pass_record <= scan_records[pass_index];
-    pass_middle <= scan_records[pass_index].best_start + 5'((scan_records[pass_index].best_length - 1'b1) >> 1);
+    pass_middle <= scan_records[pass_index].best_middle;
+    pass_run_middle <= scan_records[pass_index].run_start + 5'(scan_records[pass_index].run_length >> 1);
     pass_errors <= lane_errors[pass_index];
 
     if (record_write) scan_records[record_address] <= record_data;
@@ -276,8 +293,11 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     end
   end
 
+  assign scan_settling = scan_phase == SCAN_SETTLE;
+  assign scan_begin_next = scan_settling && &scan_timer[3:0];
+
   always_ff @(posedge sclk) begin
-    scan_begin <= 1'b0;
+    scan_begin <= scan_begin_next;
     scan_step_end <= 1'b0;
     scan_finish <= 1'b0;
     scan_move <= 1'b0;
@@ -305,7 +325,6 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
 
       SCAN_SETTLE:
         if (&scan_timer[3:0]) begin
-          scan_begin <= 1'b1;
           scan_expired <= 1'b0;
           scan_timer <= '0;
           scan_phase <= SCAN_MEASURE;
@@ -379,10 +398,10 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     link_rx_lane u_lane (
       .clk(sclk), .eclk(eclk), .rst(bank_reset), .capture_reset(rx_rst), .pad(rx_pad[l]),
-      .slot_marker(marker), .slot_cut(lane_cut[l]), .slot_cut_next(cut_next), .window_open(window_open), .window_close(window_close),
+      .slot_marker(marker), .slot_cut(lane_cut[l]), .slot_cut_next(cut_next), .window_open(lane_window_open[l]), .window_close(window_close),
       .window_tag(window_tag[3:0]), .window_event(window_event),
       .table_address(table_address[l]), .table_data(table_data[l]),
-      .scan_load(scan_load), .scan_move(scan_move), .scan_begin(scan_begin), .scan_expired(scan_expired),
+      .scan_load(scan_load), .scan_move(scan_move), .scan_begin(lane_scan_begin[l]), .scan_expired(scan_expired),
       .scan_step_end(scan_step_end), .scan_finish(scan_finish),
       .scan_found(scan_found[l]), .scan_moving(scan_moving[l]),
       .scan_busy(lane_busy[l]), .scan_done(lane_done[l]), .scan_errors(lane_errors[l]),
@@ -418,10 +437,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
   slot_tag_t  status_entry_slot [LANES][16];
 `endif
 
+  logic        running_next;
+
+  assign running_next = !link_buffer_reset && (running || (marker && core_ready_sync[1]));
+
   always_ff @(posedge sclk) begin
     turn <= !turn;
-    if (marker && !running && core_ready_sync[1]) running <= 1'b1;
-    if (link_buffer_reset) running <= 1'b0;
+    running <= running_next;
     if (bank_reset) turn <= 1'b0;
   end
 
@@ -429,29 +451,30 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic lane_turn;
     assign lane_turn = (l < PAIRS) ? !turn : turn;
 
-    // Each lane's progress logic reads its own copy of running, which spares
-    // the route from one register to all twelve lanes. A copy always equals
-    // running, so it may take the next value at any time, and the pending term
-    // of its enable only keeps Yosys from merging the copies.
-    logic lane_running;
+    // Each lane and its progress logic read their own copies of running,
+    // slot_cut, window_open and scan_begin, which spares the routes from one
+    // register to all twelve lanes. A copy takes the next value of its
+    // register, and the keep attribute stops Yosys from merging the copies.
+    logic lane_running, cut_copy, window_copy, scan_copy;
 
-    always_ff @(posedge sclk)
-      if ((marker && !running && core_ready_sync[1]) || link_buffer_reset || pending[l])
-        lane_running <= !link_buffer_reset && (running || (marker && core_ready_sync[1]));
+    (* keep *) always_ff @(posedge sclk) begin
+      lane_running <= running_next;
+      cut_copy <= cut_next && !bank_reset;
+      window_copy <= window_open_next;
+      scan_copy <= scan_begin_next;
+    end
+
+    assign lane_cut[l] = cut_copy;
+    assign lane_window_open[l] = window_copy;
+    assign lane_scan_begin[l] = scan_copy;
 
 `ifndef SYNTHESIS
-    always_ff @(posedge sclk)
+    always_ff @(posedge sclk) begin
       if (lane_running !== running) $error("link_rx_bank: lane %0d running copy differs", l);
-`endif
-
-    // The lane and its progress logic read their own copy of slot_cut, in the
-    // same way.
-    always_ff @(posedge sclk)
-      if (cut_next || lane_cut[l] || bank_reset || pending[l]) lane_cut[l] <= cut_next && !bank_reset;
-
-`ifndef SYNTHESIS
-    always_ff @(posedge sclk)
       if (lane_cut[l] !== slot_cut) $error("link_rx_bank: lane %0d cut copy differs", l);
+      if (reset_seen && (lane_window_open[l] !== window_open || lane_scan_begin[l] !== scan_begin))
+        $error("link_rx_bank: lane %0d window or scan copy differs", l);
+    end
 `endif
 
     // Steps. A hit taken steps the position by one. The status at index 8 and
@@ -476,11 +499,13 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     logic [3:0]  newest_tag;
     logic        newest_match, at_status, at_first;
     logic        hit_match, frame_match, skip_match;
-    logic        hit_taken, status_taken, step, crossing;
+    logic        hit_taken, status_taken, crossing;
     logic        in_cut, before_cut, filled;
-    logic        advance, at_first_next, newest_match_next, crossing_ahead;
-    logic [3:0]  tag_ahead;
-    logic        sample_match, copy_match;
+    logic        at_first_next, newest_match_next, crossing_ahead;
+    // Kept as nets, so that synthesis makes the lane's late hit and status
+    // writes the last terms before the enables of the progress registers.
+    (* keep *) logic step, advance;
+    (* keep *) logic sample_match, copy_match, sample_filled, copy_filled;
     logic        filling, accept_held;
     logic [10:0] accept_next;
 
@@ -498,36 +523,46 @@ module link_rx_bank import seeder_pkg::*; import link_code_pkg::*; #(parameter i
     assign in_cut = accept_position[l][5:4] == window_tag[1:0];
     assign before_cut = accept_position[l][5:4] == window_previous[1:0];
     // Only a fill and the status leave index 0 or 8 for 15, and no hit comes
-    // during a fill.
+    // during a fill. The tag steps only from index 15, which crossing marks,
+    // and its increment is spelt out, because a carry chain for it costs more.
+    logic [6:0] tag_carry, tag_next;
+
+    always_comb begin
+      tag_carry[0] = crossing;
+      for (int b = 1; b < 7; b++) tag_carry[b] = tag_carry[b - 1] && accept_position[l][3 + b];
+      tag_next = accept_position[l][10:4] ^ tag_carry;
+    end
+
     assign accept_next = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling))
-                         ? {accept_position[l][10:4], 4'hF} : accept_position[l] + 1'b1;
+                         ? {accept_position[l][10:4], 4'hF} : {tag_next, accept_position[l][3:0] + 1'b1};
     assign crossing_ahead = (accept_position[l][2:0] == 3'd0 && (accept_position[l][3] || filling)) ||
                             accept_position[l][3:0] == 4'hE;
 
     // The fill compares with the lane's own copy of marker_tag's low bits,
-    // which spares the route from one register to all twelve lanes. The copy
-    // always equals marker_tag[3:0], and the pending term of its enable only
-    // keeps Yosys from merging the copies.
+    // kept apart from the other lanes' copies as above.
     // newest_match, the compare of accept_position's tag with it, is made a
     // cycle ahead: the tag steps only from index 15, which always steps on,
     // and the copy only with a slot start.
-    // both compares are made and slot_start picks one, because it comes late
+    // Both compares and both values of filled are made, and slot_start, which
+    // comes late and fans out to every lane, picks one in the last LUT.
     always_comb begin
-      tag_ahead = crossing ? accept_position[l][7:4] + 1'b1 : accept_position[l][7:4];
-      sample_match = tag_ahead == tag_sample[3:0];
-      copy_match = tag_ahead == newest_tag;
-      newest_match_next = slot_start ? sample_match : copy_match;
-      if (marker && !lane_running) newest_match_next = 1'b1;
       at_first_next = at_first;
       if (marker && !lane_running && core_ready_sync[1]) at_first_next = 1'b1;
       else if (lane_running && advance) at_first_next = crossing;
+      sample_match = tag_next[3:0] == tag_sample[3:0] || (marker && !lane_running);
+      copy_match = tag_next[3:0] == newest_tag || (marker && !lane_running);
+      sample_filled = sample_match && at_first_next;
+      copy_filled = copy_match && at_first_next;
+      newest_match_next = slot_start ? sample_match : copy_match;
     end
 
+    (* keep *) always_ff @(posedge sclk)
+      if (slot_start) newest_tag <= tag_sample[3:0];
+
     always_ff @(posedge sclk) begin
-      if (slot_start || pending[l]) newest_tag <= slot_start ? tag_sample[3:0] : marker_tag[3:0];
       newest_match <= newest_match_next;
       at_first <= at_first_next;
-      filled <= newest_match_next && at_first_next;
+      filled <= slot_start ? sample_filled : copy_filled;
     end
 
 `ifndef SYNTHESIS

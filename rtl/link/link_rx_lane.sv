@@ -297,15 +297,17 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   logic [3:0] skip_position;
   logic [1:0] skip_timer;
   logic       skip_ready;
+  logic       skip_load;               // skip_ready && !skip_position[3]
 
   // A cut slot (a marker before the slot's last cycle, after a sync or a
   // machine reset) drops its frame or skip and its remaining positions, which
   // the bank steps through on its own. A frame of the slot before, which can
-  // end a few cycles into the cut slot, is finished. The bank opens and closes
-  // no window in the cut cycle, so no frame or skip starts there, and a restart
-  // waits for the next cycle as well. frame_current and skip_current
-  // mark a frame or skip of the present window, which is the cut slot in the
-  // cut cycle; they stand for a compare of its tag with window_tag.
+  // end a few cycles into the cut slot, is finished. The bank closes no window
+  // in the cut cycle and the lane takes no start symbol there, so no frame or
+  // skip starts there, and a restart waits for the next cycle as well.
+  // frame_current and skip_current mark a frame or skip of the present
+  // window, which is the cut slot in the cut cycle; they stand for a compare
+  // of its tag with window_tag.
   logic frame_cut, skip_cut;
   logic frame_current, skip_current;
   logic restart_armed;
@@ -323,8 +325,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   // just ahead of frame 0 inside the new slot's window. restart_armed stands
   // for in_frame && frame_current && first_hit, and sym_frame_start for a
   // start symbol outside a cut cycle, both kept as registers, which takes
-  // slot_cut and five terms off the start of frame. No window is open in a
-  // cut cycle, so a start in an open window needs no cut term of its own.
+  // slot_cut and five terms off the start of frame.
   assign frame_restart = restart_armed && sym_frame_start;
   assign start_of_frame = sym_frame_start && (restart_armed || (is_aligned && !in_frame && window_open && !window_taken));
   // The window closes after its last open cycle, so a frame of the window
@@ -334,7 +335,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   assign hit_end = sym_valid && hit_last && !frame_restart;
   assign frame_end = sym_valid && crc_next;
   assign skip_step = skip_ready && !frame_step;
-  assign skip_hit = skip_step && !skip_position[3];
+  assign skip_hit = skip_load && !frame_step;
   assign skip_end = skip_step && skip_position[3];
   assign hit_next_frame = hit_end;
   assign frame_next = {frame_tag, hit_number};
@@ -380,15 +381,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       kind_body <= kind_header || (kind_body && !(hit_number == 3'd7 && hit_byte == 2'd2));
       hit_last <= kind_body && hit_byte == 2'd1;
       crc_next <= kind_body && hit_number == 3'd7 && hit_byte == 2'd2;
-      if (kind_header) begin
-        crc <= sym_crc;
-        hit_count <= sym_byte[3:0];
-        truncated <= sym_byte[7];
-        header_count <= !sym_error && sym_byte[3:0] > 4'd8;
-        header_mismatch <= sym_error || sym_byte[6:4] != frame_event;
-        header_unused <= sym_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
-      end else if (kind_body) begin
-        crc <= crc8_byte(crc, 8'h00) ^ sym_crc;
+      if (kind_body) begin
         if (sym_error) code_errors <= 1'b1;
         if (hit_byte == 2'd2) begin
           first_hit <= 1'b0;
@@ -397,12 +390,27 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
           hit_error <= 1'b0;
         end else begin
           hit_byte <= hit_byte + 1'b1;
-          hit_high <= {hit_high[7:0], sym_byte};
           if (sym_error) hit_error <= 1'b1;
         end
-      end else begin
+      end else if (!kind_header) begin
         in_frame <= 1'b0;
       end
+    end
+
+    // Header, CRC and hit bytes load on every frame step, also on the start
+    // symbol of a restart, which keeps the start of frame off their enables.
+    // A restarted frame loads them again from its own header and bytes
+    // before its first hit or status reads them.
+    if (frame_step && kind_header) begin
+      crc <= sym_crc;
+      hit_count <= sym_byte[3:0];
+      truncated <= sym_byte[7];
+      header_count <= !sym_error && sym_byte[3:0] > 4'd8;
+      header_mismatch <= sym_error || sym_byte[6:4] != frame_event;
+      header_unused <= sym_error || sym_byte[6:4] != frame_event || sym_byte[3:0] > 4'd8;
+    end else if (frame_step && kind_body) begin
+      crc <= crc8_byte(crc, 8'h00) ^ sym_crc;
+      if (hit_byte != 2'd2) hit_high <= {hit_high[7:0], sym_byte};
     end
 
     // a slot without a frame still gives eight positions and a status
@@ -420,11 +428,14 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       end
     end
 
-    // skip_ready is skip_active && skip_timer == 3 taken a cycle early, which
-    // takes the timer compare off the hit write. A skip that starts clears the
-    // timer unless one is still counting, whose count then goes on.
+    // skip_ready is skip_active && skip_timer == 3 taken a cycle early, and
+    // skip_load the same below position 8, which takes the timer and position
+    // compares off the hit write. A skip that starts clears the timer unless
+    // one is still counting, whose count then goes on.
     skip_ready <= (skip_active && !frame_step && skip_timer == 2'd2) ||
                   (frame_step && skip_ready && !skip_start);
+    skip_load <= (skip_active && !frame_step && skip_timer == 2'd2 && (skip_start || !skip_position[3])) ||
+                 (frame_step && skip_ready && !skip_start && !skip_position[3]);
 
     if (start_of_frame)
       restart_armed <= 1'b1;
@@ -441,6 +452,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
     if (skip_cut) begin
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
+      skip_load <= 1'b0;
     end
 
     if (rst) begin
@@ -453,6 +465,7 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       crc_next <= 1'b0;
       skip_active <= 1'b0;
       skip_ready <= 1'b0;
+      skip_load <= 1'b0;
     end
   end
 
@@ -460,6 +473,8 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst && skip_ready != (skip_active && skip_timer == 2'd3))
       $error("link_rx_lane: skip_ready differs from the skip timer");
+    if (!rst && skip_load != (skip_ready && !skip_position[3]))
+      $error("link_rx_lane: skip_load differs from the skip position");
     if (!rst && in_frame && frame_current != (frame_tag == window_tag))
       $error("link_rx_lane: frame_current differs from the frame's tag");
     if (!rst && skip_active && skip_current != (skip_tag == window_tag))
@@ -472,8 +487,6 @@ module link_rx_lane import seeder_pkg::*; import link_code_pkg::*; (
       $error("link_rx_lane: restart_armed differs from the frame flags");
     if (!rst && sym_frame_start != (sym_valid && sym_start && !slot_cut))
       $error("link_rx_lane: sym_frame_start differs from the symbol and the cut");
-    if (!rst && slot_cut && window_open)
-      $error("link_rx_lane: window open in a cut cycle");
   end
 `endif
 
