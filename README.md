@@ -61,20 +61,20 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `3cc5981`: 171.61, 176.40 and 172.68 MHz on the link clock with seeds 1 to 3 against 160, met (170.9, 160.5 and 168.4 before the slot-start rework, 121.5 to 113.7 after it), and 148.17, 153.47 and 147.30 MHz on the core side against 107, met; 5,044 logic cells against a budget of 4,600, **missed** (4,702 before the rework); `make link-ooc` at seed 1 passes (run record "Link out-of-context timing", sections "Receive bank under bursts of syncs" and "Receive bank, registered start of frame and fill flags") |
-| Link transmitters | built | `make link-tx-burst` passes (bursts of 1 to 130 syncs, missing records, a core reset: every frame at its bit with its own record or flushed with its own event number, none for a cut slot); `make link-tx-equiv` finds no pin difference from the earlier transmitter; out of context at `cc1dfc8`: 165.21, 165.84 and 165.76 MHz on the link clock with seeds 1 to 3 against 160 and 140.65, 142.31 and 156.91 MHz on the core side against 107, met; 2,941 LUT4 sites against 3,000 with 24 DP16KD (run record "Link out-of-context timing", section "Transmitter under bursts of syncs") |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `0f28443`: 179.15, 177.37 and 179.99 MHz on the link clock with seeds 1 to 3 against 160, met (170.9, 160.5 and 168.4 before the slot-start rework), and 141.78, 146.13 and 154.01 MHz on the core side against 107, met; 4,932 logic cells against a budget of 4,600, **missed** (run record "Link out-of-context timing", section "Receive bank, lane copies and a shorter scan pass"); `make link-ooc` passes at the head (see the end of this section) |
+| Link transmitters | built | `make link-tx-burst` passes (bursts of 1 to 130 syncs, missing records, a core reset: every frame at its bit with its own record or flushed with its own event number, none for a cut slot); `make link-tx-equiv` finds no pin difference from the earlier transmitter; a transmit reset keeps the frame schedule, so a reset that ends inside a burst of syncs sends the frames of the kept slots in flight at their own positions and none for a cut slot, and `make link-tx-reset` checks 50 such cases and a schedule reset on the pins; out of context at `1276c1d`: 164.26, 165.54 and 166.22 MHz on the link clock with seeds 1 to 3 against 160 (163.4, 163.6 and 163.3 before the slot-start rework) and 153.14, 158.50 and 156.05 MHz on the core side against 107, met; 2,943 LUT4 sites against 3,000 with 24 DP16KD (run record "Link out-of-context timing", section "Transmitters after the schedule mend") |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
 | Seeding engines | built | `make engine-test` passes: every stored seed and count of the 48 engine files of both variants matches the model, among them a hit of every binned layer written in router window cycle 47, the last write before the test phase, and every result comes 11 cycles after test cycle 39 (core cycle 124), the specification's limit; `make steps-test`, `make lines-test` and `make store-test` check the three stages against the model; one engine of A is 26,433 LUT4 sites at `9c94508` (29,782 at `7872990`, 90,132 for the earlier engine) and B about 55,000 (run record "Engine size"); placed alone, the step stage of A, which now adds the axial write in flight to step 0's windows, reaches 107.7, 109.7 and 110.2 MHz with seeds 1 to 3 against 107, met, in 9,409 LUT4 sites (108.1 to 112.8 MHz and 9,109 sites before), and B 90.3, 87.7 and 90.7 MHz in 22,218 sites (88.8 to 92.8 MHz and 21,826 sites before), **missed** (run record "Step stage out-of-context timing", section "Fourth round", `b5709fe`); with a seventh pipeline stage the line stage of A reaches 81.4, 84.9 and 85.0 MHz with seeds 1 to 3 (75.9, 73.5 and 71.2 before) in 13,888 LUT4 sites (13,931 before), and B 74.2, 71.5 and 69.7 MHz (66.3, 68.7 and 67.3 before) in 27,148 sites (26,959 before), against 107, **missed** (run record "Line stage of the coincidence engine", section "Seventh stage", `1f51717`); the bin layers of A take 3,422 sites (6,206 before) and reach 157.5 to 166.0 MHz (run record "Bin layers of the coincidence engine") |
 | Top level, clocking, resets | built | `make top-unit` passes (slot timer, link clock start-up from the wrong divider phase); `make top-lint` passes |
 | Pin plan | checked | `make pins-check` passes and rejects nine bad plans; I/O skeleton routed with all clocks met (run record "I/O skeleton place and route") |
-| Top-level testbench | built | `make tb-ci` passes all 35 cases (21 of variant A, 14 of B, among them a sync at every machine cycle of a slot, bursts of 2 to 16 syncs, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
+| Top-level testbench | built | `make tb-ci` passes all 39 cases (23 of variant A, 16 of B, among them a sync at every machine cycle of a slot, bursts of 2 to 20 syncs, a spy copy across a burst, a transmit reset that ends inside a burst, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `ac2377e` and packed: 145,150 LUT4 sites (1.74 times the device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265 flip-flops (0.77 times) (run record "Bring-up image A1 on the whole device"); 139,910 sites at `c33769e`, before the spy writer, and 134,543 at `9c94508`, before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
 | Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make signoff-A1` at `4efd933`: 60,111 logic cells (72%), 95 DP16KD; seed 3 routed with no hold violation: left link 139.16 MHz met, right link 117.38 against 120, core 44.74 against 80 and SRAM 46.93 against 100 **missed**; seeds 1, 2 and 4 stalled at about 14,000 to 18,000 overused wires and were stopped, so the sign-off check fails; `make crossings-A1` on seed 3 passes, 953 crossings (run record "Bring-up image A1 on the whole device", section "Long bursts of syncs: runs at `428c0df`, `bbc1244` and `4efd933`"); at `a474b20`, before the burst mends, seeds 2 to 4 gave core 48.88 to 53.59, right link 77.30 to 86.67, left link 104.33 to 113.47 and SRAM 49.62 to 51.86 MHz; the first runs, at `cbf9926` (`clk_rx_left` 133.94, `clk_right` 100.56 MHz) and at `9cdcf36`, are in the same record and in "Crossing check on the bring-up image" |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,697 and 8,695 checks) and catches 2 planted faults; the done status is 0x04 and the time-out 0x05, so a line held low or high never reads as done, and `make regs-port-idle` checks accesses while the port is in reset or without clock (26 checks); the counters keep an event's counts through a domain reset until the scan adds them, checked by `make regs-core-reset` (1,201 checks) and `make counters-reset` (all four counter forms); the flushed-events counter (0x001C) counts the frames that the transmitters send flushed, checked by the top-level case `top_A_flush_count`; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
-| SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
+| SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the pre-buffer slot of an event is the number of full slots before it, modulo 16, so a burst of syncs no longer lets a later record overwrite a copy or an accept find an older record: `make regs-spy-accept` runs the slot timer, the accept front end and the copier through 32 scenarios of bursts and machine resets (the pre-buffer slot of every accept, and a refusal for every accept of a cut slot), and `top_A/B_spy_burst` copy a 140-word record whole across a burst of 12 syncs and refuse an accept of a cut slot; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
 The last such run was at commit `4efd933`: 35 passed, 0 failed, in 17.8
@@ -195,16 +195,17 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    store and merger of the coincidence engine", section "Fourth round"). The
    engine's two outputs that give the per-bucket counts a cycle ahead are
    not yet in the specification's section "Unit interfaces". The link
-   receive bank meets 160 MHz with seeds 1 to 3 (171.61, 176.40 and 172.68
-   MHz at `3cc5981`), but part of the last gain is probably placement
-   spread, and its next paths run from `slot_start`, which fans out to all
-   twelve lanes, into the fill flags (5.79 to 5.83 ns). It is 5,044 logic
-   cells, over its budget of 4,600 and the 4,702 before the burst rework; a
-   5-bit tag in its positions would save about 110 LUT4 by estimate but leave
-   a half range of 16 slots, where the cut fill can run 11 slots ahead of a
-   status read (run record "Link out-of-context timing", sections "Receive
-   bank under bursts of syncs" and "Receive bank, registered start of frame
-   and fill flags"). The router (124.5 MHz), the store of A (127.2 MHz), the
+   receive bank meets 160 MHz with seeds 1 to 3 (177.37 to 179.99 MHz at
+   `0f28443`), and its worst paths are now the lane's comma alignment (5.56
+   to 5.64 ns, five LUT levels). It is 4,932 logic cells, over its budget of
+   4,600; a 5-bit tag in its positions would save about 110 LUT4 by estimate
+   but leave a half range of 16 slots, where the cut fill can run 11 slots
+   ahead of a status read (run record "Link out-of-context timing", section
+   "Receive bank, lane copies and a shorter scan pass"). The transmitters
+   meet 160 MHz by only 4.3 to 6.2 MHz, because a seed RAM's data come about
+   5 ns after the clock into a fabric register, and the yosys mapping never
+   uses the block RAM's output register (same record, section "Transmitters
+   after the schedule mend"). The router (124.5 MHz), the store of A (127.2 MHz), the
    bin layers and the step stage of A meet 107 MHz alone, and the store of B
    misses it by 0.2 MHz (106.80).
 5. **Result time without margin.** Every engine reports exactly 11 cycles
@@ -226,11 +227,11 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    engine that misses its merge, so late engine results are covered only by
    the core testbench with the stand-in engine (`make core-standin`). The
    sync cases cover a sync at every machine cycle of a slot and bursts of 2,
-   3, 5 to 7, 12, 15 and 16 syncs at the top level (`top_A/B_sync_long`), and
+   3, 5 to 7, 12, 15 and 16 syncs at the top level (`top_A/B_sync_long`; 12 and 20 in `top_A/B_spy_burst` and `top_A/B_reset_tx_burst`), and
    bursts of 1 to 130 syncs in the link benches (`make link-sync`, `make
    link-tx-burst`); the top-level testbench holds at most 64 syncs a case,
    which `tests/tb/prep.py` enforces, so no top-level case has a burst
-   longer than 16 or covers every length from 5 to 16. Every new timing's
+   longer than 20 or covers every length from 5 to 16. Every new timing's
    last sync lies on the upstream's symbol grid except in `sync_realign`.
    After a sync one or two machine cycles into a slot, the cut frame's
    K27.7 lies within the 2-symbol lag budget before frame 0, so the checker
@@ -242,11 +243,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    the slot window by at most one slot, a status arrives at least two
    symbols after the last hit, and the fill finishes before the new slot's
    first hit, by about 3 link cycles in the worst case (two syncs from
-   cycle 0). A transmit reset that ends inside a burst lets the first three
-   markers place frames for `tag - 3`, also for cut slots (found by reading,
-   not simulated). The transmitter's kept-slot queue starts from its
+   cycle 0). The transmitter's kept-slot queue starts from its
    power-up values and is not cleared by a reset; a stale entry times out
-   within 109 core cycles.
+   within 109 core cycles. In the transmit reset cases the checker accepts
+   a correct frame for an event whose nominal frame overlaps the reset
+   (events 27 and 28 of `top_A/B_reset_tx_burst`) instead of requiring that
+   it is absent, and its frame position check leaves out the exempt slots
+   and the slots outside a case's first and last event.
 7. **Whole-design synthesis and packing are not in CI.** Synthesis of variant
    A takes 31 to 51 minutes on a shared machine and B 66 to 81, and packing
    fails on purpose while the design exceeds the device. Both are release
@@ -281,14 +284,15 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    accepts in it or arriving while an SRAM or machine reset clears it; the
    copier's own queue and the copy in progress are counted. A copy mismatch
    pulse can be cleared uncounted by an SRAM reset that starts in the next
-   cycle, as a refusal could before. The accept front end counts every slot
-   start, cut slots too, so an accept whose delay spans a burst of syncs can
-   name a cut slot or a pre-buffer slot that holds an older record with the
-   same low four tag bits, and that copy is not counted as a mismatch. After
-   a burst a record 16 tags later can also overwrite a copy in progress
-   within about three slots, which usually but not always shows as a copy
-   mismatch (found by reading, run record "Syncs at any machine cycle",
-   section "Bursts of five or more syncs"). The drift table writes and the soft resets of all domains
+   cycle, as a refusal could before. The accept delay counts every slot
+   start, so an accept made inside a burst of syncs or just after it can
+   name a full slot whose record is not finished yet, and that copy is torn
+   like one with a delay below 4. A slot whose event a core reset dropped is
+   not marked as cut, so an accept that names it copies the older record
+   left in its pre-buffer slot without a mismatch (found by the bench of
+   `make regs-spy-accept`, which checks only the pre-buffer slot there). The
+   new pre-buffer slot count adds nine flip-flops behind `sync_in`, whose
+   pin path was not timed again. The drift table writes and the soft resets of all domains
    but the SRAM's are wired but not exercised at the top level. The rx
    register banks reach 212.4 to 227.8 MHz placed alone against 160 and keep
    every register input within 5.70 ns in the bring-up image A1, where both
@@ -325,10 +329,12 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    met by construction. The receiver does not track drift after its delay
    scan, and a bank now scans its lanes together, so a bank reset can take
    about 100 slots in the worst case, the specification's limit (71 in the
-   loopback). Two timing fixes of the link depend on yosys behaviour: initial
+   loopback). Timing fixes of the link depend on yosys behaviour: initial
    values stop yosys from moving registers behind the transmitter's 8b/10b
-   tables, and an extra enable term keeps the twelve per-lane copies of a
-   register apart. The receive bank's decode ROMs are DP16KD instantiated with
+   tables, a keep attribute on their blocks keeps the twelve per-lane copies
+   of a receive bank register apart, and kept nets set LUT boundaries in the
+   bank's progress and fill logic, which only the changed paths of the
+   placement show. The receive bank's decode ROMs are DP16KD instantiated with
    their contents as INITVAL parameters, because the yosys mapping never uses
    a block RAM's output register, and `make link-rom` compares them with the
    code table. Their INITVAL layout follows yosys's own mapping and has not
