@@ -71,13 +71,13 @@ the README's status table and known issues, not here.
    * - 11
      - Three consecutive accepts: the third copy starts after its pre-buffer slot is reused, and an accept 16 slots back copies the wrong event.
      - medium
-     - The copy is checked at start and end, and started only if it finishes before reuse.
-     - Spy buffer (not built yet)
+     - The copy is checked at start and end, and started only if it finishes before reuse. The pre-buffer slot of an event is the number of slots before it that ran their full length, so a burst of syncs cannot bring the reuse closer, and an accept of a cut slot is refused.
+     - Spy benches of ``make regs-test`` (``tb_spy``, ``tb_accept_front``) and ``make regs-spy-accept``; testbench cases ``top_A_registers`` and ``top_A_spy_burst``, ``top_B_spy_burst``
    * - 12
      - Reading a record over SPI takes 250 us while 52 records are written.
      - medium
      - Freeze register, readable write pointer and wrap count, and a trailer repeating the event number.
-     - Spy buffer (not built yet)
+     - Spy bench ``tb_spy`` of ``make regs-test`` (freeze, mismatch, record number wrap)
    * - 13
      - A link clock divider can start in either of two phases, 4.17 ns apart, against the machine clock. The slot marker then has 8.33 ns or 4.17 ns, and output bits move by two bits between starts.
      - high
@@ -97,12 +97,12 @@ the README's status table and known issues, not here.
      - Nothing tells the transmitter which of the five slot phases it is in. After a transmit-domain reset the latency jumps by a symbol within every five events.
      - high
      - The machine domain keeps the slot phase (``n mod 5``) and sends it with every slot marker. The transmitter takes its frame pattern only from it.
-     - Testbench case ``top_A_reset_tx`` with the latency assertion
+     - Testbench cases ``top_A_reset_tx``, ``top_A_reset_tx_burst`` and ``top_B_reset_tx_burst`` with the latency assertion; ``make link-tx-reset``
    * - 17
      - The accept spacing rule refuses an event that the spy buffer has time to copy.
      - medium
      - No spacing rule. Accepts are queued and refused only when the event is more than 13 slots old when its copy would start, so the copy stays ahead of the writer that reuses its pre-buffer slot.
-     - Spy buffer (not built yet)
+     - Spy bench ``tb_spy`` of ``make regs-test`` (late accepts, full queue) and ``make regs-spy-accept``
 
 Compact engine proposal
 -----------------------
