@@ -170,3 +170,61 @@ bits. That record's trailer matches its own header, so no copy mismatch is
 counted. A kept record 16 tags later can also reuse a pre-buffer slot within
 about three slots and overwrite a copy in progress, which usually but not
 always shows as a copy mismatch.
+
+Spy copies and transmit resets across bursts
+--------------------------------------------
+
+Two more cases of the burst cause were left after the tag mend, both listed
+above as found by reading. The spy's pre-buffer slot was the low four bits of
+the slot tag, and every cut slot steps the tag. With the accept delay at 4,
+an accept on the edge of slot ``u`` and 12 syncs from machine cycle 1 to 5
+of slot ``u``, the new slot 0 has the low tag bits of event ``u - 4`` and
+its writer rewrites that record's rows about a microsecond into the copy.
+The writer's own hit counts per event were kept by the low two tag bits and
+alias the same way. In the transmitters a transmit reset emptied the frame
+schedule, and the first three markers after it placed the frame of the slot
+three tags back, which holds only for markers a slot apart. In a burst those
+markers belong to cut slots a machine cycle apart, so frames went out for
+cut slots at no slot's position, and the kept slots in flight never got an
+entry.
+
+The slot timer now sends a pre-buffer slot with every marker, the number of
+slots that ran their full length, modulo 16, by the same 24-cycle rule by
+which the core keeps an event. The sequencer and the transmit record carry it
+to the writer, and the accept front end keeps a history of it for the last
+16 slot starts, from which the copier takes the named event's pre-buffer slot
+and refuses an accept of a cut slot. The frame schedule now runs on through a
+transmit reset, and an armed flag holds the frames back until the first
+marker after the reset. A schedule reset of its own, asserted while the
+machine clock is lost or the link clock starts, clears the schedule, because
+the due times are stale after the link clock stops.
+
+========================================  =======================================  ==========================
+Check                                     ``f649340``                              ``4234e64``
+========================================  =======================================  ==========================
+``top_A_spy_burst``                       words 112 to 128 of 140 differ, no       pass
+                                          mismatch counted, cut-slot accept
+                                          copied (0x2003 reads 0, 276 writes)
+``top_B_spy_burst``                       10 words from 112 on differ, same        pass
+``top_A_reset_tx_burst``                  frame with event 0 at bit 32214, no      pass
+                                          frame for events 29 and 30 (the old
+                                          timing's) at their positions
+``top_B_reset_tx_burst``                  the same                                 pass
+``make link-tx-reset`` (50 resets)        140 errors, port left out                pass
+``make regs-spy-accept`` (32 scenarios)   602 of 742 checks fail, tag bits as      742 checks pass
+                                          the slot
+``make link-tx-burst``                    11 errors (four resets inside bursts)    pass
+========================================  =======================================  ==========================
+
+The ``4234e64`` column is the run of ``.ci/run`` on a clean checkout with
+an empty HOME (37 targets passed, none failed, 17.8 minutes), in which
+``tb-ci`` passed all 39 cases. The ``f649340`` column of the two unit benches was run on copies of the
+benches built against that tree's ports (the new ports left out, the
+pre-buffer slot taken from the tag bits), since the committed benches use
+the new ports. The transmitter's equivalence bench against its earlier
+implementation now keeps its syncs and reset ends away from the cases where
+the startup rule differed, and finds no pin difference. After a schedule
+reset the events in flight get no frame, where the startup rule sent three
+flushed ones. An accept made inside a burst, or just after it, can still
+name a full slot whose record is not finished, because the delay counts
+slot starts, and that copy is torn as with a delay below 4.
