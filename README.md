@@ -77,15 +77,11 @@ this section.
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the pre-buffer slot of an event is the number of full slots before it, modulo 16, so a burst of syncs no longer lets a later record overwrite a copy or an accept find an older record: `make regs-spy-accept` runs the slot timer, the accept front end and the copier through 32 scenarios of bursts and machine resets (the pre-buffer slot of every accept, and a refusal for every accept of a cut slot), and `top_A/B_spy_burst` copy a 140-word record whole across a burst of 12 syncs and refuse an accept of a cut slot; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
 | Planted faults | caught | `make faults`: 4 rows caught, 2 shown equivalent |
 
-The last such run was at commit `4efd933`: 35 passed, 0 failed, in 17.8
+The last such run was at commit `4234e64`: 37 passed, 0 failed, in 17.8
 minutes beside four place-and-route runs, with no target listed as a known
-miss. The run at `e3109fa`, before the receive bank's last timing round and
-its own reset register, also passed all 35 (19.9 minutes). The commits after
-`4efd933` change documents and run records only, except `f2bbd56`, which
-puts the Gray decoding of the link units in one package function with the
-same logic; `make link-test`, `link-tx-burst`, `top-lint`, `synth-elab` and
-`tb-ci` passed on it on the working machine, and the out-of-context and A1
-runs were not repeated.
+miss. The run at `4efd933`, before the spy and transmit reset mends and the
+link units' timing round, passed all 35 targets of that time (17.8
+minutes). The commits after `4234e64` change documents and run records only.
 
 ## Known issues
 
