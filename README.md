@@ -40,8 +40,9 @@ sign-off place and route, bitstreams from the committed seed, the crossing
 check on its routed reports, all testbench cases of both variants and the
 netlist runs. The sign-off (`make signoff-A`, `signoff-B`) routes the
 committed seed `PNR_SEED` and the three seeds of `SIGNOFF_OTHERS` side by
-side with no allow-fail option, reports every clock and nextpnr's hold
-violation count of all four, and passes only when every clock and hold are
+side with no allow-fail option, stops a route that runs past
+`PNR_TIME_LIMIT` seconds (3600) and counts it as failed, reports every clock
+and nextpnr's hold violation count of all four, and passes only when every clock and hold are
 met on the committed seed and on at least one other
 (`scripts/check_signoff.py`, checked on made-up reports by `make
 signoff-selftest`).
