@@ -24,8 +24,9 @@ files, ``--placer static``, seed 1, 21 minutes of which the router took 620
 seconds). This first run allows failing timing to get its figures, as a
 release run never does. Then ``make crossings-A1`` on its report. The
 placement picture beside this record (``bringup-a1-placed.png``, from ``make
-build/flow/A1/placed.png``) shades each tile by its share of used sites: the
-static placer spreads the 62% over the whole die.
+build/flow/A1/seed<N>/placed.png``) shades each tile by its share of used
+sites. It is of the latest run, and in this first run the static placer
+spread the 62% over the whole die.
 
 Utilisation after packing:
 
@@ -290,7 +291,7 @@ round: the step stage's write in flight, the slot-start rework of the
 sequencer, receive banks and transmitters, the inverted SRAM clock, and the
 counters that keep their counts through a reset. Every seed packs to 61,021
 logic cells of 83,640 (72%), 30,710 flip-flops and 95 DP16KD, against 58,625
-cells at ``d2da0c7``. The placement picture beside this record is of seed 3.
+cells at ``d2da0c7``.
 
 =====  ===========  =========  ===========  =========  ===========  ===========  ====
 Seed   clk_core     clk_right  clk_rx_left  clk_sram   clk_control  clk_machine  Hold
@@ -336,8 +337,7 @@ slot tag, the transmitter of ``cc1dfc8`` and the receive bank of
 start of frame and fill flags (``3cc5981``), and last on ``4efd933``, where
 the bank's link-side logic takes the domain reset through a register of its
 own. The image of ``bbc1244`` packs to 60,111 logic cells of 83,640 (72%),
-30,800 flip-flops and 95 DP16KD. The placement picture beside this record is
-of seed 3 of ``4efd933``.
+30,800 flip-flops and 95 DP16KD.
 
 ===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
 Tree         Seed  clk_core  clk_right  clk_rx_left  clk_sram  clk_control  clk_machine  Hold
@@ -402,3 +402,62 @@ run passes:
 The 72 pins are ADB3, ADB4 and RSTB of the 24 transmit seed RAMs, which
 nextpnr times on the core clock. Not run: the bitstream, and seeds 1, 2
 and 4 of ``4efd933`` to their end.
+
+Spy and transmit reset mends: run at ``abb8edf``
+------------------------------------------------
+
+``make signoff-A1`` ran on the tree of ``abb8edf``, which adds the
+pre-buffer slot count (slot timer, sequencer, transmit record, spy writer,
+accept front end and copier), the transmitters' schedule that runs on through
+a transmit reset with a schedule reset of its own, and the link units'
+timing round of the run record "Link out-of-context timing". Synthesis took
+about 8 minutes. The image packs to 59,877 logic cells of 83,640 (71%),
+30,844 flip-flops and 95 DP16KD. Routes now stop after 3,600 seconds
+(``PNR_TIME_LIMIT``). The placement picture beside this record is of seed 2.
+
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+Tree         Seed  clk_core  clk_right  clk_rx_left  clk_sram  clk_control  clk_machine  Hold
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+``abb8edf``  2     46.38     113.64     133.62       51.56     84.87        143.78       0
+``abb8edf``  4     43.51     105.39     137.99       49.32     83.20        114.46       0
+===========  ====  ========  =========  ===========  ========  ===========  ===========  ====
+
+Seeds 2 and 4 routed in 1,248 and 2,038 seconds of router time. Seeds 1 and
+3 were stopped at the time limit with 14,182 and 17,825 arcs left to route.
+The check fails:
+
+::
+
+    signoff: build/flow/A1/seed1 was stopped at the route time limit
+    build/flow/A1/seed2          clk_right        113.64   120.00  MISSED
+    build/flow/A1/seed2          clk_rx_left      133.62   120.00  met
+    build/flow/A1/seed2          hold                  0        0  met
+    signoff: build/flow/A1/seed3 was stopped at the route time limit
+    signoff: committed seed misses timing, 0 of 3 other seeds meet it
+
+On seed 2 the right link clock is again set by the reset synchroniser's net
+into the input registers' reset of the far bank (``rx[13]``, 8.24 ns of
+routing from (32, 86) to (126, 14)). On seed 4 it runs from the marker tag
+sample, which yosys has merged between the transmitters and the right
+receive bank because both sample ``m_slot_tag`` on the same clock. The
+merged register sits beside the transmitters at (65, 71), and the bank's
+``slot_start`` then takes 4.50 ns of routing to the far lanes' cut flags
+(9.49 ns in all). A keep attribute on the bank's marker samples would keep
+them apart, and it was not tried. The left link clock on seed 2 runs within
+the bank, from a lane's ``hit_match`` through ``advance`` into the fill
+copy (7.48 ns, 5.78 ns of it routing). The core clock still runs from an
+engine's result balance into the merger's ``ahead_second`` flags (4.83 ns of
+logic, 16.73 ns of routing), and the SRAM clock into the SRAM register
+block's counter scan (9.19 ns of logic). ``make crossings-A1 PNR_SEED=2``
+passes:
+
+::
+
+    summary: 71 reset, 86 window, 54 synchroniser, 328 gray, 3 bits, 435 exception, 108 unclocked,
+      89 dual-clock RAM pairs, 72 block RAM pins timed on the other port's clock
+    PASS: 977 crossings synchronised, within their windows or listed
+
+The two new dual-clock RAM pairs are the accept front end's pre-buffer slot
+history (``buffer_history``, machine to SRAM clock), whose delay is not in
+the routed report. Not run: the bitstream, the crossing check on seed 4, and
+seeds 1 and 3 beyond the time limit.

@@ -62,7 +62,7 @@ this section.
 | Bit-exact model and generator | built | `make model-test` and `make model-planted` pass; `make model-vectors` reproduces every committed vector and case |
 | Efficiency, variant A (target 0.98) | **missed** | 0.6705 +- 0.0014, fake rate 0.433 (model at `7270218`, 20,000 events, run record "Coincidence engine study"); real-first bound 0.9265; the best merge order that keeps one seed per hit gains 2.72 +- 0.11 points in the model (run record "Merge order study", not adopted) |
 | Efficiency, variant B (target 0.95) | **missed** | 0.4672 +- 0.0015, fake rate 0.620 (same run); real-first bound 0.8702; the same merge order gains 1.37 +- 0.13 points (same study) |
-| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `0f28443`: 179.15, 177.37 and 179.99 MHz on the link clock with seeds 1 to 3 against 160, met (170.9, 160.5 and 168.4 before the slot-start rework), and 141.78, 146.13 and 154.01 MHz on the core side against 107, met; 4,932 logic cells against a budget of 4,600, **missed** (run record "Link out-of-context timing", section "Receive bank, lane copies and a shorter scan pass"); `make link-ooc` passes at the head (see the end of this section) |
+| Link receivers | built | `make link-test` passes (loopback with lane delays, drift, CRC and code errors, a lane back shifted, domain resets; `make link-sync`, both banks with the slot timer and sequencer under 25 bursts of 1 to 130 syncs, every slot that is not cut exact on all 24 lanes); `make link-rom` checks the contents and settings of the instantiated decode ROMs against the code table; receive bank out of context at `0f28443`: 179.15, 177.37 and 179.99 MHz on the link clock with seeds 1 to 3 against 160, met (170.9, 160.5 and 168.4 before the slot-start rework), and 141.78, 146.13 and 154.01 MHz on the core side against 107, met; 4,932 logic cells against a budget of 4,600, **missed** (run record "Link out-of-context timing", section "Receive bank, lane copies and a shorter scan pass"); `make link-ooc` passes at `4234e64`, whose link RTL is that of the two rounds (receive bank 179.15 and transmitters 164.26 MHz on seed 1) |
 | Link transmitters | built | `make link-tx-burst` passes (bursts of 1 to 130 syncs, missing records, a core reset: every frame at its bit with its own record or flushed with its own event number, none for a cut slot); `make link-tx-equiv` finds no pin difference from the earlier transmitter; a transmit reset keeps the frame schedule, so a reset that ends inside a burst of syncs sends the frames of the kept slots in flight at their own positions and none for a cut slot, and `make link-tx-reset` checks 50 such cases and a schedule reset on the pins; out of context at `1276c1d`: 164.26, 165.54 and 166.22 MHz on the link clock with seeds 1 to 3 against 160 (163.4, 163.6 and 163.3 before the slot-start rework) and 153.14, 158.50 and 156.05 MHz on the core side against 107, met; 2,943 LUT4 sites against 3,000 with 24 DP16KD (run record "Link out-of-context timing", section "Transmitters after the schedule mend") |
 | Hit router, sequencer, transmit record | built | `make core-units` passes against the model; the router keeps its queues' rows in 24 DP16KD and a LUT RAM ring per queue, 7,159 LUT4 sites against 6,000, **missed** (4,848 with 72 DP16KD before), and 124.5, 124.2 and 123.9 MHz (seeds 1 to 3) against 107, met (run record "Core out-of-context timing", section "Router queues out of block RAM", `5af1d94`) |
 | Seed store and merger | built | `make store-test` and `make core-merger` pass against the model (pair limits 1 to 24, the 48-examined and 32-accepted limits, missing engines); the merger loads its walk state in two cycles from per-bucket counts that the stores show one cycle before their results, and finds each member by compares of bucket and rank from registers; placed with the four stores of A it reaches 69.69 to 79.42 MHz over six placements (77.71 to 79.42 at `cab5294`, 69.69 to 73.78 at `b7c5a6f`), below the 80 MHz clock, against 107 (54.19 before), and 96.74 to 102.16 MHz alone, both **missed**; the merger takes 14,287 LUT4 sites against about 4,000, **missed** (13,451 before); the store of A is 973 sites and 127.2 MHz (heap placer), the store of B 2,117 sites and 106.80 MHz, both over their 900 and 1,900 sites (run record "Seed store and merger of the coincidence engine", section "Fourth round: a load in two cycles and lookups from registers", `cab5294` and `b7c5a6f`) |
@@ -72,7 +72,7 @@ this section.
 | Top-level testbench | built | `make tb-ci` passes all 39 cases (23 of variant A, 16 of B, among them a sync at every machine cycle of a slot, bursts of 2 to 20 syncs, a spy copy across a burst, a transmit reset that ends inside a burst, a sync off the symbol grid, hits written in the last router window cycle and the flushed-events count after a core reset) with the coincidence engine and live SPI and SRAM pins: every output frame bit-exact with the model and a latency of 950 bits on every checked event; `top_A_registers` makes thirteen register accesses over SPI during traffic, with a freeze, an SRAM domain reset and two accepts, and checks the one copy into the SRAM model (run record "Register port and spy copier", `93c74bb`); `make core-engine` passes core_top with the real engines against the model |
 | Whole-design size | **does not fit** | variant A synthesized whole at `ac2377e` and packed: 145,150 LUT4 sites (1.74 times the device), 10,792 RAM LUTs (1.03 times), 197 DP16KD (0.95 times) and 64,265 flip-flops (0.77 times) (run record "Bring-up image A1 on the whole device"); 139,910 sites at `c33769e`, before the spy writer, and 134,543 at `9c94508`, before the register port (run record "Engine size") |
 | Full-size place and route, variant A | **not run** | the design does not fit the device |
-| Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make signoff-A1` at `4efd933`: 60,111 logic cells (72%), 95 DP16KD; seed 3 routed with no hold violation: left link 139.16 MHz met, right link 117.38 against 120, core 44.74 against 80 and SRAM 46.93 against 100 **missed**; seeds 1, 2 and 4 stalled at about 14,000 to 18,000 overused wires and were stopped, so the sign-off check fails; `make crossings-A1` on seed 3 passes, 953 crossings (run record "Bring-up image A1 on the whole device", section "Long bursts of syncs: runs at `428c0df`, `bbc1244` and `4efd933`"); at `a474b20`, before the burst mends, seeds 2 to 4 gave core 48.88 to 53.59, right link 77.30 to 86.67, left link 104.33 to 113.47 and SRAM 49.62 to 51.86 MHz; the first runs, at `cbf9926` (`clk_rx_left` 133.94, `clk_right` 100.56 MHz) and at `9cdcf36`, are in the same record and in "Crossing check on the bring-up image" |
+| Bring-up image A1 (variant A, engine 0 alone) | routed, **timing fails** | `make signoff-A1` at `abb8edf`: 59,877 logic cells (71%), 30,844 flip-flops, 95 DP16KD; seeds 2 and 4 routed with no hold violation: left link 133.62 and 137.99 MHz met, right link 113.64 and 105.39 against 120, core 46.38 and 43.51 against 80 and SRAM 51.56 and 49.32 against 100 **missed**; seeds 1 and 3 were stopped at the route time limit of 3,600 seconds, so the sign-off check fails; `make crossings-A1 PNR_SEED=2` passes, 977 crossings (run record "Bring-up image A1 on the whole device", section "Spy and transmit reset mends: run at `abb8edf`"); seed 3 of `4efd933` gave 139.16 and 117.38 MHz on the link clocks, and the first runs, at `cbf9926` and `9cdcf36`, are in the same record and in "Crossing check on the bring-up image" |
 | Variant B | synthesized, **does not fit** | synthesized whole at `9c94508` and packed: 242,029 LUT4 sites (2.89 times the device), 272 DP16KD and 90,011 flip-flops (same record); place and route, bitstreams and the crossing check on a routed design not run |
 | SPI register port and register blocks | built, connected | `make regs-test` passes both variants (682 checks each: every register class, refusals, time-outs, a stale acknowledge, a reset-end scan, 10 MHz SPI) and catches 4 planted faults; the independent bench `make regs-spec`, written from the interface document, passes both variants (8,697 and 8,695 checks) and catches 2 planted faults; the done status is 0x04 and the time-out 0x05, so a line held low or high never reads as done, and `make regs-port-idle` checks accesses while the port is in reset or without clock (26 checks); the counters keep an event's counts through a domain reset until the scan adds them, checked by `make regs-core-reset` (1,201 checks) and `make counters-reset` (all four counter forms); the flushed-events counter (0x001C) counts the frames that the transmitters send flushed, checked by the top-level case `top_A_flush_count`; `seeder_top` connects the SPI pins, soft resets, freeze, lane enables, aligned lanes, board number, 12 core counters and 120 rx counters, and the drift table writes of all four engines; placed alone the control side reaches 112.6 MHz against 75 (run record "Register port and spy copier", `35aa389`); the counters of the rx banks and the core block now take the access's counter through a registered one-hot pick and fold in pipelined stages, so an rx bank reaches 212.4 to 227.8 MHz placed alone (seeds 1 to 3, 131.2 to 134.0 before) against 160 and the core block 169.7 MHz (132.3 before) against 107; in the bring-up image A1 the rx banks' latest register input arrives at 5.70 ns (left) and 5.54 ns (right), against 12.25 and 12.11 before, while the core block's is 16.48 ns against its 12.5 ns period, **missed**; a counter access takes four clock cycles more; `make counters-test` checks both counter forms against a cycle model and catches 4 planted faults (same record, section "Link RX counters on the whole device", `96cb136`); 3,831 LUT4 sites with the SRAM domain, and 718 more for the counter feeds and the accept front end placed alone (`35aa389`, `93c74bb` and `96cb136`) |
 | SRAM controller, spy copier, accept queue, pre-buffer and writer | built, connected | the SRAM clock is forwarded inverted, so the interface budget closes with its assumed figures (smallest slack 2.0 ns, read data hold at the FPGA), recomputed from the RTL by `make sram-budget`, and `make sram-timing` runs `seeder_top`'s SRAM pins against an SRAM model that carries the budget's delays with no setup, hold or bus violation and catches three bad boards (run record "SRAM interface timing with a forwarded clock"); `make regs-test` runs `tb_sram` (654 fetches and 5,793 writes through the same delays, no protocol error), `tb_spy` (records of 6 to 177 words, full queue, late accepts, freeze, mismatch, record number wrap) and `tb_spy_writer` (65 records of 6 to 177 words written from the receivers' hits and the transmit record, each equal to the model's record word for word) and catches 8 planted faults; `make regs-spy-abandon` checks that an SRAM reset counts the copy in progress and every waiting accept as refused (76 checks); `top_A_registers` copies the record of one event into the SRAM model and checks all 143 words against the model's record; the pre-buffer slot of an event is the number of full slots before it, modulo 16, so a burst of syncs no longer lets a later record overwrite a copy or an accept find an older record: `make regs-spy-accept` runs the slot timer, the accept front end and the copier through 32 scenarios of bursts and machine resets (the pre-buffer slot of every accept, and a refusal for every accept of a cut slot), and `top_A/B_spy_burst` copy a 140-word record whole across a burst of 12 syncs and refuse an accept of a cut slot; the SRAM domain (register block, copier, controller) placed alone is 1,002 LUT4 sites and 152.5 MHz against 133 (same record, `35aa389`); the writer with the pre-buffer placed alone is 3,963 LUT4 sites, 1,647 flip-flops and 13 DP16KD and reaches 110.89 MHz against 107 on the core clock and 156.10 against 133 on the SRAM clock (run record "Register port and spy copier", section "Spy pre-buffer and writer", `650abb4`) |
@@ -142,28 +142,29 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
    meet. The bring-up image A1 (variant A with engine 0 alone) is placed and
    routed instead, to try the flow, the constraints and the shell on the
    device (run record "Bring-up image A1 on the whole device"). `make
-   signoff-A1` at `4efd933` routed only seed 3, without a hold violation in
-   nextpnr's count; it meets the left link (139.16 MHz), control and machine
-   clocks and misses the right link at 117.38 MHz against 120 (the shared
-   reset synchroniser of the right receive domain, 7.96 ns of routing to the
-   input registers' reset of the far bank, which keep that reset because it
-   must assert without a clock), the core clock at 44.74 against 80 (an
-   engine's result balance into the merger's walk-state flags, mostly
-   routing between the four stores) and the SRAM clock at 46.93 against 100
-   (the SRAM register block's counter scan). Seeds 1, 2 and 4 stalled at
-   about 14,000 to 18,000 overused wires and were stopped, as seeds of the
-   earlier runs did, so the check fails; the image's routing congests and
-   the cause is not established. Across seeds and small netlist changes the
-   link clocks on the image move by 10 to 25 MHz: the same logic without
-   the receive bank's reset register gave 91.95 and 96.45 MHz on the right
-   link and 110.27 and 129.80 on the left (`bbc1244`, seeds 3 and 1), and
-   the bank before its last timing round 103.31 and 134.54 (`428c0df`, seed
-   3), against 100.56 and 133.94 at `cbf9926`. The crossing check reads
-   nextpnr's detailed net timing and passes on seed 3 of `4efd933` with 953
+   signoff-A1` at `abb8edf` routed seeds 2 and 4, without a hold violation
+   in nextpnr's count. Seed 2 meets the left link (133.62 MHz), control and
+   machine clocks and misses the right link at 113.64 MHz against 120 (the
+   shared reset synchroniser of the right receive domain, 8.24 ns of routing
+   to the input registers' reset of the far bank, which keep that reset
+   because it must assert without a clock), the core clock at 46.38 against
+   80 (an engine's result balance into the merger's walk-state flags, mostly
+   routing between the four stores) and the SRAM clock at 51.56 against 100
+   (the SRAM register block's counter scan). Seed 4 gives 105.39 MHz on the
+   right link, where yosys has merged the right bank's marker tag sample
+   with the transmitters' identical one, so the bank's `slot_start` starts
+   beside the transmitters and takes 4.50 ns of routing to the far lanes; a
+   keep attribute on the bank's samples was not tried. Seeds 1 and 3 were
+   stopped at the route time limit with 14,182 and 17,825 arcs unrouted, so
+   the check fails; the image's routing congests and the cause is not
+   established. Across seeds and small netlist changes the link clocks on
+   the image move by 10 to 25 MHz (117.38 and 139.16 MHz on seed 3 of
+   `4efd933`, 100.56 and 133.94 at `cbf9926`). The crossing check reads
+   nextpnr's detailed net timing and passes on seed 2 of `abb8edf` with 977
    crossings. nextpnr times 72 read-port pins of the transmit seed RAMs
    (ADB3, ADB4 and RSTB of all 24) on the core clock instead of the link
    clock, so those pins are not checked against their own clock (run record
-   "Crossing check on the bring-up image").
+   "Crossing check on the bring-up image"). No ECO scripts or patches exist.
 4. **Out-of-context timing misses.** The line stage of variant A reaches
    81.4 to 85.0 MHz with seeds 1 to 3 and that of B 69.7 to 74.2 MHz. A seventh
    pipeline stage now separates the lowest-hit search from the bin sums into
