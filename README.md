@@ -359,7 +359,13 @@ Each item gives the reason. Items 1 to 3 decide what the next round works on.
     stage and the engine share their vector parsing, the engine and core
     stand-in engines share their result playback, and the store and merger
     testbenches share their case loading, and the link sync bench
-    (`tb_link_sync`) repeats the loopback's clock and primitive set-up. The bin layers no longer accept
+    (`tb_link_sync`) repeats the loopback's clock and primitive set-up. The
+    accept front end has two overlapping benches, `tb_accept_front` (slot
+    timer and front end, with two planted faults of `make regs-test`) and
+    `tb_spy_accept` (the same with the copier, `make regs-spy-accept`), and
+    the transmit reset bench `tb_link_tx_reset` repeats the set-up of
+    `tb_link_tx_burst`; the register benches each keep their own `check`
+    task. The bin layers no longer accept
     a write in the cycle that opens a space, which the router never sends;
     the layer asserts it, and the layer comparison and line stage benches,
     which drove such writes before, no longer do. The merger's 82 MHz and the
